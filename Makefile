@@ -58,7 +58,11 @@ $(BUILD)/synth/sources.f: $(RTL) $(ECP5_MODELS) Makefile flow/synth_stubs.py
 	$(PYTHON) flow/synth_stubs.py $(BUILD)/synth/primitives.v $(ECP5_MODELS)
 	@printf '%s\n' $(addprefix --blackboxed-module ,$(PRIMITIVES)) $(abspath $(BUILD)/synth/primitives.v) $(abspath $(RTL)) > $@
 
-$(BUILD)/synth/$(TOP).json: $(BUILD)/synth/sources.f flow/synth.ys
+$(BUILD)/synth/ff_map.v: flow/ff_map.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) flow/ff_map.py $@
+
+$(BUILD)/synth/$(TOP).json: $(BUILD)/synth/sources.f $(BUILD)/synth/ff_map.v flow/synth.ys
 	cd $(BUILD)/synth && yosys -q -l synth.log -s $(CURDIR)/flow/synth.ys
 	$(PYTHON) flow/check_synth.py $(BUILD)/synth/synth.log
 

@@ -12,18 +12,20 @@ seed=$4
 mkdir -p "$out"
 rm -f "$out/olr_top.config" "$out/report.json"
 
-# Placement and routing; HEATMAP=1 writes the router's congestion maps
+# Placement and routing; HEATMAP=1 writes the router's congestion maps, and
+# FLOORPLAN=0 leaves out the region constraints of flow/floorplan.py
 status=0
 extra=()
 [ "${HEATMAP:-0}" = 1 ] && extra+=(--router2-heatmap "$out/heat")
+[ "${FLOORPLAN:-1}" = 1 ] && extra+=(--pre-place "$(dirname "$0")/floorplan.py")
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 "${extra[@]}" \
     --json "$netlist" --lpf "$constraints" \
-    --placer static --parallel-refine --threads "${PNR_THREADS:-4}" \
+    --placer "${PLACER:-static}" --threads "${PNR_THREADS:-4}" \
     --router "${ROUTER:-router2}" --seed "$seed" \
     --report "$out/report.json" --detailed-timing-report \
     --write "$out/routed.json" \
     --textcfg "$out/olr_top.config" \
-    --log "$out/pnr.log" > /dev/null 2>&1 || status=$?
+    --log "$out/pnr.log" > "$out/pnr.out" 2>&1 || status=$?
 echo "$status" > "$out/exit_status"
 
 # Placement picture

@@ -4,10 +4,11 @@
 
 DET_BUILD    := $(BUILD)/detector
 DET_COMMON   := rtl/common/olr_pkg.sv rtl/detector/detector_pkg.sv rtl/common/sync_bit.sv \
-                rtl/common/reset_sync.sv rtl/common/cdc_fifo.sv rtl/detector/detector_fifo.sv
+                rtl/common/reset_sync.sv rtl/common/cdc_fifo.sv rtl/detector/detector_fifo.sv \
+                rtl/common/global_buffer.sv
 DET_SRAM_RTL := $(DET_COMMON) rtl/detector/sram_port.sv rtl/detector/sram_ctrl.sv
 DET_SRAM_PRIMS := tb/ecp5/ODDRX1F.v tb/ecp5/OFS1P3DX.v tb/ecp5/OFS1P3BX.v \
-                tb/ecp5/IFS1P3DX.v tb/ecp5/BB.v
+                tb/ecp5/IFS1P3DX.v tb/ecp5/BB.v tb/ecp5/DCCA.v
 DET_SRAM_TB  := tb/models/sram_zbt.sv tb/detector/sram_board.sv tb/detector/tb_sram.sv
 DET_VFLAGS   := --binary --timing -O2 -Wno-fatal -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD
 DET_FFT_RTL  := rtl/detector/detector_mult.sv rtl/detector/fft_delay.sv \
@@ -168,7 +169,7 @@ figures-detector:
 # Out-of-context timing: SRAM controller with pads at 177 MHz, FFT at 100 MHz
 # ----------------------------------------------------------------------------
 DET_SEED     ?= 1
-DET_OOC_PRIMS := ODDRX1F OFS1P3DX OFS1P3BX IFS1P3DX BB OB MULT18X18D
+DET_OOC_PRIMS := ODDRX1F OFS1P3DX OFS1P3BX IFS1P3DX BB OB MULT18X18D DCCA
 
 ooc-detector:
 	@mkdir -p $(DET_BUILD)/ooc/unit

@@ -28,7 +28,7 @@ GATE_FLAGS   := --binary --timing --timescale 1ps/1ps -O3 --x-assign fast --x-in
                 $(if $(wildcard tb/models/sram_zbt.sv),,-DTB_SRAM_FALLBACK) \
                 +incdir+$(YOSYS_ECP5) -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1"
 
-$(GATE_BUILD)/olr_top_gate.v: $(BUILD)/synth/sources.f tb/gate/gate.ys tb/gate/trellis_io.v
+$(GATE_BUILD)/olr_top_gate.v: $(BUILD)/synth/sources.f $(BUILD)/synth/ff_map.v tb/gate/gate.ys tb/gate/trellis_io.v
 	@mkdir -p $(dir $@)
 	cp tb/gate/trellis_io.v $(GATE_BUILD)/
 	cd $(GATE_BUILD) && yosys -q -l gate.log -s $(CURDIR)/tb/gate/gate.ys

@@ -79,12 +79,13 @@ module detector_accumulator
 
   logic [13:0] feed_count, feed_last;
   logic [12:0] points_last;
-  logic        enable, power_room, enabled;
+  logic        enable, enable_q, power_room, enabled;
   logic        fft_first;
   logic signed [16:0] fft_re, fft_im;
 
-  // The enable reaches every register of the FFT, so it comes straight from a
-  // flop. It is decided a cycle ahead: a sample must remain after the one
+  // The enable reaches every register of the FFT, about 3,600, so it comes
+  // straight from a flop (enable_q) over a primary clock net, while the logic
+  // here reads the flop itself. It is decided a cycle ahead: a sample must remain after the one
   // taken now, and a block boundary costs one idle cycle.
   logic        local_full, local_empty, token_end, flushing;
   logic [2:0]  local_level;
@@ -93,7 +94,7 @@ module detector_accumulator
   detector_fifo #(.WIDTH (36), .DEPTH_LOG2 (2)) samples (
     .clk, .rst_n, .clear (restart),
     .push (sample_pop), .push_data (sample_data), .full (local_full),
-    .pop (enable && !flushing), .pop_data (local_sample), .empty (local_empty),
+    .pop (enable_q && !flushing), .pop_data (local_sample), .empty (local_empty),
     .level (local_level)
   );
 
@@ -109,18 +110,20 @@ module detector_accumulator
     flushing  <= token;
     feed_last <= token ? 14'(points_last) + 14'(FLUSH_EXTRA) : 14'(points_last);
   end
-  assign token_pop   = enable && token_end;
+  assign token_pop   = enable_q && token_end;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)        enable <= 1'b0;
-    else if (restart)  enable <= 1'b0;
-    else               enable <= !token_empty && !token_pop && power_room
-                                 && (token || 3'(local_level) > 3'(enable));
+    if (!rst_n)        enable_q <= 1'b0;
+    else if (restart)  enable_q <= 1'b0;
+    else               enable_q <= !token_empty && !token_pop && power_room
+                                   && (token || 3'(local_level) > 3'(enable_q));
+
+  global_buffer enable_net (.i (enable_q), .o (enable));
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)        feed_count <= '0;
     else if (restart)  feed_count <= '0;
-    else if (enable)   feed_count <= token_end ? '0 : feed_count + 1'b1;
+    else if (enable_q) feed_count <= token_end ? '0 : feed_count + 1'b1;
 
   fft_pipeline #(.LENGTH_LOG2_MAX (FFT_LOG2_MAX), .WIDTH (17)) transform (
     .clk, .rst_n, .clear (restart), .enable, .length_setting (length_log2),
@@ -140,7 +143,7 @@ module detector_accumulator
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)        enabled <= 1'b0;
     else if (restart)  enabled <= 1'b0;
-    else               enabled <= enable;
+    else               enabled <= enable_q;
 
   assign out_valid = enabled && (fft_first || in_block);
   assign out_end   = out_valid && (fft_first ? points_last == '0 : position == points_last);

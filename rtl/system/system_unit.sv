@@ -142,9 +142,14 @@ module system_unit
     if (ctrl_reset_pulse)             ctrl_self_reset <= 5'd31;
     else if (ctrl_self_reset != 0)    ctrl_self_reset <= ctrl_self_reset - 1'b1;
 
+  // The ctrl, chan and dsp resets each reach thousands of flip-flops over the
+  // whole die, so each leaves its synchronizer on a primary clock net.
+  logic ctrl_rst_n_sync, chan_rst_n_sync, dsp_rst_n_sync;
+
   reset_sync ctrl_reset (
-    .clk (ctrl_clk), .async_rst_n (local_lock && ctrl_self_reset == 0), .rst_n (ctrl_rst_n)
+    .clk (ctrl_clk), .async_rst_n (local_lock && ctrl_self_reset == 0), .rst_n (ctrl_rst_n_sync)
   );
+  global_buffer ctrl_reset_net (.i (ctrl_rst_n_sync), .o (ctrl_rst_n));
 
   // ==========================================================================
   // Clock monitors
@@ -250,8 +255,10 @@ module system_unit
       if (m < 4 && domain_reset[m]) reset_in_window[m] <= 1'b1;
       else if (window_end)          reset_in_window[m] <= 1'b0;
 
-  reset_sync chan_reset (.clk (chan_clk), .async_rst_n (~domain_reset[4]), .rst_n (chan_rst_n));
-  reset_sync dsp_reset  (.clk (dsp_clk),  .async_rst_n (~domain_reset[5]), .rst_n (dsp_rst_n));
+  reset_sync chan_reset (.clk (chan_clk), .async_rst_n (~domain_reset[4]), .rst_n (chan_rst_n_sync));
+  reset_sync dsp_reset  (.clk (dsp_clk),  .async_rst_n (~domain_reset[5]), .rst_n (dsp_rst_n_sync));
+  global_buffer chan_reset_net (.i (chan_rst_n_sync), .o (chan_rst_n));
+  global_buffer dsp_reset_net  (.i (dsp_rst_n_sync),  .o (dsp_rst_n));
   reset_sync mem_reset  (.clk (mem_clk),  .async_rst_n (~domain_reset[6]), .rst_n (mem_rst_n));
   reset_sync tx_reset   (.clk (tx_clk),   .async_rst_n (~domain_reset[8] & local_lock), .rst_n (tx_rst_n));
 

@@ -22,7 +22,7 @@ TOP         := olr_top
 TESTS :=
 -include mk/*.mk
 
-.PHONY: all test lint model-tests synth pnr pnr-seeds pack constraints-check \
+.PHONY: all test lint model-tests synth pnr pnr-seeds pack pack-check constraints-check \
         mutation-check full model clean
 
 all: test
@@ -30,7 +30,7 @@ all: test
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
-CHECKS := synth lint model-tests constraints-check flow-selftest docs-check $(TESTS) mutation-check
+CHECKS := pack-check lint model-tests constraints-check flow-selftest docs-check $(TESTS) mutation-check
 
 test:
 	flow/run_checks.sh $(CHECKS)
@@ -78,6 +78,25 @@ pnr-seeds: $(BUILD)/synth/$(TOP).json
 	  flow/pnr.sh $(BUILD)/synth/$(TOP).json constraints/olr.lpf $(BUILD)/pnr/seed$$s $$s & \
 	done; wait
 	$(PYTHON) flow/timing_summary.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s))
+
+# Packing of the whole design onto the device with the pin plan's constraints
+# (CI). The same check must fail on a netlist whose pin the constraints miss.
+PACK_ARGS := --85k --package CABGA554 --speed 7 --pack-only
+
+pack-check: $(BUILD)/synth/$(TOP).json flow/pack_summary.py flow/tests/missing_pin.lpf
+	@mkdir -p $(BUILD)/pack-check
+	-nextpnr-ecp5 $(PACK_ARGS) --json $< --lpf constraints/olr.lpf \
+	    --log $(BUILD)/pack-check/pack.log > /dev/null 2>&1
+	$(PYTHON) flow/pack_summary.py $(BUILD)/pack-check/pack.log
+	cd $(BUILD)/pack-check && yosys -q -p "read_verilog $(CURDIR)/flow/tests/hold_violation.v; \
+	    synth_ecp5 -top hold_violation -json missing.json"
+	-nextpnr-ecp5 $(PACK_ARGS) --json $(BUILD)/pack-check/missing.json --lpf flow/tests/missing_pin.lpf \
+	    --log $(BUILD)/pack-check/missing.log > /dev/null 2>&1
+	@if $(PYTHON) flow/pack_summary.py $(BUILD)/pack-check/missing.log > /dev/null; then \
+	  echo "pack-check: a pin missing from the constraints passed"; exit 1; \
+	else \
+	  echo "pack-check: a pin missing from the constraints fails, as it must"; \
+	fi
 
 pack: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
 	ecppack --compress --input $< --bit $(BUILD)/pnr/seed$(SEED)/$(TOP).bit

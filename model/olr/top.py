@@ -90,20 +90,43 @@ class Run:
         return events
 
 
+def driven_edges(run, k):
+    """Planned seconds whose 1PPS edge the testbench drove on converter k's ball.
+    The testbench logs every scheduled edge with a run flag, 0 while the 1PPS is
+    suppressed. An edge planned after the end line is never scheduled."""
+    flags = [int(e["words"][1]) for e in run.events
+             if e["kind"] == "pps" and int(e["words"][0]) == k]
+    ends = [e["time"] for e in run.events if e["kind"] == "end"]
+    planned = [edge for edge in run.plan["edges"]
+               if not ends or edge["balls"][k] <= ends[0]]
+    if len(flags) != len(planned):
+        raise ValueError("converter %d: %d 1PPS edges logged by the testbench, %d planned"
+                         % (k, len(flags), len(planned)))
+    return [edge for edge, flag in zip(planned, flags) if flag]
+
+
 def epoch_problems(run):
-    """Sample 0 of every second as the converters logged it against the plan."""
+    """Sample 0 of every second as the converters logged it against the plan,
+    suppressed edges left out on both sides."""
     problems = []
     for k in range(stimulus.CONVERTERS):
         logged = [e["sample"] for e in run.converter_log[k] if e["kind"] == "pps"]
-        planned = [edge["sample0"][k] for edge in run.plan["edges"]]
-        stopped = any(e["kind"] in ("stop", "ppm") for e in run.converter_log[k])
-        for second, sample in enumerate(planned):
-            if second >= len(logged):
-                if not stopped:
-                    problems.append("converter %d: no 1PPS logged for second %d" % (k, second))
-            elif logged[second] != sample and not stopped:
+        try:
+            planned = [(edge["second"], edge["sample0"][k]) for edge in driven_edges(run, k)]
+        except ValueError as error:
+            problems.append(str(error))
+            continue
+        if any(e["kind"] in ("stop", "ppm") for e in run.converter_log[k]):
+            continue
+        for position, (second, sample) in enumerate(planned):
+            if position >= len(logged):
+                problems.append("converter %d: no 1PPS logged for second %d" % (k, second))
+            elif logged[position] != sample:
                 problems.append("converter %d second %d: sample 0 logged %d, planned %d"
-                                % (k, second, logged[second], sample))
+                                % (k, second, logged[position], sample))
+        if len(logged) > len(planned):
+            problems.append("converter %d: %d 1PPS edges logged, %d driven"
+                            % (k, len(logged), len(planned)))
     return problems
 
 

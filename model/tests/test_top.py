@@ -85,7 +85,7 @@ def test_samples_are_repeatable():
 # Run records and the compare script
 # -----------------------------------------------------------------------------
 def fake_run(directory, logged_shift=0, fail_line=False, frame_line="", access=True,
-             events=""):
+             events="", suppressed=(), converter_edges=None):
     case = stimulus.parse_case(os.path.join(ROOT, "tests", "cases", "top", "basic.case"))
     case.seconds = 0.3
     case.checks = []
@@ -94,7 +94,10 @@ def fake_run(directory, logged_shift=0, fail_line=False, frame_line="", access=T
     for k in range(4):
         with open(os.path.join(directory, "converter%d.log" % k), "w") as handle:
             handle.write("start %d 40000 0 0\n" % k)
-            for edge in edges:
+            logged = [e for e in edges if e["second"] not in suppressed] \
+                if converter_edges is None else [e for e in edges
+                                                 if e["second"] in converter_edges]
+            for edge in logged:
                 sample = edge["sample0"][k] + (logged_shift if k == 0 else 0)
                 handle.write("pps %d %d %d %d %d\n" % (k, edge["balls"][k], sample, 0, 0))
     plan_path = os.path.join(directory, "plan.json")
@@ -102,12 +105,16 @@ def fake_run(directory, logged_shift=0, fail_line=False, frame_line="", access=T
     plan["accesses"] = 1
     json.dump(plan, open(plan_path, "w"))
     with open(os.path.join(directory, "events.log"), "w") as handle:
+        for edge in edges:
+            for ball, ps in enumerate(edge["balls"]):
+                handle.write("%d pps %d %d\n" % (ps, ball, edge["second"] not in suppressed))
         if access:
             handle.write("100 access bus r 0000 00000000 ack 1 cycles 1 error 0 data 4f4c5231\n")
         if fail_line:
             handle.write("200 fail something\n")
         handle.write(events)
-        handle.write("300 end accesses 1 errors 0 frames_good 0 frames_bad 0 sent 0\n")
+        handle.write("%d end accesses 1 errors 0 frames_good 0 frames_bad 0 sent 0\n"
+                     % stimulus.time_ps(case.seconds))
     with open(os.path.join(directory, "phy_out.txt"), "w") as handle:
         handle.write(frame_line)
     open(os.path.join(directory, "setup.txt"), "w").close()
@@ -139,6 +146,28 @@ def test_wrong_epoch_fails(tmp_path):
 def test_testbench_failure_fails(tmp_path):
     fake_run(tmp_path, fail_line=True)
     assert "FAIL   simulation" in compare(tmp_path).stdout
+
+
+def test_suppressed_edge_is_left_out(tmp_path):
+    fake_run(tmp_path, suppressed=(0,))
+    result = compare(tmp_path)
+    assert result.returncode == 0, result.stdout
+    assert "0 of 1 planned seconds" in result.stdout
+
+
+def test_edge_logged_in_a_suppressed_second_fails(tmp_path):
+    # the converter saw an edge that the testbench never drove
+    fake_run(tmp_path, suppressed=(0,), converter_edges=(0,))
+    assert "FAIL   epochs" in compare(tmp_path).stdout
+
+
+def test_testbench_edge_log_must_match_the_plan(tmp_path):
+    fake_run(tmp_path)
+    path = os.path.join(tmp_path, "events.log")
+    lines = open(path).read().splitlines(True)
+    open(path, "w").write("".join(line for line in lines if " pps 2 " not in line))
+    result = compare(tmp_path)
+    assert "FAIL   epochs" in result.stdout and "1PPS edges logged" in result.stdout
 
 
 def test_missing_access_fails(tmp_path):

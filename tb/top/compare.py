@@ -137,7 +137,8 @@ def check_epochs(run, frames):
     problems = top.epoch_problems(run)
     if problems:
         raise CheckFailed("; ".join(problems[:4]))
-    return "%d seconds x 4 converters on plan" % len(run.plan["edges"])
+    return "%d of %d planned seconds x 4 converters on plan" % (
+        len(top.driven_edges(run, 0)), len(run.plan["edges"]))
 
 
 def check_access(run, frames):

@@ -318,6 +318,8 @@ def write_case(case, directory):
     with open(os.path.join(directory, "plan.json"), "w") as handle:
         json.dump({"case": case.name, "edges": edges, "samples": count, "accesses": accesses,
                    "expect": case.expect, "settings": case.settings, "checks": case.checks,
-                   "skew": case.skew, "wander": case.wander},
+                   "skew": case.skew, "wander": case.wander,
+                   "tones": [[t.converter, t.frequency, t.amplitude, t.phase, t.gate_second]
+                             for t in case.tones]},
                   handle, indent=1)
     return edges, samples

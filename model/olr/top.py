@@ -623,3 +623,50 @@ def configuration_frames(settings, host_mac, host_ip, start_ps):
         chunk = [(control.OP_WRITE, address, data) for address, data in ops]
         frames.append((at_ps, frame(control.request_message(SESSION, sequence, chunk))))
     return frames
+
+
+# -----------------------------------------------------------------------------
+# Carrier switched on at an epoch
+# -----------------------------------------------------------------------------
+SUBBAND_HZ = 200e6 / 128
+STEADY_FROM = 16                 # output samples after the epoch, past every transient
+STEADY_COUNT = 32
+
+
+def gated_slots(run):
+    """Slots that carry a carrier switched on at a 1PPS: {slot: second}."""
+    if "selection" not in run.settings:
+        return {}
+    entries = selection_entries(run.settings["selection"])
+    slots = {}
+    for converter, frequency, _, _, gate in run.plan.get("tones", []):
+        if gate < 0:
+            continue
+        subband = int(round(frequency / SUBBAND_HZ))
+        for slot, entry in enumerate(entries):
+            if entry == (converter, subband):
+                slots[slot] = TIME_OF_FIRST_PPS + gate
+    return slots
+
+
+def half_amplitude_point(samples, second, per_second):
+    """Where a carrier switched on at the epoch of second crosses half its steady
+    magnitude, in output samples from sample 0 of that second, by linear
+    interpolation between the two outputs around the crossing. samples maps
+    (second, index) to (i, q). Returns None when the outputs needed are absent."""
+    def magnitude(n):
+        key = (second, n) if n >= 0 else (second - 1, per_second + n)
+        return None if key not in samples else float(np.hypot(*samples[key]))
+
+    steady = [magnitude(n) for n in range(STEADY_FROM, STEADY_FROM + STEADY_COUNT)]
+    if None in steady:
+        return None
+    half = float(np.median(steady)) / 2
+    for n in range(-STEADY_FROM, STEADY_FROM):
+        low, high = magnitude(n - 1), magnitude(n)
+        if low is None or high is None:
+            return None
+        if low < half <= high:
+            return n - 1 + (half - low) / (high - low)
+    return None
+

@@ -262,3 +262,31 @@ def test_loss_without_event_fails(tmp_path):
     run = chan_run(tmp_path, 30000)
     problems = top.chan_problems(run)
     assert problems and "no event explains" in problems[0]
+
+
+# -----------------------------------------------------------------------------
+# Half-amplitude point of a carrier switched on at an epoch
+# -----------------------------------------------------------------------------
+def switched_on(centre, per_second=100, amplitude=1000.0):
+    samples = {}
+    for n in range(-40, 60):
+        level = amplitude * min(1.0, max(0.0, 0.5 + (n - centre) / 4.0))
+        key = (1001, n) if n >= 0 else (1000, per_second + n)
+        samples[key] = (level, 0.0)
+    return samples
+
+
+def test_step_centred_on_the_epoch_is_in_sample_zero():
+    point = top.half_amplitude_point(switched_on(0.2), 1001, 100)
+    assert abs(point - 0.2) < 1e-9
+
+
+def test_step_one_sample_late_is_outside_sample_zero():
+    point = top.half_amplitude_point(switched_on(1.0), 1001, 100)
+    assert abs(point) > 0.5
+
+
+def test_step_without_its_outputs_is_not_located():
+    samples = switched_on(0.0)
+    del samples[(1001, 0)]
+    assert top.half_amplitude_point(samples, 1001, 100) is None

@@ -344,7 +344,7 @@ def check_packets(run, frames):
     if not records:
         raise CheckFailed("no recorder sample packets")
     mask, bits, shift = top.recorder_format(run)
-    expected = top.expected_instants(run)
+    expected = modelled_instants(run)
 
     seen = set()
     problems = []
@@ -410,6 +410,72 @@ def check_packets(run, frames):
                                                                             len(seen), compared)
 
 
+def modelled_instants(run):
+    """The model chain runs once per compare and is shared by the checks."""
+    if not hasattr(run, "modelled"):
+        run.modelled = top.expected_instants(run)
+    return run.modelled
+
+
+def recorded_samples(run, frames):
+    """Recorded sample instants of sample packets: {(second, index): {slot: (i, q)}}."""
+    packets = top.unit("packets", "unpack_samples")
+    per_second = top.SUBBAND_SAMPLES_PER_SECOND // int(run.settings.get("decimation", ["1"])[0])
+    near = top.TIME_OF_FIRST_PPS + int(run.plan["edges"][-1]["second"])
+    out = {}
+    for frame in classify(frames)["record"]:
+        packet = frame["packet"]
+        if packet["type"] != 1:
+            continue
+        second = packet["second"]
+        if packet["flags"] & 0x02:
+            second = top.full_second(second & 0xFF, near)
+        try:
+            instants = packets.unpack_samples(packet)
+        except ValueError as error:
+            raise CheckFailed("packet %d does not unpack: %s" % (packet["sequence"], error))
+        for offset, values in enumerate(instants):
+            position = packet["index"] + offset
+            out[(second + position // per_second, position % per_second)] = values
+    return out
+
+
+def check_half_point(run, frames):
+    """A carrier switched on at a 1PPS crosses half its steady magnitude inside the
+    output sample that the plan names (sample 0 of that second), in the model and
+    in the recording alike."""
+    slots = top.gated_slots(run)
+    mask, bits, shift = top.recorder_format(run)
+    slots = {slot: second for slot, second in slots.items() if mask >> slot & 1}
+    if not slots:
+        raise CheckFailed("no recorded slot carries a carrier switched on at a 1PPS")
+    if shift != 0 or bits != 16:
+        raise CheckFailed("the recording must be 16 bits unshifted, it is %d bits shift %d"
+                          % (bits, shift))
+    target = run.plan.get("half_amplitude_sample", 0)
+    per_second = top.SUBBAND_SAMPLES_PER_SECOND // int(run.settings.get("decimation", ["1"])[0])
+    expected = modelled_instants(run)
+    recorded = recorded_samples(run, frames)
+    problems, found = [], []
+    for slot, second in sorted(slots.items()):
+        model = {key: value[0][slot] for key, value in expected.items() if slot in value[0]}
+        rtl = {key: value[slot] for key, value in recorded.items() if slot in value}
+        for name, samples in (("model", model), ("recording", rtl)):
+            point = top.half_amplitude_point(samples, second, per_second)
+            if point is None:
+                problems.append("slot %d: the %s does not hold the outputs around second %d "
+                                "index 0" % (slot, name, second))
+            elif abs(point - target) > 0.5:
+                problems.append("slot %d: the %s crosses half amplitude at %+.3f output "
+                                "samples, outside sample %d" % (slot, name, point, target))
+            else:
+                found.append(point)
+    if problems:
+        raise CheckFailed("; ".join(problems[:4]))
+    return "%d slots, model and recording cross half amplitude at %+.3f to %+.3f " \
+        "output samples, inside sample %d" % (len(slots), min(found), max(found), target)
+
+
 CHECKS = {
     "chan": check_chan,
     "resets": check_resets,
@@ -421,6 +487,7 @@ CHECKS = {
     "ping": check_ping,
     "control": check_control,
     "packets": check_packets,
+    "half_point": check_half_point,
 }
 ALWAYS = ["setup", "simulation", "epochs", "access", "resets", "frames"]
 
@@ -432,6 +499,7 @@ ALWAYS = ["setup", "simulation", "epochs", "access", "resets", "frames"]
 # shows that its checks can fail.
 def corrupt(run):
     run.plan["edges"][-1]["sample0"][0] += 1
+    run.plan["half_amplitude_sample"] = 1
     run.plan["accesses"] += 1
     for expect in run.plan.get("expect", []):
         expect["value"] ^= expect["mask"]

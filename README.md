@@ -21,7 +21,7 @@ The test command is `make test`. `.ci/run` installs what it needs and calls it.
 
 | Command | What it does |
 |---|---|
-| `make test` | lint, model tests, constraints check, flow self-test, unit and datasheet testbenches, top-level cases, whole-design synthesis, planted-fault check, document build |
+| `make test` | lint, model tests, constraints check, flow self-test, unit and datasheet testbenches, top-level cases, whole-design synthesis and packing onto the device, planted-fault check, document build |
 | `make pnr SEED=n` | place and route of the whole design on one seed, with the timing summary and a placement picture |
 | `make full` | the runs outside CI: four seeds side by side, packing, the long top-level cases, gate-level smoke test, four-state run, coverage, clock-crossing check |
 | `make model` | the Murphi protocol models (rumur) |
@@ -73,8 +73,8 @@ Whole device
   (block-RAM record queues, bus register stages, separate synchronizers) are not yet
   measured by a finished route. The release rule of the committed seed and one of three
   others meeting every clock is not met.
-- CI does not pack a bitstream, because nextpnr writes no configuration while a clock
-  fails and no allow-fail option is used.
+- CI packs the synthesized netlist onto the device with the pin plan's constraints
+  (`make pack-check`) but writes no bitstream, which needs a routed design.
 - The units use more than the plan's budget: detector about 17,700 TRELLIS_COMB against
   11,000, decimator 54 DP16KD against 16, network about 7,000 LUT4 against 4,000 (unit
   sections of the specification).

@@ -136,6 +136,45 @@ the upper left and the lower right around its two SRAMs with the FFT between the
 capture logic is scattered over the top half away from banks 7 and 2, and the decimators
 fill the middle of the left half.
 
+## Run 8: the heap placement of run 7 routed, with congestion maps
+
+The heap placement of run 7 (seed 1, netlist of 1103a4c, 1,042 s of analytic placement
+and 821 s of parallel refinement) was loaded again with `--no-pack --no-place` and
+routed twice, by router2 with its congestion maps and by router1. Its estimates were
+chan 69.3, dsp 64.9, mem 82.5, tx 101.8, rx 143.5, ctrl 84.2 and cap 137.8 to 213.2 MHz,
+better than the static placements, but it used more wire, and neither route finished.
+
+| Router | Progress | Static placement of run 7 |
+|---|---|---|
+| router2, iteration 1 | 105,309 overused of 1,293,046 wires | 91,740 of 1,196,235 (seed 2) |
+| router2, iteration 8 | 25,299 overused | 16,624 |
+| router2, iteration 10 | 25,572 overused, rising again; stopped | 15,451 |
+| router1, 30 min | 182,764 arcs left after 304,000 iterations | 252,550 left after 91,000 |
+
+The placement had filled multiplier row 34 (52 of 52) and block RAM rows 22 and 70
+(52 of 52 each), while multiplier row 58 held 24 and block RAM rows 46 and 82 held 29
+and 28. The congestion map of the first iteration shows bright lines along multiplier
+rows 34 and 10 (top-pnr-run8-heat.png). Summed over the nets of each unit, the
+channelizers held 109,542 of the 371,089 overuse counts of that iteration, mostly on
+their multiplier nets (rotations, split products), then the decimators (60,285), the
+detector's accumulator (53,159) and the lanes (29,286). The single nets with the most
+overuse were the constant nets (1,867 and 539), the dsp reset (715), the FFT enable
+(637) and the slot position bits of the lane inputs (up to 573), which address the
+lanes' distributed-RAM tables.
+
+After eight iterations the remaining overuse lay in two spots: a 17 by 17 tile window
+around (40, 40) that held 2,599 decimator cells, and the network's control engine and
+setting FIFO around (70, 75). The decimators then held 16,448 of the 52,530 counts,
+the channelizers 6,698, the lanes 5,203 and the accumulator 4,705.
+
+The fixes of commit 3dc1627 follow from this run.
+
+| Cause | Fix |
+|---|---|
+| dsp reset (6,725 LSR loads), FFT enable (3,602 CE loads), ctrl reset (2,938) and chan reset (1,576) on general routing, each behind a LUT inverter | each leaves its flip-flop through a DCCA onto one of the four free primary clock nets; active-low resets reach the slice LSR through its inverter (LSRMUX = INV) instead of a LUT |
+| multiplier row 34 and block RAM row 22 full | floorplan (flow/floorplan.py): each channelizer and its converter's capture logic in a quarter of the upper half, beside its pins, with 20 of the 24 to 28 multipliers and block RAMs of that quarter's rows; the other 38 multipliers in row 58 |
+| decimators packed in the middle of the die | floorplan set B also keeps the decimators in the lower half |
+
 ## Next
 
 The next runs need the critical paths that only a finished route gives, so the first

@@ -30,6 +30,10 @@ sim-decimator: $(DECIMATOR_SIM)
 	$(DECIMATOR_RUN) --decimation 2    --frames 300   --work $(DECIMATOR_BUILD)/d2
 	$(DECIMATOR_RUN) --decimation 4    --frames 600   --work $(DECIMATOR_BUILD)/d4
 	$(DECIMATOR_RUN) --decimation 10   --frames 900   --work $(DECIMATOR_BUILD)/d10
+	$(DECIMATOR_RUN) --decimation 4    --frames 600   --invalid-frames 40 \
+	    --work $(DECIMATOR_BUILD)/d4_invalid
+	$(DECIMATOR_RUN) --decimation 10   --frames 900   --invalid-frames 40 \
+	    --work $(DECIMATOR_BUILD)/d10_invalid
 	$(DECIMATOR_RUN) --decimation 2500 --frames 36000 --work $(DECIMATOR_BUILD)/d2500
 	$(DECIMATOR_RUN) --decimation 10   --frames 5600  --switch 4 --work $(DECIMATOR_BUILD)/switch
 	$(DECIMATOR_RUN) --decimation 2    --frames 5300  --switch 1 --work $(DECIMATOR_BUILD)/switch2

@@ -27,8 +27,9 @@ Input words
 A lane accepts one word per cycle on ``mix[n].stb``. Every frame must bring lane
 positions 0 to 31 in order, position 0 with ``first`` set, and consecutive frame numbers
 within a second. Frame 0 is the epoch. The ``valid``, ``tag``, ``second`` and ``frame``
-fields are used as defined in the shared package. There is no ready signal, and words
-that arrive while the lane is out of sync are dropped.
+fields are used as defined in the shared package. The I and Q data of a word whose
+``valid`` flag is clear are taken as zero, so they never reach an output. There is no
+ready signal, and words that arrive while the lane is out of sync are dropped.
 
 Output words
 ------------
@@ -48,8 +49,8 @@ i, q      18-bit samples, unity gain in the passband
 ========  =========================================================
 
 At each output instant the 32 slots of a lane are delivered in position order. At D = 1
-the words follow the input one for one. The data of a word whose valid flag is clear is
-not specified.
+the words follow the input one for one, and a word whose input was invalid carries zero
+data. At other D the data of a word whose valid flag is clear is not specified.
 
 Registers
 ---------

@@ -149,6 +149,15 @@ each input are passed through.
 The span counts four input samples more than the CIC span at D ≥ 4 (the pipeline delay),
 which makes the flag conservative by four input samples.
 
+The I and Q data of an invalid input word are replaced by zero when the word is
+registered, in every mode. The CIC integrators are pruned, so every stage truncates the
+running sum of the stage before it, and that truncation depends on every input since the
+slot was primed, not only on the inputs in the span. The data of an invalid word is not
+specified at the input, and without the zeroing it would change later valid outputs by
+one LSB long after the span has passed. With it, a valid output depends only on the valid
+inputs since the slot was primed, and the model gives it bit for bit. In bypass an invalid
+word leaves with zero data.
+
 Configuration changes, sync and reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -197,7 +206,7 @@ fabric before any logic.
 Stage  Work
 =====  ======================================================================
 0      input word and its frame compares registered
-1      frame state updated
+1      frame state updated, data of an invalid word zeroed
 2      labels, priming, row read address
 3      block RAM read (a row of an unprimed slot reads as zero)
 4      row registered in fabric, span counters, two-tap pre-add, input shift,
@@ -296,6 +305,13 @@ The following was run on the committed sources:
   address are refused. Two more runs write a new D 100 frames before the second epoch
   (10 to 4, and 2 to 1) and compare across the change. A copy of the D = 10 run with one
   expected sample changed is required to fail, and does.
+* The model is given zero for the data of every invalid word while the unit gets the
+  stimulus as it is, so any trace of invalid data in a valid output is a mismatch. Two
+  runs at D = 4 (600 frames) and D = 10 (900 frames) make the first 40 frames of every
+  slot invalid, with random full-scale data. Before the zeroing of invalid words both
+  failed, with valid words one LSB off the model in I or Q (the first at D = 4 was
+  lane 0 position 0, index 16, Q -804 against -805). Both pass now (8,050 and 4,584
+  valid words).
 * Two runs reset the dsp domain alone at frame 1,250 of 2,500, in mid-traffic, for 20
   cycles, with a write of D = 2 presented in the reset. One runs at D = 10 throughout. In
   the other D = 4 is in force and D = 10 is written at frame 1,000, so it is still pending

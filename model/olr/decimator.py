@@ -372,7 +372,10 @@ class Lane:
             return None
         s = setting(self.active)
         position = word["position"]
-        sample = (word["i"], word["q"])
+        # Pruning leaves every input in the low bits of the integrators for
+        # good, so an invalid word enters as zero to keep its data out of
+        # later valid outputs.
+        sample = (word["i"], word["q"]) if word["valid"] else (0, 0)
         second = word["second"]
         label = ((second + self.seconds) % (1 << SECOND_TAG_BITS), self.index)
 

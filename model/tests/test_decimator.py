@@ -156,6 +156,21 @@ def test_invalid_input_spreads_over_the_span(d):
         assert o["valid"] == int(not touched)
 
 
+@pytest.mark.parametrize("d", [1, 2, 4, 10])
+def test_invalid_data_never_reaches_an_output(d):
+    rng = np.random.default_rng(d)
+    frames = 60 * d + 400
+    valid = [f >= 40 for f in range(frames)]
+    samples = [tuple(int(v) for v in rng.integers(-131072, 131072, 2)) for _ in range(frames)]
+    garbage = [x if ok else tuple(int(v) for v in rng.integers(-131072, 131072, 2))
+               for x, ok in zip(samples, valid)]
+    zeroed = [x if ok else (0, 0) for x, ok in zip(samples, valid)]
+    first = dec.run_lane(words(garbage, valid=valid), FRAMES, 0, d)
+    second = dec.run_lane(words(zeroed, valid=valid), FRAMES, 0, d)
+    assert sum(o["valid"] for o in first) > 100
+    assert first == second
+
+
 def test_tag_changes_once_the_span_is_new():
     d = 4
     s = dec.setting(d)

@@ -182,7 +182,10 @@ module decimator_lane
   logic [LANE_SLOTS-1:0] primed;
   stage_t s1, s2, s3, s4, s5, s6, s7, s8, s9;
 
-  // The frame state for word0 settles in the same edge that loads s1
+  // The frame state for word0 settles in the same edge that loads s1.
+  // An invalid word enters as zero. The pruned CIC integrators keep every
+  // input in their low bits for good, so its data would otherwise reach
+  // later valid outputs.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       s1 <= '0;
@@ -193,8 +196,8 @@ module decimator_lane
       s1.position <= word0.position;
       s1.tag      <= word0.tag;
       s1.second   <= word0.second;
-      s1.i        <= word0.i;
-      s1.q        <= word0.q;
+      s1.i        <= word0.valid ? word0.i : '0;
+      s1.q        <= word0.valid ? word0.q : '0;
     end
 
   always_ff @(posedge clk or negedge rst_n)

@@ -28,7 +28,7 @@ def pack(word):
     return "%020x" % value
 
 
-def lane_words(lane, frames, second, rng, invalid, tag_change):
+def lane_words(lane, frames, second, rng, invalid, tag_change, invalid_frames):
     words = []
     t = np.arange(frames)
     for position in range(32):
@@ -44,14 +44,15 @@ def lane_words(lane, frames, second, rng, invalid, tag_change):
     for frame in range(frames):
         for position in range(32):
             slot = 2 * position + lane
-            valid = 0 if (slot, frame) in invalid else 1
+            valid = 0 if (slot, frame) in invalid or frame < invalid_frames else 1
             tag = 1 if (slot == tag_change[0] and frame >= tag_change[1]) else 0
+            i, q = int(words[position][0][frame]), int(words[position][1][frame])
+            if frame < invalid_frames:
+                i, q = (int(v) for v in rng.integers(-131072, 131072, 2))
             stream.append(dict(stb=1, valid=valid, first=int(position == 0),
                                position=position,
                                second=(second + frame // FRAMES_PER_SECOND) % 256,
-                               frame=frame % FRAMES_PER_SECOND, tag=tag,
-                               i=int(words[position][0][frame]),
-                               q=int(words[position][1][frame])))
+                               frame=frame % FRAMES_PER_SECOND, tag=tag, i=i, q=q))
     return stream
 
 
@@ -67,6 +68,8 @@ def main():
                         help="frame before which the --switch factor is written")
     parser.add_argument("--reset", type=int, default=None,
                         help="dsp reset before this frame, with a write of D = 2 held in it")
+    parser.add_argument("--invalid-frames", type=int, default=0,
+                        help="leading frames in which every word is invalid and random")
     parser.add_argument("--corrupt", action="store_true",
                         help="flip one expected sample, to see the check fail")
     parser.add_argument("--collide", action="store_true",
@@ -80,7 +83,8 @@ def main():
     span = decimator.setting(d).span
     invalid = {(10, span + 3 * d), (11, span + 3 * d + 1), (40, 2)}
     tag_change = (20, span + 2 * d)
-    lanes = [lane_words(n, args.frames, 7, rng, invalid, tag_change) for n in range(2)]
+    lanes = [lane_words(n, args.frames, 7, rng, invalid, tag_change, args.invalid_frames)
+             for n in range(2)]
 
     stimulus = os.path.join(args.work, "stimulus.txt")
     with open(stimulus, "w") as out:
@@ -173,7 +177,11 @@ def main():
         lane = decimator.Lane(FRAMES_PER_SECOND, CHANNELIZER_DELAY, d)
         expect = []
         prefix = None
+        # The model is given zero for the data of every invalid word, so any
+        # trace of that data in a valid output is a mismatch
         for k, word in enumerate(lanes[n]):
+            if not word["valid"]:
+                word = dict(word, i=0, q=0)
             if args.switch is not None and k == 32 * args.switch_frame:
                 lane.set_decimation(args.switch)
             if args.reset is not None and k == 32 * args.reset:

@@ -93,7 +93,8 @@ Address      Mode  Content
                    being written, when an arm is pending or no epoch has been
                    seen.
 0x002        R     Second at which the active table took effect
-0x003        W     Cancel a pending arm before its decision point, else refused
+0x003        W     Cancel the pending arm. Refused when no arm is pending
+                   or its decision point has passed.
 0x004        R     Lane words lost at a full lane FIFO (saturating)
 0x005        R     Frames dropped for a skipped subband index (saturating)
 0x006        R     Current data second

@@ -72,6 +72,11 @@ Host writes to the next bank are refused while an arm is pending. A pending
 arm whose second has passed at the decision point is dropped and flagged
 ``missed``.
 
+A cancel clears a pending arm before its decision point. It is refused when no
+arm is pending, which includes an arm that has already switched or been missed,
+and when the switch is decided. A cancel that is answered without error
+therefore always means that the next table will not be taken.
+
 Dechirp lane
 ~~~~~~~~~~~~
 
@@ -348,15 +353,22 @@ config_resets    chan, dsp and ctrl reset alone in mid-traffic after the host   
 arm_limit        Predict arm at ctrl cycle 4,951 (limit 4,952) accepted and     pass
                  taken at the next second. 448 table writes while armed are
                  refused, and the switch uses the table as armed. 49,280
-                 samples and 221 records equal the model.
-model            12 pytest tests: NCO error, mixer saturation, epoch phase      pass
-                 error, pack formats, switch and update rules, arm windows.
+                 samples and 220 records equal the model.
+cancel           Selection cancel before its decision point accepted, second    pass
+                 4 keeps the table in force (STATUS 0x18 after it). Cancels
+                 with no arm pending (after a switch, after the accepted
+                 cancel) and at the decision point are refused. 65,280
+                 samples and 74 records equal the model.
+model            13 pytest tests: NCO error, mixer saturation, epoch phase      pass
+                 error, pack formats, switch and update rules, arm windows,
+                 cancel rule.
 ===============  =============================================================  ======
 
 The config_resets case failed on the previous unit, in which the bank in force, the
 selection arm, BLOCK_FRAMES and the effect second were reset: all three reads differed,
 second 5 ran on the other table and updates applied on blocks of one frame (14,581
-failures). Each check was seen to fail on a bad input: one mix value changed by one LSB,
+failures). The cancel case failed on the previous selector, which answered the three
+cancels with no arm pending without error. Each check was seen to fail on a bad input: one mix value changed by one LSB,
 one predict record removed from the arm race output, and a lane control that
 decided the flip after the decision point (switches up to 45 cycles late).
 The details are in ``runs/lanes-checks.md``.

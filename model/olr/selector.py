@@ -65,6 +65,13 @@ class Selector:
         self.arm_second = second
         return True
 
+    def cancel(self):
+        """Cancel the pending arm; refused with none pending or its switch decided."""
+        if not self.armed or self.pending_switch is not None:
+            return False
+        self.armed = False
+        return True
+
     def changed_mask(self):
         mask = 0
         for slot in range(SLOTS):

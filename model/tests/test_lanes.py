@@ -161,6 +161,18 @@ def test_selector_arm_window():
     assert not model.arm(6, 3, 0)      # one arm at a time
 
 
+def test_selector_cancel_needs_an_undecided_arm():
+    model = selector.Selector(32_000)
+    assert not model.cancel()
+    assert model.arm(5, 3, 0)
+    assert model.cancel()
+    assert not model.cancel()
+    assert model.arm(5, 3, 10)
+    model.decide(4)
+    assert not model.cancel()
+    assert model.armed
+
+
 def test_scheduler_arm_window():
     model = scheduler.Scheduler(32_000)
     limit = model.deadline - scheduler.STAGE_BUDGET_CYCLES

@@ -143,7 +143,7 @@ module lane_selector
   assign arm_request    = request.stb && request.write && request.address[11:0] == 12'h001;
   assign arm_accept     = arm_request && !armed && second_known && !arm_late;
   assign disarm_request = request.stb && request.write && request.address[11:0] == 12'h003;
-  assign disarm_accept  = disarm_request && !decided;
+  assign disarm_accept  = disarm_request && armed && !decided;
   assign decide_point   = start_frame && sub[0].frame == LAST_FRAME;
 
   logic [1:0]            read_bank;

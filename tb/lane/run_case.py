@@ -86,6 +86,8 @@ def expand(case_path):
                 cmd(2, CHAN_BLOCK | NEXT_TABLE | slot, 0, table[slot])
         elif action == "select_arm":
             cmd(2, CHAN_BLOCK | 0x001, 0, int(args[0]))
+        elif action == "select_cancel":
+            cmd(2, CHAN_BLOCK | 0x003, 0, 0)
         elif action == "predicts":
             table = [random_predict(rng) for _ in range(64)]
             plan["predict_tables"].append(table)
@@ -183,6 +185,10 @@ def check(case_path, out_dir, samples):
                 # the model sees the frame that was being written at the access
                 ok = model_selector.arm(data, second, frame)
                 pending_table = None
+            elif local == 0x003:
+                # the switch is decided from the last frame of the second before it
+                decided = (second, frame) >= (model_selector.arm_second - 1, frames - 1)
+                ok = not decided and model_selector.cancel()
             else:
                 ok = True
             if ok != (error == 0):
@@ -249,12 +255,13 @@ def check(case_path, out_dir, samples):
     def excluded(second, frame):
         return any(start <= (second, frame) < stop for start, stop in windows)
 
-    # Replay the selection arms in stream order
+    # Replay the accepted selection arms and cancels in stream order
     select_arms = []
     for event in events:
-        if event[0] == "W" and event[1] == "chan" and int(event[2]) & 0xFFF == 0x001 \
+        if event[0] == "W" and event[1] == "chan" and int(event[2]) & 0xFFF in (0x001, 0x003) \
                 and int(event[4]) == 0:
-            select_arms.append((int(event[5]), int(event[6]), int(event[3])))
+            arm_second = int(event[3]) if int(event[2]) & 0xFFF == 0x001 else None
+            select_arms.append((int(event[5]), int(event[6]), arm_second))
     select_writes = [(int(e[5]), int(e[6]), int(e[2]) & 0xFFF, int(e[3])) for e in events
                      if e[0] == "W" and e[1] == "chan" and NEXT_TABLE <= int(e[2]) & 0xFFF < NEXT_TABLE + 64
                      and int(e[4]) == 0]
@@ -285,8 +292,9 @@ def check(case_path, out_dir, samples):
                 model_selector.tables[1 - model_selector.active][local - NEXT_TABLE] = data
             while select_arms and select_arms[0][:2] <= (second, frame):
                 _, _, arm_second = select_arms.pop(0)
-                model_selector.armed = True
-                model_selector.arm_second = arm_second
+                model_selector.armed = arm_second is not None
+                if arm_second is not None:
+                    model_selector.arm_second = arm_second
             if frame == frames - 1 and model_selector.armed \
                     and model_selector.arm_second == second + 1:
                 mask = model_selector.changed_mask()

@@ -241,16 +241,17 @@ leaves eleven cycles after its last engine cycle.
 Resources
 ~~~~~~~~~
 
-The out-of-context synthesis of decimator_unit (two lanes, ``make ooc-decimator``, run 5
-of the run record for the decimator timing) gave the figures below against the per-lane
+The out-of-context synthesis of decimator_unit (two lanes, ``make ooc-decimator`` on the
+sources that zero invalid input data) gave the figures below against the per-lane
 budget. LUT4 is the Yosys count of logic LUTs. The second line adds two LUT4 for every
-carry cell and LUT RAM cell.
+carry cell and LUT RAM cell. The zeroing of invalid input data added 29 LUT4 per lane
+to the 2,654 of run 6 of the run record for the decimator timing.
 
 ===========================  ========  ======
 Resource                     Per lane  Budget
 ===========================  ========  ======
-LUT4                         2,635     2,500
-LUT4 with carry and LUT RAM  4,155
+LUT4                         2,683     2,500
+LUT4 with carry and LUT RAM  4,183
 DP16KD                       27        8
 MULT18X18D                   5         5
 ===========================  ========  ======
@@ -295,8 +296,10 @@ The following was run on the committed sources:
   centre equal to the labelling delay for every D, the package file equal to its
   generator, the bit-exact lane against the floating-point reference at D = 2, 4, 10 and
   50 (within 3 LSB), a carrier switched on at the epoch at D = 1, 2, 4, 10 and 2,500
-  (half amplitude inside output sample 0), and the spread of the valid flag and of a tag
-  change over the span.
+  (half amplitude inside output sample 0), the spread of the valid flag and of a tag
+  change over the span, and at D = 1, 2, 4 and 10 that the outputs stay the same when
+  the data of 40 leading invalid frames is changed (this test fails on the previous
+  model at every one of the four D).
 * ``make sim-decimator``: the Verilator testbench drives both lanes with tones and noise
   in all 64 slots, two invalid samples and a tag change, and compares every output word
   with the model (all label fields, and I and Q of every valid word) at D = 1, 2, 4, 10
@@ -312,6 +315,14 @@ The following was run on the committed sources:
   failed, with valid words one LSB off the model in I or Q (the first at D = 4 was
   lane 0 position 0, index 16, Q -804 against -805). Both pass now (8,050 and 4,584
   valid words).
+* The top-level directed cases cover_decimation_4 and cover_decimation_10 (outside CI)
+  record 24 slots at 8 bits. Before the zeroing they found 29 and 9 problems, recorded
+  samples one LSB off the model (second 1001 index 6 slot 22 at D = 4 recorded (1, 0)
+  against (0, 0)). After it cover_decimation_4 passes with 20,664 slot samples equal to
+  the model, and in cover_decimation_10 all 8,064 recorded slot samples equal the
+  model. cover_decimation_10 still fails its packets check, because the check requires
+  the instants of the last sample packet, which fills only at the end of the run at
+  D = 10. cover_decimation_2 passes (41,328 slot samples).
 * Two runs reset the dsp domain alone at frame 1,250 of 2,500, in mid-traffic, for 20
   cycles, with a write of D = 2 presented in the reset. One runs at D = 10 throughout. In
   the other D = 4 is in force and D = 10 is written at frame 1,000, so it is still pending
@@ -341,16 +352,27 @@ and the gate-level netlist.
 Known issues
 ~~~~~~~~~~~~
 
-* The out-of-context run meets 100 MHz at seeds 1, 2 and 3 (113.29, 119.98 and
-  121.45 MHz, run 6 of the run record for the decimator timing). The spread between
-  seeds is wide. In run 5, on nearly the same sources, seed 3 reached only 100.50 MHz
-  and seed 2 did not finish routing, so the margin depends on placement and is not
-  assured in the full image.
+* The out-of-context run meets 100 MHz at seeds 1 and 2 (122.35 and 117.37 MHz,
+  ``make ooc-decimator`` on the sources that zero invalid input data; seed 3 not run).
+  Run 6 of the run record for the decimator timing gave 113.29, 119.98 and 121.45 MHz
+  at seeds 1 to 3. The spread between seeds is wide. In run 5, on nearly the same
+  sources, seed 3 reached only 100.50 MHz and seed 2 did not finish routing, and in the
+  latest run the router of seed 2 needed about a quarter of an hour for its last few
+  hundred overused wires, so the margin depends on placement and is not assured in the
+  full image.
+* The top-level case cover_decimation_10 fails its packets check on the instants of the
+  unfilled last packet, although every recorded sample equals the model (the section on
+  verification). The check's allowance for samples still in flight is shorter than one
+  packet at D = 10.
 * LUT4 and DP16KD use exceed the per-lane budget (the section on resources). The lower-traffic
   organisation of the section on resources is not built.
 * The engine at D = 2 has no spare cycle. A bubble would grow the job queue. The lane
   counts overflows but has no test that drives the queue near full.
-* The data of invalid output words is not specified and not compared.
+* The data of invalid output words is not specified at D ≥ 2 and not compared.
+* A valid CIC output depends in its low bits on every valid input since the slot was
+  primed, not only on its span, because of the integrator pruning. The model gives the
+  same value, but a slot primed later would give a slightly different one for the same
+  span.
 * CHANNELIZER_DELAY defaults to 0 until the channelizer publishes its delay in frames, and
   the top level must pass it.
 * The lane assumes every position once per frame in order. A repeated or missing position

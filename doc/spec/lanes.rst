@@ -368,7 +368,9 @@ The config_resets case failed on the previous unit, in which the bank in force, 
 selection arm, BLOCK_FRAMES and the effect second were reset: all three reads differed,
 second 5 ran on the other table and updates applied on blocks of one frame (14,581
 failures). The cancel case failed on the previous selector, which answered the three
-cancels with no arm pending without error. Each check was seen to fail on a bad input: one mix value changed by one LSB,
+cancels with no arm pending without error. The top-level directed case
+cover_registers (outside CI), which expects such a cancel to be refused, passes on the
+new selector. Each check was seen to fail on a bad input: one mix value changed by one LSB,
 one predict record removed from the arm race output, and a lane control that
 decided the flip after the decision point (switches up to 45 cycles late).
 The details are in ``runs/lanes-checks.md``.

@@ -139,7 +139,10 @@ through a two-stage AND-OR mux that a one-hot token steps through, two cycles ah
 use. Pops are registered, so each lands in the cycle that loads its word, and payload
 words are registered per source before use. The end of the data and of the pad are
 found by down-counters with registered last-byte flags. The bytes on the wire are
-unchanged. The record, report and control FIFOs read their block RAM through a
+unchanged. The CRC steps on the byte register one cycle after the sequencer sets it,
+and every byte passes one more register before the ODDRX1F cells, so the FCS still
+follows the last data or pad byte directly and the output lags the sequencer by one
+cycle. The record, report and control FIFOs read their block RAM through a
 further register into a four-word queue (OUTPUT_REG), and mac_tx pops one word every
 four cycles, so the queue never runs dry once a frame has started. The pops go to the
 FIFOs straight from their flops.
@@ -364,9 +367,10 @@ Known weaknesses
   of each other and in position order.
 - The RGMII interface timing budget (PHY delays, board skew) is not yet written.
 - Out of context the unit meets rx, ctrl and dsp on seeds 1 and 2 but misses tx at
-  129 and 134 MHz against 166 MHz (runs/net-ooc.md, fifth run). The limit is the
-  read side of cdc_fifo with OUTPUT_REG, whose fetch depends on the pop of the same
-  cycle and runs through the pointer increment into the stored compare.
+  150.4 and 160.0 MHz against 166 MHz (runs/net-ooc.md, seventh run). The limit is
+  the read of the record FIFO's block RAM into its first fabric register. nextpnr
+  times the DP16KD clock to output at 5.05 ns without the RAM's output register,
+  which an inferred DP16KD never uses, so 0.97 ns are left for the route.
 - The unit is about 7,000 LUT4 against the plan's 4,000.
 - The transmit ready flags and the receive room flag lag their FIFO levels by two
   cycles. The margins that make this safe (16 cycles before IDLE, eight before a start

@@ -70,13 +70,15 @@ module cdc_fifo #(
 
   // Full and the level are registered from the synchronized read pointer, one cycle
   // late, which keeps them off the writer's path and only ever overstates the fill.
-  logic       full;
+  logic       full, write_accept;
   // The Gray code of the next pointer is held ahead, so no carry chain lies in front
-  // of the full compare.
-  logic [A:0] write_gray_next, write_gray_ahead, read_bin_at_write;
+  // of the full compare. Both candidates are compared and the write picks one, which
+  // leaves a single LUT level behind the writer's enable.
+  logic [A:0] write_gray_ahead, read_bin_at_write, full_gray;
 
-  assign write_gray_next = (write_en && write_ready) ? write_gray_ahead : write_gray;
+  assign write_accept    = write_en && write_ready;
   assign write_ready     = write_side_rst_n && !full;
+  assign full_gray       = {~read_gray_at_write[A:A-1], read_gray_at_write[A-2:0]};
   assign write_level     = write_bin - read_bin_at_write;
 
   always_ff @(posedge write_clk or negedge write_side_rst_n)
@@ -87,12 +89,12 @@ module cdc_fifo #(
       full              <= 1'b0;
       read_bin_at_write <= '0;
     end else begin
-      if (write_en && write_ready) begin
+      if (write_accept) begin
         write_bin        <= write_bin + 1'b1;
-        write_gray       <= write_gray_next;
+        write_gray       <= write_gray_ahead;
         write_gray_ahead <= to_gray(write_bin + (A + 1)'(2));
       end
-      full              <= write_gray_next == {~read_gray_at_write[A:A-1], read_gray_at_write[A-2:0]};
+      full              <= write_accept ? write_gray_ahead == full_gray : write_gray == full_gray;
       read_bin_at_write <= from_gray(read_gray_at_write);
     end
 
@@ -112,10 +114,9 @@ module cdc_fifo #(
 
   // Stored and the level are registered from the synchronized write pointer, one cycle
   // late, which keeps them off the reader's path and only ever understates the fill.
+  // Stored compares both candidate pointers and the fetch picks one, as on the write side.
   logic       stored, fetch;
-  logic [A:0] read_gray_next, read_gray_ahead, write_bin_at_read;
-
-  assign read_gray_next = fetch ? read_gray_ahead : read_gray;
+  logic [A:0] read_gray_ahead, write_bin_at_read;
 
   always_ff @(posedge read_clk or negedge read_side_rst_n)
     if (!read_side_rst_n) begin
@@ -127,10 +128,10 @@ module cdc_fifo #(
     end else begin
       if (fetch) begin
         read_bin        <= read_bin + 1'b1;
-        read_gray       <= read_gray_next;
+        read_gray       <= read_gray_ahead;
         read_gray_ahead <= to_gray(read_bin + (A + 1)'(2));
       end
-      stored            <= read_gray_next != write_gray_at_read;
+      stored            <= fetch ? read_gray_ahead != write_gray_at_read : read_gray != write_gray_at_read;
       write_bin_at_read <= from_gray(write_gray_at_read);
     end
 

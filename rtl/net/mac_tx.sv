@@ -294,7 +294,6 @@ module mac_tx
       pad_bytes             <= '0;
       short_frame           <= 1'b0;
       count                 <= '0;
-      crc                   <= '1;
       tx_byte               <= '0;
       tx_en                 <= 1'b0;
       underrun              <= 1'b0;
@@ -456,14 +455,12 @@ module mac_tx
           if (count == 4'd7) begin
             state <= DATA;
             lane  <= 2'd2;
-            crc   <= '1;
           end
         end
 
         DATA: begin
           tx_en     <= 1'b1;
           tx_byte   <= current[31:24];
-          crc       <= crc_step(crc, current[31:24]);
           lane      <= lane + 1'b1;
           data_left <= data_left - 1'b1;
           data_last <= data_left == 11'd2;
@@ -478,17 +475,14 @@ module mac_tx
         PAD: begin
           tx_en     <= 1'b1;
           tx_byte   <= 8'h00;
-          crc       <= crc_step(crc, 8'h00);
           data_left <= data_left - 1'b1;
           data_last <= data_left == 11'd2;
           if (data_last) state <= FCS;
         end
 
-        // An underrun corrupts the check sequence, so the host drops the frame
+        // The output stage puts the check sequence in place of tx_byte
         FCS: begin
           tx_en   <= 1'b1;
-          tx_byte <= ~crc[7:0] ^ {8{underrun}};
-          crc     <= {8'h0, crc[31:8]};
           count   <= count + 1'b1;
           if (count == 4'd3) begin
             count     <= '0;
@@ -516,6 +510,38 @@ module mac_tx
     end
 
   // --------------------------------------------------------------------------
+  // Check sequence and output stage
+  // --------------------------------------------------------------------------
+  // The CRC steps on tx_byte, a cycle after the sequencer, and every byte passes
+  // one more register, so the check sequence still follows the last byte. This
+  // keeps current, which is wide and spread out, off the CRC's inputs.
+  logic       crc_take, crc_clear, fcs_send;
+  logic [7:0] out_byte;
+  logic       out_en;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      crc_take  <= 1'b0;
+      crc_clear <= 1'b0;
+      fcs_send  <= 1'b0;
+      crc       <= '1;
+      out_byte  <= '0;
+      out_en    <= 1'b0;
+    end else begin
+      crc_take  <= state == DATA || state == PAD;
+      crc_clear <= state == PREAMBLE;
+      fcs_send  <= state == FCS;
+
+      if (crc_clear)     crc <= '1;
+      else if (crc_take) crc <= crc_step(crc, tx_byte);
+      else if (fcs_send) crc <= {8'h0, crc[31:8]};
+
+      // An underrun corrupts the check sequence, so the host drops the frame
+      out_byte <= fcs_send ? ~crc[7:0] ^ {8{underrun}} : tx_byte;
+      out_en   <= tx_en;
+    end
+
+  // --------------------------------------------------------------------------
   // Status scan to ctrl
   // --------------------------------------------------------------------------
   logic [1:0] status_index;
@@ -539,13 +565,13 @@ module mac_tx
   // --------------------------------------------------------------------------
   if (IO_CELLS) begin : g_ddr
     for (genvar k = 0; k < 4; k++) begin : g_txd
-      ODDRX1F data_ddr (.SCLK (clk), .RST (1'b0), .D0 (tx_byte[k]), .D1 (tx_byte[k+4]), .Q (rgmii_txd[k]));
+      ODDRX1F data_ddr (.SCLK (clk), .RST (1'b0), .D0 (out_byte[k]), .D1 (out_byte[k+4]), .Q (rgmii_txd[k]));
     end
-    ODDRX1F ctl_ddr   (.SCLK (clk),   .RST (1'b0), .D0 (tx_en), .D1 (tx_en), .Q (rgmii_tx_ctl));
+    ODDRX1F ctl_ddr   (.SCLK (clk),   .RST (1'b0), .D0 (out_en), .D1 (out_en), .Q (rgmii_tx_ctl));
     ODDRX1F clock_ddr (.SCLK (clk90), .RST (1'b0), .D0 (1'b1),  .D1 (1'b0),  .Q (rgmii_txc));
   end else begin : g_fabric
     // Out-of-context timing only: one flop per pin stands for the DDR cell
-    always_ff @(posedge clk)   {rgmii_tx_ctl, rgmii_txd} <= {tx_en, tx_byte[3:0] ^ tx_byte[7:4]};
+    always_ff @(posedge clk)   {rgmii_tx_ctl, rgmii_txd} <= {out_en, out_byte[3:0] ^ out_byte[7:4]};
     always_ff @(posedge clk90) rgmii_txc <= ~rgmii_txc;
   end
 

@@ -200,3 +200,64 @@ FIFO 12), 8 DP16KD. The baseline had 6,986 LUT4 and 188 TRELLIS_DPR16X4.
 Not done: tx at 166 MHz, which needs the cdc_fifo change; the EBR-to-fabric register
 path of OUTPUT_REG was not among the reported critical paths and its slack was not
 read; hold results, seeds 3 and 4.
+
+# Sixth run: the committed unit on the current FIFO
+
+The dual-clock FIFO took the changes of the diagnostic run above (fetch without the
+pop of the same cycle, Gray code of the next pointer held in a register on both
+sides) after the fifth run. `make BUILD=build/ooc ooc-net` on 3dc1627, seeds 1 and 2,
+gave tx 149.0 and 145.5 MHz, so tx still missed, by a different path on each seed:
+
+    seed 1: transmitter.current[24] -> six LUTs (CRC byte step and state mux) -> crc,
+            6.71 ns, 5.00 ns of it routing (1.99 ns from current across the unit)
+    seed 2: transmitter pop flop -> record_fifo.fetch -> read_gray_next mux
+            -> 11-bit compare -> stored, 6.87 ns, seven LUTs
+
+The CRC stepped on `current`, the 32-bit word register that also feeds the header and
+payload muxes and lies far from the CRC. The FIFO path is the one left open by the
+diagnostic run, where the stored compare sat behind the fetch mux.
+
+# Seventh run: CRC on the byte register, stored and full compared in parallel
+
+mac_tx now steps the CRC on `tx_byte` one cycle after the sequencer sets it, and
+every byte passes one more register (`out_byte`, `out_en`) before the output cells,
+where the FCS bytes take the place of `tx_byte`. The FCS still follows the last byte
+directly and the output is one cycle later. In cdc_fifo both candidate pointers are
+compared with the synchronized pointer and the fetch (read side) or the accepted
+write (write side) picks the result, which leaves one LUT level behind the enable.
+The function is unchanged: `make BUILD=build/ooc test-net` passes all 15 cases, whose
+host model checks the FCS of every frame, and `make BUILD=build/ooc test-common`
+passes its six cases and fails the shifted expectation as it must.
+
+| Clock     | Target  | Fifth run, seeds 1 / 2 | Sixth run, seeds 1 / 2 | Seventh run, seeds 1 / 2 | Result |
+|-----------|---------|------------------------|------------------------|--------------------------|--------|
+| tx_clk    | 166 MHz | 129.1 / 133.8 MHz      | 149.0 / 145.5 MHz      | 150.4 / 160.0 MHz        | missed |
+| rx_clk    | 166 MHz | 167.3 / 167.2 MHz      | 178.1 / 173.8 MHz      | 193.7 / 199.8 MHz        | met    |
+| ctrl_clk  | 67 MHz  | 90.2 / 94.9 MHz        | 92.0 / 91.0 MHz        | 86.6 / 90.3 MHz          | met    |
+| dsp_clk   | 100 MHz | 105.4 / 105.7 MHz      | 107.6 / 101.5 MHz      | 102.2 / 106.3 MHz        | met    |
+
+Figures are from tb/net/ooc_summary.py on the report JSON of each run
+(`make BUILD=build/ooc ooc-net` for the sixth run, `make BUILD=build/ooc/a1 ooc-net`
+on the changed files for the seventh). Both seeds now stop on the same path, with no logic
+in it:
+
+    ERROR: Max frequency for clock   'tx_clk': 160.00 MHz (FAIL at 166.00 MHz)
+    clk-to-q  5.05  5.05 Source record_fifo.memory.0.1.DOB5
+    routing   1.20  6.25 Net record_fifo.g_block_registered.ram_word[23] (53,46) -> (63,48)
+
+nextpnr times the DP16KD clock to output at 5.05 ns without the RAM's output register,
+and Yosys maps an inferred block RAM with REGMODE NOREG only. That leaves 0.97 ns of
+route to the first fabric register at 166 MHz, which seed 1 misses by 0.63 ns and
+seed 2 by 0.23 ns. No change of the RTL around an inferred RAM shortens this path,
+because it already holds nothing but the route. The target needs the RAM's own
+output register, that is a DP16KD instantiated with REGMODE OUTREG in the OUTPUT_REG
+build of the FIFO or a synthesis step that moves the following register into the
+RAM, and both depart from the rule that block RAM is inferred. tx stays listed as
+missed, best 160.0 MHz.
+
+Resources (seventh run): 7,099 LUT4, 919 CCU2C, 5,666 TRELLIS_FF, 224
+TRELLIS_DPR16X4, 8 DP16KD, against 7,176 LUT4 and 5,654 TRELLIS_FF in the sixth run.
+
+Not done: seeds 3 and 4, hold figures (not read), and a run in which the synthesis
+keeps the reset synchronizers apart (`--keep-hierarchy`, as the whole-design
+synthesis does). The out-of-context synthesis of the unit reads the design flat.

@@ -168,23 +168,41 @@ figures-detector:
 # ----------------------------------------------------------------------------
 # Out-of-context timing: SRAM controller with pads at 177 MHz, FFT at 100 MHz
 # ----------------------------------------------------------------------------
-DET_SEED     ?= 1
+DET_SEEDS    ?= 1 2
+DET_OOC      := $(DET_BUILD)/ooc/unit
 DET_OOC_PRIMS := ODDRX1F OFS1P3DX OFS1P3BX IFS1P3DX BB OB MULT18X18D DCCA
 
+# Synthesis keeps the hierarchy as the whole-design synthesis does, because a
+# flattened read lets equal reset synchronizers of SRAM A and SRAM B merge.
 ooc-detector:
-	@mkdir -p $(DET_BUILD)/ooc/unit
-	grep -E '"sram_[ab]_' constraints/olr.lpf > $(DET_BUILD)/ooc/unit/sram.lpf
+	@mkdir -p $(DET_OOC)
+	grep -E '"sram_[ab]_' constraints/olr.lpf > $(DET_OOC)/sram.lpf
 	printf 'ctx.addClock("mem_clk", 177)\nctx.addClock("mem_capture_clk", 177)\nctx.addClock("dsp_clk", 100)\n' \
-	    > $(DET_BUILD)/ooc/unit/clocks.py
-	yosys -l $(DET_BUILD)/ooc/unit/synth.log -p "read_slang \
+	    > $(DET_OOC)/clocks.py
+	yosys -l $(DET_OOC)/synth.log -p "read_slang --keep-hierarchy \
 	    $(addprefix --blackboxed-module ,$(DET_OOC_PRIMS)) $(foreach p,$(DET_OOC_PRIMS),tb/ecp5/$(p).v) \
 	    $(DET_UNIT_RTL) tb/detector/detector_ooc.sv --top detector_ooc ; \
-	    synth_ecp5 -nowidelut -top detector_ooc -json $(DET_BUILD)/ooc/unit/detector_ooc.json" > /dev/null
-	# The wrapper's fabric ports are not pins, hence the unconstrained-IO allowance here only
-	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(DET_BUILD)/ooc/unit/detector_ooc.json \
-	    --lpf $(DET_BUILD)/ooc/unit/sram.lpf --lpf-allow-unconstrained --out-of-context \
-	    --placer static --pre-pack $(DET_BUILD)/ooc/unit/clocks.py \
-	    --report $(DET_BUILD)/ooc/unit/report.json --seed $(DET_SEED) \
-	    -l $(DET_BUILD)/ooc/unit/pnr.log > /dev/null 2>&1
-	grep -a "Max frequency" $(DET_BUILD)/ooc/unit/pnr.log
-	! grep -a -q "FAIL at" $(DET_BUILD)/ooc/unit/pnr.log
+	    synth_ecp5 -nowidelut -top detector_ooc -json $(DET_OOC)/detector_ooc.json ; \
+	    tee -o $(DET_OOC)/stat.txt stat" > /dev/null
+	# The wrapper's fabric ports are not pins, hence the unconstrained-IO allowance here only.
+	# router1 stops on an assertion at the FFT enable's primary net, so router2 routes,
+	# as in the whole-design flow.
+	rm -f $(DET_OOC)/pnr_*.log $(DET_OOC)/report_*.json
+	for seed in $(DET_SEEDS); do \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(DET_OOC)/detector_ooc.json \
+	      --lpf $(DET_OOC)/sram.lpf --lpf-allow-unconstrained --out-of-context \
+	      --placer static --router router2 --pre-pack $(DET_OOC)/clocks.py \
+	      --report $(DET_OOC)/report_$$seed.json --seed $$seed \
+	      -l $(DET_OOC)/pnr_$$seed.log > /dev/null 2>&1 & \
+	done; wait
+	@# Only the figures after a finished route count
+	@failed=0; for seed in $(DET_SEEDS); do \
+	  log=$(DET_OOC)/pnr_$$seed.log; \
+	  grep -a -q "Routing complete" $$log || { echo "seed $$seed: no finished route"; failed=1; continue; }; \
+	  for clock in mem_clk dsp_clk; do \
+	    line=$$(sed -n '/Routing complete/,$$p' $$log | grep -a "Max frequency for clock '$$clock'" | tail -1); \
+	    test -n "$$line" || { echo "seed $$seed: no figure for $$clock"; failed=1; continue; }; \
+	    echo "seed $$seed: $$line"; \
+	    case "$$line" in *PASS*) ;; *) failed=1 ;; esac; \
+	  done; \
+	done; exit $$failed

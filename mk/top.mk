@@ -6,12 +6,14 @@ TOP_TB_BUILD   := $(BUILD)/top
 TOP_TB_SOURCES := $(wildcard tb/top/*.sv)
 TOP_TB_SCRIPTS := tb/top/run.py tb/top/compare.py model/olr/top.py model/olr/stimulus.py
 TOP_TB_SRAM    := $(wildcard tb/models/sram_zbt.sv)
-TOP_TB_DEFINES := $(if $(TOP_TB_SRAM),,-DTB_SRAM_FALLBACK)
+TOP_TB_BOARD   := $(wildcard tb/detector/sram_board.sv)
+TOP_TB_DEFINES := $(if $(TOP_TB_SRAM),$(if $(TOP_TB_BOARD),-DTB_SRAM_BOARD),-DTB_SRAM_FALLBACK)
 TOP_TB_FLAGS   := --binary --timing --timescale 1ps/1ps -O3 --x-assign fast --x-initial fast \
                   -Wno-fatal -Wno-lint -Wno-style --top-module tb_top \
                   -GSAMPLES_PER_SECOND=320000 -GFFT_LOG2_MAX=8 $(TOP_TB_DEFINES) \
                   -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
-TOP_TB_INPUTS  := $(ECP5_MODELS) $(RTL) $(TOP_TB_SRAM) $(TOP_TB_SOURCES)
+TOP_TB_INPUTS  := $(ECP5_MODELS) $(RTL) $(TOP_TB_SRAM) $(if $(TOP_TB_SRAM),$(TOP_TB_BOARD)) \
+                  $(TOP_TB_SOURCES)
 
 # CI runs the cases of up to 4.5 simulated seconds side by side, sim-full every case
 TOP_CI_CASES   := basic resets frequency_offset clock_drop dr1_phases dr4_invalid \

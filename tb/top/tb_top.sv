@@ -126,6 +126,45 @@ module tb_top
     .rx_clock_run
   );
 
+  // The read capture is timed for the board's trace delays, so each SRAM sits
+  // behind them. The board model drives the data bus from the pad registers,
+  // which only the RTL build has.
+`ifdef TB_SRAM_BOARD
+  logic        board_a_clk, board_a_ce_n, board_a_we_n, board_a_adv;
+  logic        board_b_clk, board_b_ce_n, board_b_we_n, board_b_adv;
+  logic [19:0] board_a_addr, board_b_addr;
+  wire  [35:0] board_a_dq, board_b_dq;
+
+  sram_board board_a (
+    .fpga_clk (sram_a_clk), .fpga_addr (sram_a_addr), .fpga_ce_n (sram_a_ce_n),
+    .fpga_we_n (sram_a_we_n), .fpga_adv (sram_a_adv), .fpga_dq (sram_a_dq),
+    .fpga_drive (!dut.detector.sram_a.ctrl.pad_release[0]),
+    .fpga_value (dut.detector.sram_a.ctrl.pad_out),
+    .sram_clk (board_a_clk), .sram_addr (board_a_addr), .sram_ce_n (board_a_ce_n),
+    .sram_we_n (board_a_we_n), .sram_adv (board_a_adv), .sram_dq (board_a_dq),
+    .sram_drive (sram_a.drive), .sram_value (sram_a.drive_value)
+  );
+
+  sram_zbt sram_a (
+    .clk (board_a_clk), .addr (board_a_addr), .dq (board_a_dq),
+    .ce_n (board_a_ce_n), .we_n (board_a_we_n), .adv (board_a_adv)
+  );
+
+  sram_board board_b (
+    .fpga_clk (sram_b_clk), .fpga_addr (sram_b_addr), .fpga_ce_n (sram_b_ce_n),
+    .fpga_we_n (sram_b_we_n), .fpga_adv (sram_b_adv), .fpga_dq (sram_b_dq),
+    .fpga_drive (!dut.detector.sram_b.ctrl.pad_release[0]),
+    .fpga_value (dut.detector.sram_b.ctrl.pad_out),
+    .sram_clk (board_b_clk), .sram_addr (board_b_addr), .sram_ce_n (board_b_ce_n),
+    .sram_we_n (board_b_we_n), .sram_adv (board_b_adv), .sram_dq (board_b_dq),
+    .sram_drive (sram_b.drive), .sram_value (sram_b.drive_value)
+  );
+
+  sram_zbt sram_b (
+    .clk (board_b_clk), .addr (board_b_addr), .dq (board_b_dq),
+    .ce_n (board_b_ce_n), .we_n (board_b_we_n), .adv (board_b_adv)
+  );
+`else
 `ifdef TB_SRAM_FALLBACK
   sram_fallback sram_a (
 `else
@@ -143,6 +182,8 @@ module tb_top
     .clk (sram_b_clk), .addr (sram_b_addr), .dq (sram_b_dq),
     .ce_n (sram_b_ce_n), .we_n (sram_b_we_n), .adv (sram_b_adv)
   );
+
+`endif
 
   // The flash clock leaves on the configuration clock pin through USRMCLK,
   // which has no port at the top level, so a bound probe brings it here.

@@ -21,6 +21,7 @@ PPS_WIDTH_PS = 10_000_000
 CONVERTERS = 4
 PPS_BALLS = 5
 LEAD_PS = 40_000                 # first converter sample
+DRIVER_SAMPLES = 1 << 22         # stimulus memory of converter_driver.sv
 MIN_MARGIN_PS = 300              # 1PPS edge to the nearest capture instant
 PPS_AFTER_BIT_PS = 200           # 1PPS edge behind the bit edge it follows
 
@@ -305,6 +306,9 @@ def write_case(case, directory):
     edges = plan_pps(case)
     earliest = min(converter_start(case, k) for k in range(CONVERTERS))
     count = int((time_ps(case.seconds) - earliest) // SAMPLE_PS) + 4096
+    if count > DRIVER_SAMPLES:
+        raise SystemExit("%s: %d samples per converter, the driver holds %d"
+                         % (case.name, count, DRIVER_SAMPLES))
     samples = converter_samples(case, edges, count)
     for k in range(CONVERTERS):
         with open(os.path.join(directory, "adc%d.hex" % k), "w") as handle:

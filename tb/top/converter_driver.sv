@@ -6,7 +6,7 @@
 
 module converter_driver #(
   parameter int INDEX        = 0,
-  parameter int DEPTH_LOG2   = 21
+  parameter int DEPTH_LOG2   = 22
 ) (
   input  logic       pps,          // this converter's 1PPS ball
   output logic       pair_clock,
@@ -72,6 +72,8 @@ module converter_driver #(
         $fatal(1, "converter %0d: unparsed line %0d in %s", INDEX, sample_count + 1, path);
       end
     end
+    if (!$feof(file))
+      $fatal(1, "converter %0d: %s holds more than %0d samples", INDEX, path, 1 << DEPTH_LOG2);
     $fclose(file);
     log_file = $fopen(log_path, "w");
     if (log_file == 0) $fatal(1, "converter %0d: cannot open %s", INDEX, log_path);

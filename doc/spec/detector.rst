@@ -427,9 +427,15 @@ DP16KD        30         40
 MULT18X18D    20         20
 ============  =========  ===========================
 
-The dsp clock meets its target. The mem clock does not: its remaining paths run inside
-the crossing FIFOs (``cdc_fifo``), whose read flags are combinational and whose reset
-synchronizers synthesis merges across the two controllers. The logic is about twice the
+In that run the dsp clock meets its target and the mem clock does not. These figures
+come from a synthesis that read the design flat and merged the reset
+synchronizers of the two controllers. The target now keeps the hierarchy, as the
+whole-design synthesis does, and no longer routes, because the FFT enable's primary
+net does not reach the block-RAM clock enables (the run record, run 12). With that
+net replaced by a wire, mem reached 142.1 and 152.4 MHz on seeds 1 and 2 (run 14).
+Its path then lies in ``sram_port``, where the head of the two-entry hold queue is read from distributed RAM and its fence
+and valid bits decide the push into the access queues, which is also the hold queue's
+own pop. The logic is about twice the
 budget. The FFT alone takes about 9,500 TRELLIS_COMB: thirteen butterflies with runtime
 halving or saturation on every output and a runtime span for odd lengths, and six
 twiddle multipliers with their pre- and post-adders. The finishing step takes about
@@ -597,7 +603,9 @@ Weaknesses
 ~~~~~~~~~~
 
 * The detector uses far more logic than its budget (the section on resources and timing).
-* The mem clock reaches 148.8 MHz out of context against 177 MHz (the section on resources and timing).
+* The mem clock misses 177 MHz out of context. The best routed figure is 152.4 MHz,
+  with separate synchronizers and the FFT enable on a wire, limited by the hold queue's
+  pop decision in ``sram_port`` (the section on resources and timing).
 * The output delay of the I/O registers and the pad-to-register delay are assumed, not
   reported by nextpnr, so the SRAM margins of the section on timing budget have no routed figure.
 * The timing budget rests on assumed figures, and the SRAM model and board delays in

@@ -154,6 +154,74 @@ Not checked: seeds other than 1 and 2, hold figures (not listed by this nextpnr 
 and the timing from the SRAM pads, which nextpnr does not report because those registers
 are packed into the I/O cells.
 
+## Whole unit with separate synchronizers, runs 12 to 14
+
+Run 11 did not measure the separate synchronizers of 1103a4c. The target read the
+sources flat (`read_slang` without `--keep-hierarchy`), and a flat read lets Yosys merge
+equal reset synchronizers whatever their `keep_hierarchy` attribute says. A two-instance
+test module synthesized flat keeps one chain, and with `--keep-hierarchy` keeps two.
+`ooc-detector` now keeps the hierarchy as the whole-design synthesis does, places seeds
+1 and 2 side by side, and counts only the figures printed after a finished route. The
+synthesis of run 12 lists eight `reset_sync` and four `sync_bit` instances of their own.
+
+Run 12 is `make BUILD=build/ooc ooc-detector` on 3dc1627 (the committed RTL). Neither
+seed finished. Since 3dc1627 the FFT enable leaves its flop through a DCCA, and the
+primary net does not reach every load. router1, the previous default, stops on an
+assertion, and router2 stops on the first unreachable pin:
+
+```
+ERROR: Failed to route arc 3115.0 of net 'unit.accumulator.enable', from X0/Y0/G_CLKO_RDCC1 to X33/Y22/JCEB_EBR.
+ERROR: Failed to route arc 3201.0 of net 'unit.accumulator.enable', from X0/Y0/G_CLKO_TDCC10 to X58/Y51/D7_SLICE.
+```
+
+The block-RAM clock enables and a LUT input read the enable, and the primary net
+reaches neither. That net lies outside the SRAM controllers and is not changed here, so
+`ooc-detector` fails on the committed design, as it must.
+
+Runs 13 and 14 therefore use a local stand-in for `global_buffer`, a plain wire, which
+is not committed. The rest is the target's synthesis and placement, seeds 1 and 2. Run
+13 is the RTL of 3dc1627 and run 14 adds the dual-clock FIFO of e3e695e, which compares
+both candidate pointers for its full and stored flags. With the wire the enable has
+about 3,600 loads and no fanout tree, and dsp stops on 12.48 ns of route from the
+enable flop to an FFT delay-line RAM (seed 1) or on the writer's page decision
+(seed 2, 11.31 ns). The dsp figures of these runs say nothing about the committed
+design.
+
+| Run | Synthesis | mem MHz, seeds 1 / 2 | dsp MHz, seeds 1 / 2 |
+|---|---|---|---|
+| 11 | flat, router1, FFT enable from a flop | 148.8 / 149.7 | 108.6 / 108.6 |
+| 12 | hierarchy kept, router2, FFT enable on a DCCA | no route | no route |
+| 13 | hierarchy kept, router2, FFT enable on a wire | 140.7 / 147.2 | 75.6 / 88.4 |
+| 14 | as run 13, with the FIFO of e3e695e | 142.1 / 152.4 | 82.4 / 85.1 |
+
+No mem path of runs 13 and 14 lies in a synchronizer or in `cdc_fifo`. All four
+routes stop on the same path (6.56 to 7.11 ns) in `sram_port` of SRAM A, in the two-entry queue between the crossing and
+the access queues:
+
+```
+ERROR: Max frequency for clock 'mem_clk': 147.23 MHz (FAIL at 177.02 MHz)
+clk-to-q  0.46  0.46  unit.sram_a.port.hold.read_pointer
+logic     0.21  1.58  unit.sram_a.port.hold.memory.0.5 (LUT RAM read of the head)
+logic     0.21  2.70  unit.sram_a.port.read_queue.do_push
+logic     0.21  3.83  unit.sram_a.port.write_queue.do_push
+...       0.21  6.67  (hold pop, level compare)
+setup     0.00  6.79  unit.sram_a.port.hold flag register
+```
+
+The head of the hold queue is read from distributed RAM, its fence and valid bits
+decide the push into both access queues, and that push is also the hold queue's own
+pop, which then updates the hold queue's flags. Five LUT levels and about 4 ns of route
+lie on a loop that starts and ends in the same two-entry queue. The fix is in
+`sram_port`: keep the head of the hold queue in flip-flops and register the fence
+condition (a fenced read with writes still queued) with the queue flags, so the push
+is decided from registered bits only. It was not made, because the time for RTL
+changes had run out when this path was found. The mem target stays missed, best
+152.4 MHz with separate synchronizers (run 14, seed 2). The 10 MHz spread between
+seeds is placement, as in runs 6 to 11.
+
+Not checked: the dsp figure of the committed design, which needs the FFT enable to
+route, seeds 3 and 4, hold figures, and the SRAM pad timing.
+
 ## SRAM controller alone, mem at 177 MHz, dsp at 100 MHz
 
 The controller was first synthesized alone with its pads (`tb/detector/sram_ooc.sv`).

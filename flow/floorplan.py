@@ -20,7 +20,10 @@
 # block RAM and adders made up the largest share of the overuse that was left
 # after eight router iterations of run 8 (heap placement, decimators in the
 # middle of the die), are also kept in the lower half, below the channelizers.
-# Everything else is placed freely.
+# Set C instead pairs each dechirp lane with the decimator lane it feeds and
+# gives each pair one half of the lower two thirds, because the overuse that
+# run 9 (set B) could not clear lay where both pairs and the tracking queues met
+# right of the middle. Everything else is placed freely.
 import os
 
 LEFT, RIGHT = (1, 62), (64, 125)
@@ -36,11 +39,18 @@ REGIONS = {
     "lower": (1, 52, 125, 94),
 }
 SET = os.environ.get("FLOORPLAN_SET", "B")
-if SET not in ("A", "B"):
+if SET not in ("A", "B", "C"):
     raise SystemExit(f"floorplan: unknown FLOORPLAN_SET {SET}")
 
-# Cell name prefixes of each region; a multiplier-only rule has a cell type
+# Cell name prefixes of each region, first match wins; a multiplier-only
+# rule has a cell type
 RULES = []
+if SET == "C":
+    REGIONS["lane0"] = (LEFT[0], 44, LEFT[1], 94)
+    REGIONS["lane1"] = (RIGHT[0], 44, RIGHT[1], 94)
+    for k in range(2):
+        RULES.append((f"lane{k}", f"lanes.g_lane[{k}].", None))
+        RULES.append((f"lane{k}", f"decimators.lanes[{k}].", None))
 for k in range(4):
     for prefix in (f"g_channelizer[{k}].", f"capture.g_io[{k}].", f"capture.core.g_lane[{k}]."):
         RULES.append((f"chan{k}", prefix, None))

@@ -170,7 +170,11 @@ figures-detector:
 # ----------------------------------------------------------------------------
 DET_SEEDS    ?= 1 2
 DET_OOC      := $(DET_BUILD)/ooc/unit
-DET_OOC_PRIMS := ODDRX1F OFS1P3DX OFS1P3BX IFS1P3DX BB OB MULT18X18D DCCA
+DET_OOC_PRIMS := ODDRX1F OFS1P3DX OFS1P3BX IFS1P3DX BB OB MULT18X18D
+# Out of context nextpnr routes no primary clock net, so the FFT enable's DCCA is
+# read as its model and becomes a wire; the dsp figure then holds the enable's fanout
+# on general routing, which the whole design does not have.
+DET_OOC_MODELS := tb/ecp5/DCCA.v
 
 # Synthesis keeps the hierarchy as the whole-design synthesis does, because a
 # flattened read lets equal reset synchronizers of SRAM A and SRAM B merge.
@@ -181,12 +185,11 @@ ooc-detector:
 	    > $(DET_OOC)/clocks.py
 	yosys -l $(DET_OOC)/synth.log -p "read_slang --keep-hierarchy \
 	    $(addprefix --blackboxed-module ,$(DET_OOC_PRIMS)) $(foreach p,$(DET_OOC_PRIMS),tb/ecp5/$(p).v) \
-	    $(DET_UNIT_RTL) tb/detector/detector_ooc.sv --top detector_ooc ; \
+	    $(DET_OOC_MODELS) $(DET_UNIT_RTL) tb/detector/detector_ooc.sv --top detector_ooc ; \
 	    synth_ecp5 -nowidelut -top detector_ooc -json $(DET_OOC)/detector_ooc.json ; \
 	    tee -o $(DET_OOC)/stat.txt stat" > /dev/null
 	# The wrapper's fabric ports are not pins, hence the unconstrained-IO allowance here only.
-	# router1 stops on an assertion at the FFT enable's primary net, so router2 routes,
-	# as in the whole-design flow.
+	# router2 routes, as in the whole-design flow.
 	rm -f $(DET_OOC)/pnr_*.log $(DET_OOC)/report_*.json
 	for seed in $(DET_SEEDS); do \
 	  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(DET_OOC)/detector_ooc.json \

@@ -171,8 +171,9 @@ figures-detector:
 DET_SEEDS    ?= 1 2
 DET_OOC      := $(DET_BUILD)/ooc/unit
 DET_OOC_PRIMS := ODDRX1F OFS1P3DX OFS1P3BX IFS1P3DX BB OB MULT18X18D
-# Out of context nextpnr routes no primary clock net, so the FFT enable's DCCA is
-# read as its model and becomes a wire; the dsp figure then holds the enable's fanout
+# Out of context the FFT enable's DCCA output reaches no block RAM clock enable or LUT
+# input (router2 fails on those arcs, router1 stops on an assertion), so the DCCA is
+# read as its model and becomes a wire. The dsp figure then holds the enable's fanout
 # on general routing, which the whole design does not have.
 DET_OOC_MODELS := tb/ecp5/DCCA.v
 

@@ -175,6 +175,41 @@ The fixes of commit 3dc1627 follow from this run.
 | multiplier row 34 and block RAM row 22 full | floorplan (flow/floorplan.py): each channelizer and its converter's capture logic in a quarter of the upper half, beside its pins, with 20 of the 24 to 28 multipliers and block RAMs of that quarter's rows; the other 38 multipliers in row 58 |
 | decimators packed in the middle of the die | floorplan set B also keeps the decimators in the lower half |
 
+## Run 9: globals and floorplan, six runs of the netlist of 3dc1627
+
+The netlist of 3dc1627 (four DCCA nets, LSR inverters, 64,455 TRELLIS_COMB after
+packing) was placed by the static placer six times side by side: floorplan set B on
+seeds 1 and 2 with router2 and on seed 3 with router1, set A on seed 1 with router2 and
+seed 2 with router1, and no floorplan on seed 1 with router2 as the control. The
+placer's estimates (MHz) did not improve on run 7.
+
+| Clock (target) | B1 | B2 | B3 | A1 | A2 | none |
+|---|---|---|---|---|---|---|
+| chan (100) | 63.5 | 59.0 | 59.6 | 70.8 | 75.0 | 66.1 |
+| dsp (75) | 53.1 | 44.7 | 49.9 | 45.1 | 47.4 | 45.7 |
+| mem (133.33) | 79.1 | 68.4 | 82.5 | 67.1 | 64.7 | 82.5 |
+| tx (125) | 89.0 | 112.5 | 97.7 | 80.9 | 93.2 | 77.3 |
+| rx (125) | 117.3 | 137.7 | 121.2 | 183.6 | 128.5 | 121.0 |
+| ctrl (50) | 59.2 | 56.8 | 62.0 | 65.5 | 60.2 | 61.8 |
+| cap0 to cap3 (100) | 100 to 172 | 113 to 133 | 107 to 153 | 91 to 187 | 97 to 160 | 92 to 161 |
+
+The floorplan cut the placer's wirelength from 690,439 (no floorplan) to 514,739 to
+541,464, and router2 cleared overuse much faster with it: after eight iterations set B
+had 6,205 and 8,214 overused wires, set A about 12,000 and the control 21,264. Router2
+still did not finish. Its lowest counts were 997 (B2, iteration 22) and 3,918 (B1,
+iteration 17), after which the overuse grew again on every run (B2: 7,286 at iteration
+49), so the router2 runs were stopped. The congestion maps of B1 (top-pnr-run9-heat.png)
+show the overuse that could not be cleared right of the middle of the die, from block
+RAM row 46 at x = 75 down to (65, 75). The nets there belong to the dechirp lanes
+(4,980 of 20,798 overuse counts at iteration 30), the decimators (4,195), the
+channelizers (2,414), the tracking-record queues (1,623) and the recorder. Router1 did
+better on this placement: seed 3 of set B came down to 390 unrouted arcs after 453,000
+iterations (2,500 s), and set A to 19,292 after 505,000.
+
+Fix: floorplan set C, which pairs each dechirp lane with the decimator lane it feeds
+and gives each pair one half of the lower two thirds, so the two pairs and their
+block RAM rows no longer meet right of the middle.
+
 ## Next
 
 The next runs need the critical paths that only a finished route gives, so the first

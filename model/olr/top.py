@@ -450,21 +450,24 @@ def lane_streams(run, rows, valid):
         lane.flip_second = TIME_OF_FIRST_PPS + 1
     events = lane_events(run)
     out = [[], []]
+    missed = set()
     frames = min(len(r) for r in rows)
     for frame in range(frames):
         # A dsp reset clears the lanes. A chan reset breaks the frame sequence,
-        # which leaves them unloaded, and misses an arm for the second after it.
+        # which leaves them unloaded, and misses an arm for the second after it,
+        # whether the arm came before the reset or after it.
         for kind, detail in events.get(frame, []):
             if kind == "dsp":
                 for lane in lanes:
                     lane.reset()
             elif kind == "chan":
                 table.reset()
+                missed.add(TIME_OF_FIRST_PPS + detail)
                 for lane in lanes:
                     lane.loaded = False
-                    if lane.flip_second == TIME_OF_FIRST_PPS + detail:
+                    if lane.flip_second in missed:
                         lane.flip_second = None
-            elif kind == "arm":
+            elif kind == "arm" and detail not in missed:
                 for lane in lanes:
                     lane.flip_second = detail
         second = TIME_OF_FIRST_PPS + frame // frames_per_second

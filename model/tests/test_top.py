@@ -196,6 +196,20 @@ def test_missing_model_is_not_a_pass(tmp_path):
     assert result.returncode != 0
 
 
+def test_check_that_crashes_is_a_failure(tmp_path):
+    fake_run(tmp_path)
+    plan_path = os.path.join(tmp_path, "plan.json")
+    plan = json.load(open(plan_path))
+    plan["checks"] = ["half_point"]
+    plan["settings"] = {"selection": ["diagonal"], "record": ["fff", "16", "0"]}
+    plan["tones"] = [[0, 0.0, 60.0, 0.0, 1]]
+    del plan["edges"][:]
+    json.dump(plan, open(plan_path, "w"))
+    result = compare(tmp_path)
+    assert result.returncode != 0 and "Traceback" not in result.stderr
+    assert "crashed" in result.stdout
+
+
 def test_outages_follow_the_converter_log(tmp_path):
     fake_run(tmp_path)
     with open(os.path.join(tmp_path, "converter1.log"), "a") as handle:

@@ -266,7 +266,8 @@ def decimator_cuts(run):
 
 def reset_gaps(run, expected, seen, per_second, mask, bits, problems):
     """Modelled instants that a reset keeps from the recording. A chan or dsp reset
-    stops the decimator until the epoch frame after it, a dsp reset also empties the
+    stops the decimator until the epoch frame after it, a chan reset can cut the last
+    instant before the break short, a dsp reset also empties the
     recorder (at most its FIFO, the packet being packed and the one on the wire),
     and a ctrl reset disables the recorder for the rest of the run, after the
     packet then open has left."""
@@ -305,6 +306,10 @@ def reset_gaps(run, expected, seen, per_second, mask, bits, problems):
                 problems.append("%s reset at %.0f ps: decimator resumed at %s, model at %s"
                                 % (domain, start, after, resume))
             excused |= {key for key in expected if before < key < after}
+            if domain == "chan" and before not in seen:
+                # The reset can cut the frame in the lanes short, and the recorder
+                # packs only instants that reached lane position 31 on both lanes.
+                excused.add(before)
             if domain == "dsp":
                 lost = sorted(key for key in expected if key <= before and key not in seen)
                 last_seen = max([key for key in seen if key <= before], default=(0, 0))
@@ -565,6 +570,9 @@ def main():
             failures += 1
         except CheckFailed as error:
             rows.append(("FAIL", name, str(error)))
+            failures += 1
+        except Exception as error:  # a check that crashes has failed
+            rows.append(("FAIL", name, "crashed: %s: %s" % (type(error).__name__, error)))
             failures += 1
     for status, name, detail in rows:
         print("%-6s %-12s %s" % (status, name, detail))

@@ -44,7 +44,7 @@ The figures below name the run record and the commit they come from.
 | 600 Mb/s recording drops nothing | record_600 and record_burst unit cases, top-level basic | `make test-net`, e9428b9 |
 | Protocol models | control 2,618,583 states, lanes 6,663,584 states, every variant fails as it must | `make model`, runs/murphi-session and murphi-lane |
 | RTL equal to the model sample for sample | every unit testbench; top-level basic: 415 packets, 209,160 slot samples | `make test`, 43dd4b2 |
-| Out-of-context timing, a third above the clock | channelizer 149 to 155 MHz (133), capture chan 133.1 to 140 MHz (133), lane 108.2 (100), selector 146.1 (133), decimator 113 to 122 (100), detector dsp 108.6 (100), network rx 167 (166), dsp 105 (100), ctrl 90 (67) | runs/*-ooc |
+| Out-of-context timing, a third above the clock | channelizer 149 to 155 MHz (133), capture chan 133.1 to 140 MHz (133), lane 108.2 (100), selector 146.1 (133), decimator 117.4 / 122.4 (100, e50c78e), network rx 193.7 / 199.8 (166), dsp 101.5 to 107.6 (100), ctrl 86.6 to 94.9 (67, e3e695e) | runs/*-ooc |
 | Gate-level smoke test | netlist frames equal to the RTL's, 147 of 147 | `make gate-smoke`, runs/release-gate, e33e3ac |
 | Line coverage 90% | 94.8% over the CI and directed cases | `make coverage-all`, runs/release-coverage |
 | Every port has a ball and an I/O standard | 178 ports, 202 balls, checked against the device database | `make constraints-check` |
@@ -55,8 +55,9 @@ The figures below name the run record and the commit they come from.
 | Target | Best figure | Limit | Run, commit |
 |---|---|---|---|
 | Every clock met on the whole device | placer estimates chan 62 to 81, dsp 41 to 77, mem 62 to 85, tx 65 to 107, rx 96 to 137 MHz; no route finished | routing congestion in the middle of the die; units placed away from their banks and DSP rows (runs/top-pnr-run7.png) | runs/top-pnr, runs 4 to 7 |
-| Network tx a third above 125 MHz out of context | 129.1 / 133.8 MHz against 166 | block-RAM read and FIFO pointer paths in the dual-clock FIFO | runs/net-ooc, c5d8bd5 |
-| SRAM mem a third above 133 MHz out of context | 148.8 / 149.7 MHz against 177 | FIFO reset synchronizers, since kept apart (1103a4c, not rerun) | runs/detector-ooc, 541c1b3 |
+| Network tx a third above 125 MHz out of context | 150.4 / 160.0 MHz against 166 | block RAM clock to output (5.05 ns, an inferred DP16KD has no output register) into the record FIFO's first register | runs/net-ooc, e3e695e |
+| SRAM mem a third above 133 MHz out of context | 142.1 / 152.4 MHz against 177 | pop decision of the two-entry hold queue in the SRAM port | runs/detector-ooc, runs 13 and 14 |
+| Detector dsp a third above 75 MHz out of context | 82.4 / 85.1 MHz against 100 | FFT enable on general routing out of context (about 3,600 loads; a primary net in the whole design) | runs/detector-ooc, run 14 |
 | Bitstream packed | not packed | nextpnr stops before writing a configuration while a clock fails | runs/top-pnr |
 | Four-state run with no unknown control output | fails | Icarus refuses seventeen design files; a rewritten copy shows the SRAM address pads unknown until the first access | `make fourstate`, runs/release-fourstate |
 | Unit budgets | detector 17,700 LUT against 11,000, decimator 5,300 LUT4 and 54 DP16KD against 5,000 and 16, network 7,000 against 4,000 | full-size function | unit sections of the specification |
@@ -94,10 +95,17 @@ Device and tools
   136 pins in 99; SRAM B and the PHY moved to banks 3, 4 and 6 (pins and banks section).
 
 Timing out of context
-- Network tx reaches 129.1 and 133.8 MHz against 166 (runs/net-ooc); the dual-clock FIFO
-  has changed since and was not rerun there.
-- SRAM mem reaches 148.8 and 149.7 MHz against 177 (runs/detector-ooc); the synchronizer
-  fix of 1103a4c is not yet measured.
+- Network tx reaches 150.4 and 160.0 MHz against 166 (runs/net-ooc, e3e695e). The path
+  left holds only the record FIFO's block RAM read and its route, because an inferred
+  DP16KD has no output register; an instantiated block RAM with its output register was
+  not tried.
+- SRAM mem reaches 142.1 and 152.4 MHz against 177 (runs/detector-ooc, runs 13 and 14).
+  Every route stops in the SRAM port's two-entry hold queue, whose LUT RAM head decides
+  its own pop; the fix (head in flip-flops, fence condition registered) is not made.
+- Detector dsp reaches 82.4 and 85.1 MHz against 100 out of context, where the FFT
+  enable's 3,600 loads hang on one flop over general routing (runs/detector-ooc, run 14).
+  Out of context the enable's DCCA reaches no block RAM clock enable, so that target
+  reads the DCCA as a wire; the whole design carries the enable on a primary net.
 - Capture chan meets 133 MHz on seed 2 by 0.1 MHz (runs/capture-ooc).
 
 Function

@@ -16,14 +16,22 @@
 # the detector take row 58 (38 of 52). Each converter's capture logic stays
 # in its channelizer's region, next to its pins.
 #
-# With FLOORPLAN_SET=B the two decimator lanes, whose rows of 500 bits between
+# With set B the two decimator lanes, whose rows of 500 bits between
 # block RAM and adders made up the largest share of the overuse that was left
 # after eight router iterations of run 8 (heap placement, decimators in the
 # middle of the die), are also kept in the lower half, below the channelizers.
 # Set C instead pairs each dechirp lane with the decimator lane it feeds and
 # gives each pair one half of the lower two thirds, because the overuse that
 # run 9 (set B) could not clear lay where both pairs and the tracking queues met
-# right of the middle. Everything else is placed freely.
+# right of the middle.
+#
+# Set D keeps the detector's accumulator and FFT in the middle of the lower two
+# thirds with 20 multipliers of the middle of row 58, SRAM A's port and controller along the
+# top edge next to its pins and SRAM B's in the lower right corner, because
+# the first finished route (run 9, set A) had the dsp path cross the die four
+# times inside the accumulator and the mem path start at a synchronizer of SRAM
+# A's port placed 95 columns from the controller. Everything else is placed
+# freely.
 import os
 
 LEFT, RIGHT = (1, 62), (64, 125)
@@ -38,14 +46,30 @@ REGIONS = {
     "row58": (1, 52, 125, 64),
     "lower": (1, 52, 125, 94),
 }
-SET = os.environ.get("FLOORPLAN_SET", "B")
-if SET not in ("A", "B", "C"):
+# A set names its rule groups: A (the channelizers and row 58) is always in,
+# B, C and D add to it
+SET = os.environ.get("FLOORPLAN_SET", "CD")
+if not SET or set(SET) - set("ABCD") or ("B" in SET and "C" in SET):
     raise SystemExit(f"floorplan: unknown FLOORPLAN_SET {SET}")
 
 # Cell name prefixes of each region, first match wins; a multiplier-only
 # rule has a cell type
 RULES = []
-if SET == "C":
+if "D" in SET:
+    # The lanes' and decimators' multipliers keep to either end of row 58, which
+    # leaves 22 sites of the row to the accumulator's 20.
+    REGIONS["fft"] = (38, 44, 88, 94)
+    REGIONS["row58_left"] = (1, 52, 37, 64)
+    REGIONS["row58_right"] = (89, 52, 125, 64)
+    REGIONS["sram_a"] = (1, 1, 125, 10)
+    REGIONS["sram_b"] = (90, 60, 125, 94)
+    RULES.append(("fft", "detector.accumulator.", None))
+    for k, side in ((0, "row58_left"), (1, "row58_right")):
+        RULES.append((side, f"lanes.g_lane[{k}].", "MULT18X18D"))
+        RULES.append((side, f"decimators.lanes[{k}].", "MULT18X18D"))
+    RULES.append(("sram_a", "detector.sram_a.", None))
+    RULES.append(("sram_b", "detector.sram_b.", None))
+if "C" in SET:
     REGIONS["lane0"] = (LEFT[0], 44, LEFT[1], 94)
     REGIONS["lane1"] = (RIGHT[0], 44, RIGHT[1], 94)
     for k in range(2):
@@ -56,10 +80,14 @@ for k in range(4):
         RULES.append((f"chan{k}", prefix, None))
 for prefix in ("lanes.", "decimators.", "detector."):
     RULES.append(("row58", prefix, "MULT18X18D"))
-if SET == "B":
+if "B" in SET:
     RULES.append(("lower", "decimators.", None))
 else:
     del REGIONS["lower"]
+
+
+# I/O cells keep the sites of their pins
+FABRIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D"}
 
 
 def apply(context):
@@ -67,6 +95,8 @@ def apply(context):
         context.createRectangularRegion(name, x0, y0, x1, y1)
     counts = {name: 0 for name in REGIONS}
     for cell_name, cell in context.cells:
+        if cell.type not in FABRIC:
+            continue
         for region, prefix, cell_type in RULES:
             if cell_name.startswith(prefix) and (cell_type is None or cell.type == cell_type):
                 context.constrainCellToRegion(cell_name, region)

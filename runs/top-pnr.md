@@ -204,7 +204,48 @@ RAM row 46 at x = 75 down to (65, 75). The nets there belong to the dechirp lane
 (4,980 of 20,798 overuse counts at iteration 30), the decimators (4,195), the
 channelizers (2,414), the tracking-record queues (1,623) and the recorder. Router1 did
 better on this placement: seed 3 of set B came down to 390 unrouted arcs after 453,000
-iterations (2,500 s), and set A to 19,292 after 505,000.
+iterations (2,500 s) and then stalled, and set A came down to 19,292 after 505,000 and
+finished (below).
+
+### The first finished route: set A, seed 2, router1
+
+Router1 finished the route of set A on seed 2 after 553,485 iterations (3,304 s, 280,953
+arcs), 1 h 28 min after the start, and wrote its configuration. This is the first whole
+route of the design. Its figures after routing:
+
+| Clock | Target MHz | Routed MHz | Result |
+|---|---|---|---|
+| cap_clk[0] to cap_clk[3] | 100 | 139.9, 149.8, 136.5, 157.8 | met |
+| chan_clk | 100 | 89.36 | missed |
+| dsp_clk | 75 | 69.06 | missed |
+| mem_clk | 133.33 | 87.49 | missed |
+| tx_clk | 125 | 124.69 | missed |
+| rgmii_rxc | 125 | 139.02 | met |
+| ctrl_clk | 50 | 77.12 | met |
+
+nextpnr reported no hold violation. The device use was 64,455 of 83,640 TRELLIS_COMB
+(77%), 49,606 TRELLIS_FF (59%), 1,189 TRELLIS_RAMW, 161 of 208 DP16KD, 118 of 156
+MULT18X18D, 178 I/O, 3 of 4 PLLs and 16 of 16 primary clock nets. ecppack packed the
+configuration into a compressed bitstream of 1,699,105 bytes in 7 s (not kept). The
+placement is drawn in top-pnr-run9-placement.png.
+
+The critical paths show what limits each missed clock:
+
+```
+dsp  14.48 ns: accumulator token queue -> enable decision, (124,42) -> (90,44) -> (32,75)
+               -> (123,80), 1.71 ns logic, 12.77 ns routing
+mem  11.43 ns: SRAM A response FIFO write reset synchronizer at (113,66) -> SRAM A read
+               pipe at (18,19), 7.06 ns of one route
+chan 11.19 ns: capture release logic (refused event, second known), 12 LUT levels
+               between (102,12) and (76,12), 2.54 ns logic, 8.65 ns routing
+tx    8.02 ns: track and control-length FIFO flags -> transmitter state, (13,51) ->
+               (57,51) -> (6,55), 6.73 ns routing
+```
+
+The dsp and mem paths are placement: the accumulator spreads over the whole width of
+the die, and a synchronizer of SRAM A's port sits 95 columns from the controller. The
+chan path is logic depth in the capture unit's release logic, which out of context
+meets 133 MHz with 0.1 MHz to spare (runs/capture-ooc). The tx path misses by 0.02 ns.
 
 Fix: floorplan set C, which pairs each dechirp lane with the decimator lane it feeds
 and gives each pair one half of the lower two thirds, so the two pairs and their

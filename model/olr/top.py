@@ -490,12 +490,13 @@ def lane_streams(run, rows, valid):
 def decimate_with_resets(run, lanes, decimation, delay):
     """The decimator model over both lanes. A chan or dsp reset leaves a lane out of
     sync until the epoch frame after it, where it resumes as after a reset. Returns
-    the instants and, per reset epoch frame, the first instant after it."""
+    the instants, per reset epoch frame the first instant after it, and the tag of
+    every slot at every instant."""
     decimator = unit("decimator", "Lane", "setting")
     frames_per_second = SAMPLES_PER_SECOND // 128
     restarts = sorted({detail * frames_per_second for items in lane_events(run).values()
                        for kind, detail in items if kind in ("chan", "dsp")})
-    instants, resumes = {}, {}
+    instants, resumes, tags = {}, {}, {}
     for lane_number, words in enumerate(lanes):
         lane = decimator.Lane(frames_per_second, delay, decimation)
         pending = list(restarts)
@@ -516,10 +517,11 @@ def decimate_with_resets(run, lanes, decimation, delay):
             samples, invalid = instants.setdefault(key, ({}, 0))
             slot = 2 * out["position"] + lane_number
             samples[slot] = (out["i"], out["q"])
+            tags.setdefault(key, {})[slot] = out["tag"]
             if not out["valid"]:
                 invalid |= 1 << slot
             instants[key] = (samples, invalid)
-    return instants, resumes
+    return instants, resumes, tags
 
 
 def channelizer_delay():
@@ -543,7 +545,8 @@ def expected_instants(run):
     samples by slot being {slot: (i, q)} at full width before the recorder's format.
     The channelizer input is valid where the chan monitor logged it, which the chan
     check holds against the losses the specification predicts. The epoch frame
-    that ends each chan or dsp reset is left in run.resumes."""
+    that ends each chan or dsp reset is left in run.resumes, and the tag of every
+    slot at every instant in run.tags."""
     capture = unit("capture", "chan_stream")
     sample0 = [[edge["sample0"][k] for edge in run.plan["edges"]]
                for k in range(stimulus.CONVERTERS)]
@@ -553,7 +556,8 @@ def expected_instants(run):
         stream[~good] = 0
     lanes = lane_streams(run, subband_rows(streams), valid)
     decimation = int(run.settings.get("decimation", ["1"])[0])
-    tagged, resumes = decimate_with_resets(run, lanes, decimation, channelizer_delay())
+    tagged, resumes, tags = decimate_with_resets(run, lanes, decimation, channelizer_delay())
+    run.tags = {(full_second(tag), index): value for (tag, index), value in tags.items()}
     run.resumes = {frame: None if key is None else (full_second(key[0]), key[1])
                    for frame, key in resumes.items()}
     return {(full_second(tag), index): value for (tag, index), value in tagged.items()}
@@ -673,3 +677,59 @@ def half_amplitude_point(samples, second, per_second):
             return n - 1 + (half - low) / (high - low)
     return None
 
+
+# -----------------------------------------------------------------------------
+# Detector reports
+# -----------------------------------------------------------------------------
+DETECTOR_FFT_LOG2_MAX = 8        # FFT_LOG2_MAX of the testbench build
+DETECTOR_RESET = {0x001: 0, 0x002: DETECTOR_FFT_LOG2_MAX, 0x003: 1, 0x004: 0, 0x005: 0,
+                  0x006: 0x800, 0x007: 0x1FFF, 0x008: 0}
+
+
+def detector_settings(run):
+    """Detector registers after every accepted write, and the time of the last
+    accepted write, which restarts the detector (None without one)."""
+    registers = dict(DETECTOR_RESET)
+    restart = None
+    for event in run.events:
+        words = event["words"]
+        if event["kind"] != "access" or words[1] != "w" or words[5] != "1" or words[9] != "0":
+            continue
+        address = int(words[2], 16)
+        if words[0] == "bus" and address >> 12 == 0xA:
+            address &= 0xFFF
+        elif words[0] != "detector":
+            continue
+        if address in registers:
+            registers[address] = int(words[3], 16)
+            restart = event["time"]
+    return registers, restart
+
+
+def expected_reports(run, instants, start):
+    """Reports of the detector model fed with the modelled decimator output from
+    the block that begins at instant start. Returns the reports and the block of
+    every handed-off page by its sequence number."""
+    detector = unit("detector", "Detector", "Config")
+    registers, _ = detector_settings(run)
+    config = detector.Config(length_log2=registers[0x002],
+                             length_log2_max=DETECTOR_FFT_LOG2_MAX,
+                             period=registers[0x003],
+                             mask=registers[0x004] | registers[0x005] << 32,
+                             threshold=registers[0x006], scale=registers[0x007],
+                             power_shift=registers[0x008], post=bool(registers[0x001] & 2),
+                             decimation=int(run.settings.get("decimation", ["1"])[0]))
+    model = detector.Detector(config)
+    slots = [slot for slot in range(64) if config.mask >> slot & 1]
+    for key in sorted(instants):
+        if key < start:
+            continue
+        samples, invalid = instants[key]
+        tags = run.tags.get(key, {})
+        for slot in slots:
+            if slot in samples:
+                i, q = samples[slot]
+                model.write(slot, key[0] & 0xFF, key[1], int(not invalid >> slot & 1),
+                            tags[slot], i, q)
+    blocks = {seq: (full_second(block[0]), block[1]) for seq, block in model.handoffs}
+    return model.reports, blocks

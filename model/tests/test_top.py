@@ -304,3 +304,25 @@ def test_step_without_its_outputs_is_not_located():
     samples = switched_on(0.0)
     del samples[(1001, 0)]
     assert top.half_amplitude_point(samples, 1001, 100) is None
+
+# -----------------------------------------------------------------------------
+# Detector settings and reports
+# -----------------------------------------------------------------------------
+def test_detector_settings_follow_accepted_writes(tmp_path):
+    fake_run(tmp_path, events=(
+        "100 access bus w a003 00000002 ack 1 cycles 3 error 0 data 00000000\n"
+        "110 access bus w a003 00000000 ack 1 cycles 3 error 1 data 00000000\n"
+        "120 access detector w 0001 00000001 ack 1 cycles 4 error 0 data 00000000\n"))
+    registers, restart = top.detector_settings(top.Run(str(tmp_path)))
+    assert registers[0x003] == 2 and registers[0x001] == 1 and restart == 120
+    assert registers[0x006] == 0x800
+
+
+def test_reports_check_without_a_detector_fails(tmp_path):
+    fake_run(tmp_path)
+    plan_path = os.path.join(tmp_path, "plan.json")
+    plan = json.load(open(plan_path))
+    plan["checks"] = ["reports"]
+    json.dump(plan, open(plan_path, "w"))
+    result = compare(tmp_path)
+    assert "FAIL   reports" in result.stdout and "does not enable" in result.stdout

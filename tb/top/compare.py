@@ -481,7 +481,80 @@ def check_half_point(run, frames):
         "output samples, inside sample %d" % (len(slots), min(found), max(found), target)
 
 
+REPORT_LATENCY_S = 50e-6 / 1.6e-3   # converter to detector, well under one block
+
+
+def report_fields(words):
+    fraction = words[3] >> 16
+    return "slot %d period %d bin %d fraction %d peak sum %d noise %d second %d index %d " \
+        "flags %x" % (words[0] >> 16 & 0x3F, words[1] >> 16, words[3] & 0x1FFF,
+                      fraction - (fraction >> 15 << 16), words[4] << 32 | words[5],
+                      words[6] << 32 | words[7], words[2] >> 24, words[2] & 0x1FFFFF,
+                      words[0] >> 9 & 0x7)
+
+
+def check_reports(run, frames):
+    """Every detection report equals the detector model's, word for word, fed with
+    the modelled decimator output from the first block after the detector's
+    restart. Reports of periods that end within the last blocks of the run are
+    not required."""
+    registers, restart = top.detector_settings(run)
+    if restart is None or not registers[0x001] & 1:
+        raise CheckFailed("the case does not enable the detector")
+    reports = [f["packet"] for f in classify(frames)["report"]]
+    if not reports:
+        raise CheckFailed("no detection reports")
+    problems = []
+    for number, report in enumerate(reports):
+        if report["number"] != number or report["fragment"] != 0 or not report["last"] \
+                or len(report["words"]) != 8:
+            raise CheckFailed("report datagram %d: number %d, fragment %d, last %d, %d words"
+                              % (number, report["number"], report["fragment"],
+                                 report["last"], len(report["words"])))
+
+    # The first period starts at the first whole block after the restart
+    points = 1 << registers[0x002]
+    per_second = top.SUBBAND_SAMPLES_PER_SECOND // int(run.settings.get("decimation", ["1"])[0])
+    expected = modelled_instants(run)
+    restart_s = (restart - stimulus.FIRST_PPS_PS) / stimulus.SECOND_PS
+    boundaries = [key for key in sorted(expected) if key[1] % points == 0
+                  and key[1] + points <= per_second
+                  and instant_time(key, per_second) > restart_s - REPORT_LATENCY_S]
+    first = reports[0]["words"][2]
+    start = (top.full_second(first >> 24), first & 0x1FFFFF)
+    if start not in boundaries[:1] and not (
+            boundaries[1:2] == [start]
+            and instant_time(boundaries[0], per_second) < restart_s + REPORT_LATENCY_S):
+        raise CheckFailed("first period starts at second %d index %d, the first block after "
+                          "the restart at %.4f s is second %d index %d"
+                          % (start + (restart_s,) + (boundaries[0] if boundaries else (0, 0))))
+
+    model, blocks = top.expected_reports(run, expected, start)
+    ends = [e["time"] for e in run.events if e["kind"] == "end"]
+    last = (ends[0] - stimulus.FIRST_PPS_PS) / stimulus.SECOND_PS - 2.0 * points / per_second
+    required = sum(1 for report in model
+                   if instant_time((blocks[report["seq"]][0],
+                                    (blocks[report["seq"]][1] + 1) * points - 1), per_second)
+                   < last)
+    for number, report in enumerate(reports):
+        if number >= len(model):
+            problems.append("report %d (%s) is not in the model"
+                            % (number, report_fields(report["words"])))
+        elif report["words"] != model[number]["words"]:
+            problems.append("report %d: %s, model %s"
+                            % (number, report_fields(report["words"]),
+                               report_fields(model[number]["words"])))
+    if len(reports) < required:
+        problems.append("%d reports, the model requires %d" % (len(reports), required))
+    if problems:
+        raise CheckFailed("%d problems, first: %s" % (len(problems), "; ".join(problems[:2])))
+    below = sum(1 for report in model[:len(reports)] if report["below"])
+    return "%d reports equal to the model (%d above and %d below threshold), periods from " \
+        "second %d index %d" % ((len(reports), len(reports) - below, below) + start)
+
+
 CHECKS = {
+    "reports": check_reports,
     "chan": check_chan,
     "resets": check_resets,
     "simulation": check_simulation,
@@ -532,6 +605,20 @@ def corrupt(run):
         return instants
 
     top.expected_instants = spoiled
+
+    # one modelled report above threshold names the wrong peak bin
+    original_reports = top.expected_reports
+
+    def spoiled_reports(run_, instants, start):
+        reports, blocks = original_reports(run_, instants, start)
+        above = [report for report in reports if not report["below"] and report["words"][5]]
+        if above:
+            report = above[len(above) // 2]
+            report["words"] = list(report["words"])
+            report["words"][3] ^= 1
+        return reports, blocks
+
+    top.expected_reports = spoiled_reports
 
 
 def main():

@@ -45,8 +45,11 @@ the row says otherwise.
      - high
      - The integer second is kept in ctrl from a fifth 1PPS ball with bridging and loaded
        into chan at every realignment; time unknown keeps data invalid.
-     - Top-level case dr3_reference (``make sim-full``, outside CI because it needs 6.5
-       simulated seconds). Not yet run to a pass.
+     - Top-level case dr3_reference (``make sim-full``, outside CI because it needs 8.5
+       simulated seconds): the reference stopped over the epochs of seconds 2 to 4 with
+       the 1PPS of second 3 missing, then a chan reset alone, with a predict arm after
+       each. It passes. Every packet equals the model, and the first valid packets after
+       the outage and after the chan reset carry seconds 1006 and 1008.
    * - DR-4
      - The invalid flag cleared at the realigning 1PPS while filter memories and the
        corner turn still held outage data, and a mem reset corrupted a page that was
@@ -81,7 +84,10 @@ the row says otherwise.
      - Periods run per subband from the first block carrying the latest update number,
        which writes without reading; reports give the blocks summed.
      - ``make test-detector``, case dr7 (tests/cases/detector/dr7.txt). See the detector
-       section for what it covers and what is not run.
+       section for what it covers and what is not run. Top-level case detector_reports
+       (outside CI) compares every report with the detector model, with no updates
+       posted. It fails on the periods whose power is zero in every bin, where the
+       report carries a fraction of -511/256 bin against 0 in the model.
    * - DR-8
      - Time labels ignored the filter delays, so timestamps were off by several samples.
      - high
@@ -89,8 +95,9 @@ the row says otherwise.
        padded to whole output samples, and the total is subtracted at labelling.
      - Model tests of the decimator (half-amplitude point in output sample 0 at D = 1, 2,
        4, 10 and 2,500) and of the channelizer (carrier switched on at a frame start);
-       top-level case dr8_timestamps, which drives the carrier but does not yet locate
-       the half-amplitude point.
+       top-level case dr8_timestamps, which locates the half-amplitude point in the
+       model and in the recording at D = 1 (-0.026 to -0.022 output samples). D = 2, 4
+       and 2,500 are not run at the top level.
    * - DR-9
      - A CIC and half-band could not meet 0.5 dB ripple with 50 dB alias rejection, and
        the half-band at D = 2 needed more products than four multipliers give.

@@ -19,12 +19,16 @@ Part                       Behaviour
 Station reference          10 MHz, can be stopped, which stops the four converter clocks
 Local oscillator           25 MHz, 13 ppm off the reference, drives osc_25m and osc_25m_mem
 Converter drivers          200 MHz pair clock, four data pairs and the frame pair, at the bit
-                           level, with bounded phase wander, skew, drop and frequency offset
+                           level, with bounded phase wander, skew, drop and frequency offset,
+                           from up to 4,194,304 samples (20.9 ms) per converter
 1PPS                       One edge per ball, five balls, 10 us wide
 RGMII PHY                  Decodes transmitted frames with preamble and CRC check into a
                            file, sends host frames from a file with the receive clock
                            delayed 2 ns behind the data
-SRAM A and B               tb/models/sram_zbt.sv, with its own turnaround check
+SRAM A and B               tb/models/sram_zbt.sv, with its own turnaround check, behind the
+                           board delays of tb/detector/sram_board.sv (4.2 ns out, 1.65 ns
+                           back). The netlist build connects the models to the balls directly,
+                           because the board model reads the pad registers by name
 Configuration flash        Serial NOR model, read, fast read, program, 4 KB and 64 KB erase,
                            status, JEDEC ID, clocked through the USRMCLK probe
 Domain resets              Forced on the reset net of one domain, released 100 ps after a
@@ -103,21 +107,25 @@ leaves the lanes unloaded until the next predict switch, and the decimator silen
 the epoch frame after the reset, where it restarts as after a reset. The host's predict
 arms, from the configuration and from the case, load the lanes at their second. The
 decimator monitor places the last instant before each break, which must lie within 50 us
-of the reset. A dsp reset may also lose the instants still in the recorder, at most its
-record FIFO, the packet being packed and the one on the wire (128 instants at 24 slots of
-8 bits), and the packet that was on the wire may leave with an inverted FCS, once per
-reset. A tx reset may cut the frame on the wire and restarts the sequence numbers at 0. A
+of the reset. A chan reset can cut the frame in the lanes short, and the recorder packs an
+instant only once both lanes have delivered their last position, so the last instant
+before the break of a chan reset is not required. A dsp reset may also lose the instants
+still in the recorder, at most its record FIFO, the packet being packed and the one on
+the wire (128 instants at 24 slots of 8 bits), and the packet that was on the wire may
+leave with an inverted FCS, once per reset. A tx reset may cut the frame on the wire and restarts the sequence numbers at 0. A
 ctrl reset disables the recorder once the open packet has left, so instants that reach
 the recorder after it, those within 10 us of the reset on, are not required. The compare script (``tb/top/compare.py``) runs the checks below, and a check
 that cannot run, for want of a model entry point, a file or a line it can parse, fails as
-NOT RUN.
+NOT RUN. A check that stops on an error of its own fails too.
 
 =============  ==========================================================================
 Check          Passes when
 =============  ==========================================================================
 setup          The stimulus, the host requests and the simulation completed
 simulation     The run reached its end line with no testbench failure
-epochs         Every converter's logged sample 0 equals the plan, every second
+epochs         Every converter's logged sample 0 equals the plan, in every second
+               whose 1PPS the testbench drove, and no edge is logged in a second
+               whose 1PPS it suppressed
 access         Every scheduled block access was answered in time with the expected error
 resets         Every domain reset has a cause the specification gives for that domain
 frames         Every decoded frame has a good preamble and CRC and parses as ARP, ICMP,
@@ -130,28 +138,53 @@ chan           Every loss of a channelizer input is predicted and returns on tim
 packets        Every recorded instant, slot and flag equals the model, no modelled
                instant is missing except as a reset allows, the format matches the
                configuration and the sequence numbers are consecutive
+half_point     A carrier switched on at a 1PPS crosses half its steady magnitude
+               within half an output sample of sample 0 of that second, in the model
+               and in the recording
+reports        Every detection report equals the detector model's, all eight words,
+               and every period that ends two blocks before the end of the run is
+               reported
 =============  ==========================================================================
+
+The epochs check takes the seconds whose edge was suppressed from the testbench's own
+edge log, which records every scheduled edge with its run flag, and fails when that log
+does not hold one entry per planned edge.
+
+The half_point check takes the steady magnitude as the median of output samples 16 to
+47 after the epoch and places the crossing by linear interpolation between the two
+outputs around it. The recording must be 16 bits wide with no shift.
+
+The reports check feeds the detector model (``olr.detector``) with the modelled
+decimator output, slot tags included, from the block at which the first report's period
+starts. That block must be the first whole block whose first instant left the converters
+after the last accepted detector write, less 50 us for the path to the detector, or the
+next one when the first lies within 50 us of the write. The detector settings are the
+accepted register writes of the run.
 
 Self-check
 ~~~~~~~~~~
 
 Every case is run a second time through the compare script with ``--corrupt``, which
 moves one planned sample 0 by one sample, adds a scheduled access that never happened,
-changes one modelled sample and hides the decimator break after the first chan or dsp
-reset. Each case must then fail, and ``make test-top`` fails
+changes one modelled sample, hides the decimator break after the first chan or dsp
+reset, expects the half-amplitude point in sample 1 and flips the peak bin of one
+modelled report above threshold. Each case must then fail, and ``make test-top`` fails
 otherwise. The pytest cases in ``model/tests/test_top.py`` feed the compare script hand-made
 records with a wrong sample 0, a testbench failure line, a missing access, an unparsed
 line, a bad CRC, a missing model, a domain reset without a cause, a bad frame at a dsp
-reset that is no recorder packet and a channel loss that no event explains, and each must
-fail.
+reset that is no recorder packet, a channel loss that no event explains, a 1PPS edge
+logged in a suppressed second, an edge log that does not match the plan, a switched-on
+step one output sample late and a reports check without an enabled detector, and each
+must fail.
 
 Cases
 -----
 
-The cases live in ``tests/cases/top/``. The CI set, every case but dr3_reference, runs
+The cases live in ``tests/cases/top/``. The CI set, the first eight cases below, runs
 with ``make test-top``, eight at a time. ``make sim-full`` runs every case with a two-hour
-limit per case, then the coverage run. dr3_reference needs 6.5 simulated seconds
-(10.4 ms), about ten minutes of simulation alone, so it runs outside CI.
+limit per case, then the coverage run. dr3_reference needs 8.5 simulated seconds
+(13.6 ms), about ten minutes of simulation alone, so it runs outside CI, and so does
+detector_reports, which fails on a known miss of the detector.
 
 =================  =====================================================  =============
 Case               What it drives                                         Rows
@@ -171,16 +204,23 @@ frequency_offset   Converter 2 runs 200 ppm fast for part of second 1,    DR-2
 dr1_phases         1PPS in each 2.5 ns phase, random frame parity,        DR-1
                    +3 ns and -3 ns pair-clock skew, two clocks dropped
                    and restored with a new parity
-dr3_reference      Station reference stopped across three epochs, the     DR-3
-                   1PPS missing for one of them, then a chan reset alone
 dr4_invalid        A clock drop mid-second and mem and dsp resets         DR-4
                    mid-page, a predict arm after the dsp reset, flags
                    against the model's validity
 dr8_timestamps     A carrier switched on at the 1PPS in all four          DR-8
-                   streams, recorded at 16 bits, D = 1
+                   streams, recorded at 16 bits, D = 1, its
+                   half-amplitude point located
 dr11_dead_domain   dsp read and capture write with the reference          DR-11
                    stopped and with one converter clock stopped, a ctrl
                    read beside them
+dr3_reference      Station reference stopped across three epochs, the     DR-3
+                   1PPS missing for one of them, then a chan reset
+                   alone, a predict arm after each, so that the first
+                   valid packets after them are compared
+detector_reports   Detector on five slots, four with a carrier off        DR-7
+                   centre and one with noise alone, N = 256, P = 2, no
+                   updates posted, every report against the model, the
+                   five slots also recorded at 16 bits
 =================  =====================================================  =============
 
 Line coverage
@@ -222,13 +262,101 @@ system unit changed so that a ctrl reset leaves the other domains running (not p
 the design), the resets case fails only at the packet that the ctrl reset closes, whose
 header counts 12 instants for a payload of 11.5. The lint step of ``make test-top``
 passes with ``-Wall`` on the testbench (the design, the primitive models and the SRAM
-model are waived there, as their own targets lint them). dr3_reference has not been run.
+model are waived there, as their own targets lint them, and so is the SRAM board model of
+the detector testbench).
+
+Reference outage, epoch bridge, DR-8 and detector reports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cases below were run one at a time with
+``make BUILD=build/toptb/board build/toptb/board/top/cases/<case>/passed`` on the
+testbench with the SRAM board delays, at most two side by side on the shared machine.
+Their verdicts are listed below.
+
+=================  ================================================================
+Case               Verdict
+=================  ================================================================
+basic              passes, 415 packets equal to the model
+resets             passes, 11 domain resets, 295 packets equal to the model
+frequency_offset   passes
+clock_drop         passes
+dr1_phases         passes
+dr4_invalid        passes, the frame starved by the dsp reset is the one bad frame
+dr8_timestamps     passes, half-amplitude point at -0.026 to -0.022 output samples
+dr11_dead_domain   passes
+cover_pps_bridge   passes, 2 of 3 seconds on plan, the missing one left out
+dr3_reference      passes, 8.5 simulated seconds in 10 minutes, 485 packets and
+                   244,200 slot samples equal to the model, first valid packets
+                   after the outage and after the chan reset at second 1006 and
+                   1008, index 19
+detector_reports   fails on 15 of 30 reports: in the lanes' unloaded second 1000 the
+                   power is zero in every bin, and those reports carry a fraction of
+                   -511/256 bin where the model gives 0. The other 15 reports, 12
+                   above and 3 below threshold, equal the model in all eight words
+=================  ================================================================
+
+Each run was also checked with ``--corrupt`` and failed, as it must.
+
+cover_pps_bridge failed before because the epochs check matched logged edges to planned
+seconds by position, so every second after the suppressed one was compared with the
+edge of the next. The testbench's own edge log now names the suppressed seconds. The
+check still fails on a moved sample 0, on an edge logged in a suppressed second and on
+an edge log that does not match the plan (pytest cases), and on the run's own record
+with the suppressed second marked as driven.
+
+dr3_reference had never run to a pass. Its failures and their causes are listed below.
+None was a fault of the design.
+
+====  ===================================================  ===============================
+Step  Failure                                              Cause and fix
+====  ===================================================  ===============================
+1     Simulation stopped at 10.49 ms, stimulus exhausted   Testbench: the converter driver
+      at sample 2,097,152                                  held 2^21 samples and stopped
+                                                           loading there without a word.
+                                                           It now holds 2^22 and fails on
+                                                           a longer file, and the planner
+                                                           refuses a longer case
+2     The compare script stopped with an exception on      Compare: a check that stops on
+      the missing end line                                 an error now fails as a row
+3     Instant 1005/744 not recorded, the last one the      Compare: the chan reset cut
+      decimator began before the chan reset                that frame in the lanes, and
+                                                           the recorder packs only whole
+                                                           instants. That instant is now
+                                                           excused at a chan reset
+4     Every packet after the outage was invalid, so no     Case: the host arms a predict
+      sample after it was compared                         switch after the outage and
+                                                           after the chan reset
+5     The arm for the second after the outage was          Model and case: an arm for the
+      accepted and not taken, and the next arm was         second after a chan reset is
+      refused                                              missed also when it follows
+                                                           the reset. The arms name the
+                                                           second after that one
+====  ===================================================  ===============================
+
+A run with the reference stopped before the first selection switch showed every recorded
+slot carrying converter 0, subband 0 after the outage, because the pending selection arm
+was never decided. The lanes section does not say what happens to a selection arm whose
+decision point falls in a chan reset, so the case stops the reference after the switch.
+
+The top-level testbench connected the SRAM models to the balls with no board delay. The
+read capture is timed for the board, so it took the wrong words, and every report above
+threshold in detector_reports came out 4 to 15 times below the model. The decimator output
+of the same run equalled the model, and the same 13,185 words fed to the detector unit
+testbench gave reports and SRAM B equal to the model, which placed the fault in the
+testbench. With the board delays of the detector testbench those reports equal the model.
+
+The fraction of -511/256 bin comes from the detector's divider, which is handed a zero
+divisor when both square roots are zero, and lies outside the field's range of half a
+bin. It is a known miss of the detector. With that fraction put into the model's
+zero-power reports, the reports check passes on all 30 reports of the run, and it fails
+on the same run when the peak bin of one modelled report is moved by one.
 
 Known weaknesses
 ----------------
 
 * The epoch check skips a converter that was ever stopped or put off frequency, so the
-  sample 0 chosen after a recovery is checked only through the packets.
+  sample 0 chosen after a recovery is checked only through the packets. In dr3_reference
+  every converter stops, so its self-check fails on the access and packets checks only.
 * The model takes the moment of each channel loss from the chan monitor and the last
   instant before each reset from the decimator monitor, and holds them only against
   windows (the FIFO's content, 1 to 2 words of drift, 50 us). A loss or cut a few words
@@ -238,12 +366,19 @@ Known weaknesses
   so a tx reset in mid-packet (lost flag, short payload) is not exercised.
 * After a ctrl reset the recorder stays disabled to the end of the run, and no case sets
   it up again, so recording after a ctrl reset is not checked.
-* A chan reset alone, with no dsp reset before the next epoch, has not been run, so
-  what the packer does with the packet open at the break is unchecked.
-* The detector has no check yet: no report is compared, and SRAM traffic is checked only
-  by the SRAM model's own turnaround flag.
-* DR-8 is only a stimulus so far. The half-amplitude point of the switched-on carrier is
-  not located, so the case checks timestamps only through equality with the model.
+* The last instant before the break of a chan reset is excused whether or not the reset
+  cut its frame, because no monitor logs how far the lanes got.
+* Detection reports are compared only with no updates posted. With updates posted
+  (cover_detector) the lanes change their mixing at a time that the model does not
+  follow, so those reports are checked for their frame format only. The block at which
+  the compared reports start is taken from the first report and held to a window of one
+  block.
+* The reports check fails on periods whose power is zero in every bin (known miss of
+  the detector, see Results), so detector_reports is not in CI.
+* The half-amplitude point is located at the top level at D = 1 only. D = 2, 4, 10 and
+  2,500 are covered by the decimator model tests, and at D = 2,500 a simulation second
+  holds one output.
+* The SRAM board delays are nominal figures of one board. The netlist build has none.
 * DR-2 needs capture clocks within 100 ps of a chan edge for 10^6 cycles with the levels
   logged, which no case provides, and DR-4 at D = 2,500 is not run.
 * The flash model is connected but no case drives flash traffic.

@@ -341,9 +341,9 @@ decision point falls in a chan reset, so the case stops the reference after the 
 The top-level testbench connected the SRAM models to the balls with no board delay. The
 read capture is timed for the board, so it took the wrong words, and every report above
 threshold in the first version of detector_reports (1.35 s, power shift 8, threshold
-0x300) had a peak sum 14 to 17 times below the model. The decimator output of the same run
-equalled the model, and its 13,185 words fed to the detector unit testbench gave SRAM B
-and every report above threshold equal to the model, which placed the fault in the
+0x300) had a peak sum 14 to 17 times below the model. The decimator output of the same
+run equalled the model, and its 13,185 words fed to the detector unit testbench gave SRAM
+B and every report above threshold equal to the model, which placed the fault in the
 testbench. With the board delays of the detector testbench those reports equal the model.
 
 The fraction of -511/256 bin comes from the detector's divider, which is handed a zero

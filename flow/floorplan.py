@@ -78,8 +78,11 @@ if "C" in SET:
 for k in range(4):
     for prefix in (f"g_channelizer[{k}].", f"capture.g_io[{k}].", f"capture.core.g_lane[{k}]."):
         RULES.append((f"chan{k}", prefix, None))
-for prefix in ("lanes.", "decimators.", "detector."):
-    RULES.append(("row58", prefix, "MULT18X18D"))
+if "D" in SET:
+    del REGIONS["row58"]
+else:
+    for prefix in ("lanes.", "decimators.", "detector."):
+        RULES.append(("row58", prefix, "MULT18X18D"))
 if "B" in SET:
     RULES.append(("lower", "decimators.", None))
 else:

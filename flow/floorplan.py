@@ -34,8 +34,10 @@
 # freely.
 import os
 
+# Regions must not overlap: the static placer's strict legaliser did not finish
+# in 45 minutes on sets whose regions overlapped (runs 10 and 11)
 LEFT, RIGHT = (1, 62), (64, 125)
-UPPER, MIDDLE = (1, 27), (28, 50)
+UPPER, MIDDLE = (10, 27), (28, 50)
 
 REGIONS = {
     # name: (x0, y0, x1, y1), inclusive
@@ -48,8 +50,8 @@ REGIONS = {
 }
 # A set names its rule groups: A (the channelizers and row 58) is always in,
 # B, C and D add to it
-SET = os.environ.get("FLOORPLAN_SET", "CD")
-if not SET or set(SET) - set("ABCD") or ("B" in SET and "C" in SET):
+SET = os.environ.get("FLOORPLAN_SET", "AD")
+if not SET or set(SET) - set("ABCD") or ("C" in SET and ("B" in SET or "D" in SET)):
     raise SystemExit(f"floorplan: unknown FLOORPLAN_SET {SET}")
 
 # Cell name prefixes of each region, first match wins; a multiplier-only
@@ -58,11 +60,11 @@ RULES = []
 if "D" in SET:
     # The lanes' and decimators' multipliers keep to either end of row 58, which
     # leaves 22 sites of the row to the accumulator's 20.
-    REGIONS["fft"] = (38, 44, 88, 94)
+    REGIONS["fft"] = (38, 51, 88, 94)
     REGIONS["row58_left"] = (1, 52, 37, 64)
     REGIONS["row58_right"] = (89, 52, 125, 64)
-    REGIONS["sram_a"] = (1, 1, 125, 10)
-    REGIONS["sram_b"] = (90, 60, 125, 94)
+    REGIONS["sram_a"] = (1, 1, 125, 9)
+    REGIONS["sram_b"] = (90, 65, 125, 94)
     RULES.append(("fft", "detector.accumulator.", None))
     for k, side in ((0, "row58_left"), (1, "row58_right")):
         RULES.append((side, f"lanes.g_lane[{k}].", "MULT18X18D"))

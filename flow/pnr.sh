@@ -18,6 +18,7 @@ status=0
 extra=()
 [ "${HEATMAP:-0}" = 1 ] && extra+=(--router2-heatmap "$out/heat")
 [ "${FLOORPLAN:-1}" = 1 ] && extra+=(--pre-place "$(dirname "$0")/floorplan.py")
+[ "${PLACER:-static}" = heap ] && extra+=(--parallel-refine)
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 "${extra[@]}" \
     --json "$netlist" --lpf "$constraints" \
     --placer "${PLACER:-static}" --threads "${PNR_THREADS:-4}" \

@@ -72,8 +72,8 @@ if "D" in SET:
     RULES.append(("sram_a", "detector.sram_a.", None))
     RULES.append(("sram_b", "detector.sram_b.", None))
 if "C" in SET:
-    REGIONS["lane0"] = (LEFT[0], 44, LEFT[1], 94)
-    REGIONS["lane1"] = (RIGHT[0], 44, RIGHT[1], 94)
+    REGIONS["lane0"] = (LEFT[0], 51, LEFT[1], 94)
+    REGIONS["lane1"] = (RIGHT[0], 51, RIGHT[1], 94)
     for k in range(2):
         RULES.append((f"lane{k}", f"lanes.g_lane[{k}].", None))
         RULES.append((f"lane{k}", f"decimators.lanes[{k}].", None))

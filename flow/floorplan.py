@@ -21,17 +21,17 @@
 # after eight router iterations of run 8 (heap placement, decimators in the
 # middle of the die), are also kept in the lower half, below the channelizers.
 # Set C instead pairs each dechirp lane with the decimator lane it feeds and
-# gives each pair one half of the lower two thirds, because the overuse that
-# run 9 (set B) could not clear lay where both pairs and the tracking queues met
+# gives each pair one side of the lower half, because the overuse that run 9
+# (set B) could not clear lay where both pairs and the tracking queues met
 # right of the middle.
 #
-# Set D keeps the detector's accumulator and FFT in the middle of the lower two
-# thirds with 20 multipliers of the middle of row 58, SRAM A's port and controller along the
-# top edge next to its pins and SRAM B's in the lower right corner, because
-# the first finished route (run 9, set A) had the dsp path cross the die four
-# times inside the accumulator and the mem path start at a synchronizer of SRAM
-# A's port placed 95 columns from the controller. Everything else is placed
-# freely.
+# Set D keeps the detector's accumulator and FFT in the middle of the lower
+# half with the 20 multipliers in the middle of row 58, SRAM A's port and
+# controller along the top edge next to its pins and SRAM B's in the lower
+# right corner, because the first finished route (run 9, set A) had the dsp
+# path cross the die four times inside the accumulator and the mem path start
+# at a synchronizer of SRAM A's port placed 95 columns from the controller.
+# Everything else is placed freely.
 import os
 
 # Regions must not overlap: the static placer's strict legaliser did not finish

@@ -251,6 +251,39 @@ Fix: floorplan set C, which pairs each dechirp lane with the decimator lane it f
 and gives each pair one half of the lower two thirds, so the two pairs and their
 block RAM rows no longer meet right of the middle.
 
+## Run 10: set C and a second route with set B (netlist of 131ae06)
+
+The netlist of 131ae06 (the decimator's invalid data taken as zero, the selector's
+cancel rule, the tx and FIFO timing changes) was placed with set C on seeds 1 to 3 and
+with set B on seed 4. The static placer's strict legaliser did not finish on any of
+the three set C runs within 45 minutes; set C's lane regions overlapped the regions of
+channelizers 0 and 2 (y = 44 to 50), and so did the set D regions of the first try of
+run 11, which stalled in the same step. The runs were stopped, and the floorplan now
+keeps its regions apart.
+
+Set B on seed 4, routed by router1, finished in 1,386 s of routing, less than half the
+time of run 9's route:
+
+| Clock | Target MHz | Placer estimate | Routed MHz | Result |
+|---|---|---|---|---|
+| cap_clk[0] to cap_clk[3] | 100 | 114.3 to 180.3 | 140.0 to 167.9 | met |
+| chan_clk | 100 | 63.41 | 87.56 | missed |
+| dsp_clk | 75 | 46.17 | 66.24 | missed |
+| mem_clk | 133.33 | 74.20 | 112.52 | missed |
+| tx_clk | 125 | 78.60 | 116.85 | missed |
+| rgmii_rxc | 125 | 143.33 | 171.41 | met |
+| ctrl_clk | 50 | 70.81 | 82.26 | met |
+
+No hold violation was reported. The critical paths are those of run 9: the
+accumulator's enable decision across the die ((112,81) to (16,55) to (115,73), 13.39 ns
+of route in 15.10 ns), SRAM A's response FIFO write reset synchronizer at (114,25)
+driving the controller's side at (10,16), the capture release logic (2.54 ns of logic,
+8.88 ns of route) and the network's FIFO flags from (69,50) to (12,44). The placement
+is drawn in top-pnr-run10-placement.png. The run folder records an exit status of 127,
+which is not nextpnr's: flow/pnr.sh was edited while the run was going, and bash read
+the rest of the changed file after nextpnr had ended normally. Scripts are no longer
+edited while runs use them.
+
 ## Next
 
 The next runs need the critical paths that only a finished route gives, so the first

@@ -35,7 +35,7 @@
 import os
 
 # Regions must not overlap: the static placer's strict legaliser did not finish
-# in 45 minutes on sets whose regions overlapped (runs 10 and 11)
+# in 30 minutes on sets whose regions overlapped (runs 10 and 11)
 LEFT, RIGHT = (1, 62), (64, 125)
 UPPER, MIDDLE = (10, 27), (28, 50)
 

@@ -256,7 +256,7 @@ block RAM rows no longer meet right of the middle.
 The netlist of 131ae06 (the decimator's invalid data taken as zero, the selector's
 cancel rule, the tx and FIFO timing changes) was placed with set C on seeds 1 to 3 and
 with set B on seed 4. The static placer's strict legaliser did not finish on any of
-the three set C runs within 45 minutes; set C's lane regions overlapped the regions of
+the three set C runs within 30 minutes; set C's lane regions overlapped the regions of
 channelizers 0 and 2 (y = 44 to 50), and so did the set D regions of the first try of
 run 11, which stalled in the same step. The runs were stopped, and the floorplan now
 keeps its regions apart.

@@ -268,10 +268,13 @@ the detector testbench).
 Reference outage, epoch bridge, DR-8 and detector reports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The cases below were run one at a time with
-``make BUILD=build/toptb/board build/toptb/board/top/cases/<case>/passed`` on the
-testbench with the SRAM board delays, at most two side by side on the shared machine.
-Their verdicts are listed below.
+The cases below were run on the testbench with the SRAM board delays, two side by side
+on the shared machine. The eight CI cases ran through ``tb/top/run.py`` on one simulator
+built from c36c675, 142 s (dr11_dead_domain) to 501 s (resets) each. cover_pps_bridge,
+dr3_reference and detector_reports ran with
+``make BUILD=build/toptb/board build/toptb/board/top/cases/<case>/passed`` while other
+units were changing, each on the tree as it stood when it started, between 28deb09 and
+90e8f75. Their verdicts are listed below.
 
 =================  ================================================================
 Case               Verdict

@@ -370,7 +370,10 @@ module detector_finish
           end
         FRACTION:
           if (result) begin
-            fraction <= upper > lower ? 16'(acc[8:0]) : -16'(acc[8:0]);
+            // A period with no power in the three bins divides by zero; its
+            // fraction is 0, as the model has it
+            if (centre_root == '0 && side_root == '0) fraction <= '0;
+            else fraction <= upper > lower ? 16'(acc[8:0]) : -16'(acc[8:0]);
             state    <= ERROR;
           end
         ERROR: begin

@@ -129,7 +129,9 @@ fourstate-copy:
 COVERAGE_BUILD   := $(RELEASE_BUILD)/coverage
 COVERAGE_CASES   := $(basename $(notdir $(wildcard tests/cases/top/cover_*.case)))
 COVERAGE_TIMEOUT ?= 7200
-COVERAGE_INPUTS  := $(ECP5_MODELS) $(RTL) $(wildcard tb/models/sram_zbt.sv) $(wildcard tb/top/*.sv)
+# The inputs of the top-level build (mk/top.mk), SRAM board delays included
+COVERAGE_INPUTS  := $(ECP5_MODELS) $(RTL) $(wildcard tb/models/sram_zbt.sv) \
+                    $(wildcard tb/detector/sram_board.sv) $(wildcard tb/top/*.sv)
 
 # TB_COVERAGE ends a run with failures normally, so that its data is written
 $(COVERAGE_BUILD)/obj/tb_top: $(COVERAGE_INPUTS) mk/release.mk mk/top.mk

@@ -396,10 +396,12 @@ def check_packets(run, frames):
             problems.append("packet %d invalid flags %016x, model %016x"
                             % (packet["sequence"], packet["invalid"], invalid))
 
-    # The run ends with samples still in the pipeline, so instants within the last
-    # RECORD_TAIL seconds of the run are not required.
+    # The run ends with samples still in the pipeline, and the last sample packet
+    # leaves only once it is full, so instants within the last RECORD_TAIL seconds
+    # and the time one packet takes to fill are not required.
     ends = [e["time"] for e in run.events if e["kind"] == "end"]
-    last = (ends[0] - stimulus.FIRST_PPS_PS) / stimulus.SECOND_PS - RECORD_TAIL
+    last = ((ends[0] - stimulus.FIRST_PPS_PS) / stimulus.SECOND_PS - RECORD_TAIL
+            - max(p["frames"] for p in records) / per_second)
     excused = reset_gaps(run, expected, seen, per_second, mask, bits, problems)
     missing = sorted(key for key in set(expected) - seen - excused
                      if key[0] - top.TIME_OF_FIRST_PPS + key[1] / per_second < last)

@@ -79,13 +79,13 @@ module detector_accumulator
 
   logic [13:0] feed_count, feed_last;
   logic [12:0] points_last;
-  logic        enable_next, enable_q, power_room, enabled;
+  logic        enable, enable_q, power_room, enabled;
   logic        fft_first;
   logic signed [16:0] fft_re, fft_im;
 
-  // The enable reaches every register of the FFT, about 3,600, so each pair of
-  // stages takes its own copy of the flop, and the logic here reads one more.
-  // It is decided a cycle ahead: a sample must remain after the one
+  // The enable reaches every register of the FFT, about 3,600, so it comes
+  // straight from a flop (enable_q) over a primary clock net, while the logic
+  // here reads the flop itself. It is decided a cycle ahead: a sample must remain after the one
   // taken now, and a block boundary costs one idle cycle.
   logic        local_full, local_empty, token_end, flushing;
   logic [2:0]  local_level;
@@ -112,25 +112,20 @@ module detector_accumulator
   end
   assign token_pop   = enable_q && token_end;
 
-  localparam int ENABLE_COPIES = FFT_LOG2_MAX / 2 + 1;
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)        enable_q <= 1'b0;
+    else if (restart)  enable_q <= 1'b0;
+    else               enable_q <= !token_empty && !token_pop && power_room
+                                   && (token || 3'(local_level) > 3'(enable_q));
 
-  logic [ENABLE_COPIES-1:0] enable;
-
-  assign enable_next = !token_empty && !token_pop && power_room
-                       && (token || 3'(local_level) > 3'(enable_q));
-
-  enable_copy local_enable (.clk, .rst_n, .clear (restart), .d (enable_next), .q (enable_q));
-
-  for (genvar k = 0; k < ENABLE_COPIES; k++) begin : g_enable
-    enable_copy copy (.clk, .rst_n, .clear (restart), .d (enable_next), .q (enable[k]));
-  end
+  global_buffer enable_net (.i (enable_q), .o (enable));
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)        feed_count <= '0;
     else if (restart)  feed_count <= '0;
     else if (enable_q) feed_count <= token_end ? '0 : feed_count + 1'b1;
 
-  fft_pipeline #(.LENGTH_LOG2_MAX (FFT_LOG2_MAX), .WIDTH (17), .ENABLE_COPIES (ENABLE_COPIES)) transform (
+  fft_pipeline #(.LENGTH_LOG2_MAX (FFT_LOG2_MAX), .WIDTH (17)) transform (
     .clk, .rst_n, .clear (restart), .enable, .length_setting (length_log2),
     .scale_setting (scale),
     .in_first (!flushing && feed_count == '0),

@@ -4,13 +4,12 @@
 
 module fft_pipeline #(
   parameter int LENGTH_LOG2_MAX = 13,
-  parameter int WIDTH           = 17,
-  parameter int ENABLE_COPIES   = 1
+  parameter int WIDTH           = 17
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    clear,
-  input  logic [ENABLE_COPIES-1:0] enable,         // equal copies
+  input  logic                    enable,
   input  logic [3:0]              length_setting,   // 8 to LENGTH_LOG2_MAX
   input  logic [12:0]             scale_setting,    // bit e halves the stage of span 2^e
 
@@ -30,15 +29,6 @@ module fft_pipeline #(
   localparam int SINGLE_LOG2  = (LENGTH_LOG2_MAX % 2 == 1) ? LENGTH_LOG2_MAX - 1 : LENGTH_LOG2_MAX - 2;
 
   localparam logic signed [WIDTH-1:0] MAX = {1'b0, {(WIDTH-1){1'b1}}};
-
-  // Enable copy of the input and lone stage (group 0) and of pair k (group k + 1)
-  function automatic int copy_of(int group);
-    return group % ENABLE_COPIES;
-  endfunction
-
-  logic enable_entry;
-
-  assign enable_entry = enable[copy_of(0)];
 
   // --------------------------------------------------------------------------
   // Settings
@@ -66,7 +56,7 @@ module fft_pipeline #(
   endfunction
 
   always_ff @(posedge clk)
-    if (enable_entry) begin
+    if (enable) begin
       re_0 <= round_in(in_re);
       im_0 <= round_in(in_im);
     end
@@ -74,7 +64,7 @@ module fft_pipeline #(
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)      first_0 <= 1'b0;
     else if (clear)  first_0 <= 1'b0;
-    else if (enable_entry) first_0 <= in_first;
+    else if (enable) first_0 <= in_first;
 
   // --------------------------------------------------------------------------
   // Lone radix-2 stage for odd lengths
@@ -101,13 +91,13 @@ module fft_pipeline #(
     end
 
     fft_butterfly #(.WIDTH (WIDTH), .SPAN_LOG2_MAX (SINGLE_LOG2), .ROTATE (0)) butterfly (
-      .clk, .rst_n, .clear, .enable (enable_entry), .span_log2 (span), .scale (single_scale),
+      .clk, .rst_n, .clear, .enable, .span_log2 (span), .scale (single_scale),
       .in_first_port (first_0 && odd), .in_re_port (re_0), .in_im_port (im_0),
       .out_first (bf_first), .out_re (bf_re), .out_im (bf_im)
     );
 
     fft_twiddle #(.WIDTH (WIDTH), .GROUP_LOG2 (SINGLE_LOG2 + 1), .SINGLE (1)) twiddle (
-      .clk, .rst_n, .clear, .enable (enable_entry), .length_log2,
+      .clk, .rst_n, .clear, .enable, .length_log2,
       .in_first (bf_first), .in_re (bf_re), .in_im (bf_im),
       .out_first (tw_first), .out_re (tw_re), .out_im (tw_im)
     );
@@ -137,10 +127,8 @@ module fft_pipeline #(
   assign pair_im[PAIRS]    = '0;
 
   for (genvar k = PAIRS - 1; k >= 0; k--) begin : g_pair
-    logic                    entry, in_first_k, first_1, first_2, enable_k;
+    logic                    entry, in_first_k, first_1, first_2;
     logic signed [WIDTH-1:0] in_re_k, in_im_k, re_1, im_1, re_2, im_2;
-
-    assign enable_k = enable[copy_of(k + 1)];
 
     assign entry      = 32'(length_log2 >> 1) == k + 1;
     assign in_first_k = entry ? entry_first : pair_first[k+1];
@@ -148,20 +136,20 @@ module fft_pipeline #(
     assign in_im_k    = entry ? entry_im    : pair_im[k+1];
 
     fft_butterfly #(.WIDTH (WIDTH), .SPAN_LOG2_MAX (2*k+1), .ROTATE (1)) first_stage (
-      .clk, .rst_n, .clear, .enable (enable_k), .span_log2 (4'(2*k+1)), .scale (scale[2*k+1]),
+      .clk, .rst_n, .clear, .enable, .span_log2 (4'(2*k+1)), .scale (scale[2*k+1]),
       .in_first_port (in_first_k), .in_re_port (in_re_k), .in_im_port (in_im_k),
       .out_first (first_1), .out_re (re_1), .out_im (im_1)
     );
 
     fft_butterfly #(.WIDTH (WIDTH), .SPAN_LOG2_MAX (2*k), .ROTATE (0)) second_stage (
-      .clk, .rst_n, .clear, .enable (enable_k), .span_log2 (4'(2*k)), .scale (scale[2*k]),
+      .clk, .rst_n, .clear, .enable, .span_log2 (4'(2*k)), .scale (scale[2*k]),
       .in_first_port (first_1), .in_re_port (re_1), .in_im_port (im_1),
       .out_first (first_2), .out_re (re_2), .out_im (im_2)
     );
 
     if (k > 0) begin : g_twiddle
       fft_twiddle #(.WIDTH (WIDTH), .GROUP_LOG2 (2*k+2), .SINGLE (0)) twiddle (
-        .clk, .rst_n, .clear, .enable (enable_k), .length_log2,
+        .clk, .rst_n, .clear, .enable, .length_log2,
         .in_first (first_2), .in_re (re_2), .in_im (im_2),
         .out_first (pair_first[k]), .out_re (pair_re[k]), .out_im (pair_im[k])
       );

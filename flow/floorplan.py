@@ -34,10 +34,18 @@
 # Everything else is placed freely.
 import os
 
-# Regions must not overlap: the static placer's strict legaliser did not finish
-# in 30 minutes on sets whose regions overlapped (runs 10 and 11)
+# A set names its rule groups: A (the channelizers and row 58) is always in,
+# B, C and D add to it
+SET = os.environ.get("FLOORPLAN_SET", "AD")
+if not SET or set(SET) - set("ABCD") or ("C" in SET and ("B" in SET or "D" in SET)):
+    raise SystemExit(f"floorplan: unknown FLOORPLAN_SET {SET}")
+
+# The static placer's strict legaliser did not finish in 30 minutes on set C,
+# whose lane regions overlapped the channelizers' (run 10), so the regions of C
+# and D are kept apart. Set D keeps the top rows for SRAM A's port and
+# controller.
 LEFT, RIGHT = (1, 62), (64, 125)
-UPPER, MIDDLE = (10, 27), (28, 50)
+UPPER, MIDDLE = ((10, 27) if "D" in SET else (1, 27)), (28, 50)
 
 REGIONS = {
     # name: (x0, y0, x1, y1), inclusive
@@ -48,11 +56,6 @@ REGIONS = {
     "row58": (1, 52, 125, 64),
     "lower": (1, 52, 125, 94),
 }
-# A set names its rule groups: A (the channelizers and row 58) is always in,
-# B, C and D add to it
-SET = os.environ.get("FLOORPLAN_SET", "AD")
-if not SET or set(SET) - set("ABCD") or ("C" in SET and ("B" in SET or "D" in SET)):
-    raise SystemExit(f"floorplan: unknown FLOORPLAN_SET {SET}")
 
 # Cell name prefixes of each region, first match wins; a multiplier-only
 # rule has a cell type

@@ -113,6 +113,12 @@ Timing out of context
 - Capture chan meets 133 MHz on seed 2 by 0.1 MHz (runs/capture-ooc).
 
 Function
+- A chan reset alone cuts the instant that is in the lanes at that moment; the recorder
+  resumes with the first complete instant after the break, so that instant is lost
+  (found by dr3_reference, not yet stated in the network section).
+- A selection arm whose decision point (the last frame of the second before it) falls
+  inside a reference outage was never taken in a trial arrangement of dr3_reference; the
+  lanes section does not state that outcome, nor whether a later epoch takes the arm.
 - Predicts are not reloaded automatically after a chan or dsp reset; the host arms them
   again, which falls short of recovery without host action for the tracking predicts.
   A predict arm does not survive a ctrl reset.
@@ -127,16 +133,22 @@ Function
   because the capture registers live in chan (DR-11 row of the review table).
 
 Verification
-- The top-level case dr3_reference (reference stopped over three epochs) runs outside CI
-  and has not been run to a pass. The DR-8 case does not yet locate the half-amplitude
-  point at the top level. No top-level case checks detector reports against the model.
+- The top-level cases outside CI were run on the tree of their own commits and not
+  repeated on the final one: dr3_reference (reference stopped over three epochs) passes
+  with 485 packets equal to the model (39bb0fb), and detector_reports passes with its
+  30 reports equal to the model in all eight words (2f6c2ce). No case compares the
+  reports while the detector posts updates (cover_detector posts them unchecked).
+- dr8_timestamps locates the half-amplitude point of a switched-on carrier at D = 1 only
+  (-0.026 to -0.022 output samples, inside sample 0, fd64a81).
 - The four-state Icarus run fails: Icarus refuses seventeen design files, and a rewritten
   copy that it accepts shows the SRAM address pads unknown until the first SRAM access,
   while chip enable is high (runs/release-fourstate).
-- Directed coverage cases outside CI fail: cover_decimation_4 and cover_decimation_10
-  find samples 1 LSB off the model on the CIC path, cover_registers finds a selector
-  cancel accepted with no arm pending where the lanes document says it is refused, and
-  cover_pps_bridge fails on the harness's epoch check (runs/release-coverage).
+- The directed coverage cases that failed (runs/release-coverage) pass after their
+  fixes: cover_decimation_4 and cover_decimation_10 (invalid decimator input taken as
+  zero, e50c78e; the packets check no longer requires the last, unfilled packet,
+  1bde902), cover_registers (selector cancel refused with no arm pending, 069e3df) and
+  cover_pps_bridge (epoch check, 6c9ca25). `make coverage-all` was not run again, so the
+  coverage figure is the one of its record.
 - The gate-level smoke test runs a netlist synthesized with the simulation parameters,
   because a production second lasts 200 million samples; it has no timing.
 - The clock-crossing check (`make cdc-check`, outside CI) flags 40 endpoints of the

@@ -284,6 +284,19 @@ which is not nextpnr's: flow/pnr.sh was edited while the run was going, and bash
 the rest of the changed file after nextpnr had ended normally. Scripts are no longer
 edited while runs use them.
 
+## Run 11: FFT enable copies (netlist of 90e8f75)
+
+The netlist of 90e8f75 replaced the FFT enable's primary net by seven flop copies, one
+per stage group, each its own keep_hierarchy instance. It was placed with set AD (seeds
+1 and 2, regions kept apart), set A (seed 2) and set B (seeds 4 and 5, with the
+floorplan script of run 10), all by the static placer, and with set AD by the heap
+placer (seed 3). None of the five static placements left the strict legaliser, after
+21 minutes for the first three and 10 minutes for the two set B runs, while the
+netlists of 3dc1627 and 131ae06 had passed that step within a few minutes in runs 9
+and 10, set B included. The runs were stopped and the enable copies taken out again
+(04bac1d), so the FFT enable is on its primary net as in the routed runs. Which part
+of the change stalls the legaliser was not found.
+
 ## Next
 
 The next runs need the critical paths that only a finished route gives, so the first

@@ -113,12 +113,13 @@ clean:
 	rm -rf $(BUILD)/*
 
 # ----------------------------------------------------------------------------
-# Flow self-test: the hold check must fail on a known violation
+# Flow self-test: the hold check must fail on a known violation (a test design of
+# three cells, placed without the whole design's floorplan)
 # ----------------------------------------------------------------------------
 flow-selftest:
 	@mkdir -p $(BUILD)/flow-selftest
 	cd $(BUILD)/flow-selftest && yosys -q -p "read_verilog $(CURDIR)/flow/tests/hold_violation.v; synth_ecp5 -top hold_violation -json hold.json"
-	if flow/pnr.sh $(BUILD)/flow-selftest/hold.json flow/tests/hold_violation.lpf $(BUILD)/flow-selftest/run 1; then \
+	if FLOORPLAN=0 flow/pnr.sh $(BUILD)/flow-selftest/hold.json flow/tests/hold_violation.lpf $(BUILD)/flow-selftest/run 1; then \
 	  echo "flow-selftest: a hold violation passed"; exit 1; \
 	else \
 	  grep -q "Hold/min time violation" $(BUILD)/flow-selftest/run/pnr.log && echo "flow-selftest: hold violation caught"; \

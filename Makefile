@@ -68,7 +68,12 @@ $(BUILD)/synth/$(TOP).json: $(BUILD)/synth/sources.f $(BUILD)/synth/ff_map.v flo
 
 synth: $(BUILD)/synth/$(TOP).json
 
-$(BUILD)/pnr/seed$(SEED)/$(TOP).config: $(BUILD)/synth/$(TOP).json constraints/olr.lpf flow/pnr.sh
+# Router1 finished every whole-design route so far, router2 none (runs/top-pnr)
+ROUTER ?= router1
+export ROUTER
+
+$(BUILD)/pnr/seed$(SEED)/$(TOP).config: $(BUILD)/synth/$(TOP).json constraints/olr.lpf flow/pnr.sh \
+                                         flow/floorplan.py
 	flow/pnr.sh $(BUILD)/synth/$(TOP).json constraints/olr.lpf $(BUILD)/pnr/seed$(SEED) $(SEED)
 
 pnr: $(BUILD)/pnr/seed$(SEED)/$(TOP).config

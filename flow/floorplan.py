@@ -36,14 +36,14 @@ import os
 
 # A set names its rule groups: A (the channelizers and row 58) is always in,
 # B, C and D add to it
-SET = os.environ.get("FLOORPLAN_SET", "AD")
+SET = os.environ.get("FLOORPLAN_SET", "B")
 if not SET or set(SET) - set("ABCD") or ("C" in SET and ("B" in SET or "D" in SET)):
     raise SystemExit(f"floorplan: unknown FLOORPLAN_SET {SET}")
 
 # The static placer's strict legaliser did not finish in 30 minutes on set C,
-# whose lane regions overlapped the channelizers' (run 10), so the regions of C
-# and D are kept apart. Set D keeps the top rows for SRAM A's port and
-# controller.
+# whose lane regions overlapped the channelizers' (run 10), nor in 14 minutes on
+# set D with its regions kept apart (run 12), so B, which routed in runs 10 and
+# 12, is the default. Set D keeps the top rows for SRAM A's port and controller.
 LEFT, RIGHT = (1, 62), (64, 125)
 UPPER, MIDDLE = ((10, 27) if "D" in SET else (1, 27)), (28, 50)
 

@@ -87,19 +87,22 @@ Whole design
 Resources
 ---------
 
-The whole design of commit 1103a4c synthesizes to the figures below (``make synth``,
-Yosys 0.69, ``synth_ecp5 -nowidelut``). nextpnr packs the logic into 64,551 of the 83,640
-TRELLIS_COMB sites (77%).
+The whole design of commit 04bac1d synthesizes to the figures below (``make synth``,
+Yosys 0.69, ``synth_ecp5 -nowidelut``). nextpnr packs the logic into 64,455 of the 83,640
+TRELLIS_COMB sites (77%) and 49,618 flip-flops, and uses all 16 primary clock nets: 12
+clocks and the dsp, chan and ctrl resets and the FFT enable, each carried from its flop
+by a DCCA.
 
 ===============  =======  =========  ====
 Resource         Used     Available  Use
 ===============  =======  =========  ====
-LUT4             35,735   -          -
-CCU2C            8,938    -          -
+LUT4             35,607   -          -
+CCU2C            8,950    -          -
 LUT RAM cells    1,189    -          -
-Flip-flops       49,785   83,640     60%
+Flip-flops       49,574   83,640     59%
 DP16KD           161      208        77%
 MULT18X18D       118      156        76%
+DCCA             4        56         7%
 EHXPLLL          3        4          75%
 CLKDIVF          4        4          100%
 ===============  =======  =========  ====
@@ -107,13 +110,35 @@ CLKDIVF          4        4          100%
 Floorplan
 ---------
 
-No region constraint is applied yet. The buses between units carry two register stages
-each, so that the placer can stretch them across the die. Left to itself the placer puts
-channelizer 0 at the lower left, far from the bank of converter 0, splits the detector
-around its two SRAMs and scatters the capture logic away from banks 7 and 2 (run record
-top-pnr, run 7). Region constraints that hold each capture at its bank, each channelizer
-at its DSP row, the SRAM controllers at their banks and the network unit at bank 6 are
-the next step of the floorplan.
+The placer works inside region constraints that flow/floorplan.py sets before
+placement. Each channelizer and the capture logic of its converter take one quarter of
+the upper half, next to the converter's pins, with 20 of the 24 to 28 multipliers of
+that quarter's multiplier row and its share of one block RAM row. The other 38
+multipliers go to row 58, and the two decimator lanes stay in the lower half. Every
+other unit is placed freely. The regions of the default set are listed below, in tiles
+counted from the upper left corner of the die (127 by 96).
+
+=========  ===========  =======  ====================================================
+Region     Columns      Rows     Contents
+=========  ===========  =======  ====================================================
+chan1      1 to 62      1-27     channelizer 1, converter 1 (pins in rows 14 to 20),
+                                 multiplier row 10, block RAM row 22
+chan3      64 to 125    1-27     channelizer 3, converter 3, the same rows
+chan0      1 to 62      28-50    channelizer 0, converter 0 (pins in rows 35 to 44),
+                                 multiplier row 34, block RAM row 46
+chan2      64 to 125    28-50    channelizer 2, converter 2, the same rows
+row58      1 to 125     52-64    multipliers of the lanes, decimators and detector
+lower      1 to 125     52-94    decimator lanes
+=========  ===========  =======  ====================================================
+
+Left to itself the placer filled multiplier row 34 and block RAM rows 22 and 70, and
+the router did not converge on the congestion around them (run record top-pnr, runs 4
+to 8). With the regions the placer's wirelength falls by about a quarter and router1
+finishes the route (runs 9, 10 and 12). Two further sets, one holding each dechirp lane
+with its decimator lane and one holding the detector's accumulator in the middle of the
+lower half, stopped the static placer in its strict legalisation step and are not used.
+The buses between units carry two register stages each, so that they can cross the
+regions.
 
 .. include:: spec/protocol_models.rst
 

@@ -297,10 +297,51 @@ and 10, set B included. The runs were stopped and the enable copies taken out ag
 (04bac1d), so the FFT enable is on its primary net as in the routed runs. Which part
 of the change stalls the legaliser was not found.
 
+## Run 12: the netlist of 04bac1d, set B on two seeds
+
+The netlist of 04bac1d (the FFT enable on its primary net again, and the detector's
+zero-power fraction fixed) was placed with set B on seeds 4 and 5, set A on seed 2 and
+set AD on seed 1, all by the static placer and routed by router1. Set AD, whose regions
+no longer overlap, again did not leave the strict legaliser within 14 minutes and was
+stopped, so the set D regions themselves stall it; set B is now the default of the flow.
+Both set B runs finished, with no hold violation reported:
+
+| Clock | Target MHz | Routed, seed 4 | Routed, seed 5 | Result |
+|---|---|---|---|---|
+| cap_clk[0] to cap_clk[3] | 100 | 142.9 to 161.6 | 153.8 to 171.3 | met |
+| chan_clk | 100 | 85.14 | 85.70 | missed |
+| dsp_clk | 75 | 73.16 | 72.94 | missed |
+| mem_clk | 133.33 | 109.27 | 111.11 | missed |
+| tx_clk | 125 | 132.33 | 137.44 | met |
+| rgmii_rxc | 125 | 165.67 | 161.97 | met |
+| ctrl_clk | 50 | 80.16 | 82.63 | met |
+| Router1 time | | 2,106 s | 1,669 s | |
+
+Both runs used 64,455 of 83,640 TRELLIS_COMB, 49,618 TRELLIS_FF, 161 DP16KD and 118
+MULT18X18D. Seed 5's placement is drawn in top-pnr-run12-placement.png. tx now meets
+its clock on both seeds; its worst path on seed 5 is the report FIFO's block RAM read
+(4.85 ns) and 2.42 ns of route. The other critical paths:
+
+```
+mem  seed 4  9.15 ns: mem reset flop (63,12) -> inverter (113,11) -> LSR of SRAM A's pad
+                      registers along the top edge, (6,0): 8.38 ns of route
+dsp  seed 4 13.67 ns: lane 1 crossing FIFO word -> lane 1 switch logic, 11.34 ns of route
+dsp  seed 5 13.71 ns: detector reader slot (124,35) -> mask decision (103,71), 11.59 ns
+                      of route
+chan seed 5 11.67 ns: register bus request -> capture release logic, 2.54 ns logic,
+                      9.13 ns of route
+```
+
+The mem path is now the reset of SRAM A's I/O registers, which spans the whole top
+edge; the dsp paths are long routes between units and differ from seed to seed, 0.4 ns
+short of 13.33 ns; the chan path is still the capture release logic.
+
 ## Next
 
-The next runs need the critical paths that only a finished route gives, so the first
-change is one that lets a route finish: region constraints through the pre-place script
-that keep each capture at its bank, each channelizer at its DSP row, the SRAM
-controllers at their banks and the network unit at bank 6, as the floorplan of the plan
-has it, which spreads the demand away from the middle of the die.
+The placed design misses three clocks: chan by 1.7 ns (capture release logic depth and
+spread), dsp by 0.4 ns (routes between units), mem by 1.6 ns (the reset of the SRAM pad
+registers along the top edge). The fixes that follow from the reports are a register
+stage in the capture release logic, pad registers of SRAM data and address without a
+reset (chip enable and output enable keep theirs) or a reset net of their own per
+SRAM, and a floorplan for the dechirp lanes and the detector's reader that the static
+placer can legalise.

@@ -318,7 +318,7 @@ Both set B runs finished, with no hold violation reported:
 | Router1 time | | 2,106 s | 1,669 s | |
 
 Both runs used 64,455 of 83,640 TRELLIS_COMB, 49,618 TRELLIS_FF, 161 DP16KD and 118
-MULT18X18D. Seed 5's placement is drawn in top-pnr-run12-placement.png. tx now meets
+MULT18X18D. ecppack packed seed 5's configuration into 1,693,217 bytes (not kept). Seed 5's placement is drawn in top-pnr-run12-placement.png. tx now meets
 its clock on both seeds; its worst path on seed 5 is the report FIFO's block RAM read
 (4.85 ns) and 2.42 ns of route. The other critical paths:
 
@@ -339,7 +339,7 @@ short of 13.33 ns; the chan path is still the capture release logic.
 ## Next
 
 The placed design misses three clocks: chan by 1.7 ns (capture release logic depth and
-spread), dsp by 0.4 ns (routes between units), mem by 1.6 ns (the reset of the SRAM pad
+spread), dsp by 0.4 ns (routes between units), mem by 1.5 ns (the reset of the SRAM pad
 registers along the top edge). The fixes that follow from the reports are a register
 stage in the capture release logic, pad registers of SRAM data and address without a
 reset (chip enable and output enable keep theirs) or a reset net of their own per

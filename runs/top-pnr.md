@@ -150,6 +150,7 @@ better than the static placements, but it used more wire, and neither route fini
 | router2, iteration 8 | 25,299 overused | 16,624 |
 | router2, iteration 10 | 25,572 overused, rising again; stopped | 15,451 |
 | router1, 30 min | 182,764 arcs left after 304,000 iterations | 252,550 left after 91,000 |
+| router1, 2 h 37 min | 57,349 arcs left after 851,000 iterations; stopped | |
 
 The placement had filled multiplier row 34 (52 of 52) and block RAM rows 22 and 70
 (52 of 52 each), while multiplier row 58 held 24 and block RAM rows 46 and 82 held 29
@@ -204,8 +205,8 @@ RAM row 46 at x = 75 down to (65, 75). The nets there belong to the dechirp lane
 (4,980 of 20,798 overuse counts at iteration 30), the decimators (4,195), the
 channelizers (2,414), the tracking-record queues (1,623) and the recorder. Router1 did
 better on this placement: seed 3 of set B came down to 390 unrouted arcs after 453,000
-iterations (2,500 s) and then stalled, and set A came down to 19,292 after 505,000 and
-finished (below).
+iterations (2,500 s) and then stalled (111 arcs left after 4,978 s, when it was
+stopped), and set A came down to 19,292 after 505,000 and finished (below).
 
 ### The first finished route: set A, seed 2, router1
 

@@ -63,9 +63,14 @@ module sram_ctrl
   assign select_n = !pending_stb;
   assign write_n  = !(pending_stb && pending_write);
 
+  // Address, data, release and capture registers take no reset, because their
+  // reset was one net along the whole pad edge and limited mem (run 12). Chip
+  // enable and write enable keep theirs and hold the SRAM idle; a release
+  // register starts released from the device's preset and follows write_2, which
+  // is reset, one cycle into a reset.
   for (genvar k = 0; k < 20; k++) begin : g_address
     (* keep *) OFS1P3DX address_reg (
-      .D (pending_address[k]), .SP (1'b1), .SCLK (clk), .CD (!rst_n), .Q (sram_addr[k])
+      .D (pending_address[k]), .SP (1'b1), .SCLK (clk), .CD (1'b0), .Q (sram_addr[k])
     );
   end
 
@@ -100,15 +105,15 @@ module sram_ctrl
 
   for (genvar k = 0; k < 36; k++) begin : g_data
     (* keep *) OFS1P3DX data_reg (
-      .D (write_data_2[k]), .SP (1'b1), .SCLK (clk), .CD (!rst_n), .Q (pad_out[k])
+      .D (write_data_2[k]), .SP (1'b1), .SCLK (clk), .CD (1'b0), .Q (pad_out[k])
     );
     // One enable register per pad so that every one sits in its I/O cell
     (* keep *) OFS1P3BX release_reg (
-      .D (!write_2), .SP (1'b1), .SCLK (clk), .PD (!rst_n), .Q (pad_release[k])
+      .D (!write_2), .SP (1'b1), .SCLK (clk), .PD (1'b0), .Q (pad_release[k])
     );
     BB pad (.I (pad_out[k]), .T (pad_release[k]), .O (pad_in[k]), .B (sram_dq[k]));
     (* keep *) IFS1P3DX capture_reg (
-      .D (pad_in[k]), .SP (1'b1), .SCLK (clk), .CD (!rst_n), .Q (captured[k])
+      .D (pad_in[k]), .SP (1'b1), .SCLK (clk), .CD (1'b0), .Q (captured[k])
     );
   end
 

@@ -32,7 +32,13 @@ Each SRAM is a 1M x 36 pipelined synchronous SRAM without bus turnaround cycles,
 for 133 MHz and run at T = 7.5 ns. The address, chip enable, write enable, ADV/LD and
 write data leave from output registers in the I/O cells (OFS1P3DX, OFS1P3BX where the
 reset level is high). Every data pad has its own output-enable register (OFS1P3BX) and
-its own input register (IFS1P3DX), so all three sit in the pad's I/O logic. The SRAM
+its own input register (IFS1P3DX), so all three sit in the pad's I/O logic. Only the
+chip enable, write enable and ADV/LD registers take the mem reset. A reset of the other
+registers would be one net along the whole pad edge, which limited ``mem_clk`` in the
+whole-design route (run record top-pnr, run 12). While the SRAM is deselected their
+values do not matter, and an output-enable register starts released from the device's
+preset and is released again one cycle into a reset, when the write pipeline has
+cleared. The SRAM
 clock is forwarded through an ODDRX1F with D0 = 0 and D1 = 1, so it rises at the falling
 edge of ``mem_clk`` and every address, control and write-data cell is centred on it.
 ADV/LD is held low, so every access loads a new address.

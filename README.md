@@ -45,7 +45,7 @@ The figures below name the run record and the commit they come from.
 | Protocol models | control 2,618,583 states, lanes 6,663,584 states, every variant fails as it must | `make model`, runs/murphi-session and murphi-lane |
 | RTL equal to the model sample for sample | every unit testbench; top-level basic: 415 packets, 209,160 slot samples | `make test`, 43dd4b2 |
 | Out-of-context timing, a third above the clock | channelizer 149 to 155 MHz (133), capture chan 133.1 to 140 MHz (133), lane 108.2 (100), selector 146.1 (133), decimator 117.4 / 122.4 (100, e50c78e), network rx 193.7 / 199.8 (166), dsp 101.5 to 107.6 (100), ctrl 86.6 to 94.9 (67, e3e695e) | runs/*-ooc |
-| Gate-level smoke test | netlist frames equal to the RTL's, 147 of 147 | `make gate-smoke`, runs/release-gate, e33e3ac |
+| Gate-level smoke test | netlist frames equal to the RTL's, 147 of 147, with the active-low resets mapped into the slice LSR inverters and the DCCA nets | `make gate-smoke` on the RTL of 04bac1d, runs/release-gate |
 | Line coverage 90% | 94.8% over the CI and directed cases | `make coverage-all`, runs/release-coverage |
 | Whole design placed and routed at full size, bitstream packed | router1 finished on seeds 4 and 5 in 2,106 s and 1,669 s; 64,455 of 83,640 TRELLIS_COMB, 161 of 208 DP16KD, 118 of 156 MULT18X18D, 16 of 16 primary clock nets; ecppack wrote 1,693,217 bytes (seed 5) | runs/top-pnr, run 12 (set B), 04bac1d; earlier routes in runs 9 and 10 |
 | Every port has a ball and an I/O standard | 178 ports, 202 balls, checked against the device database | `make constraints-check` |
@@ -76,9 +76,9 @@ Whole device
 - The chan path runs through twelve LUT levels of the capture unit's release logic,
   which gathers the FIFO heads of all four converters across the upper half of the die.
   A register stage there is the fix that follows; it is not made.
-- The mem path is the reset of SRAM A's pad registers, one inverted net along the whole
-  top edge (8.4 ns of route). Pads for data and address without a reset, or a reset net
-  of their own per SRAM, is the fix that follows; it is not made.
+- The mem path of run 12 is the reset of SRAM A's pad registers, one inverted net along
+  the whole top edge (8.4 ns of route). The address, data, release and capture pad
+  registers have since lost their reset (b16d98c); run 13 measures it.
 - The dsp paths are long routes between units (lane crossing to lane switch logic on
   seed 4, detector reader to its mask decision on seed 5), 0.4 ns short.
 - The floorplan sets that also place the dechirp lanes with their decimators (C) or the

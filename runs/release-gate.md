@@ -84,3 +84,15 @@ The production netlist of `make synth` was not simulated, only the same RTL synt
 with the simulation parameters. The run has no timing. No block access, domain reset,
 flash, detector or decimation other than D = 1 was run on the netlist, since the smoke
 case leaves them out.
+
+## Rerun with the flip-flop mapping of the whole-design flow
+
+The gate-level netlist now goes through the same flip-flop mapping as the whole-design
+synthesis (active-low resets into the slice LSR inverter, flow/ff_map.py) and holds the
+four DCCA nets. `make gate-smoke` on the RTL of 04bac1d passed in 31 minutes:
+
+```
+gate-smoke: fails on spoiled expectations, as it must
+same_frames: 147 frames equal to the RTL run's in time and content
+gate-smoke: a spoiled RTL frame fails, as it must
+```

@@ -22,7 +22,7 @@ The test command is `make test`. `.ci/run` installs what it needs and calls it.
 | Command | What it does |
 |---|---|
 | `make test` | lint, model tests, constraints check, flow self-test, unit and datasheet testbenches, top-level cases, whole-design synthesis and packing onto the device, planted-fault check, document build |
-| `make pnr SEED=n` | place and route of the whole design on one seed, with the timing summary and a placement picture |
+| `make pnr SEED=n` | place and route of the whole design on one seed (static placer, floorplan set B of flow/floorplan.py, router1), with the timing summary and a placement picture; `FLOORPLAN_SET`, `PLACER` and `ROUTER` choose others |
 | `make full` | the runs outside CI: four seeds side by side, packing, the long top-level cases, gate-level smoke test, four-state run, coverage, clock-crossing check |
 | `make model` | the Murphi protocol models (rumur) |
 | `make figures-detector` | the detector's pull-in and detection-rate figures |

@@ -183,8 +183,8 @@ Cases
 The cases live in ``tests/cases/top/``. The CI set, the first eight cases below, runs
 with ``make test-top``, eight at a time. ``make sim-full`` runs every case with a two-hour
 limit per case, then the coverage run. dr3_reference needs 8.5 simulated seconds
-(13.6 ms), about ten minutes of simulation alone, so it runs outside CI, and so does
-detector_reports, which fails on a known miss of the detector.
+(13.6 ms), about ten minutes of simulation alone, so it runs outside CI. So does
+detector_reports, to keep CI within its time.
 
 =================  =====================================================  =============
 Case               What it drives                                         Rows
@@ -292,10 +292,10 @@ dr3_reference      passes, 8.5 simulated seconds in 10 minutes, 485 packets and
                    244,200 slot samples equal to the model, first valid packets
                    after the outage and after the chan reset at second 1006 and
                    1008, index 19
-detector_reports   fails on 15 of 30 reports: in the lanes' unloaded second 1000 the
-                   power is zero in every bin, and those reports carry a fraction of
-                   -511/256 bin where the model gives 0. The other 15 reports, 12
-                   above and 3 below threshold, equal the model in all eight words
+detector_reports   passes since 2f6c2ce, 30 reports equal to the model in all eight
+                   words (27 above and 3 below threshold). Before, the 15 reports
+                   of the lanes' unloaded second 1000, whose power is zero in every
+                   bin, carried a fraction of -511/256 bin where the model gives 0
 =================  ================================================================
 
 Each run was also checked with ``--corrupt`` and failed, as it must.
@@ -349,11 +349,11 @@ run equalled the model, and its 13,185 words fed to the detector unit testbench 
 B and every report above threshold equal to the model, which placed the fault in the
 testbench. With the board delays of the detector testbench those reports equal the model.
 
-The fraction of -511/256 bin comes from the detector's divider, which is handed a zero
-divisor when both square roots are zero, and lies outside the field's range of half a
-bin. It is a known miss of the detector. With that fraction put into the model's
-zero-power reports, the reports check passes on all 30 reports of the run, and it fails
-on the same run when the peak bin of one modelled report is moved by one.
+The fraction of -511/256 bin came from the detector's divider, which was handed a zero
+divisor when both square roots were zero, and lay outside the field's range of half a
+bin. The detector now reports 0 there, as the model does (2f6c2ce), and the case passes
+on all 30 reports. The check was seen to fail on the run of the earlier detector when
+the peak bin of one modelled report was moved by one.
 
 Known weaknesses
 ----------------
@@ -377,11 +377,10 @@ Known weaknesses
   follow, so those reports are checked for their frame format only. The block at which
   the compared reports start is taken from the first report and held to a window of one
   block.
-* The reports check fails on periods whose power is zero in every bin (known miss of
-  the detector, see Results), so detector_reports is not in CI.
-* The half-amplitude point is located at the top level at D = 1 only. D = 2, 4, 10 and
-  2,500 are covered by the decimator model tests, and at D = 2,500 a simulation second
-  holds one output.
+* detector_reports is not in CI, so CI compares no detector report with the model.
+* The half-amplitude point is located at the top level at D = 1 only. At D = 2, 4, 10
+  and 2,500 it is checked in the decimator model alone (test_epoch_step_lands_in_sample_zero),
+  not on the RTL, and at D = 2,500 a simulation second holds one output.
 * The SRAM board delays are nominal figures of one board. The netlist build has none.
 * DR-2 needs capture clocks within 100 ps of a chan edge for 10^6 cycles with the levels
   logged, which no case provides, and DR-4 at D = 2,500 is not run.

@@ -86,8 +86,8 @@ the row says otherwise.
      - ``make test-detector``, case dr7 (tests/cases/detector/dr7.txt). See the detector
        section for what it covers and what is not run. Top-level case detector_reports
        (outside CI) compares every report with the detector model, with no updates
-       posted. It fails on the periods whose power is zero in every bin, where the
-       report carries a fraction of -511/256 bin against 0 in the model.
+       posted, and passes with 30 of 30 reports equal since the zero-power fraction
+       was fixed (2f6c2ce).
    * - DR-8
      - Time labels ignored the filter delays, so timestamps were off by several samples.
      - high

@@ -186,12 +186,14 @@ top             23     23   100.0%
 total        4,383  4,156    94.8%
 ===========  =====  =====  =======
 
-Four directed cases fail their own checks, and they stay in as known misses. A selector
-cancel with no arm pending is answered without error (cover_registers). At D = 4 and
-D = 10 a few recorded samples are one LSB off the model (cover_decimation_4 and
-cover_decimation_10). The epochs check of the compare script does not allow for a
-suppressed 1PPS, so cover_pps_bridge fails it although its time registers read as
-documented.
+Four directed cases failed their own checks in this run. Each passes after its fix,
+run case by case on the fixed tree and not in a new coverage run. A selector cancel with
+no arm pending was answered without error (cover_registers); the selector now refuses
+it, as the lanes interface states. At D = 4 and D = 10 a few recorded samples were one
+LSB off the model (cover_decimation_4 and cover_decimation_10), because the data of an
+invalid decimator input reached later valid outputs through the pruned CIC integrators;
+the decimator now takes that data as zero. The epochs check of the compare script did
+not allow for a suppressed 1PPS (cover_pps_bridge) and now leaves those seconds out.
 
 5 Known weaknesses
 ~~~~~~~~~~~~~~~~~~

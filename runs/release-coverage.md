@@ -73,6 +73,13 @@ coverage.
 | cover_decimation_4, cover_decimation_10 | fail: a few samples one LSB off the model at D = 4 and 10 (CIC path) |
 | cover_pps_bridge | fail: the epochs check matches logged edges to seconds by position and does not allow for the suppressed 1PPS; the time registers read as documented |
 
+After this run the four failing directed cases were fixed and rerun case by case, not in
+a new coverage run: cover_registers (selector cancel refused with no arm pending,
+069e3df), cover_decimation_4 and cover_decimation_10 (invalid decimator input taken as
+zero, e50c78e; the packets check leaves out the last, unfilled packet, 1bde902) and
+cover_pps_bridge (epochs check, 6c9ca25) pass. The coverage build now takes the SRAM
+board delays of the top-level build; the figure above was made without them.
+
 ## What the figure does not show
 
 About 30 of the 227 lines not hit are constant functions that run only at elaboration

@@ -191,7 +191,11 @@ on the wire at that moment runs out of words, and the transmitter completes it w
 an inverted FCS, so the host drops it, and counts it in UNDERRUNS. A tx reset
 empties the FIFOs as well. Words that the packer emits while the tx side is in reset
 are counted as lost and the packet carries the lost flag. A packer overrun, which a legal configuration does
-not cause, drops the instant, is counted, and sets the discontinuity flag.
+not cause, drops the instant, is counted, and sets the discontinuity flag. A chan
+reset alone cuts the instant that is in the lanes at that moment. The packer marks a
+bank filled only when slot 31 of an instant arrives, so the cut instant is overwritten
+by the first complete instant after the break and is lost (top-level case
+dr3_reference).
 
 Reports and tracking records
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -120,9 +120,8 @@ Timing out of context
 - Capture chan meets 133 MHz on seed 2 by 0.1 MHz (runs/capture-ooc).
 
 Function
-- A chan reset alone cuts the instant that is in the lanes at that moment; the recorder
-  resumes with the first complete instant after the break, so that instant is lost
-  (found by dr3_reference, not yet stated in the network section).
+- A chan reset alone cuts the instant that is in the lanes at that moment, and that
+  instant is lost (network section, found by dr3_reference).
 - A selection arm whose decision point (the last frame of the second before it) falls
   inside a reference outage was never taken in a trial arrangement of dr3_reference; the
   lanes section does not state that outcome, nor whether a later epoch takes the arm.

@@ -46,7 +46,7 @@ The figures below name the run record and the commit they come from.
 | RTL equal to the model sample for sample | every unit testbench; top-level basic: 415 packets, 209,160 slot samples; the eight CI cases | `.ci/run` on b16d98c |
 | Out-of-context timing, a third above the clock | channelizer 149 to 155 MHz (133), capture chan 133.1 to 140 MHz (133), lane 108.2 (100), selector 146.1 (133), decimator 117.4 / 122.4 (100, e50c78e), network rx 193.7 / 199.8 (166), dsp 101.5 to 107.6 (100), ctrl 86.6 to 94.9 (67, e3e695e) | runs/*-ooc |
 | Gate-level smoke test | netlist frames equal to the RTL's, 147 of 147, with the active-low resets mapped into the slice LSR inverters and the DCCA nets | `make gate-smoke` on the RTL of 04bac1d, runs/release-gate |
-| Line coverage 90% | 94.8% over the CI and directed cases | `make coverage-all`, runs/release-coverage |
+| Line coverage 90% | 94.8% over the CI and directed cases | `make coverage-all`, runs/release-coverage, ee59eeb (not run again since) |
 | Whole design placed and routed at full size, bitstream packed | router1 finished on seeds 4 and 5 in 2,106 s and 1,669 s; 64,455 of 83,640 TRELLIS_COMB, 161 of 208 DP16KD, 118 of 156 MULT18X18D, 16 of 16 primary clock nets; ecppack wrote 1,693,217 bytes (seed 5) | runs/top-pnr, run 12 (set B), 04bac1d; earlier routes in runs 9 and 10 |
 | Every port has a ball and an I/O standard | 178 ports, 202 balls, checked against the device database | `make constraints-check` |
 | CI within about twenty minutes | 876 s for `make test` from a fresh clone with an empty HOME, 20 steps passed, packing onto the device included | `.ci/run` on b16d98c |

@@ -337,12 +337,37 @@ The mem path is now the reset of SRAM A's I/O registers, which spans the whole t
 edge; the dsp paths are long routes between units and differ from seed to seed, 0.4 ns
 short of 13.33 ns; the chan path is still the capture release logic.
 
+## Run 13: SRAM pad registers without a reset (netlist of b16d98c)
+
+The netlist of b16d98c, whose SRAM address, data, release and capture pad registers no
+longer take the mem reset, was placed with set B on seeds 4 and 5 and routed by router1.
+Seed 5 finished (1,952 s of routing), with no hold violation reported:
+
+| Clock | Target MHz | Run 12, seed 5 | Run 13, seed 5 | Result |
+|---|---|---|---|---|
+| cap_clk[0] to cap_clk[3] | 100 | 153.8 to 171.3 | 150.4 to 168.8 | met |
+| chan_clk | 100 | 85.70 | 94.70 | missed |
+| dsp_clk | 75 | 72.94 | 70.38 | missed |
+| mem_clk | 133.33 | 111.11 | 115.79 | missed |
+| tx_clk | 125 | 137.44 | 133.12 | met |
+| rgmii_rxc | 125 | 161.97 | 136.84 | met |
+| ctrl_clk | 50 | 82.63 | 86.13 | met |
+
+The run used 64,615 TRELLIS_COMB, 49,618 TRELLIS_FF, 161 DP16KD and 118 MULT18X18D,
+and ecppack packed its configuration into 1,696,169 bytes (not kept). The pad reset is
+off the mem path, which now starts at the write-side reset synchronizer of SRAM A's
+response FIFO, placed at (117,19), 109 columns from the controller at (8,15) (7.34 ns of
+route in 8.64 ns), as in run 9. The dsp path is the lane 1 crossing word to lane 1's
+switch logic again (11.67 ns of route), and the chan path runs from the register bus
+request through the capture trims (7.81 ns of route). The placement is drawn in
+top-pnr-run13-placement.png.
+
 ## Next
 
-The placed design misses three clocks: chan by 1.7 ns (capture release logic depth and
-spread), dsp by 0.4 ns (routes between units), mem by 1.5 ns (the reset of the SRAM pad
-registers along the top edge). The fixes that follow from the reports are a register
-stage in the capture release logic, pad registers of SRAM data and address without a
-reset (chip enable and output enable keep theirs) or a reset net of their own per
-SRAM, and a floorplan for the dechirp lanes and the detector's reader that the static
-placer can legalise.
+The placed design misses three clocks (run 13, seed 5): chan by 0.6 ns (register bus
+and capture trims; the release logic depth on other seeds), dsp by 0.9 ns (routes
+between units) and mem by 1.1 ns (a synchronizer of SRAM A's port placed across the
+die). The fixes that follow from the reports are a register stage in the capture
+release logic, the SRAM ports' synchronizers kept next to their controllers, and a
+floorplan for the dechirp lanes, the detector's reader and the SRAM ports that the
+static placer can legalise.

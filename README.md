@@ -47,7 +47,7 @@ The figures below name the run record and the commit they come from.
 | Out-of-context timing, a third above the clock | channelizer 149 to 155 MHz (133), capture chan 133.1 to 140 MHz (133), lane 108.2 (100), selector 146.1 (133), decimator 117.4 / 122.4 (100, e50c78e), network rx 193.7 / 199.8 (166), dsp 101.5 to 107.6 (100), ctrl 86.6 to 94.9 (67, e3e695e) | runs/*-ooc |
 | Gate-level smoke test | netlist frames equal to the RTL's, 147 of 147, with the active-low resets mapped into the slice LSR inverters and the DCCA nets | `make gate-smoke` on the RTL of 04bac1d, runs/release-gate |
 | Line coverage 90% | 94.8% over the CI and directed cases | `make coverage-all`, runs/release-coverage, ee59eeb (not run again since) |
-| Whole design placed and routed at full size, bitstream packed | router1 finished on seeds 4 and 5 in 2,106 s and 1,669 s; 64,455 of 83,640 TRELLIS_COMB, 161 of 208 DP16KD, 118 of 156 MULT18X18D, 16 of 16 primary clock nets; ecppack wrote 1,693,217 bytes (seed 5) | runs/top-pnr, run 12 (set B), 04bac1d; earlier routes in runs 9 and 10 |
+| Whole design placed and routed at full size, bitstream packed | router1 finished in 1,952 s; 64,615 of 83,640 TRELLIS_COMB, 161 of 208 DP16KD, 118 of 156 MULT18X18D, 16 of 16 primary clock nets; ecppack wrote 1,696,169 bytes | runs/top-pnr, run 13 (set B, seed 5), b16d98c; earlier routes in runs 9, 10 and 12 |
 | Every port has a ball and an I/O standard | 178 ports, 202 balls, checked against the device database | `make constraints-check` |
 | CI within about twenty minutes | 876 s for `make test` from a fresh clone with an empty HOME, 20 steps passed, packing onto the device included | `.ci/run` on b16d98c |
 
@@ -55,7 +55,7 @@ The figures below name the run record and the commit they come from.
 
 | Target | Best figure | Limit | Run, commit |
 |---|---|---|---|
-| Every clock met on the whole device | routed, seeds 4 / 5: chan 85.14 / 85.70 (100), dsp 73.16 / 72.94 (75), mem 109.27 / 111.11 (133.33) MHz missed; tx 132.33 / 137.44 (125), rx 165.67 / 161.97 (125), ctrl 80.16 / 82.63 (50), cap 142.9 to 171.3 (100) met; no hold violation | capture release logic (chan), routes between units (dsp), reset of the SRAM A pad registers along the top edge (mem) | runs/top-pnr, run 12 (set B), 04bac1d |
+| Every clock met on the whole device | run 13, seed 5: chan 94.70 (100), dsp 70.38 (75), mem 115.79 (133.33) MHz missed; tx 133.12 (125), rx 136.84 (125), ctrl 86.13 (50), cap 150.4 to 168.8 (100) met; no hold violation. Run 12, seeds 4 / 5: chan 85.14 / 85.70, dsp 73.16 / 72.94, mem 109.27 / 111.11 | register bus and capture logic (chan), routes between units (dsp), an SRAM A synchronizer placed across the die (mem) | runs/top-pnr, run 13 (set B), b16d98c; run 12, 04bac1d |
 | Network tx a third above 125 MHz out of context | 150.4 / 160.0 MHz against 166 | block RAM clock to output (5.05 ns, an inferred DP16KD has no output register) into the record FIFO's first register | runs/net-ooc, e3e695e |
 | SRAM mem a third above 133 MHz out of context | 142.1 / 152.4 MHz against 177 | pop decision of the two-entry hold queue in the SRAM port | runs/detector-ooc, runs 13 and 14 |
 | Detector dsp a third above 75 MHz out of context | 82.4 / 85.1 MHz against 100 | FFT enable on general routing out of context (about 3,600 loads; a primary net in the whole design) | runs/detector-ooc, run 14 |
@@ -67,20 +67,23 @@ The figures below name the run record and the commit they come from.
 Each entry gives the reason. Figures name their run record.
 
 Whole device
-- Routed on seeds 4 and 5 of run 12 (runs/top-pnr, 04bac1d), the design misses chan
-  (85.14 and 85.70 against 100 MHz), dsp (73.16 and 72.94 against 75) and mem (109.27
-  and 111.11 against 133.33). The release rule of the committed seed and one of three
-  others meeting every clock is not met. Router2 has finished no whole-design route.
-  Router1 finished four (runs 9, 10 and 12) and was stopped on three others, at 57,349
-  arcs after 9,446 s (run 8), 111 arcs after 4,978 s (run 9) and on set A in run 12.
-- The chan path runs through twelve LUT levels of the capture unit's release logic,
-  which gathers the FIFO heads of all four converters across the upper half of the die.
-  A register stage there is the fix that follows; it is not made.
-- The mem path of run 12 is the reset of SRAM A's pad registers, one inverted net along
-  the whole top edge (8.4 ns of route). The address, data, release and capture pad
-  registers have since lost their reset (b16d98c); run 13 measures it.
-- The dsp paths are long routes between units (lane crossing to lane switch logic on
-  seed 4, detector reader to its mask decision on seed 5), 0.4 ns short.
+- Routed on seed 5 of run 13 (runs/top-pnr, b16d98c), the design misses chan (94.70
+  against 100 MHz), dsp (70.38 against 75) and mem (115.79 against 133.33); run 12 on
+  04bac1d missed the same three on two seeds. The release rule of the committed seed
+  and one of three others meeting every clock is not met. Router2 has finished no
+  whole-design route. Router1 finished five (runs 9, 10, 12 and 13) and was stopped on
+  three others, at 57,349 arcs after 9,446 s (run 8), 111 arcs after 4,978 s (run 9)
+  and on set A in run 12.
+- The chan paths run through the capture unit, from the register bus through the trims
+  or through twelve LUT levels of the release logic, which gathers the FIFO heads of all
+  four converters across the upper half of the die. A register stage there is the fix
+  that follows; it is not made.
+- The mem path of run 12 was the reset of SRAM A's pad registers, one inverted net along
+  the whole top edge; those registers lost their reset in b16d98c, and mem rose from
+  111.11 to 115.79 MHz on seed 5. The path left starts at the write-side reset
+  synchronizer of SRAM A's response FIFO, placed 109 columns from the controller.
+- The dsp paths are long routes between units (lane crossing to lane switch logic,
+  detector reader to its mask decision), 0.4 to 0.9 ns short.
 - The floorplan sets that also place the dechirp lanes with their decimators (C) or the
   detector's accumulator and SRAM ports (D) stall the static placer in its strict
   legalisation, and the FFT enable copies of 90e8f75 stalled it with every set

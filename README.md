@@ -55,7 +55,7 @@ The figures below name the run record and the commit they come from.
 
 | Target | Best figure | Limit | Run, commit |
 |---|---|---|---|
-| Every clock met on the whole device | run 13, seed 5: chan 94.70 (100), dsp 70.38 (75), mem 115.79 (133.33) MHz missed; tx 133.12 (125), rx 136.84 (125), ctrl 86.13 (50), cap 150.4 to 168.8 (100) met; no hold violation. Run 12, seeds 4 / 5: chan 85.14 / 85.70, dsp 73.16 / 72.94, mem 109.27 / 111.11 | register bus and capture logic (chan), routes between units (dsp), an SRAM A synchronizer placed across the die (mem) | runs/top-pnr, run 13 (set B), b16d98c; run 12, 04bac1d |
+| Every clock met on the whole device | run 13, seeds 5 / 4: chan 94.70 / 78.38 (100), dsp 70.38 / 69.04 (75), mem 115.79 / 119.69 (133.33) MHz missed; tx 133.12 / 144.51 (125), rx 136.84 / 148.48 (125), ctrl 86.13 / 85.23 (50), cap 148.9 to 172.7 (100) met; no hold violation. Run 12, seeds 4 / 5: chan 85.14 / 85.70, dsp 73.16 / 72.94, mem 109.27 / 111.11 | register bus and capture logic (chan), routes between units (dsp), an SRAM A synchronizer placed across the die (mem) | runs/top-pnr, run 13 (set B), b16d98c; run 12, 04bac1d |
 | Network tx a third above 125 MHz out of context | 150.4 / 160.0 MHz against 166 | block RAM clock to output (5.05 ns, an inferred DP16KD has no output register) into the record FIFO's first register | runs/net-ooc, e3e695e |
 | SRAM mem a third above 133 MHz out of context | 142.1 / 152.4 MHz against 177 | pop decision of the two-entry hold queue in the SRAM port | runs/detector-ooc, runs 13 and 14 |
 | Detector dsp a third above 75 MHz out of context | 82.4 / 85.1 MHz against 100 | FFT enable on general routing out of context (about 3,600 loads; a primary net in the whole design) | runs/detector-ooc, run 14 |
@@ -67,11 +67,11 @@ The figures below name the run record and the commit they come from.
 Each entry gives the reason. Figures name their run record.
 
 Whole device
-- Routed on seed 5 of run 13 (runs/top-pnr, b16d98c), the design misses chan (94.70
-  against 100 MHz), dsp (70.38 against 75) and mem (115.79 against 133.33); run 12 on
-  04bac1d missed the same three on two seeds. The release rule of the committed seed
+- Routed on seeds 5 and 4 of run 13 (runs/top-pnr, b16d98c), the design misses chan
+  (94.70 and 78.38 against 100 MHz), dsp (70.38 and 69.04 against 75) and mem (115.79
+  and 119.69 against 133.33); run 12 on 04bac1d missed the same three on two seeds. The release rule of the committed seed
   and one of three others meeting every clock is not met. Router2 has finished no
-  whole-design route. Router1 finished five (runs 9, 10, 12 and 13) and was stopped on
+  whole-design route. Router1 finished six (runs 9, 10, 12 and 13) and was stopped on
   three others, at 57,349 arcs after 9,446 s (run 8), 111 arcs after 4,978 s (run 9)
   and on set A in run 12.
 - The chan paths run through the capture unit, from the register bus through the trims

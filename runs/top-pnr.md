@@ -341,17 +341,17 @@ short of 13.33 ns; the chan path is still the capture release logic.
 
 The netlist of b16d98c, whose SRAM address, data, release and capture pad registers no
 longer take the mem reset, was placed with set B on seeds 4 and 5 and routed by router1.
-Seed 5 finished (1,952 s of routing), with no hold violation reported:
+Both finished (2,341 s and 1,952 s of routing), with no hold violation reported:
 
-| Clock | Target MHz | Run 12, seed 5 | Run 13, seed 5 | Result |
-|---|---|---|---|---|
-| cap_clk[0] to cap_clk[3] | 100 | 153.8 to 171.3 | 150.4 to 168.8 | met |
-| chan_clk | 100 | 85.70 | 94.70 | missed |
-| dsp_clk | 75 | 72.94 | 70.38 | missed |
-| mem_clk | 133.33 | 111.11 | 115.79 | missed |
-| tx_clk | 125 | 137.44 | 133.12 | met |
-| rgmii_rxc | 125 | 161.97 | 136.84 | met |
-| ctrl_clk | 50 | 82.63 | 86.13 | met |
+| Clock | Target MHz | Run 12, seed 5 | Run 13, seed 4 | Run 13, seed 5 | Result |
+|---|---|---|---|---|---|
+| cap_clk[0] to cap_clk[3] | 100 | 153.8 to 171.3 | 148.9 to 172.7 | 150.4 to 168.8 | met |
+| chan_clk | 100 | 85.70 | 78.38 | 94.70 | missed |
+| dsp_clk | 75 | 72.94 | 69.04 | 70.38 | missed |
+| mem_clk | 133.33 | 111.11 | 119.69 | 115.79 | missed |
+| tx_clk | 125 | 137.44 | 144.51 | 133.12 | met |
+| rgmii_rxc | 125 | 161.97 | 148.48 | 136.84 | met |
+| ctrl_clk | 50 | 82.63 | 85.23 | 86.13 | met |
 
 The run used 64,615 TRELLIS_COMB, 49,618 TRELLIS_FF, 161 DP16KD and 118 MULT18X18D,
 and ecppack packed its configuration into 1,696,169 bytes (not kept). The pad reset is
@@ -360,7 +360,9 @@ response FIFO, placed at (117,19), 109 columns from the controller at (8,15) (7.
 route in 8.64 ns), as in run 9. The dsp path is the lane 1 crossing word to lane 1's
 switch logic again (11.67 ns of route), and the chan path runs from the register bus
 request through the capture trims (7.81 ns of route). The placement is drawn in
-top-pnr-run13-placement.png.
+top-pnr-run13-placement.png. On seed 4 mem starts at the mem reset flop again, now
+on the loads that keep the reset (7.59 ns of route), and chan falls to 78.38 MHz, so
+the chan and dsp figures move by several MHz between seeds.
 
 ## Next
 

@@ -73,7 +73,7 @@ Whole device
   and one of three others meeting every clock is not met. Router2 has finished no
   whole-design route. Router1 finished six (runs 9, 10, 12 and 13) and was stopped on
   three others, at 57,349 arcs after 9,446 s (run 8), 111 arcs after 4,978 s (run 9)
-  and on set A in run 12.
+  and 100 arcs after 5,481 s (run 12, set A).
 - The chan paths run through the capture unit, from the register bus through the trims
   or through twelve LUT levels of the release logic, which gathers the FIFO heads of all
   four converters across the upper half of the die. A register stage there is the fix

@@ -305,6 +305,7 @@ zero-power fraction fixed) was placed with set B on seeds 4 and 5, set A on seed
 set AD on seed 1, all by the static placer and routed by router1. Set AD, whose regions
 no longer overlap, again did not leave the strict legaliser within 14 minutes and was
 stopped, so the set D regions themselves stall it; set B is now the default of the flow.
+Set A's route came down to 100 arcs after 5,481 s and was stopped there.
 Both set B runs finished, with no hold violation reported:
 
 | Clock | Target MHz | Routed, seed 4 | Routed, seed 5 | Result |

@@ -83,7 +83,7 @@ Whole device
   111.11 to 115.79 MHz on seed 5. The path left starts at the write-side reset
   synchronizer of SRAM A's response FIFO, placed 109 columns from the controller.
 - The dsp paths are long routes between units (lane crossing to lane switch logic,
-  detector reader to its mask decision), 0.4 to 0.9 ns short.
+  detector reader to its mask decision), 0.4 to 1.2 ns short.
 - The floorplan sets that also place the dechirp lanes with their decimators (C) or the
   detector's accumulator and SRAM ports (D) stall the static placer in its strict
   legalisation, and the FFT enable copies of 90e8f75 stalled it with every set

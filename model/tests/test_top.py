@@ -120,6 +120,14 @@ def fake_run(directory, logged_shift=0, fail_line=False, frame_line="", access=T
     open(os.path.join(directory, "setup.txt"), "w").close()
 
 
+def edit_plan(directory, **fields):
+    plan_path = os.path.join(directory, "plan.json")
+    plan = json.load(open(plan_path))
+    plan.update(fields)
+    json.dump(plan, open(plan_path, "w"))
+    return plan
+
+
 def compare(directory, *extra):
     return subprocess.run([sys.executable, COMPARE, str(directory)] + list(extra),
                           capture_output=True, text=True)
@@ -188,23 +196,16 @@ def test_bad_crc_frame_fails(tmp_path):
 
 def test_missing_model_is_not_a_pass(tmp_path):
     fake_run(tmp_path)
-    plan_path = os.path.join(tmp_path, "plan.json")
-    plan = json.load(open(plan_path))
-    plan["checks"] = ["packets"]
-    json.dump(plan, open(plan_path, "w"))
+    edit_plan(tmp_path, checks=["packets"])
     result = compare(tmp_path)
     assert result.returncode != 0
 
 
 def test_check_that_crashes_is_a_failure(tmp_path):
     fake_run(tmp_path)
-    plan_path = os.path.join(tmp_path, "plan.json")
-    plan = json.load(open(plan_path))
-    plan["checks"] = ["half_point"]
-    plan["settings"] = {"selection": ["diagonal"], "record": ["fff", "16", "0"]}
-    plan["tones"] = [[0, 0.0, 60.0, 0.0, 1]]
-    del plan["edges"][:]
-    json.dump(plan, open(plan_path, "w"))
+    edit_plan(tmp_path, checks=["half_point"],
+              settings={"selection": ["diagonal"], "record": ["fff", "16", "0"]},
+              tones=[[0, 0.0, 60.0, 0.0, 1]], edges=[])
     result = compare(tmp_path)
     assert result.returncode != 0 and "Traceback" not in result.stderr
     assert "crashed" in result.stdout
@@ -320,9 +321,6 @@ def test_detector_settings_follow_accepted_writes(tmp_path):
 
 def test_reports_check_without_a_detector_fails(tmp_path):
     fake_run(tmp_path)
-    plan_path = os.path.join(tmp_path, "plan.json")
-    plan = json.load(open(plan_path))
-    plan["checks"] = ["reports"]
-    json.dump(plan, open(plan_path, "w"))
+    edit_plan(tmp_path, checks=["reports"])
     result = compare(tmp_path)
     assert "FAIL   reports" in result.stdout and "does not enable" in result.stdout

@@ -3,13 +3,13 @@
 # heatmap_png.py : router2 congestion by tile, one or more iterations
 # ============================================================================
 
-import io
 import sys
 
 import matplotlib
 matplotlib.use("Agg")
 import matplotlib.pyplot as plt
-from PIL import Image
+
+import small_png
 
 MULTIPLIER_ROWS = (10, 34, 58)
 BLOCK_RAM_ROWS = (22, 46, 70, 82)
@@ -45,11 +45,7 @@ def main():
         figure.colorbar(image, ax=axis, fraction=0.035).ax.tick_params(labelsize=5)
     figure.suptitle(title + " (blue: multiplier rows, green: block RAM rows)", fontsize=7)
     figure.tight_layout()
-    # A 64-colour palette keeps the picture small enough to commit
-    buffer = io.BytesIO()
-    figure.savefig(buffer, format="png")
-    buffer.seek(0)
-    Image.open(buffer).convert("RGB").quantize(colors=64).save(target, optimize=True)
+    small_png.save(figure, target)
 
 
 if __name__ == "__main__":

@@ -3,7 +3,6 @@
 # placement_png.py : small picture of a placed design, by unit
 # ============================================================================
 
-import io
 import json
 import re
 import sys
@@ -12,7 +11,8 @@ from collections import defaultdict
 import matplotlib
 matplotlib.use("Agg")
 import matplotlib.pyplot as plt
-from PIL import Image
+
+import small_png
 
 UNITS = ["capture", "g_channelizer[0]", "g_channelizer[1]", "g_channelizer[2]", "g_channelizer[3]",
          "lanes", "decimators", "detector", "network", "system"]
@@ -53,11 +53,7 @@ def main():
     axes.set_title(sys.argv[3] if len(sys.argv) > 3 else "placement")
     axes.legend(fontsize=5, markerscale=12, loc="center left", bbox_to_anchor=(1.0, 0.5))
     figure.tight_layout()
-    # A 64-colour palette keeps the picture small enough to commit
-    buffer = io.BytesIO()
-    figure.savefig(buffer, format="png")
-    buffer.seek(0)
-    Image.open(buffer).convert("RGB").quantize(colors=64).save(target, optimize=True)
+    small_png.save(figure, target)
 
 
 if __name__ == "__main__":

@@ -49,7 +49,7 @@ capture-primitives:
 # ----------------------------------------------------------------------------
 $(CAPTURE_TB_BIN): $(CAPTURE_RTL) $(CAPTURE_MODELS) $(CAPTURE_TB)
 	@mkdir -p $(CAPTURE_BUILD)
-	verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style --top-module capture_tb \
+	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module capture_tb \
 	    flow/lint.vlt $(CAPTURE_MODELS) $(CAPTURE_RTL) $(CAPTURE_TB) \
 	    --Mdir $(CAPTURE_BUILD)/tb_obj -o capture_tb
 

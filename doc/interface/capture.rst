@@ -65,7 +65,8 @@ The capture block holds the registers below, at word offsets within block 4. Cha
 converter k. R is read-only, RW read and write, W1C clears the bits written as one, and
 WC clears on any write. An access to an offset not listed, a write to a read-only register
 and a trim of a missing input return an error and change nothing. Every access is
-acknowledged in the cycle after its strobe.
+acknowledged in the third cycle after its strobe, because the request is registered once
+by each converter's registers and the read word once more there before the response.
 
 ==============  ========  ===  ====================================================
 Offset          Name      R/W  Contents
@@ -117,8 +118,8 @@ realigns at the edge after it. A write that leaves the epoch in place does not d
 running channel.
 
 A written trim is stepped one tap every four chan cycles until its taps reach the target,
-and the first step follows the write strobe by five cycles. A change of 40 taps therefore
-ends 161 cycles after the write, and one over the whole range of 127 taps ends after
+and the first step follows the write strobe by six cycles. A change of 40 taps therefore
+ends 162 cycles after the write, and one over the whole range of 127 taps ends after
 about 5.1 us. Only one input is stepped at a time. Inputs written while another one is
 being stepped wait until it is done and are then taken lowest number first.
 

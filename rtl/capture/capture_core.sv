@@ -238,16 +238,43 @@ module capture_core
   // ==========================================================================
   // Per-channel status
   // ==========================================================================
+  // The release decisions are registered here before they reach the status
+  // flags and counters, so those sit a cycle behind the channel states and
+  // can be placed by their own converter.
+  typedef struct packed {
+    logic       pps;
+    logic       aligned;
+    logic [1:0] pps_phase;
+    pps_check_t pps_check;
+  } taken_word_t;
+
+  logic [3:0]        taken, lost_seen, refused_seen;
+  taken_word_t [3:0] taken_word;
+
   logic [3:0]       aligned, sticky_lost, sticky_marginal, sticky_mismatch, sticky_refused;
   logic [3:0][1:0]  pps_phase;
   pps_check_t [3:0] pps_check;
   logic [3:0][15:0] loss_count, refusal_count;
   logic [3:0]       config_dirty, realign_pending, config_ready_last;
-  logic [3:0]       status_clear;
+  logic [3:0]       config_write, status_clear, counter_clear;
   logic [3:0][3:0]  status_clear_bits;
-  logic [3:0]       counter_clear;
 
   for (genvar k = 0; k < 4; k++) begin : g_status
+    always_ff @(posedge chan_clk or negedge chan_rst_n)
+      if (!chan_rst_n) begin
+        taken[k]        <= 1'b0;
+        lost_seen[k]    <= 1'b0;
+        refused_seen[k] <= 1'b0;
+      end else begin
+        taken[k]        <= read_en[k] && avail[k];
+        lost_seen[k]    <= lost_event[k];
+        refused_seen[k] <= refused_event[k];
+      end
+
+    always_ff @(posedge chan_clk)
+      taken_word[k] <= '{pps: head[k].pps, aligned: head[k].aligned,
+                         pps_phase: head[k].pps_phase, pps_check: head[k].pps_check};
+
     always_ff @(posedge chan_clk or negedge chan_rst_n)
       if (!chan_rst_n) begin
         aligned[k]         <= 1'b0;
@@ -260,11 +287,11 @@ module capture_core
         loss_count[k]      <= '0;
         refusal_count[k]   <= '0;
       end else begin
-        if (read_en[k] && avail[k]) begin
-          aligned[k] <= head[k].aligned;
-          if (head[k].pps) begin
-            pps_phase[k] <= head[k].pps_phase;
-            pps_check[k] <= head[k].pps_check;
+        if (taken[k]) begin
+          aligned[k] <= taken_word[k].aligned;
+          if (taken_word[k].pps) begin
+            pps_phase[k] <= taken_word[k].pps_phase;
+            pps_check[k] <= taken_word[k].pps_check;
           end
         end
 
@@ -274,19 +301,19 @@ module capture_core
           if (status_clear_bits[k][2]) sticky_mismatch[k] <= 1'b0;
           if (status_clear_bits[k][3]) sticky_refused[k]  <= 1'b0;
         end
-        if (lost_event[k]) sticky_lost[k] <= 1'b1;
-        if (read_en[k] && avail[k] && head[k].pps && head[k].pps_check == PPS_MARGINAL)
+        if (lost_seen[k]) sticky_lost[k] <= 1'b1;
+        if (taken[k] && taken_word[k].pps && taken_word[k].pps_check == PPS_MARGINAL)
           sticky_marginal[k] <= 1'b1;
-        if (read_en[k] && avail[k] && head[k].pps && head[k].pps_check == PPS_MISMATCH)
+        if (taken[k] && taken_word[k].pps && taken_word[k].pps_check == PPS_MISMATCH)
           sticky_mismatch[k] <= 1'b1;
-        if (refused_event[k]) sticky_refused[k] <= 1'b1;
+        if (refused_seen[k]) sticky_refused[k] <= 1'b1;
 
         if (counter_clear[k]) begin
           loss_count[k]    <= '0;
           refusal_count[k] <= '0;
         end else begin
-          if (lost_event[k] && loss_count[k] != '1)       loss_count[k]    <= loss_count[k] + 1'b1;
-          if (refused_event[k] && refusal_count[k] != '1) refusal_count[k] <= refusal_count[k] + 1'b1;
+          if (lost_seen[k] && loss_count[k] != '1)       loss_count[k]    <= loss_count[k] + 1'b1;
+          if (refused_seen[k] && refusal_count[k] != '1) refusal_count[k] <= refusal_count[k] + 1'b1;
         end
       end
 
@@ -316,109 +343,165 @@ module capture_core
   // ==========================================================================
   // Registers
   // ==========================================================================
-  logic [3:0] config_write;
-  logic [11:0] address;
-  logic [2:0]  input_index;
-  logic [1:0]  channel;
+  // A request takes three cycles: a copy of it is registered by each
+  // converter's own registers, their read word is registered there, and the
+  // words are merged into the response. The bus request comes from the middle
+  // of the die and the converters sit at its edges, so no path carries the
+  // request across the die into a read multiplexer.
+  typedef struct packed {
+    logic        write;
+    logic [11:4] upper;
+    logic [2:0]  index;
+    logic [11:0] data;
+  } local_request_t;
 
-  assign address     = reg_req.address[11:0];
-  assign channel     = address[4:3] ;
-  assign input_index = address[2:0];
+  // Register classes of one address
+  function automatic logic is_trim(input logic [11:5] bits);
+    return bits == '0;
+  endfunction
 
-  // Configuration writes are gated by the reset level, because a request in
-  // reset gets no acknowledge and must change nothing. The gate stays inside
-  // the block, because Verilator 5.046 updated a separate gate net only when
-  // the reset changed, which lost every write in simulation.
-  always_ff @(posedge chan_clk)
-    if (chan_rst_n && reg_req.stb && reg_req.write)
-      casez (address)
-        12'b0000_000?_????:
-          if (input_index <= 3'd5) trim_target[channel][input_index] <= reg_req.data[6:0];
+  function automatic logic is_channel(input logic [11:2] bits);
+    return bits[11:7] == '0 && bits[6:4] inside {3'd2, 3'd3, 3'd4, 3'd5} && bits[3:2] == '0;
+  endfunction
 
-        12'b0000_0010_00??: begin
-          offset[address[1:0]]   <= reg_req.data[7:0];
-          boundary[address[1:0]] <= reg_req.data[8];
+  function automatic logic addressed(input logic [11:0] address, input logic [1:0] channel);
+    return (is_trim(address[11:5]) && address[4:3] == channel) ||
+           (is_channel(address[11:2]) && address[1:0] == channel);
+  endfunction
+
+  local_request_t [3:0] request;
+  logic [3:0]           request_stb;
+  logic [3:0][31:0]     read_word;
+
+  for (genvar k = 0; k < 4; k++) begin : g_register
+    logic [11:4] upper;
+    logic [2:0]  input_index;
+
+    assign upper       = request[k].upper;
+    assign input_index = request[k].index;
+
+    // Request copy. Loaded only when this converter is addressed, which also
+    // keeps synthesis from merging the four copies into one. The decode sits
+    // inside the flop blocks, because Verilator 5.046 evaluated a separate
+    // decode net a cycle late.
+    always_ff @(posedge chan_clk or negedge chan_rst_n)
+      if (!chan_rst_n) request_stb[k] <= 1'b0;
+      else             request_stb[k] <= reg_req.stb && addressed(reg_req.address[11:0], 2'(k));
+
+    always_ff @(posedge chan_clk)
+      if (reg_req.stb && addressed(reg_req.address[11:0], 2'(k))) begin
+        request[k].write   <= reg_req.write;
+        request[k].upper   <= reg_req.address[11:4];
+        request[k].index   <= reg_req.address[2:0];
+        request[k].data    <= reg_req.data[11:0];
+      end
+
+    // Configuration writes are gated by the reset level, because a request in
+    // reset gets no acknowledge and must change nothing. The gate stays inside
+    // the block, because Verilator 5.046 updated a separate gate net only when
+    // the reset changed, which lost every write in simulation.
+    always_ff @(posedge chan_clk)
+      if (chan_rst_n && request_stb[k] && request[k].write) begin
+        if (is_trim(upper[11:5]) && input_index <= 3'd5)
+          trim_target[k][input_index] <= request[k].data[6:0];
+        if (upper[6:4] == 3'd2) begin
+          offset[k]   <= request[k].data[7:0];
+          boundary[k] <= request[k].data[8];
         end
+      end
 
-        default: ;
-      endcase
+    // Strobes, clears and read word
+    always_ff @(posedge chan_clk or negedge chan_rst_n)
+      if (!chan_rst_n) begin
+        trim_written[k]      <= '0;
+        config_write[k]      <= 1'b0;
+        status_clear[k]      <= 1'b0;
+        status_clear_bits[k] <= '0;
+        counter_clear[k]     <= 1'b0;
+        read_word[k]         <= '0;
+      end else begin
+        trim_written[k]  <= '0;
+        config_write[k]  <= 1'b0;
+        status_clear[k]  <= 1'b0;
+        counter_clear[k] <= 1'b0;
+        read_word[k]     <= '0;
 
-  // Responses, strobes and clears
+        if (request_stb[k]) begin
+          if (is_trim(upper[11:5])) begin
+            if (input_index <= 3'd5) begin
+              if (request[k].write) trim_written[k][input_index] <= 1'b1;
+              else read_word[k] <= {trim_current[k][input_index] != trim_target[k][input_index],
+                                    16'd0, trim_current[k][input_index], 1'b0,
+                                    trim_target[k][input_index]};
+            end
+          end else begin
+            case (upper[6:4])
+              3'd2: if (request[k].write) config_write[k] <= 1'b1;
+                    else read_word[k] <= {23'd0, boundary[k], offset[k]};
+              3'd3: if (request[k].write) begin
+                      status_clear[k]      <= 1'b1;
+                      status_clear_bits[k] <= request[k].data[11:8];
+                    end else begin
+                      read_word[k] <= status_word(k);
+                    end
+              3'd4: if (!request[k].write)
+                      read_word[k] <= {3'd0, level_reference[k], 3'd0, level_now[k], 8'd0, arrival[k]};
+              default: if (request[k].write) counter_clear[k] <= 1'b1;
+                       else read_word[k] <= {refusal_count[k], loss_count[k]};
+            endcase
+          end
+        end
+      end
+  end
+
+  // Shared registers, acknowledge and errors
+  logic        shared_stb, shared_write;
+  logic [11:0] shared_address;
+  logic        answer, answer_error;
+  logic [31:0] answer_word;
+
   always_ff @(posedge chan_clk or negedge chan_rst_n)
     if (!chan_rst_n) begin
-      reg_rsp           <= '0;
-      trim_written      <= '0;
-      config_write      <= '0;
-      status_clear      <= '0;
-      status_clear_bits <= '0;
-      counter_clear     <= '0;
+      shared_stb     <= 1'b0;
+      shared_write   <= 1'b0;
+      shared_address <= '0;
+      answer         <= 1'b0;
+      answer_error   <= 1'b0;
+      answer_word    <= '0;
+      reg_rsp        <= '0;
     end else begin
-      reg_rsp       <= '0;
-      trim_written  <= '0;
-      config_write  <= '0;
-      status_clear  <= '0;
-      counter_clear <= '0;
+      shared_stb     <= reg_req.stb;
+      shared_write   <= reg_req.write;
+      shared_address <= reg_req.address[11:0];
 
-      if (reg_req.stb) begin
-        reg_rsp.ack <= 1'b1;
-        casez (address)
-          // trims, 8 words per channel
-          12'b0000_000?_????: begin
-            if (input_index > 3'd5) reg_rsp.error <= 1'b1;
-            else if (reg_req.write) trim_written[channel][input_index] <= 1'b1;
-            else reg_rsp.data <= {trim_current[channel][input_index] != trim_target[channel][input_index],
-                                  16'd0, trim_current[channel][input_index], 1'b0,
-                                  trim_target[channel][input_index]};
-          end
-
-          // sample offset and decision boundary
-          12'b0000_0010_00??: begin
-            if (reg_req.write) config_write[address[1:0]] <= 1'b1;
-            else reg_rsp.data <= {23'd0, boundary[address[1:0]], offset[address[1:0]]};
-          end
-
-          // status, sticky bits cleared by writing ones
-          12'b0000_0011_00??: begin
-            if (reg_req.write) begin
-              status_clear[address[1:0]]      <= 1'b1;
-              status_clear_bits[address[1:0]] <= reg_req.data[11:8];
-            end else begin
-              reg_rsp.data <= status_word(address[1:0]);
-            end
-          end
-
-          // arrival and FIFO levels
-          12'b0000_0100_00??: begin
-            if (reg_req.write) reg_rsp.error <= 1'b1;
-            else reg_rsp.data <= {3'd0, level_reference[address[1:0]], 3'd0, level_now[address[1:0]],
-                                  8'd0, arrival[address[1:0]]};
-          end
-
-          // loss and refused-join counters, cleared by any write
-          12'b0000_0101_00??: begin
-            if (reg_req.write) counter_clear[address[1:0]] <= 1'b1;
-            else reg_rsp.data <= {refusal_count[address[1:0]], loss_count[address[1:0]]};
-          end
-
-          12'h060: begin
-            if (reg_req.write) reg_rsp.error <= 1'b1;
-            else reg_rsp.data <= {28'd0, tod_chan.fresh, tod_chan.known, second_known, released};
-          end
-
-          12'h061: begin
-            if (reg_req.write) reg_rsp.error <= 1'b1;
-            else reg_rsp.data <= chan_second;
-          end
-
-          default: reg_rsp.error <= 1'b1;
-        endcase
+      answer       <= shared_stb;
+      answer_error <= 1'b0;
+      answer_word  <= '0;
+      if (shared_stb) begin
+        if (is_trim(shared_address[11:5]))
+          answer_error <= shared_address[2:0] > 3'd5;
+        else if (is_channel(shared_address[11:2]))
+          answer_error <= shared_write && shared_address[6:4] == 3'd4;
+        else if (shared_address == 12'h060)
+          if (shared_write) answer_error <= 1'b1;
+          else answer_word <= {28'd0, tod_chan.fresh, tod_chan.known, second_known, released};
+        else if (shared_address == 12'h061)
+          if (shared_write) answer_error <= 1'b1;
+          else answer_word <= chan_second;
+        else
+          answer_error <= 1'b1;
       end
+
+      reg_rsp.ack   <= answer;
+      reg_rsp.error <= answer_error;
+      reg_rsp.data  <= answer_word | read_word[0] | read_word[1] | read_word[2] | read_word[3];
     end
 
-  function automatic logic [31:0] status_word(input logic [1:0] k);
-    return {3'd0, level_reference[k], 3'd0, level_now[k], 4'd0,
-            sticky_refused[k], sticky_mismatch[k], sticky_marginal[k], sticky_lost[k],
-            pps_check[k], pps_phase[k], cap_up[k], joined[k], running[k], aligned[k]};
+  function automatic logic [31:0] status_word(input int channel);
+    return {3'd0, level_reference[channel], 3'd0, level_now[channel], 4'd0,
+            sticky_refused[channel], sticky_mismatch[channel], sticky_marginal[channel],
+            sticky_lost[channel], pps_check[channel], pps_phase[channel], cap_up[channel],
+            joined[channel], running[channel], aligned[channel]};
   endfunction
 
 endmodule

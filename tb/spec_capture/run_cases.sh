@@ -5,10 +5,9 @@
 set -u
 build=$1; shift
 status=0
-for name in "$@"; do
-  timeout 600 "$build/obj/spec_capture_tb" +case="$name" >"$build/$name.log" 2>&1 &
-done
-wait
+# three cases at a time, the share of the machine a test may take
+printf '%s\n' "$@" | xargs -P 3 -I{} sh -c \
+  'timeout 600 "$1/obj/spec_capture_tb" +case="$2" >"$1/$2.log" 2>&1' sh "$build" {}
 for name in "$@"; do
   if grep -q "^PASS spec_capture $name\$" "$build/$name.log"; then
     echo "PASS spec_capture $name"

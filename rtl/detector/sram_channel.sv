@@ -35,15 +35,23 @@ module sram_channel
   sram_req_t request;
   sram_rsp_t response;
 
+  // The mem reset arrives from the middle of the top edge and this controller may sit
+  // at the far corner, so it is taken once more here and again next to each of its
+  // loads. Each stage is a separate synchronizer, which synthesis cannot merge with
+  // the other controller's, and every hop stays one register to the next.
+  logic channel_rst_n;
+
+  reset_sync channel_reset (.clk (mem_clk), .async_rst_n (mem_rst_n), .rst_n (channel_rst_n));
+
   sram_port port (
     .dsp_clk, .dsp_rst_n, .pair_valid, .pair, .pair_ready, .read_room,
     .read_data, .read_avail, .read_pop, .memory_up,
-    .mem_clk, .mem_rst_n, .request, .response, .write_count, .read_count,
+    .mem_clk, .mem_rst_n (channel_rst_n), .request, .response, .write_count, .read_count,
     .response_overflow
   );
 
   sram_ctrl ctrl (
-    .clk (mem_clk), .capture_clk (mem_capture_clk), .rst_n (mem_rst_n),
+    .clk (mem_clk), .capture_clk (mem_capture_clk), .rst_n (channel_rst_n),
     .request, .response,
     .sram_clk, .sram_addr, .sram_dq, .sram_ce_n, .sram_we_n, .sram_adv
   );

@@ -35,6 +35,19 @@ module sram_ctrl
   ODDRX1F clock_out (.SCLK (capture_clk), .RST (1'b0), .D0 (1'b0), .D1 (1'b1), .Q (sram_clk));
 
   // --------------------------------------------------------------------------
+  // Local reset
+  // --------------------------------------------------------------------------
+  // The chip enable, write enable and ADV/LD registers take their preset or clear
+  // from a register of their own, so no LUT lies between it and the I/O cells.
+  logic local_rst_n, pad_reset;
+
+  reset_sync ctrl_reset (.clk, .async_rst_n (rst_n), .rst_n (local_rst_n));
+
+  always_ff @(posedge clk or negedge local_rst_n)
+    if (!local_rst_n) pad_reset <= 1'b1;
+    else              pad_reset <= 1'b0;
+
+  // --------------------------------------------------------------------------
   // Address and control
   // --------------------------------------------------------------------------
   // The SRAM pads sit at the die edge, far from the scheduler, so the request
@@ -44,8 +57,8 @@ module sram_ctrl
   logic [19:0] pending_address;
   logic [35:0] pending_data;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge local_rst_n)
+    if (!local_rst_n) begin
       pending_stb   <= 1'b0;
       pending_write <= 1'b0;
     end else begin
@@ -74,9 +87,9 @@ module sram_ctrl
     );
   end
 
-  (* keep *) OFS1P3BX select_reg (.D (select_n), .SP (1'b1), .SCLK (clk), .PD (!rst_n), .Q (sram_ce_n));
-  (* keep *) OFS1P3BX write_reg  (.D (write_n),  .SP (1'b1), .SCLK (clk), .PD (!rst_n), .Q (sram_we_n));
-  (* keep *) OFS1P3DX load_reg   (.D (1'b0),     .SP (1'b1), .SCLK (clk), .CD (!rst_n), .Q (sram_adv));
+  (* keep *) OFS1P3BX select_reg (.D (select_n), .SP (1'b1), .SCLK (clk), .PD (pad_reset), .Q (sram_ce_n));
+  (* keep *) OFS1P3BX write_reg  (.D (write_n),  .SP (1'b1), .SCLK (clk), .PD (pad_reset), .Q (sram_we_n));
+  (* keep *) OFS1P3DX load_reg   (.D (1'b0),     .SP (1'b1), .SCLK (clk), .CD (pad_reset), .Q (sram_adv));
 
   // --------------------------------------------------------------------------
   // Write data, two cycles behind its address
@@ -84,8 +97,8 @@ module sram_ctrl
   logic [35:0] write_data_1, write_data_2;
   logic        write_1, write_2;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge local_rst_n)
+    if (!local_rst_n) begin
       write_1 <= 1'b0;
       write_2 <= 1'b0;
     end else begin
@@ -130,8 +143,8 @@ module sram_ctrl
   // --------------------------------------------------------------------------
   logic [READ_LATENCY-1:0] read_pipe;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) read_pipe <= '0;
+  always_ff @(posedge clk or negedge local_rst_n)
+    if (!local_rst_n) read_pipe <= '0;
     else        read_pipe <= {read_pipe[READ_LATENCY-2:0], pending_stb && !pending_write};
 
   assign response.stb  = read_pipe[READ_LATENCY-1];

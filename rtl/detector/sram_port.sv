@@ -32,20 +32,31 @@ module sram_port
 );
 
   // --------------------------------------------------------------------------
+  // Local mem resets
+  // --------------------------------------------------------------------------
+  // One synchronizer for the scheduling logic and one for each FIFO side, each
+  // placed with what it serves
+  logic port_rst_n, request_rst_n, response_rst_n;
+
+  reset_sync port_reset     (.clk (mem_clk), .async_rst_n (mem_rst_n), .rst_n (port_rst_n));
+  reset_sync request_reset  (.clk (mem_clk), .async_rst_n (mem_rst_n), .rst_n (request_rst_n));
+  reset_sync response_reset (.clk (mem_clk), .async_rst_n (mem_rst_n), .rst_n (response_rst_n));
+
+  // --------------------------------------------------------------------------
   // Domain liveness
   // --------------------------------------------------------------------------
   logic mem_alive, dsp_alive, dsp_up;
 
-  always_ff @(posedge mem_clk or negedge mem_rst_n)
-    if (!mem_rst_n) mem_alive <= 1'b0;
-    else            mem_alive <= 1'b1;
+  always_ff @(posedge mem_clk or negedge port_rst_n)
+    if (!port_rst_n) mem_alive <= 1'b0;
+    else             mem_alive <= 1'b1;
 
   always_ff @(posedge dsp_clk or negedge dsp_rst_n)
     if (!dsp_rst_n) dsp_alive <= 1'b0;
     else            dsp_alive <= 1'b1;
 
   sync_bit mem_to_dsp (.clk (dsp_clk), .rst_n (dsp_rst_n), .d (mem_alive), .q (memory_up));
-  sync_bit dsp_to_mem (.clk (mem_clk), .rst_n (mem_rst_n), .d (dsp_alive), .q (dsp_up));
+  sync_bit dsp_to_mem (.clk (mem_clk), .rst_n (port_rst_n), .d (dsp_alive), .q (dsp_up));
 
   // --------------------------------------------------------------------------
   // Request crossing
@@ -61,7 +72,7 @@ module sram_port
     .write_clk (dsp_clk), .write_rst_n (dsp_rst_n),
     .write_en (pair_valid && pair_ready), .write_data (pair),
     .write_ready (request_write_ready), .write_level (),
-    .read_clk (mem_clk), .read_rst_n (mem_rst_n),
+    .read_clk (mem_clk), .read_rst_n (request_rst_n),
     .read_en (request_pop), .read_data (request_pair),
     .read_avail (request_avail), .read_level ()
   );
@@ -105,13 +116,13 @@ module sram_port
   assign request_pop = request_avail && !hold_full;
 
   detector_fifo #(.WIDTH ($bits(sram_pair_t)), .DEPTH_LOG2 (1)) hold (
-    .clk (mem_clk), .rst_n (mem_rst_n), .clear (!dsp_up),
+    .clk (mem_clk), .rst_n (port_rst_n), .clear (!dsp_up),
     .push (request_pop), .push_data (request_pair), .full (hold_full),
     .pop (hold_push), .pop_data (hold_pair), .empty (hold_empty), .level ()
   );
 
   detector_fifo #(.WIDTH ($bits(sram_write_t)), .DEPTH_LOG2 (3)) write_queue (
-    .clk (mem_clk), .rst_n (mem_rst_n), .clear (!dsp_up),
+    .clk (mem_clk), .rst_n (port_rst_n), .clear (!dsp_up),
     .push (hold_push && hold_pair.write_valid),
     .push_data ({hold_pair.write_address, hold_pair.write_data}),
     .full (write_full),
@@ -119,7 +130,7 @@ module sram_port
   );
 
   detector_fifo #(.WIDTH (20), .DEPTH_LOG2 (3)) read_queue (
-    .clk (mem_clk), .rst_n (mem_rst_n), .clear (!dsp_up),
+    .clk (mem_clk), .rst_n (port_rst_n), .clear (!dsp_up),
     .push (hold_push && hold_pair.read_valid),
     .push_data (hold_pair.read_address),
     .full (read_full),
@@ -158,8 +169,8 @@ module sram_port
     end
   end
 
-  always_ff @(posedge mem_clk or negedge mem_rst_n)
-    if (!mem_rst_n) begin
+  always_ff @(posedge mem_clk or negedge port_rst_n)
+    if (!port_rst_n) begin
       reading        <= 1'b0;
       last_was_write <= 1'b0;
       last_was_read  <= 1'b0;
@@ -198,9 +209,9 @@ module sram_port
   logic        response_valid;
   logic [35:0] response_data;
 
-  always_ff @(posedge mem_clk or negedge mem_rst_n)
-    if (!mem_rst_n) response_valid <= 1'b0;
-    else            response_valid <= response.stb && dsp_up;
+  always_ff @(posedge mem_clk or negedge response_rst_n)
+    if (!response_rst_n) response_valid <= 1'b0;
+    else                 response_valid <= response.stb && dsp_up;
 
   always_ff @(posedge mem_clk) response_data <= response.data;
 
@@ -209,7 +220,7 @@ module sram_port
     .DEPTH_LOG2 (RESPONSE_DEPTH_LOG2),
     .BLOCK_RAM  (0)
   ) response_fifo (
-    .write_clk (mem_clk), .write_rst_n (mem_rst_n),
+    .write_clk (mem_clk), .write_rst_n (response_rst_n),
     .write_en (response_valid), .write_data (response_data),
     .write_ready (response_ready), .write_level (),
     .read_clk (dsp_clk), .read_rst_n (dsp_rst_n),
@@ -220,8 +231,8 @@ module sram_port
   // --------------------------------------------------------------------------
   // Counters
   // --------------------------------------------------------------------------
-  always_ff @(posedge mem_clk or negedge mem_rst_n)
-    if (!mem_rst_n) begin
+  always_ff @(posedge mem_clk or negedge port_rst_n)
+    if (!port_rst_n) begin
       write_count       <= '0;
       read_count        <= '0;
       response_overflow <= 1'b0;

@@ -210,3 +210,41 @@ ooc-detector:
 	    case "$$line" in *PASS*) ;; *) failed=1 ;; esac; \
 	  done; \
 	done; exit $$failed
+
+# ----------------------------------------------------------------------------
+# Out-of-context timing: both SRAM controllers alone, mem at 177 MHz
+# ----------------------------------------------------------------------------
+SRAM_SEEDS  ?= 1 2
+SRAM_OOC    := $(DET_BUILD)/ooc/sram
+SRAM_OOC_PRIMS := ODDRX1F OFS1P3DX OFS1P3BX IFS1P3DX BB OB
+
+.PHONY: ooc-sram
+
+ooc-sram:
+	@mkdir -p $(SRAM_OOC)
+	grep -E '"sram_[ab]_' constraints/olr.lpf > $(SRAM_OOC)/sram.lpf
+	printf 'ctx.addClock("mem_clk", 177)\nctx.addClock("mem_capture_clk", 177)\nctx.addClock("dsp_clk", 100)\n' \
+	    > $(SRAM_OOC)/clocks.py
+	yosys -l $(SRAM_OOC)/synth.log -p "read_slang --keep-hierarchy \
+	    $(addprefix --blackboxed-module ,$(SRAM_OOC_PRIMS)) $(foreach p,$(SRAM_OOC_PRIMS),tb/ecp5/$(p).v) \
+	    $(DET_SRAM_RTL) rtl/detector/sram_channel.sv tb/detector/sram_ooc.sv --top sram_ooc ; \
+	    synth_ecp5 -nowidelut -top sram_ooc -json $(SRAM_OOC)/sram_ooc.json ; \
+	    tee -o $(SRAM_OOC)/stat.txt stat" > /dev/null
+	rm -f $(SRAM_OOC)/pnr_*.log $(SRAM_OOC)/report_*.json
+	for seed in $(SRAM_SEEDS); do \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(SRAM_OOC)/sram_ooc.json \
+	      --lpf $(SRAM_OOC)/sram.lpf --lpf-allow-unconstrained --out-of-context \
+	      --placer static --router router2 --pre-pack $(SRAM_OOC)/clocks.py \
+	      --report $(SRAM_OOC)/report_$$seed.json --seed $$seed --threads 1 \
+	      -l $(SRAM_OOC)/pnr_$$seed.log > /dev/null 2>&1 & \
+	done; wait
+	@failed=0; for seed in $(SRAM_SEEDS); do \
+	  log=$(SRAM_OOC)/pnr_$$seed.log; \
+	  grep -a -q "Routing complete" $$log || { echo "seed $$seed: no finished route"; failed=1; continue; }; \
+	  for clock in mem_clk dsp_clk; do \
+	    line=$$(sed -n '/Routing complete/,$$p' $$log | grep -a "Max frequency for clock '$$clock'" | tail -1); \
+	    test -n "$$line" || { echo "seed $$seed: no figure for $$clock"; failed=1; continue; }; \
+	    echo "seed $$seed: $$line"; \
+	    case "$$line" in *PASS*) ;; *) failed=1 ;; esac; \
+	  done; \
+	done; exit $$failed

@@ -79,8 +79,8 @@ module sram_ctrl
   // Address, data, release and capture registers take no reset, because their
   // reset was one net along the whole pad edge and limited mem (run 12). Chip
   // enable and write enable keep theirs and hold the SRAM idle; a release
-  // register starts released from the device's preset and follows write_2, which
-  // is reset, one cycle into a reset.
+  // register starts released from the device's preset and follows release_2,
+  // which is preset, one cycle into a reset.
   for (genvar k = 0; k < 20; k++) begin : g_address
     (* keep *) OFS1P3DX address_reg (
       .D (pending_address[k]), .SP (1'b1), .SCLK (clk), .CD (1'b0), .Q (sram_addr[k])
@@ -95,16 +95,22 @@ module sram_ctrl
   // Write data, two cycles behind its address
   // --------------------------------------------------------------------------
   logic [35:0] write_data_1, write_data_2;
-  logic        write_1, write_2;
+  logic        release_1;
+  logic [8:0]  release_2;
 
   always_ff @(posedge clk or negedge local_rst_n)
-    if (!local_rst_n) begin
-      write_1 <= 1'b0;
-      write_2 <= 1'b0;
-    end else begin
-      write_1 <= pending_stb && pending_write;
-      write_2 <= write_1;
-    end
+    if (!local_rst_n) release_1 <= 1'b1;
+    else              release_1 <= !(pending_stb && pending_write);
+
+  // The data pads of SRAM A span 68 columns of the top edge, so the bus release
+  // reaches them through one register per four pads. keep stops synthesis from
+  // merging the copies back into one.
+  for (genvar g = 0; g < 9; g++) begin : g_release
+    (* keep *)
+    always_ff @(posedge clk or negedge local_rst_n)
+      if (!local_rst_n) release_2[g] <= 1'b1;
+      else              release_2[g] <= release_1;
+  end
 
   always_ff @(posedge clk) begin
     write_data_1 <= pending_data;
@@ -122,7 +128,7 @@ module sram_ctrl
     );
     // One enable register per pad so that every one sits in its I/O cell
     (* keep *) OFS1P3BX release_reg (
-      .D (!write_2), .SP (1'b1), .SCLK (clk), .PD (1'b0), .Q (pad_release[k])
+      .D (release_2[k/4]), .SP (1'b1), .SCLK (clk), .PD (1'b0), .Q (pad_release[k])
     );
     BB pad (.I (pad_out[k]), .T (pad_release[k]), .O (pad_in[k]), .B (sram_dq[k]));
     (* keep *) IFS1P3DX capture_reg (

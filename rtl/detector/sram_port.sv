@@ -103,35 +103,90 @@ module sram_port
 
   // Pairs wait in a two-entry queue between the crossing and the access
   // queues, so the pop from the crossing is decided from one registered flag.
-  // A fenced read is taken only when no earlier write is left to pass. The
-  // request FIFO is held empty while the dsp side is in reset, and the queues
-  // clear while it is down, so the liveness flag stays out of the pop: both
-  // controllers share one synchronizer flop after synthesis, far from either.
-  logic       hold_valid, hold_empty, hold_full, hold_push;
-  sram_pair_t hold_pair;
+  // The request FIFO is held empty while the dsp side is in reset, and the
+  // queues clear while it is down, so the liveness flag stays out of the pop.
 
-  assign hold_valid  = !hold_empty;
-  assign hold_push   = hold_valid && !write_full && !read_full
-                       && !(hold_pair.fence && hold_pair.read_valid && !write_empty);
-  assign request_pop = request_avail && !hold_full;
+  // The push into the access queues is also this queue's pop, so it is decided
+  // from flops only. The head's control bits are kept apart from the data
+  // entries, and head_ready holds the head's valid and fence test for the
+  // cycle ahead. That test counts the write queue as busy while its last
+  // entry leaves, which may hold a fenced read one extra cycle.
+  typedef struct packed {
+    sram_write_t write;
+    logic [19:0] read_address;
+  } hold_entry_t;
 
-  detector_fifo #(.WIDTH ($bits(sram_pair_t)), .DEPTH_LOG2 (1)) hold (
-    .clk (mem_clk), .rst_n (port_rst_n), .clear (!dsp_up),
-    .push (request_pop), .push_data (request_pair), .full (hold_full),
-    .pop (hold_push), .pop_data (hold_pair), .empty (hold_empty), .level ()
-  );
+  hold_entry_t hold_entry [2];
+  hold_entry_t hold_pair;
+  logic        hold_write_slot, hold_read_slot, hold_push, hold_advance;
+  logic        head_valid, head_ready, head_write, head_read, head_fenced;
+  logic        spare_valid, spare_write, spare_read, spare_fenced;
+  logic        incoming_fenced;
+  logic        next_valid, next_fenced, next_pending;
+
+  assign hold_pair       = hold_entry[hold_read_slot];
+  assign hold_push       = head_ready && !write_full && !read_full;
+  assign hold_advance    = hold_push || !head_valid;
+  assign request_pop     = request_avail && !spare_valid;
+  assign incoming_fenced = request_pair.fence && request_pair.read_valid;
+
+  always_ff @(posedge mem_clk)
+    if (request_pop)
+      hold_entry[hold_write_slot] <= {request_pair.write_address, request_pair.write_data,
+                                      request_pair.read_address};
+
+  always_comb begin
+    next_pending = !write_empty || (hold_push && head_write);
+    next_valid   = head_valid;
+    next_fenced  = head_fenced;
+    if (hold_advance) begin
+      next_valid  = spare_valid || request_pop;
+      next_fenced = spare_valid ? spare_fenced : incoming_fenced;
+    end
+  end
+
+  always_ff @(posedge mem_clk or negedge port_rst_n)
+    if (!port_rst_n) begin
+      hold_write_slot <= 1'b0;
+      hold_read_slot  <= 1'b0;
+      head_valid      <= 1'b0;
+      head_ready      <= 1'b0;
+      spare_valid     <= 1'b0;
+    end else if (!dsp_up) begin
+      hold_write_slot <= 1'b0;
+      hold_read_slot  <= 1'b0;
+      head_valid      <= 1'b0;
+      head_ready      <= 1'b0;
+      spare_valid     <= 1'b0;
+    end else begin
+      if (request_pop) hold_write_slot <= !hold_write_slot;
+      if (hold_push)   hold_read_slot  <= !hold_read_slot;
+      head_valid     <= next_valid;
+      head_ready     <= next_valid && !(next_fenced && next_pending);
+      spare_valid    <= hold_advance ? spare_valid && request_pop : spare_valid || request_pop;
+    end
+
+  always_ff @(posedge mem_clk) begin
+    head_fenced <= next_fenced;
+    if (hold_advance)
+      {head_write, head_read} <= spare_valid ? {spare_write, spare_read}
+                                             : {request_pair.write_valid, request_pair.read_valid};
+    if (request_pop)
+      {spare_write, spare_read, spare_fenced} <= {request_pair.write_valid, request_pair.read_valid,
+                                                  incoming_fenced};
+  end
 
   detector_fifo #(.WIDTH ($bits(sram_write_t)), .DEPTH_LOG2 (3)) write_queue (
     .clk (mem_clk), .rst_n (port_rst_n), .clear (!dsp_up),
-    .push (hold_push && hold_pair.write_valid),
-    .push_data ({hold_pair.write_address, hold_pair.write_data}),
+    .push (hold_push && head_write),
+    .push_data (hold_pair.write),
     .full (write_full),
     .pop (issue_write), .pop_data (write_head), .empty (write_empty), .level ()
   );
 
   detector_fifo #(.WIDTH (20), .DEPTH_LOG2 (3)) read_queue (
     .clk (mem_clk), .rst_n (port_rst_n), .clear (!dsp_up),
-    .push (hold_push && hold_pair.read_valid),
+    .push (hold_push && head_read),
     .push_data (hold_pair.read_address),
     .full (read_full),
     .pop (issue_read), .pop_data (read_head), .empty (read_empty), .level ()
@@ -140,61 +195,46 @@ module sram_port
   // --------------------------------------------------------------------------
   // Scheduling
   // --------------------------------------------------------------------------
-  // Accesses run in bursts of one direction, and each change of direction
-  // leaves the bus idle for one cycle so that neither side drives into the
-  // other's turn. A read can pass at most the eight writes queued here, far
-  // fewer than the accesses that separate two uses of one accumulator.
-  logic                          reading, last_was_write, last_was_read;
-  logic                          request_stb, request_write;
+  // Accesses run in bursts of one direction. The cycle in which the direction
+  // changes issues nothing, which leaves the bus idle for one cycle so that
+  // neither side drives into the other's turn, and lets the address source
+  // follow the registered direction. A read can pass at most the eight writes
+  // queued here, far fewer than the accesses that separate two uses of one
+  // accumulator.
+  logic                          reading, request_stb, request_write;
   logic [19:0]                   request_address;
   logic [35:0]                   request_data;
   logic [$clog2(RUN_LENGTH):0]   run;
-  logic                          continue_write, continue_read;
+  logic                          run_done, continue_write, continue_read;
 
-  logic                          run_done;
-
-  assign run_done       = run >= RUN_LENGTH[$clog2(RUN_LENGTH):0];
+  assign run_done       = run[$clog2(RUN_LENGTH)];
   assign continue_write = !write_empty && !(run_done && !read_empty);
   assign continue_read  = !read_empty  && !(run_done && !write_empty);
-
-  always_comb begin
-    issue_write = 1'b0;
-    issue_read  = 1'b0;
-    if (!reading) begin
-      if (continue_write)     issue_write = 1'b1;
-      else if (!read_empty)   issue_read  = !last_was_write;
-    end else begin
-      if (continue_read)      issue_read  = 1'b1;
-      else if (!write_empty)  issue_write = !last_was_read;
-    end
-  end
+  assign issue_write    = !reading && continue_write;
+  assign issue_read     = reading && continue_read;
 
   always_ff @(posedge mem_clk or negedge port_rst_n)
     if (!port_rst_n) begin
-      reading        <= 1'b0;
-      last_was_write <= 1'b0;
-      last_was_read  <= 1'b0;
-      run            <= '0;
-      request_stb    <= 1'b0;
-      request_write  <= 1'b0;
+      reading       <= 1'b0;
+      run           <= '0;
+      request_stb   <= 1'b0;
+      request_write <= 1'b0;
     end else begin
-      last_was_write <= issue_write;
-      last_was_read  <= issue_read;
-      request_stb    <= issue_write || issue_read;
-      request_write  <= issue_write;
+      request_stb   <= issue_write || issue_read;
+      request_write <= issue_write;
       if (!reading && !continue_write && !read_empty) begin
         reading <= 1'b1;
-        run     <= {{$clog2(RUN_LENGTH){1'b0}}, issue_read};
+        run     <= '0;
       end else if (reading && !continue_read && !write_empty) begin
         reading <= 1'b0;
-        run     <= {{$clog2(RUN_LENGTH){1'b0}}, issue_write};
+        run     <= '0;
       end else if (issue_write || issue_read) begin
         run     <= run + 1'b1;
       end
     end
 
   always_ff @(posedge mem_clk) begin
-    request_address <= issue_write ? write_head.address : read_head;
+    request_address <= reading ? read_head : write_head.address;
     request_data    <= write_head.data;
   end
 

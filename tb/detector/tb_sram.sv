@@ -79,7 +79,9 @@ module tb_sram;
   // Stimulus
   // --------------------------------------------------------------------------
   // Every pair writes one new address and reads the one written 64 pairs
-  // earlier, which is far behind any write still queued.
+  // earlier, which is far behind any write still queued. Every eighth pair
+  // instead reads, with a fence, the address that the pair before it wrote, so
+  // a read that passed that write would return the old word.
   logic [35:0] reference [0:4095];
   logic [35:0] expected  [$];
   int          pushed = 0, checked = 0, errors = 0;
@@ -91,13 +93,20 @@ module tb_sram;
     return {n[3:0], 32'(n * 32'h9E3779B1)};
   endfunction
 
+  logic fenced;
+  int   read_index;
+
+  assign fenced     = pushed >= 64 && pushed % 8 == 0;
+  assign read_index = fenced ? pushed - 1 : pushed - 64;
+
   always_comb begin
     pair = '0;
     pair.write_valid   = 1'b1;
     pair.write_address = 20'(pushed % 4096);
     pair.write_data    = pattern(pushed);
     pair.read_valid    = pushed >= 64;
-    pair.read_address  = 20'((pushed - 64) % 4096);
+    pair.read_address  = 20'(read_index % 4096);
+    pair.fence         = fenced;
   end
 
   always @(posedge dsp_clk) begin
@@ -109,7 +118,7 @@ module tb_sram;
     if (dsp_rst_n) begin
       if (pair_valid && pair_ready) begin
         reference[pushed % 4096] = pattern(pushed);
-        if (pushed >= 64) expected.push_back(reference[(pushed - 64) % 4096]);
+        if (pushed >= 64) expected.push_back(reference[read_index % 4096]);
         pushed <= pushed + 1;
       end
       if (read_pop && read_avail) begin

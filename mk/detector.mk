@@ -5,7 +5,7 @@
 DET_BUILD    := $(BUILD)/detector
 DET_COMMON   := rtl/common/olr_pkg.sv rtl/detector/detector_pkg.sv rtl/common/sync_bit.sv \
                 rtl/common/reset_sync.sv rtl/common/cdc_fifo.sv rtl/detector/detector_fifo.sv \
-                rtl/common/global_buffer.sv
+                rtl/detector/detector_ram_fifo.sv
 DET_SRAM_RTL := $(DET_COMMON) rtl/detector/sram_port.sv rtl/detector/sram_ctrl.sv
 DET_SRAM_PRIMS := tb/ecp5/ODDRX1F.v tb/ecp5/OFS1P3DX.v tb/ecp5/OFS1P3BX.v \
                 tb/ecp5/IFS1P3DX.v tb/ecp5/BB.v tb/ecp5/DCCA.v
@@ -171,12 +171,6 @@ figures-detector:
 DET_SEEDS    ?= 1 2
 DET_OOC      := $(DET_BUILD)/ooc/unit
 DET_OOC_PRIMS := ODDRX1F OFS1P3DX OFS1P3BX IFS1P3DX BB OB MULT18X18D
-# Out of context the FFT enable's DCCA output reaches no block RAM clock enable or LUT
-# input (router2 fails on those arcs, router1 stops on an assertion), so the DCCA is
-# read as its model and becomes a wire. The dsp figure then holds the enable's fanout
-# on general routing, which the whole design does not have.
-DET_OOC_MODELS := tb/ecp5/DCCA.v
-
 # Synthesis keeps the hierarchy as the whole-design synthesis does, because a
 # flattened read lets equal reset synchronizers of SRAM A and SRAM B merge.
 ooc-detector:
@@ -186,7 +180,7 @@ ooc-detector:
 	    > $(DET_OOC)/clocks.py
 	yosys -l $(DET_OOC)/synth.log -p "read_slang --keep-hierarchy \
 	    $(addprefix --blackboxed-module ,$(DET_OOC_PRIMS)) $(foreach p,$(DET_OOC_PRIMS),tb/ecp5/$(p).v) \
-	    $(DET_OOC_MODELS) $(DET_UNIT_RTL) tb/detector/detector_ooc.sv --top detector_ooc ; \
+	    $(DET_UNIT_RTL) tb/detector/detector_ooc.sv --top detector_ooc ; \
 	    synth_ecp5 -nowidelut -top detector_ooc -json $(DET_OOC)/detector_ooc.json ; \
 	    tee -o $(DET_OOC)/stat.txt stat" > /dev/null
 	# The wrapper's fabric ports are not pins, hence the unconstrained-IO allowance here only.

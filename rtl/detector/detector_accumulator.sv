@@ -52,15 +52,29 @@ module detector_accumulator
   // --------------------------------------------------------------------------
   // Tokens and block descriptors
   // --------------------------------------------------------------------------
-  logic   token_empty, token_full, token, token_pop;
+  logic   token_empty, token_full, token, token_pop, token_load;
   logic   block_empty, block_full, block_pop;
   block_t head;
 
   detector_fifo #(.WIDTH (1), .DEPTH_LOG2 (2)) tokens (
     .clk, .rst_n, .clear (restart),
     .push (token_push), .push_data (token_flush), .full (token_full),
-    .pop (token_pop), .pop_data (token), .empty (token_empty), .level ()
+    .pop (token_load), .pop_data (token), .empty (token_empty), .level ()
   );
+
+  // The head token waits in flops, so the enable decision reads no queue memory
+  logic token_held, token_kind;
+
+  assign token_load = !token_empty && (!token_held || token_pop);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)           token_held <= 1'b0;
+    else if (restart)     token_held <= 1'b0;
+    else if (token_load)  token_held <= 1'b1;
+    else if (token_pop)   token_held <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (token_load) token_kind <= token;
 
   detector_fifo #(.WIDTH ($bits(block_t)), .DEPTH_LOG2 (2)) blocks (
     .clk, .rst_n, .clear (restart),
@@ -79,14 +93,13 @@ module detector_accumulator
 
   logic [13:0] feed_count, feed_last;
   logic [12:0] points_last;
-  logic        enable, enable_q, power_room, enabled;
-  logic        fft_first;
+  logic        enable_q, power_room;
+  logic        fft_valid, fft_first;
   logic signed [16:0] fft_re, fft_im;
 
-  // The enable reaches every register of the FFT, about 3,600, so it comes
-  // straight from a flop (enable_q) over a primary clock net, while the logic
-  // here reads the flop itself. It is decided a cycle ahead: a sample must remain after the one
-  // taken now, and a block boundary costs one idle cycle.
+  // A sample enters the FFT in each cycle with enable_q set. It is decided a
+  // cycle ahead: a sample must remain after the one taken now, and a block
+  // boundary costs one idle cycle.
   logic        local_full, local_empty, token_end, flushing;
   logic [2:0]  local_level;
   logic [35:0] local_sample;
@@ -107,18 +120,16 @@ module detector_accumulator
   // cycle, so its kind and length can be registered for the enabled cycles.
 
   always_ff @(posedge clk) begin
-    flushing  <= token;
-    feed_last <= token ? 14'(points_last) + 14'(FLUSH_EXTRA) : 14'(points_last);
+    flushing  <= token_kind;
+    feed_last <= token_kind ? 14'(points_last) + 14'(FLUSH_EXTRA) : 14'(points_last);
   end
   assign token_pop   = enable_q && token_end;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)        enable_q <= 1'b0;
     else if (restart)  enable_q <= 1'b0;
-    else               enable_q <= !token_empty && !token_pop && power_room
-                                   && (token || 3'(local_level) > 3'(enable_q));
-
-  global_buffer enable_net (.i (enable_q), .o (enable));
+    else               enable_q <= token_held && !token_pop && power_room
+                                   && (token_kind || 3'(local_level) > 3'(enable_q));
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)        feed_count <= '0;
@@ -126,12 +137,12 @@ module detector_accumulator
     else if (enable_q) feed_count <= token_end ? '0 : feed_count + 1'b1;
 
   fft_pipeline #(.LENGTH_LOG2_MAX (FFT_LOG2_MAX), .WIDTH (17)) transform (
-    .clk, .rst_n, .clear (restart), .enable, .length_setting (length_log2),
+    .clk, .rst_n, .clear (restart), .length_setting (length_log2),
     .scale_setting (scale),
-    .in_first (!flushing && feed_count == '0),
+    .in_valid (enable_q), .in_first (!flushing && feed_count == '0),
     .in_re (flushing ? 18'sd0 : local_sample[35:18]),
     .in_im (flushing ? 18'sd0 : local_sample[17:0]),
-    .out_first (fft_first), .out_re (fft_re), .out_im (fft_im)
+    .out_valid (fft_valid), .out_first (fft_first), .out_re (fft_re), .out_im (fft_im)
   );
 
   // --------------------------------------------------------------------------
@@ -140,12 +151,7 @@ module detector_accumulator
   logic        in_block, out_valid, out_end;
   logic [12:0] position;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)        enabled <= 1'b0;
-    else if (restart)  enabled <= 1'b0;
-    else               enabled <= enable_q;
-
-  assign out_valid = enabled && (fft_first || in_block);
+  assign out_valid = fft_valid && (fft_first || in_block);
   assign out_end   = out_valid && (fft_first ? points_last == '0 : position == points_last);
 
   always_ff @(posedge clk or negedge rst_n)
@@ -200,17 +206,29 @@ module detector_accumulator
 
   bin_t       bin_head;
   logic       bin_empty, bin_pop;
-  logic [4:0] bin_level;
+  logic [8:0] bin_level;
 
-  detector_fifo #(.WIDTH ($bits(bin_t)), .DEPTH_LOG2 (4)) bin_queue (
+  detector_ram_fifo #(.WIDTH ($bits(bin_t)), .DEPTH_LOG2 (7)) bin_queue (
     .clk, .rst_n, .clear (restart),
     .push (power_valid_pipe[3]),
     .push_data ({end_pipe[3], position_pipe[3], power}),
     .full (), .pop (bin_pop), .pop_data (bin_head), .empty (bin_empty), .level (bin_level)
   );
 
-  // Up to seven outputs are in the enable, the multipliers and the FFT output
-  assign power_room = bin_level < 5'd8;
+  // The FFT cannot hold its outputs, so a sample enters it only while the
+  // queue has room for every sample in the pipeline (81 at L = 13), the four
+  // in the power stages and the two that pass while the room is registered.
+  logic [6:0] in_fft;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)        in_fft <= '0;
+    else if (restart)  in_fft <= '0;
+    else               in_fft <= in_fft + 7'(enable_q) - 7'(fft_valid);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)        power_room <= 1'b0;
+    else if (restart)  power_room <= 1'b0;
+    else               power_room <= bin_level + 9'(in_fft) < 9'd120;
 
   // --------------------------------------------------------------------------
   // Issue: one read (or a write-only entry) per bin, neighbour reads first
@@ -368,8 +386,8 @@ module detector_accumulator
 
   assign peak = {last_slot, last_seq, best_bin, best, total};
 
-  assign idle = token_empty && block_empty && bin_empty && flight_empty && !in_block
-                && power_valid_pipe == '0;
+  assign idle = !token_held && token_empty && block_empty && bin_empty && flight_empty
+                && !in_block && power_valid_pipe == '0;
 
   logic unused;
   assign unused = ^{flight_level, square_re[35], square_im[35], local_empty};

@@ -73,6 +73,8 @@ module detector_reader
   logic [5:0]  slot;
   logic [12:0] sample;
   logic        any, take_block;
+  logic [63:0] remaining;
+  logic        slot_step;
   logic        first, last, invalid;
   logic [12:0] points_last;
   period_t     next_period;
@@ -95,6 +97,15 @@ module detector_reader
     slot_waiting  <= waiting;
     slot_wait_tag <= wait_tag;
   end
+  // The mask bits still to scan shift down with the slot, so the scan reads
+  // bit 0 of a local register instead of selecting among 64 mask bits.
+  // The mask changes only with a restart, which returns the scan to IDLE.
+  always_ff @(posedge clk)
+    if (state == IDLE)
+      remaining <= mask;
+    else if (slot_step)
+      remaining <= remaining >> 1;
+
   assign status_address = {page.page, slot};
   assign loop_slot      = slot;
 
@@ -160,7 +171,7 @@ module detector_reader
             state <= SCAN;
           end
         SCAN:
-          if (mask[slot])          state <= FETCH;
+          if (remaining[0])        state <= FETCH;
           else if (slot == 6'd63)  state <= any ? FLUSH : IDLE;
           else                     slot  <= slot + 1'b1;
         FETCH:
@@ -199,6 +210,10 @@ module detector_reader
           state <= IDLE;
       endcase
     end
+
+  assign slot_step    = (state == SCAN && !remaining[0] && slot != 6'd63)
+                        || (state == DECIDE && !take_block && slot != 6'd63)
+                        || (state == ISSUE && read_taken && sample == points_last && slot != 6'd63);
 
   assign busy         = state != IDLE;
   assign read_valid   = state == ISSUE;

@@ -10,14 +10,15 @@ module fft_butterfly #(
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    clear,
-  input  logic                    enable,
   input  logic [3:0]              span_log2,
   input  logic                    scale,
 
+  input  logic                    in_valid_port,
   input  logic                    in_first_port,
   input  logic signed [WIDTH-1:0] in_re_port,
   input  logic signed [WIDTH-1:0] in_im_port,
 
+  output logic                    out_valid,
   output logic                    out_first,
   output logic signed [WIDTH-1:0] out_re,
   output logic signed [WIDTH-1:0] out_im
@@ -47,21 +48,22 @@ module fft_butterfly #(
   // Input register
   // --------------------------------------------------------------------------
   // Stages land far apart next to their block RAMs, so each takes its input
-  // into a flop before any arithmetic. Data and marker move together, so only
-  // the latency changes.
-  logic                    in_first;
+  // into a flop before any arithmetic. Data flows on every cycle and only the
+  // stage state (position, marker, delay line) steps on a valid sample, so the
+  // valid flop of each stage reaches its own registers alone.
+  logic                    in_valid, in_first;
   logic signed [WIDTH-1:0] in_re, in_im;
 
-  always_ff @(posedge clk)
-    if (enable) begin
-      in_re <= in_re_port;
-      in_im <= in_im_port;
-    end
+  always_ff @(posedge clk) begin
+    in_re    <= in_re_port;
+    in_im    <= in_im_port;
+    in_first <= in_first_port;
+  end
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)       in_first <= 1'b0;
-    else if (clear)   in_first <= 1'b0;
-    else if (enable)  in_first <= in_first_port;
+    if (!rst_n)      in_valid <= 1'b0;
+    else if (clear)  in_valid <= 1'b0;
+    else             in_valid <= in_valid_port;
 
   // --------------------------------------------------------------------------
   // Position in the 2h window
@@ -84,7 +86,7 @@ module fft_butterfly #(
     end else if (clear) begin
       position <= '0;
       armed    <= 1'b0;
-    end else if (enable) begin
+    end else if (in_valid) begin
       position <= position_now;
       if (in_first) armed <= 1'b1;
     end
@@ -97,7 +99,7 @@ module fft_butterfly #(
   logic [2*WIDTH:0]        store;
 
   fft_delay #(.WIDTH (2*WIDTH+1), .DEPTH_LOG2 (SPAN_LOG2_MAX)) line (
-    .clk, .rst_n, .enable, .span_log2,
+    .clk, .rst_n, .enable (in_valid), .span_log2,
     .in (store), .out ({held_first, held_re, held_im})
   );
 
@@ -126,22 +128,27 @@ module fft_butterfly #(
   // Output
   // --------------------------------------------------------------------------
   always_ff @(posedge clk)
-    if (enable) begin
-      if (upper) begin
-        out_re <= sum_out_re;
-        out_im <= sum_out_im;
-      end else if (rotate) begin
-        out_re <= held_im;
-        out_im <= negate(held_re);
-      end else begin
-        out_re <= held_re;
-        out_im <= held_im;
-      end
+    if (upper) begin
+      out_re <= sum_out_re;
+      out_im <= sum_out_im;
+    end else if (rotate) begin
+      out_re <= held_im;
+      out_im <= negate(held_re);
+    end else begin
+      out_re <= held_re;
+      out_im <= held_im;
     end
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)       out_first <= 1'b0;
-    else if (clear)   out_first <= 1'b0;
-    else if (enable)  out_first <= upper && held_first && armed;
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_first <= 1'b0;
+    end else if (clear) begin
+      out_valid <= 1'b0;
+      out_first <= 1'b0;
+    end else begin
+      out_valid <= in_valid;
+      out_first <= in_valid && upper && held_first && armed;
+    end
 
 endmodule

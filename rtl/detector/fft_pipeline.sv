@@ -9,15 +9,16 @@ module fft_pipeline #(
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    clear,
-  input  logic                    enable,
   input  logic [3:0]              length_setting,   // 8 to LENGTH_LOG2_MAX
   input  logic [12:0]             scale_setting,    // bit e halves the stage of span 2^e
 
+  input  logic                    in_valid,
   input  logic                    in_first,
   input  logic signed [17:0]      in_re,
   input  logic signed [17:0]      in_im,
 
   // Natural-order input leaves in bit-reversed order
+  output logic                    out_valid,
   output logic                    out_first,
   output logic signed [WIDTH-1:0] out_re,
   output logic signed [WIDTH-1:0] out_im
@@ -46,7 +47,7 @@ module fft_pipeline #(
   // --------------------------------------------------------------------------
   // Input rounding to the working width
   // --------------------------------------------------------------------------
-  logic                    first_0;
+  logic                    valid_0, first_0;
   logic signed [WIDTH-1:0] re_0, im_0;
 
   function automatic logic signed [WIDTH-1:0] round_in(logic signed [17:0] value);
@@ -55,28 +56,34 @@ module fft_pipeline #(
     return rounded > 19'(MAX) ? MAX : rounded[WIDTH-1:0];
   endfunction
 
-  always_ff @(posedge clk)
-    if (enable) begin
-      re_0 <= round_in(in_re);
-      im_0 <= round_in(in_im);
-    end
+  always_ff @(posedge clk) begin
+    re_0 <= round_in(in_re);
+    im_0 <= round_in(in_im);
+  end
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)      first_0 <= 1'b0;
-    else if (clear)  first_0 <= 1'b0;
-    else if (enable) first_0 <= in_first;
+    if (!rst_n) begin
+      valid_0 <= 1'b0;
+      first_0 <= 1'b0;
+    end else if (clear) begin
+      valid_0 <= 1'b0;
+      first_0 <= 1'b0;
+    end else begin
+      valid_0 <= in_valid;
+      first_0 <= in_valid && in_first;
+    end
 
   // --------------------------------------------------------------------------
   // Lone radix-2 stage for odd lengths
   // --------------------------------------------------------------------------
-  logic                    entry_first;
+  logic                    entry_valid, entry_first;
   logic signed [WIDTH-1:0] entry_re, entry_im;
   logic                    odd;
 
   assign odd = length_log2[0];
 
   if (HAS_SINGLE) begin : g_single
-    logic                    bf_first, tw_first;
+    logic                    bf_valid, tw_valid, bf_first, tw_first;
     logic signed [WIDTH-1:0] bf_re, bf_im, tw_re, tw_im;
     logic [3:0]              span;
 
@@ -91,17 +98,19 @@ module fft_pipeline #(
     end
 
     fft_butterfly #(.WIDTH (WIDTH), .SPAN_LOG2_MAX (SINGLE_LOG2), .ROTATE (0)) butterfly (
-      .clk, .rst_n, .clear, .enable, .span_log2 (span), .scale (single_scale),
-      .in_first_port (first_0 && odd), .in_re_port (re_0), .in_im_port (im_0),
-      .out_first (bf_first), .out_re (bf_re), .out_im (bf_im)
+      .clk, .rst_n, .clear, .span_log2 (span), .scale (single_scale),
+      .in_valid_port (valid_0 && odd), .in_first_port (first_0), .in_re_port (re_0),
+      .in_im_port (im_0), .out_valid (bf_valid), .out_first (bf_first), .out_re (bf_re),
+      .out_im (bf_im)
     );
 
     fft_twiddle #(.WIDTH (WIDTH), .GROUP_LOG2 (SINGLE_LOG2 + 1), .SINGLE (1)) twiddle (
-      .clk, .rst_n, .clear, .enable, .length_log2,
-      .in_first (bf_first), .in_re (bf_re), .in_im (bf_im),
-      .out_first (tw_first), .out_re (tw_re), .out_im (tw_im)
+      .clk, .rst_n, .clear, .length_log2,
+      .in_valid (bf_valid), .in_first (bf_first), .in_re (bf_re), .in_im (bf_im),
+      .out_valid (tw_valid), .out_first (tw_first), .out_re (tw_re), .out_im (tw_im)
     );
 
+    assign entry_valid = odd ? tw_valid : valid_0;
     assign entry_first = odd ? tw_first : first_0;
     assign entry_re    = odd ? tw_re    : re_0;
     assign entry_im    = odd ? tw_im    : im_0;
@@ -109,6 +118,7 @@ module fft_pipeline #(
     logic unused;
     assign unused = odd ^ (|scale[12:8]);
 
+    assign entry_valid = valid_0;
     assign entry_first = first_0;
     assign entry_re    = re_0;
     assign entry_im    = im_0;
@@ -119,47 +129,54 @@ module fft_pipeline #(
   // --------------------------------------------------------------------------
   // The first pair in use is number length_log2 / 2 - 1; the ones above it
   // are bypassed.
-  logic                    pair_first [PAIRS+1];
+  logic                    pair_valid [PAIRS+1], pair_first [PAIRS+1];
   logic signed [WIDTH-1:0] pair_re [PAIRS+1], pair_im [PAIRS+1];
 
+  assign pair_valid[PAIRS] = 1'b0;
   assign pair_first[PAIRS] = 1'b0;
   assign pair_re[PAIRS]    = '0;
   assign pair_im[PAIRS]    = '0;
 
   for (genvar k = PAIRS - 1; k >= 0; k--) begin : g_pair
-    logic                    entry, in_first_k, first_1, first_2;
+    logic                    entry, in_valid_k, in_first_k, valid_1, valid_2, first_1, first_2;
     logic signed [WIDTH-1:0] in_re_k, in_im_k, re_1, im_1, re_2, im_2;
 
     assign entry      = 32'(length_log2 >> 1) == k + 1;
+    assign in_valid_k = entry ? entry_valid : pair_valid[k+1];
     assign in_first_k = entry ? entry_first : pair_first[k+1];
     assign in_re_k    = entry ? entry_re    : pair_re[k+1];
     assign in_im_k    = entry ? entry_im    : pair_im[k+1];
 
     fft_butterfly #(.WIDTH (WIDTH), .SPAN_LOG2_MAX (2*k+1), .ROTATE (1)) first_stage (
-      .clk, .rst_n, .clear, .enable, .span_log2 (4'(2*k+1)), .scale (scale[2*k+1]),
-      .in_first_port (in_first_k), .in_re_port (in_re_k), .in_im_port (in_im_k),
-      .out_first (first_1), .out_re (re_1), .out_im (im_1)
+      .clk, .rst_n, .clear, .span_log2 (4'(2*k+1)), .scale (scale[2*k+1]),
+      .in_valid_port (in_valid_k), .in_first_port (in_first_k), .in_re_port (in_re_k),
+      .in_im_port (in_im_k), .out_valid (valid_1), .out_first (first_1), .out_re (re_1),
+      .out_im (im_1)
     );
 
     fft_butterfly #(.WIDTH (WIDTH), .SPAN_LOG2_MAX (2*k), .ROTATE (0)) second_stage (
-      .clk, .rst_n, .clear, .enable, .span_log2 (4'(2*k)), .scale (scale[2*k]),
-      .in_first_port (first_1), .in_re_port (re_1), .in_im_port (im_1),
-      .out_first (first_2), .out_re (re_2), .out_im (im_2)
+      .clk, .rst_n, .clear, .span_log2 (4'(2*k)), .scale (scale[2*k]),
+      .in_valid_port (valid_1), .in_first_port (first_1), .in_re_port (re_1),
+      .in_im_port (im_1), .out_valid (valid_2), .out_first (first_2), .out_re (re_2),
+      .out_im (im_2)
     );
 
     if (k > 0) begin : g_twiddle
       fft_twiddle #(.WIDTH (WIDTH), .GROUP_LOG2 (2*k+2), .SINGLE (0)) twiddle (
-        .clk, .rst_n, .clear, .enable, .length_log2,
-        .in_first (first_2), .in_re (re_2), .in_im (im_2),
-        .out_first (pair_first[k]), .out_re (pair_re[k]), .out_im (pair_im[k])
+        .clk, .rst_n, .clear, .length_log2,
+        .in_valid (valid_2), .in_first (first_2), .in_re (re_2), .in_im (im_2),
+        .out_valid (pair_valid[k]), .out_first (pair_first[k]), .out_re (pair_re[k]),
+        .out_im (pair_im[k])
       );
     end else begin : g_last
+      assign pair_valid[k] = valid_2;
       assign pair_first[k] = first_2;
       assign pair_re[k]    = re_2;
       assign pair_im[k]    = im_2;
     end
   end
 
+  assign out_valid = pair_valid[0];
   assign out_first = pair_first[0];
   assign out_re    = pair_re[0];
   assign out_im    = pair_im[0];

@@ -10,13 +10,14 @@ module fft_twiddle #(
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    clear,
-  input  logic                    enable,
   input  logic [3:0]              length_log2,   // used when SINGLE
 
+  input  logic                    in_valid,
   input  logic                    in_first,
   input  logic signed [WIDTH-1:0] in_re,
   input  logic signed [WIDTH-1:0] in_im,
 
+  output logic                    out_valid,
   output logic                    out_first,
   output logic signed [WIDTH-1:0] out_re,
   output logic signed [WIDTH-1:0] out_im
@@ -74,7 +75,7 @@ module fft_twiddle #(
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)      position <= '0;
     else if (clear)  position <= '0;
-    else if (enable) position <= position_now;
+    else if (in_valid) position <= position_now;
 
   // --------------------------------------------------------------------------
   // Table read, quadrant and sums
@@ -85,30 +86,29 @@ module fft_twiddle #(
   logic signed [WIDTH-1:0]  re_1, im_1, re_2, im_2, re_t, im_t, re_3, im_3;
   logic signed [17:0]       c_3, d_minus_c_3, c_plus_d_3, sum_3;
 
-  always_ff @(posedge clk)
-    if (enable) begin
-      exponent_1 <= exponent;
-      re_1 <= in_re;
-      im_1 <= in_im;
+  // Data moves on every cycle and the valid bit travels beside it
+  always_ff @(posedge clk) begin
+    exponent_1 <= exponent;
+    re_1 <= in_re;
+    im_1 <= in_im;
 
-      entry_t    <= TABLE[exponent_1[G-3:0]];
-      quadrant_t <= exponent_1[G-1:G-2];
-      re_t <= re_1;
-      im_t <= im_1;
+    entry_t    <= TABLE[exponent_1[G-3:0]];
+    quadrant_t <= exponent_1[G-1:G-2];
+    re_t <= re_1;
+    im_t <= im_1;
 
-      // The table word leaves the block RAM into a flop before any logic
-      entry_2    <= entry_t;
-      quadrant_2 <= quadrant_t;
-      re_2 <= re_t;
-      im_2 <= im_t;
-    end
+    // The table word leaves the block RAM into a flop before any logic
+    entry_2    <= entry_t;
+    quadrant_2 <= quadrant_t;
+    re_2 <= re_t;
+    im_2 <= im_t;
+  end
 
-  always_ff @(posedge clk)
-    if (enable) begin
-      logic signed [17:0] c, d, c0, d0;
-      {c0, d0} = entry_2;
-      case (quadrant_2)
-        2'd0:    begin c = c0;  d = d0;  end
+  always_ff @(posedge clk) begin
+    logic signed [17:0] c, d, c0, d0;
+    {c0, d0} = entry_2;
+    case (quadrant_2)
+      2'd0:    begin c = c0;  d = d0;  end
         2'd1:    begin c = d0;  d = -c0; end
         2'd2:    begin c = -c0; d = -d0; end
         default: begin c = -d0; d = c0;  end
@@ -119,7 +119,7 @@ module fft_twiddle #(
       sum_3       <= 18'(re_2) + 18'(im_2);
       re_3        <= re_2;
       im_3        <= im_2;
-    end
+  end
 
   // --------------------------------------------------------------------------
   // Three products
@@ -127,9 +127,9 @@ module fft_twiddle #(
   // (a + jb)(c + jd): re = c(a + b) - b(c + d), im = c(a + b) + a(d - c)
   logic signed [35:0] k1, k2, k3;
 
-  detector_mult product_1 (.clk, .enable, .a (sum_3),       .b (c_3),         .p (k1));
-  detector_mult product_2 (.clk, .enable, .a (18'(re_3)),   .b (d_minus_c_3), .p (k2));
-  detector_mult product_3 (.clk, .enable, .a (18'(im_3)),   .b (c_plus_d_3),  .p (k3));
+  detector_mult product_1 (.clk, .enable (1'b1), .a (sum_3),       .b (c_3),         .p (k1));
+  detector_mult product_2 (.clk, .enable (1'b1), .a (18'(re_3)),   .b (d_minus_c_3), .p (k2));
+  detector_mult product_3 (.clk, .enable (1'b1), .a (18'(im_3)),   .b (c_plus_d_3),  .p (k3));
 
   // --------------------------------------------------------------------------
   // Rounding and saturation
@@ -144,24 +144,31 @@ module fft_twiddle #(
     else                        return value[20] ? MIN : MAX;
   endfunction
 
-  always_ff @(posedge clk)
-    if (enable) begin
-      full_re <= 21'((37'(k1) - 37'(k3) + 37'(1 << 15)) >>> 16);
-      full_im <= 21'((37'(k1) + 37'(k2) + 37'(1 << 15)) >>> 16);
-      out_re  <= limit(full_re);
-      out_im  <= limit(full_im);
-    end
+  always_ff @(posedge clk) begin
+    full_re <= 21'((37'(k1) - 37'(k3) + 37'(1 << 15)) >>> 16);
+    full_im <= 21'((37'(k1) + 37'(k2) + 37'(1 << 15)) >>> 16);
+    out_re  <= limit(full_re);
+    out_im  <= limit(full_im);
+  end
 
   // --------------------------------------------------------------------------
-  // Block marker
+  // Valid and block marker
   // --------------------------------------------------------------------------
-  logic [LATENCY-1:0] first_pipe;
+  logic [LATENCY-1:0] valid_pipe, first_pipe;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)      first_pipe <= '0;
-    else if (clear)  first_pipe <= '0;
-    else if (enable) first_pipe <= {first_pipe[LATENCY-2:0], in_first};
+    if (!rst_n) begin
+      valid_pipe <= '0;
+      first_pipe <= '0;
+    end else if (clear) begin
+      valid_pipe <= '0;
+      first_pipe <= '0;
+    end else begin
+      valid_pipe <= {valid_pipe[LATENCY-2:0], in_valid};
+      first_pipe <= {first_pipe[LATENCY-2:0], in_valid && in_first};
+    end
 
+  assign out_valid = valid_pipe[LATENCY-1];
   assign out_first = first_pipe[LATENCY-1];
 
 endmodule

@@ -1,5 +1,5 @@
 // ============================================================================
-// tb_fft.sv : FFT pipeline against the bit-exact model, with stalls
+// tb_fft.sv : FFT pipeline against the bit-exact model, with gaps
 // ============================================================================
 
 `timescale 1ps/1ps
@@ -45,21 +45,21 @@ module tb_fft;
   // --------------------------------------------------------------------------
   // Design
   // --------------------------------------------------------------------------
-  logic               enable, in_first, out_first;
+  logic               in_valid, in_first, out_valid, out_first;
   logic signed [17:0] in_re, in_im;
   logic signed [16:0] out_re, out_im;
 
   fft_pipeline #(.LENGTH_LOG2_MAX (LENGTH_LOG2_MAX), .WIDTH (17)) dut (
-    .clk, .rst_n, .clear (1'b0), .enable, .length_setting (4'(length_log2)),
+    .clk, .rst_n, .clear (1'b0), .length_setting (4'(length_log2)),
     .scale_setting (13'(scale_value)),
-    .in_first, .in_re, .in_im, .out_first, .out_re, .out_im
+    .in_valid, .in_first, .in_re, .in_im, .out_valid, .out_first, .out_re, .out_im
   );
 
   // --------------------------------------------------------------------------
   // Drive, with one block of zeros at the end to push the last one out
   // --------------------------------------------------------------------------
   int sent = 0, received = 0, errors = 0;
-  logic enabled_last = 1'b0, started = 1'b0;
+  logic started = 1'b0;
 
   always_comb begin
     in_first = sent % (1 << length_log2) == 0;
@@ -68,16 +68,15 @@ module tb_fft;
   end
 
   always @(posedge clk) begin
-    enable       <= rst_n && ($urandom % 5 != 0);
-    enabled_last <= enable;
-    if (enable) sent <= sent + 1;
+    in_valid <= rst_n && ($urandom % 5 != 0);
+    if (in_valid) sent <= sent + 1;
   end
 
   // --------------------------------------------------------------------------
   // Check
   // --------------------------------------------------------------------------
   always @(posedge clk)
-    if (enabled_last) begin
+    if (out_valid) begin
       if (out_first) started = 1'b1;
       if (started && received < points) begin
         if (out_first != (received % (1 << length_log2) == 0)) begin
@@ -95,7 +94,7 @@ module tb_fft;
     end
 
   initial begin
-    enable = 1'b0;
+    in_valid = 1'b0;
     #(100_000);
     rst_n = 1'b1;
     wait (received >= points || sent > points + 4 * (1 << length_log2));

@@ -57,9 +57,16 @@ module dechirp_lane
   logic       pop;
   logic [4:0] position;
 
-  assign in_pop   = in_avail;
-  assign pop      = in_avail;
-  assign word     = in_word;
+  // The crossing FIFO sits apart from the lane, so its word is registered
+  // here before any logic and the long route ends at a flip-flop
+  assign in_pop = in_avail;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) pop <= 1'b0;
+    else        pop <= in_avail;
+
+  always_ff @(posedge clk) word <= in_word;
+
   assign position = word.position;
 
   logic first_of_second, flip_now, select_now, select_clear;
@@ -76,13 +83,12 @@ module dechirp_lane
 
   // Block boundaries
   logic [15:0] block_count, block_next;
-  logic        boundary;
+  logic        block_end, boundary;
 
   always_comb begin
     block_next = block_count;
     if (position == 5'd0)
-      block_next = first_of_second || block_count + 16'd1 >= block_frames ? 16'd0
-                                                                          : block_count + 16'd1;
+      block_next = first_of_second || block_end ? 16'd0 : block_count + 16'd1;
   end
 
   assign boundary = block_next == '0;
@@ -90,6 +96,10 @@ module dechirp_lane
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)   block_count <= '0;
     else if (pop) block_count <= block_next;
+
+  // The block count moves only at position 0, so its end compare is taken
+  // one cycle late from registers
+  always_ff @(posedge clk) block_end <= block_count + 16'd1 >= block_frames;
 
   // Sequence check
   logic                  have_last;

@@ -177,10 +177,10 @@ module olr_top
   // Selector, dechirp and decimation
   // --------------------------------------------------------------------------
   mix_word_t [1:0] mix, mix_staged;
-  lane_pkg::track_record_t [1:0] track_record;
+  lane_pkg::track_record_t [1:0] track_record, track_record_staged;
   dec_word_t [1:0] dec, dec_staged;
   logic [11:0]     decimation, decimation_staged;
-  update_t         update;
+  update_t         update, update_staged;
   logic            update_ready;
 
   subband_lanes #(
@@ -188,7 +188,7 @@ module olr_top
   ) lanes (
     .chan_clk, .chan_rst_n, .sub (sub_staged), .chan_second,
     .chan_reg_req (selector_req), .chan_reg_rsp (selector_rsp),
-    .dsp_clk, .dsp_rst_n, .mix, .record (track_record), .update, .update_ready,
+    .dsp_clk, .dsp_rst_n, .mix, .record (track_record), .update (update_staged), .update_ready,
     .dsp_reg_req (lane_req), .dsp_reg_rsp (lane_rsp),
     .ctrl_clk, .ctrl_rst_n, .tod_second, .tod_known,
     .ctrl_reg_req (scheduler_req), .ctrl_reg_rsp (scheduler_rsp)
@@ -197,6 +197,12 @@ module olr_top
   pipe_stage #(.WIDTH ($bits(mix))) mix_stage (.clk (dsp_clk), .d (mix), .q (mix_staged));
   pipe_stage #(.WIDTH ($bits(dec))) dec_stage (.clk (dsp_clk), .d (dec), .q (dec_staged));
   pipe_stage #(.WIDTH (12))         decimation_stage (.clk (dsp_clk), .d (decimation), .q (decimation_staged));
+
+  // The detector and the recorder sit away from the lanes. An update in the
+  // stages when dsp enters reset reaches the lanes in reset and is dropped there.
+  pipe_stage #(.WIDTH ($bits(update)))       update_stage (.clk (dsp_clk), .d (update), .q (update_staged));
+  pipe_stage #(.WIDTH ($bits(track_record))) record_stage (.clk (dsp_clk), .d (track_record),
+                                                           .q (track_record_staged));
 
   // The channelizer delays every subband by exactly one subband sample
   decimator_unit #(
@@ -234,7 +240,7 @@ module olr_top
 
   track_merge tracks (
     .clk (dsp_clk), .rst_n (dsp_rst_n),
-    .record (track_record), .track, .track_ready, .overflow (track_overflow)
+    .record (track_record_staged), .track, .track_ready, .overflow (track_overflow)
   );
 
   // Simulation seconds are short, so the waits of the network unit shrink with them.

@@ -243,12 +243,14 @@ module lane_selector
   logic [7:0] second2;
   logic [3:0] valid2;
   logic [7:0] entry_active;
+  logic       differs1;
 
   assign entry0 = table0[read_slot];
   assign entry1 = table1[read_slot];
 
   always_ff @(posedge clk) begin
     entry_active <= active ? entry1 : entry0;
+    differs1     <= entry0 != entry1;
     pass1        <= '{slot: read_slot, bank: read_bank, frame: read_frame,
                       second: read_second, valid: read_valid};
     slot2        <= pass1.slot;
@@ -265,7 +267,7 @@ module lane_selector
     end else begin
       stage1 <= reading;
       stage2 <= stage1;
-      if (reading) changed[read_slot] <= entry0 != entry1;
+      if (stage1) changed[pass1.slot] <= differs1;
     end
 
   // Stage 2: frame buffer read, with a second register because the block

@@ -20,7 +20,7 @@ lint-decimator:
 
 $(DECIMATOR_SIM): $(DECIMATOR_RTL) tb/decimator/tb_decimator.sv tb/ecp5/MULT18X18D.v
 	@mkdir -p $(DECIMATOR_BUILD)
-	verilator --binary -j 4 -O2 --timing -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary -j 3 -O2 --timing -Wno-fatal -Wno-lint -Wno-style \
 	    --top-module tb_decimator -Mdir $(DECIMATOR_BUILD)/obj \
 	    $(DECIMATOR_RTL) tb/ecp5/MULT18X18D.v tb/decimator/tb_decimator.sv
 

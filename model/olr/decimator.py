@@ -318,8 +318,8 @@ class Lane:
         self.pending = decimation
 
     def reset(self):
-        """dsp reset: the requested D is kept, D 1 is in force until the next epoch."""
-        self.active = 1
+        """dsp reset: the requested D is kept and is in force from the reset on."""
+        self.active = self.pending
         self.synced = False
         self.frame = None
         self.slots = [Slot() for _ in range(LANE_SLOTS)]

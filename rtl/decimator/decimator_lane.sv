@@ -10,7 +10,10 @@ module decimator_lane
   parameter int CHANNELIZER_DELAY = 0
 ) (
   input  logic       clk,
+  // The reset level also loads the D in force, so it is read synchronously too
+  // verilator lint_off SYNCASYNCNET
   input  logic       rst_n,
+  // verilator lint_on SYNCASYNCNET
   input  mix_word_t  mix,
   input  logic [3:0] pending,
   output logic [3:0] active,
@@ -90,9 +93,14 @@ module decimator_lane
 
   assign job_frame = bank_frame && (!cic_active || parity);
 
+  // The D in force follows the requested D while dsp is held in reset, so the
+  // lanes and their users resume at the host's D. The reset synchronizer
+  // holds the reset for clocked cycles after the clock returns.
+  always_ff @(posedge clk)
+    if (!rst_n || word0.stb && word0.first && epoch0) active <= pending;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      active        <= '0;
       cic_active    <= SETTING[0].mode == MODE_CIC;
       bypass_active <= SETTING[0].mode == MODE_BYPASS;
       synced        <= 1'b0;
@@ -115,7 +123,6 @@ module decimator_lane
         frame_next <= word0.frame + 1'b1;
         if (epoch0) begin
           reprime <= !synced || pending != active;
-          active  <= pending;
           synced  <= 1'b1;
           for (int k = 0; k < SETTINGS; k++)
             if (pending == 4'(k)) begin

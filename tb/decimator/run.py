@@ -154,7 +154,7 @@ def main():
 
     # The write held in reset gets no acknowledge and changes nothing, the read
     # in the first cycle after the release answers in one cycle with the D
-    # requested before the reset, and STATUS then shows D 1 in force, out of sync
+    # requested before the reset, and STATUS then shows that D in force, out of sync
     if args.reset is not None:
         requested = args.switch if switched and args.switch_frame <= args.reset else d
         if args.corrupt:
@@ -168,9 +168,10 @@ def main():
                                 "gave D %d error %d, expected none, 0, D %d, 0"
                                 % (acks, wait, value, error, requested))
         status_reads = [r for r in registers if r[0] == "R" and r[1] == 1]
-        if not status_reads or status_reads[0][2] != 1:
-            problems.append("STATUS after the reset reads %s, expected 0x1 (D 1, out of sync)"
-                            % (hex(status_reads[0][2]) if status_reads else "nothing"))
+        if not status_reads or status_reads[0][2] != requested:
+            problems.append("STATUS after the reset reads %s, expected %#x (requested D in "
+                            "force, out of sync)"
+                            % (hex(status_reads[0][2]) if status_reads else "nothing", requested))
 
     checked = valid_seen = 0
     for n in range(2):

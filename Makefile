@@ -136,11 +136,3 @@ flow-selftest:
 docs-check:
 	$(PYTHON) flow/check_docs.py
 
-# ----------------------------------------------------------------------------
-# Clock crossings of the synthesized netlist (outside CI)
-# ----------------------------------------------------------------------------
-cdc-check: $(BUILD)/synth/$(TOP).json
-	cd $(BUILD)/synth && yosys -q -p "read_json $(TOP).json; setattr -mod -unset keep_hierarchy *; hierarchy -top $(TOP); flatten; write_json $(TOP)_flat.json"
-	$(PYTHON) flow/cdc_check.py $(BUILD)/synth/$(TOP)_flat.json --table $(BUILD)/synth/crossings.rst
-
-FULL_RUNS += cdc-check

@@ -2,14 +2,6 @@
 # ============================================================================
 # cdc_check.py : clock crossings of the synthesized netlist
 # ============================================================================
-"""Finds every register input whose logic cone starts in another clock domain,
-classifies it by the synchronizer that receives it, and fails on a crossing of no
-known kind. With --pnr-log it also bounds the routed delay of every domain pair
-by the shorter of the two clock periods.
-
-    cdc_check.py build/synth/olr_top.json [--table doc/spec/crossings.rst]
-                 [--pnr-log build/pnr/seed1/pnr.log]
-"""
 
 import argparse
 import json
@@ -33,16 +25,25 @@ DOMAINS = [
 ]
 
 # ----------------------------------------------------------------------------
-# Crossing kinds, by the names of the receiving register or memory
+# Synchronizer kinds and the bound that crossing_bounds.py applies to each
 # ----------------------------------------------------------------------------
-KINDS = [
-    ("reset synchronizer", r"(^|\.)(\w*reset\w*)\.chain"),
-    ("two-flop synchronizer", r"(^|\.)\w*sync\w*\.chain"),
-    ("Gray pointer", r"gray_sync1"),
-    ("FIFO memory, read after the Gray pointer", r"\.memory"),
-    ("register bridge, fields held under handshake", r"\.target_req"),
-    ("register bridge, answer held under handshake", r"\.ctrl_rsp"),
-]
+RESET = "reset synchronizer"
+LEVEL = "two-flop synchronizer"
+GRAY = "Gray pointer"
+FIFO_WORD = "FIFO memory, read after the Gray pointer"
+FIELDS = "register bridge, fields held under handshake"
+ANSWER = "register bridge, answer held under handshake"
+HELD = "bus held by its source, qualified by a synchronized flag"
+
+# A bus may cross without a synchronizer of its own only where the RTL holds it
+# still until a synchronized flag has reached the receiver. Such buses are named
+# here by the source files of the receiving and the sending register, because the
+# holding rule is a property of the design that the netlist does not show.
+HELD_BUSES = {
+    ("reg_bridge.sv", "reg_bridge.sv"): None,
+    ("lane_control.sv", "lane_selector.sv"): "selection mask and second, held by chan for the whole second",
+    ("lane_control.sv", "predict_scheduler.sv"): "armed second, held by ctrl while the armed flag is set",
+}
 
 COMBINATIONAL = {
     "LUT4": ["A", "B", "C", "D"],
@@ -51,154 +52,291 @@ COMBINATIONAL = {
     "L6MUX21": ["D0", "D1", "SD"],
     "CCU2C": ["A0", "B0", "C0", "D0", "A1", "B1", "C1", "D1", "CIN"],
     "INV": ["A"],
+    "DCCA": ["CLKI"],
+    "DELAYF": ["A"],
 }
-
-SEQUENTIAL_CLOCK = {
-    "TRELLIS_FF": ("CLK", ["DI", "M", "CE", "LSR"]),
-    "TRELLIS_DPR16X4": ("WCK", ["WRE", "WAD", "DI"]),
-    "DP16KD": (None, None),
-    "MULT18X18D": ("CLK0", None),
-}
+CLOCK_CELLS = {"CLKDIVF", "EHXPLLL", "ECLKSYNCB", "DLLDELD"}
+CONSTANT = {"0", "1", "x", "z"}
 
 
-def clock_domain(names):
-    for name in names:
-        for pattern, domain, period in DOMAINS:
-            match = re.match(pattern, name)
-            if match:
-                return domain.format(*match.groups()), period
-    return (min(names, key=len) if names else "unnamed"), None
+def source_file(cell):
+    source = cell.get("attributes", {}).get("src", "")
+    return source.split("|")[0].split(":")[0].rsplit("/", 1)[-1]
+
+
+def block_ram_ports(cell):
+    """Read and write ports of a DP16KD. In the 36-bit mode port A writes
+    through DIA and DIB and port B reads through DOA and DOB."""
+    connections = cell["connections"]
+    parameters = cell["parameters"]
+    wide = {side: int(str(parameters.get(f"DATA_WIDTH_{side}", "0")), 2
+                      if set(str(parameters.get(f"DATA_WIDTH_{side}", "0"))) <= {"0", "1"} else 10) == 36
+            for side in "AB"}
+    ports = {}
+    for side in "AB":
+        clock = connections[f"CLK{side}"][0]
+        enable = connections[f"CE{side}"][0]
+        write = connections[f"WE{side}"][0]
+        active = isinstance(clock, int) and enable != "0"
+        ports[side] = {
+            "clock": clock if active else None,
+            "writes": active and write != "0",
+            "reads": active and not (side == "A" and wide["B"]),
+        }
+    if wide["A"]:
+        ports["B"]["writes"] = False
+    if wide["B"]:
+        ports["A"]["reads"] = False
+    data_side = {}
+    for pin in connections:
+        match = re.match(r"^(DO|DI)([AB])\d+$", pin)
+        if match:
+            kind, side = match.groups()
+            if kind == "DO":
+                data_side[pin] = "B" if wide["B"] else side
+            else:
+                data_side[pin] = "A" if wide["A"] else side
+    return ports, data_side
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("netlist")
-    parser.add_argument("--table")
-    parser.add_argument("--pnr-log")
+    parser = argparse.ArgumentParser(description="Clock crossings of the synthesized netlist")
+    parser.add_argument("netlist", help="flattened Yosys JSON netlist")
+    parser.add_argument("--table", help="reStructuredText table of the crossings")
+    parser.add_argument("--crossings", help="JSON list of every crossing, for crossing_bounds.py")
     parser.add_argument("--top", default="olr_top")
     args = parser.parse_args()
+    sys.setrecursionlimit(100000)
 
     design = json.load(open(args.netlist))
     module = design["modules"].get(args.top)
     if module is None:
         sys.exit(f"cdc_check: no {args.top} in the netlist")
+    cells = module["cells"]
 
     names_of = defaultdict(list)
     for name, info in module["netnames"].items():
-        for bit in info["bits"]:
+        wide = len(info["bits"]) > 1
+        for index, bit in enumerate(info["bits"]):
             if isinstance(bit, int):
-                names_of[bit].append(name)
+                names_of[bit].append(f"{name}[{index + info.get('offset', 0)}]" if wide else name)
 
-    # Drivers of every bit
     driver = {}
-    for cell_name, cell in module["cells"].items():
+    for cell_name, cell in cells.items():
         for port, direction in cell.get("port_directions", {}).items():
             if direction == "output":
                 for bit in cell["connections"].get(port, []):
                     if isinstance(bit, int):
                         driver[bit] = (cell_name, port)
 
-    domain_of_net = {}
+    domain_cache = {}
 
     def domain_of_bit(bit):
-        if bit not in domain_of_net:
-            domain_of_net[bit] = clock_domain(names_of.get(bit, []))
-        return domain_of_net[bit]
+        if bit not in domain_cache:
+            found = None
+            for name in names_of.get(bit, []):
+                for pattern, domain, _ in DOMAINS:
+                    match = re.match(pattern, name)
+                    if match:
+                        found = domain.format(*match.groups())
+            domain_cache[bit] = found or "unnamed clock " + min(names_of.get(bit, ["?"]), key=len)
+        return domain_cache[bit]
 
-    def source_domains(bit, seen):
-        """Domains of the sequential sources in the cone of bit."""
-        if not isinstance(bit, int) or bit in seen:
-            return set()
-        seen.add(bit)
+    # ------------------------------------------------------------------------
+    # Sources in the cone of a bit: (domain, source cell, how it is reached)
+    # ------------------------------------------------------------------------
+    read_only = set()
+    cone_cache = {}
+
+    def sources(bit):
+        if not isinstance(bit, int):
+            return frozenset()
+        if bit in cone_cache:
+            return cone_cache[bit]
+        cone_cache[bit] = frozenset()
+        found = set()
         if bit not in driver:
-            return {("input", None)}
-        cell_name, port = driver[bit]
-        cell = module["cells"][cell_name]
-        kind = cell["type"]
-        if kind in COMBINATIONAL:
-            found = set()
-            for inp in COMBINATIONAL[kind]:
-                for b in cell["connections"].get(inp, []):
-                    found |= source_domains(b, seen)
-            return found
-        if kind == "TRELLIS_DPR16X4":
-            # Memory words are written in the write clock's domain; the read address
-            # belongs to the reader. A dual-clock FIFO's memory is read only after the
-            # Gray pointer has shown the word written.
-            write_clock = cell["connections"]["WCK"][0]
-            found = set() if not isinstance(write_clock, int) else {(domain_of_bit(write_clock)[0], "memory")}
-            for b in cell["connections"].get("RAD", []):
-                found |= source_domains(b, seen)
-            return found
-        if kind == "TRELLIS_FF":
-            return {(domain_of_bit(cell["connections"]["CLK"][0])[0], None)}
-        if kind == "DP16KD":
-            return {(domain_of_bit(cell["connections"]["CLKB"][0] if port.startswith("DOB")
-                                   else cell["connections"]["CLKA"][0])[0], None)}
-        if kind == "MULT18X18D":
-            return {(domain_of_bit(cell["connections"]["CLK0"][0])[0], None)}
-        if kind == "CLKDIVF" or kind == "EHXPLLL" or kind == "ECLKSYNCB" or kind == "DLLDELD":
-            return set()
-        if kind in ("IDDRX2F", "IDDRX1F"):
-            return {(domain_of_bit(cell["connections"]["SCLK"][0])[0], None)}
-        return {(f"{kind} output", None)}
-
-    crossings = defaultdict(lambda: defaultdict(list))
-    unknown = []
-    endpoints = 0
-    for cell_name, cell in module["cells"].items():
-        kind = cell["type"]
-        if kind == "TRELLIS_FF":
-            clock_bit = cell["connections"]["CLK"][0]
-            inputs = ["DI", "M", "CE", "LSR"]
-            label_bits = cell["connections"]["Q"]
-        elif kind == "TRELLIS_DPR16X4":
-            clock_bit = cell["connections"]["WCK"][0]
-            inputs = ["WRE", "WAD", "DI"]
-            label_bits = cell["connections"]["DO"]
-        elif kind == "DP16KD":
-            for side in "AB":
-                clock_bit = cell["connections"][f"CLK{side}"][0]
-            continue
+            found.add(("pad", None, None))
         else:
+            cell_name, port = driver[bit]
+            cell = cells[cell_name]
+            kind = cell["type"]
+            connections = cell["connections"]
+            if kind in COMBINATIONAL:
+                for pin in COMBINATIONAL[kind]:
+                    for b in connections.get(pin, []):
+                        found |= sources(b)
+            elif kind == "TRELLIS_FF":
+                found.add((domain_of_bit(connections["CLK"][0]), cell_name, None))
+            elif kind == "TRELLIS_DPR16X4":
+                # Asynchronous read: the address cone, plus the words stored by the
+                # write clock, unless the table is never written
+                for b in connections.get("RAD", []):
+                    found |= sources(b)
+                write_clock = connections["WCK"][0]
+                if isinstance(write_clock, int) and connections["WRE"][0] != "0":
+                    found.add((domain_of_bit(write_clock), cell_name, "memory"))
+                else:
+                    read_only.add(cell_name)
+            elif kind == "DP16KD":
+                ports, data_side = block_ram_ports(cell)
+                side = data_side.get(port)
+                if side is None or ports[side]["clock"] is None:
+                    found.add((f"DP16KD {port} with no read clock", cell_name, None))
+                else:
+                    found.add((domain_of_bit(ports[side]["clock"]), cell_name, None))
+                    writers = [p for p in ports.values() if p["writes"]]
+                    if not writers:
+                        read_only.add(cell_name)
+                    for writer in writers:
+                        found.add((domain_of_bit(writer["clock"]), cell_name, "memory"))
+            elif kind == "MULT18X18D":
+                found.add((domain_of_bit(connections["CLK0"][0]), cell_name, None))
+            elif kind in ("IDDRX2F", "IDDRX1F"):
+                found.add((domain_of_bit(connections["SCLK"][0]), cell_name, None))
+            elif kind == "TRELLIS_IO":
+                found.add(("pad", None, None))
+            elif kind == "EHXPLLL" and port == "LOCK":
+                found.add(("PLL lock", cell_name, None))
+            elif kind in CLOCK_CELLS:
+                found.add(("clock used as data", cell_name, None))
+            else:
+                found.add((f"{kind} output", cell_name, None))
+        cone_cache[bit] = frozenset(found)
+        return cone_cache[bit]
+
+    # ------------------------------------------------------------------------
+    # Endpoints: every clocked input pin, with its clock
+    # ------------------------------------------------------------------------
+    def endpoint_pins(cell):
+        kind = cell["type"]
+        connections = cell["connections"]
+        if kind == "TRELLIS_FF":
+            clock = connections["CLK"][0]
+            return [(pin, clock) for pin in ("DI", "M", "CE", "LSR")]
+        if kind == "TRELLIS_DPR16X4":
+            clock = connections["WCK"][0]
+            return [(pin, clock) for pin in ("WRE", "WAD", "DI")]
+        if kind == "DP16KD":
+            ports, data_side = block_ram_ports(cell)
+            pins = []
+            for pin in connections:
+                match = re.match(r"^(AD|CE|OCE|WE|CS|RST|DI)([AB])\d*$", pin)
+                if not match:
+                    continue
+                side = data_side.get(pin, match.group(2))
+                if ports[side]["clock"] is not None:
+                    pins.append((pin, ports[side]["clock"]))
+            return pins
+        if kind == "MULT18X18D":
+            clock = connections["CLK0"][0]
+            return [(pin, clock) for pin in connections if re.match(r"^[AB]\d+$|^CE0$|^RST0$", pin)]
+        if kind == "ODDRX1F":
+            return [(pin, connections["SCLK"][0]) for pin in ("D0", "D1")]
+        return []
+
+    def label(cell_name, cell):
+        for port in ("Q", "DO", "Z"):
+            bits = [b for b in cell["connections"].get(port, []) if isinstance(b, int)]
+            names = [n for b in bits for n in names_of.get(b, [])]
+            if names:
+                return min(names, key=len)
+        return cell_name
+
+    fifo_prefixes = defaultdict(set)
+    for cell_name, cell in cells.items():
+        match = re.match(r"^(.*)\.(read|write)_gray_sync1", label(cell_name, cell))
+        if cell["type"] == "TRELLIS_FF" and match and source_file(cell) == "cdc_fifo.sv":
+            fifo_prefixes[match.group(1)].add(domain_of_bit(cell["connections"]["CLK"][0]))
+
+    def fifo_of_memory(memory_name, reader):
+        match = re.match(r"^(.*)\.memory\b", memory_name)
+        return match and reader in fifo_prefixes.get(match.group(1), set())
+
+    def classify(cell_name, cell, pin, here, source, source_cell, via):
+        """Kind of synchronizer receiving a crossing, or None."""
+        where = source_file(cell)
+        name = label(cell_name, cell)
+        if pin == "LSR":
+            return RESET if where == "reset_sync.sv" else None
+        if via == "memory":
+            return FIFO_WORD if fifo_of_memory(source_cell, here) else None
+        if where == "sync_bit.sv":
+            return LEVEL
+        if where == "cdc_fifo.sv" and re.search(r"_gray_sync1", name):
+            return GRAY
+        if where == "clock_monitor.sv" and re.search(r"gray_sync1", name):
+            return GRAY
+        held = source_cell and (where, source_file(cells[source_cell])) in HELD_BUSES
+        if held and where == "reg_bridge.sv":
+            return ANSWER if here == "ctrl" else FIELDS
+        if held:
+            return HELD
+        return None
+
+    crossings = {}
+    unresolved = []
+    endpoints = 0
+    for cell_name, cell in cells.items():
+        pins = endpoint_pins(cell)
+        if not pins:
             continue
         endpoints += 1
-        here, _ = domain_of_bit(clock_bit)
-        labels = [n for b in label_bits if isinstance(b, int) for n in names_of.get(b, [])]
-        for inp in inputs:
-            for bit in cell["connections"].get(inp, []):
-                for source, via in source_domains(bit, set()):
-                    if source == here or source == "input":
+        for pin_name, clock in pins:
+            if not isinstance(clock, int):
+                continue
+            here = domain_of_bit(clock)
+            for bit in cell["connections"].get(pin_name, []):
+                for source, source_cell, via in sources(bit):
+                    if source in (here, "pad"):
                         continue
-                    if via == "memory":
-                        kind_name = "FIFO memory, read after the Gray pointer"
-                    elif inp == "LSR":
-                        kind_name = "asynchronous reset"
-                    else:
-                        kind_name = None
-                        for name, pattern in KINDS:
-                            if any(re.search(pattern, label) for label in labels):
-                                kind_name = name
-                                break
-                    example = min(labels, key=len) if labels else cell_name
-                    if kind_name is None:
-                        unknown.append(f"{source} -> {here}: {example} ({inp})")
-                    else:
-                        crossings[(source, here)][kind_name].append(example)
+                    pin = re.sub(r"\d+$", "", pin_name)
+                    kind = classify(cell_name, cell, pin, here, source, source_cell, via)
+                    if kind is None:
+                        where = cell.get("attributes", {}).get("src", "").split("|")[0].rsplit("/", 1)[-1]
+                        unresolved.append(f"{source} -> {here}: {label(cell_name, cell)} ({pin_name}, {where}) "
+                                          f"from {source_cell}")
+                        kind = "unresolved"
+                    instance = re.sub(r"(_TRELLIS_FF.*|\.chain.*|[._]gray_sync1.*|\[\d+\])$", "", label(cell_name, cell))
+                    if kind == FIELDS:
+                        instance = re.sub(r"\.held(_.*)?$", "", source_cell)
+                    elif kind == ANSWER:
+                        instance = f"register bridge from {source}"
+                    elif kind == HELD:
+                        instance = re.sub(r"_TRELLIS_FF.*$", "", source_cell)
+                    elif kind == "unresolved":
+                        instance = source_cell
+                    elif kind == FIFO_WORD:
+                        instance = re.sub(r"\.memory\b.*$", "", source_cell)
+                    key = (source, here, kind, instance)
+                    entry = crossings.setdefault(key, {"from": source, "to": here, "kind": kind,
+                                                       "instance": instance, "bits": []})
+                    entry["bits"].append({"source": source_cell, "destination": cell_name, "pin": pin_name})
 
-    print(f"cdc_check: {endpoints} register and memory endpoints read")
+    # ------------------------------------------------------------------------
+    # Report
+    # ------------------------------------------------------------------------
+    print(f"cdc_check: {endpoints} register, memory and multiplier endpoints read")
+    print(f"cdc_check: {len(read_only)} read-only tables, initialised at configuration, "
+          "carry no crossing")
+    groups = defaultdict(list)
+    for (source, target, kind, instance), entry in sorted(crossings.items()):
+        if kind == "unresolved":
+            continue
+        groups[(source, target, kind)].append(entry)
     rows = []
-    for (source, target), kinds in sorted(crossings.items()):
-        for kind_name, examples in sorted(kinds.items()):
-            unique = sorted(set(examples))
-            rows.append((source, target, kind_name, str(len(unique)), unique[0]))
-            print(f"  {source:>10s} -> {target:<10s} {kind_name:48s} {len(unique):5d}  {unique[0]}")
-    for u in unknown[:40]:
-        print("cdc_check: unsynchronized crossing:", u, file=sys.stderr)
+    for (source, target, kind), entries in sorted(groups.items()):
+        bits = sum(len({b["destination"] for b in e["bits"]}) for e in entries)
+        example = min(e["instance"] for e in entries)
+        rows.append((source, target, kind, str(len(entries)), str(bits), example))
+        print(f"  {source:>6s} -> {target:<6s} {kind:46s} {len(entries):4d} {bits:5d}  {example}")
+    print(f"cdc_check: {len(crossings)} crossings in {len(rows)} groups, {len(unresolved)} unresolved")
+    for line in unresolved:
+        print("cdc_check: unresolved crossing:", line, file=sys.stderr)
 
     if args.table:
-        header = ("From", "To", "Synchronizer", "Registers", "Example")
-        widths = [max(len(r[k]) for r in rows + [header]) for k in range(5)]
+        header = ("From", "To", "Synchronizer", "Instances", "Registers", "Example")
+        widths = [max(len(r[k]) for r in rows + [header]) for k in range(len(header))]
         rule = "  ".join("=" * w for w in widths)
         lines = [".. Generated by flow/cdc_check.py from the synthesized netlist; do not edit.", "",
                  "The clock crossings found in the synthesized netlist are listed below.", "",
@@ -206,38 +344,14 @@ def main():
         lines += ["  ".join(c.ljust(w) for c, w in zip(r, widths)).rstrip() for r in rows]
         lines += [rule, ""]
         open(args.table, "w").write("\n".join(lines))
+    if args.crossings:
+        json.dump(sorted(crossings.values(), key=lambda e: (e["from"], e["to"], e["kind"], e["instance"])),
+                  open(args.crossings, "w"), indent=1)
 
-    failures = len(unknown)
-    if args.pnr_log:
-        periods = {}
-        for pattern, domain, period in DOMAINS:
-            periods[domain] = period
-        pattern = re.compile(r"Max delay posedge (\S+)\s+-> posedge (\S+)\s*: ([0-9.]+) ns")
-        found = 0
-        for line in open(args.pnr_log, errors="replace"):
-            match = pattern.search(line)
-            if not match:
-                continue
-            found += 1
-            source = clock_domain([match.group(1).replace("$glbnet$", "")])[0]
-            target = clock_domain([match.group(2).replace("$glbnet$", "")])[0]
-            delay = float(match.group(3))
-            known = [p for p in (periods.get(source), periods.get(target),
-                                 periods.get(re.sub(r"\d$", "{0}", source)),
-                                 periods.get(re.sub(r"\d$", "{0}", target))) if p]
-            if not known:
-                print(f"cdc_check: no clock period known for {source} -> {target}", file=sys.stderr)
-                failures += 1
-                continue
-            bound = min(known)
-            verdict = "within" if delay <= bound else "OVER"
-            print(f"  routed {source:>10s} -> {target:<10s} {delay:6.2f} ns, bound {bound:.2f} ns: {verdict}")
-            if delay > bound:
-                failures += 1
-        if not found:
-            print("cdc_check: no cross-domain delays in the place-and-route log", file=sys.stderr)
-            failures += 1
-    sys.exit(1 if failures else 0)
+    if not crossings:
+        print("cdc_check: no crossing found, which this design cannot have", file=sys.stderr)
+        sys.exit(1)
+    sys.exit(1 if unresolved else 0)
 
 
 if __name__ == "__main__":

@@ -1,11 +1,12 @@
 # ============================================================================
-# release.mk : gate-level smoke test, four-state run, merged coverage
+# release.mk : release checks, clock crossings and their bounds
 # ============================================================================
 
 RELEASE_BUILD := $(BUILD)/release
 YOSYS_ECP5    := $(shell yosys-config --datdir 2>/dev/null)/ecp5
 
-.PHONY: gate-smoke gate-bram fourstate fourstate-copy coverage-all release-checks
+.PHONY: gate-smoke gate-bram fourstate fourstate-copy coverage-all release-checks \
+        cdc-check cdc-selftest
 
 # ----------------------------------------------------------------------------
 # Gate-level smoke test
@@ -160,3 +161,32 @@ coverage-all: $(COVERAGE_BUILD)/obj/tb_top
 release-checks: gate-smoke fourstate coverage-all
 
 FULL_RUNS += gate-smoke fourstate coverage-all
+
+# ----------------------------------------------------------------------------
+# Clock crossings of the synthesized netlist
+# ----------------------------------------------------------------------------
+CDC_BUILD   := $(RELEASE_BUILD)/cdc
+CDC_NETLIST ?= $(BUILD)/synth/$(TOP).json
+
+$(CDC_BUILD)/$(TOP)_flat.json: $(CDC_NETLIST)
+	@mkdir -p $(dir $@)
+	yosys -q -p "read_json $<; setattr -mod -unset keep_hierarchy *; hierarchy -top $(TOP); flatten; write_json $@"
+
+cdc-check: $(CDC_BUILD)/$(TOP)_flat.json cdc-selftest
+	$(PYTHON) flow/cdc_check.py $< --table $(CDC_BUILD)/crossings.rst --crossings $(CDC_BUILD)/crossings.json
+
+# The check must pass a synchronized level and fail the same level taken bare
+cdc-selftest: flow/tests/cdc_pair.sv rtl/common/sync_bit.sv flow/cdc_check.py
+	@mkdir -p $(CDC_BUILD)/selftest
+	yosys -q -p "read_verilog -sv rtl/common/sync_bit.sv flow/tests/cdc_pair.sv; synth_ecp5 -top cdc_pair; \
+	    setattr -mod -unset keep_hierarchy *; flatten; write_json $(CDC_BUILD)/selftest/good.json"
+	yosys -q -p "read_verilog -sv -DBARE_CROSSING rtl/common/sync_bit.sv flow/tests/cdc_pair.sv; synth_ecp5 -top cdc_pair; \
+	    setattr -mod -unset keep_hierarchy *; flatten; write_json $(CDC_BUILD)/selftest/bad.json"
+	$(PYTHON) flow/cdc_check.py --top cdc_pair $(CDC_BUILD)/selftest/good.json > $(CDC_BUILD)/selftest/good.txt 2>&1 \
+	  || { cat $(CDC_BUILD)/selftest/good.txt; echo "cdc-selftest: a synchronized level failed"; exit 1; }
+	@if $(PYTHON) flow/cdc_check.py --top cdc_pair $(CDC_BUILD)/selftest/bad.json > $(CDC_BUILD)/selftest/bad.txt 2>&1; then \
+	  echo "cdc-selftest: a bare crossing passed"; exit 1; \
+	else grep -q "unresolved crossing: chan -> dsp: bare" $(CDC_BUILD)/selftest/bad.txt \
+	  && echo "cdc-selftest: the bare crossing fails, as it must"; fi
+
+FULL_RUNS += cdc-check

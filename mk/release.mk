@@ -6,7 +6,7 @@ RELEASE_BUILD := $(BUILD)/release
 YOSYS_ECP5    := $(shell yosys-config --datdir 2>/dev/null)/ecp5
 
 .PHONY: gate-smoke gate-bram fourstate fourstate-copy coverage-all release-checks \
-        cdc-check cdc-selftest
+        cdc-check cdc-selftest cdc-bounds bounds-selftest related-hold
 
 # ----------------------------------------------------------------------------
 # Gate-level smoke test
@@ -172,6 +172,12 @@ $(CDC_BUILD)/$(TOP)_flat.json: $(CDC_NETLIST)
 	@mkdir -p $(dir $@)
 	yosys -q -p "read_json $<; setattr -mod -unset keep_hierarchy *; hierarchy -top $(TOP); flatten; write_json $@"
 
+# The list is written even when a crossing is unresolved, so the bounds can still
+# be read; cdc-check itself fails on that crossing.
+$(CDC_BUILD)/crossings.json: $(CDC_BUILD)/$(TOP)_flat.json flow/cdc_check.py
+	-$(PYTHON) flow/cdc_check.py $< --table $(CDC_BUILD)/crossings.rst --crossings $@ > $(CDC_BUILD)/crossings.txt 2>&1
+	@test -s $@ || { cat $(CDC_BUILD)/crossings.txt; exit 1; }
+
 cdc-check: $(CDC_BUILD)/$(TOP)_flat.json cdc-selftest
 	$(PYTHON) flow/cdc_check.py $< --table $(CDC_BUILD)/crossings.rst --crossings $(CDC_BUILD)/crossings.json
 
@@ -189,4 +195,49 @@ cdc-selftest: flow/tests/cdc_pair.sv rtl/common/sync_bit.sv flow/cdc_check.py
 	else grep -q "unresolved crossing: chan -> dsp: bare" $(CDC_BUILD)/selftest/bad.txt \
 	  && echo "cdc-selftest: the bare crossing fails, as it must"; fi
 
-FULL_RUNS += cdc-check
+# ----------------------------------------------------------------------------
+# Crossings bounded in the routed delays, and setup and hold between outputs
+# of one PLL, on a finished route (CDC_ROUTE holds its routed.json)
+# ----------------------------------------------------------------------------
+CDC_ROUTE ?= $(BUILD)/pnr/seed$(SEED)
+
+$(CDC_BUILD)/delays.json: $(CDC_BUILD)/crossings.json $(CDC_ROUTE)/routed.json flow/crossing_bounds.py
+	@rm -f $@
+	-$(PYTHON) flow/crossing_bounds.py $< --route $(CDC_ROUTE) --delays $@ > /dev/null 2>&1
+	@test -s $@ || { echo "cdc-bounds: nextpnr wrote no path delays for $(CDC_ROUTE)"; exit 1; }
+
+cdc-bounds: $(CDC_BUILD)/delays.json bounds-selftest
+	$(PYTHON) flow/crossing_bounds.py $(CDC_BUILD)/crossings.json --delays $< --out $(CDC_BUILD)/bounds.json
+
+# The two primary nets of a pair are taken to differ by up to 0.1 ns (assumed),
+# because nextpnr gives the primary network no delay.
+RELATED_SKEW ?= 0.1
+
+related-hold: $(CDC_BUILD)/delays.json bounds-selftest
+	$(PYTHON) flow/related_hold.py $(CDC_BUILD)/crossings.json --delays $< --skew $(RELATED_SKEW)
+
+# Both scripts must pass their test pair and fail it once a bound is cut, a
+# crossing is missing from the route, or a bare path has too little hold.
+bounds-selftest:
+	@mkdir -p $(CDC_BUILD)/selftest
+	$(PYTHON) flow/crossing_bounds.py flow/tests/crossing_pair.crossings.json \
+	    --delays flow/tests/crossing_pair.delays.json > $(CDC_BUILD)/selftest/bounds.txt 2>&1 \
+	  || { cat $(CDC_BUILD)/selftest/bounds.txt; echo "bounds-selftest: the test pair failed"; exit 1; }
+	@if $(PYTHON) flow/crossing_bounds.py flow/tests/crossing_pair.crossings.json --period chan=1.0 \
+	    --delays flow/tests/crossing_pair.delays.json > $(CDC_BUILD)/selftest/cut.txt 2>&1; then \
+	  echo "bounds-selftest: a crossing over its cut bound passed"; exit 1; \
+	else grep -q "OVER" $(CDC_BUILD)/selftest/cut.txt && echo "bounds-selftest: the cut bound fails, as it must"; fi
+	@if $(PYTHON) flow/crossing_bounds.py flow/tests/crossing_missing.crossings.json \
+	    --delays flow/tests/crossing_pair.delays.json > $(CDC_BUILD)/selftest/missing.txt 2>&1; then \
+	  echo "bounds-selftest: a crossing missing from the route passed"; exit 1; \
+	else grep -q "no routed path" $(CDC_BUILD)/selftest/missing.txt \
+	  && echo "bounds-selftest: the missing crossing fails, as it must"; fi
+	$(PYTHON) flow/related_hold.py flow/tests/related_pair.crossings.json \
+	    --delays flow/tests/related_pair.delays.json > $(CDC_BUILD)/selftest/related.txt 2>&1 \
+	  || { cat $(CDC_BUILD)/selftest/related.txt; echo "bounds-selftest: the related-clock pair failed"; exit 1; }
+	@if $(PYTHON) flow/related_hold.py flow/tests/related_pair.crossings.json \
+	    --delays flow/tests/related_short.delays.json > $(CDC_BUILD)/selftest/short.txt 2>&1; then \
+	  echo "bounds-selftest: a bare path with negative hold passed"; exit 1; \
+	else grep -q "hold -0" $(CDC_BUILD)/selftest/short.txt && echo "bounds-selftest: the short bare path fails, as it must"; fi
+
+FULL_RUNS += cdc-check cdc-bounds related-hold

@@ -182,6 +182,7 @@ of every port is in the interface document. The balls are taken from the Trellis
 database by ``flow/pinplan.py``, which checks bank, pair side, clock function and single
 use, and writes the constraints file.
 
+.. include:: spec/budgets.rst
 .. include:: spec/verification.rst
 .. include:: spec/verification_units.rst
 .. include:: spec/verification_units2.rst

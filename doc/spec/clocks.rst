@@ -122,3 +122,115 @@ known from that edge on. After more bridged seconds than the bridge limit regist
 allows, the time is unknown again. The default limit of 5,000 s assumes a local
 oscillator within 50 ppm, which keeps the bridged edge within a quarter of a second of
 the true one.
+
+Clock crossings
+---------------
+
+Every path from a register, memory or multiplier of one clock to one of another clock
+passes a synchronizer of one of the kinds below. ``make cdc-check`` finds the crossings in
+the flattened netlist, traces each register input back through logic, global buffers and
+memories to the registers that launch it, and names the synchronizer that receives it by
+the source module of the receiving register. A crossing of no known kind fails the check.
+Tables that are never written (FFT twiddles, channelizer coefficients) are read-only
+contents set at configuration and carry no crossing.
+
+The kinds of synchronizer and the bound that each must meet in the routed design are
+listed below. T(dst) and T(src) are the periods of the receiving and the sending clock.
+
+================================  ==========================================  ====================  =====================
+Kind                              Receiver                                    Maximum data delay    Skew within the bus
+================================  ==========================================  ====================  =====================
+Two-flop synchronizer             first stage of ``sync_bit``                 T(dst)                -
+Gray pointer                      first stage of a pointer or monitor count   min(T(src), T(dst))   T(dst)
+Register bridge request           ``target_req`` of ``reg_bridge``            T(dst)                T(dst)
+Register bridge answer            ``ctrl_rsp`` of ``reg_bridge``              T(dst)                T(dst)
+Held bus                          register enabled by a synchronized flag     T(dst)                T(dst)
+FIFO word                         read of a dual-clock FIFO memory            not bounded           not bounded
+Reset synchronizer                asynchronous clear of ``reset_sync``        not bounded           not bounded
+================================  ==========================================  ====================  =====================
+
+A Gray pointer changes one bit per write, so its bits must arrive within one receiving
+period of each other, and each bit within one period of either clock, or the receiver
+could see two steps at once. A held bus is launched no later than its flag, and it is
+taken at least two receiving edges after the flag reaches its synchronizer, so a delay
+of one receiving period keeps a period in hand. A FIFO word is written at the write edge
+that also advances the Gray pointer, and it is read no earlier than two read edges after
+that pointer has been captured, so its timing is that of the pointer. The assertion of a reset
+is asynchronous by design, and its release is timed by nextpnr inside the receiving
+domain. The lock output of a PLL is an asynchronous level, and nextpnr does not time it.
+
+Three held buses cross without a synchronizer of their own. The RTL keeps each of them
+still until its flag has passed, and the check accepts them only by the source modules
+named below.
+
+==================================  ===========================  ==================================================
+Bus                                 Flag                         Held
+==================================  ===========================  ==================================================
+Register bridge request and answer  Gray-coded sequence          from the sequence step until the answer or time-out
+Selection mask and second (chan)    ``select_crossing`` pulse    by chan for the whole second
+Armed second (ctrl)                 ``armed_synchronizer``       by ctrl while the armed flag is set
+==================================  ===========================  ==================================================
+
+Routed bounds
+-------------
+
+``make cdc-bounds`` bounds every crossing on a finished route. nextpnr loads the routed
+design and walks each crossing bit from the receiving pin back to the launching register.
+Each net arc takes the routed delay that nextpnr computes for it as the latest delay and
+the sum of the minimum delays of its pips as the earliest. Each cell arc takes the
+earliest and latest figures of the speed grade 7 timing database that nextpnr is built
+from (clock to output 0.38 to 0.46 ns, LUT input to output 0.18 to 0.21 ns). nextpnr
+gives the primary clock network no delay, so a register's clock arrives with the route
+from its PLL or divider to the global buffer. The skew of a bus is the spread of the
+arrival times of its bits, taken from the earliest to the latest, with each bit's
+launching and receiving clock included. A bound exceeded, a crossing bit with no routed path, or a route without path
+delays fails the target, and ``bounds-selftest`` shows each failure on a test pair.
+
+On run 13, seed 5 (netlist of b16d98c, scripts of e753b41, run record
+``release-cdc``), every clock reaches its buffer 0.15 ns after its source, and every
+bounded bus is within its bound, as summarized below.
+
+=======================  =====  ====  =========  =====  =========  =====
+Kind                     Buses  Bits  Max delay  Bound  Max skew   Bound
+=======================  =====  ====  =========  =====  =========  =====
+Gray pointer             61     416   2.22 ns    10.00  1.45 ns    10.00
+Two-flop synchronizer    36     36    2.25 ns    20.00  -          -
+Register bridge request  3      111   2.35 ns    13.33  1.64 ns    13.33
+Register bridge answer   3      99    2.59 ns    20.00  1.58 ns    20.00
+Held bus                 3      88    6.88 ns    13.33  5.56 ns    13.33
+=======================  =====  ====  =========  =====  =========  =====
+
+Each figure is the worst of its kind, and its bound is that of the same bus. The
+netlist holds ten unsynchronized bits, all read by ``REG_STATUS`` in the system unit
+from another domain (``channel_lost`` from chan, ``record_overflow`` from dsp and the
+lock of the local PLL), so ``make cdc-check`` fails. Each needs a two-flop synchronizer
+in the system unit.
+
+Related clocks
+--------------
+
+chan and dsp come from one PLL, and so do tx, tx90 and ctrl, and mem and mem capture.
+nextpnr 0.11.1 gives the delay between two outputs of one PLL the wrong sign, so its
+setup and hold figures for these pairs are not used. ``make related-hold`` works them
+out instead. The period and phase of each output follow from the divider and phase
+settings in the system unit, the dividers of one PLL start together, and the setup and
+hold windows are the shortest over the common period of the pair (40 ns for chan and
+dsp and for tx and ctrl). Each path then takes the clock arrivals and data delays of the routed bounds
+and the setup and hold of the slice register from the timing database. A path that is
+not received by a synchronizer must have a positive setup and hold margin, or the target
+fails. A path into a synchronizer is asynchronous by design and is bounded as above.
+The two primary nets of a pair are taken to differ by up to 0.1 ns (assumed).
+
+On run 13, seed 5 (run record ``release-hold``), every path between related clocks is
+received by a synchronizer, and tx90 and mem capture drive only the DDR cells of the
+forwarded clocks, whose relation to the data is in the interface budgets. The timed
+paths still have positive margins, listed below by pair.
+
+===========  =============  ==========  =============  ==========
+Launch       Capture        Setup win.  Worst setup    Worst hold
+===========  =============  ==========  =============  ==========
+chan         dsp            3.333 ns    1.360 ns       0.337 ns
+dsp          chan           3.333 ns    1.840 ns       0.408 ns
+ctrl         tx             4.000 ns    2.302 ns       0.343 ns
+tx           ctrl           4.000 ns    2.086 ns       0.476 ns
+===========  =============  ==========  =============  ==========

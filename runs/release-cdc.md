@@ -1,0 +1,236 @@
+<!-- ======================================================================= -->
+<!-- release-cdc.md : clock crossings of the release netlist and route       -->
+<!-- ======================================================================= -->
+
+# Clock crossings and their routed bounds
+
+Run: `make cdc-check cdc-bounds` with `CDC_NETLIST` the synthesized netlist of b16d98c
+(the RTL of main at 830b04d, Yosys 0.69) and `CDC_ROUTE` run 13, floorplan set B, seed 5
+(runs/top-pnr), scripts of commit e753b41, nextpnr 0.11.1. Seed 4 of the same run was
+bounded the same way for comparison.
+
+## Causes and fixes
+
+The check of 8a2eea1, run on the netlist of b16d98c, reported 6,238 unresolved
+endpoint sources. It had been written before the resets and the FFT enable were carried
+on DCCA buffers, and it stopped at every DCCA output (5,154 of them). It read the data
+outputs of a DP16KD by port letter, but in the 36-bit mode both DOA and DOB belong to
+the read port B, so the twiddle and coefficient tables, whose port A is never clocked,
+came out with a write clock of none (468), and the dual-clock FIFOs in block RAM showed
+the write clock on the reader (341). Pad inputs counted as sources (73). The remaining
+ones were crossings of known kinds whose receiving registers had lost their names in
+synthesis, and nine of the ten real ones below. The tenth, from the lock output of the
+local PLL, was not seen, because the old check took every PLL output as a clock.
+
+The mem register block response is one of these. The 13 mem registers that it traced to
+ctrl (4 in the netlist of 1103a4c) take their D input straight from
+`system.mem_bridge.held`, with no logic between, and their cells carry the source line of
+the target-side process of `reg_bridge`. They are the bridge's `target_req` register,
+whose nets Yosys named after the logic they feed (`detector.mem_reg_rsp_...`). The trace
+is false in its name only: the crossing is the bridge's request, held under the
+handshake, and the script now accepts it as such. It names every synchronizer by the
+source module recorded in the receiving cell (`sync_bit`, `reset_sync`, `cdc_fifo`,
+`clock_monitor`, `reg_bridge`) instead of by the register's name, follows DCCA buffers,
+reads a DP16KD by its data widths, and takes a table that no port ever writes as read-only
+contents set at configuration. Two held buses outside the bridge (the selection mask and
+second from chan, the armed second from ctrl) are accepted by their source modules, and
+the RTL comment that holds each of them is quoted in the clocks section.
+
+Ten bits stay unresolved, and they are real. All are read by the `REG_STATUS` register of
+`system_unit` (line 404) straight from another domain, with no synchronizer:
+`channel_lost[3:0]` is decoded in chan from the release state of each channel
+(`state[k] != RUN`, eight state registers), `record_overflow` comes from `track_merge` in
+dsp, and `local_lock` is the raw lock output of the local PLL. A status read can then
+catch a decode in transition or a register going metastable. The fix is a `sync_bit` on
+each of the six bits in `system_unit`, with `channel_lost` registered in chan first. It
+is an RTL change and is not made here, so `make cdc-check` fails.
+
+```
+cdc_check: 51356 register, memory and multiplier endpoints read
+cdc_check: 34 read-only tables, initialised at configuration, carry no crossing
+cdc_check: 290 crossings in 101 groups, 10 unresolved
+cdc_check: unresolved crossing: chan -> ctrl: system.system_req_..._LUT4_Z_7_C_LUT4_Z_D[2] (DI, system_unit.sv:404.3) from capture.core.lost_event_..._TRELLIS_FF_CE
+cdc_check: unresolved crossing: dsp -> ctrl: system.system_req_..._LUT4_Z_14_C_LUT4_Z_D[2] (DI, system_unit.sv:404.3) from system.time_keeper.known_..._TRELLIS_FF_Q
+cdc_check: unresolved crossing: PLL lock -> ctrl: system.system_req_..._LUT4_Z_1_C_LUT4_Z_D[2] (DI, system_unit.sv:404.3) from system.local_pll
+```
+
+The count of unresolved endpoint sources before and after is listed below.
+
+| Cause | 8a2eea1 | e753b41 |
+|---|---|---|
+| DCCA buffer not followed | 5,154 | 0 |
+| DP16KD read port misread, tables with no write clock | 468 | 0 |
+| Block RAM FIFO read taken as the write clock | 341 | 0 |
+| Pad input taken as a domain | 73 | 0 |
+| Known kinds under lost names (bridge, held buses, monitors) | 193 | 0 |
+| Status bits read without a synchronizer | 9 | 10 |
+| Total | 6,238 | 10 |
+
+`make cdc-selftest` passes a level through `sync_bit` and fails the same level taken
+bare (`flow/tests/cdc_pair.sv`):
+
+```
+cdc-selftest: the bare crossing fails, as it must
+```
+
+## Routed bounds
+
+The nextpnr run that loads the route takes about 2 minutes. Every crossing of a bounded
+kind was found in the route. The summary by kind is listed below (seed 5; seed 4 in
+brackets).
+
+| Kind | Buses | Bits | Worst delay, ns | Bound, ns | Worst skew, ns | Bound, ns |
+|---|---|---|---|---|---|---|
+| Gray pointer | 61 | 416 | 2.22 [2.66] | 10.00 | 1.45 [1.95] | 10.00 |
+| Two-flop synchronizer | 36 | 36 | 2.25 [2.08] | 20.00 | - | - |
+| Register bridge request | 3 | 111 | 2.35 [2.05] | 13.33 | 1.64 [1.35] | 13.33 |
+| Register bridge answer | 3 | 99 | 2.59 [2.53] | 20.00 | 1.58 [1.55] | 20.00 |
+| Held bus | 3 | 88 | 6.88 [6.82] | 13.33 | 5.56 [5.66] | 13.33 |
+
+The worst delay and skew of each kind sit on different buses, so each is listed with its
+own bound. The largest share of a bound is the armed second from ctrl to dsp, 6.88 ns of
+13.33 (52%), routed through the compare in `lane_control`. Every bus is within its bound
+on both seeds. Lines from the report of seed 5:
+
+```
+    cap2 chan   Gray pointer                                      5   2.22  10.00   1.45  10.00  capture.core.g_lane[2].capture_fifo.write
+    ctrl dsp    bus held by its source, qualified by a synchro   16   6.88  13.33   5.56  13.33  lanes.scheduler.arm_second
+    chan ctrl   register bridge, answer held under handshake     33   2.59  20.00   1.58  20.00  register bridge from chan
+    ctrl mem    register bridge, fields held under handshake     13   1.52   7.50   0.82   7.50  system.mem_bridge
+crossing_bounds: 26 FIFO memory, read after the Gray pointer crossings not bounded: ...
+crossing_bounds: 7 PLL lock crossings not bounded: asynchronous status of the PLL, which nextpnr does not time
+crossing_bounds: 142 reset synchronizer crossings not bounded: ...
+```
+
+`make bounds-selftest` passes the test pair of `flow/tests/` and fails it once the chan
+period is cut to 1 ns (both buses over) and once a crossing is missing from the route:
+
+```
+bounds-selftest: the cut bound fails, as it must
+bounds-selftest: the missing crossing fails, as it must
+```
+
+The first extraction found no path for three level synchronizers (`chan_up_sync`,
+`dsp_up_sync`, `dsp_sync`) whose input is a domain reset carried on a primary net. A
+primary net keeps no wires once nextpnr loads the route, and the walk now takes such a
+net at the no delay that nextpnr gives it.
+
+## Not checked
+
+* The FIFO words (26 memories) are not bounded in the route. Their order is set by the
+  Gray pointer, as the clocks section explains.
+* Resets are asynchronous on assertion and are not bounded. The lock outputs of the
+  PLLs are not timed by nextpnr.
+* nextpnr gives the primary clock network no delay, so the clock of every register
+  arrives 0.15 ns after its PLL or divider in both routes, and the skews include no
+  clock-tree skew.
+* The ten status bits above are unresolved and unbounded.
+
+## Crossing list
+
+The list that `make cdc-check` prints for the netlist of b16d98c, grouped by domain pair
+and kind (instances, registers, one instance):
+
+```
+  PLL lock -> ctrl   reset synchronizer                                2     3  system.ctrl_reset
+  PLL lock -> ctrl   two-flop synchronizer                             2     2  system.mem_lock_sync
+  PLL lock -> tx     reset synchronizer                                2     3  system.tx_reset
+    cap0 -> chan   FIFO memory, read after the Gray pointer          1    48  capture.core.g_lane[0].capture_fifo
+    cap0 -> chan   Gray pointer                                      2     8  capture.core.g_lane[0].capture_fifo.write
+    cap0 -> chan   reset synchronizer                                4     6  capture.core.g_lane[0].capture_fifo.read_reset
+    cap0 -> chan   two-flop synchronizer                             1     1  capture.core.g_up_sync[0].up_sync
+    cap0 -> ctrl   Gray pointer                                      1    16  system.g_monitor[0].monitor
+    cap0 -> ctrl   two-flop synchronizer                             1     1  system.g_cap_lock[0].cap_lock_sync
+    cap1 -> chan   FIFO memory, read after the Gray pointer          1    48  capture.core.g_lane[1].capture_fifo
+    cap1 -> chan   Gray pointer                                      2     8  capture.core.g_lane[1].capture_fifo.write
+    cap1 -> chan   reset synchronizer                                4     6  capture.core.g_lane[1].capture_fifo.read_reset
+    cap1 -> chan   two-flop synchronizer                             1     1  capture.core.g_up_sync[1].up_sync
+    cap1 -> ctrl   Gray pointer                                      1    16  system.g_monitor[1].monitor
+    cap1 -> ctrl   two-flop synchronizer                             1     1  system.g_cap_lock[1].cap_lock_sync
+    cap2 -> chan   FIFO memory, read after the Gray pointer          1    48  capture.core.g_lane[2].capture_fifo
+    cap2 -> chan   Gray pointer                                      2     8  capture.core.g_lane[2].capture_fifo.write
+    cap2 -> chan   reset synchronizer                                4     6  capture.core.g_lane[2].capture_fifo.read_reset
+    cap2 -> chan   two-flop synchronizer                             1     1  capture.core.g_up_sync[2].up_sync
+    cap2 -> ctrl   Gray pointer                                      1    16  system.g_monitor[2].monitor
+    cap2 -> ctrl   two-flop synchronizer                             1     1  system.g_cap_lock[2].cap_lock_sync
+    cap3 -> chan   FIFO memory, read after the Gray pointer          1    48  capture.core.g_lane[3].capture_fifo
+    cap3 -> chan   Gray pointer                                      2     8  capture.core.g_lane[3].capture_fifo.write
+    cap3 -> chan   reset synchronizer                                4     6  capture.core.g_lane[3].capture_fifo.read_reset
+    cap3 -> chan   two-flop synchronizer                             1     1  capture.core.g_up_sync[3].up_sync
+    cap3 -> ctrl   Gray pointer                                      1    16  system.g_monitor[3].monitor
+    cap3 -> ctrl   two-flop synchronizer                             1     1  system.g_cap_lock[3].cap_lock_sync
+    chan -> cap0   FIFO memory, read after the Gray pointer          1    11  capture.core.g_lane[0].config_fifo
+    chan -> cap0   Gray pointer                                      2     8  capture.core.g_lane[0].capture_fifo.read
+    chan -> cap0   reset synchronizer                                4     6  capture.core.g_lane[0].capture_fifo.write_reset
+    chan -> cap1   FIFO memory, read after the Gray pointer          1    11  capture.core.g_lane[1].config_fifo
+    chan -> cap1   Gray pointer                                      2     8  capture.core.g_lane[1].capture_fifo.read
+    chan -> cap1   reset synchronizer                                4     6  capture.core.g_lane[1].capture_fifo.write_reset
+    chan -> cap2   FIFO memory, read after the Gray pointer          1    11  capture.core.g_lane[2].config_fifo
+    chan -> cap2   Gray pointer                                      2     8  capture.core.g_lane[2].capture_fifo.read
+    chan -> cap2   reset synchronizer                                4     6  capture.core.g_lane[2].capture_fifo.write_reset
+    chan -> cap3   FIFO memory, read after the Gray pointer          1    11  capture.core.g_lane[3].config_fifo
+    chan -> cap3   Gray pointer                                      2     8  capture.core.g_lane[3].capture_fifo.read
+    chan -> cap3   reset synchronizer                                4     6  capture.core.g_lane[3].capture_fifo.write_reset
+    chan -> ctrl   Gray pointer                                      2    19  capture.core.tod_fifo.read
+    chan -> ctrl   register bridge, answer held under handshake      1    33  register bridge from chan
+    chan -> ctrl   reset synchronizer                                2     3  capture.core.tod_fifo.write_reset
+    chan -> ctrl   two-flop synchronizer                             3     3  system.chan_bridge.answer_sync0
+    chan -> dsp    FIFO memory, read after the Gray pointer          2   144  lanes.g_crossing[0].lane_fifo
+    chan -> dsp    Gray pointer                                      2    12  lanes.g_crossing[0].lane_fifo.write
+    chan -> dsp    bus held by its source, qualified by a synchronized flag    2    72  lanes.selector.switch_mask
+    chan -> dsp    reset synchronizer                                6     9  lanes.g_crossing[0].lane_fifo.read_reset
+    chan -> dsp    two-flop synchronizer                             1     1  lanes.select_crossing.req_sync
+    ctrl -> cap0   reset synchronizer                                2     3  capture.core.g_lane[0].cap_reset
+    ctrl -> cap1   reset synchronizer                                2     3  capture.core.g_lane[1].cap_reset
+    ctrl -> cap2   reset synchronizer                                2     3  capture.core.g_lane[2].cap_reset
+    ctrl -> cap3   reset synchronizer                                2     3  capture.core.g_lane[3].cap_reset
+    ctrl -> chan   FIFO memory, read after the Gray pointer          1    34  capture.core.tod_fifo
+    ctrl -> chan   Gray pointer                                      1     3  capture.core.tod_fifo.write
+    ctrl -> chan   register bridge, fields held under handshake      1    49  system.chan_bridge
+    ctrl -> chan   reset synchronizer                                4     6  capture.core.tod_fifo.read_reset
+    ctrl -> chan   two-flop synchronizer                             2     2  system.chan_bridge.request_sync0
+    ctrl -> dsp    FIFO memory, read after the Gray pointer          1   194  lanes.stage_fifo
+    ctrl -> dsp    Gray pointer                                      1     5  lanes.stage_fifo.write
+    ctrl -> dsp    bus held by its source, qualified by a synchronized flag    1     9  lanes.scheduler.arm_second
+    ctrl -> dsp    register bridge, fields held under handshake      1    49  system.dsp_bridge
+    ctrl -> dsp    reset synchronizer                               10    15  lanes.stage_fifo.read_reset
+    ctrl -> dsp    two-flop synchronizer                             5     5  lanes.control.armed_synchronizer
+    ctrl -> mem    register bridge, fields held under handshake      1    13  system.mem_bridge
+    ctrl -> mem    reset synchronizer                                2     3  mem_rst_n
+    ctrl -> mem    two-flop synchronizer                             2     2  system.mem_bridge.request_sync0
+    ctrl -> rx     Gray pointer                                      1    10  network.rx_fifo.read
+    ctrl -> rx     reset synchronizer                                4     6  network.rx_fifo.write_reset
+    ctrl -> tx     FIFO memory, read after the Gray pointer          3   277  network.control_fifo
+    ctrl -> tx     Gray pointer                                      4    20  network.control_fifo.write
+    ctrl -> tx     reset synchronizer                               12    18  network.control_fifo.read_reset
+     dsp -> chan   Gray pointer                                      2    12  lanes.g_crossing[0].lane_fifo.read
+     dsp -> chan   reset synchronizer                                6     9  lanes.g_crossing[0].lane_fifo.write_reset
+     dsp -> chan   two-flop synchronizer                             1     1  lanes.select_crossing.ack_sync
+     dsp -> ctrl   Gray pointer                                      2    21  lanes.stage_fifo.read
+     dsp -> ctrl   register bridge, answer held under handshake      1    33  register bridge from dsp
+     dsp -> ctrl   reset synchronizer                                6     9  lanes.stage_fifo.write_reset
+     dsp -> ctrl   two-flop synchronizer                             6     6  lanes.staged_crossing.req_sync
+     dsp -> mem    FIFO memory, read after the Gray pointer          2    40  detector.sram_a.port.request_fifo
+     dsp -> mem    Gray pointer                                      4    20  detector.sram_a.port.request_fifo.write
+     dsp -> mem    reset synchronizer                                8    12  detector.sram_a.port.request_fifo.read_reset
+     dsp -> mem    two-flop synchronizer                             2     2  detector.sram_a.port.dsp_to_mem
+     dsp -> tx     FIFO memory, read after the Gray pointer          5   504  network.descriptor_fifo
+     dsp -> tx     Gray pointer                                      5    34  network.descriptor_fifo.write
+     dsp -> tx     reset synchronizer                               10    15  network.descriptor_fifo.read_reset
+     mem -> ctrl   Gray pointer                                      1    16  system.g_monitor[6].monitor
+     mem -> ctrl   register bridge, answer held under handshake      1    33  register bridge from mem
+     mem -> ctrl   two-flop synchronizer                             3     3  system.mem_bridge.answer_sync0
+     mem -> dsp    FIFO memory, read after the Gray pointer          2   127  detector.sram_a.port.response_fifo
+     mem -> dsp    Gray pointer                                      4    20  detector.sram_a.port.request_fifo.read
+     mem -> dsp    reset synchronizer                                8    12  detector.read_go_LUT4_D_A
+     mem -> dsp    two-flop synchronizer                             2     2  detector.sram_a.port.mem_to_dsp
+      rx -> ctrl   FIFO memory, read after the Gray pointer          1   584  network.rx_fifo
+      rx -> ctrl   Gray pointer                                      2    26  network.rx_fifo.write
+      rx -> ctrl   reset synchronizer                                4     6  network.rx_fifo.read_reset
+      rx -> ctrl   two-flop synchronizer                             1     1  network.link_sync
+      tx -> ctrl   FIFO memory, read after the Gray pointer          1   128  network.status_fifo
+      tx -> ctrl   Gray pointer                                      5    36  network.control_fifo.read
+      tx -> ctrl   reset synchronizer                               10    15  network.control_fifo.write_reset
+      tx -> dsp    Gray pointer                                      5    34  network.descriptor_fifo.read
+      tx -> dsp    reset synchronizer                               10    15  network.descriptor_fifo.write_reset
+```

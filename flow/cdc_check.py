@@ -292,6 +292,11 @@ def main():
                         continue
                     pin = re.sub(r"\d+$", "", pin_name)
                     kind = classify(cell_name, cell, pin, here, source, source_cell, via)
+                    launching = {c for d, c, _ in sources(bit) if c and d != "pad"}
+                    if kind == LEVEL and len(launching) > 1:
+                        # A level built by logic from several registers can glitch, and
+                        # the synchronizer would pass the glitch on as a level.
+                        kind = None
                     if kind is None:
                         where = cell.get("attributes", {}).get("src", "").split("|")[0].rsplit("/", 1)[-1]
                         unresolved.append(f"{source} -> {here}: {label(cell_name, cell)} ({pin_name}, {where}) "

@@ -181,7 +181,8 @@ $(CDC_BUILD)/crossings.json: $(CDC_BUILD)/$(TOP)_flat.json flow/cdc_check.py
 cdc-check: $(CDC_BUILD)/$(TOP)_flat.json cdc-selftest
 	$(PYTHON) flow/cdc_check.py $< --table $(CDC_BUILD)/crossings.rst --crossings $(CDC_BUILD)/crossings.json
 
-# The check must pass a synchronized level and fail the same level taken bare
+# The check must pass a synchronized level, and fail the same level taken bare and
+# a synchronizer fed by logic from two registers
 cdc-selftest: flow/tests/cdc_pair.sv rtl/common/sync_bit.sv flow/cdc_check.py
 	@mkdir -p $(CDC_BUILD)/selftest
 	yosys -q -p "read_verilog -sv rtl/common/sync_bit.sv flow/tests/cdc_pair.sv; synth_ecp5 -top cdc_pair; \
@@ -194,6 +195,12 @@ cdc-selftest: flow/tests/cdc_pair.sv rtl/common/sync_bit.sv flow/cdc_check.py
 	  echo "cdc-selftest: a bare crossing passed"; exit 1; \
 	else grep -q "unresolved crossing: chan -> dsp: bare" $(CDC_BUILD)/selftest/bad.txt \
 	  && echo "cdc-selftest: the bare crossing fails, as it must"; fi
+	yosys -q -p "read_verilog -sv -DLOGIC_IN_FRONT rtl/common/sync_bit.sv flow/tests/cdc_pair.sv; synth_ecp5 -top cdc_pair; \
+	    setattr -mod -unset keep_hierarchy *; flatten; write_json $(CDC_BUILD)/selftest/logic.json"
+	@if $(PYTHON) flow/cdc_check.py --top cdc_pair $(CDC_BUILD)/selftest/logic.json > $(CDC_BUILD)/selftest/logic.txt 2>&1; then \
+	  echo "cdc-selftest: logic in front of a synchronizer passed"; exit 1; \
+	else grep -q "unresolved crossing: chan -> dsp: level" $(CDC_BUILD)/selftest/logic.txt \
+	  && echo "cdc-selftest: logic in front of the synchronizer fails, as it must"; fi
 
 # ----------------------------------------------------------------------------
 # Crossings bounded in the routed delays, and setup and hold between outputs

@@ -1,5 +1,5 @@
 // ============================================================================
-// cdc_pair.sv : one synchronized and one bare crossing
+// cdc_pair.sv : a synchronized level and two planted faults
 // ============================================================================
 
 module cdc_pair (
@@ -11,13 +11,18 @@ module cdc_pair (
   output logic bare
 );
 
-  logic launched;
+  logic launched, other;
 
   always_ff @(posedge chan_clk or negedge rst_n)
-    if (!rst_n) launched <= 1'b0;
-    else        launched <= d;
+    if (!rst_n) {launched, other} <= 2'b00;
+    else        {launched, other} <= {d, launched};
 
+  // Planted fault: a level formed by logic from two registers, which can glitch
+`ifdef LOGIC_IN_FRONT
+  sync_bit level (.clk (dsp_clk), .rst_n (rst_n), .d (launched ^ other), .q (synced));
+`else
   sync_bit level (.clk (dsp_clk), .rst_n (rst_n), .d (launched), .q (synced));
+`endif
 
   // Planted fault: the same level taken straight into dsp
 `ifdef BARE_CROSSING

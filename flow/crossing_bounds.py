@@ -145,7 +145,7 @@ COMBINATIONAL = {"TRELLIS_COMB"}
 # Bound of each kind, in destination and source periods
 # ----------------------------------------------------------------------------
 NOT_BOUNDED = {
-    RESET: "asynchronous assertion; the release is timed by nextpnr inside the destination domain",
+    RESET: "asynchronous assertion, with the release timed by nextpnr inside the destination domain",
     FIFO_WORD: "the word is written at least one write edge before the Gray pointer that shows it, "
                "and read two read edges after that pointer is captured",
     "unresolved": "no synchronizer, reported by cdc_check.py",

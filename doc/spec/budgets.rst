@@ -68,13 +68,13 @@ with the SRAM and board figures left as assumed there (tCO 4.2, tDOH 1.5, setup 
 at the SRAM 1.5 and 0.5, each trace 0.5 to 0.7 ns, A). The clock and data traces are
 taken to differ by up to 0.2 ns (A), and the two primary nets by 0.1 ns.
 
-* Write setup at the SRAM: T/2 - p - 0.251 - 0.2 - 0.1 - 1.5 = 0.76 ns.
-* Write hold at the SRAM: T/2 + p + 0.244 - 0.2 - 0.1 - 0.5 = 4.13 ns.
+* Write setup at the SRAM is T/2 - p - 0.251 - 0.2 - 0.1 - 1.5 = 0.76 ns.
+* Write hold at the SRAM is T/2 + p + 0.244 - 0.2 - 0.1 - 0.5 = 4.13 ns.
 * Read data at the input register is valid from 1.5 T + 2.859 + 0.7 + 4.2 + 0.7 +
   0.940 - p = 19.71 ns until 2.5 T + 2.852 + 0.5 + 1.5 + 0.5 + 0.857 - p = 24.02 ns after
   the launching edge, and it is captured at 3 T + 0.15 = 22.65 ns.
-* Read setup: 22.65 - 0.1 - 0.378 - 19.71 = 2.46 ns.
-* Read hold: 24.02 - 22.65 - 0.1 - 0.285 = 0.99 ns.
+* Read setup is 22.65 - 0.1 - 0.378 - 19.71 = 2.46 ns.
+* Read hold is 24.02 - 22.65 - 0.1 - 0.285 = 0.99 ns.
 
 The margins are listed below beside those of the detector section.
 
@@ -103,8 +103,8 @@ Figure                                      Value    Kind
 Data valid before each RXC edge at the PHY  1.2 ns   A
 Data valid after each RXC edge at the PHY   1.2 ns   A
 Skew between RXC and RXD traces             0.1 ns   A
-Clock extra path: ball to global buffer     0.25 ns  routed
-Clock extra path: primary network           G        not modelled
+Clock from its ball to the global buffer    0.25 ns  routed
+Clock through the primary network           G        not modelled
 ==========================================  =======  ============
 
 The setup margin is 1.2 - 0.1 - (1.055 - 0.956 - 0.25 - G) - 0.353 = 0.90 + G ns, and the
@@ -155,10 +155,10 @@ Flash setup / hold                           2 / 3 ns       A
 Each board trace                             0.3 ns         A
 ===========================================  =============  ====
 
-* MOSI setup at the flash: 20 + 3 - 5.9 - 2 = 15.1 ns.
-* MOSI hold at the flash: 20 + 2.8 - 6 - 3 = 13.8 ns.
-* MISO setup at the FPGA: 20 - 6 - 0.3 - 7 - 0.3 - 4.1 = 2.3 ns.
-* MISO hold at the FPGA: the flash holds MISO until after the next falling SCK, 20 ns
+* MOSI setup at the flash is 20 + 3 - 5.9 - 2 = 15.1 ns.
+* MOSI hold at the flash is 20 + 2.8 - 6 - 3 = 13.8 ns.
+* MISO setup at the FPGA is 20 - 6 - 0.3 - 7 - 0.3 - 4.1 = 2.3 ns.
+* For the MISO hold at the FPGA, the flash holds MISO until after the next falling SCK, 20 ns
   after the capture, so the hold margin exceeds 15 ns.
 
 The MISO setup margin depends on the USRMCLK path, which is assumed.

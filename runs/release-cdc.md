@@ -76,8 +76,8 @@ cdc-selftest: the bare crossing fails, as it must
 ## Routed bounds
 
 The nextpnr run that loads the route takes about 2 minutes. Every crossing of a bounded
-kind was found in the route. The summary by kind is listed below (seed 5; seed 4 in
-brackets).
+kind was found in the route. The summary by kind is listed below, for seed 5 with seed 4 in
+brackets.
 
 | Kind | Buses | Bits | Worst delay, ns | Bound, ns | Worst skew, ns | Bound, ns |
 |---|---|---|---|---|---|---|

@@ -2,118 +2,396 @@
 # floorplan.py : region constraints for the whole design (nextpnr pre-place)
 # ============================================================================
 # Run by nextpnr-ecp5 through --pre-place, with `ctx` given. The die is
-# 127 x 96 tiles; y grows downwards. The multiplier rows lie at y = 10, 34
-# and 58 (52 MULT18X18D each), the block RAM rows at y = 22, 46, 70 and 82
-# (52 DP16KD each).
+# 127 x 96 tiles and y grows downwards. Logic tiles fill x = 2 to 124 and
+# y = 2 to 93, except for the multiplier rows at y = 10, 34 and 58 (52
+# MULT18X18D each) and the block RAM rows at y = 22, 46, 70 and 82 (52 DP16KD
+# each).
 #
-# Unconstrained placements (runs/top-pnr, runs 4 to 7) filled the middle
-# multiplier row (52 of 52) and two block RAM rows, and the router could not
-# clear the overuse around them. The regions below give each row a set
-# share: channelizers 1 and 3, whose converters enter the left and right
-# edges at y = 14 to 20, take the left and right halves of row 10 and of
-# block RAM row 22; channelizers 0 and 2, entering at y = 35 to 44, take row
-# 34 and block RAM row 46; the multipliers of the lanes, the decimators and
-# the detector take row 58 (38 of 52). Each converter's capture logic stays
-# in its channelizer's region, next to its pins.
+# Unconstrained placements (runs/top-pnr, runs 4 to 8) filled the middle
+# multiplier row and two block RAM rows, and the router could not clear the
+# overuse around them. Set A gives each channelizer and its converter's
+# capture logic a quarter of the upper half, next to its pins, with a share
+# of that quarter's multiplier and block RAM rows, and puts the other
+# multipliers in row 58. Set B also keeps the decimators in the lower half.
 #
-# With set B the two decimator lanes, whose rows of 500 bits between
-# block RAM and adders made up the largest share of the overuse that was left
-# after eight router iterations of run 8 (heap placement, decimators in the
-# middle of the die), are also kept in the lower half, below the channelizers.
-# Set C instead pairs each dechirp lane with the decimator lane it feeds and
-# gives each pair one side of the lower half, because the overuse that run 9
-# (set B) could not clear lay where both pairs and the tracking queues met
-# right of the middle.
+# The static placer's strict legaliser places a whole placement cluster at
+# once (a flip-flop with the LUT that drives its D input, a carry chain, a
+# LUT RAM slice) and has no way out when the members of a cluster lie in two
+# regions that do not overlap. Yosys names a cell after the net it drives,
+# so a cluster can mix the names of two units where logic was shared between
+# them. Sets C and D had such clusters (between the two lanes and between the
+# two SRAM ports) and never left legalisation (runs/top-floorplan). The check
+# below refuses such a plan, and a plan whose regions cannot hold their cells,
+# before any cell is constrained.
 #
-# Set D keeps the detector's accumulator and FFT in the middle of the lower
-# half with the 20 multipliers in the middle of row 58, SRAM A's port and
-# controller along the top edge next to its pins and SRAM B's in the lower
-# right corner, because the first finished route (run 9, set A) had the dsp
-# path cross the die four times inside the accumulator and the mem path start
-# at a synchronizer of SRAM A's port placed 95 columns from the controller.
-# Everything else is placed freely.
+# Set E constrains whole clusters: a cluster goes to the region that most of
+# its named members ask for. Each dechirp lane and its crossing share one
+# side of the lower half with the decimator lane it feeds, the detector's
+# reader and accumulator take the middle of the lower half with its block RAM
+# rows and the middle of multiplier row 58, and each SRAM port and controller
+# sits next to its pins.
+import math
 import os
+from collections import Counter, defaultdict
 
-# A set names its rule groups: A (the channelizers and row 58) is always in,
-# B, C and D add to it
-SET = os.environ.get("FLOORPLAN_SET", "B")
-if not SET or set(SET) - set("ABCD") or ("C" in SET and ("B" in SET or "D" in SET)):
-    raise SystemExit(f"floorplan: unknown FLOORPLAN_SET {SET}")
-
-# The static placer's strict legaliser did not finish in 30 minutes on set C,
-# whose lane regions overlapped the channelizers' (run 10), nor in 14 minutes on
-# set D with its regions kept apart (run 12), so B, which routed in runs 10 and
-# 12, is the default. Set D keeps the top rows for SRAM A's port and controller.
-LEFT, RIGHT = (1, 62), (64, 125)
-UPPER, MIDDLE = ((10, 27) if "D" in SET else (1, 27)), (28, 50)
-
-REGIONS = {
-    # name: (x0, y0, x1, y1), inclusive
-    "chan1": (LEFT[0], UPPER[0], LEFT[1], UPPER[1]),
-    "chan3": (RIGHT[0], UPPER[0], RIGHT[1], UPPER[1]),
-    "chan0": (LEFT[0], MIDDLE[0], LEFT[1], MIDDLE[1]),
-    "chan2": (RIGHT[0], MIDDLE[0], RIGHT[1], MIDDLE[1]),
-    "row58": (1, 52, 125, 64),
-    "lower": (1, 52, 125, 94),
-}
-
-# Cell name prefixes of each region, first match wins; a multiplier-only
-# rule has a cell type
-RULES = []
-if "D" in SET:
-    # The lanes' and decimators' multipliers keep to either end of row 58, which
-    # leaves 22 sites of the row to the accumulator's 20.
-    REGIONS["fft"] = (38, 51, 88, 94)
-    REGIONS["row58_left"] = (1, 52, 37, 64)
-    REGIONS["row58_right"] = (89, 52, 125, 64)
-    REGIONS["sram_a"] = (1, 1, 125, 9)
-    REGIONS["sram_b"] = (90, 65, 125, 94)
-    RULES.append(("fft", "detector.accumulator.", None))
-    for k, side in ((0, "row58_left"), (1, "row58_right")):
-        RULES.append((side, f"lanes.g_lane[{k}].", "MULT18X18D"))
-        RULES.append((side, f"decimators.lanes[{k}].", "MULT18X18D"))
-    RULES.append(("sram_a", "detector.sram_a.", None))
-    RULES.append(("sram_b", "detector.sram_b.", None))
-if "C" in SET:
-    REGIONS["lane0"] = (LEFT[0], 51, LEFT[1], 94)
-    REGIONS["lane1"] = (RIGHT[0], 51, RIGHT[1], 94)
-    for k in range(2):
-        RULES.append((f"lane{k}", f"lanes.g_lane[{k}].", None))
-        RULES.append((f"lane{k}", f"decimators.lanes[{k}].", None))
-for k in range(4):
-    for prefix in (f"g_channelizer[{k}].", f"capture.g_io[{k}].", f"capture.core.g_lane[{k}]."):
-        RULES.append((f"chan{k}", prefix, None))
-if "D" in SET:
-    del REGIONS["row58"]
-else:
-    for prefix in ("lanes.", "decimators.", "detector."):
-        RULES.append(("row58", prefix, "MULT18X18D"))
-if "B" in SET:
-    RULES.append(("lower", "decimators.", None))
-else:
-    del REGIONS["lower"]
-
-
-# I/O cells keep the sites of their pins
+# ----------------------------------------------------------------------------
+# Plans
+# ----------------------------------------------------------------------------
 FABRIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D"}
 
+# A region may hold at most this share of its logic tiles, because the
+# legaliser rips up one cell at a time and needs free tiles to land in.
+TILE_LIMIT = 0.85
 
-def apply(context):
-    for name, (x0, y0, x1, y1) in REGIONS.items():
-        context.createRectangularRegion(name, x0, y0, x1, y1)
-    counts = {name: 0 for name in REGIONS}
-    for cell_name, cell in context.cells:
+
+def plan(letters):
+    """Regions (x0, y0, x1, y1, inclusive) and rules (region, name prefix,
+    cell type or None) of a set; the first matching rule wins."""
+    if not letters or set(letters) - set("ABCDE") or ("C" in letters and ("B" in letters or "D" in letters)) \
+            or ("E" in letters and letters != "E"):
+        raise SystemExit(f"floorplan: unknown FLOORPLAN_SET {letters}")
+    if letters == "E":
+        return plan_e()
+
+    left, right = (1, 62), (64, 125)
+    upper, middle = ((10, 27) if "D" in letters else (1, 27)), (28, 50)
+    regions = {
+        "chan1": (left[0], upper[0], left[1], upper[1]),
+        "chan3": (right[0], upper[0], right[1], upper[1]),
+        "chan0": (left[0], middle[0], left[1], middle[1]),
+        "chan2": (right[0], middle[0], right[1], middle[1]),
+        "row58": (1, 52, 125, 64),
+        "lower": (1, 52, 125, 94),
+    }
+    rules = []
+    if "D" in letters:
+        regions["fft"] = (38, 51, 88, 94)
+        regions["row58_left"] = (1, 52, 37, 64)
+        regions["row58_right"] = (89, 52, 125, 64)
+        regions["sram_a"] = (1, 1, 125, 9)
+        regions["sram_b"] = (90, 65, 125, 94)
+        rules.append(("fft", "detector.accumulator.", None))
+        for k, side in ((0, "row58_left"), (1, "row58_right")):
+            rules.append((side, f"lanes.g_lane[{k}].", "MULT18X18D"))
+            rules.append((side, f"decimators.lanes[{k}].", "MULT18X18D"))
+        rules.append(("sram_a", "detector.sram_a.", None))
+        rules.append(("sram_b", "detector.sram_b.", None))
+    if "C" in letters:
+        regions["lane0"] = (left[0], 51, left[1], 94)
+        regions["lane1"] = (right[0], 51, right[1], 94)
+        for k in range(2):
+            rules.append((f"lane{k}", f"lanes.g_lane[{k}].", None))
+            rules.append((f"lane{k}", f"decimators.lanes[{k}].", None))
+    rules += channelizer_rules()
+    if "D" in letters:
+        del regions["row58"]
+    else:
+        for prefix in ("lanes.", "decimators.", "detector."):
+            rules.append(("row58", prefix, "MULT18X18D"))
+    if "B" in letters:
+        rules.append(("lower", "decimators.", None))
+    else:
+        del regions["lower"]
+    return regions, rules, False
+
+
+def channelizer_rules():
+    rules = []
+    for k in range(4):
+        for prefix in (f"g_channelizer[{k}].", f"capture.g_io[{k}].", f"capture.core.g_lane[{k}]."):
+            rules.append((f"chan{k}", prefix, None))
+    return rules
+
+
+def plan_e():
+    regions = {
+        # channelizers and captures, as set A
+        "chan1": (1, 1, 62, 27),
+        "chan3": (64, 1, 125, 27),
+        "chan0": (1, 28, 62, 50),
+        "chan2": (64, 28, 125, 50),
+
+        # SRAM A pads span x = 4 to 107 of the top edge, SRAM B pads the right
+        # edge from y = 47 down and the corner below it
+        "sram_a": (1, 1, 110, 9),
+        "sram_b": (104, 47, 125, 94),
+
+        # lanes, decimators and detector in the lower half
+        "lane0": (1, 51, 62, 94),
+        "lane1": (64, 51, 125, 94),
+        "detector": (38, 44, 88, 94),
+        "row58_left": (1, 52, 37, 64),
+        "row58_right": (89, 52, 125, 64),
+    }
+    rules = []
+    for k, side in ((0, "row58_left"), (1, "row58_right")):
+        rules.append((side, f"lanes.g_lane[{k}].", "MULT18X18D"))
+        rules.append((side, f"decimators.lanes[{k}].", "MULT18X18D"))
+    for k in range(2):
+        for prefix in (f"lanes.g_lane[{k}].", f"lanes.g_crossing[{k}].", f"decimators.lanes[{k}]."):
+            rules.append((f"lane{k}", prefix, None))
+    rules.append(("detector", "detector.accumulator.", None))
+    rules.append(("detector", "detector.reader.", None))
+    rules.append(("sram_a", "detector.sram_a.", None))
+    rules.append(("sram_b", "detector.sram_b.", None))
+    rules += channelizer_rules()
+    return regions, rules, True
+
+
+# ----------------------------------------------------------------------------
+# Design and device
+# ----------------------------------------------------------------------------
+def net_name(cell, port):
+    if port not in cell.ports or cell.ports[port].net is None:
+        return None
+    return cell.ports[port].net.name
+
+
+def driver_of(cell, port, driver_port):
+    """Name of the cell driving `port` from its `driver_port`, if any."""
+    if port not in cell.ports or cell.ports[port].net is None:
+        return None
+    driver = cell.ports[port].net.driver
+    if driver.cell is None or driver.port != driver_port:
+        return None
+    return driver.cell.name
+
+
+def param(cell, key):
+    return cell.params[key] if key in cell.params else None
+
+
+def read_cells(context):
+    """Fabric cells as plain records; `links` names the cells that the
+    packer put in the same placement cluster."""
+    cells = {}
+    for name, cell in context.cells:
         if cell.type not in FABRIC:
             continue
-        for region, prefix, cell_type in RULES:
-            if cell_name.startswith(prefix) and (cell_type is None or cell.type == cell_type):
-                context.constrainCellToRegion(cell_name, region)
-                counts[region] += 1
-                break
-    for name, count in counts.items():
-        print(f"floorplan {SET}: {count} cells in region {name} {REGIONS[name]}")
-        if count == 0:
-            raise SystemExit(f"floorplan: no cell matched region {name}")
+        record = {"type": cell.type, "links": []}
+        if cell.type == "TRELLIS_FF":
+            record["control"] = (net_name(cell, "CLK"), net_name(cell, "LSR"), param(cell, "CLKMUX"),
+                                 param(cell, "LSRMUX"), param(cell, "SRMODE"))
+            record["enable"] = (net_name(cell, "CE"), param(cell, "CEMUX"), param(cell, "GSR"))
+            record["links"].append(driver_of(cell, "DI", "F"))
+        elif cell.type == "TRELLIS_COMB":
+            record["mode"] = param(cell, "MODE") or "LOGIC"
+            record["links"] += [driver_of(cell, "FCI", "FCO"), driver_of(cell, "FXA", "OFX"),
+                                driver_of(cell, "FXB", "OFX"), driver_of(cell, "F1", "F")]
+        record["links"] = [link for link in record["links"] if link]
+        cells[name] = record
+    return cells
 
 
-apply(ctx)  # noqa: F821 (nextpnr provides ctx)
+def read_sites(context):
+    sites = defaultdict(Counter)
+    for bel in context.getBels():
+        bel_type = context.getBelType(bel)
+        if bel_type in ("TRELLIS_COMB", "DP16KD", "MULT18X18D"):
+            location = context.getBelLocation(bel)
+            sites[(location.x, location.y)][bel_type] += 1
+    return sites
+
+
+# ----------------------------------------------------------------------------
+# Clusters and regions
+# ----------------------------------------------------------------------------
+# Packer suffixes of the cells split from one carry or LUT RAM primitive
+SPLIT_SUFFIXES = ("$CCU2_COMB", "$DPRAM_COMB", "$RAMW_BLOCK", "$RAMW_SLICE")
+
+
+def clusters(cells):
+    parent = {name: name for name in cells}
+
+    def root(name):
+        while parent[name] != name:
+            parent[name] = parent[parent[name]]
+            name = parent[name]
+        return name
+
+    def join(a, b):
+        if a in parent and b in parent:
+            parent[root(a)] = root(b)
+
+    bases = {}
+    for name, record in cells.items():
+        for link in record["links"]:
+            join(name, link)
+        for suffix in SPLIT_SUFFIXES:
+            if suffix in name:
+                base = name[:name.index(suffix)]
+                join(name, bases.setdefault(base, name))
+    return {name: root(name) for name in cells}
+
+
+def rule_region(name, cell_type, rules):
+    for region, prefix, only_type in rules:
+        if name.startswith(prefix) and (only_type is None or cell_type == only_type):
+            return region
+    return None
+
+
+def assign(cells, rules, by_cluster, cluster_of):
+    wanted = {name: rule_region(name, record["type"], rules) for name, record in cells.items()}
+    if not by_cluster:
+        return {name: region for name, region in wanted.items() if region}
+
+    # Majority of the named members, ties to the earlier rule
+    order = {region: index for index, (region, _, _) in reversed(list(enumerate(rules)))}
+    votes = defaultdict(Counter)
+    for name, region in wanted.items():
+        if region:
+            votes[cluster_of[name]][region] += 1
+    choice = {cluster: min(counts, key=lambda region: (-counts[region], order[region]))
+              for cluster, counts in votes.items()}
+    return {name: choice[cluster_of[name]] for name in cells if cluster_of[name] in choice}
+
+
+def overlap(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
+def split_clusters(cells, regions, assignment, cluster_of):
+    """Clusters whose members are sent to regions that do not overlap."""
+    members = defaultdict(list)
+    for name in cells:
+        members[cluster_of[name]].append(name)
+    faults = []
+    for names in members.values():
+        asked = sorted({assignment[name] for name in names if name in assignment})
+        for index, first in enumerate(asked):
+            for second in asked[index + 1:]:
+                if not overlap(regions[first], regions[second]):
+                    faults.append((first, second, names))
+    return faults
+
+
+# ----------------------------------------------------------------------------
+# Demand and supply
+# ----------------------------------------------------------------------------
+def chain_lengths(cells, cluster_of):
+    """Slices of each carry chain, by cluster."""
+    carry = Counter(cluster_of[name] for name, record in cells.items() if record.get("mode") == "CCU2")
+    return {cluster: count // 2 for cluster, count in carry.items()}
+
+
+def demand(names, cells, chains, cluster_of):
+    kinds = Counter()
+    control_sets = defaultdict(Counter)
+    for name in names:
+        record = cells[name]
+        kinds[record["type"]] += 1
+        if record["type"] == "TRELLIS_COMB":
+            kinds[record["mode"]] += 1
+        elif record["type"] == "TRELLIS_FF":
+            control_sets[record["control"]][record["enable"]] += 1
+
+    # Every flip-flop of a tile shares its clock and set/reset, every pair its
+    # clock enable; a LUT RAM takes slices A to C of its own tile.
+    ff_tiles = sum(math.ceil(sum(math.ceil(count / 2) for count in enables.values()) / 4)
+                   for enables in control_sets.values())
+    logic_slices = math.ceil(kinds["LOGIC"] / 2) + kinds["CCU2"] // 2
+    ram_tiles = kinds["TRELLIS_RAMW"]
+    comb_tiles = ram_tiles + math.ceil(max(0, logic_slices - ram_tiles) / 4)
+    longest = max((chains.get(cluster_of[name], 0) for name in names), default=0)
+    return {"COMB": kinds["TRELLIS_COMB"], "FF": kinds["TRELLIS_FF"], "sets": len(control_sets),
+            "tiles": max(ff_tiles, comb_tiles), "DP16KD": kinds["DP16KD"], "MULT18X18D": kinds["MULT18X18D"],
+            "chain": math.ceil(longest / 4)}
+
+
+def supply(box, sites):
+    x0, y0, x1, y1 = box
+    tiles, columns = 0, set()
+    blocks = Counter()
+    for (x, y), counts in sites.items():
+        if x0 <= x <= x1 and y0 <= y <= y1:
+            blocks.update(counts)
+            if counts["TRELLIS_COMB"]:
+                tiles += 1
+                columns.add(x)
+    return {"tiles": tiles, "DP16KD": blocks["DP16KD"], "MULT18X18D": blocks["MULT18X18D"],
+            "chain": len(columns)}
+
+
+def union_supply(first, second, sites):
+    a, b = supply(first, sites), supply(second, sites)
+    shared = supply((max(first[0], second[0]), max(first[1], second[1]),
+                     min(first[2], second[2]), min(first[3], second[3])), sites)
+    return {key: a[key] + b[key] - shared[key] for key in ("tiles", "DP16KD", "MULT18X18D")}
+
+
+def shortfalls(label, need, have):
+    faults = []
+    if need["tiles"] > TILE_LIMIT * have["tiles"]:
+        faults.append(f"{label}: {need['tiles']} logic tiles needed, {have['tiles']} in the region "
+                      f"(limit {TILE_LIMIT:.0%})")
+    for kind in ("DP16KD", "MULT18X18D"):
+        if need[kind] > have[kind]:
+            faults.append(f"{label}: {need[kind]} {kind} for {have[kind]} sites")
+    if "chain" in have and need["chain"] > have["chain"]:
+        faults.append(f"{label}: a carry chain of {need['chain']} tiles in {have['chain']} columns")
+    return faults
+
+
+def check(cells, sites, regions, assignment, cluster_of):
+    """Table rows of demand against supply, and every fault found."""
+    faults = [f"cluster {names[0]} ({len(names)} cells) is split between {first} and {second}"
+              for first, second, names in split_clusters(cells, regions, assignment, cluster_of)]
+    chains = chain_lengths(cells, cluster_of)
+    members = defaultdict(list)
+    for name, region in assignment.items():
+        members[region].append(name)
+    needs, rows = {}, []
+    for region, box in regions.items():
+        if not members[region]:
+            faults.append(f"no cell is constrained to region {region}")
+        needs[region] = demand(members[region], cells, chains, cluster_of)
+        have = supply(box, sites)
+        rows.append((region, box, needs[region], have))
+        faults += shortfalls(region, needs[region], have)
+
+    # Overlapping regions share their common tiles
+    names = list(regions)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            if overlap(regions[first], regions[second]):
+                need = {key: needs[first][key] + needs[second][key]
+                        for key in ("tiles", "DP16KD", "MULT18X18D")}
+                faults += shortfalls(f"{first} with {second}", need,
+                                     union_supply(regions[first], regions[second], sites))
+    return rows, faults
+
+
+def table(letters, rows):
+    lines = [f"floorplan {letters}: region       box                 COMB      FF  sets  tiles/avail  "
+             f"DP16KD  MULT18X18D  chain/cols"]
+    for region, box, need, have in rows:
+        lines.append(f"floorplan {letters}: {region:12s} {str(box):18s} {need['COMB']:6d}  {need['FF']:6d}  "
+                     f"{need['sets']:4d}  {need['tiles']:5d}/{have['tiles']:5d}  "
+                     f"{need['DP16KD']:3d}/{have['DP16KD']:3d}  {need['MULT18X18D']:5d}/{have['MULT18X18D']:4d}  "
+                     f"{need['chain']:5d}/{have['chain']:4d}")
+    return "\n".join(lines)
+
+
+# ----------------------------------------------------------------------------
+# Entry point
+# ----------------------------------------------------------------------------
+def apply(context, letters):
+    regions, rules, by_cluster = plan(letters)
+    cells = read_cells(context)
+    cluster_of = clusters(cells)
+    assignment = assign(cells, rules, by_cluster, cluster_of)
+    rows, faults = check(cells, read_sites(context), regions, assignment, cluster_of)
+    print(table(letters, rows))
+    if faults:
+        raise SystemExit(f"floorplan {letters} refused:\n  " + "\n  ".join(faults[:20])
+                         + (f"\n  and {len(faults) - 20} more" if len(faults) > 20 else ""))
+
+    for name, (x0, y0, x1, y1) in regions.items():
+        context.createRectangularRegion(name, x0, y0, x1, y1)
+    for name, region in assignment.items():
+        context.constrainCellToRegion(name, region)
+
+
+if "ctx" in globals():
+    apply(ctx, os.environ.get("FLOORPLAN_SET", "B"))  # noqa: F821 (nextpnr provides ctx)

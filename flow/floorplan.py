@@ -24,12 +24,13 @@
 # below refuses such a plan, and a plan whose regions cannot hold their cells,
 # before any cell is constrained.
 #
-# Set E constrains whole clusters: a cluster goes to the region that most of
-# its named members ask for. Each dechirp lane and its crossing share one
-# side of the lower half with the decimator lane it feeds, the detector's
-# reader and accumulator take the middle of the lower half with its block RAM
-# rows and the middle of multiplier row 58, and each SRAM port and controller
-# sits next to its pins.
+# Sets E and F constrain whole clusters, each to the region that most of its
+# named members ask for. Both put the detector's reader and accumulator in the
+# middle of the lower half, with its block RAM rows and the middle of
+# multiplier row 58, and each SRAM port and controller next to its pins. Set E
+# also pairs each dechirp lane and its crossing with the decimator lane it
+# feeds on one side of the lower half, while F keeps the decimators in the
+# lower half as B does.
 import math
 import os
 from collections import Counter, defaultdict
@@ -47,11 +48,11 @@ TILE_LIMIT = 0.85
 def plan(letters):
     """Regions (x0, y0, x1, y1, inclusive) and rules (region, name prefix,
     cell type or None) of a set; the first matching rule wins."""
-    if not letters or set(letters) - set("ABCDE") or ("C" in letters and ("B" in letters or "D" in letters)) \
-            or ("E" in letters and letters != "E"):
+    if not letters or set(letters) - set("ABCDEF") or ("C" in letters and ("B" in letters or "D" in letters)) \
+            or (set(letters) & set("EF") and len(letters) > 1):
         raise SystemExit(f"floorplan: unknown FLOORPLAN_SET {letters}")
-    if letters == "E":
-        return plan_e()
+    if letters in ("E", "F"):
+        return plan_by_cluster(pair_lanes=letters == "E")
 
     left, right = (1, 62), (64, 125)
     upper, middle = ((10, 27) if "D" in letters else (1, 27)), (28, 50)
@@ -103,7 +104,7 @@ def channelizer_rules():
     return rules
 
 
-def plan_e():
+def plan_by_cluster(pair_lanes):
     regions = {
         # channelizers and captures, as set A
         "chan1": (1, 1, 62, 27),
@@ -116,20 +117,30 @@ def plan_e():
         "sram_a": (1, 1, 110, 9),
         "sram_b": (104, 47, 125, 94),
 
-        # lanes, decimators and detector in the lower half
-        "lane0": (1, 51, 62, 94),
-        "lane1": (64, 51, 125, 94),
+        # detector's reader and accumulator in the middle of the lower half
         "detector": (38, 44, 88, 94),
-        "row58_left": (1, 52, 37, 64),
-        "row58_right": (89, 52, 125, 64),
     }
     rules = []
-    for k, side in ((0, "row58_left"), (1, "row58_right")):
-        rules.append((side, f"lanes.g_lane[{k}].", "MULT18X18D"))
-        rules.append((side, f"decimators.lanes[{k}].", "MULT18X18D"))
-    for k in range(2):
-        for prefix in (f"lanes.g_lane[{k}].", f"lanes.g_crossing[{k}].", f"decimators.lanes[{k}]."):
-            rules.append((f"lane{k}", prefix, None))
+
+    # Set E pairs each lane with its decimator on one side of the lower half,
+    # set F keeps both decimators in the lower half and the lanes free, as B
+    if pair_lanes:
+        regions["lane0"] = (1, 51, 62, 94)
+        regions["lane1"] = (64, 51, 125, 94)
+        regions["row58_left"] = (1, 52, 37, 64)
+        regions["row58_right"] = (89, 52, 125, 64)
+        for k, side in ((0, "row58_left"), (1, "row58_right")):
+            rules.append((side, f"lanes.g_lane[{k}].", "MULT18X18D"))
+            rules.append((side, f"decimators.lanes[{k}].", "MULT18X18D"))
+        for k in range(2):
+            for prefix in (f"lanes.g_lane[{k}].", f"lanes.g_crossing[{k}].", f"decimators.lanes[{k}]."):
+                rules.append((f"lane{k}", prefix, None))
+    else:
+        regions["row58"] = (1, 52, 125, 64)
+        regions["lower"] = (1, 52, 125, 94)
+        rules.append(("row58", "lanes.", "MULT18X18D"))
+        rules.append(("row58", "decimators.", "MULT18X18D"))
+        rules.append(("lower", "decimators.", None))
     rules.append(("detector", "detector.accumulator.", None))
     rules.append(("detector", "detector.reader.", None))
     rules.append(("sram_a", "detector.sram_a.", None))

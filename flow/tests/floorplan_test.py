@@ -133,12 +133,12 @@ class SetTest(unittest.TestCase):
         self.assertEqual(self.split_regions("C"), [("lane0", "lane1")])
         self.assertEqual(self.split_regions("AD"), [("sram_a", "sram_b")])
 
-    def test_sets_b_and_e_keep_shared_logic_whole(self):
-        self.assertEqual(self.split_regions("B"), [])
-        self.assertEqual(self.split_regions("E"), [])
+    def test_sets_b_e_and_f_keep_shared_logic_whole(self):
+        for letters in ("B", "E", "F"):
+            self.assertEqual(self.split_regions(letters), [], letters)
 
     def test_unknown_set_is_refused(self):
-        for letters in ("", "F", "BC", "AE"):
+        for letters in ("", "G", "BC", "AE", "EF"):
             with self.assertRaises(SystemExit):
                 floorplan.plan(letters)
 

@@ -365,6 +365,24 @@ top-pnr-run13-placement.png. On seed 4 mem starts at the mem reset flop again, n
 on the loads that keep the reset (7.59 ns of route), and chan falls to 78.38 MHz, so
 the chan and dsp figures move by several MHz between seeds.
 
+## Run 14: the committed seed on the netlist of b16d98c
+
+Seeds 1, 2 and 3 of the netlist of run 13 were started with set B and router1, because
+the release needs the committed seed (1) and runs 12 and 13 had used 4 and 5. Seeds 2
+and 3 were stopped during routing to free the machine for run 15, whose netlist carries
+the fixes of the next section. Seed 1 was stopped after 2,274 s of routing with 17,504
+arcs still to route and 391 overused wires, against about 2,000 s for a whole route of
+run 13. Its placement was the weakest of any set B run:
+
+```
+Info: HPWL after legalise: 626195.000000 (delta: 93179.062500)
+Info: Max frequency for clock '$glbnet$dsp_clk': 44.70 MHz (FAIL at 75.00 MHz)
+Info: Max frequency for clock '$glbnet$chan_clk': 61.76 MHz (FAIL at 100.00 MHz)
+Info: Max frequency for clock '$glbnet$mem_clk': 88.68 MHz (FAIL at 133.33 MHz)
+```
+
+These are the placer's estimates before routing. No figure of this run is used elsewhere.
+
 ## Next
 
 The placed design misses three clocks (run 13, seed 5): chan by 0.6 ns (register bus

@@ -6,12 +6,12 @@ CAPTURE_BUILD   := $(BUILD)/capture
 CAPTURE_RTL     := rtl/common/olr_pkg.sv rtl/capture/capture_pkg.sv \
                    rtl/common/cdc_fifo.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv \
                    rtl/capture/capture_lane.sv rtl/capture/capture_release.sv \
-                   rtl/capture/capture_trim.sv rtl/capture/capture_core.sv \
+                   rtl/capture/capture_train.sv rtl/capture/capture_core.sv \
                    rtl/capture/capture_io.sv rtl/capture/capture_unit.sv
 CAPTURE_MODELS  := $(wildcard tb/ecp5/*.v)
 CAPTURE_TB      := tb/capture/converter_source.sv tb/capture/capture_tb.sv
-CAPTURE_CASES   := basic dr1_phases pps_width dr1_parity dr2_offset dead jitter align_change registers resets config_resets
-CAPTURE_SECONDS ?= 30
+CAPTURE_CASES   := basic dr1_phases pps_width dr1_parity dr2_offset dead jitter align_change registers resets config_resets training
+CAPTURE_SECONDS ?= 10
 CAPTURE_TB_BIN  := $(CAPTURE_BUILD)/tb_obj/capture_tb
 
 .PHONY: test-capture capture-lint capture-model-tests capture-primitives capture-sim capture-io-check-all \
@@ -65,20 +65,21 @@ capture-sim: $(CAPTURE_TB_BIN)
 	  grep -q "^PASS capture_tb dr2_edges" $(CAPTURE_BUILD)/dr2_edges.log
 	cd model && $(PYTHON) -m olr.capture $(addprefix $(CURDIR)/$(CAPTURE_BUILD)/,$(addsuffix .align,$(CAPTURE_CASES)))
 
-# The checks must fail on a wrong expectation, a corrupted log, a wrong tap
-# walk and a wrong period
+# The checks must fail on a wrong expectation, a corrupted log, a wrong eye
+# centre and a wrong period
 capture-selfcheck: $(CAPTURE_TB_BIN) capture-sim
 	! $(CAPTURE_TB_BIN) +case=basic +bad_expectation | grep -q "^PASS"
 	sed 's/^align 0 \([0-9]*\) \([0-9]*\)/align 0 \1 1\2/' $(CAPTURE_BUILD)/basic.align > $(CAPTURE_BUILD)/corrupt.align
 	! (cd model && $(PYTHON) -m olr.capture $(CURDIR)/$(CAPTURE_BUILD)/corrupt.align)
-	sed 's/^restore \([0-9]*\)/restore 1\1/' $(CAPTURE_BUILD)/config_resets.align > $(CAPTURE_BUILD)/corrupt_restore.align
-	! (cd model && $(PYTHON) -m olr.capture $(CURDIR)/$(CAPTURE_BUILD)/corrupt_restore.align)
+	sed 's/^train 0 \([0-9.]*\) \([0-9.]*\) \([0-9]*\)/train 0 \1 \2 2\3/' $(CAPTURE_BUILD)/training.align \
+	    > $(CAPTURE_BUILD)/corrupt_train.align
+	! (cd model && $(PYTHON) -m olr.capture $(CURDIR)/$(CAPTURE_BUILD)/corrupt_train.align)
 	! $(CAPTURE_BUILD)/models_obj/models_tb +bad_expectation | grep -q "^PASS"
 	@echo "capture selfcheck: every check failed on its bad input"
 
 # DR-2 run of 10^6 chan cycles with the capture clocks on the chan edges, outside CI
 capture-long: $(CAPTURE_TB_BIN)
-	$(CAPTURE_TB_BIN) +case=dr2_edges +seconds=782 | tee $(CAPTURE_BUILD)/dr2_edges_long.log
+	$(CAPTURE_TB_BIN) +case=dr2_edges +seconds=261 | tee $(CAPTURE_BUILD)/dr2_edges_long.log
 	grep -q "^PASS capture_tb dr2_edges" $(CAPTURE_BUILD)/dr2_edges_long.log
 
 # ----------------------------------------------------------------------------

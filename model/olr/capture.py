@@ -12,11 +12,11 @@ BIT_PS = 2500
 SAMPLING_DELAY_PS = 1250        # DLLDELD quarter period of the 200 MHz pair clock
 TRIM_STEP_PS = 25               # DELAYF tap, as assumed in the simulation model
 FRAME_CYCLES = 64
-TRIM_STEP_CYCLES = 4            # chan cycles per DELAYF tap
-TRIM_FIRST_STEP = 5             # write strobe to the first MOVE rise, chan cycles
-TRIM_START = 50                 # DELAYF taps after LOADN
-TRIM_CHECK_CYCLES = 3           # stepper visit of an input already on its target
+TRIM_START = 50                 # 1PPS DELAYF taps after LOADN, and the preferred centre
 TRIM_INPUTS = 24                # converter k, input i at 6k + i
+TRAIN_TAPS = 128                # DELAYF range swept by the eye search
+TRAIN_MIN_EYE = 16              # narrowest run of passing taps taken as an eye
+TRAIN_HALF_BIT = 50             # half a bit at the nominal tap
 
 RELEASE_DELAY = 4
 GROUP_WINDOW = 4
@@ -164,38 +164,72 @@ def boundary_from_sweep(first_phase, shift_ps):
     return (first_phase + 1) % 2
 
 
-def trim_last_step(taps):
-    """Chan cycles from a TRIM write strobe to the MOVE rise of its last tap,
-    for an input stepped alone."""
-    if taps == 0:
-        return None
-    return TRIM_FIRST_STEP + TRIM_STEP_CYCLES * (taps - 1)
+def sweep(skew_ps, closed_ps, tap_ps=TRIM_STEP_PS, taps=TRAIN_TAPS):
+    """Frame check at every tap of the eye search: (passed, rotation). The
+    data and frame change skew_ps after each pair clock edge and are random
+    for closed_ps around each change. A tap passes when its sampling instant
+    lies outside that part, and the rotation counts whole bits of delay."""
+    results = []
+    for tap in range(taps):
+        late = tap * tap_ps + skew_ps
+        within = late % BIT_PS
+        near = min(within, BIT_PS - within)
+        results.append((near > closed_ps / 2 if closed_ps > 0 else True, int(late // BIT_PS)))
+    return results
 
 
-def trim_restore(targets, start=TRIM_START):
-    """MOVE rises of the stepper after a chan reset, which reloads every tap
-    with start and leaves the targets as the host set them. Every input is
-    visited lowest first and stepped to its target. Cycles count chan edges
-    from the edge that releases the reset. Returns the (input, cycle) of each
-    rise and the edge at which the stepper is idle again."""
-    rises = []
-    visit = 1
-    for index, target in enumerate(targets):
-        steps = abs(target - start)
-        rises += [(index, visit + 3 + TRIM_STEP_CYCLES * m) for m in range(steps)]
-        visit += TRIM_CHECK_CYCLES + TRIM_STEP_CYCLES * steps
-    return rises, visit - 1
+def eye_centre(results):
+    """Centre that the eye search picks from its sweep: the midpoint of an eye
+    with both edges in the range, else half a nominal bit either side of a
+    transition with a passing tap on each side, in either case nearest the
+    preferred delay. Returns (centre, width, found, both)."""
+    eyes, edges = [], []
+    run_start = fail_start = None
+    run_left = fail_left = False
+    run_rotation = None
+    for tap, (passed, rotation) in enumerate(results):
+        if passed:
+            if fail_start is not None:
+                if fail_left:
+                    edges.append((fail_start + tap - 1, tap - fail_start))
+                fail_start = None
+            elif run_start is not None and rotation != run_rotation:
+                edges.append((2 * tap - 1, 0))
+            if run_start is not None and rotation != run_rotation:
+                if run_left and tap - run_start >= TRAIN_MIN_EYE:
+                    eyes.append((run_start + tap - 1, tap - run_start))
+            if run_start is None or rotation != run_rotation:
+                run_start, run_left, run_rotation = tap, tap != 0, rotation
+        else:
+            if run_start is not None and run_left and tap - run_start >= TRAIN_MIN_EYE:
+                eyes.append((run_start + tap - 1, tap - run_start))
+            if fail_start is None:
+                fail_start, fail_left = tap, run_start is not None
+            run_start = None
+    candidates = [(True, middle, width) for middle, width in eyes]
+    for middle, width in edges:
+        for side in (-2 * TRAIN_HALF_BIT, 2 * TRAIN_HALF_BIT):
+            if 0 <= middle + side <= 254:
+                candidates.append((False, middle + side, 2 * TRAIN_HALF_BIT - width))
+    if not candidates:
+        return TRIM_START, 0, False, False
+    both = any(c[0] for c in candidates)
+    pool = [c for c in candidates if c[0] == both]
+    best = min(pool, key=lambda c: abs(c[1] - 2 * TRIM_START))
+    return best[1] // 2, best[2], True, both
 
 
 class Settings:
     """Host configuration of the capture unit and what a reset does to it.
-    Trim targets, sample offsets and decision boundaries have no reset and
-    take their defaults when the device is configured. A chan reset reloads
-    the taps, which then walk back to the targets. A capture domain reset
-    leaves every setting and tap alone."""
+    Trim offsets, sample offsets and decision boundaries have no reset and
+    take their defaults when the device is configured. Every eye search sets
+    the frame and data pairs to the centre plus their offsets and the 1PPS to
+    its start value plus its offset. A chan reset leaves the taps alone, and
+    a capture domain reset searches that converter's eye again."""
 
     def __init__(self):
-        self.trim = [TRIM_START] * TRIM_INPUTS
+        self.trim = [0] * TRIM_INPUTS
+        self.centre = [TRIM_START] * 4
         self.taps = [TRIM_START] * TRIM_INPUTS
         self.offset = [0] * 4
         self.boundary = [0] * 4
@@ -208,14 +242,19 @@ class Settings:
         self.boundary[converter] = boundary
 
     def settle(self):
-        self.taps = list(self.trim)
+        for index, offset in enumerate(self.trim):
+            base = TRIM_START if index % 6 == 5 else self.centre[index // 6]
+            self.taps[index] = min(max(base + offset, 0), TRAIN_TAPS - 1)
+
+    def search(self, converter, centre):
+        self.centre[converter] = centre
+        self.settle()
 
     def chan_reset(self):
-        self.taps = [TRIM_START] * TRIM_INPUTS
-        return trim_restore(self.trim)
-
-    def capture_reset(self, converter):
         pass
+
+    def capture_reset(self, converter, centre):
+        self.search(converter, centre)
 
     def epoch(self, converter, edge_ps, grid_ps):
         """Sample 0 chosen by a 1PPS edge once the taps have settled."""
@@ -311,8 +350,7 @@ def chan_stream(samples, sample0, outages, samples_per_second, restart_samples=2
 def check_log(path):
     """Compare every alignment in a capture testbench log with the model.
     Lines: align k second sample edge_ps grid_ps trim boundary offset, and
-    restore last_rise rises targets... for the taps walking back after a chan
-    reset."""
+    train k skew_ps closed_ps centre width found both for each eye search."""
     problems = []
     lines = 0
     with open(path) as handle:
@@ -320,13 +358,14 @@ def check_log(path):
             words = line.split()
             if not words:
                 continue
-            if words[0] == "restore" and len(words) == 3 + TRIM_INPUTS:
-                last, count = int(words[1]), int(words[2])
-                rises, _ = trim_restore([int(w) for w in words[3:]])
-                model_last = rises[-1][1] if rises else 0
-                if (last, count) != (model_last, len(rises)):
-                    problems.append("%s:%d: %d MOVE rises, last at cycle %d, model %d at %d"
-                                    % (path, number, count, last, len(rises), model_last))
+            if words[0] == "train" and len(words) == 8:
+                k, skew, closed = int(words[1]), float(words[2]), float(words[3])
+                centre, found = int(words[4]), int(words[6])
+                model, _, model_found, _ = eye_centre(sweep(skew, closed))
+                # a sampling instant exactly on a change may fall either way
+                if found != int(model_found) or abs(centre - model) > 1:
+                    problems.append("%s:%d: converter %d centre %d found %d, model %d found %d"
+                                    % (path, number, k, centre, found, model, model_found))
                 lines += 1
                 continue
             if words[0] != "align" or len(words) != 9:

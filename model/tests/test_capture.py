@@ -121,12 +121,36 @@ def test_moved_epoch_never_delivered():
     assert not capture.epoch_delivered(1000, 998)
 
 
-def test_trim_rate():
-    assert capture.trim_last_step(0) is None
-    assert capture.trim_last_step(1) == 5
-    assert capture.trim_last_step(40) == 161
-    # the whole range of 127 taps in about 5.1 us at 100 MHz
-    assert capture.trim_last_step(127) * 10 == 5090
+def test_sweep_finds_the_closed_part():
+    results = capture.sweep(300, 600)
+    failing = [tap for tap, (passed, _) in enumerate(results) if not passed]
+    # sampling instants from 1.9 ns to 2.5 ns behind the edge fall in it
+    assert failing[0] == 0 and failing[1] == 76 and failing[-1] == 100
+    assert results[75][1] == 0 and results[101][1] == 1
+
+
+def test_eye_between_two_edges():
+    centre, width, found, both = capture.eye_centre(capture.sweep(300, 600))
+    assert (centre, width, found, both) == (38, 75, True, True)
+
+
+def test_eye_from_one_transition():
+    # an eye cut by the end of the range is placed half a bit from the
+    # transition, on the side nearest the preferred delay
+    assert capture.eye_centre(capture.sweep(700, 600))[:2] == (22, 75)
+    assert capture.eye_centre(capture.sweep(1100, 600))[0] == 6
+    assert capture.eye_centre(capture.sweep(1500, 600))[0] == 90
+
+
+def test_ideal_edges():
+    # no closed part, the rotation change alone marks the transition
+    centre, width, found, both = capture.eye_centre(capture.sweep(0, 0))
+    assert found and not both and abs(centre - capture.TRIM_START) <= 1 and width == 100
+
+
+def test_no_transition_in_range():
+    results = [(True, 0)] * capture.TRAIN_TAPS
+    assert capture.eye_centre(results) == (capture.TRIM_START, 0, False, False)
 
 
 def test_capture_words():
@@ -189,44 +213,27 @@ def test_chan_stream_counts_and_outages():
 # -----------------------------------------------------------------------------
 # Host settings through resets
 # -----------------------------------------------------------------------------
-def test_trim_restore_at_default():
-    rises, idle = capture.trim_restore([capture.TRIM_START] * capture.TRIM_INPUTS)
-    assert rises == []
-    assert idle == capture.TRIM_CHECK_CYCLES * capture.TRIM_INPUTS
-
-
-def test_trim_restore_walks_back():
-    targets = [capture.TRIM_START] * capture.TRIM_INPUTS
-    targets[5] = 80
-    targets[7] = 44
-    rises, idle = capture.trim_restore(targets)
-    # input 5 is visited after five inputs on target, three cycles each
-    assert rises[0] == (5, 1 + 5 * 3 + 3)
-    assert rises[29] == (5, 19 + 4 * 29)
-    assert [r for r in rises if r[0] == 7][0] == (7, 1 + 5 * 3 + (3 + 4 * 30) + 3 + 3)
-    assert len(rises) == 30 + 6
-    assert idle == 24 * 3 + 4 * 36
-
-
 def test_settings_survive_resets():
     settings = capture.Settings()
     settings.write_align(0, 3, 1)
     settings.write_align(2, 1, 0)
-    settings.write_trim(0, 5, 80)
-    settings.write_trim(2, 1, 62)
+    settings.write_trim(0, 5, 30)
+    settings.write_trim(2, 1, 12)
     settings.settle()
     edge, grid = 600, 0
     before = [settings.epoch(k, edge, grid) for k in range(4)]
     # the 1PPS trim moves the edge past an instant and the boundary takes it
     assert before[0] == 4
 
-    rises, _ = settings.chan_reset()
+    settings.chan_reset()
     assert settings.offset == [3, 0, 1, 0] and settings.boundary == [1, 0, 0, 0]
-    assert settings.trim[5] == 80 and settings.taps[5] == capture.TRIM_START
-    assert len(rises) == 30 + 12
-    settings.settle()
+    assert settings.trim[5] == 30 and settings.taps[5] == 80
+    assert settings.taps[13] == capture.TRIM_START + 12
     assert [settings.epoch(k, edge, grid) for k in range(4)] == before
 
-    settings.capture_reset(0)
+    # a new eye search moves the pairs and leaves the 1PPS on its offset
+    settings.capture_reset(2, 40)
+    assert settings.taps[13] == 52 and settings.taps[17] == capture.TRIM_START
+    settings.capture_reset(0, 30)
     assert settings.taps[5] == 80
     assert [settings.epoch(k, edge, grid) for k in range(4)] == before

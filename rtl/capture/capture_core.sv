@@ -5,7 +5,8 @@
 module capture_core
   import olr_pkg::*, capture_pkg::*;
 #(
-  parameter int SAMPLES_PER_SECOND = SAMPLES_PER_SECOND_PROD
+  parameter int SAMPLES_PER_SECOND = SAMPLES_PER_SECOND_PROD,
+  parameter int TRAIN_WINDOW       = 64         // frame words per tap of the eye search
 ) (
   // gearbox outputs per converter, bit 0 earliest
   input  logic [3:0]             cap_clk,
@@ -15,9 +16,9 @@ module capture_core
   input  logic [3:0]             cap_reset_request,
   output logic [3:0]             frame_locked,       // capture domains
 
-  // delay trims
-  output logic                   trim_loadn,
-  output logic                   trim_direction,
+  // delay control, capture domains
+  output logic [3:0]             trim_loadn,
+  output logic [3:0][5:0]        trim_direction,
   output logic [3:0][5:0]        trim_move,
 
   // chan domain
@@ -41,18 +42,18 @@ module capture_core
   // ==========================================================================
   // Host configuration
   // ==========================================================================
-  // Trims, offsets and boundaries have no reset, so a chan reset caused by a
-  // reference outage keeps what the host set. They take these values when the
-  // device is configured.
-  logic [3:0][5:0][6:0] trim_target = {24{7'(TRIM_START)}};
+  // Trim offsets, sample offsets and boundaries have no reset, so a chan
+  // reset caused by a reference outage keeps what the host set. They take
+  // these values when the device is configured.
+  logic [3:0][5:0][6:0] trim_offset = '0;
   logic [3:0][7:0]      offset      = '0;
   logic [3:0]           boundary    = '0;
 
   // ==========================================================================
   // Capture lanes
   // ==========================================================================
-  logic [3:0][5:0][6:0]      trim_current;
-  logic [3:0][5:0]           trim_written;
+  train_report_t [3:0]       train_report;
+  logic [3:0]                train_busy, cap_up;
 
   fifo_word_t [3:0]          head;
   logic [3:0]                avail, read_en, fifo_clear;
@@ -63,7 +64,7 @@ module capture_core
   logic [3:0]                config_push;
 
   for (genvar k = 0; k < 4; k++) begin : g_lane
-    logic            cap_rst_n;
+    logic            cap_rst_n, lane_rst_n, trained;
     fifo_word_t      write_word;
     logic            write_en, write_ready;
     config_word_t    config_in;
@@ -75,10 +76,44 @@ module capture_core
       .clk (cap_clk[k]), .async_rst_n (!cap_reset_request[k]), .rst_n (cap_rst_n)
     );
 
+    // Eye search on the frame pair. The lane is held in reset until every
+    // input is on its delay, so it never aligns to a moving frame.
+    train_report_t report;
+    logic          busy, busy_chan;
+    logic [1:0]    busy_history;
+
+    capture_train #(.WINDOW_WORDS (TRAIN_WINDOW)) train (
+      .clk (cap_clk[k]), .rst_n (cap_rst_n), .frame_bits (frame_bits[k]),
+      .config_load (config_avail), .retrain (config_in.retrain), .offset (config_in.trim_offset),
+      .loadn (trim_loadn[k]), .direction (trim_direction[k]), .move (trim_move[k]),
+      .trained, .busy, .report
+    );
+
+    assign lane_rst_n = cap_rst_n && trained;
+
+    // The report changes only in the capture cycle in which busy falls, and
+    // chan copies it once busy has read low for three cycles, so every bit
+    // is steady when it is taken.
+    sync_bit #(.RESET_VALUE (1'b1)) busy_sync (
+      .clk (chan_clk), .rst_n (chan_rst_n), .d (busy), .q (busy_chan)
+    );
+
+    always_ff @(posedge chan_clk or negedge chan_rst_n)
+      if (!chan_rst_n) begin
+        busy_history    <= '1;
+        train_busy[k]   <= 1'b1;
+        train_report[k] <= '0;
+      end else begin
+        busy_history  <= {busy_history[0], busy_chan};
+        train_busy[k] <= busy_chan || (|busy_history) || !cap_up[k];
+        if (!busy_chan && !(|busy_history))
+          train_report[k] <= report;
+      end
+
     capture_lane #(
       .SAMPLES_PER_SECOND (SAMPLES_PER_SECOND)
     ) lane (
-      .clk (cap_clk[k]), .rst_n (cap_rst_n),
+      .clk (cap_clk[k]), .rst_n (lane_rst_n),
       .data_bits (data_bits[k]), .frame_bits (frame_bits[k]), .pps_bits (pps_bits[k]),
       .config_word (config_in), .config_avail, .config_take,
       .write_en, .write_word, .write_ready, .frame_locked (frame_locked[k])
@@ -193,7 +228,6 @@ module capture_core
   // ==========================================================================
   // Release
   // ==========================================================================
-  logic [3:0] cap_up;
 
   for (genvar k = 0; k < 4; k++) begin : g_up_sync
     logic up;
@@ -223,19 +257,6 @@ module capture_core
   );
 
   // ==========================================================================
-  // Delay trims
-  // ==========================================================================
-  logic [23:0] move_flat;
-
-  capture_trim #(.INPUTS (24), .START (TRIM_START)) trims (
-    .clk (chan_clk), .rst_n (chan_rst_n),
-    .target (trim_target), .written (trim_written), .current (trim_current),
-    .loadn (trim_loadn), .direction (trim_direction), .move (move_flat)
-  );
-
-  assign trim_move = move_flat;
-
-  // ==========================================================================
   // Per-channel status
   // ==========================================================================
   // The release decisions are registered here before they reach the status
@@ -255,8 +276,8 @@ module capture_core
   logic [3:0][1:0]  pps_phase;
   pps_check_t [3:0] pps_check;
   logic [3:0][15:0] loss_count, refusal_count;
-  logic [3:0]       config_dirty, realign_pending, config_ready_last;
-  logic [3:0]       config_write, status_clear, counter_clear;
+  logic [3:0]       config_dirty, realign_pending, retrain_pending, config_ready_last;
+  logic [3:0]       config_write, retrain_write, status_clear, counter_clear;
   logic [3:0][3:0]  status_clear_bits;
 
   for (genvar k = 0; k < 4; k++) begin : g_status
@@ -323,21 +344,26 @@ module capture_core
       if (!chan_rst_n) begin
         config_dirty[k]      <= 1'b1;
         realign_pending[k]   <= 1'b1;
+        retrain_pending[k]   <= 1'b0;
         config_ready_last[k] <= 1'b0;
       end else begin
         config_ready_last[k] <= config_ready[k];
         if (config_push[k]) begin
           config_dirty[k]    <= 1'b0;
           realign_pending[k] <= 1'b0;
+          retrain_pending[k] <= 1'b0;
         end
+        if (retrain_write[k])
+          retrain_pending[k] <= 1'b1;
         if (config_write[k] || (config_ready[k] && !config_ready_last[k]))
           config_dirty[k] <= 1'b1;
         if (realign[k])
           realign_pending[k] <= 1'b1;
       end
 
-    assign config_push[k] = config_ready[k] && (config_dirty[k] || realign_pending[k]);
-    assign config_out[k]  = '{realign: realign_pending[k], boundary: boundary[k], offset: offset[k]};
+    assign config_push[k] = config_ready[k] && (config_dirty[k] || realign_pending[k] || retrain_pending[k]);
+    assign config_out[k]  = '{retrain: retrain_pending[k], trim_offset: trim_offset[k],
+                              realign: realign_pending[k], boundary: boundary[k], offset: offset[k]};
   end
 
   // ==========================================================================
@@ -350,7 +376,8 @@ module capture_core
   // request across the die into a read multiplexer.
   typedef struct packed {
     logic        write;
-    logic [11:4] upper;
+    logic        trim;       // decoded with the copy, one level less in the read
+    logic [6:4]  kind;
     logic [2:0]  index;
     logic [11:0] data;
   } local_request_t;
@@ -361,7 +388,7 @@ module capture_core
   endfunction
 
   function automatic logic is_channel(input logic [11:2] bits);
-    return bits[11:7] == '0 && bits[6:4] inside {3'd2, 3'd3, 3'd4, 3'd5} && bits[3:2] == '0;
+    return bits[11:7] == '0 && bits[6:4] inside {3'd2, 3'd3, 3'd4, 3'd5, 3'd7} && bits[3:2] == '0;
   endfunction
 
   function automatic logic addressed(input logic [11:0] address, input logic [1:0] channel);
@@ -374,10 +401,8 @@ module capture_core
   logic [3:0][31:0]     read_word;
 
   for (genvar k = 0; k < 4; k++) begin : g_register
-    logic [11:4] upper;
     logic [2:0]  input_index;
 
-    assign upper       = request[k].upper;
     assign input_index = request[k].index;
 
     // Request copy. Loaded only when this converter is addressed, which also
@@ -391,7 +416,8 @@ module capture_core
     always_ff @(posedge chan_clk)
       if (reg_req.stb && addressed(reg_req.address[11:0], 2'(k))) begin
         request[k].write   <= reg_req.write;
-        request[k].upper   <= reg_req.address[11:4];
+        request[k].trim    <= is_trim(reg_req.address[11:5]);
+        request[k].kind    <= reg_req.address[6:4];
         request[k].index   <= reg_req.address[2:0];
         request[k].data    <= reg_req.data[11:0];
       end
@@ -402,9 +428,9 @@ module capture_core
     // the reset changed, which lost every write in simulation.
     always_ff @(posedge chan_clk)
       if (chan_rst_n && request_stb[k] && request[k].write) begin
-        if (is_trim(upper[11:5]) && input_index <= 3'd5)
-          trim_target[k][input_index] <= request[k].data[6:0];
-        if (upper[6:4] == 3'd2) begin
+        if (request[k].trim && input_index <= 3'd5)
+          trim_offset[k][input_index] <= request[k].data[6:0];
+        if (request[k].kind == 3'd2) begin
           offset[k]   <= request[k].data[7:0];
           boundary[k] <= request[k].data[8];
         end
@@ -413,29 +439,28 @@ module capture_core
     // Strobes, clears and read word
     always_ff @(posedge chan_clk or negedge chan_rst_n)
       if (!chan_rst_n) begin
-        trim_written[k]      <= '0;
         config_write[k]      <= 1'b0;
+        retrain_write[k]     <= 1'b0;
         status_clear[k]      <= 1'b0;
         status_clear_bits[k] <= '0;
         counter_clear[k]     <= 1'b0;
         read_word[k]         <= '0;
       end else begin
-        trim_written[k]  <= '0;
         config_write[k]  <= 1'b0;
+        retrain_write[k] <= 1'b0;
         status_clear[k]  <= 1'b0;
         counter_clear[k] <= 1'b0;
         read_word[k]     <= '0;
 
         if (request_stb[k]) begin
-          if (is_trim(upper[11:5])) begin
+          if (request[k].trim) begin
             if (input_index <= 3'd5) begin
-              if (request[k].write) trim_written[k][input_index] <= 1'b1;
-              else read_word[k] <= {trim_current[k][input_index] != trim_target[k][input_index],
-                                    16'd0, trim_current[k][input_index], 1'b0,
-                                    trim_target[k][input_index]};
+              if (request[k].write) config_write[k] <= 1'b1;
+              else read_word[k] <= {train_busy[k], 16'd0, train_report[k].taps[input_index], 1'b0,
+                                    trim_offset[k][input_index]};
             end
           end else begin
-            case (upper[6:4])
+            case (request[k].kind)
               3'd2: if (request[k].write) config_write[k] <= 1'b1;
                     else read_word[k] <= {23'd0, boundary[k], offset[k]};
               3'd3: if (request[k].write) begin
@@ -446,8 +471,12 @@ module capture_core
                     end
               3'd4: if (!request[k].write)
                       read_word[k] <= {3'd0, level_reference[k], 3'd0, level_now[k], 8'd0, arrival[k]};
-              default: if (request[k].write) counter_clear[k] <= 1'b1;
-                       else read_word[k] <= {refusal_count[k], loss_count[k]};
+              3'd5: if (request[k].write) counter_clear[k] <= 1'b1;
+                    else read_word[k] <= {refusal_count[k], loss_count[k]};
+              default: if (request[k].write) retrain_write[k] <= request[k].data[0];
+                       else read_word[k] <= {13'd0, train_busy[k], train_report[k].both,
+                                             train_report[k].found, 1'b0, train_report[k].width,
+                                             1'b0, train_report[k].centre};
             endcase
           end
         end

@@ -3,7 +3,8 @@
 // ============================================================================
 
 module capture_io #(
-  parameter int TRIM_START = 50        // DELAYF taps after LOADN
+  parameter int TRIM_START  = 50,      // 1PPS DELAYF taps after LOADN
+  parameter int TRAIN_START = 0        // frame and data pairs
 ) (
   input  logic            pair_clk,
   input  logic [3:0]      data_pin,
@@ -14,7 +15,7 @@ module capture_io #(
 
   // delay trims, data pairs 0 to 3, frame 4, 1PPS 5
   input  logic            trim_loadn,
-  input  logic            trim_direction,
+  input  logic [5:0]      trim_direction,
   input  logic [5:0]      trim_move,
   output logic [5:0]      trim_limit,
 
@@ -28,8 +29,8 @@ module capture_io #(
   // Clock path
   // --------------------------------------------------------------------------
   // The pair clock drives the edge clock directly. nextpnr-ecp5 has no
-  // DLLDELD, so the inputs are delayed instead, by a quarter of the 200 MHz
-  // period at the start value, to put the sampling edges mid-bit.
+  // DLLDELD, so the inputs are delayed instead, by the taps that the eye
+  // search sets, to put the sampling edges mid-bit.
   logic edge_clk;
 
   ECLKSYNCB edge_sync (.ECLKI (pair_clk), .STOP (1'b0), .ECLKO (edge_clk));
@@ -47,8 +48,8 @@ module capture_io #(
   assign pin = {pps_pin, frame_pin, data_pin};
 
   for (genvar i = 0; i < 6; i++) begin : g_input
-    DELAYF #(.DEL_MODE ("USER_DEFINED"), .DEL_VALUE (TRIM_START)) trim (
-      .A (pin[i]), .LOADN (trim_loadn), .MOVE (trim_move[i]), .DIRECTION (trim_direction),
+    DELAYF #(.DEL_MODE ("USER_DEFINED"), .DEL_VALUE (i == 5 ? TRIM_START : TRAIN_START)) trim (
+      .A (pin[i]), .LOADN (trim_loadn), .MOVE (trim_move[i]), .DIRECTION (trim_direction[i]),
       .Z (delayed[i]), .CFLAG (trim_limit[i])
     );
 

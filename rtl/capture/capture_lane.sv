@@ -16,7 +16,10 @@ module capture_lane
   input  logic [3:0]       pps_bits,
 
   // configuration from chan
+  // the trim fields of the word are the eye search's
+  // verilator lint_off UNUSEDSIGNAL
   input  config_word_t     config_word,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic             config_avail,
   output logic             config_take,
 

@@ -16,9 +16,27 @@ package capture_pkg;
   localparam int JOIN_LATEST     = 2;
   localparam int LEVEL_TOLERANCE = 1;    // words either side of the level at release
 
-  // DELAYF taps on every input after reset, a quarter of the pair clock
-  // period at the nominal 25 ps tap
+  // ---------------------------------------------------------------------------
+  // Input delays, DELAYF taps
+  // ---------------------------------------------------------------------------
+  // The 1PPS starts at a quarter of the pair clock period at the nominal 25 ps
+  // tap, which is also the delay the eye search prefers. The frame and data
+  // pairs start at tap 0, where the search begins.
   localparam int TRIM_START      = 50;
+  localparam int TRAIN_START     = 0;
+  localparam int TRAIN_MIN_EYE   = 16;   // narrowest run taken as an eye
+  localparam int TRAIN_HALF_BIT  = 50;   // 1.25 ns at the nominal tap
+
+  // ---------------------------------------------------------------------------
+  // Eye search result, capk to chan
+  // ---------------------------------------------------------------------------
+  typedef struct packed {
+    logic [5:0][6:0] taps;   // set on every input
+    logic [6:0]      centre;
+    logic [6:0]      width;  // eye, measured or a bit less the transition
+    logic            found;
+    logic            both;   // eye between two edges
+  } train_report_t;
 
   // ---------------------------------------------------------------------------
   // 1PPS check result carried with each edge
@@ -45,9 +63,11 @@ package capture_pkg;
   // Configuration word, chan to capk
   // ---------------------------------------------------------------------------
   typedef struct packed {
-    logic       realign;     // drop to seek, epoch from the next 1PPS
-    logic       boundary;    // decision boundary, 2.5 ns
-    logic [7:0] offset;      // samples after the decision
+    logic            retrain;      // search the eye again
+    logic [5:0][6:0] trim_offset;  // taps, two's complement, per input
+    logic            realign;      // drop to seek, epoch from the next 1PPS
+    logic            boundary;     // decision boundary, 2.5 ns
+    logic [7:0]      offset;       // samples after the decision
   } config_word_t;
 
 endpackage

@@ -5,7 +5,8 @@
 module capture_unit
   import olr_pkg::*;
 #(
-  parameter int SAMPLES_PER_SECOND = SAMPLES_PER_SECOND_PROD
+  parameter int SAMPLES_PER_SECOND = SAMPLES_PER_SECOND_PROD,
+  parameter int TRAIN_WINDOW       = 64
 ) (
   // converter pins, P sides of LVDS25 pairs
   input  logic [3:0]       adc_clk,
@@ -45,15 +46,18 @@ module capture_unit
   // ==========================================================================
   logic [3:0][3:0][3:0] data_bits;
   logic [3:0][3:0]      frame_bits, pps_bits;
-  logic                 trim_loadn, trim_direction;
-  logic [3:0][5:0]      trim_move;
+  logic [3:0]           trim_loadn;
+  logic [3:0][5:0]      trim_direction, trim_move;
 
   for (genvar k = 0; k < 4; k++) begin : g_io
-    capture_io #(.TRIM_START (capture_pkg::TRIM_START)) io (
+    capture_io #(
+      .TRIM_START (capture_pkg::TRIM_START), .TRAIN_START (capture_pkg::TRAIN_START)
+    ) io (
       .pair_clk (adc_clk[k]), .data_pin (adc_data[4*k +: 4]), .frame_pin (adc_frame[k]),
       .pps_pin (adc_pps[k]),
       .divider_reset (cap_reset_request[k]),
-      .trim_loadn, .trim_direction, .trim_move (trim_move[k]), .trim_limit (),
+      .trim_loadn (trim_loadn[k]), .trim_direction (trim_direction[k]), .trim_move (trim_move[k]),
+      .trim_limit (),
       .capture_clk (cap_clk[k]),
       .data_bits (data_bits[k]), .frame_bits (frame_bits[k]), .pps_bits (pps_bits[k])
     );
@@ -63,7 +67,7 @@ module capture_unit
   // Alignment, release and registers
   // ==========================================================================
   capture_core #(
-    .SAMPLES_PER_SECOND (SAMPLES_PER_SECOND)
+    .SAMPLES_PER_SECOND (SAMPLES_PER_SECOND), .TRAIN_WINDOW (TRAIN_WINDOW)
   ) core (
     .cap_clk, .data_bits, .frame_bits, .pps_bits, .cap_reset_request,
     .frame_locked (cap_locked),

@@ -7,7 +7,8 @@ module capture_tb;
 
   import olr_pkg::*, capture_pkg::*;
 
-  localparam int  SPS        = 2560;
+  localparam int  SPS        = 7680;
+  localparam int  TRAIN_WORDS = 4;
   localparam real SECOND_PS  = SPS * 5000.0;
   localparam real CHAN_PS    = 10000.0;
   localparam int  CYCLES     = SPS / 2;
@@ -105,7 +106,7 @@ module capture_tb;
   logic [31:0] chan_second;
   logic [3:0]  channel_lost, cap_clk, cap_locked;
 
-  capture_unit #(.SAMPLES_PER_SECOND (SPS)) dut (
+  capture_unit #(.SAMPLES_PER_SECOND (SPS), .TRAIN_WINDOW (TRAIN_WORDS)) dut (
     .adc_clk, .adc_data, .adc_frame, .adc_pps,
     .cap_reset_request, .cap_clk, .cap_locked,
     .chan_clk, .chan_rst_n, .chan_in, .chan_second, .channel_lost,
@@ -260,17 +261,6 @@ module capture_tb;
   // ==========================================================================
   // Register access
   // ==========================================================================
-  // chan edge at which the register block took the last target of TRIM 1.2,
-  // looked at half a cycle later
-  real        trim_written_at = 0.0;
-  logic [6:0] trim_seen = 7'(TRIM_START);
-
-  always @(negedge chan_clk)
-    if (dut.core.trim_target[1][2] != trim_seen) begin
-      trim_seen       = dut.core.trim_target[1][2];
-      trim_written_at = $realtime - CHAN_PS / 2.0;
-    end
-
   // MOVE rises after a chan reset, counted in chan cycles from the release
   real    release_at = 0.0;
   int     restore_rises = 0, restore_last = 0;
@@ -291,8 +281,25 @@ module capture_tb;
     move_last = dut.trim_move;
   end
 
-  task automatic wait_trims_idle();
-    while (dut.core.trims.state != 0 || dut.core.trims.pending != '0) @(posedge chan_clk);
+  // every eye search and tap step of the given converters over, as chan sees it
+  task automatic wait_trains_idle(input logic [3:0] converters);
+    int waited = 0;
+    while ((dut.core.train_busy & converters) != '0 && waited < 100000) begin
+      @(posedge chan_clk);
+      waited++;
+    end
+    if ((dut.core.train_busy & converters) != '0) fail("eye search or tap steps never ended");
+  endtask
+
+  // centres the eye search reported, read through the TRAIN registers
+  int trained_centre [4] = '{0, 0, 0, 0};
+
+  task automatic read_centres();
+    logic [31:0] data;
+    for (int k = 0; k < 4; k++) begin
+      reg_read(12'h070 + 12'(k), data);
+      trained_centre[k] = int'(data[6:0]);
+    end
   endtask
 
   task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -542,7 +549,7 @@ module capture_tb;
     shift_tap = -1;
     for (int tap = 4; tap <= 100 && shift_tap < 0; tap += 4) begin
       int moved = 0;
-      reg_write(12'h005, TRIM_START + tap);
+      reg_write(12'h005, tap);
       pps_trim[0] = tap;
       for (int s = 0; s < 3; s++) begin
         wait_seconds(1.0);
@@ -551,7 +558,7 @@ module capture_tb;
       end
       if (moved == 3) shift_tap = tap;
     end
-    reg_write(12'h005, TRIM_START);
+    reg_write(12'h005, 0);
     pps_trim[0] = 0;
     decision = (shift_tap * 25 < 1250) ? first_phase % 2 : (first_phase + 1) % 2;
     $display("sweep: phase %0d moves at tap %0d, decision boundary %0d", first_phase, shift_tap, decision);
@@ -645,26 +652,28 @@ module capture_tb;
     set_alignment(1, 3, 0);
     set_alignment(2, 2, 1);
     set_alignment(3, 12, 0);
-    // after the reset the stepper visits every input once, so the trim is
-    // written when that is over to time one input alone
-    wait_trims_idle();
-    reg_write(12'h00A, 32'd17);
-    // one tap every four chan cycles, the first MOVE rise five cycles after the
-    // cycle in which the register block takes the write
+    // a trim offset moves one input from the centre the eye search found,
+    // one tap every five capture cycles once the configuration word arrives
+    wait_trains_idle(4'hF);
     begin
       real written_at;
-      int  cycles;
-      written_at = trim_written_at;
-      while (dut.g_io[1].io.g_input[2].trim.taps != 17 && $realtime - written_at < 20.0e6)
+      int  cycles, goal;
+      read_centres();
+      goal = trained_centre[1] - 33;
+      reg_write(12'h00A, 32'h5F);
+      written_at = $realtime;
+      while (dut.g_io[1].io.g_input[2].trim.taps != goal && $realtime - written_at < 20.0e6)
         @(dut.g_io[1].io.g_input[2].trim.taps or posedge chan_clk);
       cycles = int'(($realtime - written_at) / CHAN_PS);
-      $display("trim: 33 taps, last step %0d chan cycles after the write", cycles);
-      if (cycles != 5 + 4 * 32) fail($sformatf("33 taps took %0d chan cycles, expected %0d", cycles, 5 + 4 * 32));
+      $display("trim: offset -33, taps %0d, last step %0d chan cycles after the acknowledge",
+               dut.g_io[1].io.g_input[2].trim.taps, cycles);
+      if (cycles > 5 * 33 + 20) fail($sformatf("33 taps took %0d chan cycles, at most %0d", cycles, 5 * 33 + 20));
+      wait_seconds(3.5);
+      reg_read(12'h00A, data);
+      if (data[6:0] != 7'h5F || data[14:8] != 7'(goal) || data[31]) fail($sformatf("trim readback %h", data));
+      if (dut.g_io[1].io.g_input[2].trim.taps != goal)
+        fail($sformatf("DELAYF of channel 1 pair 2 at %0d taps, expected %0d", dut.g_io[1].io.g_input[2].trim.taps, goal));
     end
-    wait_seconds(3.5);
-    reg_read(12'h00A, data);
-    if (data[14:8] != 7'd17 || data[31]) fail($sformatf("trim readback %h", data));
-    if (dut.g_io[1].io.g_input[2].trim.taps != 17) fail("DELAYF of channel 1 pair 2 not at 17 taps");
 
     // an offset beyond the release window is refused every second
     expect_running(4'b0111, "offset outside the window");
@@ -711,15 +720,20 @@ module capture_tb;
 
   // Host settings through a chan reset and a capture domain reset, each alone
   // in traffic: every register reads back in the first cycle after the reset,
-  // the taps walk back to their targets, and the channels release on the
-  // samples that the kept offsets, boundaries and 1PPS trims give
+  // a chan reset leaves the taps alone, a capture reset searches the eye again
+  // and restores the offsets, and the channels release on the samples that
+  // the kept offsets, boundaries and 1PPS trims give
   typedef struct {
     int converter;
     int pin;
-    int taps;
+    int taps;      // offset from the centre, or from the start value for the 1PPS
   } trim_setting_t;
 
-  trim_setting_t trims [4] = '{'{0, 5, 80}, '{2, 1, 62}, '{1, 4, 40}, '{3, 5, 38}};
+  trim_setting_t trims [4] = '{'{0, 5, 30}, '{2, 1, 12}, '{1, 4, -10}, '{3, 5, -12}};
+
+  function automatic int expected_taps(input int t);
+    return trims[t].taps + ((trims[t].pin == 5) ? TRIM_START : trained_centre[trims[t].converter]);
+  endfunction
 
   // The strobe is raised now and taken at the next chan edge. It is dropped
   // half a cycle after that edge, and the answer is read half a cycle after
@@ -745,8 +759,8 @@ module capture_tb;
     foreach (trims[t]) begin
       reg_read(12'(8 * trims[t].converter + trims[t].pin), data);
       if (data[6:0] != 7'(trims[t].taps))
-        fail($sformatf("%s: TRIM %0d.%0d target %0d", where, trims[t].converter, trims[t].pin, data[6:0]));
-      if (taps_settled && (data[14:8] != 7'(trims[t].taps) || data[31]))
+        fail($sformatf("%s: TRIM %0d.%0d offset %0d", where, trims[t].converter, trims[t].pin, data[6:0]));
+      if (taps_settled && (data[14:8] != 7'(expected_taps(t)) || data[31]))
         fail($sformatf("%s: TRIM %0d.%0d taps %0d, moving %b", where, trims[t].converter, trims[t].pin,
                        data[14:8], data[31]));
     end
@@ -767,34 +781,32 @@ module capture_tb;
 
   task automatic check_taps(input string where);
     foreach (trims[t])
-      if (delay_taps(trims[t].converter, trims[t].pin) != trims[t].taps)
+      if (delay_taps(trims[t].converter, trims[t].pin) != expected_taps(t))
         fail($sformatf("%s: DELAYF %0d.%0d at %0d taps, target %0d", where, trims[t].converter, trims[t].pin,
-                       delay_taps(trims[t].converter, trims[t].pin), trims[t].taps));
+                       delay_taps(trims[t].converter, trims[t].pin), expected_taps(t)));
   endtask
 
   task automatic case_config_resets();
     logic [31:0] data;
-    logic [6:0]  targets [24];
     int          alignments [4], before_losses [4];
     set_phase(0, 0.0); set_phase(1, 700.0); set_phase(2, 1900.0); set_phase(3, 3000.0);
     begin_run();
     @(posedge chan_rst_n);
-    wait_trims_idle();
 
-    // settings away from the defaults
+    // settings away from the defaults, sent to each capture domain when it starts
     set_alignment(0, 3, 1);
     set_alignment(1, 2, 0);
     set_alignment(2, 1, 1);
     set_alignment(3, 0, 0);
-    foreach (targets[i]) targets[i] = 7'(TRIM_START);
     foreach (trims[t]) begin
-      reg_write(12'(8 * trims[t].converter + trims[t].pin), 32'(trims[t].taps));
-      targets[6 * trims[t].converter + trims[t].pin] = 7'(trims[t].taps);
-      if (trims[t].pin == 5) pps_trim[trims[t].converter] = trims[t].taps - TRIM_START;
+      reg_write(12'(8 * trims[t].converter + trims[t].pin), 32'(7'(trims[t].taps)));
+      if (trims[t].pin == 5) pps_trim[trims[t].converter] = trims[t].taps;
     end
-    wait_trims_idle();
-    check_taps("written");
     for (int k = 0; k < 4; k++) start_converter(k, 1'($urandom));
+    #3us;
+    wait_trains_idle(4'hF);
+    read_centres();
+    check_taps("trained");
     wait_seconds(2.5);
     expect_running(4'hF, "before the resets");
     for (int k = 0; k < 4; k++) alignments[k] = realignments[k];
@@ -806,15 +818,11 @@ module capture_tb;
     first_cycle_read(12'h020, data);
     if (data[8:0] != 9'h103) fail($sformatf("ALIGN 0 reads %h in the first cycle after the chan reset", data[8:0]));
     check_settings("after the chan reset", 1'b0);
-    wait_trims_idle();
-    if (log_file != 0) begin
-      $fwrite(log_file, "restore %0d %0d", restore_last, restore_rises);
-      foreach (targets[i]) $fwrite(log_file, " %0d", targets[i]);
-      $fwrite(log_file, "\n");
-    end
-    $display("chan reset: %0d MOVE rises, the last %0d cycles after the release", restore_rises, restore_last);
-    check_taps("walked back after the chan reset");
-    check_settings("walked back after the chan reset", 1'b1);
+    wait_trains_idle(4'hF);
+    $display("chan reset: %0d MOVE rises after the release", restore_rises);
+    if (restore_rises != 0) fail($sformatf("%0d MOVE rises after a chan reset", restore_rises));
+    check_taps("after the chan reset");
+    check_settings("after the chan reset", 1'b1);
     wait_seconds(1.0);
     expect_running(4'hF, "after the chan reset");
     for (int k = 0; k < 4; k++) begin
@@ -833,6 +841,8 @@ module capture_tb;
     if (data[8:0] != 9'h103) fail($sformatf("ALIGN 0 reads %h in the first cycle after the capture reset", data[8:0]));
     if (dut.core.g_lane[0].lane.sample_offset != 8'd3 || dut.core.g_lane[0].lane.boundary != 1'b1)
       fail("lane 0 lost its offset or boundary in the capture reset");
+    wait_trains_idle(4'h1);
+    read_centres();
     check_settings("after the capture reset", 1'b1);
     check_taps("after the capture reset");
     wait_seconds(1.2);
@@ -842,6 +852,108 @@ module capture_tb;
     for (int k = 1; k < 4; k++)
       if (realignments[k] != alignments[k] || losses(k) != before_losses[k])
         fail($sformatf("channel %0d disturbed by the capture reset of channel 0", k));
+  endtask
+
+  // ==========================================================================
+  // Eye search
+  // ==========================================================================
+  // Converters 0 to 2 have data eyes 0.6 ns narrower than the bit and three
+  // board skews, converter 3 ideal edges. Every search is logged for the
+  // model, which derives the centre from the skew alone.
+  task automatic set_eye(input int k, input real skew, input real closed);
+    case (k)
+      0: begin source0.skew_ps = skew; source0.closed_ps = closed; end
+      1: begin source1.skew_ps = skew; source1.closed_ps = closed; end
+      2: begin source2.skew_ps = skew; source2.closed_ps = closed; end
+      default: begin source3.skew_ps = skew; source3.closed_ps = closed; end
+    endcase
+  endtask
+
+  function automatic real eye_skew(input int k);
+    case (k)
+      0: return source0.skew_ps;
+      1: return source1.skew_ps;
+      2: return source2.skew_ps;
+      default: return source3.skew_ps;
+    endcase
+  endfunction
+
+  function automatic real eye_closed(input int k);
+    case (k)
+      0: return source0.closed_ps;
+      1: return source1.closed_ps;
+      2: return source2.closed_ps;
+      default: return source3.closed_ps;
+    endcase
+  endfunction
+
+  task automatic check_search(input int k, input string where);
+    logic [31:0] data;
+    int centre;
+    reg_read(12'h070 + 12'(k), data);
+    centre = int'(data[6:0]);
+    $display("%s: converter %0d skew %0.0f ps closed %0.0f ps, centre %0d width %0d found %b both %b",
+             where, k, eye_skew(k), eye_closed(k), centre, data[14:8], data[16], data[17]);
+    if (log_file != 0)
+      $fdisplay(log_file, "train %0d %0.1f %0.1f %0d %0d %0d %0d", k, eye_skew(k), eye_closed(k),
+                centre, data[14:8], data[16], data[17]);
+    if (!data[16]) fail($sformatf("%s: converter %0d found no eye", where, k));
+    if (data[18]) fail($sformatf("%s: converter %0d still busy", where, k));
+    for (int pin = 0; pin < 5; pin++) begin
+      reg_read(12'(8 * k + pin), data);
+      if (int'(data[14:8]) != centre + int'(signed'(data[6:0])))
+        fail($sformatf("%s: TRIM %0d.%0d taps %0d, centre %0d offset %0d", where, k, pin, data[14:8],
+                       centre, signed'(data[6:0])));
+    end
+  endtask
+
+  task automatic case_training();
+    logic [31:0] data;
+    int alignments;
+    set_phase(0, 0.0); set_phase(1, 1100.0); set_phase(2, 2300.0); set_phase(3, 3400.0);
+    set_eye(0, 300.0, 600.0);
+    set_eye(1, 700.0, 600.0);
+    set_eye(2, 1100.0, 600.0);
+    begin_run();
+    @(posedge chan_rst_n);
+    reg_write(12'h008 + 12'h001, 32'h03);          // converter 1, pair 1: +3
+    reg_write(12'h008 + 12'h003, 32'h7E);          // converter 1, pair 3: -2
+    for (int k = 0; k < 4; k++) start_converter(k, 1'($urandom));
+    begin
+      real released;
+      @(posedge dut.core.g_lane[0].cap_rst_n);
+      released = $realtime;
+      @(negedge dut.core.g_lane[0].train.busy);
+      $display("search of converter 0: %0.0f capture cycles from the reset to the last step",
+               ($realtime - released) / CHAN_PS);
+    end
+    wait_trains_idle(4'hF);
+    for (int k = 0; k < 4; k++) check_search(k, "first search");
+    wait_seconds(1.5);
+    expect_running(4'hF, "after the first search");
+
+    // a host request searches converter 1 again, the others run on
+    alignments = realignments[0];
+    reg_write(12'h071, 32'h1);
+    #1us;
+    if (!dut.core.train_busy[1]) fail("retrain request did not start a search");
+    wait_trains_idle(4'h2);
+    check_search(1, "host request");
+    wait_seconds(1.5);
+    expect_running(4'hF, "after the host request");
+    if (realignments[0] != alignments) fail("converter 0 disturbed by the search of converter 1");
+
+    // the skew of converter 2 drifts by 400 ps while its clock is lost, and
+    // it returns on the new centre without host action
+    stop_converter(2);
+    set_eye(2, 1500.0, 600.0);
+    #2us;
+    start_converter(2, 1'($urandom));
+    #3us;
+    wait_trains_idle(4'h4);
+    check_search(2, "clock loss");
+    wait_seconds(1.5);
+    expect_running(4'hF, "after the clock loss");
   endtask
 
   // ==========================================================================
@@ -876,6 +988,7 @@ module capture_tb;
       "registers":   case_registers();
       "resets":      case_resets();
       "config_resets": case_config_resets();
+      "training":    case_training();
       default: begin
         $display("FAIL unknown case %s", test_case);
         $finish;

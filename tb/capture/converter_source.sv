@@ -21,6 +21,8 @@ module converter_source #(
   real     slip_ps    = 0.0;     // phase gained while ppm was applied
   real     wander_ps  = 0.0;     // peak phase wander
   real     wander_samples = 20000.0;
+  real     skew_ps    = 0.0;     // board delay of data and frame behind the clock
+  real     closed_ps  = 0.0;     // random bits around every data transition
   bit      running    = 1'b0;
   bit      parity     = 1'b0;    // frame divider: frame high on samples with n % 2 == parity
   longint  next_sample = 0;
@@ -58,6 +60,28 @@ module converter_source #(
     running = 1'b0;
   endtask
 
+  // Data and frame of one bit time. With a skew or a closed part the bits
+  // are scheduled from the clock edge, random until the eye opens. Each
+  // change is a process of its own, because a delayed nonblocking assignment
+  // lost changes in Verilator 5.046 once several were pending.
+  task automatic drive_bits(input logic [4:0] bits);
+    if (skew_ps == 0.0 && closed_ps == 0.0) begin
+      {frame, pair_data} = bits;
+    end else begin
+      if (closed_ps > 0.0) set_bits_after(skew_ps - closed_ps / 2.0, 5'($urandom));
+      set_bits_after(skew_ps + closed_ps / 2.0, bits);
+    end
+  endtask
+
+  task automatic set_bits_after(input real delay, input logic [4:0] bits);
+    fork
+      begin
+        #(delay);
+        {frame, pair_data} = bits;
+      end
+    join_none
+  endtask
+
   initial begin
     pair_clk  = 1'b0;
     pair_data = '0;
@@ -78,14 +102,13 @@ module converter_source #(
 
       sample = value(INDEX, next_sample);
       pair_clk = 1'b1;
-      for (int j = 0; j < 4; j++) pair_data[j] = sample[2*j+1];
-      frame = ((next_sample % 2) == longint'(parity));
+      drive_bits({((next_sample % 2) == longint'(parity)), sample[7], sample[5], sample[3], sample[1]});
 
       step = PERIOD * ppm * 1.0e-6;
       fall = rise + PERIOD / 2.0 + step / 2.0;
       if (fall > $realtime) #(fall - $realtime);
       pair_clk = 1'b0;
-      for (int j = 0; j < 4; j++) pair_data[j] = sample[2*j];
+      drive_bits({((next_sample % 2) == longint'(parity)), sample[6], sample[4], sample[2], sample[0]});
 
       slip_ps     = slip_ps + step;
       next_sample = next_sample + 1;

@@ -25,16 +25,17 @@ module io_check (
     .LOCK (pll_lock), .INTLOCK (), .REFCLK (), .CLKINTFB ()
   );
 
-  // trims stepped from the chan clock, as in the design
-  logic       loadn = 1'b0, direction = 1'b0;
-  logic [5:0] move = '0;
+  // delays stepped from the capture clock, as in the design
+  logic            capture_clk;
+  logic            loadn = 1'b0;
+  logic [5:0]      direction = '0, move = '0;
 
-  always_ff @(posedge chan_clk) begin
-    loadn <= pll_lock;
-    move  <= move + 1'b1;
+  always_ff @(posedge capture_clk) begin
+    loadn     <= pll_lock;
+    move      <= move + 1'b1;
+    direction <= {direction[4:0], move[5]};
   end
 
-  logic            capture_clk;
   logic [3:0][3:0] data_bits;
   logic [3:0]      frame_bits, pps_bits;
 

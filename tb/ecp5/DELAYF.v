@@ -44,6 +44,22 @@ module DELAYF #(
     end
   end
 
-  always @(A) Z <= #(taps * tap_ps) A;
+  // Transport delay through a queue of pending changes. An intra-assignment
+  // delay lost changes in Verilator 5.046 once several were pending, which
+  // happens above about 100 taps and with a narrow data eye.
+  time due [$];
+  reg  level [$];
+
+  always @(A) begin
+    due.push_back($time + taps * tap_ps);
+    level.push_back(A);
+  end
+
+  initial forever begin
+    wait (due.size() != 0);
+    if (due[0] > $time) #(due[0] - $time);
+    Z = level.pop_front();
+    void'(due.pop_front());
+  end
 
 endmodule

@@ -9,11 +9,14 @@ module spec_capture_tb;
   // --------------------------------------------------------------------------
   // Sizes and times
   // --------------------------------------------------------------------------
-  localparam int     SPS         = 3840;              // 30 frames of 64 words
+  // A second holds an eye search of four words a tap (about 23 us) and the
+  // frame lock from any point past its middle.
+  localparam int     SPS         = 11520;             // 90 frames of 64 words
   localparam int     WORDS       = SPS / 2;
+  localparam int     TRAIN_WORDS = 4;
   localparam longint SAMPLE_PS   = 5000;
-  localparam longint SECOND_PS   = SPS * SAMPLE_PS;   // 19.2 us
-  localparam longint PPS_ORIGIN  = 20_000_000;        // edge 0
+  localparam longint SECOND_PS   = SPS * SAMPLE_PS;   // 57.6 us
+  localparam longint PPS_ORIGIN  = 60_000_000;        // edge 0
   localparam int     SECOND_BASE = 1000;              // time of day after edge 0
   localparam int     MAX_EDGES   = 64;
 
@@ -38,7 +41,7 @@ module spec_capture_tb;
   reg_req_t       reg_req = '0;
   reg_rsp_t       reg_rsp;
 
-  capture_unit #(.SAMPLES_PER_SECOND(SPS)) dut (
+  capture_unit #(.SAMPLES_PER_SECOND(SPS), .TRAIN_WINDOW(TRAIN_WORDS)) dut (
     .adc_clk, .adc_data, .adc_frame, .adc_pps,
     .cap_reset_request, .cap_clk, .cap_locked,
     .chan_clk, .chan_rst_n, .chan_in, .chan_second, .channel_lost,
@@ -460,8 +463,17 @@ module spec_capture_tb;
     expect_equal("reset_first_access", error, 0, "error of ALIGN 1 read after chan reset");
     expect_equal("reset_first_access", data, {align_boundary[1], align_offset[1]}, "ALIGN 1 after chan reset");
     reg_read(12'h008, data);
-    expect_equal("reset_values", data[6:0], 50, "TRIM 1.0 target after chan reset");
-    expect_equal("reset_values", data[14:8], 50, "TRIM 1.0 taps after chan reset");
+    expect_equal("reset_values", data[6:0], 0, "TRIM 1.0 offset after chan reset");
+    // the taps are not touched, and chan reads them again a few cycles after its reset
+    repeat (8) @(negedge chan_clk);
+    reg_read(12'h071, data);
+    begin
+      int centre;
+      centre = int'(data[6:0]);
+      reg_read(12'h008, data);
+      expect_equal("reset_values", data[14:8], centre, "TRIM 1.0 taps after chan reset");
+      expect_equal("reset_values", data[31], 0, "TRIM 1.0 moving after chan reset");
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -591,8 +603,10 @@ module spec_capture_tb;
     reg_read(12'h052, data);
     expect_equal("counters", data[15:0], 0, "losses of channel 2 earlier the offset");
     earlier = loss_events;
+    // 1,000 ppm for half a second slips the converter by 29 ns, which keeps its
+    // epoch word inside the join window once it realigns
     wait_second(1, 25);
-    conv_period[2] = 4984;                // 3,200 ppm fast
+    conv_period[2] = 4995;
     wait_second(1, 75);
     conv_period[2] = 5000;
     // the level moved by about three words
@@ -618,7 +632,7 @@ module spec_capture_tb;
     bring_up();
 
     // map and refusals
-    reg_read(12'h070, data, 1'b1);
+    reg_read(12'h074, data, 1'b1);
     reg_read(12'h7FF, data, 1'b1);
     reg_write(12'h040, 32'h1, 1'b1);
     reg_write(12'h060, 32'h1, 1'b1);
@@ -627,8 +641,8 @@ module spec_capture_tb;
     reg_read(12'h01F, data, 1'b1);
     reg_write(12'h00E, 32'd60, 1'b1);
     reg_read(12'h000, data);
-    expect_equal("trim", data[6:0], 50, "TRIM 0.0 reset target");
-    expect_equal("trim", data[14:8], 50, "TRIM 0.0 reset taps");
+    expect_equal("trim", data[6:0], 0, "TRIM 0.0 offset at configuration");
+    expect_equal("trim", data[31], 1, "TRIM 0.0 moving while its capture domain is down");
 
     // edges between instants 2n-1 and 2n, where the boundary decides
     for (int k = 0; k < 4; k++) begin
@@ -720,36 +734,34 @@ module spec_capture_tb;
     expect_epoch(9, 4'hF, "join_after_refusals");
     expect_losses("others_run", earlier, 4'hA);
 
-    // trims, while converter 1 is stopped
+    // trim offsets: written while converter 1 is stopped they wait for its
+    // capture domain, and a change on a running converter moves its taps from
+    // the centre that the eye search found
     stop_converters(4'h2);
-    // trims step one tap every four cycles towards the last target
-    reg_write(12'h00C, 32'd90);
+    reg_write(12'h00C, 32'h7F);
     reg_read(12'h00C, data);
-    expect_equal("trim", data[6:0], 90, "TRIM 1.4 target");
-    expect_equal("trim", data[31], 1, "TRIM 1.4 moving just after the write");
+    expect_equal("trim", data[6:0], 7'h7F, "TRIM 1.4 offset");
+    reg_read(12'h072, data);
     begin
-      int cycles;
+      int centre, cycles;
+      centre = int'(data[6:0]);
+      expect_equal("train", data[16], 1, "eye of converter 2 found");
+      reg_write(12'h011, 32'd10);
       cycles = 0;
       do begin
-        reg_read(12'h00C, data);
-        cycles += 2;
-      end while ((data[14:8] != 90 || data[31]) && cycles < 40000);
-      $display("trim: 40 taps took %0d chan cycles", cycles);
-      if (cycles > 4 * 40 + 16)
-        fail("trim_rate", $sformatf("40 taps took %0d cycles, documented 160", cycles));
+        reg_read(12'h011, data);
+        cycles += 4;
+      end while ((data[14:8] != 7'(centre + 10) || data[31]) && cycles < 40000);
+      $display("trim: offset of 10 taps set after %0d chan cycles", cycles);
+      if (cycles > 5 * 10 + 40)
+        fail("trim_rate", $sformatf("10 taps took %0d cycles, documented at most 90", cycles));
       else pass("trim_rate");
+      reg_write(12'h011, 32'd0);
+      repeat (200) @(negedge chan_clk);
+      reg_read(12'h011, data);
+      expect_equal("trim", data[14:8], centre, "TRIM 2.1 taps back on the centre");
+      expect_equal("trim", data[31], 0, "TRIM 2.1 moving after stepping");
     end
-    reg_write(12'h00C, 32'd50);
-    repeat (20) @(negedge chan_clk);
-    reg_write(12'h00C, 32'd70);
-    repeat (4000) @(negedge chan_clk);
-    reg_read(12'h00C, data);
-    expect_equal("trim", data[14:8], 70, "TRIM 1.4 taps after a new target in mid-step");
-    expect_equal("trim", data[31], 0, "TRIM 1.4 moving after stepping");
-    reg_write(12'h00C, 32'd50);
-    repeat (4000) @(negedge chan_clk);
-    reg_read(12'h00C, data);
-    expect_equal("trim", data[14:8], 50, "TRIM 1.4 taps back at 50");
   endtask
 
   // A capture domain, chan and ctrl each reset alone in traffic

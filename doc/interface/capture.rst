@@ -31,10 +31,11 @@ the design, and the constraints set a differential receiver with 100 ohm termina
 it. Converter k uses ``adc_clk[k]``, ``adc_data[4k+3:4k]``, ``adc_frame[k]`` and
 ``adc_pps[k]``.
 
-Every input passes a DELAYF of 128 taps before its gearbox. At configuration every tap
-count is 50, which delays data, frame and 1PPS by a quarter of the pair clock period at the nominal
-25 ps tap, so the edge clock samples each bit in its middle. The host can trim each input
-through the registers below.
+Every input passes a DELAYF of 128 taps before its gearbox. After configuration and after
+every capture domain reset, the unit sweeps the frame pair's DELAYF, finds the eye of the
+frame pattern and sets the frame and data pairs to its centre, each plus the host's offset.
+The 1PPS input is set to 50 taps plus its offset, a quarter of the pair clock period at the
+nominal 25 ps tap. The search is described in the capture section of the specification.
 
 Channelizer input
 -----------------
@@ -71,9 +72,10 @@ by each converter's registers and the read word once more there before the respo
 ==============  ========  ===  ====================================================
 Offset          Name      R/W  Contents
 ==============  ========  ===  ====================================================
-0x000 + 8k + i  TRIM      RW   [6:0] DELAYF target taps of input i (data pair
-                               0 to 3, frame 4, 1PPS 5), 50 at configuration;
-                               read: [14:8] taps now set, [31] still moving.
+0x000 + 8k + i  TRIM      RW   [6:0] offset of input i in DELAYF taps, two's
+                               complement (data pair 0 to 3, frame 4, 1PPS 5),
+                               0 at configuration; read: [14:8] taps set,
+                               [31] search or steps in progress.
                                i = 6, 7: error
 0x020 + k       ALIGN     RW   [7:0] sample offset, [8] decision boundary, both 0
                                at configuration
@@ -87,6 +89,10 @@ Offset          Name      R/W  Contents
                                day known, [3] time of day changed within a quarter
                                second
 0x061           SECOND    R    second number of the current chan frame
+0x070 + k       TRAIN     R,   read: [6:0] centre taps, [14:8] eye width in taps,
+                          W    [16] eye found, [17] eye between two edges, [18]
+                               search or steps in progress; write: [0] = 1
+                               searches the eye again
 ==============  ========  ===  ====================================================
 
 The status word of each channel holds the fields below.
@@ -117,11 +123,18 @@ one, by one sample or more, the channel is dropped before the old epoch is deliv
 realigns at the edge after it. A write that leaves the epoch in place does not disturb a
 running channel.
 
-A written trim is stepped one tap every four chan cycles until its taps reach the target,
-and the first step follows the write strobe by six cycles. A change of 40 taps therefore
-ends 162 cycles after the write, and one over the whole range of 127 taps ends after
-about 5.1 us. Only one input is stepped at a time. Inputs written while another one is
-being stepped wait until it is done and are then taken lowest number first.
+A written offset reaches the capture domain through its configuration FIFO and is applied
+when no search is running. Every input off its new tap count moves one tap every five
+capture cycles, all inputs of the converter together, so a change of n taps is set within
+5n + 20 chan cycles of the acknowledge. A step can corrupt a bit near it, which drops the
+frame lock and realigns the channel at the next 1PPS. The taps set and bit 31 are copied
+into chan when the capture domain is idle, so a read during a search or a step shows the
+previous taps with bit 31 set. Bit 31 also reads 1 while the capture domain is down.
+
+A TRAIN write with bit 0 set holds that converter's lane in reset, sweeps its frame pair
+again and sets every input as after a clock loss. The channel is lost meanwhile and joins
+at the first 1PPS after the search ends. When no eye is found, bit 16 reads 0 and every
+pair is set to 50 taps plus its offset.
 
 The arrival cycle is the number of chan cycles by which the channel's epoch word followed
 the first epoch word of its group, or, for a join, the number of cycles by which it led the
@@ -134,23 +147,18 @@ Requests that meet
 A register write and an internal update of the same field in one cycle resolve as follows.
 A W1C write and a new sticky event in the same cycle leave the bit set. A COUNTERS write
 and a counted event in the same cycle clear the counter, and the event is not counted. A
-TRIM write while that input is being stepped lets the step finish and then steps towards
-the new target.
+TRIM write during a search or a step is applied once it is over. A TRAIN request during a
+search starts the search again.
 
 Resets
 ------
 
-TRIM targets and ALIGN keep the values the host wrote through a chan reset and through a
+TRIM offsets and ALIGN keep the values the host wrote through a chan reset and through a
 capture domain reset, and they read back unchanged in the first cycle after either. They
 have no reset and take the values above when the device is configured. A request while
 chan is in reset is not acknowledged and changes nothing. STATUS, ARRIVAL, COUNTERS,
-RELEASE and SECOND describe state and are cleared by a chan reset.
+RELEASE, SECOND and TRAIN describe state and are cleared by a chan reset.
 
-A chan reset reloads every DELAYF with 50 taps. From the cycle after the release the
-stepper visits the inputs once, lowest first, and steps each one back to its target as
-after a write. A visit takes 3 cycles and each tap 4 more, so the last MOVE rise follows
-the release by 3v + 4m cycles, where v is the number of inputs (6k + i) below the last one
-that moves and m the number of taps stepped in all. With every target at 50 the stepper is
-idle again 72 cycles after the release. Until an input is back on its target, its TRIM
-read shows the taps now set and bit 31. A TRIM write in that time is stepped in its turn,
-lowest pending input first. A capture domain reset does not touch the taps.
+A chan reset does not touch the taps. Until chan has copied the search result again, a few
+cycles after its reset, TRIM and TRAIN read bit 31 and bit 18 set. A capture domain reset
+searches that converter's eye again and then applies the kept offsets.

@@ -18,16 +18,98 @@ delivers four bits per capture cycle, Q0 the earliest.
 
 The plan centred the clock in the data eye with a DLLDELD driven by a DDRDLLA per side.
 nextpnr-ecp5 refuses the DLLDELD cell (run record ``capture-io``), so the clock goes to the
-edge clock undelayed and the inputs are delayed instead. Every DELAYF starts at 50 taps,
-a quarter of the 5 ns pair clock period at the nominal 25 ps tap, which puts the sampling
-instants 1.25 ns into each bit. The tap size varies with process, voltage and temperature,
-and no DLL compensates it, so the host trims each input (see the interface section). The
-one-converter placement run shows ECLKSYNCB on the bank 7 edge clock, CLKDIVF, and IDDRX2F
-with DELAYF in the I/O logic of every ball of converter 0.
+edge clock undelayed and the inputs are delayed instead. No DLL tracks the tap size over
+process, voltage and temperature, so each converter finds the centre of its data eye by
+itself, as described under the eye search below. The one-converter placement run shows
+ECLKSYNCB on the bank 7 edge clock, CLKDIVF, and IDDRX2F with DELAYF in the I/O logic of
+every ball of converter 0.
 
-The data and frame transitions are edge aligned with the pair clock at the balls. With
-the delay, the bits of sample n of a converter whose clock edge is at t(n) are sampled at
-t(n) + 1.25 ns and t(n) + 3.75 ns. The 1PPS ball is sampled at the same instants.
+The data and frame transitions are edge aligned with the pair clock at the balls, up to
+the board skew. The 1PPS DELAYF is set to 50 taps plus its offset, a quarter of the 5 ns
+pair clock period at the nominal 25 ps tap, so with offset 0 the 1PPS ball of a converter
+whose clock edge is at t(n) is sampled at t(n) + 1.25 ns and t(n) + 3.75 ns. The eye
+search keeps the data on the same instants when the board skew allows (see below).
+
+Eye search
+~~~~~~~~~~
+
+After configuration, after every capture domain reset (which the system raises at every
+loss of the pair clock) and on a host request, the capture domain holds its lane in reset
+and searches the eye of its frame pair. It loads the frame and data DELAYFs with tap 0 and
+steps the frame DELAYF through all 128 taps. At every tap it waits four capture cycles and
+then reads a window of frame words (64 in the image). A tap passes when every word of the
+window equals the first and that word is a rotation of the pattern 1, 1, 0, 0. The search
+keeps only the facts of the tap before, so it needs no memory of the sweep.
+
+Passing taps with one rotation form a run. A run ends at a failing tap, at a change of
+rotation (the sampling instant crossed a bit boundary, as with ideal edges) or at the end
+of the range. A transition is a run of failing taps or a change of rotation between two
+passing taps. The centre is chosen from the candidates below, in this order.
+
+1. The midpoint of a run of at least 16 taps with an edge inside the range on both sides.
+2. The points half a nominal bit (50 taps) either side of the middle of a transition that
+   has a passing tap on each side.
+
+Within the first class that has a candidate, the one nearest 50 taps is taken, so the data
+keep the latency of the 1PPS path where the board skew allows. Every data and frame pair is
+then set to the centre plus its offset, the 1PPS to 50 taps plus its offset, all inputs
+stepping together one tap every five capture cycles, and the lane leaves reset. If no
+candidate exists, the pairs are set to 50 taps plus their offsets and the TRAIN register
+reports no eye. The result and the taps are copied into chan for the registers.
+
+The search takes 9 + W capture cycles a tap for a window of W words, plus five cycles a
+tap of the largest final move, at most 127, plus about ten cycles of choice. With W = 64
+that is at most 128 x 73 + 635 + 10 = 9,989 cycles (100 us), so a converter whose clock
+returns is set long before the next 1PPS, unless it returns within that time before an
+edge. The unit testbench measured
+2,118 capture cycles with W = 4 for converter 0 of the ``training`` case (centre 38, run
+record ``capture-training``).
+
+An eye reached only through one transition is placed by the nominal bit of 100 taps, so its
+centre is off by the tap size error times 50 taps. An eye with both edges in the range is
+placed by measurement alone. A range of 128 taps holds a whole bit and a transition
+whenever the transition is at most 26 taps (0.65 ns at the nominal tap) wide, so every
+converter within the budget below has at least one candidate.
+
+Input timing budget
+~~~~~~~~~~~~~~~~~~~
+
+The budget below holds at 400 Mb/s (unit interval 2,500 ps). Figures marked A are
+assumptions that the board design and the device data sheet must confirm. The transition
+width at the balls covers the converter's output skew and jitter and the board's
+intersymbol interference, and the pair-to-pair skew is the part of the board skew that the
+search of the frame pair does not see and that no offset corrects.
+
+=========================================================  ==========  ====
+Item                                                       ps          Note
+=========================================================  ==========  ====
+Unit interval                                              2,500
+Transition width at the balls                              -600        A
+Data pair to frame pair skew, uncorrected, both sides      -100        A
+IDDRX2F setup plus hold with the DELAYF in the path        -300        A
+Sampling window left                                       1,500
+Half window, margin of a perfectly placed centre           750
+Tap quantization, half a tap                               -13         A
+Edge seen late by the window of 64 words                   -25         A
+Centre error from one transition, 20% tap error x 50 taps  -250        A
+Margin after a search, eye between two edges               712
+Margin after a search, eye from one transition             462
+=========================================================  ==========  ====
+
+After a search the sampling instant drifts against the eye with the delay of its taps and
+with the clock path. The DELAYF delay is assumed to vary by 15% (A) over the device's
+temperature and voltage range and the difference between the edge clock path and the data
+input path by 100 ps (A). The worst drift, at 127 taps, is 127 x 25 x 0.15 + 100 = 576 ps,
+and at the preferred 50 taps 288 ps. One search therefore leaves margin for the full range
+when the eye lies between two edges (712 ps), and when it comes from one transition up to a
+centre of 96 taps, (462 - 100) / (25 x 0.15). Above that, a swing over most of the range
+since the last search can eat the margin.
+
+The search runs again at every loss of the pair clock, which also covers a converter power
+cycle. For long runs without a clock loss the host can request a search through the TRAIN
+register, for example when the board temperature has moved by more than half its range
+since the last one. A request costs that channel the data up to the next 1PPS, and it does
+not disturb the other channels.
 
 Bit and sample alignment
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -186,31 +268,29 @@ a transfer from logic in reset.
 =================  ========================================================================
 Reset              Outcome
 =================  ========================================================================
-capk of converter  Its lane restarts the frame search, its divider stops while the
-k (the system's    request lasts, its FIFOs are held empty. The lane keeps its offset and
-reset request)     boundary, and the trims and taps are not touched. The chan side sees the
-                   head register empty and marks the channel lost. The other channels run
-                   on. The channel joins at the first 1PPS after its frame is in lock, on
-                   the sample that its kept settings select.
+capk of converter  Its divider stops while the request lasts and its FIFOs are held
+k (the system's    empty. The eye search runs again and applies the kept offsets, and the
+reset request)     lane then restarts the frame search. The lane keeps its offset and
+                   boundary. The chan side sees the head register empty and marks the
+                   channel lost. The other channels run on. The channel joins at the first
+                   1PPS after its frame is in lock, on the sample that its kept settings
+                   select.
 chan               The channel states, count, status and counters are cleared. The trim
-                   targets, offsets and boundaries keep their values and read back in the
-                   first cycle after the reset. The taps reload 50 through LOADN, and the
-                   stepper then visits every input and walks its taps back to the target
-                   (see the interface section for the time). The lanes see their FIFOs
-                   full and drop to seek, and the configuration is sent to them again. All
-                   channels form a new group at the next 1PPS, on the samples that the
-                   kept settings select, with the second reloaded.
+                   offsets, sample offsets and boundaries keep their values and read back
+                   in the first cycle after the reset. The taps are not touched. The lanes
+                   see their FIFOs full and drop to seek, and the configuration is sent to
+                   them again, which changes no tap. All channels form a new group at the
+                   next 1PPS, on the samples that the kept settings select, with the
+                   second reloaded.
 ctrl               The time of day FIFO is held empty and chan keeps the last second it
                    received. After the reset the ctrl side sends the time again, not
                    fresh. Running channels are not affected.
 =================  ========================================================================
 
-A chan reset moves the taps of running converters to 50 and back while the lanes run. A
-step can corrupt a bit near it, which drops the frame lock, and the lane realigns before
-the next 1PPS. The walk takes 3 cycles per input and 4 per tap of difference, at most
-72 + 4 x 24 x 77 = 7,464 cycles (75 us) over all 24 inputs, so it ends long before the
-next 1PPS. An edge taken while the 1PPS taps still move could select a sample one off,
-which the check at the edge after it finds.
+A search or an offset change of one converter moves only its own taps, while its lane is
+in reset or, for an offset, while it runs. A step can corrupt a bit near it, which drops
+the frame lock, and the lane realigns before the next 1PPS. An edge taken while the 1PPS
+taps still move could select a sample one off, which the check at the edge after it finds.
 
 Clock crossings
 ~~~~~~~~~~~~~~~
@@ -221,49 +301,60 @@ The crossings of the unit are listed below with their synchronizers.
 Crossing                 From, to          Synchronizer
 =======================  ================  ============================================
 Capture words            capk to chan      cdc_fifo, 16 words of 24 bits, per converter
-Realignment, offset,     chan to capk      cdc_fifo, 4 words of 10 bits, per converter
-boundary
+Realignment, offset,     chan to capk      cdc_fifo, 4 words of 53 bits, per converter
+boundary, trim offsets,
+search request
 Time of day              ctrl to chan      cdc_fifo, 4 words of 34 bits
 Capture domain up        capk to chan      sync_bit, per converter
 FIFO clear               chan to both      reset of the capture FIFO, through its
                                            reset_sync cells
 Reset request            system to capk    reset_sync in capk, and CLKDIVF RST
 1PPS ball                pin to capk       IDDRX2F register and two fabric registers
-DELAYF control           chan to I/O cell  none, see below
+Search in progress       capk to chan      sync_bit, per converter
+Search result and taps   capk to chan      copied when the synchronized busy flag has
+                                           read low for three chan cycles, see below
+DELAYF control           capk to I/O cell  capture domain flops
 Frame lock (cap_locked)  capk to system    sync_bit in the system unit
 =======================  ================  ============================================
 
-The DELAYF LOADN, MOVE and DIRECTION inputs are driven from chan flops. They only change
-the delay of an input, and a step can corrupt a bit near it, which drops the frame lock
-and realigns the channel at the next 1PPS. Trims are therefore set before alignment or
-accepted as a loss. nextpnr times these nets against the capture clock (1.8 ns in the
-placement run), which is not a constraint the design relies on. The routed delays of the
-FIFO crossings were reported (at most 3.4 ns capk to chan) but are not bounded by a
-constraint.
+The search result and the tap counts change only in the capture cycle in which the busy
+flag falls, and every later change raises the flag first. Chan copies them only after the
+synchronized flag has read low in three consecutive cycles, so each bit has been steady for
+at least two chan cycles when it is taken. The flag is high for at least three capture
+cycles, which the two-flop synchronizer of a clock of the same frequency always sees. The
+DELAYF LOADN, MOVE and DIRECTION inputs are driven from flops of their own capture domain.
+nextpnr times these nets against the capture clock. The routed delays of the FIFO crossings
+were reported (at most 3.4 ns capk to chan) but are not bounded by a constraint.
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
 The logic behind the I/O cells was placed and routed out of context with each capture
-clock and chan constrained to 133 MHz and ctrl to 67 MHz (``make ooc-capture``, seeds 1 to
-4, run record ``capture-ooc``, run 11). The capture clocks reach 151.0 to 174.6 MHz and
-chan 133.1 to 143.0 MHz, so every clock meets its target on all four seeds, chan on seed 2
-by only 0.1 MHz. The chan paths that remain nearest the limit run from the head register
-and the release strobe through the loss decision into the loss counters and channel
-states, with seven or eight LUTs and about 5.7 ns of routing, and from the status and
-trim registers through the register read multiplexer into the read data, with ten LUTs
-and 5.4 ns of routing. The unit needs about 3,090
-LUT4s, 332 carry cells, 45 distributed RAM blocks of 16 x 4 and 2,540 flip-flops, against
-the budget of 2,400 LUTs for all four captures. The trim stepper, the 27-bit second counts
-of four lanes and chan, the status and counter registers and the two-word queues take most
-of the excess. No block RAM and no multiplier is used.
+clock and chan constrained to 133 MHz and ctrl to 67 MHz (``make ooc-capture``, run record
+``capture-ooc``, run 14, seeds 1 and 2). The capture clocks reach 140.0 to 148.3 MHz and
+chan 143.6 and 149.1 MHz, so every clock meets its target on both seeds. The worst chan
+paths run from the release strobe or a registered pop into a head register, and the worst
+capture paths through the eye search's state, seven LUTs each.
+
+The register bus request is registered by each converter's registers before any decode,
+and each converter's read word is registered there as well, so no chan path carries the
+request across the die into a read multiplexer. This costs two cycles of acknowledge. The
+status flags and counters take the release logic's events from registers of their own.
+
+The unit needs about 4,400 LUT4s, 900 carry cells, 89 distributed RAM blocks of 16 x 4
+and 4,270 flip-flops, against the budget of 2,400 LUTs for all four captures. The four eye
+searches take about 1,170 of the LUTs. The 27-bit second counts of four lanes and chan, the
+status and counter registers and the two-word queues take most of the rest of the excess.
+No block RAM and no multiplier is used.
 
 Verification
 ~~~~~~~~~~~~
 
 ``make test-capture`` lints the unit, runs the model tests, checks the primitive models in
-Verilator and Icarus, runs the unit testbench cases below with a second of 2,560 samples
-and compares every alignment in their logs with the model (``python3 -m olr.capture``).
+Verilator and Icarus, runs the unit testbench cases below with a second of 7,680 samples
+and an eye search window of 4 words, and compares every alignment and every eye search in
+their logs with the model (``python3 -m olr.capture``). The second holds a search (about
+21 us) and a frame lock, so a converter that starts early in a second joins at its end.
 The testbench drives the converters at the bit level, derives the expected epoch of each
 channel from the 1PPS edge time and the converter grid by the rule above, and checks
 every valid sample of every channel against the converter's sample sequence, the second
@@ -281,7 +372,7 @@ pps_width      as dr1_phases with the 1PPS high for 10 ns and a glitch of 4.9 ns
 dr1_parity     converter 0 dropped and restarted with each frame parity twice while the
                others run; it rejoins on the model's sample, the others are never lost
 dr2_edges      every capture clock within 100 ps of a chan edge with 40 ps of wander,
-               30 seconds (38,400 cycles) in CI and 782 seconds (10^6 cycles) with
+               10 seconds (38,400 cycles) in CI and 261 seconds (10^6 cycles) with
                ``make capture-long``; no loss, levels logged
 dr2_offset     3,000 ppm on converter 2 for half a second; the loss is reported in status
                and counter, and the channel rejoins at the next 1PPS
@@ -295,23 +386,31 @@ align_change   offsets raised by four and by one sample and both boundaries writ
                running; every channel whose epoch moves, also by one sample, is dropped
                with check 3 before its old epoch and realigns at the edge after, the
                channel whose epoch stays is neither dropped nor flagged
-registers      unknown address, read-only write and missing trim refused, a trim of 33
-               taps whose last MOVE rise comes exactly 133 cycles after the write, offsets of 3 and 2 samples with boundary 1, an offset of 12
-               refused as a join every second until it is set back to 1
+registers      unknown address, read-only write and missing trim refused, a trim offset
+               of -33 taps set within 5 x 33 + 20 chan cycles, offsets of 3 and 2
+               samples with boundary 1, an offset of 12 refused as a join every second
+               until it is set back to 1
 resets         a capture domain reset, a ctrl reset and a chan reset alone in traffic,
                with an access in the first cycle after the chan reset
-config_resets  offsets 3, 2, 1 and 0 with boundaries 1, 0, 1, 0 and four trims (1PPS
-               80 and 38 taps, a data pair at 62, a frame pair at 40), then a chan reset
-               and a capture domain reset of converter 0, each alone mid-second; ALIGN 0
-               read in the first chan cycle after each, every setting read back, the 64
-               MOVE rises of the walk back compared with the model (last at cycle 325),
-               the DELAYF taps on their targets, and every channel released on the sample
-               that its kept settings give
+config_resets  offsets 3, 2, 1 and 0 with boundaries 1, 0, 1, 0 and four trim offsets
+               (1PPS +30 and -12 taps, a data pair +12, a frame pair -10), then a chan
+               reset and a capture domain reset of converter 0, each alone mid-second;
+               ALIGN 0 read in the first chan cycle after each, every setting read back,
+               no MOVE rise after the chan reset, the DELAYF taps on the centre or start
+               value plus the offset, and every channel released on the sample that its
+               kept settings give
+training       data eyes 0.6 ns narrower than the bit on converters 0 to 2 with board
+               skews of 0.3, 0.7 and 1.1 ns, ideal edges on converter 3, two data pair
+               offsets; every centre compared with the model (38, 22, 6 and 50 taps),
+               every pair on centre plus offset, all channels running on the model's
+               samples; a host request searches converter 1 again without disturbing the
+               others; converter 2 loses its clock, its skew drifts to 1.5 ns, and it
+               returns on the new centre (90 taps) with no host action
 =============  ===============================================================================================================================
 
 Each check was seen to fail on a bad input: the testbench with the expected epoch moved by
-one sample, the log comparison with a corrupted alignment and with a tap walk ending 1,000
-cycles late, and the primitive testbench with a wrong expected period (``make
+one sample, the log comparison with a corrupted alignment and with an eye centre moved by
+200 taps, and the primitive testbench with a wrong expected period (``make
 capture-selfcheck``). The pps_width case fails with 40 errors on the lane
 with the earlier edge rule, config_resets with 8,208 errors on the unit whose settings
 took their reset values in a chan reset, align_change with 13 errors on the lane that delivered the old
@@ -322,15 +421,19 @@ by hand and are not part of the target.
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-The DELAYF start value and tap size are nominal. Without a DLL the centring drifts with
-temperature and must be trimmed per board, which the design cannot do by itself. The
-simulation models of DELAYF and the edge clock path have no insertion delays, so the real
-centring is not simulated. The LUT count exceeds its budget. A channel whose epoch words
+The budget's figures marked A are assumptions, and no board or device was measured. An eye
+reached through one transition relies on the nominal tap, and a search only sees errors
+frequent enough for its window. When the skew moves a converter's eye across a bit
+boundary between two searches, the search can pick the next eye, which moves the data by
+one bit against the 1PPS path and can move the epoch by one sample; the host offset must
+then be set again. A search costs the channel up to a second of data. The simulation
+models of DELAYF and the edge clock path have no insertion delays, so the absolute
+centre is not simulated. The LUT count exceeds its budget. A channel whose epoch words
 always arrive outside the join window, for example with an offset far from the others,
 never joins and only counts refused joins. A single frame bit error costs the channel a
 second. The run of 10^6 chan cycles (``make capture-long``) passed with levels of 5 and 6
 words and no loss on the design before the settings kept their values through resets,
-and it was not repeated after that change. chan meets 133 MHz out of context by only 0.1 MHz on its worst seed,
-which the full device may take back. A setting written in the same chan cycle in which a
+and it was not repeated after that change or after the eye search. Out of context only
+seeds 1 and 2 were placed, and the cross-die routes of the device are not seen there. A setting written in the same chan cycle in which a
 reset is asserted can leave a mix of old and new bits, because the write gate is the
 asynchronously asserted reset level. Such a write is never acknowledged.

@@ -160,3 +160,79 @@ The margin of chan on seed 2 is 0.1 MHz, which the full device will likely take 
 read multiplexer would be the next path to register. Seeds other than 1 to 4 were not
 run, crossing paths remain unconstrained, and hold was not examined. The power-up values
 were read from the synthesis log only, and no bitstream of this design was loaded.
+
+## Runs 12 to 14: register copies by converter and the eye search
+
+The placed and routed device (record top-pnr, run 13) missed chan at 94.70 MHz on seed 5
+and 78.38 MHz on seed 4. The worst chan path of both seeds starts at the register bus
+request in the chan register decoder (`capture_req[35]` and `[36]`, address bits 3 and 4,
+the converter of a TRIM access), crosses from (55,15) to (116,14) in 3.4 ns and then
+passes twelve LUTs. Its end point is the read data register of the capture unit (the
+source attribute of that flip-flop in the routed netlist is the response block of
+`capture_core.sv`), and the twelve LUTs are the 24-way select of trim target and tap count,
+their comparison for bit 31 and the read multiplexer. The LUT names carry
+`release_logic.second_known_next` only because synthesis named the merged cone after one
+of its nets. No path of the release logic itself appears in either report.
+
+Run 12 registers a copy of the request by each converter's own registers. A copy is
+loaded only when its converter is addressed, which also keeps synthesis from merging the
+four copies. The read word is registered there too, and a third stage merges the four
+words with the shared registers into the response, so an access is acknowledged in the
+third cycle instead of the first. The status flags and counters take the loss, refusal
+and pop events a cycle late from registers of their own, so the loss decision no longer
+runs into the 16-bit counters. The worst chan path out of context is now the local read
+multiplexer of one converter (request copy to read word, eight LUTs).
+
+Run 13 adds the eye search. It runs in each capture domain and drives its converter's
+DELAYF controls from there, and the chan trim stepper is gone, which lifts chan. Its
+candidate ranking (distance to the preferred tap, comparison with the best so far) sat in
+one cycle, eleven LUTs from the candidate register, and every capture clock missed, at
+116.5 to 131.9 MHz. Run 14 ranks each candidate in three cycles (load, distance, compare),
+which still ends before the next tap is checked, and decodes the register class with the
+request copy.
+
+| Run | Change | Seed | cap_clk[0..3] MHz | chan MHz | ctrl MHz | Result |
+|---|---|---|---|---|---|---|
+| 11 | run 11 design again, this session | 1 | 169.9, 172.3, 173.7, 173.8 | 136.3 | 131.8 | met |
+| 11 | | 2 | 179.3, 169.0, 160.9, 166.1 | 139.1 | 154.5 | met |
+| 12 | request copies, registered events | 1 | 169.2, 168.5, 176.3, 175.0 | 136.3 | 150.7 | met |
+| 12 | | 2 | 166.9, 161.4, 177.5, 167.8 | 139.8 | 145.6 | met |
+| 13 | eye search, ranking in one cycle | 1 | 117.5, 125.2, 127.2, 116.5 | 139.3 | 156.8 | cap missed |
+| 13 | | 2 | 131.9, 122.3, 121.2, 120.3 | 150.2 | 165.4 | cap missed |
+| 14 | ranking in three cycles, class decoded with the copy | 1 | 147.9, 148.0, 144.0, 146.8 | 149.1 | 153.4 | met |
+| 14 | | 2 | 140.0, 144.7, 143.8, 148.3 | 143.6 | 155.0 | met |
+
+Runs were `make ooc-capture CAPTURE_OOC_SEEDS="1 2"` (two placements side by side, within
+the three cores a build may take), nextpnr-ecp5 0.11.1, the same clocks as before. Lines
+from run 14:
+
+    seed 1: Info: Max frequency for clock   'chan_clk': 149.10 MHz (PASS at 133.01 MHz)
+    seed 1: Info: 1.92 ns logic, 4.79 ns routing
+    seed 2: Info: Max frequency for clock 'cap_clk[0]': 139.98 MHz (PASS at 133.01 MHz)
+    seed 2: Info: 1.92 ns logic, 5.23 ns routing
+
+In run 14 the worst chan path of seed 2 runs from the release strobe through the pop of
+a held channel into its head register, and that of seed 1 from the registered pop event
+to the head register, seven LUTs each. The worst capture path runs from the
+configuration FIFO's read pointer or the search state into the search state, seven LUTs.
+
+Utilisation (yosys stat):
+
+| Run | LUT4 | CCU2C | TRELLIS_DPR16X4 | TRELLIS_FF |
+|---|---|---|---|---|
+| 11 | 3,193 | 332 | 45 | 2,614 |
+| 12 | 3,235 | 332 | 45 | 2,926 |
+| 14 | 4,401 | 901 | 89 | 4,271 |
+
+The request copies and registered events cost 42 LUTs and 312 flip-flops. The four eye
+searches cost about 1,170 LUTs, 570 carry cells and 1,350 flip-flops, and the configuration
+FIFOs, now 53 bits wide for the trim offsets, 44 more distributed RAM blocks. These are
+the differences to run 12 and include the removal of the chan trim stepper.
+
+### What failed or went unchecked
+
+Out of context the capture logic is not pulled to the edges, so these runs cannot show the
+cross-die routes of the device. The release strobe still reaches every converter's head
+register through a few LUTs, and a channel's epoch flag reaches the shared group logic the
+same way. Only seeds 1 and 2 were placed. The unit is now further over its budget of
+2,400 LUTs. Crossing paths remain unconstrained, and hold was not examined.

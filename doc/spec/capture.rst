@@ -331,18 +331,25 @@ Resources and timing
 
 The logic behind the I/O cells was placed and routed out of context with each capture
 clock and chan constrained to 133 MHz and ctrl to 67 MHz (``make ooc-capture``, run record
-``capture-ooc``, run 14, seeds 1 and 2). The capture clocks reach 140.0 to 148.3 MHz and
-chan 143.6 and 149.1 MHz, so every clock meets its target on both seeds. The worst chan
-paths run from the release strobe or a registered pop into a head register, and the worst
-capture paths through the eye search's state, seven LUTs each.
+``capture-ooc``, run 16, seeds 1 and 2). The capture clocks reach 152.5 to 164.9 MHz and
+chan 147.5 and 152.6 MHz, so every clock meets its target on both seeds. The worst chan
+paths run from a head register through the channel's arrival into the next value of the
+release strobe, six LUTs, and the worst capture paths through the eye search's state,
+seven LUTs or fewer.
 
 The register bus request is registered by each converter's registers before any decode,
 and each converter's read word is registered there as well, so no chan path carries the
 request across the die into a read multiplexer. This costs two cycles of acknowledge. The
 status flags and counters take the release logic's events from registers of their own.
+The shared release logic sits between the converters. Each channel reads its own copies
+of the shared flags (common epoch, released, arrival window open, join window open, its
+release pop and a dissolved group), registered from their next values, so they equal the
+shared flags in every cycle and each copy can be placed by its converter. A path from the
+shared logic to a channel's queue then ends at a copy, and only a channel's arrival still
+reaches the shared window and release registers in the same cycle.
 
 The unit needs about 4,400 LUT4s, 900 carry cells, 89 distributed RAM blocks of 16 x 4
-and 4,270 flip-flops, against the budget of 2,400 LUTs for all four captures. The four eye
+and 4,450 flip-flops, against the budget of 2,400 LUTs for all four captures. The four eye
 searches take about 1,170 of the LUTs. The 27-bit second counts of four lanes and chan, the
 status and counter registers and the two-word queues take most of the rest of the excess.
 No block RAM and no multiplier is used.

@@ -50,7 +50,7 @@ module capture_release
   // --------------------------------------------------------------------------
   logic                  releasing;
   logic [PHASE_BITS-1:0] phase, phase_now;
-  logic                  phase_zero, at_zero, join_open, second_start;
+  logic                  phase_zero, at_zero, second_start;
   logic [7:0]            remaining;
 
   assign phase_now    = releasing ? '0 : phase;
@@ -59,17 +59,20 @@ module capture_release
   assign remaining    = 8'(CYCLES_PER_SECOND) - 8'(phase_now);
 
   // Flags for the next cycle's phase, so no wide compare follows the release mux
+  logic phase_zero_next, join_open_next;
+
+  assign phase_zero_next = !releasing && phase == PHASE_BITS'(CYCLES_PER_SECOND - 1);
+  assign join_open_next  = !releasing &&
+                           phase >= PHASE_BITS'(CYCLES_PER_SECOND - JOIN_EARLIEST - 1) &&
+                           phase <= PHASE_BITS'(CYCLES_PER_SECOND - JOIN_LATEST - 1);
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       phase      <= '0;
       phase_zero <= 1'b1;
-      join_open  <= 1'b0;
     end else begin
       phase      <= (phase_now == PHASE_BITS'(CYCLES_PER_SECOND - 1)) ? '0 : phase_now + 1'b1;
-      phase_zero <= !releasing && phase == PHASE_BITS'(CYCLES_PER_SECOND - 1);
-      join_open  <= !releasing &&
-                    phase >= PHASE_BITS'(CYCLES_PER_SECOND - JOIN_EARLIEST - 1) &&
-                    phase <= PHASE_BITS'(CYCLES_PER_SECOND - JOIN_LATEST - 1);
+      phase_zero <= phase_zero_next;
     end
 
   // --------------------------------------------------------------------------
@@ -88,15 +91,36 @@ module capture_release
   logic [2:0] window_count;
   logic [2:0] release_timer;
 
+  // Copies of the shared flags by channel. The shared logic sits between the
+  // four converters, so each channel reads copies registered from the shared
+  // next values, which its own converter's logic can have beside it. They
+  // equal the shared flags in every cycle.
+  logic       releasing_next, released_next, window_open_next;
+  logic [2:0] window_count_next;
+  logic [3:0] zero_copy, released_copy, arrive_copy, join_copy, pop_copy, dissolve_copy;
+
   for (genvar k = 0; k < 4; k++) begin : g_channel
     assign epoch_head[k] = avail[k] && head[k].data.valid && head[k].data.epoch;
 
+    // at_zero, released, the arrival and join windows, the release pop of a
+    // group member and a dissolved group
+    capture_copy #(.WIDTH (6), .RESET_VALUE (6'b101001)) flag_copy (
+      .clk, .rst_n,
+      .d ({releasing_next || phase_zero_next,
+           released_next,
+           !released_next && (!window_open_next || window_count_next < 3'(GROUP_WINDOW)),
+           released_next && join_open_next,
+           releasing_next && group[k],
+           !released_next && !window_open_next && !releasing_next}),
+      .q ({zero_copy[k], released_copy[k], arrive_copy[k], join_copy[k], pop_copy[k],
+           dissolve_copy[k]})
+    );
+
     // first or later arrival of a group before release
-    assign arrive[k] = state[k] == WAIT && epoch_head[k] && !released &&
-                       (!window_open || window_count < 3'(GROUP_WINDOW));
+    assign arrive[k] = state[k] == WAIT && epoch_head[k] && arrive_copy[k];
 
     // joining a released group on the common count
-    assign join_now[k] = state[k] == WAIT && epoch_head[k] && released && join_open;
+    assign join_now[k] = state[k] == WAIT && epoch_head[k] && join_copy[k];
 
     assign discard[k] = state[k] == WAIT && epoch_head[k] && !arrive[k] && !join_now[k];
 
@@ -119,7 +143,7 @@ module capture_release
       loss[k] = 1'b0;
       if (state[k] == RUN) begin
         if (!avail[k] || !head[k].data.valid) loss[k] = 1'b1;
-        if (head[k].data.epoch != at_zero) loss[k] = 1'b1;
+        if (head[k].data.epoch != zero_copy[k]) loss[k] = 1'b1;
         if (level_fault[k]) loss[k] = 1'b1;
       end
     end
@@ -128,7 +152,7 @@ module capture_release
       case (state[k])
         FLUSH:   read_en[k] = avail[k] && clearing[k] == '0;
         WAIT:    read_en[k] = avail[k] && (!epoch_head[k] || discard[k]);
-        HELD:    read_en[k] = (releasing && group[k]) || (joined[k] && released && at_zero);
+        HELD:    read_en[k] = pop_copy[k] || (joined[k] && released_copy[k] && zero_copy[k]);
         RUN:     read_en[k] = avail[k];
         default: read_en[k] = 1'b0;
       endcase
@@ -167,9 +191,9 @@ module capture_release
           HELD: begin
             if (read_en[k])
               state[k] <= RUN;
-            else if (!released && !window_open && !releasing)
+            else if (dissolve_copy[k])
               state[k] <= WAIT;
-            else if (joined[k] && !released)
+            else if (joined[k] && !released_copy[k])
               state[k] <= WAIT;
           end
           RUN: if (loss[k]) state[k] <= FLUSH;
@@ -191,7 +215,7 @@ module capture_release
 
     assign running[k]       = state[k] == RUN;
     assign lost_event[k]    = loss[k];
-    assign refused_event[k] = discard[k] && released;
+    assign refused_event[k] = discard[k] && released_copy[k];
     assign realign[k]       = loss[k];
     assign fifo_clear[k]    = clearing[k][0];
     assign channel_lost[k]  = state[k] != RUN;
@@ -202,10 +226,31 @@ module capture_release
   // --------------------------------------------------------------------------
   // releasing is decoded a cycle ahead, as window_open && release_timer == 0
   // && !released of the next cycle, so the pops it drives start from a flop
+  assign releasing_next = window_open && !releasing && !released && !(|arrive) &&
+                          release_timer <= 3'd1;
+
+  always_comb begin
+    window_open_next  = window_open;
+    window_count_next = window_count;
+    released_next     = released;
+    if (|arrive)
+      window_open_next = 1'b1;
+    if (window_open && window_count != 3'd7)
+      window_count_next = window_count + 1'b1;
+    else if (!window_open)
+      window_count_next = 3'd1;
+    if (releasing) begin
+      released_next    = 1'b1;
+      window_open_next = 1'b0;
+    end else if (released && !(|running) && !(|(joined & {state[3] == HELD, state[2] == HELD,
+                                                          state[1] == HELD, state[0] == HELD}))) begin
+      released_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) releasing <= 1'b0;
-    else        releasing <= window_open && !releasing && !released && !(|arrive) &&
-                             release_timer <= 3'd1;
+    else        releasing <= releasing_next;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -216,25 +261,15 @@ module capture_release
       group         <= '0;
     end else begin
       if (|arrive) begin
-        window_open   <= 1'b1;
         release_timer <= 3'(RELEASE_DELAY - 1);
         group         <= (window_open ? group : 4'b0) | arrive;
       end else if (release_timer != '0) begin
         release_timer <= release_timer - 1'b1;
       end
 
-      if (window_open && window_count != 3'd7)
-        window_count <= window_count + 1'b1;
-      else if (!window_open)
-        window_count <= 3'd1;
-
-      if (releasing) begin
-        released    <= 1'b1;
-        window_open <= 1'b0;
-      end else if (released && !(|running) && !(|(joined & {state[3] == HELD, state[2] == HELD,
-                                                            state[1] == HELD, state[0] == HELD}))) begin
-        released <= 1'b0;
-      end
+      window_open  <= window_open_next;
+      window_count <= window_count_next;
+      released     <= released_next;
     end
 
   // --------------------------------------------------------------------------

@@ -40,14 +40,27 @@ module capture_train
   logic [3:0]       reference;
   logic             stable, offset_pending;
 
-  // Host settings. They have no reset, like the lane's copies, so a capture
-  // domain reset keeps what the host set.
-  logic offset_moved;
+  // Host settings, registered first because they come straight from the
+  // configuration FIFO's memory. They have no reset, like the lane's copies,
+  // so a capture domain reset keeps what the host set.
+  logic            load_seen, retrain_seen, offset_moved;
+  logic [5:0][6:0] offset_seen;
 
-  always_ff @(posedge clk)
-    if (config_load) offset_set <= offset;
+  always_ff @(posedge clk) begin
+    offset_seen <= offset;
+    if (load_seen) offset_set <= offset_seen;
+  end
 
-  assign offset_moved = config_load && offset != offset_set;
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      load_seen    <= 1'b0;
+      retrain_seen <= 1'b0;
+    end else begin
+      load_seen    <= config_load;
+      retrain_seen <= config_load && retrain;
+    end
+
+  assign offset_moved = load_seen && offset_seen != offset_set;
 
   // Frame word check
   function automatic logic frame_pattern(input logic [3:0] word);
@@ -329,7 +342,7 @@ module capture_train
       endcase
 
       // a host request restarts the search from any state
-      if (config_load && retrain) begin
+      if (retrain_seen) begin
         score_step <= '0;
         loadn   <= 1'b0;
         move    <= '0;

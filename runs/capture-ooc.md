@@ -236,3 +236,48 @@ cross-die routes of the device. The release strobe still reaches every converter
 register through a few LUTs, and a channel's epoch flag reaches the shared group logic the
 same way. Only seeds 1 and 2 were placed. The unit is now further over its budget of
 2,400 LUTs. Crossing paths remain unconstrained, and hold was not examined.
+
+## Runs 15 and 16: shared release flags copied by channel
+
+The release logic sits between the four converters. In run 14 the worst chan path of seed
+2 still ran from the release strobe through the pop of a held channel into that channel's
+head register, which in the device crosses from the shared logic to a converter's queue
+within one cycle. Run 15 gives every channel registered copies of the shared flags it
+reads (common epoch, released, arrival window, join window, its release pop and a
+dissolved group), each loaded from the shared next value, so a copy equals its flag in
+every cycle. The copies sit in a kept hierarchy of their own, because synthesis merges
+identical registers otherwise. The unit and datasheet testbenches pass unchanged, which
+checks that the release cycles, joins and losses are as before.
+
+Run 15 met chan on both seeds but missed cap_clk[2] on seed 2 at 130.55 MHz, on a path
+from the configuration FIFO's read pointer through its memory into the comparison of 42
+offset bits in the eye search. Run 16 registers the configuration word in the eye search
+before any use, which takes the offsets a cycle later.
+
+| Run | Change | Seed | cap_clk[0..3] MHz | chan MHz | ctrl MHz | Result |
+|---|---|---|---|---|---|---|
+| 15 | shared flags copied by channel | 1 | 139.2, 145.7, 146.9, 149.4 | 146.6 | 159.7 | met |
+| 15 | | 2 | 150.4, 150.4, 130.6, 136.7 | 148.0 | 143.6 | cap_clk[2] missed |
+| 16 | configuration word registered in the eye search | 1 | 164.9, 155.3, 160.5, 152.5 | 152.6 | 150.3 | met |
+| 16 | | 2 | 162.4, 154.8, 156.0, 157.4 | 147.5 | 175.5 | met |
+
+Lines from run 16:
+
+    seed 1: Info: Max frequency for clock   'chan_clk': 152.58 MHz (PASS at 133.01 MHz)
+    seed 2: Info: Max frequency for clock   'chan_clk': 147.51 MHz (PASS at 133.01 MHz)
+    seed 2: Info: 1.71 ns logic, 5.07 ns routing
+
+The worst chan path of both seeds in run 16 now runs from a head register through the
+channel's arrival decision and the OR of the four arrivals into the next value of the
+release strobe, ending at a channel's flag copy (six LUTs, 4.9 to 5.1 ns of routing). This
+is the one path left that gathers the four channels in one cycle. The worst capture paths
+run through the eye search's state and the lane's output word, seven LUTs or fewer.
+
+Utilisation of run 16 (yosys stat): 4,399 LUT4, 901 CCU2C, 89 TRELLIS_DPR16X4 and 4,454
+TRELLIS_FF. The copies and the registered configuration word add 183 flip-flops to run 14.
+
+### What failed or went unchecked
+
+As for runs 12 to 14. In addition, the path of a channel's arrival into the shared
+release strobe was not cut, because the release timing is counted from the arrival cycle,
+and a register there would move every release by a cycle.

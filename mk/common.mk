@@ -3,7 +3,8 @@
 # ============================================================================
 
 COMMON_BUILD   := $(BUILD)/common
-COMMON_FIFO    := rtl/common/olr_pkg.sv rtl/common/reset_sync.sv rtl/common/cdc_fifo.sv tb/common/tb_cdc_fifo.sv
+COMMON_FIFO    := rtl/common/olr_pkg.sv rtl/common/reset_sync.sv rtl/common/cdc_fifo.sv tb/ecp5/DP16KD.v \
+                  tb/common/tb_cdc_fifo.sv
 # block RAM, output register, write half period, read half period (ps)
 COMMON_CASES   := 0-0-3711-5003 0-0-5003-3711 1-0-3711-5003 1-0-5003-3711 1-1-3711-5003 1-1-5003-3711
 

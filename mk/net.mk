@@ -9,7 +9,7 @@ NET_PACKAGES := rtl/common/olr_pkg.sv rtl/net/net_pkg.sv
 NET_COMMON   := rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/cdc_fifo.sv
 NET_RTL      := rtl/net/mac_rx.sv rtl/net/mac_tx.sv rtl/net/recorder.sv rtl/net/control_engine.sv \
                 rtl/net/net_regs.sv rtl/net/flash_ctrl.sv rtl/net/network_unit.sv
-NET_PRIMS    := tb/ecp5/IDDRX1F.v tb/ecp5/ODDRX1F.v tb/ecp5/USRMCLK.v tb/ecp5/BB.v
+NET_PRIMS    := tb/ecp5/IDDRX1F.v tb/ecp5/ODDRX1F.v tb/ecp5/USRMCLK.v tb/ecp5/BB.v tb/ecp5/DP16KD.v
 NET_TB       := tb/net/spi_flash_model.sv tb/net/tb_network.sv
 NET_CASES    := $(sort $(wildcard tests/cases/net/*.case))
 
@@ -45,7 +45,8 @@ ooc-net:
 	printf 'ctx.addClock("tx_clk", 166)\nctx.addClock("tx_clk90", 166)\nctx.addClock("rgmii_rxc", 166)\nctx.addClock("ctrl_clk", 67)\nctx.addClock("dsp_clk", 100)\n' \
 	    > $(NET_BUILD)/ooc/clocks.py
 	yosys -q -l $(NET_BUILD)/ooc/yosys.log -p "read_verilog -lib +/ecp5/cells_sim.v +/ecp5/cells_bb.v ; \
-	    read_slang -G IO_CELLS=0 --top network_unit $(NET_PACKAGES) $(NET_COMMON) $(NET_RTL) ; \
+	    read_slang -G IO_CELLS=0 --top network_unit --blackboxed-module DP16KD tb/ecp5/DP16KD.v \
+	        $(NET_PACKAGES) $(NET_COMMON) $(NET_RTL) ; \
 	    synth_ecp5 -nowidelut -top network_unit -json $(NET_BUILD)/ooc/network_unit.json ; \
 	    tee -o $(NET_BUILD)/ooc/stat.txt stat"
 	for seed in $(NET_SEEDS); do \

@@ -47,12 +47,9 @@ module cdc_fifo #(
   // --------------------------------------------------------------------------
   // Storage
   // --------------------------------------------------------------------------
-  logic [WIDTH-1:0] memory [2**A];
+  // Each read structure below holds its own array
   logic [A:0] write_bin, write_gray, read_bin, read_gray;
   logic [A:0] read_gray_at_write, write_gray_at_read;
-
-  always_ff @(posedge write_clk)
-    if (write_en && write_ready) memory[write_bin[A-1:0]] <= write_data;
 
   // --------------------------------------------------------------------------
   // Write side
@@ -136,9 +133,9 @@ module cdc_fifo #(
     end
 
   if (BLOCK_RAM && OUTPUT_REG) begin : g_block_registered
-    // Two-cycle read: the RAM word, then a fabric register, into a four-word queue.
+    // Two-cycle read: the RAM's read latch, then its output register, into a four-word queue.
     // A fetch is issued only while the queue has room for every word in flight.
-    logic [WIDTH-1:0]  ram_word, piped_word;
+    logic [WIDTH-1:0]  piped_word;
     logic              ram_valid, piped_valid;
     logic [WIDTH-1:0]  queue [4];
     logic [1:0]        queue_head, queue_tail;
@@ -151,13 +148,71 @@ module cdc_fifo #(
     // the pointer path; the queue settles at three words under a pop every cycle.
     assign fetch     = stored && queued + in_flight < 3'd4;
 
-    always_ff @(posedge read_clk)
-      if (fetch) ram_word <= memory[read_bin[A-1:0]];
+    // The RAM is instantiated with REGMODE OUTREG, because Yosys infers block RAM
+    // without its output register, and the unregistered clock to output (about 5 ns)
+    // left too little of a 166 MHz cycle for the route to the next register.
+    // 1,024 x 18 tiles side by side, written on port A and read on port B.
+    localparam int TILES = (WIDTH + 17) / 18;
 
-    always_ff @(posedge read_clk) begin
-      piped_word <= ram_word;
-      if (piped_valid) queue[queue_tail] <= piped_word;
+    logic [TILES*18-1:0] tile_in, tile_out;
+    logic [9:0]          write_row, read_row;
+
+    if (A > 10) begin : g_too_deep
+      $error("cdc_fifo: OUTPUT_REG takes at most 1,024 words");
     end
+
+    assign tile_in    = (TILES*18)'(write_data);
+    assign write_row  = 10'(write_bin[A-1:0]);
+    assign read_row   = 10'(read_bin[A-1:0]);
+    assign piped_word = tile_out[WIDTH-1:0];
+
+    if (TILES * 18 > WIDTH) begin : g_spare
+      logic unused;
+      assign unused = ^tile_out[TILES*18-1:WIDTH];
+    end
+
+    for (genvar t = 0; t < TILES; t++) begin : g_tile
+      logic [17:0] din, dout;
+
+      assign din                   = tile_in[t*18 +: 18];
+      assign tile_out[t*18 +: 18] = dout;
+
+      DP16KD #(
+        .DATA_WIDTH_A (18), .DATA_WIDTH_B (18), .REGMODE_A ("NOREG"), .REGMODE_B ("OUTREG"),
+        .RESETMODE ("SYNC"), .ASYNC_RESET_RELEASE ("SYNC"), .CSDECODE_A ("0b000"),
+        .CSDECODE_B ("0b000"), .WRITEMODE_A ("NORMAL"), .WRITEMODE_B ("NORMAL"), .GSR ("DISABLED")
+      ) ram (
+        .DIA17 (din[17]), .DIA16 (din[16]), .DIA15 (din[15]), .DIA14 (din[14]), .DIA13 (din[13]),
+        .DIA12 (din[12]), .DIA11 (din[11]), .DIA10 (din[10]), .DIA9 (din[9]), .DIA8 (din[8]),
+        .DIA7 (din[7]), .DIA6 (din[6]), .DIA5 (din[5]), .DIA4 (din[4]), .DIA3 (din[3]),
+        .DIA2 (din[2]), .DIA1 (din[1]), .DIA0 (din[0]),
+        .ADA13 (write_row[9]), .ADA12 (write_row[8]), .ADA11 (write_row[7]), .ADA10 (write_row[6]),
+        .ADA9 (write_row[5]), .ADA8 (write_row[4]), .ADA7 (write_row[3]), .ADA6 (write_row[2]),
+        .ADA5 (write_row[1]), .ADA4 (write_row[0]), .ADA3 (1'b0), .ADA2 (1'b0),
+        .ADA1 (1'b1), .ADA0 (1'b1),
+        .CEA (write_en && write_ready), .OCEA (1'b0), .CLKA (write_clk), .WEA (1'b1), .RSTA (1'b0),
+        .CSA2 (1'b0), .CSA1 (1'b0), .CSA0 (1'b0),
+        .DOA17 (), .DOA16 (), .DOA15 (), .DOA14 (), .DOA13 (), .DOA12 (), .DOA11 (), .DOA10 (),
+        .DOA9 (), .DOA8 (), .DOA7 (), .DOA6 (), .DOA5 (), .DOA4 (), .DOA3 (), .DOA2 (), .DOA1 (),
+        .DOA0 (),
+        .DIB17 (1'b0), .DIB16 (1'b0), .DIB15 (1'b0), .DIB14 (1'b0), .DIB13 (1'b0), .DIB12 (1'b0),
+        .DIB11 (1'b0), .DIB10 (1'b0), .DIB9 (1'b0), .DIB8 (1'b0), .DIB7 (1'b0), .DIB6 (1'b0),
+        .DIB5 (1'b0), .DIB4 (1'b0), .DIB3 (1'b0), .DIB2 (1'b0), .DIB1 (1'b0), .DIB0 (1'b0),
+        .ADB13 (read_row[9]), .ADB12 (read_row[8]), .ADB11 (read_row[7]), .ADB10 (read_row[6]),
+        .ADB9 (read_row[5]), .ADB8 (read_row[4]), .ADB7 (read_row[3]), .ADB6 (read_row[2]),
+        .ADB5 (read_row[1]), .ADB4 (read_row[0]), .ADB3 (1'b0), .ADB2 (1'b0),
+        .ADB1 (1'b0), .ADB0 (1'b0),
+        .CEB (fetch), .OCEB (1'b1), .CLKB (read_clk), .WEB (1'b0), .RSTB (1'b0),
+        .CSB2 (1'b0), .CSB1 (1'b0), .CSB0 (1'b0),
+        .DOB17 (dout[17]), .DOB16 (dout[16]), .DOB15 (dout[15]), .DOB14 (dout[14]),
+        .DOB13 (dout[13]), .DOB12 (dout[12]), .DOB11 (dout[11]), .DOB10 (dout[10]),
+        .DOB9 (dout[9]), .DOB8 (dout[8]), .DOB7 (dout[7]), .DOB6 (dout[6]), .DOB5 (dout[5]),
+        .DOB4 (dout[4]), .DOB3 (dout[3]), .DOB2 (dout[2]), .DOB1 (dout[1]), .DOB0 (dout[0])
+      );
+    end
+
+    always_ff @(posedge read_clk)
+      if (piped_valid) queue[queue_tail] <= piped_word;
 
     always_ff @(posedge read_clk or negedge read_side_rst_n)
       if (!read_side_rst_n) begin
@@ -181,6 +236,10 @@ module cdc_fifo #(
     // Registered read, one word held ahead in the output register
     logic             held;
     logic [WIDTH-1:0] read_word;
+    logic [WIDTH-1:0] memory [2**A];
+
+    always_ff @(posedge write_clk)
+      if (write_en && write_ready) memory[write_bin[A-1:0]] <= write_data;
 
     assign fetch = stored && (!held || read_en);
 
@@ -196,6 +255,11 @@ module cdc_fifo #(
     assign read_avail = held;
     assign read_level = write_bin_at_read - read_bin + {{A{1'b0}}, held};
   end else begin : g_distributed
+    logic [WIDTH-1:0] memory [2**A];
+
+    always_ff @(posedge write_clk)
+      if (write_en && write_ready) memory[write_bin[A-1:0]] <= write_data;
+
     assign fetch      = stored && read_en;
     assign read_data  = memory[read_bin[A-1:0]];
     assign read_avail = stored;

@@ -6,7 +6,9 @@
 // covers the configurations the netlist uses: 18-bit true dual port with
 // byte enables on address bits 1:0, and 36-bit pseudo dual port, written on
 // port A with byte enables on ADA3:0 and read on port B. Outputs are not
-// registered (REGMODE NOREG). Any other configuration stops the simulation.
+// registered (REGMODE NOREG), except that the 18-bit configuration may take
+// OUTREG, which loads the output register from the read latch at every clock
+// edge with OCE high. Any other configuration stops the simulation.
 `timescale 1ps/1ps
 
 module DP16KD (
@@ -79,7 +81,9 @@ module DP16KD (
   integer r;
   initial begin
     if (!((DATA_WIDTH_A == 18 && DATA_WIDTH_B == 18) || (DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36))
-        || REGMODE_A != "NOREG" || REGMODE_B != "NOREG" || CSDECODE_A != "0b000"
+        || (REGMODE_A != "NOREG" && !(REGMODE_A == "OUTREG" && DATA_WIDTH_A == 18))
+        || (REGMODE_B != "NOREG" && !(REGMODE_B == "OUTREG" && DATA_WIDTH_B == 18))
+        || CSDECODE_A != "0b000"
         || CSDECODE_B != "0b000" || CLKAMUX != "CLKA" || CLKBMUX != "CLKB")
       $fatal(1, "DP16KD %m: configuration not modelled (widths %0d/%0d)", DATA_WIDTH_A,
              DATA_WIDTH_B);
@@ -103,11 +107,16 @@ module DP16KD (
 
   reg [17:0] out_a = 18'd0;
   reg [17:0] out_b = 18'd0;
+  reg [17:0] registered_a = 18'd0;
+  reg [17:0] registered_b = 18'd0;
+
+  always @(posedge CLKA) if (RSTA) registered_a <= 18'd0; else if (OCEA) registered_a <= out_a;
+  always @(posedge CLKB) if (RSTB) registered_b <= 18'd0; else if (OCEB) registered_b <= out_b;
 
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5,
-          DOA4, DOA3, DOA2, DOA1, DOA0} = out_a;
+          DOA4, DOA3, DOA2, DOA1, DOA0} = REGMODE_A == "OUTREG" ? registered_a : out_a;
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5,
-          DOB4, DOB3, DOB2, DOB1, DOB0} = out_b;
+          DOB4, DOB3, DOB2, DOB1, DOB0} = REGMODE_B == "OUTREG" ? registered_b : out_b;
 
   function [17:0] merge(input [17:0] old, input [17:0] new_data, input [1:0] enable);
     merge = {enable[1] ? new_data[17:9] : old[17:9], enable[0] ? new_data[8:0] : old[8:0]};

@@ -1,3 +1,7 @@
+<!-- ======================================================================= -->
+<!-- net-ooc.md : network unit out-of-context timing runs                    -->
+<!-- ======================================================================= -->
+
 # Network unit out-of-context timing, first run
 
 The network unit was synthesized alone and placed and routed out of context with
@@ -261,3 +265,48 @@ TRELLIS_DPR16X4, 8 DP16KD, against 7,176 LUT4 and 5,654 TRELLIS_FF in the sixth 
 Not done: seeds 3 and 4, hold figures (not read), and a run in which the synthesis
 keeps the reset synchronizers apart (`--keep-hierarchy`, as the whole-design
 synthesis does). The out-of-context synthesis of the unit reads the design flat.
+
+# Eighth run: the block RAM's output register in the FIFOs that tx reads
+
+The record, report and control FIFOs (`cdc_fifo` with OUTPUT_REG) now instantiate their
+block RAM as 1,024 x 18 DP16KD tiles with REGMODE_B OUTREG. The read latch takes the
+place of `ram_word` and the RAM's output register that of `piped_word`, so the read
+pipeline keeps its two cycles and its four-word queue, and the fetch, the valid bits and
+the queue are unchanged. The output register loads on every tx edge (OCEB high) and the
+latch only on a fetch. The 512-word report and control FIFOs now take two tiles each
+where the inferred RAM took one 512 x 36 block, so the unit uses 10 DP16KD instead of 8.
+The FIFO's simulation model of the primitive is `tb/ecp5/DP16KD.v`, and the netlist model
+accepts OUTREG as well.
+
+Both runs are `make ooc-net` with seeds 1 and 2, the first on the network files and FIFO
+of 830b04d (tx as in the seventh run), the second on 793f29c. The FIFO change is the
+only difference between them.
+
+| Clock     | Target  | 830b04d, seeds 1 / 2 | 793f29c, seeds 1 / 2 | Result |
+|-----------|---------|----------------------|----------------------|--------|
+| tx_clk    | 166 MHz | 150.4 / 160.0 MHz    | 186.4 / 166.5 MHz    | met    |
+| rx_clk    | 166 MHz | 181.3 / 199.8 MHz    | 188.8 / 187.9 MHz    | met    |
+| ctrl_clk  | 67 MHz  | 86.6 / 90.3 MHz      | 91.3 / 94.8 MHz      | met    |
+| dsp_clk   | 100 MHz | 102.2 / 106.3 MHz    | 102.4 / 105.2 MHz    | met    |
+
+Figures are from tb/net/ooc_summary.py on the report JSON of each run. Before the change
+both seeds stopped on the RAM's clock to output with no logic after it:
+
+    clk-to-q  5.05  5.05 Source record_fifo.memory.0.1.DOB9
+    routing   1.60  6.65 Net record_fifo.g_block_registered.ram_word[27] (64,46) -> (63,56)
+
+After it no FIFO read path is among the critical ones. Seed 1 stops in mac_tx on the
+frame state into `load_ahead` (5.36 ns, 3.86 ns of route), and seed 2 on the state logic
+through the descriptor fetch (6.01 ns, six LUTs, 4.72 ns of route), which meets 166 MHz
+by 0.02 ns. tx is met on both seeds, with no margin on seed 2.
+
+`make test-net` passes its 15 cases on 793f29c, and `make test-common` passes its six
+cases. The OUTPUT_REG cases of test-common fail (20,037 errors) when the model's output
+register is bypassed, so the testbench sees a read pipeline one cycle short.
+
+Resources (793f29c): 7,137 LUT4, 919 CCU2C, 5,570 TRELLIS_FF, 224 TRELLIS_DPR16X4, 10
+DP16KD, against 7,099 LUT4 and 5,666 TRELLIS_FF before.
+
+Not done: seeds 3 and 4, hold figures (not read), and a whole-device route with the
+instantiated RAMs.
+

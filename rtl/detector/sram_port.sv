@@ -110,7 +110,9 @@ module sram_port
   // from flops only. The head's control bits are kept apart from the data
   // entries, and head_ready holds the head's valid and fence test for the
   // cycle ahead. That test counts the write queue as busy while its last
-  // entry leaves, which may hold a fenced read one extra cycle.
+  // entry leaves, which may hold a fenced read one extra cycle. A pair that
+  // enters the head straight from the crossing waits there one cycle, which
+  // keeps the crossing's RAM read out of head_ready.
   typedef struct packed {
     sram_write_t write;
     logic [19:0] read_address;
@@ -122,7 +124,7 @@ module sram_port
   logic        head_valid, head_ready, head_write, head_read, head_fenced;
   logic        spare_valid, spare_write, spare_read, spare_fenced;
   logic        incoming_fenced;
-  logic        next_valid, next_fenced, next_pending;
+  logic        next_valid, next_fenced, next_pending, next_ready;
 
   assign hold_pair       = hold_entry[hold_read_slot];
   assign hold_push       = head_ready && !write_full && !read_full;
@@ -139,9 +141,11 @@ module sram_port
     next_pending = !write_empty || (hold_push && head_write);
     next_valid   = head_valid;
     next_fenced  = head_fenced;
+    next_ready   = head_valid && !(head_fenced && next_pending);
     if (hold_advance) begin
       next_valid  = spare_valid || request_pop;
       next_fenced = spare_valid ? spare_fenced : incoming_fenced;
+      next_ready  = spare_valid && !(spare_fenced && next_pending);
     end
   end
 
@@ -162,7 +166,7 @@ module sram_port
       if (request_pop) hold_write_slot <= !hold_write_slot;
       if (hold_push)   hold_read_slot  <= !hold_read_slot;
       head_valid     <= next_valid;
-      head_ready     <= next_valid && !(next_fenced && next_pending);
+      head_ready     <= next_ready;
       spare_valid    <= hold_advance ? spare_valid && request_pop : spare_valid || request_pop;
     end
 

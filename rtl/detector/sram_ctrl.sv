@@ -54,7 +54,6 @@ module sram_ctrl
   // takes one register on its way to them. Every output and the read pipeline
   // count from this register, so the capture timing is unchanged.
   logic        pending_stb, pending_write;
-  logic [19:0] pending_address;
   logic [35:0] pending_data;
 
   always_ff @(posedge clk or negedge local_rst_n)
@@ -66,10 +65,15 @@ module sram_ctrl
       pending_write <= request.write;
     end
 
-  always_ff @(posedge clk) begin
-    pending_address <= request.address;
-    pending_data    <= request.data;
-  end
+  // The address is held between accesses, so the address pads start from the
+  // configuration value and never load the unwritten queue word of an idle cycle.
+  logic [19:0] pending_address = '0;
+
+  always_ff @(posedge clk)
+    if (request.stb) pending_address <= request.address;
+
+  always_ff @(posedge clk)
+    pending_data <= request.data;
 
   logic select_n, write_n;
 

@@ -147,10 +147,17 @@ Resets
 
 A mem or dsp reset empties both FIFOs. Each side holds a liveness flag in its own domain,
 reset by its own reset and set after it, and passes it to the other side through a
-two-flop synchronizer. Synthesis merges the equal synchronizers of both controllers into
-one chain, which lands between the top and the bottom edge of the die, so the dsp flag
-only clears the queues and gates the responses (through a register) and stays out of
-the pop decision. The request FIFO is held empty while the dsp side is in reset anyway.
+two-flop synchronizer. The dsp flag only clears the queues and gates the responses
+(through a register) and stays out of the pop decision. The request FIFO is held empty
+while the dsp side is in reset anyway.
+
+The mem reset reaches each controller through a tree of reset synchronizers, so no mem
+reset net runs from one controller to the other. Each ``sram_channel`` takes it through
+one ``reset_sync``, and from there the port logic, the request FIFO's read side, the
+response FIFO's write side and ``sram_ctrl`` each take it through one more. The pad
+registers that keep a reset are preset or cleared from a register in ``sram_ctrl``.
+Assertion is asynchronous through the tree, and every part of one controller leaves
+reset on the same edge, six ``mem_clk`` cycles after ``mem_rst_n``.
 While the dsp side is down, the mem side pops no requests, clears
 its queues and drops responses. While the mem side is down, the dsp side refuses pairs
 (``pair_ready`` low) and clears its count of outstanding reads. No data that was in
@@ -439,9 +446,11 @@ synchronizers of the two controllers. The target now keeps the hierarchy, as the
 whole-design synthesis does, and no longer routes, because the FFT enable's primary
 net does not reach the block-RAM clock enables (the run record, run 12). With that
 net replaced by a wire, mem reached 142.1 and 152.4 MHz on seeds 1 and 2 (run 14).
-Its path then lies in ``sram_port``, where the head of the two-entry hold queue is read from distributed RAM and its fence
-and valid bits decide the push into the access queues, which is also the hold queue's
-own pop. The logic is about twice the
+Its path then lay in ``sram_port``, where the head of the two-entry hold queue was read
+from distributed RAM and decided its own pop. The head's control bits are now flops and
+its readiness is registered. Both controllers alone (``make ooc-sram``, run record
+sram-ooc, run 4) reach 168.3, 179.7, 156.5 and 165.4 MHz for mem on seeds 1 to 4,
+limited by the route around the SRAM A pad edge. The logic is about twice the
 budget. The FFT alone takes about 9,500 TRELLIS_COMB: thirteen butterflies with runtime
 halving or saturation on every output and a runtime span for odd lengths, and six
 twiddle multipliers with their pre- and post-adders. The finishing step takes about
@@ -609,9 +618,9 @@ Weaknesses
 ~~~~~~~~~~
 
 * The detector uses far more logic than its budget (the section on resources and timing).
-* The mem clock misses 177 MHz out of context. The best routed figure is 152.4 MHz,
-  with separate synchronizers and the FFT enable on a wire, limited by the hold queue's
-  pop decision in ``sram_port`` (the section on resources and timing).
+* The mem clock misses 177 MHz out of context on three of four seeds, at 156.5 to
+  179.7 MHz for the two controllers alone, limited by the route between the access
+  queues' push and their flags (the section on resources and timing).
 * The output delay of the I/O registers and the pad-to-register delay are assumed, not
   reported by nextpnr, so the SRAM margins of the section on timing budget have no routed figure.
 * The timing budget rests on assumed figures, and the SRAM model and board delays in

@@ -1,0 +1,120 @@
+<!-- ======================================================================= -->
+<!-- sram-ooc.md : both SRAM controllers out of context at 177 MHz           -->
+<!-- ======================================================================= -->
+
+# SRAM controllers out of context
+
+Run: `make ooc-sram` (`tb/detector/sram_ooc.sv`, both `sram_channel` instances with the
+SRAM A and SRAM B pins of the pin plan and the mem reset from one `reset_sync`, as the
+system unit gives it; `mem_clk` and `mem_capture_clk` at 177 MHz, `dsp_clk` at 100 MHz;
+Yosys 0.69 with the hierarchy kept, nextpnr 0.11.1, static placer, router2, seeds 1 and
+2). The wrapper's fabric ports are not pins, hence `--lpf-allow-unconstrained` in this
+target only. Unlike the whole-design synthesis, this one maps active-low resets through
+a LUT inverter (no `ff_map.v`), so a reset net here carries one more LUT.
+
+## Causes and fixes
+
+On 830b04d both seeds stopped on the mem reset. One inverter of `mem_rst_n` served the
+flops of both controllers, and its net crossed from one pad edge to the other:
+
+```
+ERROR: Max frequency for clock 'mem_clk': 102.86 MHz (FAIL at 177.02 MHz)
+clk-to-q  0.46  0.46 Source mem_reset.rst_n_TRELLIS_FF_Q.Q
+routing   8.00  9.37 Net mem_rst_n_LUT4_D_Z (83,57) -> (81,20)
+setup     0.36  9.72 Source write_count_TRELLIS_FF_Q_63.LSR
+```
+
+This is the cause of the whole-device mem paths of runs 12 and 13 in the top-level record
+(a shared inverter of the mem reset on seed 4, a response FIFO synchronizer placed
+across the die on seed 5). e97b07c takes the mem reset through a `reset_sync` in each
+`sram_channel`, and from there through one `reset_sync` each for the port logic, the
+request FIFO's read side, the response FIFO's write side and `sram_ctrl`, where a
+register of its own presets and clears the three pad registers that keep a reset.
+Assertion stays asynchronous through the tree, and release comes six mem cycles after
+`mem_rst_n`, on the same edge for every part of one controller.
+
+With the reset local, seed 2 stopped in the two-entry hold queue of `sram_port`, as in
+the detector record (runs 13 and 14). Its head was read from distributed RAM and decided
+its own pop through both access queues (6.81 ns, five LUTs). Seed 1 stopped on the
+release of the data bus. One inverter of `write_2` drove the 36 output-enable registers,
+which span 68 columns of the top edge for SRAM A:
+
+```
+routing   5.49  6.99 Net sram_a.ctrl.write_1_TRELLIS_FF_DI_Q_LUT4_D_Z (67,2) -> (20,0)
+setup     0.10  7.09 Source sram_a.ctrl.g_data[15].pad$IOL.TSDATA0
+```
+
+78fad4a keeps the head's valid, write, read and fence bits in flops apart from the two
+data entries, and registers the head's readiness (valid, and no fenced read with writes
+still queued) a cycle ahead, so the push into the access queues is one LUT of registers.
+The fence test counts the write queue as busy while its last entry leaves, which can hold
+a fenced read one extra cycle. The scheduler now issues only in its registered direction
+(the cycle that turns the bus issues nothing, which was already the idle cycle in nearly
+every case), so the address multiplexer follows a register. The bus release reaches the
+pads through nine preset registers, one per four pads, kept apart by `keep`.
+
+a5bd583 lets a pair that enters the head straight from the crossing wait there one
+cycle, which takes the request FIFO's RAM read out of the readiness register, and
+6e2bf41 holds the address register between accesses (the four-state fix below). Run 4
+is the RTL of 6e2bf41.
+
+The following table lists the runs.
+
+| Run | Commit | Change | mem MHz, seeds 1 / 2 | dsp MHz, seeds 1 / 2 |
+|---|---|---|---|---|
+| 1 | 830b04d | as on main | 102.86 / 133.12 | 142.90 / 145.54 |
+| 2 | e97b07c | local reset tree | 141.12 / 146.80 | 169.69 / 186.25 |
+| 3 | 78fad4a | hold queue from flops, registered direction, release copies | 180.15 / 166.39 | 177.15 / 184.26 |
+| 4 | 6e2bf41 | head readiness without the crossing read, address held | 168.32 / 179.69 | 163.96 / 187.55 |
+
+Seed 1 of run 4 stops on the read queue's push and flag update in `detector_fifo` (four
+LUTs, 4.65 ns of route around the top edge), and seed 2 on the port's local reset through
+the LUT inverter that the whole-design synthesis does not have:
+
+```
+ERROR: Max frequency for clock 'mem_clk': 168.32 MHz (FAIL at 177.02 MHz)
+routing   1.28  3.72 Net sram_a.port.read_queue.do_push (71,6) -> (75,7)
+setup     0.00  5.94 Source sram_a.port...TRELLIS_FF_Q_2.DI
+Info: Max frequency for clock 'mem_clk': 179.69 MHz (PASS at 177.02 MHz)
+```
+
+The same RTL placed with seeds 3 and 4 (`make ooc-sram SRAM_SEEDS="3 4"`) gave 156.45 and
+165.43 MHz (dsp 176.43 and 169.81 MHz). Both stop between the write queue's push, whose
+LUT sits by the queue's distributed RAM, and the queue's flags and pointers a few tiles
+away (2.2 and 3.3 ns for that one net, 5.1 ns of route in all).
+
+The target of a third above 133 MHz is met on one seed of each of runs 3 and 4 and
+missed on the others, so it stays a miss, with 156.5 to 179.7 MHz over four seeds of
+run 4. Every remaining path is route around the SRAM A pad edge (4.5 to 5.2 ns of route
+against 0.9 to 1.5 ns of logic). The next change would be in `detector_fifo`, which is
+shared with the detector: a push that reaches the RAM's write enable and the flag logic
+by separate nets, or a queue in flip-flops.
+
+## Checks
+
+`make sim-detector-sram` now also sends every eighth pair as a fenced read of the address
+that the previous pair wrote. It passes (19,936 reads, 0 errors) and fails with the fence
+test removed from the head's readiness (839 errors) or with the write push left out of
+the busy test (18 errors). `make sim-detector-dr7`, including the mem and dsp resets in
+mid-traffic, passes on runs 2 to 4.
+
+The four-state run of the top level (`make fourstate-copy`) stops in its rewriting step on
+the current capture RTL, so the address fix was checked on the controller alone.
+`tb/detector/tb_sram_pads.sv` holds an idle port and controller in Icarus and looks for
+an unknown address, chip enable, write enable or ADV/LD pin from the fourth mem cycle
+after reset. It is not in a make target and was run as below, with the sources of
+`sim-detector-sram` less the testbench and the SRAM model.
+
+```
+iverilog -g2012 -s tb_sram_pads -o pads.vvp <primitives> <SRAM RTL> tb/detector/tb_sram_pads.sv
+vvp -n pads.vvp
+tb_sram_pads: 2667 mem cycles after reset, 0 with an unknown control pin         (6e2bf41)
+tb_sram_pads: 2667 mem cycles after reset, 2663 with an unknown control pin      (78fad4a)
+```
+
+## Not checked
+
+Seeds 3 and 4 of runs 1 to 3, hold figures, and the SRAM pad timing, which nextpnr does
+not report for registers packed into the I/O cells. A whole-device route with the reset tree has not
+been recorded here, so its effect on the mem paths of runs 12 and 13 of the top-level
+record is expected from the cause, not measured.

@@ -142,8 +142,10 @@ found by down-counters with registered last-byte flags. The bytes on the wire ar
 unchanged. The CRC steps on the byte register one cycle after the sequencer sets it,
 and every byte passes one more register before the ODDRX1F cells, so the FCS still
 follows the last data or pad byte directly and the output lags the sequencer by one
-cycle. The record, report and control FIFOs read their block RAM through a
-further register into a four-word queue (OUTPUT_REG), and mac_tx pops one word every
+cycle. The record, report and control FIFOs read their block RAM through the RAM's
+own output register (DP16KD with REGMODE OUTREG) into a four-word queue (OUTPUT_REG),
+because an inferred DP16KD has no output register and its clock to output of 5.05 ns
+left too little of the tx cycle. mac_tx pops one word every
 four cycles, so the queue never runs dry once a frame has started. The pops go to the
 FIFOs straight from their flops.
 
@@ -370,11 +372,9 @@ Known weaknesses
 - The packer assumes that both lanes deliver each output instant within one instant
   of each other and in position order.
 - The RGMII interface timing budget (PHY delays, board skew) is not yet written.
-- Out of context the unit meets rx, ctrl and dsp on seeds 1 and 2 but misses tx at
-  150.4 and 160.0 MHz against 166 MHz (runs/net-ooc.md, seventh run). The limit is
-  the read of the record FIFO's block RAM into its first fabric register. nextpnr
-  times the DP16KD clock to output at 5.05 ns without the RAM's output register,
-  which an inferred DP16KD never uses, so 0.97 ns are left for the route.
+- Out of context the unit meets every clock on seeds 1 and 2, tx at 186.4 and
+  166.5 MHz against 166 MHz (run record net-ooc, eighth run), so tx has no margin on
+  seed 2, where the frame state logic of mac_tx limits it. Seeds 3 and 4 were not run.
 - The unit is about 7,000 LUT4 against the plan's 4,000.
 - The transmit ready flags and the receive room flag lag their FIFO levels by two
   cycles. The margins that make this safe (16 cycles before IDLE, eight before a start

@@ -155,7 +155,7 @@ module sram_ctrl
 
   always_ff @(posedge clk or negedge local_rst_n)
     if (!local_rst_n) read_pipe <= '0;
-    else        read_pipe <= {read_pipe[READ_LATENCY-2:0], pending_stb && !pending_write};
+    else              read_pipe <= {read_pipe[READ_LATENCY-2:0], pending_stb && !pending_write};
 
   assign response.stb  = read_pipe[READ_LATENCY-1];
   assign response.data = read_word;

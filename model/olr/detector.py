@@ -5,8 +5,10 @@
 
 The model follows the detector block by block: the writer's block status
 per slot, the reader's period decisions, the FFT of fft.py, power
-accumulation in SRAM B, the peak search and the tracking update. A lane
-emulator closes the loop for the test cases and the figures.
+accumulation in SRAM B, the peak search and the tracking update. The last
+block of every second is shorter than N and is transformed with zeros in
+place of its missing samples. A lane emulator closes the loop for the test
+cases and the figures.
 """
 
 import argparse
@@ -21,7 +23,9 @@ SLOTS = 64
 SUM_BITS = 36
 SUM_MAX = (1 << SUM_BITS) - 1
 SEQ_BITS = 16
-CENTER_BITS = SEQ_BITS + 1
+TIME_BITS = 29                  # block times in output samples
+CENTRE_BITS = TIME_BITS + 1     # period centres in half output samples
+SUBBAND_RATE = 1_562_500
 FREQ_BITS = 48
 RATE_BITS = 40
 REPORT_FORMAT = 1
@@ -62,7 +66,8 @@ def mask_allowed(mask, decimation):
 # ----------------------------------------------------------------------------
 class Config:
     def __init__(self, length_log2=8, length_log2_max=8, period=1, mask=0, threshold=0x800,
-                 scale=0x1FFF, power_shift=0, post=True, decimation=1):
+                 scale=0x1FFF, power_shift=0, post=True, decimation=1,
+                 frames_per_second=SUBBAND_RATE):
         self.length_log2 = length_log2
         self.length_log2_max = length_log2_max
         self.period = period
@@ -72,10 +77,28 @@ class Config:
         self.power_shift = power_shift
         self.post = post
         self.decimation = decimation
+        self.frames_per_second = frames_per_second
 
     @property
     def points(self):
         return 1 << self.length_log2
+
+    @property
+    def per_second(self):
+        """Output samples in a second."""
+        return self.frames_per_second // self.decimation
+
+    @property
+    def last_number(self):
+        """Number of the last block of a second, which is partial unless N divides it."""
+        return (self.per_second - 1) >> self.length_log2
+
+    @property
+    def last_offset(self):
+        return (self.per_second - 1) & (self.points - 1)
+
+    def block_length(self, number):
+        return self.last_offset + 1 if number == self.last_number else self.points
 
 
 class Period:
@@ -89,6 +112,7 @@ class Period:
         self.second = 0
         self.index = 0
         self.start_seq = 0
+        self.start_time = 0
 
 
 class Loop:
@@ -128,17 +152,22 @@ class Detector:
         self.page = 0
         self.block = None
         self.seq = 0
+        self.time = 0               # output sample time of the block's first sample
         self.status = [BlockStatus() for _ in range(SLOTS)]
         self.on_handoff = None
 
     # ------------------------------------------------------------------------
     # Writer
     # ------------------------------------------------------------------------
-    def _begin(self, block, page):
+    def _begin(self, block, page, advance):
         self.block = block
         self.page = page
         self.seq = (self.seq + 1) & ((1 << SEQ_BITS) - 1)
+        self.time = (self.time + advance) & ((1 << TIME_BITS) - 1)
         self.status = [BlockStatus() for _ in range(SLOTS)]
+
+    def _length(self):
+        return self.cfg.block_length(self.block[1]) if self.block else self.cfg.points
 
     def write(self, slot, second, index, valid, tag, i, q):
         cfg = self.cfg
@@ -147,13 +176,19 @@ class Detector:
         block = (second, index >> cfg.length_log2)
         offset = index & (cfg.points - 1)
         if not self.synced or block != self.block:
-            successor = self.synced and block == (self.block[0], self.block[1] + 1)
+            # The last block of a second is followed by block 0 of the next
+            successor = self.synced and (
+                block == (self.block[0], self.block[1] + 1)
+                or (block == ((self.block[0] + 1) & 0xFF, 0)
+                    and self.block[1] == cfg.last_number))
             if successor:
+                length = self._length()
                 self._handoff()
-                self._begin(block, 1 - self.page)
+                self._begin(block, 1 - self.page, length)
             elif offset == 0:
+                # Across a gap the time advances by one block, as the sequence does
                 self.synced = True
-                self._begin(block, self.page)
+                self._begin(block, self.page, cfg.points)
             else:
                 self.synced = False
                 return
@@ -166,19 +201,20 @@ class Detector:
         else:
             status.straddle |= tag != status.tag
             status.invalid |= not valid
-        status.complete = offset == cfg.points - 1
+        status.complete = offset == cfg.points - 1 or index == cfg.per_second - 1
         self.sram_a[self.page, offset, slot] = (i, q)
 
     def _handoff(self):
         self.handoffs.append((self.seq, self.block))
-        self.read_page(self.page, self.seq, self.block, self.status)
+        self.read_page(self.page, self.seq, self.block, self.status, self.time,
+                       self._length())
         if self.on_handoff:
             self.on_handoff(self.seq, self.block)
 
     # ------------------------------------------------------------------------
     # Reader and periods
     # ------------------------------------------------------------------------
-    def read_page(self, page, seq, block, status):
+    def read_page(self, page, seq, block, status, time, length):
         cfg = self.cfg
         n = cfg.points
         for slot in range(SLOTS):
@@ -209,20 +245,23 @@ class Detector:
                 period.second = block[0]
                 period.index = (block[1] << cfg.length_log2) & ((1 << 21) - 1)
                 period.start_seq = seq
+                period.start_time = time
             else:
                 period.count += 1
                 period.invalid |= invalid
             last = period.count == cfg.period
             period.active = not last
-            self.accumulate(page, slot, first, last, seq)
+            end = (time + length) & ((1 << TIME_BITS) - 1)
+            self.accumulate(page, slot, first, last, seq, length, end)
 
     # ------------------------------------------------------------------------
     # FFT, power and accumulation
     # ------------------------------------------------------------------------
-    def accumulate(self, page, slot, first, last, seq):
+    def accumulate(self, page, slot, first, last, seq, length, end):
         cfg = self.cfg
         n = cfg.points
-        samples = self.sram_a[page, :, slot]
+        samples = self.sram_a[page, :, slot].copy()
+        samples[length:] = 0
         re, im = fft.fft(samples[:, 0], samples[:, 1], cfg.length_log2,
                          cfg.length_log2_max, cfg.scale)
         power = (re * re + im * im) >> cfg.power_shift
@@ -234,12 +273,13 @@ class Detector:
         self.sram_b[slot, bins] = sums
         if last:
             position = int(np.argmax(sums))        # first maximum in stream order
-            self.finish(slot, int(bins[position]), int(sums[position]), int(sums.sum()), seq)
+            self.finish(slot, int(bins[position]), int(sums[position]), int(sums.sum()), seq,
+                        end)
 
     # ------------------------------------------------------------------------
     # Peak, threshold and tracking update
     # ------------------------------------------------------------------------
-    def finish(self, slot, peak, peak_sum, total, last_seq):
+    def finish(self, slot, peak, peak_sum, total, last_seq, end_time):
         cfg = self.cfg
         n = cfg.points
         L = cfg.length_log2
@@ -262,17 +302,19 @@ class Detector:
 
         post = cfg.post and not period.invalid and not below
         if post:
-            mask = (1 << CENTER_BITS) - 1
-            span = (last_seq - period.start_seq) & ((1 << SEQ_BITS) - 1)
-            centre_time = (2 * period.start_seq + span + 1) & mask
-            lead = span + 3
+            # Times in half output samples, from the first sample of the period
+            # to the end of its last block; the update takes effect one block later
+            mask = (1 << CENTRE_BITS) - 1
+            span = (end_time - period.start_time) & ((1 << TIME_BITS) - 1)
+            centre_time = (2 * period.start_time + span) & mask
+            lead = span + 2 * n
             interval = (centre_time - loop.prev_center) & mask
             rate_valid = loop.prev_valid and period.tag == (loop.prev_tag + 1) & 15 \
                 and interval != 0
             if rate_valid:
                 total_error = error + tdiv(error * lead, interval)
                 d = cfg.decimation
-                rate = tdiv(error << (65 - 2 * L), d * d * interval)
+                rate = tdiv(error << (65 - L), d * d * interval)
             else:
                 total_error = error
                 rate = 0
@@ -437,20 +479,34 @@ def dr7_case(period, length_log2=8, decimation=2, rate=2.0 ** -16):
     mask = 0
     for slot in list(range(25)) + list(range(39, 64)):
         mask |= 1 << slot
+    # The simulation second of 1,250 outputs is kept at every D
+    per_second = 320_000 // 128 // 2
     cfg = Config(length_log2=length_log2, length_log2_max=length_log2, period=period,
-                 mask=mask, threshold=0x1000, decimation=decimation)
+                 mask=mask, threshold=0x1000, decimation=decimation,
+                 frames_per_second=per_second * decimation)
     carriers = [Carrier(0, 3000.0, 20.3, rate), Carrier(63, 3000.0, 20.7, -rate)]
     blocks = 3 * (period + 2) + 3
-    per_second = 320_000 // 128 // 2              # simulation second at D = 2
     return cfg, carriers, per_second, blocks
 
 
+def seconds_case(decimation, seconds, length_log2=13):
+    """Carriers 20 bins off, drifting 0.2 bin a block, in slots 0 and 63 over production seconds."""
+    cfg = Config(length_log2=length_log2, length_log2_max=13, period=1,
+                 mask=1 | 1 << 63, threshold=0x1000, decimation=decimation)
+    carriers = [Carrier(0, 3000.0, 20.3, 0.2), Carrier(63, 3000.0, 20.7, -0.2)]
+    total = int(seconds * cfg.per_second)
+    return cfg, carriers, cfg.per_second, total
+
+
 def write_case(directory, period, decimation=2, rate=2.0 ** -16, pace=None, seed=7,
-               invalid=()):
+               invalid=(), seconds=None):
     """Testbench files; pace is the number of dsp cycles per output sample."""
-    cfg, carriers, per_second, blocks = dr7_case(period, decimation=decimation, rate=rate)
+    if seconds:
+        cfg, carriers, per_second, total = seconds_case(decimation, seconds)
+    else:
+        cfg, carriers, per_second, blocks = dr7_case(period, decimation=decimation, rate=rate)
+        total = blocks * cfg.points + cfg.points // 2
     n = cfg.points
-    total = blocks * n + n // 2
     detector = Detector(cfg)
     emulator = Emulator(cfg, carriers, 700.0, per_second, seed=seed, invalid=invalid)
     os.makedirs(directory, exist_ok=True)
@@ -461,7 +517,8 @@ def write_case(directory, period, decimation=2, rate=2.0 ** -16, pace=None, seed
     with open(os.path.join(directory, "config.txt"), "w") as out:
         out.write(f"{cfg.length_log2} {cfg.period} {cfg.mask & 0xFFFFFFFF:08x} "
                   f"{cfg.mask >> 32:08x} {cfg.threshold:04x} {cfg.scale:04x} "
-                  f"{cfg.power_shift} {cfg.decimation} {int(cfg.post)} {pace}\n")
+                  f"{cfg.power_shift} {cfg.decimation} {int(cfg.post)} {pace} "
+                  f"{cfg.frames_per_second}\n")
     with open(os.path.join(directory, "stimulus.txt"), "w") as out:
         out.write(f"{len(words)}\n")
         for time, (slot, second, index, valid, tag, i, q) in words:
@@ -502,8 +559,6 @@ def summary(detector, emulator, slots):
 # ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------
-SUBBAND_RATE = 1_562_500
-
 
 def rate_in_bins(rate_hz_per_s, length_log2, decimation):
     """A Doppler rate in bins per block at FFT length N and decimation D."""
@@ -542,15 +597,103 @@ def period_residuals(detector, emulator):
         second = words[2] >> 24
         index = words[2] & ((1 << 21) - 1)
         start = second * per_second + index
-        # Blocks of a period are contiguous unless a second ends inside it
-        times = []
+        # Blocks are contiguous, and the last of a second is shorter
         t = start
-        while len(times) < count * n and t < len(log):
-            if (t % per_second) // n < per_second // n:
-                times.append(t)
-            t += 1
-        true = float(np.mean(log[times, 1])) if times else float("nan")
+        for _ in range(count):
+            t += cfg.block_length((t % per_second) >> cfg.length_log2)
+        times = np.arange(start, min(t, len(log)))
+        true = float(np.mean(log[times, 1])) if len(times) else float("nan")
         rows.append((start / per_second, report, true))
+    return rows
+
+
+class _CountingDetector(Detector):
+    """The model's writer and reader, with the transform replaced by a log of blocks."""
+
+    def __init__(self, config):
+        super().__init__(config)
+        self.read = []              # (first sample time, length, seq, start, end) per block
+        self.clock = 0
+
+    def read_page(self, page, seq, block, status, time, length):
+        self.current = (seq, time, length)
+        super().read_page(page, seq, block, status, time, length)
+
+    def accumulate(self, page, slot, first, last, seq, length, end):
+        seq, time, length = self.current
+        self.read.append((seq, time, length, end))
+
+
+def second_coverage(length_log2, decimations, seconds=3, period=1):
+    """Samples used and the error of the loop's time base across second boundaries.
+
+    One slot of production seconds is written through the model's writer and
+    reader. The rate error is the largest relative difference between the
+    interval of two period centres in the loop's time base and the true
+    interval, over consecutive periods, as the relative error of a rate
+    measured over it. The same is given for the earlier design, which read no
+    partial block and counted time in half blocks of the sequence number.
+    """
+    rows = []
+    n = 1 << length_log2
+    for d in decimations:
+        cfg = Config(length_log2=length_log2, length_log2_max=13, period=period, mask=1,
+                     threshold=0, decimation=d, post=False)
+        per = cfg.per_second
+        total = seconds * per
+        detector = _CountingDetector(cfg)
+        starts = []
+        for time in range(total):
+            second, index = divmod(time, per)
+            if index % n == 0:
+                starts.append(time)
+            detector.write(0, second & 0xFF, index, 1, 0, 0, 0)
+        # True time of each block read, by its sequence number
+        first_seq = detector.handoffs[0][0]
+        begin = {(first_seq + k) & 0xFFFF: t for k, t in enumerate(starts)}
+        blocks = detector.read
+        # Samples used over the whole seconds after the first, before the last
+        window = range(per, (seconds - 1) * per)
+        used = sum(b[2] for b in blocks if begin[b[0]] in window)
+        used_old = sum(b[2] for b in blocks if begin[b[0]] in window and b[2] == n)
+        worst = worst_old = 0.0
+        for k in range(period, len(blocks) - period + 1, period):
+            one, two = blocks[k - period:k], blocks[k:k + period]
+            true_one = begin[one[0][0]] + begin[one[-1][0]] + one[-1][2]
+            true_two = begin[two[0][0]] + begin[two[-1][0]] + two[-1][2]
+            base_one = one[0][1] + one[-1][3]
+            base_two = two[0][1] + two[-1][3]
+            error = (true_two - true_one) / (base_two - base_one) - 1
+            worst = error if abs(error) > abs(worst) else worst
+        # Earlier design: full blocks only, centres in half blocks of the sequence
+        full = [b for b in blocks if b[2] == n]
+        for k in range(period, len(full) - period + 1, period):
+            one, two = full[k - period:k], full[k:k + period]
+            true_one = begin[one[0][0]] + begin[one[-1][0]] + n
+            true_two = begin[two[0][0]] + begin[two[-1][0]] + n
+            seq_one = 2 * one[0][0] + (one[-1][0] - one[0][0]) + 1
+            seq_two = 2 * two[0][0] + (two[-1][0] - two[0][0]) + 1
+            error = (true_two - true_one) / 2 / ((seq_two - seq_one) * n / 2) - 1
+            worst_old = error if abs(error) > abs(worst_old) else worst_old
+        rows.append(dict(decimation=d, per_second=per, partial=per % n, used=used / len(window),
+                         used_old=used_old / len(window), rate_error=worst,
+                         rate_error_old=worst_old if len(full) > period else None,
+                         blocks=len(blocks)))
+    return rows
+
+
+def print_second_coverage(length_log2=13, decimations=(1, 10, 100, 2500), seconds=4):
+    print("N = %d, P = 1, production second, %d seconds, one slot" % (1 << length_log2,
+                                                                        seconds))
+    print("%5s %9s %8s %7s %9s %9s %10s %12s" % ("D", "outputs", "partial", "blocks",
+                                                "used", "used old", "rate err", "rate err old"))
+    rows = second_coverage(length_log2, decimations, seconds)
+    for row in rows:
+        old = "%11.2f%%" % (100 * row["rate_error_old"]) \
+            if row["rate_error_old"] is not None else "%12s" % "no rate"
+        print("%5d %9d %8d %7d %8.2f%% %8.2f%% %9.2f%% %s" % (
+            row["decimation"], row["per_second"], row["partial"], row["blocks"],
+            100 * row["used"], 100 * row["used_old"], 100 * row["rate_error"], old))
     return rows
 
 
@@ -679,6 +822,8 @@ def main():
     case.add_argument("--pace", type=int, help="dsp cycles per output sample")
     case.add_argument("--invalid", default="-",
                       help="slot:time pairs with valid low, comma separated, or -")
+    case.add_argument("--seconds", type=float,
+                      help="production seconds at N = 8,192 instead of the DR-7 case")
     pull = sub.add_parser("pull-in", help="pull-in figure at full FFT length")
     pull.add_argument("--period", type=int, default=4)
     pull.add_argument("--plot")
@@ -687,13 +832,17 @@ def main():
     rates.add_argument("--periods", default="1,4,16,64")
     rates.add_argument("--trials", default="300,300,300,100")
     rates.add_argument("--snr-db", type=float, default=8.0)
+    seconds = sub.add_parser("seconds", help="samples used and time base across seconds")
+    seconds.add_argument("--length-log2", type=int, default=13)
+    seconds.add_argument("--seconds", type=int, default=4)
     args = parser.parse_args()
 
     if args.command == "case":
         invalid = [] if args.invalid == "-" else \
             [tuple(int(v) for v in pair.split(":")) for pair in args.invalid.split(",")]
         detector, emulator = write_case(args.directory, args.period, args.decimation,
-                                        args.rate, args.pace, invalid=invalid)
+                                        args.rate, args.pace, invalid=invalid,
+                                        seconds=args.seconds)
         for line in summary(detector, emulator, (0, 63)):
             print("slot %2d steps %s measured %s rates %s" % (
                 line["slot"], " ".join("%.2f" % s for s in line["steps"]),
@@ -701,6 +850,8 @@ def main():
                 " ".join("%d" % u["rate"] for u in detector.updates if u["slot"] == line["slot"])))
     elif args.command == "pull-in":
         print_pull_in(args.period, args.plot)
+    elif args.command == "seconds":
+        print_second_coverage(args.length_log2, seconds=args.seconds)
     else:
         print_rates(args.length_log2, [int(p) for p in args.periods.split(",")],
                     [int(t) for t in args.trials.split(",")], args.snr_db)

@@ -718,7 +718,8 @@ def expected_reports(run, instants, start):
                              mask=registers[0x004] | registers[0x005] << 32,
                              threshold=registers[0x006], scale=registers[0x007],
                              power_shift=registers[0x008], post=bool(registers[0x001] & 2),
-                             decimation=int(run.settings.get("decimation", ["1"])[0]))
+                             decimation=int(run.settings.get("decimation", ["1"])[0]),
+                             frames_per_second=SUBBAND_SAMPLES_PER_SECOND)
     model = detector.Detector(config)
     slots = [slot for slot in range(64) if config.mask >> slot & 1]
     for key in sorted(instants):

@@ -91,13 +91,46 @@ def test_invalid_block_posts_no_update():
     assert detector.updates == []
 
 
-def test_partial_block_at_second_end_is_not_read():
+def test_block_cut_short_by_a_gap_is_not_read():
     cfg = det.Config(length_log2=8, period=1, mask=1, threshold=0, decimation=1)
     detector = det.Detector(cfg)
     n = cfg.points
     feed_block(detector, 0, 0, [0] * n)
-    for k in range(n // 2):                        # the second ends half-way
+    for k in range(n // 2):                        # the lanes stop half-way
         detector.write(0, 0, n + k, True, 0, 1, 1)
     feed_block(detector, 1, 0, [0] * n)
     feed_block(detector, 1, 1, [0] * n)
     assert [h[1] for h in detector.handoffs] == [(0, 0), (1, 0)]
+
+
+def test_partial_block_at_second_end_is_read_with_zeros():
+    n = 256
+    cfg = det.Config(length_log2=8, period=1, mask=1, threshold=0, decimation=1,
+                     post=False, frames_per_second=n + n // 2)
+    detector = det.Detector(cfg)
+    feed_block(detector, 0, 0, [0] * n)
+    for k in range(n // 2):                        # the last block of the second
+        detector.write(0, 0, n + k, True, 0, 64, 0)
+    feed_block(detector, 1, 0, [0] * n)
+    feed_block(detector, 1, 1, [0] * n)
+    assert [h[1] for h in detector.handoffs] == [(0, 0), (0, 1), (1, 0)]
+    partial = detector.reports[1]
+    assert not partial["words"][0] >> 11 & 1        # complete, so valid
+    assert partial["peak"] == 0
+    # Half of a DC block holds a quarter of the power of a whole one in bin 0
+    cfg_full = det.Config(length_log2=8, period=1, mask=1, threshold=0, decimation=1,
+                          post=False, frames_per_second=2 * n)
+    full = det.Detector(cfg_full)
+    feed_block(full, 0, 0, [0] * n)
+    for k in range(n):
+        full.write(0, 0, n + k, True, 0, 64, 0)
+    feed_block(full, 1, 0, [0] * n)
+    assert full.reports[1]["peak"] == 0
+    assert partial["words"][5] * 4 == full.reports[1]["words"][5]
+
+
+def test_second_coverage_and_rate_error():
+    rows = det.second_coverage(13, [10, 100], seconds=3)
+    for row in rows:
+        assert row["used"] == pytest.approx(1.0)
+        assert abs(row["rate_error"]) < 1e-3

@@ -35,7 +35,8 @@ DET_PHASE_BAD  := 2500
 TESTS += test-detector
 
 .PHONY: test-detector lint-detector model-detector sim-detector-sram sim-detector-fft \
-        sim-detector-fft-saturation sim-detector-dr7 ooc-detector figures-detector
+        sim-detector-fft-saturation sim-detector-dr7 sim-detector-seconds ooc-detector \
+        figures-detector
 
 test-detector: lint-detector model-detector sim-detector-sram sim-detector-fft sim-detector-dr7
 
@@ -151,6 +152,32 @@ sim-detector-dr7: $(DET_BUILD)/unit_8/tb_detector model/olr/detector.py model/ol
 	  grep -q "SRAM B .*expected" $$dir/sim.log && grep -q "update 1:" $$dir/sim.log && grep -qx FAIL $$dir/sim.log \
 	    && echo "corrupted SRAM B sum and update caught" \
 	    || { echo "corrupted expectation not caught"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Detector unit at N = 8,192 over production seconds, outside CI
+# ----------------------------------------------------------------------------
+DET_SECONDS := $(shell awk '!/^\#/ && NF {print $$1 ":" $$2 ":" $$3 ":" $$4}' \
+                 tests/cases/detector/seconds.txt)
+
+$(DET_BUILD)/unit_13/tb_detector: $(DET_UNIT_RTL) $(DET_SRAM_PRIMS) $(DET_UNIT_TB) mk/detector.mk
+	@mkdir -p $(dir $@)obj
+	verilator $(DET_VFLAGS) --Mdir $(dir $@)obj -o $(abspath $@) --top-module tb_detector \
+	    -GFFT_LOG2_MAX=13 -GCAPTURE_PHASE=$(DET_PHASE_GOOD) $(DET_SRAM_PRIMS) tb/ecp5/MULT18X18D.v \
+	    $(DET_UNIT_RTL) $(DET_UNIT_TB) \
+	    > $(dir $@)build.log 2>&1 || { tail -30 $(dir $@)build.log; exit 1; }
+
+sim-detector-seconds: $(DET_BUILD)/unit_13/tb_detector model/olr/detector.py
+	@mkdir -p $(DET_BUILD)/seconds
+	cd model && $(PYTHON) -m olr.detector seconds > $(abspath $(DET_BUILD))/seconds/time_base.txt
+	cat $(DET_BUILD)/seconds/time_base.txt
+	@for c in $(DET_SECONDS); do \
+	  set -- $$(echo $$c | tr ':' ' '); dir=$(DET_BUILD)/seconds/$$1; \
+	  (cd model && $(PYTHON) -m olr.detector case $$dir --decimation $$2 --seconds $$3 \
+	      --pace $$4 > $$dir.model.log) || exit 1; \
+	  cat $$dir.model.log; \
+	  $(DET_BUILD)/unit_13/tb_detector +case=$$dir +no_criteria > $$dir/sim.log 2>&1; \
+	  grep "tb_detector:" $$dir/sim.log; grep -qx PASS $$dir/sim.log || { echo "case $$1 FAILED"; exit 1; }; \
+	done
 
 # ----------------------------------------------------------------------------
 # Model figures at full size, outside CI (about five minutes on four cores)

@@ -19,6 +19,7 @@ module detector_accumulator
   input  block_t           block,
   input  logic             token_push,
   input  logic             token_flush,
+  input  logic [12:0]      token_last,
   output logic             block_room,
 
   // SRAM A read data
@@ -52,18 +53,20 @@ module detector_accumulator
   // --------------------------------------------------------------------------
   // Tokens and block descriptors
   // --------------------------------------------------------------------------
-  logic   token_empty, token_full, token, token_pop, token_load;
-  logic   block_empty, block_full, block_pop;
-  block_t head;
+  logic        token_empty, token_full, token_pop, token_load;
+  logic [13:0] token;
+  logic   block_empty, block_full, block_pop, block_load, block_held;
+  block_t head, block_next;
 
-  detector_fifo #(.WIDTH (1), .DEPTH_LOG2 (2)) tokens (
+  detector_fifo #(.WIDTH (14), .DEPTH_LOG2 (2)) tokens (
     .clk, .rst_n, .clear (restart),
-    .push (token_push), .push_data (token_flush), .full (token_full),
+    .push (token_push), .push_data ({token_flush, token_last}), .full (token_full),
     .pop (token_load), .pop_data (token), .empty (token_empty), .level ()
   );
 
   // The head token waits in flops, so the enable decision reads no queue memory
-  logic token_held, token_kind;
+  logic        token_held, token_kind;
+  logic [12:0] token_end_offset;
 
   assign token_load = !token_empty && (!token_held || token_pop);
 
@@ -74,13 +77,25 @@ module detector_accumulator
     else if (token_pop)   token_held <= 1'b0;
 
   always_ff @(posedge clk)
-    if (token_load) token_kind <= token;
+    if (token_load) {token_kind, token_end_offset} <= token;
 
   detector_fifo #(.WIDTH ($bits(block_t)), .DEPTH_LOG2 (2)) blocks (
     .clk, .rst_n, .clear (restart),
     .push (block_push), .push_data (block), .full (block_full),
-    .pop (block_pop), .pop_data (head), .empty (block_empty), .level ()
+    .pop (block_load), .pop_data (block_next), .empty (block_empty), .level ()
   );
+
+  // The descriptor in use waits in flops, so the issue decision reads no queue memory
+  assign block_load = !block_empty && (!block_held || block_pop);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)           block_held <= 1'b0;
+    else if (restart)     block_held <= 1'b0;
+    else if (block_load)  block_held <= 1'b1;
+    else if (block_pop)   block_held <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (block_load) head <= block_next;
 
   assign block_room = !token_full && !block_full;
 
@@ -100,7 +115,7 @@ module detector_accumulator
   // A sample enters the FFT in each cycle with enable_q set. It is decided a
   // cycle ahead: a sample must remain after the one taken now, and a block
   // boundary costs one idle cycle.
-  logic        local_full, local_empty, token_end, flushing;
+  logic        local_full, local_empty, token_end, flushing, padding;
   logic [2:0]  local_level;
   logic [35:0] local_sample;
 
@@ -125,6 +140,14 @@ module detector_accumulator
   end
   assign token_pop   = enable_q && token_end;
 
+  // The last block of a second is shorter than N. Its samples are read in
+  // full and those after its last one enter the FFT as zeros.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)        padding <= 1'b0;
+    else if (restart)  padding <= 1'b0;
+    else if (enable_q) padding <= !token_end && !flushing
+                                  && (padding || feed_count[12:0] == token_end_offset);
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)        enable_q <= 1'b0;
     else if (restart)  enable_q <= 1'b0;
@@ -140,8 +163,8 @@ module detector_accumulator
     .clk, .rst_n, .clear (restart), .length_setting (length_log2),
     .scale_setting (scale),
     .in_valid (enable_q), .in_first (!flushing && feed_count == '0),
-    .in_re (flushing ? 18'sd0 : local_sample[35:18]),
-    .in_im (flushing ? 18'sd0 : local_sample[17:0]),
+    .in_re (flushing || padding ? 18'sd0 : local_sample[35:18]),
+    .in_im (flushing || padding ? 18'sd0 : local_sample[17:0]),
     .out_valid (fft_valid), .out_first (fft_first), .out_re (fft_re), .out_im (fft_im)
   );
 
@@ -258,7 +281,7 @@ module detector_accumulator
   // free and no other last block is in flight, so the sums of two last blocks
   // never meet in the peak search.
   logic block_go, started_last, last_busy;
-  assign block_go = !bin_empty && !block_empty
+  assign block_go = !bin_empty && block_held
                     && (!head.last || started_last || (finish_idle && !last_busy));
 
   always_comb begin
@@ -337,7 +360,7 @@ module detector_accumulator
   logic [35:0] best;
   logic [12:0] best_bin;
   logic [48:0] total;
-  logic [15:0] last_seq;
+  logic [TIME_BITS-1:0] last_end;
   logic [5:0]  last_slot;
   logic        scanning, search, search_end;
   logic [35:0] search_sum;
@@ -345,7 +368,7 @@ module detector_accumulator
 
   always_ff @(posedge clk)
     if (bin_pop && head.last && !started_last) begin
-      last_seq  <= head.seq;
+      last_end  <= head.end_time;
       last_slot <= head.slot;
     end
 
@@ -384,10 +407,10 @@ module detector_accumulator
     search_end <= flight_head.last_bin;
   end
 
-  assign peak = {last_slot, last_seq, best_bin, best, total};
+  assign peak = {last_slot, last_end, best_bin, best, total};
 
-  assign idle = !token_held && token_empty && block_empty && bin_empty && flight_empty
-                && !in_block && power_valid_pipe == '0;
+  assign idle = !token_held && token_empty && !block_held && block_empty && bin_empty
+                && flight_empty && !in_block && power_valid_pipe == '0;
 
   logic unused;
   assign unused = ^{flight_level, square_re[35], square_im[35], local_empty};

@@ -54,7 +54,7 @@ module detector_finish
   typedef struct packed {
     logic        valid;
     logic [3:0]  tag;
-    logic [16:0] centre;
+    logic [TIME_BITS:0] centre;     // half output samples
   } loop_t;
 
   loop_t       loops [64];
@@ -88,16 +88,16 @@ module detector_finish
   op_t         op;
   logic        run, done;
   logic [6:0]  steps, go_steps;
-  logic [71:0] acc;
+  logic [79:0] acc;
   logic [59:0] operand;
   logic [23:0] multiplier;
-  logic [42:0] remainder;
+  logic [52:0] remainder;
   logic [21:0] root_rem;
   logic [17:0] root;
 
   logic        go, result;
   op_t         go_op;
-  logic [71:0] go_a;
+  logic [79:0] go_a;
   logic [59:0] go_b;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -137,22 +137,20 @@ module detector_finish
         end
         case (op)
           OP_MUL: begin
-            if (multiplier[0]) acc <= acc + 72'(operand);
+            if (multiplier[0]) acc <= acc + 80'(operand);
             operand    <= operand << 1;
             multiplier <= multiplier >> 1;
           end
           OP_DIV: begin
             // Dividend bits leave the top of acc and quotient bits enter below
-            logic [42:0] trial;
-            logic [43:0] difference;
-            trial      = {remainder[41:0], acc[71]};
-            difference = {1'b0, trial} - {1'b0, operand[42:0]};
-            if (!difference[43]) begin
-              remainder <= difference[42:0];
-              acc       <= {acc[70:0], 1'b1};
+            logic [53:0] trial;
+            trial = {remainder, acc[79]};
+            if (trial >= operand[53:0]) begin
+              remainder <= 53'(trial - operand[53:0]);
+              acc       <= {acc[78:0], 1'b1};
             end else begin
-              remainder <= trial;
-              acc       <= {acc[70:0], 1'b0};
+              remainder <= trial[52:0];
+              acc       <= {acc[78:0], 1'b0};
             end
           end
           default: begin
@@ -184,7 +182,7 @@ module detector_finish
   } state_t;
 
   state_t      state;
-  logic [15:0] last_seq;
+  logic [TIME_BITS-1:0] last_end, span;
   logic [12:0] bin;
   logic [35:0] peak_sum, noise, upper, lower;
   logic [48:0] total;
@@ -193,12 +191,11 @@ module detector_finish
   logic [17:0] centre_root, side_root;
   logic signed [15:0] fraction;
   logic signed [23:0] error, total_error;
-  logic [16:0] centre_time, interval, lead;
-  logic [15:0] span;
+  logic [TIME_BITS:0]   centre_time, interval, lead;
   logic signed [47:0] freq_step;
   logic signed [39:0] rate_step;
   logic [2:0]  word;
-  logic [40:0] operand_saved;
+  logic [52:0] operand_saved;
   logic signed [23:0] signed_bin;
   logic [12:0] points_last, half;
 
@@ -221,11 +218,12 @@ module detector_finish
   assign result     = done && waiting_op;
   assign signed_bin = bin >= half ? 24'(bin) - 24'(1 << length_log2) : 24'(bin);
 
-  // Period times, settled while the threshold product runs
+  // Period times in half output samples, settled while the threshold product
+  // runs. The update takes effect a block after the period's last sample.
   always_ff @(posedge clk) begin
-    span        <= last_seq - period.start_seq;
-    centre_time <= {period.start_seq, 1'b0} + 17'(span) + 1'b1;
-    lead        <= 17'(span) + 17'd3;
+    span        <= last_end - period.start_time;
+    centre_time <= {period.start_time, 1'b0} + (TIME_BITS+1)'(span);
+    lead        <= (TIME_BITS+1)'(span) + ((TIME_BITS+1)'(1) << (length_log2 + 1'b1));
     interval    <= centre_time - loop.centre;
   end
 
@@ -239,55 +237,56 @@ module detector_finish
       case (state)
         NOISE: begin
           go = 1'b1; go_op = OP_MUL; go_steps = 7'd16;
-          go_a = 72'(noise); go_b = 60'(threshold);
+          go_a = 80'(noise); go_b = 60'(threshold);
         end
         ROOT_CENTRE: begin
-          go = 1'b1; go_op = OP_SQRT; go_a = 72'(peak_sum);
+          go = 1'b1; go_op = OP_SQRT; go_a = 80'(peak_sum);
         end
         ROOT_SIDE: begin
-          go = 1'b1; go_op = OP_SQRT; go_a = 72'(upper > lower ? upper : lower);
+          go = 1'b1; go_op = OP_SQRT; go_a = 80'(upper > lower ? upper : lower);
         end
         // A dividend of W bits starts at the top and takes W steps. Steps beyond
         // its own bits bring in zeros, which shifts it left for free.
         FRACTION: begin
           go = 1'b1; go_op = OP_DIV; go_steps = 7'd26;
-          go_a = {side_root, 8'd0, 46'd0}; go_b = 60'(19'(centre_root) + 19'(side_root));
+          go_a = {side_root, 8'd0, 54'd0}; go_b = 60'(19'(centre_root) + 19'(side_root));
         end
         LEAD: if (rate_valid) begin
-          go = 1'b1; go_op = OP_MUL; go_steps = 7'd17;
-          go_a = 72'(magnitude(error)); go_b = 60'(lead);
+          go = 1'b1; go_op = OP_MUL; go_steps = 7'd24;
+          go_a = 80'(lead); go_b = 60'(magnitude(error));
         end
         LEAD_DIVIDE: begin
-          go = 1'b1; go_op = OP_DIV; go_steps = 7'd39;
-          go_a = {acc[38:0], 33'd0}; go_b = 60'(interval);
+          go = 1'b1; go_op = OP_DIV; go_steps = 7'd54;
+          go_a = {acc[53:0], 26'd0}; go_b = 60'(interval);
         end
         FREQUENCY: begin
           go = 1'b1; go_op = OP_DIV; go_steps = 7'd64 - 7'(length_log2);
-          go_a = {magnitude(total_error), 48'd0}; go_b = 60'(decimation);
+          go_a = {magnitude(total_error), 56'd0}; go_b = 60'(decimation);
         end
         SQUARE: begin
           go = 1'b1; go_op = OP_MUL; go_steps = 7'd12;
-          go_a = 72'(decimation); go_b = 60'(decimation);
+          go_a = 80'(decimation); go_b = 60'(decimation);
         end
         SCALE: begin
-          go = 1'b1; go_op = OP_MUL; go_steps = 7'd17; go_a = acc; go_b = 60'(interval);
+          go = 1'b1; go_op = OP_MUL; go_steps = 7'd23;
+          go_a = 80'(interval); go_b = 60'(acc[22:0]);
         end
         RATE: begin
-          go = 1'b1; go_op = OP_DIV; go_steps = 7'd86 - 7'({length_log2, 1'b0});
-          go_a = {error_magnitude[20:0], 51'd0}; go_b = 60'(operand_saved);
+          go = 1'b1; go_op = OP_DIV; go_steps = 7'd86 - 7'(length_log2);
+          go_a = {error_magnitude[20:0], 59'd0}; go_b = 60'(operand_saved);
         end
         default: ;
       endcase
   end
 
   // Quotients are clamped to the update fields
-  function automatic logic signed [47:0] clamp_freq(logic [71:0] value, logic minus);
-    if (value[71:47] != '0) return minus ? 48'sh8000_0000_0000 : 48'sh7FFF_FFFF_FFFF;
+  function automatic logic signed [47:0] clamp_freq(logic [79:0] value, logic minus);
+    if (value[79:47] != '0) return minus ? 48'sh8000_0000_0000 : 48'sh7FFF_FFFF_FFFF;
     return minus ? -48'(value[47:0]) : 48'(value[47:0]);
   endfunction
 
-  function automatic logic signed [39:0] clamp_rate(logic [71:0] value, logic minus);
-    if (value[71:39] != '0) return minus ? 40'sh80_0000_0000 : 40'sh7F_FFFF_FFFF;
+  function automatic logic signed [39:0] clamp_rate(logic [79:0] value, logic minus);
+    if (value[79:39] != '0) return minus ? 40'sh80_0000_0000 : 40'sh7F_FFFF_FFFF;
     return minus ? -40'(value[39:0]) : 40'(value[39:0]);
   endfunction
 
@@ -321,7 +320,7 @@ module detector_finish
         IDLE:
           if (peak_valid) begin
             peak_slot <= peak.slot;
-            last_seq  <= peak.seq;
+            last_end  <= peak.end_time;
             bin       <= peak.bin;
             peak_sum  <= peak.sum;
             total     <= peak.total;
@@ -396,7 +395,7 @@ module detector_finish
           end
         FREQUENCY:
           if (result) begin
-            freq_step <= clamp_freq(acc[71:0], total_error < 0);
+            freq_step <= clamp_freq(acc, total_error < 0);
             rate_step <= '0;
             if (rate_valid) state <= SQUARE;
             else            state <= POST;
@@ -405,12 +404,12 @@ module detector_finish
           if (result) state <= SCALE;
         SCALE:
           if (result) begin
-            operand_saved <= acc[40:0];
+            operand_saved <= acc[52:0];
             state         <= RATE;
           end
         RATE:
           if (result) begin
-            rate_step <= clamp_rate(acc[71:0], error < 0);
+            rate_step <= clamp_rate(acc, error < 0);
             state     <= POST;
           end
         POST:

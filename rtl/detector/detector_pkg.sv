@@ -6,6 +6,7 @@ package detector_pkg;
 
   localparam int SRAM_ADDRESS_BITS = 20;
   localparam int SRAM_DATA_BITS    = 36;
+  localparam int TIME_BITS         = 29;     // block times in output samples
 
   // ---------------------------------------------------------------------------
   // One write and one read to an SRAM, carried together across to mem
@@ -29,7 +30,9 @@ package detector_pkg;
   // ---------------------------------------------------------------------------
   typedef struct packed {
     logic        page;
-    logic [15:0] seq;         // block sequence number, the detector's time base
+    logic [TIME_BITS-1:0] start_time; // output sample time of the first sample
+    logic [TIME_BITS-1:0] end_time;   // time of the sample after the last
+    logic [12:0] last;        // offset of the last sample, N - 1 unless partial
     logic [7:0]  second;
     logic [12:0] start;       // index of the block's first sample / 256
     logic        lost;        // a block or word was lost since the last hand-off
@@ -54,19 +57,19 @@ package detector_pkg;
     logic [15:0] number;
     logic [7:0]  second;
     logic [12:0] start;       // index of the period's first sample / 256
-    logic [15:0] start_seq;
+    logic [TIME_BITS-1:0] start_time;
   } period_t;
 
   typedef struct packed {
     logic [5:0]  slot;
     logic        first;       // write without reading
     logic        last;        // feeds the peak search
-    logic [15:0] seq;
+    logic [TIME_BITS-1:0] end_time;
   } block_t;
 
   typedef struct packed {
     logic [5:0]  slot;
-    logic [15:0] seq;
+    logic [TIME_BITS-1:0] end_time;
     logic [12:0] bin;
     logic [35:0] sum;
     logic [48:0] total;

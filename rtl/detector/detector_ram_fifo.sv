@@ -25,28 +25,36 @@ module detector_ram_fifo #(
   // --------------------------------------------------------------------------
   // Storage
   // --------------------------------------------------------------------------
-  // The block RAM output register feeds a fabric head register, so the slow
-  // block RAM output drives only a flop. Two words can wait outside the RAM.
+  // The block RAM output register feeds two fabric registers at the head. The
+  // RAM read is decided from registered levels alone, so a pop never reaches
+  // the RAM enable or its pointer.
   logic [WIDTH-1:0]    memory [2**DEPTH_LOG2];
-  logic [WIDTH-1:0]    read_word, head;
+  logic [WIDTH-1:0]    read_word;
+  logic [WIDTH-1:0]    head [2];
   logic [DEPTH_LOG2:0] write_pointer, read_pointer, stored;
-  logic                stored_empty, stored_full, word_valid, head_valid;
+  logic [1:0]          head_level;
+  logic                stored_empty, stored_full, word_valid;
   logic                do_push, do_pop, move, fetch;
 
   assign stored   = write_pointer - read_pointer;
   assign do_push  = push && !stored_full;
-  assign do_pop   = pop && head_valid;
-  assign move     = word_valid && (!head_valid || do_pop);
-  assign fetch    = !stored_empty && (!word_valid || move);
+  assign do_pop   = pop && head_level != '0;
+  assign move     = word_valid && head_level != 2'd2;
+  assign fetch    = !stored_empty && (!word_valid || head_level != 2'd2);
 
   assign full     = stored_full;
-  assign empty    = !head_valid;
-  assign pop_data = head;
+  assign empty    = head_level == '0;
+  assign pop_data = head[0];
 
   always_ff @(posedge clk) begin
     if (do_push) memory[write_pointer[DEPTH_LOG2-1:0]] <= push_data;
     if (fetch)   read_word <= memory[read_pointer[DEPTH_LOG2-1:0]];
-    if (move)    head <= read_word;
+
+    if (do_pop) head[0] <= head[1];
+    if (move) begin
+      if (head_level == '0 || (head_level == 2'd1 && do_pop)) head[0] <= read_word;
+      else                                                    head[1] <= read_word;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -59,7 +67,7 @@ module detector_ram_fifo #(
       stored_empty  <= 1'b1;
       stored_full   <= 1'b0;
       word_valid    <= 1'b0;
-      head_valid    <= 1'b0;
+      head_level    <= '0;
       level         <= '0;
     end else if (clear) begin
       write_pointer <= '0;
@@ -67,7 +75,7 @@ module detector_ram_fifo #(
       stored_empty  <= 1'b1;
       stored_full   <= 1'b0;
       word_valid    <= 1'b0;
-      head_valid    <= 1'b0;
+      head_level    <= '0;
       level         <= '0;
     end else begin
       if (do_push) write_pointer <= write_pointer + 1'b1;
@@ -84,10 +92,8 @@ module detector_ram_fifo #(
       if (fetch)     word_valid <= 1'b1;
       else if (move) word_valid <= 1'b0;
 
-      if (move)        head_valid <= 1'b1;
-      else if (do_pop) head_valid <= 1'b0;
-
-      level <= level + (DEPTH_LOG2+2)'(do_push) - (DEPTH_LOG2+2)'(do_pop);
+      head_level <= head_level + 2'(move) - 2'(do_pop);
+      level      <= level + (DEPTH_LOG2+2)'(do_push) - (DEPTH_LOG2+2)'(do_pop);
     end
 
 endmodule

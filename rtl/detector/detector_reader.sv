@@ -36,6 +36,7 @@ module detector_reader
   output block_t           block,
   output logic             token_push,
   output logic             token_flush,
+  output logic [12:0]      token_last,
   input  logic             block_room,
 
   // Period table, read by the finishing step
@@ -67,13 +68,13 @@ module detector_reader
   // --------------------------------------------------------------------------
   // Page scan
   // --------------------------------------------------------------------------
-  typedef enum logic [2:0] {IDLE, SCAN, FETCH, DECIDE, PUSH, ISSUE, FLUSH} state_t;
+  typedef enum logic [2:0] {IDLE, LOAD, SCAN, FETCH, DECIDE, PUSH, ISSUE, FLUSH} state_t;
   state_t      state;
   page_t       page;
   logic [5:0]  slot;
   logic [12:0] sample;
   logic        any, take_block;
-  logic [63:0] remaining;
+  logic [63:0] remaining, present_left;
   logic        slot_step;
   logic        first, last, invalid;
   logic [12:0] points_last;
@@ -93,18 +94,25 @@ module detector_reader
   always_ff @(posedge clk) begin
     period_held   <= period;
     slot_status   <= status;
-    slot_present  <= present[slot];
+    slot_present  <= present_left[0];
     slot_waiting  <= waiting;
     slot_wait_tag <= wait_tag;
   end
-  // The mask bits still to scan shift down with the slot, so the scan reads
-  // bit 0 of a local register instead of selecting among 64 mask bits.
-  // The mask changes only with a restart, which returns the scan to IDLE.
+  // The mask and present bits still to scan shift down with the slot, so the
+  // scan reads bit 0 of local registers instead of selecting among 64 bits.
+  // The mask changes only with a restart, which returns the scan to IDLE, and
+  // the present bits of a page only after it has been read.
   always_ff @(posedge clk)
     if (state == IDLE)
       remaining <= mask;
     else if (slot_step)
       remaining <= remaining >> 1;
+
+  always_ff @(posedge clk)
+    if (state == LOAD)
+      present_left <= present;
+    else if (slot_step)
+      present_left <= present_left >> 1;
 
   assign status_address = {page.page, slot};
   assign loop_slot      = slot;
@@ -131,7 +139,7 @@ module detector_reader
         next_period.invalid   = invalid;
         next_period.second    = page.second;
         next_period.start     = page.start;
-        next_period.start_seq = page.seq;
+        next_period.start_time = page.start_time;
       end else begin
         next_period.count     = period_held.count + 1'b1;
         next_period.invalid   = period_held.invalid || invalid;
@@ -168,8 +176,10 @@ module detector_reader
             page  <= handoff_page;
             slot  <= '0;
             any   <= 1'b0;
-            state <= SCAN;
+            state <= LOAD;
           end
+        LOAD:
+          state <= SCAN;
         SCAN:
           if (remaining[0])        state <= FETCH;
           else if (slot == 6'd63)  state <= any ? FLUSH : IDLE;
@@ -177,7 +187,7 @@ module detector_reader
         FETCH:
           state <= DECIDE;
         DECIDE: begin
-          block <= {slot, first, last, page.seq};
+          block <= {slot, first, last, page.end_time};
           if (take_block) begin
             any   <= 1'b1;
             state <= PUSH;
@@ -221,5 +231,6 @@ module detector_reader
   assign block_push   = state == PUSH && block_room;
   assign token_push   = (state == PUSH || state == FLUSH) && block_room;
   assign token_flush  = state == FLUSH;
+  assign token_last   = page.last;
 
 endmodule

@@ -12,6 +12,8 @@ module detector_unit
   input  logic             dsp_rst_n,
   input  dec_word_t [1:0]  dec,
   input  logic [11:0]      decimation,
+  input  logic [23:0]      frames_per_second,
+  output logic [24:0]      block_frames,      // N x D, subband samples a block
   output update_t          update,
   input  logic             update_ready,
   output report_word_t     report,
@@ -245,6 +247,9 @@ module detector_unit
     end
 
   assign restart = !ready;
+
+  // Block length for the lanes, from the length and D in force
+  always_ff @(posedge dsp_clk) block_frames <= 25'(decimation) << length_log2;
   assign sweep   = !ready && !sweep_count[6];
 
   // --------------------------------------------------------------------------
@@ -263,7 +268,8 @@ module detector_unit
     else            run <= ready && control[0] && mask_ok;
 
   detector_writer writer (
-    .clk (dsp_clk), .rst_n (dsp_rst_n), .restart, .run, .length_log2, .mask, .dec,
+    .clk (dsp_clk), .rst_n (dsp_rst_n), .restart, .run, .length_log2, .decimation,
+    .frames_per_second, .mask, .dec,
     .write_valid, .write, .write_taken,
     .reader_busy, .handoff, .handoff_page, .status_address, .status, .present, .overrun
   );
@@ -273,6 +279,7 @@ module detector_unit
   logic [5:0]              loop_slot, finish_slot;
   logic [3:0]              wait_tag;
   logic                    block_push, token_push, token_flush, block_room;
+  logic [12:0]             token_last;
   detector_pkg::block_t    block;
   detector_pkg::period_t   finish_period;
 
@@ -281,7 +288,7 @@ module detector_unit
     .handoff, .handoff_page, .busy (reader_busy), .status_address, .status, .present,
     .loop_slot, .waiting, .wait_tag, .wait_clear,
     .read_valid, .read_address, .read_taken,
-    .block_push, .block, .token_push, .token_flush, .block_room,
+    .block_push, .block, .token_push, .token_flush, .token_last, .block_room,
     .finish_slot, .finish_period, .sweep, .sweep_slot (sweep_count[5:0]), .dropped
   );
 
@@ -305,7 +312,7 @@ module detector_unit
 
   detector_accumulator #(.FFT_LOG2_MAX (FFT_LOG2_MAX)) accumulator (
     .clk (dsp_clk), .rst_n (dsp_rst_n), .restart, .length_log2, .scale, .power_shift,
-    .block_push, .block, .token_push, .token_flush, .block_room,
+    .block_push, .block, .token_push, .token_flush, .token_last, .block_room,
     .sample_data (a_read_data), .sample_avail (a_read_avail), .sample_pop,
     .pair_valid (b_pair_valid), .pair (b_pair), .pair_ready (b_pair_ready),
     .read_room (b_read_room), .read_data (b_read_data), .read_avail (b_read_avail),

@@ -11,6 +11,8 @@ module detector_writer
   input  logic             restart,
   input  logic             run,
   input  logic [3:0]       length_log2,
+  input  logic [11:0]      decimation,
+  input  logic [23:0]      frames_per_second,
   input  logic [63:0]      mask,
   input  dec_word_t [1:0]  dec,
 
@@ -89,11 +91,54 @@ module detector_writer
     if (take) word <= lane_word[pick];
 
   // --------------------------------------------------------------------------
-  // Block number and offset of the word
+  // Outputs in a second
   // --------------------------------------------------------------------------
   logic [INDEX_BITS-1:0] points_mask;
+
+  // The quotient frames_per_second / D is recomputed every 25 cycles. A new D
+  // restarts the detector for 128 cycles, so it is settled before any word.
+  logic [4:0]  divide_step;
+  logic [23:0] quotient, second_outputs;
+  logic [20:0] last_index;
+  logic [11:0] remainder;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)                 divide_step <= '0;
+    else if (divide_step == '0) divide_step <= 5'd24;
+    else                        divide_step <= divide_step - 1'b1;
+
+  always_ff @(posedge clk) begin
+    logic [12:0] trial;
+    trial = {remainder, quotient[23]};
+    if (divide_step == '0) begin
+      second_outputs <= quotient;
+      quotient       <= frames_per_second;
+      remainder      <= '0;
+    end else if (trial >= 13'(decimation)) begin
+      remainder <= 12'(trial - 13'(decimation));
+      quotient  <= {quotient[22:0], 1'b1};
+    end else begin
+      remainder <= trial[11:0];
+      quotient  <= {quotient[22:0], 1'b0};
+    end
+  end
+
+  // The last block of a second is partial unless N divides the second
+  logic [12:0] last_number, last_offset;
+  logic [13:0] points;
+
+  always_ff @(posedge clk) begin
+    points      <= 14'(points_mask) + 1'b1;
+    last_index  <= 21'(second_outputs - 1'b1);
+    last_number <= 13'(last_index >> length_log2);
+    last_offset <= 13'(last_index) & 13'(points_mask);
+  end
+
+  // --------------------------------------------------------------------------
+  // Block number and offset of the word
+  // --------------------------------------------------------------------------
   logic [12:0]           number, offset;
-  logic                  offset_zero, offset_last, located;
+  logic                  offset_zero, offset_last, located, number_zero, number_last;
   logic [1:0]            present_now;
   word_t                 located_word;
   logic [63:0]           present_page [2];
@@ -111,23 +156,28 @@ module detector_writer
     number       <= 13'(word.index >> length_log2);
     offset       <= 13'(word.index & points_mask);
     offset_zero  <= (word.index & points_mask) == '0;
-    offset_last  <= (word.index & points_mask) == points_mask;
+    offset_last  <= (word.index & points_mask) == points_mask || word.index == last_index;
+    number_zero  <= (word.index >> length_log2) == '0;
+    number_last  <= 13'(word.index >> length_log2) == last_number;
     present_now  <= {present_page[1][word.slot], present_page[0][word.slot]};
   end
 
   // --------------------------------------------------------------------------
   // Page of the word
   // --------------------------------------------------------------------------
-  logic [SECOND_TAG_BITS-1:0] block_second, previous_second;
+  logic [SECOND_TAG_BITS-1:0] block_second, next_second, previous_second;
   logic [12:0]                block_number, next_number, previous_number;
   logic [12:0]                block_start, previous_start;
-  logic                       synced, page, guarding;
+  logic                       synced, page, guarding, block_last;
   logic [5:0]                 guard;
   logic                       same, successor, previous;
   logic [1:0]                 cleared;
 
   assign same      = synced && located_word.second == block_second && number == block_number;
-  assign successor = synced && located_word.second == block_second && number == next_number;
+  // Block 0 of the next second follows the last block of a second
+  assign successor = synced && (located_word.second == block_second && number == next_number
+                                || located_word.second == next_second && number_zero
+                                   && block_last);
   // Trailing words are taken until shortly before the hand-off
   assign previous  = guarding && guard > 6'd3 && located_word.second == previous_second
                      && number == previous_number;
@@ -157,9 +207,14 @@ module detector_writer
     end
   end
 
-  // A page cleared in the last cycle reads as present in the sample taken then
-  logic [1:0] present_fresh;
-  assign present_fresh = present_now & ~cleared;
+  // Present bits are updated two cycles after the word was taken, so a page
+  // cleared in either of the last two cycles reads as present in that sample
+  logic [1:0] present_fresh, clearing;
+  logic       pending_set, pending_clear, pending_page;
+  logic [5:0] pending_slot;
+
+  assign clearing      = pending_clear ? (pending_page ? 2'b10 : 2'b01) : 2'b00;
+  assign present_fresh = present_now & ~cleared & ~clearing;
   assign write_page    = (target == OLD || swap) ? !page : page;
   assign first_word    = !present_fresh[write_page] || begin_block;
 
@@ -169,8 +224,10 @@ module detector_writer
   // Words of the old block may trail the first word of the new one by a few
   // cycles when the lanes are skewed, so the old page is handed off only
   // after a guard time in which it still takes them.
-  logic [15:0] seq;
-  logic        lost_page [2];
+  logic [TIME_BITS-1:0] block_time, previous_time;
+  logic [13:0]          block_length, previous_length;
+  logic [12:0]          previous_last;
+  logic                 lost_page [2];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -178,7 +235,13 @@ module detector_writer
       page     <= 1'b0;
       guarding <= 1'b0;
       guard    <= '0;
-      seq      <= '0;
+      block_time      <= '0;
+      block_length    <= '0;
+      block_last      <= 1'b0;
+      next_second     <= '0;
+      previous_time   <= '0;
+      previous_length <= '0;
+      previous_last   <= '0;
       handoff  <= 1'b0;
       overrun  <= 1'b0;
       cleared  <= '0;
@@ -210,13 +273,21 @@ module detector_writer
       overrun <= 1'b0;
       cleared <= '0;
 
+      // Present bits, a cycle after the page decision
+      if (pending_clear) begin
+        present_page[pending_page] <= '0;
+        cleared[pending_page]      <= 1'b1;
+      end
+      if (pending_set) present_page[pending_page][pending_slot] <= 1'b1;
+
       if (guarding) begin
         guard <= guard - 1'b1;
         if (guard == '0) begin
           guarding <= 1'b0;
           handoff  <= 1'b1;
-          handoff_page <= {!page, 16'(seq - 1'b1), previous_second, previous_start,
-                           lost_page[!page]};
+          handoff_page <= {!page, previous_time,
+                           previous_time + TIME_BITS'(previous_length),
+                           previous_last, previous_second, previous_start, lost_page[!page]};
         end
       end
 
@@ -224,8 +295,12 @@ module detector_writer
 
       if (begin_block) begin
         synced       <= 1'b1;
-        seq          <= seq + 1'b1;
+        // Across a gap the time advances by one block
+        block_time   <= block_time + TIME_BITS'(successor ? block_length : points);
+        block_length <= number_last ? 14'(last_offset) + 1'b1 : points;
+        block_last   <= number_last;
         block_second <= located_word.second;
+        next_second  <= located_word.second + 1'b1;
         block_number <= number;
         next_number  <= number + 1'b1;
         block_start  <= located_word.index[20:8];
@@ -236,19 +311,36 @@ module detector_writer
           previous_second <= block_second;
           previous_number <= block_number;
           previous_start  <= block_start;
+          previous_time   <= block_time;
+          previous_length <= block_length;
+          previous_last   <= 13'(block_length - 1'b1);
         end else if (successor) begin
           overrun <= 1'b1;
         end
-        present_page[write_page] <= '0;
-        cleared[write_page]      <= 1'b1;
         lost_page[write_page]    <= successor && !swap;
       end
 
-      if (target != DROP) present_page[write_page][located_word.slot] <= 1'b1;
       if (lane_lost) lost_page[page] <= 1'b1;
       if (located && target == DROP && !offset_zero && !same && !previous)
         lost_page[page] <= 1'b1;
     end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      pending_set   <= 1'b0;
+      pending_clear <= 1'b0;
+    end else if (restart) begin
+      pending_set   <= 1'b0;
+      pending_clear <= 1'b0;
+    end else begin
+      pending_set   <= target != DROP;
+      pending_clear <= begin_block;
+    end
+
+  always_ff @(posedge clk) begin
+    pending_page <= write_page;
+    pending_slot <= located_word.slot;
+  end
 
   assign present = present_page[status_address[6]];
 

@@ -218,6 +218,7 @@ module olr_top
     .FFT_LOG2_MAX (FFT_LOG2_MAX)
   ) detector (
     .dsp_clk, .dsp_rst_n, .dec (dec_staged), .decimation (decimation_staged),
+    .frames_per_second (24'(SAMPLES_PER_SECOND / 128)), .block_frames (),
     .update, .update_ready, .report, .report_ready,
     .dsp_reg_req (detector_req), .dsp_reg_rsp (detector_rsp),
     .mem_clk, .mem_capture_clk, .mem_rst_n,

@@ -11,6 +11,7 @@ module detector_ooc
   input  logic             dsp_rst_n,
   input  dec_word_t [1:0]  dec,
   input  logic [11:0]      decimation,
+  output logic [24:0]      block_frames,
   output update_t          update,
   input  logic             update_ready,
   output report_word_t     report,
@@ -40,7 +41,8 @@ module detector_ooc
   logic [19:0] a_addr_out, b_addr_out;
 
   detector_unit #(.FFT_LOG2_MAX (13)) unit (
-    .dsp_clk, .dsp_rst_n, .dec, .decimation, .update, .update_ready, .report, .report_ready,
+    .dsp_clk, .dsp_rst_n, .dec, .decimation, .frames_per_second (24'(1_562_500)), .block_frames,
+    .update, .update_ready, .report, .report_ready,
     .dsp_reg_req, .dsp_reg_rsp, .mem_clk, .mem_capture_clk, .mem_rst_n, .mem_reg_req,
     .mem_reg_rsp,
     .sram_a_clk (clk_out[0]), .sram_a_addr (a_addr_out), .sram_a_dq, .sram_a_ce_n (ce_out[0]),

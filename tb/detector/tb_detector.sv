@@ -31,6 +31,7 @@ module tb_detector;
   // --------------------------------------------------------------------------
   string directory;
   int    length_log2, period_length, scale_value, power_shift, decimation_value, post, pace;
+  int    second_frames;
   int    mask_low, mask_high, threshold_value;
   initial decimation_value = 1;
 
@@ -64,9 +65,9 @@ module tb_detector;
     if (!$value$plusargs("case=%s", directory)) $fatal(1, "no +case=");
     file = $fopen({directory, "/config.txt"}, "r");
     if (file == 0) $fatal(1, "no config in %s", directory);
-    if ($fscanf(file, "%d %d %h %h %h %h %d %d %d %d", length_log2, period_length, mask_low,
+    if ($fscanf(file, "%d %d %h %h %h %h %d %d %d %d %d", length_log2, period_length, mask_low,
                 mask_high, threshold_value, scale_value, power_shift, decimation_value,
-                post, pace) != 10) $fatal(1, "config unparsed");
+                post, pace, second_frames) != 11) $fatal(1, "config unparsed");
     $fclose(file);
 
     file = $fopen({directory, "/stimulus.txt"}, "r");
@@ -117,13 +118,15 @@ module tb_detector;
   reg_req_t        dsp_req, mem_req;
   reg_rsp_t        dsp_rsp, mem_rsp;
   logic [11:0]     decimation;
+  logic [24:0]     block_frames;
 
   logic        a_clk, a_ce_n, a_we_n, a_adv, b_clk, b_ce_n, b_we_n, b_adv;
   logic [19:0] a_addr, b_addr;
   wire  [35:0] a_dq, b_dq;
 
   detector_unit #(.FFT_LOG2_MAX (FFT_LOG2_MAX)) dut (
-    .dsp_clk, .dsp_rst_n, .dec, .decimation, .update, .update_ready (1'b1),
+    .dsp_clk, .dsp_rst_n, .dec, .decimation, .frames_per_second (24'(second_frames)),
+    .block_frames, .update, .update_ready (1'b1),
     .report, .report_ready, .dsp_reg_req (dsp_req), .dsp_reg_rsp (dsp_rsp),
     .mem_clk, .mem_capture_clk (capture_clk), .mem_rst_n,
     .mem_reg_req (mem_req), .mem_reg_rsp (mem_rsp),
@@ -417,6 +420,10 @@ module tb_detector;
     end
     repeat (200) @(posedge dsp_clk);
     check_register(12'h010, 32'h2);
+    if (block_frames != 25'(decimation_value << length_log2)) begin
+      errors++;
+      $display("block_frames %0d, expected %0d", block_frames, decimation_value << length_log2);
+    end
 
     @(negedge dsp_clk) driving = 1'b1;
     if (reset_kind != "") begin
@@ -496,14 +503,18 @@ module tb_detector;
         errors++;
         $display("%0d report words missing", expected_reports.size());
       end
-      for (int k = 0; k < 2; k++) begin
-        $display("tb_detector: slot %0d, %0d step(s) over 10 bins, residual %.3f bin in period 3",
-                 k ? last_slot : first_slot, large_steps[k], third_residual[k]);
-        if (large_steps[k] != 1 || third_residual[k] > 1.0 || third_residual[k] < -1.0) begin
-          errors++;
-          $display("DR-7 criteria not met on slot %0d", k ? last_slot : first_slot);
+      // Cases other than DR-7 compare with the model only
+      if ($test$plusargs("no_criteria"))
+        $display("tb_detector: DR-7 criteria not evaluated");
+      else
+        for (int k = 0; k < 2; k++) begin
+          $display("tb_detector: slot %0d, %0d step(s) over 10 bins, residual %.3f bin in period 3",
+                   k ? last_slot : first_slot, large_steps[k], third_residual[k]);
+          if (large_steps[k] != 1 || third_residual[k] > 1.0 || third_residual[k] < -1.0) begin
+            errors++;
+            $display("DR-7 criteria not met on slot %0d", k ? last_slot : first_slot);
+          end
         end
-      end
       check_register(12'h011, updates_seen);
       check_register(12'h012, report_words / 8);
       check_register(12'h014, 0);

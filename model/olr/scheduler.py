@@ -86,3 +86,26 @@ class Scheduler:
     def taken(self):
         self.effect_second = self.arm_second
         self.busy = False
+
+
+# -----------------------------------------------------------------------------
+# Kept table
+# -----------------------------------------------------------------------------
+def step_second(predict, frames_per_second):
+    """Advance one predict by one second of N samples, as the scheduler does."""
+    n = frames_per_second
+    n2 = n * (n - 1) // 2
+    n3 = n * (n - 1) * (n - 2) // 6
+    phase, freq, rate, accel = dechirp.unpack_predict(predict)
+    phase_sum = (256 * n * freq + n2 * rate + n3 * accel) % (1 << 72)
+    freq_sum = (n * rate + n2 * accel) % (1 << 72)
+    return dechirp.pack_predict(phase + (phase_sum >> 24), freq + (freq_sum >> 8),
+                                rate + n * accel, accel)
+
+
+def advance(predicts, seconds, frames_per_second):
+    """The kept table after the given number of one-second steps."""
+    table = list(predicts)
+    for _ in range(seconds):
+        table = [step_second(p, frames_per_second) for p in table]
+    return table

@@ -87,7 +87,9 @@ class Selector:
         if ahead == 1:
             self.pending_switch = (self.arm_second, self.changed_mask())
         elif ahead == 0 or ahead >= 1 << 31:
-            self.armed = False
+            # its own decision point went by unseen, so this one takes it
+            self.arm_second = data_second + 1
+            self.pending_switch = (self.arm_second, self.changed_mask())
             self.missed = True
 
     def frame_out(self, second, frame, samples, valid):

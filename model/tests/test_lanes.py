@@ -181,3 +181,41 @@ def test_scheduler_arm_window():
     assert model.accepts(4, 2, True, 7_999)
     assert not model.accepts(3, 2, False, 0)
     assert not model.accepts(2, 2, True, 0)
+
+
+def test_selector_takes_an_arm_whose_decision_point_went_by():
+    model = selector.Selector(32_000)
+    assert model.arm(5, 3, 10)
+    model.decide(6)
+    assert model.pending_switch[0] == 7 and model.arm_second == 7 and model.missed
+
+
+# -----------------------------------------------------------------------------
+# Kept table
+# -----------------------------------------------------------------------------
+def test_kept_step_follows_the_sample_recursion():
+    rng = random.Random(7)
+    frames = 2_500
+    bound = frames + frames * frames // (1 << 17) + 2
+    for _ in range(8):
+        predict = dechirp.pack_predict(rng.getrandbits(48), rng.getrandbits(64),
+                                       rng.randint(-(1 << 40), 1 << 40),
+                                       rng.randint(-(1 << 19), (1 << 19) - 1))
+        slot = dechirp.Slot()
+        slot.load(predict)
+        for _ in range(frames):
+            slot.advance()
+        phase, freq, rate, accel = dechirp.unpack_predict(scheduler.step_second(predict, frames))
+        error = (phase - slot.phase + (1 << 47)) % (1 << 48) - (1 << 47)
+        assert rate == slot.rate and accel == slot.accel
+        assert abs(error) <= bound
+
+
+def test_kept_table_advances_by_whole_seconds():
+    rng = random.Random(9)
+    table = [dechirp.pack_predict(rng.getrandbits(48), rng.getrandbits(64),
+                                  rng.randint(-(1 << 40), 1 << 40), rng.randint(-(1 << 19), (1 << 19) - 1))
+             for _ in range(4)]
+    twice = scheduler.advance(table, 2, 250)
+    assert twice == [scheduler.step_second(scheduler.step_second(p, 250), 250) for p in table]
+    assert scheduler.advance(table, 0, 250) == table

@@ -27,18 +27,22 @@ module dechirp_lane
   input  logic [7:0]    select_second,
   input  logic [31:0]   select_mask,
 
+  input  logic          stream_lost,
+
   input  logic          update_write,
   input  logic [4:0]    update_position,
   input  logic [3:0]    update_number,
   input  logic [47:0]   update_freq_step,
   input  logic [39:0]   update_rate_step,
-  input  logic [15:0]   block_frames,
+  input  logic [FRAME_BITS-1:0] block_frames,
 
   output mix_word_t     mix,
   output track_record_t record,
 
   output logic          decide_point,
   output logic [7:0]    decide_second,
+  output logic          epoch_ahead,
+  output logic [7:0]    ahead_second,
   output logic          flip_done,
   output logic          select_done,
   output logic          sequence_error,
@@ -58,14 +62,29 @@ module dechirp_lane
   logic [4:0] position;
 
   // The crossing FIFO sits apart from the lane, so its word is registered
-  // here before any logic and the long route ends at a flip-flop
+  // here before any logic and the long route ends at a flip-flop. A second
+  // register shows an epoch word to lane control one cycle before cycle 0.
+  lane_word_t ahead_word;
+  logic       ahead_pop;
+
   assign in_pop = in_avail;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) pop <= 1'b0;
-    else        pop <= in_avail;
+    if (!rst_n) begin
+      ahead_pop <= 1'b0;
+      pop       <= 1'b0;
+    end else begin
+      ahead_pop <= in_avail;
+      pop       <= ahead_pop;
+    end
 
-  always_ff @(posedge clk) word <= in_word;
+  always_ff @(posedge clk) begin
+    ahead_word <= in_word;
+    word       <= ahead_word;
+  end
+
+  assign epoch_ahead  = ahead_pop && ahead_word.position == 5'd0 && ahead_word.frame == '0;
+  assign ahead_second = ahead_word.second;
 
   assign position = word.position;
 
@@ -82,13 +101,13 @@ module dechirp_lane
   assign select_done   = select_now && position == 5'd31;
 
   // Block boundaries
-  logic [15:0] block_count, block_next;
+  logic [FRAME_BITS-1:0] block_count, block_next;
   logic        block_end, boundary;
 
   always_comb begin
     block_next = block_count;
     if (position == 5'd0)
-      block_next = first_of_second || block_end ? 16'd0 : block_count + 16'd1;
+      block_next = first_of_second || block_end ? '0 : block_count + 1'b1;
   end
 
   assign boundary = block_next == '0;
@@ -99,7 +118,7 @@ module dechirp_lane
 
   // The block count moves only at position 0, so its end compare is taken
   // one cycle late from registers
-  always_ff @(posedge clk) block_end <= block_count + 16'd1 >= block_frames;
+  always_ff @(posedge clk) block_end <= {1'b0, block_count} + 1'b1 >= {1'b0, block_frames};
 
   // Sequence check
   logic                  have_last;
@@ -135,6 +154,8 @@ module dechirp_lane
       last_second   <= word.second;
       if (flip_now && position == 5'd0) loaded <= 1'b1;
       else if (sequence_error)          loaded <= 1'b0;
+    end else if (stream_lost) begin
+      loaded <= 1'b0;
     end
 
   logic loaded_now;

@@ -20,6 +20,9 @@ module lane_control
   input  logic [7:0]       armed_second,
   output logic             taken,
 
+  // chan reset level, synchronized here
+  input  logic             stream_lost,
+
   // selection switch from chan
   input  logic             select_pulse,
   input  logic [63:0]      select_mask_in,
@@ -41,9 +44,12 @@ module lane_control
   output logic [7:0]       select_second,
   output logic [63:0]      select_mask,
   output logic [1:0]       update_write,
-  output logic [15:0]      block_frames,
+  input  logic [31:0]      block_length,
+  output logic [FRAME_BITS-1:0] block_frames,
   input  logic             decide_point,
   input  logic [7:0]       decide_second,
+  input  logic [1:0]       epoch_ahead,
+  input  logic [7:0]       ahead_second [2],
   input  logic [1:0]       flip_done,
   input  logic [1:0]       select_done,
   input  logic [1:0]       sequence_error,
@@ -112,6 +118,35 @@ module lane_control
 
   sync_bit armed_synchronizer (.clk (clk), .rst_n (rst_n), .d (armed), .q (armed_sync));
 
+  // When the decision point of a second was not seen, after a chan or dsp
+  // reset, the flag is sampled instead by the first epoch word of either lane,
+  // one cycle before that lane takes it, and the outcome holds for both lanes
+  logic       decide_seen, epoch_done;
+  logic [7:0] decide_for, epoch_done_second, epoch_second;
+  logic       epoch_first, late_take;
+
+  assign epoch_second = epoch_ahead[0] ? ahead_second[0] : ahead_second[1];
+  assign epoch_first  = |epoch_ahead && !(epoch_done && epoch_done_second == epoch_second);
+  assign late_take    = epoch_first && !flip_decided && armed_sync &&
+                        armed_second == epoch_second && !(decide_seen && decide_for == epoch_second);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      decide_seen       <= 1'b0;
+      decide_for        <= '0;
+      epoch_done        <= 1'b0;
+      epoch_done_second <= '0;
+    end else begin
+      if (decide_point) begin
+        decide_seen <= 1'b1;
+        decide_for  <= decide_second + 8'd1;
+      end
+      if (epoch_first) begin
+        epoch_done        <= 1'b1;
+        epoch_done_second <= epoch_second;
+      end
+    end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       flip_decided <= 1'b0;
@@ -125,6 +160,13 @@ module lane_control
         flip_decided <= armed_sync && armed_second == decide_second + 8'd1;
         flip_second  <= armed_second;
         flip_seen    <= '0;
+      end else if (late_take) begin
+        flip_decided <= 1'b1;
+        flip_second  <= armed_second;
+        flip_seen    <= '0;
+      end else if (epoch_first && flip_decided && flip_second != epoch_second) begin
+        // The epoch of the decided flip went by unseen
+        flip_decided <= 1'b0;
       end else if (flip_decided) begin
         if ((flip_seen | flip_done) == 2'b11) begin
           flip_decided <= 1'b0;
@@ -151,6 +193,9 @@ module lane_control
         select_second  <= select_second_in;
         select_mask    <= select_mask_in;
         select_seen    <= '0;
+      end else if (stream_lost) begin
+        // A chan reset drops the decided switch in the selector as well
+        select_decided <= 1'b0;
       end else if (select_decided) begin
         if ((select_seen | select_done) == 2'b11) select_decided <= 1'b0;
         select_seen <= select_seen | select_done;
@@ -193,16 +238,15 @@ module lane_control
   logic [31:0] read_data;
   logic        refused, block_write;
 
-  // The block length is host configuration. It has no reset and keeps its
-  // value through a dsp reset, so its write is gated by the reset level.
-  assign block_write = rst_n && reg_req.stb && reg_req.write && reg_req.address[11:0] == 12'h001;
+  // The block length is the detector's. A write that agrees with it is
+  // accepted and changes nothing, any other is refused.
+  assign block_write = reg_req.stb && reg_req.write && reg_req.address[11:0] == 12'h001 &&
+                       reg_req.data == block_length;
 
-  logic [15:0] block_length = 16'd1;
-
+  // A block longer than any second has its only boundary at frame 0
   always_ff @(posedge clk)
-    if (block_write) block_length <= reg_req.data[15:0] == '0 ? 16'd1 : reg_req.data[15:0];
-
-  assign block_frames = block_length;
+    block_frames <= block_length == '0 ? FRAME_BITS'(1) :
+                    block_length >= 32'(1 << FRAME_BITS) ? '1 : block_length[FRAME_BITS-1:0];
 
   always_comb begin
     read_data = '0;
@@ -210,7 +254,7 @@ module lane_control
     case (reg_req.address[11:0])
       12'h000: read_data = {26'd0, staged_count == 7'd64, holding, select_decided,
                             flip_decided, loaded};
-      12'h001: read_data = {16'd0, block_frames};
+      12'h001: read_data = block_length;
       12'h002: read_data = applied_count;
       12'h003: read_data = discarded_count;
       12'h004: read_data = sequence_count;

@@ -159,9 +159,10 @@ module lane_selector
   // chan reset. Every change below needs the request register, the decision
   // or the decided flag, and all three are held clear while the domain is in
   // reset. The decision also waits for the data second, which a reset clears.
-  logic decide_now;
+  logic decide_now, decide_take;
 
-  assign decide_now = decide_point && armed && !decided && second_known;
+  assign decide_now  = decide_point && armed && !decided && second_known;
+  assign decide_take = decide_now && (decide_ahead == 32'd1 || decide_ahead == 32'd0 || decide_ahead[31]);
 
   always_ff @(posedge clk) begin
     if (arm_accept) begin
@@ -170,9 +171,11 @@ module lane_selector
       arm_second <= request.data;
     end
     if (disarm_accept) armed <= 1'b0;
+    // An arm whose decision point went by unseen, in a chan reset or a
+    // reference outage, is taken at the next decision point instead
     if (decide_now && (decide_ahead == 32'd0 || decide_ahead[31])) begin
-      armed  <= 1'b0;
-      missed <= 1'b1;
+      missed     <= 1'b1;
+      arm_second <= data_second + 32'd1;
     end
     if (switch_now) begin
       active        <= ~active;
@@ -188,13 +191,13 @@ module lane_selector
       switch_second <= '0;
       switch_pulse  <= 1'b0;
     end else begin
-      if (decide_now && decide_ahead == 32'd1) begin
+      if (decide_take) begin
         decided       <= 1'b1;
         switch_mask   <= changed;
-        switch_second <= arm_second[7:0];
+        switch_second <= data_second[7:0] + 8'd1;
       end
       // Mask and second settle a cycle before the pulse leaves
-      switch_pulse <= decide_now && decide_ahead == 32'd1;
+      switch_pulse <= decide_take;
       if (switch_now) decided <= 1'b0;
     end
 

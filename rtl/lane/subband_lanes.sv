@@ -10,7 +10,11 @@ module subband_lanes
 ) (
   // chan domain
   input  logic                 chan_clk,
+  // The chan reset level also crosses to dsp, where it clears the lanes'
+  // loaded state, so it is read synchronously there
+  // verilator lint_off SYNCASYNCNET
   input  logic                 chan_rst_n,
+  // verilator lint_on SYNCASYNCNET
   input  sub_word_t [3:0]      sub,
   input  logic [31:0]          chan_second,
   input  reg_req_t             chan_reg_req,     // BLOCK_SELECTOR
@@ -23,6 +27,7 @@ module subband_lanes
   output track_record_t [1:0]  record,
   input  update_t              update,
   output logic                 update_ready,
+  input  logic [31:0]          block_length,     // detector's, in subband samples
   input  reg_req_t             dsp_reg_req,      // BLOCK_LANE
   output reg_rsp_t             dsp_reg_rsp,
 
@@ -123,6 +128,22 @@ module subband_lanes
   );
 
   logic staged_dsp, staged_ctrl, taken_dsp, taken_ctrl;
+  logic chan_up, lanes_loaded_dsp, lanes_loaded_ctrl;
+
+  sync_bit chan_reset_crossing (
+    .clk   (dsp_clk),
+    .rst_n (dsp_rst_n),
+    .d     (chan_rst_n),
+    .q     (chan_up)
+  );
+
+  // Reads as loaded in a ctrl reset, so the release starts no recovery of its own
+  sync_bit #(.RESET_VALUE (1'b1)) loaded_crossing (
+    .clk   (ctrl_clk),
+    .rst_n (ctrl_rst_n),
+    .d     (lanes_loaded_dsp),
+    .q     (lanes_loaded_ctrl)
+  );
 
   pulse_sync staged_crossing (
     .src_clk   (dsp_clk),
@@ -164,6 +185,7 @@ module subband_lanes
     .stage_ready  (stage_ready),
     .staged       (staged_ctrl),
     .taken        (taken_ctrl),
+    .lanes_loaded (lanes_loaded_ctrl),
     .armed        (armed),
     .armed_second (armed_second)
   );
@@ -178,13 +200,20 @@ module subband_lanes
   logic [7:0]  flip_second, select_second;
   logic [63:0] select_mask;
   logic [1:0]  update_write;
-  logic [15:0] block_frames;
+  logic [FRAME_BITS-1:0] block_frames;
   // Only lane 0 marks the decision point; lane 1 reaches it a word later
   /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0]  decide_point;
   logic [7:0]  decide_second [2];
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]  epoch_ahead;
+  logic [7:0]  ahead_second [2];
   logic [1:0]  flip_done, select_done, sequence_error, applied, discarded, loaded;
+
+  // Registered before the crossing, so the level never glitches
+  always_ff @(posedge dsp_clk or negedge dsp_rst_n)
+    if (!dsp_rst_n) lanes_loaded_dsp <= 1'b0;
+    else            lanes_loaded_dsp <= &loaded;
 
   lane_control control (
     .clk              (dsp_clk),
@@ -196,6 +225,7 @@ module subband_lanes
     .armed            (armed),
     .armed_second     (armed_second),
     .taken            (taken_dsp),
+    .stream_lost      (!chan_up),
     .select_pulse     (select_pulse),
     .select_mask_in   (switch_mask),
     .select_second_in (switch_second),
@@ -212,9 +242,12 @@ module subband_lanes
     .select_second    (select_second),
     .select_mask      (select_mask),
     .update_write     (update_write),
+    .block_length     (block_length),
     .block_frames     (block_frames),
     .decide_point     (decide_point[0]),
     .decide_second    (decide_second[0]),
+    .epoch_ahead      (epoch_ahead),
+    .ahead_second     (ahead_second),
     .flip_done        (flip_done),
     .select_done      (select_done),
     .sequence_error   (sequence_error),
@@ -249,6 +282,7 @@ module subband_lanes
       .select_decided   (select_decided),
       .select_second    (select_second),
       .select_mask      (lane_mask),
+      .stream_lost      (!chan_up),
       .update_write     (update_write[l]),
       .update_position  (update.slot[5:1]),
       .update_number    (update.number),
@@ -259,6 +293,8 @@ module subband_lanes
       .record           (record[l]),
       .decide_point     (decide_point[l]),
       .decide_second    (decide_second[l]),
+      .epoch_ahead      (epoch_ahead[l]),
+      .ahead_second     (ahead_second[l]),
       .flip_done        (flip_done[l]),
       .select_done      (select_done[l]),
       .sequence_error   (sequence_error[l]),

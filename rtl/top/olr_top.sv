@@ -189,6 +189,7 @@ module olr_top
     .chan_clk, .chan_rst_n, .sub (sub_staged), .chan_second,
     .chan_reg_req (selector_req), .chan_reg_rsp (selector_rsp),
     .dsp_clk, .dsp_rst_n, .mix, .record (track_record), .update (update_staged), .update_ready,
+    .block_length (32'd1),
     .dsp_reg_req (lane_req), .dsp_reg_rsp (lane_rsp),
     .ctrl_clk, .ctrl_rst_n, .tod_second, .tod_known,
     .ctrl_reg_req (scheduler_req), .ctrl_reg_rsp (scheduler_rsp)

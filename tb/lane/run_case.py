@@ -44,7 +44,8 @@ def expand(case_path):
     """Return the command lines and the plan the checker replays."""
     rng = random.Random(1)
     commands = []
-    plan = dict(select_tables=[], predict_tables=[], expects=[], samples=None, end=None)
+    plan = dict(select_tables=[], predict_tables=[], expects=[], samples=None, end=None,
+                blocks=[], outages=[], recoveries=[])
     current_select = [0] * 64
 
     def cmd(code, a=0, b=0, c=0, d=0):
@@ -72,7 +73,11 @@ def expand(case_path):
             line = line[3:]
         action, args = line[0], line[1:]
         if action == "block":
-            cmd(3, DSP_BLOCK | 0x001, 0, int(args[0]))
+            # block length from the detector, and a host write that agrees
+            # with it or, when given, the value to write
+            written = int(args[1]) if len(args) > 1 else int(args[0])
+            cmd(13, int(args[0]), 0, written)
+            plan["blocks"].append((int(args[0]), written))
         elif action == "select":
             table = list(current_select)
             if args[0] == "random":
@@ -111,6 +116,14 @@ def expand(case_path):
                 held = (block | int(args[4], 0)) << 32 | int(args[5], 0)
             cmd(11, domain, int(args[1]), block | int(args[2], 0), held)
             plan.setdefault("resets", []).append((args[0], int(args[2], 0), int(args[3], 0)))
+        elif action == "outage":
+            # outage DOMAINS CTRL_CYCLES: chan, dsp or both held in reset with
+            # the stream muted until the first epoch after the release
+            mask = {"chan": 1, "dsp": 2, "both": 3}[args[0]]
+            cmd(12, mask, int(args[1]))
+            plan["outages"].append(mask)
+        elif action == "recover":
+            plan["recoveries"] = [int(v) for v in args]
         elif action == "compare":
             plan["compare"] = True
         elif action == "sweep":
@@ -196,9 +209,10 @@ def check(case_path, out_dir, samples):
                      % (address, data, error, ok))
             if local == 0x001 and error:
                 model_selector.armed = False
-        elif event[0] == "W" and event[1] == "dsp":
-            if int(event[2]) & 0xFFF == 0x001 and int(event[4]) == 0:
-                block = int(event[3])
+        elif event[0] == "B":
+            block, written, error = int(event[1]), int(event[2]), int(event[3])
+            if error != (written != block):
+                fail("block length %d, write of %d: device error %d" % (block, written, error))
         elif event[0] == "W" and event[1] == "ctrl":
             address, data, error = int(event[2]), int(event[3]), int(event[4])
             tod, cycle = int(event[5]), int(event[6])
@@ -232,6 +246,16 @@ def check(case_path, out_dir, samples):
     for lane in lanes:
         lane.block_frames = max(1, block)
 
+    # A recovery switch loads the table last taken from the host, advanced
+    # by one-second steps to the recovery second
+    host_flips = dict(flips)
+    for second in sorted(plan["recoveries"]):
+        base = max((s for s in host_flips if s < second), default=None)
+        if base is None:
+            fail("recovery at second %d with no table taken before it" % second)
+            continue
+        flips[second] = scheduler.advance(host_flips[base], second - base, frames)
+
     # Each reset is applied to the model at the stream position logged after
     # its release. Output from eight frames before a chan or dsp reset to the
     # next predict switch is left out, since the lanes are invalid until then.
@@ -251,6 +275,18 @@ def check(case_path, out_dir, samples):
             back = second * frames + frame - 8
             following = min([s for s in flips if s > second], default=1 << 30)
             windows.append(((back // frames, back % frames), (following, 0)))
+
+    # An outage mutes the stream until the epoch frame logged at its end
+    outages = []
+    for event in (e for e in events if e[0] == "O"):
+        mask, down, up = int(event[1]), (int(event[2]), int(event[3])), (int(event[4]), int(event[5]))
+        back = down[0] * frames + down[1] - 8
+        following = min([s for s in flips if s > down[0]], default=1 << 30)
+        windows.append(((back // frames, back % frames), (following, 0)))
+        outages.append((mask, down, up))
+    if len(outages) != len(plan["outages"]):
+        fail("%d outages ran, case has %d" % (len(outages), len(plan["outages"])))
+    muted_until = (0, 0)
 
     def excluded(second, frame):
         return any(start <= (second, frame) < stop for start, stop in windows)
@@ -295,8 +331,21 @@ def check(case_path, out_dir, samples):
                 model_selector.armed = arm_second is not None
                 if arm_second is not None:
                     model_selector.arm_second = arm_second
-            if frame == frames - 1 and model_selector.armed \
-                    and model_selector.arm_second == second + 1:
+            while outages and outages[0][1] <= (second, frame):
+                mask, _, muted_until = outages.pop(0)
+                if mask & 1:
+                    model_selector.reset()
+                    for lane in lanes:
+                        lane.loaded = False
+                        lane.select_second = None
+                if mask & 2:
+                    for lane in lanes:
+                        lane.reset()
+            muted = (second, frame) < muted_until
+            # an arm whose decision point went by unseen is taken at this one
+            if frame == frames - 1 and not muted and model_selector.armed \
+                    and model_selector.pending_switch is None \
+                    and model_selector.arm_second - second <= 1:
                 mask = model_selector.changed_mask()
                 for lane in lanes:
                     lane.select_second = second + 1
@@ -306,6 +355,8 @@ def check(case_path, out_dir, samples):
                     lane.flip_second = second + 1
                     for position in range(32):
                         lane.stage(position, flips[second + 1][2 * position + lane.lane])
+            if muted:
+                continue
             samples_in = [[pattern(c, s, second, frame) for s in range(64)] for c in range(4)]
             words = model_selector.frame_out(second, frame, samples_in, [1, 1, 1, 1])
             left_out = excluded(second, frame)

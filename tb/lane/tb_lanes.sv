@@ -40,13 +40,14 @@ module tb_lanes
   logic                 update_ready;
   logic [31:0]          tod_second;
   logic                 tod_known;
+  logic [31:0]          block_length = 32'd1;
 
   subband_lanes #(
     .SAMPLES_PER_SECOND (SAMPLES_PER_SECOND)
   ) dut (
     .chan_clk, .chan_rst_n, .sub, .chan_second,
     .chan_reg_req (chan_req), .chan_reg_rsp (chan_rsp),
-    .dsp_clk, .dsp_rst_n, .mix, .record, .update, .update_ready,
+    .dsp_clk, .dsp_rst_n, .mix, .record, .update, .update_ready, .block_length,
     .dsp_reg_req (dsp_req), .dsp_reg_rsp (dsp_rsp),
     .ctrl_clk, .ctrl_rst_n, .tod_second, .tod_known,
     .ctrl_reg_req (ctrl_req), .ctrl_reg_rsp (ctrl_rsp)
@@ -68,11 +69,18 @@ module tb_lanes
   int stream_second = 0, stream_frame = 0, stream_subband = 0;
   bit stream_on = 1'b0;
 
+  // A muted stream runs on without words, as with the station reference
+  // absent, and comes back at an epoch frame once it may
+  bit stream_mute = 1'b0, stream_unmute = 1'b0, mute_now;
+
+  always_comb mute_now = stream_mute && !(stream_unmute && stream_subband == 0 && stream_frame == 0);
+
   always_ff @(posedge chan_clk) begin
+    stream_mute <= mute_now;
     for (int c = 0; c < 4; c++) begin
       logic [31:0] x;
       x = pattern(c, stream_subband, stream_second, stream_frame);
-      sub[c].stb     <= stream_on;
+      sub[c].stb     <= stream_on && !mute_now;
       sub[c].valid   <= 1'b1;
       sub[c].epoch   <= stream_frame == 0;
       sub[c].subband <= 6'(stream_subband);
@@ -312,6 +320,34 @@ module tb_lanes
           endcase
           $fdisplay(event_file, "X %0d %0d %0d %0d %0d %0d %0d", a, c[15:0], value, error,
                     stream_second, stream_frame, held_acks);
+        end
+        // outage of the domains in mask a (1 chan, 2 dsp) for b ctrl cycles;
+        // the stream is muted from its start and returns at the first epoch
+        // frame after the release, which is logged
+        12: begin
+          int down_second, down_frame, up_second, up_frame;
+          @(negedge chan_clk);
+          stream_mute   = 1'b1;
+          stream_unmute = 1'b0;
+          down_second   = stream_second;
+          down_frame    = stream_frame;
+          if (a[0]) chan_rst_n = 1'b0;
+          if (a[1]) dsp_rst_n  = 1'b0;
+          repeat (b) @(posedge ctrl_clk);
+          @(negedge dsp_clk) dsp_rst_n = 1'b1;
+          @(negedge chan_clk) chan_rst_n = 1'b1;
+          stream_unmute = 1'b1;
+          while (stream_mute) @(posedge chan_clk);
+          up_second = stream_second;
+          up_frame  = stream_frame;
+          $fdisplay(event_file, "O %0d %0d %0d %0d %0d %0d %0d", a, down_second, down_frame,
+                    up_second, up_frame, tod_second, dut.scheduler.cycle_in_second);
+        end
+        // block length from the detector, then a write of c to BLOCK_LANE 0x001
+        13: begin
+          @(negedge dsp_clk) block_length = 32'(a);
+          dsp_access(1'b1, 16'h8001, c[31:0], error, value);
+          $fdisplay(event_file, "B %0d %0d %0d %0d %0d", a, c[31:0], error, stream_second, stream_frame);
         end
         default: break;
       endcase

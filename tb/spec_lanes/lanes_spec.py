@@ -497,8 +497,9 @@ def case_main(rng, sps):
     plan.reg(t(1, 60), "ctrl", SCHED_TABLE + 10, 0, 0, "predict read during staging refused")
     plan.reg(t(1, 60), "ctrl", SCHED_ARM, 1, 4, "predict arm while one is outstanding refused")
 
-    plan.reg(t(1, 20), "dsp", LANE_BLOCK_FRAMES, 1, 0, "block length write")
-    plan.reg(t(1, 20), "dsp", LANE_BLOCK_FRAMES, 0, 0, "block length 0 reads back as 1")
+    plan.add(t(1, 19), "dsp", "block", 10)
+    plan.reg(t(1, 20), "dsp", LANE_BLOCK_FRAMES, 1, 0, "block length write that disagrees refused")
+    plan.reg(t(1, 20), "dsp", LANE_BLOCK_FRAMES, 0, 0, "block length reads the detector's 10")
     plan.reg(t(1, 21), "dsp", LANE_BLOCK_FRAMES, 1, 10, "block length write")
     plan.reg(t(1, 21), "dsp", LANE_BLOCK_FRAMES, 0, 0, "block length reads back 10")
 
@@ -512,7 +513,7 @@ def case_main(rng, sps):
     plan.update(3, 24, 1, 2, 1 << 41, 0)
     plan.update(3, 26, 1, 2, -(1 << 41), -(1 << 33))
     plan.update(3, 35, 2, 1, 1 << 40, 0)
-    plan.reg(t(3, 5), "ctrl", SCHED_TABLE + 10, 0, 0, "predict table holds the armed value",
+    plan.reg(t(3, 30), "ctrl", SCHED_TABLE + 10, 0, 0, "predict table holds the armed value",
              )
     plan.reg(t(3, 5), "ctrl", SCHED_EFFECT, 0, 0, "predict effect second 3")
     plan.reg(t(3, 5), "chan", SEL_EFFECT, 0, 0, "selection effect second 3")
@@ -566,7 +567,8 @@ def check_main(report, plan, log):
                 "selection arm while one is pending refused", "selection write while armed refused",
                 "predict arm with time unknown refused", "predict arm for the current second refused",
                 "predict write while armed refused", "predict read during staging refused",
-                "predict arm while one is outstanding refused"):
+                "predict arm while one is outstanding refused",
+                "block length write that disagrees refused"):
         check_tagged(report, pairs, tag, 1)
     for tag in ("selection arm for second 3 accepted", "selection arm for second 5 accepted",
                 "predict arm for second 3 accepted", "predict arm for second 6 accepted",
@@ -576,8 +578,8 @@ def check_main(report, plan, log):
                  mask=0xff)
     check_tagged(report, pairs, "predict table holds the armed value", 0,
                  read=Plan.predict_words(*p1[1])[2])
-    check_tagged(report, pairs, "block length 0 reads back as 1", 0, read=1, mask=0xffff)
-    check_tagged(report, pairs, "block length reads back 10", 0, read=10, mask=0xffff)
+    check_tagged(report, pairs, "block length reads the detector's 10", 0, read=10)
+    check_tagged(report, pairs, "block length reads back 10", 0, read=10)
     check_tagged(report, pairs, "predict effect second 3", 0, read=3)
     check_tagged(report, pairs, "selection effect second 3", 0, read=3)
     check_tagged(report, pairs, "predict effect second 6", 0, read=6)
@@ -850,6 +852,22 @@ def check_race(report, plan, log):
     report.check("no port activity in reset", not log.violations, f"{len(log.violations)} violations")
 
 
+def kept_step(predict, fps):
+    """One second of the kept table, from the formula of the scheduler section."""
+    phase, freq, rate, accel = predict[0], predict[1], signed(predict[2], 48), signed(predict[3], 20)
+    c2, c3 = fps * (fps - 1) // 2, fps * (fps - 1) * (fps - 2) // 6
+    phase += ((256 * fps * freq + c2 * rate + c3 * accel) % (1 << 72)) >> 24
+    freq += ((fps * rate + c2 * accel) % (1 << 72)) >> 8
+    rate += fps * accel
+    return (phase & MASK48, freq & MASK64, rate & MASK48, predict[3])
+
+
+def kept_table(table, seconds, fps):
+    for _ in range(seconds):
+        table = [kept_step(p, fps) for p in table]
+    return table
+
+
 def case_resets(rng, sps):
     """chan, dsp and ctrl reset alone in mid-traffic, each with an access right after."""
     plan = Plan(sps)
@@ -859,6 +877,7 @@ def case_resets(rng, sps):
     selection_a, selection_c = random_selection(rng), random_selection(rng)
     predicts_1, predicts_2 = random_predicts(rng), random_predicts(rng)
     setup_predicts(plan, rng, 3, predicts_1, selection_a)
+    plan.add(t(1, 19), "dsp", "block", 10)
     plan.reg(t(1, 20), "dsp", LANE_BLOCK_FRAMES, 1, 10, "block length write")
     plan.block_frames = 10
     plan.reset_frames, plan.loose_frames = {}, set()
@@ -885,6 +904,9 @@ def case_resets(rng, sps):
     plan.reg(t(5, 20), "ctrl", SCHED_ARM, 1, 7, "predict arm after a chan reset accepted")
     plan.selections[7] = selection_c
     plan.predicts[7] = predicts_1
+    # the chan reset comes before ctrl cycle D - 2,048 of second 4, so the table
+    # taken at 3 is back at 5 without a host arm
+    plan.predicts[5] = kept_table(predicts_1, 2, fps)
 
     # dsp reset in second 7, with a write and an update while it is held
     ns = t(7, 100, 17)
@@ -897,6 +919,7 @@ def case_resets(rng, sps):
     plan.write_predicts(t(8, 5), predicts_2)
     plan.reg(t(8, 60), "ctrl", SCHED_ARM, 1, 9, "predict arm after a dsp reset accepted")
     plan.predicts[9] = predicts_2
+    plan.predicts[8] = kept_table(predicts_1, 1, fps)
 
     # second 9: loop offsets, then a ctrl reset during staging of an arm for second 11
     for g in range(8):
@@ -950,9 +973,9 @@ def check_resets(report, plan, log):
         if r["kind"] in (1, 2):
             counts[(r["second"], r["frame"])] += 1
     switched = sorted(k for k, v in counts.items() if v >= SLOTS)
-    report.check("predict switches", switched == [(3, 0), (7, 0), (9, 0), (12, 0)],
-                 f"at {switched}, expected seconds 3, 7, 9 and 12 (the arm for 11 was lost "
-                 f"with the ctrl reset)")
+    report.check("predict switches", switched == [(3, 0), (5, 0), (7, 0), (8, 0), (9, 0), (12, 0)],
+                 f"at {switched}, expected seconds 3, 5 and 8 (recovered after the chan and dsp "
+                 f"resets), 7, 9 and 12 (the arm for 11 was lost with the ctrl reset)")
 
 
 def case_early(rng, sps):

@@ -40,10 +40,12 @@ module tb_spec_lanes;
   logic                 update_ready;
   logic [31:0]          tod_second;
   logic                 tod_known;
+  logic [31:0]          block_length = 32'd1;
 
   subband_lanes #(.SAMPLES_PER_SECOND (SAMPLES_PER_SECOND)) unit (
     .chan_clk, .chan_rst_n, .sub, .chan_second, .chan_reg_req, .chan_reg_rsp,
-    .dsp_clk, .dsp_rst_n, .mix, .record, .update, .update_ready, .dsp_reg_req, .dsp_reg_rsp,
+    .dsp_clk, .dsp_rst_n, .mix, .record, .update, .update_ready, .block_length,
+    .dsp_reg_req, .dsp_reg_rsp,
     .ctrl_clk, .ctrl_rst_n, .tod_second, .tod_known, .ctrl_reg_req, .ctrl_reg_rsp
   );
 
@@ -163,6 +165,7 @@ module tb_spec_lanes;
   //   <ns> chan|dsp|ctrl reg <address> <write> <data>
   //   <ns> chan|dsp|ctrl reset <0|1>
   //   <ns> dsp update <slot> <number> <freq_step> <rate_step>
+  //   <ns> dsp block <block length from the detector>
   //   <ns> ctrl tod_known <0|1>
   //   <ns> chan tod_lag <chan cycles>
   //   <ns> chan valid <mask>
@@ -265,6 +268,7 @@ module tb_spec_lanes;
                     $fwrite(log_file, "U %0d %0d %0d %0d %0d\n", dsp_cycle, command.a, command.b,
                             update_ready, dsp_rst_n);
                   end
+        "block":  block_length = 32'(command.a);
         default:  ;
       endcase
     end

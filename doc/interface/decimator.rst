@@ -73,6 +73,7 @@ Address  Name        Type  Contents
 
 A read of DECIMATION returns the requested D, which can differ from STATUS until the next
 epoch frame. When two writes to DECIMATION come before an epoch, the later one takes
-effect. A dsp reset keeps the requested D and clears the rest. STATUS then reads D = 1
-in force and both lanes out of sync until the next epoch frame, which puts the requested
-D in force. OVERFLOWS reads 0 after the reset.
+effect. A dsp reset keeps the requested D and puts it in force while the reset is held,
+so STATUS reads the requested D from the first cycle after the release, with both lanes
+out of sync until the next epoch frame. ``decimation`` carries the same D. OVERFLOWS reads
+0 after the reset.

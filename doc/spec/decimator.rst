@@ -175,7 +175,9 @@ of its own.
 The unit lies entirely in the dsp domain, so only a dsp reset reaches it. The requested D
 is host configuration. It has no reset, is 1 when the device is configured, and keeps its
 value through a dsp reset, so the receiver resumes with the host's D after a loss of the
-station reference. A write to DECIMATION is gated by the reset level, because a request
+station reference. The D in force is loaded from it on every clock edge while the reset
+is held (the reset synchronizer holds the reset for clocked cycles after the clock
+returns), so the lanes, the detector and the recorder see the host's D from the release. A write to DECIMATION is gated by the reset level, because a request
 presented in reset gets no acknowledge and must change nothing. The effects of a dsp
 reset are listed below.
 
@@ -183,16 +185,16 @@ reset are listed below.
 Item                        After a dsp reset
 ==========================  ================================================================
 DECIMATION (requested D)    kept, and a read in the first cycle after the release returns it
-D in force, ``decimation``  1 until the next epoch frame, which takes the requested D
+D in force, ``decimation``  the requested D from the release
 Sync flags                  clear until the next epoch frame
 Slot state and job queue    cleared, words in flight are lost and every slot is re-primed
 OVERFLOWS                   cleared
 ==========================  ================================================================
 
 After the release the lanes emit nothing until the first epoch frame. They then run at
-the requested D from that frame on, exactly as after a write of D, and their first
-outputs are invalid for one span. A D written before the reset and not yet in force takes
-effect at that epoch frame. The state memories are not cleared by reset, but priming
+the requested D from that frame on and their first outputs are invalid for one span, as
+after any loss of sync. A D written before the reset and not yet in force is in force
+from the release. The state memories are not cleared by reset, but priming
 masks them, so the first outputs are deterministic and marked invalid.
 
 Pipeline and memories
@@ -328,13 +330,14 @@ The following was run on the committed sources:
   the other D = 4 is in force and D = 10 is written at frame 1,000, so it is still pending
   at the reset. A read of DECIMATION presented in the first cycle after the release must
   be acknowledged in the next cycle with the D requested before the reset (10 in both),
-  the write in reset must get no acknowledge, and STATUS must then read D = 1 in force and
-  both lanes out of sync. The output before the reset must be a prefix of the model's, and
+  the write in reset must get no acknowledge, and STATUS must then read the requested D
+  (10) in force and both lanes out of sync. The output before the reset must be a prefix of the model's, and
   every word after it must equal the model, which runs at D = 10 from the next epoch frame.
   Both runs pass (1,664 valid words each). With the previous unit, in which the requested
   D was reset to 1, the read returned 1 and the lanes ran at D = 1 after the epoch, so
-  both runs failed. A copy of the D = 10 run that expects another D after the reset is
-  required to fail, and does.
+  both runs failed. The unit in which the D in force returned to 1 in a reset fails the
+  STATUS check (0x1 read, 0xa expected). A copy of the D = 10 run that expects another D
+  after the reset is required to fail, and does.
 * The testbench stops with an error when a used row read meets a row write, or an engine
   read meets a history write, at the same address in one cycle. No run above triggers it.
   A D = 10 run in which position 0 is repeated four cycles after itself in frame 50 is
@@ -352,10 +355,11 @@ and the gate-level netlist.
 Known issues
 ~~~~~~~~~~~~
 
-* The out-of-context run meets 100 MHz at seeds 1 and 2 (122.35 and 117.37 MHz,
-  ``make ooc-decimator`` on the sources that zero invalid input data; seed 3 not run).
-  Run 6 of the run record for the decimator timing gave 113.29, 119.98 and 121.45 MHz
-  at seeds 1 to 3. The spread between seeds is wide. In run 5, on nearly the same
+* The out-of-context run meets 100 MHz at seeds 1 and 2 (112.49 and 118.04 MHz, run 7
+  of the run record for the decimator timing, on the sources that keep the requested D
+  in force through a reset; seed 3 not run). The sources that zero invalid input data
+  gave 122.35 and 117.37 MHz, and run 6 gave 113.29, 119.98 and 121.45 MHz at seeds 1
+  to 3. The spread between seeds is wide. In run 5, on nearly the same
   sources, seed 3 reached only 100.50 MHz and seed 2 did not finish routing, and in the
   latest run the router of seed 2 needed about a quarter of an hour for its last few
   hundred overused wires, so the margin depends on placement and is not assured in the

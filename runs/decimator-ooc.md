@@ -176,3 +176,28 @@ change.
 required failure of the reset run with a wrong expected D. Not checked: timing inside the
 full image and a gate-level simulation.
 
+
+## Run 7: D in force loaded in reset, 112.5 and 118.0 MHz
+
+The D in force of each lane now has no asynchronous reset and is loaded from the
+requested D on every edge while dsp is held in reset, so the lanes, the detector and the
+recorder see the host's D from the release instead of D = 1 until the next epoch frame.
+`make ooc-decimator DECIMATOR_SEEDS="1 2"` was run on commit 62722be.
+
+    seed 1: 112.49 MHz against 100.00 MHz, met, TRELLIS_COMB 9120
+    seed 2: 118.04 MHz against 100.00 MHz, met, TRELLIS_COMB 9120
+
+Both worst paths run from the engine's job register to the block RAM read address
+(8.89 ns with 6.77 ns of route at seed 1, 8.47 ns with 6.35 ns at seed 2), the class
+of path of run 6, seed 3. The change adds one register load mux on four bits per lane
+and does not appear in either path.
+
+| Run | Change                          | seed 1  | seed 2   | seed 3  | LUT4   | CCU2C | FF     | TRELLIS_COMB |
+|-----|---------------------------------|---------|----------|---------|--------|-------|--------|--------------|
+| 6   | requested D without reset       | 113.29  | 119.98   | 121.45  | 5,308  | 1,422 | 13,038 | 9,110        |
+| 7   | D in force loaded in reset      | 112.49  | 118.04   | not run | 5,342  | 1,412 | 13,038 | 9,120        |
+
+Run 6 is on older sources (before the zeroing of invalid input data), so the LUT4
+columns do not compare one for one. `make test-decimator` passed on these sources, with
+the reset runs now expecting STATUS to read the requested D. Not checked: seed 3, timing
+inside the full image, and a gate-level simulation.

@@ -129,6 +129,9 @@ def expand(case_path):
         elif action == "sweep":
             cmd(10, int(args[0]), int(args[1]))
             plan["sweep"] = True
+        elif action == "epoch_sweep":
+            cmd(14, int(args[0]), int(args[1]))
+            plan["epoch_sweep"] = True
         elif action == "switches":
             plan["switches"] = [int(v) for v in args]
         elif action == "read":
@@ -507,6 +510,43 @@ def check_sweep(out_dir):
     return fail.count
 
 
+def check_epoch_sweep(out_dir):
+    """After a chan reset, every trial switches all 64 slots on frame 0 of the
+    epoch, or none, and one sampling point near the first epoch word decides."""
+    fail = Failures()
+    trials = [(int(e[1]), int(e[2])) for e in read_lines(out_dir / "events.txt") if e[0] == "E"]
+    flipped = {}
+    for line in read_lines(out_dir / "records.txt"):
+        kind, slot, second, frame = (int(v) for v in line[:4])
+        if kind == dechirp.KIND_PREDICT:
+            flipped.setdefault(second, []).append((slot, frame))
+    outcome = []
+    for second, offset in trials:
+        slots = flipped.pop(second, [])
+        if slots and (sorted(s for s, _ in slots) != list(range(64))
+                      or any(frame != 0 for _, frame in slots)):
+            fail("flag at %+d cycles: %d slots switched in second %d" % (offset, len(slots), second))
+        outcome.append((offset, bool(slots)))
+    if flipped:
+        fail("switches outside the trials: %s" % sorted(flipped))
+    taken = [offset for offset, switched in outcome if switched]
+    missed = [offset for offset, switched in outcome if not switched]
+    if not trials:
+        fail("no trials ran")
+    elif not taken or not missed:
+        fail("the sweep does not cross the sampling point: %d switched, %d not"
+             % (len(taken), len(missed)))
+    elif max(taken) >= min(missed):
+        fail("outcome is not decided by one sampling point: switched up to %+d, not from %+d"
+             % (max(taken), min(missed)))
+    print("%d trials from %+d to %+d cycles of the first epoch word: %d switched all 64 slots "
+          "(up to %+d), %d switched none"
+          % (len(trials), min(o for _, o in trials) if trials else 0,
+             max(o for _, o in trials) if trials else 0, len(taken),
+             max(taken) if taken else 0, len(missed)))
+    return fail.count
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("action", choices=["commands", "check"])
@@ -522,6 +562,8 @@ def main():
     _, plan = expand(args.case)
     if plan.get("sweep"):
         failures = check_sweep(args.out)
+    elif plan.get("epoch_sweep"):
+        failures = check_epoch_sweep(args.out)
     elif plan.get("resets") and not plan.get("compare"):
         failures = check_resets(plan, args.out)
     else:

@@ -343,6 +343,50 @@ module tb_lanes
           $fdisplay(event_file, "O %0d %0d %0d %0d %0d %0d %0d", a, down_second, down_frame,
                     up_second, up_frame, tod_second, dut.scheduler.cycle_in_second);
         end
+        // armed flag raised at dsp cycles a to b around the first epoch word
+        // after a chan reset with the stream muted, with ctrl bypassed. The
+        // first trial finds the latency from the unmute to that word; each
+        // trial logs the offset of the flag from the word it actually saw.
+        14: begin
+          int latency = -1;
+          for (int k = a - 1; k <= b; k++) begin
+            int second, raise_at, arrival, cycle;
+            bit raised;
+            force dut.armed = 1'b0;
+            @(negedge chan_clk);
+            stream_mute   = 1'b1;
+            stream_unmute = 1'b0;
+            chan_rst_n    = 1'b0;
+            repeat (20) @(negedge chan_clk);
+            chan_rst_n    = 1'b1;
+            second        = stream_second + 1;
+            force dut.armed_second = 8'(second);
+            stream_unmute = 1'b1;
+            while (stream_mute) @(posedge chan_clk);
+            raise_at = latency < 0 ? 1 << 30 : latency + k;
+            raised   = 1'b0;
+            arrival  = -1;
+            cycle    = 0;
+            while (arrival < 0 || latency >= 0 && cycle <= raise_at) begin
+              @(posedge dsp_clk);
+              if (cycle == raise_at) begin
+                force dut.armed = 1'b1;
+                raised = 1'b1;
+              end
+              if (arrival < 0 && (dut.g_lane[0].lane.epoch_ahead || dut.g_lane[1].lane.epoch_ahead))
+                arrival = cycle;
+              cycle++;
+              if (cycle > 100_000) $fatal(1, "no epoch word after the chan reset");
+            end
+            if (latency < 0) latency = arrival;
+            else $fdisplay(event_file, "E %0d %0d", second % 256, raise_at - arrival);
+            repeat (2 * FRAMES_PER_SECOND / 3) @(posedge chan_clk);
+            force dut.armed = 1'b0;
+            repeat (64 * 4) @(posedge chan_clk);
+          end
+          release dut.armed;
+          release dut.armed_second;
+        end
         // block length from the detector, then a write of c to BLOCK_LANE 0x001
         13: begin
           @(negedge dsp_clk) block_length = 32'(a);

@@ -20,6 +20,9 @@ Port              Dir                                  Type                     
                                                        [1:0]``                     back-pressure
 ``update``        in                                   ``update_t``                dsp, one update per stb
 ``update_ready``  out                                  1 bit                       dsp, high out of reset
+``block_length``  in                                   32 bits                     dsp, detector's block
+                                                                                   length in force, subband
+                                                                                   samples
 ``dsp_reg_*``     in/out ``reg_req_t``, ``reg_rsp_t``                              dsp, BLOCK_LANE
 ``tod_second``    in                                   32 bits                     ctrl, time of day
 ``tod_known``     in                                   1 bit                       ctrl
@@ -37,8 +40,9 @@ Lane words are ``lane_word_t``. Slot g is lane g mod 2, position g div 2.
 the second, and ``first`` marks position 0. A mix word carries the same fields
 and ``tag``, the tag of the slot at that sample. ``valid`` is low when the
 selected converter's frame was invalid, before the first epoch after a chan
-reset, and from a lane sequence break or dsp reset until the next predict
-switch. The dechirped sample is x exp(-j phase), rounded and saturated to
+reset, and from a lane sequence break, chan reset or dsp reset until the next
+predict switch, which the scheduler makes by itself from the kept table when
+the host does not. The dechirped sample is x exp(-j phase), rounded and saturated to
 18-bit I and Q.
 
 Tracking update
@@ -85,8 +89,9 @@ after the request.
 ===========  ====  ============================================================
 Address      Mode  Content
 ===========  ====  ============================================================
-0x000        R     Status: bit 0 armed, 1 switch decided, 2 last arm missed,
-                   3 active bank, 4 epoch seen since reset
+0x000        R     Status: bit 0 armed, 1 switch decided, 2 last arm taken
+                   late (its decision point was not seen), 3 active bank, 4
+                   epoch seen since reset
 0x001        R/W   Arm second. A write arms the next table for that second.
                    Refused when the second is not ahead, when it is the next
                    second and frame F-4 or later of the current second is
@@ -104,8 +109,8 @@ Address      Mode  Content
 ===========  ====  ============================================================
 
 A chan reset keeps both tables, the active bank (status bit 3), a pending arm
-with its second (0x001, status bit 0), the missed flag (bit 2) and the effect
-second (0x002). It clears bits 1 and 4, the data second and both counters. All
+with its second (0x001, status bit 0), the taken-late flag (bit 2) and the
+effect second (0x002). An arm taken late reads its new second at 0x001. It clears bits 1 and 4, the data second and both counters. All
 kept values are 0 when the device is configured.
 
 BLOCK_LANE (dsp)
@@ -119,9 +124,10 @@ Address  Mode  Content
 =======  ====  ==========================================================
 0x000    R     Status: bits 1:0 lane loaded, 2 flip decided, 3 selection
                switch pending, 4 staging word held, 5 all 64 slots staged
-0x001    R/W   BLOCK_FRAMES, corner-turn block length in subband samples
-               (FFT points times D), 16 bits, 0 reads back as 1. 1 at
-               configuration, kept through a dsp reset.
+0x001    R/W   Block length in force, from ``block_length`` (the
+               detector's FFT points times D, subband samples). A write of
+               the same value is accepted and changes nothing, a write of
+               any other value is refused.
 0x002    R     Updates applied (saturating)
 0x003    R     Updates discarded (saturating)
 0x004    R     Lane sequence breaks (saturating)
@@ -130,7 +136,7 @@ Address  Mode  Content
 0x007    R     Slots staged since the last staging start
 =======  ====  ==========================================================
 
-A dsp reset keeps BLOCK_FRAMES and clears every other register.
+A dsp reset clears every register but 0x001, which follows the port.
 
 BLOCK_SCHEDULER (ctrl)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -143,24 +149,33 @@ Address      Mode  Content
 ===========  ====  ===========================================================
 0x000        R     Status: bit 0 staging, 1 armed, 2 last arm write refused,
                    3 staging missed its deadline, 4 armed table missed its
-                   second, 5 staging completed for the last arm
+                   second, 5 staging completed for the last arm (bits 0 to 5
+                   describe host arms), 6 kept table valid, 7 recovery arm
+                   outstanding
 0x001        R/W   Arm second. A write arms the predict table for that second.
                    Refused when time of day is unknown, the second is not
-                   ahead, an arm is outstanding, or it is the next second and
-                   the ctrl cycle in the second is D - 2,048 or later, where
-                   D = 7/8 of the nominal ctrl cycles per second.
-0x002        R     Second at which the last table took effect
+                   ahead, an arm (a recovery arm included) is outstanding, the
+                   last taken table is being copied, or it is the next second
+                   and the ctrl cycle in the second is D - 2,048 or later,
+                   where D = 7/8 of the nominal ctrl cycles per second.
+0x002        R     Second at which the last table took effect, by a host arm
+                   or a recovery
 0x003        R     Ctrl cycle within the current second
+0x004        R     Second of the kept table
+0x005        R     Recoveries taken (saturating, 16 bits)
 0x200-0x3FF  R/W   Predict table, slot g at 0x200 + 8g: word 0 phase 31:0,
                    1 phase 47:32, 2 frequency 31:0, 3 frequency 63:32, 4 rate
                    31:0, 5 rate 47:32 (signed), 6 acceleration 19:0 (signed),
-                   7 not writable. Writes are refused from arm to the end of
-                   the arm. Reads are refused during staging.
+                   7 not writable. Writes are refused from arm until the taken
+                   table is copied, 513 cycles after the taken report. Reads
+                   are refused during staging of a host arm and the copy.
 ===========  ====  ===========================================================
 
-A ctrl reset keeps the predict table, the last accepted arm second (0x001) and
-the effect second (0x002), both 0 when the device is configured. It ends an arm
-in progress without a status bit and clears the status and the cycle count.
+A ctrl reset keeps the predict table, the last accepted arm second (0x001), the
+effect second (0x002) and the kept table with its second (0x004, status bit 6),
+all 0 or invalid when the device is configured. A reset that cuts the copy or a
+step of the kept table invalidates it. The reset ends an arm in progress without
+a status bit and clears the other status bits, the cycle count and 0x005.
 
 Ordering where requests meet
 ----------------------------
@@ -173,6 +188,11 @@ Ordering where requests meet
   next table are refused while an arm is pending.
 * A predict switch and a selection switch on the same sample advance the tag
   once, and an update waiting at that sample is discarded.
-* The armed flag is sampled once per second. A flag raised after that point
-  takes no effect in that second, and the scheduler reports the arm as missed
-  when the second passes.
+* The armed flag is sampled once per second, at the decision point or, when
+  that was not seen, at the first epoch word of either lane. A flag raised
+  after that point takes no effect in that second, and the scheduler reports
+  the arm as missed when the second passes.
+* A host arm and a recovery arm cannot meet: the scheduler starts a recovery
+  only with no arm outstanding, and refuses a host arm while a recovery arm is.
+* A host table taken and a kept-table step cannot meet: no step starts while a
+  host arm is armed, and the copy waits for a step in progress to end.

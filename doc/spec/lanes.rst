@@ -68,12 +68,17 @@ An arm is refused (error response) when
   pass for the mask,
 * another arm is pending, or no epoch has been seen since reset.
 
-Host writes to the next bank are refused while an arm is pending. A pending
-arm whose second has passed at the decision point is dropped and flagged
-``missed``.
+Host writes to the next bank are refused while an arm is pending. An arm
+whose decision point is not seen, because the chan domain was in reset or the
+station reference was absent in the last frame of the second before it, stays
+pending and is taken at the next decision point that the selector sees. Its
+table then switches at the second after that decision point, status bit 2
+(taken late) is set, and the effect second gives the second of the switch. A
+chan reset between a decision and its switch frame drops the decided switch in
+the selector and in the lanes alike, so the arm is taken late in the same way.
 
 A cancel clears a pending arm before its decision point. It is refused when no
-arm is pending, which includes an arm that has already switched or been missed,
+arm is pending, which includes an arm that has already switched,
 and when the switch is decided. A cancel that is answered without error
 therefore always means that the next table will not be taken.
 
@@ -133,7 +138,9 @@ of 5.9e-5 cycle, and 4.9e-5 cycle with all three negative.
 Pipeline
 ^^^^^^^^
 
-Words are taken from the lane FIFO as they arrive, at most one per cycle. The
+Words are taken from the lane FIFO as they arrive, at most one per cycle, and
+pass two registers before cycle 0, because the FIFO is placed apart from the
+lane and lane control sees an epoch word in the second register. The
 state of a slot is read in cycle 0, switches and the update are applied in
 cycle 1, the next state is computed in cycles 2 and 3 and written back at the
 end of cycle 3. The same slot is read again 32 words later, at least 32
@@ -147,7 +154,7 @@ The NCO takes the top 12 phase bits. A quarter-wave table of 1,024 entries
 cosine through its two ports, so the phase is quantized to the middle of its
 1/4096 step. Four MULT18X18D with all three register stages form
 y = x exp(-j phase). The sums are rounded half up at 2^17 and saturated to 18
-bits. A mix word leaves ten cycles after its lane word was taken.
+bits. A mix word leaves twelve cycles after its lane word left the FIFO.
 
 Switches, updates and tags
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -173,8 +180,17 @@ The update number is therefore the tag that the measured blocks carried. An
 update measured on data before a switch, or before another update, never
 applies, because the tag has moved on. A new update for a slot replaces an
 unapplied one in its mailbox. A block boundary is every frame whose index
-within the second is a multiple of BLOCK_FRAMES, counted from frame 0 of each
-second. The 4-bit tag repeats after 16 changes, which needs 16 switches or
+within the second is a multiple of the block length, counted from frame 0 of
+each second. The block length is the detector's block length in force (FFT
+points times D, in subband samples) on the ``block_length`` port, so updates
+always land on the detector's block grid. A length of 0 counts as 1, and a
+length of 2^21 or more has its only boundary at frame 0. BLOCK_LANE 0x001 reads
+the length in force. A write of the same value is accepted and changes
+nothing, and a write of any other value is refused. The port may change at a
+D switch, which reaches the lanes from the decimator after the lanes have
+taken position 0 of that epoch frame. Frame 0 is a boundary whatever the
+length, and the next boundary is decided 48 cycles later. The detector's update
+passes two register stages in ``olr_top`` before the mailbox. The 4-bit tag repeats after 16 changes, which needs 16 switches or
 updates while one update waits in a mailbox, and this cannot happen while
 updates arrive at most once per block.
 
@@ -199,7 +215,8 @@ Predict scheduler and bank flip
 
 The host writes seven words per slot (phase, frequency, rate, acceleration)
 into the ctrl table and arms it with a second S. The arm is accepted when time
-of day is known, no other arm is outstanding and S is ahead of the ctrl second,
+of day is known, no other arm (the scheduler's own recovery arm included) is
+outstanding and S is ahead of the ctrl second,
 and, for the next second, when the ctrl cycle within the second is below
 D - 2,048. Here D, seven eighths of the nominal ctrl cycles in a second, is the
 deadline for raising the armed flag. The guard of one eighth of a second covers
@@ -231,6 +248,82 @@ returns to ctrl, which records S as the effect second and unlocks. An armed
 table that was not taken by the time the ctrl second passes S ends as
 ``missed``.
 
+When the decision point of S was not seen, which happens after a chan reset
+(the first frame is then the epoch frame) or a dsp reset released in the last
+frame of S-1, the flag is sampled instead one cycle before the first lane takes
+position 0 of frame 0 of S. The first epoch word of either lane decides for
+both, so all 64 slots flip on one sample or none do. A decided flip whose epoch
+goes by unseen is dropped at the next epoch word, and ctrl reports the arm as
+missed.
+
+Kept table and recovery
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The scheduler keeps the table in force in a second block RAM, with the second
+it refers to. When a host table is taken at S, it is copied there with S in
+513 ctrl cycles. Table writes are refused from the arm until the copy is done,
+and table reads during staging and during the copy. Whenever the kept second
+is not ahead of the ctrl second, every slot is stepped by one second of N
+samples, N being the frames in a second (1,562,500 in production), so the
+table holds the predicts of the coming epoch. A step applies the terms below.
+
+* phase += (256 N F + C(N,2) R + C(N,3) A) / 2^24
+* frequency += (N R + C(N,2) A) / 2^8
+* rate += N A
+
+The sums are taken modulo 2^72, the divisions round toward minus infinity, and
+the results wrap to the field widths. A step differs from N samples of the
+lane's own recursion by at most N + N^2/2^17 phase LSB (2^-48 cycle), because
+the lane truncates at every sample. That is 2.0e7 LSB or 7.2e-8 cycle in a
+production second, against the 0.001 cycle limit. The model tests check the
+bound at N = 2,500. The products are formed bit-serially, one bit a cycle from
+the top, so a step takes 64 (15 + max(20, width of C(N,2))) cycles, which is
+3,584 in production and 2,240 in the lane testbench. No step starts while a
+host arm is armed or copied, so the copy starts at the taken report and the
+kept table is ready at most 4,097 ctrl cycles (82 us) after an epoch.
+
+The lanes' loaded state (both lanes loaded) crosses to ctrl. It is cleared by a
+dsp reset, a lane sequence break and the chan reset level, which crosses to
+dsp. When the lanes are not loaded, the kept table is ready for the coming
+epoch, no arm is outstanding and the ctrl cycle within the second is below
+D - 2,048, the scheduler arms the kept table for the coming epoch by itself. It
+is staged and flipped exactly like a host arm, the effect second records it and
+RECOVERIES counts it. A recovery arm that misses its deadline or its second,
+for instance because dsp is still in reset, ends without a status bit and is
+tried again in the next second. A host arm made while a recovery arm is
+outstanding is refused, and status bit 7 shows why.
+
+Epoch S is valid after a loss when two conditions hold. The chan domain must be
+out of reset and the captures aligned at the 1PPS of S, so that the first frame
+is the epoch frame of S (capture section). The recovery arm for S must also be
+staged before the flag deadline D of second S-1. It starts once the loss is
+seen, the kept table is ready and the cycle is below D - 2,048, and its staging
+takes under 1,000 ctrl cycles once dsp is out of reset (the staging budget
+above). The latest times follow.
+
+* After a reference outage or a dsp reset, the dsp reset must be released by
+  ctrl cycle D - 2,048 of second S-1, which is 0.875 s - 41 us after its 1PPS,
+  or 125.04 ms before epoch S. A later release makes S when its staging still
+  ends before D, and always makes S+1.
+* After a chan reset alone, the reset must begin before ctrl cycle D - 2,048 of
+  second S-1, because the lanes are restaged while chan is still down, and end
+  in time for the captures to align at the 1PPS of S. A chan reset that begins
+  later costs one more second.
+
+From the flip the lanes mix with the kept predicts, so their samples are valid
+from the first sample of S, and each later stage adds its own memory
+(decimator and detector sections). The tracking offsets restart at zero after
+a dsp reset and carry over a chan reset alone. In both cases the phase restarts
+from the predict, as at every predict switch, and the detector pulls the
+offsets in again from its next period.
+
+The kept table, its second and its valid flag have no reset. A ctrl reset
+keeps them, unless it cuts a copy or a step, and then the table is dropped and
+recovery waits for the next host table to be taken. A ctrl reset also clears
+the time of day, and nothing is stepped or recovered until the host sets it
+again. A kept second behind the new time is then stepped up one second per
+step, and a kept second more than one second ahead of it drops the table.
+
 Crossings
 ~~~~~~~~~
 
@@ -248,6 +341,9 @@ Armed flag            ctrl to dsp  ``sync_bit``; armed second (8) held while
                                    the flag is set
 Staged                dsp to ctrl  ``pulse_sync``
 Taken                 dsp to ctrl  ``pulse_sync``
+Lanes loaded          dsp to ctrl  ``sync_bit``, registered in dsp, reads 1
+                                   in a ctrl reset
+chan reset level      chan to dsp  ``sync_bit`` of ``chan_rst_n``
 ====================  ===========  =========================================
 
 The selection mask reaches the lanes about 0.1 us after the decision, while the
@@ -271,48 +367,51 @@ Domain  Kept                                            Cleared
 ======  ==============================================  =================================
 chan    both selection tables, the bank in force, a     data second, a decided switch,
         pending selection arm and its second, the       frame buffer pass, lost-word and
-        missed flag, the effect second                  dropped-frame counters
-dsp     BLOCK_FRAMES                                    bank bits, tags, offsets,
-                                                        mailboxes, staging words, decided
+        taken-late flag, the effect second              dropped-frame counters
+dsp     nothing of its own (the block length is the     bank bits, tags, offsets,
+        detector's)                                     mailboxes, staging words, decided
                                                         flip and selection switch,
-                                                        counters
-ctrl    predict table, the last accepted arm second,    an arm in progress, staging, the
-        the effect second                               arm status bits
+                                                        loaded state, counters
+ctrl    predict table, the last accepted arm second,    an arm in progress, staging, a
+        the effect second, the kept table with its      copy or step in progress, the arm
+        second (unless a copy or step is cut)           status bits, RECOVERIES
 ======  ==============================================  =================================
 
 After a chan reset the selection in force is unchanged and the host's next table stays
 the next table. The data second is unknown until the next epoch, so words are invalid
-until then, and the lanes see a sequence break and stay invalid until the next predict
-switch. A predict arm for the second after the reset is missed, because the lanes take
-the words before that epoch with second 0 and do not identify its decision point. A
-pending selection arm is decided at the last frame of the second before it, as if there
-had been no reset, and switches as armed.
+until then. The chan reset level clears the lanes' loaded state and their decided
+selection switch within three dsp cycles, and ctrl sees the lanes unloaded two ctrl
+cycles later. The kept table is restaged and flips at the first epoch after the reset,
+when the reset began before ctrl cycle D - 2,048 of the second before that epoch, and
+at the epoch after otherwise (section on the kept table). A pending selection arm whose
+decision point fell in the reset is taken at the next decision point.
 
-After a dsp reset the lanes mix nothing valid until the next predict switch, which
-needs a new arm from the table that ctrl still holds. Tracking blocks keep the host's
-BLOCK_FRAMES, so they match the detector's corner-turn blocks again from the first frame.
+After a dsp reset the lanes mix nothing valid until the kept table flips, at the next
+epoch when the reset ended before ctrl cycle D - 2,048 of the current second and at the
+one after otherwise. The offsets restart at zero. The block length follows the
+detector from the first frame.
+
+After a reference outage both chan and dsp are held in reset and no words arrive. The
+recovery arm of each second waits in staging for the dsp side and ends at the flag
+deadline. Once the clocks are back, the first epoch after the release is valid when the
+dsp reset ended by ctrl cycle D - 2,048 of the second before it, otherwise the next one
+is.
 
 After a ctrl reset the lanes keep mixing with the predicts in force. An arm in progress
-is lost and the host must arm again. Keeping it would need the scheduler to restage the
-table after the reset and the time of day, which the same reset clears, to be set again
-before the deadline of the armed second.
+is lost and the host must arm again, because the time of day it was checked against is
+cleared with the same reset. The kept table survives unless the reset cut a copy or a
+step (at most 4,097 ctrl cycles after an epoch). The loaded crossing reads as loaded in
+the reset, so the release alone starts no recovery.
 
 Deviations from the plan
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The update number is the tag of the measured data (section 3.3), not a
   detector sequence number, so the lane can discard stale updates itself.
-* The loop phase restarts at every predict switch. Keeping it would need a
-  further 48-bit accumulator per slot in the state memory.
-* The predict table in force is not re-staged by itself after a chan or dsp
-  reset. The host re-arms it. This misses the plan's recovery without host
-  action and is listed in section 9. A reload needs a copy of the table in
-  force that is advanced by one second every second (six products per slot,
-  P + NF + C(N,2)R + C(N,3)A and its lower terms), the lanes' loaded state
-  brought to ctrl through a level synchronizer, and an arm raised by the
-  scheduler itself. It also changes the reset effects of section 6, where a
-  host arm after a chan or dsp reset is accepted because no other arm is
-  outstanding.
+* The loop phase restarts at every predict switch, recovery switches included.
+  Keeping it would need a further 48-bit accumulator per slot in the state
+  memory.
+* A predict arm outstanding at a ctrl reset is lost, as above.
 * The selector frame buffer takes four DP16KD and the two lane FIFOs four more,
   against four for the selector in the budget.
 
@@ -336,20 +435,22 @@ arm_race         Armed flag raised at every dsp cycle from 96 before to 96      
                  after the decision point (193 trials). 95 trials switched
                  all 64 slots on frame 0, 98 switched none. The last switching
                  trial raised the flag 2 cycles before the decision point.
-resets           ctrl reset during staging, dsp reset and chan reset in         pass
-                 mid-traffic, each followed by a read in the first cycle after
-                 release (BLOCK_FRAMES 16 and bank 1 kept). Switches at
-                 seconds 2, 4 and 7 as expected, no valid sample between a
-                 data reset and the next switch.
+resets           ctrl reset during staging and during the copy of the table     pass
+                 taken at 2 (the kept table is dropped), dsp reset and chan
+                 reset in mid-traffic, each followed by a read in the first
+                 cycle after release (block length 16, bank 1 kept). Switches
+                 at 2, 4 (host), 5 (recovery after the chan reset) and 7. The
+                 host arm for 5 meets the recovery and is refused (STATUS
+                 0x64). No valid sample between a data reset and the next
+                 switch.
 config_resets    chan, dsp and ctrl reset alone in mid-traffic after the host   pass
-                 set bank 1, BLOCK_FRAMES 10, a selection arm for second 6
+                 set bank 1, block length 10, a selection arm for second 6
                  and a predict table, each with a write held in the reset
-                 (cancel, BLOCK_FRAMES 7, table word) and a read presented at
-                 the release (STATUS 0x9, BLOCK_FRAMES 10, effect second 7).
-                 No acknowledge in reset. From each following predict switch
-                 80,896 samples and 307 records equal the model, which keeps
-                 the same configuration: second 5 on bank 1, the selection
-                 switch at 6, updates on blocks of 10 after the dsp reset.
+                 (cancel, block length 7, table word) and a read presented at
+                 the release (STATUS 0x9, block length 10, effect second 7).
+                 No acknowledge in reset. The predicts come back by themselves
+                 at 4 and 7. From each predict switch 96,896 samples and 371
+                 records equal the model.
 arm_limit        Predict arm at ctrl cycle 4,951 (limit 4,952) accepted and     pass
                  taken at the next second. 448 table writes while armed are
                  refused, and the switch uses the table as armed. 49,280
@@ -359,9 +460,28 @@ cancel           Selection cancel before its decision point accepted, second    
                  with no arm pending (after a switch, after the accepted
                  cancel) and at the decision point are refused. 65,280
                  samples and 74 records equal the model.
-model            13 pytest tests: NCO error, mixer saturation, epoch phase      pass
+epoch_race       Armed flag raised at every dsp cycle from 12 before to 12      pass
+                 after the first epoch word that follows a chan reset, with no
+                 decision point seen (25 trials). 11 switched all 64 slots on
+                 frame 0, 14 switched none. The last switching trial raised
+                 the flag 2 cycles before the word.
+recover_outage   Three station reference outages (chan and dsp in reset, no    pass
+                 words) released at ctrl cycles of about 4,700, 1,800 and
+                 6,800 of the second. The stream returns at 4, 8 and 11 and
+                 the kept table flips at 4, 8 and 12, 6,800 being past the
+                 deadline. A selection arm for 3, whose decision point fell in
+                 the first outage, is taken at 5 (effect second 5, taken-late
+                 bit). 72,064 samples and 293 records equal the model, whose
+                 kept table is stepped by the model scheduler.
+recover_resets   chan reset alone at frames 80 and 200 (stream back at the      pass
+                 next epoch), a ctrl reset that keeps the kept table (second 7
+                 read), and dsp resets at frames 60 and 180. Recoveries at 3,
+                 6, 8 and 10. A block length write that disagrees is refused.
+                 70,912 samples and 320 records equal the model.
+model            16 pytest tests: NCO error, mixer saturation, epoch phase      pass
                  error, pack formats, switch and update rules, arm windows,
-                 cancel rule.
+                 cancel rule, a late selection arm, the kept-table step
+                 against the sample recursion.
 ===============  =============================================================  ======
 
 The config_resets case failed on the previous unit, in which the bank in force, the
@@ -373,27 +493,38 @@ cover_registers (outside CI), which expects such a cancel to be refused, passes 
 new selector. Each check was seen to fail on a bad input: one mix value changed by one LSB,
 one predict record removed from the arm race output, and a lane control that
 decided the flip after the decision point (switches up to 45 cycles late).
-The details are in ``runs/lanes-checks.md``.
+The details are in ``runs/lanes-checks.md``. The recovery compare failed with a
+model step one sample short of a second (64,897 failures in recover_outage), and
+recover_resets failed (3,329) on a unit whose loaded crossing read as not loaded
+in a ctrl reset, which started a recovery of its own at the release. The
+``test-spec-lanes`` resets case checks the recoveries at 5 and 8 against the
+step formula of this section, written there independently of the model.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-* Predicts are not re-staged automatically after a chan or dsp reset.
 * The compare in the ``resets`` case covers validity, switch seconds and
-  register reads. Sample values after a reset are compared in
-  ``config_resets`` only from the next predict switch on, and eight frames
-  before each chan or dsp reset are left out.
-* A chan reset in the frame between a selection decision and its switch frame
-  drops the decided switch in the selector, while the lanes, which already
-  hold the mask, apply it and record it. The selector then reports the arm as
-  missed at the next decision point. The samples are invalid in that time
-  anyway, but the recorded selection switch did not happen. Not tested.
+  register reads. Sample values after a reset are compared from the next
+  predict switch on, and eight frames before each reset are left out.
+* The testbench holds the resets of an outage with the clocks running and
+  mutes the stream, while the device loses its clocks. The staging FIFO and
+  the synchronizers see the same reset levels in both.
+* A chan reset alone keeps the offsets, but the lanes lose the words in the
+  FIFO at the reset, so the offsets have advanced by fewer samples than a
+  model that drops whole frames. The recovery cases apply no update before a
+  chan reset alone and do not check this.
+* A chan reset that begins after ctrl cycle D - 2,048 of a second costs the
+  next epoch, even when it ends in time, because the restaging starts at the
+  reset.
+* A recovery arm refuses host arms while it is outstanding, up to one second.
 * An arm outstanding at a ctrl reset is lost (section on resets).
 * The selection arm rule is checked against the model only at frames away from
   the arm limit. A predict arm just past its limit was refused only because
   another arm was outstanding, so the limit itself is shown from one side.
 * The tracking records have no back-pressure. The recorder must take every one.
 * The block boundary is counted from frame 0 of each second, which must match
-  the detector's corner-turn blocks to avoid losing one block per update.
+  the detector's corner-turn blocks to avoid losing one block per update. The
+  block length follows the detector's port, but the count origin is this
+  unit's own rule.
 * The production second (200,000,000 samples) was not simulated. Only the
   frame count per second differs.

@@ -88,3 +88,59 @@ compare. The block length register in `lane_control` and the arm seconds in
 
 Only seed 1 was run for each unit. The scheduler and `lane_control` were not
 timed alone. The unit was not placed and routed with the rest of the design.
+
+## dsp handoffs registered (whole-design run 13)
+
+In the whole-design route of run 13 (top-pnr record) dsp missed 75 MHz at 70.38 and
+69.04 MHz. The seed-5 path began at the read register of lane 1's crossing FIFO and
+ran straight into the lane's switch logic:
+
+    clk-to-q  0.46  lanes.g_crossing[1].lane_fifo.g_block.read_word  (52,43)
+    routing   2.84  ... -> (91,60)   block_next carry chain
+    routing   2.34  ... -> (112,37)  boundary1 logic
+    routing   1.55  ... -> (120,32)
+    2.54 ns logic, 11.67 ns routing
+
+The crossing word now passes a register in the lane before any logic, so that route
+ends at a flip-flop. The block-end compare (block count plus one against the block
+length) is taken one cycle late from registers, since the count moves only at
+position 0. The detector's update and the lanes' tracking records pass two register
+stages in `olr_top`, as the mix and decimator words already did, so each handoff
+between units is a route from flip-flop to flip-flop. The decimator takes the mix
+words from those stages and needed no change for this. The latencies are invisible in
+the data, whose words carry their own second and frame.
+
+The selector had also lost its margin: the unchanged source of the cancel fix gave
+127.89 MHz against 133 at seed 1, from the read slot through the two selection tables
+in LUT RAM into the changed-slot mask. The compare is now registered and the mask bit
+written a cycle later, one full pass before any decision can read it.
+
+The lane then gained a second input register for the recovery decision (lane control
+sees an epoch word one cycle before the lane takes it), and the selector the late-arm
+rule. `make ooc-lanes` at seed 1 on each state gave the figures below.
+
+| Unit | Sources | Fmax (MHz) | Target | TRELLIS_COMB | FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|---|
+| dechirp_lane | main before the change (830b04d) | 108.15 | 100 | | | 6 | 4 |
+| dechirp_lane | crossing word registered (d7bf433) | 117.0 | 100 | 2,683 | 2,009 | 6 | 4 |
+| dechirp_lane | two input registers, recovery (e56e785) | 114.4 | 100 | 2,725 | 2,087 | 6 | 4 |
+| lane_selector | cancel fix, unchanged (830b04d) | 127.89 | 133 | | | 4 | 0 |
+| lane_selector | mask compare registered (d473287) | 153.9 | 133 | 1,008 | 876 | 4 | 0 |
+| lane_selector | late arm rule (e56e785) | 150.0 | 133 | 1,090 | 876 | 4 | 0 |
+
+Out of context the lane's worst path still starts at its first word register and runs
+through the switch and block logic (8.74 ns, 6.62 ns of route at e56e785). That is the
+logic depth of cycle 0, which the whole design now sees from a register placed with the
+lane instead of from the FIFO.
+
+A Yosys synthesis of the whole unit (`subband_lanes`, same options) at e56e785 uses 18
+DP16KD (the kept table adds one to the scheduler), 8 MULT18X18D, 5,813 LUT4, 1,168
+CCU2C, 323 TRELLIS_DPR16X4 and 6,741 flip-flops, against 17 DP16KD, 4,203 LUT4, 871
+CCU2C and 5,802 flip-flops before. Most of the growth is the kept-table step of the
+scheduler, three accumulators of 72, 72 and 48 bits with three or four operands each.
+The budget for the selector, both lanes and the scheduler is 18 block RAMs and 12
+multipliers, and the LUT budget of the scheduler (800) is exceeded.
+
+Not run: a second seed for either unit, the scheduler and lane control out of context
+(the scheduler runs at 50 MHz), and a whole-design route with these sources, so the
+effect on the dsp figure of run 13 is not yet measured.

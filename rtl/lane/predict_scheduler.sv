@@ -251,6 +251,17 @@ module predict_scheduler
   logic [47:0]        sum_rate;
 
   assign step_idle  = step_state == STEP_IDLE;
+  // The top acceleration bit weighs -2^19, so its terms are the negated constants
+  logic        accel_bit, accel_top;
+  logic [71:0] accel_phase, accel_freq;
+  logic [47:0] accel_rate;
+
+  assign accel_top   = step_bit == 7'd19;
+  assign accel_bit   = step_bit < 7'd20 && step_accel[step_bit[4:0]];
+  assign accel_phase = accel_top ? -N3 : N3;
+  assign accel_freq  = accel_top ? -N2 : N2;
+  assign accel_rate  = accel_top ? -N1[47:0] : N1[47:0];
+
   assign rate_wide  = {{24{step_rate[47]}}, step_rate};
   // No step while a table waits to be taken or copied, so the copy starts at once
   assign step_start = rst_n && step_idle && kept_behind && state != COPY && state != ARMED &&
@@ -288,17 +299,14 @@ module predict_scheduler
 
         STEP_RUN: begin
           sum_phase <= (sum_phase << 1)
-                     + (N1[step_bit]                  ? {step_freq, 8'd0} : 72'd0)
-                     + (N2[step_bit]                  ? rate_wide         : 72'd0)
-                     + (step_bit < 7'd19 && step_accel[step_bit[4:0]] ? N3  : 72'd0)
-                     - (step_bit == 7'd19 && step_accel[19]           ? N3  : 72'd0);
+                     + (N1[step_bit] ? {step_freq, 8'd0} : 72'd0)
+                     + (N2[step_bit] ? rate_wide         : 72'd0)
+                     + (accel_bit    ? accel_phase       : 72'd0);
           sum_freq  <= (sum_freq << 1)
-                     + (N1[step_bit]                  ? rate_wide         : 72'd0)
-                     + (step_bit < 7'd19 && step_accel[step_bit[4:0]] ? N2  : 72'd0)
-                     - (step_bit == 7'd19 && step_accel[19]           ? N2  : 72'd0);
+                     + (N1[step_bit] ? rate_wide         : 72'd0)
+                     + (accel_bit    ? accel_freq        : 72'd0);
           sum_rate  <= (sum_rate << 1)
-                     + (step_bit < 7'd19 && step_accel[step_bit[4:0]] ? N1[47:0] : 48'd0)
-                     - (step_bit == 7'd19 && step_accel[19]           ? N1[47:0] : 48'd0);
+                     + (accel_bit    ? accel_rate        : 48'd0);
           step_bit <= step_bit - 1'b1;
           if (step_bit == '0) begin
             step_state <= STEP_WRITE;

@@ -55,3 +55,49 @@ The production second was not simulated. The `resets` case does not compare
 sample values after a reset. No case crosses more than eight seconds. The
 record port is not yet connected at the top level, so no top-level run
 includes this unit.
+
+## Recovery without host action and the settings that hold
+
+Command: `make test-lanes` and `make test-spec-lanes`. The lane testbench gained an
+outage command (chan, dsp or both held in reset while the stream runs on muted, back at
+the first epoch frame after the release), the detector's block length as a driven port,
+and a sweep of the armed flag around the first epoch word after a chan reset. The
+checker steps the last host table with the model scheduler to each recovery second
+that a case names and compares every sample from there.
+
+The existing `config_resets` case failed first on the new unit (53,890 failures): the
+chan reset at second 3 was followed by a recovery flip at 4, which the case did not
+expect, so every tag from 4 on was one higher than the model's. The case now names the
+recoveries at 4 and 7 and no longer re-arms the host table after the dsp reset, which a
+recovery arm then outstanding refuses. `resets` expects the recovery at 5 and the
+refused host arm (STATUS 0x64 at second 6).
+
+`recover_resets` failed next (3,329 failures) with a predict switch at 7 that no case
+asked for. The ctrl reset at 6 reset the synchronizer that carries the lanes' loaded
+state into ctrl to 0, and in the first cycles after the release the scheduler saw
+unloaded lanes and a ready kept table, and restaged it. The synchronizer now resets to
+loaded. The spec-lanes `resets` case then failed on three checks, because after a host
+table was taken the copy into the kept table waited for a step that had started at the
+second's tick, so the host's table writes 40 frames later were refused and the recovery
+after the dsp reset came a second late. No step starts now while a host arm is armed.
+
+Each new check was seen to fail on a bad input: the recovery compare with a model step
+one sample short (64,897 failures in `recover_outage`), the block length check against
+a refused write expected as accepted, and the epoch sweep with one predict record
+removed.
+
+| Check | Result |
+|---|---|
+| model tests | 16 passed |
+| config_resets | 96,896 samples and 371 records equal the model, recoveries at 4 and 7 |
+| resets | switches at 2, 4, 5 and 7, STATUS 0x64 after the refused host arm |
+| recover_outage | 72,064 samples and 293 records, recoveries at 4, 8 and 12, selection arm for 3 taken at 5 |
+| recover_resets | 70,912 samples and 320 records, recoveries at 3, 6, 8 and 10, disagreeing block write refused |
+| epoch_race | 25 trials, 11 switched all 64 slots (flag up to 2 cycles before the first epoch word), 14 none |
+| spec-lanes early, main, arm, race, resets | passed, resets with recoveries at 5 and 8 from the specification's step formula |
+| decimator reset runs | STATUS reads the requested D after the release (0x1 read on the previous unit) |
+
+Not checked: a reference outage whose release falls between ctrl cycle D - 2,048 and
+the point where staging can no longer finish (it makes the next epoch or not depending
+on the staging time), offsets carried over a chan reset alone, the top-level testbench
+on these sources, and the production second.

@@ -82,9 +82,9 @@ second's tick, so the host's table writes 40 frames later were refused and the r
 after the dsp reset came a second late. No step starts now while a host arm is armed.
 
 Each new check was seen to fail on a bad input: the recovery compare with a model step
-one sample short (64,897 failures in `recover_outage`), the block length check against
-a refused write expected as accepted, and the epoch sweep with one predict record
-removed.
+one sample short (64,897 failures in `recover_outage`), the block length check on a log
+of `recover_resets` whose refused write was edited to read as accepted, and the epoch
+sweep with one predict record removed.
 
 | Check | Result |
 |---|---|

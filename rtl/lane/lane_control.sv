@@ -121,13 +121,19 @@ module lane_control
   // When the decision point of a second was not seen, after a chan or dsp
   // reset, the flag is sampled instead by the first epoch word of either lane,
   // one cycle before that lane takes it, and the outcome holds for both lanes
+  // A dsp reset after staging clears the count and the bank bits, so the
+  // staged bank is no longer the spare one and the flip must not happen
+  logic       stage_complete;
+
+  assign stage_complete = staged_count == 7'd64;
+
   logic       decide_seen, epoch_done;
   logic [7:0] decide_for, epoch_done_second, epoch_second;
   logic       epoch_first, late_take;
 
   assign epoch_second = epoch_ahead[0] ? ahead_second[0] : ahead_second[1];
   assign epoch_first  = |epoch_ahead && !(epoch_done && epoch_done_second == epoch_second);
-  assign late_take    = epoch_first && !flip_decided && armed_sync &&
+  assign late_take    = epoch_first && !flip_decided && armed_sync && stage_complete &&
                         armed_second == epoch_second && !(decide_seen && decide_for == epoch_second);
 
   always_ff @(posedge clk or negedge rst_n)
@@ -157,7 +163,7 @@ module lane_control
       taken <= 1'b0;
       if (decide_point) begin
         // armed_second is held by ctrl while the flag is set
-        flip_decided <= armed_sync && armed_second == decide_second + 8'd1;
+        flip_decided <= armed_sync && stage_complete && armed_second == decide_second + 8'd1;
         flip_second  <= armed_second;
         flip_seen    <= '0;
       end else if (late_take) begin

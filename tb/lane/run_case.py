@@ -45,7 +45,7 @@ def expand(case_path):
     rng = random.Random(1)
     commands = []
     plan = dict(select_tables=[], predict_tables=[], expects=[], samples=None, end=None,
-                blocks=[], outages=[], recoveries=[])
+                blocks=[], outages=[], recoveries=[], missed=[])
     current_select = [0] * 64
 
     def cmd(code, a=0, b=0, c=0, d=0):
@@ -124,6 +124,9 @@ def expand(case_path):
             plan["outages"].append(mask)
         elif action == "recover":
             plan["recoveries"] = [int(v) for v in args]
+        elif action == "missed":
+            # accepted host arms that the case expects never to take effect
+            plan["missed"] = [int(v) for v in args]
         elif action == "compare":
             plan["compare"] = True
         elif action == "sweep":
@@ -251,6 +254,8 @@ def check(case_path, out_dir, samples):
 
     # A recovery switch loads the table last taken from the host, advanced
     # by one-second steps to the recovery second
+    for second in plan["missed"]:
+        flips.pop(second, None)
     host_flips = dict(flips)
     for second in sorted(plan["recoveries"]):
         base = max((s for s in host_flips if s < second), default=None)

@@ -261,9 +261,10 @@ module tb_lanes
         9: while (tod_second < a || (tod_second == a && dut.scheduler.cycle_in_second < b))
              @(posedge ctrl_clk);
         // armed flag raised at every dsp cycle from a to b relative to the
-        // decision point, with ctrl bypassed
+        // decision point, with ctrl and the staging count bypassed
         10: for (int k = a; k <= b; k++) begin
           int second;
+          force dut.control.stage_complete = 1'b1;
           force dut.armed = 1'b0;
           do @(posedge dsp_clk);
           while (!(dut.g_lane[0].lane.pop && dut.g_lane[0].lane.position == 5'd0 &&
@@ -346,9 +347,11 @@ module tb_lanes
         // armed flag raised at dsp cycles a to b around the first epoch word
         // after a chan reset with the stream muted, with ctrl bypassed. The
         // first trial finds the latency from the unmute to that word; each
-        // trial logs the offset of the flag from the word it actually saw.
+        // trial logs the offset of the flag from the word it actually saw. The
+        // staging count is bypassed as in the sweep above.
         14: begin
           int latency = -1;
+          force dut.control.stage_complete = 1'b1;
           for (int k = a - 1; k <= b; k++) begin
             int second, raise_at, arrival, cycle;
             bit raised;

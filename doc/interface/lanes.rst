@@ -149,7 +149,8 @@ Address      Mode  Content
 ===========  ====  ===========================================================
 0x000        R     Status: bit 0 staging, 1 armed, 2 last arm write refused,
                    3 staging missed its deadline, 4 armed table missed its
-                   second, 5 staging completed for the last arm (bits 0 to 5
+                   second or lost its staging to a dsp reset, 5 staging
+                   completed for the last arm (bits 0 to 5
                    describe host arms), 6 kept table valid, 7 recovery arm
                    outstanding
 0x001        R/W   Arm second. A write arms the predict table for that second.

@@ -251,9 +251,10 @@ table that was not taken by the time the ctrl second passes S ends as
 Either decision also needs all 64 slots staged since the last staging start
 and since the last dsp reset. A dsp reset between staging and the switch clears
 the bank bits, so the staged bank is then no longer the spare bank of every
-slot, and the flip must not happen. The arm ends as missed, and the kept table
-comes back by itself once the scheduler is idle, so a host table lost this way
-must be armed again.
+slot, and the flip must not happen. The staged level crosses to ctrl, which
+ends an armed table as missed when it falls, so the kept table can come back by
+itself at the same epoch if the recovery rules allow. A host table lost this
+way must be armed again.
 
 When the decision point of S was not seen, which happens after a chan reset
 (the first frame is then the epoch frame) or a dsp reset released in the last
@@ -351,6 +352,7 @@ Taken                 dsp to ctrl  ``pulse_sync``
 Lanes loaded          dsp to ctrl  ``sync_bit``, registered in dsp, reads 1
                                    in a ctrl reset
 chan reset level      chan to dsp  ``sync_bit`` of ``chan_rst_n``
+All slots staged      dsp to ctrl  ``sync_bit``, registered in dsp
 ====================  ===========  =========================================
 
 The selection mask reaches the lanes about 0.1 us after the decision, while the
@@ -481,10 +483,10 @@ recover_outage   Three station reference outages (chan and dsp in reset, no    p
                  bit). 72,064 samples and 293 records equal the model, whose
                  kept table is stepped by the model scheduler.
 staged_reset     dsp reset at frame 150 after a host table for 3 was staged.   pass
-                 No switch at 3, the arm ends as missed (STATUS 0x70 at 4), and
-                 the kept table flips at 5. 16,768 samples equal the model.
-                 The previous unit switched at 3 to the stale bank (7,682
-                 failures).
+                 The host table does not switch in, the arm ends as missed
+                 (STATUS 0x70 at 4), and the kept table flips at 3. 32,768
+                 samples equal the model. The previous unit switched at 3 to
+                 the stale bank (23,682 failures).
 recover_resets   chan reset alone at frames 80 and 200 (stream back at the      pass
                  next epoch), a ctrl reset that keeps the kept table (second 7
                  read), and dsp resets at frames 60 and 180. Recoveries at 3,

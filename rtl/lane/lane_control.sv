@@ -14,6 +14,7 @@ module lane_control
   input  logic [41:0]      stage_data,
   output logic             stage_pop,
   output logic             staged,
+  output logic             staged_all,
 
   // armed flag from ctrl, synchronized here
   input  logic             armed,
@@ -126,6 +127,12 @@ module lane_control
   logic       stage_complete;
 
   assign stage_complete = staged_count == 7'd64;
+
+  // Registered for the level crossing to ctrl, which drops an arm whose
+  // staging a dsp reset has cleared
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) staged_all <= 1'b0;
+    else        staged_all <= stage_complete;
 
   logic       decide_seen, epoch_done;
   logic [7:0] decide_for, epoch_done_second, epoch_second;

@@ -20,6 +20,7 @@ module predict_scheduler
   input  logic        staged,
   input  logic        taken,
   input  logic        lanes_loaded,
+  input  logic        staged_all,
 
   output logic        armed,
   output logic [7:0]  armed_second
@@ -61,7 +62,7 @@ module predict_scheduler
   logic [31:0] arm_ahead, now_ahead;
   logic        arm_request, arm_accept, recover_start;
   logic        before_deadline;
-  logic        recovering;
+  logic        recovering, staged_seen;
   logic [15:0] recoveries;
 
   assign arm_ahead   = reg_req.data - tod_second;
@@ -115,6 +116,7 @@ module predict_scheduler
       stage_done    <= 1'b0;
       target_second <= '0;
       recovering    <= 1'b0;
+      staged_seen   <= 1'b0;
       recoveries    <= '0;
       copy_address  <= '0;
       copy_fetched  <= 1'b0;
@@ -160,20 +162,25 @@ module predict_scheduler
             state        <= IDLE;
             staging_late <= staging_late || !recovering;
           end else if (staged) begin
-            state      <= ARMED;
-            stage_done <= stage_done || !recovering;
+            state       <= ARMED;
+            stage_done  <= stage_done || !recovering;
+            staged_seen <= 1'b0;
           end
 
-        ARMED:
+        // A dsp reset after staging clears the lanes' staging, and the table
+        // can no longer be taken
+        ARMED: begin
+          if (staged_all) staged_seen <= 1'b1;
           if (taken) begin
             state        <= recovering ? IDLE : COPY;
             copy_address <= '0;
             copy_fetched <= 1'b0;
             if (recovering && recoveries != '1) recoveries <= recoveries + 1'b1;
-          end else if (tod_known && now_ahead[31]) begin
+          end else if (tod_known && now_ahead[31] || staged_seen && !staged_all) begin
             state  <= IDLE;
             missed <= missed || !recovering;
           end
+        end
 
         // The taken table becomes the kept table, once a step in progress ends
         COPY:

@@ -128,7 +128,14 @@ module subband_lanes
   );
 
   logic staged_dsp, staged_ctrl, taken_dsp, taken_ctrl;
-  logic chan_up, lanes_loaded_dsp, lanes_loaded_ctrl;
+  logic chan_up, lanes_loaded_dsp, lanes_loaded_ctrl, staged_all_dsp, staged_all_ctrl;
+
+  sync_bit staged_level_crossing (
+    .clk   (ctrl_clk),
+    .rst_n (ctrl_rst_n),
+    .d     (staged_all_dsp),
+    .q     (staged_all_ctrl)
+  );
 
   sync_bit chan_reset_crossing (
     .clk   (dsp_clk),
@@ -186,6 +193,7 @@ module subband_lanes
     .staged       (staged_ctrl),
     .taken        (taken_ctrl),
     .lanes_loaded (lanes_loaded_ctrl),
+    .staged_all   (staged_all_ctrl),
     .armed        (armed),
     .armed_second (armed_second)
   );
@@ -222,6 +230,7 @@ module subband_lanes
     .stage_data       (stage_read_data),
     .stage_pop        (stage_pop),
     .staged           (staged_dsp),
+    .staged_all       (staged_all_dsp),
     .armed            (armed),
     .armed_second     (armed_second),
     .taken            (taken_dsp),

@@ -11,7 +11,9 @@ Each lane keeps one predict state per slot, mixes every sample with its own
 numerically controlled oscillator and emits ``mix_word_t`` to the decimators.
 The predict scheduler in the ctrl domain holds the next predict table, stages
 it into the lanes during the second before it takes effect and reports the
-second at which each table took effect. Tracking updates from the detector
+second at which each table took effect. It also keeps the table in force,
+advanced to the coming epoch, and restages it by itself when the lanes have
+lost their predicts. Tracking updates from the detector
 enter a per-slot mailbox in the lane and are applied at block boundaries.
 
 The unit is built from the modules below.
@@ -21,8 +23,8 @@ Module                 Domain  Function
 =====================  ======  ============================================
 ``lane_selector``      chan    Frame buffer, selection tables, arm, switch
 ``dechirp_lane`` (x2)  dsp     Predict state, offsets, mailbox, NCO, mixer
-``lane_control``       dsp     Staging, flip decision, BLOCK_LANE registers
-``predict_scheduler``  ctrl    Predict table, arm rule, staging read-out
+``lane_control``       dsp     Staging, flip decisions, BLOCK_LANE registers
+``predict_scheduler``  ctrl    Predict table, arm rule, staging, kept table
 ``subband_lanes``      all     Crossings and connection
 =====================  ======  ============================================
 

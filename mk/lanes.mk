@@ -38,7 +38,8 @@ sim-lanes: $(LANES_BUILD)/sim/Vtb_lanes
 TESTS += test-lanes
 
 # ----------------------------------------------------------------------------
-# Out-of-context timing: one dechirp lane at 100 MHz, the selector at 133 MHz
+# Out-of-context timing: one dechirp lane at 100 MHz, the selector at 133 MHz,
+# the scheduler at 67 MHz
 # ----------------------------------------------------------------------------
 LANES_OOC_SEED ?= 1
 LANES_PRIMS    := --blackboxed-module MULT18X18D $(LANES_MODELS)
@@ -56,14 +57,23 @@ $(LANES_BUILD)/ooc/lane_selector.json: $(LANES_RTL) mk/lanes.mk
 	    rtl/common/olr_pkg.sv rtl/lane/lane_selector.sv --top lane_selector ; \
 	    synth_ecp5 -nowidelut -top lane_selector -json $@ ; tee -o $(LANES_BUILD)/ooc/lane_selector_stat.txt stat"
 
+$(LANES_BUILD)/ooc/predict_scheduler.json: $(LANES_RTL) mk/lanes.mk
+	@mkdir -p $(dir $@)
+	yosys -q -l $(LANES_BUILD)/ooc/predict_scheduler_synth.log -p "read_slang \
+	    rtl/common/olr_pkg.sv rtl/lane/predict_scheduler.sv --top predict_scheduler ; \
+	    synth_ecp5 -nowidelut -top predict_scheduler -json $@ ; tee -o $(LANES_BUILD)/ooc/predict_scheduler_stat.txt stat"
+
 $(LANES_BUILD)/ooc/%-seed$(LANES_OOC_SEED).json: $(LANES_BUILD)/ooc/%.json
-	@echo 'ctx.addClock("clk", $(if $(findstring selector,$*),133,100))' > $(LANES_BUILD)/ooc/$*_clocks.py
+	@echo 'ctx.addClock("clk", $(if $(findstring selector,$*),133,$(if $(findstring scheduler,$*),67,100)))' \
+	    > $(LANES_BUILD)/ooc/$*_clocks.py
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $< --out-of-context --placer static \
 	    --pre-pack $(LANES_BUILD)/ooc/$*_clocks.py --report $@ --seed $(LANES_OOC_SEED) \
 	    --log $(LANES_BUILD)/ooc/$*-seed$(LANES_OOC_SEED).log
 
 ooc-lanes:
-	$(MAKE) -j2 $(LANES_BUILD)/ooc/dechirp_lane-seed$(LANES_OOC_SEED).json \
-	    $(LANES_BUILD)/ooc/lane_selector-seed$(LANES_OOC_SEED).json
+	$(MAKE) -j3 $(LANES_BUILD)/ooc/dechirp_lane-seed$(LANES_OOC_SEED).json \
+	    $(LANES_BUILD)/ooc/lane_selector-seed$(LANES_OOC_SEED).json \
+	    $(LANES_BUILD)/ooc/predict_scheduler-seed$(LANES_OOC_SEED).json
 	$(PYTHON) tb/lane/ooc_summary.py $(LANES_BUILD)/ooc/dechirp_lane-seed$(LANES_OOC_SEED).json 100 \
-	    $(LANES_BUILD)/ooc/lane_selector-seed$(LANES_OOC_SEED).json 133
+	    $(LANES_BUILD)/ooc/lane_selector-seed$(LANES_OOC_SEED).json 133 \
+	    $(LANES_BUILD)/ooc/predict_scheduler-seed$(LANES_OOC_SEED).json 67

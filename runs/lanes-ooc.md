@@ -133,14 +133,24 @@ through the switch and block logic (8.74 ns, 6.62 ns of route at e56e785). That 
 logic depth of cycle 0, which the whole design now sees from a register placed with the
 lane instead of from the FIFO.
 
-A Yosys synthesis of the whole unit (`subband_lanes`, same options) at e56e785 uses 18
+A Yosys synthesis of the whole unit (`subband_lanes`, same options) at e56e785 used 18
 DP16KD (the kept table adds one to the scheduler), 8 MULT18X18D, 5,813 LUT4, 1,168
 CCU2C, 323 TRELLIS_DPR16X4 and 6,741 flip-flops, against 17 DP16KD, 4,203 LUT4, 871
 CCU2C and 5,802 flip-flops before. Most of the growth is the kept-table step of the
-scheduler, three accumulators of 72, 72 and 48 bits with three or four operands each.
-The budget for the selector, both lanes and the scheduler is 18 block RAMs and 12
-multipliers, and the LUT budget of the scheduler (800) is exceeded.
+scheduler, three accumulators of 72, 72 and 48 bits. Taking the negative weight of the
+top acceleration bit from negated constants removed one operand from each, and at
+9d5c3a3 the unit uses 5,601 LUT4, 1,165 CCU2C and 6,743 flip-flops.
 
-Not run: a second seed for either unit, the scheduler and lane control out of context
-(the scheduler runs at 50 MHz), and a whole-design route with these sources, so the
-effect on the dsp figure of run 13 is not yet measured.
+The scheduler was then placed and routed alone at 67 MHz, a third above the ctrl clock
+(`make ooc-lanes` now includes it), at seed 1 on 9d5c3a3:
+
+    build/lanes/ooc/predict_scheduler-seed1.json: clk 82.5 MHz against 67 MHz, met
+
+It uses 1,554 LUT4, 328 CCU2C, 815 flip-flops and 2 DP16KD, against a budget of 800
+LUTs and 2 block RAMs for the timing logic and the scheduler together, so the LUT
+budget is exceeded about twofold. The budget for the selector, both lanes and the
+scheduler is 18 block RAMs and 12 multipliers, which the unit meets.
+
+Not run: a second seed for any unit, lane control out of context, and a whole-design
+route with these sources, so the effect on the dsp figure of run 13 is not yet
+measured.

@@ -155,10 +155,12 @@ Address      Mode  Content
                    outstanding
 0x001        R/W   Arm second. A write arms the predict table for that second.
                    Refused when time of day is unknown, the second is not
-                   ahead, an arm (a recovery arm included) is outstanding, the
-                   last taken table is being copied, or it is the next second
-                   and the ctrl cycle in the second is D - 2,048 or later,
-                   where D = 7/8 of the nominal ctrl cycles per second.
+                   ahead, a host arm is outstanding, the last taken table is
+                   being copied, a recovery arm names a later second, or it is
+                   the next second and the ctrl cycle in the second is
+                   D - 2,048 or later, where D = 7/8 of the nominal ctrl cycles
+                   per second. An arm for the recovery's second replaces the
+                   recovery arm, one for a later second is staged after it.
 0x002        R     Second at which the last table took effect, by a host arm
                    or a recovery
 0x003        R     Ctrl cycle within the current second
@@ -167,9 +169,10 @@ Address      Mode  Content
 0x200-0x3FF  R/W   Predict table, slot g at 0x200 + 8g: word 0 phase 31:0,
                    1 phase 47:32, 2 frequency 31:0, 3 frequency 63:32, 4 rate
                    31:0, 5 rate 47:32 (signed), 6 acceleration 19:0 (signed),
-                   7 not writable. Writes are refused from arm until the taken
-                   table is copied, 513 cycles after the taken report. Reads
-                   are refused during staging of a host arm and the copy.
+                   7 not writable. Writes are refused from a host arm until the
+                   taken table is copied, 513 cycles after the taken report,
+                   and allowed during a recovery arm. Reads are refused during
+                   staging of a host arm and the copy.
 ===========  ====  ===========================================================
 
 A ctrl reset keeps the predict table, the last accepted arm second (0x001), the
@@ -193,7 +196,9 @@ Ordering where requests meet
   that was not seen, at the first epoch word of either lane. A flag raised
   after that point takes no effect in that second, and the scheduler reports
   the arm as missed when the second passes.
-* A host arm and a recovery arm cannot meet: the scheduler starts a recovery
-  only with no arm outstanding, and refuses a host arm while a recovery arm is.
+* A host arm and a recovery arm: the scheduler starts a recovery only with no
+  arm outstanding. A host arm during a recovery arm replaces it when both name
+  the same second, waits for it when the host names a later second, and is
+  refused when it names an earlier one.
 * A host table taken and a kept-table step cannot meet: no step starts while a
   host arm is armed, and the copy waits for a step in progress to end.

@@ -217,8 +217,7 @@ Predict scheduler and bank flip
 
 The host writes seven words per slot (phase, frequency, rate, acceleration)
 into the ctrl table and arms it with a second S. The arm is accepted when time
-of day is known, no other arm (the scheduler's own recovery arm included) is
-outstanding and S is ahead of the ctrl second,
+of day is known, no other host arm is outstanding and S is ahead of the ctrl second,
 and, for the next second, when the ctrl cycle within the second is below
 D - 2,048. Here D, seven eighths of the nominal ctrl cycles in a second, is the
 deadline for raising the armed flag. The guard of one eighth of a second covers
@@ -300,8 +299,13 @@ D - 2,048, the scheduler arms the kept table for the coming epoch by itself. It
 is staged and flipped exactly like a host arm, the effect second records it and
 RECOVERIES counts it. A recovery arm that misses its deadline or its second,
 for instance because dsp is still in reset, ends without a status bit and is
-tried again in the next second. A host arm made while a recovery arm is
-outstanding is refused, and status bit 7 shows why.
+tried again in the next second. While a recovery arm is outstanding (status bit
+7) the host may write its table, and a host arm is accepted by the usual rules
+when it names the recovery's second or a later one. One for the same second
+replaces the recovery arm and is staged at once. It comes before ctrl cycle
+D - 2,048, so no flip of the recovery can be decided yet. One for a later second
+waits, and is staged when the recovery has been taken or has ended. A host arm
+for an earlier second is refused.
 
 Epoch S is valid after a loss when two conditions hold. The chan domain must be
 out of reset and the captures aligned at the 1PPS of S, so that the first frame
@@ -450,10 +454,10 @@ resets           ctrl reset during staging and during the copy of the table     
                  taken at 2 (the kept table is dropped), dsp reset and chan
                  reset in mid-traffic, each followed by a read in the first
                  cycle after release (block length 16, bank 1 kept). Switches
-                 at 2, 4 (host), 5 (recovery after the chan reset) and 7. The
-                 host arm for 5 meets the recovery and is refused (STATUS
-                 0x64). No valid sample between a data reset and the next
-                 switch.
+                 at 2, 4, 5 and 7, all by host arms: the kept table taken at
+                 4 is still being stepped when the chan reset comes, so the
+                 host arm for 5 is made first (STATUS 0x60 at 6). No valid
+                 sample between a data reset and the next switch.
 config_resets    chan, dsp and ctrl reset alone in mid-traffic after the host   pass
                  set bank 1, block length 10, a selection arm for second 6
                  and a predict table, each with a write held in the reset
@@ -489,6 +493,13 @@ staged_reset     dsp reset at frame 150 after a host table for 3 was staged.   p
                  (STATUS 0x70 at 4), and the kept table flips at 3. 32,768
                  samples equal the model. The previous unit switched at 3 to
                  the stale bank (23,682 failures).
+recover_arms     Host arms meeting recovery arms after chan resets. A new      pass
+                 table written and armed for 3 while the kept table is being
+                 restaged for 3 replaces it. A table armed for 5 while the
+                 recovery for 4 is outstanding waits for it. Switches at 2, 3,
+                 4 (recovery) and 5, RECOVERIES 1, 37,376 samples equal the
+                 model. The unit that refused both failed (table writes
+                 refused in the recovery).
 recover_resets   chan reset alone at frames 80 and 200 (stream back at the      pass
                  next epoch), a ctrl reset that keeps the kept table (second 7
                  read), and dsp resets at frames 60 and 180. Recoveries at 3,
@@ -532,7 +543,9 @@ Known weaknesses
 * A chan reset that begins after ctrl cycle D - 2,048 of a second costs the
   next epoch, even when it ends in time, because the restaging starts at the
   reset.
-* A recovery arm refuses host arms while it is outstanding, up to one second.
+* A host arm queued behind a recovery arm is staged only after the recovery's
+  epoch, so it must name a second at least two ahead of the current one to be
+  staged in time when the recovery takes effect at the next epoch.
 * An arm outstanding at a ctrl reset is lost (section on resets).
 * The selection arm rule is checked against the model only at frames away from
   the arm limit. A predict arm just past its limit was refused only because

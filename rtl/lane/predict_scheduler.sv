@@ -68,8 +68,17 @@ module predict_scheduler
   assign arm_ahead   = reg_req.data - tod_second;
   assign now_ahead   = target_second - tod_second;
   assign arm_request = reg_req.stb && reg_req.write && reg_req.address[11:0] == 12'h001;
-  assign arm_accept  = rst_n && arm_request && state == IDLE && tod_known &&
-                       arm_ahead != 32'd0 && !arm_ahead[31] &&
+  // A host arm is also taken while a recovery arm is outstanding: one for the
+  // same second replaces it, one for a later second waits for it to end
+  logic        host_waiting;
+  logic [31:0] host_second;
+  logic        before_recovery, recovery_open;
+
+  assign before_recovery = reg_req.data - target_second >= 32'h8000_0000;
+  assign recovery_open   = recovering && (state == STAGING || state == WAIT_STAGED || state == ARMED) &&
+                           !host_waiting && !before_recovery;
+  assign arm_accept  = rst_n && arm_request && (state == IDLE && !host_waiting || recovery_open) &&
+                       tod_known && arm_ahead != 32'd0 && !arm_ahead[31] &&
                        (arm_ahead != 32'd1 || cycle_in_second < 32'(ARM_LIMIT));
   assign before_deadline = tod_known && now_ahead != 32'd0 && !now_ahead[31] &&
                            (now_ahead != 32'd1 || cycle_in_second < 32'(DEADLINE));
@@ -92,7 +101,7 @@ module predict_scheduler
   assign kept_ready  = kept_usable && kept_second == tod_second + 32'd1;
   assign kept_behind = kept_usable && (kept_second - tod_second - 32'd1) >= 32'h8000_0000;
 
-  assign recover_start = rst_n && state == IDLE && !arm_request && kept_ready && step_idle &&
+  assign recover_start = rst_n && state == IDLE && !host_waiting && !arm_request && kept_ready && step_idle &&
                          !lanes_loaded && cycle_in_second < 32'(ARM_LIMIT);
 
   // The armed second and the second of the table in force are kept through a
@@ -101,7 +110,7 @@ module predict_scheduler
   // An arm is accepted only out of reset, and the state is held in IDLE
   // while in reset, so neither register changes then.
   always_ff @(posedge clk)
-    if (state == IDLE && arm_accept) arm_second <= reg_req.data;
+    if (arm_accept) arm_second <= reg_req.data;
     else if (state == ARMED && taken) effect_second <= target_second;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -118,6 +127,8 @@ module predict_scheduler
       recovering    <= 1'b0;
       staged_seen   <= 1'b0;
       recoveries    <= '0;
+      host_waiting  <= 1'b0;
+      host_second   <= '0;
       copy_address  <= '0;
       copy_fetched  <= 1'b0;
     end else begin
@@ -125,10 +136,11 @@ module predict_scheduler
 
       case (state)
         IDLE:
-          if (arm_accept || recover_start) begin
+          if (host_waiting || arm_accept || recover_start) begin
             state         <= STAGING;
-            target_second <= arm_accept ? reg_req.data : kept_second;
-            recovering    <= !arm_accept;
+            target_second <= host_waiting ? host_second : arm_accept ? reg_req.data : kept_second;
+            recovering    <= !host_waiting && !arm_accept;
+            host_waiting  <= 1'b0;
             stage_slot    <= '0;
             stage_word    <= '0;
             stage_fetched <= 1'b0;
@@ -192,6 +204,24 @@ module predict_scheduler
 
         default: state <= IDLE;
       endcase
+
+      // No flip of the recovery can be decided yet, since a host arm for its
+      // second comes before D - 2,048 and the decision point after D
+      if (arm_accept && state != IDLE) begin
+        staging_late <= 1'b0;
+        missed       <= 1'b0;
+        stage_done   <= 1'b0;
+        if (reg_req.data == target_second) begin
+          state         <= STAGING;
+          recovering    <= 1'b0;
+          stage_slot    <= '0;
+          stage_word    <= '0;
+          stage_fetched <= 1'b0;
+        end else begin
+          host_waiting <= 1'b1;
+          host_second  <= reg_req.data;
+        end
+      end
     end
 
   assign armed        = state == ARMED;
@@ -208,10 +238,11 @@ module predict_scheduler
   // The table has no reset, so its write is gated by the reset level to keep
   // a request in reset, which gets no acknowledge, from changing it
   assign table_space   = reg_req.address[11:9] == 3'b001;
-  assign host_write    = rst_n && reg_req.stb && reg_req.write && table_space && state == IDLE &&
+  assign host_write    = rst_n && reg_req.stb && reg_req.write && table_space && !host_waiting &&
+                         (state == IDLE || recovering && state != COPY) &&
                          reg_req.address[2:0] != 3'd7;
-  assign table_address = state == STAGING ? {stage_slot, stage_word} :
-                         state == COPY    ? copy_address : reg_req.address[8:0];
+  assign table_address = state == STAGING && !recovering ? {stage_slot, stage_word} :
+                         state == COPY                  ? copy_address : reg_req.address[8:0];
 
   always_ff @(posedge clk) begin
     if (host_write) table_ram[reg_req.address[8:0]] <= reg_req.data;
@@ -414,6 +445,7 @@ module predict_scheduler
   logic        refused, table_busy;
 
   assign table_busy = state == STAGING && !recovering || state == COPY;
+
 
   always_comb begin
     read_data = '0;

@@ -474,6 +474,13 @@ def check_resets(plan, out_dir):
             break
     if dropped:
         fail("%d samples invalid after a ctrl reset alone" % dropped)
+    expects = iter(plan["expects"])
+    for event in (e for e in events if e[0] == "R"):
+        domain, address, value, error = event[1], int(event[2]) & 0xFFF, int(event[3]), int(event[4])
+        expect = next(expects)
+        if expect[2] is not None and (value != expect[2] or error):
+            fail("read %s %#x gave %d (error %d), expected %d"
+                 % (domain, address, value, error, expect[2]))
     if invalid_after:
         fail("%d valid samples between a reset and the next predict switch" % invalid_after)
     print("%d resets, switches at %s" % (len(resets), switches))

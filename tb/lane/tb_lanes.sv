@@ -324,25 +324,29 @@ module tb_lanes
         end
         // outage of the domains in mask a (1 chan, 2 dsp) for b ctrl cycles;
         // the stream is muted from its start and returns at the first epoch
-        // frame after the release, which is logged
+        // frame after the release, which is logged; later commands run meanwhile
         12: begin
-          int down_second, down_frame, up_second, up_frame;
+          automatic int mask = a, cycles = b;
+          fork begin
+            int down_second, down_frame, up_second, up_frame;
+            @(negedge chan_clk);
+            stream_mute   = 1'b1;
+            stream_unmute = 1'b0;
+            down_second   = stream_second;
+            down_frame    = stream_frame;
+            if (mask[0]) chan_rst_n = 1'b0;
+            if (mask[1]) dsp_rst_n  = 1'b0;
+            repeat (cycles) @(posedge ctrl_clk);
+            @(negedge dsp_clk) dsp_rst_n = 1'b1;
+            @(negedge chan_clk) chan_rst_n = 1'b1;
+            stream_unmute = 1'b1;
+            while (stream_mute) @(posedge chan_clk);
+            up_second = stream_second;
+            up_frame  = stream_frame;
+            $fdisplay(event_file, "O %0d %0d %0d %0d %0d %0d %0d", mask, down_second, down_frame,
+                      up_second, up_frame, tod_second, dut.scheduler.cycle_in_second);
+          end join_none
           @(negedge chan_clk);
-          stream_mute   = 1'b1;
-          stream_unmute = 1'b0;
-          down_second   = stream_second;
-          down_frame    = stream_frame;
-          if (a[0]) chan_rst_n = 1'b0;
-          if (a[1]) dsp_rst_n  = 1'b0;
-          repeat (b) @(posedge ctrl_clk);
-          @(negedge dsp_clk) dsp_rst_n = 1'b1;
-          @(negedge chan_clk) chan_rst_n = 1'b1;
-          stream_unmute = 1'b1;
-          while (stream_mute) @(posedge chan_clk);
-          up_second = stream_second;
-          up_frame  = stream_frame;
-          $fdisplay(event_file, "O %0d %0d %0d %0d %0d %0d %0d", a, down_second, down_frame,
-                    up_second, up_frame, tod_second, dut.scheduler.cycle_in_second);
         end
         // armed flag raised at dsp cycles a to b around the first epoch word
         // after a chan reset with the stream muted, with ctrl bypassed. The

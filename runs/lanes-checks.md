@@ -68,9 +68,21 @@ that a case names and compares every sample from there.
 The existing `config_resets` case failed first on the new unit (53,890 failures): the
 chan reset at second 3 was followed by a recovery flip at 4, which the case did not
 expect, so every tag from 4 on was one higher than the model's. The case now names the
-recoveries at 4 and 7 and no longer re-arms the host table after the dsp reset, which a
-recovery arm then outstanding refuses. `resets` expects the recovery at 5 and the
-refused host arm (STATUS 0x64 at second 6).
+recoveries at 4 and 7 and no longer re-arms the host table after the dsp reset, which
+the recovery makes redundant. `resets` now expects a switch at 5 and STATUS 0x60 at
+second 6. Its first version expected 0x64, a host arm refused by a recovery, but the
+reset-mode checker did not compare plain register reads at all, so that expectation was
+never checked. The checker now compares them, and the case fails with 0x64 expected
+(the kept table was still being stepped at the chan reset, so the host arm came first).
+
+Host arms were at first refused while a recovery arm was outstanding, and so were table
+writes. `recover_arms` writes and arms a table during a recovery for the same second,
+and arms another for a later second during the next recovery. On that unit it failed
+from the first refused table write. The scheduler now lets a host arm for the same
+second replace the recovery arm and queues one for a later second behind it, and
+allows table writes during a recovery. The outage command of the testbench also had to
+stop blocking the commands that follow it, or the host accesses of the case ran only
+after the stream came back.
 
 `recover_resets` failed next (3,329 failures) with a predict switch at 7 that no case
 asked for. The ctrl reset at 6 reset the synchronizer that carries the lanes' loaded
@@ -90,7 +102,9 @@ sweep with one predict record removed.
 |---|---|
 | model tests | 16 passed |
 | config_resets | 96,896 samples and 371 records equal the model, recoveries at 4 and 7 |
-| resets | switches at 2, 4, 5 and 7, STATUS 0x64 after the refused host arm |
+| resets | switches at 2, 4, 5 and 7, STATUS 0x60 at second 6 |
+| recover_arms | 37,376 samples, host arm replaces the recovery at 3, queued host arm switches at 5 after the recovery at 4 |
+| staged_reset | 32,768 samples, the host table staged before a dsp reset does not switch in, the kept table does at 3 |
 | recover_outage | 72,064 samples and 293 records, recoveries at 4, 8 and 12, selection arm for 3 taken at 5 |
 | recover_resets | 70,912 samples and 320 records, recoveries at 3, 6, 8 and 10, disagreeing block write refused |
 | epoch_race | 25 trials, 11 switched all 64 slots (flag up to 2 cycles before the first epoch word), 14 none |

@@ -543,9 +543,9 @@ Known weaknesses
 * A chan reset that begins after ctrl cycle D - 2,048 of a second costs the
   next epoch, even when it ends in time, because the restaging starts at the
   reset.
-* A host arm queued behind a recovery arm is staged only after the recovery's
-  epoch, so it must name a second at least two ahead of the current one to be
-  staged in time when the recovery takes effect at the next epoch.
+* A host arm queued behind a recovery arm that then misses its second is
+  staged only when the recovery ends, one second later, and may itself end as
+  staging late.
 * An arm outstanding at a ctrl reset is lost (section on resets).
 * The selection arm rule is checked against the model only at frames away from
   the arm limit. A predict arm just past its limit was refused only because

@@ -130,14 +130,14 @@ module subband_lanes
   logic staged_dsp, staged_ctrl, taken_dsp, taken_ctrl;
   logic chan_up, lanes_loaded_dsp, lanes_loaded_ctrl, staged_all_dsp, staged_all_ctrl;
 
-  sync_bit staged_level_crossing (
+  sync_bit staged_sync (
     .clk   (ctrl_clk),
     .rst_n (ctrl_rst_n),
     .d     (staged_all_dsp),
     .q     (staged_all_ctrl)
   );
 
-  sync_bit chan_reset_crossing (
+  sync_bit chan_down_sync (
     .clk   (dsp_clk),
     .rst_n (dsp_rst_n),
     .d     (chan_rst_n),
@@ -145,7 +145,7 @@ module subband_lanes
   );
 
   // Reads as loaded in a ctrl reset, so the release starts no recovery of its own
-  sync_bit #(.RESET_VALUE (1'b1)) loaded_crossing (
+  sync_bit #(.RESET_VALUE (1'b1)) loaded_sync (
     .clk   (ctrl_clk),
     .rst_n (ctrl_rst_n),
     .d     (lanes_loaded_dsp),

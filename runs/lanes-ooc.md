@@ -148,7 +148,9 @@ The scheduler was then placed and routed alone at 67 MHz, a third above the ctrl
 
 It uses 1,554 LUT4, 328 CCU2C, 815 flip-flops and 2 DP16KD, against a budget of 800
 LUTs and 2 block RAMs for the timing logic and the scheduler together, so the LUT
-budget is exceeded about twofold. The budget for the selector, both lanes and the
+budget is exceeded about twofold. With host arms queued behind recovery arms
+(0a81e2f) it reached 80.9 MHz at seed 1 with 1,658 LUT4, 344 CCU2C and 848
+flip-flops. The budget for the selector, both lanes and the
 scheduler is 18 block RAMs and 12 multipliers, which the unit meets.
 
 Not run: a second seed for any unit, lane control out of context, and a whole-design

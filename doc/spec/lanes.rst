@@ -270,8 +270,8 @@ Kept table and recovery
 
 The scheduler keeps the table in force in a second block RAM, with the second
 it refers to. When a host table is taken at S, it is copied there with S in
-513 ctrl cycles. Table writes are refused from the arm until the copy is done,
-and table reads during staging and during the copy. Whenever the kept second
+513 ctrl cycles. Table writes are refused from a host arm until the copy is
+done, and table reads during the staging of a host arm and during the copy. Whenever the kept second
 is not ahead of the ctrl second, every slot is stepped by one second of N
 samples, N being the frames in a second (1,562,500 in production), so the
 table holds the predicts of the coming epoch. A step applies the terms below.
@@ -289,7 +289,8 @@ bound at N = 2,500. The products are formed bit-serially, one bit a cycle from
 the top, so a step takes 64 (15 + max(20, width of C(N,2))) cycles, which is
 3,584 in production and 2,240 in the lane testbench. No step starts while a
 host arm is armed or copied, so the copy starts at the taken report and the
-kept table is ready at most 4,097 ctrl cycles (82 us) after an epoch.
+kept table is ready at most 4,097 ctrl cycles (82 us) after it. Without a new
+table it is ready 3,585 cycles after the ctrl second changes.
 
 The lanes' loaded state (both lanes loaded) crosses to ctrl. It is cleared by a
 dsp reset, a lane sequence break and the chan reset level, which crosses to

@@ -156,3 +156,12 @@ scheduler is 18 block RAMs and 12 multipliers, which the unit meets.
 Not run: a second seed for any unit, lane control out of context, and a whole-design
 route with these sources, so the effect on the dsp figure of run 13 is not yet
 measured.
+
+## Whole-design synthesis
+
+`make synth` on ef588d7 (this branch, before the detector's block length port reached
+it) finished in 11.5 minutes with a clean log (`flow/check_synth.py`): 37,029 LUT4,
+9,218 CCU2C, 1,189 TRELLIS_DPR16X4, 51,791 flip-flops, 162 DP16KD and 118 MULT18X18D.
+Run 13's netlist had 49,618 flip-flops and 161 DP16KD. The added flip-flops are the
+register stages on the update and record handoffs (about 1,200), the second input
+register of each lane and the scheduler's step. The netlist was not placed or routed.

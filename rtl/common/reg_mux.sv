@@ -27,15 +27,20 @@ module reg_mux
   // Request stage
   logic miss;
 
+  function automatic reg_req_t gated(input reg_req_t request, input logic enable);
+    reg_req_t result;
+    result     = request;
+    result.stb = request.stb && enable;
+    return result;
+  endfunction
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       target_req <= '0;
       miss       <= 1'b0;
     end else begin
-      for (int t = 0; t < TARGETS; t++) begin
-        target_req[t]     <= req;
-        target_req[t].stb <= req.stb && hit[t];
-      end
+      for (int t = 0; t < TARGETS; t++)
+        target_req[t] <= gated(req, hit[t]);
       miss <= req.stb && hit == '0;
     end
 

@@ -96,12 +96,16 @@ module capture_lane
   logic [3:0]             pps_window;
   logic                   window_aligned;
 
+  function automatic logic bit_at(input logic [7:0] bits, input logic [2:0] index);
+    return bits[index];
+  endfunction
+
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
-      early_sample[2*j+1] <= history[j][{1'b0, frame_offset}];
-      early_sample[2*j]   <= history[j][frame_offset + 3'd1];
-      late_sample[2*j+1]  <= history[j][frame_offset + 3'd2];
-      late_sample[2*j]    <= history[j][frame_offset + 3'd3];
+      early_sample[2*j+1] <= bit_at(history[j], {1'b0, frame_offset});
+      early_sample[2*j]   <= bit_at(history[j], frame_offset + 3'd1);
+      late_sample[2*j+1]  <= bit_at(history[j], frame_offset + 3'd2);
+      late_sample[2*j]    <= bit_at(history[j], frame_offset + 3'd3);
     end
     pps_window <= history[5][{1'b0, frame_offset} +: 4];
   end
@@ -359,7 +363,7 @@ module capture_lane
       write_word.aligned           <= window_aligned;
       write_word.pps               <= fire || early_drop;
       write_word.pps_phase         <= fire_edge_phase;
-      write_word.pps_check         <= early_drop ? PPS_MISMATCH : check;
+      write_word.pps_check         <= pps_check_t'(early_drop ? PPS_MISMATCH : check);
       write_word.data.valid        <= word_valid || (take_now && !fire_phase);
       write_word.data.epoch        <= epoch_now && (word_valid || (take_now && !fire_phase));
       write_word.data.sample0      <= pair_now ? late_before : early_now;

@@ -280,17 +280,19 @@ module capture_release
       chan_second <= '0;
     end else begin
       for (int k = 0; k < 4; k++) begin
-        chan_in[k].valid       <= read_en[k] && (state[k] == RUN || state[k] == HELD) &&
-                                  !loss[k] && second_known_next;
-        chan_in[k].frame_start <= phase_now[5:0] == '0;
-        chan_in[k].epoch       <= second_start;
+        chan_in_t word;
+        word.valid       = read_en[k] && (state[k] == RUN || state[k] == HELD) &&
+                           !loss[k] && second_known_next;
+        word.frame_start = phase_now[5:0] == '0;
+        word.epoch       = second_start;
         if (read_en[k] && (state[k] == RUN || state[k] == HELD) && !loss[k]) begin
-          chan_in[k].sample0 <= head[k].data.sample0;
-          chan_in[k].sample1 <= head[k].data.sample1;
+          word.sample0 = head[k].data.sample0;
+          word.sample1 = head[k].data.sample1;
         end else begin
-          chan_in[k].sample0 <= '0;
-          chan_in[k].sample1 <= '0;
+          word.sample0 = '0;
+          word.sample1 = '0;
         end
+        chan_in[k] <= word;
       end
       chan_second <= second_next;
     end

@@ -44,15 +44,15 @@ module capture_core
   // Trims, offsets and boundaries have no reset, so a chan reset caused by a
   // reference outage keeps what the host set. They take these values when the
   // device is configured.
-  logic [3:0][5:0][6:0] trim_target = {24{7'(TRIM_START)}};
+  logic [23:0][6:0]     trim_target = {24{7'(TRIM_START)}};
   logic [3:0][7:0]      offset      = '0;
   logic [3:0]           boundary    = '0;
 
   // ==========================================================================
   // Capture lanes
   // ==========================================================================
-  logic [3:0][5:0][6:0]      trim_current;
-  logic [3:0][5:0]           trim_written;
+  logic [23:0][6:0]          trim_current;
+  logic [23:0]               trim_written;
 
   fifo_word_t [3:0]          head;
   logic [3:0]                avail, read_en, fifo_clear;
@@ -61,6 +61,7 @@ module capture_core
   logic [3:0]                config_ready, realign;
   config_word_t [3:0]        config_out;
   logic [3:0]                config_push;
+  logic [3:0]                config_write;
 
   for (genvar k = 0; k < 4; k++) begin : g_lane
     logic            cap_rst_n;
@@ -162,8 +163,9 @@ module capture_core
         tod_age <= tod_age + 1'b1;
     end
 
-  assign tod_ctrl = '{second: tod_second, known: tod_known,
-                      fresh: tod_age != ($clog2(QUARTER_SECOND)+1)'(QUARTER_SECOND)};
+  assign tod_ctrl.second = tod_second;
+  assign tod_ctrl.known  = tod_known;
+  assign tod_ctrl.fresh  = tod_age != ($clog2(QUARTER_SECOND)+1)'(QUARTER_SECOND);
 
   // Resend after either side's reset, because the FIFO then empties
   always_ff @(posedge ctrl_clk or negedge ctrl_rst_n)
@@ -310,20 +312,23 @@ module capture_core
       end
 
     assign config_push[k] = config_ready[k] && (config_dirty[k] || realign_pending[k]);
-    assign config_out[k]  = '{realign: realign_pending[k], boundary: boundary[k], offset: offset[k]};
+    assign config_out[k].realign  = realign_pending[k];
+    assign config_out[k].boundary = boundary[k];
+    assign config_out[k].offset   = offset[k];
   end
 
   // ==========================================================================
   // Registers
   // ==========================================================================
-  logic [3:0] config_write;
   logic [11:0] address;
   logic [2:0]  input_index;
   logic [1:0]  channel;
+  logic [4:0]  trim_index;
 
   assign address     = reg_req.address[11:0];
   assign channel     = address[4:3] ;
   assign input_index = address[2:0];
+  assign trim_index  = 5'(channel) * 5'd6 + 5'(input_index);
 
   // Configuration writes are gated by the reset level, because a request in
   // reset gets no acknowledge and must change nothing. The gate stays inside
@@ -333,7 +338,7 @@ module capture_core
     if (chan_rst_n && reg_req.stb && reg_req.write)
       casez (address)
         12'b0000_000?_????:
-          if (input_index <= 3'd5) trim_target[channel][input_index] <= reg_req.data[6:0];
+          if (input_index <= 3'd5) trim_target[trim_index] <= reg_req.data[6:0];
 
         12'b0000_0010_00??: begin
           offset[address[1:0]]   <= reg_req.data[7:0];
@@ -365,10 +370,10 @@ module capture_core
           // trims, 8 words per channel
           12'b0000_000?_????: begin
             if (input_index > 3'd5) reg_rsp.error <= 1'b1;
-            else if (reg_req.write) trim_written[channel][input_index] <= 1'b1;
-            else reg_rsp.data <= {trim_current[channel][input_index] != trim_target[channel][input_index],
-                                  16'd0, trim_current[channel][input_index], 1'b0,
-                                  trim_target[channel][input_index]};
+            else if (reg_req.write) trim_written[trim_index] <= 1'b1;
+            else reg_rsp.data <= {trim_current[trim_index] != trim_target[trim_index],
+                                  16'd0, trim_current[trim_index], 1'b0,
+                                  trim_target[trim_index]};
           end
 
           // sample offset and decision boundary

@@ -157,7 +157,8 @@ module system_unit
   // Order: cap0..cap3, chan, dsp, mem, rx, tx
   localparam int MONITORS = 9;
   localparam int WINDOW   = 1024;                    // ctrl cycles, 20.48 us
-  localparam int EXPECTED [MONITORS] = '{2048, 2048, 2048, 2048, 2048, 1536, 2731, 2560, 2560};
+  localparam logic [16*MONITORS-1:0] EXPECTED = {16'd2560, 16'd2560, 16'd2731, 16'd1536, 16'd2048,
+                                                 16'd2048, 16'd2048, 16'd2048, 16'd2048};
 
   logic [MONITORS-1:0] monitored_clk;
   assign monitored_clk = {tx_clk, rx_clk, mem_clk, dsp_clk, chan_clk, cap_clk};
@@ -179,7 +180,7 @@ module system_unit
 
   for (genvar m = 0; m < MONITORS; m++) begin : g_monitor
     clock_monitor #(
-      .EXPECTED (EXPECTED[m])
+      .EXPECTED (int'(EXPECTED[16*m +: 16]))
     ) monitor (
       .monitored_clk (monitored_clk[m]),
       .ctrl_clk, .ctrl_rst_n, .window_end,

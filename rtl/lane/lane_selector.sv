@@ -249,8 +249,11 @@ module lane_selector
 
   always_ff @(posedge clk) begin
     entry_active <= active ? entry1 : entry0;
-    pass1        <= '{slot: read_slot, bank: read_bank, frame: read_frame,
-                      second: read_second, valid: read_valid};
+    pass1.slot   <= read_slot;
+    pass1.bank   <= read_bank;
+    pass1.frame  <= read_frame;
+    pass1.second <= read_second;
+    pass1.valid  <= read_valid;
     slot2        <= pass1.slot;
     frame2       <= pass1.frame;
     second2      <= pass1.second;

@@ -12,7 +12,8 @@ module lane_nco_table (
   output logic [17:0] far_value
 );
 
-  localparam logic [17:0] TABLE [1024] = '{
+  // Entry 0 is listed first, at the top of the vector
+  localparam logic [18431:0] TABLE = {
     18'h00065, 18'h0012e, 18'h001f7, 18'h002c0, 18'h00389, 18'h00452, 18'h0051b, 18'h005e4,
     18'h006ad, 18'h00776, 18'h0083f, 18'h00908, 18'h009d1, 18'h00a9a, 18'h00b63, 18'h00c2c,
     18'h00cf5, 18'h00dbe, 18'h00e87, 18'h00f50, 18'h01019, 18'h010e2, 18'h011ab, 18'h01274,
@@ -145,7 +146,7 @@ module lane_nco_table (
 
   logic [17:0] rom [1024];
 
-  initial for (int k = 0; k < 1024; k++) rom[k] = TABLE[k];
+  initial for (int k = 0; k < 1024; k++) rom[k] = TABLE[18*(1023 - k) +: 18];
 
   always_ff @(posedge clk) begin
     near_value <= rom[near_address];

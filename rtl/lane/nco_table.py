@@ -31,13 +31,14 @@ module lane_nco_table (
   output logic [17:0] far_value
 );
 
-  localparam logic [17:0] TABLE [{len(values)}] = '{{
+  // Entry 0 is listed first, at the top of the vector
+  localparam logic [{18 * len(values) - 1}:0] TABLE = {{
 {body}
   }};
 
   logic [17:0] rom [{len(values)}];
 
-  initial for (int k = 0; k < {len(values)}; k++) rom[k] = TABLE[k];
+  initial for (int k = 0; k < {len(values)}; k++) rom[k] = TABLE[18*({len(values) - 1} - k) +: 18];
 
   always_ff @(posedge clk) begin
     near_value <= rom[near_address];

@@ -348,9 +348,16 @@ module dechirp_lane
   always_ff @(posedge clk)
     if (write_enable) state_ram[write_address] <= valid3 ? write_state : stage_predict;
 
+  offset_t write_offset;
+
+  always_comb begin
+    write_offset.tag         = tag3;
+    write_offset.offset_rate = offset_rate3;
+    write_offset.offset_freq = offset_freq3;
+  end
+
   always_ff @(posedge clk)
-    if (valid3) offset_ram[position3] <= '{tag: tag3, offset_rate: offset_rate3,
-                                           offset_freq: offset_freq3};
+    if (valid3) offset_ram[position3] <= write_offset;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)      offset_written <= '0;
@@ -364,8 +371,8 @@ module dechirp_lane
 
   lane_nco_table nco_table (
     .clk          (clk),
-    .near_address (state2.phase[PHASE_BITS-3 -: 10]),
-    .far_address  (~state2.phase[PHASE_BITS-3 -: 10]),
+    .near_address (state2.phase[PHASE_BITS-3:PHASE_BITS-12]),
+    .far_address  (~state2.phase[PHASE_BITS-3:PHASE_BITS-12]),
     .near_value   (near3),
     .far_value    (far3)
   );
@@ -376,7 +383,7 @@ module dechirp_lane
   logic [1:0]  quadrant4;
 
   always_ff @(posedge clk) begin
-    quadrant3 <= state2.phase[PHASE_BITS-1 -: 2];
+    quadrant3 <= state2.phase[PHASE_BITS-1:PHASE_BITS-2];
     quadrant4 <= quadrant3;
     near4     <= near3;
     far4      <= far3;
@@ -422,21 +429,21 @@ module dechirp_lane
     if (!rst_n) tags_valid <= '0;
     else        tags_valid <= {tags_valid[8:3], valid2};
 
+  tags_t tags2;
+
+  always_comb begin
+    tags2.data_valid = data_valid2;
+    tags2.first      = first2;
+    tags2.position   = position2;
+    tags2.second     = second2;
+    tags2.frame      = frame2;
+    tags2.tag        = tag2;
+  end
+
   always_ff @(posedge clk) begin
-    tags[3].data_valid <= data_valid2;
-    tags[3].first      <= first2;
-    tags[3].position   <= position2;
-    tags[3].second     <= second2;
-    tags[3].frame      <= frame2;
-    tags[3].tag        <= tag2;
-    for (int s = 4; s <= 9; s++) begin
-      tags[s].data_valid <= tags[s-1].data_valid;
-      tags[s].first      <= tags[s-1].first;
-      tags[s].position   <= tags[s-1].position;
-      tags[s].second     <= tags[s-1].second;
-      tags[s].frame      <= tags[s-1].frame;
-      tags[s].tag        <= tags[s-1].tag;
-    end
+    tags[3] <= tags2;
+    for (int s = 4; s <= 9; s++)
+      tags[s] <= tags[s-1];
   end
 
   // Products valid in cycle 8
@@ -464,16 +471,19 @@ module dechirp_lane
     else                            return 18'(scaled);
   endfunction
 
+  tags_t tags9;
+  assign tags9 = tags[9];
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) mix <= '0;
     else begin
       mix.stb      <= tags_valid[9];
-      mix.valid    <= tags_valid[9] && tags[9].data_valid;
-      mix.first    <= tags[9].first;
-      mix.position <= tags[9].position;
-      mix.second   <= tags[9].second;
-      mix.frame    <= tags[9].frame;
-      mix.tag      <= tags[9].tag;
+      mix.valid    <= tags_valid[9] && tags9.data_valid;
+      mix.first    <= tags9.first;
+      mix.position <= tags9.position;
+      mix.second   <= tags9.second;
+      mix.frame    <= tags9.frame;
+      mix.tag      <= tags9.tag;
       mix.i        <= saturate(sum_i9);
       mix.q        <= saturate(sum_q9);
     end

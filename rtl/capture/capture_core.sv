@@ -323,12 +323,19 @@ module capture_core
   logic [11:0] address;
   logic [2:0]  input_index;
   logic [1:0]  channel;
-  logic [4:0]  trim_index;
+  logic [3:0][5:0][6:0] targets_by_channel, currents_by_channel;
+  logic [5:0][6:0]      channel_target, channel_current;
 
   assign address     = reg_req.address[11:0];
   assign channel     = address[4:3] ;
   assign input_index = address[2:0];
-  assign trim_index  = 5'(channel) * 5'd6 + 5'(input_index);
+
+  // Trims are kept flat, as capture_trim takes them, and written in loops so
+  // that no select on them has two variable indices
+  assign targets_by_channel  = trim_target;
+  assign currents_by_channel = trim_current;
+  assign channel_target      = targets_by_channel[channel];
+  assign channel_current     = currents_by_channel[channel];
 
   // Configuration writes are gated by the reset level, because a request in
   // reset gets no acknowledge and must change nothing. The gate stays inside
@@ -338,7 +345,9 @@ module capture_core
     if (chan_rst_n && reg_req.stb && reg_req.write)
       casez (address)
         12'b0000_000?_????:
-          if (input_index <= 3'd5) trim_target[trim_index] <= reg_req.data[6:0];
+          for (int c = 0; c < 4; c++)
+            for (int i = 0; i < 6; i++)
+              if (channel == 2'(c) && input_index == 3'(i)) trim_target[6*c + i] <= reg_req.data[6:0];
 
         12'b0000_0010_00??: begin
           offset[address[1:0]]   <= reg_req.data[7:0];
@@ -370,10 +379,13 @@ module capture_core
           // trims, 8 words per channel
           12'b0000_000?_????: begin
             if (input_index > 3'd5) reg_rsp.error <= 1'b1;
-            else if (reg_req.write) trim_written[trim_index] <= 1'b1;
-            else reg_rsp.data <= {trim_current[trim_index] != trim_target[trim_index],
-                                  16'd0, trim_current[trim_index], 1'b0,
-                                  trim_target[trim_index]};
+            else if (reg_req.write) begin
+              for (int c = 0; c < 4; c++)
+                for (int i = 0; i < 6; i++)
+                  if (channel == 2'(c) && input_index == 3'(i)) trim_written[6*c + i] <= 1'b1;
+            end else reg_rsp.data <= {channel_current[input_index] != channel_target[input_index],
+                                      16'd0, channel_current[input_index], 1'b0,
+                                      channel_target[input_index]};
           end
 
           // sample offset and decision boundary

@@ -238,7 +238,8 @@ module recorder
         for (int b = 0; b < 2; b++)
           if (clear_filled[b]) filled[l][b] <= 1'b0;
         if (dec[l].stb) begin
-          lane_valid[l][write_bank[l]][dec[l].position] <= dec[l].valid;
+          if (write_bank[l]) lane_valid[l][1][dec[l].position] <= dec[l].valid;
+          else               lane_valid[l][0][dec[l].position] <= dec[l].valid;
           if (dec[l].position == 5'd31) begin
             filled[l][write_bank[l]] <= 1'b1;
             write_bank[l]            <= ~write_bank[l];
@@ -306,6 +307,9 @@ module recorder
   logic scan_active;
   assign scan_active = state == SCAN && !position[5];
 
+  logic [63:0] scan_mask;
+  assign scan_mask = descriptor.mask;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       stage1_valid    <= 1'b0;
@@ -318,7 +322,7 @@ module recorder
     end else if (!stall) begin
       // Stage 1: RAM word present, round and shift
       stage1_valid    <= scan_active;
-      stage1_enabled  <= {descriptor.mask[{position[4:0], 1'b1}], descriptor.mask[{position[4:0], 1'b0}]};
+      stage1_enabled  <= {scan_mask[{position[4:0], 1'b1}], scan_mask[{position[4:0], 1'b0}]};
 
       stage2_valid   <= stage1_valid;
       stage2_enabled <= stage1_enabled;
@@ -385,10 +389,14 @@ module recorder
   assign data_push = emit;
 
   logic [63:0] frame_valid_bits;
+  logic [1:0][31:0] read_valid;
+  assign read_valid[0] = lane_valid[0][read_bank];
+  assign read_valid[1] = lane_valid[1][read_bank];
+
   always_comb
     for (int p = 0; p < 32; p++) begin
-      frame_valid_bits[2*p]   = lane_valid[0][read_bank][p];
-      frame_valid_bits[2*p+1] = lane_valid[1][read_bank][p];
+      frame_valid_bits[2*p]   = read_valid[0][p];
+      frame_valid_bits[2*p+1] = read_valid[1][p];
     end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -521,7 +529,7 @@ module recorder
             frame_invalid           <= frame_invalid | (~frame_valid_bits & descriptor.mask);
             descriptor.frames       <= descriptor.frames + 1'b1;
             packet_space            <= packet_space - 14'(packet_frame_bits);
-            state                   <= 14'(packet_frame_bits_twice) > packet_space ? FLUSH : WAIT;
+            state                   <= state_t'(14'(packet_frame_bits_twice) > packet_space ? FLUSH : WAIT);
           end
 
         FLUSH:

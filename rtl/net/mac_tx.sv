@@ -468,7 +468,7 @@ module mac_tx
             data_left <= pad_bytes;
             data_last <= pad_last;
             count     <= '0;
-            state     <= short_frame ? PAD : FCS;
+            state     <= state_t'(short_frame ? PAD : FCS);
           end
         end
 

@@ -135,7 +135,7 @@ module mac_rx
           if (!rx_dv)                  state <= IDLE;
           else if (rx_byte == 8'hD5) begin
             // Take the frame only if the FIFO can hold a whole one
-            state      <= room ? FRAME : DISCARD;
+            state      <= state_t'(room ? FRAME : DISCARD);
             assembly   <= '0;
             lane       <= 2'd2;
             held_valid <= 1'b0;
@@ -176,7 +176,7 @@ module mac_rx
             word_valid <= 1'b1;
             word       <= {lane == 2'd0, (lane == 2'd0) && frame_error, 2'd0, held};
           end
-          state <= lane == 2'd0 ? IDLE : FLUSH_PART;
+          state <= state_t'(lane == 2'd0 ? IDLE : FLUSH_PART);
         end
 
         FLUSH_PART: begin

@@ -427,7 +427,7 @@ module control_engine
               copy_written <= 1'b0;
               state      <= COPY;
             end
-            default: state <= word14[31:16] == '0 ? COPY : OP_FETCH;
+            default: state <= state_t'(word14[31:16] == '0 ? COPY : OP_FETCH);
           endcase
           if (action == EXECUTE) begin
             copy_store <= 1'b1;

@@ -161,7 +161,7 @@ module detector_reader
           end
         SCAN:
           if (mask[slot])          state <= FETCH;
-          else if (slot == 6'd63)  state <= any ? FLUSH : IDLE;
+          else if (slot == 6'd63)  state <= state_t'(any ? FLUSH : IDLE);
           else                     slot  <= slot + 1'b1;
         FETCH:
           state <= DECIDE;
@@ -171,7 +171,7 @@ module detector_reader
             any   <= 1'b1;
             state <= PUSH;
           end else if (slot == 6'd63) begin
-            state <= any ? FLUSH : IDLE;
+            state <= state_t'(any ? FLUSH : IDLE);
           end else begin
             slot  <= slot + 1'b1;
             state <= SCAN;

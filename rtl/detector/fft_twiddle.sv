@@ -31,7 +31,7 @@ module fft_twiddle #(
   // Quarter-wave table
   // --------------------------------------------------------------------------
   // Cosine and negative sine of 2 pi r / 2^G with unity at 2^16
-  typedef logic [35:0] table_t [2**(G-2)];
+  typedef logic [36*2**(G-2)-1:0] table_t;
 
   function automatic table_t make_table();
     table_t entries;
@@ -41,7 +41,7 @@ module fft_twiddle #(
       angle = 6.283185307179586 * r / (2.0 ** G);
       c = 18'($rtoi($floor($cos(angle) * 65536.0 + 0.5)));
       d = 18'($rtoi($floor(-$sin(angle) * 65536.0 + 0.5)));
-      entries[r] = {c, d};
+      entries[36*r +: 36] = {c, d};
     end
     return entries;
   endfunction
@@ -91,7 +91,7 @@ module fft_twiddle #(
       re_1 <= in_re;
       im_1 <= in_im;
 
-      entry_t    <= TABLE[exponent_1[G-3:0]];
+      entry_t    <= TABLE[36*exponent_1[G-3:0] +: 36];
       quadrant_t <= exponent_1[G-1:G-2];
       re_t <= re_1;
       im_t <= im_1;

@@ -231,8 +231,9 @@ module detector_accumulator
 
   // Bin k leaves the FFT at position bitrev(k)
   always_comb begin
-    logic [12:0] reversed;
-    for (int k = 0; k < 13; k++) reversed[k] = bin_head.position[12-k];
+    logic [12:0] head_position, reversed;
+    head_position = bin_head.position;
+    for (int k = 0; k < 13; k++) reversed[k] = head_position[12-k];
     bin_number = reversed >> (4'd13 - length_log2);
   end
 

@@ -588,9 +588,9 @@ def table_package(out=sys.stdout):
             * (FIR_CYCLES - len(rows))
 
     def field(name, width, values):
-        out.write("  localparam logic [%d:0] %s [2][%d] = '{\n" % (width - 1, name, FIR_CYCLES))
-        out.write(",\n".join("    '{" + ", ".join(values(rows, k) for k in range(FIR_CYCLES))
-                             + "}" for rows in tables))
+        out.write("  localparam logic [%d:0] %s = {\n" % (2 * FIR_CYCLES * width - 1, name))
+        out.write(",\n".join("    {" + ", ".join(values(rows, k) for k in reversed(range(FIR_CYCLES)))
+                             + "}" for rows in reversed(tables)))
         out.write("\n  };\n\n")
 
     rule = "// " + "=" * 76 + "\n"
@@ -605,6 +605,8 @@ def table_package(out=sys.stdout):
     out.write("  localparam int COEF_FRAC   = %d;\n" % COEF_FRAC)
     out.write("  localparam int BANKS       = %d;\n" % BANKS)
     out.write("  localparam int CYCLES      = %d;\n\n" % FIR_CYCLES)
+    out.write("  // Every table lists its last entry first, so that entry k lies k entries\n")
+    out.write("  // up from bit 0. Reads index a packed copy and build no index arithmetic.\n\n")
 
     out.write("  // " + "-" * 74 + "\n  // Settings by factor\n  // " + "-" * 74 + "\n")
     out.write("  localparam logic [1:0] MODE_BYPASS = 2'd0, MODE_HALFBAND = 2'd1, MODE_CIC = 2'd2;\n\n")
@@ -613,18 +615,40 @@ def table_package(out=sys.stdout):
     out.write("    logic [10:0] period;\n    logic        pre;\n    logic [5:0]  shift;\n")
     out.write("    logic [15:0] offset;\n    logic [15:0] delay;\n    logic [15:0] span;\n")
     out.write("  } setting_t;\n\n")
-    out.write("  localparam setting_t SETTING [SETTINGS] = '{\n")
+    out.write("  localparam int SETTING_BITS = $bits(setting_t);\n\n")
+    out.write("  localparam logic [SETTINGS*SETTING_BITS-1:0] SETTING_TABLE = {\n")
     rows = []
     for d in LEGAL_D:
         st = setting(d)
         mode = {"bypass": 0, "halfband": 1, "cic": 2}[st.mode]
-        rows.append("    '{12'd%-4d, 2'd%d, 11'd%-4d, 1'b%d, 6'd%-2d, 16'd%-5d, 16'd%-5d, 16'd%-5d}"
+        rows.insert(0, "    {12'd%-4d, 2'd%d, 11'd%-4d, 1'b%d, 6'd%-2d, 16'd%-5d, 16'd%-5d, 16'd%-5d}"
                     % (d, mode, st.period, int(st.pre), getattr(st, "shift", 0),
                        st.offset, st.delay, st.span))
     out.write(",\n".join(rows) + "\n  };\n\n")
+    out.write("  function automatic setting_t setting_of(input int k);\n")
+    out.write("    logic [SETTINGS-1:0][SETTING_BITS-1:0] rows;\n")
+    out.write("    rows = SETTING_TABLE;\n    return rows[k];\n  endfunction\n\n")
+    out.write("  // Single fields of a row\n")
+    out.write("  /* verilator lint_off UNUSEDSIGNAL */\n")
+    for name, width in [("decimation", 12), ("mode", 2), ("period", 11), ("shift", 6),
+                        ("offset", 16), ("delay", 16)]:
+        out.write("  function automatic logic [%d:0] setting_%s(input int k);\n" % (width - 1, name))
+        out.write("    setting_t row;\n    row = setting_of(k);\n    return row.%s;\n" % name)
+        out.write("  endfunction\n\n")
+    out.write("  /* verilator lint_on UNUSEDSIGNAL */\n\n")
 
     out.write("  // " + "-" * 74 + "\n  // Engine schedule, half-band then FIR, by cycle\n  // "
               + "-" * 74 + "\n")
+    for name, width, kind in [("schedule_class", 3, "logic [2:0]"), ("schedule_flag", 1, "logic")]:
+        out.write("  function automatic %s %s(input logic [%d:0] entries, input logic mode,\n"
+                  % (kind, name, 2 * FIR_CYCLES * width - 1))
+        out.write("  %s input logic [2:0] step);\n" % (" " * (len(kind) + len(name) + 20)))
+        types = ["logic [1:0][%d:0]" % (FIR_CYCLES * width - 1),
+                 "logic [CYCLES-1:0]" + ("[%d:0]" % (width - 1) if width > 1 else "")]
+        size = max(len(kind) for kind in types)
+        out.write("    %-*s by_mode;\n    %-*s by_step;\n" % (size, types[0], size, types[1]))
+        out.write("    by_mode = entries;\n    by_step = by_mode[mode];\n    return by_step[step];\n")
+        out.write("  endfunction\n\n")
     out.write("  // Tap read in each bank class, 31 for none\n")
     field("READ_TAP", 25, lambda rows, k: "{" + ", ".join(
         "5'd%d" % (31 if t is None else t) for t in reversed(rows[k]["read"])) + "}")
@@ -656,7 +680,7 @@ def table_package(out=sys.stdout):
 
     out.write("  // " + "-" * 74 + "\n  // Coefficients by factor and cycle: multiplier 4, pair 1, pair 0\n  // "
               + "-" * 74 + "\n")
-    out.write("  localparam logic [53:0] COEFFICIENT [SETTINGS][CYCLES] = '{\n")
+    out.write("  localparam logic [54*SETTINGS*CYCLES-1:0] COEFFICIENT = {\n")
     rows = []
     for d in LEGAL_D:
         st = setting(d)
@@ -673,8 +697,13 @@ def table_package(out=sys.stdout):
             for n, v in enumerate(values):
                 word |= (v & 0x3FFFF) << (18 * n)
             words.append("54'h%014x" % word)
-        rows.append("    '{" + ", ".join(words) + "}")
+        rows.insert(0, "    {" + ", ".join(reversed(words)) + "}")
     out.write(",\n".join(rows) + "\n  };\n\n")
+    out.write("  function automatic logic [53:0] coefficient_of(input int setting, input int step);\n")
+    out.write("    logic [SETTINGS-1:0][54*CYCLES-1:0] by_setting;\n")
+    out.write("    logic [CYCLES-1:0][53:0]            by_step;\n")
+    out.write("    by_setting = COEFFICIENT;\n    by_step    = by_setting[setting];\n")
+    out.write("    return by_step[step];\n  endfunction\n\n")
     out.write("endpackage\n")
 
 

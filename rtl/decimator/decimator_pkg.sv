@@ -12,6 +12,9 @@ package decimator_pkg;
   localparam int BANKS       = 5;
   localparam int CYCLES      = 5;
 
+  // Every table lists its last entry first, so that entry k lies k entries
+  // up from bit 0. Reads index a packed copy and build no index arithmetic.
+
   // --------------------------------------------------------------------------
   // Settings by factor
   // --------------------------------------------------------------------------
@@ -28,97 +31,171 @@ package decimator_pkg;
     logic [15:0] span;
   } setting_t;
 
-  localparam setting_t SETTING [SETTINGS] = '{
-    '{12'd1   , 2'd0, 11'd1   , 1'b0, 6'd0 , 16'd0    , 16'd0    , 16'd1    },
-    '{12'd2   , 2'd1, 11'd2   , 1'b0, 6'd0 , 16'd13   , 16'd13   , 16'd27   },
-    '{12'd4   , 2'd2, 11'd2   , 1'b1, 6'd47, 16'd7    , 16'd29   , 16'd55   },
-    '{12'd10  , 2'd2, 11'd5   , 1'b0, 6'd41, 16'd14   , 16'd69   , 16'd135  },
-    '{12'd20  , 2'd2, 11'd10  , 1'b1, 6'd35, 16'd27   , 16'd137  , 16'd271  },
-    '{12'd50  , 2'd2, 11'd25  , 1'b0, 6'd29, 16'd64   , 16'd339  , 16'd675  },
-    '{12'd100 , 2'd2, 11'd50  , 1'b1, 6'd23, 16'd127  , 16'd677  , 16'd1351 },
-    '{12'd250 , 2'd2, 11'd125 , 1'b0, 6'd18, 16'd314  , 16'd1689 , 16'd3375 },
-    '{12'd500 , 2'd2, 11'd250 , 1'b1, 6'd12, 16'd627  , 16'd3377 , 16'd6751 },
-    '{12'd1250, 2'd2, 11'd625 , 1'b0, 6'd6 , 16'd1564 , 16'd8439 , 16'd16875},
-    '{12'd2500, 2'd2, 11'd1250, 1'b1, 6'd0 , 16'd3127 , 16'd16877, 16'd33751}
+  localparam int SETTING_BITS = $bits(setting_t);
+
+  localparam logic [SETTINGS*SETTING_BITS-1:0] SETTING_TABLE = {
+    {12'd2500, 2'd2, 11'd1250, 1'b1, 6'd0 , 16'd3127 , 16'd16877, 16'd33751},
+    {12'd1250, 2'd2, 11'd625 , 1'b0, 6'd6 , 16'd1564 , 16'd8439 , 16'd16875},
+    {12'd500 , 2'd2, 11'd250 , 1'b1, 6'd12, 16'd627  , 16'd3377 , 16'd6751 },
+    {12'd250 , 2'd2, 11'd125 , 1'b0, 6'd18, 16'd314  , 16'd1689 , 16'd3375 },
+    {12'd100 , 2'd2, 11'd50  , 1'b1, 6'd23, 16'd127  , 16'd677  , 16'd1351 },
+    {12'd50  , 2'd2, 11'd25  , 1'b0, 6'd29, 16'd64   , 16'd339  , 16'd675  },
+    {12'd20  , 2'd2, 11'd10  , 1'b1, 6'd35, 16'd27   , 16'd137  , 16'd271  },
+    {12'd10  , 2'd2, 11'd5   , 1'b0, 6'd41, 16'd14   , 16'd69   , 16'd135  },
+    {12'd4   , 2'd2, 11'd2   , 1'b1, 6'd47, 16'd7    , 16'd29   , 16'd55   },
+    {12'd2   , 2'd1, 11'd2   , 1'b0, 6'd0 , 16'd13   , 16'd13   , 16'd27   },
+    {12'd1   , 2'd0, 11'd1   , 1'b0, 6'd0 , 16'd0    , 16'd0    , 16'd1    }
   };
+
+  function automatic setting_t setting_of(input int k);
+    logic [SETTINGS-1:0][SETTING_BITS-1:0] rows;
+    rows = SETTING_TABLE;
+    return rows[k];
+  endfunction
+
+  // Single fields of a row
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [11:0] setting_decimation(input int k);
+    setting_t row;
+    row = setting_of(k);
+    return row.decimation;
+  endfunction
+
+  function automatic logic [1:0] setting_mode(input int k);
+    setting_t row;
+    row = setting_of(k);
+    return row.mode;
+  endfunction
+
+  function automatic logic [10:0] setting_period(input int k);
+    setting_t row;
+    row = setting_of(k);
+    return row.period;
+  endfunction
+
+  function automatic logic [5:0] setting_shift(input int k);
+    setting_t row;
+    row = setting_of(k);
+    return row.shift;
+  endfunction
+
+  function automatic logic [15:0] setting_offset(input int k);
+    setting_t row;
+    row = setting_of(k);
+    return row.offset;
+  endfunction
+
+  function automatic logic [15:0] setting_delay(input int k);
+    setting_t row;
+    row = setting_of(k);
+    return row.delay;
+  endfunction
+
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // --------------------------------------------------------------------------
   // Engine schedule, half-band then FIR, by cycle
   // --------------------------------------------------------------------------
+  function automatic logic [2:0] schedule_class(input logic [29:0] entries, input logic mode,
+                                                input logic [2:0] step);
+    logic [1:0][14:0]       by_mode;
+    logic [CYCLES-1:0][2:0] by_step;
+    by_mode = entries;
+    by_step = by_mode[mode];
+    return by_step[step];
+  endfunction
+
+  function automatic logic schedule_flag(input logic [9:0] entries, input logic mode,
+                                         input logic [2:0] step);
+    logic [1:0][4:0]   by_mode;
+    logic [CYCLES-1:0] by_step;
+    by_mode = entries;
+    by_step = by_mode[mode];
+    return by_step[step];
+  endfunction
+
   // Tap read in each bank class, 31 for none
-  localparam logic [24:0] READ_TAP [2][5] = '{
-    '{{5'd9, 5'd13, 5'd12, 5'd1, 5'd0}, {5'd4, 5'd3, 5'd2, 5'd11, 5'd10}, {5'd31, 5'd8, 5'd7, 5'd6, 5'd5}, {5'd31, 5'd31, 5'd31, 5'd31, 5'd31}, {5'd31, 5'd31, 5'd31, 5'd31, 5'd31}},
-    '{{5'd19, 5'd3, 5'd22, 5'd21, 5'd0}, {5'd4, 5'd18, 5'd2, 5'd1, 5'd20}, {5'd14, 5'd8, 5'd17, 5'd16, 5'd5}, {5'd9, 5'd13, 5'd7, 5'd6, 5'd15}, {5'd31, 5'd31, 5'd12, 5'd11, 5'd10}}
+  localparam logic [249:0] READ_TAP = {
+    {{5'd31, 5'd31, 5'd12, 5'd11, 5'd10}, {5'd9, 5'd13, 5'd7, 5'd6, 5'd15}, {5'd14, 5'd8, 5'd17, 5'd16, 5'd5}, {5'd4, 5'd18, 5'd2, 5'd1, 5'd20}, {5'd19, 5'd3, 5'd22, 5'd21, 5'd0}},
+    {{5'd31, 5'd31, 5'd31, 5'd31, 5'd31}, {5'd31, 5'd31, 5'd31, 5'd31, 5'd31}, {5'd31, 5'd8, 5'd7, 5'd6, 5'd5}, {5'd4, 5'd3, 5'd2, 5'd11, 5'd10}, {5'd9, 5'd13, 5'd12, 5'd1, 5'd0}}
   };
 
   // Bank classes of the two pairs on multipliers 0 and 2, 1 and 3
-  localparam logic [2:0] PAIR0_A [2][5] = '{
-    '{3'd0, 3'd2, 3'd0, 3'd7, 3'd7},
-    '{3'd0, 3'd2, 3'd0, 3'd2, 3'd0}
+  localparam logic [29:0] PAIR0_A = {
+    {3'd0, 3'd2, 3'd0, 3'd2, 3'd0},
+    {3'd7, 3'd7, 3'd0, 3'd2, 3'd0}
   };
 
-  localparam logic [2:0] PAIR0_B [2][5] = '{
-    '{3'd3, 3'd1, 3'd3, 3'd7, 3'd7},
-    '{3'd2, 3'd0, 3'd2, 3'd0, 3'd2}
+  localparam logic [29:0] PAIR0_B = {
+    {3'd2, 3'd0, 3'd2, 3'd0, 3'd2},
+    {3'd7, 3'd7, 3'd3, 3'd1, 3'd3}
   };
 
-  localparam logic [2:0] PAIR1_A [2][5] = '{
-    '{3'd1, 3'd3, 3'd1, 3'd7, 3'd7},
-    '{3'd3, 3'd4, 3'd3, 3'd4, 3'd1}
+  localparam logic [29:0] PAIR1_A = {
+    {3'd1, 3'd4, 3'd3, 3'd4, 3'd3},
+    {3'd7, 3'd7, 3'd1, 3'd3, 3'd1}
   };
 
-  localparam logic [2:0] PAIR1_B [2][5] = '{
-    '{3'd2, 3'd0, 3'd2, 3'd7, 3'd7},
-    '{3'd4, 3'd3, 3'd4, 3'd3, 3'd1}
+  localparam logic [29:0] PAIR1_B = {
+    {3'd1, 3'd3, 3'd4, 3'd3, 3'd4},
+    {3'd7, 3'd7, 3'd2, 3'd0, 3'd2}
   };
 
   // Multiplier 4: operand classes (7 from the hold registers), enable, Q
-  localparam logic [2:0] SPARE_A [2][5] = '{
-    '{3'd7, 3'd4, 3'd7, 3'd7, 3'd7},
-    '{3'd7, 3'd1, 3'd7, 3'd1, 3'd7}
+  localparam logic [29:0] SPARE_A = {
+    {3'd7, 3'd1, 3'd7, 3'd1, 3'd7},
+    {3'd7, 3'd7, 3'd7, 3'd4, 3'd7}
   };
 
-  localparam logic [2:0] SPARE_B [2][5] = '{
-    '{3'd7, 3'd7, 3'd7, 3'd7, 3'd7},
-    '{3'd7, 3'd7, 3'd7, 3'd7, 3'd7}
+  localparam logic [29:0] SPARE_B = {
+    {3'd7, 3'd7, 3'd7, 3'd7, 3'd7},
+    {3'd7, 3'd7, 3'd7, 3'd7, 3'd7}
   };
 
-  localparam logic [0:0] SPARE_ON [2][5] = '{
-    '{1'b0, 1'b1, 1'b1, 1'b0, 1'b0},
-    '{1'b0, 1'b1, 1'b1, 1'b1, 1'b1}
+  localparam logic [9:0] SPARE_ON = {
+    {1'b1, 1'b1, 1'b1, 1'b1, 1'b0},
+    {1'b0, 1'b0, 1'b1, 1'b1, 1'b0}
   };
 
-  localparam logic [0:0] SPARE_Q [2][5] = '{
-    '{1'b0, 1'b0, 1'b1, 1'b0, 1'b0},
-    '{1'b0, 1'b0, 1'b1, 1'b0, 1'b1}
+  localparam logic [9:0] SPARE_Q = {
+    {1'b1, 1'b0, 1'b1, 1'b0, 1'b0},
+    {1'b0, 1'b0, 1'b1, 1'b0, 1'b0}
   };
 
   // Hold register loads, 7 for none
-  localparam logic [2:0] LOAD_A [2][5] = '{
-    '{3'd7, 3'd4, 3'd7, 3'd7, 3'd7},
-    '{3'd7, 3'd1, 3'd7, 3'd1, 3'd7}
+  localparam logic [29:0] LOAD_A = {
+    {3'd7, 3'd1, 3'd7, 3'd1, 3'd7},
+    {3'd7, 3'd7, 3'd7, 3'd4, 3'd7}
   };
 
-  localparam logic [2:0] LOAD_B [2][5] = '{
-    '{3'd4, 3'd7, 3'd7, 3'd7, 3'd7},
-    '{3'd1, 3'd7, 3'd1, 3'd7, 3'd7}
+  localparam logic [29:0] LOAD_B = {
+    {3'd7, 3'd7, 3'd1, 3'd7, 3'd1},
+    {3'd7, 3'd7, 3'd7, 3'd7, 3'd4}
   };
 
   // --------------------------------------------------------------------------
   // Coefficients by factor and cycle: multiplier 4, pair 1, pair 0
   // --------------------------------------------------------------------------
-  localparam logic [53:0] COEFFICIENT [SETTINGS][CYCLES] = '{
-    '{54'h00000000000000, 54'h00000000000000, 54'h00000000000000, 54'h00000000000000, 54'h00000000000000},
-    '{54'h00000fefd001fa, 54'h019b5fc63c07f8, 54'h019b5285e7ce0e, 54'h00000000000000, 54'h00000000000000},
-    '{54'h00000ff1affd7b, 54'h0057cfaf740a62, 54'h0057cede580448, 54'h02557fb60bff4d, 54'h0255724648afe8},
-    '{54'h00000fed5ffc77, 54'h0074df93400dfb, 54'h0074de7b440582, 54'h03248f950bffb6, 54'h032483035ce7f4},
-    '{54'h00000fed7ffc4f, 54'h00762f91300e36, 54'h00762e75940572, 54'h0331ff8ec0001f, 54'h0331f30870e8ce},
-    '{54'h00000fe7bffb26, 54'h009b0f6e9412a6, 54'h009b0dfa880721, 54'h04315f6b040032, 54'h043153fa253137},
-    '{54'h00000fe7bffb23, 54'h009b1f6e7812a9, 54'h009b1dfa380721, 54'h04320f6aac0038, 54'h043203fa693143},
-    '{54'h00000ff01ffcd0, 54'h0065afa0a00c3b, 54'h0065aeaca804ac, 54'h02bfef9e200025, 54'h02bfe29b70c80f},
-    '{54'h00000ff01ffcd0, 54'h0065afa09c0c3b, 54'h0065aeaca804ac, 54'h02bfff9e200025, 54'h02bff29b70c80f},
-    '{54'h00000feb2bfbd3, 54'h00853f82fc1007, 54'h00853e4334061f, 54'h039aaf7fb40030, 54'h039aa36ad50639},
-    '{54'h00000feb2bfbd3, 54'h00853f82fc1007, 54'h00853e4334061f, 54'h039aaf7fb40030, 54'h039aa36ad50639}
+  localparam logic [54*SETTINGS*CYCLES-1:0] COEFFICIENT = {
+    {54'h039aa36ad50639, 54'h039aaf7fb40030, 54'h00853e4334061f, 54'h00853f82fc1007, 54'h00000feb2bfbd3},
+    {54'h039aa36ad50639, 54'h039aaf7fb40030, 54'h00853e4334061f, 54'h00853f82fc1007, 54'h00000feb2bfbd3},
+    {54'h02bff29b70c80f, 54'h02bfff9e200025, 54'h0065aeaca804ac, 54'h0065afa09c0c3b, 54'h00000ff01ffcd0},
+    {54'h02bfe29b70c80f, 54'h02bfef9e200025, 54'h0065aeaca804ac, 54'h0065afa0a00c3b, 54'h00000ff01ffcd0},
+    {54'h043203fa693143, 54'h04320f6aac0038, 54'h009b1dfa380721, 54'h009b1f6e7812a9, 54'h00000fe7bffb23},
+    {54'h043153fa253137, 54'h04315f6b040032, 54'h009b0dfa880721, 54'h009b0f6e9412a6, 54'h00000fe7bffb26},
+    {54'h0331f30870e8ce, 54'h0331ff8ec0001f, 54'h00762e75940572, 54'h00762f91300e36, 54'h00000fed7ffc4f},
+    {54'h032483035ce7f4, 54'h03248f950bffb6, 54'h0074de7b440582, 54'h0074df93400dfb, 54'h00000fed5ffc77},
+    {54'h0255724648afe8, 54'h02557fb60bff4d, 54'h0057cede580448, 54'h0057cfaf740a62, 54'h00000ff1affd7b},
+    {54'h00000000000000, 54'h00000000000000, 54'h019b5285e7ce0e, 54'h019b5fc63c07f8, 54'h00000fefd001fa},
+    {54'h00000000000000, 54'h00000000000000, 54'h00000000000000, 54'h00000000000000, 54'h00000000000000}
   };
+
+  function automatic logic [53:0] coefficient_of(input int setting, input int step);
+    logic [SETTINGS-1:0][54*CYCLES-1:0] by_setting;
+    logic [CYCLES-1:0][53:0]            by_step;
+    by_setting = COEFFICIENT;
+    by_step    = by_setting[setting];
+    return by_step[step];
+  endfunction
 
 endpackage

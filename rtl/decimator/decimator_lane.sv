@@ -33,26 +33,26 @@ module decimator_lane
   endfunction
 
   function automatic int phase_at_epoch(int k);
-    int n = T0 - int'(SETTING[k].offset);
-    return n - int'(SETTING[k].period) * floor_div(n, int'(SETTING[k].period));
+    int n = T0 - int'(setting_offset(k));
+    return n - int'(setting_period(k)) * floor_div(n, int'(setting_period(k)));
   endfunction
 
   function automatic int parity_at_epoch(int k);
-    return floor_div(T0 - int'(SETTING[k].offset), int'(SETTING[k].period)) & 1;
+    return floor_div(T0 - int'(setting_offset(k)), int'(setting_period(k))) & 1;
   endfunction
 
   function automatic int per_second_of(int k);
-    return FRAMES_PER_SECOND / int'(SETTING[k].decimation);
+    return FRAMES_PER_SECOND / int'(setting_decimation(k));
   endfunction
 
   // First output after the epoch, as whole seconds back and an index
   function automatic int seconds_at_epoch(int k);
-    int first = -floor_div(int'(SETTING[k].delay) - T0, int'(SETTING[k].decimation));
+    int first = -floor_div(int'(setting_delay(k)) - T0, int'(setting_decimation(k)));
     return floor_div(first, per_second_of(k));
   endfunction
 
   function automatic int index_at_epoch(int k);
-    int first = -floor_div(int'(SETTING[k].delay) - T0, int'(SETTING[k].decimation));
+    int first = -floor_div(int'(setting_delay(k)) - T0, int'(setting_decimation(k)));
     return first - seconds_at_epoch(k) * per_second_of(k);
   endfunction
 
@@ -93,13 +93,13 @@ module decimator_lane
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       active        <= '0;
-      cic_active    <= SETTING[0].mode == MODE_CIC;
-      bypass_active <= SETTING[0].mode == MODE_BYPASS;
+      cic_active    <= setting_mode(0) == MODE_CIC;
+      bypass_active <= setting_mode(0) == MODE_BYPASS;
       synced        <= 1'b0;
       phase         <= '0;
       bank_frame    <= 1'b1;
       parity      <= 1'b0;
-      last_phase  <= 11'(int'(SETTING[0].period) - 1);
+      last_phase  <= 11'(int'(setting_period(0)) - 1);
       index       <= '0;
       last_index  <= INDEX_BITS'(per_second_of(0) - 1);
       seconds     <= '0;
@@ -119,11 +119,11 @@ module decimator_lane
           synced  <= 1'b1;
           for (int k = 0; k < SETTINGS; k++)
             if (pending == 4'(k)) begin
-              cic_active    <= SETTING[k].mode == MODE_CIC;
-              bypass_active <= SETTING[k].mode == MODE_BYPASS;
+              cic_active    <= setting_mode(k) == MODE_CIC;
+              bypass_active <= setting_mode(k) == MODE_BYPASS;
               phase      <= 11'(phase_at_epoch(k));
               bank_frame <= phase_at_epoch(k) == 0;
-              last_phase <= 11'(int'(SETTING[k].period) - 1);
+              last_phase <= 11'(int'(setting_period(k)) - 1);
               parity     <= 1'(parity_at_epoch(k));
               index      <= INDEX_BITS'(index_at_epoch(k));
               last_index <= INDEX_BITS'(per_second_of(k) - 1);
@@ -260,7 +260,7 @@ module decimator_lane
     end
     if (integrator_enable)
       integrator_ram[integrator_address] <= integrator_write;
-    if (s9.live && SETTING[s9.setting].mode != MODE_BYPASS)
+    if (s9.live && setting_mode(int'(s9.setting)) != MODE_BYPASS)
       comb_ram[s9.position] <= comb_write;
   end
 
@@ -273,7 +273,7 @@ module decimator_lane
   // Stage 4: side state, input scaling, integrators 2 to 5
   // --------------------------------------------------------------------------
   setting_t work;
-  assign work = SETTING[s4.setting];
+  assign work = setting_of(int'(s4.setting));
 
   logic [INTEGRATOR_ROW-1:0] integrator_row;
   logic [COMB_ROW-1:0]       comb_row;
@@ -317,7 +317,7 @@ module decimator_lane
     wide = '0;
     for (int k = 0; k < SETTINGS; k++)
       if (setting == 4'(k))
-        wide = 80'(u) <<< SETTING[k].shift;
+        wide = 80'(u) <<< setting_shift(k);
     return wide[W1+4:5];
   endfunction
 
@@ -530,7 +530,7 @@ module decimator_lane
   } job_t;
 
   setting_t last;
-  assign last = SETTING[s9.setting];
+  assign last = setting_of(int'(s9.setting));
 
   job_t job_in, job_out;
   logic job_push, job_pop, job_ready;
@@ -586,7 +586,7 @@ module decimator_lane
   assign bank_data  = last.mode == MODE_CIC ? {cic_q9, cic_i9} : {s9.q, s9.i};
 
   logic [7:0]  read_address [BANKS];
-  logic [35:0] bank_q [BANKS];
+  logic [36*BANKS-1:0] bank_q;
 
   // An entry is rewritten 40 bank samples after it was written and a job reads
   // only the 23 newest, so a write meets an entry still to be read 18 samples
@@ -602,7 +602,7 @@ module decimator_lane
     end
     always_ff @(posedge clk)
       read_q <= read_word;
-    assign bank_q[b] = read_q;
+    assign bank_q[36*b +: 36] = read_q;
   end
 
   // ==========================================================================
@@ -656,7 +656,7 @@ module decimator_lane
           for (int b = 0; b < BANKS; b++) begin
             int c, tap;
             c   = int'(class_of(r, b));
-            tap = int'(READ_TAP[mode][step][5*c +: 5]);
+            tap = int'(READ_TAP[25*(mode * CYCLES + step) + 5*c +: 5]);
             table_out[3*(((mode * CYCLES + step) * BANKS + r) * BANKS + b) +: 3] =
               3'(tap / 5 + (r < c ? 1 : 0));
           end
@@ -697,18 +697,25 @@ module decimator_lane
   // holds for the schedule in the package and is checked here. Operand B of
   // multiplier 4 always comes from its hold register.
   function automatic logic [2:0] spare_word_class(input int mode, input int step);
-    return (SPARE_A[mode][step] != 3'd7) ? SPARE_A[mode][step] : LOAD_B[mode][step];
+    logic [2:0] spare_a, load_b;
+    spare_a = schedule_class(SPARE_A, 1'(mode), 3'(step));
+    load_b  = schedule_class(LOAD_B, 1'(mode), 3'(step));
+    return (spare_a != 3'd7) ? spare_a : load_b;
   endfunction
 
   function automatic bit schedule_fits();
     bit fits = 1'b1;
     for (int mode = 0; mode < 2; mode++)
       for (int step = 0; step < CYCLES; step++) begin
-        if (SPARE_B[mode][step] != 3'd7)
+        logic [2:0] spare_b, load_a, load_b;
+        spare_b = schedule_class(SPARE_B, 1'(mode), 3'(step));
+        load_a  = schedule_class(LOAD_A, 1'(mode), 3'(step));
+        load_b  = schedule_class(LOAD_B, 1'(mode), 3'(step));
+        if (spare_b != 3'd7)
           fits = 1'b0;
-        if (LOAD_A[mode][step] != 3'd7 && LOAD_A[mode][step] != spare_word_class(mode, step))
+        if (load_a != 3'd7 && load_a != spare_word_class(mode, step))
           fits = 1'b0;
-        if (LOAD_B[mode][step] != 3'd7 && LOAD_B[mode][step] != spare_word_class(mode, step))
+        if (load_b != 3'd7 && load_b != spare_word_class(mode, step))
           fits = 1'b0;
       end
     return fits;
@@ -758,15 +765,15 @@ module decimator_lane
     for (int b = 0; b < BANKS; b++)
       read_address[b] <= {job.position,
                           job.history_div - back_of(table_mode, cycle, job.history_mod, b)};
-    select1.pair0_a    <= one_hot(bank_of(job.history_mod, PAIR0_A[table_mode][cycle]));
-    select1.pair0_b    <= one_hot(bank_of(job.history_mod, PAIR0_B[table_mode][cycle]));
-    select1.pair1_a    <= one_hot(bank_of(job.history_mod, PAIR1_A[table_mode][cycle]));
-    select1.pair1_b    <= one_hot(bank_of(job.history_mod, PAIR1_B[table_mode][cycle]));
+    select1.pair0_a    <= one_hot(bank_of(job.history_mod, schedule_class(PAIR0_A, table_mode, cycle)));
+    select1.pair0_b    <= one_hot(bank_of(job.history_mod, schedule_class(PAIR0_B, table_mode, cycle)));
+    select1.pair1_a    <= one_hot(bank_of(job.history_mod, schedule_class(PAIR1_A, table_mode, cycle)));
+    select1.pair1_b    <= one_hot(bank_of(job.history_mod, schedule_class(PAIR1_B, table_mode, cycle)));
     select1.spare      <= one_hot(bank_of(job.history_mod,
                                           spare_word_class(int'(table_mode), int'(cycle))));
-    select1.spare_hold <= SPARE_A[table_mode][cycle] == 3'd7;
-    select1.load_a     <= LOAD_A[table_mode][cycle] != 3'd7;
-    select1.load_b     <= LOAD_B[table_mode][cycle] != 3'd7;
+    select1.spare_hold <= schedule_class(SPARE_A, table_mode, cycle) == 3'd7;
+    select1.load_a     <= schedule_class(LOAD_A, table_mode, cycle) != 3'd7;
+    select1.load_b     <= schedule_class(LOAD_B, table_mode, cycle) != 3'd7;
     select2 <= select1;
     select3 <= select2;
   end
@@ -780,12 +787,12 @@ module decimator_lane
   // --------------------------------------------------------------------------
   // Operands in e3, registered for e4
   // --------------------------------------------------------------------------
-  function automatic logic [35:0] pick(input logic [BANKS-1:0] select,
-                                       input logic [35:0] words [BANKS]);
+  function automatic logic [35:0] pick(input logic [BANKS-1:0]    select,
+                                       input logic [36*BANKS-1:0] words);
     logic [35:0] word;
     word = '0;
     for (int b = 0; b < BANKS; b++)
-      word = word | (words[b] & {36{select[b]}});
+      word = word | (words[36*b +: 36] & {36{select[b]}});
     return word;
   endfunction
 
@@ -807,10 +814,10 @@ module decimator_lane
   // Coefficients for e4, zero where a multiplier has no tap
   logic [53:0] coefficient;
   always_ff @(posedge clk) begin
-    coefficient <= COEFFICIENT[e3.setting][e3.cycle];
+    coefficient <= coefficient_of(int'(e3.setting), int'(e3.cycle));
     if (!e3.on || e3.kind == MODE_BYPASS)
       coefficient <= '0;
-    else if (!SPARE_ON[e3.mode][e3.cycle])
+    else if (!schedule_flag(SPARE_ON, e3.mode, e3.cycle))
       coefficient[53:36] <= '0;
   end
 
@@ -825,7 +832,7 @@ module decimator_lane
   logic signed [17:0] operand [5];
   logic signed [17:0] weight [5];
   logic               spare_q4;
-  assign spare_q4 = SPARE_Q[e4.mode][e4.cycle];
+  assign spare_q4 = schedule_flag(SPARE_Q, e4.mode, e4.cycle);
 
   always_comb begin
     operand[0] = halve(pair0_a[17:0],  pair0_b[17:0]);
@@ -858,8 +865,8 @@ module decimator_lane
   always_ff @(posedge clk) begin
     pair_i8  <= 37'(product[0]) + 37'(product[1]);
     pair_q8  <= 37'(product[2]) + 37'(product[3]);
-    spare_i8 <= SPARE_Q[e7.mode][e7.cycle] ? 36'sd0 : product[4];
-    spare_q8 <= SPARE_Q[e7.mode][e7.cycle] ? product[4] : 36'sd0;
+    spare_i8 <= schedule_flag(SPARE_Q, e7.mode, e7.cycle) ? 36'sd0 : product[4];
+    spare_q8 <= schedule_flag(SPARE_Q, e7.mode, e7.cycle) ? product[4] : 36'sd0;
   end
 
   logic signed [39:0] sum_i, sum_q;
@@ -870,6 +877,9 @@ module decimator_lane
 
   // e9 accumulates, the half-band centre entering with the first cycle
   logic signed [43:0] acc_i, acc_q, base_i, base_q;
+  job_t               label9;
+  assign label9 = label[9];
+
   always_comb begin
     base_i = acc_i;
     base_q = acc_q;
@@ -877,8 +887,8 @@ module decimator_lane
       base_i = '0;
       base_q = '0;
       if (e9.kind == MODE_HALFBAND) begin
-        base_i = 44'(signed'(label[9].sample[17:0]))  <<< (COEF_FRAC - 1);
-        base_q = 44'(signed'(label[9].sample[35:18])) <<< (COEF_FRAC - 1);
+        base_i = 44'(signed'(label9.sample[17:0]))  <<< (COEF_FRAC - 1);
+        base_q = 44'(signed'(label9.sample[35:18])) <<< (COEF_FRAC - 1);
       end
     end
   end
@@ -897,20 +907,23 @@ module decimator_lane
   endfunction
 
   // e10 delivers
+  job_t label10;
+  assign label10 = label[10];
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       dec <= '0;
     end else begin
       dec.stb <= e10.on && e10.last;
       if (e10.on && e10.last) begin
-        dec.valid    <= label[10].valid;
-        dec.position <= label[10].position;
-        dec.second   <= label[10].second;
-        dec.index    <= label[10].index;
-        dec.tag      <= label[10].tag;
+        dec.valid    <= label10.valid;
+        dec.position <= label10.position;
+        dec.second   <= label10.second;
+        dec.index    <= label10.index;
+        dec.tag      <= label10.tag;
         if (e10.kind == MODE_BYPASS) begin
-          dec.i <= label[10].sample[17:0];
-          dec.q <= label[10].sample[35:18];
+          dec.i <= label10.sample[17:0];
+          dec.q <= label10.sample[35:18];
         end else begin
           dec.i <= round_fir(acc_i);
           dec.q <= round_fir(acc_q);

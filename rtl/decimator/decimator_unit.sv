@@ -36,7 +36,7 @@ module decimator_unit
     write_legal   = 1'b0;
     write_setting = '0;
     for (int k = 0; k < SETTINGS; k++)
-      if (reg_req.data[31:12] == '0 && reg_req.data[11:0] == SETTING[k].decimation) begin
+      if (reg_req.data[31:12] == '0 && reg_req.data[11:0] == setting_decimation(k)) begin
         write_legal   = 1'b1;
         write_setting = 4'(k);
       end
@@ -70,14 +70,14 @@ module decimator_unit
             if (reg_req.write) begin
               if (!write_legal) reg_rsp.error <= 1'b1;
             end else begin
-              reg_rsp.data <= 32'(SETTING[pending].decimation);
+              reg_rsp.data <= 32'(setting_decimation(pending));
             end
           ADDRESS_STATUS:
             if (reg_req.write) reg_rsp.error <= 1'b1;
-            else reg_rsp.data <= {14'd0, synced, 4'd0, SETTING[active[0]].decimation};
+            else reg_rsp.data <= {14'd0, synced, 4'd0, setting_decimation(int'(active[0]))};
           ADDRESS_DELAY:
             if (reg_req.write) reg_rsp.error <= 1'b1;
-            else reg_rsp.data <= {16'(CHANNELIZER_DELAY), SETTING[active[0]].delay};
+            else reg_rsp.data <= {16'(CHANNELIZER_DELAY), setting_delay(int'(active[0]))};
           ADDRESS_OVERFLOWS:
             if (reg_req.write) reg_rsp.error <= 1'b1;
             else reg_rsp.data <= {16'd0, overflows};
@@ -87,7 +87,7 @@ module decimator_unit
       end
     end
 
-  assign decimation = SETTING[active[0]].decimation;
+  assign decimation = setting_decimation(int'(active[0]));
 
   // ==========================================================================
   // Lanes

@@ -5,7 +5,7 @@
 RELEASE_BUILD := $(BUILD)/release
 YOSYS_ECP5    := $(shell yosys-config --datdir 2>/dev/null)/ecp5
 
-.PHONY: gate-smoke gate-bram fourstate fourstate-copy coverage-all release-checks
+.PHONY: gate-smoke gate-bram fourstate coverage-all release-checks
 
 # ----------------------------------------------------------------------------
 # Gate-level smoke test
@@ -92,8 +92,8 @@ gate-smoke: gate-bram $(GATE_BUILD)/obj/tb_top $(BUILD)/top/obj/tb_top
 # ----------------------------------------------------------------------------
 # Four-state run
 # ----------------------------------------------------------------------------
-FOURSTATE_BUILD   ?= $(RELEASE_BUILD)/fourstate
-FOURSTATE_SOURCES ?= $(ECP5_MODELS) $(RTL)
+FOURSTATE_BUILD   := $(RELEASE_BUILD)/fourstate
+FOURSTATE_SOURCES := $(ECP5_MODELS) $(RTL)
 FOURSTATE_TB      := tb/fourstate/tb_fourstate.sv
 
 $(FOURSTATE_BUILD)/%.vvp: $(FOURSTATE_SOURCES) $(FOURSTATE_TB) mk/release.mk
@@ -112,16 +112,6 @@ fourstate: $(FOURSTATE_BUILD)/clean.vvp $(FOURSTATE_BUILD)/planted.vvp
 	    && echo "fourstate: the planted unknown on phy_mdc fails, as it must" \
 	    || { echo "fourstate: the planted unknown on phy_mdc was not caught"; exit 1; }; \
 	  grep -qx "fourstate: PASS" $(FOURSTATE_BUILD)/clean.txt
-
-# Stopgap while Icarus refuses the design files: the same run on a copy of rtl/
-# with each refused construct rewritten. It does not replace the target above.
-FOURSTATE_COPY := $(RELEASE_BUILD)/fourstate-copy
-
-fourstate-copy:
-	@rm -rf $(FOURSTATE_COPY)/rtl; mkdir -p $(FOURSTATE_COPY)
-	$(PYTHON) tb/fourstate/icarus_copy.py . $(FOURSTATE_COPY) > $(FOURSTATE_COPY)/rewrites.txt
-	$(MAKE) --no-print-directory fourstate FOURSTATE_BUILD=$(FOURSTATE_COPY) \
-	    FOURSTATE_SOURCES="$(ECP5_MODELS) $(addprefix $(FOURSTATE_COPY)/,$(RTL))"
 
 # ----------------------------------------------------------------------------
 # Line coverage over every CI case and the directed coverage cases

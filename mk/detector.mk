@@ -5,7 +5,7 @@
 DET_BUILD    := $(BUILD)/detector
 DET_COMMON   := rtl/common/olr_pkg.sv rtl/detector/detector_pkg.sv rtl/common/sync_bit.sv \
                 rtl/common/reset_sync.sv rtl/common/cdc_fifo.sv rtl/detector/detector_fifo.sv \
-                rtl/common/global_buffer.sv
+                rtl/detector/detector_ram_fifo.sv
 DET_SRAM_RTL := $(DET_COMMON) rtl/detector/sram_port.sv rtl/detector/sram_ctrl.sv
 DET_SRAM_PRIMS := tb/ecp5/ODDRX1F.v tb/ecp5/OFS1P3DX.v tb/ecp5/OFS1P3BX.v \
                 tb/ecp5/IFS1P3DX.v tb/ecp5/BB.v tb/ecp5/DCCA.v
@@ -171,12 +171,6 @@ figures-detector:
 DET_SEEDS    ?= 1 2
 DET_OOC      := $(DET_BUILD)/ooc/unit
 DET_OOC_PRIMS := ODDRX1F OFS1P3DX OFS1P3BX IFS1P3DX BB OB MULT18X18D
-# Out of context the FFT enable's DCCA output reaches no block RAM clock enable or LUT
-# input (router2 fails on those arcs, router1 stops on an assertion), so the DCCA is
-# read as its model and becomes a wire. The dsp figure then holds the enable's fanout
-# on general routing, which the whole design does not have.
-DET_OOC_MODELS := tb/ecp5/DCCA.v
-
 # Synthesis keeps the hierarchy as the whole-design synthesis does, because a
 # flattened read lets equal reset synchronizers of SRAM A and SRAM B merge.
 ooc-detector:
@@ -186,7 +180,7 @@ ooc-detector:
 	    > $(DET_OOC)/clocks.py
 	yosys -l $(DET_OOC)/synth.log -p "read_slang --keep-hierarchy \
 	    $(addprefix --blackboxed-module ,$(DET_OOC_PRIMS)) $(foreach p,$(DET_OOC_PRIMS),tb/ecp5/$(p).v) \
-	    $(DET_OOC_MODELS) $(DET_UNIT_RTL) tb/detector/detector_ooc.sv --top detector_ooc ; \
+	    $(DET_UNIT_RTL) tb/detector/detector_ooc.sv --top detector_ooc ; \
 	    synth_ecp5 -nowidelut -top detector_ooc -json $(DET_OOC)/detector_ooc.json ; \
 	    tee -o $(DET_OOC)/stat.txt stat" > /dev/null
 	# The wrapper's fabric ports are not pins, hence the unconstrained-IO allowance here only.
@@ -202,6 +196,44 @@ ooc-detector:
 	@# Only the figures after a finished route count
 	@failed=0; for seed in $(DET_SEEDS); do \
 	  log=$(DET_OOC)/pnr_$$seed.log; \
+	  grep -a -q "Routing complete" $$log || { echo "seed $$seed: no finished route"; failed=1; continue; }; \
+	  for clock in mem_clk dsp_clk; do \
+	    line=$$(sed -n '/Routing complete/,$$p' $$log | grep -a "Max frequency for clock '$$clock'" | tail -1); \
+	    test -n "$$line" || { echo "seed $$seed: no figure for $$clock"; failed=1; continue; }; \
+	    echo "seed $$seed: $$line"; \
+	    case "$$line" in *PASS*) ;; *) failed=1 ;; esac; \
+	  done; \
+	done; exit $$failed
+
+# ----------------------------------------------------------------------------
+# Out-of-context timing: both SRAM controllers alone, mem at 177 MHz
+# ----------------------------------------------------------------------------
+SRAM_SEEDS  ?= 1 2
+SRAM_OOC    := $(DET_BUILD)/ooc/sram
+SRAM_OOC_PRIMS := ODDRX1F OFS1P3DX OFS1P3BX IFS1P3DX BB OB
+
+.PHONY: ooc-sram
+
+ooc-sram:
+	@mkdir -p $(SRAM_OOC)
+	grep -E '"sram_[ab]_' constraints/olr.lpf > $(SRAM_OOC)/sram.lpf
+	printf 'ctx.addClock("mem_clk", 177)\nctx.addClock("mem_capture_clk", 177)\nctx.addClock("dsp_clk", 100)\n' \
+	    > $(SRAM_OOC)/clocks.py
+	yosys -l $(SRAM_OOC)/synth.log -p "read_slang --keep-hierarchy \
+	    $(addprefix --blackboxed-module ,$(SRAM_OOC_PRIMS)) $(foreach p,$(SRAM_OOC_PRIMS),tb/ecp5/$(p).v) \
+	    $(DET_SRAM_RTL) rtl/detector/sram_channel.sv tb/detector/sram_ooc.sv --top sram_ooc ; \
+	    synth_ecp5 -nowidelut -top sram_ooc -json $(SRAM_OOC)/sram_ooc.json ; \
+	    tee -o $(SRAM_OOC)/stat.txt stat" > /dev/null
+	rm -f $(SRAM_OOC)/pnr_*.log $(SRAM_OOC)/report_*.json
+	for seed in $(SRAM_SEEDS); do \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(SRAM_OOC)/sram_ooc.json \
+	      --lpf $(SRAM_OOC)/sram.lpf --lpf-allow-unconstrained --out-of-context \
+	      --placer static --router router2 --pre-pack $(SRAM_OOC)/clocks.py \
+	      --report $(SRAM_OOC)/report_$$seed.json --seed $$seed --threads 1 \
+	      -l $(SRAM_OOC)/pnr_$$seed.log > /dev/null 2>&1 & \
+	done; wait
+	@failed=0; for seed in $(SRAM_SEEDS); do \
+	  log=$(SRAM_OOC)/pnr_$$seed.log; \
 	  grep -a -q "Routing complete" $$log || { echo "seed $$seed: no finished route"; failed=1; continue; }; \
 	  for clock in mem_clk dsp_clk; do \
 	    line=$$(sed -n '/Routing complete/,$$p' $$log | grep -a "Max frequency for clock '$$clock'" | tail -1); \

@@ -197,8 +197,9 @@ module capture_core
         tod_age <= tod_age + 1'b1;
     end
 
-  assign tod_ctrl = '{second: tod_second, known: tod_known,
-                      fresh: tod_age != ($clog2(QUARTER_SECOND)+1)'(QUARTER_SECOND)};
+  assign tod_ctrl.second = tod_second;
+  assign tod_ctrl.known  = tod_known;
+  assign tod_ctrl.fresh  = tod_age != ($clog2(QUARTER_SECOND)+1)'(QUARTER_SECOND);
 
   // Resend after either side's reset, because the FIFO then empties
   always_ff @(posedge ctrl_clk or negedge ctrl_rst_n)
@@ -292,9 +293,12 @@ module capture_core
         refused_seen[k] <= refused_event[k];
       end
 
-    always_ff @(posedge chan_clk)
-      taken_word[k] <= '{pps: head[k].pps, aligned: head[k].aligned,
-                         pps_phase: head[k].pps_phase, pps_check: head[k].pps_check};
+    always_ff @(posedge chan_clk) begin
+      taken_word[k].pps       <= head[k].pps;
+      taken_word[k].aligned   <= head[k].aligned;
+      taken_word[k].pps_phase <= head[k].pps_phase;
+      taken_word[k].pps_check <= head[k].pps_check;
+    end
 
     always_ff @(posedge chan_clk or negedge chan_rst_n)
       if (!chan_rst_n) begin
@@ -362,8 +366,11 @@ module capture_core
       end
 
     assign config_push[k] = config_ready[k] && (config_dirty[k] || realign_pending[k] || retrain_pending[k]);
-    assign config_out[k]  = '{retrain: retrain_pending[k], trim_offset: trim_offset[k],
-                              realign: realign_pending[k], boundary: boundary[k], offset: offset[k]};
+    assign config_out[k].retrain     = retrain_pending[k];
+    assign config_out[k].trim_offset = trim_offset[k];
+    assign config_out[k].realign     = realign_pending[k];
+    assign config_out[k].boundary    = boundary[k];
+    assign config_out[k].offset      = offset[k];
   end
 
   // ==========================================================================
@@ -388,7 +395,7 @@ module capture_core
   endfunction
 
   function automatic logic is_channel(input logic [11:2] bits);
-    return bits[11:7] == '0 && bits[6:4] inside {3'd2, 3'd3, 3'd4, 3'd5, 3'd7} && bits[3:2] == '0;
+    return bits[11:7] == '0 && ((bits[6:4] >= 3'd2 && bits[6:4] <= 3'd5) || bits[6:4] == 3'd7) && bits[3:2] == '0;
   endfunction
 
   function automatic logic addressed(input logic [11:0] address, input logic [1:0] channel);

@@ -14,10 +14,9 @@ from math import lcm
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cdc_check import DOMAINS, GRAY, LEVEL, FIELDS, ANSWER, HELD, RESET, FIFO_WORD  # noqa: E402
-from check_constraints import pll_outputs  # noqa: E402
+from check_constraints import pll_outputs, read_lpf  # noqa: E402
 from crossing_bounds import read_delays  # noqa: E402
 
-REFERENCE_MHZ = {"ref_10m": 10, "osc_25m": 25, "osc_25m_mem": 25}
 SYNCHRONIZED = {GRAY, LEVEL, FIELDS, ANSWER, HELD, RESET, FIFO_WORD}
 TIMING_DATABASE = "/usr/local/share/trellis/database/ECP5/timing/speed_7/cells.json"
 
@@ -30,11 +29,14 @@ def domain_of(net):
     return None
 
 
-def pll_clocks(system_file):
+def pll_clocks(system_file, constraints):
     """Period and phase of every PLL output in ps, exact, with its PLL."""
+    frequencies = read_lpf(constraints)[2]
     clocks = {}
     for pll, (pin, params, connections) in pll_outputs(system_file).items():
-        reference = REFERENCE_MHZ[pin]
+        if pin not in frequencies:
+            sys.exit(f"related_hold: no FREQUENCY for the {pll} reference {pin} in {constraints}")
+        reference = Fraction(frequencies[pin]).limit_denominator(1000)
         vco_mhz = Fraction(reference) / int(params["CLKI_DIV"]) * int(params["CLKFB_DIV"]) * int(params["CLKOP_DIV"])
         vco_ps = Fraction(10**6) / vco_mhz
         for output in ("CLKOP", "CLKOS", "CLKOS2", "CLKOS3"):
@@ -86,7 +88,7 @@ def main():
                         help="allowance in ns for skew between two primary clock nets")
     args = parser.parse_args()
 
-    clocks = pll_clocks(args.system)
+    clocks = pll_clocks(args.system, args.constraints)
     pairs = sorted({(a, b) for a in clocks for b in clocks
                     if a != b and clocks[a]["pll"] == clocks[b]["pll"]})
     crossings = json.load(open(args.crossings))

@@ -110,6 +110,11 @@ bounds-selftest: the cut bound fails, as it must
 bounds-selftest: the missing crossing fails, as it must
 ```
 
+The latest delay of each of the 640 crossing arcs that run straight from register to
+register equals the one in nextpnr's own report.json of the route to within 1e-6 ns. The
+earliest is 0.10 to 0.39 ns below the report's, because it sums the minimum delays of
+the pips.
+
 The first extraction found no path for three level synchronizers (`chan_up_sync`,
 `dsp_up_sync`, `dsp_sync`) whose input is a domain reset carried on a primary net. A
 primary net keeps no wires once nextpnr loads the route, and the walk now takes such a

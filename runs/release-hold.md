@@ -18,8 +18,9 @@ path) and reports no hold violation anywhere.
 
 ## Method
 
-`flow/related_hold.py` takes the period and phase of every PLL output from the EHXPLLL
-settings in `system_unit.sv` and finds, over the common period of each pair, the
+`flow/related_hold.py` takes the reference frequencies from the FREQUENCY constraints,
+the period and phase of every PLL output from the EHXPLLL settings in `system_unit.sv`,
+and finds, over the common period of each pair, the
 shortest time from a launching edge to the next capturing edge (setup window) and from
 the last capturing edge at or before it (hold window). Each path between the pair then
 takes its data delay from the routed walk of `crossing_bounds.py` (earliest and latest),

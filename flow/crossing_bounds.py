@@ -17,6 +17,11 @@ if globals().get("__file__"):
 TIMING_DATABASE = "/usr/local/share/trellis/database/ECP5/timing/speed_7/cells.json"
 
 
+def read_json(path):
+    """JSON with '#' comment lines, so that test inputs can carry their banner."""
+    return json.loads("".join(line for line in open(path) if not line.lstrip().startswith("#")))
+
+
 def cell_arcs():
     """Earliest and latest delay in ns of the slice arcs, from the timing database
     that nextpnr is built from (it times with the latest)."""
@@ -54,7 +59,7 @@ def walk_paths():
     """Run inside nextpnr-ecp5 --run: the data delay of every crossing bit, the clock
     arrival at both of its registers and the delay of every clock source to its buffer."""
     arcs = cell_arcs()
-    crossings = json.load(open(os.environ["CROSSING_BITS"]))
+    crossings = read_json(os.environ["CROSSING_BITS"])
     inputs_of = {"F": ["A", "B", "C", "D", "FCI"], "OFX": ["A", "B", "C", "D", "M", "FXA", "FXB"],
                  "FCO": ["A", "B", "C", "D", "FCI"]}
 
@@ -132,14 +137,43 @@ def walk_paths():
             delay = arrival(ctx.cells[bit["destination"]], bit["pin"], bit["source"], 0)  # noqa: F821
             bits.append(dict(bit, delay=delay, launch=clock_of(bit["source"]),
                              capture=clock_of(bit["destination"])))
-    json.dump({"clocks": clocks, "bits": bits}, open(os.environ["CROSSING_DELAYS_OUT"], "w"), indent=0)
+    # Fabric routes to and from the pads named in CROSSING_PADS, USRMCLK among them
+    pads = {}
+    names = os.environ.get("CROSSING_PADS", "").split()
+    cells = []
+    for name in names:
+        for candidate in (f"{name}$tr_io", name):
+            if candidate in ctx.cells:  # noqa: F821
+                cells.append((name, ctx.cells[candidate]))  # noqa: F821
+                break
+    for name, cell in cells:
+        for port in ("I", "T", "PADDO"):
+            net = port_net(cell, port)
+            if net is not None and net.driver.cell is not None:
+                route = route_delay(net, user_of(net, cell, port))
+                pads[f"{name}.{port}"] = {"driver": net.driver.cell.name, "type": net.driver.cell.type,
+                                          "route": route}
+        net = port_net(cell, "O")
+        if net is not None:
+            routes = []
+            for user in net.users:
+                route = route_delay(net, user)
+                if route is not None:
+                    routes.append(route)
+            if routes:
+                pads[f"{name}.O"] = {"users": len(routes), "route": (min(r[0] for r in routes),
+                                                                    max(r[1] for r in routes))}
+    json.dump({"clocks": clocks, "bits": bits, "pads": pads}, open(os.environ["CROSSING_DELAYS_OUT"], "w"),
+              indent=0)
 
 
 from cdc_check import (DOMAINS, GRAY, LEVEL, FIELDS, ANSWER, HELD, RESET, FIFO_WORD)  # noqa: E402
 
 PERIOD = {domain.format(k): period for _, domain, period in DOMAINS for k in range(4)}
 PERIOD.update({domain: period for _, domain, period in DOMAINS})
-COMBINATIONAL = {"TRELLIS_COMB"}
+# Pads whose fabric routes the interface budgets take from the route
+PADS = ["flash_cs_n", "flash_mosi", "flash_miso", "phy_mdc", "network.g_mdio_pad.mdio_pad", "pps_tod",
+        "network.g_flash_clock.flash_clock"]
 
 # ----------------------------------------------------------------------------
 # Bound of each kind, in destination and source periods
@@ -166,7 +200,7 @@ def bound_of(kind, source_period, destination_period):
 def delays_from_nextpnr(crossings_file, routed, constraints, out):
     script = os.path.abspath(__file__)
     env = dict(os.environ, CROSSING_BITS=os.path.abspath(crossings_file), CROSSING_DELAYS_OUT=out,
-               PYTHONPATH=os.path.dirname(script))
+               PYTHONPATH=os.path.dirname(script), CROSSING_PADS=" ".join(PADS))
     command = ["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "7", "--json", routed,
                "--lpf", constraints, "--run", script, "--threads", "1"]
     result = subprocess.run(command, env=env, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
@@ -177,12 +211,12 @@ def delays_from_nextpnr(crossings_file, routed, constraints, out):
 def read_delays(args):
     """Path delays from an earlier run of this script, or from nextpnr now."""
     if args.delays and os.path.exists(args.delays):
-        return json.load(open(args.delays))
+        return read_json(args.delays)
     if not args.route:
         sys.exit("crossing_bounds: give a route directory or a delays file")
     out = args.delays or os.path.join(os.path.dirname(os.path.abspath(args.crossings)), "crossing_delays.json")
     delays_from_nextpnr(args.crossings, os.path.join(args.route, "routed.json"), args.constraints, out)
-    return json.load(open(out))
+    return read_json(out)
 
 
 def main():
@@ -199,7 +233,7 @@ def main():
         domain, value = setting.split("=")
         PERIOD[domain] = float(value)
 
-    crossings = json.load(open(args.crossings))
+    crossings = read_json(args.crossings)
     measured = read_delays(args)
     clocks = measured["clocks"]
     by_bit = {(b["source"], b["destination"], b["pin"]): b for b in measured["bits"]}
@@ -260,6 +294,10 @@ def main():
         print(f"  {r['from']:>6s} {r['to']:<6s} {r['kind'][:46]:46s} {r['bits']:4d} {r['max_delay']:6.2f} "
               f"{r['max_bound']:6.2f} {r['skew']:6.2f} {skew_bound}  {r['instance']}"
               + ("" if r["met"] else "  OVER"))
+    for pad, figure in sorted(measured.get("pads", {}).items()):
+        route = figure["route"]
+        print(f"crossing_bounds: pad route {pad:22s} {route[0]:6.3f} to {route[1]:6.3f} ns "
+              f"{figure.get('type', str(figure.get('users', '')) + ' users')}")
     for kind, count in sorted(unbounded.items()):
         reason = NOT_BOUNDED.get(kind, "asynchronous status of the PLL, which nextpnr does not time")
         print(f"crossing_bounds: {count} {kind} crossings not bounded: {reason}")

@@ -15,7 +15,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cdc_check import DOMAINS, GRAY, LEVEL, FIELDS, ANSWER, HELD, RESET, FIFO_WORD  # noqa: E402
 from check_constraints import pll_outputs, read_lpf  # noqa: E402
-from crossing_bounds import read_delays  # noqa: E402
+from crossing_bounds import read_delays, read_json  # noqa: E402
 
 SYNCHRONIZED = {GRAY, LEVEL, FIELDS, ANSWER, HELD, RESET, FIFO_WORD}
 TIMING_DATABASE = "/usr/local/share/trellis/database/ECP5/timing/speed_7/cells.json"
@@ -91,7 +91,7 @@ def main():
     clocks = pll_clocks(args.system, args.constraints)
     pairs = sorted({(a, b) for a in clocks for b in clocks
                     if a != b and clocks[a]["pll"] == clocks[b]["pll"]})
-    crossings = json.load(open(args.crossings))
+    crossings = read_json(args.crossings)
     measured = read_delays(args)
     nets = measured["clocks"]
     by_bit = {(b["source"], b["destination"], b["pin"]): b for b in measured["bits"]}

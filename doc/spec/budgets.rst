@@ -8,8 +8,10 @@ Interface timing budgets
 Every external interface is timed against the part on the other side of the board. The
 device side of each budget comes from the routed design. The I/O registers, DDR cells
 and pad buffers take the earliest and latest figures of the speed grade 7 timing
-database that nextpnr is built from, and the clocks take their routed arrival at the
-global buffer (0.15 ns from every PLL output in run 13, seed 5, runs/release-cdc). The
+database that nextpnr is built from, fabric routes to and from the pads take their
+routed delays, and the clocks take their routed arrival at the global buffer (0.15 ns
+from every PLL output). The routed figures are those of run 13, seed 5 (run record
+``release-cdc``). The
 part and board figures marked A are assumptions. They must be replaced by the data
 sheets of the parts and the trace lengths of the board, and no data sheet of a board
 part is among the project's references. A negative margin is a miss and is listed at
@@ -141,50 +143,59 @@ SPI flash
 
 The flash runs SPI mode 0 at 25 MHz. SCK toggles at every ``ctrl_clk`` edge and leaves
 through USRMCLK on the configuration clock pin. MOSI moves at the edge that lowers SCK,
-and MISO is taken at the edge that raises it, 20 ns later. The path through USRMCLK is
-not in nextpnr's timing model. The figures below are used.
+and MISO is taken at the edge that raises it, 20 ns later. The registers sit in the
+fabric, and their routes to and from the pads are those of run 13, seed 5. The path
+from USRMCLK to its ball is not in nextpnr's timing model. The figures below are used.
 
-===========================================  =============  ====
-Figure                                       Value          Kind
-===========================================  =============  ====
-Register to CCLK ball through USRMCLK        3 to 6 ns      A
-Register to MOSI or CS ball, fabric and pad  2.8 to 5.9 ns  A
-MISO ball to register, pad and fabric        1.0 to 4.1 ns  A
-Flash clock low to output valid              7 ns           A
-Flash setup / hold                           2 / 3 ns       A
-Each board trace                             0.3 ns         A
-===========================================  =============  ====
+=============================================  ==============  ======
+Figure                                         Value           Kind
+=============================================  ==============  ======
+Register to USRMCLK                            5.84 to 7.05    routed
+USRMCLK to the CCLK ball                       1 to 3 ns       A
+Register to MOSI ball                          7.15 to 8.76    routed
+Register to CS ball                            7.56 to 9.33    routed
+MISO ball to register                          6.64 to 7.94    routed
+Flash clock low to output valid                7 ns            A
+Flash setup / hold                             2 / 3 ns        A
+Each board trace                               0.3 ns          A
+=============================================  ==============  ======
 
-* MOSI setup at the flash is 20 + 3 - 5.9 - 2 = 15.1 ns.
-* MOSI hold at the flash is 20 + 2.8 - 6 - 3 = 13.8 ns.
-* MISO setup at the FPGA is 20 - 6 - 0.3 - 7 - 0.3 - 4.1 = 2.3 ns.
-* For the MISO hold at the FPGA, the flash holds MISO until after the next falling SCK, 20 ns
-  after the capture, so the hold margin exceeds 15 ns.
-
-The MISO setup margin depends on the USRMCLK path, which is assumed.
+The SCK path therefore takes 6.84 to 10.05 ns. MOSI setup at the flash is 20 + 6.84 -
+8.76 - 2 = 16.08 ns, and MOSI hold is 20 + 7.15 - 10.05 - 3 = 14.10 ns. MISO setup at
+the FPGA is 20 - 10.05 - 0.3 - 7 - 0.3 - 7.94 = -5.59 ns, a miss. The bit that the
+flash sends after a falling SCK reaches the register after its next rising edge,
+because the SCK route, the flash and the MISO route together take more than the 20 ns
+of one ``ctrl_clk`` period. The margin stays negative with no delay in USRMCLK at all
+(-2.59 ns), and turns positive only for a flash output valid time under 4.4 ns. Taking
+MISO one ``ctrl_clk`` cycle later, at the edge that lowers SCK, gives the round trip
+40 ns and a setup margin of 14.41 ns. That change is in the flash engine and is not
+made.
 
 MDIO
 ----
 
 MDC runs at 2.5 MHz, 200 ns per half period, from ``ctrl_clk``. MDIO moves at the edge
-that lowers MDC, and read data is taken at the edge that raises it. The PHY figures are
-those of IEEE 802.3, clause 22 (management interface electrical characteristics), taken
-as assumed because no PHY data sheet is among the references.
+that lowers MDC, and read data is taken at the edge that raises it. The routes are those
+of run 13, seed 5. The PHY figures are those of IEEE 802.3, clause 22 (management
+interface electrical characteristics), taken as assumed because no PHY data sheet is
+among the references.
 
-================================  =============  ====
-Figure                            Value          Kind
-================================  =============  ====
-PHY setup / hold at MDC           10 / 10 ns     A
-PHY clock to MDIO valid           0 to 300 ns    A
-Register to ball, fabric and pad  2.8 to 6 ns    A
-Ball to register, pad and fabric  1.0 to 4.1 ns  A
-================================  =============  ====
+=============================================  ==============  ======
+Figure                                         Value           Kind
+=============================================  ==============  ======
+Register to MDC ball                           4.92 to 6.14    routed
+Register to MDIO ball                          5.05 to 6.29    routed
+MDIO ball to register                          3.41 to 4.01    routed
+PHY setup / hold at MDC                        10 / 10 ns      A
+PHY clock to MDIO valid                        0 to 300 ns     A
+Each board trace                               0.3 ns          A
+=============================================  ==============  ======
 
-The write setup and hold margins are 200 - 3.2 - 10 = 186.8 ns each. Read data is taken
-400 ns after the MDC edge that launched it, so the read setup margin is 400 - 6 - 300 -
-4.1 = 89.9 ns. The next change comes no earlier than the next rising MDC at the PHY,
-which follows the capturing edge by at least 2.8 ns, so the read hold margin is 2.8 + 1.0
-- 0.285 = 3.5 ns.
+MDIO leaves 1.37 ns later to 1.09 ns earlier than MDC, so the write setup and hold
+margins at the PHY are 200 - 1.37 - 10 = 188.63 ns and 200 - 1.09 - 10 = 188.91 ns.
+Read data is taken 400 ns after the MDC edge that launched it, so the read setup margin
+is 400 - 6.14 - 300 - 0.6 - 4.01 = 89.25 ns. The next change comes no earlier than the
+next rising MDC at the PHY, so the read hold margin is 4.92 + 0.6 + 3.41 - 0.27 = 8.66 ns.
 
 1PPS inputs
 -----------
@@ -224,12 +235,16 @@ bridge limit of the time of day, which is stated in the clocks section.
 Misses and unverified margins
 -----------------------------
 
-No budget above has a negative margin with the figures it uses. The following margins
-are not shown:
+One margin is negative:
+
+* SPI flash MISO setup is -5.59 ns. The flash engine takes MISO 20 ns after it lowers
+  SCK, which is less than the routed round trip through the flash.
+
+The following margins are not shown:
 
 * RGMII receive hold is 0.54 ns less the delay of the primary clock network, which
   nextpnr does not model, and is negative for a network delay above 0.54 ns.
-* The SPI flash MISO setup of 2.3 ns rests on an assumed USRMCLK path.
+* The SPI flash figures rest on an assumed path from USRMCLK to its ball.
 * Every figure marked A is an assumption, and the mem PLL VCO and the oscillator
   tolerance of the time-of-day bridge have no margin.
 * The converter input budget is in the capture section and is not repeated here.

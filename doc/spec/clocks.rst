@@ -1,3 +1,7 @@
+.. ===========================================================================
+.. clocks.rst : clocks, resets, crossings and their bounds
+.. ===========================================================================
+
 Clocks and resets
 =================
 

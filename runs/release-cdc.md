@@ -7,7 +7,8 @@
 Run: `make cdc-check cdc-bounds` with `CDC_NETLIST` the synthesized netlist of b16d98c
 (the RTL of main at 830b04d, Yosys 0.69) and `CDC_ROUTE` run 13, floorplan set B, seed 5
 (runs/top-pnr), scripts of commit e753b41, nextpnr 0.11.1. Seed 4 of the same run was
-bounded the same way for comparison.
+bounded the same way for comparison. Seed 5 was run again with the scripts of 03e3286,
+which add the pad routes of the interface budgets, and every bound came out the same.
 
 ## Causes and fixes
 
@@ -119,6 +120,18 @@ The first extraction found no path for three level synchronizers (`chan_up_sync`
 `dsp_up_sync`, `dsp_sync`) whose input is a domain reset carried on a primary net. A
 primary net keeps no wires once nextpnr loads the route, and the walk now takes such a
 net at the no delay that nextpnr gives it.
+
+The fabric routes that the interface budgets take from seed 5 are these:
+
+```
+crossing_bounds: pad route flash_cs_n.I            5.274 to  6.437 ns TRELLIS_FF
+crossing_bounds: pad route flash_miso.O            5.679 to  6.889 ns 1 users
+crossing_bounds: pad route flash_mosi.I            4.871 to  5.871 ns TRELLIS_FF
+crossing_bounds: pad route network.g_flash_clock.flash_clock.PADDO  5.465 to  6.594 ns TRELLIS_FF
+crossing_bounds: pad route network.g_mdio_pad.mdio_pad.I  2.767 to  3.397 ns TRELLIS_FF
+crossing_bounds: pad route network.g_mdio_pad.mdio_pad.O  2.457 to  2.958 ns 1 users
+crossing_bounds: pad route phy_mdc.I               2.642 to  3.246 ns TRELLIS_FF
+```
 
 ## Not checked
 

@@ -64,29 +64,25 @@ def source_file(cell):
     return source.split("|")[0].split(":")[0].rsplit("/", 1)[-1]
 
 
+def parameter_value(cell, name):
+    value = str(cell["parameters"].get(name, "0")).strip()
+    return int(value, 2) if set(value) <= {"0", "1"} else int(value)
+
+
 def block_ram_ports(cell):
-    """Read and write ports of a DP16KD. In the 36-bit mode port A writes
-    through DIA and DIB and port B reads through DOA and DOB."""
+    """Clock and write use of each DP16KD port, and the port of every data pin.
+    In the 36-bit mode port A writes through DIA and DIB and port B reads
+    through DOA and DOB."""
     connections = cell["connections"]
-    parameters = cell["parameters"]
-    wide = {side: int(str(parameters.get(f"DATA_WIDTH_{side}", "0")), 2
-                      if set(str(parameters.get(f"DATA_WIDTH_{side}", "0"))) <= {"0", "1"} else 10) == 36
-            for side in "AB"}
+    wide = {side: parameter_value(cell, f"DATA_WIDTH_{side}") == 36 for side in "AB"}
     ports = {}
     for side in "AB":
         clock = connections[f"CLK{side}"][0]
-        enable = connections[f"CE{side}"][0]
-        write = connections[f"WE{side}"][0]
-        active = isinstance(clock, int) and enable != "0"
-        ports[side] = {
-            "clock": clock if active else None,
-            "writes": active and write != "0",
-            "reads": active and not (side == "A" and wide["B"]),
-        }
+        active = isinstance(clock, int) and connections[f"CE{side}"][0] != "0"
+        ports[side] = {"clock": clock if active else None,
+                       "writes": active and connections[f"WE{side}"][0] != "0"}
     if wide["A"]:
         ports["B"]["writes"] = False
-    if wide["B"]:
-        ports["A"]["reads"] = False
     data_side = {}
     for pin in connections:
         match = re.match(r"^(DO|DI)([AB])\d+$", pin)

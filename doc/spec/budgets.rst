@@ -11,10 +11,9 @@ and pad buffers take the earliest and latest figures of the speed grade 7 timing
 database that nextpnr is built from, fabric routes to and from the pads take their
 routed delays, and the clocks take their routed arrival at the global buffer (0.15 ns
 from every PLL output). The routed figures are those of run 13, seed 5 (run record
-``release-cdc``). The
-part and board figures marked A are assumptions. They must be replaced by the data
-sheets of the parts and the trace lengths of the board, and no data sheet of a board
-part is among the project's references. A negative margin is a miss and is listed at
+``release-cdc``). The part and board figures marked A are assumptions. They must be
+replaced by the data sheets of the parts and the trace lengths of the board, and no
+data sheet of a board part is among the project's references. A negative margin is a miss and is listed at
 the end of this section.
 
 nextpnr gives the primary clock network no delay. Where both ends of a path sit on
@@ -50,8 +49,9 @@ SRAM A and SRAM B
 
 The SRAM interface is set out in the detector section (timing budget), with assumed
 figures for the part, the board and the device. In the routed design every one of the
-60 balls of each SRAM holds its output or input register, or the ODDRX1F of the
-forwarded clock, in the I/O logic of its own cell, so the device side of the budget has
+60 balls of each SRAM holds its registers (output, input and output enable for data,
+output for address and control) or the ODDRX1F of the forwarded clock in the I/O logic
+of its own cell, so the device side of the budget has
 no fabric route. The routed figures that replace the assumed device rows are listed
 below.
 

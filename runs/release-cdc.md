@@ -24,7 +24,7 @@ synthesis, and nine of the ten real ones below. The tenth, from the lock output 
 local PLL, was not seen, because the old check took every PLL output as a clock.
 
 The mem register block response is one of these. The 13 mem registers that it traced to
-ctrl (4 in the netlist of 1103a4c) take their D input straight from
+ctrl take their D input straight from
 `system.mem_bridge.held`, with no logic between, and their cells carry the source line of
 the target-side process of `reg_bridge`. They are the bridge's `target_req` register,
 whose nets Yosys named after the logic they feed (`detector.mem_reg_rsp_...`). The trace
@@ -35,7 +35,7 @@ source module recorded in the receiving cell (`sync_bit`, `reset_sync`, `cdc_fif
 reads a DP16KD by its data widths, and takes a table that no port ever writes as read-only
 contents set at configuration. Two held buses outside the bridge (the selection mask and
 second from chan, the armed second from ctrl) are accepted by their source modules, and
-the RTL comment that holds each of them is quoted in the clocks section.
+the rule that holds each of them is stated in the clocks section.
 
 Ten bits stay unresolved, and they are real. All are read by the `REG_STATUS` register of
 `system_unit` (line 404) straight from another domain, with no synchronizer:
@@ -57,7 +57,7 @@ cdc_check: unresolved crossing: PLL lock -> ctrl: system.system_req_..._LUT4_Z_1
 
 The count of unresolved endpoint sources before and after is listed below.
 
-| Cause | 8a2eea1 | e753b41 |
+| Cause | 8a2eea1 | 73c82b1 |
 |---|---|---|
 | DCCA buffer not followed | 5,154 | 0 |
 | DP16KD read port misread, tables with no write clock | 468 | 0 |
@@ -68,10 +68,13 @@ The count of unresolved endpoint sources before and after is listed below.
 | Total | 6,238 | 10 |
 
 `make cdc-selftest` passes a level through `sync_bit` and fails the same level taken
-bare (`flow/tests/cdc_pair.sv`):
+bare, and a `sync_bit` fed by logic of two registers, which can glitch
+(`flow/tests/cdc_pair.sv`). The 38 level synchronizers of the design are each fed by one
+register.
 
 ```
 cdc-selftest: the bare crossing fails, as it must
+cdc-selftest: logic in front of the synchronizer fails, as it must
 ```
 
 ## Routed bounds

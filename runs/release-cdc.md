@@ -44,7 +44,42 @@ Ten bits stay unresolved, and they are real. All are read by the `REG_STATUS` re
 dsp, and `local_lock` is the raw lock output of the local PLL. A status read can then
 catch a decode in transition or a register going metastable. The fix is a `sync_bit` on
 each of the six bits in `system_unit`, with `channel_lost` registered in chan first. It
-is an RTL change and is not made here, so `make cdc-check` fails.
+is an RTL change and is not made here, so `make cdc-check` fails. A copy of the tree
+with the change below, synthesized by `make synth` (14 minutes) and not committed, gives
+a netlist in which the check finds 286 crossings in 101 groups and nothing unresolved.
+The copy was not simulated, and the status bits it reads come two ctrl cycles later.
+
+```
+@@ -397,6 +397,17 @@
+ 
+   localparam logic [31:0] ID_VALUE = 32'h4F4C_5231;
+ 
++  logic [3:0] channel_lost_q, channel_lost_s;
++  logic       record_overflow_s, local_lock_s;
++
++  always_ff @(posedge chan_clk) channel_lost_q <= channel_lost;
++
++  for (genvar k = 0; k < 4; k++) begin : g_lost_sync
++    sync_bit lost_sync (.clk (ctrl_clk), .rst_n (ctrl_rst_n), .d (channel_lost_q[k]), .q (channel_lost_s[k]));
++  end
++  sync_bit overflow_sync (.clk (ctrl_clk), .rst_n (ctrl_rst_n), .d (record_overflow), .q (record_overflow_s));
++  sync_bit local_lock_sync (.clk (ctrl_clk), .rst_n (ctrl_rst_n), .d (local_lock), .q (local_lock_s));
++
+   logic [31:0] scratch;
+   logic [11:0] offset;
+   assign offset = system_req.address[11:0];
+@@ -439,8 +450,8 @@
+             REG_BUILD:        system_rsp.data <= SAMPLES_PER_SECOND;
+             REG_SCRATCH:      system_rsp.data <= scratch;
+             REG_STATUS:       system_rsp.data <= {domain_reset, 2'd0, clock_alive,
+-                                                  2'd0, record_overflow, link_up, channel_lost,
+-                                                  cap_locked_s[3:0] == 4'hF, local_lock, mem_lock_s, station_lock_s};
++                                                  2'd0, record_overflow_s, link_up, channel_lost_s,
++                                                  cap_locked_s[3:0] == 4'hF, local_lock_s, mem_lock_s, station_lock_s};
+             REG_TIME_SECOND:  system_rsp.data <= tod_second;
+             REG_TIME_STATUS:  system_rsp.data <= {tod_bridged_run, 13'd0, tod_bridging, tod_set_pending, tod_known};
+             REG_BRIDGE_LIMIT: system_rsp.data <= bridge_limit;
+```
 
 ```
 cdc_check: 51356 register, memory and multiplier endpoints read

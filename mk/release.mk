@@ -248,3 +248,4 @@ bounds-selftest:
 	else grep -q "hold -0" $(CDC_BUILD)/selftest/short.txt && echo "bounds-selftest: the short bare path fails, as it must"; fi
 
 FULL_RUNS += cdc-check cdc-bounds related-hold
+TESTS     += cdc-selftest bounds-selftest

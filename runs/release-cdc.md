@@ -48,6 +48,8 @@ is an RTL change and is not made here, so `make cdc-check` fails. A copy of the 
 with the change below, synthesized by `make synth` (14 minutes) and not committed, gives
 a netlist in which the check finds 286 crossings in 101 groups and nothing unresolved.
 The copy was not simulated, and the status bits it reads come two ctrl cycles later.
+The netlist of 2ff8274, synthesized for run 15, gives the same list: 290 crossings in
+101 groups and the same ten bits unresolved.
 
 ```
 @@ -397,6 +397,17 @@

@@ -230,11 +230,11 @@ received by a synchronizer, and tx90 and mem capture drive only the DDR cells of
 forwarded clocks, whose relation to the data is in the interface budgets. The timed
 paths still have positive margins, listed below by pair.
 
-===========  =============  ==========  =============  ==========
-Launch       Capture        Setup win.  Worst setup    Worst hold
-===========  =============  ==========  =============  ==========
-chan         dsp            3.333 ns    1.360 ns       0.337 ns
-dsp          chan           3.333 ns    1.840 ns       0.408 ns
-ctrl         tx             4.000 ns    2.302 ns       0.343 ns
-tx           ctrl           4.000 ns    2.086 ns       0.476 ns
-===========  =============  ==========  =============  ==========
+=======  =======  ============  ===========  ==========
+Launch   Capture  Setup window  Worst setup  Worst hold
+=======  =======  ============  ===========  ==========
+chan     dsp      3.333 ns      1.360 ns     0.337 ns
+dsp      chan     3.333 ns      1.840 ns     0.408 ns
+ctrl     tx       4.000 ns      2.302 ns     0.343 ns
+tx       ctrl     4.000 ns      2.086 ns     0.476 ns
+=======  =======  ============  ===========  ==========

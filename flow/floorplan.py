@@ -30,7 +30,7 @@
 # multiplier row 58, and each SRAM port and controller next to its pins. Set E
 # also pairs each dechirp lane and its crossing with the decimator lane it
 # feeds on one side of the lower half, while F keeps the decimators in the
-# lower half as B does.
+# lower half as B does. Set G is F without the detector's region.
 import math
 import os
 from collections import Counter, defaultdict
@@ -48,11 +48,11 @@ TILE_LIMIT = 0.85
 def plan(letters):
     """Regions (x0, y0, x1, y1, inclusive) and rules (region, name prefix,
     cell type or None) of a set; the first matching rule wins."""
-    if not letters or set(letters) - set("ABCDEF") or ("C" in letters and ("B" in letters or "D" in letters)) \
-            or (set(letters) & set("EF") and len(letters) > 1):
+    if not letters or set(letters) - set("ABCDEFG") or ("C" in letters and ("B" in letters or "D" in letters)) \
+            or (set(letters) & set("EFG") and len(letters) > 1):
         raise SystemExit(f"floorplan: unknown FLOORPLAN_SET {letters}")
-    if letters in ("E", "F"):
-        return plan_by_cluster(pair_lanes=letters == "E")
+    if letters in ("E", "F", "G"):
+        return plan_by_cluster(pair_lanes=letters == "E", detector=letters != "G")
 
     left, right = (1, 62), (64, 125)
     upper, middle = ((10, 27) if "D" in letters else (1, 27)), (28, 50)
@@ -104,7 +104,7 @@ def channelizer_rules():
     return rules
 
 
-def plan_by_cluster(pair_lanes):
+def plan_by_cluster(pair_lanes, detector):
     regions = {
         # channelizers and captures, as set A
         "chan1": (1, 1, 62, 27),
@@ -116,9 +116,6 @@ def plan_by_cluster(pair_lanes):
         # edge from y = 47 down and the corner below it
         "sram_a": (1, 1, 110, 9),
         "sram_b": (104, 47, 125, 94),
-
-        # detector's reader and accumulator in the middle of the lower half
-        "detector": (38, 44, 88, 94),
     }
     rules = []
 
@@ -140,9 +137,13 @@ def plan_by_cluster(pair_lanes):
         regions["lower"] = (1, 52, 125, 94)
         rules.append(("row58", "lanes.", "MULT18X18D"))
         rules.append(("row58", "decimators.", "MULT18X18D"))
+        if not detector:
+            rules.append(("row58", "detector.", "MULT18X18D"))
         rules.append(("lower", "decimators.", None))
-    rules.append(("detector", "detector.accumulator.", None))
-    rules.append(("detector", "detector.reader.", None))
+    if detector:
+        regions["detector"] = (38, 44, 88, 94)
+        rules.append(("detector", "detector.accumulator.", None))
+        rules.append(("detector", "detector.reader.", None))
     rules.append(("sram_a", "detector.sram_a.", None))
     rules.append(("sram_b", "detector.sram_b.", None))
     rules += channelizer_rules()

@@ -134,11 +134,11 @@ class SetTest(unittest.TestCase):
         self.assertEqual(self.split_regions("AD"), [("sram_a", "sram_b")])
 
     def test_sets_b_e_and_f_keep_shared_logic_whole(self):
-        for letters in ("B", "E", "F"):
+        for letters in ("B", "E", "F", "G"):
             self.assertEqual(self.split_regions(letters), [], letters)
 
     def test_unknown_set_is_refused(self):
-        for letters in ("", "G", "BC", "AE", "EF"):
+        for letters in ("", "H", "BC", "AE", "EF"):
             with self.assertRaises(SystemExit):
                 floorplan.plan(letters)
 

@@ -21,8 +21,9 @@
 # so a cluster can mix the names of two units where logic was shared between
 # them. Sets C and D had such clusters (between the two lanes and between the
 # two SRAM ports) and never left legalisation (runs/top-floorplan). The check
-# below refuses such a plan, and a plan whose regions cannot hold their cells,
-# before any cell is constrained.
+# below refuses such a plan before any cell is constrained, and so it does a
+# plan whose regions cannot hold their cells or whose block RAM or multiplier
+# region ends between two block columns, where the refining annealer can hang.
 #
 # Sets E and F constrain whole clusters, each to the region that most of its
 # named members ask for. Both put the detector's reader and accumulator in the
@@ -141,7 +142,7 @@ def plan_by_cluster(pair_lanes, detector):
             rules.append(("row58", "detector.", "MULT18X18D"))
         rules.append(("lower", "decimators.", None))
     if detector:
-        regions["detector"] = (38, 44, 88, 94)
+        regions["detector"] = (40, 44, 88, 94)
         rules.append(("detector", "detector.accumulator.", None))
         rules.append(("detector", "detector.reader.", None))
     rules.append(("sram_a", "detector.sram_a.", None))
@@ -325,10 +326,13 @@ def supply(box, sites):
             "chain": len(columns)}
 
 
+def common(first, second):
+    return (max(first[0], second[0]), max(first[1], second[1]), min(first[2], second[2]), min(first[3], second[3]))
+
+
 def union_supply(first, second, sites):
     a, b = supply(first, sites), supply(second, sites)
-    shared = supply((max(first[0], second[0]), max(first[1], second[1]),
-                     min(first[2], second[2]), min(first[3], second[3])), sites)
+    shared = supply(common(first, second), sites)
     return {key: a[key] + b[key] - shared[key] for key in ("tiles", "DP16KD", "MULT18X18D")}
 
 
@@ -362,6 +366,8 @@ def check(cells, sites, regions, assignment, cluster_of):
         rows.append((region, box, needs[region], have))
         faults += shortfalls(region, needs[region], have)
 
+    faults += edge_faults(cells, sites, regions, assignment, needs)
+
     # Overlapping regions share their common tiles
     names = list(regions)
     for index, first in enumerate(names):
@@ -372,6 +378,36 @@ def check(cells, sites, regions, assignment, cluster_of):
                 faults += shortfalls(f"{first} with {second}", need,
                                      union_supply(regions[first], regions[second], sites))
     return rows, faults
+
+
+def edge_faults(cells, sites, regions, assignment, needs):
+    """Block RAMs and multipliers that annealing can push past a region edge."""
+    # The refining annealer swaps a cell with the occupant of its target site
+    # without testing the occupant's region, so a block cell of one region can
+    # be pushed out of it by a cell of an overlapping region or by a cell with
+    # no region. Its next search is then clamped to the region's edge, one
+    # column wide late in annealing, and never ends if neither the edge column
+    # nor the one inside it has a site of its type. Block sites fill whole
+    # rows, so no block cell is pushed across a top or bottom edge.
+    free = Counter(record["type"] for name, record in cells.items() if name not in assignment)
+    faults = []
+    for region, (x0, y0, x1, y1) in regions.items():
+        for kind in ("DP16KD", "MULT18X18D"):
+            if not needs[region][kind]:
+                continue
+            pushers = free[kind] or any(
+                needs[other][kind] and overlap(regions[other], regions[region])
+                and supply(common(regions[other], regions[region]), sites)[kind]
+                for other in regions if other != region)
+            if not pushers:
+                continue
+            columns = {x for (x, y), counts in sites.items() if counts[kind] and y0 <= y <= y1}
+            for edge, inner, outside in ((x0, x0 + 1, any(x < x0 for x in columns)),
+                                         (x1, x1 - 1, any(x > x1 for x in columns))):
+                if outside and not columns & {edge, inner}:
+                    faults.append(f"{region}: no {kind} site in column {min(edge, inner)} or "
+                                  f"{max(edge, inner)} at its edge")
+    return faults
 
 
 def table(letters, rows):

@@ -108,6 +108,17 @@ class SupplyTest(unittest.TestCase):
         _, faults = run_check(cells, grid(10, 10), regions, RULES)
         self.assertTrue(any("carry chain of 3 tiles in 2 columns" in fault for fault in faults), faults)
 
+    def test_block_region_edge_between_block_columns_is_refused(self):
+        # Multiplier sites in columns 2, 3 and 7 of row 5; region "right" may
+        # push a multiplier of "left" out past column 4
+        sites = grid(10, 10, multipliers=[(2, 5), (3, 5), (7, 5)])
+        cells = {"left.mult": {"type": "MULT18X18D", "links": []},
+                 "right.mult": {"type": "MULT18X18D", "links": []}}
+        for left_edge, refused in ((4, True), (3, False)):
+            regions = {"left": (left_edge, 0, 9, 9), "right": (0, 0, 9, 9)}
+            _, faults = run_check(cells, sites, regions, RULES)
+            self.assertEqual(any("left: no MULT18X18D site" in fault for fault in faults), refused, faults)
+
     def test_empty_region_is_refused(self):
         _, faults = run_check({"left.lut": lut()}, grid(10, 10), LEFT_RIGHT, RULES)
         self.assertIn("no cell is constrained to region right", faults)

@@ -18,23 +18,34 @@ TOP_TB_INPUTS  := $(ECP5_MODELS) $(RTL) $(TOP_TB_SRAM) $(if $(TOP_TB_SRAM),$(TOP
 # CI runs the cases of up to 4.5 simulated seconds side by side, sim-full every case
 TOP_CI_CASES   := basic resets frequency_offset clock_drop dr1_phases dr4_invalid \
                   dr8_timestamps dr11_dead_domain
-TOP_ALL_CASES  := $(basename $(notdir $(wildcard tests/cases/top/*.case)))
+TOP_FULL_CASES := full_rates
+TOP_ALL_CASES  := $(filter-out $(TOP_FULL_CASES),$(basename $(notdir $(wildcard tests/cases/top/*.case))))
 TOP_TIMEOUT    ?= 900
+TOP_BUILD_JOBS ?= 0
 
-.PHONY: test-top sim-full top-sim top-cases top-selfcheck top-coverage top-lint
+.PHONY: test-top sim-full top-full top-sim top-cases top-selfcheck top-coverage top-lint
 
 # ----------------------------------------------------------------------------
 # Simulator builds
 # ----------------------------------------------------------------------------
 $(TOP_TB_BUILD)/obj/tb_top: $(TOP_TB_INPUTS) mk/top.mk
 	@mkdir -p $(dir $@)
-	verilator $(TOP_TB_FLAGS) -j 0 --Mdir $(dir $@) -o tb_top $(TOP_TB_INPUTS) \
+	verilator $(TOP_TB_FLAGS) -j $(TOP_BUILD_JOBS) --Mdir $(dir $@) -o tb_top $(TOP_TB_INPUTS) \
 	    > $(TOP_TB_BUILD)/build.log 2>&1 || { tail -30 $(TOP_TB_BUILD)/build.log; exit 1; }
 
 $(TOP_TB_BUILD)/obj_coverage/tb_top: $(TOP_TB_INPUTS) mk/top.mk
 	@mkdir -p $(dir $@)
-	verilator $(TOP_TB_FLAGS) --coverage-line -j 0 --Mdir $(dir $@) -o tb_top $(TOP_TB_INPUTS) \
+	verilator $(TOP_TB_FLAGS) --coverage-line -j $(TOP_BUILD_JOBS) --Mdir $(dir $@) -o tb_top $(TOP_TB_INPUTS) \
 	    > $(TOP_TB_BUILD)/build_coverage.log 2>&1 || { tail -30 $(TOP_TB_BUILD)/build_coverage.log; exit 1; }
+
+# Production second and the full FFT length, for the full-length cases
+TOP_FULL_FLAGS := $(subst -GSAMPLES_PER_SECOND=320000 -GFFT_LOG2_MAX=8,\
+                    -GSAMPLES_PER_SECOND=200000000 -GFFT_LOG2_MAX=13,$(TOP_TB_FLAGS))
+
+$(TOP_TB_BUILD)/obj_full/tb_top: $(TOP_TB_INPUTS) mk/top.mk
+	@mkdir -p $(dir $@)
+	verilator $(TOP_FULL_FLAGS) -j $(TOP_BUILD_JOBS) --Mdir $(dir $@) -o tb_top $(TOP_TB_INPUTS) \
+	    > $(TOP_TB_BUILD)/build_full.log 2>&1 || { tail -30 $(TOP_TB_BUILD)/build_full.log; exit 1; }
 
 top-sim: $(TOP_TB_BUILD)/obj/tb_top
 
@@ -102,3 +113,17 @@ sim-full: $(TOP_TB_BUILD)/obj/tb_top
 	  test $$status -eq 0 -a $$cover -eq 0
 
 FULL_RUNS += sim-full
+
+# Full-length cases run on the production-second build, each for up to a day
+TOP_FULL_TIMEOUT ?= 86400
+
+$(TOP_TB_BUILD)/full/%/passed: tests/cases/top/%.case $(TOP_TB_BUILD)/obj_full/tb_top $(TOP_TB_SCRIPTS)
+	@mkdir -p $(dir $@)
+	@rm -f $@
+	$(PYTHON) tb/top/run.py --simulator $(TOP_TB_BUILD)/obj_full/tb_top --case $< \
+	    --directory $(dir $@) --timeout $(TOP_FULL_TIMEOUT) > $(dir $@)report.txt 2>&1; \
+	  status=$$?; cat $(dir $@)report.txt; test $$status -eq 0 && touch $@
+
+top-full: $(foreach c,$(TOP_FULL_CASES),$(TOP_TB_BUILD)/full/$(c)/passed)
+
+FULL_RUNS += top-full

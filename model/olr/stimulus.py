@@ -15,6 +15,7 @@ import numpy as np
 # -----------------------------------------------------------------------------
 SAMPLE_PS = 5000                 # converter sample, 200 Msps
 SAMPLES_PER_SECOND = 320_000     # simulation second
+SAMPLES_PER_SECOND_SIMULATION = SAMPLES_PER_SECOND
 SECOND_PS = SAMPLE_PS * SAMPLES_PER_SECOND
 FIRST_PPS_PS = 400_000_000       # leaves time for lock and host set-up
 PPS_WIDTH_PS = 10_000_000
@@ -33,12 +34,15 @@ class Tone:
     amplitude: float             # LSB
     phase: float = 0.0           # radians
     gate_second: int = -1        # switched on at sample 0 of this second
+    rate: float = 0.0            # Hz/s, from the first sample
+    fades: list = field(default_factory=list)   # (from, to in seconds, amplitude)
 
 
 @dataclass
 class Case:
     name: str
     seconds: float = 3.0
+    second_samples: int = SAMPLES_PER_SECOND
     seed: int = 1
     tones: list = field(default_factory=list)
     noise: list = field(default_factory=lambda: [0.0] * CONVERTERS)
@@ -53,11 +57,20 @@ class Case:
     settings: dict = field(default_factory=dict)   # data path configuration
     checks: list = field(default_factory=list)     # named checks the case must pass
     expect: list = field(default_factory=list)     # read data expected of accesses
+    rate_interval: float = 0.0   # seconds between SRAM transfer counts, 0 for none
 
 
 def time_ps(second):
     """Simulation time of a point given in seconds after the first 1PPS."""
     return FIRST_PPS_PS + int(round(second * SECOND_PS))
+
+
+def use_second(samples):
+    """Length of the second for the run at hand, the build parameter
+    SAMPLES_PER_SECOND of the simulator that runs it."""
+    global SAMPLES_PER_SECOND, SECOND_PS
+    SAMPLES_PER_SECOND = int(samples)
+    SECOND_PS = SAMPLE_PS * SAMPLES_PER_SECOND
 
 
 # -----------------------------------------------------------------------------
@@ -82,6 +95,23 @@ def parse_case(path):
                     case.seconds = float(args[0])
                 elif key == "seed":
                     case.seed = int(args[0])
+                elif key == "second_samples":
+                    case.second_samples = int(args[0])
+                    if case.second_samples % 128:
+                        raise ValueError("a second holds whole frames of 128 samples")
+                elif key == "chirp":
+                    # chirp CONVERTER FREQUENCY AMPLITUDE RATE
+                    for k in _converters(args[0]):
+                        case.tones.append(Tone(k, float(args[1]), float(args[2]),
+                                               rate=float(args[3])))
+                elif key == "fade":
+                    # fade CONVERTER FREQUENCY FROM TO AMPLITUDE, times in seconds
+                    matched = [t for t in case.tones if t.converter in _converters(args[0])
+                               and t.frequency == float(args[1])]
+                    if not matched:
+                        raise ValueError("fade of a tone that is not defined above it")
+                    for tone in matched:
+                        tone.fades.append((float(args[2]), float(args[3]), float(args[4])))
                 elif key == "tone":
                     gate = int(args[4]) if len(args) > 4 else -1
                     for k in _converters(args[0]):
@@ -120,6 +150,15 @@ def parse_case(path):
                                             "mask": int(args[6], 16), "value": int(args[7], 16)})
                     elif len(args) != 6:
                         raise ValueError("access takes six or eight fields")
+                elif key == "predict":
+                    # predict SECOND SLOT OFFSET_HZ RATE_HZ_S, written to the host table
+                    for word, value in enumerate(predict_words(float(args[2]),
+                                                               float(args[3]))):
+                        case.registers.append((float(args[0]), "bus", "w",
+                                               PREDICT_TABLE + 8 * int(args[1]) + word,
+                                               value, 0))
+                elif key == "monitor_rates":
+                    case.rate_interval = float(args[0])
                 elif key == "set":
                     case.settings[args[0]] = args[1:]
                 elif key == "check":
@@ -129,6 +168,21 @@ def parse_case(path):
             except (IndexError, ValueError) as error:
                 raise SystemExit("%s:%d: %s" % (path, number, error))
     return case
+
+
+PREDICT_TABLE = 0x1200            # BLOCK_SCHEDULER table, slot g at 8g
+SUBBAND_RATE = 200e6 / 128
+
+
+def predict_words(offset_hz, rate_hz_s):
+    """The seven table words of a predict with phase 0 at its epoch."""
+    from olr import dechirp
+    phase, freq, rate, accel = dechirp.predict_from_physical(0.0, offset_hz, rate_hz_s, 0.0,
+                                                             SUBBAND_RATE)
+    rate &= (1 << 48) - 1
+    accel &= (1 << 20) - 1
+    return [phase & 0xFFFFFFFF, phase >> 32, freq & 0xFFFFFFFF, freq >> 32,
+            rate & 0xFFFFFFFF, rate >> 32, accel]
 
 
 # -----------------------------------------------------------------------------
@@ -171,7 +225,7 @@ def plan_pps(case):
     phase of a word, just after a bit edge and so clear of the capture instants,
     and predict sample 0 by the pin rule (first sample at or after the edge).
     The phase stays fixed for a run, so every second holds exactly
-    SAMPLES_PER_SECOND samples of every converter."""
+    case.second_samples samples of every converter."""
     first = []
     for k in range(CONVERTERS):
         n = first_sample_at_or_after(case, k, time_ps(0) + case.pps_skew[k])
@@ -181,7 +235,7 @@ def plan_pps(case):
         balls, phases, planned = [], [], []
         for k in range(CONVERTERS):
             phase = case.pps_phase[k % len(case.pps_phase)]
-            n = first[k] + second * SAMPLES_PER_SECOND
+            n = first[k] + second * case.second_samples
             edge = edge_time(case, k, n) + phase * SAMPLE_PS / 2 + PPS_AFTER_BIT_PS
             m = first_sample_at_or_after(case, k, edge)
             margin = min(abs(edge - t) for t in capture_instants(case, k, m - 1))
@@ -191,7 +245,8 @@ def plan_pps(case):
             balls.append(int(round(edge)))
             phases.append(phase)
             planned.append(m)
-        balls.append(time_ps(second) + int(case.pps_skew[4]))
+        balls.append(FIRST_PPS_PS + second * SAMPLE_PS * case.second_samples
+                     + int(case.pps_skew[4]))
         edges.append({"second": second, "balls": balls, "phase": phases, "sample0": planned})
     return edges
 
@@ -199,20 +254,37 @@ def plan_pps(case):
 # -----------------------------------------------------------------------------
 # Samples
 # -----------------------------------------------------------------------------
+def tone_wave(case, tone, edges, n):
+    """One tone at converter samples n, gated, swept and faded as the case says."""
+    k = tone.converter
+    start = edges[tone.gate_second]["sample0"][k] if tone.gate_second >= 0 else 0
+    t = (n - start) / 200e6
+    wave = tone.amplitude * np.cos(2 * np.pi * (tone.frequency * t + tone.rate * t * t / 2)
+                                   + tone.phase)
+    wave[n < start] = 0.0
+    second = (n - edges[0]["sample0"][k]) / case.second_samples
+    for first, last, level in tone.fades:
+        wave[(second >= first) & (second < last)] *= level / tone.amplitude
+    return wave
+
+
+def driver_tones(case, count):
+    """Tones are generated in the driver when the run outlasts its stimulus memory,
+    which then holds noise alone and repeats."""
+    return count > DRIVER_SAMPLES
+
+
 def converter_samples(case, edges, count):
     rng = np.random.default_rng(case.seed)
+    live = driver_tones(case, count)
+    count = min(count, DRIVER_SAMPLES)
     n = np.arange(count, dtype=np.float64)
     out = []
     for k in range(CONVERTERS):
         x = np.zeros(count)
         for tone in case.tones:
-            if tone.converter != k:
-                continue
-            start = edges[tone.gate_second]["sample0"][k] if tone.gate_second >= 0 else 0
-            wave = tone.amplitude * np.cos(2 * np.pi * tone.frequency / 200e6 * (n - start)
-                                           + tone.phase)
-            wave[:start] = 0.0
-            x += wave
+            if tone.converter == k and not live:
+                x += tone_wave(case, tone, edges, n)
         if case.noise[k] > 0:
             x += rng.normal(0.0, case.noise[k], count)
         out.append(np.clip(np.round(x), -128, 127).astype(np.int64))
@@ -229,7 +301,7 @@ HOST_RESET_BIT = {"cap0": 0, "cap1": 1, "cap2": 2, "cap3": 3, "chan": 4, "dsp": 
                   "rx": 7, "tx": 8, "ctrl": 9}
 
 
-def schedule_lines(case, edges, rng):
+def schedule_lines(case, edges, rng, live=False):
     lines = []
 
     def at(ps, text):
@@ -241,6 +313,19 @@ def schedule_lines(case, edges, rng):
         at(0, "converter %d %d %.3f %.3f %.6f 0 %d"
            % (k, converter_start(case, k), amplitude, period, 0.7 * k, parity))
     at(0, "oscillator_ppm %.3f" % case.oscillator_ppm)
+    if case.rate_interval > 0:
+        at(0, "monitor_rates %d" % round(case.rate_interval * SECOND_PS))
+    if live:
+        for k in range(CONVERTERS):
+            at(0, "wrap %d" % k)
+        for index, tone in enumerate(case.tones):
+            k = tone.converter
+            start = edges[tone.gate_second]["sample0"][k] if tone.gate_second >= 0 else 0
+            at(0, "tone %d %d %.6f %.6f %.6f %.6f %d" % (k, index, tone.frequency, tone.rate,
+                                                        tone.amplitude, tone.phase, start))
+            for first, last, level in tone.fades:
+                at(time_ps(first), "level %d %d %.6f" % (k, index, level))
+                at(time_ps(last), "level %d %d %.6f" % (k, index, tone.amplitude))
     for edge in edges:
         for ball, ps in enumerate(edge["balls"]):
             at(ps, "pps %d %d" % (ball, PPS_WIDTH_PS))
@@ -306,24 +391,28 @@ def write_case(case, directory):
     edges = plan_pps(case)
     earliest = min(converter_start(case, k) for k in range(CONVERTERS))
     count = int((time_ps(case.seconds) - earliest) // SAMPLE_PS) + 4096
-    if count > DRIVER_SAMPLES:
+    live = driver_tones(case, count)
+    if live and case.second_samples == SAMPLES_PER_SECOND_SIMULATION:
         raise SystemExit("%s: %d samples per converter, the driver holds %d"
                          % (case.name, count, DRIVER_SAMPLES))
     samples = converter_samples(case, edges, count)
+    count = len(samples[0])
     for k in range(CONVERTERS):
         with open(os.path.join(directory, "adc%d.hex" % k), "w") as handle:
             handle.write("\n".join("%02x" % (v & 0xFF) for v in samples[k]))
             handle.write("\n")
-    schedule = schedule_lines(case, edges, rng)
+    schedule = schedule_lines(case, edges, rng, live)
     accesses = sum(1 for line in schedule
                    if line.split()[1] in ("access", "reset") and len(line.split()) == 7)
     with open(os.path.join(directory, "schedule.txt"), "w") as handle:
         handle.write("\n".join(schedule) + "\n")
     with open(os.path.join(directory, "plan.json"), "w") as handle:
         json.dump({"case": case.name, "edges": edges, "samples": count, "accesses": accesses,
+                   "second_samples": case.second_samples, "driver_tones": live,
                    "expect": case.expect, "settings": case.settings, "checks": case.checks,
                    "skew": case.skew, "wander": case.wander,
                    "tones": [[t.converter, t.frequency, t.amplitude, t.phase, t.gate_second]
-                             for t in case.tones]},
+                             for t in case.tones],
+                   "sweeps": [[t.converter, t.frequency, t.rate, t.fades] for t in case.tones]},
                   handle, indent=1)
     return edges, samples

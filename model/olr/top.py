@@ -16,6 +16,14 @@ SAMPLES_PER_SECOND = stimulus.SAMPLES_PER_SECOND
 SUBBAND_SAMPLES_PER_SECOND = SAMPLES_PER_SECOND // 128
 
 
+def use_second(samples):
+    """Second length of the run being compared, for the stimulus and this model."""
+    global SAMPLES_PER_SECOND, SUBBAND_SAMPLES_PER_SECOND
+    stimulus.use_second(samples)
+    SAMPLES_PER_SECOND = stimulus.SAMPLES_PER_SECOND
+    SUBBAND_SAMPLES_PER_SECOND = SAMPLES_PER_SECOND // 128
+
+
 class ModelMissing(RuntimeError):
     """A unit model that the chain needs is absent or lacks an entry point."""
 
@@ -42,6 +50,7 @@ class Run:
         with open(os.path.join(directory, "plan.json")) as handle:
             self.plan = json.load(handle)
         self.settings = self.plan["settings"]
+        use_second(self.plan.get("second_samples", stimulus.SAMPLES_PER_SECOND_SIMULATION))
         if "skew" not in self.plan or "wander" not in self.plan:
             raise ValueError("%s: plan.json lacks the converter timing" % directory)
         self.case_timing = stimulus.Case(name=self.plan["case"], skew=self.plan["skew"],
@@ -432,12 +441,92 @@ def lane_events(run):
     return events
 
 
-def lane_streams(run, rows, valid):
-    """Selector and dechirp lanes over every frame: two lists of mix words, each
-    marked with its frame counted from the first epoch."""
+PREDICT_TABLE = 0x200              # BLOCK_SCHEDULER, slot g at 0x200 + 8g
+CONFIGURATION_ARM_S = 0.2          # the host's arm for the first recorded second
+
+
+def accepted_writes(run):
+    """Accepted register writes as (ps, block letter, address in the block, data):
+    block 1 scheduler, 8 lane. Bus addresses carry the block in bits 15:12."""
+    blocks = {"scheduler": 0x1, "lane": 0x8, "detector": 0xA}
+    writes = []
+    for event in run.events:
+        words = event["words"]
+        if event["kind"] != "access" or words[1] != "w" or words[5] != "1" or words[9] != "0":
+            continue
+        address = int(words[2], 16)
+        if words[0] == "bus":
+            block, address = address >> 12, address & 0xFFF
+        elif words[0] in blocks:
+            block = blocks[words[0]]
+        else:
+            continue
+        writes.append((event["time"], block, address, int(words[3], 16)))
+    return writes
+
+
+def predict_table(run, until_ps):
+    """The host's predict table after the accepted writes before until_ps, as one
+    packed predict per slot."""
+    dechirp = unit("dechirp", "pack_predict")
+    words = [[0] * 7 for _ in range(64)]
+    for at, block, address, data in accepted_writes(run):
+        if at < until_ps and block == 0x1 and PREDICT_TABLE <= address < PREDICT_TABLE + 512:
+            slot, word = divmod(address - PREDICT_TABLE, 8)
+            if word < 7:
+                words[slot][word] = data
+    table = []
+    for w in words:
+        table.append(dechirp.pack_predict(w[0] | (w[1] & 0xFFFF) << 32, w[2] | w[3] << 32,
+                                          w[4] | (w[5] & 0xFFFF) << 32, w[6] & 0xFFFFF))
+    return table
+
+
+def block_frames_writes(run):
+    """BLOCK_FRAMES of the lanes by frame from which it holds, 0 read as 1."""
+    return {frame_at(at) + 1: max(1, data & 0xFFFF) for at, block, address, data
+            in accepted_writes(run) if block == 0x8 and address == 0x001}
+
+
+class Loop:
+    """The tracking loop closed around the model: every update the detector model
+    posts goes into the lane mailbox of its slot when the detector hands off the
+    page, and takes effect at that slot's next block boundary in the lane, which
+    is the start of block s + 2 for a period that ends with block s."""
+
+    def __init__(self, run, start):
+        self.detector = None
+        self.start = start
+        self.posted = 0
+        registers, restart = detector_settings(run)
+        if restart is not None and registers[0x001] & 1:
+            detector = unit("detector", "Detector", "Config")
+            self.detector = detector.Detector(detector_config(run, registers))
+            self.slots = [slot for slot in range(64) if self.detector.cfg.mask >> slot & 1]
+
+    def write(self, key, samples, invalid, tags, lanes):
+        if self.detector is None or self.start is None or key < self.start:
+            return
+        for slot in self.slots:
+            if slot in samples:
+                i, q = samples[slot]
+                self.detector.write(slot, key[0] & 0xFF, key[1],
+                                    int(not invalid >> slot & 1), tags[slot], i, q)
+        for update in self.detector.updates[self.posted:]:
+            slot = update["slot"]
+            lanes[slot % 2].post(slot // 2, update["number"], update["freq"], update["rate"])
+        self.posted = len(self.detector.updates)
+
+
+def data_path(run, rows, valid, decimation, delay, start=None):
+    """Selector, dechirp lanes, decimators and, when the case enables it, the
+    detector with its updates fed back into the lanes, frame by frame. Returns the
+    instants, per reset epoch frame the first instant after it, the tag of every
+    slot at every instant, the tracking records and the loop."""
     selector = unit("selector", "Selector", "entry")
     dechirp = unit("dechirp", "Lane")
     channelizer = unit("channelizer", "TAPS")
+    decimator = unit("decimator", "Lane", "setting")
     frames_per_second = SAMPLES_PER_SECOND // 128
 
     table = selector.Selector(SAMPLES_PER_SECOND)
@@ -446,16 +535,30 @@ def lane_streams(run, rows, valid):
             table.write_entry(slot, selector.entry(converter, subband))
         table.arm(TIME_OF_FIRST_PPS + 1, TIME_OF_FIRST_PPS, 0)
     lanes = [dechirp.Lane(lane, frames_per_second) for lane in range(2)]
+    predicts = predict_table(run, stimulus.time_ps(CONFIGURATION_ARM_S))
     for lane in lanes:
         lane.flip_second = TIME_OF_FIRST_PPS + 1
+        for position in range(32):
+            lane.stage(position, predicts[2 * position + lane.lane])
     events = lane_events(run)
-    out = [[], []]
+    block_frames = block_frames_writes(run)
+    loop = Loop(run, start)
+
+    restarts = sorted({detail * frames_per_second for items in events.values()
+                       for kind, detail in items if kind in ("chan", "dsp")})
+    decimators = [decimator.Lane(frames_per_second, delay, decimation) for _ in range(2)]
+    pending = [list(restarts), list(restarts)]
+    instants, resumes, tags, records = {}, {}, {}, []
     missed = set()
+    decided = None
     frames = min(len(r) for r in rows)
     for frame in range(frames):
         # A dsp reset clears the lanes. A chan reset breaks the frame sequence,
         # which leaves them unloaded, and misses an arm for the second after it,
         # whether the arm came before the reset or after it.
+        if frame in block_frames:
+            for lane in lanes:
+                lane.block_frames = block_frames[frame]
         for kind, detail in events.get(frame, []):
             if kind == "dsp":
                 for lane in lanes:
@@ -468,8 +571,11 @@ def lane_streams(run, rows, valid):
                     if lane.flip_second in missed:
                         lane.flip_second = None
             elif kind == "arm" and detail not in missed:
+                predicts = predict_table(run, stimulus.time_ps(0) + frame * FRAME_PS)
                 for lane in lanes:
                     lane.flip_second = detail
+                    for position in range(32):
+                        lane.stage(position, predicts[2 * position + lane.lane])
         second = TIME_OF_FIRST_PPS + frame // frames_per_second
         samples, good = [], []
         for k in range(len(rows)):
@@ -480,48 +586,43 @@ def lane_streams(run, rows, valid):
             else:
                 samples.append([(int(v.real), int(v.imag)) for v in row])
                 good.append(frame_valid(valid[k], frame, channelizer.TAPS))
-        for word in table.frame_out(second, frame % frames_per_second, samples, good):
-            mixed, _ = lanes[word["lane"]].step(word)
-            mixed["absolute"] = frame
-            out[word["lane"]].append(mixed)
-    return out
-
-
-def decimate_with_resets(run, lanes, decimation, delay):
-    """The decimator model over both lanes. A chan or dsp reset leaves a lane out of
-    sync until the epoch frame after it, where it resumes as after a reset. Returns
-    the instants, per reset epoch frame the first instant after it, and the tag of
-    every slot at every instant."""
-    decimator = unit("decimator", "Lane", "setting")
-    frames_per_second = SAMPLES_PER_SECOND // 128
-    restarts = sorted({detail * frames_per_second for items in lane_events(run).values()
-                       for kind, detail in items if kind in ("chan", "dsp")})
-    instants, resumes, tags = {}, {}, {}
-    for lane_number, words in enumerate(lanes):
-        lane = decimator.Lane(frames_per_second, delay, decimation)
-        pending = list(restarts)
+        finished = []
+        words = table.frame_out(second, frame % frames_per_second, samples, good)
+        # The changed-slot mask goes to the lanes at the selector's decision point.
+        if table.pending_switch is not None and table.pending_switch != decided:
+            decided = table.pending_switch
+            for lane in lanes:
+                lane.select_second, lane.select_mask = decided
         for word in words:
-            if pending and word["first"] and word["absolute"] >= pending[0]:
-                lane.reset()
-                restart = pending.pop(0)
-                resumes.setdefault(restart, None)
-            else:
-                restart = None
-            out = lane.step(word)
+            number = word["lane"]
+            mixed, record = lanes[number].step(word)
+            if record is not None:
+                records.append(dict(record, second=full_second(record["second"], second)))
+            if pending[number] and mixed["first"] and frame >= pending[number][0]:
+                decimators[number].reset()
+                resumes.setdefault(pending[number].pop(0), None)
+            out = decimators[number].step(mixed)
             if out is None:
                 continue
             key = (out["second"], out["index"])
-            for frame in resumes:
-                if resumes[frame] is None and word["absolute"] >= frame:
-                    resumes[frame] = key
-            samples, invalid = instants.setdefault(key, ({}, 0))
-            slot = 2 * out["position"] + lane_number
-            samples[slot] = (out["i"], out["q"])
+            for restart in resumes:
+                if resumes[restart] is None and frame >= restart:
+                    resumes[restart] = key
+            samples_out, invalid = instants.setdefault(key, ({}, 0))
+            slot = 2 * out["position"] + number
+            samples_out[slot] = (out["i"], out["q"])
             tags.setdefault(key, {})[slot] = out["tag"]
             if not out["valid"]:
                 invalid |= 1 << slot
-            instants[key] = (samples, invalid)
-    return instants, resumes, tags
+            instants[key] = (samples_out, invalid)
+            if key not in finished:
+                finished.append(key)
+        # An instant goes to the detector once both lanes have given it.
+        for key in finished:
+            if len(instants[key][0]) == 64:
+                loop.write((full_second(key[0]), key[1]), instants[key][0], instants[key][1],
+                           tags[key], lanes)
+    return instants, resumes, tags, records, loop
 
 
 def channelizer_delay():
@@ -540,13 +641,14 @@ def full_second(tag, near=None):
     return near + (ahead - 256 if ahead >= 128 else ahead)
 
 
-def expected_instants(run):
+def expected_instants(run, start=None):
     """Recorded sample instants: {(second, index): (samples by slot, invalid mask)},
     samples by slot being {slot: (i, q)} at full width before the recorder's format.
     The channelizer input is valid where the chan monitor logged it, which the chan
     check holds against the losses the specification predicts. The epoch frame
-    that ends each chan or dsp reset is left in run.resumes, and the tag of every
-    slot at every instant in run.tags."""
+    that ends each chan or dsp reset is left in run.resumes, the tag of every slot
+    at every instant in run.tags, the tracking records in run.records and the
+    detector model, fed from the block that begins at instant start, in run.loop."""
     capture = unit("capture", "chan_stream")
     sample0 = [[edge["sample0"][k] for edge in run.plan["edges"]]
                for k in range(stimulus.CONVERTERS)]
@@ -554,12 +656,14 @@ def expected_instants(run):
     valid = [logged_valid(run, k, len(stream)) for k, stream in enumerate(streams)]
     for stream, good in zip(streams, valid):
         stream[~good] = 0
-    lanes = lane_streams(run, subband_rows(streams), valid)
     decimation = int(run.settings.get("decimation", ["1"])[0])
-    tagged, resumes, tags = decimate_with_resets(run, lanes, decimation, channelizer_delay())
+    tagged, resumes, tags, records, loop = data_path(run, subband_rows(streams), valid,
+                                                     decimation, channelizer_delay(), start)
     run.tags = {(full_second(tag), index): value for (tag, index), value in tags.items()}
     run.resumes = {frame: None if key is None else (full_second(key[0]), key[1])
                    for frame, key in resumes.items()}
+    run.records = records
+    run.loop = loop
     return {(full_second(tag), index): value for (tag, index), value in tagged.items()}
 
 
@@ -662,7 +766,7 @@ def half_amplitude_point(samples, second, per_second):
     interpolation between the two outputs around the crossing. samples maps
     (second, index) to (i, q). Returns None when the outputs needed are absent."""
     def magnitude(n):
-        key = (second, n) if n >= 0 else (second - 1, per_second + n)
+        key = (second + n // per_second, n % per_second)
         return None if key not in samples else float(np.hypot(*samples[key]))
 
     steady = [magnitude(n) for n in range(STEADY_FROM, STEADY_FROM + STEADY_COUNT)]
@@ -706,30 +810,48 @@ def detector_settings(run):
     return registers, restart
 
 
+def detector_config(run, registers):
+    detector = unit("detector", "Config")
+    return detector.Config(length_log2=registers[0x002],
+                           length_log2_max=DETECTOR_FFT_LOG2_MAX,
+                           period=registers[0x003],
+                           mask=registers[0x004] | registers[0x005] << 32,
+                           threshold=registers[0x006], scale=registers[0x007],
+                           power_shift=registers[0x008], post=bool(registers[0x001] & 2),
+                           decimation=int(run.settings.get("decimation", ["1"])[0]))
+
+
+def posts_updates(run):
+    registers, restart = detector_settings(run)
+    return restart is not None and registers[0x001] & 3 == 3
+
+
 def expected_reports(run, instants, start):
     """Reports of the detector model fed with the modelled decimator output from
     the block that begins at instant start. Returns the reports and the block of
-    every handed-off page by its sequence number."""
-    detector = unit("detector", "Detector", "Config")
-    registers, _ = detector_settings(run)
-    config = detector.Config(length_log2=registers[0x002],
-                             length_log2_max=DETECTOR_FFT_LOG2_MAX,
-                             period=registers[0x003],
-                             mask=registers[0x004] | registers[0x005] << 32,
-                             threshold=registers[0x006], scale=registers[0x007],
-                             power_shift=registers[0x008], post=bool(registers[0x001] & 2),
-                             decimation=int(run.settings.get("decimation", ["1"])[0]))
-    model = detector.Detector(config)
-    slots = [slot for slot in range(64) if config.mask >> slot & 1]
-    for key in sorted(instants):
-        if key < start:
-            continue
-        samples, invalid = instants[key]
-        tags = run.tags.get(key, {})
-        for slot in slots:
-            if slot in samples:
-                i, q = samples[slot]
-                model.write(slot, key[0] & 0xFF, key[1], int(not invalid >> slot & 1),
-                            tags[slot], i, q)
+    every handed-off page by its sequence number. With updates posted the loop
+    that expected_instants closed is used, which must have started at the same
+    block."""
+    loop = getattr(run, "loop", None)
+    if loop is not None and loop.detector is not None and loop.start is not None:
+        if loop.start != start:
+            raise ValueError("the closed loop started at %s, the reports at %s"
+                             % (loop.start, start))
+        model = loop.detector
+    else:
+        detector = unit("detector", "Detector", "Config")
+        registers, _ = detector_settings(run)
+        model = detector.Detector(detector_config(run, registers))
+        slots = [slot for slot in range(64) if model.cfg.mask >> slot & 1]
+        for key in sorted(instants):
+            if key < start:
+                continue
+            samples, invalid = instants[key]
+            tags = run.tags.get(key, {})
+            for slot in slots:
+                if slot in samples:
+                    i, q = samples[slot]
+                    model.write(slot, key[0] & 0xFF, key[1], int(not invalid >> slot & 1),
+                                tags[slot], i, q)
     blocks = {seq: (full_second(block[0]), block[1]) for seq, block in model.handoffs}
     return model.reports, blocks

@@ -28,7 +28,7 @@ def test_every_case_parses_and_plans(path):
     assert len(edges) == int(case.seconds) + 1
     for first, second in zip(edges, edges[1:]):
         for k in range(stimulus.CONVERTERS):
-            assert second["sample0"][k] - first["sample0"][k] == stimulus.SAMPLES_PER_SECOND
+            assert second["sample0"][k] - first["sample0"][k] == case.second_samples
 
 
 def test_unknown_keyword_is_refused(tmp_path):

@@ -349,7 +349,7 @@ def check_packets(run, frames):
     if not records:
         raise CheckFailed("no recorder sample packets")
     mask, bits, shift = top.recorder_format(run)
-    expected = modelled_instants(run)
+    expected = modelled_instants(run, frames)
 
     seen = set()
     problems = []
@@ -417,10 +417,13 @@ def check_packets(run, frames):
                                                                             len(seen), compared)
 
 
-def modelled_instants(run):
-    """The model chain runs once per compare and is shared by the checks."""
+def modelled_instants(run, frames):
+    """The model chain runs once per compare and is shared by the checks. When the
+    detector posts updates the loop is closed from the block where the device's
+    first period starts."""
     if not hasattr(run, "modelled"):
-        run.modelled = top.expected_instants(run)
+        start = report_start(run, frames) if top.posts_updates(run) else None
+        run.modelled = top.expected_instants(run, start)
     return run.modelled
 
 
@@ -461,7 +464,7 @@ def check_half_point(run, frames):
                           % (bits, shift))
     target = run.plan.get("half_amplitude_sample", 0)
     per_second = top.SUBBAND_SAMPLES_PER_SECOND // int(run.settings.get("decimation", ["1"])[0])
-    expected = modelled_instants(run)
+    expected = modelled_instants(run, frames)
     recorded = recorded_samples(run, frames)
     problems, found = [], []
     for slot, second in sorted(slots.items()):
@@ -484,6 +487,35 @@ def check_half_point(run, frames):
 
 
 REPORT_LATENCY_S = 50e-6 / 1.6e-3   # converter to detector, well under one block
+
+
+def report_start(run, frames):
+    """Where the device's first period starts, which must be the first whole block
+    after the detector's restart, or the second one when the first began within
+    the detector's latency of it."""
+    registers, restart = top.detector_settings(run)
+    if restart is None or not registers[0x001] & 1:
+        raise CheckFailed("the case does not enable the detector")
+    reports = [f["packet"] for f in classify(frames)["report"]]
+    if not reports:
+        raise CheckFailed("no detection reports")
+    points = 1 << registers[0x002]
+    per_second = top.SUBBAND_SAMPLES_PER_SECOND // int(run.settings.get("decimation", ["1"])[0])
+    restart_s = (restart - stimulus.FIRST_PPS_PS) / stimulus.SECOND_PS
+    seconds = [top.TIME_OF_FIRST_PPS + edge["second"] for edge in run.plan["edges"]]
+    boundaries = [(second, k * points) for second in seconds
+                  for k in range(per_second // points)
+                  if instant_time((second, k * points), per_second)
+                  > restart_s - REPORT_LATENCY_S]
+    first = reports[0]["words"][2]
+    start = (top.full_second(first >> 24), first & 0x1FFFFF)
+    if start not in boundaries[:1] and not (
+            boundaries[1:2] == [start]
+            and instant_time(boundaries[0], per_second) < restart_s + REPORT_LATENCY_S):
+        raise CheckFailed("first period starts at second %d index %d, the first block after "
+                          "the restart at %.4f s is second %d index %d"
+                          % (start + (restart_s,) + (boundaries[0] if boundaries else (0, 0))))
+    return start
 
 
 def report_fields(words):
@@ -514,22 +546,10 @@ def check_reports(run, frames):
                               % (number, report["number"], report["fragment"],
                                  report["last"], len(report["words"])))
 
-    # The first period starts at the first whole block after the restart
     points = 1 << registers[0x002]
     per_second = top.SUBBAND_SAMPLES_PER_SECOND // int(run.settings.get("decimation", ["1"])[0])
-    expected = modelled_instants(run)
-    restart_s = (restart - stimulus.FIRST_PPS_PS) / stimulus.SECOND_PS
-    boundaries = [key for key in sorted(expected) if key[1] % points == 0
-                  and key[1] + points <= per_second
-                  and instant_time(key, per_second) > restart_s - REPORT_LATENCY_S]
-    first = reports[0]["words"][2]
-    start = (top.full_second(first >> 24), first & 0x1FFFFF)
-    if start not in boundaries[:1] and not (
-            boundaries[1:2] == [start]
-            and instant_time(boundaries[0], per_second) < restart_s + REPORT_LATENCY_S):
-        raise CheckFailed("first period starts at second %d index %d, the first block after "
-                          "the restart at %.4f s is second %d index %d"
-                          % (start + (restart_s,) + (boundaries[0] if boundaries else (0, 0))))
+    start = report_start(run, frames)
+    expected = modelled_instants(run, frames)
 
     model, blocks = top.expected_reports(run, expected, start)
     ends = [e["time"] for e in run.events if e["kind"] == "end"]
@@ -555,6 +575,219 @@ def check_reports(run, frames):
         "second %d index %d" % ((len(reports), len(reports) - below, below) + start)
 
 
+def record_fields(record):
+    return "slot %d kind %d second %d frame %d tag %d phase %012x offsets %016x %+d" % (
+        record["slot"], record["kind"], record["second"], record["frame"], record["tag"],
+        record["phase"], record["offset_freq"], record["offset_rate"])
+
+
+def check_tracking(run, frames):
+    """Every tracking record the recorder sent equals the lanes' model record for the
+    same slot and sample, and none that the model gives is missing, the last
+    RECORD_TAIL seconds of the run left out."""
+    modelled_instants(run, frames)
+    frames_per_second = top.SUBBAND_SAMPLES_PER_SECOND
+    sent = []
+    for frame in classify(frames)["record"]:
+        packet = frame["packet"]
+        if packet["type"] != 2:
+            continue
+        sent.append({"slot": packet["slot"], "kind": packet["kind"],
+                     "second": packet["second"], "frame": packet["sample"],
+                     "tag": packet["tag"], "phase": packet["phase"],
+                     "offset_freq": packet["freq_offset"] & ((1 << 64) - 1),
+                     "offset_rate": packet["rate_offset"]})
+    model = {}
+    for record in run.records:
+        rate = record["offset_rate"] & ((1 << 48) - 1)
+        rate -= rate >> 47 << 48
+        model[(record["second"], record["frame"], record["slot"])] = dict(
+            record, offset_rate=rate, offset_freq=record["offset_freq"] & ((1 << 64) - 1))
+    if not sent:
+        raise CheckFailed("no tracking records")
+    problems = []
+    for record in sent:
+        key = (record["second"], record["frame"], record["slot"])
+        expected = model.pop(key, None)
+        if expected is None:
+            problems.append("record not in the model: %s" % record_fields(record))
+        elif any(record[name] != expected[name] for name in record):
+            problems.append("record %s, model %s" % (record_fields(record),
+                                                     record_fields(expected)))
+    ends = [e["time"] for e in run.events if e["kind"] == "end"]
+    last = (ends[0] - stimulus.FIRST_PPS_PS) / stimulus.SECOND_PS - RECORD_TAIL
+    missing = [r for key, r in sorted(model.items())
+               if key[0] - top.TIME_OF_FIRST_PPS + key[1] / frames_per_second < last]
+    if missing:
+        problems.append("%d model records not sent, first: %s"
+                        % (len(missing), record_fields(missing[0])))
+    if problems:
+        raise CheckFailed("%d problems, first: %s" % (len(problems), "; ".join(problems[:2])))
+    kinds = [sum(1 for r in sent if r["kind"] == k) for k in range(3)]
+    return "%d records equal to the model (%d updates, %d predict and %d selection switches)" \
+        % ((len(sent),) + tuple(kinds))
+
+
+def check_staged_update(run, frames):
+    """A tracking update reached the lanes while a predict table was being staged
+    into them, between the first and the last staging write of one arm."""
+    stages = [e["time"] for e in run.events if e["kind"] == "stage"]
+    updates = [e["time"] for e in run.events if e["kind"] == "update"]
+    if not stages or not updates:
+        raise CheckFailed("%d staging writes and %d updates logged" % (len(stages),
+                                                                      len(updates)))
+    spans, first = [], stages[0]
+    for before, after in zip(stages, stages[1:] + [None]):
+        if after is None or after - before > 5e6:
+            spans.append((first, before))
+            first = after
+    inside = [u for u in updates if any(a <= u <= b for a, b in spans)]
+    if not inside:
+        raise CheckFailed("no update among %d arrived in the %d staging spans (%s)"
+                          % (len(updates), len(spans), ", ".join("%.0f to %.0f ps" % span
+                                                                 for span in spans)))
+    return "%d of %d updates arrived during staging, first at %.0f ps" % (
+        len(inside), len(updates), inside[0])
+
+
+# -----------------------------------------------------------------------------
+# Rates and pull-in
+# -----------------------------------------------------------------------------
+SRAM_HZ = 400e6 / 3
+
+
+def rate_figures(run, frames, start_s=0.002):
+    """Recorder and detector rates between the first SRAM count after start_s and
+    the last one: simulated and wall-clock stretch, sample packets, payload rate,
+    missing sequence numbers and instants, and the SRAM transfers."""
+    counts = [(e["time"], [int(w) for w in e["words"][1:3] + e["words"][4:6]])
+              for e in run.events if e["kind"] == "rates"]
+    counts = [c for c in counts if c[0] >= stimulus.time_ps(start_s)]
+    if len(counts) < 2:
+        raise CheckFailed("%d SRAM counts after %.3f s, the case needs monitor_rates"
+                          % (len(counts), start_s))
+    (t0, first), (t1, last) = counts[0], counts[-1]
+    seconds = (t1 - t0) * 1e-12
+    kinds = classify(frames)
+    records = [f for f in kinds["record"] if t0 <= f["time"] < t1]
+    samples = [f["packet"] for f in records if f["packet"]["type"] == 1]
+    payload = sum(p["frames"] * bin(p["mask"]).count("1") * 2 * p["bits"] for p in samples)
+    sequences = sorted(f["packet"]["sequence"] for f in records)
+    gaps = sum(b - a - 1 for a, b in zip(sequences, sequences[1:]) if b != a + 1)
+    per_second = top.SUBBAND_SAMPLES_PER_SECOND // int(run.settings.get("decimation", ["1"])[0])
+    positions = sorted((p["second"], p["index"], p["frames"]) for p in samples)
+    holes = 0
+    for (s0, i0, n0), (s1, i1, _) in zip(positions, positions[1:]):
+        follows = (s1 * per_second + i1) - (s0 * per_second + i0 + n0)
+        holes += max(0, follows)
+    flagged = sum(1 for p in samples if p["flags"] & 0x05)
+    delta = [b - a for a, b in zip(first, last)]
+    return {"from_s": (t0 - stimulus.FIRST_PPS_PS) / stimulus.SECOND_PS,
+            "to_s": (t1 - stimulus.FIRST_PPS_PS) / stimulus.SECOND_PS,
+            "seconds": seconds, "packets": len(samples), "tracking": len(records) - len(samples),
+            "payload_bps": payload / seconds, "sequence_gaps": gaps, "instant_holes": holes,
+            "flagged": flagged, "sram_a_writes": delta[0] / seconds,
+            "sram_a_reads": delta[1] / seconds, "sram_b_writes": delta[2] / seconds,
+            "sram_b_reads": delta[3] / seconds,
+            "sram_a_load": (delta[0] + delta[1]) / seconds / SRAM_HZ,
+            "sram_b_load": (delta[2] + delta[3]) / seconds / SRAM_HZ}
+
+
+def rate_targets(run):
+    """Recorder payload and detector input that the case's settings ask for."""
+    mask, bits, _ = top.recorder_format(run)
+    decimation = int(run.settings.get("decimation", ["1"])[0])
+    per_second = top.SUBBAND_HZ / decimation
+    registers, _ = top.detector_settings(run)
+    detector = bin(registers[0x004] | registers[0x005] << 32).count("1") * per_second
+    return bin(mask).count("1") * 2 * bits * per_second, detector
+
+
+RATE_TOLERANCE = 0.005
+
+
+def check_rates(run, frames):
+    """Over at least one whole second from before an epoch to after the next, the
+    recorder carries the payload its settings ask for with no sequence number or
+    instant missing, and the detector takes its whole input into SRAM A."""
+    figures = rate_figures(run, frames)
+    payload, detector = rate_targets(run)
+    problems = []
+    if figures["from_s"] > 0.01 or figures["to_s"] < 1.01:
+        problems.append("the counts span %.4f to %.4f s, not a whole second with an epoch "
+                        "on each side" % (figures["from_s"], figures["to_s"]))
+    if abs(figures["payload_bps"] / payload - 1) > RATE_TOLERANCE:
+        problems.append("payload %.2f Mb/s, settings ask %.2f Mb/s"
+                        % (figures["payload_bps"] / 1e6, payload / 1e6))
+    if abs(figures["sram_a_writes"] / detector - 1) > RATE_TOLERANCE:
+        problems.append("detector input %.3f Msps, settings ask %.3f Msps"
+                        % (figures["sram_a_writes"] / 1e6, detector / 1e6))
+    for name in ("sequence_gaps", "instant_holes", "flagged"):
+        if figures[name]:
+            problems.append("%d %s" % (figures[name], name.replace("_", " ")))
+    if problems:
+        raise CheckFailed("; ".join(problems))
+    return ("%.4f to %.4f s: %d packets, payload %.2f Mb/s, detector %.3f Msps, SRAM A %.0f%%, "
+            "SRAM B %.0f%%, no drop" % (figures["from_s"], figures["to_s"], figures["packets"],
+                                         figures["payload_bps"] / 1e6,
+                                         figures["sram_a_writes"] / 1e6,
+                                         100 * figures["sram_a_load"],
+                                         100 * figures["sram_b_load"]))
+
+
+def report_residual(words):
+    """Residual of a report in bins, with its flags: (slot, bins, invalid, posted, below)."""
+    length_log2 = words[1] >> 12 & 0xF
+    points = 1 << length_log2
+    peak = words[3] & 0x1FFF
+    fraction = words[3] >> 16
+    fraction -= fraction >> 15 << 16
+    signed_bin = peak - points if peak >= points // 2 else peak
+    return (words[0] >> 16 & 0x3F, signed_bin + fraction / 256.0, words[0] >> 11 & 1,
+            words[0] >> 10 & 1, words[0] >> 9 & 1)
+
+
+PULL_IN_PERIODS = 3
+
+
+def check_pull_in(run, frames):
+    """The acceptance criterion on the device's own reports: each swept carrier,
+    started about 20 bins off its predict, is measured within one bin from its
+    third valid period on, the fade gives periods below threshold that post
+    nothing, and the carrier is still within one bin after it."""
+    sweeps = [s for s in run.plan.get("sweeps", []) if s[3]]
+    if not sweeps:
+        raise CheckFailed("the case has no faded carrier")
+    entries = top.selection_entries(run.settings["selection"])
+    reports = [r["packet"]["words"] for r in classify(frames)["report"]]
+    found = []
+    for converter, frequency, _, fades in sweeps:
+        subband = int(round(frequency / top.SUBBAND_HZ))
+        slot = entries.index((converter, subband))
+        mine = [report_residual(w) for w in reports if w[0] >> 16 & 0x3F == slot]
+        valid = [r for r in mine if not r[2]]
+        if len(valid) < PULL_IN_PERIODS + 2:
+            raise CheckFailed("slot %d: %d valid reports" % (slot, len(valid)))
+        if abs(valid[0][1]) < 10:
+            raise CheckFailed("slot %d: first residual %+.2f bins, the case starts it about "
+                              "20 bins off" % (slot, valid[0][1]))
+        late = [r for r in valid[PULL_IN_PERIODS - 1:] if not r[4]]
+        wide = [r[1] for r in late if abs(r[1]) >= 1.0]
+        if wide:
+            raise CheckFailed("slot %d: residual %+.2f bins after period %d"
+                              % (slot, wide[0], PULL_IN_PERIODS))
+        below = [r for r in valid if r[4]]
+        if not below or any(r[3] for r in below):
+            raise CheckFailed("slot %d: %d periods below threshold in the fade, %d posted"
+                              % (slot, len(below), sum(r[3] for r in below)))
+        after = valid[valid.index(below[-1]) + 1:]
+        if not [r for r in after if not r[4]]:
+            raise CheckFailed("slot %d: no period above threshold after the fade" % slot)
+        found.append("slot %d %+.2f to %+.2f bins, %d below threshold"
+                     % (slot, valid[0][1], valid[PULL_IN_PERIODS - 1][1], len(below)))
+    return "; ".join(found)
+
+
 CHECKS = {
     "reports": check_reports,
     "chan": check_chan,
@@ -568,6 +801,10 @@ CHECKS = {
     "control": check_control,
     "packets": check_packets,
     "half_point": check_half_point,
+    "rates": check_rates,
+    "tracking": check_tracking,
+    "staged_update": check_staged_update,
+    "pull_in": check_pull_in,
 }
 ALWAYS = ["setup", "simulation", "epochs", "access", "resets", "frames"]
 
@@ -592,8 +829,8 @@ def corrupt(run):
             run.events.remove(breaks[0])
     original = top.expected_instants
 
-    def spoiled(run_):
-        instants = original(run_)
+    def spoiled(run_, start=None):
+        instants = original(run_, start)
         mask = top.recorder_format(run_)[0]
         slot = (mask & -mask).bit_length() - 1
         good = [key for key in sorted(instants) if not instants[key][1] >> slot & 1]

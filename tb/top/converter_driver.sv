@@ -32,6 +32,7 @@ module converter_driver #(
   real ideal_time;          // ideal time of the next sample
 
   bit  running;
+  bit  wrap;                // stimulus memory repeats
   bit  parity;              // frame divider phase of next_sample
   int  log_file;
   bit  pps_pending;
@@ -43,6 +44,7 @@ module converter_driver #(
     pair_data        = '0;
     frame            = 1'b0;
     running          = 1'b0;
+    wrap             = 1'b0;
     parity           = 1'b0;
     ppm              = 0.0;
     wander_amplitude = 0.0;
@@ -116,6 +118,57 @@ module converter_driver #(
     $fdisplay(log_file, "stop %0d %0.0f %0d", INDEX, $realtime, next_sample);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Tones generated here
+  // --------------------------------------------------------------------------
+  // A run longer than the stimulus memory repeats its noise and adds its tones
+  // here, so a swept carrier stays continuous over production seconds.
+  localparam int TONES = 8;
+  localparam real TWO_PI = 2.0 * 3.14159265358979323846;
+
+  bit  tone_on        [TONES];
+  real tone_frequency [TONES];
+  real tone_rate      [TONES];
+  real tone_amplitude [TONES];
+  real tone_phase     [TONES];
+  longint tone_start  [TONES];
+
+  initial for (int j = 0; j < TONES; j++) tone_on[j] = 1'b0;
+
+  task automatic add_tone(input int index, input real frequency, input real rate,
+                          input real amplitude, input real phase, input longint start);
+    if (index < 0 || index >= TONES) $fatal(1, "converter %0d: no tone %0d", INDEX, index);
+    tone_on[index]        = 1'b1;
+    tone_frequency[index] = frequency;
+    tone_rate[index]      = rate;
+    tone_amplitude[index] = amplitude;
+    tone_phase[index]     = phase;
+    tone_start[index]     = start;
+  endtask
+
+  task automatic set_level(input int index, input real amplitude);
+    if (index < 0 || index >= TONES || !tone_on[index])
+      $fatal(1, "converter %0d: no tone %0d to fade", INDEX, index);
+    tone_amplitude[index] = amplitude;
+  endtask
+
+  function automatic logic [7:0] sample_value(input longint n);
+    real x, t, cycles;
+    int  rounded;
+    x = real'($signed(samples[wrap ? int'(n % longint'(sample_count)) : int'(n)]));
+    for (int j = 0; j < TONES; j++)
+      if (tone_on[j] && n >= tone_start[j]) begin
+        t      = real'(n - tone_start[j]) / 200.0e6;
+        cycles = tone_frequency[j] * t + tone_rate[j] * t * t / 2.0;
+        cycles = cycles - $floor(cycles);
+        x      = x + tone_amplitude[j] * $cos(TWO_PI * cycles + tone_phase[j]);
+      end
+    rounded = $rtoi(x < 0.0 ? x - 0.5 : x + 0.5);
+    if (rounded > 127) rounded = 127;
+    if (rounded < -128) rounded = -128;
+    return rounded[7:0];
+  endfunction
+
   function automatic real edge_time(input real ideal);
     return ideal + wander_amplitude *
            $sin(2.0 * 3.14159265358979323846 * (ideal - start_time)
@@ -154,9 +207,9 @@ module converter_driver #(
       if (rise > $realtime) #(rise - $realtime);
       if (!running) continue;
 
-      if (next_sample >= sample_count)
+      if (next_sample >= sample_count && !wrap)
         $fatal(1, "converter %0d: stimulus exhausted at sample %0d", INDEX, next_sample);
-      value = samples[next_sample];
+      value = sample_value(next_sample);
       if (pps_pending) begin
         $fdisplay(log_file, "pps %0d %0.0f %0d %0.0f %0.0f", INDEX, pps_time, next_sample,
                   rise, previous_time);

@@ -39,8 +39,9 @@ def host_requests(case):
             for second in words:
                 requests.append((stimulus.time_ps(float(second)),
                                  packets.arp_request(HOST_MAC, HOST_IP, packets.DEVICE_IP)))
-    configuration = {k: v for k, v in case.settings.items() if k not in ("ping", "arp")}
-    if configuration:
+    configuration = {k: v for k, v in case.settings.items()
+                     if k not in ("ping", "arp", "configuration")}
+    if configuration and case.settings.get("configuration") != ["bus"]:
         try:
             requests += top.configuration_frames(configuration, HOST_MAC, HOST_IP,
                                                  CONFIGURATION_PS)
@@ -49,6 +50,22 @@ def host_requests(case):
                             % (" ".join(sorted(configuration)), error))
     requests.sort(key=lambda item: item[0])
     return requests, problems
+
+
+def bus_configuration(case):
+    """The host configuration as register bus writes instead of control requests.
+    The production-second build keeps the control port quiet for 4 s after power-up,
+    longer than a full-length run, so those runs set the device up this way."""
+    settings = {k: v for k, v in case.settings.items()
+                if k not in ("ping", "arp", "configuration")}
+    setup, arms = top.configuration_ops(settings)
+    setup = [(0x2005, int.from_bytes(HOST_MAC[:2], "big")),
+             (0x2006, int.from_bytes(HOST_MAC[2:], "big")),
+             (0x2007, int.from_bytes(HOST_IP, "big"))] + setup
+    at = (CONFIGURATION_PS - stimulus.FIRST_PPS_PS) / stimulus.SECOND_PS
+    case.registers += [(at, "bus", "w", address, data, 0) for address, data in setup]
+    case.registers += [(top.CONFIGURATION_ARM_S, "bus", "w", address, data, 0)
+                       for address, data in arms]
 
 
 def main():
@@ -61,6 +78,9 @@ def main():
     args = parser.parse_args()
 
     case = stimulus.parse_case(args.case)
+    stimulus.use_second(case.second_samples)
+    if case.settings.get("configuration") == ["bus"]:
+        bus_configuration(case)
     os.makedirs(args.directory, exist_ok=True)
     for stale in ("events.log", "phy_out.txt", "setup.txt"):
         path = os.path.join(args.directory, stale)

@@ -484,6 +484,49 @@ module tb_top
     dec_index  = dec_observed[0].index;
   end
 
+`ifndef TB_NETLIST
+  // Tracking updates into the lanes and predict staging writes
+  always @(posedge dut.dsp_clk) if (event_file != 0) begin
+    if (dut.update.stb && dut.update_ready)
+      $fdisplay(event_file, "%0.0f update %0d %0d", $realtime, dut.update.slot, dut.update.number);
+    if (dut.lanes.stage_grant != 2'b00)
+      $fdisplay(event_file, "%0.0f stage %0d %0d", $realtime, dut.lanes.stage_grant,
+                dut.lanes.stage_position);
+  end
+`endif
+
+  // SRAM transfers, counted at the pins and logged as running totals
+  real    rate_interval = 0.0;
+  longint sram_a_writes, sram_a_reads, sram_b_writes, sram_b_reads;
+
+  initial begin
+    sram_a_writes = 0;
+    sram_a_reads  = 0;
+    sram_b_writes = 0;
+    sram_b_reads  = 0;
+  end
+
+  always @(posedge sram_a_clk) if (rate_interval > 0.0 && !sram_a_ce_n) begin
+    if (!sram_a_we_n) sram_a_writes++;
+    else sram_a_reads++;
+  end
+
+  always @(posedge sram_b_clk) if (rate_interval > 0.0 && !sram_b_ce_n) begin
+    if (!sram_b_we_n) sram_b_writes++;
+    else sram_b_reads++;
+  end
+
+  initial begin
+    wait (rate_interval > 0.0);
+    forever begin
+      #(rate_interval);
+      $fdisplay(event_file, "%0.0f rates sram_a %0d %0d sram_b %0d %0d", $realtime,
+                sram_a_writes, sram_a_reads, sram_b_writes, sram_b_reads);
+      $fflush(event_file);
+      $fflush(phy.out_file);
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Schedule
   // --------------------------------------------------------------------------
@@ -510,6 +553,9 @@ module tb_top
       "start": g_converter[K].driver.start(a, f[0]); \
       "stop":  g_converter[K].driver.stop(); \
       "ppm":   g_converter[K].driver.set_ppm(a); \
+      "wrap":  g_converter[K].driver.wrap = 1'b1; \
+      "tone":  g_converter[K].driver.add_tone(f, a, b, c, d, longint'(e)); \
+      "level": g_converter[K].driver.set_level(f, a); \
       default: $fatal(1, "unknown converter command %s", command); \
     endcase
 
@@ -566,6 +612,27 @@ module tb_top
           pps_width[k]   = a;
           pps_request[k] = 1'b1;
         end
+      end
+      "wrap": begin
+        if ($sscanf(line, "%f %s %d", at_time, command, k) != 3)
+          $fatal(1, "schedule: unparsed line: %s", line);
+        converter_command(k, "wrap", 0, 0, 0, 0, 0, 0);
+      end
+      "tone": begin
+        if ($sscanf(line, "%f %s %d %d %f %f %f %f %f", at_time, command, k, f, a, b, c, d,
+                    e) != 9)
+          $fatal(1, "schedule: unparsed line: %s", line);
+        converter_command(k, "tone", a, b, c, d, e, f);
+      end
+      "level": begin
+        if ($sscanf(line, "%f %s %d %d %f", at_time, command, k, f, a) != 5)
+          $fatal(1, "schedule: unparsed line: %s", line);
+        converter_command(k, "level", a, 0, 0, 0, 0, f);
+      end
+      "monitor_rates": begin
+        if ($sscanf(line, "%f %s %f", at_time, command, a) != 3 || a <= 0.0)
+          $fatal(1, "schedule: unparsed line: %s", line);
+        rate_interval = a;
       end
       "pps_run": begin
         if ($sscanf(line, "%f %s %d", at_time, command, f) != 3)

@@ -628,6 +628,52 @@ def check_tracking(run, frames):
         % ((len(sent),) + tuple(kinds))
 
 
+RECOVERY_MARGIN_S = 0.05         # filter memory after the epoch, at most 27 frames at D = 2
+
+
+def check_recovered(run, frames):
+    """After every chan, dsp or mem reset, and so after every reference outage, the
+    recording is valid again from the next epoch on without host action: every
+    sample packet from RECOVERY_MARGIN_S after that epoch to the next reset has
+    no invalid slot, and there is at least one."""
+    packets = [f["packet"] for f in classify(frames)["record"] if f["packet"]["type"] == 1]
+    resets = [(start, end) for domain, start, end in top.domain_resets(run)
+              if domain in ("chan", "dsp", "mem")]
+    if not resets:
+        raise CheckFailed("the case has no chan, dsp or mem reset")
+    ends = [e["time"] for e in run.events if e["kind"] == "end"]
+    run_end = (ends[0] - stimulus.FIRST_PPS_PS) / stimulus.SECOND_PS - RECORD_TAIL
+    per_second = top.SUBBAND_SAMPLES_PER_SECOND // int(run.settings.get("decimation", ["1"])[0])
+    problems, windows = [], 0
+    for number, (start, end) in enumerate(resets):
+        if end is None:
+            continue
+        epoch = top.next_epoch(run, end)
+        following = [s for s, _ in resets[number + 1:] if s > end]
+        until = (following[0] - stimulus.FIRST_PPS_PS) / stimulus.SECOND_PS if following \
+            else run_end
+        begin = epoch + RECOVERY_MARGIN_S
+        if begin >= until:
+            continue
+        windows += 1
+        inside = [p for p in packets
+                  if begin <= p["second"] - top.TIME_OF_FIRST_PPS + p["index"] / per_second
+                  < until - 0.01]
+        if not inside:
+            problems.append("no sample packet between %.3f and %.3f s" % (begin, until))
+        invalid = [p for p in inside if p["invalid"]]
+        if invalid:
+            problems.append("%d of %d packets from %.3f s (after the epoch of second %d) "
+                            "carry invalid slots, first second %d index %d flags %016x"
+                            % (len(invalid), len(inside), begin, epoch, invalid[0]["second"],
+                               invalid[0]["index"], invalid[0]["invalid"]))
+    if not windows:
+        raise CheckFailed("no reset is followed by a whole epoch within the run")
+    if problems:
+        raise CheckFailed("; ".join(problems[:3]))
+    return "valid again from the epoch after each of %d resets" % windows
+
+
 def check_staged_update(run, frames):
     """A tracking update reached the lanes while a predict table was being staged
     into them, between the first and the last staging write of one arm."""
@@ -804,6 +850,7 @@ CHECKS = {
     "rates": check_rates,
     "tracking": check_tracking,
     "staged_update": check_staged_update,
+    "recovered": check_recovered,
     "pull_in": check_pull_in,
 }
 ALWAYS = ["setup", "simulation", "epochs", "access", "resets", "frames"]
@@ -815,6 +862,7 @@ ALWAYS = ["setup", "simulation", "epochs", "access", "resets", "frames"]
 # With --corrupt the expectations are spoiled before the checks run, so a case
 # shows that its checks can fail.
 def corrupt(run):
+    global PULL_IN_PERIODS, RECOVERY_MARGIN_S, RATE_TOLERANCE
     run.plan["edges"][-1]["sample0"][0] += 1
     run.plan["half_amplitude_sample"] = 1
     run.plan["accesses"] += 1
@@ -841,9 +889,20 @@ def corrupt(run):
             i, q = samples[slot]
             samples[slot] = (i + 4096 if i < 0 else i - 4096, q)
             instants[key] = (samples, invalid)
+        # one modelled tracking record moves its phase by one step
+        records = getattr(run_, "records", [])
+        if records:
+            records[len(records) // 2]["phase"] ^= 1
         return instants
 
     top.expected_instants = spoiled
+
+    # the carrier must be in by its first period, the recording valid half a second
+    # before the epoch that ends each reset, the rates exact, and no update is logged
+    PULL_IN_PERIODS = 1
+    RECOVERY_MARGIN_S = -0.5
+    RATE_TOLERANCE = -1.0
+    run.events = [event for event in run.events if event["kind"] != "update"]
 
     # one modelled report above threshold names the wrong peak bin
     original_reports = top.expected_reports

@@ -6,7 +6,9 @@ Top-level testbench
 
 The top-level testbench runs the whole image, four channelizers included, in Verilator
 with timing (``tb/top/tb_top.sv``). The design is built with SAMPLES_PER_SECOND = 320,000
-and FFT_LOG2_MAX = 8, so one simulated second lasts 1.6 ms and holds 2,500 frames. The
+and FFT_LOG2_MAX = 8, so one simulated second lasts 1.6 ms and holds 2,500 frames. A
+second build with the production second (200,000,000) and FFT_LOG2_MAX = 13 runs the
+full-length cases. The
 testbench drives every input ball at the bit level from files that the stimulus planner
 writes, logs what it sees on every output, and leaves the verdict to a compare script that
 checks each log against the bit-exact model.
@@ -20,7 +22,9 @@ Station reference          10 MHz, can be stopped, which stops the four converte
 Local oscillator           25 MHz, 13 ppm off the reference, drives osc_25m and osc_25m_mem
 Converter drivers          200 MHz pair clock, four data pairs and the frame pair, at the bit
                            level, with bounded phase wander, skew, drop and frequency offset,
-                           from up to 4,194,304 samples (20.9 ms) per converter
+                           from up to 4,194,304 samples (20.9 ms) per converter. A longer
+                           run repeats that memory and adds its tones, swept and faded,
+                           in the driver
 1PPS                       One edge per ball, five balls, 10 us wide
 RGMII PHY                  Decodes transmitted frames with preamble and CRC check into a
                            file, sends host frames from a file with the receive clock
@@ -37,8 +41,11 @@ Domain resets              Forced on the reset net of one domain, released 100 p
                            released without an edge, because the request stops the divider
                            that clocks the domain
 Monitors                   Domain reset levels sampled on the ctrl clock, the validity of
-                           each channelizer input word with its place in the second, and
-                           every break in the decimator's instant sequence
+                           each channelizer input word with its place in the second,
+                           every break in the decimator's instant sequence, every
+                           tracking update taken by the lanes, every predict staging
+                           write and, where a case asks, running totals of the SRAM
+                           reads and writes at the balls
 Block accesses             A register request held on a block port for one cycle, answer
                            awaited for REG_ACK_CYCLES cycles of the block's domain
 =========================  ==================================================================
@@ -82,14 +89,30 @@ sets its own address as the destination, sets the time of day to second 1000 bef
 first 1PPS, and writes the selection table, the decimation factor and the recorder
 format. The selection and predict arms for second 1001 follow the first 1PPS, because an
 arm is refused while the second is unknown. The simulation build shuts the control port for 2,000
-ctrl cycles (40 us) after a ctrl reset, and the first request leaves at 150 us.
+ctrl cycles (40 us) after a ctrl reset, and the first request leaves at 150 us. The
+production build keeps it shut for 4 s after power-up, so the full-length cases write
+the same settings over the register bus (``set configuration bus``). A case can also
+write predicts into the host table (``predict``), given as a frequency offset and a rate
+in the subband, which the table takes with phase 0 at its epoch.
 
 Reference model and checks
 --------------------------
 
 The model chain in ``model/olr/top.py`` feeds the converter stimulus through the capture,
 channelizer, selector, dechirp and decimator models and gives every recorded instant,
-(second, output sample index), with the I and Q of every slot and the invalid mask.
+(second, output sample index), with the I and Q of every slot and the invalid mask. The
+lanes load the host's predict table at every accepted arm, take the selection switch
+with the selector's changed-slot mask and keep the block length of BLOCK_FRAMES, and
+every switch and applied update gives a tracking record.
+
+When a case enables the detector with updates posted, the chain runs frame by frame and
+closes the tracking loop. Each complete instant goes to the detector model
+(``olr.detector``) from the block where the device's first period starts, and every
+update that the model posts at a page hand-off goes into the mailbox of its slot in the
+lane model at once. The lane applies it at the slot's next block boundary, which is the
+start of block s + 2 for a period that ends with block s, as the tracking update section
+of the detector states. An update that reached the lanes later than that would show as
+a difference in the samples, the records and the reports.
 
 The channelizer input is valid where the chan monitor logged it, and the chan check holds
 every logged loss against a loss that the specification predicts. A stopped clock ends
@@ -144,6 +167,20 @@ half_point     A carrier switched on at a 1PPS crosses half its steady magnitude
 reports        Every detection report equals the detector model's, all eight words,
                and every period that ends two blocks before the end of the run is
                reported
+tracking       Every tracking record sent equals the lane model's record for its slot
+               and sample (kind, tag, phase and both offsets), and every modelled
+               record up to 0.05 s before the end was sent
+pull_in        On the device's own reports, each faded carrier is measured 10 bins or
+               more off in its first valid period and within one bin from its third
+               on, its fade gives periods below threshold that post nothing, and a
+               period above threshold follows the fade
+staged_update  A tracking update reached the lanes between the first and the last
+               staging write of a predict arm
+recovered      After every chan, dsp or mem reset, the sample packets from 0.05 s after
+               the next epoch to the next reset carry no invalid slot, and there is one
+rates          Over a stretch that holds a whole second with an epoch on each side, the
+               payload rate and the SRAM A writes are within 0.5% of what the settings
+               ask, and no sequence number or instant is missing
 =============  ==========================================================================
 
 The epochs check takes the seconds whose edge was suppressed from the testbench's own
@@ -151,7 +188,8 @@ edge log, which records every scheduled edge with its run flag, and fails when t
 does not hold one entry per planned edge.
 
 The half_point check takes the steady magnitude as the median of output samples 16 to
-47 after the epoch and places the crossing by linear interpolation between the two
+47 after the epoch, counted on into the next second where a second holds fewer outputs
+(25 at D = 100), and places the crossing by linear interpolation between the two
 outputs around it. The recording must be 16 bits wide with no shift.
 
 The reports check feeds the detector model (``olr.detector``) with the modelled
@@ -167,9 +205,11 @@ Self-check
 Every case is run a second time through the compare script with ``--corrupt``, which
 moves one planned sample 0 by one sample, adds a scheduled access that never happened,
 changes one modelled sample, hides the decimator break after the first chan or dsp
-reset, expects the half-amplitude point in sample 1 and flips the peak bin of one
-modelled report above threshold. Each case must then fail, and ``make test-top`` fails
-otherwise. The pytest cases in ``model/tests/test_top.py`` feed the compare script hand-made
+reset, expects the half-amplitude point in sample 1, flips the peak bin of one
+modelled report above threshold, changes the phase of one modelled tracking record by
+one step, requires the pull-in by the first period, requires valid packets from half a
+second before each recovery epoch, sets the rate tolerance below zero and drops every
+logged update. Each case must then fail, and ``make test-top`` fails otherwise. The pytest cases in ``model/tests/test_top.py`` feed the compare script hand-made
 records with a wrong sample 0, a testbench failure line, a missing access, an unparsed
 line, a bad CRC, a missing model, a domain reset without a cause, a bad frame at a dsp
 reset that is no recorder packet, a channel loss that no event explains, a 1PPS edge
@@ -180,48 +220,77 @@ must fail.
 Cases
 -----
 
-The cases live in ``tests/cases/top/``. The CI set, the first eight cases below, runs
-with ``make test-top``, eight at a time. ``make sim-full`` runs every case with a two-hour
-limit per case, then the coverage run. dr3_reference needs 8.5 simulated seconds
-(13.6 ms), about ten minutes of simulation alone, so it runs outside CI. So does
-detector_reports, to keep CI within its time.
+The cases live in ``tests/cases/top/``. The CI set, the first nine cases below, runs
+with ``make test-top``, eight at a time. ``make sim-full`` runs every other case but
+full_rates with a two-hour limit per case, then the coverage run. dr3_reference needs
+8.5 simulated seconds (13.6 ms), about ten minutes of simulation alone, so it runs
+outside CI. So do detector_reports and the cases after it, to keep CI within its time.
+``make top-full`` runs full_rates on the production build with a limit of one day.
 
-=================  =====================================================  =============
-Case               What it drives                                         Rows
-=================  =====================================================  =============
-basic              Three epochs, a tone in a recorded subband of every    -
-                   converter, 3 ns pair-clock skew, 24 slots at 8 bits
-                   (600 Mb/s payload), a ping
-resets             chan, dsp, mem, tx, rx and cap0 to cap3 reset alone    -
-                   in mid-traffic, each with a block access in the first
-                   cycle after the reset ends, a dsp reset through the
-                   host reset bit with accesses behind it, a predict arm
-                   after each chan or dsp reset, and a ctrl reset last
-clock_drop         Converter 1 loses its clock in second 1 and must       DR-1, DR-4
-                   recover at a later 1PPS with no host action
-frequency_offset   Converter 2 runs 200 ppm fast for part of second 1,    DR-2
-                   which must end in a reported loss and a recovery
-dr1_phases         1PPS in each 2.5 ns phase, random frame parity,        DR-1
-                   +3 ns and -3 ns pair-clock skew, two clocks dropped
-                   and restored with a new parity
-dr4_invalid        A clock drop mid-second and mem and dsp resets         DR-4
-                   mid-page, a predict arm after the dsp reset, flags
-                   against the model's validity
-dr8_timestamps     A carrier switched on at the 1PPS in all four          DR-8
-                   streams, recorded at 16 bits, D = 1, its
-                   half-amplitude point located
-dr11_dead_domain   dsp read and capture write with the reference          DR-11
-                   stopped and with one converter clock stopped, a ctrl
-                   read beside them
-dr3_reference      Station reference stopped across three epochs, the     DR-3
-                   1PPS missing for one of them, then a chan reset
-                   alone, a predict arm after each, so that the first
-                   valid packets after them are compared
-detector_reports   Detector on five slots, four with a carrier off        DR-7
-                   centre and one with noise alone, N = 256, P = 2, no
-                   updates posted, every report against the model, the
-                   five slots also recorded at 16 bits
-=================  =====================================================  =============
+===================  =====================================================  =============
+Case                 What it drives                                         Rows
+===================  =====================================================  =============
+basic                Three epochs, a tone in a recorded subband of every    -
+                     converter, 3 ns pair-clock skew, 24 slots at 8 bits
+                     (600 Mb/s payload), a ping
+resets               chan, dsp, mem, tx, rx and cap0 to cap3 reset alone    -
+                     in mid-traffic, each with a block access in the first
+                     cycle after the reset ends, a dsp reset through the
+                     host reset bit with accesses behind it, a predict arm
+                     after each chan or dsp reset, and a ctrl reset last
+clock_drop           Converter 1 loses its clock in second 1 and must       DR-1, DR-4
+                     recover at a later 1PPS with no host action
+frequency_offset     Converter 2 runs 200 ppm fast for part of second 1,    DR-2
+                     which must end in a reported loss and a recovery
+dr1_phases           1PPS in each 2.5 ns phase, random frame parity,        DR-1
+                     +3 ns and -3 ns pair-clock skew, two clocks dropped
+                     and restored with a new parity
+dr4_invalid          A clock drop mid-second and mem and dsp resets         DR-4
+                     mid-page, a predict arm after the dsp reset, flags
+                     against the model's validity
+dr8_timestamps       A carrier switched on at the 1PPS in all four          DR-8
+                     streams, recorded at 16 bits, D = 1, its
+                     half-amplitude point located
+dr11_dead_domain     dsp read and capture write with the reference          DR-11
+                     stopped and with one converter clock stopped, a ctrl
+                     read beside them
+tracking_loop        Tracking loop closed through the device at N = 256,    DR-7
+                     P = 1: carriers swept at 50 kHz/s in slots 2 and 3
+                     (one per lane), 20.3 and 20.7 bins off their
+                     predicts, faded for three blocks, and a new predict
+                     table armed for second 2 while updates arrive.
+                     Samples, reports and tracking records against the
+                     closed-loop model
+dr3_reference        Station reference stopped across three epochs, the     DR-3
+                     1PPS missing for one of them, then a chan reset
+                     alone, a predict arm after each, so that the first
+                     valid packets after them are compared
+detector_reports     Detector on five slots, four with a carrier off        DR-7
+                     centre and one with noise alone, N = 256, P = 2, no
+                     updates posted, every report against the model, the
+                     five slots also recorded at 16 bits
+dr8_timestamps_d2    dr8_timestamps at D = 2, the half-band path            DR-8
+dr8_timestamps_d4    dr8_timestamps at D = 4, the CIC and FIR path          DR-8
+dr8_timestamps_d100  dr8_timestamps at D = 100, 25 outputs a simulated      DR-8
+                     second
+recover_chan_reset   chan reset alone in mid-traffic with an access in its  DR-3, DR-4
+                     first cycle after, no host arm, valid from the next
+                     epoch
+recover_dsp_reset    dsp reset alone in mid-traffic at D = 2, no host arm   DR-3, DR-4
+                     and no D written, valid from the next epoch with the
+                     requested D in force
+recover_resets       resets with the host's predict arms taken out          DR-3, DR-4
+recover_reference    dr3_reference with the host's predict arms taken out   DR-3
+selection_outage     A selection arm whose decision point falls in a        DR-3
+                     reference outage, dropped and flagged missed at the
+                     first decision point after the recovery, the table in
+                     force kept, no host arm
+full_rates           Production second, N = 8,192: 24 slots recorded at 8   DR-7, rates
+                     bits (600 Mb/s), 25 slots into the detector at D = 1
+                     (39.06 Msps), the acceptance carriers of
+                     tracking_loop in slots 2 and 3 at 100 Hz/s, run
+                     past second 1 with the SRAM transfers counted
+===================  =====================================================  =============
 
 Line coverage
 -------------

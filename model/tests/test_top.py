@@ -324,3 +324,44 @@ def test_reports_check_without_a_detector_fails(tmp_path):
     edit_plan(tmp_path, checks=["reports"])
     result = compare(tmp_path)
     assert "FAIL   reports" in result.stdout and "does not enable" in result.stdout
+
+
+# -----------------------------------------------------------------------------
+# Closed loop, recovery and rates
+# -----------------------------------------------------------------------------
+def test_half_point_follows_outputs_into_the_next_second():
+    per_second = 25
+    samples = {}
+    for n in range(-40, 60):
+        level = 1000.0 * min(1.0, max(0.0, 0.5 + (n - 0.3) / 4.0))
+        samples[(1001 + n // per_second, n % per_second)] = (level, 0.0)
+    point = top.half_amplitude_point(samples, 1001, per_second)
+    assert abs(point - 0.3) < 1e-9
+
+
+def test_predict_table_takes_the_host_words(tmp_path):
+    from olr import dechirp
+    words = stimulus.predict_words(-123657.1, -2500.0)
+    lines = "".join("%d access bus w %04x %08x ack 1 cycles 2 error 0 data 00000000\n"
+                    % (100 + n, 0x1200 + 8 * 3 + n, w) for n, w in enumerate(words))
+    lines += "200 access bus w 1200 00000007 ack 1 cycles 2 error 1 data 00000000\n"
+    fake_run(tmp_path, events=lines)
+    table = top.predict_table(top.Run(str(tmp_path)), 1000)
+    expected = dechirp.predict_from_physical(0.0, -123657.1, -2500.0, 0.0, 200e6 / 128)
+    phase, freq, rate, accel = dechirp.unpack_predict(table[3])
+    assert (phase, freq, rate, accel) == (expected[0], expected[1] % (1 << 64), expected[2],
+                                          expected[3])
+    assert table[0] == 0 and rate < 0
+
+
+@pytest.mark.parametrize("check, message", [
+    ("rates", "needs monitor_rates"),
+    ("recovered", "has no chan, dsp or mem reset"),
+    ("staged_update", "0 staging writes and 0 updates"),
+    ("pull_in", "has no faded carrier"),
+])
+def test_new_checks_fail_without_their_inputs(tmp_path, check, message):
+    fake_run(tmp_path)
+    edit_plan(tmp_path, checks=[check])
+    result = compare(tmp_path)
+    assert "FAIL   %s" % check in result.stdout and message in result.stdout, result.stdout

@@ -22,11 +22,15 @@ class CheckFailed(Exception):
 # -----------------------------------------------------------------------------
 # Decoded frames
 # -----------------------------------------------------------------------------
-def read_frames(directory):
+def read_frames(directory, running=False):
+    """Decoded frames. With running set, the run may still be writing, so a last
+    line without its newline is left out."""
     path = os.path.join(directory, "phy_out.txt")
     frames = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
+            if running and not line.endswith("\n"):
+                break
             words = line.split()
             if len(words) != 4 or words[0] != "frame":
                 raise CheckFailed("%s:%d: unparsed line" % (path, number))
@@ -727,16 +731,21 @@ def rate_figures(run, frames, start_s=0.002):
         follows = (s1 * per_second + i1) - (s0 * per_second + i0 + n0)
         holes += max(0, follows)
     flagged = sum(1 for p in samples if p["flags"] & 0x05)
-    delta = [b - a for a, b in zip(first, last)]
+    # The detector writes from the first block boundary after its restart on.
+    writing = [c for c in counts if c[1][0] > 0]
+    (ta, base) = writing[0] if len(writing) > 1 else (t1, last)
+    span = max(t1 - ta, 1) * 1e-12
+    delta = [b - a for a, b in zip(base, last)]
     return {"from_s": (t0 - stimulus.FIRST_PPS_PS) / stimulus.SECOND_PS,
             "to_s": (t1 - stimulus.FIRST_PPS_PS) / stimulus.SECOND_PS,
+            "detector_from_s": (ta - stimulus.FIRST_PPS_PS) / stimulus.SECOND_PS,
             "seconds": seconds, "packets": len(samples), "tracking": len(records) - len(samples),
             "payload_bps": payload / seconds, "sequence_gaps": gaps, "instant_holes": holes,
-            "flagged": flagged, "sram_a_writes": delta[0] / seconds,
-            "sram_a_reads": delta[1] / seconds, "sram_b_writes": delta[2] / seconds,
-            "sram_b_reads": delta[3] / seconds,
-            "sram_a_load": (delta[0] + delta[1]) / seconds / SRAM_HZ,
-            "sram_b_load": (delta[2] + delta[3]) / seconds / SRAM_HZ}
+            "flagged": flagged, "sram_a_writes": delta[0] / span,
+            "sram_a_reads": delta[1] / span, "sram_b_writes": delta[2] / span,
+            "sram_b_reads": delta[3] / span,
+            "sram_a_load": (delta[0] + delta[1]) / span / SRAM_HZ,
+            "sram_b_load": (delta[2] + delta[3]) / span / SRAM_HZ}
 
 
 def rate_targets(run):
@@ -759,7 +768,8 @@ def check_rates(run, frames):
     figures = rate_figures(run, frames)
     payload, detector = rate_targets(run)
     problems = []
-    if figures["from_s"] > 0.01 or figures["to_s"] < 1.01:
+    if figures["from_s"] > 0.01 or figures["detector_from_s"] > 0.02 \
+            or figures["to_s"] < 1.01:
         problems.append("the counts span %.4f to %.4f s, not a whole second with an epoch "
                         "on each side" % (figures["from_s"], figures["to_s"]))
     if abs(figures["payload_bps"] / payload - 1) > RATE_TOLERANCE:
@@ -924,7 +934,19 @@ def main():
     parser.add_argument("directory")
     parser.add_argument("--corrupt", action="store_true",
                         help="spoil the expectations; every check that runs must fail")
+    parser.add_argument("--rates", action="store_true",
+                        help="print the rate figures of a run so far, which may still run")
     args = parser.parse_args()
+
+    if args.rates:
+        run = top.Run(args.directory)
+        figures = rate_figures(run, read_frames(args.directory, running=True))
+        payload, detector = rate_targets(run)
+        for name, value in sorted(figures.items()):
+            print("%-14s %.6g" % (name, value))
+        print("%-14s %.6g" % ("payload_asked", payload))
+        print("%-14s %.6g" % ("detector_asked", detector))
+        return 0
 
     failures = 0
     rows = []

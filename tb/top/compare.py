@@ -648,7 +648,7 @@ def check_recovered(run, frames):
     ends = [e["time"] for e in run.events if e["kind"] == "end"]
     run_end = (ends[0] - stimulus.FIRST_PPS_PS) / stimulus.SECOND_PS - RECORD_TAIL
     per_second = top.SUBBAND_SAMPLES_PER_SECOND // int(run.settings.get("decimation", ["1"])[0])
-    problems, windows = [], 0
+    problems, windows, seen = [], 0, set()
     for number, (start, end) in enumerate(resets):
         if end is None:
             continue
@@ -657,8 +657,9 @@ def check_recovered(run, frames):
         until = (following[0] - stimulus.FIRST_PPS_PS) / stimulus.SECOND_PS if following \
             else run_end
         begin = epoch + RECOVERY_MARGIN_S
-        if begin >= until:
+        if begin >= until or (begin, until) in seen:
             continue
+        seen.add((begin, until))
         windows += 1
         inside = [p for p in packets
                   if begin <= p["second"] - top.TIME_OF_FIRST_PPS + p["index"] / per_second

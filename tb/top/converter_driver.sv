@@ -136,14 +136,14 @@ module converter_driver #(
   initial for (int j = 0; j < TONES; j++) tone_on[j] = 1'b0;
 
   task automatic add_tone(input int index, input real frequency, input real rate,
-                          input real amplitude, input real phase, input longint start);
+                          input real amplitude, input real phase, input longint first);
     if (index < 0 || index >= TONES) $fatal(1, "converter %0d: no tone %0d", INDEX, index);
     tone_on[index]        = 1'b1;
     tone_frequency[index] = frequency;
     tone_rate[index]      = rate;
     tone_amplitude[index] = amplitude;
     tone_phase[index]     = phase;
-    tone_start[index]     = start;
+    tone_start[index]     = first;
   endtask
 
   task automatic set_level(input int index, input real amplitude);
@@ -209,7 +209,7 @@ module converter_driver #(
 
       if (next_sample >= sample_count && !wrap)
         $fatal(1, "converter %0d: stimulus exhausted at sample %0d", INDEX, next_sample);
-      value = sample_value(next_sample);
+      value = sample_value(longint'(next_sample));
       if (pps_pending) begin
         $fdisplay(log_file, "pps %0d %0.0f %0d %0.0f %0.0f", INDEX, pps_time, next_sample,
                   rise, previous_time);

@@ -424,6 +424,44 @@ bin. The detector now reports 0 there, as the model does (2f6c2ce), and the case
 on all 30 reports. The check was seen to fail on the run of the earlier detector when
 the peak bin of one modelled report was moved by one.
 
+Tracking loop, timestamps at D above 1 and recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cases below ran through ``make build/top/cases/<case>/passed``, two side by side, on
+the simulation build of e6bb7cc, whose design is that of 830b04d. Their verdicts are
+listed below (records top-tracking-loop, top-timestamps and top-recovery).
+
+===================  ================================================================
+Case                 Verdict
+===================  ================================================================
+tracking_loop        passes, 105 packets, 72 reports (38 above threshold) and 140
+                     tracking records equal to the closed-loop model, both carriers
+                     within 0.004 bin from their second period, one update taken
+                     during staging
+dr8_timestamps_d2    passes, half-amplitude point at -0.014 to -0.007 output samples
+dr8_timestamps_d4    passes, at -0.007 to -0.006 output samples
+dr8_timestamps_d100  passes, at -0.001 to +0.001 output samples
+recover_chan_reset   fails on recovered: every packet after the reset is invalid,
+                     because the lanes wait for a host arm; packets equal the model
+                     of that behaviour
+recover_dsp_reset    fails on recovered in the same way, D = 2 in force after the
+                     epoch as the access check reads it
+recover_resets       fails on recovered after the chan, dsp, mem and host dsp resets
+recover_reference    fails on recovered after the outage and after the chan reset
+selection_outage     fails on recovered. The selection arm is missed and the table in
+                     force kept, as the lanes section stated for 830b04d
+===================  ================================================================
+
+Each was also compared with ``--corrupt`` and failed on every check that it runs.
+
+Full-length run
+~~~~~~~~~~~~~~~
+
+full_rates runs on the production build of e6bb7cc (design of 830b04d) under
+``make top-full``. It runs at about 13 us of simulated time per second of wall time on
+the shared machine, so the 1.09 production seconds of the case need about 23 hours. The
+figures over the stretch it reached are in the record top-full-rates.
+
 Known weaknesses
 ----------------
 
@@ -441,15 +479,24 @@ Known weaknesses
   it up again, so recording after a ctrl reset is not checked.
 * The last instant before the break of a chan reset is excused whether or not the reset
   cut its frame, because no monitor logs how far the lanes got.
-* Detection reports are compared only with no updates posted. With updates posted
-  (cover_detector) the lanes change their mixing at a time that the model does not
-  follow, so those reports are checked for their frame format only. The block at which
-  the compared reports start is taken from the first report and held to a window of one
-  block.
-* detector_reports is not in CI, so CI compares no detector report with the model.
-* The half-amplitude point is located at the top level at D = 1 only. At D = 2, 4, 10
-  and 2,500 it is checked in the decimator model alone (test_epoch_step_lands_in_sample_zero),
-  not on the RTL, and at D = 2,500 a simulation second holds one output.
+* The closed loop is compared in one case (tracking_loop: P = 1, N = 256, D = 1, no
+  reset). The model applies each update at the start of block s + 2, so a late update
+  shows as a difference, but no case stretches the page read towards its limit. The
+  block at which the compared reports start is taken from the first report and held to
+  a window of one block. cover_detector still checks only the frame format.
+* At N = 256 the largest rate step moves a carrier by 2^-17 bin per block, so the rate
+  half of the loop is compared bit for bit but has no visible effect. The acceptance
+  figure with a visible rate needs N = 8,192, which only full_rates runs.
+* The half-amplitude point is located at the top level at D = 1, 2, 4 and 100. At
+  D = 10 and 2,500 it is checked in the decimator model alone
+  (test_epoch_step_lands_in_sample_zero), and at D = 2,500 a simulation second holds
+  one output.
+* The full-length case cannot finish within a working session (about 23 hours), its
+  tones are made in the converter driver and are not compared with the model, and the
+  production build is set up over the register bus, because its control port stays
+  quiet for 4 s after power-up.
+* The recovered check allows 0.05 s (80 frames) after the recovery epoch for filter
+  memory before it requires valid packets.
 * The SRAM board delays are nominal figures of one board. The netlist build has none.
 * DR-2 needs capture clocks within 100 ps of a chan edge for 10^6 cycles with the levels
   logged, which no case provides, and DR-4 at D = 2,500 is not run.

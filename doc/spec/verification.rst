@@ -452,7 +452,7 @@ selection_outage     fails on recovered. The selection arm is missed and the tab
                      force kept, as the lanes section stated for 830b04d
 ===================  ================================================================
 
-Each was also compared with ``--corrupt`` and failed on every check that it runs.
+Each was also compared with ``--corrupt`` and failed, as it must.
 
 Full-length run
 ~~~~~~~~~~~~~~~

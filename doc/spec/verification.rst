@@ -459,7 +459,7 @@ Full-length run
 
 full_rates runs on the production build of e6bb7cc (design of 830b04d) under
 ``make top-full``. It runs at about 13 us of simulated time per second of wall time on
-the shared machine, so the 1.09 production seconds of the case need about 23 hours. The
+the shared machine, so the 1.09 production seconds of the case need about a day. The
 figures over the stretch it reached are in the record top-full-rates.
 
 Known weaknesses
@@ -491,7 +491,7 @@ Known weaknesses
   D = 10 and 2,500 it is checked in the decimator model alone
   (test_epoch_step_lands_in_sample_zero), and at D = 2,500 a simulation second holds
   one output.
-* The full-length case cannot finish within a working session (about 23 hours), its
+* The full-length case cannot finish within a working session (about a day), its
   tones are made in the converter driver and are not compared with the model, and the
   production build is set up over the register bus, because its control port stays
   quiet for 4 s after power-up.

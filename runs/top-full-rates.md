@@ -1,0 +1,64 @@
+# Full-length rate run, full_rates case
+
+Run: `nice make TOP_BUILD_JOBS=3 top-full`, started at 19:01 on commit e6bb7cc, whose
+design is that of 830b04d. The testbench is built with SAMPLES_PER_SECOND = 200,000,000
+and FFT_LOG2_MAX = 13 (`build/top/obj_full`). The figures below come from
+`tb/top/compare.py --rates build/top/full/full_rates`, which reads the run while it is
+still writing and leaves out a last line without its newline.
+
+The case drives four converters at 200 Msps with tones and noise, selects 64 subbands
+(slot g is subband g of converter g mod 4), records 24 slots at 8 bits, which is 600 Mb/s
+of payload at D = 1, and feeds 25 slots into the detector at N = 8,192, which is
+39.06 Msps against the 40 Msps limit. Slots 2 and 3 carry the acceptance carriers of
+tracking_loop at this FFT length, swept at 100 Hz/s and started 20.3 and 20.7 bins off
+their predicts. The production build keeps the control port quiet for 4 s after
+power-up, so the host settings go over the register bus at 150 us, and the predict and
+selection arms for second 1 at 0.2 s. The SRAM transfers are counted at the balls every
+millisecond.
+
+## How far it ran
+
+At 20:14 UTC the run had simulated 55.0 ms (the last SRAM count) in 72 minutes of wall time, 12.7 us of simulated time per second, with the machine shared at a load of about 30. The end line at 1.09 s would need about 24 hours in all at that speed.
+
+The requirement is a stretch that holds one whole second with an epoch on each side,
+which needs 1.01 s of simulated time at least, and the acceptance carriers need the
+predict switch at 1.0 s and about 40 ms more. At the speed below neither is reached in a
+working session, so the rates check and the pull-in check of the case were not reached
+and are not passed. The run continues in the background until its one-day limit.
+
+## Rates over the stretch
+
+The figures over the stretch it reached are listed below. The payload counts the sample
+packets that left within the stretch, and the detector rate counts SRAM A writes from
+the detector's first block boundary after its restart (5.6 ms).
+
+| Figure | Measured | Asked by the settings |
+|---|---|---|
+| Stretch, after the first 1PPS | 0.0026 to 0.0546 s (52.0 ms) | at least one whole second |
+| Sample packets | 3869 | |
+| Payload | 599.99 Mb/s | 600.00 Mb/s |
+| Missing sequence numbers | 0 | 0 |
+| Missing instants | 0 | 0 |
+| Packets flagged discontinuous or lost | 0 | 0 |
+| Detector input (SRAM A writes), from 0.0056 s | 39.062 Msps | 39.062 Msps, limit 40 |
+| SRAM A reads | 36.443 Msps | |
+| SRAM A load | 57% of 133.33 MHz | about 60% |
+| SRAM B writes and reads | 36.273 and 0.009 Msps | |
+| SRAM B load | 27% of 133.33 MHz | |
+
+The recorder carried the configured payload with no sequence number, no instant and no
+flagged packet missing, and the detector took its whole input into SRAM A at the stated
+rate. SRAM A reads lag the writes by one block, because a page is read after it is
+handed off. In the first second the data is invalid (the predicts switch in at second
+1), so every period is reported invalid and no update is posted. The detector therefore
+runs at its full input rate but the tracking loop is not yet closed.
+
+## Not run or not checked
+
+* The stretch holds no whole second, so the rates check was not passed.
+* The pull-in at N = 8,192, where the rate half of the loop has a visible effect, was
+  not reached. tracking_loop shows the pull-in at N = 256 in CI.
+* The tones are made in the converter driver over noise that repeats every 2^22
+  samples, so no sample, report or record of this case is compared with the model.
+* The run started before main's merge of the lanes, detector and capture changes of
+  that evening, so it covers the design of 830b04d.

@@ -1,0 +1,36 @@
+# Top-level recovery without host action
+
+Run: `make -k -j2 TOP_TIMEOUT=3600 build/top/cases/<case>/passed` for the five cases
+below, on the simulation build of commit e6bb7cc, whose design is that of 830b04d, two
+cases side by side with the full-length run beside them.
+
+The cases repeat the reset and outage cases with every host predict arm after a reset
+taken out. The requirements ask that the design recover on the next 1PPS without host
+action, so the new check recovered requires every sample packet from 0.05 s after the
+epoch that follows a chan, dsp or mem reset (and so a reference outage) to carry no
+invalid slot. The packets check still compares every packet with the model, which
+follows the lanes section as it stood, where the lanes stay unloaded until the host
+arms a predict again.
+
+The verdicts are listed below.
+
+| Case | Content | packets | recovered |
+|---|---|---|---|
+| recover_chan_reset | chan reset alone at 1.45 s, access in its first cycle after | 350 equal to the model | fails, 166 of 166 packets invalid from 2.05 s |
+| recover_dsp_reset | dsp reset alone at 1.45 s at D = 2, D in force read at 2.5 s | 173 equal | fails, 83 of 83 invalid from 2.05 s |
+| recover_resets | resets without its two predict arms | 296 equal | fails, 124 of 124 invalid from 2.05 s and 17 of 17 from 4.05 s |
+| recover_reference | dr3_reference without its two predict arms | 485 equal | fails, 148 of 148 invalid from 5.05 s and 166 of 166 from 7.05 s |
+| selection_outage | selection arm for second 2, reference off from 1.30 to 2.30 s | 330 equal | fails, 166 of 166 invalid from 3.05 s |
+
+Every other check of these cases passes, the access checks included. In
+selection_outage the selector reads the arm as missed (status 0x4 under mask 0x7), the
+effect second as 1001 and the next table as written, which is the outcome that the lanes
+section then gave for an arm whose decision point is not seen. In recover_dsp_reset the
+decimator reads D = 2 in force and both lanes in sync at 2.5 s.
+
+Each case was also compared with `--corrupt`, which among its changes requires valid
+packets half a second before each recovery epoch, and failed as it must.
+
+The cases fail because the design of 830b04d does not reload the predicts after a chan
+or dsp reset, which the lanes section listed as a deviation from the plan. They stay in,
+listed as failing, until the lanes reload the predict in force by themselves.

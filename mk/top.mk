@@ -16,6 +16,7 @@ TOP_TB_INPUTS  := $(ECP5_MODELS) $(RTL) $(TOP_TB_SRAM) $(if $(TOP_TB_SRAM),$(TOP
                   $(TOP_TB_SOURCES)
 
 # CI runs the cases of up to 4.5 simulated seconds side by side, sim-full every case
+# but the full-length ones, which top-full runs on the production build
 TOP_CI_CASES   := basic resets frequency_offset clock_drop dr1_phases dr4_invalid \
                   dr8_timestamps dr11_dead_domain tracking_loop
 TOP_FULL_CASES := full_rates

@@ -481,7 +481,7 @@ epoch_race       Armed flag raised at every dsp cycle from 12 before to 12      
                  decision point seen (25 trials). 11 switched all 64 slots on
                  frame 0, 14 switched none. The last switching trial raised
                  the flag 2 cycles before the word.
-recover_outage   Three station reference outages (chan and dsp in reset, no    pass
+recover_outage   Three station reference outages (chan and dsp in reset, no     pass
                  words) released at ctrl cycles of about 4,700, 1,800 and
                  6,800 of the second. The stream returns at 4, 8 and 11 and
                  the kept table flips at 4, 8 and 12, 6,800 being past the
@@ -489,12 +489,12 @@ recover_outage   Three station reference outages (chan and dsp in reset, no    p
                  the first outage, is taken at 5 (effect second 5, taken-late
                  bit). 72,064 samples and 293 records equal the model, whose
                  kept table is stepped by the model scheduler.
-staged_reset     dsp reset at frame 150 after a host table for 3 was staged.   pass
+staged_reset     dsp reset at frame 150 after a host table for 3 was staged.    pass
                  The host table does not switch in, the arm ends as missed
                  (STATUS 0x70 at 4), and the kept table flips at 3. 32,768
                  samples equal the model. The previous unit switched at 3 to
                  the stale bank (23,682 failures).
-recover_arms     Host arms meeting recovery arms after chan resets. A new      pass
+recover_arms     Host arms meeting recovery arms after chan resets. A new       pass
                  table written and armed for 3 while the kept table is being
                  restaged for 3 replaces it. A table armed for 5 while the
                  recovery for 4 is outstanding waits for it. Switches at 2, 3,

@@ -43,6 +43,7 @@ HELD_BUSES = {
     ("reg_bridge.sv", "reg_bridge.sv"): None,
     ("lane_control.sv", "lane_selector.sv"): "selection mask and second, held by chan for the whole second",
     ("lane_control.sv", "predict_scheduler.sv"): "armed second, held by ctrl while the armed flag is set",
+    ("capture_core.sv", "capture_train.sv"): "training report, held by the capture clock while busy is low",
 }
 
 COMBINATIONAL = {
@@ -245,9 +246,12 @@ def main():
         if cell["type"] == "TRELLIS_FF" and match and source_file(cell) == "cdc_fifo.sv":
             fifo_prefixes[match.group(1)].add(domain_of_bit(cell["connections"]["CLK"][0]))
 
-    def fifo_of_memory(memory_name, reader):
-        match = re.match(r"^(.*)\.memory\b", memory_name)
-        return match and reader in fifo_prefixes.get(match.group(1), set())
+    def fifo_of_memory(memory_name):
+        """The dual-clock FIFO whose storage a memory cell is, or None. The storage
+        may sit inside generate blocks of the FIFO, so the longest FIFO instance
+        that holds the cell is taken."""
+        holders = [p for p in fifo_prefixes if memory_name.startswith(p + ".")]
+        return max(holders, key=len) if holders else None
 
     def classify(cell_name, cell, pin, here, source, source_cell, via):
         """Kind of synchronizer receiving a crossing, or None."""
@@ -256,7 +260,8 @@ def main():
         if pin == "LSR":
             return RESET if where == "reset_sync.sv" else None
         if via == "memory":
-            return FIFO_WORD if fifo_of_memory(source_cell, here) else None
+            fifo = fifo_of_memory(source_cell)
+            return FIFO_WORD if fifo and here in fifo_prefixes[fifo] else None
         if where == "sync_bit.sv":
             return LEVEL
         if where == "cdc_fifo.sv" and re.search(r"_gray_sync1", name):
@@ -308,7 +313,7 @@ def main():
                     elif kind == "unresolved":
                         instance = source_cell
                     elif kind == FIFO_WORD:
-                        instance = re.sub(r"\.memory\b.*$", "", source_cell)
+                        instance = fifo_of_memory(source_cell)
                     key = (source, here, kind, instance)
                     entry = crossings.setdefault(key, {"from": source, "to": here, "kind": kind,
                                                        "instance": instance, "bits": []})

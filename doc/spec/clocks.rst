@@ -163,7 +163,7 @@ that pointer has been captured, so its timing is that of the pointer. The assert
 is asynchronous by design, and its release is timed by nextpnr inside the receiving
 domain. The lock output of a PLL is an asynchronous level, and nextpnr does not time it.
 
-Three held buses cross without a synchronizer of their own. The RTL keeps each of them
+Four held buses cross without a synchronizer of their own. The RTL keeps each of them
 still until its flag has passed, and the check accepts them only by the source modules
 named below.
 
@@ -173,6 +173,7 @@ Bus                                 Flag                         Held
 Register bridge request and answer  Gray-coded sequence          from the sequence step until the answer or time-out
 Selection mask and second (chan)    ``select_crossing`` pulse    by chan for the whole second
 Armed second (ctrl)                 ``armed_synchronizer``       by ctrl while the armed flag is set
+Training report (capture)           ``busy_sync``                by the capture clock while busy is low
 ==================================  ===========================  ==================================================
 
 Routed bounds
@@ -208,7 +209,10 @@ Each figure is the worst of its kind, and its bound is that of the same bus. The
 netlist holds ten unsynchronized bits, all read by ``REG_STATUS`` in the system unit
 from another domain (``channel_lost`` from chan, ``record_overflow`` from dsp and the
 lock of the local PLL), so ``make cdc-check`` fails. Each needs a two-flop synchronizer
-in the system unit.
+in the system unit. The netlist of f1cc1ef keeps these ten and adds the armed flag of
+the predict scheduler, now decoded from its state, which reaches ``armed_synchronizer``
+through logic of three registers and can glitch. It needs a register in ctrl before it
+crosses.
 
 Related clocks
 --------------

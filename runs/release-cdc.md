@@ -114,6 +114,30 @@ cdc-selftest: the bare crossing fails, as it must
 cdc-selftest: logic in front of the synchronizer fails, as it must
 ```
 
+## Netlist of main at f1cc1ef
+
+The RTL of main moved on during the run. Its netlist, synthesized with `make synth`
+(`BUILD=build/head`), first gave 4,151 unresolved sources: the dual-clock FIFO now keeps
+its storage inside generate blocks (`g_distributed.memory`, `g_block.memory`,
+`g_block_registered.g_tile.ram`), which the check did not look into, and the capture
+unit gained a training report that chan copies from each capture clock. The check now
+takes the longest FIFO instance that holds a memory cell, and accepts the training
+report as a held bus, by the RTL comment in `capture_core` (the report changes only as
+busy falls, and chan copies it once busy has read low for three cycles).
+
+```
+cdc_check: 56182 register, memory and multiplier endpoints read
+cdc_check: 303 crossings in 105 groups, 13 unresolved
+cdc_check: unresolved crossing: ctrl -> dsp: lanes.control.armed_synchronizer.chain[0] (DI, sync_bit.sv:18.3) from lanes.taken_crossing.dst_toggle_..._TRELLIS_FF_DI
+```
+
+Ten of the 13 are the status bits above. The other three are one new fault: the armed
+flag of `predict_scheduler` is now `state == ARMED`, a decode of three state registers,
+and it enters `armed_synchronizer` without a register, so a change of state can pass a
+glitch to dsp as an armed flag. The check found it through its rule on logic in front of
+a synchronizer. A register on the flag in ctrl removes it. No route of this RTL has
+finished, so its crossings are not bounded.
+
 ## Routed bounds
 
 The nextpnr run that loads the route takes about 2 minutes. Every crossing of a bounded

@@ -20,7 +20,7 @@ model:
 NP_BUILD     := $(BUILD)/net_protocol
 NP_SOURCES   := rtl/common/olr_pkg.sv rtl/net/net_pkg.sv \
                 rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/cdc_fifo.sv \
-                tb/ecp5/IDDRX1F.v tb/ecp5/ODDRX1F.v tb/ecp5/USRMCLK.v tb/ecp5/BB.v \
+                tb/ecp5/IDDRX1F.v tb/ecp5/ODDRX1F.v tb/ecp5/USRMCLK.v tb/ecp5/BB.v tb/ecp5/DP16KD.v \
                 $(filter-out rtl/net/net_pkg.sv,$(wildcard rtl/net/*.sv)) \
                 tb/net_protocol/tb_net_protocol.sv
 NP_SCENARIOS := sessions erase reboot reboot-reset after-boot

@@ -224,7 +224,12 @@ module predict_scheduler
       end
     end
 
-  assign armed        = state == ARMED;
+  // The flag crosses to dsp, so it leaves a register rather than the state
+  // decode, which can glitch while the state changes
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) armed <= 1'b0;
+    else        armed <= state == ARMED;
+
   assign armed_second = target_second[7:0];
 
   // --------------------------------------------------------------------------

@@ -203,6 +203,16 @@ module system_unit
     sync_bit cap_lock_sync (.clk (ctrl_clk), .rst_n (ctrl_rst_n), .d (cap_locked[k]), .q (cap_locked_s[k]));
   end
 
+  // Status levels of other domains
+  logic [3:0] channel_lost_s;
+  logic       record_overflow_s, local_lock_s;
+
+  for (genvar k = 0; k < 4; k++) begin : g_lost
+    sync_bit channel_lost_sync (.clk (ctrl_clk), .rst_n (ctrl_rst_n), .d (channel_lost[k]), .q (channel_lost_s[k]));
+  end
+  sync_bit record_overflow_sync (.clk (ctrl_clk), .rst_n (ctrl_rst_n), .d (record_overflow), .q (record_overflow_s));
+  sync_bit #(.RESET_VALUE (1'b1)) local_lock_sync (.clk (ctrl_clk), .rst_n (ctrl_rst_n), .d (local_lock), .q (local_lock_s));
+
   // Order: cap0..cap3, chan, dsp, mem, rx, tx
   localparam int DOMAINS = 9;
   logic [DOMAINS-1:0] host_reset_pulse, domain_condition;
@@ -440,8 +450,8 @@ module system_unit
             REG_BUILD:        system_rsp.data <= SAMPLES_PER_SECOND;
             REG_SCRATCH:      system_rsp.data <= scratch;
             REG_STATUS:       system_rsp.data <= {domain_reset, 2'd0, clock_alive,
-                                                  2'd0, record_overflow, link_up, channel_lost,
-                                                  cap_locked_s[3:0] == 4'hF, local_lock, mem_lock_s, station_lock_s};
+                                                  2'd0, record_overflow_s, link_up, channel_lost_s,
+                                                  cap_locked_s[3:0] == 4'hF, local_lock_s, mem_lock_s, station_lock_s};
             REG_TIME_SECOND:  system_rsp.data <= tod_second;
             REG_TIME_STATUS:  system_rsp.data <= {tod_bridged_run, 13'd0, tod_bridging, tod_set_pending, tod_known};
             REG_BRIDGE_LIMIT: system_rsp.data <= bridge_limit;

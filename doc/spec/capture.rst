@@ -254,9 +254,9 @@ Resets
 
 Host configuration keeps its value through the reset of any domain, so the unit recovers
 after a reference outage or a converter clock loss with the settings the host made once.
-The trim targets, sample offsets and decision boundaries in chan, and the copies of the
-offset and boundary in each lane, have no reset. They take their defaults (50 taps,
-offset 0, boundary 0) when the device is configured. A register write is taken only while
+The trim offsets, sample offsets and decision boundaries in chan, and the copies of them
+in each capture domain, have no reset. They take their defaults (0 taps, offset 0,
+boundary 0) when the device is configured. A register write is taken only while
 chan is out of reset, and a lane copy changes only on a word from the configuration FIFO,
 which is held empty while either side is in reset. A reset clears the channel states, the
 counts, the FIFOs, the status flags and the counters.
@@ -421,9 +421,10 @@ one sample, the log comparison with a corrupted alignment and with an eye centre
 capture-selfcheck``). The pps_width case fails with 40 errors on the lane
 with the earlier edge rule, config_resets with 8,208 errors on the unit whose settings
 took their reset values in a chan reset, align_change with 13 errors on the lane that delivered the old
-epoch and with 12 on the lane that kept a one-sample move as a marginal edge, and the trim
-check of the registers case measures 1,700 cycles on the earlier stepper. These were run
-by hand and are not part of the target.
+epoch and with 12 on the lane that kept a one-sample move as a marginal edge, the training
+case with 4 errors on an eye search that dropped the data pair offsets, and the
+acknowledge check of the datasheet testbench on a unit that answered in the fourth cycle.
+These were run by hand and are not part of the target.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~

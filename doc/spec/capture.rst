@@ -331,8 +331,8 @@ Resources and timing
 
 The logic behind the I/O cells was placed and routed out of context with each capture
 clock and chan constrained to 133 MHz and ctrl to 67 MHz (``make ooc-capture``, run record
-``capture-ooc``, run 16, seeds 1 and 2). The capture clocks reach 152.5 to 164.9 MHz and
-chan 147.5 and 152.6 MHz, so every clock meets its target on both seeds. The worst chan
+``capture-ooc``, run 16, seeds 1 to 4). The capture clocks reach 144.3 to 164.9 MHz and
+chan 140.3 to 152.6 MHz, so every clock meets its target on every seed. The worst chan
 paths run from a head register through the channel's arrival into the next value of the
 release strobe, six LUTs, and the worst capture paths through the eye search's state,
 seven LUTs or fewer.
@@ -441,7 +441,7 @@ always arrive outside the join window, for example with an offset far from the o
 never joins and only counts refused joins. A single frame bit error costs the channel a
 second. The run of 10^6 chan cycles (``make capture-long``) passed with levels of 5 and 6
 words and no loss on the design before the settings kept their values through resets,
-and it was not repeated after that change or after the eye search. Out of context only
-seeds 1 and 2 were placed, and the cross-die routes of the device are not seen there. A setting written in the same chan cycle in which a
+and it was not repeated after that change or after the eye search. The cross-die routes
+of the device are not seen out of context. A setting written in the same chan cycle in which a
 reset is asserted can leave a mix of old and new bits, because the write gate is the
 asynchronously asserted reset level. Such a write is never acknowledged.

@@ -260,6 +260,12 @@ before any use, which takes the offsets a cycle later.
 | 15 | | 2 | 150.4, 150.4, 130.6, 136.7 | 148.0 | 143.6 | cap_clk[2] missed |
 | 16 | configuration word registered in the eye search | 1 | 164.9, 155.3, 160.5, 152.5 | 152.6 | 150.3 | met |
 | 16 | | 2 | 162.4, 154.8, 156.0, 157.4 | 147.5 | 175.5 | met |
+| 16 | | 3 | 152.8, 147.6, 151.8, 144.3 | 140.3 | 170.6 | met |
+| 16 | | 4 | 148.5, 156.1, 158.5, 161.4 | 148.4 | 144.0 | met |
+
+Seeds 3 and 4 of run 16 were placed afterwards with `CAPTURE_OOC_SEEDS="3 4"`. The worst
+chan path of seed 3 (140.3 MHz) runs from the release logic's registers into a head
+register, seven LUTs, 1.92 ns of logic and 5.21 ns of routing.
 
 Lines from run 16:
 
@@ -278,6 +284,6 @@ TRELLIS_FF. The copies and the registered configuration word add 183 flip-flops 
 
 ### What failed or went unchecked
 
-As for runs 12 to 14. In addition, the path of a channel's arrival into the shared
+As for runs 12 to 14, except that run 16 was placed on seeds 1 to 4. In addition, the path of a channel's arrival into the shared
 release strobe was not cut, because the release timing is counted from the arrival cycle,
 and a register there would move every release by a cycle.

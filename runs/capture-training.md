@@ -57,3 +57,22 @@ would miss near an edge are not modelled. Converter 2's second search moved its 
 one bit against the 1PPS path (centre 90 instead of 6), and its epoch stayed on the
 model's sample in this run, but the specification lists this as a case in which the host
 offset may have to be set again.
+
+## Top-level cases on the same design
+
+The top-level testbench was built from commit 31374c8 after main was merged (its build
+command with three compile jobs) and run on the cases basic and clock_drop
+(`tb/top/run.py`). In both the capture units used the image's window of 64 words and a
+second of 320,000 samples.
+
+| Case | Result |
+|---|---|
+| basic | passed, 415 packets and 209,160 slot samples equal to the model |
+| clock_drop | 1 check failed: the 0x4030 read returned 0x0606013f against 0x00000002 under mask 0x00000102 |
+
+The clock_drop miss is not caused by the capture changes. The same case built from main
+at 2ff8274 fails the same check with the same value. Its event log shows the read of
+0x4030 answered with cycle count 0 and the data of the 0x4031 read just before it, so the
+second of two accesses issued at one instant takes the acknowledge of the first. The
+other checks of the case, the loss and return of channel 1 among them, pass. The other
+top-level cases were not run.

@@ -47,19 +47,11 @@ module cdc_fifo #(
   // --------------------------------------------------------------------------
   // Storage
   // --------------------------------------------------------------------------
-  // The array keeps its name at the top of the FIFO, where the clock-crossing check
-  // looks for it. The registered block-RAM read leaves it unused and has the
-  // primitives below instead.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [WIDTH-1:0] memory [2**A];
-  /* verilator lint_on UNUSEDSIGNAL */
+  // The words and their read side are one generate block named memory in every
+  // configuration, because the clock-crossing check finds a FIFO's words by that
+  // name. The registered block-RAM read instantiates its RAM, the others infer it.
   logic [A:0] write_bin, write_gray, read_bin, read_gray;
   logic [A:0] read_gray_at_write, write_gray_at_read;
-
-  if (!(BLOCK_RAM && OUTPUT_REG)) begin : g_array_write
-    always_ff @(posedge write_clk)
-      if (write_en && write_ready) memory[write_bin[A-1:0]] <= write_data;
-  end
 
   // --------------------------------------------------------------------------
   // Write side
@@ -142,7 +134,7 @@ module cdc_fifo #(
       write_bin_at_read <= from_gray(write_gray_at_read);
     end
 
-  if (BLOCK_RAM && OUTPUT_REG) begin : g_block_registered
+  if (BLOCK_RAM && OUTPUT_REG) begin : memory
     // Two-cycle read: the RAM's read latch, then its output register, into a four-word queue.
     // A fetch is issued only while the queue has room for every word in flight.
     logic [WIDTH-1:0]  piped_word;
@@ -242,15 +234,19 @@ module cdc_fifo #(
     assign read_data  = queue[queue_head];
     assign read_avail = queued != 0;
     assign read_level = write_bin_at_read - read_bin + (DEPTH_LOG2 + 1)'(queued) + (DEPTH_LOG2 + 1)'(in_flight);
-  end else if (BLOCK_RAM) begin : g_block
+  end else if (BLOCK_RAM) begin : memory
     // Registered read, one word held ahead in the output register
     logic             held;
     logic [WIDTH-1:0] read_word;
+    logic [WIDTH-1:0] word [2**A];
+
+    always_ff @(posedge write_clk)
+      if (write_en && write_ready) word[write_bin[A-1:0]] <= write_data;
 
     assign fetch = stored && (!held || read_en);
 
     always_ff @(posedge read_clk)
-      if (fetch) read_word <= memory[read_bin[A-1:0]];
+      if (fetch) read_word <= word[read_bin[A-1:0]];
 
     always_ff @(posedge read_clk or negedge read_side_rst_n)
       if (!read_side_rst_n) held <= 1'b0;
@@ -260,9 +256,14 @@ module cdc_fifo #(
     assign read_data  = read_word;
     assign read_avail = held;
     assign read_level = write_bin_at_read - read_bin + {{A{1'b0}}, held};
-  end else begin : g_distributed
+  end else begin : memory
+    logic [WIDTH-1:0] word [2**A];
+
+    always_ff @(posedge write_clk)
+      if (write_en && write_ready) word[write_bin[A-1:0]] <= write_data;
+
     assign fetch      = stored && read_en;
-    assign read_data  = memory[read_bin[A-1:0]];
+    assign read_data  = word[read_bin[A-1:0]];
     assign read_avail = stored;
     assign read_level = write_bin_at_read - read_bin;
   end

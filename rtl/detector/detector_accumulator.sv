@@ -85,8 +85,10 @@ module detector_accumulator
     .pop (block_load), .pop_data (block_next), .empty (block_empty), .level ()
   );
 
-  // The descriptor in use waits in flops, so the issue decision reads no queue memory
-  assign block_load = !block_empty && (!block_held || block_pop);
+  // The descriptor in use waits in flops, so the issue decision reads no queue
+  // memory, and it is loaded only into an empty head so that the issue decision
+  // reaches no queue pointer. That costs one cycle per block of N bins.
+  assign block_load = !block_empty && !block_held;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)           block_held <= 1'b0;
@@ -159,12 +161,26 @@ module detector_accumulator
     else if (restart)  feed_count <= '0;
     else if (enable_q) feed_count <= token_end ? '0 : feed_count + 1'b1;
 
+  // The sample or its zero is registered before the FFT's input rounding, so the
+  // sample queue's LUT RAM read is the only logic ahead of it
+  logic               feed_valid, feed_first;
+  logic signed [17:0] feed_re, feed_im;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)        feed_valid <= 1'b0;
+    else if (restart)  feed_valid <= 1'b0;
+    else               feed_valid <= enable_q;
+
+  always_ff @(posedge clk) begin
+    feed_first <= !flushing && feed_count == '0;
+    feed_re    <= flushing || padding ? 18'sd0 : local_sample[35:18];
+    feed_im    <= flushing || padding ? 18'sd0 : local_sample[17:0];
+  end
+
   fft_pipeline #(.LENGTH_LOG2_MAX (FFT_LOG2_MAX), .WIDTH (17)) transform (
     .clk, .rst_n, .clear (restart), .length_setting (length_log2),
     .scale_setting (scale),
-    .in_valid (enable_q), .in_first (!flushing && feed_count == '0),
-    .in_re (flushing || padding ? 18'sd0 : local_sample[35:18]),
-    .in_im (flushing || padding ? 18'sd0 : local_sample[17:0]),
+    .in_valid (feed_valid), .in_first (feed_first), .in_re (feed_re), .in_im (feed_im),
     .out_valid (fft_valid), .out_first (fft_first), .out_re (fft_re), .out_im (fft_im)
   );
 
@@ -239,8 +255,9 @@ module detector_accumulator
   );
 
   // The FFT cannot hold its outputs, so a sample enters it only while the
-  // queue has room for every sample in the pipeline (81 at L = 13), the four
-  // in the power stages and the two that pass while the room is registered.
+  // queue has room for every sample in the feed register and the pipeline
+  // (82 at L = 13), the four in the power stages and the two that pass while
+  // the room is registered.
   logic [6:0] in_fft;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -312,20 +329,38 @@ module detector_accumulator
   assign wide_sum    = 37'(old_sum) + 37'(flight_head.power);
   assign new_sum     = wide_sum[36] ? SUM_MAX : wide_sum[35:0];
 
+  // The new sum waits a cycle in flops before it joins a pair, so the SRAM B
+  // request takes no adder and no LUT RAM read of the in-flight queue
+  logic        stage_valid, stage_load, stage_write;
+  flight_t     stage;
+  logic [35:0] stage_sum;
+
   // A neighbour read returns its word and writes nothing
-  logic flight_write;
-  assign flight_write = write_ready && !flight_head.neighbour;
+  assign stage_write = stage_valid && !stage.neighbour;
+  assign write_go    = stage_valid && (stage.neighbour || pair_ready);
+  assign stage_load  = write_ready && (!stage_valid || write_go);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)           stage_valid <= 1'b0;
+    else if (restart)     stage_valid <= 1'b0;
+    else if (stage_load)  stage_valid <= 1'b1;
+    else if (write_go)    stage_valid <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (stage_load) begin
+      stage     <= flight_head;
+      stage_sum <= new_sum;
+    end
 
   // One pair carries the write of a returned sum and the read of a new bin
-  assign write_go = write_ready && (flight_head.neighbour || pair_ready);
   assign issue_go = issue_valid && !flight_full && (!issue_read || (read_room && pair_ready));
 
-  assign pair_valid = (flight_write && write_go) || (issue_read && issue_go);
-  assign pair = {flight_write && write_go, flight_head.address, new_sum,
+  assign pair_valid = (stage_write && write_go) || (issue_read && issue_go);
+  assign pair = {stage_write && write_go, stage.address, stage_sum,
                  issue_read && issue_go, issue_entry.address, issue_entry.neighbour};
 
-  assign flight_pop      = write_go;
-  assign read_pop        = write_go && flight_head.read;
+  assign flight_pop      = stage_load;
+  assign read_pop        = stage_load && flight_head.read;
   assign neighbour_taken = neighbour_valid && issue_go;
   assign bin_pop         = !neighbour_valid && block_go && issue_go;
   assign block_pop       = bin_pop && bin_head.last_bin;
@@ -336,8 +371,8 @@ module detector_accumulator
     .pop (flight_pop), .pop_data (flight_head), .empty (flight_empty), .level (flight_level)
   );
 
-  assign neighbour_data_valid = write_go && flight_head.neighbour;
-  assign neighbour_data       = read_data;
+  assign neighbour_data_valid = write_go && stage.neighbour;
+  assign neighbour_data       = stage_sum;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -399,20 +434,21 @@ module detector_accumulator
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)        search <= 1'b0;
     else if (restart)  search <= 1'b0;
-    else               search <= flight_write && write_go && flight_head.last;
+    else               search <= stage_write && write_go && stage.last;
 
   always_ff @(posedge clk) begin
-    search_sum <= new_sum;
-    search_bin <= flight_head.address[12:0];
-    search_end <= flight_head.last_bin;
+    search_sum <= stage_sum;
+    search_bin <= stage.address[12:0];
+    search_end <= stage.last_bin;
   end
 
   assign peak = {last_slot, last_end, best_bin, best, total};
 
   assign idle = !token_held && token_empty && !block_held && block_empty && bin_empty
-                && flight_empty && !in_block && power_valid_pipe == '0;
+                && flight_empty && !stage_valid && !in_block && power_valid_pipe == '0;
 
   logic unused;
-  assign unused = ^{flight_level, square_re[35], square_im[35], local_empty};
+  assign unused = ^{flight_level, square_re[35], square_im[35], local_empty, stage.read,
+                    stage.power};
 
 endmodule

@@ -58,20 +58,31 @@ module detector_finish
   } loop_t;
 
   loop_t       loops [64];
+  logic [3:0]  loop_tags [64];
   logic [5:0]  peak_slot;
-  loop_t       loop, loop_write;
+  loop_t       loop, loop_read, loop_write;
   logic        loop_store;
   logic [63:0] waiting;
 
-  assign loop            = loops[peak_slot];
-  loop_t reader_loop;
-  assign reader_loop     = loops[reader_slot];
-  assign reader_wait_tag = reader_loop.tag;
+  // The loop table is a block RAM, so its word passes a fabric flop before any
+  // logic. It is first used many cycles after the peak arrives. The reader
+  // reads a copy of the tags in distributed RAM.
+  always_ff @(posedge clk) begin
+    loop_read <= loops[peak_slot];
+    loop      <= loop_read;
+  end
+
+  assign reader_wait_tag = loop_tags[reader_slot];
   assign reader_waiting  = waiting[reader_slot];
 
   always_ff @(posedge clk)
-    if (sweep)           loops[sweep_slot] <= '0;
-    else if (loop_store) loops[peak_slot]  <= loop_write;
+    if (sweep) begin
+      loops[sweep_slot]     <= '0;
+      loop_tags[sweep_slot] <= '0;
+    end else if (loop_store) begin
+      loops[peak_slot]      <= loop_write;
+      loop_tags[peak_slot]  <= loop_write.tag;
+    end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)                waiting <= '0;
@@ -195,6 +206,8 @@ module detector_finish
   logic signed [47:0] freq_step;
   logic signed [39:0] rate_step;
   logic [2:0]  word;
+  logic        report_push, report_full, report_empty;
+  logic [31:0] report_data;
   logic [52:0] operand_saved;
   logic signed [23:0] signed_bin;
   logic [12:0] points_last, half;
@@ -295,7 +308,6 @@ module detector_finish
       state      <= IDLE;
       waiting_op <= 1'b0;
       update     <= '0;
-      report     <= '0;
       loop_store <= 1'b0;
       posted     <= 1'b0;
       reported   <= 1'b0;
@@ -422,26 +434,11 @@ module detector_finish
             word       <= '0;
           end
         REPORT:
-          if (!report.stb || report_ready) begin
-            if (report.stb && report.last) begin
-              report.stb <= 1'b0;
-              reported   <= 1'b1;
-              state      <= IDLE;
-            end else begin
-              report.stb  <= 1'b1;
-              report.last <= word == 3'd7;
-              word        <= word + 1'b1;
-              case (word)
-                3'd0: report.data <= {8'd1, 2'd0, peak_slot, period.tag, invalid, post, below,
-                                      1'b0, period.count};
-                3'd1: report.data <= {period.number, length_log2, decimation};
-                3'd2: report.data <= {period.second, 3'd0, period.start, 8'd0};
-                3'd3: report.data <= {fraction, 3'd0, bin};
-                3'd4: report.data <= {28'd0, peak_sum[35:32]};
-                3'd5: report.data <= peak_sum[31:0];
-                3'd6: report.data <= {28'd0, noise[35:32]};
-                default: report.data <= noise[31:0];
-              endcase
+          if (!report_full) begin
+            word <= word + 1'b1;
+            if (word == 3'd7) begin
+              reported <= 1'b1;
+              state    <= IDLE;
             end
           end
         default:
@@ -455,9 +452,37 @@ module detector_finish
       end
     end
 
+  // --------------------------------------------------------------------------
+  // Report words
+  // --------------------------------------------------------------------------
+  // The words wait in a queue, so report_ready reaches only its read side and
+  // the sequence advances on the queue's registered full flag.
+  assign report_push = state == REPORT && !report_full;
+
+  always_comb
+    case (word)
+      3'd0: report_data = {8'd1, 2'd0, peak_slot, period.tag, invalid, post, below, 1'b0,
+                           period.count};
+      3'd1: report_data = {period.number, length_log2, decimation};
+      3'd2: report_data = {period.second, 3'd0, period.start, 8'd0};
+      3'd3: report_data = {fraction, 3'd0, bin};
+      3'd4: report_data = {28'd0, peak_sum[35:32]};
+      3'd5: report_data = peak_sum[31:0];
+      3'd6: report_data = {28'd0, noise[35:32]};
+      default: report_data = noise[31:0];
+    endcase
+
+  detector_fifo #(.WIDTH (33), .DEPTH_LOG2 (2)) report_queue (
+    .clk, .rst_n, .clear (1'b0),
+    .push (report_push), .push_data ({word == 3'd7, report_data}), .full (report_full),
+    .pop (report_ready), .pop_data ({report.last, report.data}), .empty (report_empty),
+    .level ()
+  );
+
+  assign report.stb = !report_empty;
+
   logic unused;
   assign unused = ^{period.started, period.active, remainder[42], root_rem[21:20],
-                    error_magnitude[23:21],
-                    reader_loop.valid, reader_loop.centre};
+                    error_magnitude[23:21]};
 
 endmodule

@@ -68,7 +68,7 @@ module detector_reader
   // --------------------------------------------------------------------------
   // Page scan
   // --------------------------------------------------------------------------
-  typedef enum logic [2:0] {IDLE, LOAD, SCAN, FETCH, DECIDE, PUSH, ISSUE, FLUSH} state_t;
+  typedef enum logic [3:0] {IDLE, LOAD, SCAN, FETCH, DECIDE, ACT, PUSH, ISSUE, NEXT, FLUSH} state_t;
   state_t      state;
   page_t       page;
   logic [5:0]  slot;
@@ -149,14 +149,27 @@ module detector_reader
     end
   end
 
-  always_comb begin
-    table_address = sweep ? sweep_slot : slot;
-    table_write   = sweep || state == DECIDE;
-    period_write  = sweep ? '0 : next_period;
+  // The decision is registered and acted on in the next cycle, because the
+  // slot step and the loop's wait flags load 192 flops across the unit
+  logic        take_held, first_held, last_held, waiting_held;
+  period_t     next_held;
+
+  always_ff @(posedge clk) begin
+    take_held    <= take_block;
+    waiting_held <= slot_waiting;
+    first_held   <= first;
+    last_held    <= last;
+    next_held    <= next_period;
   end
 
-  assign wait_clear = state == DECIDE && take_block && slot_waiting;
-  assign dropped    = state == DECIDE && slot_present && slot_status.straddle;
+  always_comb begin
+    table_address = sweep ? sweep_slot : slot;
+    table_write   = sweep || state == ACT;
+    period_write  = sweep ? '0 : next_held;
+  end
+
+  assign wait_clear = state == ACT && take_held && waiting_held;
+  assign dropped    = state == ACT && slot_present && slot_status.straddle;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -186,9 +199,11 @@ module detector_reader
           else                     slot  <= slot + 1'b1;
         FETCH:
           state <= DECIDE;
-        DECIDE: begin
-          block <= {slot, first, last, page.end_time};
-          if (take_block) begin
+        DECIDE:
+          state <= ACT;
+        ACT: begin
+          block <= {slot, first_held, last_held, page.end_time};
+          if (take_held) begin
             any   <= 1'b1;
             state <= PUSH;
           end else if (slot == 6'd63) begin
@@ -206,14 +221,13 @@ module detector_reader
         ISSUE:
           if (read_taken) begin
             sample <= sample + 1'b1;
-            if (sample == points_last) begin
-              if (slot == 6'd63) state <= FLUSH;
-              else begin
-                slot  <= slot + 1'b1;
-                state <= SCAN;
-              end
-            end
+            if (sample == points_last) state <= slot == 6'd63 ? FLUSH : NEXT;
           end
+        // The slot steps in a cycle of its own, away from the SRAM handshake
+        NEXT: begin
+          slot  <= slot + 1'b1;
+          state <= SCAN;
+        end
         FLUSH:
           if (block_room) state <= IDLE;
         default:
@@ -222,8 +236,8 @@ module detector_reader
     end
 
   assign slot_step    = (state == SCAN && !remaining[0] && slot != 6'd63)
-                        || (state == DECIDE && !take_block && slot != 6'd63)
-                        || (state == ISSUE && read_taken && sample == points_last && slot != 6'd63);
+                        || (state == ACT && !take_held && slot != 6'd63)
+                        || state == NEXT;
 
   assign busy         = state != IDLE;
   assign read_valid   = state == ISSUE;

@@ -171,7 +171,7 @@ sim-detector-seconds: $(DET_BUILD)/unit_13/tb_detector model/olr/detector.py
 	cd model && $(PYTHON) -m olr.detector seconds > $(abspath $(DET_BUILD))/seconds/time_base.txt
 	cat $(DET_BUILD)/seconds/time_base.txt
 	@for c in $(DET_SECONDS); do \
-	  set -- $$(echo $$c | tr ':' ' '); dir=$(DET_BUILD)/seconds/$$1; \
+	  set -- $$(echo $$c | tr ":" " "); dir=$(abspath $(DET_BUILD))/seconds/$$1; \
 	  (cd model && $(PYTHON) -m olr.detector case $$dir --decimation $$2 --seconds $$3 \
 	      --pace $$4 > $$dir.model.log) || exit 1; \
 	  cat $$dir.model.log; \

@@ -4,7 +4,29 @@ Detector and SRAM interfaces
 The detector reports each finished accumulation period on the report stream
 (``report_word_t``) and posts tracking updates to the lanes (``update_t``). Its registers
 are in BLOCK_DETECTOR (dsp domain) and those of the SRAM controllers in BLOCK_MEMORY (mem
-domain). The detector reads ``dec`` from both decimator lanes and ``decimation`` (D).
+domain). The detector reads ``dec`` from both decimator lanes and ``decimation`` (D), and
+gives the lanes the block length in force (``block_frames``).
+
+
+Block length
+------------
+
+The ports that set the block grid are listed below. Both are in the dsp domain.
+
+=====================  =========  =====  ===========================================
+Port                   Direction  Width  Function
+=====================  =========  =====  ===========================================
+``frames_per_second``  in         24     subband samples in a second, F (a constant,
+                                         1,562,500 in production)
+``block_frames``       out        25     N x D, the block length in subband samples
+=====================  =========  =====  ===========================================
+
+``block_frames`` is registered and follows LENGTH_LOG2 and ``decimation`` one dsp cycle
+after either changes. Both changes restart the detector, which then waits for the next
+block boundary. The lanes take their block length from ``block_frames``, so updates are
+applied on the grid of the detector's blocks. The lanes refuse a write to BLOCK_LANE
+BLOCK_FRAMES with ``error``, and the register reads back ``block_frames``. The detector
+refuses no LENGTH_LOG2 value because of the lanes, and a change of D is never refused.
 
 
 Detection report

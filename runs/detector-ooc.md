@@ -222,6 +222,115 @@ seeds is placement, as in runs 6 to 11.
 Not checked: the dsp figure of the committed design, which needs the FFT enable to
 route, seeds 3 and 4, hold figures, and the SRAM pad timing.
 
+## FFT without a shared enable, runs 15 to 21
+
+In the whole-design route (top-pnr run 13) dsp missed 75 MHz at 70.38 and 69.04 MHz.
+Seed 4 stopped on the head of the FFT token queue, a LUT RAM read routed 8 rows and
+then across the die into the decision of the FFT enable (14.48 ns, 12.78 ns of route).
+Seed 5 stopped in the lanes, and run 12 seed 5 on the reader's slot into its mask
+decision (11.59 ns of route). Out of context the enable had about 3,600 loads on one
+flop, because the DCCA that carries it in the whole design is read as a wire.
+
+Run 15 is `make BUILD=build/base ooc-detector` on 830b04d, the state of main, as the
+baseline. Run 14's 82.4 / 85.1 MHz was on an earlier netlist. The later runs are the
+same target on the tree named in the table, seeds 1 and 2 each.
+
+| Run | Tree | dsp MHz, seeds 1 / 2 | mem MHz, seeds 1 / 2 | TRELLIS_COMB | DP16KD |
+|---|---|---|---|---|---|
+| 15 | 830b04d | 92.71 / 93.07 | 146.43 / 143.55 | 17,650 | 30 |
+| 16 | ce04c2a | 85.49 / 83.51 | 150.38 / 151.56 | 17,914 | 32 |
+| 17 | ce04c2a and the present bits below | 82.59 / 90.94 | 155.30 / 146.43 | 17,991 | 32 |
+| 18 | 440ce72 | 62.74 / 62.15 | 144.20 / 149.77 | 18,652 | 36 |
+| 19 | 440ce72 and the loop table flop | 93.90 / 89.30 | 135.85 / 142.65 | 18,453 | 35 |
+| 20 | run 19 and the report queue and empty-only head load | 89.61 / 91.01 | 153.66 / 152.11 | 18,591 | 35 |
+| 21 | run 20 and the reader's decision registered | 81.62 / 91.29 | 147.34 / 163.48 | 18,423 | 35 |
+| 22 | run 21, slot step and SRAM B sum in cycles of their own | 89.80 / 91.37 | 138.62 / 149.03 | 18,514 | 35 |
+| 23 | 9e5b8d3 (run 22 and the registered FFT input) | 92.43 / 95.27 | 146.11 / 151.84 | 18,296 | 35 |
+| 24 | run 23 and the block status read a cycle ahead, not kept | 90.56 / 79.59 | 147.30 / 141.98 | 18,529 | 35 |
+
+Run 16 removed the enable. Every FFT stage now steps its state (position, marker,
+delay line) on a valid bit that travels with its data, so each stage's valid flop
+reaches only that stage, and the data registers load on every cycle. The pipeline
+cannot be held, so the accumulator admits a sample only while its power queue, now
+128 entries in block RAM, has room for everything inside the FFT. The head token of
+the feed waits in flops, and the reader scans a shifting copy of the mask instead of
+a 64-way select. The FFT tests pass bit for bit, so the order of operations is
+unchanged. The dsp paths moved to the corner turn:
+
+```
+run 16 seed 1  11.70 ns: reader slot -> present select (64 bits) -> slot_present, 9.99 ns of route
+run 16 seed 2  11.98 ns: writer block number -> page decision -> present bit update
+```
+
+Run 17 scans a shifting copy of the present bits of the page in the reader, loaded in
+one added cycle after the hand-off, and the writer updates its present bits a cycle
+after the page decision, with the clear of the last two cycles masked in the first-word
+test. The paths moved to the issue side of SRAM B, where the head of the block
+descriptor queue, a LUT RAM read, decided the issue and then the read pointer of the
+power queue's block RAM (12.11 ns). The descriptor head now waits in flops, and the
+power queue decides its block RAM reads from registered levels alone, with two
+fabric head registers.
+
+Run 18 also holds the partial-block change (440ce72). Its loop table grew to 35 bits
+and synthesis put it in block RAM, whose 5.05 ns clock-to-output fed the reader's wait
+decision (15.94 ns). Run 19 reads the table through a fabric flop, which the finishing
+step can afford because it first uses the entry many cycles after the peak, and gives
+the reader a copy of the tags in distributed RAM. Its paths:
+
+```
+run 19 seed 1  10.65 ns: finishing sequence -> report_ready -> enables of the sequence
+run 19 seed 2  11.20 ns: neighbour_valid -> SRAM B issue -> descriptor pop -> queue pointer
+```
+
+Run 20 puts the report words into a four-word queue, so report_ready reaches only the
+queue's read side, and loads the descriptor head only when it is empty, at one idle
+cycle per block of N bins. Both seeds then stopped in the reader, from the registered
+block status through the decision into the slot step, which loads the 128 flops of the
+shifting copies, and the loop's wait flags (11.16 and 10.99 ns). Run 21 registers the
+decision and acts on it in a new cycle per enabled slot. Its paths:
+
+```
+run 21 seed 1  12.25 ns: registered decision -> SRAM A read handshake -> slot step -> shift CE, 10.54 ns of route
+run 21 seed 2  10.95 ns: in-flight queue head (LUT RAM) -> new sum -> SRAM B request FIFO data
+```
+
+Run 22 steps the slot in a cycle of its own after the last read of a block, away from
+the SRAM A handshake, and holds each new SRAM B sum for a cycle in flops before it
+joins a pair. A neighbour read's word passes the same stage. The peak search still
+starts only after the last write has left the stage, so the fence of the neighbour
+reads still follows every write of the block. Both seeds then stopped on the sample
+queue's LUT RAM read, the choice of zeros for a flush or a partial block, and the
+FFT's input rounding, which synthesis built into the synchronous reset of the input
+register (11.14 and 10.94 ns). Run 23 registers the sample or its zero in front of
+the FFT, and is the committed design (9e5b8d3). Its paths:
+
+```
+run 23 seed 1  10.82 ns: writer status table read (LUT RAM) -> block status update -> status table write
+run 23 seed 2  10.50 ns: descriptor queue flop -> SRAM B issue -> SRAM B port pair logic -> accumulator
+ERROR: Max frequency for clock 'dsp_clk': 92.43 MHz (FAIL at 100.00 MHz)
+ERROR: Max frequency for clock 'dsp_clk': 95.27 MHz (FAIL at 100.00 MHz)
+```
+
+Run 24 read both pages' status entries of a slot a cycle ahead, so the update read
+registers. Seed 1 moved to the finishing step's operand selection after rate_valid
+(11.04 ns) and seed 2 to the lone radix-2 stage of the FFT, from its runtime span
+register into the window position of its butterfly (12.56 ns), 79.59 MHz. The change
+was not kept.
+
+The dsp target of 100 MHz out of context is missed: 92.43 and 95.27 MHz on the
+committed design, from 92.71 and 93.07 MHz on main before the FFT lost its enable
+(run 15). Each stage added since moved the path to another unit, and two seeds of
+one netlist differ by up to 12 MHz (run 24), so the remaining misses are single long
+routes between units rather than one cause. The whole design no longer needs a primary
+net for the FFT enable, which removes one of the nets the static placer stalled on
+(top-pnr runs 10 to 12). The known remaining paths are the writer's one-cycle status
+update, the SRAM B issue handshake, the finishing step's operand selection and the
+lone stage's runtime span. The mem target stays missed in ``sram_port`` (the hold
+queue of SRAM A, 6.7 to 7.2 ns), which is not part of this unit's changes.
+
+Not checked: seeds 3 and 4, hold figures, and the whole-design route with these
+changes.
+
 ## SRAM controller alone, mem at 177 MHz, dsp at 100 MHz
 
 The controller was first synthesized alone with its pads (`tb/detector/sram_ooc.sv`).

@@ -162,6 +162,8 @@ measured.
 `make synth` on ef588d7 (this branch, before the detector's block length port reached
 it) finished in 11.5 minutes with a clean log (`flow/check_synth.py`): 37,029 LUT4,
 9,218 CCU2C, 1,189 TRELLIS_DPR16X4, 51,791 flip-flops, 162 DP16KD and 118 MULT18X18D.
-Run 13's netlist had 49,618 flip-flops and 161 DP16KD. The added flip-flops are the
-register stages on the update and record handoffs (about 1,200), the second input
-register of each lane and the scheduler's step. The netlist was not placed or routed.
+Run 13's netlist had 49,618 flip-flops and 161 DP16KD. The register stages on the
+update and record handoffs account for about 1,000 of the added flip-flops (two stages
+of 99 and of 2 x 202 bits), the lane input registers and the scheduler's step for
+most of the rest. Other units merged since run 13 changed too, and their share was not
+separated. The netlist was not placed or routed.

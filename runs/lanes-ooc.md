@@ -157,6 +157,10 @@ Not run: a second seed for any unit, lane control out of context, and a whole-de
 route with these sources, so the effect on the dsp figure of run 13 is not yet
 measured.
 
+A second seed (`make ooc-lanes LANES_OOC_SEED=2` targets for the lane and the
+selector) on 3647e0d, whose lane and selector sources equal those of e56e785, gave the
+lane 117.9 MHz against 100 and the selector 151.1 MHz against 133.
+
 ## Whole-design synthesis
 
 `make synth` on ef588d7 (this branch, before the detector's block length port reached

@@ -153,8 +153,8 @@ budget is exceeded about twofold. With host arms queued behind recovery arms
 flip-flops. The budget for the selector, both lanes and the
 scheduler is 18 block RAMs and 12 multipliers, which the unit meets.
 
-Not run: a second seed for any unit, lane control out of context, and a whole-design
-route with these sources, so the effect on the dsp figure of run 13 is not yet
+Not run: a second seed for the scheduler, lane control out of context, and a
+whole-design route with these sources, so the effect on the dsp figure of run 13 is not yet
 measured.
 
 A second seed (`make ooc-lanes LANES_OOC_SEED=2` targets for the lane and the

@@ -355,9 +355,9 @@ and the gate-level netlist.
 Known issues
 ~~~~~~~~~~~~
 
-* The out-of-context run meets 100 MHz at seeds 1 and 2 (112.49 and 118.04 MHz, run 7
-  of the run record for the decimator timing, on the sources that keep the requested D
-  in force through a reset; seed 3 not run). The sources that zero invalid input data
+* The out-of-context run meets 100 MHz at seeds 1 to 3 (112.49, 118.04 and 114.22 MHz,
+  run 7 of the run record for the decimator timing, on the sources that keep the
+  requested D in force through a reset). The sources that zero invalid input data
   gave 122.35 and 117.37 MHz, and run 6 gave 113.29, 119.98 and 121.45 MHz at seeds 1
   to 3. The spread between seeds is wide. In run 5, on nearly the same
   sources, seed 3 reached only 100.50 MHz and seed 2 did not finish routing, and in the

@@ -195,9 +195,11 @@ and does not appear in either path.
 | Run | Change                          | seed 1  | seed 2   | seed 3  | LUT4   | CCU2C | FF     | TRELLIS_COMB |
 |-----|---------------------------------|---------|----------|---------|--------|-------|--------|--------------|
 | 6   | requested D without reset       | 113.29  | 119.98   | 121.45  | 5,308  | 1,422 | 13,038 | 9,110        |
-| 7   | D in force loaded in reset      | 112.49  | 118.04   | not run | 5,342  | 1,412 | 13,038 | 9,120        |
+| 7   | D in force loaded in reset      | 112.49  | 118.04   | 114.22  | 5,342  | 1,412 | 13,038 | 9,120        |
 
 Run 6 is on older sources (before the zeroing of invalid input data), so the LUT4
 columns do not compare one for one. `make test-decimator` passed on these sources, with
-the reset runs now expecting STATUS to read the requested D. Not checked: seed 3, timing
-inside the full image, and a gate-level simulation.
+the reset runs now expecting STATUS to read the requested D. Seed 3 was run afterwards
+on 54d722e, whose decimator sources equal those of 62722be: 114.22 MHz, worst path from
+a stage-4 register to the first integrator's input (8.76 ns, 5.79 ns of route). Not
+checked: timing inside the full image and a gate-level simulation.

@@ -5,7 +5,7 @@
 DET_BUILD    := $(BUILD)/detector
 DET_COMMON   := rtl/common/olr_pkg.sv rtl/detector/detector_pkg.sv rtl/common/sync_bit.sv \
                 rtl/common/reset_sync.sv rtl/common/cdc_fifo.sv rtl/detector/detector_fifo.sv \
-                rtl/common/global_buffer.sv
+                rtl/detector/detector_ram_fifo.sv
 DET_SRAM_RTL := $(DET_COMMON) rtl/detector/sram_port.sv rtl/detector/sram_ctrl.sv
 DET_SRAM_PRIMS := tb/ecp5/ODDRX1F.v tb/ecp5/OFS1P3DX.v tb/ecp5/OFS1P3BX.v \
                 tb/ecp5/IFS1P3DX.v tb/ecp5/BB.v tb/ecp5/DCCA.v
@@ -35,7 +35,8 @@ DET_PHASE_BAD  := 2500
 TESTS += test-detector
 
 .PHONY: test-detector lint-detector model-detector sim-detector-sram sim-detector-fft \
-        sim-detector-fft-saturation sim-detector-dr7 ooc-detector figures-detector
+        sim-detector-fft-saturation sim-detector-dr7 sim-detector-seconds ooc-detector \
+        figures-detector
 
 test-detector: lint-detector model-detector sim-detector-sram sim-detector-fft sim-detector-dr7
 
@@ -153,6 +154,32 @@ sim-detector-dr7: $(DET_BUILD)/unit_8/tb_detector model/olr/detector.py model/ol
 	    || { echo "corrupted expectation not caught"; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Detector unit at N = 8,192 over production seconds, outside CI
+# ----------------------------------------------------------------------------
+DET_SECONDS := $(shell awk '!/^\#/ && NF {print $$1 ":" $$2 ":" $$3 ":" $$4}' \
+                 tests/cases/detector/seconds.txt)
+
+$(DET_BUILD)/unit_13/tb_detector: $(DET_UNIT_RTL) $(DET_SRAM_PRIMS) $(DET_UNIT_TB) mk/detector.mk
+	@mkdir -p $(dir $@)obj
+	verilator $(DET_VFLAGS) --Mdir $(dir $@)obj -o $(abspath $@) --top-module tb_detector \
+	    -GFFT_LOG2_MAX=13 -GCAPTURE_PHASE=$(DET_PHASE_GOOD) $(DET_SRAM_PRIMS) tb/ecp5/MULT18X18D.v \
+	    $(DET_UNIT_RTL) $(DET_UNIT_TB) \
+	    > $(dir $@)build.log 2>&1 || { tail -30 $(dir $@)build.log; exit 1; }
+
+sim-detector-seconds: $(DET_BUILD)/unit_13/tb_detector model/olr/detector.py
+	@mkdir -p $(DET_BUILD)/seconds
+	cd model && $(PYTHON) -m olr.detector seconds > $(abspath $(DET_BUILD))/seconds/time_base.txt
+	cat $(DET_BUILD)/seconds/time_base.txt
+	@for c in $(DET_SECONDS); do \
+	  set -- $$(echo $$c | tr ':' ' '); dir=$(DET_BUILD)/seconds/$$1; \
+	  (cd model && $(PYTHON) -m olr.detector case $$dir --decimation $$2 --seconds $$3 \
+	      --pace $$4 > $$dir.model.log) || exit 1; \
+	  cat $$dir.model.log; \
+	  $(DET_BUILD)/unit_13/tb_detector +case=$$dir +no_criteria > $$dir/sim.log 2>&1; \
+	  grep "tb_detector:" $$dir/sim.log; grep -qx PASS $$dir/sim.log || { echo "case $$1 FAILED"; exit 1; }; \
+	done
+
+# ----------------------------------------------------------------------------
 # Model figures at full size, outside CI (about five minutes on four cores)
 # ----------------------------------------------------------------------------
 figures-detector:
@@ -171,12 +198,6 @@ figures-detector:
 DET_SEEDS    ?= 1 2
 DET_OOC      := $(DET_BUILD)/ooc/unit
 DET_OOC_PRIMS := ODDRX1F OFS1P3DX OFS1P3BX IFS1P3DX BB OB MULT18X18D
-# Out of context the FFT enable's DCCA output reaches no block RAM clock enable or LUT
-# input (router2 fails on those arcs, router1 stops on an assertion), so the DCCA is
-# read as its model and becomes a wire. The dsp figure then holds the enable's fanout
-# on general routing, which the whole design does not have.
-DET_OOC_MODELS := tb/ecp5/DCCA.v
-
 # Synthesis keeps the hierarchy as the whole-design synthesis does, because a
 # flattened read lets equal reset synchronizers of SRAM A and SRAM B merge.
 ooc-detector:
@@ -186,7 +207,7 @@ ooc-detector:
 	    > $(DET_OOC)/clocks.py
 	yosys -l $(DET_OOC)/synth.log -p "read_slang --keep-hierarchy \
 	    $(addprefix --blackboxed-module ,$(DET_OOC_PRIMS)) $(foreach p,$(DET_OOC_PRIMS),tb/ecp5/$(p).v) \
-	    $(DET_OOC_MODELS) $(DET_UNIT_RTL) tb/detector/detector_ooc.sv --top detector_ooc ; \
+	    $(DET_UNIT_RTL) tb/detector/detector_ooc.sv --top detector_ooc ; \
 	    synth_ecp5 -nowidelut -top detector_ooc -json $(DET_OOC)/detector_ooc.json ; \
 	    tee -o $(DET_OOC)/stat.txt stat" > /dev/null
 	# The wrapper's fabric ports are not pins, hence the unconstrained-IO allowance here only.
@@ -202,6 +223,44 @@ ooc-detector:
 	@# Only the figures after a finished route count
 	@failed=0; for seed in $(DET_SEEDS); do \
 	  log=$(DET_OOC)/pnr_$$seed.log; \
+	  grep -a -q "Routing complete" $$log || { echo "seed $$seed: no finished route"; failed=1; continue; }; \
+	  for clock in mem_clk dsp_clk; do \
+	    line=$$(sed -n '/Routing complete/,$$p' $$log | grep -a "Max frequency for clock '$$clock'" | tail -1); \
+	    test -n "$$line" || { echo "seed $$seed: no figure for $$clock"; failed=1; continue; }; \
+	    echo "seed $$seed: $$line"; \
+	    case "$$line" in *PASS*) ;; *) failed=1 ;; esac; \
+	  done; \
+	done; exit $$failed
+
+# ----------------------------------------------------------------------------
+# Out-of-context timing: both SRAM controllers alone, mem at 177 MHz
+# ----------------------------------------------------------------------------
+SRAM_SEEDS  ?= 1 2
+SRAM_OOC    := $(DET_BUILD)/ooc/sram
+SRAM_OOC_PRIMS := ODDRX1F OFS1P3DX OFS1P3BX IFS1P3DX BB OB
+
+.PHONY: ooc-sram
+
+ooc-sram:
+	@mkdir -p $(SRAM_OOC)
+	grep -E '"sram_[ab]_' constraints/olr.lpf > $(SRAM_OOC)/sram.lpf
+	printf 'ctx.addClock("mem_clk", 177)\nctx.addClock("mem_capture_clk", 177)\nctx.addClock("dsp_clk", 100)\n' \
+	    > $(SRAM_OOC)/clocks.py
+	yosys -l $(SRAM_OOC)/synth.log -p "read_slang --keep-hierarchy \
+	    $(addprefix --blackboxed-module ,$(SRAM_OOC_PRIMS)) $(foreach p,$(SRAM_OOC_PRIMS),tb/ecp5/$(p).v) \
+	    $(DET_SRAM_RTL) rtl/detector/sram_channel.sv tb/detector/sram_ooc.sv --top sram_ooc ; \
+	    synth_ecp5 -nowidelut -top sram_ooc -json $(SRAM_OOC)/sram_ooc.json ; \
+	    tee -o $(SRAM_OOC)/stat.txt stat" > /dev/null
+	rm -f $(SRAM_OOC)/pnr_*.log $(SRAM_OOC)/report_*.json
+	for seed in $(SRAM_SEEDS); do \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(SRAM_OOC)/sram_ooc.json \
+	      --lpf $(SRAM_OOC)/sram.lpf --lpf-allow-unconstrained --out-of-context \
+	      --placer static --router router2 --pre-pack $(SRAM_OOC)/clocks.py \
+	      --report $(SRAM_OOC)/report_$$seed.json --seed $$seed --threads 1 \
+	      -l $(SRAM_OOC)/pnr_$$seed.log > /dev/null 2>&1 & \
+	done; wait
+	@failed=0; for seed in $(SRAM_SEEDS); do \
+	  log=$(SRAM_OOC)/pnr_$$seed.log; \
 	  grep -a -q "Routing complete" $$log || { echo "seed $$seed: no finished route"; failed=1; continue; }; \
 	  for clock in mem_clk dsp_clk; do \
 	    line=$$(sed -n '/Routing complete/,$$p' $$log | grep -a "Max frequency for clock '$$clock'" | tail -1); \

@@ -181,6 +181,7 @@ module olr_top
   dec_word_t [1:0] dec, dec_staged;
   logic [11:0]     decimation, decimation_staged;
   update_t         update, update_staged;
+  logic [24:0]     detector_block_frames;
   logic            update_ready;
 
   subband_lanes #(
@@ -189,7 +190,7 @@ module olr_top
     .chan_clk, .chan_rst_n, .sub (sub_staged), .chan_second,
     .chan_reg_req (selector_req), .chan_reg_rsp (selector_rsp),
     .dsp_clk, .dsp_rst_n, .mix, .record (track_record), .update (update_staged), .update_ready,
-    .block_length (32'd1),
+    .block_length (32'(detector_block_frames)),
     .dsp_reg_req (lane_req), .dsp_reg_rsp (lane_rsp),
     .ctrl_clk, .ctrl_rst_n, .tod_second, .tod_known,
     .ctrl_reg_req (scheduler_req), .ctrl_reg_rsp (scheduler_rsp)
@@ -225,7 +226,7 @@ module olr_top
     .FFT_LOG2_MAX (FFT_LOG2_MAX)
   ) detector (
     .dsp_clk, .dsp_rst_n, .dec (dec_staged), .decimation (decimation_staged),
-    .frames_per_second (24'(SAMPLES_PER_SECOND / 128)), .block_frames (),
+    .frames_per_second (24'(SAMPLES_PER_SECOND / 128)), .block_frames (detector_block_frames),
     .update, .update_ready, .report, .report_ready,
     .dsp_reg_req (detector_req), .dsp_reg_rsp (detector_rsp),
     .mem_clk, .mem_capture_clk, .mem_rst_n,

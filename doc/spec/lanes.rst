@@ -353,8 +353,8 @@ Selection switch      chan to dsp  ``pulse_sync``; mask (64) and second (8)
                                    held from the decision for a whole second
 Staging words         ctrl to dsp  ``cdc_fifo``, 42 bits, 16 deep,
                                    distributed RAM
-Armed flag            ctrl to dsp  ``sync_bit``; armed second (8) held while
-                                   the flag is set
+Armed flag            ctrl to dsp  ``sync_bit`` from a flip-flop; armed
+                                   second (8) held while the flag is set
 Staged                dsp to ctrl  ``pulse_sync``
 Taken                 dsp to ctrl  ``pulse_sync``
 Lanes loaded          dsp to ctrl  ``sync_bit``, registered in dsp, reads 1

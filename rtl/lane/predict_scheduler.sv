@@ -127,6 +127,7 @@ module predict_scheduler
       recovering    <= 1'b0;
       staged_seen   <= 1'b0;
       recoveries    <= '0;
+      armed         <= 1'b0;
       host_waiting  <= 1'b0;
       host_second   <= '0;
       copy_address  <= '0;
@@ -175,6 +176,7 @@ module predict_scheduler
             staging_late <= staging_late || !recovering;
           end else if (staged) begin
             state       <= ARMED;
+            armed       <= 1'b1;
             stage_done  <= stage_done || !recovering;
             staged_seen <= 1'b0;
           end
@@ -185,11 +187,13 @@ module predict_scheduler
           if (staged_all) staged_seen <= 1'b1;
           if (taken) begin
             state        <= recovering ? IDLE : COPY;
+            armed        <= 1'b0;
             copy_address <= '0;
             copy_fetched <= 1'b0;
             if (recovering && recoveries != '1) recoveries <= recoveries + 1'b1;
           end else if (tod_known && now_ahead[31] || staged_seen && !staged_all) begin
             state  <= IDLE;
+            armed  <= 1'b0;
             missed <= missed || !recovering;
           end
         end
@@ -202,7 +206,10 @@ module predict_scheduler
             if (copy_fetched && copy_address == '0) state <= IDLE;
           end
 
-        default: state <= IDLE;
+        default: begin
+          state <= IDLE;
+          armed <= 1'b0;
+        end
       endcase
 
       // No flip of the recovery can be decided yet, since a host arm for its
@@ -213,6 +220,7 @@ module predict_scheduler
         stage_done   <= 1'b0;
         if (reg_req.data == target_second) begin
           state         <= STAGING;
+          armed         <= 1'b0;
           recovering    <= 1'b0;
           stage_slot    <= '0;
           stage_word    <= '0;
@@ -224,7 +232,8 @@ module predict_scheduler
       end
     end
 
-  assign armed        = state == ARMED;
+  // The flag crosses to dsp, so it is a flip-flop set and cleared with the
+  // state, never a decode of it
   assign armed_second = target_second[7:0];
 
   // --------------------------------------------------------------------------

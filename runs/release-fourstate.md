@@ -1,96 +1,155 @@
 # Four-state run of the top level (Icarus)
 
-Runs: `make fourstate` and `make fourstate-copy` on commit ad0f26c, Icarus Verilog 13.0,
-`tb/fourstate/tb_fourstate.sv`, 100 us from power-up. An earlier pair of runs on commit
-1a4b384 gave the same verdicts.
+Run: `make fourstate` on commit 4cdf369, Icarus Verilog 13.0, `tb/fourstate/tb_fourstate.sv`,
+100 us from power-up. The rewritten copy of rtl/ that stood in for the design files
+(runs on 1a4b384, ad0f26c and ee59eeb) is compared in the last table.
 
-## Icarus refuses the design files
+## Cause and fix
 
-`make fourstate` fails at its build step. Icarus stops at the parser on unpacked-array
-parameters and on assignment patterns with member names, and past those, on a copy with
-them rewritten, at elaboration on the further constructs: members or bits of array
-elements under a loop index, variable indices into multi-dimensional packed arrays,
-part-selects of struct members (an assertion abort), a function port with unpacked
-dimensions, an unpacked-array parameter set by a constant function, an enum assigned
-from a conditional, and one signal used before its declaration. The first lines of the
-build are:
+Icarus 13 refused seventeen design files, at the parser for unpacked-array parameters
+and assignment patterns with member names, and at elaboration for members or bits of
+array elements under a loop index, variable indices into a non-last dimension of a packed
+array, indexed part-selects of struct members (an assertion abort), a function port with
+unpacked dimensions, an enum assigned from a conditional and one signal used before its
+declaration. Typed packed-array parameters elaborate but read back zero. Each construct
+was changed in its own file to a form that Icarus, Verilator and Yosys (read_slang) take
+alike. The changes are listed below.
+
+| Construct | Form now | Files |
+|---|---|---|
+| Unpacked-array parameter | flat vector; reads index a packed copy in a function | decimator_pkg (and its generator), lane_nco_table (and its generator), fft_twiddle, system_unit |
+| Assignment pattern with member names | one assignment a member | capture_core, dechirp_lane, lane_selector |
+| Member written under a loop index | whole element from a local struct or a function | capture_release, reg_mux, dechirp_lane |
+| Member or bit read of an array element | element read through its own name first | dechirp_lane, decimator_lane, detector_accumulator, recorder |
+| Variable index in a non-last packed dimension | row selected first, or one write per bank | capture_lane, recorder |
+| Indexed part-select of a struct member | constant part-select | dechirp_lane |
+| Function port with unpacked dimensions | one vector | decimator_lane |
+| Enum from a conditional | cast to the enum | capture_lane, detector_reader, mac_tx, mac_rx, control_engine, recorder |
+| `inside` (after the merge of main) | range compare | capture_core |
+
+A first version of the decimator tables read them with index arithmetic
+(`SETTING_TABLE[80*k +: 80]`). Synthesis built that arithmetic as 21 MULT18X18D and
+11,428 LUT4 more than before. The tables now list their last entry first and are read by
+indexing a packed copy, which Yosys builds as the same binary multiplexers as the former
+array reads.
+
+## Behaviour
+
+Every changed module was proven equal to its previous version by Yosys: `equiv_make`,
+then `equiv_simple` and `equiv_induct` over five cycles (with `equiv_struct` in the
+second comparison), then `equiv_status -assert`. Each module was flattened with its
+memories mapped and its default parameters, and fft_twiddle also with GROUP_LOG2 = 8, 12
+and 9 with SINGLE. detector_accumulator was compared alone with its submodules as black
+boxes. The comparison ran once against 830b04d before the merge of main and once against
+main (8eb973c) after it. In the second, the flattened decimator_unit did not finish in
+900 s, so it was proven with its lanes as black boxes, next to the flattened lane. A copy
+of reg_mux with the target strobe gate turned into an OR failed, as it must, and so did a
+copy of detector_accumulator without the bit reversal (13 unproven cells):
 
 ```
-rtl/decimator/decimator_pkg.sv:31: sorry: unpacked array parameters are not supported yet.
-rtl/system/system_unit.sv:155: sorry: unpacked array parameters are not supported yet.
-rtl/capture/capture_core.sv:165: syntax error
-rtl/lane/dechirp_lane.sv:352: syntax error
-rtl/lane/lane_nco_table.sv:15: sorry: unpacked array parameters are not supported yet.
-rtl/lane/lane_selector.sv:252: syntax error
-fourstate: Icarus refused the design
+Unproven $equiv $auto$equiv_make.cc:258:find_same_wires$157: \target_req_gold [49] \target_req_gate [49]
+ERROR: Found 1 unproven $equiv cells in 'equiv_status -assert'.
 ```
 
-Each construct was confirmed by putting back one original file at a time into the
-rewritten copy and building again. The seventeen files are capture_core, capture_lane
-and capture_release (capture), dechirp_lane, lane_selector and lane_nco_table (lanes),
-decimator_pkg and decimator_lane (decimator, with the table uses in decimator_unit
-following the package), fft_twiddle, detector_accumulator and detector_reader
-(detector), recorder, mac_tx, mac_rx and control_engine (network), system_unit (system)
-and reg_mux (common). Their owners have the list with lines and the
-forms that Icarus takes. A small test showed that Icarus 13 also reads typed packed-array
-parameters wrongly (every element read back 0), so these tables must become flat vectors
-or functions, not packed arrays.
+The checks below pass on 4cdf369, each run with at most three cores.
 
-## Result on the rewritten copy
+| Check | Result |
+|---|---|
+| `make lint` | no warning |
+| `make model-tests` | pass, 217 tests, the test that the decimator package equals its generator's output among them |
+| `make test-common` | pass, 166 s |
+| `make test-capture` | pass, 154 s, every self-check fails on its bad input |
+| `make test-lanes` | pass, 148 s |
+| `make test-decimator` | pass, 283 s |
+| `make test-detector` | pass, 399 s |
+| `make test-net` | pass, 87 s |
+| `make test-net-protocol` | pass, 133 s |
+| `make test-spec-capture` | pass, 121 s |
+| `make test-spec-lanes` | pass, 127 s |
+| `make test-spec-mac` | pass, 48 s |
 
-`make fourstate-copy` rewrites 51 places in a copy of rtl/ (`icarus_copy.py`) and runs
-the same testbench. Every domain leaves reset within 21.6 us:
+The top-level testbench (`make test-top`) was not run.
+
+`make synth` was run twice. The first run synthesized the changes on 830b04d (the tree
+of 080dc0f, before two nets of capture_core were renamed) and is compared with the
+utilization of 830b04d. The second synthesized 4cdf369 and main (8eb973c) side by side.
+
+| Cell | 830b04d | Changes on 830b04d | main 8eb973c | 4cdf369 |
+|---|---|---|---|---|
+| LUT4 | 35,741 | 35,679 | 36,018 | 35,862 |
+| CCU2C | 8,961 | 8,937 | 8,925 | 8,943 |
+| TRELLIS_FF | 49,880 | 49,880 | 51,716 | 51,739 |
+| MULT18X18D | 118 | 118 | 118 | 118 |
+| DP16KD | 161 | 161 | 163 | 163 |
+| TRELLIS_DPR16X4 | 1,189 | 1,189 | 1,174 | 1,174 |
+
+Before mapping, each decimator lane has 13 compares fewer, the range checks that slang
+put on the former array reads, whose result was unknown anyway. ABC's mapping moves by
+some tens of LUT4 for a local change of structure. One rewrite of recorder, synthesized
+alone, added 24 LUT4, and one of capture_core removed 41. The LUT4 and CCU2C differences
+were not traced further.
+
+The 23 flip-flops more of 4cdf369 match decimator_unit. Synthesized alone against main
+it has 13,061 TRELLIS_FF against 13,038, while a decimator lane alone has 6,499 on
+both sides and the flattened unit has 11,444 flip-flop bits on both sides before
+mapping. They appear in `synth_ecp5`'s mapping and are not traced further. Before the
+merge of main the unit had 13,038 on both sides.
+
+## Result
+
+Every domain leaves reset by 42.1 us:
 
 ```
 domain     reset end/ns
 ctrl              752.0
-tx               1092.0
-mem             21572.5
-rx              21573.0
-chan            21580.0
-```
-
-Every control output is known from four cycles after its domain's reset except the SRAM
-address buses:
-
-```
-sram_a_addr                      mem           21602.5     20905    20905          21606.3
-rgmii_txd                        tx             1124.0     24718        0             -0.0
-phy_mdc                          ctrl            832.0      9916        0             -0.0
-fourstate: sram_a_addr unknown from 21606.3 ns
-fourstate: sram_b_addr unknown from 21606.3 ns
-fourstate: FAIL, 2 problems
-```
-
-The address pad registers in sram_ctrl are reset but load the request address every
-cycle, and that address is unknown until the first SRAM request. With the detector off
-it stays unknown for the whole run, while the chip enable is high. The fix (a clock
-enable on the address registers, or a reset on the address source) belongs to the
-detector.
-
-| Check | Committed RTL | Rewritten copy |
-|---|---|---|
-| Build | refused, 17 files | builds |
-| Domains out of reset | not run | 10 of 10 by 21.6 us |
-| Control outputs known after reset | not run | 19 of 21, sram_a_addr and sram_b_addr unknown |
-| Planted unknown on phy_mdc, 2 us after ctrl reset | not run | caught, phy_mdc unknown from 2752.0 ns |
-
-Both targets were run again on commit ee59eeb, after the register stages between the
-units. The build of the design files stops on the same lines, and the rewritten copy
-gives the same verdict with the mem, chan, dsp and rx domains now leaving reset at
-42.1 us:
-
-```
+tx               1036.0
 mem             42047.5
+chan            42060.0
+dsp             42060.0
+rx              42053.0
+cap0             1115.0
+cap1             1115.7
+cap2             1116.4
+cap3             1112.1
+```
+
+Every control output is known from its first check, four cycles after its domain's
+reset, except the SRAM address buses:
+
+```
+output                           domain     checked/ns   samples  unknown         first/ns
+sram_a_clk                       mem           42077.5     15445        0             -0.0
+sram_a_addr                      mem           42077.5     15445    15445          42081.3
+sram_b_addr                      mem           42077.5     15445    15445          42081.3
+rgmii_txc                        tx             1068.0     24732        0             -0.0
+phy_mdc                          ctrl            832.0      9916        0             -0.0
 fourstate: sram_a_addr unknown from 42081.3 ns
 fourstate: sram_b_addr unknown from 42081.3 ns
 fourstate: FAIL, 2 problems
 fourstate: the planted unknown on phy_mdc fails, as it must
 ```
 
+The other outputs of mem (chip enables, write enables, ADV, data pad enables, clocks) are
+known from 42,077.5 ns, those of tx from 1,068.0 ns and those of ctrl from 832.0 ns. The
+address pad registers load the request address every cycle, and that address stays
+unknown until the first SRAM request, which never comes with the detector off. The fix
+belongs to the SRAM controller and is not part of this run.
+
+The run with phy_mdc forced unknown for 100 ns, 2 us after the ctrl reset, reports
+`phy_mdc unknown from 2752.0 ns`. It lasts 10 us, so the mem outputs are never checked
+in it and are listed as such.
+
+| Check | Rewritten copy, ee59eeb | Design files, 4cdf369 |
+|---|---|---|
+| Build | builds (51 rewrites) | builds |
+| Domains out of reset | 10 of 10 by 42.1 us | 10 of 10 by 42.1 us |
+| Control outputs known after reset | 19 of 21 | 19 of 21, sram_a_addr and sram_b_addr unknown |
+| Planted unknown on phy_mdc | caught from 2752.0 ns | caught from 2752.0 ns |
+
 ## Not run
 
-The check has not passed on the design files, and it has not run on them at all. The
-rewritten copy stands in for them only until the refused constructs are changed. Later
-resets of one domain alone are not run in Icarus, and the SRAM data values are not
-checked.
+Later resets of one domain alone are not run in Icarus, and the SRAM data values are not
+checked. The equivalence proofs use each module's default parameters (and three more
+sets for fft_twiddle), not the parameters of the top level. A table read out of range is
+unknown before and after the change. The check fails
+until the SRAM address pads have a defined value after reset.

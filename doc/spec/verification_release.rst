@@ -101,12 +101,10 @@ The data values on the SRAM data pads are not checked, only their enables. A sec
 forces phy_mdc unknown for 100 ns, 2 us after the ctrl reset ends, and must fail on
 phy_mdc.
 
-Icarus Verilog 13 refuses the present RTL in seventeen files, so ``make fourstate`` fails at
-its build step (record release-fourstate). Until the design files change,
-``make fourstate-copy`` runs the same check on a copy of rtl/ in the build folder in which
-``tb/fourstate/icarus_copy.py`` rewrites each refused construct text for text. A rewrite
-that no longer finds its text stops the script. The copy is a stopgap and does not count
-as the four-state run of the design files.
+The run builds the design files as committed. The RTL avoids the constructs that Icarus
+Verilog 13 refuses or reads wrongly, among them unpacked-array parameters, typed
+packed-array parameters and assignment patterns with member names (record
+release-fourstate).
 
 3 Line coverage
 ~~~~~~~~~~~~~~~
@@ -161,10 +159,10 @@ gate-smoke               pass, 147 frames, 79 recorder packets with 39,816 slot 
                          equal to the model, three control answers and one echo reply,
                          every frame equal to the RTL run's in time and content; fails
                          with spoiled expectations and against a spoiled RTL frame
-fourstate                fails: Icarus refuses seventeen design files
-fourstate-copy           fails: sram_a_addr and sram_b_addr unknown from the end of the
-                         mem reset until the first SRAM access, every other control
-                         output known; a planted unknown on phy_mdc is caught
+fourstate                fails on commit 4cdf369: sram_a_addr and sram_b_addr unknown
+                         from the end of the mem reset until the first SRAM access,
+                         every other control output known; a planted unknown on phy_mdc
+                         is caught
 coverage-all             94.8% of 4,383 lines, every unit at 90.4% or more; the CI cases
                          alone reach 77.0%
 =======================  ===============================================================

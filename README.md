@@ -59,7 +59,7 @@ The figures below name the run record and the commit they come from.
 | Network tx a third above 125 MHz out of context | 150.4 / 160.0 MHz against 166 | block RAM clock to output (5.05 ns, an inferred DP16KD has no output register) into the record FIFO's first register | runs/net-ooc, e3e695e |
 | SRAM mem a third above 133 MHz out of context | 142.1 / 152.4 MHz against 177 | pop decision of the two-entry hold queue in the SRAM port | runs/detector-ooc, runs 13 and 14 |
 | Detector dsp a third above 75 MHz out of context | 82.4 / 85.1 MHz against 100 | FFT enable on general routing out of context (about 3,600 loads; a primary net in the whole design) | runs/detector-ooc, run 14 |
-| Four-state run with no unknown control output | fails | Icarus refuses seventeen design files; a rewritten copy shows the SRAM address pads unknown until the first access | `make fourstate`, runs/release-fourstate |
+| Four-state run with no unknown control output | fails | the SRAM address pads are unknown until the first access, every other control output is known | `make fourstate`, runs/release-fourstate, 4cdf369 |
 | Unit budgets | detector 17,700 LUT against 11,000, decimator 5,300 LUT4 and 54 DP16KD against 5,000 and 16, network 7,000 against 4,000 | full-size function | unit sections of the specification |
 
 ## Known issues
@@ -149,9 +149,9 @@ Verification
   reports while the detector posts updates (cover_detector posts them unchecked).
 - dr8_timestamps locates the half-amplitude point of a switched-on carrier at D = 1 only
   (-0.026 to -0.022 output samples, inside sample 0, fd64a81).
-- The four-state Icarus run fails: Icarus refuses seventeen design files, and a rewritten
-  copy that it accepts shows the SRAM address pads unknown until the first SRAM access,
-  while chip enable is high (runs/release-fourstate).
+- The four-state Icarus run fails: the SRAM address pads are unknown from the end of the
+  mem reset until the first SRAM access, while chip enable is high, and every other
+  control output is known (runs/release-fourstate, 4cdf369).
 - The directed coverage cases that failed (runs/release-coverage) pass after their
   fixes: cover_decimation_4 and cover_decimation_10 (invalid decimator input taken as
   zero, e50c78e; the packets check no longer requires the last, unfilled packet,

@@ -151,5 +151,5 @@ in it and are listed as such.
 Later resets of one domain alone are not run in Icarus, and the SRAM data values are not
 checked. The equivalence proofs use each module's default parameters (and three more
 sets for fft_twiddle), not the parameters of the top level. A table read out of range is
-unknown before and after the change. The check fails
-until the SRAM address pads have a defined value after reset.
+unknown before and after the change. The check fails until the SRAM address pads have a
+defined value after reset.

@@ -43,6 +43,7 @@ HELD_BUSES = {
     ("reg_bridge.sv", "reg_bridge.sv"): None,
     ("lane_control.sv", "lane_selector.sv"): "selection mask and second, held by chan for the whole second",
     ("lane_control.sv", "predict_scheduler.sv"): "armed second, held by ctrl while the armed flag is set",
+    ("capture_core.sv", "capture_train.sv"): "training report, held by the capture clock while busy is low",
 }
 
 COMBINATIONAL = {
@@ -64,29 +65,25 @@ def source_file(cell):
     return source.split("|")[0].split(":")[0].rsplit("/", 1)[-1]
 
 
+def parameter_value(cell, name):
+    value = str(cell["parameters"].get(name, "0")).strip()
+    return int(value, 2) if set(value) <= {"0", "1"} else int(value)
+
+
 def block_ram_ports(cell):
-    """Read and write ports of a DP16KD. In the 36-bit mode port A writes
-    through DIA and DIB and port B reads through DOA and DOB."""
+    """Clock and write use of each DP16KD port, and the port of every data pin.
+    In the 36-bit mode port A writes through DIA and DIB and port B reads
+    through DOA and DOB."""
     connections = cell["connections"]
-    parameters = cell["parameters"]
-    wide = {side: int(str(parameters.get(f"DATA_WIDTH_{side}", "0")), 2
-                      if set(str(parameters.get(f"DATA_WIDTH_{side}", "0"))) <= {"0", "1"} else 10) == 36
-            for side in "AB"}
+    wide = {side: parameter_value(cell, f"DATA_WIDTH_{side}") == 36 for side in "AB"}
     ports = {}
     for side in "AB":
         clock = connections[f"CLK{side}"][0]
-        enable = connections[f"CE{side}"][0]
-        write = connections[f"WE{side}"][0]
-        active = isinstance(clock, int) and enable != "0"
-        ports[side] = {
-            "clock": clock if active else None,
-            "writes": active and write != "0",
-            "reads": active and not (side == "A" and wide["B"]),
-        }
+        active = isinstance(clock, int) and connections[f"CE{side}"][0] != "0"
+        ports[side] = {"clock": clock if active else None,
+                       "writes": active and connections[f"WE{side}"][0] != "0"}
     if wide["A"]:
         ports["B"]["writes"] = False
-    if wide["B"]:
-        ports["A"]["reads"] = False
     data_side = {}
     for pin in connections:
         match = re.match(r"^(DO|DI)([AB])\d+$", pin)
@@ -249,9 +246,12 @@ def main():
         if cell["type"] == "TRELLIS_FF" and match and source_file(cell) == "cdc_fifo.sv":
             fifo_prefixes[match.group(1)].add(domain_of_bit(cell["connections"]["CLK"][0]))
 
-    def fifo_of_memory(memory_name, reader):
-        match = re.match(r"^(.*)\.memory\b", memory_name)
-        return match and reader in fifo_prefixes.get(match.group(1), set())
+    def fifo_of_memory(memory_name):
+        """The dual-clock FIFO whose storage a memory cell is, or None. The storage
+        may sit inside generate blocks of the FIFO, so the longest FIFO instance
+        that holds the cell is taken."""
+        holders = [p for p in fifo_prefixes if memory_name.startswith(p + ".")]
+        return max(holders, key=len) if holders else None
 
     def classify(cell_name, cell, pin, here, source, source_cell, via):
         """Kind of synchronizer receiving a crossing, or None."""
@@ -260,7 +260,8 @@ def main():
         if pin == "LSR":
             return RESET if where == "reset_sync.sv" else None
         if via == "memory":
-            return FIFO_WORD if fifo_of_memory(source_cell, here) else None
+            fifo = fifo_of_memory(source_cell)
+            return FIFO_WORD if fifo and here in fifo_prefixes[fifo] else None
         if where == "sync_bit.sv":
             return LEVEL
         if where == "cdc_fifo.sv" and re.search(r"_gray_sync1", name):
@@ -312,7 +313,7 @@ def main():
                     elif kind == "unresolved":
                         instance = source_cell
                     elif kind == FIFO_WORD:
-                        instance = re.sub(r"\.memory\b.*$", "", source_cell)
+                        instance = fifo_of_memory(source_cell)
                     key = (source, here, kind, instance)
                     entry = crossings.setdefault(key, {"from": source, "to": here, "kind": kind,
                                                        "instance": instance, "bits": []})

@@ -7,7 +7,8 @@
 Run: `make cdc-check cdc-bounds` with `CDC_NETLIST` the synthesized netlist of b16d98c
 (the RTL of main at 830b04d, Yosys 0.69) and `CDC_ROUTE` run 13, floorplan set B, seed 5
 (runs/top-pnr), scripts of commit e753b41, nextpnr 0.11.1. Seed 4 of the same run was
-bounded the same way for comparison.
+bounded the same way for comparison. Seed 5 was run again with the scripts of 03e3286,
+which add the pad routes of the interface budgets, and every bound came out the same.
 
 ## Causes and fixes
 
@@ -23,7 +24,7 @@ synthesis, and nine of the ten real ones below. The tenth, from the lock output 
 local PLL, was not seen, because the old check took every PLL output as a clock.
 
 The mem register block response is one of these. The 13 mem registers that it traced to
-ctrl (4 in the netlist of 1103a4c) take their D input straight from
+ctrl take their D input straight from
 `system.mem_bridge.held`, with no logic between, and their cells carry the source line of
 the target-side process of `reg_bridge`. They are the bridge's `target_req` register,
 whose nets Yosys named after the logic they feed (`detector.mem_reg_rsp_...`). The trace
@@ -34,7 +35,7 @@ source module recorded in the receiving cell (`sync_bit`, `reset_sync`, `cdc_fif
 reads a DP16KD by its data widths, and takes a table that no port ever writes as read-only
 contents set at configuration. Two held buses outside the bridge (the selection mask and
 second from chan, the armed second from ctrl) are accepted by their source modules, and
-the RTL comment that holds each of them is quoted in the clocks section.
+the rule that holds each of them is stated in the clocks section.
 
 Ten bits stay unresolved, and they are real. All are read by the `REG_STATUS` register of
 `system_unit` (line 404) straight from another domain, with no synchronizer:
@@ -43,7 +44,44 @@ Ten bits stay unresolved, and they are real. All are read by the `REG_STATUS` re
 dsp, and `local_lock` is the raw lock output of the local PLL. A status read can then
 catch a decode in transition or a register going metastable. The fix is a `sync_bit` on
 each of the six bits in `system_unit`, with `channel_lost` registered in chan first. It
-is an RTL change and is not made here, so `make cdc-check` fails.
+is an RTL change and is not made here, so `make cdc-check` fails. A copy of the tree
+with the change below, synthesized by `make synth` (14 minutes) and not committed, gives
+a netlist in which the check finds 286 crossings in 101 groups and nothing unresolved.
+The copy was not simulated, and the status bits it reads come two ctrl cycles later.
+The netlist of 2ff8274, synthesized for run 15, gives the same list: 290 crossings in
+101 groups and the same ten bits unresolved.
+
+```
+@@ -397,6 +397,17 @@
+ 
+   localparam logic [31:0] ID_VALUE = 32'h4F4C_5231;
+ 
++  logic [3:0] channel_lost_q, channel_lost_s;
++  logic       record_overflow_s, local_lock_s;
++
++  always_ff @(posedge chan_clk) channel_lost_q <= channel_lost;
++
++  for (genvar k = 0; k < 4; k++) begin : g_lost_sync
++    sync_bit lost_sync (.clk (ctrl_clk), .rst_n (ctrl_rst_n), .d (channel_lost_q[k]), .q (channel_lost_s[k]));
++  end
++  sync_bit overflow_sync (.clk (ctrl_clk), .rst_n (ctrl_rst_n), .d (record_overflow), .q (record_overflow_s));
++  sync_bit local_lock_sync (.clk (ctrl_clk), .rst_n (ctrl_rst_n), .d (local_lock), .q (local_lock_s));
++
+   logic [31:0] scratch;
+   logic [11:0] offset;
+   assign offset = system_req.address[11:0];
+@@ -439,8 +450,8 @@
+             REG_BUILD:        system_rsp.data <= SAMPLES_PER_SECOND;
+             REG_SCRATCH:      system_rsp.data <= scratch;
+             REG_STATUS:       system_rsp.data <= {domain_reset, 2'd0, clock_alive,
+-                                                  2'd0, record_overflow, link_up, channel_lost,
+-                                                  cap_locked_s[3:0] == 4'hF, local_lock, mem_lock_s, station_lock_s};
++                                                  2'd0, record_overflow_s, link_up, channel_lost_s,
++                                                  cap_locked_s[3:0] == 4'hF, local_lock_s, mem_lock_s, station_lock_s};
+             REG_TIME_SECOND:  system_rsp.data <= tod_second;
+             REG_TIME_STATUS:  system_rsp.data <= {tod_bridged_run, 13'd0, tod_bridging, tod_set_pending, tod_known};
+             REG_BRIDGE_LIMIT: system_rsp.data <= bridge_limit;
+```
 
 ```
 cdc_check: 51356 register, memory and multiplier endpoints read
@@ -56,7 +94,7 @@ cdc_check: unresolved crossing: PLL lock -> ctrl: system.system_req_..._LUT4_Z_1
 
 The count of unresolved endpoint sources before and after is listed below.
 
-| Cause | 8a2eea1 | e753b41 |
+| Cause | 8a2eea1 | 73c82b1 |
 |---|---|---|
 | DCCA buffer not followed | 5,154 | 0 |
 | DP16KD read port misread, tables with no write clock | 468 | 0 |
@@ -67,11 +105,38 @@ The count of unresolved endpoint sources before and after is listed below.
 | Total | 6,238 | 10 |
 
 `make cdc-selftest` passes a level through `sync_bit` and fails the same level taken
-bare (`flow/tests/cdc_pair.sv`):
+bare, and a `sync_bit` fed by logic of two registers, which can glitch
+(`flow/tests/cdc_pair.sv`). The 38 level synchronizers of the design are each fed by one
+register.
 
 ```
 cdc-selftest: the bare crossing fails, as it must
+cdc-selftest: logic in front of the synchronizer fails, as it must
 ```
+
+## Netlist of main at f1cc1ef
+
+The RTL of main moved on during the run. Its netlist, synthesized with `make synth`
+(`BUILD=build/head`), first gave 4,151 unresolved sources: the dual-clock FIFO now keeps
+its storage inside generate blocks (`g_distributed.memory`, `g_block.memory`,
+`g_block_registered.g_tile.ram`), which the check did not look into, and the capture
+unit gained a training report that chan copies from each capture clock. The check now
+takes the longest FIFO instance that holds a memory cell, and accepts the training
+report as a held bus, by the RTL comment in `capture_core` (the report changes only as
+busy falls, and chan copies it once busy has read low for three cycles).
+
+```
+cdc_check: 56182 register, memory and multiplier endpoints read
+cdc_check: 303 crossings in 105 groups, 13 unresolved
+cdc_check: unresolved crossing: ctrl -> dsp: lanes.control.armed_synchronizer.chain[0] (DI, sync_bit.sv:18.3) from lanes.taken_crossing.dst_toggle_..._TRELLIS_FF_DI
+```
+
+Ten of the 13 are the status bits above. The other three are one new fault: the armed
+flag of `predict_scheduler` is now `state == ARMED`, a decode of three state registers,
+and it enters `armed_synchronizer` without a register, so a change of state can pass a
+glitch to dsp as an armed flag. The check found it through its rule on logic in front of
+a synchronizer. A register on the flag in ctrl removes it. No route of this RTL has
+finished, so its crossings are not bounded.
 
 ## Routed bounds
 
@@ -110,10 +175,27 @@ bounds-selftest: the cut bound fails, as it must
 bounds-selftest: the missing crossing fails, as it must
 ```
 
+The latest delay of each of the 640 crossing arcs that run straight from register to
+register equals the one in nextpnr's own report.json of the route to within 1e-6 ns. The
+earliest is 0.10 to 0.39 ns below the report's, because it sums the minimum delays of
+the pips.
+
 The first extraction found no path for three level synchronizers (`chan_up_sync`,
 `dsp_up_sync`, `dsp_sync`) whose input is a domain reset carried on a primary net. A
 primary net keeps no wires once nextpnr loads the route, and the walk now takes such a
 net at the no delay that nextpnr gives it.
+
+The fabric routes that the interface budgets take from seed 5 are these:
+
+```
+crossing_bounds: pad route flash_cs_n.I            5.274 to  6.437 ns TRELLIS_FF
+crossing_bounds: pad route flash_miso.O            5.679 to  6.889 ns 1 users
+crossing_bounds: pad route flash_mosi.I            4.871 to  5.871 ns TRELLIS_FF
+crossing_bounds: pad route network.g_flash_clock.flash_clock.PADDO  5.465 to  6.594 ns TRELLIS_FF
+crossing_bounds: pad route network.g_mdio_pad.mdio_pad.I  2.767 to  3.397 ns TRELLIS_FF
+crossing_bounds: pad route network.g_mdio_pad.mdio_pad.O  2.457 to  2.958 ns 1 users
+crossing_bounds: pad route phy_mdc.I               2.642 to  3.246 ns TRELLIS_FF
+```
 
 ## Not checked
 

@@ -408,9 +408,11 @@ module capture_core
   logic [3:0][31:0]     read_word;
 
   for (genvar k = 0; k < 4; k++) begin : g_register
-    logic [2:0]  input_index;
+    logic [2:0]      input_index;
+    logic [5:0][6:0] report_taps;
 
     assign input_index = request[k].index;
+    assign report_taps = train_report[k].taps;
 
     // Request copy. Loaded only when this converter is addressed, which also
     // keeps synthesis from merging the four copies into one. The decode sits
@@ -463,7 +465,7 @@ module capture_core
           if (request[k].trim) begin
             if (input_index <= 3'd5) begin
               if (request[k].write) config_write[k] <= 1'b1;
-              else read_word[k] <= {train_busy[k], 16'd0, train_report[k].taps[input_index], 1'b0,
+              else read_word[k] <= {train_busy[k], 16'd0, report_taps[input_index], 1'b0,
                                     trim_offset[k][input_index]};
             end
           end else begin

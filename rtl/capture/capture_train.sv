@@ -64,7 +64,7 @@ module capture_train
 
   // Frame word check
   function automatic logic frame_pattern(input logic [3:0] word);
-    return word inside {4'b0011, 4'b0110, 4'b1100, 4'b1001};
+    return word == 4'b0011 || word == 4'b0110 || word == 4'b1100 || word == 4'b1001;
   endfunction
 
   logic [3:0] frame_word;
@@ -310,7 +310,7 @@ module capture_train
             direction[i]  <= taps[i] > target[i];
           end
           after_pulse <= STEP;
-          state       <= (taps != target) ? PULSE : DONE;
+          state       <= train_state_t'((taps != target) ? PULSE : DONE);
         end
 
         // one tap: MOVE high for two cycles and low for two, DIRECTION steady

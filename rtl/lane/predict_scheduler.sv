@@ -184,7 +184,7 @@ module predict_scheduler
         ARMED: begin
           if (staged_all) staged_seen <= 1'b1;
           if (taken) begin
-            state        <= recovering ? IDLE : COPY;
+            state        <= state_t'(recovering ? IDLE : COPY);
             copy_address <= '0;
             copy_fetched <= 1'b0;
             if (recovering && recoveries != '1) recoveries <= recoveries + 1'b1;
@@ -357,7 +357,7 @@ module predict_scheduler
           if (step_word == 4'd6) begin
             step_word <= '0;
             step_slot <= step_slot + 1'b1;
-            step_state <= step_slot == 6'd63 ? STEP_IDLE : STEP_READ;
+            step_state <= step_state_t'(step_slot == 6'd63 ? STEP_IDLE : STEP_READ);
           end
         end
 

@@ -31,7 +31,8 @@
 # multiplier row 58, and each SRAM port and controller next to its pins. Set E
 # also pairs each dechirp lane and its crossing with the decimator lane it
 # feeds on one side of the lower half, while F keeps the decimators in the
-# lower half as B does. Set G is F without the detector's region.
+# lower half as B does. Set G is F without the detector's region, and is the
+# default because it placed with less wirelength than B on seeds 1 and 2.
 import math
 import os
 from collections import Counter, defaultdict
@@ -442,4 +443,4 @@ def apply(context, letters):
 
 
 if "ctx" in globals():
-    apply(ctx, os.environ.get("FLOORPLAN_SET", "B"))  # noqa: F821 (nextpnr provides ctx)
+    apply(ctx, os.environ.get("FLOORPLAN_SET", "G"))  # noqa: F821 (nextpnr provides ctx)

@@ -27,18 +27,22 @@ module dechirp_lane
   input  logic [7:0]    select_second,
   input  logic [31:0]   select_mask,
 
+  input  logic          stream_lost,
+
   input  logic          update_write,
   input  logic [4:0]    update_position,
   input  logic [3:0]    update_number,
   input  logic [47:0]   update_freq_step,
   input  logic [39:0]   update_rate_step,
-  input  logic [15:0]   block_frames,
+  input  logic [FRAME_BITS-1:0] block_frames,
 
   output mix_word_t     mix,
   output track_record_t record,
 
   output logic          decide_point,
   output logic [7:0]    decide_second,
+  output logic          epoch_ahead,
+  output logic [7:0]    ahead_second,
   output logic          flip_done,
   output logic          select_done,
   output logic          sequence_error,
@@ -57,9 +61,31 @@ module dechirp_lane
   logic       pop;
   logic [4:0] position;
 
-  assign in_pop   = in_avail;
-  assign pop      = in_avail;
-  assign word     = in_word;
+  // The crossing FIFO sits apart from the lane, so its word is registered
+  // here before any logic and the long route ends at a flip-flop. A second
+  // register shows an epoch word to lane control one cycle before cycle 0.
+  lane_word_t ahead_word;
+  logic       ahead_pop;
+
+  assign in_pop = in_avail;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      ahead_pop <= 1'b0;
+      pop       <= 1'b0;
+    end else begin
+      ahead_pop <= in_avail;
+      pop       <= ahead_pop;
+    end
+
+  always_ff @(posedge clk) begin
+    ahead_word <= in_word;
+    word       <= ahead_word;
+  end
+
+  assign epoch_ahead  = ahead_pop && ahead_word.position == 5'd0 && ahead_word.frame == '0;
+  assign ahead_second = ahead_word.second;
+
   assign position = word.position;
 
   logic first_of_second, flip_now, select_now, select_clear;
@@ -75,14 +101,13 @@ module dechirp_lane
   assign select_done   = select_now && position == 5'd31;
 
   // Block boundaries
-  logic [15:0] block_count, block_next;
-  logic        boundary;
+  logic [FRAME_BITS-1:0] block_count, block_next;
+  logic        block_end, boundary;
 
   always_comb begin
     block_next = block_count;
     if (position == 5'd0)
-      block_next = first_of_second || block_count + 16'd1 >= block_frames ? 16'd0
-                                                                          : block_count + 16'd1;
+      block_next = first_of_second || block_end ? '0 : block_count + 1'b1;
   end
 
   assign boundary = block_next == '0;
@@ -90,6 +115,10 @@ module dechirp_lane
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)   block_count <= '0;
     else if (pop) block_count <= block_next;
+
+  // The block count moves only at position 0, so its end compare is taken
+  // one cycle late from registers
+  always_ff @(posedge clk) block_end <= {1'b0, block_count} + 1'b1 >= {1'b0, block_frames};
 
   // Sequence check
   logic                  have_last;
@@ -125,6 +154,8 @@ module dechirp_lane
       last_second   <= word.second;
       if (flip_now && position == 5'd0) loaded <= 1'b1;
       else if (sequence_error)          loaded <= 1'b0;
+    end else if (stream_lost) begin
+      loaded <= 1'b0;
     end
 
   logic loaded_now;
@@ -348,9 +379,16 @@ module dechirp_lane
   always_ff @(posedge clk)
     if (write_enable) state_ram[write_address] <= valid3 ? write_state : stage_predict;
 
+  offset_t write_offset;
+
+  always_comb begin
+    write_offset.tag         = tag3;
+    write_offset.offset_rate = offset_rate3;
+    write_offset.offset_freq = offset_freq3;
+  end
+
   always_ff @(posedge clk)
-    if (valid3) offset_ram[position3] <= '{tag: tag3, offset_rate: offset_rate3,
-                                           offset_freq: offset_freq3};
+    if (valid3) offset_ram[position3] <= write_offset;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)      offset_written <= '0;
@@ -364,8 +402,8 @@ module dechirp_lane
 
   lane_nco_table nco_table (
     .clk          (clk),
-    .near_address (state2.phase[PHASE_BITS-3 -: 10]),
-    .far_address  (~state2.phase[PHASE_BITS-3 -: 10]),
+    .near_address (state2.phase[PHASE_BITS-3:PHASE_BITS-12]),
+    .far_address  (~state2.phase[PHASE_BITS-3:PHASE_BITS-12]),
     .near_value   (near3),
     .far_value    (far3)
   );
@@ -376,7 +414,7 @@ module dechirp_lane
   logic [1:0]  quadrant4;
 
   always_ff @(posedge clk) begin
-    quadrant3 <= state2.phase[PHASE_BITS-1 -: 2];
+    quadrant3 <= state2.phase[PHASE_BITS-1:PHASE_BITS-2];
     quadrant4 <= quadrant3;
     near4     <= near3;
     far4      <= far3;
@@ -422,21 +460,21 @@ module dechirp_lane
     if (!rst_n) tags_valid <= '0;
     else        tags_valid <= {tags_valid[8:3], valid2};
 
+  tags_t tags2;
+
+  always_comb begin
+    tags2.data_valid = data_valid2;
+    tags2.first      = first2;
+    tags2.position   = position2;
+    tags2.second     = second2;
+    tags2.frame      = frame2;
+    tags2.tag        = tag2;
+  end
+
   always_ff @(posedge clk) begin
-    tags[3].data_valid <= data_valid2;
-    tags[3].first      <= first2;
-    tags[3].position   <= position2;
-    tags[3].second     <= second2;
-    tags[3].frame      <= frame2;
-    tags[3].tag        <= tag2;
-    for (int s = 4; s <= 9; s++) begin
-      tags[s].data_valid <= tags[s-1].data_valid;
-      tags[s].first      <= tags[s-1].first;
-      tags[s].position   <= tags[s-1].position;
-      tags[s].second     <= tags[s-1].second;
-      tags[s].frame      <= tags[s-1].frame;
-      tags[s].tag        <= tags[s-1].tag;
-    end
+    tags[3] <= tags2;
+    for (int s = 4; s <= 9; s++)
+      tags[s] <= tags[s-1];
   end
 
   // Products valid in cycle 8
@@ -464,16 +502,19 @@ module dechirp_lane
     else                            return 18'(scaled);
   endfunction
 
+  tags_t tags9;
+  assign tags9 = tags[9];
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) mix <= '0;
     else begin
       mix.stb      <= tags_valid[9];
-      mix.valid    <= tags_valid[9] && tags[9].data_valid;
-      mix.first    <= tags[9].first;
-      mix.position <= tags[9].position;
-      mix.second   <= tags[9].second;
-      mix.frame    <= tags[9].frame;
-      mix.tag      <= tags[9].tag;
+      mix.valid    <= tags_valid[9] && tags9.data_valid;
+      mix.first    <= tags9.first;
+      mix.position <= tags9.position;
+      mix.second   <= tags9.second;
+      mix.frame    <= tags9.frame;
+      mix.tag      <= tags9.tag;
       mix.i        <= saturate(sum_i9);
       mix.q        <= saturate(sum_q9);
     end

@@ -21,8 +21,8 @@
 # so a cluster can mix the names of two units where logic was shared between
 # them. Sets C and D had such clusters (between the two lanes and between the
 # two SRAM ports) and never left legalisation (runs/top-floorplan). The check
-# below refuses such a plan before any cell is constrained, and so it does a
-# plan whose regions cannot hold their cells or whose block RAM or multiplier
+# below refuses such a plan before any cell is constrained. It also refuses a
+# plan whose regions cannot hold their cells, or whose block RAM or multiplier
 # region ends between two block columns, where the refining annealer can hang.
 #
 # Sets E and F constrain whole clusters, each to the region that most of its

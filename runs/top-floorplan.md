@@ -84,14 +84,16 @@ columns (section 4). On the netlist of b16d98c it refused set C after 68 s and s
       cluster $nextpnr_CCU2C_1806$CCU2_COMB1 (67 cells) is split between sram_a and sram_b
 
 On the netlist of 90e8f75 it refused sets A and B with the three capture clusters of the
-table above. With the final check (1882df4, unchanged to ed1497a), check-only runs on the netlist of
-b16d98c accepted sets G and B and refused set AD, which also ends its accumulator region
-between block columns:
+table above. With the final check (1882df4, unchanged to ed1497a), check-only runs on
+the netlist of b16d98c accepted sets G and B and refused set AD, which also ends its
+accumulator region between block columns:
 
     floorplan AD refused:
       cluster $nextpnr_CCU2C_1806$CCU2_COMB1 (67 cells) is split between sram_a and sram_b
       ...
-      fft: no DP16KD site in column 38 or 39 at its edge `python3 -m pytest flow/tests/floorplan_test.py` runs 14 unit tests, each
+      fft: no DP16KD site in column 38 or 39 at its edge
+
+`python3 -m pytest flow/tests/floorplan_test.py` runs 14 unit tests, each
 refusal fed a plan that breaks it (a split LUT and flip-flop pair, a split carry
 primitive, three block RAMs for two sites, nine clock domains in nine tiles, a carry
 chain of three tiles in two columns, a multiplier region edge between block columns,

@@ -209,18 +209,18 @@ module tb_top
   endtask
 
 `ifndef TB_NETLIST
-  task automatic wait_edge(input string domain);
+  task automatic wait_edge(input string domain, input bit falling);
     case (domain)
-      "chan": @(posedge dut.chan_clk);
-      "dsp":  @(posedge dut.dsp_clk);
-      "mem":  @(posedge dut.mem_clk);
-      "ctrl": @(posedge dut.ctrl_clk);
-      "tx":   @(posedge dut.tx_clk);
-      "rx":   @(posedge dut.rx_clk);
-      "cap0": @(posedge dut.cap_clk[0]);
-      "cap1": @(posedge dut.cap_clk[1]);
-      "cap2": @(posedge dut.cap_clk[2]);
-      "cap3": @(posedge dut.cap_clk[3]);
+      "chan": if (falling) @(negedge dut.chan_clk);   else @(posedge dut.chan_clk);
+      "dsp":  if (falling) @(negedge dut.dsp_clk);    else @(posedge dut.dsp_clk);
+      "mem":  if (falling) @(negedge dut.mem_clk);    else @(posedge dut.mem_clk);
+      "ctrl": if (falling) @(negedge dut.ctrl_clk);   else @(posedge dut.ctrl_clk);
+      "tx":   if (falling) @(negedge dut.tx_clk);     else @(posedge dut.tx_clk);
+      "rx":   if (falling) @(negedge dut.rx_clk);     else @(posedge dut.rx_clk);
+      "cap0": if (falling) @(negedge dut.cap_clk[0]); else @(posedge dut.cap_clk[0]);
+      "cap1": if (falling) @(negedge dut.cap_clk[1]); else @(posedge dut.cap_clk[1]);
+      "cap2": if (falling) @(negedge dut.cap_clk[2]); else @(posedge dut.cap_clk[2]);
+      "cap3": if (falling) @(negedge dut.cap_clk[3]); else @(posedge dut.cap_clk[3]);
       default: $fatal(1, "unknown domain %s", domain);
     endcase
   endtask
@@ -229,12 +229,12 @@ module tb_top
   // edge gives up after CLOCK_WAIT and reports it.
   localparam real CLOCK_WAIT = 1_000_000.0;
 
-  task automatic wait_domain_edge(input string domain, output bit seen);
+  task automatic wait_domain_edge(input string domain, output bit seen, input bit falling = 1'b0);
     bit edge_seen;
     edge_seen = 1'b0;
     fork
       begin
-        wait_edge(domain);
+        wait_edge(domain, falling);
         edge_seen = 1'b1;
       end
       #(CLOCK_WAIT);
@@ -339,8 +339,12 @@ module tb_top
     index = block_index(block);
     wait (!block_busy[index]);
     block_busy[index] = 1'b1;
+
+    // The strobe is raised at a falling edge, because a schedule time can fall on a
+    // rising edge, where the design could sample it twice.
+    wait_domain_edge(domain, seen, 1'b1);
     drive_block(block, request);
-    wait_domain_edge(domain, seen);
+    if (seen) wait_domain_edge(domain, seen);
     #1;
     request.stb = 1'b0;
     drive_block(block, request);

@@ -40,13 +40,14 @@ module tb_lanes
   logic                 update_ready;
   logic [31:0]          tod_second;
   logic                 tod_known;
+  logic [31:0]          block_length = 32'd1;
 
   subband_lanes #(
     .SAMPLES_PER_SECOND (SAMPLES_PER_SECOND)
   ) dut (
     .chan_clk, .chan_rst_n, .sub, .chan_second,
     .chan_reg_req (chan_req), .chan_reg_rsp (chan_rsp),
-    .dsp_clk, .dsp_rst_n, .mix, .record, .update, .update_ready,
+    .dsp_clk, .dsp_rst_n, .mix, .record, .update, .update_ready, .block_length,
     .dsp_reg_req (dsp_req), .dsp_reg_rsp (dsp_rsp),
     .ctrl_clk, .ctrl_rst_n, .tod_second, .tod_known,
     .ctrl_reg_req (ctrl_req), .ctrl_reg_rsp (ctrl_rsp)
@@ -68,11 +69,18 @@ module tb_lanes
   int stream_second = 0, stream_frame = 0, stream_subband = 0;
   bit stream_on = 1'b0;
 
+  // A muted stream runs on without words, as with the station reference
+  // absent, and comes back at an epoch frame once it may
+  bit stream_mute = 1'b0, stream_unmute = 1'b0, mute_now;
+
+  always_comb mute_now = stream_mute && !(stream_unmute && stream_subband == 0 && stream_frame == 0);
+
   always_ff @(posedge chan_clk) begin
+    stream_mute <= mute_now;
     for (int c = 0; c < 4; c++) begin
       logic [31:0] x;
       x = pattern(c, stream_subband, stream_second, stream_frame);
-      sub[c].stb     <= stream_on;
+      sub[c].stb     <= stream_on && !mute_now;
       sub[c].valid   <= 1'b1;
       sub[c].epoch   <= stream_frame == 0;
       sub[c].subband <= 6'(stream_subband);
@@ -253,9 +261,10 @@ module tb_lanes
         9: while (tod_second < a || (tod_second == a && dut.scheduler.cycle_in_second < b))
              @(posedge ctrl_clk);
         // armed flag raised at every dsp cycle from a to b relative to the
-        // decision point, with ctrl bypassed
+        // decision point, with ctrl and the staging count bypassed
         10: for (int k = a; k <= b; k++) begin
           int second;
+          force dut.control.stage_complete = 1'b1;
           force dut.armed = 1'b0;
           do @(posedge dsp_clk);
           while (!(dut.g_lane[0].lane.pop && dut.g_lane[0].lane.position == 5'd0 &&
@@ -312,6 +321,84 @@ module tb_lanes
           endcase
           $fdisplay(event_file, "X %0d %0d %0d %0d %0d %0d %0d", a, c[15:0], value, error,
                     stream_second, stream_frame, held_acks);
+        end
+        // outage of the domains in mask a (1 chan, 2 dsp) for b ctrl cycles;
+        // the stream is muted from its start and returns at the first epoch
+        // frame after the release, which is logged; later commands run meanwhile
+        12: begin
+          automatic int mask = a, cycles = b;
+          fork begin
+            int down_second, down_frame, up_second, up_frame;
+            @(negedge chan_clk);
+            stream_mute   = 1'b1;
+            stream_unmute = 1'b0;
+            down_second   = stream_second;
+            down_frame    = stream_frame;
+            if (mask[0]) chan_rst_n = 1'b0;
+            if (mask[1]) dsp_rst_n  = 1'b0;
+            repeat (cycles) @(posedge ctrl_clk);
+            @(negedge dsp_clk) dsp_rst_n = 1'b1;
+            @(negedge chan_clk) chan_rst_n = 1'b1;
+            stream_unmute = 1'b1;
+            while (stream_mute) @(posedge chan_clk);
+            up_second = stream_second;
+            up_frame  = stream_frame;
+            $fdisplay(event_file, "O %0d %0d %0d %0d %0d %0d %0d", mask, down_second, down_frame,
+                      up_second, up_frame, tod_second, dut.scheduler.cycle_in_second);
+          end join_none
+          @(negedge chan_clk);
+        end
+        // armed flag raised at dsp cycles a to b around the first epoch word
+        // after a chan reset with the stream muted, with ctrl bypassed. The
+        // first trial finds the latency from the unmute to that word; each
+        // trial logs the offset of the flag from the word it actually saw. The
+        // staging count is bypassed as in the sweep above.
+        14: begin
+          int latency = -1;
+          force dut.control.stage_complete = 1'b1;
+          for (int k = a - 1; k <= b; k++) begin
+            int second, raise_at, arrival, cycle;
+            bit raised;
+            force dut.armed = 1'b0;
+            @(negedge chan_clk);
+            stream_mute   = 1'b1;
+            stream_unmute = 1'b0;
+            chan_rst_n    = 1'b0;
+            repeat (20) @(negedge chan_clk);
+            chan_rst_n    = 1'b1;
+            second        = stream_second + 1;
+            force dut.armed_second = 8'(second);
+            stream_unmute = 1'b1;
+            while (stream_mute) @(posedge chan_clk);
+            raise_at = latency < 0 ? 1 << 30 : latency + k;
+            raised   = 1'b0;
+            arrival  = -1;
+            cycle    = 0;
+            while (arrival < 0 || latency >= 0 && cycle <= raise_at) begin
+              @(posedge dsp_clk);
+              if (cycle == raise_at) begin
+                force dut.armed = 1'b1;
+                raised = 1'b1;
+              end
+              if (arrival < 0 && (dut.g_lane[0].lane.epoch_ahead || dut.g_lane[1].lane.epoch_ahead))
+                arrival = cycle;
+              cycle++;
+              if (cycle > 100_000) $fatal(1, "no epoch word after the chan reset");
+            end
+            if (latency < 0) latency = arrival;
+            else $fdisplay(event_file, "E %0d %0d", second % 256, raise_at - arrival);
+            repeat (2 * FRAMES_PER_SECOND / 3) @(posedge chan_clk);
+            force dut.armed = 1'b0;
+            repeat (64 * 4) @(posedge chan_clk);
+          end
+          release dut.armed;
+          release dut.armed_second;
+        end
+        // block length from the detector, then a write of c to BLOCK_LANE 0x001
+        13: begin
+          @(negedge dsp_clk) block_length = 32'(a);
+          dsp_access(1'b1, 16'h8001, c[31:0], error, value);
+          $fdisplay(event_file, "B %0d %0d %0d %0d %0d", a, c[31:0], error, stream_second, stream_frame);
         end
         default: break;
       endcase

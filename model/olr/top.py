@@ -448,7 +448,7 @@ CONFIGURATION_ARM_S = 0.2          # the host's arm for the first recorded secon
 def accepted_writes(run):
     """Accepted register writes as (ps, block letter, address in the block, data):
     block 1 scheduler, 8 lane. Bus addresses carry the block in bits 15:12."""
-    blocks = {"scheduler": 0x1, "lane": 0x8, "detector": 0xA}
+    blocks = {"scheduler": 0x1, "selector": 0x5, "lane": 0x8, "detector": 0xA}
     writes = []
     for event in run.events:
         words = event["words"]
@@ -482,10 +482,41 @@ def predict_table(run, until_ps):
     return table
 
 
-def block_frames_writes(run):
-    """BLOCK_FRAMES of the lanes by frame from which it holds, 0 read as 1."""
-    return {frame_at(at) + 1: max(1, data & 0xFFFF) for at, block, address, data
-            in accepted_writes(run) if block == 0x8 and address == 0x001}
+def block_lengths(run, decimation):
+    """The lanes' block length by frame from which it holds: the detector's FFT
+    points in force times D, which the lanes take from the detector's port."""
+    lengths = {0: (1 << DETECTOR_FFT_LOG2_MAX) * decimation}
+    for at, block, address, data in accepted_writes(run):
+        if block == 0xA and address == 0x002:
+            lengths[frame_at(at) + 1] = (1 << data) * decimation
+    return lengths
+
+
+def recovery_second(run, domain, start, end):
+    """Second, counted from the first 1PPS, at whose epoch the kept table flips in
+    after a chan or dsp reset. A dsp reset must end, and a chan reset begin, before
+    ctrl cycle D - 2,048 of the second before that epoch, or it costs a second."""
+    scheduler = unit("scheduler", "ctrl_cycles_per_second", "deadline_cycles")
+    cycles = scheduler.ctrl_cycles_per_second(SAMPLES_PER_SECOND)
+    limit = (scheduler.deadline_cycles(SAMPLES_PER_SECOND) - 2048) / cycles
+    end = start if end is None else end
+    epoch = next_epoch(run, end)
+    at = (start if domain == "chan" else end) - stimulus.FIRST_PPS_PS
+    second, fraction = divmod(at / stimulus.SECOND_PS, 1.0)
+    if second == epoch - 1 and fraction >= limit:
+        epoch += 1
+    return epoch
+
+
+def selection_events(run):
+    """Accepted host writes to the selector's next table and its arms, by frame."""
+    events = {}
+    for at, block, address, data in accepted_writes(run):
+        if block == 0x5 and 0x040 <= address < 0x080:
+            events.setdefault(frame_at(at) + 1, []).append(("entry", address - 0x040, data))
+        elif block == 0x5 and address == 0x001:
+            events.setdefault(frame_at(at) + 1, []).append(("select", data, None))
+    return events
 
 
 class Loop:
@@ -527,6 +558,7 @@ def data_path(run, rows, valid, decimation, delay, start=None):
     dechirp = unit("dechirp", "Lane")
     channelizer = unit("channelizer", "TAPS")
     decimator = unit("decimator", "Lane", "setting")
+    scheduler = unit("scheduler", "advance")
     frames_per_second = SAMPLES_PER_SECOND // 128
 
     table = selector.Selector(SAMPLES_PER_SECOND)
@@ -535,48 +567,83 @@ def data_path(run, rows, valid, decimation, delay, start=None):
             table.write_entry(slot, selector.entry(converter, subband))
         table.arm(TIME_OF_FIRST_PPS + 1, TIME_OF_FIRST_PPS, 0)
     lanes = [dechirp.Lane(lane, frames_per_second) for lane in range(2)]
-    predicts = predict_table(run, stimulus.time_ps(CONFIGURATION_ARM_S))
-    for lane in lanes:
-        lane.flip_second = TIME_OF_FIRST_PPS + 1
-        for position in range(32):
-            lane.stage(position, predicts[2 * position + lane.lane])
-    events = lane_events(run)
-    block_frames = block_frames_writes(run)
+    lengths = block_lengths(run, decimation)
     loop = Loop(run, start)
 
-    restarts = sorted({detail * frames_per_second for items in events.values()
+    # Predict flips by second: the host's arms, and the kept table brought back
+    # after a chan or dsp reset. A host arm for the same second replaces a recovery.
+    flips = {TIME_OF_FIRST_PPS + 1: ("host", predict_table(
+        run, stimulus.time_ps(CONFIGURATION_ARM_S)))}
+    kept = None
+    events = {}
+    down = []
+    for domain, reset_start, reset_end in domain_resets(run):
+        if domain in ("chan", "dsp"):
+            epoch = next_epoch(run, reset_end if reset_end is not None else reset_start)
+            recovery = recovery_second(run, domain, reset_start, reset_end)
+            events.setdefault(frame_at(reset_start), []).append(
+                (domain, TIME_OF_FIRST_PPS + recovery))
+            if domain == "chan":
+                down.append((frame_at(reset_start), epoch * frames_per_second))
+    for at, second in predict_arms(run):
+        events.setdefault(frame_at(at) + 1, []).append(
+            ("arm", second, predict_table(run, at + 1)))
+    for frame, items in selection_events(run).items():
+        events.setdefault(frame, []).extend(items)
+
+    restarts = sorted({detail * frames_per_second for items in lane_events(run).values()
                        for kind, detail in items if kind in ("chan", "dsp")})
     decimators = [decimator.Lane(frames_per_second, delay, decimation) for _ in range(2)]
     pending = [list(restarts), list(restarts)]
     instants, resumes, tags, records = {}, {}, {}, []
-    missed = set()
     decided = None
     frames = min(len(r) for r in rows)
     for frame in range(frames):
-        # A dsp reset clears the lanes. A chan reset breaks the frame sequence,
-        # which leaves them unloaded, and misses an arm for the second after it,
-        # whether the arm came before the reset or after it.
-        if frame in block_frames:
+        if frame in lengths:
             for lane in lanes:
-                lane.block_frames = block_frames[frame]
-        for kind, detail in events.get(frame, []):
-            if kind == "dsp":
+                lane.block_frames = lengths[frame]
+
+        # A dsp reset clears the lanes and the staged flips. A chan reset drops the
+        # lanes' loaded state and a decided selection switch. Either brings the kept
+        # table back at its recovery epoch.
+        for item in events.get(frame, []):
+            kind = item[0]
+            if kind in ("chan", "dsp"):
+                if kind == "dsp":
+                    for lane in lanes:
+                        lane.reset()
+                    flips = {}
+                else:
+                    table.reset()
+                    decided = None
+                    for lane in lanes:
+                        lane.loaded = False
+                        lane.select_second = None
+                flips = {second: flip for second, flip in flips.items() if flip[0] == "host"}
+                if kept is not None and item[1] not in flips:
+                    flips[item[1]] = ("recovery", None)
+            elif kind == "arm":
+                flips[item[1]] = ("host", item[2])
+            elif kind == "entry":
+                table.write_entry(item[1], item[2])
+            elif kind == "select":
+                table.armed = True
+                table.arm_second = item[1]
+
+        second = TIME_OF_FIRST_PPS + frame // frames_per_second
+        unseen = any(first <= frame < last for first, last in down)
+        if frame % frames_per_second == 0 and second in flips:
+            kind, predicts = flips.pop(second)
+            if not unseen:
+                if kind == "recovery":
+                    predicts = scheduler.advance(kept[1], second - kept[0], frames_per_second)
+                else:
+                    kept = (second, predicts)
                 for lane in lanes:
-                    lane.reset()
-            elif kind == "chan":
-                table.reset()
-                missed.add(TIME_OF_FIRST_PPS + detail)
-                for lane in lanes:
-                    lane.loaded = False
-                    if lane.flip_second in missed:
-                        lane.flip_second = None
-            elif kind == "arm" and detail not in missed:
-                predicts = predict_table(run, stimulus.time_ps(0) + frame * FRAME_PS)
-                for lane in lanes:
-                    lane.flip_second = detail
+                    lane.flip_second = second
                     for position in range(32):
                         lane.stage(position, predicts[2 * position + lane.lane])
-        second = TIME_OF_FIRST_PPS + frame // frames_per_second
+
         samples, good = [], []
         for k in range(len(rows)):
             row = rows[k][frame]
@@ -587,7 +654,13 @@ def data_path(run, rows, valid, decimation, delay, start=None):
                 samples.append([(int(v.real), int(v.imag)) for v in row])
                 good.append(frame_valid(valid[k], frame, channelizer.TAPS))
         finished = []
+        # The selector sees no decision point while chan is down.
+        armed = table.armed
+        if unseen:
+            table.armed = False
         words = table.frame_out(second, frame % frames_per_second, samples, good)
+        if unseen:
+            table.armed = armed
         # The changed-slot mask goes to the lanes at the selector's decision point.
         if table.pending_switch is not None and table.pending_switch != decided:
             decided = table.pending_switch

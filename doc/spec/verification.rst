@@ -126,9 +126,16 @@ the clocks section allows for that domain: the testbench forcing it, the host's 
 bit, or a stopped clock.
 
 Domain resets reach the chain as the specification states them. A chan or dsp reset
-leaves the lanes unloaded until the next predict switch, and the decimator silent until
-the epoch frame after the reset, where it restarts as after a reset. The host's predict
-arms, from the configuration and from the case, load the lanes at their second. The
+leaves the lanes unloaded until the kept table flips in, and the decimator silent until
+the epoch frame after the reset, where it restarts as after a reset. The kept table is
+the last host table taken, stepped one second at a time by the scheduler model, and it
+flips in at the first epoch after a dsp reset that ends, or a chan reset that begins,
+before ctrl cycle D - 2,048 of the second before it (0.849 of a second), otherwise at
+the epoch after. A host arm for the same second replaces it. A dsp reset also drops
+every flip that is staged but not yet taken. While chan is down the selector sees no
+decision point, so a selection arm whose decision point falls there is taken late at
+the next one. The host's predict arms, from the configuration and from the case, load
+the lanes at their second, and the lanes' block length is the detector's N x D. The
 decimator monitor places the last instant before each break, which must lie within 50 us
 of the reset. A chan reset can cut the frame in the lanes short, and the recorder packs an
 instant only once both lanes have delivered their last position, so the last instant

@@ -383,6 +383,51 @@ Info: Max frequency for clock '$glbnet$mem_clk': 88.68 MHz (FAIL at 133.33 MHz)
 
 These are the placer's estimates before routing. No figure of this run is used elsewhere.
 
+## Run 15: the first fixes at their causes (netlist of 2ff8274)
+
+The netlist of 2ff8274 carries the first fixes that follow from run 13: a copy of each
+capture register request at its own converter, SRAM mem resets from a synchronizer per
+consumer, the hold queue deciding from flops, the lane crossing word registered in each
+lane, register stages on the detector update and the tracking records, and an FFT
+without a shared enable (the fourth DCCA is gone). It was placed with set B on seeds 1
+to 4 and with set F on seed 1, and routed by router1, with the machine shared with
+other jobs at a load of 22 to 32 on 15 cores. Seeds 1 and 2 finished:
+
+| Clock | Target MHz | Run 13, seed 5 | Run 15, seed 1 | Run 15, seed 2 | Result |
+|---|---|---|---|---|---|
+| cap_clk[0] to cap_clk[3] | 100 | 150.4 to 168.8 | 149.75 to 166.81 | 146.50 to 178.83 | met |
+| chan_clk | 100 | 94.70 | 88.28 | 82.54 | missed |
+| dsp_clk | 75 | 70.38 | 69.34 | 70.45 | missed |
+| mem_clk | 133.33 | 115.79 | 130.06 | 118.20 | missed |
+| tx_clk | 125 | 133.12 | 134.21 | 131.32 | met |
+| rgmii_rxc | 125 | 136.84 | 151.58 | 158.40 | met |
+| ctrl_clk | 50 | 86.13 | 77.23 | 80.55 | met |
+
+No hold violation was reported. Routing took 3,620 and 3,784 s under the load, against
+1,952 s for run 13. The run used 64,726 TRELLIS_COMB, 51,454 TRELLIS_FF, 163 DP16KD and
+118 MULT18X18D. The placement of seed 1 is drawn in top-pnr-run15-placement.png.
+
+The paths left have moved. The chan path is now the selector's decision to the load
+enable of its switch mask, whose 64 registers feed the lanes and were placed 62 columns
+and 37 rows away (5.11 ns of route in 11.33 ns):
+
+```
+Info:    routing  5.11  11.33 Net lanes.selector.missed_..._LUT4_D_Z[1] (54,8) -> (116,45)
+Info:                          Sink lanes.selector.switch_mask_TRELLIS_FF_Q_2.CE
+```
+
+The mem path is the read of the SRAM port counters into the memory register response,
+seven LUT levels between SRAM A's port and the response register (7.69 ns on seed 1).
+The dsp path runs inside the detector's block writer through a LUT placed at (121,12),
+far from the rest of the writer (11.67 ns of route in 14.42 ns).
+
+Seeds 3 and 4 of set B did not leave the static placer's strict legalisation in 26
+minutes and were stopped; the floorplan check accepted set B on this netlist, so the
+cause is not the split clusters of runs/top-floorplan, and it was not found. Set F on
+seed 1 stopped in one annealing iteration for 22 minutes and was stopped; runs/
+top-floorplan traces that hang to a region edge between block columns, which the check
+now refuses.
+
 ## Next
 
 The placed design misses three clocks (run 13, seed 5): chan by 0.6 ns (register bus

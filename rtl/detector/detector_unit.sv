@@ -357,6 +357,19 @@ module detector_unit
   // --------------------------------------------------------------------------
   // BLOCK_MEMORY registers
   // --------------------------------------------------------------------------
+  // The counters live in the two SRAM ports at opposite edges of the die, so
+  // the read takes registered copies, a cycle old
+  logic [1:0]  overflow_copy;
+  logic [31:0] a_writes_copy, a_reads_copy, b_writes_copy, b_reads_copy;
+
+  always_ff @(posedge mem_clk) begin
+    overflow_copy <= {b_overflow, a_overflow};
+    a_writes_copy <= a_writes;
+    a_reads_copy  <= a_reads;
+    b_writes_copy <= b_writes;
+    b_reads_copy  <= b_reads;
+  end
+
   always_ff @(posedge mem_clk or negedge mem_rst_n)
     if (!mem_rst_n) mem_reg_rsp <= '0;
     else begin
@@ -365,11 +378,11 @@ module detector_unit
       error = mem_reg_req.write;
       case (mem_reg_req.address[11:0])
         12'h000: data = MEMORY_ID;
-        12'h001: data = {30'd0, b_overflow, a_overflow};
-        12'h002: data = a_writes;
-        12'h003: data = a_reads;
-        12'h004: data = b_writes;
-        12'h005: data = b_reads;
+        12'h001: data = {30'd0, overflow_copy};
+        12'h002: data = a_writes_copy;
+        12'h003: data = a_reads_copy;
+        12'h004: data = b_writes_copy;
+        12'h005: data = b_reads_copy;
         default: begin data = '0; error = 1'b1; end
       endcase
       mem_reg_rsp <= {mem_reg_req.stb, mem_reg_req.stb && error,

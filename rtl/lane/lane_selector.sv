@@ -184,20 +184,33 @@ module lane_selector
     end
   end
 
+  // The mask and second registers sit with the lanes, across the die, so they
+  // load a cycle after the decision from copies taken with it
+  logic        decide_taken;
+  logic [63:0] changed_taken;
+  logic [7:0]  second_taken;
+
+  always_ff @(posedge clk) begin
+    changed_taken <= changed;
+    second_taken  <= data_second[7:0] + 8'd1;
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       decided       <= 1'b0;
+      decide_taken  <= 1'b0;
       switch_mask   <= '0;
       switch_second <= '0;
       switch_pulse  <= 1'b0;
     end else begin
-      if (decide_take) begin
-        decided       <= 1'b1;
-        switch_mask   <= changed;
-        switch_second <= data_second[7:0] + 8'd1;
+      if (decide_take) decided <= 1'b1;
+      decide_taken <= decide_take;
+      if (decide_taken) begin
+        switch_mask   <= changed_taken;
+        switch_second <= second_taken;
       end
       // Mask and second settle a cycle before the pulse leaves
-      switch_pulse <= decide_take;
+      switch_pulse <= decide_taken;
       if (switch_now) decided <= 1'b0;
     end
 

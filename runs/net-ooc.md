@@ -307,6 +307,14 @@ register is bypassed, so the testbench sees a read pipeline one cycle short.
 Resources (793f29c): 7,137 LUT4, 919 CCU2C, 5,570 TRELLIS_FF, 224 TRELLIS_DPR16X4, 10
 DP16KD, against 7,099 LUT4 and 5,666 TRELLIS_FF before.
 
-Not done: seeds 3 and 4, hold figures (not read), and a whole-device route with the
-instantiated RAMs.
+The clock-crossing check (`make cdc-check`) first listed the words of the three FIFOs
+as unresolved (96 bits on the netlist of 21746af), because it finds a FIFO's words by
+the name `memory` and the tiles sat under another generate block. From c0e70c0 each read
+structure of `cdc_fifo` is a generate block named `memory`, and the check on that netlist
+classifies them as FIFO words read after the Gray pointer (32 bits each for the record,
+report and control FIFOs). It still fails on the ten status bits of system_unit that the release-cdc record
+lists, and on nothing else.
+
+Not done: seeds 3 and 4, hold figures (not read), and a finished whole-device route
+with the instantiated RAMs.
 

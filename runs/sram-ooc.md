@@ -112,9 +112,23 @@ tb_sram_pads: 2667 mem cycles after reset, 0 with an unknown control pin        
 tb_sram_pads: 2667 mem cycles after reset, 2663 with an unknown control pin      (78fad4a)
 ```
 
+The top-level CI cases were run on the RTL of 6e2bf41 merged with main at 2ff8274
+(`make top-cases` two at a time, then `make top-selfcheck`). Six of eight pass (basic,
+resets, dr1_phases, dr4_invalid, dr8_timestamps, dr11_dead_domain), and every case's
+checks fail on spoiled expectations. clock_drop and frequency_offset fail one check, a
+read of the capture STATUS register (`capture 4030 read 0606013f, expected 00000002
+under mask 00000102`). clock_drop fails the same way on 2ff8274 alone, so the miss lies
+outside the SRAM and network changes.
+
 ## Not checked
 
 Seeds 3 and 4 of runs 1 to 3, hold figures, and the SRAM pad timing, which nextpnr does
-not report for registers packed into the I/O cells. A whole-device route with the reset tree has not
-been recorded here, so its effect on the mem paths of runs 12 and 13 of the top-level
-record is expected from the cause, not measured.
+not report for registers packed into the I/O cells.
+
+On the whole device the reset tree and hold queue of 78fad4a are in the netlist of run
+15 of the top-level record, where mem reached 130.06 and 118.20 MHz (115.79 and 119.69 in
+run 13) and no mem path lies in a reset or a synchronizer. Its mem path is the read of
+the port counters into the memory register response in `detector_unit`. A route of the
+netlist of c192b8f (set B, seed 5, router1, one thread) was stopped after 4,131 s of
+routing with 266 arcs left and no longer converging, so it gives no routed figure. Its
+placer estimate for mem was 96.86 MHz.

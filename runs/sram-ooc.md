@@ -4,11 +4,11 @@
 
 # SRAM controllers out of context
 
-Run: `make ooc-sram` (`tb/detector/sram_ooc.sv`, both `sram_channel` instances with the
-SRAM A and SRAM B pins of the pin plan and the mem reset from one `reset_sync`, as the
-system unit gives it; `mem_clk` and `mem_capture_clk` at 177 MHz, `dsp_clk` at 100 MHz;
-Yosys 0.69 with the hierarchy kept, nextpnr 0.11.1, static placer, router2, seeds 1 and
-2). The wrapper's fabric ports are not pins, hence `--lpf-allow-unconstrained` in this
+Run: `make ooc-sram`. The wrapper `tb/detector/sram_ooc.sv` holds both `sram_channel`
+instances with the SRAM A and SRAM B pins of the pin plan and takes the mem reset from
+one `reset_sync`, as the system unit gives it. `mem_clk` and `mem_capture_clk` run at
+177 MHz and `dsp_clk` at 100 MHz. Yosys 0.69 keeps the hierarchy, and nextpnr 0.11.1
+places with the static placer and routes with router2, seeds 1 and 2. The wrapper's fabric ports are not pins, hence `--lpf-allow-unconstrained` in this
 target only. Unlike the whole-design synthesis, this one maps active-low resets through
 a LUT inverter (no `ff_map.v`), so a reset net here carries one more LUT.
 

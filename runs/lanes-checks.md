@@ -115,3 +115,24 @@ Not checked: a reference outage whose release falls between ctrl cycle D - 2,048
 the point where staging can no longer finish (it makes the next epoch or not depending
 on the staging time), offsets carried over a chan reset alone, the top-level testbench
 on these sources, and the production second.
+
+## Top-level cases on these sources
+
+The top-level testbench and model belong to the top-level tests. Some of their cases
+were run from this branch to see the effect of the changes, each with
+`tb/top/run.py` on a simulator built as `make top-sim` builds it but with three jobs.
+
+| Case | Sources | Result |
+|---|---|---|
+| basic | 66ba7ff | passed, 415 packets equal to the model |
+| resets | 0429446 | packets failed: 76 packets valid where the model has them invalid, none the other way; every other check passed |
+| recover_dsp_reset | dd4186d | recovered passed (valid from the epoch after the reset); packets failed on 87 packets valid where the model has them invalid |
+| recover_reference | dd4186d | recovered passed (valid from the epoch after each of 2 resets); packets failed on 330 packets of the same kind |
+| recover_resets | dd4186d | packets failed as above; recovered failed on converter 0 to 3 invalid after the cap0 to cap3 resets at 2.20 to 2.65 s, which the check counts from the mem reset's epoch and which only the next 1PPS realigns |
+| selection_outage | b0708ff | recovered passed; access failed on the selection effect second, 1004 read against 1001, because the case expects the arm to be dropped while this unit takes it at the next decision point; packets failed as above |
+| tracking_loop | b0708ff | passed: 72 reports and 140 tracking records equal to the model, both carriers pulled from about 20 bins to 0 |
+
+The packet failures all come from samples that the lanes now recover without a host
+arm, which the top-level model does not model yet. tracking_loop runs with the block
+length taken from the detector and the update and record stages in `olr_top`. The
+scheduler's armed flag was changed to a flip-flop (8e376f1) after these runs.

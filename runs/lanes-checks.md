@@ -124,8 +124,8 @@ were run from this branch to see the effect of the changes, each with
 
 | Case | Sources | Result |
 |---|---|---|
-| basic | 66ba7ff | passed, 415 packets equal to the model |
-| resets | 0429446 | packets failed: 76 packets valid where the model has them invalid, none the other way; every other check passed |
+| basic | ef9320d | passed, 415 packets equal to the model |
+| resets | ef9320d | packets failed: 76 packets valid where the model has them invalid, none the other way; every other check passed |
 | recover_dsp_reset | dd4186d | recovered passed (valid from the epoch after the reset); packets failed on 87 packets valid where the model has them invalid |
 | recover_reference | dd4186d | recovered passed (valid from the epoch after each of 2 resets); packets failed on 330 packets of the same kind |
 | recover_resets | dd4186d | packets failed as above; recovered failed on converter 0 to 3 invalid after the cap0 to cap3 resets at 2.20 to 2.65 s, which the check counts from the mem reset's epoch and which only the next 1PPS realigns |

@@ -21,8 +21,8 @@
 # so a cluster can mix the names of two units where logic was shared between
 # them. Sets C and D had such clusters (between the two lanes and between the
 # two SRAM ports) and never left legalisation (runs/top-floorplan). The check
-# below refuses such a plan before any cell is constrained, and so it does a
-# plan whose regions cannot hold their cells or whose block RAM or multiplier
+# below refuses such a plan before any cell is constrained. It also refuses a
+# plan whose regions cannot hold their cells, or whose block RAM or multiplier
 # region ends between two block columns, where the refining annealer can hang.
 #
 # Sets E and F constrain whole clusters, each to the region that most of its
@@ -31,7 +31,8 @@
 # multiplier row 58, and each SRAM port and controller next to its pins. Set E
 # also pairs each dechirp lane and its crossing with the decimator lane it
 # feeds on one side of the lower half, while F keeps the decimators in the
-# lower half as B does. Set G is F without the detector's region.
+# lower half as B does. Set G is F without the detector's region, and is the
+# default because it placed with less wirelength than B on seeds 1 and 2.
 import math
 import os
 from collections import Counter, defaultdict
@@ -442,4 +443,4 @@ def apply(context, letters):
 
 
 if "ctx" in globals():
-    apply(ctx, os.environ.get("FLOORPLAN_SET", "B"))  # noqa: F821 (nextpnr provides ctx)
+    apply(ctx, os.environ.get("FLOORPLAN_SET", "G"))  # noqa: F821 (nextpnr provides ctx)

@@ -254,9 +254,9 @@ Resets
 
 Host configuration keeps its value through the reset of any domain, so the unit recovers
 after a reference outage or a converter clock loss with the settings the host made once.
-The trim targets, sample offsets and decision boundaries in chan, and the copies of the
-offset and boundary in each lane, have no reset. They take their defaults (50 taps,
-offset 0, boundary 0) when the device is configured. A register write is taken only while
+The trim offsets, sample offsets and decision boundaries in chan, and the copies of them
+in each capture domain, have no reset. They take their defaults (0 taps, offset 0,
+boundary 0) when the device is configured. A register write is taken only while
 chan is out of reset, and a lane copy changes only on a word from the configuration FIFO,
 which is held empty while either side is in reset. A reset clears the channel states, the
 counts, the FIFOs, the status flags and the counters.
@@ -331,8 +331,8 @@ Resources and timing
 
 The logic behind the I/O cells was placed and routed out of context with each capture
 clock and chan constrained to 133 MHz and ctrl to 67 MHz (``make ooc-capture``, run record
-``capture-ooc``, run 16, seeds 1 and 2). The capture clocks reach 152.5 to 164.9 MHz and
-chan 147.5 and 152.6 MHz, so every clock meets its target on both seeds. The worst chan
+``capture-ooc``, run 16, seeds 1 to 4). The capture clocks reach 144.3 to 164.9 MHz and
+chan 140.3 to 152.6 MHz, so every clock meets its target on every seed. The worst chan
 paths run from a head register through the channel's arrival into the next value of the
 release strobe, six LUTs, and the worst capture paths through the eye search's state,
 seven LUTs or fewer.
@@ -421,9 +421,10 @@ one sample, the log comparison with a corrupted alignment and with an eye centre
 capture-selfcheck``). The pps_width case fails with 40 errors on the lane
 with the earlier edge rule, config_resets with 8,208 errors on the unit whose settings
 took their reset values in a chan reset, align_change with 13 errors on the lane that delivered the old
-epoch and with 12 on the lane that kept a one-sample move as a marginal edge, and the trim
-check of the registers case measures 1,700 cycles on the earlier stepper. These were run
-by hand and are not part of the target.
+epoch and with 12 on the lane that kept a one-sample move as a marginal edge, the training
+case with 4 errors on an eye search that dropped the data pair offsets, and the
+acknowledge check of the datasheet testbench on a unit that answered in the fourth cycle.
+These were run by hand and are not part of the target.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -440,7 +441,7 @@ always arrive outside the join window, for example with an offset far from the o
 never joins and only counts refused joins. A single frame bit error costs the channel a
 second. The run of 10^6 chan cycles (``make capture-long``) passed with levels of 5 and 6
 words and no loss on the design before the settings kept their values through resets,
-and it was not repeated after that change or after the eye search. Out of context only
-seeds 1 and 2 were placed, and the cross-die routes of the device are not seen there. A setting written in the same chan cycle in which a
+and it was not repeated after that change or after the eye search. The cross-die routes
+of the device are not seen out of context. A setting written in the same chan cycle in which a
 reset is asserted can leave a mix of old and new bits, because the write gate is the
 asynchronously asserted reset level. Such a write is never acknowledged.

@@ -191,16 +191,20 @@ L/2 - 1 (rounded down), and the pairs above it are bypassed, so every length fro
 differences by -j. A twiddle multiplier follows every pair except the last (k = 0) and
 follows the lone radix-2 stage.
 
-The whole pipeline advances on one clock enable, which the consumer withdraws when it
-cannot take an output. The first sample of each block carries a marker, which each stage
-passes on with the first output of the block. A stage only passes a marker after it has
-seen one since reset or ``clear``, so data left in a delay line from before cannot start
-a block. A block leaves the pipeline N plus its register stages (43 at L = 8, 80 at
-L = 13) enabled cycles after its first sample, so the last block of every page is
-pushed out by N + 128 zeros. Every stage registers its input, and every block RAM read
-goes into a fabric flop before any logic. The enable of the whole pipeline comes from a
-flop and is decided a cycle ahead from a four-sample queue, with one idle cycle at each
-block boundary.
+Data moves through the pipeline on every cycle with a valid bit beside it. Only the
+state of a stage (its position, its marker flag and its delay line) steps on a valid
+sample, so the valid flop of each stage reaches that stage's registers alone and no
+enable spans the pipeline. The pipeline cannot be held. Every sample leaves it a fixed
+44 cycles (L = 8) to 81 cycles (L = 13) after it entered, so the feed admits a sample
+only while the power queue has room for all of them (the section on power and sums).
+The first sample of each block carries a marker, which each stage passes on with the
+first output of the block. A stage only passes a marker after it has seen one since
+reset or ``clear``, so data left in a delay line from before cannot start a block. The
+transform of a block leaves after N more input samples, so the last block of every
+page is pushed out by N + 128 zeros. Every stage registers its input, and every block
+RAM read goes into a fabric flop before any logic. The feed decides each input a cycle
+ahead from a four-sample queue, with one idle cycle at each block boundary, and
+registers the sample, or a zero, in front of the FFT.
 
 Arithmetic
 ^^^^^^^^^^
@@ -246,15 +250,22 @@ Blocks and pages
 
 A block of a slot is N consecutive output samples whose index within the second is
 kN to kN + N - 1. Blocks are counted from output sample 0 of every second, which is the
-grid on which the lanes apply updates (BLOCK_LANE register BLOCK_FRAMES = N x D). The
-last block of a second is shorter than N whenever N does not divide the outputs of a
-second (always, since 1,562,500 / D is never a multiple of 256). That partial block is
-written but never read.
+grid on which the lanes apply updates (the lanes take their block length from
+``block_frames`` = N x D, see the interface section of the detector). A second holds
+S = F / D output samples, F being the subband samples in a second
+(``frames_per_second``). Its last block, number (S - 1) >> L, holds
+M = ((S - 1) mod N) + 1 samples, which is less than N whenever N does not divide S
+(always in production, since 1,562,500 / D is never a multiple of 256). This partial
+block is written, handed off and read like the others, and the accumulator feeds zeros
+to the FFT in place of its samples M to N - 1. The writer divides F by D with a
+sequential divider that repeats every 25 cycles. A change of D restarts the detector
+for 128 cycles, so the quotient has settled before any word is written.
 
 SRAM A holds two pages of 64 slots by 8,192 samples, sample k of slot s of page p at
 address {p, k[12:0], s[5:0]}, exactly 2^20 words. The writer fills one page with the
 samples of one block of every enabled slot as they arrive, interleaved by sample. When
-the first sample of the next block of the same second arrives, the pages swap and,
+the first sample of the next block arrives (the next block of the same second, or
+block 0 of the next second after the last block of a second), the pages swap and,
 after a guard of 64 cycles in which samples of the old block trailing from the other
 lane are still written, the old page is handed to the reader. A first sample that does
 not follow its block (a new second, a lost stretch or the first block after a restart)
@@ -262,8 +273,27 @@ restarts the same page without a hand-off. A sample that is not the first of a b
 and does not belong to the current block is dropped and the writer waits for the next
 block boundary.
 
-Each block carries a sequence number that counts every block begun, partial ones
-included. It is the detector's time base for the tracking loop (the section on tracking update).
+Each block carries the output sample time of its first sample and of the sample after
+its last (29 bits, modulo 2^29), which is the detector's time base for the tracking loop
+(the section on tracking update). The time advances by the length of the block that
+ends (N or M), or by N where the writer begins a block that does not follow its
+predecessor.
+
+Switches
+^^^^^^^^
+
+A predict switch and a selection switch take effect at the first sample of a second
+(the lanes' section on switches, updates and tags). That sample is the first of
+block 0, and the partial block before it ends with the previous second, so no block
+holds samples from both sides of a switch. Every switch moves the slot's tag, so the
+first block after it starts a new period (the section on periods) and the sums of the
+two predicts are never added. The loop forms a rate only between periods whose tags
+differ by exactly one, so the first update after a switch carries a frequency step
+alone. A tracking update is applied at a boundary of the lanes' grid, which is the
+detector's grid while the lanes follow ``block_frames``. A block in which the tag
+changes all the same is dropped (DROPPED) and ends the period. Where the predict runs
+on across a second without a switch, the tag stays and a period continues from the
+partial block into block 0.
 
 Block status
 ^^^^^^^^^^^^
@@ -277,7 +307,7 @@ Field     Meaning
 tag       tag of the first sample of the block
 straddle  a later sample carried another tag
 invalid   a sample had ``valid`` low, or the first sample was not at k = 0
-complete  the last sample seen was k = N - 1
+complete  the last sample seen was k = N - 1 or the last of the second
 ========  ================================================================
 
 A page also carries a lost flag, set when a lane queue overflowed, a sample was dropped
@@ -295,12 +325,20 @@ the mask is rewritten.
 A page must be read within one block time, N x 48 x D dsp cycles. The reader issues one
 SRAM A read per dsp cycle at most, with 16 reads in flight over a round trip of about
 20 cycles, so a slot's block takes about 1.25 N cycles. A period's last block also
-waits until the finishing step of the previous last block is done (at most 348 cycles
-measured, the section on tracking update). In the unit testbench at C = 50 slots and D = 2 a page took at
-most 18,617 of its 24,576 cycles (76%). The worst legal case is C = 25, D = 1,
-N = 256 and P = 1, about 25 x 342 + 384 = 8,934 of 12,288 cycles (73%), and the other
-legal settings leave more margin, so the swap never waits at a legal mask. SRAM A then
+waits until the finishing step of the previous last block is done (at most 380 cycles
+measured, the section on tracking update). In the unit testbench at C = 50 slots and
+D = 2 a page took at most 18,405 of its 24,576 cycles (75%). The worst legal case is
+C = 25, D = 1, N = 256 and P = 1, about 25 x 342 + 416 = 8,966 of 12,288 cycles (73%),
+and the other legal settings leave more margin, so the swap never waits at a legal
+mask. SRAM A then
 carries at most 40 M writes and 40 M reads a second.
+
+The page of the block before a partial block must be read within the partial block,
+M x 48 x D cycles. At N = 8,192 the unit testbench read a page of two slots in 16,459
+cycles, about N cycles a slot, so this holds for C <= 48 D M / N slots. That is every
+legal mask except more than 35 slots at D = 10 (M = 602). There the partial block is
+lost and counted in OVERRUNS, and the page of the next block, which begins a second,
+is not marked lost.
 
 Restart
 ^^^^^^^
@@ -344,8 +382,11 @@ Power and sums
 ^^^^^^^^^^^^^^
 
 The power is re^2 + im^2 of the 17-bit FFT output (two MULT18X18D with all registers),
-shifted right by POWER_SHIFT. Sums saturate at 2^36 - 1. Bin k of a block leaves the
-FFT at position bitrev_L(k) and is addressed by k. Each SRAM B pair carries the write of
+shifted right by POWER_SHIFT, and waits in a 128-entry queue in block RAM. A sample
+enters the FFT only while the queue level plus the samples inside the FFT is under 120.
+That leaves room for the four in the power stages and the two admitted while the sum
+is registered. Sums saturate at 2^36 - 1. Bin k of a block leaves the FFT at position
+bitrev_L(k) and is addressed by k. Each SRAM B pair carries the write of
 a sum whose old value has returned and the read for a new bin, so a bin costs one pair.
 Up to 16 reads are in flight.
 
@@ -362,9 +403,10 @@ one, S1, gives the fraction
 
 with integer square roots, negative toward bin k - 1 (also when both neighbours are
 equal). For a steady tone and an FFT without window the ratio of amplitudes is exactly
-the offset from the bin centre. The measured residual is r = 256 b + f in 1/256 bin,
-b being the peak bin taken as signed. The last block of the next period waits until
-the finishing step is free.
+the offset from the bin centre. A partial block has a wider peak, and the fraction of a
+period that holds one is biased (the section on samples used and time base). The
+measured residual is r = 256 b + f in 1/256 bin, b being the peak bin taken as signed.
+The last block of the next period waits until the finishing step is free.
 
 
 Tracking update
@@ -373,29 +415,33 @@ Tracking update
 A period posts an update when CONTROL bit 1 is set, none of its blocks was invalid,
 incomplete or lost, and its peak is above threshold. The update number is the tag of
 the period's blocks. The loop is second order. Each slot keeps the centre time of its
-last posted period, in half blocks, and the tag it was posted for. Times use the block
-sequence number: a period from block s1 to block s2 has its centre at
-c = s1 + s2 + 1 half blocks, and its update takes effect at the start of block s2 + 2,
-a lead of s2 - s1 + 3 half blocks after c.
+last posted period, in half output samples modulo 2^30, and the tag it was posted for.
+Times are the block times of the corner turn: a period whose first block starts at t1
+and whose last block ends at t2 has its centre at c = t1 + t2 half output samples, and
+its update takes effect a block after t2, a lead of t2 - t1 + 2N half output samples
+after c. A partial block therefore counts for its own length.
 
 When the last update of the slot was posted for tag t and this period carries tag t + 1,
 its residual r is the frequency the last correction missed, grown at the rate error over
 the interval dc from the last centre. The update is then
 
   freq_step = trunc((r + trunc(r x lead / dc)) x 2^(40-L) / D),
-  rate_step = trunc(r x 2^(65-2L) / (D^2 x dc)),
+  rate_step = trunc(r x 2^(65-L) / (D^2 x dc)),
 
 both rounded toward zero and limited to 48 and 40 bits. Without a usable last update
 (first period, a switch in between, a restart) the rate step is zero and the frequency
 step is trunc(r x 2^(40-L) / D). A residual of r/256 bins is r / (256 N D) cycle per
-subband sample, which gives the scaling of both fields. A period below threshold posts
-nothing and leaves the loop state, so the next update measures its rate over the fade.
+subband sample, and dc half output samples are D dc / 2 subband samples, which gives the
+scaling of both fields. A period below threshold posts nothing and leaves the loop
+state, so the next update measures its rate over the fade.
 
 The finishing step is sequential, with one-bit-per-cycle multiply, divide and square
 root. A dividend of W bits enters at the top of the divider and takes W steps, and the
-shift of a dividend by 2^(40-L) or 2^(65-2L) is made of extra steps that bring in zeros.
-The step took at most 348 dsp cycles per period in the unit testbench, report stalls
-included. The model (``model/olr/detector.py``) computes the same integers.
+shift of a dividend by 2^(40-L) or 2^(65-L) is made of extra steps that bring in zeros.
+The accumulator is 80 bits wide, so the longest division (86 - L steps) fits.
+The step took at most 380 dsp cycles per period in the unit testbench, report stalls
+included. The report words wait in a four-word queue, so ``report_ready`` reaches only
+its read side. The model (``model/olr/detector.py``) computes the same integers.
 
 
 Registers
@@ -406,6 +452,13 @@ are specified in the interface section of the detector. Register accesses are an
 four dsp cycles (BLOCK_DETECTOR) or one mem cycle (BLOCK_MEMORY) after ``stb``. The
 BLOCK_DETECTOR request is held three cycles so that the popcount of a mask write is
 summed by bytes in two of them.
+
+The block length of the lanes follows the detector. The unit exports ``block_frames``,
+N x D in subband samples, from LENGTH_LOG2 and the D in force, and the lanes take
+their block length from it. The lanes refuse a write to BLOCK_LANE BLOCK_FRAMES with
+``error``. The detector refuses LENGTH_LOG2 only by its own rule (8 to
+``FFT_LOG2_MAX``) and never refuses a change of D, which comes from the decimator.
+Both changes restart the detector, which then waits for the next block boundary.
 
 
 Clock crossings
@@ -419,34 +472,33 @@ Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
 The unit was placed and routed out of context with both SRAM pin sets, ``dsp_clk`` at
-100 MHz and ``mem_clk`` at 177 MHz, with the commands of ``make ooc-detector`` on seeds
-1 and 2. The results of seed 1 are listed below (seed 2 gave 108.6 MHz for dsp and
-149.7 MHz for mem), and the run record holds the earlier runs with their causes.
+100 MHz and ``mem_clk`` at 177 MHz, by ``make ooc-detector`` on seeds 1 and 2 (run 23
+of the run record of the detector's out-of-context timing, which holds the earlier
+runs with their causes). The results are listed below.
 
-============  =========  ===========================
-Figure        Result     Target
-============  =========  ===========================
-``dsp_clk``   108.6 MHz  100 MHz (75 MHz in use)
-``mem_clk``   148.8 MHz  177 MHz (133.33 MHz in use)
-TRELLIS_COMB  17,698     8,000 + 2 x 1,500 LUT4
-DP16KD        30         40
-MULT18X18D    20         20
-============  =========  ===========================
+============  =====================  ===========================
+Figure        Result, seeds 1 / 2    Target
+============  =====================  ===========================
+``dsp_clk``   92.43 / 95.27 MHz      100 MHz (75 MHz in use)
+``mem_clk``   146.11 / 151.84 MHz    177 MHz (133.33 MHz in use)
+TRELLIS_COMB  18,296                 8,000 + 2 x 1,500 LUT4
+DP16KD        35                     40
+MULT18X18D    20                     20
+============  =====================  ===========================
 
-In that run the dsp clock meets its target and the mem clock does not. These figures
-come from a synthesis that read the design flat and merged the reset
-synchronizers of the two controllers. The target now keeps the hierarchy, as the
-whole-design synthesis does, and no longer routes, because the FFT enable's primary
-net does not reach the block-RAM clock enables (the run record, run 12). With that
-net replaced by a wire, mem reached 142.1 and 152.4 MHz on seeds 1 and 2 (run 14).
-Its path then lies in ``sram_port``, where the head of the two-entry hold queue is read from distributed RAM and its fence
-and valid bits decide the push into the access queues, which is also the hold queue's
-own pop. The logic is about twice the
-budget. The FFT alone takes about 9,500 TRELLIS_COMB: thirteen butterflies with runtime
-halving or saturation on every output and a runtime span for odd lengths, and six
-twiddle multipliers with their pre- and post-adders. The finishing step takes about
-2,400 and the writer about 1,300.
-
+Neither clock meets its out-of-context target. The FFT has no enable net any more:
+each stage steps on its own valid bit, so the whole-design route needs no primary
+clock net for it. The remaining dsp paths are single long routes in the writer's
+status update and the issue side of SRAM B, and the run record lists the others that
+a further stage exposed. The mem path lies in ``sram_port``, where the head of the
+two-entry hold queue is read from distributed RAM and its fence and valid bits decide
+the push into the access queues, which is also the hold queue's own pop. The logic is
+about twice the budget. The FFT alone takes about 9,500 TRELLIS_COMB: thirteen
+butterflies with runtime halving or saturation on every output and a runtime span for
+odd lengths, and six twiddle multipliers with their pre- and post-adders. The
+finishing step takes about 2,400 and the writer about 1,300. The DP16KD count grew
+from 30 with the 128-entry power queue and the wider period and loop tables of the
+time base.
 
 Model figures
 ~~~~~~~~~~~~~
@@ -456,8 +508,9 @@ Pull-in
 
 The pull-in case runs the bit-exact model in a closed loop with an emulated lane at
 N = 8,192, D = 10 and the production second (156,250 outputs, 19 blocks and a partial
-one). The carrier starts 20 bins (381 Hz) off its predict with a Doppler rate of
-100 Hz/s (0.275 bin per block) at 22 dB over the noise in its bin, and is switched off
+block of 602 samples, which is read). The carrier starts 20 bins (381 Hz) off its
+predict with a Doppler rate of 100 Hz/s (0.275 bin per block) at 22 dB over the noise
+in its bin, and is switched off
 from block 30 to block 53 (1.57 s to 2.83 s). The threshold is 16 times the noise. The
 measured and true residuals of the first periods are listed below (bins, true residual
 averaged over the period).
@@ -468,18 +521,54 @@ Period  P = 1          P = 2          P = 4
 0       20.17 / 20.14  20.28 / 20.27  20.54 / 20.55
 1       0.79 / 0.79    1.13 / 1.09    1.63 / 1.66
 2       0.11 / 0.03    -0.11 / -0.07  0.09 / 0.05
-3       0.15 / -0.16   0.11 / 0.10    -0.13 / -0.12
+3       0.15 / -0.16   0.11 / 0.10    0.14 / -0.12
 ======  =============  =============  =============
 
-The residual is within one bin from the third period on at every P. Through the fade
-no update is posted (every report below threshold) and the true residual drifts by the
-error of the rate estimate, to 0.83 bin (P = 1), -0.36 bin (P = 2) and 0.81 bin
-(P = 4) when the carrier returns. The first period after the fade holds the carrier for
-only part of its first block, which widens the peak, and measures 3.37 bins against a
-true 0.83 at P = 1 (1.20 against 0.81 at P = 4). The loop then overshoots and is back
-within one bin in the third period after it (P = 1: -2.85, 2.47, -0.38 bins). The figures come from
+The residual is within one bin from the third period on at every P until the fade.
+Through the fade no update is posted (every report below threshold) and the true
+residual drifts by the error of the last rate estimate, to 1.14 bins (P = 1), -0.42 bin
+(P = 2) and 0.06 bin (P = 4) at its end. At P = 1 the carrier is therefore more than
+one bin off when it returns, and the one-bin hold through this fade is missed. The
+first period after the fade measures 0.79 bin against a true 1.18 at P = 1 (-0.47
+against -0.45 at P = 2, 0.14 against 0.07 at P = 4), and the next ones are within
+half a bin (P = 1: 0.50, -0.62, 0.23 bins). The last rate estimate before the fade at
+P = 1 comes from two single-block periods, whose residual errors of about 0.1 bin give
+a rate error of about 0.04 bin per block over the 23 faded blocks. The earlier design
+drifted to 0.83 bin in the same case. Both share the rate estimates up to the second
+boundary at 1.0 s, where the earlier one measured its interval 45% too long. The
+figures come from
 ``cd model && python3 -m olr.detector pull-in --period P`` (P = 1, 2, 4), which also
 draws the residual with ``--plot FILE``. ``make figures-detector`` runs both figures.
+
+Samples used and time base
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+One slot of production seconds was passed through the model's writer and reader at
+N = 8,192 and P = 1. The table below gives the samples in blocks that are read, over
+the whole seconds after the first, and the largest error of a rate measured between
+the centres of two consecutive periods, over 4 seconds. The columns marked earlier
+are the design that read no partial block and counted time in whole blocks.
+
+=====  ==========  =======  ============  ============  ==========  ==========
+D      Outputs, S  M        Used          Used earlier  Rate error  Earlier
+=====  ==========  =======  ============  ============  ==========  ==========
+1      1,562,500   6,020    100%          99.61%        0           -13.3%
+10     156,250     602      100%          99.61%        0           -46.3%
+100    15,625      7,433    100%          52.43%        0           -4.6%
+2,500  625         625      100%          0%            0           no rate
+=====  ==========  =======  ============  ============  ==========  ==========
+
+The earlier error is the partial block counted as a whole one between two periods of
+one block, (N + M) / 2N - 1. The time base now counts every block at its own length,
+so a rate across a second is exact apart from the integer rounding of the finishing
+step. The figures come from ``cd model && python3 -m olr.detector seconds``, which
+``make sim-detector-seconds`` also runs.
+
+At D = 2,500 and N = 8,192 every block is the single partial block of its second,
+625 samples followed by 7,567 zeros. Its peak is about 13 bins wide, so the
+interpolation of the section on peak and interpolation does not hold and the loop
+does not settle (the run record of the detector over production seconds). N must not
+exceed S for the loop, which at D = 2,500 means N <= 512.
 
 Detection and false alarm
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -518,7 +607,7 @@ rates`` (about five minutes on four cores).
 Verification
 ~~~~~~~~~~~~
 
-The checks below were run with ``make test-detector``. The SRAM testbench drives 20,000
+The checks below were run with ``make test-detector`` on 2024a9d. The SRAM testbench drives 20,000
 pairs (one write and one read of a word written 64 pairs earlier) with random stalls on
 both sides, through the board delays of ``sram_board.sv`` (4.2 ns out, 1.65 ns back,
 the middle of the assumed ranges). The unit testbench (``tb_detector.sv``) runs
@@ -544,19 +633,23 @@ SRAM, phase 2.5 ns (must fail)              19,936 errors                       
 FFT RTL against model, N = 256 to 8,192     4 blocks each, 0 errors              passes
 FFT, scale 0x0F0F, saturating input         8,192 outputs, 0 errors              passes
 FFT, corrupted expected word (must fail)    reported as a failure                caught
-Unit, DR-7, P = 1                           8 updates, 488 reports, 0 errors     passes
-Unit, DR-7, P = 2                           6 updates, 294 reports, 0 errors     passes
-Unit, DR-7, P = 4                           6 updates, 198 reports, 0 errors     passes
-Unit, D = 2,500, unclamped rate steps, P=2  6 updates, 294 reports, 0 errors     passes
-Unit, invalid samples, P = 2                6 updates, 296 reports, 0 errors     passes
-Unit, mem reset in mid-traffic, P = 4       98 reports after it, none earlier    passes
-Unit, dsp reset in mid-traffic, P = 2       98 reports after it, none earlier    passes
+Unit, DR-7, P = 1                           8 updates, 584 reports, 0 errors     passes
+Unit, DR-7, P = 2                           8 updates, 344 reports, 0 errors     passes
+Unit, DR-7, P = 4                           6 updates, 246 reports, 0 errors     passes
+Unit, D = 2,500, unclamped rate steps, P=2  8 updates, 344 reports, 0 errors     passes
+Unit, invalid samples, P = 2                7 updates, 344 reports, 0 errors     passes
+Unit, mem reset in mid-traffic, P = 4       146 reports after it, none earlier   passes
+Unit, dsp reset in mid-traffic, P = 2       148 reports after it, none earlier   passes
 Unit, no restart on mem loss (must fail)    no report after the reset            caught
 Unit, changed sum and rate (must fail)      both reported                        caught
 ==========================================  ===================================  ======
 
 In each DR-7 run both carriers get exactly one step of more than 10 bins (20.31 and
-20.70 bins) and the residual measured in their third period is under 0.04 bin. At
+20.70 bins) and the residual measured in their third period is under 0.2 bin. Every
+second of the DR-7 stimulus ends in a partial block of 226 samples, which is read, so
+the runs have more reports than before the partial block was read (488, 294 and 198
+at P = 1, 2 and 4). The third-period residual is now up to 0.18 bin, against 0.04
+before. At
 D = 2,500 the rate step is not clamped (about 2 x 10^9 in 2^-72 cycle per sample
 squared), so the rate division is compared bit for bit there, and the carriers drift
 by 0.2 bin per block. The register checks cover the identity, refused lengths, periods,
@@ -580,25 +673,27 @@ Before the fix of the section on arithmetic the 0x0F0F case gave 116 of 8,192 ou
 cause was a halved difference of MAX and MIN: rounding carried it to 65,536, which the
 RTL wrapped to -65,536 and the model left out of range.
 
+Outside CI, ``make sim-detector-seconds`` runs the unit testbench with
+``FFT_LOG2_MAX = 13`` at N = 8,192 over production seconds at D = 1, 10, 100 and
+2,500 (slots 0 and 63, P = 1, every report, update and SRAM B sum compared with the
+model, OVERRUNS 0, DR-7 criteria not evaluated). The run record of the detector over
+production seconds lists its results. The unit testbench also checks that
+``block_frames`` reads N x D after the configuration.
+
 Not run: lost lane words and overruns, a change of D or of the configuration while
-running, N above 256 in the unit testbench, a reset case compared with the model
-sample for sample, the partial-block and straddle cases in the
-RTL beyond those the DR-7 stimulus contains (every second has a partial block and every
-update a straddling block), and the four-state Icarus run (``fft_twiddle`` builds its
+running, a reset case compared with the model sample for sample, the straddle cases
+in the RTL beyond those the DR-7 stimulus contains (every update a straddling block),
+and the four-state Icarus run (``fft_twiddle`` builds its
 table with a constant function of an unpacked array, which Icarus refuses).
 
 
 Deviations from the plan
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Blocks follow the lanes' grid from sample 0 of every second, so the partial block at
-  the end of each second is lost (0.4% of the data at N = 8,192 and D = 1, 48% at
-  D = 100, where a second holds one full block).
+* Blocks follow the lanes' grid from sample 0 of every second, so the last block of
+  every second is partial and is transformed with zeros for its missing samples.
 * The update number is the tag of the measured blocks, as the lanes apply it, not a
   detector sequence number.
-* The time base of the loop counts blocks, partial ones as whole, so a rate measured
-  across a second boundary is low by up to the missing part of the partial block
-  (0.19 block at N = 8,192 and D = 10, 3% of a six-block interval).
 * The largest rate step of ``update_t`` (40 bits, 2^-33 cycle per sample squared) moves
   a carrier by D^2 / 128 bin per block at N = 8,192 and by 2^-15 bin per block at
   N = 256 and D = 2, so the rate part of the loop cannot be seen in the simulation
@@ -609,9 +704,8 @@ Weaknesses
 ~~~~~~~~~~
 
 * The detector uses far more logic than its budget (the section on resources and timing).
-* The mem clock misses 177 MHz out of context. The best routed figure is 152.4 MHz,
-  with separate synchronizers and the FFT enable on a wire, limited by the hold queue's
-  pop decision in ``sram_port`` (the section on resources and timing).
+* Neither clock meets its out-of-context target (the section on resources and
+  timing). The mem path lies in the hold queue's pop decision in ``sram_port``.
 * The output delay of the I/O registers and the pad-to-register delay are assumed, not
   reported by nextpnr, so the SRAM margins of the section on timing budget have no routed figure.
 * The timing budget rests on assumed figures, and the SRAM model and board delays in
@@ -628,3 +722,12 @@ Weaknesses
 * A carrier that appears part-way through a period is measured with a widened peak, and
   the loop overshoots for a few periods (the section on pull-in).
 * The twiddle tables are not accepted by Icarus, so no four-state run covers the FFT.
+* A partial block has a wider peak than a full one, so a period that holds one
+  measures a biased fraction. At D = 2,500 and N = 8,192 every block is partial
+  (625 samples) and the loop does not settle. No rule refuses N above S.
+* The page before a partial block must be read within the partial block, which fails
+  above 35 slots at D = 10 with N = 8,192. The partial block is then lost (OVERRUNS).
+  The model reads every page, and no testbench case reaches this.
+* After a gap the writer advances the time base by one block, so the first rate after
+  a lost stretch is wrong.
+* The detector does not check that the lanes follow ``block_frames``.

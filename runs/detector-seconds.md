@@ -1,0 +1,134 @@
+# Detector over production seconds
+
+## Cause
+
+Blocks follow the lanes' grid from output sample 0 of every second, and a second holds
+S = 1,562,500 / D outputs, which N never divides. Up to ce04c2a the last block of
+every second (M = ((S - 1) mod N) + 1 samples) was written to SRAM A but never handed
+off, because block 0 of the next second was not taken as its successor. At N = 8,192
+and D = 100 a second is one full block and 7,433 samples, so 48% of the data was lost,
+and at D = 2,500 (S = 625) nothing was ever read. The loop counted time in blocks of
+the sequence number, which also counted the lost block, so a rate measured between
+two periods on either side of a second boundary came out low by (N + M) / 2N - 1.
+
+## Fix
+
+The partial block is read. The writer divides F (``frames_per_second``) by D, takes
+block 0 of the next second as the successor of the last block of a second, and hands
+the partial page off like any other. The accumulator feeds zeros to the FFT past the
+block's last sample. Every block carries its start and end time in output samples, and
+the finishing step measures centres, lead and intervals in half output samples, with
+rate_step = trunc(r x 2^(65-L) / (D^2 x dc)) and an 80-bit sequential datapath. The
+model took the change first (aa83abb) and the RTL followed (440ce72).
+
+Predict and selection switches take effect at the first sample of a second, which is
+now always the first sample of block 0 after a partial block, so a switch never falls
+inside a block.
+
+## Model figures
+
+`cd model && python3 -m olr.detector seconds` (one slot, P = 1, 4 production seconds,
+the model's writer and reader, samples used over seconds 1 and 2, model of aa83abb, also
+printed by the testbench run below):
+
+```
+    D   outputs  partial  blocks      used  used old   rate err rate err old
+    1   1562500     6020     763   100.00%    99.61%      0.00%      -13.26%
+   10    156250      602      79   100.00%    99.61%      0.00%      -46.33%
+  100     15625     7433       7   100.00%    52.43%      0.00%       -4.63%
+ 2500       625      625       3   100.00%     0.00%      0.00%      no rate
+```
+
+| D | Samples used, before | after | Rate error across a second, before | after |
+|---|---|---|---|---|
+| 1 | 99.61% | 100% | -13.3% | 0 |
+| 10 | 99.61% | 100% | -46.3% | 0 |
+| 100 | 52.43% | 100% | -4.6% | 0 |
+| 2,500 | 0% | 100% | no rate (no block read) | 0 |
+
+The rate error is that of the time base alone, at P = 1. Longer periods were not run.
+
+## Testbench
+
+`make sim-detector-seconds` builds `tb_detector` with `FFT_LOG2_MAX = 13` and runs the
+cases of `tests/cases/detector/seconds.txt`: N = 8,192, P = 1, slots 0 and 63 with
+carriers 20.3 and 20.7 bins off drifting 0.2 bin a block, production seconds, the DR-7
+criteria not evaluated. Every report word, update and SRAM B sum is compared with the
+model, and OVERRUNS must stay 0.
+
+The table below is the run on 9e5b8d3 (`make BUILD=build/s2 sim-detector-seconds`).
+The last column counts the reports whose period is a partial block. With P = 1 a
+block that follows a posted update carries the old tag and is skipped, which is why
+the partial blocks at D = 1 and 10 were not reported in these short runs.
+
+| Case | D | Seconds | Pace | Words | Reports | Updates | Result | Partial |
+|---|---|---|---|---|---|---|---|---|
+| seconds_d1 | 1 | 1.1 | 6 | 3,437,500 | 140 | 140 | pass, 0 errors | 0 |
+| seconds_d10 | 10 | 1.2 | 96 | 375,000 | 16 | 16 | pass, 0 errors | 0 |
+| seconds_d100 | 100 | 6 | 4 | 187,500 | 8 | 8 | pass, 0 errors | 4 |
+| seconds_d2500 | 2,500 | 8 | 96 | 10,000 | 6 | 6 | pass, 0 errors | 6 |
+
+An earlier run on the tree of run 21 of the out-of-context record paced D = 10 and
+2,500 at 40 cycles per output. Both failed on the testbench's deadline check: an
+update was posted after the block in which the emulated lane applies it had begun
+(time step 156,286 against 156,250 at D = 10, 1,253 against 1,250 at D = 2,500),
+because at that pace the block between them lasts about 25,000 cycles, less than the
+page read, the accumulation of both slots and the finishing step that come before the
+update. In production an output sample lasts 48 D cycles, so the cases now run at 96
+cycles per output. D = 1 and 100 passed in that run as well.
+
+The DR-7 unit cases at N = 256 (simulation second of 1,250 outputs, M = 226) read the
+partial block of every second bit for bit with the model: 584, 344 and 246 reports at
+P = 1, 2 and 4, against 488, 294 and 198 before (`make test-detector` on 440ce72).
+
+## Acceptance figures
+
+`make figures-detector` on 9e5b8d3 reruns the pull-in at P = 1, 2 and 4. The first
+four periods are as before the change except the fourth at P = 4 (0.14 measured,
+-0.12 true). In the first period after the fade the true residual is 1.18 bins at
+P = 1, -0.45 at P = 2 and 0.07 at P = 4 (0.83, -0.36 and 0.81 before), so the one-bin
+hold through the fade is missed at P = 1. The carrier is measured at 0.79 bin in that
+period and within 0.62 bin after it. The last rate estimate before
+the fade comes from two single-block periods, and its error of about 0.04 bin per
+block over 23 blocks gives the drift. The earlier design, run from the model of
+ce04c2a, shared every estimate up to the second boundary at 1.0 s, where it measured
+the interval between periods 6 and 7 as 3 blocks against a true 2.07.
+
+```
+N = 8192, P = 1, D = 10, production second, 20 bins off, 0.275 bin per block (100 Hz/s)
+period   time s  measured      true  posted   below
+     0     0.00     20.17     20.14    True   False
+     1     0.16      0.79      0.79    True   False
+     2     0.31      0.11      0.03    True   False
+     3     0.47      0.15     -0.16    True   False
+    33     2.79      2.00      1.14   False    True
+    34     2.84      0.79      1.18    True   False
+    35     3.00      0.50      0.42    True   False
+    36     3.10     -0.62     -0.55    True   False
+```
+
+Every case read pages of two slots in at most 16,459 cycles and finished a period in
+at most 368 cycles. At D = 2,500 every report is of a partial block, and the model and
+the RTL agree on a loop that does not settle (steps of 20.5, 2.7 and -19.4 bins).
+
+## Checks seen to fail
+
+The two new model tests fail with the hand-off of the last block removed (the partial
+block is not handed off) and with whole-block time steps (the rate error test reads
+-46%), run by patching the model in a Python session. The testbench's check of
+``block_frames`` failed on a copy of the unit that shifts D by L - 1 (``block_frames
+256, expected 512`` on dr7_p1, then FAIL), built outside the repository.
+
+## Not run or open
+
+* At D = 2,500 and N = 8,192 each block is 625 samples and 7,567 zeros, and the loop
+  of the model does not settle (steps 20.5, 2.7, -19.4 bins in the first three periods
+  of slot 0). N must not exceed S for the loop. No rule refuses it.
+* The page before a partial block must be read within the partial block. At about N
+  cycles a slot (16,459 cycles for two slots in these runs) that fails above 35 slots
+  at D = 10, where the partial block is lost (OVERRUNS). The model reads every page and
+  does not show it, and no testbench case reaches it.
+* After a gap the writer advances the time by one block, so the first rate after a
+  lost stretch is wrong, as the sequence number was before.
+* The rate step at D = 1 and N = 8,192 clamps for this carrier (2^-33 cycle per sample
+  squared is 1/128 bin per block per block), so seconds_d1 shows the frequency loop only.

@@ -626,7 +626,7 @@ Check                                       Result                              
 ==========================================  ===================================  ======
 Lint, ``verilator -Wall``, L max 8 and 13   no warnings                          passes
 FFT model against floating point (pytest)   error under 8 LSB, L = 8 to 13       passes
-Detector model (pytest, 9 tests)            DR-7 criteria at P = 1, 2, 4, rules  passes
+Detector model (pytest, 11 tests)           DR-7 criteria, rules, partial block  passes
 DR-7 criteria with no lane (must fail)      criteria not met                     caught
 SRAM, phase 6.5625 ns                       19,936 reads, 0 errors               passes
 SRAM, phase 2.5 ns (must fail)              19,936 errors                        caught

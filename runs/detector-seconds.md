@@ -83,7 +83,9 @@ P = 1, 2 and 4, against 488, 294 and 198 before (`make test-detector` on 440ce72
 
 ## Acceptance figures
 
-`make figures-detector` on 9e5b8d3 reruns the pull-in at P = 1, 2 and 4. The first
+`make figures-detector` on 2024a9d reran the pull-in at P = 1, 2 and 4 and the
+detection and false-alarm table, whose rows listed in the specification came out
+unchanged (the Monte Carlo uses only the FFT and the sums). In the pull-in the first
 four periods are as before the change except the fourth at P = 4 (0.14 measured,
 -0.12 true). In the first period after the fade the true residual is 1.18 bins at
 P = 1, -0.45 at P = 2 and 0.07 at P = 4 (0.83, -0.36 and 0.81 before), so the one-bin

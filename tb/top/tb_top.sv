@@ -209,18 +209,18 @@ module tb_top
   endtask
 
 `ifndef TB_NETLIST
-  task automatic wait_edge(input string domain);
+  task automatic wait_edge(input string domain, input bit falling);
     case (domain)
-      "chan": @(posedge dut.chan_clk);
-      "dsp":  @(posedge dut.dsp_clk);
-      "mem":  @(posedge dut.mem_clk);
-      "ctrl": @(posedge dut.ctrl_clk);
-      "tx":   @(posedge dut.tx_clk);
-      "rx":   @(posedge dut.rx_clk);
-      "cap0": @(posedge dut.cap_clk[0]);
-      "cap1": @(posedge dut.cap_clk[1]);
-      "cap2": @(posedge dut.cap_clk[2]);
-      "cap3": @(posedge dut.cap_clk[3]);
+      "chan": if (falling) @(negedge dut.chan_clk);   else @(posedge dut.chan_clk);
+      "dsp":  if (falling) @(negedge dut.dsp_clk);    else @(posedge dut.dsp_clk);
+      "mem":  if (falling) @(negedge dut.mem_clk);    else @(posedge dut.mem_clk);
+      "ctrl": if (falling) @(negedge dut.ctrl_clk);   else @(posedge dut.ctrl_clk);
+      "tx":   if (falling) @(negedge dut.tx_clk);     else @(posedge dut.tx_clk);
+      "rx":   if (falling) @(negedge dut.rx_clk);     else @(posedge dut.rx_clk);
+      "cap0": if (falling) @(negedge dut.cap_clk[0]); else @(posedge dut.cap_clk[0]);
+      "cap1": if (falling) @(negedge dut.cap_clk[1]); else @(posedge dut.cap_clk[1]);
+      "cap2": if (falling) @(negedge dut.cap_clk[2]); else @(posedge dut.cap_clk[2]);
+      "cap3": if (falling) @(negedge dut.cap_clk[3]); else @(posedge dut.cap_clk[3]);
       default: $fatal(1, "unknown domain %s", domain);
     endcase
   endtask
@@ -229,12 +229,12 @@ module tb_top
   // edge gives up after CLOCK_WAIT and reports it.
   localparam real CLOCK_WAIT = 1_000_000.0;
 
-  task automatic wait_domain_edge(input string domain, output bit seen);
+  task automatic wait_domain_edge(input string domain, output bit seen, input bit falling = 1'b0);
     bit edge_seen;
     edge_seen = 1'b0;
     fork
       begin
-        wait_edge(domain);
+        wait_edge(domain, falling);
         edge_seen = 1'b1;
       end
       #(CLOCK_WAIT);
@@ -339,8 +339,12 @@ module tb_top
     index = block_index(block);
     wait (!block_busy[index]);
     block_busy[index] = 1'b1;
+
+    // The strobe is raised at a falling edge, because a schedule time can fall on a
+    // rising edge, where the design could sample it twice.
+    wait_domain_edge(domain, seen, 1'b1);
     drive_block(block, request);
-    wait_domain_edge(domain, seen);
+    if (seen) wait_domain_edge(domain, seen);
     #1;
     request.stb = 1'b0;
     drive_block(block, request);
@@ -484,6 +488,49 @@ module tb_top
     dec_index  = dec_observed[0].index;
   end
 
+`ifndef TB_NETLIST
+  // Tracking updates into the lanes and predict staging writes
+  always @(posedge dut.dsp_clk) if (event_file != 0) begin
+    if (dut.update.stb && dut.update_ready)
+      $fdisplay(event_file, "%0.0f update %0d %0d", $realtime, dut.update.slot, dut.update.number);
+    if (dut.lanes.stage_grant != 2'b00)
+      $fdisplay(event_file, "%0.0f stage %0d %0d", $realtime, dut.lanes.stage_grant,
+                dut.lanes.stage_position);
+  end
+`endif
+
+  // SRAM transfers, counted at the pins and logged as running totals
+  real    rate_interval = 0.0;
+  longint sram_a_writes, sram_a_reads, sram_b_writes, sram_b_reads;
+
+  initial begin
+    sram_a_writes = 0;
+    sram_a_reads  = 0;
+    sram_b_writes = 0;
+    sram_b_reads  = 0;
+  end
+
+  always @(posedge sram_a_clk) if (rate_interval > 0.0 && !sram_a_ce_n) begin
+    if (!sram_a_we_n) sram_a_writes++;
+    else sram_a_reads++;
+  end
+
+  always @(posedge sram_b_clk) if (rate_interval > 0.0 && !sram_b_ce_n) begin
+    if (!sram_b_we_n) sram_b_writes++;
+    else sram_b_reads++;
+  end
+
+  initial begin
+    wait (rate_interval > 0.0);
+    forever begin
+      #(rate_interval);
+      $fdisplay(event_file, "%0.0f rates sram_a %0d %0d sram_b %0d %0d", $realtime,
+                sram_a_writes, sram_a_reads, sram_b_writes, sram_b_reads);
+      $fflush(event_file);
+      $fflush(phy.out_file);
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Schedule
   // --------------------------------------------------------------------------
@@ -510,6 +557,9 @@ module tb_top
       "start": g_converter[K].driver.start(a, f[0]); \
       "stop":  g_converter[K].driver.stop(); \
       "ppm":   g_converter[K].driver.set_ppm(a); \
+      "wrap":  g_converter[K].driver.wrap = 1'b1; \
+      "tone":  g_converter[K].driver.add_tone(f, a, b, c, d, longint'(e)); \
+      "level": g_converter[K].driver.set_level(f, a); \
       default: $fatal(1, "unknown converter command %s", command); \
     endcase
 
@@ -566,6 +616,27 @@ module tb_top
           pps_width[k]   = a;
           pps_request[k] = 1'b1;
         end
+      end
+      "wrap": begin
+        if ($sscanf(line, "%f %s %d", at_time, command, k) != 3)
+          $fatal(1, "schedule: unparsed line: %s", line);
+        converter_command(k, "wrap", 0, 0, 0, 0, 0, 0);
+      end
+      "tone": begin
+        if ($sscanf(line, "%f %s %d %d %f %f %f %f %f", at_time, command, k, f, a, b, c, d,
+                    e) != 9)
+          $fatal(1, "schedule: unparsed line: %s", line);
+        converter_command(k, "tone", a, b, c, d, e, f);
+      end
+      "level": begin
+        if ($sscanf(line, "%f %s %d %d %f", at_time, command, k, f, a) != 5)
+          $fatal(1, "schedule: unparsed line: %s", line);
+        converter_command(k, "level", a, 0, 0, 0, 0, f);
+      end
+      "monitor_rates": begin
+        if ($sscanf(line, "%f %s %f", at_time, command, a) != 3 || a <= 0.0)
+          $fatal(1, "schedule: unparsed line: %s", line);
+        rate_interval = a;
       end
       "pps_run": begin
         if ($sscanf(line, "%f %s %d", at_time, command, f) != 3)

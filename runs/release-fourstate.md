@@ -1,8 +1,9 @@
 # Four-state run of the top level (Icarus)
 
-Run: `make fourstate` on commit 4cdf369, Icarus Verilog 13.0, `tb/fourstate/tb_fourstate.sv`,
-100 us from power-up. The rewritten copy of rtl/ that stood in for the design files
-(runs on 1a4b384, ad0f26c and ee59eeb) is compared in the last table.
+Run: `make fourstate` on commits 4cdf369 and 335d592, Icarus Verilog 13.0,
+`tb/fourstate/tb_fourstate.sv`, 100 us from power-up. The check passes on 335d592. The
+rewritten copy of rtl/ that stood in for the design files (runs on 1a4b384, ad0f26c and
+ee59eeb) is compared in the last table.
 
 ## Cause and fix
 
@@ -24,8 +25,8 @@ alike. The changes are listed below.
 | Variable index in a non-last packed dimension | row selected first, or one write per bank | capture_lane, recorder |
 | Indexed part-select of a struct member | constant part-select | dechirp_lane |
 | Function port with unpacked dimensions | one vector | decimator_lane |
-| Enum from a conditional | cast to the enum | capture_lane, detector_reader, mac_tx, mac_rx, control_engine, recorder |
-| `inside` (after the merge of main) | range compare | capture_core |
+| Enum from a conditional | cast to the enum | capture_lane, detector_reader, mac_tx, mac_rx, control_engine, recorder, and capture_train and predict_scheduler (code merged from main) |
+| `inside` (code merged from main) | compares | capture_core, capture_train |
 
 A first version of the decimator tables read them with index arithmetic
 (`SETTING_TABLE[80*k +: 80]`). Synthesis built that arithmetic as 21 MULT18X18D and
@@ -42,7 +43,9 @@ memories mapped and its default parameters, and fft_twiddle also with GROUP_LOG2
 and 9 with SINGLE. detector_accumulator was compared alone with its submodules as black
 boxes. The comparison ran once against 830b04d before the merge of main and once against
 main (8eb973c) after it. In the second, the flattened decimator_unit did not finish in
-900 s, so it was proven with its lanes as black boxes, next to the flattened lane. A copy
+900 s, so it was proven with its lanes as black boxes, next to the flattened lane. After
+a second merge of main (34021bd), capture_core, capture_train and predict_scheduler were
+changed once more and proven equal to main's versions in the same way. A copy
 of reg_mux with the target strobe gate turned into an OR failed, as it must, and so did a
 copy of detector_accumulator without the bit reversal (13 unproven cells):
 
@@ -68,7 +71,9 @@ The checks below pass on 4cdf369, each run with at most three cores.
 | `make test-spec-lanes` | pass, 127 s |
 | `make test-spec-mac` | pass, 48 s |
 
-The top-level testbench (`make test-top`) was not run.
+On 335d592, after the second merge, `make lint` passes again, and so do `make
+test-capture` (274 s), `make test-lanes` (177 s), `make test-spec-capture` (378 s) and
+`make test-spec-lanes` (130 s). The top-level testbench (`make test-top`) was not run.
 
 `make synth` was run twice. The first run synthesized the changes on 830b04d (the tree
 of 080dc0f, before two nets of capture_core were renamed) and is compared with the
@@ -97,7 +102,9 @@ merge of main the unit had 13,038 on both sides.
 
 ## Result
 
-Every domain leaves reset by 42.1 us:
+On 335d592, with the SRAM controller's address register loading only with a request
+(merged from main), every control output is known from its first check, four cycles after
+its domain's reset. Every domain leaves reset by 42.1 us:
 
 ```
 domain     reset end/ns
@@ -111,45 +118,44 @@ cap0             1115.0
 cap1             1115.7
 cap2             1116.4
 cap3             1112.1
-```
-
-Every control output is known from its first check, four cycles after its domain's
-reset, except the SRAM address buses:
-
-```
 output                           domain     checked/ns   samples  unknown         first/ns
-sram_a_clk                       mem           42077.5     15445        0             -0.0
-sram_a_addr                      mem           42077.5     15445    15445          42081.3
-sram_b_addr                      mem           42077.5     15445    15445          42081.3
-rgmii_txc                        tx             1068.0     24732        0             -0.0
+sram_a_addr                      mem           42077.5     15445        0             -0.0
+sram_b_addr                      mem           42077.5     15445        0             -0.0
+rgmii_txd                        tx             1068.0     24732        0             -0.0
 phy_mdc                          ctrl            832.0      9916        0             -0.0
-fourstate: sram_a_addr unknown from 42081.3 ns
-fourstate: sram_b_addr unknown from 42081.3 ns
-fourstate: FAIL, 2 problems
+fourstate: PASS
 fourstate: the planted unknown on phy_mdc fails, as it must
 ```
 
-The other outputs of mem (chip enables, write enables, ADV, data pad enables, clocks) are
-known from 42,077.5 ns, those of tx from 1,068.0 ns and those of ctrl from 832.0 ns. The
-address pad registers load the request address every cycle, and that address stays
-unknown until the first SRAM request, which never comes with the detector off. The fix
-belongs to the SRAM controller and is not part of this run.
+The mem outputs (clocks, addresses, chip enables, write enables, ADV, data pad enables)
+are known from 42,077.5 ns, the tx outputs from 1,068.0 ns and the ctrl outputs (MDC,
+MDIO enable, PHY reset, flash pins and clock, PROGRAMN, LEDs) from 832.0 ns, with no
+unknown sample afterwards.
+
+On 4cdf369, before that SRAM controller change, the same run failed on the SRAM
+address buses alone, as the rewritten copy had:
+
+```
+fourstate: sram_a_addr unknown from 42081.3 ns
+fourstate: sram_b_addr unknown from 42081.3 ns
+fourstate: FAIL, 2 problems
+```
 
 The run with phy_mdc forced unknown for 100 ns, 2 us after the ctrl reset, reports
-`phy_mdc unknown from 2752.0 ns`. It lasts 10 us, so the mem outputs are never checked
-in it and are listed as such.
+`phy_mdc unknown from 2752.0 ns` on both commits. It lasts 10 us, so the mem outputs are
+never checked in it and are listed as such.
 
-| Check | Rewritten copy, ee59eeb | Design files, 4cdf369 |
-|---|---|---|
-| Build | builds (51 rewrites) | builds |
-| Domains out of reset | 10 of 10 by 42.1 us | 10 of 10 by 42.1 us |
-| Control outputs known after reset | 19 of 21 | 19 of 21, sram_a_addr and sram_b_addr unknown |
-| Planted unknown on phy_mdc | caught from 2752.0 ns | caught from 2752.0 ns |
+| Check | Rewritten copy, ee59eeb | Design files, 4cdf369 | Design files, 335d592 |
+|---|---|---|---|
+| Build | builds (51 rewrites) | builds | builds |
+| Domains out of reset | 10 of 10 by 42.1 us | 10 of 10 by 42.1 us | 10 of 10 by 42.1 us |
+| Control outputs known after reset | 19 of 21 | 19 of 21 | 21 of 21 |
+| Planted unknown on phy_mdc | caught from 2752.0 ns | caught from 2752.0 ns | caught from 2752.0 ns |
 
 ## Not run
 
 Later resets of one domain alone are not run in Icarus, and the SRAM data values are not
 checked. The equivalence proofs use each module's default parameters (and three more
 sets for fft_twiddle), not the parameters of the top level. A table read out of range is
-unknown before and after the change. The check fails until the SRAM address pads have a
-defined value after reset.
+unknown before and after the change. `make synth` was not run on 335d592, whose last
+three changes were proven equal to main's versions only.

@@ -45,6 +45,7 @@ The figures below name the run record and the commit they come from.
 | Protocol models | control 2,618,583 states, lanes 6,663,584 states, every variant fails as it must | `make model`, runs/murphi-session and murphi-lane |
 | RTL equal to the model sample for sample | every unit testbench; top-level basic: 415 packets, 209,160 slot samples; the eight CI cases | `.ci/run` on b16d98c |
 | Out-of-context timing, a third above the clock | channelizer 149 to 155 MHz (133), capture chan 133.1 to 140 MHz (133), lane 108.2 (100), selector 146.1 (133), decimator 117.4 / 122.4 (100, e50c78e), network rx 193.7 / 199.8 (166), dsp 101.5 to 107.6 (100), ctrl 86.6 to 94.9 (67, e3e695e) | runs/*-ooc |
+| Four-state run with no unknown control output after reset | 21 of 21 control outputs known from four cycles after their domain's reset, every domain out of reset by 42.1 us; a planted unknown on phy_mdc is caught | `make fourstate`, runs/release-fourstate, 335d592 |
 | Gate-level smoke test | netlist frames equal to the RTL's, 147 of 147, with the active-low resets mapped into the slice LSR inverters and the DCCA nets | `make gate-smoke` on the RTL of 04bac1d, runs/release-gate |
 | Line coverage 90% | 94.8% over the CI and directed cases | `make coverage-all`, runs/release-coverage, ee59eeb (not run again since) |
 | Whole design placed and routed at full size, bitstream packed | router1 finished in 1,952 s; 64,615 of 83,640 TRELLIS_COMB, 161 of 208 DP16KD, 118 of 156 MULT18X18D, 16 of 16 primary clock nets; ecppack wrote 1,696,169 bytes | runs/top-pnr, run 13 (set B, seed 5), b16d98c; earlier routes in runs 9, 10 and 12 |
@@ -59,7 +60,6 @@ The figures below name the run record and the commit they come from.
 | Network tx a third above 125 MHz out of context | 150.4 / 160.0 MHz against 166 | block RAM clock to output (5.05 ns, an inferred DP16KD has no output register) into the record FIFO's first register | runs/net-ooc, e3e695e |
 | SRAM mem a third above 133 MHz out of context | 142.1 / 152.4 MHz against 177 | pop decision of the two-entry hold queue in the SRAM port | runs/detector-ooc, runs 13 and 14 |
 | Detector dsp a third above 75 MHz out of context | 82.4 / 85.1 MHz against 100 | FFT enable on general routing out of context (about 3,600 loads; a primary net in the whole design) | runs/detector-ooc, run 14 |
-| Four-state run with no unknown control output | fails | the SRAM address pads are unknown until the first access, every other control output is known | `make fourstate`, runs/release-fourstate, 4cdf369 |
 | Unit budgets | detector 17,700 LUT against 11,000, decimator 5,300 LUT4 and 54 DP16KD against 5,000 and 16, network 7,000 against 4,000 | full-size function | unit sections of the specification |
 
 ## Known issues
@@ -149,9 +149,6 @@ Verification
   reports while the detector posts updates (cover_detector posts them unchecked).
 - dr8_timestamps locates the half-amplitude point of a switched-on carrier at D = 1 only
   (-0.026 to -0.022 output samples, inside sample 0, fd64a81).
-- The four-state Icarus run fails: the SRAM address pads are unknown from the end of the
-  mem reset until the first SRAM access, while chip enable is high, and every other
-  control output is known (runs/release-fourstate, 4cdf369).
 - The directed coverage cases that failed (runs/release-coverage) pass after their
   fixes: cover_decimation_4 and cover_decimation_10 (invalid decimator input taken as
   zero, e50c78e; the packets check no longer requires the last, unfilled packet,

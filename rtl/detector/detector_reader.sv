@@ -221,7 +221,7 @@ module detector_reader
         ISSUE:
           if (read_taken) begin
             sample <= sample + 1'b1;
-            if (sample == points_last) state <= slot == 6'd63 ? FLUSH : NEXT;
+            if (sample == points_last) state <= state_t'(slot == 6'd63 ? FLUSH : NEXT);
           end
         // The slot steps in a cycle of its own, away from the SRAM handshake
         NEXT: begin

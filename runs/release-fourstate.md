@@ -1,9 +1,9 @@
 # Four-state run of the top level (Icarus)
 
-Run: `make fourstate` on commits 4cdf369 and 335d592, Icarus Verilog 13.0,
-`tb/fourstate/tb_fourstate.sv`, 100 us from power-up. The check passes on 335d592. The
-rewritten copy of rtl/ that stood in for the design files (runs on 1a4b384, ad0f26c and
-ee59eeb) is compared in the last table.
+Run: `make fourstate` on commits 4cdf369, 335d592 and d90e8cf, Icarus Verilog 13.0,
+`tb/fourstate/tb_fourstate.sv`, 100 us from power-up. The check passes on 335d592 and
+d90e8cf with the same figures. The rewritten copy of rtl/ that stood in for the design
+files (runs on 1a4b384, ad0f26c and ee59eeb) is compared in the last table.
 
 ## Cause and fix
 
@@ -25,7 +25,7 @@ alike. The changes are listed below.
 | Variable index in a non-last packed dimension | row selected first, or one write per bank | capture_lane, recorder |
 | Indexed part-select of a struct member | constant part-select | dechirp_lane |
 | Function port with unpacked dimensions | one vector | decimator_lane |
-| Enum from a conditional | cast to the enum | capture_lane, detector_reader, mac_tx, mac_rx, control_engine, recorder, and capture_train and predict_scheduler (code merged from main) |
+| Enum from a conditional | cast to the enum | capture_lane, detector_reader, mac_tx, mac_rx, control_engine, recorder, and capture_train, predict_scheduler and detector_reader again (code merged from main) |
 | `inside` (code merged from main) | compares | capture_core, capture_train |
 
 A first version of the decimator tables read them with index arithmetic
@@ -45,7 +45,8 @@ boxes. The comparison ran once against 830b04d before the merge of main and once
 main (8eb973c) after it. In the second, the flattened decimator_unit did not finish in
 900 s, so it was proven with its lanes as black boxes, next to the flattened lane. After
 a second merge of main (34021bd), capture_core, capture_train and predict_scheduler were
-changed once more and proven equal to main's versions in the same way. A copy
+changed once more and proven equal to main's versions in the same way, and after a third
+(1b2bd30) so was detector_reader. A copy
 of reg_mux with the target strobe gate turned into an OR failed, as it must, and so did a
 copy of detector_accumulator without the bit reversal (13 unproven cells):
 
@@ -73,7 +74,8 @@ The checks below pass on 4cdf369, each run with at most three cores.
 
 On 335d592, after the second merge, `make lint` passes again, and so do `make
 test-capture` (274 s), `make test-lanes` (177 s), `make test-spec-capture` (378 s) and
-`make test-spec-lanes` (130 s). The top-level testbench (`make test-top`) was not run.
+`make test-spec-lanes` (130 s). On d90e8cf, after the third, `make lint` and `make
+test-detector` (460 s) pass. The top-level testbench (`make test-top`) was not run.
 
 `make synth` was run twice. The first run synthesized the changes on 830b04d (the tree
 of 080dc0f, before two nets of capture_core were renamed) and is compared with the
@@ -102,9 +104,9 @@ merge of main the unit had 13,038 on both sides.
 
 ## Result
 
-On 335d592, with the SRAM controller's address register loading only with a request
-(merged from main), every control output is known from its first check, four cycles after
-its domain's reset. Every domain leaves reset by 42.1 us:
+On 335d592 and d90e8cf, with the SRAM controller's address register loading only with a
+request (merged from main), every control output is known from its first check, four
+cycles after its domain's reset. Every domain leaves reset by 42.1 us:
 
 ```
 domain     reset end/ns
@@ -145,7 +147,7 @@ The run with phy_mdc forced unknown for 100 ns, 2 us after the ctrl reset, repor
 `phy_mdc unknown from 2752.0 ns` on both commits. It lasts 10 us, so the mem outputs are
 never checked in it and are listed as such.
 
-| Check | Rewritten copy, ee59eeb | Design files, 4cdf369 | Design files, 335d592 |
+| Check | Rewritten copy, ee59eeb | Design files, 4cdf369 | Design files, 335d592 and d90e8cf |
 |---|---|---|---|
 | Build | builds (51 rewrites) | builds | builds |
 | Domains out of reset | 10 of 10 by 42.1 us | 10 of 10 by 42.1 us | 10 of 10 by 42.1 us |
@@ -157,5 +159,5 @@ never checked in it and are listed as such.
 Later resets of one domain alone are not run in Icarus, and the SRAM data values are not
 checked. The equivalence proofs use each module's default parameters (and three more
 sets for fft_twiddle), not the parameters of the top level. A table read out of range is
-unknown before and after the change. `make synth` was not run on 335d592, whose last
-three changes were proven equal to main's versions only.
+unknown before and after the change. `make synth` was not run on 335d592 or d90e8cf,
+whose last four changes were proven equal to main's versions only.

@@ -45,7 +45,7 @@ The figures below name the run record and the commit they come from.
 | Protocol models | control 2,618,583 states, lanes 6,663,584 states, every variant fails as it must | `make model`, runs/murphi-session and murphi-lane |
 | RTL equal to the model sample for sample | every unit testbench; top-level basic: 415 packets, 209,160 slot samples; the eight CI cases | `.ci/run` on b16d98c |
 | Out-of-context timing, a third above the clock | channelizer 149 to 155 MHz (133), capture chan 133.1 to 140 MHz (133), lane 108.2 (100), selector 146.1 (133), decimator 117.4 / 122.4 (100, e50c78e), network rx 193.7 / 199.8 (166), dsp 101.5 to 107.6 (100), ctrl 86.6 to 94.9 (67, e3e695e) | runs/*-ooc |
-| Four-state run with no unknown control output after reset | 21 of 21 control outputs known from four cycles after their domain's reset, every domain out of reset by 42.1 us; a planted unknown on phy_mdc is caught | `make fourstate`, runs/release-fourstate, 335d592 |
+| Four-state run with no unknown control output after reset | 21 of 21 control outputs known from four cycles after their domain's reset, every domain out of reset by 42.1 us; a planted unknown on phy_mdc is caught | `make fourstate`, runs/release-fourstate, 335d592 and d90e8cf |
 | Gate-level smoke test | netlist frames equal to the RTL's, 147 of 147, with the active-low resets mapped into the slice LSR inverters and the DCCA nets | `make gate-smoke` on the RTL of 04bac1d, runs/release-gate |
 | Line coverage 90% | 94.8% over the CI and directed cases | `make coverage-all`, runs/release-coverage, ee59eeb (not run again since) |
 | Whole design placed and routed at full size, bitstream packed | router1 finished in 1,952 s; 64,615 of 83,640 TRELLIS_COMB, 161 of 208 DP16KD, 118 of 156 MULT18X18D, 16 of 16 primary clock nets; ecppack wrote 1,696,169 bytes | runs/top-pnr, run 13 (set B, seed 5), b16d98c; earlier routes in runs 9, 10 and 12 |

@@ -159,10 +159,10 @@ gate-smoke               pass, 147 frames, 79 recorder packets with 39,816 slot 
                          equal to the model, three control answers and one echo reply,
                          every frame equal to the RTL run's in time and content; fails
                          with spoiled expectations and against a spoiled RTL frame
-fourstate                pass on commit 335d592, every control output known from four
-                         cycles after its domain's reset; a planted unknown on phy_mdc
-                         is caught (on 4cdf369 the SRAM address buses were unknown until
-                         the first SRAM access)
+fourstate                pass on commits 335d592 and d90e8cf, every control output known
+                         from four cycles after its domain's reset; a planted unknown on
+                         phy_mdc is caught (on 4cdf369 the SRAM address buses were
+                         unknown until the first SRAM access)
 coverage-all             94.8% of 4,383 lines, every unit at 90.4% or more; the CI cases
                          alone reach 77.0%
 =======================  ===============================================================

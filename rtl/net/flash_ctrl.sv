@@ -176,14 +176,16 @@ module flash_ctrl
     end else begin
       engine_page_write <= 1'b0;
 
-      // Bit clock: MOSI moves while SCK is low, MISO is taken on the rising edge
+      // Bit clock: MOSI moves while SCK is low. MISO is taken at the edge that
+      // lowers SCK, a whole SCK period after the flash drove it, because SCK out,
+      // the flash and MISO back take longer than the 20 ns to the rising edge.
       if (bit_count != '0) begin
         phase <= ~phase;
         if (!phase) begin
           flash_sck <= 1'b1;
-          shift_in  <= {shift_in[6:0], flash_miso};
         end else begin
           flash_sck  <= 1'b0;
+          shift_in   <= {shift_in[6:0], flash_miso};
           bit_count  <= bit_count - 1'b1;
           shift_out  <= {shift_out[30:0], 1'b0};
           flash_mosi <= shift_out[30];

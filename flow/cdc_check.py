@@ -257,7 +257,10 @@ def main():
         """Kind of synchronizer receiving a crossing, or None."""
         where = source_file(cell)
         name = label(cell_name, cell)
-        if pin == "LSR":
+        # Synthesis may map data logic into a synchronous set or reset, so a FIFO
+        # word can reach a register's LSR input as it can its D input
+        synchronous = cell["parameters"].get("SRMODE", "LSR_OVER_CE") != "ASYNC"
+        if pin == "LSR" and not (via == "memory" and synchronous):
             return RESET if where == "reset_sync.sv" else None
         if via == "memory":
             fifo = fifo_of_memory(source_cell)

@@ -70,7 +70,7 @@ module olr_top
   logic        tod_known;
   logic        link_up;
   logic        track_overflow;
-  logic [3:0]  channel_lost;
+  logic [3:0]  channel_lost, channel_lost_status;
 
   reg_req_t bus_req;
   reg_rsp_t bus_rsp;
@@ -89,7 +89,7 @@ module olr_top
     .tx_clk, .tx_clk90, .tx_rst_n,
     .ctrl_clk, .ctrl_rst_n,
     .tod_second, .tod_known,
-    .channel_lost, .link_up, .record_overflow (track_overflow),
+    .channel_lost (channel_lost_status), .link_up, .record_overflow (track_overflow),
     .bus_req, .bus_rsp,
     .chan_req, .chan_rsp,
     .dsp_req, .dsp_rsp,
@@ -97,6 +97,10 @@ module olr_top
     .ctrl_req, .ctrl_rsp,
     .led
   );
+
+  // The lost flags are decoded from several capture registers, so they leave
+  // chan from a register before the status synchronizers take them
+  always_ff @(posedge chan_clk) channel_lost_status <= channel_lost;
 
   // --------------------------------------------------------------------------
   // Register blocks by domain

@@ -143,7 +143,7 @@ SPI flash
 
 The flash runs SPI mode 0 at 25 MHz. SCK toggles at every ``ctrl_clk`` edge and leaves
 through USRMCLK on the configuration clock pin. MOSI moves at the edge that lowers SCK,
-and MISO is taken at the edge that raises it, 20 ns later. The registers sit in the
+and MISO is taken at the next edge that lowers it, 40 ns later. The registers sit in the
 fabric, and their routes to and from the pads are those of run 13, seed 5. The path
 from USRMCLK to its ball is not in nextpnr's timing model. The figures below are used.
 
@@ -162,14 +162,12 @@ Each board trace                               0.3 ns          A
 
 The SCK path therefore takes 6.84 to 10.05 ns. MOSI setup at the flash is 20 + 6.84 -
 8.76 - 2 = 16.08 ns, and MOSI hold is 20 + 7.15 - 10.05 - 3 = 14.10 ns. MISO setup at
-the FPGA is 20 - 10.05 - 0.3 - 7 - 0.3 - 7.94 = -5.59 ns, a miss. The bit that the
-flash sends after a falling SCK reaches the register after its next rising edge,
-because the SCK route, the flash and the MISO route together take more than the 20 ns
-of one ``ctrl_clk`` period. The margin stays negative with no delay in USRMCLK at all
-(-2.59 ns), and turns positive only for a flash output valid time under 4.4 ns. Taking
-MISO one ``ctrl_clk`` cycle later, at the edge that lowers SCK, gives the round trip
-40 ns and a setup margin of 14.41 ns. That change is in the flash engine and is not
-made.
+the FPGA is 40 - 10.05 - 0.3 - 7 - 0.3 - 7.94 = 14.41 ns. The SCK route, the flash and
+the MISO route together take more than one ``ctrl_clk`` period, so MISO sampled at the
+rising SCK edge, 20 ns after the falling one, would miss by 5.59 ns, and the flash engine
+therefore samples at the following falling edge. MISO hold at the FPGA is the shortest
+SCK path and MISO route, 6.84 + 6.64 = 13.48 ns, plus the flash output hold, against a
+register hold under 0.3 ns.
 
 MDIO
 ----
@@ -235,12 +233,7 @@ bridge limit of the time of day, which is stated in the clocks section.
 Misses and unverified margins
 -----------------------------
 
-One margin is negative:
-
-* SPI flash MISO setup is -5.59 ns. The flash engine takes MISO 20 ns after it lowers
-  SCK, which is less than the routed round trip through the flash.
-
-The following margins are not shown:
+No margin is negative. The following margins are not shown:
 
 * RGMII receive hold is 0.54 ns less the delay of the primary clock network, which
   nextpnr does not model, and is negative for a network delay above 0.54 ns.

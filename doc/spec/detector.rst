@@ -483,7 +483,16 @@ The unit was placed and routed out of context with both SRAM pin sets, ``dsp_clk
 of the run record of the detector's out-of-context timing, which holds the earlier
 runs with their causes). The results are listed below.
 
-============  =====================  ====================
+============  =====================  ===========================
+Figure        Result, seeds 1 / 2    Target
+============  =====================  ===========================
+``dsp_clk``   92.43 / 95.27 MHz      100 MHz (75 MHz in use)
+``mem_clk``   146.11 / 151.84 MHz    177 MHz (133.33 MHz in use)
+TRELLIS_COMB  18,296                 8,000 + 2 x 1,500 LUT4
+DP16KD        35                     40
+MULT18X18D    20                     20
+============  =====================  ===========================
+
 Neither clock meets its out-of-context target. The FFT has no enable net any more:
 each stage steps on its own valid bit, so the whole-design route needs no primary
 clock net for it. The remaining dsp paths are single long routes in the writer's
@@ -493,8 +502,8 @@ of the two-entry hold queue was read from distributed RAM and decided its own po
 head's control bits are now flops and its readiness is registered, which run 23 did
 not yet hold. Both controllers alone (``make ooc-sram``, run record sram-ooc, run 4)
 reach 168.3, 179.7, 156.5 and 165.4 MHz for mem on seeds 1 to 4, limited by the route
-around the SRAM A pad edge. The logic is about twice the budget. The FFT alone takes about 9,500 TRELLIS_COMB: thirteen
-butterflies with runtime halving or saturation on every output and a runtime span for
+around the SRAM A pad edge. The logic is about twice the budget. The FFT alone takes
+about 9,500 TRELLIS_COMB: thirteen butterflies with runtime halving or saturation on every output and a runtime span for
 odd lengths, and six twiddle multipliers with their pre- and post-adders. The
 finishing step takes about 2,400 and the writer about 1,300. The DP16KD count grew
 from 30 with the 128-entry power queue and the wider period and loop tables of the
@@ -510,8 +519,7 @@ The pull-in case runs the bit-exact model in a closed loop with an emulated lane
 N = 8,192, D = 10 and the production second (156,250 outputs, 19 blocks and a partial
 block of 602 samples, which is read). The carrier starts 20 bins (381 Hz) off its
 predict with a Doppler rate of 100 Hz/s (0.275 bin per block) at 22 dB over the noise
-in its bin, and is switched off
-from block 30 to block 53 (1.57 s to 2.83 s). The threshold is 16 times the noise. The
+in its bin, and is switched off from block 30 to block 53 (1.57 s to 2.83 s). The threshold is 16 times the noise. The
 measured and true residuals of the first periods are listed below (bins, true residual
 averaged over the period).
 

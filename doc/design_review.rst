@@ -5,8 +5,10 @@ Open-Loop Receiver Image: Design Review
 The plan was read against the requirements by reviewers who had no part in it. Each row
 below gives a failing case that was worked through the plan, its severity, the fix, and
 the test or run that covers it. Rows DR-1 to DR-14 come from the first reading of the
-plan, and rows SR-1 to SR-6 from a second reading. The make targets named are in CI unless
-the row says otherwise.
+plan, and rows SR-1 to SR-6 from a second reading. Rows CR-1 to CR-9 are faults of the
+built design that its tests and checks found, or that were found by working cases through
+the changes that answer them. The make targets named are in CI unless the row says
+otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +199,71 @@ the row says otherwise.
        late for staging is refused; the table is locked during staging.
      - Lane Murphi runs lane-late-unstaged and lane-arm-limit; ``make test-lanes`` case
        arm_limit; ``make test-spec-lanes`` case arm.
+   * - CR-1
+     - After a station reference outage, a chan reset alone or a dsp reset alone, the
+       tracking predicts stayed off until the host armed them again.
+     - high
+     - The table in force is kept in ctrl with the second it refers to, stepped a second
+       at a time, restaged and flipped at the first epoch at which the clocks are back,
+       with no host access; the tracking offsets restart from the predict.
+     - ``make test-lanes`` cases recover_outage, recover_resets, staged_reset and
+       recover_arms; top-level cases recover_reference, recover_dsp_reset and
+       recover_resets (outside CI), see the verification section for their result.
+   * - CR-2
+     - A dsp reset between staging and the switch made the switch load a stale bank.
+     - high
+     - A dsp reset clears the staging, the arm ends as missed and the kept table comes
+       back at the same epoch.
+     - ``make test-lanes`` case staged_reset (it failed on the previous unit with 23,682
+       sample differences).
+   * - CR-3
+     - At N = 8,192 the partial block at the end of each second was written but never
+       read (48% of the data lost at D = 100), and the loop time base counted it as
+       whole, so a rate measured across a second was up to 3% low.
+     - high
+     - The partial block is read with zeros for its missing samples, and loop time is
+       kept in output samples.
+     - ``make sim-detector-seconds`` at N = 8,192, D = 1, 10, 100 and 2,500 (outside CI),
+       bit-exact with the model; model tests of the hand-off and the time steps.
+   * - CR-4
+     - The lanes' block length could disagree with the detector's N x D, so updates
+       landed inside blocks and those blocks were dropped.
+     - medium
+     - The lanes take their block length from the detector's ``block_frames``, and a
+       write of BLOCK_FRAMES is refused.
+     - ``make test-lanes`` case recover_resets (the disagreeing write is refused);
+       top-level case tracking_loop.
+   * - CR-5
+     - After a dsp reset the decimator ran at D = 1 until the next epoch.
+     - medium
+     - The D in force follows the requested D while dsp is held in reset.
+     - ``make test-decimator`` reset runs (STATUS reads the requested D).
+   * - CR-6
+     - With no DLL every converter input started 50 taps late, and nothing followed
+       process, voltage or temperature.
+     - high
+     - Each converter searches the eye on its frame pair after configuration, after every
+       clock loss and on host request, and sets every input to the centre plus the
+       host's offset.
+     - ``make test-capture`` case training at three board skews, and a retraining after a
+       clock loss with the skew moved; the input budget in the capture section.
+   * - CR-7
+     - Status bits of chan, dsp and the local PLL reached the ctrl status register with no
+       synchronizer, and the armed flag left the scheduler as a decode of its state, which
+       can glitch into its synchronizer.
+     - medium
+     - Two-flop synchronizers on the status bits, the lost flags registered in chan
+       first, and the armed flag a register.
+     - ``make cdc-check`` (outside CI), ``make cdc-selftest``.
+   * - CR-8
+     - A floorplan region that splits a placement cluster between two regions, or ends
+       between block columns, stalls the static placer with no message.
+     - medium
+     - The floorplan refuses such a plan with a message before it constrains any cell.
+     - ``python3 -m pytest flow/tests/floorplan_test.py``; runs/top-floorplan.
+   * - CR-9
+     - The flash engine took MISO 20 ns after lowering SCK, less than the routed round
+       trip through the flash (-5.59 ns).
+     - medium
+     - MISO is taken at the next edge that lowers SCK, 40 ns after it was driven.
+     - ``make test-net`` flash cases; the budget section gives 14.41 ns.

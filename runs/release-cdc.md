@@ -138,6 +138,36 @@ glitch to dsp as an armed flag. The check found it through its rule on logic in 
 a synchronizer. A register on the flag in ctrl removes it. No route of this RTL has
 finished, so its crossings are not bounded.
 
+## Netlists of 70e181e and f6f5b2b
+
+The status bits got their synchronizers in 94bb57a, and the armed flag became a register
+in the lanes' own change. The netlist of 70e181e, the netlist of run 18 in
+runs/top-pnr, then gave 310 crossings in 105 groups and 332 unresolved sources of two
+new kinds:
+
+```
+cdc_check: unresolved crossing: mem -> dsp: detector.b_pair[30] (LSR, detector_accumulator.sv:350.3) from detector.sram_b.port.response_fifo.memory.word.0.1
+cdc_check: unresolved crossing: chan -> ctrl: system.g_lost[0].channel_lost_sync.chain[0] (DI, sync_bit.sv:18.3) from capture.core.refused_event_..._TRELLIS_FF_CE
+```
+
+The first kind is the SRAM B sum that the accumulator now registers a cycle before its
+pair: synthesis folded part of the add into the synchronous set and reset of those
+registers, so words of SRAM B's response FIFO reach their LSR inputs. The words are read
+after the FIFO's Gray pointer as before, and a synchronous LSR input is sampled like a D
+input, so the check now takes a FIFO word into a register's LSR as a FIFO read when the
+register's SRMODE is not ASYNC; an asynchronous LSR input still fails. The second kind is
+the lost flag of each channel, which is decoded from two capture registers and entered
+its new synchronizer as logic, so it can glitch. f6f5b2b registers the flags in chan
+before they leave. The netlist of f6f5b2b (`make synth` and `make cdc-check`,
+`BUILD=build/s19`) gives:
+
+```
+cdc_check: 297 crossings in 105 groups, 0 unresolved
+```
+
+That netlist differs from the routed one of run 18 by the lost-flag register, the SPI
+MISO sample edge and an enum cast, so its crossings were not bounded on a route.
+
 ## Routed bounds
 
 The nextpnr run that loads the route takes about 2 minutes. Every crossing of a bounded

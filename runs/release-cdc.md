@@ -155,7 +155,7 @@ pair: synthesis folded part of the add into the synchronous set and reset of tho
 registers, so words of SRAM B's response FIFO reach their LSR inputs. The words are read
 after the FIFO's Gray pointer as before, and a synchronous LSR input is sampled like a D
 input, so the check now takes a FIFO word into a register's LSR as a FIFO read when the
-register's SRMODE is not ASYNC; an asynchronous LSR input still fails. The self-test has
+register's SRMODE is not ASYNC, and an asynchronous LSR input still fails. The self-test has
 no planted case of either, so this rule was not seen to fail. The second kind is
 the lost flag of each channel, which is decoded from two capture registers and entered
 its new synchronizer as logic, so it can glitch. f6f5b2b registers the flags in chan

@@ -58,3 +58,21 @@ carrier by 2^-17 bin per block, so the rate half of the loop is compared bit for
 has no visible effect. The sweep of 50 kHz/s moves the carrier by 0.04 bin over the
 whole run (4.7 ms). The
 case is in CI.
+
+## Later designs
+
+The case was run again on each merge of main. The verdicts are listed below.
+
+| Design | Testbench | Verdict |
+|---|---|---|
+| 2ff8274 (lanes and detector register stages) | bf2683b | passes, the same figures |
+| f1cc1ef (lanes recovery, detector reading the partial block) | 400a704 | fails on setup, simulation, packets, reports and tracking |
+| f1cc1ef with the lanes' block length taken from the detector | 400a704, `olr_top.sv` changed in a scratch copy only | passes, the same figures, the staged update at 2,516,673,333 ps |
+
+On f1cc1ef, `olr_top` tied the lanes' `block_length` port to 1 and left the detector's
+`block_frames` open, while the lanes section gives the detector's N x D. The case's
+write of 256 to BLOCK_LANE 0x001 was then refused (`bus 8001 answered error 1, expected
+0`), every update applied at the first frame after it arrived (frames 288 and 296 of
+second 1001 instead of block boundary 512), and 7,844 slot samples, 16 reports and 17
+records differed from the model. The scratch build with the two ports connected passed
+every check, and main connected them in the same way in e88ef6c.

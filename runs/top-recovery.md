@@ -34,3 +34,29 @@ packets half a second before each recovery epoch, and failed as it must.
 The cases fail because the design of 830b04d does not reload the predicts after a chan
 or dsp reset, which the lanes section listed as a deviation from the plan. They stay in,
 listed as failing, until the lanes reload the predict in force by themselves.
+
+## With the lanes' recovery (f1cc1ef)
+
+After the merge of f1cc1ef, whose lanes reload the kept table by themselves, the model
+was brought to the lanes section as merged: the kept table flips in at the first epoch
+after a dsp reset that ends, or a chan reset that begins, before ctrl cycle D - 2,048 of
+the second before it, a host arm for that second replaces it, and a selection arm whose
+decision point falls while chan is down is taken late at the next decision point.
+selection_outage now expects the outcome of that section: the arm for second 1002 is
+taken at the last frame of second 1003 and switches at 1004, which BLOCK_SELECTOR 0x001
+and 0x002 read, with status bit 2 set and the new entry of slot 0 in the active table.
+
+The cases ran on the simulation build of 400a704 (design of f1cc1ef), three side by
+side. Their verdicts are listed below.
+
+| Case | packets | recovered | Verdict |
+|---|---|---|---|
+| recover_chan_reset | 350, 176,088 slot samples equal to the model | valid from the epoch after the reset | passes |
+| recover_dsp_reset | 173, 87,192 slot samples equal | valid from the epoch after the reset, D = 2 in force | passes |
+| selection_outage | 330, 166,320 slot samples equal | valid from the epoch after the outage | passes, five register reads as expected |
+| resets (CI, host arms kept) | 295, 148,464 slot samples equal | not checked | passes |
+| dr4_invalid (CI, host arm kept) | 461, 232,344 slot samples equal | not checked | passes |
+
+recover_chan_reset compared with `--corrupt` fails on epochs, access, packets and
+recovered (one packet invalid when valid packets are required from 1.5 s), as it must.
+recover_resets and recover_reference were not run on this design.

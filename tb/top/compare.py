@@ -638,13 +638,19 @@ RECOVERY_MARGIN_S = 0.05         # filter memory after the epoch, at most 27 fra
 def check_recovered(run, frames):
     """After every chan, dsp or mem reset, and so after every reference outage, the
     recording is valid again from the next epoch on without host action: every
-    sample packet from RECOVERY_MARGIN_S after that epoch to the next reset has
-    no invalid slot, and there is at least one."""
+    sample packet from RECOVERY_MARGIN_S after that epoch to the next reset or
+    converter loss has no invalid slot, and there is at least one."""
     packets = [f["packet"] for f in classify(frames)["record"] if f["packet"]["type"] == 1]
     resets = [(start, end) for domain, start, end in top.domain_resets(run)
               if domain in ("chan", "dsp", "mem")]
     if not resets:
         raise CheckFailed("the case has no chan, dsp or mem reset")
+    # A capture reset or a stopped converter clock ends a window, because its channel
+    # is invalid until a later 1PPS, which the chan check holds to its own rule.
+    losses = [start for domain, start, _ in top.domain_resets(run)
+              if domain in ("chan", "dsp", "mem") or domain.startswith("cap")]
+    losses += [entry["time"] for log in run.converter_log for entry in log
+               if entry["kind"] == "stop" or (entry["kind"] == "ppm" and entry["ppm"])]
     ends = [e["time"] for e in run.events if e["kind"] == "end"]
     run_end = (ends[0] - stimulus.FIRST_PPS_PS) / stimulus.SECOND_PS - RECORD_TAIL
     per_second = top.SUBBAND_SAMPLES_PER_SECOND // int(run.settings.get("decimation", ["1"])[0])
@@ -653,7 +659,7 @@ def check_recovered(run, frames):
         if end is None:
             continue
         epoch = top.next_epoch(run, end)
-        following = [s for s, _ in resets[number + 1:] if s > end]
+        following = sorted(at for at in losses if at > end)
         until = (following[0] - stimulus.FIRST_PPS_PS) / stimulus.SECOND_PS if following \
             else run_end
         begin = epoch + RECOVERY_MARGIN_S

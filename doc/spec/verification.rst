@@ -434,38 +434,61 @@ the peak bin of one modelled report was moved by one.
 Tracking loop, timestamps at D above 1 and recovery
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The cases below ran through ``make build/top/cases/<case>/passed``, two side by side, on
-the simulation build of e6bb7cc, whose design is that of 830b04d. Their verdicts are
-listed below (records top-tracking-loop, top-timestamps and top-recovery).
+The cases below ran through ``make build/<dir>/top/cases/<case>/passed``, two or three
+side by side, on the design of main as it moved: 830b04d (testbench e6bb7cc), 2ff8274
+(bf2683b and, with the falling-edge request, f1c669c), f1cc1ef (400a704, model of the
+merged lanes section) and e88ef6c (the final testbench and model). A dash marks a case
+not run on that design. The verdicts are listed below (records top-tracking-loop,
+top-timestamps and top-recovery).
 
-===================  ================================================================
-Case                 Verdict
-===================  ================================================================
-tracking_loop        passes, 105 packets, 72 reports (38 above threshold) and 140
-                     tracking records equal to the closed-loop model, both carriers
-                     within 0.004 bin from their second period, one update taken
-                     during staging
-dr8_timestamps_d2    passes, half-amplitude point at -0.014 to -0.007 output samples
-dr8_timestamps_d4    passes, at -0.007 to -0.006 output samples
-dr8_timestamps_d100  passes, at -0.001 to +0.001 output samples
-recover_chan_reset   fails on recovered: every packet after the reset is invalid,
-                     because the lanes wait for a host arm; packets equal the model
-                     of that behaviour
-recover_dsp_reset    fails on recovered in the same way, D = 2 in force after the
-                     epoch as the access check reads it
-recover_resets       fails on recovered after the chan, dsp, mem and host dsp resets
-recover_reference    fails on recovered after the outage and after the chan reset
-selection_outage     fails on recovered. The selection arm is missed and the table in
-                     force kept, as the lanes section stated for 830b04d
-===================  ================================================================
+===================  ================  ==================  ==================  ================
+Case                 830b04d           2ff8274             f1cc1ef             e88ef6c
+===================  ================  ==================  ==================  ================
+tracking_loop        passes            passes              fails, block        passes
+                                                           length tied to 1
+dr8_timestamps_d2    passes            -                   -                   -
+dr8_timestamps_d4    passes            -                   -                   -
+dr8_timestamps_d100  passes            -                   -                   -
+recover_chan_reset   fails, recovered  -                   passes              -
+recover_dsp_reset    fails, recovered  -                   passes              -
+recover_resets       fails, recovered  -                   -                   passes
+recover_reference    fails, recovered  -                   -                   passes
+selection_outage     fails, recovered  -                   passes              -
+basic                -                 passes              passes              passes
+resets               -                 passes              passes              passes
+dr4_invalid          -                 passes              passes              passes
+frequency_offset     -                 fails, access       -                   passes
+                                       (test race),
+                                       passes with the
+                                       fix
+clock_drop           -                 fails, access       -                   passes
+                                       (test race),
+                                       passes with the
+                                       fix
+dr1_phases           -                 passes              -                   passes
+dr8_timestamps       -                 passes              -                   passes
+dr11_dead_domain     -                 passes              -                   passes
+detector_reports     -                 passes              -                   -
+===================  ================  ==================  ==================  ================
 
-Each was also compared with ``--corrupt`` and failed, as it must.
+On 830b04d the lanes waited for a host arm after every chan or dsp reset, which the
+recovery cases do not make, so they failed on recovered alone, and selection_outage then
+expected the missed arm of the lanes section of the time. On f1cc1ef ``olr_top`` tied
+the lanes' block length to 1, against the lanes section, and tracking_loop failed there.
+frequency_offset and clock_drop failed on 2ff8274 because a schedule time fell on a
+rising chan edge, where the capture registers saw the strobe twice. The testbench now
+raises every request at a falling edge. recover_resets failed on e88ef6c at first
+because the recovered check did not end its window at the cap0 reset, and passes with
+the check corrected (compare run again on the same simulation).
+
+Each of these runs on 830b04d, and recover_chan_reset and recover_resets on the later
+designs, was also compared with ``--corrupt`` and failed, as it must.
 
 Full-length run
 ~~~~~~~~~~~~~~~
 
 full_rates runs on the production build of e6bb7cc (design of 830b04d) under
-``make top-full``. It runs at about 13 us of simulated time per second of wall time on
+``make top-full``, started before the later designs were merged. It runs at about 13 us of simulated time per second of wall time on
 the shared machine, so the 1.09 production seconds of the case need about a day. The
 figures over the stretch it reached are in the record top-full-rates.
 
@@ -504,6 +527,9 @@ Known weaknesses
   quiet for 4 s after power-up.
 * The recovered check allows 0.05 s (80 frames) after the recovery epoch for filter
   memory before it requires valid packets.
+* Every reset of the recovery cases ends well before ctrl cycle D - 2,048 of its second,
+  so the model's rule for a reset past that point, which costs a second, is not run
+  against the design. The recovery cases run outside CI.
 * The SRAM board delays are nominal figures of one board. The netlist build has none.
 * DR-2 needs capture clocks within 100 ps of a chan edge for 10^6 cycles with the levels
   logged, which no case provides, and DR-4 at D = 2,500 is not run.

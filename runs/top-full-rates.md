@@ -18,13 +18,14 @@ millisecond.
 
 ## How far it ran
 
-At 20:14 UTC the run had simulated 55.0 ms (the last SRAM count) in 72 minutes of wall time, 12.7 us of simulated time per second, with the machine shared at a load of about 30. The end line at 1.09 s would need about 24 hours in all at that speed.
+At 22:11 UTC the run had simulated 172.0 ms (the last SRAM count) in 190 minutes of wall time, 15.1 us of simulated time per second, with the machine shared at a load of about 30. The end line at 1.09 s would need about 20 hours in all at that speed.
 
 The requirement is a stretch that holds one whole second with an epoch on each side,
 which needs 1.01 s of simulated time at least, and the acceptance carriers need the
 predict switch at 1.0 s and about 40 ms more. At the speed below neither is reached in a
 working session, so the rates check and the pull-in check of the case were not reached
-and are not passed. The run continues in the background until its one-day limit.
+and are not passed. The run was still going when these figures were taken, and it stops
+at its one-day limit.
 
 ## Rates over the stretch
 
@@ -34,17 +35,17 @@ the detector's first block boundary after its restart (5.6 ms).
 
 | Figure | Measured | Asked by the settings |
 |---|---|---|
-| Stretch, after the first 1PPS | 0.0026 to 0.0546 s (52.0 ms) | at least one whole second |
-| Sample packets | 3869 | |
-| Payload | 599.99 Mb/s | 600.00 Mb/s |
+| Stretch, after the first 1PPS | 0.0026 to 0.1716 s (169.0 ms) | at least one whole second |
+| Sample packets | 12574 | |
+| Payload | 599.98 Mb/s | 600.00 Mb/s |
 | Missing sequence numbers | 0 | 0 |
 | Missing instants | 0 | 0 |
 | Packets flagged discontinuous or lost | 0 | 0 |
 | Detector input (SRAM A writes), from 0.0056 s | 39.062 Msps | 39.062 Msps, limit 40 |
-| SRAM A reads | 36.443 Msps | |
-| SRAM A load | 57% of 133.33 MHz | about 60% |
-| SRAM B writes and reads | 36.273 and 0.009 Msps | |
-| SRAM B load | 27% of 133.33 MHz | |
+| SRAM A reads | 38.246 Msps | |
+| SRAM A load | 58% of 133.33 MHz | about 60% |
+| SRAM B writes and reads | 38.246 and 0.009 Msps | |
+| SRAM B load | 29% of 133.33 MHz | |
 
 The recorder carried the configured payload with no sequence number, no instant and no
 flagged packet missing, and the detector took its whole input into SRAM A at the stated

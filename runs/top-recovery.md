@@ -60,3 +60,25 @@ side. Their verdicts are listed below.
 recover_chan_reset compared with `--corrupt` fails on epochs, access, packets and
 recovered (one packet invalid when valid packets are required from 1.5 s), as it must.
 recover_resets and recover_reference were not run on this design.
+
+## On e88ef6c
+
+All five cases pass on the simulation build of e88ef6c, three side by side. The figures
+are listed below.
+
+| Case | packets | recovered |
+|---|---|---|
+| recover_chan_reset | 350, 176,088 slot samples equal to the model | valid from the epoch after the reset |
+| recover_dsp_reset | 173, 87,192 slot samples equal | valid from the epoch after the reset |
+| recover_resets | 296, 148,968 slot samples equal | valid from the epoch after the mem reset and after the host dsp reset |
+| recover_reference | 485, 244,200 slot samples equal | valid from second 5 after the outage and from second 7 after the chan reset |
+| selection_outage | 330, 166,320 slot samples equal | valid from second 3 after the outage, the arm taken late and switched at 1004 |
+
+recover_resets first failed there on recovered: 97 of 124 packets from 2.05 s carried
+invalid slots of converter 0 (mask 0x111111). They follow the cap0 reset at 2.20 s, which
+leaves converter 0 invalid until a later 1PPS by the capture rules, and the window of
+the check ran on past it. The check now ends each window at the next capture reset or
+converter loss too, and the compare of the same simulation passes. With `--corrupt` it
+still fails on recovered. In recover_resets the chan and dsp resets at 1.20 and 1.35 s
+are followed within the same second by the mem reset, so the first window the check
+holds is the one after the mem reset.

@@ -18,14 +18,14 @@ millisecond.
 
 ## How far it ran
 
-At 22:11 UTC the run had simulated 172.0 ms (the last SRAM count) in 190 minutes of wall time, 15.1 us of simulated time per second, with the machine shared at a load of about 30. The end line at 1.09 s would need about 20 hours in all at that speed.
+At 22:23 UTC the run had simulated 186.0 ms (the last SRAM count) in 202 minutes of wall time, 15.3 us of simulated time per second, with the machine shared at a load of about 30. The end line at 1.09 s would need about 20 hours in all at that speed.
 
 The requirement is a stretch that holds one whole second with an epoch on each side,
 which needs 1.01 s of simulated time at least, and the acceptance carriers need the
 predict switch at 1.0 s and about 40 ms more. At the speed below neither is reached in a
 working session, so the rates check and the pull-in check of the case were not reached
-and are not passed. The run was still going when these figures were taken, and it stops
-at its one-day limit.
+and are not passed. The run was stopped by hand at 22:24, after these figures were taken,
+to free its core on the shared machine.
 
 ## Rates over the stretch
 
@@ -35,16 +35,16 @@ the detector's first block boundary after its restart (5.6 ms).
 
 | Figure | Measured | Asked by the settings |
 |---|---|---|
-| Stretch, after the first 1PPS | 0.0026 to 0.1716 s (169.0 ms) | at least one whole second |
-| Sample packets | 12574 | |
-| Payload | 599.98 Mb/s | 600.00 Mb/s |
+| Stretch, after the first 1PPS | 0.0026 to 0.1856 s (183.0 ms) | at least one whole second |
+| Sample packets | 13616 | |
+| Payload | 600.00 Mb/s | 600.00 Mb/s |
 | Missing sequence numbers | 0 | 0 |
 | Missing instants | 0 | 0 |
 | Packets flagged discontinuous or lost | 0 | 0 |
 | Detector input (SRAM A writes), from 0.0056 s | 39.062 Msps | 39.062 Msps, limit 40 |
-| SRAM A reads | 38.246 Msps | |
+| SRAM A reads | 38.337 Msps | |
 | SRAM A load | 58% of 133.33 MHz | about 60% |
-| SRAM B writes and reads | 38.246 and 0.009 Msps | |
+| SRAM B writes and reads | 38.291 and 0.009 Msps | |
 | SRAM B load | 29% of 133.33 MHz | |
 
 The recorder carried the configured payload with no sequence number, no instant and no

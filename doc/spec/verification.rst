@@ -449,11 +449,11 @@ tracking_loop        passes            passes              fails, block        p
 dr8_timestamps_d2    passes            -                   -                   -
 dr8_timestamps_d4    passes            -                   -                   -
 dr8_timestamps_d100  passes            -                   -                   -
-recover_chan_reset   fails, recovered  -                   passes              -
-recover_dsp_reset    fails, recovered  -                   passes              -
+recover_chan_reset   fails, recovered  -                   passes              passes
+recover_dsp_reset    fails, recovered  -                   passes              passes
 recover_resets       fails, recovered  -                   -                   passes
 recover_reference    fails, recovered  -                   -                   passes
-selection_outage     fails, recovered  -                   passes              -
+selection_outage     fails, recovered  -                   passes              passes
 basic                -                 passes              passes              passes
 resets               -                 passes              passes              passes
 dr4_invalid          -                 passes              passes              passes
@@ -468,7 +468,7 @@ clock_drop           -                 fails, access       -                   p
 dr1_phases           -                 passes              -                   passes
 dr8_timestamps       -                 passes              -                   passes
 dr11_dead_domain     -                 passes              -                   passes
-detector_reports     -                 passes              -                   -
+detector_reports     -                 passes              -                   passes
 ===================  ================  ==================  ==================  ================
 
 On 830b04d the lanes waited for a host arm after every chan or dsp reset, which the
@@ -482,7 +482,9 @@ because the recovered check did not end its window at the cap0 reset, and passes
 the check corrected (compare run again on the same simulation).
 
 Each of these runs on 830b04d, and recover_chan_reset and recover_resets on the later
-designs, was also compared with ``--corrupt`` and failed, as it must.
+designs, was also compared with ``--corrupt`` and failed, as it must. tracking_loop also
+passes on a9d67e0, the last merge of main (testbench 9b56edb), where no other case was
+run.
 
 Full-length run
 ~~~~~~~~~~~~~~~

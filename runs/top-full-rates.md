@@ -22,7 +22,7 @@ At 22:23 UTC the run had simulated 186.0 ms (the last SRAM count) in 202 minutes
 
 The requirement is a stretch that holds one whole second with an epoch on each side,
 which needs 1.01 s of simulated time at least, and the acceptance carriers need the
-predict switch at 1.0 s and about 40 ms more. At the speed below neither is reached in a
+predict switch at 1.0 s and about 40 ms more. At that speed neither is reached in a
 working session, so the rates check and the pull-in check of the case were not reached
 and are not passed. The run was stopped by hand at 22:24, after these figures were taken,
 to free its core on the shared machine.

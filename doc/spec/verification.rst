@@ -446,8 +446,8 @@ Case                 830b04d           2ff8274             f1cc1ef             e
 ===================  ================  ==================  ==================  ================
 tracking_loop        passes            passes              fails, block        passes
                                                            length tied to 1
-dr8_timestamps_d2    passes            -                   -                   -
-dr8_timestamps_d4    passes            -                   -                   -
+dr8_timestamps_d2    passes            -                   -                   passes
+dr8_timestamps_d4    passes            -                   -                   passes
 dr8_timestamps_d100  passes            -                   -                   -
 recover_chan_reset   fails, recovered  -                   passes              passes
 recover_dsp_reset    fails, recovered  -                   passes              passes
@@ -482,9 +482,7 @@ because the recovered check did not end its window at the cap0 reset, and passes
 the check corrected (compare run again on the same simulation).
 
 Each of these runs on 830b04d, and recover_chan_reset and recover_resets on the later
-designs, was also compared with ``--corrupt`` and failed, as it must. tracking_loop also
-passes on a9d67e0, the last merge of main (testbench 9b56edb), where no other case was
-run.
+designs, was also compared with ``--corrupt`` and failed, as it must.
 
 Full-length run
 ~~~~~~~~~~~~~~~

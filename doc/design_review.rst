@@ -51,7 +51,8 @@ otherwise.
        simulated seconds): the reference stopped over the epochs of seconds 2 to 4 with
        the 1PPS of second 3 missing, then a chan reset alone, with a predict arm after
        each. It passes. Every packet equals the model, and the first valid packets after
-       the outage and after the chan reset carry seconds 1006 and 1008.
+       the outage and after the chan reset carry seconds 1006 and 1008. The same case with
+       no host arm, recover_reference, passes on e88ef6c (row CR-1).
    * - DR-4
      - The invalid flag cleared at the realigning 1PPS while filter memories and the
        corner turn still held outage data, and a mem reset corrupted a page that was
@@ -89,7 +90,8 @@ otherwise.
        section for what it covers and what is not run. Top-level case detector_reports
        (outside CI) compares every report with the detector model, with no updates
        posted, and passes with 30 of 30 reports equal since the zero-power fraction
-       was fixed (2f6c2ce).
+       was fixed (2f6c2ce). Top-level case tracking_loop closes the loop through the
+       RTL and compares samples, reports and tracking records with the model.
    * - DR-8
      - Time labels ignored the filter delays, so timestamps were off by several samples.
      - high
@@ -98,8 +100,9 @@ otherwise.
      - Model tests of the decimator (half-amplitude point in output sample 0 at D = 1, 2,
        4, 10 and 2,500) and of the channelizer (carrier switched on at a frame start);
        top-level case dr8_timestamps, which locates the half-amplitude point in the
-       model and in the recording at D = 1 (-0.026 to -0.022 output samples). D = 2, 4
-       and 2,500 are not run at the top level.
+       model and in the recording at D = 1 (-0.026 to -0.022 output samples), and its
+       variants at D = 2, 4 and 100 (outside CI), each inside output sample 0. D = 2,500
+       is not run at the top level.
    * - DR-9
      - A CIC and half-band could not meet 0.5 dB ripple with 50 dB alias rejection, and
        the half-band at D = 2 needed more products than four multipliers give.
@@ -185,7 +188,8 @@ otherwise.
      - A two-tap average in front of the five-stage CIC whenever D/2 is even (at D = 4
        this is the suggested six-stage CIC), so every delay is whole.
      - Decimator model test of the measured delay for every D, equal to the labelling
-       delay.
+       delay; top-level case dr8_timestamps_d4 (outside CI), -0.007 to -0.006 output
+       samples.
    * - SR-5
      - Recordings do not show which tracking corrections were mixed into them.
      - high

@@ -141,7 +141,7 @@ finished, so its crossings are not bounded.
 ## Netlists of 70e181e and f6f5b2b
 
 The status bits got their synchronizers in 94bb57a, and the armed flag became a register
-in the lanes' own change. The netlist of 70e181e, the netlist of run 18 in
+in the lanes' own change. The netlist of 70e181e, the netlist of run 17 in
 runs/top-pnr, then gave 310 crossings in 105 groups and 332 unresolved sources of two
 new kinds:
 
@@ -166,7 +166,7 @@ before they leave. The netlist of f6f5b2b (`make synth` and `make cdc-check`,
 cdc_check: 297 crossings in 105 groups, 0 unresolved
 ```
 
-That netlist differs from the routed one of run 18 by the lost-flag register, the SPI
+That netlist differs from the routed one of run 17 by the lost-flag register, the SPI
 MISO sample edge and an enum cast, so its crossings were not bounded on a route.
 
 ## Routed bounds

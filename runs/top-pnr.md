@@ -428,6 +428,19 @@ seed 1 stopped in one annealing iteration for 22 minutes and was stopped; runs/
 top-floorplan traces that hang to a region edge between block columns, which the check
 now refuses.
 
+## Run 16: set G on the netlist of e88ef6c (stopped)
+
+The netlist of e88ef6c adds the eye search, the recovery of the kept table, the
+partial-block read and the detector's further register stages, and puts 38,841 LUT4,
+9,867 CCU2C and 169 DP16KD on the device. It was placed with set G, the new default of
+flow/floorplan.py, on seeds 1 and 2. Both left strict legalisation and annealing
+(wirelength 554,082 and 566,239 against 528,806 and 531,290 for set B on the smaller
+netlist of run 15). Both were stopped about 770 s into routing, with 137,605 and 152,752
+arcs left, to give the machine to run 17, whose netlist adds the selector and counter
+fixes that follow from run 15. Their placement estimates, before routing, were chan
+59.15 / 60.40, dsp 52.51 / 52.50 and mem 73.20 / 80.30 MHz. No figure of this run is
+used elsewhere.
+
 ## Next
 
 The placed design misses three clocks (run 13, seed 5): chan by 0.6 ns (register bus

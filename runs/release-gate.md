@@ -96,3 +96,21 @@ gate-smoke: fails on spoiled expectations, as it must
 same_frames: 147 frames equal to the RTL run's in time and content
 gate-smoke: a spoiled RTL frame fails, as it must
 ```
+
+## Rerun on a4e04b6
+
+`make gate-smoke` was run again on a4e04b6, whose RTL holds the eye search, the recovery
+of the kept table, the partial-block read, the FFT without a shared enable and the
+register stages of runs 15 to 17 of runs/top-pnr. It passed in 44.5 minutes in all, with
+the machine shared with four place-and-route runs and CI:
+
+```
+gate_smoke: passed
+gate-smoke: fails on spoiled expectations, as it must
+same_frames: 147 frames equal to the RTL run's in time and content
+gate-smoke: a spoiled RTL frame fails, as it must
+```
+
+The smoke case still runs with no block access, domain reset, flash, detector or
+decimation other than D = 1, so the eye search runs only at its start-up and nothing of
+the recovery or the detector is exercised on the netlist.

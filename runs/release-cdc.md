@@ -347,3 +347,19 @@ and kind (instances, registers, one instance):
       tx -> dsp    Gray pointer                                      5    34  network.descriptor_fifo.read
       tx -> dsp    reset synchronizer                               10    15  network.descriptor_fifo.write_reset
 ```
+
+## Bounds on run 17, seed 2
+
+`make cdc-bounds related-hold BUILD=build/s18 CDC_ROUTE=build/pnr18/G2` read the route of
+run 17, seed 2 (runs/top-pnr, netlist of 70e181e) with the check of f6f5b2b:
+
+```
+crossing_bounds: 118 buses bounded
+crossing_bounds: 8 unresolved crossings not bounded: no synchronizer, reported by cdc_check.py
+```
+
+Every one of the 118 buses is within its bound. The largest share of a bound is the
+armed second from ctrl to dsp, 8.07 ns of delay and 6.88 ns of skew against 13.33 ns.
+The worst Gray pointer is the configuration FIFO of converter 2, 2.31 ns against 10 ns,
+and no Gray pointer skews by more than 1.28 ns. The eight unresolved crossings are the
+lost flags of that netlist, registered in chan from f6f5b2b on, which has no route.

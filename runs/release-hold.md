@@ -88,3 +88,12 @@ bounds-selftest: the short bare path fails, as it must
   document available to the project bounds.
 * The dividers of one PLL are taken to start together, so the phases are exactly those
   of the settings. The PLL's own jitter is not included.
+
+## Run 17, seed 2
+
+`make related-hold BUILD=build/s18 CDC_ROUTE=build/pnr18/G2` on the route of run 17,
+seed 2 (netlist of 70e181e) found again that every register path between two outputs of
+one PLL ends in a synchronizer. The smallest margins are a setup of 1.196 ns (the
+selection mask held from chan into dsp) and a hold of 0.337 ns (the same bus, and the
+Gray pointer of the tx setting FIFO), with the skew of 0.1 ns between primary nets
+assumed as before.

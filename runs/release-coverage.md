@@ -90,3 +90,42 @@ packets equal the model. Most of the remaining lines are the control protocol's 
 (malformed, stale, other session, replay), which need host frames that the top-level
 host model cannot build, and saturation limits. Line coverage says nothing about
 whether the lines did the right thing; the cases' own checks do that.
+
+## Rerun on bf92b84
+
+`make coverage-all` was run again on bf92b84, whose RTL holds the eye search, the
+recovery of the kept table, the partial-block read and the register stages of runs 15
+to 17 of runs/top-pnr, over the nine CI cases (tracking_loop among them) and the nine
+directed cover cases. It took 17.8 minutes, with the machine shared with place and
+route:
+
+```
+unit              lines      hit percent
+capture             735      706   96.1%
+channelizer         152      149   98.0%
+common              165      162   98.2%
+decimator           514      477   92.8%
+detector           1183     1148   97.0%
+lane                757      731   96.6%
+net                1352     1255   92.8%
+system              177      160   90.4%
+top                  24       24  100.0%
+total              5059     4812   95.1%  target 90%
+```
+
+Seventeen cases passed. cover_registers failed two access checks, because its
+expectations predated two register changes of the interface section: 0x4070 is now the
+eye search report of converter 0 (TRAIN), where the case expected an error, and a TRIM
+read gives the taps set, the eye centre plus the offset, in bits 14:8, where the case
+expected the offset alone. Brought to the interface section (TRAIN read at 0x4073, an
+error at 0x4074, the offset checked in bits 6:0), the case failed once more on the lanes'
+block length, which now follows the detector and refuses a write of another value, and
+passed with that expectation too:
+
+```
+PASS   access       137 accesses answered, 36 read values as expected
+cover_registers: passed
+```
+
+The figure above comes from the run with the two failing checks. Coverage was not
+merged again after the case was corrected.

@@ -87,22 +87,23 @@ Whole design
 Resources
 ---------
 
-The whole design of commit 04bac1d synthesizes to the figures below (``make synth``,
-Yosys 0.69, ``synth_ecp5 -nowidelut``). nextpnr packs the logic into 64,455 of the 83,640
-TRELLIS_COMB sites (77%) and 49,618 flip-flops, and uses all 16 primary clock nets: 12
-clocks and the dsp, chan and ctrl resets and the FFT enable, each carried from its flop
-by a DCCA.
+The whole design of commit 70e181e synthesizes to the figures below (``make synth``,
+Yosys 0.69, ``synth_ecp5 -nowidelut``). nextpnr packs the logic into 70,352 of the 83,640
+TRELLIS_COMB sites (84%) and 54,887 flip-flops (run record top-pnr, run 17), and uses 15
+of the 16 primary clock nets: 12 clocks and the dsp, chan and ctrl resets, each reset
+carried from its flop by a DCCA. The FFT steps on a valid bit that travels with its data,
+so it needs no enable net.
 
 ===============  =======  =========  ====
 Resource         Used     Available  Use
 ===============  =======  =========  ====
-LUT4             35,607   -          -
-CCU2C            8,950    -          -
-LUT RAM cells    1,189    -          -
-Flip-flops       49,574   83,640     59%
-DP16KD           161      208        77%
+LUT4             38,838   -          -
+CCU2C            9,882    -          -
+LUT RAM cells    1,207    -          -
+Flip-flops       54,887   83,640     66%
+DP16KD           169      208        81%
 MULT18X18D       118      156        76%
-DCCA             4        56         7%
+DCCA             3        56         5%
 EHXPLLL          3        4          75%
 CLKDIVF          4        4          100%
 ===============  =======  =========  ====
@@ -114,9 +115,11 @@ The placer works inside region constraints that flow/floorplan.py sets before
 placement. Each channelizer and the capture logic of its converter take one quarter of
 the upper half, next to the converter's pins, with 20 of the 24 to 28 multipliers of
 that quarter's multiplier row and its share of one block RAM row. The other 38
-multipliers go to row 58, and the two decimator lanes stay in the lower half. Every
-other unit is placed freely. The regions of the default set are listed below, in tiles
-counted from the upper left corner of the die (127 by 96).
+multipliers go to row 58, the two decimator lanes stay in the lower half, and each SRAM
+port and controller sits next to its pins. Every other unit is placed freely. The
+regions of the default set, G, are listed below, in tiles counted from the upper left
+corner of the die (127 by 96). Set G assigns whole placement clusters, each to the
+region that most of its named cells ask for.
 
 =========  ===========  =======  ====================================================
 Region     Columns      Rows     Contents
@@ -127,6 +130,8 @@ chan3      64 to 125    1-27     channelizer 3, converter 3, the same rows
 chan0      1 to 62      28-50    channelizer 0, converter 0 (pins in rows 35 to 44),
                                  multiplier row 34, block RAM row 46
 chan2      64 to 125    28-50    channelizer 2, converter 2, the same rows
+sram_a     1 to 110     1-9      SRAM A port and controller, pads along the top edge
+sram_b     104 to 125   47-94    SRAM B port and controller, pads on the right edge
 row58      1 to 125     52-64    multipliers of the lanes, decimators and detector
 lower      1 to 125     52-94    decimator lanes
 =========  ===========  =======  ====================================================
@@ -134,11 +139,17 @@ lower      1 to 125     52-94    decimator lanes
 Left to itself the placer filled multiplier row 34 and block RAM rows 22 and 70, and
 the router did not converge on the congestion around them (run record top-pnr, runs 4
 to 8). With the regions the placer's wirelength falls by about a quarter and router1
-finishes the route (runs 9, 10 and 12). Two further sets, one holding each dechirp lane
-with its decimator lane and one holding the detector's accumulator in the middle of the
-lower half, stopped the static placer in its strict legalisation step and are not used.
-The buses between units carry two register stages each, so that they can cross the
-regions.
+finishes the route (runs 9, 10, 12, 13, 15 and 17). The static placer's strict
+legaliser places a cluster whole and never returns when a cluster's cells are
+constrained to two regions that do not overlap, and its refining annealer hung when a
+block RAM or multiplier region ended between block columns (run record top-floorplan).
+flow/floorplan.py therefore refuses, with a message and before it constrains a cell, a
+plan with a split cluster, a region that needs more than 85% of its logic tiles or more
+block RAM or multiplier sites than it holds, a carry chain wider than its region, an
+empty region or a block region edge between block columns. Set B (without the SRAM
+regions) and sets E and F (the detector in the middle of the lower half, and in E each
+dechirp lane with its decimator on one side) remain selectable. The buses between units
+carry two register stages each, so that they can cross the regions.
 
 .. include:: spec/protocol_models.rst
 

@@ -441,12 +441,80 @@ fixes that follow from run 15. Their placement estimates, before routing, were c
 59.15 / 60.40, dsp 52.51 / 52.50 and mem 73.20 / 80.30 MHz. No figure of this run is
 used elsewhere.
 
+## Run 17: the selector and counter fixes (netlist of 70e181e)
+
+The netlist of 70e181e adds to run 16 the selector's switch mask loaded a cycle after the
+decision from copies, and the memory register block reading registered copies of the
+SRAM port counters, the two fixes that follow from the paths of run 15. It was placed
+with set G on seeds 1 to 4, the committed seed and three others, and routed by router1.
+All four left strict legalisation and annealing. Seed 2 finished routing in 1,976 s:
+
+| Clock | Target MHz | Run 15, seed 1 (set B) | Run 17, seed 2 (set G) | Result |
+|---|---|---|---|---|
+| cap_clk[0] to cap_clk[3] | 100 | 149.75 to 166.81 | 138.31 to 148.37 | met |
+| chan_clk | 100 | 88.28 | 72.36 | missed |
+| dsp_clk | 75 | 69.34 | 72.88 | missed |
+| mem_clk | 133.33 | 130.06 | 140.15 | met |
+| tx_clk | 125 | 134.21 | 148.15 | met |
+| rgmii_rxc | 125 | 151.58 | 161.81 | met |
+| ctrl_clk | 50 | 77.23 | 78.28 | met |
+
+No hold violation was reported. The run used 70,352 of 83,640 TRELLIS_COMB, 54,887
+TRELLIS_FF, 169 DP16KD and 118 MULT18X18D, and its placement is drawn in
+top-pnr-run17-placement.png. mem meets its clock on the whole device for the first time;
+its path is now the register bridge's request into the memory block's answer (1.92 ns of
+logic, 5.22 ns of route).
+
+The chan path is the release logic of the capture unit, which gathers the four channels
+in one cycle: a channel's lost flag, decoded in converter 1's logic at the left edge,
+runs to the release decision at (75,21) and (111,23) and back to a flag copy of
+converter 0 at (23,24), 12.11 ns of route in 13.82 ns:
+
+```
+Info:    routing  3.40  4.86 Net channel_lost[1] (12,20) -> (75,21)
+Info:    routing  2.14  7.96 Net capture.core.release_logic.released_next_..._D[1] (75,21) -> (111,23)
+Info:    routing  4.53  13.82 Net capture.core.release_logic.g_channel[3].flag_copy_d_2 (111,21) -> (23,24)
+```
+
+This is the one path that the capture unit's own timing record left uncut, because a
+register in it moves every release by a cycle. The dsp path starts at the detector
+writer's store_slot register, placed at (45,9) in the top rows with the SRAM A port that
+it also feeds, and runs 6.45 ns to the writer's status table at (124,51). Both are
+single long routes that the next register stages (a registered release decision, taken
+by all four channels a cycle later; a copy of store_slot kept with the status table)
+would cut.
+
+Seed 1, the committed seed, finished routing in 4,079 s and misses the same two clocks
+by more: chan 61.21 and dsp 66.05 MHz, with mem 140.19, tx 160.13, rx 154.61, ctrl
+78.60 and cap 139.84 to 156.86 MHz met and no hold violation. Its chan path is the same
+release logic, ending at converter 0's flag copy after 4.41 ns of route from (112,17)
+to (20,17) in 16.34 ns. Seeds 3 and 4 were stopped in their route tails so that the
+session could close: seed 3 after 3,901 s with 275 arcs left and seed 4 after 4,296 s
+with 511 arcs left, each taking several minutes per thousand iterations:
+
+```
+Info:     611000 |   167424     431468 |  489   511 |       275|     308.07    3901.19|
+Info:     569000 |   148590     408331 |  504   489 |       511|     203.38    4296.34|
+```
+
+| Seed | Routed | chan | dsp | mem | tx | rx | ctrl |
+|---|---|---|---|---|---|---|---|
+| 1 | 4,079 s | 61.21 | 66.05 | 140.19 | 160.13 | 154.61 | 78.60 |
+| 2 | 1,976 s | 72.36 | 72.88 | 140.15 | 148.15 | 161.81 | 78.28 |
+| 3 | stopped, 275 arcs left | | | | | | |
+| 4 | stopped, 511 arcs left | | | | | | |
+
+The release rule, every clock met on the committed seed and on one of three others, is
+not met. Runs 13, 15 and 17 were three attempts, each with fixes at the causes that the
+route before it showed; each missed chan and dsp. mem was met for the first time in
+run 17, on both finished seeds.
+
 ## Next
 
-The placed design misses three clocks (run 13, seed 5): chan by 0.6 ns (register bus
-and capture trims; the release logic depth on other seeds), dsp by 0.9 ns (routes
-between units) and mem by 1.1 ns (a synchronizer of SRAM A's port placed across the
-die). The fixes that follow from the reports are a register stage in the capture
-release logic, the SRAM ports' synchronizers kept next to their controllers, and a
-floorplan for the dechirp lanes, the detector's reader and the SRAM ports that the
-static placer can legalise.
+Run 17 meets mem, tx, rx, ctrl and the four capture clocks on seed 2 and misses chan by
+4.0 ns and dsp by 0.4 ns. The fixes that follow from its reports are a registered
+release decision in the capture unit, taken by all four channels a cycle later so that
+their alignment holds, and a copy of the detector writer's slot register kept with the
+status table, together with a floorplan rule that keeps the writer's clusters out of the
+SRAM A region. The committed seed and seeds 3 and 4 must also finish routing; their
+route tails are listed above.

@@ -22,14 +22,18 @@ The test command is `make test`. `.ci/run` installs what it needs and calls it.
 | Command | What it does |
 |---|---|
 | `make test` | lint, model tests, constraints check, flow self-test, unit and datasheet testbenches, top-level cases, whole-design synthesis and packing onto the device, planted-fault check, document build |
-| `make pnr SEED=n` | place and route of the whole design on one seed (static placer, floorplan set B of flow/floorplan.py, router1), with the timing summary and a placement picture; `FLOORPLAN_SET`, `PLACER` and `ROUTER` choose others |
-| `make full` | the runs outside CI: four seeds side by side, packing, the long top-level cases, gate-level smoke test, four-state run, coverage, clock-crossing check |
+| `make pnr SEED=n` | place and route of the whole design on one seed (static placer, floorplan set G of flow/floorplan.py, router1), with the timing summary and a placement picture; `FLOORPLAN_SET`, `PLACER` and `ROUTER` choose others |
+| `make full` | the runs outside CI: four seeds side by side, packing, the long and full-length top-level cases, gate-level smoke test, four-state run, coverage, clock-crossing check, routed crossing bounds and related-clock setup and hold |
 | `make model` | the Murphi protocol models (rumur) |
 | `make figures-detector` | the detector's pull-in and detection-rate figures |
 
 ## Status
 
-The figures below name the run record and the commit they come from.
+The figures below name the run record and the commit they come from. Routes ran on the
+netlist of 70e181e. The final commit differs from it in the SPI MISO sample edge, a
+register on the channel-lost status flags and an enum cast. None of them changes the
+logic of a path that misses, though the channel-lost register adds a load to a net of
+the chan path.
 
 ### Met
 
@@ -39,131 +43,139 @@ The figures below name the run record and the commit they come from.
 | Channelizer rejection of 45 dB from 1.5 subbands off centre | 60.88 dB prototype, 55.84 dB bit-exact | same |
 | Decimator ripple under 0.5 dB, aliases 50 dB down, every legal D | 0.348 dB, -51.2 dB worst (D = 2) | `python3 -m olr.decimator sweep`, 61d2dd0 |
 | Predict phase error under 0.001 cycle over an epoch | 5.9e-5 cycle | model/tests/test_lanes.py, a7a0af9 |
-| Carrier 20 bins off pulled to one bin in three periods and held through a fade | within one bin from the third period at P = 1, 2, 4, N = 8,192, production second | `make figures-detector`, 541c1b3 |
-| Detection and false-alarm rates from the model | Monte Carlo within its spread of theory for P = 1, 4, 16, 64 | same |
-| 600 Mb/s recording drops nothing | record_600 and record_burst unit cases, top-level basic | `make test-net`, e9428b9 |
+| Carrier 20 bins off pulled to one bin in three periods | at P = 1, 2 and 4, N = 8,192, production second, in the model | `make figures-detector`, runs/detector-seconds, 2024a9d |
+| Tracking loop closed through the RTL | tracking_loop (CI): two carriers in slots of both lanes pulled from +20.32 and -20.68 bins to within 0.004 bin in the second period and held through a fade, an update during predict staging; 105 packets, 72 reports, 140 tracking records equal to the closed-loop model | runs/top-tracking-loop, e88ef6c |
+| Detection and false-alarm rates from the model | Monte Carlo within its spread of theory for P = 1, 4, 16, 64 | `make figures-detector`, 541c1b3, table unchanged on 2024a9d |
+| Detector uses every sample of a second | 100% at D = 1, 10, 100 and 2,500 with N = 8,192 (was 99.6, 99.6, 52.4 and 0%), time-base rate error 0 (was -13.3, -46.3, -4.6%); testbench at N = 8,192 bit-exact with the model at all four D | `python3 -m olr.detector seconds`, `make sim-detector-seconds`, runs/detector-seconds, 440ce72 |
+| Recovery without host action | recover_chan_reset, recover_dsp_reset, recover_resets, recover_reference (dr3_reference with no host arm, 485 packets equal to the model) and selection_outage pass; lanes cases recover_outage, recover_resets, staged_reset, recover_arms | runs/top-recovery, e88ef6c; runs/lanes-checks |
+| Timestamps true to the sample | half-amplitude point of a switched-on carrier inside output sample 0 at D = 1 (-0.026 to -0.022), 2 (-0.014 to -0.007), 4 (-0.007 to -0.006) and 100 (-0.001 to +0.001) | runs/top-timestamps, fd64a81, e88ef6c (D = 100 on 830b04d) |
+| Converter inputs centre themselves | eye centres at 38, 22, 6 and 50 taps for board skews of 0.3, 0.7, 1.1 ns and none, equal to the model; retrained after a clock loss with the skew moved; budget margin 712 ps (both eye edges seen), 462 ps (one) | `make test-capture` case training, runs/capture-training, 1a6dd74 |
+| 600 Mb/s recording drops nothing | record_600 and record_burst unit cases, top-level basic; full-length run at 600.00 Mb/s of payload over 183 ms of the production second with no packet missing | `make test-net`, e9428b9; runs/top-full-rates, 830b04d |
 | Protocol models | control 2,618,583 states, lanes 6,663,584 states, every variant fails as it must | `make model`, runs/murphi-session and murphi-lane |
-| RTL equal to the model sample for sample | every unit testbench; top-level basic: 415 packets, 209,160 slot samples; the eight CI cases | `.ci/run` on b16d98c |
-| Out-of-context timing, a third above the clock | channelizer 149 to 155 MHz (133), capture chan 133.1 to 140 MHz (133), lane 108.2 (100), selector 146.1 (133), decimator 117.4 / 122.4 (100, e50c78e), network rx 193.7 / 199.8 (166), dsp 101.5 to 107.6 (100), ctrl 86.6 to 94.9 (67, e3e695e) | runs/*-ooc |
-| Four-state run with no unknown control output after reset | 21 of 21 control outputs known from four cycles after their domain's reset, every domain out of reset by 42.1 us; a planted unknown on phy_mdc is caught | `make fourstate`, runs/release-fourstate, 335d592 and d90e8cf |
-| Gate-level smoke test | netlist frames equal to the RTL's, 147 of 147, with the active-low resets mapped into the slice LSR inverters and the DCCA nets | `make gate-smoke` on the RTL of 04bac1d, runs/release-gate |
-| Line coverage 90% | 94.8% over the CI and directed cases | `make coverage-all`, runs/release-coverage, ee59eeb (not run again since) |
-| Whole design placed and routed at full size, bitstream packed | router1 finished in 1,952 s; 64,615 of 83,640 TRELLIS_COMB, 161 of 208 DP16KD, 118 of 156 MULT18X18D, 16 of 16 primary clock nets; ecppack wrote 1,696,169 bytes | runs/top-pnr, run 13 (set B, seed 5), b16d98c; earlier routes in runs 9, 10 and 12 |
+| RTL equal to the model sample for sample | every unit testbench; the nine CI top-level cases | `.ci/run` on e581c09 |
+| Out-of-context timing, a third above the clock | capture chan 140.3 to 152.6 MHz and capture clocks 144.3 to 164.9 on seeds 1 to 4 (133); channelizer 149 to 155 (133); lane 114.4 / 117.9 (100); selector 150.0 / 151.1 (133); scheduler 80.9 (67); decimator 112.5 / 118.0 / 114.2 (100); network tx 186.4 / 166.5 (166); network rx 193.7 / 199.8 (166); ctrl 86.6 to 94.9 (67) | runs/capture-ooc run 16, runs/lanes-ooc, runs/decimator-ooc run 7, runs/net-ooc, runs/channelizer-ooc |
+| Four-state run with no unknown control output after reset | 21 of 21 control outputs known from four cycles after their domain's reset on the design files themselves; a planted unknown on phy_mdc is caught | `make fourstate`, runs/release-fourstate, 335d592 and d90e8cf |
+| Every clock crossing listed and synchronized | 297 crossings in 105 groups, none unresolved | `make cdc-check`, runs/release-cdc, f6f5b2b |
+| Crossings bounded in the routed delays, hold between related clocks | 118 of 118 buses within bound on run 17, seed 2 (largest share the armed second, 8.07 of 13.33 ns); every register path between outputs of one PLL ends in a synchronizer, related-clock setup 1.196 ns and hold 0.337 ns at least (0.1 ns of primary-net skew assumed) | `make cdc-bounds related-hold`, runs/release-cdc, runs/release-hold |
+| Interface budgets with their assumed figures marked | SRAM, RGMII, SPI flash (MISO 14.41 ns after 6270691), MDIO, 1PPS, reference clocks; converter inputs in the capture section; no negative margin | budget section of the specification |
+| Line coverage 90% | 95.1% (4,812 of 5,059 lines) over the nine CI cases and nine directed cases | `make coverage-all`, runs/release-coverage, bf92b84 |
+| Gate-level smoke test | netlist frames equal to the RTL's, 147 of 147, netlist of 36,194 LUT4 and 53,051 TRELLIS_FF synthesized with the simulation parameters | `make gate-smoke`, runs/release-gate, a4e04b6 |
 | Every port has a ball and an I/O standard | 178 ports, 202 balls, checked against the device database | `make constraints-check` |
-| CI within about twenty minutes | 876 s for `make test` from a fresh clone with an empty HOME, 20 steps passed, packing onto the device included | `.ci/run` on b16d98c |
+| Whole design placed and routed at full size, bitstream packed | router1 finished in 1,976 s; 70,352 of 83,640 TRELLIS_COMB, 169 of 208 DP16KD, 118 of 156 MULT18X18D; ecppack wrote 1,798,697 bytes (not kept) | runs/top-pnr, run 17 (set G, seed 2), 70e181e; earlier routes in runs 9, 10, 12, 13 and 15 |
 
 ### Open
 
 | Target | Best figure | Limit | Run, commit |
 |---|---|---|---|
-| Every clock met on the whole device | run 13, seeds 5 / 4: chan 94.70 / 78.38 (100), dsp 70.38 / 69.04 (75), mem 115.79 / 119.69 (133.33) MHz missed; tx 133.12 / 144.51 (125), rx 136.84 / 148.48 (125), ctrl 86.13 / 85.23 (50), cap 148.9 to 172.7 (100) met; no hold violation. Run 12, seeds 4 / 5: chan 85.14 / 85.70, dsp 73.16 / 72.94, mem 109.27 / 111.11 | register bus and capture logic (chan), routes between units (dsp), an SRAM A synchronizer placed across the die (mem) | runs/top-pnr, run 13 (set B), b16d98c; run 12, 04bac1d |
-| Network tx a third above 125 MHz out of context | 150.4 / 160.0 MHz against 166 | block RAM clock to output (5.05 ns, an inferred DP16KD has no output register) into the record FIFO's first register | runs/net-ooc, e3e695e |
-| SRAM mem a third above 133 MHz out of context | 142.1 / 152.4 MHz against 177 | pop decision of the two-entry hold queue in the SRAM port | runs/detector-ooc, runs 13 and 14 |
-| Detector dsp a third above 75 MHz out of context | 82.4 / 85.1 MHz against 100 | FFT enable on general routing out of context (about 3,600 loads; a primary net in the whole design) | runs/detector-ooc, run 14 |
-| Unit budgets | detector 17,700 LUT against 11,000, decimator 5,300 LUT4 and 54 DP16KD against 5,000 and 16, network 7,000 against 4,000 | full-size function | unit sections of the specification |
+| Every clock met on the whole device, committed seed and one of three others | run 17, seed 2: mem 140.15 (133.33), tx 148.15 (125), rx 161.81 (125), ctrl 78.28 (50) and cap 138.31 to 148.37 (100) MHz met, chan 72.36 (100) and dsp 72.88 (75) missed, no hold violation; seed 1 (committed): chan 61.21 and dsp 66.05 missed, the others met as on seed 2; seeds 3 and 4 stopped with 275 and 511 arcs left. Missed by three attempts with fixes at their causes (runs 13, 15 and 17) | the capture release decision, which gathers the four channels in one cycle across the die (chan); the detector writer's slot register, placed with the SRAM A port that it also feeds (dsp) | runs/top-pnr, run 17, 70e181e |
+| Carrier held within one bin through a fade | missed at P = 1: the true residual drifts to 1.14 bins in the fade and is 1.18 bins when the carrier returns (0.83 before the partial block was read); held at P = 2 and 4 | noise in the last rate estimate before the fade, which now comes from a single-block period | `make figures-detector`, runs/detector-seconds, 2024a9d |
+| SRAM mem a third above 133 MHz out of context | 168.3 / 179.7 / 156.5 / 165.4 MHz on seeds 1 to 4 against 177 | routes around the SRAM A pad edge | runs/sram-ooc run 4, 6e2bf41 |
+| Detector dsp a third above 75 MHz out of context | 92.43 / 95.27 MHz against 100 | the writer's status update and the SRAM B issue handshake, each a single long route | runs/detector-ooc run 23, 9e5b8d3 |
+| Full-length rates over a whole production second | 183 ms of one second reached in 202 minutes (about 20 hours for the whole) | Verilator speed, about 15 us of simulated time per second | runs/top-full-rates, 830b04d |
+| CI within about twenty minutes | 1,323 s for `make test` from a fresh clone with an empty HOME, 22 steps passed, with the machine shared with four place-and-route runs and a gate-level run; not timed alone since the tracking_loop case joined | the top-level cases and the planted-fault check (825 s) | `.ci/run` on e581c09 |
+| Unit budgets | detector 18,300 TRELLIS_COMB against 11,000, capture 4,400 LUT4 against 2,400, scheduler 1,660 against 800, decimator 54 DP16KD against 16, network about 7,000 LUT4 against 4,000 | full-size function | unit sections of the specification |
 
 ## Known issues
 
 Each entry gives the reason. Figures name their run record.
 
 Whole device
-- Routed on seeds 5 and 4 of run 13 (runs/top-pnr, b16d98c), the design misses chan
-  (94.70 and 78.38 against 100 MHz), dsp (70.38 and 69.04 against 75) and mem (115.79
-  and 119.69 against 133.33); run 12 on 04bac1d missed the same three on two seeds. The release rule of the committed seed
-  and one of three others meeting every clock is not met. Router2 has finished no
-  whole-design route. Router1 finished six (runs 9, 10, 12 and 13) and was stopped on
-  three others, at 57,349 arcs after 9,446 s (run 8), 111 arcs after 4,978 s (run 9)
-  and 100 arcs after 5,481 s (run 12, set A).
-- The chan paths run through the capture unit, from the register bus through the trims
-  or through twelve LUT levels of the release logic, which gathers the FIFO heads of all
-  four converters across the upper half of the die. A register stage there is the fix
-  that follows; it is not made.
-- The mem path of run 12 was the reset of SRAM A's pad registers, one inverted net along
-  the whole top edge; those registers lost their reset in b16d98c, and mem rose from
-  111.11 to 115.79 MHz on seed 5. The path left starts at the write-side reset
-  synchronizer of SRAM A's response FIFO, placed 109 columns from the controller.
-- The dsp paths are long routes between units (lane crossing to lane switch logic,
-  detector reader to its mask decision), 0.4 to 1.2 ns short.
-- The floorplan sets that also place the dechirp lanes with their decimators (C) or the
-  detector's accumulator and SRAM ports (D) stall the static placer in its strict
-  legalisation, and the FFT enable copies of 90e8f75 stalled it with every set
-  (runs 10 to 12); both were left out, and why they stall was not found.
-- CI packs the synthesized netlist onto the device with the pin plan's constraints
-  (`make pack-check`) but writes no bitstream, which needs a routed design.
-- The units use more than the plan's budget: detector about 17,700 TRELLIS_COMB against
-  11,000, decimator 54 DP16KD against 16, network about 7,000 LUT4 against 4,000 (unit
-  sections of the specification).
+- Routed on seeds 1 and 2 of run 17 (runs/top-pnr, 70e181e), the design meets mem (140.19
+  and 140.15 against 133.33 MHz), tx, rx, ctrl and the capture clocks, and misses chan
+  (61.21 and 72.36 against 100) and dsp (66.05 and 72.88 against 75), with no hold
+  violation. Seeds 3 and 4 were stopped in their route tails. The release rule of the
+  committed seed and one of three others meeting every clock is not met, and three
+  attempts with fixes at the causes of the route before (runs 13, 15 and 17) have missed
+  chan and dsp.
+- The chan path left is the capture unit's release decision, which gathers the four
+  channels, two at each edge of the die, in one cycle (12 to 15 ns of route). A register
+  on the decision moves every release by a cycle and keeps the channels aligned; it is
+  not made. The chan figure fell from 88.28 (run 15) as the capture logic grew with the
+  eye search.
+- The dsp path left starts at the detector writer's slot register, which also feeds SRAM
+  A's port and was placed with it in the top rows, 6.45 ns from the writer's status
+  table. A copy of the register kept with the table is the fix that follows; it is not
+  made.
+- Router2 has finished no whole-design route. Router1 took 1,976 to 4,079 s with the
+  machine shared with other jobs (runs 15 and 17) against 1,952 s alone (run 13), and
+  the tails of seeds 3 and 4 of run 17 went on past an hour.
+- The static placer's strict legaliser never returns when a placement cluster is split
+  between regions that do not overlap, and its refining annealer hung when a block RAM
+  or multiplier region ended between block columns (runs/top-floorplan). flow/floorplan.py
+  refuses both before it constrains a cell. Seeds 3 and 4 of set B stalled in strict
+  legalisation on the netlist of 2ff8274 (run 15) although the check accepted the plan,
+  and that cause was not found.
+- Set G is the default on the strength of two placements of the netlist of b16d98c
+  (2.7% and 1.4% less wirelength than set B, inside the spread between seeds), and of
+  run 17. SRAM A's and SRAM B's response FIFOs shared logic in the netlist of b16d98c, so
+  no floorplan could hold both ports by their pins then; the netlists from 2ff8274 on
+  pass the check with both port regions.
+- The units use more than the plan's budget (see the Open table).
 
 Device and tools
-- nextpnr-ecp5 refuses the DLLDELD cell, so the capture clocks are not centred by a DLL.
-  Every converter input starts 50 DELAYF taps (a nominal 1.25 ns) late, nothing tracks
-  process and temperature, and the host trims each board (runs/capture-io).
+- nextpnr-ecp5 refuses the DLLDELD cell, so no DLL centres the capture clocks. The eye
+  search takes its place after configuration, after every clock loss and on host
+  request. Its budget rests on assumed board and drift figures and on the nominal 25 ps
+  DELAYF tap (capture section).
 - ecppack refuses the LVDS25 input standard; the pin plan uses LVDS in the 2.5 V banks.
 - An I/O cell has one clock for its input and output registers, so the SRAM read capture
-  runs on mem_clk and the forwarded SRAM clock leaves 0.94 ns early. The SRAM margins of
-  about 0.9 ns rest on assumed part and board figures; nextpnr reports no I/O timing.
-- In nextpnr 0.11.1 the delay between related clocks carries the wrong sign (a later
-  upstream fix), so hold between outputs of one PLL is checked with that error. Hold on a
-  single clock is checked, and the flow self-test sees it fail on a known violation.
+  runs on mem_clk and the forwarded SRAM clock leaves 0.94 ns early. The SRAM margins
+  rest on assumed part and board figures; nextpnr reports no I/O timing.
+- In nextpnr 0.11.1 the delay between related clocks carries the wrong sign. Every
+  register path between two outputs of one PLL ends in a synchronizer, so these
+  crossings are treated as asynchronous and bounded (runs/release-hold); the hold margins
+  there assume 0.1 ns of skew between primary nets, which nextpnr does not model.
+- RGMII receive hold is 0.54 ns less the primary clock network delay, which nextpnr does
+  not model, so that margin is not shown (budget section).
 - The requirements place the SRAMs and PHY on the top and bottom edges, which cannot hold
   136 pins in 99; SRAM B and the PHY moved to banks 3, 4 and 6 (pins and banks section).
 
-Timing out of context
-- Network tx reaches 150.4 and 160.0 MHz against 166 (runs/net-ooc, e3e695e). The path
-  left holds only the record FIFO's block RAM read and its route, because an inferred
-  DP16KD has no output register; an instantiated block RAM with its output register was
-  not tried.
-- SRAM mem reaches 142.1 and 152.4 MHz against 177 (runs/detector-ooc, runs 13 and 14).
-  Every route stops in the SRAM port's two-entry hold queue, whose LUT RAM head decides
-  its own pop; the fix (head in flip-flops, fence condition registered) is not made.
-- Detector dsp reaches 82.4 and 85.1 MHz against 100 out of context, where the FFT
-  enable's 3,600 loads hang on one flop over general routing (runs/detector-ooc, run 14).
-  Out of context the enable's DCCA reaches no block RAM clock enable, so that target
-  reads the DCCA as a wire; the whole design carries the enable on a primary net.
-- Capture chan meets 133 MHz on seed 2 by 0.1 MHz (runs/capture-ooc).
-
 Function
 - A chan reset alone cuts the instant that is in the lanes at that moment, and that
-  instant is lost (network section, found by dr3_reference).
-- A selection arm whose decision point (the last frame of the second before it) falls
-  inside a reference outage was never taken in a trial arrangement of dr3_reference; the
-  lanes section does not state that outcome, nor whether a later epoch takes the arm.
-- Predicts are not reloaded automatically after a chan or dsp reset; the host arms them
-  again, which falls short of recovery without host action for the tracking predicts.
-  A predict arm does not survive a ctrl reset.
-- After a dsp reset the decimator reports D = 1 until the next epoch frame puts the
-  requested D back in force.
-- The detector never reads the partial block at the end of each second (48% of the data
-  at D = 100), and its loop time base counts partial blocks as whole (up to 3% low rate).
-- The lanes' block length (BLOCK_LANE 0x001) must equal the FFT length times D, or
-  updates land inside blocks and those blocks are dropped.
+  instant is lost (network section).
+- A reset that ends after ctrl cycle D - 2,048 of a second (125 ms before the epoch)
+  costs one more second before the kept table comes back (lanes section); no top-level
+  case exercises it.
+- The detector resets its FFT length, mask and control on a dsp reset, so its settings,
+  unlike the lanes' and the decimator's, do not survive one.
+- At D = 2,500 with N = 8,192 each block holds 625 samples and zeros, and the loop does
+  not settle; no rule refuses an N longer than the samples of a second. Above 35 slots
+  at D = 10 the partial block can be lost to an overrun (counted in OVERRUNS), which the
+  model does not model.
+- The first rate after a gap in a slot's blocks is wrong, because the time base steps by
+  one block over the gap.
 - Tracking records can leave after sample packets that already hold later samples.
 - A capture register write with one converter stopped is answered without error,
   because the capture registers live in chan (DR-11 row of the review table).
+- A host arm queued behind a recovery that misses its epoch waits a second more (lanes
+  section).
 
 Verification
-- The top-level cases outside CI were run on the tree of their own commits and not
-  repeated on the final one: dr3_reference (reference stopped over three epochs) passes
-  with 485 packets equal to the model (39bb0fb), and detector_reports passes with its
-  30 reports equal to the model in all eight words (2f6c2ce). No case compares the
-  reports while the detector posts updates (cover_detector posts them unchecked).
-- dr8_timestamps locates the half-amplitude point of a switched-on carrier at D = 1 only
-  (-0.026 to -0.022 output samples, inside sample 0, fd64a81).
-- The directed coverage cases that failed (runs/release-coverage) pass after their
-  fixes: cover_decimation_4 and cover_decimation_10 (invalid decimator input taken as
-  zero, e50c78e; the packets check no longer requires the last, unfilled packet,
-  1bde902), cover_registers (selector cancel refused with no arm pending, 069e3df) and
-  cover_pps_bridge (epoch check, 6c9ca25). `make coverage-all` was not run again, so the
-  coverage figure is the one of its record.
+- The full-length run (`make top-full`, case full_rates) needs about 20 hours for a
+  whole production second. It reached 183 ms (runs/top-full-rates, 830b04d), so the
+  rates check over a second with an epoch on each side and the N = 8,192 pull-in through
+  the RTL were not reached. Its tones are made in the converter driver, so nothing in it
+  is compared with the model.
+- The recovery cases, detector_reports and the D = 2, 4 and 100 timestamp cases are
+  outside CI (`make sim-full`). They passed on e88ef6c (D = 100 on 830b04d), not on the
+  final commit.
+- At N = 256, the CI length of tracking_loop, the rate half of the loop has no visible
+  effect and is compared bit for bit only.
+- In the coverage run of bf92b84 cover_registers failed two access checks whose
+  expectations predated the eye search's registers and the lanes' block length. The case
+  was brought to the interface section and passes alone, and the coverage was not merged
+  again (runs/release-coverage).
 - The gate-level smoke test runs a netlist synthesized with the simulation parameters,
-  because a production second lasts 200 million samples; it has no timing.
-- The clock-crossing check (`make cdc-check`, outside CI) flags 40 endpoints of the
-  netlist of 1103a4c: 36 table reads of the FFT twiddles, which have no write clock, and
-  4 inputs of the mem register block response that it traces to ctrl. The second group
-  is not resolved. Routed delay bounds of the crossings have no finished route to read.
+  because a production second lasts 200 million samples. It has no timing, and its case
+  runs no block access, domain reset, detector or D other than 1.
+- The crossing bounds were read from run 17, seed 2 (netlist of 70e181e), whose eight
+  lost-flag crossings were then unresolved; the netlist of f6f5b2b, with no
+  unresolved crossing, has no route of its own. FIFO words, resets and PLL lock levels
+  are not bounded, and the held-bus rule is accepted by source module, not proved.
 - The planted faults M2 and M3 are caught by lint width warnings, not by simulation.
 - The protocol models are small (two datagrams in flight, one lane of two slots) and
-  leave out domain resets other than ctrl and the second lane
-  (protocol models section).
+  leave out domain resets other than ctrl and the second lane, and the kept table of
+  the recovery (protocol models section).
 - The golden-image fallback of the flash cannot be exercised without a board and was not
   run.
+- `make capture-long` was not repeated after the eye search went in.

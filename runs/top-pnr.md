@@ -511,10 +511,10 @@ run 17, on both finished seeds.
 
 ## Next
 
-Run 17 meets mem, tx, rx, ctrl and the four capture clocks on seed 2 and misses chan by
-4.0 ns and dsp by 0.4 ns. The fixes that follow from its reports are a registered
+Run 17 meets mem, tx, rx, ctrl and the four capture clocks on seeds 1 and 2 and misses
+chan by 4.0 to 6.3 ns and dsp by 0.4 to 1.8 ns. The fixes that follow from its reports are a registered
 release decision in the capture unit, taken by all four channels a cycle later so that
 their alignment holds, and a copy of the detector writer's slot register kept with the
 status table, together with a floorplan rule that keeps the writer's clusters out of the
-SRAM A region. The committed seed and seeds 3 and 4 must also finish routing; their
-route tails are listed above.
+SRAM A region. Seeds 3 and 4 did not finish routing in the time left; their route
+tails are listed above.

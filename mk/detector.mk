@@ -195,6 +195,30 @@ figures-detector:
 # ----------------------------------------------------------------------------
 # Out-of-context timing: SRAM controller with pads at 177 MHz, FFT at 100 MHz
 # ----------------------------------------------------------------------------
+# Route a wrapper on each seed side by side and report mem and dsp after a
+# finished route: build folder, netlist, seeds, further nextpnr options
+define ooc_route
+	rm -f $(1)/pnr_*.log $(1)/report_*.json
+	for seed in $(3); do \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(1)/$(2) \
+	      --lpf $(1)/sram.lpf --lpf-allow-unconstrained --out-of-context \
+	      --placer static --router router2 --pre-pack $(1)/clocks.py \
+	      --report $(1)/report_$$seed.json --seed $$seed $(4) \
+	      -l $(1)/pnr_$$seed.log > /dev/null 2>&1 & \
+	done; wait
+	@# Only the figures after a finished route count
+	@failed=0; for seed in $(3); do \
+	  log=$(1)/pnr_$$seed.log; \
+	  grep -a -q "Routing complete" $$log || { echo "seed $$seed: no finished route"; failed=1; continue; }; \
+	  for clock in mem_clk dsp_clk; do \
+	    line=$$(sed -n '/Routing complete/,$$p' $$log | grep -a "Max frequency for clock '$$clock'" | tail -1); \
+	    test -n "$$line" || { echo "seed $$seed: no figure for $$clock"; failed=1; continue; }; \
+	    echo "seed $$seed: $$line"; \
+	    case "$$line" in *PASS*) ;; *) failed=1 ;; esac; \
+	  done; \
+	done; exit $$failed
+endef
+
 DET_SEEDS    ?= 1 2
 DET_OOC      := $(DET_BUILD)/ooc/unit
 DET_OOC_PRIMS := ODDRX1F OFS1P3DX OFS1P3BX IFS1P3DX BB OB MULT18X18D
@@ -212,25 +236,7 @@ ooc-detector:
 	    tee -o $(DET_OOC)/stat.txt stat" > /dev/null
 	# The wrapper's fabric ports are not pins, hence the unconstrained-IO allowance here only.
 	# router2 routes, as in the whole-design flow.
-	rm -f $(DET_OOC)/pnr_*.log $(DET_OOC)/report_*.json
-	for seed in $(DET_SEEDS); do \
-	  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(DET_OOC)/detector_ooc.json \
-	      --lpf $(DET_OOC)/sram.lpf --lpf-allow-unconstrained --out-of-context \
-	      --placer static --router router2 --pre-pack $(DET_OOC)/clocks.py \
-	      --report $(DET_OOC)/report_$$seed.json --seed $$seed \
-	      -l $(DET_OOC)/pnr_$$seed.log > /dev/null 2>&1 & \
-	done; wait
-	@# Only the figures after a finished route count
-	@failed=0; for seed in $(DET_SEEDS); do \
-	  log=$(DET_OOC)/pnr_$$seed.log; \
-	  grep -a -q "Routing complete" $$log || { echo "seed $$seed: no finished route"; failed=1; continue; }; \
-	  for clock in mem_clk dsp_clk; do \
-	    line=$$(sed -n '/Routing complete/,$$p' $$log | grep -a "Max frequency for clock '$$clock'" | tail -1); \
-	    test -n "$$line" || { echo "seed $$seed: no figure for $$clock"; failed=1; continue; }; \
-	    echo "seed $$seed: $$line"; \
-	    case "$$line" in *PASS*) ;; *) failed=1 ;; esac; \
-	  done; \
-	done; exit $$failed
+	$(call ooc_route,$(DET_OOC),detector_ooc.json,$(DET_SEEDS))
 
 # ----------------------------------------------------------------------------
 # Out-of-context timing: both SRAM controllers alone, mem at 177 MHz
@@ -251,21 +257,4 @@ ooc-sram:
 	    $(DET_SRAM_RTL) rtl/detector/sram_channel.sv tb/detector/sram_ooc.sv --top sram_ooc ; \
 	    synth_ecp5 -nowidelut -top sram_ooc -json $(SRAM_OOC)/sram_ooc.json ; \
 	    tee -o $(SRAM_OOC)/stat.txt stat" > /dev/null
-	rm -f $(SRAM_OOC)/pnr_*.log $(SRAM_OOC)/report_*.json
-	for seed in $(SRAM_SEEDS); do \
-	  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(SRAM_OOC)/sram_ooc.json \
-	      --lpf $(SRAM_OOC)/sram.lpf --lpf-allow-unconstrained --out-of-context \
-	      --placer static --router router2 --pre-pack $(SRAM_OOC)/clocks.py \
-	      --report $(SRAM_OOC)/report_$$seed.json --seed $$seed --threads 1 \
-	      -l $(SRAM_OOC)/pnr_$$seed.log > /dev/null 2>&1 & \
-	done; wait
-	@failed=0; for seed in $(SRAM_SEEDS); do \
-	  log=$(SRAM_OOC)/pnr_$$seed.log; \
-	  grep -a -q "Routing complete" $$log || { echo "seed $$seed: no finished route"; failed=1; continue; }; \
-	  for clock in mem_clk dsp_clk; do \
-	    line=$$(sed -n '/Routing complete/,$$p' $$log | grep -a "Max frequency for clock '$$clock'" | tail -1); \
-	    test -n "$$line" || { echo "seed $$seed: no figure for $$clock"; failed=1; continue; }; \
-	    echo "seed $$seed: $$line"; \
-	    case "$$line" in *PASS*) ;; *) failed=1 ;; esac; \
-	  done; \
-	done; exit $$failed
+	$(call ooc_route,$(SRAM_OOC),sram_ooc.json,$(SRAM_SEEDS),--threads 1)

@@ -196,7 +196,9 @@ A channel waiting for an epoch discards words until an epoch word is at its head
 holds it. While no channel is running, the first held epoch word opens a group window. The
 channels whose epoch words are held within 4 cycles of the first (arrival cycles 0 to 3)
 form the group, and all of them are released together 4 cycles after the last of them
-arrived. The release pops the epoch words in one cycle, starts the common count at phase 0
+arrived, and at the earliest 5 cycles after the first. The shared release logic sees an
+arrival a cycle after it, so it can only release once no channel can arrive in the cycle
+that decides the release, which is the cycle after the window closes. The release pops the epoch words in one cycle, starts the common count at phase 0
 and loads the second number. The count runs over SAMPLES_PER_SECOND / 2 cycles a second
 and gives ``frame_start`` every 64 cycles and ``epoch`` at phase 0. An epoch word that
 arrives after the window closes is discarded, and that channel joins later.
@@ -207,7 +209,7 @@ FIFO depth
 Writer and reader run at exactly the same rate, so the level of a running channel stays at
 the value it had at release. A written word becomes visible to chan after the two flops of
 the pointer synchronizer and its own register, up to 3 cycles. The earliest channel of a
-group holds its epoch word for at most 3 + 4 = 7 cycles, so it holds at most 3 + 7 = 10
+group holds its epoch word for at most 3 + 4 = 7 cycles (5 when it arrives alone), so it holds at most 3 + 7 = 10
 words, and 11 with the tolerance of one word below. A join holds for at most 10 cycles,
 which gives 3 + 10 + 1 = 14. Both fit the 16 words. The latest channel of a group still has
 4 words visible at release, so a drop of the tolerance leaves it clear of underflow. The
@@ -342,11 +344,19 @@ and each converter's read word is registered there as well, so no chan path carr
 request across the die into a read multiplexer. This costs two cycles of acknowledge. The
 status flags and counters take the release logic's events from registers of their own.
 The shared release logic sits between the converters. Each channel reads its own copies
-of the shared flags (common epoch, released, arrival window open, join window open, its
+of the shared flags (common epoch, released, arrival window open, join window open, the
 release pop and a dissolved group), registered from their next values, so they equal the
-shared flags in every cycle and each copy can be placed by its converter. A path from the
-shared logic to a channel's queue then ends at a copy, and only a channel's arrival still
-reaches the shared window and release registers in the same cycle.
+shared flags in every cycle and each copy can be placed by its converter. The shared logic
+in turn takes the channels' arrivals and activity from two registers, a cycle late. A path
+then either gathers the channels into a shared register or spreads a shared register to
+the copies, and never does both in one cycle. The delay changes three rules. The release waits for the arrival window to close, as
+stated above. A held channel pops at the release unless it joined, which is the same set
+as the group, since no arrival falls in the deciding cycle. A held channel ignores the
+dissolve flag in its first held cycle, whose copy was taken before its arrival was seen.
+The count also stops a cycle later after the last running channel is lost, and a channel
+that joins in that cycle goes back to waiting as before. The unit testbench's group
+releases and losses run through the first two rules and the third, while no directed case
+places a join in the cycle after the last loss.
 
 The unit needs about 4,400 LUT4s, 900 carry cells, 89 distributed RAM blocks of 16 x 4
 and 4,450 flip-flops, against the budget of 2,400 LUTs for all four captures. The four eye

@@ -306,7 +306,10 @@ Block status
 ^^^^^^^^^^^^
 
 For every slot and page the writer keeps the status below, in distributed RAM, and a
-present bit per slot in flops that clears when its page restarts.
+present bit per slot in flops that clears when its page restarts. An entry is read into
+a register a cycle after its sample is placed and written back a cycle later. Two
+samples of one slot are at least a frame apart, so no update reads an entry that the
+one before it has yet to write.
 
 ========  ================================================================
 Field     Meaning

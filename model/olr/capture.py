@@ -281,7 +281,9 @@ def release(arrivals):
     first = min(seen)
     members = [k for k, a in enumerate(arrivals) if a is not None and a - first < GROUP_WINDOW]
     last = max(arrivals[k] for k in members)
-    return members, last + RELEASE_DELAY
+    # The shared logic sees an arrival a cycle late, so it releases only once
+    # the arrival window has closed: never before first + RELEASE_DELAY + 1.
+    return members, max(last + RELEASE_DELAY, first + RELEASE_DELAY + 1)
 
 
 def join_accepted(cycles_ahead):

@@ -167,6 +167,8 @@ def test_release_window():
     assert capture.release([100, 101, None, 102]) == ([0, 1, 3], 106)
     assert capture.release([100, 104, 101, 101]) == ([0, 2, 3], 105)
     assert capture.release([None] * 4) == ([], None)
+    assert capture.release([100, None, None, None]) == ([0], 105)
+    assert capture.release([100, 100, None, 101]) == ([0, 1, 3], 105)
 
 
 def test_release_fits_the_fifo():

@@ -81,7 +81,8 @@ module capture_release
   typedef enum logic [1:0] {FLUSH, WAIT, HELD, RUN} channel_state_t;
 
   channel_state_t [3:0] state;
-  logic [3:0]           epoch_head, group, arrive, join_now, discard, loss, settled_now;
+  logic [3:0]           epoch_head, arrive, join_now, discard, loss, settled_now, active;
+  logic [3:0]           held_new;
   logic [3:0][1:0]      settle;
   logic [3:0][2:0]      clearing;
   logic [3:0]           level_fault;
@@ -91,10 +92,17 @@ module capture_release
   logic [2:0] window_count;
   logic [2:0] release_timer;
 
+  // The shared logic takes the channels' arrivals and activity from registers,
+  // a cycle after the channels decided them, so no path gathers the four
+  // channels and returns to them in one cycle. The rules below are written
+  // for that delay (see the release section of the specification).
+  logic       arrived_any, active_any;
+
   // Copies of the shared flags by channel. The shared logic sits between the
   // four converters, so each channel reads copies registered from the shared
   // next values, which its own converter's logic can have beside it. They
-  // equal the shared flags in every cycle.
+  // equal the shared flags in every cycle. The next values depend on shared
+  // registers only.
   logic       releasing_next, released_next, window_open_next;
   logic [2:0] window_count_next;
   logic [3:0] zero_copy, released_copy, arrive_copy, join_copy, pop_copy, dissolve_copy;
@@ -102,15 +110,16 @@ module capture_release
   for (genvar k = 0; k < 4; k++) begin : g_channel
     assign epoch_head[k] = avail[k] && head[k].data.valid && head[k].data.epoch;
 
-    // at_zero, released, the arrival and join windows, the release pop of a
-    // group member and a dissolved group
+    // at_zero, released, the arrival and join windows, the release pop of the
+    // group and a dissolved group. The shared window count starts a cycle
+    // after the first arrival, so arrivals 0 to 3 end one count earlier.
     capture_copy #(.WIDTH (6), .RESET_VALUE (6'b101001)) flag_copy (
       .clk, .rst_n,
       .d ({releasing_next || phase_zero_next,
            released_next,
-           !released_next && (!window_open_next || window_count_next < 3'(GROUP_WINDOW)),
+           !released_next && (!window_open_next || window_count_next < 3'(GROUP_WINDOW - 1)),
            released_next && join_open_next,
-           releasing_next && group[k],
+           releasing_next,
            !released_next && !window_open_next && !releasing_next}),
       .q ({zero_copy[k], released_copy[k], arrive_copy[k], join_copy[k], pop_copy[k],
            dissolve_copy[k]})
@@ -123,6 +132,9 @@ module capture_release
     assign join_now[k] = state[k] == WAIT && epoch_head[k] && join_copy[k];
 
     assign discard[k] = state[k] == WAIT && epoch_head[k] && !arrive[k] && !join_now[k];
+
+    // running, held or joining in this cycle; the shared logic sees it in the next
+    assign active[k] = state[k] == RUN || state[k] == HELD || join_now[k];
 
     assign settled_now[k] = settle[k] == 2'd3;
 
@@ -152,7 +164,10 @@ module capture_release
       case (state[k])
         FLUSH:   read_en[k] = avail[k] && clearing[k] == '0;
         WAIT:    read_en[k] = avail[k] && (!epoch_head[k] || discard[k]);
-        HELD:    read_en[k] = pop_copy[k] || (joined[k] && released_copy[k] && zero_copy[k]);
+        // Every held channel that did not join is a member of the group: no
+        // arrival can fall in the cycle that decides the release
+        HELD:    read_en[k] = (!joined[k] && pop_copy[k]) ||
+                              (joined[k] && released_copy[k] && zero_copy[k]);
         RUN:     read_en[k] = avail[k];
         default: read_en[k] = 1'b0;
       endcase
@@ -162,6 +177,7 @@ module capture_release
       if (!rst_n) begin
         state[k]           <= FLUSH;
         joined[k]          <= 1'b0;
+        held_new[k]        <= 1'b0;
         arrival[k]         <= '0;
         settle[k]          <= '0;
         level_reference[k] <= '0;
@@ -175,13 +191,16 @@ module capture_release
         else
           clearing[k] <= clearing[k] >> 1;
 
+        held_new[k] <= arrive[k];
+
         case (state[k])
           FLUSH: if (clearing[k] == '0 && avail[k] && !head[k].data.valid) state[k] <= WAIT;
           WAIT: begin
             if (arrive[k]) begin
               state[k]   <= HELD;
               joined[k]  <= 1'b0;
-              arrival[k] <= window_open ? 8'(window_count) : 8'd0;
+              arrival[k] <= window_open ? 8'(window_count) + 8'd1 :
+                            arrived_any ? 8'd1 : 8'd0;
             end else if (join_now[k]) begin
               state[k]   <= HELD;
               joined[k]  <= 1'b1;
@@ -191,7 +210,8 @@ module capture_release
           HELD: begin
             if (read_en[k])
               state[k] <= RUN;
-            else if (dissolve_copy[k])
+            else if (dissolve_copy[k] && !held_new[k])
+              // the copy of the first held cycle predates this arrival
               state[k] <= WAIT;
             else if (joined[k] && !released_copy[k])
               state[k] <= WAIT;
@@ -225,15 +245,17 @@ module capture_release
   // Group window and release
   // --------------------------------------------------------------------------
   // releasing is decoded a cycle ahead, as window_open && release_timer == 0
-  // && !released of the next cycle, so the pops it drives start from a flop
-  assign releasing_next = window_open && !releasing && !released && !(|arrive) &&
-                          release_timer <= 3'd1;
+  // && !released of the next cycle, so the pops it drives start from a flop.
+  // It waits until the arrival window has closed for the cycle it is decoded
+  // in, since an arrival in that cycle reaches the shared logic a cycle later.
+  assign releasing_next = window_open && !releasing && !released && !arrived_any &&
+                          window_count >= 3'(GROUP_WINDOW - 1) && release_timer <= 3'd1;
 
   always_comb begin
     window_open_next  = window_open;
     window_count_next = window_count;
     released_next     = released;
-    if (|arrive)
+    if (arrived_any)
       window_open_next = 1'b1;
     if (window_open && window_count != 3'd7)
       window_count_next = window_count + 1'b1;
@@ -242,8 +264,7 @@ module capture_release
     if (releasing) begin
       released_next    = 1'b1;
       window_open_next = 1'b0;
-    end else if (released && !(|running) && !(|(joined & {state[3] == HELD, state[2] == HELD,
-                                                          state[1] == HELD, state[0] == HELD}))) begin
+    end else if (released && !active_any) begin
       released_next = 1'b0;
     end
   end
@@ -254,15 +275,24 @@ module capture_release
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
+      arrived_any <= 1'b0;
+      active_any  <= 1'b0;
+    end else begin
+      arrived_any <= |arrive;
+      active_any  <= |active;
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
       released      <= 1'b0;
       window_open   <= 1'b0;
       window_count  <= '0;
       release_timer <= '0;
-      group         <= '0;
     end else begin
-      if (|arrive) begin
-        release_timer <= 3'(RELEASE_DELAY - 1);
-        group         <= (window_open ? group : 4'b0) | arrive;
+      // 4 cycles from an arrival to its release, one of them before the
+      // shared logic sees it
+      if (arrived_any) begin
+        release_timer <= 3'(RELEASE_DELAY - 2);
       end else if (release_timer != '0) begin
         release_timer <= release_timer - 1'b1;
       end

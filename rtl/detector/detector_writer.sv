@@ -345,10 +345,14 @@ module detector_writer
   assign present = present_page[status_address[6]];
 
   // --------------------------------------------------------------------------
-  // Block status per {page, slot}, updated a cycle after the page is known
+  // Block status per {page, slot}, read a cycle after the page is known and
+  // written back a cycle later
   // --------------------------------------------------------------------------
-  // Two words of one slot are at least a frame apart, so the entry read here
-  // is never one that the previous cycle wrote.
+  // The entry read is registered before its update, so the table's read and
+  // write sides each start from a register and the table can stand apart from
+  // the SRAM A write queue that shares the slot register. Two words of one
+  // slot are at least a frame apart, so an entry read here is never one that
+  // either of the two previous cycles wrote.
   logic          store, store_first, store_valid, store_zero, store_last, store_page;
   logic [3:0]    store_tag;
   logic [5:0]    store_slot;
@@ -374,26 +378,42 @@ module detector_writer
 
   block_status_t status_table [128];
   block_status_t entry, next_entry;
-  logic [6:0]    entry_address;
+  logic [6:0]    entry_address, update_address;
+  logic          update, update_first, update_valid, update_zero, update_last;
+  logic [3:0]    update_tag;
 
   assign entry_address = {store_page, store_slot};
-  assign entry         = status_table[entry_address];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)        update <= 1'b0;
+    else if (restart)  update <= 1'b0;
+    else               update <= store;
+
+  always_ff @(posedge clk) begin
+    entry          <= status_table[entry_address];
+    update_address <= entry_address;
+    update_first   <= store_first;
+    update_valid   <= store_valid;
+    update_zero    <= store_zero;
+    update_last    <= store_last;
+    update_tag     <= store_tag;
+  end
 
   always_comb begin
-    if (store_first) begin
-      next_entry.tag      = store_tag;
+    if (update_first) begin
+      next_entry.tag      = update_tag;
       next_entry.straddle = 1'b0;
-      next_entry.invalid  = !store_valid || !store_zero;
+      next_entry.invalid  = !update_valid || !update_zero;
     end else begin
       next_entry.tag      = entry.tag;
-      next_entry.straddle = entry.straddle || store_tag != entry.tag;
-      next_entry.invalid  = entry.invalid || !store_valid;
+      next_entry.straddle = entry.straddle || update_tag != entry.tag;
+      next_entry.invalid  = entry.invalid || !update_valid;
     end
-    next_entry.complete = store_last;
+    next_entry.complete = update_last;
   end
 
   always_ff @(posedge clk)
-    if (store) status_table[entry_address] <= next_entry;
+    if (update) status_table[update_address] <= next_entry;
 
   assign status = status_table[status_address];
 

@@ -137,12 +137,14 @@ sim-detector-dr7: $(DET_BUILD)/unit_8/tb_detector model/olr/detector.py model/ol
 	  set -- $$(echo $$c | tr ':' ' '); dir=$(DET_BUILD)/cases/$$1; \
 	  grep "tb_detector:" $$dir/sim.log; grep -qx PASS $$dir/sim.log || { echo "case $$1 FAILED"; exit 1; }; \
 	done
-	@# A mem reset and a dsp reset in mid-traffic, each with an access right after it
-	@for r in mem:dr7_p4 dsp:dr7_p2; do \
-	  set -- $$(echo $$r | tr ':' ' '); log=$(DET_BUILD)/cases/$$2/reset_$$1.log; \
-	  $(DET_BUILD)/unit_8/tb_detector +case=$(DET_BUILD)/cases/$$2 +reset=$$1 +reset_step=2100 \
-	      > $$log 2>&1; \
-	  grep "tb_detector:" $$log; grep -qx PASS $$log || { echo "$$1 reset case FAILED"; exit 1; }; \
+	@# A mem reset and a dsp reset in mid-traffic, each with an access right after it,
+	@# against the model restarted at the same time step
+	@for r in mem:4 dsp:2; do \
+	  set -- $$(echo $$r | tr ':' ' '); dir=$(abspath $(DET_BUILD))/cases/reset_$$1; \
+	  (cd model && $(PYTHON) -m olr.detector case $$dir --period $$2 --decimation 2 \
+	      --pace 96 --restart 2100 > $$dir.model.log) || exit 1; \
+	  $(DET_BUILD)/unit_8/tb_detector +case=$$dir +reset=$$1 > $$dir/sim.log 2>&1; \
+	  grep "tb_detector:" $$dir/sim.log; grep -qx PASS $$dir/sim.log || { echo "$$1 reset case FAILED"; exit 1; }; \
 	done
 	@# One changed SRAM B sum and one changed rate step must both be caught
 	@dir=$(DET_BUILD)/cases/corrupt; rm -rf $$dir; cp -r $(DET_BUILD)/cases/dr7_p1 $$dir; \

@@ -156,6 +156,17 @@ class Detector:
         self.status = [BlockStatus() for _ in range(SLOTS)]
         self.on_handoff = None
 
+    def restart(self):
+        """A dsp or mem reset, or a restart: the settings hold, every table clears.
+
+        Work in flight is lost and the writer waits for the next block boundary.
+        """
+        self.periods = [Period() for _ in range(SLOTS)]
+        self.loops = [Loop() for _ in range(SLOTS)]
+        self.status = [BlockStatus() for _ in range(SLOTS)]
+        self.synced = False
+        self.block = None
+
     # ------------------------------------------------------------------------
     # Writer
     # ------------------------------------------------------------------------
@@ -395,7 +406,7 @@ class Emulator:
         times = np.arange(total)
         return times // per, times % per
 
-    def run(self, detector, total_samples, on_word=None):
+    def run(self, detector, total_samples, on_word=None, restart=None):
         cfg = self.cfg
         n = cfg.points
         d = cfg.decimation
@@ -412,9 +423,13 @@ class Emulator:
         handoff.seen = 0
         detector.on_handoff = handoff
 
+        self.restart_split = None
         for time in range(total_samples):
             second = int(seconds[time]) & 0xFF
             index = int(indices[time])
+            if time == restart:
+                self.restart_split = (len(detector.reports), len(detector.updates))
+                detector.restart()
             if index % n == 0:
                 begin_seq = (detector.seq + 1) & ((1 << SEQ_BITS) - 1)
                 seq_start[begin_seq] = time
@@ -499,8 +514,12 @@ def seconds_case(decimation, seconds, length_log2=13):
 
 
 def write_case(directory, period, decimation=2, rate=2.0 ** -16, pace=None, seed=7,
-               invalid=(), seconds=None):
-    """Testbench files; pace is the number of dsp cycles per output sample."""
+               invalid=(), seconds=None, restart=None):
+    """Testbench files; pace is the number of dsp cycles per output sample.
+
+    With restart, the detector loses its tables before the words of that time
+    step, as a reset of either domain does in the testbench.
+    """
     if seconds:
         cfg, carriers, per_second, total = seconds_case(decimation, seconds)
     else:
@@ -511,7 +530,7 @@ def write_case(directory, period, decimation=2, rate=2.0 ** -16, pace=None, seed
     emulator = Emulator(cfg, carriers, 700.0, per_second, seed=seed, invalid=invalid)
     os.makedirs(directory, exist_ok=True)
     words = []
-    emulator.run(detector, total, on_word=lambda t, w: words.append((t, w)))
+    emulator.run(detector, total, on_word=lambda t, w: words.append((t, w)), restart=restart)
     pace = pace or 48 * cfg.decimation
 
     with open(os.path.join(directory, "config.txt"), "w") as out:
@@ -535,6 +554,9 @@ def write_case(directory, period, decimation=2, rate=2.0 ** -16, pace=None, seed
         out.write(f"{len(detector.reports)}\n")
         for r in detector.reports:
             out.write(" ".join(f"{w:08x}" for w in r["words"]) + "\n")
+    if restart is not None:
+        with open(os.path.join(directory, "restart.txt"), "w") as out:
+            out.write("%d %d %d\n" % ((restart,) + emulator.restart_split))
     with open(os.path.join(directory, "sram_b.txt"), "w") as out:
         slots = [s for s in range(SLOTS) if (cfg.mask >> s) & 1]
         out.write(f"{len(slots) * n}\n")
@@ -824,6 +846,8 @@ def main():
                       help="slot:time pairs with valid low, comma separated, or -")
     case.add_argument("--seconds", type=float,
                       help="production seconds at N = 8,192 instead of the DR-7 case")
+    case.add_argument("--restart", type=int,
+                      help="time step at which a reset restarts the detector")
     pull = sub.add_parser("pull-in", help="pull-in figure at full FFT length")
     pull.add_argument("--period", type=int, default=4)
     pull.add_argument("--plot")
@@ -842,7 +866,7 @@ def main():
             [tuple(int(v) for v in pair.split(":")) for pair in args.invalid.split(",")]
         detector, emulator = write_case(args.directory, args.period, args.decimation,
                                         args.rate, args.pace, invalid=invalid,
-                                        seconds=args.seconds)
+                                        seconds=args.seconds, restart=args.restart)
         for line in summary(detector, emulator, (0, 63)):
             print("slot %2d steps %s measured %s rates %s" % (
                 line["slot"], " ".join("%.2f" % s for s in line["steps"]),

@@ -80,15 +80,20 @@ module detector_unit
   // --------------------------------------------------------------------------
   // BLOCK_DETECTOR registers
   // --------------------------------------------------------------------------
-  logic [1:0]  control;
-  logic [3:0]  length_log2, power_shift;
-  logic [7:0]  period_length;
-  logic [63:0] mask;
-  logic [6:0]  mask_count;
-  logic [15:0] threshold;
-  logic [12:0] scale;
   logic [31:0] updates, reports, dropped_count, overruns;
   logic        configured, mask_ok, ready;
+
+  // Host settings have no reset and take their defaults when the device is
+  // configured, so they hold through a dsp or mem reset and the restart that
+  // follows brings the detector back with them.
+  logic [1:0]  control       = '0;
+  logic [3:0]  length_log2   = 4'(FFT_LOG2_MAX);
+  logic [3:0]  power_shift   = '0;
+  logic [7:0]  period_length = 8'd1;
+  logic [63:0] mask          = '0;
+  logic [6:0]  mask_count    = '0;
+  logic [15:0] threshold     = 16'h0800;
+  logic [12:0] scale         = 13'h1FFF;
 
   // Popcount of the mask that a write would leave. The request is held three
   // cycles, so the count of each byte and their sum have a cycle each.
@@ -140,82 +145,74 @@ module detector_unit
     if (!dsp_rst_n) mask_ok <= 1'b1;
     else            mask_ok <= rate_ok(mask_count, decimation);
 
+  // Access decode
+  logic        request_error, setting_write;
+  logic [31:0] read_data;
+
+  always_comb begin
+    request_error = 1'b0;
+    read_data     = '0;
+    case (address)
+      12'h000: begin read_data = DETECTOR_ID; request_error = request.write; end
+      12'h001: read_data = 32'(control);
+      12'h002: begin
+        read_data     = 32'(length_log2);
+        request_error = request.write &&
+                        (request.data < 32'd8 || request.data > 32'(FFT_LOG2_MAX));
+      end
+      12'h003: begin
+        read_data     = 32'(period_length);
+        request_error = request.write && (request.data == '0 || request.data > 32'd255);
+      end
+      12'h004, 12'h005: begin
+        read_data     = address[0] ? mask[63:32] : mask[31:0];
+        request_error = request.write && !rate_ok(count_held, decimation);
+      end
+      12'h006: read_data = 32'(threshold);
+      12'h007: read_data = 32'(scale);
+      12'h008: begin
+        read_data     = 32'(power_shift);
+        request_error = request.write && request.data > 32'd15;
+      end
+      12'h010: begin read_data = {30'd0, ready, !mask_ok}; request_error = request.write; end
+      12'h011: begin read_data = updates;       request_error = request.write; end
+      12'h012: begin read_data = reports;       request_error = request.write; end
+      12'h013: begin read_data = dropped_count; request_error = request.write; end
+      12'h014: begin read_data = overruns;      request_error = request.write; end
+      default: request_error = 1'b1;
+    endcase
+  end
+
+  // The request registers are held clear in reset, so no write reaches a
+  // setting then
+  assign setting_write = request.stb && request.write && !request_error &&
+                         address >= 12'h001 && address <= 12'h008;
+
+  // Settings
+  always_ff @(posedge dsp_clk)
+    if (setting_write)
+      case (address)
+        12'h001: control       <= request.data[1:0];
+        12'h002: length_log2   <= request.data[3:0];
+        12'h003: period_length <= request.data[7:0];
+        12'h004, 12'h005: begin
+          mask       <= mask_held;
+          mask_count <= count_held;
+        end
+        12'h006: threshold     <= request.data[15:0];
+        12'h007: scale         <= request.data[12:0];
+        default: power_shift   <= request.data[3:0];
+      endcase
+
+  // Response
   always_ff @(posedge dsp_clk or negedge dsp_rst_n)
     if (!dsp_rst_n) begin
-      dsp_reg_rsp   <= '0;
-      control       <= '0;
-      length_log2   <= 4'(FFT_LOG2_MAX);
-      period_length <= 8'd1;
-      mask          <= '0;
-      mask_count    <= '0;
-      threshold     <= 16'h0800;
-      scale         <= 13'h1FFF;
-      power_shift   <= '0;
-      configured    <= 1'b0;
-    end else begin
-      logic error;
-      logic [31:0] data;
       dsp_reg_rsp <= '0;
       configured  <= 1'b0;
-      error = 1'b0;
-      data  = '0;
-      if (request.stb) begin
-        case (address)
-          12'h000: begin data = DETECTOR_ID; error = request.write; end
-          12'h001: begin
-            data = 32'(control);
-            if (request.write) control <= request.data[1:0];
-          end
-          12'h002: begin
-            data = 32'(length_log2);
-            if (request.write) begin
-              if (request.data < 32'd8 || request.data > 32'(FFT_LOG2_MAX)) error = 1'b1;
-              else length_log2 <= request.data[3:0];
-            end
-          end
-          12'h003: begin
-            data = 32'(period_length);
-            if (request.write) begin
-              if (request.data == '0 || request.data > 32'd255) error = 1'b1;
-              else period_length <= request.data[7:0];
-            end
-          end
-          12'h004, 12'h005: begin
-            data = address[0] ? mask[63:32] : mask[31:0];
-            if (request.write) begin
-              if (!rate_ok(count_held, decimation)) error = 1'b1;
-              else begin
-                mask       <= mask_held;
-                mask_count <= count_held;
-              end
-            end
-          end
-          12'h006: begin
-            data = 32'(threshold);
-            if (request.write) threshold <= request.data[15:0];
-          end
-          12'h007: begin
-            data = 32'(scale);
-            if (request.write) scale <= request.data[12:0];
-          end
-          12'h008: begin
-            data = 32'(power_shift);
-            if (request.write) begin
-              if (request.data > 32'd15) error = 1'b1;
-              else power_shift <= request.data[3:0];
-            end
-          end
-          12'h010: begin data = {30'd0, ready, !mask_ok}; error = request.write; end
-          12'h011: begin data = updates;       error = request.write; end
-          12'h012: begin data = reports;       error = request.write; end
-          12'h013: begin data = dropped_count; error = request.write; end
-          12'h014: begin data = overruns;      error = request.write; end
-          default: error = 1'b1;
-        endcase
-        if (request.write && !error && address >= 12'h001 && address <= 12'h008)
-          configured <= 1'b1;
-        dsp_reg_rsp <= {1'b1, error, request.write ? 32'd0 : data};
-      end
+    end else begin
+      configured  <= setting_write;
+      dsp_reg_rsp <= request.stb ? {1'b1, request_error, request.write ? 32'd0 : read_data}
+                                 : '0;
     end
 
   // --------------------------------------------------------------------------

@@ -204,16 +204,26 @@ module tb_detector;
   // --------------------------------------------------------------------------
   // Stimulus, one output sample of every slot per pace dsp cycles (48 D in the system)
   // --------------------------------------------------------------------------
-  // Reset in mid-traffic: +reset=mem or +reset=dsp at time step +reset_step
+  // Reset in mid-traffic: +reset=mem or +reset=dsp at the time step of the
+  // case's restart file, which also gives the model's reports and updates
+  // before it
   string reset_kind = "";
   int    reset_step = -1;
+  int    reports_before = 0, updates_before = 0;
   logic  reset_done = 1'b0;
   int    reset_time = 0;          // first time step driven after the reset
   int    reports_after = 0, late_reports = 0;
 
   initial begin
+    int file;
     void'($value$plusargs("reset=%s", reset_kind));
-    void'($value$plusargs("reset_step=%d", reset_step));
+    if (reset_kind != "") begin
+      file = $fopen({directory, "/restart.txt"}, "r");
+      if (file == 0) $fatal(1, "no restart file in %s", directory);
+      if ($fscanf(file, "%d %d %d", reset_step, reports_before, updates_before) != 3)
+        $fatal(1, "restart file unparsed");
+      $fclose(file);
+    end
   end
 
   int   time_now = -1;
@@ -249,18 +259,17 @@ module tb_detector;
   // --------------------------------------------------------------------------
   // Updates
   // --------------------------------------------------------------------------
-  int updates_seen = 0;
+  int updates_seen = 0, updates_taken = 0;
 
   always @(posedge dsp_clk)
-    if (update.stb && reset_done) begin
-      updates_seen++;
-    end else if (update.stb) begin
+    if (update.stb) begin
       if (expected_updates.size() == 0) begin
         errors++;
         $display("%t unexpected update slot %0d", $time, update.slot);
       end else begin
         expected_update_t u;
         u = expected_updates.pop_front();
+        updates_taken++;
         if (update.slot != 6'(u.slot) || update.number != 4'(u.number)
             || update.freq_step !== u.freq || update.rate_step !== u.rate) begin
           errors++;
@@ -329,42 +338,60 @@ module tb_detector;
 
   // After a reset every new report must cover a period that began after it,
   // in output samples of the 1,250-sample simulation second at D = 2
-  int   report_first_word = 0;
+  int   reports_taken = 0;
   logic exempt = 1'b0;
 
   always @(posedge dsp_clk)
-    if (report.stb && report_ready && reset_done && !exempt) begin
-      if (report_words % 8 == 2) begin
-        int start;
-        start = report.data[31:24] * 1250 + report.data[20:0];
-        reports_after++;
-        if (start < reset_time) begin
-          late_reports++;
-          errors++;
-          $display("%t report after the reset covers a period from time %0d, before %0d",
-                   $time, start, reset_time);
-        end
-      end
-      report_words++;
-    end else if (report.stb && report_ready) begin
-      if (report.last && exempt) exempt <= 1'b0;
+    if (report.stb && report_ready) begin
       if (exempt) begin
-        report_words++;
-      end else if (expected_reports.size() == 0) begin
-        errors++;
-        $display("%t unexpected report word %h", $time, report.data);
+        if (report.last) exempt <= 1'b0;
       end else begin
-        logic [31:0] w;
-        w = expected_reports.pop_front();
-        if (report.data !== w || report.last != (report_words % 8 == 7)) begin
+        if (reset_done && report_words % 8 == 2) begin
+          int start;
+          start = report.data[31:24] * 1250 + report.data[20:0];
+          reports_after++;
+          if (start < reset_time) begin
+            late_reports++;
+            errors++;
+            $display("%t report after the reset covers a period from time %0d, before %0d",
+                     $time, start, reset_time);
+          end
+        end
+        if (expected_reports.size() == 0) begin
           errors++;
-          if (errors < 20)
-            $display("%t report word %0d: %h last %b, expected %h", $time, report_words,
-                     report.data, report.last, w);
+          $display("%t unexpected report word %h", $time, report.data);
+        end else begin
+          logic [31:0] w;
+          w = expected_reports.pop_front();
+          reports_taken++;
+          if (report.data !== w || report.last != (report_words % 8 == 7)) begin
+            errors++;
+            if (errors < 20)
+              $display("%t report word %0d: %h last %b, expected %h", $time, report_words,
+                       report.data, report.last, w);
+          end
         end
       end
       report_words++;
     end
+
+  // At the reset the model's output before it that the design did not reach is
+  // dropped, and every later report and update must follow the model exactly
+  task automatic skip_to_restart();
+    if (reports_taken > 8 * reports_before || updates_taken > updates_before) begin
+      errors++;
+      $display("%0d report words and %0d updates before the reset, the model has %0d and %0d",
+               reports_taken, updates_taken, 8 * reports_before, updates_before);
+    end
+    while (reports_taken < 8 * reports_before) begin
+      void'(expected_reports.pop_front());
+      reports_taken++;
+    end
+    while (updates_taken < updates_before) begin
+      void'(expected_updates.pop_front());
+      updates_taken++;
+    end
+  endtask
 
   // --------------------------------------------------------------------------
   // Longest finishing step and longest page read, in dsp cycles
@@ -451,21 +478,29 @@ module tb_detector;
         dsp_rst_n = 1'b1;
         exempt = 1'b0;
         report_words = 0;
-        // An access in the first cycle after the reset ends
+        updates_seen = 0;
+        // An access in the first cycle after the reset ends, then every setting
+        // as it was before the reset, with no host write
         check_register(12'h000, 32'h4445_5431);
-        write_register(12'h002, length_log2);
-        write_register(12'h003, period_length);
-        write_register(12'h004, mask_low);
-        write_register(12'h005, mask_high);
-        write_register(12'h006, threshold_value);
-        write_register(12'h007, scale_value);
-        write_register(12'h008, power_shift);
-        write_register(12'h001, post ? 3 : 1);
+        check_register(12'h001, post ? 3 : 1);
+        check_register(12'h002, length_log2);
+        check_register(12'h003, period_length);
+        check_register(12'h004, mask_low);
+        check_register(12'h005, mask_high);
+        check_register(12'h006, threshold_value);
+        check_register(12'h007, scale_value);
+        check_register(12'h008, power_shift);
+        check_register(12'h011, 0);
+        check_register(12'h012, 0);
       end
+      skip_to_restart();
       reset_time = words[next_word].time_step;
       reset_done = 1'b1;
       $display("tb_detector: %s reset, driving resumes at time step %0d", reset_kind,
                reset_time);
+      // The detector runs again by itself
+      repeat (300) @(posedge dsp_clk);
+      check_register(12'h010, 32'h2);
     end
     wait (next_word == words.size());
     // The last pages are read, transformed and reported within a block time
@@ -479,46 +514,46 @@ module tb_detector;
         errors++;
         $display("no report after the reset");
       end
-    end else begin
-      // SRAM B against the model's sums
-      begin
-        int mismatches = 0;
-        foreach (sram_addresses[k])
-          if (sram_b.memory[sram_addresses[k]] !== sram_values[k]) begin
-            mismatches++;
-            if (mismatches < 10)
-              $display("SRAM B %h: %h, expected %h", sram_addresses[k],
-                       sram_b.memory[sram_addresses[k]], sram_values[k]);
-          end
-        errors += mismatches;
-        $display("tb_detector: SRAM B %0d words compared, %0d differ", sram_addresses.size(),
-                 mismatches);
-      end
-
-      if (expected_updates.size() != 0) begin
-        errors++;
-        $display("%0d updates missing", expected_updates.size());
-      end
-      if (expected_reports.size() != 0) begin
-        errors++;
-        $display("%0d report words missing", expected_reports.size());
-      end
-      // Cases other than DR-7 compare with the model only
-      if ($test$plusargs("no_criteria"))
-        $display("tb_detector: DR-7 criteria not evaluated");
-      else
-        for (int k = 0; k < 2; k++) begin
-          $display("tb_detector: slot %0d, %0d step(s) over 10 bins, residual %.3f bin in period 3",
-                   k ? last_slot : first_slot, large_steps[k], third_residual[k]);
-          if (large_steps[k] != 1 || third_residual[k] > 1.0 || third_residual[k] < -1.0) begin
-            errors++;
-            $display("DR-7 criteria not met on slot %0d", k ? last_slot : first_slot);
-          end
-        end
-      check_register(12'h011, updates_seen);
-      check_register(12'h012, report_words / 8);
-      check_register(12'h014, 0);
     end
+
+    // SRAM B against the model's sums
+    begin
+      int mismatches = 0;
+      foreach (sram_addresses[k])
+        if (sram_b.memory[sram_addresses[k]] !== sram_values[k]) begin
+          mismatches++;
+          if (mismatches < 10)
+            $display("SRAM B %h: %h, expected %h", sram_addresses[k],
+                     sram_b.memory[sram_addresses[k]], sram_values[k]);
+        end
+      errors += mismatches;
+      $display("tb_detector: SRAM B %0d words compared, %0d differ", sram_addresses.size(),
+               mismatches);
+    end
+
+    if (expected_updates.size() != 0) begin
+      errors++;
+      $display("%0d updates missing", expected_updates.size());
+    end
+    if (expected_reports.size() != 0) begin
+      errors++;
+      $display("%0d report words missing", expected_reports.size());
+    end
+    // Cases other than DR-7, and the reset cases, compare with the model only
+    if ($test$plusargs("no_criteria") || reset_done)
+      $display("tb_detector: DR-7 criteria not evaluated");
+    else
+      for (int k = 0; k < 2; k++) begin
+        $display("tb_detector: slot %0d, %0d step(s) over 10 bins, residual %.3f bin in period 3",
+                 k ? last_slot : first_slot, large_steps[k], third_residual[k]);
+        if (large_steps[k] != 1 || third_residual[k] > 1.0 || third_residual[k] < -1.0) begin
+          errors++;
+          $display("DR-7 criteria not met on slot %0d", k ? last_slot : first_slot);
+        end
+      end
+    check_register(12'h011, updates_seen);
+    check_register(12'h012, report_words / 8);
+    check_register(12'h014, 0);
     errors += sram_a.errors + sram_b.errors;
     $display("tb_detector: finishing step at most %0d cycles, page read at most %0d of %0d",
              finish_longest, page_longest, pace << length_log2);

@@ -46,7 +46,7 @@ Word  Bits   Field
 0     10     update posted for this period
 0     9      peak below threshold
 0     7:0    blocks summed, P
-1     31:16  period number of the slot, from 0 after a dsp reset or a restart
+1     31:16  period number of the slot, from 0 after a reset or a restart
 1     15:12  FFT length, log2
 1     11:0   decimation D
 2     31:24  second (modulo 256) of the first sample of the period
@@ -92,7 +92,7 @@ The registers are listed below. Every access is acknowledged four dsp cycles aft
 and an access to any other address are answered with ``error`` and change nothing.
 
 =======  ===========  ====  ==========  =============================================
-Address  Name         Mode  Reset       Function and rule
+Address  Name         Mode  Default     Function and rule
 =======  ===========  ====  ==========  =============================================
 0x000    ID           R     0x44455431
 0x001    CONTROL      RW    0           bit 0 enable, bit 1 post updates
@@ -112,10 +112,17 @@ Address  Name         Mode  Reset       Function and rule
 0x014    OVERRUNS     R     0           blocks lost because the reader was still busy
 =======  ===========  ====  ==========  =============================================
 
-An accepted write to 0x001 to 0x008 restarts the detector: work in flight is discarded,
+An accepted write to 0x001 to 0x008 restarts the detector. Work in flight is discarded,
 every period and the loop state of every slot are cleared, and the writer begins at the
 next block boundary. A new D restarts it in the same way. While STATUS bit 0 is set the
-detector writes no samples. Counters are cleared by a dsp reset only.
+detector writes no samples.
+
+The registers 0x001 to 0x008 take their defaults when the device is configured and
+have no reset. A dsp or a mem reset keeps them, and a read in the first cycle after
+either reset returns the value written before it. Both resets restart the detector, and
+STATUS bit 1 is set again 128 dsp cycles after both SRAM controllers are up, with no
+host access. The counters 0x011 to 0x014 are cleared by a dsp reset only. A request
+presented while dsp is in reset gets no acknowledge and changes nothing.
 
 
 BLOCK_MEMORY registers

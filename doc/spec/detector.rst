@@ -353,13 +353,43 @@ is not marked lost.
 Restart
 ^^^^^^^
 
-An accepted configuration write, a change of D, or either SRAM controller reporting its
-mem side down restarts the detector. For 128 cycles the writer, reader, FFT and
-accumulator are held clear, read data still in flight is popped and dropped, and the
-period and loop tables are swept to zero. Then the writer waits for the next block
+An accepted configuration write, a change of D, a dsp reset, or either SRAM controller
+reporting its mem side down restarts the detector. For 128 cycles the writer, reader,
+FFT and accumulator are held clear, read data still in flight is popped and dropped, and
+the period and loop tables are swept to zero. Then the writer waits for the next block
 boundary. Both sides of the corner turn therefore restart together at a page boundary
 after a mem or dsp reset, and sums and updates with older tags are discarded. A report
-already begun is completed so that the stream stays framed.
+already begun when a restart comes is completed so that the stream stays framed. A dsp
+reset ends the stream at once instead, because the report queue is cleared.
+
+Resets
+^^^^^^
+
+The host settings of BLOCK_DETECTOR (CONTROL, LENGTH_LOG2, PERIOD, MASK_LOW, MASK_HIGH,
+THRESHOLD, SCALE and POWER_SHIFT) are held in registers without reset, which take their
+defaults when the device is configured, as the decimator holds its requested D. A dsp or
+mem reset keeps them, and the restart that follows brings the detector back with them and
+no host access. A request presented in a dsp reset is not acknowledged and changes
+nothing, because the request registers are held clear. The effect of a reset of one
+domain alone is listed below.
+
+=================================  =====================  ==============================
+Item                               dsp reset              mem reset
+=================================  =====================  ==============================
+Host settings                      kept                   kept
+Period, loop and tag tables        swept to zero          swept to zero
+Pages, sums and updates in flight  lost                   lost
+Report being sent                  cut                    completed
+UPDATES, REPORTS, DROPPED,         cleared                kept
+OVERRUNS
+BLOCK_MEMORY counters and STATUS   kept                   cleared
+=================================  =====================  ==============================
+
+Both resets restart the detector. It runs again (STATUS bit 1) 128 dsp cycles after
+both SRAM controllers report their mem side up, which is a few cycles after the later
+of the two releases, and its writer begins at the next block boundary. The first period
+of every slot then has period number 0 and posts a frequency step alone, since the loop
+has no earlier update, so the tracking offsets are pulled in again from there.
 
 
 Accumulation and peak search
@@ -618,7 +648,7 @@ rates`` (about five minutes on four cores).
 Verification
 ~~~~~~~~~~~~
 
-The checks below were run with ``make test-detector`` on 2024a9d. The SRAM testbench drives 20,000
+The checks below were run with ``make test-detector`` on 94331b1. The SRAM testbench drives 20,000
 pairs (one write and one read of a word written 64 pairs earlier) with random stalls on
 both sides, through the board delays of ``sram_board.sv`` (4.2 ns out, 1.65 ns back,
 the middle of the assumed ranges). The unit testbench (``tb_detector.sv``) runs
@@ -649,8 +679,9 @@ Unit, DR-7, P = 2                           8 updates, 344 reports, 0 errors    
 Unit, DR-7, P = 4                           6 updates, 246 reports, 0 errors     passes
 Unit, D = 2,500, unclamped rate steps, P=2  8 updates, 344 reports, 0 errors     passes
 Unit, invalid samples, P = 2                7 updates, 344 reports, 0 errors     passes
-Unit, mem reset in mid-traffic, P = 4       146 reports after it, none earlier   passes
-Unit, dsp reset in mid-traffic, P = 2       148 reports after it, none earlier   passes
+Unit, mem reset in mid-traffic, P = 4       148 reports after it, as the model   passes
+Unit, dsp reset in mid-traffic, P = 2       settings kept, 148 reports, model    passes
+Unit, settings reset by dsp (must fail)     settings lost, no report after it    caught
 Unit, no restart on mem loss (must fail)    no report after the reset            caught
 Unit, changed sum and rate (must fail)      both reported                        caught
 ==========================================  ===================================  ======
@@ -673,12 +704,17 @@ carriers in (residual under 0.02 bin), as in the model.
 
 The reset cases stop the stimulus at time step 2,100 (inside a block), reset one domain
 for 20 of its cycles, read a register in the first cycle after the reset ends (BLOCK_MEMORY
-ID after a mem reset, BLOCK_DETECTOR ID after a dsp reset, which also reloads the
-configuration) and resume. Every report that starts after the reset must cover a period
-whose first sample comes after it, which shows that both sides restarted together at a
-block boundary and that no sum or update from before the reset survived. With the
-restart on a lost mem side removed from ``detector_unit``, the mem case fails (the
-reader waits for read data that never comes and no report follows).
+ID after a mem reset, BLOCK_DETECTOR ID after a dsp reset) and resume with no register
+write. After the dsp reset every setting must read back as written before it and the
+counters must read 0. In both cases STATUS must read running 300 cycles later. The model
+restarts the detector at the same time step (``--restart``). Reports and updates before
+the reset must be a prefix of the model's, and every report, update and SRAM B sum after
+it must equal the model's. Every report after the reset must also cover a period whose
+first sample comes after it. The DR-7 criteria are not evaluated in these cases. With
+the restart on a lost mem side removed from ``detector_unit``, the mem case fails (the
+reader waits for read data that never comes and no report follows). With the settings
+reset by a dsp reset, as before, the dsp case fails: CONTROL, PERIOD, both masks and
+THRESHOLD read their defaults, no report follows and 12,793 of the 12,800 sums differ.
 
 Before the fix of the section on arithmetic the 0x0F0F case gave 116 of 8,192 outputs wrong. The
 cause was a halved difference of MAX and MIN: rounding carried it to 65,536, which the
@@ -692,7 +728,7 @@ production seconds lists its results. The unit testbench also checks that
 ``block_frames`` reads N x D after the configuration.
 
 Not run: lost lane words and overruns, a change of D or of the configuration while
-running, a reset case compared with the model sample for sample, the straddle cases
+running, a reset at a time step other than 2,100 or with P = 1, the straddle cases
 in the RTL beyond those the DR-7 stimulus contains (every update a straddling block),
 and the four-state Icarus run (``fft_twiddle`` builds its
 table with a constant function of an unpacked array, which Icarus refuses).

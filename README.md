@@ -136,8 +136,6 @@ Function
 - A reset that ends after ctrl cycle D - 2,048 of a second (125 ms before the epoch)
   costs one more second before the kept table comes back (lanes section); no top-level
   case exercises it.
-- The detector resets its FFT length, mask and control on a dsp reset, so its settings,
-  unlike the lanes' and the decimator's, do not survive one.
 - At D = 2,500 with N = 8,192 each block holds 625 samples and zeros, and the loop does
   not settle; no rule refuses an N longer than the samples of a second. Above 35 slots
   at D = 10 the partial block can be lost to an overrun (counted in OVERRUNS), which the

@@ -29,6 +29,7 @@ SUBBAND_RATE = 1_562_500
 FREQ_BITS = 48
 RATE_BITS = 40
 REPORT_FORMAT = 1
+RATE_SHIFT_MAX = 2              # the rate gain falls 1, 1/2, 1/4 and stays there
 
 
 # ----------------------------------------------------------------------------
@@ -67,7 +68,7 @@ def mask_allowed(mask, decimation):
 class Config:
     def __init__(self, length_log2=8, length_log2_max=8, period=1, mask=0, threshold=0x800,
                  scale=0x1FFF, power_shift=0, post=True, decimation=1,
-                 frames_per_second=SUBBAND_RATE):
+                 frames_per_second=SUBBAND_RATE, rate_shift_max=RATE_SHIFT_MAX):
         self.length_log2 = length_log2
         self.length_log2_max = length_log2_max
         self.period = period
@@ -78,6 +79,7 @@ class Config:
         self.post = post
         self.decimation = decimation
         self.frames_per_second = frames_per_second
+        self.rate_shift_max = rate_shift_max
 
     @property
     def points(self):
@@ -121,6 +123,7 @@ class Loop:
         self.prev_valid = False
         self.prev_tag = 0
         self.prev_center = 0
+        self.rates = 0              # rate estimates since the loop began, up to the cap
 
 
 class BlockStatus:
@@ -311,24 +314,32 @@ class Detector:
         signed_bin = peak - n if peak >= n // 2 else peak
         error = signed_bin * 256 + fraction
 
-        post = cfg.post and not period.invalid and not below
+        # A period that holds the partial block of a second has a widened peak and a
+        # biased fraction, so it is reported and posts nothing
+        span = (end_time - period.start_time) & ((1 << TIME_BITS) - 1)
+        short = span != period.count << L
+        post = cfg.post and not period.invalid and not below and not short
         if post:
             # Times in half output samples, from the first sample of the period
             # to the end of its last block; the update takes effect one block later
             mask = (1 << CENTRE_BITS) - 1
-            span = (end_time - period.start_time) & ((1 << TIME_BITS) - 1)
             centre_time = (2 * period.start_time + span) & mask
             lead = span + 2 * n
             interval = (centre_time - loop.prev_center) & mask
             rate_valid = loop.prev_valid and period.tag == (loop.prev_tag + 1) & 15 \
                 and interval != 0
             if rate_valid:
-                total_error = error + tdiv(error * lead, interval)
+                # Each estimate after the first of a loop takes half the weight of
+                # the one before, down to 2^-RATE_SHIFT_MAX, as a running mean
+                shift = loop.rates
+                total_error = error + tdiv(tdiv(error * lead, interval), 1 << shift)
                 d = cfg.decimation
-                rate = tdiv(error << (65 - L), d * d * interval)
+                rate = tdiv(error << (65 - L - shift), d * d * interval)
+                loop.rates = min(loop.rates + 1, cfg.rate_shift_max)
             else:
                 total_error = error
                 rate = 0
+                loop.rates = 0
             freq = clamp(tdiv(total_error << (40 - L), cfg.decimation), FREQ_BITS)
             rate = clamp(rate, RATE_BITS)
             self.updates.append(dict(slot=slot, number=period.tag, freq=freq, rate=rate,
@@ -340,7 +351,7 @@ class Detector:
 
         words = [
             (REPORT_FORMAT << 24) | (slot << 16) | (period.tag << 12) | (int(period.invalid) << 11)
-            | (int(post) << 10) | (int(below) << 9) | (period.count & 0xFF),
+            | (int(post) << 10) | (int(below) << 9) | (int(short) << 8) | (period.count & 0xFF),
             (period.number << 16) | (L << 12) | (cfg.decimation & 0xFFF),
             (period.second << 24) | period.index,
             ((fraction & 0xFFFF) << 16) | peak,
@@ -350,7 +361,8 @@ class Detector:
             noise & 0xFFFFFFFF,
         ]
         self.reports.append(dict(slot=slot, words=words, peak=peak, fraction=fraction,
-                                 error=error, below=below, posted=post, seq=last_seq))
+                                 error=error, below=below, short=short, posted=post,
+                                 seq=last_seq))
 
 
 # ----------------------------------------------------------------------------
@@ -589,7 +601,7 @@ def rate_in_bins(rate_hz_per_s, length_log2, decimation):
 
 
 def pull_in(length_log2=13, period=4, decimation=10, rate_hz_per_s=100.0, fade=(30, 53),
-            blocks=84, seed=3):
+            blocks=84, seed=3, rate_shift_max=RATE_SHIFT_MAX):
     """A carrier 20 bins off its predict with a Doppler rate, faded below threshold.
 
     Production second (1,562,500 subband samples), fade given in output blocks of N.
@@ -597,7 +609,7 @@ def pull_in(length_log2=13, period=4, decimation=10, rate_hz_per_s=100.0, fade=(
     n = 1 << length_log2
     per_second = SUBBAND_RATE // decimation
     cfg = Config(length_log2=length_log2, length_log2_max=13, period=period, mask=1,
-                 threshold=0x1000, decimation=decimation)
+                 threshold=0x1000, decimation=decimation, rate_shift_max=rate_shift_max)
     carrier = Carrier(0, 200.0, 20.0, rate_in_bins(rate_hz_per_s, length_log2, decimation),
                       fades=[(fade[0], fade[1], 0.0)])
     detector = Detector(cfg)
@@ -719,12 +731,12 @@ def print_second_coverage(length_log2=13, decimations=(1, 10, 100, 2500), second
     return rows
 
 
-def print_pull_in(period, plot=None):
-    detector, emulator = pull_in(period=period)
+def print_pull_in(period, plot=None, seed=3):
+    detector, emulator = pull_in(period=period, seed=seed)
     cfg = detector.cfg
-    print("N = %d, P = %d, D = %d, production second, 20 bins off, %.3f bin per block (100 Hz/s)"
-          % (cfg.points, period, cfg.decimation,
-             rate_in_bins(100.0, cfg.length_log2, cfg.decimation)))
+    print("N = %d, P = %d, D = %d, production second, 20 bins off, %.3f bin per block (100 Hz/s),"
+          " seed %d" % (cfg.points, period, cfg.decimation,
+                        rate_in_bins(100.0, cfg.length_log2, cfg.decimation), seed))
     print("%6s %8s %9s %9s %7s %7s" % ("period", "time s", "measured", "true", "posted", "below"))
     rows = period_residuals(detector, emulator)
     for k, (time, report, true) in enumerate(rows):
@@ -851,6 +863,7 @@ def main():
     pull = sub.add_parser("pull-in", help="pull-in figure at full FFT length")
     pull.add_argument("--period", type=int, default=4)
     pull.add_argument("--plot")
+    pull.add_argument("--seed", type=int, default=3, help="noise seed")
     rates = sub.add_parser("rates", help="detection and false-alarm rates")
     rates.add_argument("--length-log2", type=int, default=13)
     rates.add_argument("--periods", default="1,4,16,64")
@@ -873,7 +886,7 @@ def main():
                 " ".join("%.2f" % e for e in line["measured"]),
                 " ".join("%d" % u["rate"] for u in detector.updates if u["slot"] == line["slot"])))
     elif args.command == "pull-in":
-        print_pull_in(args.period, args.plot)
+        print_pull_in(args.period, args.plot, args.seed)
     elif args.command == "seconds":
         print_second_coverage(args.length_log2, seconds=args.seconds)
     else:

@@ -134,3 +134,60 @@ def test_second_coverage_and_rate_error():
     for row in rows:
         assert row["used"] == pytest.approx(1.0)
         assert abs(row["rate_error"]) < 1e-3
+
+
+def feed_tone(detector, second, number, tag, bin_offset=1):
+    n = detector.cfg.points
+    for k in range(n):
+        phase = 2 * np.pi * bin_offset * k / n
+        detector.write(0, second, number * n + k, True, tag, int(round(1000 * np.cos(phase))),
+                       int(round(1000 * np.sin(phase))))
+
+
+def test_rate_gain_halves_to_a_quarter():
+    # Equal residuals over equal intervals: each rate estimate after the first of
+    # the loop takes half the weight of the one before, down to a quarter
+    # D = 2,500 keeps a one-bin residual over two blocks inside the rate field
+    cfg = det.Config(length_log2=8, period=1, mask=1, threshold=0, decimation=2500,
+                     frames_per_second=2500 << 20)
+    detector = det.Detector(cfg)
+    for number in range(11):
+        feed_tone(detector, 0, number, number // 2)
+    rates = [u["rate"] for u in detector.updates]
+    assert len(rates) == 5 and rates[0] == 0 and rates[1] > 0
+    assert rates[2:] == [rates[1] >> 1, rates[1] >> 2, rates[1] >> 2]
+
+
+def test_partial_block_period_posts_nothing():
+    n = 256
+    cfg = det.Config(length_log2=8, period=1, mask=1, threshold=0, decimation=1,
+                     frames_per_second=n + n // 2)
+    detector = det.Detector(cfg)
+    feed_tone(detector, 0, 0, 0)
+    n_half = n // 2
+    for k in range(n_half):                        # the partial block, new tag
+        detector.write(0, 0, n + k, True, 1, 1000, 0)
+    feed_tone(detector, 1, 0, 1)
+    first, partial = detector.reports[:2]
+    assert first["posted"] and not first["words"][0] >> 8 & 1
+    assert not partial["posted"] and partial["words"][0] >> 8 & 1
+    assert not partial["words"][0] >> 11 & 1 and not partial["words"][0] >> 9 & 1
+    assert len(detector.updates) == 1
+
+
+def test_restart_keeps_settings_and_clears_the_loop():
+    cfg = det.Config(length_log2=8, period=1, mask=1, threshold=0, decimation=2500,
+                     frames_per_second=2500 << 20)
+    detector = det.Detector(cfg)
+    for number in range(4):
+        feed_tone(detector, 0, number, number // 2)
+    assert detector.updates[-1]["rate"] != 0
+    detector.restart()
+    for k in range(10):                            # cut short inside a block
+        detector.write(0, 0, 4 * 256 + 10 + k, True, 2, 0, 0)
+    feed_tone(detector, 0, 5, 2)
+    feed_tone(detector, 0, 6, 2)
+    assert detector.cfg is cfg
+    after = detector.reports[-1]
+    assert after["words"][1] >> 16 == 0            # period number from 0
+    assert detector.updates[-1]["rate"] == 0

@@ -314,10 +314,10 @@ class Detector:
         signed_bin = peak - n if peak >= n // 2 else peak
         error = signed_bin * 256 + fraction
 
-        # A period that holds the partial block of a second has a widened peak and a
-        # biased fraction, so it is reported and posts nothing
+        # A partial block of fewer than N/2 samples widens the peak by more than
+        # two and biases the fraction, so its period is reported and posts nothing
         span = (end_time - period.start_time) & ((1 << TIME_BITS) - 1)
-        short = span != period.count << L
+        short = span + (n >> 1) < period.count << L
         post = cfg.post and not period.invalid and not below and not short
         if post:
             # Times in half output samples, from the first sample of the period
@@ -737,11 +737,13 @@ def print_pull_in(period, plot=None, seed=3):
     print("N = %d, P = %d, D = %d, production second, 20 bins off, %.3f bin per block (100 Hz/s),"
           " seed %d" % (cfg.points, period, cfg.decimation,
                         rate_in_bins(100.0, cfg.length_log2, cfg.decimation), seed))
-    print("%6s %8s %9s %9s %7s %7s" % ("period", "time s", "measured", "true", "posted", "below"))
+    print("%6s %8s %9s %9s %7s %7s %7s" % ("period", "time s", "measured", "true", "posted",
+                                           "below", "short"))
     rows = period_residuals(detector, emulator)
     for k, (time, report, true) in enumerate(rows):
-        print("%6d %8.2f %9.2f %9.2f %7s %7s" % (k, time, report["error"] / 256.0, true,
-                                                 report["posted"], report["below"]))
+        print("%6d %8.3f %9.2f %9.2f %7s %7s %7s" % (k, time, report["error"] / 256.0, true,
+                                                     report["posted"], report["below"],
+                                                     report["short"]))
     if plot:
         import matplotlib
         matplotlib.use("Agg")

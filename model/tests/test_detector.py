@@ -161,11 +161,10 @@ def test_rate_gain_halves_to_a_quarter():
 def test_partial_block_period_posts_nothing():
     n = 256
     cfg = det.Config(length_log2=8, period=1, mask=1, threshold=0, decimation=1,
-                     frames_per_second=n + n // 2)
+                     frames_per_second=n + n // 2 - 1)
     detector = det.Detector(cfg)
     feed_tone(detector, 0, 0, 0)
-    n_half = n // 2
-    for k in range(n_half):                        # the partial block, new tag
+    for k in range(n // 2 - 1):                    # the partial block, new tag
         detector.write(0, 0, n + k, True, 1, 1000, 0)
     feed_tone(detector, 1, 0, 1)
     first, partial = detector.reports[:2]
@@ -173,6 +172,14 @@ def test_partial_block_period_posts_nothing():
     assert not partial["posted"] and partial["words"][0] >> 8 & 1
     assert not partial["words"][0] >> 11 & 1 and not partial["words"][0] >> 9 & 1
     assert len(detector.updates) == 1
+    # Half a block is enough to post
+    cfg.frames_per_second += 1
+    detector = det.Detector(cfg)
+    feed_tone(detector, 0, 0, 0)
+    for k in range(n // 2):
+        detector.write(0, 0, n + k, True, 1, 1000, 0)
+    feed_tone(detector, 1, 0, 1)
+    assert detector.reports[1]["posted"] and not detector.reports[1]["words"][0] >> 8 & 1
 
 
 def test_restart_keeps_settings_and_clears_the_loop():

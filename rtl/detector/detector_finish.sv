@@ -57,10 +57,14 @@ module detector_finish
     logic [TIME_BITS:0] centre;     // half output samples
   } loop_t;
 
+  localparam int RATE_SHIFT_MAX = 2;   // rate gain 1, 1/2, then 1/4
+
   loop_t       loops [64];
   logic [3:0]  loop_tags [64];
+  logic [1:0]  loop_rates [64];     // rate estimates so far, up to RATE_SHIFT_MAX
   logic [5:0]  peak_slot;
   loop_t       loop, loop_read, loop_write;
+  logic [1:0]  rates, rates_read, rates_write;
   logic        loop_store;
   logic [63:0] waiting;
 
@@ -68,8 +72,10 @@ module detector_finish
   // logic. It is first used many cycles after the peak arrives. The reader
   // reads a copy of the tags in distributed RAM.
   always_ff @(posedge clk) begin
-    loop_read <= loops[peak_slot];
-    loop      <= loop_read;
+    loop_read  <= loops[peak_slot];
+    loop       <= loop_read;
+    rates_read <= loop_rates[peak_slot];
+    rates      <= rates_read;
   end
 
   assign reader_wait_tag = loop_tags[reader_slot];
@@ -77,11 +83,13 @@ module detector_finish
 
   always_ff @(posedge clk)
     if (sweep) begin
-      loops[sweep_slot]     <= '0;
-      loop_tags[sweep_slot] <= '0;
+      loops[sweep_slot]      <= '0;
+      loop_tags[sweep_slot]  <= '0;
+      loop_rates[sweep_slot] <= '0;
     end else if (loop_store) begin
-      loops[peak_slot]      <= loop_write;
-      loop_tags[peak_slot]  <= loop_write.tag;
+      loops[peak_slot]       <= loop_write;
+      loop_tags[peak_slot]   <= loop_write.tag;
+      loop_rates[peak_slot]  <= rates_write;
     end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -198,11 +206,13 @@ module detector_finish
   logic [35:0] peak_sum, noise, upper, lower;
   logic [48:0] total;
   logic [1:0]  answers;
-  logic        below, invalid, post, rate_valid, waiting_op;
+  logic        below, invalid, post, rate_valid, waiting_op, short;
   logic [17:0] centre_root, side_root;
   logic signed [15:0] fraction;
   logic signed [23:0] error, total_error;
   logic [TIME_BITS:0]   centre_time, interval, lead;
+  logic [TIME_BITS-1:0] full_span, short_limit;
+  logic [6:0]  lead_steps, rate_steps;
   logic signed [47:0] freq_step;
   logic signed [39:0] rate_step;
   logic [2:0]  word;
@@ -238,6 +248,17 @@ module detector_finish
     centre_time <= {period.start_time, 1'b0} + (TIME_BITS+1)'(span);
     lead        <= (TIME_BITS+1)'(span) + ((TIME_BITS+1)'(1) << (length_log2 + 1'b1));
     interval    <= centre_time - loop.centre;
+    full_span   <= TIME_BITS'(period.count) << length_log2;
+    short_limit <= full_span - TIME_BITS'(half);
+    short       <= span < short_limit;
+  end
+
+  // The rate gain is 2^-rates. Stopping a division early by that many steps
+  // drops the same low bits from its quotient, so both divisions take it for
+  // free.
+  always_ff @(posedge clk) begin
+    lead_steps <= 7'd54 - 7'(rates);
+    rate_steps <= 7'd86 - 7'(length_log2) - 7'(rates);
   end
 
   always_comb begin
@@ -269,7 +290,7 @@ module detector_finish
           go_a = 80'(lead); go_b = 60'(magnitude(error));
         end
         LEAD_DIVIDE: begin
-          go = 1'b1; go_op = OP_DIV; go_steps = 7'd54;
+          go = 1'b1; go_op = OP_DIV; go_steps = lead_steps;
           go_a = {acc[53:0], 26'd0}; go_b = 60'(interval);
         end
         FREQUENCY: begin
@@ -285,7 +306,7 @@ module detector_finish
           go_a = 80'(interval); go_b = 60'(acc[22:0]);
         end
         RATE: begin
-          go = 1'b1; go_op = OP_DIV; go_steps = 7'd86 - 7'(length_log2);
+          go = 1'b1; go_op = OP_DIV; go_steps = rate_steps;
           go_a = {error_magnitude[20:0], 59'd0}; go_b = 60'(operand_saved);
         end
         default: ;
@@ -390,10 +411,10 @@ module detector_finish
         ERROR: begin
           error      <= (signed_bin <<< 8) + 24'(fraction);
           word       <= '0;
-          post       <= post_enable && !invalid && !below;
+          post       <= post_enable && !invalid && !below && !short;
           rate_valid <= loop.valid && period.tag == loop.tag + 1'b1 && interval != '0;
-          if (post_enable && !invalid && !below) state <= LEAD;
-          else                                   state <= REPORT;
+          if (post_enable && !invalid && !below && !short) state <= LEAD;
+          else                                             state <= REPORT;
         end
         LEAD:
           if (!rate_valid) begin
@@ -428,6 +449,9 @@ module detector_finish
           if (!update.stb) begin
             update     <= {1'b1, peak_slot, period.tag, freq_step, rate_step};
             loop_write <= {1'b1, period.tag, centre_time};
+            if (!rate_valid)                            rates_write <= '0;
+            else if (rates == 2'(RATE_SHIFT_MAX))       rates_write <= rates;
+            else                                        rates_write <= rates + 1'b1;
             loop_store <= 1'b1;
             posted     <= 1'b1;
             state      <= REPORT;
@@ -461,7 +485,7 @@ module detector_finish
 
   always_comb
     case (word)
-      3'd0: report_data = {8'd1, 2'd0, peak_slot, period.tag, invalid, post, below, 1'b0,
+      3'd0: report_data = {8'd1, 2'd0, peak_slot, period.tag, invalid, post, below, short,
                            period.count};
       3'd1: report_data = {period.number, length_log2, decimation};
       3'd2: report_data = {period.second, 3'd0, period.start, 8'd0};

@@ -444,7 +444,8 @@ one, S1, gives the fraction
 with integer square roots, negative toward bin k - 1 (also when both neighbours are
 equal). For a steady tone and an FFT without window the ratio of amplitudes is exactly
 the offset from the bin centre. A partial block has a wider peak, and the fraction of a
-period that holds one is biased (the section on samples used and time base). The
+period that holds one is biased. A period with a partial block of fewer than N/2
+samples therefore posts no update (the section on tracking update). The
 measured residual is r = 256 b + f in 1/256 bin, b being the peak bin taken as signed.
 The last block of the next period waits until the finishing step is free.
 
@@ -453,9 +454,15 @@ Tracking update
 ~~~~~~~~~~~~~~~
 
 A period posts an update when CONTROL bit 1 is set, none of its blocks was invalid,
-incomplete or lost, and its peak is above threshold. The update number is the tag of
-the period's blocks. The loop is second order. Each slot keeps the centre time of its
-last posted period, in half output samples modulo 2^30, and the tag it was posted for.
+incomplete or lost, its peak is above threshold, and it is not short. A period is short
+when it spans fewer than P x N - N/2 output samples, which is when it holds a partial
+block of fewer than N/2 samples. Such a block has a peak more than twice as wide as a
+full block's, which biases the fraction by up to 1.5 bins at N = 8,192 and D = 10 (the
+section on pull-in), so the period is reported with word 0 bit 8 set and posts nothing.
+The update
+number is the tag of the period's blocks. The loop is second order. Each slot keeps the
+centre time of its last posted period, in half output samples modulo 2^30, the tag it
+was posted for, and the number g of rate estimates made since the loop began, up to 2.
 Times are the block times of the corner turn: a period whose first block starts at t1
 and whose last block ends at t2 has its centre at c = t1 + t2 half output samples, and
 its update takes effect a block after t2, a lead of t2 - t1 + 2N half output samples
@@ -465,12 +472,17 @@ When the last update of the slot was posted for tag t and this period carries ta
 its residual r is the frequency the last correction missed, grown at the rate error over
 the interval dc from the last centre. The update is then
 
-  freq_step = trunc((r + trunc(r x lead / dc)) x 2^(40-L) / D),
-  rate_step = trunc(r x 2^(65-L) / (D^2 x dc)),
+  freq_step = trunc((r + trunc(trunc(r x lead / dc) / 2^g)) x 2^(40-L) / D),
+  rate_step = trunc(r x 2^(65-L-g) / (D^2 x dc)),
 
-both rounded toward zero and limited to 48 and 40 bits. Without a usable last update
-(first period, a switch in between, a restart) the rate step is zero and the frequency
-step is trunc(r x 2^(40-L) / D). A residual of r/256 bins is r / (256 N D) cycle per
+both rounded toward zero and limited to 48 and 40 bits, after which g grows by one up
+to 2. The first rate estimate of a loop therefore takes the whole residual as rate
+error, the second half of it and every later one a quarter, which makes the rate a
+running mean over the last few estimates. A residual measured over one block has an
+error of about 0.1 bin, which at full gain and P = 1 (three blocks between periods)
+gives a rate error of about 0.04 bin per block, 1 bin over a fade of 23 blocks.
+Without a usable last update (first period, a switch in between, a restart) the rate
+step is zero, g is cleared and the frequency step is trunc(r x 2^(40-L) / D). A residual of r/256 bins is r / (256 N D) cycle per
 subband sample, and dc half output samples are D dc / 2 subband samples, which gives the
 scaling of both fields. A period below threshold posts nothing and leaves the loop
 state, so the next update measures its rate over the fade.
@@ -478,6 +490,10 @@ state, so the next update measures its rate over the fade.
 The finishing step is sequential, with one-bit-per-cycle multiply, divide and square
 root. A dividend of W bits enters at the top of the divider and takes W steps, and the
 shift of a dividend by 2^(40-L) or 2^(65-L) is made of extra steps that bring in zeros.
+The gain 2^-g is taken by stopping both divisions of a rate estimate g steps early,
+which drops g bits from the quotient, so it adds no logic to the datapath. The step
+counts and the partial-period compare are registered from values that settle while the
+threshold product runs. g is kept in a 64 x 2 distributed RAM beside the loop table.
 The accumulator is 80 bits wide, so the longest division (86 - L steps) fits.
 The step took at most 380 dsp cycles per period in the unit testbench, report stalls
 included. The report words wait in a four-word queue, so ``report_ready`` reaches only
@@ -552,9 +568,9 @@ The pull-in case runs the bit-exact model in a closed loop with an emulated lane
 N = 8,192, D = 10 and the production second (156,250 outputs, 19 blocks and a partial
 block of 602 samples, which is read). The carrier starts 20 bins (381 Hz) off its
 predict with a Doppler rate of 100 Hz/s (0.275 bin per block) at 22 dB over the noise
-in its bin, and is switched off from block 30 to block 53 (1.57 s to 2.83 s). The threshold is 16 times the noise. The
-measured and true residuals of the first periods are listed below (bins, true residual
-averaged over the period).
+in its bin, and is switched off from block 30 to block 53 (1.57 s to 2.83 s). The
+threshold is 16 times the noise. The measured and true residuals of the first periods
+are listed below (bins, true residual averaged over the period).
 
 ======  =============  =============  =============
 Period  P = 1          P = 2          P = 4
@@ -562,24 +578,34 @@ Period  P = 1          P = 2          P = 4
 0       20.17 / 20.14  20.28 / 20.27  20.54 / 20.55
 1       0.79 / 0.79    1.13 / 1.09    1.63 / 1.66
 2       0.11 / 0.03    -0.11 / -0.07  0.09 / 0.05
-3       0.15 / -0.16   0.11 / 0.10    0.14 / -0.12
+3       0.12 / -0.10   -0.05 / 0.05   -0.12 / -0.07
 ======  =============  =============  =============
 
-The residual is within one bin from the third period on at every P until the fade.
-Through the fade no update is posted (every report below threshold) and the true
-residual drifts by the error of the last rate estimate, to 1.14 bins (P = 1), -0.42 bin
-(P = 2) and 0.06 bin (P = 4) at its end. At P = 1 the carrier is therefore more than
-one bin off when it returns, and the one-bin hold through this fade is missed. The
-first period after the fade measures 0.79 bin against a true 1.18 at P = 1 (-0.47
-against -0.45 at P = 2, 0.14 against 0.07 at P = 4), and the next ones are within
-half a bin (P = 1: 0.50, -0.62, 0.23 bins). The last rate estimate before the fade at
-P = 1 comes from two single-block periods, whose residual errors of about 0.1 bin give
-a rate error of about 0.04 bin per block over the 23 faded blocks. The earlier design
-drifted to 0.83 bin in the same case. Both share the rate estimates up to the second
-boundary at 1.0 s, where the earlier one measured its interval 45% too long. The
-figures come from
-``cd model && python3 -m olr.detector pull-in --period P`` (P = 1, 2, 4), which also
-draws the residual with ``--plot FILE``. ``make figures-detector`` runs both figures.
+The residual is within one bin from the third period on at every P, through the fade
+and after it. Period 3 at P = 4 holds the partial block and posts nothing. Through the
+fade no update is posted (every report below threshold) and the true residual drifts by
+the error of the rate in force. The figures at the end of the fade and in the first
+period after it are listed below, with the largest true residual from period 2 on.
+
+=========================  ===============  ===============  ===============
+Figure                     P = 1            P = 2            P = 4
+=========================  ===============  ===============  ===============
+True residual, fade end    -0.34            0.66             0.15
+First period after fade    -0.40 / -0.35    0.71 / 0.69      0.20 / 0.16
+Largest from period 2      0.35             0.69             0.26
+=========================  ===============  ===============  ===============
+
+With a full-gain rate estimate and every period posting, the same case drifted to
+1.14 bins at P = 1 (the carrier returned 1.18 bins off), because the last rate before
+the fade came from two single-block periods three blocks apart, whose residual errors
+of about 0.1 bin gave a rate error of about 0.04 bin per block. Its partial-block
+periods also measured up to 1.5 bins against a true residual under 0.1 bin. Over the
+noise seeds 4, 5 and 6 that design left one bin at three of nine settings (up to 7.5
+bins after the fade), and the present one stays within 0.44 bin from period 3 on at
+every one of them (the run record of the detector over production seconds). The figures come
+from ``cd model && python3 -m olr.detector pull-in --period P`` (P = 1, 2, 4, seed 3
+unless ``--seed`` is given), which also draws the residual with ``--plot FILE``.
+``make figures-detector`` runs both figures.
 
 Samples used and time base
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -667,7 +693,8 @@ Check                                       Result                              
 ==========================================  ===================================  ======
 Lint, ``verilator -Wall``, L max 8 and 13   no warnings                          passes
 FFT model against floating point (pytest)   error under 8 LSB, L = 8 to 13       passes
-Detector model (pytest, 11 tests)           DR-7 criteria, rules, partial block  passes
+Detector model (pytest, 14 tests)           DR-7 criteria, rules, partial block  passes
+Model gain and short rule on the old model  rate steps, posted short period      caught
 DR-7 criteria with no lane (must fail)      criteria not met                     caught
 SRAM, phase 6.5625 ns                       19,936 reads, 0 errors               passes
 SRAM, phase 2.5 ns (must fail)              19,936 errors                        caught
@@ -683,6 +710,7 @@ Unit, mem reset in mid-traffic, P = 4       148 reports after it, as the model  
 Unit, dsp reset in mid-traffic, P = 2       settings kept, 148 reports, model    passes
 Unit, settings reset by dsp (must fail)     settings lost, no report after it    caught
 Unit, no restart on mem loss (must fail)    no report after the reset            caught
+Unit, finish without gain (must fail)       4 updates differ, dr7_p1, rate_p2    caught
 Unit, changed sum and rate (must fail)      both reported                        caught
 ==========================================  ===================================  ======
 
@@ -715,6 +743,14 @@ the restart on a lost mem side removed from ``detector_unit``, the mem case fail
 reader waits for read data that never comes and no report follows). With the settings
 reset by a dsp reset, as before, the dsp case fails: CONTROL, PERIOD, both masks and
 THRESHOLD read their defaults, no report follows and 12,793 of the 12,800 sums differ.
+
+The model tests of the rate gain and of the short period fail on the model before
+them (equal rate steps, and a short period that posts). The unit built with the
+finishing step before the gain and the short rule differs from the model in 4 of 8
+updates in dr7_p1 and in rate_p2, from the third update of each carrier on. The DR-7
+partial block holds 226 of 256 samples, so no CI case has a short period. In the RTL
+the short rule is compared with the model only by ``make sim-detector-seconds`` at
+D = 10 and 2,500, where every partial block is short.
 
 Before the fix of the section on arithmetic the 0x0F0F case gave 116 of 8,192 outputs wrong. The
 cause was a halved difference of MAX and MIN: rounding carried it to 65,536, which the

@@ -43,7 +43,8 @@ the chan path.
 | Channelizer rejection of 45 dB from 1.5 subbands off centre | 60.88 dB prototype, 55.84 dB bit-exact | same |
 | Decimator ripple under 0.5 dB, aliases 50 dB down, every legal D | 0.348 dB, -51.2 dB worst (D = 2) | `python3 -m olr.decimator sweep`, 61d2dd0 |
 | Predict phase error under 0.001 cycle over an epoch | 5.9e-5 cycle | model/tests/test_lanes.py, a7a0af9 |
-| Carrier 20 bins off pulled to one bin in three periods | at P = 1, 2 and 4, N = 8,192, production second, in the model | `make figures-detector`, runs/detector-seconds, 2024a9d |
+| Carrier 20 bins off pulled to one bin in three periods | at P = 1, 2 and 4, N = 8,192, production second, in the model | `make figures-detector`, runs/detector-seconds, a40adac |
+| Carrier held within one bin through a fade | true residual at most 0.35, 0.69 and 0.26 bin from the third period on at P = 1, 2 and 4 (was 1.18 at P = 1), and at most 0.44 from the fourth on with three more noise seeds; rate gain falling to a quarter, no update from a period whose partial block is under N/2 samples | `make figures-detector`, runs/detector-seconds, a40adac |
 | Tracking loop closed through the RTL | tracking_loop (CI): two carriers in slots of both lanes pulled from +20.32 and -20.68 bins to within 0.004 bin in the second period and held through a fade, an update during predict staging; 105 packets, 72 reports, 140 tracking records equal to the closed-loop model | runs/top-tracking-loop, e88ef6c |
 | Detection and false-alarm rates from the model | Monte Carlo within its spread of theory for P = 1, 4, 16, 64 | `make figures-detector`, 541c1b3, table unchanged on 2024a9d |
 | Detector uses every sample of a second | 100% at D = 1, 10, 100 and 2,500 with N = 8,192 (was 99.6, 99.6, 52.4 and 0%), time-base rate error 0 (was -13.3, -46.3, -4.6%); testbench at N = 8,192 bit-exact with the model at all four D | `python3 -m olr.detector seconds`, `make sim-detector-seconds`, runs/detector-seconds, 440ce72 |
@@ -68,7 +69,6 @@ the chan path.
 | Target | Best figure | Limit | Run, commit |
 |---|---|---|---|
 | Every clock met on the whole device, committed seed and one of three others | run 17, seed 2: mem 140.15 (133.33), tx 148.15 (125), rx 161.81 (125), ctrl 78.28 (50) and cap 138.31 to 148.37 (100) MHz met, chan 72.36 (100) and dsp 72.88 (75) missed, no hold violation; seed 1 (committed): chan 61.21 and dsp 66.05 missed, the others met as on seed 2; seeds 3 and 4 stopped with 275 and 511 arcs left. Missed by three attempts with fixes at their causes (runs 13, 15 and 17) | the capture release decision, which gathers the four channels in one cycle across the die (chan); the detector writer's slot register, placed with the SRAM A port that it also feeds (dsp) | runs/top-pnr, run 17, 70e181e |
-| Carrier held within one bin through a fade | missed at P = 1: the true residual drifts to 1.14 bins in the fade and is 1.18 bins when the carrier returns (0.83 before the partial block was read); held at P = 2 and 4 | noise in the last rate estimate before the fade, which now comes from a single-block period | `make figures-detector`, runs/detector-seconds, 2024a9d |
 | SRAM mem a third above 133 MHz out of context | 168.3 / 179.7 / 156.5 / 165.4 MHz on seeds 1 to 4 against 177 | routes around the SRAM A pad edge | runs/sram-ooc run 4, 6e2bf41 |
 | Detector dsp a third above 75 MHz out of context | 92.43 / 95.27 MHz against 100 | the writer's status update and the SRAM B issue handshake, each a single long route | runs/detector-ooc run 23, 9e5b8d3 |
 | Full-length rates over a whole production second | 183 ms of one second reached in 202 minutes (about 20 hours for the whole) | Verilator speed, about 15 us of simulated time per second | runs/top-full-rates, 830b04d |

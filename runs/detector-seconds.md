@@ -113,6 +113,97 @@ Every case read pages of two slots in at most 16,459 cycles and finished a perio
 at most 368 cycles. At D = 2,500 every report is of a partial block, and the model and
 the RTL agree on a loop that does not settle (steps of 20.5, 2.7 and -19.4 bins).
 
+## Hold through a fade at P = 1
+
+### Cause
+
+In the pull-in case at P = 1 every third block is measured (the block after an update
+carries the old tag and the next one straddles the update), so the loop forms its rate
+from two single-block periods three blocks apart and takes their whole residual as rate
+error. A residual measured over one block has an error of about 0.1 bin, so every rate
+estimate carried about 0.04 bin per block of noise. The carrier swung between -0.53
+and +0.26 bin before the fade and drifted from 0.23 to 1.14 bins over its 23 blocks.
+The model also showed a second fault once the first was cut down. A period that holds
+the 602-sample partial block of a second has a peak about 14 bins wide, and the first
+such period after the fade measured 1.50 bins against a true 0.04. With a lower rate
+gain alone that period posted its step and sent the carrier to -1.84 bins.
+
+### Fix
+
+The rate gain now falls over the estimates of a loop. The first rate estimate after a
+loop begins (first period, switch or restart) keeps the whole residual, so the pull-in
+is unchanged, the second takes half and every later one a quarter, which makes the rate
+a running mean of the last few estimates. A period whose partial block holds fewer
+than N/2 samples is reported with word 0 bit 8 set and posts nothing, and the next
+period measures its rate over the longer interval. A threshold of N/2 keeps the DR-7 rate
+case (226 of 256 samples) posting. With every partial block short its third period
+measured 1.20 bins and its DR-7 criterion failed. In the RTL the gain costs no datapath
+logic, because both rate divisions stop g steps early, and the short compare is made
+of three registered steps that settle during the threshold product. The model took the
+change in 2b250ca and a40adac, and the RTL in a40adac.
+
+### Cost and timing
+
+`detector_finish` alone was synthesized with `synth_ecp5` and placed and routed out of
+context at 100 MHz on seed 1 (nextpnr-ecp5 default placer and router), before (the file
+of 94331b1) and after (a40adac). The critical path is the threshold compare in both,
+so the change adds no path of its own. The LUT count grew by more than the two parts
+alone (2,010 with the gain only and 2,025 with the short rule only), and that was not
+traced further.
+
+| Figure | Before | After |
+|---|---|---|
+| LUT4 | 1,919 | 2,365 |
+| CCU2C | 327 | 356 |
+| TRELLIS_FF | 1,342 | 1,411 |
+| TRELLIS_DPR16X4 | 13 | 17 |
+| DP16KD | 1 | 1 |
+| `clk` after routing | 126.58 MHz | 127.57 MHz |
+
+The whole unit was not routed again (`make ooc-detector`), so the unit's dsp figure of
+run 23 of the out-of-context record is not updated.
+
+### Figures
+
+`make figures-detector` (pull-in at N = 8,192, D = 10, production second, seed 3),
+before on the model of 1760448 and after on a40adac. Residuals are in bins, measured /
+true where both are given.
+
+| Figure | P = 1 before | after | P = 2 before | after | P = 4 before | after |
+|---|---|---|---|---|---|---|
+| Third period, true | 0.03 | 0.03 | -0.07 | -0.07 | 0.05 | 0.05 |
+| True residual at fade end | 1.14 | -0.34 | -0.42 | 0.66 | 0.06 | 0.15 |
+| First period after fade | 0.79 / 1.18 | -0.40 / -0.35 | -0.47 / -0.45 | 0.71 / 0.69 | 0.14 / 0.07 | 0.20 / 0.16 |
+| Largest true from period 2 | 1.18 | 0.35 | 0.54 | 0.69 | 0.50 | 0.26 |
+| One-bin hold | missed | met | met | met | met | met |
+
+```
+N = 8192, P = 1, D = 10, production second, 20 bins off, 0.275 bin per block (100 Hz/s), seed 3
+period   time s  measured      true  posted   below   short
+     2    0.315      0.11      0.03    True   False   False
+    10    1.524      0.16      0.01    True   False   False
+    33    2.787      3.00     -0.34   False    True   False
+    34    2.839     -0.40     -0.35    True   False   False
+    35    2.996      1.50      0.04   False   False    True
+    36    3.000     -0.05      0.04    True   False   False
+```
+
+One seed is one noise draw, so the case was also run on seeds 4, 5 and 6 with
+`python3 -m olr.detector pull-in --period P --seed S`, before (model of 1760448) and
+after (model of a40adac). The table gives the largest true residual of the reported
+periods from period 2 on.
+
+| Seed | P = 1 before | after | P = 2 before | after | P = 4 before | after |
+|---|---|---|---|---|---|---|
+| 4 | 7.51 | 0.44 | 0.65 | 0.44 | 0.46 | 0.14 |
+| 5 | 0.90 | 0.90 | 0.53 | 0.53 | 1.00 | 0.29 |
+| 6 | 1.54 | 0.44 | 5.15 | 0.43 | 0.81 | 0.40 |
+
+The earlier design left one bin at three of the nine settings and reached 1.00 bin at
+a fourth. The present one stays within 0.44 bin from period 3 on at every setting. Seed 5 at P = 1 has its largest residual, 0.90 bin, in period 2, before
+any rate estimate, so it is the same in both. The first three periods are equal in both
+designs at every seed, since the first rate estimate keeps its full gain.
+
 ## Checks seen to fail
 
 The two new model tests fail with the hand-off of the last block removed (the partial

@@ -633,9 +633,10 @@ step. The figures come from ``cd model && python3 -m olr.detector seconds``, whi
 
 At D = 2,500 and N = 8,192 every block is the single partial block of its second,
 625 samples followed by 7,567 zeros. Its peak is about 13 bins wide, so the
-interpolation of the section on peak and interpolation does not hold and the loop
-does not settle (the run record of the detector over production seconds). N must not
-exceed S for the loop, which at D = 2,500 means N <= 512.
+interpolation of the section on peak and interpolation does not hold. Every period is
+then short and reported without an update, so the loop does not run (the run record
+of the detector over production seconds). N must not exceed S for the loop, which at
+D = 2,500 means N <= 512.
 
 Detection and false alarm
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -807,9 +808,14 @@ Weaknesses
 * A carrier that appears part-way through a period is measured with a widened peak, and
   the loop overshoots for a few periods (the section on pull-in).
 * The twiddle tables are not accepted by Icarus, so no four-state run covers the FFT.
-* A partial block has a wider peak than a full one, so a period that holds one
-  measures a biased fraction. At D = 2,500 and N = 8,192 every block is partial
-  (625 samples) and the loop does not settle. No rule refuses N above S.
+* A partial block has a wider peak than a full one. A period whose partial block holds
+  N/2 samples or more still measures a biased fraction and posts it. At D = 2,500 and
+  N = 8,192 every block is partial (625 samples), so every period is short and the loop
+  posts nothing. No rule refuses N above S.
+* The rate gain of a quarter makes a change of Doppler rate take several periods to
+  follow. No case has a carrier with an acceleration left over after its predict.
+* No CI case has a short period. The short rule is compared with the RTL only outside
+  CI, by ``make sim-detector-seconds``.
 * The page before a partial block must be read within the partial block, which fails
   above 35 slots at D = 10 with N = 8,192. The partial block is then lost (OVERRUNS).
   The model reads every page, and no testbench case reaches this.

@@ -68,6 +68,22 @@ the partial blocks at D = 1 and 10 were not reported in these short runs.
 | seconds_d100 | 100 | 6 | 4 | 187,500 | 8 | 8 | pass, 0 errors | 4 |
 | seconds_d2500 | 2,500 | 8 | 96 | 10,000 | 6 | 6 | pass, 0 errors | 6 |
 
+The same cases on a40adac (`make sim-detector-seconds`, with the rate gain and the
+short rule) gave the table below. Short counts the reports with word 0 bit 8 set.
+
+| Case | D | Reports | Updates | Result | Partial | Short |
+|---|---|---|---|---|---|---|
+| seconds_d1 | 1 | 140 | 140 | pass, 0 errors | 0 | 0 |
+| seconds_d10 | 10 | 16 | 16 | pass, 0 errors | 0 | 0 |
+| seconds_d100 | 100 | 8 | 8 | pass, 0 errors | 4 | 0 |
+| seconds_d2500 | 2,500 | 14 | 0 | pass, 0 errors | 14 | 14 |
+
+At D = 2,500 every period is short, so nothing is posted and no block is skipped for
+an old tag, which gives 14 reports against 6. Each of them measures 20.50 bins (one
+19.50) for carriers 20.3 and 20.7 bins off, the fraction of a 625-sample block. At
+D = 100 the partial block holds 7,433 samples and posts. The pages took at most
+16,459 cycles and the finishing step at most 365 cycles.
+
 An earlier run on the tree of run 21 of the out-of-context record paced D = 10 and
 2,500 at 40 cycles per output. Both failed on the testbench's deadline check: an
 update was posted after the block in which the emulated lane applies it had begun
@@ -111,7 +127,8 @@ period   time s  measured      true  posted   below
 
 Every case read pages of two slots in at most 16,459 cycles and finished a period in
 at most 368 cycles. At D = 2,500 every report is of a partial block, and the model and
-the RTL agree on a loop that does not settle (steps of 20.5, 2.7 and -19.4 bins).
+the RTL agreed on a loop that did not settle (steps of 20.5, 2.7 and -19.4 bins). The
+short rule now stops those updates (the table above).
 
 ## Hold through a fade at P = 1
 
@@ -212,11 +229,26 @@ block is not handed off) and with whole-block time steps (the rate error test re
 ``block_frames`` failed on a copy of the unit that shifts D by L - 1 (``block_frames
 256, expected 512`` on dr7_p1, then FAIL), built outside the repository.
 
+The model tests of the rate gain and of the short period fail on the model of
+1760448 (rate steps all equal, and the short period posts). The unit built with the
+`detector_finish.sv` of 94331b1 against the model of a40adac differs in 4 of 8 updates
+in dr7_p1 and in rate_p2 (the third and fourth update of each carrier, for example
+`update 4: slot 0 number 2 freq 000006dc5d63 rate 001f1c44f3, expected 0 2
+000005bc01a3 000f8e2279` in rate_p2), then FAIL, built outside the repository.
+
 ## Not run or open
 
 * At D = 2,500 and N = 8,192 each block is 625 samples and 7,567 zeros, and the loop
-  of the model does not settle (steps 20.5, 2.7, -19.4 bins in the first three periods
-  of slot 0). N must not exceed S for the loop. No rule refuses it.
+  of the model did not settle (steps 20.5, 2.7, -19.4 bins in the first three periods
+  of slot 0). Every such period is now short and posts nothing, so the loop does not
+  run there. N must not exceed S for the loop. No rule refuses it.
+* `make ooc-detector` was not run on the change, so the unit's dsp figure is that of
+  run 23 (92.43 / 95.27 MHz against 100). The finishing step alone routes at 127.57 MHz.
+* The LUT growth of the finishing step (446 LUT4, against about 100 for either part
+  alone) was not traced.
+* No case of `make test-detector` has a short period (the DR-7 partial block holds 226
+  of 256 samples), so the RTL's short rule is compared with the model only by
+  seconds_d2500 here.
 * The page before a partial block must be read within the partial block. At about N
   cycles a slot (16,459 cycles for two slots in these runs) that fails above 35 slots
   at D = 10, where the partial block is lost (OVERRUNS). The model reads every page and

@@ -459,10 +459,11 @@ when it spans fewer than P x N - N/2 output samples, which is when it holds a pa
 block of fewer than N/2 samples. Such a block has a peak more than twice as wide as a
 full block's, which biases the fraction by up to 1.5 bins at N = 8,192 and D = 10 (the
 section on pull-in), so the period is reported with word 0 bit 8 set and posts nothing.
-The update
-number is the tag of the period's blocks. The loop is second order. Each slot keeps the
-centre time of its last posted period, in half output samples modulo 2^30, the tag it
-was posted for, and the number g of rate estimates made since the loop began, up to 2.
+
+The update number is the tag of the period's blocks. The loop is second order. Each slot
+keeps the centre time of its last posted period, in half output samples modulo 2^30,
+the tag it was posted for, and the number g of rate estimates made since the loop
+began, up to 2.
 Times are the block times of the corner turn: a period whose first block starts at t1
 and whose last block ends at t2 has its centre at c = t1 + t2 half output samples, and
 its update takes effect a block after t2, a lead of t2 - t1 + 2N half output samples
@@ -482,10 +483,11 @@ running mean over the last few estimates. A residual measured over one block has
 error of about 0.1 bin, which at full gain and P = 1 (three blocks between periods)
 gives a rate error of about 0.04 bin per block, 1 bin over a fade of 23 blocks.
 Without a usable last update (first period, a switch in between, a restart) the rate
-step is zero, g is cleared and the frequency step is trunc(r x 2^(40-L) / D). A residual of r/256 bins is r / (256 N D) cycle per
-subband sample, and dc half output samples are D dc / 2 subband samples, which gives the
-scaling of both fields. A period below threshold posts nothing and leaves the loop
-state, so the next update measures its rate over the fade.
+step is zero, g is cleared and the frequency step is trunc(r x 2^(40-L) / D). A
+residual of r/256 bins is r / (256 N D) cycle per subband sample, and dc half output
+samples are D dc / 2 subband samples, which gives the scaling of both fields. A period
+below threshold or short posts nothing and leaves the loop state, so the next update
+measures its rate over the fade or across the partial block.
 
 The finishing step is sequential, with one-bit-per-cycle multiply, divide and square
 root. A dividend of W bits enters at the top of the divider and takes W steps, and the
@@ -602,8 +604,9 @@ of about 0.1 bin gave a rate error of about 0.04 bin per block. Its partial-bloc
 periods also measured up to 1.5 bins against a true residual under 0.1 bin. Over the
 noise seeds 4, 5 and 6 that design left one bin at three of nine settings (up to 7.5
 bins after the fade), and the present one stays within 0.44 bin from period 3 on at
-every one of them (the run record of the detector over production seconds). The figures come
-from ``cd model && python3 -m olr.detector pull-in --period P`` (P = 1, 2, 4, seed 3
+every one of them (the run record of the detector over production seconds). The
+figures come from ``cd model && python3 -m olr.detector pull-in --period P`` (P = 1,
+2, 4, seed 3
 unless ``--seed`` is given), which also draws the residual with ``--plot FILE``.
 ``make figures-detector`` runs both figures.
 
@@ -675,7 +678,8 @@ rates`` (about five minutes on four cores).
 Verification
 ~~~~~~~~~~~~
 
-The checks below were run with ``make test-detector`` on 94331b1. The SRAM testbench drives 20,000
+The checks below were run with ``make test-detector`` on 94331b1 and again on a40adac,
+with equal unit results. The SRAM testbench drives 20,000
 pairs (one write and one read of a word written 64 pairs earlier) with random stalls on
 both sides, through the board delays of ``sram_board.sv`` (4.2 ns out, 1.65 ns back,
 the middle of the assumed ranges). The unit testbench (``tb_detector.sv``) runs
@@ -750,8 +754,8 @@ them (equal rate steps, and a short period that posts). The unit built with the
 finishing step before the gain and the short rule differs from the model in 4 of 8
 updates in dr7_p1 and in rate_p2, from the third update of each carrier on. The DR-7
 partial block holds 226 of 256 samples, so no CI case has a short period. In the RTL
-the short rule is compared with the model only by ``make sim-detector-seconds`` at
-D = 10 and 2,500, where every partial block is short.
+the short rule is compared with the model only by the D = 2,500 case of
+``make sim-detector-seconds``, where every period is short.
 
 Before the fix of the section on arithmetic the 0x0F0F case gave 116 of 8,192 outputs wrong. The
 cause was a halved difference of MAX and MIN: rounding carried it to 65,536, which the

@@ -136,8 +136,9 @@ Function
 - A reset that ends after ctrl cycle D - 2,048 of a second (125 ms before the epoch)
   costs one more second before the kept table comes back (lanes section); no top-level
   case exercises it.
-- At D = 2,500 with N = 8,192 each block holds 625 samples and zeros, and the loop does
-  not settle; no rule refuses an N longer than the samples of a second. Above 35 slots
+- At D = 2,500 with N = 8,192 each block holds 625 samples and zeros, so every period
+  is short and the loop posts no update; no rule refuses an N longer than the samples
+  of a second. Above 35 slots
   at D = 10 the partial block can be lost to an overrun (counted in OVERRUNS), which the
   model does not model.
 - The first rate after a gap in a slot's blocks is wrong, because the time base steps by

@@ -35,8 +35,8 @@ otherwise.
      - The capture FIFOs were released in the cycle the last epoch word was visible, so a
        FIFO held one word and underflowed when its clock edge lay close to chan.
      - high
-     - 16-word FIFOs released together 4 cycles after the last epoch word; a level that
-       moves afterwards marks the channel lost.
+     - 16-word FIFOs released together 4 cycles after the last epoch word, and at the
+       earliest 5 after the first; a level that moves afterwards marks the channel lost.
      - ``make capture-long`` (10^6 chan cycles with every capture clock within 100 ps of a
        chan edge, levels 5 to 6 words, outside CI), ``make test-capture`` case
        dr2_offset, ``make test-spec-capture`` case offset, top-level case

@@ -287,3 +287,43 @@ TRELLIS_FF. The copies and the registered configuration word add 183 flip-flops 
 As for runs 12 to 14, except that run 16 was placed on seeds 1 to 4. In addition, the path of a channel's arrival into the shared
 release strobe was not cut, because the release timing is counted from the arrival cycle,
 and a register there would move every release by a cycle.
+
+## Run 17: shared logic a cycle behind the channels
+
+The whole-device route of the netlist of 70e181e (top-level record, run 17) missed chan on
+the release logic: a channel's state ran to the shared release decision and from there
+back to another converter's flag copy, 12 to 15 ns of route across the die in one cycle.
+Out of context all four converters sit together, so this unit's own runs never showed it.
+Run 17 gives the shared logic its view of the channels from two registers, the OR of the
+arrivals and the OR of the active channels (running, held or joining), so every path
+either gathers into a shared register or spreads from one. The release, the dissolve
+and the stop of the count follow the rules in the release section of the capture
+specification: the release waits for the arrival window to close (at the earliest 5
+cycles after the first arrival), every held channel that did not join pops, and the
+first held cycle ignores the dissolve flag.
+
+| Run | Change | Seed | cap_clk[0..3] MHz | chan MHz | ctrl MHz | Result |
+|---|---|---|---|---|---|---|
+| 17 | arrivals and activity registered for the shared logic | 1 | 154.8, 162.5, 150.4, 147.1 | 146.2 | 157.9 | met |
+| 17 | | 2 | 158.5, 156.7, 155.6, 156.5 | 146.9 | 148.1 | met |
+
+Lines from run 17 (`make ooc-capture CAPTURE_OOC_SEEDS="1 2"`, 67cc962):
+
+    seed 1: Info: Max frequency for clock   'chan_clk': 146.22 MHz (PASS at 133.01 MHz)
+    seed 2: Info: Max frequency for clock   'chan_clk': 146.86 MHz (PASS at 133.01 MHz)
+
+The worst chan paths now stay inside one channel, from its FIFO fetch or head register
+through the loss decision into its head register or queue enables (1.92 ns of logic, 4.9
+ns of route). Utilisation (yosys stat): 4,397 LUT4, 901 CCU2C, 89 TRELLIS_DPR16X4 and
+4,452 TRELLIS_FF.
+
+`make test-capture` and `make test-spec-capture` pass on 67cc962, with the model's release
+cycle moved to the later of the last arrival plus 4 and the first plus 5. The DR-2 run
+(`make capture-long`, 1,002,240 chan cycles with every capture clock within 100 ps of a
+chan edge) passed with no loss and levels of 5 and 6 words, its first run since the eye
+search went in.
+
+### What failed or went unchecked
+
+Seeds 3 and 4 were not placed. No directed case places a join in the cycle after the last
+running channel is lost.

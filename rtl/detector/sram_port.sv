@@ -34,11 +34,13 @@ module sram_port
   // --------------------------------------------------------------------------
   // Local mem resets
   // --------------------------------------------------------------------------
-  // One synchronizer for the scheduling logic and one for each FIFO side, each
-  // placed with what it serves
-  logic port_rst_n, request_rst_n, response_rst_n;
+  // One synchronizer for the scheduling logic, one for the counters and one for
+  // each FIFO side, each placed with what it serves. The counters are read far
+  // from the scheduler, so a shared reset would stretch between the two.
+  logic port_rst_n, count_rst_n, request_rst_n, response_rst_n;
 
   reset_sync port_reset     (.clk (mem_clk), .async_rst_n (mem_rst_n), .rst_n (port_rst_n));
+  reset_sync count_reset    (.clk (mem_clk), .async_rst_n (mem_rst_n), .rst_n (count_rst_n));
   reset_sync request_reset  (.clk (mem_clk), .async_rst_n (mem_rst_n), .rst_n (request_rst_n));
   reset_sync response_reset (.clk (mem_clk), .async_rst_n (mem_rst_n), .rst_n (response_rst_n));
 
@@ -350,8 +352,8 @@ module sram_port
   // --------------------------------------------------------------------------
   // Counters
   // --------------------------------------------------------------------------
-  always_ff @(posedge mem_clk or negedge port_rst_n)
-    if (!port_rst_n) begin
+  always_ff @(posedge mem_clk or negedge count_rst_n)
+    if (!count_rst_n) begin
       write_count       <= '0;
       read_count        <= '0;
       response_overflow <= 1'b0;

@@ -132,3 +132,112 @@ the port counters into the memory register response in `detector_unit`. A route 
 netlist of c192b8f (set B, seed 5, router1, one thread) was stopped after 4,131 s of
 routing with 266 arcs left and no longer converging, so it gives no routed figure. Its
 placer estimate for mem was 96.86 MHz.
+
+## Access queues and counter reset (runs 5 and 6)
+
+Seeds 1 to 4 of run 4 were routed again on 67cc962, which holds the RTL of 6e2bf41, and
+gave the same figures to the hundredth. Three of the four seeds stop in the access queues
+of SRAM A. The push into a queue (`hold_push` and the entry's write bit) is one LUT of
+registers, and in `detector_fifo` it drove the write enables of the queue's distributed
+RAM, the write pointer and the flags. The write queue is 56 bits wide, so that one net
+reached 14 RAM cells, which the placer spreads along the data pads. The flag update
+behind it took three more LUTs through the pointer difference. Seed 2 passes, and its
+worst path is the port reset. Its synchronizer served both the scheduler by the pads and
+the two 32-bit counters, which are read elsewhere in the whole device (they are the
+whole-device mem path of run 15 in the top-level record), so its net stretched between
+the two. Once the queues were fixed, this path stopped seed 2 of run 5.
+
+```
+seed 3, run 4
+routing  2.23  4.40 Net sram_a.port.head_fenced_LUT4_C_Z[1] (64,4) -> (71,7)
+Info: 1.29 ns logic, 5.10 ns routing
+seed 2, run 5
+routing  2.36  2.82 Net sram_b.port.port_rst_n (101,55) -> (117,79)
+routing  2.65  5.68 Net sram_b.port.port_rst_n_LUT4_D_Z (117,79) -> (117,83)
+```
+
+28aca79 (run 5) replaces the two `detector_fifo` instances in `sram_port` with queues of
+its own. An entry is written into the RAM one cycle after its push, from a staging
+register whose write enable is a flip-flop, so the push reaches only the pointer and
+the flags. Occupancy is held as a thermometer code twice: once with the staged entry,
+for the full flag, and once without it, for the empty flag. Each flag is then one LUT
+level behind the push and the issue. An entry can issue two cycles after its push
+instead of one, so a read takes one mem cycle longer through the port. The fence test
+now counts the staged entry, as the full flag does. 5ce3930 (run 6) gives the counters
+and the overflow flag their own `reset_sync`, which leaves the port reset to the
+scheduling logic.
+
+The following table lists the runs of `make ooc-sram`, seeds 3 and 4 with
+`SRAM_SEEDS="3 4"`.
+
+| Run | Commit | Change | mem MHz, seeds 1 / 2 / 3 / 4 | dsp MHz, seeds 1 / 2 / 3 / 4 |
+|---|---|---|---|---|
+| 4 | 67cc962 | as on main | 168.32 / 179.69 / 156.45 / 165.43 | 163.96 / 187.55 / 176.43 / 169.81 |
+| 5 | 28aca79 | queues with staged writes | 180.41 / 165.81 / 181.82 / 182.92 | 163.16 / 161.47 / 168.75 / 185.15 |
+| 6 | 5ce3930 | counters on their own reset | 190.08 / 195.89 / 183.35 / 178.16 | 178.70 / 177.78 / 177.24 / 148.77 |
+
+Run 6 meets 177 MHz on all four seeds. The slowest, seed 4, has 0.04 ns of slack. Its
+path is the read side of the request FIFO. The FIFO's stored flag decides the pop
+(`request_pop`), which also enables the writes of the two hold entries (19 RAM cells),
+and the pop returns through three LUTs into the FIFO's flags. On seed 1 the write queue's
+read pointer reaches RAM cells 26 columns away, because the queue's RAM is placed along
+the data pads that its words leave by.
+
+```
+seed 4, run 6
+routing  1.73  3.96 Net sram_a.port.request_pop (66,4) -> (71,5)
+setup    0.00  5.61 Source sram_a.port.request_fifo.fetch_LUT4_Z_C_TRELLIS_FF_Q.DI
+Info: 1.29 ns logic, 4.32 ns routing
+seed 1, run 6
+routing  4.47  4.93 Net sram_a.port.write_out[1] (77,5) -> (51,5)
+setup    0.00  5.26 Source sram_a.port.request_data_TRELLIS_FF_Q_4.DI
+```
+
+The same staging was tried for the hold entries, so that `request_pop` reaches no RAM
+write enable. It did not pay and is not committed. On 5ce3930 it gave 174.98 / 189.39 /
+156.49 MHz on seeds 1 to 3, and seed 3 stopped on the write side of the response FIFO,
+whose write enable in `cdc_fifo` reaches 9 RAM cells spread along the SRAM A data pads
+(2.93 ns for that net). On 28aca79, in the flow with the whole-design flip-flop mapping
+described below, it gave 184.64 / 188.08 / 179.47 MHz against 206.48 / 204.08 / 184.64.
+The response FIFO is the next limit to expect when the hold entries change.
+
+Synthesis in this target still maps active-low resets through a LUT inverter, which the
+whole-design synthesis does not. With the flip-flop mapping of the whole-design synthesis
+added to the target by hand (the `ff_map.v` techmap and `dfflegalize` step of its
+script), mem reached the figures below. This edit is not committed, so these figures are
+for comparison only.
+
+| RTL | mem MHz, seeds 1 / 2 / 3 / 4 |
+|---|---|
+| 67cc962 | 185.19 / 178.13 / 194.89 / 194.67 |
+| 28aca79 | 206.48 / 204.08 / 184.64 / 184.64 |
+| 5ce3930 | 196.39 / 203.09 / 201.29 / 186.67 |
+
+The inverter accounts for most of the gap of run 4. With it removed, the RTL of run 4
+already passes on four seeds, with its lowest seed at 178.13 MHz. Run 6 raises the lowest
+seed to 186.67 MHz in that flow.
+
+Utilization on run 6 is 1,493 TRELLIS_COMB and 1,264 TRELLIS_FF for both controllers,
+against 1,467 and 1,042 on run 4. Of the 111 flip-flops added to each controller, 76 are
+the two staging registers.
+
+### Checks
+
+`make sim-detector-sram` passes on 28aca79 and on 5ce3930 (19,936 reads, 0 errors, and
+19,936 errors at the 2.5 ns phase, as it must). On 28aca79 it fails with the fence test
+removed from the head's readiness (799 errors), with the write push left out of the busy
+test (6 errors), and with the busy test taken from the empty flag, which misses the
+staged entry (53 errors). `make sim-detector-dr7` passes on both commits, with the mem
+and dsp resets in mid-traffic. The longest page read there grows from 18,446 to 18,499 of
+24,576 dsp cycles against 67cc962, from the extra mem cycle of each read. The Icarus
+check `tb/detector/tb_sram_pads.sv`, run as above on 5ce3930, reports 2,667 mem cycles
+after reset, 0 with an unknown control pin.
+
+### Not checked
+
+The whole device was not placed and routed with this RTL, so the whole-device mem figure
+of run 17 in the top-level record (140.19 and 140.15 MHz) has not been repeated. The pad
+registers and the SRAM pad timing are unchanged, and nextpnr reports no figure for
+registers in the I/O cells. Hold was not analysed. The top-level cases, the coverage run
+and the gate-level run were not repeated. The out-of-context flow with the whole-design
+flip-flop mapping was run from an uncommitted edit of the target.

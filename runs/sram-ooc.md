@@ -145,7 +145,8 @@ behind it took three more LUTs through the pointer difference. Seed 2 passes, an
 worst path is the port reset. Its synchronizer served both the scheduler by the pads and
 the two 32-bit counters, which are read elsewhere in the whole device (they are the
 whole-device mem path of run 15 in the top-level record), so its net stretched between
-the two. Once the queues were fixed, this path stopped seed 2 of run 5.
+the two. Once the queues were fixed, the port reset became the worst path on all four
+seeds of run 5. It ends at a counter bit on seeds 1 and 3 and stops seed 2.
 
 ```
 seed 3, run 4
@@ -177,11 +178,11 @@ The following table lists the runs of `make ooc-sram`, seeds 3 and 4 with
 | 6 | 5ce3930 | counters on their own reset | 190.08 / 195.89 / 183.35 / 178.16 | 178.70 / 177.78 / 177.24 / 148.77 |
 
 Run 6 meets 177 MHz on all four seeds. The slowest, seed 4, has 0.04 ns of slack. Its
-path is the read side of the request FIFO. The FIFO's stored flag decides the pop
-(`request_pop`), which also enables the writes of the two hold entries (19 RAM cells),
-and the pop returns through three LUTs into the FIFO's flags. On seed 1 the write queue's
-read pointer reaches RAM cells 26 columns away, because the queue's RAM is placed along
-the data pads that its words leave by.
+path, like those of seeds 2 and 3, runs through the pop of the request FIFO. On seed 4
+the FIFO's stored flag decides the pop (`request_pop`), which also enables the writes of
+the two hold entries (19 RAM cells), and the pop returns through three LUTs into the
+FIFO's flags. On seed 1 the write queue's read pointer reaches RAM cells 26 columns
+away, because the queue's RAM is placed along the data pads that its words leave by.
 
 ```
 seed 4, run 6
@@ -199,7 +200,9 @@ write enable. It did not pay and is not committed. On 5ce3930 it gave 174.98 / 1
 whose write enable in `cdc_fifo` reaches 9 RAM cells spread along the SRAM A data pads
 (2.93 ns for that net). On 28aca79, in the flow with the whole-design flip-flop mapping
 described below, it gave 184.64 / 188.08 / 179.47 MHz against 206.48 / 204.08 / 184.64.
-The response FIFO is the next limit to expect when the hold entries change.
+The response FIFO is the next limit to expect when the hold entries change. No worst
+path of runs 4 to 6 starts or ends in `sram_ctrl`, whose request register, release
+copies and pad registers are unchanged.
 
 Synthesis in this target still maps active-low resets through a LUT inverter, which the
 whole-design synthesis does not. With the flip-flop mapping of the whole-design synthesis

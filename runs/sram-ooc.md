@@ -220,6 +220,22 @@ The inverter accounts for most of the gap of run 4. With it removed, the RTL of 
 already passes on four seeds, with its lowest seed at 178.13 MHz. Run 6 raises the lowest
 seed to 186.67 MHz in that flow.
 
+The detector unit was also placed and routed out of context with the commands of `make
+ooc-detector`, run by hand with `--threads 1`, on 67cc962 and on 5ce3930. mem went from
+161.76 / 155.81 to 175.25 / 166.42 MHz on seeds 1 and 2, and dsp from 92.77 / 89.54 to
+80.98 / 90.25 MHz, where the dsp paths lie in the reader and the finishing step. On
+seed 2 of 5ce3930 the mem path is the dsp liveness flag (`dsp_up`), whose synchronizer is
+placed 39 rows from the hold queue that it clears (4.73 ns). One more register of that
+flag next to the queues was tried in `make ooc-sram`, gave 166.97 / 183.05 / 183.59 MHz
+on seeds 1 to 3 with the response FIFO's write side again worst on seed 1, and is not
+committed.
+
+```
+unit, seed 2, 5ce3930
+routing  4.73  5.19 Net unit.sram_a.port.dsp_up (81,47) -> (76,8)
+setup    0.00  6.01 Source unit.sram_a.port.hold_read_slot_TRELLIS_FF_Q.CE
+```
+
 Utilization on run 6 is 1,493 TRELLIS_COMB and 1,264 TRELLIS_FF for both controllers,
 against 1,467 and 1,042 on run 4. Of the 111 flip-flops added to each controller, 76 are
 the two staging registers.

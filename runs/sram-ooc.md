@@ -137,9 +137,8 @@ placer estimate for mem was 96.86 MHz.
 
 Seeds 1 to 4 of run 4 were routed again on 67cc962, where the SRAM logic is that of
 6e2bf41 (only names, comments and package types that the controllers do not use changed
-since), and gave the same
-figures to the hundredth. Three of the four seeds stop in the access queues
-of SRAM A. The push into a queue (`hold_push` and the entry's write bit) is one LUT of
+since), and gave the same figures to the hundredth. Three of the four seeds stop in the
+access queues of SRAM A. The push into a queue (`hold_push` and the entry's write bit) is one LUT of
 registers, and in `detector_fifo` it drove the write enables of the queue's distributed
 RAM, the write pointer and the flags. The write queue is 56 bits wide, so that one net
 reached 14 RAM cells, which the placer spreads along the data pads. The flag update

@@ -222,10 +222,15 @@ module detector_finish
   logic signed [23:0] signed_bin;
   logic [12:0] points_last, half;
 
-  // The length changes only during a restart, so its derived values are registered
+  // The length changes only during a restart, so a local copy and its derived
+  // values are registered. The copy keeps the register's own decode out of the
+  // route from the register block.
+  logic [3:0] length;
+
   always_ff @(posedge clk) begin
-    points_last <= 13'((1 << length_log2) - 1);
-    half        <= 13'(1 << (length_log2 - 1));
+    length      <= length_log2;
+    points_last <= 13'((1 << length) - 1);
+    half        <= 13'(1 << (length - 1));
   end
   assign period_slot = peak_slot;
   assign idle        = state == IDLE;
@@ -239,16 +244,16 @@ module detector_finish
 
   assign error_magnitude = magnitude(error);
   assign result     = done && waiting_op;
-  assign signed_bin = bin >= half ? 24'(bin) - 24'(1 << length_log2) : 24'(bin);
+  assign signed_bin = bin >= half ? 24'(bin) - 24'(1 << length) : 24'(bin);
 
   // Period times in half output samples, settled while the threshold product
   // runs. The update takes effect a block after the period's last sample.
   always_ff @(posedge clk) begin
     span        <= last_end - period.start_time;
     centre_time <= {period.start_time, 1'b0} + (TIME_BITS+1)'(span);
-    lead        <= (TIME_BITS+1)'(span) + ((TIME_BITS+1)'(1) << (length_log2 + 1'b1));
+    lead        <= (TIME_BITS+1)'(span) + ((TIME_BITS+1)'(1) << (length + 1'b1));
     interval    <= centre_time - loop.centre;
-    full_span   <= TIME_BITS'(period.count) << length_log2;
+    full_span   <= TIME_BITS'(period.count) << length;
     short_limit <= full_span - TIME_BITS'(half);
     short       <= span < short_limit;
   end
@@ -258,7 +263,7 @@ module detector_finish
   // free.
   always_ff @(posedge clk) begin
     lead_steps <= 7'd54 - 7'(rates);
-    rate_steps <= 7'd86 - 7'(length_log2) - 7'(rates);
+    rate_steps <= 7'd86 - 7'(length) - 7'(rates);
   end
 
   always_comb begin
@@ -294,7 +299,7 @@ module detector_finish
           go_a = {acc[53:0], 26'd0}; go_b = 60'(interval);
         end
         FREQUENCY: begin
-          go = 1'b1; go_op = OP_DIV; go_steps = 7'd64 - 7'(length_log2);
+          go = 1'b1; go_op = OP_DIV; go_steps = 7'd64 - 7'(length);
           go_a = {magnitude(total_error), 56'd0}; go_b = 60'(decimation);
         end
         SQUARE: begin
@@ -362,7 +367,7 @@ module detector_finish
             state     <= LOAD;
           end
         LOAD: begin
-          noise <= 36'(total >> length_log2);
+          noise <= 36'(total >> length);
           state <= NOISE;
         end
         NOISE:
@@ -487,7 +492,7 @@ module detector_finish
     case (word)
       3'd0: report_data = {8'd1, 2'd0, peak_slot, period.tag, invalid, post, below, short,
                            period.count};
-      3'd1: report_data = {period.number, length_log2, decimation};
+      3'd1: report_data = {period.number, length, decimation};
       3'd2: report_data = {period.second, 3'd0, period.start, 8'd0};
       3'd3: report_data = {fraction, 3'd0, bin};
       3'd4: report_data = {28'd0, peak_sum[35:32]};

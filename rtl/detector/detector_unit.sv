@@ -188,20 +188,28 @@ module detector_unit
   assign setting_write = request.stb && request.write && !request_error &&
                          address >= 12'h001 && address <= 12'h008;
 
-  // Settings
+  // Settings, each enabled by its own rule only, so the mask's rate compare
+  // reaches the mask alone
   always_ff @(posedge dsp_clk)
-    if (setting_write)
+    if (request.stb && request.write)
       case (address)
-        12'h001: control       <= request.data[1:0];
-        12'h002: length_log2   <= request.data[3:0];
-        12'h003: period_length <= request.data[7:0];
-        12'h004, 12'h005: begin
-          mask       <= mask_held;
-          mask_count <= count_held;
-        end
-        12'h006: threshold     <= request.data[15:0];
-        12'h007: scale         <= request.data[12:0];
-        default: power_shift   <= request.data[3:0];
+        12'h001: control <= request.data[1:0];
+        12'h002:
+          if (request.data >= 32'd8 && request.data <= 32'(FFT_LOG2_MAX))
+            length_log2 <= request.data[3:0];
+        12'h003:
+          if (request.data != '0 && request.data <= 32'd255)
+            period_length <= request.data[7:0];
+        12'h004, 12'h005:
+          if (rate_ok(count_held, decimation)) begin
+            mask       <= mask_held;
+            mask_count <= count_held;
+          end
+        12'h006: threshold <= request.data[15:0];
+        12'h007: scale     <= request.data[12:0];
+        12'h008:
+          if (request.data <= 32'd15) power_shift <= request.data[3:0];
+        default: ;
       endcase
 
   // Response

@@ -544,6 +544,11 @@ DP16KD        35                     40
 MULT18X18D    20                     20
 ============  =====================  ===========================
 
+With the settings kept through resets and the loop's rate gain and short rule, the
+unit reached 91.40 / 90.28 MHz for dsp, 196.31 / 168.98 MHz for mem and 18,464
+TRELLIS_COMB on efe70ad (the run record of the detector over production seconds), with
+the dsp paths in the reader and the FFT.
+
 Neither clock meets its out-of-context target. The FFT has no enable net any more:
 each stage steps on its own valid bit, so the whole-design route needs no primary
 clock net for it. The remaining dsp paths are single long routes in the writer's

@@ -177,8 +177,31 @@ traced further.
 | DP16KD | 1 | 1 |
 | `clk` after routing | 126.58 MHz | 127.57 MHz |
 
-The whole unit was not routed again (`make ooc-detector`), so the unit's dsp figure of
-run 23 of the out-of-context record is not updated.
+`make ooc-detector` (seeds 1 and 2, `dsp_clk` at 100 MHz, `mem_clk` at 177 MHz) was
+then run on the whole unit three times. Each of the first two found a dsp path that the
+change had made and that was then cut. On 5940587 seed 2 ended in the length decode of
+the finishing step, reached from the length register through logic shared with
+`block_frames`, and the finishing step now takes a local copy of the length (d7a7c5d).
+On d7a7c5d, merged with main, seed 1 ran from the mask's rate compare to the clock
+enable of every setting, because the settings shared one write enable, and each setting
+is now enabled by its own rule (efe70ad). The paths left on efe70ad lie in the reader
+and the FFT.
+
+| Tree | dsp MHz, seeds 1 / 2 | mem MHz, seeds 1 / 2 | TRELLIS_COMB | dsp paths |
+|---|---|---|---|---|
+| 5940587 | 93.62 / 85.12 | 144.59 / 156.05 | 18,388 | FFT first stage; length register to `finish.half` |
+| d7a7c5d | 90.93 / 85.09 | 176.09 / 178.86 | 18,487 | `count_held` to the settings' enable; `ready` to the FFT, 10.96 ns of route |
+| efe70ad | 91.40 / 90.28 | 196.31 / 168.98 | 18,464 | reader slot enable; FFT twiddle exponent |
+
+```
+efe70ad, seed 1
+clk-to-q 0.46  0.46 Source unit.reader.slot_TRELLIS_FF_Q.Q
+routing  2.42 10.39 Net unit.reader.take_held_..._Z[0] (80,72)
+setup    0.00 10.94 Source unit.reader.slot_TRELLIS_FF_Q_5.CE
+```
+
+The dsp target of 100 MHz is missed as before (run 23 of the out-of-context record:
+92.43 / 95.27 MHz). The mem figures include the SRAM port of main, merged into d7a7c5d.
 
 ### Figures
 
@@ -242,8 +265,8 @@ in dr7_p1 and in rate_p2 (the third and fourth update of each carrier, for examp
   of the model did not settle (steps 20.5, 2.7, -19.4 bins in the first three periods
   of slot 0). Every such period is now short and posts nothing, so the loop does not
   run there. N must not exceed S for the loop. No rule refuses it.
-* `make ooc-detector` was not run on the change, so the unit's dsp figure is that of
-  run 23 (92.43 / 95.27 MHz against 100). The finishing step alone routes at 127.57 MHz.
+* The unit misses 100 MHz for dsp out of context (91.40 / 90.28 MHz on efe70ad), in
+  the reader and the FFT. Only seeds 1 and 2 were routed.
 * The LUT growth of the finishing step (446 LUT4, against about 100 for either part
   alone) was not traced.
 * No case of `make test-detector` has a short period (the DR-7 partial block holds 226

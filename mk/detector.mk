@@ -6,7 +6,7 @@ DET_BUILD    := $(BUILD)/detector
 DET_COMMON   := rtl/common/olr_pkg.sv rtl/detector/detector_pkg.sv rtl/common/sync_bit.sv \
                 rtl/common/reset_sync.sv rtl/common/cdc_fifo.sv rtl/detector/detector_fifo.sv \
                 rtl/detector/detector_ram_fifo.sv
-DET_SRAM_RTL := $(DET_COMMON) rtl/detector/sram_port.sv rtl/detector/sram_ctrl.sv
+DET_SRAM_RTL := $(DET_COMMON) rtl/detector/sram_queue.sv rtl/detector/sram_port.sv rtl/detector/sram_ctrl.sv
 DET_SRAM_PRIMS := tb/ecp5/ODDRX1F.v tb/ecp5/OFS1P3DX.v tb/ecp5/OFS1P3BX.v \
                 tb/ecp5/IFS1P3DX.v tb/ecp5/BB.v tb/ecp5/DCCA.v
 DET_SRAM_TB  := tb/models/sram_zbt.sv tb/detector/sram_board.sv tb/detector/tb_sram.sv

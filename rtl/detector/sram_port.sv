@@ -100,7 +100,7 @@ module sram_port
   // --------------------------------------------------------------------------
   logic        write_full, write_empty, read_full, read_empty;
   logic        issue_write, issue_read, write_push, read_push;
-  logic [7:0]  write_used;
+  logic        write_used;
   sram_write_t write_head;
   logic [19:0] read_head;
 
@@ -143,7 +143,7 @@ module sram_port
                                       request_pair.read_address};
 
   always_comb begin
-    next_pending = write_used[0] || write_push;
+    next_pending = write_used || write_push;
     next_valid   = head_valid;
     next_fenced  = head_fenced;
     next_ready   = head_valid && !(head_fenced && next_pending);
@@ -185,93 +185,19 @@ module sram_port
                                                   incoming_fenced};
   end
 
-  // Each access queue writes its distributed RAM one cycle after the push, from
-  // a staging register, so the push reaches only the queue's pointer and flags
-  // and never the write enables of the RAM cells. An entry can issue two cycles
-  // after its push. Occupancy is a thermometer code, counted once with the
-  // staged entry for the full flag and once without it for the empty flag, so
-  // neither flag waits on pointer arithmetic.
-  function automatic logic [7:0] step(logic [7:0] count, logic up, logic down);
-    if (up && !down) return {count[6:0], 1'b1};
-    if (down && !up) return {1'b0, count[7:1]};
-    return count;
-  endfunction
+  sram_queue #(.WIDTH ($bits(sram_write_t))) write_queue (
+    .clk (mem_clk), .rst_n (port_rst_n), .clear (!dsp_up),
+    .push (write_push), .push_data (hold_pair.write),
+    .pop (issue_write), .head (write_head),
+    .full (write_full), .empty (write_empty), .occupied (write_used)
+  );
 
-  // Write queue
-  sram_write_t write_memory [8];
-  sram_write_t write_staged;
-  logic [2:0]  write_in, write_out, write_slot;
-  logic        write_store;
-  logic [7:0]  write_held;
-
-  always_ff @(posedge mem_clk) begin
-    write_staged <= hold_pair.write;
-    write_slot   <= write_in;
-    if (write_store) write_memory[write_slot] <= write_staged;
-  end
-
-  always_ff @(posedge mem_clk or negedge port_rst_n)
-    if (!port_rst_n) begin
-      write_in    <= '0;
-      write_out   <= '0;
-      write_store <= 1'b0;
-      write_used  <= '0;
-      write_held  <= '0;
-    end else if (!dsp_up) begin
-      write_in    <= '0;
-      write_out   <= '0;
-      write_store <= 1'b0;
-      write_used  <= '0;
-      write_held  <= '0;
-    end else begin
-      if (write_push)  write_in  <= write_in + 1'b1;
-      if (issue_write) write_out <= write_out + 1'b1;
-      write_store <= write_push;
-      write_used  <= step(write_used, write_push, issue_write);
-      write_held  <= step(write_held, write_store, issue_write);
-    end
-
-  assign write_head  = write_memory[write_out];
-  assign write_full  = write_used[7];
-  assign write_empty = !write_held[0];
-
-  // Read queue
-  logic [19:0] read_memory [8];
-  logic [19:0] read_staged;
-  logic [2:0]  read_in, read_out, read_slot;
-  logic        read_store;
-  logic [7:0]  read_used, read_held;
-
-  always_ff @(posedge mem_clk) begin
-    read_staged <= hold_pair.read_address;
-    read_slot   <= read_in;
-    if (read_store) read_memory[read_slot] <= read_staged;
-  end
-
-  always_ff @(posedge mem_clk or negedge port_rst_n)
-    if (!port_rst_n) begin
-      read_in    <= '0;
-      read_out   <= '0;
-      read_store <= 1'b0;
-      read_used  <= '0;
-      read_held  <= '0;
-    end else if (!dsp_up) begin
-      read_in    <= '0;
-      read_out   <= '0;
-      read_store <= 1'b0;
-      read_used  <= '0;
-      read_held  <= '0;
-    end else begin
-      if (read_push)  read_in  <= read_in + 1'b1;
-      if (issue_read) read_out <= read_out + 1'b1;
-      read_store <= read_push;
-      read_used  <= step(read_used, read_push, issue_read);
-      read_held  <= step(read_held, read_store, issue_read);
-    end
-
-  assign read_head  = read_memory[read_out];
-  assign read_full  = read_used[7];
-  assign read_empty = !read_held[0];
+  sram_queue #(.WIDTH (20)) read_queue (
+    .clk (mem_clk), .rst_n (port_rst_n), .clear (!dsp_up),
+    .push (read_push), .push_data (hold_pair.read_address),
+    .pop (issue_read), .head (read_head),
+    .full (read_full), .empty (read_empty), .occupied ()
+  );
 
   // --------------------------------------------------------------------------
   // Scheduling

@@ -189,12 +189,16 @@ module dechirp_lane
 
   (* ram_style = "distributed" *) logic [91:0] mailbox_ram [32];
   logic [31:0] pending;
-  logic [91:0] mailbox1;
-  logic        pending1;
+  logic [91:4] mailbox1;
+  logic        pending1, number_match1;
 
+  // The update's number is compared with the slot's tag as the words are read,
+  // so the wide offset sums of cycle 1 wait on one registered match only
   always_ff @(posedge clk) begin
-    offsets1 <= offset_ram[position];
-    mailbox1 <= mailbox_ram[position];
+    offsets1      <= offset_ram[position];
+    mailbox1      <= mailbox_ram[position][91:4];
+    number_match1 <= mailbox_ram[position][3:0] ==
+                     (offset_written[position] ? offset_ram[position].tag : 4'd0);
     if (update_write)
       mailbox_ram[update_position] <= {update_rate_step, update_freq_step, update_number};
   end
@@ -242,7 +246,6 @@ module dechirp_lane
   // ==========================================================================
   // Cycle 1: switches and tracking update
   // ==========================================================================
-  logic [3:0]                         number1;
   logic signed [47:0]                 freq_step1;
   logic signed [39:0]                 rate_step1;
   logic [3:0]                         tag_a, tag_b;
@@ -251,7 +254,7 @@ module dechirp_lane
   logic                               switched, apply, discard;
   logic [1:0]                         kind;
 
-  assign {rate_step1, freq_step1, number1} = mailbox1;
+  assign {rate_step1, freq_step1} = mailbox1;
   assign switched = flip1 || select1;
 
   always_comb begin
@@ -260,7 +263,7 @@ module dechirp_lane
     offset_rate_a = offsets_known1 && !select1 ? offsets1.offset_rate : '0;
     if (switched) tag_a = tag_a + 4'd1;
 
-    apply   = valid1 && boundary1 && pending1 && !switched && number1 == tag_a;
+    apply   = valid1 && boundary1 && pending1 && !switched && number_match1;
     discard = valid1 && boundary1 && pending1 && !apply;
 
     tag_b         = tag_a;

@@ -58,21 +58,27 @@ module capture_release
   assign second_start = (released || releasing) && at_zero;
   assign remaining    = 8'(CYCLES_PER_SECOND) - 8'(phase_now);
 
-  // Flags for the next cycle's phase, so no wide compare follows the release mux
+  // Flags for the next cycle's phase, so no wide compare follows the release
+  // mux. The compares themselves are taken a cycle ahead into phase_last and
+  // join_span, so the flags reach the channels' copies through two LUTs.
   logic phase_zero_next, join_open_next;
+  logic phase_last, join_span;
 
-  assign phase_zero_next = !releasing && phase == PHASE_BITS'(CYCLES_PER_SECOND - 1);
-  assign join_open_next  = !releasing &&
-                           phase >= PHASE_BITS'(CYCLES_PER_SECOND - JOIN_EARLIEST - 1) &&
-                           phase <= PHASE_BITS'(CYCLES_PER_SECOND - JOIN_LATEST - 1);
+  assign phase_zero_next = !releasing && phase_last;
+  assign join_open_next  = !releasing && join_span;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       phase      <= '0;
       phase_zero <= 1'b1;
+      phase_last <= 1'b0;
+      join_span  <= 1'b0;
     end else begin
       phase      <= (phase_now == PHASE_BITS'(CYCLES_PER_SECOND - 1)) ? '0 : phase_now + 1'b1;
       phase_zero <= phase_zero_next;
+      phase_last <= phase_now == PHASE_BITS'(CYCLES_PER_SECOND - 2);
+      join_span  <= phase_now >= PHASE_BITS'(CYCLES_PER_SECOND - JOIN_EARLIEST - 2) &&
+                    phase_now <= PHASE_BITS'(CYCLES_PER_SECOND - JOIN_LATEST - 2);
     end
 
   // --------------------------------------------------------------------------

@@ -5,7 +5,7 @@
 CAPTURE_BUILD   := $(BUILD)/capture
 CAPTURE_RTL     := rtl/common/olr_pkg.sv rtl/capture/capture_pkg.sv \
                    rtl/common/cdc_fifo.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv \
-                   rtl/capture/capture_lane.sv rtl/capture/capture_copy.sv rtl/capture/capture_release.sv \
+                   rtl/capture/capture_lane.sv rtl/common/register_copy.sv rtl/capture/capture_release.sv \
                    rtl/capture/capture_train.sv rtl/capture/capture_core.sv \
                    rtl/capture/capture_io.sv rtl/capture/capture_unit.sv
 CAPTURE_MODELS  := $(wildcard tb/ecp5/*.v)

@@ -119,7 +119,7 @@ module capture_release
     // at_zero, released, the arrival and join windows, the release pop of the
     // group and a dissolved group. The shared window count starts a cycle
     // after the first arrival, so arrivals 0 to 3 end one count earlier.
-    capture_copy #(.WIDTH (6), .RESET_VALUE (6'b101001)) flag_copy (
+    register_copy #(.WIDTH (6), .RESET_VALUE (6'b101001)) flag_copy (
       .clk, .rst_n,
       .d ({releasing_next || phase_zero_next,
            released_next,

@@ -1,11 +1,11 @@
 // ============================================================================
-// capture_copy.sv : register copy kept apart for placement
+// register_copy.sv : register copy kept apart for placement
 // ============================================================================
 
 // Kept as a hierarchy of its own, so synthesis does not merge the copies of one
-// signal and each copy can be placed by the converter that reads it.
+// signal and each copy can be placed by the logic that reads it.
 (* keep_hierarchy *)
-module capture_copy #(
+module register_copy #(
   parameter int               WIDTH       = 1,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (

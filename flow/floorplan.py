@@ -99,9 +99,15 @@ def plan(letters):
 
 
 def channelizer_rules():
+    # A channel's state, its copies of the shared release flags and its copy of
+    # the register request belong with its converter. Left free, the copies
+    # settled by the shared logic that loads them, and the channel's own read
+    # decision went out to them and back across the die (runs/top-pnr, run 18).
     rules = []
     for k in range(4):
-        for prefix in (f"g_channelizer[{k}].", f"capture.g_io[{k}].", f"capture.core.g_lane[{k}]."):
+        for prefix in (f"g_channelizer[{k}].", f"capture.g_io[{k}].", f"capture.core.g_lane[{k}].",
+                       f"capture.core.release_logic.g_channel[{k}].", f"capture.core.g_register[{k}].",
+                       f"capture.core.g_bus[{k}]."):
             rules.append((f"chan{k}", prefix, None))
     return rules
 

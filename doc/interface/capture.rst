@@ -66,8 +66,9 @@ The capture block holds the registers below, at word offsets within block 4. Cha
 converter k. R is read-only, RW read and write, W1C clears the bits written as one, and
 WC clears on any write. An access to an offset not listed, a write to a read-only register
 and a trim of a missing input return an error and change nothing. Every access is
-acknowledged in the third cycle after its strobe, because the request is registered once
-by each converter's registers and the read word once more there before the response.
+acknowledged in the fourth cycle after its strobe, because a copy of the request is
+registered by each converter's registers before any decode, the decoded request and the
+read word are registered once more there, and then the response.
 
 ==============  ========  ===  ====================================================
 Offset          Name      R/W  Contents

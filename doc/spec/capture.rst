@@ -339,9 +339,11 @@ paths run from a head register through the channel's arrival into the next value
 release strobe, six LUTs, and the worst capture paths through the eye search's state,
 seven LUTs or fewer.
 
-The register bus request is registered by each converter's registers before any decode,
-and each converter's read word is registered there as well, so no chan path carries the
-request across the die into a read multiplexer. This costs two cycles of acknowledge. The
+The register bus request is copied into a register by each converter and by the shared
+registers before any decode, then decoded and registered again there, and each
+converter's read word is registered there as well, so no chan path carries the request
+across the die into a decode or a read multiplexer. This costs three cycles of
+acknowledge. The
 status flags and counters take the release logic's events from registers of their own.
 The shared release logic sits between the converters. Each channel reads its own copies
 of the shared flags (common epoch, released, arrival window open, join window open, the

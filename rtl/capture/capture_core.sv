@@ -376,11 +376,12 @@ module capture_core
   // ==========================================================================
   // Registers
   // ==========================================================================
-  // A request takes three cycles: a copy of it is registered by each
-  // converter's own registers, their read word is registered there, and the
-  // words are merged into the response. The bus request comes from the middle
-  // of the die and the converters sit at its edges, so no path carries the
-  // request across the die into a read multiplexer.
+  // A request takes four cycles: a copy of it is registered by each
+  // converter's own registers and by the shared registers before any decode,
+  // the decoded request and the read word are registered there, and the words
+  // are merged into the response. The bus request comes from the middle of the
+  // die and the converters sit at its edges, so no path carries the request
+  // across the die into a decode or a read multiplexer.
   typedef struct packed {
     logic        write;
     logic        trim;       // decoded with the copy, one level less in the read
@@ -403,9 +404,26 @@ module capture_core
            (is_channel(address[11:2]) && address[1:0] == channel);
   endfunction
 
+  typedef struct packed {
+    logic        stb;
+    logic        write;
+    logic [11:0] address;
+    logic [11:0] data;
+  } bus_copy_t;
+
   local_request_t [3:0] request;
   logic [3:0]           request_stb;
   logic [3:0][31:0]     read_word;
+  bus_copy_t [4:0]      bus;
+
+  // Copies of the bus request, four by the converters and one shared
+  for (genvar k = 0; k < 5; k++) begin : g_bus
+    register_copy #(.WIDTH ($bits(bus_copy_t))) bus_copy (
+      .clk (chan_clk), .rst_n (chan_rst_n),
+      .d ({reg_req.stb, reg_req.write, reg_req.address[11:0], reg_req.data[11:0]}),
+      .q (bus[k])
+    );
+  end
 
   for (genvar k = 0; k < 4; k++) begin : g_register
     logic [2:0]      input_index;
@@ -420,15 +438,15 @@ module capture_core
     // decode net a cycle late.
     always_ff @(posedge chan_clk or negedge chan_rst_n)
       if (!chan_rst_n) request_stb[k] <= 1'b0;
-      else             request_stb[k] <= reg_req.stb && addressed(reg_req.address[11:0], 2'(k));
+      else             request_stb[k] <= bus[k].stb && addressed(bus[k].address, 2'(k));
 
     always_ff @(posedge chan_clk)
-      if (reg_req.stb && addressed(reg_req.address[11:0], 2'(k))) begin
-        request[k].write   <= reg_req.write;
-        request[k].trim    <= is_trim(reg_req.address[11:5]);
-        request[k].kind    <= reg_req.address[6:4];
-        request[k].index   <= reg_req.address[2:0];
-        request[k].data    <= reg_req.data[11:0];
+      if (bus[k].stb && addressed(bus[k].address, 2'(k))) begin
+        request[k].write   <= bus[k].write;
+        request[k].trim    <= is_trim(bus[k].address[11:5]);
+        request[k].kind    <= bus[k].address[6:4];
+        request[k].index   <= bus[k].address[2:0];
+        request[k].data    <= bus[k].data;
       end
 
     // Configuration writes are gated by the reset level, because a request in
@@ -508,9 +526,9 @@ module capture_core
       answer_word    <= '0;
       reg_rsp        <= '0;
     end else begin
-      shared_stb     <= reg_req.stb;
-      shared_write   <= reg_req.write;
-      shared_address <= reg_req.address[11:0];
+      shared_stb     <= bus[4].stb;
+      shared_write   <= bus[4].write;
+      shared_address <= bus[4].address;
 
       answer       <= shared_stb;
       answer_error <= 1'b0;

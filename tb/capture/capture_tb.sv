@@ -737,13 +737,13 @@ module capture_tb;
 
   // The strobe is raised now and taken at the next chan edge. It is dropped
   // half a cycle after that edge, and the answer is read half a cycle after
-  // the edge that ends the third cycle, so nothing changes at an edge.
+  // the edge that ends the fourth cycle, so nothing changes at an edge.
   task automatic first_cycle_read(input logic [11:0] address, output logic [31:0] data);
     reg_req <= '{stb: 1'b1, write: 1'b0, address: {BLOCK_CAPTURE, address}, data: '0};
     @(posedge chan_clk);
     @(negedge chan_clk);
     reg_req <= '0;
-    repeat (2) @(negedge chan_clk);
+    repeat (3) @(negedge chan_clk);
     if (!reg_rsp.ack) fail($sformatf("read of %h in the first cycle after the reset not acknowledged", address));
     if (reg_rsp.error) fail($sformatf("read of %h in the first cycle after the reset refused", address));
     data = reg_rsp.data;

@@ -356,10 +356,10 @@ module spec_capture_tb;
   end
 
   // --------------------------------------------------------------------------
-  // Register access (chan), acknowledged in the third cycle after the strobe
+  // Register access (chan), acknowledged in the fourth cycle after the strobe
   // --------------------------------------------------------------------------
-  // Driven and sampled on the falling edge, so the ack seen at the third
-  // falling edge after the strobe was set in the third cycle after it.
+  // Driven and sampled on the falling edge, so the ack seen at the fourth
+  // falling edge after the strobe was set in the fourth cycle after it.
   task automatic reg_access(input bit write, input logic [11:0] offset, input logic [31:0] data,
                             output logic [31:0] read_data, output bit error);
     int waited;
@@ -376,7 +376,7 @@ module spec_capture_tb;
       error = 1'b1;
       read_data = 'x;
     end else begin
-      if (waited != 3) fail("reg_ack", $sformatf("offset %03x acknowledged %0d cycles after the strobe", offset, waited));
+      if (waited != 4) fail("reg_ack", $sformatf("offset %03x acknowledged %0d cycles after the strobe", offset, waited));
       else pass("reg_ack");
       error = reg_rsp.error;
       read_data = reg_rsp.data;

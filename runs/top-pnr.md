@@ -509,6 +509,57 @@ not met. Runs 13, 15 and 17 were three attempts, each with fixes at the causes t
 route before it showed; each missed chan and dsp. mem was met for the first time in
 run 17, on both finished seeds.
 
+## Run 18: the release logic a cycle behind the channels (netlist of 67cc962)
+
+The netlist of 67cc962 gives the capture unit's shared release logic its view of the
+channels from two registers, a cycle late, and splits the detector writer's status update
+into a registered read and a write a cycle later, the two fixes that run 17 named. It was
+placed with set G on seeds 1 to 4 and routed by router1, all four to the end
+(2,106 to 2,935 s):
+
+| Seed | Router1 | chan | dsp | mem | tx | rx | ctrl | cap_clk[0..3] |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 2,935 s | 96.29 | 65.94 | 137.23 | 137.49 | 165.21 | 77.91 | 145.69 to 153.82 |
+| 2 | 2,106 s | 101.57 | 73.09 | 136.22 | 151.47 | 150.42 | 82.58 | 141.70 to 155.18 |
+| 3 | 2,143 s | 95.38 | 67.76 | 145.94 | 154.58 | 138.24 | 77.85 | 134.70 to 159.46 |
+| 4 | 2,638 s | 84.90 | 67.58 | 142.01 | 170.97 | 156.62 | 82.42 | 145.77 to 153.96 |
+
+Targets are 100 (chan), 75 (dsp), 133.33 (mem), 125 (tx, rx), 50 (ctrl) and 100 MHz (capture
+clocks). No hold violation was reported on any seed. chan rose from 61.21 and 72.36 MHz
+(run 17) to 84.90 to 101.57, and seed 2 meets it by 0.15 ns. dsp is still missed on every
+seed. mem, tx, rx, ctrl and the capture clocks are met on all four. The placement of
+seed 2 is drawn in top-pnr-run18-placement.png.
+
+The gather across the die is gone from the chan paths. What is left are four different
+single causes, each in one or two seeds:
+
+```
+seeds 2, 3  9.85 / 10.48 ns  release phase -> wide compare (phase_zero_next) -> flag copy of a far channel, 4.39 / 4.85 ns of route
+seed 1      10.38 ns         capture register request -> address decode mid-die -> request copy of converter 3, 4.41 ns
+seed 4      11.78 ns         channel 1's own read decision through a LUT at (89,19), beside channel 1's flag
+                             copies, which the placer had put by the shared logic at (109..112,18..19)
+```
+
+The dsp paths have two causes:
+
+```
+seeds 1, 2  15.17 / 13.68 ns  dechirp lane 0: tag sum -> update number compare -> apply -> 64-bit offset sum
+                              (synthesis moves the apply mux in front of the adder), 2.7 ns of route inside the lane
+seeds 3, 4  14.76 / 14.80 ns  detector ready (restart) at (115,74) -> SRAM A response pop at (21..29,5..6)
+                              -> outstanding-read count, 7.68 / 7.94 ns of route
+```
+
+The mem path on every seed is the memory register block's read multiplexer, from the
+registered copies of the port counters into the response (6.85 to 7.34 ns in 7.5).
+
+Fixes that follow, for the next run: the phase compares taken a cycle ahead into two
+registers (7b9da9a); the update number compared with the slot's tag as both are read
+(f269d50); the register request copied by each converter before any decode, acknowledged
+a cycle later (6ee35e2); floorplan rules that keep each channel's release state, flag
+copies and request copy with its converter (6ee35e2); copies of the detector's restart
+kept by the SRAM ports and the units that read it; and the memory register block's
+address decoded a cycle ahead.
+
 ## Next
 
 Run 17 meets mem, tx, rx, ctrl and the four capture clocks on seeds 1 and 2 and misses

@@ -78,6 +78,10 @@ short rule) gave the table below. Short counts the reports with word 0 bit 8 set
 | seconds_d100 | 100 | 8 | 8 | pass, 0 errors | 4 | 0 |
 | seconds_d2500 | 2,500 | 14 | 0 | pass, 0 errors | 14 | 14 |
 
+The four cases were run again on d7a7c5d, with the local copy of the length, and gave
+the same counts with 0 errors. They were not run on efe70ad or on the merge with main
+(ec33993), where `make test-detector` passes.
+
 At D = 2,500 every period is short, so nothing is posted and no block is skipped for
 an old tag, which gives 14 reports against 6. Each of them measures 20.50 bins (one
 19.50) for carriers 20.3 and 20.7 bins off, the fraction of a 625-sample block. At

@@ -130,9 +130,9 @@ BLOCK_MEMORY registers
 ----------------------
 
 The registers are listed below. All are read-only and cleared by a mem reset. An access
-is acknowledged one mem cycle after ``stb``. A write, and an access to any other address,
-is answered with ``error``. A read returns the status and counters as they stood one mem
-cycle before ``stb``.
+is acknowledged two mem cycles after ``stb``, because the address is decoded into a
+register first. A write, and an access to any other address, is answered with ``error``.
+A read returns the status and counters as they stood in the cycle of ``stb``.
 
 =======  ========  ============================================
 Address  Name      Function

@@ -130,13 +130,15 @@ eight, 16 accesses take 18 cycles, which is 118.5 M accesses per second against 
 80 M that each SRAM needs (40 M writes and 40 M reads), a load of 68%.
 
 A pair waits in a holding register between the crossing and the queues, and a response
-is registered once before its crossing. A read can pass
+is registered once before its crossing. Each queue writes an entry into its distributed
+RAM one cycle after the push, from a staging register, so an access issues two mem
+cycles after its pair leaves the holding register at the earliest. A read can pass
 at most the eight writes in the write queue. Two accesses to the same accumulator address
 in SRAM B are separated by at least one block (256 FFT outputs), and a corner-turn read
 never touches the page being written, so this reordering never changes a result. The
 two neighbour reads of the peak search (the section on peak and interpolation) follow the writes of the same block
 at once, so they carry a fence bit, and a fenced read enters its queue only when the
-write queue is empty.
+write queue is empty, counting an entry still in its staging register.
 
 Read data returns through a 16-entry dual-clock FIFO. The dsp side counts reads that are
 in flight and issues a read only while fewer than 16 are outstanding, so the response
@@ -153,8 +155,9 @@ while the dsp side is in reset anyway.
 
 The mem reset reaches each controller through a tree of reset synchronizers, so no mem
 reset net runs from one controller to the other. Each ``sram_channel`` takes it through
-one ``reset_sync``, and from there the port logic, the request FIFO's read side, the
-response FIFO's write side and ``sram_ctrl`` each take it through one more. The pad
+one ``reset_sync``, and from there the port's scheduling logic, the port's counters, the
+request FIFO's read side, the response FIFO's write side and ``sram_ctrl`` each take it
+through one more. The pad
 registers that keep a reset are preset or cleared from a register in ``sram_ctrl``.
 Assertion is asynchronous through the tree, and every part of one controller leaves
 reset on the same edge, six ``mem_clk`` cycles after ``mem_rst_n``.
@@ -337,7 +340,8 @@ SRAM A read per dsp cycle at most, with 16 reads in flight over a round trip of 
 20 cycles, so a slot's block takes about 1.25 N cycles. A period's last block also
 waits until the finishing step of the previous last block is done (at most 380 cycles
 measured, the section on tracking update). In the unit testbench at C = 50 slots and
-D = 2 a page took at most 18,405 of its 24,576 cycles (75%). The worst legal case is
+D = 2 a page took at most 18,499 of its 24,576 cycles (75%, ``make sim-detector-dr7`` on
+5ce3930). The worst legal case is
 C = 25, D = 1, N = 256 and P = 1, about 25 x 342 + 416 = 8,966 of 12,288 cycles (73%),
 and the other legal settings leave more margin, so the swap never waits at a legal
 mask. SRAM A then
@@ -551,14 +555,12 @@ the dsp paths in the reader and the FFT.
 
 Neither clock meets its out-of-context target. The FFT has no enable net any more:
 each stage steps on its own valid bit, so the whole-design route needs no primary
-clock net for it. The remaining dsp paths are single long routes in the writer's
-status update and the issue side of SRAM B, and the run record lists the others that
-a further stage exposed. In run 23 the mem path lay in ``sram_port``, where the head
-of the two-entry hold queue was read from distributed RAM and decided its own pop. The
-head's control bits are now flops and its readiness is registered, which run 23 did
-not yet hold. Both controllers alone (``make ooc-sram``, run record sram-ooc, run 4)
-reach 168.3, 179.7, 156.5 and 165.4 MHz for mem on seeds 1 to 4, limited by the route
-around the SRAM A pad edge. The logic is about twice the budget. The FFT alone takes
+clock net for it. The remaining dsp paths are single long routes in the reader and the FFT,
+and the run record lists the others that a further stage exposed. Both controllers
+alone (``make ooc-sram``, run record sram-ooc, run 6 on 5ce3930) reach 190.1, 195.9,
+183.4 and 178.2 MHz for mem on seeds 1 to 4 and meet 177 MHz on each. The slowest
+paths run through the request FIFO's pop and the write queue's read pointer along the
+SRAM A pad edge. The logic is about twice the budget. The FFT alone takes
 about 9,500 TRELLIS_COMB: thirteen butterflies with runtime halving or saturation on every output and a runtime span for
 odd lengths, and six twiddle multipliers with their pre- and post-adders. The
 finishing step takes about 2,400 and the writer about 1,300. The DP16KD count grew

@@ -232,8 +232,20 @@ module detector_unit
   localparam int DRAIN_CYCLES = 128;
 
   logic [11:0] decimation_seen;
-  logic [6:0]  sweep_count;
-  logic        restart, sweep;
+  logic [6:0]  sweep_count, sweep_next;
+  logic        ready_next, sweep;
+
+  always_comb begin
+    sweep_next = sweep_count;
+    ready_next = ready;
+    if (configured || decimation != decimation_seen || !a_up || !b_up) begin
+      sweep_next = '0;
+      ready_next = 1'b0;
+    end else if (!ready) begin
+      sweep_next = sweep_count + 1'b1;
+      if (sweep_count == 7'(DRAIN_CYCLES - 1)) ready_next = 1'b1;
+    end
+  end
 
   always_ff @(posedge dsp_clk or negedge dsp_rst_n)
     if (!dsp_rst_n) begin
@@ -242,16 +254,20 @@ module detector_unit
       ready           <= 1'b0;
     end else begin
       decimation_seen <= decimation;
-      if (configured || decimation != decimation_seen || !a_up || !b_up) begin
-        sweep_count <= '0;
-        ready       <= 1'b0;
-      end else if (!ready) begin
-        sweep_count <= sweep_count + 1'b1;
-        if (sweep_count == 7'(DRAIN_CYCLES - 1)) ready <= 1'b1;
-      end
+      sweep_count     <= sweep_next;
+      ready           <= ready_next;
     end
 
-  assign restart = !ready;
+  // Copies of the restart for the writer, reader, accumulator, finishing step
+  // and the two SRAM response pops, each placed by what it serves. One flop
+  // placed by SRAM B fed SRAM A's pop across the die (runs/top-pnr, run 18).
+  logic [5:0] restart_copy;
+
+  for (genvar k = 0; k < 6; k++) begin : g_restart
+    register_copy #(.RESET_VALUE (1'b1)) restart_hold (
+      .clk (dsp_clk), .rst_n (dsp_rst_n), .d (!ready_next), .q (restart_copy[k])
+    );
+  end
 
   // Block length for the lanes, from the length and D in force
   always_ff @(posedge dsp_clk) block_frames <= 25'(decimation) << length_log2;
@@ -273,7 +289,7 @@ module detector_unit
     else            run <= ready && control[0] && mask_ok;
 
   detector_writer writer (
-    .clk (dsp_clk), .rst_n (dsp_rst_n), .restart, .run, .length_log2, .decimation,
+    .clk (dsp_clk), .rst_n (dsp_rst_n), .restart (restart_copy[0]), .run, .length_log2, .decimation,
     .frames_per_second, .mask, .dec,
     .write_valid, .write, .write_taken,
     .reader_busy, .handoff, .handoff_page, .status_address, .status, .present, .overrun
@@ -289,7 +305,7 @@ module detector_unit
   detector_pkg::period_t   finish_period;
 
   detector_reader reader (
-    .clk (dsp_clk), .rst_n (dsp_rst_n), .restart, .length_log2, .period_length, .mask,
+    .clk (dsp_clk), .rst_n (dsp_rst_n), .restart (restart_copy[1]), .length_log2, .period_length, .mask,
     .handoff, .handoff_page, .busy (reader_busy), .status_address, .status, .present,
     .loop_slot, .waiting, .wait_tag, .wait_clear,
     .read_valid, .read_address, .read_taken,
@@ -316,7 +332,7 @@ module detector_unit
   detector_pkg::peak_t   peak;
 
   detector_accumulator #(.FFT_LOG2_MAX (FFT_LOG2_MAX)) accumulator (
-    .clk (dsp_clk), .rst_n (dsp_rst_n), .restart, .length_log2, .scale, .power_shift,
+    .clk (dsp_clk), .rst_n (dsp_rst_n), .restart (restart_copy[2]), .length_log2, .scale, .power_shift,
     .block_push, .block, .token_push, .token_flush, .token_last, .block_room,
     .sample_data (a_read_data), .sample_avail (a_read_avail), .sample_pop,
     .pair_valid (b_pair_valid), .pair (b_pair), .pair_ready (b_pair_ready),
@@ -327,13 +343,13 @@ module detector_unit
   );
 
   // Read data that was in flight at a restart is discarded
-  assign a_read_pop = restart ? a_read_avail : sample_pop;
-  assign b_read_pop = restart ? b_read_avail : b_pop;
+  assign a_read_pop = restart_copy[4] ? a_read_avail : sample_pop;
+  assign b_read_pop = restart_copy[5] ? b_read_avail : b_pop;
 
   logic posted, reported;
 
   detector_finish finish (
-    .clk (dsp_clk), .rst_n (dsp_rst_n), .restart, .length_log2, .decimation, .threshold,
+    .clk (dsp_clk), .rst_n (dsp_rst_n), .restart (restart_copy[3]), .length_log2, .decimation, .threshold,
     .post_enable (control[1]),
     .peak_valid, .peak, .idle (finish_idle), .neighbour_valid, .neighbour_address,
     .neighbour_taken, .neighbour_data_valid, .neighbour_data,
@@ -375,23 +391,34 @@ module detector_unit
     b_reads_copy  <= b_reads;
   end
 
+  // The address is decoded a cycle ahead of the answer. The bridge holds the
+  // request fields still until the answer, so only the strobe is delayed.
+  logic       memory_stb, memory_error;
+  logic [2:0] memory_select;
+
+  always_ff @(posedge mem_clk or negedge mem_rst_n)
+    if (!mem_rst_n) memory_stb <= 1'b0;
+    else            memory_stb <= mem_reg_req.stb;
+
+  always_ff @(posedge mem_clk) begin
+    memory_error  <= mem_reg_req.write || mem_reg_req.address[11:0] > 12'h005;
+    memory_select <= mem_reg_req.address[2:0];
+  end
+
   always_ff @(posedge mem_clk or negedge mem_rst_n)
     if (!mem_rst_n) mem_reg_rsp <= '0;
     else begin
-      logic error;
       logic [31:0] data;
-      error = mem_reg_req.write;
-      case (mem_reg_req.address[11:0])
-        12'h000: data = MEMORY_ID;
-        12'h001: data = {30'd0, overflow_copy};
-        12'h002: data = a_writes_copy;
-        12'h003: data = a_reads_copy;
-        12'h004: data = b_writes_copy;
-        12'h005: data = b_reads_copy;
-        default: begin data = '0; error = 1'b1; end
+      case (memory_select)
+        3'd0:    data = MEMORY_ID;
+        3'd1:    data = {30'd0, overflow_copy};
+        3'd2:    data = a_writes_copy;
+        3'd3:    data = a_reads_copy;
+        3'd4:    data = b_writes_copy;
+        default: data = b_reads_copy;
       endcase
-      mem_reg_rsp <= {mem_reg_req.stb, mem_reg_req.stb && error,
-                      mem_reg_req.stb && !error ? data : 32'd0};
+      mem_reg_rsp <= {memory_stb, memory_stb && memory_error,
+                      memory_stb && !memory_error ? data : 32'd0};
     end
 
   logic unused;

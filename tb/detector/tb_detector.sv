@@ -463,8 +463,10 @@ module tb_detector;
         @(negedge mem_clk) mem_rst_n = 1'b0;
         repeat (20) @(negedge mem_clk);
         mem_rst_n = 1'b1;
-        // An access in the first cycle after the reset ends
+        // An access in the first cycle after the reset ends, answered two
+        // mem cycles after its strobe
         mem_req = '{stb: 1'b1, write: 1'b0, address: {BLOCK_MEMORY, 12'h000}, data: '0};
+        @(negedge mem_clk) mem_req.stb = 1'b0;
         @(negedge mem_clk) mem_req = '0;
         if (!mem_rsp.ack || mem_rsp.error || mem_rsp.data != 32'h4D45_4D31) begin
           errors++;

@@ -235,8 +235,9 @@ ooc-detector:
 	    synth_ecp5 -nowidelut -top detector_ooc -json $(DET_OOC)/detector_ooc.json ; \
 	    tee -o $(DET_OOC)/stat.txt stat" > /dev/null
 	# The wrapper's fabric ports are not pins, hence the unconstrained-IO allowance here only.
-	# router2 routes, as in the whole-design flow.
-	$(call ooc_route,$(DET_OOC),detector_ooc.json,$(DET_SEEDS))
+	# router2 routes, as in the whole-design flow. Each seed places on one thread,
+	# so two seeds run side by side on two cores.
+	$(call ooc_route,$(DET_OOC),detector_ooc.json,$(DET_SEEDS),--threads 1)
 
 # ----------------------------------------------------------------------------
 # Out-of-context timing: both SRAM controllers alone, mem at 177 MHz

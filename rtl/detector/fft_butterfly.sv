@@ -68,14 +68,17 @@ module fft_butterfly #(
   // --------------------------------------------------------------------------
   // Position in the 2h window
   // --------------------------------------------------------------------------
-  logic [SPAN_LOG2_MAX:0] position, position_now, window_mask;
+  logic [SPAN_LOG2_MAX:0] position, position_now, window_mask, half;
   logic                   upper, rotate, armed;
 
-  assign window_mask  = (SPAN_LOG2_MAX+1)'((2 << span_log2) - 1);
-  assign position_now = in_first ? '0 : (position + 1'b1) & window_mask;
-  logic [SPAN_LOG2_MAX:0] half;
+  // The span of the lone stage is a runtime setting that changes only while
+  // the pipeline is held clear, so its decoded masks are registered.
+  always_ff @(posedge clk) begin
+    window_mask <= (SPAN_LOG2_MAX+1)'((2 << span_log2) - 1);
+    half        <= (SPAN_LOG2_MAX+1)'(1) << span_log2;
+  end
 
-  assign half         = (SPAN_LOG2_MAX+1)'(1) << span_log2;
+  assign position_now = in_first ? '0 : (position + 1'b1) & window_mask;
   assign upper        = (position_now & half) != '0;
   assign rotate       = ROTATE && !upper && span_log2 != 0 && (position_now & (half >> 1)) != '0;
 

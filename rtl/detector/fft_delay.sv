@@ -27,7 +27,9 @@ module fft_delay #(
     logic [WIDTH-1:0]      memory [2**DEPTH_LOG2];
     logic [DEPTH_LOG2-1:0] pointer, mask, next;
 
-    assign mask = DEPTH_LOG2'((1 << span_log2) - 1);
+    // The span changes only while the pipeline is held clear
+    always_ff @(posedge clk) mask <= DEPTH_LOG2'((1 << span_log2) - 1);
+
     assign next = (pointer + 1'b1) & mask;
 
     always_ff @(posedge clk or negedge rst_n)
@@ -49,7 +51,8 @@ module fft_delay #(
     logic [WIDTH-1:0]      read_word;
     logic [DEPTH_LOG2-1:0] pointer, mask, next, ahead;
 
-    assign mask  = DEPTH_LOG2'((1 << span_log2) - 1);
+    always_ff @(posedge clk) mask <= DEPTH_LOG2'((1 << span_log2) - 1);
+
     assign next  = (pointer + 1'b1) & mask;
     assign ahead = (pointer + DEPTH_LOG2'(2)) & mask;
 

@@ -53,16 +53,26 @@ module fft_twiddle #(
   // Exponent
   // --------------------------------------------------------------------------
   logic [G-1:0] position, position_now, exponent;
+  logic [G-1:0] half, window_mask, index_mask;
+  logic [3:0]   shift;
+
+  // The length changes only while the pipeline is held clear, so the masks
+  // and the shift that it decides are registered
+  always_ff @(posedge clk) begin
+    half        <= G'(1) << (length_log2 - 1'b1);
+    window_mask <= G'((2 << (length_log2 - 1'b1)) - 1);
+    index_mask  <= G'((1 << (length_log2 - 1'b1)) - 1);
+    shift       <= 4'(G) - length_log2;
+  end
 
   always_comb begin
     position_now = in_first ? '0 : position + 1'b1;
     if (SINGLE) begin
       // Differences of a span-h butterfly take exp(-j 2 pi j / 2h), j < h
-      logic [G-1:0] half, index;
-      half     = G'(1) << (length_log2 - 1'b1);
-      position_now = in_first ? '0 : (position + 1'b1) & G'((half << 1) - 1'b1);
-      index    = position_now & (half - 1'b1);
-      exponent = (position_now & half) != '0 ? G'(index << (4'(G) - length_log2)) : '0;
+      logic [G-1:0] index;
+      position_now = in_first ? '0 : (position + 1'b1) & window_mask;
+      index    = position_now & index_mask;
+      exponent = (position_now & half) != '0 ? G'(index << shift) : '0;
     end else begin
       // Element (b1, b2, j1) of a group of 2^G takes exponent j1 (b1 + 2 b2)
       logic [G-3:0] j1;

@@ -335,10 +335,12 @@ module detector_accumulator
   logic        stage_valid, stage_load, stage_write;
   flight_t     stage;
   logic [35:0] stage_sum;
+  logic        send_valid, send_ready;
+  sram_pair_t  send, skid;
 
   // A neighbour read returns its word and writes nothing
   assign stage_write = stage_valid && !stage.neighbour;
-  assign write_go    = stage_valid && (stage.neighbour || pair_ready);
+  assign write_go    = stage_valid && (stage.neighbour || send_ready);
   assign stage_load  = write_ready && (!stage_valid || write_go);
 
   always_ff @(posedge clk or negedge rst_n)
@@ -353,12 +355,42 @@ module detector_accumulator
       stage_sum <= new_sum;
     end
 
-  // One pair carries the write of a returned sum and the read of a new bin
-  assign issue_go = issue_valid && !flight_full && (!issue_read || (read_room && pair_ready));
+  // One pair carries the write of a returned sum and the read of a new bin.
+  // Every read holds an in-flight entry until its word is popped, and the 16
+  // entries match the port's response FIFO, so a free entry implies the
+  // port's read_room and the issue does not wait for that flag.
+  assign issue_go = issue_valid && !flight_full && (!issue_read || send_ready);
 
-  assign pair_valid = (stage_write && write_go) || (issue_read && issue_go);
-  assign pair = {stage_write && write_go, stage.address, stage_sum,
+  assign send_valid = (stage_write && write_go) || (issue_read && issue_go);
+  assign send = {stage_write && write_go, stage.address, stage_sum,
                  issue_read && issue_go, issue_entry.address, issue_entry.neighbour};
+
+  // Pairs leave from a register with a skid entry behind it, so pair_ready
+  // from the port at the far edge reaches these two entries alone and no
+  // issue decision. The pair costs one more cycle on its way to SRAM B.
+  logic skid_valid, pair_free;
+
+  assign send_ready = !skid_valid;
+  assign pair_free  = !pair_valid || pair_ready;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      pair_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (restart) begin
+      pair_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (pair_free) begin
+      pair_valid <= skid_valid || send_valid;
+      skid_valid <= 1'b0;
+    end else if (send_valid) begin
+      skid_valid <= 1'b1;
+    end
+
+  always_ff @(posedge clk) begin
+    if (pair_free)   pair <= skid_valid ? skid : send;
+    if (!skid_valid) skid <= send;
+  end
 
   assign flight_pop      = stage_load;
   assign read_pop        = stage_load && flight_head.read;
@@ -450,6 +482,6 @@ module detector_accumulator
 
   logic unused;
   assign unused = ^{flight_level, square_re[35], square_im[35], local_empty, stage.read,
-                    stage.power};
+                    stage.power, read_room};
 
 endmodule

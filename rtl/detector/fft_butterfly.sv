@@ -97,11 +97,15 @@ module fft_butterfly #(
   // --------------------------------------------------------------------------
   // Delay line, holding the first half and then the differences
   // --------------------------------------------------------------------------
+  // A line in block RAM takes its word two steps late, so that the
+  // difference, its limit and the route to the RAM each have a cycle
+  localparam bit STAGED = SPAN_LOG2_MAX > 2;
+
   logic                    held_first;
   logic signed [WIDTH-1:0] held_re, held_im;
   logic [2*WIDTH:0]        store;
 
-  fft_delay #(.WIDTH (2*WIDTH+1), .DEPTH_LOG2 (SPAN_LOG2_MAX)) line (
+  fft_delay #(.WIDTH (2*WIDTH+1), .DEPTH_LOG2 (SPAN_LOG2_MAX), .LAG (STAGED ? 2 : 0)) line (
     .clk, .rst_n, .enable (in_valid), .span_log2,
     .in (store), .out ({held_first, held_re, held_im})
   );
@@ -124,8 +128,24 @@ module fft_butterfly #(
   logic unused;
   assign unused = carried_re[0] ^ carried_im[0];
 
-  assign store = upper ? {1'b0, limit(difference_re, scale), limit(difference_im, scale)}
-                       : {in_first, in_re, in_im};
+  if (STAGED) begin : g_staged
+    logic signed [WIDTH:0] staged_re, staged_im;
+    logic                  staged_upper;
+    logic [2*WIDTH:0]      staged_word;
+
+    always_ff @(posedge clk)
+      if (in_valid) begin
+        staged_re    <= difference_re;
+        staged_im    <= difference_im;
+        staged_upper <= upper;
+        staged_word  <= {in_first, in_re, in_im};
+        store        <= staged_upper ? {1'b0, limit(staged_re, scale), limit(staged_im, scale)}
+                                     : staged_word;
+      end
+  end else begin : g_direct
+    assign store = upper ? {1'b0, limit(difference_re, scale), limit(difference_im, scale)}
+                         : {in_first, in_re, in_im};
+  end
 
   // --------------------------------------------------------------------------
   // Output

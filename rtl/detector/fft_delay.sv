@@ -4,7 +4,8 @@
 
 module fft_delay #(
   parameter int WIDTH      = 35,
-  parameter int DEPTH_LOG2 = 4
+  parameter int DEPTH_LOG2 = 4,
+  parameter int LAG        = 0      // steps by which the input trails its stage
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -13,6 +14,10 @@ module fft_delay #(
   input  logic [WIDTH-1:0]      in,
   output logic [WIDTH-1:0]      out
 );
+
+  if (LAG != 0 && DEPTH_LOG2 <= 2) begin : g_lag_check
+    $error("fft_delay: LAG needs the block RAM line");
+  end
 
   if (DEPTH_LOG2 == 0) begin : g_register
     logic unused;
@@ -45,8 +50,10 @@ module fft_delay #(
   end else begin : g_memory
     // The read runs two addresses ahead of the write. The block RAM's own
     // read register and one fabric register behind it add the last two cycles
-    // of the delay, so the slow block RAM output drives only a flop. The span
-    // in use is at least four here.
+    // of the delay, so the slow block RAM output drives only a flop. An input
+    // that trails by LAG steps is read LAG addresses further ahead. The span
+    // in use is at least eight here, so the word read is always one written
+    // in an earlier step.
     logic [WIDTH-1:0]      memory [2**DEPTH_LOG2];
     logic [WIDTH-1:0]      read_word;
     logic [DEPTH_LOG2-1:0] pointer, mask, next, ahead;
@@ -54,7 +61,7 @@ module fft_delay #(
     always_ff @(posedge clk) mask <= DEPTH_LOG2'((1 << span_log2) - 1);
 
     assign next  = (pointer + 1'b1) & mask;
-    assign ahead = (pointer + DEPTH_LOG2'(2)) & mask;
+    assign ahead = (pointer + DEPTH_LOG2'(2 + LAG)) & mask;
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n)      pointer <= '0;

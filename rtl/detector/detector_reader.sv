@@ -235,8 +235,12 @@ module detector_reader
       endcase
     end
 
-  assign slot_step    = (state == SCAN && !remaining[0] && slot != 6'd63)
-                        || (state == ACT && !take_held && slot != 6'd63)
+  // The copies shift on every step of the scan, also past slot 63, which
+  // keeps the slot counter out of the enable of their 128 flops. Past slot 63
+  // the scan leaves for FLUSH or IDLE, and both copies are reloaded before the
+  // next page.
+  assign slot_step    = (state == SCAN && !remaining[0])
+                        || (state == ACT && !take_held)
                         || state == NEXT;
 
   assign busy         = state != IDLE;

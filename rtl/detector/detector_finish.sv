@@ -217,6 +217,11 @@ module detector_finish
     points_last <= 13'((1 << length_log2) - 1);
     half        <= 13'(1 << (length_log2 - 1));
   end
+
+  // The peak bin is loaded in IDLE, at least 17 cycles before ERROR reads it
+  always_ff @(posedge clk)
+    signed_bin <= bin >= half ? 24'(bin) - 24'(points_last) - 1'b1 : 24'(bin);
+
   assign period_slot = peak_slot;
   assign idle        = state == IDLE;
 
@@ -229,7 +234,6 @@ module detector_finish
 
   assign error_magnitude = magnitude(error);
   assign result     = done && waiting_op;
-  assign signed_bin = bin >= half ? 24'(bin) - 24'(1 << length_log2) : 24'(bin);
 
   // Period times in half output samples, settled while the threshold product
   // runs. The update takes effect a block after the period's last sample.

@@ -151,14 +151,18 @@ module detector_writer
     else if (restart)  located <= 1'b0;
     else               located <= taken_valid;
 
+  logic [12:0] word_number;
+
+  assign word_number = 13'(word.index >> length_log2);
+
   always_ff @(posedge clk) begin
     located_word <= word;
-    number       <= 13'(word.index >> length_log2);
+    number       <= word_number;
     offset       <= 13'(word.index & points_mask);
     offset_zero  <= (word.index & points_mask) == '0;
     offset_last  <= (word.index & points_mask) == points_mask || word.index == last_index;
-    number_zero  <= (word.index >> length_log2) == '0;
-    number_last  <= 13'(word.index >> length_log2) == last_number;
+    number_zero  <= word_number == '0;
+    number_last  <= word_number == last_number;
     present_now  <= {present_page[1][word.slot], present_page[0][word.slot]};
   end
 
@@ -173,14 +177,32 @@ module detector_writer
   logic                       same, successor, previous;
   logic [1:0]                 cleared;
 
-  assign same      = synced && located_word.second == block_second && number == block_number;
+  // The second and block number are compared a stage early, both with the
+  // block state and with the word ahead, which may begin a block or swap the
+  // pages in that same cycle. The decision picks the compare that matches
+  // what the word ahead did.
+  logic began, swapped;
+  logic match_block, match_next, match_next_second, match_previous;
+  logic match_ahead, match_ahead_next, match_ahead_next_second;
+
+  always_ff @(posedge clk) begin
+    match_block             <= word.second == block_second && word_number == block_number;
+    match_next              <= word.second == block_second && word_number == next_number;
+    match_next_second       <= word.second == next_second;
+    match_previous          <= word.second == previous_second && word_number == previous_number;
+    match_ahead             <= word.second == located_word.second && word_number == number;
+    match_ahead_next        <= word.second == located_word.second && word_number == number + 1'b1;
+    match_ahead_next_second <= word.second == located_word.second + 1'b1;
+  end
+
+  assign same      = synced && (began ? match_ahead : match_block);
   // Block 0 of the next second follows the last block of a second
-  assign successor = synced && (located_word.second == block_second && number == next_number
-                                || located_word.second == next_second && number_zero
-                                   && block_last);
-  // Trailing words are taken until shortly before the hand-off
-  assign previous  = guarding && guard > 6'd3 && located_word.second == previous_second
-                     && number == previous_number;
+  assign successor = synced && ((began ? match_ahead_next : match_next)
+                                || (began ? match_ahead_next_second : match_next_second)
+                                   && number_zero && block_last);
+  // Trailing words are taken until shortly before the hand-off. After a swap
+  // the previous block is the one that the stage-early compare saw as current.
+  assign previous  = guarding && guard > 6'd3 && (swapped ? match_block : match_previous);
 
   typedef enum logic [1:0] {DROP, CURRENT, OLD} target_t;
   target_t target;
@@ -340,6 +362,8 @@ module detector_writer
   always_ff @(posedge clk) begin
     pending_page <= write_page;
     pending_slot <= located_word.slot;
+    began        <= begin_block;
+    swapped      <= swap;
   end
 
   assign present = present_page[status_address[6]];

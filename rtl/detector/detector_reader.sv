@@ -117,55 +117,59 @@ module detector_reader
   assign status_address = {page.page, slot};
   assign loop_slot      = slot;
 
-  // Decision for the block of this slot
+  // Decision for the block of this slot, registered and acted on in the next
+  // cycle, because the slot step and the loop's wait flags load 192 flops
+  // across the unit. The period entry is built in ACT from the registered
+  // choice, so the choice reaches the entry's 80 bits through one mux.
+  logic        take_held, first_held, waiting_held;
+
+  always_comb begin
+    take_block = 1'b0;
+    first      = 1'b0;
+    if (slot_present && !slot_status.straddle
+        && !(slot_waiting && slot_status.tag == slot_wait_tag)) begin
+      take_block = 1'b1;
+      first      = !period_held.active || slot_status.tag != period_held.tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    take_held    <= take_block;
+    waiting_held <= slot_waiting;
+    first_held   <= first;
+  end
+
   always_comb begin
     next_period = period_held;
-    take_block     = 1'b0;
-    first       = 1'b0;
     last        = 1'b0;
     invalid     = slot_status.invalid || !slot_status.complete || page.lost;
     if (!slot_present) begin
       if (period_held.active) next_period.invalid = 1'b1;
     end else if (slot_status.straddle) begin
       next_period.active = 1'b0;
-    end else if (!(slot_waiting && slot_status.tag == slot_wait_tag)) begin
-      take_block = 1'b1;
-      first   = !period_held.active || slot_status.tag != period_held.tag;
-      if (first) begin
-        next_period.number    = period_held.started ? period_held.number + 1'b1 : '0;
-        next_period.started   = 1'b1;
-        next_period.tag       = slot_status.tag;
-        next_period.count     = 8'd1;
-        next_period.invalid   = invalid;
-        next_period.second    = page.second;
-        next_period.start     = page.start;
+    end else if (take_held) begin
+      if (first_held) begin
+        next_period.number     = period_held.started ? period_held.number + 1'b1 : '0;
+        next_period.started    = 1'b1;
+        next_period.tag        = slot_status.tag;
+        next_period.count      = 8'd1;
+        next_period.invalid    = invalid;
+        next_period.second     = page.second;
+        next_period.start      = page.start;
         next_period.start_time = page.start_time;
       end else begin
-        next_period.count     = period_held.count + 1'b1;
-        next_period.invalid   = period_held.invalid || invalid;
+        next_period.count      = period_held.count + 1'b1;
+        next_period.invalid    = period_held.invalid || invalid;
       end
       last = next_period.count == period_length;
       next_period.active = !last;
     end
   end
 
-  // The decision is registered and acted on in the next cycle, because the
-  // slot step and the loop's wait flags load 192 flops across the unit
-  logic        take_held, first_held, last_held, waiting_held;
-  period_t     next_held;
-
-  always_ff @(posedge clk) begin
-    take_held    <= take_block;
-    waiting_held <= slot_waiting;
-    first_held   <= first;
-    last_held    <= last;
-    next_held    <= next_period;
-  end
-
   always_comb begin
     table_address = sweep ? sweep_slot : slot;
     table_write   = sweep || state == ACT;
-    period_write  = sweep ? '0 : next_held;
+    period_write  = sweep ? '0 : next_period;
   end
 
   assign wait_clear = state == ACT && take_held && waiting_held;
@@ -202,7 +206,7 @@ module detector_reader
         DECIDE:
           state <= ACT;
         ACT: begin
-          block <= {slot, first_held, last_held, page.end_time};
+          block <= {slot, first_held, last, page.end_time};
           if (take_held) begin
             any   <= 1'b1;
             state <= PUSH;

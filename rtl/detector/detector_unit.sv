@@ -292,13 +292,46 @@ module detector_unit
     .finish_slot, .finish_period, .sweep, .sweep_slot (sweep_count[5:0]), .dropped
   );
 
-  // One pair carries a corner-turn write and a corner-turn read
-  logic read_go;
-  assign read_go      = read_valid && a_read_room;
-  assign a_pair_valid = write_valid || read_go;
-  assign a_pair       = {write_valid, write.address, write.data, read_go, read_address, 1'b0};
-  assign write_taken  = write_valid && a_pair_ready;
-  assign read_taken   = read_go && a_pair_ready;
+  // One pair carries a corner-turn write and a corner-turn read. Pairs leave
+  // from a register with a skid entry behind it, so pair_ready from SRAM A
+  // reaches these two entries and no writer or reader decision. Reads are
+  // counted from the stage on, so the response FIFO's 16 words still bound
+  // them. The stage drains through a restart and clears while SRAM A is down,
+  // as the port's own count does.
+  detector_pkg::sram_pair_t a_send, a_skid;
+  logic       a_send_valid, a_send_ready, a_skid_valid, a_pair_free;
+  logic [4:0] a_in_flight;
+
+  assign a_send_ready = !a_skid_valid;
+  assign write_taken  = write_valid && a_send_ready;
+  assign read_taken   = read_valid && a_send_ready && !a_in_flight[4];
+  assign a_send_valid = write_taken || read_taken;
+  assign a_send       = {write_taken, write.address, write.data, read_taken, read_address, 1'b0};
+  assign a_pair_free  = !a_pair_valid || a_pair_ready;
+
+  always_ff @(posedge dsp_clk or negedge dsp_rst_n)
+    if (!dsp_rst_n) begin
+      a_pair_valid <= 1'b0;
+      a_skid_valid <= 1'b0;
+      a_in_flight  <= '0;
+    end else if (!a_up) begin
+      a_pair_valid <= 1'b0;
+      a_skid_valid <= 1'b0;
+      a_in_flight  <= '0;
+    end else begin
+      a_in_flight <= a_in_flight + 5'(read_taken) - 5'(a_read_pop && a_read_avail);
+      if (a_pair_free) begin
+        a_pair_valid <= a_skid_valid || a_send_valid;
+        a_skid_valid <= 1'b0;
+      end else if (a_send_valid) begin
+        a_skid_valid <= 1'b1;
+      end
+    end
+
+  always_ff @(posedge dsp_clk) begin
+    if (a_pair_free)   a_pair <= a_skid_valid ? a_skid : a_send;
+    if (!a_skid_valid) a_skid <= a_send;
+  end
 
   // --------------------------------------------------------------------------
   // Transform and accumulation
@@ -391,6 +424,6 @@ module detector_unit
 
   logic unused;
   assign unused = ^{accumulator_idle, request.address[15:12], mem_reg_req.data,
-                    mem_reg_req.address[15:12]};
+                    mem_reg_req.address[15:12], a_read_room};
 
 endmodule

@@ -211,11 +211,16 @@ module detector_finish
   logic [52:0] operand_saved;
   logic signed [23:0] signed_bin;
   logic [12:0] points_last, half;
+  logic [6:0]  frequency_steps, rate_steps;
+  logic [TIME_BITS:0] block_halves;
 
   // The length changes only during a restart, so its derived values are registered
   always_ff @(posedge clk) begin
-    points_last <= 13'((1 << length_log2) - 1);
-    half        <= 13'(1 << (length_log2 - 1));
+    points_last     <= 13'((1 << length_log2) - 1);
+    half            <= 13'(1 << (length_log2 - 1));
+    frequency_steps <= 7'd64 - 7'(length_log2);
+    rate_steps      <= 7'd86 - 7'(length_log2);
+    block_halves    <= (TIME_BITS+1)'(1) << (length_log2 + 1'b1);
   end
 
   // The peak bin is loaded in IDLE, at least 17 cycles before ERROR reads it
@@ -240,7 +245,7 @@ module detector_finish
   always_ff @(posedge clk) begin
     span        <= last_end - period.start_time;
     centre_time <= {period.start_time, 1'b0} + (TIME_BITS+1)'(span);
-    lead        <= (TIME_BITS+1)'(span) + ((TIME_BITS+1)'(1) << (length_log2 + 1'b1));
+    lead        <= (TIME_BITS+1)'(span) + block_halves;
     interval    <= centre_time - loop.centre;
   end
 
@@ -277,7 +282,7 @@ module detector_finish
           go_a = {acc[53:0], 26'd0}; go_b = 60'(interval);
         end
         FREQUENCY: begin
-          go = 1'b1; go_op = OP_DIV; go_steps = 7'd64 - 7'(length_log2);
+          go = 1'b1; go_op = OP_DIV; go_steps = frequency_steps;
           go_a = {magnitude(total_error), 56'd0}; go_b = 60'(decimation);
         end
         SQUARE: begin
@@ -289,7 +294,7 @@ module detector_finish
           go_a = 80'(interval); go_b = 60'(acc[22:0]);
         end
         RATE: begin
-          go = 1'b1; go_op = OP_DIV; go_steps = 7'd86 - 7'(length_log2);
+          go = 1'b1; go_op = OP_DIV; go_steps = rate_steps;
           go_a = {error_magnitude[20:0], 59'd0}; go_b = 60'(operand_saved);
         end
         default: ;

@@ -404,8 +404,14 @@ module detector_accumulator
     .pop (flight_pop), .pop_data (flight_head), .empty (flight_empty), .level (flight_level)
   );
 
-  assign neighbour_data_valid = write_go && stage.neighbour;
-  assign neighbour_data       = stage_sum;
+  // The neighbour's word goes out from flops, so the finishing step's answer
+  // registers see no handshake of the stage
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)        neighbour_data_valid <= 1'b0;
+    else if (restart)  neighbour_data_valid <= 1'b0;
+    else               neighbour_data_valid <= write_go && stage.neighbour;
+
+  always_ff @(posedge clk) neighbour_data <= stage_sum;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

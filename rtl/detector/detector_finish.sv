@@ -111,30 +111,49 @@ module detector_finish
   logic [79:0] go_a;
   logic [59:0] go_b;
 
+  // An operation starts a cycle after it is selected, so the state decode
+  // and rate_valid reach these registers and not the 180 loads behind them
+  logic        start;
+  op_t         start_op;
+  logic [79:0] start_a;
+  logic [59:0] start_b;
+  logic [6:0]  start_steps;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) start <= 1'b0;
+    else        start <= go;
+
+  always_ff @(posedge clk) begin
+    start_op    <= go_op;
+    start_a     <= go_a;
+    start_b     <= go_b;
+    start_steps <= go_steps;
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       run  <= 1'b0;
       done <= 1'b0;
     end else begin
       done <= 1'b0;
-      if (go) begin
+      if (start) begin
         run <= 1'b1;
-        op  <= go_op;
-        case (go_op)
+        op  <= start_op;
+        case (start_op)
           OP_MUL: begin
             acc        <= '0;
-            operand    <= go_a[59:0];
-            multiplier <= go_b[23:0];
-            steps      <= go_steps;
+            operand    <= start_a[59:0];
+            multiplier <= start_b[23:0];
+            steps      <= start_steps;
           end
           OP_DIV: begin
-            acc       <= go_a;
-            operand   <= go_b;
+            acc       <= start_a;
+            operand   <= start_b;
             remainder <= '0;
-            steps     <= go_steps;
+            steps     <= start_steps;
           end
           default: begin
-            acc      <= go_a;
+            acc      <= start_a;
             root_rem <= '0;
             root     <= '0;
             steps    <= 7'd18;

@@ -288,11 +288,15 @@ module detector_accumulator
   logic [4:0]  flight_level;
 
   // Bin k leaves the FFT at position bitrev(k)
+  logic [3:0] bin_shift;
+
+  always_ff @(posedge clk) bin_shift <= 4'd13 - length_log2;
+
   always_comb begin
     logic [12:0] head_position, reversed;
     head_position = bin_head.position;
     for (int k = 0; k < 13; k++) reversed[k] = head_position[12-k];
-    bin_number = reversed >> (4'd13 - length_log2);
+    bin_number = reversed >> bin_shift;
   end
 
   // A period's last block waits at its first bin until the finishing step is

@@ -143,8 +143,14 @@ module detector_writer
   word_t                 located_word;
   logic [63:0]           present_page [2];
 
-  // The length changes only during a restart, so its mask is registered
-  always_ff @(posedge clk) points_mask <= (INDEX_BITS'(1) << length_log2) - 1'b1;
+  // The length changes only during a restart, so the writer keeps its own
+  // copy of it next to the shifts, and the mask is registered
+  logic [3:0] length;
+
+  always_ff @(posedge clk) begin
+    length      <= length_log2;
+    points_mask <= (INDEX_BITS'(1) << length_log2) - 1'b1;
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)        located <= 1'b0;
@@ -153,7 +159,7 @@ module detector_writer
 
   logic [12:0] word_number;
 
-  assign word_number = 13'(word.index >> length_log2);
+  assign word_number = 13'(word.index >> length);
 
   always_ff @(posedge clk) begin
     located_word <= word;

@@ -234,12 +234,16 @@ module detector_finish
   logic [TIME_BITS:0] block_halves;
 
   // The length changes only during a restart, so its derived values are registered
+  // and the step keeps its own copy of it next to its loads
+  logic [3:0] length;
+
   always_ff @(posedge clk) begin
-    points_last     <= 13'((1 << length_log2) - 1);
-    half            <= 13'(1 << (length_log2 - 1));
-    frequency_steps <= 7'd64 - 7'(length_log2);
-    rate_steps      <= 7'd86 - 7'(length_log2);
-    block_halves    <= (TIME_BITS+1)'(1) << (length_log2 + 1'b1);
+    length          <= length_log2;
+    points_last     <= 13'((1 << length) - 1);
+    half            <= 13'(1 << (length - 1));
+    frequency_steps <= 7'd64 - 7'(length);
+    rate_steps      <= 7'd86 - 7'(length);
+    block_halves    <= (TIME_BITS+1)'(1) << (length + 1'b1);
   end
 
   // The peak bin is loaded in IDLE, at least 17 cycles before ERROR reads it
@@ -369,7 +373,7 @@ module detector_finish
             state     <= LOAD;
           end
         LOAD: begin
-          noise <= 36'(total >> length_log2);
+          noise <= 36'(total >> length);
           state <= NOISE;
         end
         NOISE:
@@ -491,7 +495,7 @@ module detector_finish
     case (word)
       3'd0: report_data = {8'd1, 2'd0, peak_slot, period.tag, invalid, post, below, 1'b0,
                            period.count};
-      3'd1: report_data = {period.number, length_log2, decimation};
+      3'd1: report_data = {period.number, length, decimation};
       3'd2: report_data = {period.second, 3'd0, period.start, 8'd0};
       3'd3: report_data = {fraction, 3'd0, bin};
       3'd4: report_data = {28'd0, peak_sum[35:32]};

@@ -58,21 +58,27 @@ module capture_release
   assign second_start = (released || releasing) && at_zero;
   assign remaining    = 8'(CYCLES_PER_SECOND) - 8'(phase_now);
 
-  // Flags for the next cycle's phase, so no wide compare follows the release mux
+  // Flags for the next cycle's phase, so no wide compare follows the release
+  // mux. The compares themselves are taken a cycle ahead into phase_last and
+  // join_span, so the flags reach the channels' copies through two LUTs.
   logic phase_zero_next, join_open_next;
+  logic phase_last, join_span;
 
-  assign phase_zero_next = !releasing && phase == PHASE_BITS'(CYCLES_PER_SECOND - 1);
-  assign join_open_next  = !releasing &&
-                           phase >= PHASE_BITS'(CYCLES_PER_SECOND - JOIN_EARLIEST - 1) &&
-                           phase <= PHASE_BITS'(CYCLES_PER_SECOND - JOIN_LATEST - 1);
+  assign phase_zero_next = !releasing && phase_last;
+  assign join_open_next  = !releasing && join_span;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       phase      <= '0;
       phase_zero <= 1'b1;
+      phase_last <= 1'b0;
+      join_span  <= 1'b0;
     end else begin
       phase      <= (phase_now == PHASE_BITS'(CYCLES_PER_SECOND - 1)) ? '0 : phase_now + 1'b1;
       phase_zero <= phase_zero_next;
+      phase_last <= phase_now == PHASE_BITS'(CYCLES_PER_SECOND - 2);
+      join_span  <= phase_now >= PHASE_BITS'(CYCLES_PER_SECOND - JOIN_EARLIEST - 2) &&
+                    phase_now <= PHASE_BITS'(CYCLES_PER_SECOND - JOIN_LATEST - 2);
     end
 
   // --------------------------------------------------------------------------
@@ -113,7 +119,7 @@ module capture_release
     // at_zero, released, the arrival and join windows, the release pop of the
     // group and a dissolved group. The shared window count starts a cycle
     // after the first arrival, so arrivals 0 to 3 end one count earlier.
-    capture_copy #(.WIDTH (6), .RESET_VALUE (6'b101001)) flag_copy (
+    register_copy #(.WIDTH (6), .RESET_VALUE (6'b101001)) flag_copy (
       .clk, .rst_n,
       .d ({releasing_next || phase_zero_next,
            released_next,

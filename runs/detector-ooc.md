@@ -331,6 +331,184 @@ queue of SRAM A, 6.7 to 7.2 ns), which is not part of this unit's changes.
 Not checked: seeds 3 and 4, hold figures, and the whole-design route with these
 changes.
 
+## Registered SRAM handshakes, runs 25 to 35
+
+Runs 25 to 35 are `make BUILD=build/rNN ooc-detector` with seeds 1 and 2 side by
+side, or seeds 3 and 4 where the table says so. From run 25 on, each nextpnr places
+on one thread (`--threads 1`, as in `ooc-sram`), so the runs of this section compare
+with each other and not one for one with runs 15 to 24, which used the placer's
+default thread count. Run 25 is main as
+it stands (67cc962, the writer's status entry read into a register and written a cycle
+later), with the thread setting of d0daf83.
+
+| Run | Tree | dsp MHz, seeds 1 / 2 | mem MHz, seeds 1 / 2 | TRELLIS_COMB | TRELLIS_FF | DP16KD |
+|---|---|---|---|---|---|---|
+| 25 | d0daf83 (main) | 92.77 / 89.54 | 161.76 / 155.81 | 18,479 | 9,432 | 35 |
+| 26 | b9a24bd | 91.68 / 87.35 | 156.96 / 167.64 | 18,595 | 10,738 | 35 |
+| 27 | 3781076 | 93.55 / 96.61 | 158.45 / 159.90 | 18,619 | 10,762 | 35 |
+| 28 | d2361f3 | 97.43 / 93.04 | 145.99 / 174.09 | 18,518 | 10,842 | 35 |
+| 29 | 333b8a0 | 91.87 / 95.76 | 155.91 / 167.53 | 18,590 | 10,870 | 35 |
+| 30 | ac84c76 | 101.87 / 109.19 | 170.68 / 178.41 | 18,606 | 11,014 | 35 |
+| 31 | ac84c76, seeds 3 / 4 | 102.18 / 100.49 | 176.93 / 147.54 | 18,606 | 11,014 | 35 |
+| 32 | 9242e04 | 99.18 / 93.21 | 177.59 / 168.46 | 18,474 | 11,016 | 35 |
+| 33 | f52b96a | 101.51 / 100.02 | 177.78 / 174.19 | 18,551 | 11,029 | 35 |
+| 34 | f52b96a, seeds 3 / 4 | 100.36 / 92.89 | 148.35 / 164.12 | 18,551 | 11,029 | 35 |
+| 35 | fd1415e (f52b96a merged with main) | 97.72 / 98.64 | 189.04 / 162.07 | 18,595 | 11,251 | 35 |
+
+Run 25 placed the baseline and stopped on two new paths. Seed 1 ran from the reader's
+slot register through the `slot != 63` test into the enable of the 128 flops of the
+shifting mask and present copies, with 9.28 ns of route. Seed 2 ran from the output
+flop of a block RAM delay line through the butterfly's subtractor, the halving of the
+difference and the store multiplexer into the block RAM's data input (3.09 ns of logic,
+two carry chains). Neither the writer's status update nor the lone stage's span came
+back, which fits the split status update now on main.
+
+```
+run 25 seed 1  10.78 ns: reader slot -> slot step -> present_left CE
+run 25 seed 2  11.17 ns: g_pair[3] line out -> difference -> halving -> store -> DP16KD DIA
+```
+
+Run 26 held the fixes for every path known so far. The copies shift on every scan step,
+also past slot 63, because both are reloaded before the next page. A butterfly whose
+line is in block RAM takes the difference and its limit in a step each, and the line
+reads two addresses further ahead, so the delay and the output are unchanged (the FFT
+cases fail on every output with a lag of one). The lone stage and its twiddle register
+the masks and the shift that they decode from the runtime span. SRAM B pairs leave the
+accumulator from a register with a skid entry, so the port's `pair_ready` reaches
+only those two entries. The issue no longer looks at the port's `read_room`, because a
+read holds one of the 16 in-flight entries until its word is popped, which is the depth
+of the response FIFO. The paths moved to decoding of the FFT length in front of the
+finishing step's signed peak bin (10.91 ns) and to the writer's page decision, from the
+block number compares through the first-word test into `overrun` (11.45 ns).
+
+Run 27 compares the second and the block number of a word a stage early, both with the
+block state and with the word ahead, and the decision picks the compare that matches
+what the word ahead did (began a block, swapped the pages). The signed peak bin is
+registered, because the bin is loaded many cycles before ERROR reads it. Seed 1 then
+ran around the SRAM A handshake, from the reader's state through `read_go` and
+`pair_ready` at the top edge back into the reader's state (8.98 ns of route). Seed 2
+ran from the registered block status through the reader's decision into the 80 bits of
+the period entry (10.35 ns).
+
+```
+run 27 seed 1  10.69 ns: reader state -> read_go -> SRAM A pair_ready -> reader state CE
+run 27 seed 2  10.35 ns: slot_status -> take/first decision -> next period entry
+```
+
+Run 28 gives SRAM A the same registered handshake in `detector_unit`. Its reads are
+counted from the stage on and the count clears while SRAM A is down, as the port's own
+count does, so the response FIFO still holds every read. The reader registers only its
+choice (take the block, first of a period) and builds the period entry from it in ACT,
+where the slot, page, status and entry are still steady. Both seeds then stopped in the
+finishing step on `go_steps`, 64 - L and 86 - L formed from the unit's length register
+in front of the step counter (10.26 and 10.75 ns). Run 29 registers these counts and the
+block length term of the lead. The paths moved to the finishing step's operand
+selection, from `rate_valid` into the enable of the 80-bit accumulator (10.44 ns), and
+from the state into the enable of the neighbour sums (10.89 ns).
+
+Run 30 starts each operation of the finishing step a cycle after it is selected, from
+registered operands, and the accumulator hands out a neighbour's word from flops. Both
+seeds meet 100 MHz. The remaining paths are the issue decision of SRAM B from the
+descriptor head into the power queue's level counter, and the finishing step's
+accumulator into the total error.
+
+```
+Info: Max frequency for clock 'dsp_clk': 101.87 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock 'dsp_clk': 109.19 MHz (PASS at 100.00 MHz)
+run 30 seed 1   9.82 ns: descriptor head -> SRAM B issue -> power queue pop -> level counter
+run 30 seed 2   9.16 ns: finishing acc -> total_error
+```
+
+Run 31 routes the netlist of run 30 on seeds 3 and 4 (`DET_SEEDS="3 4"`). Both meet
+100 MHz, seed 4 by 0.49 MHz, on the writer's stage-early compare: the unit's length
+register, routed across the die, shifts the word's index into the block number that
+is compared with the word ahead.
+
+```
+seed 3: Info: Max frequency for clock 'dsp_clk': 102.18 MHz (PASS at 100.00 MHz)
+seed 4: Info: Max frequency for clock 'dsp_clk': 100.49 MHz (PASS at 100.00 MHz)
+run 31 seed 4   9.95 ns: unit length_log2 -> writer index shift -> match_ahead
+```
+
+Run 32 gives the writer its own copy of the length next to the index shift, and the
+accumulator registers the shift of the bin number. It missed on both seeds, on two
+paths of the finishing step that the earlier placements had hidden: the unit's length
+register routed across the die into the decoded half length (10.73 ns, into the
+flop's synchronous reset), and the report sequence from the threshold flag through
+the operation start into the synchronous reset of the word counter (10.08 ns). Run 33
+gives the finishing step its own copy of the length as well.
+
+```
+run 32 seed 1  10.08 ns: below -> go -> word counter LSR
+run 32 seed 2  10.73 ns: unit length_log2 -> finish half LSR
+```
+
+Run 33 meets 100 MHz on both seeds, seed 2 by 0.02 MHz. Its paths are again in the
+finishing step: from the neighbour sums through the compare that picks the larger
+one into the registered operand (9.85 ns), and from the state through the decode of
+FREQUENCY into the synchronous reset of `rate_step` (10.00 ns).
+
+```
+Info: Max frequency for clock 'dsp_clk': 101.51 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock 'dsp_clk': 100.02 MHz (PASS at 100.00 MHz)
+run 33 seed 1   9.85 ns: upper -> upper > lower -> start_a
+run 33 seed 2  10.00 ns: finishing state -> FREQUENCY decode -> rate_step LSR
+```
+
+Run 34 routes the netlist of run 33 on seeds 3 and 4. Seed 3 meets 100 MHz by 0.36 MHz
+on the peak search, from a sum through the compare with the best so far into the
+enable of the best sum (9.96 ns). Seed 4 misses at 92.89 MHz on the restart. The unit's
+`ready` flop, whose inverse restarts every part of the detector, was placed 4.39 ns of
+route away from the finishing step, whose restart gates the synchronous reset of
+`rate_step` (10.77 ns). The fix, a copy of the restart kept next to each unit's loads
+with the one-cycle skew between units checked in the reset cases, was not made, because
+the time for RTL changes had run out.
+
+```
+seed 3: Info: Max frequency for clock 'dsp_clk': 100.36 MHz (PASS at 100.00 MHz)
+seed 4: ERROR: Max frequency for clock 'dsp_clk': 92.89 MHz (FAIL at 100.00 MHz)
+run 34 seed 3   9.96 ns: search_sum -> sum > best -> best CE
+run 34 seed 4  10.77 ns: unit ready -> finishing restart gate -> rate_step LSR
+```
+
+Run 35 is the same RTL merged with main (fd1415e), whose SRAM port now keeps its
+access queues in one module. The detector's own sources are those of run 33, yet both
+seeds miss, on the FFT. Seed 1 runs in the lone radix-2 stage from its position
+through the increment, the window mask and the half test into the marker of its
+output (10.23 ns). Seed 2 runs in the second stage of pair 1, whose two-word line is
+distributed RAM and has no staging, from the line's output through the difference,
+the halving and the store multiplexer into the RAM's write data (10.14 ns). Staging
+the small lines, whose spans of one to four words leave no room for a lag of two, and
+taking the lone stage's half test a step ahead were not tried.
+
+```
+seed 1: ERROR: Max frequency for clock 'dsp_clk': 97.72 MHz (FAIL at 100.00 MHz)
+seed 2: ERROR: Max frequency for clock 'dsp_clk': 98.64 MHz (FAIL at 100.00 MHz)
+run 35 seed 1  10.23 ns: lone stage position -> window mask -> upper -> output marker
+run 35 seed 2  10.14 ns: g_pair[1] second stage line out -> difference -> halving -> store -> LUT RAM WD
+```
+
+The dsp target of 100 MHz out of context is met on the detector's committed sources for
+three of four seeds before the merge with main (101.51, 100.02 and 100.36 MHz, runs 33
+and 34) and missed on seed 4 (92.89 MHz) and on both seeds after the merge (97.72 and
+98.64 MHz, run 35). From run 27 on, the worst path of each seed lies between 9.2 and
+10.9 ns, with 7 to 9 ns of it route, and moves between the FFT, the finishing step and
+the issue side of SRAM B as the placement changes. The margin is therefore a matter of
+placement on one-cycle paths with three to six LUT levels, not of one long path.
+
+All DR-7 unit cases stay bit-exact with the model after every run's changes
+(`make test-detector`: lint, model, SRAM, FFT and DR-7 cases, both mid-traffic resets
+and the corrupted expectations). The finishing step now takes at most 394 dsp cycles
+per period in the unit testbench and a page at most 18,564 of its 24,576 cycles, from
+381 and 18,490 on 678606a, which held only the SRAM B stage of these changes. The SRAM
+pairs and every operation of the finishing step take one more cycle.
+
+Not checked: hold figures (nextpnr reports none for this target), the whole-design
+route with these changes, and a read load on either response FIFO that reaches its
+16 words, so the bound on reads in flight is argued and not exercised. The mem target
+is met on some seeds only (147.54 to 178.41 MHz), in ``sram_port``, which these runs
+did not change.
+
 ## SRAM controller alone, mem at 177 MHz, dsp at 100 MHz
 
 The controller was first synthesized alone with its pads (`tb/detector/sram_ooc.sv`).

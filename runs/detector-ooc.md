@@ -331,9 +331,9 @@ queue of SRAM A, 6.7 to 7.2 ns), which is not part of this unit's changes.
 Not checked: seeds 3 and 4, hold figures, and the whole-design route with these
 changes.
 
-## Registered SRAM handshakes, runs 25 to 35
+## Registered SRAM handshakes, runs 25 to 36
 
-Runs 25 to 35 are `make BUILD=build/rNN ooc-detector` with seeds 1 and 2 side by
+Runs 25 to 36 are `make BUILD=build/rNN ooc-detector` with seeds 1 and 2 side by
 side, or seeds 3 and 4 where the table says so. From run 25 on, each nextpnr places
 on one thread (`--threads 1`, as in `ooc-sram`), so the runs of this section compare
 with each other and not one for one with runs 15 to 24, which used the placer's
@@ -354,6 +354,7 @@ later), with the thread setting of d0daf83.
 | 33 | f52b96a | 101.51 / 100.02 | 177.78 / 174.19 | 18,551 | 11,029 | 35 |
 | 34 | f52b96a, seeds 3 / 4 | 100.36 / 92.89 | 148.35 / 164.12 | 18,551 | 11,029 | 35 |
 | 35 | fd1415e (f52b96a merged with main) | 97.72 / 98.64 | 189.04 / 162.07 | 18,595 | 11,251 | 35 |
+| 36 | fd1415e, seeds 3 / 4 | 92.19 / 93.43 | 181.00 / 184.50 | 18,595 | 11,251 | 35 |
 
 Run 25 placed the baseline and stopped on two new paths. Seed 1 ran from the reader's
 slot register through the `slot != 63` test into the enable of the 128 flops of the
@@ -488,20 +489,37 @@ run 35 seed 1  10.23 ns: lone stage position -> window mask -> upper -> output m
 run 35 seed 2  10.14 ns: g_pair[1] second stage line out -> difference -> halving -> store -> LUT RAM WD
 ```
 
-The dsp target of 100 MHz out of context is met on the detector's committed sources for
-three of four seeds before the merge with main (101.51, 100.02 and 100.36 MHz, runs 33
-and 34) and missed on seed 4 (92.89 MHz) and on both seeds after the merge (97.72 and
-98.64 MHz, run 35). From run 27 on, the worst path of each seed lies between 9.2 and
-10.9 ns, with 7 to 9 ns of it route, and moves between the FFT, the finishing step and
-the issue side of SRAM B as the placement changes. The margin is therefore a matter of
-placement on one-cycle paths with three to six LUT levels, not of one long path.
+Run 36 routes the merged tree on seeds 3 and 4, and both miss. Seed 3 stops on the
+same small line of pair 1 (10.85 ns). Seed 4 runs from the unit's register block
+through the mask bit of the slot into the write enable of a lane queue in the writer
+(10.70 ns, 5.23 ns of it in two routes across the die).
+
+```
+seed 3: ERROR: Max frequency for clock 'dsp_clk': 92.19 MHz (FAIL at 100.00 MHz)
+seed 4: ERROR: Max frequency for clock 'dsp_clk': 93.43 MHz (FAIL at 100.00 MHz)
+```
+
+The dsp target of 100 MHz out of context is missed on the merged tree, on all four
+seeds (97.72, 98.64, 92.19 and 93.43 MHz, runs 35 and 36). The detector sources
+before the merge met it on three of four seeds (101.51, 100.02 and 100.36 MHz, runs 33
+and 34) and missed on seed 4 (92.89 MHz). From run 27 on, the worst path of each seed
+lies between 9.2 and 10.9 ns, with 7 to 9 ns of it route, and moves between the FFT,
+the finishing step, the writer and the issue side of SRAM B as the placement changes.
+The remaining misses are one-cycle paths of three to six LUT levels that the placer
+spreads across the die, not one long path. The next fixes are staging of the small FFT
+lines, a copy of the restart and of the mask next to their loads, and the half test
+of the lone stage a step ahead.
 
 All DR-7 unit cases stay bit-exact with the model after every run's changes
 (`make test-detector`: lint, model, SRAM, FFT and DR-7 cases, both mid-traffic resets
 and the corrupted expectations). The finishing step now takes at most 394 dsp cycles
 per period in the unit testbench and a page at most 18,564 of its 24,576 cycles, from
 381 and 18,490 on 678606a, which held only the SRAM B stage of these changes. The SRAM
-pairs and every operation of the finishing step take one more cycle.
+pairs and every operation of the finishing step take one more cycle. On the merged
+tree (fd1415e) `make test-detector` passes as well, with at most 394 cycles for the
+finishing step and 18,615 for a page. `make sim-detector-seconds` passes on the sources
+of f52b96a at D = 1, 10, 100 and 2,500 and N = 8,192, with 0 errors and all 16,384
+SRAM B words equal to the model in each case. It was not repeated after the merge.
 
 Not checked: hold figures (nextpnr reports none for this target), the whole-design
 route with these changes, and a read load on either response FIFO that reaches its

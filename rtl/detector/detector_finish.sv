@@ -119,30 +119,49 @@ module detector_finish
   logic [79:0] go_a;
   logic [59:0] go_b;
 
+  // An operation starts a cycle after it is selected, so the state decode
+  // and rate_valid reach these registers and not the 180 loads behind them
+  logic        start;
+  op_t         start_op;
+  logic [79:0] start_a;
+  logic [59:0] start_b;
+  logic [6:0]  start_steps;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) start <= 1'b0;
+    else        start <= go;
+
+  always_ff @(posedge clk) begin
+    start_op    <= go_op;
+    start_a     <= go_a;
+    start_b     <= go_b;
+    start_steps <= go_steps;
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       run  <= 1'b0;
       done <= 1'b0;
     end else begin
       done <= 1'b0;
-      if (go) begin
+      if (start) begin
         run <= 1'b1;
-        op  <= go_op;
-        case (go_op)
+        op  <= start_op;
+        case (start_op)
           OP_MUL: begin
             acc        <= '0;
-            operand    <= go_a[59:0];
-            multiplier <= go_b[23:0];
-            steps      <= go_steps;
+            operand    <= start_a[59:0];
+            multiplier <= start_b[23:0];
+            steps      <= start_steps;
           end
           OP_DIV: begin
-            acc       <= go_a;
-            operand   <= go_b;
+            acc       <= start_a;
+            operand   <= start_b;
             remainder <= '0;
-            steps     <= go_steps;
+            steps     <= start_steps;
           end
           default: begin
-            acc      <= go_a;
+            acc      <= start_a;
             root_rem <= '0;
             root     <= '0;
             steps    <= 7'd18;
@@ -221,6 +240,8 @@ module detector_finish
   logic [52:0] operand_saved;
   logic signed [23:0] signed_bin;
   logic [12:0] points_last, half;
+  logic [6:0]  frequency_steps;
+  logic [TIME_BITS:0] block_halves;
 
   // The length changes only during a restart, so a local copy and its derived
   // values are registered. The copy keeps the register's own decode out of the
@@ -228,10 +249,17 @@ module detector_finish
   logic [3:0] length;
 
   always_ff @(posedge clk) begin
-    length      <= length_log2;
-    points_last <= 13'((1 << length) - 1);
-    half        <= 13'(1 << (length - 1));
+    length          <= length_log2;
+    points_last     <= 13'((1 << length) - 1);
+    half            <= 13'(1 << (length - 1));
+    frequency_steps <= 7'd64 - 7'(length);
+    block_halves    <= (TIME_BITS+1)'(1) << (length + 1'b1);
   end
+
+  // The peak bin is loaded in IDLE, at least 17 cycles before ERROR reads it
+  always_ff @(posedge clk)
+    signed_bin <= bin >= half ? 24'(bin) - 24'(points_last) - 1'b1 : 24'(bin);
+
   assign period_slot = peak_slot;
   assign idle        = state == IDLE;
 
@@ -244,14 +272,13 @@ module detector_finish
 
   assign error_magnitude = magnitude(error);
   assign result     = done && waiting_op;
-  assign signed_bin = bin >= half ? 24'(bin) - 24'(1 << length) : 24'(bin);
 
   // Period times in half output samples, settled while the threshold product
   // runs. The update takes effect a block after the period's last sample.
   always_ff @(posedge clk) begin
     span        <= last_end - period.start_time;
     centre_time <= {period.start_time, 1'b0} + (TIME_BITS+1)'(span);
-    lead        <= (TIME_BITS+1)'(span) + ((TIME_BITS+1)'(1) << (length + 1'b1));
+    lead        <= (TIME_BITS+1)'(span) + block_halves;
     interval    <= centre_time - loop.centre;
     full_span   <= TIME_BITS'(period.count) << length;
     short_limit <= full_span - TIME_BITS'(half);
@@ -299,7 +326,7 @@ module detector_finish
           go_a = {acc[53:0], 26'd0}; go_b = 60'(interval);
         end
         FREQUENCY: begin
-          go = 1'b1; go_op = OP_DIV; go_steps = 7'd64 - 7'(length);
+          go = 1'b1; go_op = OP_DIV; go_steps = frequency_steps;
           go_a = {magnitude(total_error), 56'd0}; go_b = 60'(decimation);
         end
         SQUARE: begin

@@ -140,9 +140,13 @@ two neighbour reads of the peak search (the section on peak and interpolation) f
 at once, so they carry a fence bit, and a fenced read enters its queue only when the
 write queue is empty, counting an entry still in its staging register.
 
-Read data returns through a 16-entry dual-clock FIFO. The dsp side counts reads that are
-in flight and issues a read only while fewer than 16 are outstanding, so the response
-FIFO cannot overflow (``response_overflow`` records it if it ever did).
+Read data returns through a 16-entry dual-clock FIFO. Each pair leaves the dsp side
+from a register with a skid entry behind it, a dsp cycle after it is formed. The unit
+counts SRAM A reads from that register on, and every SRAM B read holds one of the
+accumulator's 16 in-flight entries until its word is popped, so neither side has more
+than 16 reads outstanding and the response FIFO cannot overflow (``response_overflow``
+records it if it ever did). The SRAM B bound rests on the accumulator's 16 entries
+equalling the port's response depth, which no parameter ties together.
 
 Resets
 ^^^^^^
@@ -338,10 +342,10 @@ the mask is rewritten.
 A page must be read within one block time, N x 48 x D dsp cycles. The reader issues one
 SRAM A read per dsp cycle at most, with 16 reads in flight over a round trip of about
 20 cycles, so a slot's block takes about 1.25 N cycles. A period's last block also
-waits until the finishing step of the previous last block is done (at most 380 cycles
+waits until the finishing step of the previous last block is done (at most 394 cycles
 measured, the section on tracking update). In the unit testbench at C = 50 slots and
-D = 2 a page took at most 18,499 of its 24,576 cycles (75%, ``make sim-detector-dr7`` on
-5ce3930). The worst legal case is
+D = 2 a page took at most 18,615 of its 24,576 cycles (76%, ``make test-detector`` on
+fd1415e). The worst legal case is
 C = 25, D = 1, N = 256 and P = 1, about 25 x 342 + 416 = 8,966 of 12,288 cycles (73%),
 and the other legal settings leave more margin, so the swap never waits at a legal
 mask. SRAM A then
@@ -501,7 +505,8 @@ which drops g bits from the quotient, so it adds no logic to the datapath. The s
 counts and the partial-period compare are registered from values that settle while the
 threshold product runs. g is kept in a 64 x 2 distributed RAM beside the loop table.
 The accumulator is 80 bits wide, so the longest division (86 - L steps) fits.
-The step took at most 380 dsp cycles per period in the unit testbench, report stalls
+Each operation starts a cycle after it is selected, from registered operands. The
+step took at most 394 dsp cycles per period in the unit testbench, report stalls
 included. The report words wait in a four-word queue, so ``report_ready`` reaches only
 its read side. The model (``model/olr/detector.py``) computes the same integers.
 
@@ -534,26 +539,25 @@ Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
 The unit was placed and routed out of context with both SRAM pin sets, ``dsp_clk`` at
-100 MHz and ``mem_clk`` at 177 MHz, by ``make ooc-detector`` on seeds 1 and 2 (run 23
-of the run record of the detector's out-of-context timing, which holds the earlier
-runs with their causes). The results are listed below.
+100 MHz and ``mem_clk`` at 177 MHz, by ``make ooc-detector`` on seeds 1 to 4 (runs 35
+and 36 of the run record of the detector's out-of-context timing, on fd1415e, which
+also holds the earlier runs with their causes). The results are listed below.
 
-============  =====================  ===========================
-Figure        Result, seeds 1 / 2    Target
-============  =====================  ===========================
-``dsp_clk``   92.43 / 95.27 MHz      100 MHz (75 MHz in use)
-``mem_clk``   146.11 / 151.84 MHz    177 MHz (133.33 MHz in use)
-TRELLIS_COMB  18,296                 8,000 + 2 x 1,500 LUT4
-DP16KD        35                     40
-MULT18X18D    20                     20
-============  =====================  ===========================
+============  =====================================  ===========================
+Figure        Result, seeds 1 / 2 / 3 / 4            Target
+============  =====================================  ===========================
+``dsp_clk``   97.72 / 98.64 / 92.19 / 93.43 MHz      100 MHz (75 MHz in use)
+``mem_clk``   189.04 / 162.07 / 181.00 / 184.50 MHz  177 MHz (133.33 MHz in use)
+TRELLIS_COMB  18,595                                 8,000 + 2 x 1,500 LUT4
+DP16KD        35                                     40
+MULT18X18D    20                                     20
+============  =====================================  ===========================
 
-With the settings kept through resets and the loop's rate gain and short rule, the
-unit reached 91.40 / 90.28 MHz for dsp, 196.31 / 168.98 MHz for mem and 18,464
-TRELLIS_COMB on efe70ad (the run record of the detector over production seconds), with
-the dsp paths in the reader and the FFT.
+Before the settings were kept through resets and the loop took its rate gain and short
+rule, the same register stages met 100 MHz for dsp on seeds 1 to 3 (101.51, 100.02 and
+100.36 MHz, f52b96a) and missed on seed 4 (92.89 MHz).
 
-Neither clock meets its out-of-context target. The FFT has no enable net any more:
+Neither clock meets its out-of-context target on every seed. The FFT has no enable net any more:
 each stage steps on its own valid bit, so the whole-design route needs no primary
 clock net for it. The remaining dsp paths are single long routes in the reader and the FFT,
 and the run record lists the others that a further stage exposed. Both controllers

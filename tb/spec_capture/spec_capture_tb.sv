@@ -356,6 +356,52 @@ module spec_capture_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Head register probes (chan)
+  // --------------------------------------------------------------------------
+  // The release rules count cycles at the head register of each channel's
+  // queue, which no port shows, so the release cases watch it and its pop
+  // inside the unit. Outputs are logged on the same cycle count.
+  longint head_cycle = 0;
+  longint arrival_at [4][MAX_EDGES];
+  longint pop_at [4][MAX_EDGES];
+  longint start_at [4][MAX_EDGES];
+  longint epoch_out_at [MAX_EDGES];
+  longint lost_at [4] = '{default: -1};
+  bit     epoch_held [4] = '{default: 1'b0};
+  bit     was_valid [4] = '{default: 1'b0};
+
+  initial
+    for (int m = 0; m < MAX_EDGES; m++) begin
+      epoch_out_at[m] = -1;
+      for (int k = 0; k < 4; k++) begin
+        arrival_at[k][m] = -1;
+        pop_at[k][m]     = -1;
+        start_at[k][m]   = -1;
+      end
+    end
+
+  always @(posedge chan_clk) begin
+    int m;
+    head_cycle++;
+    m = pps_index;
+    for (int k = 0; k < 4; k++) begin
+      bit at_head;
+      at_head = chan_rst_n && dut.core.avail[k] && dut.core.head[k].data.valid &&
+                dut.core.head[k].data.epoch;
+      if (m >= 0 && m < MAX_EDGES) begin
+        if (at_head && !epoch_held[k]) arrival_at[k][m] = head_cycle;
+        if (at_head && dut.core.read_en[k]) pop_at[k][m] = head_cycle;
+        if (chan_in[k].valid && !was_valid[k]) start_at[k][m] = head_cycle;
+      end
+      epoch_held[k] = at_head && !dut.core.read_en[k];
+      was_valid[k]  = chan_rst_n && chan_in[k].valid;
+      if (chan_rst_n && dut.core.lost_event[k]) lost_at[k] = head_cycle;
+    end
+    if (chan_rst_n && chan_in[0].epoch && chan_in[0].frame_start && m >= 0 && m < MAX_EDGES)
+      epoch_out_at[m] = head_cycle;
+  end
+
+  // --------------------------------------------------------------------------
   // Register access (chan), acknowledged in the third cycle after the strobe
   // --------------------------------------------------------------------------
   // Driven and sampled on the falling edge, so the ack seen at the third
@@ -822,6 +868,234 @@ module spec_capture_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Release rules at the head register
+  // --------------------------------------------------------------------------
+  localparam int GROUP_WINDOW  = 4;    // arrival cycles 0 to 3
+  localparam int AFTER_LAST    = 4;
+  localparam int AFTER_FIRST   = 5;
+  localparam int JOIN_LEAD_MIN = 2;
+  localparam int JOIN_LEAD_MAX = 10;
+
+  // +spoil=1 moves every expectation of the release cases by one, so each of
+  // their checks can be seen to fail
+  int spoil = 0;
+
+  function automatic bit spoiled(bit value);
+    return value ^ (spoil != 0);
+  endfunction
+
+  // One grid for every converter and the 1PPS between instants 2n-1 and 2n,
+  // so two samples of offset move an epoch word by one chan cycle
+  task automatic same_grid();
+    for (int k = 0; k < 4; k++) begin
+      conv_skew[k]         = 0;
+      conv_target_phase[k] = 2;
+      pps_delay[k]         = delay_for(k, 2, 0);
+    end
+  endtask
+
+  // Group of edge m: arrivals as planned, every member popped at the release
+  // and an epoch word after the window popped in its own arrival cycle
+  task automatic expect_group(int m, int planned [4], output longint release_cycle);
+    longint first, last;
+    first = -1;
+    last  = -1;
+    for (int k = 0; k < 4; k++)
+      if (planned[k] >= 0) begin
+        if (arrival_at[k][m] < 0) fail("release_arrivals", $sformatf("no epoch word of channel %0d at edge %0d", k, m));
+        else if (first < 0 || arrival_at[k][m] < first) first = arrival_at[k][m];
+      end
+    release_cycle = -1;
+    if (first < 0) return;
+
+    for (int k = 0; k < 4; k++)
+      if (planned[k] >= 0) begin
+        expect_equal("release_arrivals", arrival_at[k][m] - first, planned[k] + spoil,
+                     $sformatf("arrival cycle of channel %0d at edge %0d", k, m));
+        if (planned[k] < GROUP_WINDOW && arrival_at[k][m] > last) last = arrival_at[k][m];
+      end
+    release_cycle = (last + AFTER_LAST > first + AFTER_FIRST) ? last + AFTER_LAST : first + AFTER_FIRST;
+    $display("edge %0d: group released %0d cycles after its first arrival", m, release_cycle - first);
+
+    for (int k = 0; k < 4; k++)
+      if (planned[k] >= 0 && planned[k] < GROUP_WINDOW)
+        expect_equal("release_cycle", pop_at[k][m] - first, release_cycle - first + spoil,
+                     $sformatf("pop of channel %0d after the first arrival of edge %0d", k, m));
+      else if (planned[k] >= GROUP_WINDOW)
+        expect_equal("release_discard", pop_at[k][m] - arrival_at[k][m], spoil,
+                     $sformatf("cycles channel %0d held its late epoch word of edge %0d", k, m));
+  endtask
+
+  // Running channels pop their epoch words on the common count
+  task automatic expect_count(int m, bit [3:0] running, longint common_epoch);
+    for (int k = 0; k < 4; k++)
+      if (running[k])
+        expect_equal("release_count", pop_at[k][m], common_epoch + spoil,
+                     $sformatf("pop of channel %0d at edge %0d", k, m));
+  endtask
+
+  // A join holds its epoch word 2 to 10 cycles and pops at the common epoch
+  task automatic expect_join(int m, int k, longint common_epoch, int lead);
+    expect_equal("release_join", common_epoch - arrival_at[k][m], lead + spoil,
+                 $sformatf("lead of channel %0d on the common epoch of edge %0d", k, m));
+    expect_equal("release_join", pop_at[k][m], common_epoch,
+                 $sformatf("pop of joining channel %0d at edge %0d", k, m));
+  endtask
+
+  // STATUS running and joined, and ARRIVAL when given
+  task automatic expect_channel(string check, int k, bit running, bit joined, int arrival = -1);
+    logic [31:0] data;
+    reg_read(12'h030 + 12'(k), data);
+    expect_equal(check, data[1], spoiled(running), $sformatf("running bit of channel %0d", k));
+    expect_equal(check, data[2], spoiled(joined), $sformatf("joined bit of channel %0d", k));
+    if (arrival >= 0) begin
+      reg_read(12'h040 + 12'(k), data);
+      expect_equal(check, data[7:0], arrival + spoil, $sformatf("ARRIVAL of channel %0d", k));
+    end
+  endtask
+
+  task automatic expect_refused(string check, int k, bit flag, int count);
+    logic [31:0] data;
+    reg_read(12'h030 + 12'(k), data);
+    expect_equal(check, data[11], spoiled(flag), $sformatf("refused flag of channel %0d", k));
+    reg_read(12'h050 + 12'(k), data);
+    expect_equal(check, data[31:16], count + spoil, $sformatf("refused joins of channel %0d", k));
+  endtask
+
+  // Converter 0 alone: released 5 cycles after its arrival
+  task automatic case_release_lone();
+    int     planned [4] = '{0, -1, -1, -1};
+    longint release_cycle;
+    bring_up();
+    same_grid();
+    start_converters(4'h1);
+    expect_epoch(0, spoiled(1'b0) ? 4'h0 : 4'h1, "release_mask");
+    expect_group(0, planned, release_cycle);
+    expect_channel("release_status", 0, 1'b1, 1'b0, 0);
+    expect_epoch(1, 4'h1, "release_mask");
+    expect_count(1, 4'h1, release_cycle + WORDS);
+    expect_channel("release_status", 1, 1'b0, 1'b0);
+  endtask
+
+  // Arrivals 0 and 3: released 4 cycles after the last
+  task automatic case_release_pair();
+    int     planned [4] = '{0, 3, -1, -1};
+    longint release_cycle;
+    bring_up();
+    same_grid();
+    set_align(1, 6, 0);
+    start_converters(4'h3);
+    expect_epoch(0, spoiled(1'b0) ? 4'h1 : 4'h3, "release_mask");
+    expect_group(0, planned, release_cycle);
+    expect_channel("release_status", 0, 1'b1, 1'b0, 0);
+    expect_channel("release_status", 1, 1'b1, 1'b0, 3);
+    expect_epoch(1, 4'h3, "release_mask");
+    expect_count(1, 4'h3, release_cycle + WORDS);
+  endtask
+
+  // Arrivals 0, 3 and 4: the epoch word in cycle 4 is discarded, and with the
+  // release 7 cycles after the first that channel joins at the next edge with
+  // a lead of 3 cycles
+  task automatic case_release_late();
+    int     planned [4] = '{0, 3, 4, -1};
+    longint release_cycle;
+    bring_up();
+    same_grid();
+    set_align(1, 6, 0);
+    set_align(2, 8, 0);
+    start_converters(4'h7);
+    expect_epoch(0, spoiled(1'b0) ? 4'h7 : 4'h3, "release_mask");
+    expect_group(0, planned, release_cycle);
+    expect_channel("release_status", 2, 1'b0, 1'b0);
+    expect_refused("release_refused", 2, 1'b0, 0);
+    expect_epoch(1, spoiled(1'b0) ? 4'h3 : 4'h7, "release_mask");
+    expect_count(1, 4'h3, release_cycle + WORDS);
+    expect_join(1, 2, release_cycle + WORDS, 3);
+    expect_channel("release_status", 2, 1'b1, 1'b1, 3);
+    expect_refused("release_refused", 2, 1'b0, 0);
+    expect_epoch(2, 4'h7, "release_mask");
+    expect_count(2, 4'h7, release_cycle + 2 * WORDS);
+  endtask
+
+  // Arrivals 0 and 4: the lone release comes 5 cycles after the first, so the
+  // late channel leads the common epoch by one cycle at every later edge,
+  // outside the join window, and is refused each second
+  task automatic case_release_refused();
+    int     planned [4] = '{0, 4, -1, -1};
+    longint release_cycle;
+    bring_up();
+    same_grid();
+    set_align(1, 8, 0);
+    start_converters(4'h3);
+    expect_epoch(0, spoiled(1'b0) ? 4'h3 : 4'h1, "release_mask");
+    expect_group(0, planned, release_cycle);
+    expect_refused("release_refused", 1, 1'b0, 0);
+    for (int m = 1; m <= 2; m++) begin
+      expect_epoch(m, spoiled(1'b0) ? 4'h3 : 4'h1, "release_mask");
+      expect_count(m, 4'h1, release_cycle + m * WORDS);
+      expect_equal("release_refused", release_cycle + m * WORDS - arrival_at[1][m], 1 + spoil,
+                   $sformatf("lead of channel 1 on the common epoch of edge %0d", m));
+      expect_equal("release_refused", pop_at[1][m], arrival_at[1][m] + spoil,
+                   $sformatf("pop of the refused epoch word of edge %0d", m));
+      expect_refused("release_refused", 1, 1'b1, m);
+      expect_channel("release_status", 1, 1'b0, 1'b0);
+    end
+  endtask
+
+  // Channel 1 joins one or two cycles after channel 0, the last running one,
+  // is lost. The count stops a cycle late after the loss, and a channel that
+  // joins in that cycle goes back to waiting, so none of its samples leaves
+  // on the old count.
+  task automatic case_join_after_loss(int gap, int stop_lead);
+    int     planned [4] = '{0, -1, -1, -1};
+    longint release_cycle, old_epoch;
+    logic [31:0] data;
+    // Converter 0 stops stop_lead samples before its 1PPS edge. The values
+    // were found by logging the loss against the join, and loss_join_setup
+    // fails when they no longer give the planned gap.
+    void'($value$plusargs("stop_lead=%d", stop_lead));
+    bring_up();
+    same_grid();
+    set_align(0, 6, 0);
+    start_converters(4'h1);
+    expect_epoch(0, 4'h1, "release_mask");
+    expect_group(0, planned, release_cycle);
+    wait_second(0, 50);
+    start_converters(4'h2);
+
+    wait_until(edge_time(1) + pps_delay[0] - longint'(stop_lead) * SAMPLE_PS);
+    stop_converters(4'h1);
+    wait_second(1, 40);
+    old_epoch = release_cycle + WORDS;
+    $display("join_after_loss: channel 0 lost at %0d, channel 1 epoch word at %0d, popped at %0d, old epoch %0d",
+             lost_at[0] - old_epoch, arrival_at[1][1] - old_epoch, pop_at[1][1] - old_epoch, 0);
+    expect_equal("loss_join_setup", arrival_at[1][1] - lost_at[0], gap + spoil,
+                 "cycles from the loss of channel 0 to the epoch word of channel 1");
+    if (old_epoch - arrival_at[1][1] < JOIN_LEAD_MIN || old_epoch - arrival_at[1][1] > JOIN_LEAD_MAX)
+      fail("loss_join_setup", $sformatf("channel 1 leads the old epoch by %0d cycles, outside the join window",
+           old_epoch - arrival_at[1][1]));
+    else pass("loss_join_setup");
+
+    if ((pop_at[1][1] == old_epoch) != spoiled(1'b0))
+      fail("loss_join_old_count", "channel 1 popped on the old common epoch");
+    else pass("loss_join_old_count");
+    if ((start_at[1][1] >= 0 && start_at[1][1] - old_epoch == start_at[0][0] - release_cycle) != spoiled(1'b0))
+      fail("loss_join_old_count", "channel 1 valid from the old common epoch");
+    else pass("loss_join_old_count");
+
+    expect_epoch(2, spoiled(1'b0) ? 4'h3 : 4'h2, "release_mask");
+    wait_second(2, 50);
+    expect_channel("loss_join_status", 0, 1'b0, 1'b0);
+    expect_channel("loss_join_status", 1, 1'b1, 1'b0);
+    reg_read(12'h030, data);
+    expect_equal("loss_join_status", data[8], spoiled(1'b1), "lost flag of channel 0");
+    reg_read(12'h050, data);
+    expect_equal("loss_join_status", data[15:0], 1 + spoil, "losses of channel 0");
+    reg_read(12'h031, data);
+    expect_equal("loss_join_status", data[8], spoiled(1'b0), "lost flag of channel 1");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run one case and report each check
   // --------------------------------------------------------------------------
   initial begin
@@ -830,16 +1104,23 @@ module spec_capture_tb;
     if (!$value$plusargs("case=%s", case_name)) case_name = "phases";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
+    if (!$value$plusargs("spoil=%d", spoil)) spoil = 0;
     $display("case %s seed %0d", case_name, seed);
     case (case_name)
-      "phases":    case_phases(16, 200_000);
-      "pps_width": case_phases(8, 11_000);
-      "loss":      case_loss();
-      "dead":      case_dead();
-      "offset":    case_offset();
-      "align":     case_align();
-      "resets":    case_resets();
-      default:     fail("case", {"unknown case ", case_name});
+      "phases":          case_phases(16, 200_000);
+      "pps_width":       case_phases(8, 11_000);
+      "loss":            case_loss();
+      "dead":            case_dead();
+      "offset":          case_offset();
+      "align":           case_align();
+      "resets":          case_resets();
+      "release_lone":    case_release_lone();
+      "release_pair":    case_release_pair();
+      "release_late":    case_release_late();
+      "release_refused": case_release_refused();
+      "join_after_loss": case_join_after_loss(1, -10);
+      "join_later":      case_join_after_loss(2, -9);
+      default:           fail("case", {"unknown case ", case_name});
     endcase
     repeat (10) @(posedge chan_clk);
 

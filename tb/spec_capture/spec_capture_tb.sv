@@ -1067,8 +1067,8 @@ module spec_capture_tb;
     stop_converters(4'h1);
     wait_second(1, 40);
     old_epoch = release_cycle + WORDS;
-    $display("join_after_loss: channel 0 lost at %0d, channel 1 epoch word at %0d, popped at %0d, old epoch %0d",
-             lost_at[0] - old_epoch, arrival_at[1][1] - old_epoch, pop_at[1][1] - old_epoch, 0);
+    $display("cycles from the old common epoch: channel 0 lost %0d, epoch word of channel 1 %0d, its pop %0d",
+             lost_at[0] - old_epoch, arrival_at[1][1] - old_epoch, pop_at[1][1] - old_epoch);
     expect_equal("loss_join_setup", arrival_at[1][1] - lost_at[0], gap + spoil,
                  "cycles from the loss of channel 0 to the epoch word of channel 1");
     if (old_epoch - arrival_at[1][1] < JOIN_LEAD_MIN || old_epoch - arrival_at[1][1] > JOIN_LEAD_MAX)

@@ -82,3 +82,26 @@ converter loss too, and the compare of the same simulation passes. With `--corru
 still fails on recovered. In recover_resets the chan and dsp resets at 1.20 and 1.35 s
 are followed within the same second by the mem reset, so the first window the check
 holds is the one after the mem reset.
+
+## On 67cc962
+
+The recovery cases, detector_reports and the timestamp cases at D = 2, 4 and 100 ran on
+the simulation build of 67cc962, whose capture release sees the channels' arrivals a
+cycle late, with `make TOP_TIMEOUT=3600 build/top/cases/<case>/passed`, two cases side by
+side. Every case passes, with the figures below.
+
+| Case | packets | Other checks |
+|---|---|---|
+| recover_chan_reset | 350, 176,088 slot samples equal to the model | recovered from the epoch after the reset |
+| recover_dsp_reset | 173, 87,192 | recovered, D = 2 read in force |
+| recover_resets | 296, 148,968 | recovered after each of 2 resets |
+| recover_reference | 485, 244,200 | recovered after each of 2 resets |
+| selection_outage | 330, 166,320 | recovered, 5 register reads as expected |
+| detector_reports | 87, 22,185 | 30 reports equal to the model (27 above and 3 below threshold) |
+| dr8_timestamps_d2 | 207, 52,164 | half amplitude at -0.014 to -0.007 output samples |
+| dr8_timestamps_d4 | 103, 25,956 | half amplitude at -0.007 to -0.006 output samples |
+| dr8_timestamps_d100 | 5, 1,260 | half amplitude at -0.001 to +0.001 output samples |
+
+Each case took 6 to 15 minutes of wall time. The recovery figures equal those of e88ef6c
+above, the timestamp figures those of the timestamps record, and detector_reports gives the
+same 30 reports as before. The cases were not compared with `--corrupt` on this build.

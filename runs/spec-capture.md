@@ -77,7 +77,10 @@ matches the design's outcome: `loss_join_old_count never failed`.
 
 ## 4. Not checked
 
-A held channel that ignores the dissolve flag in its first held cycle has no directed case.
+The first channel of every group is held while its copy of the dissolve flag still shows
+no open window, so every release case runs through the rule that a held channel ignores
+that flag in its first held cycle. A group that dissolves while a channel is held has no
+directed case.
 The cycle at which a join that went back to waiting is released again is not stated by the
 section, so join_later logs it (7 cycles after the word reached the head) but does not
 check it. The probes read the head register, its pop and the loss strobe by their names

@@ -34,11 +34,13 @@ module sram_port
   // --------------------------------------------------------------------------
   // Local mem resets
   // --------------------------------------------------------------------------
-  // One synchronizer for the scheduling logic and one for each FIFO side, each
-  // placed with what it serves
-  logic port_rst_n, request_rst_n, response_rst_n;
+  // One synchronizer for the scheduling logic, one for the counters and one for
+  // each FIFO side, each placed with what it serves. The counters are read far
+  // from the scheduler, so a shared reset would stretch between the two.
+  logic port_rst_n, count_rst_n, request_rst_n, response_rst_n;
 
   reset_sync port_reset     (.clk (mem_clk), .async_rst_n (mem_rst_n), .rst_n (port_rst_n));
+  reset_sync count_reset    (.clk (mem_clk), .async_rst_n (mem_rst_n), .rst_n (count_rst_n));
   reset_sync request_reset  (.clk (mem_clk), .async_rst_n (mem_rst_n), .rst_n (request_rst_n));
   reset_sync response_reset (.clk (mem_clk), .async_rst_n (mem_rst_n), .rst_n (response_rst_n));
 
@@ -97,7 +99,8 @@ module sram_port
   // Write and read queues
   // --------------------------------------------------------------------------
   logic        write_full, write_empty, read_full, read_empty;
-  logic        issue_write, issue_read;
+  logic        issue_write, issue_read, write_push, read_push;
+  logic        write_used;
   sram_write_t write_head;
   logic [19:0] read_head;
 
@@ -131,6 +134,8 @@ module sram_port
   assign hold_advance    = hold_push || !head_valid;
   assign request_pop     = request_avail && !spare_valid;
   assign incoming_fenced = request_pair.fence && request_pair.read_valid;
+  assign write_push      = hold_push && head_write;
+  assign read_push       = hold_push && head_read;
 
   always_ff @(posedge mem_clk)
     if (request_pop)
@@ -138,7 +143,7 @@ module sram_port
                                       request_pair.read_address};
 
   always_comb begin
-    next_pending = !write_empty || (hold_push && head_write);
+    next_pending = write_used || write_push;
     next_valid   = head_valid;
     next_fenced  = head_fenced;
     next_ready   = head_valid && !(head_fenced && next_pending);
@@ -180,20 +185,18 @@ module sram_port
                                                   incoming_fenced};
   end
 
-  detector_fifo #(.WIDTH ($bits(sram_write_t)), .DEPTH_LOG2 (3)) write_queue (
+  sram_queue #(.WIDTH ($bits(sram_write_t))) write_queue (
     .clk (mem_clk), .rst_n (port_rst_n), .clear (!dsp_up),
-    .push (hold_push && head_write),
-    .push_data (hold_pair.write),
-    .full (write_full),
-    .pop (issue_write), .pop_data (write_head), .empty (write_empty), .level ()
+    .push (write_push), .push_data (hold_pair.write),
+    .pop (issue_write), .head (write_head),
+    .full (write_full), .empty (write_empty), .occupied (write_used)
   );
 
-  detector_fifo #(.WIDTH (20), .DEPTH_LOG2 (3)) read_queue (
+  sram_queue #(.WIDTH (20)) read_queue (
     .clk (mem_clk), .rst_n (port_rst_n), .clear (!dsp_up),
-    .push (hold_push && head_read),
-    .push_data (hold_pair.read_address),
-    .full (read_full),
-    .pop (issue_read), .pop_data (read_head), .empty (read_empty), .level ()
+    .push (read_push), .push_data (hold_pair.read_address),
+    .pop (issue_read), .head (read_head),
+    .full (read_full), .empty (read_empty), .occupied ()
   );
 
   // --------------------------------------------------------------------------
@@ -275,8 +278,8 @@ module sram_port
   // --------------------------------------------------------------------------
   // Counters
   // --------------------------------------------------------------------------
-  always_ff @(posedge mem_clk or negedge port_rst_n)
-    if (!port_rst_n) begin
+  always_ff @(posedge mem_clk or negedge count_rst_n)
+    if (!count_rst_n) begin
       write_count       <= '0;
       read_count        <= '0;
       response_overflow <= 1'b0;

@@ -353,13 +353,43 @@ is not marked lost.
 Restart
 ^^^^^^^
 
-An accepted configuration write, a change of D, or either SRAM controller reporting its
-mem side down restarts the detector. For 128 cycles the writer, reader, FFT and
-accumulator are held clear, read data still in flight is popped and dropped, and the
-period and loop tables are swept to zero. Then the writer waits for the next block
+An accepted configuration write, a change of D, a dsp reset, or either SRAM controller
+reporting its mem side down restarts the detector. For 128 cycles the writer, reader,
+FFT and accumulator are held clear, read data still in flight is popped and dropped, and
+the period and loop tables are swept to zero. Then the writer waits for the next block
 boundary. Both sides of the corner turn therefore restart together at a page boundary
 after a mem or dsp reset, and sums and updates with older tags are discarded. A report
-already begun is completed so that the stream stays framed.
+already begun when a restart comes is completed so that the stream stays framed. A dsp
+reset ends the stream at once instead, because the report queue is cleared.
+
+Resets
+^^^^^^
+
+The host settings of BLOCK_DETECTOR (CONTROL, LENGTH_LOG2, PERIOD, MASK_LOW, MASK_HIGH,
+THRESHOLD, SCALE and POWER_SHIFT) are held in registers without reset, which take their
+defaults when the device is configured, as the decimator holds its requested D. A dsp or
+mem reset keeps them, and the restart that follows brings the detector back with them and
+no host access. A request presented in a dsp reset is not acknowledged and changes
+nothing, because the request registers are held clear. The effect of a reset of one
+domain alone is listed below.
+
+=================================  =====================  ==============================
+Item                               dsp reset              mem reset
+=================================  =====================  ==============================
+Host settings                      kept                   kept
+Period, loop and tag tables        swept to zero          swept to zero
+Pages, sums and updates in flight  lost                   lost
+Report being sent                  cut                    completed
+UPDATES, REPORTS, DROPPED,         cleared                kept
+OVERRUNS
+BLOCK_MEMORY counters and STATUS   kept                   cleared
+=================================  =====================  ==============================
+
+Both resets restart the detector. It runs again (STATUS bit 1) 128 dsp cycles after
+both SRAM controllers report their mem side up, which is a few cycles after the later
+of the two releases, and its writer begins at the next block boundary. The first period
+of every slot then has period number 0 and posts a frequency step alone, since the loop
+has no earlier update, so the tracking offsets are pulled in again from there.
 
 
 Accumulation and peak search
@@ -414,7 +444,8 @@ one, S1, gives the fraction
 with integer square roots, negative toward bin k - 1 (also when both neighbours are
 equal). For a steady tone and an FFT without window the ratio of amplitudes is exactly
 the offset from the bin centre. A partial block has a wider peak, and the fraction of a
-period that holds one is biased (the section on samples used and time base). The
+period that holds one is biased. A period with a partial block of fewer than N/2
+samples therefore posts no update (the section on tracking update). The
 measured residual is r = 256 b + f in 1/256 bin, b being the peak bin taken as signed.
 The last block of the next period waits until the finishing step is free.
 
@@ -423,9 +454,16 @@ Tracking update
 ~~~~~~~~~~~~~~~
 
 A period posts an update when CONTROL bit 1 is set, none of its blocks was invalid,
-incomplete or lost, and its peak is above threshold. The update number is the tag of
-the period's blocks. The loop is second order. Each slot keeps the centre time of its
-last posted period, in half output samples modulo 2^30, and the tag it was posted for.
+incomplete or lost, its peak is above threshold, and it is not short. A period is short
+when it spans fewer than P x N - N/2 output samples, which is when it holds a partial
+block of fewer than N/2 samples. Such a block has a peak more than twice as wide as a
+full block's, which biases the fraction by up to 1.5 bins at N = 8,192 and D = 10 (the
+section on pull-in), so the period is reported with word 0 bit 8 set and posts nothing.
+
+The update number is the tag of the period's blocks. The loop is second order. Each slot
+keeps the centre time of its last posted period, in half output samples modulo 2^30,
+the tag it was posted for, and the number g of rate estimates made since the loop
+began, up to 2.
 Times are the block times of the corner turn: a period whose first block starts at t1
 and whose last block ends at t2 has its centre at c = t1 + t2 half output samples, and
 its update takes effect a block after t2, a lead of t2 - t1 + 2N half output samples
@@ -435,19 +473,29 @@ When the last update of the slot was posted for tag t and this period carries ta
 its residual r is the frequency the last correction missed, grown at the rate error over
 the interval dc from the last centre. The update is then
 
-  freq_step = trunc((r + trunc(r x lead / dc)) x 2^(40-L) / D),
-  rate_step = trunc(r x 2^(65-L) / (D^2 x dc)),
+  freq_step = trunc((r + trunc(trunc(r x lead / dc) / 2^g)) x 2^(40-L) / D),
+  rate_step = trunc(r x 2^(65-L-g) / (D^2 x dc)),
 
-both rounded toward zero and limited to 48 and 40 bits. Without a usable last update
-(first period, a switch in between, a restart) the rate step is zero and the frequency
-step is trunc(r x 2^(40-L) / D). A residual of r/256 bins is r / (256 N D) cycle per
-subband sample, and dc half output samples are D dc / 2 subband samples, which gives the
-scaling of both fields. A period below threshold posts nothing and leaves the loop
-state, so the next update measures its rate over the fade.
+both rounded toward zero and limited to 48 and 40 bits, after which g grows by one up
+to 2. The first rate estimate of a loop therefore takes the whole residual as rate
+error, the second half of it and every later one a quarter, which makes the rate a
+running mean over the last few estimates. A residual measured over one block has an
+error of about 0.1 bin, which at full gain and P = 1 (three blocks between periods)
+gives a rate error of about 0.04 bin per block, 1 bin over a fade of 23 blocks.
+Without a usable last update (first period, a switch in between, a restart) the rate
+step is zero, g is cleared and the frequency step is trunc(r x 2^(40-L) / D). A
+residual of r/256 bins is r / (256 N D) cycle per subband sample, and dc half output
+samples are D dc / 2 subband samples, which gives the scaling of both fields. A period
+below threshold or short posts nothing and leaves the loop state, so the next update
+measures its rate over the fade or across the partial block.
 
 The finishing step is sequential, with one-bit-per-cycle multiply, divide and square
 root. A dividend of W bits enters at the top of the divider and takes W steps, and the
 shift of a dividend by 2^(40-L) or 2^(65-L) is made of extra steps that bring in zeros.
+The gain 2^-g is taken by stopping both divisions of a rate estimate g steps early,
+which drops g bits from the quotient, so it adds no logic to the datapath. The step
+counts and the partial-period compare are registered from values that settle while the
+threshold product runs. g is kept in a 64 x 2 distributed RAM beside the loop table.
 The accumulator is 80 bits wide, so the longest division (86 - L steps) fits.
 The step took at most 380 dsp cycles per period in the unit testbench, report stalls
 included. The report words wait in a four-word queue, so ``report_ready`` reaches only
@@ -496,6 +544,11 @@ DP16KD        35                     40
 MULT18X18D    20                     20
 ============  =====================  ===========================
 
+With the settings kept through resets and the loop's rate gain and short rule, the
+unit reached 91.40 / 90.28 MHz for dsp, 196.31 / 168.98 MHz for mem and 18,464
+TRELLIS_COMB on efe70ad (the run record of the detector over production seconds), with
+the dsp paths in the reader and the FFT.
+
 Neither clock meets its out-of-context target. The FFT has no enable net any more:
 each stage steps on its own valid bit, so the whole-design route needs no primary
 clock net for it. The remaining dsp paths are single long routes in the writer's
@@ -522,9 +575,9 @@ The pull-in case runs the bit-exact model in a closed loop with an emulated lane
 N = 8,192, D = 10 and the production second (156,250 outputs, 19 blocks and a partial
 block of 602 samples, which is read). The carrier starts 20 bins (381 Hz) off its
 predict with a Doppler rate of 100 Hz/s (0.275 bin per block) at 22 dB over the noise
-in its bin, and is switched off from block 30 to block 53 (1.57 s to 2.83 s). The threshold is 16 times the noise. The
-measured and true residuals of the first periods are listed below (bins, true residual
-averaged over the period).
+in its bin, and is switched off from block 30 to block 53 (1.57 s to 2.83 s). The
+threshold is 16 times the noise. The measured and true residuals of the first periods
+are listed below (bins, true residual averaged over the period).
 
 ======  =============  =============  =============
 Period  P = 1          P = 2          P = 4
@@ -532,24 +585,35 @@ Period  P = 1          P = 2          P = 4
 0       20.17 / 20.14  20.28 / 20.27  20.54 / 20.55
 1       0.79 / 0.79    1.13 / 1.09    1.63 / 1.66
 2       0.11 / 0.03    -0.11 / -0.07  0.09 / 0.05
-3       0.15 / -0.16   0.11 / 0.10    0.14 / -0.12
+3       0.12 / -0.10   -0.05 / 0.05   -0.12 / -0.07
 ======  =============  =============  =============
 
-The residual is within one bin from the third period on at every P until the fade.
-Through the fade no update is posted (every report below threshold) and the true
-residual drifts by the error of the last rate estimate, to 1.14 bins (P = 1), -0.42 bin
-(P = 2) and 0.06 bin (P = 4) at its end. At P = 1 the carrier is therefore more than
-one bin off when it returns, and the one-bin hold through this fade is missed. The
-first period after the fade measures 0.79 bin against a true 1.18 at P = 1 (-0.47
-against -0.45 at P = 2, 0.14 against 0.07 at P = 4), and the next ones are within
-half a bin (P = 1: 0.50, -0.62, 0.23 bins). The last rate estimate before the fade at
-P = 1 comes from two single-block periods, whose residual errors of about 0.1 bin give
-a rate error of about 0.04 bin per block over the 23 faded blocks. The earlier design
-drifted to 0.83 bin in the same case. Both share the rate estimates up to the second
-boundary at 1.0 s, where the earlier one measured its interval 45% too long. The
-figures come from
-``cd model && python3 -m olr.detector pull-in --period P`` (P = 1, 2, 4), which also
-draws the residual with ``--plot FILE``. ``make figures-detector`` runs both figures.
+The residual is within one bin from the third period on at every P, through the fade
+and after it. Period 3 at P = 4 holds the partial block and posts nothing. Through the
+fade no update is posted (every report below threshold) and the true residual drifts by
+the error of the rate in force. The figures at the end of the fade and in the first
+period after it are listed below, with the largest true residual from period 2 on.
+
+=========================  ===============  ===============  ===============
+Figure                     P = 1            P = 2            P = 4
+=========================  ===============  ===============  ===============
+True residual, fade end    -0.34            0.66             0.15
+First period after fade    -0.40 / -0.35    0.71 / 0.69      0.20 / 0.16
+Largest from period 2      0.35             0.69             0.26
+=========================  ===============  ===============  ===============
+
+With a full-gain rate estimate and every period posting, the same case drifted to
+1.14 bins at P = 1 (the carrier returned 1.18 bins off), because the last rate before
+the fade came from two single-block periods three blocks apart, whose residual errors
+of about 0.1 bin gave a rate error of about 0.04 bin per block. Its partial-block
+periods also measured up to 1.5 bins against a true residual under 0.1 bin. Over the
+noise seeds 4, 5 and 6 that design left one bin at three of nine settings (up to 7.5
+bins after the fade), and the present one stays within 0.44 bin from period 3 on at
+every one of them (the run record of the detector over production seconds). The
+figures come from ``cd model && python3 -m olr.detector pull-in --period P`` (P = 1,
+2, 4, seed 3
+unless ``--seed`` is given), which also draws the residual with ``--plot FILE``.
+``make figures-detector`` runs both figures.
 
 Samples used and time base
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -577,9 +641,10 @@ step. The figures come from ``cd model && python3 -m olr.detector seconds``, whi
 
 At D = 2,500 and N = 8,192 every block is the single partial block of its second,
 625 samples followed by 7,567 zeros. Its peak is about 13 bins wide, so the
-interpolation of the section on peak and interpolation does not hold and the loop
-does not settle (the run record of the detector over production seconds). N must not
-exceed S for the loop, which at D = 2,500 means N <= 512.
+interpolation of the section on peak and interpolation does not hold. Every period is
+then short and reported without an update, so the loop does not run (the run record
+of the detector over production seconds). N must not exceed S for the loop, which at
+D = 2,500 means N <= 512.
 
 Detection and false alarm
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -618,7 +683,8 @@ rates`` (about five minutes on four cores).
 Verification
 ~~~~~~~~~~~~
 
-The checks below were run with ``make test-detector`` on 2024a9d. The SRAM testbench drives 20,000
+The checks below were run with ``make test-detector`` on 94331b1 and again on a40adac,
+with equal unit results. The SRAM testbench drives 20,000
 pairs (one write and one read of a word written 64 pairs earlier) with random stalls on
 both sides, through the board delays of ``sram_board.sv`` (4.2 ns out, 1.65 ns back,
 the middle of the assumed ranges). The unit testbench (``tb_detector.sv``) runs
@@ -637,7 +703,8 @@ Check                                       Result                              
 ==========================================  ===================================  ======
 Lint, ``verilator -Wall``, L max 8 and 13   no warnings                          passes
 FFT model against floating point (pytest)   error under 8 LSB, L = 8 to 13       passes
-Detector model (pytest, 11 tests)           DR-7 criteria, rules, partial block  passes
+Detector model (pytest, 14 tests)           DR-7 criteria, rules, partial block  passes
+Model gain and short rule on the old model  rate steps, posted short period      caught
 DR-7 criteria with no lane (must fail)      criteria not met                     caught
 SRAM, phase 6.5625 ns                       19,936 reads, 0 errors               passes
 SRAM, phase 2.5 ns (must fail)              19,936 errors                        caught
@@ -649,9 +716,11 @@ Unit, DR-7, P = 2                           8 updates, 344 reports, 0 errors    
 Unit, DR-7, P = 4                           6 updates, 246 reports, 0 errors     passes
 Unit, D = 2,500, unclamped rate steps, P=2  8 updates, 344 reports, 0 errors     passes
 Unit, invalid samples, P = 2                7 updates, 344 reports, 0 errors     passes
-Unit, mem reset in mid-traffic, P = 4       146 reports after it, none earlier   passes
-Unit, dsp reset in mid-traffic, P = 2       148 reports after it, none earlier   passes
+Unit, mem reset in mid-traffic, P = 4       148 reports after it, as the model   passes
+Unit, dsp reset in mid-traffic, P = 2       settings kept, 148 reports, model    passes
+Unit, settings reset by dsp (must fail)     settings lost, no report after it    caught
 Unit, no restart on mem loss (must fail)    no report after the reset            caught
+Unit, finish without gain (must fail)       4 updates differ, dr7_p1, rate_p2    caught
 Unit, changed sum and rate (must fail)      both reported                        caught
 ==========================================  ===================================  ======
 
@@ -673,12 +742,25 @@ carriers in (residual under 0.02 bin), as in the model.
 
 The reset cases stop the stimulus at time step 2,100 (inside a block), reset one domain
 for 20 of its cycles, read a register in the first cycle after the reset ends (BLOCK_MEMORY
-ID after a mem reset, BLOCK_DETECTOR ID after a dsp reset, which also reloads the
-configuration) and resume. Every report that starts after the reset must cover a period
-whose first sample comes after it, which shows that both sides restarted together at a
-block boundary and that no sum or update from before the reset survived. With the
-restart on a lost mem side removed from ``detector_unit``, the mem case fails (the
-reader waits for read data that never comes and no report follows).
+ID after a mem reset, BLOCK_DETECTOR ID after a dsp reset) and resume with no register
+write. After the dsp reset every setting must read back as written before it and the
+counters must read 0. In both cases STATUS must read running 300 cycles later. The model
+restarts the detector at the same time step (``--restart``). Reports and updates before
+the reset must be a prefix of the model's, and every report, update and SRAM B sum after
+it must equal the model's. Every report after the reset must also cover a period whose
+first sample comes after it. The DR-7 criteria are not evaluated in these cases. With
+the restart on a lost mem side removed from ``detector_unit``, the mem case fails (the
+reader waits for read data that never comes and no report follows). With the settings
+reset by a dsp reset, as before, the dsp case fails: CONTROL, PERIOD, both masks and
+THRESHOLD read their defaults, no report follows and 12,793 of the 12,800 sums differ.
+
+The model tests of the rate gain and of the short period fail on the model before
+them (equal rate steps, and a short period that posts). The unit built with the
+finishing step before the gain and the short rule differs from the model in 4 of 8
+updates in dr7_p1 and in rate_p2, from the third update of each carrier on. The DR-7
+partial block holds 226 of 256 samples, so no CI case has a short period. In the RTL
+the short rule is compared with the model only by the D = 2,500 case of
+``make sim-detector-seconds``, where every period is short.
 
 Before the fix of the section on arithmetic the 0x0F0F case gave 116 of 8,192 outputs wrong. The
 cause was a halved difference of MAX and MIN: rounding carried it to 65,536, which the
@@ -692,7 +774,7 @@ production seconds lists its results. The unit testbench also checks that
 ``block_frames`` reads N x D after the configuration.
 
 Not run: lost lane words and overruns, a change of D or of the configuration while
-running, a reset case compared with the model sample for sample, the straddle cases
+running, a reset at a time step other than 2,100 or with P = 1, the straddle cases
 in the RTL beyond those the DR-7 stimulus contains (every update a straddling block),
 and the four-state Icarus run (``fft_twiddle`` builds its
 table with a constant function of an unpacked array, which Icarus refuses).
@@ -735,9 +817,14 @@ Weaknesses
 * A carrier that appears part-way through a period is measured with a widened peak, and
   the loop overshoots for a few periods (the section on pull-in).
 * The twiddle tables are not accepted by Icarus, so no four-state run covers the FFT.
-* A partial block has a wider peak than a full one, so a period that holds one
-  measures a biased fraction. At D = 2,500 and N = 8,192 every block is partial
-  (625 samples) and the loop does not settle. No rule refuses N above S.
+* A partial block has a wider peak than a full one. A period whose partial block holds
+  N/2 samples or more still measures a biased fraction and posts it. At D = 2,500 and
+  N = 8,192 every block is partial (625 samples), so every period is short and the loop
+  posts nothing. No rule refuses N above S.
+* The rate gain of a quarter makes a change of Doppler rate take several periods to
+  follow. No case has a carrier with an acceleration left over after its predict.
+* No CI case has a short period. The short rule is compared with the RTL only outside
+  CI, by ``make sim-detector-seconds``.
 * The page before a partial block must be read within the partial block, which fails
   above 35 slots at D = 10 with N = 8,192. The partial block is then lost (OVERRUNS).
   The model reads every page, and no testbench case reaches this.

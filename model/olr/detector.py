@@ -29,6 +29,7 @@ SUBBAND_RATE = 1_562_500
 FREQ_BITS = 48
 RATE_BITS = 40
 REPORT_FORMAT = 1
+RATE_SHIFT_MAX = 2              # the rate gain falls 1, 1/2, 1/4 and stays there
 
 
 # ----------------------------------------------------------------------------
@@ -67,7 +68,7 @@ def mask_allowed(mask, decimation):
 class Config:
     def __init__(self, length_log2=8, length_log2_max=8, period=1, mask=0, threshold=0x800,
                  scale=0x1FFF, power_shift=0, post=True, decimation=1,
-                 frames_per_second=SUBBAND_RATE):
+                 frames_per_second=SUBBAND_RATE, rate_shift_max=RATE_SHIFT_MAX):
         self.length_log2 = length_log2
         self.length_log2_max = length_log2_max
         self.period = period
@@ -78,6 +79,7 @@ class Config:
         self.post = post
         self.decimation = decimation
         self.frames_per_second = frames_per_second
+        self.rate_shift_max = rate_shift_max
 
     @property
     def points(self):
@@ -121,6 +123,7 @@ class Loop:
         self.prev_valid = False
         self.prev_tag = 0
         self.prev_center = 0
+        self.rates = 0              # rate estimates since the loop began, up to the cap
 
 
 class BlockStatus:
@@ -155,6 +158,17 @@ class Detector:
         self.time = 0               # output sample time of the block's first sample
         self.status = [BlockStatus() for _ in range(SLOTS)]
         self.on_handoff = None
+
+    def restart(self):
+        """A dsp or mem reset, or a restart: the settings hold, every table clears.
+
+        Work in flight is lost and the writer waits for the next block boundary.
+        """
+        self.periods = [Period() for _ in range(SLOTS)]
+        self.loops = [Loop() for _ in range(SLOTS)]
+        self.status = [BlockStatus() for _ in range(SLOTS)]
+        self.synced = False
+        self.block = None
 
     # ------------------------------------------------------------------------
     # Writer
@@ -300,24 +314,32 @@ class Detector:
         signed_bin = peak - n if peak >= n // 2 else peak
         error = signed_bin * 256 + fraction
 
-        post = cfg.post and not period.invalid and not below
+        # A partial block of fewer than N/2 samples widens the peak by more than
+        # two and biases the fraction, so its period is reported and posts nothing
+        span = (end_time - period.start_time) & ((1 << TIME_BITS) - 1)
+        short = span + (n >> 1) < period.count << L
+        post = cfg.post and not period.invalid and not below and not short
         if post:
             # Times in half output samples, from the first sample of the period
             # to the end of its last block; the update takes effect one block later
             mask = (1 << CENTRE_BITS) - 1
-            span = (end_time - period.start_time) & ((1 << TIME_BITS) - 1)
             centre_time = (2 * period.start_time + span) & mask
             lead = span + 2 * n
             interval = (centre_time - loop.prev_center) & mask
             rate_valid = loop.prev_valid and period.tag == (loop.prev_tag + 1) & 15 \
                 and interval != 0
             if rate_valid:
-                total_error = error + tdiv(error * lead, interval)
+                # Each estimate after the first of a loop takes half the weight of
+                # the one before, down to 2^-RATE_SHIFT_MAX, as a running mean
+                shift = loop.rates
+                total_error = error + tdiv(tdiv(error * lead, interval), 1 << shift)
                 d = cfg.decimation
-                rate = tdiv(error << (65 - L), d * d * interval)
+                rate = tdiv(error << (65 - L - shift), d * d * interval)
+                loop.rates = min(loop.rates + 1, cfg.rate_shift_max)
             else:
                 total_error = error
                 rate = 0
+                loop.rates = 0
             freq = clamp(tdiv(total_error << (40 - L), cfg.decimation), FREQ_BITS)
             rate = clamp(rate, RATE_BITS)
             self.updates.append(dict(slot=slot, number=period.tag, freq=freq, rate=rate,
@@ -329,7 +351,7 @@ class Detector:
 
         words = [
             (REPORT_FORMAT << 24) | (slot << 16) | (period.tag << 12) | (int(period.invalid) << 11)
-            | (int(post) << 10) | (int(below) << 9) | (period.count & 0xFF),
+            | (int(post) << 10) | (int(below) << 9) | (int(short) << 8) | (period.count & 0xFF),
             (period.number << 16) | (L << 12) | (cfg.decimation & 0xFFF),
             (period.second << 24) | period.index,
             ((fraction & 0xFFFF) << 16) | peak,
@@ -339,7 +361,8 @@ class Detector:
             noise & 0xFFFFFFFF,
         ]
         self.reports.append(dict(slot=slot, words=words, peak=peak, fraction=fraction,
-                                 error=error, below=below, posted=post, seq=last_seq))
+                                 error=error, below=below, short=short, posted=post,
+                                 seq=last_seq))
 
 
 # ----------------------------------------------------------------------------
@@ -395,7 +418,7 @@ class Emulator:
         times = np.arange(total)
         return times // per, times % per
 
-    def run(self, detector, total_samples, on_word=None):
+    def run(self, detector, total_samples, on_word=None, restart=None):
         cfg = self.cfg
         n = cfg.points
         d = cfg.decimation
@@ -412,9 +435,13 @@ class Emulator:
         handoff.seen = 0
         detector.on_handoff = handoff
 
+        self.restart_split = None
         for time in range(total_samples):
             second = int(seconds[time]) & 0xFF
             index = int(indices[time])
+            if time == restart:
+                self.restart_split = (len(detector.reports), len(detector.updates))
+                detector.restart()
             if index % n == 0:
                 begin_seq = (detector.seq + 1) & ((1 << SEQ_BITS) - 1)
                 seq_start[begin_seq] = time
@@ -499,8 +526,12 @@ def seconds_case(decimation, seconds, length_log2=13):
 
 
 def write_case(directory, period, decimation=2, rate=2.0 ** -16, pace=None, seed=7,
-               invalid=(), seconds=None):
-    """Testbench files; pace is the number of dsp cycles per output sample."""
+               invalid=(), seconds=None, restart=None):
+    """Testbench files; pace is the number of dsp cycles per output sample.
+
+    With restart, the detector loses its tables before the words of that time
+    step, as a reset of either domain does in the testbench.
+    """
     if seconds:
         cfg, carriers, per_second, total = seconds_case(decimation, seconds)
     else:
@@ -511,7 +542,7 @@ def write_case(directory, period, decimation=2, rate=2.0 ** -16, pace=None, seed
     emulator = Emulator(cfg, carriers, 700.0, per_second, seed=seed, invalid=invalid)
     os.makedirs(directory, exist_ok=True)
     words = []
-    emulator.run(detector, total, on_word=lambda t, w: words.append((t, w)))
+    emulator.run(detector, total, on_word=lambda t, w: words.append((t, w)), restart=restart)
     pace = pace or 48 * cfg.decimation
 
     with open(os.path.join(directory, "config.txt"), "w") as out:
@@ -535,6 +566,9 @@ def write_case(directory, period, decimation=2, rate=2.0 ** -16, pace=None, seed
         out.write(f"{len(detector.reports)}\n")
         for r in detector.reports:
             out.write(" ".join(f"{w:08x}" for w in r["words"]) + "\n")
+    if restart is not None:
+        with open(os.path.join(directory, "restart.txt"), "w") as out:
+            out.write("%d %d %d\n" % ((restart,) + emulator.restart_split))
     with open(os.path.join(directory, "sram_b.txt"), "w") as out:
         slots = [s for s in range(SLOTS) if (cfg.mask >> s) & 1]
         out.write(f"{len(slots) * n}\n")
@@ -567,7 +601,7 @@ def rate_in_bins(rate_hz_per_s, length_log2, decimation):
 
 
 def pull_in(length_log2=13, period=4, decimation=10, rate_hz_per_s=100.0, fade=(30, 53),
-            blocks=84, seed=3):
+            blocks=84, seed=3, rate_shift_max=RATE_SHIFT_MAX):
     """A carrier 20 bins off its predict with a Doppler rate, faded below threshold.
 
     Production second (1,562,500 subband samples), fade given in output blocks of N.
@@ -575,7 +609,7 @@ def pull_in(length_log2=13, period=4, decimation=10, rate_hz_per_s=100.0, fade=(
     n = 1 << length_log2
     per_second = SUBBAND_RATE // decimation
     cfg = Config(length_log2=length_log2, length_log2_max=13, period=period, mask=1,
-                 threshold=0x1000, decimation=decimation)
+                 threshold=0x1000, decimation=decimation, rate_shift_max=rate_shift_max)
     carrier = Carrier(0, 200.0, 20.0, rate_in_bins(rate_hz_per_s, length_log2, decimation),
                       fades=[(fade[0], fade[1], 0.0)])
     detector = Detector(cfg)
@@ -697,17 +731,19 @@ def print_second_coverage(length_log2=13, decimations=(1, 10, 100, 2500), second
     return rows
 
 
-def print_pull_in(period, plot=None):
-    detector, emulator = pull_in(period=period)
+def print_pull_in(period, plot=None, seed=3):
+    detector, emulator = pull_in(period=period, seed=seed)
     cfg = detector.cfg
-    print("N = %d, P = %d, D = %d, production second, 20 bins off, %.3f bin per block (100 Hz/s)"
-          % (cfg.points, period, cfg.decimation,
-             rate_in_bins(100.0, cfg.length_log2, cfg.decimation)))
-    print("%6s %8s %9s %9s %7s %7s" % ("period", "time s", "measured", "true", "posted", "below"))
+    print("N = %d, P = %d, D = %d, production second, 20 bins off, %.3f bin per block (100 Hz/s),"
+          " seed %d" % (cfg.points, period, cfg.decimation,
+                        rate_in_bins(100.0, cfg.length_log2, cfg.decimation), seed))
+    print("%6s %8s %9s %9s %7s %7s %7s" % ("period", "time s", "measured", "true", "posted",
+                                           "below", "short"))
     rows = period_residuals(detector, emulator)
     for k, (time, report, true) in enumerate(rows):
-        print("%6d %8.2f %9.2f %9.2f %7s %7s" % (k, time, report["error"] / 256.0, true,
-                                                 report["posted"], report["below"]))
+        print("%6d %8.3f %9.2f %9.2f %7s %7s %7s" % (k, time, report["error"] / 256.0, true,
+                                                     report["posted"], report["below"],
+                                                     report["short"]))
     if plot:
         import matplotlib
         matplotlib.use("Agg")
@@ -824,9 +860,12 @@ def main():
                       help="slot:time pairs with valid low, comma separated, or -")
     case.add_argument("--seconds", type=float,
                       help="production seconds at N = 8,192 instead of the DR-7 case")
+    case.add_argument("--restart", type=int,
+                      help="time step at which a reset restarts the detector")
     pull = sub.add_parser("pull-in", help="pull-in figure at full FFT length")
     pull.add_argument("--period", type=int, default=4)
     pull.add_argument("--plot")
+    pull.add_argument("--seed", type=int, default=3, help="noise seed")
     rates = sub.add_parser("rates", help="detection and false-alarm rates")
     rates.add_argument("--length-log2", type=int, default=13)
     rates.add_argument("--periods", default="1,4,16,64")
@@ -842,14 +881,14 @@ def main():
             [tuple(int(v) for v in pair.split(":")) for pair in args.invalid.split(",")]
         detector, emulator = write_case(args.directory, args.period, args.decimation,
                                         args.rate, args.pace, invalid=invalid,
-                                        seconds=args.seconds)
+                                        seconds=args.seconds, restart=args.restart)
         for line in summary(detector, emulator, (0, 63)):
             print("slot %2d steps %s measured %s rates %s" % (
                 line["slot"], " ".join("%.2f" % s for s in line["steps"]),
                 " ".join("%.2f" % e for e in line["measured"]),
                 " ".join("%d" % u["rate"] for u in detector.updates if u["slot"] == line["slot"])))
     elif args.command == "pull-in":
-        print_pull_in(args.period, args.plot)
+        print_pull_in(args.period, args.plot, args.seed)
     elif args.command == "seconds":
         print_second_coverage(args.length_log2, seconds=args.seconds)
     else:

@@ -68,6 +68,26 @@ the partial blocks at D = 1 and 10 were not reported in these short runs.
 | seconds_d100 | 100 | 6 | 4 | 187,500 | 8 | 8 | pass, 0 errors | 4 |
 | seconds_d2500 | 2,500 | 8 | 96 | 10,000 | 6 | 6 | pass, 0 errors | 6 |
 
+The same cases on a40adac (`make sim-detector-seconds`, with the rate gain and the
+short rule) gave the table below. Short counts the reports with word 0 bit 8 set.
+
+| Case | D | Reports | Updates | Result | Partial | Short |
+|---|---|---|---|---|---|---|
+| seconds_d1 | 1 | 140 | 140 | pass, 0 errors | 0 | 0 |
+| seconds_d10 | 10 | 16 | 16 | pass, 0 errors | 0 | 0 |
+| seconds_d100 | 100 | 8 | 8 | pass, 0 errors | 4 | 0 |
+| seconds_d2500 | 2,500 | 14 | 0 | pass, 0 errors | 14 | 14 |
+
+The four cases were run again on d7a7c5d, with the local copy of the length, and gave
+the same counts with 0 errors. They were not run on efe70ad or on the merge with main
+(ec33993), where `make test-detector` passes.
+
+At D = 2,500 every period is short, so nothing is posted and no block is skipped for
+an old tag, which gives 14 reports against 6. Each of them measures 20.50 bins (one
+19.50) for carriers 20.3 and 20.7 bins off, the fraction of a 625-sample block. At
+D = 100 the partial block holds 7,433 samples and posts. The pages took at most
+16,459 cycles and the finishing step at most 365 cycles.
+
 An earlier run on the tree of run 21 of the out-of-context record paced D = 10 and
 2,500 at 40 cycles per output. Both failed on the testbench's deadline check: an
 update was posted after the block in which the emulated lane applies it had begun
@@ -111,7 +131,122 @@ period   time s  measured      true  posted   below
 
 Every case read pages of two slots in at most 16,459 cycles and finished a period in
 at most 368 cycles. At D = 2,500 every report is of a partial block, and the model and
-the RTL agree on a loop that does not settle (steps of 20.5, 2.7 and -19.4 bins).
+the RTL agreed on a loop that did not settle (steps of 20.5, 2.7 and -19.4 bins). The
+short rule now stops those updates (the table above).
+
+## Hold through a fade at P = 1
+
+### Cause
+
+In the pull-in case at P = 1 every third block is measured (the block after an update
+carries the old tag and the next one straddles the update), so the loop forms its rate
+from two single-block periods three blocks apart and takes their whole residual as rate
+error. A residual measured over one block has an error of about 0.1 bin, so every rate
+estimate carried about 0.04 bin per block of noise. The carrier swung between -0.53
+and +0.26 bin before the fade and drifted from 0.23 to 1.14 bins over its 23 blocks.
+The model also showed a second fault once the first was cut down. A period that holds
+the 602-sample partial block of a second has a peak about 14 bins wide, and the first
+such period after the fade measured 1.50 bins against a true 0.04. With a lower rate
+gain alone that period posted its step and sent the carrier to -1.84 bins.
+
+### Fix
+
+The rate gain now falls over the estimates of a loop. The first rate estimate after a
+loop begins (first period, switch or restart) keeps the whole residual, so the pull-in
+is unchanged, the second takes half and every later one a quarter, which makes the rate
+a running mean of the last few estimates. A period whose partial block holds fewer
+than N/2 samples is reported with word 0 bit 8 set and posts nothing, and the next
+period measures its rate over the longer interval. A threshold of N/2 keeps the DR-7 rate
+case (226 of 256 samples) posting. With every partial block short its third period
+measured 1.20 bins and its DR-7 criterion failed. In the RTL the gain costs no datapath
+logic, because both rate divisions stop g steps early, and the short compare is made
+of three registered steps that settle during the threshold product. The model took the
+change in 2b250ca and a40adac, and the RTL in a40adac.
+
+### Cost and timing
+
+`detector_finish` alone was synthesized with `synth_ecp5` and placed and routed out of
+context at 100 MHz on seed 1 (nextpnr-ecp5 default placer and router), before (the file
+of 94331b1) and after (a40adac). The critical path is the threshold compare in both,
+so the change adds no path of its own. The LUT count grew by more than the two parts
+alone (2,010 with the gain only and 2,025 with the short rule only), and that was not
+traced further.
+
+| Figure | Before | After |
+|---|---|---|
+| LUT4 | 1,919 | 2,365 |
+| CCU2C | 327 | 356 |
+| TRELLIS_FF | 1,342 | 1,411 |
+| TRELLIS_DPR16X4 | 13 | 17 |
+| DP16KD | 1 | 1 |
+| `clk` after routing | 126.58 MHz | 127.57 MHz |
+
+`make ooc-detector` (seeds 1 and 2, `dsp_clk` at 100 MHz, `mem_clk` at 177 MHz) was
+then run on the whole unit three times. Each of the first two found a dsp path that the
+change had made and that was then cut. On 5940587 seed 2 ended in the length decode of
+the finishing step, reached from the length register through logic shared with
+`block_frames`, and the finishing step now takes a local copy of the length (d7a7c5d).
+On d7a7c5d, merged with main, seed 1 ran from the mask's rate compare to the clock
+enable of every setting, because the settings shared one write enable, and each setting
+is now enabled by its own rule (efe70ad). The paths left on efe70ad lie in the reader
+and the FFT.
+
+| Tree | dsp MHz, seeds 1 / 2 | mem MHz, seeds 1 / 2 | TRELLIS_COMB | dsp paths |
+|---|---|---|---|---|
+| 5940587 | 93.62 / 85.12 | 144.59 / 156.05 | 18,388 | FFT first stage; length register to `finish.half` |
+| d7a7c5d | 90.93 / 85.09 | 176.09 / 178.86 | 18,487 | `count_held` to the settings' enable; `ready` to the FFT, 10.96 ns of route |
+| efe70ad | 91.40 / 90.28 | 196.31 / 168.98 | 18,464 | reader slot enable; FFT twiddle exponent |
+
+```
+efe70ad, seed 1
+clk-to-q 0.46  0.46 Source unit.reader.slot_TRELLIS_FF_Q.Q
+routing  2.42 10.39 Net unit.reader.take_held_..._Z[0] (80,72)
+setup    0.00 10.94 Source unit.reader.slot_TRELLIS_FF_Q_5.CE
+```
+
+The dsp target of 100 MHz is missed as before (run 23 of the out-of-context record:
+92.43 / 95.27 MHz). The mem figures include the SRAM port of main, merged into d7a7c5d.
+
+### Figures
+
+`make figures-detector` (pull-in at N = 8,192, D = 10, production second, seed 3),
+before on the model of 1760448 and after on a40adac. Residuals are in bins, measured /
+true where both are given.
+
+| Figure | P = 1 before | after | P = 2 before | after | P = 4 before | after |
+|---|---|---|---|---|---|---|
+| Third period, true | 0.03 | 0.03 | -0.07 | -0.07 | 0.05 | 0.05 |
+| True residual at fade end | 1.14 | -0.34 | -0.42 | 0.66 | 0.06 | 0.15 |
+| First period after fade | 0.79 / 1.18 | -0.40 / -0.35 | -0.47 / -0.45 | 0.71 / 0.69 | 0.14 / 0.07 | 0.20 / 0.16 |
+| Largest true from period 2 | 1.18 | 0.35 | 0.54 | 0.69 | 0.50 | 0.26 |
+| One-bin hold | missed | met | met | met | met | met |
+
+```
+N = 8192, P = 1, D = 10, production second, 20 bins off, 0.275 bin per block (100 Hz/s), seed 3
+period   time s  measured      true  posted   below   short
+     2    0.315      0.11      0.03    True   False   False
+    10    1.524      0.16      0.01    True   False   False
+    33    2.787      3.00     -0.34   False    True   False
+    34    2.839     -0.40     -0.35    True   False   False
+    35    2.996      1.50      0.04   False   False    True
+    36    3.000     -0.05      0.04    True   False   False
+```
+
+One seed is one noise draw, so the case was also run on seeds 4, 5 and 6 with
+`python3 -m olr.detector pull-in --period P --seed S`, before (model of 1760448) and
+after (model of a40adac). The table gives the largest true residual of the reported
+periods from period 2 on.
+
+| Seed | P = 1 before | after | P = 2 before | after | P = 4 before | after |
+|---|---|---|---|---|---|---|
+| 4 | 7.51 | 0.44 | 0.65 | 0.44 | 0.46 | 0.14 |
+| 5 | 0.90 | 0.90 | 0.53 | 0.53 | 1.00 | 0.29 |
+| 6 | 1.54 | 0.44 | 5.15 | 0.43 | 0.81 | 0.40 |
+
+The earlier design left one bin at three of the nine settings and reached 1.00 bin at
+a fourth. The present one stays within 0.44 bin from period 3 on at every setting. Seed 5 at P = 1 has its largest residual, 0.90 bin, in period 2, before
+any rate estimate, so it is the same in both. The first three periods are equal in both
+designs at every seed, since the first rate estimate keeps its full gain.
 
 ## Checks seen to fail
 
@@ -121,11 +256,26 @@ block is not handed off) and with whole-block time steps (the rate error test re
 ``block_frames`` failed on a copy of the unit that shifts D by L - 1 (``block_frames
 256, expected 512`` on dr7_p1, then FAIL), built outside the repository.
 
+The model tests of the rate gain and of the short period fail on the model of
+1760448 (rate steps all equal, and the short period posts). The unit built with the
+`detector_finish.sv` of 94331b1 against the model of a40adac differs in 4 of 8 updates
+in dr7_p1 and in rate_p2 (the third and fourth update of each carrier, for example
+`update 4: slot 0 number 2 freq 000006dc5d63 rate 001f1c44f3, expected 0 2
+000005bc01a3 000f8e2279` in rate_p2), then FAIL, built outside the repository.
+
 ## Not run or open
 
 * At D = 2,500 and N = 8,192 each block is 625 samples and 7,567 zeros, and the loop
-  of the model does not settle (steps 20.5, 2.7, -19.4 bins in the first three periods
-  of slot 0). N must not exceed S for the loop. No rule refuses it.
+  of the model did not settle (steps 20.5, 2.7, -19.4 bins in the first three periods
+  of slot 0). Every such period is now short and posts nothing, so the loop does not
+  run there. N must not exceed S for the loop. No rule refuses it.
+* The unit misses 100 MHz for dsp out of context (91.40 / 90.28 MHz on efe70ad), in
+  the reader and the FFT. Only seeds 1 and 2 were routed.
+* The LUT growth of the finishing step (446 LUT4, against about 100 for either part
+  alone) was not traced.
+* No case of `make test-detector` has a short period (the DR-7 partial block holds 226
+  of 256 samples), so the RTL's short rule is compared with the model only by
+  seconds_d2500 here.
 * The page before a partial block must be read within the partial block. At about N
   cycles a slot (16,459 cycles for two slots in these runs) that fails above 35 slots
   at D = 10, where the partial block is lost (OVERRUNS). The model reads every page and

@@ -4,7 +4,9 @@ Run: `make test-spec-capture` on commit f62c71a, whose design is that of 67cc962
 release logic that sees the channels' arrivals a cycle late), Verilator 5.046, a second of
 11,520 samples. `make spec-capture-spoiled` ran on the same build. Both were run again on
 e83e64b, the merge of 83008db, whose release logic takes the phase compares for the common
-epoch and the join window a cycle ahead, and gave the same results and logged cycles.
+epoch and the join window a cycle ahead, and on b8f42b7, the merge of dba7794, whose
+capture registers acknowledge in the fourth cycle. They gave the same results and logged
+cycles each time.
 
 ## 1. Cases
 

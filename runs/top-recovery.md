@@ -105,3 +105,18 @@ side. Every case passes, with the figures below.
 Each case took 6 to 15 minutes of wall time. The recovery figures equal those of e88ef6c
 above, the timestamp figures those of the timestamps record, and detector_reports gives the
 same 30 reports as before. The cases were not compared with `--corrupt` on this build.
+
+## On the merge of 83008db
+
+The same nine cases ran again, three side by side, on the simulation build of e83e64b,
+the merge of main at 83008db. That design adds the SRAM access queue, the registered tag
+match of the dechirp lanes and the capture release that takes its phase compares a cycle
+ahead. Every case passes with the figures of 67cc962 listed above, from 173 packets in
+recover_dsp_reset to 485 in recover_reference, 30 reports in detector_reports and the same
+half-amplitude crossings. Each case took 3 to 10 minutes of wall time. recover_dsp_reset,
+recover_chan_reset and recover_resets had also passed on the merge of 925766e before the
+run was stopped for the later merge.
+
+The cases were not compared with `--corrupt`. The detector settings were not yet specified
+to survive a dsp reset at the time of this run, so recover_dsp_reset still sets no
+detector register, and its detector settings and reports after the reset are not checked.

@@ -111,9 +111,8 @@ same 30 reports as before. The cases were not compared with `--corrupt` on this 
 The same nine cases ran again, three side by side, on the simulation build of e83e64b,
 the merge of main at 83008db. That design adds the SRAM access queue, the registered tag
 match of the dechirp lanes and the capture release that takes its phase compares a cycle
-ahead. Every case passes with the figures of 67cc962 listed above, from 173 packets in
-recover_dsp_reset to 485 in recover_reference, 30 reports in detector_reports and the same
-half-amplitude crossings. Each case took 3 to 10 minutes of wall time. recover_dsp_reset,
+ahead. Every case passes with the packet and slot sample counts of the table above, 30
+reports in detector_reports and the same half-amplitude crossings. Each case took 3 to 10 minutes of wall time. recover_dsp_reset,
 recover_chan_reset and recover_resets had also passed on the merge of 925766e before the
 run was stopped for the later merge.
 

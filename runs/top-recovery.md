@@ -116,6 +116,11 @@ reports in detector_reports and the same half-amplitude crossings. Each case too
 recover_chan_reset and recover_resets had also passed on the merge of 925766e before the
 run was stopped for the later merge.
 
+On b8f42b7, the merge of dba7794 with the capture registers that acknowledge in the fourth
+cycle and the detector's settings enabled by their own rules, recover_dsp_reset,
+recover_chan_reset and detector_reports were run again and pass with the same figures.
+The other six cases were not run on that design.
+
 The cases were not compared with `--corrupt`. The detector settings were not yet specified
 to survive a dsp reset at the time of this run, so recover_dsp_reset still sets no
 detector register, and its detector settings and reports after the reset are not checked.

@@ -82,3 +82,45 @@ converter loss too, and the compare of the same simulation passes. With `--corru
 still fails on recovered. In recover_resets the chan and dsp resets at 1.20 and 1.35 s
 are followed within the same second by the mem reset, so the first window the check
 holds is the one after the mem reset.
+
+## On 67cc962
+
+The recovery cases, detector_reports and the timestamp cases at D = 2, 4 and 100 ran on
+the simulation build of 67cc962, whose capture release sees the channels' arrivals a
+cycle late, with `make TOP_TIMEOUT=3600 build/top/cases/<case>/passed`, two cases side by
+side. Every case passes, with the figures below.
+
+| Case | packets | Other checks |
+|---|---|---|
+| recover_chan_reset | 350, 176,088 slot samples equal to the model | recovered from the epoch after the reset |
+| recover_dsp_reset | 173, 87,192 | recovered, D = 2 read in force |
+| recover_resets | 296, 148,968 | recovered after each of 2 resets |
+| recover_reference | 485, 244,200 | recovered after each of 2 resets |
+| selection_outage | 330, 166,320 | recovered, 5 register reads as expected |
+| detector_reports | 87, 22,185 | 30 reports equal to the model (27 above and 3 below threshold) |
+| dr8_timestamps_d2 | 207, 52,164 | half amplitude at -0.014 to -0.007 output samples |
+| dr8_timestamps_d4 | 103, 25,956 | half amplitude at -0.007 to -0.006 output samples |
+| dr8_timestamps_d100 | 5, 1,260 | half amplitude at -0.001 to +0.001 output samples |
+
+Each case took 6 to 15 minutes of wall time. The recovery figures equal those of e88ef6c
+above, the timestamp figures those of the timestamps record, and detector_reports gives the
+same 30 reports as before. The cases were not compared with `--corrupt` on this build.
+
+## On the merge of 83008db
+
+The same nine cases ran again, three side by side, on the simulation build of e83e64b,
+the merge of main at 83008db. That design adds the SRAM access queue, the registered tag
+match of the dechirp lanes and the capture release that takes its phase compares a cycle
+ahead. Every case passes with the packet and slot sample counts of the table above, 30
+reports in detector_reports and the same half-amplitude crossings. Each case took 3 to 10 minutes of wall time. recover_dsp_reset,
+recover_chan_reset and recover_resets had also passed on the merge of 925766e before the
+run was stopped for the later merge.
+
+On b8f42b7, the merge of dba7794 with the capture registers that acknowledge in the fourth
+cycle and the detector's settings enabled by their own rules, recover_dsp_reset,
+recover_chan_reset and detector_reports were run again and pass with the same figures.
+The other six cases were not run on that design.
+
+The cases were not compared with `--corrupt`. The detector settings were not yet specified
+to survive a dsp reset at the time of this run, so recover_dsp_reset still sets no
+detector register, and its detector settings and reports after the reset are not checked.

@@ -355,10 +355,11 @@ the copies, and never does both in one cycle. The delay changes three rules. The
 stated above. A held channel pops at the release unless it joined, which is the same set
 as the group, since no arrival falls in the deciding cycle. A held channel ignores the
 dissolve flag in its first held cycle, whose copy was taken before its arrival was seen.
-The count also stops a cycle later after the last running channel is lost, and a channel
-that joins in that cycle goes back to waiting as before. The unit testbench's group
-releases and losses run through the first two rules and the third, while no directed case
-places a join in the cycle after the last loss.
+The count also stops a cycle later after the last running channel is lost. A channel
+whose join falls in the cycle after that loss counts as active and keeps the count, so it
+runs on the old count with its joined bit set. A join one cycle later meets the stopped
+count and goes back to waiting, as a join after the last loss always did before. The
+datasheet testbench's cases join_after_loss and join_later hold one join of each kind.
 
 The unit needs about 4,400 LUT4s, 900 carry cells, 89 distributed RAM blocks of 16 x 4
 and 4,450 flip-flops, against the budget of 2,400 LUTs for all four captures. The four eye

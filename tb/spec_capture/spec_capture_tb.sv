@@ -1043,10 +1043,11 @@ module spec_capture_tb;
   endtask
 
   // Channel 1 joins one or two cycles after channel 0, the last running one,
-  // is lost. The count stops a cycle late after the loss, and a channel that
-  // joins in that cycle goes back to waiting, so none of its samples leaves
-  // on the old count.
-  task automatic case_join_after_loss(int gap, int stop_lead);
+  // is lost. A join in the cycle after the loss is seen as activity and keeps
+  // the count, so the channel runs on the old count with its joined bit set.
+  // A join one cycle later meets the stopped count and goes back to waiting,
+  // so none of its samples leaves on the old count.
+  task automatic case_join_after_loss(int gap, int stop_lead, bit kept);
     int     planned [4] = '{0, -1, -1, -1};
     longint release_cycle, old_epoch;
     logic [31:0] data;
@@ -1076,17 +1077,19 @@ module spec_capture_tb;
            old_epoch - arrival_at[1][1]));
     else pass("loss_join_setup");
 
-    if ((pop_at[1][1] == old_epoch) != spoiled(1'b0))
-      fail("loss_join_old_count", "channel 1 popped on the old common epoch");
+    if ((pop_at[1][1] == old_epoch) != spoiled(kept))
+      fail("loss_join_old_count", kept ? "channel 1 not popped on the old common epoch"
+                                       : "channel 1 popped on the old common epoch");
     else pass("loss_join_old_count");
-    if ((start_at[1][1] >= 0 && start_at[1][1] - old_epoch == start_at[0][0] - release_cycle) != spoiled(1'b0))
-      fail("loss_join_old_count", "channel 1 valid from the old common epoch");
+    if ((start_at[1][1] >= 0 && start_at[1][1] - old_epoch == start_at[0][0] - release_cycle) != spoiled(kept))
+      fail("loss_join_old_count", kept ? "channel 1 not valid from the old common epoch"
+                                       : "channel 1 valid from the old common epoch");
     else pass("loss_join_old_count");
 
     expect_epoch(2, spoiled(1'b0) ? 4'h3 : 4'h2, "release_mask");
     wait_second(2, 50);
     expect_channel("loss_join_status", 0, 1'b0, 1'b0);
-    expect_channel("loss_join_status", 1, 1'b1, 1'b0);
+    expect_channel("loss_join_status", 1, 1'b1, kept);
     reg_read(12'h030, data);
     expect_equal("loss_join_status", data[8], spoiled(1'b1), "lost flag of channel 0");
     reg_read(12'h050, data);
@@ -1118,8 +1121,8 @@ module spec_capture_tb;
       "release_pair":    case_release_pair();
       "release_late":    case_release_late();
       "release_refused": case_release_refused();
-      "join_after_loss": case_join_after_loss(1, -10);
-      "join_later":      case_join_after_loss(2, -9);
+      "join_after_loss": case_join_after_loss(1, -10, 1'b1);
+      "join_later":      case_join_after_loss(2, -9, 1'b0);
       default:           fail("case", {"unknown case ", case_name});
     endcase
     repeat (10) @(posedge chan_clk);

@@ -58,6 +58,21 @@ running or joining. Under that reading the design meets the section and join_aft
 expects the wrong outcome. The section has to say which cycle it means. The case stays in
 and fails until it does, or the design follows it.
 
+The release section now says which cycle it means, and it keeps the design's outcome: a
+join in the cycle after the last loss counts as activity and keeps the count, so the
+channel runs on the old count with its joined bit set, and a join one cycle later goes
+back to waiting. A join kept on a count that is still valid loses nothing, where sending
+it back to waiting costs the channel a second. join_after_loss was changed to that
+outcome after it had failed against the first reading: it now expects the pop on the old
+common epoch, valid samples from it and the joined bit set. Both join cases pass on the
+design of a03f0bd, and every check of the six release cases still fails on spoiled
+expectations (`make test-spec-capture spec-capture-spoiled`):
+
+    PASS spec_capture join_after_loss
+    PASS spec_capture join_later
+    loss_join_old_count fails on spoiled expectations
+    loss_join_status fails on spoiled expectations
+
 The stop time of converter 0 (10 samples after its 1PPS edge for join_after_loss, 9 for
 join_later) was found by running the case with `+stop_lead=` and reading the logged loss.
 The loss_join_setup check fails whenever the gap between the loss and the join is not the

@@ -194,11 +194,16 @@ module dechirp_lane
 
   // The update's number is compared with the slot's tag as the words are read,
   // so the wide offset sums of cycle 1 wait on one registered match only
+  offset_t     offset_word;
+  logic [91:0] mailbox_word;
+
+  assign offset_word  = offset_ram[position];
+  assign mailbox_word = mailbox_ram[position];
+
   always_ff @(posedge clk) begin
-    offsets1      <= offset_ram[position];
-    mailbox1      <= mailbox_ram[position][91:4];
-    number_match1 <= mailbox_ram[position][3:0] ==
-                     (offset_written[position] ? offset_ram[position].tag : 4'd0);
+    offsets1      <= offset_word;
+    mailbox1      <= mailbox_word[91:4];
+    number_match1 <= mailbox_word[3:0] == (offset_written[position] ? offset_word.tag : 4'd0);
     if (update_write)
       mailbox_ram[update_position] <= {update_rate_step, update_freq_step, update_number};
   end

@@ -161,3 +161,32 @@ checked. The equivalence proofs use each module's default parameters (and three 
 sets for fft_twiddle), not the parameters of the top level. A table read out of range is
 unknown before and after the change. `make synth` was not run on 335d592 or d90e8cf,
 whose last four changes were proven equal to main's versions only.
+
+## Release RTL
+
+On the RTL of a03f0bd Icarus stopped at the new tag compare of the dechirp lane, which
+selected a field of a memory word inside a clocked block:
+
+```
+rtl/lane/dechirp_lane.sv:201: assert: ../elab_expr.cc:2677: failed assertion base_index.size()+1 == net->packed_dimensions()
+fourstate: Icarus refused the design
+```
+
+The lane now reads both memory words through a continuous assignment first. The two
+versions of the lane were proven equal in Yosys (read_slang of both, `proc`, `memory`,
+`async2sync`, `equiv_make`, `equiv_simple -seq 2`, `equiv_induct -seq 2`,
+`equiv_status -assert`): 24,795 of 24,795 equivalence cells proven. With the tag compare of
+the new version set against 1 instead of 0, the same script leaves one cell unproven and
+fails. The routed netlist of a03f0bd (top-level record, run 20) therefore holds the same
+lane logic as the committed RTL.
+
+`make fourstate` then passes on the design files as committed: 21 of 21 control outputs
+known from four cycles after their domain's reset, and the planted unknown on phy_mdc
+fails, as it must.
+
+```
+sram_a_clk                       mem           42077.5     15445        0             -0.0
+rgmii_txd                        tx             1068.0     24732        0             -0.0
+fourstate: PASS
+fourstate: the planted unknown on phy_mdc fails, as it must
+```

@@ -39,8 +39,9 @@ otherwise.
        earliest 5 after the first; a level that moves afterwards marks the channel lost.
      - ``make capture-long`` (10^6 chan cycles with every capture clock within 100 ps of a
        chan edge, levels 5 to 6 words, outside CI), ``make test-capture`` case
-       dr2_offset, ``make test-spec-capture`` case offset, top-level case
-       frequency_offset.
+       dr2_offset, ``make test-spec-capture`` cases offset, release_lone,
+       release_pair, release_late, release_refused, join_after_loss and join_later,
+       top-level case frequency_offset.
    * - DR-3
      - The second counter lived in chan, which loses its clock with the station
        reference, so seconds were lost over an outage.

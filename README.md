@@ -48,18 +48,20 @@ the chan path.
 | Tracking loop closed through the RTL | tracking_loop (CI): two carriers in slots of both lanes pulled from +20.32 and -20.68 bins to within 0.004 bin in the second period and held through a fade, an update during predict staging; 105 packets, 72 reports, 140 tracking records equal to the closed-loop model | runs/top-tracking-loop, e88ef6c |
 | Detection and false-alarm rates from the model | Monte Carlo within its spread of theory for P = 1, 4, 16, 64 | `make figures-detector`, 541c1b3, table unchanged on 2024a9d |
 | Detector uses every sample of a second | 100% at D = 1, 10, 100 and 2,500 with N = 8,192 (was 99.6, 99.6, 52.4 and 0%), time-base rate error 0 (was -13.3, -46.3, -4.6%); testbench at N = 8,192 bit-exact with the model at all four D | `python3 -m olr.detector seconds`, `make sim-detector-seconds`, runs/detector-seconds, 440ce72 |
-| Recovery without host action | recover_chan_reset, recover_dsp_reset, recover_resets, recover_reference (dr3_reference with no host arm, 485 packets equal to the model) and selection_outage pass; lanes cases recover_outage, recover_resets, staged_reset, recover_arms | runs/top-recovery, e88ef6c; runs/lanes-checks |
+| Recovery without host action | recover_chan_reset, recover_dsp_reset, recover_resets, recover_reference (dr3_reference with no host arm, 485 packets equal to the model) and selection_outage pass; lanes cases recover_outage, recover_resets, staged_reset, recover_arms | runs/top-recovery, e88ef6c, again on 67cc962 and e83e64b; runs/lanes-checks |
+| Detector settings held through a dsp or mem reset | every BLOCK_DETECTOR setting reads back unchanged after either reset with no host write, and every report, update and SRAM B sum after it equals the model (148 reports); the dsp case fails with the settings reset as before | `make test-detector` cases reset_dsp and reset_mem, runs/detector-seconds, 94331b1 |
 | Timestamps true to the sample | half-amplitude point of a switched-on carrier inside output sample 0 at D = 1 (-0.026 to -0.022), 2 (-0.014 to -0.007), 4 (-0.007 to -0.006) and 100 (-0.001 to +0.001) | runs/top-timestamps, fd64a81, e88ef6c (D = 100 on 830b04d) |
 | Converter inputs centre themselves | eye centres at 38, 22, 6 and 50 taps for board skews of 0.3, 0.7, 1.1 ns and none, equal to the model; retrained after a clock loss with the skew moved; budget margin 712 ps (both eye edges seen), 462 ps (one) | `make test-capture` case training, runs/capture-training, 1a6dd74 |
 | 600 Mb/s recording drops nothing | record_600 and record_burst unit cases, top-level basic; full-length run at 600.00 Mb/s of payload over 183 ms of the production second with no packet missing | `make test-net`, e9428b9; runs/top-full-rates, 830b04d |
 | Protocol models | control 2,618,583 states, lanes 6,663,584 states, every variant fails as it must | `make model`, runs/murphi-session and murphi-lane |
-| RTL equal to the model sample for sample | every unit testbench; the nine CI top-level cases | `.ci/run` on e581c09 |
-| Out-of-context timing, a third above the clock | capture chan 140.3 to 152.6 MHz and capture clocks 144.3 to 164.9 on seeds 1 to 4 (133); channelizer 149 to 155 (133); lane 114.4 / 117.9 (100); selector 150.0 / 151.1 (133); scheduler 80.9 (67); decimator 112.5 / 118.0 / 114.2 (100); network tx 186.4 / 166.5 (166); network rx 193.7 / 199.8 (166); ctrl 86.6 to 94.9 (67) | runs/capture-ooc run 16, runs/lanes-ooc, runs/decimator-ooc run 7, runs/net-ooc, runs/channelizer-ooc |
-| Four-state run with no unknown control output after reset | 21 of 21 control outputs known from four cycles after their domain's reset on the design files themselves; a planted unknown on phy_mdc is caught | `make fourstate`, runs/release-fourstate, 335d592 and d90e8cf |
-| Every clock crossing listed and synchronized | 297 crossings in 105 groups, none unresolved | `make cdc-check`, runs/release-cdc, f6f5b2b |
+| RTL equal to the model sample for sample | every unit testbench; the nine CI top-level cases | `.ci/run` on f400218 |
+| Capture release rules from the datasheet alone | 13 of 13 datasheet cases, among them a lone channel released at first + 5, arrivals 0 and 3 at 7, a late word refused, a join kept in the cycle after the last loss and one sent back a cycle later; every new check fails on spoiled expectations | `make test-spec-capture spec-capture-spoiled`, runs/spec-capture, f400218 |
+| Out-of-context timing, a third above the clock | capture chan 146.2 / 146.9 MHz and capture clocks 147.1 to 162.5 on seeds 1 and 2 (133, capture record run 17, 67cc962); SRAM mem 190.1 / 195.9 / 183.4 / 178.2 on seeds 1 to 4 (177, runs/sram-ooc run 6, 5ce3930); channelizer 149 to 155 (133); lane 109.3 (100, seed 1, f269d50); selector 150.0 / 151.1 (133); scheduler 80.9 (67); decimator 112.5 / 118.0 / 114.2 (100); network tx 186.4 / 166.5 (166); network rx 193.7 / 199.8 (166); ctrl 86.6 to 94.9 (67) | runs/capture-ooc run 16, runs/lanes-ooc, runs/decimator-ooc run 7, runs/net-ooc, runs/channelizer-ooc |
+| Four-state run with no unknown control output after reset | 21 of 21 control outputs known from four cycles after their domain's reset on the design files themselves; a planted unknown on phy_mdc is caught | `make fourstate`, runs/release-fourstate, f6fa1b6 |
+| Every clock crossing listed and synchronized | 297 crossings in 105 groups, none unresolved | `make cdc-check`, runs/release-cdc, f6f5b2b, again on the netlists of 67cc962 and a03f0bd |
 | Crossings bounded in the routed delays, hold between related clocks | 118 of 118 buses within bound on run 17, seed 2 (largest share the armed second, 8.07 of 13.33 ns); every register path between outputs of one PLL ends in a synchronizer, related-clock setup 1.196 ns and hold 0.337 ns at least (0.1 ns of primary-net skew assumed) | `make cdc-bounds related-hold`, runs/release-cdc, runs/release-hold |
 | Interface budgets with their assumed figures marked | SRAM, RGMII, SPI flash (MISO 14.41 ns after 6270691), MDIO, 1PPS, reference clocks; converter inputs in the capture section; no negative margin | budget section of the specification |
-| Line coverage 90% | 95.1% (4,812 of 5,059 lines) over the nine CI cases and nine directed cases | `make coverage-all`, runs/release-coverage, bf92b84 |
+| Line coverage 90% | 95.2% (4,964 of 5,212 lines) over the nine CI cases and nine directed cases, all eighteen passing | `make coverage-all`, runs/release-coverage, f6fa1b6 |
 | Gate-level smoke test | netlist frames equal to the RTL's, 147 of 147, netlist of 36,194 LUT4 and 53,051 TRELLIS_FF synthesized with the simulation parameters | `make gate-smoke`, runs/release-gate, a4e04b6 |
 | Every port has a ball and an I/O standard | 178 ports, 202 balls, checked against the device database | `make constraints-check` |
 | Whole design placed and routed at full size, bitstream packed | router1 finished in 1,976 s; 70,352 of 83,640 TRELLIS_COMB, 169 of 208 DP16KD, 118 of 156 MULT18X18D; ecppack wrote 1,798,697 bytes (not kept) | runs/top-pnr, run 17 (set G, seed 2), 70e181e; earlier routes in runs 9, 10, 12, 13 and 15 |
@@ -69,10 +71,9 @@ the chan path.
 | Target | Best figure | Limit | Run, commit |
 |---|---|---|---|
 | Every clock met on the whole device, committed seed and one of three others | run 17, seed 2: mem 140.15 (133.33), tx 148.15 (125), rx 161.81 (125), ctrl 78.28 (50) and cap 138.31 to 148.37 (100) MHz met, chan 72.36 (100) and dsp 72.88 (75) missed, no hold violation; seed 1 (committed): chan 61.21 and dsp 66.05 missed, the others met as on seed 2; seeds 3 and 4 stopped with 275 and 511 arcs left. Missed by three attempts with fixes at their causes (runs 13, 15 and 17) | the capture release decision, which gathers the four channels in one cycle across the die (chan); the detector writer's slot register, placed with the SRAM A port that it also feeds (dsp) | runs/top-pnr, run 17, 70e181e |
-| SRAM mem a third above 133 MHz out of context | 168.3 / 179.7 / 156.5 / 165.4 MHz on seeds 1 to 4 against 177 | routes around the SRAM A pad edge | runs/sram-ooc run 4, 6e2bf41 |
-| Detector dsp a third above 75 MHz out of context | 92.43 / 95.27 MHz against 100 | the writer's status update and the SRAM B issue handshake, each a single long route | runs/detector-ooc run 23, 9e5b8d3 |
+| Detector dsp a third above 75 MHz out of context | 97.72 / 98.64 / 92.19 / 93.43 MHz on seeds 1 to 4 against 100 (101.51 / 100.02 / 100.36 / 92.89 before the settings and loop changes) | single routes of 9 to 11 ns that move with placement: the FFT's distributed-RAM delay lines and its lone stage, the restart into the finishing step, the mask into the writer's queue enable | runs/detector-ooc runs 33 to 36, fd1415e |
 | Full-length rates over a whole production second | 183 ms of one second reached in 202 minutes (about 20 hours for the whole) | Verilator speed, about 15 us of simulated time per second | runs/top-full-rates, 830b04d |
-| CI within about twenty minutes | 1,323 s for `make test` from a fresh clone with an empty HOME, 22 steps passed, with the machine shared with four place-and-route runs and a gate-level run; not timed alone since the tracking_loop case joined | the top-level cases and the planted-fault check (825 s) | `.ci/run` on e581c09 |
+| CI within about twenty minutes | 1,365 s for `make test` from a fresh clone with an empty HOME, 22 steps passed, with the machine shared with four place-and-route runs; the CI service passed the landing of ec70376 in 969 s | the top-level cases (1,049 s) and the planted-fault check (934 s) | `.ci/run` on f400218 |
 | Unit budgets | detector 18,300 TRELLIS_COMB against 11,000, capture 4,400 LUT4 against 2,400, scheduler 1,660 against 800, decimator 54 DP16KD against 16, network about 7,000 LUT4 against 4,000 | full-size function | unit sections of the specification |
 
 ## Known issues
@@ -148,6 +149,15 @@ Function
   because the capture registers live in chan (DR-11 row of the review table).
 - A host arm queued behind a recovery that misses its epoch waits a second more (lanes
   section).
+- A dsp reset cuts a detector report part-way out, so the report stream is left without
+  its last word.
+- The SRAM B bound on outstanding reads rests on the accumulator's 16 in-flight entries
+  equalling the port's response depth. No parameter ties the two, and no test fills
+  either response FIFO.
+- The detector's rate gain falls to a quarter after a loop's second estimate, so it
+  follows a change of Doppler rate more slowly; no case has a leftover acceleration.
+  A period whose partial block holds N/2 samples or more still posts, with the bias of
+  its fraction.
 
 Verification
 - The full-length run (`make top-full`, case full_rates) needs about 20 hours for a
@@ -156,14 +166,15 @@ Verification
   the RTL were not reached. Its tones are made in the converter driver, so nothing in it
   is compared with the model.
 - The recovery cases, detector_reports and the D = 2, 4 and 100 timestamp cases are
-  outside CI (`make sim-full`). They passed on e88ef6c (D = 100 on 830b04d), not on the
-  final commit.
+  outside CI (`make sim-full`). All nine passed on 67cc962 and on e83e64b, and
+  recover_chan_reset, recover_dsp_reset and detector_reports on b8f42b7
+  (runs/top-recovery). None was run on the final commit, whose detector adds register
+  stages, restart copies and a memory register decode a cycle ahead.
+- No CI case holds a short detector period; the RTL's short rule is compared only by
+  seconds_d2500, outside CI. The detector reset cases reset at one time step (2,100) and
+  not at P = 1.
 - At N = 256, the CI length of tracking_loop, the rate half of the loop has no visible
   effect and is compared bit for bit only.
-- In the coverage run of bf92b84 cover_registers failed two access checks whose
-  expectations predated the eye search's registers and the lanes' block length. The case
-  was brought to the interface section and passes alone, and the coverage was not merged
-  again (runs/release-coverage).
 - The gate-level smoke test runs a netlist synthesized with the simulation parameters,
   because a production second lasts 200 million samples. It has no timing, and its case
   runs no block access, domain reset, detector or D other than 1.
@@ -177,4 +188,3 @@ Verification
   the recovery (protocol models section).
 - The golden-image fallback of the flash cannot be exercised without a board and was not
   run.
-- `make capture-long` was not repeated after the eye search went in.

@@ -129,3 +129,30 @@ cover_registers: passed
 
 The figure above comes from the run with the two failing checks. Coverage was not
 merged again after the case was corrected.
+
+## Release RTL
+
+`make coverage-all` on f6fa1b6, whose RTL holds the capture release a cycle behind the
+channels, the detector settings kept through resets, the loop's rate gain and short
+rule, the detector and SRAM register stages and the restart copies, over the nine CI
+cases and the nine directed cover cases. All eighteen passed, cover_registers among
+them, and the coverage was merged from all eighteen:
+
+```
+unit              lines      hit percent
+capture             743      715   96.2%
+channelizer         152      149   98.0%
+common              168      165   98.2%
+decimator           514      477   92.8%
+detector           1324     1287   97.2%
+lane                758      732   96.6%
+net                1352     1255   92.8%
+system              177      160   90.4%
+top                  24       24  100.0%
+total              5212     4964   95.2%  target 90%
+```
+
+It took 16.6 minutes with the machine shared with four place-and-route runs. The gaps
+are those listed above. Line coverage says nothing of the short-period rule, which runs
+on every period: no top-level case holds a short period, and only the unit testbench's
+seconds_d2500 compares one with the model.

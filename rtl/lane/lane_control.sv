@@ -226,6 +226,13 @@ module lane_control
   // Counters and registers
   // --------------------------------------------------------------------------
   logic [31:0] applied_count, discarded_count, sequence_count, flip_count, update_count;
+  logic [1:0]  sequence_seen;
+
+  // A lane's sequence check is counted a cycle later from a register here,
+  // since the counters are placed away from the lanes
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) sequence_seen <= '0;
+    else        sequence_seen <= sequence_error;
 
   function automatic logic [31:0] bump(logic [31:0] count, logic [1:0] events);
     logic [32:0] sum;
@@ -243,7 +250,7 @@ module lane_control
     end else begin
       applied_count   <= bump(applied_count, applied);
       discarded_count <= bump(discarded_count, discarded);
-      sequence_count  <= bump(sequence_count, sequence_error);
+      sequence_count  <= bump(sequence_count, sequence_seen);
       flip_count      <= bump(flip_count, {1'b0, taken});
       update_count    <= bump(update_count, {1'b0, update_stb});
     end

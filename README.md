@@ -62,7 +62,7 @@ the chan path.
 | Crossings bounded in the routed delays, hold between related clocks | 118 of 118 buses within bound on run 17, seed 2 (largest share the armed second, 8.07 of 13.33 ns); every register path between outputs of one PLL ends in a synchronizer, related-clock setup 1.196 ns and hold 0.337 ns at least (0.1 ns of primary-net skew assumed) | `make cdc-bounds related-hold`, runs/release-cdc, runs/release-hold |
 | Interface budgets with their assumed figures marked | SRAM, RGMII, SPI flash (MISO 14.41 ns after 6270691), MDIO, 1PPS, reference clocks; converter inputs in the capture section; no negative margin | budget section of the specification |
 | Line coverage 90% | 95.2% (4,964 of 5,212 lines) over the nine CI cases and nine directed cases, all eighteen passing | `make coverage-all`, runs/release-coverage, f6fa1b6 |
-| Gate-level smoke test | netlist frames equal to the RTL's, 147 of 147, netlist of 36,194 LUT4 and 53,051 TRELLIS_FF synthesized with the simulation parameters | `make gate-smoke`, runs/release-gate, a4e04b6 |
+| Gate-level smoke test | netlist frames equal to the RTL's, 147 of 147, netlist of 36,491 LUT4 and 54,351 TRELLIS_FF synthesized with the simulation parameters | `make gate-smoke`, runs/release-gate, f6fa1b6 |
 | Every port has a ball and an I/O standard | 178 ports, 202 balls, checked against the device database | `make constraints-check` |
 | Whole design placed and routed at full size, bitstream packed | router1 finished in 1,976 s; 70,352 of 83,640 TRELLIS_COMB, 169 of 208 DP16KD, 118 of 156 MULT18X18D; ecppack wrote 1,798,697 bytes (not kept) | runs/top-pnr, run 17 (set G, seed 2), 70e181e; earlier routes in runs 9, 10, 12, 13 and 15 |
 

@@ -114,3 +114,22 @@ gate-smoke: a spoiled RTL frame fails, as it must
 The smoke case still runs with no block access, domain reset, flash, detector or
 decimation other than D = 1, so the eye search runs only at its start-up and nothing of
 the recovery or the detector is exercised on the netlist.
+
+## Rerun on f6fa1b6
+
+`make gate-smoke` was run on f6fa1b6, whose RTL holds the capture release a cycle behind
+the channels, the four-cycle capture register acknowledge, the detector settings kept
+through resets, the loop's rate gain and short rule, the detector and SRAM register
+stages and the restart copies. It passed in 28.4 minutes at low priority beside four
+place-and-route runs:
+
+```
+gate_smoke: passed
+gate-smoke: fails on spoiled expectations, as it must
+same_frames: 147 frames equal to the RTL run's in time and content
+gate-smoke: a spoiled RTL frame fails, as it must
+```
+
+The netlist held 36,491 LUT4 and 54,351 TRELLIS_FF (simulation parameters). The lane
+control change of 451432e, which counts the sequence check a cycle later, came after this
+run and was not run at gate level.

@@ -31,8 +31,10 @@
 # multiplier row 58, and each SRAM port and controller next to its pins. Set E
 # also pairs each dechirp lane and its crossing with the decimator lane it
 # feeds on one side of the lower half, while F keeps the decimators in the
-# lower half as B does. Set G is F without the detector's region, and is the
-# default because it placed with less wirelength than B on seeds 1 and 2.
+# lower half as B does. Set G is F without the detector's region, and placed
+# with less wirelength than B on seeds 1 and 2. Set H is G with each dechirp
+# lane kept on one side of the lower half, which the free lanes of G spread
+# over half the die (runs/top-pnr, run 20).
 import math
 import os
 from collections import Counter, defaultdict
@@ -50,11 +52,12 @@ TILE_LIMIT = 0.85
 def plan(letters):
     """Regions (x0, y0, x1, y1, inclusive) and rules (region, name prefix,
     cell type or None) of a set; the first matching rule wins."""
-    if not letters or set(letters) - set("ABCDEFG") or ("C" in letters and ("B" in letters or "D" in letters)) \
-            or (set(letters) & set("EFG") and len(letters) > 1):
+    if not letters or set(letters) - set("ABCDEFGH") or ("C" in letters and ("B" in letters or "D" in letters)) \
+            or (set(letters) & set("EFGH") and len(letters) > 1):
         raise SystemExit(f"floorplan: unknown FLOORPLAN_SET {letters}")
-    if letters in ("E", "F", "G"):
-        return plan_by_cluster(pair_lanes=letters == "E", detector=letters != "G")
+    if letters in ("E", "F", "G", "H"):
+        return plan_by_cluster(pair_lanes=letters == "E", detector=letters in ("E", "F"),
+                               lane_sides=letters == "H")
 
     left, right = (1, 62), (64, 125)
     upper, middle = ((10, 27) if "D" in letters else (1, 27)), (28, 50)
@@ -112,7 +115,7 @@ def channelizer_rules():
     return rules
 
 
-def plan_by_cluster(pair_lanes, detector):
+def plan_by_cluster(pair_lanes, detector, lane_sides=False):
     regions = {
         # channelizers and captures, as set A
         "chan1": (1, 1, 62, 27),
@@ -148,6 +151,11 @@ def plan_by_cluster(pair_lanes, detector):
         if not detector:
             rules.append(("row58", "detector.", "MULT18X18D"))
         rules.append(("lower", "decimators.", None))
+    if lane_sides:
+        regions["lane0"] = (1, 51, 62, 94)
+        regions["lane1"] = (64, 51, 125, 94)
+        for k in range(2):
+            rules.append((f"lane{k}", f"lanes.g_lane[{k}].", None))
     if detector:
         regions["detector"] = (40, 44, 88, 94)
         rules.append(("detector", "detector.accumulator.", None))

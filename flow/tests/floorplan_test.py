@@ -145,11 +145,11 @@ class SetTest(unittest.TestCase):
         self.assertEqual(self.split_regions("AD"), [("sram_a", "sram_b")])
 
     def test_sets_b_e_and_f_keep_shared_logic_whole(self):
-        for letters in ("B", "E", "F", "G"):
+        for letters in ("B", "E", "F", "G", "H"):
             self.assertEqual(self.split_regions(letters), [], letters)
 
     def test_unknown_set_is_refused(self):
-        for letters in ("", "H", "BC", "AE", "EF"):
+        for letters in ("", "I", "BC", "AE", "EF", "GH"):
             with self.assertRaises(SystemExit):
                 floorplan.plan(letters)
 

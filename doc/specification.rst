@@ -114,7 +114,11 @@ Floorplan
 The placer works inside region constraints that flow/floorplan.py sets before
 placement. Each channelizer and the capture logic of its converter take one quarter of
 the upper half, next to the converter's pins, with 20 of the 24 to 28 multipliers of
-that quarter's multiplier row and its share of one block RAM row. The other 38
+that quarter's multiplier row and its share of one block RAM row. The converter's
+channel state in the shared release logic, its copies of the shared release flags and
+its copy of the register request go with it, since left free they settled by the shared
+logic and a channel's own read decision crossed the die and back (run record top-pnr,
+run 18). The other 38
 multipliers go to row 58, the two decimator lanes stay in the lower half, and each SRAM
 port and controller sits next to its pins. Every other unit is placed freely. The
 regions of the default set, G, are listed below, in tiles counted from the upper left
@@ -146,9 +150,11 @@ block RAM or multiplier region ended between block columns (run record top-floor
 flow/floorplan.py therefore refuses, with a message and before it constrains a cell, a
 plan with a split cluster, a region that needs more than 85% of its logic tiles or more
 block RAM or multiplier sites than it holds, a carry chain wider than its region, an
-empty region or a block region edge between block columns. Set B (without the SRAM
-regions) and sets E and F (the detector in the middle of the lower half, and in E each
-dechirp lane with its decimator on one side) remain selectable. The buses between units
+empty region or a block region edge between block columns. Set H adds to set G a region for each dechirp lane, the left and the right half of
+the lower half (columns 1 to 62 and 64 to 125, rows 51 to 94), because the free lanes of
+set G spread one lane's boundary decision over half the die (run 20). Set B (without the
+SRAM regions) and sets E and F (the detector in the middle of the lower half, and in E
+each dechirp lane with its decimator on one side) remain selectable. The buses between units
 carry two register stages each, so that they can cross the regions.
 
 .. include:: spec/protocol_models.rst

@@ -560,6 +560,57 @@ copies and request copy with its converter (6ee35e2); copies of the detector's r
 kept by the SRAM ports and the units that read it; and the memory register block's
 address decoded a cycle ahead.
 
+## Run 19: the first fixes of run 18 (netlist of 2c8884a, stopped)
+
+The netlist of 2c8884a adds to run 18 the phase compares taken a cycle ahead, the tag
+match of the dechirp lane, the capture register request copied by each converter, and
+the floorplan rules that keep each channel's release state and copies with its
+converter. It was placed with set G on seeds 1 to 4, and the floorplan check accepted
+the new rules. All four left legalisation; the placer's chan estimates rose to 73.34 to
+84.67 MHz (59.15 to 70.35 in run 18). The runs were stopped in routing once the detector
+changes had landed, so that the machine could place run 20, which holds them as well.
+Run 19 gives no routed figure.
+
+## Run 20: every fix of run 18 (netlist of a03f0bd)
+
+The netlist of a03f0bd holds the fixes of run 19 and the detector's: copies of the
+restart kept by the units and SRAM pops that read it, the memory register block's
+address decoded a cycle ahead, the settings kept through resets, the loop's rate gain
+and short rule, and the register stages that brought the detector to 97.72 / 98.64 MHz
+out of context. It was placed with set G on seeds 1 to 5 and routed by router1:
+
+| Seed | Router1 | chan | dsp | mem | tx | rx | ctrl | cap_clk[0..3] |
+|---|---|---|---|---|---|---|---|---|
+| 1 | stalled in strict legalisation (stopped after 62 min) | | | | | | | |
+| 2 | 1,501 s | 106.48 | 68.84 | 166.11 | 152.02 | 164.26 | 80.06 | 131.61 to 153.14 |
+| 3 | 2,412 s | 108.54 | 63.25 | 158.35 | 159.80 | 166.89 | 83.47 | 132.00 to 155.47 |
+| 4 | 1,532 s | 113.93 | 71.22 | 157.08 | 158.58 | 155.64 | 75.49 | 133.56 to 160.62 |
+| 5 | 1,895 s | 109.11 | 69.32 | 156.13 | 158.43 | 153.19 | 83.04 | 142.90 to 150.67 |
+
+No hold violation was reported. chan is met on every routed seed with at least 0.61 ns
+to spare (9.39 ns on seed 2), and mem now has 1.0 to 1.5 ns. dsp is missed on every seed.
+The placement of seed 4 is drawn in top-pnr-run20-placement.png.
+
+Seed 1 did not leave strict legalisation. A second placement of seed 1 with one thread
+instead of two wrote the same log line for line up to the same point, so the stall is
+fixed for this netlist and seed. Seed 2 left it after about 20 minutes where the others
+took a few. The floorplan check accepted the plan, so this is a third cause of a
+legaliser stall beside the two that it refuses, and it was not found.
+
+The dsp paths all lie in the dechirp lanes, whose logic set G leaves free:
+
+```
+seeds 2, 4  14.53 / 14.04 ns  lane's sequence check (frame and second compares) -> 3.5 to 3.7 ns across
+                              the die -> the 32-bit SEQUENCE counter in lane control
+seeds 3, 5  15.81 / 14.42 ns  lane 1's predict switch and block boundary decision into its pending
+                              flags, its LUTs spread over (55,35), (102,64) and (81,47) on seed 3,
+                              4.15 and 2.30 ns of route
+```
+
+The fixes that follow: lane control counts the sequence check from a register, a cycle
+later (451432e), and floorplan set H keeps each dechirp lane on one side of the lower
+half, beside its multipliers in row 58 and the decimators.
+
 ## Next
 
 Run 17 meets mem, tx, rx, ctrl and the four capture clocks on seeds 1 and 2 and misses

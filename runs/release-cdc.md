@@ -363,3 +363,28 @@ armed second from ctrl to dsp, 8.07 ns of delay and 6.88 ns of skew against 13.3
 The worst Gray pointer is the configuration FIFO of converter 2, 2.31 ns against 10 ns,
 and no Gray pointer skews by more than 1.28 ns. The eight unresolved crossings are the
 lost flags of that netlist, registered in chan from f6f5b2b on, which has no route.
+
+## Netlist of a03f0bd and its route (run 20, seed 4)
+
+`make cdc-check BUILD=build/s22` on the netlist of a03f0bd, which holds the capture
+release a cycle behind the channels, the register request copies, the detector's restart
+copies and register stages and the SRAM access queues:
+
+```
+cdc_check: 297 crossings in 105 groups, 0 unresolved
+```
+
+The same count, none unresolved, came from the netlist of 67cc962. `make cdc-bounds
+related-hold BUILD=build/s22 CDC_ROUTE=build/pnr22/G4` read the route of run 20, seed 4:
+
+```
+crossing_bounds: 122 buses bounded
+```
+
+All 122 buses are within their bounds, with no unresolved crossing left out. The largest
+share of a bound is the scheduler's target second from ctrl to dsp, 9.11 ns of delay and
+8.16 ns of skew against 13.33 ns. Between outputs of one PLL every register path still
+ends in a synchronizer or a Gray pointer; the smallest setup is 1.156 ns and the smallest
+hold 0.337 ns, with the assumed 0.1 ns of primary-net skew (`related_hold`). The final
+commit adds a register to the lanes' sequence counter in dsp, which is no crossing; its
+netlist was not put through the check.

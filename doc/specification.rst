@@ -87,9 +87,10 @@ Whole design
 Resources
 ---------
 
-The whole design of commit 70e181e synthesizes to the figures below (``make synth``,
-Yosys 0.69, ``synth_ecp5 -nowidelut``). nextpnr packs the logic into 70,352 of the 83,640
-TRELLIS_COMB sites (84%) and 54,887 flip-flops (run record top-pnr, run 17), and uses 15
+The whole design of commit 451432e synthesizes to the figures below (``make synth``,
+Yosys 0.69, ``synth_ecp5 -nowidelut``). nextpnr packs the logic of the netlist of
+a03f0bd, which differs by two flip-flops, into 70,845 of the 83,640 TRELLIS_COMB sites
+(85%) and 56,948 flip-flops (run record top-pnr, run 20), and uses 15
 of the 16 primary clock nets: 12 clocks and the dsp, chan and ctrl resets, each reset
 carried from its flop by a DCCA. The FFT steps on a valid bit that travels with its data,
 so it needs no enable net.
@@ -97,10 +98,10 @@ so it needs no enable net.
 ===============  =======  =========  ====
 Resource         Used     Available  Use
 ===============  =======  =========  ====
-LUT4             38,838   -          -
-CCU2C            9,882    -          -
-LUT RAM cells    1,207    -          -
-Flip-flops       54,887   83,640     66%
+LUT4             39,173   -          -
+CCU2C            9,940    -          -
+LUT RAM cells    1,211    -          -
+Flip-flops       57,212   83,640     68%
 DP16KD           169      208        81%
 MULT18X18D       118      156        76%
 DCCA             3        56         5%

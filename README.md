@@ -29,11 +29,11 @@ The test command is `make test`. `.ci/run` installs what it needs and calls it.
 
 ## Status
 
-The figures below name the run record and the commit they come from. Routes ran on the
-netlist of 70e181e. The final commit differs from it in the SPI MISO sample edge, a
-register on the channel-lost status flags and an enum cast. None of them changes the
-logic of a path that misses, though the channel-lost register adds a load to a net of
-the chan path.
+The figures below name the run record and the commit they come from. The whole-device
+figures come from run 20 on the netlist of a03f0bd and run 21 on the netlist of
+451432e, which is the RTL of the final commit. Run 21 differs from run 20 only by a
+register in front of the lanes' sequence counter; the lane's tag compare was restated
+for Icarus afterwards and proven equal (runs/release-fourstate).
 
 ### Met
 
@@ -64,13 +64,13 @@ the chan path.
 | Line coverage 90% | 95.2% (4,964 of 5,212 lines) over the nine CI cases and nine directed cases, all eighteen passing | `make coverage-all`, runs/release-coverage, f6fa1b6 |
 | Gate-level smoke test | netlist frames equal to the RTL's, 147 of 147, netlist of 36,491 LUT4 and 54,351 TRELLIS_FF synthesized with the simulation parameters | `make gate-smoke`, runs/release-gate, f6fa1b6 |
 | Every port has a ball and an I/O standard | 178 ports, 202 balls, checked against the device database | `make constraints-check` |
-| Whole design placed and routed at full size, bitstream packed | router1 finished in 1,976 s; 70,352 of 83,640 TRELLIS_COMB, 169 of 208 DP16KD, 118 of 156 MULT18X18D; ecppack wrote 1,798,697 bytes (not kept) | runs/top-pnr, run 17 (set G, seed 2), 70e181e; earlier routes in runs 9, 10, 12, 13 and 15 |
+| Whole design placed and routed at full size, bitstream packed | router1 finished in 1,532 s; 70,845 of 83,640 TRELLIS_COMB, 56,948 TRELLIS_FF, 169 of 208 DP16KD, 118 of 156 MULT18X18D; `ecppack --compress` wrote 1,810,323 bytes (not kept) | runs/top-pnr, run 20 (set G, seed 4), a03f0bd; routes in runs 9 to 20 |
 
 ### Open
 
 | Target | Best figure | Limit | Run, commit |
 |---|---|---|---|
-| Every clock met on the whole device, committed seed and one of three others | run 17, seed 2: mem 140.15 (133.33), tx 148.15 (125), rx 161.81 (125), ctrl 78.28 (50) and cap 138.31 to 148.37 (100) MHz met, chan 72.36 (100) and dsp 72.88 (75) missed, no hold violation; seed 1 (committed): chan 61.21 and dsp 66.05 missed, the others met as on seed 2; seeds 3 and 4 stopped with 275 and 511 arcs left. Missed by three attempts with fixes at their causes (runs 13, 15 and 17) | the capture release decision, which gathers the four channels in one cycle across the die (chan); the detector writer's slot register, placed with the SRAM A port that it also feeds (dsp) | runs/top-pnr, run 17, 70e181e |
+| Every clock met on the whole device, committed seed and one of three others | run 20, seeds 2 to 5: chan 106.48 to 113.93 (100, at least 0.61 ns to spare), mem 156.13 to 166.11 (133.33), tx, rx, ctrl and the capture clocks met, dsp 63.25 to 71.22 (75) missed, no hold violation; seed 1, the committed seed, stalled in strict legalisation. RUN21_FIGURES Missed by attempts with fixes at their causes in runs 13, 15, 17, 18, 20 and 21 | dsp: the dechirp lanes' logic, which set G leaves free and the placer spreads over half the die (a lane's block boundary decision, 14.4 to 15.8 ns); the committed seed: a strict-legaliser stall whose cause was not found | runs/top-pnr, runs 18, 20 and 21 |
 | Detector dsp a third above 75 MHz out of context | 97.72 / 98.64 / 92.19 / 93.43 MHz on seeds 1 to 4 against 100 (101.51 / 100.02 / 100.36 / 92.89 before the settings and loop changes) | single routes of 9 to 11 ns that move with placement: the FFT's distributed-RAM delay lines and its lone stage, the restart into the finishing step, the mask into the writer's queue enable | runs/detector-ooc runs 33 to 36, fd1415e |
 | Full-length rates over a whole production second | 183 ms of one second reached in 202 minutes (about 20 hours for the whole) | Verilator speed, about 15 us of simulated time per second | runs/top-full-rates, 830b04d |
 | CI within about twenty minutes | 1,365 s for `make test` from a fresh clone with an empty HOME, 22 steps passed, with the machine shared with four place-and-route runs; the CI service passed the landing of ec70376 in 969 s | the top-level cases (1,049 s) and the planted-fault check (934 s) | `.ci/run` on f400218 |
@@ -81,31 +81,31 @@ the chan path.
 Each entry gives the reason. Figures name their run record.
 
 Whole device
-- Routed on seeds 1 and 2 of run 17 (runs/top-pnr, 70e181e), the design meets mem (140.19
-  and 140.15 against 133.33 MHz), tx, rx, ctrl and the capture clocks, and misses chan
-  (61.21 and 72.36 against 100) and dsp (66.05 and 72.88 against 75), with no hold
-  violation. Seeds 3 and 4 were stopped in their route tails. The release rule of the
-  committed seed and one of three others meeting every clock is not met, and three
-  attempts with fixes at the causes of the route before (runs 13, 15 and 17) have missed
-  chan and dsp.
-- The chan path left is the capture unit's release decision, which gathers the four
-  channels, two at each edge of the die, in one cycle (12 to 15 ns of route). A register
-  on the decision moves every release by a cycle and keeps the channels aligned; it is
-  not made. The chan figure fell from 88.28 (run 15) as the capture logic grew with the
-  eye search.
-- The dsp path left starts at the detector writer's slot register, which also feeds SRAM
-  A's port and was placed with it in the top rows, 6.45 ns from the writer's status
-  table. A copy of the register kept with the table is the fix that follows; it is not
-  made.
+- On the netlist of a03f0bd (run 20, runs/top-pnr) seeds 2 to 5 meet chan (106.48 to
+  113.93 against 100 MHz), mem, tx, rx, ctrl and the capture clocks with no hold
+  violation, and miss dsp (63.25 to 71.22 against 75). Seed 1, the committed seed,
+  stalled in strict legalisation. RUN21_BULLET The release rule of the committed seed and
+  one of three others meeting every clock is not met; runs 13, 15, 17, 18 and 20 each
+  fixed the causes that the route before showed.
+- Every dsp path left lies in the dechirp lanes, whose logic set G leaves free: a lane's
+  predict switch and block boundary decision into its pending flags, spread over half
+  the die (14.4 to 15.8 ns), and the sequence check into its counter (fixed in 451432e).
+  Set H, which keeps each lane on one side of the lower half, stalled the strict
+  legaliser on all four seeds of the netlist of 451432e (run 21), so the lanes remain
+  free. Taking the boundary compare from registered flags (block count zero or full,
+  first frame of the second) would shorten the decision; it is not made.
+- The chan paths left are the capture unit's common epoch into each channelizer input
+  register and a channel's own read decision, 8.8 to 9.4 ns against 10 ns.
 - Router2 has finished no whole-design route. Router1 took 1,976 to 4,079 s with the
   machine shared with other jobs (runs 15 and 17) against 1,952 s alone (run 13), and
   the tails of seeds 3 and 4 of run 17 went on past an hour.
 - The static placer's strict legaliser never returns when a placement cluster is split
   between regions that do not overlap, and its refining annealer hung when a block RAM
   or multiplier region ended between block columns (runs/top-floorplan). flow/floorplan.py
-  refuses both before it constrains a cell. Seeds 3 and 4 of set B stalled in strict
-  legalisation on the netlist of 2ff8274 (run 15) although the check accepted the plan,
-  and that cause was not found.
+  refuses both before it constrains a cell. Stalls that the check did not foresee: seeds
+  3 and 4 of set B on the netlist of 2ff8274 (run 15), seed 1 of set G on the netlists
+  of a03f0bd and 451432e (runs 20 and 21, the same log line for line with one thread or
+  two), and all four seeds of set H (run 21). Their cause was not found.
 - Set G is the default on the strength of two placements of the netlist of b16d98c
   (2.7% and 1.4% less wirelength than set B, inside the spread between seeds), and of
   run 17. SRAM A's and SRAM B's response FIFOs shared logic in the netlist of b16d98c, so

@@ -54,7 +54,7 @@ for Icarus afterwards and proven equal (runs/release-fourstate).
 | Converter inputs centre themselves | eye centres at 38, 22, 6 and 50 taps for board skews of 0.3, 0.7, 1.1 ns and none, equal to the model; retrained after a clock loss with the skew moved; budget margin 712 ps (both eye edges seen), 462 ps (one) | `make test-capture` case training, runs/capture-training, 1a6dd74 |
 | 600 Mb/s recording drops nothing | record_600 and record_burst unit cases, top-level basic; full-length run at 600.00 Mb/s of payload over 183 ms of the production second with no packet missing | `make test-net`, e9428b9; runs/top-full-rates, 830b04d |
 | Protocol models | control 2,618,583 states, lanes 6,663,584 states, every variant fails as it must | `make model`, runs/murphi-session and murphi-lane |
-| RTL equal to the model sample for sample | every unit testbench; the nine CI top-level cases | `.ci/run` on f400218 |
+| RTL equal to the model sample for sample | every unit testbench; the nine CI top-level cases | `.ci/run` on 27823eb |
 | Capture release rules from the datasheet alone | 13 of 13 datasheet cases, among them a lone channel released at first + 5, arrivals 0 and 3 at 7, a late word refused, a join kept in the cycle after the last loss and one sent back a cycle later; every new check fails on spoiled expectations | `make test-spec-capture spec-capture-spoiled`, runs/spec-capture, f400218 |
 | Out-of-context timing, a third above the clock | capture chan 146.2 / 146.9 MHz and capture clocks 147.1 to 162.5 on seeds 1 and 2 (133, capture record run 17, 67cc962); SRAM mem 190.1 / 195.9 / 183.4 / 178.2 on seeds 1 to 4 (177, runs/sram-ooc run 6, 5ce3930); channelizer 149 to 155 (133); lane 109.3 (100, seed 1, f269d50); selector 150.0 / 151.1 (133); scheduler 80.9 (67); decimator 112.5 / 118.0 / 114.2 (100); network tx 186.4 / 166.5 (166); network rx 193.7 / 199.8 (166); ctrl 86.6 to 94.9 (67) | runs/capture-ooc run 16, runs/lanes-ooc, runs/decimator-ooc run 7, runs/net-ooc, runs/channelizer-ooc |
 | Four-state run with no unknown control output after reset | 21 of 21 control outputs known from four cycles after their domain's reset on the design files themselves; a planted unknown on phy_mdc is caught | `make fourstate`, runs/release-fourstate, f6fa1b6 |
@@ -73,7 +73,7 @@ for Icarus afterwards and proven equal (runs/release-fourstate).
 | Every clock met on the whole device, committed seed and one of three others | run 20, seeds 2 to 5: chan 106.48 to 113.93 (100, at least 0.61 ns to spare), mem 156.13 to 166.11 (133.33), tx, rx, ctrl and the capture clocks met, dsp 63.25 to 71.22 (75) missed, no hold violation; seed 1, the committed seed, stalled in strict legalisation. RUN21_FIGURES Missed by attempts with fixes at their causes in runs 13, 15, 17, 18, 20 and 21 | dsp: the dechirp lanes' logic, which set G leaves free and the placer spreads over half the die (a lane's block boundary decision, 14.4 to 15.8 ns); the committed seed: a strict-legaliser stall whose cause was not found | runs/top-pnr, runs 18, 20 and 21 |
 | Detector dsp a third above 75 MHz out of context | 97.72 / 98.64 / 92.19 / 93.43 MHz on seeds 1 to 4 against 100 (101.51 / 100.02 / 100.36 / 92.89 before the settings and loop changes) | single routes of 9 to 11 ns that move with placement: the FFT's distributed-RAM delay lines and its lone stage, the restart into the finishing step, the mask into the writer's queue enable | runs/detector-ooc runs 33 to 36, fd1415e |
 | Full-length rates over a whole production second | 183 ms of one second reached in 202 minutes (about 20 hours for the whole) | Verilator speed, about 15 us of simulated time per second | runs/top-full-rates, 830b04d |
-| CI within about twenty minutes | 1,365 s for `make test` from a fresh clone with an empty HOME, 22 steps passed, with the machine shared with four place-and-route runs; the CI service passed the landing of ec70376 in 969 s | the top-level cases (1,049 s) and the planted-fault check (934 s) | `.ci/run` on f400218 |
+| CI within about twenty minutes | 1,443 s for `make test` from a fresh clone with an empty HOME, 22 steps passed, at low priority beside four place-and-route runs (1,365 s on f400218 likewise); the CI service passed the landing of ec70376 in 969 s | the top-level cases (1,049 s) and the planted-fault check (934 s) | `.ci/run` on 27823eb |
 | Unit budgets | detector 18,300 TRELLIS_COMB against 11,000, capture 4,400 LUT4 against 2,400, scheduler 1,660 against 800, decimator 54 DP16KD against 16, network about 7,000 LUT4 against 4,000 | full-size function | unit sections of the specification |
 
 ## Known issues

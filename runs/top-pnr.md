@@ -611,12 +611,35 @@ The fixes that follow: lane control counts the sequence check from a register, a
 later (451432e), and floorplan set H keeps each dechirp lane on one side of the lower
 half, beside its multipliers in row 58 and the decimators.
 
+## Run 21: the lanes' sequence counter and set H (netlist of 451432e)
+
+The netlist of 451432e adds to run 20 a register in front of the lanes' sequence counter.
+It was placed with set H on seeds 1 to 4 and with set G on seeds 1 to 4, and routed by
+router1:
+
+| Set, seed | Result | chan | dsp | mem | tx | rx | ctrl | cap_clk[0..3] |
+|---|---|---|---|---|---|---|---|---|
+| H, 1 to 4 | stalled in strict legalisation, stopped after 19 min | | | | | | | |
+| G, 1 | stalled in strict legalisation, stopped after 34 min | | | | | | | |
+RUN21_ROWS
+
+Set H keeps each dechirp lane on one side of the lower half. The floorplan check accepted
+it (lane regions at 325 and 352 of 2,440 tiles), and all four seeds stopped in strict
+legalisation, where set G's seeds 2 to 4 of the same netlist left it after minutes. The
+stall is a third kind beside the two that the check refuses, and its cause was not found.
+Seed 1 of set G stalled again, as on the netlist of a03f0bd.
+
+RUN21_PATHS
+
 ## Next
 
-Run 17 meets mem, tx, rx, ctrl and the four capture clocks on seeds 1 and 2 and misses
-chan by 4.0 to 6.3 ns and dsp by 0.4 to 1.8 ns. The fixes that follow from its reports are a registered
-release decision in the capture unit, taken by all four channels a cycle later so that
-their alignment holds, and a copy of the detector writer's slot register kept with the
-status table, together with a floorplan rule that keeps the writer's clusters out of the
-SRAM A region. Seeds 3 and 4 did not finish routing in the time left; their route
-tails are listed above.
+chan, mem, tx, rx, ctrl and the capture clocks meet on every routed seed since run 20.
+dsp is missed on every seed, and every dsp path left lies in the dechirp lanes, whose
+logic set G leaves free: a lane's predict switch and block boundary decision into its
+pending flags runs 14.4 to 15.8 ns with its LUTs spread over half the die. The fixes
+that follow are a boundary decision taken from registered flags (block count zero and
+full, first frame of the second, each known a cycle ahead) so that it is two LUTs deep,
+and a floorplan for the lanes that the legaliser accepts, for which the stall of set H
+has to be understood first. Seed 1, the committed seed, stalls in strict legalisation on
+the netlists of a03f0bd and 451432e; a different committed seed, or a fix of the stall,
+is needed before the release rule can be tested on it.

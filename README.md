@@ -30,10 +30,10 @@ The test command is `make test`. `.ci/run` installs what it needs and calls it.
 ## Status
 
 The figures below name the run record and the commit they come from. The whole-device
-figures come from run 20 on the netlist of a03f0bd and run 21 on the netlist of
-451432e, which is the RTL of the final commit. Run 21 differs from run 20 only by a
-register in front of the lanes' sequence counter; the lane's tag compare was restated
-for Icarus afterwards and proven equal (runs/release-fourstate).
+figures come from run 20 on the netlist of a03f0bd. The final RTL (451432e and after)
+differs from it by a register in front of the lanes' sequence counter, and its own route
+(run 21) did not finish; the lane's tag compare was restated for Icarus and proven equal
+to the routed version (runs/release-fourstate).
 
 ### Met
 
@@ -70,7 +70,7 @@ for Icarus afterwards and proven equal (runs/release-fourstate).
 
 | Target | Best figure | Limit | Run, commit |
 |---|---|---|---|
-| Every clock met on the whole device, committed seed and one of three others | run 20, seeds 2 to 5: chan 106.48 to 113.93 (100, at least 0.61 ns to spare), mem 156.13 to 166.11 (133.33), tx, rx, ctrl and the capture clocks met, dsp 63.25 to 71.22 (75) missed, no hold violation; seed 1, the committed seed, stalled in strict legalisation. RUN21_FIGURES Missed by attempts with fixes at their causes in runs 13, 15, 17, 18, 20 and 21 | dsp: the dechirp lanes' logic, which set G leaves free and the placer spreads over half the die (a lane's block boundary decision, 14.4 to 15.8 ns); the committed seed: a strict-legaliser stall whose cause was not found | runs/top-pnr, runs 18, 20 and 21 |
+| Every clock met on the whole device, committed seed and one of three others | run 20, seeds 2 to 5: chan 106.48 to 113.93 (100, at least 0.61 ns to spare), mem 156.13 to 166.11 (133.33), tx, rx, ctrl and the capture clocks met, dsp 63.25 to 71.22 (75) missed, no hold violation; seed 1, the committed seed, stalled in strict legalisation. Run 21 (451432e, the final RTL): set H stalled in strict legalisation on all four seeds, seeds 1 and 4 of set G stalled too, and seeds 2 and 3 of set G were stopped in their route tails, so the final RTL has no routed figure. Missed by attempts with fixes at their causes in runs 13, 15, 17, 18, 20 and 21 | dsp: the dechirp lanes' logic, which set G leaves free and the placer spreads over half the die (a lane's block boundary decision, 14.4 to 15.8 ns); the committed seed: a strict-legaliser stall whose cause was not found | runs/top-pnr, runs 18, 20 and 21 |
 | Detector dsp a third above 75 MHz out of context | 97.72 / 98.64 / 92.19 / 93.43 MHz on seeds 1 to 4 against 100 (101.51 / 100.02 / 100.36 / 92.89 before the settings and loop changes) | single routes of 9 to 11 ns that move with placement: the FFT's distributed-RAM delay lines and its lone stage, the restart into the finishing step, the mask into the writer's queue enable | runs/detector-ooc runs 33 to 36, fd1415e |
 | Full-length rates over a whole production second | 183 ms of one second reached in 202 minutes (about 20 hours for the whole) | Verilator speed, about 15 us of simulated time per second | runs/top-full-rates, 830b04d |
 | CI within about twenty minutes | 1,443 s for `make test` from a fresh clone with an empty HOME, 22 steps passed, at low priority beside four place-and-route runs (1,365 s on f400218 likewise); the CI service passed the landing of ec70376 in 969 s | the top-level cases (1,049 s) and the planted-fault check (934 s) | `.ci/run` on 27823eb |
@@ -84,7 +84,7 @@ Whole device
 - On the netlist of a03f0bd (run 20, runs/top-pnr) seeds 2 to 5 meet chan (106.48 to
   113.93 against 100 MHz), mem, tx, rx, ctrl and the capture clocks with no hold
   violation, and miss dsp (63.25 to 71.22 against 75). Seed 1, the committed seed,
-  stalled in strict legalisation. RUN21_BULLET The release rule of the committed seed and
+  stalled in strict legalisation. On the netlist of 451432e (run 21) set H and seeds 1 and 4 of set G stalled in legalisation and seeds 2 and 3 were stopped in their route tails, so the final RTL has no routed figure. The release rule of the committed seed and
   one of three others meeting every clock is not met; runs 13, 15, 17, 18 and 20 each
   fixed the causes that the route before showed.
 - Every dsp path left lies in the dechirp lanes, whose logic set G leaves free: a lane's
@@ -105,7 +105,7 @@ Whole device
   refuses both before it constrains a cell. Stalls that the check did not foresee: seeds
   3 and 4 of set B on the netlist of 2ff8274 (run 15), seed 1 of set G on the netlists
   of a03f0bd and 451432e (runs 20 and 21, the same log line for line with one thread or
-  two), and all four seeds of set H (run 21). Their cause was not found.
+  two), seed 4 of set G and all four seeds of set H on the netlist of 451432e (run 21). Their cause was not found.
 - Set G is the default on the strength of two placements of the netlist of b16d98c
   (2.7% and 1.4% less wirelength than set B, inside the spread between seeds), and of
   run 17. SRAM A's and SRAM B's response FIFOs shared logic in the netlist of b16d98c, so

@@ -621,15 +621,21 @@ router1:
 |---|---|---|---|---|---|---|---|---|
 | H, 1 to 4 | stalled in strict legalisation, stopped after 19 min | | | | | | | |
 | G, 1 | stalled in strict legalisation, stopped after 34 min | | | | | | | |
-RUN21_ROWS
+| G, 4 | stalled in strict legalisation, stopped after 29 min | | | | | | | |
+| G, 2 | stopped in routing with 268 arcs left, so that the session could land | | | | | | | |
+| G, 3 | stopped in routing with 1398 arcs left, so that the session could land | | | | | | | |
 
 Set H keeps each dechirp lane on one side of the lower half. The floorplan check accepted
 it (lane regions at 325 and 352 of 2,440 tiles), and all four seeds stopped in strict
-legalisation, where set G's seeds 2 to 4 of the same netlist left it after minutes. The
-stall is a third kind beside the two that the check refuses, and its cause was not found.
-Seed 1 of set G stalled again, as on the netlist of a03f0bd.
+legalisation, where set G's seeds 2 and 3 of the same netlist left it after about 10 and
+20 minutes. The stall is a third kind beside the two that the check refuses, and its
+cause was not found. Seed 1 of set G stalled again, as on the netlist of a03f0bd, and so
+did seed 4.
 
-RUN21_PATHS
+Seeds 2 and 3 of set G were stopped in their route tails, so that the session could
+land, and give no routed figure. Run 21 therefore gives no answer on dsp; its only change
+from run 20 is the sequence counter's register, and the lane boundary decision of seeds
+3 and 5 of run 20 is untouched by it.
 
 ## Next
 

@@ -31,7 +31,6 @@ module detector_accumulator
   output logic             pair_valid,
   output sram_pair_t       pair,
   input  logic             pair_ready,
-  input  logic             read_room,
   input  logic [35:0]      read_data,
   input  logic             read_avail,
   output logic             read_pop,
@@ -361,8 +360,8 @@ module detector_accumulator
 
   // One pair carries the write of a returned sum and the read of a new bin.
   // Every read holds an in-flight entry until its word is popped, and the 16
-  // entries match the port's response FIFO, so a free entry implies the
-  // port's read_room and the issue does not wait for that flag.
+  // entries match the port's response FIFO, so a free entry implies room in
+  // it and the issue takes no room flag from the port.
   assign issue_go = issue_valid && !flight_full && (!issue_read || send_ready);
 
   assign send_valid = (stage_write && write_go) || (issue_read && issue_go);
@@ -492,6 +491,6 @@ module detector_accumulator
 
   logic unused;
   assign unused = ^{flight_level, square_re[35], square_im[35], local_empty, stage.read,
-                    stage.power, read_room};
+                    stage.power};
 
 endmodule

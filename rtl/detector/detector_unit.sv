@@ -369,8 +369,7 @@ module detector_unit
     .block_push, .block, .token_push, .token_flush, .token_last, .block_room,
     .sample_data (a_read_data), .sample_avail (a_read_avail), .sample_pop,
     .pair_valid (b_pair_valid), .pair (b_pair), .pair_ready (b_pair_ready),
-    .read_room (b_read_room), .read_data (b_read_data), .read_avail (b_read_avail),
-    .read_pop (b_pop),
+    .read_data (b_read_data), .read_avail (b_read_avail), .read_pop (b_pop),
     .finish_idle, .peak_valid, .peak, .neighbour_valid, .neighbour_address, .neighbour_taken,
     .neighbour_data_valid, .neighbour_data, .idle (accumulator_idle)
   );
@@ -456,6 +455,6 @@ module detector_unit
 
   logic unused;
   assign unused = ^{accumulator_idle, request.address[15:12], mem_reg_req.data,
-                    mem_reg_req.address[15:12], a_read_room};
+                    mem_reg_req.address[15:12], a_read_room, b_read_room};
 
 endmodule

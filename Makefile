@@ -129,6 +129,12 @@ flow-selftest:
 	else \
 	  grep -q "Hold/min time violation" $(BUILD)/flow-selftest/run/pnr.log && echo "flow-selftest: hold violation caught"; \
 	fi
+	if PATH="$(CURDIR)/flow/tests/stall:$$PATH" LEGALISE_LIMIT=6 FLOORPLAN=0 \
+	    flow/pnr.sh $(BUILD)/flow-selftest/hold.json flow/tests/hold_violation.lpf $(BUILD)/flow-selftest/stall 1; then \
+	  echo "flow-selftest: a stalled legaliser passed"; exit 1; \
+	else \
+	  test -f $(BUILD)/flow-selftest/stall/stalled && echo "flow-selftest: stalled legaliser stopped and reported"; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Documents

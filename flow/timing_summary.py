@@ -26,6 +26,11 @@ def summarize(folder):
     print(f"== {folder}  nextpnr exit status {status}")
     if status != "0":
         failures.append(f"nextpnr exit status {status}")
+    stalled_path = os.path.join(folder, "stalled")
+    if os.path.exists(stalled_path):
+        note = open(stalled_path).read().strip()
+        print(f"   stalled in strict legalisation: {note}")
+        failures.append("stalled in strict legalisation")
     if not os.path.exists(log_path):
         failures.append("no pnr.log")
     else:

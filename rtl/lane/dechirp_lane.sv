@@ -78,9 +78,18 @@ module dechirp_lane
       pop       <= ahead_pop;
     end
 
+  // The word's frame and position compares are taken from the ahead word, so
+  // that the switch and block boundary decisions of cycle 0 start from
+  // registers (runs/top-pnr, run 20: the frame compare, the block count's
+  // increment and its zero compare made one chain of eleven LUTs)
+  logic word_first, word_start, word_last;
+
   always_ff @(posedge clk) begin
     ahead_word <= in_word;
     word       <= ahead_word;
+    word_first <= ahead_word.frame == '0;
+    word_start <= ahead_word.position == 5'd0;
+    word_last  <= ahead_word.frame == LAST_FRAME;
   end
 
   assign epoch_ahead  = ahead_pop && ahead_word.position == 5'd0 && ahead_word.frame == '0;
@@ -90,31 +99,35 @@ module dechirp_lane
 
   logic first_of_second, flip_now, select_now, select_clear;
 
-  assign first_of_second = word.frame == '0;
+  assign first_of_second = word_first;
   assign flip_now        = pop && flip_decided && first_of_second && word.second == flip_second;
   assign select_now      = pop && select_decided && first_of_second && word.second == select_second;
   assign select_clear    = select_now && select_mask[position];
 
-  assign decide_point  = pop && position == 5'd0 && word.frame == LAST_FRAME;
+  assign decide_point  = pop && word_start && word_last;
   assign decide_second = word.second;
   assign flip_done     = flip_now && position == 5'd31;
   assign select_done   = select_now && position == 5'd31;
 
-  // Block boundaries
-  logic [FRAME_BITS-1:0] block_count, block_next;
-  logic        block_end, boundary;
+  // Block boundaries. A block starts at position 0 of the first frame of a
+  // second or of the frame after a block's last; count_zero keeps
+  // block_count == 0 as a register, so the boundary is one LUT deep. The
+  // count never wraps to zero: it restarts once it reaches block_frames - 1,
+  // and block_frames < 2^FRAME_BITS.
+  logic [FRAME_BITS-1:0] block_count;
+  logic        block_end, block_restart, count_zero, boundary;
 
-  always_comb begin
-    block_next = block_count;
-    if (position == 5'd0)
-      block_next = first_of_second || block_end ? '0 : block_count + 1'b1;
-  end
-
-  assign boundary = block_next == '0;
+  assign block_restart = first_of_second || block_end;
+  assign boundary      = word_start ? block_restart : count_zero;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)   block_count <= '0;
-    else if (pop) block_count <= block_next;
+    if (!rst_n) begin
+      block_count <= '0;
+      count_zero  <= 1'b1;
+    end else if (pop && word_start) begin
+      block_count <= block_restart ? '0 : block_count + 1'b1;
+      count_zero  <= block_restart;
+    end
 
   // The block count moves only at position 0, so its end compare is taken
   // one cycle late from registers
@@ -131,7 +144,7 @@ module dechirp_lane
     in_sequence = word.position == last_position + 5'd1;
     if (last_position == 5'd31) begin
       if (last_frame == LAST_FRAME)
-        in_sequence = in_sequence && word.frame == '0 && word.second == last_second + 8'd1;
+        in_sequence = in_sequence && word_first && word.second == last_second + 8'd1;
       else
         in_sequence = in_sequence && word.frame == last_frame + 1'b1 && word.second == last_second;
     end else
@@ -152,15 +165,15 @@ module dechirp_lane
       last_position <= word.position;
       last_frame    <= word.frame;
       last_second   <= word.second;
-      if (flip_now && position == 5'd0) loaded <= 1'b1;
-      else if (sequence_error)          loaded <= 1'b0;
+      if (flip_now && word_start) loaded <= 1'b1;
+      else if (sequence_error)     loaded <= 1'b0;
     end else if (stream_lost) begin
       loaded <= 1'b0;
     end
 
   logic loaded_now;
 
-  assign loaded_now = flip_now && position == 5'd0 ? 1'b1 : sequence_error ? 1'b0 : loaded;
+  assign loaded_now = flip_now && word_start ? 1'b1 : sequence_error ? 1'b0 : loaded;
 
   // Bank bits, one per slot
   logic [31:0] bank;

@@ -147,9 +147,14 @@ state of a slot is read in cycle 0, switches and the update are applied in
 cycle 1, the next state is computed in cycles 2 and 3 and written back at the
 end of cycle 3. The same slot is read again 32 words later, at least 32
 cycles, so no bypass is needed. The banked predict (180 bits) sits in five
-DP16KD as 64 words (two banks of 32). Offsets and tags (116 bits) and the
-mailbox (92 bits) are in distributed RAM. A slot's offsets read as zero until
-the lane has written them once after reset.
+DP16KD as 64 words (two banks of 32). Offsets and tags (116 bits) sit in four
+DP16KD and the mailbox (92 bits) in three, read a cycle ahead at the position of
+the word in the second register; a write in the cycle of that read is forwarded,
+so cycle 0 sees every write up to the cycle before it. A slot's offsets read as
+zero until the lane has written them once after reset. The first frame, position
+0 and last frame of a word are compared in the second register too, and the
+block count keeps a registered zero flag, so the block boundary decision of
+cycle 0 starts from registers (run record top-pnr, run 20).
 
 The NCO takes the top 12 phase bits. A quarter-wave table of 1,024 entries
 (T[k] = round(131071 sin(2 pi (k + 0.5)/4096))) in one DP16KD gives sine and
@@ -430,7 +435,10 @@ Deviations from the plan
   memory.
 * A predict arm outstanding at a ctrl reset is lost, as above.
 * The selector frame buffer takes four DP16KD and the two lane FIFOs four more,
-  against four for the selector in the budget.
+  against four for the selector in the budget. Each dechirp lane keeps its
+  offsets and mailbox in seven DP16KD instead of 104 LUT RAM slices, because
+  the static placer's strict legaliser places LUT RAM late and can find no
+  three free slices for it in a nearly full device (run record top-pnr, run 22).
 
 Verification
 ~~~~~~~~~~~~

@@ -194,31 +194,57 @@ module dechirp_lane
   always_ff @(posedge clk)
     state1 <= state_ram[{read_bank, position}];
 
-  // Loop offsets and mailbox in distributed memory
-  (* ram_style = "distributed" *) offset_t offset_ram [32];
+  // Loop offsets and mailbox in block RAM, read a cycle ahead at the ahead
+  // word's position. Held in distributed RAM they took 104 LUT RAM slices per
+  // lane, and the static placer's strict legaliser, which places LUT RAM
+  // late and cannot move a placed cluster, found no free slices for them on
+  // some seeds (runs/top-pnr, run 22). A write in the cycle of the read is
+  // forwarded, so that cycle 0 sees every write up to the cycle before it,
+  // as a distributed read would.
+  (* ram_style = "block", no_rw_check *) offset_t     offset_ram [32];
+  (* ram_style = "block", no_rw_check *) logic [91:0] mailbox_ram [32];
   logic [31:0] offset_written;
   offset_t     offsets1;
   logic        offsets_known1;
 
-  (* ram_style = "distributed" *) logic [91:0] mailbox_ram [32];
   logic [31:0] pending;
   logic [91:4] mailbox1;
   logic        pending1, number_match1;
+
+  offset_t     offset_read, offset_forward, write_offset;
+  logic [91:0] mailbox_read, mailbox_forward, mailbox_write;
+  logic        offset_hit, mailbox_hit;
+  logic        offset_write;
+  logic [4:0]  offset_address;
+
+  assign mailbox_write = {update_rate_step, update_freq_step, update_number};
+
+  always_ff @(posedge clk) begin
+    offset_read  <= offset_ram[ahead_word.position];
+    mailbox_read <= mailbox_ram[ahead_word.position];
+    if (offset_write)
+      offset_ram[offset_address] <= write_offset;
+    if (update_write)
+      mailbox_ram[update_position] <= mailbox_write;
+
+    offset_hit      <= offset_write && offset_address == ahead_word.position;
+    offset_forward  <= write_offset;
+    mailbox_hit     <= update_write && update_position == ahead_word.position;
+    mailbox_forward <= mailbox_write;
+  end
 
   // The update's number is compared with the slot's tag as the words are read,
   // so the wide offset sums of cycle 1 wait on one registered match only
   offset_t     offset_word;
   logic [91:0] mailbox_word;
 
-  assign offset_word  = offset_ram[position];
-  assign mailbox_word = mailbox_ram[position];
+  assign offset_word  = offset_hit ? offset_forward : offset_read;
+  assign mailbox_word = mailbox_hit ? mailbox_forward : mailbox_read;
 
   always_ff @(posedge clk) begin
     offsets1      <= offset_word;
     mailbox1      <= mailbox_word[91:4];
     number_match1 <= mailbox_word[3:0] == (offset_written[position] ? offset_word.tag : 4'd0);
-    if (update_write)
-      mailbox_ram[update_position] <= {update_rate_step, update_freq_step, update_number};
   end
 
   // A new update wins over the one taken in the same cycle
@@ -400,16 +426,14 @@ module dechirp_lane
   always_ff @(posedge clk)
     if (write_enable) state_ram[write_address] <= valid3 ? write_state : stage_predict;
 
-  offset_t write_offset;
-
   always_comb begin
     write_offset.tag         = tag3;
     write_offset.offset_rate = offset_rate3;
     write_offset.offset_freq = offset_freq3;
   end
 
-  always_ff @(posedge clk)
-    if (valid3) offset_ram[position3] <= write_offset;
+  assign offset_write   = valid3;
+  assign offset_address = position3;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)      offset_written <= '0;

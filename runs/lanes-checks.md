@@ -136,3 +136,29 @@ The packet failures all come from samples that the lanes now recover without a h
 arm, which the top-level model does not model yet. tracking_loop runs with the block
 length taken from the detector and the update and record stages in `olr_top`. The
 scheduler's armed flag was changed to a flip-flop (8e376f1) after these runs.
+
+## Block boundary from registers and offsets in block RAM
+
+Two changes to `dechirp_lane`. In b58acaa the first frame, position 0 and last frame of
+a word are compared in the second register before cycle 0 and the block count keeps a
+registered zero flag, so the block boundary decision into the pending flags is one LUT
+deep (run 20 of the run record top-pnr had it at eleven LUT levels, 15.81 ns). After
+it, the loop offsets and tags (116 bits) and the update mailbox (92 bits) moved from
+distributed RAM (104 LUT RAM slices a lane) into seven DP16KD a lane, read a cycle ahead
+at the position of the ahead word, with a write in the cycle of the read forwarded.
+
+`flow/lane_memory_diff.sh <commit> <folder>` takes `rtl/lane/dechirp_lane.sv` at a
+commit from the history, renames it `dechirp_lane_ref`, and runs both lanes on the same
+random stimulus in `tb/lane/lane_memory_diff_tb.sv` (word stream with gaps and jumps,
+staging, switches, stream losses, block lengths of 0 to 3 frames, an update on 15% of
+cycles at a random slot with numbers 0 to 2), comparing every output in every cycle.
+It fails if any cycle differs, or if no update was applied, none discarded, no read
+forwarded or no record written.
+
+| Check | Sources | Result |
+|---|---|---|
+| lane_memory_diff against 877164d (both changes) | working tree of the block RAM change | seeds 1, 2, 3: 300,000 cycles each, about 225,000 words, 435 to 459 jumps, 1,386 to 1,391 updates applied, 36,419 to 36,671 discarded, 2,295 to 2,370 forwarded reads, no cycle differs |
+| lane_memory_diff against b58acaa (block RAM change alone) | the same | seeds 1, 2, 3: no cycle differs |
+| the same with the mailbox forwarding removed | spoiled copy, not kept | fails: cycles 14, 22, 58 and on differ |
+| test-lanes, test-spec-lanes | b58acaa and the block RAM change | pass |
+| lane out of context, 100 MHz (`make ooc-lanes` steps for the dechirp lane) | block RAM change | 122.73 MHz on seed 1 and 127.57 on seed 2 (was 109.3 on seed 1, f269d50); slowest path the staging write address into the state RAM; 2,044 TRELLIS_COMB, 2,294 flip-flops, 13 DP16KD, no LUT RAM |

@@ -436,9 +436,9 @@ Deviations from the plan
 * A predict arm outstanding at a ctrl reset is lost, as above.
 * The selector frame buffer takes four DP16KD and the two lane FIFOs four more,
   against four for the selector in the budget. Each dechirp lane keeps its
-  offsets and mailbox in seven DP16KD instead of 104 LUT RAM slices, because
-  the static placer's strict legaliser places LUT RAM late and can find no
-  three free slices for it in a nearly full device (run record top-pnr, run 22).
+  offsets and mailbox in seven DP16KD instead of 104 LUT RAM slices (624 LUT
+  sites), which leaves 1,329 more TRELLIS_COMB sites free in the whole device
+  (run record top-pnr, run 22).
 
 Verification
 ~~~~~~~~~~~~

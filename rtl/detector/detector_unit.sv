@@ -234,11 +234,27 @@ module detector_unit
   logic [11:0] decimation_seen;
   logic [6:0]  sweep_count, sweep_next;
   logic        ready_next, sweep;
+  logic        a_up_seen, b_up_seen;
+
+  // Each SRAM side's state is registered here before the restart decision,
+  // since it comes from the port's synchronizer beside the SRAM pins and the
+  // decision feeds copies placed back by those ports (runs/top-pnr, run 22:
+  // SRAM A's state crossed the die to the decision and back, 14.21 ns). A lost
+  // side restarts the detector a cycle later; its port clears its own queues
+  // at once.
+  always_ff @(posedge dsp_clk or negedge dsp_rst_n)
+    if (!dsp_rst_n) begin
+      a_up_seen <= 1'b0;
+      b_up_seen <= 1'b0;
+    end else begin
+      a_up_seen <= a_up;
+      b_up_seen <= b_up;
+    end
 
   always_comb begin
     sweep_next = sweep_count;
     ready_next = ready;
-    if (configured || decimation != decimation_seen || !a_up || !b_up) begin
+    if (configured || decimation != decimation_seen || !a_up_seen || !b_up_seen) begin
       sweep_next = '0;
       ready_next = 1'b0;
     end else if (!ready) begin

@@ -195,12 +195,10 @@ module dechirp_lane
     state1 <= state_ram[{read_bank, position}];
 
   // Loop offsets and mailbox in block RAM, read a cycle ahead at the ahead
-  // word's position. Held in distributed RAM they took 104 LUT RAM slices per
-  // lane, and the static placer's strict legaliser, which places LUT RAM
-  // late and cannot move a placed cluster, found no free slices for them on
-  // some seeds (runs/top-pnr, run 22). A write in the cycle of the read is
-  // forwarded, so that cycle 0 sees every write up to the cycle before it,
-  // as a distributed read would.
+  // word's position. Held in distributed RAM they took 104 LUT RAM slices
+  // (624 LUT sites) per lane in a device whose logic is 85% full. A write in
+  // the cycle of the read is forwarded, so that cycle 0 sees every write up
+  // to the cycle before it, as a distributed read would.
   (* ram_style = "block", no_rw_check *) offset_t     offset_ram [32];
   (* ram_style = "block", no_rw_check *) logic [91:0] mailbox_ram [32];
   logic [31:0] offset_written;

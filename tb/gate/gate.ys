@@ -7,7 +7,7 @@ synth_ecp5 -nowidelut -top olr_top -run begin:map_ffs
 
 # The flip-flop mapping of the whole-design flow (flow/synth.ys)
 opt_clean
-dfflegalize -cell $_DFF_?_ 01 -cell $_DFF_???_ r -cell $_SDFF_???_ r -cell $_DFFE_??_ 01 -cell $_DFFE_????_ r -cell $_SDFFE_????_ r -cell $_DLATCH_?_ x
+dfflegalize -cell $_DFF_?_ 01 -cell $_DFF_???_ r -cell $_DFFE_??_ 01 -cell $_DFFE_????_ r -cell $_DLATCH_?_ x
 techmap -map ../../synth/ff_map.v
 synth_ecp5 -nowidelut -top olr_top -run map_ffs:
 tee -o utilization.txt stat

@@ -637,6 +637,74 @@ land, and give no routed figure. Run 21 therefore gives no answer on dsp; its on
 from run 20 is the sequence counter's register, and the lane boundary decision of seeds
 3 and 5 of run 20 is untouched by it.
 
+## Run 22: the lanes' block boundary from registers, and their memories in block RAM
+
+Two netlists were placed with set G and routed by router1, beside each other:
+
+* b58acaa (build s24): the dechirp lane's block boundary decision from registered flags
+  (first frame, position 0 and last frame compared in the second register, the block
+  count's zero kept as a flag), one LUT deep instead of eleven;
+* 33ec7f1 (build s25): the same, with each lane's loop offsets and update mailbox moved
+  from 104 LUT RAM slices into seven DP16KD (1,003 LUT RAM slices left of 1,211, 69,593
+  TRELLIS_COMB instead of 70,922, 183 DP16KD). Set H and the HeAP placer were tried on
+  it too.
+
+`flow/pnr.sh` now stops a run whose log stays on "Strict legalising" for 40 minutes and
+marks it stalled.
+
+| Netlist, set, seed | Result | chan | dsp | mem | tx | rx | ctrl | cap_clk[0..3] |
+|---|---|---|---|---|---|---|---|---|
+| b58acaa, G, 1 | stalled in strict legalisation, stopped after 41 min | | | | | | | |
+| b58acaa, G, 2 | router1 1,580 s | 119.99 | 78.64 | 152.84 | 120.58 | 173.82 | 80.69 | 133.94 to 154.70 |
+| b58acaa, G, 3 | stalled in strict legalisation, stopped after 41 min | | | | | | | |
+| 33ec7f1, G, 1 | stalled in strict legalisation, stopped after 41 min | | | | | | | |
+| 33ec7f1, G, 2 | router1 3,084 s | 114.97 | 70.37 | 165.95 | 140.35 | 158.81 | 81.77 | met |
+| 33ec7f1, G, 3 | stalled in strict legalisation, stopped after 41 min | | | | | | | |
+| 33ec7f1, H, 1 | stalled in strict legalisation, stopped after 41 min | | | | | | | |
+| 33ec7f1, G, 1, HeAP placer | refused in its first legalisation (below) | | | | | | | |
+
+No hold violation was reported. On b58acaa, seed 2, dsp is met for the first time on the
+whole device, with 0.61 ns to spare (12.72 ns against 13.33), and chan has 1.67 ns; tx
+misses by 0.29 ns on a transmitter state path whose LUTs lie at (32,57), (66,52) and
+(29,71), with 2.65 and 3.09 ns of route. Its placement is drawn in
+top-pnr-run22-placement.png. The lanes' boundary path of run 20 is gone from both
+routes.
+
+The slowest dsp paths:
+
+```
+b58acaa seed 2  12.72 ns  a detector flop at (121,55) -> the LUT that makes a synchronous reset (LSR) net,
+                          placed at (63,8), 5.66 ns away -> back to (118,56), 5.04 ns
+33ec7f1 seed 2  14.21 ns  SRAM A port's memory_up synchronizer at (77,3) -> the detector's restart
+                          decision at (103,71), 4.91 ns -> SRAM A's restart copy at (63,9), 5.93 ns
+```
+
+The legaliser stalls. The static placer's strict legaliser places the cells one
+cluster at a time, largest first, and has no limit on its search for a cluster: a
+cluster may only displace cells that belong to no cluster, and must leave the tile legal
+(every flip-flop of a tile on one clock and one LSR net, each slice's pair on one clock
+enable). Two causes were open: LUT RAM, whose cluster needs slices A to C of one tile
+free, and flip-flops of small control sets. `flow/lutram_room.py` counted 76 to 82 tiles
+with slices A to C empty at the end of every finished placement (run 20 seed 4, run 22
+seed 2 of both netlists), and moving 208 LUT RAM slices into block RAM changed neither
+that room nor the stalls: three of four placements of 33ec7f1 stalled, as two of three of
+b58acaa did. The HeAP placer, which limits its search (10,000 tries a cell), stopped at
+once on the same netlist:
+
+    ERROR: Unable to find legal placement for cell 'decimators.lanes[0].lane.spare_q8_TRELLIS_FF_Q_35'
+    of type 'TRELLIS_FF' after 10001 attempts
+
+That flip-flop takes a multiplier's product (so it is in no cluster) and has a
+synchronous reset of its own as its LSR net, a control set of 72 flip-flops. The netlist
+of 33ec7f1 has 258 control sets; 159 of them are synchronous resets (1,579 flip-flops),
+and 131 sets have 8 flip-flops or fewer. A flip-flop of such a set needs a tile whose
+other flip-flops share its LSR net, next to where its data lies. The fix that follows:
+synchronous resets are made from logic in front of D (flow/synth.ys, and tb/gate/gate.ys
+for the gate-level netlist), so every flip-flop without an asynchronous reset shares
+one LSR net per clock. The same change removes the reset LUT of b58acaa's slowest dsp
+path. The detector registers each SRAM side's state before its restart decision, a cycle
+later, for the path of 33ec7f1.
+
 ## Next
 
 chan, mem, tx, rx, ctrl and the capture clocks meet on every routed seed since run 20.

@@ -30,10 +30,7 @@ The test command is `make test`. `.ci/run` installs what it needs and calls it.
 ## Status
 
 The figures below name the run record and the commit they come from. The whole-device
-figures come from run 20 on the netlist of a03f0bd. The final RTL (451432e and after)
-differs from it by a register in front of the lanes' sequence counter, and its own route
-(run 21) did not finish; the lane's tag compare was restated for Icarus and proven equal
-to the routed version (runs/release-fourstate).
+figures come from run 23 on the netlist of 7adf1f5, the final commit's RTL.
 
 ### Met
 
@@ -54,26 +51,27 @@ to the routed version (runs/release-fourstate).
 | Converter inputs centre themselves | eye centres at 38, 22, 6 and 50 taps for board skews of 0.3, 0.7, 1.1 ns and none, equal to the model; retrained after a clock loss with the skew moved; budget margin 712 ps (both eye edges seen), 462 ps (one) | `make test-capture` case training, runs/capture-training, 1a6dd74 |
 | 600 Mb/s recording drops nothing | record_600 and record_burst unit cases, top-level basic; full-length run at 600.00 Mb/s of payload over 183 ms of the production second with no packet missing | `make test-net`, e9428b9; runs/top-full-rates, 830b04d |
 | Protocol models | control 2,618,583 states, lanes 6,663,584 states, every variant fails as it must | `make model`, runs/murphi-session and murphi-lane |
-| RTL equal to the model sample for sample | every unit testbench; the nine CI top-level cases | `.ci/run` on 27823eb |
+| RTL equal to the model sample for sample | every unit testbench; the nine CI top-level cases | `.ci/run` on 7adf1f5 |
+| CI within about twenty minutes | 1,173 s for `make test` from a fresh clone with an empty HOME, 22 steps passed, 0 failed | `.ci/run` on 7adf1f5 |
 | Capture release rules from the datasheet alone | 13 of 13 datasheet cases, among them a lone channel released at first + 5, arrivals 0 and 3 at 7, a late word refused, a join kept in the cycle after the last loss and one sent back a cycle later; every new check fails on spoiled expectations | `make test-spec-capture spec-capture-spoiled`, runs/spec-capture, f400218 |
-| Out-of-context timing, a third above the clock | capture chan 146.2 / 146.9 MHz and capture clocks 147.1 to 162.5 on seeds 1 and 2 (133, capture record run 17, 67cc962); SRAM mem 190.1 / 195.9 / 183.4 / 178.2 on seeds 1 to 4 (177, runs/sram-ooc run 6, 5ce3930); channelizer 149 to 155 (133); lane 109.3 (100, seed 1, f269d50); selector 150.0 / 151.1 (133); scheduler 80.9 (67); decimator 112.5 / 118.0 / 114.2 (100); network tx 186.4 / 166.5 (166); network rx 193.7 / 199.8 (166); ctrl 86.6 to 94.9 (67) | runs/capture-ooc run 16, runs/lanes-ooc, runs/decimator-ooc run 7, runs/net-ooc, runs/channelizer-ooc |
+| Out-of-context timing, a third above the clock | capture chan 146.2 / 146.9 MHz and capture clocks 147.1 to 162.5 on seeds 1 and 2 (133, capture record run 17, 67cc962); SRAM mem 190.1 / 195.9 / 183.4 / 178.2 on seeds 1 to 4 (177, runs/sram-ooc run 6, 5ce3930); channelizer 149 to 155 (133); lane 122.73 / 127.57 (100, seeds 1 and 2, 33ec7f1, runs/lanes-checks); selector 150.0 / 151.1 (133); scheduler 80.9 (67); decimator 112.5 / 118.0 / 114.2 (100); network tx 186.4 / 166.5 (166); network rx 193.7 / 199.8 (166); ctrl 86.6 to 94.9 (67) | runs/capture-ooc run 16, runs/lanes-ooc, runs/decimator-ooc run 7, runs/net-ooc, runs/channelizer-ooc |
 | Four-state run with no unknown control output after reset | 21 of 21 control outputs known from four cycles after their domain's reset on the design files themselves; a planted unknown on phy_mdc is caught | `make fourstate`, runs/release-fourstate, f6fa1b6 |
-| Every clock crossing listed and synchronized | 297 crossings in 105 groups, none unresolved | `make cdc-check`, runs/release-cdc, f6f5b2b, again on the netlists of 67cc962 and a03f0bd |
-| Crossings bounded in the routed delays, hold between related clocks | 118 of 118 buses within bound on run 17, seed 2 (largest share the armed second, 8.07 of 13.33 ns); every register path between outputs of one PLL ends in a synchronizer, related-clock setup 1.196 ns and hold 0.337 ns at least (0.1 ns of primary-net skew assumed) | `make cdc-bounds related-hold`, runs/release-cdc, runs/release-hold |
+| Every clock crossing listed and synchronized | 297 crossings in 105 groups, none unresolved | `make cdc-check`, runs/release-cdc, f6f5b2b, again on the netlists of 67cc962, a03f0bd, 33ec7f1 and 7adf1f5 |
+| Crossings bounded in the routed delays, hold between related clocks | 122 of 122 buses within bound on run 23, seed 1 (largest share SRAM B's synchronizer from dsp into mem, 4.35 of 7.50 ns); every register path between outputs of one PLL ends in a synchronizer, related-clock setup 0.963 ns and hold 0.337 ns at least (0.1 ns of primary-net skew assumed) | `make cdc-bounds related-hold`, runs/release-cdc, runs/release-hold, 7adf1f5 |
 | Interface budgets with their assumed figures marked | SRAM, RGMII, SPI flash (MISO 14.41 ns after 6270691), MDIO, 1PPS, reference clocks; converter inputs in the capture section; no negative margin | budget section of the specification |
 | Line coverage 90% | 95.2% (4,964 of 5,212 lines) over the nine CI cases and nine directed cases, all eighteen passing | `make coverage-all`, runs/release-coverage, f6fa1b6 |
-| Gate-level smoke test | netlist frames equal to the RTL's, 147 of 147, netlist of 36,491 LUT4 and 54,351 TRELLIS_FF synthesized with the simulation parameters | `make gate-smoke`, runs/release-gate, f6fa1b6 |
+| Gate-level smoke test | netlist frames equal to the RTL's, 147 of 147, netlist of 36,888 LUT4 and 54,681 TRELLIS_FF synthesized with the simulation parameters | `make gate-smoke`, runs/release-gate, 7adf1f5 (f6fa1b6 before) |
 | Every port has a ball and an I/O standard | 178 ports, 202 balls, checked against the device database | `make constraints-check` |
-| Whole design placed and routed at full size, bitstream packed | router1 finished in 1,532 s; 70,845 of 83,640 TRELLIS_COMB, 56,948 TRELLIS_FF, 169 of 208 DP16KD, 118 of 156 MULT18X18D; `ecppack --compress` wrote 1,810,323 bytes (not kept) | runs/top-pnr, run 20 (set G, seed 4), a03f0bd; routes in runs 9 to 20 |
+| Every clock met on the whole device, committed seed and one of three others | set G seed 1 (committed): chan 109.91 (100), dsp 85.29 (75), mem 175.84 (133.33), tx 164.91 (125), rx 159.80 (125), ctrl 83.17 (50), cap_clk 136.33 to 154.23 (100); seeds 3 and 4 of set G and seed 1 of set H meet every clock too; no hold violation on any route; chan and dsp at least 0.53 and 1.47 ns to spare on set G seeds 1 to 4 | runs/top-pnr, run 23, 7adf1f5 |
+| Whole design placed and routed at full size, bitstream packed | router1 finished in 6,829 s (committed seed, machine shared with five other routes); 70,094 of 83,640 TRELLIS_COMB, 57,279 TRELLIS_FF, 1,003 TRELLIS_RAMW, 183 of 208 DP16KD, 118 of 156 MULT18X18D; `ecppack --compress` wrote 1,840,673 bytes (not kept) | runs/top-pnr, run 23 (set G, seed 1), 7adf1f5; routes in runs 9 to 23 |
 
 ### Open
 
 | Target | Best figure | Limit | Run, commit |
 |---|---|---|---|
-| Every clock met on the whole device, committed seed and one of three others | run 20, seeds 2 to 5: chan 106.48 to 113.93 (100, at least 0.61 ns to spare), mem 156.13 to 166.11 (133.33), tx, rx, ctrl and the capture clocks met, dsp 63.25 to 71.22 (75) missed, no hold violation; seed 1, the committed seed, stalled in strict legalisation. Run 21 (451432e, the final RTL): set H stalled in strict legalisation on all four seeds, seeds 1 and 4 of set G stalled too, and seeds 2 and 3 of set G were stopped in their route tails, so the final RTL has no routed figure. Missed by attempts with fixes at their causes in runs 13, 15, 17, 18, 20 and 21 | dsp: the dechirp lanes' logic, which set G leaves free and the placer spreads over half the die (a lane's block boundary decision, 14.4 to 15.8 ns); the committed seed: a strict-legaliser stall whose cause was not found | runs/top-pnr, runs 18, 20 and 21 |
+| chan and dsp 0.5 ns to spare on every reported seed, every clock on every routed seed | run 23: set H seed 1 dsp 76.06 (0.19 ns to spare); set G seed 2 mem 132.84 (133.33, 0.03 ns short); set G seed 5 stalled in strict legalisation | set H: the detector's restart hold copies 79 columns from their decision; seed 2: SRAM A's fenced head and request FIFO fetch 29 to 34 columns apart | runs/top-pnr, run 23, 7adf1f5 |
 | Detector dsp a third above 75 MHz out of context | 97.72 / 98.64 / 92.19 / 93.43 MHz on seeds 1 to 4 against 100 (101.51 / 100.02 / 100.36 / 92.89 before the settings and loop changes) | single routes of 9 to 11 ns that move with placement: the FFT's distributed-RAM delay lines and its lone stage, the restart into the finishing step, the mask into the writer's queue enable | runs/detector-ooc runs 33 to 36, fd1415e |
 | Full-length rates over a whole production second | 183 ms of one second reached in 202 minutes (about 20 hours for the whole) | Verilator speed, about 15 us of simulated time per second | runs/top-full-rates, 830b04d |
-| CI within about twenty minutes | 1,443 s for `make test` from a fresh clone with an empty HOME, 22 steps passed, at low priority beside four place-and-route runs (1,365 s on f400218 likewise); the CI service passed the landing of ec70376 in 969 s | the top-level cases (1,049 s) and the planted-fault check (934 s) | `.ci/run` on 27823eb |
 | Unit budgets | detector 18,300 TRELLIS_COMB against 11,000, capture 4,400 LUT4 against 2,400, scheduler 1,660 against 800, decimator 54 DP16KD against 16, network about 7,000 LUT4 against 4,000 | full-size function | unit sections of the specification |
 
 ## Known issues
@@ -81,31 +79,28 @@ to the routed version (runs/release-fourstate).
 Each entry gives the reason. Figures name their run record.
 
 Whole device
-- On the netlist of a03f0bd (run 20, runs/top-pnr) seeds 2 to 5 meet chan (106.48 to
-  113.93 against 100 MHz), mem, tx, rx, ctrl and the capture clocks with no hold
-  violation, and miss dsp (63.25 to 71.22 against 75). Seed 1, the committed seed,
-  stalled in strict legalisation. On the netlist of 451432e (run 21) set H and seeds 1 and 4 of set G stalled in legalisation and seeds 2 and 3 were stopped in their route tails, so the final RTL has no routed figure. The release rule of the committed seed and
-  one of three others meeting every clock is not met; runs 13, 15, 17, 18 and 20 each
-  fixed the causes that the route before showed.
-- Every dsp path left lies in the dechirp lanes, whose logic set G leaves free: a lane's
-  predict switch and block boundary decision into its pending flags, spread over half
-  the die (14.4 to 15.8 ns), and the sequence check into its counter (fixed in 451432e).
-  Set H, which keeps each lane on one side of the lower half, stalled the strict
-  legaliser on all four seeds of the netlist of 451432e (run 21), so the lanes remain
-  free. Taking the boundary compare from registered flags (block count zero or full,
-  first frame of the second) would shorten the decision; it is not made.
-- The chan paths left are the capture unit's common epoch into each channelizer input
-  register and a channel's own read decision, 8.8 to 9.4 ns against 10 ns.
-- Router2 has finished no whole-design route. Router1 took 1,976 to 4,079 s with the
-  machine shared with other jobs (runs 15 and 17) against 1,952 s alone (run 13), and
-  the tails of seeds 3 and 4 of run 17 went on past an hour.
-- The static placer's strict legaliser never returns when a placement cluster is split
-  between regions that do not overlap, and its refining annealer hung when a block RAM
-  or multiplier region ended between block columns (runs/top-floorplan). flow/floorplan.py
-  refuses both before it constrains a cell. Stalls that the check did not foresee: seeds
-  3 and 4 of set B on the netlist of 2ff8274 (run 15), seed 1 of set G on the netlists
-  of a03f0bd and 451432e (runs 20 and 21, the same log line for line with one thread or
-  two), seed 4 of set G and all four seeds of set H on the netlist of 451432e (run 21). Their cause was not found.
+- On the netlist of 7adf1f5 (run 23, runs/top-pnr) set G seeds 1, 3 and 4 and set H seed
+  1 meet every clock with no hold violation. Seed 2 misses mem by 0.03 ns (SRAM A's
+  fenced head and its request FIFO fetch placed 29 to 34 columns apart), set H keeps only
+  0.19 ns of dsp (the detector's restart hold copies 79 columns from their decision), and
+  seed 5 stalled in strict legalisation. No fix of these was made or run.
+- The lanes' offset memory is read without its output register (4.85 ns from clock to
+  output), the start of the slowest dsp path of the committed seed (11.73 ns against
+  13.33).
+- The chan paths left are the capture unit's release logic (second_start and
+  second_known into the channelizer input register, 9.10 ns on the committed seed) and a
+  position count shared by the channelizers across the die (9.47 ns on seed 4).
+- Router2 has finished no whole-design route. Router1 took 2,076 to 6,829 s with six
+  routes sharing the machine (run 23) against 1,952 s alone (run 13).
+- The static placer's strict legaliser places clusters largest first with no limit on its
+  search, and a flip-flop needs a tile whose flip-flops share its clock and LSR net.
+  Before 7adf1f5 the synchronous resets made 159 LSR control sets, and five of seven set
+  G placements of run 22 stalled; with them made in logic, one of five set G placements
+  stalled in run 23 (seed 5), so small control sets were one cause, not proved the only
+  one. flow/floorplan.py refuses a cluster split between regions that do not overlap and
+  a block RAM or multiplier region ending between block columns, which hung the placer
+  before (runs/top-floorplan). The HeAP placer stops at once on a decimator flip-flop of a
+  36-flip-flop clock-enable set (runs/top-pnr, run 23).
 - Set G is the default on the strength of two placements of the netlist of b16d98c
   (2.7% and 1.4% less wirelength than set B, inside the spread between seeds), and of
   run 17. SRAM A's and SRAM B's response FIFOs shared logic in the netlist of b16d98c, so

@@ -388,3 +388,20 @@ ends in a synchronizer or a Gray pointer; the smallest setup is 1.156 ns and the
 hold 0.337 ns, with the assumed 0.1 ns of primary-net skew (`related_hold`). The final
 commit adds a register to the lanes' sequence counter in dsp, which is no crossing; its
 netlist was not put through the check.
+
+## Netlist of 7adf1f5, route of run 23, seed 1
+
+`make cdc-check cdc-bounds related-hold BUILD=build/s26 CDC_ROUTE=build/pnr26/G1` on the
+netlist of 7adf1f5 and its committed-seed route, which meets every clock (runs/top-pnr,
+run 23):
+
+```
+cdc_check: 297 crossings in 105 groups, 0 unresolved
+crossing_bounds: 122 buses bounded
+bounds-selftest: the missing crossing fails, as it must
+```
+
+All 122 buses are within their bounds. The largest share of a bound is SRAM B's two-flop
+synchronizer from dsp into mem (detector.sram_b.port.dsp_to_mem), 4.35 ns of delay
+against 7.50 ns. FIFO memory words (26), PLL lock levels (7) and reset synchronizers
+(142) are not bounded, as before, with the reasons the script prints.

@@ -133,3 +133,20 @@ gate-smoke: a spoiled RTL frame fails, as it must
 The netlist held 36,491 LUT4 and 54,351 TRELLIS_FF (simulation parameters). The lane
 control change of 451432e, which counts the sequence check a cycle later, came after this
 run and was not run at gate level.
+
+## Netlist of 7adf1f5
+
+`make gate-smoke BUILD=build/rel27` on 7adf1f5, whose gate-level script makes synchronous
+resets from logic like the synthesis script:
+
+```
+PASS   packets      79 packets, 3318 instants, 39816 slot samples equal to the model
+gate_smoke: passed
+gate-smoke: fails on spoiled expectations, as it must
+same_frames: 147 frames equal to the RTL run's in time and content
+gate-smoke: a spoiled RTL frame fails, as it must
+```
+
+The netlist held 36,888 LUT4 and 54,681 TRELLIS_FF (simulation parameters). A first
+attempt on the same commit failed before simulation because the RTL run's model could not
+import scipy on a new machine; it passed once the packages of `.ci/run` were installed.

@@ -97,3 +97,12 @@ one PLL ends in a synchronizer. The smallest margins are a setup of 1.196 ns (th
 selection mask held from chan into dsp) and a hold of 0.337 ns (the same bus, and the
 Gray pointer of the tx setting FIFO), with the skew of 0.1 ns between primary nets
 assumed as before.
+
+## Run 23, seed 1
+
+`make related-hold BUILD=build/s26 CDC_ROUTE=build/pnr26/G1` on the route of run 23,
+seed 1 (netlist of 7adf1f5, every clock met): every register path between two outputs of
+one PLL ends in a synchronizer or a Gray pointer. The smallest setup is 0.963 ns (the
+selection bus held from chan into dsp) and the smallest hold 0.337 ns (lane 0's FIFO
+Gray pointer from dsp into chan), with the skew of 0.1 ns between primary nets assumed
+as before.

@@ -705,15 +705,78 @@ one LSR net per clock. The same change removes the reset LUT of b58acaa's slowes
 path. The detector registers each SRAM side's state before its restart decision, a cycle
 later, for the path of 33ec7f1.
 
+## Run 23: synchronous resets from logic (netlist of 7adf1f5)
+
+The netlist of 7adf1f5 (build s26: 39,642 LUT4, 9,946 CCU2C, 1,003 LUT RAM slices,
+57,013 TRELLIS_FF, 183 DP16KD, 118 MULT18X18D) has its synchronous resets made in logic
+in front of D, so every flip-flop without an asynchronous reset shares one LSR net per
+clock: 99 control sets instead of 258, 10 of them with 8 flip-flops or fewer instead of
+131. Five seeds of set G and seed 1 of set H were placed side by side, two threads each,
+and routed by router1 (`FLOORPLAN_SET=G ROUTER=router1 PNR_THREADS=2 flow/pnr.sh
+build/s26/synth/olr_top.json constraints/olr.lpf build/pnr26/G<seed> <seed>`). A first
+start of the same six runs was cut off by a machine restart before any route finished;
+seeds 1 and 2 of set G and seed 1 of set H had left strict legalisation then too.
+
+| Set, seed | Result | chan | dsp | mem | tx | rx | ctrl | cap_clk[0..3] |
+|---|---|---|---|---|---|---|---|---|
+| G, 1 (committed) | router1 6,829 s | 109.91 | 85.29 | 175.84 | 164.91 | 159.80 | 83.17 | 136.33 to 154.23 |
+| G, 2 | router1 5,391 s | 114.30 | 81.27 | 132.84 | 160.62 | 163.69 | 78.84 | 140.06 to 145.05 |
+| G, 3 | router1 2,508 s | 109.64 | 85.43 | 157.63 | 168.10 | 164.12 | 81.35 | 138.93 to 143.70 |
+| G, 4 | router1 6,267 s | 105.56 | 84.30 | 157.26 | 161.39 | 150.33 | 74.48 | 128.60 to 144.95 |
+| G, 5 | stalled in strict legalisation, stopped after 41 min | | | | | | | |
+| H, 1 | router1 2,076 s | 117.99 | 76.06 | 161.24 | 144.63 | 153.89 | 77.12 | 115.45 to 146.95 |
+
+Targets in MHz: chan 100, dsp 75, mem 133.33, tx 125, rx 125, ctrl 50, cap_clk 100. No
+hold violation was reported on any route. Seed 1, the committed seed, meets every clock,
+and so do seeds 3 and 4 of set G and seed 1 of set H: the release rule of the committed
+seed and one of three others is met for the first time. Seed 2 misses mem by 0.03 ns
+(7.53 ns against 7.50). Four of five set G placements and the set H placement left
+strict legalisation, against two of seven in run 22. Its placement is drawn in
+top-pnr-run23-placement.png (seed 1). Router1 ran 35 to 114 minutes with six runs,
+a gate-level simulation and the crossing check sharing the machine.
+
+Margins of chan and dsp, the two clocks that the earlier runs missed: chan 0.90, 1.25,
+0.88 and 0.53 ns on set G seeds 1 to 4 and 1.52 ns on set H; dsp 1.61, 1.03, 1.63 and
+1.47 ns on set G and 0.19 ns on set H. The 0.5 ns margin asked of chan and dsp on every
+reported seed holds on the four set G routes and is missed by dsp on set H.
+
+The slowest paths (`report.json`, critical paths):
+
+```
+G1 chan  9.10 ns  capture release logic: phase_zero_next (80,26) -> second_start (103,19), 1.97 ns
+                  -> second_known_next (54,20), 2.70 ns -> chan_in (105,26), 3.22 ns
+G1 dsp  11.73 ns  lane 0 offset_ram DP16KD (19,46), 4.85 ns clock to output -> offset_word (59,45),
+                  2.47 ns -> number_match1 (90,47), 2.47 ns
+G4 chan  9.47 ns  channelizer 3 position (109,16) -> channelizer 0 position LUT (14,45), 6.42 ns
+G2 mem   7.53 ns  SRAM A port head_fenced (100,2) -> request FIFO fetch (71,5), 2.18 ns
+                  -> head_fenced (105,4), 2.18 ns
+H1 dsp  13.15 ns  detector ready_next (88,63) -> (120,66), 2.00 ns -> restart_hold[4] (41,11), 6.60 ns
+```
+
+The offset memory of the lanes is read without its output register (4.85 ns from clock
+to output), and the lane's compare that follows it is placed 71 columns away. The
+channelizers share a position count across the die (G4). SRAM A's fenced head and its
+request FIFO fetch are 29 to 34 columns apart (G2). The detector's restart hold copies
+lie at the SRAM A side, 79 columns from their decision (H1).
+
+The bitstream packs from seed 1: `ecppack --compress` wrote 1,840,673 bytes (not kept).
+`make cdc-check cdc-bounds related-hold BUILD=build/s26 CDC_ROUTE=build/pnr26/G1` on the
+same netlist and route: 297 crossings in 105 groups, none unresolved; 122 buses
+bounded, none over its bound, the largest share a two-flop synchronizer from dsp into
+mem in SRAM B's port, 4.35 ns of 7.50; every register path between two outputs of one PLL
+ends in a synchronizer, with the smallest setup 0.963 ns (the selection bus held from
+chan into dsp) and the smallest hold 0.337 ns (a lane FIFO's Gray pointer from dsp into
+chan), with the assumed 0.1 ns of primary-net skew (runs/release-cdc, runs/release-hold).
+
+The HeAP placer was not run on this netlist in this run. In the cut-off start it
+stopped at once again, now on a decimator flip-flop of a clock-enable set (hold_a,
+36 flip-flops, enable select3): the control sets of clock enables are the next limit of
+HeAP's search, which the static placer does not share.
+
 ## Next
 
-chan, mem, tx, rx, ctrl and the capture clocks meet on every routed seed since run 20.
-dsp is missed on every seed, and every dsp path left lies in the dechirp lanes, whose
-logic set G leaves free: a lane's predict switch and block boundary decision into its
-pending flags runs 14.4 to 15.8 ns with its LUTs spread over half the die. The fixes
-that follow are a boundary decision taken from registered flags (block count zero and
-full, first frame of the second, each known a cycle ahead) so that it is two LUTs deep,
-and a floorplan for the lanes that the legaliser accepts, for which the stall of set H
-has to be understood first. Seed 1, the committed seed, stalls in strict legalisation on
-the netlists of a03f0bd and 451432e; a different committed seed, or a fix of the stall,
-is needed before the release rule can be tested on it.
+Every clock meets on the committed seed and on three of the other four routed
+placements of 7adf1f5. What is left: the mem miss of seed 2 (SRAM A's fenced head and
+its request FIFO fetch apart), the offset memory of the lanes read with no output
+register, the dsp margin of set H, the stall of seed 5, and HeAP's refusal of small
+clock-enable sets.

@@ -55,7 +55,7 @@ figures come from run 23 on the netlist of 7adf1f5, the final commit's RTL.
 | CI within about twenty minutes | 1,173 s for `make test` from a fresh clone with an empty HOME, 22 steps passed, 0 failed | `.ci/run` on 7adf1f5 |
 | Capture release rules from the datasheet alone | 13 of 13 datasheet cases, among them a lone channel released at first + 5, arrivals 0 and 3 at 7, a late word refused, a join kept in the cycle after the last loss and one sent back a cycle later; every new check fails on spoiled expectations | `make test-spec-capture spec-capture-spoiled`, runs/spec-capture, f400218 |
 | Out-of-context timing, a third above the clock | capture chan 146.2 / 146.9 MHz and capture clocks 147.1 to 162.5 on seeds 1 and 2 (133, capture record run 17, 67cc962); SRAM mem 190.1 / 195.9 / 183.4 / 178.2 on seeds 1 to 4 (177, runs/sram-ooc run 6, 5ce3930); channelizer 149 to 155 (133); lane 122.73 / 127.57 (100, seeds 1 and 2, 33ec7f1, runs/lanes-checks); selector 150.0 / 151.1 (133); scheduler 80.9 (67); decimator 112.5 / 118.0 / 114.2 (100); network tx 186.4 / 166.5 (166); network rx 193.7 / 199.8 (166); ctrl 86.6 to 94.9 (67) | runs/capture-ooc run 16, runs/lanes-ooc, runs/decimator-ooc run 7, runs/net-ooc, runs/channelizer-ooc |
-| Four-state run with no unknown control output after reset | 21 of 21 control outputs known from four cycles after their domain's reset on the design files themselves; a planted unknown on phy_mdc is caught | `make fourstate`, runs/release-fourstate, f6fa1b6 |
+| Four-state run with no unknown control output after reset | 21 of 21 control outputs known from four cycles after their domain's reset on the design files themselves; a planted unknown on phy_mdc is caught | `make fourstate`, runs/release-fourstate, 7adf1f5 (f6fa1b6 before) |
 | Every clock crossing listed and synchronized | 297 crossings in 105 groups, none unresolved | `make cdc-check`, runs/release-cdc, f6f5b2b, again on the netlists of 67cc962, a03f0bd, 33ec7f1 and 7adf1f5 |
 | Crossings bounded in the routed delays, hold between related clocks | 122 of 122 buses within bound on run 23, seed 1 (largest share SRAM B's synchronizer from dsp into mem, 4.35 of 7.50 ns); every register path between outputs of one PLL ends in a synchronizer, related-clock setup 0.963 ns and hold 0.337 ns at least (0.1 ns of primary-net skew assumed) | `make cdc-bounds related-hold`, runs/release-cdc, runs/release-hold, 7adf1f5 |
 | Interface budgets with their assumed figures marked | SRAM, RGMII, SPI flash (MISO 14.41 ns after 6270691), MDIO, 1PPS, reference clocks; converter inputs in the capture section; no negative margin | budget section of the specification |

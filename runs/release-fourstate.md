@@ -190,3 +190,9 @@ rgmii_txd                        tx             1068.0     24732        0       
 fourstate: PASS
 fourstate: the planted unknown on phy_mdc fails, as it must
 ```
+
+## 7adf1f5
+
+`make fourstate BUILD=build/rel28` on the design files of 7adf1f5: 21 of 21 control
+outputs known from four cycles after their domain's reset (no unknown sample), and the
+planted unknown on phy_mdc fails, as it must.

@@ -59,7 +59,7 @@ figures come from run 23 on the netlist of 7adf1f5, the final commit's RTL.
 | Every clock crossing listed and synchronized | 297 crossings in 105 groups, none unresolved | `make cdc-check`, runs/release-cdc, f6f5b2b, again on the netlists of 67cc962, a03f0bd, 33ec7f1 and 7adf1f5 |
 | Crossings bounded in the routed delays, hold between related clocks | 122 of 122 buses within bound on run 23, seed 1 (largest share SRAM B's synchronizer from dsp into mem, 4.35 of 7.50 ns); every register path between outputs of one PLL ends in a synchronizer, related-clock setup 0.963 ns and hold 0.337 ns at least (0.1 ns of primary-net skew assumed) | `make cdc-bounds related-hold`, runs/release-cdc, runs/release-hold, 7adf1f5 |
 | Interface budgets with their assumed figures marked | SRAM, RGMII, SPI flash (MISO 14.41 ns after 6270691), MDIO, 1PPS, reference clocks; converter inputs in the capture section; no negative margin | budget section of the specification |
-| Line coverage 90% | 95.2% (4,964 of 5,212 lines) over the nine CI cases and nine directed cases, all eighteen passing | `make coverage-all`, runs/release-coverage, f6fa1b6 |
+| Line coverage 90% | 95.3% (4,987 of 5,235 lines) over the nine CI cases and nine directed cases, all eighteen passing | `make coverage-all`, runs/release-coverage, 7adf1f5 |
 | Gate-level smoke test | netlist frames equal to the RTL's, 147 of 147, netlist of 36,888 LUT4 and 54,681 TRELLIS_FF synthesized with the simulation parameters | `make gate-smoke`, runs/release-gate, 7adf1f5 (f6fa1b6 before) |
 | Every port has a ball and an I/O standard | 178 ports, 202 balls, checked against the device database | `make constraints-check` |
 | Every clock met on the whole device, committed seed and one of three others | set G seed 1 (committed): chan 109.91 (100), dsp 85.29 (75), mem 175.84 (133.33), tx 164.91 (125), rx 159.80 (125), ctrl 83.17 (50), cap_clk 136.33 to 154.23 (100); seeds 3 and 4 of set G and seed 1 of set H meet every clock too; no hold violation on any route; chan and dsp at least 0.53 and 1.47 ns to spare on set G seeds 1 to 4 | runs/top-pnr, run 23, 7adf1f5 |

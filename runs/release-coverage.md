@@ -156,3 +156,22 @@ It took 16.6 minutes with the machine shared with four place-and-route runs. The
 are those listed above. Line coverage says nothing of the short-period rule, which runs
 on every period: no top-level case holds a short period, and only the unit testbench's
 seconds_d2500 compares one with the model.
+
+## 7adf1f5
+
+`make coverage-all BUILD=build/rel28c` on 7adf1f5: all eighteen cases passed (the nine CI
+cases and the nine directed ones), merged:
+
+```
+unit              lines      hit percent
+capture             743      715   96.2%
+channelizer         152      149   98.0%
+common              168      165   98.2%
+decimator           514      477   92.8%
+detector           1331     1294   97.2%
+lane                774      748   96.6%
+net                1352     1255   92.8%
+system              177      160   90.4%
+top                  24       24  100.0%
+total              5235     4987   95.3%  target 90%
+```

@@ -173,10 +173,10 @@ Verification
 - The gate-level smoke test runs a netlist synthesized with the simulation parameters,
   because a production second lasts 200 million samples. It has no timing, and its case
   runs no block access, domain reset, detector or D other than 1.
-- The crossing bounds were read from run 17, seed 2 (netlist of 70e181e), whose eight
-  lost-flag crossings were then unresolved; the netlist of f6f5b2b, with no
-  unresolved crossing, has no route of its own. FIFO words, resets and PLL lock levels
-  are not bounded, and the held-bus rule is accepted by source module, not proved.
+- The crossing bounds are read from one route, run 23 seed 1 (netlist of 7adf1f5, no
+  unresolved crossing); the other seeds' routes were not put through the check. FIFO
+  words, resets and PLL lock levels are not bounded, and the held-bus rule is accepted
+  by source module, not proved.
 - The planted faults M2 and M3 are caught by lint width warnings, not by simulation.
 - The protocol models are small (two datagrams in flight, one lane of two slots) and
   leave out domain resets other than ctrl and the second lane, and the kept table of

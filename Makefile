@@ -78,11 +78,19 @@ $(BUILD)/pnr/seed$(SEED)/$(TOP).config: $(BUILD)/synth/$(TOP).json constraints/o
 
 pnr: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
 
+# The seeds route side by side, two threads each, as in the runs the README cites
+# (runs/top-pnr, run 23). The release rule: the committed seed (SEED) meets every
+# clock with no hold violation, one of the others does too, and every seed keeps
+# 0.5 ns of chan and dsp to spare; every seed's figures are printed either way.
+PNR_THREADS ?= 2
+export PNR_THREADS
+
 pnr-seeds: $(BUILD)/synth/$(TOP).json
 	for s in $(SEEDS); do \
-	  flow/pnr.sh $(BUILD)/synth/$(TOP).json constraints/olr.lpf $(BUILD)/pnr/seed$$s $$s & \
+	  flow/pnr.sh $(BUILD)/synth/$(TOP).json constraints/olr.lpf $(BUILD)/pnr/seed$$s $$s > /dev/null & \
 	done; wait
-	$(PYTHON) flow/timing_summary.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s))
+	$(PYTHON) flow/timing_summary.py --release $(BUILD)/pnr/seed$(SEED) \
+	    $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s))
 
 # Packing of the whole design onto the device with the pin plan's constraints
 # (CI). The same check must fail on a netlist whose pin the constraints miss.
@@ -135,6 +143,7 @@ flow-selftest:
 	else \
 	  test -f $(BUILD)/flow-selftest/stall/stalled && echo "flow-selftest: stalled legaliser stopped and reported"; \
 	fi
+	$(PYTHON) flow/tests/timing_rule_test.py
 
 # ----------------------------------------------------------------------------
 # Documents

@@ -17,7 +17,12 @@ RESOURCES = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D
              "EHXPLLL", "DLLDELD", "DDRDLL", "ECLKSYNCB", "CLKDIVF", "IOLOGIC", "SIOLOGIC"]
 
 
-def summarize(folder):
+def slack_ns(figures):
+    """Setup slack in ns of a clock from its achieved and constrained frequency."""
+    return 1000.0 / figures["constraint"] - 1000.0 / figures["achieved"]
+
+
+def summarize(folder, fmax_out=None):
     failures = []
     report_path = os.path.join(folder, "report.json")
     status_path = os.path.join(folder, "exit_status")
@@ -69,6 +74,8 @@ def summarize(folder):
         if achieved < target:
             failures.append(f"{clock} {achieved:.2f} MHz < {target:.2f} MHz")
         print(f"   {clock:40s} {achieved:13.2f} {target:11.2f}  {verdict}")
+    if fmax_out is not None:
+        fmax_out.update(report.get("fmax", {}))
     used = report.get("utilization", {})
     print("   " + "  ".join(f"{name} {used[name]['used']}/{used[name]['available']}"
                            for name in RESOURCES if name in used))
@@ -76,18 +83,58 @@ def summarize(folder):
 
 
 def main():
-    folders = sys.argv[1:]
-    if not folders:
-        sys.exit("timing_summary: no run folder given")
+    import argparse
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("folders", nargs="+")
+    parser.add_argument("--release", metavar="FOLDER",
+                        help="apply the release rule with FOLDER as the committed seed")
+    parser.add_argument("--margin", type=float, default=0.5)
+    parser.add_argument("--margin-clocks", default="chan_clk,dsp_clk",
+                        help="comma-separated clock-name fragments held to --margin")
+    args = parser.parse_args()
     all_failures = {}
-    for folder in folders:
-        failures = summarize(folder)
+    fmax = {}
+    for folder in args.folders:
+        fmax[folder] = {}
+        failures = summarize(folder, fmax[folder])
         if failures:
             all_failures[folder] = failures
     for folder, failures in all_failures.items():
         for f in failures:
             print(f"timing_summary: {folder}: {f}", file=sys.stderr)
-    sys.exit(1 if all_failures else 0)
+    if not args.release:
+        sys.exit(1 if all_failures else 0)
+
+    # Release rule
+    committed = args.release
+    if committed not in args.folders:
+        sys.exit(f"timing_summary: release rule: committed folder {committed} not among those given")
+    broken = []
+    if committed in all_failures:
+        broken.append(f"committed seed {committed} fails: {'; '.join(all_failures[committed])}")
+    others = [f for f in args.folders if f != committed and f not in all_failures]
+    if not others:
+        broken.append("no other seed meets every clock")
+    fragments = [c.strip() for c in args.margin_clocks.split(",") if c.strip()]
+    for folder in args.folders:
+        clocks = fmax[folder]
+        if not clocks:
+            broken.append(f"{folder}: no timing figures, margin not shown")
+            continue
+        for fragment in fragments:
+            named = {c: v for c, v in clocks.items() if fragment in c}
+            if not named:
+                broken.append(f"{folder}: no clock named like '{fragment}'")
+            for clock, figures in sorted(named.items()):
+                slack = slack_ns(figures)
+                if slack < args.margin:
+                    broken.append(f"{folder}: {clock} keeps {slack:.3f} ns, under {args.margin} ns")
+    print(f"release rule: committed {committed}; others meeting every clock: "
+          f"{', '.join(others) if others else 'none'}")
+    for line in broken:
+        print(f"release rule: {line}")
+    print("release rule: " + ("MET" if not broken else "NOT MET"))
+    sys.exit(1 if broken else 0)
 
 
 if __name__ == "__main__":

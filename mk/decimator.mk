@@ -8,6 +8,8 @@ DECIMATOR_RTL   := rtl/common/olr_pkg.sv rtl/decimator/decimator_pkg.sv \
 DECIMATOR_BUILD := $(BUILD)/decimator
 DECIMATOR_SIM   := $(DECIMATOR_BUILD)/obj/Vtb_decimator
 DECIMATOR_RUN   := $(PYTHON) tb/decimator/run.py --binary $(DECIMATOR_SIM)
+DECIMATOR_SHORT := $(DECIMATOR_BUILD)/short/Vtb_decimator
+DECIMATOR_SWEEP := $(PYTHON) tb/decimator/run.py --binary $(DECIMATOR_SHORT) --frames-per-second 100
 
 .PHONY: test-decimator lint-decimator sim-decimator ooc-decimator sweep-decimator
 
@@ -24,8 +26,16 @@ $(DECIMATOR_SIM): $(DECIMATOR_RTL) tb/decimator/tb_decimator.sv tb/ecp5/MULT18X1
 	    --top-module tb_decimator -Mdir $(DECIMATOR_BUILD)/obj \
 	    $(DECIMATOR_RTL) tb/ecp5/MULT18X18D.v tb/decimator/tb_decimator.sv
 
+# A second of 100 frames holds whole outputs at D = 4 and 10, so the write
+# sweep can spend two seconds on each write
+$(DECIMATOR_SHORT): $(DECIMATOR_RTL) tb/decimator/tb_decimator.sv tb/ecp5/MULT18X18D.v
+	@mkdir -p $(DECIMATOR_BUILD)/short
+	verilator --binary -j 3 -O2 --timing -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module tb_decimator -Mdir $(DECIMATOR_BUILD)/short -GSAMPLES_PER_SECOND=12800 \
+	    $(DECIMATOR_RTL) tb/ecp5/MULT18X18D.v tb/decimator/tb_decimator.sv
+
 # D = 2,500 runs 36,000 frames, about 14 simulated seconds, to reach valid output
-sim-decimator: $(DECIMATOR_SIM)
+sim-decimator: $(DECIMATOR_SIM) $(DECIMATOR_SHORT)
 	$(DECIMATOR_RUN) --decimation 1    --frames 300   --work $(DECIMATOR_BUILD)/d1
 	$(DECIMATOR_RUN) --decimation 2    --frames 300   --work $(DECIMATOR_BUILD)/d2
 	$(DECIMATOR_RUN) --decimation 4    --frames 600   --work $(DECIMATOR_BUILD)/d4
@@ -45,6 +55,9 @@ sim-decimator: $(DECIMATOR_SIM)
 	    --work $(DECIMATOR_BUILD)/reset_bad
 	$(DECIMATOR_RUN) --decimation 10 --frames 60 --collide --work $(DECIMATOR_BUILD)/collide \
 	    | grep "state row read during write"
+	$(DECIMATOR_SWEEP) --write-sweep 0 --work $(DECIMATOR_BUILD)/write_sweep0
+	$(DECIMATOR_SWEEP) --write-sweep 1 --work $(DECIMATOR_BUILD)/write_sweep1
+	$(DECIMATOR_SWEEP) --write-sweep 2 --work $(DECIMATOR_BUILD)/write_sweep2
 
 sweep-decimator:
 	cd model && $(PYTHON) -m olr.decimator sweep

@@ -21,6 +21,8 @@ DET_UNIT_RTL := $(DET_SRAM_RTL) rtl/common/register_copy.sv rtl/detector/sram_ch
 DET_UNIT_TB  := tb/models/sram_zbt.sv tb/detector/sram_board.sv tb/detector/tb_detector.sv
 DET_CASES    := $(shell awk '!/^\#/ && NF {print $$1 ":" $$2 ":" $$3 ":" $$4 ":" $$5 ":" $$6}' \
                   tests/cases/detector/dr7.txt)
+DET_SHORT    := $(shell awk '!/^\#/ && NF {print $$1 ":" $$2 ":" $$3 ":" $$4 ":" $$5 ":" $$6}' \
+                  tests/cases/detector/short.txt)
 
 # FFT cases: name, length, maximum length, scale schedule
 DET_FFT_CASES := sim8:8:8:0x1fff n256:8:13:0x1fff n512:9:13:0x1fff n1024:10:13:0x1fff \
@@ -35,10 +37,12 @@ DET_PHASE_BAD  := 2500
 TESTS += test-detector
 
 .PHONY: test-detector lint-detector model-detector sim-detector-sram sim-detector-fft \
-        sim-detector-fft-saturation sim-detector-dr7 sim-detector-seconds ooc-detector \
+        sim-detector-fft-saturation sim-detector-dr7 sim-detector-short sim-detector-seconds \
+        ooc-detector \
         figures-detector
 
-test-detector: lint-detector model-detector sim-detector-sram sim-detector-fft sim-detector-dr7
+test-detector: lint-detector model-detector sim-detector-sram sim-detector-fft sim-detector-short \
+               sim-detector-dr7
 
 lint-detector:
 	verilator --lint-only -Wall flow/lint.vlt $(DET_SRAM_PRIMS) $(DET_SRAM_RTL) --top-module sram_port
@@ -75,6 +79,107 @@ sim-detector-sram: $(DET_BUILD)/sram_$(DET_PHASE_GOOD)/tb_sram $(DET_BUILD)/sram
 	    || { echo "capture outside the read window was not caught"; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Both SRAM controllers with a stalled consumer, response FIFOs filled
+# ----------------------------------------------------------------------------
+# The dsp side keeps the detector's 16 reads outstanding, and one read more must
+# lose a word. The changed expected word is read 5,000 of each SRAM.
+DET_FILL_TB := tb/models/sram_zbt.sv tb/detector/sram_board.sv tb/detector/tb_sram_fill.sv
+DET_FILL    := $(DET_BUILD)/sram_fill
+
+TESTS += sim-detector-sram-fill check-sram-read-bound
+
+.PHONY: sim-detector-sram-fill check-sram-read-bound
+
+$(DET_FILL)/tb_sram_fill: $(DET_SRAM_RTL) rtl/detector/sram_channel.sv $(DET_SRAM_PRIMS) $(DET_FILL_TB) \
+                          mk/detector.mk
+	@mkdir -p $(dir $@)
+	verilator $(DET_VFLAGS) --Mdir $(dir $@)obj -o $(abspath $@) --top-module tb_sram_fill \
+	    -GCAPTURE_PHASE=$(DET_PHASE_GOOD) $(DET_SRAM_PRIMS) $(DET_SRAM_RTL) \
+	    rtl/detector/sram_channel.sv $(DET_FILL_TB) \
+	    > $(dir $@)build.log 2>&1 || { tail -30 $(dir $@)build.log; exit 1; }
+
+sim-detector-sram-fill: $(DET_FILL)/tb_sram_fill
+	$(DET_FILL)/tb_sram_fill > $(DET_FILL)/sim.log 2>&1 || true
+	grep "tb_sram_fill:" $(DET_FILL)/sim.log
+	grep -qx PASS $(DET_FILL)/sim.log
+	$(DET_FILL)/tb_sram_fill +spoil=5000 > $(DET_FILL)/spoiled.log 2>&1 || true
+	@grep -q "SRAM A: read 5000 of" $(DET_FILL)/spoiled.log \
+	    && grep -q "SRAM B: read 5000 of" $(DET_FILL)/spoiled.log \
+	    && grep -qx FAIL $(DET_FILL)/spoiled.log \
+	    && echo "changed expected word caught on both SRAMs" \
+	    || { echo "changed expected word not caught"; exit 1; }
+	$(DET_FILL)/tb_sram_fill +read_limit=17 > $(DET_FILL)/limit17.log 2>&1 || true
+	grep "tb_sram_fill:" $(DET_FILL)/limit17.log
+	@grep -q "SRAM A: response_overflow set" $(DET_FILL)/limit17.log \
+	    && grep -q "SRAM B: response_overflow set" $(DET_FILL)/limit17.log \
+	    && grep -qx FAIL $(DET_FILL)/limit17.log \
+	    && echo "17 reads outstanding lose a word, as they must" \
+	    || { echo "17 reads outstanding were not caught"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# SRAM B read bound: accumulator in-flight entries against the response FIFO
+# ----------------------------------------------------------------------------
+# The parameters are read from the elaborated design. Each planted copy must
+# fail: a deeper in-flight queue, a response FIFO made shallower where the port
+# is instantiated, an in-flight queue under another name and a port parameter
+# under another name.
+READ_BOUND := $(BUILD)/read-bound
+READ_BOUND_FLAGS := --json-only --timing -Wno-fatal -Wno-lint -Wno-style
+
+check-sram-read-bound: flow/sram_read_bound.py $(RTL) $(ECP5_MODELS)
+	@rm -rf $(READ_BOUND) && mkdir -p $(READ_BOUND)
+	verilator $(READ_BOUND_FLAGS) --Mdir $(READ_BOUND)/design $(ECP5_MODELS) $(RTL) --top-module $(TOP) \
+	    > $(READ_BOUND)/design.log 2>&1 || { tail -20 $(READ_BOUND)/design.log; exit 1; }
+	$(PYTHON) flow/sram_read_bound.py $(READ_BOUND)/design/V$(TOP).tree.json
+	@for fault in deeper_flight:detector_accumulator:'s/DEPTH_LOG2 (4)) flight/DEPTH_LOG2 (5)) flight/' \
+	              shallow_response:sram_channel:'s/sram_port port (/sram_port #(.RESPONSE_DEPTH_LOG2 (3)) port (/' \
+	              renamed_flight:detector_accumulator:'s/) flight (/) in_flight (/' \
+	              renamed_depth:sram_port:'s/RESPONSE_DEPTH_LOG2/RESPONSE_WORDS_LOG2/g'; do \
+	  name=$${fault%%:*}; rest=$${fault#*:}; file=rtl/detector/$${rest%%:*}.sv; edit=$${rest#*:}; \
+	  dir=$(READ_BOUND)/$$name; mkdir -p $$dir; \
+	  sed "$$edit" $$file > $$dir/$$(basename $$file); \
+	  cmp -s $$file $$dir/$$(basename $$file) && { echo "$$name: fault not planted"; exit 1; }; \
+	  sources=$$(for f in $(DET_UNIT_RTL); do [ $$f = $$file ] && echo $$dir/$$(basename $$file) || echo $$f; done); \
+	  verilator $(READ_BOUND_FLAGS) --Mdir $$dir/tree $(DET_SRAM_PRIMS) tb/ecp5/MULT18X18D.v $$sources \
+	      --top-module detector_unit > $$dir/tree.log 2>&1 || { tail -20 $$dir/tree.log; exit 1; }; \
+	  if $(PYTHON) flow/sram_read_bound.py $$dir/tree/Vdetector_unit.tree.json > $$dir/check.log; then \
+	    cat $$dir/check.log; echo "check-sram-read-bound: $$name passed"; exit 1; \
+	  fi; \
+	  grep -E "MISMATCH|no such instance|no parameter" $$dir/check.log; \
+	  echo "check-sram-read-bound: $$name fails, as it must"; \
+	done
+
+# ----------------------------------------------------------------------------
+# Reads outstanding and response fill of both ports in the unit, outside CI
+# ----------------------------------------------------------------------------
+# A monitor is bound into each sram_port of the DR-7 case at P = 4, where three
+# blocks in four read SRAM B. A limit of 15 reads must fail on SRAM A, whose
+# reader keeps 16 in flight.
+DET_MONITOR := $(DET_BUILD)/unit_monitor
+
+.PHONY: sim-detector-read-monitor
+
+$(DET_MONITOR)/tb_detector: $(DET_UNIT_RTL) $(DET_SRAM_PRIMS) $(DET_UNIT_TB) tb/detector/sram_read_monitor.sv \
+                            mk/detector.mk
+	@mkdir -p $(dir $@)obj
+	verilator $(DET_VFLAGS) --Mdir $(dir $@)obj -o $(abspath $@) --top-module tb_detector \
+	    -GFFT_LOG2_MAX=8 -GCAPTURE_PHASE=$(DET_PHASE_GOOD) $(DET_SRAM_PRIMS) tb/ecp5/MULT18X18D.v \
+	    $(DET_UNIT_RTL) $(DET_UNIT_TB) tb/detector/sram_read_monitor.sv \
+	    > $(dir $@)build.log 2>&1 || { tail -30 $(dir $@)build.log; exit 1; }
+
+sim-detector-read-monitor: $(DET_MONITOR)/tb_detector model/olr/detector.py
+	cd model && $(PYTHON) -m olr.detector case $(abspath $(DET_MONITOR))/dr7_p4 --period 4 --decimation 2 \
+	    --rate 0.0000152587890625 --pace 96 --invalid - > $(abspath $(DET_MONITOR))/dr7_p4.model.log
+	$(DET_MONITOR)/tb_detector +case=$(DET_MONITOR)/dr7_p4 > $(DET_MONITOR)/dr7_p4.log 2>&1 || true
+	grep -E "tb_detector:|sram_read_monitor:" $(DET_MONITOR)/dr7_p4.log
+	grep -qx PASS $(DET_MONITOR)/dr7_p4.log
+	test "$$(grep -c 'sram_read_monitor: .*PASS$$' $(DET_MONITOR)/dr7_p4.log)" = 2
+	$(DET_MONITOR)/tb_detector +case=$(DET_MONITOR)/dr7_p4 +read_limit=15 > $(DET_MONITOR)/limit15.log 2>&1 || true
+	@grep -q 'sram_read_monitor: .*sram_a.*FAIL$$' $(DET_MONITOR)/limit15.log \
+	    && echo "a limit of 15 reads fails on SRAM A, as it must" \
+	    || { echo "a limit of 15 reads passed on SRAM A"; exit 1; }
+
+# ----------------------------------------------------------------------------
 # FFT against the bit-exact model, with random stalls
 # ----------------------------------------------------------------------------
 $(DET_BUILD)/fft_%/tb_fft: $(DET_FFT_RTL) $(DET_FFT_TB) mk/detector.mk
@@ -107,7 +212,7 @@ sim-detector-fft-saturation: $(DET_BUILD)/fft_13/tb_fft model/olr/fft.py
 	  grep "tb_fft:" $(DET_BUILD)/fft_cases/saturate/sim.log; grep -qx PASS $(DET_BUILD)/fft_cases/saturate/sim.log
 
 # ----------------------------------------------------------------------------
-# Detector unit against the model: DR-7 cases, then a corrupted expectation
+# Detector unit against the model: DR-7 cases, a corrupted expectation, resets
 # ----------------------------------------------------------------------------
 $(DET_BUILD)/unit_8/tb_detector: $(DET_UNIT_RTL) $(DET_SRAM_PRIMS) $(DET_UNIT_TB) mk/detector.mk
 	@mkdir -p $(dir $@)obj
@@ -137,15 +242,6 @@ sim-detector-dr7: $(DET_BUILD)/unit_8/tb_detector model/olr/detector.py model/ol
 	  set -- $$(echo $$c | tr ':' ' '); dir=$(DET_BUILD)/cases/$$1; \
 	  grep "tb_detector:" $$dir/sim.log; grep -qx PASS $$dir/sim.log || { echo "case $$1 FAILED"; exit 1; }; \
 	done
-	@# A mem reset and a dsp reset in mid-traffic, each with an access right after it,
-	@# against the model restarted at the same time step
-	@for r in mem:4 dsp:2; do \
-	  set -- $$(echo $$r | tr ':' ' '); dir=$(abspath $(DET_BUILD))/cases/reset_$$1; \
-	  (cd model && $(PYTHON) -m olr.detector case $$dir --period $$2 --decimation 2 \
-	      --pace 96 --restart 2100 > $$dir.model.log) || exit 1; \
-	  $(DET_BUILD)/unit_8/tb_detector +case=$$dir +reset=$$1 > $$dir/sim.log 2>&1; \
-	  grep "tb_detector:" $$dir/sim.log; grep -qx PASS $$dir/sim.log || { echo "$$1 reset case FAILED"; exit 1; }; \
-	done
 	@# One changed SRAM B sum and one changed rate step must both be caught
 	@dir=$(DET_BUILD)/cases/corrupt; rm -rf $$dir; cp -r $(DET_BUILD)/cases/dr7_p1 $$dir; \
 	  sed -i '2s/ .\(........\)$$/ f\1/' $$dir/sram_b.txt; \
@@ -154,6 +250,48 @@ sim-detector-dr7: $(DET_BUILD)/unit_8/tb_detector model/olr/detector.py model/ol
 	  grep -q "SRAM B .*expected" $$dir/sim.log && grep -q "update 1:" $$dir/sim.log && grep -qx FAIL $$dir/sim.log \
 	    && echo "corrupted SRAM B sum and update caught" \
 	    || { echo "corrupted expectation not caught"; exit 1; }
+	@# A mem reset and a dsp reset in mid-traffic, each with an access right after it,
+	@# against the model restarted at the same time step: name, domain, P, time step.
+	@# At P = 1 the steps fall inside the carriers' periods that begin at time steps
+	@# 1,506 (block 1 of second 1) and 2,274 (its partial block of 226 samples).
+	@failed=""; for r in reset_mem:mem:4:2100 reset_dsp:dsp:2:2100 reset_mem_p1:mem:1:1600 \
+	          reset_dsp_p1:dsp:1:2350; do \
+	  set -- $$(echo $$r | tr ':' ' '); name=$$1; dir=$(abspath $(DET_BUILD))/cases/$$1; shift; \
+	  (cd model && $(PYTHON) -m olr.detector case $$dir --period $$2 --decimation 2 \
+	      --pace 96 --restart $$3 > $$dir.model.log) || exit 1; \
+	  $(DET_BUILD)/unit_8/tb_detector +case=$$dir +reset=$$1 > $$dir/sim.log 2>&1; \
+	  grep "tb_detector:" $$dir/sim.log; \
+	  grep -qx PASS $$dir/sim.log || { grep -v "^tb_detector:\|^- \|^$$" $$dir/sim.log | head -5; \
+	                                  echo "case $$name FAILED"; failed="$$failed $$name"; }; \
+	done; test -z "$$failed" || { echo "reset cases failed:$$failed"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Detector unit with a partial block under and at N/2 samples
+# ----------------------------------------------------------------------------
+sim-detector-short: $(DET_BUILD)/unit_8/tb_detector model/olr/detector.py model/olr/fft.py
+	@mkdir -p $(DET_BUILD)/cases
+	@for c in $(DET_SHORT); do \
+	  set -- $$(echo $$c | tr ':' ' '); rm -rf $(DET_BUILD)/cases/$$1; \
+	  (cd model && $(PYTHON) -m olr.detector case $(abspath $(DET_BUILD))/cases/$$1 --period $$2 \
+	      --decimation $$3 --second-outputs $$4 --pace $$5 \
+	      > $(abspath $(DET_BUILD))/cases/$$1.model.log) & \
+	done; wait
+	@for c in $(DET_SHORT); do \
+	  set -- $$(echo $$c | tr ':' ' '); \
+	  test -s $(DET_BUILD)/cases/$$1/sram_b.txt || { echo "case $$1 not generated"; exit 1; }; \
+	done
+	@pids=""; for c in $(DET_SHORT); do \
+	  set -- $$(echo $$c | tr ':' ' '); \
+	  $(DET_BUILD)/unit_8/tb_detector +case=$(DET_BUILD)/cases/$$1 +partial=$$6 \
+	      > $(DET_BUILD)/cases/$$1/sim.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; wait $$pids
+	@failed=""; for c in $(DET_SHORT); do \
+	  set -- $$(echo $$c | tr ':' ' '); dir=$(DET_BUILD)/cases/$$1; \
+	  grep "tb_detector:" $$dir/sim.log; \
+	  grep -qx PASS $$dir/sim.log || { grep -v "^tb_detector:\|^- \|^$$" $$dir/sim.log | head -5; \
+	                                  echo "case $$1 FAILED"; failed="$$failed $$1"; }; \
+	done; test -z "$$failed" || { echo "short cases failed:$$failed"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Detector unit at N = 8,192 over production seconds, outside CI

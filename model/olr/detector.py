@@ -496,18 +496,17 @@ class Emulator:
 # ----------------------------------------------------------------------------
 # Testbench case files
 # ----------------------------------------------------------------------------
-def dr7_case(period, length_log2=8, decimation=2, rate=2.0 ** -16):
+def dr7_case(period, length_log2=8, decimation=2, rate=2.0 ** -16, per_second=1250):
     """Carriers 20 bins off with a Doppler rate in the first and last slot read.
 
     At D = 2 the 50 slots carry 39.06 Msps. The largest rate step of update_t,
     2^-33 cycle per sample squared, moves a carrier by 2^-15 bin per block at
-    N = 256 and D = 2, so the default rate is half that.
+    N = 256 and D = 2, so the default rate is half that. The simulation second
+    of per_second outputs is kept at every D.
     """
     mask = 0
     for slot in list(range(25)) + list(range(39, 64)):
         mask |= 1 << slot
-    # The simulation second of 1,250 outputs is kept at every D
-    per_second = 320_000 // 128 // 2
     cfg = Config(length_log2=length_log2, length_log2_max=length_log2, period=period,
                  mask=mask, threshold=0x1000, decimation=decimation,
                  frames_per_second=per_second * decimation)
@@ -526,7 +525,7 @@ def seconds_case(decimation, seconds, length_log2=13):
 
 
 def write_case(directory, period, decimation=2, rate=2.0 ** -16, pace=None, seed=7,
-               invalid=(), seconds=None, restart=None):
+               invalid=(), seconds=None, restart=None, second_outputs=1250):
     """Testbench files; pace is the number of dsp cycles per output sample.
 
     With restart, the detector loses its tables before the words of that time
@@ -535,7 +534,8 @@ def write_case(directory, period, decimation=2, rate=2.0 ** -16, pace=None, seed
     if seconds:
         cfg, carriers, per_second, total = seconds_case(decimation, seconds)
     else:
-        cfg, carriers, per_second, blocks = dr7_case(period, decimation=decimation, rate=rate)
+        cfg, carriers, per_second, blocks = dr7_case(period, decimation=decimation, rate=rate,
+                                                     per_second=second_outputs)
         total = blocks * cfg.points + cfg.points // 2
     n = cfg.points
     detector = Detector(cfg)
@@ -862,6 +862,8 @@ def main():
                       help="production seconds at N = 8,192 instead of the DR-7 case")
     case.add_argument("--restart", type=int,
                       help="time step at which a reset restarts the detector")
+    case.add_argument("--second-outputs", type=int, default=1250,
+                      help="output samples in a simulation second")
     pull = sub.add_parser("pull-in", help="pull-in figure at full FFT length")
     pull.add_argument("--period", type=int, default=4)
     pull.add_argument("--plot")
@@ -881,7 +883,8 @@ def main():
             [tuple(int(v) for v in pair.split(":")) for pair in args.invalid.split(",")]
         detector, emulator = write_case(args.directory, args.period, args.decimation,
                                         args.rate, args.pace, invalid=invalid,
-                                        seconds=args.seconds, restart=args.restart)
+                                        seconds=args.seconds, restart=args.restart,
+                                        second_outputs=args.second_outputs)
         for line in summary(detector, emulator, (0, 63)):
             print("slot %2d steps %s measured %s rates %s" % (
                 line["slot"], " ".join("%.2f" % s for s in line["steps"]),

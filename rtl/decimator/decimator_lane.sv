@@ -16,6 +16,8 @@ module decimator_lane
   // verilator lint_on SYNCASYNCNET
   input  mix_word_t  mix,
   input  logic [3:0] pending,
+  input  logic [3:0] scheduled,
+  output logic       epoch,
   output logic [3:0] active,
   output logic       synced,
   output dec_word_t  dec,
@@ -93,11 +95,14 @@ module decimator_lane
 
   assign job_frame = bank_frame && (!cic_active || parity);
 
+  assign epoch = word0.stb && word0.first && epoch0;
+
   // The D in force follows the requested D while dsp is held in reset, so the
   // lanes and their users resume at the host's D. The reset synchronizer
   // holds the reset for clocked cycles after the clock returns.
   always_ff @(posedge clk)
-    if (!rst_n || word0.stb && word0.first && epoch0) active <= pending;
+    if (!rst_n)     active <= pending;
+    else if (epoch) active <= scheduled;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -122,10 +127,10 @@ module decimator_lane
         frame      <= word0.frame;
         frame_next <= word0.frame + 1'b1;
         if (epoch0) begin
-          reprime <= !synced || pending != active;
+          reprime <= !synced || scheduled != active;
           synced  <= 1'b1;
           for (int k = 0; k < SETTINGS; k++)
-            if (pending == 4'(k)) begin
+            if (scheduled == 4'(k)) begin
               cic_active    <= setting_mode(k) == MODE_CIC;
               bypass_active <= setting_mode(k) == MODE_BYPASS;
               phase      <= 11'(phase_at_epoch(k));

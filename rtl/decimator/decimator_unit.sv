@@ -29,7 +29,7 @@ module decimator_unit
   logic [3:0]  write_setting;
   logic        write_legal;
   logic [3:0]  active [2];
-  logic [1:0]  synced, overflow;
+  logic [1:0]  synced, overflow, epoch;
   logic [15:0] overflows;
 
   always_comb begin
@@ -53,6 +53,22 @@ module decimator_unit
 
   always_ff @(posedge clk)
     if (host_write) pending <= write_setting;
+
+  // Both lanes take the scheduled D at their epoch words, which arrive up to
+  // two cycles apart. It follows the requested D but is frozen from the
+  // first epoch word of either lane for eight cycles, so a write landing
+  // between the two words waits a second instead of splitting the lanes.
+  logic [3:0] scheduled = '0;
+  logic [2:0] epoch_window;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)                  epoch_window <= '0;
+    else if (epoch_window != '0) epoch_window <= epoch_window - 1'b1;
+    else if (epoch != '0)        epoch_window <= 3'd7;
+
+  always_ff @(posedge clk)
+    if (epoch_window == '0 && epoch == '0)
+      scheduled <= host_write ? write_setting : pending;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -100,6 +116,8 @@ module decimator_unit
       .clk, .rst_n,
       .mix      (mix[n]),
       .pending,
+      .scheduled,
+      .epoch    (epoch[n]),
       .active   (active[n]),
       .synced   (synced[n]),
       .dec      (dec[n]),

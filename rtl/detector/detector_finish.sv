@@ -366,11 +366,14 @@ module detector_finish
       reported   <= 1'b0;
       neighbour_valid <= 1'b0;
     end else if (restart && state != REPORT) begin
-      // A report already begun is completed, so the stream stays framed
+      // A report already begun is completed, so the stream stays framed. The
+      // count pulses end here too, or the counters would count every restart cycle.
       state      <= IDLE;
       waiting_op <= 1'b0;
       update.stb <= 1'b0;
       loop_store <= 1'b0;
+      posted     <= 1'b0;
+      reported   <= 1'b0;
       neighbour_valid <= 1'b0;
     end else begin
       loop_store <= 1'b0;

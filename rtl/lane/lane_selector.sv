@@ -128,23 +128,36 @@ module lane_selector
   logic [31:0] arm_ahead, decide_ahead;
   logic        arm_late, arm_request, arm_accept;
   logic        disarm_request, disarm_accept;
-  logic        decide_point, switch_now;
+  logic        decide_point, decide_now, decide_take, switch_now;
   logic [63:0] changed;
 
-  logic late_frame;
+  logic late_frame, ahead_armed, decide_due, decide_late;
 
+  // The decision and a cancel read the same registered flags. They stay low
+  // until a new arm second has passed both registers, so a difference left by
+  // the previous arm takes no decision.
   always_ff @(posedge clk) begin
     arm_ahead    <= reg_req.data - data_second;
     late_frame   <= frame_number >= ARM_LIMIT;
     decide_ahead <= arm_second - data_second;
+    ahead_armed  <= armed;
+    decide_late  <= armed && ahead_armed && (decide_ahead == 32'd0 || decide_ahead[31]);
+    decide_due   <= armed && ahead_armed &&
+                    (decide_ahead == 32'd1 || decide_ahead == 32'd0 || decide_ahead[31]);
   end
 
   assign arm_late       = arm_ahead == 32'd0 || arm_ahead[31] || (arm_ahead == 32'd1 && late_frame);
   assign arm_request    = request.stb && request.write && request.address[11:0] == 12'h001;
   assign arm_accept     = arm_request && !armed && second_known && !arm_late;
   assign disarm_request = request.stb && request.write && request.address[11:0] == 12'h003;
-  assign disarm_accept  = disarm_request && armed && !decided;
-  assign decide_point   = start_frame && sub[0].frame == LAST_FRAME;
+  // A cancel in the cycle of the decision is refused, as the switch is taken then
+  assign disarm_accept  = disarm_request && armed && !decided && !decide_take;
+
+  // The decision is taken in the cycle after the first word of the last frame,
+  // from a register, to keep the subband compare out of the arm and response logic
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) decide_point <= 1'b0;
+    else        decide_point <= start_frame && sub[0].frame == LAST_FRAME;
 
   logic [1:0]            read_bank;
   logic [FRAME_BITS-1:0] read_frame;
@@ -159,10 +172,8 @@ module lane_selector
   // chan reset. Every change below needs the request register, the decision
   // or the decided flag, and all three are held clear while the domain is in
   // reset. The decision also waits for the data second, which a reset clears.
-  logic decide_now, decide_take;
-
   assign decide_now  = decide_point && armed && !decided && second_known;
-  assign decide_take = decide_now && (decide_ahead == 32'd1 || decide_ahead == 32'd0 || decide_ahead[31]);
+  assign decide_take = decide_now && decide_due;
 
   always_ff @(posedge clk) begin
     if (arm_accept) begin
@@ -173,7 +184,7 @@ module lane_selector
     if (disarm_accept) armed <= 1'b0;
     // An arm whose decision point went by unseen, in a chan reset or a
     // reference outage, is taken at the next decision point instead
-    if (decide_now && (decide_ahead == 32'd0 || decide_ahead[31])) begin
+    if (decide_now && decide_late) begin
       missed     <= 1'b1;
       arm_second <= data_second + 32'd1;
     end

@@ -37,17 +37,25 @@ module predict_scheduler
   // --------------------------------------------------------------------------
   // Time within the second
   // --------------------------------------------------------------------------
+  // The count reads 0 in the cycle in which the time of day steps, so no arm
+  // rule pairs the new second with the last count of the second before
   logic [31:0] last_second;
-  logic [31:0] cycle_in_second;
+  logic [31:0] cycle_count, cycle_in_second;
+  logic        second_step, below_arm_limit, below_deadline;
+
+  assign second_step     = tod_second != last_second;
+  assign cycle_in_second = second_step ? '0 : cycle_count;
+  assign below_arm_limit = second_step || cycle_count < 32'(ARM_LIMIT);
+  assign below_deadline  = second_step || cycle_count < 32'(DEADLINE);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      last_second     <= '0;
-      cycle_in_second <= '0;
+      last_second <= '0;
+      cycle_count <= '0;
     end else begin
       last_second <= tod_second;
-      if (tod_second != last_second)  cycle_in_second <= '0;
-      else if (cycle_in_second != '1) cycle_in_second <= cycle_in_second + 1'b1;
+      if (second_step)            cycle_count <= 32'd1;
+      else if (cycle_count != '1) cycle_count <= cycle_count + 1'b1;
     end
 
   // --------------------------------------------------------------------------
@@ -79,9 +87,9 @@ module predict_scheduler
                            !host_waiting && !before_recovery;
   assign arm_accept  = rst_n && arm_request && (state == IDLE && !host_waiting || recovery_open) &&
                        tod_known && arm_ahead != 32'd0 && !arm_ahead[31] &&
-                       (arm_ahead != 32'd1 || cycle_in_second < 32'(ARM_LIMIT));
+                       (arm_ahead != 32'd1 || below_arm_limit);
   assign before_deadline = tod_known && now_ahead != 32'd0 && !now_ahead[31] &&
-                           (now_ahead != 32'd1 || cycle_in_second < 32'(DEADLINE));
+                           (now_ahead != 32'd1 || below_deadline);
 
   // Staging read-out: 64 slots of seven words
   logic [5:0] stage_slot;
@@ -102,7 +110,7 @@ module predict_scheduler
   assign kept_behind = kept_usable && (kept_second - tod_second - 32'd1) >= 32'h8000_0000;
 
   assign recover_start = rst_n && state == IDLE && !host_waiting && !arm_request && kept_ready && step_idle &&
-                         !lanes_loaded && cycle_in_second < 32'(ARM_LIMIT);
+                         !lanes_loaded && below_arm_limit;
 
   // The armed second and the second of the table in force are kept through a
   // ctrl reset. The arm itself is lost, since the time of day it is checked

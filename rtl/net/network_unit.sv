@@ -207,8 +207,13 @@ module network_unit
 
   reset_sync dsp_config_reset (.clk (dsp_clk), .async_rst_n (ctrl_rst_n), .rst_n (dsp_config_rst_n));
 
+  // The record and report FIFOs' own reset, seen in dsp: asserted with either side
+  logic dsp_sink_rst_n;
+
+  reset_sync dsp_sink_reset (.clk (dsp_clk), .async_rst_n (dsp_rst_n & tx_rst_n), .rst_n (dsp_sink_rst_n));
+
   recorder recorder (
-    .clk (dsp_clk), .rst_n (dsp_rst_n), .config_rst_n (dsp_config_rst_n),
+    .clk (dsp_clk), .rst_n (dsp_rst_n), .config_rst_n (dsp_config_rst_n), .sink_rst_n (dsp_sink_rst_n),
     .dec, .decimation,
     .reg_req (dsp_reg_req), .reg_rsp (dsp_reg_rsp),
     .data_push (record_push), .data (record_word), .data_ready (record_ready),

@@ -9,6 +9,7 @@ module recorder
   input  logic               clk,
   input  logic               rst_n,
   input  logic               config_rst_n,     // ctrl reset, released in dsp
+  input  logic               sink_rst_n,       // tx or dsp reset, released in dsp
   input  dec_word_t [1:0]    dec,
   input  logic [11:0]        decimation,
   input  reg_req_t           reg_req,
@@ -365,6 +366,7 @@ module recorder
   logic [13:0] packet_space;         // payload bits left in the packet
   logic [8:0]  packet_words;
   logic        packet_lost;
+  logic        packet_drop;
   logic        gap;
   logic        expect_valid;
   logic [7:0]  expect_second, expect_next_second;
@@ -385,8 +387,12 @@ module recorder
                        || (bank_index[~read_bank] == '0 && bank_second[~read_bank] == bank_second[read_bank] + 1'b1);
 
   assign emit      = pending >= 7'd32 || (state == FLUSH && pending != '0);
+  // A tx reset empties the record and descriptor FIFOs at once, so the packet being
+  // packed is dropped whole and the instants that fill while the reset lasts are
+  // let go, as when the recorder is disabled. Nothing is pushed until this side has
+  // seen the release too, whichever synchronizer lets go first.
   assign data      = accumulator[95:64];
-  assign data_push = emit;
+  assign data_push = emit && sink_rst_n && !packet_drop;
 
   logic [63:0] frame_valid_bits;
   logic [1:0][31:0] read_valid;
@@ -411,6 +417,7 @@ module recorder
       packet_space    <= '0;
       packet_words    <= '0;
       packet_lost     <= 1'b0;
+      packet_drop     <= 1'b0;
       gap             <= 1'b1;
       expect_valid    <= 1'b0;
       expect_second   <= '0;
@@ -449,7 +456,7 @@ module recorder
         if (emit) begin
           next_accumulator = {accumulator[63:0], 32'h0};
           next_pending     = pending > 7'd32 ? pending - 7'd32 : 7'd0;
-          if (data_ready) packet_words <= packet_words + 1'b1;
+          if (data_ready && data_push) packet_words <= packet_words + 1'b1;
           else begin
             packet_lost <= 1'b1;
             words_lost  <= words_lost + 1'b1;
@@ -472,10 +479,10 @@ module recorder
 
       case (state)
         WAIT:
-          if (packet_open && (!enable || !rate_ok || settings_moved))
+          if (packet_open && (!enable || !rate_ok || settings_moved || packet_drop || !sink_rst_n))
             state <= FLUSH;
           else if (filled[0][read_bank] && filled[1][read_bank]) begin
-            if (!enable || !rate_ok) begin
+            if (!enable || !rate_ok || !sink_rst_n) begin
               clear_filled[read_bank] <= 1'b1;
               read_bank               <= ~read_bank;
               gap                     <= 1'b1;
@@ -536,7 +543,11 @@ module recorder
           if (pending == '0 && pipeline_empty) state <= DESCRIBE;
 
         DESCRIBE:
-          if (descriptor_ready) begin
+          if (packet_drop) begin
+            packet_open <= 1'b0;
+            packet_drop <= 1'b0;
+            state       <= WAIT;
+          end else if (descriptor_ready && sink_rst_n) begin
             descriptor_push    <= 1'b1;
             descriptor.words   <= packet_words;
             descriptor.lost    <= packet_lost;
@@ -548,24 +559,40 @@ module recorder
 
         default: state <= WAIT;
       endcase
+
+      // The words of the open packet that were in the FIFO went with the reset
+      if (!sink_rst_n) begin
+        gap <= 1'b1;
+        if (packet_open && !(state == DESCRIBE && packet_drop)) packet_drop <= 1'b1;
+      end
     end
 
   // --------------------------------------------------------------------------
   // Detection reports, cut into fragments
   // --------------------------------------------------------------------------
+  // A report cut by a tx reset has lost its head with the FIFO, so the rest of it
+  // is taken from the detector and dropped.
   logic [8:0] report_words;
+  logic       report_open, report_skip, report_accept;
 
-  assign report_ready     = rst_n && report_data_ready && report_descriptor_ready;
-  assign report_data_push = report.stb && report_ready;
+  assign report_ready     = rst_n && (report_skip
+                                      || (sink_rst_n && report_data_ready && report_descriptor_ready));
+  assign report_accept    = report.stb && report_ready;
+  assign report_data_push = report_accept && !report_skip;
   assign report_data      = report.data;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       report_words           <= '0;
+      report_open            <= 1'b0;
+      report_skip            <= 1'b0;
       report_descriptor_push <= 1'b0;
       report_descriptor      <= '0;
     end else begin
       report_descriptor_push <= 1'b0;
+      if (report_accept) report_open <= !report.last;
+      if (!sink_rst_n)                      report_skip <= report_accept ? !report.last : report_open;
+      else if (report_accept && report.last) report_skip <= 1'b0;
       if (report_data_push) begin
         report_words <= report_words + 1'b1;
         if (report.last || report_words == 9'(REPORT_FRAGMENT_WORDS - 1)) begin
@@ -574,6 +601,7 @@ module recorder
           report_words           <= '0;
         end
       end
+      if (!sink_rst_n) report_words <= '0;
     end
 
 endmodule

@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import copy
 import os
 import subprocess
 import sys
@@ -28,7 +29,8 @@ def pack(word):
     return "%020x" % value
 
 
-def lane_words(lane, frames, second, rng, invalid, tag_change, invalid_frames):
+def lane_words(lane, frames, second, rng, invalid, tag_change, invalid_frames,
+               frames_per_second=FRAMES_PER_SECOND):
     words = []
     t = np.arange(frames)
     for position in range(32):
@@ -51,15 +53,209 @@ def lane_words(lane, frames, second, rng, invalid, tag_change, invalid_frames):
                 i, q = (int(v) for v in rng.integers(-131072, 131072, 2))
             stream.append(dict(stb=1, valid=valid, first=int(position == 0),
                                position=position,
-                               second=(second + frame // FRAMES_PER_SECOND) % 256,
-                               frame=frame % FRAMES_PER_SECOND, tag=tag, i=i, q=q))
+                               second=(second + frame // frames_per_second) % 256,
+                               frame=frame % frames_per_second, tag=tag, i=i, q=q))
     return stream
+
+
+# -----------------------------------------------------------------------------
+# DECIMATION written at every cycle around an epoch
+# -----------------------------------------------------------------------------
+def compare_words(expect, got):
+    """Index of the first word that differs, or None."""
+    if len(got) < len(expect):
+        return len(got)
+    for k, (e, g) in enumerate(zip(expect, got)):
+        want = (e["valid"], e["position"], e["second"], e["index"], e["tag"])
+        if g[:5] != want or (e["valid"] and g[5:] != (e["i"], e["q"])):
+            return k
+    return None
+
+
+def write_sweep(args):
+    """One trial every two seconds: a new D is written in the cycle OFFSET from
+    lane 0's epoch word, lane 1's epoch word following LAG cycles later. Both
+    lanes, STATUS and the decimation port must change D at the same epoch."""
+    fps, lag = args.frames_per_second, args.write_sweep
+    offsets = list(range(args.sweep_from, args.sweep_to + 1))
+    values = (10, 4)
+    frames = fps * (2 * len(offsets) + 2)
+    second_cycles = fps * FRAME_CYCLES
+    rng = np.random.default_rng(100 + lag)
+    lanes = [lane_words(n, frames, 7, rng, set(), (-1, 0), 0, fps) for n in range(2)]
+
+    # lane 0 takes cycles 0, 1, 3, 4 ... of each frame, lane 1 the same LAG later
+    slots = [k + k // 2 for k in range(32)]
+    cycles = [[None, None] for _ in range(frames * FRAME_CYCLES + lag)]
+    for frame in range(frames):
+        for k, c in enumerate(slots):
+            for n in range(2):
+                cycles[frame * FRAME_CYCLES + c + n * lag][n] = lanes[n][frame * 32 + k]
+    requests = {}
+    trials = []
+    for i, offset in enumerate(offsets):
+        epoch = 1 + 2 * i
+        old, new = values[i % 2], values[(i + 1) % 2]
+        requests[epoch * second_cycles + offset] = (1, 0, new)
+        trials.append(dict(offset=offset, epoch=epoch, old=old, new=new))
+    for second in range(frames // fps):
+        requests[second * second_cycles + fps // 2 * FRAME_CYCLES + 10] = (0, 1, 0)
+
+    stimulus = os.path.join(args.work, "stimulus.txt")
+    with open(stimulus, "w") as out:
+        out.write("W 0 %x 0\n" % values[0])
+        for c, words in enumerate(cycles):
+            if c in requests:
+                out.write("Q %x %x %x\n" % requests[c])
+            out.write("C %s %s\n" % tuple(pack(w) if w else "0" for w in words))
+
+    result = os.path.join(args.work, "output.txt")
+    run = subprocess.run([args.binary, "+stimulus=" + stimulus, "+output=" + result],
+                         stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    if run.returncode != 0:
+        print("\n".join(run.stdout.splitlines()[-5:]))
+        print("FAIL: simulation exit status %d" % run.returncode)
+        return 1
+
+    got, epochs, changes, responses = [[], []], [{}, {}], [], []
+    with open(result) as handle:
+        for line in handle:
+            words = line.split()
+            if words[0] == "O":
+                got[int(words[1])].append(tuple(int(w) for w in words[2:]))
+            elif words[0] == "E":
+                epochs[int(words[1])][int(words[3])] = int(words[2])
+            elif words[0] == "G":
+                changes.append((int(words[1]), int(words[2])))
+            elif words[0] == "A":
+                responses.append((int(words[1]), int(words[2]), int(words[5]), int(words[6], 16)))
+            elif words[0] not in ("W", "D"):
+                raise SystemExit("unparsed output line: %r" % line)
+
+    problems = []
+    if 7 not in epochs[0]:
+        print("FAIL: no epoch word at the start of the stream")
+        return 1
+    base = epochs[0][7]
+    for second in range(frames // fps):
+        label = (7 + second) % 256
+        start = [epochs[n].get(label) for n in range(2)]
+        if start != [base + second * second_cycles, base + second * second_cycles + lag]:
+            problems.append("epoch words of second %d at cycles %s, expected lane 0 at %d and "
+                            "lane 1 %d later" % (label, start, base + second * second_cycles, lag))
+    sent = sorted(requests)
+    if [r[0] for r in responses] != [base + c for c in sent]:
+        problems.append("%d requests answered, %d sent, or not in the planned cycles"
+                        % (len(responses), len(sent)))
+        responses = []
+    answered = dict(zip(sent, responses))
+    refused = [c for c in sent if c in answered and answered[c][2]]
+    if refused:
+        problems.append("requests refused at cycles %s" % refused[:4])
+    status = {c // second_cycles: answered[c][3] for c in sent
+              if requests[c][1] == 1 and c in answered}
+    if status.get(0) != values[0] | 3 << 16:
+        problems.append("STATUS in the first second reads %#x, expected D %d and both lanes in sync"
+                        % (status.get(0, -1), values[0]))
+
+    # each lane against the model, the D change taken at the epoch or the next
+    taken = [[], []]
+    for n in range(2):
+        words = [w if w["valid"] else dict(w, i=0, q=0) for w in lanes[n]]
+        lane = decimator.Lane(fps, CHANNELIZER_DELAY, values[0])
+        position = 0
+
+        def run_model(model, start, stop, change=None, value=None):
+            out = []
+            for k in range(start, stop):
+                if k == change:
+                    model.set_decimation(value)
+                result = model.step(words[k])
+                if result is not None:
+                    out.append(result)
+            return out
+
+        expect = run_model(lane, 0, 32 * fps)
+        bad = compare_words(expect, got[n])
+        if bad is not None:
+            problems.append("lane %d: word %d of the first second differs" % (n, bad))
+            continue
+        position = len(expect)
+        for trial in trials:
+            start = 32 * fps * trial["epoch"]
+            stop = start + 64 * fps
+            fits = {}
+            for name, change in (("E", start), ("E+1", start + 32)):
+                model = copy.deepcopy(lane)
+                expect = run_model(model, start, stop, change, trial["new"])
+                if compare_words(expect, got[n][position:]) is None:
+                    fits[name] = (model, len(expect))
+            if len(fits) != 1:
+                taken[n].append(None)
+                problems.append("lane %d, write at %+d: output fits %s of the model's D changes"
+                                % (n, trial["offset"], "none" if not fits else "both"))
+                break
+            name, (lane, count) = fits.popitem()
+            taken[n].append(name)
+            position += count
+        else:
+            expect = run_model(lane, 32 * fps * (frames // fps - 1), 32 * frames)
+            bad = compare_words(expect, got[n][position:])
+            if bad is not None or len(got[n]) != position + len(expect):
+                problems.append("lane %d: last second differs at word %s, or %d words extra"
+                                % (n, bad, len(got[n]) - position - len(expect)))
+
+    rows = []
+    for k, trial in enumerate(trials):
+        epoch, old, new = trial["epoch"], trial["old"], trial["new"]
+        lane0 = taken[0][k] if k < len(taken[0]) else None
+        lane1 = taken[1][k] if k < len(taken[1]) else None
+        reads = (status.get(epoch, -1), status.get(epoch + 1, -1))
+        if reads == (new | 3 << 16, new | 3 << 16):
+            register = "E"
+        elif reads == (old | 3 << 16, new | 3 << 16):
+            register = "E+1"
+        else:
+            register = None
+        port = None
+        window = (base + epoch * second_cycles - FRAME_CYCLES, base + (epoch + 2) * second_cycles)
+        moved = [(c, v) for c, v in changes if window[0] <= c < window[1]]
+        if len(moved) == 1 and moved[0][1] == new:
+            for name, second in (("E", epoch), ("E+1", epoch + 1)):
+                if 0 <= moved[0][0] - (base + second * second_cycles) < FRAME_CYCLES:
+                    port = name
+        rows.append((trial["offset"], lane0, lane1, register, port))
+        if not lane0 or len({lane0, lane1, register, port}) != 1:
+            problems.append("write at %+d cycles, D %d to %d: lane 0 changes at %s, lane 1 at %s, "
+                            "STATUS at %s (reads %#x, %#x), decimation at %s (changes %s)"
+                            % (trial["offset"], old, new, lane0, lane1, register, reads[0],
+                               reads[1], port, moved))
+    early = [r[0] for r in rows if r[1] == "E" and len(set(r[1:])) == 1]
+    late = [r[0] for r in rows if r[1] == "E+1" and len(set(r[1:])) == 1]
+    if not early or not late:
+        problems.append("the sweep does not cross the epoch: %d writes taken at it, %d a "
+                        "second later" % (len(early), len(late)))
+    elif max(early) >= min(late):
+        problems.append("not decided by one cycle: taken at the epoch up to %+d, later from %+d"
+                        % (max(early), min(late)))
+
+    print("lane 1 %d cycles behind lane 0: %d writes from %+d to %+d cycles of lane 0's epoch "
+          "word, taken at that epoch up to %+d and one second later from %+d"
+          % (lag, len(trials), offsets[0], offsets[-1], max(early) if early else 0,
+             min(late) if late else 0))
+    if problems:
+        for p in problems[:21]:
+            print("  " + p)
+        print("FAIL")
+        return 1
+    print("PASS")
+    return 0
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--decimation", type=int, required=True)
-    parser.add_argument("--frames", type=int, required=True)
+    parser.add_argument("--decimation", type=int)
+    parser.add_argument("--frames", type=int)
     parser.add_argument("--binary", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--switch", type=int, default=None,
@@ -75,8 +271,19 @@ def main():
     parser.add_argument("--collide", action="store_true",
                         help="repeat position 0 four cycles later in frame 50, "
                              "to see the read-during-write check fail")
+    parser.add_argument("--write-sweep", type=int, default=None, metavar="LAG",
+                        help="DECIMATION written at every cycle around an epoch, lane 1's "
+                             "epoch word LAG cycles after lane 0's")
+    parser.add_argument("--sweep-from", type=int, default=-4)
+    parser.add_argument("--sweep-to", type=int, default=12)
+    parser.add_argument("--frames-per-second", type=int, default=FRAMES_PER_SECOND,
+                        help="second length the binary was built for")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
+    if args.write_sweep is not None:
+        return write_sweep(args)
+    if args.decimation is None or args.frames is None:
+        parser.error("--decimation and --frames are required")
 
     d = args.decimation
     rng = np.random.default_rng(d)
@@ -137,6 +344,8 @@ def main():
                                   int(words[3])))
             elif words[0] == "D":
                 forced = int(words[1])
+            elif words[0] in ("E", "G", "A"):
+                pass
             else:
                 raise SystemExit("unparsed output line: %r" % line)
 

@@ -81,6 +81,32 @@ module tb_decimator;
                 dec[n].position, dec[n].second, dec[n].index, dec[n].tag,
                 $signed(dec[n].i), $signed(dec[n].q));
 
+  // Clock count, epoch words on mix, changes of the decimation port, and the
+  // response to a request presented alongside the words
+  int          clock_cycle = 0;
+  logic [11:0] decimation_seen = '0;
+  reg_req_t    queued = '0;
+  bit          request_open = 1'b0;
+  int          request_cycle;
+  reg_req_t    request_sent;
+
+  always @(posedge clk) begin
+    for (int n = 0; n < 2; n++)
+      if (mix[n].stb && mix[n].first && mix[n].frame == '0)
+        $fwrite(output_file, "E %0d %0d %0d\n", n, clock_cycle, mix[n].second);
+    if (decimation != decimation_seen) begin
+      $fwrite(output_file, "G %0d %0d\n", clock_cycle, decimation);
+      decimation_seen <= decimation;
+    end
+    if (reg_req.stb) request_cycle <= clock_cycle;
+    if (request_open && reg_rsp.ack) begin
+      $fwrite(output_file, "A %0d %0d %h %h %0d %h\n", request_cycle, request_sent.write,
+              request_sent.address[11:0], request_sent.data, reg_rsp.error, reg_rsp.data);
+      request_open <= 1'b0;
+    end
+    clock_cycle <= clock_cycle + 1;
+  end
+
   initial begin
     logic        error;
     logic [31:0] read;
@@ -109,12 +135,25 @@ module tb_decimator;
         mix <= '0;
         access(command == "W", address[11:0], value, error, read);
         $fwrite(output_file, "%s %h %h %0d\n", command, address, read, error);
+      end else if (command == "Q") begin
+        // request presented in the cycle of the next words, for one cycle
+        logic [31:0] write, address;
+        status = $fscanf(stimulus, "%h %h %h\n", write, address, value);
+        if (status != 3) $fatal(1, "bad queued request line");
+        queued = '{stb: 1'b1, write: write[0], address: {BLOCK_DECIMATOR, address[11:0]}, data: value};
       end else if (command == "C") begin
         status = $fscanf(stimulus, "%h %h\n", word0, word1);
         if (status != 2) $fatal(1, "bad cycle line");
         @(posedge clk);
         mix[0] <= mix_word_t'(word0);
         mix[1] <= mix_word_t'(word1);
+        reg_req <= queued;
+        if (queued.stb) begin
+          if (request_open) $fatal(1, "queued request while one is open");
+          request_open  <= 1'b1;
+          request_sent  <= queued;
+        end
+        queued = '0;
         cycle++;
       end else if (command == "X") begin
         // dsp reset for a number of cycles with a write of D held in it, then

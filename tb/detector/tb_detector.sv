@@ -201,6 +201,17 @@ module tb_detector;
     end
   endtask
 
+  task automatic check_settings();
+    check_register(12'h001, post ? 3 : 1);
+    check_register(12'h002, length_log2);
+    check_register(12'h003, period_length);
+    check_register(12'h004, mask_low);
+    check_register(12'h005, mask_high);
+    check_register(12'h006, threshold_value);
+    check_register(12'h007, scale_value);
+    check_register(12'h008, power_shift);
+  endtask
+
   // --------------------------------------------------------------------------
   // Stimulus, one output sample of every slot per pace dsp cycles (48 D in the system)
   // --------------------------------------------------------------------------
@@ -337,18 +348,47 @@ module tb_detector;
   always @(posedge dsp_clk) report_ready <= ($urandom % 4 != 0);
 
   // After a reset every new report must cover a period that began after it,
-  // in output samples of the 1,250-sample simulation second at D = 2
+  // in output samples of the simulation second
   int   reports_taken = 0;
   logic exempt = 1'b0;
+
+  // Short rule: a period is short exactly when it holds the partial block of a
+  // second and that block has fewer than N/2 samples, and a short period posts
+  // nothing. +partial=short or +partial=posted requires the case to show it.
+  string       partial_kind = "";
+  int          short_periods = 0, short_detections = 0, partial_posts = 0;
+  logic [31:0] report_head;
+  initial void'($value$plusargs("partial=%s", partial_kind));
+
+  task automatic check_short_rule(input logic [31:0] head, input logic [31:0] start);
+    int   outputs, partial, last_block, first_block;
+    logic holds_partial, short_expected;
+    outputs        = second_frames / decimation_value;
+    partial        = (outputs - 1) % (1 << length_log2) + 1;
+    last_block     = (outputs - 1) >> length_log2;
+    first_block    = int'(start[20:0]) >> length_log2;
+    holds_partial  = first_block + int'(head[7:0]) - 1 >= last_block;
+    short_expected = holds_partial && 2 * partial < (1 << length_log2);
+    short_periods += int'(head[8]);
+    if (head[8] && !head[11] && !head[9]) short_detections++;
+    if (holds_partial && head[10]) partial_posts++;
+    if (head[8] != short_expected || (head[8] && head[10])) begin
+      errors++;
+      $display("%t report of slot %0d from index %0d: short %b posted %b, the %0d-sample partial block gives short %b",
+               $time, head[21:16], start[20:0], head[8], head[10], partial, short_expected);
+    end
+  endtask
 
   always @(posedge dsp_clk)
     if (report.stb && report_ready) begin
       if (exempt) begin
         if (report.last) exempt <= 1'b0;
       end else begin
+        if (report_words % 8 == 0) report_head = report.data;
+        if (report_words % 8 == 2) check_short_rule(report_head, report.data);
         if (reset_done && report_words % 8 == 2) begin
           int start;
-          start = report.data[31:24] * 1250 + report.data[20:0];
+          start = report.data[31:24] * (second_frames / decimation_value) + report.data[20:0];
           reports_after++;
           if (start < reset_time) begin
             late_reports++;
@@ -474,6 +514,7 @@ module tb_detector;
                    mem_rsp.ack, mem_rsp.error, mem_rsp.data);
         end
         check_register(12'h010, 32'h0);
+        check_settings();
       end else begin
         @(negedge dsp_clk) dsp_rst_n = 1'b0;
         repeat (20) @(negedge dsp_clk);
@@ -484,14 +525,7 @@ module tb_detector;
         // An access in the first cycle after the reset ends, then every setting
         // as it was before the reset, with no host write
         check_register(12'h000, 32'h4445_5431);
-        check_register(12'h001, post ? 3 : 1);
-        check_register(12'h002, length_log2);
-        check_register(12'h003, period_length);
-        check_register(12'h004, mask_low);
-        check_register(12'h005, mask_high);
-        check_register(12'h006, threshold_value);
-        check_register(12'h007, scale_value);
-        check_register(12'h008, power_shift);
+        check_settings();
         check_register(12'h011, 0);
         check_register(12'h012, 0);
       end
@@ -553,6 +587,14 @@ module tb_detector;
           $display("DR-7 criteria not met on slot %0d", k ? last_slot : first_slot);
         end
       end
+    $display("tb_detector: %0d short periods (%0d valid and above threshold), %0d posted periods hold a partial block",
+             short_periods, short_detections, partial_posts);
+    if (partial_kind == "short" && short_detections == 0
+        || partial_kind == "posted" && partial_posts == 0
+        || partial_kind != "" && partial_kind != "short" && partial_kind != "posted") begin
+      errors++;
+      $display("the case holds no %s period with a partial block", partial_kind);
+    end
     check_register(12'h011, updates_seen);
     check_register(12'h012, report_words / 8);
     check_register(12'h014, 0);

@@ -55,6 +55,7 @@ def expand(case_path):
         line = raw.split("#")[0].split()
         if not line:
             continue
+        exact = None
         if line[0] == "seed":
             rng = random.Random(int(line[1]))
             continue
@@ -70,6 +71,11 @@ def expand(case_path):
             line = line[3:]
         elif line[0] == "atctrl":
             cmd(9, int(line[1]), int(line[2]))
+            line = line[3:]
+        elif line[0] == "ctrl_at":
+            # the next ctrl access is sampled in exactly this cycle of the
+            # second, by the testbench's own count
+            exact = (int(line[1]), int(line[2]))
             line = line[3:]
         action, args = line[0], line[1:]
         if action == "block":
@@ -100,7 +106,10 @@ def expand(case_path):
                 for word, value in enumerate(scheduler.predict_words(table[slot])):
                     cmd(4, CTRL_BLOCK | PREDICT_TABLE | slot * 8 + word, 0, value)
         elif action == "predict_arm":
-            cmd(4, CTRL_BLOCK | 0x001, 0, int(args[0]))
+            if exact:
+                cmd(16, exact[0], exact[1], CTRL_BLOCK | 0x001, int(args[0]))
+            else:
+                cmd(4, CTRL_BLOCK | 0x001, 0, int(args[0]))
         elif action == "updates":
             count, kind = int(args[0]), args[1]
             for _ in range(count):
@@ -141,8 +150,44 @@ def expand(case_path):
             domain, address = args[0], int(args[1], 0)
             code = {"chan": 5, "dsp": 6, "ctrl": 7}[domain]
             block = {"chan": CHAN_BLOCK, "dsp": DSP_BLOCK, "ctrl": CTRL_BLOCK}[domain]
-            cmd(code, block | address)
+            if exact and domain == "ctrl":
+                cmd(17, exact[0], exact[1], block | address)
+            elif exact:
+                raise SystemExit("ctrl_at takes a ctrl access in %s: %s" % (case_path, raw))
+            else:
+                cmd(code, block | address)
             plan["expects"].append((domain, address, int(args[2], 0) if len(args) > 2 else None))
+        elif action == "cancel_sweep":
+            # cancel_sweep FIRST_SECOND FROM TO: one trial every two seconds.
+            # A new table armed for T+1 is cancelled OFFSET chan cycles from its
+            # decision point, then the status is read and slot 0 is written and
+            # the table armed for T+2 at once, before any switch.
+            first_second, low, high = (int(v) for v in args)
+            trials = list(range(low, high + 1))
+            # every table differs from the others in every slot, so each
+            # switch changes all 64 slots whichever bank it leaves
+            columns = [rng.sample([v for v in range(256) if v != current_select[slot]],
+                                  2 * len(trials)) for slot in range(64)]
+            plan["cancel_sweep"] = []
+            for j, offset in enumerate(trials):
+                second = first_second + 2 * j
+                table = [columns[slot][2 * j] for slot in range(64)]
+                late = columns[0][2 * j + 1]
+                cmd(1, second, 10)
+                for slot in range(64):
+                    cmd(2, CHAN_BLOCK | NEXT_TABLE | slot, 0, table[slot])
+                cmd(1, second, 20)
+                cmd(2, CHAN_BLOCK | 0x001, 0, second + 1)
+                cmd(15, second, offset, CHAN_BLOCK | 0x003, 0)
+                cmd(5, CHAN_BLOCK | 0x000)
+                cmd(2, CHAN_BLOCK | NEXT_TABLE, 0, late)
+                cmd(2, CHAN_BLOCK | 0x001, 0, second + 2)
+                for at in (second + 1, second + 2):
+                    cmd(1, at, 5)
+                    cmd(5, CHAN_BLOCK | 0x002)
+                    cmd(5, CHAN_BLOCK | 0x080)
+                plan["cancel_sweep"].append(dict(offset=offset, second=second, entry=table[0],
+                                                 late=late))
         else:
             raise SystemExit("unknown action in %s: %s" % (case_path, raw))
     return commands, plan
@@ -559,6 +604,122 @@ def check_epoch_sweep(out_dir):
     return fail.count
 
 
+def check_cancel_sweep(plan, out_dir, samples):
+    """A cancel near the decision point either wins, with no switch at that
+    epoch, or is refused because the switch is decided and the switch then
+    happens. The lanes and the selector table switch at the same second."""
+    fail = Failures(40)
+    frames = selector.frames_per_second(samples)
+    events = read_lines(out_dir / "events.txt")
+    if not events or events[-1][0] != "END":
+        fail("run did not reach its end")
+        return fail.count
+    switches = {}
+    for line in read_lines(out_dir / "records.txt"):
+        kind, slot, second, frame = (int(v) for v in line[:4])
+        if kind == dechirp.KIND_SELECTION:
+            switches.setdefault((second, frame), set()).add(slot)
+
+    trials = plan["cancel_sweep"]
+    cancels = [e for e in events if e[0] == "K"]
+    if len(cancels) != len(trials):
+        fail("%d cancels ran, case has %d" % (len(cancels), len(trials)))
+        return fail.count
+
+    # events of each trial, in the order the case issues them
+    stream = [e for e in events if e[0] == "K" or (e[0] in ("W", "R") and e[1] == "chan")]
+    # the trials follow the first table and its arm
+    position = [e[0] for e in stream].index("K") - 65
+    effect, active = 1, plan["select_tables"][0][0]
+    outcome = []
+    for trial in trials:
+        steps = stream[position:position + 73]
+        position += 73
+        offset, second = trial["offset"], trial["second"]
+        name = "cancel at %+d cycles (arm for %d)" % (offset, second + 1)
+        kinds = [e[0] for e in steps]
+        if kinds != ["W"] * 65 + ["K", "R", "W", "W"] + ["R"] * 4:
+            fail("%s: events out of order: %s" % (name, "".join(kinds)))
+            break
+        table_errors = [int(e[4]) for e in steps[:64]]
+        arm_error = int(steps[64][4])
+        _, _, _, error, port_second, port_frame, port_subband = (int(v) for v in steps[65][1:])
+        status = int(steps[66][3])
+        late_write, late_arm = int(steps[67][4]), int(steps[68][4])
+        effect_next, active_next = int(steps[69][3]), int(steps[70][3])
+        effect_after, active_after = int(steps[71][3]), int(steps[72][3])
+
+        # the request met the intended word on the sub port
+        want = (second * frames + frames - 1) * 64 + offset
+        if (port_second * frames + port_frame) * 64 + port_subband != want:
+            fail("%s: sampled with second %d frame %d subband %d on the port"
+                 % (name, port_second, port_frame, port_subband))
+        if any(table_errors) or arm_error:
+            fail("%s: table writes or arm refused before the trial" % name)
+            continue
+
+        lanes_next = switches.pop((second + 1, 0), set())
+        lanes_after = switches.pop((second + 2, 0), set())
+        if error == 0:
+            # the cancel won: nothing pending, nothing decided, the new arm is
+            # accepted and both the table and the lanes switch at T+2
+            if status & 0x3:
+                fail("%s accepted, status %#x has armed or decided set" % (name, status))
+            if late_write or late_arm:
+                fail("%s accepted, then the slot write (error %d) or the arm for %d (error %d) "
+                     "was refused" % (name, late_write, second + 2, late_arm))
+            if lanes_next:
+                fail("%s accepted, yet the lanes switched %d slots at %d"
+                     % (name, len(lanes_next), second + 1))
+            if effect_next != effect or active_next != active:
+                fail("%s accepted, yet the table switched at %d (effect second %d, slot 0 %d)"
+                     % (name, second + 1, effect_next, active_next))
+            if len(lanes_after) != 64:
+                fail("%s accepted: the lanes switched %d slots at %d, the new arm needs 64"
+                     % (name, len(lanes_after), second + 2))
+            if effect_after != second + 2 or active_after != trial["late"]:
+                fail("%s accepted: at %d the effect second reads %d and slot 0 %d, expected %d "
+                     "and %d" % (name, second + 2, effect_after, active_after, second + 2,
+                                 trial["late"]))
+            effect, active = second + 2, trial["late"]
+        else:
+            # refused because the switch is decided: it happens at T+1 as armed
+            if not status & 0x2:
+                fail("%s refused, status %#x does not show the switch decided" % (name, status))
+            if not late_write or not late_arm:
+                fail("%s refused, yet the slot write (error %d) or the arm for %d (error %d) "
+                     "was accepted while the decided switch was pending"
+                     % (name, late_write, second + 2, late_arm))
+            if len(lanes_next) != 64 or lanes_after:
+                fail("%s refused: the lanes switched %d slots at %d and %d at %d, expected 64 "
+                     "and none" % (name, len(lanes_next), second + 1, len(lanes_after), second + 2))
+            if (effect_next, active_next, effect_after, active_after) != \
+                    (second + 1, trial["entry"], second + 1, trial["entry"]):
+                fail("%s refused: effect second %d and %d, slot 0 %d and %d at %d and %d, "
+                     "expected %d and the armed table's %d"
+                     % (name, effect_next, effect_after, active_next, active_after, second + 1,
+                        second + 2, second + 1, trial["entry"]))
+            effect, active = second + 1, trial["entry"]
+        outcome.append((offset, error == 0))
+
+    low = trials[0]["second"]
+    stray = sorted(k for k in switches if k[0] >= low)
+    if stray:
+        fail("selection switches outside the trials: %s" % stray[:5])
+    won = [offset for offset, accepted in outcome if accepted]
+    refused = [offset for offset, accepted in outcome if not accepted]
+    if not won or not refused:
+        fail("the sweep does not cross the decision point: %d cancels accepted, %d refused"
+             % (len(won), len(refused)))
+    elif max(won) >= min(refused):
+        fail("outcome is not decided by one point: accepted up to %+d, refused from %+d"
+             % (max(won), min(refused)))
+    print("%d cancels from %+d to %+d cycles of the decision point: accepted up to %+d, "
+          "refused from %+d" % (len(outcome), trials[0]["offset"], trials[-1]["offset"],
+                                max(won) if won else 0, min(refused) if refused else 0))
+    return fail.count
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("action", choices=["commands", "check"])
@@ -574,6 +735,8 @@ def main():
     _, plan = expand(args.case)
     if plan.get("sweep"):
         failures = check_sweep(args.out)
+    elif plan.get("cancel_sweep"):
+        failures = check_cancel_sweep(plan, args.out, plan["samples"] or args.samples)
     elif plan.get("epoch_sweep"):
         failures = check_epoch_sweep(args.out)
     elif plan.get("resets") and not plan.get("compare"):

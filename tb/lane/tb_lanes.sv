@@ -106,13 +106,25 @@ module tb_lanes
   // channelizer latency would
   int ctrl_cycle = 0;
 
+  // Cycle within the second that a request presented now is sampled in,
+  // counted here so that the unit's own count is not taken on trust
+  int tod_cycle = 0;
+
   always_ff @(posedge ctrl_clk) begin
     ctrl_cycle <= ctrl_cycle + 1;
+    tod_cycle  <= tod_cycle + 1;
     if (ctrl_cycle % CTRL_PER_SECOND == CTRL_PER_SECOND - 4 * 32) begin
       tod_second <= tod_second + 1;
       tod_known  <= 1'b1;
+      tod_cycle  <= 0;
     end
   end
+
+  // Word on the sub port, as a count of subbands from the stream start
+  longint port_word;
+
+  always_comb port_word = (longint'(chan_second) * FRAMES_PER_SECOND + longint'(sub[0].frame)) * 64 +
+                          longint'(sub[0].subband);
 
   // ==========================================================================
   // Register access
@@ -393,6 +405,40 @@ module tb_lanes
           end
           release dut.armed;
           release dut.armed_second;
+        end
+        // write of d to address c presented so that the selector samples it
+        // with the word b chan cycles from subband 0 of frame F-1 of second a
+        // on the sub port (the decision point of an arm for a + 1)
+        15: begin
+          longint target;
+          int port_second, port_frame, port_subband;
+          target = (longint'(a) * FRAMES_PER_SECOND + FRAMES_PER_SECOND - 1) * 64 + longint'(b);
+          @(negedge chan_clk);
+          while (!(sub[0].stb && port_word == target)) begin
+            if (sub[0].stb && port_word > target) $fatal(1, "decision point of second %0d passed", a);
+            @(negedge chan_clk);
+          end
+          port_second  = chan_second;
+          port_frame   = int'(sub[0].frame);
+          port_subband = int'(sub[0].subband);
+          chan_access(1'b1, 16'(c), d[31:0], error, value, 1'b1);
+          $fdisplay(event_file, "K %0d %0d %0d %0d %0d %0d %0d", b, c[15:0], d[31:0], error,
+                    port_second, port_frame, port_subband);
+        end
+        // write (16) or read (17) presented so that the scheduler samples it in
+        // ctrl cycle b of time-of-day second a, by the testbench count
+        16, 17: begin
+          @(negedge ctrl_clk);
+          while (!(tod_second == a && tod_cycle == b)) begin
+            if (tod_second > a || tod_second == a && tod_cycle > b)
+              $fatal(1, "ctrl cycle %0d of second %0d passed", b, a);
+            @(negedge ctrl_clk);
+          end
+          ctrl_access(code == 16, 16'(c), d[31:0], error, value, 1'b1);
+          if (code == 16)
+            $fdisplay(event_file, "W ctrl %0d %0d %0d %0d %0d", c[15:0], d[31:0], error, a, b);
+          else
+            $fdisplay(event_file, "R ctrl %0d %0d %0d", c[15:0], value, error);
         end
         // block length from the detector, then a write of c to BLOCK_LANE 0x001
         13: begin

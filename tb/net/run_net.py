@@ -20,6 +20,8 @@ OPS = {"read": control.OP_READ, "write": control.OP_WRITE}
 RECORD_PER_SECOND = 2500
 QUIET_NS = 5000 * 20 + 1000        # quiet cycles of the testbench build, and the reset release
 ERASE_GAP_US = 260
+PLACED_RESET_NS = 30000            # longest wait of a reset placed at a packet or report word
+RECORD_FIFO_WORDS = 1024
 
 
 # Host addresses and ports of BLOCK_NETWORK, which the device itself holds
@@ -170,6 +172,9 @@ def build(case_path):
     recordings = []
     reports = []
     tracks = []
+    by_header = False               # a tx reset lands in a recording
+    report_cut = None               # words of the next report taken before its reset
+    report_restart = False          # a tx reset since the last report
 
     for number, raw in enumerate(open(case_path), 1):
         line = raw.split("#")[0].split()
@@ -203,6 +208,7 @@ def build(case_path):
         elif step == "midreset":
             # midreset DOMAIN DELAY_NS HOLD_NS: a reset that lands in the next frame
             events.append("%d resetafter %s %d %d" % (time_ns, args[0], int(args[1]), int(args[2])))
+            report_restart |= "tx" in args[0]
             continue
         elif step == "open":
             payload = control.open_message(int(args[0], 0))
@@ -237,9 +243,30 @@ def build(case_path):
             events.append("%d reset %s %d" % (time_ns, args[0], int(args[1])))
             time_ns += int(args[1]) + 5000
             # Only a ctrl reset returns the recorder and network settings to defaults
-            if args[0] == "ctrl":
+            if args[0] in ("ctrl", "ctrl+tx"):
                 ctrl_reset(device, bus)
                 quiet_until = time_ns - 5000 + QUIET_NS
+            report_restart |= "tx" in args[0]
+            continue
+        elif step in ("packreset", "reportreset"):
+            # packreset DOMAIN WORDS HOLD_NS: a reset once the next sample packet has
+            # WORDS words in the record FIFO. reportreset DOMAIN WORDS HOLD_NS: a reset
+            # once the next report has handed over WORDS words. Neither moves the time.
+            domain, words, hold = args[0], int(args[1]), int(args[2])
+            events.append("%d %s %s %d %d" % (time_ns, step, domain, words, hold))
+            if step == "packreset":
+                if not recordings:
+                    raise SystemExit("%s:%d: packreset needs a recording" % (case_path, number))
+                by_header = True
+                report_restart |= "tx" in domain
+            else:
+                report_cut = words
+            if "ctrl" in domain:
+                # the reset lands within PLACED_RESET_NS, so the quiet time is taken from its latest
+                if recordings and step == "packreset":
+                    recordings[-1] = recordings[-1][:3] + (True,)
+                ctrl_reset(device, bus)
+                quiet_until = time_ns + PLACED_RESET_NS + hold + QUIET_NS
             continue
         elif step == "scanreset":
             # scanreset POSITION HOLD_NS: a ctrl reset once the packer scans POSITION,
@@ -269,7 +296,9 @@ def build(case_path):
             time_ns += 2000
             continue
         elif step == "report":
-            reports.append(int(args[0]))
+            reports.append({"words": int(args[0]), "cut": report_cut, "restart": report_restart})
+            report_restart = report_cut is not None
+            report_cut = None
             events.append("%d report %s" % (time_ns, args[0]))
             time_ns += 2000
             continue
@@ -298,7 +327,7 @@ def build(case_path):
             last_frame = frame
     events.append("%d end" % (time_ns + 100000))
     host = ((bus.network[0x005] << 32 | bus.network[0x006]).to_bytes(6, "big"), bus.network[0x007].to_bytes(4, "big"))
-    return events, expected, checks, recordings, reports, tracks, host
+    return events, expected, checks, recordings, reports, tracks, host, by_header
 
 
 def expected_record_packets(recordings, frames_sent):
@@ -332,6 +361,197 @@ def expected_record_packets(recordings, frames_sent):
     return out, failures, closed_by_reset
 
 
+def recording_model(recordings):
+    """Every recording with all its instants packed: the model packets in order, each
+    with its recording, first instant, configuration and start key, and the instants."""
+    models, instants = [], []
+    index, second = 0, 0
+    for number, (frames, factor, config, cut) in enumerate(recordings):
+        packer = packets.Packer(config["mask"], config["bits"], config["shift"], factor)
+        taken = []
+        for _ in range(frames):
+            samples = {s: (sample(s, index, 0), sample(s, index, 1)) for s in range(64)}
+            taken.append(((1000 + second) & 0xFF, index, samples, 1 << 5 if index % 97 == 13 else 0))
+            packer.add(*taken[-1])
+            index += 1
+            if index == RECORD_PER_SECOND // factor:
+                index, second = 0, second + 1
+        packer.flush()
+        first = 0
+        for body in packer.packets:
+            models.append(dict(body, recording=number, first=first, factor=factor, config=config, cut=cut,
+                               key=(packets.full_second(1000, body["second"]), body["index"])))
+            first += body["frames"]
+        instants.append(taken)
+    return models, instants
+
+
+def packed_prefix(model, instants, frames):
+    """Payload and invalid mask of the first frames instants of a model packet."""
+    config = model["config"]
+    bit_list, invalid = [], 0
+    for _, _, samples, slots in instants[model["recording"]][model["first"]:model["first"] + frames]:
+        bit_list += packets.pack_frame_bits(samples, config["mask"], config["bits"], config["shift"])
+        invalid |= slots & config["mask"]
+    return packets.bits_to_bytes(bit_list), invalid
+
+
+def model_packet(model, frames, flags, invalid, payload):
+    config = model["config"]
+    return packets.sample_packet(0, model["key"][0], model["key"][1], frames, config["mask"], config["bits"],
+                                 config["shift"], model["factor"], flags, invalid, payload)
+
+
+def shift_note(models, payload, own):
+    """Where a payload sits in the model's word stream of all packets, against the
+    words of the model packet that its header names."""
+    stream = b"".join(m["payload"] for m in models)
+    start = sum(len(m["payload"]) for m in models[:own]) // 4
+    end = start + len(models[own]["payload"]) // 4
+    probe = payload[:32]
+    at = stream.find(probe) if probe else -1
+    while at >= 0 and at % 4:
+        at = stream.find(probe, at + 1)
+    if at < 0:
+        return "its first words are nowhere in the model stream"
+    return "it holds model words %d to %d, its own packet's are %d to %d (shifted by %+d)" % (
+        at // 4, at // 4 + len(payload) // 4 - 1, start, end - 1, at // 4 + len(payload) // 4 - end)
+
+
+def check_samples_by_header(sample_frames, recordings):
+    """Sample packets of a case with tx resets in its recordings. A tx reset drops
+    the packet being packed and the instants that fill while it lasts, and packing
+    starts afresh at the first complete instant after it. Every packet therefore
+    holds exactly the first packet that a packer started at its first instant
+    makes, the first packet after a reset carries the discontinuity flag, a packet
+    continues the one before it within a run of sequence numbers, and a reset loses
+    at most a full record FIFO and two packets. After the last reset nothing is
+    missing but the rest of a recording that a ctrl reset ended."""
+    models, instants = recording_model(recordings)
+    flat, position_of = [], {}
+    for number, taken in enumerate(instants):
+        for position, (second, index, _, _) in enumerate(taken):
+            position_of[(packets.full_second(1000, second), index)] = len(flat)
+            flat.append((number, position))
+    failures, notes = [], {"whole": 0, "restarts": 0}
+    packet_words = max(len(m["payload"]) // 4 for m in models) if models else 0
+
+    def first_packet(at, frames=None):
+        number, position = flat[at]
+        frames_total, factor, config, cut = recordings[number]
+        packer = packets.Packer(config["mask"], config["bits"], config["shift"], factor)
+        for taken in instants[number][position:position + frames if frames else None]:
+            packer.add(*taken)
+            if packer.packets:
+                break
+        packer.flush()
+        return packer.packets[0], config, factor, cut
+
+    def words_between(first, last):
+        total = 0
+        for at in range(first, last):
+            config = recordings[flat[at][0]][2]
+            total += bin(config["mask"]).count("1") * 2 * config["bits"]
+        return total // 32
+
+    def unsent_tail_allowed(first):
+        return all(recordings[flat[at][0]][3] for at in range(first, len(flat)))
+
+    previous_end, previous_segment = None, None
+    for number, (segment, packet, raw) in enumerate(sample_frames):
+        name = "sample packet %d (after reset %d, sequence %d, second %d index %d, %d frames, flags %02x)" % (
+            number, segment, packet["sequence"], packet["second"], packet["index"], packet["frames"],
+            packet["flags"])
+        key = (packets.full_second(1000, packet["second"] & 0xFF), packet["index"])
+        if key not in position_of:
+            failures.append("%s starts at no instant of the recordings" % name)
+            continue
+        at = position_of[key]
+        first_in_run = segment != previous_segment
+        body, config, factor, cut = first_packet(at)
+        if packet["frames"] < body["frames"] and cut:
+            body, config, factor, cut = first_packet(at, packet["frames"])
+        flags = body["flags"]
+        if not first_in_run and flat[at][1] != 0:
+            flags &= ~packets.FLAG_DISCONTINUITY
+        got = bytearray(raw[:4] + bytes(8) + raw[12:])
+        # The time is unknown only while tx relearns it after a reset, and then only
+        # the low byte of the second is defined
+        if packet["flags"] & packets.FLAG_TIME_UNKNOWN and segment > 0:
+            got[12:16] = key[0].to_bytes(4, "big")
+            got[24] &= ~packets.FLAG_TIME_UNKNOWN & 0xFF
+        want = packets.sample_packet(0, key[0], key[1], body["frames"], config["mask"], config["bits"],
+                                     config["shift"], factor, flags, body["invalid"], body["payload"])
+        if bytes(got) != want:
+            own = next((k for k, m in enumerate(models) if m["key"] == key), None)
+            note = shift_note(models, bytes(got[44:]), own) if own is not None else "it starts inside a model packet"
+            failures.append("%s differs from what a packer started at its first instant packs; %s:\n"
+                            "  want %s\n  got  %s" % (name, note, want[:64].hex(), bytes(got[:64]).hex()))
+        else:
+            notes["whole"] += 1
+        # Instants missing before this packet
+        expected_at = 0 if previous_end is None else previous_end
+        if at < expected_at:
+            failures.append("%s repeats or precedes instants already sent" % name)
+        elif at > expected_at:
+            if segment == 0 or not first_in_run:
+                failures.append("%s: instants %d to %d missing without a tx reset" % (name, expected_at, at - 1))
+            elif words_between(expected_at, at) > RECORD_FIFO_WORDS + 2 * packet_words:
+                failures.append("%s: %d words of instants missing across a tx reset, more than the FIFO "
+                                "and two packets hold" % (name, words_between(expected_at, at)))
+        if first_in_run and segment > 0:
+            notes["restarts"] += 1
+        previous_end, previous_segment = at + packet["frames"], segment
+    last = 0 if previous_end is None else previous_end
+    if last < len(flat) and not unsent_tail_allowed(last):
+        failures.append("instants %d to %d never sent" % (last, len(flat) - 1))
+    summary = "%d packets equal to a packer started at their first instant, %d runs restarted after a " \
+              "tx reset, %d instants" % (notes["whole"], notes["restarts"], len(flat))
+    return failures, summary
+
+
+def expected_reports(reports):
+    """The report stream as parts: fixed datagrams, and the datagrams of a report cut
+    by a tx reset, of which any leading run may have left before the reset. Report
+    numbers count from zero after each tx reset, the words carry the testbench's own
+    report count."""
+    parts, number = [], 0
+    for index, report in enumerate(reports):
+        if report["restart"]:
+            number = 0
+        words = [index << 16 | k for k in range(report["words"])]
+        datagrams = packets.report_datagrams(number, words)
+        if report["cut"] is None:
+            parts.append(("whole", datagrams))
+            number += 1
+        else:
+            whole = report["cut"] // packets.REPORT_FRAGMENT_WORDS
+            parts.append(("leading", datagrams[:whole]))
+    return parts
+
+
+def match_reports(got, parts):
+    """Whether the datagrams got are the parts in order, the furthest datagram
+    reached on the way and the model datagram due there."""
+    reach, furthest, due = {0}, 0, None
+    for kind, datagrams in parts:
+        following = set()
+        for at in reach:
+            lengths = [len(datagrams)] if kind == "whole" else range(len(datagrams) + 1)
+            for length in lengths:
+                if got[at:at + length] == datagrams[:length]:
+                    following.add(at + length)
+            if kind == "whole" and at == max(reach) and datagrams:
+                index = next((k for k, d in enumerate(datagrams) if got[at + k:at + k + 1] != [d]), None)
+                if index is not None:
+                    due = datagrams[index]
+        reach = following
+        if not reach:
+            return False, furthest, due
+        furthest = max(reach)
+    return len(got) in reach, max(reach), due
+
+
 def without_time(packet):
     """A sample packet without its second and time-unknown flag."""
     return packet[:12] + bytes(4) + packet[16:24] + bytes([packet[24] & ~packets.FLAG_TIME_UNKNOWN]) + packet[25:]
@@ -340,17 +560,22 @@ def without_time(packet):
 # -----------------------------------------------------------------------------
 # Checking
 # -----------------------------------------------------------------------------
-def check(out_path, expected, checks, recordings, reports, tracks, host, tx_resets):
+def check(out_path, expected, checks, recordings, reports, tracks, host, tx_resets, by_header, placed):
     failures = []
     control_frames, record_frames, report_frames = [], [], []
     summary = None
     prog_n_fall = None
     control_times = []
     bad_frames = []
+    marks = []
+    record_times = []
     for line in open(out_path):
         fields = line.split()
         if fields[0] == "progn":
             prog_n_fall = int(fields[1])
+            continue
+        if fields[0] == "mark" and len(fields) == 5:
+            marks.append(" ".join(fields[1:]))
             continue
         if fields[0] == "summary":
             summary = dict(item.split("=") for item in fields[1:])
@@ -359,6 +584,9 @@ def check(out_path, expected, checks, recordings, reports, tracks, host, tx_rese
             failures.append("unparsed output line: %s" % line.strip())
             continue
         raw = bytes.fromhex(fields[1])
+        if len(raw) < 8 and packets.PREAMBLE.startswith(raw):
+            bad_frames.append("frame at %s ns cut in its preamble" % fields[0])
+            continue
         if raw[:8] != packets.PREAMBLE:
             failures.append("bad preamble at %s ns" % fields[0])
             continue
@@ -376,6 +604,7 @@ def check(out_path, expected, checks, recordings, reports, tracks, host, tx_rese
                             % (fields[0], frame[0:6].hex(), body[16:20].hex(), host[0].hex(), host[1].hex()))
         if port == packets.RECORD_PORT:
             record_frames.append(frame)
+            record_times.append(int(fields[0]))
         elif port == packets.REPORT_PORT:
             report_frames.append(frame)
         else:
@@ -402,44 +631,64 @@ def check(out_path, expected, checks, recordings, reports, tracks, host, tx_rese
             if prog_n_fall is None or control_times[k] >= prog_n_fall:
                 failures.append("reboot answer at %d ns, PROGRAMN fell at %s ns" % (control_times[k], prog_n_fall))
 
+    # Every reset placed at a word went off
+    if len(marks) != placed:
+        failures.append("%d of %d placed resets went off" % (len(marks), placed))
+
     # Recorder stream: contiguous sequence, every packet as the model packs it
     samples_got, tracks_got, sequences = [], [], []
+    by_header_frames = []
     frames_sent = 0
-    for frame in record_frames:
+    # A good frame that ends after a placed tx reset started after it, because the
+    # reset cuts the frame on the wire
+    tx_marks = sorted(int(mark.split()[1]) for mark in marks if "tx" in mark.split()[2])
+    last_segment = 0
+    for frame, at in zip(record_frames, record_times):
         payload = packets.parse_udp(packets.parse_ipv4(packets.parse_ethernet(frame)[3])[3])[2]
         packet = packets.parse_record(payload)
+        segment = sum(1 for mark in tx_marks if mark < at)
+        if by_header and segment != last_segment and packet["sequence"] != 0:
+            failures.append("first recorder packet after tx reset %d has sequence %d" % (segment, packet["sequence"]))
+        last_segment = segment
         sequences.append(packet["sequence"])
         if packet["type"] == packets.TYPE_SAMPLES:
             samples_got.append(payload[:4] + bytes(8) + payload[12:])
+            by_header_frames.append((segment, packet, payload))
             frames_sent += packet["frames"]
             # Whole instants only: the frames field gives the payload length
             instant_bits = packet["count"] * 2 * packet["bits"]
             want_bytes = (packet["frames"] * instant_bits + 31) // 32 * 4
-            if len(packet["payload"]) != want_bytes:
+            if len(packet["payload"]) != want_bytes and not by_header:
                 failures.append("sample packet %d: %d frames of %d bits need %d payload bytes, got %d"
                                 % (len(samples_got) - 1, packet["frames"], instant_bits, want_bytes,
                                    len(packet["payload"])))
         else:
             tracks_got.append(dict(packet, raw=payload))
-    samples_want, cut_failures, closed_by_reset = expected_record_packets(recordings, frames_sent)
-    failures += cut_failures
-    # The packet closed by a ctrl reset leaves while the time of day is relearned, so
-    # its second and time-unknown flag depend on where the settings scan stands
-    if closed_by_reset is not None and closed_by_reset < len(samples_got):
-        samples_want[closed_by_reset] = without_time(samples_want[closed_by_reset])
-        samples_got[closed_by_reset] = without_time(samples_got[closed_by_reset])
+    if by_header:
+        header_failures, sample_summary = check_samples_by_header(by_header_frames, recordings)
+        failures += header_failures
+    else:
+        samples_want, cut_failures, closed_by_reset = expected_record_packets(recordings, frames_sent)
+        failures += cut_failures
+        sample_summary = None
+        # The packet closed by a ctrl reset leaves while the time of day is relearned, so
+        # its second and time-unknown flag depend on where the settings scan stands
+        if closed_by_reset is not None and closed_by_reset < len(samples_got):
+            samples_want[closed_by_reset] = without_time(samples_want[closed_by_reset])
+            samples_got[closed_by_reset] = without_time(samples_got[closed_by_reset])
+        if len(samples_got) != len(samples_want):
+            failures.append("%d sample packets, expected %d" % (len(samples_got), len(samples_want)))
+        for k, (want, got) in enumerate(zip(samples_want, samples_got)):
+            if want != got:
+                failures.append("sample packet %d differs:\n  want %s\n  got  %s"
+                                % (k, want[:64].hex(), got[:64].hex()))
+                break
     # The sequence restarts at zero after a tx reset and is contiguous otherwise
     runs = sum(1 for k, number in enumerate(sequences) if number == 0)
     if any(number != (sequences[k - 1] + 1 if k and number else 0) for k, number in enumerate(sequences)) \
             or runs > 1 + tx_resets:
         failures.append("recorder sequence numbers not contiguous from 0 (%d tx resets): %s"
                         % (tx_resets, sequences[:20]))
-    if len(samples_got) != len(samples_want):
-        failures.append("%d sample packets, expected %d" % (len(samples_got), len(samples_want)))
-    for k, (want, got) in enumerate(zip(samples_want, samples_got)):
-        if want != got:
-            failures.append("sample packet %d differs:\n  want %s\n  got  %s" % (k, want[:64].hex(), got[:64].hex()))
-            break
     if [t["slot"] for t in tracks_got] != tracks:
         failures.append("tracking records for slots %s, expected %s" % ([t["slot"] for t in tracks_got], tracks))
     for record in tracks_got:
@@ -454,12 +703,17 @@ def check(out_path, expected, checks, recordings, reports, tracks, host, tx_rese
                             % (slot, model.hex(), record["raw"].hex()))
 
     # Reports, cut into fragments
-    want_reports = []
-    for number, words in enumerate(reports):
-        want_reports += packets.report_datagrams(number, [number << 16 | k for k in range(words)])
+    parts = expected_reports(reports)
     got_reports = [packets.parse_udp(packets.parse_ipv4(packets.parse_ethernet(f)[3])[3])[2] for f in report_frames]
-    if got_reports != want_reports:
-        failures.append("reports differ: %d datagrams, expected %d" % (len(got_reports), len(want_reports)))
+    matched, reached, due = match_reports(got_reports, parts)
+    if not matched:
+        at = "the end" if reached >= len(got_reports) else "datagram %d (%s)" % (
+            reached, report_note(got_reports[reached]))
+        failures.append("reports differ: %d datagrams, expected %d whole and up to %d of cut reports; "
+                        "the model is left at %s where it gives %s"
+                        % (len(got_reports), sum(len(d) for kind, d in parts if kind == "whole"),
+                           sum(len(d) for kind, d in parts if kind != "whole"), at,
+                           "nothing" if due is None else report_note(due)))
 
     for name, value, kind in checks:
         if summary is None or name not in summary:
@@ -471,7 +725,20 @@ def check(out_path, expected, checks, recordings, reports, tracks, host, tx_rese
 
     counts = "answers %d, sample packets %d, tracking %d, report datagrams %d" % (
         len(control_frames), len(samples_got), len(tracks_got), len(got_reports))
+    if sample_summary:
+        counts += "; " + sample_summary
     return failures, counts
+
+
+def report_note(datagram):
+    try:
+        report = packets.parse_report(datagram)
+    except (ValueError, struct.error) as error:
+        return "does not parse: %s" % error
+    first = report["words"][0] if report["words"] else None
+    return "number %d fragment %d%s, %d words, first word %s" % (
+        report["number"], report["fragment"], " last" if report["last"] else "", len(report["words"]),
+        "none" if first is None else "%08x" % first)
 
 
 def main():
@@ -483,8 +750,10 @@ def main():
     passed = failed = 0
     for case in args.cases:
         name = os.path.splitext(os.path.basename(case))[0]
-        events, expected, checks, recordings, reports, tracks, host = build(case)
-        tx_resets = sum(1 for line in events if line.split()[1:3] in (["reset", "tx"], ["resetafter", "tx"]))
+        events, expected, checks, recordings, reports, tracks, host, by_header = build(case)
+        tx_resets = sum(1 for line in events if line.split()[1] in ("reset", "resetafter", "packreset", "reportreset")
+                        and "tx" in line.split()[2])
+        placed = sum(1 for line in events if line.split()[1] in ("packreset", "reportreset"))
         events_path = os.path.join(args.work, name + ".events")
         out_path = os.path.join(args.work, name + ".frames")
         with open(events_path, "w") as handle:
@@ -496,7 +765,8 @@ def main():
         if run.returncode != 0 or not os.path.exists(out_path):
             failures, counts = ["simulator exit %d: %s" % (run.returncode, run.stdout[-500:] + run.stderr[-500:])], ""
         else:
-            failures, counts = check(out_path, expected, checks, recordings, reports, tracks, host, tx_resets)
+            failures, counts = check(out_path, expected, checks, recordings, reports, tracks, host, tx_resets,
+                                     by_header, placed)
         if failures:
             failed += 1
             print("FAIL %s (%s)" % (name, counts))

@@ -234,15 +234,46 @@ module tb_network;
   always @(posedge dsp_clk)
     if (int'(dut.record_fifo.write_level) > record_peak) record_peak = int'(dut.record_fifo.write_level);
 
+  // Words of the open sample packet taken by the record FIFO, counted from the last
+  // descriptor, so a reset can be placed at a chosen word of a packet
+  int packet_pushes = 0;
+  int descriptors_pushed = 0;
+
+  always @(posedge dsp_clk)
+    if (!dsp_rst_n) packet_pushes = 0;
+    else if (dut.descriptor_push && dut.descriptor_ready) begin
+      packet_pushes = 0;
+      descriptors_pushed++;
+    end else if (dut.record_push && dut.record_ready) packet_pushes++;
+
+  // The wait looks on the falling edge, half a cycle after the word it counts
+  task automatic packet_reset(input string domain, input int words, input longint hold_ns);
+    int start, cycles;
+    start = descriptors_pushed;
+    cycles = 0;
+    do begin
+      @(negedge dsp_clk);
+      if (++cycles > 200000) $fatal(1, "no packet reached word %0d", words);
+    end while (descriptors_pushed == start || packet_pushes != words);
+    $fwrite(out_file, "mark packreset %0d %s %0d\n", $time / 1000, domain, words);
+    domain_reset(domain, hold_ns);
+  endtask
+
   // --------------------------------------------------------------------------
   // Reports and tracking records
   // --------------------------------------------------------------------------
   int report_count = 0;
   initial begin report = '0; track = '0; end
 
+  // Reports started and words of the current one taken, for resets placed by word
+  int reports_started = 0;
+  int report_taken = 0;
+
   // Inputs change on the falling edge, so the device samples them cleanly on the
   // rising edge whatever the scheduling order of the two processes
   task automatic send_report(input int words);
+    reports_started++;
+    report_taken = 0;
     for (int k = 0; k < words; k++) begin
       @(negedge dsp_clk);
       report.stb  = 1'b1;
@@ -250,10 +281,24 @@ module tb_network;
       report.data = {16'(report_count), 16'(k)};
       while (!report_ready) @(negedge dsp_clk);
       @(posedge dsp_clk);
+      report_taken = k + 1;
     end
     @(negedge dsp_clk);
     report.stb = 1'b0;
     report_count++;
+  endtask
+
+  // A reset once the next report to start has handed over the given words
+  task automatic report_reset(input string domain, input int words, input longint hold_ns);
+    int target, cycles;
+    target = reports_started + 1;
+    cycles = 0;
+    do begin
+      @(negedge dsp_clk);
+      if (++cycles > 200000) $fatal(1, "report %0d never reached word %0d", target, words);
+    end while (reports_started != target || report_taken != words);
+    $fwrite(out_file, "mark reportreset %0d %s %0d\n", $time / 1000, domain, words);
+    domain_reset(domain, hold_ns);
   endtask
 
   // Back-to-back records as the lanes give them at a predict or selection switch
@@ -284,6 +329,8 @@ module tb_network;
       "dsp":  dsp_rst_n  = 0;
       "tx":   tx_rst_n   = 0;
       "rx":   rx_reset_request = 1;
+      // A loss of lock of the local PLL resets ctrl and tx together
+      "ctrl+tx": begin ctrl_rst_n = 0; tx_rst_n = 0; end
       default: $fatal(1, "unknown domain %s", domain);
     endcase
     #(hold_ns * 1000);
@@ -349,6 +396,17 @@ module tb_network;
             if (++scan_wait > 100000) $fatal(1, "packer never scanned position %0d", extra);
           end while (!(32'(dut.recorder.state) == 32'd1 && 32'(dut.recorder.position) == 32'(extra)));
           domain_reset("ctrl", value);
+        end
+        "packreset", "reportreset": begin
+          code = $sscanf(line, "%d %s %s %d %d", at_ns, kind, hex, extra, value);
+          if (code != 5) $fatal(1, "unparsed %s line: %s", kind, line);
+          fork
+            automatic string domain = hex, step = kind;
+            automatic int words = int'(extra);
+            automatic longint hold = value;
+            if (step == "packreset") packet_reset(domain, words, hold);
+            else                     report_reset(domain, words, hold);
+          join_none
         end
         "record": begin
           code = $sscanf(line, "%d %s %d %d", at_ns, kind, value, extra);

@@ -649,8 +649,9 @@ def arm_limit(sps):
 
 
 # Counter value in the ctrl cycle an access issues at edge index e of a second
-# that began at edge index b is e - b - COUNTER_OFFSET.
-COUNTER_OFFSET = 1
+# that began at edge index b is e - b - COUNTER_OFFSET. The count reads 0 in the
+# cycle in which the second steps.
+COUNTER_OFFSET = 0
 
 
 def setup_predicts(plan, rng, second, predicts, selection):

@@ -268,13 +268,19 @@ def decimator_cuts(run):
     return cuts
 
 
-def reset_gaps(run, expected, seen, per_second, mask, bits, problems):
+def reset_gaps(run, expected, seen, per_second, mask, bits, problems, left=None, tx_gaps=None):
     """Modelled instants that a reset keeps from the recording. A chan or dsp reset
     stops the decimator until the epoch frame after it, a chan reset can cut the last
     instant before the break short, a dsp reset also empties the
     recorder (at most its FIFO, the packet being packed and the one on the wire),
     and a ctrl reset disables the recorder for the rest of the run, after the
-    packet then open has left."""
+    packet then open has left. A tx reset empties the record FIFO, cuts the packet
+    on the wire and leaves the packet being packed short, so the instants between
+    the last whole packet that left before it and the first whole one after it are
+    excused, as many as the FIFO, three packets and the reset's own length hold.
+    Every packet that leaves is compared in full all the same. left gives the time
+    at which each seen instant left in a whole packet, and tx_gaps collects the
+    number of instants excused at each tx reset."""
     excused = set()
     cuts = [cut for cut in decimator_cuts(run) if cut[1] != (top.TIME_OF_FIRST_PPS, 0)]
     frames_per_second = top.SUBBAND_SAMPLES_PER_SECOND
@@ -327,6 +333,28 @@ def reset_gaps(run, expected, seen, per_second, mask, bits, problems):
             # the open packet closes and leaves, later instants meet a disabled recorder
             excused |= {key for key in expected
                         if instant_time(key, per_second) > at - DISABLE_LATENCY_S}
+
+    # tx resets last, so a gap that another reset explains is not counted again
+    for domain, start, end in resets:
+        if domain != "tx" or left is None:
+            continue
+        before = [key for key, time in left.items() if time < start]
+        after = [key for key, time in left.items() if time > start]
+        if not after:
+            continue
+        low, high = max(before, default=(0, 0)), min(after)
+        gap = sorted(key for key in expected
+                     if low < key < high and key not in seen and key not in excused)
+        hold = ((end if end is not None else run_end) - start) / stimulus.SECOND_PS
+        limit = (RECORD_FIFO_BYTES + 3 * PACKET_BYTES) // instant_bytes + int(hold * per_second) + 1
+        if len(gap) > limit:
+            problems.append("tx reset at %.0f ps lost %d instants, second %d index %d to "
+                            "second %d index %d, more than the %d that the recorder holds"
+                            % ((start, len(gap)) + gap[0] + gap[-1] + (limit,)))
+        else:
+            excused |= set(gap)
+        if tx_gaps is not None:
+            tx_gaps.append(len(gap))
     return excused
 
 
@@ -343,6 +371,11 @@ def sequence_problems(run, frames, kinds):
         if b == a + 1 or (b == 0 and any(t0 < t <= t1 for t in tx_resets)):
             continue
         problems.append("sequence %d follows %d" % (b, a))
+    for at in tx_resets:
+        following = [number for time, number in packets if time > at]
+        if following and following[0] != 0:
+            problems.append("the first recorder packet after the tx reset at %.0f ps has "
+                            "sequence %d" % (at, following[0]))
     return problems
 
 
@@ -356,10 +389,22 @@ def check_packets(run, frames):
     expected = modelled_instants(run, frames)
 
     seen = set()
+    left = {}
     problems = []
     compared = 0
+    lost = 0
     per_second = top.SUBBAND_SAMPLES_PER_SECOND // int(run.settings.get("decimation", ["1"])[0])
-    for packet in records:
+    sample_frames = [f for f in kinds["record"] if f["packet"]["type"] == 1]
+    whole_times = [f["time"] for f in sample_frames if not f["packet"]["flags"] & LOST_FLAG]
+    for frame in sample_frames:
+        packet = frame["packet"]
+        if packet["flags"] & LOST_FLAG:
+            lost += 1
+            problem = lost_packet_problem(run, frame, whole_times, expected, per_second, mask,
+                                          bits, shift)
+            if problem:
+                problems.append(problem)
+            continue
         frame_bits = bin(packet["mask"]).count("1") * 2 * packet["bits"]
         needed = (packet["frames"] * frame_bits + 31) // 32 * 4
         if len(packet["payload"]) != needed:
@@ -380,7 +425,8 @@ def check_packets(run, frames):
         second = packet["second"]
         if packet["flags"] & 0x02:
             second = top.full_second(second & 0xFF, max(k[0] for k in expected))
-        for offset, frame in enumerate(frames_in_packet):
+        differences = []
+        for offset, values in enumerate(frames_in_packet):
             position = packet["index"] + offset
             key = (second + position // per_second, position % per_second)
             if key not in expected:
@@ -389,13 +435,20 @@ def check_packets(run, frames):
                 break
             samples, invalid_slots = expected[key]
             invalid |= invalid_slots & mask
-            for slot, value in frame.items():
+            for slot, value in values.items():
                 model = tuple(packets.quantize(v, bits, shift) for v in samples[slot])
                 compared += 1
                 if value != model and not invalid_slots >> slot & 1:
-                    problems.append("second %d index %d slot %d: recorded %s, model %s"
-                                    % (key + (slot, value, model)))
+                    differences.append("second %d index %d slot %d: recorded %s, model %s"
+                                       % (key + (slot, value, model)))
             seen.add(key)
+            left[key] = frame["time"]
+        if differences:
+            problems.append("packet %d second %d index %d: %d slot samples differ, %s"
+                            % (packet["sequence"], second, packet["index"], len(differences),
+                               shift_note(packet, second, expected, per_second, mask, bits,
+                                          shift)))
+            problems += differences
         if packet["invalid"] != invalid:
             problems.append("packet %d invalid flags %016x, model %016x"
                             % (packet["sequence"], packet["invalid"], invalid))
@@ -406,7 +459,8 @@ def check_packets(run, frames):
     ends = [e["time"] for e in run.events if e["kind"] == "end"]
     last = ((ends[0] - stimulus.FIRST_PPS_PS) / stimulus.SECOND_PS - RECORD_TAIL
             - max(p["frames"] for p in records) / per_second)
-    excused = reset_gaps(run, expected, seen, per_second, mask, bits, problems)
+    tx_gaps = []
+    excused = reset_gaps(run, expected, seen, per_second, mask, bits, problems, left, tx_gaps)
     missing = sorted(key for key in set(expected) - seen - excused
                      if key[0] - top.TIME_OF_FIRST_PPS + key[1] / per_second < last)
     problems += sequence_problems(run, frames, kinds)
@@ -417,8 +471,96 @@ def check_packets(run, frames):
         raise CheckFailed("%d problems in %d packets (%d slot samples compared), first: %s"
                           % (len(problems), len(records), compared, "; ".join(problems[:3])))
 
-    return "%d packets, %d instants, %d slot samples equal to the model" % (len(records),
-                                                                            len(seen), compared)
+    detail = "%d packets, %d instants, %d slot samples equal to the model" % (
+        len(records), len(seen), compared)
+    if lost:
+        detail += ", %d packets cut by a tx reset hold the end of their model payload" % lost
+    if tx_gaps:
+        detail += ", instants missing at each tx reset %s" % " ".join(str(n) for n in tx_gaps)
+    return detail
+
+
+LOST_FLAG = 0x04
+
+
+def model_bits(packet, second, offsets, expected, per_second, mask, bits, shift):
+    """Model payload bits of a packet's instants and which of them are defined (not
+    in an invalid slot), or the first key that the model does not record."""
+    packets = top.unit("packets", "quantize")
+    stream, defined = [], []
+    for offset in offsets:
+        position = packet["index"] + offset
+        key = (second + position // per_second, position % per_second)
+        if key not in expected:
+            return None, None, key
+        samples, invalid_slots = expected[key]
+        for slot in range(64):
+            if mask >> slot & 1:
+                for value in samples[slot]:
+                    code = packets.quantize(value, bits, shift) & ((1 << bits) - 1)
+                    stream += [code >> (bits - 1 - k) & 1 for k in range(bits)]
+                    defined += [not invalid_slots >> slot & 1] * bits
+    return stream, defined, None
+
+
+def payload_bits(payload):
+    return [byte >> (7 - k) & 1 for byte in payload for k in range(8)]
+
+
+def lost_packet_problem(run, frame, whole_times, expected, per_second, mask, bits, shift):
+    """A packet with the lost flag leaves after a tx reset, before any whole packet,
+    and holds the end of the model payload of the instants that its header names."""
+    packet = frame["packet"]
+    name = "packet %d second %d index %d (lost flag, %d frames)" % (
+        packet["sequence"], packet["second"], packet["index"], packet["frames"])
+    resets = [start for domain, start, _ in top.domain_resets(run)
+              if domain == "tx" and start < frame["time"]]
+    if not resets or any(resets[-1] < at < frame["time"] for at in whole_times):
+        return "%s is not the first to leave after a tx reset" % name
+    second = packet["second"]
+    if packet["flags"] & 0x02:
+        second = top.full_second(second & 0xFF, max(k[0] for k in expected))
+    stream, defined, missing = model_bits(packet, second, range(packet["frames"]), expected,
+                                          per_second, mask, bits, shift)
+    if missing:
+        return "%s names second %d index %d, which the model does not record" % (
+            (name,) + missing)
+    stream += [0] * (-len(stream) % 32)
+    defined += [False] * (-len(defined) % 32)
+    got = payload_bits(packet["payload"])
+    if len(got) > len(stream):
+        return "%s holds %d payload bytes, more than the %d of its frames" % (
+            name, len(got) // 8, len(stream) // 8)
+    tail = len(stream) - len(got)
+    if any(bit != stream[tail + k] and defined[tail + k] for k, bit in enumerate(got)):
+        return "%s: its %d payload bytes are not the end of the model payload, %s" % (
+            name, len(got) // 8, shift_note(packet, second, expected, per_second, mask, bits,
+                                            shift))
+    return None
+
+
+def shift_note(packet, second, expected, per_second, mask, bits, shift):
+    """Where a packet's first payload words lie in the model's stream of the instants
+    from two packets before its first instant to two packets after its last."""
+    span = 2 * max(packet["frames"], 1)
+    offsets = [offset for offset in range(-span, packet["frames"] + span)
+               if packet["index"] + offset >= 0
+               and (second + (packet["index"] + offset) // per_second,
+                    (packet["index"] + offset) % per_second) in expected]
+    stream, defined, _ = model_bits(packet, second, offsets, expected, per_second, mask, bits,
+                                    shift)
+    own = sum(1 for offset in offsets if offset < 0) * bin(mask).count("1") * 2 * bits
+    got = payload_bits(packet["payload"][:32])
+    if not stream or not got:
+        return "no model stream around it"
+    starts = [start for start in range(own % 32, len(stream) - len(got) + 1, 32)
+              if all(bit == stream[start + k] or not defined[start + k]
+                     for k, bit in enumerate(got))]
+    if not starts:
+        return "its first words are nowhere in the model around it"
+    nearest = min(starts, key=lambda start: abs(start - own))
+    return "its payload starts %+d words from its own first instant in the model" % (
+        (nearest - own) // 32)
 
 
 def modelled_instants(run, frames):
@@ -637,11 +779,13 @@ RECOVERY_MARGIN_S = 0.05         # filter memory after the epoch, at most 27 fra
 
 def check_recovered(run, frames):
     """After every chan, dsp or mem reset, and so after every reference outage, the
-    recording is valid again from the next epoch on without host action: every
+    recording is valid again from the recovery epoch on without host action: every
     sample packet from RECOVERY_MARGIN_S after that epoch to the next reset or
-    converter loss has no invalid slot, and there is at least one."""
+    converter loss has no invalid slot, and there is at least one. A chan or dsp
+    reset past ctrl cycle D - 2,048 moves the recovery one epoch on, and every
+    packet of the second it loses carries every recorded slot invalid."""
     packets = [f["packet"] for f in classify(frames)["record"] if f["packet"]["type"] == 1]
-    resets = [(start, end) for domain, start, end in top.domain_resets(run)
+    resets = [(domain, start, end) for domain, start, end in top.domain_resets(run)
               if domain in ("chan", "dsp", "mem")]
     if not resets:
         raise CheckFailed("the case has no chan, dsp or mem reset")
@@ -654,22 +798,43 @@ def check_recovered(run, frames):
     ends = [e["time"] for e in run.events if e["kind"] == "end"]
     run_end = (ends[0] - stimulus.FIRST_PPS_PS) / stimulus.SECOND_PS - RECORD_TAIL
     per_second = top.SUBBAND_SAMPLES_PER_SECOND // int(run.settings.get("decimation", ["1"])[0])
-    problems, windows, seen = [], 0, set()
-    for number, (start, end) in enumerate(resets):
+    mask = top.recorder_format(run)[0]
+
+    def start_of(packet):
+        return packet["second"] - top.TIME_OF_FIRST_PPS + packet["index"] / per_second
+
+    problems, windows, seen, late = [], 0, set(), []
+    for domain, start, end in resets:
         if end is None:
             continue
         epoch = top.next_epoch(run, end)
         following = sorted(at for at in losses if at > end)
         until = (following[0] - stimulus.FIRST_PPS_PS) / stimulus.SECOND_PS if following \
             else run_end
+
+        # lost second of a late reset
+        if domain in ("chan", "dsp"):
+            recovery = top.recovery_second(run, domain, start, end)
+            if recovery > epoch:
+                lost = [p for p in packets if epoch <= start_of(p) < min(recovery, until)]
+                if not lost:
+                    problems.append("no sample packet in second %d, lost to the %s reset at "
+                                    "%.0f ps" % (top.TIME_OF_FIRST_PPS + epoch, domain, start))
+                partly = [p for p in lost if p["invalid"] != mask]
+                if partly:
+                    problems.append("%d of %d packets of second %d, lost to the %s reset, "
+                                    "carry valid slots, first index %d flags %016x"
+                                    % (len(partly), len(lost), top.TIME_OF_FIRST_PPS + epoch,
+                                       domain, partly[0]["index"], partly[0]["invalid"]))
+                late.append((top.TIME_OF_FIRST_PPS + epoch, len(lost)))
+            epoch = recovery
+
         begin = epoch + RECOVERY_MARGIN_S
         if begin >= until or (begin, until) in seen:
             continue
         seen.add((begin, until))
         windows += 1
-        inside = [p for p in packets
-                  if begin <= p["second"] - top.TIME_OF_FIRST_PPS + p["index"] / per_second
-                  < until - 0.01]
+        inside = [p for p in packets if begin <= start_of(p) < until - 0.01]
         if not inside:
             problems.append("no sample packet between %.3f and %.3f s" % (begin, until))
         invalid = [p for p in inside if p["invalid"]]
@@ -679,10 +844,14 @@ def check_recovered(run, frames):
                             % (len(invalid), len(inside), begin, epoch, invalid[0]["second"],
                                invalid[0]["index"], invalid[0]["invalid"]))
     if not windows:
-        raise CheckFailed("no reset is followed by a whole epoch within the run")
+        problems.append("no reset is followed by a whole epoch within the run")
     if problems:
         raise CheckFailed("; ".join(problems[:3]))
-    return "valid again from the epoch after each of %d resets" % windows
+    detail = "valid again from the recovery epoch after each of %d resets" % windows
+    for epoch, count in late:
+        detail += ", second %d lost to a late reset (%d packets, all slots invalid)" % (
+            epoch, count)
+    return detail
 
 
 def check_staged_update(run, frames):

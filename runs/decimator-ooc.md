@@ -203,3 +203,61 @@ the reset runs now expecting STATUS to read the requested D. Seed 3 was run afte
 on 54d722e, whose decimator sources equal those of 62722be: 114.22 MHz, worst path from
 a stage-4 register to the first integrator's input (8.76 ns, 5.79 ns of route). Not
 checked: timing inside the full image and a gate-level simulation.
+
+## Run 8: one scheduled D for both lanes, 114.2 and 128.0 MHz
+
+A DECIMATION write could leave the two lanes on different D for one second. Each lane
+loaded the requested D at its own epoch word, and lane 1's epoch word reaches the unit
+zero to two dsp cycles after lane 0's, because the lanes cross from chan in separate
+FIFOs. A write whose request landed after lane 0's epoch word and no later than lane
+1's put the new D in force in lane 1 at once and in lane 0 a second later, while STATUS,
+DELAY and `decimation` (read by the recorder and the detector) showed lane 0's D.
+
+The unit now keeps a scheduled D beside the requested D. It follows the requested D
+every cycle and is frozen from the first epoch word of either lane for eight cycles, and
+both lanes load their D from it. A write that lands between the two epoch words
+therefore takes effect in both lanes at the following epoch. Each lane reports its
+epoch word to the unit, and the freeze is a three-bit count. While dsp is held in reset
+the lanes still load the requested D itself, so the D kept through a reset is in force
+from the release as before.
+
+The unit testbench drives both lanes in the same cycle, so `make test-decimator` cannot
+show the fault. A scratch testbench, not kept, placed lane 1's epoch word 0 to 2 cycles
+after lane 0's and a write in each cycle from 3 before to 4 after lane 0's word. On the
+sources of eb27dc5 it found 3 of 24 cases split, each with the write between the two
+words:
+
+    skew 1 write at 1: lane 0 D 1, lane 1 D 4, decimation 1, expected 1
+    skew 2 write at 1: lane 0 D 1, lane 1 D 4, decimation 1, expected 1
+    skew 2 write at 2: lane 0 D 4, lane 1 D 10, decimation 4, expected 4
+
+With the change it found none in 48 checks. A wider sweep, with the lanes up to 8 cycles
+apart in either order and writes from 10 cycles before to 10 after, found none either.
+At 9 cycles apart the lanes split, as the eight-cycle freeze allows.
+
+`make test-decimator` passed on the new sources (all eleven comparison runs, the two
+runs with spoiled expectations failing as required, the collision run stopping with
+"state row read during write", 40 model tests). `make lint` and `make docs-check`
+passed. `make ooc-decimator` was run on the sources of eb27dc5 and on the new sources,
+seeds 1 and 2 side by side each time, with the machine shared with four whole-device
+routes and several simulations:
+
+    eb27dc5  seed 1: 115.53 MHz against 100.00 MHz, met, TRELLIS_COMB 9214
+    eb27dc5  seed 2: 120.39 MHz against 100.00 MHz, met, TRELLIS_COMB 9214
+    new      seed 1: 114.16 MHz against 100.00 MHz, met, TRELLIS_COMB 9205
+    new      seed 2: 128.01 MHz against 100.00 MHz, met, TRELLIS_COMB 9205
+
+The worst paths are those of earlier runs: a stage-4 register into the first
+integrator's input at seed 1 (8.66 ns before, 8.76 ns with 5.86 ns of route after) and
+the engine's job register into a bank read address at seed 2 (8.31 ns before, 7.81 ns
+after). Neither touches the scheduled D or the freeze count.
+
+| Run | Change                          | seed 1  | seed 2  | LUT4   | CCU2C | FF     | TRELLIS_COMB |
+|-----|---------------------------------|---------|---------|--------|-------|--------|--------------|
+| 8   | sources of eb27dc5              | 115.53  | 120.39  | 5,412  | 1,422 | 13,061 | 9,214        |
+| 8   | one scheduled D for both lanes  | 114.16  | 128.01  | 5,379  | 1,432 | 13,068 | 9,205        |
+
+Not checked: seed 3, timing inside the full image, the top-level cases and a gate-level
+simulation. No testbench case in the repository yet drives the lanes' epoch words in
+different cycles, and no check ties the eight-cycle freeze to the skew of the two lane
+FIFOs.

@@ -275,7 +275,8 @@ in dr7_p1 and in rate_p2 (the third and fourth update of each carrier, for examp
   alone) was not traced.
 * No case of `make test-detector` has a short period (the DR-7 partial block holds 226
   of 256 samples), so the RTL's short rule is compared with the model only by
-  seconds_d2500 here.
+  seconds_d2500 here. The cases short_127 and short_128 of the next section now do
+  it in CI.
 * The page before a partial block must be read within the partial block. At about N
   cycles a slot (16,459 cycles for two slots in these runs) that fails above 35 slots
   at D = 10, where the partial block is lost (OVERRUNS). The model reads every page and
@@ -284,3 +285,121 @@ in dr7_p1 and in rate_p2 (the third and fourth update of each carrier, for examp
   lost stretch is wrong, as the sequence number was before.
 * The rate step at D = 1 and N = 8,192 clamps for this carrier (2^-33 cycle per sample
   squared is 1/128 bin per block per block), so seconds_d1 shows the frequency loop only.
+
+## Short periods and resets at P = 1
+
+### Cases
+
+Two cases of `tests/cases/detector/short.txt` put a short period into
+`make test-detector` (target `sim-detector-short`). They are the DR-7 case at P = 1,
+D = 4 and N = 256, with the simulation second cut to 1,151 or 1,152 outputs, so its
+partial block holds 127 samples (one under N/2, short) or 128 (exactly N/2, posts).
+The model writes the case with `--second-outputs`. Besides the comparison of every
+report word, update and SRAM B sum with the model, the testbench checks word 0 bit 8
+of every report against the rule of the specification, worked out from the report's
+start, its block count and the length of the second alone, and `+partial=short` or `+partial=posted` requires the case to
+hold a short period that is valid and above threshold, or a posted period that holds
+the partial block.
+
+Two reset cases at P = 1 and D = 2 joined `sim-detector-dr7` beside reset_mem and
+reset_dsp (P = 4 and 2, time step 2,100). The mem reset comes at time step 1,600,
+inside the carriers' period of block 1 of second 1 (1,506 to 1,761), and the dsp reset
+at 2,350, inside their period of the 226-sample partial block of second 1 (2,274 to
+2,499). Both use the reset sequence of the earlier cases, and the testbench now reads
+back every BLOCK_DETECTOR setting after the mem reset too, with no host write.
+
+### Results
+
+The runs were made on eb27dc5 with the working tree's changes to the model's case
+writer, the testbench, `mk/detector.mk` and the case file. rtl/ in that tree holds
+uncommitted changes in the lane, decimator and network units, none of which the
+detector testbench compiles. The DR-7 and reset cases were run through
+`make BUILD=build/hC2 sim-detector-dr7` with `DET_CASES` cut to dr7_p1, and
+dr7_p2, dr7_p4, rate_p2 and invalid_p2 with the same commands, two at a time. The
+model tests (`make model-detector`) passed, 25 of 25, with the new case writer.
+
+| Case | P | D | Reports | Updates | SRAM B sums differing | Result |
+|---|---|---|---|---|---|---|
+| short_127 | 1 | 4 | 634 | 8 | 0 of 12,800 | pass, 98 short periods, 2 valid and above threshold |
+| short_128 | 1 | 4 | 634 | 10 | 0 of 12,800 | pass, no short period, 2 posted periods hold the partial block |
+| reset_mem_p1 | 1 | 2 | 244 after the reset | 8 | 0 of 12,800 | fails, REPORTS reads 653 against 516 sent |
+| reset_dsp_p1 | 1 | 2 | 98 after the reset | 2 after the reset | 0 of 12,800 | pass, settings read back |
+| reset_mem, reset_dsp | 4, 2 | 2 | 148 after the reset | 6, 4 after the dsp reset | 0 of 12,800 | pass, as before |
+| dr7_p1, dr7_p2, dr7_p4, rate_p2, invalid_p2 | | | 584, 344, 246, 344, 344 | 8, 8, 6, 8, 7 | 0 | pass, no short period |
+
+The reports of the carriers' partial-block periods, as the model wrote them and the
+RTL sent them, are listed below (slot 0 and slot 63, second 1, index 1,024). Word 0 bit
+8 is set and bit 10 clear for 127 samples, and the reverse for 128 samples, whose
+fractions of +0.41 and -0.39 bin carry the bias of the partial block.
+
+```
+short_127  01003101 00038004 01000400 00690000 00000000 00080255 00000000 000011e3
+short_127  013f3101 00038004 01000400 ff9d0000 00000000 0008abf1 00000000 00001319
+short_128  01003401 00038004 01000400 00690000 00000000 00082e5d 00000000 0000122b
+short_128  013f3401 00038004 01000400 ff9c0000 00000000 0008baed 00000000 00001312
+```
+
+```
+tb_detector: mem reset, driving resumes at time step 1600
+tb_detector: 244 reports after the reset, 0 cover earlier samples
+tb_detector: SRAM B 12800 words compared, 0 differ
+register 012 reads 0000028d, expected 00000204
+tb_detector: P = 1, N = 256, D = 2, 160000 words, 8 updates, 516 reports, 1 errors
+```
+
+`sim-detector-short` took 43 s and 61 s with the testbench built (each simulation
+about 33 s, both at once). Each P = 1 reset case adds about 25 s to
+`sim-detector-dr7` (model 7.6 s, simulation 16.5 to 17.9 s), so all four cases are
+kept in CI.
+
+### REPORTS counted through a restart
+
+The mem reset of reset_mem_p1 came while the finishing step was sending a report.
+A copy of the testbench with a monitor on the finishing step, built in the build
+folder, gave the lines below. The report is completed, as the specification requires,
+and the step sets `reported` with its last word and returns to IDLE. While the restart
+lasts, `detector_finish` takes the branch for a restart outside REPORT, which does
+not clear `reported`, so the pulse stays high for the remaining 137 cycles and
+REPORTS in `detector_unit` counts each of them. REPORTS rose from 271 to 408 during the
+restart, against 272 reports on the stream. The specification keeps REPORTS through a
+mem reset as the count of reports sent, so the RTL is at fault. The same holds for any
+restart that meets a report, such as an accepted settings write or a change of D,
+which was not run. reset_mem at time step 2,100 passes because no report was under way
+(REPORTS 217 of 217 in the same monitor). No change was made to the RTL, so
+reset_mem_p1 stays in `sim-detector-dr7` and fails, and with it `make test-detector`.
+
+```
+diag 2052322611 restart begins, finishing step state 18 word 3, REPORTS 271, words on the stream 2171
+diag 2052389281 reported high in restart, state 0, REPORTS 271
+diag 2054216039 restart ends, REPORTS 408, words on the stream 2176
+diag: reported high 653 cycles, 137 of them in restart, restart 381 cycles, REPORTS 653, reports on the stream 516
+```
+
+### Checks seen to fail
+
+Each new case was run once on a spoiled model rule or a planted fault, in copies
+outside the repository, and failed. The case files and the testbench were otherwise
+unchanged.
+
+| Case | Spoiled input | Result |
+|---|---|---|
+| short_127 | model short when the partial block is under N/2 - 1 samples | FAIL, 714 errors, `update 6: slot 0 number 3 freq 0005c0000000 rate 7fffffffff, expected 0 3 001d00000000 7fffffffff` |
+| short_128 | model short when the partial block is under N/2 + 1 samples | FAIL, 1,198 errors, 512 SRAM B sums differ, `update 6: slot 0 number 3 freq 001d00000000 rate 7fffffffff, expected 0 3 0005c0000000 7fffffffff` |
+| short_127 | RTL copy of `detector_finish` with the short limit one sample lower | FAIL, 1,295 errors, 98 reports refused by the rule check (`report of slot 0 from index 1024: short 0 posted 1, the 127-sample partial block gives short 1`) |
+| short_127, short_128 | `+partial=posted` and `+partial=short` swapped | FAIL, `the case holds no posted period with a partial block` and the same for short |
+| reset_mem_p1 | model restart that keeps the loop table | FAIL, 4 updates differ after the reset, besides REPORTS |
+| reset_dsp_p1 | model restart that keeps the loop table | FAIL, 2 errors, both updates after the reset carry a rate step of 0 where the model gives 7fffffffff and 8000000000 |
+| reset_dsp_p1 | RTL copy of `detector_unit` whose dsp reset clears CONTROL, the mask and THRESHOLD | FAIL, 12,785 errors, `register 001 reads 00000000, expected 00000003`, no report after the reset |
+
+### Not run
+
+`make test-detector` was not run as a whole, and `sim-detector-dr7` not with its
+five DR-7 cases at once. Lint, the SRAM and FFT testbenches were not rerun, since no
+RTL changed, and `make sim-detector-seconds` was not run with the new rule check. The short rule is exercised at P = 1 and D = 4 only, and the resets at
+P = 1 at D = 2 only. A restart from a settings write or a change of D while a report
+is under way was not run.
+
+The interface section describes word 0 bit 8 as a period that holds the partial block
+of a second. short_128 reports such a period with bit 8 clear and posts it, as the
+detector section of the specification requires, so that description takes in more
+periods than the rule does. It was not changed here.

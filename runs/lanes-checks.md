@@ -162,3 +162,100 @@ forwarded or no record written.
 | the same with the mailbox forwarding removed | spoiled copy, not kept | fails: cycles 14, 22, 58 and on differ |
 | test-lanes, test-spec-lanes | b58acaa and the block RAM change | pass |
 | lane out of context, 100 MHz (`make ooc-lanes` steps for the dechirp lane) | block RAM change | 122.73 MHz on seed 1 and 127.57 on seed 2 (was 109.3 on seed 1, f269d50); slowest path the staging write address into the state RAM; 2,044 TRELLIS_COMB, 2,294 flip-flops, 13 DP16KD, no LUT RAM |
+
+## Selection cancel at the decision and predict arms at the second step
+
+Sources: eb27dc5 with `lane_selector` and `predict_scheduler` changed. Commands:
+`make test-lanes test-spec-lanes lint`, the model tests, and the
+out-of-context steps of `make ooc-lanes` for the selector and the scheduler at seeds 1
+and 2.
+
+A selection cancel that reached the selector in the chan cycle of the decision point
+was accepted and cleared the armed bit, while the switch was decided in the same cycle:
+the cancel checked the `decided` register, which rose only at the end of that cycle.
+The switch then went ahead, and until it came the next table and a new arm were open
+to the host. A new arm moved the table switch to its own second while the lanes
+switched at the first. The cancel now also needs the decision not to be taken in its
+cycle, so a cancel in that cycle is refused and the switch happens as armed. The
+decision is taken from a register in the cycle after subband 0 of frame F - 1 reaches
+the selector, and it reads `decide_due` and `decide_late`, registered from the armed
+second difference. This keeps the 21-bit frame compare of the subband port out of the
+cancel, the armed flag and the register response.
+
+The same pipeline held a second fault. `decide_ahead` is registered from the armed
+second, so for one cycle after an arm it still held the previous arm's difference,
+which is 0 or negative once that arm has switched. An arm for two seconds ahead that
+reached the selector in the cycle before a decision point was taken there as late and
+switched one second early with the taken-late bit. Both flags are now held low until
+the selector has been armed for two cycles, which also covers a cancel and a new arm
+on consecutive cycles.
+
+In the scheduler the cycle count returned to 0 one ctrl cycle after `tod_second`
+stepped, so the first cycle of each second paired the new second with the last count
+of the old one. An arm for the next second was refused there, and a host arm for the
+second after next that was still staging at the step ended as staging late. The count
+now reads 0 in the cycle of the step and 1 in the next. The arm limit and the flag
+deadline therefore fall one ctrl cycle earlier after the step than before, which is
+where the specification puts them.
+
+A standalone testbench (kept in the build folder only) drove each unit around the
+decision point and the step. On eb27dc5 it showed all three faults, and on the changed
+sources none.
+
+| Stimulus | eb27dc5 | Changed sources |
+|---|---|---|
+| Cancel in the decision cycle | accepted, status 0x12, table write accepted, switch at the armed second | refused, status 0x13, table write refused, switch at the armed second |
+| Arm for S+2 one cycle before the decision point of S+1 | switched at S+1, taken-late bit set | switched at S+2 |
+| Cancel, then an arm for S+3 on the next cycle, before a decision point | switch decided for S+3 at once (status 0x13) | armed, not decided, switch at S+3 |
+| Arm for the next second in the step cycle | refused, status bit 2 | accepted |
+| Arm for S+2 written 100, 500 or 900 ctrl cycles before the step | staging late (status 0x08) | still staging, then armed |
+| 0x003 read in the step cycle | 7,999 | 0 |
+
+The checks run on the changed sources are listed below.
+
+| Check | Result |
+|---|---|
+| lint-lanes, `make lint` | clean |
+| model tests | 16 passed |
+| test-lanes, 14 cases | all pass, cancel_race accepted up to -1 and refused from 0 chan cycles of the decision-point word on the port, arm_second_start passes |
+| test-spec-lanes early, main, resets | pass, corrupted predicts caught |
+| test-spec-lanes arm | fails, 6 checks |
+| test-spec-lanes race | cannot run, the arm case writes no staging time |
+
+The arm case times its limit arms from `COUNTER_OFFSET = 1`, the lag of the count
+behind the step that the fix removes. Its arm meant for cycle 4,951 meets 4,952 and is
+refused, so no table is staged for second 6:
+
+    FAIL  armed flag raised after staging: None ctrl cycles from the accepted arm ...
+    FAIL  predict effect second 6: ... read 0x6 expected, 1 differ (first: error 0 read 0x3)
+
+A copy of the script with the offset set to 0, run on the same simulator, passed both
+cases (limit arms at 4,952 and 4,954 refused, 4,951 accepted, staging 905 ctrl cycles,
+race transition at the decision point). The committed script was not changed, and the
+arm and race cases stay failed until its offset is.
+
+The out-of-context figures before and after are given below. Both were made in the same
+session with the same tools.
+
+| Unit | Sources | Seed 1 (MHz) | Seed 2 (MHz) | Target | LUT4 | CCU2C | FF |
+|---|---|---|---|---|---|---|---|
+| lane_selector | eb27dc5 | 150.44 | 146.91 | 133 | 684 | 97 | 949 |
+| lane_selector | changed | 148.48 | 153.12 | 133 | 703 | 97 | 953 |
+| predict_scheduler | eb27dc5 | 82.80 | 82.43 | 67 | 1,654 | 344 | 849 |
+| predict_scheduler | changed | 84.03 | 82.77 | 67 | 1,648 | 344 | 849 |
+
+After the change the selector is limited by the register read of the selection tables
+(request address, LUT RAM, read multiplexer, 6.74 ns at seed 1). The scheduler is still
+limited by the kept-table step. A cancel gated by the decision without the registered
+decision point reached 146.5 and 140.4 MHz, with its worst path from the request register
+through the cancel logic into the response, so it was not kept. Out of context the subband port is not timed. The
+selector was therefore also placed behind a register on every input, at eight seeds.
+Before the change the range was 142.5 to 151.9 MHz, and after it 132.6 to 158.0 MHz,
+with seed 2 below the target by 0.02 ns. Its path runs from the subband word through
+`frame_complete` and `switch_now` to `decided`, and seed 1 (138.8 MHz) ends in the same
+`switch_now` compare. The change leaves `frame_complete` and `switch_now` as they were,
+and the logic in front of `decided` is shallower than before.
+
+Not run: the whole-design route, so the effect on the chan figure is not known, and
+the dechirp lane out of context and `flow/lane_memory_diff.sh`, since `dechirp_lane.sv`
+did not change. The production second was not simulated.

@@ -17,3 +17,4 @@ Ports
 .. include:: interface/decimator.rst
 .. include:: interface/detector.rst
 .. include:: interface/network.rst
+.. include:: interface/requests.rst

@@ -73,7 +73,18 @@ Address  Name        Type  Contents
 
 A read of DECIMATION returns the requested D, which can differ from STATUS until the next
 epoch frame. When two writes to DECIMATION come before an epoch, the later one takes
-effect. A dsp reset keeps the requested D and puts it in force while the reset is held,
-so STATUS reads the requested D from the first cycle after the release, with both lanes
+effect.
+
+Both lanes change D at the same epoch. The D of an epoch is fixed in the cycle in which
+the first epoch word of either lane is on ``mix``. A write whose request arrives in that
+cycle or earlier takes effect at that epoch, and a later one at the next epoch, in both
+lanes and in STATUS, DELAY and ``decimation`` alike. Lane 1's epoch word follows lane
+0's by zero to two dsp cycles, because the two lanes cross from chan in separate FIFOs.
+The fixed D is held for the other lane's epoch word for eight cycles after the first.
+An epoch word that comes later than that lies outside this interface and takes the
+requested D of its own cycle.
+
+A dsp reset keeps the requested D and puts it in force while the reset is held, so
+STATUS reads the requested D from the first cycle after the release, with both lanes
 out of sync until the next epoch frame. ``decimation`` carries the same D. OVERFLOWS reads
 0 after the reset.

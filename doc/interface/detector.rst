@@ -100,8 +100,9 @@ Address  Name         Mode  Default     Function and rule
 0x002    LENGTH_LOG2  RW    FFT max     FFT length L, 8 to ``FFT_LOG2_MAX``
 0x003    PERIOD       RW    1           blocks per period P, 1 to 255
 0x004    MASK_LOW     RW    0           slots 0 to 31 enabled
-0x005    MASK_HIGH    RW    0           slots 32 to 63; for either half, 5 x (enabled
-                                        slots) <= 128 x D, the 40 Msps limit
+0x005    MASK_HIGH    RW    0           slots 32 to 63; a write to either half keeps
+                                        5 x (enabled slots of the whole mask)
+                                        <= 128 x D, the 40 Msps limit
 0x006    THRESHOLD    RW    0x0800      peak to noise ratio in 1/256, set for P
 0x007    SCALE        RW    0x1FFF      bit e halves the FFT stage of span 2^e
 0x008    POWER_SHIFT  RW    0           right shift of the power, 0 to 15
@@ -113,10 +114,10 @@ Address  Name         Mode  Default     Function and rule
 0x014    OVERRUNS     R     0           blocks lost because the reader was still busy
 =======  ===========  ====  ==========  =============================================
 
-An accepted write to 0x001 to 0x008 restarts the detector. Work in flight is discarded,
-every period and the loop state of every slot are cleared, and the writer begins at the
-next block boundary. A new D restarts it in the same way. While STATUS bit 0 is set the
-detector writes no samples.
+An accepted write to 0x001 to 0x008 restarts the detector, also when it writes the
+value already held. Work in flight is discarded, every period and the loop state of
+every slot are cleared, and the writer begins at the next block boundary. A new D
+restarts it in the same way. While STATUS bit 0 is set the detector writes no samples.
 
 The registers 0x001 to 0x008 take their defaults when the device is configured and
 have no reset. A dsp or a mem reset keeps them, and a read in the first cycle after
@@ -124,6 +125,51 @@ either reset returns the value written before it. Both resets restart the detect
 STATUS bit 1 is set again 128 dsp cycles after both SRAM controllers are up, with no
 host access. The counters 0x011 to 0x014 are cleared by a dsp reset only. A request
 presented while dsp is in reset gets no acknowledge and changes nothing.
+
+
+Requests that meet
+------------------
+
+The outcomes where a host write, a restart and the detector's own work meet are listed
+below.
+
+==============================================  ==============================================
+Case                                            Outcome
+==============================================  ==============================================
+MASK_LOW and MASK_HIGH written in turn          each write is checked alone, with the other
+                                                half as it stands, so a change that moves
+                                                slots between the halves is accepted only
+                                                when the half that loses slots is written
+                                                first
+Mask write and a change of D in one check       the write is checked against the D in force
+                                                in the cycle of its decision. A D that
+                                                changes later sets STATUS bit 0
+Restart while a report is being queued          the report is completed, so the report stream
+                                                stays framed, and the restart follows it
+Restart after an update is posted               the lanes take the update in the cycle after
+                                                it is posted, so it is applied at the slot's
+                                                next block boundary if its number still
+                                                equals the slot's tag
+==============================================  ==============================================
+
+
+SRAM access order
+-----------------
+
+Each SRAM has one client, and the host reaches neither. SRAM A carries the corner turn,
+a stream of pairs that each hold a write from the writer, a read for the reader or both.
+SRAM B carries the accumulation, in which a pair writes a returned sum and reads the
+next bin, and the two neighbour reads of the peak search. The controller splits the
+pairs into an eight-entry write queue and an eight-entry read queue and issues runs of
+up to eight accesses in one direction, with one idle cycle at each turn. Writes leave
+in the order handed over, as do reads, but at the pins a read can come before up to
+eight writes that were handed over ahead of it.
+
+A neighbour read of SRAM B carries a fence and is issued only after the write of every
+earlier pair, so it returns the sum that the last block wrote. Two accesses to one
+accumulator are at least one block (256 bins) apart, and the reader of SRAM A never
+reads the page that the writer is filling, so the reordering changes no value that is
+read.
 
 
 BLOCK_MEMORY registers

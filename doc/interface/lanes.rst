@@ -99,7 +99,7 @@ Address      Mode  Content
                    seen.
 0x002        R     Second at which the active table took effect
 0x003        W     Cancel the pending arm. Refused when no arm is pending
-                   or its decision point has passed.
+                   or its switch is decided.
 0x004        R     Lane words lost at a full lane FIFO (saturating)
 0x005        R     Frames dropped for a skipped subband index (saturating)
 0x006        R     Current data second
@@ -184,18 +184,48 @@ a status bit and clears the other status bits, the cycle count and 0x005.
 Ordering where requests meet
 ----------------------------
 
-* An update that arrives for a slot in the cycle its mailbox is read at a
-  block boundary stays in the mailbox for the next boundary, and the one read
-  is applied or discarded.
+* An update is read at a block boundary when it reaches ``update`` at least
+  11 dsp cycles before the ``mix`` word of the slot's first sample of the
+  block. One that arrives later stays in the mailbox for the next boundary,
+  and an update that was waiting before it is applied or discarded at this
+  one.
 * A later update for a slot replaces an unapplied earlier one.
+* The detector writes only the mailbox. The tag and the tracking offsets are
+  written only by the lane's own write-back of the slot, so an update never
+  meets another write of them.
+* Staging writes each slot into the spare bank in a dsp cycle in which the
+  lane writes back no slot, and never while a predict switch is decided (lane
+  status bit 2). It never changes the predict in use, and an update that
+  arrives during staging is read and applied as at any other time.
 * A selection arm and a host table write cannot meet, because writes to the
   next table are refused while an arm is pending.
+* The selector checks an arm against the data second and frame number of the
+  chan cycle in which the request reaches it.
+* The selector decides a switch in the chan cycle after subband 0 of frame
+  F - 1 of the second before the armed one reaches it. A selection cancel
+  that reaches the selector in that cycle or later is refused, and the
+  switch then happens at the armed second with the arm pending until it, so
+  writes to the next table and a new arm stay refused. A cancel that reaches
+  the selector up to the cycle of subband 0 itself is accepted, and no switch
+  is decided at that epoch.
+* An arm for second S is decided only at the decision point of S, or at a
+  later one when that was not seen. An arm that reaches the selector in the
+  last cycles before an earlier decision point is not taken there, whatever
+  second the previous arm named.
 * A predict switch and a selection switch on the same sample advance the tag
   once, and an update waiting at that sample is discarded.
 * The armed flag is sampled once per second, at the decision point or, when
   that was not seen, at the first epoch word of either lane. A flag raised
   after that point takes no effect in that second, and the scheduler reports
   the arm as missed when the second passes.
+* The scheduler's cycle count (0x003) reads 0 in the ctrl cycle in which the
+  time of day steps, and the arm rules of that cycle use the new second with
+  it. An arm for the next second is accepted in the first ctrl cycle of a
+  second, and a host arm for the second after next whose staging is in
+  progress when the second steps goes on staging.
+* Host writes to the predict table during a recovery arm change only the
+  predict table. The recovery stages from the kept table, so the writes take
+  effect through a later host arm.
 * A host arm and a recovery arm: the scheduler starts a recovery only with no
   arm outstanding. A host arm during a recovery arm replaces it when both name
   the same second, waits for it when the host names a later second, and is

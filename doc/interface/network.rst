@@ -200,12 +200,31 @@ Offset  Bytes  Field
 Tracking record port
 --------------------
 
-The lanes hand each applied tracking update to the recorder as one record on the
-``track`` port (net_pkg::track_record_t) with a one-cycle strobe, which the unit takes
-while ``track_ready`` is high. The record has the layout of the lanes' record
+The lanes hand each tracking record (an applied update, a predict switch or a
+selection switch) to the recorder as one record on the ``track`` port
+(net_pkg::track_record_t) with a strobe, which the unit takes while ``track_ready`` is
+high. The record has the layout of the lanes' record
 (lane_pkg::track_record_t, 202 bits): kind (2 bits), slot (6), second tag (8), first
 affected subband sample in the second (21), tag (4), phase (48), frequency offset
 (64) and rate offset (48). Every field reappears in the type 2 packet.
+
+Transmit order
+--------------
+
+One transmitter serves every source. Between frames it first applies every setting
+waiting from the scan of the network registers, so one frame never mixes old and new
+addresses. It then starts the first of the following that is ready, in this order:
+
+1. a sample packet whose words are all in the record FIFO;
+2. a tracking record;
+3. a control, ARP or echo answer whose words are all in the control FIFO;
+4. a report fragment whose words are all in the report FIFO.
+
+A frame that has started is never stopped for another. Sample packets and tracking
+records take their sequence numbers in the order in which they leave. The records of
+the two lanes wait in a queue of 64 records for each lane and are passed on in turn
+when both lanes have records waiting, lane 0 first after a dsp reset. A record that finds
+its lane's queue full is dropped and sets bit 9 of the system STATUS register.
 
 Registers
 ---------
@@ -250,8 +269,9 @@ Address  Name           Mode  Content
 
 A reboot write is taken by the engine like any other register access. PROGRAMN falls
 REBOOT_CYCLES (50,000, which is 1 ms) after the answer to the request that held it
-has been handed to the transmitter. Once that answer has left, a ctrl reset no
-longer cancels the reboot.
+has been handed to the transmitter. Once that answer has been handed over, a ctrl
+reset no longer cancels the reboot, and a tx reset that loses the answer does not
+either.
 
 BLOCK_FLASH (ctrl)
 ~~~~~~~~~~~~~~~~~~
@@ -326,3 +346,80 @@ address and is taken as a file. The image check in model/olr/flash.py confirms t
 each image starts with the bitstream preamble 0xFFFFBDB3 within its first 1 KB, that
 the jump block is present and the rest of the jump sector is erased, and that neither
 region is empty.
+
+Requests that meet
+------------------
+
+Control traffic
+~~~~~~~~~~~~~~~
+
+The control engine takes one received frame at a time and reads the next only after
+the answer to the last is in the control FIFO. Frames wait meanwhile in the receive
+FIFO of 512 words. A frame is taken only when at most 129 words wait there at its start
+delimiter, room for one more frame of the largest size, and otherwise it is dropped
+whole and counted neither in FRAMES nor in FRAMES_BAD. The outcomes where the
+operations of a request meet the network unit's own work are listed below.
+
+================================================  ============================================
+Case                                              Outcome
+================================================  ============================================
+Write to MAC_HIGH, MAC_LOW, IP or CONTROL_PORT    used by the control engine from the next
+                                                  received frame on. The answer to the request
+                                                  that wrote it leaves with the new device MAC
+                                                  as its source, and with the request's own
+                                                  destination IP address and port
+Write to any address register, seen by sample     taken by the transmitter between frames,
+packets, records and reports                      within one scan of the ten settings
+Device or host MAC written in two accesses        frames that leave between the two writes
+                                                  carry the address half changed
+SEQUENCE_LOW and SEQUENCE_HIGH read in turn       the words are copied from tx in different
+                                                  steps of the status scan, so a pair read
+                                                  across a carry out of the low word is not
+                                                  one value. The same holds for every tx
+                                                  counter, which lags tx by a few cycles
+MDIO write while an operation runs                error, the operation continues
+PHY_RESET write while an MDIO operation runs      the operation continues
+================================================  ============================================
+
+Recorder settings
+~~~~~~~~~~~~~~~~~
+
+Each write to ENABLE, FORMAT, MASK_LOW or MASK_HIGH is checked alone, with the other
+registers as they stand and the D in force, so a change that adds subbands in one mask
+half and removes them from the other is accepted only when the half that loses
+subbands is written first. A refused write sets STATUS bit 2 and an accepted one clears
+it. An accepted write that changes the mask, the width or the shift while a packet is
+open closes that packet before the next instant, so every instant of a packet matches
+its header. A write of the values already held closes nothing.
+
+Flash
+~~~~~
+
+A command runs in the background after its write is acknowledged, and other register
+accesses and control messages are served meanwhile. While STATUS bit 0 is set, COMMAND
+and ADDRESS writes and every PAGE access are refused with an error, and reads of
+COMMAND, ADDRESS, STATUS, UNLOCK and ID are answered. An UNLOCK write during a command
+is taken and affects only later commands, and ID changes when a read-ID command ends.
+A ctrl reset stops a command at once and raises chip select. A program or erase whose
+command reached the flash whole then completes inside the part, and no new command can
+follow before a session opens again after the quiet time.
+
+Transmit resets
+~~~~~~~~~~~~~~~
+
+A tx reset empties every FIFO into tx. The control engine sees the reset and sends an
+answer that it was copying again once tx runs, and an answer already handed over is
+lost. The packer and the report cutter see the reset in dsp through a synchronizer of
+their own and push nothing until they have seen its release.
+
+The sample packet being packed when a tx reset falls is dropped whole, with the packets
+still queued in the record FIFO. Instants that fill while the reset lasts are let go
+as when the recorder is disabled, so the packer cannot overrun however long the reset
+is. Packing starts afresh at the first complete instant after the release, that packet
+carries the discontinuity flag, and the sequence numbers restart at zero. The words of
+the dropped packet that the packer emits after the reset are counted in LOST.
+
+A report cut by a tx reset is not resent. Its fragments still in the report FIFO go with
+the reset, and the rest of it is taken from the detector and dropped, so after the
+reset only whole reports leave, numbered from zero. Fragments that left before the
+reset stay without their last one, which the host can tell from the last-fragment flag.

@@ -26,21 +26,35 @@ Block  Name         Domain  Contents
 0xC    Memory       mem     SRAM controller status
 =====  ===========  ======  ===============================================
 
-One access is in progress at a time. Every access ends with an acknowledgement that
-carries an error flag. The outcome of each case where accesses meet a reset, a missing
-clock or each other is fixed as follows.
+The control engine of the network unit is the only master of the register bus. It
+issues one access at a time and waits for its acknowledgement, so the operations of
+control messages reach the bus strictly in the order in which they run and never
+overlap. Every access ends with an acknowledgement that carries an error flag. The
+outcome of each case where accesses meet a reset, a missing clock or each other is
+fixed as follows.
 
 ==================================================  =========================================
 Case                                                Outcome
 ==================================================  =========================================
 Block number not in the table above                 error, at once
 Target domain in reset or its clock absent          error, at once
-Target domain reset or clock lost during an access  error when ctrl sees it, within 4 cycles
+Target domain reset during an access                error when ctrl sees it, within 4 cycles
+Target clock stopped during an access               error at the bridge time-out at the latest
+No answer within 256 ctrl cycles of a bridge        error; a late answer is discarded
 No answer within 264 ctrl cycles (5.3 us)           error; a late answer is discarded
 Request while another access is in progress         error, the first access continues
 Write to a read-only register or unknown address    error, nothing changes
 First cycle after a domain reset ends               access proceeds normally
 ==================================================  =========================================
+
+The chan, dsp and mem blocks are reached through a bridge, which ends an access that
+has no answer 256 ctrl cycles after it took the request, ahead of the bus time-out of
+264 cycles. The ctrl blocks always answer within five ctrl cycles. A stopped clock is
+seen by its monitor only at the end of a 20.48 us window, so the bridge time-out
+usually ends such an access first. A request that reaches the bus while an access is in progress can
+only come from a master other than the control engine. It is answered with an error at
+once. If it comes in the cycle in which the first access's answer arrives, that answer
+is lost, and the first access, which has taken effect, ends with the time-out error.
 
 A bridge carries each access into the chan, dsp and mem domains. It holds the request
 fields steady and sends a two-bit Gray-coded sequence number through a two-flop
@@ -48,6 +62,12 @@ synchronizer. The target samples the fields when the new number arrives and retu
 number with its answer. An answer whose number does not match the access in progress is
 discarded, so a late answer after a time-out never completes a later access. While the
 target domain is down, both sequence numbers are held at zero.
+
+A ctrl reset returns the ctrl side of each bridge to sequence number zero with its
+request fields cleared, while the target side keeps the number it last saw. A target
+whose number was not zero therefore takes one more access after a ctrl reset, a read of
+word address 0x0000 on its own domain's bus. The chan and dsp decoders answer it with
+an error and BLOCK_MEMORY with its ID. The answer is discarded and nothing changes.
 
 System registers
 ----------------
@@ -77,3 +97,39 @@ Offset   Name           R/W  Contents
 0x033    BRIDGE_LIMIT   RW   seconds that may be bridged before the time is unknown
 0x034    PPS_ERRORS     R    1PPS edges ignored because they came too early
 =======  =============  ===  =========================================================
+
+STATUS bit 9 is sticky. It is set when a tracking record finds the record queue of its
+lane full and is dropped, and only a dsp reset clears it. The CLOCK_COUNT registers and
+STATUS bits 12 to 20 change only at the end of each 20.48 us window.
+
+Requests that meet
+------------------
+
+A write to RESET is acknowledged first. The reset requests it names are raised in the
+ctrl cycle in which the acknowledgement leaves the bus and last at least 16 ctrl cycles,
+so the next access to a domain named in the write ends with an error, as in the table
+of the register access section, until the domain is out of reset again. The outcomes of
+the other places where a register write meets the hardware are listed below.
+
+================================================  ============================================
+Case                                              Outcome
+================================================  ============================================
+RESET write with bit 9 set                        ctrl resets two cycles after the write. The
+                                                  acknowledgement is lost with the control
+                                                  engine, so the request gets no answer, its
+                                                  later operations do not run and the session
+                                                  is closed
+RESET write with bit 8 set                        the answer to the request waits until tx is
+                                                  out of reset
+RESET write with bit 7 set                        frames received during the reset, and those
+                                                  waiting in the receive FIFO, are lost
+TIME_SET write and a 1PPS edge in one cycle       the edge steps the second by one. The written
+                                                  value is kept and starts the edge after
+Two TIME_SET writes before an edge                the later value starts that edge
+TIME_SET write while the time is bridged          applied at the next 1PPS edge that arrives,
+                                                  never at a bridged second
+================================================  ============================================
+
+An edge counts for TIME_SET in the ctrl cycle in which it leaves the 1PPS synchronizer,
+two or three ctrl cycles after the input rises. The write reaches the time keeper one
+ctrl cycle after its strobe on the bus.

@@ -162,8 +162,13 @@ Configuration changes, sync and reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A new D is written to the DECIMATION register at any time and takes effect at the next
-epoch frame (frame 0, lane position 0) of each lane. The recorder and detector read
-``decimation``, which changes with the first word of that frame. A change of D re-primes
+epoch frame (frame 0, lane position 0) in both lanes at once. The lanes cross from chan
+in separate FIFOs, so lane 1's epoch word comes zero to two cycles after lane 0's. Both
+lanes load their D from one scheduled D, which follows the requested D and is frozen
+for eight cycles from the first epoch word of either lane. A write that lands between
+the two epoch words therefore takes effect at the following epoch in both lanes, rather
+than in lane 1 alone. The recorder and detector read ``decimation``, which is lane 0's
+D and changes with the first word of that frame. A change of D re-primes
 every slot: the row of a slot is read as zero at its next input, and its outputs stay
 invalid for one span.
 

@@ -191,8 +191,13 @@ register shows no samples while the reset lasts. A dsp reset empties the recorde
 FIFOs, so up to one buffer of packed samples is lost with it. A sample packet that is
 on the wire at that moment runs out of words, and the transmitter completes it with
 an inverted FCS, so the host drops it, and counts it in UNDERRUNS. A tx reset
-empties the FIFOs as well. Words that the packer emits while the tx side is in reset
-are counted as lost and the packet carries the lost flag. A packer overrun, which a legal configuration does
+empties the FIFOs as well. The packer sees that reset through a synchronizer of its
+own and pushes nothing until it has seen the release, so the packet being packed
+keeps only the words emitted after the release and carries the lost flag, and every
+later packet is whole. Words that the packer emits while the tx side is in reset are
+counted as lost. The rest of a detection report cut by a tx reset is taken from the
+detector and dropped, because its first fragments went with the FIFO or left before
+the reset. A packer overrun, which a legal configuration does
 not cause, drops the instant, is counted, and sets the discontinuity flag. A chan
 reset alone cuts the instant that is in the lanes at that moment. The packer marks a
 bank filled only when slot 31 of an instant arrives, so the cut instant is overwritten
@@ -371,7 +376,6 @@ Known weaknesses
 - Line coverage of the unit testbench has not been measured.
 - The packer assumes that both lanes deliver each output instant within one instant
   of each other and in position order.
-- The RGMII interface timing budget (PHY delays, board skew) is not yet written.
 - Out of context the unit meets every clock on seeds 1 and 2, tx at 186.4 and
   166.5 MHz against 166 MHz (run record net-ooc, eighth run), so tx has no margin on
   seed 2, where the frame state logic of mac_tx limits it. Seeds 3 and 4 were not run.
@@ -379,9 +383,6 @@ Known weaknesses
 - The transmit ready flags and the receive room flag lag their FIFO levels by two
   cycles. The margins that make this safe (16 cycles before IDLE, eight before a start
   delimiter) are argued here, not checked by an assertion.
-- A mask, width or shift change while a packet is open and the recorder stays
-  enabled does not close the packet, so the packet header describes its first
-  instants only. The model does not cover that case.
 - The out-of-context timing run replaces the DDR and pad cells by fabric flops,
   because nextpnr places those cells only on top-level pins, so the I/O register
   paths are timed only in the full-device run.

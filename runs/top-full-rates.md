@@ -63,3 +63,34 @@ runs at its full input rate but the tracking loop is not yet closed.
   samples, so no sample, report or record of this case is compared with the model.
 * The run started before main's merge of the lanes, detector and capture changes of
   that evening, so it covers the design of 830b04d.
+
+## A multithreaded build, and where the time goes
+
+The testbench of the full-length case was built twice from the RTL of 7adf1f5 with the
+flags of `build/top/obj_full`, once as it is and once with `--threads 8`, and both ran
+full_rates side by side for six minutes on a machine loaded with eight other
+simulations. The single-threaded build reached 4.0 ms of simulated time, the
+multithreaded one 0.157 ms while using four to five cores, so threads make the run about
+25 times slower and were not pursued.
+
+A profile of the single-threaded run (`perf record` for 30 s, 14,977 samples) puts most
+of the time in Verilator's scheduling of the timed testbench, not in the design's logic:
+
+```
+18.27%  Vtb_top___024root___eval_triggers_vec__act
+16.02%  Vtb_top___024root___eval_act
+ 6.74%  VlTriggerScheduler::resume
+ 4.65%  Vtb_top___024root___eval_nba
+ 4.24%  VlTriggerScheduler::moveToResumeQueue
+ 3.51%  std::vector<VlCoroutineHandle>::emplace_back (two entries)
+ 2.10%  VlCoroutineHandle::resume
+```
+
+The register updates of the whole design (eval_nba) take under 5%. The rest is spent
+computing triggers and resuming delay processes at every time step, and the steps are
+many because the four converter drivers, each with its own clock wander and frame phase,
+the DELAYF tap delays of every capture input and the SRAM board delays put their edges at
+different instants. Threads add a synchronization at each step, which explains their
+loss. A faster run would need fewer distinct time steps, which means converter clocks on
+a common grid and no tap delay model, and so a testbench that no longer shows the
+capture at its real timing. That was not done.

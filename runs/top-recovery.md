@@ -124,3 +124,24 @@ The other six cases were not run on that design.
 The cases were not compared with `--corrupt`. The detector settings were not yet specified
 to survive a dsp reset at the time of this run, so recover_dsp_reset still sets no
 detector register, and its detector settings and reports after the reset are not checked.
+
+## On eb27dc5, the RTL of 7adf1f5
+
+`make sim-full` ran every top-level case but full_rates on the simulation build of
+eb27dc5, whose RTL is that of 7adf1f5 (the design routed in run 23), eight cases side by
+side on an otherwise idle machine. All 29 cases pass, the nine above among them, with
+the packet and slot sample counts of the table above, the same recovery after each
+reset, 30 reports in detector_reports and the same half-amplitude crossings. The cases
+took 30 minutes in all.
+
+```
+recover_reference   PASS packets 485 packets, 10175 instants, 244200 slot samples equal to the model
+                    PASS recovered valid again from the recovery epoch after each of 2 resets
+detector_reports    PASS reports 30 reports equal to the model (27 above and 3 below threshold)
+dr8_timestamps_d4   PASS half_point 4 slots, model and recording cross half amplitude at
+                         -0.007 to -0.006 output samples, inside sample 0
+```
+
+The top-level coverage step of sim-full ran on a simulation build made after the
+working tree had moved on, so its figure is not recorded here; the coverage of 7adf1f5
+is in the coverage record. The cases were not compared with `--corrupt` on this build.

@@ -5,9 +5,9 @@ Open-Loop Receiver Image: Design Review
 The plan was read against the requirements by reviewers who had no part in it. Each row
 below gives a failing case that was worked through the plan, its severity, the fix, and
 the test or run that covers it. Rows DR-1 to DR-14 come from the first reading of the
-plan, and rows SR-1 to SR-6 from a second reading. Rows CR-1 to CR-9 are faults of the
+plan, and rows SR-1 to SR-6 from a second reading. Rows CR-1 to CR-14 are faults of the
 built design that its tests and checks found, or that were found by working cases through
-the changes that answer them. The make targets named are in CI unless the row says
+the changes that answer them or through the RTL against the interface documents. The make targets named are in CI unless the row says
 otherwise.
 
 .. list-table::
@@ -213,7 +213,11 @@ otherwise.
        with no host access; the tracking offsets restart from the predict.
      - ``make test-lanes`` cases recover_outage, recover_resets, staged_reset and
        recover_arms; top-level cases recover_reference, recover_dsp_reset and
-       recover_resets (outside CI), see the verification section for their result.
+       recover_resets (outside CI), see the verification section for their result;
+       top-level cases recover_late_reset and recover_late_dsp_reset (outside CI), a
+       reset past ctrl cycle D - 2,048 that costs one second. A dsp reset that begins
+       before that point and ends after it is an open point of the lanes section and
+       is not run.
    * - CR-2
      - A dsp reset between staging and the switch made the switch load a stale bank.
      - high
@@ -272,3 +276,47 @@ otherwise.
      - medium
      - MISO is taken at the next edge that lowers SCK, 40 ns after it was driven.
      - ``make test-net`` flash cases; the budget section gives 14.41 ns.
+   * - CR-10
+     - A tx reset in mid-packet emptied the record FIFO while the packer still counted
+       the packet's words, so every later sample packet left shifted under its header
+       until a dsp reset, and the rest of a cut report left as a new report. A long tx
+       reset also overran the packer.
+     - high
+     - The packer sees the tx reset through a synchronizer of its own, drops the open
+       packet whole, lets instants go while the reset lasts and starts afresh after it.
+       The rest of a cut report is dropped.
+     - ``make test-net`` cases tx_reset_packets, tx_reset_reports, tx_reset_local_pll
+       and tx_reset_long; top-level case tx_reset_recording (outside CI). Each fails on
+       the earlier recorder.
+   * - CR-11
+     - A selection cancel that reached the selector in the cycle of the decision was
+       accepted, while the switch went ahead as armed.
+     - medium
+     - A cancel in the decision cycle is refused. The decision is taken from a
+       registered decision point.
+     - ``make test-lanes`` case cancel_race (cancels accepted up to one cycle before the
+       decision-point word, refused from it on).
+   * - CR-12
+     - The scheduler's cycle count returned to 0 one ctrl cycle after the second stepped,
+       so an arm for the next second in the first cycle was refused and an arm two
+       seconds ahead still staging at the step ended as staging late.
+     - medium
+     - The count reads 0 in the cycle in which the second steps.
+     - ``make test-lanes`` case arm_second_start; ``make test-spec-lanes`` cases arm and
+       race, timed from the step.
+   * - CR-13
+     - A DECIMATION write that landed between the two lanes' epoch words put the new D
+       in force in lane 1 a second before lane 0.
+     - medium
+     - Both lanes load D from one scheduled D, frozen for eight cycles from the first
+       epoch word of either lane.
+     - ``make test-decimator`` write sweeps with lane 1 zero to two cycles behind, which
+       pass on 32ad263 and fail at one and two cycles on eb27dc5 (decimator timing
+       record). The freeze is not tied to the lane FIFOs' skew by any check.
+   * - CR-14
+     - REPORTS and UPDATES counted every cycle of a restart that met a report.
+     - low
+     - The finishing step ends both count pulses at a restart.
+     - ``make test-detector`` case reset_mem_p1, which fails on the earlier finishing
+       step (REPORTS 653 against 516 reports sent) and passes on 32ad263 (detector
+       record over production seconds).

@@ -343,6 +343,22 @@ The following was run on the committed sources:
   both runs failed. The unit in which the D in force returned to 1 in a reset fails the
   STATUS check (0x1 read, 0xa expected). A copy of the D = 10 run that expects another D
   after the reset is required to fail, and does.
+* ``make sim-decimator`` also runs three DECIMATION write sweeps on a build with a
+  second of 100 frames, with lane 1's epoch word 0, 1 and 2 cycles after lane 0's. In
+  each, D is written (10 and 4 in turn) in every cycle from 4 before to 12 after lane
+  0's epoch word, one write every two seconds. Each lane's output must equal the model
+  with the change taken either at that epoch or at the next, and not both, and both
+  lanes, STATUS and the ``decimation`` port must change at the same epoch. The writes
+  taken at the epoch must all come before those taken a second later. The sweeps
+  cover the fault of a D split between the lanes for a second, which a write that
+  landed between the two epoch words caused before the lanes shared one scheduled D.
+  Run 8 of the run record for the decimator timing shows that fault on the earlier
+  sources with a scratch testbench that was not kept (3 of 24 placements split, at a
+  skew of 1 or 2 cycles) and none on the present sources (48 checks, and none with the
+  lanes up to 8 cycles apart in either order). The three committed sweeps pass on
+  32ad263 with one cut-off, a write up to cycle 0 taken at that epoch and a later one a
+  second later, and the sweeps at a skew of 1 and 2 cycles fail on eb27dc5 (same record,
+  section on the write sweeps).
 * The testbench stops with an error when a used row read meets a row write, or an engine
   read meets a history write, at the same address in one cycle. No run above triggers it.
   A D = 10 run in which position 0 is repeated four cycles after itself in frame 50 is
@@ -375,6 +391,10 @@ Known issues
   packet at D = 10.
 * LUT4 and DP16KD use exceed the per-lane budget (the section on resources). The lower-traffic
   organisation of the section on resources is not built.
+* The scheduled D is frozen for eight cycles from the first epoch word, which holds
+  while lane 1's epoch word follows within eight cycles. No check ties that hold to
+  the skew of the two lane FIFOs. The committed sweeps place lane 1 0 to 2 cycles
+  behind lane 0 only, and the scratch sweep of run 8 split the lanes at 9 cycles.
 * The engine at D = 2 has no spare cycle. A bubble would grow the job queue. The lane
   counts overflows but has no test that drives the queue near full.
 * The data of invalid output words is not specified at D ≥ 2 and not compared.

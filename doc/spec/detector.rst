@@ -146,7 +146,10 @@ counts SRAM A reads from that register on, and every SRAM B read holds one of th
 accumulator's 16 in-flight entries until its word is popped, so neither side has more
 than 16 reads outstanding and the response FIFO cannot overflow (``response_overflow``
 records it if it ever did). The SRAM B bound rests on the accumulator's 16 entries
-equalling the port's response depth, which no parameter ties together.
+equalling the port's response depth. No parameter ties the two together, so
+``make check-sram-read-bound`` reads both from the elaborated design and fails when
+they differ. SRAM A's bound of 16 is a bit of the unit's read counter, which that check
+does not read.
 
 Resets
 ^^^^^^
@@ -760,13 +763,86 @@ reader waits for read data that never comes and no report follows). With the set
 reset by a dsp reset, as before, the dsp case fails: CONTROL, PERIOD, both masks and
 THRESHOLD read their defaults, no report follows and 12,793 of the 12,800 sums differ.
 
+Two more reset cases at P = 1 and D = 2 run in ``sim-detector-dr7`` with the same
+sequence. reset_mem_p1 resets mem at time step 1,600, inside the carriers' period of
+block 1 of second 1, and reset_dsp_p1 resets dsp at time step 2,350, inside their
+period of the 226-sample partial block. Every BLOCK_DETECTOR setting is now read back
+after a mem reset too, with no host write.
+
+The DR-7 partial block holds 226 of 256 samples, so the DR-7 cases have no short
+period. ``sim-detector-short`` runs the two cases of ``tests/cases/detector/short.txt``,
+the DR-7 case at P = 1, D = 4 and N = 256 with the simulation second cut to 1,151 or
+1,152 outputs, so that its partial block holds 127 samples (short_127, one under N/2)
+or 128 (short_128, exactly N/2). Besides the comparison with the model, the testbench
+checks word 0 bit 8 of every report against the rule of the section on tracking update,
+worked out from the report's start, its block count and the length of the second
+alone, and requires short_127 to hold a short period that is valid and above threshold
+and short_128 a posted period that holds the partial block.
+
+The SRAM response FIFOs are filled by ``make sim-detector-sram-fill``, which runs both
+``sram_channel`` instances behind the board delays at the capture phase in use. The
+dsp side of SRAM A corner-turns two pages of 64 slots by 16 samples, and that of SRAM B
+accumulates 40 blocks of 256 bins with the fenced neighbour reads and reads every bin
+back at the end. Each side forms a read only while fewer than 16 are outstanding. Its
+consumer stalls while 16 reads go out on consecutive cycles, holds the full FIFO for
+400 cycles, then pops slowly and stalls at random to the end. While a FIFO is full no
+read may be formed, its fill must equal the reads outstanding, ``response_overflow``
+must stay low and writes must still pass, and every word must come out once, in order
+and equal to the reference. ``make check-sram-read-bound`` elaborates the whole design
+and fails unless the accumulator's in-flight entries, SRAM B's response FIFO and the
+port's response depth are the same number in every ``detector_unit``. Outside CI,
+``make sim-detector-read-monitor`` binds a monitor into both ports of the unit
+testbench and counts the reads outstanding in the DR-7 case at P = 4.
+
+The results of these cases are listed below. The detector cases ran on eb27dc5 (run
+record of the detector over production seconds, section on short periods and resets at
+P = 1) and the SRAM checks on eb27dc5 with the new testbench and check (run record of
+the SRAM response FIFOs filled and the SRAM B read bound). The finishing step was
+changed after these runs. On the changed finishing step (32ad263) every detector case
+passes, reset_mem_p1 with REPORTS equal to the 516 reports sent (same record, section on
+counts after a restart).
+
+=========================================  ========================================  ======
+Check                                      Result                                    State
+=========================================  ========================================  ======
+Unit, short_127, P = 1, D = 4              8 updates, 634 reports, 0 sums differ,    passes
+                                           98 short periods, 2 of them valid and
+                                           above threshold
+Unit, short_128, P = 1, D = 4              10 updates, 634 reports, 0 sums differ,   passes
+                                           no short period, 2 posted periods hold
+                                           the partial block
+Unit, short limit lowered (must fail)      98 reports refused by the rule check      caught
+Unit, mem reset at step 1,600, P = 1       244 reports after it, 0 sums differ,      fails
+                                           REPORTS reads 653 against 516 sent
+Unit, dsp reset at step 2,350, P = 1       98 reports and 2 updates after it,        passes
+                                           settings read back
+SRAM A, response FIFO filled               16,384 reads compared, fill 16 of 16,     passes
+                                           full 555 times, 400 writes while full,
+                                           no overflow, 0 errors
+SRAM B, response FIFO filled               10,318 reads compared, fill 16 of 16,     passes
+                                           full 488 times, no overflow, 0 errors
+SRAM fill, read limit 17 (must fail)       ``response_overflow`` set, reads late     caught
+Read bound, elaborated design              16 in flight, 16 response words, equal    passes
+Read bound, sizes differ (must fail)       MISMATCH at 32 entries or 8 words         caught
+Read monitor, DR-7, P = 4 (outside CI)     SRAM A 16 outstanding, FIFO fill 16;      passes
+                                           SRAM B 16 outstanding, fill 7
+Read monitor, limit 15 (must fail)         SRAM A over the limit                     caught
+=========================================  ========================================  ======
+
+reset_mem_p1 fails on the REPORTS counter alone. Its mem reset came while a report was
+being sent. The report was completed, as the section on restart requires, but the
+finishing step left its reported pulse high for the rest of the restart, so REPORTS
+counted 137 restart cycles as reports. UPDATES had the same fault. The finishing step
+now ends both pulses at a restart, which applies to any restart that meets a report.
+The short and reset cases were also run on spoiled model rules and planted faults,
+which the record lists, and each failed.
+
 The model tests of the rate gain and of the short period fail on the model before
 them (equal rate steps, and a short period that posts). The unit built with the
 finishing step before the gain and the short rule differs from the model in 4 of 8
-updates in dr7_p1 and in rate_p2, from the third update of each carrier on. The DR-7
-partial block holds 226 of 256 samples, so no CI case has a short period. In the RTL
-the short rule is compared with the model only by the D = 2,500 case of
-``make sim-detector-seconds``, where every period is short.
+updates in dr7_p1 and in rate_p2, from the third update of each carrier on. Outside
+CI the D = 2,500 case of ``make sim-detector-seconds``, where every period is short,
+also compares the short rule with the model.
 
 Before the fix of the section on arithmetic the 0x0F0F case gave 116 of 8,192 outputs wrong. The
 cause was a halved difference of MAX and MIN: rounding carried it to 65,536, which the
@@ -780,7 +856,10 @@ production seconds lists its results. The unit testbench also checks that
 ``block_frames`` reads N x D after the configuration.
 
 Not run: lost lane words and overruns, a change of D or of the configuration while
-running, a reset at a time step other than 2,100 or with P = 1, the straddle cases
+running, a restart from a settings write or a change of D while a report is under way,
+a reset with P = 1 at a D other than 2, a reset while an SRAM response FIFO is full,
+``make test-detector`` as a whole on the present finishing step, ``make
+sim-detector-seconds`` with the report rule check, the straddle cases
 in the RTL beyond those the DR-7 stimulus contains (every update a straddling block),
 and the four-state Icarus run (``fft_twiddle`` builds its
 table with a constant function of an unpacked array, which Icarus refuses).
@@ -829,8 +908,16 @@ Weaknesses
   posts nothing. No rule refuses N above S.
 * The rate gain of a quarter makes a change of Doppler rate take several periods to
   follow. No case has a carrier with an acceleration left over after its predict.
-* No CI case has a short period. The short rule is compared with the RTL only outside
-  CI, by ``make sim-detector-seconds``.
+* The short rule is compared with the RTL in CI at P = 1, D = 4 and N = 256 only
+  (short_127 and short_128), and outside CI at D = 2,500 by
+  ``make sim-detector-seconds``.
+* SRAM A's limit of 16 reads in flight is a counter bit in the unit, not a parameter,
+  so the read bound check does not tie it to the response FIFO's depth.
+* The unit never fills SRAM B's response FIFO, because the accumulator pops its words
+  as they arrive (at most 7 words in the read monitor run). Only the fill testbench,
+  with a consumer of its own, fills it. No reset falls inside a full FIFO, and the fill
+  testbench uses the middle board delays only.
+* reset_mem_p1 is the only case that meets a report with a restart.
 * The page before a partial block must be read within the partial block, which fails
   above 35 slots at D = 10 with N = 8,192. The partial block is then lost (OVERRUNS).
   The model reads every page, and no testbench case reaches this.

@@ -449,77 +449,95 @@ Verification
 expands each case and compares the run with the model. The results are given
 below.
 
-===============  =============================================================  ======
-Case             Content and result                                             Status
-===============  =============================================================  ======
-main             First selection and predicts, 96 applied and 7 discarded       pass
-                 updates, a new predict in all 64 slots, two selection
-                 changes, late arms refused. 65,280 samples and 234 records
-                 equal the model bit for bit.
-arm_race         Armed flag raised at every dsp cycle from 96 before to 96      pass
-                 after the decision point (193 trials). 95 trials switched
-                 all 64 slots on frame 0, 98 switched none. The last switching
-                 trial raised the flag 2 cycles before the decision point.
-resets           ctrl reset during staging and during the copy of the table     pass
-                 taken at 2 (the kept table is dropped), dsp reset and chan
-                 reset in mid-traffic, each followed by a read in the first
-                 cycle after release (block length 16, bank 1 kept). Switches
-                 at 2, 4, 5 and 7, all by host arms: the kept table taken at
-                 4 is still being stepped when the chan reset comes, so the
-                 host arm for 5 is made first (STATUS 0x60 at 6). No valid
-                 sample between a data reset and the next switch.
-config_resets    chan, dsp and ctrl reset alone in mid-traffic after the host   pass
-                 set bank 1, block length 10, a selection arm for second 6
-                 and a predict table, each with a write held in the reset
-                 (cancel, block length 7, table word) and a read presented at
-                 the release (STATUS 0x9, block length 10, effect second 7).
-                 No acknowledge in reset. The predicts come back by themselves
-                 at 4 and 7. From each predict switch 96,896 samples and 371
-                 records equal the model.
-arm_limit        Predict arm at ctrl cycle 4,951 (limit 4,952) accepted and     pass
-                 taken at the next second. 448 table writes while armed are
-                 refused, and the switch uses the table as armed. 49,280
-                 samples and 220 records equal the model.
-cancel           Selection cancel before its decision point accepted, second    pass
-                 4 keeps the table in force (STATUS 0x18 after it). Cancels
-                 with no arm pending (after a switch, after the accepted
-                 cancel) and at the decision point are refused. 65,280
-                 samples and 74 records equal the model.
-epoch_race       Armed flag raised at every dsp cycle from 12 before to 12      pass
-                 after the first epoch word that follows a chan reset, with no
-                 decision point seen (25 trials). 11 switched all 64 slots on
-                 frame 0, 14 switched none. The last switching trial raised
-                 the flag 2 cycles before the word.
-recover_outage   Three station reference outages (chan and dsp in reset, no     pass
-                 words) released at ctrl cycles of about 4,700, 1,800 and
-                 6,800 of the second. The stream returns at 4, 8 and 11 and
-                 the kept table flips at 4, 8 and 12, 6,800 being past the
-                 deadline. A selection arm for 3, whose decision point fell in
-                 the first outage, is taken at 5 (effect second 5, taken-late
-                 bit). 72,064 samples and 293 records equal the model, whose
-                 kept table is stepped by the model scheduler.
-staged_reset     dsp reset at frame 150 after a host table for 3 was staged.    pass
-                 The host table does not switch in, the arm ends as missed
-                 (STATUS 0x70 at 4), and the kept table flips at 3. 32,768
-                 samples equal the model. The previous unit switched at 3 to
-                 the stale bank (23,682 failures).
-recover_arms     Host arms meeting recovery arms after chan resets. A new       pass
-                 table written and armed for 3 while the kept table is being
-                 restaged for 3 replaces it. A table armed for 5 while the
-                 recovery for 4 is outstanding waits for it. Switches at 2, 3,
-                 4 (recovery) and 5, RECOVERIES 1, 37,376 samples equal the
-                 model. The unit that refused both failed (table writes
-                 refused in the recovery).
-recover_resets   chan reset alone at frames 80 and 200 (stream back at the      pass
-                 next epoch), a ctrl reset that keeps the kept table (second 7
-                 read), and dsp resets at frames 60 and 180. Recoveries at 3,
-                 6, 8 and 10. A block length write that disagrees is refused.
-                 70,912 samples and 320 records equal the model.
-model            16 pytest tests: NCO error, mixer saturation, epoch phase      pass
-                 error, pack formats, switch and update rules, arm windows,
-                 cancel rule, a late selection arm, the kept-table step
-                 against the sample recursion.
-===============  =============================================================  ======
+================  =============================================================  ======
+Case              Content and result                                             Status
+================  =============================================================  ======
+main              First selection and predicts, 96 applied and 7 discarded       pass
+                  updates, a new predict in all 64 slots, two selection
+                  changes, late arms refused. 65,280 samples and 234 records
+                  equal the model bit for bit.
+arm_race          Armed flag raised at every dsp cycle from 96 before to 96      pass
+                  after the decision point (193 trials). 95 trials switched
+                  all 64 slots on frame 0, 98 switched none. The last switching
+                  trial raised the flag 2 cycles before the decision point.
+resets            ctrl reset during staging and during the copy of the table     pass
+                  taken at 2 (the kept table is dropped), dsp reset and chan
+                  reset in mid-traffic, each followed by a read in the first
+                  cycle after release (block length 16, bank 1 kept). Switches
+                  at 2, 4, 5 and 7, all by host arms: the kept table taken at
+                  4 is still being stepped when the chan reset comes, so the
+                  host arm for 5 is made first (STATUS 0x60 at 6). No valid
+                  sample between a data reset and the next switch.
+config_resets     chan, dsp and ctrl reset alone in mid-traffic after the host   pass
+                  set bank 1, block length 10, a selection arm for second 6
+                  and a predict table, each with a write held in the reset
+                  (cancel, block length 7, table word) and a read presented at
+                  the release (STATUS 0x9, block length 10, effect second 7).
+                  No acknowledge in reset. The predicts come back by themselves
+                  at 4 and 7. From each predict switch 96,896 samples and 371
+                  records equal the model.
+arm_limit         Predict arm at ctrl cycle 4,951 (limit 4,952) accepted and     pass
+                  taken at the next second. 448 table writes while armed are
+                  refused, and the switch uses the table as armed. 49,280
+                  samples and 220 records equal the model.
+cancel            Selection cancel before its decision point accepted, second    pass
+                  4 keeps the table in force (STATUS 0x18 after it). Cancels
+                  with no arm pending (after a switch, after the accepted
+                  cancel) and at the decision point are refused. 65,280
+                  samples and 74 records equal the model.
+epoch_race        Armed flag raised at every dsp cycle from 12 before to 12      pass
+                  after the first epoch word that follows a chan reset, with no
+                  decision point seen (25 trials). 11 switched all 64 slots on
+                  frame 0, 14 switched none. The last switching trial raised
+                  the flag 2 cycles before the word.
+recover_outage    Three station reference outages (chan and dsp in reset, no     pass
+                  words) released at ctrl cycles of about 4,700, 1,800 and
+                  6,800 of the second. The stream returns at 4, 8 and 11 and
+                  the kept table flips at 4, 8 and 12, 6,800 being past the
+                  deadline. A selection arm for 3, whose decision point fell in
+                  the first outage, is taken at 5 (effect second 5, taken-late
+                  bit). 72,064 samples and 293 records equal the model, whose
+                  kept table is stepped by the model scheduler.
+staged_reset      dsp reset at frame 150 after a host table for 3 was staged.    pass
+                  The host table does not switch in, the arm ends as missed
+                  (STATUS 0x70 at 4), and the kept table flips at 3. 32,768
+                  samples equal the model. The previous unit switched at 3 to
+                  the stale bank (23,682 failures).
+recover_arms      Host arms meeting recovery arms after chan resets. A new       pass
+                  table written and armed for 3 while the kept table is being
+                  restaged for 3 replaces it. A table armed for 5 while the
+                  recovery for 4 is outstanding waits for it. Switches at 2, 3,
+                  4 (recovery) and 5, RECOVERIES 1, 37,376 samples equal the
+                  model. The unit that refused both failed (table writes
+                  refused in the recovery).
+recover_resets    chan reset alone at frames 80 and 200 (stream back at the      pass
+                  next epoch), a ctrl reset that keeps the kept table (second 7
+                  read), and dsp resets at frames 60 and 180. Recoveries at 3,
+                  6, 8 and 10. A block length write that disagrees is refused.
+                  70,912 samples and 320 records equal the model.
+cancel_race       Selection cancels at every chan cycle from 4 before to 4       pass
+                  after the decision point of their arm, one trial every two
+                  seconds, each followed at once by a slot write and an arm
+                  for the second after. Cancels that reach the selector up to
+                  one chan cycle before the decision-point word are accepted,
+                  and the table and the lanes then switch together one second
+                  later. From the cycle of that word on they are refused, the
+                  switch happens as armed and the write and arm behind it are
+                  refused.
+arm_second_start  Predict arms timed by the testbench's own count of ctrl        pass
+                  cycles from the time-of-day step. An arm for the next
+                  second accepted in the first cycle of a second (count 0)
+                  and refused in the last, arms for two seconds ahead written
+                  1 to 1,000 cycles before the step and taken at their
+                  second, and arms for the next second at ctrl cycles 4,952
+                  (refused) and 4,951 (accepted). Every arm's answer is held
+                  against the model scheduler at its cycle, and the samples
+                  and records against the model.
+model             16 pytest tests: NCO error, mixer saturation, epoch phase      pass
+                  error, pack formats, switch and update rules, arm windows,
+                  cancel rule, a late selection arm, the kept-table step
+                  against the sample recursion.
+================  =============================================================  ======
 
 The config_resets case failed on the previous unit, in which the bank in force, the
 selection arm, BLOCK_FRAMES and the effect second were reset: all three reads differed,
@@ -530,12 +548,24 @@ cover_registers (outside CI), which expects such a cancel to be refused, passes 
 new selector. Each check was seen to fail on a bad input: one mix value changed by one LSB,
 one predict record removed from the arm race output, and a lane control that
 decided the flip after the decision point (switches up to 45 cycles late).
-The details are in ``runs/lanes-checks.md``. The recovery compare failed with a
+The details are in the run record of the lanes testbench, model compare and planted
+faults. The recovery compare failed with a
 model step one sample short of a second (64,897 failures in recover_outage), and
 recover_resets failed (3,329) on a unit whose loaded crossing read as not loaded
 in a ctrl reset, which started a recovery of its own at the release. The
 ``test-spec-lanes`` resets case checks the recoveries at 5 and 8 against the
 step formula of this section, written there independently of the model.
+
+The cases cancel_race and arm_second_start cover two faults of the earlier selector
+and scheduler. A cancel that reached the selector in the cycle of the decision was
+accepted while the switch went ahead, and the scheduler's cycle count returned to 0
+one ctrl cycle after the second stepped, so an arm for the next second was refused in
+the first cycle of a second and an arm for two seconds ahead still staging at the
+step ended as staging late. Both cases pass on the present unit, as do all 14 cases
+of ``make test-lanes`` (run record of the lanes testbench, section on the selection
+cancel at the decision and the predict arms at the second step). The faults were shown
+on the earlier sources by a standalone testbench that was not kept. The record has no
+run of the two cases on those sources.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -552,14 +582,22 @@ Known weaknesses
   chan reset alone and do not check this.
 * A chan reset that begins after ctrl cycle D - 2,048 of a second costs the
   next epoch, even when it ends in time, because the restaging starts at the
-  reset.
+  reset. The top-level case recover_late_reset shows it (verification section,
+  outside CI).
+* Open point of this section. For a dsp reset that begins before ctrl cycle
+  D - 2,048 of second S-1 and is released after it, the section on the kept table
+  lets the release make epoch S when the staging still ends before D, while the
+  section on resets gives S+1 for every release past D - 2,048. The two statements
+  disagree, the top-level model follows the section on resets, and no case at any
+  level covers such a reset. The top-level case recover_late_dsp_reset begins and ends
+  past the limit, where both statements give S+1.
 * A host arm queued behind a recovery arm that then misses its second is
   staged only when the recovery ends, one second later, and may itself end as
   staging late.
 * An arm outstanding at a ctrl reset is lost (section on resets).
 * The selection arm rule is checked against the model only at frames away from
-  the arm limit. A predict arm just past its limit was refused only because
-  another arm was outstanding, so the limit itself is shown from one side.
+  the arm limit. The predict arm limit is shown from both sides by
+  arm_second_start, at ctrl cycles 4,951 and 4,952 of one second only.
 * The tracking records have no back-pressure. The recorder must take every one.
 * The block boundary is counted from frame 0 of each second, which must match
   the detector's corner-turn blocks to avoid losing one block per update. The

@@ -192,12 +192,14 @@ FIFOs, so up to one buffer of packed samples is lost with it. A sample packet th
 on the wire at that moment runs out of words, and the transmitter completes it with
 an inverted FCS, so the host drops it, and counts it in UNDERRUNS. A tx reset
 empties the FIFOs as well. The packer sees that reset through a synchronizer of its
-own and pushes nothing until it has seen the release, so the packet being packed
-keeps only the words emitted after the release and carries the lost flag, and every
-later packet is whole. Words that the packer emits while the tx side is in reset are
-counted as lost. The rest of a detection report cut by a tx reset is taken from the
-detector and dropped, because its first fragments went with the FIFO or left before
-the reset. A packer overrun, which a legal configuration does
+own and pushes nothing until it has seen the release. The packet being packed at the
+reset is dropped whole, and the words of it that the packer still emits are counted as
+lost. Instants that fill while the reset lasts are let go as when the recorder is
+disabled, so a long tx reset cannot overrun the packer. Packing starts afresh at the
+first complete instant after the release, that packet carries the discontinuity flag,
+and every later packet is whole. The rest of a detection report cut by a tx reset is
+taken from the detector and dropped, because its first fragments went with the FIFO or
+left before the reset. A packer overrun, which a legal configuration does
 not cause, drops the instant, is counted, and sets the discontinuity flag. A chan
 reset alone cuts the instant that is in the lanes at that moment. The packer marks a
 bank filled only when slot 31 of an instant arrives, so the cut instant is overwritten
@@ -250,8 +252,9 @@ ctrl    Every setting returns to its default and the recorder is disabled. Sessi
         closed, quiet time starts, unlock key cleared, MDIO and flash commands
         stopped, all ctrl FIFOs emptied. An acknowledged reboot still happens.
 tx      Sequence and report numbers restart at zero, every FIFO into tx is emptied,
-        a frame in progress is cut short on the wire. The control engine holds its
-        next answer until tx runs. Settings are kept.
+        a frame in progress is cut short on the wire, and the sample packet being
+        packed is dropped. The control engine holds its next answer until tx runs.
+        Settings are kept.
 dsp     The recorder FIFOs are emptied, the packet being packed is lost, and a sample
         packet on the wire leaves with an inverted FCS. Recorder settings are kept,
         and packing resumes with the next samples.
@@ -294,46 +297,63 @@ every expected answer and recorder packet with model/olr/packets.py and
 model/olr/control.py, and compares the frames from the device byte for byte. The
 cases and their results (``make -f mk/net.mk sim-net``) are listed below.
 
-===============  ===================================================================  ======
-Case             Content                                                              Result
-===============  ===================================================================  ======
-basic            ARP, echo, open, write and read, a 46-byte echo request dropped      pass
-resets_frame     An rx reset 3 us into a request, then a request that is answered;    pass
-                 a 20 us tx reset in an answer on the wire, while a request arrives
-                 that is answered after it; at most one cut frame
-session          Refusals, replay without execution, stale and other sessions,        pass
-                 duplicate open, older open refused, bad FCS, a watchdog access
-                 arriving twice back to back
-quiet            Delayed open and request after a ctrl reset refused in the quiet     pass
-                 time, one execution only
-reboot_erase     Resent erase and resent reboot after a ctrl reset refused, answer    pass
-                 before PROGRAMN, ctrl reset in the reboot delay, no new request
-                 while rebooting
-record_600       24 subbands at 8 bits and D = 1 (600 Mb/s) for 3,000 instants with   pass
-                 24 maximum-size echo frames and control requests; 143 packets, all
-                 equal to the model, sequence contiguous, over-limit write refused,
-                 record FIFO peak at most 503 words
-record_burst     600 Mb/s as above with 64 tracking records at once and a             pass
-                 maximum-size echo answer in the burst; 48 sample packets, none
-                 lost, record FIFO peak at most 503 words
-reports          Reports of 10, 600 and 1 words, two tracking records in a D = 2      pass
-                 recording, each record equal to the model byte for byte
-flash            Erase, program and read-back of the update region, golden and        pass
-                 jump writes refused without the key
-flash_interrupt  12 erases and programs cut by ctrl resets at points drawn with       pass
-                 seed 12, no change in the golden region or jump sector
-rate_limit       64 subbands at 16 bits refused at D = 1 and taken at D = 6, where    pass
-                 2,048-bit instants pack four to a packet (10 packets)
-flash_unlocked   Golden erase with the key moves the protected-change count           pass
-resets           rx, tx, dsp and ctrl resets alone, each followed at once by traffic  pass
-resets_config    Recording resumes after a dsp reset without a write, a tracking      pass
-                 record taken right after a tx reset goes to the host set before
-                 it, settings read back after dsp, tx and rx resets
-resets_scan      A ctrl reset while the packer scans position 6 of an instant (24     pass
-                 subbands at 8 bits); every packet's payload length matches its
-                 frames field and equals the model for the instants sent, and no
-                 packet follows the reset
-===============  ===================================================================  ======
+==================  ===================================================================  ======
+Case                Content                                                              Result
+==================  ===================================================================  ======
+basic               ARP, echo, open, write and read, a 46-byte echo request dropped      pass
+resets_frame        An rx reset 3 us into a request, then a request that is answered;    pass
+                    a 20 us tx reset in an answer on the wire, while a request arrives
+                    that is answered after it; at most one cut frame
+session             Refusals, replay without execution, stale and other sessions,        pass
+                    duplicate open, older open refused, bad FCS, a watchdog access
+                    arriving twice back to back
+quiet               Delayed open and request after a ctrl reset refused in the quiet     pass
+                    time, one execution only
+reboot_erase        Resent erase and resent reboot after a ctrl reset refused, answer    pass
+                    before PROGRAMN, ctrl reset in the reboot delay, no new request
+                    while rebooting
+record_600          24 subbands at 8 bits and D = 1 (600 Mb/s) for 3,000 instants with   pass
+                    24 maximum-size echo frames and control requests; 143 packets, all
+                    equal to the model, sequence contiguous, over-limit write refused,
+                    record FIFO peak at most 503 words
+record_burst        600 Mb/s as above with 64 tracking records at once and a             pass
+                    maximum-size echo answer in the burst; 48 sample packets, none
+                    lost, record FIFO peak at most 503 words
+reports             Reports of 10, 600 and 1 words, two tracking records in a D = 2      pass
+                    recording, each record equal to the model byte for byte
+flash               Erase, program and read-back of the update region, golden and        pass
+                    jump writes refused without the key
+flash_interrupt     12 erases and programs cut by ctrl resets at points drawn with       pass
+                    seed 12, no change in the golden region or jump sector
+rate_limit          64 subbands at 16 bits refused at D = 1 and taken at D = 6, where    pass
+                    2,048-bit instants pack four to a packet (10 packets)
+flash_unlocked      Golden erase with the key moves the protected-change count           pass
+resets              rx, tx, dsp and ctrl resets alone, each followed at once by traffic  pass
+resets_config       Recording resumes after a dsp reset without a write, a tracking      pass
+                    record taken right after a tx reset goes to the host set before
+                    it, settings read back after dsp, tx and rx resets
+resets_scan         A ctrl reset while the packer scans position 6 of an instant (24     pass
+                    subbands at 8 bits); every packet's payload length matches its
+                    frames field and equals the model for the instants sent, and no
+                    packet follows the reset
+tx_reset_packets    48 subbands at 8 bits, shift 10, D = 2 (600 Mb/s, 240 words a        pass
+                    packet). tx resets of 200 ns at words 1, 40, 119, 120, 200,
+                    239 and 240 of a packet and between packets, and of 1 us at
+                    words 100 and 220, the second across the close of the packet.
+                    29 packets equal to a packer started at their first instant,
+                    9 runs restarted after a reset, 400 instants, OVERRUNS 0
+tx_reset_reports    Reports of 600 words (fragments of 256, 256 and 88), tx resets       pass
+                    of 200 ns at words 1, 200, 256, 257, 400, 599 and 600 and of
+                    3 us at word 300, whole reports of 10 and 600 words after
+                    them. 5 datagrams, every cut report absent
+tx_reset_local_pll  ctrl and tx reset together for 500 ns at word 100 of a packet,       pass
+                    as at a loss of the local PLL, then a new session after the
+                    quiet time and a second recording. 6 packets equal from
+                    sequence 0
+tx_reset_long       48 subbands at 8 bits, D = 2. tx resets of 20 us across a            pass
+                    packet close and of 5 us inside a packet. 16 packets equal,
+                    2 restarts, OVERRUNS 0
+==================  ===================================================================  ======
 
 Faults were planted once to see the checks fail: a replay that executes the
 request again (session fails on the answers and the write count), a recorder that
@@ -354,6 +374,20 @@ packet gives 3 frames with 124 payload bytes, where 3 instants need 144). A
 tracking record with the phase's low half taken from the wrong bits fails the reports
 case on the model compare.
 
+The four tx_reset cases place each reset at a chosen word of the next sample packet,
+counted in the words that the record FIFO has taken since the last descriptor, or at
+a chosen word of the next report. Every sample packet is checked by its header. It
+must equal the packet that a packer started at its first instant packs, the first
+packet after each reset must carry the discontinuity flag, a packet must continue the
+one before it within a run of sequence numbers, a reset may lose at most a full record
+FIFO and two packets, and after the last reset nothing may be missing. Of a cut report
+only leading fragments that left before the reset may arrive. On the unit before the
+packer dropped the open packet, every case failed: the packets after a reset were
+shifted by 1 to 239 words (tx_reset_packets), by 100 words (tx_reset_local_pll) and by
+536 words with OVERRUNS at 25 (tx_reset_long), and the rest of each cut report was sent
+as a new report (16 datagrams in tx_reset_reports). The 15 earlier cases pass on both
+units (run record of transmit resets during recording).
+
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
@@ -371,8 +405,15 @@ Known weaknesses
 - In run_net.py the packet closed by a ctrl reset is compared without its second and
   time-unknown flag, because it leaves while the tx side learns the time of day again.
   The cut recording is compared for as many instants as the device sent.
-- Resets are applied between frames and at chosen points. An rx and a tx reset in
-  mid-frame are exercised once each (resets_frame), at one point of the frame.
+- Resets are applied between frames and at chosen points. An rx reset in mid-frame
+  is exercised once (resets_frame), at one point of the frame. The tx resets of the
+  tx_reset cases are placed by the packing of a packet or report, not by the frame on
+  the wire, and a tx reset in mid-frame on the wire is placed on purpose only once
+  (resets_frame).
+- No report cut by a tx reset had a fragment leave on the wire before the reset, so
+  that allowance of the report check was never exercised.
+- The header check of the tx_reset cases was rewritten for the drop rule after its
+  spoiled-input runs, and that form has been seen to fail only on the earlier unit.
 - Line coverage of the unit testbench has not been measured.
 - The packer assumes that both lanes deliver each output instant within one instant
   of each other and in position order.

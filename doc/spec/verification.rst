@@ -142,9 +142,15 @@ instant only once both lanes have delivered their last position, so the last ins
 before the break of a chan reset is not required. A dsp reset may also lose the instants
 still in the recorder, at most its record FIFO, the packet being packed and the one on
 the wire (128 instants at 24 slots of 8 bits), and the packet that was on the wire may
-leave with an inverted FCS, once per reset. A tx reset may cut the frame on the wire and restarts the sequence numbers at 0. A
-ctrl reset disables the recorder once the open packet has left, so instants that reach
-the recorder after it, those within 10 us of the reset on, are not required. The compare script (``tb/top/compare.py``) runs the checks below, and a check
+leave with an inverted FCS, once per reset. A tx reset may cut the frame on the wire. It
+drops the packet being packed and restarts the sequence numbers at 0. At each tx reset
+the instants between the last whole packet that left before it and the first one after
+it are excused, no more than the record FIFO, three packets and the reset's own length
+hold. Every packet that leaves is compared in full all the same, and a packet with the
+lost flag may only be the first to leave after a tx reset and must hold the end of the
+model payload of the instants that its header names. A ctrl reset disables the
+recorder once the open packet has left, so instants that reach the recorder after it,
+those within 10 us of the reset on, are not required. The compare script (``tb/top/compare.py``) runs the checks below, and a check
 that cannot run, for want of a model entry point, a file or a line it can parse, fails as
 NOT RUN. A check that stops on an error of its own fails too.
 
@@ -167,7 +173,8 @@ ping           Every echo request has the reply the packet model builds
 chan           Every loss of a channelizer input is predicted and returns on time
 packets        Every recorded instant, slot and flag equals the model, no modelled
                instant is missing except as a reset allows, the format matches the
-               configuration and the sequence numbers are consecutive
+               configuration and the sequence numbers are consecutive, restarting
+               at 0 with the first packet after each tx reset
 half_point     A carrier switched on at a 1PPS crosses half its steady magnitude
                within half an output sample of sample 0 of that second, in the model
                and in the recording
@@ -184,7 +191,10 @@ pull_in        On the device's own reports, each faded carrier is measured 10 bi
 staged_update  A tracking update reached the lanes between the first and the last
                staging write of a predict arm
 recovered      After every chan, dsp or mem reset, the sample packets from 0.05 s after
-               the next epoch to the next reset carry no invalid slot, and there is one
+               the model's recovery epoch to the next reset carry no invalid slot,
+               and there is one. Where a late chan or dsp reset moves the recovery
+               one epoch on, the second it loses holds at least one sample packet
+               and every one carries all recorded slots invalid
 rates          Over a stretch that holds a whole second with an epoch on each side, the
                payload rate and the SRAM A writes are within 0.5% of what the settings
                ask, and no sequence number or instant is missing
@@ -234,70 +244,82 @@ full_rates with a two-hour limit per case, then the coverage run. dr3_reference 
 outside CI. So do detector_reports and the cases after it, to keep CI within its time.
 ``make top-full`` runs full_rates on the production build with a limit of one day.
 
-===================  =====================================================  =============
-Case                 What it drives                                         Rows
-===================  =====================================================  =============
-basic                Three epochs, a tone in a recorded subband of every    -
-                     converter, 3 ns pair-clock skew, 24 slots at 8 bits
-                     (600 Mb/s payload), a ping
-resets               chan, dsp, mem, tx, rx and cap0 to cap3 reset alone    -
-                     in mid-traffic, each with a block access in the first
-                     cycle after the reset ends, a dsp reset through the
-                     host reset bit with accesses behind it, a predict arm
-                     after each chan or dsp reset, and a ctrl reset last
-clock_drop           Converter 1 loses its clock in second 1 and must       DR-1, DR-4
-                     recover at a later 1PPS with no host action
-frequency_offset     Converter 2 runs 200 ppm fast for part of second 1,    DR-2
-                     which must end in a reported loss and a recovery
-dr1_phases           1PPS in each 2.5 ns phase, random frame parity,        DR-1
-                     +3 ns and -3 ns pair-clock skew, two clocks dropped
-                     and restored with a new parity
-dr4_invalid          A clock drop mid-second and mem and dsp resets         DR-4
-                     mid-page, a predict arm after the dsp reset, flags
-                     against the model's validity
-dr8_timestamps       A carrier switched on at the 1PPS in all four          DR-8
-                     streams, recorded at 16 bits, D = 1, its
-                     half-amplitude point located
-dr11_dead_domain     dsp read and capture write with the reference          DR-11
-                     stopped and with one converter clock stopped, a ctrl
-                     read beside them
-tracking_loop        Tracking loop closed through the device at N = 256,    DR-7
-                     P = 1: carriers swept at 50 kHz/s in slots 2 and 3
-                     (one per lane), 20.3 and 20.7 bins off their
-                     predicts, faded for three blocks, and a new predict
-                     table armed for second 2 while updates arrive.
-                     Samples, reports and tracking records against the
-                     closed-loop model
-dr3_reference        Station reference stopped across three epochs, the     DR-3
-                     1PPS missing for one of them, then a chan reset
-                     alone, a predict arm after each, so that the first
-                     valid packets after them are compared
-detector_reports     Detector on five slots, four with a carrier off        DR-7
-                     centre and one with noise alone, N = 256, P = 2, no
-                     updates posted, every report against the model, the
-                     five slots also recorded at 16 bits
-dr8_timestamps_d2    dr8_timestamps at D = 2, the half-band path            DR-8
-dr8_timestamps_d4    dr8_timestamps at D = 4, the CIC and FIR path          DR-8
-dr8_timestamps_d100  dr8_timestamps at D = 100, 25 outputs a simulated      DR-8
-                     second
-recover_chan_reset   chan reset alone in mid-traffic with an access in its  DR-3, DR-4
-                     first cycle after, no host arm, valid from the next
-                     epoch
-recover_dsp_reset    dsp reset alone in mid-traffic at D = 2, no host arm   DR-3, DR-4
-                     and no D written, valid from the next epoch with the
-                     requested D in force
-recover_resets       resets with the host's predict arms taken out          DR-3, DR-4
-recover_reference    dr3_reference with the host's predict arms taken out   DR-3
-selection_outage     A selection arm whose decision point falls in a        DR-3
-                     reference outage, dropped and flagged missed at the
-                     first decision point after the recovery, the table in
-                     force kept, no host arm
-full_rates           Production second, N = 8,192: 24 slots recorded at 8   DR-7, rates
-                     bits (600 Mb/s), 25 slots into the detector at D = 1
-                     (39.06 Msps), the acceptance carriers of
-                     tracking_loop in slots 2 and 3 at 100 Hz/s, run
-                     past second 1 with the SRAM transfers counted
-===================  =====================================================  =============
+======================  =====================================================  =============
+Case                    What it drives                                         Rows
+======================  =====================================================  =============
+basic                   Three epochs, a tone in a recorded subband of every    -
+                        converter, 3 ns pair-clock skew, 24 slots at 8 bits
+                        (600 Mb/s payload), a ping
+resets                  chan, dsp, mem, tx, rx and cap0 to cap3 reset alone    -
+                        in mid-traffic, each with a block access in the first
+                        cycle after the reset ends, a dsp reset through the
+                        host reset bit with accesses behind it, a predict arm
+                        after each chan or dsp reset, and a ctrl reset last
+clock_drop              Converter 1 loses its clock in second 1 and must       DR-1, DR-4
+                        recover at a later 1PPS with no host action
+frequency_offset        Converter 2 runs 200 ppm fast for part of second 1,    DR-2
+                        which must end in a reported loss and a recovery
+dr1_phases              1PPS in each 2.5 ns phase, random frame parity,        DR-1
+                        +3 ns and -3 ns pair-clock skew, two clocks dropped
+                        and restored with a new parity
+dr4_invalid             A clock drop mid-second and mem and dsp resets         DR-4
+                        mid-page, a predict arm after the dsp reset, flags
+                        against the model's validity
+dr8_timestamps          A carrier switched on at the 1PPS in all four          DR-8
+                        streams, recorded at 16 bits, D = 1, its
+                        half-amplitude point located
+dr11_dead_domain        dsp read and capture write with the reference          DR-11
+                        stopped and with one converter clock stopped, a ctrl
+                        read beside them
+tracking_loop           Tracking loop closed through the device at N = 256,    DR-7
+                        P = 1: carriers swept at 50 kHz/s in slots 2 and 3
+                        (one per lane), 20.3 and 20.7 bins off their
+                        predicts, faded for three blocks, and a new predict
+                        table armed for second 2 while updates arrive.
+                        Samples, reports and tracking records against the
+                        closed-loop model
+dr3_reference           Station reference stopped across three epochs, the     DR-3
+                        1PPS missing for one of them, then a chan reset
+                        alone, a predict arm after each, so that the first
+                        valid packets after them are compared
+detector_reports        Detector on five slots, four with a carrier off        DR-7
+                        centre and one with noise alone, N = 256, P = 2, no
+                        updates posted, every report against the model, the
+                        five slots also recorded at 16 bits
+dr8_timestamps_d2       dr8_timestamps at D = 2, the half-band path            DR-8
+dr8_timestamps_d4       dr8_timestamps at D = 4, the CIC and FIR path          DR-8
+dr8_timestamps_d100     dr8_timestamps at D = 100, 25 outputs a simulated      DR-8
+                        second
+recover_chan_reset      chan reset alone in mid-traffic with an access in its  DR-3, DR-4
+                        first cycle after, no host arm, valid from the next
+                        epoch
+recover_dsp_reset       dsp reset alone in mid-traffic at D = 2, no host arm   DR-3, DR-4
+                        and no D written, valid from the next epoch with the
+                        requested D in force
+recover_resets          resets with the host's predict arms taken out          DR-3, DR-4
+recover_reference       dr3_reference with the host's predict arms taken out   DR-3
+selection_outage        A selection arm whose decision point falls in a        DR-3
+                        reference outage, dropped and flagged missed at the
+                        first decision point after the recovery, the table in
+                        force kept, no host arm
+recover_late_reset      recover_chan_reset with its chan reset begun at 0.855  DR-3, DR-4
+                        of the second, past ctrl cycle D - 2,048, an access
+                        in its first cycle after, no host arm, the next
+                        second lost with every slot invalid and valid from
+                        the epoch after it
+recover_late_dsp_reset  recover_dsp_reset (D = 2) with its dsp reset moved     DR-3, DR-4
+                        the same way, no host arm and no D written, the next
+                        second lost and valid from the epoch after it
+tx_reset_recording      Five tx resets of 0.2 to 0.5 us while 24 slots are     CR-10
+                        recorded at 8 bits and D = 1 (600 Mb/s), each
+                        followed by a register access, OVERRUNS read as 0
+                        after them
+full_rates              Production second, N = 8,192: 24 slots recorded at 8   DR-7, rates
+                        bits (600 Mb/s), 25 slots into the detector at D = 1
+                        (39.06 Msps), the acceptance carriers of
+                        tracking_loop in slots 2 and 3 at 100 Hz/s, run
+                        past second 1 with the SRAM transfers counted
+======================  =====================================================  =============
 
 Line coverage
 -------------
@@ -484,6 +506,46 @@ the check corrected (compare run again on the same simulation).
 Each of these runs on 830b04d, and recover_chan_reset and recover_resets on the later
 designs, was also compared with ``--corrupt`` and failed, as it must.
 
+Late recovery and transmit resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The recovered check used to take its window from the epoch that follows a reset. It now
+takes the model's recovery epoch, which a dsp reset that ends, or a chan reset that
+begins, at or past ctrl cycle D - 2,048 moves one second on. In the simulation build
+D - 2,048 is ctrl cycle 67,952 of 80,000 (0.8494 of the second). The resets of
+recover_late_reset and recover_late_dsp_reset last from cycle 68,400 to 68,500, which
+is 448 cycles past that limit and 1,600 before D, so a scheduler that still armed the
+kept table there would finish staging in time and flip one second early. The two late
+cases and their early counterparts ran with
+``make BUILD=<folder> TOP_TIMEOUT=3600 <folder>/top/cases/<case>/passed``, two side by
+side, on the simulation build of eb27dc5 with the new case files and the changed check
+(record of the top-level recovery after a late reset). Their verdicts are listed below.
+
+======================  =====================  =============================  ===============
+Case                    Packets                Second 1002                    Valid again
+======================  =====================  =============================  ===============
+recover_chan_reset      350, 176,088 slot      119 packets, all valid         1002
+                        samples equal to the
+                        model
+recover_dsp_reset       173, 87,192            59 packets, all valid          1002
+recover_late_reset      398, 200,400           119 packets, all 24 slots      1003, from
+                                               invalid                        index 19
+recover_late_dsp_reset  197, 99,288            59 packets, all invalid        1003, from
+                                                                              index 24
+======================  =====================  =============================  ===============
+
+Every check of the four cases passes. In the late cases the register reads in the lost
+second show the effect second 1001 with the recovery arm outstanding. Each late case fails, as it
+must, with ``--corrupt``, with the model's kept table returned at 1002 or at 1004, with
+the invalid flags of one recorded packet of 1002 cleared, and with each expected
+register read inverted in turn.
+
+tx_reset_recording ran on the simulation build of the fixed RTL (record of transmit
+resets during recording). It passes with 302 packets and 152,208 slot samples equal to
+the model, and 26, 35, 18, 35 and 16 instants missing at the five tx resets. On eb27dc5 it
+fails on packets, because every packet after each reset left shifted under its header.
+The nine CI cases pass on both designs.
+
 Full-length run
 ~~~~~~~~~~~~~~~
 
@@ -503,8 +565,10 @@ Known weaknesses
   windows (the FIFO's content, 1 to 2 words of drift, 50 us). A loss or cut a few words
   off inside its window is not detected.
 * A mem reset is checked only through its access and the absence of a cause-free reset.
-  The tx and rx resets of the resets case fall while the recorder has nothing to send,
-  so a tx reset in mid-packet (lost flag, short payload) is not exercised.
+  The tx and rx resets of the resets case fall while the recorder has nothing to send.
+  tx resets in mid-packet are run by tx_reset_recording (outside CI), at 0.2 to 0.5 us
+  only. A longer tx reset and a ctrl and tx reset together are run in the network unit
+  testbench alone.
 * After a ctrl reset the recorder stays disabled to the end of the run, and no case sets
   it up again, so recording after a ctrl reset is not checked.
 * The last instant before the break of a chan reset is excused whether or not the reset
@@ -527,9 +591,15 @@ Known weaknesses
   quiet for 4 s after power-up.
 * The recovered check allows 0.05 s (80 frames) after the recovery epoch for filter
   memory before it requires valid packets.
-* Every reset of the recovery cases ends well before ctrl cycle D - 2,048 of its second,
-  so the model's rule for a reset past that point, which costs a second, is not run
-  against the design. The recovery cases run outside CI.
+* The late recovery cases begin their reset 448 ctrl cycles past D - 2,048. A
+  chan reset that begins before that point and ends after it, a release between D and
+  the epoch, a late recovery after a reference outage and any late case on the
+  production build are not run. The recovery cases run outside CI.
+* Open point of the specification. For a dsp reset that begins before ctrl cycle
+  D - 2,048 and is released after it, the lanes section on the kept table lets the
+  release make the coming epoch when staging still ends before D, while the lanes
+  section on resets gives the epoch after. The model follows the section on resets. No
+  case covers such a reset, and none can until the specification settles it.
 * The SRAM board delays are nominal figures of one board. The netlist build has none.
 * DR-2 needs capture clocks within 100 ps of a chan edge for 10^6 cycles with the levels
   logged, which no case provides, and DR-4 at D = 2,500 is not run.

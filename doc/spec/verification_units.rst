@@ -85,7 +85,7 @@ main     Selection of 64 of 256 subbands and 64 predicts armed for second       
 arm      Selection arm refused before the first epoch and in frame F-4,                                        pass
          accepted in frame F-5, cancelled before its decision. Predict arm
          read against the ctrl cycle counter just before it: 4,952 and
-         4,954 refused, 4,951 accepted (limit 4,952). Staging took 904 ctrl
+         4,954 refused, 4,951 accepted (limit 4,952). Staging took 905 ctrl
          cycles (armed bit polled every 3 cycles).
 race     131 trials, one arm a trial, with the time of day lagging the data                                    pass
          so that the armed flag rises from -1,289 to +1,311 ns around the
@@ -116,6 +116,17 @@ early    Stream opening with its epoch frame 220 chan cycles after the          
 corrupt  The main output checked against predicts half a cycle off must                                        fails
          fail.
 =======  ====================================================================================================  ======
+
+The script times each arm from the ctrl cycle in which the time of day steps, where
+the scheduler's cycle count now reads 0. The earlier scheduler returned its count to 0
+one cycle later, and the script then allowed for that lag. Run against the present
+scheduler with the old allowance, the arm case failed on 6 checks, because its arm
+meant for cycle 4,951 met 4,952 and was refused, and the race case could not run for
+want of the arm case's staging time. With the allowance removed, as the script now
+stands, both cases passed with the figures of the arm row and the armed-flag transition
+of the race case at the decision point (run record of the lanes testbench, section on
+the selection cancel at the decision and the predict arms at the second step). The trial counts and flag times of the race row are
+from the run before the count was changed, and the record does not give them again.
 
 Known misses:
 
@@ -155,6 +166,8 @@ Not covered
   case. The flag itself is internal and was not observed.
 * The lane words lost at a full FIFO, a skipped subband index at the selector, an
   invalid converter frame, the selection arm at the exact F-4 boundary cycle, the
-  staging deadline D and the selection cancel after its decision were not exercised.
+  staging deadline D and the selection cancel after its decision were not exercised
+  here. The unit case cancel_race of the lanes section sweeps a cancel across the
+  decision.
 * The Verilator builds initialize state to zero (``--x-initial 0``), so state that is
   read before it is written would not show as unknown.

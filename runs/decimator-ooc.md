@@ -261,3 +261,20 @@ Not checked: seed 3, timing inside the full image, the top-level cases and a gat
 simulation. No testbench case in the repository yet drives the lanes' epoch words in
 different cycles, and no check ties the eight-cycle freeze to the skew of the two lane
 FIFOs.
+
+### Write sweeps on 32ad263
+
+`make test-decimator` on 32ad263 runs the committed write sweeps, lane 1's epoch word
+0, 1 and 2 dsp cycles behind lane 0's, with 17 DECIMATION writes each from 4 cycles
+before to 12 after lane 0's epoch word. All three pass, with one cut-off: both lanes,
+STATUS and the decimation port take a write up to cycle 0 at that epoch and a later one
+a second later. The eleven comparison runs pass and the two spoiled runs fail as they
+must.
+
+```
+lane 1 2 cycles behind lane 0: 17 writes from -4 to +12 cycles of lane 0's epoch word, taken at that epoch up to +0 and one second later from +1
+PASS
+```
+
+On eb27dc5 the sweeps at lags 1 and 2 fail, lane 1 taking the new D a second before
+lane 0 for writes between the two epoch words.

@@ -403,3 +403,15 @@ The interface section describes word 0 bit 8 as a period that holds the partial 
 of a second. short_128 reports such a period with bit 8 clear and posts it, as the
 detector section of the specification requires, so that description takes in more
 periods than the rule does. It was not changed here.
+
+### Counts after a restart, on 32ad263
+
+detector_finish now ends its report and update count pulses when a restart begins. On
+32ad263 `make test-detector` passes, reset_mem_p1 included, with REPORTS equal to the
+reports sent.
+
+```
+tb_detector: P = 1, N = 256, D = 2, 160000 words, 8 updates, 516 reports, 0 errors
+tb_detector: 98 reports after the reset, 0 cover earlier samples
+tb_detector: SRAM B 12800 words compared, 0 differ
+```

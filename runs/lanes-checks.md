@@ -259,3 +259,21 @@ and the logic in front of `decided` is shallower than before.
 Not run: the whole-design route, so the effect on the chan figure is not known, and
 the dechirp lane out of context and `flow/lane_memory_diff.sh`, since `dechirp_lane.sv`
 did not change. The production second was not simulated.
+
+### On 32ad263
+
+`make test-lanes test-spec-lanes` on the simulation builds of 32ad263, whose
+tb/spec_lanes script counts ctrl cycles from 0 in the cycle in which the second steps
+(COUNTER_OFFSET 0): every lanes case passes, cancel_race and arm_second_start among
+them, and every datasheet case passes, arm and race included.
+
+```
+tests/cases/lanes/arm_second_start.case: PASS
+tests/cases/lanes/cancel_race.case: PASS
+case arm: passed
+case race: passed
+```
+
+With the offset still at 1, the arm case failed on six checks (its arm meant for cycle
+4,951 landed on 4,952 and was refused) and race could not run. That run is the reason
+for the change of the script.

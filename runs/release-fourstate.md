@@ -196,3 +196,9 @@ fourstate: the planted unknown on phy_mdc fails, as it must
 `make fourstate BUILD=build/rel28` on the design files of 7adf1f5: 21 of 21 control
 outputs known from four cycles after their domain's reset (no unknown sample), and the
 planted unknown on phy_mdc fails, as it must.
+
+## 32ad263
+
+`make fourstate` on the design files of 32ad263 (the five RTL fixes): 21 control
+outputs checked, 0 of them with an unknown sample after their domain's reset, and the
+planted unknown on phy_mdc fails, as it must.

@@ -145,3 +145,22 @@ dr8_timestamps_d4   PASS half_point 4 slots, model and recording cross half ampl
 The top-level coverage step of sim-full ran on a simulation build made after the
 working tree had moved on, so its figure is not recorded here; the coverage of 7adf1f5
 is in the coverage record. The cases were not compared with `--corrupt` on this build.
+
+## On 32ad263
+
+`make sim-full` ran every top-level case but full_rates on the simulation build of
+32ad263, which adds the five RTL fixes of that commit and the cases recover_late_reset,
+recover_late_dsp_reset and tx_reset_recording. All 32 cases pass, eight side by side,
+in 45 minutes on a machine shared with four routes and the full-length run. The figures
+of the nine cases above are unchanged.
+
+```
+recover_reference   PASS packets 485 packets, 10175 instants, 244200 slot samples equal to the model
+recover_late_reset  PASS recovered valid again from the recovery epoch after each of 1 resets,
+                         second 1002 lost to a late reset (119 packets, all slots invalid)
+tx_reset_recording  PASS packets 302 packets, 6342 instants, 152208 slot samples equal to the
+                         model, instants missing at each tx reset 26 35 18 35 16
+detector_reports    PASS reports 30 reports equal to the model (27 above and 3 below threshold)
+```
+
+The cases were not compared with `--corrupt` on this build.

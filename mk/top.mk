@@ -106,12 +106,13 @@ top-coverage: $(TOP_TB_BUILD)/obj_coverage/tb_top
 	    $(TOP_TB_BUILD)/coverage/resets.dat
 	$(PYTHON) tb/top/coverage.py $(TOP_TB_BUILD)/coverage/coverage.info --target 90
 
+# Line coverage of the whole testbench is coverage-all's (release.mk); top-coverage
+# measures the resets case alone, which cannot reach the 90% target by itself.
 sim-full: $(TOP_TB_BUILD)/obj/tb_top
 	@$(MAKE) --no-print-directory -k -j 8 TOP_TIMEOUT=7200 \
 	    $(foreach c,$(TOP_ALL_CASES),$(TOP_TB_BUILD)/cases/$(c)/passed); status=$$?; \
-	  $(MAKE) --no-print-directory top-coverage; cover=$$?; \
 	  $(PYTHON) tb/top/summary.py $(TOP_TB_BUILD)/cases $(TOP_ALL_CASES); \
-	  test $$status -eq 0 -a $$cover -eq 0
+	  test $$status -eq 0
 
 FULL_RUNS += sim-full
 

@@ -150,3 +150,10 @@ gate-smoke: a spoiled RTL frame fails, as it must
 The netlist held 36,888 LUT4 and 54,681 TRELLIS_FF (simulation parameters). A first
 attempt on the same commit failed before simulation because the RTL run's model could not
 import scipy on a new machine; it passed once the packages of `.ci/run` were installed.
+
+## 32ad263
+
+`make gate-smoke` on 32ad263, with the five RTL fixes of that commit, passes the same
+way: 79 packets and 39,816 slot samples equal to the model, 147 netlist frames equal to
+the RTL run's in time and content, and the spoiled expectation and the spoiled RTL frame
+fail, as they must. The netlist held 36,991 LUT4 and 54,694 TRELLIS_FF (simulation parameters).

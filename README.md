@@ -130,8 +130,19 @@ Function
 - A chan reset alone cuts the instant that is in the lanes at that moment, and that
   instant is lost (network section).
 - A reset that ends after ctrl cycle D - 2,048 of a second (125 ms before the epoch)
-  costs one more second before the kept table comes back (lanes section); no top-level
-  case exercises it.
+  costs one more second before the kept table comes back (lanes section), as
+  recover_late_reset and recover_late_dsp_reset show (runs/top-recovery-late). The
+  lanes section says in one place that a dsp reset that begins before D - 2,048 and ends
+  after it still makes the coming epoch if staging ends before D, and in another that it
+  comes back one epoch later, which the model follows. The specification has not
+  settled it and no case covers it.
+- A DECIMATION write is taken by both lanes at the epoch after it, from one scheduled D
+  held for eight dsp cycles from the first lane's epoch word. The lanes' epoch words
+  arrive zero to two cycles apart in the cases run; nothing ties the eight cycles to
+  that skew (runs/decimator-ooc, run 8).
+- A second register request that reaches the bus in the cycle of the first access's
+  answer would lose that answer. The control engine is the only bus master and never
+  does so (register bus section of the interface).
 - At D = 2,500 with N = 8,192 each block holds 625 samples and zeros, so every period
   is short and the loop posts no update; no rule refuses an N longer than the samples
   of a second. Above 35 slots
@@ -147,8 +158,10 @@ Function
 - A dsp reset cuts a detector report part-way out, so the report stream is left without
   its last word.
 - The SRAM B bound on outstanding reads rests on the accumulator's 16 in-flight entries
-  equalling the port's response depth. No parameter ties the two, and no test fills
-  either response FIFO.
+  equalling the port's response depth, which `make check-sram-read-bound` compares in
+  the elaborated design; SRAM A's limit of 16 is a counter bit that no check ties. Both
+  response FIFOs fill only in the port testbench (sim-detector-sram-fill); in the
+  detector testbench SRAM B's FIFO holds at most 7 words (runs/sram-response-fill).
 - The detector's rate gain falls to a quarter after a loop's second estimate, so it
   follows a change of Doppler rate more slowly; no case has a leftover acceleration.
   A period whose partial block holds N/2 samples or more still posts, with the bias of
@@ -165,9 +178,10 @@ Verification
   recover_chan_reset, recover_dsp_reset and detector_reports on b8f42b7
   (runs/top-recovery). None was run on the final commit, whose detector adds register
   stages, restart copies and a memory register decode a cycle ahead.
-- No CI case holds a short detector period; the RTL's short rule is compared only by
-  seconds_d2500, outside CI. The detector reset cases reset at one time step (2,100) and
-  not at P = 1.
+- The detector's short-period rule is compared in CI at one second length each side of
+  N/2 (short_127, short_128) and the resets at P = 1 at one time step each
+  (runs/detector-seconds); a settings write or a change of D during a report was not
+  run.
 - At N = 256, the CI length of tracking_loop, the rate half of the loop has no visible
   effect and is compared bit for bit only.
 - The gate-level smoke test runs a netlist synthesized with the simulation parameters,

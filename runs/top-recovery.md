@@ -142,9 +142,10 @@ dr8_timestamps_d4   PASS half_point 4 slots, model and recording cross half ampl
                          -0.007 to -0.006 output samples, inside sample 0
 ```
 
-The top-level coverage step of sim-full ran on a simulation build made after the
-working tree had moved on, so its figure is not recorded here; the coverage of 7adf1f5
-is in the coverage record. The cases were not compared with `--corrupt` on this build.
+The target itself ended with an error, from its last step, top-coverage, which runs the
+resets case alone with line coverage and reached 80.3% against the 90% target. That
+step was removed from sim-full in 608dee9; the coverage of the whole testbench is
+coverage-all's (coverage record). The cases were not compared with `--corrupt` on this build.
 
 ## On 32ad263
 
@@ -152,7 +153,8 @@ is in the coverage record. The cases were not compared with `--corrupt` on this 
 32ad263, which adds the five RTL fixes of that commit and the cases recover_late_reset,
 recover_late_dsp_reset and tx_reset_recording. All 32 cases pass, eight side by side,
 in 45 minutes on a machine shared with four routes and the full-length run. The figures
-of the nine cases above are unchanged.
+of the nine cases above are unchanged. The target ended with an error again from its
+one-case coverage step (80.3%), before 608dee9 removed that step.
 
 ```
 recover_reference   PASS packets 485 packets, 10175 instants, 244200 slot samples equal to the model

@@ -175,3 +175,19 @@ system              177      160   90.4%
 top                  24       24  100.0%
 total              5235     4987   95.3%  target 90%
 ```
+
+## 32ad263
+
+`make coverage-all` on 32ad263 (the five RTL fixes): all eighteen cases pass, and the
+testbench covers 5,015 of 5,267 lines, 95.2%, against the 90% target.
+
+```
+unit              lines      hit percent
+capture             743      715   96.2%
+decimator           523      486   92.9%
+detector           1333     1296   97.2%
+lane                781      755   96.7%
+net                1366     1265   92.6%
+system              177      160   90.4%
+total              5267     5015   95.2%  target 90%
+```

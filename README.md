@@ -29,8 +29,14 @@ The test command is `make test`. `.ci/run` installs what it needs and calls it.
 
 ## Status
 
-The figures below name the run record and the commit they come from. The whole-device
-figures come from run 23 on the netlist of 7adf1f5, the final commit's RTL.
+The figures below name the run record and the commit they come from. The final RTL is
+that of 32ad263, which fixes five faults found by reading the RTL against the interface
+(a tx reset in mid-packet shifted every later packet, a selection cancel in the decision
+cycle was accepted and ignored, the scheduler's count lagged the second by a cycle, a
+DECIMATION write could split D between the lanes for a second, and the detector's
+counts ran on through a restart). The whole-device figures come from run 24 on its
+netlist. Release 1.0 is not cut: the release rule of `make pnr-seeds` is not met on
+32ad263 and the full-length run has not covered a whole second (see Open).
 
 ### Met
 
@@ -45,33 +51,37 @@ figures come from run 23 on the netlist of 7adf1f5, the final commit's RTL.
 | Tracking loop closed through the RTL | tracking_loop (CI): two carriers in slots of both lanes pulled from +20.32 and -20.68 bins to within 0.004 bin in the second period and held through a fade, an update during predict staging; 105 packets, 72 reports, 140 tracking records equal to the closed-loop model | runs/top-tracking-loop, e88ef6c |
 | Detection and false-alarm rates from the model | Monte Carlo within its spread of theory for P = 1, 4, 16, 64 | `make figures-detector`, 541c1b3, table unchanged on 2024a9d |
 | Detector uses every sample of a second | 100% at D = 1, 10, 100 and 2,500 with N = 8,192 (was 99.6, 99.6, 52.4 and 0%), time-base rate error 0 (was -13.3, -46.3, -4.6%); testbench at N = 8,192 bit-exact with the model at all four D | `python3 -m olr.detector seconds`, `make sim-detector-seconds`, runs/detector-seconds, 440ce72 |
-| Recovery without host action | recover_chan_reset, recover_dsp_reset, recover_resets, recover_reference (dr3_reference with no host arm, 485 packets equal to the model) and selection_outage pass; lanes cases recover_outage, recover_resets, staged_reset, recover_arms | runs/top-recovery, e88ef6c, again on 67cc962 and e83e64b; runs/lanes-checks |
+| Recovery without host action | recover_chan_reset, recover_dsp_reset, recover_resets, recover_reference (dr3_reference with no host arm, 485 packets equal to the model) and selection_outage pass; a chan or dsp reset past ctrl cycle D - 2,048 loses one more second and the kept table comes back at the next (recover_late_reset, recover_late_dsp_reset); lanes cases recover_outage, recover_resets, staged_reset, recover_arms | `make sim-full`, 32 of 32 cases, runs/top-recovery and runs/top-recovery-late, 32ad263; runs/lanes-checks |
+| A tx reset loses no more than the packet being packed | the open packet is dropped whole, instants are let go while the reset lasts, every later packet equals the model from sequence zero, a cut report is absent; a 20 us reset does not overrun the packer (OVERRUNS 0, was 25); every case fails on eb27dc5 with shifted packets | unit cases tx_reset_packets, tx_reset_reports, tx_reset_local_pll, tx_reset_long, top-level tx_reset_recording (302 packets equal to the model), runs/net-tx-reset, 32ad263 |
+| Outcome stated wherever requests meet | an index of every place where two requests meet on one address or resource, each with its outcome or that the order is free, in the interface document | doc/interface.rst, Where requests meet |
 | Detector settings held through a dsp or mem reset | every BLOCK_DETECTOR setting reads back unchanged after either reset with no host write, and every report, update and SRAM B sum after it equals the model (148 reports); the dsp case fails with the settings reset as before | `make test-detector` cases reset_dsp and reset_mem, runs/detector-seconds, 94331b1 |
 | Timestamps true to the sample | half-amplitude point of a switched-on carrier inside output sample 0 at D = 1 (-0.026 to -0.022), 2 (-0.014 to -0.007), 4 (-0.007 to -0.006) and 100 (-0.001 to +0.001) | runs/top-timestamps, fd64a81, e88ef6c (D = 100 on 830b04d) |
 | Converter inputs centre themselves | eye centres at 38, 22, 6 and 50 taps for board skews of 0.3, 0.7, 1.1 ns and none, equal to the model; retrained after a clock loss with the skew moved; budget margin 712 ps (both eye edges seen), 462 ps (one) | `make test-capture` case training, runs/capture-training, 1a6dd74 |
 | 600 Mb/s recording drops nothing | record_600 and record_burst unit cases, top-level basic; full-length run at 600.00 Mb/s of payload over 183 ms of the production second with no packet missing | `make test-net`, e9428b9; runs/top-full-rates, 830b04d |
 | Protocol models | control 2,618,583 states, lanes 6,663,584 states, every variant fails as it must | `make model`, runs/murphi-session and murphi-lane |
-| RTL equal to the model sample for sample | every unit testbench; the nine CI top-level cases | `.ci/run` on 7adf1f5 |
-| CI within about twenty minutes | 1,173 s for `make test` from a fresh clone with an empty HOME, 22 steps passed, 0 failed | `.ci/run` on 7adf1f5 |
+| RTL equal to the model sample for sample | every unit testbench; the nine CI top-level cases | `.ci/run` on 321da1f (RTL of 32ad263) |
+| CI within about twenty minutes | 1,351 s for `make test` from a fresh clone with an empty HOME, 24 steps passed, 0 failed, on a machine shared with six routes (1,173 s on 7adf1f5) | `.ci/run` on 321da1f |
 | Capture release rules from the datasheet alone | 13 of 13 datasheet cases, among them a lone channel released at first + 5, arrivals 0 and 3 at 7, a late word refused, a join kept in the cycle after the last loss and one sent back a cycle later; every new check fails on spoiled expectations | `make test-spec-capture spec-capture-spoiled`, runs/spec-capture, f400218 |
 | Out-of-context timing, a third above the clock | capture chan 146.2 / 146.9 MHz and capture clocks 147.1 to 162.5 on seeds 1 and 2 (133, capture record run 17, 67cc962); SRAM mem 190.1 / 195.9 / 183.4 / 178.2 on seeds 1 to 4 (177, runs/sram-ooc run 6, 5ce3930); channelizer 149 to 155 (133); lane 122.73 / 127.57 (100, seeds 1 and 2, 33ec7f1, runs/lanes-checks); selector 150.0 / 151.1 (133); scheduler 80.9 (67); decimator 112.5 / 118.0 / 114.2 (100); network tx 186.4 / 166.5 (166); network rx 193.7 / 199.8 (166); ctrl 86.6 to 94.9 (67) | runs/capture-ooc run 16, runs/lanes-ooc, runs/decimator-ooc run 7, runs/net-ooc, runs/channelizer-ooc |
-| Four-state run with no unknown control output after reset | 21 of 21 control outputs known from four cycles after their domain's reset on the design files themselves; a planted unknown on phy_mdc is caught | `make fourstate`, runs/release-fourstate, 7adf1f5 (f6fa1b6 before) |
-| Every clock crossing listed and synchronized | 297 crossings in 105 groups, none unresolved | `make cdc-check`, runs/release-cdc, f6f5b2b, again on the netlists of 67cc962, a03f0bd, 33ec7f1 and 7adf1f5 |
-| Crossings bounded in the routed delays, hold between related clocks | 122 of 122 buses within bound on run 23, seed 1 (largest share SRAM B's synchronizer from dsp into mem, 4.35 of 7.50 ns); every register path between outputs of one PLL ends in a synchronizer, related-clock setup 0.963 ns and hold 0.337 ns at least (0.1 ns of primary-net skew assumed) | `make cdc-bounds related-hold`, runs/release-cdc, runs/release-hold, 7adf1f5 |
+| Four-state run with no unknown control output after reset | 21 of 21 control outputs known from four cycles after their domain's reset on the design files themselves; a planted unknown on phy_mdc is caught | `make fourstate`, runs/release-fourstate, 32ad263 (7adf1f5 before) |
+| Every clock crossing listed and synchronized | 299 crossings in 105 groups, none unresolved | `make cdc-check`, runs/release-cdc, 32ad263 (297 on 7adf1f5 and earlier) |
+| Crossings bounded in the routed delays, hold between related clocks | 122 of 122 buses within bound on run 24, seed 4 (largest share the scheduler's target second held from ctrl into dsp, 7.87 of 13.33 ns); every register path between outputs of one PLL ends in a synchronizer, related-clock setup 1.108 ns and hold 0.343 ns at least (0.1 ns of primary-net skew assumed) | `make cdc-bounds related-hold`, runs/release-cdc, runs/release-hold, 32ad263 |
 | Interface budgets with their assumed figures marked | SRAM, RGMII, SPI flash (MISO 14.41 ns after 6270691), MDIO, 1PPS, reference clocks; converter inputs in the capture section; no negative margin | budget section of the specification |
-| Line coverage 90% | 95.3% (4,987 of 5,235 lines) over the nine CI cases and nine directed cases, all eighteen passing | `make coverage-all`, runs/release-coverage, 7adf1f5 |
-| Gate-level smoke test | netlist frames equal to the RTL's, 147 of 147, netlist of 36,888 LUT4 and 54,681 TRELLIS_FF synthesized with the simulation parameters | `make gate-smoke`, runs/release-gate, 7adf1f5 (f6fa1b6 before) |
+| Line coverage 90% | 95.2% (5,015 of 5,267 lines) over the nine CI cases and nine directed cases, all eighteen passing | `make coverage-all`, runs/release-coverage, 32ad263 (95.3% on 7adf1f5) |
+| Gate-level smoke test | netlist frames equal to the RTL's, 147 of 147, netlist of 36,991 LUT4 and 54,694 TRELLIS_FF synthesized with the simulation parameters | `make gate-smoke`, runs/release-gate, 32ad263 (7adf1f5 before) |
 | Every port has a ball and an I/O standard | 178 ports, 202 balls, checked against the device database | `make constraints-check` |
-| Every clock met on the whole device, committed seed and one of three others | set G seed 1 (committed): chan 109.91 (100), dsp 85.29 (75), mem 175.84 (133.33), tx 164.91 (125), rx 159.80 (125), ctrl 83.17 (50), cap_clk 136.33 to 154.23 (100); seeds 3 and 4 of set G and seed 1 of set H meet every clock too; no hold violation on any route; chan and dsp at least 0.53 and 1.47 ns to spare on set G seeds 1 to 4 | runs/top-pnr, run 23, 7adf1f5 |
-| Whole design placed and routed at full size, bitstream packed | router1 finished in 6,829 s (committed seed, machine shared with five other routes); 70,094 of 83,640 TRELLIS_COMB, 57,279 TRELLIS_FF, 1,003 TRELLIS_RAMW, 183 of 208 DP16KD, 118 of 156 MULT18X18D; `ecppack --compress` wrote 1,840,673 bytes (not kept) | runs/top-pnr, run 23 (set G, seed 1), 7adf1f5; routes in runs 9 to 23 |
+| Every clock met on the whole device, committed seed and one of three others | set G seed 4 (committed): chan 107.41 (100), dsp 84.39 (75), mem 155.96 (133.33), tx 157.41 (125), rx 168.29 (125), ctrl 82.20 (50), cap_clk 127.86 to 151.54 (100); seeds 5, 7 and 8 meet every clock too; no hold violation on any route | runs/top-pnr, run 24, 32ad263 |
+| Whole design placed and routed at full size, bitstream packed | router1 finished in 2,831 s (committed seed, machine shared with up to eight other jobs); 70,086 of 83,640 TRELLIS_COMB, 57,295 TRELLIS_FF, 1,003 TRELLIS_RAMW, 183 of 208 DP16KD, 118 of 156 MULT18X18D; `ecppack --compress` wrote 1,835,951 bytes (not kept) | runs/top-pnr, run 24 (set G, seed 4), 32ad263; routes in runs 9 to 24 |
+| Routes repeatable from committed files | `make pnr-seeds pack` in a fresh clone of eb27dc5 gave every figure of run 23 seeds 1 to 4 again, to the hundredth of a MHz, and the same bitstream size | runs/top-pnr, run 23 again from a clean clone |
 
 ### Open
 
 | Target | Best figure | Limit | Run, commit |
 |---|---|---|---|
-| chan and dsp 0.5 ns to spare on every reported seed, every clock on every routed seed | run 23: set H seed 1 dsp 76.06 (0.19 ns to spare); set G seed 2 mem 132.84 (133.33, 0.03 ns short); set G seed 5 stalled in strict legalisation | set H: the detector's restart hold copies 79 columns from their decision; seed 2: SRAM A's fenced head and request FIFO fetch 29 to 34 columns apart | runs/top-pnr, run 23, 7adf1f5 |
+| Release rule of `make pnr-seeds`: chan and dsp 0.5 ns to spare on every reported seed | run 24 (seeds 4 to 7 reported): chan and dsp 0.69 and 1.48 ns (4), 0.60 and 1.31 (5), 1.01 and -0.13 (6, dsp 74.26 MHz), 0.68 and 0.86 (7); seed 8 0.41 ns of chan; on 7adf1f5 (run 23) seeds 1 to 4 kept at least 0.53 and 1.47 ns | seed 6: the detector writer's queue enable, 13.47 ns; seed 8: the capture release logic | runs/top-pnr, run 24, 32ad263 |
+| Every seed placed | run 24: seeds 1, 2 and 3 stalled in strict legalisation (seed 1 again with a 150-minute limit, not finished after 70 minutes); run 23: 1 of 5 | cause not found; the control sets equal those of 7adf1f5 | runs/top-pnr, run 24 |
 | Detector dsp a third above 75 MHz out of context | 97.72 / 98.64 / 92.19 / 93.43 MHz on seeds 1 to 4 against 100 (101.51 / 100.02 / 100.36 / 92.89 before the settings and loop changes) | single routes of 9 to 11 ns that move with placement: the FFT's distributed-RAM delay lines and its lone stage, the restart into the finishing step, the mask into the writer's queue enable | runs/detector-ooc runs 33 to 36, fd1415e |
-| Full-length rates over a whole production second | 183 ms of one second reached in 202 minutes (about 20 hours for the whole) | Verilator speed, about 15 us of simulated time per second | runs/top-full-rates, 830b04d |
+| Full-length rates over a whole production second | 183 ms of one second reached in 202 minutes on 830b04d; 121.6 ms in 138 minutes on 32ad263 (still running), 600 Mb/s with nothing missing and 39.06 Msps into the detector over that stretch | Verilator's scheduling of the timed testbench (under 5% of the time in the design's register updates); eight threads ran 25 times slower | runs/top-full-rates, 830b04d, 32ad263 |
 | Unit budgets | detector 18,300 TRELLIS_COMB against 11,000, capture 4,400 LUT4 against 2,400, scheduler 1,660 against 800, decimator 54 DP16KD against 16, network about 7,000 LUT4 against 4,000 | full-size function | unit sections of the specification |
 
 ## Known issues
@@ -79,25 +89,31 @@ figures come from run 23 on the netlist of 7adf1f5, the final commit's RTL.
 Each entry gives the reason. Figures name their run record.
 
 Whole device
-- On the netlist of 7adf1f5 (run 23, runs/top-pnr) set G seeds 1, 3 and 4 and set H seed
-  1 meet every clock with no hold violation. Seed 2 misses mem by 0.03 ns (SRAM A's
-  fenced head and its request FIFO fetch placed 29 to 34 columns apart), set H keeps only
-  0.19 ns of dsp (the detector's restart hold copies 79 columns from their decision), and
-  seed 5 stalled in strict legalisation. No fix of these was made or run.
-- The lanes' offset memory is read without its output register (4.85 ns from clock to
-  output), the start of the slowest dsp path of the committed seed (11.73 ns against
-  13.33).
-- The chan paths left are the capture unit's release logic (second_start and
-  second_known into the channelizer input register, 9.10 ns on the committed seed) and a
-  position count shared by the channelizers across the die (9.47 ns on seed 4).
-- Router2 has finished no whole-design route. Router1 took 2,076 to 6,829 s with six
-  routes sharing the machine (run 23) against 1,952 s alone (run 13).
+- On the netlist of 32ad263 (run 24, runs/top-pnr) set G seeds 4, 5, 7 and 8 meet every
+  clock with no hold violation, seed 6 misses dsp by 0.13 ns (the detector writer's
+  queue enable, 13.47 ns), and seeds 1, 2 and 3 stalled in strict legalisation. The
+  committed seed moved from 1 to 4 for that reason, and the reported seeds to 4 to 7.
+  `make pnr-seeds` therefore fails its release rule on seed 6's dsp margin, and so does
+  `make full`. No fix of these was made or run. On 7adf1f5 (run 23) seeds 1, 3 and 4 met
+  every clock with at least 0.53 ns of chan and 1.47 ns of dsp.
+- The dsp paths left are the detector's accumulator flush enable (11.85 to 12.47 ns on
+  seeds 4, 5 and 7) and the writer's queue enable (seed 6), both above the detector's
+  own out-of-context budget. The lanes' offset memory is read without its output
+  register (4.85 ns from clock to output), the start of the slowest dsp path of run 23's
+  committed seed.
+- The chan paths left are the capture unit's release logic (releasing_next into the
+  channelizer input register, 9.40 ns on seed 5) and a position count shared by the
+  channelizers across the die (9.31 ns on seed 4).
+- Router2 has finished no whole-design route. Router1 took 2,309 to 2,831 s in run 24
+  and 3,333 to 9,550 s in the clean-clone repeat of run 23, with up to eight jobs sharing
+  the machine, against 1,952 s alone (run 13).
 - The static placer's strict legaliser places clusters largest first with no limit on its
   search, and a flip-flop needs a tile whose flip-flops share its clock and LSR net.
   Before 7adf1f5 the synchronous resets made 159 LSR control sets, and five of seven set
   G placements of run 22 stalled; with them made in logic, one of five set G placements
-  stalled in run 23 (seed 5), so small control sets were one cause, not proved the only
-  one. flow/floorplan.py refuses a cluster split between regions that do not overlap and
+  stalled in run 23 (seed 5), and three of eight in run 24 on a netlist with the same
+  control sets. Small control sets were one cause, not the only one, and the rest is not
+  known. flow/floorplan.py refuses a cluster split between regions that do not overlap and
   a block RAM or multiplier region ending between block columns, which hung the placer
   before (runs/top-floorplan). The HeAP placer stops at once on a decimator flip-flop of a
   36-flip-flop clock-enable set (runs/top-pnr, run 23).
@@ -169,15 +185,17 @@ Function
 
 Verification
 - The full-length run (`make top-full`, case full_rates) needs about 20 hours for a
-  whole production second. It reached 183 ms (runs/top-full-rates, 830b04d), so the
-  rates check over a second with an epoch on each side and the N = 8,192 pull-in through
-  the RTL were not reached. Its tones are made in the converter driver, so nothing in it
-  is compared with the model.
-- The recovery cases, detector_reports and the D = 2, 4 and 100 timestamp cases are
-  outside CI (`make sim-full`). All nine passed on 67cc962 and on e83e64b, and
-  recover_chan_reset, recover_dsp_reset and detector_reports on b8f42b7
-  (runs/top-recovery). None was run on the final commit, whose detector adds register
-  stages, restart copies and a memory register decode a cycle ahead.
+  whole production second, longer than a working session, so `make full` cannot finish
+  it. It reached 183 ms on 830b04d and 121.6 ms on 32ad263 when this was written
+  (runs/top-full-rates), so the rates check over a second with an epoch on each side
+  and the N = 8,192 pull-in through the RTL were not reached. Most of the time goes to
+  Verilator's scheduling of the timed testbench; a build with eight threads ran 25 times
+  slower. Its tones are made in the converter driver, so nothing in it is compared with
+  the model.
+- The recovery cases, the late-reset and tx-reset cases, detector_reports and the D = 2,
+  4 and 100 timestamp cases are outside CI (`make sim-full`). All 32 top-level cases
+  passed on 32ad263 and all 29 of that time on 7adf1f5 (runs/top-recovery); they were not
+  compared with spoiled expectations on those builds.
 - The detector's short-period rule is compared in CI at one second length each side of
   N/2 (short_127, short_128) and the resets at P = 1 at one time step each
   (runs/detector-seconds); a settings write or a change of D during a report was not
@@ -187,7 +205,7 @@ Verification
 - The gate-level smoke test runs a netlist synthesized with the simulation parameters,
   because a production second lasts 200 million samples. It has no timing, and its case
   runs no block access, domain reset, detector or D other than 1.
-- The crossing bounds are read from one route, run 23 seed 1 (netlist of 7adf1f5, no
+- The crossing bounds are read from one route, run 24 seed 4 (netlist of 32ad263, no
   unresolved crossing); the other seeds' routes were not put through the check. FIFO
   words, resets and PLL lock levels are not bounded, and the held-bus rule is accepted
   by source module, not proved.

@@ -405,3 +405,12 @@ All 122 buses are within their bounds. The largest share of a bound is SRAM B's 
 synchronizer from dsp into mem (detector.sram_b.port.dsp_to_mem), 4.35 ns of delay
 against 7.50 ns. FIFO memory words (26), PLL lock levels (7) and reset synchronizers
 (142) are not bounded, as before, with the reasons the script prints.
+
+## 32ad263, run 24 seed 4
+
+`make cdc-check BUILD=build/s27` on the netlist of 32ad263: 299 crossings in 105 groups,
+none unresolved. The two new ones are the packer's reset synchronizer, which sees the
+record FIFOs' reset (tx or dsp) in dsp. `make cdc-bounds` on run 24 seed 4 (the
+committed seed): 122 buses bounded, none over its bound, the largest share the
+scheduler's target second held from ctrl into dsp, 7.87 of 13.33 ns. The other routed
+seeds of run 24 were not put through the check.

@@ -106,3 +106,10 @@ one PLL ends in a synchronizer or a Gray pointer. The smallest setup is 0.963 ns
 selection bus held from chan into dsp) and the smallest hold 0.337 ns (lane 0's FIFO
 Gray pointer from dsp into chan), with the skew of 0.1 ns between primary nets assumed
 as before.
+
+## 32ad263, run 24 seed 4
+
+`make related-hold` on run 24 seed 4: every register path between two outputs of one PLL
+ends in a synchronizer; the smallest setup is 1.108 ns (the selection bus held from chan
+into dsp) and the smallest hold 0.343 ns (the control FIFO's Gray pointer from ctrl into
+tx), with the assumed 0.1 ns of primary-net skew.

@@ -94,3 +94,25 @@ different instants. Threads add a synchronization at each step, which explains t
 loss. A faster run would need fewer distinct time steps, which means converter clocks on
 a common grid and no tap delay model, and so a testbench that no longer shows the
 capture at its real timing. That was not done.
+
+## On 7adf1f5 and on 32ad263
+
+`make top-full` ran again on the RTL of 7adf1f5 from 16:35 and was stopped at 18:48 for
+the fixes of 32ad263, after 114.6 ms of simulated time. It was started again on 32ad263
+at 18:50; at 21:08 it had reached 121.6 ms (about 14.7 us of simulated time per second,
+on a machine shared with up to eight routes and the other simulations). The figures
+below are those of the 32ad263 run over its stretch; the 7adf1f5 run gave the same rates
+over its 112 ms (600.0 Mb/s, no sequence or instant missing, 39.06 Msps into SRAM A).
+
+| Figure | Measured | Asked |
+|---|---|---|
+| Stretch, after the first 1PPS | 0.0026 to 0.1216 s (119 ms) | at least one whole second |
+| Sample packets | 8,854 | |
+| Payload | 599.99 Mb/s | 600.00 Mb/s |
+| Missing sequence numbers, instants, flagged packets | 0, 0, 0 | 0 |
+| Detector input (SRAM A writes), from 0.0056 s | 39.062 Msps | 39.062 Msps, limit 40 |
+| SRAM A load, SRAM B load | 58%, 28% of 133.33 MHz | |
+
+The run was still going when this record was written, and no whole second, epoch on
+each side or pull-in at N = 8,192 was reached, so the case's rates and pull_in checks
+have not passed.

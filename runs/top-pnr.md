@@ -773,10 +773,84 @@ stopped at once again, now on a decimator flip-flop of a clock-enable set (hold_
 36 flip-flops, enable select3): the control sets of clock enables are the next limit of
 HeAP's search, which the static placer does not share.
 
+## Run 23 again from a clean clone
+
+`make pnr-seeds pack` in a fresh clone of eb27dc5 (RTL of 7adf1f5, build/ empty, seeds
+1 to 4 side by side, two threads each) gave every figure of run 23's set G seeds 1 to 4
+to the hundredth of a MHz, seed 2's mem miss of 132.84 MHz included, and the release
+rule of timing_summary.py was met (committed seed 1, seeds 3 and 4 meeting every clock,
+chan and dsp at least 0.53 and 1.47 ns to spare). ecppack wrote 1,840,673 bytes again.
+Router1 took 3,333 to 9,550 s on a machine shared with up to eight other jobs. The
+placements and routes are therefore repeatable from committed files.
+
+## Run 24: the five fixes of 32ad263 (netlist of 32ad263)
+
+`make synth` on 32ad263, which fixes the tx reset of the packer, the selection cancel in
+the decision cycle, the scheduler's count at the second step, the split D of the
+decimator and the count pulses of the detector at a restart: 39,624 LUT4, 57,026
+TRELLIS_FF, 183 DP16KD, 118 MULT18X18D, 1,221 control sets as in 7adf1f5 (746 with 8
+flip-flops or fewer, against 745). Set G, router1, two threads a seed, seeds 1 to 8.
+
+| Seed | chan | dsp | mem | tx | rx | ctrl | cap_clk | router1 s |
+|---|---|---|---|---|---|---|---|---|
+| 1 | stalled in strict legalisation (40 min; again with a 150 min limit, see below) | | | | | | | |
+| 2 | stalled in strict legalisation | | | | | | | |
+| 3 | stalled in strict legalisation | | | | | | | |
+| 4 | 107.41 | 84.39 | 155.96 | 157.41 | 168.29 | 82.20 | 127.86-151.54 | 2,831 |
+| 5 | 106.34 | 83.19 | 156.42 | 170.68 | 169.69 | 77.91 | 124.95-147.91 | 2,495 |
+| 6 | 111.27 | 74.26 MISSED | 173.61 | 163.69 | 163.69 | 82.31 | 138.66-152.65 | 2,466 |
+| 7 | 107.32 | 80.16 | 158.25 | 154.32 | 162.68 | 78.34 | 138.79-154.97 | 2,350 |
+| 8 | 104.24 | 81.63 | 171.61 | 156.57 | 149.63 | 76.75 | 132.15-149.01 | 2,309 |
+
+Targets in MHz: chan 100, dsp 75, mem 133.33, tx 125, rx 125, ctrl 50, cap_clk 100. No
+hold violation on any route. Setup to spare on chan and dsp: 0.69 and 1.48 ns (seed 4),
+0.60 and 1.31 (5), 1.01 and -0.13 (6), 0.68 and 0.86 (7), 0.41 and 1.08 ns (8).
+
+Three of the first four placements stalled where run 23, on a netlist with the same
+control sets, stalled on one of five. The legaliser is deterministic for a netlist and
+seed (the clean-clone repeat above), so the stalls follow the placement, not the load.
+Seed 1 was started again with a legalisation limit of 9,000 s to see whether it is slow
+or endless; it had not left strict legalisation after 70 minutes when this record was
+written. The committed seed therefore moves to 4, the first seed that placed, and the
+reported seeds to 4 to 7 (Makefile). With them the release rule of timing_summary.py is
+not met: seeds 4, 5 and 7 meet every clock, but seed 6 misses dsp by 0.13 ns, and seed 8
+would also keep only 0.41 ns of chan.
+
+```
+release rule: committed build/pnr27/G4; others meeting every clock: build/pnr27/G5, build/pnr27/G7
+release rule: build/pnr27/G6: $glbnet$dsp_clk keeps -0.134 ns, under 0.5 ns
+release rule: NOT MET
+```
+
+Slowest paths:
+
+```
+G4 dsp  11.85 ns  detector.accumulator token_flush enable chain
+G4 chan  9.31 ns  g_channelizer[3] position -> g_channelizer[0] sample_memory read
+G5 chan  9.40 ns  capture release_logic releasing_next -> chan_in, longest route 3.78 ns
+G6 dsp  13.47 ns  detector.writer write_queue write_pointer -> g_lane[1].queue do_push,
+                  longest route 4.59 ns
+G7 dsp  12.47 ns  detector.accumulator token_flush enable chain, longest route 4.78 ns
+```
+
+The dsp miss of seed 6 is the detector writer's queue enable, one of the detector's
+out-of-context paths already above its budget (runs/detector-ooc); the chan paths are the
+capture release logic and the channelizer position shared across the die, as in run 23.
+None of the five fixes lies on these paths.
+
+The bitstream packs from seed 4: `ecppack --compress` wrote 1,835,951 bytes (not kept).
+`make cdc-check` on the netlist finds 299 crossings in 105 groups, none unresolved (two
+more than 7adf1f5, the packer's new reset synchronizer). `make cdc-bounds related-hold`
+on seed 4's route: 122 buses within bound, the largest share the scheduler's target
+second held from ctrl into dsp, 7.87 of 13.33 ns; related-clock setup 1.108 ns (the
+selection bus held from chan into dsp) and hold 0.343 ns (the control FIFO's Gray
+pointer from ctrl into tx) at least, with the assumed 0.1 ns of primary-net skew.
+The placement picture of seed 4 is top-pnr-run24-placement.png.
+
 ## Next
 
-Every clock meets on the committed seed and on three of the other four routed
-placements of 7adf1f5. What is left: the mem miss of seed 2 (SRAM A's fenced head and
-its request FIFO fetch apart), the offset memory of the lanes read with no output
-register, the dsp margin of set H, the stall of seed 5, and HeAP's refusal of small
-clock-enable sets.
+On 32ad263 the committed seed (4) and seeds 5, 7 and 8 meet every clock. What is left:
+the legaliser stalls of seeds 1 to 3 (cause not found; the control sets are those of
+7adf1f5), the detector writer's queue enable that misses dsp on seed 6, the chan
+margin under 0.5 ns on seed 8, the lanes' offset memory read without output register,
+and HeAP's refusal of small clock-enable sets.

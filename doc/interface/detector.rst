@@ -45,7 +45,7 @@ Word  Bits   Field
 0     11     invalid: a block of the period was invalid, incomplete or lost
 0     10     update posted for this period
 0     9      peak below threshold
-0     8      short: the period holds the partial block of a second (no update)
+0     8      short: the period holds a partial block of fewer than N/2 samples (no update)
 0     7:0    blocks summed, P
 1     31:16  period number of the slot, from 0 after a reset or a restart
 1     15:12  FFT length, log2

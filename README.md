@@ -53,6 +53,7 @@ netlist. Release 1.0 is not cut: the release rule of `make pnr-seeds` is not met
 | Detector uses every sample of a second | 100% at D = 1, 10, 100 and 2,500 with N = 8,192 (was 99.6, 99.6, 52.4 and 0%), time-base rate error 0 (was -13.3, -46.3, -4.6%); testbench at N = 8,192 bit-exact with the model at all four D | `python3 -m olr.detector seconds`, `make sim-detector-seconds`, runs/detector-seconds, 440ce72 |
 | Recovery without host action | recover_chan_reset, recover_dsp_reset, recover_resets, recover_reference (dr3_reference with no host arm, 485 packets equal to the model) and selection_outage pass; a chan or dsp reset past ctrl cycle D - 2,048 loses one more second and the kept table comes back at the next (recover_late_reset, recover_late_dsp_reset); lanes cases recover_outage, recover_resets, staged_reset, recover_arms | `make sim-full`, 32 of 32 cases, runs/top-recovery and runs/top-recovery-late, 32ad263; runs/lanes-checks |
 | A tx reset loses no more than the packet being packed | the open packet is dropped whole, instants are let go while the reset lasts, every later packet equals the model from sequence zero, a cut report is absent; a 20 us reset does not overrun the packer (OVERRUNS 0, was 25); every case fails on eb27dc5 with shifted packets | unit cases tx_reset_packets, tx_reset_reports, tx_reset_local_pll, tx_reset_long, top-level tx_reset_recording (302 packets equal to the model), runs/net-tx-reset, 32ad263 |
+| Register requests at the edge of a decision | a selection cancel in the decision cycle is refused and the switch happens (cancel_race, nine offsets); an arm at ctrl cycle 0 of a second is taken and staging across the second step is not ended as missed (arm_second_start); a DECIMATION write at any of 17 cycles round the epoch moves both lanes, STATUS and the port at one epoch (write sweeps at lane skews 0, 1, 2); REPORTS counts reports sent through a mem reset in a report (reset_mem_p1, 516); each fails on eb27dc5 | `make test-lanes test-decimator test-detector`, runs/lanes-checks, runs/decimator-ooc, runs/detector-seconds, 32ad263 |
 | Outcome stated wherever requests meet | an index of every place where two requests meet on one address or resource, each with its outcome or that the order is free, in the interface document | doc/interface.rst, Where requests meet |
 | Detector settings held through a dsp or mem reset | every BLOCK_DETECTOR setting reads back unchanged after either reset with no host write, and every report, update and SRAM B sum after it equals the model (148 reports); the dsp case fails with the settings reset as before | `make test-detector` cases reset_dsp and reset_mem, runs/detector-seconds, 94331b1 |
 | Timestamps true to the sample | half-amplitude point of a switched-on carrier inside output sample 0 at D = 1 (-0.026 to -0.022), 2 (-0.014 to -0.007), 4 (-0.007 to -0.006) and 100 (-0.001 to +0.001) | runs/top-timestamps, fd64a81, e88ef6c (D = 100 on 830b04d) |

@@ -80,9 +80,9 @@ netlist. Release 1.0 is not cut: the release rule of `make pnr-seeds` is not met
 | Target | Best figure | Limit | Run, commit |
 |---|---|---|---|
 | Release rule of `make pnr-seeds`: chan and dsp 0.5 ns to spare on every reported seed | run 24 (seeds 4 to 7 reported): chan and dsp 0.69 and 1.48 ns (4), 0.60 and 1.31 (5), 1.01 and -0.13 (6, dsp 74.26 MHz), 0.68 and 0.86 (7); seed 8 0.41 ns of chan; on 7adf1f5 (run 23) seeds 1 to 4 kept at least 0.53 and 1.47 ns | seed 6: the detector writer's queue enable, 13.47 ns; seed 8: the capture release logic | runs/top-pnr, run 24, 32ad263 |
-| Every seed placed | run 24: seeds 1, 2 and 3 stalled in strict legalisation (seed 1 again with a 150-minute limit, not finished after 70 minutes); run 23: 1 of 5 | cause not found; the control sets equal those of 7adf1f5 | runs/top-pnr, run 24 |
+| Every seed placed | run 24: seeds 1, 2 and 3 stalled in strict legalisation (seed 1 again with a 150-minute limit, not finished after 98 minutes); run 23: 1 of 5 | cause not found; the control sets equal those of 7adf1f5 | runs/top-pnr, run 24 |
 | Detector dsp a third above 75 MHz out of context | 97.72 / 98.64 / 92.19 / 93.43 MHz on seeds 1 to 4 against 100 (101.51 / 100.02 / 100.36 / 92.89 before the settings and loop changes) | single routes of 9 to 11 ns that move with placement: the FFT's distributed-RAM delay lines and its lone stage, the restart into the finishing step, the mask into the writer's queue enable | runs/detector-ooc runs 33 to 36, fd1415e |
-| Full-length rates over a whole production second | 183 ms of one second reached in 202 minutes on 830b04d; 121.6 ms in 138 minutes on 32ad263 (still running), 600 Mb/s with nothing missing and 39.06 Msps into the detector over that stretch | Verilator's scheduling of the timed testbench (under 5% of the time in the design's register updates); eight threads ran 25 times slower | runs/top-full-rates, 830b04d, 32ad263 |
+| Full-length rates over a whole production second | 183 ms of one second reached in 202 minutes on 830b04d; 162.6 ms in 177 minutes on 32ad263 (still running), 600 Mb/s with nothing missing and 39.06 Msps into the detector over that stretch | Verilator's scheduling of the timed testbench (under 5% of the time in the design's register updates); eight threads ran 25 times slower | runs/top-full-rates, 830b04d, 32ad263 |
 | Unit budgets | detector 18,300 TRELLIS_COMB against 11,000, capture 4,400 LUT4 against 2,400, scheduler 1,660 against 800, decimator 54 DP16KD against 16, network about 7,000 LUT4 against 4,000 | full-size function | unit sections of the specification |
 
 ## Known issues
@@ -187,7 +187,7 @@ Function
 Verification
 - The full-length run (`make top-full`, case full_rates) needs about 20 hours for a
   whole production second, longer than a working session, so `make full` cannot finish
-  it. It reached 183 ms on 830b04d and 121.6 ms on 32ad263 when this was written
+  it. It reached 183 ms on 830b04d and 162.6 ms on 32ad263 when this was written
   (runs/top-full-rates), so the rates check over a second with an epoch on each side
   and the N = 8,192 pull-in through the RTL were not reached. Most of the time goes to
   Verilator's scheduling of the timed testbench; a build with eight threads ran 25 times

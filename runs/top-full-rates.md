@@ -113,6 +113,7 @@ over its 112 ms (600.0 Mb/s, no sequence or instant missing, 39.06 Msps into SRA
 | Detector input (SRAM A writes), from 0.0056 s | 39.062 Msps | 39.062 Msps, limit 40 |
 | SRAM A load, SRAM B load | 58%, 28% of 133.33 MHz | |
 
-The run was still going when this record was written, and no whole second, epoch on
-each side or pull-in at N = 8,192 was reached, so the case's rates and pull_in checks
-have not passed.
+At 21:47 it had reached 162.6 ms (11,904 sample packets, 599.96 Mb/s, still nothing
+missing or flagged, 39.062 Msps into SRAM A). The run was still going when this record
+was written, and no whole second, epoch on each side or pull-in at N = 8,192 was
+reached, so the case's rates and pull_in checks have not passed.

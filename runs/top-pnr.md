@@ -810,8 +810,8 @@ Three of the first four placements stalled where run 23, on a netlist with the s
 control sets, stalled on one of five. The legaliser is deterministic for a netlist and
 seed (the clean-clone repeat above), so the stalls follow the placement, not the load.
 Seed 1 was started again with a legalisation limit of 9,000 s to see whether it is slow
-or endless; it had not left strict legalisation after 70 minutes when this record was
-written. The committed seed therefore moves to 4, the first seed that placed, and the
+or endless; it had not left strict legalisation after 98 minutes (20:08 to 21:47)
+when this record was written. The committed seed therefore moves to 4, the first seed that placed, and the
 reported seeds to 4 to 7 (Makefile). With them the release rule of timing_summary.py is
 not met: seeds 4, 5 and 7 meet every clock, but seed 6 misses dsp by 0.13 ns, and seed 8
 would also keep only 0.41 ns of chan.

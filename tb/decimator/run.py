@@ -72,6 +72,18 @@ def compare_words(expect, got):
     return None
 
 
+def simulate(args, stimulus):
+    """Runs the testbench on a stimulus file; the output path, or None on failure."""
+    result = os.path.join(args.work, "output.txt")
+    run = subprocess.run([args.binary, "+stimulus=" + stimulus, "+output=" + result],
+                         stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    if run.returncode != 0:
+        print("\n".join(run.stdout.splitlines()[-5:]))
+        print("FAIL: simulation exit status %d" % run.returncode)
+        return None
+    return result
+
+
 def write_sweep(args):
     """One trial every two seconds: a new D is written in the cycle OFFSET from
     lane 0's epoch word, lane 1's epoch word following LAG cycles later. Both
@@ -109,12 +121,8 @@ def write_sweep(args):
                 out.write("Q %x %x %x\n" % requests[c])
             out.write("C %s %s\n" % tuple(pack(w) if w else "0" for w in words))
 
-    result = os.path.join(args.work, "output.txt")
-    run = subprocess.run([args.binary, "+stimulus=" + stimulus, "+output=" + result],
-                         stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    if run.returncode != 0:
-        print("\n".join(run.stdout.splitlines()[-5:]))
-        print("FAIL: simulation exit status %d" % run.returncode)
+    result = simulate(args, stimulus)
+    if result is None:
         return 1
 
     got, epochs, changes, responses = [[], []], [{}, {}], [], []
@@ -317,12 +325,8 @@ def main():
                     out.write("C %s %s\n" % (pack(words[0]), pack(words[1])))
                     k += 1
 
-    result = os.path.join(args.work, "output.txt")
-    run = subprocess.run([args.binary, "+stimulus=" + stimulus, "+output=" + result],
-                         stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    if run.returncode != 0:
-        print("\n".join(run.stdout.splitlines()[-5:]))
-        print("FAIL: simulation exit status %d" % run.returncode)
+    result = simulate(args, stimulus)
+    if result is None:
         return 1
 
     got = [[], []]

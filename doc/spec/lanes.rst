@@ -318,14 +318,20 @@ Epoch S is valid after a loss when two conditions hold. The chan domain must be
 out of reset and the captures aligned at the 1PPS of S, so that the first frame
 is the epoch frame of S (capture section). The recovery arm for S must also be
 staged before the flag deadline D of second S-1. It starts once the loss is
-seen, the kept table is ready and the cycle is below D - 2,048, and its staging
-takes under 1,000 ctrl cycles once dsp is out of reset (the staging budget
-above). The latest times follow.
+seen, the kept table is ready and the cycle is below D - 2,048. A dsp reset is
+seen within three ctrl cycles of its start. While dsp is in reset the staging
+FIFO takes no word, so the arm waits in staging and goes on from the release.
+The 448 words then take 896 ctrl cycles and the whole staging under 1,000 (the
+staging budget above). The latest times follow.
 
-* After a reference outage or a dsp reset, the dsp reset must be released by
-  ctrl cycle D - 2,048 of second S-1, which is 0.875 s - 41 us after its 1PPS,
-  or 125.04 ms before epoch S. A later release makes S when its staging still
-  ends before D, and always makes S+1.
+* After a dsp reset, alone or in a reference outage, epoch S is valid when the
+  reset ends by ctrl cycle D - 2,048 of second S-1, which is 0.875 s - 41 us
+  after its 1PPS, or 125.04 ms before epoch S. It is also valid when the reset
+  began before that cycle, in S-1 or earlier, and ends by D - 1,000 (0.875 s -
+  20 us), because the recovery arm started in the reset then stages in time. A
+  reset that begins past D - 2,048 of S-1, or ends past D - 896 of S-1, makes
+  S+1 the first valid epoch. A release between D - 1,000 and D - 896 makes S
+  or S+1, as the staging ends before or after D.
 * After a chan reset alone, the reset must begin before ctrl cycle D - 2,048 of
   second S-1, because the lanes are restaged while chan is still down, and end
   in time for the captures to align at the 1PPS of S. A chan reset that begins
@@ -408,16 +414,14 @@ when the reset began before ctrl cycle D - 2,048 of the second before that epoch
 at the epoch after otherwise (section on the kept table). A pending selection arm whose
 decision point fell in the reset is taken at the next decision point.
 
-After a dsp reset the lanes mix nothing valid until the kept table flips, at the next
-epoch when the reset ended before ctrl cycle D - 2,048 of the current second and at the
-one after otherwise. The offsets restart at zero. The block length follows the
-detector from the first frame.
+After a dsp reset the lanes mix nothing valid until the kept table flips, at the first
+epoch that the rule for a dsp reset in the section on the kept table allows. The offsets
+restart at zero. The block length follows the detector from the first frame.
 
 After a reference outage both chan and dsp are held in reset and no words arrive. The
 recovery arm of each second waits in staging for the dsp side and ends at the flag
-deadline. Once the clocks are back, the first epoch after the release is valid when the
-dsp reset ended by ctrl cycle D - 2,048 of the second before it, otherwise the next one
-is.
+deadline. Once the clocks are back, the first valid epoch follows from the dsp release
+by the same rule, with chan out of reset and the captures aligned at its 1PPS.
 
 After a ctrl reset the lanes keep mixing with the predicts in force. An arm in progress
 is lost and the host must arm again, because the time of day it was checked against is
@@ -533,6 +537,14 @@ arm_second_start  Predict arms timed by the testbench's own count of ctrl       
                   (refused) and 4,951 (accepted). Every arm's answer is held
                   against the model scheduler at its cycle, and the samples
                   and records against the model.
+recover_release   dsp resets that begin before ctrl cycle 4,952 (D - 2,048)      pass
+                  and end after it. One alone from cycle 4,900 to about
+                  5,050 with the stream running, and two with the stream
+                  muted from 4,500 to about 5,950 and to about 6,300. The
+                  kept table flips at 4, 6 and 9, second 8 being lost with
+                  the recovery outstanding (STATUS 0xE0, effect second 6),
+                  RECOVERIES 3. 81,344 samples and 300 records equal the
+                  model.
 model             16 pytest tests: NCO error, mixer saturation, epoch phase      pass
                   error, pack formats, switch and update rules, arm windows,
                   cancel rule, a late selection arm, the kept-table step
@@ -567,9 +579,34 @@ cancel at the decision and the predict arms at the second step). The faults were
 on the earlier sources by a standalone testbench that was not kept. The record has no
 run of the two cases on those sources.
 
+The recover_release case was checked three more times on its own run, each time with
+the expected epoch of one reset moved by a second (recoveries at 5, 6 and 9, at 4, 7
+and 9, and at 4, 6 and 8), and failed each time (1,793, 1 and 16,001 failures). The
+middle one fails on the predict records of the model's switch at 7 alone, because the
+device's switch at 6 falls in the stretch left out after the outage. Releases swept in
+the same testbench, not kept as a case, raised the recovery's armed flag in the last ctrl
+cycle before D after a release at cycle 6,096 (D - 904), and not at all after one at
+6,101 (D - 899).
+
+The top-level case recover_dsp_release (outside CI, in the ``make sim-full`` set)
+holds dsp alone in reset from 0.840 to 0.860 and from 2.840 to 2.865 of the
+simulation second, in which D - 2,048, D - 1,000 and D - 896 fall at 0.8494, 0.8625
+and 0.8638. It passed every check in one run of
+``make BUILD=<folder> TOP_TIMEOUT=7200 <folder>/top/cases/recover_dsp_release/passed``
+on the simulation build. The kept table flips in at 1002 and 1004, the 59 packets of
+1003 carry every slot invalid, and 127,008 slot samples equal the model. Its compare
+fails, as it must, with ``--corrupt``, with the earlier model rule that let every dsp
+release past D - 2,048 cost a second (48 packets of 1002 valid against the model), and
+with the second recovery moved to 1003.
+
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
+* The testbench's dsp reset leaves out only eight frames before the release, so
+  a dsp reset alone is run only up to 150 ctrl cycles past D - 2,048. The later
+  releases of recover_release are dsp outages with the stream muted, in which
+  the flag is sampled at the first epoch word instead of the decision point. No
+  kept case releases dsp between D - 1,000 and D - 896.
 * The compare in the ``resets`` case covers validity, switch seconds and
   register reads. Sample values after a reset are compared from the next
   predict switch on, and eight frames before each reset are left out.
@@ -584,13 +621,6 @@ Known weaknesses
   next epoch, even when it ends in time, because the restaging starts at the
   reset. The top-level case recover_late_reset shows it (verification section,
   outside CI).
-* Open point of this section. For a dsp reset that begins before ctrl cycle
-  D - 2,048 of second S-1 and is released after it, the section on the kept table
-  lets the release make epoch S when the staging still ends before D, while the
-  section on resets gives S+1 for every release past D - 2,048. The two statements
-  disagree, the top-level model follows the section on resets, and no case at any
-  level covers such a reset. The top-level case recover_late_dsp_reset begins and ends
-  past the limit, where both statements give S+1.
 * A host arm queued behind a recovery arm that then misses its second is
   staged only when the recovery ends, one second later, and may itself end as
   staging late.

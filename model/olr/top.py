@@ -494,18 +494,37 @@ def block_lengths(run, decimation):
 
 def recovery_second(run, domain, start, end):
     """Second, counted from the first 1PPS, at whose epoch the kept table flips in
-    after a chan or dsp reset. A dsp reset must end, and a chan reset begin, before
-    ctrl cycle D - 2,048 of the second before that epoch, or it costs a second."""
+    after a chan or dsp reset. The recovery arm for epoch S starts in second S-1
+    before ctrl cycle D - 2,048, and it waits in staging while dsp is in reset. A
+    chan reset must begin before that cycle. A dsp reset that ends after it still
+    makes S when it began before it and ends by D - 1,000, and never makes S when
+    it ends after D - 896. Between the two the epoch is not decided."""
     scheduler = unit("scheduler", "ctrl_cycles_per_second", "deadline_cycles")
     cycles = scheduler.ctrl_cycles_per_second(SAMPLES_PER_SECOND)
-    limit = (scheduler.deadline_cycles(SAMPLES_PER_SECOND) - 2048) / cycles
+    deadline = scheduler.deadline_cycles(SAMPLES_PER_SECOND)
+    limit = (deadline - 2048) / cycles
     end = start if end is None else end
     epoch = next_epoch(run, end)
-    at = (start if domain == "chan" else end) - stimulus.FIRST_PPS_PS
-    second, fraction = divmod(at / stimulus.SECOND_PS, 1.0)
-    if second == epoch - 1 and fraction >= limit:
-        epoch += 1
-    return epoch
+
+    def second_of(time_ps):
+        return divmod((time_ps - stimulus.FIRST_PPS_PS) / stimulus.SECOND_PS, 1.0)
+
+    second, fraction = second_of(start if domain == "chan" else end)
+    if second != epoch - 1 or fraction < limit:
+        return epoch
+    if domain == "chan":
+        return epoch + 1
+
+    # dsp released past the limit
+    began, began_fraction = second_of(start)
+    if began == second and began_fraction >= limit:
+        return epoch + 1
+    if fraction <= (deadline - 1000) / cycles:
+        return epoch
+    if fraction > (deadline - 896) / cycles:
+        return epoch + 1
+    raise ValueError("dsp reset released at %.6f s, between D - 1,000 and D - 896, where "
+                     "the recovery epoch is not decided" % (second + fraction))
 
 
 def selection_events(run):

@@ -215,9 +215,9 @@ otherwise.
        recover_arms; top-level cases recover_reference, recover_dsp_reset and
        recover_resets (outside CI), see the verification section for their result;
        top-level cases recover_late_reset and recover_late_dsp_reset (outside CI), a
-       reset past ctrl cycle D - 2,048 that costs one second. A dsp reset that begins
-       before that point and ends after it is an open point of the lanes section and
-       is not run.
+       reset past ctrl cycle D - 2,048 that costs one second; lanes case
+       recover_release and top-level case recover_dsp_release (outside CI), a dsp
+       reset that begins before that point and ends after it.
    * - CR-2
      - A dsp reset between staging and the switch made the switch load a stale bank.
      - high

@@ -129,9 +129,10 @@ Domain resets reach the chain as the specification states them. A chan or dsp re
 leaves the lanes unloaded until the kept table flips in, and the decimator silent until
 the epoch frame after the reset, where it restarts as after a reset. The kept table is
 the last host table taken, stepped one second at a time by the scheduler model, and it
-flips in at the first epoch after a dsp reset that ends, or a chan reset that begins,
-before ctrl cycle D - 2,048 of the second before it (0.849 of a second), otherwise at
-the epoch after. A host arm for the same second replaces it. A dsp reset also drops
+flips in at the first epoch after a chan reset that begins before ctrl cycle D - 2,048
+of the second before it (0.849 of a second), otherwise at the epoch after. After a dsp
+reset it flips in at the first epoch that the lanes section's rule allows: the reset
+ends by D - 2,048, or began before it and ends by D - 1,000. A host arm for the same second replaces it. A dsp reset also drops
 every flip that is staged but not yet taken. While chan is down the selector sees no
 decision point, so a selection arm whose decision point falls there is taken late at
 the next one. The host's predict arms, from the configuration and from the case, load
@@ -310,6 +311,10 @@ recover_late_reset      recover_chan_reset with its chan reset begun at 0.855  D
 recover_late_dsp_reset  recover_dsp_reset (D = 2) with its dsp reset moved     DR-3, DR-4
                         the same way, no host arm and no D written, the next
                         second lost and valid from the epoch after it
+recover_dsp_release     dsp resets begun before D - 2,048 and released after   DR-3
+                        it, at 0.840 to 0.860 (the kept table back at the
+                        coming epoch) and 2.840 to 2.865 (past D - 896, one
+                        second lost with every slot invalid)
 tx_reset_recording      Five tx resets of 0.2 to 0.5 us while 24 slots are     CR-10
                         recorded at 8 bits and D = 1 (600 Mb/s), each
                         followed by a register access, OVERRUNS read as 0
@@ -595,11 +600,9 @@ Known weaknesses
   chan reset that begins before that point and ends after it, a release between D and
   the epoch, a late recovery after a reference outage and any late case on the
   production build are not run. The recovery cases run outside CI.
-* Open point of the specification. For a dsp reset that begins before ctrl cycle
-  D - 2,048 and is released after it, the lanes section on the kept table lets the
-  release make the coming epoch when staging still ends before D, while the lanes
-  section on resets gives the epoch after. The model follows the section on resets. No
-  case covers such a reset, and none can until the specification settles it.
+* A dsp reset that begins before ctrl cycle D - 2,048 and is released after it is run
+  by recover_dsp_release, at releases before D - 1,000 and past D - 896. No case
+  releases dsp between the two, where the model refuses to decide the epoch.
 * The SRAM board delays are nominal figures of one board. The netlist build has none.
 * DR-2 needs capture clocks within 100 ps of a chan edge for 10^6 cycles with the levels
   logged, which no case provides, and DR-4 at D = 2,500 is not run.

@@ -781,9 +781,10 @@ def check_recovered(run, frames):
     """After every chan, dsp or mem reset, and so after every reference outage, the
     recording is valid again from the recovery epoch on without host action: every
     sample packet from RECOVERY_MARGIN_S after that epoch to the next reset or
-    converter loss has no invalid slot, and there is at least one. A chan or dsp
-    reset past ctrl cycle D - 2,048 moves the recovery one epoch on, and every
-    packet of the second it loses carries every recorded slot invalid."""
+    converter loss has no invalid slot, and there is at least one. A chan reset that
+    begins past ctrl cycle D - 2,048, or a dsp reset released too late for the
+    recovery's staging (top.recovery_second), moves the recovery one epoch on, and
+    every packet of the second it loses carries every recorded slot invalid."""
     packets = [f["packet"] for f in classify(frames)["record"] if f["packet"]["type"] == 1]
     resets = [(domain, start, end) for domain, start, end in top.domain_resets(run)
               if domain in ("chan", "dsp", "mem")]

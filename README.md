@@ -146,13 +146,13 @@ Device and tools
 Function
 - A chan reset alone cuts the instant that is in the lanes at that moment, and that
   instant is lost (network section).
-- A reset that ends after ctrl cycle D - 2,048 of a second (125 ms before the epoch)
-  costs one more second before the kept table comes back (lanes section), as
-  recover_late_reset and recover_late_dsp_reset show (runs/top-recovery-late). The
-  lanes section says in one place that a dsp reset that begins before D - 2,048 and ends
-  after it still makes the coming epoch if staging ends before D, and in another that it
-  comes back one epoch later, which the model follows. The specification has not
-  settled it and no case covers it.
+- A chan reset that begins, or a dsp reset that both begins and ends, after ctrl cycle
+  D - 2,048 of a second (125 ms before the epoch) costs one more second before the kept
+  table comes back (lanes section), as recover_late_reset and recover_late_dsp_reset
+  show (runs/top-recovery-late). A dsp reset begun before D - 2,048 still makes the
+  coming epoch if it ends by D - 1,000 (lanes case recover_release, top-level case
+  recover_dsp_release). A release between D - 1,000 and D - 896 may make either epoch,
+  and no case runs it.
 - A DECIMATION write is taken by both lanes at the epoch after it, from one scheduled D
   held for eight dsp cycles from the first lane's epoch word. The lanes' epoch words
   arrive zero to two cycles apart in the cases run; nothing ties the eight cycles to

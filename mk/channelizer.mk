@@ -3,7 +3,7 @@
 # ============================================================================
 
 CHAN_BUILD   := $(BUILD)/channelizer
-CHAN_RTL     := rtl/common/olr_pkg.sv rtl/channelizer/chan_tables_pkg.sv \
+CHAN_RTL     := rtl/common/olr_pkg.sv rtl/common/register_copy.sv rtl/channelizer/chan_tables_pkg.sv \
                 rtl/channelizer/chan_mult.sv rtl/channelizer/chan_pipe.sv \
                 rtl/channelizer/chan_cmult.sv rtl/channelizer/chan_butterfly.sv \
                 rtl/channelizer/chan_split.sv rtl/channelizer/channelizer.sv

@@ -18,7 +18,8 @@ DET_CORE_RTL := rtl/detector/detector_writer.sv rtl/detector/detector_reader.sv 
                 rtl/detector/detector_accumulator.sv rtl/detector/detector_finish.sv
 DET_UNIT_RTL := $(DET_SRAM_RTL) rtl/common/register_copy.sv rtl/detector/sram_channel.sv $(DET_FFT_RTL) $(DET_CORE_RTL) \
                 rtl/detector/detector_unit.sv
-DET_UNIT_TB  := tb/models/sram_zbt.sv tb/detector/sram_board.sv tb/detector/tb_detector.sv
+DET_UNIT_TB  := tb/models/sram_zbt.sv tb/detector/sram_board.sv tb/detector/writer_queue_monitor.sv \
+                tb/detector/tb_detector.sv
 DET_CASES    := $(shell awk '!/^\#/ && NF {print $$1 ":" $$2 ":" $$3 ":" $$4 ":" $$5 ":" $$6}' \
                   tests/cases/detector/dr7.txt)
 DET_SHORT    := $(shell awk '!/^\#/ && NF {print $$1 ":" $$2 ":" $$3 ":" $$4 ":" $$5 ":" $$6}' \

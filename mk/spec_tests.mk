@@ -7,7 +7,7 @@ SPEC_BUILD := $(BUILD)/spec_tests
 # ----------------------------------------------------------------------------
 # Channelizer
 # ----------------------------------------------------------------------------
-SPEC_CHAN_RTL   := rtl/common/olr_pkg.sv rtl/channelizer/chan_tables_pkg.sv \
+SPEC_CHAN_RTL   := rtl/common/olr_pkg.sv rtl/common/register_copy.sv rtl/channelizer/chan_tables_pkg.sv \
                    rtl/channelizer/chan_mult.sv rtl/channelizer/chan_pipe.sv \
                    rtl/channelizer/chan_cmult.sv rtl/channelizer/chan_butterfly.sv \
                    rtl/channelizer/chan_split.sv rtl/channelizer/channelizer.sv

@@ -399,17 +399,22 @@ module capture_core
     return bits[11:7] == '0 && ((bits[6:4] >= 3'd2 && bits[6:4] <= 3'd5) || bits[6:4] == 3'd7) && bits[3:2] == '0;
   endfunction
 
-  function automatic logic addressed(input logic [11:0] address, input logic [1:0] channel);
-    return (is_trim(address[11:5]) && address[4:3] == channel) ||
-           (is_channel(address[11:2]) && address[1:0] == channel);
-  endfunction
-
+  // The register classes are decoded once ahead of the copies, so a copy by a
+  // converter decodes only the channel bits that pick its converter
   typedef struct packed {
     logic        stb;
     logic        write;
+    logic        trim;       // is_trim of the address
+    logic        channel;    // is_channel of the address
     logic [11:0] address;
     logic [11:0] data;
   } bus_copy_t;
+
+  function automatic logic addressed(input logic trim, input logic channel_class,
+                                     input logic [1:0] trim_bits, input logic [1:0] channel_bits,
+                                     input logic [1:0] channel);
+    return (trim && trim_bits == channel) || (channel_class && channel_bits == channel);
+  endfunction
 
   local_request_t [3:0] request;
   logic [3:0]           request_stb;
@@ -420,7 +425,8 @@ module capture_core
   for (genvar k = 0; k < 5; k++) begin : g_bus
     register_copy #(.WIDTH ($bits(bus_copy_t))) bus_copy (
       .clk (chan_clk), .rst_n (chan_rst_n),
-      .d ({reg_req.stb, reg_req.write, reg_req.address[11:0], reg_req.data[11:0]}),
+      .d ({reg_req.stb, reg_req.write, is_trim(reg_req.address[11:5]),
+           is_channel(reg_req.address[11:2]), reg_req.address[11:0], reg_req.data[11:0]}),
       .q (bus[k])
     );
   end
@@ -438,12 +444,15 @@ module capture_core
     // decode net a cycle late.
     always_ff @(posedge chan_clk or negedge chan_rst_n)
       if (!chan_rst_n) request_stb[k] <= 1'b0;
-      else             request_stb[k] <= bus[k].stb && addressed(bus[k].address, 2'(k));
+      else             request_stb[k] <= bus[k].stb && addressed(bus[k].trim, bus[k].channel,
+                                                               bus[k].address[4:3],
+                                                               bus[k].address[1:0], 2'(k));
 
     always_ff @(posedge chan_clk)
-      if (bus[k].stb && addressed(bus[k].address, 2'(k))) begin
+      if (bus[k].stb && addressed(bus[k].trim, bus[k].channel, bus[k].address[4:3],
+                                  bus[k].address[1:0], 2'(k))) begin
         request[k].write   <= bus[k].write;
-        request[k].trim    <= is_trim(bus[k].address[11:5]);
+        request[k].trim    <= bus[k].trim;
         request[k].kind    <= bus[k].address[6:4];
         request[k].index   <= bus[k].address[2:0];
         request[k].data    <= bus[k].data;
@@ -511,7 +520,7 @@ module capture_core
   end
 
   // Shared registers, acknowledge and errors
-  logic        shared_stb, shared_write;
+  logic        shared_stb, shared_write, shared_trim, shared_channel;
   logic [11:0] shared_address;
   logic        answer, answer_error;
   logic [31:0] answer_word;
@@ -521,6 +530,8 @@ module capture_core
       shared_stb     <= 1'b0;
       shared_write   <= 1'b0;
       shared_address <= '0;
+      shared_trim    <= 1'b0;
+      shared_channel <= 1'b0;
       answer         <= 1'b0;
       answer_error   <= 1'b0;
       answer_word    <= '0;
@@ -529,14 +540,16 @@ module capture_core
       shared_stb     <= bus[4].stb;
       shared_write   <= bus[4].write;
       shared_address <= bus[4].address;
+      shared_trim    <= bus[4].trim;
+      shared_channel <= bus[4].channel;
 
       answer       <= shared_stb;
       answer_error <= 1'b0;
       answer_word  <= '0;
       if (shared_stb) begin
-        if (is_trim(shared_address[11:5]))
+        if (shared_trim)
           answer_error <= shared_address[2:0] > 3'd5;
-        else if (is_channel(shared_address[11:2]))
+        else if (shared_channel)
           answer_error <= shared_write && shared_address[6:4] == 3'd4;
         else if (shared_address == 12'h060)
           if (shared_write) answer_error <= 1'b1;

@@ -345,15 +345,28 @@ module capture_release
   // --------------------------------------------------------------------------
   // Channelizer inputs
   // --------------------------------------------------------------------------
+  // A word is valid when its channel passes it and the second is known. The
+  // two halves are registered apart and joined at the output: the channel's
+  // half is decided by that channel's logic at its converter, the second by
+  // the shared logic, and a flop holding both would need a path from the
+  // shared logic through the channel's logic. second_known is the registered
+  // second_known_next, so the word is the one that a single flop would hold.
+  chan_in_t [3:0] chan_word;
+
+  always_comb
+    for (int k = 0; k < 4; k++) begin
+      chan_in[k]       = chan_word[k];
+      chan_in[k].valid = chan_word[k].valid && second_known;
+    end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      chan_in     <= '0;
+      chan_word   <= '0;
       chan_second <= '0;
     end else begin
       for (int k = 0; k < 4; k++) begin
         chan_in_t word;
-        word.valid       = read_en[k] && (state[k] == RUN || state[k] == HELD) &&
-                           !loss[k] && second_known_next;
+        word.valid       = read_en[k] && (state[k] == RUN || state[k] == HELD) && !loss[k];
         word.frame_start = phase_now[5:0] == '0;
         word.epoch       = second_start;
         if (read_en[k] && (state[k] == RUN || state[k] == HELD) && !loss[k]) begin
@@ -363,7 +376,7 @@ module capture_release
           word.sample0 = '0;
           word.sample1 = '0;
         end
-        chan_in[k] <= word;
+        chan_word[k] <= word;
       end
       chan_second <= second_next;
     end

@@ -27,9 +27,14 @@ module channelizer
   logic              valid_a, frame_start_a, epoch_a;
   logic signed [7:0] sample0_a, sample1_a;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) {valid_a, frame_start_a, epoch_a} <= '0;
-    else        {valid_a, frame_start_a, epoch_a} <= {in.valid, in.frame_start, in.epoch};
+  // The frame start and epoch flags are equal for the four channelizers, so
+  // synthesis would merge their input flops into one for the whole die. Each
+  // channelizer keeps its own copy beside its frame counter.
+  register_copy #(.WIDTH (3)) input_flags (
+    .clk, .rst_n,
+    .d ({in.valid, in.frame_start, in.epoch}),
+    .q ({valid_a, frame_start_a, epoch_a})
+  );
 
   always_ff @(posedge clk) begin
     sample0_a <= in.sample0;

@@ -107,7 +107,7 @@ module detector_accumulator
   // the zeros that push out the last block of a page run N + 128 samples.
   localparam int FLUSH_EXTRA = 128;
 
-  logic [13:0] feed_count, feed_last;
+  logic [13:0] feed_count;
   logic [12:0] points_last;
   logic        enable_q, power_room;
   logic        fft_valid, fft_first;
@@ -130,15 +130,29 @@ module detector_accumulator
   assign sample_pop  = sample_avail && !local_full;
   // The length changes only during a restart, so its derived values are registered
   always_ff @(posedge clk) points_last <= 13'((1 << length_log2) - 1);
-  assign token_end   = feed_count == feed_last;
+  // token_end says that the count stands at the last position of the head
+  // token: N - 1 for a block, N + 127 for a flush, from the token kind of the
+  // cycle before (the kind changes only in an idle cycle after a pop). It is
+  // registered, compared from the count of the next cycle, so the enable chain
+  // that it starts (the token pop, the token load and the next enable) begins
+  // at a flop instead of a 14-bit compare.
+  logic [13:0] feed_count_next, feed_last_next;
+
+  always_comb begin
+    feed_count_next = feed_count;
+    if (restart)        feed_count_next = '0;
+    else if (enable_q)  feed_count_next = token_end ? '0 : feed_count + 1'b1;
+    feed_last_next = token_kind ? 14'(points_last) + 14'(FLUSH_EXTRA) : 14'(points_last);
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)  token_end <= 1'b0;
+    else         token_end <= feed_count_next == feed_last_next;
 
   // The head token changes only after a pop, which is followed by an idle
   // cycle, so its kind and length can be registered for the enabled cycles.
 
-  always_ff @(posedge clk) begin
-    flushing  <= token_kind;
-    feed_last <= token_kind ? 14'(points_last) + 14'(FLUSH_EXTRA) : 14'(points_last);
-  end
+  always_ff @(posedge clk) flushing <= token_kind;
   assign token_pop   = enable_q && token_end;
 
   // The last block of a second is shorter than N. Its samples are read in
@@ -158,7 +172,7 @@ module detector_accumulator
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)        feed_count <= '0;
     else if (restart)  feed_count <= '0;
-    else if (enable_q) feed_count <= token_end ? '0 : feed_count + 1'b1;
+    else               feed_count <= feed_count_next;
 
   // The sample or its zero is registered before the FFT's input rounding, so the
   // sample queue's LUT RAM read is the only logic ahead of it

@@ -91,27 +91,46 @@ module detector_reader
   // The period entry leaves the block RAM into a flop before the decision
   period_t period_held;
 
-  always_ff @(posedge clk) begin
-    period_held   <= period;
-    slot_status   <= status;
-    slot_present  <= present_left[0];
-    slot_waiting  <= waiting;
-    slot_wait_tag <= wait_tag;
-  end
   // The mask and present bits still to scan shift down with the slot, so the
   // scan reads bit 0 of local registers instead of selecting among 64 bits.
   // The mask changes only with a restart, which returns the scan to IDLE, and
   // the present bits of a page only after it has been read.
+  //
+  // The 128 flops shift a cycle after the step that moves them, on a
+  // registered copy of it, so the step decision is not shared with their
+  // enables across the unit. A step still to be applied is taken into account
+  // where the bits are read: bit 1 then names the slot in hand. IDLE and LOAD
+  // follow no step, so a load never meets a pending shift.
+  logic step_pending;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)        step_pending <= 1'b0;
+    else if (restart)  step_pending <= 1'b0;
+    else               step_pending <= slot_step;
+
+  logic remaining_now, present_now;
+
+  assign remaining_now = step_pending ? remaining[1] : remaining[0];
+  assign present_now   = step_pending ? present_left[1] : present_left[0];
+
+  always_ff @(posedge clk) begin
+    period_held   <= period;
+    slot_status   <= status;
+    slot_present  <= present_now;
+    slot_waiting  <= waiting;
+    slot_wait_tag <= wait_tag;
+  end
+
   always_ff @(posedge clk)
     if (state == IDLE)
       remaining <= mask;
-    else if (slot_step)
+    else if (step_pending)
       remaining <= remaining >> 1;
 
   always_ff @(posedge clk)
     if (state == LOAD)
       present_left <= present;
-    else if (slot_step)
+    else if (step_pending)
       present_left <= present_left >> 1;
 
   assign status_address = {page.page, slot};
@@ -198,7 +217,7 @@ module detector_reader
         LOAD:
           state <= SCAN;
         SCAN:
-          if (remaining[0])        state <= FETCH;
+          if (remaining_now)       state <= FETCH;
           else if (slot == 6'd63)  state <= state_t'(any ? FLUSH : IDLE);
           else                     slot  <= slot + 1'b1;
         FETCH:
@@ -243,7 +262,7 @@ module detector_reader
   // keeps the slot counter out of the enable of their 128 flops. Past slot 63
   // the scan leaves for FLUSH or IDLE, and both copies are reloaded before the
   // next page.
-  assign slot_step    = (state == SCAN && !remaining[0])
+  assign slot_step    = (state == SCAN && !remaining_now)
                         || (state == ACT && !take_held)
                         || state == NEXT;
 

@@ -451,6 +451,12 @@ module detector_writer
   // SRAM A write queue
   // --------------------------------------------------------------------------
   // Three words may be on their way into the queue behind the take decision.
+  // The room flag is registered, so the take decision starts from a flop and
+  // reads no queue pointer: it compares the level of the cycle before with a
+  // bound one lower, which the level of this cycle can exceed by one push at
+  // most. A take is therefore allowed only where the level of this cycle is
+  // under 12, as with an unregistered compare against 12, and the queue of 16
+  // never overflows.
   logic       write_empty;
   logic [4:0] write_level;
 
@@ -462,7 +468,10 @@ module detector_writer
     .pop (write_taken), .pop_data (write), .empty (write_empty), .level (write_level)
   );
 
-  assign write_room  = write_level < 5'd12;
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)        write_room <= 1'b0;
+    else if (restart)  write_room <= 1'b0;
+    else               write_room <= write_level < 5'd11;
   assign write_valid = !write_empty;
 
   logic unused;

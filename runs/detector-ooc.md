@@ -527,6 +527,39 @@ route with these changes, and a read load on either response FIFO that reaches i
 is met on some seeds only (147.54 to 178.41 MHz), in ``sram_port``, which these runs
 did not change.
 
+## Registered take, scan step and token end, runs 37 and 38
+
+Run 24 of the whole device missed dsp on seed 6 in the writer's take decision, from the
+SRAM A write queue's pointers through its level compare into the lane queues' pops
+(13.47 ns). Its other slow dsp path ran from the reader's state through a LUT placed by
+the 128 scan flops 50 columns away and back (11.85 ns). In fcd7e5d the writer compares a
+registered level with a bound one lower, the reader's scan copies shift a cycle after the
+step on a registered flag, and the accumulator's token_end is a flop. The reader and
+accumulator are proved equal to 32ad263 and the write queue never full at a push
+(runs/formal-detector). Both runs were made with `make ooc-detector DET_SEEDS="1 2 3 4"`
+on fcd7e5d while eight whole-device routes shared the machine.
+
+| Run | Tree | dsp MHz, seeds 1 / 2 | mem MHz, seeds 1 / 2 | TRELLIS_COMB | TRELLIS_FF | DP16KD |
+|---|---|---|---|---|---|---|
+| 37 | fcd7e5d | 99.99 / 98.35 | 160.62 / 188.61 | 18,719 | 11,316 | 35 |
+| 38 | fcd7e5d, seeds 3 / 4 | 98.87 / 100.04 | 182.55 / 187.23 | 18,719 | 11,316 | 35 |
+
+The worst dsp seed rose from 92.19 to 98.35 MHz, and seed 4 meets 100 MHz. The paths
+left are new ones:
+
+```
+seed 1  9.99 ns  accumulator.transform.g_pair[1].second_stage in_im -> line store (carry chain)
+seed 2 10.17 ns  writer.length -> LUT at (78,59) shared with finish.block_halves -> writer.match_next
+seed 3 10.11 ns  finish.word -> start_steps -> restart -> report -> short -> rates_write LSR
+seed 4  9.64 ns  finish.word -> start_steps -> restart -> report -> search_end -> rate_step LSR
+```
+
+The target of a third above 75 MHz is still missed on three of four seeds, by at most
+0.17 ns. The finishing step's restart enters synchronous clears of its rate registers,
+and the writer's length is read through a LUT that synthesis shares with the finishing
+step. Neither was changed in these runs. SRAM mem missed 177 MHz on seed 1 (160.62) in
+sram_port, which these runs did not change either.
+
 ## SRAM controller alone, mem at 177 MHz, dsp at 100 MHz
 
 The controller was first synthesized alone with its pads (`tb/detector/sram_ooc.sv`).

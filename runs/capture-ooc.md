@@ -327,3 +327,26 @@ search went in.
 
 Seeds 3 and 4 were not placed. No directed case places a join in the cycle after the last
 running channel is lost.
+
+## Run 18: valid joined at the output, register class decoded ahead of the copies
+
+The whole-device routes of run 24 (top-level record) left two chan paths in this unit.
+On seeds 5 and 7 the release decision reached the shared second flag, a channel's word
+logic at its converter and the channelizer input register across the die, two long
+routes in one cycle (9.40 ns). On seed 8 a converter's copy of the register request ran
+through five LUT levels of address decode into its request enables (9.59 ns). In fcd7e5d
+a channel's half of `valid` and the known second are registered apart and joined at the
+output, and the bus copies carry the trim and channel classes decoded once ahead of
+them, so a converter's copy decodes only the bits that pick it. `make ooc-capture` on
+fcd7e5d, with eight whole-device routes sharing the machine:
+
+| Run | Change | Seed | cap_clk[0..3] MHz | chan MHz | ctrl MHz | Result |
+|---|---|---|---|---|---|---|
+| 18 | valid joined at the output, classes decoded ahead | 1 | 157.1, 146.0, 155.1, 153.3 | 147.7 | 170.9 | met |
+| 18 | | 2 | 159.9, 157.1, 163.7, 166.1 | 137.5 | 158.4 | met |
+| 18 | | 3 | 153.7, 153.7, 160.1, 156.2 | 142.9 | 143.0 | met |
+| 18 | | 4 | 153.2, 154.4, 160.3, 157.8 | 145.9 | 157.1 | met |
+
+`make test-capture` and `make test-spec-capture` pass on fcd7e5d, and so do the nine CI
+top-level cases. Seed 2's chan figure of 137.5 MHz keeps 0.21 ns of the third above
+100 MHz; its path was not read.

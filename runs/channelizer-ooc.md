@@ -122,3 +122,15 @@ four-frame validity rule are unchanged.
 Seed 1 from `make ooc-channelizer`; seeds 2 to 4 route the same netlist with
 `nextpnr-ecp5 ... --seed N`. All four meet 133 MHz. Hold was not reported, and four
 instances together were not placed.
+
+## Run 7: frame and epoch flags kept by each channelizer
+
+The frame start and epoch flags of the channelizer input are equal for the four
+converters, so synthesis merged the four channelizers' input flops into one. In run 24 of
+the whole device (seed 4) that one flop drove a channelizer on the far side of the die,
+and its path ran 5.98 ns of route into the frame position and the sample memory (9.31
+ns). From fcd7e5d each channelizer keeps its own copy in a kept hierarchy
+(`register_copy`). `make ooc-channelizer` on fcd7e5d, seed 1: 152.77 MHz against 133,
+met, with 2,867 TRELLIS_COMB, 2,650 TRELLIS_FF, 10 DP16KD and 20 MULT18X18D, as in
+run 6. The merge shows only with the four instances together, which this target does
+not place.

@@ -348,5 +348,5 @@ fcd7e5d, with eight whole-device routes sharing the machine:
 | 18 | | 4 | 153.2, 154.4, 160.3, 157.8 | 145.9 | 157.1 | met |
 
 `make test-capture` and `make test-spec-capture` pass on fcd7e5d, and so do the nine CI
-top-level cases. Seed 2's chan figure of 137.5 MHz keeps 0.21 ns of the third above
-100 MHz; its path was not read.
+top-level cases. Seed 2's chan figure, 137.5 MHz, is the nearest to 133 MHz (0.24 ns to
+spare). Its path was not read.

@@ -24,7 +24,7 @@ TOP_ALL_CASES  := $(filter-out $(TOP_FULL_CASES),$(basename $(notdir $(wildcard 
 TOP_TIMEOUT    ?= 900
 TOP_BUILD_JOBS ?= 0
 
-.PHONY: test-top sim-full top-full top-sim top-cases top-selfcheck top-coverage top-lint
+.PHONY: test-top sim-full top-full top-full-models top-sim top-cases top-selfcheck top-coverage top-lint
 
 # ----------------------------------------------------------------------------
 # Simulator builds
@@ -43,10 +43,54 @@ $(TOP_TB_BUILD)/obj_coverage/tb_top: $(TOP_TB_INPUTS) mk/top.mk
 TOP_FULL_FLAGS := $(subst -GSAMPLES_PER_SECOND=320000 -GFFT_LOG2_MAX=8,\
                     -GSAMPLES_PER_SECOND=200000000 -GFFT_LOG2_MAX=13,$(TOP_TB_FLAGS))
 
-$(TOP_TB_BUILD)/obj_full/tb_top: $(TOP_TB_INPUTS) mk/top.mk
+# The full-length build takes the models of tb/top/full in place of those of the same
+# name: the capture's DELAYF, IDDRX2F and ECLKSYNCB, and the SRAM with its board. They
+# give the design the same inputs, but the delayed pin edges and the SRAM side of the
+# board cost no time steps of their own. top-full-models compares them with the models
+# they replace.
+TOP_FULL_MODELS := $(filter-out %_check.sv,$(wildcard tb/top/full/*.v tb/top/full/*.sv))
+TOP_FULL_INPUTS := $(TOP_FULL_MODELS) \
+                   $(foreach f,$(TOP_TB_INPUTS),$(if $(filter $(notdir $(f)),$(notdir $(TOP_FULL_MODELS))),,$(f)))
+
+$(TOP_TB_BUILD)/obj_full/tb_top: $(TOP_FULL_INPUTS) mk/top.mk
 	@mkdir -p $(dir $@)
-	verilator $(TOP_FULL_FLAGS) -j $(TOP_BUILD_JOBS) --Mdir $(dir $@) -o tb_top $(TOP_TB_INPUTS) \
+	verilator $(TOP_FULL_FLAGS) -j $(TOP_BUILD_JOBS) --Mdir $(dir $@) -o tb_top $(TOP_FULL_INPUTS) \
 	    > $(TOP_TB_BUILD)/build_full.log 2>&1 || { tail -30 $(TOP_TB_BUILD)/build_full.log; exit 1; }
+
+# Each check builds the replaced models under a new name beside the full-build ones
+TOP_MODELS_BUILD := $(TOP_TB_BUILD)/full_models
+TOP_MODELS_FLAGS := --binary --timing --timescale 1ps/1ps -O3 -Wno-fatal -Wno-lint -Wno-style
+
+$(TOP_MODELS_BUILD)/gearbox/gearbox_check: tb/top/full/gearbox_check.sv tb/top/full/DELAYF.v \
+                                           tb/top/full/IDDRX2F.v tb/ecp5/DELAYF.v tb/ecp5/IDDRX2F.v \
+                                           tb/ecp5/CLKDIVF.v mk/top.mk
+	@mkdir -p $(dir $@)
+	sed 's/^module DELAYF /module DELAYF_REFERENCE /' tb/ecp5/DELAYF.v > $(dir $@)DELAYF_REFERENCE.v
+	sed 's/^module IDDRX2F /module IDDRX2F_REFERENCE /' tb/ecp5/IDDRX2F.v > $(dir $@)IDDRX2F_REFERENCE.v
+	verilator $(TOP_MODELS_FLAGS) --top-module gearbox_check --Mdir $(dir $@)obj -o ../gearbox_check \
+	    $(dir $@)DELAYF_REFERENCE.v $(dir $@)IDDRX2F_REFERENCE.v tb/ecp5/CLKDIVF.v \
+	    tb/top/full/DELAYF.v tb/top/full/IDDRX2F.v tb/top/full/gearbox_check.sv \
+	    > $(dir $@)build.log 2>&1 || { tail -30 $(dir $@)build.log; exit 1; }
+
+$(TOP_MODELS_BUILD)/sram/sram_check: tb/top/full/sram_check.sv tb/top/full/sram_board.sv \
+                                     tb/top/full/sram_zbt.sv tb/detector/sram_board.sv \
+                                     tb/models/sram_zbt.sv mk/top.mk
+	@mkdir -p $(dir $@)
+	sed 's/^module sram_board /module sram_board_REFERENCE /' tb/detector/sram_board.sv \
+	    > $(dir $@)sram_board_REFERENCE.sv
+	sed 's/^module sram_zbt /module sram_zbt_REFERENCE /' tb/models/sram_zbt.sv > $(dir $@)sram_zbt_REFERENCE.sv
+	verilator $(TOP_MODELS_FLAGS) --top-module sram_check --Mdir $(dir $@)obj -o ../sram_check \
+	    $(dir $@)sram_board_REFERENCE.sv $(dir $@)sram_zbt_REFERENCE.sv \
+	    tb/top/full/sram_board.sv tb/top/full/sram_zbt.sv tb/top/full/sram_check.sv \
+	    > $(dir $@)build.log 2>&1 || { tail -30 $(dir $@)build.log; exit 1; }
+
+top-full-models: $(TOP_MODELS_BUILD)/gearbox/gearbox_check $(TOP_MODELS_BUILD)/sram/sram_check
+	$(TOP_MODELS_BUILD)/gearbox/gearbox_check > $(TOP_MODELS_BUILD)/gearbox.txt 2>&1; \
+	  grep "gearbox_check:" $(TOP_MODELS_BUILD)/gearbox.txt
+	$(TOP_MODELS_BUILD)/sram/sram_check > $(TOP_MODELS_BUILD)/sram.txt 2>&1; \
+	  grep "sram_check:" $(TOP_MODELS_BUILD)/sram.txt
+	@grep -qx "gearbox_check: PASS" $(TOP_MODELS_BUILD)/gearbox.txt
+	@grep -qx "sram_check: PASS" $(TOP_MODELS_BUILD)/sram.txt
 
 top-sim: $(TOP_TB_BUILD)/obj/tb_top
 
@@ -116,16 +160,18 @@ sim-full: $(TOP_TB_BUILD)/obj/tb_top
 
 FULL_RUNS += sim-full
 
-# Full-length cases run on the production-second build, each for up to a day
+# Full-length cases run on the production-second build, each for up to a day. The
+# model's state is kept on huge pages, which took about 5% off the run time.
 TOP_FULL_TIMEOUT ?= 86400
+TOP_FULL_ENV     ?= GLIBC_TUNABLES=glibc.malloc.hugetlb=1
 
 $(TOP_TB_BUILD)/full/%/passed: tests/cases/top/%.case $(TOP_TB_BUILD)/obj_full/tb_top $(TOP_TB_SCRIPTS)
 	@mkdir -p $(dir $@)
 	@rm -f $@
-	$(PYTHON) tb/top/run.py --simulator $(TOP_TB_BUILD)/obj_full/tb_top --case $< \
+	$(TOP_FULL_ENV) $(PYTHON) tb/top/run.py --simulator $(TOP_TB_BUILD)/obj_full/tb_top --case $< \
 	    --directory $(dir $@) --timeout $(TOP_FULL_TIMEOUT) > $(dir $@)report.txt 2>&1; \
 	  status=$$?; cat $(dir $@)report.txt; test $$status -eq 0 && touch $@
 
-top-full: $(foreach c,$(TOP_FULL_CASES),$(TOP_TB_BUILD)/full/$(c)/passed)
+top-full: top-full-models $(foreach c,$(TOP_FULL_CASES),$(TOP_TB_BUILD)/full/$(c)/passed)
 
 FULL_RUNS += top-full

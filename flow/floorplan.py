@@ -35,6 +35,16 @@
 # with less wirelength than B on seeds 1 and 2. Set H is G with each dechirp
 # lane kept on one side of the lower half, which the free lanes of G spread
 # over half the die (runs/top-pnr, run 20).
+#
+# The static placer legalises placement clusters largest first and lone
+# flip-flops last, and a flip-flop can only join a tile whose flip-flops share
+# its clock and set/reset net. The regions are open to unconstrained logic,
+# which fills them until nearly every tile holds a flip-flop, so a small
+# control set whose flip-flops are all lone (a reset synchronizer) finds no
+# tile left in its region. The legaliser then evicts lone flip-flops of other
+# sets and is evicted in turn, without end (runs/legaliser-stall). With
+# FLOORPLAN_POCKETS=1 such sets get pocket tiles spread over their region,
+# which no other cell may enter.
 import math
 import os
 from collections import Counter, defaultdict
@@ -47,6 +57,14 @@ FABRIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D"}
 # A region may hold at most this share of its logic tiles, because the
 # legaliser rips up one cell at a time and needs free tiles to land in.
 TILE_LIMIT = 0.85
+
+# Control sets whose flip-flops are all lone and number at most this many get
+# pocket tiles, twice the tiles that they need and two more per region. The
+# legaliser places each flip-flop on its own and may open a new tile for it.
+# A tile per pocket flip-flop took the last free tiles of a region from the
+# larger sets instead (runs/legaliser-stall).
+POCKET_SET_LIMIT = 24
+POCKET_SPARE = 2
 
 
 def plan(letters):
@@ -437,6 +455,102 @@ def table(letters, rows):
 
 
 # ----------------------------------------------------------------------------
+# Pockets for small control sets
+# ----------------------------------------------------------------------------
+def lone_sets(cells, assignment):
+    """Flip-flops of every small control set without a LUT-driven member, by
+    region (None for the unconstrained ones)."""
+    sets = defaultdict(list)
+    for name, record in cells.items():
+        if record["type"] == "TRELLIS_FF":
+            sets[(assignment.get(name), record["control"])].append(name)
+    return {key: names for key, names in sets.items()
+            if len(names) <= POCKET_SET_LIMIT and not any(cells[name]["links"] for name in names)}
+
+
+def set_tiles(names, cells):
+    # Both flip-flops of a slice share a clock enable
+    pairs = Counter(cells[name]["enable"] for name in names)
+    return math.ceil(sum(math.ceil(count / 2) for count in pairs.values()) / 4)
+
+
+def spread(box, count, logic, taken):
+    """`count` logic tiles on an even grid over `box`, none of them in `taken`."""
+    x0, y0, x1, y1 = box
+    inside = [tile for tile in logic if x0 <= tile[0] <= x1 and y0 <= tile[1] <= y1 and tile not in taken]
+    columns = max(1, round(math.sqrt(count * (x1 - x0 + 1) / (y1 - y0 + 1))))
+    rows = math.ceil(count / columns)
+    chosen = []
+    for row in range(rows):
+        for column in range(columns):
+            if len(chosen) == count:
+                break
+            x = x0 + (column + 0.5) * (x1 - x0 + 1) / columns
+            y = y0 + (row + 0.5) * (y1 - y0 + 1) / rows
+            tile = min(inside, key=lambda t: (t[0] - x) ** 2 + (t[1] - y) ** 2)
+            chosen.append(tile)
+            inside.remove(tile)
+    return chosen
+
+
+def reserve(context, letters, cells, regions, assignment, cluster_of):
+    sets = lone_sets(cells, assignment)
+    need = Counter()
+    for (region, _), names in sets.items():
+        need[region] += set_tiles(names, cells)
+
+    # Pocket tiles, the die's own last
+    logic_bels = defaultdict(list)
+    for bel in context.getBels():
+        if context.getBelType(bel) in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"):
+            location = context.getBelLocation(bel)
+            logic_bels[(location.x, location.y)].append(bel)
+    logic = sorted(logic_bels)
+    die = (min(x for x, _ in logic), min(y for _, y in logic), max(x for x, _ in logic), max(y for _, y in logic))
+    pockets, taken = {}, set()
+    for region in sorted(need, key=lambda name: name is None):
+        box = regions[region] if region else die
+        pockets[region] = spread(box, 2 * need[region] + POCKET_SPARE, logic, taken)
+        taken.update(pockets[region])
+        print(f"floorplan {letters}: pocket {region or 'die'}: {need[region]} tiles for "
+              f"{sum(1 for key in sets if key[0] == region)} control sets, {len(pockets[region])} reserved")
+
+    # A region starts empty when its box holds no tile
+    def bel_region(name, bels):
+        context.createRectangularRegion(name, 1, 1, 0, 0)
+        for bel in bels:
+            context.addBelToRegion(name, bel)
+
+    for region, tiles in pockets.items():
+        bel_region(f"pocket_{region or 'die'}", (bel for tile in tiles for bel in logic_bels[tile]))
+
+    # Every other logic cell keeps out of all pockets; a lone LUT may still use
+    # a pocket tile's LUTs, which no pocket flip-flop needs
+    outside = {}
+    for region, box in list(regions.items()) + [(None, die)]:
+        x0, y0, x1, y1 = box
+        tiles = [tile for tile in logic if x0 <= tile[0] <= x1 and y0 <= tile[1] <= y1]
+        name = region or "die"
+        bel_region(f"{name}_open", (bel for tile in tiles if tile not in taken for bel in logic_bels[tile]))
+        bel_region(f"{name}_lut", (bel for tile in tiles for bel in logic_bels[tile]
+                                   if tile not in taken or context.getBelType(bel) == "TRELLIS_COMB"))
+        outside[region] = name
+
+    in_pocket = {name: region for (region, _), names in sets.items() for name in names}
+    cluster_size = Counter(cluster_of.values())
+    for name, record in cells.items():
+        if record["type"] not in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"):
+            continue
+        if name in in_pocket:
+            context.constrainCellToRegion(name, f"pocket_{in_pocket[name] or 'die'}")
+            continue
+        region = outside[assignment.get(name)]
+        lone_lut = (record["type"] == "TRELLIS_COMB" and record["mode"] == "LOGIC"
+                    and cluster_size[cluster_of[name]] == 1)
+        context.constrainCellToRegion(name, f"{region}_lut" if lone_lut else f"{region}_open")
+
+
+# ----------------------------------------------------------------------------
 # Entry point
 # ----------------------------------------------------------------------------
 def apply(context, letters):
@@ -454,6 +568,8 @@ def apply(context, letters):
         context.createRectangularRegion(name, x0, y0, x1, y1)
     for name, region in assignment.items():
         context.constrainCellToRegion(name, region)
+    if os.environ.get("FLOORPLAN_POCKETS", "0") == "1":
+        reserve(context, letters, cells, regions, assignment, cluster_of)
 
 
 if "ctx" in globals():

@@ -1,0 +1,191 @@
+# Stalls of the static placer's strict legaliser
+
+The netlist of run 24 of the whole-design place and route record (32ad263, 70,086
+TRELLIS_COMB and 57,301 TRELLIS_FF after packing) was placed without routing by
+nextpnr-ecp5 0.11.1 with floorplan set G, two threads a seed, on a machine shared with
+up to eight other place-and-route jobs:
+
+    FLOORPLAN_SET=G nice -n 5 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+        --pre-place <floorplan script> --json olr_top.json --lpf constraints/olr.lpf \
+        --placer static --threads 2 --seed <seed> --no-route --write placed.json --log place.log
+
+The binary carries no symbols. The stalled processes were examined with perf and gdb,
+and with a script that reads every cell's bel, strength, cluster and region from the
+process memory (/proc/<pid>/mem, with the cell layout of nextpnr 0.11) once a minute
+during legalisation. The control sets and the floorplan's assignment of every packed
+cell were written by a pre-place script on the same netlist. Figures are copied from
+the logs and these snapshots, which are not kept.
+
+## 1. Where the legaliser loops
+
+Seed 1 wrote its last log line at 22:57:35, as in run 24, and kept one core busy. gdb
+shows the main thread inside the function that prints `Strict legalising %d cells`
+(referenced at 0x24129c), called with its argument zero, that is the logic step after
+the block RAM and multiplier step; the two worker threads wait on their condition
+variable:
+
+```
+Thread 1 "nextpnr-ecp5":
+#1  0x55c86bc79e34   offset 0x241e34   legalise step, strict legalisation loop
+#2  0x55c86bc7f8f3   offset 0x2478f3   static placer, after the call at 0x2478ee (esi = 0)
+#3  0x55c86bae2f8f   offset 0x0aaf8f   placer entry
+```
+
+perf over 15 s puts 29.5% of the samples in two hashed bel-set lookups (offsets 0x91206
+and 0x91233, 0x2dadae and 0x2dadcd), most likely the region test of each bel that the
+search tries, and 11% in the loop body (0x241dab to 0x241e2b).
+
+The loop is `legalise_placement_strict` of the static placer. It takes the queued cells
+by cluster size and then by name index, and for each one samples random locations
+around the cell's spread position, widening the radius to the whole die. A lone cell
+(one in no cluster) may evict another lone cell from the bel that it tries, once its
+radius has passed the rip-up radius or by a chance of 1 in 2,000, if the tile is legal
+afterwards. The evicted cell goes back into the queue. There is no limit
+for one cell, and the limit on the whole queue (eight times the cell count, about one
+million) is out of reach at the rates below. In an ECP5 logic tile every flip-flop must
+share the clock, the set/reset net and its inversion and mode, and the two flip-flops of
+a slice also share the clock enable.
+
+The memory snapshots of seed 1 show no progress after 23:03. The cell at the head of the
+queue and the number of unplaced cells were:
+
+| Time | Unplaced | Head of the queue |
+|---|---|---|
+| 22:59:26 | 376 | (legalising normally) |
+| 23:03:46 | 327 | `capture.core.g_lane[0].config_fifo.write_reset.rst_n_TRELLIS_FF_Q` |
+| 23:04:58 | 328 | `g_channelizer[0].channelizer.split.even_to_cross.line[0]_TRELLIS_FF_Q_139` (evicted) |
+| 23:06:10 | 328 | `lanes.g_crossing[1].lane_fifo.write_gray_sync1_TRELLIS_FF_Q_1` (evicted) |
+| 23:07:15 | 327 | `capture.core.g_lane[0].config_fifo.write_reset.rst_n_TRELLIS_FF_Q` |
+
+Seeds 2 and 3 behave alike, on converter 3's and converter 2's capture FIFO reset
+synchronizers, with about one eviction a minute and 2,159 to 2,160 and 1,542 to 1,544
+cells left from 23:11 to 23:17.
+
+## 2. Cause
+
+The cells that the legaliser cannot place are the three flip-flops of each reset
+synchronizer of the capture FIFOs and configuration FIFOs (both sides) and of the
+capture reset. Each synchronizer has its own asynchronous reset net, so it is a control
+set of three flip-flops. Its flip-flops are fed by a constant or a flip-flop, so the
+packer puts them in no cluster, and as lone cells they are legalised after every
+cluster. By then a tile can take them only if it holds no flip-flop of another control
+set.
+
+The floorplan keeps the converter's logic in its region, but the region is open to the
+unconstrained logic, which the legaliser places before them. The flip-flop tiles of the
+converter regions at the stall were held as follows (seed 1, 23:07):
+
+| Region | Logic tiles | Tiles with a flip-flop | Held by unconstrained logic | Tiles without a flip-flop | Tiles with one lone flip-flop |
+|---|---|---|---|---|---|
+| chan0 | 1,281 | 1,281 | 788 | 0 | 1 |
+| chan1 | 1,464 | 1,437 | 757 | 27 | 85 |
+| chan2 | 1,281 | 1,281 | 748 | 0 | 7 |
+| chan3 | 1,464 | 1,462 | 821 | 2 | 18 |
+
+The head cell of seed 1, on `chan_clk` with the reset net
+`capture.core.g_lane[0].config_fifo.read_reset_async_rst_n[1]`, had exactly one legal
+site in chan0: tile (50,35), whose only flip-flop was the lone
+`lanes.selector.pass1_TRELLIS_FF_Q_38`. It takes that tile by evicting that flip-flop,
+whose own search then evicts a synchronizer flip-flop again, and so on. On seed 3 the
+capture FIFO write-reset synchronizer of converter 2 (`cap_clk[2]`) had no legal site
+at all in chan2, 1,281 of 1,281 tiles holding a flip-flop and none a lone one. Five
+such synchronizers per converter region, and seven small sets in each SRAM region, are
+exposed in the same way.
+
+Seed 4 places because its regions kept a few tiles free. At the end of its strict
+legalisation chan0 had 1 empty tile, 4 without a flip-flop and 27 with a lone one. The
+step still took about 14 minutes (22:51 to 23:05). Two minutes into it 2,180 cells were
+left, and only 25 of them were placed in the next two minutes. Which seeds stall
+therefore depends on how much of a region the unconstrained logic happens to fill. Run 23's change of the synchronous
+resets into logic cut the control sets from 258 to 99 and made stalls rarer, but the
+asynchronous reset synchronizers are small sets by design and remain.
+
+## 3. Fix
+
+`flow/floorplan.py` with `FLOORPLAN_POCKETS=1` (off unless set, so the committed runs
+place as before) reserves pocket tiles for every control set of at most
+24 flip-flops none of which is driven by a LUT: 26 unconstrained sets, 5 in each
+converter region and 7 in each SRAM region. Each region, and the die for the
+unconstrained sets, gets twice the tiles that its sets need and two more, on a grid
+spread over its box (12 tiles in each converter region, 18 in each SRAM region and 70
+on the die, 154 in all). No other cell may enter a pocket tile, except a lone LUT, which
+may use its LUTs. Every other logic cell is constrained to its region, or to the die,
+without the pockets, in non-rectangular regions built bel by bel. A synchronizer
+therefore finds a tile that holds no foreign flip-flop near its spread position, and
+nothing has to be evicted.
+
+The legaliser places each flip-flop of a set on its own and can open a new pocket tile
+for it. After seed 1 the pockets in use were 7 of 12 in chan0, 9 of 18 in sram_a, 16 of
+18 in sram_b and 54 of 70 on the die. A second version reserved one tile per pocket
+flip-flop instead (15 per converter region, 33 and 32 in the SRAM regions, 133 on the
+die). It stalled on seed 1 in the same way, one set further up. The capture lane
+flip-flops of `cap_clk[0]` without a reset (232 flip-flops, mostly lone, for example
+`capture.core.g_lane[0].lane.early_now_TRELLIS_FF_Q`) found no free legal site left in
+chan0, only evictions of their own set, because the larger pockets had taken the last
+free tiles. The proposal keeps the first sizing.
+
+## 4. Results
+
+Every seed below is the netlist of run 24 with set G. The times are wall-clock times of
+strict legalisation, taken from the log and the memory snapshots.
+
+| Seed | Set G as committed | Proposed pockets (154 tiles) | One tile per pocket flip-flop (258 tiles) |
+|---|---|---|---|
+| 1 | stalled, 327 cells left after 11 min (run 24: not finished after 98 min) | legalised in about 3 min, annealing finished | stalled, 374 to 375 cells left from 00:03 to 00:17, stopped |
+| 2 | stalled, 2,160 cells left after 14 min | legalised in under 1 min, annealing finished (second placement) | still legalising after 8 min (1,636 cells left), stopped |
+| 3 | stalled, 1,543 cells left after 16 min | legalised in 1.6 to 1.8 min, annealing stopped | not run |
+| 4 | placed, strict legalisation about 14 min | legalised in about 4 min, annealing finished | not run |
+
+The annealing of seeds 2 and 3 was stopped to free the machine for the second version.
+Seeds 2 and 3 were placed a second time with the script as proposed, whose changes
+from the first runs are in form only, and gave the same wirelength after legalisation
+to the unit (735,804 and 721,098), in 50 s and 110 s of strict legalisation. The
+annealing of seed 2 then finished at a wirelength of 615,841 and that of seed 3 was at
+606,338 after 30 iterations when both were stopped, before their figures were written.
+The two placements whose figures were written compare with run 24 as follows (placer figures before
+routing, MHz):
+
+| Placement | Wirelength after annealing | chan | dsp | mem | tx | rx |
+|---|---|---|---|---|---|---|
+| Run 24, seeds 4 to 8 | 586,598 to 604,760 | 71.40 to 75.61 | 54.56 to 59.90 | 112.37 to 133.62 | 107.30 to 127.81 | 124.10 to 143.00 |
+| Proposed, seed 1 | 640,773 | 76.14 | 51.51 | 122.26 | 85.14 | 83.24 |
+| Proposed, seed 4 | 592,855 | 67.98 | 49.70 | 116.01 | 104.78 | 108.83 |
+
+The dsp, tx and rx estimates of both placements lie under the range of run 24's five
+placements, tx and rx by 20 to 40 MHz on seed 1, and seed 1's wirelength lies above it.
+tx and rx are unconstrained network logic, so the 70 pockets spread over the whole die
+for the unconstrained sets (among them the network's reset and status synchronizers)
+are the likely cost, though no critical path was reported for these placements. The
+unconstrained sets never stalled, because the die keeps tiles without a flip-flop (72
+on seed 1 at its stall), so a third version reserves pockets in the constrained regions
+only (section 4.1).
+
+### 4.1 Pockets in the constrained regions only
+
+The third version drops the die's pockets and keeps those of the converter and SRAM
+regions. It was placed on seeds 1 and 3 only, and the annealing was not waited for.
+
+| Seed | Strict legalisation |
+|---|---|
+| 1 | stalled, 279 to 281 cells left from 00:35 to 00:44, stopped |
+| 3 | legalised in 3.3 min (00:31:02 to 00:34:22) |
+
+On seed 1 the head of the queue was `capture.core.g_lane[0].config_fifo.read_gray_sync1`
+of the set on `chan_clk` with the reset `config_fifo.write_ready_LUT4_Z_C[1]`, 16
+flip-flops of which 7 are driven by LUTs, so the set is not pocketed. Its lone
+flip-flops had no free legal site left in chan0, only 10 evictions, as the
+synchronizers had on the committed set G. The pocket rule should therefore also take
+the lone flip-flops of small sets that have LUT-driven members. That rule was not run.
+
+## 5. Not checked
+
+No route had been run with the pockets when this was written (run 26 of the whole-device
+record routes them on the netlist of fcd7e5d), so their effect on routed timing and on the
+asynchronous reset paths from a synchronizer to its FIFO is not known. Set H, the HeAP
+placer and other netlists were not placed. The second and third versions show that the
+margin is thin. Larger control sets with lone flip-flops, such as the capture lanes'
+delay flip-flops, are not pocketed, and on seed 4 of the proposal one of them
+(`capture.core.g_lane[3].lane.word_last_TRELLIS_FF_Q`, `cap_clk[3]`) took about 3.5
+minutes to place in chan3. A region that fills further can stall them in the same way,
+and a complete fix would keep part of each converter region's flip-flop sites away from
+the unconstrained logic. That was not tried.

@@ -414,3 +414,11 @@ record FIFOs' reset (tx or dsp) in dsp. `make cdc-bounds` on run 24 seed 4 (the
 committed seed): 122 buses bounded, none over its bound, the largest share the
 scheduler's target second held from ctrl into dsp, 7.87 of 13.33 ns. The other routed
 seeds of run 24 were not put through the check.
+
+## fcd7e5d, run 25 seed 4
+
+`make cdc-check BUILD=build/s28` on the netlist of fcd7e5d: 299 crossings in 105 groups,
+none unresolved, as on 32ad263. `make cdc-bounds` on run 25 seed 4 (the committed seed):
+122 buses bounded, none over its bound. The largest share of a bound is SRAM B's two-flop
+synchronizer from dsp into mem (detector.sram_b.port.dsp_to_mem), 5.19 of 7.50 ns. The
+other routed seeds of run 25 were not put through the check.

@@ -113,3 +113,11 @@ as before.
 ends in a synchronizer; the smallest setup is 1.108 ns (the selection bus held from chan
 into dsp) and the smallest hold 0.343 ns (the control FIFO's Gray pointer from ctrl into
 tx), with the assumed 0.1 ns of primary-net skew.
+
+## fcd7e5d, run 25 seed 4
+
+`make related-hold BUILD=build/s28 CDC_ROUTE=build/pnr28/G4` on run 25 seed 4, the
+committed seed: every register path between two outputs of one PLL ends in a
+synchronizer. The smallest setup is 1.398 ns (the selection bus held from chan into
+dsp) and the smallest hold 0.337 ns (the same bus, and the control length FIFO's Gray
+pointer from ctrl into tx), with the assumed 0.1 ns of primary-net skew.

@@ -847,6 +847,68 @@ selection bus held from chan into dsp) and hold 0.343 ns (the control FIFO's Gra
 pointer from ctrl into tx) at least, with the assumed 0.1 ns of primary-net skew.
 The placement picture of seed 4 is top-pnr-run24-placement.png.
 
+## Run 25: timing restructures at the causes (netlist of fcd7e5d)
+
+fcd7e5d changes the logic at the causes of run 24's slowest paths, with the function
+unchanged (reader and accumulator proved equal to 32ad263, runs/formal-detector): the
+detector writer's take decision reads a registered room flag (seed 6's miss), the
+reader's scan copies shift a cycle after the step, the accumulator's token_end is a
+flop, each channelizer keeps its own frame and epoch flags (synthesis had merged the
+four into one), the capture release joins the two halves of `valid` at its output, and
+the capture bus copies carry the register class decoded ahead of them. `make synth`
+gives 70,099 TRELLIS_COMB and 57,302 TRELLIS_FF after packing, 183 DP16KD and 118
+MULT18X18D. Set G, router1, two threads a seed, seeds 1 to 8, with up to 18 other jobs
+on the machine (top-level cases, out-of-context runs, placements of run 26).
+
+| Seed | chan | dsp | mem | tx | rx | ctrl | cap_clk | router1 s |
+|---|---|---|---|---|---|---|---|---|
+| 1 | stalled in strict legalisation | | | | | | | |
+| 2 | 115.05 | 84.17 | 171.85 | 152.28 | 176.99 | 83.26 | 132.87-146.61 | 2,621 |
+| 3 | 113.30 | 83.88 | 173.37 | 148.04 | 161.37 | 79.10 | 126.68-145.58 | 2,663 |
+| 4 | 107.40 | 79.56 | 147.51 | 156.96 | 171.06 | 80.00 | 140.21-152.44 | 3,123 |
+| 5 | 111.81 | 84.52 | 153.59 | 169.18 | 140.75 | 79.35 | 140.71-147.86 | 2,872 |
+| 6 | 113.17 | 79.47 | 156.84 | 178.35 | 170.82 | 82.39 | 138.93-155.42 | 2,897 |
+| 7 | stalled in strict legalisation | | | | | | | |
+| 8 | 115.45 | 81.72 | 157.88 | 164.74 | 153.73 | 82.78 | 133.62-151.81 | 2,643 |
+
+Every seed that placed meets every clock with no hold violation. Setup to spare on chan
+and dsp: 1.31 and 1.45 ns (seed 2), 1.17 and 1.41 (3), 0.69 and 0.76 (4), 1.06 and 1.50
+(5), 1.16 and 0.75 (6), 1.34 and 1.10 ns (8), so every routed seed keeps the 0.5 ns of
+the release rule (run 24: -0.13 ns of dsp on seed 6, 0.41 ns of chan on seed 8). The
+worst chan figure of seeds 2, 3, 6 and 8 rose from 104.24 to 113.17 MHz. The rule is
+still not met, because seed 7, one of the reported seeds, stalled in strict legalisation:
+
+```
+release rule: committed build/pnr28/G4; others meeting every clock: build/pnr28/G5, build/pnr28/G6
+release rule: build/pnr28/G7: no timing figures, margin not shown
+release rule: NOT MET
+```
+
+The stalls of seeds 1 and 7 are those explained in runs/legaliser-stall: a reset
+synchronizer of the capture FIFOs finds no compatible tile in its converter region after
+the unconstrained logic has filled it. Run 26 routes the same netlist with pocket tiles
+for such sets.
+
+Slowest paths (source and end register):
+
+```
+G4 chan  9.31 ns  capture release_logic releasing_next -> g_channel[0].flag_copy
+G5 chan  8.94 ns  capture release_logic window_open_next -> g_channel[0].flag_copy
+G2 chan  8.69 ns  lanes.selector request -> decide_take
+G4 dsp  12.57 ns  detector.accumulator samples read_pointer -> tokens read_pointer
+G6 dsp  12.58 ns  decimators.lanes[1] job_read -> job (clock enable)
+G3 dsp  11.92 ns  lanes.g_lane[0] ahead_word -> chan_up (clock enable)
+```
+
+None of run 24's slowest paths is among them. The dsp paths left are the decimator's job
+enable, the lanes' crossing enable and the accumulator's sample queue into its token
+queue; the chan paths are the capture release's shared flags into a channel's copy and
+the selector's decision.
+
+The bitstream packs from seed 4: `ecppack --compress` wrote 1,843,988 bytes (not kept).
+`make cdc-check` on the netlist finds 299 crossings in 105 groups, none unresolved.
+The placement picture of seed 4 is top-pnr-run25-placement.png.
+
 ## Next
 
 On 32ad263 the committed seed (4) and seeds 5, 7 and 8 meet every clock. What is left:

@@ -353,11 +353,12 @@ module capture_release
   // second_known_next, so the word is the one that a single flop would hold.
   chan_in_t [3:0] chan_word;
 
-  always_comb
-    for (int k = 0; k < 4; k++) begin
+  for (genvar k = 0; k < 4; k++) begin : g_chan_in
+    always_comb begin
       chan_in[k]       = chan_word[k];
       chan_in[k].valid = chan_word[k].valid && second_known;
     end
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

@@ -191,3 +191,24 @@ net                1366     1265   92.6%
 system              177      160   90.4%
 total              5267     5015   95.2%  target 90%
 ```
+
+## fcd7e5d
+
+`make coverage-all` on fcd7e5d (the timing restructures of the detector, capture and
+channelizer): all eighteen cases pass, and the testbench covers 5,036 of 5,288 lines,
+95.2%, against the 90% target. f4499f2 rewrites one loop of the capture release for
+Icarus and was not measured again.
+
+```
+unit              lines      hit percent
+capture             751      723   96.3%
+channelizer         149      146   98.0%
+common              168      165   98.2%
+decimator           523      486   92.9%
+detector           1349     1312   97.3%
+lane                781      755   96.7%
+net                1366     1265   92.6%
+system              177      160   90.4%
+top                  24       24  100.0%
+total              5288     5036   95.2%  target 90%
+```

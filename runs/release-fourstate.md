@@ -202,3 +202,13 @@ planted unknown on phy_mdc fails, as it must.
 `make fourstate` on the design files of 32ad263 (the five RTL fixes): 21 control
 outputs checked, 0 of them with an unknown sample after their domain's reset, and the
 planted unknown on phy_mdc fails, as it must.
+
+## fcd7e5d and f4499f2
+
+`make fourstate` on the design files of fcd7e5d stopped at the build: Icarus 13.0
+refused the capture release's loop that joins the two halves of `valid`
+(`capture_release.sv:359: A reference to a net or variable ('k') is not allowed in a
+constant expression`, then an internal assertion). f4499f2 writes that join per channel
+in a generate loop. On its design files 21 control outputs were checked, none with an
+unknown sample after its domain's reset, and the planted unknown on phy_mdc fails, as
+it must.

@@ -554,10 +554,26 @@ The nine CI cases pass on both designs.
 Full-length run
 ~~~~~~~~~~~~~~~
 
-full_rates runs on the production build of e6bb7cc (design of 830b04d) under
-``make top-full``, started before the later designs were merged. It runs at about 13 us of simulated time per second of wall time on
-the shared machine, so the 1.09 production seconds of the case need about a day. The
+full_rates runs on the production build under ``make top-full``. That build takes five
+testbench models from tb/top/full in place of those of the same name: the capture's
+DELAYF and IDDRX2F, which sample the delayed pin level at the gearbox's own edges, a
+pass-through ECLKSYNCB, and an SRAM and board that answer at the FPGA's pins at the
+times both board delays give. ``make top-full-models`` compares each with the model it
+replaces, on 800,000 gearbox words and 2.4 million SRAM bus samples, before the case
+runs. The build runs at about 30 us of simulated time per second of wall time on the
+shared machine, so the 1.09 production seconds of the case need about 10 hours. The
 figures over the stretch it reached are in the record top-full-rates.
+
+Detector proofs
+~~~~~~~~~~~~~~~
+
+``make formal-detector`` proves, with SymbiYosys, that the detector reader and
+accumulator equal their versions of 32ad263 in every cycle from the same reset and
+inputs (k-induction on a miter, the FFT cut at its ports), and that the SRAM A write
+queue of the writer is never pushed while full for any input sequence (PDR).
+``make formal-detector-spoiled`` plants a one-character fault in each and fails unless
+every proof fails. The bound of the write queue is also watched by a monitor bound into
+every detector testbench.
 
 Known weaknesses
 ----------------

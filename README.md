@@ -22,21 +22,23 @@ The test command is `make test`. `.ci/run` installs what it needs and calls it.
 | Command | What it does |
 |---|---|
 | `make test` | lint, model tests, constraints check, flow self-test, unit and datasheet testbenches, top-level cases, whole-design synthesis and packing onto the device, planted-fault check, document build |
-| `make pnr SEED=n` | place and route of the whole design on one seed (static placer, floorplan set G of flow/floorplan.py, router1), with the timing summary and a placement picture; `FLOORPLAN_SET`, `PLACER` and `ROUTER` choose others |
+| `make pnr SEED=n` | place and route of the whole design on one seed (static placer, floorplan set G of flow/floorplan.py, router1), with the timing summary and a placement picture; `FLOORPLAN_SET`, `PLACER` and `ROUTER` choose others, and `FLOORPLAN_POCKETS=1` reserves pocket tiles for small control sets |
 | `make full` | the runs outside CI: four seeds side by side, packing, the long and full-length top-level cases, gate-level smoke test, four-state run, coverage, clock-crossing check, routed crossing bounds and related-clock setup and hold |
+| `make formal-detector` | the proofs that the restructured detector reader and accumulator equal their 32ad263 versions and that the SRAM A write queue never overflows (SymbiYosys); `formal-detector-spoiled` shows each fail on a planted fault |
 | `make model` | the Murphi protocol models (rumur) |
 | `make figures-detector` | the detector's pull-in and detection-rate figures |
 
 ## Status
 
 The figures below name the run record and the commit they come from. The final RTL is
-that of 32ad263, which fixes five faults found by reading the RTL against the interface
-(a tx reset in mid-packet shifted every later packet, a selection cancel in the decision
-cycle was accepted and ignored, the scheduler's count lagged the second by a cycle, a
-DECIMATION write could split D between the lanes for a second, and the detector's
-counts ran on through a restart). The whole-device figures come from run 24 on its
-netlist. Release 1.0 is not cut: the release rule of `make pnr-seeds` is not met on
-32ad263 and the full-length run has not covered a whole second (see Open).
+that of f4499f2. fcd7e5d restructured the logic at the causes of run 24's slowest paths
+with the function unchanged (the detector reader and accumulator proved equal to 32ad263,
+the writer's queue proved never pushed while full), and f4499f2 rewrote one loop of the
+capture release that Icarus refused. The whole-device figures come from run 25 on the
+netlist of fcd7e5d; f4499f2's netlist maps differently and has not been routed. Release
+1.0 is not cut: seed 7, one of the reported seeds, stalls in strict legalisation, so the
+release rule of `make pnr-seeds` is not met, and the full-length run has not covered a
+whole second (see Open).
 
 ### Met
 
@@ -51,7 +53,7 @@ netlist. Release 1.0 is not cut: the release rule of `make pnr-seeds` is not met
 | Tracking loop closed through the RTL | tracking_loop (CI): two carriers in slots of both lanes pulled from +20.32 and -20.68 bins to within 0.004 bin in the second period and held through a fade, an update during predict staging; 105 packets, 72 reports, 140 tracking records equal to the closed-loop model | runs/top-tracking-loop, e88ef6c |
 | Detection and false-alarm rates from the model | Monte Carlo within its spread of theory for P = 1, 4, 16, 64 | `make figures-detector`, 541c1b3, table unchanged on 2024a9d |
 | Detector uses every sample of a second | 100% at D = 1, 10, 100 and 2,500 with N = 8,192 (was 99.6, 99.6, 52.4 and 0%), time-base rate error 0 (was -13.3, -46.3, -4.6%); testbench at N = 8,192 bit-exact with the model at all four D | `python3 -m olr.detector seconds`, `make sim-detector-seconds`, runs/detector-seconds, 440ce72 |
-| Recovery without host action | recover_chan_reset, recover_dsp_reset, recover_resets, recover_reference (dr3_reference with no host arm, 485 packets equal to the model) and selection_outage pass; a chan or dsp reset past ctrl cycle D - 2,048 loses one more second and the kept table comes back at the next (recover_late_reset, recover_late_dsp_reset); lanes cases recover_outage, recover_resets, staged_reset, recover_arms | `make sim-full`, 32 of 32 cases, runs/top-recovery and runs/top-recovery-late, 32ad263; runs/lanes-checks |
+| Recovery without host action | recover_chan_reset, recover_dsp_reset, recover_resets, recover_reference (dr3_reference with no host arm, 485 packets equal to the model) and selection_outage pass; a chan or dsp reset past ctrl cycle D - 2,048 loses one more second and the kept table comes back at the next (recover_late_reset, recover_late_dsp_reset); lanes cases recover_outage, recover_resets, staged_reset, recover_arms | `make sim-full`, 33 of 33 cases on fcd7e5d (32 of 32 on 32ad263), runs/top-recovery and runs/top-recovery-late; runs/lanes-checks |
 | A tx reset loses no more than the packet being packed | the open packet is dropped whole, instants are let go while the reset lasts, every later packet equals the model from sequence zero, a cut report is absent; a 20 us reset does not overrun the packer (OVERRUNS 0, was 25); every case fails on eb27dc5 with shifted packets | unit cases tx_reset_packets, tx_reset_reports, tx_reset_local_pll, tx_reset_long, top-level tx_reset_recording (302 packets equal to the model), runs/net-tx-reset, 32ad263 |
 | Register requests at the edge of a decision | a selection cancel in the decision cycle is refused and the switch happens (cancel_race, nine offsets); an arm at ctrl cycle 0 of a second is taken and staging across the second step is not ended as missed (arm_second_start); a DECIMATION write at any of 17 cycles round the epoch moves both lanes, STATUS and the port at one epoch (write sweeps at lane skews 0, 1, 2); REPORTS counts reports sent through a mem reset in a report (reset_mem_p1, 516); each fails on eb27dc5 | `make test-lanes test-decimator test-detector`, runs/lanes-checks, runs/decimator-ooc, runs/detector-seconds, 32ad263 |
 | Outcome stated wherever requests meet | an index of every place where two requests meet on one address or resource, each with its outcome or that the order is free, in the interface document | doc/interface.rst, Where requests meet |
@@ -62,27 +64,30 @@ netlist. Release 1.0 is not cut: the release rule of `make pnr-seeds` is not met
 | Protocol models | control 2,618,583 states, lanes 6,663,584 states, every variant fails as it must | `make model`, runs/murphi-session and murphi-lane |
 | RTL equal to the model sample for sample | every unit testbench; the nine CI top-level cases | `.ci/run` on 321da1f (RTL of 32ad263) |
 | CI within about twenty minutes | 1,351 s for `make test` from a fresh clone with an empty HOME, 24 steps passed, 0 failed, on a machine shared with six routes (1,173 s on 7adf1f5) | `.ci/run` on 321da1f |
+| A dsp reset begun before ctrl cycle D - 2,048 and released after it | the coming epoch is valid when the reset ends by D - 1,000, one second is lost when it ends past D - 896 (lanes section, one rule); lanes case recover_release flips the kept table at 4, 6 and 9 (81,344 samples and 300 records equal to the model), top-level recover_dsp_release brings it back at 1002 and loses 1003 (127,008 slot samples equal to the model); each fails with its expected epoch moved by a second | `make test-lanes`, 85b2b39; `make sim-full`, fcd7e5d |
+| Timing restructures with the function unchanged | the detector reader and accumulator of fcd7e5d proved equal to those of 32ad263 in every cycle (k-induction, depths 8 and 4), the SRAM A write queue proved never pushed while full (PDR); each proof fails on a planted one-character fault | `make formal-detector formal-detector-spoiled`, runs/formal-detector, fcd7e5d |
 | Capture release rules from the datasheet alone | 13 of 13 datasheet cases, among them a lone channel released at first + 5, arrivals 0 and 3 at 7, a late word refused, a join kept in the cycle after the last loss and one sent back a cycle later; every new check fails on spoiled expectations | `make test-spec-capture spec-capture-spoiled`, runs/spec-capture, f400218 |
-| Out-of-context timing, a third above the clock | capture chan 146.2 / 146.9 MHz and capture clocks 147.1 to 162.5 on seeds 1 and 2 (133, capture record run 17, 67cc962); SRAM mem 190.1 / 195.9 / 183.4 / 178.2 on seeds 1 to 4 (177, runs/sram-ooc run 6, 5ce3930); channelizer 149 to 155 (133); lane 122.73 / 127.57 (100, seeds 1 and 2, 33ec7f1, runs/lanes-checks); selector 150.0 / 151.1 (133); scheduler 80.9 (67); decimator 112.5 / 118.0 / 114.2 (100); network tx 186.4 / 166.5 (166); network rx 193.7 / 199.8 (166); ctrl 86.6 to 94.9 (67) | runs/capture-ooc run 16, runs/lanes-ooc, runs/decimator-ooc run 7, runs/net-ooc, runs/channelizer-ooc |
-| Four-state run with no unknown control output after reset | 21 of 21 control outputs known from four cycles after their domain's reset on the design files themselves; a planted unknown on phy_mdc is caught | `make fourstate`, runs/release-fourstate, 32ad263 (7adf1f5 before) |
-| Every clock crossing listed and synchronized | 299 crossings in 105 groups, none unresolved | `make cdc-check`, runs/release-cdc, 32ad263 (297 on 7adf1f5 and earlier) |
-| Crossings bounded in the routed delays, hold between related clocks | 122 of 122 buses within bound on run 24, seed 4 (largest share the scheduler's target second held from ctrl into dsp, 7.87 of 13.33 ns); every register path between outputs of one PLL ends in a synchronizer, related-clock setup 1.108 ns and hold 0.343 ns at least (0.1 ns of primary-net skew assumed) | `make cdc-bounds related-hold`, runs/release-cdc, runs/release-hold, 32ad263 |
+| Out-of-context timing, a third above the clock | capture chan 147.7 / 137.5 / 142.9 / 145.9 MHz and capture clocks 146.0 to 166.1 on seeds 1 to 4 (133, capture record run 18, fcd7e5d); SRAM mem 190.1 / 195.9 / 183.4 / 178.2 on seeds 1 to 4 (177, runs/sram-ooc run 6, 5ce3930); channelizer 152.77 (133, seed 1, run 7, fcd7e5d); lane 122.73 / 127.57 (100, seeds 1 and 2, 33ec7f1, runs/lanes-checks); selector 150.0 / 151.1 (133); scheduler 80.9 (67); decimator 112.5 / 118.0 / 114.2 (100); network tx 186.4 / 166.5 (166); network rx 193.7 / 199.8 (166); ctrl 86.6 to 94.9 (67) | runs/capture-ooc run 18, runs/lanes-ooc, runs/decimator-ooc run 7, runs/net-ooc, runs/channelizer-ooc |
+| Four-state run with no unknown control output after reset | 21 of 21 control outputs known from four cycles after their domain's reset on the design files themselves; a planted unknown on phy_mdc is caught | `make fourstate`, runs/release-fourstate, f4499f2 (Icarus refused fcd7e5d; 32ad263 before) |
+| Every clock crossing listed and synchronized | 299 crossings in 105 groups, none unresolved | `make cdc-check`, runs/release-cdc, fcd7e5d and 32ad263 (297 on 7adf1f5 and earlier) |
+| Crossings bounded in the routed delays, hold between related clocks | 122 of 122 buses within bound on run 25, seed 4 (largest share SRAM B's two-flop synchronizer from dsp into mem, 5.19 of 7.50 ns); every register path between outputs of one PLL ends in a synchronizer, related-clock setup 1.398 ns and hold 0.337 ns at least (0.1 ns of primary-net skew assumed) | `make cdc-bounds related-hold`, runs/release-cdc, runs/release-hold, fcd7e5d |
 | Interface budgets with their assumed figures marked | SRAM, RGMII, SPI flash (MISO 14.41 ns after 6270691), MDIO, 1PPS, reference clocks; converter inputs in the capture section; no negative margin | budget section of the specification |
-| Line coverage 90% | 95.2% (5,015 of 5,267 lines) over the nine CI cases and nine directed cases, all eighteen passing | `make coverage-all`, runs/release-coverage, 32ad263 (95.3% on 7adf1f5) |
+| Line coverage 90% | 95.2% (5,036 of 5,288 lines) over the nine CI cases and nine directed cases, all eighteen passing | `make coverage-all`, runs/release-coverage, fcd7e5d (95.2% on 32ad263) |
 | Gate-level smoke test | netlist frames equal to the RTL's, 147 of 147, netlist of 36,991 LUT4 and 54,694 TRELLIS_FF synthesized with the simulation parameters | `make gate-smoke`, runs/release-gate, 32ad263 (7adf1f5 before) |
 | Every port has a ball and an I/O standard | 178 ports, 202 balls, checked against the device database | `make constraints-check` |
-| Every clock met on the whole device, committed seed and one of three others | set G seed 4 (committed): chan 107.41 (100), dsp 84.39 (75), mem 155.96 (133.33), tx 157.41 (125), rx 168.29 (125), ctrl 82.20 (50), cap_clk 127.86 to 151.54 (100); seeds 5, 7 and 8 meet every clock too; no hold violation on any route | runs/top-pnr, run 24, 32ad263 |
-| Whole design placed and routed at full size, bitstream packed | router1 finished in 2,831 s (committed seed, machine shared with up to eight other jobs); 70,086 of 83,640 TRELLIS_COMB, 57,295 TRELLIS_FF, 1,003 TRELLIS_RAMW, 183 of 208 DP16KD, 118 of 156 MULT18X18D; `ecppack --compress` wrote 1,835,951 bytes (not kept) | runs/top-pnr, run 24 (set G, seed 4), 32ad263; routes in runs 9 to 24 |
+| Every clock met on the whole device, committed seed and one of three others | set G seed 4 (committed): chan 107.40 (100), dsp 79.56 (75), mem 147.51 (133.33), tx 156.96 (125), rx 171.06 (125), ctrl 80.00 (50), cap_clk 140.21 to 152.44 (100); seeds 2, 3, 5, 6 and 8 meet every clock too, every routed seed with 0.69 ns of chan and 0.75 ns of dsp to spare at least; no hold violation on any route | runs/top-pnr, run 25, fcd7e5d |
+| Whole design placed and routed at full size, bitstream packed | router1 finished in 3,123 s (committed seed, machine shared with up to 18 other jobs); 70,099 of 83,640 TRELLIS_COMB, 57,302 TRELLIS_FF, 1,003 TRELLIS_RAMW, 183 of 208 DP16KD, 118 of 156 MULT18X18D; `ecppack --compress` wrote 1,843,988 bytes (not kept) | runs/top-pnr, run 25 (set G, seed 4), fcd7e5d; routes in runs 9 to 25 |
 | Routes repeatable from committed files | `make pnr-seeds pack` in a fresh clone of eb27dc5 gave every figure of run 23 seeds 1 to 4 again, to the hundredth of a MHz, and the same bitstream size | runs/top-pnr, run 23 again from a clean clone |
 
 ### Open
 
 | Target | Best figure | Limit | Run, commit |
 |---|---|---|---|
-| Release rule of `make pnr-seeds`: chan and dsp 0.5 ns to spare on every reported seed | run 24 (seeds 4 to 7 reported): chan and dsp 0.69 and 1.48 ns (4), 0.60 and 1.31 (5), 1.01 and -0.13 (6, dsp 74.26 MHz), 0.68 and 0.86 (7); seed 8 0.41 ns of chan; on 7adf1f5 (run 23) seeds 1 to 4 kept at least 0.53 and 1.47 ns | seed 6: the detector writer's queue enable, 13.47 ns; seed 8: the capture release logic | runs/top-pnr, run 24, 32ad263 |
-| Every seed placed | run 24: seeds 1, 2 and 3 stalled in strict legalisation (seed 1 again with a 150-minute limit, not finished after 98 minutes); run 23: 1 of 5 | cause not found; the control sets equal those of 7adf1f5 | runs/top-pnr, run 24 |
-| Detector dsp a third above 75 MHz out of context | 97.72 / 98.64 / 92.19 / 93.43 MHz on seeds 1 to 4 against 100 (101.51 / 100.02 / 100.36 / 92.89 before the settings and loop changes) | single routes of 9 to 11 ns that move with placement: the FFT's distributed-RAM delay lines and its lone stage, the restart into the finishing step, the mask into the writer's queue enable | runs/detector-ooc runs 33 to 36, fd1415e |
-| Full-length rates over a whole production second | 183 ms of one second reached in 202 minutes on 830b04d; 162.6 ms in 177 minutes on 32ad263 (still running), 600 Mb/s with nothing missing and 39.06 Msps into the detector over that stretch | Verilator's scheduling of the timed testbench (under 5% of the time in the design's register updates); eight threads ran 25 times slower | runs/top-full-rates, 830b04d, 32ad263 |
+| Release rule of `make pnr-seeds`: the committed seed and one other meet every clock, chan and dsp 0.5 ns to spare on every reported seed | run 25 (seeds 4 to 7 reported): 0.69 and 0.76 ns (4), 1.06 and 1.50 (5), 1.16 and 0.75 (6), seed 7 stalled in strict legalisation; seeds 2, 3 and 8 keep 1.17 to 1.34 ns of chan and 1.10 to 1.45 of dsp | seed 7 has no placement (next row) | runs/top-pnr, run 25, fcd7e5d |
+| Every seed placed | run 25: seeds 1 and 7 stalled; run 24: seeds 1, 2 and 3; with pocket tiles (`FLOORPLAN_POCKETS=1`) seeds 1 to 4 of run 24's netlist legalised in 1 to 4 minutes, with lower pre-route tx, rx and dsp estimates, and seeds 4 to 7 of run 26 | the converter regions fill with unconstrained logic and a reset synchronizer's three lone flip-flops find no compatible tile, so the legaliser evicts without end | runs/legaliser-stall, 0c2c77a; runs/top-pnr, run 26 |
+| Route of the final netlist | f4499f2's netlist (108,649 cells against 108,534 of fcd7e5d) has not been placed | the one-loop rewrite for Icarus changed the mapping | none |
+| Detector dsp a third above 75 MHz out of context | 99.99 / 98.35 / 98.87 / 100.04 MHz on seeds 1 to 4 against 100 (97.72 / 98.64 / 92.19 / 93.43 on fd1415e) | the FFT's second-stage line, the writer's length read through a LUT shared with the finishing step, the finishing step's restart into its rate clears | runs/detector-ooc runs 37 and 38, fcd7e5d |
+| Full-length rates over a whole production second | the build of `make top-full` runs 2.2 times faster (31.3 against 14.1 us of simulated time a second, event log and frames equal to the old build's through 17 ms); the run on fac9795 reached 145 ms in 79 minutes when this was written (still running); 183 ms on 830b04d; 600 Mb/s with nothing missing and 39.06 Msps into the detector over each stretch | Verilator tests every trigger on every evaluation pass and the clock edges set the time steps; about 10 hours for 1.09 s | runs/top-full-speed, runs/top-full-rates, fac9795 |
 | Unit budgets | detector 18,300 TRELLIS_COMB against 11,000, capture 4,400 LUT4 against 2,400, scheduler 1,660 against 800, decimator 54 DP16KD against 16, network about 7,000 LUT4 against 4,000 | full-size function | unit sections of the specification |
 
 ## Known issues
@@ -90,33 +95,37 @@ netlist. Release 1.0 is not cut: the release rule of `make pnr-seeds` is not met
 Each entry gives the reason. Figures name their run record.
 
 Whole device
-- On the netlist of 32ad263 (run 24, runs/top-pnr) set G seeds 4, 5, 7 and 8 meet every
-  clock with no hold violation, seed 6 misses dsp by 0.13 ns (the detector writer's
-  queue enable, 13.47 ns), and seeds 1, 2 and 3 stalled in strict legalisation. The
-  committed seed moved from 1 to 4 for that reason, and the reported seeds to 4 to 7.
-  `make pnr-seeds` therefore fails its release rule on seed 6's dsp margin, and so does
-  `make full`. No fix of these was made or run. On 7adf1f5 (run 23) seeds 1, 3 and 4 met
-  every clock with at least 0.53 ns of chan and 1.47 ns of dsp.
-- The dsp paths left are the detector's accumulator flush enable (11.85 to 12.47 ns on
-  seeds 4, 5 and 7) and the writer's queue enable (seed 6), both above the detector's
-  own out-of-context budget. The lanes' offset memory is read without its output
-  register (4.85 ns from clock to output), the start of the slowest dsp path of run 23's
-  committed seed.
-- The chan paths left are the capture unit's release logic (releasing_next into the
-  channelizer input register, 9.40 ns on seed 5) and a position count shared by the
-  channelizers across the die (9.31 ns on seed 4).
-- Router2 has finished no whole-design route. Router1 took 2,309 to 2,831 s in run 24
-  and 3,333 to 9,550 s in the clean-clone repeat of run 23, with up to eight jobs sharing
-  the machine, against 1,952 s alone (run 13).
-- The static placer's strict legaliser places clusters largest first with no limit on its
-  search, and a flip-flop needs a tile whose flip-flops share its clock and LSR net.
-  Before 7adf1f5 the synchronous resets made 159 LSR control sets, and five of seven set
-  G placements of run 22 stalled; with them made in logic, one of five set G placements
-  stalled in run 23 (seed 5), and three of eight in run 24 on a netlist with the same
-  control sets. Small control sets were one cause, not the only one, and the rest is not
-  known. flow/floorplan.py refuses a cluster split between regions that do not overlap and
-  a block RAM or multiplier region ending between block columns, which hung the placer
-  before (runs/top-floorplan). The HeAP placer stops at once on a decimator flip-flop of a
+- On the netlist of fcd7e5d (run 25, runs/top-pnr) set G seeds 2, 3, 4, 5, 6 and 8 meet
+  every clock with no hold violation and keep at least 0.69 ns of chan and 0.75 ns of
+  dsp, and seeds 1 and 7 stalled in strict legalisation. Seed 7 is one of the reported
+  seeds (4 to 7, fixed before the run), so `make pnr-seeds` fails its release rule, and
+  so does `make full`. On 32ad263 (run 24) seed 6 missed dsp by 0.13 ns in the detector
+  writer's take decision, which fcd7e5d registers.
+- The final RTL, f4499f2, rewrites one loop of fcd7e5d's capture release for Icarus. Its
+  function is the same but synthesis maps it differently, so run 25's figures do not
+  carry over, and no route of f4499f2's netlist has been run.
+- The dsp paths left are the decimator's job enable (11.83 to 12.58 ns on seeds 2, 5
+  and 6), the accumulator's sample queue into its token queue (12.57 ns on seed 4) and
+  the lanes' crossing enable (11.92 ns on seed 3). The lanes' offset memory is read
+  without its output register (4.85 ns from clock to output).
+- The chan paths left are the capture release's shared flags into a channel's copy
+  (8.94 and 9.31 ns on seeds 5 and 4) and the selector's decision (8.66 to 8.83 ns).
+- Router2 has finished no whole-design route. Router1 took 2,621 to 3,123 s in run 25
+  and 3,333 to 9,550 s in the clean-clone repeat of run 23, with up to eighteen jobs
+  sharing the machine, against 1,952 s alone (run 13).
+- The static placer's strict legaliser places lone flip-flops last, with no limit on its
+  search for one cell, and a flip-flop needs a tile whose flip-flops share its clock and
+  LSR net. The converter regions are open to unconstrained logic, which fills nearly
+  every tile with a flip-flop, and a capture FIFO's reset synchronizer (three lone
+  flip-flops on their own reset net) then finds no compatible tile and evicts lone
+  flip-flops that evict it back, without end (runs/legaliser-stall). Which seeds stall
+  depends on how full the regions end up. Pocket tiles reserved for such sets
+  (`FLOORPLAN_POCKETS=1`, off by default) legalised seeds 1 to 4 of run 24's netlist in 1
+  to 4 minutes, but lowered the placer's tx, rx and dsp estimates, and a variant with
+  pockets in the regions only stalled on a set with LUT-driven members. flow/floorplan.py
+  refuses a cluster split between regions that do not overlap and a block RAM or
+  multiplier region ending between block columns, which hung the placer before
+  (runs/top-floorplan). The HeAP placer stops at once on a decimator flip-flop of a
   36-flip-flop clock-enable set (runs/top-pnr, run 23).
 - Set G is the default on the strength of two placements of the netlist of b16d98c
   (2.7% and 1.4% less wirelength than set B, inside the spread between seeds), and of
@@ -185,18 +194,25 @@ Function
   its fraction.
 
 Verification
-- The full-length run (`make top-full`, case full_rates) needs about 20 hours for a
-  whole production second, longer than a working session, so `make full` cannot finish
-  it. It reached 183 ms on 830b04d and 162.6 ms on 32ad263 when this was written
-  (runs/top-full-rates), so the rates check over a second with an epoch on each side
-  and the N = 8,192 pull-in through the RTL were not reached. Most of the time goes to
-  Verilator's scheduling of the timed testbench; a build with eight threads ran 25 times
-  slower. Its tones are made in the converter driver, so nothing in it is compared with
-  the model.
+- The full-length run (`make top-full`, case full_rates) needs about 10 hours for a
+  whole production second on the faster build of fac9795 (about 20 before), longer than
+  a working session, so `make full` cannot finish it. It reached 145 ms on fac9795
+  when this was written, and 183 ms on 830b04d (runs/top-full-rates), so the rates check
+  over a second with an epoch on each side and the N = 8,192 pull-in through the RTL
+  were not reached. Verilator tests every trigger on every evaluation pass, and the four
+  converter clocks and the PLL outputs set about 25 time steps per 10 ns
+  (runs/top-full-speed); a build with eight threads ran 25 times slower. The faster
+  build replaces the capture's delay and gearbox models and the SRAM board with models
+  compared with them in `make top-full-models`, not in the case. Its tones are made in
+  the converter driver, so nothing in it is compared with the model.
+- The testbench's local oscillator delay of 20,000.26 ps for 13 ppm rounds to 20,000 ps
+  at 1 ps precision, so every top-level case runs the local oscillator at exactly
+  25 MHz.
 - The recovery cases, the late-reset and tx-reset cases, detector_reports and the D = 2,
-  4 and 100 timestamp cases are outside CI (`make sim-full`). All 32 top-level cases
-  passed on 32ad263 and all 29 of that time on 7adf1f5 (runs/top-recovery); they were not
-  compared with spoiled expectations on those builds.
+  4 and 100 timestamp cases are outside CI (`make sim-full`). All 33 top-level cases
+  passed on fcd7e5d, all 32 on 32ad263 and all 29 of that time on 7adf1f5
+  (runs/top-recovery); they were not compared with spoiled expectations on those
+  builds, except recover_dsp_release on its first run.
 - The detector's short-period rule is compared in CI at one second length each side of
   N/2 (short_127, short_128) and the resets at P = 1 at one time step each
   (runs/detector-seconds); a settings write or a change of D during a report was not
@@ -206,7 +222,7 @@ Verification
 - The gate-level smoke test runs a netlist synthesized with the simulation parameters,
   because a production second lasts 200 million samples. It has no timing, and its case
   runs no block access, domain reset, detector or D other than 1.
-- The crossing bounds are read from one route, run 24 seed 4 (netlist of 32ad263, no
+- The crossing bounds are read from one route, run 25 seed 4 (netlist of fcd7e5d, no
   unresolved crossing); the other seeds' routes were not put through the check. FIFO
   words, resets and PLL lock levels are not bounded, and the held-bus rule is accepted
   by source module, not proved.

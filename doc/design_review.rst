@@ -5,7 +5,7 @@ Open-Loop Receiver Image: Design Review
 The plan was read against the requirements by reviewers who had no part in it. Each row
 below gives a failing case that was worked through the plan, its severity, the fix, and
 the test or run that covers it. Rows DR-1 to DR-14 come from the first reading of the
-plan, and rows SR-1 to SR-6 from a second reading. Rows CR-1 to CR-14 are faults of the
+plan, and rows SR-1 to SR-6 from a second reading. Rows CR-1 to CR-17 are faults of the
 built design that its tests and checks found, or that were found by working cases through
 the changes that answer them or through the RTL against the interface documents. The make targets named are in CI unless the row says
 otherwise.
@@ -320,3 +320,28 @@ otherwise.
      - ``make test-detector`` case reset_mem_p1, which fails on the earlier finishing
        step (REPORTS 653 against 516 reports sent) and passes on 32ad263 (detector
        record over production seconds).
+   * - CR-15
+     - The four channelizers' frame and epoch input flops have equal inputs, so synthesis
+       merged them into one flop that drove a channelizer across the die (9.31 ns of a
+       10 ns chan cycle, run 24 seed 4).
+     - medium
+     - Each channelizer keeps its own copy in a kept hierarchy.
+     - Run 25 of the whole device (fcd7e5d), worst chan of seeds 2, 3, 6 and 8 113.17 MHz
+       against 104.24 before; channelizer record run 7 (outside CI).
+   * - CR-16
+     - The detector writer's take decision read the SRAM A write queue's pointers through
+       its level compare, and seed 6 of run 24 missed dsp by 0.13 ns on it.
+     - medium
+     - The room flag is registered and compares with a bound one lower.
+     - ``make formal-detector`` proves the queue never pushed while full and fails with
+       the bound at 13 (outside CI); run 25 meets dsp with 0.75 ns to spare at least.
+   * - CR-17
+     - The static placer's strict legaliser livelocks when a converter region is filled
+       by unconstrained logic: a reset synchronizer's lone flip-flops find no tile of
+       their control set and evict others that evict them back (seeds 1 to 3 of run 24,
+       1 and 7 of run 25).
+     - high
+     - Pocket tiles reserved for small control sets of lone flip-flops
+       (``FLOORPLAN_POCKETS=1``), not yet the default.
+     - Legaliser stall record (placements of seeds 1 to 4) and run 26 of the whole
+       device (outside CI); open until a route with pockets meets every clock.

@@ -73,7 +73,7 @@ whole second (see Open).
 | Crossings bounded in the routed delays, hold between related clocks | 122 of 122 buses within bound on run 25, seed 4 (largest share SRAM B's two-flop synchronizer from dsp into mem, 5.19 of 7.50 ns); every register path between outputs of one PLL ends in a synchronizer, related-clock setup 1.398 ns and hold 0.337 ns at least (0.1 ns of primary-net skew assumed) | `make cdc-bounds related-hold`, runs/release-cdc, runs/release-hold, fcd7e5d |
 | Interface budgets with their assumed figures marked | SRAM, RGMII, SPI flash (MISO 14.41 ns after 6270691), MDIO, 1PPS, reference clocks; converter inputs in the capture section; no negative margin | budget section of the specification |
 | Line coverage 90% | 95.2% (5,036 of 5,288 lines) over the nine CI cases and nine directed cases, all eighteen passing | `make coverage-all`, runs/release-coverage, fcd7e5d (95.2% on 32ad263) |
-| Gate-level smoke test | netlist frames equal to the RTL's, 147 of 147, netlist of 36,991 LUT4 and 54,694 TRELLIS_FF synthesized with the simulation parameters | `make gate-smoke`, runs/release-gate, 32ad263 (7adf1f5 before) |
+| Gate-level smoke test | netlist frames equal to the RTL's, 147 of 147, netlist of 37,084 LUT4 and 54,687 TRELLIS_FF synthesized with the simulation parameters | `make gate-smoke`, runs/release-gate, f4499f2 (32ad263 before) |
 | Every port has a ball and an I/O standard | 178 ports, 202 balls, checked against the device database | `make constraints-check` |
 | Every clock met on the whole device, committed seed and one of three others | set G seed 4 (committed): chan 107.40 (100), dsp 79.56 (75), mem 147.51 (133.33), tx 156.96 (125), rx 171.06 (125), ctrl 80.00 (50), cap_clk 140.21 to 152.44 (100); seeds 2, 3, 5, 6 and 8 meet every clock too, every routed seed with 0.69 ns of chan and 0.75 ns of dsp to spare at least; no hold violation on any route | runs/top-pnr, run 25, fcd7e5d |
 | Whole design placed and routed at full size, bitstream packed | router1 finished in 3,123 s (committed seed, machine shared with up to 18 other jobs); 70,099 of 83,640 TRELLIS_COMB, 57,302 TRELLIS_FF, 1,003 TRELLIS_RAMW, 183 of 208 DP16KD, 118 of 156 MULT18X18D; `ecppack --compress` wrote 1,843,988 bytes (not kept) | runs/top-pnr, run 25 (set G, seed 4), fcd7e5d; routes in runs 9 to 25 |

@@ -157,3 +157,11 @@ import scipy on a new machine; it passed once the packages of `.ci/run` were ins
 way: 79 packets and 39,816 slot samples equal to the model, 147 netlist frames equal to
 the RTL run's in time and content, and the spoiled expectation and the spoiled RTL frame
 fail, as they must. The netlist held 36,991 LUT4 and 54,694 TRELLIS_FF (simulation parameters).
+
+## f4499f2
+
+`make gate-smoke BUILD=build/t31` on f4499f2 (the timing restructures of fcd7e5d and the
+capture release's loop rewritten for Icarus) passes the same way: 79 packets and 39,816
+slot samples equal to the model, 147 netlist frames equal to the RTL run's in time and
+content, and the spoiled expectation and the spoiled RTL frame fail, as they must. The
+netlist held 37,084 LUT4 and 54,687 TRELLIS_FF (simulation parameters).

@@ -117,3 +117,23 @@ At 21:47 it had reached 162.6 ms (11,904 sample packets, 599.96 Mb/s, still noth
 missing or flagged, 39.062 Msps into SRAM A). The run was still going when this record
 was written, and no whole second, epoch on each side or pull-in at N = 8,192 was
 reached, so the case's rates and pull_in checks have not passed.
+
+## On fac9795, the faster build
+
+`nice make BUILD=build/full28 TOP_BUILD_JOBS=4 top-full` on fac9795 (RTL of fcd7e5d, the
+full-length models of runs/top-full-speed) passed `top-full-models` and started the case
+at 00:11. At 02:49 it had reached 325.6 ms, about 34 us of simulated time per second of
+wall time on a machine shared with up to eight routes, twice the speed of the runs above.
+
+| Figure | Measured | Asked |
+|---|---|---|
+| Stretch, after the first 1PPS | 0.0026 to 0.3256 s (323 ms) | at least one whole second |
+| Sample packets | 24,032 | |
+| Payload | 599.98 Mb/s | 600.00 Mb/s |
+| Missing sequence numbers, instants, flagged packets | 0, 0, 0 | 0 |
+| Detector input (SRAM A writes), from 0.0056 s | 39.062 Msps | 39.062 Msps, limit 40 |
+| SRAM A load, SRAM B load | 58%, 29% of 133.33 MHz | |
+
+No whole second, epoch on each side or pull-in at N = 8,192 was reached, so the case's
+rates and pull_in checks have not passed. At this speed the 1.09 s of the case need
+about nine hours, more than a working session, and the run ends with the session.

@@ -909,6 +909,61 @@ The bitstream packs from seed 4: `ecppack --compress` wrote 1,843,988 bytes (not
 `make cdc-check` on the netlist finds 299 crossings in 105 groups, none unresolved.
 The placement picture of seed 4 is top-pnr-run25-placement.png.
 
+## Run 26: pocket tiles for small control sets (netlist of fcd7e5d)
+
+The netlist of run 25, placed with `FLOORPLAN_SET=G FLOORPLAN_POCKETS=1` on seeds 4 to 7
+(router1, two threads a seed). The floorplan reserves 156 pocket tiles for the 55 control
+sets of at most 24 lone flip-flops (runs/legaliser-stall):
+
+```
+floorplan G: pocket chan0: 5 tiles for 5 control sets, 12 reserved
+floorplan G: pocket sram_a: 8 tiles for 7 control sets, 18 reserved
+floorplan G: pocket die: 35 tiles for 26 control sets, 72 reserved
+```
+
+Every seed left strict legalisation, seed 7 among them, which stalled in run 25.
+
+| Seed | chan | dsp | mem | tx | rx | ctrl | cap_clk | router1 s |
+|---|---|---|---|---|---|---|---|---|
+| 4 | 108.72 | 84.69 | 154.85 | 142.47 | 110.04 MISSED | 78.91 | 125.03-154.06 | 2,696 |
+| 5 | 108.01 | 89.13 | 151.45 | 145.82 | 118.06 MISSED | 80.08 | 144.28-148.61 | 2,643 |
+| 6 | 113.13 | 86.29 | 160.85 | 147.51 | 165.59 | 78.87 | 127.44-155.50 | 3,276 |
+| 7 | still routing when this was written (363 overused wires after 3,480 s of router1) | | | | | | | |
+
+The pockets cost rx. On seeds 4 and 5 the receiver's enable logic was placed 40 to 50
+columns from its pins and its own registers, and the rx paths ran 9.09 and 8.47 ns
+against 8 ns:
+
+```
+P4 rx  9.09 ns  network.rx_fifo write_reset -> receiver word (clock enable), 7.80 ns of route
+P5 rx  8.47 ns  network.receiver rx_byte -> assembly (clock enable), 6.97 ns of route
+```
+
+The 72 pocket tiles spread over the die for the unconstrained sets break up the area
+next to the RGMII pins, where the receiver had been placed whole. chan and dsp keep at
+least 0.80 ns and 1.52 ns on seeds 4 to 6. The next attempt keeps the pockets in the
+converter and SRAM regions, where the stalls happen, also for the lone flip-flops of
+small sets with LUT-driven members, and leaves the die's unconstrained logic as it was;
+it was not run. The placement picture of seed 6 is top-pnr-run26-placement.png.
+
+## Run 27: the final netlist, set G (netlist of f4499f2)
+
+`make synth` on f4499f2, whose capture release writes one loop in a form that Icarus
+accepts, gives a netlist that maps differently from fcd7e5d's (108,649 cells against
+108,534). Set G without pockets, seeds 4 to 7, router1.
+
+| Seed | Result |
+|---|---|
+| 4 | stalled in strict legalisation (no output for 2,442 s) |
+| 5 | stalled in strict legalisation (2,450 s) |
+| 6 | stalled in strict legalisation (2,458 s) |
+| 7 | placed; still routing when this was written |
+
+Three of four seeds stalled, against two of eight in run 25 on a netlist with the same
+control sets, which bears out the cause found in runs/legaliser-stall: whether a region
+keeps a tile for its reset synchronizers depends on the placement alone. No route of
+the final netlist meets the release rule, and none is in the README's met table.
+
 ## Next
 
 On 32ad263 the committed seed (4) and seeds 5, 7 and 8 meet every clock. What is left:

@@ -44,7 +44,8 @@
 # tile left in its region. The legaliser then evicts lone flip-flops of other
 # sets and is evicted in turn, without end (runs/legaliser-stall). With
 # FLOORPLAN_POCKETS=1 such sets get pocket tiles spread over their region,
-# which no other cell may enter.
+# which no other cell may enter. FLOORPLAN_POCKETS=2 keeps pockets in the
+# regions only, for the lone flip-flops of every small set there.
 import math
 import os
 from collections import Counter, defaultdict
@@ -457,15 +458,21 @@ def table(letters, rows):
 # ----------------------------------------------------------------------------
 # Pockets for small control sets
 # ----------------------------------------------------------------------------
-def lone_sets(cells, assignment):
+def lone_sets(cells, assignment, mode):
     """Flip-flops of every small control set without a LUT-driven member, by
-    region (None for the unconstrained ones)."""
+    region (None for the unconstrained ones). Mode 2 takes the lone flip-flops of
+    every small set in a region, and none of the unconstrained sets."""
     sets = defaultdict(list)
     for name, record in cells.items():
         if record["type"] == "TRELLIS_FF":
             sets[(assignment.get(name), record["control"])].append(name)
-    return {key: names for key, names in sets.items()
-            if len(names) <= POCKET_SET_LIMIT and not any(cells[name]["links"] for name in names)}
+    small = {key: names for key, names in sets.items() if len(names) <= POCKET_SET_LIMIT}
+    if mode == "2":
+        lone = {key: [name for name in names if not cells[name]["links"]]
+                for key, names in small.items() if key[0] is not None}
+        return {key: names for key, names in lone.items() if names}
+    return {key: names for key, names in small.items()
+            if not any(cells[name]["links"] for name in names)}
 
 
 def set_tiles(names, cells):
@@ -493,8 +500,8 @@ def spread(box, count, logic, taken):
     return chosen
 
 
-def reserve(context, letters, cells, regions, assignment, cluster_of):
-    sets = lone_sets(cells, assignment)
+def reserve(context, letters, cells, regions, assignment, cluster_of, mode):
+    sets = lone_sets(cells, assignment, mode)
     need = Counter()
     for (region, _), names in sets.items():
         need[region] += set_tiles(names, cells)
@@ -568,8 +575,9 @@ def apply(context, letters):
         context.createRectangularRegion(name, x0, y0, x1, y1)
     for name, region in assignment.items():
         context.constrainCellToRegion(name, region)
-    if os.environ.get("FLOORPLAN_POCKETS", "0") == "1":
-        reserve(context, letters, cells, regions, assignment, cluster_of)
+    pockets = os.environ.get("FLOORPLAN_POCKETS", "0")
+    if pockets in ("1", "2"):
+        reserve(context, letters, cells, regions, assignment, cluster_of, pockets)
 
 
 if "ctx" in globals():

@@ -60,7 +60,7 @@ whole second (see Open).
 | Detector settings held through a dsp or mem reset | every BLOCK_DETECTOR setting reads back unchanged after either reset with no host write, and every report, update and SRAM B sum after it equals the model (148 reports); the dsp case fails with the settings reset as before | `make test-detector` cases reset_dsp and reset_mem, runs/detector-seconds, 94331b1 |
 | Timestamps true to the sample | half-amplitude point of a switched-on carrier inside output sample 0 at D = 1 (-0.026 to -0.022), 2 (-0.014 to -0.007), 4 (-0.007 to -0.006) and 100 (-0.001 to +0.001) | runs/top-timestamps, fd64a81, e88ef6c (D = 100 on 830b04d) |
 | Converter inputs centre themselves | eye centres at 38, 22, 6 and 50 taps for board skews of 0.3, 0.7, 1.1 ns and none, equal to the model; retrained after a clock loss with the skew moved; budget margin 712 ps (both eye edges seen), 462 ps (one) | `make test-capture` case training, runs/capture-training, 1a6dd74 |
-| 600 Mb/s recording drops nothing | record_600 and record_burst unit cases, top-level basic; full-length run at 599.98 Mb/s of payload over 323 ms of the production second with no packet missing | `make test-net`, e9428b9; runs/top-full-rates, fac9795 (183 ms on 830b04d) |
+| 600 Mb/s recording drops nothing | record_600 and record_burst unit cases, top-level basic; full-length run at 599.99 Mb/s of payload over 422 ms of the production second with no packet missing | `make test-net`, e9428b9; runs/top-full-rates, fac9795 (183 ms on 830b04d) |
 | Protocol models | control 2,618,583 states, lanes 6,663,584 states, every variant fails as it must | `make model`, runs/murphi-session and murphi-lane |
 | RTL equal to the model sample for sample | every unit testbench; the nine CI top-level cases | `.ci/run` on c5e392d (RTL of f4499f2) |
 | CI within about twenty minutes | 1,141 s for `make test` from a fresh clone with an empty HOME, 24 steps passed, 0 failed, on a machine shared with four routes and the full-length run (1,351 s on 321da1f) | `.ci/run` on c5e392d |
@@ -84,10 +84,10 @@ whole second (see Open).
 | Target | Best figure | Limit | Run, commit |
 |---|---|---|---|
 | Release rule of `make pnr-seeds`: the committed seed and one other meet every clock, chan and dsp 0.5 ns to spare on every reported seed | run 25 (seeds 4 to 7 reported): 0.69 and 0.76 ns (4), 1.06 and 1.50 (5), 1.16 and 0.75 (6), seed 7 stalled in strict legalisation; seeds 2, 3 and 8 keep 1.17 to 1.34 ns of chan and 1.10 to 1.45 of dsp | seed 7 has no placement (next row) | runs/top-pnr, run 25, fcd7e5d |
-| Every seed placed | run 25: seeds 1 and 7 of 8 stalled; run 27 (final netlist): seeds 4, 5 and 6 of 4 to 7 stalled; with pocket tiles (`FLOORPLAN_POCKETS=1`, run 26) seeds 4 to 7 all placed, but rx missed on seeds 4 and 5 (110.04 and 118.06 MHz) while seed 6 met every clock | the converter regions fill with unconstrained logic and a reset synchronizer's three lone flip-flops find no compatible tile, so the legaliser evicts without end; the die-wide pockets split the area by the RGMII pins | runs/legaliser-stall, 0c2c77a; runs/top-pnr, runs 25 to 27 |
+| Every seed placed | run 25: seeds 1 and 7 of 8 stalled; run 27 (final netlist): seeds 4, 5 and 6 of 4 to 7 stalled; with pocket tiles (`FLOORPLAN_POCKETS=1`, run 26) seeds 4 to 7 all placed, but rx missed on seeds 4 and 5 (110.04 and 118.06 MHz) while seed 6 met every clock; with pockets in the regions only (`FLOORPLAN_POCKETS=2`) seeds 4, 5 and 6 of the final netlist placed, not routed | the converter regions fill with unconstrained logic and a reset synchronizer's three lone flip-flops find no compatible tile, so the legaliser evicts without end; the die-wide pockets split the area by the RGMII pins | runs/legaliser-stall, 0c2c77a; runs/top-pnr, runs 25 to 27 |
 | Route of the final netlist | f4499f2's netlist (108,649 cells against 108,534 of fcd7e5d) stalled in strict legalisation on seeds 4, 5 and 6 of set G (run 27); seed 7 was still routing when this was written | the legaliser stall above; the one-loop rewrite for Icarus changed the mapping | runs/top-pnr, run 27, f4499f2 |
 | Detector dsp a third above 75 MHz out of context | 99.99 / 98.35 / 98.87 / 100.04 MHz on seeds 1 to 4 against 100 (97.72 / 98.64 / 92.19 / 93.43 on fd1415e) | the FFT's second-stage line, the writer's length read through a LUT shared with the finishing step, the finishing step's restart into its rate clears | runs/detector-ooc runs 37 and 38, fcd7e5d |
-| Full-length rates over a whole production second | the build of `make top-full` runs 2.2 times faster (31.3 against 14.1 us of simulated time a second, event log and frames equal to the old build's through 17 ms); the run on fac9795 reached 325.6 ms in 158 minutes (34 us/s) when this was written; 183 ms on 830b04d; 600 Mb/s with nothing missing and 39.06 Msps into the detector over each stretch | Verilator tests every trigger on every evaluation pass and the clock edges set the time steps; about 10 hours for 1.09 s | runs/top-full-speed, runs/top-full-rates, fac9795 |
+| Full-length rates over a whole production second | the build of `make top-full` runs 2.2 times faster (31.3 against 14.1 us of simulated time a second, event log and frames equal to the old build's through 17 ms); the run on fac9795 reached 424.6 ms in 210 minutes (34 us/s) when this was written; 183 ms on 830b04d; 600 Mb/s with nothing missing and 39.06 Msps into the detector over each stretch | Verilator tests every trigger on every evaluation pass and the clock edges set the time steps; about 10 hours for 1.09 s | runs/top-full-speed, runs/top-full-rates, fac9795 |
 | Unit budgets | detector 18,300 TRELLIS_COMB against 11,000, capture 4,400 LUT4 against 2,400, scheduler 1,660 against 800, decimator 54 DP16KD against 16, network about 7,000 LUT4 against 4,000 | full-size function | unit sections of the specification |
 
 ## Known issues
@@ -125,7 +125,9 @@ Whole device
   to 4 minutes and all of seeds 4 to 7 in run 26, but rx missed on seeds 4 and 5
   (110.04 and 118.06 MHz), because the pockets spread over the die split the area by
   the RGMII pins. A variant with pockets in the regions only stalled on a set with
-  LUT-driven members; pockets in the regions for those sets too were not run. flow/floorplan.py
+  LUT-driven members. Pockets in the regions for the lone flip-flops of every small set
+  (`FLOORPLAN_POCKETS=2`) placed seeds 4, 5 and 6 of the final netlist, which stalled
+  with set G, with tx estimated below run 25's; they were not routed. flow/floorplan.py
   refuses a cluster split between regions that do not overlap and a block RAM or
   multiplier region ending between block columns, which hung the placer before
   (runs/top-floorplan). The HeAP placer stops at once on a decimator flip-flop of a
@@ -199,7 +201,7 @@ Function
 Verification
 - The full-length run (`make top-full`, case full_rates) needs about 10 hours for a
   whole production second on the faster build of fac9795 (about 20 before), longer than
-  a working session, so `make full` cannot finish it. It reached 325.6 ms on fac9795
+  a working session, so `make full` cannot finish it. It reached 424.6 ms on fac9795
   when this was written, and 183 ms on 830b04d (runs/top-full-rates), so the rates check
   over a second with an epoch on each side and the N = 8,192 pull-in through the RTL
   were not reached. Verilator tests every trigger on every evaluation pass, and the four

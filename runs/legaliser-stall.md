@@ -177,6 +177,46 @@ flip-flops had no free legal site left in chan0, only 10 evictions, as the
 synchronizers had on the committed set G. The pocket rule should therefore also take
 the lone flip-flops of small sets that have LUT-driven members. That rule was not run.
 
+### 4.2 Routes with pockets, and pockets for every small set in the regions
+
+Run 26 of the whole-device record routed the netlist of fcd7e5d with the first version
+(`FLOORPLAN_POCKETS=1`) on seeds 4 to 7. All four left strict legalisation, seed 7
+among them, which had stalled in run 25. Seed 6 met every clock, and seeds 4 and 5
+missed rx (110.04 and 118.06 MHz), on receiver logic placed 40 to 50 columns from the
+RGMII pins, where the die's pockets had split the free area.
+
+A fourth version (`FLOORPLAN_POCKETS=2`) drops the die's pockets and, in the converter
+and SRAM regions, pockets the lone flip-flops of every set of at most 24, also where
+other members of the set are driven by LUTs. The unconstrained logic keeps out of the
+pockets but is otherwise free. It reserves 144 tiles:
+
+```
+floorplan G: pocket chan0: 10 tiles for 8 control sets, 22 reserved
+floorplan G: pocket sram_a: 14 tiles for 10 control sets, 30 reserved
+```
+
+On the final netlist of f4499f2, whose seeds 4, 5 and 6 stalled with set G in run 27,
+placement only (`--no-route`, two threads a seed):
+
+| Seed | Set G (run 27) | `FLOORPLAN_POCKETS=2` |
+|---|---|---|
+| 4 | stalled | placed |
+| 5 | stalled | placed |
+| 6 | stalled | placed |
+
+The placer's estimates before routing, in MHz, against those of run 25 (set G, seeds
+4 to 6) and run 26 (`FLOORPLAN_POCKETS=1`, seeds 4 to 7):
+
+| Placement | chan | dsp | tx | rx |
+|---|---|---|---|---|
+| Run 25, set G | 75.21 to 79.72 | 53.91 to 57.79 | 120.18 to 154.32 | 114.05 to 138.77 |
+| Run 26, pockets on the die | 73.25 to 86.76 | 52.47 to 59.58 | 91.80 to 108.83 | 80.85 to 124.18 |
+| `FLOORPLAN_POCKETS=2`, seeds 4 to 6 | 71.89 to 88.43 | 50.59 to 59.38 | 103.41 to 108.96 | 123.41 to 132.63 |
+
+rx recovers its estimate of run 25, tx stays near run 26's. These placements were not
+routed, so whether tx meets 125 MHz after routing (run 25 gained about 30% from
+estimate to route) is not known.
+
 ## 5. Not checked
 
 No route had been run with the pockets when this was written (run 26 of the whole-device

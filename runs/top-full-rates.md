@@ -122,14 +122,14 @@ reached, so the case's rates and pull_in checks have not passed.
 
 `nice make BUILD=build/full28 TOP_BUILD_JOBS=4 top-full` on fac9795 (RTL of fcd7e5d, the
 full-length models of runs/top-full-speed) passed `top-full-models` and started the case
-at 00:11. At 02:49 it had reached 325.6 ms, about 34 us of simulated time per second of
+at 00:11. At 03:41 it had reached 424.6 ms, about 34 us of simulated time per second of
 wall time on a machine shared with up to eight routes, twice the speed of the runs above.
 
 | Figure | Measured | Asked |
 |---|---|---|
-| Stretch, after the first 1PPS | 0.0026 to 0.3256 s (323 ms) | at least one whole second |
-| Sample packets | 24,032 | |
-| Payload | 599.98 Mb/s | 600.00 Mb/s |
+| Stretch, after the first 1PPS | 0.0026 to 0.4246 s (422 ms) | at least one whole second |
+| Sample packets | 31,398 | |
+| Payload | 599.99 Mb/s | 600.00 Mb/s |
 | Missing sequence numbers, instants, flagged packets | 0, 0, 0 | 0 |
 | Detector input (SRAM A writes), from 0.0056 s | 39.062 Msps | 39.062 Msps, limit 40 |
 | SRAM A load, SRAM B load | 58%, 29% of 133.33 MHz | |

@@ -966,8 +966,12 @@ the final netlist meets the release rule, and none is in the README's met table.
 
 ## Next
 
-On 32ad263 the committed seed (4) and seeds 5, 7 and 8 meet every clock. What is left:
-the legaliser stalls of seeds 1 to 3 (cause not found; the control sets are those of
-7adf1f5), the detector writer's queue enable that misses dsp on seed 6, the chan
-margin under 0.5 ns on seed 8, the lanes' offset memory read without output register,
-and HeAP's refusal of small clock-enable sets.
+On fcd7e5d every seed that placed met every clock with at least 0.69 ns of chan and
+0.75 ns of dsp (run 25), so what stands between the design and the release rule is the
+legaliser's livelock in full converter regions. Pockets on the die cost rx (run 26).
+Pockets in the regions only, for the lone flip-flops of every small set
+(`FLOORPLAN_POCKETS=2`), placed seeds 4, 5 and 6 of the final netlist of f4499f2, which
+stalled with set G in run 27 (runs/legaliser-stall, section 4.2). The next run routes
+the final netlist that way on seeds 4 to 7; if it meets every clock with the margin,
+that setting becomes the default. Left as well: the lanes' offset memory read without
+output register and HeAP's refusal of small clock-enable sets.

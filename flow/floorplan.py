@@ -576,7 +576,9 @@ def apply(context, letters):
     for name, region in assignment.items():
         context.constrainCellToRegion(name, region)
     pockets = os.environ.get("FLOORPLAN_POCKETS", "0")
-    if pockets in ("1", "2"):
+    if pockets not in ("0", "1", "2"):
+        raise SystemExit(f"floorplan {letters}: FLOORPLAN_POCKETS={pockets} is none of 0, 1 and 2")
+    if pockets != "0":
         reserve(context, letters, cells, regions, assignment, cluster_of, pockets)
 
 

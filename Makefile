@@ -49,9 +49,28 @@ model-tests:
 
 constraints: constraints/olr.lpf
 
+# The committed pin files must be what flow/pinplan.py writes from the device
+# database, and the plan must fail on a database that moves one ball's bank.
+PINPLAN_BUILD := $(BUILD)/pinplan
+PINPLAN_IODB  := /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
+
 constraints-check:
 	$(PYTHON) flow/check_constraints.py --lpf constraints/olr.lpf \
 	    --pins doc/interface/pins.rst --clocks doc/spec/clocks.rst
+	@mkdir -p $(PINPLAN_BUILD)
+	$(PYTHON) flow/pinplan.py --database $(PINPLAN_IODB) \
+	    --lpf $(PINPLAN_BUILD)/olr.lpf --rst $(PINPLAN_BUILD)/pins.rst
+	cmp constraints/olr.lpf $(PINPLAN_BUILD)/olr.lpf
+	cmp doc/interface/pins.rst $(PINPLAN_BUILD)/pins.rst
+	$(PYTHON) -c "import json, sys; d = json.load(open(sys.argv[1])); \
+	    n6 = d['packages']['CABGA554']['N6']; \
+	    [m.update(bank=6) for m in d['pio_metadata'] if (m['row'], m['col'], m['pio']) == (n6['row'], n6['col'], n6['pio'])]; \
+	    json.dump(d, open(sys.argv[2], 'w'))" $(PINPLAN_IODB) $(PINPLAN_BUILD)/spoiled_iodb.json
+	@if $(PYTHON) flow/pinplan.py --database $(PINPLAN_BUILD)/spoiled_iodb.json \
+	    --lpf $(PINPLAN_BUILD)/spoiled.lpf --rst $(PINPLAN_BUILD)/spoiled.rst > $(PINPLAN_BUILD)/spoiled.txt 2>&1; then \
+	  echo "constraints-check: a ball moved to another bank passed"; exit 1; \
+	else grep -q "ball N6 is in bank 6" $(PINPLAN_BUILD)/spoiled.txt \
+	  && echo "constraints-check: the moved ball fails, as it must"; fi
 
 # ----------------------------------------------------------------------------
 # Synthesis, place and route, packing

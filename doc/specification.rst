@@ -173,32 +173,51 @@ to fit in 99. SRAM A therefore takes the top banks, SRAM B takes bank 3 and bank
 lower right, and the PHY takes bank 6 at the lower left. The converters keep the left
 and right edges, two to a bank in banks 7 and 2, next to the DSP rows.
 
-The banks are used as follows.
+The banks are used as follows. Used counts both balls of each LVDS pair.
 
-====  ============  =====  =====  ========================================================
-Bank  Edge          Pins   VCCIO  Use
-====  ============  =====  =====  ========================================================
-0     Top left      32     2.5 V  SRAM A
-1     Top right     40     2.5 V  SRAM A, 25 MHz oscillator copy on URC_GPLL1T_IN
-2     Right upper   32     2.5 V  Converters 2 and 3, LVDS, pair clocks on PCLKT2_0 and
-                                  PCLKT2_1, one 1PPS ball each
-3     Right lower   48     2.5 V  SRAM B
-4     Bottom right  14     2.5 V  SRAM B
-6     Left lower    48     3.3 V  RGMII, MDC, MDIO, PHY reset and interrupt, 25 MHz
-                                  oscillator on LLC_GPLL0T_IN, time-of-day 1PPS, LEDs
-7     Left upper    32     2.5 V  Converters 0 and 1, pair clocks on PCLKT7_0 and
-                                  PCLKT7_1, one 1PPS ball each, 10 MHz reference on
-                                  ULC_GPLL0T_IN
-8     Bottom left   13     3.3 V  SPI flash on the configuration pins, PROGRAMN drive
-====  ============  =====  =====  ========================================================
+====  ============  =====  ====  =====  ==============  ============================================
+Bank  Edge          Balls  Used  VCCIO  Standards       Use
+====  ============  =====  ====  =====  ==============  ============================================
+0     Top left      32     32    2.5 V  LVCMOS25        SRAM A
+1     Top right     40     29    2.5 V  LVCMOS25        SRAM A, 25 MHz oscillator copy on
+                                                        URC_GPLL1T_IN
+2     Right upper   32     26    2.5 V  LVDS, LVCMOS25  Converters 2 and 3, pair clocks on PCLKT2_0
+                                                        and PCLKT2_1, one 1PPS ball each
+3     Right lower   48     48    2.5 V  LVCMOS25        SRAM B
+4     Bottom right  14     12    2.5 V  LVCMOS25        SRAM B
+6     Left lower    48     22    3.3 V  LVCMOS33        RGMII, MDC, MDIO, PHY reset and interrupt,
+                                                        25 MHz oscillator on LLC_GPLL0T_IN,
+                                                        time-of-day 1PPS, LEDs
+7     Left upper    32     27    2.5 V  LVDS, LVCMOS25  Converters 0 and 1, pair clocks on PCLKT7_0
+                                                        and PCLKT7_1, one 1PPS ball each, 10 MHz
+                                                        reference on ULC_GPLL0T_IN
+8     Bottom left   13     6     3.3 V  LVCMOS33        SPI flash on the configuration pins,
+                                                        PROGRAMN drive
+====  ============  =====  ====  =====  ==============  ============================================
 
-The plan uses 202 balls, counting both sides of the 24 LVDS pairs. Each LVDS input uses
-the true side (pio A or C) of a pair, and its complement is left free. The board fans the
-1PPS out to five balls, one next to each converter and one for the time of day, because a
-single ball cannot reach four capture domains across the die within a sample. The ball
-of every port is in the interface document. The balls are taken from the Trellis device
-database by ``flow/pinplan.py``, which checks bank, pair side, clock function and single
-use, and writes the constraints file.
+The plan uses 202 of the 259 balls. Each LVDS input uses the true side (pio A or C) of a
+pair, and its complement is left free. The board fans the 1PPS out to five balls, one
+next to each converter and one for the time of day, because a single ball cannot reach
+four capture domains across the die within a sample. The flash clock leaves on the
+configuration clock ball through USRMCLK and is not a port. The ball of every port is in
+the interface document. The balls are taken from the Trellis device database by
+``flow/pinplan.py``, which checks bank, pair side, clock function, single use and the
+standard against the bank voltage, and writes the constraints file.
+
+Beyond its I/O standard, a port takes the device's default settings except for those
+listed below.
+
+=================  ================================  ==============================================
+Setting            Purpose                           Ports
+=================  ================================  ==============================================
+DIFFRESISTOR=100   100 ohm differential termination  ``adc_clk``, ``adc_data``, ``adc_frame``
+SLEWRATE=FAST      7.5 ns bus, forwarded clock       every port of SRAM A and SRAM B
+SLEWRATE=FAST      125 MHz DDR transmit              ``rgmii_txc``, ``rgmii_txd``, ``rgmii_tx_ctl``
+PULLMODE=UP        open-drain signals of the PHY     ``phy_mdio``, ``phy_int_n``
+=================  ================================  ==============================================
+
+The configuration settings are CONFIG_IOVOLTAGE=3.3, which matches bank 8, a compressed
+bitstream and a master SPI clock of 62 MHz (MCCLK_FREQ) for loading from the flash.
 
 .. include:: spec/budgets.rst
 .. include:: spec/verification.rst

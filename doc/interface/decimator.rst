@@ -37,16 +37,17 @@ Output words
 A lane gives at most one word per cycle on ``dec[n].stb``. The fields are defined as
 follows.
 
-========  =========================================================
-Field     Meaning
-========  =========================================================
-valid     every input in the span was valid and the slot was primed
-position  lane position of the slot (slot = {position, lane})
-second    second number modulo 256 of the sample's centre
-index     output sample number within that second, 0 on the epoch
-tag       update tag carried by every input in the span
-i, q      18-bit samples, unity gain in the passband
-========  =========================================================
+========  ====  =========================================================
+Field     Bits  Meaning
+========  ====  =========================================================
+stb       1     a word is present, one cycle
+valid     1     every input in the span was valid and the slot was primed
+position  5     lane position of the slot (slot = {position, lane})
+second    8     second number modulo 256 of the sample's centre
+index     21    output sample number within that second, 0 on the epoch
+tag       4     update tag carried by every input in the span
+i, q      18    two's complement samples, each, unity gain in the passband
+========  ====  =========================================================
 
 At each output instant the 32 slots of a lane are delivered in position order. At D = 1
 the words follow the input one for one, and a word whose input was invalid carries zero

@@ -71,15 +71,18 @@ Tracking update
 An update is posted for a period that is valid, above threshold, not short and with
 CONTROL bit 1 set. Its fields are listed below.
 
-=========  =======================================================================
-Field      Content
-=========  =======================================================================
-slot       slot of the period
-number     tag carried by the period's blocks (the lane applies the update only if
-           this equals the slot's tag, then increments the tag)
-freq_step  frequency step, 2^-48 cycle per subband sample at 1.5625 Msps, signed
-rate_step  rate step, 2^-72 cycle per subband sample squared, signed
-=========  =======================================================================
+=========  ====  ================================================================
+Field      Bits  Content
+=========  ====  ================================================================
+stb        1     an update is offered, held until ``update_ready``
+slot       6     slot of the period
+number     4     tag carried by the period's blocks (the lane applies the update
+                 only if this equals the slot's tag, then increments the tag)
+freq_step  48    frequency step, 2^-48 cycle per subband sample at 1.5625 Msps,
+                 two's complement
+rate_step  40    rate step, 2^-72 cycle per subband sample squared, two's
+                 complement
+=========  ====  ================================================================
 
 ``update.stb`` is held until ``update_ready``. A restart discards an update that has not
 been taken.
@@ -113,6 +116,10 @@ Address  Name         Mode  Default     Function and rule
 0x013    DROPPED      R     0           blocks dropped for a tag change inside them
 0x014    OVERRUNS     R     0           blocks lost because the reader was still busy
 =======  ===========  ====  ==========  =============================================
+
+A write to CONTROL, THRESHOLD or SCALE ignores the bits above the field
+([1:0], [15:0] and [12:0]), and those bits read as zero. The rules of LENGTH_LOG2, PERIOD
+and POWER_SHIFT apply to the whole written word.
 
 An accepted write to 0x001 to 0x008 restarts the detector, also when it writes the
 value already held. Work in flight is discarded, every period and the loop state of
@@ -170,6 +177,31 @@ earlier pair, so it returns the sum that the last block wrote. Two accesses to o
 accumulator are at least one block (256 bins) apart, and the reader of SRAM A never
 reads the page that the writer is filling, so the reordering changes no value that is
 read.
+
+
+SRAM pins
+---------
+
+Each SRAM is a 1M x 36 pipelined synchronous SRAM without turnaround cycles, run at
+133.33 MHz. OE, CEN, the byte writes, ZZ and MODE are strapped on the board. The ports of
+SRAM A (``sram_a_*``) and SRAM B (``sram_b_*``) are listed below, where edge n is the SRAM
+clock edge that samples the address.
+
+=================  =========  =========================================================
+Port               Direction  Use
+=================  =========  =========================================================
+``sram_x_clk``     out        forwarded clock, rising at the falling edge of ``mem_clk``
+``sram_x_addr``    out        20-bit word address, sampled at edge n
+``sram_x_ce_n``    out        low for an access at edge n, high through a mem reset
+``sram_x_we_n``    out        low for a write at edge n, high through a mem reset
+``sram_x_adv``     out        ADV/LD, held low, so every access loads its address
+``sram_x_dq``      inout      read data driven by the SRAM after edge n + 1 and taken at
+                              edge n + 2, write data driven by the device between edges
+                              n + 1 and n + 2
+=================  =========  =========================================================
+
+The timing budget of these pins is in the detector section of the specification
+(SRAM controllers, Timing budget).
 
 
 BLOCK_MEMORY registers

@@ -35,24 +35,38 @@ Formats
 Lane word and mix word
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Lane words are ``lane_word_t``. Slot g is lane g mod 2, position g div 2.
-``second`` is the data second modulo 256, ``frame`` the subband sample index in
-the second, and ``first`` marks position 0. A mix word carries the same fields
-and ``tag``, the tag of the slot at that sample. ``valid`` is low when the
-selected converter's frame was invalid, before the first epoch after a chan
-reset, and from a lane sequence break, chan reset or dsp reset until the next
-predict switch, which the scheduler makes by itself from the kept table when
+Lane words are ``lane_word_t`` (72 bits) and mix words ``mix_word_t`` (77 bits),
+with the fields below, most significant first. Slot g is lane g mod 2, position
+g div 2.
+
+============  ====  ==========  ====================================================
+Field         Bits  Word        Meaning
+============  ====  ==========  ====================================================
+``stb``       1     mix only    a word is present, one cycle
+``valid``     1     both        the sample is good
+``first``     1     both        position 0 of a frame
+``position``  5     both        lane position, 0 to 31
+``second``    8     both        data second modulo 256
+``frame``     21    both        subband sample index in the second
+``tag``       4     mix only    tag of the slot at that sample
+``i``, ``q``  18    both        two's complement, each
+============  ====  ==========  ====================================================
+
+``valid`` is low when the selected converter's frame was invalid, before the first
+epoch after a chan reset, and from a lane sequence break, chan reset or dsp reset until
+the next predict switch, which the scheduler makes by itself from the kept table when
 the host does not. The dechirped sample is x exp(-j phase), rounded and saturated to
 18-bit I and Q.
 
 Tracking update
 ~~~~~~~~~~~~~~~
 
-``update_t.number`` must equal the tag carried by the blocks the update was
-measured on. ``freq_step`` is in 2^-48 cycle/sample and ``rate_step`` in
-2^-72 cycle/sample^2, both signed. The update is applied at the slot's next
-block boundary if the slot's tag still equals ``number``, and the tag then
-advances by one. Otherwise it is discarded.
+``update_t`` holds ``stb`` (1 bit), ``slot`` (6), ``number`` (4), ``freq_step``
+(48) and ``rate_step`` (40), most significant first. ``number`` must equal the tag
+carried by the blocks the update was measured on. ``freq_step`` is in 2^-48
+cycle/sample and ``rate_step`` in 2^-72 cycle/sample^2, both two's complement.
+The update is applied at the slot's next block boundary if the slot's tag still
+equals ``number``, and the tag then advances by one. Otherwise it is discarded.
 
 Tracking record
 ~~~~~~~~~~~~~~~

@@ -66,7 +66,9 @@ Offset  Bytes  Field
 ======  =====  ========================================================
 
 Operations run in order. After the first operation whose result is not 0, the rest
-are not run and return result 3.
+are not run and return result 3. A write, and every operation with result 2 or 3,
+returns the data that was sent. The data of a read that ends with result 1 is not
+defined.
 
 Session rules
 ~~~~~~~~~~~~~
@@ -267,6 +269,19 @@ Address  Name           Mode  Content
 0x014    REBOOT         RW    Write 0x5245424F to reboot, any other value is refused
 =======  =============  ====  ======================================================
 
+Every access is answered one ctrl cycle after ``stb``. The counters at 0x00B to 0x011
+are 32 bits wide and wrap. FRAMES, FRAMES_BAD and REFUSED are cleared by a ctrl reset.
+SEQUENCE, UNDERRUNS and FRAMES_SENT are counted in tx, cleared by a tx reset and copied
+into ctrl by the status scan. A read of REBOOT returns bit 0, which is STATUS bit 4.
+
+An MDIO write whose operation bits are neither 01 nor 10 is refused with an error, as is
+one while an operation runs. An operation sends an IEEE 802.3 clause 22 frame with a
+preamble of 32 ones at MDC 2.5 MHz. A read leaves its 16 bits in MDIO bits 15 to 0 when
+bit 31 falls, and they read 0 after a ctrl reset. ``phy_reset_n`` is held low for the
+PHY reset count of the build parameters after configuration and after every ctrl
+reset, and then follows PHY_RESET bit 0, which reads 0 after either. ``phy_int_n`` is not
+used by the design.
+
 A reboot write is taken by the engine like any other register access. PROGRAMN falls
 REBOOT_CYCLES (50,000, which is 1 ms) after the answer to the request that held it
 has been handed to the transmitter. Once that answer has been handed over, a ctrl
@@ -295,7 +310,17 @@ Address        Name     Mode  Content
 A command write is refused with an error while the flash is busy, for an unknown
 command, and for program or erase at an address at or above 0x800000 while the
 unlock register does not hold the key. Address and page buffer accesses are refused
-while busy. The unlock key is cleared by a ctrl reset.
+while busy. The unlock key is cleared by a ctrl reset, and an UNLOCK write of any other
+value clears it without an error. COMMAND reads back the last accepted command in bits
+31 to 28. Read page and program page use ADDRESS bits 23 to 8, and bits 7 to 0 are sent
+as zero, so a page always starts on a 256-byte boundary. An erase sends the whole
+address. COMMAND, ADDRESS and STATUS read 0 after configuration and after a ctrl reset.
+A PAGE read is answered two ctrl cycles after ``stb`` and every other access one.
+
+The flash engine uses the opcodes 0x03 (read), 0x02 (page program), 0xD8 (64 KB sector
+erase), 0x9F (JEDEC ID), 0x06 (write enable) and 0x05 (read status register). The flash
+clock leaves on the configuration clock ball through USRMCLK and is not a port.
+``flash_wp_n`` and ``flash_hold_n`` are driven high at all times.
 
 BLOCK_RECORDER (dsp)
 ~~~~~~~~~~~~~~~~~~~~
@@ -318,8 +343,10 @@ Address  Name       Mode  Content
 =======  =========  ====  ==========================================================
 
 Writes to ENABLE, FORMAT and the masks are checked against the payload limit and
-acknowledged after seven dsp cycles. After power-up and a ctrl reset the recorder is
-disabled, with 8 bits, shift 0 and an empty mask. A dsp, tx or rx reset keeps the
+acknowledged after seven dsp cycles. Reads, and writes to the other addresses, are
+answered one dsp cycle after ``stb``. PACKETS, OVERRUNS and LOST are 32-bit counters
+that wrap, and a dsp reset clears them and STATUS bit 2. After power-up and a ctrl reset
+the recorder is disabled, with 8 bits, shift 0 and an empty mask. A dsp, tx or rx reset keeps the
 recorder and network registers, so recording resumes after a loss of the station
 reference without a host write.
 

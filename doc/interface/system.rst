@@ -26,6 +26,25 @@ Block  Name         Domain  Contents
 0xC    Memory       mem     SRAM controller status
 =====  ===========  ======  ===============================================
 
+Every unit's register port carries the request and response words below, both in the
+unit's own domain (``reg_req_t`` and ``reg_rsp_t`` of the shared package).
+
+=================  =====  ==================================================================
+Field              Bits   Meaning
+=================  =====  ==================================================================
+``req.stb``        1      a request, high for one cycle
+``req.write``      1      1 write, 0 read
+``req.address``    16     word address, block in bits 15 to 12, offset in bits 11 to 0
+``req.data``       32     write data
+``rsp.ack``        1      the answer, high for one cycle
+``rsp.error``      1      the access was refused or failed, valid with ``ack``
+``rsp.data``       32     read data, valid with ``ack`` on a read
+=================  =====  ==================================================================
+
+A unit answers each request with exactly one ``ack``, at most 16 cycles of its own clock
+after ``stb`` (``REG_ACK_CYCLES``), and receives no new request before that answer. The
+fixed delay of each block is given with its registers.
+
 The control engine of the network unit is the only master of the register bus. It
 issues one access at a time and waits for its acknowledgement, so the operations of
 control messages reach the bus strictly in the order in which they run and never
@@ -73,34 +92,59 @@ System registers
 ----------------
 
 The system block holds the registers below. R is read-only, W write-only, RW read and
-write.
+write. The value given is the one after configuration. A read of a W register, a write
+of an R register and an access to any other offset return an error and change nothing.
+Bits not listed read as zero. Every access is answered two ctrl cycles after its request
+reaches the bus.
 
-=======  =============  ===  =========================================================
-Offset   Name           R/W  Contents
-=======  =============  ===  =========================================================
+=======  =============  ===  ===========  ================================================
+Offset   Name           R/W  Value        Contents
+=======  =============  ===  ===========  ================================================
 0x000    ID             R    0x4F4C5231
-0x001    BUILD          R    samples in a second of this build
-0x002    SCRATCH        RW   free for the host
-0x010    RESET          W    1 pulses a domain reset: bits 0-3 cap0-cap3, 4 chan,
-                             5 dsp, 6 mem, 7 rx, 8 tx, 9 ctrl
-0x011    STATUS         R    0 station PLL lock, 1 mem PLL lock, 2 local PLL lock,
-                             3 all converters in frame lock, 4-7 channel lost, 8 link up,
-                             9 tracking record lost,
-                             12-20 clock present (cap0-cap3, chan, dsp, mem, rx, tx),
-                             23-31 domain in reset (same order)
-0x020    CLOCK_COUNT    R    0x020 to 0x028: cycles of each clock in the last 20.48 us
-                             window (cap0-cap3, chan, dsp, mem, rx, tx)
-0x030    TIME_SECOND    R    current second
-0x031    TIME_SET       W    number of the second that the next 1PPS edge starts
-0x032    TIME_STATUS    R    0 time known, 1 set pending, 2 bridging, 31-16 seconds
-                             bridged in a row
-0x033    BRIDGE_LIMIT   RW   seconds that may be bridged before the time is unknown
-0x034    PPS_ERRORS     R    1PPS edges ignored because they came too early
-=======  =============  ===  =========================================================
+0x001    BUILD          R    see below    samples in a second of this build
+0x002    SCRATCH        RW   0            free for the host
+0x010    RESET          W    -            1 pulses a domain reset: bits 0-3 cap0-cap3,
+                                          4 chan, 5 dsp, 6 mem, 7 rx, 8 tx, 9 ctrl.
+                                          Bits 31-10 are ignored
+0x011    STATUS         R    -            0 station PLL lock, 1 mem PLL lock, 2 local
+                                          PLL lock, 3 all converters in frame lock,
+                                          4-7 channel lost, 8 link up, 9 tracking record
+                                          lost, 12-20 clock present (cap0-cap3, chan,
+                                          dsp, mem, rx, tx), 23-31 domain in reset (same
+                                          order)
+0x020    CLOCK_COUNT    R    -            0x020 to 0x028: [15:0] cycles of each clock in
+                                          the last 20.48 us window (cap0-cap3, chan,
+                                          dsp, mem, rx, tx)
+0x030    TIME_SECOND    R    0            current second
+0x031    TIME_SET       W    -            number of the second that the next 1PPS edge
+                                          starts
+0x032    TIME_STATUS    R    0            0 time known, 1 set pending, 2 bridging,
+                                          31-16 seconds bridged in a row
+0x033    BRIDGE_LIMIT   RW   see below    seconds that may be bridged before the time is
+                                          unknown
+0x034    PPS_ERRORS     R    0            [15:0] 1PPS edges ignored because they came
+                                          too early, wrapping
+=======  =============  ===  ===========  ================================================
 
 STATUS bit 9 is sticky. It is set when a tracking record finds the record queue of its
 lane full and is dropped, and only a dsp reset clears it. The CLOCK_COUNT registers and
 STATUS bits 12 to 20 change only at the end of each 20.48 us window.
+
+Status LEDs
+-----------
+
+The four LED outputs are driven from the ctrl domain as listed below. Each is high when
+the condition holds.
+
+==========  ==================================================================
+Port        High when
+==========  ==================================================================
+``led[0]``  bit 24 of a free-running ctrl cycle counter, a square wave of
+            0.67 s period at 50 MHz that stays low while ctrl is in reset
+``led[1]``  the station PLL and the mem PLL are both locked
+``led[2]``  the time of day is known (TIME_STATUS bit 0)
+``led[3]``  the link is up (STATUS bit 8)
+==========  ==================================================================
 
 Requests that meet
 ------------------
@@ -133,3 +177,23 @@ TIME_SET write while the time is bridged          applied at the next 1PPS edge 
 An edge counts for TIME_SET in the ctrl cycle in which it leaves the 1PPS synchronizer,
 two or three ctrl cycles after the input rises. The write reaches the time keeper one
 ctrl cycle after its strobe on the bus.
+
+Build parameters
+----------------
+
+The top level has two parameters, ``SAMPLES_PER_SECOND`` and ``FFT_LOG2_MAX``. The
+production image uses the first column below. The simulation build of the top-level
+testbench uses the second, and several counts of the design follow from it.
+
+=============================  ===========  ==========  ==================================
+Value                          Production   Simulation  Seen in
+=============================  ===========  ==========  ==================================
+``SAMPLES_PER_SECOND``         200,000,000  320,000     BUILD, second length
+``FFT_LOG2_MAX``               13           8           LENGTH_LOG2 default and maximum
+ctrl cycles in a second        50,000,000   80,000      time of day, scheduler cycle count
+BRIDGE_LIMIT at configuration  5,000        4           TIME_STATUS, time known
+Quiet time (QUIET_CYCLES)      200,000,000  2,000       control sessions
+PHY reset (ctrl cycles)        500,000      200         ``phy_reset_n``
+Reboot delay (REBOOT_CYCLES)   50,000       500         ``prog_n``
+Channelizer delay label        1 frame      1 frame     decimator DELAY bits 31 to 16
+=============================  ===========  ==========  ==================================

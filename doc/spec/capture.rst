@@ -303,9 +303,9 @@ The crossings of the unit are listed below with their synchronizers.
 Crossing                 From, to          Synchronizer
 =======================  ================  ============================================
 Capture words            capk to chan      cdc_fifo, 16 words of 24 bits, per converter
-Realignment, offset,     chan to capk      cdc_fifo, 4 words of 53 bits, per converter
-boundary, trim offsets,
-search request
+Configuration words      chan to capk      cdc_fifo, 4 words of 53 bits, per converter,
+                                           holding realignment, offset, boundary, trim
+                                           offsets and search request
 Time of day              ctrl to chan      cdc_fifo, 4 words of 34 bits
 Capture domain up        capk to chan      sync_bit, per converter
 FIFO clear               chan to both      reset of the capture FIFO, through its

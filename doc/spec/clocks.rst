@@ -95,8 +95,11 @@ purpose.
 Host configuration keeps its value through every domain reset. A reset caused by the
 loss of a clock must not undo what the host set, because the receiver recovers at the
 next 1PPS without host action. Configuration registers therefore have no reset and take
-their defaults when the device is configured. A reset clears state, counters and data
-in flight, and status that describes them.
+their defaults when the device is configured. The two configuration registers of the
+system unit are the exception: a ctrl reset returns SCRATCH to 0 and BRIDGE_LIMIT to its
+value after configuration, so the host writes BRIDGE_LIMIT again after a ctrl reset if
+it had changed it. A reset clears state, counters and data in flight, and status that
+describes them.
 
 Every dual-clock FIFO holds both of its sides in reset while either domain is in reset,
 so it is empty and refuses writes until both sides are released. No port therefore
@@ -122,8 +125,8 @@ has come 1/1,024 of a second after it was due, the second is bridged from the ct
 and the next edge re-anchors the count without adding a second. An edge less than half a
 second after an accepted edge is counted as a 1PPS error and ignored. The host sets the
 time by writing the number of the second that the next edge starts, and the time is
-known from that edge on. After more bridged seconds than the bridge limit register
-allows, the time is unknown again. The default limit of 5,000 s assumes a local
+known from that edge on. With a bridge limit of L, the time stays known through L - 1
+bridged seconds in a row and becomes unknown at the L-th. The default limit of 5,000 s assumes a local
 oscillator within 50 ppm, which keeps the bridged edge within a quarter of a second of
 the true one.
 
@@ -176,6 +179,105 @@ Armed second (ctrl)                 ``armed_synchronizer``       by ctrl while t
 Training report (capture)           ``busy_sync``                by the capture clock while busy is low
 ==================================  ===========================  ==================================================
 
+Crossings of the final netlist
+------------------------------
+
+``make cdc-check`` on the synthesized netlist of f4499f2 finds 299 crossings in 105
+groups, and none is unresolved. A crossing is one receiving instance, and a group is
+one source domain, destination domain and kind. The crossings are listed below by
+domain pair, with the number of each kind. The four capture domains are counted
+together, and each of them holds a quarter of the cap0-cap3 figures. PLL lock is the
+lock output of a PLL, which has no clock. Word is a FIFO word read after its Gray
+pointer, Sync a two-flop synchronizer, Held a held bus, Bridge a register bridge
+request from ctrl or answer to ctrl, and Reset a reset synchronizer.
+
+=========  =========  ====  ====  ====  ====  ======  =====  ==============================================
+From       To         Word  Gray  Sync  Held  Bridge  Reset  What crosses
+=========  =========  ====  ====  ====  ====  ======  =====  ==============================================
+PLL lock   ctrl       -     -     3     -     -       2      lock of the three PLLs into STATUS, ctrl reset
+PLL lock   tx         -     -     -     -     -       2      tx reset
+cap0-cap3  chan       4     8     8     4     -       16     capture words, capture FIFO write pointer,
+                                                             configuration FIFO read pointer, search busy
+                                                             and capture domain up, training report, FIFO
+                                                             resets
+cap0-cap3  ctrl       -     4     4     -     -       -      clock monitor counts, frame lock
+chan       cap0-cap3  4     8     -     -     -       16     configuration words, capture FIFO read and
+                                                             configuration FIFO write pointers, FIFO
+                                                             resets (chan reset and the clear of a lost
+                                                             channel)
+chan       ctrl       -     2     7     -     1       2      time-of-day FIFO read pointer, chan monitor
+                                                             count, bridge answer and its two sequence bits,
+                                                             chan up, four channel lost flags, FIFO reset
+chan       dsp        2     2     2     2     -       6      lane words and their write pointers, selection
+                                                             switch pulse with the held mask and second,
+                                                             chan reset level, FIFO and pulse resets
+ctrl       cap0-cap3  -     -     -     -     -       8      capture domain resets
+ctrl       chan       1     1     2     -     1       4      time-of-day words and write pointer, bridge
+                                                             request and its two sequence bits, chan reset,
+                                                             FIFO reset
+ctrl       dsp        1     1     5     1     1       10     staging words and write pointer, armed flag
+                                                             with the held armed second, staged and taken
+                                                             acknowledgements, bridge request and its two
+                                                             sequence bits, dsp reset, recorder settings
+                                                             reset, FIFO and pulse resets
+ctrl       mem        -     -     2     -     1       2      bridge request and its two sequence bits, mem
+                                                             reset
+ctrl       rx         -     1     -     -     -       4      receive FIFO read pointer, rx reset, FIFO reset
+ctrl       tx         3     4     -     -     -       12     control frames and their lengths, settings and
+                                                             time of day with their write pointers,
+                                                             transmit status read pointer, tx reset,
+                                                             address copies reset, FIFO resets
+dsp        chan       -     2     1     -     -       6      lane FIFO read pointers, selection switch
+                                                             acknowledgement, FIFO and pulse resets
+dsp        ctrl       -     2     9     -     1       6      staging FIFO read pointer, dsp monitor count,
+                                                             bridge answer and its two sequence bits,
+                                                             staged and taken pulses, lanes loaded, all
+                                                             slots staged, dsp up (system and network
+                                                             units), tracking record lost, FIFO and pulse
+                                                             resets
+dsp        mem        2     4     2     -     -       8      SRAM access pairs, request write and response
+                                                             read pointers, dsp liveness, FIFO resets
+dsp        tx         5     5     -     -     -       10     recorder words and descriptors, tracking
+                                                             records, report words and descriptors, their
+                                                             write pointers, FIFO resets
+mem        ctrl       -     1     3     -     1       -      mem monitor count, bridge answer and its two
+                                                             sequence bits, mem up
+mem        dsp        2     4     2     -     -       8      SRAM read data, request read and response
+                                                             write pointers, mem liveness, FIFO resets
+rx         ctrl       1     2     1     -     -       4      received frame words and write pointer, rx
+                                                             monitor count, link status, rx reset seen by
+                                                             the receive FIFO and the control engine
+tx         ctrl       1     5     -     -     -       10     transmit status, read pointers of the control,
+                                                             length and setting FIFOs, status write
+                                                             pointer, tx monitor count, tx reset seen by
+                                                             the FIFOs and the control engine
+tx         dsp        -     5     -     -     -       12     recorder FIFO read pointers, tx reset seen by
+                                                             the FIFOs and by the packer
+Total                 26    61    51    7     6       148
+=========  =========  ====  ====  ====  ====  ======  =====  ==============================================
+
+Each crossing of a unit is described with its unit. The system unit has no section of its
+own, so its crossings are listed below with their synchronizers.
+
+===========================  ==========  ====================================================
+Signal                       From, to    Synchronizer
+===========================  ==========  ====================================================
+Domain resets                ctrl, each  ``reset_sync`` in the receiving domain, asserted
+                                         asynchronously
+ctrl and tx reset by lock    PLL, ctrl   ``reset_sync`` cleared by the lock of the local PLL
+                             and tx
+PLL lock status              PLL, ctrl   ``sync_bit``, one for each PLL
+Frame lock of a converter    capk, ctrl  ``sync_bit``, one for each converter
+Channel lost                 chan, ctrl  ``sync_bit`` for each converter, from a register in
+                                         chan
+Tracking record lost         dsp, ctrl   ``sync_bit``
+chan, dsp and mem up         each, ctrl  ``sync_bit`` of the domain's reset
+Clock monitor counts         each, ctrl  16-bit Gray count, nine monitors
+Register bridge request      ctrl, each  fields held, two Gray-coded sequence bits through
+                                         ``sync_bit``
+Register bridge answer       each, ctrl  answer held, two sequence bits through ``sync_bit``
+===========================  ==========  ====================================================
+
 Routed bounds
 -------------
 
@@ -206,13 +308,14 @@ Held bus                 3      88    6.88 ns    13.33  5.56 ns    13.33
 =======================  =====  ====  =========  =====  =========  =====
 
 Each figure is the worst of its kind, and its bound is that of the same bus. The
-netlist holds ten unsynchronized bits, all read by ``REG_STATUS`` in the system unit
-from another domain (``channel_lost`` from chan, ``record_overflow`` from dsp and the
-lock of the local PLL), so ``make cdc-check`` fails. Each needs a two-flop synchronizer
-in the system unit. The netlist of f1cc1ef keeps these ten and adds the armed flag of
-the predict scheduler, now decoded from its state, which reaches ``armed_synchronizer``
-through logic of three registers and can glitch. It needs a register in ctrl before it
-crosses.
+netlist of b16d98c held ten unsynchronized bits read by ``REG_STATUS`` in the system
+unit (``channel_lost`` from chan, ``record_overflow`` from dsp and the lock of the local
+PLL), so ``make cdc-check`` failed on it. In the final netlist each of them passes a
+two-flop synchronizer of the system unit, and the armed flag of the predict scheduler
+leaves ctrl from a flip-flop, as listed in the section on crossings of the final
+netlist. The netlist of fcd7e5d, routed in run 25 on seed 4, has 122 bounded buses and
+none over its bound (run record ``release-cdc``). The crossings of the final netlist of
+f4499f2 have not been bounded on a route.
 
 Related clocks
 --------------

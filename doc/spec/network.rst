@@ -280,7 +280,7 @@ ctrl reset for settings   ctrl, tx   reset_sync
 rx FIFO reset             rx, ctrl   reset_sync
 tx FIFO reset             tx, ctrl   reset_sync
 dsp reset as a level      dsp, ctrl  sync_bit
-rx reset request          async, rx  reset_sync
+rx reset request          ctrl, rx   reset_sync, asserted asynchronously
 ========================  =========  ====================================================
 
 The tx side applies a setting only between frames, so one frame never mixes old and

@@ -196,8 +196,7 @@ total              5267     5015   95.2%  target 90%
 
 `make coverage-all` on fcd7e5d (the timing restructures of the detector, capture and
 channelizer): all eighteen cases pass, and the testbench covers 5,036 of 5,288 lines,
-95.2%, against the 90% target. f4499f2 rewrites one loop of the capture release for
-Icarus and was not measured again.
+95.2%, against the 90% target.
 
 ```
 unit              lines      hit percent
@@ -210,5 +209,16 @@ lane                781      755   96.7%
 net                1366     1265   92.6%
 system              177      160   90.4%
 top                  24       24  100.0%
+total              5288     5036   95.2%  target 90%
+```
+
+## f4499f2, the final RTL
+
+`make coverage-all` on 44b2161 (RTL of f4499f2, which rewrites one loop of the capture
+release for Icarus): all eighteen cases pass, and the figures are those of fcd7e5d line
+for line, 5,036 of 5,288 lines, 95.2%.
+
+```
+capture             751      723   96.3%
 total              5288     5036   95.2%  target 90%
 ```

@@ -313,6 +313,61 @@ def split_clusters(cells, regions, assignment, cluster_of):
     return faults
 
 
+# Cells of the capture core that Yosys named after the core's own vectors
+# (head, lost_event, taken) carry no channel index, although each bit serves
+# one channel, so no rule matched them. Left free, a channel's read decision
+# went through them out of its region and back (runs/top-pnr, run 28). A
+# cluster of such cells whose constrained neighbours all lie in one converter's
+# region joins it; logic shared by the channels touches several and stays free.
+AFFINITY_PREFIX = "capture.core."
+AFFINITY_REGIONS = ("chan0", "chan1", "chan2", "chan3")
+AFFINITY_FANOUT = 16
+AFFINITY_PASSES = 2
+
+
+def neighbours(context, names):
+    wanted = set(names)
+    found = defaultdict(set)
+    for name, cell in context.cells:
+        if name not in wanted:
+            continue
+        for _, port in cell.ports:
+            net = port.net
+            if net is None:
+                continue
+            users = list(net.users)
+            if len(users) > AFFINITY_FANOUT:
+                continue
+            if net.driver.cell is not None:
+                found[name].add(str(net.driver.cell.name))
+            for user in users:
+                found[name].add(str(user.cell.name))
+        found[name].discard(name)
+    return found
+
+
+def affinity(context, cells, assignment, cluster_of):
+    held = {cluster_of[name] for name in assignment}
+    pending = defaultdict(list)
+    for name, record in cells.items():
+        if name.startswith(AFFINITY_PREFIX) and cluster_of[name] not in held \
+                and record["type"] in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"):
+            pending[cluster_of[name]].append(name)
+    near = neighbours(context, [name for names in pending.values() for name in names])
+    added = {}
+    for _ in range(AFFINITY_PASSES):
+        joined = {}
+        for cluster, names in pending.items():
+            asked = {assignment.get(other) or added.get(other) for name in names for other in near[name]}
+            asked.discard(None)
+            if len(asked) == 1 and next(iter(asked)) in AFFINITY_REGIONS:
+                joined[cluster] = asked.pop()
+        for cluster, region in joined.items():
+            for name in pending.pop(cluster):
+                added[name] = region
+    return added
+
+
 # ----------------------------------------------------------------------------
 # Demand and supply
 # ----------------------------------------------------------------------------
@@ -565,6 +620,12 @@ def apply(context, letters):
     cells = read_cells(context)
     cluster_of = clusters(cells)
     assignment = assign(cells, rules, by_cluster, cluster_of)
+    if by_cluster:
+        added = affinity(context, cells, assignment, cluster_of)
+        for region in AFFINITY_REGIONS:
+            print(f"floorplan {letters}: affinity {region}: "
+                  f"{sum(1 for r in added.values() if r == region)} cells of {AFFINITY_PREFIX}")
+        assignment.update(added)
     rows, faults = check(cells, read_sites(context), regions, assignment, cluster_of)
     print(table(letters, rows))
     if faults:

@@ -137,3 +137,24 @@ wall time on a machine shared with up to eight routes, twice the speed of the ru
 No whole second, epoch on each side or pull-in at N = 8,192 was reached, so the case's
 rates and pull_in checks have not passed. At this speed the 1.09 s of the case need
 about nine hours, more than a working session, and the run ends with the session.
+
+## Coherent converter clocks
+
+In a station the four converters are clocked from the station's frequency standard, so
+their sample clocks are coherent. full_rates had given each converter 1.5 ns of phase
+wander at its own phase, which put the four pair clocks' edges at different instants.
+The case now runs them without wander (d5fa432), so their edges fall together and the
+time steps per 10 ns drop. Wander stays in every other top-level case, the nine CI
+cases among them, and board skew in basic, dr1_phases and gate_smoke.
+
+The full-length build of fac9795 ran the case both ways side by side for four minutes
+from 04:10, from the same start, on a machine loaded with four placements:
+
+| Case | Simulated time reached, 04:14:44 to 04:18:44 | Speed |
+|---|---|---|
+| full_rates with wander (as before) | 8 to 17 ms | 37.5 us/s |
+| full_rates, coherent clocks | 14 to 26 ms | 50.0 us/s |
+
+`make BUILD=build/full32 top-full` on d5fa432 (RTL of f4499f2) started at 04:22 and
+passed `top-full-models` first. At 05:51 it had reached 294 ms, 55 us/s with four
+placements and the 33 cases of sim-full beside it.

@@ -964,6 +964,38 @@ control sets, which bears out the cause found in runs/legaliser-stall: whether a
 keeps a tile for its reset synchronizers depends on the placement alone. No route of
 the final netlist meets the release rule, and none is in the README's met table.
 
+## Run 28: pockets in the regions only (netlist of f4499f2)
+
+The final netlist of run 27, placed with `FLOORPLAN_SET=G FLOORPLAN_POCKETS=2` on seeds 4
+to 7 (router1, two threads a seed, beside the full-length run). Every seed left strict
+legalisation, the three that stalled in run 27 among them.
+
+| Seed | chan | dsp | mem | tx | rx | ctrl | cap_clk | router1 s |
+|---|---|---|---|---|---|---|---|---|
+| 4 | 92.67 MISSED | 78.86 | 164.93 | 152.86 | 173.97 | 78.62 | 138.31-146.31 | 4,929 |
+| 5 | 120.82 | 85.87 | 161.76 | 140.63 | 152.28 | 78.31 | 132.96-153.52 | 2,988 |
+| 6 | stopped after 7,256 s of routing with 295 wires still overused | | | | | | | |
+| 7 | 102.16 | 78.51 | 158.53 | 140.67 | 181.42 | 80.85 | 132.33-171.14 | 2,775 |
+
+No hold violation on the three routes. Seed 5 keeps 1.72 ns of chan and 1.69 ns of dsp,
+seed 7 only 0.21 ns of chan, and the committed seed misses chan by 0.79 ns, so the
+release rule is not met. Both chan paths are a channel's read decision that leaves its
+converter's region and comes back:
+
+```
+G4 chan 10.79 ns  g_lane[0].capture_fifo fetch -> (26,26) -> (54,25) -> (23,25) -> (19,35) -> g_lane[0] head
+G7 chan  9.79 ns  capture.core.head[17] (14,32) -> (24,26) -> (22,25) -> (11,35) -> g_lane[0] head
+```
+
+The LUTs on the way are named `capture.core.lost_event_*`, `capture.core.refused_event_*`
+and `capture.core.taken_*`. Yosys names a cell after the net it drives, and these nets
+are the capture core's own vectors (one bit per channel), so the cells carry no channel
+index and no rule of the floorplan matched them: 3,145 logic cells of `capture.core.` were
+unconstrained in seed 7's route. Channel 0's region is y = 28 to 50, and the decision
+went up to y = 25 and across to x = 54. Run 29 adds a rule for them.
+
+The placement picture of seed 4 is top-pnr-run28-placement.png.
+
 ## Next
 
 On fcd7e5d every seed that placed met every clock with at least 0.69 ns of chan and

@@ -44,8 +44,10 @@
 # tile left in its region. The legaliser then evicts lone flip-flops of other
 # sets and is evicted in turn, without end (runs/legaliser-stall). With
 # FLOORPLAN_POCKETS=1 such sets get pocket tiles spread over their region,
-# which no other cell may enter. FLOORPLAN_POCKETS=2 keeps pockets in the
-# regions only, for the lone flip-flops of every small set there.
+# which no other cell may enter. FLOORPLAN_POCKETS=2, the default, keeps
+# pockets in the regions only, for the lone flip-flops of every small set
+# there; it placed all eight seeds of runs 28 and 29. FLOORPLAN_POCKETS=0
+# leaves them out.
 import math
 import os
 from collections import Counter, defaultdict
@@ -636,7 +638,7 @@ def apply(context, letters):
         context.createRectangularRegion(name, x0, y0, x1, y1)
     for name, region in assignment.items():
         context.constrainCellToRegion(name, region)
-    pockets = os.environ.get("FLOORPLAN_POCKETS", "0")
+    pockets = os.environ.get("FLOORPLAN_POCKETS", "2")
     if pockets not in ("0", "1", "2"):
         raise SystemExit(f"floorplan {letters}: FLOORPLAN_POCKETS={pockets} is none of 0, 1 and 2")
     if pockets != "0":

@@ -22,7 +22,7 @@ The test command is `make test`. `.ci/run` installs what it needs and calls it.
 | Command | What it does |
 |---|---|
 | `make test` | lint, model tests, constraints check, flow self-test, unit and datasheet testbenches, top-level cases, whole-design synthesis and packing onto the device, planted-fault check, document build |
-| `make pnr SEED=n` | place and route of the whole design on one seed (static placer, floorplan set G of flow/floorplan.py, router1), with the timing summary and a placement picture; `FLOORPLAN_SET`, `PLACER` and `ROUTER` choose others, and `FLOORPLAN_POCKETS=1` reserves pocket tiles for small control sets |
+| `make pnr SEED=n` | place and route of the whole design on one seed (static placer, floorplan set G of flow/floorplan.py with pocket tiles in its regions, router1), with the timing summary and a placement picture; `FLOORPLAN_SET`, `FLOORPLAN_POCKETS`, `PLACER` and `ROUTER` choose others |
 | `make full` | the runs outside CI: four seeds side by side, packing, the long and full-length top-level cases, gate-level smoke test, four-state run, coverage, clock-crossing check, routed crossing bounds and related-clock setup and hold |
 | `make formal-detector` | the proofs that the restructured detector reader and accumulator equal their 32ad263 versions and that the SRAM A write queue never overflows (SymbiYosys); `formal-detector-spoiled` shows each fail on a planted fault |
 | `make model` | the Murphi protocol models (rumur) |
@@ -34,11 +34,11 @@ The figures below name the run record and the commit they come from. The final R
 that of f4499f2. fcd7e5d restructured the logic at the causes of run 24's slowest paths
 with the function unchanged (the detector reader and accumulator proved equal to 32ad263,
 the writer's queue proved never pushed while full), and f4499f2 rewrote one loop of the
-capture release that Icarus refused. The whole-device figures come from run 25 on the
-netlist of fcd7e5d; f4499f2's netlist maps differently and has not been routed. Release
-1.0 is not cut: seed 7, one of the reported seeds, stalls in strict legalisation, so the
-release rule of `make pnr-seeds` is not met, and the full-length run has not covered a
-whole second (see Open).
+capture release that Icarus refused. On the final netlist the committed seed meets every
+clock (run 29), and so does seed 5, but seed 5 keeps only 0.27 ns of dsp, under the
+0.5 ns that the release rule of `make pnr-seeds` asks of every reported seed. Release 1.0
+is not cut: that rule is not met, and no full-length run has yet covered a whole second
+(see Open).
 
 ### Met
 
@@ -53,7 +53,7 @@ whole second (see Open).
 | Tracking loop closed through the RTL | tracking_loop (CI): two carriers in slots of both lanes pulled from +20.32 and -20.68 bins to within 0.004 bin in the second period and held through a fade, an update during predict staging; 105 packets, 72 reports, 140 tracking records equal to the closed-loop model | runs/top-tracking-loop, e88ef6c |
 | Detection and false-alarm rates from the model | Monte Carlo within its spread of theory for P = 1, 4, 16, 64 | `make figures-detector`, 541c1b3, table unchanged on 2024a9d |
 | Detector uses every sample of a second | 100% at D = 1, 10, 100 and 2,500 with N = 8,192 (was 99.6, 99.6, 52.4 and 0%), time-base rate error 0 (was -13.3, -46.3, -4.6%); testbench at N = 8,192 bit-exact with the model at all four D | `python3 -m olr.detector seconds`, `make sim-detector-seconds`, runs/detector-seconds, 440ce72 |
-| Recovery without host action | recover_chan_reset, recover_dsp_reset, recover_resets, recover_reference (dr3_reference with no host arm, 485 packets equal to the model) and selection_outage pass; a chan or dsp reset past ctrl cycle D - 2,048 loses one more second and the kept table comes back at the next (recover_late_reset, recover_late_dsp_reset); lanes cases recover_outage, recover_resets, staged_reset, recover_arms | `make sim-full`, 33 of 33 cases on fcd7e5d (32 of 32 on 32ad263), runs/top-recovery and runs/top-recovery-late; runs/lanes-checks |
+| Recovery without host action | recover_chan_reset, recover_dsp_reset, recover_resets, recover_reference (dr3_reference with no host arm, 485 packets equal to the model) and selection_outage pass; a chan or dsp reset past ctrl cycle D - 2,048 loses one more second and the kept table comes back at the next (recover_late_reset, recover_late_dsp_reset); lanes cases recover_outage, recover_resets, staged_reset, recover_arms | `make sim-full`, 33 of 33 cases on 44b2161 (RTL of f4499f2) and on fcd7e5d, runs/top-recovery and runs/top-recovery-late; runs/lanes-checks |
 | A tx reset loses no more than the packet being packed | the open packet is dropped whole, instants are let go while the reset lasts, every later packet equals the model from sequence zero, a cut report is absent; a 20 us reset does not overrun the packer (OVERRUNS 0, was 25); every case fails on eb27dc5 with shifted packets | unit cases tx_reset_packets, tx_reset_reports, tx_reset_local_pll, tx_reset_long, top-level tx_reset_recording (302 packets equal to the model), runs/net-tx-reset, 32ad263 |
 | Register requests at the edge of a decision | a selection cancel in the decision cycle is refused and the switch happens (cancel_race, nine offsets); an arm at ctrl cycle 0 of a second is taken and staging across the second step is not ended as missed (arm_second_start); a DECIMATION write at any of 17 cycles round the epoch moves both lanes, STATUS and the port at one epoch (write sweeps at lane skews 0, 1, 2); REPORTS counts reports sent through a mem reset in a report (reset_mem_p1, 516); each fails on eb27dc5 | `make test-lanes test-decimator test-detector`, runs/lanes-checks, runs/decimator-ooc, runs/detector-seconds, 32ad263 |
 | Outcome stated wherever requests meet | an index of every place where two requests meet on one address or resource, each with its outcome or that the order is free, in the interface document | doc/interface.rst, Where requests meet |
@@ -64,30 +64,31 @@ whole second (see Open).
 | Protocol models | control 2,618,583 states, lanes 6,663,584 states, every variant fails as it must | `make model`, runs/murphi-session and murphi-lane |
 | RTL equal to the model sample for sample | every unit testbench; the nine CI top-level cases | `.ci/run` on c5e392d (RTL of f4499f2) |
 | CI within about twenty minutes | 1,141 s for `make test` from a fresh clone with an empty HOME, 24 steps passed, 0 failed, on a machine shared with four routes and the full-length run (1,351 s on 321da1f) | `.ci/run` on c5e392d |
-| A dsp reset begun before ctrl cycle D - 2,048 and released after it | the coming epoch is valid when the reset ends by D - 1,000, one second is lost when it ends past D - 896 (lanes section, one rule); lanes case recover_release flips the kept table at 4, 6 and 9 (81,344 samples and 300 records equal to the model), top-level recover_dsp_release brings it back at 1002 and loses 1003 (127,008 slot samples equal to the model); each fails with its expected epoch moved by a second | `make test-lanes`, 85b2b39; `make sim-full`, fcd7e5d |
+| A dsp reset begun before ctrl cycle D - 2,048 and released after it | the coming epoch is valid when the reset ends by D - 1,000, one second is lost when it ends past D - 896 (lanes section, one rule); lanes case recover_release flips the kept table at 4, 6 and 9 (81,344 samples and 300 records equal to the model), top-level recover_dsp_release brings it back at 1002 and loses 1003 (127,008 slot samples equal to the model); each fails with its expected epoch moved by a second | `make test-lanes`, 85b2b39; `make sim-full`, fcd7e5d and 44b2161 |
 | Timing restructures with the function unchanged | the detector reader and accumulator of fcd7e5d proved equal to those of 32ad263 in every cycle (k-induction, depths 8 and 4), the SRAM A write queue proved never pushed while full (PDR); each proof fails on a planted one-character fault | `make formal-detector formal-detector-spoiled`, runs/formal-detector, fcd7e5d |
 | Capture release rules from the datasheet alone | 13 of 13 datasheet cases, among them a lone channel released at first + 5, arrivals 0 and 3 at 7, a late word refused, a join kept in the cycle after the last loss and one sent back a cycle later; every new check fails on spoiled expectations | `make test-spec-capture spec-capture-spoiled`, runs/spec-capture, f400218 |
 | Out-of-context timing, a third above the clock | capture chan 147.7 / 137.5 / 142.9 / 145.9 MHz and capture clocks 146.0 to 166.1 on seeds 1 to 4 (133, capture record run 18, fcd7e5d); SRAM mem 190.1 / 195.9 / 183.4 / 178.2 on seeds 1 to 4 (177, runs/sram-ooc run 6, 5ce3930); channelizer 152.77 (133, seed 1, run 7, fcd7e5d); lane 122.73 / 127.57 (100, seeds 1 and 2, 33ec7f1, runs/lanes-checks); selector 150.0 / 151.1 (133); scheduler 80.9 (67); decimator 112.5 / 118.0 / 114.2 (100); network tx 186.4 / 166.5 (166); network rx 193.7 / 199.8 (166); ctrl 86.6 to 94.9 (67) | runs/capture-ooc run 18, runs/lanes-ooc, runs/decimator-ooc run 7, runs/net-ooc, runs/channelizer-ooc |
 | Four-state run with no unknown control output after reset | 21 of 21 control outputs known from four cycles after their domain's reset on the design files themselves; a planted unknown on phy_mdc is caught | `make fourstate`, runs/release-fourstate, f4499f2 (Icarus refused fcd7e5d; 32ad263 before) |
-| Every clock crossing listed and synchronized | 299 crossings in 105 groups, none unresolved | `make cdc-check`, runs/release-cdc, fcd7e5d and 32ad263 (297 on 7adf1f5 and earlier) |
-| Crossings bounded in the routed delays, hold between related clocks | 122 of 122 buses within bound on run 25, seed 4 (largest share SRAM B's two-flop synchronizer from dsp into mem, 5.19 of 7.50 ns); every register path between outputs of one PLL ends in a synchronizer, related-clock setup 1.398 ns and hold 0.337 ns at least (0.1 ns of primary-net skew assumed) | `make cdc-bounds related-hold`, runs/release-cdc, runs/release-hold, fcd7e5d |
+| Every clock crossing listed and synchronized | 299 crossings in 105 groups, none unresolved | `make cdc-check`, runs/release-cdc, f4499f2, fcd7e5d and 32ad263 (297 on 7adf1f5 and earlier) |
+| Crossings bounded in the routed delays, hold between related clocks | final netlist, run 29 seed 4 (committed): 122 of 122 buses within bound (largest share SRAM B's two-flop synchronizer from dsp into mem, 5.67 of 7.50 ns), related-clock setup 1.037 ns and hold 0.346 ns at least (0.1 ns of primary-net skew assumed), every register path between outputs of one PLL ending in a synchronizer; seed 5: 122 of 122, 5.51 of 7.50 ns, setup 1.352, hold 0.337; run 25 seed 4 (fcd7e5d): 122 of 122, 5.19 of 7.50 ns, setup 1.398, hold 0.337 | `make cdc-bounds related-hold`, runs/release-cdc, runs/release-hold, f4499f2 and fcd7e5d |
 | Interface budgets with their assumed figures marked | SRAM, RGMII, SPI flash (MISO 14.41 ns after 6270691), MDIO, 1PPS, reference clocks; converter inputs in the capture section; no negative margin | budget section of the specification |
-| Line coverage 90% | 95.2% (5,036 of 5,288 lines) over the nine CI cases and nine directed cases, all eighteen passing | `make coverage-all`, runs/release-coverage, fcd7e5d (95.2% on 32ad263) |
+| Line coverage 90% | 95.2% (5,036 of 5,288 lines) over the nine CI cases and nine directed cases, all eighteen passing | `make coverage-all`, runs/release-coverage, 44b2161 (RTL of f4499f2) and fcd7e5d |
 | Gate-level smoke test | netlist frames equal to the RTL's, 147 of 147, netlist of 37,084 LUT4 and 54,687 TRELLIS_FF synthesized with the simulation parameters | `make gate-smoke`, runs/release-gate, f4499f2 (32ad263 before) |
-| Every port has a ball and an I/O standard | 178 ports, 202 balls, checked against the device database | `make constraints-check` |
-| Every clock met on the whole device, committed seed and one of three others | set G seed 4 (committed): chan 107.40 (100), dsp 79.56 (75), mem 147.51 (133.33), tx 156.96 (125), rx 171.06 (125), ctrl 80.00 (50), cap_clk 140.21 to 152.44 (100); seeds 2, 3, 5, 6 and 8 meet every clock too, every routed seed with 0.69 ns of chan and 0.75 ns of dsp to spare at least; no hold violation on any route | runs/top-pnr, run 25, fcd7e5d |
-| Whole design placed and routed at full size, bitstream packed | router1 finished in 3,123 s (committed seed, machine shared with up to 18 other jobs); 70,099 of 83,640 TRELLIS_COMB, 57,302 TRELLIS_FF, 1,003 TRELLIS_RAMW, 183 of 208 DP16KD, 118 of 156 MULT18X18D; `ecppack --compress` wrote 1,843,988 bytes (not kept) | runs/top-pnr, run 25 (set G, seed 4), fcd7e5d; routes in runs 9 to 25 |
+| Every port has a ball and an I/O standard | 178 ports, 202 balls; the constraints and pin table are written again from the device database by flow/pinplan.py (bank, pair side, clock function, single use) and must equal the committed files; fails on a moved ball and on a database that moves one ball's bank | `make constraints-check`, 44b2161 |
+| Every clock met on the whole device, final netlist, committed seed and one of three others | seed 4 (committed): chan 110.95 (100), dsp 88.45 (75), mem 162.81 (133.33), tx 145.65 (125), rx 175.32 (125), ctrl 70.02 (50), cap_clk 136.43 to 150.78 (100); seed 5 meets every clock too (chan 114.16, dsp 76.56); no hold violation; set G with pockets in the regions and the capture core's unindexed cells kept with their channel | runs/top-pnr, run 29, netlist of f4499f2, floorplan of ffb985b |
+| Every clock met on the whole device, netlist of fcd7e5d | set G seed 4 (committed): chan 107.40 (100), dsp 79.56 (75), mem 147.51 (133.33), tx 156.96 (125), rx 171.06 (125), ctrl 80.00 (50), cap_clk 140.21 to 152.44 (100); seeds 2, 3, 5, 6 and 8 meet every clock too, every routed seed with 0.69 ns of chan and 0.75 ns of dsp to spare at least; no hold violation on any route | runs/top-pnr, run 25, fcd7e5d |
+| Whole design placed and routed at full size, bitstream packed | final netlist: router1 finished in 5,883 s (committed seed, beside three other routes and the full-length run); 70,214 of 83,640 TRELLIS_COMB, 57,302 TRELLIS_FF, 1,003 TRELLIS_RAMW, 183 of 208 DP16KD, 118 of 156 MULT18X18D; `ecppack --compress` wrote 1,845,728 bytes (not kept) | runs/top-pnr, run 29 (seed 4), f4499f2; routes in runs 9 to 29 |
+| Every seed placed | all eight placements of runs 28 and 29 (seeds 4 to 7 twice) left strict legalisation with pockets in the regions for the lone flip-flops of every small set (`FLOORPLAN_POCKETS=2`, now the default), where three of four stalled without them (run 27) | runs/top-pnr, runs 28 and 29; runs/legaliser-stall |
 | Routes repeatable from committed files | `make pnr-seeds pack` in a fresh clone of eb27dc5 gave every figure of run 23 seeds 1 to 4 again, to the hundredth of a MHz, and the same bitstream size | runs/top-pnr, run 23 again from a clean clone |
 
 ### Open
 
 | Target | Best figure | Limit | Run, commit |
 |---|---|---|---|
-| Release rule of `make pnr-seeds`: the committed seed and one other meet every clock, chan and dsp 0.5 ns to spare on every reported seed | run 25 (seeds 4 to 7 reported): 0.69 and 0.76 ns (4), 1.06 and 1.50 (5), 1.16 and 0.75 (6), seed 7 stalled in strict legalisation; seeds 2, 3 and 8 keep 1.17 to 1.34 ns of chan and 1.10 to 1.45 of dsp | seed 7 has no placement (next row) | runs/top-pnr, run 25, fcd7e5d |
-| Every seed placed | run 25: seeds 1 and 7 of 8 stalled; run 27 (final netlist): seeds 4, 5 and 6 of 4 to 7 stalled; with pocket tiles (`FLOORPLAN_POCKETS=1`, run 26) seeds 4 to 7 all placed, but rx missed on seeds 4 and 5 (110.04 and 118.06 MHz) while seed 6 met every clock; with pockets in the regions only (`FLOORPLAN_POCKETS=2`) seeds 4, 5 and 6 of the final netlist placed, not routed | the converter regions fill with unconstrained logic and a reset synchronizer's three lone flip-flops find no compatible tile, so the legaliser evicts without end; the die-wide pockets split the area by the RGMII pins | runs/legaliser-stall, 0c2c77a; runs/top-pnr, runs 25 to 27 |
-| Route of the final netlist | f4499f2's netlist (108,649 cells against 108,534 of fcd7e5d) stalled in strict legalisation on seeds 4, 5 and 6 of set G (run 27); seed 7 was still routing when this was written | the legaliser stall above; the one-loop rewrite for Icarus changed the mapping | runs/top-pnr, run 27, f4499f2 |
+| Release rule of `make pnr-seeds`: the committed seed and one other meet every clock, chan and dsp 0.5 ns to spare on every reported seed | final netlist, run 29: 0.99 and 2.03 ns (4, committed), 1.24 and 0.27 (5), seeds 6 and 7 still routing when this was written; run 28 (without the capture core rule): chan missed on seed 4 (92.67 MHz), 0.21 ns of chan on seed 7; run 25 (netlist of fcd7e5d): 0.69 ns of chan and 0.75 of dsp at least on every seed that placed | seed 5's dsp path is the report handshake, in which the recorder's accept and the detector's queue pop are one LUT and cross the die twice in a cycle; it needs a register in the handshake, a change of the RTL | runs/top-pnr, runs 25, 28 and 29 |
 | Detector dsp a third above 75 MHz out of context | 99.99 / 98.35 / 98.87 / 100.04 MHz on seeds 1 to 4 against 100 (97.72 / 98.64 / 92.19 / 93.43 on fd1415e) | the FFT's second-stage line, the writer's length read through a LUT shared with the finishing step, the finishing step's restart into its rate clears | runs/detector-ooc runs 37 and 38, fcd7e5d |
-| Full-length rates over a whole production second | the build of `make top-full` runs 2.2 times faster (31.3 against 14.1 us of simulated time a second, event log and frames equal to the old build's through 17 ms); the run on fac9795 reached 424.6 ms in 210 minutes (34 us/s) when this was written; 183 ms on 830b04d; 600 Mb/s with nothing missing and 39.06 Msps into the detector over each stretch | Verilator tests every trigger on every evaluation pass and the clock edges set the time steps; about 10 hours for 1.09 s | runs/top-full-speed, runs/top-full-rates, fac9795 |
+| Full-length rates over a whole production second | with coherent converter clocks the run on d5fa432 (RTL of f4499f2) covered 0.0026 to 0.7816 s by 08:30 at 50 to 63 us/s, 57,961 sample packets, 599.997 Mb/s with no sequence number, instant or flag missing, 39.0625 Msps into SRAM A (58% and 29% SRAM loads); still running when this was written | about 5.5 hours for the 1.09 s of the case beside the routes | runs/top-full-rates, d5fa432 |
+| Detector reports at the production size through the whole design | every report of the full-length run is marked invalid with zero sums (149 periods of every slot by 0.79 s), also with only slots 2 and 3 enabled, with no overrun and no dropped block, so the pull_in check of full_rates will fail | not found; the N = 8,192 detector testbench and the CI cases at N = 256 report valid periods | runs/top-full-rates, d5fa432 |
 | Unit budgets | detector 18,300 TRELLIS_COMB against 11,000, capture 4,400 LUT4 against 2,400, scheduler 1,660 against 800, decimator 54 DP16KD against 16, network about 7,000 LUT4 against 4,000 | full-size function | unit sections of the specification |
 
 ## Known issues
@@ -95,39 +96,43 @@ whole second (see Open).
 Each entry gives the reason. Figures name their run record.
 
 Whole device
-- On the netlist of fcd7e5d (run 25, runs/top-pnr) set G seeds 2, 3, 4, 5, 6 and 8 meet
-  every clock with no hold violation and keep at least 0.69 ns of chan and 0.75 ns of
-  dsp, and seeds 1 and 7 stalled in strict legalisation. Seed 7 is one of the reported
-  seeds (4 to 7, fixed before the run), so `make pnr-seeds` fails its release rule, and
-  so does `make full`. On 32ad263 (run 24) seed 6 missed dsp by 0.13 ns in the detector
-  writer's take decision, which fcd7e5d registers.
-- The final RTL, f4499f2, rewrites one loop of fcd7e5d's capture release for Icarus. Its
-  function is the same but synthesis maps it differently, so run 25's figures do not
-  carry over. Its netlist stalled in strict legalisation on seeds 4, 5 and 6 of set G
-  (run 27), so no route of the final RTL meets the release rule.
-- The dsp paths left are the decimator's job enable (11.83 to 12.58 ns on seeds 2, 5
-  and 6), the accumulator's sample queue into its token queue (12.57 ns on seed 4) and
-  the lanes' crossing enable (11.92 ns on seed 3). The lanes' offset memory is read
-  without its output register (4.85 ns from clock to output).
-- The chan paths left are the capture release's shared flags into a channel's copy
-  (8.94 and 9.31 ns on seeds 5 and 4) and the selector's decision (8.66 to 8.83 ns).
-- Router2 has finished no whole-design route. Router1 took 2,621 to 3,123 s in run 25
-  and 3,333 to 9,550 s in the clean-clone repeat of run 23, with up to eighteen jobs
-  sharing the machine, against 1,952 s alone (run 13).
+- On the final netlist of f4499f2 (run 29, runs/top-pnr) the committed seed 4 meets every
+  clock with 0.99 ns of chan and 2.03 ns of dsp, and seed 5 meets every clock with only
+  0.27 ns of dsp, so `make pnr-seeds` fails the margin half of its release rule, and so
+  does `make full`. Seeds 6 and 7 were still routing when this was written. Seed 5's
+  dsp path is the report handshake between the detector and the recorder: the
+  recorder's accept and the detector's report queue pop are the same function, Yosys
+  maps them to one LUT, and the recorder's FIFO enable crosses the die twice in one dsp
+  cycle (13.06 ns). A register in the handshake, a change of the RTL, is the fix.
+- The chan paths left are a channel's read decision in the capture release (9.01 ns on
+  seed 4 of run 29, through a LUT of the unindexed vector `release_logic.join_copy` 29
+  columns outside its region). Before the floorplan kept the capture core's unindexed
+  cells with their channel, the same decision missed chan by 0.79 ns on seed 4 of run
+  28 and kept 0.21 ns on seed 7. The floorplan rule sends a cell only where all its
+  constrained neighbours lie, which left 135 cells to channel 2 against 503 to 629 to
+  the others.
+- The dsp paths left besides the handshake are the detector writer's block match
+  (11.31 ns on seed 4 of run 29), the decimator's job enable (12.74 ns on seed 7 of run
+  28) and, on fcd7e5d, the accumulator's sample queue into its token queue and the
+  lanes' crossing enable. The lanes' offset memory is read without its output register
+  (4.85 ns from clock to output).
+- Router2 has finished no whole-design route. Router1 took 2,775 to 5,883 s in runs 28
+  and 29 beside three other routes and the full-length run, and was stopped on seed 6
+  of run 28 after 7,256 s with 295 wires still overused; it took 3,333 to 9,550 s in the
+  clean-clone repeat of run 23, against 1,952 s alone (run 13).
 - The static placer's strict legaliser places lone flip-flops last, with no limit on its
   search for one cell, and a flip-flop needs a tile whose flip-flops share its clock and
   LSR net. The converter regions are open to unconstrained logic, which fills nearly
   every tile with a flip-flop, and a capture FIFO's reset synchronizer (three lone
   flip-flops on their own reset net) then finds no compatible tile and evicts lone
   flip-flops that evict it back, without end (runs/legaliser-stall). Which seeds stall
-  depends on how full the regions end up. Pocket tiles reserved for such sets
-  (`FLOORPLAN_POCKETS=1`, off by default) legalised seeds 1 to 4 of run 24's netlist in 1
-  to 4 minutes and all of seeds 4 to 7 in run 26, but rx missed on seeds 4 and 5
-  (110.04 and 118.06 MHz), because the pockets spread over the die split the area by
-  the RGMII pins. A variant with pockets in the regions only stalled on a set with
-  LUT-driven members. Pockets in the regions for the lone flip-flops of every small set
-  (`FLOORPLAN_POCKETS=2`) placed seeds 4, 5 and 6 of the final netlist, which stalled
-  with set G, with tx estimated below run 25's; they were not routed. flow/floorplan.py
+  depends on how full the regions end up. Pockets in the regions for the lone
+  flip-flops of every small set (`FLOORPLAN_POCKETS=2`, the default) placed all eight
+  seeds of runs 28 and 29. They rest on the placements seen, not on a bound: a region
+  with more small sets than its pockets hold could stall again. Die-wide pockets
+  (`FLOORPLAN_POCKETS=1`) placed seeds 4 to 7 in run 26 but cost rx on seeds 4 and 5
+  (110.04 and 118.06 MHz), because they split the area by the RGMII pins. A variant with
+  pockets in the regions only for sets without LUT-driven members stalled. flow/floorplan.py
   refuses a cluster split between regions that do not overlap and a block RAM or
   multiplier region ending between block columns, which hung the placer before
   (runs/top-floorplan). The HeAP placer stops at once on a decimator flip-flop of a
@@ -199,12 +204,12 @@ Function
   its fraction.
 
 Verification
-- The full-length run (`make top-full`, case full_rates) needs about 10 hours for a
-  whole production second on the faster build of fac9795 (about 20 before), longer than
-  a working session, so `make full` cannot finish it. It reached 424.6 ms on fac9795
-  when this was written, and 183 ms on 830b04d (runs/top-full-rates), so the rates check
-  over a second with an epoch on each side and the N = 8,192 pull-in through the RTL
-  were not reached. Verilator tests every trigger on every evaluation pass, and the four
+- The full-length run (`make top-full`, case full_rates) needs about 5.5 hours for its
+  1.09 s with coherent converter clocks (about 10 with wander, 20 before the faster
+  models), so `make full` takes most of a working session. Every detector report of that
+  run is invalid with zero sums, at 25 slots and at two, so its pull_in check will fail
+  (Open table). The full-length case has no wander, which every other top-level case
+  keeps. Verilator tests every trigger on every evaluation pass, and the four
   converter clocks and the PLL outputs set about 25 time steps per 10 ns
   (runs/top-full-speed); a build with eight threads ran 25 times slower. The faster
   build replaces the capture's delay and gearbox models and the SRAM board with models
@@ -227,8 +232,8 @@ Verification
 - The gate-level smoke test runs a netlist synthesized with the simulation parameters,
   because a production second lasts 200 million samples. It has no timing, and its case
   runs no block access, domain reset, detector or D other than 1.
-- The crossing bounds are read from one route, run 25 seed 4 (netlist of fcd7e5d, no
-  unresolved crossing); the other seeds' routes were not put through the check. FIFO
+- The crossing bounds of the final netlist are read from two routes, run 29 seeds 4 and
+  5 (no unresolved crossing); the other seeds' routes were not put through the check. FIFO
   words, resets and PLL lock levels are not bounded, and the held-bus rule is accepted
   by source module, not proved.
 - The planted faults M2 and M3 are caught by lint width warnings, not by simulation.

@@ -422,3 +422,21 @@ none unresolved, as on 32ad263. `make cdc-bounds` on run 25 seed 4 (the committe
 122 buses bounded, none over its bound. The largest share of a bound is SRAM B's two-flop
 synchronizer from dsp into mem (detector.sram_b.port.dsp_to_mem), 5.19 of 7.50 ns. The
 other routed seeds of run 25 were not put through the check.
+
+## f4499f2
+
+`make cdc-check BUILD=build/s30` on the final netlist of f4499f2: 299 crossings in 105
+groups, none unresolved, the same list as fcd7e5d's.
+`make cdc-bounds` on run 29 seed 5 (`CDC_ROUTE=build/pnr33/G5`), the one route of the final
+netlist that meets every clock when this was written, not the committed seed: 122 buses
+bounded, none over its bound. The largest share of a bound is again SRAM B's two-flop
+synchronizer from dsp into mem, 5.51 of 7.50 ns.
+
+```
+crossing_bounds: 122 buses bounded
+    dsp mem    two-flop synchronizer     1   5.51   7.50   0.93      -  detector.sram_b.port.dsp_to_mem
+```
+
+`make cdc-bounds` on run 29 seed 4, the committed seed (`CDC_ROUTE=build/pnr33/G4`): 122
+buses bounded, none over its bound, the largest share SRAM B's dsp-to-mem synchronizer,
+5.67 of 7.50 ns.

@@ -121,3 +121,24 @@ committed seed: every register path between two outputs of one PLL ends in a
 synchronizer. The smallest setup is 1.398 ns (the selection bus held from chan into
 dsp) and the smallest hold 0.337 ns (the same bus, and the control length FIFO's Gray
 pointer from ctrl into tx), with the assumed 0.1 ns of primary-net skew.
+
+## f4499f2, run 29 seed 5
+
+`make related-hold` on run 29 seed 5 of the final netlist, before the committed seed had
+finished routing: every register path between two outputs of one PLL ends in a
+synchronizer, setup 1.352 ns and hold 0.337 ns at least, with 0.1 ns of primary-net
+skew assumed.
+
+```
+chan dsp  bus held by its source, qualified by a synchro  72  1.352  0.337
+ctrl tx   Gray pointer                                    20  2.497  0.337
+```
+
+On run 29 seed 4, the committed seed: every such path ends in a synchronizer, setup
+1.037 ns at least (the selection bus held from chan into dsp) and hold 0.346 ns at least
+(the control FIFO's Gray pointer from tx into ctrl).
+
+```
+chan dsp  bus held by its source, qualified by a synchro  72  1.037  0.476
+tx ctrl   Gray pointer                                    36  2.355  0.346
+```

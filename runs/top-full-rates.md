@@ -158,3 +158,35 @@ from 04:10, from the same start, on a machine loaded with four placements:
 `make BUILD=build/full32 top-full` on d5fa432 (RTL of f4499f2) started at 04:22 and
 passed `top-full-models` first. At 05:51 it had reached 294 ms, 55 us/s with four
 placements and the 33 cases of sim-full beside it.
+
+At 08:30 it had reached 0.7816 s. `python3 tb/top/compare.py --rates` over the stretch so
+far:
+
+| Figure | Measured | Asked |
+|---|---|---|
+| Stretch, after the first 1PPS | 0.0026 to 0.7816 s (779 ms) | at least one whole second |
+| Sample packets | 57,961 | |
+| Payload | 599.997 Mb/s | 600.00 Mb/s |
+| Missing sequence numbers, instants, flagged packets | 0, 0, 0 | 0 |
+| Detector input (SRAM A writes), from 0.0056 s | 39.0625 Msps | 39.0625 Msps, limit 40 |
+| SRAM A load, SRAM B load | 58%, 29% of 133.33 MHz | |
+
+The detector's reports were read from the frames at the same point, and every one of
+them is marked invalid (word 0 bit 11) with a peak bin, fraction, peak sum and noise of
+zero: 149 periods of each of the 25 slots, slots 2 and 3 among them. The pull_in check
+of the case needs valid reports, so it will fail when the run ends. No earlier record
+read the reports of this case.
+
+Two probes on the same build ran the first 32 ms of the case with four register reads
+at 30 ms, one with the case's 25 slots and one with slots 2 and 3 alone:
+
+| Probe | Reports | Invalid | OVERRUNS | DROPPED | REPORTS | STATUS |
+|---|---|---|---|---|---|---|
+| 25 slots | 103 | 103 | 0 | 0 | 100 | 2 (running) |
+| slots 2 and 3 | 10 | 10 | 0 | 0 | 8 | 2 (running) |
+
+So the periods are not lost to the reader's rate: with two slots every block is still
+invalid and nothing is summed. The detector testbench at N = 8,192 (runs/detector-
+seconds) and the CI cases at N = 256 report valid periods, so the fault lies in what only
+this build has, the full-length testbench models or the production parameters at the top
+level. It was not found before this record was written.

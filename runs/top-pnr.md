@@ -985,6 +985,7 @@ converter's region and comes back:
 ```
 G4 chan 10.79 ns  g_lane[0].capture_fifo fetch -> (26,26) -> (54,25) -> (23,25) -> (19,35) -> g_lane[0] head
 G7 chan  9.79 ns  capture.core.head[17] (14,32) -> (24,26) -> (22,25) -> (11,35) -> g_lane[0] head
+G7 dsp  12.74 ns  decimators.lanes[1].lane.job_read (100,84) -> e1 carry chain (87,80) -> job
 ```
 
 The LUTs on the way are named `capture.core.lost_event_*`, `capture.core.refused_event_*`
@@ -996,14 +997,61 @@ went up to y = 25 and across to x = 54. Run 29 adds a rule for them.
 
 The placement picture of seed 4 is top-pnr-run28-placement.png.
 
+## Run 29: capture core cells kept with their channel (netlist of f4499f2)
+
+The netlist of run 28, with floorplan.py of ffb985b: set G, pockets in the regions
+(`FLOORPLAN_POCKETS=2`) and the capture core's cells that carry no channel index sent
+to the converter region that all their constrained neighbours lie in. Seeds 4 to 7,
+router1, two threads a seed, beside the full-length run.
+
+```
+floorplan G: affinity chan0: 593 cells of capture.core.
+floorplan G: affinity chan1: 503 cells of capture.core.
+floorplan G: affinity chan2: 135 cells of capture.core.
+floorplan G: affinity chan3: 629 cells of capture.core.
+```
+
+Every seed left strict legalisation.
+
+| Seed | chan | dsp | mem | tx | rx | ctrl | cap_clk | router1 s |
+|---|---|---|---|---|---|---|---|---|
+| 4 (committed) | 110.95 | 88.45 | 162.81 | 145.65 | 175.32 | 70.02 | 136.43-150.78 | 5,883 |
+| 5 | 114.16 | 76.56 | 162.65 | 144.70 | 163.05 | 68.90 | 133.62-151.03 | 2,856 |
+| 6 | still routing at 6,500 s when this was written | | | | | | | |
+| 7 | still routing at 5,979 s when this was written | | | | | | | |
+
+No hold violation on either route. The committed seed meets every clock with 0.99 ns of
+chan and 2.03 ns of dsp to spare, against a miss of 0.79 ns of chan in run 28, and seed
+5 meets every clock too, so the first half of the release rule holds. Seed 5 keeps only
+0.27 ns of dsp, so the margin half does not:
+
+```
+G5 dsp 13.06 ns  network.report_descriptor_fifo write reset (15,48) -> network.report_fifo
+                 write accept (16,52) -> detector.finish.report_queue pop (91,54) ->
+                 network.recorder.report_accept (17,55) -> network.report_fifo memory CEA (44,70)
+G4 chan 9.01 ns  capture.core.head[88] (113,7) -> refused_event (113,8) ->
+                 release_logic.join_copy (84,8) -> taken (114,8) -> lost_event CE (113,9)
+G4 dsp 11.31 ns  detector.writer.length (85,81) -> detector.finish half (99,59) -> writer match_next
+```
+
+The recorder accepts a report word when the detector's report queue is not empty and
+its own FIFOs have room, and the detector pops its queue on that same condition. Yosys
+maps both to one LUT, which the placer put by the detector, so the recorder's FIFO
+enable crosses the die twice in one dsp cycle. A floorplan cannot shorten it, because
+the detector and the network sit at opposite edges; it needs a register in the report
+handshake. The chan path of seed 4 keeps a LUT of `release_logic.join_copy` (a vector
+of the channels' copies, named without an index) 29 columns outside channel 3.
+
+`ecppack --compress` packs seed 4's route. `make cdc-bounds related-hold` ran on seed 5
+and seed 4 (runs/release-cdc, runs/release-hold). The placement picture of seed 4 is
+top-pnr-run29-placement.png.
+
 ## Next
 
-On fcd7e5d every seed that placed met every clock with at least 0.69 ns of chan and
-0.75 ns of dsp (run 25), so what stands between the design and the release rule is the
-legaliser's livelock in full converter regions. Pockets on the die cost rx (run 26).
-Pockets in the regions only, for the lone flip-flops of every small set
-(`FLOORPLAN_POCKETS=2`), placed seeds 4, 5 and 6 of the final netlist of f4499f2, which
-stalled with set G in run 27 (runs/legaliser-stall, section 4.2). The next run routes
-the final netlist that way on seeds 4 to 7; if it meets every clock with the margin,
-that setting becomes the default. Left as well: the lanes' offset memory read without
-output register and HeAP's refusal of small clock-enable sets.
+On the final netlist the committed seed meets every clock with 0.99 ns of chan and
+2.03 ns of dsp (run 29), and pockets in the regions placed all eight seeds of runs 28 and
+29, so `FLOORPLAN_POCKETS=2` is the default. The margin rule still fails on seed 5's
+report handshake, which needs a register between the detector's report queue and the
+recorder, and the capture release's read decision keeps about 0.2 to 1.2 ns over the
+seeds, with a vector of copies left free. Both are changes of the RTL, after which the
+release checks run again.

@@ -166,3 +166,10 @@ detector_reports    PASS reports 30 reports equal to the model (27 above and 3 b
 ```
 
 The cases were not compared with `--corrupt` on this build.
+
+## 44b2161 (RTL of f4499f2)
+
+`make sim-full BUILD=build/t32` on 44b2161, whose RTL is the final one of f4499f2 (one
+loop of the capture release rewritten for Icarus): all 33 cases pass, eight side by
+side, on a machine shared with four routes and the full-length run. The cases were not
+compared with `--corrupt` on this build.

@@ -5,7 +5,7 @@ Open-Loop Receiver Image: Design Review
 The plan was read against the requirements by reviewers who had no part in it. Each row
 below gives a failing case that was worked through the plan, its severity, the fix, and
 the test or run that covers it. Rows DR-1 to DR-14 come from the first reading of the
-plan, and rows SR-1 to SR-6 from a second reading. Rows CR-1 to CR-17 are faults of the
+plan, and rows SR-1 to SR-6 from a second reading. Rows CR-1 to CR-20 are faults of the
 built design that its tests and checks found, or that were found by working cases through
 the changes that answer them or through the RTL against the interface documents. The make targets named are in CI unless the row says
 otherwise.
@@ -341,7 +341,38 @@ otherwise.
        their control set and evict others that evict them back (seeds 1 to 3 of run 24,
        1 and 7 of run 25).
      - high
-     - Pocket tiles reserved for small control sets of lone flip-flops
-       (``FLOORPLAN_POCKETS=1``), not yet the default.
-     - Legaliser stall record (placements of seeds 1 to 4) and run 26 of the whole
-       device (outside CI); open until a route with pockets meets every clock.
+     - Pocket tiles in the regions for the lone flip-flops of every small control set
+       (``FLOORPLAN_POCKETS=2``, the default).
+     - Runs 28 and 29 of the whole device (outside CI): all eight placements of the final
+       netlist left strict legalisation, where three of four stalled without pockets
+       (run 27); the committed seed of run 29 meets every clock.
+   * - CR-18
+     - Yosys names a cell after the net it drives, so the capture core's per-channel
+       logic on the core's own vectors (``head``, ``lost_event``, ``taken``) carried no
+       channel index and no region rule matched it. A channel's read decision left its
+       converter's region and came back, and run 28's committed seed missed chan by
+       0.79 ns.
+     - high
+     - Such cells join the converter region that all their constrained neighbours lie
+       in (flow/floorplan.py, sets E to H).
+     - Run 29 (outside CI): the committed seed meets chan with 0.99 ns to spare. A LUT of
+       the unindexed vector ``release_logic.join_copy`` is still left free.
+   * - CR-19
+     - The recorder accepts a report word on the same condition on which the detector
+       pops its report queue, so Yosys maps both to one LUT, and the recorder's FIFO
+       enable crosses the die twice in one dsp cycle (13.06 ns on seed 5 of run 29).
+     - medium
+     - Open: a register in the report handshake, so each side decides from its own
+       flops. It is a change of the RTL and was not made.
+     - Run 29 seed 5 (outside CI), 0.27 ns of dsp against the 0.5 ns of the release
+       rule.
+   * - CR-20
+     - At the production size through the whole design, every detector report of the
+       full-length run is marked invalid with zero sums, also with two slots, with no
+       overrun or dropped block.
+     - high
+     - Open: the cause was not found.
+     - Probes of the first 32 ms on the full-length build, and of 18.5 ms with the CI
+       build's models at the production parameters, which gave the same reports
+       (runs/top-full-rates); the pull_in check of full_rates (outside CI) needs valid
+       reports.

@@ -186,7 +186,19 @@ at 30 ms, one with the case's 25 slots and one with slots 2 and 3 alone:
 | slots 2 and 3 | 10 | 10 | 0 | 0 | 8 | 2 (running) |
 
 So the periods are not lost to the reader's rate: with two slots every block is still
-invalid and nothing is summed. The detector testbench at N = 8,192 (runs/detector-
-seconds) and the CI cases at N = 256 report valid periods, so the fault lies in what only
-this build has, the full-length testbench models or the production parameters at the top
-level. It was not found before this record was written.
+invalid and nothing is summed. A third probe ran the two-slot case to 18.5 ms on a build
+with the production parameters and the models of the CI build (tb/ecp5 DELAYF and
+IDDRX2F, tb/models/sram_zbt.sv and tb/detector/sram_board.sv) in place of the
+full-length ones. Its four reports are word for word those of the full-length build,
+at the same instants:
+
+```
+0.011113834 s  01020801 0000d001 e8002000 00000000 00000000 00000000 00000000 00000000
+0.011231986 s  01030801 0000d001 e8002000 00000000 ...
+```
+
+The full-length models are therefore not the cause. The detector testbench at
+N = 8,192 (runs/detector-seconds) and the CI cases at N = 256 report valid periods, so
+the fault lies in the whole design at the production parameters, or in this case's
+set-up, which no other case shares at N = 8,192. It was not found before this record was
+written, and the rest of the full-length figures stand without a valid report.

@@ -88,7 +88,6 @@ is not cut: that rule is not met, and no full-length run has yet covered a whole
 | Release rule of `make pnr-seeds`: the committed seed and one other meet every clock, chan and dsp 0.5 ns to spare on every reported seed | final netlist, run 29: 0.99 and 2.03 ns (4, committed), 1.24 and 0.27 (5), seeds 6 and 7 still routing when this was written; run 28 (without the capture core rule): chan missed on seed 4 (92.67 MHz), 0.21 ns of chan on seed 7; run 25 (netlist of fcd7e5d): 0.69 ns of chan and 0.75 of dsp at least on every seed that placed | seed 5's dsp path is the report handshake, in which the recorder's accept and the detector's queue pop are one LUT and cross the die twice in a cycle; it needs a register in the handshake, a change of the RTL | runs/top-pnr, runs 25, 28 and 29 |
 | Detector dsp a third above 75 MHz out of context | 99.99 / 98.35 / 98.87 / 100.04 MHz on seeds 1 to 4 against 100 (97.72 / 98.64 / 92.19 / 93.43 on fd1415e) | the FFT's second-stage line, the writer's length read through a LUT shared with the finishing step, the finishing step's restart into its rate clears | runs/detector-ooc runs 37 and 38, fcd7e5d |
 | Full-length rates over a whole production second | with coherent converter clocks the run on d5fa432 (RTL of f4499f2) covered 0.0026 to 0.7816 s by 08:30 at 50 to 63 us/s, 57,961 sample packets, 599.997 Mb/s with no sequence number, instant or flag missing, 39.0625 Msps into SRAM A (58% and 29% SRAM loads); still running when this was written | about 5.5 hours for the 1.09 s of the case beside the routes | runs/top-full-rates, d5fa432 |
-| Detector reports at the production size through the whole design | every report of the full-length run is marked invalid with zero sums (149 periods of every slot by 0.79 s), also with only slots 2 and 3 enabled, with no overrun and no dropped block, so the pull_in check of full_rates will fail | not found; a build with the CI build's models at the production parameters gives the same reports, while the N = 8,192 detector testbench and the CI cases at N = 256 report valid periods | runs/top-full-rates, d5fa432 |
 | Unit budgets | detector 18,300 TRELLIS_COMB against 11,000, capture 4,400 LUT4 against 2,400, scheduler 1,660 against 800, decimator 54 DP16KD against 16, network about 7,000 LUT4 against 4,000 | full-size function | unit sections of the specification |
 
 ## Known issues
@@ -206,9 +205,9 @@ Function
 Verification
 - The full-length run (`make top-full`, case full_rates) needs about 5.5 hours for its
   1.09 s with coherent converter clocks (about 10 with wander, 20 before the faster
-  models), so `make full` takes most of a working session. Every detector report of that
-  run is invalid with zero sums, at 25 slots and at two, so its pull_in check will fail
-  (Open table). The full-length case has no wander, which every other top-level case
+  models), so `make full` takes most of a working session. Its pull-in starts at second
+  1001, when the predicts armed at 0.2 s take effect, and the blocks of second 1000 are
+  invalid by plan. The full-length case has no wander, which every other top-level case
   keeps. Verilator tests every trigger on every evaluation pass, and the four
   converter clocks and the PLL outputs set about 25 time steps per 10 ns
   (runs/top-full-speed); a build with eight threads ran 25 times slower. The faster

@@ -171,34 +171,18 @@ far:
 | Detector input (SRAM A writes), from 0.0056 s | 39.0625 Msps | 39.0625 Msps, limit 40 |
 | SRAM A load, SRAM B load | 58%, 29% of 133.33 MHz | |
 
-The detector's reports were read from the frames at the same point, and every one of
-them is marked invalid (word 0 bit 11) with a peak bin, fraction, peak sum and noise of
-zero: 149 periods of each of the 25 slots, slots 2 and 3 among them. The pull_in check
-of the case needs valid reports, so it will fail when the run ends. No earlier record
-read the reports of this case.
+The detector's reports were read from the frames at the same point. Every one of them
+is marked invalid (word 0 bit 11) with zero sums: 149 periods of each of the 25 slots.
+That is the case's plan, not a fault. The host arms the predicts and the selection at
+0.2 s for second 1001, the epoch at 1.0026 s, and until the first predict switch every
+slot sample carries `valid` low (lanes section of the interface), so each block of
+second 1000 is invalid and nothing is summed. The recorder sends those samples all the
+same. The pull-in of the case therefore starts at second 1001.
 
-Two probes on the same build ran the first 32 ms of the case with four register reads
-at 30 ms, one with the case's 25 slots and one with slots 2 and 3 alone:
-
-| Probe | Reports | Invalid | OVERRUNS | DROPPED | REPORTS | STATUS |
-|---|---|---|---|---|---|---|
-| 25 slots | 103 | 103 | 0 | 0 | 100 | 2 (running) |
-| slots 2 and 3 | 10 | 10 | 0 | 0 | 8 | 2 (running) |
-
-So the periods are not lost to the reader's rate: with two slots every block is still
-invalid and nothing is summed. A third probe ran the two-slot case to 18.5 ms on a build
-with the production parameters and the models of the CI build (tb/ecp5 DELAYF and
-IDDRX2F, tb/models/sram_zbt.sv and tb/detector/sram_board.sv) in place of the
-full-length ones. Its four reports are word for word those of the full-length build,
-at the same instants:
-
-```
-0.011113834 s  01020801 0000d001 e8002000 00000000 00000000 00000000 00000000 00000000
-0.011231986 s  01030801 0000d001 e8002000 00000000 ...
-```
-
-The full-length models are therefore not the cause. The detector testbench at
-N = 8,192 (runs/detector-seconds) and the CI cases at N = 256 report valid periods, so
-the fault lies in the whole design at the production parameters, or in this case's
-set-up, which no other case shares at N = 8,192. It was not found before this record was
-written, and the rest of the full-length figures stand without a valid report.
+Before that was seen, three short probes ran on the production parameters: the first
+32 ms of the case with 25 slots and with slots 2 and 3 alone (OVERRUNS and DROPPED read
+0, STATUS 2, running), the two-slot case to 18.5 ms on a build with the CI build's models
+(the same reports word for word, at the same instants, which also compares the two
+builds over that stretch), and the two-slot case at N = 256 (184 reports, all invalid).
+Each of them ends long before second 1001 and so shows only the invalid blocks of
+second 1000.

@@ -62,8 +62,8 @@ is not cut: that rule is not met, and no full-length run has yet covered a whole
 | Converter inputs centre themselves | eye centres at 38, 22, 6 and 50 taps for board skews of 0.3, 0.7, 1.1 ns and none, equal to the model; retrained after a clock loss with the skew moved; budget margin 712 ps (both eye edges seen), 462 ps (one) | `make test-capture` case training, runs/capture-training, 1a6dd74 |
 | 600 Mb/s recording drops nothing | record_600 and record_burst unit cases, top-level basic; full-length run at 599.99 Mb/s of payload over 422 ms of the production second with no packet missing | `make test-net`, e9428b9; runs/top-full-rates, fac9795 (183 ms on 830b04d) |
 | Protocol models | control 2,618,583 states, lanes 6,663,584 states, every variant fails as it must | `make model`, runs/murphi-session and murphi-lane |
-| RTL equal to the model sample for sample | every unit testbench; the nine CI top-level cases | `.ci/run` on c5e392d (RTL of f4499f2) |
-| CI within about twenty minutes | 1,141 s for `make test` from a fresh clone with an empty HOME, 24 steps passed, 0 failed, on a machine shared with four routes and the full-length run (1,351 s on 321da1f) | `.ci/run` on c5e392d |
+| RTL equal to the model sample for sample | every unit testbench; the nine CI top-level cases | `.ci/run` on 08095e6 (RTL of f4499f2) |
+| CI within about twenty minutes | 1,079 s for `make test` from a fresh clone with an empty HOME, 24 steps passed, 0 failed, on a machine shared with two routes and the full-length run (1,141 s on c5e392d) | `.ci/run` on 08095e6 |
 | A dsp reset begun before ctrl cycle D - 2,048 and released after it | the coming epoch is valid when the reset ends by D - 1,000, one second is lost when it ends past D - 896 (lanes section, one rule); lanes case recover_release flips the kept table at 4, 6 and 9 (81,344 samples and 300 records equal to the model), top-level recover_dsp_release brings it back at 1002 and loses 1003 (127,008 slot samples equal to the model); each fails with its expected epoch moved by a second | `make test-lanes`, 85b2b39; `make sim-full`, fcd7e5d and 44b2161 |
 | Timing restructures with the function unchanged | the detector reader and accumulator of fcd7e5d proved equal to those of 32ad263 in every cycle (k-induction, depths 8 and 4), the SRAM A write queue proved never pushed while full (PDR); each proof fails on a planted one-character fault | `make formal-detector formal-detector-spoiled`, runs/formal-detector, fcd7e5d |
 | Capture release rules from the datasheet alone | 13 of 13 datasheet cases, among them a lone channel released at first + 5, arrivals 0 and 3 at 7, a late word refused, a join kept in the cycle after the last loss and one sent back a cycle later; every new check fails on spoiled expectations | `make test-spec-capture spec-capture-spoiled`, runs/spec-capture, f400218 |

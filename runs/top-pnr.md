@@ -1017,8 +1017,8 @@ Every seed left strict legalisation.
 |---|---|---|---|---|---|---|---|---|
 | 4 (committed) | 110.95 | 88.45 | 162.81 | 145.65 | 175.32 | 70.02 | 136.43-150.78 | 5,883 |
 | 5 | 114.16 | 76.56 | 162.65 | 144.70 | 163.05 | 68.90 | 133.62-151.03 | 2,856 |
-| 6 | still routing at 6,500 s when this was written | | | | | | | |
-| 7 | still routing at 5,979 s when this was written | | | | | | | |
+| 6 | still routing at 9,084 s with 319 wires overused when this was written | | | | | | | |
+| 7 | still routing at 8,979 s with 385 wires overused when this was written | | | | | | | |
 
 No hold violation on either route. The committed seed meets every clock with 0.99 ns of
 chan and 2.03 ns of dsp to spare, against a miss of 0.79 ns of chan in run 28, and seed
@@ -1052,6 +1052,7 @@ On the final netlist the committed seed meets every clock with 0.99 ns of chan a
 2.03 ns of dsp (run 29), and pockets in the regions placed all eight seeds of runs 28 and
 29, so `FLOORPLAN_POCKETS=2` is the default. The margin rule still fails on seed 5's
 report handshake, which needs a register between the detector's report queue and the
-recorder, and the capture release's read decision keeps about 0.2 to 1.2 ns over the
-seeds, with a vector of copies left free. Both are changes of the RTL, after which the
+recorder, and the capture release's read decision keeps 0.99 and 1.24 ns on the two
+routed seeds of run 29, with a vector of copies still left free. Router1 took over
+9,000 s on seeds 6 and 7 of run 29 without converging. Both are changes of the RTL, after which the
 release checks run again.

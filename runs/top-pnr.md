@@ -1053,6 +1053,6 @@ On the final netlist the committed seed meets every clock with 0.99 ns of chan a
 29, so `FLOORPLAN_POCKETS=2` is the default. The margin rule still fails on seed 5's
 report handshake, which needs a register between the detector's report queue and the
 recorder, and the capture release's read decision keeps 0.99 and 1.24 ns on the two
-routed seeds of run 29, with a vector of copies still left free. Router1 took over
-9,000 s on seeds 6 and 7 of run 29 without converging. Both are changes of the RTL, after which the
-release checks run again.
+routed seeds of run 29, with a vector of copies still left free. Both are changes of
+the RTL, after which the release checks run again. Router1 took over 9,000 s on seeds 6
+and 7 of run 29 without converging.

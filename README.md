@@ -87,7 +87,7 @@ is not cut: that rule is not met, and no full-length run has yet covered a whole
 |---|---|---|---|
 | Release rule of `make pnr-seeds`: the committed seed and one other meet every clock, chan and dsp 0.5 ns to spare on every reported seed | final netlist, run 29: 0.99 and 2.03 ns (4, committed), 1.24 and 0.27 (5), seeds 6 and 7 still routing when this was written; run 28 (without the capture core rule): chan missed on seed 4 (92.67 MHz), 0.21 ns of chan on seed 7; run 25 (netlist of fcd7e5d): 0.69 ns of chan and 0.75 of dsp at least on every seed that placed | seed 5's dsp path is the report handshake, in which the recorder's accept and the detector's queue pop are one LUT and cross the die twice in a cycle; it needs a register in the handshake, a change of the RTL | runs/top-pnr, runs 25, 28 and 29 |
 | Detector dsp a third above 75 MHz out of context | 99.99 / 98.35 / 98.87 / 100.04 MHz on seeds 1 to 4 against 100 (97.72 / 98.64 / 92.19 / 93.43 on fd1415e) | the FFT's second-stage line, the writer's length read through a LUT shared with the finishing step, the finishing step's restart into its rate clears | runs/detector-ooc runs 37 and 38, fcd7e5d |
-| Full-length rates over a whole production second | with coherent converter clocks the run on d5fa432 (RTL of f4499f2) covered 0.0026 to 0.7816 s by 08:30 at 50 to 63 us/s, 57,961 sample packets, 599.997 Mb/s with no sequence number, instant or flag missing, 39.0625 Msps into SRAM A (58% and 29% SRAM loads); still running when this was written | about 5.5 hours for the 1.09 s of the case beside the routes | runs/top-full-rates, d5fa432 |
+| Full-length case full_rates passing | rates pass over 0.0026 to 1.0896 s, a whole production second with an epoch on each side: 80,878 packets, 600.00 Mb/s of payload with nothing missing, 39.062 Msps into the detector; carriers pulled from +20.83 and -20.17 bins to within 0.51 bin from the next valid period; pull_in fails because the faded period (peak sum 32, noise estimate 1) is not below threshold | the case's SCALE halves all 13 FFT stages, so the noise floor rounds to about one unit and the ratio test measures quantization; the run takes 5 h 39 min | runs/top-full-rates, d5fa432 |
 | Unit budgets | detector 18,300 TRELLIS_COMB against 11,000, capture 4,400 LUT4 against 2,400, scheduler 1,660 against 800, decimator 54 DP16KD against 16, network about 7,000 LUT4 against 4,000 | full-size function | unit sections of the specification |
 
 ## Known issues
@@ -207,7 +207,8 @@ Verification
   1.09 s with coherent converter clocks (about 10 with wander, 20 before the faster
   models), so `make full` takes most of a working session. Its pull-in starts at second
   1001, when the predicts armed at 0.2 s take effect, and the blocks of second 1000 are
-  invalid by plan. The full-length case has no wander, which every other top-level case
+  invalid by plan. Its run on d5fa432 passed the rates check over a whole second and
+  failed pull_in on the fade (Open table). The full-length case has no wander, which every other top-level case
   keeps. Verilator tests every trigger on every evaluation pass, and the four
   converter clocks and the PLL outputs set about 25 time steps per 10 ns
   (runs/top-full-speed); a build with eight threads ran 25 times slower. The faster

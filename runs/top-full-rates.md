@@ -186,3 +186,38 @@ Before that was seen, three short probes ran on the production parameters: the f
 builds over that stretch), and the two-slot case at N = 256 (184 reports, all invalid).
 Each of them ends long before second 1001 and so shows only the invalid blocks of
 second 1000.
+
+### End of the run
+
+The run ended at 10:01, at 1.0904 s of simulated time, after 5 h 39 min (about 54 us/s
+on average). Every check but pull_in passed:
+
+```
+PASS   epochs       2 of 2 planned seconds x 4 converters on plan
+PASS   frames       81364 record, 4930 report, 0 control, 0 arp, 0 icmp
+PASS   rates        0.0026 to 1.0896 s: 80878 packets, payload 600.00 Mb/s, detector 39.062 Msps, SRAM A 57%, SRAM B 28%, no drop
+FAIL   pull_in      slot 2: 0 periods below threshold in the fade, 0 posted
+```
+
+So the rates hold over a whole production second with an epoch on each side: 600.00
+Mb/s of payload with no sequence number, instant or flag missing, and the detector's
+39.062 Msps into SRAM A. The pull-in itself happened. Slots 2 and 3 came in at +20.83
+and -20.17 bins at 1.0062 s, and every valid period after it was within 0.51 bin:
+
+| Period start | Slot 2 residual | Peak sum | Noise estimate |
+|---|---|---|---|
+| 1.0062 s | +20.83 | 33,534,530 | |
+| 1.0167 to 1.0481 s | 0.00 to +0.01 | about 37,060,000 | |
+| 1.0586 s (fade) | +0.44 | 32 | 1 |
+| 1.0691 s (fade ends) | -0.50 | 5,520,353 | 1,865 |
+| 1.0796 and 1.0901 s | +0.06, -0.01 | 36,578,068, 37,023,665 | |
+
+The check fails because the faded period is not reported below threshold. Its peak sum
+is 32 against a noise estimate of 1, a ratio of 32 against the threshold of 16 (THRESHOLD
+0x1000), so the period posts an update. The noise of the case (3 LSB at the converter)
+reaches the power sums at about one unit per bin: SCALE 0x1FFF halves every FFT stage,
+13 at N = 8,192, and the noise floor is lost to rounding, so the ratio test compares
+against quantization rather than noise. At N = 256 (tracking_loop) five halvings leave
+the floor well above it. The case needs a SCALE that keeps the noise floor above one
+unit at N = 8,192 (fewer halved stages, with the carrier still unsaturated); that was
+not run, because a run takes over five hours.

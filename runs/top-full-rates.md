@@ -217,7 +217,7 @@ is 32 against a noise estimate of 1, a ratio of 32 against the threshold of 16 (
 0x1000), so the period posts an update. The noise of the case (3 LSB at the converter)
 reaches the power sums at about one unit per bin: SCALE 0x1FFF halves every FFT stage,
 13 at N = 8,192, and the noise floor is lost to rounding, so the ratio test compares
-against quantization rather than noise. At N = 256 (tracking_loop) five halvings leave
-the floor well above it. The case needs a SCALE that keeps the noise floor above one
+against quantization rather than noise. This cause was read from the report words; it
+was not tried with another SCALE. The case needs a SCALE that keeps the noise floor above one
 unit at N = 8,192 (fewer halved stages, with the carrier still unsaturated); that was
 not run, because a run takes over five hours.

@@ -37,8 +37,8 @@ the writer's queue proved never pushed while full), and f4499f2 rewrote one loop
 capture release that Icarus refused. On the final netlist the committed seed meets every
 clock (run 29), and so does seed 5, but seed 5 keeps only 0.27 ns of dsp, under the
 0.5 ns that the release rule of `make pnr-seeds` asks of every reported seed. Release 1.0
-is not cut: that rule is not met, and no full-length run has yet covered a whole second
-(see Open).
+is not cut: that rule is not met, and the full-length run, which covered a whole second
+with its rates met, failed its pull_in check on the fade (see Open).
 
 ### Met
 
@@ -60,7 +60,7 @@ is not cut: that rule is not met, and no full-length run has yet covered a whole
 | Detector settings held through a dsp or mem reset | every BLOCK_DETECTOR setting reads back unchanged after either reset with no host write, and every report, update and SRAM B sum after it equals the model (148 reports); the dsp case fails with the settings reset as before | `make test-detector` cases reset_dsp and reset_mem, runs/detector-seconds, 94331b1 |
 | Timestamps true to the sample | half-amplitude point of a switched-on carrier inside output sample 0 at D = 1 (-0.026 to -0.022), 2 (-0.014 to -0.007), 4 (-0.007 to -0.006) and 100 (-0.001 to +0.001) | runs/top-timestamps, fd64a81, e88ef6c (D = 100 on 830b04d) |
 | Converter inputs centre themselves | eye centres at 38, 22, 6 and 50 taps for board skews of 0.3, 0.7, 1.1 ns and none, equal to the model; retrained after a clock loss with the skew moved; budget margin 712 ps (both eye edges seen), 462 ps (one) | `make test-capture` case training, runs/capture-training, 1a6dd74 |
-| 600 Mb/s recording drops nothing | record_600 and record_burst unit cases, top-level basic; full-length run at 599.99 Mb/s of payload over 422 ms of the production second with no packet missing | `make test-net`, e9428b9; runs/top-full-rates, fac9795 (183 ms on 830b04d) |
+| 600 Mb/s recording drops nothing | record_600 and record_burst unit cases, top-level basic; full-length run at 600.00 Mb/s of payload from 0.0026 to 1.0896 s, a whole production second with an epoch on each side, with no sequence number, instant or flag missing | `make test-net`, e9428b9; runs/top-full-rates, d5fa432 (422 ms on fac9795) |
 | Protocol models | control 2,618,583 states, lanes 6,663,584 states, every variant fails as it must | `make model`, runs/murphi-session and murphi-lane |
 | RTL equal to the model sample for sample | every unit testbench; the nine CI top-level cases | `.ci/run` on 08095e6 (RTL of f4499f2) |
 | CI within about twenty minutes | 1,079 s for `make test` from a fresh clone with an empty HOME, 24 steps passed, 0 failed, on a machine shared with two routes and the full-length run (1,141 s on c5e392d) | `.ci/run` on 08095e6 |

@@ -139,7 +139,28 @@ pack: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
 # ----------------------------------------------------------------------------
 # Outside CI
 # ----------------------------------------------------------------------------
-full: pnr-seeds pack $(FULL_RUNS)
+# make full runs three groups side by side once synthesis is done, each a make of its
+# own that takes its targets in order: the routes and what reads them, the simulations
+# (every top-level case but the full-length ones, the netlist's smoke test, the
+# four-state run and coverage) and the full-length cases. Each group writes
+# $(BUILD)/full-<group>.log; full fails when any group fails or a run of FULL_RUNS is in
+# no group.
+FULL_ROUTE := pnr-seeds pack cdc-check cdc-bounds related-hold
+FULL_SIM   := sim-full gate-smoke fourstate coverage-all
+FULL_LONG  := top-full
+
+full: $(BUILD)/synth/$(TOP).json
+	@missing="$(filter-out $(FULL_ROUTE) $(FULL_SIM) $(FULL_LONG),$(FULL_RUNS))"; \
+	  test -z "$$missing" || { echo "full: $$missing in no group"; exit 1; }
+	@$(MAKE) --no-print-directory -k $(FULL_ROUTE) > $(BUILD)/full-route.log 2>&1 & route=$$!; \
+	  $(MAKE) --no-print-directory -k $(FULL_SIM) > $(BUILD)/full-sim.log 2>&1 & sim=$$!; \
+	  $(MAKE) --no-print-directory -k $(FULL_LONG) > $(BUILD)/full-long.log 2>&1 & long=$$!; \
+	  status=0; \
+	  wait $$route || { echo "full: the route group failed"; status=1; }; \
+	  wait $$sim || { echo "full: the simulation group failed"; status=1; }; \
+	  wait $$long || { echo "full: the full-length group failed"; status=1; }; \
+	  for g in route sim long; do echo "== $(BUILD)/full-$$g.log"; tail -n 30 $(BUILD)/full-$$g.log; done; \
+	  exit $$status
 
 mutation-check:
 	$(PYTHON) flow/mutation.py --table flow/mutations.tsv --build $(BUILD)/mutation

@@ -362,7 +362,12 @@ otherwise.
        pops its report queue, so Yosys maps both to one LUT, and the recorder's FIFO
        enable crosses the die twice in one dsp cycle (13.06 ns on seed 5 of run 29).
      - medium
-     - Open: a register in the report handshake, so each side decides from its own
-       flops. It is a change of the RTL and was not made.
-     - Run 29 seed 5 (outside CI), 0.27 ns of dsp against the 0.5 ns of the release
-       rule.
+     - The recorder takes report words into a register with a skid entry behind it;
+       ``report_ready`` is a function of the recorder's flops alone and the FIFO enable
+       is decided from the register. A tx reset still cuts a report whose words were
+       taken before it, and drops the words in the register with the FIFO.
+     - ``make test-net`` (19 of 19, tx_reset_reports among them, which failed on a first
+       version that decided the cut from the register) and the top-level report cases.
+       The routes of the new netlist are run 30 in the record of the whole-device
+       route (outside CI); run 29 seed 5 had 0.27 ns of dsp against the 0.5 ns of the
+       release rule.

@@ -446,7 +446,10 @@ is. Packing starts afresh at the first complete instant after the release, that 
 carries the discontinuity flag, and the sequence numbers restart at zero. The words of
 the dropped packet that the packer emits after the reset are counted in LOST.
 
-A report cut by a tx reset is not resent. Its fragments still in the report FIFO go with
-the reset, and the rest of it is taken from the detector and dropped, so after the
-reset only whole reports leave, numbered from zero. Fragments that left before the
+A report is cut by a tx reset when the reset finds one of its words taken from the
+detector and its last word not yet taken. A cut report is not resent. Its words still in
+the recorder's input register or the report FIFO go with the reset, and the rest of it
+is taken from the detector and dropped, so after the reset only whole reports leave,
+numbered from zero. While a tx reset lasts and no report is being dropped, the recorder
+takes no report word, so the next report waits in the detector. Fragments that left before the
 reset stay without their last one, which the host can tell from the last-fragment flag.

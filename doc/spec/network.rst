@@ -209,8 +209,11 @@ dr3_reference).
 Reports and tracking records
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Report words cross from dsp in a 512-word FIFO with a descriptor FIFO, cut into
-fragments of at most 256 words. Tracking records from the lanes cross in an 8-entry
+Report words enter the recorder through a register with a skid entry behind it, so
+``report_ready`` is decided from the recorder's own flops and the detector's queue pop
+and the FIFO enable are not one LUT (placed between the two units, that LUT crossed the
+die twice in one dsp cycle, review row CR-19). They cross from dsp in a 512-word FIFO
+with a descriptor FIFO, cut into fragments of at most 256 words. Tracking records from the lanes cross in an 8-entry
 FIFO and leave as type 2 packets in the recorder's sequence, in the order of section
 4.3. The record is the lanes' record in full (202 bits), which track_merge in the top
 level takes from both lanes in turn and passes on unchanged, so the packet carries

@@ -570,38 +570,65 @@ module recorder
   // --------------------------------------------------------------------------
   // Detection reports, cut into fragments
   // --------------------------------------------------------------------------
-  // A report cut by a tx reset has lost its head with the FIFO, so the rest of it
-  // is taken from the detector and dropped.
-  logic [8:0] report_words;
-  logic       report_open, report_skip, report_accept;
+  // The detector's words enter a register with a skid entry behind it, so the
+  // detector pops its queue on report_ready, a function of this side's flops alone,
+  // and the FIFO enable is decided from the register. A report is cut by a tx reset
+  // when the reset finds one of its words taken here and its last word not: the
+  // words in the register go with the FIFO, and the rest of the report is taken
+  // from the detector and dropped, as when the words passed straight into the FIFO.
+  logic        held_valid, held_last, skid_valid, skid_last;
+  logic [31:0] held_data, skid_data;
+  logic        port_open, port_skip, report_take, report_keep, report_accept, held_free;
+  logic [8:0]  report_words;
 
-  assign report_ready     = rst_n && (report_skip
-                                      || (sink_rst_n && report_data_ready && report_descriptor_ready));
-  assign report_accept    = report.stb && report_ready;
-  assign report_data_push = report_accept && !report_skip;
-  assign report_data      = report.data;
+  assign report_ready     = rst_n && !skid_valid && (port_skip || sink_rst_n);
+  assign report_take      = report.stb && report_ready;
+  assign report_keep      = report_take && !port_skip;
+  assign report_accept    = held_valid && sink_rst_n && report_data_ready && report_descriptor_ready;
+  assign held_free        = !held_valid || report_accept;
+  assign report_data_push = report_accept;
+  assign report_data      = held_data;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
+      held_valid             <= 1'b0;
+      skid_valid             <= 1'b0;
+      port_open              <= 1'b0;
+      port_skip              <= 1'b0;
       report_words           <= '0;
-      report_open            <= 1'b0;
-      report_skip            <= 1'b0;
       report_descriptor_push <= 1'b0;
       report_descriptor      <= '0;
     end else begin
+      if (report_take) port_open <= !report.last;
+      if (!sink_rst_n)                     port_skip <= report_take ? !report.last : port_open;
+      else if (report_take && report.last) port_skip <= 1'b0;
+
+      if (!sink_rst_n) begin
+        held_valid <= 1'b0;
+        skid_valid <= 1'b0;
+      end else if (held_free) begin
+        held_valid <= skid_valid || report_keep;
+        skid_valid <= 1'b0;
+      end else if (report_keep) begin
+        skid_valid <= 1'b1;
+      end
+
       report_descriptor_push <= 1'b0;
-      if (report_accept) report_open <= !report.last;
-      if (!sink_rst_n)                      report_skip <= report_accept ? !report.last : report_open;
-      else if (report_accept && report.last) report_skip <= 1'b0;
-      if (report_data_push) begin
+      if (report_accept) begin
         report_words <= report_words + 1'b1;
-        if (report.last || report_words == 9'(REPORT_FRAGMENT_WORDS - 1)) begin
+        if (held_last || report_words == 9'(REPORT_FRAGMENT_WORDS - 1)) begin
           report_descriptor_push <= 1'b1;
-          report_descriptor      <= {report.last, report_words + 1'b1};
+          report_descriptor      <= {held_last, report_words + 1'b1};
           report_words           <= '0;
         end
       end
       if (!sink_rst_n) report_words <= '0;
     end
+
+  always_ff @(posedge clk) begin
+    if (held_free) {held_last, held_data} <= skid_valid ? {skid_last, skid_data}
+                                                        : {report.last, report.data};
+    if (!skid_valid) {skid_last, skid_data} <= {report.last, report.data};
+  end
 
 endmodule

@@ -221,3 +221,36 @@ against quantization rather than noise. This cause was read from the report word
 was not tried with another SCALE. The case needs a SCALE that keeps the noise floor above one
 unit at N = 8,192 (fewer halved stages, with the carrier still unsaturated); that was
 not run, because a run takes over five hours.
+
+### The cause tried in the model, and the fix
+
+The cause was then tried in the bit-exact FFT (`model/olr/fft.py`) on noise-only blocks
+at N = 8,192, applying the detector's rule (noise estimate = sum of powers >> L, below
+threshold when 256 x peak < noise x THRESHOLD). The subband level of the converter noise
+comes from the channelizer model (`model/olr/channelizer.py`): 3 LSB gives 125 units of
+I and Q in a subband, 20 LSB gives 836, and the case's tone of 40 LSB gives 12,184 (the
+report's peak of about 37,060,000 is its power with every stage halving).
+
+| Subband noise (I, Q) | SCALE | Peak over noise estimate, ten noise-only blocks |
+|---|---|---|
+| 125 (case as run) | 0x1FFF | 32, 25, 25, 41, 32, 26, 26, 32, 29, 32 |
+| 830 | 0x1FFF | 10.1, 9.9, 8.2, 12.0, 8.6, 9.2, 10.1, 10.5, 8.8, 9.7 |
+| 830 | 0x07FF | 9.1, 8.9, 10.1, 9.9, 10.6, 10.7, 10.1, 9.4, 8.7, 9.0 |
+
+At the case's level the model gives the device's figures (peak 25 to 41 over a noise
+estimate of 1), so the cause stands: the noise floor is under one unit, and the
+rounding of the halving stages (add one, shift), which always rounds half up, leaves a
+small bias that gathers near bin 0, where the noise-only slot 4 had its peaks (+0.44,
++0.50 and -0.44 bins). With the noise at 836 units the ratios are 8 to 12, as the
+exponential statistics of a noise bin give for the largest of 8,192 (about ln 8,192 = 9),
+with either SCALE. Keeping the first two stages unhalved (0x07FF) gave the same
+spread, so the case keeps the default SCALE and changes only its converter noise, from
+3 to 20 LSB: a station sets its converters so that the noise fills several bits, and
+the carrier of 40 LSB is then 59 dB over the noise in its bin with every stage halving,
+so the pull-in is unchanged.
+
+`model/tests/test_full_case.py` (model-tests, in CI) reads the case file, takes its
+noise, LENGTH_LOG2, THRESHOLD, SCALE and POWER_SHIFT, and asks that eight noise-only
+blocks at that level be below threshold (ratios 6.8 to 12.0 with the case at 20 LSB).
+With the case set back to 3 LSB it fails (ratios 12.5 to 41.0, seven of eight above
+16), and a second test asks that the 3 LSB level fail the rule.

@@ -2,13 +2,13 @@
 Open-Loop Receiver Image: Design Review
 ==========================================
 
-The plan was read against the requirements by reviewers who had no part in it. Each row
-below gives a failing case that was worked through the plan, its severity, the fix, and
-the test or run that covers it. Rows DR-1 to DR-14 come from the first reading of the
-plan, and rows SR-1 to SR-6 from a second reading. Rows CR-1 to CR-19 are faults of the
-built design that its tests and checks found, or that were found by working cases through
-the changes that answer them or through the RTL against the interface documents. The make targets named are in CI unless the row says
-otherwise.
+The plan was read against the requirements. Each row below gives a failing case that was
+worked through the plan, its severity, the fix, and the test or run that covers it. Rows
+DR-1 to DR-14 come from the first reading of the plan, and rows SR-1 to SR-6 from a
+second reading. Rows CR-1 to CR-20 are faults of the built design that its tests and
+checks found, or that were found by working cases through the changes that answer them
+or through the RTL against the interface documents. The make targets named are in CI
+unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -371,3 +371,15 @@ otherwise.
        The routes of the new netlist are run 30 in the record of the whole-device
        route (outside CI); run 29 seed 5 had 0.27 ns of dsp against the 0.5 ns of the
        release rule.
+   * - CR-20
+     - The full-length case put 3 LSB of noise into its converters, about 125 units of I
+       and Q in a subband, so with every FFT stage halving the noise floor at N = 8,192
+       was under one unit of power. The noise-only peak was 25 to 41 times the noise
+       estimate of 1, and the faded period was never below the threshold of 16 (run on
+       d5fa432).
+     - medium
+     - The case's converter noise is 20 LSB (836 units in a subband, about 43 units of
+       power a bin); its SCALE, THRESHOLD and carriers are unchanged.
+     - ``model/tests/test_full_case.py`` (model-tests) applies the detector's threshold
+       rule to noise-only blocks of the bit-exact FFT at the case's own settings and
+       fails at 3 LSB; the full-length run of the case (``make top-full``, outside CI).

@@ -63,7 +63,7 @@ with its rates met, failed its pull_in check on the fade (see Open).
 | 600 Mb/s recording drops nothing | record_600 and record_burst unit cases, top-level basic; full-length run at 600.00 Mb/s of payload from 0.0026 to 1.0896 s, a whole production second with an epoch on each side, with no sequence number, instant or flag missing | `make test-net`, e9428b9; runs/top-full-rates, d5fa432 (422 ms on fac9795) |
 | Protocol models | control 2,618,583 states, lanes 6,663,584 states, every variant fails as it must | `make model`, runs/murphi-session and murphi-lane |
 | RTL equal to the model sample for sample | every unit testbench; the nine CI top-level cases | `.ci/run` on 08095e6 (RTL of f4499f2) |
-| CI within about twenty minutes | 1,079 s for `make test` from a fresh clone with an empty HOME, 24 steps passed, 0 failed, on a machine shared with two routes and the full-length run (1,141 s on c5e392d) | `.ci/run` on 08095e6 |
+| CI within about twenty minutes | 1,278 s for `make test` from a fresh clone with an empty HOME, 24 steps passed, 0 failed, on a machine shared with `make full` (four routes, the simulation group and the full-length run); 1,079 s on 08095e6 beside two routes and the full-length run | `.ci/run` on 5d7b5da |
 | A dsp reset begun before ctrl cycle D - 2,048 and released after it | the coming epoch is valid when the reset ends by D - 1,000, one second is lost when it ends past D - 896 (lanes section, one rule); lanes case recover_release flips the kept table at 4, 6 and 9 (81,344 samples and 300 records equal to the model), top-level recover_dsp_release brings it back at 1002 and loses 1003 (127,008 slot samples equal to the model); each fails with its expected epoch moved by a second | `make test-lanes`, 85b2b39; `make sim-full`, fcd7e5d and 44b2161 |
 | Timing restructures with the function unchanged | the detector reader and accumulator of fcd7e5d proved equal to those of 32ad263 in every cycle (k-induction, depths 8 and 4), the SRAM A write queue proved never pushed while full (PDR); each proof fails on a planted one-character fault | `make formal-detector formal-detector-spoiled`, runs/formal-detector, fcd7e5d |
 | Capture release rules from the datasheet alone | 13 of 13 datasheet cases, among them a lone channel released at first + 5, arrivals 0 and 3 at 7, a late word refused, a join kept in the cycle after the last loss and one sent back a cycle later; every new check fails on spoiled expectations | `make test-spec-capture spec-capture-spoiled`, runs/spec-capture, f400218 |

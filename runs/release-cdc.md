@@ -440,3 +440,17 @@ crossing_bounds: 122 buses bounded
 `make cdc-bounds` on run 29 seed 4, the committed seed (`CDC_ROUTE=build/pnr33/G4`): 122
 buses bounded, none over its bound, the largest share SRAM B's dsp-to-mem synchronizer,
 5.67 of 7.50 ns.
+
+## 5d7b5da, run 30
+
+`make cdc-check BUILD=build/s31` on the netlist of 5d7b5da (the report handshake
+registered in the recorder): 299 crossings in 105 groups, none unresolved. `make
+cdc-bounds` on the clean-clone routes of run 30 (`CDC_ROUTE` set to seed 5, then seed 6;
+seeds 4 and 7 were still routing): 122 buses bounded on each, none over its bound. The
+largest share of a bound is SRAM B's two-flop synchronizer from dsp into mem, 3.74 of
+7.50 ns on seed 5 and 5.56 of 7.50 ns on seed 6.
+
+```
+seed 5  dsp mem  two-flop synchronizer  1  3.74  7.50  0.69  -  detector.sram_b.port.dsp_to_mem
+seed 6  dsp mem  two-flop synchronizer  1  5.56  7.50  0.93  -  detector.sram_b.port.dsp_to_mem
+```

@@ -222,3 +222,17 @@ for line, 5,036 of 5,288 lines, 95.2%.
 capture             751      723   96.3%
 total              5288     5036   95.2%  target 90%
 ```
+
+## 5d7b5da, from a clean clone
+
+`make coverage-all`, in the simulation group of `make full` in a clean clone of 5d7b5da
+(the recorder's report register added): all eighteen cases pass, 5,048 of 5,302 lines,
+95.2%.
+
+```
+capture             751      723   96.3%
+detector           1349     1312   97.3%
+net                1380     1277   92.5%
+system              177      160   90.4%
+total              5302     5048   95.2%  target 90%
+```

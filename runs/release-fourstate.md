@@ -212,3 +212,9 @@ constant expression`, then an internal assertion). f4499f2 writes that join per 
 in a generate loop. On its design files 21 control outputs were checked, none with an
 unknown sample after its domain's reset, and the planted unknown on phy_mdc fails, as
 it must.
+
+## 5d7b5da, from a clean clone
+
+`make fourstate`, in the simulation group of `make full` in a clean clone of 5d7b5da:
+Icarus builds the design files, 21 control outputs are checked with no unknown sample
+after their domain's reset, and the planted unknown on phy_mdc fails, as it must.

@@ -165,3 +165,10 @@ capture release's loop rewritten for Icarus) passes the same way: 79 packets and
 slot samples equal to the model, 147 netlist frames equal to the RTL run's in time and
 content, and the spoiled expectation and the spoiled RTL frame fail, as they must. The
 netlist held 37,084 LUT4 and 54,687 TRELLIS_FF (simulation parameters).
+
+## 5d7b5da, from a clean clone
+
+`make gate-smoke`, in the simulation group of `make full` in a clean clone of 5d7b5da:
+79 packets and 39,816 slot samples equal to the model, 147 netlist frames equal to the
+RTL run's in time and content, and the spoiled expectation and the spoiled RTL frame
+fail, as they must.

@@ -1046,13 +1046,57 @@ of the channels' copies, named without an index) 29 columns outside channel 3.
 and seed 4 (runs/release-cdc, runs/release-hold). The placement picture of seed 4 is
 top-pnr-run29-placement.png.
 
+## Run 30: the report handshake registered (netlist of 5d7b5da)
+
+The recorder takes report words into a register with a skid entry (5d7b5da), so the
+detector's queue pop and the recorder's FIFO enable are no longer one LUT. The run is
+the route group of `make full` in a clean clone of 5d7b5da with build/ empty: seeds 4
+to 7 side by side, two threads a seed, set G, pockets in the regions, router1, beside
+the simulation group and the full-length run. The netlist has 70,189 TRELLIS_COMB and
+57,370 TRELLIS_FF. Every seed left strict legalisation. The placer's estimates of dsp
+were 58.39, 76.62, 64.49 and 68.57 MHz on seeds 4 to 7, against 46.06 to 58.26 in run 29.
+
+| Seed | chan | dsp | mem | tx | rx | ctrl | cap_clk | router1 s |
+|---|---|---|---|---|---|---|---|---|
+| 4 (committed) | still routing at 7,525 s with 441 wires overused when this was written | | | | | | | |
+| 5 | 106.02 | 76.62 | 144.38 | 144.80 | 168.61 | 79.35 | 129.72-154.51 | 2,643 |
+| 6 | 117.12 | 87.38 | 145.96 | 161.55 | 151.03 | 80.37 | 135.80-152.14 | 4,089 |
+| 7 | still routing at 7,888 s with 589 wires overused when this was written | | | | | | | |
+
+No hold violation on either finished route. Seeds 5 and 6 meet every clock. Seed 6
+keeps 1.46 ns of chan and 1.89 ns of dsp. Seed 5 keeps 0.57 ns of chan and 0.28 ns of
+dsp, so the margin half of the release rule fails again, on a new path:
+
+```
+G5 dsp 13.05 ns  detector.finish.block_halves (101,69) -> LUT (101,69) -> LUT (78,87)
+                 -> detector.writer word_number (109,59) -> match_ahead (113,56) -> number_last
+G5 chan 9.43 ns  lanes.selector.table0 DO (40,15) -> decide_take (51,12) -> missed (50,9)
+                 -> ... -> missed (54,12)
+G6 dsp 11.44 ns  network.recorder.candidate_enable carry chain (80,66) -> scan_active (63,57)
+G6 chan 8.54 ns  lanes.selector.table0 DO (46,14) -> decide_take -> missed (50,12)
+```
+
+The report handshake is gone from the dsp paths. Seed 5's dsp path runs from the
+finishing step's length decode to the writer's block-number shift: the writer and the
+finishing step each keep a registered copy of LENGTH_LOG2, synthesis merged the two
+copies (`detector.writer.length` and `detector.finish.length` are the same four bits in
+the netlist), and one decode of the merged copy sits between the two units. The same
+path was seed 2's in the detector out of context (runs/detector-ooc, run 38). The chan
+paths are now the selector's decision from its table in block RAM, through about eight
+LUT levels.
+
+`make cdc-check` on the netlist: 299 crossings in 105 groups, none unresolved.
+`make cdc-bounds related-hold` on seeds 5 and 6 (runs/release-cdc, runs/release-hold):
+122 buses bounded, none over its bound. The placement picture of seed 6 is
+top-pnr-run30-placement.png.
+
 ## Next
 
-On the final netlist the committed seed meets every clock with 0.99 ns of chan and
-2.03 ns of dsp (run 29), and pockets in the regions placed all eight seeds of runs 28 and
-29, so `FLOORPLAN_POCKETS=2` is the default. The margin rule still fails on seed 5's
-report handshake, which needs a register between the detector's report queue and the
-recorder, and the capture release's read decision keeps 0.99 and 1.24 ns on the two
-routed seeds of run 29, with a vector of copies still left free. Both are changes of
-the RTL, after which the release checks run again. Router1 took over 9,000 s on seeds 6
-and 7 of run 29 without converging.
+The margin half of the release rule (0.5 ns of chan and dsp on every reported seed) has
+now been missed by three attempts, each at the cause that the run before it showed: the
+capture core's unindexed cells (run 28 to 29), the report handshake (run 29 to 30), and
+in run 30 seed 5 keeps 0.28 ns of dsp on the writer's length decode shared with the
+finishing step. That stays a listed miss. The next change gives the writer a copy of
+LENGTH_LOG2 that synthesis cannot merge (a register_copy, kept as its own hierarchy),
+and the selector's decision from its table wants a register stage for chan. Router1's
+tails past 7,000 s on two of four seeds (runs 29 and 30) remain.

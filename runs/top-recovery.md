@@ -173,3 +173,10 @@ The cases were not compared with `--corrupt` on this build.
 loop of the capture release rewritten for Icarus): all 33 cases pass, eight side by
 side, on a machine shared with four routes and the full-length run. The cases were not
 compared with `--corrupt` on this build.
+
+## 5d7b5da, from a clean clone
+
+`make sim-full`, in the simulation group of `make full` in a clean clone of 5d7b5da (the
+recorder's report register added, the full-length case's noise raised): all 33 cases
+pass, eight side by side, beside four routes and the full-length run. The cases were not
+compared with `--corrupt` on this build.

@@ -144,13 +144,17 @@ module detector_writer
   logic [63:0]           present_page [2];
 
   // The length changes only during a restart, so the writer keeps its own
-  // copy of it next to the shifts, and the mask is registered
+  // copy of it next to the shifts, and the mask is registered. The copy is a
+  // register_copy, because the finishing step keeps a copy of the same register
+  // and synthesis merged the two, with one decode of it between the units.
   logic [3:0] length;
 
-  always_ff @(posedge clk) begin
-    length      <= length_log2;
+  register_copy #(.WIDTH (4)) length_copy (
+    .clk, .rst_n (1'b1), .d (length_log2), .q (length)
+  );
+
+  always_ff @(posedge clk)
     points_mask <= (INDEX_BITS'(1) << length_log2) - 1'b1;
-  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)        located <= 1'b0;

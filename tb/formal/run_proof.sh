@@ -25,7 +25,7 @@ case $proof in
     bench="accumulator_miter.sv fft_cut.sv" ;;
   writer)
     unit=detector_writer
-    rtl="rtl/common/olr_pkg.sv rtl/detector/detector_pkg.sv rtl/detector/detector_fifo.sv"
+    rtl="rtl/common/olr_pkg.sv rtl/detector/detector_pkg.sv rtl/detector/detector_fifo.sv rtl/common/register_copy.sv"
     bench="writer_queue.sv" ;;
   *)
     echo "run_proof: unknown proof $proof" >&2

@@ -581,3 +581,36 @@ Synthesized alone the FFT first took 10,874 TRELLIS_COMB. Saturation checks from
 bits brought it to 9,914, with 26 DP16KD and 18 MULT18X18D. Neither placement of the FFT
 alone had finished, so it has no frequency figure of its own; its paths are in the
 whole-unit runs.
+
+## The writer's length copy kept apart, runs 39 and 40
+
+The netlist of 5d7b5da holds one copy of LENGTH_LOG2 for both the writer and the
+finishing step: each unit registers its own, and synthesis merged the two flip-flop sets
+(`detector.writer.length` and `detector.finish.length` are the same four bits). The
+decode of the merged copy then sits between the units, which made seed 2 of run 38 and
+seed 5 of the whole-device run 30 (0.28 ns of dsp, runs/top-pnr). The writer's copy is
+now a `register_copy`, kept as a hierarchy of its own so that it cannot merge. `make
+test-detector` passes on it, and `make formal-detector-writer` proves the write queue
+never full at a push again (the spoiled proof fails, as it must). Both runs were made
+with `make ooc-detector DET_SEEDS="1 2 3 4"` while two whole-device routes and the
+full-length run shared the machine.
+
+| Run | Tree | dsp MHz, seeds 1 / 2 | mem MHz, seeds 1 / 2 | TRELLIS_COMB | TRELLIS_FF | DP16KD |
+|---|---|---|---|---|---|---|
+| 39 | writer copy on 5d7b5da | 102.05 / 98.08 | 162.15 / 171.20 | 18,691 | 11,320 | 35 |
+| 40 | the same, seeds 3 / 4 | 95.65 / 94.76 | 169.64 / 169.98 | 18,691 | 11,320 | 35 |
+
+The writer's length path is gone from the slowest paths, but the worst seed fell from
+98.35 to 94.76 MHz, on paths that the change did not touch:
+
+```
+seed 1  9.80 ns  accumulator.head -> search_end -> bin_queue push (105,60) -> token_flush carry (90,33)
+seed 2 10.20 ns  accumulator.transform.g_pair[1].second_stage in_im -> line store (carry chain)
+seed 3 10.45 ns  finish.below -> go -> update_ready -> accumulator.search_end -> finish.word -> flight memory
+seed 4 10.55 ns  restart_copy[2] (92,44) -> (60,44) 8.77 ns of route -> second_stage.held_first
+```
+
+The target of a third above 75 MHz is missed on three of four seeds, by at most 0.55 ns.
+Seeds 3 and 4 show the spread of placement on this unit more than the change: the
+restart copy's route alone took 8.77 ns on seed 4. The whole-device routes of this
+change have not been run.

@@ -30,15 +30,18 @@ The test command is `make test`. `.ci/run` installs what it needs and calls it.
 
 ## Status
 
-The figures below name the run record and the commit they come from. The final RTL is
-that of f4499f2. fcd7e5d restructured the logic at the causes of run 24's slowest paths
-with the function unchanged (the detector reader and accumulator proved equal to 32ad263,
-the writer's queue proved never pushed while full), and f4499f2 rewrote one loop of the
-capture release that Icarus refused. On the final netlist the committed seed meets every
-clock (run 29), and so does seed 5, but seed 5 keeps only 0.27 ns of dsp, under the
-0.5 ns that the release rule of `make pnr-seeds` asks of every reported seed. Release 1.0
-is not cut: that rule is not met, and the full-length run, which covered a whole second
-with its rates met, failed its pull_in check on the fade (see Open).
+The figures below name the run record and the commit they come from. The release
+candidate is 5d7b5da: the RTL of f4499f2 with the report handshake registered in the
+recorder (review row CR-19), and the full-length case's converter noise raised to 20 LSB
+(CR-20). `make test` passed on it from a fresh clone, and `make full` ran in a clean clone
+of it with build/ empty: its simulation group passed (33 of 33 cases, gate-level smoke
+test, four-state run, coverage 95.2%), seeds 5 and 6 of its routes meet every clock, and
+when this was written the committed seed 4, seed 7 and the full-length run were still
+running. Seed 5 keeps only 0.28 ns of dsp, so the margin half of the release rule of
+`make pnr-seeds` is missed for the third time in a row at a new cause, and stays a
+listed miss (see Open). 0f51bb2, after the candidate, keeps the detector writer's length
+copy apart from the finishing step's, which was that path; only the detector's unit
+tests, its proof and its out-of-context runs have run on it.
 
 ### Met
 
@@ -53,7 +56,7 @@ with its rates met, failed its pull_in check on the fade (see Open).
 | Tracking loop closed through the RTL | tracking_loop (CI): two carriers in slots of both lanes pulled from +20.32 and -20.68 bins to within 0.004 bin in the second period and held through a fade, an update during predict staging; 105 packets, 72 reports, 140 tracking records equal to the closed-loop model | runs/top-tracking-loop, e88ef6c |
 | Detection and false-alarm rates from the model | Monte Carlo within its spread of theory for P = 1, 4, 16, 64 | `make figures-detector`, 541c1b3, table unchanged on 2024a9d |
 | Detector uses every sample of a second | 100% at D = 1, 10, 100 and 2,500 with N = 8,192 (was 99.6, 99.6, 52.4 and 0%), time-base rate error 0 (was -13.3, -46.3, -4.6%); testbench at N = 8,192 bit-exact with the model at all four D | `python3 -m olr.detector seconds`, `make sim-detector-seconds`, runs/detector-seconds, 440ce72 |
-| Recovery without host action | recover_chan_reset, recover_dsp_reset, recover_resets, recover_reference (dr3_reference with no host arm, 485 packets equal to the model) and selection_outage pass; a chan or dsp reset past ctrl cycle D - 2,048 loses one more second and the kept table comes back at the next (recover_late_reset, recover_late_dsp_reset); lanes cases recover_outage, recover_resets, staged_reset, recover_arms | `make sim-full`, 33 of 33 cases on 44b2161 (RTL of f4499f2) and on fcd7e5d, runs/top-recovery and runs/top-recovery-late; runs/lanes-checks |
+| Recovery without host action | recover_chan_reset, recover_dsp_reset, recover_resets, recover_reference (dr3_reference with no host arm, 485 packets equal to the model) and selection_outage pass; a chan or dsp reset past ctrl cycle D - 2,048 loses one more second and the kept table comes back at the next (recover_late_reset, recover_late_dsp_reset); lanes cases recover_outage, recover_resets, staged_reset, recover_arms | `make sim-full`, 33 of 33 cases on 5d7b5da (clean clone, `make full`), 44b2161 (RTL of f4499f2) and fcd7e5d, runs/top-recovery and runs/top-recovery-late; runs/lanes-checks |
 | A tx reset loses no more than the packet being packed | the open packet is dropped whole, instants are let go while the reset lasts, every later packet equals the model from sequence zero, a cut report is absent; a 20 us reset does not overrun the packer (OVERRUNS 0, was 25); every case fails on eb27dc5 with shifted packets | unit cases tx_reset_packets, tx_reset_reports, tx_reset_local_pll, tx_reset_long, top-level tx_reset_recording (302 packets equal to the model), runs/net-tx-reset, 32ad263 |
 | Register requests at the edge of a decision | a selection cancel in the decision cycle is refused and the switch happens (cancel_race, nine offsets); an arm at ctrl cycle 0 of a second is taken and staging across the second step is not ended as missed (arm_second_start); a DECIMATION write at any of 17 cycles round the epoch moves both lanes, STATUS and the port at one epoch (write sweeps at lane skews 0, 1, 2); REPORTS counts reports sent through a mem reset in a report (reset_mem_p1, 516); each fails on eb27dc5 | `make test-lanes test-decimator test-detector`, runs/lanes-checks, runs/decimator-ooc, runs/detector-seconds, 32ad263 |
 | Outcome stated wherever requests meet | an index of every place where two requests meet on one address or resource, each with its outcome or that the order is free, in the interface document | doc/interface.rst, Where requests meet |
@@ -62,32 +65,33 @@ with its rates met, failed its pull_in check on the fade (see Open).
 | Converter inputs centre themselves | eye centres at 38, 22, 6 and 50 taps for board skews of 0.3, 0.7, 1.1 ns and none, equal to the model; retrained after a clock loss with the skew moved; budget margin 712 ps (both eye edges seen), 462 ps (one) | `make test-capture` case training, runs/capture-training, 1a6dd74 |
 | 600 Mb/s recording drops nothing | record_600 and record_burst unit cases, top-level basic; full-length run at 600.00 Mb/s of payload from 0.0026 to 1.0896 s, a whole production second with an epoch on each side, with no sequence number, instant or flag missing | `make test-net`, e9428b9; runs/top-full-rates, d5fa432 (422 ms on fac9795) |
 | Protocol models | control 2,618,583 states, lanes 6,663,584 states, every variant fails as it must | `make model`, runs/murphi-session and murphi-lane |
-| RTL equal to the model sample for sample | every unit testbench; the nine CI top-level cases | `.ci/run` on 08095e6 (RTL of f4499f2) |
+| RTL equal to the model sample for sample | every unit testbench; the nine CI top-level cases | `.ci/run` on 5d7b5da and 08095e6 (RTL of f4499f2) |
 | CI within about twenty minutes | 1,278 s for `make test` from a fresh clone with an empty HOME, 24 steps passed, 0 failed, on a machine shared with `make full` (four routes, the simulation group and the full-length run); 1,079 s on 08095e6 beside two routes and the full-length run | `.ci/run` on 5d7b5da |
 | A dsp reset begun before ctrl cycle D - 2,048 and released after it | the coming epoch is valid when the reset ends by D - 1,000, one second is lost when it ends past D - 896 (lanes section, one rule); lanes case recover_release flips the kept table at 4, 6 and 9 (81,344 samples and 300 records equal to the model), top-level recover_dsp_release brings it back at 1002 and loses 1003 (127,008 slot samples equal to the model); each fails with its expected epoch moved by a second | `make test-lanes`, 85b2b39; `make sim-full`, fcd7e5d and 44b2161 |
 | Timing restructures with the function unchanged | the detector reader and accumulator of fcd7e5d proved equal to those of 32ad263 in every cycle (k-induction, depths 8 and 4), the SRAM A write queue proved never pushed while full (PDR); each proof fails on a planted one-character fault | `make formal-detector formal-detector-spoiled`, runs/formal-detector, fcd7e5d |
 | Capture release rules from the datasheet alone | 13 of 13 datasheet cases, among them a lone channel released at first + 5, arrivals 0 and 3 at 7, a late word refused, a join kept in the cycle after the last loss and one sent back a cycle later; every new check fails on spoiled expectations | `make test-spec-capture spec-capture-spoiled`, runs/spec-capture, f400218 |
 | Out-of-context timing, a third above the clock | capture chan 147.7 / 137.5 / 142.9 / 145.9 MHz and capture clocks 146.0 to 166.1 on seeds 1 to 4 (133, capture record run 18, fcd7e5d); SRAM mem 190.1 / 195.9 / 183.4 / 178.2 on seeds 1 to 4 (177, runs/sram-ooc run 6, 5ce3930); channelizer 152.77 (133, seed 1, run 7, fcd7e5d); lane 122.73 / 127.57 (100, seeds 1 and 2, 33ec7f1, runs/lanes-checks); selector 150.0 / 151.1 (133); scheduler 80.9 (67); decimator 112.5 / 118.0 / 114.2 (100); network tx 186.4 / 166.5 (166); network rx 193.7 / 199.8 (166); ctrl 86.6 to 94.9 (67) | runs/capture-ooc run 18, runs/lanes-ooc, runs/decimator-ooc run 7, runs/net-ooc, runs/channelizer-ooc |
-| Four-state run with no unknown control output after reset | 21 of 21 control outputs known from four cycles after their domain's reset on the design files themselves; a planted unknown on phy_mdc is caught | `make fourstate`, runs/release-fourstate, f4499f2 (Icarus refused fcd7e5d; 32ad263 before) |
-| Every clock crossing listed and synchronized | 299 crossings in 105 groups, none unresolved | `make cdc-check`, runs/release-cdc, f4499f2, fcd7e5d and 32ad263 (297 on 7adf1f5 and earlier) |
-| Crossings bounded in the routed delays, hold between related clocks | final netlist, run 29 seed 4 (committed): 122 of 122 buses within bound (largest share SRAM B's two-flop synchronizer from dsp into mem, 5.67 of 7.50 ns), related-clock setup 1.037 ns and hold 0.346 ns at least (0.1 ns of primary-net skew assumed), every register path between outputs of one PLL ending in a synchronizer; seed 5: 122 of 122, 5.51 of 7.50 ns, setup 1.352, hold 0.337; run 25 seed 4 (fcd7e5d): 122 of 122, 5.19 of 7.50 ns, setup 1.398, hold 0.337 | `make cdc-bounds related-hold`, runs/release-cdc, runs/release-hold, f4499f2 and fcd7e5d |
+| Four-state run with no unknown control output after reset | 21 of 21 control outputs known from four cycles after their domain's reset on the design files themselves; a planted unknown on phy_mdc is caught | `make fourstate`, runs/release-fourstate, 5d7b5da (clean clone, `make full`) and f4499f2 (Icarus refused fcd7e5d; 32ad263 before) |
+| Every clock crossing listed and synchronized | 299 crossings in 105 groups, none unresolved | `make cdc-check`, runs/release-cdc, 5d7b5da, f4499f2, fcd7e5d and 32ad263 (297 on 7adf1f5 and earlier) |
+| Crossings bounded in the routed delays, hold between related clocks | netlist of 5d7b5da, run 30 seed 5: 122 of 122 buses within bound (largest share 3.74 of 7.50 ns, SRAM B's two-flop synchronizer from dsp into mem), related-clock setup 1.467 ns and hold 0.337 ns at least; seed 6: 122 of 122, 5.56 of 7.50 ns, setup 1.292, hold 0.337; the committed seed 4 was still routing; netlist of f4499f2, run 29 seed 4 (committed): 122 of 122 buses within bound (largest share SRAM B's two-flop synchronizer from dsp into mem, 5.67 of 7.50 ns), related-clock setup 1.037 ns and hold 0.346 ns at least (0.1 ns of primary-net skew assumed), every register path between outputs of one PLL ending in a synchronizer; seed 5: 122 of 122, 5.51 of 7.50 ns, setup 1.352, hold 0.337; run 25 seed 4 (fcd7e5d): 122 of 122, 5.19 of 7.50 ns, setup 1.398, hold 0.337 | `make cdc-bounds related-hold`, runs/release-cdc, runs/release-hold, 5d7b5da, f4499f2 and fcd7e5d |
 | Interface budgets with their assumed figures marked | SRAM, RGMII, SPI flash (MISO 14.41 ns after 6270691), MDIO, 1PPS, reference clocks; converter inputs in the capture section; no negative margin | budget section of the specification |
-| Line coverage 90% | 95.2% (5,036 of 5,288 lines) over the nine CI cases and nine directed cases, all eighteen passing | `make coverage-all`, runs/release-coverage, 44b2161 (RTL of f4499f2) and fcd7e5d |
-| Gate-level smoke test | netlist frames equal to the RTL's, 147 of 147, netlist of 37,084 LUT4 and 54,687 TRELLIS_FF synthesized with the simulation parameters | `make gate-smoke`, runs/release-gate, f4499f2 (32ad263 before) |
+| Line coverage 90% | 95.2% (5,048 of 5,302 lines) over the nine CI cases and nine directed cases, all eighteen passing | `make coverage-all`, runs/release-coverage, 5d7b5da (clean clone, `make full`); 5,036 of 5,288 on 44b2161 (RTL of f4499f2) |
+| Gate-level smoke test | netlist frames equal to the RTL's, 147 of 147, netlist synthesized with the simulation parameters | `make gate-smoke`, runs/release-gate, 5d7b5da (clean clone, `make full`) and f4499f2 (32ad263 before) |
 | Every port has a ball and an I/O standard | 178 ports, 202 balls; the constraints and pin table are written again from the device database by flow/pinplan.py (bank, pair side, clock function, single use) and must equal the committed files; fails on a moved ball and on a database that moves one ball's bank | `make constraints-check`, 44b2161 |
-| Every clock met on the whole device, final netlist, committed seed and one of three others | seed 4 (committed): chan 110.95 (100), dsp 88.45 (75), mem 162.81 (133.33), tx 145.65 (125), rx 175.32 (125), ctrl 70.02 (50), cap_clk 136.43 to 150.78 (100); seed 5 meets every clock too (chan 114.16, dsp 76.56); no hold violation; set G with pockets in the regions and the capture core's unindexed cells kept with their channel | runs/top-pnr, run 29, netlist of f4499f2, floorplan of ffb985b |
+| Every clock met on the whole device, netlist of 5d7b5da | seeds 5 and 6 of four: seed 6 chan 117.12 (100), dsp 87.38 (75), mem 145.96 (133.33), tx 161.55 (125), rx 151.03 (125), ctrl 80.37 (50), cap_clk 135.80 to 152.14 (100); seed 5 chan 106.02, dsp 76.62, mem 144.38, tx 144.80, rx 168.61, ctrl 79.35, cap_clk 129.72 to 154.51; no hold violation; the committed seed 4 and seed 7 were still routing past 7,500 s when this was written | runs/top-pnr, run 30, clean clone of 5d7b5da |
+| Every clock met on the whole device, netlist of f4499f2, committed seed and one of three others | seed 4 (committed): chan 110.95 (100), dsp 88.45 (75), mem 162.81 (133.33), tx 145.65 (125), rx 175.32 (125), ctrl 70.02 (50), cap_clk 136.43 to 150.78 (100); seed 5 meets every clock too (chan 114.16, dsp 76.56); no hold violation; set G with pockets in the regions and the capture core's unindexed cells kept with their channel | runs/top-pnr, run 29, netlist of f4499f2, floorplan of ffb985b |
 | Every clock met on the whole device, netlist of fcd7e5d | set G seed 4 (committed): chan 107.40 (100), dsp 79.56 (75), mem 147.51 (133.33), tx 156.96 (125), rx 171.06 (125), ctrl 80.00 (50), cap_clk 140.21 to 152.44 (100); seeds 2, 3, 5, 6 and 8 meet every clock too, every routed seed with 0.69 ns of chan and 0.75 ns of dsp to spare at least; no hold violation on any route | runs/top-pnr, run 25, fcd7e5d |
-| Whole design placed and routed at full size, bitstream packed | final netlist: router1 finished in 5,883 s (committed seed, beside three other routes and the full-length run); 70,214 of 83,640 TRELLIS_COMB, 57,302 TRELLIS_FF, 1,003 TRELLIS_RAMW, 183 of 208 DP16KD, 118 of 156 MULT18X18D; `ecppack --compress` wrote 1,845,728 bytes (not kept) | runs/top-pnr, run 29 (seed 4), f4499f2; routes in runs 9 to 29 |
-| Every seed placed | all eight placements of runs 28 and 29 (seeds 4 to 7 twice) left strict legalisation with pockets in the regions for the lone flip-flops of every small set (`FLOORPLAN_POCKETS=2`, now the default), where three of four stalled without them (run 27) | runs/top-pnr, runs 28 and 29; runs/legaliser-stall |
+| Whole design placed and routed at full size, bitstream packed | netlist of 5d7b5da: router1 finished seeds 5 and 6 in 2,643 and 4,089 s beside the rest of `make full`; 70,189 TRELLIS_COMB, 57,370 TRELLIS_FF; `ecppack --compress` packed seed 6's route, 1,844,023 bytes (not kept); netlist of f4499f2: router1 finished in 5,883 s (committed seed, beside three other routes and the full-length run); 70,214 of 83,640 TRELLIS_COMB, 57,302 TRELLIS_FF, 1,003 TRELLIS_RAMW, 183 of 208 DP16KD, 118 of 156 MULT18X18D; `ecppack --compress` wrote 1,845,728 bytes (not kept) | runs/top-pnr, run 30 (5d7b5da) and run 29 (seed 4, f4499f2); routes in runs 9 to 30 |
+| Every seed placed | all twelve placements of runs 28 to 30 (seeds 4 to 7 three times) left strict legalisation with pockets in the regions for the lone flip-flops of every small set (`FLOORPLAN_POCKETS=2`, now the default), where three of four stalled without them (run 27) | runs/top-pnr, runs 28 to 30; runs/legaliser-stall |
 | Routes repeatable from committed files | `make pnr-seeds pack` in a fresh clone of eb27dc5 gave every figure of run 23 seeds 1 to 4 again, to the hundredth of a MHz, and the same bitstream size | runs/top-pnr, run 23 again from a clean clone |
 
 ### Open
 
 | Target | Best figure | Limit | Run, commit |
 |---|---|---|---|
-| Release rule of `make pnr-seeds`: the committed seed and one other meet every clock, chan and dsp 0.5 ns to spare on every reported seed | final netlist, run 29: 0.99 and 2.03 ns (4, committed), 1.24 and 0.27 (5), seeds 6 and 7 still routing when this was written; run 28 (without the capture core rule): chan missed on seed 4 (92.67 MHz), 0.21 ns of chan on seed 7; run 25 (netlist of fcd7e5d): 0.69 ns of chan and 0.75 of dsp at least on every seed that placed | seed 5's dsp path is the report handshake, in which the recorder's accept and the detector's queue pop are one LUT and cross the die twice in a cycle; it needs a register in the handshake, a change of the RTL | runs/top-pnr, runs 25, 28 and 29 |
-| Detector dsp a third above 75 MHz out of context | 99.99 / 98.35 / 98.87 / 100.04 MHz on seeds 1 to 4 against 100 (97.72 / 98.64 / 92.19 / 93.43 on fd1415e) | the FFT's second-stage line, the writer's length read through a LUT shared with the finishing step, the finishing step's restart into its rate clears | runs/detector-ooc runs 37 and 38, fcd7e5d |
-| Full-length case full_rates passing | rates pass over 0.0026 to 1.0896 s, a whole production second with an epoch on each side: 80,878 packets, 600.00 Mb/s of payload with nothing missing, 39.062 Msps into the detector; carriers pulled from +20.83 and -20.17 bins to within 0.51 bin from the next valid period; pull_in fails because the faded period (peak sum 32, noise estimate 1) is not below threshold | the case's SCALE halves all 13 FFT stages, so the noise floor rounds to about one unit and the ratio test measures quantization; the run takes 5 h 39 min | runs/top-full-rates, d5fa432 |
+| Release rule of `make pnr-seeds`: the committed seed and one other meet every clock, chan and dsp 0.5 ns to spare on every reported seed | missed by three attempts in a row, each at the cause the run before showed. Run 30 (5d7b5da, report handshake registered): 0.57 ns of chan and 0.28 of dsp on seed 5, 1.46 and 1.89 on seed 6, seeds 4 and 7 still routing when this was written; run 29 (capture core cells kept with their channel): 0.99 and 2.03 ns on seed 4, 1.24 and 0.27 on seed 5; run 28: chan missed on seed 4 (92.67 MHz); run 25 (fcd7e5d): 0.69 ns of chan and 0.75 of dsp at least on every seed that placed | run 30 seed 5's dsp path is the detector writer's block-number shift through a decode of LENGTH_LOG2 that synthesis shares with the finishing step, because it merged the two units' copies (kept apart in 0f51bb2, not yet routed); the chan paths are the selector's decision from its table in block RAM through about eight LUT levels | runs/top-pnr, runs 25 and 28 to 30 |
+| Detector dsp a third above 75 MHz out of context | 99.99 / 98.35 / 98.87 / 100.04 MHz on seeds 1 to 4 against 100 (fcd7e5d); 102.05 / 98.08 / 95.65 / 94.76 with the writer's length copy kept apart (0f51bb2) | the FFT's second-stage line, the accumulator's token queue, the finishing step's restart into its rate clears, and the restart copy's route (8.77 ns on seed 4 of run 40); the writer's length decode shared with the finishing step is gone in 0f51bb2 | runs/detector-ooc runs 37 to 40, fcd7e5d and 0f51bb2 |
+| Full-length case full_rates passing | on d5fa432: rates pass over 0.0026 to 1.0896 s, a whole production second with an epoch on each side: 80,878 packets, 600.00 Mb/s of payload with nothing missing, 39.062 Msps into the detector; carriers pulled from +20.83 and -20.17 bins to within 0.51 bin from the next valid period; pull_in failed because the faded period (peak sum 32, noise estimate 1) was not below threshold. The case's noise is now 20 LSB (5d7b5da), and its run under `make full` in a clean clone of 5d7b5da was still running when this was written | at 3 LSB of converter noise the FFT's noise floor at N = 8,192 rounds to about one unit and the ratio test measures quantization (the model gives the same ratios of 25 to 41, runs/top-full-rates); the run takes 5.5 to 6 hours | runs/top-full-rates, d5fa432 |
 | Unit budgets | detector 18,300 TRELLIS_COMB against 11,000, capture 4,400 LUT4 against 2,400, scheduler 1,660 against 800, decimator 54 DP16KD against 16, network about 7,000 LUT4 against 4,000 | full-size function | unit sections of the specification |
 
 ## Known issues
@@ -95,29 +99,32 @@ with its rates met, failed its pull_in check on the fade (see Open).
 Each entry gives the reason. Figures name their run record.
 
 Whole device
-- On the final netlist of f4499f2 (run 29, runs/top-pnr) the committed seed 4 meets every
-  clock with 0.99 ns of chan and 2.03 ns of dsp, and seed 5 meets every clock with only
-  0.27 ns of dsp, so `make pnr-seeds` fails the margin half of its release rule, and so
-  does `make full`. Seeds 6 and 7 were still routing when this was written. Seed 5's
-  dsp path is the report handshake between the detector and the recorder: the
-  recorder's accept and the detector's report queue pop are the same function, Yosys
-  maps them to one LUT, and the recorder's FIFO enable crosses the die twice in one dsp
-  cycle (13.06 ns). A register in the handshake, a change of the RTL, is the fix.
-- The chan paths left are a channel's read decision in the capture release (9.01 ns on
-  seed 4 of run 29, through a LUT of the unindexed vector `release_logic.join_copy` 29
-  columns outside its region). Before the floorplan kept the capture core's unindexed
-  cells with their channel, the same decision missed chan by 0.79 ns on seed 4 of run
-  28 and kept 0.21 ns on seed 7. The floorplan rule sends a cell only where all its
+- On the netlist of 5d7b5da (run 30, runs/top-pnr, the route group of `make full` in a
+  clean clone) seeds 5 and 6 meet every clock, seed 5 with only 0.28 ns of dsp, so
+  `make pnr-seeds` fails the margin half of its release rule, and so does `make full`.
+  The committed seed 4 and seed 7 were still routing past 7,500 s when this was written.
+  Seed 5's dsp path (13.05 ns) runs from the finishing step's length decode to the
+  writer's block-number shift: the two units each keep a registered copy of
+  LENGTH_LOG2, synthesis merged the copies, and one decode of them sits between the
+  units. 0f51bb2 keeps the writer's copy in a register_copy; no whole-device route has
+  run on it. The report handshake of run 29 (CR-19) no longer appears.
+- The chan paths left are the selector's decision from its table in block RAM, through
+  about eight LUT levels (9.43 ns on seed 5 of run 30, 8.54 ns on seed 6), and on f4499f2
+  a channel's read decision in the capture release (9.01 ns on seed 4 of run 29, through
+  a LUT of the unindexed vector `release_logic.join_copy` 29 columns outside its region).
+  The floorplan rule sends an unindexed capture core cell only where all its
   constrained neighbours lie, which left 135 cells to channel 2 against 503 to 629 to
-  the others.
-- The dsp paths left besides the handshake are the detector writer's block match
-  (11.31 ns on seed 4 of run 29), the decimator's job enable (12.74 ns on seed 7 of run
+  the others (run 29).
+- The dsp paths left besides the writer's length are the recorder's payload check
+  (11.44 ns on seed 6 of run 30), the decimator's job enable (12.74 ns on seed 7 of run
   28) and, on fcd7e5d, the accumulator's sample queue into its token queue and the
   lanes' crossing enable. The lanes' offset memory is read without its output register
   (4.85 ns from clock to output).
 - Router2 has finished no whole-design route. Router1 took 2,775 to 5,883 s in runs 28
-  and 29 beside three other routes and the full-length run, and was stopped on seed 6
-  of run 28 after 7,256 s with 295 wires still overused; it took 3,333 to 9,550 s in the
+  and 29 and 2,643 and 4,089 s on two seeds of run 30, beside other routes and the
+  full-length run; on two seeds of each of runs 29 and 30 it was still routing past
+  7,500 s, and it was stopped on seed 6 of run 28 after 7,256 s with 295 wires still
+  overused; it took 3,333 to 9,550 s in the
   clean-clone repeat of run 23, against 1,952 s alone (run 13).
 - The static placer's strict legaliser places lone flip-flops last, with no limit on its
   search for one cell, and a flip-flop needs a tile whose flip-flops share its clock and
@@ -208,8 +215,10 @@ Verification
   models), so `make full` takes most of a working session. Its pull-in starts at second
   1001, when the predicts armed at 0.2 s take effect, and the blocks of second 1000 are
   invalid by plan. Its run on d5fa432 passed the rates check over a whole second and
-  failed pull_in on the fade (Open table). The full-length case has no wander, which every other top-level case
-  keeps. Verilator tests every trigger on every evaluation pass, and the four
+  failed pull_in on the fade, because the case's converter noise put the FFT's noise
+  floor under one unit (Open table); the case now has 20 LSB of noise, and its run on
+  5d7b5da was under way at about 54 us of simulated time a second when this was written.
+  The full-length case has no wander, which every other top-level case keeps. Verilator tests every trigger on every evaluation pass, and the four
   converter clocks and the PLL outputs set about 25 time steps per 10 ns
   (runs/top-full-speed); a build with eight threads ran 25 times slower. The faster
   build replaces the capture's delay and gearbox models and the SRAM board with models
@@ -232,8 +241,9 @@ Verification
 - The gate-level smoke test runs a netlist synthesized with the simulation parameters,
   because a production second lasts 200 million samples. It has no timing, and its case
   runs no block access, domain reset, detector or D other than 1.
-- The crossing bounds of the final netlist are read from two routes, run 29 seeds 4 and
-  5 (no unresolved crossing); the other seeds' routes were not put through the check. FIFO
+- The crossing bounds of the netlist of 5d7b5da are read from two routes, run 30 seeds
+  5 and 6 (no unresolved crossing), and those of f4499f2 from run 29 seeds 4 and 5; the
+  other seeds' routes were not put through the check. FIFO
   words, resets and PLL lock levels are not bounded, and the held-bus rule is accepted
   by source module, not proved.
 - The planted faults M2 and M3 are caught by lint width warnings, not by simulation.

@@ -35,9 +35,9 @@ candidate is 5d7b5da: the RTL of f4499f2 with the report handshake registered in
 recorder (review row CR-19), and the full-length case's converter noise raised to 20 LSB
 (CR-20). `make test` passed on it from a fresh clone, and `make full` ran in a clean clone
 of it with build/ empty: its simulation group passed (33 of 33 cases, gate-level smoke
-test, four-state run, coverage 95.2%), seeds 5 and 6 of its routes meet every clock, and
-when this was written the committed seed 4, seed 7 and the full-length run were still
-running. Seed 5 keeps only 0.28 ns of dsp, so the margin half of the release rule of
+test, four-state run, coverage 95.2%), the committed seed 4 and seeds 5 and 6 of its
+routes meet every clock with no hold violation, and when this was written seed 7 and the
+full-length run were still running. Seed 5 keeps only 0.28 ns of dsp, so the margin half of the release rule of
 `make pnr-seeds` is missed for the third time in a row at a new cause, and stays a
 listed miss (see Open). 0f51bb2, after the candidate, keeps the detector writer's length
 copy apart from the finishing step's, which was that path; only the detector's unit
@@ -73,15 +73,15 @@ tests, its proof and its out-of-context runs have run on it.
 | Out-of-context timing, a third above the clock | capture chan 147.7 / 137.5 / 142.9 / 145.9 MHz and capture clocks 146.0 to 166.1 on seeds 1 to 4 (133, capture record run 18, fcd7e5d); SRAM mem 190.1 / 195.9 / 183.4 / 178.2 on seeds 1 to 4 (177, runs/sram-ooc run 6, 5ce3930); channelizer 152.77 (133, seed 1, run 7, fcd7e5d); lane 122.73 / 127.57 (100, seeds 1 and 2, 33ec7f1, runs/lanes-checks); selector 150.0 / 151.1 (133); scheduler 80.9 (67); decimator 112.5 / 118.0 / 114.2 (100); network tx 186.4 / 166.5 (166); network rx 193.7 / 199.8 (166); ctrl 86.6 to 94.9 (67) | runs/capture-ooc run 18, runs/lanes-ooc, runs/decimator-ooc run 7, runs/net-ooc, runs/channelizer-ooc |
 | Four-state run with no unknown control output after reset | 21 of 21 control outputs known from four cycles after their domain's reset on the design files themselves; a planted unknown on phy_mdc is caught | `make fourstate`, runs/release-fourstate, 5d7b5da (clean clone, `make full`) and f4499f2 (Icarus refused fcd7e5d; 32ad263 before) |
 | Every clock crossing listed and synchronized | 299 crossings in 105 groups, none unresolved | `make cdc-check`, runs/release-cdc, 5d7b5da, f4499f2, fcd7e5d and 32ad263 (297 on 7adf1f5 and earlier) |
-| Crossings bounded in the routed delays, hold between related clocks | netlist of 5d7b5da, run 30 seed 5: 122 of 122 buses within bound (largest share 3.74 of 7.50 ns, SRAM B's two-flop synchronizer from dsp into mem), related-clock setup 1.467 ns and hold 0.337 ns at least; seed 6: 122 of 122, 5.56 of 7.50 ns, setup 1.292, hold 0.337; the committed seed 4 was still routing; netlist of f4499f2, run 29 seed 4 (committed): 122 of 122 buses within bound (largest share SRAM B's two-flop synchronizer from dsp into mem, 5.67 of 7.50 ns), related-clock setup 1.037 ns and hold 0.346 ns at least (0.1 ns of primary-net skew assumed), every register path between outputs of one PLL ending in a synchronizer; seed 5: 122 of 122, 5.51 of 7.50 ns, setup 1.352, hold 0.337; run 25 seed 4 (fcd7e5d): 122 of 122, 5.19 of 7.50 ns, setup 1.398, hold 0.337 | `make cdc-bounds related-hold`, runs/release-cdc, runs/release-hold, 5d7b5da, f4499f2 and fcd7e5d |
+| Crossings bounded in the routed delays, hold between related clocks | netlist of 5d7b5da, run 30 seed 4 (committed): 122 of 122 buses within bound (largest share 6.00 of 7.50 ns), related-clock setup 1.112 ns and hold 0.475 ns at least; seed 5: 122 of 122 buses within bound (3.74 of 7.50 ns; the largest share on every seed is SRAM B's two-flop synchronizer from dsp into mem), related-clock setup 1.467 ns and hold 0.337 ns at least; seed 6: 122 of 122, 5.56 of 7.50 ns, setup 1.292, hold 0.337; netlist of f4499f2, run 29 seed 4 (committed): 122 of 122 buses within bound (largest share SRAM B's two-flop synchronizer from dsp into mem, 5.67 of 7.50 ns), related-clock setup 1.037 ns and hold 0.346 ns at least (0.1 ns of primary-net skew assumed), every register path between outputs of one PLL ending in a synchronizer; seed 5: 122 of 122, 5.51 of 7.50 ns, setup 1.352, hold 0.337; run 25 seed 4 (fcd7e5d): 122 of 122, 5.19 of 7.50 ns, setup 1.398, hold 0.337 | `make cdc-bounds related-hold`, runs/release-cdc, runs/release-hold, 5d7b5da, f4499f2 and fcd7e5d |
 | Interface budgets with their assumed figures marked | SRAM, RGMII, SPI flash (MISO 14.41 ns after 6270691), MDIO, 1PPS, reference clocks; converter inputs in the capture section; no negative margin | budget section of the specification |
 | Line coverage 90% | 95.2% (5,048 of 5,302 lines) over the nine CI cases and nine directed cases, all eighteen passing | `make coverage-all`, runs/release-coverage, 5d7b5da (clean clone, `make full`); 5,036 of 5,288 on 44b2161 (RTL of f4499f2) |
 | Gate-level smoke test | netlist frames equal to the RTL's, 147 of 147, netlist synthesized with the simulation parameters | `make gate-smoke`, runs/release-gate, 5d7b5da (clean clone, `make full`) and f4499f2 (32ad263 before) |
 | Every port has a ball and an I/O standard | 178 ports, 202 balls; the constraints and pin table are written again from the device database by flow/pinplan.py (bank, pair side, clock function, single use) and must equal the committed files; fails on a moved ball and on a database that moves one ball's bank | `make constraints-check`, 44b2161 |
-| Every clock met on the whole device, netlist of 5d7b5da | seeds 5 and 6 of four: seed 6 chan 117.12 (100), dsp 87.38 (75), mem 145.96 (133.33), tx 161.55 (125), rx 151.03 (125), ctrl 80.37 (50), cap_clk 135.80 to 152.14 (100); seed 5 chan 106.02, dsp 76.62, mem 144.38, tx 144.80, rx 168.61, ctrl 79.35, cap_clk 129.72 to 154.51; no hold violation; the committed seed 4 and seed 7 were still routing past 7,500 s when this was written | runs/top-pnr, run 30, clean clone of 5d7b5da |
+| Every clock met on the whole device, netlist of 5d7b5da, committed seed and one of three others | seed 4 (committed): chan 111.51 (100), dsp 83.78 (75), mem 164.34 (133.33), tx 163.37 (125), rx 154.15 (125), ctrl 78.25 (50), cap_clk 144.38 to 156.74 (100), router1 12,306 s; seeds 5 and 6 meet every clock too: seed 6 chan 117.12 (100), dsp 87.38 (75), mem 145.96 (133.33), tx 161.55 (125), rx 151.03 (125), ctrl 80.37 (50), cap_clk 135.80 to 152.14 (100); seed 5 chan 106.02, dsp 76.62, mem 144.38, tx 144.80, rx 168.61, ctrl 79.35, cap_clk 129.72 to 154.51; no hold violation on the three; seed 7 was still routing past 13,900 s when this was written | runs/top-pnr, run 30, clean clone of 5d7b5da |
 | Every clock met on the whole device, netlist of f4499f2, committed seed and one of three others | seed 4 (committed): chan 110.95 (100), dsp 88.45 (75), mem 162.81 (133.33), tx 145.65 (125), rx 175.32 (125), ctrl 70.02 (50), cap_clk 136.43 to 150.78 (100); seed 5 meets every clock too (chan 114.16, dsp 76.56); no hold violation; set G with pockets in the regions and the capture core's unindexed cells kept with their channel | runs/top-pnr, run 29, netlist of f4499f2, floorplan of ffb985b |
 | Every clock met on the whole device, netlist of fcd7e5d | set G seed 4 (committed): chan 107.40 (100), dsp 79.56 (75), mem 147.51 (133.33), tx 156.96 (125), rx 171.06 (125), ctrl 80.00 (50), cap_clk 140.21 to 152.44 (100); seeds 2, 3, 5, 6 and 8 meet every clock too, every routed seed with 0.69 ns of chan and 0.75 ns of dsp to spare at least; no hold violation on any route | runs/top-pnr, run 25, fcd7e5d |
-| Whole design placed and routed at full size, bitstream packed | netlist of 5d7b5da: router1 finished seeds 5 and 6 in 2,643 and 4,089 s beside the rest of `make full`; 70,189 TRELLIS_COMB, 57,370 TRELLIS_FF; `ecppack --compress` packed seed 6's route, 1,844,023 bytes (not kept); netlist of f4499f2: router1 finished in 5,883 s (committed seed, beside three other routes and the full-length run); 70,214 of 83,640 TRELLIS_COMB, 57,302 TRELLIS_FF, 1,003 TRELLIS_RAMW, 183 of 208 DP16KD, 118 of 156 MULT18X18D; `ecppack --compress` wrote 1,845,728 bytes (not kept) | runs/top-pnr, run 30 (5d7b5da) and run 29 (seed 4, f4499f2); routes in runs 9 to 30 |
+| Whole design placed and routed at full size, bitstream packed | netlist of 5d7b5da: router1 finished seeds 5 and 6 in 2,643 and 4,089 s beside the rest of `make full`; 70,189 TRELLIS_COMB, 57,370 TRELLIS_FF; router1 took 12,306 s on the committed seed 4; `ecppack --compress` packed seed 4's route into 1,840,296 bytes and seed 6's into 1,844,023 (not kept); netlist of f4499f2: router1 finished in 5,883 s (committed seed, beside three other routes and the full-length run); 70,214 of 83,640 TRELLIS_COMB, 57,302 TRELLIS_FF, 1,003 TRELLIS_RAMW, 183 of 208 DP16KD, 118 of 156 MULT18X18D; `ecppack --compress` wrote 1,845,728 bytes (not kept) | runs/top-pnr, run 30 (5d7b5da) and run 29 (seed 4, f4499f2); routes in runs 9 to 30 |
 | Every seed placed | all twelve placements of runs 28 to 30 (seeds 4 to 7 three times) left strict legalisation with pockets in the regions for the lone flip-flops of every small set (`FLOORPLAN_POCKETS=2`, now the default), where three of four stalled without them (run 27) | runs/top-pnr, runs 28 to 30; runs/legaliser-stall |
 | Routes repeatable from committed files | `make pnr-seeds pack` in a fresh clone of eb27dc5 gave every figure of run 23 seeds 1 to 4 again, to the hundredth of a MHz, and the same bitstream size | runs/top-pnr, run 23 again from a clean clone |
 
@@ -89,7 +89,7 @@ tests, its proof and its out-of-context runs have run on it.
 
 | Target | Best figure | Limit | Run, commit |
 |---|---|---|---|
-| Release rule of `make pnr-seeds`: the committed seed and one other meet every clock, chan and dsp 0.5 ns to spare on every reported seed | missed by three attempts in a row, each at the cause the run before showed. Run 30 (5d7b5da, report handshake registered): 0.57 ns of chan and 0.28 of dsp on seed 5, 1.46 and 1.89 on seed 6, seeds 4 and 7 still routing when this was written; run 29 (capture core cells kept with their channel): 0.99 and 2.03 ns on seed 4, 1.24 and 0.27 on seed 5; run 28: chan missed on seed 4 (92.67 MHz); run 25 (fcd7e5d): 0.69 ns of chan and 0.75 of dsp at least on every seed that placed | run 30 seed 5's dsp path is the detector writer's block-number shift through a decode of LENGTH_LOG2 that synthesis shares with the finishing step, because it merged the two units' copies (kept apart in 0f51bb2, not yet routed); the chan paths are the selector's decision from its table in block RAM through about eight LUT levels | runs/top-pnr, runs 25 and 28 to 30 |
+| Release rule of `make pnr-seeds`: the committed seed and one other meet every clock, chan and dsp 0.5 ns to spare on every reported seed | missed by three attempts in a row, each at the cause the run before showed. Run 30 (5d7b5da, report handshake registered): 1.03 ns of chan and 1.40 of dsp on the committed seed 4, 0.57 and 0.28 on seed 5, 1.46 and 1.89 on seed 6, seed 7 still routing when this was written; run 29 (capture core cells kept with their channel): 0.99 and 2.03 ns on seed 4, 1.24 and 0.27 on seed 5; run 28: chan missed on seed 4 (92.67 MHz); run 25 (fcd7e5d): 0.69 ns of chan and 0.75 of dsp at least on every seed that placed | run 30 seed 5's dsp path is the detector writer's block-number shift through a decode of LENGTH_LOG2 that synthesis shares with the finishing step, because it merged the two units' copies (kept apart in 0f51bb2, not yet routed); the chan paths are the selector's decision from its table in block RAM through about eight LUT levels | runs/top-pnr, runs 25 and 28 to 30 |
 | Detector dsp a third above 75 MHz out of context | 99.99 / 98.35 / 98.87 / 100.04 MHz on seeds 1 to 4 against 100 (fcd7e5d); 102.05 / 98.08 / 95.65 / 94.76 with the writer's length copy kept apart (0f51bb2) | the FFT's second-stage line, the accumulator's token queue, the finishing step's restart into its rate clears, and the restart copy's route (8.77 ns on seed 4 of run 40); the writer's length decode shared with the finishing step is gone in 0f51bb2 | runs/detector-ooc runs 37 to 40, fcd7e5d and 0f51bb2 |
 | Full-length case full_rates passing | on d5fa432: rates pass over 0.0026 to 1.0896 s, a whole production second with an epoch on each side: 80,878 packets, 600.00 Mb/s of payload with nothing missing, 39.062 Msps into the detector; carriers pulled from +20.83 and -20.17 bins to within 0.51 bin from the next valid period; pull_in failed because the faded period (peak sum 32, noise estimate 1) was not below threshold. The case's noise is now 20 LSB (5d7b5da), and its run under `make full` in a clean clone of 5d7b5da was still running when this was written | at 3 LSB of converter noise the FFT's noise floor at N = 8,192 rounds to about one unit and the ratio test measures quantization (the model gives the same ratios of 25 to 41, runs/top-full-rates); the run takes 5.5 to 6 hours | runs/top-full-rates, d5fa432 |
 | Unit budgets | detector 18,300 TRELLIS_COMB against 11,000, capture 4,400 LUT4 against 2,400, scheduler 1,660 against 800, decimator 54 DP16KD against 16, network about 7,000 LUT4 against 4,000 | full-size function | unit sections of the specification |
@@ -100,9 +100,10 @@ Each entry gives the reason. Figures name their run record.
 
 Whole device
 - On the netlist of 5d7b5da (run 30, runs/top-pnr, the route group of `make full` in a
-  clean clone) seeds 5 and 6 meet every clock, seed 5 with only 0.28 ns of dsp, so
+  clean clone) the committed seed 4 (1.03 ns of chan, 1.40 ns of dsp) and seeds 5 and 6
+  meet every clock, seed 5 with only 0.28 ns of dsp, so
   `make pnr-seeds` fails the margin half of its release rule, and so does `make full`.
-  The committed seed 4 and seed 7 were still routing past 7,500 s when this was written.
+  Seed 7 was still routing past 13,900 s when this was written.
   Seed 5's dsp path (13.05 ns) runs from the finishing step's length decode to the
   writer's block-number shift: the two units each keep a registered copy of
   LENGTH_LOG2, synthesis merged the copies, and one decode of them sits between the
@@ -241,8 +242,8 @@ Verification
 - The gate-level smoke test runs a netlist synthesized with the simulation parameters,
   because a production second lasts 200 million samples. It has no timing, and its case
   runs no block access, domain reset, detector or D other than 1.
-- The crossing bounds of the netlist of 5d7b5da are read from two routes, run 30 seeds
-  5 and 6 (no unresolved crossing), and those of f4499f2 from run 29 seeds 4 and 5; the
+- The crossing bounds of the netlist of 5d7b5da are read from three routes, run 30 seeds
+  4, 5 and 6 (no unresolved crossing), and those of f4499f2 from run 29 seeds 4 and 5; the
   other seeds' routes were not put through the check. FIFO
   words, resets and PLL lock levels are not bounded, and the held-bus rule is accepted
   by source module, not proved.

@@ -445,12 +445,14 @@ buses bounded, none over its bound, the largest share SRAM B's dsp-to-mem synchr
 
 `make cdc-check BUILD=build/s31` on the netlist of 5d7b5da (the report handshake
 registered in the recorder): 299 crossings in 105 groups, none unresolved. `make
-cdc-bounds` on the clean-clone routes of run 30 (`CDC_ROUTE` set to seed 5, then seed 6;
-seeds 4 and 7 were still routing): 122 buses bounded on each, none over its bound. The
-largest share of a bound is SRAM B's two-flop synchronizer from dsp into mem, 3.74 of
-7.50 ns on seed 5 and 5.56 of 7.50 ns on seed 6.
+cdc-bounds` on the clean-clone routes of run 30 (`CDC_ROUTE` set to seed 5, seed 6 and,
+once it had finished, the committed seed 4; seed 7 was still routing): 122 buses bounded
+on each, none over its bound. The largest share of a bound is SRAM B's two-flop
+synchronizer from dsp into mem, 6.00 of 7.50 ns on seed 4, 3.74 on seed 5 and 5.56 on
+seed 6.
 
 ```
 seed 5  dsp mem  two-flop synchronizer  1  3.74  7.50  0.69  -  detector.sram_b.port.dsp_to_mem
 seed 6  dsp mem  two-flop synchronizer  1  5.56  7.50  0.93  -  detector.sram_b.port.dsp_to_mem
+seed 4  dsp mem  two-flop synchronizer  1  6.00  7.50  0.99  -  detector.sram_b.port.dsp_to_mem
 ```

@@ -143,16 +143,20 @@ chan dsp  bus held by its source, qualified by a synchro  72  1.037  0.476
 tx ctrl   Gray pointer                                    36  2.355  0.346
 ```
 
-## 5d7b5da, run 30 seeds 5 and 6
+## 5d7b5da, run 30 seeds 4, 5 and 6
 
 `make related-hold` on the clean-clone routes of run 30: every register path between
 two outputs of one PLL ends in a synchronizer. Seed 5: setup 1.467 ns and hold 0.337 ns
 at least (the selection bus held from chan into dsp). Seed 6: setup 1.292 ns at least
 (the chan-down synchronizer from chan into dsp) and hold 0.337 ns at least (the control
-FIFO's Gray pointer from ctrl into tx). 0.1 ns of primary-net skew is assumed.
+FIFO's Gray pointer from ctrl into tx). The committed seed 4: setup 1.112 ns at least (the
+selection bus held from chan into dsp) and hold 0.475 ns at least (a lane FIFO's Gray
+pointer from dsp into chan). 0.1 ns of primary-net skew is assumed.
 
 ```
 seed 5  chan dsp  bus held by its source, qualified by a synchro  72  1.467  0.337
 seed 6  chan dsp  two-flop synchronizer                            2  1.292  0.966
 seed 6  ctrl tx   Gray pointer                                    20  2.297  0.337
+seed 4  chan dsp  bus held by its source, qualified by a synchro  72  1.112  0.483
+seed 4  dsp chan  Gray pointer                                    12  1.758  0.475
 ```

@@ -1058,13 +1058,14 @@ were 58.39, 76.62, 64.49 and 68.57 MHz on seeds 4 to 7, against 46.06 to 58.26 i
 
 | Seed | chan | dsp | mem | tx | rx | ctrl | cap_clk | router1 s |
 |---|---|---|---|---|---|---|---|---|
-| 4 (committed) | still routing at 7,525 s with 441 wires overused when this was written | | | | | | | |
+| 4 (committed) | 111.51 | 83.78 | 164.34 | 163.37 | 154.15 | 78.25 | 144.38-156.74 | 12,306 |
 | 5 | 106.02 | 76.62 | 144.38 | 144.80 | 168.61 | 79.35 | 129.72-154.51 | 2,643 |
 | 6 | 117.12 | 87.38 | 145.96 | 161.55 | 151.03 | 80.37 | 135.80-152.14 | 4,089 |
-| 7 | still routing at 7,888 s with 589 wires overused when this was written | | | | | | | |
+| 7 | still routing at 13,916 s with 615 wires overused when this was written | | | | | | | |
 
-No hold violation on either finished route. Seeds 5 and 6 meet every clock. Seed 6
-keeps 1.46 ns of chan and 1.89 ns of dsp. Seed 5 keeps 0.57 ns of chan and 0.28 ns of
+No hold violation on any finished route. The committed seed 4 and seeds 5 and 6 meet
+every clock, so the first half of the release rule holds. Seed 4 keeps 1.03 ns of chan
+and 1.40 ns of dsp, seed 6 1.46 ns of chan and 1.89 ns of dsp. Seed 5 keeps 0.57 ns of chan and 0.28 ns of
 dsp, so the margin half of the release rule fails again, on a new path:
 
 ```
@@ -1074,6 +1075,9 @@ G5 chan 9.43 ns  lanes.selector.table0 DO (40,15) -> decide_take (51,12) -> miss
                  -> ... -> missed (54,12)
 G6 dsp 11.44 ns  network.recorder.candidate_enable carry chain (80,66) -> scan_active (63,57)
 G6 chan 8.54 ns  lanes.selector.table0 DO (46,14) -> decide_take -> missed (50,12)
+G4 dsp 11.94 ns  detector.a_pair_free -> ... (112,5x) -> accumulator.token_flush (45,24)
+                 -> (112,52), a net across the die
+G4 chan 8.97 ns  lanes.selector.table1 DO (50,13) -> ... -> missed (57,11)
 ```
 
 The report handshake is gone from the dsp paths. Seed 5's dsp path runs from the
@@ -1086,9 +1090,10 @@ paths are now the selector's decision from its table in block RAM, through about
 LUT levels.
 
 `make cdc-check` on the netlist: 299 crossings in 105 groups, none unresolved.
-`make cdc-bounds related-hold` on seeds 5 and 6 (runs/release-cdc, runs/release-hold):
-122 buses bounded, none over its bound. The placement picture of seed 6 is
-top-pnr-run30-placement.png.
+`make cdc-bounds related-hold` on seeds 4, 5 and 6 (runs/release-cdc, runs/release-hold):
+122 buses bounded on each, none over its bound. `ecppack --compress` packs the committed
+seed's route into 1,840,296 bytes and seed 6's into 1,844,023 (not kept). The placement picture of the committed seed 4
+is top-pnr-run30-placement.png.
 
 ## Next
 

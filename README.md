@@ -28,6 +28,31 @@ The test command is `make test`. `.ci/run` installs what it needs and calls it.
 | `make model` | the Murphi protocol models (rumur) |
 | `make figures-detector` | the detector's pull-in and detection-rate figures |
 
+## Release 1.0
+
+Release 1.0 is commit 5d7b5da (tag v1.0). Its figures come from a clean clone of it with
+build/ empty: `.ci/run` (`make test`, 24 of 24 steps, 1,278 s) and `make full`.
+
+Met, each in the Met table with its run: every clock on the committed seed 4 and on
+seeds 5 and 6, hold too (run 30); every crossing listed and synchronized (299, none
+unresolved) and bounded in the routed delays of seeds 4, 5 and 6 (122 of 122), with
+related-clock setup and hold by arithmetic; the full-length case at the stated rates
+with the pull-in at N = 8,192 through the RTL; sim-full 33 of 33; coverage 95.2%; the
+gate-level smoke test; the four-state run; the bitstream packs from the committed seed's
+route (1,840,296 bytes, not kept).
+
+Not met or not finished, each listed under Open and Known issues:
+- `make full` exits with its route group failed: the margin half of the release rule
+  (0.5 ns of chan and dsp on every reported seed) is missed on seed 5 (0.28 ns of dsp),
+  the third attempt in a row to miss it at a new cause. The fix of that path is
+  0f51bb2, after the release, not yet routed.
+- Seed 7's route had not ended after more than 15,000 s of router1, so the route
+  group of `make full` had not ended when this was written; the packing and the
+  crossing checks of the committed seed's route were run with the same make targets on
+  the clean clone's route.
+- The detector's out-of-context dsp stays under a third above its clock, and the units
+  use more than the plan's budget.
+
 ## Status
 
 The figures below name the run record and the commit they come from. The release
@@ -36,8 +61,8 @@ recorder (review row CR-19), and the full-length case's converter noise raised t
 (CR-20). `make test` passed on it from a fresh clone, and `make full` ran in a clean clone
 of it with build/ empty: its simulation group passed (33 of 33 cases, gate-level smoke
 test, four-state run, coverage 95.2%), the committed seed 4 and seeds 5 and 6 of its
-routes meet every clock with no hold violation, and when this was written seed 7 and the
-full-length run were still running. Seed 5 keeps only 0.28 ns of dsp, so the margin half of the release rule of
+routes meet every clock with no hold violation, the full-length case passed (rates and
+pull-in at N = 8,192), and when this was written seed 7 was still routing. Seed 5 keeps only 0.28 ns of dsp, so the margin half of the release rule of
 `make pnr-seeds` is missed for the third time in a row at a new cause, and stays a
 listed miss (see Open). 0f51bb2, after the candidate, keeps the detector writer's length
 copy apart from the finishing step's, which was that path; only the detector's unit
@@ -63,6 +88,7 @@ tests, its proof and its out-of-context runs have run on it.
 | Detector settings held through a dsp or mem reset | every BLOCK_DETECTOR setting reads back unchanged after either reset with no host write, and every report, update and SRAM B sum after it equals the model (148 reports); the dsp case fails with the settings reset as before | `make test-detector` cases reset_dsp and reset_mem, runs/detector-seconds, 94331b1 |
 | Timestamps true to the sample | half-amplitude point of a switched-on carrier inside output sample 0 at D = 1 (-0.026 to -0.022), 2 (-0.014 to -0.007), 4 (-0.007 to -0.006) and 100 (-0.001 to +0.001) | runs/top-timestamps, fd64a81, e88ef6c (D = 100 on 830b04d) |
 | Converter inputs centre themselves | eye centres at 38, 22, 6 and 50 taps for board skews of 0.3, 0.7, 1.1 ns and none, equal to the model; retrained after a clock loss with the skew moved; budget margin 712 ps (both eye edges seen), 462 ps (one) | `make test-capture` case training, runs/capture-training, 1a6dd74 |
+| Full-length case at the stated rates, pull-in through the RTL at N = 8,192 | full_rates passes over 0.0026 to 1.0896 s, a whole production second with an epoch on each side: 80,878 packets, 600.00 Mb/s of payload with nothing missing, 39.062 Msps into the detector, SRAM A 58%, SRAM B 29%; carriers pulled from +20.83 and -20.17 bins to within 0.01 bin by the third valid period, two periods below threshold each in the fade, none posted; 6 h 5 min (on d5fa432 pull_in failed at 3 LSB of converter noise, CR-20) | `make full` in a clean clone, runs/top-full-rates, 5d7b5da |
 | 600 Mb/s recording drops nothing | record_600 and record_burst unit cases, top-level basic; full-length run at 600.00 Mb/s of payload from 0.0026 to 1.0896 s, a whole production second with an epoch on each side, with no sequence number, instant or flag missing | `make test-net`, e9428b9; runs/top-full-rates, d5fa432 (422 ms on fac9795) |
 | Protocol models | control 2,618,583 states, lanes 6,663,584 states, every variant fails as it must | `make model`, runs/murphi-session and murphi-lane |
 | RTL equal to the model sample for sample | every unit testbench; the nine CI top-level cases | `.ci/run` on 5d7b5da and 08095e6 (RTL of f4499f2) |
@@ -91,7 +117,6 @@ tests, its proof and its out-of-context runs have run on it.
 |---|---|---|---|
 | Release rule of `make pnr-seeds`: the committed seed and one other meet every clock, chan and dsp 0.5 ns to spare on every reported seed | missed by three attempts in a row, each at the cause the run before showed. Run 30 (5d7b5da, report handshake registered): 1.03 ns of chan and 1.40 of dsp on the committed seed 4, 0.57 and 0.28 on seed 5, 1.46 and 1.89 on seed 6, seed 7 still routing when this was written; run 29 (capture core cells kept with their channel): 0.99 and 2.03 ns on seed 4, 1.24 and 0.27 on seed 5; run 28: chan missed on seed 4 (92.67 MHz); run 25 (fcd7e5d): 0.69 ns of chan and 0.75 of dsp at least on every seed that placed | run 30 seed 5's dsp path is the detector writer's block-number shift through a decode of LENGTH_LOG2 that synthesis shares with the finishing step, because it merged the two units' copies (kept apart in 0f51bb2, not yet routed); the chan paths are the selector's decision from its table in block RAM through about eight LUT levels | runs/top-pnr, runs 25 and 28 to 30 |
 | Detector dsp a third above 75 MHz out of context | 99.99 / 98.35 / 98.87 / 100.04 MHz on seeds 1 to 4 against 100 (fcd7e5d); 102.05 / 98.08 / 95.65 / 94.76 with the writer's length copy kept apart (0f51bb2) | the FFT's second-stage line, the accumulator's token queue, the finishing step's restart into its rate clears, and the restart copy's route (8.77 ns on seed 4 of run 40); the writer's length decode shared with the finishing step is gone in 0f51bb2 | runs/detector-ooc runs 37 to 40, fcd7e5d and 0f51bb2 |
-| Full-length case full_rates passing | on d5fa432: rates pass over 0.0026 to 1.0896 s, a whole production second with an epoch on each side: 80,878 packets, 600.00 Mb/s of payload with nothing missing, 39.062 Msps into the detector; carriers pulled from +20.83 and -20.17 bins to within 0.51 bin from the next valid period; pull_in failed because the faded period (peak sum 32, noise estimate 1) was not below threshold. The case's noise is now 20 LSB (5d7b5da), and its run under `make full` in a clean clone of 5d7b5da was still running when this was written | at 3 LSB of converter noise the FFT's noise floor at N = 8,192 rounds to about one unit and the ratio test measures quantization (the model gives the same ratios of 25 to 41, runs/top-full-rates); the run takes 5.5 to 6 hours | runs/top-full-rates, d5fa432 |
 | Unit budgets | detector 18,300 TRELLIS_COMB against 11,000, capture 4,400 LUT4 against 2,400, scheduler 1,660 against 800, decimator 54 DP16KD against 16, network about 7,000 LUT4 against 4,000 | full-size function | unit sections of the specification |
 
 ## Known issues
@@ -218,7 +243,7 @@ Verification
   invalid by plan. Its run on d5fa432 passed the rates check over a whole second and
   failed pull_in on the fade, because the case's converter noise put the FFT's noise
   floor under one unit (Open table); the case now has 20 LSB of noise, and its run on
-  5d7b5da was under way at about 54 us of simulated time a second when this was written.
+  5d7b5da passed every check in 6 h 5 min.
   The full-length case has no wander, which every other top-level case keeps. Verilator tests every trigger on every evaluation pass, and the four
   converter clocks and the PLL outputs set about 25 time steps per 10 ns
   (runs/top-full-speed); a build with eight threads ran 25 times slower. The faster

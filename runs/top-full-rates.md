@@ -254,3 +254,21 @@ noise, LENGTH_LOG2, THRESHOLD, SCALE and POWER_SHIFT, and asks that eight noise-
 blocks at that level be below threshold (ratios 6.8 to 12.0 with the case at 20 LSB).
 With the case set back to 3 LSB it fails (ratios 12.5 to 41.0, seven of eight above
 16), and a second test asks that the 3 LSB level fail the rule.
+
+### Run on 5d7b5da, from a clean clone
+
+The full-length group of `make full` in a clean clone of 5d7b5da (build/ empty), beside
+the four routes and the simulation group, ran the case with 20 LSB of converter noise
+from 12:58 to 19:03, about 6 h 5 min for its 1.09 s (about 50 to 57 us of simulated time
+a second). Every check passed:
+
+```
+PASS   frames       81178 record, 5116 report, 0 control, 0 arp, 0 icmp
+PASS   rates        0.0026 to 1.0896 s: 80878 packets, payload 600.00 Mb/s, detector 39.062 Msps, SRAM A 58%, SRAM B 29%, no drop
+PASS   pull_in      slot 2 +20.83 to -0.00 bins, 2 below threshold; slot 3 -20.17 to +0.01 bins, 2 below threshold
+full_rates: passed
+```
+
+The carriers came in at +20.83 and -20.17 bins, were within 0.01 bin at the third
+valid period, gave two periods below threshold each in the fade with no update
+posted, and were above threshold again after it.

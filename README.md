@@ -55,8 +55,8 @@ Not met or not finished, each listed under Open and Known issues:
 
 ## Status
 
-The figures below name the run record and the commit they come from. The release
-candidate is 5d7b5da: the RTL of f4499f2 with the report handshake registered in the
+The figures below name the run record and the commit they come from. Release 1.0
+is 5d7b5da: the RTL of f4499f2 with the report handshake registered in the
 recorder (review row CR-19), and the full-length case's converter noise raised to 20 LSB
 (CR-20). `make test` passed on it from a fresh clone, and `make full` ran in a clean clone
 of it with build/ empty: its simulation group passed (33 of 33 cases, gate-level smoke
@@ -64,7 +64,7 @@ test, four-state run, coverage 95.2%), the committed seed 4 and seeds 5 and 6 of
 routes meet every clock with no hold violation, the full-length case passed (rates and
 pull-in at N = 8,192), and when this was written seed 7 was still routing. Seed 5 keeps only 0.28 ns of dsp, so the margin half of the release rule of
 `make pnr-seeds` is missed for the third time in a row at a new cause, and stays a
-listed miss (see Open). 0f51bb2, after the candidate, keeps the detector writer's length
+listed miss (see Open). 0f51bb2, after the release, keeps the detector writer's length
 copy apart from the finishing step's, which was that path; only the detector's unit
 tests, its proof and its out-of-context runs have run on it.
 

@@ -46,6 +46,12 @@ module lane_selector
     if (!rst_n) request <= '0;
     else        request <= reg_req;
 
+  // Table entries for a host read are taken with the request register, so the
+  // response logic starts from flops. A unit receives no request before the
+  // answer to the last one, so a table write has always landed when the next
+  // request is read here.
+  logic [7:0] host_entry0, host_entry1;
+
   logic       host_write;
   logic [5:0] host_slot;
   logic       host_next_space, host_active_space;
@@ -58,6 +64,8 @@ module lane_selector
   always_ff @(posedge clk) begin
     if (host_write && active)  table0[host_slot] <= request.data[7:0];
     if (host_write && !active) table1[host_slot] <= request.data[7:0];
+    host_entry0 <= table0[reg_req.address[5:0]];
+    host_entry1 <= table1[reg_req.address[5:0]];
   end
 
   // --------------------------------------------------------------------------
@@ -163,6 +171,7 @@ module lane_selector
   logic [FRAME_BITS-1:0] read_frame;
   logic [7:0]            read_second;
   logic [3:0]            read_valid;
+  logic                  read_active;
 
   assign switch_now     = frame_complete && decided && frame_number == '0 &&
                           data_second[7:0] == arm_second[7:0];
@@ -239,6 +248,7 @@ module lane_selector
       read_frame  <= '0;
       read_second <= '0;
       read_valid  <= '0;
+      read_active <= 1'b0;
     end else begin
       if (frame_complete) begin
         reading     <= 1'b1;
@@ -247,6 +257,10 @@ module lane_selector
         read_frame  <= frame_number;
         read_second <= data_second[7:0];
         read_valid  <= frame_valid & word_valid;
+        // The bank in force for this frame, as the switch on this edge leaves it;
+        // it rides with the pass, since the next frame's switch can come before
+        // the pass has read its last slot
+        read_active <= switch_now ? ~active : active;
       end else if (reading) begin
         read_slot <= read_slot + 1'b1;
         if (read_slot == 6'd63) reading <= 1'b0;
@@ -263,8 +277,9 @@ module lane_selector
   } pass_t;
 
   logic [7:0] entry0, entry1;
-  logic       stage1, stage2;
-  pass_t      pass1;
+  logic       stage0, stage1, stage2;
+  pass_t      pass0, pass1;
+  logic       active0;
   logic [5:0] slot2;
   logic [FRAME_BITS-1:0] frame2;
   logic [7:0] second2;
@@ -272,17 +287,27 @@ module lane_selector
   logic [7:0] entry_active;
   logic       differs1;
 
-  assign entry0 = table0[read_slot];
-  assign entry1 = table1[read_slot];
+  // Stage 0 registers the two table reads, so the bank choice and the compare
+  // below start from flops and not from the distributed RAM outputs
+  always_ff @(posedge clk) begin
+    entry0       <= table0[read_slot];
+    entry1       <= table1[read_slot];
+    pass0.slot   <= read_slot;
+    pass0.bank   <= read_bank;
+    pass0.frame  <= read_frame;
+    pass0.second <= read_second;
+    pass0.valid  <= read_valid;
+    active0      <= read_active;
+  end
 
   always_ff @(posedge clk) begin
-    entry_active <= active ? entry1 : entry0;
+    entry_active <= active0 ? entry1 : entry0;
     differs1     <= entry0 != entry1;
-    pass1.slot   <= read_slot;
-    pass1.bank   <= read_bank;
-    pass1.frame  <= read_frame;
-    pass1.second <= read_second;
-    pass1.valid  <= read_valid;
+    pass1.slot   <= pass0.slot;
+    pass1.bank   <= pass0.bank;
+    pass1.frame  <= pass0.frame;
+    pass1.second <= pass0.second;
+    pass1.valid  <= pass0.valid;
     slot2        <= pass1.slot;
     frame2       <= pass1.frame;
     second2      <= pass1.second;
@@ -292,10 +317,12 @@ module lane_selector
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       changed <= '0;
+      stage0  <= 1'b0;
       stage1  <= 1'b0;
       stage2  <= 1'b0;
     end else begin
-      stage1 <= reading;
+      stage0 <= reading;
+      stage1 <= stage0;
       stage2 <= stage1;
       if (stage1) changed[pass1.slot] <= differs1;
     end
@@ -396,9 +423,9 @@ module lane_selector
       default: refused = !host_next_space && !host_active_space;
     endcase
     if (host_next_space)
-      read_data = {24'd0, active ? table0[host_slot] : table1[host_slot]};
+      read_data = {24'd0, active ? host_entry0 : host_entry1};
     if (host_active_space)
-      read_data = {24'd0, active ? table1[host_slot] : table0[host_slot]};
+      read_data = {24'd0, active ? host_entry1 : host_entry0};
     if (request.write)
       case (request.address[11:0])
         12'h001: refused = !arm_accept;

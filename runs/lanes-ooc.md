@@ -171,3 +171,30 @@ update and record handoffs account for about 1,000 of the added flip-flops (two 
 of 99 and of 2 x 202 bits), the lane input registers and the scheduler's step for
 most of the rest. Other units merged since run 13 changed too, and their share was not
 separated. The netlist was not placed or routed.
+
+## Selection table reads registered
+
+In whole-device routes the chan paths were the selector's read pass from its
+selection tables in distributed RAM, through the 64-entry read mux, the bank choice and
+the compare of the two tables, into `entry_active` and `differs1`, and the host read of
+a table through the response mux (runs/top-pnr, run 30: 8.54 to 9.43 ns against 10).
+The read pass now registers both table reads first (stage 0), and the bank in force
+rides with the pass from the frame's last word, since the next frame's switch can come
+before the pass reads its last slot. A host read takes the table entry with the request
+register; the unit receives no request before the answer to the last one, so a table
+write has landed by then, and the response still comes two chan cycles after the
+request. `make test-lanes` and `make test-spec-lanes` pass. A first version that chose
+the bank at the new stage from the bank register itself failed both, at the last slot
+of the frame before a switch (lanes main.case, spec case resets).
+
+`make ooc-lanes` at seed 1 on these sources:
+
+    build/lanes/ooc/lane_selector-seed1.json: clk 153.2 MHz against 133 MHz, met
+
+The selector's worst path is now the arm check into the register response (6.53 ns).
+The net names in the report come from the LUT mapping and do not name the logic
+(`decide_take_LUT4_...` to `reg_rsp`).
+
+| Unit | Change | Fmax (MHz) | Target | LUT4 | FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|---|
+| lane_selector | table reads registered | 153.23 | 133 | 1,062 (COMB) | 1,029 | 4 | 0 |

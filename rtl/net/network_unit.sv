@@ -241,6 +241,8 @@ module network_unit
   logic [31:0] report_out;
   logic [9:0]  report_level;
   logic        setting_avail, setting_pop;
+  logic        setting_fetch, setting_held;
+  logic [39:0] setting_word;
   logic [39:0] setting_out;
   logic        status_push, status_ready;
   logic [39:0] status_in;
@@ -303,8 +305,20 @@ module network_unit
     .write_clk (ctrl_clk), .write_rst_n (ctrl_rst_n),
     .write_en (setting_push), .write_data (setting), .write_ready (setting_ready), .write_level (),
     .read_clk (tx_clk), .read_rst_n (tx_rst_n),
-    .read_en (setting_pop), .read_data (setting_out), .read_avail (setting_avail), .read_level ()
+    .read_en (setting_fetch), .read_data (setting_out), .read_avail (setting_avail), .read_level ()
   );
+
+  // Setting holder. The transmitter can be placed far from the FIFO's read side,
+  // so its pop clears this register and never reaches the read pointer itself.
+  assign setting_fetch = setting_avail && !setting_held;
+
+  always_ff @(posedge tx_clk or negedge tx_rst_n)
+    if (!tx_rst_n)          setting_held <= 1'b0;
+    else if (setting_fetch) setting_held <= 1'b1;
+    else if (setting_pop)   setting_held <= 1'b0;
+
+  always_ff @(posedge tx_clk)
+    if (setting_fetch) setting_word <= setting_out;
 
   cdc_fifo #(.WIDTH (40), .DEPTH_LOG2 (2)) status_fifo (
     .write_clk (tx_clk), .write_rst_n (tx_rst_n),
@@ -337,7 +351,7 @@ module network_unit
     .report_descriptor (report_descriptor_out), .report_descriptor_avail, .report_descriptor_pop,
     .report_data (report_out), .report_data_avail (report_avail), .report_data_level (report_level),
     .report_data_pop (report_pop),
-    .setting (setting_out), .setting_avail, .setting_pop,
+    .setting (setting_word), .setting_avail (setting_held), .setting_pop,
     .status (status_in), .status_push, .status_ready,
     .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl
   );

@@ -236,3 +236,15 @@ net                1380     1277   92.5%
 system              177      160   90.4%
 total              5302     5048   95.2%  target 90%
 ```
+
+## fd7e18d
+
+`make coverage-all` on fd7e18d (the selector's table reads registered): all eighteen
+cases pass, 5,062 of 5,316 lines, 95.2%.
+
+```
+lane                796      770   96.7%
+net                1380     1277   92.5%
+system              177      160   90.4%
+total              5316     5062   95.2%  target 90%
+```

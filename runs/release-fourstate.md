@@ -218,3 +218,9 @@ it must.
 `make fourstate`, in the simulation group of `make full` in a clean clone of 5d7b5da:
 Icarus builds the design files, 21 control outputs are checked with no unknown sample
 after their domain's reset, and the planted unknown on phy_mdc fails, as it must.
+
+## fd7e18d
+
+`make fourstate` on fd7e18d: Icarus builds the design files, 21 control outputs are
+checked with no unknown sample after their domain's reset, and the planted unknown on
+phy_mdc fails, as it must.

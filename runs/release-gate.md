@@ -172,3 +172,10 @@ netlist held 37,084 LUT4 and 54,687 TRELLIS_FF (simulation parameters).
 79 packets and 39,816 slot samples equal to the model, 147 netlist frames equal to the
 RTL run's in time and content, and the spoiled expectation and the spoiled RTL frame
 fail, as they must.
+
+## fd7e18d
+
+`make gate-smoke` on fd7e18d (the selector's table reads registered): 79 packets and
+39,816 slot samples equal to the model, 147 netlist frames equal to the RTL run's in
+time and content, and the spoiled expectation and the spoiled RTL frame fail, as they
+must. The netlist held 37,020 LUT4 and 54,831 TRELLIS_FF (simulation parameters).

@@ -1095,6 +1095,49 @@ LUT levels.
 seed's route into 1,840,296 bytes and seed 6's into 1,844,023 (not kept). The placement picture of the committed seed 4
 is top-pnr-run30-placement.png.
 
+## Run 31: selection-table reads registered (netlist of fd7e18d)
+
+The selector registers both table reads before its bank choice and compare (fd7e18d),
+on top of the detector writer's own LENGTH_LOG2 copy (0f51bb2). Seeds 4 to 7 were placed
+side by side with two threads a seed, set G, pockets in the regions, router1, beside the
+simulation group of this netlist. The netlist has 70,136 TRELLIS_COMB and 57,450
+TRELLIS_FF.
+
+| Seed | chan | dsp | mem | tx | rx | ctrl | cap_clk | router1 s |
+|---|---|---|---|---|---|---|---|---|
+| 4 (committed) | 114.44 | 87.16 | 156.76 | 142.11 | 176.96 | 76.53 | 133.78-158.63 | 2,688 |
+| 5 | 108.12 | 85.24 | 151.33 | **123.14** | 162.07 | 77.98 | 133.26-163.69 | 1,243 |
+| 6 | 112.94 | **70.08** | 165.15 | 148.65 | 146.63 | 77.91 | 130.43-151.79 | 1,271 |
+| 7 | stalled in strict legalisation, stopped after 2,436 s without output | | | | | | | |
+
+No hold violation on the three routes. The selector's table reads left the chan paths:
+the worst chan path of seeds 4 and 6 is now the selector's switch decision (the data
+second against the arm second, into `active`, 8.74 and 8.85 ns), and seed 5's a capture
+release flag copy (9.25 ns). But seed 5 misses tx and seed 6 misses dsp, and seed 7
+did not leave legalisation, so only the committed seed meets every clock and the
+release rule fails outright on this netlist.
+
+```
+G5 tx  8.12 ns  setting FIFO stored (27,59) -> transmitter setting_pop (60,51)
+                -> 3.28 ns -> setting FIFO read pointer (23,71) -> stored
+G6 dsp 14.27 ns decimators.lanes[1] epoch0 (5,56) -> 5.10 ns -> (70,88) -> (82,88)
+                -> (107,89) -> 3.35 ns -> lane 1 frame state enable (76,60)
+```
+
+The tx path is the transmitter's combinational pop of the setting FIFO, which took the
+read pointer logic 37 columns away and back. The dsp path is decimator lane 1 spread
+over the whole lower half, which set G allows: its input register sits by the dechirp
+lane at the left edge and its frame state enables at x = 70 to 107. The same lane's job
+enable was seed 7's dsp path in run 28. The placement picture of seed 6 is
+top-pnr-run31-placement.png, where the decimators (pink) cover the lower left and the
+bottom centre and the lanes sit among the channelizers.
+
+The fix that followed: the network unit holds the next setting in a register between
+the FIFO and the transmitter (6345327), so the pop only clears that register. For the
+decimator lanes, run 32 places the same netlist with set G and with set E (each dechirp
+lane, its crossing and the decimator lane it feeds on one side of the lower half),
+seeds 4 to 7 each.
+
 ## Next
 
 The margin half of the release rule (0.5 ns of chan and dsp on every reported seed) has

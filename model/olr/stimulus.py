@@ -58,6 +58,7 @@ class Case:
     checks: list = field(default_factory=list)     # named checks the case must pass
     expect: list = field(default_factory=list)     # read data expected of accesses
     rate_interval: float = 0.0   # seconds between SRAM transfer counts, 0 for none
+    driver_memory: int = 0       # noise memory of a run whose tones the driver makes
 
 
 def time_ps(second):
@@ -157,6 +158,12 @@ def parse_case(path):
                         case.registers.append((float(args[0]), "bus", "w",
                                                PREDICT_TABLE + 8 * int(args[1]) + word,
                                                value, 0))
+                elif key == "driver_tones":
+                    # driver_tones MEMORY: the driver makes the tones over MEMORY
+                    # samples of noise, as a run longer than its memory does
+                    case.driver_memory = int(args[0])
+                    if not 0 < case.driver_memory <= DRIVER_SAMPLES:
+                        raise ValueError("the driver holds 1 to %d samples" % DRIVER_SAMPLES)
                 elif key == "monitor_rates":
                     case.rate_interval = float(args[0])
                 elif key == "set":
@@ -270,14 +277,14 @@ def tone_wave(case, tone, edges, n):
 
 def driver_tones(case, count):
     """Tones are generated in the driver when the run outlasts its stimulus memory,
-    which then holds noise alone and repeats."""
-    return count > DRIVER_SAMPLES
+    which then holds noise alone and repeats, or when the case asks for it."""
+    return count > DRIVER_SAMPLES or case.driver_memory > 0
 
 
 def converter_samples(case, edges, count):
     rng = np.random.default_rng(case.seed)
     live = driver_tones(case, count)
-    count = min(count, DRIVER_SAMPLES)
+    count = min(count, case.driver_memory or DRIVER_SAMPLES)
     n = np.arange(count, dtype=np.float64)
     out = []
     for k in range(CONVERTERS):
@@ -289,6 +296,66 @@ def converter_samples(case, edges, count):
             x += rng.normal(0.0, case.noise[k], count)
         out.append(np.clip(np.round(x), -128, 127).astype(np.int64))
     return out
+
+
+# -----------------------------------------------------------------------------
+# Tones made in the converter driver
+# -----------------------------------------------------------------------------
+COSINE_BITS = 16                 # table index, top bits of the phase
+COSINE_ONE = 1 << 16
+LEVEL_ONE = 1 << 8               # tone level in 2^-8 LSB
+TONE_SHIFT = 24
+SAMPLE_HZ = 200e6
+
+
+def cosine_table():
+    k = np.arange(1 << COSINE_BITS)
+    return np.round(COSINE_ONE * np.cos(2 * np.pi * k / (1 << COSINE_BITS))).astype(np.int64)
+
+
+def driver_tone_words(case, edges):
+    """Integer words of every tone: first sample, phase, frequency and rate in 2^-64
+    cycle (per sample, per sample squared), level in 2^-8 LSB, and the fades as
+    sample ranges. The phase of sample first + m is phase + frequency m +
+    rate m (m - 1) / 2 modulo 2^64, which matches f t + r t^2 / 2."""
+    words = []
+    for index, tone in enumerate(case.tones):
+        k = tone.converter
+        first = edges[tone.gate_second]["sample0"][k] if tone.gate_second >= 0 else 0
+        rate = tone.rate / SAMPLE_HZ ** 2
+        frequency = tone.frequency / SAMPLE_HZ + rate / 2
+        origin = edges[0]["sample0"][k]
+        fades = [[origin + math.ceil(start * case.second_samples),
+                  origin + math.ceil(stop * case.second_samples),
+                  int(round(level * LEVEL_ONE))] for start, stop, level in tone.fades]
+        words.append({"converter": k, "index": index, "first": first,
+                      "phase": int(round(tone.phase / (2 * math.pi) * 2 ** 64)) % 2 ** 64,
+                      "frequency": int(round(frequency * 2 ** 64)) % 2 ** 64,
+                      "rate": int(round(rate * 2 ** 64)) % 2 ** 64,
+                      "level": int(round(tone.amplitude * LEVEL_ONE)), "fades": fades})
+    return words
+
+
+def driver_samples(noise, tones, cosine, k, n):
+    """Converter k's samples n as the driver makes them from its noise memory and
+    the integer tone words."""
+    n = np.asarray(n, dtype=np.int64)
+    count = len(n)
+    x = noise[n % len(noise)].astype(np.int64) << TONE_SHIFT
+    for tone in tones:
+        if tone["converter"] != k:
+            continue
+        on = n >= tone["first"]
+        m = np.where(on, n - tone["first"], 0).astype(np.uint64)
+        phase = (np.uint64(tone["phase"]) + np.uint64(tone["frequency"]) * m
+                 + np.uint64(tone["rate"]) * ((m * (m - np.uint64(1))) >> np.uint64(1)))
+        level = np.full(count, tone["level"], dtype=np.int64)
+        for start, stop, faded in tone["fades"]:
+            level[(n >= start) & (n < stop)] = faded
+        wave = level * cosine[(phase >> np.uint64(64 - COSINE_BITS)).astype(np.int64)]
+        x += np.where(on, wave, 0)
+    x = (x + (1 << (TONE_SHIFT - 1))) >> TONE_SHIFT
+    return np.clip(x, -128, 127)
 
 
 # -----------------------------------------------------------------------------
@@ -318,14 +385,13 @@ def schedule_lines(case, edges, rng, live=False):
     if live:
         for k in range(CONVERTERS):
             at(0, "wrap %d" % k)
-        for index, tone in enumerate(case.tones):
-            k = tone.converter
-            start = edges[tone.gate_second]["sample0"][k] if tone.gate_second >= 0 else 0
-            at(0, "tone %d %d %.6f %.6f %.6f %.6f %d" % (k, index, tone.frequency, tone.rate,
-                                                        tone.amplitude, tone.phase, start))
-            for first, last, level in tone.fades:
-                at(time_ps(first), "level %d %d %.6f" % (k, index, level))
-                at(time_ps(last), "level %d %d %.6f" % (k, index, tone.amplitude))
+        for tone in driver_tone_words(case, edges):
+            at(0, "tone %d %d %d %016x %016x %016x %d"
+               % (tone["converter"], tone["index"], tone["first"], tone["phase"],
+                  tone["frequency"], tone["rate"], tone["level"]))
+            for first, last, level in tone["fades"]:
+                at(0, "fade %d %d %d %d %d" % (tone["converter"], tone["index"], first, last,
+                                               level))
     for edge in edges:
         for ball, ps in enumerate(edge["balls"]):
             at(ps, "pps %d %d" % (ball, PPS_WIDTH_PS))
@@ -392,23 +458,30 @@ def write_case(case, directory):
     earliest = min(converter_start(case, k) for k in range(CONVERTERS))
     count = int((time_ps(case.seconds) - earliest) // SAMPLE_PS) + 4096
     live = driver_tones(case, count)
-    if live and case.second_samples == SAMPLES_PER_SECOND_SIMULATION:
+    if live and not case.driver_memory and case.second_samples == SAMPLES_PER_SECOND_SIMULATION:
         raise SystemExit("%s: %d samples per converter, the driver holds %d"
                          % (case.name, count, DRIVER_SAMPLES))
     samples = converter_samples(case, edges, count)
-    count = len(samples[0])
+    run_samples, count = count, len(samples[0])
+    if live:
+        with open(os.path.join(directory, "cosine.hex"), "w") as handle:
+            handle.write("".join("%08x\n" % (v & 0xFFFFFFFF) for v in cosine_table()))
     for k in range(CONVERTERS):
         with open(os.path.join(directory, "adc%d.hex" % k), "w") as handle:
             handle.write("\n".join("%02x" % (v & 0xFF) for v in samples[k]))
             handle.write("\n")
     schedule = schedule_lines(case, edges, rng, live)
+    # a short run ends before the host's arms for second 1 are due
     accesses = sum(1 for line in schedule
-                   if line.split()[1] in ("access", "reset") and len(line.split()) == 7)
+                   if line.split()[1] in ("access", "reset") and len(line.split()) == 7
+                   and int(line.split()[0]) < time_ps(case.seconds))
     with open(os.path.join(directory, "schedule.txt"), "w") as handle:
         handle.write("\n".join(schedule) + "\n")
     with open(os.path.join(directory, "plan.json"), "w") as handle:
         json.dump({"case": case.name, "edges": edges, "samples": count, "accesses": accesses,
                    "second_samples": case.second_samples, "driver_tones": live,
+                   "run_samples": run_samples,
+                   "driver_words": driver_tone_words(case, edges) if live else [],
                    "expect": case.expect, "settings": case.settings, "checks": case.checks,
                    "skew": case.skew, "wander": case.wander,
                    "tones": [[t.converter, t.frequency, t.amplitude, t.phase, t.gate_second]

@@ -122,51 +122,80 @@ module converter_driver #(
   // Tones generated here
   // --------------------------------------------------------------------------
   // A run longer than the stimulus memory repeats its noise and adds its tones
-  // here, so a swept carrier stays continuous over production seconds.
-  localparam int TONES = 8;
-  localparam real TWO_PI = 2.0 * 3.14159265358979323846;
+  // here, so a swept carrier stays continuous over production seconds. Phase,
+  // table and levels are integers that model/olr/stimulus.py computes the same
+  // way, so the model rebuilds every sample of such a run exactly.
+  localparam int TONES       = 8;
+  localparam int FADES       = 4;
+  localparam int COSINE_BITS = 16;
+  localparam int TONE_SHIFT  = 24;   // 8 fraction bits of level, 16 of cosine
 
-  bit  tone_on        [TONES];
-  real tone_frequency [TONES];
-  real tone_rate      [TONES];
-  real tone_amplitude [TONES];
-  real tone_phase     [TONES];
-  longint tone_start  [TONES];
+  int          cosine [0:(1<<COSINE_BITS)-1];
+  bit          tone_on    [TONES];
+  longint      tone_start [TONES];
+  longint unsigned tone_phase [TONES];   // 2^-64 cycle
+  longint unsigned tone_freq  [TONES];   // 2^-64 cycle per sample
+  longint unsigned tone_rate  [TONES];   // 2^-64 cycle per sample^2
+  int          tone_level [TONES];       // 2^-8 LSB
+  int          fade_count [TONES];
+  longint      fade_from  [TONES][FADES];
+  longint      fade_to    [TONES][FADES];
+  int          fade_level [TONES][FADES];
 
-  initial for (int j = 0; j < TONES; j++) tone_on[j] = 1'b0;
+  initial for (int j = 0; j < TONES; j++) begin
+    tone_on[j]    = 1'b0;
+    fade_count[j] = 0;
+  end
 
-  task automatic add_tone(input int index, input real frequency, input real rate,
-                          input real amplitude, input real phase, input longint first);
-    if (index < 0 || index >= TONES) $fatal(1, "converter %0d: no tone %0d", INDEX, index);
-    tone_on[index]        = 1'b1;
-    tone_frequency[index] = frequency;
-    tone_rate[index]      = rate;
-    tone_amplitude[index] = amplitude;
-    tone_phase[index]     = phase;
-    tone_start[index]     = first;
+  task automatic load_cosine(input string path);
+    int file;
+    file = $fopen(path, "r");
+    if (file == 0) $fatal(1, "converter %0d: cannot open %s", INDEX, path);
+    $fclose(file);
+    $readmemh(path, cosine);
   endtask
 
-  task automatic set_level(input int index, input real amplitude);
-    if (index < 0 || index >= TONES || !tone_on[index])
-      $fatal(1, "converter %0d: no tone %0d to fade", INDEX, index);
-    tone_amplitude[index] = amplitude;
+  task automatic add_tone(input int index, input longint first, input longint unsigned phase,
+                          input longint unsigned frequency, input longint unsigned rate,
+                          input int level);
+    if (index < 0 || index >= TONES) $fatal(1, "converter %0d: no tone %0d", INDEX, index);
+    tone_on[index]    = 1'b1;
+    tone_start[index] = first;
+    tone_phase[index] = phase;
+    tone_freq[index]  = frequency;
+    tone_rate[index]  = rate;
+    tone_level[index] = level;
+  endtask
+
+  task automatic add_fade(input int index, input longint first, input longint last,
+                          input int level);
+    if (index < 0 || index >= TONES || !tone_on[index] || fade_count[index] == FADES)
+      $fatal(1, "converter %0d: no room to fade tone %0d", INDEX, index);
+    fade_from[index][fade_count[index]]  = first;
+    fade_to[index][fade_count[index]]    = last;
+    fade_level[index][fade_count[index]] = level;
+    fade_count[index]++;
   endtask
 
   function automatic logic [7:0] sample_value(input longint n);
-    real x, t, cycles;
-    int  rounded;
-    x = real'($signed(samples[wrap ? int'(n % longint'(sample_count)) : int'(n)]));
+    longint          x;
+    longint unsigned m, phase;
+    int              level;
+    x = longint'($signed(samples[wrap ? int'(n % longint'(sample_count)) : int'(n)]))
+        <<< TONE_SHIFT;
     for (int j = 0; j < TONES; j++)
       if (tone_on[j] && n >= tone_start[j]) begin
-        t      = real'(n - tone_start[j]) / 200.0e6;
-        cycles = tone_frequency[j] * t + tone_rate[j] * t * t / 2.0;
-        cycles = cycles - $floor(cycles);
-        x      = x + tone_amplitude[j] * $cos(TWO_PI * cycles + tone_phase[j]);
+        m     = longint'(n - tone_start[j]);
+        phase = tone_phase[j] + tone_freq[j] * m + tone_rate[j] * ((m * (m - 1)) >> 1);
+        level = tone_level[j];
+        for (int f = 0; f < fade_count[j]; f++)
+          if (n >= fade_from[j][f] && n < fade_to[j][f]) level = fade_level[j][f];
+        x = x + longint'(level) * longint'(cosine[phase[63 -: COSINE_BITS]]);
       end
-    rounded = $rtoi(x < 0.0 ? x - 0.5 : x + 0.5);
-    if (rounded > 127) rounded = 127;
-    if (rounded < -128) rounded = -128;
-    return rounded[7:0];
+    x = (x + (longint'(1) <<< (TONE_SHIFT - 1))) >>> TONE_SHIFT;
+    if (x > 127) x = 127;
+    if (x < -128) x = -128;
+    return x[7:0];
   endfunction
 
   function automatic real edge_time(input real ideal);

@@ -557,11 +557,30 @@ module tb_top
       "start": g_converter[K].driver.start(a, f[0]); \
       "stop":  g_converter[K].driver.stop(); \
       "ppm":   g_converter[K].driver.set_ppm(a); \
-      "wrap":  g_converter[K].driver.wrap = 1'b1; \
-      "tone":  g_converter[K].driver.add_tone(f, a, b, c, d, longint'(e)); \
-      "level": g_converter[K].driver.set_level(f, a); \
+      "wrap": begin \
+        g_converter[K].driver.wrap = 1'b1; \
+        g_converter[K].driver.load_cosine({case_directory, "/cosine.hex"}); \
+      end \
       default: $fatal(1, "unknown converter command %s", command); \
     endcase
+
+  // Tone words are 64-bit integers, which the real arguments above cannot carry
+  `define CONVERTER_TONE(K) \
+    K: if (fade) g_converter[K].driver.add_fade(index, first, last, level); \
+       else g_converter[K].driver.add_tone(index, first, phase, frequency, rate, level);
+
+  task automatic converter_tone(input int k, input bit fade, input int index,
+                                input longint first, input longint last,
+                                input longint unsigned phase, input longint unsigned frequency,
+                                input longint unsigned rate, input int level);
+    case (k)
+      `CONVERTER_TONE(0)
+      `CONVERTER_TONE(1)
+      `CONVERTER_TONE(2)
+      `CONVERTER_TONE(3)
+      default: $fatal(1, "no converter %0d", k);
+    endcase
+  endtask
 
   task automatic run_converter_command(input int k, input string command, input real a,
                                        input real b, input real c, input real d,
@@ -578,7 +597,9 @@ module tb_top
   task automatic run_line(input string line);
     string command;
     real   at_time, a, b, c, d, e;
-    int    k, f, count;
+    int    k, f, count, level;
+    longint first, last;
+    longint unsigned phase, frequency, rate;
 
     count = $sscanf(line, "%f %s", at_time, command);
     if (count != 2) $fatal(1, "schedule: unparsed line: %s", line);
@@ -623,15 +644,16 @@ module tb_top
         converter_command(k, "wrap", 0, 0, 0, 0, 0, 0);
       end
       "tone": begin
-        if ($sscanf(line, "%f %s %d %d %f %f %f %f %f", at_time, command, k, f, a, b, c, d,
-                    e) != 9)
+        if ($sscanf(line, "%f %s %d %d %d %h %h %h %d", at_time, command, k, f, first, phase,
+                    frequency, rate, level) != 9)
           $fatal(1, "schedule: unparsed line: %s", line);
-        converter_command(k, "tone", a, b, c, d, e, f);
+        converter_tone(k, 1'b0, f, first, 0, phase, frequency, rate, level);
       end
-      "level": begin
-        if ($sscanf(line, "%f %s %d %d %f", at_time, command, k, f, a) != 5)
+      "fade": begin
+        if ($sscanf(line, "%f %s %d %d %d %d %d", at_time, command, k, f, first, last,
+                    level) != 7)
           $fatal(1, "schedule: unparsed line: %s", line);
-        converter_command(k, "level", a, 0, 0, 0, 0, f);
+        converter_tone(k, 1'b1, f, first, last, 0, 0, 0, level);
       end
       "monitor_rates": begin
         if ($sscanf(line, "%f %s %f", at_time, command, a) != 3 || a <= 0.0)

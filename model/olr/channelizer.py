@@ -198,6 +198,73 @@ def channelize(samples):
     return out
 
 
+# -----------------------------------------------------------------------------
+# Data path, many frames at once
+# -----------------------------------------------------------------------------
+def _butterfly_rows(re, im, delay, rotate, bits):
+    rows = re.shape[0]
+    re = re.reshape(rows, -1, 2, delay).copy()
+    im = im.reshape(rows, -1, 2, delay).copy()
+    if rotate:
+        odd = (np.arange(re.shape[1]) & 1).astype(bool)
+        later_re, later_im = re[:, odd, 1].copy(), im[:, odd, 1].copy()
+        re[:, odd, 1], im[:, odd, 1] = later_im, -later_re
+    out_re = np.concatenate([re[:, :, :1] + re[:, :, 1:], re[:, :, :1] - re[:, :, 1:]], axis=2)
+    out_im = np.concatenate([im[:, :, :1] + im[:, :, 1:], im[:, :, :1] - im[:, :, 1:]], axis=2)
+    out_re, out_im = out_re.reshape(rows, -1), out_im.reshape(rows, -1)
+    return check(out_re, bits, f"stage {delay}"), check(out_im, bits, f"stage {delay}")
+
+
+def channelize_rows(samples):
+    """channelize() for long streams: the same rows, computed a block of frames at a
+    time. Returns I and Q as two integer arrays of rows by 64 subbands."""
+    samples = np.asarray(samples, dtype=np.int64)
+    frames = len(samples) // BRANCHES
+    rows = max(frames - TAPS + 1, 0)
+    out_re = np.empty((rows, SUBBANDS), dtype=np.int64)
+    out_im = np.empty((rows, SUBBANDS), dtype=np.int64)
+    order = np.array([bit_reverse(j) for j in range(POINTS)])
+    k = np.arange(SUBBANDS)
+    mirror = (-k) % POINTS
+    second = (np.tile(TWIDDLE_SECOND[0], 4), np.tile(TWIDDLE_SECOND[1], 4))
+    step = 4096
+    for first in range(0, rows, step):
+        count = min(step, rows - first)
+        start = first * BRANCHES
+        index = start + np.arange(count)[:, None] * BRANCHES + np.arange(TAPS * BRANCHES)
+        windows = samples[index]
+        products = (COEFFICIENTS * windows).reshape(count, TAPS, BRANCHES)
+        check(products, 26, "product")
+        total = check(products.sum(axis=1), 28, "branch sum")
+        branches = check(round_shift(total, 7), 18, "filter output")
+
+        re, im = check(branches[:, 0::2], 18, "fft input"), check(branches[:, 1::2], 18, "fft input")
+        re, im = _butterfly_rows(re, im, 32, False, 19)
+        re, im = _butterfly_rows(re, im, 16, True, 20)
+        re, im = check(round_shift(re, 2), 18, "round 1"), check(round_shift(im, 2), 18, "round 1")
+        re, im = rotate(re, im, TWIDDLE_FIRST, 17, "twiddle 1")
+        re, im = _butterfly_rows(re, im, 8, False, 19)
+        re, im = _butterfly_rows(re, im, 4, True, 20)
+        re, im = check(round_shift(re, 2), 18, "round 2"), check(round_shift(im, 2), 18, "round 2")
+        re, im = rotate(re, im, second, 16, "twiddle 2")
+        re, im = _butterfly_rows(re, im, 2, False, 19)
+        re, im = _butterfly_rows(re, im, 1, True, 20)
+        re = check(round_shift(re, 2), 18, "fft output")
+        im = check(round_shift(im, 2), 18, "fft output")
+
+        z_re = np.empty_like(re)
+        z_im = np.empty_like(im)
+        z_re[:, order], z_im[:, order] = re, im
+        sum_re = check(round_shift(z_re[:, k] + z_re[:, mirror], 1), 18, "split sum")
+        sum_im = check(round_shift(z_im[:, k] - z_im[:, mirror], 1), 18, "split sum")
+        diff_re = check(round_shift(z_re[:, k] - z_re[:, mirror], 1), 18, "split difference")
+        diff_im = check(round_shift(z_im[:, k] + z_im[:, mirror], 1), 18, "split difference")
+        cross_re, cross_im = rotate(diff_re, diff_im, TWIDDLE_SPLIT, 16, "split product")
+        out_re[first:first + count] = saturate(sum_re + cross_re, SUB_BITS)
+        out_im[first:first + count] = saturate(sum_im + cross_im, SUB_BITS)
+    return out_re, out_im
+
+
 def reference(samples):
     """Floating-point channelizer with the unquantized prototype at the same scale."""
     taps = filters.window(filters.design())

@@ -12,6 +12,7 @@ cases and the figures.
 """
 
 import argparse
+import functools
 import math
 import os
 
@@ -55,6 +56,14 @@ def bit_reverse(value, bits):
     for k in range(bits):
         result |= ((value >> k) & 1) << (bits - 1 - k)
     return result
+
+
+@functools.lru_cache(maxsize=None)
+def bit_reversed_bins(length_log2):
+    """Bin of every position of the FFT's output stream."""
+    bins = np.array([bit_reverse(j, length_log2) for j in range(1 << length_log2)])
+    bins.setflags(write=False)
+    return bins
 
 
 def mask_allowed(mask, decimation):
@@ -279,7 +288,7 @@ class Detector:
         re, im = fft.fft(samples[:, 0], samples[:, 1], cfg.length_log2,
                          cfg.length_log2_max, cfg.scale)
         power = (re * re + im * im) >> cfg.power_shift
-        bins = np.array([bit_reverse(j, cfg.length_log2) for j in range(n)])
+        bins = bit_reversed_bins(cfg.length_log2)
         if first:
             sums = power
         else:

@@ -11,6 +11,7 @@ order.
 """
 
 import argparse
+import functools
 import math
 import os
 
@@ -44,6 +45,7 @@ def round_input(value):
     return np.minimum((np.asarray(value, dtype=np.int64) + 1) >> 1, MAX)
 
 
+@functools.lru_cache(maxsize=None)
 def twiddle_table(group_log2):
     """Cosine and negative sine of 2 pi r / 2^group_log2, r < 2^(group_log2-2)."""
     entries = []
@@ -52,7 +54,9 @@ def twiddle_table(group_log2):
         c = math.floor(math.cos(angle) * 65536.0 + 0.5)
         d = math.floor(-math.sin(angle) * 65536.0 + 0.5)
         entries.append((c, d))
-    return np.array(entries, dtype=np.int64)
+    table = np.array(entries, dtype=np.int64)
+    table.setflags(write=False)
+    return table
 
 
 def single_log2(length_log2_max):

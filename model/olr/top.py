@@ -14,14 +14,18 @@ from olr import stimulus
 
 SAMPLES_PER_SECOND = stimulus.SAMPLES_PER_SECOND
 SUBBAND_SAMPLES_PER_SECOND = SAMPLES_PER_SECOND // 128
+PRODUCTION_SAMPLES_PER_SECOND = 200_000_000
 
 
 def use_second(samples):
-    """Second length of the run being compared, for the stimulus and this model."""
-    global SAMPLES_PER_SECOND, SUBBAND_SAMPLES_PER_SECOND
+    """Second length of the run being compared, for the stimulus and this model.
+    The production-second build also has the full FFT length (mk/top.mk)."""
+    global SAMPLES_PER_SECOND, SUBBAND_SAMPLES_PER_SECOND, DETECTOR_FFT_LOG2_MAX
     stimulus.use_second(samples)
     SAMPLES_PER_SECOND = stimulus.SAMPLES_PER_SECOND
     SUBBAND_SAMPLES_PER_SECOND = SAMPLES_PER_SECOND // 128
+    DETECTOR_FFT_LOG2_MAX = 13 if samples == PRODUCTION_SAMPLES_PER_SECOND else 8
+    DETECTOR_RESET[0x002] = DETECTOR_FFT_LOG2_MAX
 
 
 class ModelMissing(RuntimeError):
@@ -55,14 +59,32 @@ class Run:
             raise ValueError("%s: plan.json lacks the converter timing" % directory)
         self.case_timing = stimulus.Case(name=self.plan["case"], skew=self.plan["skew"],
                                          wander=[tuple(w) for w in self.plan["wander"]])
-        self.samples = []
-        for k in range(stimulus.CONVERTERS):
-            path = os.path.join(directory, "adc%d.hex" % k)
-            raw = np.loadtxt(path, dtype=str, ndmin=1)
-            values = np.array([int(v, 16) for v in raw], dtype=np.int64)
-            self.samples.append(np.where(values >= 128, values - 256, values))
+        memories = [read_memory(os.path.join(directory, "adc%d.hex" % k))
+                    for k in range(stimulus.CONVERTERS)]
+        self.driver_tones = bool(self.plan.get("driver_tones"))
+        if self.driver_tones:
+            # The memory holds noise alone and repeats. The driver adds the tones.
+            self.noise = memories
+            self.tone_words = self.plan["driver_words"]
+            self.cosine = read_memory(os.path.join(directory, "cosine.hex"), 32)
+            self.run_samples = int(self.plan["run_samples"])
+            self.samples = None
+            if self.run_samples <= FRAME_MODEL_SAMPLES:
+                self.samples = [self.samples_of(k, np.arange(self.run_samples))
+                                for k in range(stimulus.CONVERTERS)]
+        else:
+            self.samples = memories
         self.converter_log = [self._converter_log(k) for k in range(stimulus.CONVERTERS)]
         self.events = self._events()
+
+    def converter_samples(self, k):
+        return self.run_samples if self.driver_tones else len(self.samples[k])
+
+    def samples_of(self, k, n):
+        """Converter k's samples n, as its driver sent them."""
+        if not self.driver_tones:
+            return self.samples[k][n]
+        return stimulus.driver_samples(self.noise[k], self.tone_words, self.cosine, k, n)
 
     def _converter_log(self, k):
         path = os.path.join(self.directory, "converter%d.log" % k)
@@ -97,6 +119,30 @@ class Run:
                     raise ValueError("%s:%d: unparsed line" % (path, number))
                 events.append({"time": float(words[0]), "kind": words[1], "words": words[2:]})
         return events
+
+
+FRAME_MODEL_SAMPLES = 1 << 24     # longest run that the frame model takes whole
+
+
+def read_memory(path, bits=8):
+    """A hex memory file of one word a line, as signed integers."""
+    digits = bits // 4
+    with open(path, "rb") as handle:
+        data = np.frombuffer(handle.read(), dtype=np.uint8)
+    if len(data) % (digits + 1) or (len(data) and not (data[digits::digits + 1] == 10).all()):
+        raise ValueError("%s: not %d hex digits on every line" % (path, digits))
+    table = np.full(256, 255, dtype=np.int64)
+    for value, character in enumerate(b"0123456789abcdef"):
+        table[character] = value
+    for value, character in enumerate(b"ABCDEF"):
+        table[character] = value + 10
+    nibbles = table[data.reshape(-1, digits + 1)[:, :digits]]
+    if (nibbles == 255).any():
+        raise ValueError("%s: a character that is not a hex digit" % path)
+    values = np.zeros(len(nibbles), dtype=np.int64)
+    for column in range(digits):
+        values = values << 4 | nibbles[:, column]
+    return np.where(values >= 1 << (bits - 1), values - (1 << bits), values)
 
 
 def driven_edges(run, k):
@@ -156,7 +202,7 @@ def outages(run):
                     spans.append((k, lost_from, entry["sample"]))
                     lost_from = None
         if lost_from is not None:
-            spans.append((k, lost_from, len(run.samples[k])))
+            spans.append((k, lost_from, run.converter_samples(k)))
     return spans
 
 
@@ -741,6 +787,9 @@ def expected_instants(run, start=None):
     that ends each chan or dsp reset is left in run.resumes, the tag of every slot
     at every instant in run.tags, the tracking records in run.records and the
     detector model, fed from the block that begins at instant start, in run.loop."""
+    if run.samples is None or getattr(run, "streamed", False):
+        from olr import stream
+        return stream.expected_instants(run, start)
     capture = unit("capture", "chan_stream")
     sample0 = [[edge["sample0"][k] for edge in run.plan["edges"]]
                for k in range(stimulus.CONVERTERS)]

@@ -10,7 +10,9 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 
-from olr import stimulus, top  # noqa: E402
+import numpy as np  # noqa: E402
+
+from olr import stimulus, stream, top  # noqa: E402
 
 RECORD_TAIL = 0.05               # seconds of samples still in flight at the end
 
@@ -387,6 +389,8 @@ def check_packets(run, frames):
         raise CheckFailed("no recorder sample packets")
     mask, bits, shift = top.recorder_format(run)
     expected = modelled_instants(run, frames)
+    if isinstance(expected, stream.Instants):
+        return streamed_packets(run, frames, kinds, records, expected, mask, bits, shift)
 
     seen = set()
     left = {}
@@ -481,6 +485,105 @@ def check_packets(run, frames):
 
 
 LOST_FLAG = 0x04
+
+
+def payload_values(payload, count, bits):
+    """The first count signed values of a sample payload, MSB first."""
+    data = np.frombuffer(payload, dtype=np.uint8)
+    if bits == 8:
+        return data[:count].astype(np.int8).astype(np.int64)
+    raw = np.unpackbits(data)[:count * bits].reshape(count, bits).astype(np.int64)
+    values = raw @ (1 << np.arange(bits - 1, -1, -1, dtype=np.int64))
+    return np.where(values >= 1 << (bits - 1), values - (1 << bits), values)
+
+
+def streamed_packets(run, frames, kinds, records, expected, mask, bits, shift):
+    """check_packets() against the streamed model's arrays, a packet at a time."""
+    per_second = expected.per_second
+    slots = [slot for slot in range(64) if mask >> slot & 1]
+    if any(slot not in expected.column for slot in slots):
+        raise CheckFailed("the model keeps slots %s, the recorder takes %s"
+                          % (expected.slots, slots))
+    columns = [expected.column[slot] for slot in slots]
+    slot_bits = np.array([1 << slot for slot in slots], dtype=np.uint64)
+    model_i = expected.i[:, columns].astype(np.int64)
+    model_q = expected.q[:, columns].astype(np.int64)
+    if shift:
+        model_i = (model_i + (1 << (shift - 1))) >> shift
+        model_q = (model_q + (1 << (shift - 1))) >> shift
+    top_value = (1 << (bits - 1)) - 1
+    model_i = np.clip(model_i, -top_value - 1, top_value)
+    model_q = np.clip(model_q, -top_value - 1, top_value)
+    defined = (expected.invalid[:, None] & slot_bits[None, :]) == 0
+
+    seen = np.zeros(len(expected), dtype=bool)
+    problems = []
+    compared = valid = 0
+    for frame in kinds["record"]:
+        packet = frame["packet"]
+        if packet["type"] != 1:
+            continue
+        name = "packet %d second %d index %d" % (packet["sequence"], packet["second"],
+                                                 packet["index"])
+        if packet["flags"] & LOST_FLAG:
+            problems.append("%s carries the lost flag, which no tx reset explains" % name)
+            continue
+        if packet["mask"] != mask or packet["bits"] != bits:
+            problems.append("%s: mask %016x and %d bits, the settings give %016x and %d"
+                            % (name, packet["mask"], packet["bits"], mask, bits))
+            continue
+        count = packet["frames"] * len(slots) * 2
+        needed = (count * bits + 31) // 32 * 4
+        if len(packet["payload"]) != needed:
+            problems.append("%s: payload %d bytes, %d frames need %d, flags %02x"
+                            % (name, len(packet["payload"]), packet["frames"], needed,
+                               packet["flags"]))
+            continue
+        second = packet["second"]
+        if packet["flags"] & 0x02:
+            second = top.full_second(second & 0xFF, expected.key(len(expected) - 1)[0])
+        first = expected.row((second + packet["index"] // per_second,
+                              packet["index"] % per_second))
+        if first is None or first + packet["frames"] > len(expected):
+            problems.append("%s holds instants that the model does not record" % name)
+            continue
+        rows = slice(first, first + packet["frames"])
+        values = payload_values(packet["payload"], count, bits).reshape(packet["frames"],
+                                                                        len(slots), 2)
+        wrong = ((values[:, :, 0] != model_i[rows]) | (values[:, :, 1] != model_q[rows])) \
+            & defined[rows]
+        compared += values.shape[0] * values.shape[1]
+        valid += int(defined[rows].sum())
+        if wrong.any():
+            row, column = [int(n) for n in np.argwhere(wrong)[0]]
+            key = expected.key(first + row)
+            problems.append("%s: %d slot samples differ, first second %d index %d slot %d: "
+                            "recorded %s, model %s"
+                            % (name, int(wrong.sum()), key[0], key[1], slots[column],
+                               tuple(int(v) for v in values[row, column]),
+                               (int(model_i[first + row, column]),
+                                int(model_q[first + row, column]))))
+        invalid = int(np.bitwise_or.reduce(expected.invalid[rows])) & mask
+        if packet["invalid"] != invalid:
+            problems.append("%s: invalid flags %016x, model %016x"
+                            % (name, packet["invalid"], invalid))
+        seen[rows] = True
+
+    ends = [e["time"] for e in run.events if e["kind"] == "end"]
+    last = ((ends[0] - stimulus.FIRST_PPS_PS) / stimulus.SECOND_PS - RECORD_TAIL
+            - max(p["frames"] for p in records) / per_second)
+    positions = expected.first + np.arange(len(expected))
+    required = positions / per_second < last
+    missing = np.flatnonzero(required & ~seen)
+    problems += sequence_problems(run, frames, kinds)
+    if len(missing):
+        problems.append("%d modelled instants not recorded, first second %d index %d"
+                        % ((len(missing),) + expected.key(int(missing[0]))))
+    if problems:
+        raise CheckFailed("%d problems in %d packets (%d slot samples compared), first: %s"
+                          % (len(problems), len(records), compared, "; ".join(problems[:3])))
+    return "%d packets, %d instants, %d slot samples (%d of them valid) equal to the model" % (
+        len(records), int(seen.sum()), compared, valid)
 
 
 def model_bits(packet, second, offsets, expected, per_second, mask, bits, shift):
@@ -1068,7 +1171,16 @@ def corrupt(run):
         instants = original(run_, start)
         mask = top.recorder_format(run_)[0]
         slot = (mask & -mask).bit_length() - 1
-        good = [key for key in sorted(instants) if not instants[key][1] >> slot & 1]
+        if isinstance(instants, stream.Instants):
+            column = instants.column[slot]
+            good = np.flatnonzero((instants.invalid >> np.uint64(slot)) & np.uint64(1) == 0)
+            if len(good):
+                row = good[len(good) // 2]
+                value = int(instants.i[row, column])
+                instants.i[row, column] = value + 4096 if value < 0 else value - 4096
+            good = []
+        else:
+            good = [key for key in sorted(instants) if not instants[key][1] >> slot & 1]
         if good:
             key = good[len(good) // 2]
             samples, invalid = instants[key]
@@ -1113,6 +1225,9 @@ def main():
                         help="spoil the expectations; every check that runs must fail")
     parser.add_argument("--rates", action="store_true",
                         help="print the rate figures of a run so far, which may still run")
+    parser.add_argument("--model", choices=("frame", "streamed"),
+                        help="model chain, by default streamed for runs whose driver makes "
+                             "the tones and frame by frame for the others")
     args = parser.parse_args()
 
     if args.rates:
@@ -1134,6 +1249,7 @@ def main():
         print("FAIL  %-12s %s" % ("load", error))
         return 1
 
+    run.streamed = args.model == "streamed" or (args.model is None and run.driver_tones)
     if args.corrupt:
         corrupt(run)
     names = ALWAYS + [c for c in run.plan["checks"] if c not in ALWAYS]

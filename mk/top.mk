@@ -4,7 +4,8 @@
 
 TOP_TB_BUILD   := $(BUILD)/top
 TOP_TB_SOURCES := $(wildcard tb/top/*.sv)
-TOP_TB_SCRIPTS := tb/top/run.py tb/top/compare.py model/olr/top.py model/olr/stimulus.py
+TOP_TB_SCRIPTS := tb/top/run.py tb/top/compare.py model/olr/top.py model/olr/stimulus.py \
+                  model/olr/stream.py
 TOP_TB_SRAM    := $(wildcard tb/models/sram_zbt.sv)
 TOP_TB_BOARD   := $(wildcard tb/detector/sram_board.sv)
 TOP_TB_DEFINES := $(if $(TOP_TB_SRAM),$(if $(TOP_TB_BOARD),-DTB_SRAM_BOARD),-DTB_SRAM_FALLBACK)
@@ -16,15 +17,16 @@ TOP_TB_INPUTS  := $(ECP5_MODELS) $(RTL) $(TOP_TB_SRAM) $(if $(TOP_TB_SRAM),$(TOP
                   $(TOP_TB_SOURCES)
 
 # CI runs the cases of up to 4.5 simulated seconds side by side, sim-full every case
-# but the full-length ones, which top-full runs on the production build
+# but the production-second ones, which top-full runs on the production build
 TOP_CI_CASES   := basic resets frequency_offset clock_drop dr1_phases dr4_invalid \
-                  dr8_timestamps dr11_dead_domain tracking_loop
-TOP_FULL_CASES := full_rates
+                  dr8_timestamps dr11_dead_domain tracking_loop tracking_driver_tones
+TOP_FULL_CASES := full_rates_short full_rates
 TOP_ALL_CASES  := $(filter-out $(TOP_FULL_CASES),$(basename $(notdir $(wildcard tests/cases/top/*.case))))
 TOP_TIMEOUT    ?= 900
 TOP_BUILD_JOBS ?= 0
 
-.PHONY: test-top sim-full top-full top-full-models top-sim top-cases top-selfcheck top-coverage top-lint
+.PHONY: test-top sim-full top-full top-full-short top-full-models top-sim top-cases top-selfcheck \
+        top-coverage top-lint
 
 # ----------------------------------------------------------------------------
 # Simulator builds
@@ -173,5 +175,8 @@ $(TOP_TB_BUILD)/full/%/passed: tests/cases/top/%.case $(TOP_TB_BUILD)/obj_full/t
 	  status=$$?; cat $(dir $@)report.txt; test $$status -eq 0 && touch $@
 
 top-full: top-full-models $(foreach c,$(TOP_FULL_CASES),$(TOP_TB_BUILD)/full/$(c)/passed)
+
+# The first 30 ms of full_rates alone, about a quarter of an hour
+top-full-short: $(TOP_TB_BUILD)/full/full_rates_short/passed
 
 FULL_RUNS += top-full

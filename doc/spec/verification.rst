@@ -23,8 +23,10 @@ Local oscillator           25 MHz, 13 ppm off the reference, drives osc_25m and 
 Converter drivers          200 MHz pair clock, four data pairs and the frame pair, at the bit
                            level, with bounded phase wander, skew, drop and frequency offset,
                            from up to 4,194,304 samples (20.9 ms) per converter. A longer
-                           run repeats that memory and adds its tones, swept and faded,
-                           in the driver
+                           run (or ``driver_tones``) repeats that memory as noise and
+                           adds its tones in the driver from 64-bit integer phase words,
+                           a cosine table and fades by sample number, which the model
+                           rebuilds exactly
 1PPS                       One edge per ball, five balls, 10 us wide
 RGMII PHY                  Decodes transmitted frames with preamble and CRC check into a
                            file, sends host frames from a file with the receive clock
@@ -238,12 +240,13 @@ must fail.
 Cases
 -----
 
-The cases live in ``tests/cases/top/``. The CI set, the first nine cases below, runs
+The cases live in ``tests/cases/top/``. The CI set, the first ten cases below, runs
 with ``make test-top``, eight at a time. ``make sim-full`` runs every other case but
 full_rates with a two-hour limit per case, then the coverage run. dr3_reference needs
 8.5 simulated seconds (13.6 ms), about ten minutes of simulation alone, so it runs
 outside CI. So do detector_reports and the cases after it, to keep CI within its time.
-``make top-full`` runs full_rates on the production build with a limit of one day.
+``make top-full`` runs full_rates_short and full_rates on the production build with a
+limit of one day each, and ``make top-full-short`` the first alone.
 
 ======================  =====================================================  =============
 Case                    What it drives                                         Rows
@@ -279,6 +282,9 @@ tracking_loop           Tracking loop closed through the device at N = 256,    D
                         table armed for second 2 while updates arrive.
                         Samples, reports and tracking records against the
                         closed-loop model
+tracking_driver_tones   tracking_loop with its tones made in the converter     DR-7
+                        driver over 2^18 samples of repeated noise, compared
+                        through the streamed model
 dr3_reference           Station reference stopped across three epochs, the     DR-3
                         1PPS missing for one of them, then a chan reset
                         alone, a predict arm after each, so that the first
@@ -323,7 +329,12 @@ full_rates              Production second, N = 8,192: 24 slots recorded at 8   D
                         bits (600 Mb/s), 25 slots into the detector at D = 1
                         (39.06 Msps), the acceptance carriers of
                         tracking_loop in slots 2 and 3 at 100 Hz/s, run
-                        past second 1 with the SRAM transfers counted
+                        past second 1 with the SRAM transfers counted;
+                        samples, reports and tracking records against the
+                        streamed model
+full_rates_short        The first 30 ms of full_rates, where every slot is     -
+                        invalid: packet instants and flags and the invalid
+                        reports against the streamed model
 ======================  =====================================================  =============
 
 Line coverage
@@ -560,9 +571,17 @@ DELAYF and IDDRX2F, which sample the delayed pin level at the gearbox's own edge
 pass-through ECLKSYNCB, and an SRAM and board that answer at the FPGA's pins at the
 times both board delays give. ``make top-full-models`` compares each with the model it
 replaces, on 800,000 gearbox words and 2.4 million SRAM bus samples, before the case
-runs. The build runs at about 30 us of simulated time per second of wall time on the
-shared machine, so the 1.09 production seconds of the case need about 10 hours. The
-figures over the stretch it reached are in the record top-full-rates.
+runs. The build runs at 50 to 85 us of simulated time per second of wall time on the
+shared machine, so the 1.09 production seconds of the case need 4 to 6 hours. The
+figures of its runs are in the record top-full-rates.
+
+The case is compared with the model like the CI cases. Its tones are made in the
+converter driver, because the stimulus memory holds 21 ms, and the driver computes them
+in integers that model/olr/stimulus.py reproduces bit for bit. The frame-by-frame model
+would need about 32 GB and half an hour for the production second, so such runs go
+through the streamed model of model/olr/stream.py, which covers D = 1 without resets or
+clock outages and keeps only the recorded and detected slots. Its model side takes about
+a minute and under 1 GB, as the record top-full-model gives.
 
 Detector proofs
 ~~~~~~~~~~~~~~~
@@ -606,10 +625,13 @@ Known weaknesses
   D = 10 and 2,500 it is checked in the decimator model alone
   (test_epoch_step_lands_in_sample_zero), and at D = 2,500 a simulation second holds
   one output.
-* The full-length case cannot finish within a working session (about a day), its
-  tones are made in the converter driver and are not compared with the model, and the
-  production build is set up over the register bus, because its control port stays
-  quiet for 4 s after power-up.
+* The full-length case needs 4 to 6 hours, and the production build is set up over
+  the register bus, because its control port stays quiet for 4 s after power-up.
+* At the production second every slot is invalid until the predicts switch in at
+  second 1001, so only full_rates itself compares sample values and tracking records at
+  N = 8,192. full_rates_short compares packet instants, flags and invalid reports, and
+  passes with one noise sample of its stimulus changed. The streamed model covers D = 1
+  without resets or outages, and fails as not run on anything else.
 * The recovered check allows 0.05 s (80 frames) after the recovery epoch for filter
   memory before it requires valid packets.
 * The late recovery cases begin their reset 448 ctrl cycles past D - 2,048. A

@@ -249,7 +249,9 @@ Verification
   (runs/top-full-speed); a build with eight threads ran 25 times slower. The faster
   build replaces the capture's delay and gearbox models and the SRAM board with models
   compared with them in `make top-full-models`, not in the case. Its tones are made in
-  the converter driver, so nothing in it is compared with the model.
+  the converter driver in integers that the model rebuilds, and its samples, reports and
+  tracking records are compared with the streamed model (about a minute and under 1 GB,
+  runs/top-full-model); no run of the whole case has carried that comparison yet.
 - The testbench's local oscillator delay of 20,000.26 ps for 13 ppm rounds to 20,000 ps
   at 1 ps precision, so every top-level case runs the local oscillator at exactly
   25 MHz.

@@ -1,5 +1,5 @@
 # =============================================================================
-# stream.py : data path model of long runs, a block at a time
+# stream.py : streamed data path model for long runs
 # =============================================================================
 
 import numpy as np

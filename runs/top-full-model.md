@@ -134,6 +134,8 @@ recomputed), and `compare.py --corrupt` spoiled the model's side.
   alone.
 * The streamed model covers D = 1 without resets or outages. tracking_loop and basic agree
   on both models, no other CI case was run through the streamed model.
-* Of `make test-top`, top-lint, the model tests (267 passed) and the cases tracking_loop,
-  basic and tracking_driver_tones were run, not the other seven CI cases, top-selfcheck as
-  a whole, sim-full or top-full-models.
+* The steps of `make test-top` were run on dcb87fc with three jobs instead of eight:
+  top-lint, the model tests (267 passed), the ten CI cases (all pass) and top-selfcheck
+  (each fails on spoiled expectations). sim-full and top-full-models were not run, and
+  the effect of the tenth CI case on the CI time was not measured. Its simulation took
+  199 s against 211 s for tracking_loop beside it.

@@ -64,9 +64,21 @@ test, four-state run, coverage 95.2%), the committed seed 4 and seeds 5 and 6 of
 routes meet every clock with no hold violation, the full-length case passed (rates and
 pull-in at N = 8,192), and when this was written seed 7 was still routing. Seed 5 keeps only 0.28 ns of dsp, so the margin half of the release rule of
 `make pnr-seeds` is missed for the third time in a row at a new cause, and stays a
-listed miss (see Open). 0f51bb2, after the release, keeps the detector writer's length
-copy apart from the finishing step's, which was that path; only the detector's unit
-tests, its proof and its out-of-context runs have run on it.
+listed miss (see Open).
+
+After the release, 0f51bb2 keeps the detector writer's length copy apart from the
+finishing step's, fd7e18d registers the selector's table reads (the chan paths of run
+30), and 6345327 puts a register between the setting FIFO and the transmitter (the tx
+path of run 31). The RTL of 6345327 passed `make sim-full` (33 of 33), `make test` from a
+fresh clone (24 of 24 steps, 865 s), the gate-level smoke test (147 frames) and the
+four-state run; fd7e18d passed coverage (95.2%). Its routes are worse than the
+release's: in run 32 the committed seed 4 stalled in the placer's strict legalisation,
+seed 6 missed chan (99.91 MHz) and mem (133.07 MHz), and only seed 7 met every clock; in
+run 31 (fd7e18d) the committed seed met every clock but seed 5 missed tx and seed 6 dsp,
+and seed 7 stalled. Neither netlist meets the release rule, so the release stays on
+5d7b5da (runs/top-pnr, runs 31 and 32). 255a281 adds the full-length comparison with the
+model (integer tones in the converter driver, a streamed model of the production
+second, runs/top-full-model); no run of the whole case has carried it yet.
 
 ### Met
 
@@ -115,7 +127,7 @@ tests, its proof and its out-of-context runs have run on it.
 
 | Target | Best figure | Limit | Run, commit |
 |---|---|---|---|
-| Release rule of `make pnr-seeds`: the committed seed and one other meet every clock, chan and dsp 0.5 ns to spare on every reported seed | missed by three attempts in a row, each at the cause the run before showed. Run 30 (5d7b5da, report handshake registered): 1.03 ns of chan and 1.40 of dsp on the committed seed 4, 0.57 and 0.28 on seed 5, 1.46 and 1.89 on seed 6, seed 7 still routing when this was written; run 29 (capture core cells kept with their channel): 0.99 and 2.03 ns on seed 4, 1.24 and 0.27 on seed 5; run 28: chan missed on seed 4 (92.67 MHz); run 25 (fcd7e5d): 0.69 ns of chan and 0.75 of dsp at least on every seed that placed | run 30 seed 5's dsp path is the detector writer's block-number shift through a decode of LENGTH_LOG2 that synthesis shares with the finishing step, because it merged the two units' copies (kept apart in 0f51bb2, not yet routed); the chan paths are the selector's decision from its table in block RAM through about eight LUT levels | runs/top-pnr, runs 25 and 28 to 30 |
+| Release rule of `make pnr-seeds`: the committed seed and one other meet every clock, chan and dsp 0.5 ns to spare on every reported seed | met in its first half on 5d7b5da (run 30: seeds 4, 5 and 6 meet every clock) with the margin missed there (0.28 ns of dsp on seed 5), the third miss in a row, each at the cause the run before showed; run 29 (capture core cells kept with their channel) 0.99 and 2.03 ns on seed 4, 1.24 and 0.27 on seed 5; run 28 chan missed on seed 4 (92.67 MHz); run 25 (fcd7e5d) 0.69 ns of chan and 0.75 of dsp at least on every seed that placed. Not met at all on the netlists after the release: run 31 (fd7e18d) only the committed seed meets every clock (1.26 ns of chan, 1.86 of dsp), seed 5 misses tx (123.14 MHz), seed 6 dsp (70.08), seed 7 stalled; run 32 (6345327) the committed seed stalled, seed 6 misses chan (99.91) and mem (133.07), seed 7 meets every clock (1.04 ns of chan, 1.33 of dsp) | each run shows a new worst path in a unit that no region holds together, or in a wide region: the setting FIFO's pop (fixed in 6345327), a decimator lane spread over the lower half (set E, which pairs it with its dechirp lane, legalised no seed), the capture release's shared decision, SRAM A's write queue RAM 60 columns from its pointers; and the static placer's strict legaliser stalls on some seeds, repeatably, whose cells were not read out | runs/top-pnr, runs 25 and 28 to 32 |
 | Detector dsp a third above 75 MHz out of context | 99.99 / 98.35 / 98.87 / 100.04 MHz on seeds 1 to 4 against 100 (fcd7e5d); 102.05 / 98.08 / 95.65 / 94.76 with the writer's length copy kept apart (0f51bb2) | the FFT's second-stage line, the accumulator's token queue, the finishing step's restart into its rate clears, and the restart copy's route (8.77 ns on seed 4 of run 40); the writer's length decode shared with the finishing step is gone in 0f51bb2 | runs/detector-ooc runs 37 to 40, fcd7e5d and 0f51bb2 |
 | Unit budgets | detector 18,300 TRELLIS_COMB against 11,000, capture 4,400 LUT4 against 2,400, scheduler 1,660 against 800, decimator 54 DP16KD against 16, network about 7,000 LUT4 against 4,000 | full-size function | unit sections of the specification |
 
@@ -132,10 +144,27 @@ Whole device
   Seed 5's dsp path (13.05 ns) runs from the finishing step's length decode to the
   writer's block-number shift: the two units each keep a registered copy of
   LENGTH_LOG2, synthesis merged the copies, and one decode of them sits between the
-  units. 0f51bb2 keeps the writer's copy in a register_copy; no whole-device route has
-  run on it. The report handshake of run 29 (CR-19) no longer appears.
-- The chan paths left are the selector's decision from its table in block RAM, through
-  about eight LUT levels (9.43 ns on seed 5 of run 30, 8.54 ns on seed 6), and on f4499f2
+  units. 0f51bb2 keeps the writer's copy in a register_copy. The report handshake of
+  run 29 (CR-19) no longer appears.
+- The netlists after the release route worse than it (runs 31 and 32). On fd7e18d only
+  the committed seed meets every clock; on 6345327 only seed 7 does and the committed
+  seed stalls in strict legalisation. A second placement of that seed with the same
+  options reached the same placement and stopped on the same line, so the stall is
+  repeatable on that netlist; which cells it cycles on was not read out. The new worst
+  paths are the setting FIFO's pop in tx (8.12 ns on seed 5 of run 31, fixed in
+  6345327), decimator lane 1 spread from x = 5 to 107 (14.27 ns of dsp on seed 6 of run
+  31), the capture release's shared decision (10.01 ns of chan on seed 6 of run 32) and
+  SRAM A's write queue, whose LUT RAM lies 60 columns from its pointers inside the SRAM A
+  region (7.51 ns of mem on seed 6 of run 32).
+- Set E (each dechirp lane, its crossing and its decimator lane on one side of the lower
+  half) legalised none of seeds 4 to 7 on 6345327: two stalled and two were refused
+  with "Unable to find legal placement for all cells" (run 32).
+- The selector's worst chan path after its table reads were registered is its switch
+  decision, the data second against the arm second into the bank in force (8.74 and
+  8.85 ns on seeds 4 and 6 of run 31).
+- The chan paths of run 30 were the selector's decision from its tables in distributed
+  RAM, through about eight LUT levels (9.43 ns on seed 5, 8.54 ns on seed 6), which
+  fd7e18d registers (runs/lanes-ooc), and on f4499f2
   a channel's read decision in the capture release (9.01 ns on seed 4 of run 29, through
   a LUT of the unindexed vector `release_logic.join_copy` 29 columns outside its region).
   The floorplan rule sends an unindexed capture core cell only where all its

@@ -224,3 +224,8 @@ after their domain's reset, and the planted unknown on phy_mdc fails, as it must
 `make fourstate` on fd7e18d: Icarus builds the design files, 21 control outputs are
 checked with no unknown sample after their domain's reset, and the planted unknown on
 phy_mdc fails, as it must.
+
+## 6345327
+
+`make fourstate` on 6345327: 21 control outputs checked with no unknown sample after
+their domain's reset, and the planted unknown on phy_mdc fails, as it must.

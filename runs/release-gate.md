@@ -179,3 +179,11 @@ fail, as they must.
 39,816 slot samples equal to the model, 147 netlist frames equal to the RTL run's in
 time and content, and the spoiled expectation and the spoiled RTL frame fail, as they
 must. The netlist held 37,020 LUT4 and 54,831 TRELLIS_FF (simulation parameters).
+
+## 6345327
+
+`make gate-smoke` on 6345327 (the setting holder): 79 packets and 39,816 slot samples
+equal to the model, 147 netlist frames equal to the RTL run's in time and content. The
+testbench of 255a281 was merged into the working tree while this ran, so which
+testbench built the RTL reference run is not known; the check was run again on 255a281
+(below).

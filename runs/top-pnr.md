@@ -1138,6 +1138,47 @@ decimator lanes, run 32 places the same netlist with set G and with set E (each 
 lane, its crossing and the decimator lane it feeds on one side of the lower half),
 seeds 4 to 7 each.
 
+## Run 32: setting holder, sets G and E (netlist of 6345327)
+
+The network unit holds the next setting in a register between its FIFO and the
+transmitter (6345327). The netlist (70,134 TRELLIS_COMB, 57,487 TRELLIS_FF)
+was placed with set G (two threads a seed) and with set E (one thread a seed) on seeds 4
+to 7, eight runs side by side, router1.
+
+| Set, seed | chan | dsp | mem | tx | rx | ctrl | cap_clk | router1 s |
+|---|---|---|---|---|---|---|---|---|
+| G, 4 (committed) | stalled in strict legalisation, stopped after 2,400 s without output | | | | | | | |
+| G, 5 | still routing after 4,200 s of router1 when this was written (148 wires overused) | | | | | | | |
+| G, 6 | **99.91** | 84.62 | **133.07** | 158.88 | 134.50 | 80.18 | 128.60-152.70 | 1,130 |
+| G, 7 | 111.57 | 83.30 | 165.45 | 172.24 | 153.89 | 79.10 | 136.91-154.70 | 1,836 |
+| E, 4 and 6 | stalled in strict legalisation | | | | | | | |
+| E, 5 and 7 | refused by strict legalisation: "Unable to find legal placement for all cells" after 13 and 14 minutes | | | | | | | |
+
+No hold violation on the finished routes. The setting FIFO no longer appears in any tx
+path, and tx kept 158.88 and 172.24 MHz on seeds 6 and 7. A run of seed 4 again with
+the same options and `--debug-placer` reached the same placement (iteration 743, the same
+wirelength) and stopped on the same line, so the stall is repeatable; the debug output
+adds nothing inside the legaliser, and the stalled cells were not read out.
+
+```
+G6 chan 10.01 ns capture.core head (22,36) -> taken -> refused_event (30,32) -> (55,31)
+                 -> (28,32) -> (21,36) -> capture FIFO 0 fetch -> head, seven LUTs
+G6 mem  7.51 ns  SRAM A write queue read pointer (98,2) -> 3.57 ns -> queue LUT RAM
+                 (38,3) -> 2.94 ns -> request_address (100,3)
+G6/G7 dsp 11.82 / 12.01 ns  recorder stage1_valid -> payload check carry chain
+```
+
+Seed 6's chan path is the capture release's shared decision (the same family as run
+29's seed 4, 9.01 ns), and its mem path is SRAM A's write queue, whose LUT RAM the
+placer put 60 columns from its pointers inside the thin SRAM A region along the top
+edge. Set E, which keeps each dechirp lane, its crossing and its decimator lane on one
+side of the lower half, legalised no seed, so it is not a way out for the decimators.
+The placement picture of seed 7 is top-pnr-run32-placement.png.
+
+On this netlist `make cdc-bounds related-hold` on seed 7 bounds 122 of 122 buses (largest
+share SRAM B's two-flop synchronizer from dsp into mem, 5.39 of 7.50 ns) with related-clock
+setup 1.402 ns and hold 0.337 ns at least.
+
 ## Next
 
 The margin half of the release rule (0.5 ns of chan and dsp on every reported seed) has

@@ -38,7 +38,7 @@ the next two are written. When subband 63 of a frame arrives, a read pass of
 64 cycles starts on that edge and reads the buffer in slot order through the
 active selection table. Each cycle one lane word leaves, alternating between
 lane 0 and lane 1, so each lane FIFO is written every other chan cycle
-(50 Mwords/s). Slot g of a frame leaves g + 5 cycles after the frame's last
+(50 Mwords/s). Slot g of a frame leaves g + 6 cycles after the frame's last
 subband arrived.
 
 A frame is valid for a converter when all 64 of its subband words had ``valid``

@@ -287,7 +287,8 @@ rx reset request          ctrl, rx   reset_sync, asserted asynchronously
 ========================  =========  ====================================================
 
 The tx side applies a setting only between frames, so one frame never mixes old and
-new addresses.
+new addresses. The next setting waits in a register after the FIFO, and the transmitter
+takes it from there, so its choice of state never reaches the FIFO's read pointer.
 
 Verification
 ~~~~~~~~~~~~

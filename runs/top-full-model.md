@@ -139,3 +139,11 @@ recomputed), and `compare.py --corrupt` spoiled the model's side.
   (each fails on spoiled expectations). sim-full and top-full-models were not run, and
   the effect of the tenth CI case on the CI time was not measured. Its simulation took
   199 s against 211 s for tracking_loop beside it.
+
+## On 255a281, after the merge
+
+The comparison was merged with the RTL of 6345327 (the setting holder). `make sim-full`
+passed all 34 top-level cases, tracking_driver_tones among them, and
+`make top-full-short` passed full_rates_short on the production build: 2,231 packets,
+46,851 instants and 1,124,424 slot samples (none valid, as before second 1001) and 100
+reports equal to the model. The whole case full_rates was not run.

@@ -34,7 +34,9 @@
 # lower half as B does. Set G is F without the detector's region, and placed
 # with less wirelength than B on seeds 1 and 2. Set H is G with each dechirp
 # lane kept on one side of the lower half, which the free lanes of G spread
-# over half the die (runs/top-pnr, run 20).
+# over half the die (runs/top-pnr, run 20). Set I is G with each decimator lane
+# kept on one side of the lower half, below multiplier row 58, where G let lane
+# 1 spread from x = 5 to 107 (runs/top-pnr, run 31).
 #
 # The static placer legalises placement clusters largest first and lone
 # flip-flops last, and a flip-flop can only join a tile whose flip-flops share
@@ -73,12 +75,12 @@ POCKET_SPARE = 2
 def plan(letters):
     """Regions (x0, y0, x1, y1, inclusive) and rules (region, name prefix,
     cell type or None) of a set; the first matching rule wins."""
-    if not letters or set(letters) - set("ABCDEFGH") or ("C" in letters and ("B" in letters or "D" in letters)) \
-            or (set(letters) & set("EFGH") and len(letters) > 1):
+    if not letters or set(letters) - set("ABCDEFGHI") or ("C" in letters and ("B" in letters or "D" in letters)) \
+            or (set(letters) & set("EFGHI") and len(letters) > 1):
         raise SystemExit(f"floorplan: unknown FLOORPLAN_SET {letters}")
-    if letters in ("E", "F", "G", "H"):
+    if letters in ("E", "F", "G", "H", "I"):
         return plan_by_cluster(pair_lanes=letters == "E", detector=letters in ("E", "F"),
-                               lane_sides=letters == "H")
+                               lane_sides=letters == "H", decimator_sides=letters == "I")
 
     left, right = (1, 62), (64, 125)
     upper, middle = ((10, 27) if "D" in letters else (1, 27)), (28, 50)
@@ -136,7 +138,7 @@ def channelizer_rules():
     return rules
 
 
-def plan_by_cluster(pair_lanes, detector, lane_sides=False):
+def plan_by_cluster(pair_lanes, detector, lane_sides=False, decimator_sides=False):
     regions = {
         # channelizers and captures, as set A
         "chan1": (1, 1, 62, 27),
@@ -171,6 +173,11 @@ def plan_by_cluster(pair_lanes, detector, lane_sides=False):
         rules.append(("row58", "decimators.", "MULT18X18D"))
         if not detector:
             rules.append(("row58", "detector.", "MULT18X18D"))
+        if decimator_sides:
+            regions["decimator0"] = (1, 65, 62, 94)
+            regions["decimator1"] = (64, 65, 125, 94)
+            for k in range(2):
+                rules.append((f"decimator{k}", f"decimators.lanes[{k}].", None))
         rules.append(("lower", "decimators.", None))
     if lane_sides:
         regions["lane0"] = (1, 51, 62, 94)

@@ -456,3 +456,12 @@ seed 5  dsp mem  two-flop synchronizer  1  3.74  7.50  0.69  -  detector.sram_b.
 seed 6  dsp mem  two-flop synchronizer  1  5.56  7.50  0.93  -  detector.sram_b.port.dsp_to_mem
 seed 4  dsp mem  two-flop synchronizer  1  6.00  7.50  0.99  -  detector.sram_b.port.dsp_to_mem
 ```
+
+## fd7e18d and 6345327
+
+`make cdc-check` lists 299 crossings in 105 groups with none unresolved on the netlists
+of fd7e18d (selector table reads registered) and 6345327 (setting holder). On 6345327 the
+ctrl to tx FIFO memory group reaches 64 flip-flops instead of 253, because the setting
+word now lands in the holder register rather than in the transmitter's copies.
+`make cdc-bounds` on run 32 seed 7 (6345327): 122 of 122 buses within bound, the largest
+share SRAM B's two-flop synchronizer from dsp into mem, 5.39 of 7.50 ns.

@@ -187,3 +187,10 @@ equal to the model, 147 netlist frames equal to the RTL run's in time and conten
 testbench of 255a281 was merged into the working tree while this ran, so which
 testbench built the RTL reference run is not known; the check was run again on 255a281
 (below).
+
+## 255a281
+
+`make gate-smoke` on 255a281 (RTL of 6345327, testbench with the integer driver tones),
+from the case directories up: 79 packets and 39,816 slot samples equal to the model, 147
+netlist frames equal to the RTL run's in time and content, and the spoiled expectation
+and the spoiled RTL frame fail, as they must.

@@ -160,3 +160,9 @@ seed 6  ctrl tx   Gray pointer                                    20  2.297  0.3
 seed 4  chan dsp  bus held by its source, qualified by a synchro  72  1.112  0.483
 seed 4  dsp chan  Gray pointer                                    12  1.758  0.475
 ```
+
+## 6345327, run 32 seed 7
+
+`make related-hold` on run 32 seed 7: every register path between outputs of one PLL ends
+in a synchronizer, related-clock setup 1.402 ns and hold 0.337 ns at least (0.1 ns of
+primary-net skew assumed).

@@ -127,7 +127,7 @@ second, runs/top-full-model); no run of the whole case has carried it yet.
 
 | Target | Best figure | Limit | Run, commit |
 |---|---|---|---|
-| Release rule of `make pnr-seeds`: the committed seed and one other meet every clock, chan and dsp 0.5 ns to spare on every reported seed | met in its first half on 5d7b5da (run 30: seeds 4, 5 and 6 meet every clock) with the margin missed there (0.28 ns of dsp on seed 5), the third miss in a row, each at the cause the run before showed; run 29 (capture core cells kept with their channel) 0.99 and 2.03 ns on seed 4, 1.24 and 0.27 on seed 5; run 28 chan missed on seed 4 (92.67 MHz); run 25 (fcd7e5d) 0.69 ns of chan and 0.75 of dsp at least on every seed that placed. Not met at all on the netlists after the release: run 31 (fd7e18d) only the committed seed meets every clock (1.26 ns of chan, 1.86 of dsp), seed 5 misses tx (123.14 MHz), seed 6 dsp (70.08), seed 7 stalled; run 32 (6345327) the committed seed stalled, seed 6 misses chan (99.91) and mem (133.07), seed 7 meets every clock (1.04 ns of chan, 1.33 of dsp) | each run shows a new worst path in a unit that no region holds together, or in a wide region: the setting FIFO's pop (fixed in 6345327), a decimator lane spread over the lower half (set E, which pairs it with its dechirp lane, legalised no seed), the capture release's shared decision, SRAM A's write queue RAM 60 columns from its pointers; and the static placer's strict legaliser stalls on some seeds, repeatably, whose cells were not read out | runs/top-pnr, runs 25 and 28 to 32 |
+| Release rule of `make pnr-seeds`: the committed seed and one other meet every clock, chan and dsp 0.5 ns to spare on every reported seed | met in its first half on 5d7b5da (run 30: seeds 4, 5 and 6 meet every clock) with the margin missed there (0.28 ns of dsp on seed 5), the third miss in a row, each at the cause the run before showed; run 29 (capture core cells kept with their channel) 0.99 and 2.03 ns on seed 4, 1.24 and 0.27 on seed 5; run 28 chan missed on seed 4 (92.67 MHz); run 25 (fcd7e5d) 0.69 ns of chan and 0.75 of dsp at least on every seed that placed. Not met at all on the netlists after the release: run 31 (fd7e18d) only the committed seed meets every clock (1.26 ns of chan, 1.86 of dsp), seed 5 misses tx (123.14 MHz), seed 6 dsp (70.08), seed 7 stalled; run 32 (6345327) the committed seed stalled with sets G, E and I; set G seed 6 misses chan (99.91) and mem (133.07), seed 7 meets every clock (1.04 ns of chan, 1.33 of dsp); set I seeds 5 and 7 meet every clock (0.70 and 0.11 ns of chan), seed 6 misses tx (120.99) | each run shows a new worst path in a unit that no region holds together, or in a wide region: the setting FIFO's pop (fixed in 6345327), a decimator lane spread over the lower half (set E, which pairs it with its dechirp lane, legalised no seed), the capture release's shared decision, SRAM A's write queue RAM 60 columns from its pointers, the descriptor FIFO's pop from the transmitter 40 columns away (set I seed 6); and the static placer's strict legaliser stalls on some seeds, repeatably, whose cells were not read out | runs/top-pnr, runs 25 and 28 to 32 |
 | Detector dsp a third above 75 MHz out of context | 99.99 / 98.35 / 98.87 / 100.04 MHz on seeds 1 to 4 against 100 (fcd7e5d); 102.05 / 98.08 / 95.65 / 94.76 with the writer's length copy kept apart (0f51bb2) | the FFT's second-stage line, the accumulator's token queue, the finishing step's restart into its rate clears, and the restart copy's route (8.77 ns on seed 4 of run 40); the writer's length decode shared with the finishing step is gone in 0f51bb2 | runs/detector-ooc runs 37 to 40, fcd7e5d and 0f51bb2 |
 | Unit budgets | detector 18,300 TRELLIS_COMB against 11,000, capture 4,400 LUT4 against 2,400, scheduler 1,660 against 800, decimator 54 DP16KD against 16, network about 7,000 LUT4 against 4,000 | full-size function | unit sections of the specification |
 
@@ -158,7 +158,13 @@ Whole device
   region (7.51 ns of mem on seed 6 of run 32).
 - Set E (each dechirp lane, its crossing and its decimator lane on one side of the lower
   half) legalised none of seeds 4 to 7 on 6345327: two stalled and two were refused
-  with "Unable to find legal placement for all cells" (run 32).
+  with "Unable to find legal placement for all cells" (run 32). Set I (set G with each
+  decimator lane on one side) keeps the lane together, but seed 4 stalled with it too,
+  and seed 6 missed tx on the descriptor FIFO's pop (8.27 ns): every tx-side FIFO's read
+  pointer sits by its write side, about 40 columns from the transmitter. Set G stays the
+  default.
+- The capture release's shared decision is the worst chan path on every route of
+  6345327 (9.30 to 10.01 ns, 0.11 ns to spare on set I seed 7).
 - The selector's worst chan path after its table reads were registered is its switch
   decision, the data second against the arm second into the bank in force (8.74 and
   8.85 ns on seeds 4 and 6 of run 31).

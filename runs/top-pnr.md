@@ -1151,6 +1151,10 @@ to 7, eight runs side by side, router1.
 | G, 5 | still routing after 4,200 s of router1 when this was written (148 wires overused) | | | | | | | |
 | G, 6 | **99.91** | 84.62 | **133.07** | 158.88 | 134.50 | 80.18 | 128.60-152.70 | 1,130 |
 | G, 7 | 111.57 | 83.30 | 165.45 | 172.24 | 153.89 | 79.10 | 136.91-154.70 | 1,836 |
+| I, 4 | stalled in strict legalisation, stopped after 2,400 s without output | | | | | | | |
+| I, 5 | 107.48 | 86.89 | 179.92 | 142.23 | 162.26 | 76.66 | 130.06-146.48 | 1,399 |
+| I, 6 | 106.95 | 86.13 | 161.29 | **120.99** | 154.94 | 78.81 | 130.57-155.16 | 2,009 |
+| I, 7 | 101.09 | 83.09 | 183.08 | 152.04 | 166.89 | 71.68 | 139.66-150.58 | 1,770 |
 | E, 4 and 6 | stalled in strict legalisation | | | | | | | |
 | E, 5 and 7 | refused by strict legalisation: "Unable to find legal placement for all cells" after 13 and 14 minutes | | | | | | | |
 
@@ -1175,6 +1179,27 @@ edge. Set E, which keeps each dechirp lane, its crossing and its decimator lane 
 side of the lower half, legalised no seed, so it is not a way out for the decimators.
 The placement picture of seed 7 is top-pnr-run32-placement.png.
 
+Set I (9a3ddd7) is set G with each decimator lane held on one side of the lower half
+below multiplier row 58 (805 of 1,647 tiles and 27 DP16KD each), for the spread lane of
+run 31. It was placed on the same netlist after the others, while set G's seed 5 was
+still routing. Seed 4 stalled again, so the committed seed stalls with sets G, E and I
+alike on this netlist. Seeds 5 and 7 meet every clock, seed 6 misses tx:
+
+```
+I6 tx   8.27 ns  transmitter descriptor pop (54,52) -> 3.17 ns -> descriptor FIFO
+                 read pointer (12,64), carry chain -> fetch
+I7 dsp  12.03 ns decimator lane 1 job -> read_address, now within (90,80) to (93,83)
+I7 chan 9.89 ns  capture.core head -> capture FIFO fetch -> head (0.11 ns to spare)
+```
+
+The decimator lane stays together under set I, and its job path is now logic depth
+(12.03 ns) rather than distance. The tx miss is the setting FIFO's case again on the
+descriptor FIFO: every tx-side FIFO's read pointer sits by its write side in the dsp
+logic, 40 columns from the transmitter that pops it, so a holder register for each of
+them, or a region that keeps the tx side of the network unit together, is the next
+step. The capture release's shared decision is the chan path on every route of this
+netlist (9.30 to 10.01 ns).
+
 On this netlist `make cdc-bounds related-hold` on seed 7 bounds 122 of 122 buses (largest
 share SRAM B's two-flop synchronizer from dsp into mem, 5.39 of 7.50 ns) with related-clock
 setup 1.402 ns and hold 0.337 ns at least.
@@ -1182,10 +1207,13 @@ setup 1.402 ns and hold 0.337 ns at least.
 ## Next
 
 The margin half of the release rule (0.5 ns of chan and dsp on every reported seed) has
-now been missed by three attempts, each at the cause that the run before it showed: the
-capture core's unindexed cells (run 28 to 29), the report handshake (run 29 to 30), and
-in run 30 seed 5 keeps 0.28 ns of dsp on the writer's length decode shared with the
-finishing step. That stays a listed miss. The next change gives the writer a copy of
-LENGTH_LOG2 that synthesis cannot merge (a register_copy, kept as its own hierarchy),
-and the selector's decision from its table wants a register stage for chan. Router1's
-tails past 7,000 s on two of four seeds (runs 29 and 30) remain.
+been missed by every attempt since run 25, each at the cause that the run before it
+showed, and it stays a listed miss. On the netlists after the release (runs 31 and 32)
+the first half fails too: the committed seed 4 stalls in strict legalisation on the
+netlist of 6345327 with sets G, E and I, and one or two other seeds miss a clock on a
+path that the run before did not show. The stall is repeatable, so reading out the
+cells that the legaliser cycles on (as runs/legaliser-stall did for runs 24 to 27) is
+the first step. The paths left are the tx-side FIFOs' read pointers by their write
+sides, far from the transmitter (a holder register each, as for the setting FIFO, or a
+region for the network unit's tx side), the capture release's shared decision for
+chan, and SRAM A's write queue RAM far from its pointers within the SRAM A region.

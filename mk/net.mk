@@ -8,7 +8,7 @@ NET_BUILD := $(BUILD)/net
 NET_PACKAGES := rtl/common/olr_pkg.sv rtl/net/net_pkg.sv
 NET_COMMON   := rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/cdc_fifo.sv
 NET_RTL      := rtl/net/mac_rx.sv rtl/net/mac_tx.sv rtl/net/recorder.sv rtl/net/control_engine.sv \
-                rtl/net/net_regs.sv rtl/net/flash_ctrl.sv rtl/net/network_unit.sv
+                rtl/net/net_regs.sv rtl/net/flash_ctrl.sv rtl/net/read_hold.sv rtl/net/network_unit.sv
 NET_PRIMS    := tb/ecp5/IDDRX1F.v tb/ecp5/ODDRX1F.v tb/ecp5/USRMCLK.v tb/ecp5/BB.v tb/ecp5/DP16KD.v
 NET_TB       := tb/net/spi_flash_model.sv tb/net/tb_network.sv
 NET_CASES    := $(sort $(wildcard tests/cases/net/*.case))

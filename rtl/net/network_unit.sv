@@ -241,8 +241,16 @@ module network_unit
   logic [31:0] report_out;
   logic [9:0]  report_level;
   logic        setting_avail, setting_pop;
-  logic        setting_fetch, setting_held;
-  logic [39:0] setting_word;
+  logic        setting_fetch, setting_fifo_avail;
+  logic [39:0] setting_fifo_out;
+  logic        descriptor_fetch, descriptor_fifo_avail;
+  record_descriptor_t descriptor_fifo_out;
+  logic        track_fetch, track_fifo_avail;
+  logic [TRACK_BITS-1:0] track_fifo_out;
+  logic        report_descriptor_fetch, report_descriptor_fifo_avail;
+  logic [9:0]  report_descriptor_fifo_out;
+  logic        control_length_fetch, control_length_fifo_avail;
+  logic [10:0] control_length_fifo_out;
   logic [39:0] setting_out;
   logic        status_push, status_ready;
   logic [39:0] status_in;
@@ -258,14 +266,14 @@ module network_unit
     .write_clk (dsp_clk), .write_rst_n (dsp_rst_n),
     .write_en (descriptor_push), .write_data (descriptor_in), .write_ready (descriptor_ready), .write_level (),
     .read_clk (tx_clk), .read_rst_n (tx_rst_n),
-    .read_en (descriptor_pop), .read_data (descriptor_out), .read_avail (descriptor_avail), .read_level ()
+    .read_en (descriptor_fetch), .read_data (descriptor_fifo_out), .read_avail (descriptor_fifo_avail), .read_level ()
   );
 
   cdc_fifo #(.WIDTH (TRACK_BITS), .DEPTH_LOG2 (3)) track_fifo (
     .write_clk (dsp_clk), .write_rst_n (dsp_rst_n),
     .write_en (track.stb), .write_data (track[TRACK_BITS-1:0]), .write_ready (track_ready), .write_level (),
     .read_clk (tx_clk), .read_rst_n (tx_rst_n),
-    .read_en (track_pop), .read_data (track_out), .read_avail (track_avail), .read_level ()
+    .read_en (track_fetch), .read_data (track_fifo_out), .read_avail (track_fifo_avail), .read_level ()
   );
 
   cdc_fifo #(.WIDTH (32), .DEPTH_LOG2 (9), .BLOCK_RAM (1), .OUTPUT_REG (1)) report_fifo (
@@ -280,8 +288,8 @@ module network_unit
     .write_en (report_descriptor_push), .write_data (report_descriptor_in),
     .write_ready (report_descriptor_ready), .write_level (),
     .read_clk (tx_clk), .read_rst_n (tx_rst_n),
-    .read_en (report_descriptor_pop), .read_data (report_descriptor_out),
-    .read_avail (report_descriptor_avail), .read_level ()
+    .read_en (report_descriptor_fetch), .read_data (report_descriptor_fifo_out),
+    .read_avail (report_descriptor_fifo_avail), .read_level ()
   );
 
   cdc_fifo #(.WIDTH (32), .DEPTH_LOG2 (9), .BLOCK_RAM (1), .OUTPUT_REG (1)) control_fifo (
@@ -297,28 +305,51 @@ module network_unit
     .write_en (control_length_push), .write_data (control_length),
     .write_ready (control_length_ready), .write_level (),
     .read_clk (tx_clk), .read_rst_n (tx_rst_n),
-    .read_en (control_length_pop), .read_data (control_length_out),
-    .read_avail (control_length_avail), .read_level ()
+    .read_en (control_length_fetch), .read_data (control_length_fifo_out),
+    .read_avail (control_length_fifo_avail), .read_level ()
   );
 
   cdc_fifo #(.WIDTH (40), .DEPTH_LOG2 (2)) setting_fifo (
     .write_clk (ctrl_clk), .write_rst_n (ctrl_rst_n),
     .write_en (setting_push), .write_data (setting), .write_ready (setting_ready), .write_level (),
     .read_clk (tx_clk), .read_rst_n (tx_rst_n),
-    .read_en (setting_fetch), .read_data (setting_out), .read_avail (setting_avail), .read_level ()
+    .read_en (setting_fetch), .read_data (setting_fifo_out), .read_avail (setting_fifo_avail), .read_level ()
   );
 
-  // Setting holder. The transmitter can be placed far from the FIFO's read side,
-  // so its pop clears this register and never reaches the read pointer itself.
-  assign setting_fetch = setting_avail && !setting_held;
+  // Read holders. The transmitter can be placed far from the read sides of
+  // these FIFOs, which sit by their writers, so its pops clear a holder register
+  // and never reach a read pointer themselves.
+  read_hold #(.WIDTH ($bits(record_descriptor_t))) descriptor_hold (
+    .clk (tx_clk), .rst_n (tx_rst_n),
+    .fifo_avail (descriptor_fifo_avail), .fifo_data (descriptor_fifo_out), .fifo_pop (descriptor_fetch),
+    .avail (descriptor_avail), .data (descriptor_out), .pop (descriptor_pop)
+  );
 
-  always_ff @(posedge tx_clk or negedge tx_rst_n)
-    if (!tx_rst_n)          setting_held <= 1'b0;
-    else if (setting_fetch) setting_held <= 1'b1;
-    else if (setting_pop)   setting_held <= 1'b0;
+  read_hold #(.WIDTH (TRACK_BITS)) track_hold (
+    .clk (tx_clk), .rst_n (tx_rst_n),
+    .fifo_avail (track_fifo_avail), .fifo_data (track_fifo_out), .fifo_pop (track_fetch),
+    .avail (track_avail), .data (track_out), .pop (track_pop)
+  );
 
-  always_ff @(posedge tx_clk)
-    if (setting_fetch) setting_word <= setting_out;
+  read_hold #(.WIDTH (10)) report_descriptor_hold (
+    .clk (tx_clk), .rst_n (tx_rst_n),
+    .fifo_avail (report_descriptor_fifo_avail), .fifo_data (report_descriptor_fifo_out),
+    .fifo_pop (report_descriptor_fetch),
+    .avail (report_descriptor_avail), .data (report_descriptor_out), .pop (report_descriptor_pop)
+  );
+
+  read_hold #(.WIDTH (11)) control_length_hold (
+    .clk (tx_clk), .rst_n (tx_rst_n),
+    .fifo_avail (control_length_fifo_avail), .fifo_data (control_length_fifo_out),
+    .fifo_pop (control_length_fetch),
+    .avail (control_length_avail), .data (control_length_out), .pop (control_length_pop)
+  );
+
+  read_hold #(.WIDTH (40)) setting_hold (
+    .clk (tx_clk), .rst_n (tx_rst_n),
+    .fifo_avail (setting_fifo_avail), .fifo_data (setting_fifo_out), .fifo_pop (setting_fetch),
+    .avail (setting_avail), .data (setting_out), .pop (setting_pop)
+  );
 
   cdc_fifo #(.WIDTH (40), .DEPTH_LOG2 (2)) status_fifo (
     .write_clk (tx_clk), .write_rst_n (tx_rst_n),
@@ -351,7 +382,7 @@ module network_unit
     .report_descriptor (report_descriptor_out), .report_descriptor_avail, .report_descriptor_pop,
     .report_data (report_out), .report_data_avail (report_avail), .report_data_level (report_level),
     .report_data_pop (report_pop),
-    .setting (setting_word), .setting_avail (setting_held), .setting_pop,
+    .setting (setting_out), .setting_avail, .setting_pop,
     .status (status_in), .status_push, .status_ready,
     .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl
   );

@@ -287,8 +287,10 @@ rx reset request          ctrl, rx   reset_sync, asserted asynchronously
 ========================  =========  ====================================================
 
 The tx side applies a setting only between frames, so one frame never mixes old and
-new addresses. The next setting waits in a register after the FIFO, and the transmitter
-takes it from there, so its choice of state never reaches the FIFO's read pointer.
+new addresses. The record descriptor, track record, report descriptor, control length
+and setting FIFOs are each read into a holder register, from which the transmitter takes
+the word, so its pops never reach a FIFO's read pointer. A word waits one cycle after
+each pop, which no frame notices.
 
 Verification
 ~~~~~~~~~~~~

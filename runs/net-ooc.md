@@ -318,3 +318,24 @@ lists, and on nothing else.
 Not done: seeds 3 and 4, hold figures (not read), and a finished whole-device route
 with the instantiated RAMs.
 
+
+## Read holders between the tx-side FIFOs and the transmitter (7d85fe0)
+
+In whole-device routes the transmitter's pops reached the read pointers of the setting
+and descriptor FIFOs, which the placer keeps by their writers about 40 columns away
+(runs/top-pnr, run 31 seed 5 and run 32 set I seed 6, 8.12 and 8.27 ns against 8). The
+five FIFOs that the transmitter pops are now read into holder registers, and a pop
+clears its holder only. `make ooc-net` on 7d85fe0:
+
+    seed 1: tx_clk       163.3 MHz, target 166.0 MHz, MISSED
+    seed 2: tx_clk       174.7 MHz, target 166.0 MHz, met
+
+| Clock | Target | Before (186.4 / 166.5) | Holders (163.3 / 174.7) |
+|---|---|---|---|
+| tx_clk | 166 MHz | met on both seeds | seed 1 missed by 0.14 ns |
+
+Seed 1's path (6.12 ns) stays inside one FIFO's read side: the holder flag, the fetch,
+the read pointer's carry chain and the compare into `stored`. Out of context the
+transmitter lies beside its FIFOs, so the holders add a LUT level there and take away
+only distance that the whole device has. 7,179 LUT4 and 6,114 TRELLIS_FF (5,570 before).
+The tx out-of-context target is missed on seed 1; seeds 3 and 4 were not run.

@@ -75,10 +75,18 @@ four-state run; fd7e18d passed coverage (95.2%). Its routes are worse than the
 release's: in run 32 the committed seed 4 stalled in the placer's strict legalisation,
 seed 6 missed chan (99.91 MHz) and mem (133.07 MHz), and only seed 7 met every clock; in
 run 31 (fd7e18d) the committed seed met every clock but seed 5 missed tx and seed 6 dsp,
-and seed 7 stalled. Neither netlist meets the release rule, so the release stays on
-5d7b5da (runs/top-pnr, runs 31 and 32). 255a281 adds the full-length comparison with the
+and seed 7 stalled. Neither netlist meets the release rule. 255a281 adds the full-length comparison with the
 model (integer tones in the converter driver, a streamed model of the production
 second, runs/top-full-model); no run of the whole case has carried it yet.
+
+7d85fe0 reads every FIFO that the transmitter pops into a holder register (the tx
+paths of runs 31 and 32). In run 33 its committed seed 4 (chan 114.90, dsp 82.54 MHz)
+and seed 5 (113.39, 83.54) meet every clock with no hold violation and more than 0.5 ns
+of chan and dsp to spare; seed 7 stalled in strict legalisation and seed 6 was still routing when this was written, so the margin half of the rule is not shown. On 7d85fe0 `.ci/run` passed from a fresh clone (24 of 24,
+815 s), `make sim-full` passed 34 of 34 and `make cdc-check` lists 299 crossings with none
+unresolved, the four-state run passed, and seed 4's route has 122 of 122 buses within
+bound and packs. The gate-level smoke test (147 frames) and coverage (95.2%, 5,068 of 5,322 lines) passed on it too. `make full` has not run on it from a clean clone, so the
+release stays on 5d7b5da.
 
 ### Met
 
@@ -103,12 +111,12 @@ second, runs/top-full-model); no run of the whole case has carried it yet.
 | Full-length case at the stated rates, pull-in through the RTL at N = 8,192 | full_rates passes over 0.0026 to 1.0896 s, a whole production second with an epoch on each side: 80,878 packets, 600.00 Mb/s of payload with nothing missing, 39.062 Msps into the detector, SRAM A 58%, SRAM B 29%; carriers pulled from +20.83 and -20.17 bins to within 0.01 bin by the third valid period, two periods below threshold each in the fade, none posted; 6 h 5 min (on d5fa432 pull_in failed at 3 LSB of converter noise, CR-20) | `make full` in a clean clone, runs/top-full-rates, 5d7b5da |
 | 600 Mb/s recording drops nothing | record_600 and record_burst unit cases, top-level basic; full-length run at 600.00 Mb/s of payload from 0.0026 to 1.0896 s, a whole production second with an epoch on each side, with no sequence number, instant or flag missing | `make test-net`, e9428b9; runs/top-full-rates, d5fa432 (422 ms on fac9795) |
 | Protocol models | control 2,618,583 states, lanes 6,663,584 states, every variant fails as it must | `make model`, runs/murphi-session and murphi-lane |
-| RTL equal to the model sample for sample | every unit testbench; the nine CI top-level cases | `.ci/run` on 255a281 (ten CI cases, tracking_driver_tones added), 6345327, fd7e18d, 5d7b5da and 08095e6 (RTL of f4499f2) |
-| CI within about twenty minutes | 840 s for `make test` from a fresh clone of 255a281 with an empty HOME, 24 steps passed, 0 failed, beside four placements, a route and the gate-level smoke test; 865 s on 6345327 and 691 s on fd7e18d; 1,278 s on 5d7b5da beside `make full` | `.ci/run` on 255a281, 6345327, fd7e18d and 5d7b5da |
+| RTL equal to the model sample for sample | every unit testbench; the nine CI top-level cases | `.ci/run` on 7d85fe0 and 255a281 (ten CI cases, tracking_driver_tones added), 6345327, fd7e18d, 5d7b5da and 08095e6 (RTL of f4499f2) |
+| CI within about twenty minutes | 815 s for `make test` from a fresh clone of 7d85fe0 with an empty HOME, 24 steps passed, 0 failed, beside four place-and-route runs; 840 s on 255a281, 865 s on 6345327, 691 s on fd7e18d; 1,278 s on 5d7b5da beside `make full` | `.ci/run` on 7d85fe0, 255a281, 6345327, fd7e18d and 5d7b5da |
 | A dsp reset begun before ctrl cycle D - 2,048 and released after it | the coming epoch is valid when the reset ends by D - 1,000, one second is lost when it ends past D - 896 (lanes section, one rule); lanes case recover_release flips the kept table at 4, 6 and 9 (81,344 samples and 300 records equal to the model), top-level recover_dsp_release brings it back at 1002 and loses 1003 (127,008 slot samples equal to the model); each fails with its expected epoch moved by a second | `make test-lanes`, 85b2b39; `make sim-full`, fcd7e5d and 44b2161 |
 | Timing restructures with the function unchanged | the detector reader and accumulator of fcd7e5d proved equal to those of 32ad263 in every cycle (k-induction, depths 8 and 4), the SRAM A write queue proved never pushed while full (PDR); each proof fails on a planted one-character fault | `make formal-detector formal-detector-spoiled`, runs/formal-detector, fcd7e5d |
 | Capture release rules from the datasheet alone | 13 of 13 datasheet cases, among them a lone channel released at first + 5, arrivals 0 and 3 at 7, a late word refused, a join kept in the cycle after the last loss and one sent back a cycle later; every new check fails on spoiled expectations | `make test-spec-capture spec-capture-spoiled`, runs/spec-capture, f400218 |
-| Out-of-context timing, a third above the clock | capture chan 147.7 / 137.5 / 142.9 / 145.9 MHz and capture clocks 146.0 to 166.1 on seeds 1 to 4 (133, capture record run 18, fcd7e5d); SRAM mem 190.1 / 195.9 / 183.4 / 178.2 on seeds 1 to 4 (177, runs/sram-ooc run 6, 5ce3930); channelizer 152.77 (133, seed 1, run 7, fcd7e5d); lane 122.73 / 127.57 (100, seeds 1 and 2, 33ec7f1, runs/lanes-checks); selector 150.0 / 151.1 (133); scheduler 80.9 (67); decimator 112.5 / 118.0 / 114.2 (100); network tx 186.4 / 166.5 (166); network rx 193.7 / 199.8 (166); ctrl 86.6 to 94.9 (67) | runs/capture-ooc run 18, runs/lanes-ooc, runs/decimator-ooc run 7, runs/net-ooc, runs/channelizer-ooc |
+| Out-of-context timing, a third above the clock | capture chan 147.7 / 137.5 / 142.9 / 145.9 MHz and capture clocks 146.0 to 166.1 on seeds 1 to 4 (133, capture record run 18, fcd7e5d); SRAM mem 190.1 / 195.9 / 183.4 / 178.2 on seeds 1 to 4 (177, runs/sram-ooc run 6, 5ce3930); channelizer 152.77 (133, seed 1, run 7, fcd7e5d); lane 122.73 / 127.57 (100, seeds 1 and 2, 33ec7f1, runs/lanes-checks); selector 150.0 / 151.1 (133); scheduler 80.9 (67); decimator 112.5 / 118.0 / 114.2 (100); network tx 186.4 / 166.5 (166, on 793f29c and before; see Open for 7d85fe0); network rx 193.7 / 199.8 (166); ctrl 86.6 to 94.9 (67) | runs/capture-ooc run 18, runs/lanes-ooc, runs/decimator-ooc run 7, runs/net-ooc, runs/channelizer-ooc |
 | Four-state run with no unknown control output after reset | 21 of 21 control outputs known from four cycles after their domain's reset on the design files themselves; a planted unknown on phy_mdc is caught | `make fourstate`, runs/release-fourstate, 6345327, fd7e18d, 5d7b5da (clean clone, `make full`) and f4499f2 (Icarus refused fcd7e5d; 32ad263 before) |
 | Every clock crossing listed and synchronized | 299 crossings in 105 groups, none unresolved | `make cdc-check`, runs/release-cdc, 6345327, fd7e18d, 5d7b5da, f4499f2, fcd7e5d and 32ad263 (297 on 7adf1f5 and earlier) |
 | Crossings bounded in the routed delays, hold between related clocks | netlist of 5d7b5da, run 30 seed 4 (committed): 122 of 122 buses within bound (largest share 6.00 of 7.50 ns), related-clock setup 1.112 ns and hold 0.475 ns at least; seed 5: 122 of 122 buses within bound (3.74 of 7.50 ns; the largest share on every seed is SRAM B's two-flop synchronizer from dsp into mem), related-clock setup 1.467 ns and hold 0.337 ns at least; seed 6: 122 of 122, 5.56 of 7.50 ns, setup 1.292, hold 0.337; netlist of f4499f2, run 29 seed 4 (committed): 122 of 122 buses within bound (largest share SRAM B's two-flop synchronizer from dsp into mem, 5.67 of 7.50 ns), related-clock setup 1.037 ns and hold 0.346 ns at least (0.1 ns of primary-net skew assumed), every register path between outputs of one PLL ending in a synchronizer; seed 5: 122 of 122, 5.51 of 7.50 ns, setup 1.352, hold 0.337; run 25 seed 4 (fcd7e5d): 122 of 122, 5.19 of 7.50 ns, setup 1.398, hold 0.337 | `make cdc-bounds related-hold`, runs/release-cdc, runs/release-hold, 5d7b5da, f4499f2 and fcd7e5d |
@@ -127,8 +135,9 @@ second, runs/top-full-model); no run of the whole case has carried it yet.
 
 | Target | Best figure | Limit | Run, commit |
 |---|---|---|---|
-| Release rule of `make pnr-seeds`: the committed seed and one other meet every clock, chan and dsp 0.5 ns to spare on every reported seed | met in its first half on 5d7b5da (run 30: seeds 4, 5 and 6 meet every clock) with the margin missed there (0.28 ns of dsp on seed 5), the third miss in a row, each at the cause the run before showed; run 29 (capture core cells kept with their channel) 0.99 and 2.03 ns on seed 4, 1.24 and 0.27 on seed 5; run 28 chan missed on seed 4 (92.67 MHz); run 25 (fcd7e5d) 0.69 ns of chan and 0.75 of dsp at least on every seed that placed. Not met at all on the netlists after the release: run 31 (fd7e18d) only the committed seed meets every clock (1.26 ns of chan, 1.86 of dsp), seed 5 misses tx (123.14 MHz), seed 6 dsp (70.08), seed 7 stalled; run 32 (6345327) the committed seed stalled with sets G, E and I; set G seed 6 misses chan (99.91) and mem (133.07), seed 7 meets every clock (1.04 ns of chan, 1.33 of dsp); set I seeds 5 and 7 meet every clock (0.70 and 0.11 ns of chan), seed 6 misses tx (120.99) | each run shows a new worst path in a unit that no region holds together, or in a wide region: the setting FIFO's pop (fixed in 6345327), a decimator lane spread over the lower half (set E, which pairs it with its dechirp lane, legalised no seed), the capture release's shared decision, SRAM A's write queue RAM 60 columns from its pointers, the descriptor FIFO's pop from the transmitter 40 columns away (set I seed 6); and the static placer's strict legaliser stalls on some seeds, repeatably, whose cells were not read out | runs/top-pnr, runs 25 and 28 to 32 |
+| Release rule of `make pnr-seeds`: the committed seed and one other meet every clock, chan and dsp 0.5 ns to spare on every reported seed | met in its first half on 5d7b5da (run 30: seeds 4, 5 and 6 meet every clock) with the margin missed there (0.28 ns of dsp on seed 5), the third miss in a row, each at the cause the run before showed; run 29 (capture core cells kept with their channel) 0.99 and 2.03 ns on seed 4, 1.24 and 0.27 on seed 5; run 28 chan missed on seed 4 (92.67 MHz); run 25 (fcd7e5d) 0.69 ns of chan and 0.75 of dsp at least on every seed that placed. Met in its first half on 7d85fe0 (run 33: committed seed 4 and seed 5 meet every clock with 1.30/1.22 and 1.18/1.36 ns of chan/dsp), with seed 7 stalled and seed 6 unfinished. Not met at all on the two netlists before it: run 31 (fd7e18d) only the committed seed meets every clock (1.26 ns of chan, 1.86 of dsp), seed 5 misses tx (123.14 MHz), seed 6 dsp (70.08), seed 7 stalled; run 32 (6345327) the committed seed stalled with sets G, E and I; set G seed 6 misses chan (99.91) and mem (133.07), seed 7 meets every clock (1.04 ns of chan, 1.33 of dsp); set I seeds 5 and 7 meet every clock (0.70 and 0.11 ns of chan), seed 6 misses tx (120.99) | each run shows a new worst path in a unit that no region holds together, or in a wide region: the setting FIFO's pop (fixed in 6345327), a decimator lane spread over the lower half (set E, which pairs it with its dechirp lane, legalised no seed), the capture release's shared decision, SRAM A's write queue RAM 60 columns from its pointers, the descriptor FIFO's pop from the transmitter 40 columns away (set I seed 6); and the static placer's strict legaliser stalls on some seeds, repeatably, whose cells were not read out | runs/top-pnr, runs 25 and 28 to 33 |
 | Detector dsp a third above 75 MHz out of context | 99.99 / 98.35 / 98.87 / 100.04 MHz on seeds 1 to 4 against 100 (fcd7e5d); 102.05 / 98.08 / 95.65 / 94.76 with the writer's length copy kept apart (0f51bb2) | the FFT's second-stage line, the accumulator's token queue, the finishing step's restart into its rate clears, and the restart copy's route (8.77 ns on seed 4 of run 40); the writer's length decode shared with the finishing step is gone in 0f51bb2 | runs/detector-ooc runs 37 to 40, fcd7e5d and 0f51bb2 |
+| Network tx a third above 125 MHz out of context (166) | 163.3 / 174.7 MHz on seeds 1 and 2 with the read holders (7d85fe0), 186.4 / 166.5 before | seed 1's path stays inside one FIFO's read side (holder flag, fetch, pointer carry chain, compare); the holders remove distance that only the whole device has | runs/net-ooc, 7d85fe0 |
 | Unit budgets | detector 18,300 TRELLIS_COMB against 11,000, capture 4,400 LUT4 against 2,400, scheduler 1,660 against 800, decimator 54 DP16KD against 16, network about 7,000 LUT4 against 4,000 | full-size function | unit sections of the specification |
 
 ## Known issues

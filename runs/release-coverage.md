@@ -254,3 +254,7 @@ total              5316     5062   95.2%  target 90%
 `make coverage-all` on the working tree of 255a281 (the RTL of 6345327, the setting
 holder, with the integer driver tones and the streamed model): all eighteen cases pass,
 5,068 of 5,322 lines, 95.2%.
+
+## 7d85fe0
+
+`make coverage-all` on 7d85fe0: all eighteen cases pass, 5,068 of 5,322 lines, 95.2%.

@@ -194,3 +194,8 @@ testbench built the RTL reference run is not known; the check was run again on 2
 from the case directories up: 79 packets and 39,816 slot samples equal to the model, 147
 netlist frames equal to the RTL run's in time and content, and the spoiled expectation
 and the spoiled RTL frame fail, as they must.
+
+## 7d85fe0
+
+`make gate-smoke` on 7d85fe0 (read holders): 147 netlist frames equal to the RTL run's in
+time and content, and the spoiled expectation and the spoiled RTL frame fail, as they must.

@@ -1148,7 +1148,7 @@ to 7, eight runs side by side, router1.
 | Set, seed | chan | dsp | mem | tx | rx | ctrl | cap_clk | router1 s |
 |---|---|---|---|---|---|---|---|---|
 | G, 4 (committed) | stalled in strict legalisation, stopped after 2,400 s without output | | | | | | | |
-| G, 5 | still routing after 4,200 s of router1 when this was written (148 wires overused) | | | | | | | |
+| G, 5 | stopped by hand in router1's tail after about 8,800 s (82 wires overused at 8,212 s), to free its core for run 33 | | | | | | | |
 | G, 6 | **99.91** | 84.62 | **133.07** | 158.88 | 134.50 | 80.18 | 128.60-152.70 | 1,130 |
 | G, 7 | 111.57 | 83.30 | 165.45 | 172.24 | 153.89 | 79.10 | 136.91-154.70 | 1,836 |
 | I, 4 | stalled in strict legalisation, stopped after 2,400 s without output | | | | | | | |
@@ -1203,6 +1203,43 @@ netlist (9.30 to 10.01 ns).
 On this netlist `make cdc-bounds related-hold` on seed 7 bounds 122 of 122 buses (largest
 share SRAM B's two-flop synchronizer from dsp into mem, 5.39 of 7.50 ns) with related-clock
 setup 1.402 ns and hold 0.337 ns at least.
+
+## Run 33: read holders on every tx-side FIFO (netlist of 7d85fe0)
+
+The five FIFOs that the transmitter pops (record descriptor, track record, report
+descriptor, control length, setting) are read into holder registers (7d85fe0), the fix
+for the tx misses of run 31 seed 5 and run 32 set I seed 6. The netlist has 70,242
+TRELLIS_COMB and 57,923 TRELLIS_FF. Seeds 4 to 7 were placed side by side with set G,
+two threads a seed, router1, beside `.ci/run` and the network unit out of context.
+
+| Seed | chan | dsp | mem | tx | rx | ctrl | cap_clk | router1 s |
+|---|---|---|---|---|---|---|---|---|
+| 4 (committed) | 114.90 | 82.54 | 175.78 | 159.31 | 150.06 | 81.53 | 129.07-150.85 | 1,331 |
+| 5 | 113.39 | 83.54 | 165.81 | 161.13 | 143.64 | 83.40 | 125.17-156.99 | 1,059 |
+| 6 | still routing after 2,600 s of router1 when this was written (106 wires overused) | | | | | | | |
+| 7 | stalled in strict legalisation, stopped after 2,400 s without output | | | | | | | |
+
+No hold violation on the finished routes. The committed seed and seed 5 meet every
+clock, so the first half of the release rule holds on this netlist, and both keep more
+than 0.5 ns of chan and dsp (seed 4 1.30 ns and 1.22 ns, seed 5 1.18 ns and 1.36 ns).
+The committed seed, which stalled in strict legalisation on the netlist of 6345327 with
+sets G, E and I, legalised this time; nothing was changed for it, so its stall was a
+matter of that placement. Seed 7 stalled and seed 6 had not finished routing, so the
+margin half of the rule (every reported seed) is not shown on this netlist.
+
+```
+G4 chan 8.70 ns  lanes.selector switch decision into active
+G5 chan 8.82 ns  capture release phase_zero_next -> channel 0 flag copy
+G4 dsp  12.12 ns detector.writer write queue flag (110,47) -> 5.25 ns across the die
+G5 dsp  11.97 ns detector.accumulator samples read pointer -> 3.85 ns -> a_pair_free
+```
+
+`make cdc-bounds related-hold` on seed 4: 122 of 122 buses within bound (largest share
+SRAM B's two-flop synchronizer from dsp into mem, 5.92 of 7.50 ns), related-clock setup
+0.984 ns and hold 0.337 ns at least. `ecppack --compress` packs seed 4's route into
+1,842,427 bytes (not kept). `make cdc-check` on the netlist: 299 crossings in 105
+groups, none unresolved. The placement picture of seed 4 is
+top-pnr-run33-placement.png.
 
 ## Next
 

@@ -165,6 +165,11 @@ Whole device
   31), the capture release's shared decision (10.01 ns of chan on seed 6 of run 32) and
   SRAM A's write queue, whose LUT RAM lies 60 columns from its pointers inside the SRAM A
   region (7.51 ns of mem on seed 6 of run 32).
+- On 7d85fe0 (run 33) the committed seed and seed 5 meet every clock with more than
+  0.5 ns of chan and dsp, seed 7 stalled in strict legalisation and seed 6 had not
+  finished routing when this was written. The worst dsp paths there are the detector
+  writer's write-queue flag across the die (12.12 ns) and the accumulator's sample
+  queue pointer into the pair-free decision (11.97 ns).
 - Set E (each dechirp lane, its crossing and its decimator lane on one side of the lower
   half) legalised none of seeds 4 to 7 on 6345327: two stalled and two were refused
   with "Unable to find legal placement for all cells" (run 32). Set I (set G with each

@@ -192,29 +192,38 @@ class Detector:
     def _length(self):
         return self.cfg.block_length(self.block[1]) if self.block else self.cfg.points
 
+    def _enter(self, block, offset):
+        """Follows the block sequence to the block of a sample at `offset` in it;
+        False when the sample falls outside every block."""
+        cfg = self.cfg
+        if self.synced and block == self.block:
+            return True
+        # The last block of a second is followed by block 0 of the next
+        successor = self.synced and (
+            block == (self.block[0], self.block[1] + 1)
+            or (block == ((self.block[0] + 1) & 0xFF, 0)
+                and self.block[1] == cfg.last_number))
+        if successor:
+            length = self._length()
+            self._handoff()
+            self._begin(block, 1 - self.page, length)
+        elif offset == 0:
+            # Across a gap the time advances by one block, as the sequence does
+            self.synced = True
+            self._begin(block, self.page, cfg.points)
+        else:
+            self.synced = False
+            return False
+        return True
+
     def write(self, slot, second, index, valid, tag, i, q):
         cfg = self.cfg
         if not (cfg.mask >> slot) & 1:
             return
         block = (second, index >> cfg.length_log2)
         offset = index & (cfg.points - 1)
-        if not self.synced or block != self.block:
-            # The last block of a second is followed by block 0 of the next
-            successor = self.synced and (
-                block == (self.block[0], self.block[1] + 1)
-                or (block == ((self.block[0] + 1) & 0xFF, 0)
-                    and self.block[1] == cfg.last_number))
-            if successor:
-                length = self._length()
-                self._handoff()
-                self._begin(block, 1 - self.page, length)
-            elif offset == 0:
-                # Across a gap the time advances by one block, as the sequence does
-                self.synced = True
-                self._begin(block, self.page, cfg.points)
-            else:
-                self.synced = False
-                return
+        if not self._enter(block, offset):
+            return
         status = self.status[slot]
         if not status.present:
             status.present = True

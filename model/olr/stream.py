@@ -230,22 +230,9 @@ def detector_write(model, second, first_index, slots, valid, tags, i, q):
         run = min(count - row, cfg.points - offset)
         if index + run > cfg.per_second:
             run = cfg.per_second - index
-        if not model.synced or block != model.block:
-            successor = model.synced and (
-                block == (model.block[0], model.block[1] + 1)
-                or (block == ((model.block[0] + 1) & 0xFF, 0)
-                    and model.block[1] == cfg.last_number))
-            if successor:
-                length = model._length()
-                model._handoff()
-                model._begin(block, 1 - model.page, length)
-            elif offset == 0:
-                model.synced = True
-                model._begin(block, model.page, cfg.points)
-            else:
-                model.synced = False
-                row += run
-                continue
+        if not model._enter(block, offset):
+            row += run
+            continue
         last = index + run - 1
         complete = (last & (cfg.points - 1)) == cfg.points - 1 or last == cfg.per_second - 1
         for n, slot in enumerate(slots):

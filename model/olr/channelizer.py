@@ -123,16 +123,18 @@ def polyphase(window):
 
 
 def butterfly(re, im, delay, rotate, bits):
-    re = re.reshape(-1, 2, delay).copy()
-    im = im.reshape(-1, 2, delay).copy()
+    """One stage over the last axis; leading axes are independent transforms."""
+    lead = re.shape[:-1]
+    re = re.reshape(*lead, -1, 2, delay).copy()
+    im = im.reshape(*lead, -1, 2, delay).copy()
     if rotate:
         # -j on the later element of blocks whose next index bit is set
-        odd = (np.arange(re.shape[0]) & 1).astype(bool)
-        later_re, later_im = re[odd, 1].copy(), im[odd, 1].copy()
-        re[odd, 1], im[odd, 1] = later_im, -later_re
-    out_re = np.concatenate([re[:, :1] + re[:, 1:], re[:, :1] - re[:, 1:]], axis=1)
-    out_im = np.concatenate([im[:, :1] + im[:, 1:], im[:, :1] - im[:, 1:]], axis=1)
-    out_re, out_im = out_re.reshape(-1), out_im.reshape(-1)
+        odd = (np.arange(re.shape[-3]) & 1).astype(bool)
+        later_re, later_im = re[..., odd, 1, :].copy(), im[..., odd, 1, :].copy()
+        re[..., odd, 1, :], im[..., odd, 1, :] = later_im, -later_re
+    out_re = np.concatenate([re[..., :1, :] + re[..., 1:, :], re[..., :1, :] - re[..., 1:, :]], axis=-2)
+    out_im = np.concatenate([im[..., :1, :] + im[..., 1:, :], im[..., :1, :] - im[..., 1:, :]], axis=-2)
+    out_re, out_im = out_re.reshape(*lead, -1), out_im.reshape(*lead, -1)
     return check(out_re, bits, f"stage {delay}"), check(out_im, bits, f"stage {delay}")
 
 
@@ -201,20 +203,6 @@ def channelize(samples):
 # -----------------------------------------------------------------------------
 # Data path, many frames at once
 # -----------------------------------------------------------------------------
-def _butterfly_rows(re, im, delay, rotate, bits):
-    rows = re.shape[0]
-    re = re.reshape(rows, -1, 2, delay).copy()
-    im = im.reshape(rows, -1, 2, delay).copy()
-    if rotate:
-        odd = (np.arange(re.shape[1]) & 1).astype(bool)
-        later_re, later_im = re[:, odd, 1].copy(), im[:, odd, 1].copy()
-        re[:, odd, 1], im[:, odd, 1] = later_im, -later_re
-    out_re = np.concatenate([re[:, :, :1] + re[:, :, 1:], re[:, :, :1] - re[:, :, 1:]], axis=2)
-    out_im = np.concatenate([im[:, :, :1] + im[:, :, 1:], im[:, :, :1] - im[:, :, 1:]], axis=2)
-    out_re, out_im = out_re.reshape(rows, -1), out_im.reshape(rows, -1)
-    return check(out_re, bits, f"stage {delay}"), check(out_im, bits, f"stage {delay}")
-
-
 def channelize_rows(samples):
     """channelize() for long streams: the same rows, computed a block of frames at a
     time. Returns I and Q as two integer arrays of rows by 64 subbands."""
@@ -226,7 +214,6 @@ def channelize_rows(samples):
     order = np.array([bit_reverse(j) for j in range(POINTS)])
     k = np.arange(SUBBANDS)
     mirror = (-k) % POINTS
-    second = (np.tile(TWIDDLE_SECOND[0], 4), np.tile(TWIDDLE_SECOND[1], 4))
     step = 4096
     for first in range(0, rows, step):
         count = min(step, rows - first)
@@ -238,19 +225,7 @@ def channelize_rows(samples):
         total = check(products.sum(axis=1), 28, "branch sum")
         branches = check(round_shift(total, 7), 18, "filter output")
 
-        re, im = check(branches[:, 0::2], 18, "fft input"), check(branches[:, 1::2], 18, "fft input")
-        re, im = _butterfly_rows(re, im, 32, False, 19)
-        re, im = _butterfly_rows(re, im, 16, True, 20)
-        re, im = check(round_shift(re, 2), 18, "round 1"), check(round_shift(im, 2), 18, "round 1")
-        re, im = rotate(re, im, TWIDDLE_FIRST, 17, "twiddle 1")
-        re, im = _butterfly_rows(re, im, 8, False, 19)
-        re, im = _butterfly_rows(re, im, 4, True, 20)
-        re, im = check(round_shift(re, 2), 18, "round 2"), check(round_shift(im, 2), 18, "round 2")
-        re, im = rotate(re, im, second, 16, "twiddle 2")
-        re, im = _butterfly_rows(re, im, 2, False, 19)
-        re, im = _butterfly_rows(re, im, 1, True, 20)
-        re = check(round_shift(re, 2), 18, "fft output")
-        im = check(round_shift(im, 2), 18, "fft output")
+        re, im = fft(branches[:, 0::2], branches[:, 1::2])
 
         z_re = np.empty_like(re)
         z_im = np.empty_like(im)

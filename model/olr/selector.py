@@ -92,12 +92,8 @@ class Selector:
             self.pending_switch = (self.arm_second, self.changed_mask())
             self.missed = True
 
-    def frame_out(self, second, frame, samples, valid):
-        """Return the 64 lane words of one frame in slot order.
-
-        samples[c][s] is (i, q) of converter c, subband s; valid[c] is the
-        frame valid of converter c.  Words are dictionaries in mix order.
-        """
+    # decision in the last frame of a second, switch in frame 0 of the arm second
+    def step(self, second, frame):
         if frame == self.frames - 1:
             self.decide(second)
         if frame == 0 and self.pending_switch is not None \
@@ -106,6 +102,14 @@ class Selector:
             self.effect_second = self.pending_switch[0]
             self.armed = False
             self.pending_switch = None
+
+    def frame_out(self, second, frame, samples, valid):
+        """Return the 64 lane words of one frame in slot order.
+
+        samples[c][s] is (i, q) of converter c, subband s; valid[c] is the
+        frame valid of converter c.  Words are dictionaries in mix order.
+        """
+        self.step(second, frame)
         words = []
         table = self.tables[self.active]
         for slot in range(SLOTS):

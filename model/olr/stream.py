@@ -361,14 +361,7 @@ def expected_instants(run, start=None, chunk_frames=None):
                 table.arm_second = item[1]
 
         # selector decision and switch
-        if frame_in_second == frames_per_second - 1:
-            table.decide(second)
-        if frame_in_second == 0 and table.pending_switch is not None \
-                and (table.pending_switch[0] & 0xFF) == (second & 0xFF):
-            table.active = 1 - table.active
-            table.effect_second = table.pending_switch[0]
-            table.armed = False
-            table.pending_switch = None
+        table.step(second, frame_in_second)
         if table.pending_switch is not None and table.pending_switch != decided:
             decided = table.pending_switch
             select_second, select_mask = decided

@@ -187,6 +187,7 @@ flow-selftest:
 	  test -f $(BUILD)/flow-selftest/stall/stalled && echo "flow-selftest: stalled legaliser stopped and reported"; \
 	fi
 	$(PYTHON) flow/tests/timing_rule_test.py
+	$(PYTHON) flow/tests/floorplan_test.py
 
 # ----------------------------------------------------------------------------
 # Documents

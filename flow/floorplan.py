@@ -48,8 +48,8 @@
 # FLOORPLAN_POCKETS=1 such sets get pocket tiles spread over their region,
 # which no other cell may enter. FLOORPLAN_POCKETS=2, the default, keeps
 # pockets in the regions only, for the lone flip-flops of every small set
-# there; it placed all eight seeds of runs 28 and 29. FLOORPLAN_POCKETS=0
-# leaves them out.
+# there, and of every mostly lone set of up to POCKET_REGION_LIMIT in a region
+# that overlaps no larger one. FLOORPLAN_POCKETS=0 leaves them out.
 import math
 import os
 from collections import Counter, defaultdict
@@ -70,6 +70,16 @@ TILE_LIMIT = 0.85
 # larger sets instead (runs/legaliser-stall).
 POCKET_SET_LIMIT = 24
 POCKET_SPARE = 2
+
+# In a region that overlaps no larger one, mode 2 also takes the lone
+# flip-flops of sets up to this size whose flip-flops are mostly lone. Such a
+# set opens few tiles with its clustered flip-flops, where its lone ones could
+# join. On seed 7 of run 33 the last lone flip-flops of the capture clock's set
+# without a reset (130 of 201) found every tile of their region held by another
+# set and evicted one another without end (runs/legaliser-stall, section 5).
+# Pocketing every set up to this size took the last free tiles from the
+# regions' LUT RAM instead.
+POCKET_REGION_LIMIT = 1000
 
 
 def plan(letters):
@@ -522,19 +532,25 @@ def table(letters, rows):
 # ----------------------------------------------------------------------------
 # Pockets for small control sets
 # ----------------------------------------------------------------------------
-def lone_sets(cells, assignment, mode):
+def lone_sets(cells, assignment, mode, nested=()):
     """Flip-flops of every small control set without a LUT-driven member, by
     region (None for the unconstrained ones). Mode 2 takes the lone flip-flops of
-    every small set in a region, and none of the unconstrained sets."""
+    every small set in a region, and of every set of up to POCKET_REGION_LIMIT
+    whose flip-flops are mostly lone in a region that overlaps no larger one,
+    and none of the unconstrained sets."""
     sets = defaultdict(list)
     for name, record in cells.items():
         if record["type"] == "TRELLIS_FF":
             sets[(assignment.get(name), record["control"])].append(name)
-    small = {key: names for key, names in sets.items() if len(names) <= POCKET_SET_LIMIT}
     if mode == "2":
         lone = {key: [name for name in names if not cells[name]["links"]]
-                for key, names in small.items() if key[0] is not None}
-        return {key: names for key, names in lone.items() if names}
+                for key, names in sets.items() if key[0] is not None}
+        chosen = {key: names for key, names in lone.items()
+                  if len(sets[key]) <= POCKET_SET_LIMIT
+                  or (key[0] not in nested and len(sets[key]) <= POCKET_REGION_LIMIT
+                      and 2 * len(names) > len(sets[key]))}
+        return {key: names for key, names in chosen.items() if names}
+    small = {key: names for key, names in sets.items() if len(names) <= POCKET_SET_LIMIT}
     return {key: names for key, names in small.items()
             if not any(cells[name]["links"] for name in names)}
 
@@ -565,12 +581,6 @@ def spread(box, count, logic, taken):
 
 
 def reserve(context, letters, cells, regions, assignment, cluster_of, mode):
-    sets = lone_sets(cells, assignment, mode)
-    need = Counter()
-    for (region, _), names in sets.items():
-        need[region] += set_tiles(names, cells)
-
-    # Pocket tiles, the die's own last
     logic_bels = defaultdict(list)
     for bel in context.getBels():
         if context.getBelType(bel) in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"):
@@ -578,10 +588,33 @@ def reserve(context, letters, cells, regions, assignment, cluster_of, mode):
             logic_bels[(location.x, location.y)].append(bel)
     logic = sorted(logic_bels)
     die = (min(x for x, _ in logic), min(y for _, y in logic), max(x for x, _ in logic), max(y for _, y in logic))
+
+    def inside(box):
+        x0, y0, x1, y1 = box
+        return {tile for tile in logic if x0 <= tile[0] <= x1 and y0 <= tile[1] <= y1}
+
+    # A region that overlaps a larger one shares its box with that region's
+    # logic, and its LUT RAM clusters need the few free tiles left there. Larger
+    # pockets in or over the SRAM A rows took all of them (runs/legaliser-stall),
+    # so such a region keeps the small-set rule, and a region's pockets keep out
+    # of the smaller regions inside its box.
+    smaller = {name: {other for other, other_box in regions.items() if other != name
+                      and inside(other_box) & inside(box) and len(inside(other_box)) < len(inside(box))}
+               for name, box in regions.items()}
+    nested = {other for name in regions for other in smaller[name]}
+    sets = lone_sets(cells, assignment, mode, nested)
+    need = Counter()
+    for (region, _), names in sets.items():
+        need[region] += set_tiles(names, cells)
+
+    # Pocket tiles, the die's own last
     pockets, taken = {}, set()
     for region in sorted(need, key=lambda name: name is None):
         box = regions[region] if region else die
-        pockets[region] = spread(box, 2 * need[region] + POCKET_SPARE, logic, taken)
+        avoid = set(taken)
+        for other in smaller.get(region, ()):
+            avoid |= inside(regions[other])
+        pockets[region] = spread(box, 2 * need[region] + POCKET_SPARE, logic, avoid)
         taken.update(pockets[region])
         print(f"floorplan {letters}: pocket {region or 'die'}: {need[region]} tiles for "
               f"{sum(1 for key in sets if key[0] == region)} control sets, {len(pockets[region])} reserved")

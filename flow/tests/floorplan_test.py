@@ -5,6 +5,7 @@ import importlib.util
 import os
 import sys
 import unittest
+from unittest import mock
 from collections import Counter, defaultdict
 from types import SimpleNamespace
 
@@ -149,7 +150,7 @@ class SetTest(unittest.TestCase):
             self.assertEqual(self.split_regions(letters), [], letters)
 
     def test_unknown_set_is_refused(self):
-        for letters in ("", "I", "BC", "AE", "EF", "GH"):
+        for letters in ("", "J", "BC", "AE", "EF", "GH", "GI"):
             with self.assertRaises(SystemExit):
                 floorplan.plan(letters)
 
@@ -162,7 +163,7 @@ class FakeContext:
         self.cells = list(cells.items())
         self.bels = [(x, y, kind) for (x, y), counts in sites.items() for kind, count in counts.items()
                      for _ in range(count)]
-        self.regions, self.constrained = {}, {}
+        self.regions, self.constrained, self.region_bels = {}, {}, {}
 
     def getBels(self):
         return self.bels
@@ -175,6 +176,10 @@ class FakeContext:
 
     def createRectangularRegion(self, name, x0, y0, x1, y1):
         self.regions[name] = (x0, y0, x1, y1)
+        self.region_bels[name] = []
+
+    def addBelToRegion(self, name, bel):
+        self.region_bels[name].append(bel)
 
     def constrainCellToRegion(self, cell, region):
         self.constrained[cell] = region
@@ -212,11 +217,58 @@ class ApplyTest(unittest.TestCase):
         self.assertEqual((context.regions, context.constrained), ({}, {}))
 
     def test_accepted_plan_constrains_every_matched_cell(self):
-        context = FakeContext(self.design("decimators.lanes[0].lane.frame_q"), self.DEVICE)
-        floorplan.apply(context, "C")
-        self.assertEqual(context.constrained["decimators.lanes[0].lane.frame_q"], "lane0")
-        self.assertEqual(context.constrained["lanes.g_lane[1].product"], "lane1")
-        self.assertIn("lane1", context.regions)
+        for pockets, suffix in (("0", ""), ("2", "_open")):
+            context = FakeContext(self.design("decimators.lanes[0].lane.frame_q"), self.DEVICE)
+            with mock.patch.dict(os.environ, {"FLOORPLAN_POCKETS": pockets}):
+                floorplan.apply(context, "C")
+            self.assertEqual(context.constrained["decimators.lanes[0].lane.frame_q"], "lane0" + suffix)
+            self.assertEqual(context.constrained["lanes.g_lane[1].product"], "lane1")
+            self.assertIn("lane1", context.regions)
+
+
+# ----------------------------------------------------------------------------
+# Pockets for lone flip-flops
+# ----------------------------------------------------------------------------
+def lone_set(prefix, count, clock):
+    return {f"{prefix}{index}": ff(clock=clock) for index in range(count)}
+
+
+class PocketTest(unittest.TestCase):
+    OUTER = {"outer": (0, 0, 19, 9), "inner": (0, 0, 19, 2)}
+
+    def test_large_set_is_pocketed_outside_a_nested_region_only(self):
+        cells = {**lone_set("outer.", 200, "outer_clk"), **lone_set("inner.", 200, "inner_clk"),
+                 **lone_set("inner.small.", 20, "small_clk")}
+        assignment = {name: name.split(".")[0] for name in cells}
+        sets = floorplan.lone_sets(cells, assignment, "2", nested={"inner"})
+        sizes = {key[0] + ":" + key[1][0]: len(names) for key, names in sets.items()}
+        self.assertEqual(sizes, {"outer:outer_clk": 200, "inner:small_clk": 20})
+
+    def test_mostly_clustered_set_is_not_pocketed(self):
+        cells = lone_set("outer.", 100, "outer_clk")
+        for index in range(101):
+            cells[f"outer.lut{index}"] = lut()
+            cells[f"outer.held{index}"] = ff(driver=f"outer.lut{index}", clock="outer_clk")
+        sets = floorplan.lone_sets(cells, {name: "outer" for name in cells}, "2")
+        self.assertEqual(sets, {})
+
+    def test_set_above_the_region_limit_is_not_pocketed(self):
+        cells = lone_set("outer.", floorplan.POCKET_REGION_LIMIT + 1, "outer_clk")
+        sets = floorplan.lone_sets(cells, {name: "outer" for name in cells}, "2")
+        self.assertEqual(sets, {})
+
+    def test_pockets_keep_out_of_a_smaller_region(self):
+        sites = {(x, y): Counter({"TRELLIS_COMB": 8, "TRELLIS_FF": 8, "TRELLIS_RAMW": 1})
+                 for x in range(20) for y in range(10)}
+        context = FakeContext({}, sites)
+        cells = {**lone_set("outer.", 160, "outer_clk"), **lone_set("inner.", 8, "inner_clk")}
+        assignment = {name: name.split(".")[0] for name in cells}
+        floorplan.reserve(context, "T", cells, self.OUTER, assignment, floorplan.clusters(cells), "2")
+        outer_rows = {bel[1] for bel in context.region_bels["pocket_outer"]}
+        inner_rows = {bel[1] for bel in context.region_bels["pocket_inner"]}
+        self.assertTrue(outer_rows and min(outer_rows) > 2, outer_rows)
+        self.assertTrue(inner_rows and max(inner_rows) <= 2, inner_rows)
+        self.assertEqual(context.constrained["outer.0"], "pocket_outer")
 
 
 if __name__ == "__main__":

@@ -217,7 +217,107 @@ rx recovers its estimate of run 25, tx stays near run 26's. These placements wer
 routed, so whether tx meets 125 MHz after routing (run 25 gained about 30% from
 estimate to route) is not known.
 
-## 5. Not checked
+## 5. Seed 7 of run 33: a converter clock's lone flip-flops
+
+Seed 7 of run 33 (netlist of 7d85fe0, set G, `FLOORPLAN_POCKETS=2`) stalled in strict
+legalisation, and so did seed 7 of the clean clone of f045700, whose netlist differs
+from it only in source attributes. The cells were read out this time with the probe
+in flow/probe. legalise_probe.py runs as the pre-place script in place of
+floorplan.py, applies the same floorplan and keeps each cell's region.
+legalise_dump.sh attaches gdb to the placer, whose main thread holds the Python lock
+throughout placement, and runs the probe's snapshot() in that thread. The snapshot
+lists every unplaced cell with its region and control set, and every logic tile's
+flip-flop control sets. A Python thread started by the pre-place script never runs,
+because the placer does not release the lock. The probe can also be loaded into a
+placer started with floorplan.py, without the pocket regions.
+
+Seed 7 placed again from the same netlist with the probe stalled as in run 33:
+
+| Snapshot | Unplaced | Flip-flops | LUTs |
+|---|---|---|---|
+| 02:11:43 | 428 | 263 | 165 |
+| 02:16:47 | 428 | 263 | 165 |
+| 02:20:33 | 427 | 262 | 165 |
+
+Region chan0 held the cells that did not move. Its 1,281 logic tiles were split as
+follows at 02:20:
+
+| Tiles of chan0 | Count |
+|---|---|
+| Without a flip-flop | 20, all of them chan0's pocket tiles |
+| With flip-flops of `cap_clk[0]` and no reset | 21, with one free flip-flop site among them |
+| With flip-flops of `cap_clk[0]`, all sets | 108 |
+| With flip-flops of `chan_clk` | 443 |
+| With flip-flops of tx, dsp, ctrl and `rgmii_rxc`, none of them constrained to chan0 | 710 |
+
+The set on `cap_clk[0]` without a reset has 201 flip-flops in chan0, 130 of them lone
+(the capture lane's sample and delay registers, such as
+`capture.core.g_lane[0].lane.word_now`), and 33 were unplaced. Between the snapshots
+one of them (`late_now`) took the set's last site by evicting another (`word_now`),
+which then evicted the next. The other unplaced cells of chan0, chan1 to chan3 and the
+die belong to sets with free sites and wait behind the head of the queue. This is the
+case that section 5 of the first version of this record foresaw: the set is too large
+for the pocket rule of 24 flip-flops, and the unconstrained logic fills the region
+before its lone flip-flops come up.
+
+### 5.1 Pockets for the region sets up to 1,000
+
+`POCKET_REGION_LIMIT` (1,000) extends mode 2 to the lone flip-flops of every set of up
+to 1,000 flip-flops in a region. In set G the region sets have at most 344 or at
+least 2,440 flip-flops, so the exact limit does not matter. The pockets grow to 124
+and 126 tiles in the converter regions and 94 in each SRAM region.
+
+The first placements with it (seeds 4 and 7, placement only) stalled much earlier,
+with 57,847 cells left, all the lone flip-flops among them. Two more placements of
+seed 7 stalled at the same point, one with the larger pockets in the converter
+regions only and one with a limit of 250. The snapshot cannot name the cell that the
+legaliser is working on, so the probe compared the placer's stack and registers with
+the address of every unplaced cell. The head was a cluster of the SRAM A response
+FIFO's LUT RAM (`detector.sram_a.port.response_fifo.memory.word.0.1`, and `word.0.2`
+at a limit of 250). Bound by hand in an empty tile of the SRAM A box, the cluster is
+legal there. But the SRAM A box (x = 1 to 110, y = 1 to 9) lies inside the boxes of
+chan1 and chan3, and every empty tile in it was a pocket:
+
+| Empty tiles in the SRAM A box, converter pockets only | Count |
+|---|---|
+| All | 120 |
+| SRAM A's own pockets | 30 |
+| chan1's pockets | 51 |
+| chan3's pockets | 39 |
+
+The pockets were counted with the floorplan's own grid rule on the snapshot's tiles.
+The larger converter pockets had taken the last free tiles of the SRAM region inside
+their box, where the LUT RAM needs a free tile.
+
+### 5.2 Pockets kept out of smaller regions
+
+The floorplan now keeps a region's pockets out of the boxes of smaller regions inside
+it. chan1 and chan3 leave the SRAM A rows alone and chan2 the top of the SRAM B box.
+With that alone, seeds 4 and 7 still stalled early, now on SRAM A's own 94 pockets:
+the head was LUT RAM of the port's read queue and request FIFO, which found every free
+tile of the SRAM A box taken by SRAM A's pockets.
+
+### 5.3 Small-set rule in nested regions
+
+A region inside a larger one (SRAM A inside chan1 and chan3, SRAM B and row58 inside
+the lower half) keeps the small-set rule of 24 flip-flops, so SRAM A and SRAM B keep 30
+pockets each. With this rule seeds 4 and 5 left strict legalisation, seed 6 did too and
+routed (643,050 of wirelength at placement), and seed 7 stalled on LUT RAM of chan0's
+channelizer stage 1: chan0 had 126 empty tiles and all of them were pockets, 124 of
+them for the region's sets above 24 flip-flops.
+
+### 5.4 Mostly lone sets only
+
+The rule for sets above 24 flip-flops now takes only a set whose flip-flops are mostly
+lone (more than half of them), such as the converter clock's set of section 5 (130 of
+201). A set whose flip-flops are mostly clustered opens tiles with its clusters, where
+its lone flip-flops can join. The pockets are chan0 64, chan1 96, chan2 98, chan3 64,
+SRAM A 30 and SRAM B 30 tiles. flow/tests/floorplan_test.py checks each rule on a
+small fake device, and each check was seen to fail with its rule removed. The
+placements of seeds 4 to 7 with this rule on the netlist of f045700 were stopped with
+the machine before they had ended, and were run again in `make full` (runs/top-pnr).
+
+## 6. Not checked
 
 No route had been run with the pockets when this was written (run 26 of the whole-device
 record routes them on the netlist of fcd7e5d), so their effect on routed timing and on the

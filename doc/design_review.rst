@@ -342,10 +342,16 @@ unless the row says otherwise.
        1 and 7 of run 25).
      - high
      - Pocket tiles in the regions for the lone flip-flops of every small control set
-       (``FLOORPLAN_POCKETS=2``, the default).
+       (``FLOORPLAN_POCKETS=2``, the default), and, in a region that overlaps no larger
+       one, of every set of up to 1,000 flip-flops that are mostly lone, kept out of the
+       smaller regions that overlap the region's box (a converter clock's set of 201
+       flip-flops, 130 lone, stalled seed 7 of run 33).
      - Runs 28 and 29 of the whole device (outside CI): all eight placements of the final
        netlist left strict legalisation, where three of four stalled without pockets
-       (run 27); the committed seed of run 29 meets every clock.
+       (run 27); the committed seed of run 29 meets every clock. Run 34 (ea7c968, the
+       route group of ``make full``): seeds 4 to 7 all placed and meet every clock, seed 7
+       among them. flow/tests/floorplan_test.py (``make flow-selftest``, CI) checks each
+       pocket rule on a small fake device.
    * - CR-18
      - Yosys names a cell after the net it drives, so the capture core's per-channel
        logic on the core's own vectors (``head``, ``lost_event``, ``taken``) carried no

@@ -158,6 +158,20 @@ SRAM regions) and sets E and F (the detector in the middle of the lower half, an
 each dechirp lane with its decimator on one side) remain selectable. The buses between units
 carry two register stages each, so that they can cross the regions.
 
+The static placer's strict legaliser places the lone flip-flops (those in no cluster
+with a LUT) last, and a flip-flop needs a slice whose flip-flops share its clock, clock
+enable and set or reset nets, its control set. Where the unconstrained logic has filled
+a region, the last lone flip-flops of a set find no slice of their set and evict one
+another without end (run record legaliser-stall). flow/floorplan.py therefore reserves
+pocket tiles in each region, which no other cell may enter, for the lone flip-flops of
+every set of up to 24 flip-flops in the region and, in a region that overlaps no larger
+one, of every set of up to 1,000 whose flip-flops are mostly lone. The pockets are spread
+on a grid over the region, twice the tiles that the sets need and two more, and keep out
+of the smaller regions that overlap the region's box, whose LUT RAM needs the free tiles
+there. In set G they take 64, 96, 98 and 64 tiles of chan0 to chan3 and 30 of each
+SRAM region. The rules rest on the placements seen (run record legaliser-stall,
+sections 5.1 to 5.4, and run record top-pnr, run 34), not on a bound.
+
 .. include:: spec/protocol_models.rst
 
 Pins and banks

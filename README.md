@@ -30,33 +30,44 @@ The test command is `make test`. `.ci/run` installs what it needs and calls it.
 
 ## Release 1.0
 
-Release 1.0 is commit 5d7b5da (tag v1.0). Its figures come from a clean clone of it with
-build/ empty: `.ci/run` (`make test`, 24 of 24 steps, 1,278 s) and `make full`.
+Release 1.0 is commit ea7c968. Its figures come from clean clones of it with build/
+empty: `.ci/run` with an empty HOME (`make test`, 24 of 24 steps, 936 s) and `make full`.
+An earlier candidate, 5d7b5da, missed the margin half of the release rule (0.28 ns of
+dsp on seed 5 of run 30) and is described under Status.
 
-Met, each in the Met table with its run: every clock on the committed seed 4 and on
-seeds 5 and 6, hold too (run 30); every crossing listed and synchronized (299, none
-unresolved) and bounded in the routed delays of seeds 4, 5 and 6 (122 of 122), with
-related-clock setup and hold by arithmetic; the full-length case at the stated rates
-with the pull-in at N = 8,192 through the RTL; sim-full 33 of 33; coverage 95.2%; the
-gate-level smoke test; the four-state run; the bitstream packs from the committed seed's
-route (1,840,296 bytes, not kept).
+Met, each in the Met table with its run:
+- every clock, setup and hold, on the committed seed 4 and on seeds 5, 6 and 7, with
+  chan and dsp 0.5 ns or more to spare on every seed (1.07 and 0.56 ns at least, seed 7),
+  so `make pnr-seeds` reports its release rule met (run 34);
+- every crossing listed and synchronized (299 in 105 groups, none unresolved) and
+  bounded in the routed delays of the committed seed (122 of 122 buses), with
+  related-clock setup and hold by arithmetic (0.842 and 0.343 ns at least);
+- the bitstream packs from the committed seed's route (1,845,420 bytes, not kept);
+- `make sim-full` 34 of 34 cases, the gate-level smoke test (147 frames), the four-state
+  run and coverage 95.2% (5,068 of 5,322 lines).
 
-Not met or not finished, each listed under Open and Known issues:
-- `make full` exits with its route group failed: the margin half of the release rule
-  (0.5 ns of chan and dsp on every reported seed) is missed on seed 5 (0.28 ns of dsp),
-  the third attempt in a row to miss it at a new cause. The fix of that path is
-  0f51bb2, after the release, not yet routed.
-- Seed 7's route had not ended after more than 15,000 s of router1, so the route
-  group of `make full` had not ended when this was written; the packing and the
-  crossing checks of the committed seed's route were run with the same make targets on
-  the clean clone's route.
-- The detector's out-of-context dsp stays under a third above its clock, and the units
-  use more than the plan's budget.
+Running when this was written: the full-length group of `make full` (full_rates at the
+production second and N = 8,192, its samples, reports and tracking records compared
+with the streamed model for the first time over the whole case).
+
+Not met, each listed under Open and Known issues: the detector's and the network
+transmitter's out-of-context timing stay under a third above their clocks, and the units
+use more than the plan's budget.
 
 ## Status
 
-The figures below name the run record and the commit they come from. Release 1.0
-is 5d7b5da: the RTL of f4499f2 with the report handshake registered in the
+The figures below name the run record and the commit they come from.
+
+Release 1.0, ea7c968, has the RTL of 7d85fe0 (the model and the flow changed after it)
+and a floorplan whose pockets also take the lone flip-flops of the larger, mostly lone
+control sets of a region (runs/legaliser-stall, sections 5 to 5.4). In the route group
+of `make full` in its clean clone all four seeds placed, seed 7 among them, which had
+stalled in strict legalisation in runs 31 to 33, and router1 finished each in 1,179 to
+1,729 s (run 34). flow/tests/floorplan_test.py was run by no target before ea7c968 and
+failed 2 of its 14 tests on the floorplan of the pockets; it is mended and runs in
+`make flow-selftest`.
+
+The first candidate for release 1.0 was 5d7b5da: the RTL of f4499f2 with the report handshake registered in the
 recorder (review row CR-19), and the full-length case's converter noise raised to 20 LSB
 (CR-20). `make test` passed on it from a fresh clone, and `make full` ran in a clean clone
 of it with build/ empty: its simulation group passed (33 of 33 cases, gate-level smoke
@@ -85,8 +96,8 @@ and seed 5 (113.39, 83.54) meet every clock with no hold violation and more than
 of chan and dsp to spare; seed 7 stalled in strict legalisation and seed 6 was still routing when this was written, so the margin half of the rule is not shown. On 7d85fe0 `.ci/run` passed from a fresh clone (24 of 24,
 815 s), `make sim-full` passed 34 of 34 and `make cdc-check` lists 299 crossings with none
 unresolved, the four-state run passed, and seed 4's route has 122 of 122 buses within
-bound and packs. The gate-level smoke test (147 frames) and coverage (95.2%, 5,068 of 5,322 lines) passed on it too. `make full` has not run on it from a clean clone, so the
-release stays on 5d7b5da.
+bound and packs. The gate-level smoke test (147 frames) and coverage (95.2%, 5,068 of 5,322 lines) passed on it too. Its route in run 33 left seed 7 stalled; release 1.0 (ea7c968) carries the same RTL
+with the new pockets.
 
 ### Met
 
@@ -101,7 +112,7 @@ release stays on 5d7b5da.
 | Tracking loop closed through the RTL | tracking_loop (CI): two carriers in slots of both lanes pulled from +20.32 and -20.68 bins to within 0.004 bin in the second period and held through a fade, an update during predict staging; 105 packets, 72 reports, 140 tracking records equal to the closed-loop model | runs/top-tracking-loop, e88ef6c |
 | Detection and false-alarm rates from the model | Monte Carlo within its spread of theory for P = 1, 4, 16, 64 | `make figures-detector`, 541c1b3, table unchanged on 2024a9d |
 | Detector uses every sample of a second | 100% at D = 1, 10, 100 and 2,500 with N = 8,192 (was 99.6, 99.6, 52.4 and 0%), time-base rate error 0 (was -13.3, -46.3, -4.6%); testbench at N = 8,192 bit-exact with the model at all four D | `python3 -m olr.detector seconds`, `make sim-detector-seconds`, runs/detector-seconds, 440ce72 |
-| Recovery without host action | recover_chan_reset, recover_dsp_reset, recover_resets, recover_reference (dr3_reference with no host arm, 485 packets equal to the model) and selection_outage pass; a chan or dsp reset past ctrl cycle D - 2,048 loses one more second and the kept table comes back at the next (recover_late_reset, recover_late_dsp_reset); lanes cases recover_outage, recover_resets, staged_reset, recover_arms | `make sim-full`, 33 of 33 cases on 5d7b5da (clean clone, `make full`), 44b2161 (RTL of f4499f2) and fcd7e5d, runs/top-recovery and runs/top-recovery-late; runs/lanes-checks |
+| Recovery without host action | recover_chan_reset, recover_dsp_reset, recover_resets, recover_reference (dr3_reference with no host arm, 485 packets equal to the model) and selection_outage pass; a chan or dsp reset past ctrl cycle D - 2,048 loses one more second and the kept table comes back at the next (recover_late_reset, recover_late_dsp_reset); lanes cases recover_outage, recover_resets, staged_reset, recover_arms | `make sim-full`, 34 of 34 cases on ea7c968 (clean clone, `make full`), 33 of 33 on 5d7b5da (clean clone, `make full`), 44b2161 (RTL of f4499f2) and fcd7e5d, runs/top-recovery and runs/top-recovery-late; runs/lanes-checks |
 | A tx reset loses no more than the packet being packed | the open packet is dropped whole, instants are let go while the reset lasts, every later packet equals the model from sequence zero, a cut report is absent; a 20 us reset does not overrun the packer (OVERRUNS 0, was 25); every case fails on eb27dc5 with shifted packets | unit cases tx_reset_packets, tx_reset_reports, tx_reset_local_pll, tx_reset_long, top-level tx_reset_recording (302 packets equal to the model), runs/net-tx-reset, 32ad263 |
 | Register requests at the edge of a decision | a selection cancel in the decision cycle is refused and the switch happens (cancel_race, nine offsets); an arm at ctrl cycle 0 of a second is taken and staging across the second step is not ended as missed (arm_second_start); a DECIMATION write at any of 17 cycles round the epoch moves both lanes, STATUS and the port at one epoch (write sweeps at lane skews 0, 1, 2); REPORTS counts reports sent through a mem reset in a report (reset_mem_p1, 516); each fails on eb27dc5 | `make test-lanes test-decimator test-detector`, runs/lanes-checks, runs/decimator-ooc, runs/detector-seconds, 32ad263 |
 | Outcome stated wherever requests meet | an index of every place where two requests meet on one address or resource, each with its outcome or that the order is free, in the interface document | doc/interface.rst, Where requests meet |
@@ -111,33 +122,33 @@ release stays on 5d7b5da.
 | Full-length case at the stated rates, pull-in through the RTL at N = 8,192 | full_rates passes over 0.0026 to 1.0896 s, a whole production second with an epoch on each side: 80,878 packets, 600.00 Mb/s of payload with nothing missing, 39.062 Msps into the detector, SRAM A 58%, SRAM B 29%; carriers pulled from +20.83 and -20.17 bins to within 0.01 bin by the third valid period, two periods below threshold each in the fade, none posted; 6 h 5 min (on d5fa432 pull_in failed at 3 LSB of converter noise, CR-20) | `make full` in a clean clone, runs/top-full-rates, 5d7b5da |
 | 600 Mb/s recording drops nothing | record_600 and record_burst unit cases, top-level basic; full-length run at 600.00 Mb/s of payload from 0.0026 to 1.0896 s, a whole production second with an epoch on each side, with no sequence number, instant or flag missing | `make test-net`, e9428b9; runs/top-full-rates, d5fa432 (422 ms on fac9795) |
 | Protocol models | control 2,618,583 states, lanes 6,663,584 states, every variant fails as it must | `make model`, runs/murphi-session and murphi-lane |
-| RTL equal to the model sample for sample | every unit testbench; the nine CI top-level cases | `.ci/run` on 7d85fe0 and 255a281 (ten CI cases, tracking_driver_tones added), 6345327, fd7e18d, 5d7b5da and 08095e6 (RTL of f4499f2) |
-| CI within about twenty minutes | 815 s for `make test` from a fresh clone of 7d85fe0 with an empty HOME, 24 steps passed, 0 failed, beside four place-and-route runs; 840 s on 255a281, 865 s on 6345327, 691 s on fd7e18d; 1,278 s on 5d7b5da beside `make full` | `.ci/run` on 7d85fe0, 255a281, 6345327, fd7e18d and 5d7b5da |
+| RTL equal to the model sample for sample | every unit testbench; the nine CI top-level cases | `.ci/run` on ea7c968 (clean clone, release), 7d85fe0 and 255a281 (ten CI cases, tracking_driver_tones added), 6345327, fd7e18d, 5d7b5da and 08095e6 (RTL of f4499f2) |
+| CI within about twenty minutes | 936 s for `make test` from a fresh clone of ea7c968 with an empty HOME, 24 steps passed, beside the four routes and the simulations of `make full`; 815 s for `make test` from a fresh clone of 7d85fe0 with an empty HOME, 24 steps passed, 0 failed, beside four place-and-route runs; 840 s on 255a281, 865 s on 6345327, 691 s on fd7e18d; 1,278 s on 5d7b5da beside `make full` | `.ci/run` on ea7c968, 7d85fe0, 255a281, 6345327, fd7e18d and 5d7b5da |
 | A dsp reset begun before ctrl cycle D - 2,048 and released after it | the coming epoch is valid when the reset ends by D - 1,000, one second is lost when it ends past D - 896 (lanes section, one rule); lanes case recover_release flips the kept table at 4, 6 and 9 (81,344 samples and 300 records equal to the model), top-level recover_dsp_release brings it back at 1002 and loses 1003 (127,008 slot samples equal to the model); each fails with its expected epoch moved by a second | `make test-lanes`, 85b2b39; `make sim-full`, fcd7e5d and 44b2161 |
 | Timing restructures with the function unchanged | the detector reader and accumulator of fcd7e5d proved equal to those of 32ad263 in every cycle (k-induction, depths 8 and 4), the SRAM A write queue proved never pushed while full (PDR); each proof fails on a planted one-character fault | `make formal-detector formal-detector-spoiled`, runs/formal-detector, fcd7e5d |
 | Capture release rules from the datasheet alone | 13 of 13 datasheet cases, among them a lone channel released at first + 5, arrivals 0 and 3 at 7, a late word refused, a join kept in the cycle after the last loss and one sent back a cycle later; every new check fails on spoiled expectations | `make test-spec-capture spec-capture-spoiled`, runs/spec-capture, f400218 |
 | Out-of-context timing, a third above the clock | capture chan 147.7 / 137.5 / 142.9 / 145.9 MHz and capture clocks 146.0 to 166.1 on seeds 1 to 4 (133, capture record run 18, fcd7e5d); SRAM mem 190.1 / 195.9 / 183.4 / 178.2 on seeds 1 to 4 (177, runs/sram-ooc run 6, 5ce3930); channelizer 152.77 (133, seed 1, run 7, fcd7e5d); lane 122.73 / 127.57 (100, seeds 1 and 2, 33ec7f1, runs/lanes-checks); selector 150.0 / 151.1 (133); scheduler 80.9 (67); decimator 112.5 / 118.0 / 114.2 (100); network tx 186.4 / 166.5 (166, on 793f29c and before; see Open for 7d85fe0); network rx 193.7 / 199.8 (166); ctrl 86.6 to 94.9 (67) | runs/capture-ooc run 18, runs/lanes-ooc, runs/decimator-ooc run 7, runs/net-ooc, runs/channelizer-ooc |
-| Four-state run with no unknown control output after reset | 21 of 21 control outputs known from four cycles after their domain's reset on the design files themselves; a planted unknown on phy_mdc is caught | `make fourstate`, runs/release-fourstate, 6345327, fd7e18d, 5d7b5da (clean clone, `make full`) and f4499f2 (Icarus refused fcd7e5d; 32ad263 before) |
-| Every clock crossing listed and synchronized | 299 crossings in 105 groups, none unresolved | `make cdc-check`, runs/release-cdc, 6345327, fd7e18d, 5d7b5da, f4499f2, fcd7e5d and 32ad263 (297 on 7adf1f5 and earlier) |
-| Crossings bounded in the routed delays, hold between related clocks | netlist of 5d7b5da, run 30 seed 4 (committed): 122 of 122 buses within bound (largest share 6.00 of 7.50 ns), related-clock setup 1.112 ns and hold 0.475 ns at least; seed 5: 122 of 122 buses within bound (3.74 of 7.50 ns; the largest share on every seed is SRAM B's two-flop synchronizer from dsp into mem), related-clock setup 1.467 ns and hold 0.337 ns at least; seed 6: 122 of 122, 5.56 of 7.50 ns, setup 1.292, hold 0.337; netlist of f4499f2, run 29 seed 4 (committed): 122 of 122 buses within bound (largest share SRAM B's two-flop synchronizer from dsp into mem, 5.67 of 7.50 ns), related-clock setup 1.037 ns and hold 0.346 ns at least (0.1 ns of primary-net skew assumed), every register path between outputs of one PLL ending in a synchronizer; seed 5: 122 of 122, 5.51 of 7.50 ns, setup 1.352, hold 0.337; run 25 seed 4 (fcd7e5d): 122 of 122, 5.19 of 7.50 ns, setup 1.398, hold 0.337 | `make cdc-bounds related-hold`, runs/release-cdc, runs/release-hold, 5d7b5da, f4499f2 and fcd7e5d |
+| Four-state run with no unknown control output after reset | 21 of 21 control outputs known from four cycles after their domain's reset on the design files themselves; a planted unknown on phy_mdc is caught | `make fourstate`, runs/release-fourstate, ea7c968 (clean clone, `make full`), 6345327, fd7e18d, 5d7b5da (clean clone, `make full`) and f4499f2 (Icarus refused fcd7e5d; 32ad263 before) |
+| Every clock crossing listed and synchronized | 299 crossings in 105 groups, none unresolved | `make cdc-check`, runs/release-cdc, ea7c968 (clean clone, `make full`), 6345327, fd7e18d, 5d7b5da, f4499f2, fcd7e5d and 32ad263 (297 on 7adf1f5 and earlier) |
+| Crossings bounded in the routed delays, hold between related clocks | netlist of ea7c968, run 34 seed 4 (committed): 122 of 122 buses within bound (largest share the scheduler's target second held from ctrl into dsp, 7.82 of 13.33 ns), related-clock setup 0.842 ns and hold 0.343 ns at least; netlist of 5d7b5da, run 30 seed 4 (committed): 122 of 122 buses within bound (largest share 6.00 of 7.50 ns), related-clock setup 1.112 ns and hold 0.475 ns at least; seed 5: 122 of 122 buses within bound (3.74 of 7.50 ns; the largest share on every seed is SRAM B's two-flop synchronizer from dsp into mem), related-clock setup 1.467 ns and hold 0.337 ns at least; seed 6: 122 of 122, 5.56 of 7.50 ns, setup 1.292, hold 0.337; netlist of f4499f2, run 29 seed 4 (committed): 122 of 122 buses within bound (largest share SRAM B's two-flop synchronizer from dsp into mem, 5.67 of 7.50 ns), related-clock setup 1.037 ns and hold 0.346 ns at least (0.1 ns of primary-net skew assumed), every register path between outputs of one PLL ending in a synchronizer; seed 5: 122 of 122, 5.51 of 7.50 ns, setup 1.352, hold 0.337; run 25 seed 4 (fcd7e5d): 122 of 122, 5.19 of 7.50 ns, setup 1.398, hold 0.337 | `make cdc-bounds related-hold`, runs/release-cdc, runs/release-hold, runs/top-pnr run 34, ea7c968 (clean clone, `make full`), 5d7b5da, f4499f2 and fcd7e5d |
 | Interface budgets with their assumed figures marked | SRAM, RGMII, SPI flash (MISO 14.41 ns after 6270691), MDIO, 1PPS, reference clocks; converter inputs in the capture section; no negative margin | budget section of the specification |
-| Line coverage 90% | 95.2% (5,068 of 5,322 lines on 255a281, 5,062 of 5,316 on fd7e18d, 5,048 of 5,302 on 5d7b5da) over the nine CI cases and nine directed cases, all eighteen passing | `make coverage-all`, runs/release-coverage, 255a281, fd7e18d, 5d7b5da (clean clone, `make full`); 5,036 of 5,288 on 44b2161 (RTL of f4499f2) |
-| Gate-level smoke test | netlist frames equal to the RTL's, 147 of 147, netlist synthesized with the simulation parameters | `make gate-smoke`, runs/release-gate, 255a281, fd7e18d, 5d7b5da (clean clone, `make full`) and f4499f2 (32ad263 before) |
+| Line coverage 90% | 95.2% (5,068 of 5,322 lines on 255a281, 5,062 of 5,316 on fd7e18d, 5,048 of 5,302 on 5d7b5da) over the nine CI cases and nine directed cases, all eighteen passing | `make coverage-all`, runs/release-coverage, ea7c968 (clean clone, `make full`, 5,068 of 5,322), 255a281, fd7e18d, 5d7b5da (clean clone, `make full`); 5,036 of 5,288 on 44b2161 (RTL of f4499f2) |
+| Gate-level smoke test | netlist frames equal to the RTL's, 147 of 147, netlist synthesized with the simulation parameters | `make gate-smoke`, runs/release-gate, ea7c968 (clean clone, `make full`), 255a281, fd7e18d, 5d7b5da (clean clone, `make full`) and f4499f2 (32ad263 before) |
 | Every port has a ball and an I/O standard | 178 ports, 202 balls; the constraints and pin table are written again from the device database by flow/pinplan.py (bank, pair side, clock function, single use) and must equal the committed files; fails on a moved ball and on a database that moves one ball's bank | `make constraints-check`, 44b2161 |
+| Release rule of `make pnr-seeds`: every clock on the committed seed and one of three others, chan and dsp 0.5 ns to spare on every reported seed | netlist of ea7c968, all four seeds meet every clock with no hold violation: seed 4 (committed) chan 119.01 (100), dsp 83.48 (75), mem 159.21 (133.33), tx 161.29 (125), rx 152.65 (125), ctrl 80.52 (50), cap_clk 140.43 to 152.46 (100); seed 5 chan 126.12, dsp 84.58, mem 159.41, tx 159.18, rx 146.31, ctrl 75.60, cap_clk 129.74 to 149.08; seed 6 chan 117.84, dsp 90.91, mem 151.40, tx 170.82, rx 148.81, ctrl 81.45, cap_clk 133.07 to 156.37; seed 7 chan 111.99, dsp 78.30, mem 158.63, tx 165.23, rx 156.35, ctrl 80.17, cap_clk 142.41 to 162.15; chan and dsp keep 1.07 and 0.56 ns at least (seed 7); router1 1,179 to 1,729 s | runs/top-pnr, run 34, route group of `make full` in a clean clone of ea7c968 |
 | Every clock met on the whole device, netlist of 5d7b5da, committed seed and one of three others | seed 4 (committed): chan 111.51 (100), dsp 83.78 (75), mem 164.34 (133.33), tx 163.37 (125), rx 154.15 (125), ctrl 78.25 (50), cap_clk 144.38 to 156.74 (100), router1 12,306 s; seeds 5 and 6 meet every clock too: seed 6 chan 117.12 (100), dsp 87.38 (75), mem 145.96 (133.33), tx 161.55 (125), rx 151.03 (125), ctrl 80.37 (50), cap_clk 135.80 to 152.14 (100); seed 5 chan 106.02, dsp 76.62, mem 144.38, tx 144.80, rx 168.61, ctrl 79.35, cap_clk 129.72 to 154.51; no hold violation on the three; seed 7 was still routing past 13,900 s when this was written | runs/top-pnr, run 30, clean clone of 5d7b5da |
 | Every clock met on the whole device, netlist of f4499f2, committed seed and one of three others | seed 4 (committed): chan 110.95 (100), dsp 88.45 (75), mem 162.81 (133.33), tx 145.65 (125), rx 175.32 (125), ctrl 70.02 (50), cap_clk 136.43 to 150.78 (100); seed 5 meets every clock too (chan 114.16, dsp 76.56); no hold violation; set G with pockets in the regions and the capture core's unindexed cells kept with their channel | runs/top-pnr, run 29, netlist of f4499f2, floorplan of ffb985b |
 | Every clock met on the whole device, netlist of fcd7e5d | set G seed 4 (committed): chan 107.40 (100), dsp 79.56 (75), mem 147.51 (133.33), tx 156.96 (125), rx 171.06 (125), ctrl 80.00 (50), cap_clk 140.21 to 152.44 (100); seeds 2, 3, 5, 6 and 8 meet every clock too, every routed seed with 0.69 ns of chan and 0.75 ns of dsp to spare at least; no hold violation on any route | runs/top-pnr, run 25, fcd7e5d |
-| Whole design placed and routed at full size, bitstream packed | netlist of 5d7b5da: router1 finished seeds 5 and 6 in 2,643 and 4,089 s beside the rest of `make full`; 70,189 TRELLIS_COMB, 57,370 TRELLIS_FF; router1 took 12,306 s on the committed seed 4; `ecppack --compress` packed seed 4's route into 1,840,296 bytes and seed 6's into 1,844,023 (not kept); netlist of f4499f2: router1 finished in 5,883 s (committed seed, beside three other routes and the full-length run); 70,214 of 83,640 TRELLIS_COMB, 57,302 TRELLIS_FF, 1,003 TRELLIS_RAMW, 183 of 208 DP16KD, 118 of 156 MULT18X18D; `ecppack --compress` wrote 1,845,728 bytes (not kept) | runs/top-pnr, run 30 (5d7b5da) and run 29 (seed 4, f4499f2); routes in runs 9 to 30 |
-| Every seed placed | all twelve placements of runs 28 to 30 (seeds 4 to 7 three times) left strict legalisation with pockets in the regions for the lone flip-flops of every small set (`FLOORPLAN_POCKETS=2`, now the default), where three of four stalled without them (run 27) | runs/top-pnr, runs 28 to 30; runs/legaliser-stall |
+| Whole design placed and routed at full size, bitstream packed | netlist of ea7c968: router1 finished seeds 4 to 7 in 1,179 to 1,729 s side by side; 70,242 of 83,640 TRELLIS_COMB, 57,923 TRELLIS_FF, 1,003 TRELLIS_RAMW, 183 of 208 DP16KD, 118 of 156 MULT18X18D; `ecppack --compress` packed seed 4's route into 1,845,420 bytes (not kept); netlist of 5d7b5da: router1 finished seeds 5 and 6 in 2,643 and 4,089 s beside the rest of `make full`; 70,189 TRELLIS_COMB, 57,370 TRELLIS_FF; router1 took 12,306 s on the committed seed 4; `ecppack --compress` packed seed 4's route into 1,840,296 bytes and seed 6's into 1,844,023 (not kept); netlist of f4499f2: router1 finished in 5,883 s (committed seed, beside three other routes and the full-length run); 70,214 of 83,640 TRELLIS_COMB, 57,302 TRELLIS_FF, 1,003 TRELLIS_RAMW, 183 of 208 DP16KD, 118 of 156 MULT18X18D; `ecppack --compress` wrote 1,845,728 bytes (not kept) | runs/top-pnr, run 34 (ea7c968), run 30 (5d7b5da) and run 29 (seed 4, f4499f2); routes in runs 9 to 34 |
+| Every seed placed | seeds 4 to 7 of run 34 left strict legalisation with pockets also for the mostly lone sets of up to 1,000 flip-flops (ea7c968), seed 7 among them, which stalled in runs 31 to 33; all twelve placements of runs 28 to 30 (seeds 4 to 7 three times) left it with pockets for the small sets only (`FLOORPLAN_POCKETS=2`, the default), where three of four stalled without them (run 27) | runs/top-pnr, runs 28 to 30 and 34; runs/legaliser-stall |
 | Routes repeatable from committed files | `make pnr-seeds pack` in a fresh clone of eb27dc5 gave every figure of run 23 seeds 1 to 4 again, to the hundredth of a MHz, and the same bitstream size | runs/top-pnr, run 23 again from a clean clone |
 
 ### Open
 
 | Target | Best figure | Limit | Run, commit |
 |---|---|---|---|
-| Release rule of `make pnr-seeds`: the committed seed and one other meet every clock, chan and dsp 0.5 ns to spare on every reported seed | met in its first half on 5d7b5da (run 30: seeds 4, 5 and 6 meet every clock) with the margin missed there (0.28 ns of dsp on seed 5), the third miss in a row, each at the cause the run before showed; run 29 (capture core cells kept with their channel) 0.99 and 2.03 ns on seed 4, 1.24 and 0.27 on seed 5; run 28 chan missed on seed 4 (92.67 MHz); run 25 (fcd7e5d) 0.69 ns of chan and 0.75 of dsp at least on every seed that placed. Met in its first half on 7d85fe0 (run 33: committed seed 4 and seed 5 meet every clock with 1.30/1.22 and 1.18/1.36 ns of chan/dsp), with seed 7 stalled and seed 6 unfinished. Not met at all on the two netlists before it: run 31 (fd7e18d) only the committed seed meets every clock (1.26 ns of chan, 1.86 of dsp), seed 5 misses tx (123.14 MHz), seed 6 dsp (70.08), seed 7 stalled; run 32 (6345327) the committed seed stalled with sets G, E and I; set G seed 6 misses chan (99.91) and mem (133.07), seed 7 meets every clock (1.04 ns of chan, 1.33 of dsp); set I seeds 5 and 7 meet every clock (0.70 and 0.11 ns of chan), seed 6 misses tx (120.99) | each run shows a new worst path in a unit that no region holds together, or in a wide region: the setting FIFO's pop (fixed in 6345327), a decimator lane spread over the lower half (set E, which pairs it with its dechirp lane, legalised no seed), the capture release's shared decision, SRAM A's write queue RAM 60 columns from its pointers, the descriptor FIFO's pop from the transmitter 40 columns away (set I seed 6); and the static placer's strict legaliser stalls on some seeds, repeatably, whose cells were not read out | runs/top-pnr, runs 25 and 28 to 33 |
 | Detector dsp a third above 75 MHz out of context | 99.99 / 98.35 / 98.87 / 100.04 MHz on seeds 1 to 4 against 100 (fcd7e5d); 102.05 / 98.08 / 95.65 / 94.76 with the writer's length copy kept apart (0f51bb2) | the FFT's second-stage line, the accumulator's token queue, the finishing step's restart into its rate clears, and the restart copy's route (8.77 ns on seed 4 of run 40); the writer's length decode shared with the finishing step is gone in 0f51bb2 | runs/detector-ooc runs 37 to 40, fcd7e5d and 0f51bb2 |
-| Network tx a third above 125 MHz out of context (166) | 163.3 / 174.7 MHz on seeds 1 and 2 with the read holders (7d85fe0), 186.4 / 166.5 before | seed 1's path stays inside one FIFO's read side (holder flag, fetch, pointer carry chain, compare); the holders remove distance that only the whole device has | runs/net-ooc, 7d85fe0 |
+| Network tx a third above 125 MHz out of context (166) | 163.3 / 174.7 / 159.5 / 154.2 MHz on seeds 1 to 4 with the read holders (7d85fe0; seeds 3 and 4 on ea7c968, the same network unit), 186.4 / 166.5 on seeds 1 and 2 before | seed 1's path stays inside one FIFO's read side (holder flag, fetch, pointer carry chain, compare); on seeds 3 and 4 the track record holder's flag runs through the transmitter's state decision and a carry chain into its frame end, about 5 ns of it route; the holders remove distance that only the whole device has, where tx meets with more than 1.5 ns to spare | runs/net-ooc, 7d85fe0 and ea7c968 |
 | Unit budgets | detector 18,300 TRELLIS_COMB against 11,000, capture 4,400 LUT4 against 2,400, scheduler 1,660 against 800, decimator 54 DP16KD against 16, network about 7,000 LUT4 against 4,000 | full-size function | unit sections of the specification |
 
 ## Known issues
@@ -145,8 +156,13 @@ release stays on 5d7b5da.
 Each entry gives the reason. Figures name their run record.
 
 Whole device
-- On the netlist of 5d7b5da (run 30, runs/top-pnr, the route group of `make full` in a
-  clean clone) the committed seed 4 (1.03 ns of chan, 1.40 ns of dsp) and seeds 5 and 6
+- Release 1.0 (ea7c968, run 34) meets the release rule on all four seeds, but seed 7
+  keeps only 0.56 ns of dsp, on the detector writer's write queue read across the die
+  (12.77 ns, 11.48 ns of it route; 11.98 ns on seed 4), which no region holds together.
+  Only seeds 4 to 7 were routed. The pockets that let every seed place rest on the four
+  placements of run 34 and the readouts of runs/legaliser-stall, not on a bound.
+- On the netlist of the first candidate, 5d7b5da (run 30, runs/top-pnr, the route group
+  of `make full` in a clean clone), the committed seed 4 (1.03 ns of chan, 1.40 ns of dsp) and seeds 5 and 6
   meet every clock, seed 5 with only 0.28 ns of dsp, so
   `make pnr-seeds` fails the margin half of its release rule, and so does `make full`.
   Seed 7 was still routing past 13,900 s when this was written.
@@ -167,7 +183,8 @@ Whole device
   region (7.51 ns of mem on seed 6 of run 32).
 - On 7d85fe0 (run 33) the committed seed and seed 5 meet every clock with more than
   0.5 ns of chan and dsp, seed 7 stalled in strict legalisation and seed 6 had not
-  finished routing when this was written. The worst dsp paths there are the detector
+  finished routing when this was written; the same netlist with the pockets of ea7c968
+  is run 34. The worst dsp paths there are the detector
   writer's write-queue flag across the die (12.12 ns) and the accumulator's sample
   queue pointer into the pair-free decision (11.97 ns).
 - Set E (each dechirp lane, its crossing and its decimator lane on one side of the lower
@@ -209,8 +226,17 @@ Whole device
   flip-flops that evict it back, without end (runs/legaliser-stall). Which seeds stall
   depends on how full the regions end up. Pockets in the regions for the lone
   flip-flops of every small set (`FLOORPLAN_POCKETS=2`, the default) placed all eight
-  seeds of runs 28 and 29. They rest on the placements seen, not on a bound: a region
-  with more small sets than its pockets hold could stall again. Die-wide pockets
+  seeds of runs 28 and 29, but seed 7 stalled in runs 31 to 33: a converter clock's set
+  of 201 flip-flops, 130 of them lone, was too large for the rule of 24 and found its
+  region's tiles held by other sets. From ea7c968 the lone flip-flops of a set of up to
+  1,000 that are mostly lone get pockets too, in a region that overlaps no larger one,
+  and a region's pockets keep out of the smaller regions that overlap its box; pockets
+  for every set up to 1,000 had taken the last free tiles from SRAM A's and chan0's LUT
+  RAM and stalled earlier (runs/legaliser-stall, sections 5.1 to 5.4). The pockets rest
+  on the placements seen, not on a bound: a region with more such sets than its pockets
+  hold, or with too few free tiles left for its LUT RAM, could stall again. The stall
+  watchdog of flow/pnr.sh stops such a placement after 2,400 s, and flow/probe reads out
+  the cells it cycles on. Die-wide pockets
   (`FLOORPLAN_POCKETS=1`) placed seeds 4 to 7 in run 26 but cost rx on seeds 4 and 5
   (110.04 and 118.06 MHz), because they split the area by the RGMII pins. A variant with
   pockets in the regions only for sets without LUT-driven members stalled. flow/floorplan.py

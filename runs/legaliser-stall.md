@@ -315,7 +315,9 @@ its lone flip-flops can join. The pockets are chan0 64, chan1 96, chan2 98, chan
 SRAM A 30 and SRAM B 30 tiles. flow/tests/floorplan_test.py checks each rule on a
 small fake device, and each check was seen to fail with its rule removed. The
 placements of seeds 4 to 7 with this rule on the netlist of f045700 were stopped with
-the machine before they had ended, and were run again in `make full` (runs/top-pnr).
+the machine before they had ended. In the route group of `make full` in a clean clone of
+ea7c968, whose netlist equals that of f045700 and run 33, all four seeds left strict
+legalisation, seed 7 among them, and every seed met every clock (runs/top-pnr, run 34).
 
 ## 6. Not checked
 

@@ -339,3 +339,25 @@ the read pointer's carry chain and the compare into `stored`. Out of context the
 transmitter lies beside its FIFOs, so the holders add a LUT level there and take away
 only distance that the whole device has. 7,179 LUT4 and 6,114 TRELLIS_FF (5,570 before).
 The tx out-of-context target is missed on seed 1; seeds 3 and 4 were not run.
+
+### Seeds 3 and 4 (ea7c968)
+
+`make ooc-net NET_SEEDS="3 4"` on ea7c968, whose network unit is that of 7d85fe0, while
+four whole-device routes and the full-length run shared the machine:
+
+    seed 3: tx_clk       159.5 MHz, target 166.0 MHz, MISSED
+    seed 3: rx_clk       180.2 MHz, target 166.0 MHz, met
+    seed 3: ctrl_clk      91.8 MHz, target  67.0 MHz, met
+    seed 3: dsp_clk      107.5 MHz, target 100.0 MHz, met
+    seed 4: tx_clk       154.2 MHz, target 166.0 MHz, MISSED
+    seed 4: rx_clk       194.3 MHz, target 166.0 MHz, met
+    seed 4: ctrl_clk      88.5 MHz, target  67.0 MHz, met
+    seed 4: dsp_clk      104.3 MHz, target 100.0 MHz, met
+
+Both tx paths start at the track record holder's flag and end in the transmitter's
+frame end, through its state decision and a carry chain: 6.27 ns on seed 3 (1.29 ns of
+logic, 4.98 ns of route, the first two hops 1.66 and 2.19 ns across 23 columns) and
+6.49 ns on seed 4 (1.71 ns of logic, 4.78 ns of route). The tx target is missed on
+three of four seeds, by at most 0.46 ns, mostly in route; the whole-device routes meet
+tx at 125 MHz with more than 1.5 ns to spare (runs/top-pnr, run 33). Resources as on
+7d85fe0: 7,179 LUT4, 923 CCU2C, 6,114 TRELLIS_FF, 10 DP16KD.

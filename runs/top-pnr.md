@@ -1241,16 +1241,59 @@ SRAM B's two-flop synchronizer from dsp into mem, 5.92 of 7.50 ns), related-cloc
 groups, none unresolved. The placement picture of seed 4 is
 top-pnr-run33-placement.png.
 
+## Run 34: pockets for mostly lone region sets (netlist of ea7c968)
+
+The netlist is that of run 33 (70,242 TRELLIS_COMB, 57,923 TRELLIS_FF; the RTL has not
+changed since 7d85fe0). The floorplan of ea7c968 gives pockets also to the lone
+flip-flops of every set of up to 1,000 flip-flops that are mostly lone, in a region
+that overlaps no larger one, and keeps a region's pockets out of the smaller regions
+that overlap its box (runs/legaliser-stall, sections 5 to 5.4). The pockets take 64,
+96, 98 and 64 tiles of chan0 to chan3 and 30 of each SRAM region. The run is the route
+group of `make full` in a clean clone of ea7c968 with build/ empty: seeds 4 to 7 side
+by side, set G, two threads a seed, router1, beside the simulation group, the
+full-length run, `.ci/run` in another clone and the network unit out of context.
+
+| Seed | chan | dsp | mem | tx | rx | ctrl | cap_clk | router1 s |
+|---|---|---|---|---|---|---|---|---|
+| 4 (committed) | 119.01 | 83.48 | 159.21 | 161.29 | 152.65 | 80.52 | 140.43-152.46 | 1,276 |
+| 5 | 126.12 | 84.58 | 159.41 | 159.18 | 146.31 | 75.60 | 129.74-149.08 | 1,729 |
+| 6 | 117.84 | 90.91 | 151.40 | 170.82 | 148.81 | 81.45 | 133.07-156.37 | 1,179 |
+| 7 | 111.99 | 78.30 | 158.63 | 165.23 | 156.35 | 80.17 | 142.41-162.15 | 1,549 |
+
+Every seed left strict legalisation, seed 7 among them, which stalled in runs 31 to 33
+and in the clean clone of f045700. Every seed meets every clock with no hold violation,
+and `make pnr-seeds` reports the release rule met: chan and dsp keep 1.60 and 1.35 ns on
+seed 4, 2.07 and 1.51 on seed 5, 1.51 and 2.33 on seed 6, and 1.07 and 0.56 on seed 7.
+The placer's wirelength after refinement was 598,558 to 623,911. Router1 took 1,179 to
+1,729 s on every seed, where it took 1,059 s to more than 15,000 s in runs 29 to 33.
+
+```
+G4 chan  8.40 ns  capture.core.refused_event -> g_lane[0].capture_fifo.fetch (6.49 ns route)
+G5 chan  7.93 ns  capture release phase_zero_next -> g_channel[0].flag_copy (6.84 ns route)
+G7 chan  8.93 ns  capture release phase_zero_next -> g_channel[0].flag_copy (7.84 ns route)
+G4 dsp  11.98 ns  detector.writer.write_queue LUT RAM output, 10.69 ns of route
+G5 dsp  11.82 ns  dsp_mux.target_req -> decimators.pending
+G6 dsp  11.00 ns  decimators.lanes[1].lane.job_read -> job
+G7 dsp  12.77 ns  detector.writer.write_queue LUT RAM output, 11.48 ns of route
+```
+
+The slowest dsp paths are still the writer's write queue read across the die (run 33
+had it at 12.12 ns on seed 4), 0.56 ns inside the clock on seed 7.
+
+`make cdc-check` on the netlist: 299 crossings in 105 groups, none unresolved, 34
+read-only tables recognised. `make cdc-bounds related-hold` on seed 4: 122 of 122 buses
+within bound, the largest share the scheduler's target second held from ctrl into dsp
+(7.82 of 13.33 ns, skew 6.74 ns) and, among the synchronizers, SRAM B's two-flop
+synchronizer from dsp into mem (4.25 of 7.50 ns); related-clock setup 0.842 ns and hold
+0.343 ns at least (0.1 ns of primary-net skew assumed). `ecppack --compress` packs seed
+4's route into 1,845,420 bytes (not kept). The placement picture of seed 4 is
+top-pnr-run34-placement.png.
+
 ## Next
 
-The margin half of the release rule (0.5 ns of chan and dsp on every reported seed) has
-been missed by every attempt since run 25, each at the cause that the run before it
-showed, and it stays a listed miss. On the netlists after the release (runs 31 and 32)
-the first half fails too: the committed seed 4 stalls in strict legalisation on the
-netlist of 6345327 with sets G, E and I, and one or two other seeds miss a clock on a
-path that the run before did not show. The stall is repeatable, so reading out the
-cells that the legaliser cycles on (as runs/legaliser-stall did for runs 24 to 27) is
-the first step. The paths left are the tx-side FIFOs' read pointers by their write
-sides, far from the transmitter (a holder register each, as for the setting FIFO, or a
-region for the network unit's tx side), the capture release's shared decision for
-chan, and SRAM A's write queue RAM far from its pointers within the SRAM A region.
+Run 34 meets the release rule on all four seeds, the margin half included, for the
+first time since run 25. The margin of dsp on seed 7 (0.56 ns) rests on the writer's
+write queue read across the die, which no region holds, and the pockets rest on the
+placements seen rather than on a bound (runs/legaliser-stall). A netlist that changes
+the region sets could stall again; the stall watchdog of flow/pnr.sh stops such a
+placement after 2,400 s and the probe in flow/probe reads out its cells.

@@ -159,8 +159,17 @@ Whole device
 - Release 1.0 (ea7c968, run 34) meets the release rule on all four seeds, but seed 7
   keeps only 0.56 ns of dsp, on the detector writer's write queue read across the die
   (12.77 ns, 11.48 ns of it route; 11.98 ns on seed 4), which no region holds together.
-  Only seeds 4 to 7 were routed. The pockets that let every seed place rest on the four
-  placements of run 34 and the readouts of runs/legaliser-stall, not on a bound.
+  Beyond the four reported seeds (run 35), seeds 1 and 2 meet every clock with 1.17 ns or
+  more of chan and dsp, seed 3 meets every clock but keeps only 0.14 ns of dsp, and seed
+  8 stalled in strict legalisation. Seed 3's path runs through twelve LUT levels from
+  dechirp lane 0's look-ahead word and pop decision through the lane control's epoch
+  and arm logic into a clock enable whose logic also takes the synchronized `chan_up`
+  (13.19 ns); the netlist keeps those levels on every seed. Seed 8 stalled on SRAM A's LUT RAM, with every tile of the SRAM
+  A box taken but its pockets (runs/legaliser-stall, section 5.5). Two fixes for it,
+  tiles reserved for the SRAM regions' LUT RAM and the SRAM boxes closed to
+  unconstrained logic, stalled more seeds or missed mem and were not kept (run 36): with
+  the LUTs 84% used, room given to one box is taken from the next. The pockets rest on
+  the placements seen, not on a bound.
 - On the netlist of the first candidate, 5d7b5da (run 30, runs/top-pnr, the route group
   of `make full` in a clean clone), the committed seed 4 (1.03 ns of chan, 1.40 ns of dsp) and seeds 5 and 6
   meet every clock, seed 5 with only 0.28 ns of dsp, so

@@ -319,6 +319,71 @@ the machine before they had ended. In the route group of `make full` in a clean 
 ea7c968, whose netlist equals that of f045700 and run 33, all four seeds left strict
 legalisation, seed 7 among them, and every seed met every clock (runs/top-pnr, run 34).
 
+### 5.5 Seed 8: SRAM A's LUT RAM with the box full
+
+After run 34, seeds 1, 2, 3 and 8 of the same netlist were placed with the floorplan of
+ea7c968. Seeds 1 to 3 left strict legalisation and routed (runs/top-pnr, run 35). Seed 8
+stalled with 57,679 cells unplaced, the same count in two snapshots five minutes apart,
+more than 20 minutes into strict legalisation. Five LUT RAM clusters of SRAM A's write
+queue (`detector.sram_a.port.write_queue.memory.0.9` to `0.13`, seven cells each: four
+`$DPRAM_COMB`, two `$RAMW_BLOCK` and the `$RAMW_SLICE`) were among the unplaced cells,
+and the only empty tiles in the SRAM A box were its own 30 pockets:
+
+| Region box | Logic tiles | Empty tiles | Pockets |
+|---|---|---|---|
+| sram_a | 872 | 30 | 30 |
+| sram_b | 924 | 120 | 30 |
+| chan0 | 1,281 | 110 | 64 |
+| chan1 | 1,464 | 305 | 96 |
+| chan2 | 1,281 | 188 | 98 |
+| chan3 | 1,464 | 200 | 64 |
+
+The legaliser's current cell was not read out this time, since the pointer scan of
+section 5.1 was not rerun. It is the stall of section 5.1 without the larger regions'
+pockets: a cluster needs three free slices of one tile, and the logic of chan1 and chan3
+and the unconstrained logic, which may all enter the SRAM A rows, had taken them before
+the cluster came up. How full the rows are when it comes up depends on the seed.
+
+Two fixes were tried on seeds 4 to 8 of the same netlist.
+
+LUT RAM tiles. Each region that overlaps a larger one got tiles for its LUT RAM
+clusters, spread over its box like the pockets and clear of them, which no other cell
+could enter (SRAM A and SRAM B have 67 clusters each, row58 none). With two tiles a
+cluster and two more (136 tiles in each SRAM box) all five seeds stalled earlier, with
+26,538 to 26,575 cells unplaced in two snapshots three minutes apart on seeds 4 and 8.
+Every LUT RAM cluster was placed; the SRAM A cells left were one LUT
+(`detector.sram_a.ctrl.select_n`) and 112 flip-flops, and the SRAM A box had 72 empty
+tiles, all reserved. The 69 LUT RAM tiles that no cluster needed had been taken from
+SRAM A's own logic, which shares the rest of the box with the logic of chan1 (4,170
+cells there) and chan3 (2,568) and with 2,432 unconstrained cells. With one tile a
+cluster and two more (69 tiles a box), seeds 4, 6, 7 and 8 placed, seed 8 among them,
+and seed 5 stalled the same way (26,558 unplaced, 97 SRAM A flip-flops, 87 of them the
+read data registers of its no-reset set; four empty tiles in the box). The four that
+placed missed mem: 100.93, 116.44, 99.06 and 94.93 MHz against 133.33. On seed 8 the
+write queue's read pointer at x = 95 reads its LUT RAM at x = 10 (5.09 ns of route) and
+the word goes back to x = 95 (4.44 ns): the grid of reserved tiles spreads a queue's
+clusters over the box, away from its pointers. The LUT RAM tiles were taken out again.
+
+Box closed to unconstrained logic. The unconstrained logic may use the whole die, and
+in the SRAM A box it held 22% of the cells that were not SRAM A's at the stall of seed 8
+(1,506 cells, against 3,018 of chan1, 2,300 of chan3 and 964 of SRAM A) and 27 to 30% at
+the stalls with LUT RAM tiles. The floorplan now keeps the unconstrained logic out of the box of every
+region that overlaps a larger one and holds logic of its own (SRAM A and SRAM B; row58
+holds multipliers only and stays open). The larger regions' logic may still enter.
+Seeds 4 to 8 all stalled with it, earlier still: 54,837 and 54,816 cells unplaced on
+seeds 4 and 8 in two snapshots three minutes apart. The SRAM boxes now had room (191 and
+648 empty tiles), but the unconstrained logic had moved into the converter regions: the
+chan2 box held 5,390 unconstrained cells against 5,470 of chan2, and of its 102 empty
+tiles 98 were pockets, while four LUT RAM clusters of chan2 and 20 of chan3 waited
+unplaced. Closing one box moves the same demand into the next, since the LUTs are 84%
+used on the whole die.
+
+Neither fix is kept; the floorplan stays that of ea7c968, which placed seven of eight
+seeds (runs 34 and 35). A floorplan that places every seed would have to share the die
+between the regions and the unconstrained logic by a budget for each box, rather than
+close or reserve tiles box by box; that was not attempted. The placements of this
+section are run 36 (runs/top-pnr).
+
 ## 6. Not checked
 
 No route had been run with the pockets when this was written (run 26 of the whole-device

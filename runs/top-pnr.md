@@ -1289,6 +1289,59 @@ synchronizer from dsp into mem (4.25 of 7.50 ns); related-clock setup 0.842 ns a
 4's route into 1,845,420 bytes (not kept). The placement picture of seed 4 is
 top-pnr-run34-placement.png.
 
+## Run 35: seeds 1, 2, 3 and 8 of the release floorplan (netlist of ea7c968)
+
+The release's placements beyond its four reported seeds: the same netlist (the RTL of
+ea7c968, synthesized in the working checkout; the same cell counts as run 34) and the
+floorplan of ea7c968, seeds 1, 2, 3 and 8 side by side, two threads a seed, router1,
+beside the full-length run.
+
+| Seed | chan | dsp | mem | tx | rx | ctrl | cap_clk | router1 s |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 129.07 | 83.30 | 143.10 | 164.10 | 148.10 | 76.89 | 133.08-160.51 | 1,733 |
+| 2 | 113.24 | 88.14 | 161.97 | 169.23 | 142.71 | 79.67 | 141.94-153.35 | 1,213 |
+| 3 | 122.87 | 75.82 | 171.14 | 166.28 | 151.35 | 75.99 | 138.33-154.42 | 1,149 |
+| 8 | stalled in strict legalisation, stopped by the watchdog after 2,438 s | | | | | | | |
+
+Seeds 1 to 3 meet every clock with no hold violation. chan and dsp keep 2.25 and 1.33 ns
+on seed 1 and 1.17 and 1.99 ns on seed 2, but only 0.14 ns of dsp on seed 3, whose path
+runs through twelve LUT levels from dechirp lane 0's look-ahead word and pop decision
+through the lane control's epoch and arm logic into a clock enable whose logic also
+takes the synchronized `chan_up` (13.19 ns, 10.44 ns of it route, from x = 57 to 67). That path keeps its LUT levels on
+every seed; it shows only where the placer spreads it. Seed 8 stalled on SRAM A's LUT
+RAM with the SRAM A box full (runs/legaliser-stall, section 5.5).
+
+```
+G1 chan  7.75 ns  lanes.selector.frame_complete -> active
+G1 dsp  12.01 ns  dsp_mux.target_req -> decimators.pending
+G2 chan  8.83 ns  capture release phase_zero_next -> g_channel[0].flag_copy
+G2 dsp  11.35 ns  network.recorder.stage1_enabled -> stage1_valid
+G3 dsp  13.19 ns  lanes.g_lane[0].lane.ahead_word -> ahead_pop -> lanes.control epoch/arm -> a clock enable
+```
+
+The placement picture of seed 3 is top-pnr-run35-placement.png.
+
+## Run 36: two floorplan fixes for the stall of seed 8 (netlist of ea7c968)
+
+Three placements of seeds 4 to 8 on the netlist of runs 34 and 35, two threads a seed,
+router1, beside the full-length run, each with a change to the pockets of ea7c968
+(runs/legaliser-stall, section 5.5):
+
+| Variant | Seeds placed | Result |
+|---|---|---|
+| LUT RAM tiles of the SRAM regions, two a cluster (136 a box) | none | all five stalled at about 26,560 unplaced; SRAM A's own logic short of tiles |
+| LUT RAM tiles, one a cluster (69 a box) | 4, 6, 7, 8 | seed 5 stalled; mem missed on all four routes: 100.93, 116.44, 99.06 and 94.93 MHz |
+| SRAM boxes closed to unconstrained logic | none | all five stalled at about 54,830 unplaced; converter regions full, chan2 and chan3 LUT RAM unplaced |
+
+```
+LUT RAM tiles, seed 8, mem 10.53 ns: write_queue.read_pointer (95,2) -> 5.09 ns -> LUT RAM (10,9)
+                                      -> 4.44 ns -> request_address (95,5)
+```
+
+Neither change is kept; the floorplan of ea7c968 stays. The stalled placements were
+stopped by hand after two probe snapshots without progress; the routes of the second
+variant were read for their worst mem paths only.
+
 ## Next
 
 Run 34 meets the release rule on all four seeds, the margin half included, for the

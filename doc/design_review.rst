@@ -388,4 +388,6 @@ unless the row says otherwise.
        power a bin); its SCALE, THRESHOLD and carriers are unchanged.
      - ``model/tests/test_full_case.py`` (model-tests) applies the detector's threshold
        rule to noise-only blocks of the bit-exact FFT at the case's own settings and
-       fails at 3 LSB; the full-length run of the case (``make top-full``, outside CI).
+       fails at 3 LSB; the full-length run of the case (``make top-full``, outside CI)
+       passed on 5d7b5da and on ea7c968, the latter with every packet, report and tracking
+       record equal to the streamed model.

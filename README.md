@@ -30,10 +30,10 @@ The test command is `make test`. `.ci/run` installs what it needs and calls it.
 
 ## Release 1.0
 
-Release 1.0 is commit ea7c968. Its figures come from clean clones of it with build/
-empty: `.ci/run` with an empty HOME (`make test`, 24 of 24 steps, 936 s) and `make full`.
-An earlier candidate, 5d7b5da, missed the margin half of the release rule (0.28 ns of
-dsp on seed 5 of run 30) and is described under Status.
+Release 1.0 is commit ea7c968 (tag v1.0). Its figures come from clean clones of it
+with build/ empty: `.ci/run` with an empty HOME (`make test`, 24 of 24 steps, 936 s)
+and `make full`. An earlier candidate, 5d7b5da (tag v1.0-rc1), missed the margin half
+of the release rule (0.28 ns of dsp on seed 5 of run 30) and is described under Status.
 
 Met, each in the Met table with its run:
 - every clock, setup and hold, on the committed seed 4 and on seeds 5, 6 and 7, with
@@ -44,15 +44,18 @@ Met, each in the Met table with its run:
   related-clock setup and hold by arithmetic (0.842 and 0.343 ns at least);
 - the bitstream packs from the committed seed's route (1,845,420 bytes, not kept);
 - `make sim-full` 34 of 34 cases, the gate-level smoke test (147 frames), the four-state
-  run and coverage 95.2% (5,068 of 5,322 lines).
-
-Running when this was written: the full-length group of `make full` (full_rates at the
-production second and N = 8,192, its samples, reports and tracking records compared
-with the streamed model for the first time over the whole case).
+  run and coverage 95.2% (5,068 of 5,322 lines);
+- the full-length case at the production second and N = 8,192 over 0.0026 to 1.0896 s:
+  600.00 Mb/s of payload with nothing missing, 39.062 Msps into the detector, the
+  carriers pulled from +20.83 and -20.17 bins to within 0.01 bin and held through the
+  fade, and 81,100 packets, 5,116 reports and 78 tracking records equal to the streamed
+  model (3 h 50 min); `make full` ended with status 0 after 245 min.
 
 Not met, each listed under Open and Known issues: the detector's and the network
 transmitter's out-of-context timing stay under a third above their clocks, and the units
-use more than the plan's budget.
+use more than the plan's budget. Placed on seeds beyond the four reported (run 35),
+seed 3 meets every clock with only 0.14 ns of dsp and seed 8 stalls in strict
+legalisation; two floorplan fixes for the stall were not kept (run 36).
 
 ## Status
 
@@ -88,7 +91,8 @@ seed 6 missed chan (99.91 MHz) and mem (133.07 MHz), and only seed 7 met every c
 run 31 (fd7e18d) the committed seed met every clock but seed 5 missed tx and seed 6 dsp,
 and seed 7 stalled. Neither netlist meets the release rule. 255a281 adds the full-length comparison with the
 model (integer tones in the converter driver, a streamed model of the production
-second, runs/top-full-model); no run of the whole case has carried it yet.
+second, runs/top-full-model); its first run of the whole case, on ea7c968, found every
+packet, report and tracking record equal to the model (runs/top-full-rates).
 
 7d85fe0 reads every FIFO that the transmitter pops into a holder register (the tx
 paths of runs 31 and 32). In run 33 its committed seed 4 (chan 114.90, dsp 82.54 MHz)
@@ -109,7 +113,7 @@ with the new pockets.
 | Predict phase error under 0.001 cycle over an epoch | 5.9e-5 cycle | model/tests/test_lanes.py, a7a0af9 |
 | Carrier 20 bins off pulled to one bin in three periods | at P = 1, 2 and 4, N = 8,192, production second, in the model | `make figures-detector`, runs/detector-seconds, a40adac |
 | Carrier held within one bin through a fade | true residual at most 0.35, 0.69 and 0.26 bin from the third period on at P = 1, 2 and 4 (was 1.18 at P = 1), and at most 0.44 from the fourth on with three more noise seeds; rate gain falling to a quarter, no update from a period whose partial block is under N/2 samples | `make figures-detector`, runs/detector-seconds, a40adac |
-| Tracking loop closed through the RTL | tracking_loop (CI): two carriers in slots of both lanes pulled from +20.32 and -20.68 bins to within 0.004 bin in the second period and held through a fade, an update during predict staging; 105 packets, 72 reports, 140 tracking records equal to the closed-loop model | runs/top-tracking-loop, e88ef6c |
+| Tracking loop closed through the RTL | tracking_loop (CI): two carriers in slots of both lanes pulled from +20.32 and -20.68 bins to within 0.004 bin in the second period and held through a fade, an update during predict staging; 105 packets, 72 reports, 140 tracking records equal to the closed-loop model; full version at N = 8,192 and the production second: full_rates with 14 updates and 78 tracking records equal to the model | runs/top-tracking-loop, e88ef6c, runs/top-full-rates (ea7c968) |
 | Detection and false-alarm rates from the model | Monte Carlo within its spread of theory for P = 1, 4, 16, 64 | `make figures-detector`, 541c1b3, table unchanged on 2024a9d |
 | Detector uses every sample of a second | 100% at D = 1, 10, 100 and 2,500 with N = 8,192 (was 99.6, 99.6, 52.4 and 0%), time-base rate error 0 (was -13.3, -46.3, -4.6%); testbench at N = 8,192 bit-exact with the model at all four D | `python3 -m olr.detector seconds`, `make sim-detector-seconds`, runs/detector-seconds, 440ce72 |
 | Recovery without host action | recover_chan_reset, recover_dsp_reset, recover_resets, recover_reference (dr3_reference with no host arm, 485 packets equal to the model) and selection_outage pass; a chan or dsp reset past ctrl cycle D - 2,048 loses one more second and the kept table comes back at the next (recover_late_reset, recover_late_dsp_reset); lanes cases recover_outage, recover_resets, staged_reset, recover_arms | `make sim-full`, 34 of 34 cases on ea7c968 (clean clone, `make full`), 33 of 33 on 5d7b5da (clean clone, `make full`), 44b2161 (RTL of f4499f2) and fcd7e5d, runs/top-recovery and runs/top-recovery-late; runs/lanes-checks |
@@ -119,10 +123,10 @@ with the new pockets.
 | Detector settings held through a dsp or mem reset | every BLOCK_DETECTOR setting reads back unchanged after either reset with no host write, and every report, update and SRAM B sum after it equals the model (148 reports); the dsp case fails with the settings reset as before | `make test-detector` cases reset_dsp and reset_mem, runs/detector-seconds, 94331b1 |
 | Timestamps true to the sample | half-amplitude point of a switched-on carrier inside output sample 0 at D = 1 (-0.026 to -0.022), 2 (-0.014 to -0.007), 4 (-0.007 to -0.006) and 100 (-0.001 to +0.001) | runs/top-timestamps, fd64a81, e88ef6c (D = 100 on 830b04d) |
 | Converter inputs centre themselves | eye centres at 38, 22, 6 and 50 taps for board skews of 0.3, 0.7, 1.1 ns and none, equal to the model; retrained after a clock loss with the skew moved; budget margin 712 ps (both eye edges seen), 462 ps (one) | `make test-capture` case training, runs/capture-training, 1a6dd74 |
-| Full-length case at the stated rates, pull-in through the RTL at N = 8,192 | full_rates passes over 0.0026 to 1.0896 s, a whole production second with an epoch on each side: 80,878 packets, 600.00 Mb/s of payload with nothing missing, 39.062 Msps into the detector, SRAM A 58%, SRAM B 29%; carriers pulled from +20.83 and -20.17 bins to within 0.01 bin by the third valid period, two periods below threshold each in the fade, none posted; 6 h 5 min (on d5fa432 pull_in failed at 3 LSB of converter noise, CR-20) | `make full` in a clean clone, runs/top-full-rates, 5d7b5da |
+| Full-length case at the stated rates, pull-in through the RTL at N = 8,192 | full_rates passes over 0.0026 to 1.0896 s on ea7c968 with every sample packet (81,100), report (5,116) and tracking record (78) equal to the streamed model, updates posted into the lanes: 600.00 Mb/s of payload with nothing missing, 39.062 Msps into the detector, SRAM A 58%, SRAM B 29%, carriers pulled from +20.83 and -20.17 bins to within 0.01 bin, two periods below threshold each in the fade; 3 h 50 min. Earlier on 5d7b5da: full_rates passes over 0.0026 to 1.0896 s, a whole production second with an epoch on each side: 80,878 packets, 600.00 Mb/s of payload with nothing missing, 39.062 Msps into the detector, SRAM A 58%, SRAM B 29%; carriers pulled from +20.83 and -20.17 bins to within 0.01 bin by the third valid period, two periods below threshold each in the fade, none posted; 6 h 5 min (on d5fa432 pull_in failed at 3 LSB of converter noise, CR-20) | `make full` in a clean clone, runs/top-full-rates, ea7c968 and 5d7b5da |
 | 600 Mb/s recording drops nothing | record_600 and record_burst unit cases, top-level basic; full-length run at 600.00 Mb/s of payload from 0.0026 to 1.0896 s, a whole production second with an epoch on each side, with no sequence number, instant or flag missing | `make test-net`, e9428b9; runs/top-full-rates, d5fa432 (422 ms on fac9795) |
 | Protocol models | control 2,618,583 states, lanes 6,663,584 states, every variant fails as it must | `make model`, runs/murphi-session and murphi-lane |
-| RTL equal to the model sample for sample | every unit testbench; the nine CI top-level cases | `.ci/run` on ea7c968 (clean clone, release), 7d85fe0 and 255a281 (ten CI cases, tracking_driver_tones added), 6345327, fd7e18d, 5d7b5da and 08095e6 (RTL of f4499f2) |
+| RTL equal to the model sample for sample | every unit testbench; the nine CI top-level cases; the full-length case at the production second, 40,874,400 slot samples, 5,116 reports and 78 tracking records (`make full` in a clean clone of ea7c968, runs/top-full-rates) | `.ci/run` on ea7c968 (clean clone, release), 7d85fe0 and 255a281 (ten CI cases, tracking_driver_tones added), 6345327, fd7e18d, 5d7b5da and 08095e6 (RTL of f4499f2) |
 | CI within about twenty minutes | 936 s for `make test` from a fresh clone of ea7c968 with an empty HOME, 24 steps passed, beside the four routes and the simulations of `make full`; 815 s for `make test` from a fresh clone of 7d85fe0 with an empty HOME, 24 steps passed, 0 failed, beside four place-and-route runs; 840 s on 255a281, 865 s on 6345327, 691 s on fd7e18d; 1,278 s on 5d7b5da beside `make full` | `.ci/run` on ea7c968, 7d85fe0, 255a281, 6345327, fd7e18d and 5d7b5da |
 | A dsp reset begun before ctrl cycle D - 2,048 and released after it | the coming epoch is valid when the reset ends by D - 1,000, one second is lost when it ends past D - 896 (lanes section, one rule); lanes case recover_release flips the kept table at 4, 6 and 9 (81,344 samples and 300 records equal to the model), top-level recover_dsp_release brings it back at 1002 and loses 1003 (127,008 slot samples equal to the model); each fails with its expected epoch moved by a second | `make test-lanes`, 85b2b39; `make sim-full`, fcd7e5d and 44b2161 |
 | Timing restructures with the function unchanged | the detector reader and accumulator of fcd7e5d proved equal to those of 32ad263 in every cycle (k-induction, depths 8 and 4), the SRAM A write queue proved never pushed while full (PDR); each proof fails on a planted one-character fault | `make formal-detector formal-detector-spoiled`, runs/formal-detector, fcd7e5d |
@@ -320,9 +324,9 @@ Function
   its fraction.
 
 Verification
-- The full-length run (`make top-full`, case full_rates) needs about 5.5 hours for its
-  1.09 s with coherent converter clocks (about 10 with wander, 20 before the faster
-  models), so `make full` takes most of a working session. Its pull-in starts at second
+- The full-length run (`make top-full`, case full_rates) needs about 4 to 6 hours for
+  its 1.09 s with coherent converter clocks (3 h 50 min on ea7c968, 6 h 5 min on
+  5d7b5da; about 10 with wander, 20 before the faster models), so `make full` takes most of a working session. Its pull-in starts at second
   1001, when the predicts armed at 0.2 s take effect, and the blocks of second 1000 are
   invalid by plan. Its run on d5fa432 passed the rates check over a whole second and
   failed pull_in on the fade, because the case's converter noise put the FFT's noise
@@ -335,7 +339,8 @@ Verification
   compared with them in `make top-full-models`, not in the case. Its tones are made in
   the converter driver in integers that the model rebuilds, and its samples, reports and
   tracking records are compared with the streamed model (about a minute and under 1 GB,
-  runs/top-full-model); no run of the whole case has carried that comparison yet.
+  runs/top-full-model); the run of the whole case on ea7c968 passed that comparison
+  (runs/top-full-rates).
 - The testbench's local oscillator delay of 20,000.26 ps for 13 ppm rounds to 20,000 ps
   at 1 ps precision, so every top-level case runs the local oscillator at exactly
   25 MHz.

@@ -124,9 +124,9 @@ recomputed), and `compare.py --corrupt` spoiled the model's side.
 
 ## 5. Not run, and weak points
 
-* full_rates itself was not run (about five hours), so no sample value or tracking record
-  at N = 8,192 has been compared with the device yet. Its last pass on 5d7b5da had the
-  real-arithmetic tones.
+* full_rates itself was not run here (about five hours). It ran later with this
+  comparison in the clean clone of ea7c968: 81,100 packets, 40,874,400 slot samples,
+  5,116 reports and 78 tracking records equal to the model (runs/top-full-rates).
 * At the production second every slot is invalid until the predicts switch in at second
   1001, so full_rates_short compares only instants, invalid flags and invalid reports.
   A changed noise sample and a changed invalid-slot sample pass there.
@@ -146,4 +146,5 @@ The comparison was merged with the RTL of 6345327 (the setting holder). `make si
 passed all 34 top-level cases, tracking_driver_tones among them, and
 `make top-full-short` passed full_rates_short on the production build: 2,231 packets,
 46,851 instants and 1,124,424 slot samples (none valid, as before second 1001) and 100
-reports equal to the model. The whole case full_rates was not run.
+reports equal to the model. The whole case full_rates was not run on 255a281; its run
+on ea7c968 is in runs/top-full-rates.

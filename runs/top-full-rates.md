@@ -272,3 +272,26 @@ full_rates: passed
 The carriers came in at +20.83 and -20.17 bins, were within 0.01 bin at the third
 valid period, gave two periods below threshold each in the fade with no update
 posted, and were above threshold again after it.
+
+### Run on ea7c968, from a clean clone, compared with the streamed model
+
+The full-length group of `make full` in a clean clone of ea7c968 (build/ empty), beside
+the four routes, the simulation group, `.ci/run` in another clone and further
+place-and-route runs, ran the case from 04:25 to 08:15 UTC, about 3 h 50 min for its
+1.09 s, with the comparison of runs/top-full-model. Every check passed, the comparison
+with the streamed model among them:
+
+```
+PASS   frames       81178 record, 5116 report, 0 control, 0 arp, 0 icmp
+PASS   rates        0.0026 to 1.0896 s: 80878 packets, payload 600.00 Mb/s, detector 39.062 Msps, SRAM A 58%, SRAM B 29%, no drop
+PASS   pull_in      slot 2 +20.83 to -0.00 bins, 2 below threshold; slot 3 -20.17 to +0.01 bins, 2 below threshold
+PASS   packets      81100 packets, 1703100 instants, 40874400 slot samples (3374400 of them valid) equal to the model
+PASS   reports      5116 reports equal to the model (4741 above and 375 below threshold), periods from second 1000 index 8192
+PASS   tracking     78 records equal to the model (14 updates, 1 predict and 63 selection switches)
+full_rates: passed
+```
+
+Every sample packet, every detector report and every tracking record of the production
+second at N = 8,192, with the detector's updates posted into the lanes, equals the
+streamed model. `make full` as a whole ended with status 0 after 245 min.
+

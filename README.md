@@ -77,16 +77,16 @@ of it with build/ empty: its simulation group passed (33 of 33 cases, gate-level
 test, four-state run, coverage 95.2%), the committed seed 4 and seeds 5 and 6 of its
 routes meet every clock with no hold violation, the full-length case passed (rates and
 pull-in at N = 8,192), and when this was written seed 7 was still routing. Seed 5 keeps only 0.28 ns of dsp, so the margin half of the release rule of
-`make pnr-seeds` is missed for the third time in a row at a new cause, and stays a
-listed miss (see Open).
+`make pnr-seeds` was missed for the third time in a row at a new cause; run 34 of
+the release meets it.
 
-After the release, 0f51bb2 keeps the detector writer's length copy apart from the
+After that candidate, 0f51bb2 keeps the detector writer's length copy apart from the
 finishing step's, fd7e18d registers the selector's table reads (the chan paths of run
 30), and 6345327 puts a register between the setting FIFO and the transmitter (the tx
 path of run 31). The RTL of 6345327 passed `make sim-full` (33 of 33), `make test` from a
 fresh clone (24 of 24 steps, 865 s), the gate-level smoke test (147 frames) and the
 four-state run; fd7e18d passed coverage (95.2%). Its routes are worse than the
-release's: in run 32 the committed seed 4 stalled in the placer's strict legalisation,
+candidate's: in run 32 the committed seed 4 stalled in the placer's strict legalisation,
 seed 6 missed chan (99.91 MHz) and mem (133.07 MHz), and only seed 7 met every clock; in
 run 31 (fd7e18d) the committed seed met every clock but seed 5 missed tx and seed 6 dsp,
 and seed 7 stalled. Neither netlist meets the release rule. 255a281 adds the full-length comparison with the
@@ -184,7 +184,7 @@ Whole device
   LENGTH_LOG2, synthesis merged the copies, and one decode of them sits between the
   units. 0f51bb2 keeps the writer's copy in a register_copy. The report handshake of
   run 29 (CR-19) no longer appears.
-- The netlists after the release route worse than it (runs 31 and 32). On fd7e18d only
+- The netlists after the first candidate route worse than it (runs 31 and 32). On fd7e18d only
   the committed seed meets every clock; on 6345327 only seed 7 does and the committed
   seed stalls in strict legalisation. A second placement of that seed with the same
   options reached the same placement and stopped on the same line, so the stall is

@@ -127,7 +127,7 @@ with the new pockets.
 | 600 Mb/s recording drops nothing | record_600 and record_burst unit cases, top-level basic; full-length run at 600.00 Mb/s of payload from 0.0026 to 1.0896 s, a whole production second with an epoch on each side, with no sequence number, instant or flag missing | `make test-net`, e9428b9; runs/top-full-rates, d5fa432 (422 ms on fac9795) |
 | Protocol models | control 2,618,583 states, lanes 6,663,584 states, every variant fails as it must | `make model`, runs/murphi-session and murphi-lane |
 | RTL equal to the model sample for sample | every unit testbench; the nine CI top-level cases; the full-length case at the production second, 40,874,400 slot samples, 5,116 reports and 78 tracking records (`make full` in a clean clone of ea7c968, runs/top-full-rates) | `.ci/run` on ea7c968 (clean clone, release), 7d85fe0 and 255a281 (ten CI cases, tracking_driver_tones added), 6345327, fd7e18d, 5d7b5da and 08095e6 (RTL of f4499f2) |
-| CI within about twenty minutes | 936 s for `make test` from a fresh clone of ea7c968 with an empty HOME, 24 steps passed, beside the four routes and the simulations of `make full`; 815 s for `make test` from a fresh clone of 7d85fe0 with an empty HOME, 24 steps passed, 0 failed, beside four place-and-route runs; 840 s on 255a281, 865 s on 6345327, 691 s on fd7e18d; 1,278 s on 5d7b5da beside `make full` | `.ci/run` on ea7c968, 7d85fe0, 255a281, 6345327, fd7e18d and 5d7b5da |
+| CI within about twenty minutes | 663 s for `make test` from a fresh clone of 040f895 (the release with its records) with an empty HOME, 24 steps passed; 936 s for `make test` from a fresh clone of ea7c968 with an empty HOME, 24 steps passed, beside the four routes and the simulations of `make full`; 815 s for `make test` from a fresh clone of 7d85fe0 with an empty HOME, 24 steps passed, 0 failed, beside four place-and-route runs; 840 s on 255a281, 865 s on 6345327, 691 s on fd7e18d; 1,278 s on 5d7b5da beside `make full` | `.ci/run` on 040f895, ea7c968, 7d85fe0, 255a281, 6345327, fd7e18d and 5d7b5da |
 | A dsp reset begun before ctrl cycle D - 2,048 and released after it | the coming epoch is valid when the reset ends by D - 1,000, one second is lost when it ends past D - 896 (lanes section, one rule); lanes case recover_release flips the kept table at 4, 6 and 9 (81,344 samples and 300 records equal to the model), top-level recover_dsp_release brings it back at 1002 and loses 1003 (127,008 slot samples equal to the model); each fails with its expected epoch moved by a second | `make test-lanes`, 85b2b39; `make sim-full`, fcd7e5d and 44b2161 |
 | Timing restructures with the function unchanged | the detector reader and accumulator of fcd7e5d proved equal to those of 32ad263 in every cycle (k-induction, depths 8 and 4), the SRAM A write queue proved never pushed while full (PDR); each proof fails on a planted one-character fault | `make formal-detector formal-detector-spoiled`, runs/formal-detector, fcd7e5d |
 | Capture release rules from the datasheet alone | 13 of 13 datasheet cases, among them a lone channel released at first + 5, arrivals 0 and 3 at 7, a late word refused, a join kept in the cycle after the last loss and one sent back a cycle later; every new check fails on spoiled expectations | `make test-spec-capture spec-capture-spoiled`, runs/spec-capture, f400218 |

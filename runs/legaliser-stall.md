@@ -367,10 +367,10 @@ clusters over the box, away from its pointers. The LUT RAM tiles were taken out 
 Box closed to unconstrained logic. The unconstrained logic may use the whole die, and
 in the SRAM A box it held 22% of the cells that were not SRAM A's at the stall of seed 8
 (1,506 cells, against 3,018 of chan1, 2,300 of chan3 and 964 of SRAM A) and 27 to 30% at
-the stalls with LUT RAM tiles. The floorplan now keeps the unconstrained logic out of the box of every
-region that overlaps a larger one and holds logic of its own (SRAM A and SRAM B; row58
-holds multipliers only and stays open). The larger regions' logic may still enter.
-Seeds 4 to 8 all stalled with it, earlier still: 54,837 and 54,816 cells unplaced on
+the stalls with LUT RAM tiles. The second fix kept the unconstrained logic out of the
+box of every region that overlaps a larger one and holds logic of its own (SRAM A and
+SRAM B; row58 holds multipliers only and stayed open), while the larger regions' logic
+could still enter. Seeds 4 to 8 all stalled with it, earlier still: 54,837 and 54,816 cells unplaced on
 seeds 4 and 8 in two snapshots three minutes apart. The SRAM boxes now had room (191 and
 648 empty tiles), but the unconstrained logic had moved into the converter regions: the
 chan2 box held 5,390 unconstrained cells against 5,470 of chan2, and of its 102 empty

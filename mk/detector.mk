@@ -321,6 +321,60 @@ sim-detector-seconds: $(DET_BUILD)/unit_13/tb_detector model/olr/detector.py
 	done
 
 # ----------------------------------------------------------------------------
+# Detector unit at the busiest legal setting, outside CI
+# ----------------------------------------------------------------------------
+# Every case must pass with no overrun and no report lost, and a case with
+# CONTROL bit 1 clear must hold a report of every slot for every block of each
+# whole second. The noise case paced at 48 cycles an output shortens every block
+# below a page's read, so it must fail on both counts.
+DET_BUSIEST     := $(shell awk '!/^\#/ && NF {print $$1 ":" $$2 ":" $$3 ":" $$4 ":" $$5 ":" $$6 ":" $$7}' \
+                     tests/cases/detector/busiest.txt)
+DET_BUSIEST_DIR := $(DET_BUILD)/busiest
+
+.PHONY: sim-detector-busiest
+
+sim-detector-busiest: $(DET_BUILD)/unit_8/tb_detector model/olr/detector.py model/olr/fft.py \
+                      tests/cases/detector/busiest.txt
+	@rm -rf $(DET_BUSIEST_DIR) && mkdir -p $(DET_BUSIEST_DIR)
+	@for c in $(DET_BUSIEST); do \
+	  set -- $$(echo $$c | tr ':' ' '); \
+	  carriers=$$([ $$7 = all ] || echo "--carriers $$7"); \
+	  (cd model && $(PYTHON) -m olr.detector busiest $(abspath $(DET_BUSIEST_DIR))/$$1 \
+	      --decimation $$2 --second-outputs $$3 --seconds $$4 --pace $$5 --post $$6 $$carriers \
+	      > $(abspath $(DET_BUSIEST_DIR))/$$1.model.log) & \
+	done; wait
+	@for c in $(DET_BUSIEST); do \
+	  set -- $$(echo $$c | tr ':' ' '); \
+	  test -s $(DET_BUSIEST_DIR)/$$1/sram_b.txt || { echo "case $$1 not generated"; exit 1; }; \
+	done
+	@# The planted case: the noise case with every block cut to 48 cycles an output
+	@dir=$(DET_BUSIEST_DIR)/planted_pace; cp -r $(DET_BUSIEST_DIR)/busiest_noise $$dir; \
+	  awk '{$$10 = 48; print}' $(DET_BUSIEST_DIR)/busiest_noise/config.txt > $$dir/config.txt; \
+	  cmp -s $$dir/config.txt $(DET_BUSIEST_DIR)/busiest_noise/config.txt \
+	    && { echo "planted_pace: pace not changed"; exit 1; } || true
+	@pids=""; for c in $(DET_BUSIEST) planted_pace:2:0:0:48:0:0; do \
+	  set -- $$(echo $$c | tr ':' ' '); dir=$(DET_BUSIEST_DIR)/$$1; \
+	  every=$$([ $$6 = 0 ] && echo +every_block); \
+	  $(DET_BUILD)/unit_8/tb_detector +case=$$dir +no_criteria +busiest $$every > $$dir/sim.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; wait $$pids
+	@failed=""; for c in $(DET_BUSIEST) planted_pace:2:0:0:48:0:0; do \
+	  set -- $$(echo $$c | tr ':' ' '); dir=$(DET_BUSIEST_DIR)/$$1; \
+	  echo "--- $$1"; cat $(DET_BUSIEST_DIR)/$$1.model.log 2>/dev/null; \
+	  grep "tb_detector:" $$dir/sim.log; \
+	  if grep -qx PASS $$dir/sim.log \
+	     && grep -q "busiest: OVERRUNS 0 (0 pulses), reports [0-9]*, 0 of the model's lost" $$dir/sim.log; \
+	  then echo "$$1: pass"; result=pass; \
+	  else grep -v "^tb_detector:\|^- \|^$$" $$dir/sim.log | head -5; echo "$$1: FAIL"; result=fail; fi; \
+	  if [ $$1 = planted_pace ]; then \
+	    [ $$result = fail ] && grep -q "busiest: OVERRUNS [1-9]" $$dir/sim.log \
+	      && grep -q "reports [0-9]*, [1-9][0-9]* of the model's lost" $$dir/sim.log \
+	      && echo "planted_pace: overruns and lost reports caught, as they must be" \
+	      || { echo "planted_pace: not caught"; failed="$$failed planted_pace"; }; \
+	  elif [ $$result = fail ]; then failed="$$failed $$1"; fi; \
+	done; test -z "$$failed" || { echo "busiest cases failed:$$failed"; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Model figures at full size, outside CI (about five minutes on four cores)
 # ----------------------------------------------------------------------------
 figures-detector:

@@ -542,14 +542,44 @@ def seconds_case(decimation, seconds, length_log2=13):
     return cfg, carriers, cfg.per_second, total
 
 
+def busiest_case(decimation=2, length_log2=8, second_outputs=2498, seconds=2.0, carriers=None,
+                 post=True, rate=2.0 ** -16):
+    """As many slots as the mask rule allows at D, with carriers about 20 bins off.
+
+    The slots are taken from both ends of the 64, as in the DR-7 case. Carriers
+    sit in the first `carriers` of them (all by default), alternately above and
+    below the predict, with the DR-7 rate of alternate sign. The simulation
+    second holds second_outputs outputs, which keeps the production partial block
+    of M = 194 samples at N = 256 and D = 2 for 2,498 (9 N + 194).
+    """
+    count = min(128 * decimation // 5, SLOTS)
+    slots = list(range((count + 1) // 2)) + list(range(SLOTS - count // 2, SLOTS))
+    mask = 0
+    for slot in slots:
+        mask |= 1 << slot
+    cfg = Config(length_log2=length_log2, length_log2_max=length_log2, period=1, mask=mask,
+                 threshold=0x1000, decimation=decimation, post=post,
+                 frames_per_second=second_outputs * decimation)
+    assert mask_allowed(mask, decimation)
+    chosen = slots if carriers is None else slots[:carriers]
+    tones = [Carrier(slot, 3000.0, (20.3 + 0.01 * k) * (1 if k % 2 == 0 else -1),
+                     rate if k % 2 == 0 else -rate)
+             for k, slot in enumerate(chosen)]
+    total = int(round(seconds * second_outputs))
+    return cfg, tones, second_outputs, total
+
+
 def write_case(directory, period, decimation=2, rate=2.0 ** -16, pace=None, seed=7,
-               invalid=(), seconds=None, restart=None, second_outputs=1250):
+               invalid=(), seconds=None, restart=None, second_outputs=1250, case=None):
     """Testbench files; pace is the number of dsp cycles per output sample.
 
     With restart, the detector loses its tables before the words of that time
-    step, as a reset of either domain does in the testbench.
+    step, as a reset of either domain does in the testbench. A case given as
+    (config, carriers, outputs per second, outputs) replaces the DR-7 case.
     """
-    if seconds:
+    if case:
+        cfg, carriers, per_second, total = case
+    elif seconds:
         cfg, carriers, per_second, total = seconds_case(decimation, seconds)
     else:
         cfg, carriers, per_second, blocks = dr7_case(period, decimation=decimation, rate=rate,
@@ -606,6 +636,29 @@ def summary(detector, emulator, slots):
         errors = [r["error"] / 256.0 for r in detector.reports if r["slot"] == slot]
         lines.append(dict(slot=slot, steps=steps, measured=errors))
     return lines
+
+
+def busiest_summary(detector):
+    """Slots, blocks, reports by the second of their period, updates and their kinds."""
+    cfg = detector.cfg
+    slots = bin(cfg.mask).count("1")
+    blocks = cfg.last_number + 1
+    by_second = {}
+    for report in detector.reports:
+        second = report["words"][2] >> 24
+        by_second[second] = by_second.get(second, 0) + 1
+    rates = sum(1 for u in detector.updates if u["rate"] != 0)
+    return [
+        "slots %d, N = %d, D = %d, P = %d, %d outputs a second in %d blocks, partial block %d"
+        % (slots, cfg.points, cfg.decimation, cfg.period, cfg.per_second, blocks,
+           cfg.last_offset + 1),
+        "reports %d, by second %s, %d a second if every slot reports each block"
+        % (len(detector.reports), " ".join("%d:%d" % kv for kv in sorted(by_second.items())),
+           slots * blocks),
+        "updates %d, %d with a rate step, %d below threshold, %d short, dropped %d"
+        % (len(detector.updates), rates, sum(r["below"] for r in detector.reports),
+           sum(r["short"] for r in detector.reports), detector.dropped),
+    ]
 
 
 # ----------------------------------------------------------------------------
@@ -891,6 +944,17 @@ def main():
     rates.add_argument("--periods", default="1,4,16,64")
     rates.add_argument("--trials", default="300,300,300,100")
     rates.add_argument("--snr-db", type=float, default=8.0)
+    busiest = sub.add_parser("busiest", help="write a case at the most slots D allows")
+    busiest.add_argument("directory")
+    busiest.add_argument("--decimation", type=int, default=2)
+    busiest.add_argument("--second-outputs", type=int, default=2498,
+                         help="output samples in a simulation second")
+    busiest.add_argument("--seconds", type=float, default=4.3,
+                         help="simulation seconds driven")
+    busiest.add_argument("--carriers", type=int, help="slots with a carrier, all by default")
+    busiest.add_argument("--post", type=int, choices=(0, 1), default=1,
+                         help="CONTROL bit 1, updates posted")
+    busiest.add_argument("--pace", type=int, help="dsp cycles per output sample")
     seconds = sub.add_parser("seconds", help="samples used and time base across seconds")
     seconds.add_argument("--length-log2", type=int, default=13)
     seconds.add_argument("--seconds", type=int, default=4)
@@ -908,6 +972,13 @@ def main():
                 line["slot"], " ".join("%.2f" % s for s in line["steps"]),
                 " ".join("%.2f" % e for e in line["measured"]),
                 " ".join("%d" % u["rate"] for u in detector.updates if u["slot"] == line["slot"])))
+    elif args.command == "busiest":
+        case = busiest_case(args.decimation, second_outputs=args.second_outputs,
+                            seconds=args.seconds, carriers=args.carriers, post=bool(args.post))
+        detector, emulator = write_case(args.directory, 1, args.decimation, pace=args.pace,
+                                        case=case)
+        for line in busiest_summary(detector):
+            print(line)
     elif args.command == "pull-in":
         print_pull_in(args.period, args.plot, args.seed)
     elif args.command == "seconds":

@@ -49,6 +49,18 @@ def test_mask_rule():
     assert det.mask_allowed((1 << 64) - 1, 4)
 
 
+def test_busiest_case_grid_and_reports():
+    # 51 slots at D = 2, and the production partial block of 194 samples
+    cfg, carriers, per_second, total = det.busiest_case(2, seconds=2.2, post=False)
+    assert bin(cfg.mask).count("1") == 51 and len(carriers) == 51
+    assert cfg.last_number == 9 and cfg.last_offset + 1 == 194
+    assert (det.SUBBAND_RATE // 2 - 1) % 256 + 1 == 194
+    detector = det.Detector(cfg)
+    det.Emulator(cfg, carriers, 700.0, per_second, seed=7).run(detector, total)
+    seconds = [r["words"][2] >> 24 for r in detector.reports]
+    assert seconds.count(0) == seconds.count(1) == 51 * 10
+
+
 def test_integer_helpers():
     assert det.tdiv(-7, 2) == -3 and det.tdiv(7, 2) == 3
     assert det.isqrt(2 ** 36 - 1) == 2 ** 18 - 1

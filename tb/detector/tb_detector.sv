@@ -352,6 +352,9 @@ module tb_detector;
   int   reports_taken = 0;
   logic exempt = 1'b0;
 
+  // Reports counted by the second of their period
+  int report_seconds [int];
+
   // Short rule: a period is short exactly when it holds the partial block of a
   // second and that block has fewer than N/2 samples, and a short period posts
   // nothing. +partial=short or +partial=posted requires the case to show it.
@@ -385,7 +388,10 @@ module tb_detector;
         if (report.last) exempt <= 1'b0;
       end else begin
         if (report_words % 8 == 0) report_head = report.data;
-        if (report_words % 8 == 2) check_short_rule(report_head, report.data);
+        if (report_words % 8 == 2) begin
+          check_short_rule(report_head, report.data);
+          report_seconds[int'(report.data[31:24])]++;
+        end
         if (reset_done && report_words % 8 == 2) begin
           int start;
           start = report.data[31:24] * (second_frames / decimation_value) + report.data[20:0];
@@ -444,6 +450,168 @@ module tb_detector;
     page_run = dut.reader_busy ? page_run + 1 : 0;
     if (page_run > page_longest) page_longest = page_run;
   end
+
+  // --------------------------------------------------------------------------
+  // Page budget, finishing step and reports per second
+  // --------------------------------------------------------------------------
+  // A page is timed from the swap that begins the block after it to the end of
+  // its read, guard included, so it overruns once it passes that block's time.
+  // The work counted while a page is read includes the tail of the page before.
+  typedef struct {
+    int cycles;
+    int length;
+    int blocks, last_blocks, a_reads, b_writes, b_reads, finish_busy, finish_wait;
+    int slot_cycles, slots_timed;
+  } page_record_t;
+
+  // A period's last block held at its first bin for the finishing step
+  logic finish_stall;
+  assign finish_stall = dut.accumulator.block_held && !dut.accumulator.bin_empty
+                        && dut.accumulator.head.last && !dut.accumulator.started_last
+                        && !dut.accumulator.neighbour_valid && !dut.accumulator.block_go;
+
+  page_record_t page_now, page_worst [2];
+  int   cycle = 0, swap_cycle = 0, overrun_pulses = 0;
+  int   pages [2] = '{0, 0};
+  logic page_open = 1'b0, busy_before = 1'b0;
+
+  initial foreach (page_worst[k]) page_worst[k] = '{default: 0};
+
+  // Finishing step from the peak to the end of its report, by kind: below
+  // threshold, measured, posted with a frequency step alone, posted with a rate
+  int     finish_start = 0, finish_end = 0;
+  int     finish_count [4] = '{0, 0, 0, 0}, finish_most [4] = '{0, 0, 0, 0};
+  longint finish_total [4] = '{0, 0, 0, 0};
+
+  // Cycle of one slot's last block in the accumulator: its bins, the peak
+  // search behind the last of them, the finishing step and the restart of
+  // the next last block. Gaps of 4 N or more lie between pages.
+  int     bins_start = 0, bins_end = 0, peak_cycle = 0, slot_start = -1;
+  int     slot_count = 0, slot_most = 0;
+  longint slot_total = 0, part_total [4] = '{0, 0, 0, 0};
+
+  // One block, so that the steps of a cycle are taken in order
+  always @(posedge dsp_clk) begin
+    cycle++;
+
+    // Finishing step
+    if (dut.peak_valid) begin
+      finish_start = cycle;
+      peak_cycle   = cycle;
+    end
+    if (dut.finish.reported) begin
+      int kind, length;
+      kind       = dut.finish.below ? 0 : !dut.finish.post ? 1 : !dut.finish.rate_valid ? 2 : 3;
+      length     = cycle - finish_start;
+      finish_end = cycle;
+      finish_count[kind]++;
+      finish_total[kind] += length;
+      if (length > finish_most[kind]) finish_most[kind] = length;
+    end
+
+    // Slot cycle
+    if (dut.accumulator.bin_pop && dut.accumulator.head.last) begin
+      if (!dut.accumulator.started_last) begin
+        if (slot_start >= 0 && cycle - slot_start < 4 << length_log2) begin
+          slot_count++;
+          slot_total += cycle - slot_start;
+          if (cycle - slot_start > slot_most) slot_most = cycle - slot_start;
+          part_total[0] += bins_end - bins_start;
+          part_total[1] += peak_cycle - bins_end;
+          part_total[2] += finish_end - peak_cycle;
+          part_total[3] += cycle - finish_end;
+          if (page_open) begin
+            page_now.slot_cycles += cycle - slot_start;
+            page_now.slots_timed++;
+          end
+        end
+        slot_start = cycle;
+        bins_start = cycle;
+      end
+      if (dut.accumulator.bin_head.last_bin) bins_end = cycle;
+    end
+
+    // Pages
+    if (dut.writer.begin_block && dut.writer.swap) swap_cycle = cycle;
+    if (dut.overrun) overrun_pulses++;
+    if (dut.handoff) begin
+      page_now        = '{default: 0};
+      page_now.length = int'(dut.writer.block_length);
+      page_now.cycles = swap_cycle;
+      page_open       = 1'b1;
+    end
+    if (page_open) begin
+      page_now.blocks      += int'(dut.block_push);
+      page_now.last_blocks += int'(dut.block_push && dut.block.last);
+      page_now.a_reads     += int'(dut.read_taken);
+      page_now.b_writes    += int'(dut.b_pair_valid && dut.b_pair_ready && dut.b_pair.write_valid);
+      page_now.b_reads     += int'(dut.b_pair_valid && dut.b_pair_ready && dut.b_pair.read_valid);
+      page_now.finish_busy += int'(!dut.finish_idle);
+      page_now.finish_wait += int'(finish_stall);
+    end
+    if (page_open && busy_before && !dut.reader_busy) begin
+      int kind;
+      page_open       = 1'b0;
+      page_now.cycles = cycle - page_now.cycles;
+      kind            = page_now.length < (1 << length_log2);
+      pages[kind]++;
+      if (page_now.cycles > page_worst[kind].cycles) page_worst[kind] = page_now;
+    end
+    busy_before = dut.reader_busy;
+  end
+
+  task automatic report_busiest();
+    string  names [4] = '{"below threshold", "measured", "frequency step", "rate step"};
+    string  line;
+    logic [31:0] value;
+    int     outputs, blocks, slots, whole, short_seconds, lost;
+    outputs = second_frames / decimation_value;
+    blocks  = (outputs - 1) / (1 << length_log2) + 1;
+    slots   = $countones({mask_high, mask_low});
+    access(1'b0, {BLOCK_DETECTOR, 12'h014}, '0, 1'b0, value);
+    lost = expected_reports.size() / 8;
+    $display("tb_detector: busiest: OVERRUNS %0d (%0d pulses), reports %0d, %0d of the model's lost",
+             value, overrun_pulses, report_words / 8, lost);
+    // A second is whole once the run has begun the block after its partial one
+    whole = 0;
+    short_seconds = 0;
+    line  = "";
+    foreach (report_seconds[s]) begin
+      line = {line, $sformatf(" %0d:%0d", s, report_seconds[s])};
+      if (words[words.size() - 1].time_step >= (s + 1) * outputs) begin
+        whole++;
+        if (report_seconds[s] != slots * blocks) short_seconds++;
+      end
+    end
+    $display("tb_detector: busiest: reports by second%s, %0d whole, %0d x %0d = %0d if every slot reports each block",
+             line, whole, slots, blocks, slots * blocks);
+    if ($test$plusargs("every_block") && (short_seconds != 0 || whole < 2)) begin
+      errors++;
+      $display("%0d of %0d whole seconds lack a report of some slot and block", short_seconds,
+               whole);
+    end
+    for (int k = 0; k < 2; k++) begin
+      page_record_t p;
+      p = page_worst[k];
+      $display("tb_detector: busiest: %0d pages before a %s block, worst %0d of %0d cycles (%0d%%): %0d blocks, %0d last, SRAM A %0d reads, SRAM B %0d writes %0d reads, finishing %0d busy %0d waited for, %0d slot cycles in %0d cycles",
+               pages[k], k ? "partial" : "whole", p.cycles, pace * p.length,
+               p.length ? 100 * p.cycles / (pace * p.length) : 0, p.blocks, p.last_blocks,
+               p.a_reads, p.b_writes, p.b_reads, p.finish_busy, p.finish_wait,
+               p.slots_timed, p.slot_cycles);
+    end
+    if (slot_count != 0)
+      $display("tb_detector: busiest: slot cycle %0d.%0d mean, %0d most, over %0d slots: bins %0d.%0d, to the peak %0d.%0d, finishing %0d.%0d, to the next block %0d.%0d",
+               int'(slot_total / slot_count), int'(slot_total * 10 / slot_count % 10), slot_most,
+               slot_count,
+               int'(part_total[0] / slot_count), int'(part_total[0] * 10 / slot_count % 10),
+               int'(part_total[1] / slot_count), int'(part_total[1] * 10 / slot_count % 10),
+               int'(part_total[2] / slot_count), int'(part_total[2] * 10 / slot_count % 10),
+               int'(part_total[3] / slot_count), int'(part_total[3] * 10 / slot_count % 10));
+    for (int k = 0; k < 4; k++)
+      $display("tb_detector: busiest: finishing step, %s: %0d reports, at most %0d cycles, mean %0d",
+               names[k], finish_count[k], finish_most[k],
+               finish_count[k] ? int'(finish_total[k] / finish_count[k]) : 0);
+  endtask
 
   // --------------------------------------------------------------------------
   // Sequence
@@ -598,6 +766,7 @@ module tb_detector;
     check_register(12'h011, updates_seen);
     check_register(12'h012, report_words / 8);
     check_register(12'h014, 0);
+    if ($test$plusargs("busiest")) report_busiest();
     errors += sram_a.errors + sram_b.errors;
     $display("tb_detector: finishing step at most %0d cycles, page read at most %0d of %0d",
              finish_longest, page_longest, pace << length_log2);

@@ -323,7 +323,7 @@ sim-detector-seconds: $(DET_BUILD)/unit_13/tb_detector model/olr/detector.py
 # ----------------------------------------------------------------------------
 # Detector unit at the busiest legal setting, outside CI
 # ----------------------------------------------------------------------------
-# Every case must pass with no overrun and no report lost, and a case with
+# Every case must pass with no overrun, no report lost and no update late, and a case with
 # CONTROL bit 1 clear must hold a report of every slot for every block of each
 # whole second. The noise case paced at 48 cycles an output shortens every block
 # below a page's read, so it must fail on both counts.
@@ -363,7 +363,7 @@ sim-detector-busiest: $(DET_BUILD)/unit_8/tb_detector model/olr/detector.py mode
 	  echo "--- $$1"; cat $(DET_BUSIEST_DIR)/$$1.model.log 2>/dev/null; \
 	  grep "tb_detector:" $$dir/sim.log; \
 	  if grep -qx PASS $$dir/sim.log \
-	     && grep -q "busiest: OVERRUNS 0 (0 pulses), reports [0-9]*, 0 of the model's lost" $$dir/sim.log; \
+	     && grep -q "busiest: OVERRUNS 0 (0 pulses), reports [0-9]*, 0 of the model's lost, 0 of" $$dir/sim.log; \
 	  then echo "$$1: pass"; result=pass; \
 	  else grep -v "^tb_detector:\|^- \|^$$" $$dir/sim.log | head -5; echo "$$1: FAIL"; result=fail; fi; \
 	  if [ $$1 = planted_pace ]; then \

@@ -270,7 +270,7 @@ module tb_detector;
   // --------------------------------------------------------------------------
   // Updates
   // --------------------------------------------------------------------------
-  int updates_seen = 0, updates_taken = 0;
+  int updates_seen = 0, updates_taken = 0, late_updates = 0;
 
   always @(posedge dsp_clk)
     if (update.stb) begin
@@ -290,6 +290,7 @@ module tb_detector;
         end
         if (time_now >= u.deadline) begin
           errors++;
+          late_updates++;
           $display("%t update %0d posted at time step %0d, after its block began at %0d",
                    $time, updates_seen, time_now, u.deadline);
         end
@@ -562,6 +563,7 @@ module tb_detector;
 
   task automatic report_busiest();
     string  names [4] = '{"below threshold", "measured", "frequency step", "rate step"};
+    string  blocks_after [2] = '{"whole", "partial"};
     string  line;
     logic [31:0] value;
     int     outputs, blocks, slots, whole, short_seconds, lost;
@@ -570,8 +572,8 @@ module tb_detector;
     slots   = $countones({mask_high, mask_low});
     access(1'b0, {BLOCK_DETECTOR, 12'h014}, '0, 1'b0, value);
     lost = expected_reports.size() / 8;
-    $display("tb_detector: busiest: OVERRUNS %0d (%0d pulses), reports %0d, %0d of the model's lost",
-             value, overrun_pulses, report_words / 8, lost);
+    $display("tb_detector: busiest: OVERRUNS %0d (%0d pulses), reports %0d, %0d of the model's lost, %0d of %0d updates late",
+             value, overrun_pulses, report_words / 8, lost, late_updates, updates_seen);
     // A second is whole once the run has begun the block after its partial one
     whole = 0;
     short_seconds = 0;
@@ -594,7 +596,7 @@ module tb_detector;
       page_record_t p;
       p = page_worst[k];
       $display("tb_detector: busiest: %0d pages before a %s block, worst %0d of %0d cycles (%0d%%): %0d blocks, %0d last, SRAM A %0d reads, SRAM B %0d writes %0d reads, finishing %0d busy %0d waited for, %0d slot cycles in %0d cycles",
-               pages[k], k ? "partial" : "whole", p.cycles, pace * p.length,
+               pages[k], blocks_after[k], p.cycles, pace * p.length,
                p.length ? 100 * p.cycles / (pace * p.length) : 0, p.blocks, p.last_blocks,
                p.a_reads, p.b_writes, p.b_reads, p.finish_busy, p.finish_wait,
                p.slots_timed, p.slot_cycles);

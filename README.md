@@ -304,6 +304,14 @@ Function
   of a second. Above 35 slots
   at D = 10 the partial block can be lost to an overrun (counted in OVERRUNS), which the
   model does not model.
+- At the busiest legal setting (D = 2, 51 slots, N = 256, P = 1) the detector overruns
+  (`make sim-detector-busiest` fails, runs/detector-busiest, ce0ba18). A period's last
+  block waits for the finishing step of the one before, so a slot takes 260 cycles plus
+  the step. With carriers in every slot and CONTROL bit 1 clear, the page before each
+  partial block takes 19,282 of 18,624 cycles and every slot loses its partial block
+  (459 of 510 reports a simulation second), and block 0 after it is reported invalid.
+  With updates posted and rate steps (up to 390 cycles) a page takes 32,310 of 24,576
+  cycles and 191 of 714 updates come late. With every slot below threshold it passes.
 - The first rate after a gap in a slot's blocks is wrong, because the time base steps by
   one block over the gap.
 - Tracking records can leave after sample packets that already hold later samples.

@@ -1,0 +1,171 @@
+<!-- ======================================================================= -->
+<!-- detector-busiest.md : detector unit at D = 2 with 51 slots, N = 256       -->
+<!-- ======================================================================= -->
+
+# Detector unit at the busiest legal setting
+
+The busiest legal setting of the detector is D = 2 with 51 slots (39.84 Msps), N = 256
+and P = 1 (the architecture, section on the field upgrade, and the design review,
+FU-3). A block lasts N x 48 x D = 24,576 dsp cycles, and the page of the block before
+the partial block of a second (M = 194 samples) must be read within M x 48 x D = 18,624
+cycles (the detector section, subband mask and rate). This record measures release 1.0's
+detector RTL at that setting, before the upgrade changes it. No RTL was changed.
+
+## 1 Run
+
+`make sim-detector-busiest` (outside CI) was run on ce0ba18 with Verilator 5.046 and
+Python 3.11. The model's `busiest` subcommand writes each case of
+`tests/cases/detector/busiest.txt`, and `tb_detector` runs it with `+busiest`. Every
+report word, update and SRAM B sum is compared with the model. The target fails a case
+on an overrun, a report of the model that the design does not send, or an update posted
+after its block began. A case with CONTROL bit 1 clear must also hold a report of every
+slot for every block of each whole second. The testbench paces one output of every slot
+per 96 dsp cycles (48 D) and holds `report_ready` low on a quarter of the cycles at
+random.
+
+The simulation second was cut to 2,498 outputs (9 N + 194), so the block grid and the
+partial block of 194 samples are those of the production second (781,250 = 3,051 N +
+194), and 4.3 seconds were driven: 43 blocks, four of them partial, 547,791 words. The
+production second was not run. The testbench simulates about 31,000 dsp cycles a
+second, so two production seconds (150 million dsp cycles, 80 million stimulus words)
+would take about 80 minutes a case. Each page carries the same work in both grids, so
+the page figures hold for the production second, and the report rate scales by
+3,052 / 10 blocks.
+
+The table below lists the cases. The carriers are 20.3 to 20.8 bins off, alternately
+above and below the predict, with amplitude 3,000 against noise of 700 per component,
+so every carrier is far above THRESHOLD = 0x1000.
+
+| Case | CONTROL bit 1 | Carriers | Pace |
+|---|---|---|---|
+| busiest_post | set | all 51 slots | 96 |
+| busiest_reports | clear | all 51 slots | 96 |
+| busiest_noise | clear | none | 96 |
+| planted_pace | clear | none | 48, planted |
+
+Lines from the testbench log:
+
+```
+busiest_post
+tb_detector: busiest: OVERRUNS 13 (13 pulses), reports 714, 0 of the model's lost, 191 of 714 updates late
+tb_detector: busiest: 26 pages before a whole block, worst 32310 of 24576 cycles (131%): ... finishing 18929 busy 18978 waited for, 49 slot cycles in 31726 cycles
+tb_detector: busiest: 3 pages before a partial block, worst 32108 of 18624 cycles (172%): ...
+tb_detector: busiest: slot cycle 629.4 mean, 703 most, over 700 slots: bins 256.1, to the peak 4.0, finishing 369.3, to the next block 0.0
+tb_detector: busiest: finishing step, rate step: 663 reports, at most 390 cycles, mean 383
+busiest_reports
+tb_detector: busiest: OVERRUNS 4 (4 pulses), reports 1938, 204 of the model's lost, 0 of 0 updates late
+tb_detector: busiest: reports by second 0:459 1:459 2:459 3:459 4:102, 4 whole, 51 x 10 = 510 if every slot reports each block
+tb_detector: busiest: 4 pages before a partial block, worst 19282 of 18624 cycles (103%): ...
+tb_detector: busiest: slot cycle 381.4 mean, 438 most, over 1900 slots: bins 256.1, to the peak 4.0, finishing 121.2, to the next block 0.0
+busiest_noise
+tb_detector: busiest: OVERRUNS 0 (0 pulses), reports 2142, 0 of the model's lost, 0 of 0 updates late
+tb_detector: busiest: reports by second 0:510 1:510 2:510 3:510 4:102, 4 whole, 51 x 10 = 510 if every slot reports each block
+tb_detector: busiest: 4 pages before a partial block, worst 15763 of 18624 cycles (84%): ...
+planted_pace: overruns and lost reports caught, as they must be
+busiest cases failed: busiest_post busiest_reports
+```
+
+## 2 Results
+
+The results of the four cases are given below. The page time runs from the swap that
+begins the next block to the end of the page's read, so the 64-cycle guard is included
+and a page overruns once it passes the next block's time. The finishing step is timed
+from the peak to the end of its report, stalls of the report queue included.
+
+| Case | OVERRUNS | Worst page, whole next / partial next | Finishing step, most | Reports a second | Result |
+|---|---|---|---|---|---|
+| busiest_post | 13 | 32,310 / 32,108 | 390 (rate), 184 (frequency) | 153 to 204 | fail: overruns, 191 of 714 updates late |
+| busiest_reports | 4 | 19,284 / 19,282 | 129 (measured) | 459 of 510 | fail: partial block of every slot lost |
+| busiest_noise | 0 | 15,763 / 15,763 | 37 (below threshold) | 510 of 510 | pass, bit-exact |
+| planted_pace | 23 | 22,186 of 12,288 | 36 | 204 to 255 | fails, as planted |
+
+In busiest_reports the page before each partial block took 19,282 cycles against
+18,624, so at the start of the next second the writer found the reader busy and wrote
+block 0 over the partial block (OVERRUNS 4, one a second). Each slot lost one report a
+second, 459 instead of 510. At the production grid that is 155,601 reports a second
+instead of 155,652. The reports that were sent equal the model's up to the first lost
+one (report 459, slot 0's partial block of second 0). The report of block 0 of the next
+second then comes with word 0 bit 11 set, because the writer marks the page that it
+keeps writing after the overrun as lost:
+
+```
+report word 3672: 01000801 last 0, expected 01000001
+report word 3674: 01000000 last 0, expected 00000900
+```
+
+The detector section says that this page is not marked lost. With updates posted, that
+block's period would post nothing.
+
+In busiest_post each slot reports every third block. The block after a posted update
+still carries the old tag and is skipped, and the next one straddles the tag change at
+the lanes' update point and is dropped. The model sends 153 to 204 reports a second,
+and the design sends the same reports. Every third page holds 51 last blocks that each
+post an update with a rate step, and that page takes 32,310 cycles, past even a whole
+block. The 13 overruns fall on the skipped blocks, so no report is lost, but 191 of
+the 714 updates reach the lanes after the block in which they must take effect. The
+155,652 reports a second of FU-3 therefore arise only with CONTROL bit 1 clear or with
+periods below threshold.
+
+Every SRAM B sum equals the model's in all three cases, because every block at P = 1
+starts a period and the sums hold only the latest page.
+
+## 3 Budget
+
+At P = 1 every block is the first and last of its period, so a slot's block writes its
+256 sums without reading, and a period above threshold adds the two neighbour reads:
+258 SRAM B accesses a slot. Over the slot cycles below that is at most 0.84 accesses
+per dsp cycle (63 M a second, 47% of 133.33 MHz), so SRAM B does not limit.
+
+A slot's block costs the larger of two terms. The reader reads SRAM A with 16 reads in
+flight, which bounds a slot at 308 cycles (busiest_noise, where the accumulator waits
+on the FFT's supply). The accumulator takes 256 cycles for the bins, 4 to the peak,
+then the finishing step F, and only then starts the next last block, because a
+period's last block waits at its first bin until the finishing step is idle
+(`block_go` in `detector_accumulator.sv`). The slot cycle is thus 260 + F where that
+exceeds 308. A page takes 49 slot cycles and about 580 to 650 cycles more (the guard,
+the first block's passage through the FFT and the end of the reader's last slot), so
+page = (C - 2) s + 650 at most, with C = 51. The per-slot figures are listed below.
+
+| Term | Below threshold | Measured, not posted | Posted, frequency step | Posted, rate step |
+|---|---|---|---|---|
+| SRAM B accesses | 256 | 258 | 258 | 258 |
+| Finishing step F, most | 37 | 129 | 184 | 390 |
+| Slot cycle s (260 + F, at least 308) | 308 | 389 | 444 | 650 |
+| Page, 49 s + 650 | 15,742 | 19,711 | 22,406 | 32,500 |
+| Page, measured | 15,763 | 19,284 | not run alone | 32,310 |
+| Against 24,576 (whole next block) | meets | meets | meets | misses |
+| Against 18,624 (partial next block) | meets | misses | misses | misses |
+
+The limits allow s = (18,624 - 650) / 49 = 366 cycles a slot before a partial block and
+(24,576 - 650) / 49 = 488 before a whole one. With the finishing step in series, F may
+be at most 106 and 228 cycles. Only a page whose slots nearly all fall below threshold
+fits both limits.
+
+## 4 Conclusion
+
+The release RTL does not meet the busiest legal setting. The limiting term is the
+finishing step in series with the next slot's last block: the slot cycle is 260 + F
+instead of the larger of the reader's 308 cycles and F. With CONTROL bit 1 clear and
+carriers in every slot, the page before each partial block overruns by 658 cycles, and
+each slot's partial block is lost. With updates posted and a rate step in every slot,
+every page that ends the slots' periods overruns even a whole block. Were the finishing
+step overlapped with the next slot's bins, every report-only page and every page with
+frequency steps alone would fit, but the rate-step finishing step of up to 390 cycles
+would still exceed the 366 cycles a slot that the partial block allows. The field
+upgrade's bound of one slot's read per finishing step therefore needs both the overlap
+and a shorter finishing step.
+
+The detector section's statements that C = 25, D = 1 is the worst legal case and that
+the swap never waits at a legal mask do not hold at D = 2 with 51 slots, and neither
+does its statement that the page after a lost partial block is not marked lost.
+
+## 5 Not run
+
+- The production second of 781,250 outputs (see section 1).
+- The recorder and transmitter at 600 Mb/s beside the reports (the top level of FU-3's
+  test), P greater than 1, and N greater than 256.
+- `update_ready` held low. The testbench keeps it high.
+- Regression after the testbench change: `make sim-detector-dr7` (its five cases split
+  into two invocations of at most four), `make sim-detector-short` and
+  `make model-detector` passed. The rest of `make test-detector` was not rerun, since
+  neither its RTL nor its testbenches changed.

@@ -18,7 +18,7 @@ import os
 
 import numpy as np
 
-from olr import fft
+from olr import fft, measure
 
 SLOTS = 64
 SUM_BITS = 36
@@ -29,7 +29,7 @@ CENTRE_BITS = TIME_BITS + 1     # period centres in half output samples
 SUBBAND_RATE = 1_562_500
 FREQ_BITS = 48
 RATE_BITS = 40
-REPORT_FORMAT = 1
+REPORT_FORMAT = measure.REPORT_FORMAT
 RATE_SHIFT_MAX = 2              # the rate gain falls 1, 1/2, 1/4 and stays there
 
 
@@ -77,7 +77,9 @@ def mask_allowed(mask, decimation):
 class Config:
     def __init__(self, length_log2=8, length_log2_max=8, period=1, mask=0, threshold=0x800,
                  scale=0x1FFF, power_shift=0, post=True, decimation=1,
-                 frames_per_second=SUBBAND_RATE, rate_shift_max=RATE_SHIFT_MAX):
+                 frames_per_second=SUBBAND_RATE, rate_shift_max=RATE_SHIFT_MAX,
+                 report_format=REPORT_FORMAT):
+        self.report_format = report_format
         self.length_log2 = length_log2
         self.length_log2_max = length_log2_max
         self.period = period
@@ -153,6 +155,8 @@ class Detector:
         n = config.points
         self.sram_a = np.zeros((2, n, SLOTS, 2), dtype=np.int64)
         self.sram_b = np.zeros((SLOTS, n), dtype=np.int64)
+        self.sram_x = np.zeros((SLOTS, n, 2), dtype=np.int64)    # upper half of SRAM B
+        self.reading = None         # (second, number) of the block being read
         self.periods = [Period() for _ in range(SLOTS)]
         self.loops = [Loop() for _ in range(SLOTS)]
         self.updates = []
@@ -249,6 +253,7 @@ class Detector:
     def read_page(self, page, seq, block, status, time, length):
         cfg = self.cfg
         n = cfg.points
+        self.reading = block
         for slot in range(SLOTS):
             if not (cfg.mask >> slot) & 1:
                 continue
@@ -304,14 +309,16 @@ class Detector:
             sums = np.minimum(self.sram_b[slot, bins] + power, SUM_MAX)
         self.sram_b[slot, bins] = sums
         if last:
+            self.sram_x[slot, bins, 0] = re
+            self.sram_x[slot, bins, 1] = im
             position = int(np.argmax(sums))        # first maximum in stream order
             self.finish(slot, int(bins[position]), int(sums[position]), int(sums.sum()), seq,
-                        end)
+                        end, length, self.reading)
 
     # ------------------------------------------------------------------------
     # Peak, threshold and tracking update
     # ------------------------------------------------------------------------
-    def finish(self, slot, peak, peak_sum, total, last_seq, end_time):
+    def finish(self, slot, peak, peak_sum, total, last_seq, end_time, length, block):
         cfg = self.cfg
         n = cfg.points
         L = cfg.length_log2
@@ -367,8 +374,13 @@ class Detector:
             loop.prev_tag = period.tag
             loop.prev_center = centre_time
 
+        # Carrier phase and amplitude from the last block's own spectrum
+        around = [tuple(int(v) for v in self.sram_x[slot, (peak + i) % n]) for i in range(-2, 3)]
+        carrier = measure.measure(around, L, length, cfg.scale)
+        reference = (block[1] << L) & ((1 << 21) - 1)
+
         words = [
-            (REPORT_FORMAT << 24) | (slot << 16) | (period.tag << 12) | (int(period.invalid) << 11)
+            (cfg.report_format << 24) | (slot << 16) | (period.tag << 12) | (int(period.invalid) << 11)
             | (int(post) << 10) | (int(below) << 9) | (int(short) << 8) | (period.count & 0xFF),
             (period.number << 16) | (L << 12) | (cfg.decimation & 0xFFF),
             (period.second << 24) | period.index,
@@ -377,10 +389,16 @@ class Detector:
             peak_sum & 0xFFFFFFFF,
             (noise >> 32) & 0xF,
             noise & 0xFFFFFFFF,
+            (block[0] << 24) | ((carrier["offset"] & 3) << 21) | reference,
+            (carrier["phase"] << 16) | (carrier["fraction"] & 0xFFFF),
+            carrier["amplitude"] >> 32,
+            carrier["amplitude"] & 0xFFFFFFFF,
         ]
+        if cfg.report_format == 1:
+            words = words[:8]
         self.reports.append(dict(slot=slot, words=words, peak=peak, fraction=fraction,
                                  error=error, below=below, short=short, posted=post,
-                                 seq=last_seq))
+                                 seq=last_seq, carrier=carrier))
 
 
 # ----------------------------------------------------------------------------

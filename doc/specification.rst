@@ -87,27 +87,30 @@ Whole design
 Resources
 ---------
 
-The whole design of commit 451432e synthesizes to the figures below (``make synth``,
-Yosys 0.69, ``synth_ecp5 -nowidelut``). nextpnr packs the logic of the netlist of
-a03f0bd, which differs by two flip-flops, into 70,845 of the 83,640 TRELLIS_COMB sites
-(85%) and 56,948 flip-flops (run record top-pnr, run 20), and uses 15
-of the 16 primary clock nets: 12 clocks and the dsp, chan and ctrl resets, each reset
-carried from its flop by a DCCA. The FFT steps on a valid bit that travels with its data,
-so it needs no enable net.
+The whole design of release 1.0 (commit ea7c968) synthesizes to the figures below
+(``make synth``, Yosys 0.69, ``synth_ecp5 -nowidelut``). nextpnr packs its logic into
+70,242 of the 83,640 TRELLIS_COMB sites (84%) and 57,923 flip-flops, and uses 15 of the
+16 primary clock nets (run record top-pnr, run 34, seed 4): 12 clocks and the dsp, chan
+and ctrl resets, each reset carried from its flop by a DCCA. The FFT steps on a valid bit
+that travels with its data, so it needs no enable net.
 
 ===============  =======  =========  ====
 Resource         Used     Available  Use
 ===============  =======  =========  ====
-LUT4             39,173   -          -
-CCU2C            9,940    -          -
-LUT RAM cells    1,211    -          -
-Flip-flops       57,212   83,640     68%
-DP16KD           169      208        81%
+LUT4             39,772   -          -
+CCU2C            9,953    -          -
+LUT RAM cells    1,003    -          -
+Flip-flops       57,628   83,640     69%
+DP16KD           183      208        88%
 MULT18X18D       118      156        76%
 DCCA             3        56         5%
 EHXPLLL          3        4          75%
 CLKDIVF          4        4          100%
 ===============  =======  =========  ====
+
+The field upgrade adds to the detector and the network unit only. The figures of both
+units in release 1.0, against which the upgrade's growth is measured, are listed in the
+run record of the field upgrade's baseline.
 
 Floorplan
 ---------

@@ -65,6 +65,40 @@ bin taken as signed and f the fraction. A report whose word 0 bit 9 is set carri
 position of the largest noise bin, which has no meaning.
 
 
+Detection report, format 2
+--------------------------
+
+The detector of release 2.0 sends reports of format 2. Such a report is twelve words
+with ``last`` on word 11. Words 0 to 7 are those of format 1, with 2 in word 0 bits 31:24,
+and words 8 to 11 carry the carrier measured in the last block of the period (the
+detector section of the specification, carrier phase and amplitude). The host tells the
+two formats apart by word 0 bits 31:24, 1 or 2, and a report datagram holds 8 or 12
+words accordingly. The new words are listed below.
+
+====  =====  ====================================================================
+Word  Bits   Field
+====  =====  ====================================================================
+8     31:24  second (modulo 256) of the reference sample, the first output sample of
+             the period's last block
+8     22:21  own peak offset c from the peak bin of word 3, two's complement, -1 to +1
+8     20:0   output sample index of the reference sample within its second
+9     31:16  carrier phase at the reference sample, 2^-16 cycle, relative to the mix
+             in force in the slot at that sample (predict and loop offsets)
+9     15:0   own fraction, signed, 2^-15 bin, so the tone lies at bin p + c + fraction
+             of the last block, p being the peak bin of word 3
+10    31:0   carrier amplitude, bits 63:32, unsigned, 2^-16 LSB of the lane output
+11    31:0   carrier amplitude, bits 31:0
+====  =====  ====================================================================
+
+Word 8 bit 23 is zero. When the period's last block is the partial block of a second,
+the reference sample is the first sample of that partial block. A report whose word 0
+bit 9 is set carries the phase and amplitude of the largest bin of its last block,
+which have no meaning as a carrier. The specification gives the host's formula from
+these words, the predict in force and the slot's tracking records to the carrier's
+phase and amplitude at the converter input (the detector section, carrier at the
+converter input).
+
+
 Tracking update
 ---------------
 

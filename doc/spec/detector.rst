@@ -689,6 +689,307 @@ P = 16 and 2 at P = 64. The full table comes from ``cd model && python3 -m olr.d
 rates`` (about five minutes on four cores).
 
 
+Carrier phase and amplitude
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A report of format 2 carries the phase and the amplitude of the carrier in the last
+block of its period, measured from that block's own complex spectrum X, which the last
+block leaves in the upper half of SRAM B. The finishing step reads X at the peak bin p
+of the period's sum and at the two bins either side of it. The phase is given at the
+first output sample of the last block, relative to the mix in force in the slot at
+that sample (predict and loop offsets), and the amplitude in units of the lane output
+(the 18-bit I and Q that enter the detector). The model of the step is
+``model/olr/measure.py``, which ``Detector.finish`` calls for every report, and the RTL
+must compute the same integers.
+
+Measurement
+^^^^^^^^^^^
+
+A tone of amplitude A and phase phi at the block's first sample, at bin k + d of a
+block of M samples followed by N - M zeros (M = N for a whole block), gives in bin k,
+before the FFT's halvings,
+
+  X[k] = A exp(j phi) exp(j pi d (M - 1)/N) sin(pi d M/N) / sin(pi d/N).
+
+The own peak p + c is the largest \|X\| of bins p - 1, p and p + 1. The own fraction d,
+the tone's offset from p + c, comes from X at p + c - 1, p + c and p + c + 1 by the
+three-bin solution of the zero-padded block. With Y(v) = X[p + c + v] exp(-j pi v/N)
+and w = exp(-j 2 pi M/N),
+
+  d = Re[(Y(1) - w Y(-1)) / (Y(1) - Y(0) - w (Y(0) - Y(-1)))].
+
+The solution holds for every M, so a partial block needs no rule of its own. The phase
+is the angle of X[p + c] less pi d (M - 1)/N. The amplitude is
+\|X[p + c]\| 2^h / G(d, M), where G(d, M) = \|sin(pi d M/N) / sin(pi d/N)\|, which is M at
+d = 0, and h counts the halvings, the input's and every stage that SCALE halves.
+POWER_SHIFT acts on the power only and does not enter.
+
+Arithmetic
+^^^^^^^^^^
+
+Angles are in 2^-24 cycle. The CORDIC runs 16 iterations with an arctangent table
+rounded to 2^-24 cycle, and its inputs are shifted left by four guard bits, so a
+magnitude carries the factor 16 K, K = 1.64676 being the CORDIC gain. The steps are
+listed below in their order.
+
+===================  ================================================================
+Step                 Operation
+===================  ================================================================
+Magnitude, angle     vectoring CORDIC of X at p - 1, p and p + 1, a negative real part
+                     negated first and half a cycle added to the angle
+Own peak c           p, replaced by p - 1 on a strictly larger magnitude, the winner
+                     replaced by p + 1 on a strictly larger one
+Rotations            rotating CORDIC of X at p + c + 1 by -1/(2N) cycle, at p + c - 1
+                     by 1/(2N) - M/N, and at p + c by 0 and by -M/N, giving Y(1),
+                     w Y(-1), Y(0) and w Y(0), all four with the factor 16 K
+Normalization        the parts of numerator and denominator shifted right by one
+                     common amount that brings the largest magnitude into 15 bits
+Own fraction         (dot product x 2^15) / power, floor of the magnitudes, limited to
+                     2^15 - 1, sign of the dot product, 0 when the power is 0
+Phase                angle - ((fraction x (M - 1)) >> (L - 8)) modulo 2^24, rounded
+                     to 2^-16 cycle (add 2^7, shift right by 8)
+Gain index           w = (\|fraction\| x M) >> L in 2^-15, index (w + 16) >> 5, at most
+                     512
+Gain table           513 entries, round(65536 (pi w / sin(pi w)) / K) at w = j/1024
+                     (65536/K at j = 0)
+Amplitude            (magnitude x table entry) << h, divided by M << 4 (floor),
+                     limited to 2^64 - 1, with h = 1 + popcount(SCALE[L-1:0])
+===================  ================================================================
+
+The report carries c, the fraction (2^-15 bin), the phase (2^-16 cycle) and the
+amplitude (2^-16 LSB) in words 8 to 11 (the interface section of the detector, report
+format 2). A period below threshold carries the values of its largest bin, flagged as
+no carrier by word 0 bit 9.
+
+Accuracy
+^^^^^^^^
+
+The figures below come from ``cd model && python3 -m olr.accuracy`` on fa74490 (run
+record measure-accuracy, 104 s on six processes). Each runs the bit-exact path: the FFT
+of ``model/olr/fft.py`` on every block and ``measure.measure`` on the five bins around
+the peak of the power, or the whole ``Detector`` class where the period matters. The
+tone has 1,000 LSB in lane-output units. A noiseless figure is the largest error over
+41 fractions from -0.5 to +0.5 bin, six phases and six bins. The bars are 0.5 degree of
+phase and 1% of amplitude. A SCALE that halves the first s stages gives a whole block's
+output a peak of 500 x N / 2^s LSB, and a partial block M/N of it.
+
+The noiseless errors of a steady tone are listed below for schedules from full halving
+to the fewest halvings that stay under 60,000 LSB (the best schedule for this tone).
+
+=====  =====  ======  =====  ======  =====  ======  ======
+N      M      SCALE   Peak   Peak M  Phase  Ampl.   Bars
+=====  =====  ======  =====  ======  =====  ======  ======
+256    256    0xFF    500    500     0.348  0.46%   met
+256    256    0xFC    2000   2000    0.258  0.27%   met
+256    256    0xC0    32000  32000   0.079  0.13%   met
+256    194    0xFF    500    379     0.520  0.50%   missed
+256    194    0xFE    1000   758     0.374  0.37%   met
+256    194    0xC0    32000  24250   0.097  0.09%   met
+256    128    0xFF    500    250     1.012  0.88%   missed
+256    128    0xFE    1000   500     0.584  0.68%   missed
+256    128    0xFC    2000   1000    0.403  0.34%   met
+256    128    0xC0    32000  16000   0.086  0.08%   met
+8192   8192   0x1FFF  500    500     0.498  0.40%   met
+8192   8192   0x1FFC  2000   2000    0.266  0.27%   met
+8192   8192   0x1FC0  32000  32000   0.059  0.12%   met
+8192   6020   0x1FFF  500    367     0.500  0.73%   met
+8192   6020   0x1FFE  1000   735     0.351  0.34%   met
+8192   6020   0x1FC0  32000  23516   0.063  0.09%   met
+8192   4096   0x1FFF  500    250     0.873  0.64%   missed
+8192   4096   0x1FFE  1000   500     0.763  0.50%   missed
+8192   4096   0x1FFC  2000   1000    0.434  0.29%   met
+8192   4096   0x1FC0  32000  16000   0.102  0.14%   met
+=====  =====  ======  =====  ======  =====  ======  ======
+
+The bars hold at every fraction wherever the block's own output peak is 735 LSB or
+more, which for M >= N/2 needs a whole-block peak of 2,000 LSB (a 1,000 LSB tone with
+SCALE 0xFC at N = 256 or 0x1FFC at N = 8,192, or anything that halves fewer stages). At
+full halving the output of a tone of A LSB is A/2 for a whole block, whatever N, and
+A M / 2N for a partial one. For the 1,000 LSB tone that is 500 and 250 LSB, where the
+rounding of the halvings limits the measurement. The whole block stays within the bars
+(0.498 degree at N = 8,192, on the bar), the partial block of M = N/2 misses them (1.01
+degrees and 0.88% at N = 256, 0.87 degree at N = 8,192), and so does M = 194 of 256
+(0.52 degree). The 6,020-sample block at full halving reads 0.500 degree, on the bar.
+
+With noise, the block SNR is the tone's \|X\|^2 over the mean noise power of a bin in one
+block, A^2 M / (2 sigma^2), sigma per part. The detection threshold of P = 1 (a ratio of
+about 14, the section on detection and false alarm) lies near 11 dB for a tone at a bin
+centre. The mean and the
+95th percentile of the absolute errors over 400 trials with random fraction, phase and
+bin are listed below, at the best schedule (0xE0 or 0x1FE0 at 10 and 12 dB, where the
+noise needs one more halving). Full halving gives the same figures within the spread of
+the trials.
+
+=====  =====  ===  ============  =============  ============  ============
+N      M      SNR  Phase, mean   Phase, 95%     Ampl., mean   Ampl., 95%
+=====  =====  ===  ============  =============  ============  ============
+256    256    12   28.2          98.8           17.4%         39.7%
+256    256    20   9.74          24.1           6.06%         15.5%
+256    256    30   2.85          7.10           2.12%         5.08%
+256    256    40   0.90          2.18           0.67%         1.80%
+256    194    12   21.0          54.8           14.7%         36.6%
+256    194    20   7.54          19.1           5.61%         14.2%
+256    194    30   2.36          5.93           1.93%         4.62%
+256    194    40   0.74          1.78           0.59%         1.45%
+8192   8192   12   41.7          151            15.7%         35.3%
+8192   8192   20   9.30          23.6           6.54%         16.3%
+8192   8192   30   2.91          7.36           2.22%         5.75%
+8192   8192   40   0.89          2.23           0.65%         1.63%
+8192   4096   12   24.4          85.7           13.4%         33.7%
+8192   4096   20   6.54          16.5           5.43%         13.9%
+8192   4096   30   2.25          5.36           1.79%         4.45%
+8192   4096   40   0.69          1.77           0.57%         1.40%
+=====  =====  ===  ============  =============  ============  ============
+
+Noise sets the accuracy at every SNR up to 40 dB. The phase, referred to the block's
+first sample, takes the fraction's noise at pi (M - 1)/N radians per bin on top of the
+angle's own. Near the threshold the own peak is sometimes a noise bin.
+
+A tone whose frequency moves linearly within the block gives the phase error below
+(degrees, best schedule, noiseless, drift in bins per block of N samples).
+
+=====  =====  =====  =====  =====  =====  =====  =====
+N      M      0.005  0.01   0.02   0.05   0.1    0.5
+=====  =====  =====  =====  =====  =====  =====  =====
+256    256    0.220  0.420  0.764  1.85   3.62   18.4
+256    194    0.149  0.258  0.425  0.980  1.93   9.69
+256    128    0.110  0.136  0.231  0.449  0.819  3.90
+8192   8192   0.226  0.418  0.760  1.86   3.73   19.0
+8192   6020   0.149  0.244  0.412  0.925  1.83   9.16
+8192   4096   0.176  0.165  0.253  0.498  0.839  4.01
+=====  =====  =====  =====  =====  =====  =====  =====
+
+The bars hold up to a drift within the block of 0.01 bin per block for a whole block
+(0.42 degree), 0.02 for M = 6,020 of 8,192 and 194 of 256, and 0.05 for M = N/2. Beyond
+it the phase error of a whole block grows by about 37 degrees per bin of drift a block,
+because the measurement fits a steady tone, whose phase at the block's centre is taken
+back to the first sample at the block's mean frequency. The amplitude stays within
+0.3% up to 0.2 bin a block and is 1.2% off at 0.5 bin.
+
+A carrier drifting 0.01 bin per block against the mix over a whole period (the design
+review, FU-2) gives the errors below through the ``Detector`` class, at the best
+schedule with POWER_SHIFT raised until the sums of the period stay under 2^36. The sum's
+peak column gives where the sum's peak lies from the last block's tone (bins).
+
+=====  ===  =====  =====  ======  =====  ==============  ======
+N      P    Drift  Shift  Phase   Ampl.  Sum's peak      Bars
+=====  ===  =====  =====  ======  =====  ==============  ======
+8192   1    0.01   0      0.455   0.12%  -0.45 to 0.50   met
+8192   16   0.01   0      0.431   0.07%  -0.55 to 0.40   met
+8192   128  0.01   1      0.392   0.10%  -1.10 to -0.15  met
+8192   192  0.01   2      0.402   0.09%  -1.45 to -0.45  met
+8192   255  0.01   2      0.627   53.9%  -1.75 to -0.80  missed
+8192   255  0.005  2      0.218   0.12%  -1.10 to -0.15  met
+256    16   0.01   0      0.427   0.12%  -0.55 to 0.40   met
+256    255  0.01   2      0.574   53.9%  -1.75 to -0.80  missed
+=====  ===  =====  =====  ======  =====  ==============  ======
+
+The own peak and fraction come from the last block, so the period's drift does not
+enter while the last block's tone lies within 1.5 bins of the sum's peak: at P = 16,
+128 and 192 the errors equal those of P = 1, which are the drift within the last block.
+At P = 255 the tone of the last block lies up to 1.75 bins from the sum's peak. The own
+peak is then still taken at p + 1, its fraction exceeds 0.5, and the gain table, which
+ends at \|d\| M/N = 0.5, leaves the amplitude 54% low. The measurement therefore holds
+for a drift over the period of up to 1.9 bins (P = 192 at 0.01 bin a block), and does
+not hold for 2.5 bins (P = 255).
+
+The amplitude of a 1,000 LSB tone through the ``Detector`` class at P = 1 (the design
+review, FU-4) is listed below.
+
+=====  ======  ===========  =================  =================
+N      SCALE   POWER_SHIFT  Amplitude, d = 0   Amplitude, d = 0.5
+=====  ======  ===========  =================  =================
+256    0xC0    0 and 8      1000.00            1000.21
+256    0xFF    0 and 8      1002.05            1000.61
+8192   0x1FC0  0 and 8      999.89             1000.11
+8192   0x1FFF  0 and 8      1001.13            1001.09
+=====  ======  ===========  =================  =================
+
+Every case is within 0.21% of 1,000, and POWER_SHIFT changes no reading. The model
+tests (``model/tests/test_measure.py``) hold the FU-1 cases (periods ending on partial
+blocks of 6,020 and 4,096 of 8,192 samples, d = 0, 0.25 and 0.5), the FU-2 case at
+P = 16 and the FU-4 cases to the bars, and plant three faults in copies of the
+arithmetic: the phase correction's sign flipped (FU-1 phase 132 degrees off), M taken
+as N (9.0 degrees and 52%) and one halving dropped from h (50%). Each fault breaks a
+bar, as the tests require.
+
+Carrier at the converter input
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The host turns a report of format 2 into the carrier's phase and amplitude at the
+converter input with the report, the predict in force and the slot's tracking records.
+The reference output sample i of second s (word 8) is centred on the subband sample
+(frame) m = D i + 1 of second s, one frame later for the channelizer's delay (the
+decimator section, time labels and delay), which is converter sample 128 D i of second s
+counted from sample 0 at the 1PPS. A frame m of F or more (F = 1,562,500 frames a
+second) is frame m - F of the next second. The host extends the second's low byte in
+word 8 to the full second.
+
+The NCO phase of the slot at that frame is taken from the last tracking record of the
+slot at or before it, of any kind, with its phase phi_k (2^-48 cycle), frequency offset
+o_f (2^-64 cycle per sample) and rate offset o_r (2^-72 cycle per sample squared), and
+from the predict (F_p in 2^-64, R and A in 2^-72 cycle per sample, per sample squared
+and cubed) that took effect at the epoch S of the last predict switch record at or
+before it. That is the host's armed table, or the kept table stepped to S by the rule
+of the lanes' section on the kept table. With n and n_k the frames from frame 0 of S to
+the reference frame and to the record, and
+Q(n) = 2^8 n F_p + C(n, 2) R + C(n, 3) A,
+
+  phi_mix = 2^-72 (2^24 phi_k + Q(n) - Q(n_k) + 2^8 (n - n_k) o_f
+            + C(n - n_k, 2) o_r), modulo one cycle.
+
+The carrier A_c cos(2 pi theta) at the converter then has, at converter sample 128 D i
+of second s,
+
+  theta = phase 2^-16 + phi_mix (cycles, modulo one).
+
+The carrier's offset from the subband centre is nu = f_mix + rho, taken modulo one into
+-0.5 to 0.5 cycle per subband sample, where
+f_mix = 2^-72 (2^8 F_p + n R + C(n, 2) A + 2^8 o_f + (n - n_k) o_r) is the mix frequency
+and rho = (b + c + f 2^-15) / (N D) the residual, b being the peak bin of word 3 taken
+as signed, c the own offset of word 8 and f the own fraction of word 9. The amplitude
+in converter LSB is
+
+  A_c = (amplitude 2^-16) / (g_m g_c(nu) g_d(rho)),
+
+with g_m = 0.999992 the mean magnitude of the NCO's table over 2^17, g_c(nu) =
+\|sum h[j] exp(j 2 pi nu (j - 256)/128)\| / 2^15 over the 512 quantized prototype
+coefficients h (303.87 at nu = 0, the channelizer section) and g_d(rho) the decimator's
+magnitude response at rho (1 at D = 1, within 0.5 dB of 1 over the central 80%, the
+decimator section). The formula holds for subbands 1 to 63. Subband 0 carries a real
+signal and is not covered. The truncations of the lane's recursion (at most 7.2e-8
+cycle a second) and the NCO's phase step (a 2^-12 cycle table, centred) add at most
+0.05 degree.
+
+The formula is ``carrier.converter_carrier(words, records, predicts, subband,
+near_second)`` in ``model/olr/carrier.py``. Its inputs are listed below.
+
+===============  ===================================================================
+Input            Content
+===============  ===================================================================
+words            the twelve report words
+records          the slot's tracking records as the type 2 packets carry them: kind,
+                 full second, frame, phase, frequency offset, rate offset
+predicts         {second: (phase, frequency, rate, acceleration)}, the slot's predict
+                 that took effect at the epoch of that second, in the lane's formats
+subband          the subband that the slot selects, 1 to 63
+near_second      a full second within 128 of the report's
+===============  ===================================================================
+
+It returns the second, the converter sample within it, theta in cycles, A_c in
+converter LSB and nu in cycles per subband sample. ``carrier.chain`` runs the bit-exact
+chain for one slot (channelizer, dechirp lane, decimator and detector, with every
+update posted to the lane as the top level does) from a converter tone, and
+``model/tests/test_carrier.py`` applies the formula to its reports. A 60 LSB tone at
+subband 10 + 0.2137, with a first predict 3.3 bins off and a switch at the third second
+to a predict 1.6 bins off on the other side, is recovered within 0.055 degree and
+0.057% at D = 1 (20 reports), 2 (6) and 4 (4), and within 0.045 degree with a Doppler
+rate of 2.5e-8 cycle per subband sample squared in carrier and predicts, across two to
+eighteen tracking updates and the predict switch. The test fails with the channelizer's
+frame left out of m (79 degrees), with the records' offsets left out (171 degrees) and
+with the predict's rate left out (15 degrees).
+
+
 Verification
 ~~~~~~~~~~~~
 

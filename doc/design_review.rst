@@ -7,8 +7,9 @@ worked through the plan, its severity, the fix, and the test or run that covers 
 DR-1 to DR-14 come from the first reading of the plan, and rows SR-1 to SR-6 from a
 second reading. Rows CR-1 to CR-20 are faults of the built design that its tests and
 checks found, or that were found by working cases through the changes that answer them
-or through the RTL against the interface documents. The make targets named are in CI
-unless the row says otherwise.
+or through the RTL against the interface documents. Rows FU-1 to FU-4 come from the
+reading of the field upgrade (the architecture, section on the field upgrade). The make
+targets named are in CI unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -391,3 +392,57 @@ unless the row says otherwise.
        fails at 3 LSB; the full-length run of the case (``make top-full``, outside CI)
        passed on 5d7b5da and on ea7c968, the latter with every packet, report and tracking
        record equal to the streamed model.
+   * - FU-1
+     - At N = 8,192 and D = 1 the last block of a second holds 6,020 samples, and a
+       period can end on it. Corrected as a block of N samples, a tone at d = 0.5 read
+       23.9 degrees off and one at d = 0 26.5% low, still flagged as a carrier.
+     - high
+     - Every correction uses the block's own sample count M: the three-bin solution of
+       the zero-padded block, the phase less pi d (M - 1)/N and the amplitude over
+       G(d, M). Blocks restart at each second, so no block holds a switch.
+     - ``make model-tests``, test_measure.py: periods ending on partial blocks of 6,020
+       and 4,096 of 8,192 samples at d = 0, 0.25 and 0.5 through the detector model,
+       0.10 degree and 0.06% at most; with M taken as N they read 9.0 degrees and 52%
+       off, and the test of that fault requires it. ``python3 -m olr.accuracy`` (run
+       record measure-accuracy): partial blocks of M >= N/2 meet both bars when their
+       own output peak is 735 LSB or more, and at full halving M = N/2 misses them
+       (1.01 degrees at N = 256, 0.87 at 8,192). The RTL is not yet compared.
+   * - FU-2
+     - A carrier drifting 0.01 bin per block against the mix at N = 8,192 was measured
+       with the fraction of the period's sum on the last block's X: 10.7 degrees and
+       2.5% off at P = 16, 9.0 degrees and 68% at P = 255.
+     - medium
+     - The last block's X is kept in the free half of SRAM B, and its own peak and
+       fraction come from X at the sum's peak and two bins either side.
+     - ``make model-tests``, test_measure.py: the FU-2 case at P = 16 through the
+       detector model, ten fractions and phases, 0.37 degree and 0.04% at most. Run record measure-accuracy:
+       P = 1, 16, 128 and 192 within 0.46 degree and 0.12%, which is the drift within
+       the last block (the bars hold up to 0.01 bin per block within a whole block). At
+       P = 255 (2.5 bins over the period) the last block's tone lies up to 1.75 bins
+       from the sum's peak, beyond the own peak's reach of one bin and the gain table's
+       half bin, and the amplitude reads 54% low: a known miss. The RTL and the
+       top-level case with a drifting carrier are not run.
+   * - FU-3
+     - The draft allowed the finishing step a whole period and named C = 25, D = 1 as
+       the busiest setting. At D = 2 the mask allows 51 slots and 155,652 reports a
+       second, which leave about 480 dsp cycles for each report's finishing step.
+     - medium
+     - D = 2 with 51 slots, N = 256 and P = 1 is the budget setting for the page reader,
+       the finishing step, the report queue and the transmitter, and the finishing step
+       is bounded by one slot's read.
+     - ``make sim-detector-busiest`` (outside CI) on release 1.0's detector (ce0ba18, run
+       record detector-busiest): the page before a partial block takes 19,282 of 18,624
+       cycles without updates and a page with posted rate steps 32,310 of 24,576, so the
+       release 1.0 detector misses the setting. The run of the upgraded detector with
+       600 Mb/s of recording is not yet made.
+   * - FU-4
+     - X[k] of a tone of amplitude A is A N L(d) before the halvings. The draft never
+       divided by N, so a 1,000 LSB tone read 256,000 at N = 256, and it undid
+       POWER_SHIFT, which acts on the power only, on X.
+     - low
+     - Amplitude = |X| 2^h / (K G(d, M)), with G(d, M) = M at d = 0, and no POWER_SHIFT
+       term.
+     - ``make model-tests``, test_measure.py: a 1,000 LSB tone at N = 256 and 8,192,
+       d = 0 and 0.5, POWER_SHIFT 0 and 8, the best schedule and full halving, reads
+       999.89 to 1,002.05; with one halving dropped from h it reads 50% off, and the test
+       of that fault requires it.

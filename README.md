@@ -27,6 +27,7 @@ The test command is `make test`. `.ci/run` installs what it needs and calls it.
 | `make formal-detector` | the proofs that the restructured detector reader and accumulator equal their 32ad263 versions and that the SRAM A write queue never overflows (SymbiYosys); `formal-detector-spoiled` shows each fail on a planted fault |
 | `make model` | the Murphi protocol models (rumur) |
 | `make figures-detector` | the detector's pull-in and detection-rate figures |
+| `cd model && python3 -m olr.accuracy` | the carrier phase and amplitude error of the detector model against the injected tone (runs/measure-accuracy), `--out FILE` to keep the tables |
 
 ## Release 1.0
 
@@ -321,6 +322,16 @@ Function
   section).
 - A dsp reset cuts a detector report part-way out, so the report stream is left without
   its last word.
+- The carrier measurement of report format 2 misses FU-2's case at P = 255 in the model:
+  a carrier drifting 0.01 bin a block over the period puts the last block's tone up to
+  1.75 bins from the sum's peak, beyond the own peak's reach of one bin and the gain
+  table's half bin, and its amplitude reads 54% low (runs/measure-accuracy). It holds up
+  to 1.9 bins of drift over a period (P = 192). Within a whole block the phase bar holds
+  up to 0.01 bin of drift (0.76 degree at 0.02).
+- With every FFT stage halving, a 1,000 LSB carrier misses the phase bar on partial
+  blocks of M = N/2 (1.01 degrees at N = 256, 0.87 at 8,192) and of 194 of 256 (0.52),
+  because the FFT output is then 250 to 379 LSB. The bars need the block's own output
+  peak at 735 LSB or more, a SCALE that halves fewer stages (runs/measure-accuracy).
 - The SRAM B bound on outstanding reads rests on the accumulator's 16 in-flight entries
   equalling the port's response depth, which `make check-sram-read-bound` compares in
   the elaborated design; SRAM A's limit of 16 is a counter bit that no check ties. Both
@@ -377,3 +388,6 @@ Verification
   the recovery (protocol models section).
 - The golden-image fallback of the flash cannot be exercised without a board and was not
   run.
+- The carrier measurement and the host's formula to the converter input are checked in
+  the model only (`model/tests/test_measure.py`, `test_carrier.py`, simulation second,
+  N = 256, one slot); the RTL and a top-level case are not compared yet.

@@ -867,9 +867,9 @@ back to the first sample at the block's mean frequency. The amplitude stays with
 0.3% up to 0.2 bin a block and is 1.2% off at 0.5 bin.
 
 A carrier drifting 0.01 bin per block against the mix over a whole period (the design
-review, FU-2) gives the errors below through the ``Detector`` class, at the best
-schedule with POWER_SHIFT raised until the sums of the period stay under 2^36. The sum's
-peak column gives where the sum's peak lies from the last block's tone (bins).
+review, FU-2) gives the noiseless errors below through the ``Detector`` class, at the
+best schedule with POWER_SHIFT raised until the sums of the period stay under 2^36. The
+sum's peak column gives where the sum's peak lies from the last block's tone (bins).
 
 =====  ===  =====  =====  ======  =====  ==============  ======
 N      P    Drift  Shift  Phase   Ampl.  Sum's peak      Bars

@@ -298,7 +298,6 @@ def period_case(length_log2, period, fraction, phase, drift=0.0, scale=None, pow
     if not model.reports:
         raise RuntimeError("no report for N = %d, P = %d" % (n, period))
     report = model.reports[-1]
-    words = report["words"]
     truth = dict(phase=true_phase(phase, start_bins, n, drift, reference), amplitude=amplitude,
                  bins=bin_base + fraction, reference=reference % per_second)
     return report, truth, cfg

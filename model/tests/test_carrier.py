@@ -35,7 +35,7 @@ def predicts(decimation, rate=0.0):
 @functools.lru_cache(maxsize=None)
 def run(decimation, rate=0.0):
     tone = carrier.Carrier(AMPLITUDE, (SUBBAND + OFFSET) / 128, PHASE, rate / 128 ** 2)
-    model, reports, records = carrier.chain(tone, SUBBAND, predicts(decimation, rate),
+    _, reports, records = carrier.chain(tone, SUBBAND, predicts(decimation, rate),
                                             SECONDS, decimation=decimation,
                                             frames_per_second=FRAMES, first_second=FIRST)
     return tone, reports, records
@@ -105,12 +105,12 @@ def test_fault_predict_rate_left_out():
 
 
 def test_subband_zero_refused():
-    tone, reports, records = run(2)
+    _, reports, records = run(2)
     with pytest.raises(ValueError):
         carrier.converter_carrier(reports[-1]["words"], records, {}, 0, FIRST)
 
 
 def test_format_1_refused():
-    _, reports, records = run(2)
+    _, reports, _ = run(2)
     with pytest.raises(ValueError):
         carrier.report_fields(reports[-1]["words"][:8])

@@ -84,8 +84,7 @@ def test_fu4_amplitude_of_a_1000_lsb_tone():
 
 
 def test_report_words_of_format_2():
-    _, _, result = report_errors(8, 1, 0.25, 0.0)
-    report, _, cfg = accuracy.period_case(8, 1, 0.25, 0.0)
+    report, _, _ = accuracy.period_case(8, 1, 0.25, 0.0)
     words = report["words"]
     assert len(words) == 12
     assert words[0] >> 24 == 2

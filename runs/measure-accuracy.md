@@ -114,5 +114,6 @@ The RTL, which is being written to equal the model, was not compared. No top-lev
 and no production-length chain were made: the formula was checked on the simulation
 second (2,500 frames), N = 256, P = 1 and one slot, with no selection switch, no
 restart and no carrier in subband 0, which the formula does not cover. The noise
-figures use Gaussian noise added in the lane output, not noise through the chain. The
+figures use Gaussian noise added in the lane output, not noise through the chain, and
+single blocks (P = 1) only; no noisy period of 16 or 255 blocks was run. The
 FU-2 case at P = 255 misses, as above.

@@ -241,12 +241,12 @@ def test_layout_limits():
 
 
 def test_image_check_passes_good_image():
-    image = flash.assemble(bitstream(5000, 1), bitstream(4000, 2), bytes(range(1, 65)))
+    image = flash.assemble(bitstream(5000, 1), bitstream(4000, 2), flash.jump_block(flash.GOLDEN_BASE))
     assert flash.check_image(image) == []
 
 
 def test_image_check_catches_faults():
-    good = bytearray(flash.assemble(bitstream(5000, 1), bitstream(4000, 2), bytes(range(1, 65))))
+    good = bytearray(flash.assemble(bitstream(5000, 1), bitstream(4000, 2), flash.jump_block(flash.GOLDEN_BASE)))
     no_jump = bytearray(good)
     no_jump[flash.JUMP_BASE:] = b"\xff" * 256
     assert any("jump block" in f for f in flash.check_image(bytes(no_jump)))
@@ -256,3 +256,22 @@ def test_image_check_catches_faults():
     stray = bytearray(good)
     stray[flash.JUMP_SECTOR] = 0
     assert any("below the jump block" in f for f in flash.check_image(bytes(stray)))
+    elsewhere = bytearray(good)
+    elsewhere[flash.JUMP_BASE:] = flash.jump_block(0x400000)
+    assert any("does not jump" in f for f in flash.check_image(bytes(elsewhere)))
+    garbage = bytearray(good)
+    garbage[flash.JUMP_BASE:flash.JUMP_BASE + 64] = bytes(range(1, 65))
+    assert any("does not jump" in f for f in flash.check_image(bytes(garbage)))
+
+
+# ecpmulti --goldenaddr 0x800000 of Project Trellis 1.4 wrote these 58 bytes at 0xFFFF00
+ECPMULTI_JUMP = bytes.fromhex(
+    "ffffffffffffffffffffffffffffffff" "ffffbdb3" "ffffffff" "2200000000000000"
+    "7e00000003800000" "ffffffffffffffffffffffffffffffffffff")
+
+
+def test_jump_block_matches_ecpmulti():
+    block = flash.jump_block(flash.GOLDEN_BASE)
+    assert block[:len(ECPMULTI_JUMP)] == ECPMULTI_JUMP
+    assert block[len(ECPMULTI_JUMP):] == b"\xff" * (256 - len(ECPMULTI_JUMP))
+    assert flash.jump_target(block) == flash.GOLDEN_BASE

@@ -43,7 +43,7 @@ TESTS += test-detector
         figures-detector
 
 test-detector: lint-detector model-detector sim-detector-sram sim-detector-fft sim-detector-short \
-               sim-detector-dr7
+               sim-detector-dr7 sim-detector-carrier
 
 lint-detector:
 	verilator --lint-only -Wall flow/lint.vlt $(DET_SRAM_PRIMS) $(DET_SRAM_RTL) --top-module sram_port
@@ -319,6 +319,60 @@ sim-detector-seconds: $(DET_BUILD)/unit_13/tb_detector model/olr/detector.py
 	  $(DET_BUILD)/unit_13/tb_detector +case=$$dir +no_criteria > $$dir/sim.log 2>&1; \
 	  grep "tb_detector:" $$dir/sim.log; grep -qx PASS $$dir/sim.log || { echo "case $$1 FAILED"; exit 1; }; \
 	done
+
+# ----------------------------------------------------------------------------
+# Carrier phase and amplitude against noiseless tones
+# ----------------------------------------------------------------------------
+# Every report, update and SRAM B word is compared with the model, and each report
+# that tests/cases/detector/carrier.txt holds to the bars is compared with the
+# injected tone. L = 8 cases run in CI, L = 13 cases outside it. A tone table with one
+# phase moved by a degree and one amplitude by 2% must fail.
+DET_CARRIER_TABLE := tests/cases/detector/carrier.txt
+DET_CARRIER_DIR   := $(DET_BUILD)/carrier
+
+# Build, L, case folder
+define carrier_cases
+	@rm -rf $(3) && mkdir -p $(3)
+	@names=$$(awk '!/^#/ && NF && $$2 == $(2) {print $$1}' $(DET_CARRIER_TABLE)); \
+	  test -n "$$names" || { echo "no carrier case of L = $(2)"; exit 1; }; \
+	  for name in $$names; do \
+	    row=$$(awk -v name=$$name '$$1 == name {$$1 = ""; print}' $(DET_CARRIER_TABLE)); \
+	    (cd model && $(PYTHON) -m olr.carrier_case $(abspath $(3))/$$name $$row \
+	        > $(abspath $(3))/$$name.model.log 2>&1) & \
+	  done; wait; \
+	  for name in $$names; do \
+	    tail -1 $(3)/$$name.model.log; \
+	    test -s $(3)/$$name/carrier.txt || { echo "case $$name not generated"; exit 1; }; \
+	  done; \
+	  pids=""; for name in $$names; do \
+	    $(1) +case=$(3)/$$name +no_criteria +carrier > $(3)/$$name/sim.log 2>&1 & pids="$$pids $$!"; \
+	  done; wait $$pids; \
+	  failed=""; for name in $$names; do \
+	    echo "--- $$name"; grep "tb_detector:" $(3)/$$name/sim.log; \
+	    grep -qx PASS $(3)/$$name/sim.log \
+	      && grep -q "carrier: \([0-9]*\) of \1 reports met by a tone, .* 0 outside the bars" $(3)/$$name/sim.log \
+	      || { grep -v "^tb_detector:\|^- \|^$$" $(3)/$$name/sim.log | head -8; \
+	           echo "case $$name FAILED"; failed="$$failed $$name"; }; \
+	  done; test -z "$$failed" || { echo "carrier cases failed:$$failed"; exit 1; }
+endef
+
+.PHONY: sim-detector-carrier sim-detector-carrier-long
+
+sim-detector-carrier: $(DET_BUILD)/unit_8/tb_detector model/olr/detector.py model/olr/measure.py \
+                      model/olr/carrier_case.py $(DET_CARRIER_TABLE)
+	$(call carrier_cases,$(DET_BUILD)/unit_8/tb_detector,8,$(DET_CARRIER_DIR))
+	@dir=$(DET_CARRIER_DIR)/planted_tone; cp -r $(DET_CARRIER_DIR)/carrier_steady $$dir; \
+	  awk 'NR == 3 {$$4 += 1 / 360.0} NR == 5 {$$5 *= 1.02} {print}' \
+	      $(DET_CARRIER_DIR)/carrier_steady/carrier.txt > $$dir/carrier.txt; \
+	  $(DET_BUILD)/unit_8/tb_detector +case=$$dir +no_criteria +carrier > $$dir/sim.log 2>&1; \
+	  grep "carrier:" $$dir/sim.log; \
+	  grep -qx FAIL $$dir/sim.log && grep -q "reports met by a tone, .* 2 outside the bars" $$dir/sim.log \
+	    && echo "planted_tone: moved phase and amplitude caught" \
+	    || { echo "planted_tone: not caught"; exit 1; }
+
+sim-detector-carrier-long: $(DET_BUILD)/unit_13/tb_detector model/olr/detector.py model/olr/measure.py \
+                           model/olr/carrier_case.py $(DET_CARRIER_TABLE)
+	$(call carrier_cases,$(DET_BUILD)/unit_13/tb_detector,13,$(DET_CARRIER_DIR)_13)
 
 # ----------------------------------------------------------------------------
 # Detector unit at the busiest legal setting, outside CI

@@ -407,12 +407,13 @@ class Detector:
 class Carrier:
     """Carrier in one slot, frequency in bins of the FFT length, rate in bins per block."""
 
-    def __init__(self, slot, amplitude, offset_bins, rate_bins, fades=()):
+    def __init__(self, slot, amplitude, offset_bins, rate_bins, fades=(), phase=0.0):
         self.slot = slot
         self.amplitude = amplitude
         self.offset_bins = offset_bins
         self.rate_bins = rate_bins
         self.fades = fades          # (first block, last block, amplitude) ranges
+        self.phase = phase          # cycles, before the first output sample
 
 
 class Emulator:
@@ -439,6 +440,8 @@ class Emulator:
         self.freq = [0.0] * SLOTS             # loop offset, cycles per subband sample
         self.rate = [0.0] * SLOTS             # cycles per subband sample squared
         self.phase = [0.0] * SLOTS
+        for carrier in carriers:
+            self.phase[carrier.slot] = carrier.phase
         self.pending = []                      # (time, slot, update)
         self.residual_log = []                 # (time, slot, residual in bins)
 
@@ -588,7 +591,8 @@ def busiest_case(decimation=2, length_log2=8, second_outputs=2498, seconds=2.0, 
 
 
 def write_case(directory, period, decimation=2, rate=2.0 ** -16, pace=None, seed=7,
-               invalid=(), seconds=None, restart=None, second_outputs=1250, case=None):
+               invalid=(), seconds=None, restart=None, second_outputs=1250, case=None,
+               noise=700.0):
     """Testbench files; pace is the number of dsp cycles per output sample.
 
     With restart, the detector loses its tables before the words of that time
@@ -605,7 +609,7 @@ def write_case(directory, period, decimation=2, rate=2.0 ** -16, pace=None, seed
         total = blocks * cfg.points + cfg.points // 2
     n = cfg.points
     detector = Detector(cfg)
-    emulator = Emulator(cfg, carriers, 700.0, per_second, seed=seed, invalid=invalid)
+    emulator = Emulator(cfg, carriers, noise, per_second, seed=seed, invalid=invalid)
     os.makedirs(directory, exist_ok=True)
     words = []
     emulator.run(detector, total, on_word=lambda t, w: words.append((t, w)), restart=restart)

@@ -616,6 +616,107 @@ module tb_detector;
   endtask
 
   // --------------------------------------------------------------------------
+  // Carrier phase and amplitude against the injected tones
+  // --------------------------------------------------------------------------
+  // With +carrier, carrier.txt gives the tone's phase (cycles) and amplitude at
+  // the first sample of the period's last block for each report that must meet
+  // the bars, keyed by slot and that sample's second and index. Each entry must
+  // be met by exactly one report.
+  typedef struct {
+    real phase;
+    real amplitude;
+    int  check_phase;
+    int  check_amplitude;
+    int  seen;
+  } tone_t;
+
+  tone_t       tones [longint];
+  int          tones_checked = 0, tone_misses = 0, tone_unmatched = 0;
+  real         phase_bar, amplitude_bar, worst_phase = 0.0, worst_amplitude = 0.0;
+  logic [31:0] carrier_report [$];
+
+  function automatic longint tone_key(input int slot, input int second, input int index);
+    return longint'(slot) << 32 | longint'(second) << 24 | longint'(index);
+  endfunction
+
+  initial if ($test$plusargs("carrier")) begin
+    int file, count;
+    #1;
+    file = $fopen({directory, "/carrier.txt"}, "r");
+    if (file == 0 || $fscanf(file, "%d %f %f", count, phase_bar, amplitude_bar) != 3)
+      $fatal(1, "no carrier table in %s", directory);
+    for (int k = 0; k < count; k++) begin
+      tone_t t;
+      int    slot, second, index;
+      if ($fscanf(file, "%d %d %d %f %f %d %d", slot, second, index, t.phase, t.amplitude,
+                  t.check_phase, t.check_amplitude) != 7)
+        $fatal(1, "carrier line %0d unparsed", k);
+      t.seen = 0;
+      tones[tone_key(slot, second, index)] = t;
+    end
+    $fclose(file);
+  end
+
+  task automatic check_carrier(input logic [31:0] words [$]);
+    longint key;
+    real    phase, amplitude, phase_error, amplitude_error;
+    logic   miss;
+    if (words.size() != 12) begin
+      errors++;
+      tone_misses++;
+      $display("%t carrier: report of %0d words", $time, words.size());
+      return;
+    end
+    key = tone_key(int'(words[0][21:16]), int'(words[8][31:24]), int'(words[8][20:0]));
+    if (!tones.exists(key)) return;
+    if (tones[key].seen != 0) begin
+      errors++;
+      tone_misses++;
+      $display("%t carrier: slot %0d, second %0d, index %0d reported twice", $time,
+               words[0][21:16], words[8][31:24], words[8][20:0]);
+    end
+    tones[key].seen = tones[key].seen + 1;
+    phase           = real'(words[9][31:16]) / 65536.0;
+    amplitude       = real'({words[10], words[11]}) / 65536.0;
+    phase_error     = phase - tones[key].phase;
+    phase_error     = 360.0 * (phase_error - $floor(phase_error + 0.5));
+    amplitude_error = 100.0 * (amplitude / tones[key].amplitude - 1.0);
+    phase_error     = phase_error < 0.0 ? -phase_error : phase_error;
+    amplitude_error = amplitude_error < 0.0 ? -amplitude_error : amplitude_error;
+    tones_checked++;
+    if (tones[key].check_phase != 0 && phase_error > worst_phase) worst_phase = phase_error;
+    if (amplitude_error > worst_amplitude) worst_amplitude = amplitude_error;
+    miss = tones[key].check_phase != 0 && phase_error > phase_bar
+           || tones[key].check_amplitude != 0 && amplitude_error > amplitude_bar;
+    if (miss) begin
+      errors++;
+      tone_misses++;
+      $display("%t carrier: slot %0d, second %0d, index %0d: phase %.4f cycle (%.3f deg off), amplitude %.2f (%.3f%% off), tone %.4f cycle, %.2f",
+               $time, words[0][21:16], words[8][31:24], words[8][20:0], phase, phase_error,
+               amplitude, amplitude_error, tones[key].phase, tones[key].amplitude);
+    end
+  endtask
+
+  always @(posedge dsp_clk)
+    if ($test$plusargs("carrier") && report.stb && report_ready) begin
+      carrier_report.push_back(report.data);
+      if (report.last) begin
+        check_carrier(carrier_report);
+        carrier_report = {};
+      end
+    end
+
+  task automatic report_carrier();
+    foreach (tones[key]) tone_unmatched += int'(tones[key].seen == 0);
+    $display("tb_detector: carrier: %0d of %0d reports met by a tone, worst phase %.3f deg, amplitude %.3f%%, %0d outside the bars",
+             tones_checked, tones.size(), worst_phase, worst_amplitude, tone_misses);
+    if (tone_unmatched != 0 || tones.size() == 0) begin
+      errors++;
+      $display("%0d of %0d carrier entries without a report", tone_unmatched, tones.size());
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
   initial begin
@@ -769,6 +870,7 @@ module tb_detector;
     check_register(12'h012, report_words / 8);
     check_register(12'h014, 0);
     if ($test$plusargs("busiest")) report_busiest();
+    if ($test$plusargs("carrier")) report_carrier();
     errors += sram_a.errors + sram_b.errors;
     $display("tb_detector: finishing step at most %0d cycles, page read at most %0d of %0d",
              finish_longest, page_longest, pace << length_log2);

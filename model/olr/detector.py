@@ -156,6 +156,8 @@ class Detector:
         self.sram_a = np.zeros((2, n, SLOTS, 2), dtype=np.int64)
         self.sram_b = np.zeros((SLOTS, n), dtype=np.int64)
         self.sram_x = np.zeros((SLOTS, n, 2), dtype=np.int64)    # upper half of SRAM B
+        self.sum_written = np.zeros((SLOTS, n), dtype=bool)
+        self.x_written = np.zeros((SLOTS, n), dtype=bool)
         self.reading = None         # (second, number) of the block being read
         self.periods = [Period() for _ in range(SLOTS)]
         self.loops = [Loop() for _ in range(SLOTS)]
@@ -307,18 +309,32 @@ class Detector:
             sums = power
         else:
             sums = np.minimum(self.sram_b[slot, bins] + power, SUM_MAX)
-        self.sram_b[slot, bins] = sums
+        # The last block writes X in place of its sums, which only the peak
+        # search and the two neighbours need, so a bin costs one read and one write
         if last:
             self.sram_x[slot, bins, 0] = re
             self.sram_x[slot, bins, 1] = im
+            self.x_written[slot, bins] = True
             position = int(np.argmax(sums))        # first maximum in stream order
             self.finish(slot, int(bins[position]), int(sums[position]), int(sums.sum()), seq,
-                        end, length, self.reading)
+                        end, length, self.reading, first)
+        else:
+            self.sram_b[slot, bins] = sums
+            self.sum_written[slot, bins] = True
 
     # ------------------------------------------------------------------------
     # Peak, threshold and tracking update
     # ------------------------------------------------------------------------
-    def finish(self, slot, peak, peak_sum, total, last_seq, end_time, length, block):
+    def neighbour_sum(self, slot, k, first):
+        """Sum of bin k over the period: the first P - 1 blocks from the lower half
+        and the last block's power from its X."""
+        cfg = self.cfg
+        re, im = (int(v) for v in self.sram_x[slot, k])
+        power = (re * re + im * im) >> cfg.power_shift
+        earlier = 0 if first else int(self.sram_b[slot, k])
+        return min(earlier + power, SUM_MAX)
+
+    def finish(self, slot, peak, peak_sum, total, last_seq, end_time, length, block, first):
         cfg = self.cfg
         n = cfg.points
         L = cfg.length_log2
@@ -328,8 +344,8 @@ class Detector:
         below = (peak_sum << 8) < noise * cfg.threshold
         fraction = 0
         if not below:
-            upper = int(self.sram_b[slot, (peak + 1) % n])
-            lower = int(self.sram_b[slot, (peak - 1) % n])
+            upper = self.neighbour_sum(slot, (peak + 1) % n, first)
+            lower = self.neighbour_sum(slot, (peak - 1) % n, first)
             neighbour = upper if upper > lower else lower
             centre = isqrt(peak_sum)
             side = isqrt(neighbour)
@@ -639,12 +655,18 @@ def write_case(directory, period, decimation=2, rate=2.0 ** -16, pace=None, seed
     if restart is not None:
         with open(os.path.join(directory, "restart.txt"), "w") as out:
             out.write("%d %d %d\n" % ((restart,) + emulator.restart_split))
+    # Every sum word written, then every X word written, {re, im} as 18-bit
+    # fields at {1, slot, bin}
     with open(os.path.join(directory, "sram_b.txt"), "w") as out:
         slots = [s for s in range(SLOTS) if (cfg.mask >> s) & 1]
-        out.write(f"{len(slots) * n}\n")
-        for slot in slots:
-            for k in range(n):
-                out.write(f"{(slot << 13) | k:05x} {int(detector.sram_b[slot, k]):09x}\n")
+        sums = [(s, k) for s in slots for k in range(n) if detector.sum_written[s, k]]
+        written = [(s, k) for s in slots for k in range(n) if detector.x_written[s, k]]
+        out.write(f"{len(sums) + len(written)}\n")
+        for slot, k in sums:
+            out.write(f"{(slot << 13) | k:05x} {int(detector.sram_b[slot, k]):09x}\n")
+        for slot, k in written:
+            re, im = (int(v) & 0x3FFFF for v in detector.sram_x[slot, k])
+            out.write(f"{(1 << 19) | (slot << 13) | k:05x} {(re << 18) | im:09x}\n")
     return detector, emulator
 
 

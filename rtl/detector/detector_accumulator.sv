@@ -35,12 +35,13 @@ module detector_accumulator
   input  logic             read_avail,
   output logic             read_pop,
 
-  // Peak of a finished period
-  input  logic             finish_idle,
+  // Peak of a finished period, held until the finishing step takes it
   output logic             peak_valid,
   output peak_t            peak,
+  input  logic             peak_taken,
   input  logic             neighbour_valid,
   input  logic [19:0]      neighbour_address,
+  input  logic             neighbour_fence,
   output logic             neighbour_taken,
   output logic             neighbour_data_valid,
   output logic [35:0]      neighbour_data,
@@ -223,6 +224,7 @@ module detector_accumulator
   logic signed [35:0] square_re, square_im;
   logic [3:0]         power_valid_pipe;
   logic [12:0]        position_pipe [4];
+  logic [33:0]        x_pipe [4];
   logic [3:0]         end_pipe;
   logic [34:0]        power_sum;
   logic [35:0]        power;
@@ -237,9 +239,11 @@ module detector_accumulator
 
   always_ff @(posedge clk) begin
     position_pipe[0] <= fft_first ? '0 : position;
+    x_pipe[0]        <= {fft_re, fft_im};
     end_pipe[0]      <= out_end;
     for (int k = 1; k < 4; k++) begin
       position_pipe[k] <= position_pipe[k-1];
+      x_pipe[k]        <= x_pipe[k-1];
       end_pipe[k]      <= end_pipe[k-1];
     end
     power_sum <= 35'(square_re) + 35'(square_im);
@@ -250,10 +254,12 @@ module detector_accumulator
   // --------------------------------------------------------------------------
   // Power queue
   // --------------------------------------------------------------------------
+  // X of every bin travels with its power, for the last block's second write
   typedef struct packed {
     logic        last_bin;
     logic [12:0] position;
     logic [35:0] power;
+    logic [33:0] x;
   } bin_t;
 
   bin_t       bin_head;
@@ -263,7 +269,7 @@ module detector_accumulator
   detector_ram_fifo #(.WIDTH ($bits(bin_t)), .DEPTH_LOG2 (7)) bin_queue (
     .clk, .rst_n, .clear (restart),
     .push (power_valid_pipe[3]),
-    .push_data ({end_pipe[3], position_pipe[3], power}),
+    .push_data ({end_pipe[3], position_pipe[3], power, x_pipe[3]}),
     .full (), .pop (bin_pop), .pop_data (bin_head), .empty (bin_empty), .level (bin_level)
   );
 
@@ -288,11 +294,13 @@ module detector_accumulator
   // --------------------------------------------------------------------------
   typedef struct packed {
     logic        neighbour;
+    logic        fence;
     logic        read;
     logic        last;
     logic        last_bin;
     logic [19:0] address;
     logic [35:0] power;
+    logic [33:0] x;
   } flight_t;
 
   flight_t     issue_entry, flight_head;
@@ -312,23 +320,23 @@ module detector_accumulator
     bin_number = reversed >> bin_shift;
   end
 
-  // A period's last block waits at its first bin until the finishing step is
-  // free and no other last block is in flight, so the sums of two last blocks
-  // never meet in the peak search.
+  // A period's last block waits at its first bin while another last block is
+  // in flight or its peak waits for the finishing step, so the sums of two
+  // last blocks never meet in the peak search. The finishing step of one last
+  // block runs beside the next.
   logic block_go, started_last, last_busy;
-  assign block_go = !bin_empty && block_held
-                    && (!head.last || started_last || (finish_idle && !last_busy));
+  assign block_go = !bin_empty && block_held && (!head.last || started_last || !last_busy);
 
   always_comb begin
     issue_valid = 1'b0;
     issue_entry = '0;
     if (neighbour_valid) begin
       issue_valid = 1'b1;
-      issue_entry = {1'b1, 1'b1, 1'b0, 1'b0, neighbour_address, 36'd0};
+      issue_entry = {1'b1, neighbour_fence, 1'b1, 1'b0, 1'b0, neighbour_address, 36'd0, 34'd0};
     end else if (block_go) begin
       issue_valid = 1'b1;
-      issue_entry = {1'b0, !head.first, head.last, bin_head.last_bin,
-                     1'b0, head.slot, bin_number, bin_head.power};
+      issue_entry = {1'b0, 1'b0, !head.first, head.last, bin_head.last_bin,
+                     1'b0, head.slot, bin_number, bin_head.power, bin_head.x};
     end
   end
 
@@ -354,6 +362,8 @@ module detector_accumulator
   logic [35:0] stage_sum;
   logic        send_valid, send_ready;
   sram_pair_t  send, skid;
+  logic [19:0] send_address;
+  logic [35:0] send_data;
 
   // A neighbour read returns its word and writes nothing
   assign stage_write = stage_valid && !stage.neighbour;
@@ -379,8 +389,16 @@ module detector_accumulator
   assign issue_go = issue_valid && !flight_full && (!issue_read || send_ready);
 
   assign send_valid = (stage_write && write_go) || (issue_read && issue_go);
-  assign send = {stage_write && write_go, stage.address, stage_sum,
-                 issue_read && issue_go, issue_entry.address, issue_entry.neighbour};
+  // A period's last block writes X of each bin to the upper half in place of
+  // its sum, sign-extended to 18-bit fields as SRAM A's {I, Q}. The peak search
+  // takes the sum from the stage, and the finishing step forms the two
+  // neighbour sums from the earlier blocks' sums and X.
+  assign send_address = {stage.last, stage.address[18:0]};
+  assign send_data    = stage.last ? {stage.x[33], stage.x[33:17], stage.x[16], stage.x[16:0]}
+                                   : stage_sum;
+
+  assign send = {stage_write && write_go, send_address, send_data,
+                 issue_read && issue_go, issue_entry.address, issue_entry.fence};
 
   // Pairs leave from a register with a skid entry behind it, so pair_ready
   // from the port at the far edge reaches these two entries alone and no
@@ -442,7 +460,7 @@ module detector_accumulator
         started_last <= !bin_head.last_bin;
         last_busy    <= 1'b1;
       end
-      if (peak_valid) last_busy <= 1'b0;
+      if (peak_taken) last_busy <= 1'b0;
     end
 
   // --------------------------------------------------------------------------
@@ -453,14 +471,21 @@ module detector_accumulator
   logic [48:0] total;
   logic [TIME_BITS-1:0] last_end;
   logic [5:0]  last_slot;
+  logic        last_first;
+  logic [7:0]  last_second;
+  logic [12:0] last_start, last_samples;
   logic        scanning, search, search_end;
   logic [35:0] search_sum;
   logic [12:0] search_bin;
 
   always_ff @(posedge clk)
     if (bin_pop && head.last && !started_last) begin
-      last_end  <= head.end_time;
-      last_slot <= head.slot;
+      last_end     <= head.end_time;
+      last_slot    <= head.slot;
+      last_first   <= head.first;
+      last_second  <= head.second;
+      last_start   <= head.start;
+      last_samples <= head.samples_last;
     end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -474,7 +499,7 @@ module detector_accumulator
       peak_valid <= 1'b0;
       scanning   <= 1'b0;
     end else begin
-      peak_valid <= 1'b0;
+      if (peak_taken) peak_valid <= 1'b0;
       if (search) begin
         if (!scanning || search_sum > best) begin
           best     <= search_sum;
@@ -482,7 +507,7 @@ module detector_accumulator
         end
         total      <= (scanning ? total : '0) + 49'(search_sum);
         scanning   <= !search_end;
-        peak_valid <= search_end;
+        if (search_end) peak_valid <= 1'b1;
       end
     end
 
@@ -498,13 +523,13 @@ module detector_accumulator
     search_end <= stage.last_bin;
   end
 
-  assign peak = {last_slot, last_end, best_bin, best, total};
+  assign peak = {last_slot, last_first, last_end, last_second, last_start, last_samples, best_bin, best, total};
 
   assign idle = !token_held && token_empty && !block_held && block_empty && bin_empty
                 && flight_empty && !stage_valid && !in_block && power_valid_pipe == '0;
 
   logic unused;
   assign unused = ^{flight_level, square_re[35], square_im[35], local_empty, stage.read,
-                    stage.power};
+                    stage.power, stage.fence};
 
 endmodule

@@ -12,14 +12,17 @@ module detector_finish
   input  logic [3:0]       length_log2,
   input  logic [11:0]      decimation,
   input  logic [15:0]      threshold,
+  input  logic [12:0]      scale,
+  input  logic [3:0]       power_shift,
   input  logic             post_enable,
 
   // Peak from the accumulator
   input  logic             peak_valid,
   input  peak_t            peak,
-  output logic             idle,
+  output logic             peak_taken,
   output logic             neighbour_valid,
   output logic [19:0]      neighbour_address,
+  output logic             neighbour_fence,
   input  logic             neighbour_taken,
   input  logic             neighbour_data_valid,
   input  logic [35:0]      neighbour_data,
@@ -42,6 +45,8 @@ module detector_finish
   output logic             posted,
   output logic             reported
 );
+
+  localparam logic [7:0] REPORT_FORMAT = 8'd2;
 
   // The period entry leaves the block RAM into a flop before any logic
   period_t period;
@@ -118,6 +123,7 @@ module detector_finish
   op_t         go_op;
   logic [79:0] go_a;
   logic [59:0] go_b;
+  logic [52:0] go_remainder;
 
   // An operation starts a cycle after it is selected, so the state decode
   // and rate_valid reach these registers and not the 180 loads behind them
@@ -125,6 +131,7 @@ module detector_finish
   op_t         start_op;
   logic [79:0] start_a;
   logic [59:0] start_b;
+  logic [52:0] start_remainder;
   logic [6:0]  start_steps;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -132,10 +139,11 @@ module detector_finish
     else        start <= go;
 
   always_ff @(posedge clk) begin
-    start_op    <= go_op;
-    start_a     <= go_a;
-    start_b     <= go_b;
-    start_steps <= go_steps;
+    start_op        <= go_op;
+    start_a         <= go_a;
+    start_b         <= go_b;
+    start_remainder <= go_remainder;
+    start_steps     <= go_steps;
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -157,7 +165,7 @@ module detector_finish
           OP_DIV: begin
             acc       <= start_a;
             operand   <= start_b;
-            remainder <= '0;
+            remainder <= start_remainder;
             steps     <= start_steps;
           end
           default: begin
@@ -214,17 +222,22 @@ module detector_finish
   // Sequence
   // --------------------------------------------------------------------------
   typedef enum logic [4:0] {
-    IDLE, LOAD, NOISE, THRESHOLD, NEIGHBOUR_UP, NEIGHBOUR_DOWN, NEIGHBOUR_WAIT,
-    ROOT_CENTRE, ROOT_SIDE, FRACTION, ERROR, LEAD, LEAD_DIVIDE, FREQUENCY, SQUARE, SCALE,
-    RATE, POST, REPORT
+    IDLE, LOAD, NOISE, THRESHOLD, ROOT_CENTRE, NEIGHBOURS, ROOT_SIDE, FRACTION, ERROR, LEAD,
+    LEAD_DIVIDE, FREQUENCY, SCALE, RATE, POST, MEASURE_WAIT, REPORT
   } state_t;
 
   state_t      state;
+  logic        measure_done, powers_ready;
+  logic [35:0] power_upper, power_lower;
+  carrier_t    carrier;
   logic [TIME_BITS-1:0] last_end, span;
   logic [12:0] bin;
-  logic [35:0] peak_sum, noise, upper, lower;
+  logic [35:0] peak_sum, noise, upper, lower, earlier_upper, earlier_lower;
   logic [48:0] total;
-  logic [1:0]  answers;
+  logic [2:0]  answers;
+  logic        first;
+  logic [7:0]  last_second;
+  logic [12:0] last_start;
   logic        below, invalid, post, rate_valid, waiting_op, short;
   logic [17:0] centre_root, side_root;
   logic signed [15:0] fraction;
@@ -234,13 +247,13 @@ module detector_finish
   logic [6:0]  lead_steps, rate_steps;
   logic signed [47:0] freq_step;
   logic signed [39:0] rate_step;
-  logic [2:0]  word;
+  logic [3:0]  word;
   logic        report_push, report_full, report_empty;
   logic [31:0] report_data;
   logic [52:0] operand_saved;
   logic signed [23:0] signed_bin;
   logic [12:0] points_last, half;
-  logic [6:0]  frequency_steps;
+  logic [6:0]  frequency_steps, lead_bits;
   logic [TIME_BITS:0] block_halves;
 
   // The length changes only during a restart, so a local copy and its derived
@@ -253,15 +266,42 @@ module detector_finish
     points_last     <= 13'((1 << length) - 1);
     half            <= 13'(1 << (length - 1));
     frequency_steps <= 7'd64 - 7'(length);
+    lead_bits       <= 7'd8 + 7'(length);
     block_halves    <= (TIME_BITS+1)'(1) << (length + 1'b1);
   end
+
+  // D squared for the rate, formed again every 13 cycles from D, which only
+  // changes with a restart of 128 cycles
+  logic [11:0] square_factor;
+  logic [23:0] square_operand, square_sum, decimation_square;
+  logic [3:0]  square_count;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) square_count <= '0;
+    else        square_count <= square_count == '0 ? 4'd12 : square_count - 1'b1;
+
+  always_ff @(posedge clk)
+    if (square_count == '0) begin
+      decimation_square <= square_sum;
+      square_sum        <= '0;
+      square_operand    <= 24'(decimation);
+      square_factor     <= decimation;
+    end else begin
+      if (square_factor[0]) square_sum <= square_sum + square_operand;
+      square_operand <= square_operand << 1;
+      square_factor  <= square_factor >> 1;
+    end
 
   // The peak bin is loaded in IDLE, at least 17 cycles before ERROR reads it
   always_ff @(posedge clk)
     signed_bin <= bin >= half ? 24'(bin) - 24'(points_last) - 1'b1 : 24'(bin);
 
   assign period_slot = peak_slot;
-  assign idle        = state == IDLE;
+  assign peak_taken  = state == IDLE && peak_valid;
+
+  function automatic logic [35:0] saturate(logic [36:0] value);
+    return value[36] ? '1 : value[35:0];
+  endfunction
 
   // Magnitude of a signed value
   function automatic logic [23:0] magnitude(logic signed [23:0] value);
@@ -298,6 +338,7 @@ module detector_finish
     go_op = OP_MUL;
     go_a  = '0;
     go_b  = '0;
+    go_remainder = '0;
     go_steps = 7'd1;
     if (!run && !done && !waiting_op)
       case (state)
@@ -312,13 +353,17 @@ module detector_finish
           go = 1'b1; go_op = OP_SQRT; go_a = 80'(upper > lower ? upper : lower);
         end
         // A dividend of W bits starts at the top and takes W steps. Steps beyond
-        // its own bits bring in zeros, which shifts it left for free.
+        // its own bits bring in zeros, which shifts it left for free. The
+        // fraction is at most 256, so its top 17 quotient bits are zero and
+        // start in the remainder instead.
         FRACTION: begin
-          go = 1'b1; go_op = OP_DIV; go_steps = 7'd26;
-          go_a = {side_root, 8'd0, 54'd0}; go_b = 60'(19'(centre_root) + 19'(side_root));
+          go = 1'b1; go_op = OP_DIV; go_steps = 7'd9;
+          go_a = {side_root[0], 79'd0}; go_remainder = 53'(side_root[17:1]);
+          go_b = 60'(19'(centre_root) + 19'(side_root));
         end
+        // |error| is under 2^(L+8), so L + 8 multiplier bits suffice
         LEAD: if (rate_valid) begin
-          go = 1'b1; go_op = OP_MUL; go_steps = 7'd24;
+          go = 1'b1; go_op = OP_MUL; go_steps = lead_bits;
           go_a = 80'(lead); go_b = 60'(magnitude(error));
         end
         LEAD_DIVIDE: begin
@@ -329,13 +374,9 @@ module detector_finish
           go = 1'b1; go_op = OP_DIV; go_steps = frequency_steps;
           go_a = {magnitude(total_error), 56'd0}; go_b = 60'(decimation);
         end
-        SQUARE: begin
-          go = 1'b1; go_op = OP_MUL; go_steps = 7'd12;
-          go_a = 80'(decimation); go_b = 60'(decimation);
-        end
         SCALE: begin
           go = 1'b1; go_op = OP_MUL; go_steps = 7'd23;
-          go_a = 80'(interval); go_b = 60'(acc[22:0]);
+          go_a = 80'(interval); go_b = 60'(decimation_square[22:0]);
         end
         RATE: begin
           go = 1'b1; go_op = OP_DIV; go_steps = rate_steps;
@@ -364,7 +405,6 @@ module detector_finish
       loop_store <= 1'b0;
       posted     <= 1'b0;
       reported   <= 1'b0;
-      neighbour_valid <= 1'b0;
     end else if (restart && state != REPORT) begin
       // A report already begun is completed, so the stream stays framed. The
       // count pulses end here too, or the counters would count every restart cycle.
@@ -374,7 +414,6 @@ module detector_finish
       loop_store <= 1'b0;
       posted     <= 1'b0;
       reported   <= 1'b0;
-      neighbour_valid <= 1'b0;
     end else begin
       loop_store <= 1'b0;
       posted     <= 1'b0;
@@ -387,14 +426,16 @@ module detector_finish
       case (state)
         IDLE:
           if (peak_valid) begin
-            peak_slot <= peak.slot;
-            last_end  <= peak.end_time;
-            bin       <= peak.bin;
-            peak_sum  <= peak.sum;
-            total     <= peak.total;
-            fraction  <= '0;
-            answers   <= '0;
-            state     <= LOAD;
+            peak_slot    <= peak.slot;
+            first        <= peak.first;
+            last_end     <= peak.end_time;
+            last_second  <= peak.second;
+            last_start   <= peak.start;
+            bin          <= peak.bin;
+            peak_sum     <= peak.sum;
+            total        <= peak.total;
+            fraction     <= '0;
+            state        <= LOAD;
           end
         LOAD: begin
           noise <= 36'(total >> length);
@@ -406,29 +447,21 @@ module detector_finish
             invalid <= period.invalid;
             state   <= THRESHOLD;
           end
+        // The earlier sums of the neighbours are read while the centre's root runs
         THRESHOLD:
-          if (below) state <= ERROR;
-          else begin
-            neighbour_valid   <= 1'b1;
-            neighbour_address <= {1'b0, peak_slot, (bin + 1'b1) & points_last};
-            state             <= NEIGHBOUR_UP;
-          end
-        NEIGHBOUR_UP:
-          if (neighbour_taken) begin
-            neighbour_address <= {1'b0, peak_slot, (bin - 1'b1) & points_last};
-            state             <= NEIGHBOUR_DOWN;
-          end
-        NEIGHBOUR_DOWN:
-          if (neighbour_taken) begin
-            neighbour_valid <= 1'b0;
-            state           <= NEIGHBOUR_WAIT;
-          end
-        NEIGHBOUR_WAIT:
-          if (answers == 2'd2) state <= ROOT_CENTRE;
+          state <= below ? ERROR : ROOT_CENTRE;
         ROOT_CENTRE:
           if (result) begin
             centre_root <= root;
-            state       <= ROOT_SIDE;
+            state       <= NEIGHBOURS;
+          end
+        // The last block's power is added to the earlier sum, saturating as
+        // the accumulator does
+        NEIGHBOURS:
+          if (powers_ready && (first || answers == 3'd7)) begin
+            upper <= saturate(37'(first ? '0 : earlier_upper) + 37'(power_upper));
+            lower <= saturate(37'(first ? '0 : earlier_lower) + 37'(power_lower));
+            state <= ROOT_SIDE;
           end
         ROOT_SIDE:
           if (result) begin
@@ -445,11 +478,10 @@ module detector_finish
           end
         ERROR: begin
           error      <= (signed_bin <<< 8) + 24'(fraction);
-          word       <= '0;
           post       <= post_enable && !invalid && !below && !short;
           rate_valid <= loop.valid && period.tag == loop.tag + 1'b1 && interval != '0;
           if (post_enable && !invalid && !below && !short) state <= LEAD;
-          else                                             state <= REPORT;
+          else                                             state <= MEASURE_WAIT;
         end
         LEAD:
           if (!rate_valid) begin
@@ -465,11 +497,9 @@ module detector_finish
           if (result) begin
             freq_step <= clamp_freq(acc, total_error < 0);
             rate_step <= '0;
-            if (rate_valid) state <= SQUARE;
+            if (rate_valid) state <= SCALE;
             else            state <= POST;
           end
-        SQUARE:
-          if (result) state <= SCALE;
         SCALE:
           if (result) begin
             operand_saved <= acc[52:0];
@@ -489,13 +519,17 @@ module detector_finish
             else                                        rates_write <= rates + 1'b1;
             loop_store <= 1'b1;
             posted     <= 1'b1;
-            state      <= REPORT;
-            word       <= '0;
+            state      <= MEASURE_WAIT;
+          end
+        MEASURE_WAIT:
+          if (measure_done) begin
+            word  <= '0;
+            state <= REPORT;
           end
         REPORT:
           if (!report_full) begin
             word <= word + 1'b1;
-            if (word == 3'd7) begin
+            if (word == 4'd11) begin
               reported <= 1'b1;
               state    <= IDLE;
             end
@@ -503,13 +537,76 @@ module detector_finish
         default:
           state <= IDLE;
       endcase
-
-      if (neighbour_data_valid) begin
-        answers <= answers + 1'b1;
-        if (answers == '0) upper <= neighbour_data;
-        else               lower <= neighbour_data;
-      end
     end
+
+  // --------------------------------------------------------------------------
+  // Reads of the last block's X and the neighbour sums
+  // --------------------------------------------------------------------------
+  // Reads 0 to 4 fetch X at p - 2 to p + 2 from the upper half, 5 and 6 the
+  // sums of the earlier blocks at p + 1 and p - 1 when the peak is above
+  // threshold and P > 1. The words come back in that order. Only the first read carries the fence: every write
+  // of the block went out in a pair ahead of it, and reads never pass reads.
+  logic [2:0]  read_index, read_end, index_next, end_next;
+  logic [12:0] read_bin;
+  logic        upper_half;
+
+  always_comb begin
+    index_next = read_index + 3'(neighbour_valid && neighbour_taken);
+    end_next   = read_end;
+    if (state == THRESHOLD && !below && !first) end_next = 3'd7;
+    upper_half = index_next < 3'd5;
+    case (index_next)
+      3'd0:    read_bin = bin - 13'd2;
+      3'd1:    read_bin = bin - 13'd1;
+      3'd2:    read_bin = bin;
+      3'd3:    read_bin = bin + 13'd1;
+      3'd4:    read_bin = bin + 13'd2;
+      3'd5:    read_bin = bin + 13'd1;
+      default: read_bin = bin - 13'd1;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      read_index      <= '0;
+      read_end        <= '0;
+      neighbour_valid <= 1'b0;
+    end else if (restart && state != REPORT) begin
+      read_index      <= '0;
+      read_end        <= '0;
+      neighbour_valid <= 1'b0;
+    end else if (peak_taken) begin
+      read_index      <= '0;
+      read_end        <= 3'd5;
+      neighbour_valid <= 1'b0;
+    end else begin
+      read_index      <= index_next;
+      read_end        <= end_next;
+      neighbour_valid <= index_next < end_next;
+    end
+
+  always_ff @(posedge clk) begin
+    neighbour_address <= {upper_half, peak_slot, read_bin & points_last};
+    neighbour_fence   <= index_next == '0;
+  end
+
+  always_ff @(posedge clk)
+    if (peak_taken) answers <= '0;
+    else if (neighbour_data_valid) begin
+      answers <= answers + 1'b1;
+      if (answers == 3'd5) earlier_upper <= neighbour_data;
+      if (answers == 3'd6) earlier_lower <= neighbour_data;
+    end
+
+  // --------------------------------------------------------------------------
+  // Carrier measurement, beside the loop arithmetic
+  // --------------------------------------------------------------------------
+  detector_measure measure (
+    .clk, .rst_n, .restart, .length_log2, .scale, .power_shift,
+    .begin_peak (peak_taken), .samples_last (peak.samples_last),
+    .word_valid (neighbour_data_valid && answers < 3'd5), .word (neighbour_data),
+    .powers_ready, .power_upper, .power_lower, .done (measure_done), .carrier
+  );
 
   // --------------------------------------------------------------------------
   // Report words
@@ -520,20 +617,24 @@ module detector_finish
 
   always_comb
     case (word)
-      3'd0: report_data = {8'd1, 2'd0, peak_slot, period.tag, invalid, post, below, short,
-                           period.count};
-      3'd1: report_data = {period.number, length, decimation};
-      3'd2: report_data = {period.second, 3'd0, period.start, 8'd0};
-      3'd3: report_data = {fraction, 3'd0, bin};
-      3'd4: report_data = {28'd0, peak_sum[35:32]};
-      3'd5: report_data = peak_sum[31:0];
-      3'd6: report_data = {28'd0, noise[35:32]};
-      default: report_data = noise[31:0];
+      4'd0:  report_data = {REPORT_FORMAT, 2'd0, peak_slot, period.tag, invalid, post, below,
+                            short, period.count};
+      4'd1:  report_data = {period.number, length, decimation};
+      4'd2:  report_data = {period.second, 3'd0, period.start, 8'd0};
+      4'd3:  report_data = {fraction, 3'd0, bin};
+      4'd4:  report_data = {28'd0, peak_sum[35:32]};
+      4'd5:  report_data = peak_sum[31:0];
+      4'd6:  report_data = {28'd0, noise[35:32]};
+      4'd7:  report_data = noise[31:0];
+      4'd8:  report_data = {last_second, 1'b0, carrier.offset, last_start, 8'd0};
+      4'd9:  report_data = {carrier.phase, carrier.fraction};
+      4'd10: report_data = carrier.amplitude[63:32];
+      default: report_data = carrier.amplitude[31:0];
     endcase
 
   detector_fifo #(.WIDTH (33), .DEPTH_LOG2 (2)) report_queue (
     .clk, .rst_n, .clear (1'b0),
-    .push (report_push), .push_data ({word == 3'd7, report_data}), .full (report_full),
+    .push (report_push), .push_data ({word == 4'd11, report_data}), .full (report_full),
     .pop (report_ready), .pop_data ({report.last, report.data}), .empty (report_empty),
     .level ()
   );
@@ -542,6 +643,6 @@ module detector_finish
 
   logic unused;
   assign unused = ^{period.started, period.active, remainder[42], root_rem[21:20],
-                    error_magnitude[23:21]};
+                    error_magnitude[23:21], decimation_square[23]};
 
 endmodule

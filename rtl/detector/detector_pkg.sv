@@ -65,14 +65,31 @@ package detector_pkg;
     logic        first;       // write without reading
     logic        last;        // feeds the peak search
     logic [TIME_BITS-1:0] end_time;
+    logic [7:0]  second;      // second of the block's first sample
+    logic [12:0] start;       // index of the block's first sample / 256
+    logic [12:0] samples_last;  // M - 1
   } block_t;
 
   typedef struct packed {
     logic [5:0]  slot;
+    logic        first;       // the last block is also the first, P = 1
     logic [TIME_BITS-1:0] end_time;
+    logic [7:0]  second;
+    logic [12:0] start;
+    logic [12:0] samples_last;
     logic [12:0] bin;
     logic [35:0] sum;
     logic [48:0] total;
   } peak_t;
+
+  // ---------------------------------------------------------------------------
+  // Carrier measurement of a period's last block
+  // ---------------------------------------------------------------------------
+  typedef struct packed {
+    logic [1:0]  offset;      // own peak against the sum's peak, -1 to +1
+    logic [15:0] fraction;    // 2^-15 bin, signed
+    logic [15:0] phase;       // 2^-16 cycle
+    logic [63:0] amplitude;   // 2^-16 lane-output LSB
+  } carrier_t;
 
 endpackage

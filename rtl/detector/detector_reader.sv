@@ -225,7 +225,7 @@ module detector_reader
         DECIDE:
           state <= ACT;
         ACT: begin
-          block <= {slot, first_held, last, page.end_time};
+          block <= {slot, first_held, last, page.end_time, page.second, page.start, page.last};
           if (take_held) begin
             any   <= 1'b1;
             state <= PUSH;

@@ -373,8 +373,8 @@ module detector_unit
   // --------------------------------------------------------------------------
   // Transform and accumulation
   // --------------------------------------------------------------------------
-  logic                  sample_pop, finish_idle, peak_valid, accumulator_idle;
-  logic                  neighbour_valid, neighbour_taken, neighbour_data_valid;
+  logic                  sample_pop, peak_taken, peak_valid, accumulator_idle;
+  logic                  neighbour_valid, neighbour_fence, neighbour_taken, neighbour_data_valid;
   logic [19:0]           neighbour_address;
   logic [35:0]           neighbour_data;
   logic                  b_pop;
@@ -386,7 +386,8 @@ module detector_unit
     .sample_data (a_read_data), .sample_avail (a_read_avail), .sample_pop,
     .pair_valid (b_pair_valid), .pair (b_pair), .pair_ready (b_pair_ready),
     .read_data (b_read_data), .read_avail (b_read_avail), .read_pop (b_pop),
-    .finish_idle, .peak_valid, .peak, .neighbour_valid, .neighbour_address, .neighbour_taken,
+    .peak_valid, .peak, .peak_taken, .neighbour_valid, .neighbour_address, .neighbour_fence,
+    .neighbour_taken,
     .neighbour_data_valid, .neighbour_data, .idle (accumulator_idle)
   );
 
@@ -398,8 +399,8 @@ module detector_unit
 
   detector_finish finish (
     .clk (dsp_clk), .rst_n (dsp_rst_n), .restart (restart_copy[3]), .length_log2, .decimation, .threshold,
-    .post_enable (control[1]),
-    .peak_valid, .peak, .idle (finish_idle), .neighbour_valid, .neighbour_address,
+    .scale, .power_shift, .post_enable (control[1]),
+    .peak_valid, .peak, .peak_taken, .neighbour_valid, .neighbour_address, .neighbour_fence,
     .neighbour_taken, .neighbour_data_valid, .neighbour_data,
     .period_slot (finish_slot), .period_read (finish_period),
     .reader_slot (loop_slot), .reader_waiting (waiting), .reader_wait_tag (wait_tag),

@@ -57,8 +57,18 @@ module tb_detector;
   word_t            words [];
   expected_update_t expected_updates [$];
   logic [31:0]      expected_reports [$];
+  int               report_lengths [$];    // words of each report, from its format
   int               sram_addresses [];
   logic [35:0]      sram_values [];
+
+  // Words of a report by the format in its word 0, 0 for an unknown format
+  function automatic int report_length(logic [31:0] head);
+    case (head[31:24])
+      8'd1:    return 8;
+      8'd2:    return 12;
+      default: return 0;
+    endcase
+  endfunction
 
   initial begin
     int file, count;
@@ -91,10 +101,18 @@ module tb_detector;
 
     file = $fopen({directory, "/reports.txt"}, "r");
     if (file == 0 || $fscanf(file, "%d", count) != 1) $fatal(1, "no reports");
-    for (int k = 0; k < 8 * count; k++) begin
+    for (int k = 0; k < count; k++) begin
       logic [31:0] w;
-      if ($fscanf(file, "%h", w) != 1) $fatal(1, "report word %0d unparsed", k);
+      int          length;
+      if ($fscanf(file, "%h", w) != 1) $fatal(1, "report %0d unparsed", k);
+      length = report_length(w);
+      if (length == 0) $fatal(1, "report %0d has format %0d", k, w[31:24]);
+      report_lengths.push_back(length);
       expected_reports.push_back(w);
+      for (int j = 1; j < length; j++) begin
+        if ($fscanf(file, "%h", w) != 1) $fatal(1, "report %0d word %0d unparsed", k, j);
+        expected_reports.push_back(w);
+      end
     end
     $fclose(file);
 
@@ -327,9 +345,9 @@ module tb_detector;
   int         criteria_words = 0;
   always @(posedge dsp_clk)
     if (report.stb && report_ready) begin
-      if (criteria_words % 8 == 0) report_slot = report.data[21:16];
-      criteria_words++;
-      if (criteria_words % 8 == 4 && (report_slot == 6'(first_slot) || report_slot == 6'(last_slot))) begin
+      if (criteria_words == 0) report_slot = report.data[21:16];
+      criteria_words = report.last ? 0 : criteria_words + 1;
+      if (criteria_words == 4 && (report_slot == 6'(first_slot) || report_slot == 6'(last_slot))) begin
         int  which, bin;
         real residual;
         which = report_slot == 6'(last_slot);
@@ -344,7 +362,8 @@ module tb_detector;
   // --------------------------------------------------------------------------
   // Reports, with stalls
   // --------------------------------------------------------------------------
-  int report_words = 0;
+  // Words into the report being sent, and reports sent
+  int report_words = 0, reports_sent = 0;
 
   always @(posedge dsp_clk) report_ready <= ($urandom % 4 != 0);
 
@@ -388,12 +407,12 @@ module tb_detector;
       if (exempt) begin
         if (report.last) exempt <= 1'b0;
       end else begin
-        if (report_words % 8 == 0) report_head = report.data;
-        if (report_words % 8 == 2) begin
+        if (report_words == 0) report_head = report.data;
+        if (report_words == 2) begin
           check_short_rule(report_head, report.data);
           report_seconds[int'(report.data[31:24])]++;
         end
-        if (reset_done && report_words % 8 == 2) begin
+        if (reset_done && report_words == 2) begin
           int start;
           start = report.data[31:24] * (second_frames / decimation_value) + report.data[20:0];
           reports_after++;
@@ -411,7 +430,7 @@ module tb_detector;
           logic [31:0] w;
           w = expected_reports.pop_front();
           reports_taken++;
-          if (report.data !== w || report.last != (report_words % 8 == 7)) begin
+          if (report.data !== w || report.last != (report_words == report_length(report_head) - 1)) begin
             errors++;
             if (errors < 20)
               $display("%t report word %0d: %h last %b, expected %h", $time, report_words,
@@ -419,18 +438,21 @@ module tb_detector;
           end
         end
       end
-      report_words++;
+      report_words = report.last ? 0 : report_words + 1;
+      reports_sent += int'(report.last);
     end
 
   // At the reset the model's output before it that the design did not reach is
   // dropped, and every later report and update must follow the model exactly
   task automatic skip_to_restart();
-    if (reports_taken > 8 * reports_before || updates_taken > updates_before) begin
+    int words_before = 0;
+    for (int k = 0; k < reports_before; k++) words_before += report_lengths[k];
+    if (reports_taken > words_before || updates_taken > updates_before) begin
       errors++;
       $display("%0d report words and %0d updates before the reset, the model has %0d and %0d",
-               reports_taken, updates_taken, 8 * reports_before, updates_before);
+               reports_taken, updates_taken, words_before, updates_before);
     end
-    while (reports_taken < 8 * reports_before) begin
+    while (reports_taken < words_before) begin
       void'(expected_reports.pop_front());
       reports_taken++;
     end
@@ -445,8 +467,11 @@ module tb_detector;
   // --------------------------------------------------------------------------
   int finish_run = 0, finish_longest = 0, page_run = 0, page_longest = 0;
 
+  logic finish_idle;
+  assign finish_idle = int'(dut.finish.state) == 0;
+
   always @(posedge dsp_clk) begin
-    finish_run = dut.finish_idle ? 0 : finish_run + 1;
+    finish_run = finish_idle ? 0 : finish_run + 1;
     if (finish_run > finish_longest) finish_longest = finish_run;
     page_run = dut.reader_busy ? page_run + 1 : 0;
     if (page_run > page_longest) page_longest = page_run;
@@ -465,7 +490,7 @@ module tb_detector;
     int slot_cycles, slots_timed;
   } page_record_t;
 
-  // A period's last block held at its first bin for the finishing step
+  // A period's last block held at its first bin for the peak before it
   logic finish_stall;
   assign finish_stall = dut.accumulator.block_held && !dut.accumulator.bin_empty
                         && dut.accumulator.head.last && !dut.accumulator.started_last
@@ -485,9 +510,10 @@ module tb_detector;
   longint finish_total [4] = '{0, 0, 0, 0};
 
   // Cycle of one slot's last block in the accumulator: its bins, the peak
-  // search behind the last of them, the finishing step and the restart of
-  // the next last block. Gaps of 4 N or more lie between pages.
-  int     bins_start = 0, bins_end = 0, peak_cycle = 0, slot_start = -1;
+  // search behind the last of them, the peak waiting for the finishing step
+  // and the start of the next last block. Gaps of 4 N or more lie between pages.
+  int     bins_start = 0, bins_end = 0, peak_cycle = 0, taken_cycle = 0, slot_start = -1;
+  logic   peak_before = 1'b0;
   int     slot_count = 0, slot_most = 0;
   longint slot_total = 0, part_total [4] = '{0, 0, 0, 0};
 
@@ -495,10 +521,12 @@ module tb_detector;
   always @(posedge dsp_clk) begin
     cycle++;
 
-    // Finishing step
-    if (dut.peak_valid) begin
+    // Finishing step, from the peak's take to the end of its report
+    if (dut.peak_valid && !peak_before) peak_cycle = cycle;
+    peak_before = dut.peak_valid;
+    if (dut.peak_taken) begin
       finish_start = cycle;
-      peak_cycle   = cycle;
+      taken_cycle  = cycle;
     end
     if (dut.finish.reported) begin
       int kind, length;
@@ -519,8 +547,8 @@ module tb_detector;
           if (cycle - slot_start > slot_most) slot_most = cycle - slot_start;
           part_total[0] += bins_end - bins_start;
           part_total[1] += peak_cycle - bins_end;
-          part_total[2] += finish_end - peak_cycle;
-          part_total[3] += cycle - finish_end;
+          part_total[2] += taken_cycle - peak_cycle;
+          part_total[3] += cycle - taken_cycle;
           if (page_open) begin
             page_now.slot_cycles += cycle - slot_start;
             page_now.slots_timed++;
@@ -547,7 +575,7 @@ module tb_detector;
       page_now.a_reads     += int'(dut.read_taken);
       page_now.b_writes    += int'(dut.b_pair_valid && dut.b_pair_ready && dut.b_pair.write_valid);
       page_now.b_reads     += int'(dut.b_pair_valid && dut.b_pair_ready && dut.b_pair.read_valid);
-      page_now.finish_busy += int'(!dut.finish_idle);
+      page_now.finish_busy += int'(!finish_idle);
       page_now.finish_wait += int'(finish_stall);
     end
     if (page_open && busy_before && !dut.reader_busy) begin
@@ -571,9 +599,9 @@ module tb_detector;
     blocks  = (outputs - 1) / (1 << length_log2) + 1;
     slots   = $countones({mask_high, mask_low});
     access(1'b0, {BLOCK_DETECTOR, 12'h014}, '0, 1'b0, value);
-    lost = expected_reports.size() / 8;
+    lost = report_lengths.size() > 0 ? expected_reports.size() / report_lengths[0] : 0;
     $display("tb_detector: busiest: OVERRUNS %0d (%0d pulses), reports %0d, %0d of the model's lost, %0d of %0d updates late",
-             value, overrun_pulses, report_words / 8, lost, late_updates, updates_seen);
+             value, overrun_pulses, reports_sent, lost, late_updates, updates_seen);
     // A second is whole once the run has begun the block after its partial one
     whole = 0;
     short_seconds = 0;
@@ -602,7 +630,7 @@ module tb_detector;
                p.slots_timed, p.slot_cycles);
     end
     if (slot_count != 0)
-      $display("tb_detector: busiest: slot cycle %0d.%0d mean, %0d most, over %0d slots: bins %0d.%0d, to the peak %0d.%0d, finishing %0d.%0d, to the next block %0d.%0d",
+      $display("tb_detector: busiest: slot cycle %0d.%0d mean, %0d most, over %0d slots: bins %0d.%0d, to the peak %0d.%0d, peak waiting %0d.%0d, to the next block %0d.%0d",
                int'(slot_total / slot_count), int'(slot_total * 10 / slot_count % 10), slot_most,
                slot_count,
                int'(part_total[0] / slot_count), int'(part_total[0] * 10 / slot_count % 10),
@@ -768,7 +796,7 @@ module tb_detector;
       wait (words[next_word].time_step >= reset_step);
       repeat (pace / 2) @(posedge dsp_clk);
       // A report already begun when the reset comes is left out of both checks
-      exempt = report_words % 8 != 0;
+      exempt = report_words != 0;
       if (reset_kind == "mem") begin
         logic [31:0] value;
         @(negedge mem_clk) mem_rst_n = 1'b0;
@@ -792,6 +820,7 @@ module tb_detector;
         dsp_rst_n = 1'b1;
         exempt = 1'b0;
         report_words = 0;
+        reports_sent = 0;
         updates_seen = 0;
         // An access in the first cycle after the reset ends, then every setting
         // as it was before the reset, with no host write
@@ -867,7 +896,7 @@ module tb_detector;
       $display("the case holds no %s period with a partial block", partial_kind);
     end
     check_register(12'h011, updates_seen);
-    check_register(12'h012, report_words / 8);
+    check_register(12'h012, reports_sent);
     check_register(12'h014, 0);
     if ($test$plusargs("busiest")) report_busiest();
     if ($test$plusargs("carrier")) report_carrier();
@@ -876,7 +905,7 @@ module tb_detector;
              finish_longest, page_longest, pace << length_log2);
     $display("tb_detector: P = %0d, N = %0d, D = %0d, %0d words, %0d updates, %0d reports, %0d errors",
              period_length, 1 << length_log2, decimation_value, words.size(), updates_seen,
-             report_words / 8, errors);
+             reports_sent, errors);
     if (errors == 0) $display("PASS");
     else             $display("FAIL");
     $finish;

@@ -43,8 +43,8 @@ TESTS += test-detector
         ooc-detector \
         figures-detector
 
-test-detector: lint-detector model-detector sim-detector-sram sim-detector-fft sim-detector-short \
-               sim-detector-dr7 sim-detector-carrier
+test-detector: lint-detector check-measure-tables model-detector sim-detector-sram sim-detector-fft \
+               sim-detector-short sim-detector-dr7 sim-detector-carrier
 
 lint-detector:
 	verilator --lint-only -Wall flow/lint.vlt $(DET_SRAM_PRIMS) $(DET_SRAM_RTL) --top-module sram_port
@@ -61,6 +61,24 @@ lint-detector:
 
 model-detector:
 	cd model && $(PYTHON) -m pytest -q tests/test_detector_fft.py tests/test_detector.py
+
+# The committed measurement tables must equal their generator's output, and a
+# copy with one gain entry changed must not
+DET_TABLES := $(DET_BUILD)/tables
+
+.PHONY: check-measure-tables
+
+check-measure-tables: rtl/detector/measure_tables.py model/olr/measure.py
+	@mkdir -p $(DET_TABLES)
+	$(PYTHON) rtl/detector/measure_tables.py > $(DET_TABLES)/generated.sv
+	@cmp rtl/detector/detector_measure_tables.sv $(DET_TABLES)/generated.sv \
+	    || { echo "rtl/detector/detector_measure_tables.sv differs from its generator"; exit 1; }
+	@sed '0,/16.h9b75,/s//16'"'"'h9b74,/' rtl/detector/detector_measure_tables.sv > $(DET_TABLES)/spoiled.sv
+	@! cmp -s rtl/detector/detector_measure_tables.sv $(DET_TABLES)/spoiled.sv \
+	    || { echo "check-measure-tables: fault not planted"; exit 1; }
+	@! cmp -s $(DET_TABLES)/spoiled.sv $(DET_TABLES)/generated.sv \
+	    || { echo "check-measure-tables: a changed gain entry passed"; exit 1; }
+	@echo "measurement tables equal their generator, a changed gain entry is caught"
 
 # ----------------------------------------------------------------------------
 # SRAM port and controller against the SRAM model

@@ -319,6 +319,14 @@ def report_datagrams(number, words):
     return out
 
 
+REPORT_LENGTHS = {1: 8, 2: 12}      # words of a detection report by its format, word 0 31:24
+
+
+def report_length(first_word):
+    """Words of a detection report whose word 0 is first_word, None for an unknown format."""
+    return REPORT_LENGTHS.get(first_word >> 24 & 0xFF)
+
+
 def parse_report(payload):
     magic, version, kind, number, flags, fragment = struct.unpack(">HBBIHH", payload[:12])
     if magic != REPORT_MAGIC or version != VERSION or kind != TYPE_REPORT:

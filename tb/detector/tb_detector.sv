@@ -505,7 +505,7 @@ module tb_detector;
 
   // Finishing step from the peak to the end of its report, by kind: below
   // threshold, measured, posted with a frequency step alone, posted with a rate
-  int     finish_start = 0, finish_end = 0;
+  int     finish_start = 0;
   int     finish_count [4] = '{0, 0, 0, 0}, finish_most [4] = '{0, 0, 0, 0};
   longint finish_total [4] = '{0, 0, 0, 0};
 
@@ -521,21 +521,21 @@ module tb_detector;
   always @(posedge dsp_clk) begin
     cycle++;
 
-    // Finishing step, from the peak's take to the end of its report
+    // Finishing step, from the peak's take to the end of its report. A waiting
+    // peak is taken in the cycle that ends the report before it.
+    if (dut.finish.reported) begin
+      int kind, length;
+      kind       = dut.finish.below ? 0 : !dut.finish.post ? 1 : !dut.finish.rate_valid ? 2 : 3;
+      length     = cycle - finish_start;
+      finish_count[kind]++;
+      finish_total[kind] += length;
+      if (length > finish_most[kind]) finish_most[kind] = length;
+    end
     if (dut.peak_valid && !peak_before) peak_cycle = cycle;
     peak_before = dut.peak_valid;
     if (dut.peak_taken) begin
       finish_start = cycle;
       taken_cycle  = cycle;
-    end
-    if (dut.finish.reported) begin
-      int kind, length;
-      kind       = dut.finish.below ? 0 : !dut.finish.post ? 1 : !dut.finish.rate_valid ? 2 : 3;
-      length     = cycle - finish_start;
-      finish_end = cycle;
-      finish_count[kind]++;
-      finish_total[kind] += length;
-      if (length > finish_most[kind]) finish_most[kind] = length;
     end
 
     // Slot cycle

@@ -787,10 +787,12 @@ def check_reports(run, frames):
     reports = [f["packet"] for f in classify(frames)["report"]]
     if not reports:
         raise CheckFailed("no detection reports")
+    packets = top.unit("packets", "report_length")
     problems = []
     for number, report in enumerate(reports):
+        words = report["words"]
         if report["number"] != number or report["fragment"] != 0 or not report["last"] \
-                or len(report["words"]) != 8:
+                or not words or len(words) != packets.report_length(words[0]):
             raise CheckFailed("report datagram %d: number %d, fragment %d, last %d, %d words"
                               % (number, report["number"], report["fragment"],
                                  report["last"], len(report["words"])))

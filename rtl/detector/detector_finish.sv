@@ -123,7 +123,7 @@ module detector_finish
   op_t         go_op;
   logic [79:0] go_a;
   logic [59:0] go_b;
-  logic [52:0] go_remainder;
+  logic [16:0] go_remainder;
 
   // An operation starts a cycle after it is selected, so the state decode
   // and rate_valid reach these registers and not the 180 loads behind them
@@ -131,7 +131,7 @@ module detector_finish
   op_t         start_op;
   logic [79:0] start_a;
   logic [59:0] start_b;
-  logic [52:0] start_remainder;
+  logic [16:0] start_remainder;
   logic [6:0]  start_steps;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -165,7 +165,7 @@ module detector_finish
           OP_DIV: begin
             acc       <= start_a;
             operand   <= start_b;
-            remainder <= start_remainder;
+            remainder <= 53'(start_remainder);
             steps     <= start_steps;
           end
           default: begin
@@ -222,8 +222,8 @@ module detector_finish
   // Sequence
   // --------------------------------------------------------------------------
   typedef enum logic [4:0] {
-    IDLE, LOAD, NOISE, THRESHOLD, ROOT_CENTRE, NEIGHBOURS, ROOT_SIDE, FRACTION, ERROR, LEAD,
-    LEAD_DIVIDE, FREQUENCY, SCALE, RATE, POST, MEASURE_WAIT, REPORT
+    IDLE, SQUARE, LOAD, NOISE, THRESHOLD, ROOT_CENTRE, NEIGHBOURS, ROOT_SIDE, FRACTION, ERROR,
+    LEAD, LEAD_DIVIDE, FREQUENCY, SCALE, RATE, POST, MEASURE_WAIT, REPORT
   } state_t;
 
   state_t      state;
@@ -233,6 +233,7 @@ module detector_finish
   logic [TIME_BITS-1:0] last_end, span;
   logic [12:0] bin;
   logic [35:0] peak_sum, noise, upper, lower, earlier_upper, earlier_lower;
+  logic        lower_done;
   logic [48:0] total;
   logic [2:0]  answers;
   logic        first;
@@ -270,38 +271,33 @@ module detector_finish
     block_halves    <= (TIME_BITS+1)'(1) << (length + 1'b1);
   end
 
-  // D squared for the rate, formed again every 13 cycles from D, which only
-  // changes with a restart of 128 cycles
-  logic [11:0] square_factor;
-  logic [23:0] square_operand, square_sum, decimation_square;
-  logic [3:0]  square_count;
+  // D squared for the rate is formed once after every restart, which a change
+  // of D always brings, long before the first peak of the restarted detector
+  logic [22:0] decimation_square;
+  logic        square_due;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) square_count <= '0;
-    else        square_count <= square_count == '0 ? 4'd12 : square_count - 1'b1;
-
-  always_ff @(posedge clk)
-    if (square_count == '0) begin
-      decimation_square <= square_sum;
-      square_sum        <= '0;
-      square_operand    <= 24'(decimation);
-      square_factor     <= decimation;
-    end else begin
-      if (square_factor[0]) square_sum <= square_sum + square_operand;
-      square_operand <= square_operand << 1;
-      square_factor  <= square_factor >> 1;
-    end
+    if (!rst_n)                        square_due <= 1'b1;
+    else if (restart)                  square_due <= 1'b1;
+    else if (state == SQUARE && result) square_due <= 1'b0;
 
   // The peak bin is loaded in IDLE, at least 17 cycles before ERROR reads it
   always_ff @(posedge clk)
     signed_bin <= bin >= half ? 24'(bin) - 24'(points_last) - 1'b1 : 24'(bin);
 
   assign period_slot = peak_slot;
-  assign peak_taken  = state == IDLE && peak_valid;
+  assign peak_taken  = state == IDLE && peak_valid && !square_due;
 
-  function automatic logic [35:0] saturate(logic [36:0] value);
-    return value[36] ? '1 : value[35:0];
-  endfunction
+  // Neighbour sums, lower then upper, through one saturating adder
+  logic [35:0] neighbour_sum;
+  logic [36:0] neighbour_wide;
+
+  logic [35:0] neighbour_earlier, neighbour_power;
+
+  assign neighbour_earlier = first ? 36'd0 : lower_done ? earlier_upper : earlier_lower;
+  assign neighbour_power   = lower_done ? power_upper : power_lower;
+  assign neighbour_wide    = 37'(neighbour_earlier) + 37'(neighbour_power);
+  assign neighbour_sum  = neighbour_wide[36] ? '1 : neighbour_wide[35:0];
 
   // Magnitude of a signed value
   function automatic logic [23:0] magnitude(logic signed [23:0] value);
@@ -358,7 +354,7 @@ module detector_finish
         // start in the remainder instead.
         FRACTION: begin
           go = 1'b1; go_op = OP_DIV; go_steps = 7'd9;
-          go_a = {side_root[0], 79'd0}; go_remainder = 53'(side_root[17:1]);
+          go_a = {side_root[0], 79'd0}; go_remainder = side_root[17:1];
           go_b = 60'(19'(centre_root) + 19'(side_root));
         end
         // |error| is under 2^(L+8), so L + 8 multiplier bits suffice
@@ -374,9 +370,13 @@ module detector_finish
           go = 1'b1; go_op = OP_DIV; go_steps = frequency_steps;
           go_a = {magnitude(total_error), 56'd0}; go_b = 60'(decimation);
         end
+        SQUARE: begin
+          go = 1'b1; go_op = OP_MUL; go_steps = 7'd12;
+          go_a = 80'(decimation); go_b = 60'(decimation);
+        end
         SCALE: begin
           go = 1'b1; go_op = OP_MUL; go_steps = 7'd23;
-          go_a = 80'(interval); go_b = 60'(decimation_square[22:0]);
+          go_a = 80'(interval); go_b = 60'(decimation_square);
         end
         RATE: begin
           go = 1'b1; go_op = OP_DIV; go_steps = rate_steps;
@@ -425,7 +425,8 @@ module detector_finish
 
       case (state)
         IDLE:
-          if (peak_valid) begin
+          if (square_due) state <= SQUARE;
+          else if (peak_valid) begin
             peak_slot    <= peak.slot;
             first        <= peak.first;
             last_end     <= peak.end_time;
@@ -435,7 +436,13 @@ module detector_finish
             peak_sum     <= peak.sum;
             total        <= peak.total;
             fraction     <= '0;
+            lower_done   <= 1'b0;
             state        <= LOAD;
+          end
+        SQUARE:
+          if (result) begin
+            decimation_square <= acc[22:0];
+            state             <= IDLE;
           end
         LOAD: begin
           noise <= 36'(total >> length);
@@ -459,9 +466,12 @@ module detector_finish
         // the accumulator does
         NEIGHBOURS:
           if (powers_ready && (first || answers == 3'd7)) begin
-            upper <= saturate(37'(first ? '0 : earlier_upper) + 37'(power_upper));
-            lower <= saturate(37'(first ? '0 : earlier_lower) + 37'(power_lower));
-            state <= ROOT_SIDE;
+            if (!lower_done) lower <= neighbour_sum;
+            else begin
+              upper <= neighbour_sum;
+              state <= ROOT_SIDE;
+            end
+            lower_done <= 1'b1;
           end
         ROOT_SIDE:
           if (result) begin
@@ -643,6 +653,6 @@ module detector_finish
 
   logic unused;
   assign unused = ^{period.started, period.active, remainder[42], root_rem[21:20],
-                    error_magnitude[23:21], decimation_square[23]};
+                    error_magnitude[23:21]};
 
 endmodule

@@ -18,17 +18,14 @@ module detector_measure
   input  logic        word_valid,
   input  logic [35:0] word,
 
-  // Powers of X at p + 1 and p - 1, shifted as the accumulator's
+  // Powers of X at p - 1 and p + 1, shifted as the accumulator's
   output logic        powers_ready,
-  output logic [35:0] power_upper,
   output logic [35:0] power_lower,
+  output logic [35:0] power_upper,
 
   output logic        done,
   output carrier_t    carrier
 );
-
-  localparam logic signed [23:0] QUARTER = 24'sh40_0000;
-  localparam logic signed [23:0] HALF    = 24'sh80_0000;
 
   // --------------------------------------------------------------------------
   // Settings and block constants
@@ -106,141 +103,282 @@ module detector_measure
   detector_mult multiplier (.clk, .enable (1'b1), .a (factor_a), .b (factor_b), .p (product));
 
   // --------------------------------------------------------------------------
-  // Neighbour powers
+  // Registers of the sequence
   // --------------------------------------------------------------------------
-  // Four squares go through the multiplier as soon as the words are in, long
-  // before the fraction's products, and the shift follows one place a cycle
-  logic [35:0] lower_word, upper_word;
-  logic [2:0]  power_step;
-  logic        power_run, power_shifting;
-  logic [3:0]  power_shifts;
-
-  always_ff @(posedge clk) begin
-    if (word_valid && word_count == 3'd1) lower_word <= word;
-    if (word_valid && word_count == 3'd3) upper_word <= word;
-  end
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      power_run      <= 1'b0;
-      power_shifting <= 1'b0;
-      powers_ready   <= 1'b0;
-    end else if (restart || begin_peak) begin
-      power_run      <= 1'b0;
-      power_shifting <= 1'b0;
-      powers_ready   <= 1'b0;
-    end else if (word_valid && word_count == 3'd4) begin
-      power_run  <= 1'b1;
-      power_step <= '0;
-    end else if (power_run) begin
-      power_step <= power_step + 1'b1;
-      if (power_step == 3'd6) begin
-        power_run      <= 1'b0;
-        power_shifting <= 1'b1;
-        power_shifts   <= power_shift;
-      end
-    end else if (power_shifting) begin
-      if (power_shifts == '0) begin
-        power_shifting <= 1'b0;
-        powers_ready   <= 1'b1;
-      end else power_shifts <= power_shifts - 1'b1;
-    end
-
-  always_ff @(posedge clk)
-    if (power_run)
-      case (power_step)
-        3'd3:    power_lower <= 36'(product);
-        3'd4:    power_lower <= power_lower + 36'(product);
-        3'd5:    power_upper <= 36'(product);
-        3'd6:    power_upper <= power_upper + 36'(product);
-        default: ;
-      endcase
-    else if (power_shifting && power_shifts != '0) begin
-      power_lower <= power_lower >> 1;
-      power_upper <= power_upper >> 1;
-    end
-
-  // --------------------------------------------------------------------------
-  // Sequence
-  // --------------------------------------------------------------------------
-  // Runs 0 to 2 vector p, p - 1 and p + 1. Runs 3 to 6 rotate the bins of the
-  // own peak c: X(c + 1) by -pi/N, X(c - 1) by pi/N - alpha, X(c) by 0 and
-  // X(c) by -alpha.
+  // The neighbour powers come first. Runs 0 to 2 then vector p, p - 1 and
+  // p + 1, and runs 3 to 6 rotate the bins of the own peak c: X(c + 1) by
+  // -pi/N, X(c - 1) by pi/N - alpha, X(c) by 0 and X(c) by -alpha.
   typedef enum logic [3:0] {
-    IDLE, LOAD, INIT, ITERATE, COLLECT, MAGNITUDE, NORMALISE, PRODUCTS, QUOTIENT, DIVIDE,
-    CORRECT, GAIN, AMPLITUDE, DONE
+    IDLE, POWERS, LOAD, SETUP_X, SETUP_Y, ITERATE, COLLECT, MAGNITUDE, NORMALISE, PRODUCTS,
+    QUOTIENT, DIVIDE, CORRECT, GAIN, DONE
   } state_t;
 
+  typedef enum logic [3:0] {
+    FEED_NONE, FEED_RE, FEED_IM, FEED_DOT_RE, FEED_DOT_IM, FEED_POWER_RE, FEED_POWER_IM,
+    FEED_PHASE, FEED_INDEX, FEED_LOW, FEED_HIGH
+  } feed_t;
+
   state_t      state;
-  logic [2:0]  run, index, step;
-  logic        vectoring, amplitude_divide;
+  feed_t       feed;
+  logic [2:0]  run, index, read_index;
+  logic [3:0]  step;
+  logic        vectoring, turn, amplitude_divide;
   logic [35:0] loaded;
   logic [23:0] angle;
 
-  // CORDIC
-  logic signed [24:0] x, y, x_shifted, y_shifted;
+  // CORDIC, with one negator for the half turn of both inputs
+  logic signed [24:0] x, y, x_shifted, y_shifted, negated, negator_in;
   logic signed [23:0] z;
-  logic        turn_up;
+  logic               turn_up, past_quarter, turn_now;
 
-  assign x_shifted = x >>> iteration;
-  assign y_shifted = y >>> iteration;
-  assign turn_up   = vectoring ? !y[24] : z[23];
+  // Own peak
+  logic [22:0]       best_magnitude;
+  logic [23:0]       best_angle;
+  logic signed [1:0] offset;
 
-  // Own peak, sums of the rotations, normalised operands
-  logic [24:0]        best_magnitude;
-  logic [23:0]        best_angle;
-  logic signed [1:0]  offset;
-  logic signed [25:0] num_re, num_im, den_re, den_im, bits;
+  // num and den of the fraction circulate through one adder, num_re, num_im,
+  // den_re and den_im from ring[0] on
+  logic signed [24:0] ring [4];
+  logic signed [24:0] ring_base, ring_operand, ring_sum, ring_magnitude;
+  logic               ring_add, ring_subtract, ring_step;
+  logic [24:0]        bits;
+  logic [3:0]         normal_shift;
+  logic signed [15:0] operand [4];
+
+  // Products and powers in one accumulator
+  logic [35:0]        sum;
+  logic [3:0]         power_count, power_shifts;
+  logic               power_run;
   logic signed [32:0] dot;
-  logic [32:0]        power, dot_magnitude;
-  logic               dot_negative;
+  logic [32:0]        dot_magnitude, power;
+  logic               power_zero;
 
   // Divider, shared by the fraction and the amplitude
   logic [52:0] quotient;
   logic [32:0] remainder, divisor;
+  logic [33:0] trial, difference;
   logic [5:0]  divide_steps;
 
   logic signed [15:0] fraction;
-  logic [15:0]        phase;
-  logic [23:0]        correction;
   logic [14:0]        fraction_magnitude;
+  logic [15:0]        phase;
+  logic [23:0]        turned;
   logic [12:0]        phase_factor;
-  logic [38:0]        amplitude_product;
+  logic [33:0]        amplitude_low;
 
-  function automatic logic [25:0] magnitude(logic signed [25:0] value);
-    return value[25] ? 26'(-value) : 26'(value);
-  endfunction
-
-  always_comb begin
-    index = 3'd2;
+  // --------------------------------------------------------------------------
+  // CORDIC
+  // --------------------------------------------------------------------------
+  always_comb
     case (run)
-      3'd0: index = 3'd2;
-      3'd1: index = 3'd1;
-      3'd2: index = 3'd3;
-      3'd3: index = 3'(3'sd3 + 3'(offset));
-      3'd4: index = 3'(3'sd1 + 3'(offset));
+      3'd0:    index = 3'd2;
+      3'd1:    index = 3'd1;
+      3'd2:    index = 3'd3;
+      3'd3:    index = 3'(3'sd3 + 3'(offset));
+      3'd4:    index = 3'(3'sd1 + 3'(offset));
       default: index = 3'(3'sd2 + 3'(offset));
+    endcase
+
+  // One read port: the neighbours for their powers, then the bin of each run
+  assign read_index = state == POWERS ? (step == 4'd0 ? 3'd1 : 3'd3) : index;
+
+  // A vector with re < 0, or a rotation past a quarter turn, starts half a turn round
+  assign past_quarter = angle[23:22] == 2'b10 || (angle[23:22] == 2'b01 && angle[21:0] != '0);
+  assign turn_now     = vectoring ? loaded[35] : past_quarter;
+  assign negator_in   = state == SETUP_X ? 25'(signed'(loaded[35:18])) <<< 4
+                                         : 25'(signed'(loaded[17:0])) <<< 4;
+  assign negated      = (state == SETUP_X ? turn_now : turn) ? -negator_in : negator_in;
+
+  // The shifters also normalise the fraction's operands
+  assign x_shifted = x >>> iteration;
+  assign y_shifted = y >>> iteration;
+  assign turn_up   = vectoring ? !y[24] : z[23];
+
+  always_ff @(posedge clk)
+    case (state)
+      SETUP_X: begin
+        x         <= negated;
+        turn      <= turn_now;
+        z         <= vectoring ? {loaded[35], 23'd0} : {angle[23] ^ past_quarter, angle[22:0]};
+        iteration <= '0;
+      end
+      SETUP_Y:
+        y <= negated;
+      ITERATE: begin
+        x <= x + ((turn_up ? y_shifted : ~y_shifted) + 25'(!turn_up));
+        y <= y + ((turn_up ? ~x_shifted : x_shifted) + 25'(turn_up));
+        z <= z + ((turn_up ? arctangent : ~arctangent) + 24'(!turn_up));
+        iteration <= iteration + 1'b1;
+      end
+      NORMALISE: begin
+        x <= ring[0];
+        if (step == 4'd0) iteration <= normal_shift;
+      end
+      default: ;
+    endcase
+
+  // --------------------------------------------------------------------------
+  // Fraction operands
+  // --------------------------------------------------------------------------
+  // The head leaves the ring, changed or not, and enters at its tail. In a
+  // rotation's four steps r1 adds to num and den, r2 subtracts from num and
+  // adds to den, and r3 and r4 subtract from den. The first rotation starts
+  // every entry from zero.
+  always_comb begin
+    ring_add      = 1'b0;
+    ring_subtract = 1'b0;
+    if (state == COLLECT) begin
+      ring_add      = run < 3'd5 || step[1];
+      ring_subtract = step[1] ? run > 3'd4 : run == 3'd4;
+    end
+    ring_base    = state == COLLECT && run == 3'd3 ? 25'sd0 : ring[0];
+    ring_operand = ring_add ? (step[0] ? y : x) : 25'sd0;
+    ring_sum     = ring_base + ((ring_subtract ? ~ring_operand : ring_operand)
+                                + 25'(ring_subtract));
+  end
+
+  assign ring_step      = state == COLLECT && !vectoring || state == MAGNITUDE
+                          || state == NORMALISE && step < 4'd4;
+  assign ring_magnitude = ring[0][24] ? -ring[0] : ring[0];
+
+  always_ff @(posedge clk)
+    if (ring_step) begin
+      ring[0] <= ring[1];
+      ring[1] <= ring[2];
+      ring[2] <= ring[3];
+      ring[3] <= ring_sum;
+    end
+
+  // The largest magnitude's top bit over bit 14 gives the one shift that
+  // brings all four into 16 bits
+  always_comb begin
+    normal_shift = '0;
+    for (int k = 15; k < 25; k++)
+      if (bits[k]) normal_shift = 4'(k - 14);
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == MAGNITUDE) bits <= (step == 4'd0 ? '0 : bits) | ring_magnitude;
+    if (state == NORMALISE && step != 4'd0) operand[step[1:0] - 2'd1] <= 16'(x_shifted);
+  end
+
+  // --------------------------------------------------------------------------
+  // Multiplier operands and the accumulator
+  // --------------------------------------------------------------------------
+  always_comb begin
+    factor_a = '0;
+    factor_b = '0;
+    case (feed)
+      FEED_RE:       begin factor_a = loaded[35:18];          factor_b = loaded[35:18]; end
+      FEED_IM:       begin factor_a = loaded[17:0];           factor_b = loaded[17:0];  end
+      FEED_DOT_RE:   begin factor_a = 18'(operand[0]);        factor_b = 18'(operand[2]); end
+      FEED_DOT_IM:   begin factor_a = 18'(operand[1]);        factor_b = 18'(operand[3]); end
+      FEED_POWER_RE: begin factor_a = 18'(operand[2]);        factor_b = 18'(operand[2]); end
+      FEED_POWER_IM: begin factor_a = 18'(operand[3]);        factor_b = 18'(operand[3]); end
+      FEED_PHASE:    begin factor_a = 18'(fraction);          factor_b = 18'(phase_factor); end
+      FEED_INDEX:    begin factor_a = 18'(fraction_magnitude); factor_b = 18'(samples_scaled); end
+      FEED_LOW:      begin factor_a = 18'(best_magnitude[16:0]); factor_b = 18'(gain); end
+      FEED_HIGH:     begin factor_a = 18'(best_magnitude[22:17]); factor_b = 18'(gain); end
+      default: ;
     endcase
   end
 
+  // The neighbour powers run beside the first CORDIC runs: the squares leave
+  // the multiplier at counts 4 to 7, and the two sums are then shifted in place
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      power_run    <= 1'b0;
+      powers_ready <= 1'b0;
+    end else if (restart || begin_peak) begin
+      power_run    <= 1'b0;
+      powers_ready <= 1'b0;
+    end else if (state == IDLE && word_valid && word_count == 3'd4) begin
+      power_run   <= 1'b1;
+      power_count <= '0;
+    end else if (power_run) begin
+      if (power_count != 4'd9) power_count <= power_count + 1'b1;
+      else if (power_shifts == '0) begin
+        power_run    <= 1'b0;
+        powers_ready <= 1'b1;
+      end
+    end
+
+  always_ff @(posedge clk) begin
+    if (power_run)
+      case (power_count)
+        4'd6: power_lower  <= sum;
+        4'd8: begin
+          power_upper  <= sum;
+          power_shifts <= power_shift;
+        end
+        4'd9:
+          if (power_shifts != '0) begin
+            power_lower  <= power_lower >> 1;
+            power_upper  <= power_upper >> 1;
+            power_shifts <= power_shifts - 1'b1;
+          end
+        default: ;
+      endcase
+
+    // Operands enter the multiplier a cycle after their feed is chosen and
+    // leave it three cycles later, and pairs of them are summed here
+    if (power_run && (power_count == 4'd4 || power_count == 4'd6)
+        || state == PRODUCTS && (step == 4'd4 || step == 4'd6))
+      sum <= 36'(product);
+    else if (power_run && (power_count == 4'd5 || power_count == 4'd7)
+             || state == PRODUCTS && (step == 4'd5 || step == 4'd7))
+      sum <= sum + 36'(product);
+  end
+
+  // --------------------------------------------------------------------------
+  // Divider
+  // --------------------------------------------------------------------------
+  // Restoring division: dividend bits leave the top of the quotient register
+  // and quotient bits enter below
+  assign trial         = {remainder, quotient[52]};
+  assign difference    = trial - {1'b0, divisor};
+  assign dot_magnitude = dot[32] ? 33'(-dot) : 33'(dot);
+
+  // --------------------------------------------------------------------------
+  // Sequence
+  // --------------------------------------------------------------------------
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       state <= IDLE;
+      feed  <= FEED_NONE;
       done  <= 1'b0;
     end else if (restart || begin_peak) begin
       state <= IDLE;
+      feed  <= FEED_NONE;
       done  <= 1'b0;
     end else begin
+      feed <= FEED_NONE;
       case (state)
         IDLE:
           if (word_valid && word_count == 3'd4) begin
-            run   <= '0;
-            state <= LOAD;
+            step  <= '0;
+            state <= POWERS;
           end
 
-        // One CORDIC run: the bin, its start, 16 iterations, its result
+        // X at p - 1, then X at p + 1, into the multiplier
+        POWERS: begin
+          step <= step + 1'b1;
+          case (step)
+            4'd0: begin loaded <= stored[read_index]; feed <= FEED_RE; end
+            4'd1: feed <= FEED_IM;
+            4'd2: begin loaded <= stored[read_index]; feed <= FEED_RE; end
+            4'd3: begin
+              feed  <= FEED_IM;
+              run   <= '0;
+              state <= LOAD;
+            end
+            default: ;
+          endcase
+        end
+
+        // One CORDIC run: the bin, its half turn, 16 iterations, its result
         LOAD: begin
-          loaded    <= stored[index];
+          loaded    <= stored[read_index];
           vectoring <= run < 3'd3;
           case (run)
             3'd3:    angle <= -bin_half;
@@ -248,142 +386,81 @@ module detector_measure
             3'd5:    angle <= '0;
             default: angle <= -alpha;
           endcase
-          state <= INIT;
+          state <= SETUP_X;
         end
-        INIT: begin
-          logic signed [24:0] re, im;
-          re = 25'(signed'(loaded[35:18])) <<< 4;
-          im = 25'(signed'(loaded[17:0])) <<< 4;
-          iteration <= '0;
-          if (vectoring) begin
-            x <= re[24] ? -re : re;
-            y <= re[24] ? -im : im;
-            z <= re[24] ? HALF : '0;
-          end else if (signed'(angle) > QUARTER) begin
-            x <= -re;
-            y <= -im;
-            z <= signed'(angle) - HALF;
-          end else if (signed'(angle) < -QUARTER) begin
-            x <= -re;
-            y <= -im;
-            z <= signed'(angle) + HALF;
-          end else begin
-            x <= re;
-            y <= im;
-            z <= signed'(angle);
-          end
+        SETUP_X:
+          state <= SETUP_Y;
+        SETUP_Y:
           state <= ITERATE;
-        end
-        ITERATE: begin
-          if (turn_up) begin
-            x <= x + y_shifted;
-            y <= y - x_shifted;
-            z <= z + signed'(arctangent);
-          end else begin
-            x <= x - y_shifted;
-            y <= y + x_shifted;
-            z <= z - signed'(arctangent);
+        ITERATE:
+          if (iteration == 4'd15) begin
+            step  <= '0;
+            state <= COLLECT;
           end
-          iteration <= iteration + 1'b1;
-          if (iteration == 4'd15) state <= COLLECT;
-        end
         COLLECT: begin
-          run <= run + 1'b1;
-          case (run)
+          step <= step + 1'b1;
+          if (vectoring) begin
             // The first of equal magnitudes in the order 0, -1, +1
-            3'd0: begin
-              best_magnitude <= x;
+            if (run == 3'd0 || 23'(x) > best_magnitude) begin
+              best_magnitude <= 23'(x);
               best_angle     <= z;
-              offset         <= 2'sd0;
-              num_re <= '0;
-              num_im <= '0;
-              den_re <= '0;
-              den_im <= '0;
+              offset         <= run == 3'd0 ? 2'sd0 : run == 3'd1 ? -2'sd1 : 2'sd1;
             end
-            3'd1, 3'd2:
-              if (x > best_magnitude) begin
-                best_magnitude <= x;
-                best_angle     <= z;
-                offset         <= run == 3'd1 ? -2'sd1 : 2'sd1;
-              end
-            3'd3: begin
-              num_re <= num_re + 26'(x);
-              num_im <= num_im + 26'(y);
-              den_re <= den_re + 26'(x);
-              den_im <= den_im + 26'(y);
-            end
-            3'd4: begin
-              num_re <= num_re - 26'(x);
-              num_im <= num_im - 26'(y);
-              den_re <= den_re + 26'(x);
-              den_im <= den_im + 26'(y);
-            end
-            default: begin
-              den_re <= den_re - 26'(x);
-              den_im <= den_im - 26'(y);
-            end
-          endcase
-          state <= run == 3'd6 ? MAGNITUDE : LOAD;
+          end
+          if (vectoring || step == 4'd3) begin
+            run   <= run + 1'b1;
+            step  <= '0;
+            state <= run == 3'd6 ? MAGNITUDE : LOAD;
+          end
         end
 
-        // One shift brings all four into 16 bits; the largest magnitude sets it
+        // The four magnitudes, then the four operands shifted alike
         MAGNITUDE: begin
-          bits  <= magnitude(num_re) | magnitude(num_im) | magnitude(den_re) | magnitude(den_im);
-          state <= NORMALISE;
+          step <= step + 1'b1;
+          if (step == 4'd3) begin
+            step  <= '0;
+            state <= NORMALISE;
+          end
         end
-        NORMALISE:
-          if (bits[25:15] != '0) begin
-            bits   <= bits >>> 1;
-            num_re <= num_re >>> 1;
-            num_im <= num_im >>> 1;
-            den_re <= den_re >>> 1;
-            den_im <= den_im >>> 1;
-          end else begin
+        NORMALISE: begin
+          step <= step + 1'b1;
+          if (step == 4'd4) begin
             step  <= '0;
             state <= PRODUCTS;
           end
+        end
 
-        // The four products leave the multiplier three cycles after their operands
+        // dot = num . den and power = |den|^2
         PRODUCTS: begin
           step <= step + 1'b1;
           case (step)
-            3'd3: dot   <= 33'(product);
-            3'd4: dot   <= dot + 33'(product);
-            3'd5: power <= 33'(product);
-            3'd6: begin
-              power <= power + 33'(product);
+            4'd0: feed <= FEED_DOT_RE;
+            4'd1: feed <= FEED_DOT_IM;
+            4'd2: feed <= FEED_POWER_RE;
+            4'd3: feed <= FEED_POWER_IM;
+            4'd6: dot <= 33'(signed'(sum));
+            4'd8: begin
+              power <= 33'(sum);
               state <= QUOTIENT;
             end
             default: ;
           endcase
         end
-        QUOTIENT: begin
-          dot_negative     <= dot[32];
-          amplitude_divide <= 1'b0;
-          if (power == '0) begin
-            fraction <= '0;
-            step     <= '0;
-            state    <= CORRECT;
-          end else if (dot_magnitude >= power) begin
-            fraction <= dot[32] ? -16'sd32767 : 16'sd32767;
-            step     <= '0;
-            state    <= CORRECT;
-          end else begin
-            remainder    <= dot_magnitude;
-            divisor      <= power;
-            quotient     <= '0;
-            divide_steps <= 6'd15;
-            state        <= DIVIDE;
-          end
-        end
 
-        // Restoring division: dividend bits leave the top of the quotient
-        // register and quotient bits enter below
+        // The first of 16 steps compares |dot| with the power, and a quotient
+        // of 2^15 or more is clamped
+        QUOTIENT: begin
+          power_zero       <= power == '0;
+          remainder        <= dot_magnitude >> 1;
+          quotient         <= {dot_magnitude[0], 52'd0};
+          divisor          <= power;
+          divide_steps     <= 6'd16;
+          amplitude_divide <= 1'b0;
+          state            <= DIVIDE;
+        end
         DIVIDE: begin
-          logic [33:0] trial;
-          trial = {remainder, quotient[52]};
-          if (trial >= 34'(divisor)) begin
-            remainder <= 33'(trial - 34'(divisor));
+          if (!difference[33]) begin
+            remainder <= difference[32:0];
             quotient  <= {quotient[51:0], 1'b1};
           end else begin
             remainder <= trial[32:0];
@@ -396,46 +473,50 @@ module detector_measure
           end
         end
 
-        // Phase less pi d (M - 1) / N and the gain index |d| M / N
+        // Phase less pi d (M - 1) / N, and the gain index |d| M / N
         CORRECT: begin
           step <= step + 1'b1;
-          if (step == 3'd0 && !amplitude_divide) begin
-            logic [14:0] whole;
-            whole = quotient[14:0];
-            if (power != '0 && dot_magnitude < power)
-              fraction <= dot_negative ? -16'(whole) : 16'(whole);
-            amplitude_divide <= 1'b1;
-          end
-          if (step == 3'd0) phase_factor <= 13'(samples_scaled - unit_scaled);
-          if (step == 3'd1) fraction_magnitude <= fraction[15] ? 15'(-fraction) : 15'(fraction);
-          if (step == 3'd5) correction <= 24'(product >>> 5);
-          if (step == 3'd6) begin
-            logic [23:0] turned;
-            logic [15:0] rounded;
-            logic [14:0] w;
-            logic [10:0] gain_index;
-            turned  = best_angle - correction;
-            rounded = 16'((turned + 24'd128) >> 8);
-            phase <= rounded;
-            w = 15'(product >> 13);
-            gain_index = 11'((16'(w) + 16'd16) >> 5);
-            gain_address <= gain_index > 11'd512 ? 10'd512 : 10'(gain_index);
-            state <= GAIN;
-            step  <= '0;
-          end
+          case (step)
+            4'd0: begin
+              logic [14:0] whole;
+              whole = power_zero ? 15'd0 : quotient[15] ? 15'd32767 : quotient[14:0];
+              fraction           <= dot[32] ? -16'(whole) : 16'(whole);
+              fraction_magnitude <= whole;
+              phase_factor       <= 13'(samples_scaled - unit_scaled);
+            end
+            4'd1: feed <= FEED_PHASE;
+            4'd2: feed <= FEED_INDEX;
+            4'd5: turned <= best_angle - 24'(product >>> 5);
+            4'd6: begin
+              logic [10:0] gain_index;
+              phase        <= 16'((turned + 24'd128) >> 8);
+              gain_index   = 11'((16'(product >> 13) + 16'd16) >> 5);
+              gain_address <= gain_index > 11'd512 ? 10'd512 : 10'(gain_index);
+              step         <= '0;
+              state        <= GAIN;
+            end
+            default: ;
+          endcase
         end
+
+        // |X| K 2^4 times the table's gain, the low 17 bits and the rest
         GAIN: begin
           step <= step + 1'b1;
-          if (step == 3'd5) begin
-            amplitude_product <= 39'(product);
-          end
-          if (step == 3'd6) begin
-            remainder    <= '0;
-            divisor      <= 33'({samples, 4'd0});
-            quotient     <= {39'(amplitude_product + (39'(product) << 17)), 14'd0};
-            divide_steps <= 6'd39 + 6'(halvings);
-            state        <= DIVIDE;
-          end
+          case (step)
+            4'd1: feed <= FEED_LOW;
+            4'd2: feed <= FEED_HIGH;
+            4'd5: amplitude_low <= 34'(product);
+            4'd6: begin
+              remainder        <= '0;
+              divisor          <= 33'({samples, 4'd0});
+              quotient         <= {22'(36'(product) + 36'(amplitude_low[33:17])),
+                                   amplitude_low[16:0], 14'd0};
+              divide_steps     <= 6'd39 + 6'(halvings);
+              amplitude_divide <= 1'b1;
+              state            <= DIVIDE;
+            end
+            default: ;
+          endcase
         end
         DONE: begin
           done  <= 1'b1;
@@ -446,48 +527,9 @@ module detector_measure
       endcase
     end
 
-  assign dot_magnitude = dot[32] ? 33'(-dot) : 33'(dot);
-
-  // Operands of the multiplier, registered in the sysDSP block
-  always_comb begin
-    factor_a = '0;
-    factor_b = '0;
-    if (power_run)
-      case (power_step)
-        3'd0: begin factor_a = lower_word[35:18]; factor_b = lower_word[35:18]; end
-        3'd1: begin factor_a = lower_word[17:0];  factor_b = lower_word[17:0];  end
-        3'd2: begin factor_a = upper_word[35:18]; factor_b = upper_word[35:18]; end
-        3'd3: begin factor_a = upper_word[17:0];  factor_b = upper_word[17:0];  end
-        default: ;
-      endcase
-    else case (state)
-      PRODUCTS:
-        case (step)
-          3'd0: begin factor_a = 18'(num_re); factor_b = 18'(den_re); end
-          3'd1: begin factor_a = 18'(num_im); factor_b = 18'(den_im); end
-          3'd2: begin factor_a = 18'(den_re); factor_b = 18'(den_re); end
-          3'd3: begin factor_a = 18'(den_im); factor_b = 18'(den_im); end
-          default: ;
-        endcase
-      CORRECT:
-        case (step)
-          3'd2: begin factor_a = 18'(fraction); factor_b = 18'(phase_factor); end
-          3'd3: begin factor_a = 18'(fraction_magnitude); factor_b = 18'(samples_scaled); end
-          default: ;
-        endcase
-      GAIN:
-        case (step)
-          3'd2: begin factor_a = 18'(best_magnitude[16:0]); factor_b = 18'(gain); end
-          3'd3: begin factor_a = 18'(best_magnitude[21:17]); factor_b = 18'(gain); end
-          default: ;
-        endcase
-      default: ;
-    endcase
-  end
-
   assign carrier = {offset, fraction, phase, 64'(quotient)};
 
   logic unused;
-  assign unused = ^{best_magnitude[24:22], bits[14:0], product[35:33]};
+  assign unused = ^{bits[14:0], product[35:34], x_shifted[24:16]};
 
 endmodule

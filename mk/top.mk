@@ -21,7 +21,9 @@ TOP_TB_INPUTS  := $(ECP5_MODELS) $(RTL) $(TOP_TB_SRAM) $(if $(TOP_TB_SRAM),$(TOP
 TOP_CI_CASES   := basic resets frequency_offset clock_drop dr1_phases dr4_invalid \
                   dr8_timestamps dr11_dead_domain tracking_loop tracking_driver_tones
 TOP_FULL_CASES := full_rates_short full_rates
-TOP_ALL_CASES  := $(filter-out $(TOP_FULL_CASES),$(basename $(notdir $(wildcard tests/cases/top/*.case))))
+TOP_BUSIEST_CASES := busiest_recording
+TOP_ALL_CASES  := $(filter-out $(TOP_FULL_CASES) $(TOP_BUSIEST_CASES),\
+                    $(basename $(notdir $(wildcard tests/cases/top/*.case))))
 TOP_TIMEOUT    ?= 900
 TOP_BUILD_JOBS ?= 0
 
@@ -180,3 +182,26 @@ top-full: top-full-models $(foreach c,$(TOP_FULL_CASES),$(TOP_TB_BUILD)/full/$(c
 top-full-short: $(TOP_TB_BUILD)/full/full_rates_short/passed
 
 FULL_RUNS += top-full
+
+# ----------------------------------------------------------------------------
+# Busiest detector setting beside 600 Mb/s of recording, outside CI
+# ----------------------------------------------------------------------------
+# A second of 311,808 converter samples gives 1,218 outputs at D = 2 (4 N + 194), so
+# the partial block holds the 194 samples of the production second at N = 256.
+TOP_BUSIEST_FLAGS := $(subst -GSAMPLES_PER_SECOND=320000,-GSAMPLES_PER_SECOND=311808,$(TOP_TB_FLAGS))
+
+.PHONY: top-busiest
+
+$(TOP_TB_BUILD)/obj_busiest/tb_top: $(TOP_TB_INPUTS) mk/top.mk
+	@mkdir -p $(dir $@)
+	verilator $(TOP_BUSIEST_FLAGS) -j $(TOP_BUILD_JOBS) --Mdir $(dir $@) -o tb_top $(TOP_TB_INPUTS) \
+	    > $(TOP_TB_BUILD)/build_busiest.log 2>&1 || { tail -30 $(TOP_TB_BUILD)/build_busiest.log; exit 1; }
+
+$(TOP_TB_BUILD)/busiest/%/passed: tests/cases/top/%.case $(TOP_TB_BUILD)/obj_busiest/tb_top $(TOP_TB_SCRIPTS)
+	@mkdir -p $(dir $@)
+	@rm -f $@
+	$(PYTHON) tb/top/run.py --simulator $(TOP_TB_BUILD)/obj_busiest/tb_top --case $< \
+	    --directory $(dir $@) --timeout 3600 > $(dir $@)report.txt 2>&1; \
+	  status=$$?; cat $(dir $@)report.txt; test $$status -eq 0 && touch $@
+
+top-busiest: $(foreach c,$(TOP_BUSIEST_CASES),$(TOP_TB_BUILD)/busiest/$(c)/passed)

@@ -146,7 +146,7 @@ def parse_case(path):
                     case.registers.append((float(args[0]), args[1], args[2],
                                            int(args[3], 16), int(args[4], 16), int(args[5])))
                     if len(args) == 8:
-                        case.expect.append({"time": time_ps(float(args[0])), "block": args[1],
+                        case.expect.append({"second": float(args[0]), "block": args[1],
                                             "address": int(args[3], 16),
                                             "mask": int(args[6], 16), "value": int(args[7], 16)})
                     elif len(args) != 6:
@@ -482,7 +482,8 @@ def write_case(case, directory):
                    "second_samples": case.second_samples, "driver_tones": live,
                    "run_samples": run_samples,
                    "driver_words": driver_tone_words(case, edges) if live else [],
-                   "expect": case.expect, "settings": case.settings, "checks": case.checks,
+                   "expect": [dict(e, time=time_ps(e["second"])) for e in case.expect],
+                   "settings": case.settings, "checks": case.checks,
                    "skew": case.skew, "wander": case.wander,
                    "tones": [[t.converter, t.frequency, t.amplitude, t.phase, t.gate_second]
                              for t in case.tones],

@@ -824,6 +824,7 @@ TIME_OF_FIRST_PPS = 1000         # second the host sets before the first 1PPS
 SESSION = 0x0001
 HOST_PORT = 40000
 BITS_CODES = {2: 0, 4: 1, 8: 2, 16: 3}
+RECORD_LIMIT = 192               # subbands x bits at D = 1
 
 
 def selection_entries(words):
@@ -846,10 +847,14 @@ def configuration_ops(settings):
         for slot, (converter, subband) in enumerate(selection_entries(settings["selection"])):
             setup.append((0x5040 + slot, selector.entry(converter, subband)))
         arms.append((0x5001, TIME_OF_FIRST_PPS + 1))
+    # D takes effect at the first 1PPS, so a recording that fits only a larger D is
+    # left disabled here and the case enables it once that D is in force.
     if "record" in settings:
         mask, bits, shift = recorder_format_of(settings)
         setup += [(0xB001, shift << 8 | BITS_CODES[bits]), (0xB002, mask & 0xFFFFFFFF),
-                  (0xB003, mask >> 32), (0xB000, 1)]
+                  (0xB003, mask >> 32)]
+        if bin(mask).count("1") * bits <= RECORD_LIMIT:
+            setup.append((0xB000, 1))
     return setup, arms
 
 

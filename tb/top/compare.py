@@ -1012,7 +1012,9 @@ def rate_figures(run, frames, start_s=0.002):
     for (s0, i0, n0), (s1, i1, _) in zip(positions, positions[1:]):
         follows = (s1 * per_second + i1) - (s0 * per_second + i0 + n0)
         holes += max(0, follows)
-    flagged = sum(1 for p in samples if p["flags"] & 0x05)
+    # The first sample packet of the run opens the recording with the discontinuity flag
+    opening = next((f["packet"] for f in kinds["record"] if f["packet"]["type"] == 1), None)
+    flagged = sum(1 for p in samples if p["flags"] & 0x05 and p is not opening)
     # The detector writes from the first block boundary after its restart on.
     writing = [c for c in counts if c[1][0] > 0]
     (ta, base) = writing[0] if len(writing) > 1 else (t1, last)

@@ -332,7 +332,8 @@ module detector_accumulator
     issue_entry = '0;
     if (neighbour_valid) begin
       issue_valid = 1'b1;
-      issue_entry = {1'b1, neighbour_fence, 1'b1, 1'b0, 1'b0, neighbour_address, 36'd0, 34'd0};
+      // A read for the finishing step writes nothing, so its X is left as it stands
+      issue_entry = {1'b1, neighbour_fence, 1'b1, 1'b0, 1'b0, neighbour_address, 36'd0, bin_head.x};
     end else if (block_go) begin
       issue_valid = 1'b1;
       issue_entry = {1'b0, 1'b0, !head.first, head.last, bin_head.last_bin,

@@ -146,6 +146,11 @@ module detector_finish
     start_steps     <= go_steps;
   end
 
+  // One subtraction gives both the divider's compare and its new remainder
+  logic [54:0] divide_difference;
+
+  assign divide_difference = {1'b0, remainder, acc[79]} - {1'b0, operand[53:0]};
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       run  <= 1'b0;
@@ -189,13 +194,11 @@ module detector_finish
           end
           OP_DIV: begin
             // Dividend bits leave the top of acc and quotient bits enter below
-            logic [53:0] trial;
-            trial = {remainder, acc[79]};
-            if (trial >= operand[53:0]) begin
-              remainder <= 53'(trial - operand[53:0]);
+            if (!divide_difference[54]) begin
+              remainder <= divide_difference[52:0];
               acc       <= {acc[78:0], 1'b1};
             end else begin
-              remainder <= trial[52:0];
+              remainder <= {remainder[51:0], acc[79]};
               acc       <= {acc[78:0], 1'b0};
             end
           end
@@ -653,6 +656,6 @@ module detector_finish
 
   logic unused;
   assign unused = ^{period.started, period.active, remainder[42], root_rem[21:20],
-                    error_magnitude[23:21]};
+                    error_magnitude[23:21], divide_difference[53]};
 
 endmodule

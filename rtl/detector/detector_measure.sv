@@ -109,8 +109,8 @@ module detector_measure
   // p + 1, and runs 3 to 6 rotate the bins of the own peak c: X(c + 1) by
   // -pi/N, X(c - 1) by pi/N - alpha, X(c) by 0 and X(c) by -alpha.
   typedef enum logic [3:0] {
-    IDLE, POWERS, LOAD, SETUP_X, SETUP_Y, ITERATE, COLLECT, MAGNITUDE, NORMALISE, PRODUCTS,
-    QUOTIENT, DIVIDE, CORRECT, GAIN, DONE
+    IDLE, POWERS, LOAD, SETUP_TURN, SETUP_X, SETUP_Y, ITERATE, COLLECT, MAGNITUDE, NORMALISE,
+    PRODUCTS, QUOTIENT, DIVIDE, CORRECT, GAIN, DONE
   } state_t;
 
   typedef enum logic [3:0] {
@@ -187,7 +187,7 @@ module detector_measure
   assign turn_now     = vectoring ? loaded[35] : past_quarter;
   assign negator_in   = state == SETUP_X ? 25'(signed'(loaded[35:18])) <<< 4
                                          : 25'(signed'(loaded[17:0])) <<< 4;
-  assign negated      = (state == SETUP_X ? turn_now : turn) ? -negator_in : negator_in;
+  assign negated      = turn ? -negator_in : negator_in;
 
   // The shifters also normalise the fraction's operands
   assign x_shifted = x >>> iteration;
@@ -196,12 +196,13 @@ module detector_measure
 
   always_ff @(posedge clk)
     case (state)
-      SETUP_X: begin
-        x         <= negated;
+      SETUP_TURN: begin
         turn      <= turn_now;
         z         <= vectoring ? {loaded[35], 23'd0} : {angle[23] ^ past_quarter, angle[22:0]};
         iteration <= '0;
       end
+      SETUP_X:
+        x <= negated;
       SETUP_Y:
         y <= negated;
       ITERATE: begin
@@ -386,8 +387,10 @@ module detector_measure
             3'd5:    angle <= '0;
             default: angle <= -alpha;
           endcase
-          state <= SETUP_X;
+          state <= SETUP_TURN;
         end
+        SETUP_TURN:
+          state <= SETUP_X;
         SETUP_X:
           state <= SETUP_Y;
         SETUP_Y:

@@ -169,3 +169,115 @@ does its statement that the page after a lost partial block is not marked lost.
   into two invocations of at most four), `make sim-detector-short` and
   `make model-detector` passed. The rest of `make test-detector` was not rerun, since
   neither its RTL nor its testbenches changed.
+
+## 6 Field upgrade RTL
+
+The detector of 7ac8e2e writes X in place of the sums of a period's last block, so a bin
+of a last block still costs one SRAM B access at P = 1, and runs the finishing step
+beside the next slot's last block, which waits only while a peak is pending. Its
+carrier measurement adds a CORDIC, a multiplier and a divider to the finishing step.
+`make sim-detector-busiest` was run again, unchanged, on 7ac8e2e merged with the test
+commits up to e6fc414 (Verilator 5.046). The four cases took 54 s side by side. The
+table below compares the release RTL (ce0ba18, section 2) with 7ac8e2e.
+
+| Case | OVERRUNS | Worst page, whole next | Worst page, partial next | Longest finishing step | Reports lost, updates late | Result |
+|---|---|---|---|---|---|---|
+| busiest_post, ce0ba18 | 13 | 32,310 of 24,576 | 32,108 of 18,624 | 390 | 0, 191 of 714 | fail |
+| busiest_post, 7ac8e2e | 0 | 16,985 of 24,576 | 16,789 of 18,624 | 340 | 0, 0 of 714 | pass |
+| busiest_reports, ce0ba18 | 4 | 19,284 of 24,576 | 19,282 of 18,624 | 129 | 204 of 2,142, 0 | fail |
+| busiest_reports, 7ac8e2e | 0 | 15,763 of 24,576 | 15,763 of 18,624 | 267 | 0 of 2,142, 0 | pass |
+| busiest_noise, ce0ba18 | 0 | 15,763 of 24,576 | 15,763 of 18,624 | 37 | 0 of 2,142, 0 | pass |
+| busiest_noise, 7ac8e2e | 0 | 15,763 of 24,576 | 15,763 of 18,624 | 267 | 0 of 2,142, 0 | pass |
+| planted_pace, ce0ba18 | 23 | 22,186 of 12,288 | not listed | 36 | lost | fails, as planted |
+| planted_pace, 7ac8e2e | 23 | 22,186 of 12,288 | 22,175 of 9,312 | 266 | 1,173 of 2,142 lost | fails, as planted |
+
+The longest finishing step is the longest run of `finish_idle` low, stalls included.
+Every report word, update and SRAM B word (sums and X) equals the model's. With
+CONTROL bit 1 clear every slot now reports every block, 510 reports in each whole
+simulation second. The slot cycle is 307.5 cycles on average and 325 at most in
+busiest_reports, so the page is again set by the reader's SRAM A reads and not by the
+finishing step, and a report's finishing step of at most 268 cycles lies within one
+slot's read. With a rate step in every slot the slot cycle rises to 329.5 on average
+(341 at most), because the next last block waits 47.8 cycles on average for the
+pending peak, and the worst page uses 90% of the partial block's time.
+
+```
+busiest_reports
+tb_detector: busiest: OVERRUNS 0 (0 pulses), reports 2142, 0 of the model's lost, 0 of 0 updates late
+tb_detector: busiest: 4 pages before a partial block, worst 15763 of 18624 cycles (84%): ...
+tb_detector: busiest: slot cycle 307.5 mean, 325 most, over 2100 slots: bins 302.5, to the peak 4.0, peak waiting 0.0, to the next block 1.0
+busiest_post
+tb_detector: busiest: OVERRUNS 0 (0 pulses), reports 714, 0 of the model's lost, 0 of 714 updates late
+tb_detector: busiest: 4 pages before a partial block, worst 16789 of 18624 cycles (90%): ...
+tb_detector: busiest: finishing step, rate step: 663 reports, at most 335 cycles, mean 6
+```
+
+The per-kind finishing step of this testbench starts at the take of the peak, and with
+a peak waiting the take is logged in the cycle that ends the report before it, so the
+mean of 6 cycles for rate steps is a fault of the count, not of the design. The
+longest run of `finish_idle` low (340 cycles) is used above.
+
+## 7 Beside 600 Mb/s of recording
+
+The top-level case `tests/cases/top/busiest_recording.case` (`make top-busiest`,
+outside CI) runs the whole design at the busiest setting with the recorder at
+600 Mb/s: D = 2, 48 slots recorded at 8 bits, 51 slots into the detector at N = 256,
+P = 1, CONTROL bit 1 clear. It needs its own build with a simulation second of 311,808
+converter samples, which gives 1,218 outputs at D = 2 (4 N + 194), so the partial
+block holds the production second's 194 samples. The simulation second lasts 1.559 ms
+of run time and holds five pages of 51 reports, 163,565 reports a second of run time,
+more than the production second's 155,652. 1.4 simulation seconds were driven, with
+the recorder enabled 2 ms of simulation second after the first 1PPS, because 48 slots
+at 8 bits exceed the payload limit at D = 1. The run took about 90 s. The checks
+compare every sample packet and report with the model and count missing sequence
+numbers and instants, and the detector's OVERRUNS and the recorder's OVERRUNS and LOST
+must read 0 at 1.38 s. The arm of second 1001 sends a burst of 64 tracking records
+while the partial block's page is read, so that page's reports wait behind the burst.
+
+| RTL | Detector OVERRUNS | REPORTS, on the wire | Recorder OVERRUNS, LOST | Payload, drops | Reports equal to the model | Result |
+|---|---|---|---|---|---|---|
+| ce0ba18 (release) | 1 | 204, 204 | 0, 0 | 598.93 Mb/s, none | not compared (eight-word reports) | fail |
+| 7ac8e2e | 0 | 255, 255 | 0, 0 | 598.93 Mb/s, none | 255 of 255 | pass |
+
+On the release RTL the page before the partial block overruns, as in section 2, and
+the 51 reports of the partial block are lost. On 7ac8e2e all five pages of second 1000
+report every slot. The partial block's page is read while the burst of second 1001 is
+sent, so its reports left from 183 us to 339 us after the partial block ended, against
+33 us to 215 us after its block for an ordinary page. The detector's report queue
+holds four words and the recorder's report FIFO eight reports, so the finishing step
+waits on `report_ready` once eight reports are queued. No overrun followed, because
+that page is read in the whole block 0 of the next second. The blocks of every slot that straddle
+the switch are dropped (the detector section, switches) in the model and the design
+alike, so block 0 of second 1001 gives no report. The run on 7ac8e2e used the
+top-level compare of 7ac8e2e with the report length check changed from 8 to 12 words
+by hand, because that change was not yet committed beside the RTL.
+
+```
+PASS   rates        0.0034 to 1.3934 s: 169 packets, payload 598.93 Mb/s, detector 39.843 Msps, SRAM A 53%, SRAM B 23%, no drop
+PASS   packets      169 packets, 1690 instants, 81120 slot samples equal to the model
+PASS   reports      255 reports equal to the model (221 above and 34 below threshold), periods from second 1000 index 0
+```
+
+The transmitter's load in the production second follows from the frame sizes that the
+run shows (1,050 and 106 bytes with FCS, 20 byte times more for preamble and gap). The
+table below gives it.
+
+| Traffic | Frames a second | Byte times a frame | Load |
+|---|---|---|---|
+| Sample packets, 48 slots at 8 bits, D = 2, 10 instants of 96 bytes a packet | 78,125 | 1,070 | 668.8 Mb/s |
+| Reports, 12 words (48 bytes, 12-byte report header, UDP, IP, Ethernet) | 155,652 | 126 | 156.9 Mb/s |
+| Sum | | | 825.6 Mb/s |
+| Left for control answers and tracking records | | | 174.4 Mb/s |
+
+The payload of 600 Mb/s and the reports take 82.6% of the link. Tracking records have
+precedence over reports, so a burst of 64 records at a switch (110 byte times each)
+holds the reports back for about 64 x 110 / 0.331 = 21,300 byte times (170 us), with
+0.331 the share of the link left by the samples. Bursts come at a 1PPS, while the
+partial block's page is read, and that page has a whole block's time. The run shows
+such a burst with no overrun and no report lost, in a run-time second that carries 5%
+more reports than the production second. The page's last report left 339 us after
+its block ended, 11 us after the next block ended, so the margin there is small.
+
+Not run: the production second at the top level, control traffic during the run, a
+switch burst that meets a page ending the periods of every slot with rate steps
+(CONTROL bit 1 set), and P greater than 1.

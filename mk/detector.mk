@@ -44,7 +44,7 @@ TESTS += test-detector
         figures-detector
 
 test-detector: lint-detector check-measure-tables model-detector sim-detector-sram sim-detector-fft \
-               sim-detector-short sim-detector-dr7 sim-detector-carrier
+               sim-detector-short sim-detector-dr7
 
 lint-detector:
 	verilator --lint-only -Wall flow/lint.vlt $(DET_SRAM_PRIMS) $(DET_SRAM_RTL) --top-module sram_port
@@ -376,6 +376,8 @@ define carrier_cases
 endef
 
 .PHONY: sim-detector-carrier sim-detector-carrier-long
+
+test-detector: sim-detector-carrier
 
 sim-detector-carrier: $(DET_BUILD)/unit_8/tb_detector model/olr/detector.py model/olr/measure.py \
                       model/olr/carrier_case.py $(DET_CARRIER_TABLE)

@@ -348,24 +348,23 @@ sim-detector-seconds: $(DET_BUILD)/unit_13/tb_detector model/olr/detector.py
 # phase moved by a degree and one amplitude by 2% must fail.
 DET_CARRIER_TABLE := tests/cases/detector/carrier.txt
 DET_CARRIER_DIR   := $(DET_BUILD)/carrier
+DET_CARRIER_JOBS  ?= 4
 
 # Build, L, case folder
 define carrier_cases
 	@rm -rf $(3) && mkdir -p $(3)
 	@names=$$(awk '!/^#/ && NF && $$2 == $(2) {print $$1}' $(DET_CARRIER_TABLE)); \
 	  test -n "$$names" || { echo "no carrier case of L = $(2)"; exit 1; }; \
-	  for name in $$names; do \
-	    row=$$(awk -v name=$$name '$$1 == name {$$1 = ""; print}' $(DET_CARRIER_TABLE)); \
-	    (cd model && $(PYTHON) -m olr.carrier_case $(abspath $(3))/$$name $$row \
-	        > $(abspath $(3))/$$name.model.log 2>&1) & \
-	  done; wait; \
+	  echo "$$names" | xargs -P $(DET_CARRIER_JOBS) -I{} sh -c \
+	    'cd model && $(PYTHON) -m olr.carrier_case $(abspath $(3))/{} \
+	         $$(awk -v name={} "\$$1 == name {\$$1 = \"\"; print}" ../$(DET_CARRIER_TABLE)) \
+	         > $(abspath $(3))/{}.model.log 2>&1' || true; \
 	  for name in $$names; do \
 	    tail -1 $(3)/$$name.model.log; \
 	    test -s $(3)/$$name/carrier.txt || { echo "case $$name not generated"; exit 1; }; \
 	  done; \
-	  pids=""; for name in $$names; do \
-	    $(1) +case=$(3)/$$name +no_criteria +carrier > $(3)/$$name/sim.log 2>&1 & pids="$$pids $$!"; \
-	  done; wait $$pids; \
+	  echo "$$names" | xargs -P $(DET_CARRIER_JOBS) -I{} sh -c \
+	    '$(1) +case=$(3)/{} +no_criteria +carrier > $(3)/{}/sim.log 2>&1' || true; \
 	  failed=""; for name in $$names; do \
 	    echo "--- $$name"; grep "tb_detector:" $(3)/$$name/sim.log; \
 	    grep -qx PASS $(3)/$$name/sim.log \

@@ -25,7 +25,7 @@ TOP         := olr_top
 TESTS :=
 -include mk/*.mk
 
-.PHONY: all test lint model-tests synth pnr pnr-seeds pack pack-check constraints-check \
+.PHONY: all test lint model-tests host-tests synth pnr pnr-seeds pack pack-check constraints-check \
         mutation-check full model clean
 
 all: test
@@ -33,7 +33,7 @@ all: test
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
-CHECKS := pack-check lint model-tests constraints-check flow-selftest docs-check $(TESTS) mutation-check
+CHECKS := pack-check lint model-tests host-tests constraints-check flow-selftest docs-check $(TESTS) mutation-check
 
 test:
 	flow/run_checks.sh $(CHECKS)
@@ -46,6 +46,9 @@ lint:
 
 model-tests:
 	cd model && $(PYTHON) -m pytest -q
+
+host-tests:
+	$(PYTHON) -m pytest -q host/tests
 
 constraints: constraints/olr.lpf
 

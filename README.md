@@ -27,6 +27,9 @@ The test command is `make test`. `.ci/run` installs what it needs and calls it.
 | `make formal-detector` | the proofs that the restructured detector reader and accumulator equal their 32ad263 versions and that the SRAM A write queue never overflows (SymbiYosys); `formal-detector-spoiled` shows each fail on a planted fault |
 | `make model` | the Murphi protocol models (rumur) |
 | `make figures-detector` | the detector's pull-in and detection-rate figures |
+| `make sim-detector-busiest` | the detector unit at D = 2 with 51 slots, N = 256 and P = 1 (runs/detector-busiest) |
+| `make sim-detector-carrier-long` | the carrier phase and amplitude cases at N = 8,192 (runs/detector-carrier) |
+| `make host-tests` | the flash update program against a receiver model (in `make test`) |
 | `cd model && python3 -m olr.accuracy` | the carrier phase and amplitude error of the detector model against the injected tone (runs/measure-accuracy), `--out FILE` to keep the tables |
 
 ## Release 1.0
@@ -57,6 +60,55 @@ transmitter's out-of-context timing stay under a third above their clocks, and t
 use more than the plan's budget. Placed on seeds beyond the four reported (run 35),
 seed 3 meets every clock with only 0.14 ns of dsp and seed 8 stalls in strict
 legalisation; two floorplan fixes for the stall were not kept (run 36).
+
+## Field upgrade: carrier phase and amplitude (report format 2)
+
+The field upgrade adds the carrier's phase and amplitude to every detection report, on
+the same device, pins and clocks. It is in progress and not released. The state below
+is that of this commit's history, each figure with its run record.
+
+Done:
+- Baseline: release 1.0's detector packs to 18,691 TRELLIS_COMB, 35 DP16KD and 20
+  MULT18X18D out of context and the network unit to 10,891, 10 and 0, so the upgraded
+  detector may reach 20,550, 38 and 21 (runs/field-upgrade-baseline, on ea7c968). The
+  specification's resource table is that of release 1.0.
+- Model: the last block's spectrum X in the upper half of SRAM B, the own peak, a
+  three-bin fraction valid for a partial block of M samples, the phase less
+  pi d (M - 1) / N and the amplitude |X| 2^h / (K G(d, M)) (model/olr/measure.py), report
+  words 8 to 11 (doc/interface, detection report format 2). Accuracy from the model: the
+  phase and amplitude bars are met at every fraction where the block's own FFT output
+  peak is 735 LSB or more, and FU-4's 1,000 LSB tone reads 999.89 to 1,002.05
+  (runs/measure-accuracy, fa74490). The host's formula from report, predicts and
+  tracking records to the carrier at the converter input recovers the injected carrier
+  within 0.055 degree and 0.057% across updates and a predict switch, in the model.
+- RTL at full size: X written in place of the last block's sums, so a bin still costs
+  one SRAM B pair; the finishing step runs beside the next last block; the measurement
+  unit (detector_measure, one MULT18X18D) runs beside the loop arithmetic; reports are 12
+  words and the recorder takes the length from word 0. The detector unit testbench
+  compares every report word, update and SRAM B word (sums and X) with the model: the
+  DR-7, short and reset cases and five carrier cases in CI, five at N = 8,192 outside it,
+  worst 0.357 degree and 0.390% against the injected tones (runs/detector-carrier).
+  Planted faults M6 to M8 (phase correction sign, M taken as N, a halving dropped) are
+  each caught by `sim-detector-carrier`.
+- Review rows FU-1 to FU-4 are in doc/design_review.rst with their tests.
+- Field update: host/flash_update.py writes an image to the update region over the
+  control protocol, refuses the golden region and the jump sector, and resumes after a
+  lost datagram or a killed transfer; host/tests run it against a receiver model in CI
+  (`make host-tests`).
+
+Open:
+- The busiest setting (D = 2, 51 slots, N = 256, P = 1) misses on release 1.0 (pages
+  of 32,310 of 24,576 cycles with posted rate steps, runs/detector-busiest). Its run on
+  the upgraded RTL and with 600 Mb/s of recording at the top level is not recorded yet.
+- Growth of the upgraded detector and network unit and the detector's out-of-context
+  timing are not measured on the merged RTL.
+- The top-level cases with format 2 pass in CI (`make test`), but the top-level case of
+  a carrier of known phase through the host formula, the full-length case under
+  `make full` and the whole-design routes of the upgraded netlist have not run.
+- The two thin dsp paths of release 1.0 (the lane control's twelve LUT levels, the
+  detector writer's write-queue flag) are not yet removed, the flash image of a station
+  is not assembled by a make target, and the update program has not run against the
+  top-level testbench's flash model.
 
 ## Status
 
@@ -305,8 +357,10 @@ Function
   of a second. Above 35 slots
   at D = 10 the partial block can be lost to an overrun (counted in OVERRUNS), which the
   model does not model.
-- At the busiest legal setting (D = 2, 51 slots, N = 256, P = 1) the detector overruns
-  (`make sim-detector-busiest` fails, runs/detector-busiest, ce0ba18). A period's last
+- At the busiest legal setting (D = 2, 51 slots, N = 256, P = 1) the detector of
+  release 1.0 overruns (`make sim-detector-busiest` fails, runs/detector-busiest, ce0ba18).
+  The upgraded finishing step runs beside the next last block, but the target's result
+  on it is not recorded yet. In release 1.0 a period's last
   block waits for the finishing step of the one before, so a slot takes 260 cycles plus
   the step. With carriers in every slot and CONTROL bit 1 clear, the page before each
   partial block takes 19,282 of 18,624 cycles and every slot loses its partial block

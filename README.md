@@ -90,6 +90,11 @@ Done:
   worst 0.357 degree and 0.390% against the injected tones (runs/detector-carrier).
   Planted faults M6 to M8 (phase correction sign, M taken as N, a halving dropped) are
   each caught by `sim-detector-carrier`.
+- The busiest setting (D = 2, 51 slots, N = 256, P = 1) passes in the detector unit
+  testbench: OVERRUNS 0, no report lost, pages at most 17,060 of 24,576 cycles and,
+  before a partial block, 16,821 of 18,624 with rate steps posted in every slot,
+  finishing step at most 343 cycles (runs/detector-busiest, section 6, on 2aeba5a).
+  Release 1.0 overran there (32,310 of 24,576).
 - Review rows FU-1 to FU-4 are in doc/design_review.rst with their tests.
 - Field update: host/flash_update.py writes an image to the update region over the
   control protocol, refuses the golden region and the jump sector, and resumes after a
@@ -97,9 +102,8 @@ Done:
   (`make host-tests`).
 
 Open:
-- The busiest setting (D = 2, 51 slots, N = 256, P = 1) misses on release 1.0 (pages
-  of 32,310 of 24,576 cycles with posted rate steps, runs/detector-busiest). Its run on
-  the upgraded RTL and with 600 Mb/s of recording at the top level is not recorded yet.
+- The busiest setting (D = 2, 51 slots, N = 256, P = 1) at the top level with 600 Mb/s
+  of recording beside the reports (`make top-busiest`) has not run on the upgraded RTL.
 - Growth of the upgraded detector and network unit and the detector's out-of-context
   timing are not measured on the merged RTL.
 - The top-level cases with format 2 pass in CI (`make test`), but the top-level case of
@@ -358,9 +362,9 @@ Function
   at D = 10 the partial block can be lost to an overrun (counted in OVERRUNS), which the
   model does not model.
 - At the busiest legal setting (D = 2, 51 slots, N = 256, P = 1) the detector of
-  release 1.0 overruns (`make sim-detector-busiest` fails, runs/detector-busiest, ce0ba18).
-  The upgraded finishing step runs beside the next last block, but the target's result
-  on it is not recorded yet. In release 1.0 a period's last
+  release 1.0 overruns (`make sim-detector-busiest` fails, runs/detector-busiest, ce0ba18);
+  the upgraded detector passes it (section 6 there, 2aeba5a), so this holds for release
+  1.0 only. In release 1.0 a period's last
   block waits for the finishing step of the one before, so a slot takes 260 cycles plus
   the step. With carriers in every slot and CONTROL bit 1 clear, the page before each
   partial block takes 19,282 of 18,624 cycles and every slot loses its partial block

@@ -281,3 +281,31 @@ its block ended, 11 us after the next block ended, so the margin there is small.
 Not run: the production second at the top level, control traffic during the run, a
 switch burst that meets a page ending the periods of every slot with rate steps
 (CONTROL bit 1 set), and P greater than 1.
+
+## 6 Upgraded detector
+
+The same target was run on 2aeba5a, whose detector writes X of each last block to SRAM
+B in place of its sums, runs the finishing step beside the next last block and adds the
+carrier measurement (report format 2). Every case now passes, with every report word,
+update and SRAM B word equal to the model's. The figures are listed below.
+
+| Case | OVERRUNS | Worst page, before whole / before partial block | Finishing step, worst | Reports | Result |
+|---|---|---|---|---|---|
+| busiest_post | 0 | 17,060 of 24,576 / 16,821 of 18,624 | 343 (rate step), 304 (frequency step) | 714, 0 updates late | pass |
+| busiest_reports | 0 | 15,763 / 15,763 | 307 | 2,142 (51 x 42 blocks) | pass |
+| busiest_noise | 0 | 15,763 / 15,763 | 307 | 2,142 | pass |
+| planted_pace | 23 | 22,186 of 12,288 | 306 | 969, 1,173 lost | fails, as it must |
+
+```
+busiest_post
+tb_detector: busiest: OVERRUNS 0 (0 pulses), reports 714, 0 of the model's lost, 0 of 714 updates late
+tb_detector: busiest: slot cycle 330.4 mean, 343 most, over 700 slots: bins 265.0, to the peak 15.5, peak waiting 48.8, to the next block 1.0
+tb_detector: busiest: finishing step, rate step: 663 reports, at most 343 cycles, mean 332
+busiest_reports
+tb_detector: busiest: 4 pages before a partial block, worst 15763 of 18624 cycles (84%): ...
+```
+
+A slot now takes its bins and the wait for a pending peak, not the bins and the whole
+step, so the page before a partial block keeps 1,803 cycles (10%) with rate steps in
+every slot. The recording at 600 Mb/s beside the reports (the top-level case
+busiest_recording, `make top-busiest`) was not run on this RTL.

@@ -93,7 +93,7 @@ Done:
 - The busiest setting (D = 2, 51 slots, N = 256, P = 1) passes in the detector unit
   testbench: OVERRUNS 0, no report lost, pages at most 17,060 of 24,576 cycles and,
   before a partial block, 16,821 of 18,624 with rate steps posted in every slot,
-  finishing step at most 343 cycles (runs/detector-busiest, section 6, on 2aeba5a).
+  finishing step at most 343 cycles (runs/detector-busiest, section 8, on 2aeba5a).
   Release 1.0 overran there (32,310 of 24,576).
 - Review rows FU-1 to FU-4 are in doc/design_review.rst with their tests.
 - Field update: host/flash_update.py writes an image to the update region over the
@@ -102,8 +102,10 @@ Done:
   (`make host-tests`).
 
 Open:
-- The busiest setting (D = 2, 51 slots, N = 256, P = 1) at the top level with 600 Mb/s
-  of recording beside the reports (`make top-busiest`) has not run on the upgraded RTL.
+- The busiest setting at the top level beside 600 Mb/s of recording (`make top-busiest`)
+  passed on 7ac8e2e (255 reports equal to the model, detector and recorder OVERRUNS 0,
+  598.93 Mb/s, runs/detector-busiest, section 7) on a shortened second, and was not run
+  again on the final RTL of 2aeba5a.
 - Growth of the upgraded detector and network unit and the detector's out-of-context
   timing are not measured on the merged RTL.
 - The top-level cases with format 2 pass in CI (`make test`), but the top-level case of
@@ -363,7 +365,7 @@ Function
   model does not model.
 - At the busiest legal setting (D = 2, 51 slots, N = 256, P = 1) the detector of
   release 1.0 overruns (`make sim-detector-busiest` fails, runs/detector-busiest, ce0ba18);
-  the upgraded detector passes it (section 6 there, 2aeba5a), so this holds for release
+  the upgraded detector passes it (sections 6 and 8 there, 7ac8e2e and 2aeba5a), so this holds for release
   1.0 only. In release 1.0 a period's last
   block waits for the finishing step of the one before, so a slot takes 260 cycles plus
   the step. With carriers in every slot and CONTROL bit 1 clear, the page before each

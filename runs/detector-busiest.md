@@ -282,11 +282,10 @@ Not run: the production second at the top level, control traffic during the run,
 switch burst that meets a page ending the periods of every slot with rate steps
 (CONTROL bit 1 set), and P greater than 1.
 
-## 6 Upgraded detector
+## 8 Detector of 2aeba5a
 
-The same target was run on 2aeba5a, whose detector writes X of each last block to SRAM
-B in place of its sums, runs the finishing step beside the next last block and adds the
-carrier measurement (report format 2). Every case now passes, with every report word,
+The same target was run on 2aeba5a, which adds to 7ac8e2e the leaner measurement unit
+and its timing change (the CORDIC's half turn decided a cycle ahead). Every case passes, with every report word,
 update and SRAM B word equal to the model's. The figures are listed below.
 
 | Case | OVERRUNS | Worst page, before whole / before partial block | Finishing step, worst | Reports | Result |
@@ -307,5 +306,4 @@ tb_detector: busiest: 4 pages before a partial block, worst 15763 of 18624 cycle
 
 A slot now takes its bins and the wait for a pending peak, not the bins and the whole
 step, so the page before a partial block keeps 1,803 cycles (10%) with rate steps in
-every slot. The recording at 600 Mb/s beside the reports (the top-level case
-busiest_recording, `make top-busiest`) was not run on this RTL.
+every slot. The top-level case of section 7 was not run again on this RTL.

@@ -33,13 +33,15 @@ Detection report
 ----------------
 
 One report is sent for every finished period, in the order in which the periods end
-(slot order within a page). A report is eight 32-bit words, word 0 first, with ``last``
-on word 7. The stream waits while ``report_ready`` is low. The words are listed below.
+(slot order within a page). A report of format 2 is twelve 32-bit words, word 0 first,
+with ``last`` on word 11. The format in word 0 gives the length (format 1, the report of
+release 1.0, had eight words, which are words 0 to 7 below). The stream waits while
+``report_ready`` is low. The words are listed below.
 
 ====  =====  ====================================================================
 Word  Bits   Field
 ====  =====  ====================================================================
-0     31:24  format, 1
+0     31:24  format, 2
 0     21:16  slot
 0     15:12  tag carried by the period's blocks
 0     11     invalid: a block of the period was invalid, incomplete or lost
@@ -58,11 +60,28 @@ Word  Bits   Field
 5     31:0   peak sum, bits 31:0
 6     3:0    noise estimate (sum over all bins divided by N), bits 35:32
 7     31:0   noise estimate, bits 31:0
+8     31:24  second (modulo 256) of the first sample of the period's last block
+8     22:21  own peak offset c of the last block against the peak bin, -1 to +1,
+             two's complement
+8     20:0   output sample index within that second of that sample
+9     31:16  carrier phase at that sample, 2^-16 cycle
+9     15:0   own fraction of the last block, signed, 2^-15 bin
+10    31:0   carrier amplitude, bits 63:32
+11    31:0   carrier amplitude, bits 31:0, in 2^-16 of the lane output LSB
 ====  =====  ====================================================================
 
 Unused bits are zero. The measured residual is r = b + f / 256 bins, where b is the peak
 bin taken as signed and f the fraction. A report whose word 0 bit 9 is set carries the
 position of the largest noise bin, which has no meaning.
+
+Words 8 to 11 describe the carrier in the period's last block alone, measured from that
+block's complex spectrum at bins p - 2 to p + 2, p being the peak bin of word 3. The last
+block's own peak is bin p + c, and its carrier lies at p + c + f8 / 32,768 bins, f8 being
+the own fraction. The phase is the carrier's phase at the sample of word 8 relative to
+the mix in force in the slot at that sample, and the amplitude is the carrier's
+amplitude in units of the lane output sample (the detector section of the
+specification, carrier measurement). Both are computed also below threshold and for
+invalid periods, from the largest bin, and then carry no meaning.
 
 
 Detection report, format 2
@@ -200,14 +219,17 @@ SRAM access order
 Each SRAM has one client, and the host reaches neither. SRAM A carries the corner turn,
 a stream of pairs that each hold a write from the writer, a read for the reader or both.
 SRAM B carries the accumulation, in which a pair writes a returned sum and reads the
-next bin, and the two neighbour reads of the peak search. The controller splits the
+next bin, and the reads of the finishing step. In a period's last block a pair writes
+the bin's complex output X to the upper half at {1, slot, bin} in place of the sum, so the
+lower half keeps the sums of the period's earlier blocks. The controller splits the
 pairs into an eight-entry write queue and an eight-entry read queue and issues runs of
 up to eight accesses in one direction, with one idle cycle at each turn. Writes leave
 in the order handed over, as do reads, but at the pins a read can come before up to
 eight writes that were handed over ahead of it.
 
-A neighbour read of SRAM B carries a fence and is issued only after the write of every
-earlier pair, so it returns the sum that the last block wrote. Two accesses to one
+The first read of a finishing step carries a fence and is issued only after the write of
+every earlier pair, so it and every later read return the words that the last block and
+the blocks before it wrote. Two accesses to one
 accumulator are at least one block (256 bins) apart, and the reader of SRAM A never
 reads the page that the writer is filling, so the reordering changes no value that is
 read.

@@ -18,6 +18,7 @@ Module                    Domain  Function
 ``detector_reader``       dsp     Page scan, period table, SRAM A reads
 ``detector_accumulator``  dsp     FFT feed, FFT, power, SRAM B accumulation, peak
 ``detector_finish``       dsp     Threshold, interpolation, update, report
+``detector_measure``      dsp     Carrier phase and amplitude of a last block
 ``detector_unit``         both    Registers, restart, connection
 ========================  ======  ===============================================
 
@@ -136,9 +137,13 @@ cycles after its pair leaves the holding register at the earliest. A read can pa
 at most the eight writes in the write queue. Two accesses to the same accumulator address
 in SRAM B are separated by at least one block (256 FFT outputs), and a corner-turn read
 never touches the page being written, so this reordering never changes a result. The
-two neighbour reads of the peak search (the section on peak and interpolation) follow the writes of the same block
-at once, so they carry a fence bit, and a fenced read enters its queue only when the
-write queue is empty, counting an entry still in its staging register.
+reads of the finishing step (the section on carrier measurement) follow the writes of
+their own block at once. The first of them carries a fence bit, and a fenced read enters
+its queue only when the write queue is empty, counting an entry still in its staging
+register. The later reads of the step need no fence. Every write of their block left in
+a pair ahead of the first read, so it was issued before that read entered its queue,
+and reads leave in order. A later read can pass only writes of the next slot's block,
+which are at other addresses.
 
 Read data returns through a 16-entry dual-clock FIFO. Each pair leaves the dsp side
 from a register with a skid entry behind it, a dsp cycle after it is formed. The unit
@@ -344,15 +349,18 @@ the mask is rewritten.
 
 A page must be read within one block time, N x 48 x D dsp cycles. The reader issues one
 SRAM A read per dsp cycle at most, with 16 reads in flight over a round trip of about
-20 cycles, so a slot's block takes about 1.25 N cycles. A period's last block also
-waits until the finishing step of the previous last block is done (at most 394 cycles
-measured, the section on tracking update). In the unit testbench at C = 50 slots and
-D = 2 a page took at most 18,615 of its 24,576 cycles (76%, ``make test-detector`` on
-fd1415e). The worst legal case is
-C = 25, D = 1, N = 256 and P = 1, about 25 x 342 + 416 = 8,966 of 12,288 cycles (73%),
-and the other legal settings leave more margin, so the swap never waits at a legal
-mask. SRAM A then
-carries at most 40 M writes and 40 M reads a second.
+20 cycles, so a slot's block takes about 1.25 N cycles. A period's last block waits at
+its first bin only while the peak of the last block before it waits for the finishing
+step (the section on peak and interpolation), so the step runs beside the next slot's
+bins and a slot costs the largest of the reader's time, the bins and the finishing step.
+The busiest legal setting is D = 2 with 51 slots (39.84 Msps), N = 256 and P = 1, where
+every slot ends a period in every block. A block lasts 24,576 cycles there and the page
+before a partial block of 194 samples must be read within 18,624. In the unit testbench
+at that setting a page took at most 17,060 cycles before a whole block and 16,821 before
+the partial block (69% and 90%), with updates posted by every slot, and 15,763 with
+reports alone (``make sim-detector-busiest`` on 5f5ee92, run record of the detector at
+the busiest legal setting). SRAM A then carries at most 40 M writes and 40 M reads a
+second.
 
 The page of the block before a partial block must be read within the partial block,
 M x 48 x D cycles. At N = 8,192 the unit testbench read a page of two slots in 16,459
@@ -409,8 +417,10 @@ Accumulation and peak search
 Periods
 ^^^^^^^
 
-SRAM B holds one 36-bit accumulator per bin at address {0, slot[5:0], bin[12:0]}. The
-reader scans the handed-off page slot by slot and decides for each enabled slot, in the
+SRAM B holds one 36-bit accumulator per bin at address {0, slot[5:0], bin[12:0]}, and
+in its upper half the complex output X of each slot's latest last block at
+{1, slot[5:0], bin[12:0]}, as {re[17:0], im[17:0]} sign-extended from the FFT's 17 bits
+(64 slots of 8,192 bins fill the half). The reader scans the handed-off page slot by slot and decides for each enabled slot, in the
 order below, from the block status and the slot's period and loop state.
 
 =================================  =============================================
@@ -433,13 +443,23 @@ Power and sums
 ^^^^^^^^^^^^^^
 
 The power is re^2 + im^2 of the 17-bit FFT output (two MULT18X18D with all registers),
-shifted right by POWER_SHIFT, and waits in a 128-entry queue in block RAM. A sample
+shifted right by POWER_SHIFT, and waits in a 128-entry queue in block RAM, beside the
+output X itself. A sample
 enters the FFT only while the queue level plus the samples inside the FFT is under 120.
 That leaves room for the four in the power stages and the two admitted while the sum
 is registered. Sums saturate at 2^36 - 1. Bin k of a block leaves the FFT at position
 bitrev_L(k) and is addressed by k. Each SRAM B pair carries the write of
 a sum whose old value has returned and the read for a new bin, so a bin costs one pair.
-Up to 16 reads are in flight.
+Up to 16 reads are in flight, and X waits with its bin in the in-flight entry.
+
+In a period's last block the pair writes X to {1, slot, bin} in place of the new sum,
+which only the peak search needs. The lower half then keeps the sums of the period's
+earlier blocks, and the finishing step forms the two neighbour sums that it needs from
+them and from X. A bin of a last block therefore costs one read and one write, or one
+write when P = 1, and SRAM B stays at two accesses per bin in every page. A write of
+both the sum and X would make three, and the page before the partial block of the
+unit testbench (50 slots at D = 2, 226 samples) would need 38,400 accesses, 21,600 dsp
+cycles of SRAM B time against the 21,696 of the whole page.
 
 Peak and interpolation
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -447,8 +467,10 @@ Peak and interpolation
 The peak search keeps the largest sum of the last block (the first of equal sums in FFT
 output order) and the total of all sums. The noise estimate is the total divided by N.
 A peak below threshold satisfies 256 x peak < noise x THRESHOLD. Otherwise the two
-neighbour sums (bins k - 1 and k + 1 modulo N) are read back from SRAM B, and the larger
-one, S1, gives the fraction
+neighbour sums (bins k - 1 and k + 1 modulo N) are formed, each as the sum of the
+period's earlier blocks read back from SRAM B (zero when P = 1) plus the power of the
+last block's X at that bin, shifted by POWER_SHIFT and saturated as in the accumulator.
+The larger one, S1, gives the fraction
 
   f = floor(256 sqrt(S1) / (sqrt(S0) + sqrt(S1))),
 
@@ -458,7 +480,11 @@ the offset from the bin centre. A partial block has a wider peak, and the fracti
 period that holds one is biased. A period with a partial block of fewer than N/2
 samples therefore posts no update (the section on tracking update). The
 measured residual is r = 256 b + f in 1/256 bin, b being the peak bin taken as signed.
-The last block of the next period waits until the finishing step is free.
+
+The peak stays in the peak search's registers until the finishing step takes it, which
+the step does as soon as it is idle. The next slot's last block runs while the step
+works and waits at its first bin only while a peak is still untaken, because its own
+search would overwrite it.
 
 
 Tracking update
@@ -509,9 +535,102 @@ counts and the partial-period compare are registered from values that settle whi
 threshold product runs. g is kept in a 64 x 2 distributed RAM beside the loop table.
 The accumulator is 80 bits wide, so the longest division (86 - L steps) fits.
 Each operation starts a cycle after it is selected, from registered operands. The
-step took at most 394 dsp cycles per period in the unit testbench, report stalls
-included. The report words wait in a four-word queue, so ``report_ready`` reaches only
-its read side. The model (``model/olr/detector.py``) computes the same integers.
+centre's square root runs while the neighbour sums are read. The fraction is at most
+256, so its division starts with the top 17 quotient bits, which are zero, already in
+the remainder and takes 9 steps. ``|error|`` is under 2^(L+8), so the lead product takes
+L + 8 multiplier steps. D^2 changes only with a restart, so the step forms it once with
+its own multiplier after each restart, before it takes a peak. The report words wait
+in a four-word queue, so ``report_ready`` reaches only its read side. The model
+(``model/olr/detector.py``) computes the same integers.
+
+The step's length from taking the peak to the end of its report, report stalls
+included, is listed below for the busiest legal setting (``make sim-detector-busiest``
+on 5f5ee92). The carrier measurement runs beside the loop arithmetic, so a report that
+posts no rate waits for it.
+
+=====================================  ===========  ===========
+Kind                                   Most cycles  Mean cycles
+=====================================  ===========  ===========
+Below threshold or not posted          307          298
+Posted, frequency step alone           304          298
+Posted, rate step                      343          332
+=====================================  ===========  ===========
+
+Release 1.0 took 390 cycles with a rate step, 184 with a frequency step and 129 for a
+report alone, and the next last block waited for all of it.
+
+
+Carrier measurement
+~~~~~~~~~~~~~~~~~~~
+
+Reads
+^^^^^
+
+The finishing step measures the carrier in the period's last block from that block's
+own spectrum. On taking the peak it reads X at p - 2 to p + 2 (modulo N) from the upper
+half of SRAM B, and above threshold with P > 1 the earlier sums at p + 1 and p - 1 from
+the lower half, seven reads at most. The reads go to the accumulator's issue ahead of
+its bins, hold an in-flight entry each and come back in order. The first read of a step
+carries the fence (the section on scheduling and bandwidth). SRAM B therefore carries
+5 or 7 reads per report beside the next slot's bins.
+
+Measurement unit
+^^^^^^^^^^^^^^^^
+
+``detector_measure`` takes the five X words and computes the integers of
+``model/olr/measure.py`` bit for bit, beside the loop arithmetic. It holds the words in
+distributed RAM and runs the steps below in turn. A CORDIC of 16 iterations, one a
+cycle, on 25-bit x and y and a 24-bit angle in 2^-24 cycle, serves both vectoring and
+rotation. One negator turns either input half a turn, for a vector with re < 0 or a
+rotation past a quarter turn, decided a cycle ahead. One MULT18X18D takes every product,
+and one restoring divider with a 33-bit remainder takes both divisions.
+
+==================================  ======  ==============================================
+Step                                Cycles  Work
+==================================  ======  ==============================================
+Neighbour powers                    4       re^2 and im^2 of X(p - 1) and X(p + 1) into the
+                                            multiplier, summed and shifted by POWER_SHIFT
+                                            beside the next steps
+Vectoring, p, p - 1, p + 1          63      magnitude and angle, the own peak c being the
+                                            first largest magnitude in the order 0, -1, +1
+Four rotations                      96      X(c + 1) by -pi/N, X(c - 1) by pi/N - alpha,
+                                            X(c) by 0 and by -alpha (alpha = 2 pi M/N), num
+                                            and den gathered through one adder in a ring
+Normalise                           9       the largest magnitude sets one shift, applied
+                                            through the CORDIC shifter, to 16-bit operands
+Products                            9       ``dot`` = num . den and ``|den|^2``
+Fraction division                   17      16 steps, the first of which compares ``|dot|``
+                                            with the power and clamps the fraction at 32,767
+Phase and gain index                7       f (M - 1) 2^(13-L) and ``|f|`` M 2^(13-L)
+Amplitude product and division      7 + 40  ``|X|`` K 2^4 times the gain entry, divided by
+                                    + h     16 M in 39 + h steps
+==================================  ======  ==============================================
+
+The constants of the block come from its own M. M and 1 are shifted up to 2^(24-L) one
+place a cycle after the peak, which gives alpha, half a bin and the scaled M without a
+shifter. The measurement takes 252 + h cycles after the fifth word, 261 at N = 256 with
+every stage halving, so a report that posts no rate is set by it (307 cycles at most from
+the peak's take, the table of the section on tracking update). The loop with a rate step
+is longer, and the measurement then finishes inside it. Phase and amplitude are computed for every report, also below threshold and for
+invalid periods, from the largest bin.
+
+The arctangents and the 513-entry gain table (one DP16KD) are in
+``rtl/detector/detector_measure_tables.sv``, which ``rtl/detector/measure_tables.py``
+writes from ``model/olr/measure.py``. ``make check-measure-tables`` (part of ``make
+test-detector``) compares the committed file with the generator's output and must
+catch a changed gain entry.
+
+SRAM B load
+^^^^^^^^^^^
+
+A block that is not a period's last reads and writes each bin once (writes only in a
+period's first block), and a last block reads the earlier sums and writes X, so every
+page costs at most two SRAM B accesses per bin and the finishing step adds at most
+seven reads per slot. At the busiest legal setting (P = 1) a page is 256 writes and 5
+reads per slot. The unit testbench read every DR-7 page at P = 2 and P = 4, where every
+slot of a page ends its period together, in at most 16,953 of 24,576 cycles, and the
+pages before their partial blocks of 226 samples within their 21,696 cycles
+(``make test-detector`` on 5f5ee92).
 
 
 Registers
@@ -555,6 +674,31 @@ TRELLIS_COMB  18,595                                 8,000 + 2 x 1,500 LUT4
 DP16KD        35                                     40
 MULT18X18D    20                                     20
 ============  =====================================  ===========================
+
+The field upgrade (X of the last block, the finishing step beside the next last block
+and the measurement unit) was placed and routed the same way on seed 1 (run 41 of the
+same record, on 5f5ee92) beside its parent commit 7ca59e7, whose RTL is release 1.0's
+detector with the later writer copy. The results are listed below against the growth
+that the architecture allows, a tenth of release 1.0.
+
+============  ===============  ======================  ====================
+Figure        7ca59e7, seed 1  5f5ee92, seed 1         Allowed
+============  ===============  ======================  ====================
+``dsp_clk``   102.05 MHz       93.44 MHz               100 MHz
+``mem_clk``   162.15 MHz       153.96 MHz              177 MHz
+TRELLIS_COMB  18,691           21,210 (+2,615)         18,595 + 1,859
+DP16KD        35               37 (+2)                 35 + 3
+MULT18X18D    20               21 (+1)                 20 + 1
+============  ===============  ======================  ====================
+
+The logic grows by 756 TRELLIS_COMB more than allowed. The measurement unit alone
+synthesizes to 1,300 LUT4, 254 CCU2C and 9 distributed RAMs, about 1,830
+TRELLIS_COMB, the finishing step's reads, neighbour sums and longer report about 280,
+and X's way through the accumulator about 170. The slowest dsp path of the route is a
+butterfly's delay line in the FFT and the slowest mem path the BLOCK_MEMORY read of
+the unit, both unchanged by the upgrade. An earlier version of the measurement, which
+decided the CORDIC's half turn and negated in one cycle, was the slowest dsp path at
+85.90 MHz.
 
 Before the settings were kept through resets and the loop took its rate gain and short
 rule, the same register stages met 100 MHz for dsp on seeds 1 to 3 (101.51, 100.02 and
@@ -1209,10 +1353,19 @@ Deviations from the plan
   a carrier by D^2 / 128 bin per block at N = 8,192 and by 2^-15 bin per block at
   N = 256 and D = 2, so the rate part of the loop cannot be seen in the simulation
   build. The DR-7 testbench carriers drift by 2^-16 bin per block.
+* A period's last block writes X in place of its sums, not beside them (the section on
+  power and sums), so SRAM B stays at two accesses per bin. The lower half then holds
+  the sums of the period's earlier blocks, and the two neighbour sums are formed in the
+  finishing step.
 
 
 Weaknesses
 ~~~~~~~~~~
+
+* The field upgrade adds 2,615 TRELLIS_COMB to the unit against the 1,859 allowed (the
+  section on resources and timing). The measurement unit alone is about 1,830.
+* The proofs of ``make formal-detector`` compare the accumulator with its 32ad263
+  version, which writes no X, so that proof no longer holds and was not run.
 
 * The detector uses far more logic than its budget (the section on resources and timing).
 * Neither clock meets its out-of-context target in the whole unit (the section on
@@ -1231,7 +1384,8 @@ Weaknesses
   way without a tag change would stop the slot until the next restart.
 * Missing samples in the middle of a block are detected only through the page's lost
   flag (queue overflow or dropped word), not per slot.
-* The report of a period below threshold carries the position of the largest noise bin.
+* The report of a period below threshold carries the position of the largest noise bin,
+  and the phase and amplitude of that bin.
 * A carrier that appears part-way through a period is measured with a widened peak, and
   the loop overshoots for a few periods (the section on pull-in).
 * The twiddle tables are not accepted by Icarus, so no four-state run covers the FFT.

@@ -181,7 +181,7 @@ packets        Every recorded instant, slot and flag equals the model, no modell
 half_point     A carrier switched on at a 1PPS crosses half its steady magnitude
                within half an output sample of sample 0 of that second, in the model
                and in the recording
-reports        Every detection report equals the detector model's, all eight words,
+reports        Every detection report equals the detector model's, all of its words,
                and every period that ends two blocks before the end of the run is
                reported
 tracking       Every tracking record sent equals the lane model's record for its slot

@@ -614,3 +614,30 @@ The target of a third above 75 MHz is missed on three of four seeds, by at most 
 Seeds 3 and 4 show the spread of placement on this unit more than the change: the
 restart copy's route alone took 8.77 ns on seed 4. The whole-device routes of this
 change have not been run.
+
+## Field upgrade, run 41
+
+The detector of the field upgrade (X of each period's last block in SRAM B, the finishing
+step beside the next last block, the measurement unit and the 12-word report) was run with
+`make ooc-detector DET_SEEDS=1` on 5f5ee92, and its parent 7ca59e7 the same way for the
+comparison. An earlier state of the measurement (7ac8e2e) was routed first.
+
+| Tree | dsp MHz, seed 1 | mem MHz, seed 1 | TRELLIS_COMB | TRELLIS_FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|
+| 7ca59e7, parent | 102.05 | 162.15 | 18,691 | 11,320 | 35 | 20 |
+| 7ac8e2e, first measurement | 85.90 | 172.12 | 22,266 | 12,844 | 37 | 21 |
+| 5f5ee92, lean measurement | 93.44 | 153.96 | 21,210 | 12,810 | 37 | 21 |
+
+On 7ac8e2e the slowest dsp path ran from the measurement's rotation angle through its
+quarter test into the negation of the CORDIC input, 11.64 ns, 9.31 of them routing. The
+lean unit decides the half turn a cycle ahead of the negator. On 5f5ee92 the slowest
+dsp path is a butterfly's delay line in the FFT, the path of seed 2 in run 40, and the
+slowest mem path the BLOCK_MEMORY register read from `memory_select` through the
+overflow copy to `mem_reg_rsp` (6.49 ns, mostly routing). Neither changed with the
+upgrade. Only the worst path of each clock is reported, so paths of the measurement
+just behind them are not shown.
+
+Against release 1.0 (18,595 TRELLIS_COMB, 35 DP16KD, 20 MULT18X18D) the unit grows by
+2,615, 2 and 1, and the architecture allows 1,859, 3 and 1. Synthesized alone, the
+measurement unit is 1,300 LUT4, 254 CCU2C and 9 distributed RAMs (the first version was
+1,753, 501 and 9). Seeds 2 to 4 were not routed.

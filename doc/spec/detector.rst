@@ -905,35 +905,6 @@ amplitude (2^-16 LSB) in words 8 to 11 (the interface section of the detector, r
 format 2). A period below threshold carries the values of its largest bin, flagged as
 no carrier by word 0 bit 9.
 
-SRAM B and the finishing step
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-During a period's last block the accumulator writes each bin's X ({re[17:0], im[17:0]},
-sign-extended from the FFT's 17-bit outputs) to {1, slot, bin} in place of the bin's
-sum at {0, slot, bin}. The last block's sums are needed only by the peak search, which
-takes them on the fly, and by the two neighbour sums, so a bin still costs one SRAM B
-pair: a read of the earlier blocks' sum and the write of X, or the write alone when the
-period has one block. The neighbour sums are formed in the finishing step from the
-earlier blocks' sums at p - 1 and p + 1 (none when P = 1) and the power of X there,
-shifted by POWER_SHIFT and saturated as the accumulator does. After a period the
-lower half therefore holds the sums of its first P - 1 blocks. X travels with its bin
-through the power queue and the in-flight queue.
-
-The finishing step reads X at p - 2 to p + 2 and, above threshold, the two earlier
-sums. The first of these reads carries the fence, which puts the whole group after
-every write of its block, because the reads leave in order. A peak waits in the peak
-search's registers while the step works, and the next last block waits only while a
-peak is pending, so the step runs beside the next slot's accumulation instead of
-before it. The measurement runs in ``detector_measure`` beside the loop arithmetic of
-``detector_finish``: a CORDIC of one iteration a cycle, one MULT18X18D for the products
-and a shared divider. The arctangent and gain tables are written by
-``rtl/detector/measure_tables.py`` from ``model/olr/measure.py`` into
-``detector_measure_tables.sv``, and ``make check-measure-tables`` fails when the
-committed file differs from the generator's output. The loop forms D squared once per
-restart instead of in every update. The step took at most 265 dsp cycles in the carrier
-cases (run record of the detector carrier cases) and at most 336 in the DR-7 cases at
-the RTL of 7ac8e2e.
-
 Accuracy
 ^^^^^^^^
 
@@ -1342,9 +1313,6 @@ table with a constant function of an unpacked array, which Icarus refuses).
 Deviations from the plan
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The last block of a period writes X to SRAM B's upper half in place of its sums,
-  not beside them, so that a bin costs one pair. The neighbour sums are formed from the
-  earlier sums and X.
 * Blocks follow the lanes' grid from sample 0 of every second, so the last block of
   every second is partial and is transformed with zeros for its missing samples.
 * The update number is the tag of the measured blocks, as the lanes apply it, not a

@@ -106,8 +106,12 @@ Open:
   passed on 7ac8e2e (255 reports equal to the model, detector and recorder OVERRUNS 0,
   598.93 Mb/s, runs/detector-busiest, section 7) on a shortened second, and was not run
   again on the final RTL of 2aeba5a.
-- Growth of the upgraded detector and network unit and the detector's out-of-context
-  timing are not measured on the merged RTL.
+- Growth over a tenth: the upgraded detector packs to 21,210 TRELLIS_COMB, 37 DP16KD and
+  21 MULT18X18D out of context (runs/detector-ooc, run 41, on 5f5ee92, the RTL of
+  2aeba5a), 2,519 TRELLIS_COMB over release 1.0's 18,691 against an allowance of 1,859;
+  the measurement unit alone is about 1,300 LUT4 and 254 CCU2C. Its dsp clock reaches
+  93.44 MHz on seed 1 (102.05 on the parent), the worst path an FFT delay line as before;
+  seeds 2 to 4 were not routed. The network unit's growth was not measured.
 - The top-level cases with format 2 pass in CI (`make test`), but the top-level case of
   a carrier of known phase through the host formula, the full-length case under
   `make full` and the whole-design routes of the upgraded netlist have not run.

@@ -386,6 +386,12 @@ Function
   section).
 - A dsp reset cuts a detector report part-way out, so the report stream is left without
   its last word.
+- In the top-level case busiest_recording (runs/detector-busiest, section 7, 7ac8e2e),
+  221 of the 255 reports are above threshold although those slots carry noise only.
+  They equal the model's reports, and the cause was not looked into.
+- A 1,000 LSB tone at N = 8,192 with a partial last block of N/2 samples and d = 0.5
+  reads 1.055% high at full halving in the model, outside the amplitude bar; the
+  amplitude cases use whole blocks (runs/detector-carrier).
 - The carrier measurement of report format 2 misses FU-2's case at P = 255 in the model:
   a carrier drifting 0.01 bin a block over the period puts the last block's tone up to
   1.75 bins from the sum's peak, beyond the own peak's reach of one bin and the gain

@@ -386,6 +386,18 @@ Function
   section).
 - A dsp reset cuts a detector report part-way out, so the report stream is left without
   its last word.
+- `make formal-detector` proves the accumulator equal to its 32ad263 version, which no
+  longer holds since the last block writes X in place of its sums; the proof was not run
+  on the upgraded RTL and must be rewritten against it.
+- An SRAM B pair carrying both the sum and X of a bin (three accesses a bin) was built
+  and measured before X was written in place of the sums: DR-7 pages at P = 2 and 4
+  took up to 25,008 cycles (runs of 8) and 23,474 (runs of 16) against the 21,696 of the
+  page before the 226-sample partial block, with three to four overruns. The plan's
+  estimate of 432 cycles a slot left out the scheduler's turnarounds. That version was
+  not kept and no run record holds it.
+- The detector section says the page after a lost partial block is not marked lost; the
+  busiest-setting run on release 1.0 showed that it is (runs/detector-busiest), and the
+  sentence is not yet corrected.
 - In the top-level case busiest_recording (runs/detector-busiest, section 7, 7ac8e2e),
   221 of the 255 reports are above threshold although those slots carry noise only.
   They equal the model's reports, and the cause was not looked into.

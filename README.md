@@ -386,6 +386,13 @@ Function
   section).
 - A dsp reset cuts a detector report part-way out, so the report stream is left without
   its last word.
+- The device accepts a REBOOT write while a flash command still runs, and PROGRAMN falls
+  1 ms later regardless, so a page program sent just before the reboot is cut. A
+  top-level test of the update program showed it (a program that rebooted straight after
+  its last page left that page unprogrammed). host/flash_update.py as landed does not yet
+  wait for the flash to be idle before REBOOT; that change and its top-level test have not
+  landed. A lost answer to REBOOT cannot be recovered, and no register tells which image
+  runs.
 - `make formal-detector` proves the accumulator equal to its 32ad263 version, which no
   longer holds since the last block writes X in place of its sums; the proof was not run
   on the upgraded RTL and must be rewritten against it.

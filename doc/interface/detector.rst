@@ -246,14 +246,18 @@ clock edge that samples the address.
 =================  =========  =========================================================
 Port               Direction  Use
 =================  =========  =========================================================
-``sram_x_clk``     out        forwarded clock, rising at the falling edge of ``mem_clk``
+``sram_x_clk``     out        forwarded clock, rising at 135 degrees of ``mem_clk``,
+                              0.9375 ns before its falling edge
 ``sram_x_addr``    out        20-bit word address, sampled at edge n
 ``sram_x_ce_n``    out        low for an access at edge n, high through a mem reset
 ``sram_x_we_n``    out        low for a write at edge n, high through a mem reset
 ``sram_x_adv``     out        ADV/LD, held low, so every access loads its address
 ``sram_x_dq``      inout      read data driven by the SRAM after edge n + 1 and taken at
                               edge n + 2, write data driven by the device between edges
-                              n + 1 and n + 2
+                              n + 1 and n + 2. The device takes read data on the third
+                              ``mem_clk`` edge after the address leaves, which the board
+                              and I/O delays of the timing budget place inside the
+                              SRAM's output window
 =================  =========  =========================================================
 
 The timing budget of these pins is in the detector section of the specification

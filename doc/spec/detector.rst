@@ -40,9 +40,10 @@ whole-design route (run record top-pnr, run 12). While the SRAM is deselected th
 values do not matter, and an output-enable register starts released from the device's
 preset and is released again one cycle into a reset, when the write pipeline has
 cleared. The SRAM
-clock is forwarded through an ODDRX1F with D0 = 0 and D1 = 1, so it rises at the falling
-edge of ``mem_clk`` and every address, control and write-data cell is centred on it.
-ADV/LD is held low, so every access loads a new address.
+clock is forwarded through an ODDRX1F with D0 = 0 and D1 = 1 from ``mem_capture_clk``
+(315 degrees), inverted, so it rises at 135 degrees of ``mem_clk``, p = 0.9375 ns before
+the falling edge of ``mem_clk`` and the middle of every address, control and write-data
+cell (Timing budget below). ADV/LD is held low, so every access loads a new address.
 
 The SRAM protocol that the controller and the model follow is given below. Edge n is the
 SRAM clock edge that samples the address.
@@ -53,6 +54,10 @@ Access  Data bus
 Read    driven by the SRAM after edge n + 1, sampled at edge n + 2
 Write   driven by the FPGA between edges n + 1 and n + 2, sampled at n + 2
 ======  ==================================================================
+
+The device captures read data on the third ``mem_clk`` edge after the edge that launches
+the address, and the board and I/O delays of the timing budget place that edge inside
+the SRAM's output window after edge n + 1.
 
 The request takes one register in ``sram_ctrl`` on its way to the pads, which sit at
 the die edge far from the scheduler. Read data reaches ``read_word`` in the mem domain

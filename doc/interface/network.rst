@@ -95,11 +95,13 @@ Reboot accepted  S' = S: status 0, else 6        As session S, except that
                                                  k = L + 1 gets status 8 rebooting
 ===============  ==============================  =================================
 
-Session number zero is refused with status 5 malformed, as are unknown types, counts
-above 118 and datagrams shorter than their count. "Newer" is serial-number order:
-(S' - S) modulo 2^32 lies between 1 and 2^31 - 1. A refusal returns the message with
-only its type and status changed, so every answer carries the session and sequence
-of its message. The answer to an open carries the session and L. A stored answer is
+An open of session number zero is refused with status 5 malformed in every state, as
+are unknown types and requests whose count exceeds 118 or whose datagram is shorter
+than its count. A request of session number zero is answered as the table gives for
+any S' other than S, with status 2 when no session is open and status 3 when one is.
+"Newer" is serial-number order: (S' - S) modulo 2^32 lies between 1 and 2^31 - 1. A
+refusal returns the message with only its type and status changed, so every answer
+carries the session and sequence of its message. The answer to an open carries the session and L. A stored answer is
 only replayed for a request of the same length.
 
 What the host must do

@@ -256,9 +256,11 @@ Address  Name           Mode  Content
                               is absent), bit 2 time of day known, bit 3 MDIO busy,
                               bit 4 reboot accepted
 0x00A    SESSION        R     Open session number, zero for none
-0x00B    FRAMES         R     Frames received
-0x00C    FRAMES_BAD     R     Frames received with a bad FCS or receive error, or
-                              shorter than 64 or longer than 1,522 bytes
+0x00B    FRAMES         R     Frames written to the receive FIFO, flagged ones
+                              included
+0x00C    FRAMES_BAD     R     Frames written to the receive FIFO flagged for a bad
+                              FCS or receive error, or shorter than 64 or longer
+                              than 1,522 bytes
 0x00D    REFUSED        R     Control messages refused
 0x00E    SEQUENCE_LOW   R     Recorder sequence number, bits 31 to 0
 0x00F    SEQUENCE_HIGH  R     Recorder sequence number, bits 63 to 32
@@ -272,7 +274,9 @@ Address  Name           Mode  Content
 =======  =============  ====  ======================================================
 
 Every access is answered one ctrl cycle after ``stb``. The counters at 0x00B to 0x011
-are 32 bits wide and wrap. FRAMES, FRAMES_BAD and REFUSED are cleared by a ctrl reset.
+are 32 bits wide and wrap. A frame refused at its start delimiter for lack of room in the
+receive FIFO counts in neither FRAMES nor FRAMES_BAD. FRAMES, FRAMES_BAD and REFUSED are
+cleared by a ctrl reset.
 SEQUENCE, UNDERRUNS and FRAMES_SENT are counted in tx, cleared by a tx reset and copied
 into ctrl by the status scan. A read of REBOOT returns bit 0, which is STATUS bit 4.
 
@@ -386,7 +390,7 @@ The control engine takes one received frame at a time and reads the next only af
 the answer to the last is in the control FIFO. Frames wait meanwhile in the receive
 FIFO of 512 words. A frame is taken only when at most 129 words wait there at its start
 delimiter, room for one more frame of the largest size, and otherwise it is dropped
-whole and counted neither in FRAMES nor in FRAMES_BAD. The outcomes where the
+whole. The outcomes where the
 operations of a request meet the network unit's own work are listed below.
 
 ================================================  ============================================

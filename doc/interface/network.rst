@@ -148,8 +148,9 @@ Offset  Bytes  Samples (type 1)                      Tracking record (type 2)
 ======  =====  ====================================  ===================================
 
 A tracking record carries the lanes' record unchanged. Its kind is 0 for a tracking
-update, 1 for a predict switch and 2 for a selection switch, and its tag is the lane's
-tag from the first affected sample on. The phase is the NCO phase at that sample,
+update, 1 for a predict switch and 2 for a selection switch. A slot whose predict and
+selection switch on one sample sends one record, of kind 2. The tag is the lane's tag
+from the first affected sample on. The phase is the NCO phase at that sample,
 and the top 32 bits at offset 20 read as a phase in units of 2^-32 cycle.
 
 The flags are bit 0 discontinuity (the first packet after a gap, a restart or a

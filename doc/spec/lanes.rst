@@ -203,7 +203,9 @@ updates while one update waits in a mailbox, and this cannot happen while
 updates arrive at most once per block.
 
 Each switch and each applied update produces a tracking record on
-``record[lane]``, in the cycle after the affected sample's state is read. The
+``record[lane]``, in the cycle after the affected sample's state is read. A
+predict and a selection switch on one sample produce one record, of the
+selection kind. The
 record gives the slot, the second and frame of the first affected sample, the
 tag from then on, the NCO phase of that sample and both loop offsets from then
 on. With the predicts, the records reconstruct the phase of every recorded

@@ -33,7 +33,8 @@ Detection report
 ----------------
 
 One report is sent for every finished period, in the order in which the periods end
-(slot order within a page). A report of format 2 is twelve 32-bit words, word 0 first,
+(slot order within a page). A period ended by a dropped block (DROPPED) is not reported,
+and its period number is not used again. A report of format 2 is twelve 32-bit words, word 0 first,
 with ``last`` on word 11. The format in word 0 gives the length (format 1, the report of
 release 1.0, had eight words, which are words 0 to 7 below). The stream waits while
 ``report_ready`` is low. The words are listed below.

@@ -433,6 +433,7 @@ Case                               Action
 =================================  =============================================
 No sample of the slot in the page  Active period marked invalid, nothing read
 Tag changed inside the block       Dropped (DROPPED), active period ended
+                                   unreported, its number not used again
 Tag of the latest update posted    Not read, the update has not yet taken effect
 No active period, or another tag   First block of a new period: write only
 Otherwise                          Next block of the period: read, add, write

@@ -111,8 +111,11 @@ Bits   Name        Meaning
                    off (marginal), 3 further off or moved by a new offset or
                    boundary (channel dropped to seek)
 8      lost        sticky, the channel was lost
-9      marginal    sticky, an edge fell one sample from the counted epoch
-10     mismatch    sticky, an edge fell more than one sample from it
+9      marginal    sticky, an edge fell one sample from the counted epoch with
+                   the offset and boundary unchanged
+10     mismatch    sticky, an edge fell more than one sample from it, or was
+                   moved from it by a new offset or boundary, whatever the
+                   distance
 11     refused     sticky, an epoch word arrived outside the join window
 20:16  level       FIFO level now, in words
 28:24  reference   FIFO level taken at release

@@ -310,17 +310,26 @@ Switches
 ^^^^^^^^
 
 A predict switch and a selection switch take effect at the first sample of a second
-(the lanes' section on switches, updates and tags). That sample is the first of
-block 0, and the partial block before it ends with the previous second, so no block
-holds samples from both sides of a switch. Every switch moves the slot's tag, so the
-first block after it starts a new period (the section on periods) and the sums of the
-two predicts are never added. The loop forms a rate only between periods whose tags
-differ by exactly one, so the first update after a switch carries a frequency step
-alone. A tracking update is applied at a boundary of the lanes' grid, which is the
-detector's grid while the lanes follow ``block_frames``. A block in which the tag
-changes all the same is dropped (DROPPED) and ends the period. Where the predict runs
-on across a second without a switch, the tag stays and a period continues from the
-partial block into block 0.
+(the lanes' section on switches, updates and tags). A tracking update is applied at a
+boundary of the lanes' grid, which is the detector's grid while the lanes follow
+``block_frames``. Every switch and update moves the slot's tag, so blocks of the old
+and the new tag are never summed in one period (the section on periods). The loop
+forms a rate only between periods whose tags differ by exactly one, so the first
+update after a switch carries a frequency step alone. A block in which the tag
+changes is dropped (DROPPED) and ends the period. Where the predict runs on across a
+second without a switch, the tag stays and a period continues from the partial block
+into block 0.
+
+At D = 1 a switch takes effect at output 0 of the second, the first of block 0, and
+the partial block before it ends with the previous second, so no block holds samples
+from both sides of a switch. An update likewise takes effect at the first output of a
+block. At D of 2 and more an output is centred on its label and takes the new tag only
+when every input of its span carries it (the decimator section on valid flag and
+update tag). The first outputs of the block in which a switch or an update takes
+effect therefore keep the old tag, and that block is dropped, which is block 0 after
+every switch. The last outputs of the partial block before a switch are filtered in
+part from inputs mixed after the switch, and they keep the old tag. At these D every switch
+and every applied update thus costs the slot one dropped block.
 
 Block status
 ^^^^^^^^^^^^

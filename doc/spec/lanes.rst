@@ -190,8 +190,10 @@ unapplied one in its mailbox. A block boundary is every frame whose index
 within the second is a multiple of the block length, counted from frame 0 of
 each second. The block length is the detector's block length in force (FFT
 points times D, in subband samples) on the ``block_length`` port, which
-``olr_top`` takes from the detector's ``block_frames``, so updates always land
-on the detector's block grid. A length of 0 counts as 1, and a
+``olr_top`` takes from the detector's ``block_frames``, so updates land on the
+detector's block grid. At D of 2 and more the decimator spreads the new tag
+over the first outputs of the block, which the detector drops (the detector
+section on switches). A length of 0 counts as 1, and a
 length of 2^21 or more has its only boundary at frame 0. BLOCK_LANE 0x001 reads
 the length in force. A write of the same value is accepted and changes
 nothing, and a write of any other value is refused. The port may change at a

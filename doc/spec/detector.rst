@@ -757,10 +757,11 @@ Period  P = 1          P = 2          P = 4
 ======  =============  =============  =============
 
 The residual is within one bin from the third period on at every P, through the fade
-and after it. Period 3 at P = 4 holds the partial block and posts nothing. Through the
-fade no update is posted (every report below threshold) and the true residual drifts by
-the error of the rate in force. The figures at the end of the fade and in the first
-period after it are listed below, with the largest true residual from period 2 on.
+and after it. This holds for a fade that begins at block 30, when the rate estimate has
+settled. Period 3 at P = 4 holds the partial block and posts nothing. Through a fade no
+update is posted (every report below threshold) and the true residual drifts at the
+error of the rate in force. The figures at the end of the fade and in the first period
+after it are listed below, with the largest true residual from period 2 on.
 
 =========================  ===============  ===============  ===============
 Figure                     P = 1            P = 2            P = 4
@@ -782,6 +783,14 @@ figures come from ``cd model && python3 -m olr.detector pull-in --period P`` (P 
 2, 4, seed 3
 unless ``--seed`` is given), which also draws the residual with ``--plot FILE``.
 ``make figures-detector`` runs both figures.
+
+A fade that begins right after the pull-in leaves the rate error of the first estimates
+in force, which before the first rate estimate is the whole Doppler rate of 0.275 bin a
+block. At P = 2 a fade of blocks 4 to 7, which silences the period that would have made
+the first rate estimate, left the true residual 1.92 bins off at its end. The first
+period after it measured 2.28 bins (2.19 true) and posted, and the second was back
+within one bin (-0.13 true). These figures come from the model's ``pull_in`` with
+``period=2`` and ``fade=(4, 7)``, seed 3, at 3fc671a.
 
 Samples used and time base
 ^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -254,6 +254,10 @@ rx      Frames in progress are dropped. The receive FIFO is emptied, including f
 ctrl    Every setting returns to its default and the recorder is disabled. Session
         closed, quiet time starts, unlock key cleared, MDIO and flash commands
         stopped, all ctrl FIFOs emptied. An acknowledged reboot still happens.
+        Sample packets already queued for tx, and the reports and tracking records
+        that follow (the detector and lanes keep running), leave with the default
+        addresses, to the broadcast address, until the host writes HOST_MAC and
+        HOST_IP again.
 tx      Sequence and report numbers restart at zero, every FIFO into tx is emptied,
         a frame in progress is cut short on the wire, and the sample packet being
         packed is dropped. The control engine holds its next answer until tx runs.

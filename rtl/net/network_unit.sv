@@ -319,34 +319,43 @@ module network_unit
   // Read holders. The transmitter can be placed far from the read sides of
   // these FIFOs, which sit by their writers, so its pops clear a holder register
   // and never reach a read pointer themselves.
+  // A holder is emptied by every reset that empties its FIFO, so no word outlives
+  // the words it belongs with. Its synchronizer is formed as the FIFO's read side
+  // and may release a cycle apart from it, which is safe because a FIFO shows no
+  // word for several cycles after its release.
+  logic tx_dsp_fifo_rst_n, tx_ctrl_fifo_rst_n;
+
+  reset_sync tx_dsp_fifo_reset  (.clk (tx_clk), .async_rst_n (dsp_rst_n & tx_rst_n),  .rst_n (tx_dsp_fifo_rst_n));
+  reset_sync tx_ctrl_fifo_reset (.clk (tx_clk), .async_rst_n (ctrl_rst_n & tx_rst_n), .rst_n (tx_ctrl_fifo_rst_n));
+
   read_hold #(.WIDTH ($bits(record_descriptor_t))) descriptor_hold (
-    .clk (tx_clk), .rst_n (tx_rst_n),
+    .clk (tx_clk), .rst_n (tx_dsp_fifo_rst_n),
     .fifo_avail (descriptor_fifo_avail), .fifo_data (descriptor_fifo_out), .fifo_pop (descriptor_fetch),
     .avail (descriptor_avail), .data (descriptor_out), .pop (descriptor_pop)
   );
 
   read_hold #(.WIDTH (TRACK_BITS)) track_hold (
-    .clk (tx_clk), .rst_n (tx_rst_n),
+    .clk (tx_clk), .rst_n (tx_dsp_fifo_rst_n),
     .fifo_avail (track_fifo_avail), .fifo_data (track_fifo_out), .fifo_pop (track_fetch),
     .avail (track_avail), .data (track_out), .pop (track_pop)
   );
 
   read_hold #(.WIDTH (10)) report_descriptor_hold (
-    .clk (tx_clk), .rst_n (tx_rst_n),
+    .clk (tx_clk), .rst_n (tx_dsp_fifo_rst_n),
     .fifo_avail (report_descriptor_fifo_avail), .fifo_data (report_descriptor_fifo_out),
     .fifo_pop (report_descriptor_fetch),
     .avail (report_descriptor_avail), .data (report_descriptor_out), .pop (report_descriptor_pop)
   );
 
   read_hold #(.WIDTH (11)) control_length_hold (
-    .clk (tx_clk), .rst_n (tx_rst_n),
+    .clk (tx_clk), .rst_n (tx_ctrl_fifo_rst_n),
     .fifo_avail (control_length_fifo_avail), .fifo_data (control_length_fifo_out),
     .fifo_pop (control_length_fetch),
     .avail (control_length_avail), .data (control_length_out), .pop (control_length_pop)
   );
 
   read_hold #(.WIDTH (40)) setting_hold (
-    .clk (tx_clk), .rst_n (tx_rst_n),
+    .clk (tx_clk), .rst_n (tx_ctrl_fifo_rst_n),
     .fifo_avail (setting_fifo_avail), .fifo_data (setting_fifo_out), .fifo_pop (setting_fetch),
     .avail (setting_avail), .data (setting_out), .pop (setting_pop)
   );

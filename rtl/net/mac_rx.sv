@@ -152,6 +152,9 @@ module mac_rx
             state <= DISCARD;
           else if (rx_dv) begin
             if (rx_er) bad <= 1'b1;
+            // Any byte after the word that ends at 1,522 bytes makes the frame too long,
+            // even when the frame ends in a partial word
+            if (words == 9'(FRAME_MAX_WORDS - 1)) too_long <= 1'b1;
             if (frame_bytes == 6'd63) long_enough <= 1'b1;
             else                      frame_bytes <= frame_bytes + 1'b1;
             assembly[8*(3-int'(lane)) +: 8] <= rx_byte;
@@ -161,7 +164,6 @@ module mac_rx
                 word_valid <= 1'b1;
                 word       <= {2'b00, 2'd0, held};
                 words      <= words + 1'b1;
-                if (words == 9'(FRAME_MAX_WORDS - 1)) too_long <= 1'b1;
               end
               held       <= {assembly[31:8], rx_byte};
               held_valid <= 1'b1;

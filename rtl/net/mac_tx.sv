@@ -10,6 +10,8 @@ module mac_tx
   input  logic               clk,
   input  logic               clk90,
   input  logic               rst_n,
+  input  logic               dsp_fifo_rst_n,   // reset of the FIFOs from dsp, released in tx
+  input  logic               ctrl_fifo_rst_n,  // reset of the FIFOs from ctrl, released in tx
   input  logic               config_rst_n,     // ctrl reset, released in tx
 
   // recorder packets
@@ -123,32 +125,54 @@ module mac_tx
   logic [8:0]  record_words, report_words, control_words;
   logic [10:0] control_bytes;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  // The flags of each source are cleared by the reset that empties its FIFOs, so
+  // none of them outlives its holder by the cycle of that lag.
+  always_ff @(posedge clk or negedge dsp_fifo_rst_n)
+    if (!dsp_fifo_rst_n) begin
       record_level  <= '0;
-      control_level <= '0;
       report_level  <= '0;
       track_ready   <= 1'b0;
       record_ready  <= 1'b0;
-      control_ready <= 1'b0;
       report_ready  <= 1'b0;
       record_words  <= '0;
       report_words  <= '0;
-      control_words <= '0;
-      control_bytes <= '0;
     end else begin
       record_words  <= record_descriptor.words;
       report_words  <= report_descriptor[8:0];
-      control_bytes <= control_length;
-      control_words <= 9'((control_length + 11'd5) >> 2);
       record_level  <= record_data_level;
-      control_level <= control_data_level;
       report_level  <= report_data_level;
       track_ready   <= track_avail;
       record_ready  <= record_descriptor_avail && record_level >= 11'(record_words);
-      control_ready <= control_length_avail && control_level >= 10'(control_words);
       report_ready  <= report_descriptor_avail && report_level >= 10'(report_words);
     end
+
+  always_ff @(posedge clk or negedge ctrl_fifo_rst_n)
+    if (!ctrl_fifo_rst_n) begin
+      control_level <= '0;
+      control_ready <= 1'b0;
+      control_words <= '0;
+      control_bytes <= '0;
+    end else begin
+      control_bytes <= control_length;
+      control_words <= 9'((control_length + 11'd5) >> 2);
+      control_level <= control_data_level;
+      control_ready <= control_length_avail && control_level >= 10'(control_words);
+    end
+
+  // A reset that empties the FIFOs of the frame on the wire ends that frame's pops,
+  // so the frame runs out of words and leaves with an inverted FCS, and words
+  // written after the release stay for the frames they belong to.
+  logic dsp_cut, ctrl_cut, payload_cut;
+
+  always_ff @(posedge clk or negedge dsp_fifo_rst_n)
+    if (!dsp_fifo_rst_n)    dsp_cut <= 1'b1;
+    else if (state == IDLE) dsp_cut <= 1'b0;
+
+  always_ff @(posedge clk or negedge ctrl_fifo_rst_n)
+    if (!ctrl_fifo_rst_n)   ctrl_cut <= 1'b1;
+    else if (state == IDLE) ctrl_cut <= 1'b0;
+
+  assign payload_cut = kind == CONTROL ? ctrl_cut : dsp_cut;
 
   // --------------------------------------------------------------------------
   // Frame fields, loaded when the frame is chosen
@@ -316,9 +340,9 @@ module mac_tx
       tx_en                 <= 1'b0;
       load                  <= load_ahead;
       shift                 <= state == DATA || (state == PREAMBLE && (count == 4'd3 || count == 4'd4 || count == 4'd7));
-      pop_record            <= load_ahead && !header_more && (kind == SAMPLES || kind == TRACKING);
-      pop_control           <= load_ahead && !header_more && kind == CONTROL;
-      pop_report            <= load_ahead && !header_more && kind == REPORT;
+      pop_record            <= load_ahead && !header_more && !dsp_cut && (kind == SAMPLES || kind == TRACKING);
+      pop_control           <= load_ahead && !header_more && !ctrl_cut && kind == CONTROL;
+      pop_report            <= load_ahead && !header_more && !dsp_cut && kind == REPORT;
 
       if (load) begin
         words_left <= words_left - 1'b1;
@@ -327,7 +351,7 @@ module mac_tx
           header_left <= header_left - 1'b1;
           header_more <= header_left != 9'd1;
           token       <= token << 1;
-        end else if (!payload_present)
+        end else if (!payload_present || payload_cut)
           underrun <= 1'b1;
       end
 

@@ -379,7 +379,9 @@ module network_unit
   reset_sync tx_config_reset (.clk (tx_clk), .async_rst_n (ctrl_rst_n), .rst_n (tx_config_rst_n));
 
   mac_tx #(.IO_CELLS (IO_CELLS)) transmitter (
-    .clk (tx_clk), .clk90 (tx_clk90), .rst_n (tx_rst_n), .config_rst_n (tx_config_rst_n),
+    .clk (tx_clk), .clk90 (tx_clk90), .rst_n (tx_rst_n),
+    .dsp_fifo_rst_n (tx_dsp_fifo_rst_n), .ctrl_fifo_rst_n (tx_ctrl_fifo_rst_n),
+    .config_rst_n (tx_config_rst_n),
     .record_descriptor (descriptor_out), .record_descriptor_avail (descriptor_avail),
     .record_descriptor_pop (descriptor_pop),
     .record_data (record_out), .record_data_avail (record_avail), .record_data_level (record_level),

@@ -12,7 +12,8 @@ module mac_tx
   input  logic               rst_n,
   input  logic               dsp_fifo_rst_n,   // reset of the FIFOs from dsp, released in tx
   input  logic               ctrl_fifo_rst_n,  // reset of the FIFOs from ctrl, released in tx
-  input  logic               config_rst_n,     // ctrl reset, released in tx
+  input  logic               config_rst_n,     // ctrl and tx reset together, released in tx
+  input  logic               config_clear,     // ctrl reset, synchronized into tx
 
   // recorder packets
   input  record_descriptor_t record_descriptor,
@@ -72,12 +73,33 @@ module mac_tx
   typedef enum logic [3:0] {IDLE, LOAD, PREPARE, PREAMBLE, DATA, PAD, FCS, GAP} state_t;
   state_t state;
 
-  assign setting_pop = setting_avail && state == IDLE;
+  // A ctrl reset returns the copies to their defaults between frames, like a
+  // setting, because the header words and the IP checksum are read from them while
+  // a frame leaves. A reset that finds a frame on the wire waits for its end.
+  logic clear_waiting, clear_pending, clear_now;
+
+  assign clear_pending = config_clear || clear_waiting;
+  assign clear_now     = clear_pending && state == IDLE;
+  assign setting_pop   = setting_avail && state == IDLE && !clear_pending;
+
+  always_ff @(posedge clk or negedge config_rst_n)
+    if (!config_rst_n) clear_waiting <= 1'b0;
+    else               clear_waiting <= config_clear || (clear_waiting && state != IDLE);
 
   // Copies of the ctrl registers, kept through a tx reset so that no frame leaves
-  // with the defaults before the scan has come round again
+  // with the defaults before the scan has come round again. With tx in reset too no
+  // frame is in flight, so the clear is then taken at once.
   always_ff @(posedge clk or negedge config_rst_n)
     if (!config_rst_n) begin
+      device_mac  <= DEFAULT_MAC;
+      device_ip   <= DEFAULT_IP;
+      host_mac    <= '1;
+      host_ip     <= '1;
+      record_port <= DEFAULT_RECORD_PORT;
+      report_port <= DEFAULT_REPORT_PORT;
+      tod_second  <= '0;
+      tod_known   <= 1'b0;
+    end else if (clear_now) begin
       device_mac  <= DEFAULT_MAC;
       device_ip   <= DEFAULT_IP;
       host_mac    <= '1;
@@ -362,7 +384,7 @@ module mac_tx
         IDLE: begin
           underrun    <= 1'b0;
           token       <= 24'd1;
-          if (!setting_avail) begin
+          if (!setting_avail && !clear_pending) begin
             if (record_ready) begin
               kind                  <= SAMPLES;
               record_descriptor_pop <= 1'b1;

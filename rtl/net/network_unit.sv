@@ -202,10 +202,22 @@ module network_unit
   logic [31:0]        report_word;
   logic [9:0]         report_descriptor_in, report_descriptor_out;
 
-  // Recorder settings return to their defaults only with a ctrl reset
-  logic dsp_config_rst_n;
+  // The ctrl reset as a level for the settings in dsp and tx, taken from a register
+  // so the reset net drives no data input
+  logic ctrl_running;
 
-  reset_sync dsp_config_reset (.clk (dsp_clk), .async_rst_n (ctrl_rst_n), .rst_n (dsp_config_rst_n));
+  always_ff @(posedge ctrl_clk or negedge ctrl_rst_n)
+    if (!ctrl_rst_n) ctrl_running <= 1'b0;
+    else             ctrl_running <= 1'b1;
+
+  // Recorder settings return to their defaults only with a ctrl reset, taken as a
+  // level in dsp and at once only while dsp is in reset as well
+  logic dsp_config_rst_n, dsp_config_running, dsp_config_async_rst_n;
+
+  assign dsp_config_async_rst_n = ctrl_rst_n | dsp_rst_n;
+
+  reset_sync dsp_config_reset (.clk (dsp_clk), .async_rst_n (dsp_config_async_rst_n), .rst_n (dsp_config_rst_n));
+  sync_bit   dsp_config_sync  (.clk (dsp_clk), .rst_n (dsp_config_rst_n), .d (ctrl_running), .q (dsp_config_running));
 
   // The record and report FIFOs' own reset, seen in dsp: asserted with either side
   logic dsp_sink_rst_n;
@@ -213,7 +225,8 @@ module network_unit
   reset_sync dsp_sink_reset (.clk (dsp_clk), .async_rst_n (dsp_rst_n & tx_rst_n), .rst_n (dsp_sink_rst_n));
 
   recorder recorder (
-    .clk (dsp_clk), .rst_n (dsp_rst_n), .config_rst_n (dsp_config_rst_n), .sink_rst_n (dsp_sink_rst_n),
+    .clk (dsp_clk), .rst_n (dsp_rst_n), .config_rst_n (dsp_config_rst_n),
+    .config_clear (!dsp_config_running), .sink_rst_n (dsp_sink_rst_n),
     .dec, .decimation,
     .reg_req (dsp_reg_req), .reg_rsp (dsp_reg_rsp),
     .data_push (record_push), .data (record_word), .data_ready (record_ready),
@@ -373,15 +386,20 @@ module network_unit
   track_record_t track_record;
   assign track_record = {1'b1, track_out};
 
-  // Address copies in tx return to their defaults only with a ctrl reset
-  logic tx_config_rst_n;
+  // Address copies in tx return to their defaults only with a ctrl reset. The
+  // transmitter takes that reset as a level and applies it between frames. It
+  // clears them at once only while tx is in reset as well, with no frame in flight.
+  logic tx_config_rst_n, tx_config_running, tx_config_async_rst_n;
 
-  reset_sync tx_config_reset (.clk (tx_clk), .async_rst_n (ctrl_rst_n), .rst_n (tx_config_rst_n));
+  assign tx_config_async_rst_n = ctrl_rst_n | tx_rst_n;
+
+  reset_sync tx_config_reset (.clk (tx_clk), .async_rst_n (tx_config_async_rst_n), .rst_n (tx_config_rst_n));
+  sync_bit   tx_config_sync  (.clk (tx_clk), .rst_n (tx_config_rst_n), .d (ctrl_running), .q (tx_config_running));
 
   mac_tx #(.IO_CELLS (IO_CELLS)) transmitter (
     .clk (tx_clk), .clk90 (tx_clk90), .rst_n (tx_rst_n),
     .dsp_fifo_rst_n (tx_dsp_fifo_rst_n), .ctrl_fifo_rst_n (tx_ctrl_fifo_rst_n),
-    .config_rst_n (tx_config_rst_n),
+    .config_rst_n (tx_config_rst_n), .config_clear (!tx_config_running),
     .record_descriptor (descriptor_out), .record_descriptor_avail (descriptor_avail),
     .record_descriptor_pop (descriptor_pop),
     .record_data (record_out), .record_data_avail (record_avail), .record_data_level (record_level),

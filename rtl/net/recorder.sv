@@ -8,7 +8,8 @@ module recorder
 (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               config_rst_n,     // ctrl reset, released in dsp
+  input  logic               config_rst_n,     // ctrl and dsp reset together, released in dsp
+  input  logic               config_clear,     // ctrl reset, synchronized into dsp
   input  logic               sink_rst_n,       // tx or dsp reset, released in dsp
   input  dec_word_t [1:0]    dec,
   input  logic [11:0]        decimation,
@@ -77,13 +78,26 @@ module recorder
 
   // The host's settings are kept through a dsp reset, which a loss of the station
   // reference causes, so recording resumes with the samples. Only a ctrl reset
-  // returns the defaults.
+  // returns the defaults. It is taken as a level on a clock edge, as a write is, so
+  // a packet that opens at that edge copies either the old settings or the defaults.
   logic apply;
 
   assign apply = check_step == 2'd3 && !over_limit;
 
   always_ff @(posedge clk or negedge config_rst_n)
     if (!config_rst_n) begin
+      enable           <= 1'b0;
+      bits_code        <= 2'd2;
+      shift            <= '0;
+      mask             <= '0;
+      mask_count       <= '0;
+      load             <= '0;
+      frame_bits       <= '0;
+      frame_bits_twice <= '0;
+      round_bias       <= '0;
+      sat_top          <= 19'sd127;
+      sat_bottom       <= -19'sd128;
+    end else if (config_clear) begin
       enable           <= 1'b0;
       bits_code        <= 2'd2;
       shift            <= '0;
@@ -277,7 +291,7 @@ module recorder
 
   // Settings of the open packet
   // The scan and the drain work from copies taken when the packet opens, because a
-  // ctrl reset clears the host's settings asynchronously and would otherwise cut the
+  // ctrl reset can clear the host's settings in any cycle and would otherwise cut the
   // instant being scanned while the drain still counts it.
   logic signed [18:0] packet_round_bias, packet_sat_top, packet_sat_bottom;
   logic [11:0] packet_frame_bits;

@@ -218,7 +218,9 @@ Transmit order
 
 One transmitter serves every source. Between frames it first applies every setting
 waiting from the scan of the network registers, so one frame never mixes old and new
-addresses. It then starts the first of the following that is ready, in this order:
+addresses. The defaults left by a ctrl reset are applied in the same way, ahead of any
+later setting, and a frame on the wire at the reset leaves with the addresses it started
+with. It then starts the first of the following that is ready, in this order:
 
 1. a sample packet whose words are all in the record FIFO;
 2. a tracking record;

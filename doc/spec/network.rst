@@ -111,9 +111,9 @@ rounding and saturation constants are registered when the configuration applies,
 no product or population count lies on a packing path. When a packet opens, the
 packer copies the mask, format, shift, bits of one instant and rounding and saturation
 constants into the packet's own registers (reset by dsp only), and the scan and the
-drain work from these copies. A ctrl reset clears the host's settings asynchronously,
-so an instant being scanned at that moment is still packed whole and counted, and the
-disabled recorder then closes the packet. A configuration that changes while a packet
+drain work from these copies. A ctrl reset clears the host's settings on a dsp clock
+edge, as a write changes them, so an instant being scanned at that moment is still
+packed whole and counted, and the disabled recorder then closes the packet. A configuration that changes while a packet
 is open closes the packet before the next instant, so every instant of a packet
 matches its header. The accumulator takes a chunk
 only below 32 pending bits and on a multiple of four (it stalls at 64 and emits at
@@ -241,9 +241,11 @@ flash address and page buffer. They return to their defaults only at power-up an
 with a ctrl reset. A dsp, tx or rx reset keeps them, because the host may not notice
 such a reset, and a loss of the station reference resets dsp without any host
 action. The BLOCK_NETWORK registers live in ctrl. The recorder's settings live in
-dsp and the address copies that mac_tx uses live in tx, and both sets of flops take
-the ctrl reset through a reset synchronizer of their own domain instead of that
-domain's reset. The flash unlock key is cleared with every ctrl reset. A reset of one
+dsp and the address copies that mac_tx uses live in tx. Both sets take the ctrl reset
+as a level through a synchronizer of their own domain, the recorder on the next clock
+edge and mac_tx between frames, so a frame on the wire keeps its addresses and its
+IPv4 checksum. They are cleared asynchronously only while their own domain is in
+reset as well, when nothing is in flight. The flash unlock key is cleared with every ctrl reset. A reset of one
 domain alone has the effects listed below.
 
 ======  ==============================================================================
@@ -282,8 +284,12 @@ recorder descriptors      dsp, tx    cdc_fifo 210 x 16
 tracking records          dsp, tx    cdc_fifo 201 x 8
 report words              dsp, tx    cdc_fifo 32 x 512, block RAM, and 10 x 8 descriptors
 link status               rx, ctrl   sync_bit
-ctrl reset for settings   ctrl, dsp  reset_sync
-ctrl reset for settings   ctrl, tx   reset_sync
+ctrl reset for settings   ctrl, dsp  sync_bit from a ctrl register, and reset_sync of
+                                     the ctrl and dsp resets together
+ctrl reset for settings   ctrl, tx   sync_bit from a ctrl register, and reset_sync of
+                                     the ctrl and tx resets together
+FIFO resets for holders   dsp, tx    reset_sync of the dsp and tx resets
+FIFO resets for holders   ctrl, tx   reset_sync of the ctrl and tx resets
 rx FIFO reset             rx, ctrl   reset_sync
 tx FIFO reset             tx, ctrl   reset_sync
 dsp reset as a level      dsp, ctrl  sync_bit
@@ -294,7 +300,9 @@ The tx side applies a setting only between frames, so one frame never mixes old 
 new addresses. The record descriptor, track record, report descriptor, control length
 and setting FIFOs are each read into a holder register, from which the transmitter takes
 the word, so its pops never reach a FIFO's read pointer. A word waits one cycle after
-each pop, which no frame notices.
+each pop, which no frame notices. A holder, and the transmitter's ready flag for its
+source, are emptied by every reset that empties the FIFO behind them, so a descriptor
+or length never outlives its words.
 
 Verification
 ~~~~~~~~~~~~
@@ -407,10 +415,6 @@ Known weaknesses
 - The testbench drives the register targets behind the bus master with its own model,
   not the system unit's bridges, and the top-level testbench does not yet carry these
   cases.
-- The packet copies are taken in the same cycle as the host's settings, whose ctrl
-  reset is asserted asynchronously. A reset that lands exactly on the clock edge of a
-  packet opening can leave the copies with part old and part default values. No case
-  places a reset in that aperture.
 - The close of a packet on a configuration change is not exercised by a case.
 - In run_net.py the packet closed by a ctrl reset is compared without its second and
   time-unknown flag, because it leaves while the tx side learns the time of day again.

@@ -322,6 +322,9 @@ basic               ARP, echo, open, write and read, a 46-byte echo request drop
 resets_frame        An rx reset 3 us into a request, then a request that is answered;    pass
                     a 20 us tx reset in an answer on the wire, while a request arrives
                     that is answered after it; at most one cut frame
+long_frames         Echo requests in frames of 1,522 to 1,526 bytes, only the first      pass
+                    answered (1,523 to 1,525 bytes end in a partial word), then a
+                    64-byte frame answered
 session             Refusals, replay without execution, stale and other sessions,        pass
                     duplicate open, older open refused, bad FCS, a watchdog access
                     arriving twice back to back
@@ -388,7 +391,10 @@ frame nor waits for the tx side (one answer of four), and resets_config on a uni
 that resets its settings with the dsp and tx resets (tracking record sent to the
 broadcast address, two of four sample packets, settings read back as defaults). The
 resets_scan case fails on the packer that scanned with the live settings (the last
-packet gives 3 frames with 124 payload bytes, where 3 instants need 144). A
+packet gives 3 frames with 124 payload bytes, where 3 instants need 144). The
+long_frames case fails on a receiver that flags a frame as too long only when a whole
+word follows its 1,522nd byte (the 1,523 to 1,525-byte requests answered, 7 answers
+where 4 are expected). A
 tracking record with the phase's low half taken from the wrong bits fails the reports
 case on the model compare.
 
@@ -416,6 +422,10 @@ Known weaknesses
   not the system unit's bridges, and the top-level testbench does not yet carry these
   cases.
 - The close of a packet on a configuration change is not exercised by a case.
+- No case places a dsp reset in a recording or a ctrl reset in a frame, because
+  run_net.py models neither the discontinuity that follows a dsp reset nor a change of
+  host addresses in mid-run. The emptying of the holders and the ctrl reset between
+  frames are therefore not covered by this testbench.
 - In run_net.py the packet closed by a ctrl reset is compared without its second and
   time-unknown flag, because it leaves while the tx side learns the time of day again.
   The cut recording is compared for as many instants as the device sent.

@@ -182,7 +182,7 @@ Training report (capture)           ``busy_sync``                by the capture 
 Crossings of the final netlist
 ------------------------------
 
-``make cdc-check`` on the synthesized netlist of f4499f2 finds 299 crossings in 105
+``make cdc-check`` on the synthesized netlist of 8b6d2fd finds 305 crossings in 106
 groups, and none is unresolved. A crossing is one receiving instance, and a group is
 one source domain, destination domain and kind. The crossings are listed below by
 domain pair, with the number of each kind. The four capture domains are counted
@@ -215,18 +215,19 @@ ctrl       cap0-cap3  -     -     -     -     -       8      capture domain rese
 ctrl       chan       1     1     2     -     1       4      time-of-day words and write pointer, bridge
                                                              request and its two sequence bits, chan reset,
                                                              FIFO reset
-ctrl       dsp        1     1     5     1     1       10     staging words and write pointer, armed flag
+ctrl       dsp        1     1     6     1     1       10     staging words and write pointer, armed flag
                                                              with the held armed second, staged and taken
                                                              acknowledgements, bridge request and its two
                                                              sequence bits, dsp reset, recorder settings
-                                                             reset, FIFO and pulse resets
+                                                             reset and clear, FIFO and pulse resets
 ctrl       mem        -     -     2     -     1       2      bridge request and its two sequence bits, mem
                                                              reset
 ctrl       rx         -     1     -     -     -       4      receive FIFO read pointer, rx reset, FIFO reset
-ctrl       tx         3     4     -     -     -       12     control frames and their lengths, settings and
+ctrl       tx         3     4     1     -     -       14     control frames and their lengths, settings and
                                                              time of day with their write pointers,
                                                              transmit status read pointer, tx reset,
-                                                             address copies reset, FIFO resets
+                                                             address copies reset and clear, FIFO and
+                                                             holder resets
 dsp        chan       -     2     1     -     -       6      lane FIFO read pointers, selection switch
                                                              acknowledgement, FIFO and pulse resets
 dsp        ctrl       -     2     9     -     1       6      staging FIFO read pointer, dsp monitor count,
@@ -237,9 +238,9 @@ dsp        ctrl       -     2     9     -     1       6      staging FIFO read p
                                                              resets
 dsp        mem        2     4     2     -     -       8      SRAM access pairs, request write and response
                                                              read pointers, dsp liveness, FIFO resets
-dsp        tx         5     5     -     -     -       10     recorder words and descriptors, tracking
+dsp        tx         5     5     -     -     -       12     recorder words and descriptors, tracking
                                                              records, report words and descriptors, their
-                                                             write pointers, FIFO resets
+                                                             write pointers, FIFO and holder resets
 mem        ctrl       -     1     3     -     1       -      mem monitor count, bridge answer and its two
                                                              sequence bits, mem up
 mem        dsp        2     4     2     -     -       8      SRAM read data, request read and response
@@ -253,7 +254,7 @@ tx         ctrl       1     5     -     -     -       10     transmit status, re
                                                              the FIFOs and the control engine
 tx         dsp        -     5     -     -     -       12     recorder FIFO read pointers, tx reset seen by
                                                              the FIFOs and by the packer
-Total                 26    61    51    7     6       148
+Total                 26    61    53    7     6       152
 =========  =========  ====  ====  ====  ====  ======  =====  ==============================================
 
 Each crossing of a unit is described with its unit. The system unit has no section of its
@@ -314,8 +315,8 @@ PLL), so ``make cdc-check`` failed on it. In the final netlist each of them pass
 two-flop synchronizer of the system unit, and the armed flag of the predict scheduler
 leaves ctrl from a flip-flop, as listed in the section on crossings of the final
 netlist. The netlist of fcd7e5d, routed in run 25 on seed 4, has 122 bounded buses and
-none over its bound (run record ``release-cdc``). The crossings of the final netlist of
-f4499f2 have not been bounded on a route.
+none over its bound (run record ``release-cdc``). The crossings of the netlists of
+f4499f2 and 8b6d2fd have not been bounded on a route.
 
 Related clocks
 --------------

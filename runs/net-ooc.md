@@ -361,3 +361,49 @@ logic, 4.98 ns of route, the first two hops 1.66 and 2.19 ns across 23 columns) 
 three of four seeds, by at most 0.46 ns, mostly in route; the whole-device routes meet
 tx at 125 MHz with more than 1.5 ns to spare (runs/top-pnr, run 33). Resources as on
 7d85fe0: 7,179 LUT4, 923 CCU2C, 6,114 TRELLIS_FF, 10 DP16KD.
+
+## Holders reset with their FIFOs, ctrl reset between frames (8b6d2fd)
+
+Three faults of the network unit were mended in 8b6d2fd and the commits before it. The
+read holders of the record descriptor, tracking record and report descriptor FIFOs were
+reset by tx alone, so a descriptor fetched before a dsp reset was paired with the next
+packet's words and every later packet carried the header of the packet before it. Every
+holder, the transmitter's ready flags and its frame pops now end with the reset that
+empties their FIFOs. mac_rx took frames of 1,523 to 1,525 bytes as good, because
+too_long needed a whole word after the 1,522nd byte. A ctrl reset cleared the
+transmitter's address copies asynchronously in mid-frame, after the IPv4 checksum had
+been formed from them. The clear now reaches tx as a synchronized level and applies in
+IDLE like a setting, and the recorder takes the same level on a dsp edge.
+
+The unit testbench was run on ad hoc cases outside tests/cases, on 3fc671a and on
+8b6d2fd:
+
+| Input | 3fc671a | 8b6d2fd |
+|---|---|---|
+| dsp reset 1 or 3 words into a packet, 64 tracking records leaving | 18 of 46 (1 word) and 17 of 45 (3 words) packets equal to a packer started at their first instant, the rest labelled one packet late | 46 of 47 equal, the first after the reset labelled with its own first sample and the discontinuity flag |
+| ctrl reset in a frame, 17 reset times 0.7 us apart | 4 frames to the broadcast address with a bad IPv4 checksum | none |
+| echo requests of 1,523 to 1,526 bytes | 1,523 to 1,525 answered | none answered (case long_frames) |
+
+The ad hoc dsp-reset runs still fail run_net.py's checks, because it expects neither the
+discontinuity flag nor the records lost with the reset. `make ooc-net` on 8b6d2fd and
+on 3fc671a, seeds 1 and 2:
+
+    8b6d2fd seed 1: tx_clk 154.2 MHz, rx_clk 164.3 MHz (MISSED), ctrl_clk 94.0, dsp_clk 108.5
+    8b6d2fd seed 2: tx_clk 166.2 MHz, rx_clk 180.3 MHz, ctrl_clk 87.3, dsp_clk 110.3
+    3fc671a seed 1: tx_clk 163.3 MHz, rx_clk 185.7 MHz, ctrl_clk 88.6, dsp_clk 101.5
+    3fc671a seed 2: tx_clk 174.7 MHz, rx_clk 178.0 MHz, ctrl_clk 92.9, dsp_clk 103.1
+
+| Clock | Target | 3fc671a (seed 1 / 2) | 8b6d2fd (seed 1 / 2) |
+|---|---|---|---|
+| tx_clk | 166 MHz | 163.3 / 174.7 | 154.2 / 166.2 |
+| rx_clk | 166 MHz | 185.7 / 178.0 | 164.3 / 180.3 |
+
+On both seeds the tx path now starts at the ctrl reset level's synchronizer
+(tx_config_sync), whose output enables the clear of about 230 address and port flops
+and blocks the frame decision in IDLE: 6.48 ns on seed 1 (1.71 ns of logic) and 6.02 ns
+on seed 2. tx loses about 0.3 ns out of context on both seeds. The rx figure moves the
+other way on seed 2, so its loss on seed 1 is taken as placement. Resources: 7,303 LUT4,
+920 CCU2C, 6,117 TRELLIS_FF, 10 DP16KD (7,179, 923 and 6,114 before).
+
+Not done: seeds 3 and 4, and a whole-device route, which is the figure that counts
+(tx at 125 MHz).

@@ -46,6 +46,7 @@ class Bus:
         self.reboot = False
         self.disabled = []          # recorder configurations at each disable
         self.network = dict(NETWORK_DEFAULTS)
+        self.frames_bad = 0
 
     def __call__(self, write, address, data):
         block, offset = address >> 12, address & 0xFFF
@@ -65,6 +66,8 @@ class Bus:
             if write:
                 self.network[offset] = data & NETWORK_MASKS[offset]
             return False, self.network[offset]
+        if block == 0x2 and offset == 0x00C:
+            return write, self.frames_bad
         if block == 0x2 and offset == 0x014:
             if write:
                 if data != control.REBOOT_KEY:
@@ -157,6 +160,7 @@ def sample(slot, index, component):
 
 def ctrl_reset(device, bus):
     device.reset()
+    bus.frames_bad = 0
     bus.unlocked = False
     bus.recorder = {"enable": 0, "bits": 8, "shift": 0, "mask": 0}
     bus.network = dict(NETWORK_DEFAULTS)
@@ -205,6 +209,40 @@ def build(case_path):
                                          b"", pad=False)
             if packets.frame_taken(frame):
                 raise SystemExit("%s:%d: runt frame would be taken" % (case_path, number))
+            bus.frames_bad += 1
+        elif step == "sizedping":
+            # sizedping BYTES: an echo request in a frame of BYTES bytes with its FCS,
+            # answered when the receiver takes it and otherwise counted in FRAMES_BAD
+            frame = packets.ping_request(HOST_MAC, HOST_IP, packets.DEVICE_MAC, packets.DEVICE_IP, 0x4242, number,
+                                         bytes((k * 13 + number) & 0xFF for k in range(int(args[0]) - 46)))
+            if len(frame) != int(args[0]):
+                raise SystemExit("%s:%d: no echo request of %s bytes" % (case_path, number, args[0]))
+            if packets.frame_taken(frame):
+                expected.append(("ping", packets.ping_reply(frame)))
+            else:
+                bus.frames_bad += 1
+            gap_us = 40
+        elif step == "sizedrequest":
+            # sizedrequest BYTES SESSION SEQUENCE OPS: a request padded after its IP
+            # datagram to a frame of BYTES bytes with its FCS
+            session, sequence = int(args[1], 0), int(args[2], 0)
+            ops = []
+            rest = args[3:]
+            while rest:
+                ops.append((OPS[rest[0]], int(rest[1], 0), int(rest[2], 0)))
+                rest = rest[3:]
+            payload = control.request_message(session, sequence, ops)
+            datagram = packets.ipv4(HOST_IP, packets.DEVICE_IP, packets.PROTOCOL_UDP,
+                                    packets.udp(HOST_PORT, packets.CONTROL_PORT, payload))
+            pad = int(args[0]) - 18 - len(datagram)
+            if pad < 0:
+                raise SystemExit("%s:%d: request longer than %s bytes" % (case_path, number, args[0]))
+            frame = packets.ethernet(packets.DEVICE_MAC, HOST_MAC, packets.ETHERTYPE_IPV4, datagram + bytes(pad))
+            if packets.frame_taken(frame):
+                expected.append(("control", control.response_frame(frame, device.handle(payload))))
+            else:
+                bus.frames_bad += 1
+            gap_us = 30 + 2 * len(ops)
         elif step == "midreset":
             # midreset DOMAIN DELAY_NS HOLD_NS: a reset that lands in the next frame
             events.append("%d resetafter %s %d %d" % (time_ns, args[0], int(args[1]), int(args[2])))
@@ -239,6 +277,7 @@ def build(case_path):
             good = bytearray(udp_request(control.open_message(0x5A5A)))
             good[-1] ^= 0xFF
             frame = bytes(good)
+            bus.frames_bad += 1
         elif step == "reset":
             events.append("%d reset %s %d" % (time_ns, args[0], int(args[1])))
             time_ns += int(args[1]) + 5000
@@ -552,6 +591,11 @@ def match_reports(got, parts):
     return len(got) in reach, max(reach), due
 
 
+def frame_head(frame):
+    """A frame in hex, cut after 160 bytes."""
+    return frame[:160].hex() + ("..." if len(frame) > 160 else "")
+
+
 def without_time(packet):
     """A sample packet without its second and time-unknown flag."""
     return packet[:12] + bytes(4) + packet[16:24] + bytes([packet[24] & ~packets.FLAG_TIME_UNKNOWN]) + packet[25:]
@@ -623,7 +667,8 @@ def check(out_path, expected, checks, recordings, reports, tracks, host, tx_rese
         failures.append("%d answers, expected %d" % (len(control_frames), len(expected)))
     for k, ((kind, want), got) in enumerate(zip(expected, control_frames)):
         if want != got:
-            failures.append("answer %d (%s) differs:\n  want %s\n  got  %s" % (k, kind, want.hex(), got.hex()))
+            failures.append("answer %d (%s) differs:\n  want %d bytes %s\n  got  %d bytes %s"
+                            % (k, kind, len(want), frame_head(want), len(got), frame_head(got)))
 
     # A reboot answer leaves before PROGRAMN falls
     for k, (kind, _) in enumerate(expected):

@@ -22,6 +22,8 @@ QUIET_NS = 5000 * 20 + 1000        # quiet cycles of the testbench build, and th
 ERASE_GAP_US = 260
 PLACED_RESET_NS = 30000            # longest wait of a reset placed at a packet or report word
 RECORD_FIFO_WORDS = 1024
+TRACKS_EMPTIED = 10                # records a dsp reset may take: FIFO, holder and input
+TRACK_START_NS = 200               # a record popped just before a dsp reset may still start
 
 
 # Host addresses and ports of BLOCK_NETWORK, which the device itself holds
@@ -307,6 +309,14 @@ def build(case_path):
                 ctrl_reset(device, bus)
                 quiet_until = time_ns + PLACED_RESET_NS + hold + QUIET_NS
             continue
+        elif step == "holdreset":
+            # holdreset dsp HOLDER HOLD_NS: a dsp reset once the descriptor or track
+            # holder has an entry waiting behind another frame. It does not move the time.
+            if args[0] != "dsp" or args[1] not in ("descriptor", "track"):
+                raise SystemExit("%s:%d: holdreset takes dsp and a holder" % (case_path, number))
+            events.append("%d holdreset %s %s %d" % (time_ns, args[0], args[1], int(args[2])))
+            by_header |= bool(recordings)
+            continue
         elif step == "scanreset":
             # scanreset POSITION HOLD_NS: a ctrl reset once the packer scans POSITION,
             # which cuts the recording in progress at an instant the model cannot time
@@ -458,14 +468,14 @@ def shift_note(models, payload, own):
 
 
 def check_samples_by_header(sample_frames, recordings):
-    """Sample packets of a case with tx resets in its recordings. A tx reset drops
-    the packet being packed and the instants that fill while it lasts, and packing
-    starts afresh at the first complete instant after it. Every packet therefore
-    holds exactly the first packet that a packer started at its first instant
-    makes, the first packet after a reset carries the discontinuity flag, a packet
-    continues the one before it within a run of sequence numbers, and a reset loses
-    at most a full record FIFO and two packets. After the last reset nothing is
-    missing but the rest of a recording that a ctrl reset ended."""
+    """Sample packets of a case with tx or dsp resets in its recordings. Either reset
+    drops the packets queued and being packed and the instants that fill while it
+    lasts, and packing starts afresh at the first complete instant after it. Every
+    packet therefore holds exactly the first packet that a packer started at its
+    first instant makes, the first packet after a reset carries the discontinuity
+    flag, a packet continues the one before it within a run, and a reset loses at
+    most a full record FIFO and two packets. Nothing else is missing but the rest
+    of a recording that a ctrl reset ended."""
     models, instants = recording_model(recordings)
     flat, position_of = [], {}
     for number, taken in enumerate(instants):
@@ -534,7 +544,7 @@ def check_samples_by_header(sample_frames, recordings):
             failures.append("%s repeats or precedes instants already sent" % name)
         elif at > expected_at:
             if segment == 0 or not first_in_run:
-                failures.append("%s: instants %d to %d missing without a tx reset" % (name, expected_at, at - 1))
+                failures.append("%s: instants %d to %d missing without a reset" % (name, expected_at, at - 1))
             elif words_between(expected_at, at) > RECORD_FIFO_WORDS + 2 * packet_words:
                 failures.append("%s: %d words of instants missing across a tx reset, more than the FIFO "
                                 "and two packets hold" % (name, words_between(expected_at, at)))
@@ -545,7 +555,7 @@ def check_samples_by_header(sample_frames, recordings):
     if last < len(flat) and not unsent_tail_allowed(last):
         failures.append("instants %d to %d never sent" % (last, len(flat) - 1))
     summary = "%d packets equal to a packer started at their first instant, %d runs restarted after a " \
-              "tx reset, %d instants" % (notes["whole"], notes["restarts"], len(flat))
+              "reset, %d instants" % (notes["whole"], notes["restarts"], len(flat))
     return failures, summary
 
 
@@ -613,6 +623,8 @@ def check(out_path, expected, checks, recordings, reports, tracks, host, tx_rese
     bad_frames = []
     marks = []
     record_times = []
+    record_starts = []
+    track_starts = []
     for line in open(out_path):
         fields = line.split()
         if fields[0] == "progn":
@@ -649,6 +661,7 @@ def check(out_path, expected, checks, recordings, reports, tracks, host, tx_rese
         if port == packets.RECORD_PORT:
             record_frames.append(frame)
             record_times.append(int(fields[0]))
+            record_starts.append(int(fields[0]) - 8 * len(raw))
         elif port == packets.REPORT_PORT:
             report_frames.append(frame)
         else:
@@ -687,18 +700,22 @@ def check(out_path, expected, checks, recordings, reports, tracks, host, tx_rese
     # A good frame that ends after a placed tx reset started after it, because the
     # reset cuts the frame on the wire
     tx_marks = sorted(int(mark.split()[1]) for mark in marks if "tx" in mark.split()[2])
+    # A dsp reset lets the frame on the wire go on, so a packet after it started after it
+    dsp_marks = sorted((int(mark.split()[1]), int(mark.split()[3])) for mark in marks
+                       if mark.split()[0] == "holdreset")
     last_segment = 0
-    for frame, at in zip(record_frames, record_times):
+    for frame, at, start in zip(record_frames, record_times, record_starts):
         payload = packets.parse_udp(packets.parse_ipv4(packets.parse_ethernet(frame)[3])[3])[2]
         packet = packets.parse_record(payload)
         segment = sum(1 for mark in tx_marks if mark < at)
+        run = segment + sum(1 for mark, _ in dsp_marks if mark < start)
         if by_header and segment != last_segment and packet["sequence"] != 0:
             failures.append("first recorder packet after tx reset %d has sequence %d" % (segment, packet["sequence"]))
         last_segment = segment
         sequences.append(packet["sequence"])
         if packet["type"] == packets.TYPE_SAMPLES:
             samples_got.append(payload[:4] + bytes(8) + payload[12:])
-            by_header_frames.append((segment, packet, payload))
+            by_header_frames.append((run, packet, payload))
             frames_sent += packet["frames"]
             # Whole instants only: the frames field gives the payload length
             instant_bits = packet["count"] * 2 * packet["bits"]
@@ -709,6 +726,7 @@ def check(out_path, expected, checks, recordings, reports, tracks, host, tx_rese
                                    len(packet["payload"])))
         else:
             tracks_got.append(dict(packet, raw=payload))
+            track_starts.append(start)
     if by_header:
         header_failures, sample_summary = check_samples_by_header(by_header_frames, recordings)
         failures += header_failures
@@ -734,7 +752,9 @@ def check(out_path, expected, checks, recordings, reports, tracks, host, tx_rese
             or runs > 1 + tx_resets:
         failures.append("recorder sequence numbers not contiguous from 0 (%d tx resets): %s"
                         % (tx_resets, sequences[:20]))
-    if [t["slot"] for t in tracks_got] != tracks:
+    if dsp_marks:
+        failures += check_tracks_after_dsp_resets([t["slot"] for t in tracks_got], track_starts, tracks, dsp_marks)
+    elif [t["slot"] for t in tracks_got] != tracks:
         failures.append("tracking records for slots %s, expected %s" % ([t["slot"] for t in tracks_got], tracks))
     for record in tracks_got:
         slot = record["slot"]
@@ -775,6 +795,31 @@ def check(out_path, expected, checks, recordings, reports, tracks, host, tx_rese
     return failures, counts
 
 
+def check_tracks_after_dsp_resets(slots, starts, tracks, dsp_marks):
+    """Tracking records of a case with dsp resets. A dsp reset empties the track FIFO
+    and its holder, so of the records taken before it only those already on the wire
+    may leave, and it loses at most the records those hold."""
+    failures, position = [], 0
+    for slot, start in zip(slots, starts):
+        skipped = position
+        while position < len(tracks) and tracks[position] != slot:
+            position += 1
+        if position == len(tracks):
+            failures.append("tracking record for slot %d at %d ns is not the next one sent" % (slot, start))
+            return failures
+        for lost in range(skipped, position):
+            if not any(taken - TRACKS_EMPTIED <= lost < taken for _, taken in dsp_marks):
+                failures.append("tracking record %d (slot %d) lost without a dsp reset" % (lost, tracks[lost]))
+        for mark, taken in dsp_marks:
+            if position < taken and start > mark + TRACK_START_NS:
+                failures.append("tracking record %d (slot %d) taken before the dsp reset at %d ns left at %d ns"
+                                % (position, slot, mark, start))
+        position += 1
+    if position < len(tracks):
+        failures.append("tracking records %d to %d never sent" % (position, len(tracks) - 1))
+    return failures
+
+
 def report_note(datagram):
     try:
         report = packets.parse_report(datagram)
@@ -798,7 +843,7 @@ def main():
         events, expected, checks, recordings, reports, tracks, host, by_header = build(case)
         tx_resets = sum(1 for line in events if line.split()[1] in ("reset", "resetafter", "packreset", "reportreset")
                         and "tx" in line.split()[2])
-        placed = sum(1 for line in events if line.split()[1] in ("packreset", "reportreset"))
+        placed = sum(1 for line in events if line.split()[1] in ("packreset", "reportreset", "holdreset"))
         events_path = os.path.join(args.work, name + ".events")
         out_path = os.path.join(args.work, name + ".frames")
         with open(events_path, "w") as handle:

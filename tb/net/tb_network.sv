@@ -190,12 +190,18 @@ module tb_network;
 
   initial dec = '0;
 
+  // A dsp reset holds the decimator in reset too, so no word of an instant that
+  // meets the reset is sent from the reset on, and the words resume with the first
+  // instant that starts after the release.
   task automatic run_recorder(input int frames, input int factor);
+    bit dropped;
     for (int f = 0; f < frames; f++) begin
+      dropped = 0;
       for (int p = 0; p < 48 * factor; p++) begin
         @(posedge dsp_clk);
+        dropped |= !dsp_rst_n;
         for (int l = 0; l < 2; l++) begin
-          dec[l].stb      <= p < 32;
+          dec[l].stb      <= p < 32 && !dropped;
           dec[l].position <= 5'(p);
           dec[l].second   <= 8'(1000 + record_second);
           dec[l].index    <= 21'(record_index);
@@ -323,6 +329,40 @@ module tb_network;
     track.stb = 1'b0;
   endtask
 
+  // Tracking records taken by the unit, for the records a dsp reset empties
+  int tracks_taken = 0;
+
+  always @(posedge dsp_clk)
+    if (track.stb && track_ready) tracks_taken++;
+
+  // A reset once the descriptor or track holder has an entry waiting while a tracking
+  // record's data leaves, at least 40 bytes before its end, so the entry is certain
+  // to be held across the reset. A sample packet on the wire is avoided, because the
+  // reset empties its words and it leaves with a bad FCS. The mark gives the records
+  // taken before the reset.
+  function automatic bit holder_waits(input string holder);
+    bit sending;
+    sending = 32'(dut.transmitter.state) == 32'd4 && 32'(dut.transmitter.kind) == 32'd1
+              && dut.transmitter.data_left > 11'd40;
+    case (holder)
+      "descriptor": return sending && dut.descriptor_avail;
+      "track":      return sending && dut.track_avail;
+      default:      $fatal(1, "unknown holder %s", holder);
+    endcase
+    return 0;
+  endfunction
+
+  task automatic holder_reset(input string domain, input string holder, input longint hold_ns);
+    int cycles;
+    cycles = 0;
+    do begin
+      @(negedge tx_clk);
+      if (++cycles > 200000) $fatal(1, "the %s holder never waited behind a frame", holder);
+    end while (!holder_waits(holder));
+    $fwrite(out_file, "mark holdreset %0d %s %0d\n", $time / 1000, domain, tracks_taken);
+    domain_reset(domain, hold_ns);
+  endtask
+
   task automatic domain_reset(input string domain, input longint hold_ns);
     case (domain)
       "ctrl": ctrl_rst_n = 0;
@@ -341,7 +381,7 @@ module tb_network;
   // Event script
   // --------------------------------------------------------------------------
   initial begin
-    string events_path, out_path, line, kind, hex;
+    string events_path, out_path, line, kind, hex, holder_name;
     int    file, code;
     longint at_ns, value, extra;
     int    scan_wait;
@@ -406,6 +446,15 @@ module tb_network;
             automatic longint hold = value;
             if (step == "packreset") packet_reset(domain, words, hold);
             else                     report_reset(domain, words, hold);
+          join_none
+        end
+        "holdreset": begin
+          code = $sscanf(line, "%d %s %s %s %d", at_ns, kind, hex, holder_name, value);
+          if (code != 5) $fatal(1, "unparsed holdreset line: %s", line);
+          fork
+            automatic string domain = hex, holder = holder_name;
+            automatic longint hold = value;
+            holder_reset(domain, holder, hold);
           join_none
         end
         "record": begin

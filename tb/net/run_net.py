@@ -22,6 +22,7 @@ QUIET_NS = 5000 * 20 + 1000        # quiet cycles of the testbench build, and th
 ERASE_GAP_US = 260
 PLACED_RESET_NS = 30000            # longest wait of a reset placed at a packet or report word
 RECORD_FIFO_WORDS = 1024
+INSTANT_NS = 640                   # an instant at D = 1, 48 dsp cycles
 TRACKS_EMPTIED = 10                # records a dsp reset may take: FIFO, holder and input
 TRACK_START_NS = 200               # a record popped just before a dsp reset may still start
 
@@ -49,6 +50,10 @@ class Bus:
         self.disabled = []          # recorder configurations at each disable
         self.network = dict(NETWORK_DEFAULTS)
         self.frames_bad = 0
+
+    def host(self):
+        return ((self.network[0x005] << 32 | self.network[0x006]).to_bytes(6, "big"),
+                self.network[0x007].to_bytes(4, "big"))
 
     def __call__(self, write, address, data):
         block, offset = address >> 12, address & 0xFFF
@@ -160,12 +165,14 @@ def sample(slot, index, component):
     return (slot * 3571 + index * 113 + 5) % 262144 - 131072
 
 
-def ctrl_reset(device, bus):
+def ctrl_reset(device, bus, hosts):
+    hosts.append(bus.host())
     device.reset()
     bus.frames_bad = 0
     bus.unlocked = False
     bus.recorder = {"enable": 0, "bits": 8, "shift": 0, "mask": 0}
     bus.network = dict(NETWORK_DEFAULTS)
+    hosts.append(bus.host())
 
 
 def build(case_path):
@@ -181,6 +188,8 @@ def build(case_path):
     by_header = False               # a tx reset lands in a recording
     report_cut = None               # words of the next report taken before its reset
     report_restart = False          # a tx reset since the last report
+    hosts = []                      # host addresses in force around each ctrl reset
+    recording_end = 0
 
     for number, raw in enumerate(open(case_path), 1):
         line = raw.split("#")[0].split()
@@ -285,7 +294,7 @@ def build(case_path):
             time_ns += int(args[1]) + 5000
             # Only a ctrl reset returns the recorder and network settings to defaults
             if args[0] in ("ctrl", "ctrl+tx"):
-                ctrl_reset(device, bus)
+                ctrl_reset(device, bus, hosts)
                 quiet_until = time_ns - 5000 + QUIET_NS
             report_restart |= "tx" in args[0]
             continue
@@ -306,7 +315,7 @@ def build(case_path):
                 # the reset lands within PLACED_RESET_NS, so the quiet time is taken from its latest
                 if recordings and step == "packreset":
                     recordings[-1] = recordings[-1][:3] + (True,)
-                ctrl_reset(device, bus)
+                ctrl_reset(device, bus, hosts)
                 quiet_until = time_ns + PLACED_RESET_NS + hold + QUIET_NS
             continue
         elif step == "holdreset":
@@ -317,6 +326,21 @@ def build(case_path):
             events.append("%d holdreset %s %s %d" % (time_ns, args[0], args[1], int(args[2])))
             by_header |= bool(recordings)
             continue
+        elif step == "wirereset":
+            # wirereset DOMAIN BYTES HOLD_NS: a reset once the next frame to start has
+            # BYTES bytes on the wire, preamble included. It does not move the time.
+            domain, count, hold = args[0], int(args[1]), int(args[2])
+            events.append("%d wirereset %s %d %d" % (time_ns, domain, count, hold))
+            report_restart |= "tx" in domain
+            if "ctrl" in domain:
+                if recordings and time_ns < recording_end:
+                    if recordings[-1][3]:
+                        raise SystemExit("%s:%d: the recording is cut already" % (case_path, number))
+                    recordings[-1] = recordings[-1][:3] + (True,)
+                    by_header = True
+                ctrl_reset(device, bus, hosts)
+                quiet_until = time_ns + PLACED_RESET_NS + hold + QUIET_NS
+            continue
         elif step == "scanreset":
             # scanreset POSITION HOLD_NS: a ctrl reset once the packer scans POSITION,
             # which cuts the recording in progress at an instant the model cannot time
@@ -325,7 +349,7 @@ def build(case_path):
             events.append("%d scanreset %d %d" % (time_ns, int(args[0]), int(args[1])))
             recordings[-1] = recordings[-1][:3] + (True,)
             time_ns += int(args[1]) + 5000
-            ctrl_reset(device, bus)
+            ctrl_reset(device, bus, hosts)
             quiet_until = time_ns - 5000 + QUIET_NS
             continue
         elif step == "after":
@@ -341,6 +365,7 @@ def build(case_path):
             frames, factor = int(args[0]), int(args[1])
             bus.decimation = factor
             recordings.append((frames, factor, dict(bus.recorder), False))
+            recording_end = time_ns + frames * factor * INSTANT_NS
             events.append("%d record %d %d" % (time_ns, frames, factor))
             time_ns += 2000
             continue
@@ -375,8 +400,7 @@ def build(case_path):
         if step != "resend":
             last_frame = frame
     events.append("%d end" % (time_ns + 100000))
-    host = ((bus.network[0x005] << 32 | bus.network[0x006]).to_bytes(6, "big"), bus.network[0x007].to_bytes(4, "big"))
-    return events, expected, checks, recordings, reports, tracks, host, by_header
+    return events, expected, checks, recordings, reports, tracks, hosts + [bus.host()], by_header
 
 
 def expected_record_packets(recordings, frames_sent):
@@ -503,6 +527,12 @@ def check_samples_by_header(sample_frames, recordings):
             total += bin(config["mask"]).count("1") * 2 * config["bits"]
         return total // 32
 
+    def cut_tail(first, last):
+        """Whether instants first to last - 1 are the unsent rest of recordings that
+        a ctrl reset ended after they had sent some, and last starts a recording."""
+        return first > 0 and flat[first][1] > 0 and flat[last][1] == 0 and \
+            all(recordings[flat[at][0]][3] for at in range(first, last))
+
     def unsent_tail_allowed(first):
         return all(recordings[flat[at][0]][3] for at in range(first, len(flat)))
 
@@ -526,7 +556,7 @@ def check_samples_by_header(sample_frames, recordings):
         got = bytearray(raw[:4] + bytes(8) + raw[12:])
         # The time is unknown only while tx relearns it after a reset, and then only
         # the low byte of the second is defined
-        if packet["flags"] & packets.FLAG_TIME_UNKNOWN and segment > 0:
+        if packet["flags"] & packets.FLAG_TIME_UNKNOWN and (segment > 0 or cut):
             got[12:16] = key[0].to_bytes(4, "big")
             got[24] &= ~packets.FLAG_TIME_UNKNOWN & 0xFF
         want = packets.sample_packet(0, key[0], key[1], body["frames"], config["mask"], config["bits"],
@@ -543,7 +573,9 @@ def check_samples_by_header(sample_frames, recordings):
         if at < expected_at:
             failures.append("%s repeats or precedes instants already sent" % name)
         elif at > expected_at:
-            if segment == 0 or not first_in_run:
+            if cut_tail(expected_at, at):
+                pass
+            elif segment == 0 or not first_in_run:
                 failures.append("%s: instants %d to %d missing without a reset" % (name, expected_at, at - 1))
             elif words_between(expected_at, at) > RECORD_FIFO_WORDS + 2 * packet_words:
                 failures.append("%s: %d words of instants missing across a tx reset, more than the FIFO "
@@ -614,7 +646,7 @@ def without_time(packet):
 # -----------------------------------------------------------------------------
 # Checking
 # -----------------------------------------------------------------------------
-def check(out_path, expected, checks, recordings, reports, tracks, host, tx_resets, by_header, placed):
+def check(out_path, expected, checks, recordings, reports, tracks, hosts, tx_resets, by_header, placed):
     failures = []
     control_frames, record_frames, report_frames = [], [], []
     summary = None
@@ -625,6 +657,7 @@ def check(out_path, expected, checks, recordings, reports, tracks, host, tx_rese
     record_times = []
     record_starts = []
     track_starts = []
+    host_at = 0
     for line in open(out_path):
         fields = line.split()
         if fields[0] == "progn":
@@ -652,12 +685,23 @@ def check(out_path, expected, checks, recordings, reports, tracks, host, tx_rese
         except ValueError as error:
             bad_frames.append("frame at %s ns: %s" % (fields[0], error))
             continue
+        # Every IPv4 header on the wire holds its checksum
+        if kind == packets.ETHERTYPE_IPV4 and (len(body) < 20 or packets.ones_sum(body[:20]) != 0xFFFF):
+            failures.append("frame at %s ns to %s %s: IPv4 header checksum does not hold"
+                            % (fields[0], frame[0:6].hex(), body[16:20].hex()))
+            continue
         port = None
         if kind == packets.ETHERTYPE_IPV4 and body[9] == packets.PROTOCOL_UDP:
             port = struct.unpack(">H", body[22:24])[0]
-        if port in (packets.RECORD_PORT, packets.REPORT_PORT) and (frame[0:6], body[16:20]) != host:
-            failures.append("frame at %s ns to %s %s, host is %s %s"
-                            % (fields[0], frame[0:6].hex(), body[16:20].hex(), host[0].hex(), host[1].hex()))
+        # Frames to the host carry one host's addresses whole, in the order the host held them
+        if port in (packets.RECORD_PORT, packets.REPORT_PORT):
+            address = (frame[0:6], body[16:20])
+            if address in hosts[host_at:]:
+                host_at = hosts.index(address, host_at)
+            else:
+                failures.append("frame at %s ns to %s %s, host is %s"
+                                % (fields[0], address[0].hex(), address[1].hex(),
+                                   " then ".join("%s %s" % (m.hex(), i.hex()) for m, i in hosts[host_at:])))
         if port == packets.RECORD_PORT:
             record_frames.append(frame)
             record_times.append(int(fields[0]))
@@ -840,10 +884,11 @@ def main():
     passed = failed = 0
     for case in args.cases:
         name = os.path.splitext(os.path.basename(case))[0]
-        events, expected, checks, recordings, reports, tracks, host, by_header = build(case)
-        tx_resets = sum(1 for line in events if line.split()[1] in ("reset", "resetafter", "packreset", "reportreset")
+        events, expected, checks, recordings, reports, tracks, hosts, by_header = build(case)
+        tx_resets = sum(1 for line in events if line.split()[1] in ("reset", "resetafter", "packreset", "reportreset",
+                                                                    "wirereset")
                         and "tx" in line.split()[2])
-        placed = sum(1 for line in events if line.split()[1] in ("packreset", "reportreset", "holdreset"))
+        placed = sum(1 for line in events if line.split()[1] in ("packreset", "reportreset", "holdreset", "wirereset"))
         events_path = os.path.join(args.work, name + ".events")
         out_path = os.path.join(args.work, name + ".frames")
         with open(events_path, "w") as handle:
@@ -855,7 +900,7 @@ def main():
         if run.returncode != 0 or not os.path.exists(out_path):
             failures, counts = ["simulator exit %d: %s" % (run.returncode, run.stdout[-500:] + run.stderr[-500:])], ""
         else:
-            failures, counts = check(out_path, expected, checks, recordings, reports, tracks, host, tx_resets,
+            failures, counts = check(out_path, expected, checks, recordings, reports, tracks, hosts, tx_resets,
                                      by_header, placed)
         if failures:
             failed += 1

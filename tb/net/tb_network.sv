@@ -363,6 +363,24 @@ module tb_network;
     domain_reset(domain, hold_ns);
   endtask
 
+  // A reset once the next frame to start has the given bytes on the wire, preamble
+  // included. Bytes are counted on the falling edge, so the test is on the rising.
+  task automatic wire_reset(input string domain, input int bytes, input longint hold_ns);
+    int cycles;
+    cycles = 0;
+    do begin
+      @(posedge rgmii_txc);
+      if (++cycles > 200000) $fatal(1, "no idle wire before a reset at byte %0d", bytes);
+    end while (active);
+    cycles = 0;
+    do begin
+      @(posedge rgmii_txc);
+      if (++cycles > 200000) $fatal(1, "no frame reached byte %0d", bytes);
+    end while (!(active && frame_bytes.size() == bytes));
+    $fwrite(out_file, "mark wirereset %0d %s %0d\n", $time / 1000, domain, bytes);
+    domain_reset(domain, hold_ns);
+  endtask
+
   task automatic domain_reset(input string domain, input longint hold_ns);
     case (domain)
       "ctrl": ctrl_rst_n = 0;
@@ -455,6 +473,16 @@ module tb_network;
             automatic string domain = hex, holder = holder_name;
             automatic longint hold = value;
             holder_reset(domain, holder, hold);
+          join_none
+        end
+        "wirereset": begin
+          code = $sscanf(line, "%d %s %s %d %d", at_ns, kind, hex, extra, value);
+          if (code != 5) $fatal(1, "unparsed wirereset line: %s", line);
+          fork
+            automatic string domain = hex;
+            automatic int bytes = int'(extra);
+            automatic longint hold = value;
+            wire_reset(domain, bytes, hold);
           join_none
         end
         "record": begin

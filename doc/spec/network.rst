@@ -374,6 +374,25 @@ tx_reset_local_pll  ctrl and tx reset together for 500 ns at word 100 of a packe
 tx_reset_long       48 subbands at 8 bits, D = 2. tx resets of 20 us across a            pass
                     packet close and of 5 us inside a packet. 16 packets equal,
                     2 restarts, OVERRUNS 0
+frame_length        Echo requests of 1,518 to 1,526 bytes and control requests of 1,522  pass
+                    to 1,526 bytes, all with a good FCS. Up to 1,522 bytes they are
+                    answered, and every longer frame is counted in FRAMES_BAD and
+                    dropped unanswered, its write not executed
+dsp_reset_holders   12 subbands at 16 bits, shift 2, D = 1 (600 Mb/s) in bursts of 64    pass
+                    tracking records. dsp resets of 500 ns and 5 us placed while a
+                    closed packet's descriptor or the next record waits in its holder
+                    behind a record on the wire. 63 packets equal to a packer started
+                    at their first instant, 4 restarts, no record taken before a reset
+                    sent after it
+ctrl_reset_records  ctrl resets at bytes 2 to 44 (every sixth byte) of a tracking        pass
+                    record on the wire, in eight bursts of 64 records to a host set
+                    before each. Every frame carries the host's MAC and IP or the
+                    defaults whole, under a true header checksum, and all 512 records
+                    leave
+ctrl_reset_packets  ctrl resets at bytes 4, 16, 28, 40 and 600 of a sample packet at     pass
+                    600 Mb/s (24 subbands at 8 bits, D = 1). The packet on the wire
+                    goes to the host, the one closed after the reset to the defaults,
+                    under true checksums. 25 packets equal
 ==================  ===================================================================  ======
 
 Faults were planted once to see the checks fail: a replay that executes the
@@ -412,6 +431,27 @@ shifted by 1 to 239 words (tx_reset_packets), by 100 words (tx_reset_local_pll) 
 as a new report (16 datagrams in tx_reset_reports). The 15 earlier cases pass on both
 units (run record of transmit resets during recording).
 
+Four cases place a reset by what the unit is doing. dsp_reset_holders waits until
+the descriptor or the track holder has an entry waiting while a tracking record's data
+leaves, at least 40 bytes before its end, and the testbench stops the sample stream
+at the reset and resumes it with the first instant that starts after the release, as
+the decimator in the same reset does. Its packets are checked by header as in the
+tx_reset cases, with the sequence numbers running on, and of the tracking records
+taken before a reset only those already on the wire may leave. ctrl_reset_records and
+ctrl_reset_packets place the reset at a byte of the next frame on the wire, counted
+from the first preamble byte. run_net.py checks the IPv4 header checksum of every
+frame, and every frame to the record or report port must carry the addresses of one
+host setting whole, in the order in which they were held. frame_length reads
+FRAMES_BAD after each long frame. On the unit before the repairs of the read holders,
+the receive length check and the ctrl reset of the address copies, all four failed:
+frames of 1,523 to 1,525 bytes were answered (frame_length, 17 answers of 11), the
+first packet after a dsp reset carried the header of the packet that had closed
+before it and every later packet the header of the one before (dsp_reset_holders),
+and the frame on the wire at a ctrl reset left with mixed addresses under a wrong
+checksum at six of eight bytes (ctrl_reset_records) and three of five
+(ctrl_reset_packets), where the packet closed after the reset at the other two
+carried the default MAC with the host's IP. The 19 other cases pass on both units.
+
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
@@ -436,6 +476,19 @@ Known weaknesses
   (resets_frame).
 - No report cut by a tx reset had a fragment leave on the wire before the reset, so
   that allowance of the report check was never exercised.
+- No case places a dsp reset while a report descriptor waits in its holder, nor while
+  a sample packet is on the wire. That packet leaves with an inverted FCS, and the
+  sequence check would take its number as lost.
+- A ctrl reset is placed on the wire from the second preamble byte on, so the cycles
+  in which the transmitter loads a frame's header fields and forms its checksum are
+  not hit on purpose.
+- The placement of dsp_reset_holders reads the transmitter's state and frame kind by
+  their encodings. A change of either enum moves the placement, which a time-out
+  shows only when the condition is never met.
+- FRAMES_BAD is modelled only for runts, frames with a bad FCS and the sized frames.
+  No case reads it after a frame cut by an rx reset.
+- The placed dsp and ctrl resets are driven on the unit's reset inputs. The path from
+  RESET bits 5 and 9 through the system unit is not part of these cases.
 - The header check of the tx_reset cases was rewritten for the drop rule after its
   spoiled-input runs, and that form has been seen to fail only on the earlier unit.
 - Line coverage of the unit testbench has not been measured.

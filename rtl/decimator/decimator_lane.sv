@@ -544,10 +544,17 @@ module decimator_lane
   setting_t last;
   assign last = setting_of(int'(s9.setting));
 
+  // The queue is sized for a change of D, when the old D's last jobs still
+  // wait and the new D queues its jobs behind them. A fetch reads only an entry
+  // written in an earlier cycle, and a write never reaches the entry being
+  // fetched, so the read-during-write bypass is left out (no_rw_check).
+  localparam int JOB_DEPTH = 512;
+  localparam int JOB_BITS  = $clog2(JOB_DEPTH);
+
   job_t job_in, job_out;
-  logic job_push, job_pop, job_ready;
-  logic [5:0] job_write, job_read;
-  job_t job_ram [32];
+  logic job_push, job_pop, job_ready, job_full, job_fetch;
+  logic [JOB_BITS:0] job_write, job_read;
+  (* ram_style = "block", no_rw_check *) job_t job_ram [JOB_DEPTH];
 
   always_comb begin
     job_in.mode        = last.mode;
@@ -568,25 +575,36 @@ module decimator_lane
     end
   end
 
+  // job_out is the block RAM's read register and holds the next job whenever
+  // job_ready is set. It is refilled in the cycle it is taken, so jobs of one
+  // cycle still run back to back.
   assign job_push  = s9.live && s9.job;
-  assign job_ready = job_write != job_read;
-  assign job_out   = job_ram[job_read[4:0]];
+  assign job_full  = job_write == {!job_read[JOB_BITS], job_read[JOB_BITS-1:0]};
+  assign job_fetch = job_write != job_read && (!job_ready || job_pop);
 
-  always_ff @(posedge clk)
-    if (job_push && (job_write - job_read) != 6'd32)
-      job_ram[job_write[4:0]] <= job_in;
+  always_ff @(posedge clk) begin
+    if (job_push && !job_full)
+      job_ram[job_write[JOB_BITS-1:0]] <= job_in;
+    if (job_fetch)
+      job_out <= job_ram[job_read[JOB_BITS-1:0]];
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       job_write <= '0;
       job_read  <= '0;
+      job_ready <= 1'b0;
       overflow  <= 1'b0;
     end else begin
-      overflow <= job_push && (job_write - job_read) == 6'd32;
-      if (job_push && (job_write - job_read) != 6'd32)
+      overflow <= job_push && job_full;
+      if (job_push && !job_full)
         job_write <= job_write + 1'b1;
-      if (job_pop)
-        job_read <= job_read + 1'b1;
+      if (job_fetch) begin
+        job_read  <= job_read + 1'b1;
+        job_ready <= 1'b1;
+      end else if (job_pop) begin
+        job_ready <= 1'b0;
+      end
     end
 
   // ==========================================================================

@@ -214,7 +214,7 @@ def chain(carrier, subband, predicts, seconds, decimation=2, length_log2=8, peri
     samples = carrier.samples(-history, history + frames * FRAME_SAMPLES, noise, rng)
     rows = channelizer.channelize(samples)[:, subband]
 
-    lane = dechirp.Lane(0, frames_per_second, decimation << length_log2)
+    lane = dechirp.Lane(0, frames_per_second, decimation << length_log2, CHANNELIZER_DELAY)
     filters_lane = decimator.Lane(frames_per_second, CHANNELIZER_DELAY, decimation)
     cfg = detector.Config(length_log2=length_log2, length_log2_max=13, period=period, mask=1,
                           threshold=threshold, scale=scale, post=True, decimation=decimation,
@@ -233,7 +233,8 @@ def chain(carrier, subband, predicts, seconds, decimation=2, length_log2=8, peri
                     frame=in_second, i=int(value.real), q=int(value.imag))
         mixed, record = lane.step(word)
         # Only position 0 is fed, so the flip is closed here as position 31 would
-        lane.flip_second = None
+        if in_second == CHANNELIZER_DELAY:
+            lane.flip_second = None
         if record is not None:
             records.append(dict(record, second=second))
         out = filters_lane.step(mixed)

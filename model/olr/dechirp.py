@@ -14,6 +14,7 @@ ACCEL_BITS = 20          # 2^-72 cycle per sample^3, signed
 OFFSET_FREQ_BITS = 64    # 2^-64 cycle per sample
 OFFSET_RATE_BITS = 48    # 2^-72 cycle per sample^2, signed
 TAG_BITS = 4
+CHANNELIZER_DELAY = 1    # frames; the decimators label frame f as output time f - 1
 FREQ_STEP_BITS = 48      # 2^-48 cycle per sample
 RATE_STEP_BITS = 40      # 2^-72 cycle per sample^2
 
@@ -135,11 +136,15 @@ class Slot:
 
 
 class Lane:
-    """One dechirp lane of 32 slots, processing lane words in arrival order."""
+    """One dechirp lane of 32 slots, processing lane words in arrival order.
+    Switches and the block grid start at frame channelizer_delay of each second,
+    the frame that the decimators label output time 0."""
 
-    def __init__(self, lane, frames_per_second, block_frames=1):
+    def __init__(self, lane, frames_per_second, block_frames=1,
+                 channelizer_delay=CHANNELIZER_DELAY):
         self.lane = lane
         self.frames = frames_per_second
+        self.delay = channelizer_delay
         self.block_frames = max(1, block_frames)
         self.block_count = 0
         self.slots = [Slot() for _ in range(32)]
@@ -154,7 +159,7 @@ class Lane:
 
     def reset(self):
         """dsp reset: every state clears, the block length is kept."""
-        self.__init__(self.lane, self.frames, self.block_frames)
+        self.__init__(self.lane, self.frames, self.block_frames, self.delay)
 
     def stage(self, position, predict):
         self.spare[position] = predict
@@ -168,14 +173,14 @@ class Lane:
         slot = self.slots[position]
         record_kind = None
 
+        first_of_second = word["frame"] == self.delay
         if position == 0:
-            if word["frame"] == 0 or self.block_count + 1 >= self.block_frames:
+            if first_of_second or self.block_count + 1 >= self.block_frames:
                 self.block_count = 0
             else:
                 self.block_count += 1
         boundary = self.block_count == 0
 
-        first_of_second = word["frame"] == 0
         if first_of_second and self.flip_second is not None \
                 and (self.flip_second & 0xFF) == word["second"]:
             slot.load(self.spare[position])

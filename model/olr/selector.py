@@ -11,6 +11,9 @@ SUBBAND_SAMPLES_PER_FRAME = 128
 # Arms later than this many frames before the last frame of the second are refused
 ARM_MARGIN_FRAMES = 3
 
+# The table switches on the frame that the decimators label output time 0
+CHANNELIZER_DELAY = 1
+
 
 def frames_per_second(samples_per_second):
     return samples_per_second // SUBBAND_SAMPLES_PER_FRAME
@@ -31,8 +34,9 @@ def entry_fields(value):
 class Selector:
     """Selection tables, arm and frame reordering at frame granularity."""
 
-    def __init__(self, samples_per_second):
+    def __init__(self, samples_per_second, channelizer_delay=CHANNELIZER_DELAY):
         self.frames = frames_per_second(samples_per_second)
+        self.delay = channelizer_delay
         self.tables = [[0] * SLOTS, [0] * SLOTS]
         self.active = 0
         self.armed = False
@@ -92,11 +96,11 @@ class Selector:
             self.pending_switch = (self.arm_second, self.changed_mask())
             self.missed = True
 
-    # decision in the last frame of a second, switch in frame 0 of the arm second
+    # decision in the last frame of a second, switch at output time 0 of the arm second
     def step(self, second, frame):
         if frame == self.frames - 1:
             self.decide(second)
-        if frame == 0 and self.pending_switch is not None \
+        if frame == self.delay and self.pending_switch is not None \
                 and (self.pending_switch[0] & 0xFF) == (second & 0xFF):
             self.active = 1 - self.active
             self.effect_second = self.pending_switch[0]

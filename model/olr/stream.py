@@ -268,12 +268,14 @@ def supported(run, decimation):
     return reasons
 
 
-def lane_boundaries(lengths, frames, frames_per_second):
-    """Frames at which the lanes start a block: block_count of dechirp.Lane is zero."""
-    changes = sorted(lengths.items())
+def lane_boundaries(lengths, frames, frames_per_second, delay):
+    """Frames at which the lanes start a block: block_count of dechirp.Lane is zero.
+    The grid is counted on output time, frame - delay."""
+    changes = sorted((at - delay, length) for at, length in lengths.items())
+    frames -= delay
     starts, frame = [], 0
     while frame < frames:
-        starts.append(frame)
+        starts.append(frame + delay)
         second_end = (frame // frames_per_second + 1) * frames_per_second
         candidate = second_end
         for position, (at, length) in enumerate(changes):
@@ -313,7 +315,7 @@ def expected_instants(run, start=None, chunk_frames=None):
     records = []
 
     # selection, predict flips and block lengths, as top.data_path() takes them
-    table = selector.Selector(top.SAMPLES_PER_SECOND)
+    table = selector.Selector(top.SAMPLES_PER_SECOND, delay)
     if "selection" in run.settings:
         for slot, (converter, subband) in enumerate(top.selection_entries(run.settings["selection"])):
             table.write_entry(slot, selector.entry(converter, subband))
@@ -329,12 +331,13 @@ def expected_instants(run, start=None, chunk_frames=None):
     lengths = top.block_lengths(run, decimation)
 
     # Segments end at every lane block start, selection event, and the last
-    # frame of a second, where the selector decides.
-    cuts = set(lane_boundaries(lengths, frames, frames_per_second))
+    # frame of a second, where the selector decides. Switches fall on the lane
+    # block start at output time 0 of a second.
+    boundaries = set(lane_boundaries(lengths, frames, frames_per_second, delay))
+    cuts = {0} | boundaries
     cuts |= {frame for frame in events if frame < frames}
     cuts |= {second * frames_per_second - 1 for second in range(1, frames // frames_per_second + 2)
              if second * frames_per_second - 1 < frames}
-    boundaries = set(lane_boundaries(lengths, frames, frames_per_second))
     if chunk_frames:
         cuts |= set(range(0, frames, chunk_frames))
     cuts = sorted(cut for cut in cuts if 0 <= cut < frames) + [frames]
@@ -369,14 +372,14 @@ def expected_instants(run, start=None, chunk_frames=None):
 
         # lane events at the first frame of the segment
         kinds = [None] * 64
-        if frame_in_second == 0 and second in flips:
+        if frame_in_second == delay and second in flips:
             predicts = flips.pop(second)
             for slot in range(64):
                 state.load(slot, predicts[slot])
                 state.tag[slot] = (state.tag[slot] + 1) & 15
                 kinds[slot] = dechirp.KIND_PREDICT
             loaded = True
-        if frame_in_second == 0 and select_second is not None \
+        if frame_in_second == delay and select_second is not None \
                 and (select_second & 0xFF) == (second & 0xFF):
             for slot in range(64):
                 if select_mask >> slot & 1:

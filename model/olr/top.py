@@ -626,12 +626,12 @@ def data_path(run, rows, valid, decimation, delay, start=None):
     scheduler = unit("scheduler", "advance")
     frames_per_second = SAMPLES_PER_SECOND // 128
 
-    table = selector.Selector(SAMPLES_PER_SECOND)
+    table = selector.Selector(SAMPLES_PER_SECOND, delay)
     if "selection" in run.settings:
         for slot, (converter, subband) in enumerate(selection_entries(run.settings["selection"])):
             table.write_entry(slot, selector.entry(converter, subband))
         table.arm(TIME_OF_FIRST_PPS + 1, TIME_OF_FIRST_PPS, 0)
-    lanes = [dechirp.Lane(lane, frames_per_second) for lane in range(2)]
+    lanes = [dechirp.Lane(lane, frames_per_second, channelizer_delay=delay) for lane in range(2)]
     lengths = block_lengths(run, decimation)
     loop = Loop(run, start)
 
@@ -764,10 +764,11 @@ def data_path(run, rows, valid, decimation, delay, start=None):
 
 
 def channelizer_delay():
-    """The channelizer delay in frames that the top level hands the decimators."""
+    """The channelizer delay in frames that the top level hands the lanes and the
+    decimators."""
     path = os.path.join(os.path.dirname(__file__), "..", "..", "rtl", "top", "olr_top.sv")
     with open(path) as handle:
-        found = re.findall(r"\.CHANNELIZER_DELAY\s*\((\d+)\)", handle.read())
+        found = re.findall(r"localparam\s+int\s+CHANNELIZER_DELAY\s*=\s*(\d+)\s*;", handle.read())
     if len(found) != 1:
         raise ModelMissing("olr_top.sv sets CHANNELIZER_DELAY %d times" % len(found))
     return int(found[0])

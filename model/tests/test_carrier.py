@@ -81,10 +81,11 @@ def test_reports_cross_updates_and_the_switch(decimation):
     rows = recovered(decimation)
     updates = [(r["second"], r["frame"]) for r in records if r["kind"] == dechirp.KIND_UPDATE]
     switch = [(r["second"], r["frame"]) for r in records if r["kind"] == dechirp.KIND_PREDICT]
-    assert len(updates) >= 2 and (FIRST + 2, 0) in switch
+    start = (FIRST + 2, carrier.CHANNELIZER_DELAY)
+    assert len(updates) >= 2 and start in switch
     # reports measured after an update in force, and after the switch
-    assert any(updates[0] < (second, frame) < (FIRST + 2, 0) for second, frame, _, _ in rows)
-    assert any((second, frame) > (FIRST + 2, 0) for second, frame, _, _ in rows)
+    assert any(updates[0] < (second, frame) < start for second, frame, _, _ in rows)
+    assert any((second, frame) > start for second, frame, _, _ in rows)
 
 
 def test_fault_channelizer_delay_left_out():

@@ -5,7 +5,7 @@
 import math
 import random
 
-from olr import dechirp, scheduler, selector
+from olr import dechirp, decimator, scheduler, selector
 
 SUBBAND_RATE = 1_562_500.0
 EPOCH = 1_562_500
@@ -107,12 +107,16 @@ def test_flip_switches_every_slot_on_the_first_sample():
         lane.stage(position, dechirp.pack_predict(position << 40, 0, 0, 0))
     lane.flip_second = 1
     outputs = []
-    for word in lane_words(1, 2):
+    for word in lane_words(1, 3):
         out, record = lane.step(word)
         outputs.append((out, record))
+    switch = 32 * dechirp.CHANNELIZER_DELAY
     for position in range(32):
         out, record = outputs[position]
+        assert record is None and out["valid"] == 0 and out["tag"] == 0
+        out, record = outputs[switch + position]
         assert record["kind"] == dechirp.KIND_PREDICT and record["phase"] == position << 40
+        assert record["frame"] == dechirp.CHANNELIZER_DELAY
         assert out["valid"] == 1 and out["tag"] == 1
 
 
@@ -131,7 +135,7 @@ def test_update_applies_once_at_block_start_and_stale_is_discarded():
         if record:
             records.append(record)
     assert [r["slot"] for r in records] == [10]
-    assert records[0]["frame"] == 4 and records[0]["tag"] == 1
+    assert records[0]["frame"] == 4 + dechirp.CHANNELIZER_DELAY and records[0]["tag"] == 1
     assert lane.applied == 1 and lane.discarded == 1
 
 
@@ -143,10 +147,44 @@ def test_selection_switch_clears_offsets_and_advances_tag():
     lane.slots[3].tag = 9
     lane.select_second = 1
     lane.select_mask = 1 << (2 * 3 + 1)
-    records = [lane.step(word)[1] for word in lane_words(1, 1, lane=1)]
-    assert records[3]["kind"] == dechirp.KIND_SELECTION and records[3]["tag"] == 10
+    records = [lane.step(word)[1] for word in lane_words(1, 2, lane=1)]
+    switch = 32 * dechirp.CHANNELIZER_DELAY
+    assert records[switch + 3]["kind"] == dechirp.KIND_SELECTION
+    assert records[switch + 3]["tag"] == 10
     assert lane.slots[3].offset_rate == 0
-    assert all(r is None for k, r in enumerate(records) if k != 3)
+    assert all(r is None for k, r in enumerate(records) if k != switch + 3)
+
+
+def test_switch_and_update_start_detector_blocks_at_d1():
+    """At D = 1 the first sample of a second under a switch, and the first sample
+    under an applied update, are the first of a detector block in output time."""
+    frames, points = 64, 8
+    lane = dechirp.Lane(0, frames, block_frames=points)
+    output = decimator.Lane(frames, dechirp.CHANNELIZER_DELAY, 1)
+    lane.stage(0, dechirp.pack_predict(0, 1 << 58, 0, 0))
+    lane.flip_second = 1
+    tags = {}
+    for second in range(3):
+        for frame in range(frames):
+            if second == 2 and frame == 0:
+                lane.stage(0, dechirp.pack_predict(0, 1 << 57, 0, 0))
+                lane.flip_second = 2
+            if second == 1 and frame == 20:
+                lane.post(0, lane.slots[0].tag, 1 << 30, 0)
+            word = dict(lane=0, position=0, valid=1, first=1, second=second, frame=frame,
+                        i=1000, q=0)
+            mixed, record = lane.step(word)
+            # only position 0 is fed, so the flip is closed here
+            if record is not None and record["kind"] == dechirp.KIND_PREDICT:
+                lane.flip_second = None
+            out = output.step(mixed)
+            if out is not None:
+                tags[(out["second"], out["index"])] = out["tag"]
+    changes = [key for key, tag in sorted(tags.items())
+               if (key[0], key[1] - 1) in tags and tags[(key[0], key[1] - 1)] != tag]
+    changes += [(s, 0) for s in (1, 2) if tags.get((s - 1, frames - 1)) != tags.get((s, 0))]
+    assert sorted(changes) == [(1, 0), (1, 24), (2, 0)]
+    assert all(index % points == 0 for _, index in changes)
 
 
 # -----------------------------------------------------------------------------

@@ -7,6 +7,7 @@ module dechirp_lane
   import lane_pkg::*;
 #(
   parameter int SAMPLES_PER_SECOND = SAMPLES_PER_SECOND_PROD,
+  parameter int CHANNELIZER_DELAY  = 1,
   parameter bit LANE               = 1'b0
 ) (
   input  logic          clk,
@@ -41,8 +42,8 @@ module dechirp_lane
 
   output logic          decide_point,
   output logic [7:0]    decide_second,
-  output logic          epoch_ahead,
-  output logic [7:0]    ahead_second,
+  output logic          epoch_word,
+  output logic [7:0]    epoch_second,
   output logic          flip_done,
   output logic          select_done,
   output logic          sequence_error,
@@ -54,6 +55,16 @@ module dechirp_lane
   localparam int FRAMES_PER_SECOND = SAMPLES_PER_SECOND / 128;
   localparam logic [FRAME_BITS-1:0] LAST_FRAME = FRAME_BITS'(FRAMES_PER_SECOND - 1);
 
+  // The decimator labels frame f as output time f - CHANNELIZER_DELAY, so a
+  // second of output time starts at frame CHANNELIZER_DELAY. Switches and the
+  // block grid start there, a frame after the epoch word, which leaves lane
+  // control that frame to take a late flip from a registered epoch.
+  localparam logic [FRAME_BITS-1:0] SWITCH_FRAME = FRAME_BITS'(CHANNELIZER_DELAY);
+
+  if (CHANNELIZER_DELAY < 1 || CHANNELIZER_DELAY >= FRAMES_PER_SECOND) begin : g_delay_check
+    $error("CHANNELIZER_DELAY must lie between 1 and a second less one frame");
+  end
+
   // ==========================================================================
   // Cycle 0: word arrives, state read
   // ==========================================================================
@@ -63,7 +74,7 @@ module dechirp_lane
 
   // The crossing FIFO sits apart from the lane, so its word is registered
   // here before any logic and the long route ends at a flip-flop. A second
-  // register shows an epoch word to lane control one cycle before cycle 0.
+  // register lets the memories be read a cycle ahead of cycle 0.
   lane_word_t ahead_word;
   logic       ahead_pop;
 
@@ -82,26 +93,30 @@ module dechirp_lane
   // that the switch and block boundary decisions of cycle 0 start from
   // registers (runs/top-pnr, run 20: the frame compare, the block count's
   // increment and its zero compare made one chain of eleven LUTs)
-  logic word_first, word_start, word_last;
+  logic word_first, word_start, word_last, word_switch;
 
   always_ff @(posedge clk) begin
-    ahead_word <= in_word;
-    word       <= ahead_word;
-    word_first <= ahead_word.frame == '0;
-    word_start <= ahead_word.position == 5'd0;
-    word_last  <= ahead_word.frame == LAST_FRAME;
+    ahead_word  <= in_word;
+    word        <= ahead_word;
+    word_first  <= ahead_word.frame == '0;
+    word_start  <= ahead_word.position == 5'd0;
+    word_last   <= ahead_word.frame == LAST_FRAME;
+    word_switch <= ahead_word.frame == SWITCH_FRAME;
   end
 
-  assign epoch_ahead  = ahead_pop && ahead_word.position == 5'd0 && ahead_word.frame == '0;
-  assign ahead_second = ahead_word.second;
+  // Epoch word for lane control, from flip-flops only
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) epoch_word <= 1'b0;
+    else        epoch_word <= ahead_pop && ahead_word.position == 5'd0 && ahead_word.frame == '0;
+
+  assign epoch_second = word.second;
 
   assign position = word.position;
 
-  logic first_of_second, flip_now, select_now, select_clear;
+  logic flip_now, select_now, select_clear;
 
-  assign first_of_second = word_first;
-  assign flip_now        = pop && flip_decided && first_of_second && word.second == flip_second;
-  assign select_now      = pop && select_decided && first_of_second && word.second == select_second;
+  assign flip_now        = pop && flip_decided && word_switch && word.second == flip_second;
+  assign select_now      = pop && select_decided && word_switch && word.second == select_second;
   assign select_clear    = select_now && select_mask[position];
 
   assign decide_point  = pop && word_start && word_last;
@@ -109,7 +124,7 @@ module dechirp_lane
   assign flip_done     = flip_now && position == 5'd31;
   assign select_done   = select_now && position == 5'd31;
 
-  // Block boundaries. A block starts at position 0 of the first frame of a
+  // Block boundaries. A block starts at position 0 of the switch frame of a
   // second or of the frame after a block's last; count_zero keeps
   // block_count == 0 as a register, so the boundary is one LUT deep. The
   // count never wraps to zero: it restarts once it reaches block_frames - 1,
@@ -117,7 +132,7 @@ module dechirp_lane
   logic [FRAME_BITS-1:0] block_count;
   logic        block_end, block_restart, count_zero, boundary;
 
-  assign block_restart = first_of_second || block_end;
+  assign block_restart = word_switch || block_end;
   assign boundary      = word_start ? block_restart : count_zero;
 
   always_ff @(posedge clk or negedge rst_n)

@@ -49,8 +49,8 @@ module lane_control
   output logic [FRAME_BITS-1:0] block_frames,
   input  logic             decide_point,
   input  logic [7:0]       decide_second,
-  input  logic [1:0]       epoch_ahead,
-  input  logic [7:0]       ahead_second [2],
+  input  logic [1:0]       epoch_word,
+  input  logic [7:0]       word_second [2],
   input  logic [1:0]       flip_done,
   input  logic [1:0]       select_done,
   input  logic [1:0]       sequence_error,
@@ -120,8 +120,10 @@ module lane_control
   sync_bit armed_synchronizer (.clk (clk), .rst_n (rst_n), .d (armed), .q (armed_sync));
 
   // When the decision point of a second was not seen, after a chan or dsp
-  // reset, the flag is sampled instead by the first epoch word of either lane,
-  // one cycle before that lane takes it, and the outcome holds for both lanes
+  // reset, the flag is sampled instead two cycles after the first epoch word
+  // of either lane, and the outcome holds for both lanes. The lanes switch a
+  // frame after the epoch word, so the epoch is registered here first and the
+  // route from the lanes ends at a flip-flop.
   // A dsp reset after staging clears the count and the bank bits, so the
   // staged bank is no longer the spare one and the flip must not happen
   logic       stage_complete;
@@ -134,12 +136,17 @@ module lane_control
     if (!rst_n) staged_all <= 1'b0;
     else        staged_all <= stage_complete;
 
-  logic       decide_seen, epoch_done;
+  logic       decide_seen, epoch_done, epoch_seen;
   logic [7:0] decide_for, epoch_done_second, epoch_second;
   logic       epoch_first, late_take;
 
-  assign epoch_second = epoch_ahead[0] ? ahead_second[0] : ahead_second[1];
-  assign epoch_first  = |epoch_ahead && !(epoch_done && epoch_done_second == epoch_second);
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) epoch_seen <= 1'b0;
+    else        epoch_seen <= |epoch_word;
+
+  always_ff @(posedge clk) epoch_second <= epoch_word[0] ? word_second[0] : word_second[1];
+
+  assign epoch_first  = epoch_seen && !(epoch_done && epoch_done_second == epoch_second);
   assign late_take    = epoch_first && !flip_decided && armed_sync && stage_complete &&
                         armed_second == epoch_second && !(decide_seen && decide_for == epoch_second);
 

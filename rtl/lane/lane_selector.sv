@@ -5,7 +5,8 @@
 module lane_selector
   import olr_pkg::*;
 #(
-  parameter int SAMPLES_PER_SECOND = SAMPLES_PER_SECOND_PROD
+  parameter int SAMPLES_PER_SECOND = SAMPLES_PER_SECOND_PROD,
+  parameter int CHANNELIZER_DELAY  = 1
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -27,6 +28,10 @@ module lane_selector
   localparam int ARM_MARGIN_FRAMES = 3;
   localparam logic [FRAME_BITS-1:0] LAST_FRAME = FRAME_BITS'(FRAMES_PER_SECOND - 1);
   localparam logic [FRAME_BITS-1:0] ARM_LIMIT  = FRAME_BITS'(FRAMES_PER_SECOND - 1 - ARM_MARGIN_FRAMES);
+
+  // The table switches on the frame that the decimator labels output time 0
+  // of the second, with the lanes
+  localparam logic [FRAME_BITS-1:0] SWITCH_FRAME = FRAME_BITS'(CHANNELIZER_DELAY);
 
   // --------------------------------------------------------------------------
   // Selection tables
@@ -173,7 +178,7 @@ module lane_selector
   logic [3:0]            read_valid;
   logic                  read_active;
 
-  assign switch_now     = frame_complete && decided && frame_number == '0 &&
+  assign switch_now     = frame_complete && decided && frame_number == SWITCH_FRAME &&
                           data_second[7:0] == arm_second[7:0];
 
   // The bank in force, the arm and their status are host configuration. They

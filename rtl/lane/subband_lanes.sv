@@ -6,7 +6,8 @@ module subband_lanes
   import olr_pkg::*;
   import lane_pkg::*;
 #(
-  parameter int SAMPLES_PER_SECOND = SAMPLES_PER_SECOND_PROD
+  parameter int SAMPLES_PER_SECOND = SAMPLES_PER_SECOND_PROD,
+  parameter int CHANNELIZER_DELAY  = 1
 ) (
   // chan domain
   input  logic                 chan_clk,
@@ -50,7 +51,8 @@ module subband_lanes
   logic             switch_pulse;
 
   lane_selector #(
-    .SAMPLES_PER_SECOND (SAMPLES_PER_SECOND)
+    .SAMPLES_PER_SECOND (SAMPLES_PER_SECOND),
+    .CHANNELIZER_DELAY  (CHANNELIZER_DELAY)
   ) selector (
     .clk           (chan_clk),
     .rst_n         (chan_rst_n),
@@ -214,8 +216,8 @@ module subband_lanes
   logic [1:0]  decide_point;
   logic [7:0]  decide_second [2];
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [1:0]  epoch_ahead;
-  logic [7:0]  ahead_second [2];
+  logic [1:0]  epoch_word;
+  logic [7:0]  word_second [2];
   logic [1:0]  flip_done, select_done, sequence_error, applied, discarded, loaded;
 
   // Registered before the crossing, so the level never glitches
@@ -255,8 +257,8 @@ module subband_lanes
     .block_frames     (block_frames),
     .decide_point     (decide_point[0]),
     .decide_second    (decide_second[0]),
-    .epoch_ahead      (epoch_ahead),
-    .ahead_second     (ahead_second),
+    .epoch_word       (epoch_word),
+    .word_second      (word_second),
     .flip_done        (flip_done),
     .select_done      (select_done),
     .sequence_error   (sequence_error),
@@ -275,6 +277,7 @@ module subband_lanes
 
     dechirp_lane #(
       .SAMPLES_PER_SECOND (SAMPLES_PER_SECOND),
+      .CHANNELIZER_DELAY  (CHANNELIZER_DELAY),
       .LANE               (1'(l))
     ) lane (
       .clk              (dsp_clk),
@@ -302,8 +305,8 @@ module subband_lanes
       .record           (record[l]),
       .decide_point     (decide_point[l]),
       .decide_second    (decide_second[l]),
-      .epoch_ahead      (epoch_ahead[l]),
-      .ahead_second     (ahead_second[l]),
+      .epoch_word       (epoch_word[l]),
+      .epoch_second     (word_second[l]),
       .flip_done        (flip_done[l]),
       .select_done      (select_done[l]),
       .sequence_error   (sequence_error[l]),

@@ -188,8 +188,14 @@ module olr_top
   logic [24:0]     detector_block_frames;
   logic            update_ready;
 
+  // The channelizer delays every subband by exactly one subband sample. The
+  // decimators label each output with its centred time, and the lanes switch
+  // and count blocks on the same time.
+  localparam int CHANNELIZER_DELAY = 1;
+
   subband_lanes #(
-    .SAMPLES_PER_SECOND (SAMPLES_PER_SECOND)
+    .SAMPLES_PER_SECOND (SAMPLES_PER_SECOND),
+    .CHANNELIZER_DELAY  (CHANNELIZER_DELAY)
   ) lanes (
     .chan_clk, .chan_rst_n, .sub (sub_staged), .chan_second,
     .chan_reg_req (selector_req), .chan_reg_rsp (selector_rsp),
@@ -210,10 +216,9 @@ module olr_top
   pipe_stage #(.WIDTH ($bits(track_record))) record_stage (.clk (dsp_clk), .d (track_record),
                                                            .q (track_record_staged));
 
-  // The channelizer delays every subband by exactly one subband sample
   decimator_unit #(
     .SAMPLES_PER_SECOND (SAMPLES_PER_SECOND),
-    .CHANNELIZER_DELAY  (1)
+    .CHANNELIZER_DELAY  (CHANNELIZER_DELAY)
   ) decimators (
     .clk (dsp_clk), .rst_n (dsp_rst_n),
     .mix (mix_staged), .dec, .decimation,

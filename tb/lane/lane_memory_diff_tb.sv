@@ -43,8 +43,8 @@ module lane_memory_diff_tb;
     track_record_t record;
     logic          decide_point;
     logic [7:0]    decide_second;
-    logic          epoch_ahead;
-    logic [7:0]    ahead_second;
+    logic          epoch_word;
+    logic [7:0]    epoch_second;
     logic          flip_done;
     logic          select_done;
     logic          sequence_error;
@@ -62,8 +62,8 @@ module lane_memory_diff_tb;
     .stream_lost, .update_write, .update_position, .update_number, .update_freq_step,
     .update_rate_step, .block_frames,
     .mix (dut.mix), .record (dut.record), .decide_point (dut.decide_point),
-    .decide_second (dut.decide_second), .epoch_ahead (dut.epoch_ahead),
-    .ahead_second (dut.ahead_second), .flip_done (dut.flip_done), .select_done (dut.select_done),
+    .decide_second (dut.decide_second), .epoch_word (dut.epoch_word),
+    .epoch_second (dut.epoch_second), .flip_done (dut.flip_done), .select_done (dut.select_done),
     .sequence_error (dut.sequence_error), .applied (dut.applied), .discarded (dut.discarded),
     .loaded (dut.loaded));
 
@@ -74,8 +74,8 @@ module lane_memory_diff_tb;
     .stream_lost, .update_write, .update_position, .update_number, .update_freq_step,
     .update_rate_step, .block_frames,
     .mix (ref_out.mix), .record (ref_out.record), .decide_point (ref_out.decide_point),
-    .decide_second (ref_out.decide_second), .epoch_ahead (ref_out.epoch_ahead),
-    .ahead_second (ref_out.ahead_second), .flip_done (ref_out.flip_done),
+    .decide_second (ref_out.decide_second), .epoch_word (ref_out.epoch_word),
+    .epoch_second (ref_out.epoch_second), .flip_done (ref_out.flip_done),
     .select_done (ref_out.select_done), .sequence_error (ref_out.sequence_error),
     .applied (ref_out.applied), .discarded (ref_out.discarded), .loaded (ref_out.loaded));
 

@@ -19,6 +19,10 @@ CTRL_BLOCK = 0x1000
 NEXT_TABLE = 0x040
 PREDICT_TABLE = 0x200
 
+# The testbench keeps the lanes' default channelizer delay, so switches fall on
+# this frame of the second
+SWITCH_FRAME = dechirp.CHANNELIZER_DELAY
+
 
 def pattern(converter, subband, second, frame):
     x = ((converter * 0x9E3779B1) ^ (subband * 0x85EBCA77)
@@ -239,7 +243,7 @@ def check(case_path, out_dir, samples):
             address, data, error = int(event[2]), int(event[3]), int(event[4])
             second, frame = int(event[5]), int(event[6])
             local = address & 0xFFF
-            if model_selector.armed and (second, frame) >= (model_selector.arm_second, 2):
+            if model_selector.armed and (second, frame) >= (model_selector.arm_second, SWITCH_FRAME + 2):
                 model_selector.armed = False
             if NEXT_TABLE <= local < NEXT_TABLE + 64:
                 if pending_table is None:
@@ -327,7 +331,7 @@ def check(case_path, out_dir, samples):
         if domain != "ctrl":
             back = second * frames + frame - 8
             following = min([s for s in flips if s > second], default=1 << 30)
-            windows.append(((back // frames, back % frames), (following, 0)))
+            windows.append(((back // frames, back % frames), (following, SWITCH_FRAME)))
 
     # An outage mutes the stream until the epoch frame logged at its end
     outages = []
@@ -335,7 +339,7 @@ def check(case_path, out_dir, samples):
         mask, down, up = int(event[1]), (int(event[2]), int(event[3])), (int(event[4]), int(event[5]))
         back = down[0] * frames + down[1] - 8
         following = min([s for s in flips if s > down[0]], default=1 << 30)
-        windows.append(((back // frames, back % frames), (following, 0)))
+        windows.append(((back // frames, back % frames), (following, SWITCH_FRAME)))
         outages.append((mask, down, up))
     if len(outages) != len(plan["outages"]):
         fail("%d outages ran, case has %d" % (len(outages), len(plan["outages"])))
@@ -512,9 +516,9 @@ def check_resets(plan, out_dir):
                 dropped += 1
         for window in windows:
             nxt = min([s for s in switches if s > window[0]], default=1 << 30)
-            if window <= (second, frame) < (nxt, 0) and valid:
+            if window <= (second, frame) < (nxt, SWITCH_FRAME) and valid:
                 invalid_after += 1
-        if switches and second >= switches[-1] and (second, frame) >= (switches[-1], 0) and not valid:
+        if switches and second >= switches[-1] and (second, frame) >= (switches[-1], SWITCH_FRAME) and not valid:
             fail("sample after the last switch is not valid: %s" % line)
             break
     if dropped:
@@ -533,7 +537,7 @@ def check_resets(plan, out_dir):
 
 
 def check_sweep(out_dir):
-    """Every trial switches all 64 slots on frame 0 of its second, or none."""
+    """Every trial switches all 64 slots on the switch frame of its second, or none."""
     fail = Failures()
     trials = [(int(e[1]), int(e[2])) for e in read_lines(out_dir / "events.txt") if e[0] == "S"]
     flipped = {}
@@ -545,7 +549,7 @@ def check_sweep(out_dir):
     for second, offset in trials:
         slots = flipped.pop(second, [])
         if slots and (sorted(s for s, _ in slots) != list(range(64))
-                      or any(frame != 0 for _, frame in slots)):
+                      or any(frame != SWITCH_FRAME for _, frame in slots)):
             fail("arm at %+d cycles: %d slots switched in second %d" % (offset, len(slots), second))
         outcome.append((offset, bool(slots)))
     if flipped:
@@ -568,7 +572,7 @@ def check_sweep(out_dir):
 
 
 def check_epoch_sweep(out_dir):
-    """After a chan reset, every trial switches all 64 slots on frame 0 of the
+    """After a chan reset, every trial switches all 64 slots on the switch frame of the
     epoch, or none, and one sampling point near the first epoch word decides."""
     fail = Failures()
     trials = [(int(e[1]), int(e[2])) for e in read_lines(out_dir / "events.txt") if e[0] == "E"]
@@ -581,7 +585,7 @@ def check_epoch_sweep(out_dir):
     for second, offset in trials:
         slots = flipped.pop(second, [])
         if slots and (sorted(s for s, _ in slots) != list(range(64))
-                      or any(frame != 0 for _, frame in slots)):
+                      or any(frame != SWITCH_FRAME for _, frame in slots)):
             fail("flag at %+d cycles: %d slots switched in second %d" % (offset, len(slots), second))
         outcome.append((offset, bool(slots)))
     if flipped:
@@ -658,8 +662,8 @@ def check_cancel_sweep(plan, out_dir, samples):
             fail("%s: table writes or arm refused before the trial" % name)
             continue
 
-        lanes_next = switches.pop((second + 1, 0), set())
-        lanes_after = switches.pop((second + 2, 0), set())
+        lanes_next = switches.pop((second + 1, SWITCH_FRAME), set())
+        lanes_after = switches.pop((second + 2, SWITCH_FRAME), set())
         if error == 0:
             # the cancel won: nothing pending, nothing decided, the new arm is
             # accepted and both the table and the lanes switch at T+2

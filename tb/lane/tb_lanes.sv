@@ -392,7 +392,7 @@ module tb_lanes
                 force dut.armed = 1'b1;
                 raised = 1'b1;
               end
-              if (arrival < 0 && (dut.g_lane[0].lane.epoch_ahead || dut.g_lane[1].lane.epoch_ahead))
+              if (arrival < 0 && (dut.g_lane[0].lane.epoch_word || dut.g_lane[1].lane.epoch_word))
                 arrival = cycle;
               cycle++;
               if (cycle > 100_000) $fatal(1, "no epoch word after the chan reset");

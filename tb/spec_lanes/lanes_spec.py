@@ -26,6 +26,7 @@ REG_ACK_CYCLES = 16
 PHASE_LIMIT = 0.001                   # cycle, over the second
 STAGE_BUDGET = 2048
 CTRL_PER_SAMPLE = 4                   # ctrl cycles per converter sample: 50 MHz against 200 Msps
+SWITCH_FRAME = 1                      # frame of output time 0, after the channelizer's delay
 
 SEL_STATUS, SEL_ARM, SEL_EFFECT, SEL_CANCEL = 0x000, 0x001, 0x002, 0x003
 SEL_SECOND, SEL_NEXT, SEL_ACTIVE = 0x006, 0x040, 0x080
@@ -156,23 +157,24 @@ class Expectation:
         self.applied = 0
         self.replaced = 0
         slots = [SlotState() for _ in range(SLOTS)]
-        selection = None
+        selection, first_selection = None, False
         pending = defaultdict(list)
         for second, frame, slot, number, fstep, rstep in plan.updates:
             pending[(second, frame)].append((slot, number, fstep, rstep))
         fps, block = plan.fps, plan.block_frames
         for second in seconds:
-            if second in plan.selections:
-                new = plan.selections[second]
-                changed = set(range(SLOTS)) if selection is None else \
-                    {g for g in range(SLOTS) if new[g] != selection[g]}
-                first_selection = selection is None
-                selection = new
-            else:
-                changed, first_selection = set(), False
+            changed = set()
             for frame in range(fps):
                 if stop and (second, frame) >= stop:
                     return
+                if frame == SWITCH_FRAME and second in plan.selections:
+                    new = plan.selections[second]
+                    changed = set(range(SLOTS)) if selection is None else \
+                        {g for g in range(SLOTS) if new[g] != selection[g]}
+                    first_selection = selection is None
+                    selection = new
+                elif frame == SWITCH_FRAME:
+                    first_selection = False
                 block_now = block
                 domain = getattr(plan, "reset_frames", {}).get((second, frame))
                 if domain == "dsp":
@@ -183,7 +185,7 @@ class Expectation:
                 for g in range(SLOTS):
                     state = slots[g]
                     events = []
-                    if frame == 0 and second in plan.predicts:
+                    if frame == SWITCH_FRAME and second in plan.predicts:
                         p = plan.predicts[second][g]
                         state.phase, state.freq, state.rate, state.accel = p[0], p[1], signed(p[2], 48), signed(p[3], 20)
                         state.exact_phase = p[0] << 32
@@ -193,13 +195,13 @@ class Expectation:
                         state.loaded = True
                         state.since_switch = 0
                         events.append(1)
-                    if frame == 0 and g in changed:
+                    if frame == SWITCH_FRAME and g in changed:
                         state.ofreq = state.orate = 0
                         state.exact_ofreq = state.exact_orate = 0
                         events.append(2)
                     if events:
                         state.tag = (state.tag + 1) % 16
-                    if frame % block_now == 0 and state.mailbox is not None:
+                    if (frame - SWITCH_FRAME) % block_now == 0 and state.mailbox is not None:
                         number, fstep, rstep = state.mailbox
                         state.mailbox = None
                         if number == state.tag and not events:
@@ -601,21 +603,24 @@ def check_main(report, plan, log):
     got = check_mix(report, plan, expect, log, plan.checked)
     check_records(report, expect, log)
 
-    # selection change: last frame of second 4 from A, frame 0 of second 5 from B
-    fps = plan.fps
+    # selection change: the frame before the switch frame of second 5 from A, the
+    # switch frame from B
     rows = []
     for g in plan.changed:
-        before = (g % 2, g // 2, 4, fps - 1)
-        after = (g % 2, g // 2, 5, 0)
+        before = (g % 2, g // 2, 5, SWITCH_FRAME - 1)
+        after = (g % 2, g // 2, 5, SWITCH_FRAME)
         ok = (before in got and after in got and got[before]["y"] == expect.words[before]["y"]
               and got[after]["y"] == expect.words[after]["y"])
         rows.append(ok)
-    report.check("selection change at the epoch of second 5 and not before", all(rows),
-                 f"{len(rows)} changed slots, last frame of second 4 from the old table and "
-                 f"frame 0 of second 5 from the new, {rows.count(False)} differ")
-    switched = [k for k in got if k[2] == 3 and k[3] == 0 and got[k]["valid"]]
-    report.check("first predicts switch all 64 slots on frame 0 of second 3", len(switched) == SLOTS,
-                 f"{len(switched)} slots valid on frame 0 of second 3")
+    report.check("selection change at output time 0 of second 5 and not before", all(rows),
+                 f"{len(rows)} changed slots, frame {SWITCH_FRAME - 1} of second 5 from the old "
+                 f"table and frame {SWITCH_FRAME} from the new, {rows.count(False)} differ")
+    switched = [k for k in got if k[2] == 3 and k[3] == SWITCH_FRAME and got[k]["valid"]]
+    early = [k for k in got if k[2] == 3 and k[3] < SWITCH_FRAME and got[k]["valid"]]
+    report.check("first predicts switch all 64 slots on the switch frame of second 3",
+                 len(switched) == SLOTS and not early,
+                 f"{len(switched)} slots valid on frame {SWITCH_FRAME} of second 3, "
+                 f"{len(early)} valid before it")
     report.check("no port activity in reset", not log.violations,
                  f"{len(log.violations)} violations" + (f" ({log.violations[0]})" if log.violations else ""))
 
@@ -823,7 +828,7 @@ def check_race(report, plan, log):
         flag_ps = ctrl_edge_ps(arm["cycle"] + plan.staging)
         decision_ps = DSP_FIRST_PS + take_cycle.get(second - 1, 0) * DSP_PERIOD_PS
         offset = (flag_ps - decision_ps) / 1000.0
-        slots = switches.get((second, 0), [])
+        slots = switches.get((second, SWITCH_FRAME), [])
         switched = sorted(slots) == list(range(SLOTS))
         none = not slots
         missed = bool(st["read"] >> 4 & 1)
@@ -833,12 +838,12 @@ def check_race(report, plan, log):
         if not consistent:
             bad.append((second, round(offset), len(slots), arm["error"], st["read"], ef["read"]))
     armed = {trial[0] for trial in plan.trials} | {3}
-    stray = [k for k in switches if k[1] != 0 or k[0] not in armed]
-    report.check("every race arm switches all 64 slots on frame 0 or is reported missed",
+    stray = [k for k in switches if k[1] != SWITCH_FRAME or k[0] not in armed]
+    report.check("every race arm switches all 64 slots on the switch frame or is reported missed",
                  not bad and not stray,
                  f"{len(rows)} trials, {sum(r[1] for r in rows)} switched all slots, "
                  f"{sum(r[2] for r in rows)} switched none, {len(bad)} other, "
-                 f"{len(stray)} switches off frame 0 of an armed second"
+                 f"{len(stray)} switches off the switch frame of an armed second"
                  + (f" (first {first(bad, 2)})" if bad else ""))
     taken = [r[0] for r in rows if r[1]]
     missed = [r[0] for r in rows if r[2]]
@@ -974,7 +979,8 @@ def check_resets(report, plan, log):
         if r["kind"] in (1, 2):
             counts[(r["second"], r["frame"])] += 1
     switched = sorted(k for k, v in counts.items() if v >= SLOTS)
-    report.check("predict switches", switched == [(3, 0), (5, 0), (7, 0), (8, 0), (9, 0), (12, 0)],
+    report.check("predict switches",
+                 switched == [(s, SWITCH_FRAME) for s in (3, 5, 7, 8, 9, 12)],
                  f"at {switched}, expected seconds 3, 5 and 8 (recovered after the chan and dsp "
                  f"resets), 7, 9 and 12 (the arm for 11 was lost with the ctrl reset)")
 

@@ -229,7 +229,8 @@ Ordering where requests meet
 * A predict switch and a selection switch on the same sample advance the tag
   once, and an update waiting at that sample is discarded.
 * The armed flag is sampled once per second, at the decision point or, when
-  that was not seen, at the first epoch word of either lane. A flag raised
+  that was not seen, two dsp cycles after the first epoch word of either lane
+  is taken, a frame before the switch. A flag raised
   after that point takes no effect in that second, and the scheduler reports
   the arm as missed when the second passes.
 * The scheduler's cycle count (0x003) reads 0 in the ctrl cycle in which the

@@ -1099,8 +1099,9 @@ o_f (2^-64 cycle per sample) and rate offset o_r (2^-72 cycle per sample squared
 from the predict (F_p in 2^-64, R and A in 2^-72 cycle per sample, per sample squared
 and cubed) that took effect at the epoch S of the last predict switch record at or
 before it. That is the host's armed table, or the kept table stepped to S by the rule
-of the lanes' section on the kept table. With n and n_k the frames from frame 0 of S to
-the reference frame and to the record, and
+of the lanes' section on the kept table. With n and n_k the frames from the first sample
+of S (frame 1, the frame of the predict switch record) to the reference frame and to the
+record, and
 Q(n) = 2^8 n F_p + C(n, 2) R + C(n, 3) A,
 
   phi_mix = 2^-72 (2^24 phi_k + Q(n) - Q(n_k) + 2^8 (n - n_k) o_f

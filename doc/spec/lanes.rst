@@ -58,8 +58,9 @@ arm of the ``main`` case, which needs that epoch, is accepted.
 
 The table has two banks. The host writes the next bank, then arms it for a
 named second S. The arm is taken at the start of the last frame of second S-1
-(the decision point), and the switch happens at the read pass of frame 0 of S,
-so every slot changes on the same frame. The changed-slot mask, computed during
+(the decision point), and the switch happens at the read pass of the first
+frame of S in output time (section on switches, updates and tags), so every
+slot changes on the same frame. The changed-slot mask, computed during
 every read pass, is frozen at the decision point and sent to the lanes with S.
 
 An arm is refused (error response) when
@@ -142,7 +143,7 @@ Pipeline
 
 Words are taken from the lane FIFO as they arrive, at most one per cycle, and
 pass two registers before cycle 0, because the FIFO is placed apart from the
-lane and lane control sees an epoch word in the second register. The
+lane and the memories below are read a cycle ahead. The
 state of a slot is read in cycle 0, switches and the update are applied in
 cycle 1, the next state is computed in cycles 2 and 3 and written back at the
 end of cycle 3. The same slot is read again 32 words later, at least 32
@@ -151,9 +152,9 @@ DP16KD as 64 words (two banks of 32). Offsets and tags (116 bits) sit in four
 DP16KD and the mailbox (92 bits) in three, read a cycle ahead at the position of
 the word in the second register; a write in the cycle of that read is forwarded,
 so cycle 0 sees every write up to the cycle before it. A slot's offsets read as
-zero until the lane has written them once after reset. The first frame, position
-0 and last frame of a word are compared in the second register too, and the
-block count keeps a registered zero flag, so the block boundary decision of
+zero until the lane has written them once after reset. The first frame, switch
+frame, position 0 and last frame of a word are compared in the second register
+too, and the block count keeps a registered zero flag, so the block boundary decision of
 cycle 0 starts from registers (run record top-pnr, run 20).
 
 The NCO takes the top 12 phase bits. A quarter-wave table of 1,024 entries
@@ -166,8 +167,18 @@ bits. A mix word leaves twelve cycles after its lane word left the FIFO.
 Switches, updates and tags
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Every slot carries a 4-bit tag that goes out with each sample. The rules are
-applied in this order at a slot's sample.
+Every slot carries a 4-bit tag that goes out with each sample.
+
+Switches and block boundaries follow output time, the label that the
+decimators give each sample (decimator section, time labels and delay). The
+first sample of second S is therefore the word of frame CHANNELIZER_DELAY of S,
+a parameter of ``subband_lanes`` that ``olr_top`` sets to the channelizer's
+delay of one frame for the lanes and the decimators alike. The word of frame 0
+belongs to second S-1 in output time and is mixed as before the switch. At
+D = 1 a switch then takes effect at output sample 0 of S, the first of the
+detector's block 0, and an update at the first sample of a detector block.
+
+The rules are applied in this order at a slot's sample.
 
 1. Predict switch, at the first sample of second S when the flip was decided:
    phase, frequency, rate and acceleration are read from the spare bank, the
@@ -186,20 +197,21 @@ applied in this order at a slot's sample.
 The update number is therefore the tag that the measured blocks carried. An
 update measured on data before a switch, or before another update, never
 applies, because the tag has moved on. A new update for a slot replaces an
-unapplied one in its mailbox. A block boundary is every frame whose index
-within the second is a multiple of the block length, counted from frame 0 of
-each second. The block length is the detector's block length in force (FFT
+unapplied one in its mailbox. A block boundary is every frame whose output
+time within the second is a multiple of the block length, counted from the
+first sample of each second. The block length is the detector's block length in force (FFT
 points times D, in subband samples) on the ``block_length`` port, which
 ``olr_top`` takes from the detector's ``block_frames``, so updates land on the
 detector's block grid. At D of 2 and more the decimator spreads the new tag
 over the first outputs of the block, which the detector drops (the detector
 section on switches). A length of 0 counts as 1, and a
-length of 2^21 or more has its only boundary at frame 0. BLOCK_LANE 0x001 reads
+length of 2^21 or more has its only boundary at the first sample of the second.
+BLOCK_LANE 0x001 reads
 the length in force. A write of the same value is accepted and changes
 nothing, and a write of any other value is refused. The port may change at a
 D switch, which reaches the lanes from the decimator after the lanes have
-taken position 0 of that epoch frame. Frame 0 is a boundary whatever the
-length, and the next boundary is decided 48 cycles later. The detector's update
+taken position 0 of that epoch frame. The first sample of a second is a
+boundary whatever the length, and the next boundary is decided 48 cycles later. The detector's update
 passes two register stages in ``olr_top`` before the mailbox. The 4-bit tag repeats after 16 changes, which needs 16 switches or
 updates while one update waits in a mailbox, and this cannot happen while
 updates arrive at most once per block.
@@ -269,8 +281,10 @@ way must be armed again.
 
 When the decision point of S was not seen, which happens after a chan reset
 (the first frame is then the epoch frame) or a dsp reset released in the last
-frame of S-1, the flag is sampled instead one cycle before the first lane takes
-position 0 of frame 0 of S. The first epoch word of either lane decides for
+frame of S-1, the flag is sampled instead two cycles after the first lane takes
+position 0 of frame 0 of S (the epoch word), a frame before the switch. Lane
+control registers the epoch word before it compares seconds, so the route from
+the lanes ends at a flip-flop. The first epoch word of either lane decides for
 both, so all 64 slots flip on one sample or none do. A decided flip whose epoch
 goes by unseen is dropped at the next epoch word, and ctrl reports the arm as
 missed.
@@ -466,8 +480,9 @@ main              First selection and predicts, 96 applied and 7 discarded      
                   equal the model bit for bit.
 arm_race          Armed flag raised at every dsp cycle from 96 before to 96      pass
                   after the decision point (193 trials). 95 trials switched
-                  all 64 slots on frame 0, 98 switched none. The last switching
-                  trial raised the flag 2 cycles before the decision point.
+                  all 64 slots on the switch frame, 98 switched none. The last
+                  switching trial raised the flag 2 cycles before the decision
+                  point.
 resets            ctrl reset during staging and during the copy of the table     pass
                   taken at 2 (the kept table is dropped), dsp reset and chan
                   reset in mid-traffic, each followed by a read in the first
@@ -482,7 +497,7 @@ config_resets     chan, dsp and ctrl reset alone in mid-traffic after the host  
                   (cancel, block length 7, table word) and a read presented at
                   the release (STATUS 0x9, block length 10, effect second 7).
                   No acknowledge in reset. The predicts come back by themselves
-                  at 4 and 7. From each predict switch 96,896 samples and 371
+                  at 4 and 7. From each predict switch 96,768 samples and 371
                   records equal the model.
 arm_limit         Predict arm at ctrl cycle 4,951 (limit 4,952) accepted and     pass
                   taken at the next second. 448 table writes while armed are
@@ -495,34 +510,34 @@ cancel            Selection cancel before its decision point accepted, second   
                   samples and 74 records equal the model.
 epoch_race        Armed flag raised at every dsp cycle from 12 before to 12      pass
                   after the first epoch word that follows a chan reset, with no
-                  decision point seen (25 trials). 11 switched all 64 slots on
-                  frame 0, 14 switched none. The last switching trial raised
-                  the flag 2 cycles before the word.
+                  decision point seen (25 trials). 12 switched all 64 slots on
+                  the switch frame, 13 switched none. The last switching trial
+                  raised the flag 1 cycle before the word.
 recover_outage    Three station reference outages (chan and dsp in reset, no     pass
                   words) released at ctrl cycles of about 4,700, 1,800 and
                   6,800 of the second. The stream returns at 4, 8 and 11 and
                   the kept table flips at 4, 8 and 12, 6,800 being past the
                   deadline. A selection arm for 3, whose decision point fell in
                   the first outage, is taken at 5 (effect second 5, taken-late
-                  bit). 72,064 samples and 293 records equal the model, whose
+                  bit). 71,872 samples and 293 records equal the model, whose
                   kept table is stepped by the model scheduler.
 staged_reset      dsp reset at frame 150 after a host table for 3 was staged.    pass
                   The host table does not switch in, the arm ends as missed
-                  (STATUS 0x70 at 4), and the kept table flips at 3. 32,768
+                  (STATUS 0x70 at 4), and the kept table flips at 3. 32,704
                   samples equal the model. The previous unit switched at 3 to
                   the stale bank (23,682 failures).
 recover_arms      Host arms meeting recovery arms after chan resets. A new       pass
                   table written and armed for 3 while the kept table is being
                   restaged for 3 replaces it. A table armed for 5 while the
                   recovery for 4 is outstanding waits for it. Switches at 2, 3,
-                  4 (recovery) and 5, RECOVERIES 1, 37,376 samples equal the
+                  4 (recovery) and 5, RECOVERIES 1, 37,248 samples equal the
                   model. The unit that refused both failed (table writes
                   refused in the recovery).
 recover_resets    chan reset alone at frames 80 and 200 (stream back at the      pass
                   next epoch), a ctrl reset that keeps the kept table (second 7
                   read), and dsp resets at frames 60 and 180. Recoveries at 3,
                   6, 8 and 10. A block length write that disagrees is refused.
-                  70,912 samples and 320 records equal the model.
+                  70,656 samples and 320 records equal the model.
 cancel_race       Selection cancels at every chan cycle from 4 before to 4       pass
                   after the decision point of their arm, one trial every two
                   seconds, each followed at once by a slot write and an arm
@@ -547,12 +562,13 @@ recover_release   dsp resets that begin before ctrl cycle 4,952 (D - 2,048)     
                   muted from 4,500 to about 5,950 and to about 6,300. The
                   kept table flips at 4, 6 and 9, second 8 being lost with
                   the recovery outstanding (STATUS 0xE0, effect second 6),
-                  RECOVERIES 3. 81,344 samples and 300 records equal the
+                  RECOVERIES 3. 81,152 samples and 301 records equal the
                   model.
-model             16 pytest tests: NCO error, mixer saturation, epoch phase      pass
+model             17 pytest tests: NCO error, mixer saturation, epoch phase      pass
                   error, pack formats, switch and update rules, arm windows,
                   cancel rule, a late selection arm, the kept-table step
-                  against the sample recursion.
+                  against the sample recursion, and at D = 1 the first samples
+                  under a switch and an update on the decimator's labels.
 ================  =============================================================  ======
 
 The config_resets case failed on the previous unit, in which the bank in force, the
@@ -633,9 +649,10 @@ Known weaknesses
   the arm limit. The predict arm limit is shown from both sides by
   arm_second_start, at ctrl cycles 4,951 and 4,952 of one second only.
 * The tracking records have no back-pressure. The recorder must take every one.
-* The block boundary is counted from frame 0 of each second, which must match
-  the detector's corner-turn blocks to avoid losing one block per update. The
-  block length follows the detector's port, but the count origin is this
-  unit's own rule.
+* The block grid and the switches follow the decimators' labels only through
+  the CHANNELIZER_DELAY that ``olr_top`` gives both units. The block length
+  follows the detector's port, but a delay that differed between the two units
+  would put every update and switch off the detector's blocks at D = 1 and drop
+  those blocks.
 * The production second (200,000,000 samples) was not simulated. Only the
   frame count per second differs.

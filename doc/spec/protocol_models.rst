@@ -166,8 +166,9 @@ Decisions
 * A predict flip, a selection change or both advance the slot's tag by one. An update
   applies only at a block boundary with no switch and with a number equal to the tag.
 * A selection change clears the loop offsets, a predict flip keeps them.
-* Corner-turn blocks restart at frame 0 of every second in the lane. The detector must
-  use the same boundaries or drop every block whose samples carry two tags.
+* Corner-turn blocks restart at the first sample of every second in output time in the
+  lane. The detector must use the same boundaries or drop every block whose samples carry
+  two tags.
 
 Findings without a counterexample
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

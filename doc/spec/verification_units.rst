@@ -71,15 +71,16 @@ The cases are listed below.
 Case     Checks                                                                                                Result
 =======  ====================================================================================================  ======
 main     Selection of 64 of 256 subbands and 64 predicts armed for second                                      pass
-         3. 65,280 samples of seconds 3 to 7 equal the expected words on
+         3. 65,216 samples of seconds 3 to 7 equal the expected words on
          the right lane and position, with the right tag. Phase error at
          most 1.25e-4 cycle against the 0.001 limit. 194 tracking records
          with the expected phase (within 0.52 of its truncation bound),
          offsets and tag. Updates applied only at block boundaries with a
          matching number (44 applied, 7 discarded, a replaced one counted
-         once). Selection change at second 5 with the old table on the
-         last frame of second 4, offsets cleared and tags advanced on the
-         22 changed slots only. Arm refusals: current and earlier second,
+         once). Selection change at second 5 with the old table on frame
+         0 and the new one from frame 1, offsets cleared and tags advanced
+         on the 22 changed slots only. No valid sample of second 3 before
+         its switch frame. Arm refusals: current and earlier second,
          pending or outstanding arm, time unknown, writes to the armed
          tables, a table read during staging.
 arm      Selection arm refused before the first epoch and in frame F-4,                                        pass
@@ -88,12 +89,12 @@ arm      Selection arm refused before the first epoch and in frame F-4,         
          4,954 refused, 4,951 accepted (limit 4,952). Staging took 905 ctrl
          cycles (armed bit polled every 3 cycles).
 race     131 trials, one arm a trial, with the time of day lagging the data                                    pass
-         so that the armed flag rises from -1,289 to +1,311 ns around the
-         decision point in 20 ns steps. 66 trials switched all 64 slots on
-         frame 0 of the armed second and reported that second, 65 switched
-         none and reported the arm missed. No switch on any other sample.
-         The last taken flag was estimated at +11 ns and the first missed
-         at +54 ns from the decision point.
+         so that the armed flag rises from -1,329 to +1,271 ns around the
+         decision point in 20 ns steps. 67 trials switched all 64 slots on
+         the switch frame of the armed second and reported that second, 64
+         switched none and reported the arm missed. No switch on any other
+         sample. The last taken flag was estimated at +0 ns and the first
+         missed at +10 ns from the decision point.
 resets   chan, dsp and ctrl reset alone in mid-traffic, each with a                                            pass
          request held while in reset and a register access in the first
          cycle after it ends. No acknowledge, ``update_ready``, mix word or
@@ -108,7 +109,7 @@ resets   chan, dsp and ctrl reset alone in mid-traffic, each with a             
          table write was gated by the reset).
 early    Stream opening with its epoch frame 220 chan cycles after the                                         pass
          resets end. The epoch is seen in second 1, both arms are accepted
-         and 640 samples match bit for bit. The stream first kept ``sub``
+         and 576 samples match bit for bit. The stream first kept ``sub``
          quiet for five frames after the power-up reset, which the
          channelizer does not do, so the epoch frame never arrived; it now
          returns at the next epoch, where the capture unit releases the
@@ -125,8 +126,10 @@ meant for cycle 4,951 met 4,952 and was refused, and the race case could not run
 want of the arm case's staging time. With the allowance removed, as the script now
 stands, both cases passed with the figures of the arm row and the armed-flag transition
 of the race case at the decision point (run record of the lanes testbench, section on
-the selection cancel at the decision and the predict arms at the second step). The trial counts and flag times of the race row are
-from the run before the count was changed, and the record does not give them again.
+the selection cancel at the decision and the predict arms at the second step). The trial counts and flag times of the race row, and
+the sample counts of the main and early rows, are from the run in which switches moved to
+the switch frame (run record of the lanes testbench, section on switches on output time).
+The sources before that change gave the same race figures.
 
 Known misses:
 

@@ -176,7 +176,7 @@ with the new pockets.
 | Predict phase error under 0.001 cycle over an epoch | 5.9e-5 cycle | model/tests/test_lanes.py, a7a0af9 |
 | Carrier 20 bins off pulled to one bin in three periods | at P = 1, 2 and 4, N = 8,192, production second, in the model | `make figures-detector`, runs/detector-seconds, a40adac |
 | Carrier held within one bin through a fade | true residual at most 0.35, 0.69 and 0.26 bin from the third period on at P = 1, 2 and 4 (was 1.18 at P = 1), and at most 0.44 from the fourth on with three more noise seeds; rate gain falling to a quarter, no update from a period whose partial block is under N/2 samples | `make figures-detector`, runs/detector-seconds, a40adac |
-| Tracking loop closed through the RTL | tracking_loop (CI): two carriers in slots of both lanes pulled from +20.32 and -20.68 bins to within 0.004 bin in the second period and held through a fade, an update during predict staging; 105 packets, 72 reports, 140 tracking records equal to the closed-loop model; full version at N = 8,192 and the production second: full_rates with 14 updates and 78 tracking records equal to the model | runs/top-tracking-loop, e88ef6c, runs/top-full-rates (ea7c968) |
+| Tracking loop closed through the RTL | tracking_loop (CI): two carriers in slots of both lanes pulled from +20.32 and -20.68 bins to within 0.004 bin in the second period and held through a fade, an update during predict staging; 105 packets, 78 reports, 140 tracking records equal to the closed-loop model; full version at N = 8,192 and the production second: full_rates with 14 updates and 78 tracking records equal to the model | runs/top-tracking-loop, e88ef6c, runs/lanes-checks (91fd034), runs/top-full-rates (ea7c968) |
 | Detection and false-alarm rates from the model | Monte Carlo within its spread of theory for P = 1, 4, 16, 64 | `make figures-detector`, 541c1b3, table unchanged on 2024a9d |
 | Detector uses every sample of a second | 100% at D = 1, 10, 100 and 2,500 with N = 8,192 (was 99.6, 99.6, 52.4 and 0%), time-base rate error 0 (was -13.3, -46.3, -4.6%); testbench at N = 8,192 bit-exact with the model at all four D | `python3 -m olr.detector seconds`, `make sim-detector-seconds`, runs/detector-seconds, 440ce72 |
 | Recovery without host action | recover_chan_reset, recover_dsp_reset, recover_resets, recover_reference (dr3_reference with no host arm, 485 packets equal to the model) and selection_outage pass; a chan or dsp reset past ctrl cycle D - 2,048 loses one more second and the kept table comes back at the next (recover_late_reset, recover_late_dsp_reset); lanes cases recover_outage, recover_resets, staged_reset, recover_arms | `make sim-full`, 34 of 34 cases on ea7c968 (clean clone, `make full`), 33 of 33 on 5d7b5da (clean clone, `make full`), 44b2161 (RTL of f4499f2) and fcd7e5d, runs/top-recovery and runs/top-recovery-late; runs/lanes-checks |

@@ -277,3 +277,75 @@ case race: passed
 With the offset still at 1, the arm case failed on six checks (its arm meant for cycle
 4,951 landed on 4,952 and was refused) and race could not run. That run is the reason
 for the change of the script.
+
+## Switches and block grid on output time
+
+The decimators label lane frame f as output time f - CHANNELIZER_DELAY (1 in `olr_top`),
+and the detector counts its blocks on those labels. The lanes took switches and counted
+block boundaries from frame 0 of each second, one frame earlier. At D = 1, where the
+decimators pass every word through, each switch and each applied update therefore
+landed on the last sample of a detector block. The detector found two tags in that
+block and dropped it: the partial block before every switch, and the block in which
+every update was applied.
+
+The lanes and the selector now take CHANNELIZER_DELAY as a parameter, which `olr_top`
+sets once for them and the decimators. Predict and selection switches, the loaded flag
+and the block grid start at the word of frame CHANNELIZER_DELAY, and frame 0 stays the
+first frame of the sequence check. The late flip after an unseen decision point is
+sampled two cycles after the epoch word instead of one cycle before it. The lane hands
+lane control a registered epoch word and its second, and lane control registers both
+again before the second compares and the flip enable. The switch comes a frame after
+the epoch word, so the delay costs nothing, and the path of run 35 of the run record
+top-pnr (twelve LUT levels from lane 0's look-ahead word into a clock enable) loses the
+position and frame compares of the look-ahead word and now ends its long route at a
+flip-flop. The design was not placed again, so the gain is not measured. The model
+(`dechirp.Lane`, `selector.Selector`, `top.data_path`, `stream.py`, `carrier.chain`)
+follows the same rule, with the delay read from `olr_top`.
+
+The closed loop of `carrier.chain` (channelizer, lane, decimator and detector, four
+seconds, N = 256, P = 1, a carrier 3.3 bins off its first predict, a predict switch at
+the third second) gives the DROPPED counts below. At D = 2 and 4 every block outcome is
+the same as before except the first block of the run, which now holds frame 0 of the
+first second ahead of the first flip and straddles.
+
+| D | DROPPED before | DROPPED after | Reports before | Reports after |
+|---|---|---|---|---|
+| 1 | 19 | 0 | 20 | 20 |
+| 2 | 6 | 7 | 7 | 6 |
+| 4 | 3 | 4 | 5 | 4 |
+
+At D = 1 the drops before were blocks 1, 3, 5, 7 and 9 of every second, each the block
+in which the update from the block before it was applied at its last sample. After the
+change the update applies at the first sample of the next block, and the block between
+is skipped under the latest update's tag.
+
+The results on the changed sources (91fd034) are below.
+
+| Check | Result |
+|---|---|
+| `make lint` | clean |
+| `make test-lanes` | 14 cases pass. epoch_race: 25 trials, 12 switched all 64 slots on the switch frame (up to -1 cycle of the epoch word), 13 none. Sample counts after resets are 64 to 256 lower than before, because the compare now leaves out frame 0 of the switch second as well |
+| model tests (`cd model && python3 -m pytest -q`) | 291 passed |
+| `make test-spec-lanes` | 5 cases pass and the corrupted predicts are caught. race: 67 of 131 trials switched, 64 missed, last taken +0 ns, first missed +10 ns, the same figures as on 3fc671a |
+| tracking_loop (top level) | passed. 105 packets, 78 reports (42 above and 36 below threshold) and 140 records equal to the model. The run record of the case gives 72 reports on e6bb7cc |
+| tracking_driver_tones (top level) | passed, with the same counts as tracking_loop |
+| tracking_loop with `--corrupt` | fails on epochs, access, packets, reports, tracking, pull_in and staged_update |
+
+Each new check was seen to fail on a bad input. The model test
+`test_switch_and_update_start_detector_blocks_at_d1` with the lane at a delay of 0
+found the tag changes at output 63 of second 0 and outputs 23 and 63 of second 1,
+against output 0, 24 and 0 of the next second. The lanes `main` case on a copy whose
+dechirp lane switched at frame 0 while the selector switched at frame 1 failed with
+65,281 differences.
+
+```
+compared 65280 samples from second 2, 234 records, 96 updates applied, 7 discarded
+tests/cases/lanes/main.case: FAIL (65281)
+```
+
+Not run: the whole-design synthesis and route, so the dsp path of run 35 is not
+measured again, `flow/lane_memory_diff.sh` (its reference from before this change
+switches on frame 0), the other top-level cases and the production second. The
+top-level case of the fault itself (one slot, N = 256, P = 1, CONTROL 3, a selection and
+predict switch, DROPPED read) is written separately from the specification and was not
+run here.

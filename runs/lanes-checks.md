@@ -327,9 +327,14 @@ The results on the changed sources (91fd034) are below.
 | `make test-lanes` | 14 cases pass. epoch_race: 25 trials, 12 switched all 64 slots on the switch frame (up to -1 cycle of the epoch word), 13 none. Sample counts after resets are 64 to 256 lower than before, because the compare now leaves out frame 0 of the switch second as well |
 | model tests (`cd model && python3 -m pytest -q`) | 291 passed |
 | `make test-spec-lanes` | 5 cases pass and the corrupted predicts are caught. race: 67 of 131 trials switched, 64 missed, last taken +0 ns, first missed +10 ns, the same figures as on 3fc671a |
-| tracking_loop (top level) | passed. 105 packets, 78 reports (42 above and 36 below threshold) and 140 records equal to the model. The run record of the case gives 72 reports on e6bb7cc |
+| tracking_loop (top level) | passed. 105 packets, 78 reports (42 above and 36 below threshold) and 140 records equal to the model. On 3fc671a the case passed with 72 reports (38 above and 34 below) |
 | tracking_driver_tones (top level) | passed, with the same counts as tracking_loop |
 | tracking_loop with `--corrupt` | fails on epochs, access, packets, reports, tracking, pull_in and staged_update |
+
+The compare of the changed sources, run on the record of tracking_loop from 3fc671a,
+fails on packets (8,504 problems), reports (48) and tracking records (141, the first
+a predict switch at frame 0 that the model has at frame 1), so the top-level
+comparison now rejects the old grid.
 
 Each new check was seen to fail on a bad input. The model test
 `test_switch_and_update_start_detector_blocks_at_d1` with the lane at a delay of 0

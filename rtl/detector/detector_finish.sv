@@ -459,7 +459,7 @@ module detector_finish
           end
         // The earlier sums of the neighbours are read while the centre's root runs
         THRESHOLD:
-          state <= below ? ERROR : ROOT_CENTRE;
+          state <= state_t'(below ? ERROR : ROOT_CENTRE);
         ROOT_CENTRE:
           if (result) begin
             centre_root <= root;

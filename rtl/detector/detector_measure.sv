@@ -413,7 +413,7 @@ module detector_measure
           if (vectoring || step == 4'd3) begin
             run   <= run + 1'b1;
             step  <= '0;
-            state <= run == 3'd6 ? MAGNITUDE : LOAD;
+            state <= state_t'(run == 3'd6 ? MAGNITUDE : LOAD);
           end
         end
 
@@ -472,7 +472,7 @@ module detector_measure
           divide_steps <= divide_steps - 1'b1;
           if (divide_steps == 6'd1) begin
             step  <= '0;
-            state <= amplitude_divide ? DONE : CORRECT;
+            state <= state_t'(amplitude_divide ? DONE : CORRECT);
           end
         end
 

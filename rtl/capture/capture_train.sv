@@ -33,7 +33,8 @@ module capture_train
   } train_state_t;
 
   train_state_t     state, after_pulse;
-  logic [5:0][6:0]  taps, target, offset_set;
+  logic [5:0][6:0]  taps, target;
+  logic [5:0][6:0]  offset_set = '0;
   logic [1:0]       pulse_count;
   logic [5:0]       pulse_mask;
   logic [WINDOW_BITS-1:0] count;

@@ -50,13 +50,15 @@ module cdc_fifo #(
   // The words and their read side are one generate block named memory in every
   // configuration, because the clock-crossing check finds a FIFO's words by that
   // name. The registered block-RAM read instantiates its RAM, the others infer it.
-  logic [A:0] write_bin, write_gray, read_bin, read_gray;
-  logic [A:0] read_gray_at_write, write_gray_at_read;
+  // Pointers and their synchronizers are declared at their reset values, which
+  // configuration leaves, so a side whose clock has not started reads as empty.
+  logic [A:0] write_bin = '0, write_gray = '0, read_bin = '0, read_gray = '0;
+  logic [A:0] read_gray_at_write = '0, write_gray_at_read = '0;
 
   // --------------------------------------------------------------------------
   // Write side
   // --------------------------------------------------------------------------
-  logic [A:0] read_gray_sync1;
+  logic [A:0] read_gray_sync1 = '0;
 
   always_ff @(posedge write_clk or negedge write_side_rst_n)
     if (!write_side_rst_n) begin
@@ -69,11 +71,13 @@ module cdc_fifo #(
 
   // Full and the level are registered from the synchronized read pointer, one cycle
   // late, which keeps them off the writer's path and only ever overstates the fill.
-  logic       full, write_accept;
+  logic       full = 1'b0;
+  logic       write_accept;
   // The Gray code of the next pointer is held ahead, so no carry chain lies in front
   // of the full compare. Both candidates are compared and the write picks one, which
   // leaves a single LUT level behind the writer's enable.
-  logic [A:0] write_gray_ahead, read_bin_at_write, full_gray;
+  logic [A:0] write_gray_ahead = (A + 1)'(1), read_bin_at_write = '0;
+  logic [A:0] full_gray;
 
   assign write_accept    = write_en && write_ready;
   assign write_ready     = write_side_rst_n && !full;
@@ -100,7 +104,7 @@ module cdc_fifo #(
   // --------------------------------------------------------------------------
   // Read side
   // --------------------------------------------------------------------------
-  logic [A:0] write_gray_sync1;
+  logic [A:0] write_gray_sync1 = '0;
 
   always_ff @(posedge read_clk or negedge read_side_rst_n)
     if (!read_side_rst_n) begin
@@ -114,8 +118,9 @@ module cdc_fifo #(
   // Stored and the level are registered from the synchronized write pointer, one cycle
   // late, which keeps them off the reader's path and only ever understates the fill.
   // Stored compares both candidate pointers and the fetch picks one, as on the write side.
-  logic       stored, fetch;
-  logic [A:0] read_gray_ahead, write_bin_at_read;
+  logic       stored = 1'b0;
+  logic       fetch;
+  logic [A:0] read_gray_ahead = (A + 1)'(1), write_bin_at_read = '0;
 
   always_ff @(posedge read_clk or negedge read_side_rst_n)
     if (!read_side_rst_n) begin
@@ -138,10 +143,11 @@ module cdc_fifo #(
     // Two-cycle read: the RAM's read latch, then its output register, into a four-word queue.
     // A fetch is issued only while the queue has room for every word in flight.
     logic [WIDTH-1:0]  piped_word;
-    logic              ram_valid, piped_valid;
+    logic              ram_valid = 1'b0, piped_valid = 1'b0;
     logic [WIDTH-1:0]  queue [4];
-    logic [1:0]        queue_head, queue_tail;
-    logic [2:0]        queued, in_flight;
+    logic [1:0]        queue_head = '0, queue_tail = '0;
+    logic [2:0]        queued = '0;
+    logic [2:0]        in_flight;
     logic              pop;
 
     assign in_flight = 3'(ram_valid) + 3'(piped_valid);
@@ -236,7 +242,7 @@ module cdc_fifo #(
     assign read_level = write_bin_at_read - read_bin + (DEPTH_LOG2 + 1)'(queued) + (DEPTH_LOG2 + 1)'(in_flight);
   end else if (BLOCK_RAM) begin : memory
     // Registered read, one word held ahead in the output register
-    logic             held;
+    logic             held = 1'b0;
     logic [WIDTH-1:0] read_word;
     logic [WIDTH-1:0] word [2**A];
 

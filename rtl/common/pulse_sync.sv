@@ -19,7 +19,8 @@ module pulse_sync (
   reset_sync dst_reset (.clk (dst_clk), .async_rst_n (src_rst_n & dst_rst_n), .rst_n (dst_side_rst_n));
 
   // Source side
-  logic src_toggle, ack_toggle;
+  logic src_toggle = 1'b0;
+  logic ack_toggle;
 
   always_ff @(posedge src_clk or negedge src_side_rst_n)
     if (!src_side_rst_n)             src_toggle <= 1'b0;
@@ -28,7 +29,8 @@ module pulse_sync (
   assign src_busy = (src_toggle ^ ack_toggle) | ~src_side_rst_n;
 
   // Destination side
-  logic dst_toggle, dst_toggle_last;
+  logic dst_toggle;
+  logic dst_toggle_last = 1'b0;
 
   sync_bit req_sync (.clk (dst_clk), .rst_n (dst_side_rst_n), .d (src_toggle), .q (dst_toggle));
 

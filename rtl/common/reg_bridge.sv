@@ -25,11 +25,13 @@ module reg_bridge
   // The request fields stay still from the sequence step until the answer or the
   // time-out, so the target samples them after the two-flop delay of the sequence.
   reg_req_t   held;
-  logic [1:0] request_sequence, answer_sequence;
+  logic [1:0] request_sequence = '0;
+  logic [1:0] answer_sequence;
   logic       pending;
   logic [$clog2(REG_TIMEOUT_CYCLES):0] waited;
   reg_rsp_t   answer_held;
-  logic [1:0] target_request_sequence, target_seen_sequence, target_answer_sequence;
+  logic [1:0] target_request_sequence, target_seen_sequence;
+  logic [1:0] target_answer_sequence = '0;
   logic       target_busy;
 
   function automatic logic [1:0] gray_step(logic [1:0] g);

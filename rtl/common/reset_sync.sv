@@ -9,7 +9,10 @@ module reset_sync (
   output logic rst_n
 );
 
-  (* async_reg = "true" *) logic [2:0] chain;
+  // The chain is declared at 0, its value after configuration. The reset input
+  // is low from power-up and is released by the lock that starts the clock, so
+  // no edge would otherwise clear the chain.
+  (* async_reg = "true" *) logic [2:0] chain = '0;
 
   always_ff @(posedge clk or negedge async_rst_n)
     if (!async_rst_n) chain <= '0;

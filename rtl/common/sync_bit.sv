@@ -13,7 +13,7 @@ module sync_bit #(
   output logic q
 );
 
-  (* async_reg = "true" *) logic [STAGES-1:0] chain;
+  (* async_reg = "true" *) logic [STAGES-1:0] chain = {STAGES{RESET_VALUE}};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) chain <= {STAGES{RESET_VALUE}};

@@ -44,6 +44,13 @@ module lane_selector
   logic [31:0] arm_second = '0, effect_second = '0;
   logic [31:0] data_second;
 
+  // Both tables are 0 when the device is configured
+  initial
+    for (int slot = 0; slot < 64; slot++) begin
+      table0[slot] = '0;
+      table1[slot] = '0;
+    end
+
   // Requests are handled one cycle late, so the arm checks start from flops
   reg_req_t request;
 

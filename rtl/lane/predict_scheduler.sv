@@ -252,6 +252,10 @@ module predict_scheduler
   logic [8:0]  table_address;
   logic        table_space, host_write;
 
+  // All 0 when the device is configured
+  initial
+    for (int word = 0; word < 512; word++) table_ram[word] = '0;
+
   // The table has no reset, so its write is gated by the reset level to keep
   // a request in reset, which gets no acknowledge, from changing it
   assign table_space   = reg_req.address[11:9] == 3'b001;
@@ -291,6 +295,10 @@ module predict_scheduler
   logic [8:0]  kept_read_address, kept_write_address;
   logic [31:0] kept_write_data;
   logic        kept_write;
+
+  // All 0 when the device is configured
+  initial
+    for (int word = 0; word < 512; word++) kept_ram[word] = '0;
 
   typedef enum logic [1:0] {STEP_IDLE, STEP_READ, STEP_RUN, STEP_WRITE} step_state_t;
 

@@ -24,7 +24,7 @@ module clock_monitor #(
   end
 
   // ctrl side
-  (* async_reg = "true" *) logic [15:0] gray_sync1, gray_sync2;
+  (* async_reg = "true" *) logic [15:0] gray_sync1 = '0, gray_sync2 = '0;
   logic [15:0] now, previous, delta;
 
   always_ff @(posedge ctrl_clk) begin

@@ -108,33 +108,9 @@ module tb_fourstate #(
   // --------------------------------------------------------------------------
   // Domain resets
   // --------------------------------------------------------------------------
-  // Configuration leaves every flip-flop at its initial value, so each domain's
-  // reset synchronizer comes up asserted. Only these chains are set here.
-  // Every other register starts unknown and must be cleared by its reset.
-  initial begin
-    force dut.system.ctrl_reset.chain              = '0;
-    force dut.system.tx_reset.chain                = '0;
-    force dut.system.mem_reset.chain               = '0;
-    force dut.system.chan_reset.chain              = '0;
-    force dut.system.dsp_reset.chain               = '0;
-    force dut.network.rx_reset.chain               = '0;
-    force dut.capture.core.g_lane[0].cap_reset.chain = '0;
-    force dut.capture.core.g_lane[1].cap_reset.chain = '0;
-    force dut.capture.core.g_lane[2].cap_reset.chain = '0;
-    force dut.capture.core.g_lane[3].cap_reset.chain = '0;
-    #1;
-    release dut.system.ctrl_reset.chain;
-    release dut.system.tx_reset.chain;
-    release dut.system.mem_reset.chain;
-    release dut.system.chan_reset.chain;
-    release dut.system.dsp_reset.chain;
-    release dut.network.rx_reset.chain;
-    release dut.capture.core.g_lane[0].cap_reset.chain;
-    release dut.capture.core.g_lane[1].cap_reset.chain;
-    release dut.capture.core.g_lane[2].cap_reset.chain;
-    release dut.capture.core.g_lane[3].cap_reset.chain;
-  end
-
+  // Configuration leaves every flip-flop at its initial value. The RTL declares
+  // it on the reset synchronizers and the configuration registers, and every
+  // other register starts unknown here and must be cleared by its reset.
   localparam int DOMAINS = 10;
   string domain_name [DOMAINS] = '{"ctrl", "tx", "mem", "chan", "dsp", "rx",
                                    "cap0", "cap1", "cap2", "cap3"};

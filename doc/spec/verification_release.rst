@@ -72,11 +72,13 @@ frame must fail.
 The station reference and local oscillators run, every converter sends a counting sample
 pattern on its pair clock, data and frame pairs, the receive clock of the PHY runs with
 idle data, MDIO is pulled up, and weak pull-downs stand in for the SRAMs. Configuration
-leaves every flip-flop at its initial value, and the testbench models this for the ten
-domain reset synchronizers only. Every other register starts unknown and must be cleared
-by its reset. The run lasts 100 us, by which time every domain has left reset (the last
-at 42.1 us on commit ee59eeb). A domain that never leaves reset fails
-the run.
+leaves every flip-flop at its initial value. The RTL declares that value on the
+synchronizers, on the pointers of the dual-clock FIFOs and on the host configuration
+registers and tables whose value at configuration the interface gives, and the testbench
+sets no register itself. Every other register starts unknown and must be cleared by its
+reset. The run lasts 100 us, by which time
+every domain has left reset (the last at 42.1 us on commit ee59eeb). A domain that never
+leaves reset fails the run.
 
 The control outputs and the time from which each must be known are listed below. Each is
 sampled on both edges of its domain's clock from four cycles after that domain's reset
@@ -204,9 +206,9 @@ not allow for a suppressed 1PPS (cover_pps_bridge) and now leaves those seconds 
   behavioural memories that synthesis maps onto it.
 * The four-state run covers power-up and the first reset of every domain. A later reset
   of one domain alone is not run in Icarus.
-* The four-state testbench sets the reset synchronizers to their configuration value.
-  Every other register starts unknown, which is harsher than the device, where every
-  flip-flop leaves configuration at its initial value.
+* A register without a declared initial value starts unknown in the four-state run,
+  which is harsher than the device, where every flip-flop leaves configuration at a
+  defined value.
 * Constant functions evaluated at elaboration count as lines that are never hit, and
   branches inside functions called from expressions can read as not hit where the run
   takes them.

@@ -229,3 +229,76 @@ phy_mdc fails, as it must.
 
 `make fourstate` on 6345327: 21 control outputs checked with no unknown sample after
 their domain's reset, and the planted unknown on phy_mdc fails, as it must.
+
+## Power-up values, 12d2aee and e233f32
+
+Icarus 13.0 refused the design of 3fc671a at elaboration, at three states of the detector's
+measurement and finishing step assigned from a conditional:
+
+```
+rtl/detector/detector_measure.sv:416: error: This assignment requires an explicit cast.
+rtl/detector/detector_measure.sv:475: error: This assignment requires an explicit cast.
+rtl/detector/detector_finish.sv:462: error: This assignment requires an explicit cast.
+```
+
+882b0de casts the three conditionals to the enum. Yosys (`read_slang`, `proc`,
+`opt_clean`, source attributes removed) writes the same RTLIL for both versions of both
+modules, apart from the file name of the module.
+
+The reset synchronizer declared its chain without a value. Every domain's reset input is
+low from power-up and is released by the lock that starts its clock, so no clock edge or
+negative edge clears a chain that starts unknown, and the testbench forced the ten domain
+chains to 0 at time zero to stand in for configuration. 12d2aee declares the chain at 0
+and gives every other synchronizer, the pointers and flags of each dual-clock FIFO, the
+register bridge sequences, the capture copy of the TRIM offsets and the selection,
+predict and kept tables their configuration values. e233f32 takes the forces out of the
+testbench. The same testbench without the forces, on 882b0de and on e233f32, gave the
+results below (each build and run about two minutes).
+
+```
+882b0de
+mem               never
+phy_mdc                          ctrl            832.0      9916     9916            842.0
+prog_n, led                      ctrl            832.0      9916     9916            842.0
+fourstate: FAIL, 21 problems
+
+e233f32
+mem             42047.5
+phy_mdc                          ctrl            832.0      9916        0             -0.0
+prog_n, led                      ctrl            832.0      9916        0             -0.0
+fourstate: PASS
+fourstate: the planted unknown on phy_mdc fails, as it must
+```
+
+| Check, no forces | 882b0de | e233f32 |
+|---|---|---|
+| Domains out of reset | 6 of 10 (mem, chan, dsp and rx never) | 10 of 10 by 42.1 us |
+| Control outputs checked | 9 of 21 | 21 of 21 |
+| Control outputs with an unknown sample | 5 (every ctrl output but phy_reset_n, from 842.0 ns) | 0 |
+| Planted unknown on phy_mdc | caught | caught |
+
+Every new initial value equals the flip-flop's reset value. The legalization in
+`flow/synth.ys` stops synthesis on a flip-flop with an asynchronous reset whose initial
+value differs (checked on a two-flop example: `cannot be legalized: unsupported initial
+value and async reset value combination`), so the REGSET that `flow/ff_map.py` takes
+from the reset value is also the initial value. In the netlist of `make synth` on
+12d2aee the chains of sync_bit with reset value 1 are TRELLIS_FF with REGSET SET, and the
+reset chains and the other synchronizers have REGSET RESET. Before memory mapping, the
+selection tables (64 x 8) and the predict and kept tables (512 x 32) carry an initial
+value of all zeros, where 3fc671a left it undefined. In the mapped netlist table0 and
+table1 are 16 TRELLIS_DPR16X4 each and table_ram and kept_ram one DP16KD each, and every
+INITVAL of these cells is zero.
+
+| Cell | 3fc671a | 12d2aee |
+|---|---|---|
+| LUT4 | 41,423 | 41,480 |
+| CCU2C | 10,214 | 10,220 |
+| TRELLIS_FF | 59,118 | 59,118 |
+| DP16KD | 185 | 185 |
+| TRELLIS_DPR16X4 | 1,029 | 1,029 |
+| MULT18X18D | 119 | 119 |
+
+The 57 LUT4 and 6 CCU2C more were not traced. The four-state run does not read the
+tables themselves, and registers that launch a crossing outside the common modules
+(status flags of the units) still start unknown in it, as every register without a
+declared value does.

@@ -199,3 +199,11 @@ and the spoiled RTL frame fail, as they must.
 
 `make gate-smoke` on 7d85fe0 (read holders): 147 netlist frames equal to the RTL run's in
 time and content, and the spoiled expectation and the spoiled RTL frame fail, as they must.
+
+## e233f32
+
+`make gate-smoke` on e233f32 (the power-up values of 12d2aee), on three cores: the
+netlist of `tb/gate/gate.ys` (38,790 LUT4, 56,800 TRELLIS_FF, 162 DP16KD, 1,030
+TRELLIS_DPR16X4) gave 79 packets and 39,816 slot samples equal to the model, 147 frames
+equal to the RTL run's in time and content, and the spoiled expectation and the spoiled
+RTL frame fail, as they must. The run took 29 minutes, 15 of them the Verilator build.

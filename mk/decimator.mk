@@ -11,7 +11,7 @@ DECIMATOR_RUN   := $(PYTHON) tb/decimator/run.py --binary $(DECIMATOR_SIM)
 DECIMATOR_SHORT := $(DECIMATOR_BUILD)/short/Vtb_decimator
 DECIMATOR_SWEEP := $(PYTHON) tb/decimator/run.py --binary $(DECIMATOR_SHORT) --frames-per-second 100
 
-.PHONY: test-decimator lint-decimator sim-decimator ooc-decimator sweep-decimator
+.PHONY: test-decimator lint-decimator sim-decimator ooc-decimator sweep-decimator changes-decimator
 
 test-decimator: lint-decimator sim-decimator
 	cd model && $(PYTHON) -m pytest -q tests/test_decimator.py
@@ -34,8 +34,23 @@ $(DECIMATOR_SHORT): $(DECIMATOR_RTL) tb/decimator/tb_decimator.sv tb/ecp5/MULT18
 	    --top-module tb_decimator -Mdir $(DECIMATOR_BUILD)/short -GSAMPLES_PER_SECOND=12800 \
 	    $(DECIMATOR_RTL) tb/ecp5/MULT18X18D.v tb/decimator/tb_decimator.sv
 
+# Built again with the top level's CHANNELIZER_DELAY, the one at which the job
+# frames of D = 4 and 20 fall just ahead of the epoch and a change of D meets a full
+# job queue
+DECIMATOR_TOP_DELAY := $(shell sed -n 's/.*\.CHANNELIZER_DELAY *(\([0-9]*\)).*/\1/p' rtl/top/olr_top.sv)
+DECIMATOR_TOP       := $(DECIMATOR_BUILD)/top/Vtb_decimator
+DECIMATOR_CHANGE    := $(PYTHON) tb/decimator/run.py --binary $(DECIMATOR_TOP) \
+                       --channelizer-delay $(DECIMATOR_TOP_DELAY) --frames 5300
+
+$(DECIMATOR_TOP): $(DECIMATOR_RTL) tb/decimator/tb_decimator.sv tb/ecp5/MULT18X18D.v rtl/top/olr_top.sv
+	@mkdir -p $(DECIMATOR_BUILD)/top
+	verilator --binary -j 3 -O2 --timing -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module tb_decimator -Mdir $(DECIMATOR_BUILD)/top \
+	    -GCHANNELIZER_DELAY=$(DECIMATOR_TOP_DELAY) \
+	    $(DECIMATOR_RTL) tb/ecp5/MULT18X18D.v tb/decimator/tb_decimator.sv
+
 # D = 2,500 runs 36,000 frames, about 14 simulated seconds, to reach valid output
-sim-decimator: $(DECIMATOR_SIM) $(DECIMATOR_SHORT)
+sim-decimator: $(DECIMATOR_SIM) $(DECIMATOR_SHORT) $(DECIMATOR_TOP)
 	$(DECIMATOR_RUN) --decimation 1    --frames 300   --work $(DECIMATOR_BUILD)/d1
 	$(DECIMATOR_RUN) --decimation 2    --frames 300   --work $(DECIMATOR_BUILD)/d2
 	$(DECIMATOR_RUN) --decimation 4    --frames 600   --work $(DECIMATOR_BUILD)/d4
@@ -58,6 +73,26 @@ sim-decimator: $(DECIMATOR_SIM) $(DECIMATOR_SHORT)
 	$(DECIMATOR_SWEEP) --write-sweep 0 --work $(DECIMATOR_BUILD)/write_sweep0
 	$(DECIMATOR_SWEEP) --write-sweep 1 --work $(DECIMATOR_BUILD)/write_sweep1
 	$(DECIMATOR_SWEEP) --write-sweep 2 --work $(DECIMATOR_BUILD)/write_sweep2
+	$(DECIMATOR_CHANGE) --decimation 4  --switch 1  --work $(DECIMATOR_BUILD)/change_4_1
+	$(DECIMATOR_CHANGE) --decimation 4  --switch 2  --work $(DECIMATOR_BUILD)/change_4_2
+	$(DECIMATOR_CHANGE) --decimation 4  --switch 10 --work $(DECIMATOR_BUILD)/change_4_10
+	$(DECIMATOR_CHANGE) --decimation 20 --switch 1  --work $(DECIMATOR_BUILD)/change_20_1
+	$(DECIMATOR_CHANGE) --decimation 20 --switch 2  --work $(DECIMATOR_BUILD)/change_20_2
+	$(DECIMATOR_CHANGE) --decimation 20 --switch 10 --work $(DECIMATOR_BUILD)/change_20_10
+
+# Every change between two legal D at the top level's CHANNELIZER_DELAY, outside CI
+# (110 runs of about 5 s each); every run is reported and the target fails on any
+DECIMATOR_LEGAL := 1 2 4 10 20 50 100 250 500 1250 2500
+
+changes-decimator: $(DECIMATOR_TOP)
+	@mkdir -p $(DECIMATOR_BUILD)/changes
+	@fails=0; for from in $(DECIMATOR_LEGAL); do for to in $(DECIMATOR_LEGAL); do \
+	  test $$from = $$to && continue; \
+	  $(DECIMATOR_CHANGE) --decimation $$from --switch $$to \
+	      --work $(DECIMATOR_BUILD)/changes/$${from}_$$to > $(DECIMATOR_BUILD)/changes/$${from}_$$to.txt 2>&1 \
+	    || { fails=$$((fails + 1)); echo "D $$from to $$to: FAIL"; \
+	         sed -n 2,4p $(DECIMATOR_BUILD)/changes/$${from}_$$to.txt; }; \
+	done; done; echo "$$fails changes of D failed"; test $$fails -eq 0
 
 sweep-decimator:
 	cd model && $(PYTHON) -m olr.decimator sweep

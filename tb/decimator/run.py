@@ -170,7 +170,7 @@ def write_sweep(args):
     taken = [[], []]
     for n in range(2):
         words = [w if w["valid"] else dict(w, i=0, q=0) for w in lanes[n]]
-        lane = decimator.Lane(fps, CHANNELIZER_DELAY, values[0])
+        lane = decimator.Lane(fps, args.channelizer_delay, values[0])
         position = 0
 
         def run_model(model, start, stop, change=None, value=None):
@@ -286,6 +286,8 @@ def main():
     parser.add_argument("--sweep-to", type=int, default=12)
     parser.add_argument("--frames-per-second", type=int, default=FRAMES_PER_SECOND,
                         help="second length the binary was built for")
+    parser.add_argument("--channelizer-delay", type=int, default=CHANNELIZER_DELAY,
+                        help="CHANNELIZER_DELAY the binary was built for")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
     if args.write_sweep is not None:
@@ -324,6 +326,7 @@ def main():
                         words = [dict(w, position=0) for w in words]
                     out.write("C %s %s\n" % (pack(words[0]), pack(words[1])))
                     k += 1
+        out.write("R 3 0 0\n")
 
     result = simulate(args, stimulus)
     if result is None:
@@ -355,7 +358,7 @@ def main():
 
     problems = []
     switched = args.switch is not None and args.switch_frame < args.frames
-    expected_errors = [1, 0, 0, 1] + [0] * switched + [0] * (args.reset is not None)
+    expected_errors = [1, 0, 0, 1] + [0] * switched + [0] * (args.reset is not None) + [0]
     if [r[3] for r in registers] != expected_errors:
         problems.append("register errors %s, expected %s"
                         % ([r[3] for r in registers], expected_errors))
@@ -364,6 +367,9 @@ def main():
     final = args.switch if switched else d
     if forced != final:
         problems.append("decimation output %s" % forced)
+    overflows = [r[2] for r in registers if r[0] == "R" and r[1] == 3]
+    if overflows != [0]:
+        problems.append("OVERFLOWS reads %s at the end, expected 0" % overflows)
 
     # The write held in reset gets no acknowledge and changes nothing, the read
     # in the first cycle after the release answers in one cycle with the D
@@ -388,7 +394,7 @@ def main():
 
     checked = valid_seen = 0
     for n in range(2):
-        lane = decimator.Lane(FRAMES_PER_SECOND, CHANNELIZER_DELAY, d)
+        lane = decimator.Lane(FRAMES_PER_SECOND, args.channelizer_delay, d)
         expect = []
         prefix = None
         # The model is given zero for the data of every invalid word, so any

@@ -573,6 +573,16 @@ def recovery_second(run, domain, start, end):
                      "the recovery epoch is not decided" % (second + fraction))
 
 
+def decimation_events(run):
+    """Accepted host writes to DECIMATION after the configuration, by frame. Each is
+    taken by the decimators at the next epoch frame."""
+    events = {}
+    for at, block, address, data in accepted_writes(run):
+        if block == 0x9 and address == 0x000:
+            events.setdefault(frame_at(at) + 1, []).append(("decimation", data))
+    return events
+
+
 def selection_events(run):
     """Accepted host writes to the selector's next table and its arms, by frame."""
     events = {}
@@ -618,7 +628,8 @@ def data_path(run, rows, valid, decimation, delay, start=None):
     """Selector, dechirp lanes, decimators and, when the case enables it, the
     detector with its updates fed back into the lanes, frame by frame. Returns the
     instants, per reset epoch frame the first instant after it, the tag of every
-    slot at every instant, the tracking records and the loop."""
+    slot at every instant, the tracking records, the loop, and the place in the
+    output order and the D of every instant."""
     selector = unit("selector", "Selector", "entry")
     dechirp = unit("dechirp", "Lane")
     channelizer = unit("channelizer", "TAPS")
@@ -655,12 +666,15 @@ def data_path(run, rows, valid, decimation, delay, start=None):
             ("arm", second, predict_table(run, at + 1)))
     for frame, items in selection_events(run).items():
         events.setdefault(frame, []).extend(items)
+    for frame, items in decimation_events(run).items():
+        events.setdefault(frame, []).extend(items)
 
     restarts = sorted({detail * frames_per_second for items in lane_events(run).values()
                        for kind, detail in items if kind in ("chan", "dsp")})
     decimators = [decimator.Lane(frames_per_second, delay, decimation) for _ in range(2)]
     pending = [list(restarts), list(restarts)]
     instants, resumes, tags, records = {}, {}, {}, []
+    order = {}
     decided = None
     frames = min(len(r) for r in rows)
     for frame in range(frames):
@@ -694,6 +708,9 @@ def data_path(run, rows, valid, decimation, delay, start=None):
             elif kind == "select":
                 table.armed = True
                 table.arm_second = item[1]
+            elif kind == "decimation":
+                for lane in decimators:
+                    lane.set_decimation(item[1])
 
         second = TIME_OF_FIRST_PPS + frame // frames_per_second
         unseen = any(first <= frame < last for first, last in down)
@@ -743,6 +760,13 @@ def data_path(run, rows, valid, decimation, delay, start=None):
             if out is None:
                 continue
             key = (out["second"], out["index"])
+            # After a change to a larger D the new labels reach back over instants of
+            # the old D, and one label would then name two instants.
+            active = decimators[number].active
+            if order.setdefault(key, (len(order), active))[1] != active:
+                raise ModelMissing("second %d index %d labels instants of D %d and %d, "
+                                   "which this model cannot tell apart"
+                                   % (key + (order[key][1], active)))
             for restart in resumes:
                 if resumes[restart] is None and frame >= restart:
                     resumes[restart] = key
@@ -760,7 +784,7 @@ def data_path(run, rows, valid, decimation, delay, start=None):
             if len(instants[key][0]) == 64:
                 loop.write((full_second(key[0]), key[1]), instants[key][0], instants[key][1],
                            tags[key], lanes)
-    return instants, resumes, tags, records, loop
+    return instants, resumes, tags, records, loop, order
 
 
 def channelizer_delay():
@@ -786,9 +810,13 @@ def expected_instants(run, start=None):
     The channelizer input is valid where the chan monitor logged it, which the chan
     check holds against the losses the specification predicts. The epoch frame
     that ends each chan or dsp reset is left in run.resumes, the tag of every slot
-    at every instant in run.tags, the tracking records in run.records and the
-    detector model, fed from the block that begins at instant start, in run.loop."""
+    at every instant in run.tags, the tracking records in run.records, the place in
+    the output order and the D of every instant in run.order, and the detector model,
+    fed from the block that begins at instant start, in run.loop."""
     if run.samples is None or getattr(run, "streamed", False):
+        if decimation_events(run):
+            raise ModelMissing("the streamed model keeps the configured D, and the run "
+                               "changes D")
         from olr import stream
         return stream.expected_instants(run, start)
     capture = unit("capture", "chan_stream")
@@ -799,8 +827,9 @@ def expected_instants(run, start=None):
     for stream, good in zip(streams, valid):
         stream[~good] = 0
     decimation = int(run.settings.get("decimation", ["1"])[0])
-    tagged, resumes, tags, records, loop = data_path(run, subband_rows(streams), valid,
-                                                     decimation, channelizer_delay(), start)
+    tagged, resumes, tags, records, loop, order = data_path(
+        run, subband_rows(streams), valid, decimation, channelizer_delay(), start)
+    run.order = {(full_second(tag), index): value for (tag, index), value in order.items()}
     run.tags = {(full_second(tag), index): value for (tag, index), value in tags.items()}
     run.resumes = {frame: None if key is None else (full_second(key[0]), key[1])
                    for frame, key in resumes.items()}

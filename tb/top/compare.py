@@ -397,7 +397,11 @@ def check_packets(run, frames):
     problems = []
     compared = 0
     lost = 0
-    per_second = top.SUBBAND_SAMPLES_PER_SECOND // int(run.settings.get("decimation", ["1"])[0])
+    configured = int(run.settings.get("decimation", ["1"])[0])
+    per_second = top.SUBBAND_SAMPLES_PER_SECOND // configured
+    order = getattr(run, "order", {})
+    changed = any(entry[1] != configured for entry in order.values())
+    previous = None
     sample_frames = [f for f in kinds["record"] if f["packet"]["type"] == 1]
     whole_times = [f["time"] for f in sample_frames if not f["packet"]["flags"] & LOST_FLAG]
     for frame in sample_frames:
@@ -409,6 +413,16 @@ def check_packets(run, frames):
             if problem:
                 problems.append(problem)
             continue
+        # A run that changes D labels each packet with the D of its instants, whose
+        # indices count at that D.
+        if changed or packet["decimation"] != configured:
+            if not packet["decimation"] \
+                    or top.SUBBAND_SAMPLES_PER_SECOND % packet["decimation"]:
+                problems.append("packet %d second %d index %d: header D %d"
+                                % (packet["sequence"], packet["second"], packet["index"],
+                                   packet["decimation"]))
+                continue
+            per_second = top.SUBBAND_SAMPLES_PER_SECOND // packet["decimation"]
         frame_bits = bin(packet["mask"]).count("1") * 2 * packet["bits"]
         needed = (packet["frames"] * frame_bits + 31) // 32 * 4
         if len(packet["payload"]) != needed:
@@ -437,6 +451,19 @@ def check_packets(run, frames):
                 problems.append("packet %d holds second %d index %d, which the model does "
                                 "not record" % ((packet["sequence"],) + key))
                 break
+            if key in order:
+                place, decimation = order[key]
+                if decimation != packet["decimation"]:
+                    problems.append("packet %d holds second %d index %d under header D %d, "
+                                    "the model gives it at D %d"
+                                    % ((packet["sequence"],) + key
+                                       + (packet["decimation"], decimation)))
+                if key in seen or (previous is not None and place <= previous[0]):
+                    problems.append("packet %d holds second %d index %d %s"
+                                    % ((packet["sequence"],) + key
+                                       + ("again" if key in seen else
+                                          "after second %d index %d" % previous[1],)))
+                previous = (place, key)
             samples, invalid_slots = expected[key]
             invalid |= invalid_slots & mask
             for slot, value in values.items():
@@ -465,8 +492,12 @@ def check_packets(run, frames):
             - max(p["frames"] for p in records) / per_second)
     tx_gaps = []
     excused = reset_gaps(run, expected, seen, per_second, mask, bits, problems, left, tx_gaps)
+
+    def rate_of(key):
+        return top.SUBBAND_SAMPLES_PER_SECOND // order[key][1] if key in order else per_second
+
     missing = sorted(key for key in set(expected) - seen - excused
-                     if key[0] - top.TIME_OF_FIRST_PPS + key[1] / per_second < last)
+                     if key[0] - top.TIME_OF_FIRST_PPS + key[1] / rate_of(key) < last)
     problems += sequence_problems(run, frames, kinds)
     if missing:
         problems.append("%d modelled instants not recorded, first second %d index %d"

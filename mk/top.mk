@@ -20,7 +20,7 @@ TOP_TB_INPUTS  := $(ECP5_MODELS) $(RTL) $(TOP_TB_SRAM) $(if $(TOP_TB_SRAM),$(TOP
 # but the production-second ones, which top-full runs on the production build
 TOP_CI_CASES   := basic resets frequency_offset clock_drop dr1_phases dr4_invalid \
                   dr8_timestamps dr11_dead_domain tracking_loop tracking_driver_tones \
-                  decimation_change_4_to_1
+                  decimation_change_4_to_1 switch_blocks_d1
 TOP_FULL_CASES := full_rates_short full_rates
 TOP_BUSIEST_CASES := busiest_recording
 TOP_ALL_CASES  := $(filter-out $(TOP_FULL_CASES) $(TOP_BUSIEST_CASES),\

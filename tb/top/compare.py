@@ -910,6 +910,43 @@ def check_tracking(run, frames):
         % ((len(sent),) + tuple(kinds))
 
 
+def check_switch_reports(run, frames):
+    """At every predict or selection switch that the host arms, each detector slot
+    reports the partial block that ends the second before it, and posts updates on
+    both sides of it, so that the run applies updates at block boundaries as well.
+    DROPPED is read by the case itself."""
+    registers, restart = top.detector_settings(run)
+    if restart is None or registers[0x001] & 3 != 3:
+        raise CheckFailed("the case does not enable the detector with updates posted")
+    switches = sorted({data for at, block, address, data in top.accepted_writes(run)
+                       if block in (0x1, 0x5) and address == 0x001 and at > restart})
+    if not switches:
+        raise CheckFailed("the case arms no switch after the detector's restart")
+    points = 1 << registers[0x002]
+    per_second = top.SUBBAND_SAMPLES_PER_SECOND // int(run.settings.get("decimation", ["1"])[0])
+    partial = (per_second - 1) // points * points
+    reports = [report_residual(f["packet"]["words"]) + (f["packet"]["words"][2],)
+               for f in classify(frames)["report"]]
+    slots = [slot for slot in range(64) if (registers[0x004] | registers[0x005] << 32) >> slot & 1]
+    problems = []
+    for second in switches:
+        for slot in slots:
+            mine = [(top.full_second(r[5] >> 24), r[5] & 0x1FFFFF, r[3]) for r in reports
+                    if r[0] == slot]
+            if not any(r[:2] == (second - 1, partial) for r in mine):
+                problems.append("slot %d: no report of the partial block at second %d "
+                                "index %d" % (slot, second - 1, partial))
+            before = sum(r[2] for r in mine if r[:2] < (second, 0))
+            after = sum(r[2] for r in mine if r[:2] >= (second, 0))
+            if not before or not after:
+                problems.append("slot %d: %d updates posted before the switch at second %d "
+                                "and %d after it" % (slot, before, second, after))
+    if problems:
+        raise CheckFailed("%d problems, first: %s" % (len(problems), "; ".join(problems[:3])))
+    return "%d switches, each with the partial block before it reported and updates " \
+        "posted on both sides in %d slots" % (len(switches), len(slots))
+
+
 RECOVERY_MARGIN_S = 0.05         # filter memory after the epoch, at most 27 frames at D = 2
 
 
@@ -1177,6 +1214,7 @@ CHECKS = {
     "staged_update": check_staged_update,
     "recovered": check_recovered,
     "pull_in": check_pull_in,
+    "switch_reports": check_switch_reports,
 }
 ALWAYS = ["setup", "simulation", "epochs", "access", "resets", "frames"]
 

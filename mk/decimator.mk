@@ -37,7 +37,7 @@ $(DECIMATOR_SHORT): $(DECIMATOR_RTL) tb/decimator/tb_decimator.sv tb/ecp5/MULT18
 # Built again with the top level's CHANNELIZER_DELAY, the one at which the job
 # frames of D = 4 and 20 fall just ahead of the epoch and a change of D meets a full
 # job queue
-DECIMATOR_TOP_DELAY := $(shell sed -n 's/.*\.CHANNELIZER_DELAY *(\([0-9]*\)).*/\1/p' rtl/top/olr_top.sv)
+DECIMATOR_TOP_DELAY  = $(shell cd model && $(PYTHON) -c "from olr import top; print(top.channelizer_delay())")
 DECIMATOR_TOP       := $(DECIMATOR_BUILD)/top/Vtb_decimator
 DECIMATOR_CHANGE    := $(PYTHON) tb/decimator/run.py --binary $(DECIMATOR_TOP) \
                        --channelizer-delay $(DECIMATOR_TOP_DELAY) --frames 5300

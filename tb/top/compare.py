@@ -914,7 +914,9 @@ def check_switch_reports(run, frames):
     """At every predict or selection switch that the host arms, each detector slot
     reports the partial block that ends the second before it, and posts updates on
     both sides of it, so that the run applies updates at block boundaries as well.
-    DROPPED is read by the case itself."""
+    The case must keep the block before that partial block from posting an update
+    (a carrier faded out), or the partial block is skipped for it by rule. DROPPED
+    is read by the case itself."""
     registers, restart = top.detector_settings(run)
     if restart is None or registers[0x001] & 3 != 3:
         raise CheckFailed("the case does not enable the detector with updates posted")

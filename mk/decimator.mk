@@ -40,7 +40,7 @@ $(DECIMATOR_SHORT): $(DECIMATOR_RTL) tb/decimator/tb_decimator.sv tb/ecp5/MULT18
 DECIMATOR_TOP_DELAY  = $(shell cd model && $(PYTHON) -c "from olr import top; print(top.channelizer_delay())")
 DECIMATOR_TOP       := $(DECIMATOR_BUILD)/top/Vtb_decimator
 DECIMATOR_CHANGE    := $(PYTHON) tb/decimator/run.py --binary $(DECIMATOR_TOP) \
-                       --channelizer-delay $(DECIMATOR_TOP_DELAY) --frames 5300
+                       --channelizer-delay $(DECIMATOR_TOP_DELAY)
 
 $(DECIMATOR_TOP): $(DECIMATOR_RTL) tb/decimator/tb_decimator.sv tb/ecp5/MULT18X18D.v rtl/top/olr_top.sv
 	@mkdir -p $(DECIMATOR_BUILD)/top
@@ -73,22 +73,26 @@ sim-decimator: $(DECIMATOR_SIM) $(DECIMATOR_SHORT) $(DECIMATOR_TOP)
 	$(DECIMATOR_SWEEP) --write-sweep 0 --work $(DECIMATOR_BUILD)/write_sweep0
 	$(DECIMATOR_SWEEP) --write-sweep 1 --work $(DECIMATOR_BUILD)/write_sweep1
 	$(DECIMATOR_SWEEP) --write-sweep 2 --work $(DECIMATOR_BUILD)/write_sweep2
-	$(DECIMATOR_CHANGE) --decimation 4  --switch 1  --work $(DECIMATOR_BUILD)/change_4_1
-	$(DECIMATOR_CHANGE) --decimation 4  --switch 2  --work $(DECIMATOR_BUILD)/change_4_2
-	$(DECIMATOR_CHANGE) --decimation 4  --switch 10 --work $(DECIMATOR_BUILD)/change_4_10
-	$(DECIMATOR_CHANGE) --decimation 20 --switch 1  --work $(DECIMATOR_BUILD)/change_20_1
-	$(DECIMATOR_CHANGE) --decimation 20 --switch 2  --work $(DECIMATOR_BUILD)/change_20_2
-	$(DECIMATOR_CHANGE) --decimation 20 --switch 10 --work $(DECIMATOR_BUILD)/change_20_10
+	$(DECIMATOR_CHANGE) --decimation 4  --switch 1  --frames 5300 --work $(DECIMATOR_BUILD)/change_4_1
+	$(DECIMATOR_CHANGE) --decimation 4  --switch 2  --frames 5300 --work $(DECIMATOR_BUILD)/change_4_2
+	$(DECIMATOR_CHANGE) --decimation 4  --switch 10 --frames 5300 --work $(DECIMATOR_BUILD)/change_4_10
+	$(DECIMATOR_CHANGE) --decimation 20 --switch 1  --frames 5300 --work $(DECIMATOR_BUILD)/change_20_1
+	$(DECIMATOR_CHANGE) --decimation 20 --switch 2  --frames 5300 --work $(DECIMATOR_BUILD)/change_20_2
+	$(DECIMATOR_CHANGE) --decimation 20 --switch 10 --frames 5300 --work $(DECIMATOR_BUILD)/change_20_10
 
-# Every change between two legal D at the top level's CHANNELIZER_DELAY, outside CI
-# (110 runs of about 5 s each); every run is reported and the target fails on any
+# Every change between two legal D at the top level's CHANNELIZER_DELAY, outside CI,
+# about 25 minutes. Each run lasts one span of the new D and two of its outputs past
+# the 5,300 frames of the CI runs, so that it ends with valid outputs. Every run is
+# reported and the target fails on any.
 DECIMATOR_LEGAL := 1 2 4 10 20 50 100 250 500 1250 2500
 
 changes-decimator: $(DECIMATOR_TOP)
 	@mkdir -p $(DECIMATOR_BUILD)/changes
 	@fails=0; for from in $(DECIMATOR_LEGAL); do for to in $(DECIMATOR_LEGAL); do \
 	  test $$from = $$to && continue; \
-	  $(DECIMATOR_CHANGE) --decimation $$from --switch $$to \
+	  frames=$$(cd model && $(PYTHON) -c "from olr import decimator; \
+	      print(5300 + decimator.setting($$to).span + 2 * $$to)"); \
+	  $(DECIMATOR_CHANGE) --decimation $$from --switch $$to --frames $$frames \
 	      --work $(DECIMATOR_BUILD)/changes/$${from}_$$to > $(DECIMATOR_BUILD)/changes/$${from}_$$to.txt 2>&1 \
 	    || { fails=$$((fails + 1)); echo "D $$from to $$to: FAIL"; \
 	         sed -n 2,4p $(DECIMATOR_BUILD)/changes/$${from}_$$to.txt; }; \

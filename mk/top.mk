@@ -89,6 +89,15 @@ $(TOP_MODELS_BUILD)/sram/sram_check: tb/top/full/sram_check.sv tb/top/full/sram_
 	    tb/top/full/sram_board.sv tb/top/full/sram_zbt.sv tb/top/full/sram_check.sv \
 	    > $(dir $@)build.log 2>&1 || { tail -30 $(dir $@)build.log; exit 1; }
 
+# Every variable without a reset or declared value starts at a random value drawn from
+# the run's seed, so that a case cannot pass on values that only a simulator gives.
+TOP_UNIQUE_FLAGS := $(subst --x-assign fast --x-initial fast,--x-assign unique --x-initial unique,$(TOP_TB_FLAGS))
+
+$(TOP_TB_BUILD)/obj_unique/tb_top: $(TOP_TB_INPUTS) mk/top.mk
+	@mkdir -p $(dir $@)
+	verilator $(TOP_UNIQUE_FLAGS) -j $(TOP_BUILD_JOBS) --Mdir $(dir $@) -o tb_top $(TOP_TB_INPUTS) \
+	    > $(TOP_TB_BUILD)/build_unique.log 2>&1 || { tail -30 $(TOP_TB_BUILD)/build_unique.log; exit 1; }
+
 top-full-models: $(TOP_MODELS_BUILD)/gearbox/gearbox_check $(TOP_MODELS_BUILD)/sram/sram_check
 	$(TOP_MODELS_BUILD)/gearbox/gearbox_check > $(TOP_MODELS_BUILD)/gearbox.txt 2>&1; \
 	  grep "gearbox_check:" $(TOP_MODELS_BUILD)/gearbox.txt

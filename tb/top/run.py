@@ -75,7 +75,14 @@ def main():
     parser.add_argument("--directory", required=True)
     parser.add_argument("--timeout", type=float, default=900.0)
     parser.add_argument("--coverage", help="coverage data file to write")
+    parser.add_argument("--seed", type=int,
+                        help="seed of the values that a build with --x-initial unique gives "
+                             "every variable without a reset or declared value")
     args = parser.parse_args()
+
+    # Seed 0 would let the simulator draw one of its own
+    if args.seed is not None and args.seed < 1:
+        parser.error("--seed must be 1 or more")
 
     case = stimulus.parse_case(args.case)
     stimulus.use_second(case.second_samples)
@@ -97,6 +104,8 @@ def main():
     command = [args.simulator, "+case=%s" % args.directory]
     if args.coverage:
         command.append("+verilator+coverage+file+%s" % args.coverage)
+    if args.seed is not None:
+        command += ["+verilator+seed+%d" % args.seed, "+verilator+rand+reset+2"]
     with open(os.path.join(args.directory, "simulation.log"), "w") as log:
         try:
             result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT,

@@ -97,6 +97,7 @@ $(TOP_TB_BUILD)/obj_unique/tb_top: $(TOP_TB_INPUTS) mk/top.mk
 	@mkdir -p $(dir $@)
 	verilator $(TOP_UNIQUE_FLAGS) -j $(TOP_BUILD_JOBS) --Mdir $(dir $@) -o tb_top $(TOP_TB_INPUTS) \
 	    > $(TOP_TB_BUILD)/build_unique.log 2>&1 || { tail -30 $(TOP_TB_BUILD)/build_unique.log; exit 1; }
+	@touch $@
 
 top-full-models: $(TOP_MODELS_BUILD)/gearbox/gearbox_check $(TOP_MODELS_BUILD)/sram/sram_check
 	$(TOP_MODELS_BUILD)/gearbox/gearbox_check > $(TOP_MODELS_BUILD)/gearbox.txt 2>&1; \
@@ -151,6 +152,40 @@ test-top: top-lint $(TOP_TB_BUILD)/obj/tb_top
 	  test $$status -eq 0 -a $$self -eq 0
 
 TESTS += test-top
+
+# ----------------------------------------------------------------------------
+# Power-up on random initial values
+# ----------------------------------------------------------------------------
+# The power-up case runs on the build whose variables without a reset or declared
+# value start at random values, once for each seed of a fixed list, so that every
+# run can be repeated. Its checks must also fail against spoiled expectations.
+POWERUP_SEEDS ?= 1 2 3 4 5 6 7 8
+POWERUP_BUILD := $(TOP_TB_BUILD)/powerup
+
+.PHONY: test-powerup
+
+$(POWERUP_BUILD)/seed%/passed: tests/cases/top/powerup.case $(TOP_TB_BUILD)/obj_unique/tb_top \
+                               $(TOP_TB_SCRIPTS)
+	@mkdir -p $(dir $@)
+	@rm -f $@
+	@$(PYTHON) tb/top/run.py --simulator $(TOP_TB_BUILD)/obj_unique/tb_top --case $< --seed $* \
+	    --directory $(dir $@) --timeout $(TOP_TIMEOUT) > $(dir $@)report.txt 2>&1; \
+	  status=$$?; sed 's/^/seed $*: /' $(dir $@)report.txt; test $$status -eq 0 && touch $@
+
+test-powerup: $(TOP_TB_BUILD)/obj_unique/tb_top
+	@$(MAKE) --no-print-directory -k -j 3 $(foreach s,$(POWERUP_SEEDS),$(POWERUP_BUILD)/seed$(s)/passed); \
+	  status=$$?; first=$(POWERUP_BUILD)/seed$(firstword $(POWERUP_SEEDS)); \
+	  if [ ! -f $$first/events.log ]; then \
+	    echo "test-powerup: seed $(firstword $(POWERUP_SEEDS)) left no run to check"; self=1; \
+	  elif $(PYTHON) tb/top/compare.py --corrupt $$first > $$first/corrupt.txt 2>&1; then \
+	    echo "test-powerup: passed with spoiled expectations"; self=1; \
+	  else echo "test-powerup: fails on spoiled expectations, as it must"; self=0; fi; \
+	  passed=0; for s in $(POWERUP_SEEDS); do \
+	    test -f $(POWERUP_BUILD)/seed$$s/passed && passed=$$((passed + 1)); done; \
+	  echo "test-powerup: $$passed of $(words $(POWERUP_SEEDS)) seeds passed"; \
+	  test $$status -eq 0 -a $$self -eq 0
+
+TESTS += test-powerup
 
 # ----------------------------------------------------------------------------
 # Outside CI

@@ -193,6 +193,9 @@ pull_in        On the device's own reports, each faded carrier is measured 10 bi
                period above threshold follows the fade
 staged_update  A tracking update reached the lanes between the first and the last
                staging write of a predict arm
+powerup        No frame leaves but the answers to the case's open and reads, prog_n
+               never falls, the open is answered with status 0, and every register
+               the case reads holds its configuration value under the case's mask
 recovered      After every chan, dsp or mem reset, the sample packets from 0.05 s after
                the model's recovery epoch to the next reset carry no invalid slot,
                and there is one. Where a late chan or dsp reset moves the recovery
@@ -227,7 +230,8 @@ moves one planned sample 0 by one sample, adds a scheduled access that never hap
 changes one modelled sample, hides the decimator break after the first chan or dsp
 reset, expects the half-amplitude point in sample 1, flips the peak bin of one
 modelled report above threshold, changes the phase of one modelled tracking record by
-one step, requires the pull-in by the first period, requires valid packets from half a
+one step, inverts the expected value of every control port read, requires the pull-in
+by the first period, requires valid packets from half a
 second before each recovery epoch, sets the rate tolerance below zero and drops every
 logged update. Each case must then fail, and ``make test-top`` fails otherwise. The pytest cases in ``model/tests/test_top.py`` feed the compare script hand-made
 records with a wrong sample 0, a testbench failure line, a missing access, an unparsed
@@ -336,6 +340,25 @@ full_rates_short        The first 30 ms of full_rates, where every slot is     -
                         invalid: packet instants and flags and the invalid
                         reports against the streamed model
 ======================  =====================================================  =============
+
+Power-up
+~~~~~~~~
+
+The powerup case sends nothing but a session open at 150 us and, 80 us apart, requests
+that read 701 registers through the control port: SCRATCH and BRIDGE_LIMIT, the
+scheduler's kept values and its whole predict table, the network addresses, ports,
+PHY_RESET and REBOOT, every TRIM offset and ALIGN of the capture, the selector's kept
+values and both tables, and the settings of the decimator, detector and recorder. Each
+must read the value that the interface gives after configuration. The simulation build
+sets every variable without a reset or declared value to 0, which hides a register that
+only reaches its configuration value by that chance, so ``make test-powerup`` runs the
+case on a build with ``--x-initial unique`` and ``--x-assign unique``. Every such
+variable then starts at a value drawn from the seed of the run
+(``+verilator+seed+N +verilator+rand+reset+2``). The seeds are the fixed list 1 to 8
+(``POWERUP_SEEDS``), so that each run can be repeated, and every seed must pass. The
+checks must also fail on the first seed's run with spoiled expectations. The build takes
+about 50 s on three cores and each seed about 20 s, and the eight seeds run three at a
+time, about 1.5 minutes in all, so the target is part of ``make test``.
 
 Line coverage
 -------------

@@ -57,6 +57,7 @@ class Case:
     settings: dict = field(default_factory=dict)   # data path configuration
     checks: list = field(default_factory=list)     # named checks the case must pass
     expect: list = field(default_factory=list)     # read data expected of accesses
+    reads: list = field(default_factory=list)      # control port reads (address, count, mask, value)
     rate_interval: float = 0.0   # seconds between SRAM transfer counts, 0 for none
     driver_memory: int = 0       # noise memory of a run whose tones the driver makes
 
@@ -151,6 +152,15 @@ def parse_case(path):
                                             "mask": int(args[6], 16), "value": int(args[7], 16)})
                     elif len(args) != 6:
                         raise ValueError("access takes six or eight fields")
+                elif key == "read":
+                    # read ADDRESS COUNT MASK VALUE, through the control port after the
+                    # quiet time: COUNT words from ADDRESS on, each VALUE under MASK
+                    if len(args) != 4:
+                        raise ValueError("read takes four fields")
+                    address, count = int(args[0], 16), int(args[1])
+                    if count < 1 or address + count > 0x10000:
+                        raise ValueError("read of %d words from %04x" % (count, address))
+                    case.reads.append((address, count, int(args[2], 16), int(args[3], 16)))
                 elif key == "predict":
                     # predict SECOND SLOT OFFSET_HZ RATE_HZ_S, written to the host table
                     for word, value in enumerate(predict_words(float(args[2]),
@@ -483,6 +493,7 @@ def write_case(case, directory):
                    "run_samples": run_samples,
                    "driver_words": driver_tone_words(case, edges) if live else [],
                    "expect": [dict(e, time=time_ps(e["second"])) for e in case.expect],
+                   "reads": case.reads,
                    "settings": case.settings, "checks": case.checks,
                    "skew": case.skew, "wander": case.wander,
                    "tones": [[t.converter, t.frequency, t.amplitude, t.phase, t.gate_second]

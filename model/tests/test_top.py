@@ -38,6 +38,13 @@ def test_unknown_keyword_is_refused(tmp_path):
         stimulus.parse_case(str(path))
 
 
+def test_short_read_is_refused(tmp_path):
+    path = tmp_path / "bad.case"
+    path.write_text("seconds 1\nread 1200 512 ffffffff\n")
+    with pytest.raises(SystemExit):
+        stimulus.parse_case(str(path))
+
+
 def test_pps_phase_sweeps_the_word():
     case = stimulus.parse_case(os.path.join(ROOT, "tests", "cases", "top", "basic.case"))
     edge = stimulus.plan_pps(case)[0]

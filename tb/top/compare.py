@@ -1198,6 +1198,74 @@ def check_pull_in(run, frames):
     return "; ".join(found)
 
 
+# -----------------------------------------------------------------------------
+# Power-up
+# -----------------------------------------------------------------------------
+def check_powerup(run, frames):
+    """With no request but the case's open and reads, the device sends nothing but
+    their answers, keeps prog_n high, opens the session and reads every register
+    at its configuration value."""
+    control = top.unit("control", "parse", "MSG_OPEN", "MSG_REPLY", "STATUS_OK", "OP_OK")
+    reads = run.plan.get("reads", [])
+    if not reads:
+        raise CheckFailed("the case reads no register")
+    problems = []
+
+    try:
+        kinds = classify(frames)
+    except CheckFailed as error:
+        kinds = None
+        problems.append("a frame was sent unasked: %s" % error)
+    if kinds is not None:
+        unasked = [(k, f) for k in ("record", "report", "arp", "icmp", "bad") for f in kinds[k]]
+        if unasked:
+            kind, first = min(unasked, key=lambda item: item[1]["time"])
+            problems.append("%d frames sent unasked, first a %s frame at %.0f ps (line %d, "
+                            "%d bytes)" % (len(unasked), kind, first["time"], first["line"],
+                                           len(first["data"])))
+
+    low = [e for e in run.events if e["kind"] == "prog_n" and e["words"] != ["1"]]
+    if low:
+        problems.append("prog_n went to %s at %.0f ps" % (low[0]["words"][0], low[0]["time"]))
+
+    answers = [control.parse(f["payload"]) for f in (kinds or {}).get("control", [])]
+    opens = [a for a in answers if a["type"] == control.MSG_OPEN | control.MSG_REPLY]
+    if not opens or opens[0]["status"] != control.STATUS_OK:
+        problems.append("the open was answered %s" % ("status %d" % opens[0]["status"]
+                                                      if opens else "not at all"))
+    data = {}
+    for answer in answers:
+        if answer["type"] == control.MSG_OPEN | control.MSG_REPLY \
+                or answer["status"] != control.STATUS_OK:
+            continue
+        for _, address, word, result in answer["ops"]:
+            if result == control.OP_OK:
+                data[address] = word
+    groups, missing, checked, off = [], 0, 0, 0
+    for address, count, mask, value in reads:
+        wrong = []
+        for word_address in range(address, address + count):
+            checked += 1
+            if word_address not in data:
+                missing += 1
+            elif data[word_address] & mask != value:
+                wrong.append(data[word_address])
+        if wrong:
+            off += len(wrong)
+            groups.append("%04x %d of %d (first %08x under %08x, not %08x)"
+                          % (address, len(wrong), count, wrong[0], mask, value))
+    if missing:
+        problems.append("%d of %d reads not answered" % (missing, checked))
+    if groups:
+        problems.append("%d of %d registers off their configuration value: %s"
+                        % (off, checked, ", ".join(groups)))
+
+    if problems:
+        raise CheckFailed("; ".join(problems))
+    return "no frame unasked, prog_n high, session opened, %d registers at their " \
+        "configuration value" % checked
+
+
 CHECKS = {
     "reports": check_reports,
     "chan": check_chan,
@@ -1217,6 +1285,7 @@ CHECKS = {
     "recovered": check_recovered,
     "pull_in": check_pull_in,
     "switch_reports": check_switch_reports,
+    "powerup": check_powerup,
 }
 ALWAYS = ["setup", "simulation", "epochs", "access", "resets", "frames"]
 
@@ -1233,6 +1302,8 @@ def corrupt(run):
     run.plan["accesses"] += 1
     for expect in run.plan.get("expect", []):
         expect["value"] ^= expect["mask"]
+    for read in run.plan.get("reads", []):
+        read[3] ^= read[2]
     # the decimator break after the first chan or dsp reset goes unseen
     resets = [start for domain, start, _ in top.domain_resets(run) if domain in ("chan", "dsp")]
     if resets:

@@ -41,6 +41,11 @@ def host_requests(case):
                                  packets.arp_request(HOST_MAC, HOST_IP, packets.DEVICE_IP)))
     configuration = {k: v for k, v in case.settings.items()
                      if k not in ("ping", "arp", "configuration")}
+    if case.reads:
+        if configuration:
+            problems.append("control port reads go only with a case that configures nothing")
+        else:
+            requests += read_requests(case)
     if configuration and case.settings.get("configuration") != ["bus"]:
         try:
             requests += top.configuration_frames(configuration, HOST_MAC, HOST_IP,
@@ -50,6 +55,28 @@ def host_requests(case):
                             % (" ".join(sorted(configuration)), error))
     requests.sort(key=lambda item: item[0])
     return requests, problems
+
+
+READ_SPACING_PS = 80_000_000     # one request outstanding, MAX_OPS reads take about 50 us
+
+
+def read_requests(case):
+    """Session open after the quiet time, then the case's reads in numbered requests."""
+    control = top.unit("control", "open_message", "request_message", "OP_READ", "MAX_OPS")
+    packets = top.unit("packets", "udp_frame", "DEVICE_MAC", "DEVICE_IP", "CONTROL_PORT")
+
+    def frame(payload):
+        return packets.udp_frame(packets.DEVICE_MAC, HOST_MAC, HOST_IP, packets.DEVICE_IP,
+                                 top.HOST_PORT, packets.CONTROL_PORT, payload)
+
+    addresses = [address + n for address, count, _, _ in case.reads for n in range(count)]
+    frames = [(CONFIGURATION_PS, frame(control.open_message(top.SESSION)))]
+    for sequence, first in enumerate(range(0, len(addresses), control.MAX_OPS), 1):
+        ops = [(control.OP_READ, address, 0)
+               for address in addresses[first:first + control.MAX_OPS]]
+        frames.append((CONFIGURATION_PS + sequence * READ_SPACING_PS,
+                       frame(control.request_message(top.SESSION, sequence, ops))))
+    return frames
 
 
 def bus_configuration(case):

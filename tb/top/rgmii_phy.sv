@@ -52,6 +52,8 @@ module rgmii_phy #(
     frame_length = 0;
     active       = 1'b0;
     error_seen   = 1'b0;
+    en_rise      = 1'b0;
+    low_nibble   = 4'h0;
   end
 
   task automatic open_output(input string path);

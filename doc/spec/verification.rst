@@ -194,8 +194,9 @@ pull_in        On the device's own reports, each faded carrier is measured 10 bi
 staged_update  A tracking update reached the lanes between the first and the last
                staging write of a predict arm
 powerup        No frame leaves but the answers to the case's open and reads, prog_n
-               never falls, the open is answered with status 0, and every register
-               the case reads holds its configuration value under the case's mask
+               never falls, phy_reset_n stays low for the PHY reset count from
+               power-up, the open is answered with status 0, and every register the
+               case reads holds its configuration value under the case's mask
 recovered      After every chan, dsp or mem reset, the sample packets from 0.05 s after
                the model's recovery epoch to the next reset carry no invalid slot,
                and there is one. Where a late chan or dsp reset moves the recovery

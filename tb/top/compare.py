@@ -1201,10 +1201,13 @@ def check_pull_in(run, frames):
 # -----------------------------------------------------------------------------
 # Power-up
 # -----------------------------------------------------------------------------
+PHY_RESET_PS = 200 * 20_000      # PHY reset count of the simulation build, ctrl cycles
+
+
 def check_powerup(run, frames):
     """With no request but the case's open and reads, the device sends nothing but
-    their answers, keeps prog_n high, opens the session and reads every register
-    at its configuration value."""
+    their answers, keeps prog_n high and phy_reset_n low for the PHY reset count,
+    opens the session and reads every register at its configuration value."""
     control = top.unit("control", "parse", "MSG_OPEN", "MSG_REPLY", "STATUS_OK", "OP_OK")
     reads = run.plan.get("reads", [])
     if not reads:
@@ -1227,6 +1230,17 @@ def check_powerup(run, frames):
     low = [e for e in run.events if e["kind"] == "prog_n" and e["words"] != ["1"]]
     if low:
         problems.append("prog_n went to %s at %.0f ps" % (low[0]["words"][0], low[0]["time"]))
+
+    # The pins settle at time 0, so each time step counts with the level it ends at
+    levels = {}
+    for event in run.events:
+        if event["kind"] == "pins" and event["words"][:1] == ["phy_reset_n"]:
+            levels[event["time"]] = event["words"][1]
+    if 0.0 not in levels:
+        problems.append("no phy_reset_n level logged at power-up")
+    early = [t for t, level in sorted(levels.items()) if level != "0" and t < PHY_RESET_PS]
+    if early:
+        problems.append("phy_reset_n high at %.0f ps, before the PHY reset count" % early[0])
 
     answers = [control.parse(f["payload"]) for f in (kinds or {}).get("control", [])]
     opens = [a for a in answers if a["type"] == control.MSG_OPEN | control.MSG_REPLY]
@@ -1262,8 +1276,8 @@ def check_powerup(run, frames):
 
     if problems:
         raise CheckFailed("; ".join(problems))
-    return "no frame unasked, prog_n high, session opened, %d registers at their " \
-        "configuration value" % checked
+    return "no frame unasked, prog_n high, PHY held in reset, session opened, %d registers " \
+        "at their configuration value" % checked
 
 
 CHECKS = {

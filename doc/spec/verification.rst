@@ -358,8 +358,8 @@ variable then starts at a value drawn from the seed of the run
 (``+verilator+seed+N +verilator+rand+reset+2``). The seeds are the fixed list 1 to 8
 (``POWERUP_SEEDS``), so that each run can be repeated, and every seed must pass. The
 checks must also fail on the first seed's run with spoiled expectations. The build takes
-about 50 s on three cores and each seed about 20 s, and the eight seeds run three at a
-time, about 1.5 minutes in all, so the target is part of ``make test``.
+50 to 90 s on three cores and each seed 15 to 30 s of simulation, and the eight seeds run
+three at a time, so the target takes two to three minutes and is part of ``make test``.
 
 Line coverage
 -------------

@@ -433,6 +433,16 @@ Function
   its fraction.
 
 Verification
+- `make test-powerup` fails (runs/top-powerup). On 3fc671a every seed of 1 to 8 reads
+  the predict table and both selection tables off 0, and some also send frames unasked,
+  lower prog_n or leave TRIM, ALIGN or phy_reset_n off their values. With the reset
+  chains and tables declared at their configuration values, seeds 2, 3, 4, 6 and 7 still
+  fail, because a flop with an asynchronous reset held from power-up keeps its random
+  start value until the first edge of its clock. The reboot latch samples
+  reboot_pending and response_sent at that edge (prog_n falls at 10.7 us on seed 2), the
+  ODDRX1F cells of the transmitter send out_en for one cycle (a 1-byte frame at 714 ns)
+  and phy_reset_n stays high until then. The device's global set/reset gives those flops
+  their reset values at configuration, so the fault is in the simulated power-up only.
 - The full-length run (`make top-full`, case full_rates) needs about 4 to 6 hours for
   its 1.09 s with coherent converter clocks (3 h 50 min on ea7c968, 6 h 5 min on
   5d7b5da; about 10 with wander, 20 before the faster models), so `make full` takes most of a working session. Its pull-in starts at second

@@ -23,10 +23,11 @@ reboot_pending and the control engine's response_sent, both 1 on seed 2, so prog
 500 ctrl cycles later and every open is answered "not ready". In mac_tx the ODDRX1F
 cells (RST tied low) take out_en, 1 on seeds 3, 4 and 6, and send one byte with tx_ctl
 high at the first tx edge. phy_reset_n leaves its flop high until the first ctrl edge on
-seeds 2 and 7. In the device the global set/reset gives every flop its reset value at
-configuration, so the simulation still does not power up as the device does. Declared
-values on those flops, or the reset level reaching the latch and the output cells,
-would remove the difference. Neither is in the RTL yet.
+seeds 2 and 7. The RTL states no power-up value for these flops, so the simulation
+does not show the value they hold after configuration. Whether the device's global
+set/reset gives them their reset values (flow/ff_map.py maps them with GSR "AUTO") was
+not checked. Declared values on those flops, or the reset level reaching the latch and
+the output cells, would remove the difference. Neither is in the RTL yet.
 
 A probe on seed 2 of the mended RTL shows the latch arming at the first ctrl edge:
 

@@ -443,7 +443,9 @@ Verification
   ODDRX1F cells of the transmitter send out_en for one cycle (a 1-byte frame at 714 ns)
   and phy_reset_n stays high until then. The RTL states no power-up value for those
   flops. Whether the device's global set/reset gives them their reset values at
-  configuration (flow/ff_map.py maps them with GSR "AUTO") was not checked.
+  configuration (flow/ff_map.py maps them with GSR "AUTO") was not checked. A copy with
+  reboot_pending, response_sent, out_en and phy_reset_n declared at 0 passed seeds 1 to
+  20.
 - The full-length run (`make top-full`, case full_rates) needs about 4 to 6 hours for
   its 1.09 s with coherent converter clocks (3 h 50 min on ea7c968, 6 h 5 min on
   5d7b5da; about 10 with wander, 20 before the faster models), so `make full` takes most of a working session. Its pull-in starts at second

@@ -2,8 +2,8 @@
 
 Run: `make test-powerup` (case powerup, build obj_unique with `--x-initial unique` and
 `--x-assign unique`, seeds 1 to 8) on 3fc671a and on the RTL with declared power-up
-values (12d2aee, four-state forces removed in e233f32), Verilator 5.046, three cores on a
-shared machine. The same case on the ordinary build (`--x-initial fast`) passes on
+values (12d2aee, four-state forces removed in e233f32, the same RTL again in 27e7ad6
+with the same results), Verilator 5.046, three cores on a shared machine. The same case on the ordinary build (`--x-initial fast`) passes on
 3fc671a, because every variable there starts at 0.
 
 ## Cause and fix
@@ -27,7 +27,9 @@ seeds 2 and 7. The RTL states no power-up value for these flops, so the simulati
 does not show the value they hold after configuration. Whether the device's global
 set/reset gives them their reset values (flow/ff_map.py maps them with GSR "AUTO") was
 not checked. Declared values on those flops, or the reset level reaching the latch and
-the output cells, would remove the difference. Neither is in the RTL yet.
+the output cells, would remove the difference. Neither is in the RTL yet. A copy of the mended RTL,
+outside the tree, with reboot_pending, response_sent, out_en and phy_reset_n declared
+at 0 (their reset values) passed every seed of 1 to 20.
 
 A probe on seed 2 of the mended RTL shows the latch arming at the first ctrl edge:
 
@@ -55,6 +57,9 @@ The powerup check lines of each seed are summarized below.
 | 6 | 1 frame unasked (714,000 ps), 640 of 701 off | 1 frame unasked (714,000 ps, 1 byte) |
 | 7 | 3 frames unasked (714,000 ps, and two 90-byte tracking records from the device MAC to FF:FF:FF:FF:FF:FF at 1,170,000 and 2,098,000 ps), phy_reset_n high at 0 ps, 640 of 701 off | phy_reset_n high at 0 ps |
 | 8 | 641 of 701 off, ALIGN 0x4020 read 0x1b9 | passes |
+
+Seeds 9 to 20 on the mended RTL failed five times in twelve (9, 14, 15, 16 and 20:
+phy_reset_n high on all five, prog_n low on 14 and 15, one frame unasked on 15).
 
 A seed repeats its report and its frames exactly (seeds 2 and 5 run twice on 3fc671a).
 On seed 1 of the mended RTL, which passes, the check fails with spoiled expectations.

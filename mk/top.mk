@@ -17,13 +17,14 @@ TOP_TB_INPUTS  := $(ECP5_MODELS) $(RTL) $(TOP_TB_SRAM) $(if $(TOP_TB_SRAM),$(TOP
                   $(TOP_TB_SOURCES)
 
 # CI runs the cases of up to 4.5 simulated seconds side by side, sim-full every case
-# but the production-second ones, which top-full runs on the production build
+# but the production-second ones, which top-full runs on the production build, and
+# powerup, which test-powerup runs on random initial values
 TOP_CI_CASES   := basic resets frequency_offset clock_drop dr1_phases dr4_invalid \
                   dr8_timestamps dr11_dead_domain tracking_loop tracking_driver_tones \
                   decimation_change_4_to_1 switch_blocks_d1
 TOP_FULL_CASES := full_rates_short full_rates
 TOP_BUSIEST_CASES := busiest_recording
-TOP_ALL_CASES  := $(filter-out $(TOP_FULL_CASES) $(TOP_BUSIEST_CASES),\
+TOP_ALL_CASES  := $(filter-out $(TOP_FULL_CASES) $(TOP_BUSIEST_CASES) powerup,\
                     $(basename $(notdir $(wildcard tests/cases/top/*.case))))
 TOP_TIMEOUT    ?= 900
 TOP_BUILD_JOBS ?= 0

@@ -353,7 +353,7 @@ values and both tables, and the settings of the decimator, detector and recorder
 must read the value that the interface gives after configuration. The simulation build
 sets every variable without a reset or declared value to 0, which hides a register that
 only reaches its configuration value by that chance, so ``make test-powerup`` runs the
-case on a build with ``--x-initial unique`` and ``--x-assign unique``. Every such
+case, which ``make sim-full`` leaves out, on a build with ``--x-initial unique`` and ``--x-assign unique``. Every such
 variable then starts at a value drawn from the seed of the run
 (``+verilator+seed+N +verilator+rand+reset+2``). The seeds are the fixed list 1 to 8
 (``POWERUP_SEEDS``), so that each run can be repeated, and every seed must pass. The

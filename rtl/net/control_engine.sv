@@ -36,7 +36,7 @@ module control_engine
   output reg_req_t    bus_req,
   input  reg_rsp_t    bus_rsp,
 
-  output logic        response_sent,
+  output logic        response_sent = 1'b0,
   output logic [31:0] session,
   output logic [31:0] frames_received,
   output logic [31:0] frames_bad,

@@ -562,8 +562,8 @@ module mac_tx
   // one more register, so the check sequence still follows the last byte. This
   // keeps current, which is wide and spread out, off the CRC's inputs.
   logic       crc_take, crc_clear, fcs_send;
-  logic [7:0] out_byte;
-  logic       out_en;
+  logic [7:0] out_byte = '0;
+  logic       out_en   = 1'b0;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

@@ -43,7 +43,7 @@ module net_regs
   output logic        mdio_out,
   output logic        mdio_drive,
   input  logic        mdio_in,
-  output logic        phy_reset_n,
+  output logic        phy_reset_n = 1'b0,
   output logic        prog_n,
   output logic        rebooting
 );
@@ -58,7 +58,7 @@ module net_regs
   logic [15:0] record_port, report_port;
   logic [31:0] tx_status [4];
   logic        phy_hold;
-  logic        reboot_pending;
+  logic        reboot_pending = 1'b0;
   logic        mdio_busy;
   logic [15:0] mdio_data;
   logic        mdio_start;
@@ -154,7 +154,7 @@ module net_regs
   // --------------------------------------------------------------------------
   // PHY reset
   // --------------------------------------------------------------------------
-  logic [$clog2(PHY_RESET_CYCLES+1)-1:0] phy_count;
+  logic [$clog2(PHY_RESET_CYCLES+1)-1:0] phy_count = '0;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

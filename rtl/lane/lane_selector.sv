@@ -30,7 +30,8 @@ module lane_selector
   localparam logic [FRAME_BITS-1:0] ARM_LIMIT  = FRAME_BITS'(FRAMES_PER_SECOND - 1 - ARM_MARGIN_FRAMES);
 
   // The table switches on the frame that the decimator labels output time 0
-  // of the second, with the lanes
+  // of the second, with the lanes. Its compare is registered with the frame
+  // number, so the switch at the frame's completion starts from a flip-flop.
   localparam logic [FRAME_BITS-1:0] SWITCH_FRAME = FRAME_BITS'(CHANNELIZER_DELAY);
 
   // --------------------------------------------------------------------------
@@ -91,6 +92,7 @@ module lane_selector
   logic                  frame_open;
   logic [3:0]            frame_valid;
   logic [FRAME_BITS-1:0] frame_number;
+  logic                  frame_switch;
   logic                  start_frame;
   logic [3:0]            word_valid;
 
@@ -118,6 +120,7 @@ module lane_selector
       frame_open     <= 1'b0;
       frame_valid    <= '0;
       frame_number   <= '0;
+      frame_switch   <= 1'b0;
       data_second    <= '0;
       second_known   <= 1'b0;
     end else begin
@@ -127,6 +130,7 @@ module lane_selector
           frame_open   <= 1'b1;
           frame_valid  <= word_valid;
           frame_number <= sub[0].frame;
+          frame_switch <= sub[0].frame == SWITCH_FRAME;
           if (sub[0].epoch) begin
             data_second  <= chan_second;
             second_known <= 1'b1;
@@ -185,7 +189,7 @@ module lane_selector
   logic [3:0]            read_valid;
   logic                  read_active;
 
-  assign switch_now     = frame_complete && decided && frame_number == SWITCH_FRAME &&
+  assign switch_now     = frame_complete && decided && frame_switch &&
                           data_second[7:0] == arm_second[7:0];
 
   // The bank in force, the arm and their status are host configuration. They

@@ -198,3 +198,36 @@ The net names in the report come from the LUT mapping and do not name the logic
 | Unit | Change | Fmax (MHz) | Target | LUT4 | FF | DP16KD | MULT18X18D |
 |---|---|---|---|---|---|---|---|
 | lane_selector | table reads registered | 153.23 | 133 | 1,062 (COMB) | 1,029 | 4 | 0 |
+
+## Switches on output time and the registered epoch
+
+The lanes and the selector now switch, and the lanes count blocks, on the frame that
+the decimators label output time 0 (run record of the lanes testbench, section on
+switches on output time). The lane hands lane control a registered epoch word and lane
+control registers it again, and the selector registers its switch-frame compare with
+the frame number. `make ooc-lanes` steps for the dechirp lane and the selector gave the
+figures below, each against 3fc671a on the same seeds.
+
+| Unit | Sources | Seed | Fmax (MHz) | Target | TRELLIS_COMB | FF |
+|---|---|---|---|---|---|---|
+| dechirp_lane | 3fc671a | 1 | 122.7 | 100 | 2,044 | 2,294 |
+| dechirp_lane | 91fd034 | 1 | 125.9 | 100 | 2,047 | 2,296 |
+| lane_selector | 3fc671a | 1, 2, 3 | 153.2, 161.7, 156.5 | 133 | 1,062 | 1,029 |
+| lane_selector | 91fd034, compare in place | 1, 2, 3 | 140.7, 154.6, 154.7 | 133 | 1,074 | 1,029 |
+| lane_selector | 68d5d45, compare registered | 1, 2, 3 | 144.8, 161.6, 147.4 | 133 | 1,099 | |
+
+The dsp path of run 35 of the run record top-pnr runs from lane 0 into lane control, so
+no `ooc-lanes` step holds it. `subband_lanes` was therefore placed out of context once
+on each source, with the same yosys and nextpnr steps as `ooc-lanes` and the clocks at
+chan 100, dsp 100 and ctrl 67 MHz (a script under the build folder, not kept), seed 1.
+
+| Sources | dsp Fmax (MHz) | Worst dsp path | LUT4 | FF |
+|---|---|---|---|---|
+| 3fc671a | 94.68 | lane 0 `ahead_word` through the epoch compares and lane control's epoch and arm logic into a clock enable in lane 1, eleven LUTs, 10.56 ns | 5,679 | 7,253 |
+| 91fd034 | 106.86 | lane 0 sequence check (frame carry chain and five LUTs) into `data_valid1`, inside the lane, 9.36 ns | 5,686 | 7,266 |
+
+The run 35 path is the worst dsp path on 3fc671a out of context too, and it is gone on
+the changed sources, whose epoch logic starts at flip-flops in lane control. The
+selector of 68d5d45 was not placed inside `subband_lanes`, and the whole device was not
+placed again, so the effect on the dsp and chan figures of the release layout is not
+known.

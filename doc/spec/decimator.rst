@@ -248,18 +248,17 @@ leaves eleven cycles after its last engine cycle.
 Resources
 ~~~~~~~~~
 
-The out-of-context synthesis of decimator_unit (two lanes, ``make ooc-decimator`` on the
-sources that zero invalid input data) gave the figures below against the per-lane
+The out-of-context synthesis of decimator_unit (two lanes, ``make ooc-decimator``, run 9
+of the run record for the decimator timing) gave the figures below against the per-lane
 budget. LUT4 is the Yosys count of logic LUTs. The second line adds two LUT4 for every
-carry cell and LUT RAM cell. The zeroing of invalid input data added 29 LUT4 per lane
-to the 2,654 of run 6 of the run record for the decimator timing.
+carry cell and LUT RAM cell. The lane has no LUT RAM.
 
 ===========================  ========  ======
 Resource                     Per lane  Budget
 ===========================  ========  ======
-LUT4                         2,683     2,500
-LUT4 with carry and LUT RAM  4,183
-DP16KD                       27        8
+LUT4                         2,619     2,500
+LUT4 with carry and LUT RAM  4,043
+DP16KD                       30        8
 MULT18X18D                   5         5
 ===========================  ========  ======
 
@@ -276,7 +275,7 @@ however shallow the memory, so the two rows take 14 and 8 blocks for 32 entries 
 while their contents (24,448 bits) would fit in two. Even with every cycle of the frame
 used, 32 words in 48 cycles allow 54 bits per input and block, which still needs 15
 blocks. The five history banks take five more, so that a half-band job can read its 14
-taps in three cycles.
+taps in three cycles, and the job queue takes three.
 
 A lower-traffic organisation would process each slot in blocks of K frames. The input
 words would be written to a buffer of 2 K frames (K x 32 x 36 bits each half, one block
@@ -284,15 +283,36 @@ at K = 8), and each slot would then read its row once, run its K samples through
 integrators and combs back to back, and write the row once. At K = 8 a slot is handled
 every 12 cycles, so 764 bits must be read and written in 12 cycles, 64 bits a cycle,
 which two blocks give. The lane would then use three blocks for the state and its input
-buffer and five for the banks, eight in all. The cost is a working register of 764 bits
-with a 72-bit load and unload path, about 1,500 more flip-flops a lane, and an extra
-delay of K frames ahead of the engine, which does not change the labels. It is not built.
+buffer and five for the banks, eight in all beside the job queue. The cost is a working
+register of 764 bits with a 72-bit load and unload path, about 1,500 more flip-flops a
+lane, and an extra delay of K frames ahead of the engine, which does not change the
+labels. It is not built.
 
-The engine's schedule is generated with the coefficients. At D = 2 there are 16 jobs a
-frame at three cycles each, so the engine is busy every cycle (14 of 15 multiplier slots
-used per job). At D = 4 there are 8 jobs a frame at five cycles, 83% of the cycles. A job
-queue of 32 entries absorbs the frames in which every slot outputs at once. Its
-overflow counter is a register.
+The engine's schedule is generated with the coefficients. At D = 1 every input word is a
+bypass job of one cycle, 32 cycles a frame. At D = 2 there are 16 jobs a frame at three
+cycles each, so the engine is busy every cycle (14 of 15 multiplier slots used per job).
+At D = 4 there are 8 jobs a frame at five cycles, 83% of the cycles, and from D = 10 up
+at most 16 cycles a frame.
+
+The job queue holds 512 jobs in three DP16KD. The block RAM's read register holds the
+next job and is refilled in the cycle in which the engine takes it, so one-cycle jobs
+still run back to back. A fetch reads only an entry written in an earlier cycle, and a
+write never reaches the entry being fetched, so the queue is also synthesized without
+the read-during-write bypass. Its overflow counter is a register.
+
+The depth is set by a change of D. The 32 jobs of one output instant take at most 160
+engine cycles, and at one D they are done by the time the next instant's jobs arrive. At
+the epoch of a change the old D's last jobs can still wait, and the new D's jobs queue
+behind them. With the channelizer delay of 1 in the top level, for example, a D = 4
+instant queued two frames before the epoch still has 64 cycles to run, and at D = 1
+about 43 words queue behind it. Every D except 2 leaves at least 8 spare cycles a frame,
+so such a remainder is worked off within 32 frames. D = 2 leaves none, so a remainder
+carried into D = 2 stays as a fixed delay of up to 160 cycles until the next change,
+which then starts with at most 160 + 96 cycles outstanding. With frames of 48 cycles the
+work outstanding therefore never exceeds 256 cycles at an epoch, or 416 cycles with the
+next instant on top, and because every job takes at least one cycle the queue never
+holds more than 416 jobs. A job then waits at most 416 cycles, well inside the 36 frames
+after which a history bank entry that it reads is rewritten.
 
 Verification
 ~~~~~~~~~~~~
@@ -376,15 +396,15 @@ and the gate-level netlist.
 Known issues
 ~~~~~~~~~~~~
 
-* The out-of-context run meets 100 MHz at seeds 1 to 3 (112.49, 118.04 and 114.22 MHz,
-  run 7 of the run record for the decimator timing, on the sources that keep the
-  requested D in force through a reset). The sources that zero invalid input data
-  gave 122.35 and 117.37 MHz, and run 6 gave 113.29, 119.98 and 121.45 MHz at seeds 1
-  to 3. The spread between seeds is wide. In run 5, on nearly the same
-  sources, seed 3 reached only 100.50 MHz and seed 2 did not finish routing, and in the
-  latest run the router of seed 2 needed about a quarter of an hour for its last few
-  hundred overused wires, so the margin depends on placement and is not assured in the
-  full image.
+* The out-of-context run meets 100 MHz at seeds 1 to 3 (124.72, 122.71 and 125.14 MHz,
+  run 9 of the run record for the decimator timing, on the sources with the job queue in
+  block RAM). An arrangement of the same queue logic with five LUT4 more gave 108.00,
+  121.48 and 111.67 MHz, run 8 gave 114.16 and 128.01 MHz at seeds 1 and 2, and run 7
+  gave 112.49, 118.04 and 114.22 MHz at seeds 1 to 3. The spread between seeds is wide.
+  In run 5, on nearly the same sources, seed 3 reached only 100.50 MHz and seed 2 did
+  not finish routing, and in an earlier run the router of seed 2 needed about a
+  quarter of an hour for its last few hundred overused wires, so the margin depends on
+  placement and is not assured in the full image.
 * The top-level case cover_decimation_10 fails its packets check on the instants of the
   unfilled last packet, although every recorded sample equals the model (the section on
   verification). The check's allowance for samples still in flight is shorter than one
@@ -395,8 +415,17 @@ Known issues
   while lane 1's epoch word follows within eight cycles. No check ties that hold to
   the skew of the two lane FIFOs. The committed sweeps place lane 1 0 to 2 cycles
   behind lane 0 only, and the scratch sweep of run 8 split the lanes at 9 cycles.
-* The engine at D = 2 has no spare cycle. A bubble would grow the job queue. The lane
-  counts overflows but has no test that drives the queue near full.
+* The engine at D = 2 has no spare cycle. A bubble would grow the job queue, and the old
+  D's jobs still queued at a change to D = 2 stay as a delay of up to 160 cycles until
+  the next change (the section on resources). The lane counts overflows but has no test
+  that drives the queue near full.
+* The history bank pointer is not advanced at an epoch frame. Where the last frame of a
+  second is a bank frame, the next bank frame rewrites that frame's entry, and the
+  outputs whose taps include it are wrong, from positions of the second's last instant
+  on. That is the case for D = 2, 4 and 10 at a channelizer delay of 0 (the default of
+  decimator_unit) and for D = 2, 4 and 20 at a delay of 2, and for no D at the delays
+  of 1 and 3 of the top level and the unit testbench (run 9 of the run record for the
+  decimator timing).
 * The data of invalid output words is not specified at D ≥ 2 and not compared.
 * A valid CIC output depends in its low bits on every valid input since the slot was
   primed, not only on its span, because of the integrator pruning. The model gives the

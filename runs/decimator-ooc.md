@@ -278,3 +278,108 @@ PASS
 
 On eb27dc5 the sweeps at lags 1 and 2 fail, lane 1 taking the new D a second before
 lane 0 for writes between the two epoch words.
+
+## Run 9: job queue in block RAM, 122.7 to 125.1 MHz
+
+A change of D could overflow the job queue. At the epoch of a change the old D's last
+jobs can still be queued, and the new D's jobs queue behind them. With the channelizer
+delay of 1 of the top level, the D = 4 and D = 20 instants are queued two frames before
+the epoch, and 64 of their 160 engine cycles are still to run at the epoch. The queue
+held 32 jobs and dropped a job when full. It now holds 512 jobs in three DP16KD per
+lane, and the block RAM's read register holds the next job. The bound that sizes it is
+in the section on resources of the decimator specification.
+
+The committed unit testbench uses a channelizer delay of 3, at which no change of D
+overflows, so `make test-decimator` cannot show the fault. A scratch copy of run.py, not
+kept, ran the testbench built with CHANNELIZER_DELAY = 1, wrote the new D 100 frames
+before the epoch at frame 2,500, ran 2,700 frames, read OVERFLOWS at the end and
+compared every output word with the model, for every ordered pair of the eleven legal D.
+
+| Change        | 3fc671a                   | 5aea528                  |
+|---------------|---------------------------|--------------------------|
+| 4 to 1        | OVERFLOWS 12, words lost  | 0, every word equal      |
+| 4 to 2        | OVERFLOWS 6, words lost   | 0, every word equal      |
+| 4 to 10       | OVERFLOWS 3, words lost   | 0, every word equal      |
+| 20 to 1       | OVERFLOWS 12, words lost  | 0, every word equal      |
+| 20 to 2       | OVERFLOWS 6, words lost   | 0, every word equal      |
+| 20 to 10      | OVERFLOWS 3, words lost   | 0, every word equal      |
+| the other 104 | 0, every word equal       | 0, every word equal      |
+
+The first fault on 3fc671a, 4 to 1:
+
+    OVERFLOWS reads 12
+    lane 0: 26388 words, expected 26400
+    lane 0 word 20027: got (1, 28, 7, 2499, 0, 122440, -384) expected (1, 27, 7, 2499, 0, -111311, -55133)
+
+The 24 pairs with a D of 250 or more on either side have no valid output in 2,700
+frames and were compared on their labels only.
+
+At channelizer delay 0 the D = 10 instant is queued in the frame before the epoch, and
+3fc671a overflows 44 times from 10 to 1. The same sweep on 5aea528 read OVERFLOWS 0 for
+all 110 pairs at delays 0 and 2. At delay 0, 108 pairs gave every word equal. From 10 to
+2 and 10 to 4 the old D's last instant (second 7, index 243) left positions 27 to 31 of
+both lanes with wrong data under the right labels. At delay 2, 105 pairs gave every
+word equal, and 4 to 2, 4 to 10, 20 to 2, 20 to 4 and 20 to 10 failed in the same way
+(second 7, index 617 at D = 4 and 118 at D = 20, from position 27). This is not the
+queue. A run at D = 10 alone crossing the epoch at delay 0 gives wrong data from the
+first instant after the epoch on, on 3fc671a and on 5aea528 alike:
+
+    lane 0 word 8000: got (1, 0, 7, 244, 0, -752, -987) expected (1, 0, 7, 244, 0, -1562, -1367)
+
+The lane advances its history bank pointer at the first word of a frame that follows a
+bank frame, but not at an epoch frame, so where the last frame of a second is a bank
+frame the next bank frame overwrites that frame's history entry. That happens for D = 2,
+4 and 10 at delay 0 and for D = 2, 4 and 20 at delay 2 (each of these D run alone across
+the epoch fails), and for no D at the delays 1 and 3 of the top level and the unit
+testbench (D = 2, 4, 10 and 20 run alone at delay 1 pass). It is left as it is and
+listed with the known issues of the decimator specification.
+
+A scratch model of the queue in Python, not kept, pushes 32 jobs per job frame with the
+lane's pipeline delay and pops them as the engine does. It gave the same overflow
+counts as the testbench for the six failing pairs on 3fc671a. Over every ordered pair
+of legal D and every change through D = 2 (X to 2 to Y), at channelizer delays 0 to 19
+and with the testbench's words (two cycles of three) or 32 words in a row, the most jobs
+it queued was 81 (10 to 1 at delay 0, 32 words in a row). At delay 1 the most was 44
+(4 to 1) with the testbench's words and 49 with 32 words in a row.
+
+`make test-decimator` passed on 5aea528 (eleven comparison runs, both spoiled runs
+failing as they must, the collision run stopping with "state row read during write",
+three write sweeps, 40 model tests), and `make lint` passed. Icarus compiles the
+decimator unit. Icarus refuses the whole design at 3fc671a already, on three casts in
+detector_measure.sv and detector_finish.sv, so `make fourstate` was not run.
+
+The top-level cases cover_decimation_2, cover_decimation_4, cover_decimation_10,
+dr8_timestamps_d2, dr8_timestamps_d4 and dr8_timestamps_d100 pass on 5aea528, with
+41,328, 20,664, 8,064, 52,164, 25,956 and 1,260 recorded slot samples equal to the model
+and, in the three DR-8 cases, the half-amplitude point inside output sample 0. No
+top-level case changes D from 4 or 20, so none of them can show the fault.
+cover_decimation_10 passes its packets check on 3fc671a too.
+
+The commands of `make ooc-decimator` were run by hand on the sources of 3fc671a and
+5aea528 with Yosys 0.69 and nextpnr 0.11.1, beside whole-device routes:
+
+    3fc671a  seed 1: 114.16 MHz against 100.00 MHz, met, TRELLIS_COMB 9205
+    3fc671a  seed 2: 128.01 MHz against 100.00 MHz, met, TRELLIS_COMB 9205
+    5aea528  seed 1: 124.72 MHz against 100.00 MHz, met, TRELLIS_COMB 8508
+    5aea528  seed 2: 122.71 MHz against 100.00 MHz, met, TRELLIS_COMB 8508
+    5aea528  seed 3: 125.14 MHz against 100.00 MHz, met, TRELLIS_COMB 8508
+
+3fc671a gives the figures of run 8 exactly. On 5aea528 the worst path at every seed is
+the engine's job register into a bank read address (8.02 ns with 6.10 ns of route at
+seed 1, 8.15 ns with 6.03 ns at seed 2, 7.99 ns with 5.87 ns at seed 3), the class of
+path of runs 6 to 8. An earlier arrangement of the same queue logic, whose netlist had
+five LUT4 more, gave 108.00, 121.48 and 111.67 MHz at seeds 1 to 3, the worst paths a
+stage-4 register into the first integrator's input at seeds 1 and 2 and the job register
+into the engine's bank selects at seed 3. No path of the queue itself was the worst at
+any seed. The queue takes `job_ready` from a flip-flop, so the engine's `job_pop` no
+longer waits on the pointer subtraction, whose carry chain lay on the `job_read` to
+`job` path of the whole image (runs/top-pnr, runs 28 and 29).
+
+| Run | Change                   | seed 1  | seed 2  | seed 3  | LUT4   | CCU2C | FF     | TRELLIS_COMB | DP16KD | DPR16X4 |
+|-----|--------------------------|---------|---------|---------|--------|-------|--------|--------------|--------|---------|
+| 9   | sources of 3fc671a       | 114.16  | 128.01  | not run | 5,379  | 1,432 | 13,068 | 9,205        | 54     | 88      |
+| 9   | job queue in block RAM   | 124.72  | 122.71  | 125.14  | 5,238  | 1,424 | 13,086 | 8,508        | 60     | 0       |
+
+Not checked: timing inside the whole image, a gate-level simulation, the four-state run,
+a top-level case that changes D from 4, and a word pattern burstier than 32 words in a
+row for the queue bound.

@@ -346,10 +346,8 @@ The following was run on the committed sources:
   record 24 slots at 8 bits. Before the zeroing they found 29 and 9 problems, recorded
   samples one LSB off the model (second 1001 index 6 slot 22 at D = 4 recorded (1, 0)
   against (0, 0)). After it cover_decimation_4 passes with 20,664 slot samples equal to
-  the model, and in cover_decimation_10 all 8,064 recorded slot samples equal the
-  model. cover_decimation_10 still fails its packets check, because the check requires
-  the instants of the last sample packet, which fills only at the end of the run at
-  D = 10. cover_decimation_2 passes (41,328 slot samples).
+  the model. cover_decimation_10 passes with 8,064 slot samples and cover_decimation_2
+  with 41,328 (run 9 of the run record for the decimator timing).
 * Two runs reset the dsp domain alone at frame 1,250 of 2,500, in mid-traffic, for 20
   cycles, with a write of D = 2 presented in the reset. One runs at D = 10 throughout. In
   the other D = 4 is in force and D = 10 is written at frame 1,000, so it is still pending
@@ -405,10 +403,6 @@ Known issues
   not finish routing, and in an earlier run the router of seed 2 needed about a
   quarter of an hour for its last few hundred overused wires, so the margin depends on
   placement and is not assured in the full image.
-* The top-level case cover_decimation_10 fails its packets check on the instants of the
-  unfilled last packet, although every recorded sample equals the model (the section on
-  verification). The check's allowance for samples still in flight is shorter than one
-  packet at D = 10.
 * LUT4 and DP16KD use exceed the per-lane budget (the section on resources). The lower-traffic
   organisation of the section on resources is not built.
 * The scheduled D is frozen for eight cycles from the first epoch word, which holds

@@ -330,6 +330,15 @@ The results on the changed sources (91fd034) are below.
 | tracking_loop (top level) | passed. 105 packets, 78 reports (42 above and 36 below threshold) and 140 records equal to the model. On 3fc671a the case passed with 72 reports (38 above and 34 below) |
 | tracking_driver_tones (top level) | passed, with the same counts as tracking_loop |
 | tracking_loop with `--corrupt` | fails on epochs, access, packets, reports, tracking, pull_in and staged_update |
+| basic, resets (top level) | passed |
+
+The selector's switch-frame compare was then registered (68d5d45). On those sources
+`make test-lanes` and `make test-spec-lanes` passed with the figures above, and the
+top-level cases tracking_loop, tracking_driver_tones, dr8_timestamps, dr4_invalid,
+frequency_offset, dr1_phases, clock_drop and dr11_dead_domain passed on a new
+simulation build, so with basic and resets on 91fd034 every CI case of the top level
+passed, tracking_loop and
+tracking_driver_tones again with 105 packets, 78 reports and 140 records.
 
 The compare of the changed sources, run on the record of tracking_loop from 3fc671a,
 fails on packets (8,504 problems), reports (48) and tracking records (141, the first
@@ -349,8 +358,10 @@ tests/cases/lanes/main.case: FAIL (65281)
 ```
 
 Not run: the whole-design synthesis and route, so the dsp path of run 35 is not
-measured again, `flow/lane_memory_diff.sh` (its reference from before this change
-switches on frame 0), the other top-level cases and the production second. The
+measured again, `flow/lane_memory_diff.sh` against a reference from before this change
+(it switches on frame 0 and has other ports), the top-level cases outside CI (the
+recovery, late-reset, tx-reset and D = 2, 4 and 100 timestamp cases among them) and the
+production second. The
 top-level case of the fault itself (one slot, N = 256, P = 1, CONTROL 3, a selection and
 predict switch, DROPPED read) is written separately from the specification and was not
 run here.

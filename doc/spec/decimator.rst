@@ -305,14 +305,23 @@ engine cycles, and at one D they are done by the time the next instant's jobs ar
 the epoch of a change the old D's last jobs can still wait, and the new D's jobs queue
 behind them. With the channelizer delay of 1 in the top level, for example, a D = 4
 instant queued two frames before the epoch still has 64 cycles to run, and at D = 1
-about 43 words queue behind it. Every D except 2 leaves at least 8 spare cycles a frame,
+about 43 words queue behind it. Every D above 2 leaves at least 8 spare cycles a frame,
 so such a remainder is worked off within 32 frames. D = 2 leaves none, so a remainder
 carried into D = 2 stays as a fixed delay of up to 160 cycles until the next change,
 which then starts with at most 160 + 96 cycles outstanding. With frames of 48 cycles the
 work outstanding therefore never exceeds 256 cycles at an epoch, or 416 cycles with the
-next instant on top, and because every job takes at least one cycle the queue never
-holds more than 416 jobs. A job then waits at most 416 cycles, well inside the 36 frames
-after which a history bank entry that it reads is rewritten.
+next instant on top, when D = 1 is entered from any D above 2. A job then waits at most
+416 cycles, well inside the 36 frames after which a history bank entry that it reads is
+rewritten.
+
+At D = 1 the first job of each instant starts no sooner than 48 cycles after the first
+job of the instant before. The recorder's packer needs up to 48 cycles an instant at
+D = 1 (network section, packing), so a remainder left by the old D must not leave as a
+burst of instants one job a cycle. It stays instead as a fixed latency, like the
+remainder carried into D = 2, and is worked off after the next change to a D above 2.
+Changes that go between D = 1 and D = 2 alone can add up to 160 cycles to that latency
+each. Pacing stops while 448 jobs or more are queued, so the queue never overflows, and
+the instants of such a burst can then overrun the packer.
 
 Verification
 ~~~~~~~~~~~~

@@ -530,6 +530,7 @@ module decimator_lane
   // ==========================================================================
   typedef struct packed {
     logic [1:0]                 mode;
+    logic                       paced;
     logic [3:0]                 setting;
     logic [4:0]                 position;
     logic [2:0]                 history_mod;
@@ -558,6 +559,7 @@ module decimator_lane
 
   always_comb begin
     job_in.mode        = last.mode;
+    job_in.paced       = last.mode == MODE_BYPASS && s9.position == 5'd0;
     job_in.setting     = s9.setting;
     job_in.position    = s9.position;
     job_in.history_mod = s9.history_mod;
@@ -644,9 +646,39 @@ module decimator_lane
   logic [2:0]  cycles;
   logic        table_mode;
 
+  // Pacing of bypass instants
+  // After a change to D = 1 the new instants wait behind the old D's last jobs
+  // and would then leave one job a cycle, closer together than the recorder's
+  // packer can take them at D = 1. The first job of a bypass instant therefore
+  // starts no sooner than one frame after the last one, so the wait stays as a
+  // fixed latency instead of a burst. Changes between D = 1 and D = 2 alone can
+  // add to that latency, and pacing stops while the queue is that deep, so the
+  // queue itself never overflows.
+  localparam int FRAME_CYCLES = 48;
+  localparam int PACE_LIMIT   = JOB_DEPTH - 64;
+
+  logic [5:0] pace_count;
+  logic       pace_open, queue_deep;
+
   assign cycles     = job.mode == MODE_CIC ? 3'd5 : job.mode == MODE_HALFBAND ? 3'd3 : 3'd1;
-  assign job_pop    = job_ready && (!busy || cycle == cycles - 1'b1);
+  assign job_pop    = job_ready && (!busy || cycle == cycles - 1'b1) && (pace_open || queue_deep || !job_out.paced);
   assign table_mode = job.mode == MODE_CIC;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) queue_deep <= 1'b0;
+    else        queue_deep <= int'((JOB_BITS + 1)'(job_write - job_read)) >= PACE_LIMIT;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      pace_count <= '0;
+      pace_open  <= 1'b1;
+    end else if (job_pop && job_out.paced) begin
+      pace_count <= 6'd1;
+      pace_open  <= 1'b0;
+    end else if (!pace_open) begin
+      pace_count <= pace_count + 1'b1;
+      pace_open  <= int'(pace_count) == FRAME_CYCLES - 1;
+    end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

@@ -433,19 +433,14 @@ Function
   its fraction.
 
 Verification
-- `make test-powerup` fails (runs/top-powerup). On 3fc671a every seed of 1 to 8 reads
-  the predict table and both selection tables off 0, and some also send frames unasked,
-  lower prog_n or leave TRIM, ALIGN or phy_reset_n off their values. With the reset
-  chains and tables declared at their configuration values, seeds 2, 3, 4, 6 and 7 still
-  fail, because a flop with an asynchronous reset held from power-up keeps its random
-  start value until the first edge of its clock. The reboot latch samples
-  reboot_pending and response_sent at that edge (prog_n falls at 10.7 us on seed 2), the
-  ODDRX1F cells of the transmitter send out_en for one cycle (a 1-byte frame at 714 ns)
-  and phy_reset_n stays high until then. The RTL states no power-up value for those
-  flops. Whether the device's global set/reset gives them their reset values at
-  configuration (flow/ff_map.py maps them with GSR "AUTO") was not checked. A copy with
-  reboot_pending, response_sent, out_en and phy_reset_n declared at 0 passed seeds 1 to
-  20.
+- `make test-powerup` passes seeds 1 to 8 on 99b4c70 (runs/top-powerup), where every
+  flop that logic samples before its domain's first clock edge has a declared value.
+  Other flops with an asynchronous reset still start at random values in that build and
+  take their reset value at the first edge of their clock. The RTL declares only values
+  equal to a flop's reset value, which flow/ff_map.py turns into REGSET; what the device
+  does with flops whose GSR resolves to "AUTO" with no GSR cell in the design was not
+  read from the device documents. Icarus treats `if (x)` as false, so the four-state
+  run alone did not show the reboot latch arming.
 - The full-length run (`make top-full`, case full_rates) needs about 4 to 6 hours for
   its 1.09 s with coherent converter clocks (3 h 50 min on ea7c968, 6 h 5 min on
   5d7b5da; about 10 with wander, 20 before the faster models), so `make full` takes most of a working session. Its pull-in starts at second

@@ -67,3 +67,17 @@ The build took 50 to 90 s and the eight seeds 100 s, three at a time.
 
 Not run: the case in Icarus, whose four-state run (`make fourstate`) is a separate
 check, and seeds beyond the eight listed.
+
+## The four flops declared (99b4c70)
+
+reboot_pending and phy_reset_n with the PHY reset count (net_regs), response_sent
+(control_engine) and the transmitter's out_en and out_byte (mac_tx) are declared at
+their reset values. `make test-powerup` on that RTL:
+
+```
+test-powerup: fails on spoiled expectations, as it must
+test-powerup: 8 of 8 seeds passed
+```
+
+It took 2 min 18 s beside eight place-and-route runs' placement. Seeds 9 to 20 were not
+run on this commit.

@@ -1342,6 +1342,32 @@ Neither change is kept; the floorplan of ea7c968 stays. The stalled placements w
 stopped by hand after two probe snapshots without progress; the routes of the second
 variant were read for their worst mem paths only.
 
+## Run 37: the field upgrade's netlist (3fc671a), seeds 4 to 6
+
+The first whole-design placement of the upgraded detector (report format 2): the
+netlist of 3fc671a, synthesized on a new machine (72,673 TRELLIS_COMB, 185 DP16KD, 119
+MULT18X18D after packing), the floorplan of ea7c968, seeds 4, 5 and 6 side by side, two
+threads a seed, router1, beside simulations of other work.
+
+| Seed | chan | dsp | mem | tx | rx | ctrl | cap_clk | router1 s |
+|---|---|---|---|---|---|---|---|---|
+| 4 | stalled in strict legalisation, stopped by the watchdog after 2,446 s | | | | | | | |
+| 5 | 101.04 | 82.25 | 165.29 | 163.85 | 146.03 | 77.26 | 123.08-154.77 | 1,921 |
+| 6 | stalled in strict legalisation, stopped by the watchdog after 2,452 s | | | | | | | |
+
+Seed 5 meets every clock with no hold violation, but keeps only 0.10 ns of chan, on the
+capture core's loss decision through a FIFO fetch into the head register (9.90 ns, 8.19
+ns of it route across the four converters' FIFOs). Its worst dsp path is the lane
+control's (12.16 ns, 9.41 ns of it route, eleven LUTs as in run 35). The committed seed 4 stalled, so this
+netlist does not meet the release rule; which cells the legaliser cycled on was not read.
+
+```
+seed 5 dsp  12.16 ns  lanes.g_lane[0].lane.ahead_word -> ahead_pop -> lanes.control.epoch_second -> CE
+seed 5 chan  9.90 ns  capture.core.lost_event -> capture_fifo.fetch -> capture.core.head
+```
+
+The placement picture of seed 5 is top-pnr-run37-placement.png.
+
 ## Next
 
 Run 34 meets the release rule on all four seeds, the margin half included, for the

@@ -105,7 +105,12 @@ channelizer, selector, dechirp and decimator models and gives every recorded ins
 (second, output sample index), with the I and Q of every slot and the invalid mask. The
 lanes load the host's predict table at every accepted arm, take the selection switch
 with the selector's changed-slot mask and keep the block length of BLOCK_FRAMES, and
-every switch and applied update gives a tracking record.
+every switch and applied update gives a tracking record. The decimators take each
+accepted DECIMATION write at the next epoch frame and give every instant its D and its
+place in the output order. A change to a larger D is outside the model, because the new
+labels reach back over instants of the old D and one label would name two instants, so
+the model refuses it and the checks that need it fail as not run. The streamed model
+refuses any change of D.
 
 When a case enables the detector with updates posted, the chain runs frame by frame and
 closes the tracking loop. Each complete instant goes to the detector model
@@ -157,55 +162,62 @@ those within 10 us of the reset on, are not required. The compare script (``tb/t
 that cannot run, for want of a model entry point, a file or a line it can parse, fails as
 NOT RUN. A check that stops on an error of its own fails too.
 
-=============  ==========================================================================
-Check          Passes when
-=============  ==========================================================================
-setup          The stimulus, the host requests and the simulation completed
-simulation     The run reached its end line with no testbench failure
-epochs         Every converter's logged sample 0 equals the plan, in every second
-               whose 1PPS the testbench drove, and no edge is logged in a second
-               whose 1PPS it suppressed
-access         Every scheduled block access was answered in time with the expected error
-resets         Every domain reset has a cause the specification gives for that domain
-frames         Every decoded frame has a good preamble and CRC and parses as ARP, ICMP,
-               control, report or recorder traffic, except one frame cut by each dsp or
-               tx reset as stated above
-control        Every control request has a response with status OK and every operation
-               in it succeeded
-ping           Every echo request has the reply the packet model builds
-chan           Every loss of a channelizer input is predicted and returns on time
-packets        Every recorded instant, slot and flag equals the model, no modelled
-               instant is missing except as a reset allows, the format matches the
-               configuration and the sequence numbers are consecutive, restarting
-               at 0 with the first packet after each tx reset
-half_point     A carrier switched on at a 1PPS crosses half its steady magnitude
-               within half an output sample of sample 0 of that second, in the model
-               and in the recording
-reports        Every detection report equals the detector model's, all of its words,
-               and every period that ends two blocks before the end of the run is
-               reported
-tracking       Every tracking record sent equals the lane model's record for its slot
-               and sample (kind, tag, phase and both offsets), and every modelled
-               record up to 0.05 s before the end was sent
-pull_in        On the device's own reports, each faded carrier is measured 10 bins or
-               more off in its first valid period and within one bin from its third
-               on, its fade gives periods below threshold that post nothing, and a
-               period above threshold follows the fade
-staged_update  A tracking update reached the lanes between the first and the last
-               staging write of a predict arm
-powerup        No frame leaves but the answers to the case's open and reads, prog_n
-               never falls, phy_reset_n stays low for the PHY reset count from
-               power-up, the open is answered with status 0, and every register the
-               case reads holds its configuration value under the case's mask
-recovered      After every chan, dsp or mem reset, the sample packets from 0.05 s after
-               the model's recovery epoch to the next reset carry no invalid slot,
-               and there is one. Where a late chan or dsp reset moves the recovery
-               one epoch on, the second it loses holds at least one sample packet
-               and every one carries all recorded slots invalid
-rates          Over a stretch that holds a whole second with an epoch on each side, the
-               payload rate and the SRAM A writes are within 0.5% of what the settings
-               ask, and no sequence number or instant is missing
-=============  ==========================================================================
+==============  ==========================================================================
+Check           Passes when
+==============  ==========================================================================
+setup           The stimulus, the host requests and the simulation completed
+simulation      The run reached its end line with no testbench failure
+epochs          Every converter's logged sample 0 equals the plan, in every second
+                whose 1PPS the testbench drove, and no edge is logged in a second
+                whose 1PPS it suppressed
+access          Every scheduled block access was answered in time with the expected error
+resets          Every domain reset has a cause the specification gives for that domain
+frames          Every decoded frame has a good preamble and CRC and parses as ARP, ICMP,
+                control, report or recorder traffic, except one frame cut by each dsp or
+                tx reset as stated above
+control         Every control request has a response with status OK and every operation
+                in it succeeded
+ping            Every echo request has the reply the packet model builds
+chan            Every loss of a channelizer input is predicted and returns on time
+packets         Every recorded instant, slot and flag equals the model, no modelled
+                instant is missing except as a reset allows, the format matches the
+                configuration and the sequence numbers are consecutive, restarting
+                at 0 with the first packet after each tx reset. Each packet's header
+                D is the model's D of every instant it holds, and every instant
+                leaves once and in the model's output order
+half_point      A carrier switched on at a 1PPS crosses half its steady magnitude
+                within half an output sample of sample 0 of that second, in the model
+                and in the recording
+reports         Every detection report equals the detector model's, all of its words,
+                and every period that ends two blocks before the end of the run is
+                reported
+tracking        Every tracking record sent equals the lane model's record for its slot
+                and sample (kind, tag, phase and both offsets), and every modelled
+                record up to 0.05 s before the end was sent
+pull_in         On the device's own reports, each faded carrier is measured 10 bins or
+                more off in its first valid period and within one bin from its third
+                on, its fade gives periods below threshold that post nothing, and a
+                period above threshold follows the fade
+staged_update   A tracking update reached the lanes between the first and the last
+                staging write of a predict arm
+switch_reports  At every selection or predict switch that the host arms after the
+                detector's restart, every detector slot reports the partial block
+                that ends the second before the switch and posts updates on both
+                sides of it. The case must enable the detector with updates posted
+                and arm a switch, and reads DROPPED itself
+powerup         No frame leaves but the answers to the case's open and reads, prog_n
+                never falls, phy_reset_n stays low for the PHY reset count from
+                power-up, the open is answered with status 0, and every register the
+                case reads holds its configuration value under the case's mask
+recovered       After every chan, dsp or mem reset, the sample packets from 0.05 s after
+                the model's recovery epoch to the next reset carry no invalid slot,
+                and there is one. Where a late chan or dsp reset moves the recovery
+                one epoch on, the second it loses holds at least one sample packet
+                and every one carries all recorded slots invalid
+rates           Over a stretch that holds a whole second with an epoch on each side, the
+                payload rate and the SRAM A writes are within 0.5% of what the settings
+                ask, and no sequence number or instant is missing
+==============  ==========================================================================
 
 The epochs check takes the seconds whose edge was suppressed from the testbench's own
 edge log, which records every scheduled edge with its run flag, and fails when that log
@@ -245,102 +257,127 @@ must fail.
 Cases
 -----
 
-The cases live in ``tests/cases/top/``. The CI set, the first ten cases below, runs
-with ``make test-top``, eight at a time. ``make sim-full`` runs every other case but
-full_rates with a two-hour limit per case, then the coverage run. dr3_reference needs
-8.5 simulated seconds (13.6 ms), about ten minutes of simulation alone, so it runs
-outside CI. So do detector_reports and the cases after it, to keep CI within its time.
-``make top-full`` runs full_rates_short and full_rates on the production build with a
-limit of one day each, and ``make top-full-short`` the first alone.
+The cases live in ``tests/cases/top/``. The CI set, the first twelve cases below, runs
+with ``make test-top``, eight at a time, with a limit of 900 s per case. ``make sim-full``
+runs every case, the CI set included, with a two-hour limit per case, but full_rates,
+full_rates_short, powerup and busiest_recording, which ``make top-busiest`` runs on a
+build with a second of 311,808 samples. dr3_reference needs 8.5 simulated seconds
+(13.6 ms), about ten minutes of simulation alone, so it runs outside CI. So do
+detector_reports and the cases after it up to full_rates_short, to keep CI within its
+time. ``make top-full`` runs full_rates_short and full_rates on the production build with
+a limit of one day each, and ``make top-full-short`` the first alone. powerup, the last
+case, runs in CI under ``make test-powerup`` on a build of its own (section on power-up).
 
-======================  =====================================================  =============
-Case                    What it drives                                         Rows
-======================  =====================================================  =============
-basic                   Three epochs, a tone in a recorded subband of every    -
-                        converter, 3 ns pair-clock skew, 24 slots at 8 bits
-                        (600 Mb/s payload), a ping
-resets                  chan, dsp, mem, tx, rx and cap0 to cap3 reset alone    -
-                        in mid-traffic, each with a block access in the first
-                        cycle after the reset ends, a dsp reset through the
-                        host reset bit with accesses behind it, a predict arm
-                        after each chan or dsp reset, and a ctrl reset last
-clock_drop              Converter 1 loses its clock in second 1 and must       DR-1, DR-4
-                        recover at a later 1PPS with no host action
-frequency_offset        Converter 2 runs 200 ppm fast for part of second 1,    DR-2
-                        which must end in a reported loss and a recovery
-dr1_phases              1PPS in each 2.5 ns phase, random frame parity,        DR-1
-                        +3 ns and -3 ns pair-clock skew, two clocks dropped
-                        and restored with a new parity
-dr4_invalid             A clock drop mid-second and mem and dsp resets         DR-4
-                        mid-page, a predict arm after the dsp reset, flags
-                        against the model's validity
-dr8_timestamps          A carrier switched on at the 1PPS in all four          DR-8
-                        streams, recorded at 16 bits, D = 1, its
-                        half-amplitude point located
-dr11_dead_domain        dsp read and capture write with the reference          DR-11
-                        stopped and with one converter clock stopped, a ctrl
-                        read beside them
-tracking_loop           Tracking loop closed through the device at N = 256,    DR-7
-                        P = 1: carriers swept at 50 kHz/s in slots 2 and 3
-                        (one per lane), 20.3 and 20.7 bins off their
-                        predicts, faded for three blocks, and a new predict
-                        table armed for second 2 while updates arrive.
-                        Samples, reports and tracking records against the
-                        closed-loop model
-tracking_driver_tones   tracking_loop with its tones made in the converter     DR-7
-                        driver over 2^18 samples of repeated noise, compared
-                        through the streamed model
-dr3_reference           Station reference stopped across three epochs, the     DR-3
-                        1PPS missing for one of them, then a chan reset
-                        alone, a predict arm after each, so that the first
-                        valid packets after them are compared
-detector_reports        Detector on five slots, four with a carrier off        DR-7
-                        centre and one with noise alone, N = 256, P = 2, no
-                        updates posted, every report against the model, the
-                        five slots also recorded at 16 bits
-dr8_timestamps_d2       dr8_timestamps at D = 2, the half-band path            DR-8
-dr8_timestamps_d4       dr8_timestamps at D = 4, the CIC and FIR path          DR-8
-dr8_timestamps_d100     dr8_timestamps at D = 100, 25 outputs a simulated      DR-8
-                        second
-recover_chan_reset      chan reset alone in mid-traffic with an access in its  DR-3, DR-4
-                        first cycle after, no host arm, valid from the next
-                        epoch
-recover_dsp_reset       dsp reset alone in mid-traffic at D = 2, no host arm   DR-3, DR-4
-                        and no D written, valid from the next epoch with the
-                        requested D in force
-recover_resets          resets with the host's predict arms taken out          DR-3, DR-4
-recover_reference       dr3_reference with the host's predict arms taken out   DR-3
-selection_outage        A selection arm whose decision point falls in a        DR-3
-                        reference outage, dropped and flagged missed at the
-                        first decision point after the recovery, the table in
-                        force kept, no host arm
-recover_late_reset      recover_chan_reset with its chan reset begun at 0.855  DR-3, DR-4
-                        of the second, past ctrl cycle D - 2,048, an access
-                        in its first cycle after, no host arm, the next
-                        second lost with every slot invalid and valid from
-                        the epoch after it
-recover_late_dsp_reset  recover_dsp_reset (D = 2) with its dsp reset moved     DR-3, DR-4
-                        the same way, no host arm and no D written, the next
-                        second lost and valid from the epoch after it
-recover_dsp_release     dsp resets begun before D - 2,048 and released after   DR-3
-                        it, at 0.840 to 0.860 (the kept table back at the
-                        coming epoch) and 2.840 to 2.865 (past D - 896, one
-                        second lost with every slot invalid)
-tx_reset_recording      Five tx resets of 0.2 to 0.5 us while 24 slots are     CR-10
-                        recorded at 8 bits and D = 1 (600 Mb/s), each
-                        followed by a register access, OVERRUNS read as 0
-                        after them
-full_rates              Production second, N = 8,192: 24 slots recorded at 8   DR-7, rates
-                        bits (600 Mb/s), 25 slots into the detector at D = 1
-                        (39.06 Msps), the acceptance carriers of
-                        tracking_loop in slots 2 and 3 at 100 Hz/s, run
-                        past second 1 with the SRAM transfers counted;
-                        samples, reports and tracking records against the
-                        streamed model
-full_rates_short        The first 30 ms of full_rates, where every slot is     -
-                        invalid: packet instants and flags and the invalid
-                        reports against the streamed model
-======================  =====================================================  =============
+=========================  =====================================================  =============
+Case                       What it drives                                         Rows
+=========================  =====================================================  =============
+basic                      Three epochs, a tone in a recorded subband of every    -
+                           converter, 3 ns pair-clock skew, 24 slots at 8 bits
+                           (600 Mb/s payload), a ping
+resets                     chan, dsp, mem, tx, rx and cap0 to cap3 reset alone    -
+                           in mid-traffic, each with a block access in the first
+                           cycle after the reset ends, a dsp reset through the
+                           host reset bit with accesses behind it, a predict arm
+                           after each chan or dsp reset, and a ctrl reset last
+clock_drop                 Converter 1 loses its clock in second 1 and must       DR-1, DR-4
+                           recover at a later 1PPS with no host action
+frequency_offset           Converter 2 runs 200 ppm fast for part of second 1,    DR-2
+                           which must end in a reported loss and a recovery
+dr1_phases                 1PPS in each 2.5 ns phase, random frame parity,        DR-1
+                           +3 ns and -3 ns pair-clock skew, two clocks dropped
+                           and restored with a new parity
+dr4_invalid                A clock drop mid-second and mem and dsp resets         DR-4
+                           mid-page, a predict arm after the dsp reset, flags
+                           against the model's validity
+dr8_timestamps             A carrier switched on at the 1PPS in all four          DR-8
+                           streams, recorded at 16 bits, D = 1, its
+                           half-amplitude point located
+dr11_dead_domain           dsp read and capture write with the reference          DR-11
+                           stopped and with one converter clock stopped, a ctrl
+                           read beside them
+tracking_loop              Tracking loop closed through the device at N = 256,    DR-7
+                           P = 1: carriers swept at 50 kHz/s in slots 2 and 3
+                           (one per lane), 20.3 and 20.7 bins off their
+                           predicts, faded for three blocks, and a new predict
+                           table armed for second 2 while updates arrive.
+                           Samples, reports and tracking records against the
+                           closed-loop model
+tracking_driver_tones      tracking_loop with its tones made in the converter     DR-7
+                           driver over 2^18 samples of repeated noise, compared
+                           through the streamed model
+decimation_change_4_to_1   D = 4 from the start and DECIMATION written to 1 in    -
+                           second 1, so that D changes at the epoch of second 2,
+                           12 slots recorded at 4 bits. Every instant of each D
+                           once and in order under a header of its own D, STATUS
+                           read as 1 and OVERFLOWS and OVERRUNS as 0 at the end
+switch_blocks_d1           D = 1, N = 256, P = 1, updates posted. Slot 2 carries  -
+                           a carrier 3.3 bins off its predict from every
+                           converter and switches to converter 0's subband 2 and
+                           a new predict at the epoch of second 2. The carrier
+                           is off for the last whole block of second 1, so the
+                           partial block after it must be reported. Reports,
+                           tracking records and switch_reports against the
+                           model, DROPPED read as 0 at the end
+dr3_reference              Station reference stopped across three epochs, the     DR-3
+                           1PPS missing for one of them, then a chan reset
+                           alone, a predict arm after each, so that the first
+                           valid packets after them are compared
+detector_reports           Detector on five slots, four with a carrier off        DR-7
+                           centre and one with noise alone, N = 256, P = 2, no
+                           updates posted, every report against the model, the
+                           five slots also recorded at 16 bits
+dr8_timestamps_d2          dr8_timestamps at D = 2, the half-band path            DR-8
+dr8_timestamps_d4          dr8_timestamps at D = 4, the CIC and FIR path          DR-8
+dr8_timestamps_d100        dr8_timestamps at D = 100, 25 outputs a simulated      DR-8
+                           second
+recover_chan_reset         chan reset alone in mid-traffic with an access in its  DR-3, DR-4
+                           first cycle after, no host arm, valid from the next
+                           epoch
+recover_dsp_reset          dsp reset alone in mid-traffic at D = 2, no host arm   DR-3, DR-4
+                           and no D written, valid from the next epoch with the
+                           requested D in force
+recover_resets             resets with the host's predict arms taken out          DR-3, DR-4
+recover_reference          dr3_reference with the host's predict arms taken out   DR-3
+selection_outage           A selection arm whose decision point falls in a        DR-3
+                           reference outage, dropped and flagged missed at the
+                           first decision point after the recovery, the table in
+                           force kept, no host arm
+recover_late_reset         recover_chan_reset with its chan reset begun at 0.855  DR-3, DR-4
+                           of the second, past ctrl cycle D - 2,048, an access
+                           in its first cycle after, no host arm, the next
+                           second lost with every slot invalid and valid from
+                           the epoch after it
+recover_late_dsp_reset     recover_dsp_reset (D = 2) with its dsp reset moved     DR-3, DR-4
+                           the same way, no host arm and no D written, the next
+                           second lost and valid from the epoch after it
+recover_dsp_release        dsp resets begun before D - 2,048 and released after   DR-3
+                           it, at 0.840 to 0.860 (the kept table back at the
+                           coming epoch) and 2.840 to 2.865 (past D - 896, one
+                           second lost with every slot invalid)
+tx_reset_recording         Five tx resets of 0.2 to 0.5 us while 24 slots are     CR-10
+                           recorded at 8 bits and D = 1 (600 Mb/s), each
+                           followed by a register access, OVERRUNS read as 0
+                           after them
+decimation_change_4_to_2   decimation_change_4_to_1 with D changed to 2 and 15    -
+                           slots recorded at 2 bits, STATUS read as 2
+switch_blocks_d1_25_slots  switch_blocks_d1 with a carrier in each of 25 slots,   -
+                           the most that D = 1 allows, every slot switched to
+                           the next converter's subband and a new predict
+full_rates                 Production second, N = 8,192: 24 slots recorded at 8   DR-7, rates
+                           bits (600 Mb/s), 25 slots into the detector at D = 1
+                           (39.06 Msps), the acceptance carriers of
+                           tracking_loop in slots 2 and 3 at 100 Hz/s, run
+                           past second 1 with the SRAM transfers counted;
+                           samples, reports and tracking records against the
+                           streamed model
+full_rates_short           The first 30 ms of full_rates, where every slot is     -
+                           invalid: packet instants and flags and the invalid
+                           reports against the streamed model
+powerup                    No request but a session open after the quiet time     -
+                           and reads of 701 registers, each against its value
+                           after configuration, on the build with random initial
+                           values, seeds 1 to 8
+=========================  =====================================================  =============
 
 Power-up
 ~~~~~~~~
@@ -669,3 +706,12 @@ Known weaknesses
 * DR-2 needs capture clocks within 100 ps of a chan edge for 10^6 cycles with the levels
   logged, which no case provides, and DR-4 at D = 2,500 is not run.
 * The flash model is connected but no case drives flash traffic.
+* The model refuses a change to a larger D, so such changes are checked in the
+  decimator unit testbench alone. The streamed model refuses every change of D.
+* The reset allowances of the packets check, the detector model and the half_point,
+  reports, switch_reports, recovered and rates checks take the D configured at the
+  start, so the changes of D are run without resets, detector or those checks.
+* switch_reports is not spoiled by the self-check. It has been seen to fail only on
+  the lanes that took switches and counted blocks from frame 0 of the second.
+* The switch cases fade their carriers from 1.815 to 1.926 s, which covers the last
+  whole block of second 1 only at 2,500 outputs a second and N = 256.

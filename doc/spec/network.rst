@@ -462,10 +462,6 @@ Known weaknesses
   not the system unit's bridges, and the top-level testbench does not yet carry these
   cases.
 - The close of a packet on a configuration change is not exercised by a case.
-- No case places a dsp reset in a recording or a ctrl reset in a frame, because
-  run_net.py models neither the discontinuity that follows a dsp reset nor a change of
-  host addresses in mid-run. The emptying of the holders and the ctrl reset between
-  frames are therefore not covered by this testbench.
 - In run_net.py the packet closed by a ctrl reset is compared without its second and
   time-unknown flag, because it leaves while the tx side learns the time of day again.
   The cut recording is compared for as many instants as the device sent.

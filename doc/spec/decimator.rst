@@ -341,9 +341,27 @@ The following was run on the committed sources:
   with the model (all label fields, and I and Q of every valid word) at D = 1, 2, 4, 10
   and 2,500. The D = 2,500 run has 36,000 frames (14.4 simulated seconds), which gives
   two valid outputs per slot. The testbench also checks that an illegal D and an unknown
-  address are refused. Two more runs write a new D 100 frames before the second epoch
-  (10 to 4, and 2 to 1) and compare across the change. A copy of the D = 10 run with one
-  expected sample changed is required to fail, and does.
+  address are refused, and reads OVERFLOWS at the end of every comparison run, which
+  must be 0 (the write sweeps below do not read it). Two more runs write a new D 100
+  frames before the second epoch (10 to 4, and 2 to 1) and compare across the change. A
+  copy of the D = 10 run with one expected sample changed is required to fail, and does.
+* ``make sim-decimator`` also builds the testbench with the top level's
+  CHANNELIZER_DELAY (1), which the model reads from ``olr_top``. At that delay the job
+  frames of D = 4 and 20 fall just ahead of the epoch, so the new D's jobs queue behind
+  the last jobs of the old D (the section on resources). Six runs on that build write D
+  from 4 and from 20 to 1, 2 and 10 at frame 4,900, run 5,300 frames and compare both
+  lanes with the model across the change at frame 5,000. At the testbench's own delay
+  of 3 the same changes never overflowed the former queue, so the fault shows only on
+  this build. With the former queue of 32 jobs all six failed (from 4 to 1 OVERFLOWS
+  read 12 and lane 0 delivered instant 2,499 without positions 27, 29 and 30), and with
+  the queue of 512 jobs all six pass.
+* ``make changes-decimator``, outside CI and ``make full``, runs every change between
+  two of the eleven legal D (110 runs) on the same build. Each run lasts one span of the
+  new D and two of its outputs past frame 5,300, so that it ends with valid outputs, and
+  the target reports every failing change and fails on any. With the queue of 32 jobs
+  exactly the six changes above failed. With the queue of 512 jobs none failed, before
+  bypass instants were paced, and the target has not been run on the committed sources
+  (record top-switches-and-changes).
 * The model is given zero for the data of every invalid word while the unit gets the
   stimulus as it is, so any trace of invalid data in a valid output is a mismatch. Two
   runs at D = 4 (600 frames) and D = 10 (900 frames) make the first 40 frames of every
@@ -420,8 +438,8 @@ Known issues
   behind lane 0 only, and the scratch sweep of run 8 split the lanes at 9 cycles.
 * The engine at D = 2 has no spare cycle. A bubble would grow the job queue, and the old
   D's jobs still queued at a change to D = 2 stay as a delay of up to 160 cycles until
-  the next change (the section on resources). The lane counts overflows but has no test
-  that drives the queue near full.
+  the next change (the section on resources). Every comparison run requires OVERFLOWS
+  to read 0, but none drives the queue near full.
 * The history bank pointer is not advanced at an epoch frame. Where the last frame of a
   second is a bank frame, the next bank frame rewrites that frame's entry, and the
   outputs whose taps include it are wrong, from positions of the second's last instant

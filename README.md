@@ -30,6 +30,7 @@ The test command is `make test`. `.ci/run` installs what it needs and calls it.
 | `make figures-detector` | the detector's pull-in and detection-rate figures |
 | `make sim-detector-busiest` | the detector unit at D = 2 with 51 slots, N = 256 and P = 1 (runs/detector-busiest) |
 | `make sim-detector-carrier-long` | the carrier phase and amplitude cases at N = 8,192 (runs/detector-carrier) |
+| `make changes-decimator` | every change between two of the eleven legal D (110 runs) in the decimator unit testbench, built with the top level's channelizer delay, each compared with the model with OVERFLOWS required to read 0 (outside CI and `make full`) |
 | `make host-tests` | the flash update program against a receiver model (in `make test`) |
 | `cd model && python3 -m olr.accuracy` | the carrier phase and amplitude error of the detector model against the injected tone (runs/measure-accuracy), `--out FILE` to keep the tables |
 

@@ -623,6 +623,27 @@ the model, and 26, 35, 18, 35 and 16 instants missing at the five tx resets. On 
 fails on packets, because every packet after each reset left shifted under its header.
 The nine CI cases pass on both designs.
 
+Changes of D and switches at D = 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cases of a change of D and of switches at D = 1 gave the verdicts below (record
+top-switches-and-changes). Each fails on 3fc671a, the change cases on OVERFLOWS and
+packets and the switch cases on DROPPED and switch_reports.
+
+=========================  ===========  ================================================
+Case                       Design       Verdict
+=========================  ===========  ================================================
+decimation_change_4_to_1   34176e5      passes, 4,225 instants and 50,700 slot samples
+                                        equal to the model
+decimation_change_4_to_2   34176e5      passes, 2,610 instants and 39,150 slot samples
+                                        equal to the model
+switch_blocks_d1           de47207      passes, DROPPED 0, 16 reports equal to the model
+switch_blocks_d1_25_slots  de47207      passes, DROPPED 0, 400 reports equal to the model
+=========================  ===========  ================================================
+
+The switch cases ran on the lane sources of de47207 before the bypass pacing of the
+decimator, and no later run of them is recorded.
+
 Full-length run
 ~~~~~~~~~~~~~~~
 

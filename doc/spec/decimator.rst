@@ -359,9 +359,8 @@ The following was run on the committed sources:
   two of the eleven legal D (110 runs) on the same build. Each run lasts one span of the
   new D and two of its outputs past frame 5,300, so that it ends with valid outputs, and
   the target reports every failing change and fails on any. With the queue of 32 jobs
-  exactly the six changes above failed. With the queue of 512 jobs none failed, before
-  bypass instants were paced, and the target has not been run on the committed sources
-  (record top-switches-and-changes).
+  exactly the six changes above failed. With the queue of 512 jobs none failed, and none
+  failed with the bypass instants paced (34176e5, record top-switches-and-changes).
 * The model is given zero for the data of every invalid word while the unit gets the
   stimulus as it is, so any trace of invalid data in a valid output is a mismatch. Two
   runs at D = 4 (600 frames) and D = 10 (900 frames) make the first 40 frames of every

@@ -98,8 +98,8 @@ passes on 34176e5, the six changes of D included.
 
 ## Not run
 
-`make changes-decimator` on 34176e5, and the two switch cases on 34176e5, whose RTL the
-committed head carries unchanged. No case changes D at the production second, and no
+The two switch cases on 34176e5, whose lane RTL is that of de47207. `make
+changes-decimator` did run on 34176e5 afterwards: `0 changes of D failed` of 110. No case changes D at the production second, and no
 top-level case changes to a larger D. The repaired image was not placed and routed for
 this record. The figures are those of the runs' own reports, and none was repeated for
 this record.

@@ -3,9 +3,11 @@
 # ============================================================================
 
 BUILD       ?= build
-# Seeds 1 to 3 stall in the static placer's strict legalisation on the netlist of
-# 32ad263 (runs/top-pnr, run 24), so the committed seed is 4, the first that placed,
-# and the reported seeds are it and the three after it.
+# The committed seed is 4, the first that placed on the netlist of 32ad263,
+# where seeds 1 to 3 stalled in the static placer's strict legalisation
+# (runs/top-pnr, run 24). On the netlist of 34176e5 with die-wide pockets seeds
+# 1, 4 and 6 placed and 5, 7 and 8 stalled (run 38). The reported seeds are the
+# committed one and the three after it.
 SEED        ?= 4
 SEEDS       ?= 4 5 6 7
 PYTHON      ?= python3

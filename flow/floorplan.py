@@ -45,11 +45,14 @@
 # control set whose flip-flops are all lone (a reset synchronizer) finds no
 # tile left in its region. The legaliser then evicts lone flip-flops of other
 # sets and is evicted in turn, without end (runs/legaliser-stall). With
-# FLOORPLAN_POCKETS=1 such sets get pocket tiles spread over their region,
-# which no other cell may enter. FLOORPLAN_POCKETS=2, the default, keeps
-# pockets in the regions only, for the lone flip-flops of every small set
-# there, and of every mostly lone set of up to POCKET_REGION_LIMIT in a region
-# that overlaps no larger one. FLOORPLAN_POCKETS=0 leaves them out.
+# FLOORPLAN_POCKETS=1, the default, such sets get pocket tiles spread over
+# their region or, unconstrained, over the die, which no other cell may enter.
+# FLOORPLAN_POCKETS=2 keeps pockets in the regions only, for the lone
+# flip-flops of every small set there, and of every mostly lone set of up to
+# POCKET_REGION_LIMIT in a region that overlaps no larger one. It placed every
+# seed of release 1.0, but no seed of the netlist with the network's holder and
+# settings resets, where the die-wide pockets placed half (runs/top-pnr, run
+# 38). FLOORPLAN_POCKETS=0 leaves them out.
 import math
 import os
 from collections import Counter, defaultdict
@@ -678,7 +681,7 @@ def apply(context, letters):
         context.createRectangularRegion(name, x0, y0, x1, y1)
     for name, region in assignment.items():
         context.constrainCellToRegion(name, region)
-    pockets = os.environ.get("FLOORPLAN_POCKETS", "2")
+    pockets = os.environ.get("FLOORPLAN_POCKETS", "1")
     if pockets not in ("0", "1", "2"):
         raise SystemExit(f"floorplan {letters}: FLOORPLAN_POCKETS={pockets} is none of 0, 1 and 2")
     if pockets != "0":

@@ -23,7 +23,7 @@ The test command is `make test`. `.ci/run` installs what it needs and calls it.
 |---|---|
 | `make test` | lint, model tests, constraints check, flow self-test, unit and datasheet testbenches, top-level cases, whole-design synthesis and packing onto the device, planted-fault check, document build |
 | `make test-powerup` | the power-up case on the build whose variables without a reset or declared value start at random values, seeds 1 to 8 (in `make test`) |
-| `make pnr SEED=n` | place and route of the whole design on one seed (static placer, floorplan set G of flow/floorplan.py with pocket tiles in its regions, router1), with the timing summary and a placement picture; `FLOORPLAN_SET`, `FLOORPLAN_POCKETS`, `PLACER` and `ROUTER` choose others |
+| `make pnr SEED=n` | place and route of the whole design on one seed (static placer, floorplan set G of flow/floorplan.py with pocket tiles in its regions and across the die, router1), with the timing summary and a placement picture; `FLOORPLAN_SET`, `FLOORPLAN_POCKETS`, `PLACER` and `ROUTER` choose others |
 | `make full` | the runs outside CI, after synthesis, in three groups side by side, each with its log in build/full-<group>.log: four seeds side by side, packing, clock-crossing check, routed crossing bounds and related-clock setup and hold; every top-level case but the full-length one, gate-level smoke test, four-state run and coverage; the full-length case |
 | `make formal-detector` | the proofs that the restructured detector reader and accumulator equal their 32ad263 versions and that the SRAM A write queue never overflows (SymbiYosys); `formal-detector-spoiled` shows each fail on a planted fault |
 | `make model` | the Murphi protocol models (rumur) |

@@ -1368,6 +1368,50 @@ seed 5 chan  9.90 ns  capture.core.lost_event -> capture_fifo.fetch -> capture.c
 
 The placement picture of seed 5 is top-pnr-run37-placement.png.
 
+## Run 38: strict legalisation on the repaired netlist (34176e5)
+
+The repaired RTL (34176e5: the network holders, long frames and ctrl reset, the
+decimator's job queue and bypass pacing, the lanes on output time, the power-up values)
+packs to 76,183 logic cells. Placed with floorplan set G and the pockets of ea7c968
+(`FLOORPLAN_POCKETS=2`), seeds 1 to 8 side by side, two threads a seed, every seed
+reached the final strict legalisation within eight minutes and wrote nothing more. They
+were stopped by hand after 22 minutes, where run 37's seed 5 had legalised within four.
+Two snapshots of seeds 4 and 8 taken 3.5 minutes apart (flow/probe) held 58,928 and
+58,977 cells unplaced, each unchanged, with the same mix of types and regions, so the
+legaliser was stuck early in its queue, among the larger clusters, and not on the lone
+flip-flops that the pockets serve.
+
+The variants below were placed on the same netlist, two threads a seed, beside the
+first ones' routes and the sign-off simulations.
+
+| Placement | Seeds | Result |
+|---|---|---|
+| pockets of ea7c968 (`FLOORPLAN_POCKETS=2`) | 1 to 8 | all stalled in strict legalisation |
+| no pockets (`FLOORPLAN_POCKETS=0`) | 4, 5 | seed 4 stalled (stopped after 7 min); seed 5 legalised in 6 min and was then stopped by mistake with the stalled runs |
+| die-wide pockets (`FLOORPLAN_POCKETS=1`) | 1, 4, 5, 6, 7, 8 | 1, 4 and 6 legalised; 5, 7 and 8 stalled (stopped after 16 min) |
+| pockets of ea7c968 and die-wide pockets for the unconstrained small sets | 4, 5 | both stalled (stopped after 11 min); not kept |
+| floorplan set B | 4, 5 | both stalled (stopped after 8 min) |
+| HeAP placer | 4 | `Unable to find legal placement for cell 'decimators.lanes[0].lane.active_TRELLIS_FF_Q_3'`, as in run 23 |
+
+The same placement (pockets of ea7c968, seed 5, one thread) of three netlists between
+3fc671a and 34176e5 stalled on each, and the watchdog stopped them after 900 s: the
+network mends alone (f313ec5, 76,136 cells), with the decimator's queue (819091f) and
+with the lanes and power-up values (1b7aea4). Seed 5 of 3fc671a had legalised in run
+37, so the network mends, which add reset synchronizers and their reset nets in tx and
+dsp (the holders' resets and the ctrl reset's level for the settings), are the first
+change after which this seed stalls.
+Which cluster the legaliser cycles on was not read out.
+
+Die-wide pockets were the default's alternative in run 26, where they placed seeds 4
+to 7 and cost rx on two seeds. They placed half of the seeds here, the committed seed 4
+among them, and become the default (`FLOORPLAN_POCKETS=1`): 35 tiles for 27 control sets
+across the die and 5 to 8 tiles in each region.
+
+```
+floorplan G: pocket die: 35 tiles for 27 control sets, 72 reserved
+floorplan G: pocket chan1: 8 tiles for 6 control sets, 18 reserved
+```
+
 ## Next
 
 Run 34 meets the release rule on all four seeds, the margin half included, for the

@@ -34,6 +34,44 @@ The test command is `make test`. `.ci/run` installs what it needs and calls it.
 | `make host-tests` | the flash update program against a receiver model (in `make test`) |
 | `cd model && python3 -m olr.accuracy` | the carrier phase and amplitude error of the detector model against the injected tone (runs/measure-accuracy), `--out FILE` to keep the tables |
 
+## Release 1.0 repairs
+
+Six faults of release 1.0's RTL, each shown at the device's ports, are mended at their
+cause in the RTL of 34176e5, each with a case in the project's own testbench that fails
+on 3fc671a and passes after the mend. This head also carries the field upgrade below.
+
+| Fault | Mend | Cases |
+|---|---|---|
+| After a dsp reset every sample packet carried the header of the packet before it | the transmitter's read holders are emptied by every reset that empties their FIFOs, and its source flags and pops end with that reset | network unit case dsp_reset_holders: on 3fc671a the packet after each of four placed resets carries the stale header with no discontinuity flag (runs/net-ooc) |
+| A change of D from 4 overflowed the decimator's job queue, and instants left late or under a stale label | a job queue of 512 jobs in block RAM; the first job of each bypass instant starts no sooner than 48 cycles after the last, so the old D's remainder stays a fixed latency instead of a burst into the recorder | decimator unit changes from 4 and 20 to 1, 2 and 10 (OVERFLOWS 12, 6 and 3 on 3fc671a), `make changes-decimator` 0 of 110 failing on 34176e5, top-level decimation_change_4_to_1 (CI) and decimation_change_4_to_2 (runs/top-switches-and-changes) |
+| At D = 1 every switch and applied update fell one frame before a detector block starts | the lanes switch and count blocks on output time, one channelizer delay after frame 0, and the model with them | top-level switch_blocks_d1 (CI, DROPPED 9 on 3fc671a) and switch_blocks_d1_25_slots (225); a model test (runs/lanes-checks) |
+| Frames of 1,523 to 1,525 bytes were taken as good | any byte past the 1,522nd marks a frame too long | network unit cases frame_length and long_frames |
+| A ctrl reset changed the transmitter's addresses in the middle of a frame | tx takes the ctrl reset as a level and applies it between frames, the recorder's settings on a dsp clock edge | network unit cases ctrl_reset_records and ctrl_reset_packets, which check every frame's IPv4 header checksum and addresses |
+| No power-up value for the reset synchronizers and the selection, predict and kept tables | declared values on every synchronizer chain, FIFO pointer and table, and on the flops that logic samples before its domain's first clock edge; the four-state testbench no longer forces the chains | `make test-powerup` (random initial values, seeds 1 to 8: 0 of 8 pass on 3fc671a, 8 of 8 on 99b4c70), `make fourstate` without forces (runs/top-powerup, runs/release-fourstate) |
+
+The specification and interface also say what a reader had to guess in nine places:
+the forwarded SRAM clock's phase and the read capture edge, session number zero,
+FRAMES, one tracking record for two switches on one sample, a period ended by a dropped
+block, a one-sample move of the epoch, blocks that straddle a switch at D of 2 and more,
+the residual through a fade, and the addresses of frames behind a ctrl reset.
+
+Run on the repaired RTL (34176e5 and the documents after it): `make test` 24 of 24
+steps (362be05, 860 s on a machine shared with eight placements); `make cdc-check` 305
+crossings in 106 groups, none unresolved; `make fourstate` with no forces, 21 of 21
+control outputs known; `make gate-smoke` 147 frames equal to the RTL run; `make
+coverage-all` 95.5% (5,502 of 5,761 lines).
+
+Placed and routed again, the repaired netlist does not meet the release rule (runs/top-pnr,
+runs 38 and 39, on 34176e5). With the pockets of ea7c968 none of eight seeds left the
+static placer's strict legalisation. Die-wide pockets, now the default, legalised seeds 1,
+4, 6, 10 and 12 of ten. The routes of seeds 4, 6 and 1 meet every clock but tx (119.90,
+115.31 and 123.02 MHz against 125) with no hold violation, and seed 4, the committed
+seed, also misses mem (129.33 MHz against 133.33). Every tx path is the transmitter's
+frame decision, which the placement spreads across the middle of the die. Seed 4's
+route has its 124 crossing buses within bound, related-clock setup 0.531 ns and hold
+0.343 ns at least, and packs (1,886,555 bytes, not kept). The layout is a new run, so no
+ECO script or patch belongs to it.
+
 ## Release 1.0
 
 Release 1.0 is commit ea7c968 (tag v1.0). Its figures come from clean clones of it
@@ -115,12 +153,13 @@ Open:
   93.44 MHz on seed 1 (102.05 on the parent), the worst path an FFT delay line as before;
   seeds 2 to 4 were not routed. The network unit's growth was not measured.
 - The top-level cases with format 2 pass in CI (`make test`), but the top-level case of
-  a carrier of known phase through the host formula, the full-length case under
-  `make full` and the whole-design routes of the upgraded netlist have not run.
-- The two thin dsp paths of release 1.0 (the lane control's twelve LUT levels, the
-  detector writer's write-queue flag) are not yet removed, the flash image of a station
-  is not assembled by a make target, and the update program has not run against the
-  top-level testbench's flash model.
+  a carrier of known phase through the host formula and the full-length case under
+  `make full` have not run. The whole-design routes of the upgraded netlist are those of
+  the repairs above (runs/top-pnr, runs 37 to 39).
+- The lane control's path of twelve LUT levels is gone with the lanes' switch on output
+  time (its epoch is registered). The detector writer's write-queue flag is not
+  changed, the flash image of a station is not assembled by a make target, and the
+  update program has not run against the top-level testbench's flash model.
 
 ## Status
 
@@ -197,12 +236,12 @@ with the new pockets.
 | Timing restructures with the function unchanged | the detector reader and accumulator of fcd7e5d proved equal to those of 32ad263 in every cycle (k-induction, depths 8 and 4), the SRAM A write queue proved never pushed while full (PDR); each proof fails on a planted one-character fault | `make formal-detector formal-detector-spoiled`, runs/formal-detector, fcd7e5d |
 | Capture release rules from the datasheet alone | 13 of 13 datasheet cases, among them a lone channel released at first + 5, arrivals 0 and 3 at 7, a late word refused, a join kept in the cycle after the last loss and one sent back a cycle later; every new check fails on spoiled expectations | `make test-spec-capture spec-capture-spoiled`, runs/spec-capture, f400218 |
 | Out-of-context timing, a third above the clock | capture chan 147.7 / 137.5 / 142.9 / 145.9 MHz and capture clocks 146.0 to 166.1 on seeds 1 to 4 (133, capture record run 18, fcd7e5d); SRAM mem 190.1 / 195.9 / 183.4 / 178.2 on seeds 1 to 4 (177, runs/sram-ooc run 6, 5ce3930); channelizer 152.77 (133, seed 1, run 7, fcd7e5d); lane 122.73 / 127.57 (100, seeds 1 and 2, 33ec7f1, runs/lanes-checks); selector 150.0 / 151.1 (133); scheduler 80.9 (67); decimator 112.5 / 118.0 / 114.2 (100); network tx 186.4 / 166.5 (166, on 793f29c and before; see Open for 7d85fe0); network rx 193.7 / 199.8 (166); ctrl 86.6 to 94.9 (67) | runs/capture-ooc run 18, runs/lanes-ooc, runs/decimator-ooc run 7, runs/net-ooc, runs/channelizer-ooc |
-| Four-state run with no unknown control output after reset | 21 of 21 control outputs known from four cycles after their domain's reset on the design files themselves; a planted unknown on phy_mdc is caught | `make fourstate`, runs/release-fourstate, ea7c968 (clean clone, `make full`), 6345327, fd7e18d, 5d7b5da (clean clone, `make full`) and f4499f2 (Icarus refused fcd7e5d; 32ad263 before) |
-| Every clock crossing listed and synchronized | 299 crossings in 105 groups, none unresolved | `make cdc-check`, runs/release-cdc, ea7c968 (clean clone, `make full`), 6345327, fd7e18d, 5d7b5da, f4499f2, fcd7e5d and 32ad263 (297 on 7adf1f5 and earlier) |
-| Crossings bounded in the routed delays, hold between related clocks | netlist of ea7c968, run 34 seed 4 (committed): 122 of 122 buses within bound (largest share the scheduler's target second held from ctrl into dsp, 7.82 of 13.33 ns), related-clock setup 0.842 ns and hold 0.343 ns at least; netlist of 5d7b5da, run 30 seed 4 (committed): 122 of 122 buses within bound (largest share 6.00 of 7.50 ns), related-clock setup 1.112 ns and hold 0.475 ns at least; seed 5: 122 of 122 buses within bound (3.74 of 7.50 ns; the largest share on every seed is SRAM B's two-flop synchronizer from dsp into mem), related-clock setup 1.467 ns and hold 0.337 ns at least; seed 6: 122 of 122, 5.56 of 7.50 ns, setup 1.292, hold 0.337; netlist of f4499f2, run 29 seed 4 (committed): 122 of 122 buses within bound (largest share SRAM B's two-flop synchronizer from dsp into mem, 5.67 of 7.50 ns), related-clock setup 1.037 ns and hold 0.346 ns at least (0.1 ns of primary-net skew assumed), every register path between outputs of one PLL ending in a synchronizer; seed 5: 122 of 122, 5.51 of 7.50 ns, setup 1.352, hold 0.337; run 25 seed 4 (fcd7e5d): 122 of 122, 5.19 of 7.50 ns, setup 1.398, hold 0.337 | `make cdc-bounds related-hold`, runs/release-cdc, runs/release-hold, runs/top-pnr run 34, ea7c968 (clean clone, `make full`), 5d7b5da, f4499f2 and fcd7e5d |
+| Four-state run with no unknown control output after reset | on 34176e5 without forces on the reset chains, which the RTL now declares at 0: 21 of 21 control outputs known, the planted unknown caught; before, 21 of 21 control outputs known from four cycles after their domain's reset on the design files themselves; a planted unknown on phy_mdc is caught | `make fourstate`, 34176e5; `make fourstate`, runs/release-fourstate, ea7c968 (clean clone, `make full`), 6345327, fd7e18d, 5d7b5da (clean clone, `make full`) and f4499f2 (Icarus refused fcd7e5d; 32ad263 before) |
+| Every clock crossing listed and synchronized | 305 crossings in 106 groups, none unresolved, on 34176e5; 299 crossings in 105 groups, none unresolved before the network mends | `make cdc-check`, 34176e5; `make cdc-check`, runs/release-cdc, ea7c968 (clean clone, `make full`), 6345327, fd7e18d, 5d7b5da, f4499f2, fcd7e5d and 32ad263 (297 on 7adf1f5 and earlier) |
+| Crossings bounded in the routed delays, hold between related clocks | netlist of 34176e5, run 39 seed 4 (committed, which misses tx and mem): 124 buses bounded, none over its bound, related-clock setup 0.531 ns and hold 0.343 ns at least; netlist of ea7c968, run 34 seed 4 (committed): 122 of 122 buses within bound (largest share the scheduler's target second held from ctrl into dsp, 7.82 of 13.33 ns), related-clock setup 0.842 ns and hold 0.343 ns at least; netlist of 5d7b5da, run 30 seed 4 (committed): 122 of 122 buses within bound (largest share 6.00 of 7.50 ns), related-clock setup 1.112 ns and hold 0.475 ns at least; seed 5: 122 of 122 buses within bound (3.74 of 7.50 ns; the largest share on every seed is SRAM B's two-flop synchronizer from dsp into mem), related-clock setup 1.467 ns and hold 0.337 ns at least; seed 6: 122 of 122, 5.56 of 7.50 ns, setup 1.292, hold 0.337; netlist of f4499f2, run 29 seed 4 (committed): 122 of 122 buses within bound (largest share SRAM B's two-flop synchronizer from dsp into mem, 5.67 of 7.50 ns), related-clock setup 1.037 ns and hold 0.346 ns at least (0.1 ns of primary-net skew assumed), every register path between outputs of one PLL ending in a synchronizer; seed 5: 122 of 122, 5.51 of 7.50 ns, setup 1.352, hold 0.337; run 25 seed 4 (fcd7e5d): 122 of 122, 5.19 of 7.50 ns, setup 1.398, hold 0.337 | `make cdc-bounds related-hold CDC_ROUTE=<seed 4 of run 39>`, 34176e5; `make cdc-bounds related-hold`, runs/release-cdc, runs/release-hold, runs/top-pnr run 34, ea7c968 (clean clone, `make full`), 5d7b5da, f4499f2 and fcd7e5d |
 | Interface budgets with their assumed figures marked | SRAM, RGMII, SPI flash (MISO 14.41 ns after 6270691), MDIO, 1PPS, reference clocks; converter inputs in the capture section; no negative margin | budget section of the specification |
-| Line coverage 90% | 95.2% (5,068 of 5,322 lines on 255a281, 5,062 of 5,316 on fd7e18d, 5,048 of 5,302 on 5d7b5da) over the nine CI cases and nine directed cases, all eighteen passing | `make coverage-all`, runs/release-coverage, ea7c968 (clean clone, `make full`, 5,068 of 5,322), 255a281, fd7e18d, 5d7b5da (clean clone, `make full`); 5,036 of 5,288 on 44b2161 (RTL of f4499f2) |
-| Gate-level smoke test | netlist frames equal to the RTL's, 147 of 147, netlist synthesized with the simulation parameters | `make gate-smoke`, runs/release-gate, ea7c968 (clean clone, `make full`), 255a281, fd7e18d, 5d7b5da (clean clone, `make full`) and f4499f2 (32ad263 before) |
+| Line coverage 90% | 95.5% (5,502 of 5,761 lines on 34176e5); 95.2% (5,068 of 5,322 lines on 255a281, 5,062 of 5,316 on fd7e18d, 5,048 of 5,302 on 5d7b5da) over the nine CI cases and nine directed cases, all eighteen passing | `make coverage-all`, 34176e5; `make coverage-all`, runs/release-coverage, ea7c968 (clean clone, `make full`, 5,068 of 5,322), 255a281, fd7e18d, 5d7b5da (clean clone, `make full`); 5,036 of 5,288 on 44b2161 (RTL of f4499f2) |
+| Gate-level smoke test | 147 of 147 frames equal on 34176e5; netlist frames equal to the RTL's, 147 of 147, netlist synthesized with the simulation parameters | `make gate-smoke`, 34176e5; `make gate-smoke`, runs/release-gate, ea7c968 (clean clone, `make full`), 255a281, fd7e18d, 5d7b5da (clean clone, `make full`) and f4499f2 (32ad263 before) |
 | Every port has a ball and an I/O standard | 178 ports, 202 balls; the constraints and pin table are written again from the device database by flow/pinplan.py (bank, pair side, clock function, single use) and must equal the committed files; fails on a moved ball and on a database that moves one ball's bank | `make constraints-check`, 44b2161 |
 | Release rule of `make pnr-seeds`: every clock on the committed seed and one of three others, chan and dsp 0.5 ns to spare on every reported seed | netlist of ea7c968, all four seeds meet every clock with no hold violation: seed 4 (committed) chan 119.01 (100), dsp 83.48 (75), mem 159.21 (133.33), tx 161.29 (125), rx 152.65 (125), ctrl 80.52 (50), cap_clk 140.43 to 152.46 (100); seed 5 chan 126.12, dsp 84.58, mem 159.41, tx 159.18, rx 146.31, ctrl 75.60, cap_clk 129.74 to 149.08; seed 6 chan 117.84, dsp 90.91, mem 151.40, tx 170.82, rx 148.81, ctrl 81.45, cap_clk 133.07 to 156.37; seed 7 chan 111.99, dsp 78.30, mem 158.63, tx 165.23, rx 156.35, ctrl 80.17, cap_clk 142.41 to 162.15; chan and dsp keep 1.07 and 0.56 ns at least (seed 7); router1 1,179 to 1,729 s | runs/top-pnr, run 34, route group of `make full` in a clean clone of ea7c968 |
 | Every clock met on the whole device, netlist of 5d7b5da, committed seed and one of three others | seed 4 (committed): chan 111.51 (100), dsp 83.78 (75), mem 164.34 (133.33), tx 163.37 (125), rx 154.15 (125), ctrl 78.25 (50), cap_clk 144.38 to 156.74 (100), router1 12,306 s; seeds 5 and 6 meet every clock too: seed 6 chan 117.12 (100), dsp 87.38 (75), mem 145.96 (133.33), tx 161.55 (125), rx 151.03 (125), ctrl 80.37 (50), cap_clk 135.80 to 152.14 (100); seed 5 chan 106.02, dsp 76.62, mem 144.38, tx 144.80, rx 168.61, ctrl 79.35, cap_clk 129.72 to 154.51; no hold violation on the three; seed 7 was still routing past 13,900 s when this was written | runs/top-pnr, run 30, clean clone of 5d7b5da |
@@ -217,14 +256,28 @@ with the new pockets.
 | Target | Best figure | Limit | Run, commit |
 |---|---|---|---|
 | Detector dsp a third above 75 MHz out of context | 99.99 / 98.35 / 98.87 / 100.04 MHz on seeds 1 to 4 against 100 (fcd7e5d); 102.05 / 98.08 / 95.65 / 94.76 with the writer's length copy kept apart (0f51bb2) | the FFT's second-stage line, the accumulator's token queue, the finishing step's restart into its rate clears, and the restart copy's route (8.77 ns on seed 4 of run 40); the writer's length decode shared with the finishing step is gone in 0f51bb2 | runs/detector-ooc runs 37 to 40, fcd7e5d and 0f51bb2 |
-| Network tx a third above 125 MHz out of context (166) | 163.3 / 174.7 / 159.5 / 154.2 MHz on seeds 1 to 4 with the read holders (7d85fe0; seeds 3 and 4 on ea7c968, the same network unit), 186.4 / 166.5 on seeds 1 and 2 before | seed 1's path stays inside one FIFO's read side (holder flag, fetch, pointer carry chain, compare); on seeds 3 and 4 the track record holder's flag runs through the transmitter's state decision and a carry chain into its frame end, about 5 ns of it route; the holders remove distance that only the whole device has, where tx meets with more than 1.5 ns to spare | runs/net-ooc, 7d85fe0 and ea7c968 |
-| Unit budgets | detector 18,300 TRELLIS_COMB against 11,000, capture 4,400 LUT4 against 2,400, scheduler 1,660 against 800, decimator 54 DP16KD against 16, network about 7,000 LUT4 against 4,000 | full-size function | unit sections of the specification |
+| Network tx a third above 125 MHz out of context (166) | 154.2 / 166.2 MHz on seeds 1 and 2 with the holders emptied with their FIFOs and the ctrl reset applied between frames (8b6d2fd, runs/net-ooc), where the ctrl reset's synchronizer into tx starts the worst path; 163.3 / 174.7 / 159.5 / 154.2 on seeds 1 to 4 with the read holders (7d85fe0; seeds 3 and 4 on ea7c968), 186.4 / 166.5 on seeds 1 and 2 before | seed 1's path stays inside one FIFO's read side (holder flag, fetch, pointer carry chain, compare); on seeds 3 and 4 the track record holder's flag runs through the transmitter's state decision and a carry chain into its frame end, about 5 ns of it route; the holders remove distance that only the whole device has, where tx meets with more than 1.5 ns to spare | runs/net-ooc, 7d85fe0 and ea7c968 |
+| Unit budgets | detector 18,300 TRELLIS_COMB against 11,000, capture 4,400 LUT4 against 2,400, scheduler 1,660 against 800, decimator 60 DP16KD against 16 (the job queue of 512 jobs in six of them), network about 7,000 LUT4 against 4,000 | full-size function | unit sections of the specification |
 
 ## Known issues
 
 Each entry gives the reason. Figures name their run record.
 
 Whole device
+- The repaired netlist (34176e5) does not meet the release rule: tx misses on every
+  routed seed (runs/top-pnr, run 39) and mem on the committed seed 4. The transmitter's
+  frame decision runs from its state through load_ahead to a LUT about 30 columns away
+  and back into the report descriptor FIFO's fetch and the holder flags, with the
+  network unit placed in two pieces. Die-wide pockets cause that spread, and the region
+  pockets that avoided it (tx 163.85 MHz on 3fc671a, run 37) do not legalise this
+  netlist on any seed (run 38). Seven placements were tried (run 38). Registering the
+  transmitter's frame decision, a network region by its pins, and reading out the
+  cluster that the region pockets leave without a place were not tried.
+- The static placer's strict legaliser stalled on five of ten seeds with die-wide
+  pockets and on every seed tried with the region pockets, early in its queue, among
+  the LUT RAM clusters, with about 58,900 cells unplaced (run 38). The network mends
+  alone make seed 5 stall where 3fc671a placed it. Which cluster it cycles on was not
+  read out.
 - Release 1.0 (ea7c968, run 34) meets the release rule on all four seeds, but seed 7
   keeps only 0.56 ns of dsp, on the detector writer's write queue read across the die
   (12.77 ns, 11.48 ns of it route; 11.98 ns on seed 4), which no region holds together.
@@ -433,7 +486,41 @@ Function
   A period whose partial block holds N/2 samples or more still posts, with the bias of
   its fraction.
 
+- The old D's remainder at a change stays as a fixed latency at D = 1 and D = 2 until a
+  change to a larger D. Changes that go between D = 1 and D = 2 alone can add up to 160
+  cycles each, and once 448 jobs are queued the bypass instants leave unpaced and can
+  overrun the recorder's packer. This is reasoned from the engine's budget (decimator
+  section); no case runs such a sequence.
+- The decimator's history bank pointer does not advance at an epoch frame, so at a
+  channelizer delay of 0 or 2 a bank frame at the end of a second is overwritten (D = 2,
+  4 and 10 at delay 0, D = 2, 4 and 20 at delay 2). The top level's delay is 1, where no
+  D is hit (decimator section).
+- The lanes and the decimators are held to the same channelizer delay by one localparam
+  in olr_top. Their unit defaults differ (1 and 0).
+- At D of 2 and more the block in which a switch or an update takes effect starts with
+  outputs of the old tag and is dropped, block 0 after every switch (detector section,
+  switches).
+- The network's holders are emptied by resets formed like their FIFOs' read-side resets,
+  which can release a cycle apart from them. That is safe because a FIFO shows no word
+  for several cycles after its release, which a comment argues and no proof or assertion
+  shows.
+- The ctrl reset clears the tx and dsp copies of the settings at once only while that
+  domain is in reset as well, through the OR of the two resets, which can glitch when one
+  rises as the other falls; otherwise the clear waits for a running tx or dsp clock.
+- The network unit's recorder writes its sample RAM while held in dsp reset. The unit
+  cases stop the word stream during a dsp reset, as the decimator does at the top level,
+  so words arriving in the recorder's own reset are not tested.
 Verification
+- On the repaired RTL `make sim-full` and the full-length case (`make top-full`) were not
+  run. The CI cases (switch_blocks_d1 and decimation_change_4_to_1 among them),
+  decimation_change_4_to_2, the power-up case, gate-smoke, four-state and coverage were.
+  switch_blocks_d1_25_slots ran on the lanes' mend before the bypass pacing (91fd034),
+  not on 34176e5.
+- The check switch_reports is not spoiled by the self-check; it was seen to fail only
+  against 3fc671a. The model refuses a change of D to a larger D and any change of D in
+  the streamed model, so those changes are covered by the decimator unit testbench alone.
+- No case places a dsp reset while a report descriptor waits in its holder, or a ctrl
+  reset in the cycles where a frame's header fields are loaded and its checksum formed.
 - `make test-powerup` passes seeds 1 to 8 on 99b4c70 (runs/top-powerup), where every
   flop that logic samples before its domain's first clock edge has a declared value.
   Other flops with an asynchronous reset still start at random values in that build and

@@ -1388,9 +1388,10 @@ first ones' routes and the sign-off simulations.
 |---|---|---|
 | pockets of ea7c968 (`FLOORPLAN_POCKETS=2`) | 1 to 8 | all stalled in strict legalisation |
 | no pockets (`FLOORPLAN_POCKETS=0`) | 4, 5 | seed 4 stalled (stopped after 7 min); seed 5 legalised in 6 min and was then stopped by mistake with the stalled runs |
-| die-wide pockets (`FLOORPLAN_POCKETS=1`) | 1, 4, 5, 6, 7, 8 | 1, 4 and 6 legalised; 5, 7 and 8 stalled (stopped after 16 min) |
+| die-wide pockets (`FLOORPLAN_POCKETS=1`) | 1, 4 to 12 | 1, 4, 6, 10 and 12 legalised; 5, 7, 8, 9 and 11 stalled (stopped after 15 or 16 min) |
 | pockets of ea7c968 and die-wide pockets for the unconstrained small sets | 4, 5 | both stalled (stopped after 11 min); not kept |
 | floorplan set B | 4, 5 | both stalled (stopped after 8 min) |
+| pockets of ea7c968 with the mostly lone rule kept to converter clocks (chan1's pockets back to 31 tiles for 10 sets) | 4 to 7 | all stalled (stopped after 10 min); not kept |
 | HeAP placer | 4 | `Unable to find legal placement for cell 'decimators.lanes[0].lane.active_TRELLIS_FF_Q_3'`, as in run 23 |
 
 The same placement (pockets of ea7c968, seed 5, one thread) of three netlists between
@@ -1400,7 +1401,11 @@ with the lanes and power-up values (1b7aea4). Seed 5 of 3fc671a had legalised in
 37, so the network mends, which add reset synchronizers and their reset nets in tx and
 dsp (the holders' resets and the ctrl reset's level for the settings), are the first
 change after which this seed stalls.
-Which cluster the legaliser cycles on was not read out.
+Which cluster the legaliser cycles on was not read out. With the pockets of ea7c968
+the repaired netlist gives chan1 two more pocket sets than 3fc671a (the channelizer's
+126 lone chan_rst_n flip-flops and 16 ctrl_rst_n ones), which take 40 more tiles of that
+region, read from the pocket sets of both netlists with the floorplan's own functions;
+keeping them out did not help (last row above).
 
 Die-wide pockets were the default's alternative in run 26, where they placed seeds 4
 to 7 and cost rx on two seeds. They placed half of the seeds here, the committed seed 4
@@ -1412,11 +1417,52 @@ floorplan G: pocket die: 35 tiles for 27 control sets, 72 reserved
 floorplan G: pocket chan1: 8 tiles for 6 control sets, 18 reserved
 ```
 
+## Run 39: routes of the repaired netlist with die-wide pockets (34176e5)
+
+The seeds of run 38 that legalised with die-wide pockets were routed with router1, two
+threads a seed, beside the other placements and the sign-off simulations.
+
+| Seed | chan | dsp | mem | tx | rx | ctrl | cap_clk | router1 s |
+|---|---|---|---|---|---|---|---|---|
+| 4 | 116.50 | 76.68 | **129.33** | **119.90** | 128.97 | 76.37 | 113.11-143.97 | 2,055 |
+| 6 | 126.76 | 76.14 | 148.50 | **115.31** | 130.26 | 79.73 | 130.23-145.75 | 1,937 |
+| 1 | 114.64 | 83.96 | 137.19 | **123.02** | 138.01 | 74.12 | 132.26-151.88 | 3,499 |
+| 5, 7 | stalled in strict legalisation (run 38) | | | | | | | |
+
+No hold violation on any seed. tx misses on every route, mem on seed 4, and dsp keeps
+only 0.29 and 0.20 ns on seeds 4 and 6, so `make pnr-seeds` would report the release
+rule not met: the committed seed misses two clocks and no other seed meets every clock.
+
+Every tx path is the same one: the transmitter's frame decision from its tx_en register
+through load_ahead into a LUT 28 to 35 columns east, near the track record holder's
+data, and back into the report descriptor FIFO's fetch and the holder flags (8.13 to
+8.67 ns, 6.6 to 7.2 ns of it route). The network unit is placed in two pieces, one in
+the converter regions of the upper left and one across the middle of the die; the
+placement picture of seed 4 is top-pnr-run39-placement.png. With the pockets of ea7c968
+(run 37) tx reached 163.85 MHz, so the spread follows the die-wide pockets, as the rx
+losses did in run 26. The mem path of seed 4 is SRAM A's write queue read from its
+LUT RAM 66 columns from its pointers, and the dsp paths are the scheduler's target
+request into the recorder and the decimators' pending flag (dsp_mux to
+decimation_stage, 13.04 and 13.13 ns).
+
+```
+seed 4 tx   8.34 ns  transmitter.tx_en (26,54) -> load_ahead LUT (55,49) -> report_descriptor_fifo.fetch (27,55)
+seed 4 mem  7.73 ns  sram_a.port.write_queue.read_pointer (104,3) -> LUT RAM (38,2) -> request_address (101,2)
+seed 6 dsp 13.13 ns  dsp_mux.target_req (56,11) -> recorder.mask_count (73,56) -> decimators.pending (75,62)
+```
+
+`make cdc-bounds related-hold` on seed 4's route: 124 buses bounded, none over its
+bound, related-clock setup 0.531 ns and hold 0.343 ns at least. ecppack packs seed 4's
+route into 1,886,555 bytes (not kept). Seeds 10 and 12 of run 38 were still routing
+when this was written.
+
 ## Next
 
-Run 34 meets the release rule on all four seeds, the margin half included, for the
-first time since run 25. The margin of dsp on seed 7 (0.56 ns) rests on the writer's
-write queue read across the die, which no region holds, and the pockets rest on the
-placements seen rather than on a bound (runs/legaliser-stall). A netlist that changes
-the region sets could stall again; the stall watchdog of flow/pnr.sh stops such a
-placement after 2,400 s and the probe in flow/probe reads out its cells.
+Run 34 met the release rule on release 1.0's netlist. The repaired netlist of runs 38
+and 39 does not: with the region pockets of ea7c968 it does not legalise, and with
+die-wide pockets it legalises on half of the seeds and misses tx on every route. The
+next attempts, none of them run: register the transmitter's frame decision (load_ahead
+against the holder flags and the cut flags of the FIFO resets) so that the route from
+its state to the FIFO fetch ends at a flip-flop; keep the network unit in a region by
+its pins; and read out, with flow/probe and the legaliser's queue order, which cluster
+the region pockets leave without a place, to mend the pockets rather than replace them.

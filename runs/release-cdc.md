@@ -465,3 +465,13 @@ ctrl to tx FIFO memory group reaches 64 flip-flops instead of 253, because the s
 word now lands in the holder register rather than in the transmitter's copies.
 `make cdc-bounds` on run 32 seed 7 (6345327): 122 of 122 buses within bound, the largest
 share SRAM B's two-flop synchronizer from dsp into mem, 5.39 of 7.50 ns.
+
+## The repaired RTL (34176e5)
+
+`make cdc-check` on the netlist of 34176e5: `cdc_check: 305 crossings in 106 groups, 0
+unresolved`. The six crossings and one group more than release 1.0 came with the network
+mends (305 on 8b6d2fd as well); the table was not compared line by line. `make
+cdc-bounds related-hold CDC_ROUTE=<run 39, seed 4>` on the committed seed's route, which
+misses tx and mem (runs/top-pnr, run 39): `crossing_bounds: 124 buses bounded`, none over
+its bound, related-clock setup 0.531 ns (dsp into chan, a two-flop synchronizer) and
+hold 0.343 ns (chan into dsp) at least, with 0.1 ns of primary-net skew assumed.

@@ -258,3 +258,24 @@ holder, with the integer driver tones and the streamed model): all eighteen case
 ## 7d85fe0
 
 `make coverage-all` on 7d85fe0: all eighteen cases pass, 5,068 of 5,322 lines, 95.2%.
+
+## The repaired RTL (34176e5)
+
+`make coverage-all` on 34176e5, beside three place-and-route runs and the gate-level
+smoke test: the twelve CI cases (decimation_change_4_to_1 and switch_blocks_d1 added)
+and the nine directed cover cases all passed.
+
+| Unit | Lines | Covered | Share |
+|---|---|---|---|
+| capture | 752 | 724 | 96.3% |
+| channelizer | 149 | 146 | 98.0% |
+| common | 186 | 183 | 98.4% |
+| decimator | 543 | 506 | 93.2% |
+| detector | 1,687 | 1,644 | 97.5% |
+| lane | 813 | 787 | 96.8% |
+| net | 1,429 | 1,327 | 92.9% |
+| system | 178 | 161 | 90.4% |
+| top | 24 | 24 | 100.0% |
+| total | 5,761 | 5,502 | 95.5% |
+
+The uncovered lines were not read for this run.

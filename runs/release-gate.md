@@ -207,3 +207,13 @@ netlist of `tb/gate/gate.ys` (38,790 LUT4, 56,800 TRELLIS_FF, 162 DP16KD, 1,030
 TRELLIS_DPR16X4) gave 79 packets and 39,816 slot samples equal to the model, 147 frames
 equal to the RTL run's in time and content, and the spoiled expectation and the spoiled
 RTL frame fail, as they must. The run took 29 minutes, 15 of them the Verilator build.
+
+## The repaired RTL (34176e5)
+
+`make gate-smoke` on 34176e5, beside place-and-route runs and the coverage run:
+
+```
+gate-smoke: fails on spoiled expectations, as it must
+same_frames: 147 frames equal to the RTL run's in time and content
+gate-smoke: a spoiled RTL frame fails, as it must
+```

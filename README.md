@@ -55,8 +55,9 @@ FRAMES, one tracking record for two switches on one sample, a period ended by a 
 block, a one-sample move of the epoch, blocks that straddle a switch at D of 2 and more,
 the residual through a fade, and the addresses of frames behind a ctrl reset.
 
-Run on the repaired RTL (34176e5 and the documents after it): `make test` 24 of 24
-steps (362be05, 860 s on a machine shared with eight placements); `make cdc-check` 305
+Run on the repaired RTL (34176e5 and the documents after it): `.ci/run` with an empty
+HOME in a fresh clone of c5962cd (`make test`, 26 of 26 steps, 912 s beside two routes);
+`make test` 26 of 26 steps on 362be05 (860 s beside eight placements); `make cdc-check` 305
 crossings in 106 groups, none unresolved; `make fourstate` with no forces, 21 of 21
 control outputs known; `make gate-smoke` 147 frames equal to the RTL run; `make
 coverage-all` 95.5% (5,502 of 5,761 lines).
@@ -66,7 +67,8 @@ runs 38 and 39, on 34176e5). With the pockets of ea7c968 none of eight seeds lef
 static placer's strict legalisation. Die-wide pockets, now the default, legalised seeds 1,
 4, 6, 10 and 12 of ten. The routes of seeds 4, 6 and 1 meet every clock but tx (119.90,
 115.31 and 123.02 MHz against 125) with no hold violation, and seed 4, the committed
-seed, also misses mem (129.33 MHz against 133.33). Every tx path is the transmitter's
+seed, also misses mem (129.33 MHz against 133.33). Seeds 10 and 12 were still routing
+when this was written. Every tx path is the transmitter's
 frame decision, which the placement spreads across the middle of the die. Seed 4's
 route has its 124 crossing buses within bound, related-clock setup 0.531 ns and hold
 0.343 ns at least, and packs (1,886,555 bytes, not kept). The layout is a new run, so no

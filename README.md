@@ -65,11 +65,12 @@ coverage-all` 95.5% (5,502 of 5,761 lines).
 Placed and routed again, the repaired netlist does not meet the release rule (runs/top-pnr,
 runs 38 and 39, on 34176e5). With the pockets of ea7c968 none of eight seeds left the
 static placer's strict legalisation. Die-wide pockets, now the default, legalised seeds 1,
-4, 6, 10 and 12 of ten. The routes of seeds 4, 6 and 1 meet every clock but tx (119.90,
-115.31 and 123.02 MHz against 125) with no hold violation, and seed 4, the committed
-seed, also misses mem (129.33 MHz against 133.33). Seeds 10 and 12 were still routing
-when this was written. Every tx path is the transmitter's
-frame decision, which the placement spreads across the middle of the die. Seed 4's
+4, 6, 10 and 12 of ten, and no route meets every clock; none has a hold violation. The
+routes of seeds 4, 6, 1 and 12 miss tx (119.90, 115.31, 123.02 and 114.50 MHz against
+125), and seeds 4 (the committed seed), 10 and 12 miss mem (129.33, 131.06 and 128.85
+MHz against 133.33) on SRAM A's write queue. Seed 10 misses mem alone. Every missed tx
+path is the transmitter's frame decision, which the placement spreads across the
+middle of the die. Seed 4's
 route has its 124 crossing buses within bound, related-clock setup 0.531 ns and hold
 0.343 ns at least, and packs (1,886,555 bytes, not kept). The layout is a new run, so no
 ECO script or patch belongs to it.
@@ -266,8 +267,10 @@ with the new pockets.
 Each entry gives the reason. Figures name their run record.
 
 Whole device
-- The repaired netlist (34176e5) does not meet the release rule: tx misses on every
-  routed seed (runs/top-pnr, run 39) and mem on the committed seed 4. The transmitter's
+- The repaired netlist (34176e5) does not meet the release rule: tx misses on four of
+  five routed seeds (runs/top-pnr, run 39) and mem on three, the committed seed 4
+  among them; the best route, seed 10, misses mem alone (131.06 MHz against 133.33) on
+  SRAM A's write queue read from LUT RAM far from its pointers. The transmitter's
   frame decision runs from its state through load_ahead to a LUT about 30 columns away
   and back into the report descriptor FIFO's fetch and the holder flags, with the
   network unit placed in two pieces. Die-wide pockets cause that spread, and the region

@@ -1427,13 +1427,17 @@ threads a seed, beside the other placements and the sign-off simulations.
 | 4 | 116.50 | 76.68 | **129.33** | **119.90** | 128.97 | 76.37 | 113.11-143.97 | 2,055 |
 | 6 | 126.76 | 76.14 | 148.50 | **115.31** | 130.26 | 79.73 | 130.23-145.75 | 1,937 |
 | 1 | 114.64 | 83.96 | 137.19 | **123.02** | 138.01 | 74.12 | 132.26-151.88 | 3,499 |
+| 10 | 121.80 | 86.35 | **131.06** | 126.10 | 127.34 | 73.48 | 139.20-154.37 | 2,758 |
+| 12 | 111.64 | 83.79 | **128.85** | **114.50** | 154.06 | 82.98 | 132.01-147.41 | 2,834 |
 | 5, 7 | stalled in strict legalisation (run 38) | | | | | | | |
 
-No hold violation on any seed. tx misses on every route, mem on seed 4, and dsp keeps
-only 0.29 and 0.20 ns on seeds 4 and 6, so `make pnr-seeds` would report the release
+No hold violation on any seed. tx misses on four of the five routes, mem on seeds 4, 10
+and 12, and dsp keeps only 0.29 and 0.20 ns on seeds 4 and 6, so `make pnr-seeds` would report the release
 rule not met: the committed seed misses two clocks and no other seed meets every clock.
 
-Every tx path is the same one: the transmitter's frame decision from its tx_en register
+Seed 10 meets tx (126.10 MHz) and misses only mem, on SRAM A's write queue as on seeds 4
+and 12 (7.63 and 7.76 ns from its read pointer to the request address). Every missed tx
+path is the same one: the transmitter's frame decision from its tx_en register
 through load_ahead into a LUT 28 to 35 columns east, near the track record holder's
 data, and back into the report descriptor FIFO's fetch and the holder flags (8.13 to
 8.67 ns, 6.6 to 7.2 ns of it route). The network unit is placed in two pieces, one in
@@ -1453,8 +1457,7 @@ seed 6 dsp 13.13 ns  dsp_mux.target_req (56,11) -> recorder.mask_count (73,56) -
 
 `make cdc-bounds related-hold` on seed 4's route: 124 buses bounded, none over its
 bound, related-clock setup 0.531 ns and hold 0.343 ns at least. ecppack packs seed 4's
-route into 1,886,555 bytes (not kept). Seeds 10 and 12 of run 38 were still routing
-when this was written.
+route into 1,886,555 bytes (not kept).
 
 ## Next
 

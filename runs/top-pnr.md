@@ -1463,7 +1463,7 @@ route into 1,886,555 bytes (not kept).
 
 Run 34 met the release rule on release 1.0's netlist. The repaired netlist of runs 38
 and 39 does not: with the region pockets of ea7c968 it does not legalise, and with
-die-wide pockets it legalises on half of the seeds and misses tx on every route. The
+die-wide pockets it legalises on half of the seeds and misses tx or mem on every route. The
 next attempts, none of them run: register the transmitter's frame decision (load_ahead
 against the holder flags and the cut flags of the FIFO resets) so that the route from
 its state to the FIFO fetch ends at a flip-flop; keep the network unit in a region by

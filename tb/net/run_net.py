@@ -154,6 +154,11 @@ class Bus:
 # -----------------------------------------------------------------------------
 # Case to events and expectations
 # -----------------------------------------------------------------------------
+def register_ops(words):
+    """Register operations of a request line, three words each: name, address, data."""
+    return [(OPS[words[k]], int(words[k + 1], 0), int(words[k + 2], 0)) for k in range(0, len(words), 3)]
+
+
 def udp_request(payload):
     return packets.udp_frame(packets.DEVICE_MAC, HOST_MAC, HOST_IP, packets.DEVICE_IP,
                              HOST_PORT, packets.CONTROL_PORT, payload)
@@ -237,11 +242,7 @@ def build(case_path):
             # sizedrequest BYTES SESSION SEQUENCE OPS: a request padded after its IP
             # datagram to a frame of BYTES bytes with its FCS
             session, sequence = int(args[1], 0), int(args[2], 0)
-            ops = []
-            rest = args[3:]
-            while rest:
-                ops.append((OPS[rest[0]], int(rest[1], 0), int(rest[2], 0)))
-                rest = rest[3:]
+            ops = register_ops(args[3:])
             payload = control.request_message(session, sequence, ops)
             datagram = packets.ipv4(HOST_IP, packets.DEVICE_IP, packets.PROTOCOL_UDP,
                                     packets.udp(HOST_PORT, packets.CONTROL_PORT, payload))
@@ -265,11 +266,7 @@ def build(case_path):
             expected.append(("control", control.response_frame(frame, device.handle(payload))))
         elif step == "request":
             session, sequence = int(args[0], 0), int(args[1], 0)
-            ops = []
-            rest = args[2:]
-            while rest:
-                ops.append((OPS[rest[0]], int(rest[1], 0), int(rest[2], 0)))
-                rest = rest[3:]
+            ops = register_ops(args[2:])
             payload = control.request_message(session, sequence, ops)
             frame = udp_request(payload)
             reboot = any(op == (control.OP_WRITE, 0x2014, control.REBOOT_KEY) for op in ops)

@@ -32,14 +32,19 @@ module decimator_unit
   logic [1:0]  synced, overflow, epoch;
   logic [15:0] overflows;
 
+  // The legal values of D are distinct, so at most one row of the table
+  // matches a written value. The row's number is the OR of the matches, a
+  // tree of ORs and not a chain of priority multiplexers from the request
+  // register to the requested D.
+  logic [SETTINGS-1:0] write_match;
+
   always_comb begin
-    write_legal   = 1'b0;
+    for (int k = 0; k < SETTINGS; k++)
+      write_match[k] = reg_req.data[31:12] == '0 && reg_req.data[11:0] == setting_decimation(k);
+    write_legal   = |write_match;
     write_setting = '0;
     for (int k = 0; k < SETTINGS; k++)
-      if (reg_req.data[31:12] == '0 && reg_req.data[11:0] == setting_decimation(k)) begin
-        write_legal   = 1'b1;
-        write_setting = 4'(k);
-      end
+      write_setting = write_setting | (write_match[k] ? 4'(k) : 4'd0);
   end
 
   // The requested D is host configuration, so it has no reset and keeps its

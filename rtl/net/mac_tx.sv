@@ -296,6 +296,7 @@ module mac_tx
   logic [31:0] underruns;
   logic [31:0] frames_sent;
   logic        load, shift, load_ahead;
+  logic        body_load;
   logic        frame_end;
 
   // Word feed: the word in place is sent from its top byte up. A load comes in
@@ -346,6 +347,7 @@ module mac_tx
       underruns             <= '0;
       frames_sent           <= '0;
       frame_end             <= 1'b0;
+      body_load             <= 1'b0;
       pop_record            <= 1'b0;
       pop_control           <= 1'b0;
       pop_report            <= 1'b0;
@@ -359,6 +361,7 @@ module mac_tx
       control_length_pop    <= 1'b0;
       report_descriptor_pop <= 1'b0;
       frame_end             <= 1'b0;
+      body_load             <= 1'b0;
       tx_en                 <= 1'b0;
       load                  <= load_ahead;
       shift                 <= state == DATA || (state == PREAMBLE && (count == 4'd3 || count == 4'd4 || count == 4'd7));
@@ -387,10 +390,12 @@ module mac_tx
           if (!setting_avail && !clear_pending) begin
             if (record_ready) begin
               kind                  <= SAMPLES;
+              body_load             <= 1'b1;
               record_descriptor_pop <= 1'b1;
               state                 <= LOAD;
             end else if (track_ready) begin
               kind      <= TRACKING;
+              body_load <= 1'b1;
               track_pop <= 1'b1;
               state     <= LOAD;
             end else if (control_ready) begin
@@ -428,14 +433,6 @@ module mac_tx
           case (kind)
             TRACKING: begin
               magic       <= {RECORD_MAGIC, VERSION, TYPE_TRACKING};
-              second_tag  <= track.second;
-              body[3]     <= {2'b0, track.slot, 3'b0, track.sample};
-              body[4]     <= track.phase[47:16];
-              body[5]     <= {6'h0, !tod_known, 1'b0, 2'b0, track.kind, track.tag, track.phase[15:0]};
-              body[6]     <= track.freq_offset[63:32];
-              body[7]     <= track.freq_offset[31:0];
-              body[8]     <= {{16{track.rate_offset[47]}}, track.rate_offset[47:32]};
-              body[9]     <= track.rate_offset[31:0];
               udp_length  <= 16'd52;
               words_left  <= 9'd22;
               header_left <= 9'd22;
@@ -453,15 +450,6 @@ module mac_tx
             end
             default: begin
               magic       <= {RECORD_MAGIC, VERSION, TYPE_SAMPLES};
-              second_tag  <= record_descriptor.second;
-              body[3]     <= {11'h0, record_descriptor.index};
-              body[4]     <= {record_descriptor.frames, 1'b0, record_descriptor.count, 8'd2 << record_descriptor.bits_code};
-              body[5]     <= {5'h0, record_descriptor.lost, !tod_known, record_descriptor.discontinuity, 4'h0,
-                              record_descriptor.decimation, 3'h0, record_descriptor.shift};
-              body[6]     <= record_descriptor.mask[63:32];
-              body[7]     <= record_descriptor.mask[31:0];
-              body[8]     <= record_descriptor.invalid[63:32];
-              body[9]     <= record_descriptor.invalid[31:0];
               udp_length  <= 16'd52 + {5'd0, record_words, 2'd0};
               words_left  <= 9'd22 + record_words;
               header_left <= 9'd22;
@@ -544,6 +532,33 @@ module mac_tx
 
         default: state <= IDLE;
       endcase
+
+      // Words 15 to 21 of sample and tracking headers are loaded in LOAD under
+      // a flag registered with the frame's kind, so their enables come from one
+      // flip-flop and not from a decode of the state and kind that the frame
+      // sequencer's own logic would share.
+      if (body_load) begin
+        if (kind == TRACKING) begin
+          second_tag <= track.second;
+          body[3]    <= {2'b0, track.slot, 3'b0, track.sample};
+          body[4]    <= track.phase[47:16];
+          body[5]    <= {6'h0, !tod_known, 1'b0, 2'b0, track.kind, track.tag, track.phase[15:0]};
+          body[6]    <= track.freq_offset[63:32];
+          body[7]    <= track.freq_offset[31:0];
+          body[8]    <= {{16{track.rate_offset[47]}}, track.rate_offset[47:32]};
+          body[9]    <= track.rate_offset[31:0];
+        end else begin
+          second_tag <= record_descriptor.second;
+          body[3]    <= {11'h0, record_descriptor.index};
+          body[4]    <= {record_descriptor.frames, 1'b0, record_descriptor.count, 8'd2 << record_descriptor.bits_code};
+          body[5]    <= {5'h0, record_descriptor.lost, !tod_known, record_descriptor.discontinuity, 4'h0,
+                         record_descriptor.decimation, 3'h0, record_descriptor.shift};
+          body[6]    <= record_descriptor.mask[63:32];
+          body[7]    <= record_descriptor.mask[31:0];
+          body[8]    <= record_descriptor.invalid[63:32];
+          body[9]    <= record_descriptor.invalid[31:0];
+        end
+      end
 
       // Counters step in the first cycle of the gap, from one registered flag
       if (frame_end) begin

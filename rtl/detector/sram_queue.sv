@@ -37,7 +37,7 @@ module sram_queue #(
 
   logic [WIDTH-1:0] memory [8];
   logic [WIDTH-1:0] staged;
-  logic [WIDTH-1:0] out [2];
+  logic [WIDTH-1:0] out0, out1;     // flip-flops, not a memory
   logic [2:0]       write_pointer, read_pointer, slot;
   logic             store, fetch, out_write, out_read;
   logic [1:0]       ready;
@@ -49,7 +49,8 @@ module sram_queue #(
     staged <= push_data;
     slot   <= write_pointer;
     if (store) memory[slot] <= staged;
-    if (fetch) out[out_write] <= memory[read_pointer];
+    if (fetch && !out_write) out0 <= memory[read_pointer];
+    if (fetch &&  out_write) out1 <= memory[read_pointer];
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -85,7 +86,7 @@ module sram_queue #(
       held <= step(held, store, fetch);
     end
 
-  assign head     = out[out_read];
+  assign head     = out_read ? out1 : out0;
   assign full     = used[7];
   assign empty    = !ready[0];
   assign occupied = used[0];

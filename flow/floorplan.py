@@ -84,6 +84,20 @@ POCKET_SPARE = 2
 # regions' LUT RAM instead.
 POCKET_REGION_LIMIT = 1000
 
+# Each converter and SRAM region holds back this share of its logic tiles,
+# spread over its box, for its own cells. The unconstrained logic, whose
+# clusters the legaliser places before a region's lone cells and smaller LUT
+# RAM clusters, filled the boxes: on seed 4 of the netlist of c56d85a it took
+# 625 of chan0's 1,281 tiles, where the network's pins lie, and 321 LUTs and
+# 236 flip-flops of converter 0's capture lane found no tile; with the
+# converter regions held, on seed 7, 811 of SRAM B's 924 tiles held logic,
+# most of it unconstrained, and SRAM B's request FIFO LUT RAM found none
+# (runs/top-pnr, runs 40 to 42). The legaliser stalled on both.
+# FLOORPLAN_HOLD=0 leaves the held tiles out, and FLOORPLAN_HOLD_REGIONS
+# names the region prefixes held (comma-separated).
+HOLD_SHARE = 0.08
+HOLD_PREFIXES = ("chan", "sram")
+
 
 def plan(letters):
     """Regions (x0, y0, x1, y1, inclusive) and rules (region, name prefix,
@@ -622,6 +636,19 @@ def reserve(context, letters, cells, regions, assignment, cluster_of, mode):
         print(f"floorplan {letters}: pocket {region or 'die'}: {need[region]} tiles for "
               f"{sum(1 for key in sets if key[0] == region)} control sets, {len(pockets[region])} reserved")
 
+    # Held tiles, open to their own region's cells only
+    held = {}
+    if os.environ.get("FLOORPLAN_HOLD", "1") != "0":
+        prefixes = tuple(os.environ.get("FLOORPLAN_HOLD_REGIONS", ",".join(HOLD_PREFIXES)).split(","))
+        for region in sorted(name for name in regions if name.startswith(prefixes)):
+            box = regions[region]
+            avoid = set(taken)
+            for other in smaller.get(region, ()):
+                avoid |= inside(regions[other])
+            held[region] = spread(box, math.ceil(HOLD_SHARE * len(inside(box))), logic, avoid)
+            taken.update(held[region])
+            print(f"floorplan {letters}: held {region}: {len(held[region])} tiles")
+
     # A region starts empty when its box holds no tile
     def bel_region(name, bels):
         context.createRectangularRegion(name, 1, 1, 0, 0)
@@ -631,16 +658,20 @@ def reserve(context, letters, cells, regions, assignment, cluster_of, mode):
     for region, tiles in pockets.items():
         bel_region(f"pocket_{region or 'die'}", (bel for tile in tiles for bel in logic_bels[tile]))
 
-    # Every other logic cell keeps out of all pockets; a lone LUT may still use
-    # a pocket tile's LUTs, which no pocket flip-flop needs
+    # Every other logic cell keeps out of all pockets and out of the tiles held
+    # for another region; a lone LUT may still use a pocket tile's LUTs, which
+    # no pocket flip-flop needs
+    pocket_tiles = {tile for tiles in pockets.values() for tile in tiles}
+    held_tiles = {tile for tiles in held.values() for tile in tiles}
     outside = {}
     for region, box in list(regions.items()) + [(None, die)]:
         x0, y0, x1, y1 = box
-        tiles = [tile for tile in logic if x0 <= tile[0] <= x1 and y0 <= tile[1] <= y1]
+        foreign = held_tiles - set(held.get(region, ()))
+        tiles = [tile for tile in logic if x0 <= tile[0] <= x1 and y0 <= tile[1] <= y1 and tile not in foreign]
         name = region or "die"
-        bel_region(f"{name}_open", (bel for tile in tiles if tile not in taken for bel in logic_bels[tile]))
+        bel_region(f"{name}_open", (bel for tile in tiles if tile not in pocket_tiles for bel in logic_bels[tile]))
         bel_region(f"{name}_lut", (bel for tile in tiles for bel in logic_bels[tile]
-                                   if tile not in taken or context.getBelType(bel) == "TRELLIS_COMB"))
+                                   if tile not in pocket_tiles or context.getBelType(bel) == "TRELLIS_COMB"))
         outside[region] = name
 
     in_pocket = {name: region for (region, _), names in sets.items() for name in names}

@@ -5,9 +5,9 @@
 BUILD       ?= build
 # The committed seed is 4, the first that placed on the netlist of 32ad263,
 # where seeds 1 to 3 stalled in the static placer's strict legalisation
-# (runs/top-pnr, run 24). On the netlist of 34176e5 with die-wide pockets seeds
-# 1, 4 and 6 placed and 5, 7 and 8 stalled (run 38). The reported seeds are the
-# committed one and the three after it.
+# (runs/top-pnr, run 24). On the netlist of 4eb38d0 with the converter and SRAM
+# regions holding back tiles, seeds 4 to 7 placed (run 43). The reported seeds
+# are the committed one and the three after it.
 SEED        ?= 4
 SEEDS       ?= 4 5 6 7
 PYTHON      ?= python3

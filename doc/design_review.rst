@@ -342,17 +342,20 @@ targets named are in CI unless the row says otherwise.
        their control set and evict others that evict them back (seeds 1 to 3 of run 24,
        1 and 7 of run 25).
      - high
-     - Pocket tiles in the regions for the lone flip-flops of every small control set
-       (``FLOORPLAN_POCKETS=2``, the default), and, in a region that overlaps no larger
-       one, of every set of up to 1,000 flip-flops that are mostly lone, kept out of the
-       smaller regions that overlap the region's box (a converter clock's set of 201
-       flip-flops, 130 lone, stalled seed 7 of run 33).
+     - Pocket tiles for the lone flip-flops of every small control set, spread over
+       their region or, unconstrained, over the die (``FLOORPLAN_POCKETS=1``, the
+       default since run 38, where the region pockets of ``FLOORPLAN_POCKETS=2`` placed
+       no seed of the repaired netlist), and 8% of each converter and SRAM region's
+       tiles held back for the region's own cells (``FLOORPLAN_HOLD``), because the
+       unconstrained logic filled chan0's and SRAM B's boxes and left a capture lane's
+       cells and a LUT RAM cluster without a tile (probe snapshots, runs 40 and 41).
      - Runs 28 and 29 of the whole device (outside CI): all eight placements of the final
        netlist left strict legalisation, where three of four stalled without pockets
        (run 27); the committed seed of run 29 meets every clock. Run 34 (ea7c968, the
        route group of ``make full``): seeds 4 to 7 all placed and meet every clock, seed 7
        among them. flow/tests/floorplan_test.py (``make flow-selftest``, CI) checks each
-       pocket rule on a small fake device.
+       pocket rule on a small fake device. Run 43 (4eb38d0, held tiles): seeds 4 to 7 all
+       placed; without held tiles seeds 1, 4, 8 and 10 of c56d85a stalled (run 40).
    * - CR-18
      - Yosys names a cell after the net it drives, so the capture core's per-channel
        logic on the core's own vectors (``head``, ``lost_event``, ``taken``) carried no

@@ -2,6 +2,7 @@
 # floorplan_test.py : unit tests of the floorplan's region check
 # ============================================================================
 import importlib.util
+import math
 import os
 import sys
 import unittest
@@ -269,6 +270,34 @@ class PocketTest(unittest.TestCase):
         self.assertTrue(outer_rows and min(outer_rows) > 2, outer_rows)
         self.assertTrue(inner_rows and max(inner_rows) <= 2, inner_rows)
         self.assertEqual(context.constrained["outer.0"], "pocket_outer")
+
+    def test_held_tiles_are_open_to_their_region_only(self):
+        sites = {(x, y): Counter({"TRELLIS_COMB": 8, "TRELLIS_FF": 8, "TRELLIS_RAMW": 1})
+                 for x in range(20) for y in range(10)}
+        regions = {"chan0": (0, 0, 9, 9), "sram_a": (10, 0, 19, 2), "lower": (10, 3, 19, 9)}
+        cells = {**lone_set("chan0.", 30, "chan_clk"), **lone_set("free.", 30, "free_clk")}
+        assignment = {name: "chan0" for name in cells if name.startswith("chan0.")}
+
+        def tiles(context, region):
+            return {(bel[0], bel[1]) for bel in context.region_bels[region]}
+
+        context = FakeContext({}, sites)
+        with mock.patch.dict(os.environ, {"FLOORPLAN_HOLD": "1"}):
+            floorplan.reserve(context, "T", cells, regions, assignment, floorplan.clusters(cells), "1")
+        held_chan = tiles(context, "chan0_open") - tiles(context, "die_open")
+        held_sram = tiles(context, "sram_a_open") - tiles(context, "die_open")
+        self.assertEqual(len(held_chan), math.ceil(floorplan.HOLD_SHARE * 100))
+        self.assertEqual(len(held_sram), math.ceil(floorplan.HOLD_SHARE * 30))
+        self.assertFalse(held_chan & (tiles(context, "die_lut") | tiles(context, "sram_a_open")))
+        self.assertFalse(held_sram & (tiles(context, "die_lut") | tiles(context, "chan0_open")))
+        self.assertFalse((held_chan | held_sram) & tiles(context, "lower_open"))
+        self.assertEqual(context.constrained["chan0.0"], "chan0_open")
+        self.assertEqual(context.constrained["free.0"], "die_open")
+
+        context = FakeContext({}, sites)
+        with mock.patch.dict(os.environ, {"FLOORPLAN_HOLD": "0"}):
+            floorplan.reserve(context, "T", cells, regions, assignment, floorplan.clusters(cells), "1")
+        self.assertFalse(tiles(context, "chan0_open") - tiles(context, "die_open"))
 
 
 if __name__ == "__main__":

@@ -23,7 +23,7 @@ The test command is `make test`. `.ci/run` installs what it needs and calls it.
 |---|---|
 | `make test` | lint, model tests, constraints check, flow self-test, unit and datasheet testbenches, top-level cases, whole-design synthesis and packing onto the device, planted-fault check, document build |
 | `make test-powerup` | the power-up case on the build whose variables without a reset or declared value start at random values, seeds 1 to 8 (in `make test`) |
-| `make pnr SEED=n` | place and route of the whole design on one seed (static placer, floorplan set G of flow/floorplan.py with pocket tiles in its regions and across the die, router1), with the timing summary and a placement picture; `FLOORPLAN_SET`, `FLOORPLAN_POCKETS`, `PLACER` and `ROUTER` choose others |
+| `make pnr SEED=n` | place and route of the whole design on one seed (static placer, floorplan set G of flow/floorplan.py with pocket tiles in its regions and across the die and tiles held back in the converter and SRAM regions, router1), with the timing summary and a placement picture; `FLOORPLAN_SET`, `FLOORPLAN_POCKETS`, `FLOORPLAN_HOLD`, `FLOORPLAN_HOLD_REGIONS`, `PLACER` and `ROUTER` choose others |
 | `make full` | the runs outside CI, after synthesis, in three groups side by side, each with its log in build/full-<group>.log: four seeds side by side, packing, clock-crossing check, routed crossing bounds and related-clock setup and hold; every top-level case but the full-length one, gate-level smoke test, four-state run and coverage; the full-length case |
 | `make formal-detector` | the proofs that the restructured detector reader and accumulator equal their 32ad263 versions and that the SRAM A write queue never overflows (SymbiYosys); `formal-detector-spoiled` shows each fail on a planted fault |
 | `make model` | the Murphi protocol models (rumur) |
@@ -55,25 +55,33 @@ FRAMES, one tracking record for two switches on one sample, a period ended by a 
 block, a one-sample move of the epoch, blocks that straddle a switch at D of 2 and more,
 the residual through a fade, and the addresses of frames behind a ctrl reset.
 
-Run on the repaired RTL (34176e5 and the documents after it): `.ci/run` with an empty
-HOME in a fresh clone of c5962cd (`make test`, 26 of 26 steps, 912 s beside two routes);
-`make test` 26 of 26 steps on 362be05 (860 s beside eight placements); `make cdc-check` 305
-crossings in 106 groups, none unresolved; `make fourstate` with no forces, 21 of 21
-control outputs known; `make gate-smoke` 147 frames equal to the RTL run; `make
-coverage-all` 95.5% (5,502 of 5,761 lines).
+Three paths of the repaired netlist's routes end at flip-flops since c56d85a and
+4eb38d0, with the function unchanged: each SRAM queue reads its LUT RAM into two output
+registers by a fetch decided from flip-flops, the transmitter loads the sample and
+tracking header words under one registered flag, and the decimator decodes a written D
+as an OR of matches instead of a chain of eleven priority multiplexers. The floorplan
+(cbe553b) has each converter and SRAM region hold back 8% of its tiles for its own
+cells, because the unconstrained logic had filled chan0 and SRAM B's boxes and the
+static placer's strict legaliser stalled on the cells left out (probe snapshots in
+runs/top-pnr, runs 40 and 41).
 
-Placed and routed again, the repaired netlist does not meet the release rule (runs/top-pnr,
-runs 38 and 39, on 34176e5). With the pockets of ea7c968 none of eight seeds left the
-static placer's strict legalisation. Die-wide pockets, now the default, legalised seeds 1,
-4, 6, 10 and 12 of ten, and no route meets every clock; none has a hold violation. The
-routes of seeds 4, 6, 1 and 12 miss tx (119.90, 115.31, 123.02 and 114.50 MHz against
-125), and seeds 4 (the committed seed), 10 and 12 miss mem (129.33, 131.06 and 128.85
-MHz against 133.33) on SRAM A's write queue. Seed 10 misses mem alone. Every missed tx
-path is the transmitter's frame decision, which the placement spreads across the
-middle of the die. Seed 4's
-route has its 124 crossing buses within bound, related-clock setup 0.531 ns and hold
-0.343 ns at least, and packs (1,886,555 bytes, not kept). The layout is a new run, so no
-ECO script or patch belongs to it.
+Run on cbe553b (the RTL of 4eb38d0): `make test` 26 of 26 steps (1,335 s beside four
+routes); `make cdc-check` 305 crossings in 106 groups, none unresolved; `make fourstate`
+with no forces, 21 of 21 control outputs known; `make test-powerup` 8 of 8 seeds; `make
+gate-smoke` 147 frames equal to the RTL run; `make coverage-all` 95.5% (5,523 of 5,782
+lines). On the repaired RTL of 34176e5 before them, `.ci/run` passed with an empty HOME
+in a fresh clone of c5962cd (26 of 26 steps, 912 s).
+
+Placed and routed (runs/top-pnr, run 43, netlist of 4eb38d0, seeds 4 to 7), all four
+seeds leave strict legalisation and no route has a hold violation. The committed seed 4
+meets every clock: chan 122.67 MHz (100), dsp 84.28 (75), mem 134.26 (133.33), tx 143.41
+(125), rx 143.33 (125), ctrl 79.30 (50), cap_clk 131.46 to 149.28 (100). Seed 6 meets
+every clock too, seed 5 misses tx (123.33 MHz) on the assertion of the tx reset into a
+reset synchronizer, and seed 7 misses mem (123.67 MHz) on SRAM A's response FIFO. Every
+seed keeps 1.52 ns of chan and 0.81 ns of dsp at least, and `python3
+flow/timing_summary.py --release` on the four routes prints "release rule: MET". Seed 4's route has 124 crossing buses within bound, related-clock setup
+0.515 ns and hold 0.337 ns at least, and packs (1,888,408 bytes, not kept). The layout
+is a new run, so no ECO script or patch belongs to it.
 
 ## Release 1.0
 
@@ -239,19 +247,20 @@ with the new pockets.
 | Timing restructures with the function unchanged | the detector reader and accumulator of fcd7e5d proved equal to those of 32ad263 in every cycle (k-induction, depths 8 and 4), the SRAM A write queue proved never pushed while full (PDR); each proof fails on a planted one-character fault | `make formal-detector formal-detector-spoiled`, runs/formal-detector, fcd7e5d |
 | Capture release rules from the datasheet alone | 13 of 13 datasheet cases, among them a lone channel released at first + 5, arrivals 0 and 3 at 7, a late word refused, a join kept in the cycle after the last loss and one sent back a cycle later; every new check fails on spoiled expectations | `make test-spec-capture spec-capture-spoiled`, runs/spec-capture, f400218 |
 | Out-of-context timing, a third above the clock | capture chan 147.7 / 137.5 / 142.9 / 145.9 MHz and capture clocks 146.0 to 166.1 on seeds 1 to 4 (133, capture record run 18, fcd7e5d); SRAM mem 190.1 / 195.9 / 183.4 / 178.2 on seeds 1 to 4 (177, runs/sram-ooc run 6, 5ce3930); channelizer 152.77 (133, seed 1, run 7, fcd7e5d); lane 122.73 / 127.57 (100, seeds 1 and 2, 33ec7f1, runs/lanes-checks); selector 150.0 / 151.1 (133); scheduler 80.9 (67); decimator 112.5 / 118.0 / 114.2 (100); network tx 186.4 / 166.5 (166, on 793f29c and before; see Open for 7d85fe0); network rx 193.7 / 199.8 (166); ctrl 86.6 to 94.9 (67) | runs/capture-ooc run 18, runs/lanes-ooc, runs/decimator-ooc run 7, runs/net-ooc, runs/channelizer-ooc |
-| Four-state run with no unknown control output after reset | on 34176e5 without forces on the reset chains, which the RTL now declares at 0: 21 of 21 control outputs known, the planted unknown caught; before, 21 of 21 control outputs known from four cycles after their domain's reset on the design files themselves; a planted unknown on phy_mdc is caught | `make fourstate`, 34176e5; `make fourstate`, runs/release-fourstate, ea7c968 (clean clone, `make full`), 6345327, fd7e18d, 5d7b5da (clean clone, `make full`) and f4499f2 (Icarus refused fcd7e5d; 32ad263 before) |
-| Every clock crossing listed and synchronized | 305 crossings in 106 groups, none unresolved, on 34176e5; 299 crossings in 105 groups, none unresolved before the network mends | `make cdc-check`, 34176e5; `make cdc-check`, runs/release-cdc, ea7c968 (clean clone, `make full`), 6345327, fd7e18d, 5d7b5da, f4499f2, fcd7e5d and 32ad263 (297 on 7adf1f5 and earlier) |
-| Crossings bounded in the routed delays, hold between related clocks | netlist of 34176e5, run 39 seed 4 (committed, which misses tx and mem): 124 buses bounded, none over its bound, related-clock setup 0.531 ns and hold 0.343 ns at least; netlist of ea7c968, run 34 seed 4 (committed): 122 of 122 buses within bound (largest share the scheduler's target second held from ctrl into dsp, 7.82 of 13.33 ns), related-clock setup 0.842 ns and hold 0.343 ns at least; netlist of 5d7b5da, run 30 seed 4 (committed): 122 of 122 buses within bound (largest share 6.00 of 7.50 ns), related-clock setup 1.112 ns and hold 0.475 ns at least; seed 5: 122 of 122 buses within bound (3.74 of 7.50 ns; the largest share on every seed is SRAM B's two-flop synchronizer from dsp into mem), related-clock setup 1.467 ns and hold 0.337 ns at least; seed 6: 122 of 122, 5.56 of 7.50 ns, setup 1.292, hold 0.337; netlist of f4499f2, run 29 seed 4 (committed): 122 of 122 buses within bound (largest share SRAM B's two-flop synchronizer from dsp into mem, 5.67 of 7.50 ns), related-clock setup 1.037 ns and hold 0.346 ns at least (0.1 ns of primary-net skew assumed), every register path between outputs of one PLL ending in a synchronizer; seed 5: 122 of 122, 5.51 of 7.50 ns, setup 1.352, hold 0.337; run 25 seed 4 (fcd7e5d): 122 of 122, 5.19 of 7.50 ns, setup 1.398, hold 0.337 | `make cdc-bounds related-hold CDC_ROUTE=<seed 4 of run 39>`, 34176e5; `make cdc-bounds related-hold`, runs/release-cdc, runs/release-hold, runs/top-pnr run 34, ea7c968 (clean clone, `make full`), 5d7b5da, f4499f2 and fcd7e5d |
+| Four-state run with no unknown control output after reset | on cbe553b without forces: 21 of 21 control outputs known, the planted unknown caught; on 34176e5 without forces on the reset chains, which the RTL now declares at 0: 21 of 21 control outputs known, the planted unknown caught; before, 21 of 21 control outputs known from four cycles after their domain's reset on the design files themselves; a planted unknown on phy_mdc is caught | `make fourstate`, cbe553b and 34176e5; `make fourstate`, runs/release-fourstate, ea7c968 (clean clone, `make full`), 6345327, fd7e18d, 5d7b5da (clean clone, `make full`) and f4499f2 (Icarus refused fcd7e5d; 32ad263 before) |
+| Every clock crossing listed and synchronized | 305 crossings in 106 groups, none unresolved, on cbe553b and 34176e5; 299 crossings in 105 groups, none unresolved before the network mends | `make cdc-check`, cbe553b and 34176e5; `make cdc-check`, runs/release-cdc, ea7c968 (clean clone, `make full`), 6345327, fd7e18d, 5d7b5da, f4499f2, fcd7e5d and 32ad263 (297 on 7adf1f5 and earlier) |
+| Crossings bounded in the routed delays, hold between related clocks | netlist of 4eb38d0, run 43 seed 4 (committed): 124 buses bounded, none over its bound, related-clock setup 0.515 ns (lanes' chan_down synchronizer) and hold 0.337 ns at least; netlist of 34176e5, run 39 seed 4 (committed, which misses tx and mem): 124 buses bounded, none over its bound, related-clock setup 0.531 ns and hold 0.343 ns at least; netlist of ea7c968, run 34 seed 4 (committed): 122 of 122 buses within bound (largest share the scheduler's target second held from ctrl into dsp, 7.82 of 13.33 ns), related-clock setup 0.842 ns and hold 0.343 ns at least; netlist of 5d7b5da, run 30 seed 4 (committed): 122 of 122 buses within bound (largest share 6.00 of 7.50 ns), related-clock setup 1.112 ns and hold 0.475 ns at least; seed 5: 122 of 122 buses within bound (3.74 of 7.50 ns; the largest share on every seed is SRAM B's two-flop synchronizer from dsp into mem), related-clock setup 1.467 ns and hold 0.337 ns at least; seed 6: 122 of 122, 5.56 of 7.50 ns, setup 1.292, hold 0.337; netlist of f4499f2, run 29 seed 4 (committed): 122 of 122 buses within bound (largest share SRAM B's two-flop synchronizer from dsp into mem, 5.67 of 7.50 ns), related-clock setup 1.037 ns and hold 0.346 ns at least (0.1 ns of primary-net skew assumed), every register path between outputs of one PLL ending in a synchronizer; seed 5: 122 of 122, 5.51 of 7.50 ns, setup 1.352, hold 0.337; run 25 seed 4 (fcd7e5d): 122 of 122, 5.19 of 7.50 ns, setup 1.398, hold 0.337 | `make cdc-bounds related-hold CDC_ROUTE=<seed 4 of run 43>`, cbe553b; `make cdc-bounds related-hold CDC_ROUTE=<seed 4 of run 39>`, 34176e5; `make cdc-bounds related-hold`, runs/release-cdc, runs/release-hold, runs/top-pnr run 34, ea7c968 (clean clone, `make full`), 5d7b5da, f4499f2 and fcd7e5d |
 | Interface budgets with their assumed figures marked | SRAM, RGMII, SPI flash (MISO 14.41 ns after 6270691), MDIO, 1PPS, reference clocks; converter inputs in the capture section; no negative margin | budget section of the specification |
-| Line coverage 90% | 95.5% (5,502 of 5,761 lines on 34176e5); 95.2% (5,068 of 5,322 lines on 255a281, 5,062 of 5,316 on fd7e18d, 5,048 of 5,302 on 5d7b5da) over the nine CI cases and nine directed cases, all eighteen passing | `make coverage-all`, 34176e5; `make coverage-all`, runs/release-coverage, ea7c968 (clean clone, `make full`, 5,068 of 5,322), 255a281, fd7e18d, 5d7b5da (clean clone, `make full`); 5,036 of 5,288 on 44b2161 (RTL of f4499f2) |
-| Gate-level smoke test | 147 of 147 frames equal on 34176e5; netlist frames equal to the RTL's, 147 of 147, netlist synthesized with the simulation parameters | `make gate-smoke`, 34176e5; `make gate-smoke`, runs/release-gate, ea7c968 (clean clone, `make full`), 255a281, fd7e18d, 5d7b5da (clean clone, `make full`) and f4499f2 (32ad263 before) |
+| Line coverage 90% | 95.5% (5,523 of 5,782 lines on cbe553b, 5,502 of 5,761 on 34176e5); 95.2% (5,068 of 5,322 lines on 255a281, 5,062 of 5,316 on fd7e18d, 5,048 of 5,302 on 5d7b5da) over the nine CI cases and nine directed cases, all eighteen passing | `make coverage-all`, cbe553b and 34176e5; `make coverage-all`, runs/release-coverage, ea7c968 (clean clone, `make full`, 5,068 of 5,322), 255a281, fd7e18d, 5d7b5da (clean clone, `make full`); 5,036 of 5,288 on 44b2161 (RTL of f4499f2) |
+| Gate-level smoke test | 147 of 147 frames equal on cbe553b and on 34176e5; netlist frames equal to the RTL's, 147 of 147, netlist synthesized with the simulation parameters | `make gate-smoke`, cbe553b and 34176e5; `make gate-smoke`, runs/release-gate, ea7c968 (clean clone, `make full`), 255a281, fd7e18d, 5d7b5da (clean clone, `make full`) and f4499f2 (32ad263 before) |
 | Every port has a ball and an I/O standard | 178 ports, 202 balls; the constraints and pin table are written again from the device database by flow/pinplan.py (bank, pair side, clock function, single use) and must equal the committed files; fails on a moved ball and on a database that moves one ball's bank | `make constraints-check`, 44b2161 |
+| Release rule of `make pnr-seeds` on the repaired netlist | netlist of 4eb38d0, floorplan of cbe553b: seed 4 (committed) chan 122.67 (100), dsp 84.28 (75), mem 134.26 (133.33), tx 143.41 (125), rx 143.33 (125), ctrl 79.30 (50), cap_clk 131.46 to 149.28 (100); seed 6 chan 117.99, dsp 80.10, mem 137.74, tx 146.93, rx 156.10, ctrl 77.19, cap_clk 139.70 to 152.86; seed 5 misses tx (123.33) and seed 7 mem (123.67); no hold violation on any of the four; chan and dsp keep 1.52 and 0.81 ns at least; router1 2,078 to 3,554 s; the committed seed's route packs (1,888,408 bytes, not kept) | runs/top-pnr, run 43, cbe553b |
 | Release rule of `make pnr-seeds`: every clock on the committed seed and one of three others, chan and dsp 0.5 ns to spare on every reported seed | netlist of ea7c968, all four seeds meet every clock with no hold violation: seed 4 (committed) chan 119.01 (100), dsp 83.48 (75), mem 159.21 (133.33), tx 161.29 (125), rx 152.65 (125), ctrl 80.52 (50), cap_clk 140.43 to 152.46 (100); seed 5 chan 126.12, dsp 84.58, mem 159.41, tx 159.18, rx 146.31, ctrl 75.60, cap_clk 129.74 to 149.08; seed 6 chan 117.84, dsp 90.91, mem 151.40, tx 170.82, rx 148.81, ctrl 81.45, cap_clk 133.07 to 156.37; seed 7 chan 111.99, dsp 78.30, mem 158.63, tx 165.23, rx 156.35, ctrl 80.17, cap_clk 142.41 to 162.15; chan and dsp keep 1.07 and 0.56 ns at least (seed 7); router1 1,179 to 1,729 s | runs/top-pnr, run 34, route group of `make full` in a clean clone of ea7c968 |
 | Every clock met on the whole device, netlist of 5d7b5da, committed seed and one of three others | seed 4 (committed): chan 111.51 (100), dsp 83.78 (75), mem 164.34 (133.33), tx 163.37 (125), rx 154.15 (125), ctrl 78.25 (50), cap_clk 144.38 to 156.74 (100), router1 12,306 s; seeds 5 and 6 meet every clock too: seed 6 chan 117.12 (100), dsp 87.38 (75), mem 145.96 (133.33), tx 161.55 (125), rx 151.03 (125), ctrl 80.37 (50), cap_clk 135.80 to 152.14 (100); seed 5 chan 106.02, dsp 76.62, mem 144.38, tx 144.80, rx 168.61, ctrl 79.35, cap_clk 129.72 to 154.51; no hold violation on the three; seed 7 was still routing past 13,900 s when this was written | runs/top-pnr, run 30, clean clone of 5d7b5da |
 | Every clock met on the whole device, netlist of f4499f2, committed seed and one of three others | seed 4 (committed): chan 110.95 (100), dsp 88.45 (75), mem 162.81 (133.33), tx 145.65 (125), rx 175.32 (125), ctrl 70.02 (50), cap_clk 136.43 to 150.78 (100); seed 5 meets every clock too (chan 114.16, dsp 76.56); no hold violation; set G with pockets in the regions and the capture core's unindexed cells kept with their channel | runs/top-pnr, run 29, netlist of f4499f2, floorplan of ffb985b |
 | Every clock met on the whole device, netlist of fcd7e5d | set G seed 4 (committed): chan 107.40 (100), dsp 79.56 (75), mem 147.51 (133.33), tx 156.96 (125), rx 171.06 (125), ctrl 80.00 (50), cap_clk 140.21 to 152.44 (100); seeds 2, 3, 5, 6 and 8 meet every clock too, every routed seed with 0.69 ns of chan and 0.75 ns of dsp to spare at least; no hold violation on any route | runs/top-pnr, run 25, fcd7e5d |
 | Whole design placed and routed at full size, bitstream packed | netlist of ea7c968: router1 finished seeds 4 to 7 in 1,179 to 1,729 s side by side; 70,242 of 83,640 TRELLIS_COMB, 57,923 TRELLIS_FF, 1,003 TRELLIS_RAMW, 183 of 208 DP16KD, 118 of 156 MULT18X18D; `ecppack --compress` packed seed 4's route into 1,845,420 bytes (not kept); netlist of 5d7b5da: router1 finished seeds 5 and 6 in 2,643 and 4,089 s beside the rest of `make full`; 70,189 TRELLIS_COMB, 57,370 TRELLIS_FF; router1 took 12,306 s on the committed seed 4; `ecppack --compress` packed seed 4's route into 1,840,296 bytes and seed 6's into 1,844,023 (not kept); netlist of f4499f2: router1 finished in 5,883 s (committed seed, beside three other routes and the full-length run); 70,214 of 83,640 TRELLIS_COMB, 57,302 TRELLIS_FF, 1,003 TRELLIS_RAMW, 183 of 208 DP16KD, 118 of 156 MULT18X18D; `ecppack --compress` wrote 1,845,728 bytes (not kept) | runs/top-pnr, run 34 (ea7c968), run 30 (5d7b5da) and run 29 (seed 4, f4499f2); routes in runs 9 to 34 |
-| Every seed placed | seeds 4 to 7 of run 34 left strict legalisation with pockets also for the mostly lone sets of up to 1,000 flip-flops (ea7c968), seed 7 among them, which stalled in runs 31 to 33; all twelve placements of runs 28 to 30 (seeds 4 to 7 three times) left it with pockets for the small sets only (`FLOORPLAN_POCKETS=2`, the default), where three of four stalled without them (run 27) | runs/top-pnr, runs 28 to 30 and 34; runs/legaliser-stall |
+| Every seed placed | seeds 4 to 7 of run 43 (4eb38d0) left strict legalisation with tiles held back in the converter and SRAM regions, where seeds 1, 4, 8 and 10 of c56d85a had stalled without them (runs 40 to 43); seeds 4 to 7 of run 34 left strict legalisation with pockets also for the mostly lone sets of up to 1,000 flip-flops (ea7c968), seed 7 among them, which stalled in runs 31 to 33; all twelve placements of runs 28 to 30 (seeds 4 to 7 three times) left it with pockets for the small sets only (`FLOORPLAN_POCKETS=2`, the default), where three of four stalled without them (run 27) | runs/top-pnr, runs 28 to 30 and 34; runs/legaliser-stall |
 | Routes repeatable from committed files | `make pnr-seeds pack` in a fresh clone of eb27dc5 gave every figure of run 23 seeds 1 to 4 again, to the hundredth of a MHz, and the same bitstream size | runs/top-pnr, run 23 again from a clean clone |
 
 ### Open
@@ -267,22 +276,31 @@ with the new pockets.
 Each entry gives the reason. Figures name their run record.
 
 Whole device
-- The repaired netlist (34176e5) does not meet the release rule: tx misses on four of
-  five routed seeds (runs/top-pnr, run 39) and mem on three, the committed seed 4
-  among them; the best route, seed 10, misses mem alone (131.06 MHz against 133.33) on
-  SRAM A's write queue read from LUT RAM far from its pointers. The transmitter's
-  frame decision runs from its state through load_ahead to a LUT about 30 columns away
-  and back into the report descriptor FIFO's fetch and the holder flags, with the
-  network unit placed in two pieces. Die-wide pockets cause that spread, and the region
-  pockets that avoided it (tx 163.85 MHz on 3fc671a, run 37) do not legalise this
-  netlist on any seed (run 38). Seven placements were tried (run 38). Registering the
-  transmitter's frame decision, a network region by its pins, and reading out the
-  cluster that the region pockets leave without a place were not tried.
-- The static placer's strict legaliser stalled on five of ten seeds with die-wide
-  pockets and on every seed tried with the region pockets, early in its queue, among
-  the LUT RAM clusters, with about 58,900 cells unplaced (run 38). The network mends
-  alone make seed 5 stall where 3fc671a placed it. Which cluster it cycles on was not
-  read out.
+- Run 43 (4eb38d0) meets the release rule on the committed seed 4 and seed 6, and
+  two of its four seeds miss a clock. Seed 5 misses tx (123.33 MHz against 125) on the
+  assertion of the system's tx reset through the OR with the dsp side's reset into the
+  reset input of the transmitter's dsp FIFO reset synchronizer, 7.08 ns of route across
+  the die; the synchronizer clears asynchronously, but nextpnr times that input like any
+  other and the path counts. A register after the OR, or the OR placed with the
+  synchronizer, was not tried. Seed 7 misses mem (123.67 MHz against 133.33) on
+  SRAM A's response FIFO: the write side's accept decision is placed by the pads where
+  the response arrives, and its write pointer and LUT RAM by the dsp read side, 55 to
+  74 columns west. The same path leaves the committed seed 4 only 0.05 ns of mem.
+  Registering the accept decision next to the pointer, or keeping the FIFO's write side
+  in a smaller box by the pads, was not tried.
+- The capture core's release decision crosses the converter regions: on seed 1 of run
+  42 (c56d85a) chan missed at 86.77 MHz through a LUT 40 columns from converter 3's
+  FIFOs, and seeds 5 of runs 40 and 41 kept 0.58 and 0.16 ns of chan on the same
+  decision. Run 43's four seeds keep 1.5 ns of chan or more; the path is unchanged.
+- The held tiles rest on the placements seen, not on a bound. With the converter regions
+  alone held (run 41) seeds 1, 2 and 7 stalled in strict legalisation; with the SRAM
+  regions held too, seeds 1 and 7 of c56d85a (run 42) and seeds 4 to 7 of 4eb38d0 (run
+  43) placed. Seeds beyond 4 to 7 were not placed on 4eb38d0. Without held tiles
+  seeds 1, 4, 8 and 10 of c56d85a stalled (run 40). The region pockets of ea7c968
+  (`FLOORPLAN_POCKETS=2`) were not tried again after run 38, where no seed placed.
+- The SRAM queues' output registers add a mem cycle between a pair leaving the holding
+  register and its access (three instead of two), which the fill test shows costs no
+  throughput; the detector's specification gives the new figure.
 - Release 1.0 (ea7c968, run 34) meets the release rule on all four seeds, but seed 7
   keeps only 0.56 ns of dsp, on the detector writer's write queue read across the die
   (12.77 ns, 11.48 ns of it route; 11.98 ns on seed 4), which no region holds together.

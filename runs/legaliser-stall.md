@@ -384,7 +384,22 @@ between the regions and the unconstrained logic by a budget for each box, rather
 close or reserve tiles box by box; that was not attempted. The placements of this
 section are run 36 (runs/top-pnr).
 
-## 6. Not checked
+## 6. Held tiles in the converter and SRAM regions
+
+Section 7 below ended with a fix that had not been tried: keeping part of each converter
+region's sites away from the unconstrained logic. On the repaired netlist (c56d85a) a
+probe snapshot of seed 4 showed that case: 625 of chan0's 1,281 tiles were held mostly by
+unconstrained logic (the network's pins lie at chan0's edge) and 557 cells of converter
+0's capture lane were left without a tile. `flow/floorplan.py` now holds back 8% of
+each converter and SRAM region's tiles, spread over the box, for the region's own cells
+(`FLOORPLAN_HOLD`, `FLOORPLAN_HOLD_REGIONS`). With the converter regions alone held,
+seed 7 stalled in its LUT RAM clusters with 811 of SRAM B's 924 tiles taken, mostly by
+unconstrained logic, as seed 8 of section 5.5 had on SRAM A; with the SRAM regions held
+too, seeds 1 and 7 of c56d85a and seeds 4 to 7 of 4eb38d0 placed. The figures and routes
+are in the whole-device record, runs 40 to 43. The holds rest on the placements seen,
+not on a bound.
+
+## 7. Not checked
 
 No route had been run with the pockets when this was written (run 26 of the whole-device
 record routes them on the netlist of fcd7e5d), so their effect on routed timing and on the

@@ -1459,13 +1459,167 @@ seed 6 dsp 13.13 ns  dsp_mux.target_req (56,11) -> recorder.mask_count (73,56) -
 bound, related-clock setup 0.531 ns and hold 0.343 ns at least. ecppack packs seed 4's
 route into 1,886,555 bytes (not kept).
 
+## Run 40: the three path mends of c56d85a, die-wide pockets
+
+c56d85a ends run 39's three missed paths at flip-flops: each SRAM queue's head is a
+register loaded from its LUT RAM, the sample and tracking header words load under one
+flag set with the frame's kind, and the written D is decoded as an OR of matches rather
+than a chain of eleven priority multiplexers. Synthesized with a clean log (59,889
+TRELLIS_FF, 941 TRELLIS_DPR16X4, 191 DP16KD), placed with the floorplan of 34176e5
+(set G, die-wide pockets), seeds 4 to 7, 1 and 10 side by side, two threads a seed,
+router1, beside `make test` and the sign-off simulations; seeds 2, 3, 8 and 9 were
+added when three of the first six stalled.
+
+| Seed | chan | dsp | mem | tx | rx | ctrl | cap_clk | router1 s |
+|---|---|---|---|---|---|---|---|---|
+| 5 | 106.10 | 86.36 | 152.09 | 128.68 | 142.88 | 76.70 | 139.26-147.43 | 1,760 |
+| 4, 1, 10, 8 | stalled in strict legalisation, stopped by the watchdog after 900 s | | | | | | | |
+| 6, 7 | legalised; still routing after about 85 minutes (165 and 49 overused wires), stopped | | | | | | | |
+| 2, 3, 9 | legalised; stopped in annealing to free the machine | | | | | | | |
+
+Seed 5 meets every clock with no hold violation, chan with 0.58 ns and dsp with 1.75 ns
+to spare. Its tx path is the reset of the setting FIFO's read side from the system's tx
+reset (7.77 ns), its chan path the capture core's loss decision through a converter's
+FIFO fetch into the head register (9.43 ns, 7.51 ns of it route, as in run 37). The
+committed seed 4 stalled, so the release rule is not met.
+
+A probe snapshot of seed 4, placed again with a longer watchdog (flow/probe), found 681
+cells unplaced, 321 LUTs and 236 flip-flops of them converter 0's capture lane in
+chan0, and no progress. Of chan0's 1,281 logic tiles 1,269 held a flip-flop, 654 of them
+mostly chan0's own cells and 625 mostly unconstrained logic. The network's pins lie at
+chan0's left edge, and in run 39's route of seed 4 about 4,000 network cells and 1,600
+lane cells sat in chan0's box. The unconstrained clusters are legalised before the
+region's lone cells, so those found no tile left.
+
+The placement picture of seed 5 is top-pnr-run40-placement.png.
+
+## Run 41: held tiles in the converter regions (netlist of c56d85a)
+
+flow/floorplan.py holds back 8% of each converter region's logic tiles (103 in chan0 and
+chan2, 118 in chan1 and chan3), spread over its box like the pockets and open to the
+region's own cells only. Same netlist, seeds 4 to 7, 1 and 10, then 2, 3 and 8.
+
+| Seed | chan | dsp | mem | tx | rx | ctrl | cap_clk | router1 s |
+|---|---|---|---|---|---|---|---|---|
+| 4 | 113.16 | 85.90 | 134.72 | 126.68 | 149.39 | 79.53 | 136.17-143.18 | 3,053 |
+| 5 | 101.66 | 89.86 | **127.44** | 126.12 | 144.78 | 77.46 | 131.89-148.37 | 1,806 |
+| 6 | legalised; still routing after about 70 minutes (210 overused wires), stopped | | | | | | | |
+| 1, 2, 7 | stalled in strict legalisation (watchdog, 900 s) | | | | | | | |
+| 10, 3, 8 | legalised; stopped while routing to free the machine | | | | | | | |
+
+The held tiles let the committed seed 4 and seed 10 legalise, and seed 4 meets every
+clock with no hold violation, but with 0.08 ns of mem and 0.11 ns of tx to spare. Seed 5
+misses mem on a path that c56d85a made: the scheduler's issue decision through the
+write queue's fetch, whose LUT sat by the queue's RAM 25 to 35 columns from the
+scheduler, and back into the queue's counts (7.85 ns, 6.35 ns of it route); seed 4's mem
+path is the same one (7.42 ns). Seed 5 keeps only 0.16 ns of chan, on the capture core's
+loss decision as in run 40.
+
+```
+seed 5 mem 7.85 ns  sram_a.port issue_write (98,3) -> write_queue.fetch LUT (73,3) -> (108,8) -> queue count
+seed 4 tx  7.89 ns  transmitter.tx_en ... -> report_descriptor_fifo fetch -> holder flag
+```
+
+A probe snapshot of seed 7, placed again, held 58,880 cells unplaced twice, 2.5 minutes
+apart: the legaliser was in its LUT RAM clusters, with 356 of 941 RAM write slices left,
+and SRAM B's request FIFO had 2 of its 20 LUT RAM slices placed. 811 of the 924 logic
+tiles of SRAM B's box held logic, 6,098 of those cells unconstrained. This is the stall of
+run 35's seed 8 on SRAM A (runs/legaliser-stall, section 5.5), now on SRAM B.
+
+The placement picture of seed 4 is top-pnr-run41-placement.png.
+
+## Run 42: held tiles in the SRAM regions too (netlist of c56d85a)
+
+The same floorplan with SRAM A and SRAM B holding back 8% of their tiles as well (70 and
+74), for their own cells, on the two seeds that stalled in run 41 for the longest:
+
+| Seed | chan | dsp | mem | tx | rx | ctrl | cap_clk | router1 s |
+|---|---|---|---|---|---|---|---|---|
+| 7 | 106.47 | 88.06 | 144.70 | 149.93 | 136.28 | 80.10 | 132.15-153.99 | 3,063 |
+| 1 | **86.77** | 87.00 | 152.02 | **117.72** | 137.53 | 77.77 | 133.01-157.41 | 2,344 |
+
+Both seeds legalised. Seed 7 meets every clock with no hold violation and 0.61 ns of
+chan to spare. Seed 1 misses chan and tx; its chan path is the capture core's release
+decision again, from converter 3's taken flags through a LUT at (73,23), 40 columns
+from the converter's FIFOs, and back, then through converter 3's FIFO fetch 18 rows up
+at (116,5) into the head register (11.52 ns, 9.82 ns of it route). No hold violation.
+
+```
+seed 1 chan 11.52 ns  capture.core taken (101,26) -> (112,23) -> (73,23) -> (116,23) -> (116,5) -> head (112,23)
+```
+
+The held SRAM regions become the default (`FLOORPLAN_HOLD_REGIONS=chan,sram`), with the
+queue mend of run 43.
+The placement picture of seed 7 is top-pnr-run42-placement.png.
+
+## Run 43: the queue's two output registers and held SRAM regions (netlist of 4eb38d0)
+
+4eb38d0 gives each SRAM queue two output registers, filled from its LUT RAM by a fetch
+that waits on flip-flops alone, so the scheduler's pop no longer reaches the queue's
+RAM side (run 41's seed 5 mem path). Synthesized with a clean log (60,053 TRELLIS_FF,
+941 TRELLIS_DPR16X4, 191 DP16KD), placed with the floorplan of cbe553b (set G,
+die-wide pockets, converter and SRAM regions each holding back 8% of their tiles), seeds
+4 to 7 side by side, two threads a seed, router1, beside `make test` and the sign-off
+simulations.
+
+| Seed | chan | dsp | mem | tx | rx | ctrl | cap_clk | router1 s |
+|---|---|---|---|---|---|---|---|---|
+| 4 | 122.67 | 84.28 | 134.26 | 143.41 | 143.33 | 79.30 | 131.46-149.28 | 2,078 |
+| 5 | 120.88 | 86.09 | 146.48 | **123.33** | 151.79 | 80.15 | 139.31-147.36 | 3,554 |
+| 6 | 117.99 | 80.10 | 137.74 | 146.93 | 156.10 | 77.19 | 139.70-152.86 | 2,654 |
+| 7 | 123.62 | 79.85 | **123.67** | 136.07 | 169.46 | 76.91 | 130.74-154.23 | 2,279 |
+
+All four seeds left strict legalisation. No hold violation on any route. The committed
+seed 4 and seed 6 meet every clock; seed 5 misses tx and seed 7 misses mem. Seed 5's tx
+path is the assertion of the system's tx reset through the OR with the dsp side's reset
+into the reset synchronizer of the transmitter's dsp FIFOs (8.11 ns, 7.08 ns of it
+route across the die, from (57,31) through (33,65) to (8,19)); the synchronizer clears
+asynchronously, but nextpnr times the path into its reset input as it does any other.
+
+`python3 flow/timing_summary.py --release` on the four routes:
+
+```
+release rule: committed build/pnr-r43/seed4; others meeting every clock: build/pnr-r43/seed6
+release rule: MET
+```
+
+Every seed keeps more than 0.5 ns of chan and dsp (at least 1.52 ns of chan, seed 6,
+and 0.81 ns of dsp, seed 7).
+
+The tightest path of seed 4 and the missed path of seed 7 are the same: SRAM A's
+response FIFO, whose write side's accept decision sits by the pads where the response
+arrives while its write pointer and LUT RAM sit by the dsp read side, 55 to 74 columns
+west (7.45 ns on seed 4, 0.05 ns to spare; 8.09 ns on seed 7). Seed 4's dsp path runs from
+the decimator output stage through the detector's control decode to a write enable of
+the writer's lane queue LUT RAM (11.86 ns, 10.04 ns of it route), 1.47 ns to spare.
+
+```
+seed 4 mem 7.45 ns  sram_a.port.response_fifo write-side flop (90,2) -> write_accept (16,4) -> write-side logic (21,4)
+seed 7 mem 8.09 ns  sram_a.port.response_fifo write pointer (20,5) -> write_accept (75,5) -> write pointer (20,5)
+seed 4 dsp 11.86 ns dec_stage (29,56) -> detector.control decode (85,57) -> writer lane queue WRE (28,74)
+seed 5 tx  8.11 ns  system.tx_reset (57,31) -> reset OR (33,65) -> network.tx_dsp_fifo_reset LSR (8,19)
+```
+
+Sign-off on the route of seed 4 and the RTL of cbe553b: `make cdc-bounds related-hold
+CDC_ROUTE=<seed 4>` bounds 124 buses, none over its bound, with related-clock setup
+0.515 ns and hold 0.337 ns at least; `ecppack --compress` packs the route into 1,888,408
+bytes (not kept). On cbe553b `make test` passed 26 of 26 steps (1,335 s beside the four
+routes), `make cdc-check` lists 305 crossings in 106 groups with none unresolved, `make
+fourstate` 21 of 21 control outputs known, `make test-powerup` 8 of 8 seeds, `make
+gate-smoke` 147 frames equal to the RTL run's, and `make coverage-all` 95.5% (5,523 of
+5,782 lines).
+
+The placement picture of seed 4 is top-pnr-run43-placement.png.
+
 ## Next
 
-Run 34 met the release rule on release 1.0's netlist. The repaired netlist of runs 38
-and 39 does not: with the region pockets of ea7c968 it does not legalise, and with
-die-wide pockets it legalises on half of the seeds and misses tx or mem on every route. The
-next attempts, none of them run: register the transmitter's frame decision (load_ahead
-against the holder flags and the cut flags of the FIFO resets) so that the route from
-its state to the FIFO fetch ends at a flip-flop; keep the network unit in a region by
-its pins; and read out, with flow/probe and the legaliser's queue order, which cluster
-the region pockets leave without a place, to mend the pockets rather than replace them.
+Run 43 is the layout of the repaired netlist: the committed seed 4 and seed 6 meet every
+clock with no hold violation, and every seed keeps 0.5 ns of chan and dsp, so the release
+rule is met again. Seeds 5 and 7 miss tx and mem. The weak paths left are SRAM
+A's response FIFO write side split across the SRAM A box (seed 7's mem miss, seed 4's
+0.05 ns), the assertion of the tx reset into the transmitter's dsp FIFO reset
+synchronizer across the die (seed 5's tx miss), and the capture core's release decision
+across the converter regions (run 42's seed 1). Not run: registering the response FIFO's write accept beside its pointer, or
+keeping its write side in a box by the pads; a register after the OR of the resets that
+drive a synchronizer's reset input, or placing the OR with the synchronizer; registering
+the capture core's loss and refusal decisions per converter before the join.

@@ -69,8 +69,8 @@ Run on cbe553b (the RTL of 4eb38d0): `make test` 26 of 26 steps (1,335 s beside 
 routes); `make cdc-check` 305 crossings in 106 groups, none unresolved; `make fourstate`
 with no forces, 21 of 21 control outputs known; `make test-powerup` 8 of 8 seeds; `make
 gate-smoke` 147 frames equal to the RTL run; `make coverage-all` 95.5% (5,523 of 5,782
-lines). On the repaired RTL of 34176e5 before them, `.ci/run` passed with an empty HOME
-in a fresh clone of c5962cd (26 of 26 steps, 912 s).
+lines); `make sim-full` 38 of 38 cases on e3fa5e5, the same RTL (1,338 s). `.ci/run` with an empty HOME in a
+fresh clone of d0c112d: 26 of 26 steps passed (1,305 s beside `make sim-full`).
 
 Placed and routed (runs/top-pnr, run 43, netlist of 4eb38d0, seeds 4 to 7), all four
 seeds leave strict legalisation and no route has a hold violation. The committed seed 4
@@ -534,11 +534,10 @@ Function
   cases stop the word stream during a dsp reset, as the decimator does at the top level,
   so words arriving in the recorder's own reset are not tested.
 Verification
-- On the repaired RTL `make sim-full` and the full-length case (`make top-full`) were not
-  run. The CI cases (switch_blocks_d1 and decimation_change_4_to_1 among them),
-  decimation_change_4_to_2, the power-up case, gate-smoke, four-state and coverage were.
-  switch_blocks_d1_25_slots ran on the lanes' mend before the bypass pacing (91fd034),
-  not on 34176e5.
+- On the RTL of 4eb38d0 `make sim-full` passed 38 of 38 top-level cases (e3fa5e5, 1,338
+  s), switch_blocks_d1_25_slots and decimation_change_4_to_2 among them. The full-length
+  case (`make top-full`, about four hours) was not run on the repaired RTL; its last run
+  is on ea7c968.
 - The check switch_reports is not spoiled by the self-check; it was seen to fail only
   against 3fc671a. The model refuses a change of D to a larger D and any change of D in
   the streamed model, so those changes are covered by the decimator unit testbench alone.

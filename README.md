@@ -290,7 +290,7 @@ Whole device
   in a smaller box by the pads, was not tried.
 - The capture core's release decision crosses the converter regions: on seed 1 of run
   42 (c56d85a) chan missed at 86.77 MHz through a LUT 40 columns from converter 3's
-  FIFOs, and seeds 5 of runs 40 and 41 kept 0.58 and 0.16 ns of chan on the same
+  FIFOs, and seed 5 of runs 40 and 41 kept 0.58 and 0.16 ns of chan on the same
   decision. Run 43's four seeds keep 1.5 ns of chan or more; the path is unchanged.
 - The held tiles rest on the placements seen, not on a bound. With the converter regions
   alone held (run 41) seeds 1, 2 and 7 stalled in strict legalisation; with the SRAM

@@ -137,10 +137,11 @@ eight, 16 accesses take 18 cycles, which is 118.5 M accesses per second against 
 
 A pair waits in a holding register between the crossing and the queues, and a response
 is registered once before its crossing. Each queue writes an entry into its distributed
-RAM one cycle after the push, from a staging register, and loads its head register from
-that RAM while the head is empty or leaving, so an access issues three mem cycles after
-its pair leaves the holding register at the earliest and the request registers at the
-pads are loaded from flip-flops. A read can pass
+RAM one cycle after the push, from a staging register, and reads that RAM into two output
+registers in turn, by a fetch decided from its own flags and not from the scheduler's
+pop, so an access issues three mem cycles after its pair leaves the holding register at
+the earliest, a burst still issues one access a cycle, and the request registers at
+the pads are loaded from flip-flops. A read can pass
 at most the eight writes in the write queue. Two accesses to the same accumulator address
 in SRAM B are separated by at least one block (256 FFT outputs), and a corner-turn read
 never touches the page being written, so this reordering never changes a result. The

@@ -624,14 +624,18 @@ def reserve(context, letters, cells, regions, assignment, cluster_of, mode):
     for (region, _), names in sets.items():
         need[region] += set_tiles(names, cells)
 
+    # Tiles already taken and those of the smaller regions inside a region's box
+    def avoided(region):
+        avoid = set(taken)
+        for other in smaller.get(region, ()):
+            avoid |= inside(regions[other])
+        return avoid
+
     # Pocket tiles, the die's own last
     pockets, taken = {}, set()
     for region in sorted(need, key=lambda name: name is None):
         box = regions[region] if region else die
-        avoid = set(taken)
-        for other in smaller.get(region, ()):
-            avoid |= inside(regions[other])
-        pockets[region] = spread(box, 2 * need[region] + POCKET_SPARE, logic, avoid)
+        pockets[region] = spread(box, 2 * need[region] + POCKET_SPARE, logic, avoided(region))
         taken.update(pockets[region])
         print(f"floorplan {letters}: pocket {region or 'die'}: {need[region]} tiles for "
               f"{sum(1 for key in sets if key[0] == region)} control sets, {len(pockets[region])} reserved")
@@ -639,13 +643,11 @@ def reserve(context, letters, cells, regions, assignment, cluster_of, mode):
     # Held tiles, open to their own region's cells only
     held = {}
     if os.environ.get("FLOORPLAN_HOLD", "1") != "0":
-        prefixes = tuple(os.environ.get("FLOORPLAN_HOLD_REGIONS", ",".join(HOLD_PREFIXES)).split(","))
+        prefixes = tuple(prefix for prefix in os.environ.get("FLOORPLAN_HOLD_REGIONS", ",".join(HOLD_PREFIXES))
+                         .split(",") if prefix)
         for region in sorted(name for name in regions if name.startswith(prefixes)):
             box = regions[region]
-            avoid = set(taken)
-            for other in smaller.get(region, ()):
-                avoid |= inside(regions[other])
-            held[region] = spread(box, math.ceil(HOLD_SHARE * len(inside(box))), logic, avoid)
+            held[region] = spread(box, math.ceil(HOLD_SHARE * len(inside(box))), logic, avoided(region))
             taken.update(held[region])
             print(f"floorplan {letters}: held {region}: {len(held[region])} tiles")
 

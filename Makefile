@@ -175,7 +175,8 @@ clean:
 
 # ----------------------------------------------------------------------------
 # Flow self-test: the hold check must fail on a known violation (a test design of
-# three cells, placed without the whole design's floorplan)
+# three cells, placed without the whole design's floorplan), and the network
+# out-of-context summary on made-up reports below a target or a seed's floor
 # ----------------------------------------------------------------------------
 flow-selftest:
 	@mkdir -p $(BUILD)/flow-selftest
@@ -193,6 +194,7 @@ flow-selftest:
 	fi
 	$(PYTHON) flow/tests/timing_rule_test.py
 	$(PYTHON) flow/tests/floorplan_test.py
+	$(PYTHON) flow/tests/ooc_floor_test.py
 
 # ----------------------------------------------------------------------------
 # Documents

@@ -36,7 +36,8 @@ sim-net: $(NET_BUILD)/obj_tb/tb_network
 	python3 tb/net/run_net.py $(NET_BUILD)/obj_tb/tb_network $(NET_CASES) --work $(NET_BUILD)
 
 # ----------------------------------------------------------------------------
-# Out-of-context timing: tx and rx 166 MHz, ctrl 67 MHz, dsp 100 MHz
+# Out-of-context timing: tx and rx 166 MHz, ctrl 67 MHz, dsp 100 MHz, and tx and rx
+# no lower than the figures recorded before on the same seed
 # ----------------------------------------------------------------------------
 NET_SEEDS ?= 1 2
 

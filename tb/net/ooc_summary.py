@@ -10,6 +10,16 @@ import sys
 # rgmii_rxc is reported under the name of the rx_clk output that it drives
 TARGETS = {"tx_clk": 166.0, "tx_clk90": 166.0, "rx_clk": 166.0, "ctrl_clk": 67.0, "dsp_clk": 100.0}
 
+# Floors by seed: the figures recorded before on that seed (tx on 7d85fe0 and ea7c968,
+# rx on 3fc671a). A later run of the same seed must not fall below them, even where it
+# meets the target. A seed or clock missing here has no floor.
+FLOORS = {
+    "1": {"tx_clk": 163.3, "rx_clk": 185.7},
+    "2": {"tx_clk": 174.7, "rx_clk": 178.0},
+    "3": {"tx_clk": 159.5},
+    "4": {"tx_clk": 154.2},
+}
+
 
 def main():
     folder, seeds = sys.argv[1], sys.argv[2:]
@@ -26,16 +36,27 @@ def main():
             print("seed %s: report has no fmax section" % seed)
             failed = True
             continue
+        achieved = {}
         for name, target in TARGETS.items():
             entry = next((v for k, v in clocks.items() if k.split("$")[0] == name), None)
             if entry is None:
                 print("seed %s: %-10s not in report" % (seed, name))
                 failed = True
                 continue
-            achieved = entry["achieved"]
-            verdict = "met" if achieved >= target else "MISSED"
-            failed |= achieved < target
-            print("seed %s: %-10s %7.1f MHz, target %5.1f MHz, %s" % (seed, name, achieved, target, verdict))
+            achieved[name] = entry["achieved"]
+            verdict = "met" if achieved[name] >= target else "MISSED"
+            failed |= achieved[name] < target
+            print("seed %s: %-10s %7.1f MHz, target %5.1f MHz, %s"
+                  % (seed, name, achieved[name], target, verdict))
+
+        # floors of this seed
+        for name, floor in FLOORS.get(seed, {}).items():
+            if name not in achieved:
+                continue
+            verdict = "held" if achieved[name] >= floor else "BELOW"
+            failed |= achieved[name] < floor
+            print("seed %s: %-10s %7.1f MHz, floor  %5.1f MHz, %s"
+                  % (seed, name, achieved[name], floor, verdict))
     return 1 if failed else 0
 
 

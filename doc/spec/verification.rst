@@ -107,10 +107,12 @@ lanes load the host's predict table at every accepted arm, take the selection sw
 with the selector's changed-slot mask and keep the block length of BLOCK_FRAMES, and
 every switch and applied update gives a tracking record. The decimators take each
 accepted DECIMATION write at the next epoch frame and give every instant its D and its
-place in the output order. A change to a larger D is outside the model, because the new
-labels reach back over instants of the old D and one label would name two instants, so
-the model refuses it and the checks that need it fail as not run. The streamed model
-refuses any change of D.
+place in the output order. After a change to a larger D the first labels of the new D
+reach back over instants of the old D, so one label names two instants. The model keeps
+such an instant of the new D under its label and its D, and the packets check takes it
+for a packet whose header gives that D. With the detector enabled the model refuses
+that change, and the checks that need it fail as not run. The streamed model refuses
+any change of D.
 
 When a case enables the detector with updates posted, the chain runs frame by frame and
 closes the tracking loop. Each complete instant goes to the detector model
@@ -183,8 +185,13 @@ packets         Every recorded instant, slot and flag equals the model, no model
                 instant is missing except as a reset allows, the format matches the
                 configuration and the sequence numbers are consecutive, restarting
                 at 0 with the first packet after each tx reset. Each packet's header
-                D is the model's D of every instant it holds, and every instant
-                leaves once and in the model's output order
+                D is the model's D of every instant it holds, its index lies inside
+                the outputs of a second at that D, and every instant leaves once and
+                in the model's output order. Only the first packet, a packet whose
+                D differs from that of the packet before it, and one that leaves
+                after a domain reset or a host write to the recorder that came
+                after the first instant of the packet before it carry the
+                discontinuity flag
 half_point      A carrier switched on at a 1PPS crosses half its steady magnitude
                 within half an output sample of sample 0 of that second, in the model
                 and in the recording
@@ -363,6 +370,13 @@ decimation_change_4_to_2   decimation_change_4_to_1 with D changed to 2 and 15  
 switch_blocks_d1_25_slots  switch_blocks_d1 with a carrier in each of 25 slots,   -
                            the most that D = 1 allows, every slot switched to
                            the next converter's subband and a new predict
+decimation_change_1_2_1_2  D = 1 from the start and DECIMATION written to 2, 1    -
+                           and 2 in seconds 1, 2 and 3, 24 slots recorded at 8
+                           bits, so a packet holds 21 instants at D = 1. Every
+                           instant once and in order under a header of its own
+                           D, with an index inside that D's second, no
+                           discontinuity flag within one D, STATUS read as 2
+                           and OVERFLOWS and OVERRUNS as 0 at the end
 full_rates                 Production second, N = 8,192: 24 slots recorded at 8   DR-7, rates
                            bits (600 Mb/s), 25 slots into the detector at D = 1
                            (39.06 Msps), the acceptance carriers of
@@ -727,8 +741,8 @@ Known weaknesses
 * DR-2 needs capture clocks within 100 ps of a chan edge for 10^6 cycles with the levels
   logged, which no case provides, and DR-4 at D = 2,500 is not run.
 * The flash model is connected but no case drives flash traffic.
-* The model refuses a change to a larger D, so such changes are checked in the
-  decimator unit testbench alone. The streamed model refuses every change of D.
+* The model refuses a change to a larger D while the detector is enabled, and the
+  streamed model refuses every change of D.
 * The reset allowances of the packets check, the detector model and the half_point,
   reports, switch_reports, recovered and rates checks take the D configured at the
   start, so the changes of D are run without resets, detector or those checks.

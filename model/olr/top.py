@@ -760,13 +760,16 @@ def data_path(run, rows, valid, decimation, delay, start=None):
             if out is None:
                 continue
             key = (out["second"], out["index"])
-            # After a change to a larger D the new labels reach back over instants of
-            # the old D, and one label would then name two instants.
+            # After a change to a larger D the first labels of the new D reach back over
+            # instants of the old D. Such an instant is kept under its label and its D.
             active = decimators[number].active
             if order.setdefault(key, (len(order), active))[1] != active:
-                raise ModelMissing("second %d index %d labels instants of D %d and %d, "
-                                   "which this model cannot tell apart"
-                                   % (key + (order[key][1], active)))
+                if loop.detector is not None:
+                    raise ModelMissing("second %d index %d labels instants of D %d and %d, "
+                                       "which the detector model cannot tell apart"
+                                       % (key + (order[key][1], active)))
+                key += (active,)
+                order.setdefault(key, (len(order), active))
             for restart in resumes:
                 if resumes[restart] is None and frame >= restart:
                     resumes[restart] = key
@@ -812,7 +815,8 @@ def expected_instants(run, start=None):
     that ends each chan or dsp reset is left in run.resumes, the tag of every slot
     at every instant in run.tags, the tracking records in run.records, the place in
     the output order and the D of every instant in run.order, and the detector model,
-    fed from the block that begins at instant start, in run.loop."""
+    fed from the block that begins at instant start, in run.loop. An instant of a new,
+    larger D whose label also names an instant of the old D is keyed (second, index, D)."""
     if run.samples is None or getattr(run, "streamed", False):
         if decimation_events(run):
             raise ModelMissing("the streamed model keeps the configured D, and the run "
@@ -829,13 +833,13 @@ def expected_instants(run, start=None):
     decimation = int(run.settings.get("decimation", ["1"])[0])
     tagged, resumes, tags, records, loop, order = data_path(
         run, subband_rows(streams), valid, decimation, channelizer_delay(), start)
-    run.order = {(full_second(tag), index): value for (tag, index), value in order.items()}
-    run.tags = {(full_second(tag), index): value for (tag, index), value in tags.items()}
-    run.resumes = {frame: None if key is None else (full_second(key[0]), key[1])
+    run.order = {(full_second(key[0]),) + key[1:]: value for key, value in order.items()}
+    run.tags = {(full_second(key[0]),) + key[1:]: value for key, value in tags.items()}
+    run.resumes = {frame: None if key is None else (full_second(key[0]),) + key[1:]
                    for frame, key in resumes.items()}
     run.records = records
     run.loop = loop
-    return {(full_second(tag), index): value for (tag, index), value in tagged.items()}
+    return {(full_second(key[0]),) + key[1:]: value for key, value in tagged.items()}
 
 
 def recorder_format_of(settings):

@@ -352,7 +352,7 @@ def reset_gaps(run, expected, seen, per_second, mask, bits, problems, left=None,
         if len(gap) > limit:
             problems.append("tx reset at %.0f ps lost %d instants, second %d index %d to "
                             "second %d index %d, more than the %d that the recorder holds"
-                            % ((start, len(gap)) + gap[0] + gap[-1] + (limit,)))
+                            % ((start, len(gap)) + gap[0][:2] + gap[-1][:2] + (limit,)))
         else:
             excused |= set(gap)
         if tx_gaps is not None:
@@ -423,6 +423,11 @@ def check_packets(run, frames):
                                    packet["decimation"]))
                 continue
             per_second = top.SUBBAND_SAMPLES_PER_SECOND // packet["decimation"]
+        if packet["index"] >= per_second:
+            problems.append("packet %d second %d index %d: header D %d gives %d outputs a "
+                            "second" % (packet["sequence"], packet["second"], packet["index"],
+                                        packet["decimation"], per_second))
+            continue
         frame_bits = bin(packet["mask"]).count("1") * 2 * packet["bits"]
         needed = (packet["frames"] * frame_bits + 31) // 32 * 4
         if len(packet["payload"]) != needed:
@@ -447,22 +452,25 @@ def check_packets(run, frames):
         for offset, values in enumerate(frames_in_packet):
             position = packet["index"] + offset
             key = (second + position // per_second, position % per_second)
+            if key in order and order[key][1] != packet["decimation"] \
+                    and key + (packet["decimation"],) in order:
+                key += (packet["decimation"],)
             if key not in expected:
                 problems.append("packet %d holds second %d index %d, which the model does "
-                                "not record" % ((packet["sequence"],) + key))
+                                "not record" % ((packet["sequence"],) + key[:2]))
                 break
             if key in order:
                 place, decimation = order[key]
                 if decimation != packet["decimation"]:
                     problems.append("packet %d holds second %d index %d under header D %d, "
                                     "the model gives it at D %d"
-                                    % ((packet["sequence"],) + key
+                                    % ((packet["sequence"],) + key[:2]
                                        + (packet["decimation"], decimation)))
                 if key in seen or (previous is not None and place <= previous[0]):
                     problems.append("packet %d holds second %d index %d %s"
-                                    % ((packet["sequence"],) + key
+                                    % ((packet["sequence"],) + key[:2]
                                        + ("again" if key in seen else
-                                          "after second %d index %d" % previous[1],)))
+                                          "after second %d index %d" % previous[1][:2],)))
                 previous = (place, key)
             samples, invalid_slots = expected[key]
             invalid |= invalid_slots & mask
@@ -471,7 +479,7 @@ def check_packets(run, frames):
                 compared += 1
                 if value != model and not invalid_slots >> slot & 1:
                     differences.append("second %d index %d slot %d: recorded %s, model %s"
-                                       % (key + (slot, value, model)))
+                                       % (key[:2] + (slot, value, model)))
             seen.add(key)
             left[key] = frame["time"]
         if differences:
@@ -499,9 +507,10 @@ def check_packets(run, frames):
     missing = sorted(key for key in set(expected) - seen - excused
                      if key[0] - top.TIME_OF_FIRST_PPS + key[1] / rate_of(key) < last)
     problems += sequence_problems(run, frames, kinds)
+    problems += discontinuity_problems(run, sample_frames)
     if missing:
         problems.append("%d modelled instants not recorded, first second %d index %d"
-                        % ((len(missing),) + missing[0]))
+                        % ((len(missing),) + missing[0][:2]))
     if problems:
         raise CheckFailed("%d problems in %d packets (%d slot samples compared), first: %s"
                           % (len(problems), len(records), compared, "; ".join(problems[:3])))
@@ -516,6 +525,40 @@ def check_packets(run, frames):
 
 
 LOST_FLAG = 0x04
+DISCONTINUITY_FLAG = 0x01
+GAP_MARGIN_S = 0.01              # before the first instant of the packet ahead
+
+
+def discontinuity_problems(run, sample_frames):
+    """Only the first sample packet, and a packet after a gap, a restart or a packer
+    overrun, carries the discontinuity flag. A gap or a restart needs a domain reset
+    or a host write to the recorder after the first instant of the packet ahead of
+    it was taken, or a change of D between the two headers, whose new labels break
+    the index sequence. A packer overrun, which no legal configuration causes, is
+    left to the OVERRUNS read of the case."""
+    causes = [start for _, start, _ in top.domain_resets(run)]
+    causes += [at for at, block, _, _ in top.accepted_writes(run) if block == 0xB]
+    causes = [(at - stimulus.FIRST_PPS_PS) / stimulus.SECOND_PS for at in causes]
+    problems = []
+    ahead = None
+    for frame in sample_frames:
+        packet = frame["packet"]
+        at = (frame["time"] - stimulus.FIRST_PPS_PS) / stimulus.SECOND_PS
+        if packet["flags"] & DISCONTINUITY_FLAG and ahead is not None \
+                and packet["decimation"] == ahead[2] \
+                and not any(ahead[1] - GAP_MARGIN_S <= cause <= at for cause in causes):
+            problems.append("packet %d second %d index %d D %d carries the discontinuity "
+                            "flag, with no reset, restart or change of D since packet %d"
+                            % (packet["sequence"], packet["second"], packet["index"],
+                               packet["decimation"], ahead[0]))
+        second = packet["second"]
+        if packet["flags"] & 0x02:
+            second = top.full_second(second & 0xFF, top.TIME_OF_FIRST_PPS + int(at))
+        per_second = top.SUBBAND_SAMPLES_PER_SECOND / max(packet["decimation"], 1)
+        ahead = (packet["sequence"],
+                 second - top.TIME_OF_FIRST_PPS + packet["index"] / per_second,
+                 packet["decimation"])
+    return problems
 
 
 def payload_values(payload, count, bits):
@@ -563,6 +606,10 @@ def streamed_packets(run, frames, kinds, records, expected, mask, bits, shift):
             problems.append("%s: mask %016x and %d bits, the settings give %016x and %d"
                             % (name, packet["mask"], packet["bits"], mask, bits))
             continue
+        if packet["index"] >= per_second:
+            problems.append("%s: header D %d gives %d outputs a second"
+                            % (name, packet["decimation"], per_second))
+            continue
         count = packet["frames"] * len(slots) * 2
         needed = (count * bits + 31) // 32 * 4
         if len(packet["payload"]) != needed:
@@ -607,6 +654,8 @@ def streamed_packets(run, frames, kinds, records, expected, mask, bits, shift):
     required = positions / per_second < last
     missing = np.flatnonzero(required & ~seen)
     problems += sequence_problems(run, frames, kinds)
+    problems += discontinuity_problems(run, [f for f in kinds["record"]
+                                             if f["packet"]["type"] == 1])
     if len(missing):
         problems.append("%d modelled instants not recorded, first second %d index %d"
                         % ((len(missing),) + expected.key(int(missing[0]))))

@@ -539,8 +539,8 @@ Verification
   case (`make top-full`, about four hours) was not run on the repaired RTL; its last run
   is on ea7c968.
 - The check switch_reports is not spoiled by the self-check; it was seen to fail only
-  against 3fc671a. The model refuses a change of D to a larger D and any change of D in
-  the streamed model, so those changes are covered by the decimator unit testbench alone.
+  against 3fc671a. The model refuses a change of D to a larger D while the detector is
+  enabled, and any change of D in the streamed model.
 - No case places a dsp reset while a report descriptor waits in its holder, or a ctrl
   reset in the cycles where a frame's header fields are loaded and its checksum formed.
 - `make test-powerup` passes seeds 1 to 8 on 99b4c70 (runs/top-powerup), where every

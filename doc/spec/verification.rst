@@ -377,6 +377,19 @@ decimation_change_1_2_1_2  D = 1 from the start and DECIMATION written to 2, 1  
                            D, with an index inside that D's second, no
                            discontinuity flag within one D, STATUS read as 2
                            and OVERFLOWS and OVERRUNS as 0 at the end
+switch_recording_600_d1    switch_blocks_d1_25_slots with 12 slots recorded at    -
+                           16 bits (600 Mb/s) and a register read every 120 us
+                           of run time, so the switch's 64 tracking records
+                           leave behind the sample packets. The detector's
+                           DROPPED and OVERRUNS and the recorder's OVERRUNS and
+                           LOST read as 0 at the end
+switch_recording_600_d2    The same switch at the budget setting of the page      FU-3
+                           reader: D = 2, 51 slots into the detector with a
+                           carrier in each, N = 256, P = 1, updates posted, 48
+                           slots recorded at 8 bits (600 Mb/s), the carriers
+                           off for the last whole block of second 1. The
+                           detector's OVERRUNS and the recorder's OVERRUNS and
+                           LOST read as 0 at the end
 full_rates                 Production second, N = 8,192: 24 slots recorded at 8   DR-7, rates
                            bits (600 Mb/s), 25 slots into the detector at D = 1
                            (39.06 Msps), the acceptance carriers of

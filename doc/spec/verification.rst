@@ -761,5 +761,6 @@ Known weaknesses
   start, so the changes of D are run without resets, detector or those checks.
 * switch_reports is not spoiled by the self-check. It has been seen to fail only on
   the lanes that took switches and counted blocks from frame 0 of the second.
-* The switch cases fade their carriers from 1.815 to 1.926 s, which covers the last
-  whole block of second 1 only at 2,500 outputs a second and N = 256.
+* The switch cases fade their carriers from 1.815 to 1.926 s at D = 1 and from 1.606
+  to 1.829 s at D = 2, which covers the last whole block of second 1 only at the
+  simulation build's second and N = 256.

@@ -37,21 +37,27 @@ Output words
 A lane gives at most one word per cycle on ``dec[n].stb``. The fields are defined as
 follows.
 
-========  ====  =========================================================
-Field     Bits  Meaning
-========  ====  =========================================================
-stb       1     a word is present, one cycle
-valid     1     every input in the span was valid and the slot was primed
-position  5     lane position of the slot (slot = {position, lane})
-second    8     second number modulo 256 of the sample's centre
-index     21    output sample number within that second, 0 on the epoch
-tag       4     update tag carried by every input in the span
-i, q      18    two's complement samples, each, unity gain in the passband
-========  ====  =========================================================
+==========  ====  =========================================================
+Field       Bits  Meaning
+==========  ====  =========================================================
+stb         1     a word is present, one cycle
+valid       1     every input in the span was valid and the slot was primed
+position    5     lane position of the slot (slot = {position, lane})
+second      8     second number modulo 256 of the sample's centre
+index       21    output sample number within that second, 0 on the epoch
+decimation  12    D that produced the sample, 1 for bypass
+tag         4     update tag carried by every input in the span
+i, q        18    two's complement samples, each, unity gain in the passband
+==========  ====  =========================================================
 
 At each output instant the 32 slots of a lane are delivered in position order. At D = 1
 the words follow the input one for one, and a word whose input was invalid carries zero
 data. At other D the data of a word whose valid flag is clear is not specified.
+
+Every word of an output instant carries the same D, and the second and index count at
+that D. At a change of D the last instants of the old D can leave after the epoch word,
+and thus after ``decimation`` has changed, under their own D. A user that needs the D of
+a sample takes it from the word.
 
 Registers
 ---------

@@ -5,7 +5,10 @@ The detector reports each finished accumulation period on the report stream
 (``report_word_t``) and posts tracking updates to the lanes (``update_t``). Its registers
 are in BLOCK_DETECTOR (dsp domain) and those of the SRAM controllers in BLOCK_MEMORY (mem
 domain). The detector reads ``dec`` from both decimator lanes and ``decimation`` (D), and
-gives the lanes the block length in force (``block_frames``).
+gives the lanes the block length in force (``block_frames``). It runs at the D on
+``decimation`` and writes only the words whose own D (the ``decimation`` field of
+``dec_word_t``) equals it, so the last instants of the old D that the decimator
+delivers after a change of D are dropped.
 
 
 Block length
@@ -52,7 +55,7 @@ Word  Bits   Field
 0     7:0    blocks summed, P
 1     31:16  period number of the slot, from 0 after a reset or a restart
 1     15:12  FFT length, log2
-1     11:0   decimation D
+1     11:0   decimation D of the period's samples
 2     31:24  second (modulo 256) of the first sample of the period
 2     20:0   output sample index within that second of the first sample
 3     31:16  interpolated fraction, signed, 1/256 bin (0 when below threshold)

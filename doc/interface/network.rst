@@ -161,6 +161,10 @@ the payload is short).
 The second is the 32-bit time-of-day second whose low byte equals the second tag of
 the samples, taken as the value nearest the time of day when the packet leaves.
 
+Every sample of a packet was produced at the header's D, and the output sample index
+counts output samples at that D. After a change of D the last instants of the old D
+still leave under the old D, and never in a packet of the new D.
+
 Sample payload
 ~~~~~~~~~~~~~~
 
@@ -169,7 +173,8 @@ An instant holds the enabled slots in ascending order. Each slot gives I then Q,
 as a two's complement value of 2, 4, 8 or 16 bits, packed most significant bit first
 into a continuous bit stream. The payload is padded with zeros to a multiple of four
 bytes. A packet closes when the next instant would take its payload past 8,192 bits,
-on a break in the sample sequence and when the recorder is disabled.
+on a break in the sample sequence, before an instant of another D and when the
+recorder is disabled.
 
 Each component is formed from the 18-bit decimator output x with the scaling shift s
 (0 to 17) as round(x / 2^s), rounding half up, then saturated to the format's range.
@@ -179,9 +184,12 @@ Payload limit
 
 A configuration is refused by the register write with an error when the recorder is
 enabled and its payload rate, 1.5625/D Msps x 2 components x bits per enabled subband,
-exceeds 600 Mb/s. This is the rule (subbands x bits) <= 192 D. A refused write does
-not take effect. When a later change of D takes an enabled configuration past the
-limit, the recorder stops packing and sets status bit 3 until the configuration fits.
+exceeds 600 Mb/s. This is the rule (subbands x bits) <= 192 D, with the D in force. A
+refused write does not take effect. When a later change of D takes an enabled
+configuration past the limit, status bit 3 is set until the configuration fits. The
+recorder packs an instant only when the configuration fits the limit at the instant's
+own D, so across a change of D each instant is packed or dropped by the limit at its
+own D.
 
 Detection reports
 -----------------

@@ -7,9 +7,9 @@ Design
 Each of the two lanes takes the dechirped words of its 32 slots in the dsp domain
 (75 MHz), 32 words in every 48-cycle frame, one sample per slot and frame at 1.5625 Msps.
 It filters and decimates every slot by the factor D in force and labels every output
-sample with its slot position, second, output index within the second, update tag and a
-valid flag. D is 1 (bypass) or an even divisor of 1,562,500 up to 2,500, which gives the
-eleven settings 1, 2, 4, 10, 20, 50, 100, 250, 500, 1,250 and 2,500.
+sample with its slot position, second, output index within the second, its D, update tag
+and a valid flag. D is 1 (bypass) or an even divisor of 1,562,500 up to 2,500, which
+gives the eleven settings 1, 2, 4, 10, 20, 50, 100, 250, 500, 1,250 and 2,500.
 
 The filter for each setting is chosen as follows:
 
@@ -167,10 +167,17 @@ in separate FIFOs, so lane 1's epoch word comes zero to two cycles after lane 0'
 lanes load their D from one scheduled D, which follows the requested D and is frozen
 for eight cycles from the first epoch word of either lane. A write that lands between
 the two epoch words therefore takes effect at the following epoch in both lanes, rather
-than in lane 1 alone. The recorder and detector read ``decimation``, which is lane 0's
-D and changes with the first word of that frame. A change of D re-primes
-every slot: the row of a slot is read as zero at its next input, and its outputs stay
-invalid for one span.
+than in lane 1 alone. A change of D re-primes every slot: the row of a slot is read as
+zero at its next input, and its outputs stay invalid for one span.
+
+The last output instants of the old D can still wait in the job queue or run in the
+engine when the first word of the epoch frame arrives (the section on resources), so
+they leave after the change. Every job keeps the setting it was queued with, and every
+output word carries the D of that setting in its ``decimation`` field, so those
+instants leave with the old D. The ``decimation`` port gives lane 0's D in force, which
+changes with the first word of the epoch frame. The detector restarts on that port and
+takes only the words of its D, and the recorder checks the host's settings against it.
+Both take the D of the samples from the words.
 
 A lane is in sync from an epoch frame on and follows the frame numbers. A frame number
 other than the next one, or frame 0, takes it out of sync. It then drops its input, emits
@@ -338,9 +345,9 @@ The following was run on the committed sources:
   model at every one of the four D).
 * ``make sim-decimator``: the Verilator testbench drives both lanes with tones and noise
   in all 64 slots, two invalid samples and a tag change, and compares every output word
-  with the model (all label fields, and I and Q of every valid word) at D = 1, 2, 4, 10
-  and 2,500. The D = 2,500 run has 36,000 frames (14.4 simulated seconds), which gives
-  two valid outputs per slot. The testbench also checks that an illegal D and an unknown
+  with the model (all label fields including D, and I and Q of every valid word) at
+  D = 1, 2, 4, 10 and 2,500. The D = 2,500 run has 36,000 frames (14.4 simulated
+  seconds), which gives two valid outputs per slot. The testbench also checks that an illegal D and an unknown
   address are refused, and reads OVERFLOWS at the end of every comparison run, which
   must be 0 (the write sweeps below do not read it). Two more runs write a new D 100
   frames before the second epoch (10 to 4, and 2 to 1) and compare across the change. A
@@ -354,7 +361,9 @@ The following was run on the committed sources:
   of 3 the same changes never overflowed the former queue, so the fault shows only on
   this build. With the former queue of 32 jobs all six failed (from 4 to 1 OVERFLOWS
   read 12 and lane 0 delivered instant 2,499 without positions 27, 29 and 30), and with
-  the queue of 512 jobs all six pass.
+  the queue of 512 jobs all six pass. A lane that labels its words with the D in force
+  instead of the D of their job fails the change from 4 to 1, because the instants of
+  D = 4 that leave after the epoch (second 8, index 617 in lane 0) are labelled D = 1.
 * ``make changes-decimator``, outside CI and ``make full``, runs every change between
   two of the eleven legal D (110 runs) on the same build. Each run lasts one span of the
   new D and two of its outputs past frame 5,300, so that it ends with valid outputs, and

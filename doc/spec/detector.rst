@@ -289,7 +289,10 @@ M = ((S - 1) mod N) + 1 samples, which is less than N whenever N does not divide
 block is written, handed off and read like the others, and the accumulator feeds zeros
 to the FFT in place of its samples M to N - 1. The writer divides F by D with a
 sequential divider that repeats every 25 cycles. A change of D restarts the detector
-for 128 cycles, so the quotient has settled before any word is written.
+for 128 cycles, so the quotient has settled before any word is written. The writer
+takes only the words whose own D equals the D on ``decimation``. After a change of D
+the last instants of the old D leave the decimator behind the change, and the restart
+has already discarded the blocks that they would complete.
 
 SRAM A holds two pages of 64 slots by 8,192 samples, sample k of slot s of page p at
 address {p, k[12:0], s[5:0]}, exactly 2^20 words. The writer fills one page with the
@@ -557,7 +560,9 @@ centre's square root runs while the neighbour sums are read. The fraction is at 
 256, so its division starts with the top 17 quotient bits, which are zero, already in
 the remainder and takes 9 steps. ``|error|`` is under 2^(L+8), so the lead product takes
 L + 8 multiplier steps. D^2 changes only with a restart, so the step forms it once with
-its own multiplier after each restart, before it takes a peak. The report words wait
+its own multiplier after each restart, before it takes a peak. It keeps the D that it
+squared for the frequency step and for word 1 of the report, because a report already
+begun is completed through the restart of a new D and must carry the D of its samples. The report words wait
 in a four-word queue, so ``report_ready`` reaches only its read side. The model
 (``model/olr/detector.py``) computes the same integers.
 

@@ -104,9 +104,20 @@ most 384 D, and an instant arrives every 48 D dsp cycles, so the packer keeps up
 every legal configuration (D = 1: at most 48 cycles needed, 48 available, with one
 spare bank as slack).
 
+Each bank keeps the second, index and D of its instant, which lane 0's position-0 word
+carries. A packet takes them from its first instant, so the header D is the D that
+produced the packet's samples, also for the last instants of the old D that the
+decimator delivers after a change of D. An instant of another D closes the open packet
+before it, as a configuration change does. An instant is packed only when the
+configuration fits the payload limit at the instant's own D. Both per-bank checks are
+registered compares, taken against the instant's D from its position-0 word, 31 cycles
+or more before the bank is read. A setting that applies in a cycle is checked in place
+of the old one in that cycle.
+
 A configuration write is checked before it applies. The mask is counted 16 bits a
-cycle, then the product of count and bits is compared with 192 D in a cycle of its
-own, so a write is answered after seven dsp cycles. The count, the bits of one instant and the
+cycle, then the product of count and bits is compared with 192 D at the D in force
+(the decimator's ``decimation`` port) in a cycle of its own, so a write is answered
+after seven dsp cycles. The count, the bits of one instant and the
 rounding and saturation constants are registered when the configuration applies, so
 no product or population count lies on a packing path. When a packet opens, the
 packer copies the mask, format, shift, bits of one instant and rounding and saturation
@@ -461,7 +472,11 @@ Known weaknesses
 - The testbench drives the register targets behind the bus master with its own model,
   not the system unit's bridges, and the top-level testbench does not yet carry these
   cases.
-- The close of a packet on a configuration change is not exercised by a case.
+- The close of a packet on a configuration change is not exercised by a case. Each
+  recording of the unit testbench runs at one D, so the close at a change of D is
+  exercised only by the top-level cases that change D, and the payload check at the D
+  of each instant, across a change of D that moves the configuration past the limit,
+  by no case.
 - In run_net.py the packet closed by a ctrl reset is compared without its second and
   time-unknown flag, because it leaves while the tx side learns the time of day again.
   The cut recording is compared for as many instants as the device sent.

@@ -383,7 +383,8 @@ class Lane:
             if not self.job_frame:
                 return None
             return dict(position=position, second=label[0], index=label[1],
-                        tag=word["tag"], valid=int(word["valid"]), i=sample[0], q=sample[1])
+                        decimation=s.decimation, tag=word["tag"], valid=int(word["valid"]),
+                        i=sample[0], q=sample[1])
 
         slot = self.slots[position]
         if not slot.primed:
@@ -425,8 +426,8 @@ class Lane:
         if out is None or not self.job_frame:
             return None
         return dict(position=position, second=label[0], index=label[1],
-                    tag=slot.tag_out, valid=int(slot.valid_count == 0),
-                    i=out[0], q=out[1])
+                    decimation=s.decimation, tag=slot.tag_out,
+                    valid=int(slot.valid_count == 0), i=out[0], q=out[1])
 
 
 def run_lane(words, frames_per_second, channelizer_delay, decimation):

@@ -94,6 +94,7 @@ package olr_pkg;
     logic [4:0]                 position;
     logic [SECOND_TAG_BITS-1:0] second;
     logic [INDEX_BITS-1:0]      index;       // output sample number within the second
+    logic [11:0]                decimation;  // D that produced the sample
     logic [TAG_BITS-1:0]        tag;
     logic signed [SUB_BITS-1:0] i;
     logic signed [SUB_BITS-1:0] q;

@@ -978,11 +978,12 @@ module decimator_lane
     end else begin
       dec.stb <= e10.on && e10.last;
       if (e10.on && e10.last) begin
-        dec.valid    <= label10.valid;
-        dec.position <= label10.position;
-        dec.second   <= label10.second;
-        dec.index    <= label10.index;
-        dec.tag      <= label10.tag;
+        dec.valid      <= label10.valid;
+        dec.position   <= label10.position;
+        dec.second     <= label10.second;
+        dec.index      <= label10.index;
+        dec.decimation <= setting_decimation(int'(e10.setting));
+        dec.tag        <= label10.tag;
         if (e10.kind == MODE_BYPASS) begin
           dec.i <= label10.sample[17:0];
           dec.q <= label10.sample[35:18];

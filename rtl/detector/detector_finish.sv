@@ -275,9 +275,15 @@ module detector_finish
   end
 
   // D squared for the rate is formed once after every restart, which a change
-  // of D always brings, long before the first peak of the restarted detector
+  // of D always brings, long before the first peak of the restarted detector. The
+  // D that was squared is kept for the frequency step and the report, because a
+  // report already begun is completed through the restart of a new D.
   logic [22:0] decimation_square;
+  logic [11:0] run_decimation;
   logic        square_due;
+
+  always_ff @(posedge clk)
+    if (state == SQUARE && go) run_decimation <= decimation;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)                        square_due <= 1'b1;
@@ -371,7 +377,7 @@ module detector_finish
         end
         FREQUENCY: begin
           go = 1'b1; go_op = OP_DIV; go_steps = frequency_steps;
-          go_a = {magnitude(total_error), 56'd0}; go_b = 60'(decimation);
+          go_a = {magnitude(total_error), 56'd0}; go_b = 60'(run_decimation);
         end
         SQUARE: begin
           go = 1'b1; go_op = OP_MUL; go_steps = 7'd12;
@@ -632,7 +638,7 @@ module detector_finish
     case (word)
       4'd0:  report_data = {REPORT_FORMAT, 2'd0, peak_slot, period.tag, invalid, post, below,
                             short, period.count};
-      4'd1:  report_data = {period.number, length, decimation};
+      4'd1:  report_data = {period.number, length, run_decimation};
       4'd2:  report_data = {period.second, 3'd0, period.start, 8'd0};
       4'd3:  report_data = {fraction, 3'd0, bin};
       4'd4:  report_data = {28'd0, peak_sum[35:32]};

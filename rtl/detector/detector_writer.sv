@@ -50,10 +50,12 @@ module detector_writer
   logic  [1:0] lane_empty, lane_full, lane_push, lane_pop;
   logic        pick, lane_lost;
 
+  // Only words of the detector's own D are written. Words of another D are the last
+  // of the old D after a change, whose blocks the restart for the new D has discarded.
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic [5:0] slot;
     assign slot = {dec[lane].position, 1'(lane)};
-    assign lane_push[lane] = run && dec[lane].stb && mask[slot];
+    assign lane_push[lane] = run && dec[lane].stb && mask[slot] && dec[lane].decimation == decimation;
 
     detector_fifo #(.WIDTH ($bits(word_t)), .DEPTH_LOG2 (4)) queue (
       .clk, .rst_n, .clear (restart),

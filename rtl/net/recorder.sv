@@ -12,7 +12,7 @@ module recorder
   input  logic               config_clear,     // ctrl reset, synchronized into dsp
   input  logic               sink_rst_n,       // tx or dsp reset, released in dsp
   input  dec_word_t [1:0]    dec,
-  input  logic [11:0]        decimation,
+  input  logic [11:0]        decimation,       // D in force, for the settings check
   input  reg_req_t           reg_req,
   output reg_rsp_t           reg_rsp,
 
@@ -227,6 +227,9 @@ module recorder
   logic [1:0][1:0] filled;
   logic [7:0]  bank_second [2];
   logic [20:0] bank_index [2];
+  logic [11:0] bank_decimation [2];
+  logic [19:0] bank_limit [2];
+  logic [1:0]  bank_fits, bank_same;
   logic [1:0]  clear_filled;
   logic        read_bank;
 
@@ -265,8 +268,24 @@ module recorder
 
   always_ff @(posedge clk)
     if (dec[0].stb && dec[0].position == 5'd0) begin
-      bank_second[write_bank[0]] <= dec[0].second;
-      bank_index[write_bank[0]]  <= dec[0].index;
+      bank_second[write_bank[0]]     <= dec[0].second;
+      bank_index[write_bank[0]]      <= dec[0].index;
+      bank_decimation[write_bank[0]] <= dec[0].decimation;
+      bank_limit[write_bank[0]]      <= {1'b0, dec[0].decimation, 7'd0} + {2'b0, dec[0].decimation, 6'd0};
+    end
+
+  // Each bank is checked against the payload limit at its own D and against the D
+  // of the open packet. Both compares are registered, which is safe because a bank is
+  // read only after slot 31 of its instant, at least 31 cycles after its position-0
+  // word. A setting that applies in this cycle is checked in place of the old one.
+  logic [11:0] next_load;
+
+  assign next_load = apply ? candidate_load : load;
+
+  always_ff @(posedge clk)
+    for (int b = 0; b < 2; b++) begin
+      bank_fits[b] <= 20'(next_load) <= bank_limit[b];
+      bank_same[b] <= bank_decimation[b] == descriptor.decimation;
     end
 
   // Overrun: a lane starts a bank that the packer has not read yet
@@ -493,17 +512,18 @@ module recorder
 
       case (state)
         WAIT:
-          if (packet_open && (!enable || !rate_ok || settings_moved || packet_drop || !sink_rst_n))
+          if (packet_open && (!enable || settings_moved || packet_drop || !sink_rst_n))
             state <= FLUSH;
           else if (filled[0][read_bank] && filled[1][read_bank]) begin
-            if (!enable || !rate_ok || !sink_rst_n) begin
+            if (packet_open && (!successor_held || gap || !bank_fits[read_bank]
+                                || !bank_same[read_bank])) begin
+              state <= FLUSH;
+            end else if (!enable || !bank_fits[read_bank] || !sink_rst_n) begin
               clear_filled[read_bank] <= 1'b1;
               read_bank               <= ~read_bank;
               gap                     <= 1'b1;
               expect_valid            <= 1'b0;
               successor_held          <= 1'b0;
-            end else if (packet_open && (!successor_held || gap)) begin
-              state <= FLUSH;
             end else begin
               if (!packet_open) begin
                 packet_open              <= 1'b1;
@@ -519,7 +539,7 @@ module recorder
                 descriptor.count         <= mask_count;
                 descriptor.bits_code     <= bits_code;
                 descriptor.shift         <= shift;
-                descriptor.decimation    <= decimation;
+                descriptor.decimation    <= bank_decimation[read_bank];
                 packet_round_bias        <= round_bias;
                 packet_sat_top           <= sat_top;
                 packet_sat_bottom        <= sat_bottom;

@@ -61,13 +61,26 @@ def lane_words(lane, frames, second, rng, invalid, tag_change, invalid_frames,
 # -----------------------------------------------------------------------------
 # DECIMATION written at every cycle around an epoch
 # -----------------------------------------------------------------------------
+def expected_line(e):
+    """A model word in the order of the testbench's O lines: valid, position,
+    second, index, tag, I, Q and D."""
+    return (e["valid"], e["position"], e["second"], e["index"], e["tag"], e["i"], e["q"],
+            e["decimation"])
+
+
+def differs(e, g):
+    """True when an output line differs from a model word, I and Q being compared
+    only when the word is valid."""
+    want = expected_line(e)
+    return g[:5] + g[7:] != want[:5] + want[7:] or (e["valid"] and g[5:7] != want[5:7])
+
+
 def compare_words(expect, got):
     """Index of the first word that differs, or None."""
     if len(got) < len(expect):
         return len(got)
     for k, (e, g) in enumerate(zip(expect, got)):
-        want = (e["valid"], e["position"], e["second"], e["index"], e["tag"])
-        if g[:5] != want or (e["valid"] and g[5:] != (e["i"], e["q"])):
+        if differs(e, g):
             return k
     return None
 
@@ -417,10 +430,9 @@ def main():
                 problems.append("lane %d: output before the reset is not a prefix" % n)
             else:
                 for k, (e, g) in enumerate(zip(prefix, before[n])):
-                    want = (e["valid"], e["position"], e["second"], e["index"], e["tag"])
-                    if g[:5] != want or (e["valid"] and g[5:] != (e["i"], e["q"])):
+                    if differs(e, g):
                         problems.append("lane %d word %d before the reset: got %s expected %s"
-                                        % (n, k, g, want + (e["i"], e["q"])))
+                                        % (n, k, g, expected_line(e)))
                         break
                 checked += len(before[n])
         if args.corrupt and expect:
@@ -429,11 +441,10 @@ def main():
         if len(expect) != len(got[n]):
             problems.append("lane %d: %d words, expected %d" % (n, len(got[n]), len(expect)))
         for k, (e, g) in enumerate(zip(expect, got[n])):
-            want = (e["valid"], e["position"], e["second"], e["index"], e["tag"])
-            if g[:5] != want or (e["valid"] and g[5:] != (e["i"], e["q"])):
+            if differs(e, g):
                 if len(problems) < 20:
                     problems.append("lane %d word %d: got %s expected %s"
-                                    % (n, k, g, want + (e["i"], e["q"])))
+                                    % (n, k, g, expected_line(e)))
                 else:
                     problems.append("...")
                     break

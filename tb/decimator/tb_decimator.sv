@@ -77,9 +77,9 @@ module tb_decimator;
   always @(posedge clk)
     for (int n = 0; n < 2; n++)
       if (dec[n].stb)
-        $fwrite(output_file, "O %0d %0d %0d %0d %0d %0d %0d %0d\n", n, dec[n].valid,
+        $fwrite(output_file, "O %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", n, dec[n].valid,
                 dec[n].position, dec[n].second, dec[n].index, dec[n].tag,
-                $signed(dec[n].i), $signed(dec[n].q));
+                $signed(dec[n].i), $signed(dec[n].q), dec[n].decimation);
 
   // Clock count, epoch words on mix, changes of the decimation port, and the
   // response to a request presented alongside the words

@@ -277,7 +277,8 @@ module tb_detector;
           dec[lane] = '{stb: 1'b1, valid: words[next_word].valid == 1,
                         position: 5'(words[next_word].slot / 2),
                         second: 8'(words[next_word].second),
-                        index: 21'(words[next_word].index), tag: 4'(words[next_word].tag),
+                        index: 21'(words[next_word].index), decimation: decimation,
+                        tag: 4'(words[next_word].tag),
                         i: words[next_word].i, q: words[next_word].q};
           next_word++;
         end

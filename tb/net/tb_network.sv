@@ -201,14 +201,15 @@ module tb_network;
         @(posedge dsp_clk);
         dropped |= !dsp_rst_n;
         for (int l = 0; l < 2; l++) begin
-          dec[l].stb      <= p < 32 && !dropped;
-          dec[l].position <= 5'(p);
-          dec[l].second   <= 8'(1000 + record_second);
-          dec[l].index    <= 21'(record_index);
-          dec[l].valid    <= !(record_index % 97 == 13 && p == 2 && l == 1);
-          dec[l].tag      <= '0;
-          dec[l].i        <= sample_i(2 * p + l, record_index);
-          dec[l].q        <= sample_q(2 * p + l, record_index);
+          dec[l].stb        <= p < 32 && !dropped;
+          dec[l].position   <= 5'(p);
+          dec[l].second     <= 8'(1000 + record_second);
+          dec[l].index      <= 21'(record_index);
+          dec[l].decimation <= 12'(factor);
+          dec[l].valid      <= !(record_index % 97 == 13 && p == 2 && l == 1);
+          dec[l].tag        <= '0;
+          dec[l].i          <= sample_i(2 * p + l, record_index);
+          dec[l].q          <= sample_q(2 * p + l, record_index);
         end
       end
       record_index++;

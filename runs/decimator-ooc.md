@@ -383,3 +383,33 @@ longer waits on the pointer subtraction, whose carry chain lay on the `job_read`
 Not checked: timing inside the whole image, a gate-level simulation, the four-state run,
 a top-level case that changes D from 4, and a word pattern burstier than 32 words in a
 row for the queue bound.
+
+## Run 10: D carried in every output word, 112.5 and 103.1 MHz
+
+Each lane now writes the D of its job's setting into the output word (`dec.decimation`,
+from `e10.setting`), so the last instants of the old D keep their D after a change.
+`make ooc-decimator` was run at seeds 1 and 2 on ae99c0e and on 69fe1e2 with Yosys 0.69
+and nextpnr 0.11.1. Both runs routed. The summary step stopped on both with
+"utilization.txt: no count for TRELLIS_DPR16X4", because Yosys prints no line for a
+cell type that it does not use and the lane has had no LUT RAM since run 9. The figures
+below are read from the nextpnr logs and reports.
+
+    ae99c0e  seed 1: ERROR: Max frequency for clock 'clk': 95.93 MHz (FAIL at 100.00 MHz)
+    ae99c0e  seed 2: Info: Max frequency for clock 'clk': 100.91 MHz (PASS at 100.00 MHz)
+    69fe1e2  seed 1: Info: Max frequency for clock 'clk': 112.51 MHz (PASS at 100.00 MHz)
+    69fe1e2  seed 2: Info: Max frequency for clock 'clk': 103.07 MHz (PASS at 100.00 MHz)
+
+| Sources  | seed 1 | seed 2 | LUT4  | CCU2C | FF     | TRELLIS_COMB | DP16KD |
+|----------|--------|--------|-------|-------|--------|--------------|--------|
+| ae99c0e  | 95.93  | 100.91 | 5,242 | 1,450 | 13,102 | 8,584        | 60     |
+| 69fe1e2  | 112.51 | 103.07 | 5,271 | 1,450 | 13,180 | 8,613        | 60     |
+
+The field costs 29 LUT4 and 78 flip-flops for both lanes: the setting is carried from
+e4 to e10 and looked up in the output register. The worst path is the same class on
+all four routes and does not touch the change. It starts at the job queue's block RAM
+output and ends at the queue's fetch logic (10.42 ns with 4.65 ns of route on ae99c0e
+seed 1, 8.89 ns with 2.99 ns on 69fe1e2 seed 1). The difference between the runs is
+placement. Seed 1 of ae99c0e misses 100 MHz, so the margin of run 9 (122.7 to
+125.1 MHz on 5aea528) no longer holds for the sources since the bypass pacing.
+
+Not done: seed 3, a whole-device route and a repair of the summary script.

@@ -407,3 +407,28 @@ other way on seed 2, so its loss on seed 1 is taken as placement. Resources: 7,3
 
 Not done: seeds 3 and 4, and a whole-device route, which is the figure that counts
 (tx at 125 MHz).
+
+## D taken from the decimator's words (69fe1e2)
+
+The recorder now keeps the D of each bank from lane 0's position-0 word, closes an open
+packet before an instant of another D, and packs an instant only when the
+configuration fits the payload limit at its own D. Both checks are per-bank flip-flops,
+so the packer's WAIT decision reads flops where it read a 20-bit compare against the
+decimation port. `make ooc-net` on ae99c0e (an exported tree) and on 69fe1e2, seeds 1
+and 2:
+
+| Clock   | Target  | ae99c0e (seed 1 / 2) | 69fe1e2 (seed 1 / 2) |
+|---------|---------|----------------------|----------------------|
+| tx_clk  | 166 MHz | 148.2 / 155.0        | 167.5 / 156.1        |
+| rx_clk  | 166 MHz | 171.2 / 176.6        | 189.1 / 191.4        |
+| ctrl_clk| 67 MHz  | 84.2 / 75.5          | 91.7 / 94.4          |
+| dsp_clk | 100 MHz | 109.3 / 101.4        | 102.0 / 107.6        |
+
+The change lies in dsp alone, so tx, rx and ctrl move by placement. tx misses on three
+of the four routes as before the change. The worst dsp path on 69fe1e2 runs from the
+packer's stage-1 valid flag into the accumulator (9.80 ns at seed 1, 2.54 ns of logic),
+as on ae99c0e seed 1 (9.15 ns), and no path through the new bank checks is the worst at
+either seed. Resources: 7,372 LUT4, 943 CCU2C, 6,172 TRELLIS_FF, 10 DP16KD (7,333, 923
+and 6,118 before).
+
+Not done: seeds 3 and 4, and a whole-device route.

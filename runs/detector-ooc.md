@@ -641,3 +641,25 @@ Against release 1.0 (18,595 TRELLIS_COMB, 35 DP16KD, 20 MULT18X18D) the unit gro
 2,615, 2 and 1, and the architecture allows 1,859, 3 and 1. Synthesized alone, the
 measurement unit is 1,300 LUT4, 254 CCU2C and 9 distributed RAMs (the first version was
 1,753, 501 and 9). Seeds 2 to 4 were not routed.
+
+## Words of another D dropped, report D kept from the restart (69fe1e2)
+
+The writer now pushes a lane word only when its D equals the D on `decimation`, a
+12-bit compare of two flip-flop words beside the mask select, and the finishing step
+keeps the D that it squares after each restart for the frequency step and report
+word 1. `make ooc-detector` was run on ae99c0e (an exported tree) and on 69fe1e2, seeds
+1 and 2. Every route misses a target, before the change as after it.
+
+| Tree    | dsp MHz, seed 1 / 2 | mem MHz, seed 1 / 2 | TRELLIS_COMB | LUT4   | CCU2C | FF     |
+|---------|---------------------|---------------------|--------------|--------|-------|--------|
+| ae99c0e | 95.74 / 95.24       | 187.13 / 165.13     | 21,419       | 12,939 | 2,598 | 13,392 |
+| 69fe1e2 | 95.22 / 93.93       | 157.80 / 153.56     | 21,496       | 12,940 | 2,632 | 13,404 |
+
+No worst path passes the change. On 69fe1e2 the worst dsp paths run from the writer's
+`swapped` flag into the enable of `previous_time` (10.50 ns, 1.71 ns of logic, seed 1)
+and through the measurement's CORDIC iteration (10.65 ns, seed 2). On ae99c0e they ran
+from a restart copy into an FFT butterfly enable and from the FFT into the finishing
+step. The mem paths, which the change does not reach, are route-bound on every run
+(0.67 to 1.50 ns of logic in 5.34 to 6.51 ns), so their spread is placement.
+
+Not done: seeds 3 and 4, and a whole-device route.

@@ -275,15 +275,20 @@ module detector_finish
   end
 
   // D squared for the rate is formed once after every restart, which a change
-  // of D always brings, long before the first peak of the restarted detector. The
-  // D that was squared is kept for the frequency step and the report, because a
-  // report already begun is completed through the restart of a new D.
+  // of D or of the length always brings, long before the first peak of the
+  // restarted detector. The D that was squared and the length are kept for the
+  // frequency step and the report, because a report already begun is completed
+  // through the restart of a new D or length.
   logic [22:0] decimation_square;
   logic [11:0] run_decimation;
+  logic [3:0]  run_length;
   logic        square_due;
 
   always_ff @(posedge clk)
-    if (state == SQUARE && go) run_decimation <= decimation;
+    if (state == SQUARE && go) begin
+      run_decimation <= decimation;
+      run_length     <= length;
+    end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)                        square_due <= 1'b1;
@@ -638,7 +643,7 @@ module detector_finish
     case (word)
       4'd0:  report_data = {REPORT_FORMAT, 2'd0, peak_slot, period.tag, invalid, post, below,
                             short, period.count};
-      4'd1:  report_data = {period.number, length, run_decimation};
+      4'd1:  report_data = {period.number, run_length, run_decimation};
       4'd2:  report_data = {period.second, 3'd0, period.start, 8'd0};
       4'd3:  report_data = {fraction, 3'd0, bin};
       4'd4:  report_data = {28'd0, peak_sum[35:32]};

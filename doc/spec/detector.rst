@@ -380,7 +380,9 @@ at that setting a page took at most 17,060 cycles before a whole block and 16,82
 the partial block (69% and 90%), with updates posted by every slot, and 15,763 with
 reports alone (``make sim-detector-busiest`` on 5f5ee92, run record of the detector at
 the busiest legal setting). SRAM A then carries at most 40 M writes and 40 M reads a
-second.
+second. The budget has no allowance for a stopped report stream, because the network
+unit takes every report of this setting, also behind the tracking records of a switch
+(the network section, buffer size and transmit order).
 
 The page of the block before a partial block must be read within the partial block,
 M x 48 x D cycles. At N = 8,192 the unit testbench read a page of two slots in 16,459

@@ -184,7 +184,47 @@ the samples back for 56 us, in which 4,224 payload bytes arrive, more than the F
 holds. Behind the samples the burst takes the spare 33 % of the link and is gone
 within 64 x 110 / 0.33 = 21,300 byte times (171 us). Until then the records wait in
 the 8-entry tracking FIFO and in the lanes' record queues, which hold 64 records per
-lane. A control answer can wait behind the burst for the same 171 us.
+lane. A control answer can wait behind the burst for the same 171 us. A switch puts
+32 records into each lane's queue. The next records are the updates of the partial
+block's page, which apply a block after the switch, within the burst only at D = 1,
+where they add at most 13 records a lane, so a queue holds at most 45 records.
+
+The record descriptor FIFO holds 16 descriptors. A packet that closes at the payload
+limit holds at least 208 words (52 subbands at 16 bits, four instants of 1,664 bits),
+so the 503 words that the record FIFO can hold belong to at most four packets, and the
+record FIFO limits before its descriptor FIFO. A packet that closes early, at a break
+in the samples or a configuration change, can hold a single word. Such packets close
+at most once an instant, and at D = 1 a packet takes longer on the wire (at least 110
+byte times, 0.88 us) than an instant lasts (0.64 us), so a host that changes the
+configuration at every instant overruns the packer whatever the FIFO sizes.
+
+Reports rank last, so they wait while sample packets, tracking records or control
+answers are ready. Their busiest setting is D = 2 with 51 slots, N = 256 and P = 1
+(the detector section, subband mask and rate). Every slot then sends a report of 12
+words (126 byte times on the wire) and posts an update, which leaves as a tracking
+record, in every block of 24,576 dsp cycles (327.7 us, 40,960 byte times). Beside
+600 Mb/s of recording the other frames have 33 % of the link, 13,517 byte times a
+block. The 51 records and 51 reports take 5,610 and 6,426 of them, which leaves 1,480
+byte times a block (3.6 % of the link) that control answers must not exceed on
+average at this setting.
+
+The longest wait of the report stream comes at a switch. The switch's 64 records take
+21,300 byte times (171 us, 12,800 dsp cycles) behind the samples, and a maximum-size
+control answer among them lengthens this to 26,000 byte times (208 us, 15,600 dsp
+cycles). In that time no report leaves, and the detector reads the page of the
+partial block before the switch and can finish all 51 of its reports (612 words). The
+next page starts a block after the switch, outside the wait. Reports of the page before
+may still be waiting. That page is read in the partial block of 18,624 dsp cycles
+(31,040 byte times, 10,243 of them spare), in which the 51 update records and one
+maximum-size control answer leave first, so at least 24 of its 51 reports leave before
+the switch. The report FIFO therefore holds at most 27 + 51 = 78 reports (936 words),
+or 15 + 51 = 66 reports (792 words) without control answers. At D = 1 with 25 slots
+the wait spans two pages of 25 reports, and the bound is 75 reports (900 words). The
+report FIFO holds 1,024 words, in the same two block RAM tiles that 512 words would
+take. Its descriptor FIFO holds 128 descriptors, as many as reports of 8 words (format
+1) fill the word FIFO, so the word FIFO limits. The recorder therefore takes every
+report at this setting, and the detector's page budget needs no allowance for the
+wait.
 
 The unit testbench logs the peak write level of the record FIFO. Case record_600
 peaks at 491 words and record_burst at 480 words, and both cases fail when the level
@@ -223,8 +263,8 @@ Reports and tracking records
 Report words enter the recorder through a register with a skid entry behind it, so
 ``report_ready`` is decided from the recorder's own flops and the detector's queue pop
 and the FIFO enable are not one LUT (placed between the two units, that LUT crossed the
-die twice in one dsp cycle, review row CR-19). They cross from dsp in a 512-word FIFO
-with a descriptor FIFO, cut into fragments of at most 256 words. Tracking records from the lanes cross in an 8-entry
+die twice in one dsp cycle, review row CR-19). They cross from dsp in a 1,024-word FIFO
+with a 128-entry descriptor FIFO (section on buffer size and transmit order), cut into fragments of at most 256 words. Tracking records from the lanes cross in an 8-entry
 FIFO and leave as type 2 packets in the recorder's sequence, in the order of section
 4.3. The record is the lanes' record in full (202 bits), which track_merge in the top
 level takes from both lanes in turn and passes on unchanged, so the packet carries
@@ -293,7 +333,7 @@ transmit status           tx, ctrl   cdc_fifo 40 x 4, scanned continuously
 recorder words            dsp, tx    cdc_fifo 32 x 1,024, block RAM
 recorder descriptors      dsp, tx    cdc_fifo 210 x 16
 tracking records          dsp, tx    cdc_fifo 201 x 8
-report words              dsp, tx    cdc_fifo 32 x 512, block RAM, and 10 x 8 descriptors
+report words              dsp, tx    cdc_fifo 32 x 1,024, block RAM, and 10 x 128 descriptors
 link status               rx, ctrl   sync_bit
 ctrl reset for settings   ctrl, dsp  sync_bit from a ctrl register, and reset_sync of
                                      the ctrl and dsp resets together
@@ -508,6 +548,10 @@ Known weaknesses
 - Out of context the unit meets every clock on seeds 1 and 2, tx at 186.4 and
   166.5 MHz against 166 MHz (run record net-ooc, eighth run), so tx has no margin on
   seed 2, where the frame state logic of mac_tx limits it. Seeds 3 and 4 were not run.
+- The report cutter checks the descriptor FIFO's room with every word but pushes the
+  descriptor a cycle after the last word, so two reports of one word each could meet
+  a descriptor FIFO with one free entry and lose the second descriptor. The detector's
+  reports have 8 or 12 words, which gives the full flag its cycle.
 - The unit is about 7,000 LUT4 against the plan's 4,000.
 - The transmit ready flags and the receive room flag lag their FIFO levels by two
   cycles. The margins that make this safe (16 cycles before IDLE, eight before a start

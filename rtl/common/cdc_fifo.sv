@@ -263,7 +263,9 @@ module cdc_fifo #(
     assign read_avail = held;
     assign read_level = write_bin_at_read - read_bin + {{A{1'b0}}, held};
   end else begin : memory
-    logic [WIDTH-1:0] word [2**A];
+    // Kept in LUT RAM: Yosys would otherwise take a reader's register behind the
+    // asynchronous read into a block RAM port, whose clock to output is about 5 ns.
+    (* ram_style = "distributed" *) logic [WIDTH-1:0] word [2**A];
 
     always_ff @(posedge write_clk)
       if (write_en && write_ready) word[write_bin[A-1:0]] <= write_data;

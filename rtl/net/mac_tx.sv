@@ -46,7 +46,7 @@ module mac_tx
   output logic               report_descriptor_pop,
   input  logic [31:0]        report_data,
   input  logic               report_data_avail,
-  input  logic [9:0]         report_data_level,
+  input  logic [10:0]        report_data_level,
   output logic               report_data_pop,
 
   // settings and status through the ctrl scan FIFOs
@@ -141,8 +141,8 @@ module mac_tx
   // Levels, lengths and ready flags are registered in two steps. They are read
   // only in IDLE and LOAD, at least 16 cycles after the last pop of a frame, so
   // the lag never starts a frame whose words are not all present.
-  logic [10:0] record_level;
-  logic [9:0]  control_level, report_level;
+  logic [10:0] record_level, report_level;
+  logic [9:0]  control_level;
   logic        track_ready, record_ready, control_ready, report_ready;
   logic [8:0]  record_words, report_words, control_words;
   logic [10:0] control_bytes;
@@ -165,7 +165,7 @@ module mac_tx
       report_level  <= report_data_level;
       track_ready   <= track_avail;
       record_ready  <= record_descriptor_avail && record_level >= 11'(record_words);
-      report_ready  <= report_descriptor_avail && report_level >= 10'(report_words);
+      report_ready  <= report_descriptor_avail && report_level >= 11'(report_words);
     end
 
   always_ff @(posedge clk or negedge ctrl_fifo_rst_n)

@@ -252,7 +252,7 @@ module network_unit
   logic [10:0] control_length_out;
   logic        report_avail, report_pop, report_descriptor_avail, report_descriptor_pop;
   logic [31:0] report_out;
-  logic [9:0]  report_level;
+  logic [10:0] report_level;
   logic        setting_avail, setting_pop;
   logic        setting_fetch, setting_fifo_avail;
   logic [39:0] setting_fifo_out;
@@ -289,14 +289,17 @@ module network_unit
     .read_en (track_fetch), .read_data (track_fifo_out), .read_avail (track_fifo_avail), .read_level ()
   );
 
-  cdc_fifo #(.WIDTH (32), .DEPTH_LOG2 (9), .BLOCK_RAM (1), .OUTPUT_REG (1)) report_fifo (
+  // The report FIFOs cover the reports that wait behind a switch's tracking records
+  // at the busiest detector setting, and the descriptor FIFO holds as many reports
+  // of eight words as the word FIFO, so the word FIFO limits.
+  cdc_fifo #(.WIDTH (32), .DEPTH_LOG2 (10), .BLOCK_RAM (1), .OUTPUT_REG (1)) report_fifo (
     .write_clk (dsp_clk), .write_rst_n (dsp_rst_n),
     .write_en (report_push), .write_data (report_word), .write_ready (report_write_ready), .write_level (),
     .read_clk (tx_clk), .read_rst_n (tx_rst_n),
     .read_en (report_pop), .read_data (report_out), .read_avail (report_avail), .read_level (report_level)
   );
 
-  cdc_fifo #(.WIDTH (10), .DEPTH_LOG2 (3)) report_descriptor_fifo (
+  cdc_fifo #(.WIDTH (10), .DEPTH_LOG2 (7)) report_descriptor_fifo (
     .write_clk (dsp_clk), .write_rst_n (dsp_rst_n),
     .write_en (report_descriptor_push), .write_data (report_descriptor_in),
     .write_ready (report_descriptor_ready), .write_level (),

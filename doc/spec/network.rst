@@ -339,8 +339,10 @@ ctrl reset for settings   ctrl, dsp  sync_bit from a ctrl register, and reset_sy
                                      the ctrl and dsp resets together
 ctrl reset for settings   ctrl, tx   sync_bit from a ctrl register, and reset_sync of
                                      the ctrl and tx resets together
-FIFO resets for holders   dsp, tx    reset_sync of the dsp and tx resets
-FIFO resets for holders   ctrl, tx   reset_sync of the ctrl and tx resets
+FIFO resets for holders   dsp, tx    reset_sync of the dsp reset, then a register that
+                                     the tx reset clears
+FIFO resets for holders   ctrl, tx   reset_sync of the ctrl reset, then a register that
+                                     the tx reset clears
 rx FIFO reset             rx, ctrl   reset_sync
 tx FIFO reset             tx, ctrl   reset_sync
 dsp reset as a level      dsp, ctrl  sync_bit

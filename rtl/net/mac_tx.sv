@@ -76,15 +76,21 @@ module mac_tx
   // A ctrl reset returns the copies to their defaults between frames, like a
   // setting, because the header words and the IP checksum are read from them while
   // a frame leaves. A reset that finds a frame on the wire waits for its end.
-  logic clear_waiting, clear_pending, clear_now;
+  // Both flags are registers, so the synchronized level reaches neither the frame
+  // decision nor the enables of the copies. A pending clear holds IDLE and the
+  // setting pops, so the clear lands between frames and ahead of any later setting.
+  logic clear_pending, clear_now;
 
-  assign clear_pending = config_clear || clear_waiting;
-  assign clear_now     = clear_pending && state == IDLE;
-  assign setting_pop   = setting_avail && state == IDLE && !clear_pending;
+  assign setting_pop = setting_avail && state == IDLE && !clear_pending;
 
   always_ff @(posedge clk or negedge config_rst_n)
-    if (!config_rst_n) clear_waiting <= 1'b0;
-    else               clear_waiting <= config_clear || (clear_waiting && state != IDLE);
+    if (!config_rst_n) begin
+      clear_pending <= 1'b0;
+      clear_now     <= 1'b0;
+    end else begin
+      clear_pending <= config_clear || (clear_pending && !clear_now);
+      clear_now     <= clear_pending && state == IDLE && !clear_now;
+    end
 
   // Copies of the ctrl registers, kept through a tx reset so that no frame leaves
   // with the defaults before the scan has come round again. With tx in reset too no

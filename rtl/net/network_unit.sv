@@ -336,13 +336,26 @@ module network_unit
   // these FIFOs, which sit by their writers, so its pops clear a holder register
   // and never reach a read pointer themselves.
   // A holder is emptied by every reset that empties its FIFO, so no word outlives
-  // the words it belongs with. Its synchronizer is formed as the FIFO's read side
-  // and may release a cycle apart from it, which is safe because a FIFO shows no
-  // word for several cycles after its release.
-  logic tx_dsp_fifo_rst_n, tx_ctrl_fifo_rst_n;
+  // the words it belongs with. The other side's reset passes its own synchronizer
+  // and a register that the tx reset clears, so no gate joins the two resets on a
+  // path across the die. The holder's reset asserts a tx cycle after the FIFO's
+  // read side for a dsp or ctrl reset and releases some cycles apart from it, which
+  // is safe because the FIFO shows no word while in reset or for several cycles
+  // after its release.
+  logic tx_dsp_fifo_rst_n = 1'b0, tx_ctrl_fifo_rst_n = 1'b0;
+  logic dsp_running_tx, ctrl_running_tx;
 
-  reset_sync tx_dsp_fifo_reset  (.clk (tx_clk), .async_rst_n (dsp_rst_n & tx_rst_n),  .rst_n (tx_dsp_fifo_rst_n));
-  reset_sync tx_ctrl_fifo_reset (.clk (tx_clk), .async_rst_n (ctrl_rst_n & tx_rst_n), .rst_n (tx_ctrl_fifo_rst_n));
+  reset_sync tx_dsp_fifo_reset  (.clk (tx_clk), .async_rst_n (dsp_rst_n),  .rst_n (dsp_running_tx));
+  reset_sync tx_ctrl_fifo_reset (.clk (tx_clk), .async_rst_n (ctrl_rst_n), .rst_n (ctrl_running_tx));
+
+  always_ff @(posedge tx_clk or negedge tx_rst_n)
+    if (!tx_rst_n) begin
+      tx_dsp_fifo_rst_n  <= 1'b0;
+      tx_ctrl_fifo_rst_n <= 1'b0;
+    end else begin
+      tx_dsp_fifo_rst_n  <= dsp_running_tx;
+      tx_ctrl_fifo_rst_n <= ctrl_running_tx;
+    end
 
   read_hold #(.WIDTH ($bits(record_descriptor_t))) descriptor_hold (
     .clk (tx_clk), .rst_n (tx_dsp_fifo_rst_n),

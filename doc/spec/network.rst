@@ -144,10 +144,12 @@ Transmit sequencing
 mac_tx reads FIFO levels and lengths through two register stages and decides only in
 IDLE, which it reaches at least 16 cycles after the last pop of a frame, so the lag
 cannot start a frame whose words are missing. A chosen frame spends one cycle loading
-its header fields from the FIFO heads and three cycles on the lengths, the time of the
-first sample and the IP header checksum, as before. The header words then leave
-through a two-stage AND-OR mux that a one-hot token steps through, two cycles ahead of
-use. Pops are registered, so each lands in the cycle that loads its word, and payload
+its fields from the FIFO heads, with word and byte counts formed in IDLE's order of
+choice a cycle before. A recorder or report frame then spends three cycles on the
+lengths, the time of the first sample and the IP header checksum, and a control
+answer, which carries its own headers, goes straight to the preamble. The header
+words then leave through a two-stage AND-OR mux that a one-hot token steps through,
+two cycles ahead of use. Pops are registered, so each lands in the cycle that loads its word, and payload
 words are registered per source before use. The end of the data and of the pad are
 found by down-counters with registered last-byte flags. The bytes on the wire are
 unchanged. The CRC steps on the byte register one cycle after the sequencer sets it,
@@ -156,9 +158,12 @@ follows the last data or pad byte directly and the output lags the sequencer by 
 cycle. The record, report and control FIFOs read their block RAM through the RAM's
 own output register (DP16KD with REGMODE OUTREG) into a four-word queue (OUTPUT_REG),
 because an inferred DP16KD has no output register and its clock to output of 5.05 ns
-left too little of the tx cycle. mac_tx pops one word every
+left too little of the tx cycle. These FIFOs also convert the synchronized write
+pointer of their read level from Gray code in two register steps, so the level lags by
+one more cycle and understates the fill. mac_tx pops one word every
 four cycles, so the queue never runs dry once a frame has started. The pops go to the
-FIFOs straight from their flops.
+FIFOs straight from their flops, and the source and header terms of each pop are
+registered a cycle ahead, since loads are at least four cycles apart.
 
 Buffer size and transmit order
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -547,9 +552,10 @@ Known weaknesses
 - Line coverage of the unit testbench has not been measured.
 - The packer assumes that both lanes deliver each output instant within one instant
   of each other and in position order.
-- Out of context the unit meets every clock on seeds 1 and 2, tx at 186.4 and
-  166.5 MHz against 166 MHz (run record net-ooc, eighth run), so tx has no margin on
-  seed 2, where the frame state logic of mac_tx limits it. Seeds 3 and 4 were not run.
+- Out of context tx and rx meet 166 MHz on seeds 1 to 4, at 174.6 MHz and 188.3 MHz
+  at worst (run record net-ooc, reset and clear paths), but dsp misses 100 MHz on
+  seeds 1 and 3 (97.1 and 94.8 MHz) in the packer's own paths, where routing takes
+  about three quarters of the delay.
 - The report cutter checks the descriptor FIFO's room with every word but pushes the
   descriptor a cycle after the last word, so two reports of one word each could meet
   a descriptor FIFO with one free entry and lose the second descriptor. The detector's

@@ -35,6 +35,18 @@ module cdc_fifo #(
     return b;
   endfunction
 
+  // First step of a two-step conversion: the upper bits in full, the lower bits
+  // within their own group, which the upper group's lowest bit then completes
+  localparam int LOW = (A + 1) / 2;
+
+  function automatic logic [A:0] from_gray_grouped(logic [A:0] g);
+    logic [A:0]     b;
+    logic [LOW-1:0] lower;
+    lower = g[LOW-1:0];
+    for (int k = 0; k <= A; k++) b[k] = k >= LOW ? ^(g >> k) : ^(lower >> k);
+    return b;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Resets
   // --------------------------------------------------------------------------
@@ -78,11 +90,16 @@ module cdc_fifo #(
   // leaves a single LUT level behind the writer's enable.
   logic [A:0] write_gray_ahead = (A + 1)'(1), read_bin_at_write = '0;
   logic [A:0] full_gray;
+  (* keep *) logic full_after_write, full_after_idle;
 
   assign write_accept    = write_en && write_ready;
   assign write_ready     = write_side_rst_n && !full;
   assign full_gray       = {~read_gray_at_write[A:A-1], read_gray_at_write[A-2:0]};
   assign write_level     = write_bin - read_bin_at_write;
+
+  // Kept apart, so synthesis does not fold the enable into the compares
+  assign full_after_write = write_gray_ahead == full_gray;
+  assign full_after_idle  = write_gray == full_gray;
 
   always_ff @(posedge write_clk or negedge write_side_rst_n)
     if (!write_side_rst_n) begin
@@ -97,7 +114,7 @@ module cdc_fifo #(
         write_gray       <= write_gray_ahead;
         write_gray_ahead <= to_gray(write_bin + (A + 1)'(2));
       end
-      full              <= write_accept ? write_gray_ahead == full_gray : write_gray == full_gray;
+      full              <= write_accept ? full_after_write : full_after_idle;
       read_bin_at_write <= from_gray(read_gray_at_write);
     end
 
@@ -118,25 +135,37 @@ module cdc_fifo #(
   // Stored and the level are registered from the synchronized write pointer, one cycle
   // late, which keeps them off the reader's path and only ever understates the fill.
   // Stored compares both candidate pointers and the fetch picks one, as on the write side.
+  // With OUTPUT_REG the level's Gray conversion takes two register steps, because its
+  // XOR chain at 1,024 words filled a fast reader's cycle, and the level lags one cycle more.
   logic       stored = 1'b0;
   logic       fetch;
-  logic [A:0] read_gray_ahead = (A + 1)'(1), write_bin_at_read = '0;
+  logic [A:0] read_gray_ahead = (A + 1)'(1), write_bin_at_read = '0, write_grouped_at_read = '0;
+  (* keep *) logic stored_after_fetch, stored_after_idle;
+
+  assign stored_after_fetch = read_gray_ahead != write_gray_at_read;
+  assign stored_after_idle  = read_gray != write_gray_at_read;
 
   always_ff @(posedge read_clk or negedge read_side_rst_n)
     if (!read_side_rst_n) begin
-      read_bin          <= '0;
-      read_gray         <= '0;
-      read_gray_ahead   <= (A + 1)'(1);
-      stored            <= 1'b0;
-      write_bin_at_read <= '0;
+      read_bin              <= '0;
+      read_gray             <= '0;
+      read_gray_ahead       <= (A + 1)'(1);
+      stored                <= 1'b0;
+      write_bin_at_read     <= '0;
+      write_grouped_at_read <= '0;
     end else begin
       if (fetch) begin
         read_bin        <= read_bin + 1'b1;
         read_gray       <= read_gray_ahead;
         read_gray_ahead <= to_gray(read_bin + (A + 1)'(2));
       end
-      stored            <= fetch ? read_gray_ahead != write_gray_at_read : read_gray != write_gray_at_read;
-      write_bin_at_read <= from_gray(write_gray_at_read);
+      stored <= fetch ? stored_after_fetch : stored_after_idle;
+      if (OUTPUT_REG) begin
+        write_grouped_at_read <= from_gray_grouped(write_gray_at_read);
+        write_bin_at_read     <= {write_grouped_at_read[A:LOW],
+                                  write_grouped_at_read[LOW-1:0] ^ {LOW{write_grouped_at_read[LOW]}}};
+      end else
+        write_bin_at_read     <= from_gray(write_gray_at_read);
     end
 
   if (BLOCK_RAM && OUTPUT_REG) begin : memory

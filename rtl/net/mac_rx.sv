@@ -42,13 +42,16 @@ module mac_rx
     always_ff @(posedge clk) {rise_ctl, rise_nibble, fall_ctl, fall_nibble} <= {rise_early, fall_early};
   end
 
+  // The preamble and start delimiter compares are registered with the byte
   logic [7:0] rx_byte;
-  logic       rx_dv, rx_er;
+  logic       rx_dv, rx_er, rx_preamble, rx_start;
 
   always_ff @(posedge clk) begin
-    rx_byte <= {fall_nibble, rise_nibble};
-    rx_dv   <= rise_ctl;
-    rx_er   <= rise_ctl ^ fall_ctl;
+    rx_byte     <= {fall_nibble, rise_nibble};
+    rx_dv       <= rise_ctl;
+    rx_er       <= rise_ctl ^ fall_ctl;
+    rx_preamble <= {fall_nibble, rise_nibble} == 8'h55;
+    rx_start    <= {fall_nibble, rise_nibble} == 8'hD5;
   end
 
   // In-band status between frames
@@ -71,7 +74,7 @@ module mac_rx
   logic        bad;
   logic [8:0]  words;
   logic        too_long;
-  logic [5:0]  frame_bytes;
+  logic [6:0]  frame_bytes;          // counts to 64 and stops
   logic        long_enough;          // 64 bytes or more with the FCS
   logic        room;
   logic        crc_good;
@@ -79,15 +82,22 @@ module mac_rx
   // Room for a whole frame, registered in two steps. The last write of a frame
   // comes at least eight cycles ahead of the next start delimiter (gap and
   // preamble), and the reader only lowers the level, so the lag is safe.
+  // The FIFO's ready flag is registered too, because the FIFO sits by its block
+  // RAM, away from the frame state. A FIFO reset lasts more than a cycle and the
+  // room test keeps the FIFO from filling in a frame, so the flag is only seen a
+  // cycle late at a reset, and a word written in that cycle goes with the reset.
   logic [DEPTH_LOG2:0] level;
+  logic                fifo_open;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      level <= '0;
-      room  <= 1'b0;
+      level     <= '0;
+      room      <= 1'b0;
+      fifo_open <= 1'b0;
     end else begin
-      level <= fifo_level;
-      room  <= fifo_ready && int'(level) <= ROOM;
+      level     <= fifo_level;
+      room      <= fifo_ready && int'(level) <= ROOM;
+      fifo_open <= fifo_ready;
     end
 
   // CRC apart from the frame state, so its enable is one state decode
@@ -98,17 +108,20 @@ module mac_rx
       crc_start <= 1'b0;
       crc_run   <= 1'b0;
     end else begin
-      crc_start <= state == PREAMBLE && rx_dv && rx_byte == 8'hD5;
-      crc_run   <= (state == PREAMBLE && rx_dv && rx_byte == 8'hD5) || (crc_run && rx_dv);
+      crc_start <= state == PREAMBLE && rx_dv && rx_start;
+      crc_run   <= (state == PREAMBLE && rx_dv && rx_start) || (crc_run && rx_dv);
     end
 
   always_ff @(posedge clk)
     if (crc_run && rx_dv) crc <= crc_step(crc_start ? '1 : crc, rx_byte);
 
-  assign crc_good = crc == CRC_RESIDUE;
+  // The check sequence is compared a cycle ahead of its use. The CRC holds still
+  // once rx_dv falls, and the flush states come at least a cycle after that.
+  always_ff @(posedge clk) crc_good <= crc == CRC_RESIDUE;
 
   // Runts under 64 bytes are dropped like bad frames, as IEEE 802.3 does
   logic frame_error;
+  assign long_enough = frame_bytes[6];
   assign frame_error = bad || too_long || !crc_good || !long_enough;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -122,18 +135,17 @@ module mac_rx
       words       <= '0;
       too_long    <= 1'b0;
       frame_bytes <= '0;
-      long_enough <= 1'b0;
       word_valid  <= 1'b0;
       word        <= '0;
     end else begin
       word_valid <= 1'b0;
       case (state)
         IDLE:
-          if (rx_dv && rx_byte == 8'h55) state <= PREAMBLE;
+          if (rx_dv && rx_preamble) state <= PREAMBLE;
 
         PREAMBLE:
           if (!rx_dv)                  state <= IDLE;
-          else if (rx_byte == 8'hD5) begin
+          else if (rx_start) begin
             // Take the frame only if the FIFO can hold a whole one
             state      <= state_t'(room ? FRAME : DISCARD);
             assembly   <= '0;
@@ -143,20 +155,18 @@ module mac_rx
             words      <= '0;
             too_long   <= 1'b0;
             frame_bytes <= '0;
-            long_enough <= 1'b0;
-          end else if (rx_byte != 8'h55) state <= DISCARD;
+          end else if (!rx_preamble) state <= DISCARD;
 
         // A FIFO reset in mid-frame loses the head, so drop the tail too
         FRAME:
-          if (!fifo_ready)
+          if (!fifo_open)
             state <= DISCARD;
           else if (rx_dv) begin
             if (rx_er) bad <= 1'b1;
             // Any byte after the word that ends at 1,522 bytes makes the frame too long,
             // even when the frame ends in a partial word
             if (words == 9'(FRAME_MAX_WORDS - 1)) too_long <= 1'b1;
-            if (frame_bytes == 6'd63) long_enough <= 1'b1;
-            else                      frame_bytes <= frame_bytes + 1'b1;
+            if (!long_enough) frame_bytes <= frame_bytes + 1'b1;
             assembly[8*(3-int'(lane)) +: 8] <= rx_byte;
             lane <= lane + 1'b1;
             if (lane == 2'd3) begin
@@ -174,7 +184,7 @@ module mac_rx
 
         // The held word is the last one unless a partial word follows it
         FLUSH_HELD: begin
-          if (held_valid && fifo_ready) begin
+          if (held_valid && fifo_open) begin
             word_valid <= 1'b1;
             word       <= {lane == 2'd0, (lane == 2'd0) && frame_error, 2'd0, held};
           end
@@ -182,7 +192,7 @@ module mac_rx
         end
 
         FLUSH_PART: begin
-          word_valid <= fifo_ready;
+          word_valid <= fifo_open;
           word       <= {1'b1, frame_error, lane, assembly};
           state      <= IDLE;
         end

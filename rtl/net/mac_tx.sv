@@ -153,25 +153,37 @@ module mac_tx
   logic [8:0]  record_words, report_words, control_words;
   logic [10:0] control_bytes;
 
+  // Header lengths of the waiting descriptors, a step behind the words, so LOAD
+  // takes them without an adder. A holder's word is at least two cycles old at LOAD.
+  logic [15:0] record_udp_length, report_udp_length, record_ip_length, report_ip_length;
+
   // The flags of each source are cleared by the reset that empties its FIFOs, so
   // none of them outlives its holder by the cycle of that lag.
   always_ff @(posedge clk or negedge dsp_fifo_rst_n)
     if (!dsp_fifo_rst_n) begin
-      record_level  <= '0;
-      report_level  <= '0;
-      track_ready   <= 1'b0;
-      record_ready  <= 1'b0;
-      report_ready  <= 1'b0;
-      record_words  <= '0;
-      report_words  <= '0;
+      record_level       <= '0;
+      report_level       <= '0;
+      track_ready        <= 1'b0;
+      record_ready       <= 1'b0;
+      report_ready       <= 1'b0;
+      record_words       <= '0;
+      report_words       <= '0;
+      record_udp_length  <= '0;
+      record_ip_length   <= '0;
+      report_udp_length  <= '0;
+      report_ip_length   <= '0;
     end else begin
-      record_words  <= record_descriptor.words;
-      report_words  <= report_descriptor[8:0];
-      record_level  <= record_data_level;
-      report_level  <= report_data_level;
-      track_ready   <= track_avail;
-      record_ready  <= record_descriptor_avail && record_level >= 11'(record_words);
-      report_ready  <= report_descriptor_avail && report_level >= 11'(report_words);
+      record_words       <= record_descriptor.words;
+      report_words       <= report_descriptor[8:0];
+      record_udp_length  <= 16'd52 + {5'd0, record_words, 2'd0};
+      record_ip_length   <= 16'd72 + {5'd0, record_words, 2'd0};
+      report_udp_length  <= 16'd20 + {5'd0, report_words, 2'd0};
+      report_ip_length   <= 16'd40 + {5'd0, report_words, 2'd0};
+      record_level       <= record_data_level;
+      report_level       <= report_data_level;
+      track_ready        <= track_avail;
+      record_ready       <= record_descriptor_avail && record_level >= 11'(record_words);
+      report_ready       <= report_descriptor_avail && report_level >= 11'(report_words);
     end
 
   always_ff @(posedge clk or negedge ctrl_fifo_rst_n)
@@ -279,8 +291,11 @@ module mac_tx
 
   // The pops are registered, so each one lands in the cycle that loads its word.
   // They go to the FIFOs straight from the flops, because a FIFO ignores a pop
-  // while it is empty and the AND would sit on its fetch path.
+  // while it is empty and the AND would sit on its fetch path. The source and
+  // header terms of each pop are registered a cycle ahead, which is safe because
+  // loads are at least four cycles apart and a cut lasts longer than a cycle.
   logic pop_record, pop_control, pop_report;
+  logic take_record, take_control, take_report;
 
   assign record_data_pop  = pop_record;
   assign control_data_pop = pop_control;
@@ -304,6 +319,27 @@ module mac_tx
   logic        load, shift, load_ahead;
   logic        body_load;
   logic        frame_end;
+
+  // Word and byte counts of the frame that IDLE would choose, formed every cycle in
+  // the order of its choice from the ready flags and words, so that LOAD takes
+  // them without a select on the kind
+  logic [8:0]  load_words;
+  logic [10:0] load_bytes;
+
+  always_ff @(posedge clk)
+    if (record_ready) begin
+      load_words <= 9'd22 + record_words;
+      load_bytes <= 11'd86 + {record_words, 2'd0};
+    end else if (track_ready) begin
+      load_words <= 9'd22;
+      load_bytes <= 11'd86;
+    end else if (control_ready) begin
+      load_words <= control_words;
+      load_bytes <= control_bytes;
+    end else begin
+      load_words <= 9'd14 + report_words;
+      load_bytes <= 11'd54 + {report_words, 2'd0};
+    end
 
   // Word feed: the word in place is sent from its top byte up. A load comes in
   // the cycle of a word's last byte, and once in mid-preamble for the first word,
@@ -357,6 +393,9 @@ module mac_tx
       pop_record            <= 1'b0;
       pop_control           <= 1'b0;
       pop_report            <= 1'b0;
+      take_record           <= 1'b0;
+      take_control          <= 1'b0;
+      take_report           <= 1'b0;
       record_descriptor_pop <= 1'b0;
       track_pop             <= 1'b0;
       control_length_pop    <= 1'b0;
@@ -371,9 +410,12 @@ module mac_tx
       tx_en                 <= 1'b0;
       load                  <= load_ahead;
       shift                 <= state == DATA || (state == PREAMBLE && (count == 4'd3 || count == 4'd4 || count == 4'd7));
-      pop_record            <= load_ahead && !header_more && !dsp_cut && (kind == SAMPLES || kind == TRACKING);
-      pop_control           <= load_ahead && !header_more && !ctrl_cut && kind == CONTROL;
-      pop_report            <= load_ahead && !header_more && !dsp_cut && kind == REPORT;
+      take_record           <= !header_more && !dsp_cut && (kind == SAMPLES || kind == TRACKING);
+      take_control          <= !header_more && !ctrl_cut && kind == CONTROL;
+      take_report           <= !header_more && !dsp_cut && kind == REPORT;
+      pop_record            <= load_ahead && take_record;
+      pop_control           <= load_ahead && take_control;
+      pop_report            <= load_ahead && take_report;
 
       if (load) begin
         words_left <= words_left - 1'b1;
@@ -407,17 +449,7 @@ module mac_tx
             end else if (control_ready) begin
               kind               <= CONTROL;
               control_length_pop <= 1'b1;
-              words_left         <= control_words;
-              words_more         <= 1'b1;
-              header_left        <= '0;
-              header_more        <= 1'b0;
-              data_left          <= control_bytes;
-              data_last          <= 1'b0;
-              short_frame        <= control_bytes < 11'd60;
-              pad_bytes          <= 11'd60 - control_bytes;
-              pad_last           <= control_bytes == 11'd59;
-              count              <= '0;
-              state              <= PREAMBLE;
+              state              <= LOAD;
             end else if (report_ready) begin
               kind                  <= REPORT;
               report_descriptor_pop <= 1'b1;
@@ -426,9 +458,12 @@ module mac_tx
           end
         end
 
-        // Header fields of the chosen frame; the FIFO heads are still in place
+        // Fields of the chosen frame; the FIFO heads are still in place. A control
+        // answer carries its own headers and goes straight to the preamble.
         LOAD: begin
           port        <= kind == REPORT ? report_port : record_port;
+          words_left  <= load_words;
+          data_left   <= load_bytes;
           words_more  <= 1'b1;
           header_more <= 1'b1;
           data_last   <= 1'b0;
@@ -437,29 +472,34 @@ module mac_tx
           count       <= '0;
           state       <= PREPARE;
           case (kind)
+            CONTROL: begin
+              header_left <= '0;
+              header_more <= 1'b0;
+              short_frame <= control_bytes < 11'd60;
+              pad_bytes   <= 11'd60 - control_bytes;
+              pad_last    <= control_bytes == 11'd59;
+              state       <= PREAMBLE;
+            end
             TRACKING: begin
               magic       <= {RECORD_MAGIC, VERSION, TYPE_TRACKING};
               udp_length  <= 16'd52;
-              words_left  <= 9'd22;
+              ip_length   <= 16'd72;
               header_left <= 9'd22;
-              data_left   <= 11'd86;
             end
             REPORT: begin
               magic       <= {REPORT_MAGIC, VERSION, TYPE_REPORT};
               body[0]     <= report_number;
               body[1]     <= {report_descriptor[9], 15'h0, report_fragment};
               report_last <= report_descriptor[9];
-              udp_length  <= 16'd20 + {5'd0, report_words, 2'd0};
-              words_left  <= 9'd14 + report_words;
+              udp_length  <= report_udp_length;
+              ip_length   <= report_ip_length;
               header_left <= 9'd14;
-              data_left   <= 11'd54 + {report_words, 2'd0};
             end
             default: begin
               magic       <= {RECORD_MAGIC, VERSION, TYPE_SAMPLES};
-              udp_length  <= 16'd52 + {5'd0, record_words, 2'd0};
-              words_left  <= 9'd22 + record_words;
+              udp_length  <= record_udp_length;
+              ip_length   <= record_ip_length;
               header_left <= 9'd22;
-              data_left   <= 11'd86 + {record_words, 2'd0};
             end
           endcase
         end
@@ -470,8 +510,7 @@ module mac_tx
           case (count[1:0])
             2'd0: begin
               second_step  <= second_tag - tod_second[7:0];
-              ip_length    <= udp_length + 16'd20;
-              checksum_sum <= 20'(sum_fixed) + 20'(udp_length) + 20'd20;
+              checksum_sum <= 20'(sum_fixed) + 20'(ip_length);
               short_frame  <= data_left < 11'd60;
               pad_bytes    <= 11'd60 - data_left;
               pad_last     <= data_left == 11'd59;

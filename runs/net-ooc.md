@@ -432,3 +432,66 @@ either seed. Resources: 7,372 LUT4, 943 CCU2C, 6,172 TRELLIS_FF, 10 DP16KD (7,33
 and 6,118 before).
 
 Not done: seeds 3 and 4, and a whole-device route.
+
+## Reset and clear paths registered, report FIFOs resized (a97b9af to 14ae0e9)
+
+The repairs of the holders and of the ctrl reset left two new paths in tx. On
+ae99c0e the worst tx path of seeds 2 and 4 started at the synchronized ctrl reset
+level (tx_config_sync), which enabled the clear of the address copies and held the
+frame decision in IDLE in the same cycle, and the holders' reset joined the dsp and
+tx resets in a gate ahead of its synchronizer. mac_tx now registers the pending
+clear and the clear, and the holders' resets come from registers that the tx reset
+clears directly (64d2a8f). The report FIFO grew to 1,024 words and its descriptor
+FIFO to 128 entries for the wait behind a switch (a97b9af).
+
+The first run after these changes fell to tx 136 to 145 MHz on all seeds: Yosys had
+taken the 128-entry descriptor FIFO and its holder's register into a DP16KD, whose
+clock to output (5.05 ns) then started the path. The LUT-RAM build of cdc_fifo now
+asks for distributed RAM. The runs that followed each showed another path, read
+from the nextpnr logs and shortened in 14ae0e9:
+
+    all seeds: report_fifo write_gray_at_read -> nine LUTs (Gray to binary) -> write_bin_at_read
+    seeds 3, 4: ready flag -> IDLE decision -> control counters -> data_left, 5.9 ns
+    seed 1:     state -> load_ahead -> three LUTs -> pop_report, 6.34 ns
+    seed 2:     udp_length (2.84 ns route) -> 3-operand adder -> checksum_sum, 6.80 ns
+    rx seed 1:  rx_fifo full -> write_ready (1.85 ns route) -> frame state -> word, 6.25 ns
+    tx seeds 1, 4: state bit (fanout 252) -> kind select -> data_left, 6.45 ns
+
+Both runs below are `make ooc-net NET_SEEDS="1 2 3 4"`, the first on the unchanged
+ae99c0e, the second on the RTL of 14ae0e9 (the working tree before that commit, with
+the same files). The earlier figures are those of 3fc671a (seeds 1 and 2) and of
+ea7c968 (seeds 3 and 4) in the sections above.
+
+| Clock | Target | Earlier, seeds 1 / 2 / 3 / 4 | ae99c0e | 14ae0e9 |
+|---|---|---|---|---|
+| tx_clk | 166 MHz | 163.3 / 174.7 / 159.5 / 154.2 | 148.2 / 155.0 / 175.8 / 162.7 | 189.3 / 180.6 / 174.6 / 187.3 |
+| rx_clk | 166 MHz | 185.7 / 178.0 / 180.2 / 194.3 | 171.2 / 176.6 / 181.1 / 185.4 | 196.4 / 199.1 / 188.3 / 195.6 |
+| ctrl_clk | 67 MHz | 88.6 / 92.9 / 91.8 / 88.5 | 84.2 / 75.5 / 94.1 / 90.8 | 92.7 / 93.6 / 84.4 / 92.6 |
+| dsp_clk | 100 MHz | 101.5 / 103.1 / 107.5 / 104.3 | 109.3 / 101.4 / 106.0 / 104.6 | 97.1 / 102.8 / 94.8 / 102.1 |
+
+tx and rx now meet 166 MHz on all four seeds, above the earlier figures on every
+seed. What limits them now is a FIFO's read side (synchronized write pointer to
+the stored compare, 5.3 to 5.7 ns on seeds 1 and 3), the sequencer into the check
+sequence stage (seed 2) and the level of an OUTPUT_REG queue (seed 4), and for rx
+the frame state of mac_rx (5.0 to 5.3 ns). Routing is about 70 % of each path.
+
+    seed 1: tx_clk       189.3 MHz, target 166.0 MHz, met
+    seed 3: tx_clk       174.6 MHz, target 166.0 MHz, met
+    seed 1: dsp_clk       97.1 MHz, target 100.0 MHz, MISSED
+    seed 3: dsp_clk       94.8 MHz, target 100.0 MHz, MISSED
+
+dsp misses 100 MHz on seeds 1 and 3, in the packer's own logic (the settings through
+the rate test into the packer state, 10.30 ns, and the successor count, 10.55 ns),
+with 7.9 to 8.0 ns of routing. That logic is unchanged, and on ae99c0e dsp met with
+1.4 % to spare on seed 2. The recorder now also writes the larger report FIFOs,
+which moves its placement, and the cause was not pursued further. A change of the
+rx side alone (the registered CRC compare) moved tx on seed 4 from 169.7 to 141.5 MHz
+through a different synthesis of the report FIFO's level, so a single run says
+little about a small change.
+
+Resources (14ae0e9): 7,411 LUT4, 947 CCU2C, 6,282 TRELLIS_FF, 245 TRELLIS_DPR16X4
+(the 128-entry descriptor FIFO adds 21), 10 DP16KD, against 7,333 LUT4, 6,118
+TRELLIS_FF and 224 TRELLIS_DPR16X4 on ae99c0e.
+
+Not done: dsp on seeds 1 and 3, hold figures (not read), and a whole-device route
+with these changes, which is the figure that counts (tx at 125 MHz).

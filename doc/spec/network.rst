@@ -206,30 +206,32 @@ configuration at every instant overruns the packer whatever the FIFO sizes.
 Reports rank last, so they wait while sample packets, tracking records or control
 answers are ready. Their busiest setting is D = 2 with 51 slots, N = 256 and P = 1
 (the detector section, subband mask and rate). Every slot then sends a report of 12
-words (126 byte times on the wire) and posts an update, which leaves as a tracking
-record, in every block of 24,576 dsp cycles (327.7 us, 40,960 byte times). Beside
-600 Mb/s of recording the other frames have 33 % of the link, 13,517 byte times a
-block. The 51 records and 51 reports take 5,610 and 6,426 of them, which leaves 1,480
-byte times a block (3.6 % of the link) that control answers must not exceed on
-average at this setting.
+words (48 + 78 = 126 byte times on the wire) and posts an update, which leaves as a
+tracking record, in every block of 24,576 dsp cycles (327.7 us at 75 MHz, 40,960 byte
+times). Beside 600 Mb/s of recording the other frames have 0.33 x 40,960 = 13,517
+byte times a block. The 51 records take 51 x 110 = 5,610 of them and the 51 reports
+51 x 126 = 6,426, which leaves 1,481 byte times a block (3.6 % of the link) that
+control answers must not exceed on average at this setting.
 
-The longest wait of the report stream comes at a switch. The switch's 64 records take
-21,300 byte times (171 us, 12,800 dsp cycles) behind the samples, and a maximum-size
-control answer among them lengthens this to 26,000 byte times (208 us, 15,600 dsp
-cycles). In that time no report leaves, and the detector reads the page of the
-partial block before the switch and can finish all 51 of its reports (612 words). The
-next page starts a block after the switch, outside the wait. Reports of the page before
-may still be waiting. That page is read in the partial block of 18,624 dsp cycles
-(31,040 byte times, 10,243 of them spare), in which the 51 update records and one
-maximum-size control answer leave first, so at least 24 of its 51 reports leave before
+The longest wait of the report stream comes at a switch. The switch's records take
+64 x 110 / 0.33 = 21,300 byte times (171 us, 12,800 dsp cycles) behind the samples,
+and a maximum-size control answer among them lengthens this to (7,040 + 1,538) / 0.33
+= 26,000 byte times (208 us, 15,600 dsp cycles). In that time no report leaves, and
+the detector reads the page of the partial block before the switch and can finish
+all 51 of its reports (612 words). The next page starts a block after the switch,
+outside the wait. Reports of the page before may still be waiting. That page is read
+in the partial block of 18,624 dsp cycles (31,040 byte times, 0.33 x 31,040 = 10,243
+of them spare), in which the 51 update records and one maximum-size control answer
+leave first, so (10,243 - 5,610 - 1,538) / 126 = 24 of its 51 reports leave before
 the switch. The report FIFO therefore holds at most 27 + 51 = 78 reports (936 words),
 or 15 + 51 = 66 reports (792 words) without control answers. At D = 1 with 25 slots
-the wait spans two pages of 25 reports, and the bound is 75 reports (900 words). The
-report FIFO holds 1,024 words, in the same two block RAM tiles that 512 words would
-take. Its descriptor FIFO holds 128 descriptors, as many as reports of 8 words (format
-1) fill the word FIFO, so the word FIFO limits. The recorder therefore takes every
-report at this setting, and the detector's page budget needs no allowance for the
-wait.
+the partial block before a switch (6,336 dsp cycles) leaves no time for reports, and
+the wait, with the 25 updates that apply within it, spans two pages, so the bound is
+3 x 25 = 75 reports (900 words). The report FIFO holds 1,024 words, in the same two
+block RAM tiles that 512 words would take. Its descriptor FIFO holds 128 descriptors,
+as many as reports of 8 words (format 1) fill the word FIFO, so the word FIFO limits.
+The recorder therefore takes every report at these settings, and the detector's page
+budget needs no allowance for the wait.
 
 The unit testbench logs the peak write level of the record FIFO. Case record_600
 peaks at 491 words and record_burst at 480 words, and both cases fail when the level

@@ -340,6 +340,36 @@ sim-detector-seconds: $(DET_BUILD)/unit_13/tb_detector model/olr/detector.py
 	done
 
 # ----------------------------------------------------------------------------
+# Detector unit with a setting changed while a report is held, outside CI
+# ----------------------------------------------------------------------------
+# The DR-7 case at P = 1, with a second of 1,500 outputs so that N = 512 reads its
+# pages in time, pauses at time step 1,600 while the partial block of second 0 is
+# reported. The stream is held from word 8 of a report, then LENGTH_LOG2 goes from
+# 8 to 9 or D from 2 to 4. Word 1 of every report must give the length and D in
+# force when its period began, and at least one report must be held through the
+# change.
+DET_CHANGE := $(DET_BUILD)/change
+
+.PHONY: sim-detector-change
+
+sim-detector-change: $(DET_BUILD)/unit_13/tb_detector model/olr/detector.py
+	@rm -rf $(DET_CHANGE) && mkdir -p $(DET_CHANGE)
+	cd model && $(PYTHON) -m olr.detector case $(abspath $(DET_CHANGE))/dr7_1500 --period 1 \
+	    --decimation 2 --second-outputs 1500 --pace 96 --restart 1600 \
+	    > $(abspath $(DET_CHANGE))/dr7_1500.model.log
+	@pids=""; for c in length:9 decimation:4; do \
+	  $(DET_BUILD)/unit_13/tb_detector +case=$(DET_CHANGE)/dr7_1500 +change_$${c%%:*}=$${c#*:} \
+	      > $(DET_CHANGE)/$${c%%:*}.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; wait $$pids
+	@failed=""; for kind in length decimation; do \
+	  log=$(DET_CHANGE)/$$kind.log; \
+	  grep "tb_detector:" $$log; \
+	  grep -qx PASS $$log || { grep -v "^tb_detector:\|^- \|^$$" $$log | head -5; \
+	                           echo "change of $$kind FAILED"; failed="$$failed $$kind"; }; \
+	done; test -z "$$failed" || { echo "change cases failed:$$failed"; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Carrier phase and amplitude against noiseless tones
 # ----------------------------------------------------------------------------
 # Every report, update and SRAM B word is compared with the model, and each report

@@ -1335,11 +1335,42 @@ model, OVERRUNS 0, DR-7 criteria not evaluated). The run record of the detector 
 production seconds lists its results. The unit testbench also checks that
 ``block_frames`` reads N x D after the configuration.
 
-Not run: lost lane words and overruns, a change of D or of the configuration while
-running, a restart from a settings write or a change of D while a report is under way,
-a reset with P = 1 at a D other than 2, a reset while an SRAM response FIFO is full,
-``make test-detector`` as a whole on the present finishing step, ``make
-sim-detector-seconds`` with the report rule check, the straddle cases
+Also outside CI, ``make sim-detector-change`` holds a report across a restart. It runs
+the unit testbench with ``FFT_LOG2_MAX = 13`` on the DR-7 stimulus at P = 1 with a
+second of 1,500 outputs, so that the page before the partial block is read in time at
+N = 512 as well. The stimulus pauses at time step 1,600 while the partial block of
+second 0 is reported, and ``report_ready`` is held low from the cycle in which word 8
+of a report is taken, which leaves the four-word queue room for the first word of the
+next report. 2,000 cycles later LENGTH_LOG2 is written from 8 to 9, or D changes from 2
+to 4, and the stream is released 300 cycles after that. No stimulus follows a change of
+D, because the model's samples are at the old D. Every report before the change must
+equal the model's, word 1 of every report must give the length and D in force when its
+period began, at least one report must be held through the change, and after a change
+of length at least one must come from a later period. The target takes about 55 s, 44 s
+of it in the build. Its results on the RTL of fe6f8bb are listed below.
+
+=========================================  =======================================  ======
+Case                                       Result                                   State
+=========================================  =======================================  ======
+LENGTH_LOG2 8 to 9 with a report held      held report L = 8, D = 2, 98 reports     fails
+                                           after it L = 9; held report's period
+                                           number and start read 0
+D 2 to 4 with a report held                held report L = 8, D = 2; its period     fails
+                                           number and start read 0
+Word 1 length from the register copy       held report L = 9                        caught
+(must fail)
+Word 1 D from ``decimation`` (must fail)   held report D = 4                        caught
+=========================================  =======================================  ======
+
+Both cases fail on words 1 and 2 of the held report alone. The restart sweeps the period
+table while the report waits, and its period number (5) and start (second 0, index
+1,280) are formed from the swept entry.
+
+Not run: lost lane words and overruns, a comparison with the model after a change of D
+or of the configuration while running, a restart from a settings write other than
+LENGTH_LOG2 while a report is under way, a reset with P = 1 at a D other than 2, a
+reset while an SRAM response FIFO is full, ``make test-detector`` as a whole on the
+present finishing step, ``make sim-detector-seconds`` with the report rule check, the straddle cases
 in the RTL beyond those the DR-7 stimulus contains (every update a straddling block),
 and the four-state Icarus run (``fft_twiddle`` builds its
 table with a constant function of an unpacked array, which Icarus refuses).
@@ -1407,7 +1438,9 @@ Weaknesses
   as they arrive (at most 7 words in the read monitor run). Only the fill testbench,
   with a consumer of its own, fills it. No reset falls inside a full FIFO, and the fill
   testbench uses the middle board delays only.
-* reset_mem_p1 is the only case that meets a report with a restart.
+* In CI, reset_mem_p1 is the only case that meets a report with a restart, and its
+  report is left out of the checks. Outside CI the change cases of ``make
+  sim-detector-change`` hold one, and its period number and start read 0.
 * The page before a partial block must be read within the partial block, which fails
   above 35 slots at D = 10 with N = 8,192. The partial block is then lost (OVERRUNS).
   The model reads every page, and no testbench case reaches this.

@@ -243,10 +243,18 @@ module tb_detector;
   int    reset_time = 0;          // first time step driven after the reset
   int    reports_after = 0, late_reports = 0;
 
+  // Change of a setting while a report is held: +change_length=L or
+  // +change_decimation=D at the time step of the restart file
+  string change_kind = "";
+  int    change_value = 0;
+  logic  change_done = 1'b0;
+
   initial begin
     int file;
     void'($value$plusargs("reset=%s", reset_kind));
-    if (reset_kind != "") begin
+    if ($value$plusargs("change_length=%d", change_value))     change_kind = "length";
+    if ($value$plusargs("change_decimation=%d", change_value)) change_kind = "decimation";
+    if (reset_kind != "" || change_kind != "") begin
       file = $fopen({directory, "/restart.txt"}, "r");
       if (file == 0) $fatal(1, "no restart file in %s", directory);
       if ($fscanf(file, "%d %d %d", reset_step, reports_before, updates_before) != 3)
@@ -265,8 +273,8 @@ module tb_detector;
   // Both lanes take a word in the same cycle, then the step idles to its end
   always @(negedge dsp_clk) begin
     dec = '0;
-    if (driving && next_word < words.size() && !(reset_kind != "" && !reset_done
-        && words[next_word].time_step >= reset_step)) begin
+    if (driving && next_word < words.size() && !((reset_kind != "" && !reset_done
+        || change_kind != "" && !change_done) && words[next_word].time_step >= reset_step)) begin
       if (words[next_word].time_step != time_now && step_cycle >= pace) begin
         time_now   = words[next_word].time_step;
         step_cycle = 0;
@@ -291,8 +299,13 @@ module tb_detector;
   // --------------------------------------------------------------------------
   int updates_seen = 0, updates_taken = 0, late_updates = 0;
 
+  // After a change of setting the model no longer applies
+  logic model_off = 1'b0;
+
   always @(posedge dsp_clk)
-    if (update.stb) begin
+    if (update.stb && model_off)
+      updates_seen++;
+    else if (update.stb) begin
       if (expected_updates.size() == 0) begin
         errors++;
         $display("%t unexpected update slot %0d", $time, update.slot);
@@ -366,7 +379,9 @@ module tb_detector;
   // Words into the report being sent, and reports sent
   int report_words = 0, reports_sent = 0;
 
-  always @(posedge dsp_clk) report_ready <= ($urandom % 4 != 0);
+  logic hold_reports = 1'b0;
+
+  always @(posedge dsp_clk) report_ready <= !hold_reports && ($urandom % 4 != 0);
 
   // After a reset every new report must cover a period that began after it,
   // in output samples of the simulation second
@@ -384,15 +399,16 @@ module tb_detector;
   logic [31:0] report_head;
   initial void'($value$plusargs("partial=%s", partial_kind));
 
-  task automatic check_short_rule(input logic [31:0] head, input logic [31:0] start);
+  task automatic check_short_rule(input logic [31:0] head, input logic [31:0] start,
+                                  input int period_log2, input int period_decimation);
     int   outputs, partial, last_block, first_block;
     logic holds_partial, short_expected;
-    outputs        = second_frames / decimation_value;
-    partial        = (outputs - 1) % (1 << length_log2) + 1;
-    last_block     = (outputs - 1) >> length_log2;
-    first_block    = int'(start[20:0]) >> length_log2;
+    outputs        = second_frames / period_decimation;
+    partial        = (outputs - 1) % (1 << period_log2) + 1;
+    last_block     = (outputs - 1) >> period_log2;
+    first_block    = int'(start[20:0]) >> period_log2;
     holds_partial  = first_block + int'(head[7:0]) - 1 >= last_block;
-    short_expected = holds_partial && 2 * partial < (1 << length_log2);
+    short_expected = holds_partial && 2 * partial < (1 << period_log2);
     short_periods += int'(head[8]);
     if (head[8] && !head[11] && !head[9]) short_detections++;
     if (holds_partial && head[10]) partial_posts++;
@@ -403,14 +419,63 @@ module tb_detector;
     end
   endtask
 
+  // Word 1 of every report must give the length and D in force when its period
+  // began. Entry k holds the settings from the sample of key setting_from[k] on.
+  longint      setting_from [$];
+  int          setting_log2 [$], setting_decimation [$];
+  logic        change_written = 1'b0, report_after_change = 1'b0;
+  logic [31:0] report_settings;
+  int          held_reports = 0, changed_reports = 0, setting_errors = 0;
+
+  function automatic longint sample_key(input int second, input int index);
+    return longint'(second % 256) << 21 | longint'(index);
+  endfunction
+
+  initial begin
+    #1;
+    setting_from.push_back(0);
+    setting_log2.push_back(length_log2);
+    setting_decimation.push_back(decimation_value);
+  end
+
+  function automatic int setting_at(input logic [31:0] start);
+    int k;
+    k = setting_from.size() - 1;
+    while (k > 0 && setting_from[k] > sample_key(int'(start[31:24]), int'(start[20:0]))) k--;
+    return k;
+  endfunction
+
+  task automatic check_report_settings(input logic [31:0] head, input logic [31:0] settings,
+                                       input logic [31:0] start, input int k);
+    if (k < setting_from.size() - 1 && report_after_change) held_reports++;
+    if (k > 0 && k == setting_from.size() - 1) changed_reports++;
+    if (settings[15:12] != 4'(setting_log2[k]) || settings[11:0] != 12'(setting_decimation[k])) begin
+      errors++;
+      setting_errors++;
+      $display("%t report of slot %0d from second %0d index %0d: word 1 gives L = %0d, D = %0d, its period began at L = %0d, D = %0d",
+               $time, head[21:16], start[31:24], start[20:0], settings[15:12], settings[11:0],
+               setting_log2[k], setting_decimation[k]);
+    end
+  endtask
+
   always @(posedge dsp_clk)
     if (report.stb && report_ready) begin
       if (exempt) begin
         if (report.last) exempt <= 1'b0;
       end else begin
-        if (report_words == 0) report_head = report.data;
+        if (report_words == 0) begin
+          report_head         = report.data;
+          report_after_change = change_written;
+        end
+        if (report_words == 1) report_settings = report.data;
         if (report_words == 2) begin
-          check_short_rule(report_head, report.data);
+          logic [31:0] start;
+          int          k;
+          // The period's start is the model's while the model applies
+          start = model_off || expected_reports.size() == 0 ? report.data : expected_reports[0];
+          k     = setting_at(start);
+          check_short_rule(report_head, report.data, setting_log2[k], setting_decimation[k]);
+          check_report_settings(report_head, report_settings, start, k);
           report_seconds[int'(report.data[31:24])]++;
         end
         if (reset_done && report_words == 2) begin
@@ -424,7 +489,12 @@ module tb_detector;
                      $time, start, reset_time);
           end
         end
-        if (expected_reports.size() == 0) begin
+        if (model_off) begin
+          if (report.last != (report_words == report_length(report_head) - 1)) begin
+            errors++;
+            $display("%t report word %0d: last %b", $time, report_words, report.last);
+          end
+        end else if (expected_reports.size() == 0) begin
           errors++;
           $display("%t unexpected report word %h", $time, report.data);
         end else begin
@@ -839,6 +909,48 @@ module tb_detector;
       repeat (300) @(posedge dsp_clk);
       check_register(12'h010, 32'h2);
     end
+
+    if (change_kind != "") begin
+      wait (words[next_word].time_step >= reset_step);
+      // Hold the stream as word 8 of a report is taken, so that its last three
+      // words leave room in the four-word queue for the first of the next report
+      do @(negedge dsp_clk); while (!(report.stb && report_ready && report_words == 8));
+      hold_reports = 1'b1;
+      repeat (2000) @(posedge dsp_clk);
+      if (change_kind == "length") begin
+        write_register(12'h002, change_value);
+        length_log2 = change_value;
+      end else begin
+        @(negedge dsp_clk) decimation = 12'(change_value);
+        decimation_value = change_value;
+      end
+      change_written = 1'b1;
+      setting_from.push_back(sample_key(words[next_word].second, words[next_word].index));
+      setting_log2.push_back(length_log2);
+      setting_decimation.push_back(decimation_value);
+
+      // The restart runs with the report still held
+      repeat (300) @(posedge dsp_clk);
+      if (block_frames != 25'(decimation_value << length_log2)) begin
+        errors++;
+        $display("block_frames %0d after the change, expected %0d", block_frames,
+                 decimation_value << length_log2);
+      end
+      hold_reports = 1'b0;
+      repeat (300) @(posedge dsp_clk);
+      check_register(12'h010, 32'h2);
+
+      // The model's reports and updates end at the change. Its samples are at
+      // the old D, so none are driven after a change of D.
+      skip_to_restart();
+      expected_reports = {};
+      expected_updates = {};
+      model_off = 1'b1;
+      $display("tb_detector: %s changed to %0d at time step %0d with a report held",
+               change_kind, change_value, words[next_word].time_step);
+      if (change_kind == "decimation") next_word = words.size();
+      change_done = 1'b1;
+    end
     wait (next_word == words.size());
     // The last pages are read, transformed and reported within a block time
     repeat (2 * pace * (1 << length_log2)) @(posedge dsp_clk);
@@ -854,7 +966,9 @@ module tb_detector;
     end
 
     // SRAM B against the model's sums
-    begin
+    if (model_off)
+      $display("tb_detector: SRAM B not compared after the change");
+    else begin
       int mismatches = 0;
       foreach (sram_addresses[k])
         if (sram_b.memory[sram_addresses[k]] !== sram_values[k]) begin
@@ -876,8 +990,20 @@ module tb_detector;
       errors++;
       $display("%0d report words missing", expected_reports.size());
     end
-    // Cases other than DR-7, and the reset cases, compare with the model only
-    if ($test$plusargs("no_criteria") || reset_done)
+    if (change_done) begin
+      $display("tb_detector: %0d reports held through the change, %0d from periods after it, %0d with word 1 wrong",
+               held_reports, changed_reports, setting_errors);
+      if (held_reports == 0) begin
+        errors++;
+        $display("no report was held through the change");
+      end
+      if (change_kind == "length" && changed_reports == 0) begin
+        errors++;
+        $display("no report from a period after the change");
+      end
+    end
+    // Cases other than DR-7, and the reset and change cases, compare with the model only
+    if ($test$plusargs("no_criteria") || reset_done || change_done)
       $display("tb_detector: DR-7 criteria not evaluated");
     else
       for (int k = 0; k < 2; k++) begin

@@ -151,7 +151,7 @@ pack: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
 # $(BUILD)/full-<group>.log; full fails when any group fails or a run of FULL_RUNS is in
 # no group.
 FULL_ROUTE := pnr-seeds pack cdc-check cdc-bounds related-hold
-FULL_SIM   := sim-full gate-smoke fourstate coverage-all
+FULL_SIM   := sim-full gate-smoke fourstate coverage-all sim-detector-change
 FULL_LONG  := top-full
 
 full: $(BUILD)/synth/$(TOP).json

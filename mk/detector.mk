@@ -351,6 +351,7 @@ sim-detector-seconds: $(DET_BUILD)/unit_13/tb_detector model/olr/detector.py
 DET_CHANGE := $(DET_BUILD)/change
 
 .PHONY: sim-detector-change
+FULL_RUNS += sim-detector-change
 
 sim-detector-change: $(DET_BUILD)/unit_13/tb_detector model/olr/detector.py
 	@rm -rf $(DET_CHANGE) && mkdir -p $(DET_CHANGE)

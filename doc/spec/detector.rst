@@ -1347,24 +1347,20 @@ D, because the model's samples are at the old D. Every report before the change 
 equal the model's, word 1 of every report must give the length and D in force when its
 period began, at least one report must be held through the change, and after a change
 of length at least one must come from a later period. The target takes about 55 s, 44 s
-of it in the build. Its results on the RTL of fe6f8bb are listed below.
+of it in the build. Its results are listed below.
 
 =========================================  =======================================  ======
 Case                                       Result                                   State
 =========================================  =======================================  ======
-LENGTH_LOG2 8 to 9 with a report held      held report L = 8, D = 2, 98 reports     fails
-                                           after it L = 9; held report's period
-                                           number and start read 0
-D 2 to 4 with a report held                held report L = 8, D = 2; its period     fails
-                                           number and start read 0
+LENGTH_LOG2 8 to 9 with a report held      held report L = 8, D = 2, period 5,      passes
+                                           second 0 index 1,280; 98 reports after
+                                           it L = 9
+D 2 to 4 with a report held                held report L = 8, D = 2, period 5,      passes
+                                           second 0 index 1,280
 Word 1 length from the register copy       held report L = 9                        caught
 (must fail)
 Word 1 D from ``decimation`` (must fail)   held report D = 4                        caught
 =========================================  =======================================  ======
-
-Both cases fail on words 1 and 2 of the held report alone. The restart sweeps the period
-table while the report waits, and its period number (5) and start (second 0, index
-1,280) are formed from the swept entry.
 
 Not run: lost lane words and overruns, a comparison with the model after a change of D
 or of the configuration while running, a restart from a settings write other than
@@ -1440,7 +1436,7 @@ Weaknesses
   testbench uses the middle board delays only.
 * In CI, reset_mem_p1 is the only case that meets a report with a restart, and its
   report is left out of the checks. Outside CI the change cases of ``make
-  sim-detector-change`` hold one, and its period number and start read 0.
+  sim-detector-change`` hold one and check every word of it.
 * The page before a partial block must be read within the partial block, which fails
   above 35 slots at D = 10 with N = 8,192. The partial block is then lost (OVERRUNS).
   The model reads every page, and no testbench case reaches this.

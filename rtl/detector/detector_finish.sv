@@ -51,8 +51,6 @@ module detector_finish
   // The period entry leaves the block RAM into a flop before any logic
   period_t period;
 
-  always_ff @(posedge clk) period <= period_read;
-
   // --------------------------------------------------------------------------
   // Loop state per slot
   // --------------------------------------------------------------------------
@@ -259,6 +257,11 @@ module detector_finish
   logic [12:0] points_last, half;
   logic [6:0]  frequency_steps, lead_bits;
   logic [TIME_BITS:0] block_halves;
+
+  // The period entry is held while a report is sent, because a restart in that
+  // time clears the period table and the report must still name its own period
+  always_ff @(posedge clk)
+    if (state != REPORT) period <= period_read;
 
   // The length changes only during a restart, so a local copy and its derived
   // values are registered. The copy keeps the register's own decode out of the

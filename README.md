@@ -29,7 +29,7 @@ The test command is `make test`. `.ci/run` installs what it needs and calls it.
 | `make model` | the Murphi protocol models (rumur) |
 | `make figures-detector` | the detector's pull-in and detection-rate figures |
 | `make sim-detector-busiest` | the detector unit at D = 2 with 51 slots, N = 256 and P = 1 (runs/detector-busiest) |
-| `make sim-detector-change` | the detector unit with LENGTH_LOG2 or D changed while a report is held (outside CI) |
+| `make sim-detector-change` | the detector unit with LENGTH_LOG2 or D changed while a report is held (outside CI, in `make full`) |
 | `make sim-detector-carrier-long` | the carrier phase and amplitude cases at N = 8,192 (runs/detector-carrier) |
 | `make changes-decimator` | every change between two of the eleven legal D (110 runs) in the decimator unit testbench, built with the top level's channelizer delay, each compared with the model with OVERFLOWS required to read 0 (outside CI and `make full`) |
 | `make host-tests` | the flash update program against a receiver model (in `make test`) |
@@ -465,10 +465,6 @@ Function
   section).
 - A dsp reset cuts a detector report part-way out, so the report stream is left without
   its last word.
-- A detector report held through a restart carries period number 0 and start 0 in words
-  1 and 2, because the restart sweeps the period table while the report waits; its
-  length and D are right (`make sim-detector-change` fails on both cases, detector
-  section of the specification, verification).
 - The device accepts a REBOOT write while a flash command still runs, and PROGRAMN falls
   1 ms later regardless, so a page program sent just before the reboot is cut. A
   top-level test of the update program showed it (a program that rebooted straight after

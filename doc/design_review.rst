@@ -436,8 +436,12 @@ targets named are in CI unless the row says otherwise.
      - ``make sim-detector-busiest`` (outside CI) on release 1.0's detector (ce0ba18, run
        record detector-busiest): the page before a partial block takes 19,282 of 18,624
        cycles without updates and a page with posted rate steps 32,310 of 24,576, so the
-       release 1.0 detector misses the setting. The run of the upgraded detector with
-       600 Mb/s of recording is not yet made.
+       release 1.0 detector misses the setting. Top-level cases switch_recording_600_d1
+       and switch_recording_600_d2 (``make sim-full``): a selection and predict switch
+       beside 600 Mb/s of recording at D = 1 with 25 detector slots and at this setting
+       must leave OVERRUNS 0 and lose no block. With eight report descriptors (ae99c0e)
+       OVERRUNS reads 2 and 1 and reports of the switch are lost; with 1,024 report
+       words and 128 descriptors, sized in the network section, both pass (3b7359d).
    * - FU-4
      - X[k] of a tone of amplitude A is A N L(d) before the halvings. The draft never
        divided by N, so a 1,000 LSB tone read 256,000 at N = 256, and it undid

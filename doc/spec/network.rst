@@ -554,10 +554,10 @@ Known weaknesses
 - Line coverage of the unit testbench has not been measured.
 - The packer assumes that both lanes deliver each output instant within one instant
   of each other and in position order.
-- Out of context tx and rx meet 166 MHz on seeds 1 to 4, at 174.6 MHz and 188.3 MHz
-  at worst (run record net-ooc, reset and clear paths), but dsp misses 100 MHz on
-  seeds 1 and 3 (97.1 and 94.8 MHz) in the packer's own paths, where routing takes
-  about three quarters of the delay.
+- Out of context tx and rx meet 166 MHz on seeds 1 to 4, at 175.3 MHz and 178.3 MHz
+  at worst, but dsp misses 100 MHz on seed 3 (96.8 MHz) on a packer path through the
+  bank index's carry chain, where routing takes two thirds of the delay (run record
+  net-ooc, both repairs together).
 - The report cutter checks the descriptor FIFO's room with every word but pushes the
   descriptor a cycle after the last word, so two reports of one word each could meet
   a descriptor FIFO with one free entry and lose the second descriptor. The detector's

@@ -495,3 +495,30 @@ TRELLIS_FF and 224 TRELLIS_DPR16X4 on ae99c0e.
 
 Not done: dsp on seeds 1 and 3, hold figures (not read), and a whole-device route
 with these changes, which is the figure that counts (tx at 125 MHz).
+
+## Both repairs together (3b7359d)
+
+The network unit of 3b7359d carries the D in the decimator's words (c8feb71) and the
+reset, clear and FIFO changes above. The detector commits after it leave the network
+unit unchanged, so these figures hold for 6012e45 too. `make ooc-net NET_SEEDS="1 2 3
+4"`:
+
+    seed 1: tx_clk 187.8 MHz, rx_clk 191.9, ctrl_clk 91.4, dsp_clk 106.1
+    seed 2: tx_clk 196.5 MHz, rx_clk 178.3, ctrl_clk 94.3, dsp_clk 101.8
+    seed 3: tx_clk 175.3 MHz, rx_clk 189.7, ctrl_clk 93.2, dsp_clk  96.8 (MISSED)
+    seed 4: tx_clk 192.6 MHz, rx_clk 184.5, ctrl_clk 92.2, dsp_clk 110.6
+
+| Clock | Target | Floor, seeds 1 / 2 / 3 / 4 | 3b7359d |
+|---|---|---|---|
+| tx_clk | 166 MHz | 163.3 / 174.7 / 159.5 / 154.2 | 187.8 / 196.5 / 175.3 / 192.6 |
+| rx_clk | 166 MHz | 185.7 / 178.0 / - / - | 191.9 / 178.3 / 189.7 / 184.5 |
+| dsp_clk | 100 MHz | - | 106.1 / 101.8 / 96.8 / 110.6 |
+
+Every tx and rx figure holds its floor and the 166 MHz target; rx on seed 2 holds its
+floor by 0.3 MHz. The packer's rate test is gone from its WAIT decision with the
+per-bank checks of c8feb71, and dsp misses 100 MHz on seed 3 alone: 10.33 ns from a
+packer flop through a carry chain on the bank index (the successor test's increment,
+by its cell names) and nine LUT levels into another packer flop, 6.86 ns of it route. The target run fails on that line, as it must.
+Resources: 7,458 LUT4, 963 CCU2C, 6,336 TRELLIS_FF, 245 TRELLIS_DPR16X4, 10 DP16KD.
+
+Not done: hold figures, and a change for the dsp path of seed 3.

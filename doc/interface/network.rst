@@ -156,7 +156,10 @@ and the top 32 bits at offset 20 read as a phase in units of 2^-32 cycle.
 The flags are bit 0 discontinuity (the first packet after a gap, a restart or a
 packer overrun), bit 1 time unknown (the time of day was not known when the packet
 left) and bit 2 lost (payload words were dropped while the tx side was in reset, so
-the payload is short).
+the payload is short). A packet starts after a gap when its first instant does not
+follow the instant recorded before it, at the next index of the same second or at
+index 0 of the next second. The first packet of a new D usually starts after a gap,
+because the indexes of the two D do not follow each other.
 
 The second is the 32-bit time-of-day second whose low byte equals the second tag of
 the samples, taken as the value nearest the time of day when the packet leaves.

@@ -26,14 +26,16 @@ def reports(root, name, figures):
 
 
 def main():
-    good = {"1": (170.1, 190.2), "2": (175.0, 181.4), "3": (166.4, 170.0), "4": (168.9, 194.3)}
+    good = {"1": (170.1, 190.2), "2": (175.0, 181.4), "3": (166.4, 180.2), "4": (168.9, 194.3)}
     cases = [
         ("targets met and floors held on seeds 1 to 4", good, "1 2 3 4", 0, None),
         ("tx and rx of 8b6d2fd on seeds 1 and 2", {"1": (154.2, 164.3), "2": (166.2, 180.3)},
          "1 2", 1, "seed 2: tx_clk       166.2 MHz, floor  174.7 MHz, BELOW"),
         ("seed 2 meets 166 MHz but rx falls below its floor", dict(good, **{"2": (175.0, 177.9)}),
          "1 2", 1, "seed 2: rx_clk       177.9 MHz, floor  178.0 MHz, BELOW"),
-        ("seed 3 has no rx floor", {"3": (166.4, 166.1)}, "3", 0, None),
+        ("seed 4 meets 166 MHz but rx falls below its floor", {"4": (168.9, 184.5)}, "4", 1,
+         "seed 4: rx_clk       184.5 MHz, floor  194.3 MHz, BELOW"),
+        ("seed 5 has no floor", {"5": (166.4, 166.1)}, "5", 0, None),
         ("a seed's report is missing", {"1": good["1"]}, "1 2", 1, "seed 2: no report"),
     ]
     failures = []

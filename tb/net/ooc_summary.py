@@ -10,14 +10,15 @@ import sys
 # rgmii_rxc is reported under the name of the rx_clk output that it drives
 TARGETS = {"tx_clk": 166.0, "tx_clk90": 166.0, "rx_clk": 166.0, "ctrl_clk": 67.0, "dsp_clk": 100.0}
 
-# Floors by seed: the figures recorded before on that seed (tx on 7d85fe0 and ea7c968,
-# rx on 3fc671a). A later run of the same seed must not fall below them, even where it
-# meets the target. A seed or clock missing here has no floor.
+# Floors by seed: the figures recorded before the reset and clear repairs on that seed
+# (tx on 7d85fe0 and ea7c968, rx on 3fc671a and ea7c968). A later run of the same seed
+# must not fall below them, even where it meets the target. A seed missing here has no
+# floor.
 FLOORS = {
     "1": {"tx_clk": 163.3, "rx_clk": 185.7},
     "2": {"tx_clk": 174.7, "rx_clk": 178.0},
-    "3": {"tx_clk": 159.5},
-    "4": {"tx_clk": 154.2},
+    "3": {"tx_clk": 159.5, "rx_clk": 180.2},
+    "4": {"tx_clk": 154.2, "rx_clk": 194.3},
 }
 
 

@@ -511,14 +511,20 @@ unit unchanged, so these figures hold for 6012e45 too. `make ooc-net NET_SEEDS="
 | Clock | Target | Floor, seeds 1 / 2 / 3 / 4 | 3b7359d |
 |---|---|---|---|
 | tx_clk | 166 MHz | 163.3 / 174.7 / 159.5 / 154.2 | 187.8 / 196.5 / 175.3 / 192.6 |
-| rx_clk | 166 MHz | 185.7 / 178.0 / - / - | 191.9 / 178.3 / 189.7 / 184.5 |
+| rx_clk | 166 MHz | 185.7 / 178.0 / 180.2 / 194.3 | 191.9 / 178.3 / 189.7 / 184.5 |
 | dsp_clk | 100 MHz | - | 106.1 / 101.8 / 96.8 / 110.6 |
 
-Every tx and rx figure holds its floor and the 166 MHz target; rx on seed 2 holds its
-floor by 0.3 MHz. The packer's rate test is gone from its WAIT decision with the
+Every tx and rx figure meets the 166 MHz target, and every one but rx on seed 4 holds
+the figure of its seed before the reset and clear repairs (rx on seed 2 by 0.3 MHz).
+rx on seed 4 is 9.8 MHz under ea7c968's 194.3 MHz, on a path inside mac_rx from a
+counter through a carry chain and three LUT levels into a clock enable of the frame
+state (5.42 ns, 3.52 ns of it route); seeds 1 and 2 end on the same path. The same
+network unit gave rx 196.4 / 199.1 / 188.3 / 195.6 MHz in the run of 14ae0e9 above,
+where only the recorder's dsp logic differs, so rx moves by up to 21 MHz with
+placement. The packer's rate test is gone from its WAIT decision with the
 per-bank checks of c8feb71, and dsp misses 100 MHz on seed 3 alone: 10.33 ns from a
 packer flop through a carry chain on the bank index (the successor test's increment,
-by its cell names) and nine LUT levels into another packer flop, 6.86 ns of it route. The target run fails on that line, as it must.
+by its cell names) and nine LUT levels into another packer flop, 6.86 ns of it route. The target run fails on that line and on rx's floor on seed 4, as it must.
 Resources: 7,458 LUT4, 963 CCU2C, 6,336 TRELLIS_FF, 245 TRELLIS_DPR16X4, 10 DP16KD.
 
-Not done: hold figures, and a change for the dsp path of seed 3.
+Not done: hold figures, and a change for the dsp path of seed 3 or the rx path of seed 4.

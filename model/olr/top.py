@@ -583,6 +583,15 @@ def decimation_events(run):
     return events
 
 
+def changes_of_decimation(run):
+    """The DECIMATION writes that give a D other than the configured one. A full-length
+    run writes its configuration over the register bus, so the configured D is among
+    the writes."""
+    configured = int(run.settings.get("decimation", ["1"])[0])
+    return [data for items in decimation_events(run).values() for _, data in items
+            if data != configured]
+
+
 def selection_events(run):
     """Accepted host writes to the selector's next table and its arms, by frame."""
     events = {}
@@ -818,7 +827,7 @@ def expected_instants(run, start=None):
     fed from the block that begins at instant start, in run.loop. An instant of a new,
     larger D whose label also names an instant of the old D is keyed (second, index, D)."""
     if run.samples is None or getattr(run, "streamed", False):
-        if decimation_events(run):
+        if changes_of_decimation(run):
             raise ModelMissing("the streamed model keeps the configured D, and the run "
                                "changes D")
         from olr import stream

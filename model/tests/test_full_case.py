@@ -79,3 +79,21 @@ def test_first_run_noise_is_caught(case):
     """The converter noise of the first full-length run must fail the same rule."""
     results = noise_only_ratios(3.0, detector_writes(case))
     assert not all(below for _, below in results)
+
+
+class _Run:
+    """The parts of a run that the D rule of the streamed model reads"""
+
+    def __init__(self, decimation, writes):
+        self.settings = {"decimation": [str(decimation)]}
+        self.events = [{"kind": "access", "time": at,
+                        "words": ["bus", "w", "9000", "%08x" % data, "ack", "1", "cycles", "8",
+                                  "error", "0"]}
+                       for at, data in writes]
+
+
+def test_streamed_model_takes_the_configured_d_written_over_the_bus():
+    from olr import top
+    assert top.changes_of_decimation(_Run(1, [(150452001, 1)])) == []
+    assert top.changes_of_decimation(_Run(1, [(150452001, 1), (500000000000, 2)])) == [2]
+    assert top.changes_of_decimation(_Run(4, [(150452001, 1)])) == [1]

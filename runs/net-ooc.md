@@ -528,3 +528,29 @@ by its cell names) and nine LUT levels into another packer flop, 6.86 ns of it r
 Resources: 7,458 LUT4, 963 CCU2C, 6,336 TRELLIS_FF, 245 TRELLIS_DPR16X4, 10 DP16KD.
 
 Not done: hold figures, and a change for the dsp path of seed 3 or the rx path of seed 4.
+
+## rx path in mac_rx, not kept
+
+rx on seed 4 of 3b7359d stays under its floor, so two changes to mac_rx were tried on
+16839e2 (the same network unit). The worst rx path of all four seeds started at the
+byte lane counter, which Yosys built with the byte select and the word-end test into
+one subtractor (three CCU2C) ahead of three LUTs into the frame registers' enables.
+The first change picked the byte lanes from a one-hot copy of the lane, registered the
+word limit and loaded `word` without an enable. The second registered each byte's
+share of the CRC step with the byte and set the frame registers back in IDLE. Each
+change was proved equal to the old mac_rx by induction on a miter of the two (Yosys,
+flops starting at zero, outside the repository), and `make test-net` passed.
+
+| Clock | 16839e2 | first change | both changes |
+|---|---|---|---|
+| tx_clk | 187.8 / 196.5 / 175.3 / 192.6 | 184.9 / 172.1 / 176.2 / 178.0 | 171.3 / 193.1 / 158.8 / 180.6 |
+| rx_clk | 191.9 / 178.3 / 189.7 / 184.5 | 208.0 / 211.2 / 197.7 / 206.7 | 196.2 / 206.0 / 197.2 / 231.7 |
+| dsp_clk | 106.1 / 101.8 / 96.8 / 110.6 | 99.6 / 100.1 / 109.5 / 101.6 | 102.9 / 103.8 / 100.5 / 103.6 |
+
+rx then held every floor, but tx fell under its floor on seed 2 after the first change
+and under both its floor and 166 MHz on seed 3 after the second (158.8 MHz), on tx
+paths that neither change touched (the record FIFO's read side, the frame end into the
+tracking holder, 72 to 83 % route), and the unit grew by 48 LUT4. After the second
+change rx is limited by rx_fifo's write side in cdc_fifo (5.10 ns from the synchronized
+read pointer into `full`), not by mac_rx. The changes were not kept, since they trade a
+floor of rx for floors of tx in one synthesis of the flat unit.

@@ -37,9 +37,10 @@ The test command is `make test`. `.ci/run` installs what it needs and calls it.
 
 ## Release 1.0 repairs
 
-Six faults of release 1.0's RTL, each shown at the device's ports, are mended at their
-cause in the RTL of 34176e5, each with a case in the project's own testbench that fails
-on 3fc671a and passes after the mend. This head also carries the field upgrade below.
+Ten faults of release 1.0's RTL are mended at their cause, six in the RTL of 34176e5
+and four more in that of 6012e45. Each has a case in the project's own testbench that
+fails before its mend (on 3fc671a for the first six, on ae99c0e or fe6f8bb for the
+rest) and passes after it. This head also carries the field upgrade below.
 
 | Fault | Mend | Cases |
 |---|---|---|
@@ -49,6 +50,10 @@ on 3fc671a and passes after the mend. This head also carries the field upgrade b
 | Frames of 1,523 to 1,525 bytes were taken as good | any byte past the 1,522nd marks a frame too long | network unit cases frame_length and long_frames |
 | A ctrl reset changed the transmitter's addresses in the middle of a frame | tx takes the ctrl reset as a level and applies it between frames, the recorder's settings on a dsp clock edge | network unit cases ctrl_reset_records and ctrl_reset_packets, which check every frame's IPv4 header checksum and addresses |
 | No power-up value for the reset synchronizers and the selection, predict and kept tables | declared values on every synchronizer chain, FIFO pointer and table, and on the flops that logic samples before its domain's first clock edge; the four-state testbench no longer forces the chains | `make test-powerup` (random initial values, seeds 1 to 8: 0 of 8 pass on 3fc671a, 8 of 8 on 99b4c70), `make fourstate` without forces (runs/top-powerup, runs/release-fourstate) |
+| At a change of D the last instant of the old D could open a packet under the new D, its index past the outputs of a second at that D | every decimator word carries the D that produced it; the recorder takes a packet's D from its first instant, closes the packet before an instant of another D and applies the payload limit at each instant's own D; the detector writes only words of the D it runs at | top-level decimation_change_1_2_1_2 (D = 1, 2, 1, 2 in four seconds; on ae99c0e one D = 1 instant at index 2,498 leaves under header D = 2 and the next packet carries the discontinuity flag), with the packets check's index and flag rules |
+| A report held through a detector restart gave the new length in word 1 and the swept period entry (number 0, start 0) in words 1 and 2 | the finishing step keeps the length and D of its run and holds the period entry while a report is sent | detector unit `make sim-detector-change` (LENGTH_LOG2 8 to 9 and D 2 to 4 with a report held; word 1 gives L = 9 on 006651a, the period reads 0 on fe6f8bb) |
+| At a switch beside 600 Mb/s of recording the detector lost a block, because eight report descriptors stopped the reports behind the switch's tracking records | the report FIFO holds 1,024 words and 128 descriptors, sized in the network section for the longest wait at the busiest setting | top-level switch_recording_600_d1 and switch_recording_600_d2 (OVERRUNS 2 and 1, reports of the switch lost, on ae99c0e) |
+| The reset and clear repairs slowed the network unit out of context (tx 154.2 and rx 164.3 MHz on seed 1 of 8b6d2fd) | the holders' resets come from registers that the tx reset clears, the ctrl clear is registered in mac_tx, and the tx and rx paths that followed end at flip-flops | `make ooc-net` fails when tx or rx falls below its earlier figure on a seed (flow/tests/ooc_floor_test.py); 187.8 / 196.5 / 175.3 / 192.6 MHz tx and 191.9 / 178.3 / 189.7 / 184.5 rx on seeds 1 to 4 (runs/net-ooc, 3b7359d): rx on seed 4 stays under its floor of 194.3 MHz (Open table) |
 
 The specification and interface also say what a reader had to guess in nine places:
 the forwarded SRAM clock's phase and the read capture edge, session number zero,
@@ -66,23 +71,27 @@ cells, because the unconstrained logic had filled chan0 and SRAM B's boxes and t
 static placer's strict legaliser stalled on the cells left out (probe snapshots in
 runs/top-pnr, runs 40 and 41).
 
-Run on cbe553b (the RTL of 4eb38d0): `make test` 26 of 26 steps (1,335 s beside four
-routes); `make cdc-check` 305 crossings in 106 groups, none unresolved; `make fourstate`
-with no forces, 21 of 21 control outputs known; `make test-powerup` 8 of 8 seeds; `make
-gate-smoke` 147 frames equal to the RTL run; `make coverage-all` 95.5% (5,523 of 5,782
-lines); `make sim-full` 38 of 38 cases on e3fa5e5, the same RTL (1,338 s). `.ci/run` with an empty HOME in a
-fresh clone of d0c112d: 26 of 26 steps passed (1,305 s beside `make sim-full`).
+Run on the RTL of 6012e45: `make test` 26 of 26 steps (836 s beside four routes);
+`make sim-full` 41 of 41 cases (1,001 s), the four new cases among them; `make
+cdc-check` 305 crossings in 106 groups, none unresolved; `make fourstate` with no
+forces, 21 of 21 control outputs known; `make test-powerup` 8 of 8 seeds; `make
+gate-smoke` 147 frames equal to the RTL run; `make coverage-all` 95.6% (5,584 of 5,843
+lines); `make sim-detector-change` both cases. `make ooc-net` on 3b7359d, the same
+network unit, gives tx and rx above 166 MHz on seeds 1 to 4 and fails on dsp of seed 3
+and on rx's floor on seed 4 (Open table). `.ci/run` with an empty HOME in a fresh clone
+of 438ad5d: 26 of 26 steps passed (1,052 s beside two routes and the full-length case).
 
-Placed and routed (runs/top-pnr, run 43, netlist of 4eb38d0, seeds 4 to 7), all four
-seeds leave strict legalisation and no route has a hold violation. The committed seed 4
-meets every clock: chan 122.67 MHz (100), dsp 84.28 (75), mem 134.26 (133.33), tx 143.41
-(125), rx 143.33 (125), ctrl 79.30 (50), cap_clk 131.46 to 149.28 (100). Seed 6 meets
-every clock too, seed 5 misses tx (123.33 MHz) on the assertion of the tx reset into a
-reset synchronizer, and seed 7 misses mem (123.67 MHz) on SRAM A's response FIFO. Every
-seed keeps 1.52 ns of chan and 0.81 ns of dsp at least, and `python3
-flow/timing_summary.py --release` on the four routes prints "release rule: MET". Seed 4's route has 124 crossing buses within bound, related-clock setup
-0.515 ns and hold 0.337 ns at least, and packs (1,888,408 bytes, not kept). The layout
-is a new run, so no ECO script or patch belongs to it.
+Placed and routed (runs/top-pnr, run 44, netlist of 6012e45, seeds 4 to 7), all four
+seeds leave strict legalisation. The committed seed 4 meets every clock with no hold
+violation: chan 119.66 MHz (100), dsp 79.51 (75), mem 170.62 (133.33), tx 147.60 (125),
+rx 155.79 (125), ctrl 75.83 (50), cap_clk 139.59 to 145.86 (100). Seed 7 meets every
+clock too (chan 118.15, dsp 77.24, mem 184.54, tx 129.75, rx 176.80, ctrl 77.51, cap_clk
+128.24 to 151.40), but keeps only 0.386 ns of dsp, on the detector's restart copy routed
+across the die to the FFT, so `python3 flow/timing_summary.py --release` prints "release
+rule: NOT MET" for the margin half of the rule. Seeds 5 and 6 were still routing past
+6,000 s when this was written. Seed 4's route has 124 crossing buses within bound, related-clock setup 0.960 ns and hold 0.337 ns at least,
+and packs (1,899,024 bytes, not kept). The layout is a new run, so no ECO script or
+patch belongs to it.
 
 ## Release 1.0
 
@@ -167,7 +176,7 @@ Open:
 - The top-level cases with format 2 pass in CI (`make test`), but the top-level case of
   a carrier of known phase through the host formula and the full-length case under
   `make full` have not run. The whole-design routes of the upgraded netlist are those of
-  the repairs above (runs/top-pnr, runs 37 to 39).
+  the repairs above (runs/top-pnr, runs 37 to 44).
 - The lane control's path of twelve LUT levels is gone with the lanes' switch on output
   time (its epoch is registered). The detector writer's write-queue flag is not
   changed, the flash image of a station is not assembled by a make target, and the
@@ -247,7 +256,7 @@ with the new pockets.
 | A dsp reset begun before ctrl cycle D - 2,048 and released after it | the coming epoch is valid when the reset ends by D - 1,000, one second is lost when it ends past D - 896 (lanes section, one rule); lanes case recover_release flips the kept table at 4, 6 and 9 (81,344 samples and 300 records equal to the model), top-level recover_dsp_release brings it back at 1002 and loses 1003 (127,008 slot samples equal to the model); each fails with its expected epoch moved by a second | `make test-lanes`, 85b2b39; `make sim-full`, fcd7e5d and 44b2161 |
 | Timing restructures with the function unchanged | the detector reader and accumulator of fcd7e5d proved equal to those of 32ad263 in every cycle (k-induction, depths 8 and 4), the SRAM A write queue proved never pushed while full (PDR); each proof fails on a planted one-character fault | `make formal-detector formal-detector-spoiled`, runs/formal-detector, fcd7e5d |
 | Capture release rules from the datasheet alone | 13 of 13 datasheet cases, among them a lone channel released at first + 5, arrivals 0 and 3 at 7, a late word refused, a join kept in the cycle after the last loss and one sent back a cycle later; every new check fails on spoiled expectations | `make test-spec-capture spec-capture-spoiled`, runs/spec-capture, f400218 |
-| Out-of-context timing, a third above the clock | capture chan 147.7 / 137.5 / 142.9 / 145.9 MHz and capture clocks 146.0 to 166.1 on seeds 1 to 4 (133, capture record run 18, fcd7e5d); SRAM mem 190.1 / 195.9 / 183.4 / 178.2 on seeds 1 to 4 (177, runs/sram-ooc run 6, 5ce3930); channelizer 152.77 (133, seed 1, run 7, fcd7e5d); lane 122.73 / 127.57 (100, seeds 1 and 2, 33ec7f1, runs/lanes-checks); selector 150.0 / 151.1 (133); scheduler 80.9 (67); decimator 112.5 / 118.0 / 114.2 (100); network tx 186.4 / 166.5 (166, on 793f29c and before; see Open for 7d85fe0); network rx 193.7 / 199.8 (166); ctrl 86.6 to 94.9 (67) | runs/capture-ooc run 18, runs/lanes-ooc, runs/decimator-ooc run 7, runs/net-ooc, runs/channelizer-ooc |
+| Out-of-context timing, a third above the clock | capture chan 147.7 / 137.5 / 142.9 / 145.9 MHz and capture clocks 146.0 to 166.1 on seeds 1 to 4 (133, capture record run 18, fcd7e5d); SRAM mem 190.1 / 195.9 / 183.4 / 178.2 on seeds 1 to 4 (177, runs/sram-ooc run 6, 5ce3930); channelizer 152.77 (133, seed 1, run 7, fcd7e5d); lane 122.73 / 127.57 (100, seeds 1 and 2, 33ec7f1, runs/lanes-checks); selector 150.0 / 151.1 (133); scheduler 80.9 (67); decimator 112.5 / 103.1 on seeds 1 and 2 (100, 69fe1e2, runs/decimator-ooc run 10); network tx 187.8 / 196.5 / 175.3 / 192.6 and rx 191.9 / 178.3 / 189.7 / 184.5 on seeds 1 to 4 (166, 3b7359d, the RTL of the network unit at 6012e45); ctrl 86.6 to 94.9 (67) | runs/capture-ooc run 18, runs/lanes-ooc, runs/decimator-ooc run 10, runs/net-ooc, runs/channelizer-ooc |
 | Four-state run with no unknown control output after reset | on cbe553b without forces: 21 of 21 control outputs known, the planted unknown caught; on 34176e5 without forces on the reset chains, which the RTL now declares at 0: 21 of 21 control outputs known, the planted unknown caught; before, 21 of 21 control outputs known from four cycles after their domain's reset on the design files themselves; a planted unknown on phy_mdc is caught | `make fourstate`, cbe553b and 34176e5; `make fourstate`, runs/release-fourstate, ea7c968 (clean clone, `make full`), 6345327, fd7e18d, 5d7b5da (clean clone, `make full`) and f4499f2 (Icarus refused fcd7e5d; 32ad263 before) |
 | Every clock crossing listed and synchronized | 305 crossings in 106 groups, none unresolved, on cbe553b and 34176e5; 299 crossings in 105 groups, none unresolved before the network mends | `make cdc-check`, cbe553b and 34176e5; `make cdc-check`, runs/release-cdc, ea7c968 (clean clone, `make full`), 6345327, fd7e18d, 5d7b5da, f4499f2, fcd7e5d and 32ad263 (297 on 7adf1f5 and earlier) |
 | Crossings bounded in the routed delays, hold between related clocks | netlist of 4eb38d0, run 43 seed 4 (committed): 124 buses bounded, none over its bound, related-clock setup 0.515 ns (lanes' chan_down synchronizer) and hold 0.337 ns at least; netlist of 34176e5, run 39 seed 4 (committed, which misses tx and mem): 124 buses bounded, none over its bound, related-clock setup 0.531 ns and hold 0.343 ns at least; netlist of ea7c968, run 34 seed 4 (committed): 122 of 122 buses within bound (largest share the scheduler's target second held from ctrl into dsp, 7.82 of 13.33 ns), related-clock setup 0.842 ns and hold 0.343 ns at least; netlist of 5d7b5da, run 30 seed 4 (committed): 122 of 122 buses within bound (largest share 6.00 of 7.50 ns), related-clock setup 1.112 ns and hold 0.475 ns at least; seed 5: 122 of 122 buses within bound (3.74 of 7.50 ns; the largest share on every seed is SRAM B's two-flop synchronizer from dsp into mem), related-clock setup 1.467 ns and hold 0.337 ns at least; seed 6: 122 of 122, 5.56 of 7.50 ns, setup 1.292, hold 0.337; netlist of f4499f2, run 29 seed 4 (committed): 122 of 122 buses within bound (largest share SRAM B's two-flop synchronizer from dsp into mem, 5.67 of 7.50 ns), related-clock setup 1.037 ns and hold 0.346 ns at least (0.1 ns of primary-net skew assumed), every register path between outputs of one PLL ending in a synchronizer; seed 5: 122 of 122, 5.51 of 7.50 ns, setup 1.352, hold 0.337; run 25 seed 4 (fcd7e5d): 122 of 122, 5.19 of 7.50 ns, setup 1.398, hold 0.337 | `make cdc-bounds related-hold CDC_ROUTE=<seed 4 of run 43>`, cbe553b; `make cdc-bounds related-hold CDC_ROUTE=<seed 4 of run 39>`, 34176e5; `make cdc-bounds related-hold`, runs/release-cdc, runs/release-hold, runs/top-pnr run 34, ea7c968 (clean clone, `make full`), 5d7b5da, f4499f2 and fcd7e5d |
@@ -255,13 +264,13 @@ with the new pockets.
 | Line coverage 90% | 95.5% (5,523 of 5,782 lines on cbe553b, 5,502 of 5,761 on 34176e5); 95.2% (5,068 of 5,322 lines on 255a281, 5,062 of 5,316 on fd7e18d, 5,048 of 5,302 on 5d7b5da) over the nine CI cases and nine directed cases, all eighteen passing | `make coverage-all`, cbe553b and 34176e5; `make coverage-all`, runs/release-coverage, ea7c968 (clean clone, `make full`, 5,068 of 5,322), 255a281, fd7e18d, 5d7b5da (clean clone, `make full`); 5,036 of 5,288 on 44b2161 (RTL of f4499f2) |
 | Gate-level smoke test | 147 of 147 frames equal on cbe553b and on 34176e5; netlist frames equal to the RTL's, 147 of 147, netlist synthesized with the simulation parameters | `make gate-smoke`, cbe553b and 34176e5; `make gate-smoke`, runs/release-gate, ea7c968 (clean clone, `make full`), 255a281, fd7e18d, 5d7b5da (clean clone, `make full`) and f4499f2 (32ad263 before) |
 | Every port has a ball and an I/O standard | 178 ports, 202 balls; the constraints and pin table are written again from the device database by flow/pinplan.py (bank, pair side, clock function, single use) and must equal the committed files; fails on a moved ball and on a database that moves one ball's bank | `make constraints-check`, 44b2161 |
-| Release rule of `make pnr-seeds` on the repaired netlist | netlist of 4eb38d0, floorplan of cbe553b: seed 4 (committed) chan 122.67 (100), dsp 84.28 (75), mem 134.26 (133.33), tx 143.41 (125), rx 143.33 (125), ctrl 79.30 (50), cap_clk 131.46 to 149.28 (100); seed 6 chan 117.99, dsp 80.10, mem 137.74, tx 146.93, rx 156.10, ctrl 77.19, cap_clk 139.70 to 152.86; seed 5 misses tx (123.33) and seed 7 mem (123.67); no hold violation on any of the four; chan and dsp keep 1.52 and 0.81 ns at least; router1 2,078 to 3,554 s; the committed seed's route packs (1,888,408 bytes, not kept) | runs/top-pnr, run 43, cbe553b |
+| Every clock on the committed seed and one of three others, netlist of 6012e45 | seed 4 (committed) chan 119.66 (100), dsp 79.51 (75), mem 170.62 (133.33), tx 147.60 (125), rx 155.79 (125), ctrl 75.83 (50), cap_clk 139.59 to 145.86 (100); seed 7 chan 118.15, dsp 77.24, mem 184.54, tx 129.75, rx 176.80, ctrl 77.51, cap_clk 128.24 to 151.40; no hold violation on either; router1 2,320 and 2,534 s; the committed seed's route packs (1,899,024 bytes, not kept). The netlist of 4eb38d0 met the whole release rule on seeds 4 and 6 (run 43) | runs/top-pnr, run 44, 6012e45; run 43, cbe553b |
 | Release rule of `make pnr-seeds`: every clock on the committed seed and one of three others, chan and dsp 0.5 ns to spare on every reported seed | netlist of ea7c968, all four seeds meet every clock with no hold violation: seed 4 (committed) chan 119.01 (100), dsp 83.48 (75), mem 159.21 (133.33), tx 161.29 (125), rx 152.65 (125), ctrl 80.52 (50), cap_clk 140.43 to 152.46 (100); seed 5 chan 126.12, dsp 84.58, mem 159.41, tx 159.18, rx 146.31, ctrl 75.60, cap_clk 129.74 to 149.08; seed 6 chan 117.84, dsp 90.91, mem 151.40, tx 170.82, rx 148.81, ctrl 81.45, cap_clk 133.07 to 156.37; seed 7 chan 111.99, dsp 78.30, mem 158.63, tx 165.23, rx 156.35, ctrl 80.17, cap_clk 142.41 to 162.15; chan and dsp keep 1.07 and 0.56 ns at least (seed 7); router1 1,179 to 1,729 s | runs/top-pnr, run 34, route group of `make full` in a clean clone of ea7c968 |
 | Every clock met on the whole device, netlist of 5d7b5da, committed seed and one of three others | seed 4 (committed): chan 111.51 (100), dsp 83.78 (75), mem 164.34 (133.33), tx 163.37 (125), rx 154.15 (125), ctrl 78.25 (50), cap_clk 144.38 to 156.74 (100), router1 12,306 s; seeds 5 and 6 meet every clock too: seed 6 chan 117.12 (100), dsp 87.38 (75), mem 145.96 (133.33), tx 161.55 (125), rx 151.03 (125), ctrl 80.37 (50), cap_clk 135.80 to 152.14 (100); seed 5 chan 106.02, dsp 76.62, mem 144.38, tx 144.80, rx 168.61, ctrl 79.35, cap_clk 129.72 to 154.51; no hold violation on the three; seed 7 was still routing past 13,900 s when this was written | runs/top-pnr, run 30, clean clone of 5d7b5da |
 | Every clock met on the whole device, netlist of f4499f2, committed seed and one of three others | seed 4 (committed): chan 110.95 (100), dsp 88.45 (75), mem 162.81 (133.33), tx 145.65 (125), rx 175.32 (125), ctrl 70.02 (50), cap_clk 136.43 to 150.78 (100); seed 5 meets every clock too (chan 114.16, dsp 76.56); no hold violation; set G with pockets in the regions and the capture core's unindexed cells kept with their channel | runs/top-pnr, run 29, netlist of f4499f2, floorplan of ffb985b |
 | Every clock met on the whole device, netlist of fcd7e5d | set G seed 4 (committed): chan 107.40 (100), dsp 79.56 (75), mem 147.51 (133.33), tx 156.96 (125), rx 171.06 (125), ctrl 80.00 (50), cap_clk 140.21 to 152.44 (100); seeds 2, 3, 5, 6 and 8 meet every clock too, every routed seed with 0.69 ns of chan and 0.75 ns of dsp to spare at least; no hold violation on any route | runs/top-pnr, run 25, fcd7e5d |
 | Whole design placed and routed at full size, bitstream packed | netlist of ea7c968: router1 finished seeds 4 to 7 in 1,179 to 1,729 s side by side; 70,242 of 83,640 TRELLIS_COMB, 57,923 TRELLIS_FF, 1,003 TRELLIS_RAMW, 183 of 208 DP16KD, 118 of 156 MULT18X18D; `ecppack --compress` packed seed 4's route into 1,845,420 bytes (not kept); netlist of 5d7b5da: router1 finished seeds 5 and 6 in 2,643 and 4,089 s beside the rest of `make full`; 70,189 TRELLIS_COMB, 57,370 TRELLIS_FF; router1 took 12,306 s on the committed seed 4; `ecppack --compress` packed seed 4's route into 1,840,296 bytes and seed 6's into 1,844,023 (not kept); netlist of f4499f2: router1 finished in 5,883 s (committed seed, beside three other routes and the full-length run); 70,214 of 83,640 TRELLIS_COMB, 57,302 TRELLIS_FF, 1,003 TRELLIS_RAMW, 183 of 208 DP16KD, 118 of 156 MULT18X18D; `ecppack --compress` wrote 1,845,728 bytes (not kept) | runs/top-pnr, run 34 (ea7c968), run 30 (5d7b5da) and run 29 (seed 4, f4499f2); routes in runs 9 to 34 |
-| Every seed placed | seeds 4 to 7 of run 43 (4eb38d0) left strict legalisation with tiles held back in the converter and SRAM regions, where seeds 1, 4, 8 and 10 of c56d85a had stalled without them (runs 40 to 43); seeds 4 to 7 of run 34 left strict legalisation with pockets also for the mostly lone sets of up to 1,000 flip-flops (ea7c968), seed 7 among them, which stalled in runs 31 to 33; all twelve placements of runs 28 to 30 (seeds 4 to 7 three times) left it with pockets for the small sets only (`FLOORPLAN_POCKETS=2`, the default), where three of four stalled without them (run 27) | runs/top-pnr, runs 28 to 30 and 34; runs/legaliser-stall |
+| Every seed placed | seeds 4 to 7 of run 44 (6012e45) and of run 43 (4eb38d0) left strict legalisation with tiles held back in the converter and SRAM regions, where seeds 1, 4, 8 and 10 of c56d85a had stalled without them (runs 40 to 43); seeds 4 to 7 of run 34 left strict legalisation with pockets also for the mostly lone sets of up to 1,000 flip-flops (ea7c968), seed 7 among them, which stalled in runs 31 to 33; all twelve placements of runs 28 to 30 (seeds 4 to 7 three times) left it with pockets for the small sets only (`FLOORPLAN_POCKETS=2`, the default), where three of four stalled without them (run 27) | runs/top-pnr, runs 28 to 30, 34, 43 and 44; runs/legaliser-stall |
 | Routes repeatable from committed files | `make pnr-seeds pack` in a fresh clone of eb27dc5 gave every figure of run 23 seeds 1 to 4 again, to the hundredth of a MHz, and the same bitstream size | runs/top-pnr, run 23 again from a clean clone |
 
 ### Open
@@ -269,7 +278,8 @@ with the new pockets.
 | Target | Best figure | Limit | Run, commit |
 |---|---|---|---|
 | Detector dsp a third above 75 MHz out of context | 99.99 / 98.35 / 98.87 / 100.04 MHz on seeds 1 to 4 against 100 (fcd7e5d); 102.05 / 98.08 / 95.65 / 94.76 with the writer's length copy kept apart (0f51bb2) | the FFT's second-stage line, the accumulator's token queue, the finishing step's restart into its rate clears, and the restart copy's route (8.77 ns on seed 4 of run 40); the writer's length decode shared with the finishing step is gone in 0f51bb2 | runs/detector-ooc runs 37 to 40, fcd7e5d and 0f51bb2 |
-| Network tx a third above 125 MHz out of context (166) | 154.2 / 166.2 MHz on seeds 1 and 2 with the holders emptied with their FIFOs and the ctrl reset applied between frames (8b6d2fd, runs/net-ooc), where the ctrl reset's synchronizer into tx starts the worst path; 163.3 / 174.7 / 159.5 / 154.2 on seeds 1 to 4 with the read holders (7d85fe0; seeds 3 and 4 on ea7c968), 186.4 / 166.5 on seeds 1 and 2 before | seed 1's path stays inside one FIFO's read side (holder flag, fetch, pointer carry chain, compare); on seeds 3 and 4 the track record holder's flag runs through the transmitter's state decision and a carry chain into its frame end, about 5 ns of it route; the holders remove distance that only the whole device has, where tx meets with more than 1.5 ns to spare | runs/net-ooc, 7d85fe0 and ea7c968 |
+| Network unit out of context: dsp a third above 75 MHz (100), and tx and rx at each seed's figures before the reset and clear repairs (`make ooc-net` floors) | dsp 106.1 / 101.8 / 96.8 / 110.6 MHz on seeds 1 to 4; rx 184.5 MHz on seed 4 against its floor of 194.3 (ea7c968); every other tx and rx figure holds its floor and 166 MHz (3b7359d, the RTL of the network unit at 6012e45) | dsp: a packer path on seed 3 through a carry chain on the bank index and nine LUT levels, 10.33 ns, 6.86 ns of it route; rx: the byte lane counter's subtractor ahead of the frame registers' enables in mac_rx (5.42 ns). Two mac_rx changes lifted rx over every floor but dropped tx under its floors on seeds 2 and 3 and were not kept; the same network unit gave rx 195.6 MHz on seed 4 with the recorder of ae99c0e | runs/net-ooc, 3b7359d and 16839e2 |
+| Release rule of `make pnr-seeds`: 0.5 ns of chan and dsp on every reported seed | netlist of 6012e45 (run 44): seed 7 keeps 0.386 ns of dsp, seed 4 0.756 ns; seeds 5 and 6 still routing | the detector's restart copy for the accumulator, placed at (95,8) and routed to the FFT butterfly at (14,78), 12.28 of 12.95 ns in route; the same copy's route was the detector's limit out of context (runs/detector-ooc, run 40) | runs/top-pnr, run 44, 6012e45 |
 | Unit budgets | detector 18,300 TRELLIS_COMB against 11,000, capture 4,400 LUT4 against 2,400, scheduler 1,660 against 800, decimator 60 DP16KD against 16 (the job queue of 512 jobs in six of them), network about 7,000 LUT4 against 4,000 | full-size function | unit sections of the specification |
 
 ## Known issues
@@ -277,26 +287,25 @@ with the new pockets.
 Each entry gives the reason. Figures name their run record.
 
 Whole device
-- Run 43 (4eb38d0) meets the release rule on the committed seed 4 and seed 6, and
-  two of its four seeds miss a clock. Seed 5 misses tx (123.33 MHz against 125) on the
-  assertion of the system's tx reset through the OR with the dsp side's reset into the
-  reset input of the transmitter's dsp FIFO reset synchronizer, 7.08 ns of route across
-  the die; the synchronizer clears asynchronously, but nextpnr times that input like any
-  other and the path counts. A register after the OR, or the OR placed with the
-  synchronizer, was not tried. Seed 7 misses mem (123.67 MHz against 133.33) on
-  SRAM A's response FIFO: the write side's accept decision is placed by the pads where
-  the response arrives, and its write pointer and LUT RAM by the dsp read side, 55 to
-  74 columns west. The same path leaves the committed seed 4 only 0.05 ns of mem.
-  Registering the accept decision next to the pointer, or keeping the FIFO's write side
-  in a smaller box by the pads, was not tried.
+- Run 44 (6012e45) meets every clock on the committed seed 4 and on seed 7, but misses
+  the margin half of the release rule: seed 7 keeps 0.386 ns of dsp, on the detector's
+  restart copy for the accumulator routed across the die (12.95 ns, 12.28 ns of it
+  route). The restart copies are register_copy instances placed by the restart
+  decision; keeping each copy in its unit's region was not tried. Seeds 5 and 6 were still in router1 past 6,000 s when this was written. The
+  transmitter's holders no longer join two resets (run 43's seed 5 miss). SRAM A's
+  response FIFO (run 43's seed 7 miss, 0.05 ns on seed 4) is not the worst mem path of
+  seeds 4 and 7, which keep 1.64 and 2.08 ns of mem, but its write side is unchanged
+  and it can lead again on another placement.
 - The capture core's release decision crosses the converter regions: on seed 1 of run
   42 (c56d85a) chan missed at 86.77 MHz through a LUT 40 columns from converter 3's
   FIFOs, and seed 5 of runs 40 and 41 kept 0.58 and 0.16 ns of chan on the same
-  decision. Run 43's four seeds keep 1.5 ns of chan or more; the path is unchanged.
+  decision. Run 44's seeds 4 and 7 keep 1.54 ns of chan or more, as run 43's four
+  seeds kept 1.5 ns; the path is unchanged.
 - The held tiles rest on the placements seen, not on a bound. With the converter regions
   alone held (run 41) seeds 1, 2 and 7 stalled in strict legalisation; with the SRAM
-  regions held too, seeds 1 and 7 of c56d85a (run 42) and seeds 4 to 7 of 4eb38d0 (run
-  43) placed. Seeds beyond 4 to 7 were not placed on 4eb38d0. Without held tiles
+  regions held too, seeds 1 and 7 of c56d85a (run 42) and seeds 4 to 7 of 4eb38d0 and
+  6012e45 (runs 43 and 44) placed. Seeds beyond 4 to 7 were not placed on those
+  netlists. Without held tiles
   seeds 1, 4, 8 and 10 of c56d85a stalled (run 40). The region pockets of ea7c968
   (`FLOORPLAN_POCKETS=2`) were not tried again after run 38, where no seed placed.
 - The SRAM queues' output registers add a mem cycle between a pair leaving the holding
@@ -514,7 +523,8 @@ Function
   change to a larger D. Changes that go between D = 1 and D = 2 alone can add up to 160
   cycles each, and once 448 jobs are queued the bypass instants leave unpaced and can
   overrun the recorder's packer. This is reasoned from the engine's budget (decimator
-  section); no case runs such a sequence.
+  section). decimation_change_1_2_1_2 runs three such changes with OVERFLOWS and
+  OVERRUNS 0; no case runs a longer sequence.
 - The decimator's history bank pointer does not advance at an epoch frame, so at a
   channelizer delay of 0 or 2 a bank frame at the end of a second is overwritten (D = 2,
   4 and 10 at delay 0, D = 2, 4 and 20 at delay 2). The top level's delay is 1, where no
@@ -524,10 +534,31 @@ Function
 - At D of 2 and more the block in which a switch or an update takes effect starts with
   outputs of the old tag and is dropped, block 0 after every switch (detector section,
   switches).
-- The network's holders are emptied by resets formed like their FIFOs' read-side resets,
-  which can release a cycle apart from them. That is safe because a FIFO shows no word
-  for several cycles after its release, which a comment argues and no proof or assertion
-  shows.
+- The network's holders are emptied by resets taken from registers that the tx reset
+  clears, which assert a tx cycle after their FIFOs' read sides for a dsp or ctrl reset
+  and release some cycles apart from them. That is safe because a FIFO shows no word
+  while in reset or for several cycles after its release, which a comment argues and no
+  proof or assertion shows.
+- Other resets still join two resets in a gate ahead of a reset synchronizer: the dsp
+  and tx resets into the recorder's sink reset, the ctrl reset with the dsp or tx reset
+  into the settings' clears, the ctrl side's link flags and cdc_fifo's own read-side and
+  write-side resets, which is the cause that the transmitter's holders no longer have.
+  In run 44 the worst tx path of seeds 4 and 7 is of this kind: the tx reset runs 4.05
+  and 4.72 ns across the die to the LUT that joins it with the dsp reset, shared by the
+  recorder's sink reset and the read-side reset synchronizers of the record and report
+  FIFOs (6.78 and 7.71 ns of 8 ns, tx met with 1.22 and 0.29 ns to spare). Mending it
+  in cdc_fifo changes when one side's reset reaches the other in every FIFO of the
+  design, which was not done or verified here.
+- The report cutter checks the report descriptor FIFO's room with every word but pushes
+  the descriptor a cycle after the last word, so two reports of one word each meeting a
+  descriptor FIFO with one free entry would lose the second descriptor. The detector's
+  reports have 8 or 12 words (network section, known weaknesses).
+- At the busiest detector setting beside 600 Mb/s of recording, control answers must
+  stay under 3.6% of the link on average for the report FIFO's bound to hold (network
+  section, buffer size).
+- The detector writer compares each word's D with the D it runs at in the same cycle
+  as its mask select, ahead of the lane queue's push, rather than from a register. No
+  out-of-context worst path runs through it (runs/detector-ooc).
 - The ctrl reset clears the tx and dsp copies of the settings at once only while that
   domain is in reset as well, through the OR of the two resets, which can glitch when one
   rises as the other falls; otherwise the clear waits for a running tx or dsp clock.
@@ -535,10 +566,14 @@ Function
   cases stop the word stream during a dsp reset, as the decimator does at the top level,
   so words arriving in the recorder's own reset are not tested.
 Verification
-- On the RTL of 4eb38d0 `make sim-full` passed 38 of 38 top-level cases (e3fa5e5, 1,338
-  s), switch_blocks_d1_25_slots and decimation_change_4_to_2 among them. The full-length
-  case (`make top-full`, about four hours) was not run on the repaired RTL; its last run
-  is on ea7c968.
+- On the RTL of 6012e45 `make sim-full` passed 41 of 41 top-level cases (1,001 s),
+  decimation_change_1_2_1_2, switch_recording_600_d1 and switch_recording_600_d2 among
+  them. The full-length cases ran on the production-second
+  build of the same RTL: full_rates_short passes with the streamed model's rule for the
+  configured D mended (eace063; before it the model took the configuration's own bus
+  write of D as a change and left packets and reports not run), and full_rates
+  (`make top-full`, about four hours) was still running when this was written; its last
+  complete run is on ea7c968.
 - The check switch_reports is not spoiled by the self-check; it was seen to fail only
   against 3fc671a. The model refuses a change of D to a larger D while the detector is
   enabled, and any change of D in the streamed model.
@@ -579,8 +614,12 @@ Verification
   builds, except recover_dsp_release on its first run.
 - The detector's short-period rule is compared in CI at one second length each side of
   N/2 (short_127, short_128) and the resets at P = 1 at one time step each
-  (runs/detector-seconds); a settings write or a change of D during a report was not
-  run.
+  (runs/detector-seconds). `make sim-detector-change` (outside CI, in `make full`) runs
+  a change of LENGTH_LOG2 and of D while a report is held, on the FFT_LOG2_MAX = 13
+  build; it compares with the model only up to the change, and it needs the next
+  report to start within its 2,000-cycle hold. On that build the plain DR-7 case at
+  P = 1 differs from the model from its fourth update on (2,623 errors), where the
+  N = 256 build passes; the cause was not looked into.
 - At N = 256, the CI length of tracking_loop, the rate half of the loop has no visible
   effect and is compared bit for bit only.
 - The gate-level smoke test runs a netlist synthesized with the simulation parameters,
@@ -592,6 +631,10 @@ Verification
   words, resets and PLL lock levels are not bounded, and the held-bus rule is accepted
   by source module, not proved.
 - The planted faults M2 and M3 are caught by lint width warnings, not by simulation.
+- `make ooc-decimator` stops in its summary with "no count for TRELLIS_DPR16X4",
+  because Yosys prints no line for a cell type that the unit no longer uses; the
+  figures of decimator-ooc run 10 are read from the nextpnr logs, and the script is
+  not mended.
 - The protocol models are small (two datagrams in flight, one lane of two slots) and
   leave out domain resets other than ctrl and the second lane, and the kept table of
   the recovery (protocol models section).

@@ -1611,15 +1611,74 @@ gate-smoke` 147 frames equal to the RTL run's, and `make coverage-all` 95.5% (5,
 
 The placement picture of seed 4 is top-pnr-run43-placement.png.
 
+## Run 44: the D in the decimator's words, the report FIFOs and the network's reset paths (netlist of 6012e45)
+
+6012e45 carries the decimation D in every decimator word, which the recorder and the
+detector take from the words, keeps a held report's length, D and period entry in the
+finishing step, grows the report FIFO to 1,024 words and 128 descriptors, registers the
+network's tx-side holder resets and ctrl clear and shortens six tx and rx paths.
+Synthesized with a clean log (60,400 TRELLIS_FF, 962 TRELLIS_DPR16X4, 191 DP16KD,
+41,929 LUT4), placed with the floorplan of cbe553b, seeds 4 to 7 side by side, two
+threads a seed, router1, beside `make test`, the sign-off simulations and the
+full-length case.
+
+| Seed | chan | dsp | mem | tx | rx | ctrl | cap_clk | router1 s |
+|---|---|---|---|---|---|---|---|---|
+| 4 | 119.66 | 79.51 | 170.62 | 147.60 | 155.79 | 75.83 | 139.59-145.86 | 2,320 |
+| 5 | routing | | | | | | | past 6,000 |
+| 6 | routing | | | | | | | past 6,000 |
+| 7 | 118.15 | 77.24 | 184.54 | 129.75 | 176.80 | 77.51 | 128.24-151.40 | 2,534 |
+
+All four seeds left strict legalisation. Seeds 4 and 7 meet every clock with no hold
+violation; seed 7 keeps 0.386 ns of dsp, under the release rule's 0.5 ns. Seeds 5 and 6
+were still in router1 past 6,000 s, with about 500 wires overused, when this was
+written.
+
+```
+release rule: committed build/pnr-r44/seed4; others meeting every clock: build/pnr-r44/seed7
+release rule: build/pnr-r44/seed7: $glbnet$dsp_clk keeps 0.386 ns, under 0.5 ns
+release rule: NOT MET
+```
+
+SRAM A's response FIFO, the tightest mem path of run 43, no longer leads: mem has 170.62
+and 184.54 MHz on seeds 4 and 7. The worst tx path of seeds 4 and 7 starts at the
+system's tx reset, which runs across the die to the LUT that joins it with the dsp reset
+ahead of the recorder's sink reset and the read-side reset synchronizers of the record
+and report FIFOs inside cdc_fifo. The transmitter's holders no longer have such a gate
+(the run 43 seed 5 path is gone), but cdc_fifo joins the two sides' resets in every
+FIFO. Seed 7's dsp path is the detector's restart copy for the accumulator, routed
+from (95,8) to the FFT butterfly at (14,78), 12.28 of its 12.95 ns in route.
+
+```
+seed 4 chan 8.35 ns  capture_req (84,15) -> capture.core bus copy (59,28) -> bus_copy_d (58,30), 7.27 ns route
+seed 4 dsp 12.58 ns  dec_staged (23,45) -> word decode shared with the recorder (91,57) -> writer lane 1 push (53,67) -> queue flop (52,77)
+seed 4 tx  6.78 ns   system.tx_reset (82,65) -> reset AND (23,48) -> network.record_fifo read_reset LSR (20,65)
+seed 7 tx  7.71 ns   system.tx_reset (82,19) -> reset AND (19,48) -> network.report_fifo read_reset LSR (8,65)
+seed 7 dsp 12.95 ns  detector.restart_copy[2] (95,8) -> accumulator FFT butterfly held_first (14,78)
+```
+
+Sign-off on the route of seed 4 and the RTL of 6012e45: `make cdc-bounds related-hold
+CDC_ROUTE=<seed 4>` bounds 124 buses, none over its bound, with related-clock setup
+0.960 ns and hold 0.337 ns at least; `ecppack --compress` packs the route into 1,899,024
+bytes (not kept). On the same RTL `make test` passed 26 of 26 steps (836 s beside the
+four routes), `make sim-full` 41 of 41 cases (1,001 s), `make cdc-check` lists 305
+crossings in 106 groups with none unresolved, `make fourstate` 21 of 21 control outputs
+known, `make test-powerup` 8 of 8 seeds, `make gate-smoke` 147 frames equal to the RTL
+run's, `make coverage-all` 95.6% (5,584 of 5,843 lines) and `make sim-detector-change`
+both cases.
+
+The placement picture of seed 4 is top-pnr-run44-placement.png.
+
 ## Next
 
-Run 43 is the layout of the repaired netlist: the committed seed 4 and seed 6 meet every
-clock with no hold violation, and every seed keeps 0.5 ns of chan and dsp, so the release
-rule is met again. Seeds 5 and 7 miss tx and mem. The weak paths left are SRAM
-A's response FIFO write side split across the SRAM A box (seed 7's mem miss, seed 4's
-0.05 ns), the assertion of the tx reset into the transmitter's dsp FIFO reset
-synchronizer across the die (seed 5's tx miss), and the capture core's release decision
-across the converter regions (run 42's seed 1). Not run: registering the response FIFO's write accept beside its pointer, or
-keeping its write side in a box by the pads; a register after the OR of the resets that
-drive a synchronizer's reset input, or placing the OR with the synchronizer; registering
-the capture core's loss and refusal decisions per converter before the join.
+Run 44 is the layout of the netlist of 6012e45: the committed seed 4 and seed 7 meet
+every clock with no hold violation, but seed 7 keeps only 0.386 ns of dsp, so the margin
+half of the release rule is missed. Seeds 5 and 6 had not finished routing. The weak paths left are the detector's
+restart copies routed across the die (seed 7's dsp), the tx reset into the LUT that
+joins it with the dsp reset ahead of cdc_fifo's read-side reset synchronizers (the worst
+tx path of seeds 4 and 7), SRAM A's response FIFO write side split across the SRAM A box
+(run 43) and the capture core's release decision across the converter regions (run 42).
+Not run: the restart copies kept in their units' regions; cdc_fifo with each side's
+reset synchronized on its own and joined in a register; registering the response FIFO's
+write accept beside its pointer; registering the capture core's loss and refusal
+decisions per converter before the join.

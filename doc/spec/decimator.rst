@@ -369,7 +369,8 @@ The following was run on the committed sources:
   new D and two of its outputs past frame 5,300, so that it ends with valid outputs, and
   the target reports every failing change and fails on any. With the queue of 32 jobs
   exactly the six changes above failed. With the queue of 512 jobs none failed, and none
-  failed with the bypass instants paced (34176e5, record top-switches-and-changes).
+  failed with the bypass instants paced (34176e5, record top-switches-and-changes) or
+  with each word's D compared (6012e45, 1,277 s).
 * The model is given zero for the data of every invalid word while the unit gets the
   stimulus as it is, so any trace of invalid data in a valid output is a mismatch. Two
   runs at D = 4 (600 frames) and D = 10 (900 frames) make the first 40 frames of every

@@ -45,7 +45,7 @@ rest) and passes after it. This head also carries the field upgrade below.
 | Fault | Mend | Cases |
 |---|---|---|
 | After a dsp reset every sample packet carried the header of the packet before it | the transmitter's read holders are emptied by every reset that empties their FIFOs, and its source flags and pops end with that reset | network unit case dsp_reset_holders: on 3fc671a the packet after each of four placed resets carries the stale header with no discontinuity flag (runs/net-ooc) |
-| A change of D from 4 overflowed the decimator's job queue, and instants left late or under a stale label | a job queue of 512 jobs in block RAM; the first job of each bypass instant starts no sooner than 48 cycles after the last, so the old D's remainder stays a fixed latency instead of a burst into the recorder | decimator unit changes from 4 and 20 to 1, 2 and 10 (OVERFLOWS 12, 6 and 3 on 3fc671a), `make changes-decimator` 0 of 110 failing on 34176e5, top-level decimation_change_4_to_1 (CI) and decimation_change_4_to_2 (runs/top-switches-and-changes) |
+| A change of D from 4 overflowed the decimator's job queue, and instants left late or under a stale label | a job queue of 512 jobs in block RAM; the first job of each bypass instant starts no sooner than 48 cycles after the last, so the old D's remainder stays a fixed latency instead of a burst into the recorder | decimator unit changes from 4 and 20 to 1, 2 and 10 (OVERFLOWS 12, 6 and 3 on 3fc671a), `make changes-decimator` 0 of 110 failing on 34176e5 and on 6012e45, where every word's D is compared too, top-level decimation_change_4_to_1 (CI) and decimation_change_4_to_2 (runs/top-switches-and-changes) |
 | At D = 1 every switch and applied update fell one frame before a detector block starts | the lanes switch and count blocks on output time, one channelizer delay after frame 0, and the model with them | top-level switch_blocks_d1 (CI, DROPPED 9 on 3fc671a) and switch_blocks_d1_25_slots (225); a model test (runs/lanes-checks) |
 | Frames of 1,523 to 1,525 bytes were taken as good | any byte past the 1,522nd marks a frame too long | network unit cases frame_length and long_frames |
 | A ctrl reset changed the transmitter's addresses in the middle of a frame | tx takes the ctrl reset as a level and applies it between frames, the recorder's settings on a dsp clock edge | network unit cases ctrl_reset_records and ctrl_reset_packets, which check every frame's IPv4 header checksum and addresses |

@@ -88,8 +88,8 @@ rx 155.79 (125), ctrl 75.83 (50), cap_clk 139.59 to 145.86 (100). Seed 7 meets e
 clock too (chan 118.15, dsp 77.24, mem 184.54, tx 129.75, rx 176.80, ctrl 77.51, cap_clk
 128.24 to 151.40), but keeps only 0.386 ns of dsp, on the detector's restart copy routed
 across the die to the FFT, so `python3 flow/timing_summary.py --release` prints "release
-rule: NOT MET" for the margin half of the rule. Seeds 5 and 6 were still routing past
-6,000 s when this was written. Seed 4's route has 124 crossing buses within bound, related-clock setup 0.960 ns and hold 0.337 ns at least,
+rule: NOT MET" for the margin half of the rule. Seeds 5 and 6 were still in router1
+past 11,000 s, with 86 and 121 wires overused, when this was written. Seed 4's route has 124 crossing buses within bound, related-clock setup 0.960 ns and hold 0.337 ns at least,
 and packs (1,899,024 bytes, not kept). The layout is a new run, so no ECO script or
 patch belongs to it.
 
@@ -291,7 +291,7 @@ Whole device
   the margin half of the release rule: seed 7 keeps 0.386 ns of dsp, on the detector's
   restart copy for the accumulator routed across the die (12.95 ns, 12.28 ns of it
   route). The restart copies are register_copy instances placed by the restart
-  decision; keeping each copy in its unit's region was not tried. Seeds 5 and 6 were still in router1 past 6,000 s when this was written. The
+  decision; keeping each copy in its unit's region was not tried. Seeds 5 and 6 were still in router1 past 11,000 s when this was written. The
   transmitter's holders no longer join two resets (run 43's seed 5 miss). SRAM A's
   response FIFO (run 43's seed 7 miss, 0.05 ns on seed 4) is not the worst mem path of
   seeds 4 and 7, which keep 1.64 and 2.08 ns of mem, but its write side is unchanged

@@ -1625,14 +1625,14 @@ full-length case.
 | Seed | chan | dsp | mem | tx | rx | ctrl | cap_clk | router1 s |
 |---|---|---|---|---|---|---|---|---|
 | 4 | 119.66 | 79.51 | 170.62 | 147.60 | 155.79 | 75.83 | 139.59-145.86 | 2,320 |
-| 5 | routing | | | | | | | past 6,000 |
-| 6 | routing | | | | | | | past 6,000 |
+| 5 | routing | | | | | | | past 11,000 |
+| 6 | routing | | | | | | | past 11,000 |
 | 7 | 118.15 | 77.24 | 184.54 | 129.75 | 176.80 | 77.51 | 128.24-151.40 | 2,534 |
 
 All four seeds left strict legalisation. Seeds 4 and 7 meet every clock with no hold
 violation; seed 7 keeps 0.386 ns of dsp, under the release rule's 0.5 ns. Seeds 5 and 6
-were still in router1 past 6,000 s, with about 500 wires overused, when this was
-written.
+were still in router1 past 11,000 s, with 86 and 121 wires overused and falling by a
+few a minute, when this was written.
 
 ```
 release rule: committed build/pnr-r44/seed4; others meeting every clock: build/pnr-r44/seed7

@@ -174,8 +174,8 @@ Open:
   93.44 MHz on seed 1 (102.05 on the parent), the worst path an FFT delay line as before;
   seeds 2 to 4 were not routed. The network unit's growth was not measured.
 - The top-level cases with format 2 pass in CI (`make test`), but the top-level case of
-  a carrier of known phase through the host formula and the full-length case under
-  `make full` have not run. The whole-design routes of the upgraded netlist are those of
+  a carrier of known phase through the host formula has not run, and the full-length
+  case ran on 6012e45 by `make top-full`, not under `make full` from a clean clone. The whole-design routes of the upgraded netlist are those of
   the repairs above (runs/top-pnr, runs 37 to 44).
 - The lane control's path of twelve LUT levels is gone with the lanes' switch on output
   time (its epoch is registered). The detector writer's write-queue flag is not
@@ -248,7 +248,7 @@ with the new pockets.
 | Detector settings held through a dsp or mem reset | every BLOCK_DETECTOR setting reads back unchanged after either reset with no host write, and every report, update and SRAM B sum after it equals the model (148 reports); the dsp case fails with the settings reset as before | `make test-detector` cases reset_dsp and reset_mem, runs/detector-seconds, 94331b1 |
 | Timestamps true to the sample | half-amplitude point of a switched-on carrier inside output sample 0 at D = 1 (-0.026 to -0.022), 2 (-0.014 to -0.007), 4 (-0.007 to -0.006) and 100 (-0.001 to +0.001) | runs/top-timestamps, fd64a81, e88ef6c (D = 100 on 830b04d) |
 | Converter inputs centre themselves | eye centres at 38, 22, 6 and 50 taps for board skews of 0.3, 0.7, 1.1 ns and none, equal to the model; retrained after a clock loss with the skew moved; budget margin 712 ps (both eye edges seen), 462 ps (one) | `make test-capture` case training, runs/capture-training, 1a6dd74 |
-| Full-length case at the stated rates, pull-in through the RTL at N = 8,192 | full_rates passes over 0.0026 to 1.0896 s on ea7c968 with every sample packet (81,100), report (5,116) and tracking record (78) equal to the streamed model, updates posted into the lanes: 600.00 Mb/s of payload with nothing missing, 39.062 Msps into the detector, SRAM A 58%, SRAM B 29%, carriers pulled from +20.83 and -20.17 bins to within 0.01 bin, two periods below threshold each in the fade; 3 h 50 min. Earlier on 5d7b5da: full_rates passes over 0.0026 to 1.0896 s, a whole production second with an epoch on each side: 80,878 packets, 600.00 Mb/s of payload with nothing missing, 39.062 Msps into the detector, SRAM A 58%, SRAM B 29%; carriers pulled from +20.83 and -20.17 bins to within 0.01 bin by the third valid period, two periods below threshold each in the fade, none posted; 6 h 5 min (on d5fa432 pull_in failed at 3 LSB of converter noise, CR-20) | `make full` in a clean clone, runs/top-full-rates, ea7c968 and 5d7b5da |
+| Full-length case at the stated rates, pull-in through the RTL at N = 8,192 | full_rates passes over 0.0026 to 1.0896 s on 6012e45 (80,878 packets at 600.00 Mb/s, 39.062 Msps into the detector, carriers pulled to within 0.01 bin, 81,100 packets, 5,141 reports and 78 tracking records equal to the streamed model, 3 h 53 min) and on ea7c968 with every sample packet (81,100), report (5,116) and tracking record (78) equal to the streamed model, updates posted into the lanes: 600.00 Mb/s of payload with nothing missing, 39.062 Msps into the detector, SRAM A 58%, SRAM B 29%, carriers pulled from +20.83 and -20.17 bins to within 0.01 bin, two periods below threshold each in the fade; 3 h 50 min. Earlier on 5d7b5da: full_rates passes over 0.0026 to 1.0896 s, a whole production second with an epoch on each side: 80,878 packets, 600.00 Mb/s of payload with nothing missing, 39.062 Msps into the detector, SRAM A 58%, SRAM B 29%; carriers pulled from +20.83 and -20.17 bins to within 0.01 bin by the third valid period, two periods below threshold each in the fade, none posted; 6 h 5 min (on d5fa432 pull_in failed at 3 LSB of converter noise, CR-20) | `make full` in a clean clone, runs/top-full-rates, ea7c968 and 5d7b5da |
 | 600 Mb/s recording drops nothing | record_600 and record_burst unit cases, top-level basic; full-length run at 600.00 Mb/s of payload from 0.0026 to 1.0896 s, a whole production second with an epoch on each side, with no sequence number, instant or flag missing | `make test-net`, e9428b9; runs/top-full-rates, d5fa432 (422 ms on fac9795) |
 | Protocol models | control 2,618,583 states, lanes 6,663,584 states, every variant fails as it must | `make model`, runs/murphi-session and murphi-lane |
 | RTL equal to the model sample for sample | every unit testbench; the nine CI top-level cases; the full-length case at the production second, 40,874,400 slot samples, 5,116 reports and 78 tracking records (`make full` in a clean clone of ea7c968, runs/top-full-rates) | `.ci/run` on ea7c968 (clean clone, release), 7d85fe0 and 255a281 (ten CI cases, tracking_driver_tones added), 6345327, fd7e18d, 5d7b5da and 08095e6 (RTL of f4499f2) |
@@ -572,8 +572,10 @@ Verification
   build of the same RTL: full_rates_short passes with the streamed model's rule for the
   configured D mended (eace063; before it the model took the configuration's own bus
   write of D as a change and left packets and reports not run), and full_rates
-  (`make top-full`, about four hours) was still running when this was written; its last
-  complete run is on ea7c968.
+  passes on 6012e45 with the same rule (3 h 53 min): 80,878 packets at 600.00 Mb/s of
+  payload with nothing missing from 0.0026 to 1.0896 s, 39.062 Msps into the detector,
+  carriers pulled from +20.83 and -20.17 bins to within 0.01 bin, and 81,100 packets,
+  5,141 reports and 78 tracking records equal to the streamed model.
 - The check switch_reports is not spoiled by the self-check; it was seen to fail only
   against 3fc671a. The model refuses a change of D to a larger D while the detector is
   enabled, and any change of D in the streamed model.

@@ -260,6 +260,10 @@ def supported(run, decimation):
     reasons = []
     if decimation != 1:
         reasons.append("D = %d (the streamed chain models D = 1)" % decimation)
+    changes = top.changes_of_decimation(run)
+    if changes:
+        reasons.append("changes of D to %s (the streamed chain keeps the configured D)"
+                       % " ".join(str(d) for d in changes))
     resets = [domain for domain, _, _ in top.domain_resets(run)]
     if resets:
         reasons.append("domain resets (%s)" % " ".join(sorted(set(resets))))

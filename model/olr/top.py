@@ -827,9 +827,6 @@ def expected_instants(run, start=None):
     fed from the block that begins at instant start, in run.loop. An instant of a new,
     larger D whose label also names an instant of the old D is keyed (second, index, D)."""
     if run.samples is None or getattr(run, "streamed", False):
-        if changes_of_decimation(run):
-            raise ModelMissing("the streamed model keeps the configured D, and the run "
-                               "changes D")
         from olr import stream
         return stream.expected_instants(run, start)
     capture = unit("capture", "chan_stream")

@@ -288,6 +288,26 @@ module recorder
       bank_same[b] <= bank_decimation[b] == descriptor.decimation;
     end
 
+  // Each bank's index and second plus one, and whether each bank holds the instant
+  // after the other's, for the successor tests of the packer. They are derived from
+  // the bank registers a cycle or two late, which is safe for the same reason: the
+  // flag of a bank is acted on only when the bank is filled, at least 31 cycles after
+  // its position-0 word, and until then WAIT takes the successor test afresh each
+  // cycle. tb_network checks the flag taken at the end of each DRAIN against the test
+  // on the bank registers, wherever the next bank's position-0 word is three or more
+  // cycles old.
+  logic [20:0] bank_index_next [2];
+  logic [7:0]  bank_second_next [2];
+  logic [1:0]  bank_follows;
+
+  always_ff @(posedge clk)
+    for (int b = 0; b < 2; b++) begin
+      bank_index_next[b]  <= bank_index[b] + 1'b1;
+      bank_second_next[b] <= bank_second[b] + 1'b1;
+      bank_follows[b]     <= (bank_index[b] == bank_index_next[1-b] && bank_second[b] == bank_second[1-b])
+                          || (bank_index[b] == '0 && bank_second[b] == bank_second_next[1-b]);
+    end
+
   // Overrun: a lane starts a bank that the packer has not read yet
   logic overrun;
   assign overrun = (dec[0].stb && dec[0].position == 5'd0 && filled[0][write_bank[0]])
@@ -415,9 +435,7 @@ module recorder
 
   // The successor test of the next bank, taken in DRAIN against the bank that
   // closes, so WAIT reads a register even in its first cycle
-  assign successor_next = (bank_index[~read_bank] == bank_index[read_bank] + 1'b1
-                           && bank_second[~read_bank] == bank_second[read_bank])
-                       || (bank_index[~read_bank] == '0 && bank_second[~read_bank] == bank_second[read_bank] + 1'b1);
+  assign successor_next = bank_follows[~read_bank];
 
   assign emit      = pending >= 7'd32 || (state == FLUSH && pending != '0);
   // A tx reset empties the record and descriptor FIFOs at once, so the packet being
@@ -564,8 +582,8 @@ module recorder
             read_bank               <= ~read_bank;
             expect_valid            <= 1'b1;
             expect_second           <= bank_second[read_bank];
-            expect_next_second      <= bank_second[read_bank] + 1'b1;
-            expect_next_index       <= bank_index[read_bank] + 1'b1;
+            expect_next_second      <= bank_second_next[read_bank];
+            expect_next_index       <= bank_index_next[read_bank];
             successor_held          <= successor_next;
             frame_invalid           <= frame_invalid | (~frame_valid_bits & descriptor.mask);
             descriptor.frames       <= descriptor.frames + 1'b1;

@@ -389,6 +389,9 @@ def build(case_path):
         elif step == "most":
             checks.append((args[0], int(args[1], 0), "most"))
             continue
+        elif step == "least":
+            checks.append((args[0], int(args[1], 0), "least"))
+            continue
         else:
             raise SystemExit("%s:%d: unknown step %s" % (case_path, number, step))
         events.append("%d frame %s" % (time_ns, (packets.PREAMBLE + frame).hex()))
@@ -828,6 +831,8 @@ def check(out_path, expected, checks, recordings, reports, tracks, hosts, tx_res
             failures.append("%s is %s, expected %d" % (name, summary[name], value))
         elif kind == "most" and int(summary[name]) > value:
             failures.append("%s is %s, expected at most %d" % (name, summary[name], value))
+        elif kind == "least" and int(summary[name]) < value:
+            failures.append("%s is %s, expected at least %d" % (name, summary[name], value))
 
     counts = "answers %d, sample packets %d, tracking %d, report datagrams %d" % (
         len(control_frames), len(samples_got), len(tracks_got), len(got_reports))

@@ -235,6 +235,33 @@ module tb_network;
       $fatal(1, "packer chunk enters at %0d pending bits", packer_entry);
   end
 
+  // The packer's successor flag of the next bank, taken at the end of DRAIN, comes
+  // from bank flags derived a cycle or two late. Wherever the next bank's position-0
+  // word is three or more cycles old, the flag must equal the test on the bank
+  // registers of that cycle. WAIT acts on the flag only when the next bank is
+  // already filled, 31 cycles or more after that word.
+  longint dsp_cycle = 0;
+  longint bank_started [2] = '{0, 0};
+  int successor_checks = 0;
+
+  always @(posedge dsp_clk) begin
+    bit next_bank, expected;
+    dsp_cycle++;
+    next_bank = !dut.recorder.read_bank;
+    if (dsp_rst_n && 32'(dut.recorder.state) == 32'd2 && dut.recorder.pipeline_empty
+        && dsp_cycle - bank_started[next_bank] >= 3) begin
+      expected = (dut.recorder.bank_index[next_bank] == dut.recorder.bank_index[!next_bank] + 21'd1
+                  && dut.recorder.bank_second[next_bank] == dut.recorder.bank_second[!next_bank])
+              || (dut.recorder.bank_index[next_bank] == '0
+                  && dut.recorder.bank_second[next_bank] == dut.recorder.bank_second[!next_bank] + 8'd1);
+      successor_checks++;
+      if (dut.recorder.successor_next != expected)
+        $fatal(1, "packer successor flag %0d, the bank registers give %0d", dut.recorder.successor_next, expected);
+    end
+    if (dut.recorder.dec[0].stb && dut.recorder.dec[0].position == 5'd0)
+      bank_started[dut.recorder.write_bank[0]] = dsp_cycle;
+  end
+
   // Peak fill of the record FIFO, for the buffer derivation
   int record_peak = 0;
 
@@ -508,9 +535,9 @@ module tb_network;
           fork send_tracks(int'(value)); join_none
         end
         "end": begin
-          $fwrite(out_file, "summary frames_out=%0d scratch_writes=%0d protected_changes=%0d programs=%0d erases=%0d prog_n=%0d prog_n_falls=%0d record_peak=%0d\n",
+          $fwrite(out_file, "summary frames_out=%0d scratch_writes=%0d protected_changes=%0d programs=%0d erases=%0d prog_n=%0d prog_n_falls=%0d record_peak=%0d successor_checks=%0d\n",
                   frames_out, scratch_writes, flash.protected_changes, flash.programs, flash.erases, prog_n, prog_n_falls,
-                  record_peak);
+                  record_peak, successor_checks);
           $fclose(out_file);
           $finish;
         end

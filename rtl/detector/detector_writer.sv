@@ -50,18 +50,37 @@ module detector_writer
   logic  [1:0] lane_empty, lane_full, lane_push, lane_pop;
   logic        pick, lane_lost;
 
+  // Each lane's word is registered on arrival, with the run state of its cycle, in a
+  // register of the writer's own (register_copy, so synthesis cannot share it with the
+  // recorder, which reads the same words across the die). The mask bit and the compare
+  // of the word's D then start at local flops. A word is pushed a cycle after it
+  // arrives, if run was high when it arrived. The queue's clear takes precedence over
+  // a push and the restart lasts many cycles, so a restart that begins in either cycle
+  // empties the queue of the word, as it did when words were pushed on arrival.
+  //
   // Only words of the detector's own D are written. Words of another D are the last
   // of the old D after a change, whose blocks the restart for the new D has discarded.
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    dec_word_t  offered, arrived;     // stb: the word arrived while run was high
     logic [5:0] slot;
-    assign slot = {dec[lane].position, 1'(lane)};
-    assign lane_push[lane] = run && dec[lane].stb && mask[slot] && dec[lane].decimation == decimation;
+
+    always_comb begin
+      offered     = dec[lane];
+      offered.stb = run && dec[lane].stb;
+    end
+
+    register_copy #(.WIDTH ($bits(dec_word_t))) arrival (
+      .clk, .rst_n, .d (offered), .q (arrived)
+    );
+
+    assign slot = {arrived.position, 1'(lane)};
+    assign lane_push[lane] = arrived.stb && mask[slot] && arrived.decimation == decimation;
 
     detector_fifo #(.WIDTH ($bits(word_t)), .DEPTH_LOG2 (4)) queue (
       .clk, .rst_n, .clear (restart),
       .push (lane_push[lane]),
-      .push_data ({dec[lane].valid, slot, dec[lane].second, dec[lane].index, dec[lane].tag,
-                   dec[lane].i, dec[lane].q}),
+      .push_data ({arrived.valid, slot, arrived.second, arrived.index, arrived.tag,
+                   arrived.i, arrived.q}),
       .full (lane_full[lane]),
       .pop (lane_pop[lane]), .pop_data (lane_word[lane]), .empty (lane_empty[lane]), .level ()
     );

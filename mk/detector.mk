@@ -11,13 +11,13 @@ DET_SRAM_PRIMS := tb/ecp5/ODDRX1F.v tb/ecp5/OFS1P3DX.v tb/ecp5/OFS1P3BX.v \
                 tb/ecp5/IFS1P3DX.v tb/ecp5/BB.v tb/ecp5/DCCA.v
 DET_SRAM_TB  := tb/models/sram_zbt.sv tb/detector/sram_board.sv tb/detector/tb_sram.sv
 DET_VFLAGS   := --binary --timing -O2 -Wno-fatal -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD
-DET_FFT_RTL  := rtl/detector/detector_mult.sv rtl/detector/fft_delay.sv \
+DET_FFT_RTL  := rtl/common/register_copy.sv rtl/detector/detector_mult.sv rtl/detector/fft_delay.sv \
                 rtl/detector/fft_butterfly.sv rtl/detector/fft_twiddle.sv rtl/detector/fft_pipeline.sv
 DET_FFT_TB   := tb/ecp5/MULT18X18D.v tb/detector/tb_fft.sv
 DET_CORE_RTL := rtl/detector/detector_writer.sv rtl/detector/detector_reader.sv \
                 rtl/detector/detector_accumulator.sv rtl/detector/detector_measure_tables.sv \
                 rtl/detector/detector_measure.sv rtl/detector/detector_finish.sv
-DET_UNIT_RTL := $(DET_SRAM_RTL) rtl/common/register_copy.sv rtl/detector/sram_channel.sv $(DET_FFT_RTL) $(DET_CORE_RTL) \
+DET_UNIT_RTL := $(DET_SRAM_RTL) rtl/detector/sram_channel.sv $(DET_FFT_RTL) $(DET_CORE_RTL) \
                 rtl/detector/detector_unit.sv
 DET_UNIT_TB  := tb/models/sram_zbt.sv tb/detector/sram_board.sv tb/detector/writer_queue_monitor.sv \
                 tb/detector/tb_detector.sv

@@ -45,6 +45,21 @@ module fft_pipeline #(
   end
 
   // --------------------------------------------------------------------------
+  // Clear
+  // --------------------------------------------------------------------------
+  // Each stage takes the clear through a register of its own (register_copy, so
+  // synthesis keeps the copies apart), placed by the stage it serves, so the clear's
+  // source drives only these flops across the die. Every stage is therefore held
+  // clear one cycle after the clear port, the same cycle for all. The accumulator's
+  // feed register is cleared by the same restart, so no sample enters in the cycle
+  // after the restart ends, and every reader of the FFT's output gives the restart
+  // precedence, so an output of the cycle after it begins is discarded (tb_detector
+  // checks the first).
+  logic input_clear;
+
+  register_copy input_clear_hold (.clk, .rst_n, .d (clear), .q (input_clear));
+
+  // --------------------------------------------------------------------------
   // Input rounding to the working width
   // --------------------------------------------------------------------------
   logic                    valid_0, first_0;
@@ -65,7 +80,7 @@ module fft_pipeline #(
     if (!rst_n) begin
       valid_0 <= 1'b0;
       first_0 <= 1'b0;
-    end else if (clear) begin
+    end else if (input_clear) begin
       valid_0 <= 1'b0;
       first_0 <= 1'b0;
     end else begin
@@ -88,6 +103,10 @@ module fft_pipeline #(
     logic [3:0]              span;
 
     logic single_scale, unused;
+    logic butterfly_clear, twiddle_clear;
+
+    register_copy butterfly_clear_hold (.clk, .rst_n, .d (clear), .q (butterfly_clear));
+    register_copy twiddle_clear_hold   (.clk, .rst_n, .d (clear), .q (twiddle_clear));
 
     // The lone stage takes its scale bit straight from the setting
     assign unused = ^scale[12:2*PAIRS];
@@ -98,14 +117,14 @@ module fft_pipeline #(
     end
 
     fft_butterfly #(.WIDTH (WIDTH), .SPAN_LOG2_MAX (SINGLE_LOG2), .ROTATE (0)) butterfly (
-      .clk, .rst_n, .clear, .span_log2 (span), .scale (single_scale),
+      .clk, .rst_n, .clear (butterfly_clear), .span_log2 (span), .scale (single_scale),
       .in_valid_port (valid_0 && odd), .in_first_port (first_0), .in_re_port (re_0),
       .in_im_port (im_0), .out_valid (bf_valid), .out_first (bf_first), .out_re (bf_re),
       .out_im (bf_im)
     );
 
     fft_twiddle #(.WIDTH (WIDTH), .GROUP_LOG2 (SINGLE_LOG2 + 1), .SINGLE (1)) twiddle (
-      .clk, .rst_n, .clear, .length_log2,
+      .clk, .rst_n, .clear (twiddle_clear), .length_log2,
       .in_valid (bf_valid), .in_first (bf_first), .in_re (bf_re), .in_im (bf_im),
       .out_valid (tw_valid), .out_first (tw_first), .out_re (tw_re), .out_im (tw_im)
     );
@@ -140,6 +159,10 @@ module fft_pipeline #(
   for (genvar k = PAIRS - 1; k >= 0; k--) begin : g_pair
     logic                    entry, in_valid_k, in_first_k, valid_1, valid_2, first_1, first_2;
     logic signed [WIDTH-1:0] in_re_k, in_im_k, re_1, im_1, re_2, im_2;
+    logic                    first_clear, second_clear;
+
+    register_copy first_clear_hold  (.clk, .rst_n, .d (clear), .q (first_clear));
+    register_copy second_clear_hold (.clk, .rst_n, .d (clear), .q (second_clear));
 
     assign entry      = 32'(length_log2 >> 1) == k + 1;
     assign in_valid_k = entry ? entry_valid : pair_valid[k+1];
@@ -148,22 +171,26 @@ module fft_pipeline #(
     assign in_im_k    = entry ? entry_im    : pair_im[k+1];
 
     fft_butterfly #(.WIDTH (WIDTH), .SPAN_LOG2_MAX (2*k+1), .ROTATE (1)) first_stage (
-      .clk, .rst_n, .clear, .span_log2 (4'(2*k+1)), .scale (scale[2*k+1]),
+      .clk, .rst_n, .clear (first_clear), .span_log2 (4'(2*k+1)), .scale (scale[2*k+1]),
       .in_valid_port (in_valid_k), .in_first_port (in_first_k), .in_re_port (in_re_k),
       .in_im_port (in_im_k), .out_valid (valid_1), .out_first (first_1), .out_re (re_1),
       .out_im (im_1)
     );
 
     fft_butterfly #(.WIDTH (WIDTH), .SPAN_LOG2_MAX (2*k), .ROTATE (0)) second_stage (
-      .clk, .rst_n, .clear, .span_log2 (4'(2*k)), .scale (scale[2*k]),
+      .clk, .rst_n, .clear (second_clear), .span_log2 (4'(2*k)), .scale (scale[2*k]),
       .in_valid_port (valid_1), .in_first_port (first_1), .in_re_port (re_1),
       .in_im_port (im_1), .out_valid (valid_2), .out_first (first_2), .out_re (re_2),
       .out_im (im_2)
     );
 
     if (k > 0) begin : g_twiddle
+      logic twiddle_clear;
+
+      register_copy twiddle_clear_hold (.clk, .rst_n, .d (clear), .q (twiddle_clear));
+
       fft_twiddle #(.WIDTH (WIDTH), .GROUP_LOG2 (2*k+2), .SINGLE (0)) twiddle (
-        .clk, .rst_n, .clear, .length_log2,
+        .clk, .rst_n, .clear (twiddle_clear), .length_log2,
         .in_valid (valid_2), .in_first (first_2), .in_re (re_2), .in_im (im_2),
         .out_valid (pair_valid[k]), .out_first (pair_first[k]), .out_re (pair_re[k]),
         .out_im (pair_im[k])

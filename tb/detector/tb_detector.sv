@@ -534,6 +534,16 @@ module tb_detector;
   endtask
 
   // --------------------------------------------------------------------------
+  // The FFT's stages take the restart a cycle late, through copies of their own,
+  // so no sample may enter the FFT while its input stage is still held clear
+  // after the accumulator's restart has ended
+  // --------------------------------------------------------------------------
+  always @(posedge dsp_clk)
+    if (dsp_rst_n && dut.accumulator.transform.input_clear && !dut.accumulator.restart
+        && dut.accumulator.feed_valid)
+      $fatal(1, "tb_detector: a sample enters the FFT while its stages are held clear");
+
+  // --------------------------------------------------------------------------
   // Longest finishing step and longest page read, in dsp cycles
   // --------------------------------------------------------------------------
   int finish_run = 0, finish_longest = 0, page_run = 0, page_longest = 0;

@@ -70,9 +70,11 @@ module mac_rx
   logic [31:0] crc;
   logic [31:0] assembly, held;
   logic [1:0]  lane;
+  logic [3:0]  lane_hot;             // one-hot copy of lane, for the byte enables
   logic        held_valid;
   logic        bad;
   logic [8:0]  words;
+  logic        words_last;           // words == FRAME_MAX_WORDS - 1
   logic        too_long;
   logic [6:0]  frame_bytes;          // counts to 64 and stops
   logic        long_enough;          // 64 bytes or more with the FCS
@@ -130,9 +132,11 @@ module mac_rx
       assembly    <= '0;
       held        <= '0;
       lane        <= '0;
+      lane_hot    <= 4'b0001;
       held_valid  <= 1'b0;
       bad         <= 1'b0;
       words       <= '0;
+      words_last  <= 1'b0;
       too_long    <= 1'b0;
       frame_bytes <= '0;
       word_valid  <= 1'b0;
@@ -150,9 +154,11 @@ module mac_rx
             state      <= state_t'(room ? FRAME : DISCARD);
             assembly   <= '0;
             lane       <= 2'd2;
+            lane_hot   <= 4'b0100;
             held_valid <= 1'b0;
             bad        <= 1'b0;
             words      <= '0;
+            words_last <= 1'b0;
             too_long   <= 1'b0;
             frame_bytes <= '0;
           end else if (!rx_preamble) state <= DISCARD;
@@ -165,15 +171,20 @@ module mac_rx
             if (rx_er) bad <= 1'b1;
             // Any byte after the word that ends at 1,522 bytes makes the frame too long,
             // even when the frame ends in a partial word
-            if (words == 9'(FRAME_MAX_WORDS - 1)) too_long <= 1'b1;
+            // The byte lane and the word limit are decoded ahead, into lane_hot and
+            // words_last, so the byte enables and the word end start at flops
+            if (words_last) too_long <= 1'b1;
             if (!long_enough) frame_bytes <= frame_bytes + 1'b1;
-            assembly[8*(3-int'(lane)) +: 8] <= rx_byte;
-            lane <= lane + 1'b1;
-            if (lane == 2'd3) begin
+            for (int k = 0; k < 4; k++)
+              if (lane_hot[k]) assembly[8*(3-k) +: 8] <= rx_byte;
+            lane     <= lane + 1'b1;
+            lane_hot <= {lane_hot[2:0], lane_hot[3]};
+            if (lane_hot[3]) begin
               if (held_valid && !too_long) begin
                 word_valid <= 1'b1;
                 word       <= {2'b00, 2'd0, held};
                 words      <= words + 1'b1;
+                words_last <= words == 9'(FRAME_MAX_WORDS - 2);
               end
               held       <= {assembly[31:8], rx_byte};
               held_valid <= 1'b1;

@@ -397,8 +397,10 @@ Restart
 An accepted configuration write, a change of D, a dsp reset, or either SRAM controller
 reporting its mem side down restarts the detector. For 128 cycles the writer, reader,
 FFT and accumulator are held clear, read data still in flight is popped and dropped, and
-the period and loop tables are swept to zero. Then the writer waits for the next block
-boundary. Both sides of the corner turn therefore restart together at a page boundary
+the period and loop tables are swept to zero. The FFT's stages take the restart a cycle
+after the accumulator, each through a register of its own placed by the stage, so the
+accumulator's copy of the restart drives only those registers across the die. Then the
+writer waits for the next block boundary. Both sides of the corner turn therefore restart together at a page boundary
 after a mem or dsp reset, and sums and updates with older tags are discarded. A report
 already begun when a restart comes is completed so that the stream stays framed. A dsp
 reset ends the stream at once instead, because the report queue is cleared.

@@ -663,3 +663,35 @@ step. The mem paths, which the change does not reach, are route-bound on every r
 (0.67 to 1.50 ns of logic in 5.34 to 6.51 ns), so their spread is placement.
 
 Not done: seeds 3 and 4, and a whole-device route.
+
+## Writer words registered on arrival, FFT clear copies per stage (52ab893, 9f3644e)
+
+The writer now registers each lane's word on arrival in a register_copy of its own, and
+every FFT stage takes the clear through a register_copy (the two whole-device dsp paths
+of run 44, runs/top-pnr). `make ooc-detector` was run on ca6c8d0, which holds both, with
+seeds 1 and 2 while four whole-device routes and the top-level cases shared the machine.
+The unit is 13,030 LUT4, 2,668 CCU2C, 13,604 TRELLIS_FF, 37 DP16KD and 21 MULT18X18D.
+
+| Tree | dsp MHz, seed 1 / 2 | mem MHz, seed 1 / 2 |
+|---|---|---|
+| 69fe1e2 (above) | 95.22 / 93.93 | 157.80 / 153.56 |
+| ca6c8d0 | 90.79 / 90.42 | 165.02 / 183.72 |
+| ca6c8d0 with the FFT's length and scale in a register_copy (not kept) | 95.74 / 85.44 | 173.97 / 174.98 |
+
+Neither worst dsp path passes the writer's lane push or the FFT's clear:
+
+```
+ca6c8d0 seed 1  11.01 ns  accumulator.transform.length_log2 (80,40) -> finish half / points_last carry (95,49)-(83,50) -> block_halves LSR (99,41), 7.88 ns route
+ca6c8d0 seed 2  11.06 ns  register block read (97,30) -> six LUTs -> dsp_reg_rsp, 8.94 ns route
+trial   seed 1  10.44 ns  finish report queue data -> lead_steps -> peak_slot CE, 8.94 ns route
+trial   seed 2  11.70 ns  finish go -> short -> rate_step LSR, 9.43 ns route
+```
+
+Seed 1's path starts at the FFT's registered length, which synthesis merged with the
+finishing step's and the measurement's copies of the same register (all three are
+`<= length_log2` with no enable), so one set of flops serves the FFT and the finishing
+step, which are placed apart. A trial kept the FFT's copy apart in a register_copy: that path went, and the
+worst paths moved into the finishing step's control on both seeds, with seed 2 lower
+than before. It was not kept. The reader and the accumulator register the same
+`(1 << length_log2) - 1`, which synthesis merges in the same way; no worst path has
+passed it. The detector's target of 100 MHz out of context stays missed (README, Open).

@@ -554,3 +554,46 @@ tracking holder, 72 to 83 % route), and the unit grew by 48 LUT4. After the seco
 change rx is limited by rx_fifo's write side in cdc_fifo (5.10 ns from the synchronized
 read pointer into `full`), not by mac_rx. The changes were not kept, since they trade a
 floor of rx for floors of tx in one synthesis of the flat unit.
+
+## Successor flags registered (53ea084) and the rx byte lane one-hot (ca6c8d0)
+
+On 3b7359d (the network unit of 6012e45) dsp missed 100 MHz on seed 3 (96.77 MHz,
+10.33 ns): from a packer flop through the 21-bit increment of the bank index, the
+successor compare and seven LUT levels into the packer's decision. 53ea084 registers
+each bank's index and second plus one and whether each bank holds the instant after the
+other's, so DRAIN reads the successor flag and the expected index from flops. On that
+tree rx fell under its floor on seed 3 as well as seed 4, on a path that the change did
+not touch: the byte lane counter, built as one subtractor with the word-limit compare
+(three CCU2C) ahead of three LUTs into the frame registers' enables, 5.82 ns. ca6c8d0
+takes the byte enables and the word end from a one-hot copy of the lane and decodes the
+word limit when the count steps. Both were run with `make ooc-net NET_SEEDS="1 2 3 4"`
+while the detector tests and the network testbench ran beside them.
+
+| Clock | Target | 3b7359d | 53ea084 | ca6c8d0 |
+|---|---|---|---|---|
+| tx_clk | 166 | 187.8 / 196.5 / 175.3 / 192.6 | 190.0 / 183.0 / 188.0 / 187.1 | 176.9 / 202.6 / 184.6 / 188.8 |
+| rx_clk | 166 | 191.9 / 178.3 / 189.7 / 184.5 | 192.4 / 193.1 / 171.9 / 184.9 | 209.2 / 195.9 / 198.3 / 200.0 |
+| ctrl_clk | 67 | | 94.6 / 86.4 / 96.3 / 92.5 | 87.9 / 88.4 / 90.5 / 89.9 |
+| dsp_clk | 100 | 106.1 / 101.8 / 96.8 / 110.6 | 111.6 / 110.0 / 110.5 / 112.3 | 103.2 / 103.6 / 102.8 / 109.6 |
+
+MHz on seeds 1 / 2 / 3 / 4. On ca6c8d0 every clock meets its target on all four seeds,
+and tx and rx hold every floor (tx 163.3 / 174.7 / 159.5 / 154.2, rx 185.7 / 178.0 /
+180.2 / 194.3), so `make ooc-net NET_SEEDS="1 2 3 4"` passes. The unit is 7,501 LUT4,
+984 CCU2C, 245 TRELLIS_DPR16X4 and 6,394 TRELLIS_FF.
+
+The worst dsp path of every seed on ca6c8d0 is the packer's second stage: a rounded
+component through the saturation compare (a CCU2C chain), the width select and the
+shift of the second pair into `chunk`, 9.12 to 9.73 ns, of which 6.79 to 7.19 ns is
+route. The same path led seeds 1, 2 and 4 of 3b7359d. It meets 100 MHz by 2.8 to 9.6 %.
+
+mac_rx's change was checked by a miter of the old and new module outside the
+repository (both with the fabric capture, its falling-edge flops moved to the rising
+edge with a free input in both): every shared register equal, `lane_hot` the one-hot
+of `lane` and `words_last` equal to the compare, proved by k-induction with yices at
+depth 3 (SymbiYosys). The same miter does not prove a copy with the limit moved to
+FRAME_MAX_WORDS - 3, nor one with the one-hot rotated by two. An earlier attempt with
+abc pdr on the outputs alone ran 20 minutes without an answer. `make sim-net` passes
+24 of 24 cases on ca6c8d0. The successor check of tb_network ran 3,000 times in
+record_600 and 1,000 in record_burst, and fails on a copy of the recorder that reads
+the flag of the wrong bank ("packer successor flag 0, the bank registers give 1"),
+which passed both cases without the check.

@@ -40,7 +40,9 @@ The test command is `make test`. `.ci/run` installs what it needs and calls it.
 Ten faults of release 1.0's RTL are mended at their cause, six in the RTL of 34176e5
 and four more in that of 6012e45. Each has a case in the project's own testbench that
 fails before its mend (on 3fc671a for the first six, on ae99c0e or fe6f8bb for the
-rest) and passes after it. This head also carries the field upgrade below.
+rest) and passes after it. ca6c8d0 mends the dsp timing that the last repairs cost
+(the last row); its checks are `make ooc-net` and the release rule, which run 45 still
+misses on the committed seed (Open table). This head also carries the field upgrade below.
 
 | Fault | Mend | Cases |
 |---|---|---|
@@ -53,7 +55,8 @@ rest) and passes after it. This head also carries the field upgrade below.
 | At a change of D the last instant of the old D could open a packet under the new D, its index past the outputs of a second at that D | every decimator word carries the D that produced it; the recorder takes a packet's D from its first instant, closes the packet before an instant of another D and applies the payload limit at each instant's own D; the detector writes only words of the D it runs at | top-level decimation_change_1_2_1_2 (D = 1, 2, 1, 2 in four seconds; on ae99c0e one D = 1 instant at index 2,498 leaves under header D = 2 and the next packet carries the discontinuity flag), with the packets check's index and flag rules |
 | A report held through a detector restart gave the new length in word 1 and the swept period entry (number 0, start 0) in words 1 and 2 | the finishing step keeps the length and D of its run and holds the period entry while a report is sent | detector unit `make sim-detector-change` (LENGTH_LOG2 8 to 9 and D 2 to 4 with a report held; word 1 gives L = 9 on 006651a, the period reads 0 on fe6f8bb) |
 | At a switch beside 600 Mb/s of recording the detector lost a block, because eight report descriptors stopped the reports behind the switch's tracking records | the report FIFO holds 1,024 words and 128 descriptors, sized in the network section for the longest wait at the busiest setting | top-level switch_recording_600_d1 and switch_recording_600_d2 (OVERRUNS 2 and 1, reports of the switch lost, on ae99c0e) |
-| The reset and clear repairs slowed the network unit out of context (tx 154.2 and rx 164.3 MHz on seed 1 of 8b6d2fd) | the holders' resets come from registers that the tx reset clears, the ctrl clear is registered in mac_tx, and the tx and rx paths that followed end at flip-flops | `make ooc-net` fails when tx or rx falls below its earlier figure on a seed (flow/tests/ooc_floor_test.py); 187.8 / 196.5 / 175.3 / 192.6 MHz tx and 191.9 / 178.3 / 189.7 / 184.5 rx on seeds 1 to 4 (runs/net-ooc, 3b7359d): rx on seed 4 stays under its floor of 194.3 MHz (Open table) |
+| The reset and clear repairs slowed the network unit out of context (tx 154.2 and rx 164.3 MHz on seed 1 of 8b6d2fd) | the holders' resets come from registers that the tx reset clears, the ctrl clear is registered in mac_tx, and the tx and rx paths that followed end at flip-flops | `make ooc-net` fails when tx or rx falls below its earlier figure on a seed (flow/tests/ooc_floor_test.py); on ca6c8d0 tx 176.9 / 202.6 / 184.6 / 188.8 MHz and rx 209.2 / 195.9 / 198.3 / 200.0 on seeds 1 to 4, every floor held (runs/net-ooc) |
+| The repairs of D and of the report FIFOs slowed dsp: in run 44 seed 7 kept 0.386 ns of dsp, on the accumulator's restart copy routed across the die into the FFT, and seed 4's worst path ran through logic on the decimator's words shared by the writer and the recorder; the network unit missed 100 MHz out of context on seed 3 (96.77 MHz) in the packer's successor test | the detector writer registers each lane's word on arrival in a register copy of its own before the mask select and the D compare; each FFT stage takes the clear through a register copy of its own, all a cycle after the accumulator's restart; the recorder's successor tests read registered bank flags; mac_rx takes its byte enables from a one-hot lane | `make ooc-net NET_SEEDS="1 2 3 4"` passes on ca6c8d0 (dsp 103.2 / 103.6 / 102.8 / 109.6 MHz, every tx and rx floor held, runs/net-ooc); in run 45 neither dsp path of run 44 leads a finished seed, seeds 4 and 6 meet every clock, and seed 4 keeps 0.219 ns of dsp on the decimator's job queue, so the release rule is still missed (runs/top-pnr, Open table); tb_network checks every successor flag taken at the end of DRAIN (3,000 checks in record_600, fails on a planted wrong-bank flag that passed without it), tb_detector stops if a sample enters the FFT while its stages are still held clear (fails with the clear stretched) |
 
 The specification and interface also say what a reader had to guess in nine places:
 the forwarded SRAM clock's phase and the read capture edge, session number zero,
@@ -71,27 +74,32 @@ cells, because the unconstrained logic had filled chan0 and SRAM B's boxes and t
 static placer's strict legaliser stalled on the cells left out (probe snapshots in
 runs/top-pnr, runs 40 and 41).
 
-Run on the RTL of 6012e45: `make test` 26 of 26 steps (836 s beside four routes);
-`make sim-full` 41 of 41 cases (1,001 s), the four new cases among them; `make
-cdc-check` 305 crossings in 106 groups, none unresolved; `make fourstate` with no
-forces, 21 of 21 control outputs known; `make test-powerup` 8 of 8 seeds; `make
-gate-smoke` 147 frames equal to the RTL run; `make coverage-all` 95.6% (5,584 of 5,843
-lines); `make sim-detector-change` both cases. `make ooc-net` on 3b7359d, the same
-network unit, gives tx and rx above 166 MHz on seeds 1 to 4 and fails on dsp of seed 3
-and on rx's floor on seed 4 (Open table). `.ci/run` with an empty HOME in a fresh clone
-of 438ad5d: 26 of 26 steps passed (1,052 s beside two routes and the full-length case).
+ca6c8d0 registers each lane's word in the detector writer before the mask and D compare,
+gives every FFT stage a register copy of the clear, has the recorder's successor tests
+read registered bank flags, and decodes mac_rx's byte lane one-hot (the repairs table
+above). Run on the RTL of ca6c8d0: `make test` 26 of 26 steps (956 s beside four
+routes); `.ci/run` with an empty HOME in a fresh clone of f215c2f, 26 of 26 (1,020 s);
+`make sim-full` 41 of 41 cases (1,158 s); `make cdc-check` 305 crossings in 106 groups,
+none unresolved; `make fourstate` with no forces, 21 of 21 control outputs known; `make
+test-powerup` 8 of 8 seeds; `make gate-smoke` 147 frames equal to the RTL run; `make
+coverage-all` 95.6% (5,601 of 5,860 lines); `make sim-detector-change` both cases; `make
+formal-detector-writer` proved; `make ooc-net NET_SEEDS="1 2 3 4"` meets every target and
+floor (runs/net-ooc). Not run on it: the full-length case and `make changes-decimator`
+(the decimator is that of 6012e45, where both passed).
 
-Placed and routed (runs/top-pnr, run 44, netlist of 6012e45, seeds 4 to 7), all four
+Placed and routed (runs/top-pnr, run 45, netlist of ca6c8d0, seeds 4 to 7), all four
 seeds leave strict legalisation. The committed seed 4 meets every clock with no hold
-violation: chan 119.66 MHz (100), dsp 79.51 (75), mem 170.62 (133.33), tx 147.60 (125),
-rx 155.79 (125), ctrl 75.83 (50), cap_clk 139.59 to 145.86 (100). Seed 7 meets every
-clock too (chan 118.15, dsp 77.24, mem 184.54, tx 129.75, rx 176.80, ctrl 77.51, cap_clk
-128.24 to 151.40), but keeps only 0.386 ns of dsp, on the detector's restart copy routed
-across the die to the FFT, so `python3 flow/timing_summary.py --release` prints "release
-rule: NOT MET" for the margin half of the rule. Seeds 5 and 6 were still in router1
-past 11,000 s, with 86 and 121 wires overused, when this was written. Seed 4's route has 124 crossing buses within bound, related-clock setup 0.960 ns and hold 0.337 ns at least,
-and packs (1,899,024 bytes, not kept). The layout is a new run, so no ECO script or
-patch belongs to it.
+violation: chan 124.88 MHz (100), dsp 76.25 (75), mem 155.62 (133.33), tx 132.93 (125),
+rx 170.50 (125), ctrl 77.21 (50), cap_clk 116.88 to 138.12 (100). Seed 6 meets every
+clock too (chan 116.01, dsp 86.09, mem 165.98, tx 165.07, rx 152.46, ctrl 79.51, cap_clk
+132.28 to 147.08). Seed 4 keeps only 0.219 ns of dsp, on the decimator's job queue (its
+block RAM read without the output register, into the pop and back to the RAM's read
+enable), so `python3 flow/timing_summary.py --release` prints "release rule: NOT MET".
+Seed 5 keeps 1.95 ns of dsp but misses rx (102.47 MHz) on the rx reset joined with the
+ctrl reset ahead of rx_fifo's reset synchronizer. Seed 7 was still in router1 past
+7,100 s when this was written. Seed 4's route has 124 crossing buses within bound and
+packs (1,909,482 bytes, not kept). The layout is a new run, so no ECO script or patch
+belongs to it.
 
 ## Release 1.0
 
@@ -176,7 +184,7 @@ Open:
 - The top-level cases with format 2 pass in CI (`make test`), but the top-level case of
   a carrier of known phase through the host formula has not run, and the full-length
   case ran on 6012e45 by `make top-full`, not under `make full` from a clean clone. The whole-design routes of the upgraded netlist are those of
-  the repairs above (runs/top-pnr, runs 37 to 44).
+  the repairs above (runs/top-pnr, runs 37 to 45).
 - The lane control's path of twelve LUT levels is gone with the lanes' switch on output
   time (its epoch is registered). The detector writer's write-queue flag is not
   changed, the flash image of a station is not assembled by a make target, and the
@@ -256,7 +264,7 @@ with the new pockets.
 | A dsp reset begun before ctrl cycle D - 2,048 and released after it | the coming epoch is valid when the reset ends by D - 1,000, one second is lost when it ends past D - 896 (lanes section, one rule); lanes case recover_release flips the kept table at 4, 6 and 9 (81,344 samples and 300 records equal to the model), top-level recover_dsp_release brings it back at 1002 and loses 1003 (127,008 slot samples equal to the model); each fails with its expected epoch moved by a second | `make test-lanes`, 85b2b39; `make sim-full`, fcd7e5d and 44b2161 |
 | Timing restructures with the function unchanged | the detector reader and accumulator of fcd7e5d proved equal to those of 32ad263 in every cycle (k-induction, depths 8 and 4), the SRAM A write queue proved never pushed while full (PDR); each proof fails on a planted one-character fault | `make formal-detector formal-detector-spoiled`, runs/formal-detector, fcd7e5d |
 | Capture release rules from the datasheet alone | 13 of 13 datasheet cases, among them a lone channel released at first + 5, arrivals 0 and 3 at 7, a late word refused, a join kept in the cycle after the last loss and one sent back a cycle later; every new check fails on spoiled expectations | `make test-spec-capture spec-capture-spoiled`, runs/spec-capture, f400218 |
-| Out-of-context timing, a third above the clock | capture chan 147.7 / 137.5 / 142.9 / 145.9 MHz and capture clocks 146.0 to 166.1 on seeds 1 to 4 (133, capture record run 18, fcd7e5d); SRAM mem 190.1 / 195.9 / 183.4 / 178.2 on seeds 1 to 4 (177, runs/sram-ooc run 6, 5ce3930); channelizer 152.77 (133, seed 1, run 7, fcd7e5d); lane 122.73 / 127.57 (100, seeds 1 and 2, 33ec7f1, runs/lanes-checks); selector 150.0 / 151.1 (133); scheduler 80.9 (67); decimator 112.5 / 103.1 on seeds 1 and 2 (100, 69fe1e2, runs/decimator-ooc run 10); network tx 187.8 / 196.5 / 175.3 / 192.6 and rx 191.9 / 178.3 / 189.7 / 184.5 on seeds 1 to 4 (166, 3b7359d, the RTL of the network unit at 6012e45); ctrl 86.6 to 94.9 (67) | runs/capture-ooc run 18, runs/lanes-ooc, runs/decimator-ooc run 10, runs/net-ooc, runs/channelizer-ooc |
+| Out-of-context timing, a third above the clock | capture chan 147.7 / 137.5 / 142.9 / 145.9 MHz and capture clocks 146.0 to 166.1 on seeds 1 to 4 (133, capture record run 18, fcd7e5d); SRAM mem 190.1 / 195.9 / 183.4 / 178.2 on seeds 1 to 4 (177, runs/sram-ooc run 6, 5ce3930); channelizer 152.77 (133, seed 1, run 7, fcd7e5d); lane 122.73 / 127.57 (100, seeds 1 and 2, 33ec7f1, runs/lanes-checks); selector 150.0 / 151.1 (133); scheduler 80.9 (67); decimator 112.5 / 103.1 on seeds 1 and 2 (100, 69fe1e2, runs/decimator-ooc run 10); network tx 176.9 / 202.6 / 184.6 / 188.8 and rx 209.2 / 195.9 / 198.3 / 200.0 on seeds 1 to 4 (166, every floor of `make ooc-net` held), dsp 103.2 / 103.6 / 102.8 / 109.6 (100) and ctrl 87.9 to 90.5 (67), ca6c8d0 | runs/capture-ooc run 18, runs/lanes-ooc, runs/decimator-ooc run 10, runs/net-ooc, runs/channelizer-ooc |
 | Four-state run with no unknown control output after reset | on cbe553b without forces: 21 of 21 control outputs known, the planted unknown caught; on 34176e5 without forces on the reset chains, which the RTL now declares at 0: 21 of 21 control outputs known, the planted unknown caught; before, 21 of 21 control outputs known from four cycles after their domain's reset on the design files themselves; a planted unknown on phy_mdc is caught | `make fourstate`, cbe553b and 34176e5; `make fourstate`, runs/release-fourstate, ea7c968 (clean clone, `make full`), 6345327, fd7e18d, 5d7b5da (clean clone, `make full`) and f4499f2 (Icarus refused fcd7e5d; 32ad263 before) |
 | Every clock crossing listed and synchronized | 305 crossings in 106 groups, none unresolved, on cbe553b and 34176e5; 299 crossings in 105 groups, none unresolved before the network mends | `make cdc-check`, cbe553b and 34176e5; `make cdc-check`, runs/release-cdc, ea7c968 (clean clone, `make full`), 6345327, fd7e18d, 5d7b5da, f4499f2, fcd7e5d and 32ad263 (297 on 7adf1f5 and earlier) |
 | Crossings bounded in the routed delays, hold between related clocks | netlist of 4eb38d0, run 43 seed 4 (committed): 124 buses bounded, none over its bound, related-clock setup 0.515 ns (lanes' chan_down synchronizer) and hold 0.337 ns at least; netlist of 34176e5, run 39 seed 4 (committed, which misses tx and mem): 124 buses bounded, none over its bound, related-clock setup 0.531 ns and hold 0.343 ns at least; netlist of ea7c968, run 34 seed 4 (committed): 122 of 122 buses within bound (largest share the scheduler's target second held from ctrl into dsp, 7.82 of 13.33 ns), related-clock setup 0.842 ns and hold 0.343 ns at least; netlist of 5d7b5da, run 30 seed 4 (committed): 122 of 122 buses within bound (largest share 6.00 of 7.50 ns), related-clock setup 1.112 ns and hold 0.475 ns at least; seed 5: 122 of 122 buses within bound (3.74 of 7.50 ns; the largest share on every seed is SRAM B's two-flop synchronizer from dsp into mem), related-clock setup 1.467 ns and hold 0.337 ns at least; seed 6: 122 of 122, 5.56 of 7.50 ns, setup 1.292, hold 0.337; netlist of f4499f2, run 29 seed 4 (committed): 122 of 122 buses within bound (largest share SRAM B's two-flop synchronizer from dsp into mem, 5.67 of 7.50 ns), related-clock setup 1.037 ns and hold 0.346 ns at least (0.1 ns of primary-net skew assumed), every register path between outputs of one PLL ending in a synchronizer; seed 5: 122 of 122, 5.51 of 7.50 ns, setup 1.352, hold 0.337; run 25 seed 4 (fcd7e5d): 122 of 122, 5.19 of 7.50 ns, setup 1.398, hold 0.337 | `make cdc-bounds related-hold CDC_ROUTE=<seed 4 of run 43>`, cbe553b; `make cdc-bounds related-hold CDC_ROUTE=<seed 4 of run 39>`, 34176e5; `make cdc-bounds related-hold`, runs/release-cdc, runs/release-hold, runs/top-pnr run 34, ea7c968 (clean clone, `make full`), 5d7b5da, f4499f2 and fcd7e5d |
@@ -264,22 +272,21 @@ with the new pockets.
 | Line coverage 90% | 95.5% (5,523 of 5,782 lines on cbe553b, 5,502 of 5,761 on 34176e5); 95.2% (5,068 of 5,322 lines on 255a281, 5,062 of 5,316 on fd7e18d, 5,048 of 5,302 on 5d7b5da) over the nine CI cases and nine directed cases, all eighteen passing | `make coverage-all`, cbe553b and 34176e5; `make coverage-all`, runs/release-coverage, ea7c968 (clean clone, `make full`, 5,068 of 5,322), 255a281, fd7e18d, 5d7b5da (clean clone, `make full`); 5,036 of 5,288 on 44b2161 (RTL of f4499f2) |
 | Gate-level smoke test | 147 of 147 frames equal on cbe553b and on 34176e5; netlist frames equal to the RTL's, 147 of 147, netlist synthesized with the simulation parameters | `make gate-smoke`, cbe553b and 34176e5; `make gate-smoke`, runs/release-gate, ea7c968 (clean clone, `make full`), 255a281, fd7e18d, 5d7b5da (clean clone, `make full`) and f4499f2 (32ad263 before) |
 | Every port has a ball and an I/O standard | 178 ports, 202 balls; the constraints and pin table are written again from the device database by flow/pinplan.py (bank, pair side, clock function, single use) and must equal the committed files; fails on a moved ball and on a database that moves one ball's bank | `make constraints-check`, 44b2161 |
-| Every clock on the committed seed and one of three others, netlist of 6012e45 | seed 4 (committed) chan 119.66 (100), dsp 79.51 (75), mem 170.62 (133.33), tx 147.60 (125), rx 155.79 (125), ctrl 75.83 (50), cap_clk 139.59 to 145.86 (100); seed 7 chan 118.15, dsp 77.24, mem 184.54, tx 129.75, rx 176.80, ctrl 77.51, cap_clk 128.24 to 151.40; no hold violation on either; router1 2,320 and 2,534 s; the committed seed's route packs (1,899,024 bytes, not kept). The netlist of 4eb38d0 met the whole release rule on seeds 4 and 6 (run 43) | runs/top-pnr, run 44, 6012e45; run 43, cbe553b |
+| Every clock on the committed seed and one of three others, netlist of ca6c8d0 | seed 4 (committed) chan 124.88 (100), dsp 76.25 (75), mem 155.62 (133.33), tx 132.93 (125), rx 170.50 (125), ctrl 77.21 (50), cap_clk 116.88 to 138.12 (100); seed 6 chan 116.01, dsp 86.09, mem 165.98, tx 165.07, rx 152.46, ctrl 79.51, cap_clk 132.28 to 147.08; no hold violation on either; router1 6,695 and 3,643 s; the committed seed's route packs (1,909,482 bytes, not kept). The netlist of 6012e45 met every clock on seeds 4 and 7 (run 44), and that of 4eb38d0 the whole release rule on seeds 4 and 6 (run 43) | runs/top-pnr, run 45, ca6c8d0; run 44, 6012e45; run 43, cbe553b |
 | Release rule of `make pnr-seeds`: every clock on the committed seed and one of three others, chan and dsp 0.5 ns to spare on every reported seed | netlist of ea7c968, all four seeds meet every clock with no hold violation: seed 4 (committed) chan 119.01 (100), dsp 83.48 (75), mem 159.21 (133.33), tx 161.29 (125), rx 152.65 (125), ctrl 80.52 (50), cap_clk 140.43 to 152.46 (100); seed 5 chan 126.12, dsp 84.58, mem 159.41, tx 159.18, rx 146.31, ctrl 75.60, cap_clk 129.74 to 149.08; seed 6 chan 117.84, dsp 90.91, mem 151.40, tx 170.82, rx 148.81, ctrl 81.45, cap_clk 133.07 to 156.37; seed 7 chan 111.99, dsp 78.30, mem 158.63, tx 165.23, rx 156.35, ctrl 80.17, cap_clk 142.41 to 162.15; chan and dsp keep 1.07 and 0.56 ns at least (seed 7); router1 1,179 to 1,729 s | runs/top-pnr, run 34, route group of `make full` in a clean clone of ea7c968 |
 | Every clock met on the whole device, netlist of 5d7b5da, committed seed and one of three others | seed 4 (committed): chan 111.51 (100), dsp 83.78 (75), mem 164.34 (133.33), tx 163.37 (125), rx 154.15 (125), ctrl 78.25 (50), cap_clk 144.38 to 156.74 (100), router1 12,306 s; seeds 5 and 6 meet every clock too: seed 6 chan 117.12 (100), dsp 87.38 (75), mem 145.96 (133.33), tx 161.55 (125), rx 151.03 (125), ctrl 80.37 (50), cap_clk 135.80 to 152.14 (100); seed 5 chan 106.02, dsp 76.62, mem 144.38, tx 144.80, rx 168.61, ctrl 79.35, cap_clk 129.72 to 154.51; no hold violation on the three; seed 7 was still routing past 13,900 s when this was written | runs/top-pnr, run 30, clean clone of 5d7b5da |
 | Every clock met on the whole device, netlist of f4499f2, committed seed and one of three others | seed 4 (committed): chan 110.95 (100), dsp 88.45 (75), mem 162.81 (133.33), tx 145.65 (125), rx 175.32 (125), ctrl 70.02 (50), cap_clk 136.43 to 150.78 (100); seed 5 meets every clock too (chan 114.16, dsp 76.56); no hold violation; set G with pockets in the regions and the capture core's unindexed cells kept with their channel | runs/top-pnr, run 29, netlist of f4499f2, floorplan of ffb985b |
 | Every clock met on the whole device, netlist of fcd7e5d | set G seed 4 (committed): chan 107.40 (100), dsp 79.56 (75), mem 147.51 (133.33), tx 156.96 (125), rx 171.06 (125), ctrl 80.00 (50), cap_clk 140.21 to 152.44 (100); seeds 2, 3, 5, 6 and 8 meet every clock too, every routed seed with 0.69 ns of chan and 0.75 ns of dsp to spare at least; no hold violation on any route | runs/top-pnr, run 25, fcd7e5d |
 | Whole design placed and routed at full size, bitstream packed | netlist of ea7c968: router1 finished seeds 4 to 7 in 1,179 to 1,729 s side by side; 70,242 of 83,640 TRELLIS_COMB, 57,923 TRELLIS_FF, 1,003 TRELLIS_RAMW, 183 of 208 DP16KD, 118 of 156 MULT18X18D; `ecppack --compress` packed seed 4's route into 1,845,420 bytes (not kept); netlist of 5d7b5da: router1 finished seeds 5 and 6 in 2,643 and 4,089 s beside the rest of `make full`; 70,189 TRELLIS_COMB, 57,370 TRELLIS_FF; router1 took 12,306 s on the committed seed 4; `ecppack --compress` packed seed 4's route into 1,840,296 bytes and seed 6's into 1,844,023 (not kept); netlist of f4499f2: router1 finished in 5,883 s (committed seed, beside three other routes and the full-length run); 70,214 of 83,640 TRELLIS_COMB, 57,302 TRELLIS_FF, 1,003 TRELLIS_RAMW, 183 of 208 DP16KD, 118 of 156 MULT18X18D; `ecppack --compress` wrote 1,845,728 bytes (not kept) | runs/top-pnr, run 34 (ea7c968), run 30 (5d7b5da) and run 29 (seed 4, f4499f2); routes in runs 9 to 34 |
-| Every seed placed | seeds 4 to 7 of run 44 (6012e45) and of run 43 (4eb38d0) left strict legalisation with tiles held back in the converter and SRAM regions, where seeds 1, 4, 8 and 10 of c56d85a had stalled without them (runs 40 to 43); seeds 4 to 7 of run 34 left strict legalisation with pockets also for the mostly lone sets of up to 1,000 flip-flops (ea7c968), seed 7 among them, which stalled in runs 31 to 33; all twelve placements of runs 28 to 30 (seeds 4 to 7 three times) left it with pockets for the small sets only (`FLOORPLAN_POCKETS=2`, the default), where three of four stalled without them (run 27) | runs/top-pnr, runs 28 to 30, 34, 43 and 44; runs/legaliser-stall |
+| Every seed placed | seeds 4 to 7 of runs 45 (ca6c8d0), 44 (6012e45) and 43 (4eb38d0) left strict legalisation with tiles held back in the converter and SRAM regions, where seeds 1, 4, 8 and 10 of c56d85a had stalled without them (runs 40 to 43); seeds 4 to 7 of run 34 left strict legalisation with pockets also for the mostly lone sets of up to 1,000 flip-flops (ea7c968), seed 7 among them, which stalled in runs 31 to 33; all twelve placements of runs 28 to 30 (seeds 4 to 7 three times) left it with pockets for the small sets only (`FLOORPLAN_POCKETS=2`, the default), where three of four stalled without them (run 27) | runs/top-pnr, runs 28 to 30, 34 and 43 to 45; runs/legaliser-stall |
 | Routes repeatable from committed files | `make pnr-seeds pack` in a fresh clone of eb27dc5 gave every figure of run 23 seeds 1 to 4 again, to the hundredth of a MHz, and the same bitstream size | runs/top-pnr, run 23 again from a clean clone |
 
 ### Open
 
 | Target | Best figure | Limit | Run, commit |
 |---|---|---|---|
-| Detector dsp a third above 75 MHz out of context | 99.99 / 98.35 / 98.87 / 100.04 MHz on seeds 1 to 4 against 100 (fcd7e5d); 102.05 / 98.08 / 95.65 / 94.76 with the writer's length copy kept apart (0f51bb2) | the FFT's second-stage line, the accumulator's token queue, the finishing step's restart into its rate clears, and the restart copy's route (8.77 ns on seed 4 of run 40); the writer's length decode shared with the finishing step is gone in 0f51bb2 | runs/detector-ooc runs 37 to 40, fcd7e5d and 0f51bb2 |
-| Network unit out of context: dsp a third above 75 MHz (100), and tx and rx at each seed's figures before the reset and clear repairs (`make ooc-net` floors) | dsp 106.1 / 101.8 / 96.8 / 110.6 MHz on seeds 1 to 4; rx 184.5 MHz on seed 4 against its floor of 194.3 (ea7c968); every other tx and rx figure holds its floor and 166 MHz (3b7359d, the RTL of the network unit at 6012e45) | dsp: a packer path on seed 3 through a carry chain on the bank index and nine LUT levels, 10.33 ns, 6.86 ns of it route; rx: the byte lane counter's subtractor ahead of the frame registers' enables in mac_rx (5.42 ns). Two mac_rx changes lifted rx over every floor but dropped tx under its floors on seeds 2 and 3 and were not kept; the same network unit gave rx 195.6 MHz on seed 4 with the recorder of ae99c0e | runs/net-ooc, 3b7359d and 16839e2 |
-| Release rule of `make pnr-seeds`: 0.5 ns of chan and dsp on every reported seed | netlist of 6012e45 (run 44): seed 7 keeps 0.386 ns of dsp, seed 4 0.756 ns; seeds 5 and 6 still routing | the detector's restart copy for the accumulator, placed at (95,8) and routed to the FFT butterfly at (14,78), 12.28 of 12.95 ns in route; the same copy's route was the detector's limit out of context (runs/detector-ooc, run 40) | runs/top-pnr, run 44, 6012e45 |
+| Detector dsp a third above 75 MHz out of context | 99.99 / 98.35 / 98.87 / 100.04 MHz on seeds 1 to 4 against 100 (fcd7e5d); 102.05 / 98.08 / 95.65 / 94.76 with the writer's length copy kept apart (0f51bb2); 90.79 / 90.42 on seeds 1 and 2 of ca6c8d0 | the FFT's second-stage line, the accumulator's token queue, the finishing step's restart into its rate clears, and the restart copy's route (8.77 ns on seed 4 of run 40); the writer's length decode shared with the finishing step is gone in 0f51bb2; on ca6c8d0 the FFT's length register, merged by synthesis with the finishing step's copy (11.01 ns), and the register read (11.06 ns); keeping the FFT's copy apart gave 95.74 / 85.44 on paths of the finishing step's control and was not kept | runs/detector-ooc runs 37 to 40, fcd7e5d, 0f51bb2 and ca6c8d0 |
+| Release rule of `make pnr-seeds`: 0.5 ns of chan and dsp on every reported seed | netlist of ca6c8d0 (run 45): seed 4 (committed) keeps 0.219 ns of dsp, seeds 5 and 6 1.95 and 1.72 ns, seed 7 still routing; netlist of 6012e45 (run 44): seed 7 kept 0.386 ns, seed 4 0.756 ns | run 45: the decimator's job queue, its block RAM read without the output register (4.85 ns to the output) into the pacing and pop logic 37 to 53 columns away and back to the RAM's read enable, 13.11 ns; run 44: the accumulator's restart copy routed into the FFT and logic on the decimator's words shared by the writer and the recorder, both mended in ca6c8d0 | runs/top-pnr, runs 44 and 45, 6012e45 and ca6c8d0 |
 | Unit budgets | detector 18,300 TRELLIS_COMB against 11,000, capture 4,400 LUT4 against 2,400, scheduler 1,660 against 800, decimator 60 DP16KD against 16 (the job queue of 512 jobs in six of them), network about 7,000 LUT4 against 4,000 | full-size function | unit sections of the specification |
 
 ## Known issues
@@ -287,24 +294,32 @@ with the new pockets.
 Each entry gives the reason. Figures name their run record.
 
 Whole device
-- Run 44 (6012e45) meets every clock on the committed seed 4 and on seed 7, but misses
-  the margin half of the release rule: seed 7 keeps 0.386 ns of dsp, on the detector's
-  restart copy for the accumulator routed across the die (12.95 ns, 12.28 ns of it
-  route). The restart copies are register_copy instances placed by the restart
-  decision; keeping each copy in its unit's region was not tried. Seeds 5 and 6 were still in router1 past 11,000 s when this was written. The
-  transmitter's holders no longer join two resets (run 43's seed 5 miss). SRAM A's
-  response FIFO (run 43's seed 7 miss, 0.05 ns on seed 4) is not the worst mem path of
-  seeds 4 and 7, which keep 1.64 and 2.08 ns of mem, but its write side is unchanged
-  and it can lead again on another placement.
+- Run 45 (ca6c8d0) meets every clock on the committed seed 4 and on seed 6, but misses
+  the margin half of the release rule: seed 4 keeps 0.219 ns of dsp, on decimator lane
+  0's job queue. The queue's block RAM is read without its output register, so the head
+  job leaves 4.85 ns after the clock; its pacing flag decides the pop, the pop the fetch
+  and the fetch the RAM's read enable in the same cycle, and the pop logic was placed 37
+  to 53 columns from the RAM (13.11 ns, 7.34 ns of it route). Seed 5 shows the same path
+  on lane 1 (11.38 ns). Deciding the pop from registers, or reading through the RAM's
+  output register with the fetch a cycle ahead, was not done: either changes when the
+  queue's jobs start, which the decimator's fixed-latency argument and `make
+  changes-decimator` would have to be run again for, with a new layout. Seed 7 was still
+  in router1 past 7,100 s when this was written. The two dsp paths of run 44 (the
+  accumulator's restart copy into the FFT, 0.386 ns on seed 7, and logic on the
+  decimator's words shared by the writer and the recorder) lead no finished seed of run
+  45. SRAM A's response FIFO (run 43's seed 7 miss) is the worst mem path of run 45's
+  seed 5 again (6.59 ns, 0.91 ns to spare: its full flag into the write accept across
+  the SRAM A box); its write side is unchanged.
 - The capture core's release decision crosses the converter regions: on seed 1 of run
   42 (c56d85a) chan missed at 86.77 MHz through a LUT 40 columns from converter 3's
   FIFOs, and seed 5 of runs 40 and 41 kept 0.58 and 0.16 ns of chan on the same
   decision. Run 44's seeds 4 and 7 keep 1.54 ns of chan or more, as run 43's four
-  seeds kept 1.5 ns; the path is unchanged.
+  seeds kept 1.5 ns, and run 45's seeds 4 to 6 1.38 ns or more, where the decision is
+  the worst chan path of seeds 4 and 6; the path is unchanged.
 - The held tiles rest on the placements seen, not on a bound. With the converter regions
   alone held (run 41) seeds 1, 2 and 7 stalled in strict legalisation; with the SRAM
-  regions held too, seeds 1 and 7 of c56d85a (run 42) and seeds 4 to 7 of 4eb38d0 and
-  6012e45 (runs 43 and 44) placed. Seeds beyond 4 to 7 were not placed on those
+  regions held too, seeds 1 and 7 of c56d85a (run 42) and seeds 4 to 7 of 4eb38d0,
+  6012e45 and ca6c8d0 (runs 43 to 45) placed. Seeds beyond 4 to 7 were not placed on those
   netlists. Without held tiles
   seeds 1, 4, 8 and 10 of c56d85a stalled (run 40). The region pockets of ea7c968
   (`FLOORPLAN_POCKETS=2`) were not tried again after run 38, where no seed placed.
@@ -546,9 +561,13 @@ Function
   In run 44 the worst tx path of seeds 4 and 7 is of this kind: the tx reset runs 4.05
   and 4.72 ns across the die to the LUT that joins it with the dsp reset, shared by the
   recorder's sink reset and the read-side reset synchronizers of the record and report
-  FIFOs (6.78 and 7.71 ns of 8 ns, tx met with 1.22 and 0.29 ns to spare). Mending it
-  in cdc_fifo changes when one side's reset reaches the other in every FIFO of the
-  design, which was not done or verified here.
+  FIFOs (6.78 and 7.71 ns of 8 ns, tx met with 1.22 and 0.29 ns to spare). In run 45
+  the worst tx path of seed 4 is of the same kind (7.52 ns, into the track FIFO's read
+  side), and seed 5 misses rx (102.47 MHz against 125) on the rx reset routed 5.50 ns
+  across the die to the LUT that joins it with the ctrl reset, ahead of rx_fifo's
+  write-side reset synchronizer (9.76 ns). Mending it in cdc_fifo changes when one
+  side's reset reaches the other in every FIFO of the design, which was not done or
+  verified here.
 - The report cutter checks the report descriptor FIFO's room with every word but pushes
   the descriptor a cycle after the last word, so two reports of one word each meeting a
   descriptor FIFO with one free entry would lose the second descriptor. The detector's
@@ -556,9 +575,6 @@ Function
 - At the busiest detector setting beside 600 Mb/s of recording, control answers must
   stay under 3.6% of the link on average for the report FIFO's bound to hold (network
   section, buffer size).
-- The detector writer compares each word's D with the D it runs at in the same cycle
-  as its mask select, ahead of the lane queue's push, rather than from a register. No
-  out-of-context worst path runs through it (runs/detector-ooc).
 - The ctrl reset clears the tx and dsp copies of the settings at once only while that
   domain is in reset as well, through the OR of the two resets, which can glitch when one
   rises as the other falls; otherwise the clear waits for a running tx or dsp clock.
@@ -566,9 +582,10 @@ Function
   cases stop the word stream during a dsp reset, as the decimator does at the top level,
   so words arriving in the recorder's own reset are not tested.
 Verification
-- On the RTL of 6012e45 `make sim-full` passed 41 of 41 top-level cases (1,001 s),
-  decimation_change_1_2_1_2, switch_recording_600_d1 and switch_recording_600_d2 among
-  them. The full-length cases ran on the production-second
+- On the RTL of ca6c8d0 `make sim-full` passed 41 of 41 top-level cases (1,158 s), and
+  on that of 6012e45 41 of 41 (1,001 s), decimation_change_1_2_1_2,
+  switch_recording_600_d1 and switch_recording_600_d2 among them. The full-length case
+  was not run on ca6c8d0. The full-length cases ran on the production-second
   build of the same RTL: full_rates_short passes with the streamed model's rule for the
   configured D mended (eace063; before it the model took the configuration's own bus
   write of D as a change and left packets and reports not run), and full_rates

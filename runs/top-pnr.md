@@ -1669,16 +1669,94 @@ both cases.
 
 The placement picture of seed 4 is top-pnr-run44-placement.png.
 
+## Run 45: the writer's words registered on arrival, FFT clear copies, registered successor flags (netlist of ca6c8d0)
+
+ca6c8d0 mends the two dsp paths of run 44 and the network unit's out-of-context dsp
+miss: the detector writer registers each lane's word on arrival in a register_copy of
+its own before the mask select and the compare of the word's D (seed 4's path, where
+synthesis had shared logic on the decimator's words with the recorder); each FFT stage
+takes the clear through a register_copy, so the accumulator's restart copy drives only
+those flops across the die (seed 7's path); the recorder's successor tests read
+registered bank flags instead of a 21-bit increment in the packer's decision; and
+mac_rx decodes its byte lane one-hot (runs/net-ooc). Synthesized with a clean log
+(59,891 TRELLIS_FF, 962 TRELLIS_DPR16X4, 191 DP16KD, 42,002 LUT4, 119 MULT18X18D),
+placed with the floorplan of cbe553b, seeds 4 to 7 side by side, two threads a seed,
+router1, beside `make test`, the sign-off simulations, `make ooc-detector` and `.ci/run`.
+The placer's estimate of dsp after placement was 56.94, 65.45 and 58.39 MHz on seeds 4
+to 6 (53.27, 51.70 and 51.33 in run 44).
+
+| Seed | chan | dsp | mem | tx | rx | ctrl | cap_clk | router1 s |
+|---|---|---|---|---|---|---|---|---|
+| 4 | 124.88 | 76.25 | 155.62 | 132.93 | 170.50 | 77.21 | 116.88-138.12 | 6,695 |
+| 5 | 118.67 | 87.87 | 151.79 | 155.35 | **102.47** | 75.08 | 120.32-146.22 | 3,056 |
+| 6 | 116.01 | 86.09 | 165.98 | 165.07 | 152.46 | 79.51 | 132.28-147.08 | 3,643 |
+| 7 | routing | | | | | | | past 7,100 |
+
+All four seeds left strict legalisation. The committed seed 4 and seed 6 meet every clock
+with no hold violation; seed 5 misses rx. Seed 7 was still in router1 past 7,100 s with
+278 wires overused when this was written. Neither path of run 44 is left: the writer's
+lane push and the FFT's clear no longer lead dsp on any finished seed, and seeds 5 and 6
+keep 1.95 and 1.72 ns of dsp. The committed seed keeps only 0.219 ns, on a path that run
+44 did not show:
+
+```
+release rule: committed build/pnr-r45/seed4; others meeting every clock: build/pnr-r45/seed6
+release rule: build/pnr-r45/seed4: $glbnet$dsp_clk keeps 0.219 ns, under 0.5 ns
+release rule: NOT MET
+```
+
+```
+seed 4 dsp 13.11 ns  decimator lane 0 job_ram DOA (69,70), 4.85 ns clock to output -> busy/job_pop LUTs (32,67)-(16,66) -> job_fetch (30,67) -> job_ram CEB (69,70), 7.34 ns route
+seed 5 dsp 11.38 ns  decimator lane 1 job_ram DOA (71,70) -> job_pop (70,83)-(54,83) -> job_fetch (71,91)
+seed 6 dsp 11.62 ns  dsp register request (69,17) -> decimator request decode (80,61) -> decimators.pending
+seed 4 chan 8.01 ns  capture release window_open_next (90,23) -> phase_zero_next (92,19) -> channel 0 flag copy (22,28), 4.26 ns route
+seed 6 chan 8.62 ns  capture release channel 3 flag copy (81,18) -> lost_event -> head (capture core)
+seed 4 tx  7.52 ns   system.tx_reset (70,19) -> reset AND (11,50) -> network.track_fifo read_reset LSR (8,65)
+seed 5 rx  9.76 ns   network.rx_reset (82,65) -> reset AND with ctrl (20,19) -> rx_fifo write_reset LSR (57,42), 8.73 ns route
+seed 4 mem 6.43 ns   SRAM A request_fifo read_bin (102,4) -> request pair (45,9) -> hold_entry LUT RAM write data (61,3)
+```
+
+The decimator's job queue reads its block RAM without the output register, so the word
+leaves 4.85 ns after the clock, and the head job's pacing flag decides the pop, the pop
+the fetch, and the fetch the RAM's read enable in the same cycle. On seed 4 the lane's
+pop logic was placed 37 to 53 columns from its RAM. The job queue is that of 6012e45;
+the reports give only each clock's worst path, so run 44 does not show where this path
+stood behind the two that this netlist mends. Seed 5's rx miss and seed 4's worst tx path are
+both a reset joined in a gate ahead of a FIFO's reset synchronizer: the rx reset with the
+ctrl reset into rx_fifo's write side, and the tx reset with the dsp reset into the
+recorder's sink and the track FIFO's read side. That is the cause listed for run 44,
+left in cdc_fifo and network_unit.
+
+Sign-off on the route of seed 4 and the RTL of ca6c8d0: `make cdc-bounds related-hold
+CDC_ROUTE=<seed 4>` bounds 124 buses, none over its bound; between related clocks every
+Gray pointer and held bus keeps 1.127 ns of setup and 0.337 ns of hold at least, and the
+first flop of the select crossing's two-flop acknowledge synchronizer has -0.210 ns of
+setup (dsp to chan), which the check accepts on a synchronizer's first flop. The same
+check on seed 6 gives 124 buses, 0.787 ns and 0.337 ns, and -0.140 ns on the chan_down
+synchronizer. `ecppack --compress` packs seed 4 into 1,909,482 bytes and seed 6 into
+1,902,865 (not kept). On the same RTL `make test` passed 26 of 26 steps (956 s beside the
+four routes), `.ci/run` with an empty HOME in a fresh clone of f215c2f 26 of 26 (1,020 s),
+`make sim-full` 41 of 41 cases (1,158 s), `make cdc-check` lists 305 crossings in 106
+groups with none unresolved, `make fourstate` 21 of 21 control outputs known with the
+planted unknown caught, `make test-powerup` 8 of 8 seeds, `make gate-smoke` 147 frames
+equal to the RTL run's, `make coverage-all` 95.6% (5,601 of 5,860 lines), `make
+sim-detector-change` both cases, `make formal-detector-writer` proves the write queue
+never pushed while full, and `make ooc-net NET_SEEDS="1 2 3 4"` passes (runs/net-ooc).
+Not run on this RTL: the full-length case (`make top-full`, about four hours) and `make
+changes-decimator` (the decimator is unchanged since 6012e45).
+
+The placement picture of seed 4 is top-pnr-run45-placement.png.
+
 ## Next
 
-Run 44 is the layout of the netlist of 6012e45: the committed seed 4 and seed 7 meet
-every clock with no hold violation, but seed 7 keeps only 0.386 ns of dsp, so the margin
-half of the release rule is missed. Seeds 5 and 6 had not finished routing. The weak paths left are the detector's
-restart copies routed across the die (seed 7's dsp), the tx reset into the LUT that
-joins it with the dsp reset ahead of cdc_fifo's read-side reset synchronizers (the worst
-tx path of seeds 4 and 7), SRAM A's response FIFO write side split across the SRAM A box
-(run 43) and the capture core's release decision across the converter regions (run 42).
-Not run: the restart copies kept in their units' regions; cdc_fifo with each side's
-reset synchronized on its own and joined in a register; registering the response FIFO's
-write accept beside its pointer; registering the capture core's loss and refusal
-decisions per converter before the join.
+Run 45 is the layout of the netlist of ca6c8d0: the committed seed 4 and seed 6 meet
+every clock with no hold violation, but seed 4 keeps only 0.219 ns of dsp, on the
+decimator's job queue, so the margin half of the release rule is missed; seed 7 had not
+finished routing. The weak paths left are the job queue's unregistered block RAM read
+into its own read enable (seed 4's dsp), a reset joined in a gate ahead of cdc_fifo's
+reset synchronizers (seed 4's tx, seed 5's rx miss), the capture core's release decision
+across the converter regions (the worst chan path of seeds 4 and 6) and SRAM A's request
+pair across the SRAM A box. Not run: the job queue with its pacing flag and pop decided
+from registers (or the RAM's output register, with the fetch a cycle ahead); cdc_fifo
+with each side's reset synchronized on its own and joined in a register; registering the
+capture core's loss and refusal decisions per converter before the join.

@@ -580,15 +580,30 @@ module decimator_lane
   // job_out is the block RAM's read register and holds the next job whenever
   // job_ready is set. It is refilled in the cycle it is taken, so jobs of one
   // cycle still run back to back.
+  //
+  // The pop decision reads the head job's pacing flag, and the pop enables the
+  // next fetch, which is the block RAM's read enable. The flag is therefore kept
+  // a second time, in a LUT RAM of one bit a job written and read at the same
+  // addresses and in the same cycles as the block RAM, and fetched into
+  // head_paced, a flip-flop, so the decision starts at flip-flops instead of at
+  // the block RAM's output (4.85 ns after the clock). head_paced equals
+  // job_out.paced whenever job_ready is set, which tb_decimator checks.
   assign job_push  = s9.live && s9.job;
   assign job_full  = job_write == {!job_read[JOB_BITS], job_read[JOB_BITS-1:0]};
   assign job_fetch = job_write != job_read && (!job_ready || job_pop);
 
+  (* ram_style = "distributed" *) logic paced_ram [JOB_DEPTH];
+  logic head_paced;
+
   always_ff @(posedge clk) begin
-    if (job_push && !job_full)
-      job_ram[job_write[JOB_BITS-1:0]] <= job_in;
-    if (job_fetch)
-      job_out <= job_ram[job_read[JOB_BITS-1:0]];
+    if (job_push && !job_full) begin
+      job_ram[job_write[JOB_BITS-1:0]]   <= job_in;
+      paced_ram[job_write[JOB_BITS-1:0]] <= job_in.paced;
+    end
+    if (job_fetch) begin
+      job_out    <= job_ram[job_read[JOB_BITS-1:0]];
+      head_paced <= paced_ram[job_read[JOB_BITS-1:0]];
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -661,7 +676,7 @@ module decimator_lane
   logic       pace_open, queue_deep;
 
   assign cycles     = job.mode == MODE_CIC ? 3'd5 : job.mode == MODE_HALFBAND ? 3'd3 : 3'd1;
-  assign job_pop    = job_ready && (!busy || cycle == cycles - 1'b1) && (pace_open || queue_deep || !job_out.paced);
+  assign job_pop    = job_ready && (!busy || cycle == cycles - 1'b1) && (pace_open || queue_deep || !head_paced);
   assign table_mode = job.mode == MODE_CIC;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -672,7 +687,7 @@ module decimator_lane
     if (!rst_n) begin
       pace_count <= '0;
       pace_open  <= 1'b1;
-    end else if (job_pop && job_out.paced) begin
+    end else if (job_pop && head_paced) begin
       pace_count <= 6'd1;
       pace_open  <= 1'b0;
     end else if (!pace_open) begin

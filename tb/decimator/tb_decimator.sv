@@ -67,6 +67,16 @@ module tb_decimator;
     end
   end
 
+  // The pop decision reads the head job's pacing flag from its own copy, which
+  // must equal the flag in the block RAM's read register while a job waits there
+  for (genvar n = 0; n < 2; n++) begin : paced_copy
+    always @(posedge clk)
+      if (dut.lanes[n].lane.job_ready
+          && dut.lanes[n].lane.head_paced !== dut.lanes[n].lane.job_out.paced)
+        $fatal(1, "lane %0d: head_paced %0d, the head job's flag %0d", n,
+               dut.lanes[n].lane.head_paced, dut.lanes[n].lane.job_out.paced);
+  end
+
   // --------------------------------------------------------------------------
   // Stimulus and capture
   // --------------------------------------------------------------------------

@@ -40,9 +40,10 @@ The test command is `make test`. `.ci/run` installs what it needs and calls it.
 Ten faults of release 1.0's RTL are mended at their cause, six in the RTL of 34176e5
 and four more in that of 6012e45. Each has a case in the project's own testbench that
 fails before its mend (on 3fc671a for the first six, on ae99c0e or fe6f8bb for the
-rest) and passes after it. ca6c8d0 mends the dsp timing that the last repairs cost
-(the last row); its checks are `make ooc-net` and the release rule, which run 45 still
-misses on the committed seed (Open table). This head also carries the field upgrade below.
+rest) and passes after it. ca6c8d0 and f3b7c33 mend the dsp timing that the last
+repairs cost (the last row); its checks are `make ooc-net` and the release rule, which
+run 45 (ca6c8d0) still misses on the committed seed (Open table), and whose layout of
+f3b7c33 (run 46) had not finished when this was written. This head also carries the field upgrade below.
 
 | Fault | Mend | Cases |
 |---|---|---|
@@ -56,7 +57,7 @@ misses on the committed seed (Open table). This head also carries the field upgr
 | A report held through a detector restart gave the new length in word 1 and the swept period entry (number 0, start 0) in words 1 and 2 | the finishing step keeps the length and D of its run and holds the period entry while a report is sent | detector unit `make sim-detector-change` (LENGTH_LOG2 8 to 9 and D 2 to 4 with a report held; word 1 gives L = 9 on 006651a, the period reads 0 on fe6f8bb) |
 | At a switch beside 600 Mb/s of recording the detector lost a block, because eight report descriptors stopped the reports behind the switch's tracking records | the report FIFO holds 1,024 words and 128 descriptors, sized in the network section for the longest wait at the busiest setting | top-level switch_recording_600_d1 and switch_recording_600_d2 (OVERRUNS 2 and 1, reports of the switch lost, on ae99c0e) |
 | The reset and clear repairs slowed the network unit out of context (tx 154.2 and rx 164.3 MHz on seed 1 of 8b6d2fd) | the holders' resets come from registers that the tx reset clears, the ctrl clear is registered in mac_tx, and the tx and rx paths that followed end at flip-flops | `make ooc-net` fails when tx or rx falls below its earlier figure on a seed (flow/tests/ooc_floor_test.py); on ca6c8d0 tx 176.9 / 202.6 / 184.6 / 188.8 MHz and rx 209.2 / 195.9 / 198.3 / 200.0 on seeds 1 to 4, every floor held (runs/net-ooc) |
-| The repairs of D and of the report FIFOs slowed dsp: in run 44 seed 7 kept 0.386 ns of dsp, on the accumulator's restart copy routed across the die into the FFT, and seed 4's worst path ran through logic on the decimator's words shared by the writer and the recorder; the network unit missed 100 MHz out of context on seed 3 (96.77 MHz) in the packer's successor test | the detector writer registers each lane's word on arrival in a register copy of its own before the mask select and the D compare; each FFT stage takes the clear through a register copy of its own, all a cycle after the accumulator's restart; the recorder's successor tests read registered bank flags; mac_rx takes its byte enables from a one-hot lane | `make ooc-net NET_SEEDS="1 2 3 4"` passes on ca6c8d0 (dsp 103.2 / 103.6 / 102.8 / 109.6 MHz, every tx and rx floor held, runs/net-ooc); in run 45 neither dsp path of run 44 leads a finished seed, seeds 4 and 6 meet every clock, and seed 4 keeps 0.219 ns of dsp on the decimator's job queue, so the release rule is still missed (runs/top-pnr, Open table); tb_network checks every successor flag taken at the end of DRAIN (3,000 checks in record_600, fails on a planted wrong-bank flag that passed without it), tb_detector stops if a sample enters the FFT while its stages are still held clear (fails with the clear stretched) |
+| The repairs of D and of the report FIFOs slowed dsp: in run 44 seed 7 kept 0.386 ns of dsp, on the accumulator's restart copy routed across the die into the FFT, and seed 4's worst path ran through logic on the decimator's words shared by the writer and the recorder; the network unit missed 100 MHz out of context on seed 3 (96.77 MHz) in the packer's successor test | the detector writer registers each lane's word on arrival in a register copy of its own before the mask select and the D compare; each FFT stage takes the clear through a register copy of its own, all a cycle after the accumulator's restart; the recorder's successor tests read registered bank flags; mac_rx takes its byte enables from a one-hot lane; in f3b7c33 the decimator's job queue pops from a flip-flop copy of the head job's pacing flag (run 45's limit) | `make ooc-net NET_SEEDS="1 2 3 4"` passes on ca6c8d0 (dsp 103.2 / 103.6 / 102.8 / 109.6 MHz, every tx and rx floor held, runs/net-ooc); in run 45 neither dsp path of run 44 leads a finished seed, seeds 4 and 6 meet every clock, and seed 4 keeps 0.219 ns of dsp on the decimator's job queue, so the release rule is still missed (runs/top-pnr, Open table); f3b7c33's layout, run 46, had not finished routing at this writing; `make ooc-decimator` gives 110.1 / 110.9 MHz on f3b7c33 (runs/decimator-ooc, run 11); tb_network checks every successor flag taken at the end of DRAIN (3,000 checks in record_600, fails on a planted wrong-bank flag that passed without it), tb_detector stops if a sample enters the FFT while its stages are still held clear (fails with the clear stretched) |
 
 The specification and interface also say what a reader had to guess in nine places:
 the forwarded SRAM clock's phase and the read capture edge, session number zero,
@@ -100,6 +101,24 @@ ctrl reset ahead of rx_fifo's reset synchronizer. Seed 7 was still in router1 pa
 7,100 s when this was written. Seed 4's route has 124 crossing buses within bound and
 packs (1,909,482 bytes, not kept). The layout is a new run, so no ECO script or patch
 belongs to it.
+
+f3b7c33, the head's RTL, adds one change to ca6c8d0: each decimator lane keeps the head
+job's pacing flag in a LUT RAM beside the job queue's block RAM and fetches it into a
+flip-flop, so the pop no longer waits for the block RAM's output (run 45 seed 4's path).
+Run on it: `make test` 25 of 26 steps, host-tests failing on the race listed under
+Verification (1,454 s beside four placements); `make sim-full` 41 of 41 (1,404 s); `make
+changes-decimator` 0 of 110 changes of D failed; `make cdc-check` 305 crossings in 106
+groups, none unresolved; `make fourstate` 21 of 21; `make coverage-all` 95.6% (5,603 of
+5,862 lines); `make test-decimator`, with tb_decimator's check of the flag's copy, which
+stops on a copy read one entry ahead; `make ooc-decimator` 110.11 and 110.89 MHz on
+seeds 1 and 2 (runs/decimator-ooc, run 11); `make gate-smoke` 147 frames equal to the
+RTL run. Its layout (runs/top-pnr, run 46, seeds 4 to 7) had finished seeds 5 and 7
+when this was written: seed 5 meets every clock with no hold violation (chan 109.77,
+dsp 86.44, mem 162.13, tx 141.78, rx 146.78, ctrl 76.89, cap_clk 132.49 to 147.02),
+keeping 1.76 ns of dsp; seed 7 keeps 0.89 ns of dsp but misses tx (114.92 MHz) on the
+tx reset joined with the dsp reset. The committed seed 4 and seed 6 were still in
+router1, so the release rule is not shown on this RTL, and no route of it was bounded
+or packed.
 
 ## Release 1.0
 
@@ -286,7 +305,7 @@ with the new pockets.
 | Target | Best figure | Limit | Run, commit |
 |---|---|---|---|
 | Detector dsp a third above 75 MHz out of context | 99.99 / 98.35 / 98.87 / 100.04 MHz on seeds 1 to 4 against 100 (fcd7e5d); 102.05 / 98.08 / 95.65 / 94.76 with the writer's length copy kept apart (0f51bb2); 90.79 / 90.42 on seeds 1 and 2 of ca6c8d0 | the FFT's second-stage line, the accumulator's token queue, the finishing step's restart into its rate clears, and the restart copy's route (8.77 ns on seed 4 of run 40); the writer's length decode shared with the finishing step is gone in 0f51bb2; on ca6c8d0 the FFT's length register, merged by synthesis with the finishing step's copy (11.01 ns), and the register read (11.06 ns); keeping the FFT's copy apart gave 95.74 / 85.44 on paths of the finishing step's control and was not kept | runs/detector-ooc runs 37 to 40, fcd7e5d, 0f51bb2 and ca6c8d0 |
-| Release rule of `make pnr-seeds`: 0.5 ns of chan and dsp on every reported seed | netlist of ca6c8d0 (run 45): seed 4 (committed) keeps 0.219 ns of dsp, seeds 5 and 6 1.95 and 1.72 ns, seed 7 still routing; netlist of 6012e45 (run 44): seed 7 kept 0.386 ns, seed 4 0.756 ns | run 45: the decimator's job queue, its block RAM read without the output register (4.85 ns to the output) into the pacing and pop logic 37 to 53 columns away and back to the RAM's read enable, 13.11 ns; run 44: the accumulator's restart copy routed into the FFT and logic on the decimator's words shared by the writer and the recorder, both mended in ca6c8d0 | runs/top-pnr, runs 44 and 45, 6012e45 and ca6c8d0 |
+| Release rule of `make pnr-seeds`: 0.5 ns of chan and dsp on every reported seed | netlist of ca6c8d0 (run 45): seed 4 (committed) keeps 0.219 ns of dsp, seeds 5 and 6 1.95 and 1.72 ns, seed 7 still routing; netlist of 6012e45 (run 44): seed 7 kept 0.386 ns, seed 4 0.756 ns | run 45: the decimator's job queue, its block RAM read without the output register (4.85 ns to the output) into the pacing and pop logic 37 to 53 columns away and back to the RAM's read enable, 13.11 ns, which f3b7c33 moves to a flip-flop copy of the pacing flag, its layout (run 46) unfinished at this writing; run 44: the accumulator's restart copy routed into the FFT and logic on the decimator's words shared by the writer and the recorder, both mended in ca6c8d0 | runs/top-pnr, runs 44 and 45, 6012e45 and ca6c8d0 |
 | Unit budgets | detector 18,300 TRELLIS_COMB against 11,000, capture 4,400 LUT4 against 2,400, scheduler 1,660 against 800, decimator 60 DP16KD against 16 (the job queue of 512 jobs in six of them), network about 7,000 LUT4 against 4,000 | full-size function | unit sections of the specification |
 
 ## Known issues
@@ -300,11 +319,11 @@ Whole device
   job leaves 4.85 ns after the clock; its pacing flag decides the pop, the pop the fetch
   and the fetch the RAM's read enable in the same cycle, and the pop logic was placed 37
   to 53 columns from the RAM (13.11 ns, 7.34 ns of it route). Seed 5 shows the same path
-  on lane 1 (11.38 ns). Deciding the pop from registers, or reading through the RAM's
-  output register with the fetch a cycle ahead, was not done: either changes when the
-  queue's jobs start, which the decimator's fixed-latency argument and `make
-  changes-decimator` would have to be run again for, with a new layout. Seed 7 was still
-  in router1 past 7,100 s when this was written. The two dsp paths of run 44 (the
+  on lane 1 (11.38 ns). f3b7c33 keeps the pacing flag a second time in a LUT RAM and
+  fetches it into a flip-flop, so the pop starts at flip-flops and the jobs start in the
+  same cycles; its layout (run 46) was still routing when this was written, so whether
+  it meets the release rule is not shown. Seed 7 of run 45 was still in router1 past
+  7,100 s when this was written. The two dsp paths of run 44 (the
   accumulator's restart copy into the FFT, 0.386 ns on seed 7, and logic on the
   decimator's words shared by the writer and the recorder) lead no finished seed of run
   45. SRAM A's response FIFO (run 43's seed 7 miss) is the worst mem path of run 45's
@@ -565,7 +584,9 @@ Function
   the worst tx path of seed 4 is of the same kind (7.52 ns, into the track FIFO's read
   side), and seed 5 misses rx (102.47 MHz against 125) on the rx reset routed 5.50 ns
   across the die to the LUT that joins it with the ctrl reset, ahead of rx_fifo's
-  write-side reset synchronizer (9.76 ns). Mending it in cdc_fifo changes when one
+  write-side reset synchronizer (9.76 ns). In run 46 seed 7 misses tx (114.92 MHz) on
+  the tx reset joined with the dsp reset ahead of the report descriptor FIFO's read side
+  (8.70 ns). Mending it in cdc_fifo changes when one
   side's reset reaches the other in every FIFO of the design, which was not done or
   verified here.
 - The report cutter checks the report descriptor FIFO's room with every word but pushes
@@ -582,6 +603,13 @@ Function
   cases stop the word stream during a dsp reset, as the decimator does at the top level,
   so words arriving in the recorder's own reset are not tested.
 Verification
+- The host test test_process_killed_and_run_again (host/tests/test_flash_update.py)
+  kills the update program after the receiver model has seen two page programs and
+  expects the image to be incomplete. On a loaded machine the program can finish first:
+  in `make test` on f3b7c33, beside four whole-device placements and two other runs, it
+  failed (the memory already held the whole update), and run three times more by hand
+  beside the routes it failed once. It passed in `make test` on ca6c8d0 and in `.ci/run`
+  on f215c2f. host/flash_update.py and the test did not change; the race is in the test.
 - On the RTL of ca6c8d0 `make sim-full` passed 41 of 41 top-level cases (1,158 s), and
   on that of 6012e45 41 of 41 (1,001 s), decimation_change_1_2_1_2,
   switch_recording_600_d1 and switch_recording_600_d2 among them. The full-length case

@@ -413,3 +413,31 @@ placement. Seed 1 of ae99c0e misses 100 MHz, so the margin of run 9 (122.7 to
 125.1 MHz on 5aea528) no longer holds for the sources since the bypass pacing.
 
 Not done: seed 3, a whole-device route and a repair of the summary script.
+
+## Run 11: the job queue's pop from a flip-flop copy of the pacing flag, 110.1 and 110.9 MHz
+
+The worst path of run 10 (the job queue's block RAM output into the fetch logic) became
+the worst dsp path of the whole device's committed seed in run 45 (runs/top-pnr, 13.11
+ns). f3b7c33 keeps the head job's pacing flag a second time, in a LUT RAM of one bit a
+job written and read with the block RAM, and fetches it into a flip-flop, so the pop and
+the fetch no longer wait for the block RAM's output. `make ooc-decimator` on f3b7c33,
+seeds 1 and 2, beside four whole-device placements: the summary runs to its end again,
+since the lanes use TRELLIS_DPR16X4 once more.
+
+    synthesis, two lanes: LUT4 5380, CCU2C 1440, TRELLIS_DPR16X4 64, TRELLIS_FF 13182, DP16KD 60, MULT18X18D 10
+    seed 1: 110.11 MHz against 100.00 MHz, met, TRELLIS_COMB 9082
+      worst path 9.08 ns (3.00 logic, 6.09 routing)
+      from lanes[0].lane.job_read_TRELLIS_FF_Q_8
+      to   lanes[0].lane.paced_ram.0.24$DPRAM_COMB3.WRE
+    seed 2: 110.89 MHz against 100.00 MHz, met, TRELLIS_COMB 9082
+
+| Sources  | seed 1 | seed 2 | LUT4  | CCU2C | FF     | TRELLIS_DPR16X4 | DP16KD |
+|----------|--------|--------|-------|-------|--------|-----------------|--------|
+| 69fe1e2  | 112.51 | 103.07 | 5,271 | 1,450 | 13,180 | 0               | 60     |
+| f3b7c33  | 110.11 | 110.89 | 5,380 | 1,440 | 13,182 | 64              | 60     |
+
+The copy costs 109 LUT4 and 32 LUT RAMs a lane. The worst path on both seeds is now the
+queue's full test into the write enable of the flag's LUT RAMs (9.02 and 9.08 ns, two
+thirds route), which no whole-device route has shown yet. `make test-decimator` passes,
+and tb_decimator stops when the copy differs from the block RAM's flag while a job
+waits; with the copy read one entry ahead it stops in the first case (D = 1).

@@ -41,9 +41,8 @@ Ten faults of release 1.0's RTL are mended at their cause, six in the RTL of 341
 and four more in that of 6012e45. Each has a case in the project's own testbench that
 fails before its mend (on 3fc671a for the first six, on ae99c0e or fe6f8bb for the
 rest) and passes after it. ca6c8d0 and f3b7c33 mend the dsp timing that the last
-repairs cost (the last row); its checks are `make ooc-net` and the release rule, which
-run 45 (ca6c8d0) still misses on the committed seed (Open table), and whose layout of
-f3b7c33 (run 46) had not finished when this was written. This head also carries the field upgrade below.
+repairs cost (the last row); its checks are `make ooc-net`, which passes on seeds 1 to
+4, and the release rule, which run 46, the layout of f3b7c33, meets. This head also carries the field upgrade below.
 
 | Fault | Mend | Cases |
 |---|---|---|
@@ -57,7 +56,7 @@ f3b7c33 (run 46) had not finished when this was written. This head also carries 
 | A report held through a detector restart gave the new length in word 1 and the swept period entry (number 0, start 0) in words 1 and 2 | the finishing step keeps the length and D of its run and holds the period entry while a report is sent | detector unit `make sim-detector-change` (LENGTH_LOG2 8 to 9 and D 2 to 4 with a report held; word 1 gives L = 9 on 006651a, the period reads 0 on fe6f8bb) |
 | At a switch beside 600 Mb/s of recording the detector lost a block, because eight report descriptors stopped the reports behind the switch's tracking records | the report FIFO holds 1,024 words and 128 descriptors, sized in the network section for the longest wait at the busiest setting | top-level switch_recording_600_d1 and switch_recording_600_d2 (OVERRUNS 2 and 1, reports of the switch lost, on ae99c0e) |
 | The reset and clear repairs slowed the network unit out of context (tx 154.2 and rx 164.3 MHz on seed 1 of 8b6d2fd) | the holders' resets come from registers that the tx reset clears, the ctrl clear is registered in mac_tx, and the tx and rx paths that followed end at flip-flops | `make ooc-net` fails when tx or rx falls below its earlier figure on a seed (flow/tests/ooc_floor_test.py); on ca6c8d0 tx 176.9 / 202.6 / 184.6 / 188.8 MHz and rx 209.2 / 195.9 / 198.3 / 200.0 on seeds 1 to 4, every floor held (runs/net-ooc) |
-| The repairs of D and of the report FIFOs slowed dsp: in run 44 seed 7 kept 0.386 ns of dsp, on the accumulator's restart copy routed across the die into the FFT, and seed 4's worst path ran through logic on the decimator's words shared by the writer and the recorder; the network unit missed 100 MHz out of context on seed 3 (96.77 MHz) in the packer's successor test | the detector writer registers each lane's word on arrival in a register copy of its own before the mask select and the D compare; each FFT stage takes the clear through a register copy of its own, all a cycle after the accumulator's restart; the recorder's successor tests read registered bank flags; mac_rx takes its byte enables from a one-hot lane; in f3b7c33 the decimator's job queue pops from a flip-flop copy of the head job's pacing flag (run 45's limit) | `make ooc-net NET_SEEDS="1 2 3 4"` passes on ca6c8d0 (dsp 103.2 / 103.6 / 102.8 / 109.6 MHz, every tx and rx floor held, runs/net-ooc); in run 45 neither dsp path of run 44 leads a finished seed, seeds 4 and 6 meet every clock, and seed 4 keeps 0.219 ns of dsp on the decimator's job queue, so the release rule is still missed (runs/top-pnr, Open table); f3b7c33's layout, run 46, had not finished routing at this writing; `make ooc-decimator` gives 110.1 / 110.9 MHz on f3b7c33 (runs/decimator-ooc, run 11); tb_network checks every successor flag taken at the end of DRAIN (3,000 checks in record_600, fails on a planted wrong-bank flag that passed without it), tb_detector stops if a sample enters the FFT while its stages are still held clear (fails with the clear stretched) |
+| The repairs of D and of the report FIFOs slowed dsp: in run 44 seed 7 kept 0.386 ns of dsp, on the accumulator's restart copy routed across the die into the FFT, and seed 4's worst path ran through logic on the decimator's words shared by the writer and the recorder; the network unit missed 100 MHz out of context on seed 3 (96.77 MHz) in the packer's successor test | the detector writer registers each lane's word on arrival in a register copy of its own before the mask select and the D compare; each FFT stage takes the clear through a register copy of its own, all a cycle after the accumulator's restart; the recorder's successor tests read registered bank flags; mac_rx takes its byte enables from a one-hot lane; in f3b7c33 the decimator's job queue pops from a flip-flop copy of the head job's pacing flag (run 45's limit) | `make ooc-net NET_SEEDS="1 2 3 4"` passes on ca6c8d0 (dsp 103.2 / 103.6 / 102.8 / 109.6 MHz, every tx and rx floor held, runs/net-ooc); in run 45 neither dsp path of run 44 leads a finished seed, seeds 4 and 6 meet every clock, and seed 4 keeps 0.219 ns of dsp on the decimator's job queue, so run 45 missed the release rule; f3b7c33 moves that pop onto flip-flops and its layout, run 46, meets the release rule, seed 4 keeping 2.33 ns of dsp (runs/top-pnr); `make ooc-decimator` gives 110.1 / 110.9 MHz on f3b7c33 (runs/decimator-ooc, run 11); tb_network checks every successor flag taken at the end of DRAIN (3,000 checks in record_600, fails on a planted wrong-bank flag that passed without it), tb_detector stops if a sample enters the FFT while its stages are still held clear (fails with the clear stretched) |
 
 The specification and interface also say what a reader had to guess in nine places:
 the forwarded SRAM clock's phase and the read capture edge, session number zero,
@@ -112,13 +111,19 @@ groups, none unresolved; `make fourstate` 21 of 21; `make coverage-all` 95.6% (5
 5,862 lines); `make test-decimator`, with tb_decimator's check of the flag's copy, which
 stops on a copy read one entry ahead; `make ooc-decimator` 110.11 and 110.89 MHz on
 seeds 1 and 2 (runs/decimator-ooc, run 11); `make gate-smoke` 147 frames equal to the
-RTL run. Its layout (runs/top-pnr, run 46, seeds 4 to 7) had finished seeds 5 and 7
-when this was written: seed 5 meets every clock with no hold violation (chan 109.77,
-dsp 86.44, mem 162.13, tx 141.78, rx 146.78, ctrl 76.89, cap_clk 132.49 to 147.02),
-keeping 1.76 ns of dsp; seed 7 keeps 0.89 ns of dsp but misses tx (114.92 MHz) on the
-tx reset joined with the dsp reset. The committed seed 4 and seed 6 were still in
-router1, so the release rule is not shown on this RTL, and no route of it was bounded
-or packed.
+RTL run; `.ci/run` with an empty HOME in a fresh clone of dd8d306, 26 of 26 (1,280 s
+beside two routes).
+
+Placed and routed (runs/top-pnr, run 46, netlist of f3b7c33, seeds 4 to 7), all four
+seeds route and `python3 flow/timing_summary.py --release` prints "release rule: MET".
+The committed seed 4 meets every clock with no hold violation: chan 119.86 MHz (100),
+dsp 90.88 (75), mem 150.69 (133.33), tx 128.78 (125), rx 167.06 (125), ctrl 75.70 (50),
+cap_clk 112.54 to 149.95 (100). Seeds 5 and 6 meet every clock too (seed 5 chan 109.77,
+dsp 86.44; seed 6 chan 115.38, dsp 81.42), and every seed keeps 0.89 ns of chan and dsp
+or more. Seed 7 misses tx (114.92 MHz) on the tx reset joined with the dsp reset, and
+the committed seed's tx keeps 0.24 ns on the same kind of path. Seed 4's route packs
+(1,909,856 bytes, not kept); its 124 crossing buses are within bound, with related-clock setup 0.133 ns and hold 0.337 ns at least off the synchronizers' first flops. The full-length case was not run
+on f3b7c33. The layout is a new run, so no ECO script or patch belongs to it.
 
 ## Release 1.0
 
@@ -291,13 +296,13 @@ with the new pockets.
 | Line coverage 90% | 95.5% (5,523 of 5,782 lines on cbe553b, 5,502 of 5,761 on 34176e5); 95.2% (5,068 of 5,322 lines on 255a281, 5,062 of 5,316 on fd7e18d, 5,048 of 5,302 on 5d7b5da) over the nine CI cases and nine directed cases, all eighteen passing | `make coverage-all`, cbe553b and 34176e5; `make coverage-all`, runs/release-coverage, ea7c968 (clean clone, `make full`, 5,068 of 5,322), 255a281, fd7e18d, 5d7b5da (clean clone, `make full`); 5,036 of 5,288 on 44b2161 (RTL of f4499f2) |
 | Gate-level smoke test | 147 of 147 frames equal on cbe553b and on 34176e5; netlist frames equal to the RTL's, 147 of 147, netlist synthesized with the simulation parameters | `make gate-smoke`, cbe553b and 34176e5; `make gate-smoke`, runs/release-gate, ea7c968 (clean clone, `make full`), 255a281, fd7e18d, 5d7b5da (clean clone, `make full`) and f4499f2 (32ad263 before) |
 | Every port has a ball and an I/O standard | 178 ports, 202 balls; the constraints and pin table are written again from the device database by flow/pinplan.py (bank, pair side, clock function, single use) and must equal the committed files; fails on a moved ball and on a database that moves one ball's bank | `make constraints-check`, 44b2161 |
-| Every clock on the committed seed and one of three others, netlist of ca6c8d0 | seed 4 (committed) chan 124.88 (100), dsp 76.25 (75), mem 155.62 (133.33), tx 132.93 (125), rx 170.50 (125), ctrl 77.21 (50), cap_clk 116.88 to 138.12 (100); seed 6 chan 116.01, dsp 86.09, mem 165.98, tx 165.07, rx 152.46, ctrl 79.51, cap_clk 132.28 to 147.08; no hold violation on either; router1 6,695 and 3,643 s; the committed seed's route packs (1,909,482 bytes, not kept). The netlist of 6012e45 met every clock on seeds 4 and 7 (run 44), and that of 4eb38d0 the whole release rule on seeds 4 and 6 (run 43) | runs/top-pnr, run 45, ca6c8d0; run 44, 6012e45; run 43, cbe553b |
+| Release rule of `make pnr-seeds` on the netlist of f3b7c33: every clock on the committed seed and one of three others, 0.5 ns of chan and dsp on every seed | seed 4 (committed) chan 119.86 (100), dsp 90.88 (75), mem 150.69 (133.33), tx 128.78 (125), rx 167.06 (125), ctrl 75.70 (50), cap_clk 112.54 to 149.95 (100); seeds 5 and 6 meet every clock (dsp 86.44 and 81.42); seed 7 misses tx (114.92); no hold violation on any; chan and dsp keep 0.89 ns at least (seed 7's dsp, seed 5's chan); router1 2,955 to 5,123 s; seed 4 packs (1,909,856 bytes, not kept). Run 45 (ca6c8d0) met every clock on seeds 4 and 6 but seed 4 kept 0.219 ns of dsp | runs/top-pnr, run 46, f3b7c33; run 45, ca6c8d0 |
 | Release rule of `make pnr-seeds`: every clock on the committed seed and one of three others, chan and dsp 0.5 ns to spare on every reported seed | netlist of ea7c968, all four seeds meet every clock with no hold violation: seed 4 (committed) chan 119.01 (100), dsp 83.48 (75), mem 159.21 (133.33), tx 161.29 (125), rx 152.65 (125), ctrl 80.52 (50), cap_clk 140.43 to 152.46 (100); seed 5 chan 126.12, dsp 84.58, mem 159.41, tx 159.18, rx 146.31, ctrl 75.60, cap_clk 129.74 to 149.08; seed 6 chan 117.84, dsp 90.91, mem 151.40, tx 170.82, rx 148.81, ctrl 81.45, cap_clk 133.07 to 156.37; seed 7 chan 111.99, dsp 78.30, mem 158.63, tx 165.23, rx 156.35, ctrl 80.17, cap_clk 142.41 to 162.15; chan and dsp keep 1.07 and 0.56 ns at least (seed 7); router1 1,179 to 1,729 s | runs/top-pnr, run 34, route group of `make full` in a clean clone of ea7c968 |
 | Every clock met on the whole device, netlist of 5d7b5da, committed seed and one of three others | seed 4 (committed): chan 111.51 (100), dsp 83.78 (75), mem 164.34 (133.33), tx 163.37 (125), rx 154.15 (125), ctrl 78.25 (50), cap_clk 144.38 to 156.74 (100), router1 12,306 s; seeds 5 and 6 meet every clock too: seed 6 chan 117.12 (100), dsp 87.38 (75), mem 145.96 (133.33), tx 161.55 (125), rx 151.03 (125), ctrl 80.37 (50), cap_clk 135.80 to 152.14 (100); seed 5 chan 106.02, dsp 76.62, mem 144.38, tx 144.80, rx 168.61, ctrl 79.35, cap_clk 129.72 to 154.51; no hold violation on the three; seed 7 was still routing past 13,900 s when this was written | runs/top-pnr, run 30, clean clone of 5d7b5da |
 | Every clock met on the whole device, netlist of f4499f2, committed seed and one of three others | seed 4 (committed): chan 110.95 (100), dsp 88.45 (75), mem 162.81 (133.33), tx 145.65 (125), rx 175.32 (125), ctrl 70.02 (50), cap_clk 136.43 to 150.78 (100); seed 5 meets every clock too (chan 114.16, dsp 76.56); no hold violation; set G with pockets in the regions and the capture core's unindexed cells kept with their channel | runs/top-pnr, run 29, netlist of f4499f2, floorplan of ffb985b |
 | Every clock met on the whole device, netlist of fcd7e5d | set G seed 4 (committed): chan 107.40 (100), dsp 79.56 (75), mem 147.51 (133.33), tx 156.96 (125), rx 171.06 (125), ctrl 80.00 (50), cap_clk 140.21 to 152.44 (100); seeds 2, 3, 5, 6 and 8 meet every clock too, every routed seed with 0.69 ns of chan and 0.75 ns of dsp to spare at least; no hold violation on any route | runs/top-pnr, run 25, fcd7e5d |
 | Whole design placed and routed at full size, bitstream packed | netlist of ea7c968: router1 finished seeds 4 to 7 in 1,179 to 1,729 s side by side; 70,242 of 83,640 TRELLIS_COMB, 57,923 TRELLIS_FF, 1,003 TRELLIS_RAMW, 183 of 208 DP16KD, 118 of 156 MULT18X18D; `ecppack --compress` packed seed 4's route into 1,845,420 bytes (not kept); netlist of 5d7b5da: router1 finished seeds 5 and 6 in 2,643 and 4,089 s beside the rest of `make full`; 70,189 TRELLIS_COMB, 57,370 TRELLIS_FF; router1 took 12,306 s on the committed seed 4; `ecppack --compress` packed seed 4's route into 1,840,296 bytes and seed 6's into 1,844,023 (not kept); netlist of f4499f2: router1 finished in 5,883 s (committed seed, beside three other routes and the full-length run); 70,214 of 83,640 TRELLIS_COMB, 57,302 TRELLIS_FF, 1,003 TRELLIS_RAMW, 183 of 208 DP16KD, 118 of 156 MULT18X18D; `ecppack --compress` wrote 1,845,728 bytes (not kept) | runs/top-pnr, run 34 (ea7c968), run 30 (5d7b5da) and run 29 (seed 4, f4499f2); routes in runs 9 to 34 |
-| Every seed placed | seeds 4 to 7 of runs 45 (ca6c8d0), 44 (6012e45) and 43 (4eb38d0) left strict legalisation with tiles held back in the converter and SRAM regions, where seeds 1, 4, 8 and 10 of c56d85a had stalled without them (runs 40 to 43); seeds 4 to 7 of run 34 left strict legalisation with pockets also for the mostly lone sets of up to 1,000 flip-flops (ea7c968), seed 7 among them, which stalled in runs 31 to 33; all twelve placements of runs 28 to 30 (seeds 4 to 7 three times) left it with pockets for the small sets only (`FLOORPLAN_POCKETS=2`, the default), where three of four stalled without them (run 27) | runs/top-pnr, runs 28 to 30, 34 and 43 to 45; runs/legaliser-stall |
+| Every seed placed | seeds 4 to 7 of runs 46 (f3b7c33), 45 (ca6c8d0), 44 (6012e45) and 43 (4eb38d0) left strict legalisation with tiles held back in the converter and SRAM regions, where seeds 1, 4, 8 and 10 of c56d85a had stalled without them (runs 40 to 43); seeds 4 to 7 of run 34 left strict legalisation with pockets also for the mostly lone sets of up to 1,000 flip-flops (ea7c968), seed 7 among them, which stalled in runs 31 to 33; all twelve placements of runs 28 to 30 (seeds 4 to 7 three times) left it with pockets for the small sets only (`FLOORPLAN_POCKETS=2`, the default), where three of four stalled without them (run 27) | runs/top-pnr, runs 28 to 30, 34 and 43 to 46; runs/legaliser-stall |
 | Routes repeatable from committed files | `make pnr-seeds pack` in a fresh clone of eb27dc5 gave every figure of run 23 seeds 1 to 4 again, to the hundredth of a MHz, and the same bitstream size | runs/top-pnr, run 23 again from a clean clone |
 
 ### Open
@@ -305,7 +310,6 @@ with the new pockets.
 | Target | Best figure | Limit | Run, commit |
 |---|---|---|---|
 | Detector dsp a third above 75 MHz out of context | 99.99 / 98.35 / 98.87 / 100.04 MHz on seeds 1 to 4 against 100 (fcd7e5d); 102.05 / 98.08 / 95.65 / 94.76 with the writer's length copy kept apart (0f51bb2); 90.79 / 90.42 on seeds 1 and 2 of ca6c8d0 | the FFT's second-stage line, the accumulator's token queue, the finishing step's restart into its rate clears, and the restart copy's route (8.77 ns on seed 4 of run 40); the writer's length decode shared with the finishing step is gone in 0f51bb2; on ca6c8d0 the FFT's length register, merged by synthesis with the finishing step's copy (11.01 ns), and the register read (11.06 ns); keeping the FFT's copy apart gave 95.74 / 85.44 on paths of the finishing step's control and was not kept | runs/detector-ooc runs 37 to 40, fcd7e5d, 0f51bb2 and ca6c8d0 |
-| Release rule of `make pnr-seeds`: 0.5 ns of chan and dsp on every reported seed | netlist of ca6c8d0 (run 45): seed 4 (committed) keeps 0.219 ns of dsp, seeds 5 and 6 1.95 and 1.72 ns, seed 7 still routing; netlist of 6012e45 (run 44): seed 7 kept 0.386 ns, seed 4 0.756 ns | run 45: the decimator's job queue, its block RAM read without the output register (4.85 ns to the output) into the pacing and pop logic 37 to 53 columns away and back to the RAM's read enable, 13.11 ns, which f3b7c33 moves to a flip-flop copy of the pacing flag, its layout (run 46) unfinished at this writing; run 44: the accumulator's restart copy routed into the FFT and logic on the decimator's words shared by the writer and the recorder, both mended in ca6c8d0 | runs/top-pnr, runs 44 and 45, 6012e45 and ca6c8d0 |
 | Unit budgets | detector 18,300 TRELLIS_COMB against 11,000, capture 4,400 LUT4 against 2,400, scheduler 1,660 against 800, decimator 60 DP16KD against 16 (the job queue of 512 jobs in six of them), network about 7,000 LUT4 against 4,000 | full-size function | unit sections of the specification |
 
 ## Known issues
@@ -313,22 +317,16 @@ with the new pockets.
 Each entry gives the reason. Figures name their run record.
 
 Whole device
-- Run 45 (ca6c8d0) meets every clock on the committed seed 4 and on seed 6, but misses
-  the margin half of the release rule: seed 4 keeps 0.219 ns of dsp, on decimator lane
-  0's job queue. The queue's block RAM is read without its output register, so the head
-  job leaves 4.85 ns after the clock; its pacing flag decides the pop, the pop the fetch
-  and the fetch the RAM's read enable in the same cycle, and the pop logic was placed 37
-  to 53 columns from the RAM (13.11 ns, 7.34 ns of it route). Seed 5 shows the same path
-  on lane 1 (11.38 ns). f3b7c33 keeps the pacing flag a second time in a LUT RAM and
-  fetches it into a flip-flop, so the pop starts at flip-flops and the jobs start in the
-  same cycles; its layout (run 46) was still routing when this was written, so whether
-  it meets the release rule is not shown. Seed 7 of run 45 was still in router1 past
-  7,100 s when this was written. The two dsp paths of run 44 (the
-  accumulator's restart copy into the FFT, 0.386 ns on seed 7, and logic on the
-  decimator's words shared by the writer and the recorder) lead no finished seed of run
-  45. SRAM A's response FIFO (run 43's seed 7 miss) is the worst mem path of run 45's
-  seed 5 again (6.59 ns, 0.91 ns to spare: its full flag into the write accept across
-  the SRAM A box); its write side is unchanged.
+- Run 46 (f3b7c33) meets the release rule, but seed 7 misses tx (114.92 MHz) and the
+  committed seed keeps 0.24 ns of tx, both on the tx reset joined with the dsp reset
+  (next entry). Seed 7 keeps 0.89 ns of dsp, on the accumulator's token queue flush,
+  whose logic was placed 76 columns from its flip-flop. Run 45 (ca6c8d0) missed the
+  margin half of the rule on its committed seed (0.219 ns of dsp) on decimator lane 0's
+  job queue, whose block RAM is read without its output register into the pop and back
+  to the RAM's read enable; f3b7c33 takes the pop from a flip-flop copy of the pacing
+  flag, and no route of run 46 shows that path. SRAM A's response FIFO (run 43's seed 7
+  miss) is the worst mem path of run 46's seed 5 (6.17 ns, 1.33 ns to spare: its full
+  flag into the write accept across the SRAM A box); its write side is unchanged.
 - The capture core's release decision crosses the converter regions: on seed 1 of run
   42 (c56d85a) chan missed at 86.77 MHz through a LUT 40 columns from converter 3's
   FIFOs, and seed 5 of runs 40 and 41 kept 0.58 and 0.16 ns of chan on the same

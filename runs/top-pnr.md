@@ -1761,22 +1761,29 @@ was 73.27 and 70.71 MHz on seeds 4 and 5 (56.94 and 65.45 in run 45).
 
 | Seed | chan | dsp | mem | tx | rx | ctrl | cap_clk | router1 s |
 |---|---|---|---|---|---|---|---|---|
-| 4 | routing | | | | | | | past 3,600 |
+| 4 | 119.86 | 90.88 | 150.69 | 128.78 | 167.06 | 75.70 | 112.54-149.95 | 5,123 |
 | 5 | 109.77 | 86.44 | 162.13 | 141.78 | 146.78 | 76.89 | 132.49-147.02 | 3,432 |
-| 6 | routing | | | | | | | past 2,800 |
+| 6 | 115.38 | 81.42 | 173.94 | 154.30 | 173.73 | 77.12 | 134.99-140.65 | 4,272 |
 | 7 | 119.62 | 80.37 | 172.29 | **114.92** | 167.87 | 79.93 | 127.60-149.37 | 2,955 |
 
-All four seeds left strict legalisation. When this was written seeds 5 and 7 had
-finished: seed 5 meets every clock with no hold violation and keeps 1.76 ns of dsp and
-0.89 ns of chan; seed 7 keeps 0.89 ns of dsp and 1.64 ns of chan and misses tx. The
-committed seed 4 (15,713 arcs left at 3,619 s) and seed 6 were still in router1, so
-the release rule is not shown on this netlist. Neither finished seed's worst dsp path
-is the job queue:
+All four seeds left strict legalisation and routed. Seeds 4, 5 and 6 meet every clock
+with no hold violation; seed 7 misses tx. Every seed keeps 0.89 ns of dsp and 0.89 ns
+of chan or more, and the committed seed 4 keeps 2.33 ns of dsp:
 
 ```
+release rule: committed build/pnr-r46/seed4; others meeting every clock: build/pnr-r46/seed5, build/pnr-r46/seed6
+release rule: MET
+```
+
+No finished seed's worst dsp path is the job queue, the writer's push or the FFT's clear:
+
+```
+seed 4 dsp 11.00 ns  network.recorder packer second stage (51,80) -> saturation and chunk select (58,77), 8.05 ns route
 seed 5 dsp 11.57 ns  dsp register request (77,15) -> decimator request decode (76,57) -> decimators.pending (75,65)
 seed 7 dsp 12.44 ns  accumulator token_flush (22,18) -> LUT (98,50) -> token_flush (22,18), 10.86 ns route
+seed 4 chan 8.34 ns  lanes.selector decide_take (52,8) -> capture.core answer_error
 seed 5 chan 9.11 ns  capture release releasing_next (84,24) -> chan_word carry (119,26) -> refused_event (38,24)
+seed 4 tx  7.76 ns   system.tx_reset (70,19) -> reset AND (45,42) -> network.tx_config_reset LSR (20,88)
 seed 7 tx  8.70 ns   system.tx_reset (70,19) -> reset AND (13,51) -> network.report_descriptor_fifo read_reset LSR (45,77)
 seed 5 mem 6.17 ns   SRAM A response_fifo write reset (99,3) -> full (38,5) -> write_accept -> LUT RAM WRE (14,8)
 ```
@@ -1784,32 +1791,34 @@ seed 5 mem 6.17 ns   SRAM A response_fifo write reset (99,3) -> full (38,5) -> w
 Seed 7's tx miss is the joined reset that led tx in runs 44 and 45: the tx reset joined
 with the dsp reset in one LUT ahead of the recorder's sink reset and the FIFOs'
 read-side reset synchronizers, here routed 4.47 ns across the die to that LUT and 3.20
-ns on. Seed 7's dsp path is the accumulator's token queue flush, whose logic was placed
+ns on. The committed seed's worst tx path is of the same kind (7.76 ns, 0.24 ns to
+spare). Seed 7's dsp path is the accumulator's token queue flush, whose logic was placed
 76 columns from its own flip-flop (runs/detector-ooc names the token queue among the
 detector's limits out of context).
 
-Sign-off on the RTL of f3b7c33 (README, Status): `make test` 25 of 26 steps, host-tests
-failing on a timing race of its own test; `make sim-full` 41 of 41; `make
-changes-decimator` 0 of 110 failing; `make cdc-check` 305 crossings in 106 groups, none
-unresolved; `make fourstate` 21 of 21; `make gate-smoke` 147 frames; `make coverage-all`
-95.6% (5,603 of 5,862 lines). No route of this netlist was put through `make cdc-bounds`
-or packed.
+Sign-off on the route of seed 4 and the RTL of f3b7c33: `make cdc-bounds related-hold CDC_ROUTE=<seed 4>` bounds 124 buses, none over its
+bound; between related clocks every Gray pointer and held bus keeps 0.133 ns of setup
+(the lanes' chan_up-qualified bus, chan to dsp) and 0.337 ns of hold at least, and the
+first flop of the chan_down two-flop synchronizer has -0.793 ns of setup, which the
+check accepts on a synchronizer's first flop; `ecppack --compress` packs seed 4 into 1,909,856 bytes (not kept). On the same RTL `make test`
+passed 25 of 26 steps beside the four placements, host-tests failing on a timing race
+of its own test, and `.ci/run` with an empty HOME in a fresh clone of dd8d306 passed 26
+of 26 (1,280 s beside two routes); `make sim-full` 41 of 41; `make changes-decimator` 0
+of 110 failing; `make cdc-check` 305 crossings in 106 groups, none unresolved; `make
+fourstate` 21 of 21; `make gate-smoke` 147 frames; `make coverage-all` 95.6% (5,603 of
+5,862 lines).
 
-The placement picture is seed 5's (top-pnr-run46-placement.png), the first seed to finish.
+The placement picture of seed 4 is top-pnr-run46-placement.png.
 
 ## Next
 
-Run 45 is the finished layout of the netlist of ca6c8d0: the committed seed 4 and seed 6
-meet every clock with no hold violation, but seed 4 keeps only 0.219 ns of dsp, on the
-decimator's job queue, so the margin half of the release rule is missed. Run 46, the
-layout of f3b7c33, which moves that queue's pop onto flip-flops, had finished seeds 5 and
-7 only when this was written: seed 5 meets every clock with 1.76 ns of dsp, seed 7 misses
-tx on the joined tx and dsp resets. Its committed seed 4 and seed 6 were still routing.
-The next step is run 46 to its end (or `make pnr-seeds` on f3b7c33), then cdc-bounds,
-packing and the release rule on it. The weak paths left are a reset joined in a gate
-ahead of cdc_fifo's reset synchronizers (run 45 seed 4's tx, run 45 seed 5's rx miss,
-run 46 seed 7's tx miss), the capture core's release decision across the converter
-regions (the worst chan path of most seeds), the accumulator's token queue, and SRAM
-A's response FIFO write side across the SRAM A box. Not run: cdc_fifo with each side's
-reset synchronized on its own and joined in a register; registering the capture core's
-loss and refusal decisions per converter before the join.
+Run 46 is the layout of the netlist of f3b7c33 and meets the release rule: the committed
+seed 4 and seeds 5 and 6 meet every clock with no hold violation, and every seed keeps
+0.89 ns of chan and dsp or more. Seed 7 misses tx on the joined tx and dsp resets. The
+weak paths left are a reset joined in a gate ahead of cdc_fifo's reset synchronizers
+(seed 7's tx miss, the committed seed's tx with 0.24 ns to spare, run 45 seed 5's rx
+miss), the capture core's release decision across the converter regions, the
+accumulator's token queue (seed 7's dsp) and SRAM A's response FIFO write side across
+the SRAM A box. Not run: cdc_fifo with each side's reset synchronized on its own and
+joined in a register; registering the capture core's loss and refusal decisions per
+converter before the join; the full-length case on f3b7c33.

@@ -208,7 +208,7 @@ Open:
 - The top-level cases with format 2 pass in CI (`make test`), but the top-level case of
   a carrier of known phase through the host formula has not run, and the full-length
   case ran on 6012e45 by `make top-full`, not under `make full` from a clean clone. The whole-design routes of the upgraded netlist are those of
-  the repairs above (runs/top-pnr, runs 37 to 45).
+  the repairs above (runs/top-pnr, runs 37 to 46).
 - The lane control's path of twelve LUT levels is gone with the lanes' switch on output
   time (its epoch is registered). The detector writer's write-queue flag is not
   changed, the flash image of a station is not assembled by a make target, and the
@@ -336,7 +336,7 @@ Whole device
 - The held tiles rest on the placements seen, not on a bound. With the converter regions
   alone held (run 41) seeds 1, 2 and 7 stalled in strict legalisation; with the SRAM
   regions held too, seeds 1 and 7 of c56d85a (run 42) and seeds 4 to 7 of 4eb38d0,
-  6012e45 and ca6c8d0 (runs 43 to 45) placed. Seeds beyond 4 to 7 were not placed on those
+  6012e45, ca6c8d0 and f3b7c33 (runs 43 to 46) placed. Seeds beyond 4 to 7 were not placed on those
   netlists. Without held tiles
   seeds 1, 4, 8 and 10 of c56d85a stalled (run 40). The region pockets of ea7c968
   (`FLOORPLAN_POCKETS=2`) were not tried again after run 38, where no seed placed.
